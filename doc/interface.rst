@@ -1,0 +1,496 @@
+Interfaces of the sonar head image
+==================================
+
+This document says what you see at the pins, in the registers and on the
+network of the sonar head image. It is the reference for host software, for
+the acquisition board and for every test. Numbers are little-endian inside
+the SDRAM and big-endian (network order) in every UDP payload. Bit 0 is the
+least significant bit.
+
+Acquisition-board link
+----------------------
+
+.. note::
+
+   The acquisition board is new and its link is not yet documented by its
+   designers. This section is the board interface that the image assumes.
+
+The board samples every stave on the rising edge of the sample clock
+(1.6 MHz) and sends eight staves on each of eight LVDS lanes. Lane ``L``
+carries staves ``8L`` to ``8L+7``. The board forwards a 120 MHz clock,
+frequency-locked to the sample clock (75 times it), and sends two bits per
+link clock cycle, one on each edge. The phase of the forwarded clock against
+the data is unknown and each lane may be skewed by up to two bit periods
+(8.3 ns), so the image trains every lane on its own.
+
+Every lane sends one 150-bit frame per sample period (625 ns), most
+significant bit first. All lanes send the frames of the same sample at the
+same time, within the skew.
+
+============  =====  ===========================================================
+Bits          Width  Field
+============  =====  ===========================================================
+149:142       8      Sync word, ``0xB8``
+141           1      Ping mark: this frame holds the sample taken on the marked
+                     sample clock edge
+140:137       4      Ping number echo: bits 3:0 of the number received on ping
+                     sync, valid when the ping mark is set, zero otherwise
+136           1      Lane status: 1 when the board's converters for this lane
+                     are good
+135:8         128    Stave samples, stave ``8L`` in bits 135:120 down to stave
+                     ``8L+7`` in bits 23:8, 16-bit two's complement
+7:0           8      CRC-8 over bits 141:8 (polynomial ``x^8+x^2+x+1``, initial
+                     value zero, no final inversion, bits taken in transmit
+                     order)
+============  =====  ===========================================================
+
+The board sends frames as soon as its line clock runs, with zero samples
+until its converters start. It never stops sending frames while it is
+powered, so a missing frame is a lost link.
+
+Ping sync code
+~~~~~~~~~~~~~~
+
+The ping sync pair is low while no ping starts. It changes only on the
+falling edge of the sample clock, half a sample period before the rising
+edge on which the board latches it, so the board always sees a settled level.
+For ping ``p`` the image sends, on seven consecutive sample clock rising
+edges ``E-6`` to ``E0``:
+
+=======  =====  ===============================================
+Edge     Level  Meaning
+=======  =====  ===============================================
+E-6      1      Start bit
+E-5..E-2 d0..d3 Bits 0 to 3 of the ping number, least significant first
+E-1      0      Guard bit
+E0       1      Mark: the sample taken on E0 is sample 0 of the ping
+=======  =====  ===============================================
+
+After ``E0`` the line returns low for at least eight edges. The board sets
+the ping mark in the frames of sample ``E0`` on every lane and echoes the
+four bits that it received. A code that breaks this pattern (a start bit
+followed by a missing guard or mark) is ignored by the board, so no frame
+carries a mark for that ping, and the image drops the ping.
+
+Range zero is edge ``E0``. The projectors fire at ``E0`` plus their
+steering delays, in ticks of the 51.2 MHz transmit clock. Because the
+sample clock is divided from that clock (32 ticks a period), sample 0 of a
+ping is tied to the transmit start to within the board's own aperture
+jitter, whatever the lane delays, FIFO depths and training results.
+
+Link training
+~~~~~~~~~~~~~
+
+After its reset, or when a lane loses frame sync, each lane trains alone.
+The receiver sweeps the input delay of the lane over all 128 taps, counts the
+frames with a bad sync word or CRC at each tap, centres the sampling point
+in the widest error-free window, and then searches for the frame boundary
+by bit slips. A lane is locked after 16 consecutive good frames and loses
+lock after 4 consecutive bad frames. After any lane locks or retrains, the
+core discards frames on each lane until its head frame carries a ping mark,
+so that all lanes restart on the same frame. After that the lanes are popped
+together, one frame from each, and a later mark that is not present on all
+eight lanes in the same popped frame restarts the alignment.
+
+A frame with a bad CRC in a locked lane keeps its place in the sample
+stream, its eight samples are replaced by zeros, and the ping that contains
+it is flagged with a link error in its fan header. This keeps every later
+sample of the ping at its range.
+
+Transmit outputs
+----------------
+
+Each of the 16 projectors has a bridge driven by two outputs, ``proj_a[i]``
+and ``proj_b[i]``. During a pulse, output A is high in ticks 4 to 59 of
+every 128-tick carrier cycle and output B in ticks 68 to 123, counted from
+the projector's fire tick, so both are low for 4 ticks at each change
+(78 ns dead time). Outside a pulse both outputs are low. A projector fires
+at tick ``E0 + delay``, where ``delay`` is its steering delay for the sector
+of the ping, and its pulse lasts ``PULSE_CYCLES`` carrier cycles.
+
+Duty limiter
+~~~~~~~~~~~~
+
+The limiter is built in, and no register changes it. It keeps an on-time
+level ``H`` that rises by 31 in every tick in which any output drives a
+pulse and falls by one in every other tick, never below zero. A pulse may
+start only if ``H + 31 × length`` stays at or below ``HMAX`` = 1,587,200,
+where ``length`` is the pulse in ticks. A running pulse ends at once if
+``H`` reaches ``HMAX``. ``H`` starts at ``HMAX`` when the device is
+configured and is outside every reset, so the first pulse can fire only
+after a cool-down of 1,587,200 ticks (31 ms). The longest pulse that it
+lets through is 1 ms (51,200 ticks), and over any long window the pulses
+take at most one thirty-second of the time.
+
+Link watchdog
+~~~~~~~~~~~~~
+
+The watchdog declares the link lost when no good frame has arrived on
+lane 0 for four sample periods. A lost link ends a running pulse within
+one tick, stops new pings, and marks the current ping invalid. Pinging
+resumes by itself at the next ping period after the link has delivered
+1,024 consecutive good frames on every lane. When the forwarded clock
+itself stops, the watchdog also holds the link domain in reset until the
+clock has run again for 1,024 ticks.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of four.
+You reach them with the register commands of the host protocol. A read of
+an address that is not listed returns zero, and a write to it is ignored
+and answered with status ``BAD_ADDRESS``. Registers marked *ping* are
+copied into the sequencer at the next ping boundary. Registers marked
+*sweep* take effect at the next sweep boundary. All others take effect when
+written.
+
+=========  ===================  =====  ========  ==========================================================
+Address    Name                 Access Default   Function
+=========  ===================  =====  ========  ==========================================================
+0x0000     ``ID``               R      0x534F4E31 Identifier (``SON1``)
+0x0004     ``VERSION``          R      build     Image version, major in bits 31:16
+0x0008     ``STATUS``           R      --        Bit 0 PLL A locked, 1 PLL B locked, 2 PLL C locked, 3 link
+                                                 up, 4 lanes aligned, 5 pinging, 6 SDRAM ready, 15:8 lanes
+                                                 locked (one bit per lane)
+0x000C     ``CONTROL``          RW     0         Bit 0 ``RUN`` (start pinging), bits 8 to 12 reset the
+                                                 link, core, SDRAM, Ethernet and transmit domains while set
+0x0010     ``PING_SAMPLES``     RW     20000     Ping period in baseband samples, 2,048 to 65,535 (*ping*)
+0x0014     ``PULSE_CYCLES``     RW     8         Pulse length in carrier cycles, 1 to 400 (*ping*)
+0x0018     ``SECTOR_ORDER``     RW     0x00FAC688 Eight 3-bit sector numbers, ping 0 of a sweep in bits 2:0
+                                                 (*sweep*)
+0x001C     ``BINS``             RW     5000      Bins per fan, 16 to 5,600, a multiple of 2
+0x0020     ``DETECT_SHIFT``     RW     24        Right shift of the bin power before saturation to 16 bits
+0x0024     ``SLOT_SELECT``      R      --        Bits 1:0 active slot, bit 4 a slot is active, bits 9:8
+                                                 pending slot, bit 12 a selection is pending
+0x0028     ``SLOT_STATE``       R      --        Four 4-bit slot states, slot 0 in bits 3:0
+0x002C     ``SLOT_ERROR``       R      --        Four 4-bit reasons for the last rejection of each slot
+0x0030     ``MAC_HIGH``         RW     0x0253    Station address bytes 0 and 1
+0x0034     ``MAC_LOW``          RW     0x4F4E4152 Station address bytes 2 to 5
+0x0038     ``IP_ADDRESS``       RW     0xC0A80132 Station address, 192.168.1.50
+0x003C     ``DATA_PORT``        RW     5001      Destination UDP port of volume and snapshot datagrams
+0x0040     ``SNAP_START``       RW     0         First baseband sample of a snapshot window
+0x0044     ``VOLUME_PACE``      RW     40        Gap between volume datagrams in 125 MHz cycles
+0x0080     ``COUNT_DROPPED``    R      0         Pings dropped, all causes
+0x0084     ``COUNT_ORPHAN_MARK`` R     0         Ping marks with no descriptor of the same number
+0x0088     ``COUNT_ORPHAN_PING`` R     0         Ping descriptors with no mark
+0x008C     ``COUNT_UNDERFLOW``  R      0         Pings with a segment-record underflow
+0x0090     ``COUNT_NOT_LOADED`` R      0         Pings dropped because the spare delay bank was not loaded
+0x0094     ``COUNT_ABANDONED``  R      0         Volumes abandoned
+0x0098     ``COUNT_LINK_LOST``  R      0         Link losses
+0x009C     ``COUNT_REALIGN``    R      0         Lane realignments
+0x00A0     ``COUNT_CRC``        R      0         Frames with a bad CRC, all lanes
+0x00A4     ``COUNT_RX_BAD``     R      0         Received Ethernet frames dropped (FCS, length, overflow)
+0x00A8     ``COUNT_DUTY``       R      0         Pulses refused or cut by the duty limiter
+0x00AC     ``PING_NUMBER``      R      0         Number of the last ping started
+0x00B0     ``VOLUME_NUMBER``    R      0         Number of the last volume sent
+0x0100     ``MERGE_WEIGHT``     RW     see text  64 registers, layer ``l`` and sector ``s`` at
+                                                 0x0100 + 4 × (8l + s), 16-bit unsigned, 1.0 = 0x8000 (*sweep*)
+0x0400     ``PROJ_DELAY``       RW     0         128 registers, sector ``s`` and projector ``i`` at
+                                                 0x0400 + 4 × (16s + i), delay in ticks, 0 to 4,095 (*ping*)
+=========  ===================  =====  ========  ==========================================================
+
+The merge weights default to 0x8000 where the layer equals the sector and
+zero elsewhere. Counters saturate at 0xFFFFFFFF and are cleared by a write
+of any value. Writing ``PING_SAMPLES`` below 2,048 or above 65,535, or
+``BINS`` above ``PING_SAMPLES / 4`` or 5,600, is answered with
+``BAD_VALUE`` and leaves the register unchanged.
+
+Host command protocol
+---------------------
+
+The image listens on UDP port 5000 of its station address. It answers ARP
+requests for that address and ICMP echo requests, and drops every other
+frame and counts it in ``COUNT_RX_BAD`` when its FCS or length is wrong.
+
+Every command datagram starts with a 12-byte header, and its reply starts
+with the same header followed by a status byte.
+
+======  =====  =========================================================
+Offset  Bytes  Field
+======  =====  =========================================================
+0       2      Magic ``0x534E`` (``SN``)
+2       1      Protocol version, 1
+3       1      Opcode
+4       2      Session
+6       2      Sequence number
+8       2      Payload length in bytes, up to 1,440
+10      2      Reserved, zero
+12      ...    Payload
+======  =====  =========================================================
+
+A reply carries the opcode with bit 7 set, the session and sequence of its
+command, and the status in the first payload byte.
+
+======  ==================  ====================================================
+Opcode  Command             Payload
+======  ==================  ====================================================
+0x01    ``OPEN``            Host nonce (4 bytes). Reply: status, new session (2)
+0x02    ``READ``            Address (2), count (1, 1 to 64). Reply: status,
+                            values (4 each)
+0x03    ``WRITE``           Up to 64 pairs of address (2) and value (4). Reply:
+                            status, index of the first pair refused (1)
+0x10    ``SLOT_WRITE``      Slot (1), reserved (1), byte offset (4, a multiple
+                            of 4), data (4 to 1,424 bytes, a multiple of 4)
+0x11    ``SLOT_COMMIT``     Slot (1), reserved (1), image length in bytes (4),
+                            CRC-32 of the image (4)
+0x12    ``SLOT_SELECT``     Slot (1)
+0x20    ``SNAPSHOT``        None. Arms one snapshot at the next ping
+======  ==================  ====================================================
+
+======  ===================  ==============================================
+Status  Name                 Meaning
+======  ===================  ==============================================
+0       ``OK``               Executed
+1       ``BAD_SESSION``      Session is not the open one, nothing executed
+2       ``BAD_OPCODE``       Unknown opcode or malformed payload
+3       ``BAD_ADDRESS``      Register address or slot offset out of range
+4       ``BAD_VALUE``        Register value out of range
+5       ``SLOT_BUSY``        Slot is not idle, or not committed for select
+6       ``BUSY``             A snapshot is already armed or running
+======  ===================  ==============================================
+
+Sessions and replay
+~~~~~~~~~~~~~~~~~~~
+
+A host starts with ``OPEN`` and a random nonce. The image answers with a
+new session number (the previous one plus one, never zero) and sets the
+expected sequence number to 1. An ``OPEN`` whose nonce equals that of the
+open session gets the same session number again, so a retransmitted
+``OPEN`` does not open a second session. Any other ``OPEN`` opens a new
+session, and commands of the old one are then answered with
+``BAD_SESSION``.
+
+Within the open session the image executes only the command whose
+sequence number is one more than that of the last executed command. A
+command that repeats the sequence number of the last executed command is
+not executed again and gets the stored reply of that command. Every other
+command is discarded without a reply. A host therefore sends one command
+at a time and retransmits it until its reply arrives. A delayed duplicate
+can never run twice, and a restarted host opens a new session and is never
+ignored.
+
+Delay tables
+------------
+
+The image holds four table slots of 1 MiB each in SDRAM. You upload a
+table image into an idle slot with ``SLOT_WRITE``, commit it with
+``SLOT_COMMIT``, and select it with ``SLOT_SELECT``.
+
+Table image
+~~~~~~~~~~~
+
+A table image is a byte array with this layout (offsets in bytes, fields
+little-endian).
+
+==========  ==========  ===============================================
+Offset      Bytes       Contents
+==========  ==========  ===============================================
+0x00000     64          Header
+0x00040     256         Aperture table: 64 entries of first stave (1
+                        byte), last stave (1 byte), reserved (2 bytes)
+0x00200     8,192       Weight table: 64 apertures × 64 staves, 16-bit
+                        unsigned, aperture ``a`` and stave ``s`` at
+                        ``0x200 + 2 × (64a + s)``
+0x02200     512         Initial aperture of each beam, 1 byte per beam
+0x02400     128 × B     Initial delays, 64 per beam, 16 bits each with
+                        the delay code in bits 8:0, beam ``b`` and stave
+                        ``s`` at ``0x2400 + 2 × (64b + s)``
+0x10000     16 × R      Segment records
+==========  ==========  ===============================================
+
+============  =====  ======================================================
+Header byte   Bytes  Field
+============  =====  ======================================================
+0             4      Magic ``0x31544453`` (``SDT1``)
+4             2      Beams ``B``, 256 or 280
+6             2      Reserved, zero
+8             4      Records ``R``, at most 61,440
+12            2      First boundary ``N0``, the sample at which every beam
+                     has its first record
+14            2      Last boundary
+16            4      Sound speed in mm/s, for the host's reference
+20            4      Table identifier, copied into every fan header
+24            40     Reserved, zero
+============  =====  ======================================================
+
+A delay is an integer count of the delay quantum ``q`` (156.25 ns, one
+64th of the 10 µs baseband sample period). The delay code is the delay
+plus 256, so codes 0 to 511 hold delays from -256 to 255 quanta. A stave's
+initial delay is its delay at the sample where it first joins the
+aperture, as in the dynamic-aperture scheme of "FPGA-based ultrasonic
+dynamic focusing delay parameter compression algorithm" (section 3).
+
+A segment record is 128 bits, stored as 16 bytes little-endian.
+
+=======  =====  =========================================================
+Bits     Width  Field
+=======  =====  =========================================================
+63:0     64     Increment vector, bit ``s`` for stave ``s``. A set bit
+                lowers that stave's delay by one quantum from the boundary
+                on
+69:64    6      Aperture index from the boundary on
+95:70    26     Reserved, zero
+104:96   9      Beam
+111:105  7      Reserved, zero
+127:112  16     Boundary: the baseband sample from which the record holds
+=======  =====  =========================================================
+
+The delay of beam ``b`` and stave ``s`` at sample ``n`` is its initial
+code minus the number of records of beam ``b`` with a boundary at or
+below ``n`` whose bit ``s`` is set. Its aperture is that of the latest
+such record, or its initial aperture before the first. A stave outside
+the aperture has weight zero. Records are sorted by boundary and then
+by beam, and each beam has a record at ``N0``.
+
+Loader checks
+~~~~~~~~~~~~~
+
+``SLOT_COMMIT`` starts a check of the slot, during which the slot is in
+state ``CHECKING``. The check reads the image back from SDRAM and rejects
+it, with the first failing reason in ``SLOT_ERROR``, when:
+
+==  =====================================================================
+1   The CRC-32 (IEEE 802.3) of the image does not match the command
+2   The magic, beam count or record count is out of range, or the
+    records do not fit the image length or the slot
+3   Two records are out of order or have the same boundary and beam
+4   A record sets an increment bit outside its aperture, names an
+    aperture whose first stave is past its last, or a beam past ``B``
+5   A delay code would fall below zero
+6   The prefetch FIFO model underflows (see below)
+7   A beam has no record at ``N0``, or the last boundary is above the
+    header's figure
+==  =====================================================================
+
+The FIFO model holds 2,048 records, starts full at sample ``N0 - 1``,
+gains 150 records in every sample period and loses the records of each
+boundary during the sample before that boundary. It underflows when it
+has fewer records than a boundary needs. The image streams every table at
+that guaranteed rate or faster, so a table that passes the check never
+underflows at run time.
+
+Slot states
+~~~~~~~~~~~
+
+=====  ==============  ====================================================
+Code   State           Meaning
+=====  ==============  ====================================================
+0      ``EMPTY``       Never committed since power-up, or written since its
+                       last commit. Writable
+1      ``CHECKING``    Commit check in progress
+2      ``COMMITTED``   Checked and idle. Writable, a write returns it to
+                       ``EMPTY``
+3      ``REJECTED``    Last check failed. Writable
+4      ``PENDING``     Selected, waiting for its initial delays to load
+5      ``LOADING``     Initial delays and weights loading into the spare bank
+6      ``ACTIVE``      Streamed for the current ping
+=====  ==============  ====================================================
+
+A ``SLOT_WRITE`` or ``SLOT_COMMIT`` to a slot in ``CHECKING``, ``PENDING``,
+``LOADING`` or ``ACTIVE`` is refused with ``SLOT_BUSY``. A
+``SLOT_SELECT`` of a slot that is not ``COMMITTED`` is refused with
+``SLOT_BUSY``. Selecting the active slot is accepted and changes nothing.
+
+After the last record of ping ``k`` has left SDRAM, the stream loads the
+initial delays and weights of ping ``k+1`` into the spare bank of every
+engine, from the pending slot if there is one (which becomes ``LOADING``)
+and from the active slot otherwise. A slot selected after that load has
+begun waits for the next ping. At the boundary of ping ``k+1`` the loaded
+slot becomes ``ACTIVE``, and the slot that it replaced returns to
+``COMMITTED``. A new ``SLOT_SELECT`` while a slot is ``PENDING`` makes the
+new slot pending and returns the old one to ``COMMITTED``. While no slot
+has ever been active, the image pings but drops every ping.
+
+Where requests meet:
+
+* A ``SLOT_WRITE`` and a ``SLOT_SELECT`` of the same slot are executed in
+  their sequence order, since the host port executes one command at a
+  time. A write to a committed slot makes the following select fail.
+* A select that arrives in the same core cycle as the start of the spare
+  bank load is treated as arriving after it.
+* A register write that arrives during a ping is applied at the next ping
+  boundary for *ping* registers, at the next sweep boundary for *sweep*
+  registers, and at once otherwise. All *ping* registers written before a
+  boundary are applied together at that boundary.
+* A ``SNAPSHOT`` while one is armed or running is refused with ``BUSY``.
+
+Fans and volumes
+----------------
+
+The detector forms the power of each beam, sums four baseband samples into
+each 3 cm bin, and writes a 16-bit value per beam and bin into a fan in
+SDRAM. A sweep is eight pings, one in each sector of ``SECTOR_ORDER``.
+When the last fan of a sweep closes, the merger checks the eight fan
+headers. If each sector has a valid fan from this sweep, it reads the
+fans and sends the volume, otherwise it abandons the volume and counts it.
+
+Bin ``k`` of beam ``b`` is
+
+``min(65535, (P(4k) + P(4k+1) + P(4k+2) + P(4k+3)) >> DETECT_SHIFT)``
+
+where ``P(n)`` is ``I² + Q²`` of the beam at baseband sample ``n``.
+Layer ``l`` of the volume at beam ``b`` and bin ``k`` is
+
+``min(65535, (Σ_s W(l, s) × F_s(b, k) + 0x4000) >> 15)``
+
+where ``F_s`` is the fan of sector ``s`` and ``W`` the merge weights.
+
+Data datagrams
+~~~~~~~~~~~~~~
+
+The image sends volumes and snapshots to the address and source port of
+the host that opened the current session, at destination port
+``DATA_PORT``. Every data datagram starts with this 24-byte header.
+
+======  =====  ========================================================
+Offset  Bytes  Field
+======  =====  ========================================================
+0       2      Magic ``0x5344`` (``SD``)
+2       1      Type: 1 volume, 2 snapshot, 3 fan header
+3       1      Layer (volume), zero otherwise
+4       4      Volume or snapshot number
+8       4      Ping number of the first ping of the sweep, or of the
+               snapshot
+12      2      First bin (volume) or first sample (snapshot)
+14      2      Bins or samples in this datagram
+16      2      Beams (volume) or staves (snapshot)
+18      2      Flags: bit 0 link error in any ping, bit 1 underflow, bit 2
+               last datagram of the volume or snapshot
+20      4      Table identifier
+======  =====  ========================================================
+
+A volume datagram holds two bins of one layer, bin ``k`` for all beams
+and then bin ``k+1``, as 16-bit values. A volume is sent layer by layer,
+bin pair by bin pair, followed by eight fan header datagrams (type 3),
+one per sector, whose payload is the fan header below.
+
+A snapshot holds 4,096 consecutive baseband samples of all 64 staves,
+from ``SNAP_START`` of the next ping, before the half-band interpolator.
+A snapshot datagram holds four samples, each as 64 staves of I (2 bytes)
+and Q (2 bytes).
+
+Fan header
+~~~~~~~~~~
+
+======  =====  ========================================================
+Offset  Bytes  Field
+======  =====  ========================================================
+0       4      Magic ``0x314E4146`` (``FAN1``)
+4       4      Ping number
+8       4      Sweep number
+12      1      Sector
+13      1      Slot
+14      2      Beams
+16      2      Bins
+18      2      Flags: bit 0 valid, bit 1 link error, bit 2 underflow, bit 3
+               not loaded, bit 4 link lost
+20      2      First bin that overlaps the next transmission
+22      2      Reserved, zero
+24      4      Table identifier
+28      4      Reserved, zero
+======  =====  ========================================================
+
+A fan is valid when its ping fired, all its samples arrived, its delays
+came from a loaded bank and its record stream did not underflow. The
+first overlapping bin is the first bin whose samples reach past the start
+of the next pulse, counting the look-ahead of the beam engines.
