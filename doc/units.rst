@@ -188,3 +188,67 @@ File                   Contents
 ``case.json``          Sound speed, targets, pings, sectors, register
                        settings and file list
 =====================  ====================================================
+
+Top-level ports
+---------------
+
+``sonar_top`` has these ports. Each LVDS pair is one port, its negative
+pin implied by the I/O standard.
+
+=================  =====  =====  ==========================================
+Port               Dir    Width  Function
+=================  =====  =====  ==========================================
+``osc_25m``        in     1      25 MHz board oscillator
+``tcxo_12m8``      in     1      12.8 MHz TCXO
+``link_clk``       in     1      Forwarded link clock, LVDS
+``link_data``      in     8      Lane data, LVDS
+``sample_clk``     out    1      1.6 MHz sample clock, LVDS
+``ping_sync``      out    1      Ping sync, LVDS
+``sdram_clk``      out    1      SDRAM clock
+``sdram_cke``      out    1      Clock enable
+``sdram_cs_n``     out    1      Chip select
+``sdram_ras_n``    out    1      Row strobe
+``sdram_cas_n``    out    1      Column strobe
+``sdram_we_n``     out    1      Write enable
+``sdram_ba``       out    2      Bank address
+``sdram_a``        out    13     Address
+``sdram_dqm``      out    4      Byte masks
+``sdram_dq``       inout  32     Data
+``rgmii_txc``      out    1      Transmit clock
+``rgmii_tx_ctl``   out    1      Transmit control
+``rgmii_txd``      out    4      Transmit data
+``rgmii_rxc``      in     1      Receive clock
+``rgmii_rx_ctl``   in     1      Receive control
+``rgmii_rxd``      in     4      Receive data
+``mdc``            out    1      Management clock
+``mdio``           inout  1      Management data
+``phy_reset_n``    out    1      PHY reset
+``proj_a``         out    16     Bridge output A of each projector
+``proj_b``         out    16     Bridge output B of each projector
+=================  =====  =====  ==========================================
+
+Clocks and resets unit
+----------------------
+
+``clock_reset`` holds the three PLLs and every reset synchronizer.
+
+======================  =====  ============================================
+Port                    Dir    Function
+======================  =====  ============================================
+``osc_25m``             in     Oscillator, to PLL A and PLL B
+``tcxo_12m8``           in     TCXO, to PLL C
+``link_clk``            in     Forwarded clock, after its input buffer
+``eth_rx_clk``          in     ``rgmii_rxc`` after its input buffer
+``domain_reset[4:0]``   in     Register resets: link, core, SDRAM, Ethernet
+                               (both directions), transmit
+``link_clock_absent``   in     From the link watchdog, tx domain
+``core_clk``            out    120 MHz, PLL A
+``sdram_clk``           out    100 MHz, PLL A
+``sdram_pin_clk``       out    100 MHz, PLL A, phase-shifted for the pin
+``eth_tx_clk``          out    125 MHz, PLL B
+``eth_txc_clk``         out    125 MHz, PLL B, 90 degrees late, for the pin
+``tx_clk``              out    51.2 MHz, PLL C
+``*_reset``             out    One per domain: link, core, sdram, eth_rx,
+                               eth_tx, tx
+``pll_locked[2:0]``     out    A, B, C, unsynchronized
+======================  =====  ============================================
