@@ -44,6 +44,19 @@ Beam                            ``Σ`` of the 64 terms, 24-bit I and Q
 sums are exact in the widths given, so the order of additions never
 changes a result. The coefficients ``h``, ``g``, ``S``, ``H`` and the
 phasor table are in ``rtl/generated/filter_coeffs.svh`` and in the model.
+That file holds one package:
+
+.. code-block:: systemverilog
+
+   package filter_coeffs_pkg;
+     localparam int DDC_TAPS = 193;
+     localparam int DDC_SHIFT = ...;
+     localparam logic signed [17:0] DDC_COEF [0:192] = '{...};
+     localparam int HB_SHIFT = ...;
+     localparam logic signed [17:0] HB_COEF [0:3] = '{...};   // g[0] nearest the midpoint
+     localparam logic signed [17:0] PHASOR_COS [0:15] = '{...};
+     localparam logic signed [17:0] PHASOR_SIN [0:15] = '{...};
+   endpackage
 
 Beam sample ``n`` of a ping is formed at the time of down-converter output
 ``n`` of that ping. A delay spans at most ±256 quanta (four baseband
@@ -149,6 +162,13 @@ SDRAM client port (sdram domain)
    2 snapshot capture, 3 volume merger, 4 snapshot readout, 5 host slot
    writes, 6 table checker. Client 0 is guaranteed 600 of every 1,000
    cycles and client 2 100 of every 1,000 when they ask.
+
+Data payload stream (volume merger and snapshot to host port, eth_tx)
+   ``payload_valid``, ``payload_ready``, ``payload_data[31:0]``,
+   ``payload_last``, and ``payload_length[15:0]`` (bytes, valid with the
+   first word). One UDP payload of a data datagram, header included, first
+   byte in bits 31:24. The host port adds the Ethernet, IPv4 and UDP headers
+   and interleaves the sources with the command replies.
 
 Table stream control (beam path to its SDRAM reader, crossing core to sdram)
    Commands ``LOAD_INIT(slot)``, ``STREAM(slot, records)``, ``FLUSH``. The
