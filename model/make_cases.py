@@ -1,0 +1,163 @@
+"""Point-target test cases."""
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from sonar import geometry, loader, tables  # noqa: E402
+from sonar import params as p  # noqa: E402
+
+GENERATOR = "model/make_cases.py"
+SHORT_PING = 512
+SHORT_LAST_BOUNDARY = 440
+INIT_LOAD_SAMPLES = 24
+PULSE_CYCLES = 8
+
+
+def target(range_m, azimuth_deg, amplitude):
+    return {"range_m": range_m, "azimuth_deg": azimuth_deg, "amplitude": amplitude}
+
+
+NEAR_TARGETS = [
+    target(1.2, -50.0, 4000.0), target(1.2, 20.0, 3000.0),
+    target(2.0, 0.0, 4000.0), target(2.0, -64.0, 5000.0),
+    target(2.8, 35.0, 4000.0), target(2.8, 62.0, 5000.0),
+]
+
+SWEEP_TARGETS = [
+    [target(1.1 + 0.2 * ping, -60.0 + 15.0 * ping, 4000.0),
+     target(2.7 - 0.15 * ping, 50.0 - 12.0 * ping, 3000.0)]
+    for ping in range(p.SECTORS)
+]
+
+FULL_TARGETS = [
+    target(1.5, -30.0, 6000.0), target(4.0, 60.0, 5000.0), target(12.0, 0.0, 4000.0),
+    target(40.0, -64.5, 4000.0), target(80.0, 25.0, 3000.0), target(120.0, -10.0, 3000.0),
+    target(148.0, 45.0, 3000.0),
+]
+
+
+def short_case(name, speed, beams, description, targets=NEAR_TARGETS, pings=1,
+               generator=None, ci=True):
+    table = {"last_sample": SHORT_LAST_BOUNDARY, "table_id": 1}
+    table.update(generator or {})
+    return {
+        "generated_by": GENERATOR,
+        "name": name,
+        "description": description,
+        "ci": ci,
+        "sound_speed": speed,
+        "beams": beams,
+        "registers": {"PING_SAMPLES": SHORT_PING, "PULSE_CYCLES": PULSE_CYCLES,
+                      "BINS": SHORT_PING // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+        "pings": pings,
+        "tables": [{"slot": 0, "generator": table}],
+        "targets": targets,
+        "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    }
+
+
+CASES = {
+    "near_1500": short_case("near_1500", 1500.0, p.BEAMS,
+                            "Short ping, targets at 1.2 m, 2 m and 2.8 m across the fan"),
+    "near_1400": short_case("near_1400", 1400.0, p.BEAMS,
+                            "Short ping at 1,400 m/s, the densest 256-beam near field"),
+    "near_1600": short_case("near_1600", 1600.0, p.BEAMS,
+                            "Short ping at 1,600 m/s"),
+    "near_1400_280": short_case("near_1400_280", 1400.0, p.BEAMS_RELEASE_2,
+                                "Short ping, 280 beams at 1,400 m/s, the worst near-field table"),
+    "aperture_1500": short_case("aperture_1500", 1500.0, p.BEAMS,
+                                "Short ping with an aperture growing from 20 to 64 staves (F-number 25)",
+                                generator={"f_number": 25.0, "table_id": 2}),
+    "sweep_1500": short_case("sweep_1500", 1500.0, p.BEAMS,
+                             "Eight short pings, one sweep, different targets in every ping",
+                             targets=SWEEP_TARGETS, pings=p.SECTORS),
+    "full_1500": {
+        "generated_by": GENERATOR,
+        "name": "full_1500",
+        "description": "One full-length ping, 20,000 samples and 5,000 bins, for a run outside CI",
+        "ci": False,
+        "sound_speed": 1500.0,
+        "beams": p.BEAMS,
+        "registers": {"PING_SAMPLES": p.DEFAULT_PING_SAMPLES, "PULSE_CYCLES": PULSE_CYCLES,
+                      "BINS": p.DEFAULT_BINS, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+        "pings": 1,
+        "tables": [{"slot": 0, "generator": {"table_id": 3}}],
+        "targets": FULL_TARGETS,
+        "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    },
+}
+
+
+def problems(case):
+    """Reasons why a case would not run as intended, empty when none."""
+    found = []
+    speed = case["sound_speed"]
+    registers = case["registers"]
+    ping_samples = registers["PING_SAMPLES"]
+    if registers["BINS"] * p.SAMPLES_PER_BIN > ping_samples:
+        found.append("bins reach past the ping")
+
+    # Check the table with the loader and its stream end
+    for entry in case["tables"]:
+        table = tables.generate(sound_speed=speed, beams=case["beams"], **entry["generator"])
+        reason = loader.check(table.to_bytes())
+        if reason != loader.OK:
+            found.append(f"table of slot {entry['slot']} rejected with reason {reason}")
+        end = loader.stream_end_sample(table.records["boundary"], table.first_boundary)
+        if end + INIT_LOAD_SAMPLES >= ping_samples:
+            found.append(f"table stream ends at sample {end}, too late for a {ping_samples}-sample ping")
+        last = table.last_boundary
+
+    # Check the targets against the focused range and full scale
+    pings = case["targets"] if case["targets"] and isinstance(case["targets"][0], list) else [case["targets"]]
+    length = registers["PULSE_CYCLES"] * p.BASEBAND_RATE_HZ / p.CARRIER_HZ
+    for ping_targets in pings:
+        if sum(entry["amplitude"] for entry in ping_targets) > 32767:
+            found.append("targets can sum past full scale")
+        for entry in ping_targets:
+            sample = float(geometry.range_sample(entry["range_m"], speed)) + length
+            if sample > last or sample > ping_samples - 8:
+                found.append(f"target at {entry['range_m']} m lies past the focused range")
+            if abs(entry["azimuth_deg"]) > geometry.FAN_HALF_ANGLE_DEG:
+                found.append(f"target at {entry['azimuth_deg']} deg lies outside the fan")
+    return found
+
+
+def write_cases(folder, names=None):
+    os.makedirs(folder, exist_ok=True)
+    written = []
+    for name, case in CASES.items():
+        if names and name not in names:
+            continue
+        path = os.path.join(folder, f"{name}.json")
+        # Put the generator's name on the first line
+        text = json.dumps(case, indent=1).replace('{\n "generated_by"', '{"generated_by"', 1)
+        with open(path, "w") as output:
+            output.write(text + "\n")
+        written.append(path)
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the point-target cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--check", action="store_true", help="report problems of every case")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    failed = 0
+    for path in write_cases(arguments.out, arguments.names):
+        print(f"case: wrote {os.path.relpath(path)}", flush=True)
+        if arguments.check:
+            found = problems(json.load(open(path)))
+            failed += bool(found)
+            print(f"{'FAIL' if found else 'PASS'} case {os.path.basename(path)}"
+                  f"{': ' + '; '.join(found) if found else ''}", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
