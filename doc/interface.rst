@@ -117,8 +117,10 @@ pulse and falls by one in every other tick, never below zero. A pulse may
 start only if ``H + 31 × length`` stays at or below ``HMAX`` = 1,587,200,
 where ``length`` is the pulse in ticks. A running pulse ends at once if
 ``H`` reaches ``HMAX``. ``H`` starts at ``HMAX`` when the device is
-configured and is outside every reset, so the first pulse can fire only
-after a cool-down of 1,587,200 ticks (31 ms). The longest pulse that it
+configured and is outside every reset. No pulse may start until ``H`` has
+once fallen to zero after configuration, so the first pulse waits a whole
+cool-down window of 1,587,200 ticks (31 ms). That arming flag is outside
+every reset too. The longest pulse that it
 lets through is 1 ms (51,200 ticks), and over any long window the pulses
 take at most one thirty-second of the time.
 
@@ -154,7 +156,7 @@ Address    Name                 Access Default   Function
                                                  locked (one bit per lane)
 0x000C     ``CONTROL``          RW     0         Bit 0 ``RUN`` (start pinging), bits 8 to 12 reset the
                                                  link, core, SDRAM, Ethernet and transmit domains while set
-0x0010     ``PING_SAMPLES``     RW     20000     Ping period in baseband samples, 2,048 to 65,535 (*ping*)
+0x0010     ``PING_SAMPLES``     RW     20000     Ping period in baseband samples, 256 to 65,535 (*ping*)
 0x0014     ``PULSE_CYCLES``     RW     8         Pulse length in carrier cycles, 1 to 400 (*ping*)
 0x0018     ``SECTOR_ORDER``     RW     0x00FAC688 Eight 3-bit sector numbers, ping 0 of a sweep in bits 2:0
                                                  (*sweep*)
@@ -191,7 +193,7 @@ Address    Name                 Access Default   Function
 
 The merge weights default to 0x8000 where the layer equals the sector and
 zero elsewhere. Counters saturate at 0xFFFFFFFF and are cleared by a write
-of any value. Writing ``PING_SAMPLES`` below 2,048 or above 65,535, or
+of any value. Writing ``PING_SAMPLES`` below 256, or
 ``BINS`` above ``PING_SAMPLES / 4`` or 5,600, is answered with
 ``BAD_VALUE`` and leaves the register unchanged.
 
@@ -224,7 +226,8 @@ command, and the status in the first payload byte.
 ======  ==================  ====================================================
 Opcode  Command             Payload
 ======  ==================  ====================================================
-0x01    ``OPEN``            Host nonce (4 bytes). Reply: status, new session (2)
+0x01    ``OPEN``            Host nonce (4 bytes). Reply: status, session (2),
+                            nonce (4)
 0x02    ``READ``            Address (2), count (1, 1 to 64). Reply: status,
                             values (4 each)
 0x03    ``WRITE``           Up to 64 pairs of address (2) and value (4). Reply:
@@ -256,9 +259,13 @@ A host starts with ``OPEN`` and a random nonce. The image answers with a
 new session number (the previous one plus one, never zero) and sets the
 expected sequence number to 1. An ``OPEN`` whose nonce equals that of the
 open session gets the same session number again, so a retransmitted
-``OPEN`` does not open a second session. Any other ``OPEN`` opens a new
-session, and commands of the old one are then answered with
-``BAD_SESSION``.
+``OPEN`` does not open a second session and leaves its sequence number
+where it is. Any other ``OPEN`` opens a new session, and commands of the
+old one are then answered with ``BAD_SESSION``. The reply echoes the
+nonce, and a host must take only the reply that carries its own nonce: a
+delayed reply to the ``OPEN`` of an earlier host would otherwise hand the
+new host a session in which the old host's commands have already run, and
+the new host's first command would be answered with an old stored reply.
 
 Within the open session the image executes only the command whose
 sequence number is one more than that of the last executed command. A

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/tests/sim/ecp5/*"
+lint_off -file "tests/sim/ecp5/*"
