@@ -1,0 +1,42 @@
+# SDRAM controller, arbiter and table checker
+
+SDRAM_BUILD := $(BUILD)/sdram
+SDRAM_RTL   := rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/sdram_pins.sv \
+               rtl/sdram/sdram_arbiter.sv
+SDRAM_SIM   := tests/sdram/ecp5_cells.sv tests/sdram/sdram_chip_model.sv tests/sdram/traffic_client.sv \
+               tests/sdram/tb_sdram.sv
+SDRAM_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+SDRAM_LINT  := verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps
+SDRAM_CELLS := read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+SDRAM_SEEDS ?= 1 2 3
+
+.PHONY: test-sdram lint-sdram synth-sdram ooc-sdram pack-sdram
+
+$(SDRAM_BUILD)/sim/Vtb_sdram: $(SDRAM_RTL) $(SDRAM_SIM)
+	mkdir -p $(SDRAM_BUILD)/sim
+	$(SDRAM_VERILATOR) --top-module tb_sdram -Mdir $(SDRAM_BUILD)/sim -o Vtb_sdram $(SDRAM_RTL) $(SDRAM_SIM)
+
+test-sdram: $(SDRAM_BUILD)/sim/Vtb_sdram
+	@status=0; for seed in $(SDRAM_SEEDS); do \
+	  $(SDRAM_BUILD)/sim/Vtb_sdram +seed=$$seed | tee $(SDRAM_BUILD)/sim/seed$$seed.log | grep -v '^- ' ; \
+	  tail -n 20 $(SDRAM_BUILD)/sim/seed$$seed.log | grep -Eq '^[0-9]+ passed, 0 failed$$' || status=1; \
+	done; exit $$status
+
+lint-sdram:
+	$(SDRAM_LINT) --top-module sdram_timing_top $(SDRAM_RTL) tests/sdram/ecp5_cells.sv tests/sdram/sdram_timing_top.sv
+
+synth-sdram:
+	mkdir -p $(SDRAM_BUILD)/synth
+	yosys -q -l $(SDRAM_BUILD)/synth/yosys.log -p "$(SDRAM_CELLS); read_slang $(SDRAM_RTL) tests/sdram/sdram_timing_top.sv --top sdram_timing_top; synth_ecp5 -top sdram_timing_top -json $(SDRAM_BUILD)/synth/sdram.json; tee -o $(SDRAM_BUILD)/synth/stat.txt stat"
+	grep -E 'LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18|TRELLIS_IO|ODDRX1F' $(SDRAM_BUILD)/synth/stat.txt
+
+ooc-sdram:
+	mkdir -p $(SDRAM_BUILD)/ooc
+	yosys -q -l $(SDRAM_BUILD)/ooc/yosys.log -p "read_slang $(filter-out rtl/sdram/sdram_pins.sv,$(SDRAM_RTL)) tests/sdram/sdram_pins_fabric.sv tests/sdram/sdram_timing_top.sv --top sdram_timing_top; synth_ecp5 -top sdram_timing_top -json $(SDRAM_BUILD)/ooc/sdram.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/ooc/sdram.json --out-of-context --placer static --freq 133 --log $(SDRAM_BUILD)/ooc/nextpnr.log -q
+	grep -E 'Max frequency|TRELLIS_SLICE|DP16KD' $(SDRAM_BUILD)/ooc/nextpnr.log
+
+pack-sdram: synth-sdram
+	$(PYTHON) tests/sdram/pin_plan.py > $(SDRAM_BUILD)/synth/sdram.lpf
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/synth/sdram.json --lpf $(SDRAM_BUILD)/synth/sdram.lpf --lpf-allow-unconstrained --freq 100 --pack-only --write $(SDRAM_BUILD)/synth/packed.json --log $(SDRAM_BUILD)/synth/pack.log -q
+	$(PYTHON) tests/sdram/check_io_registers.py $(SDRAM_BUILD)/synth/packed.json

@@ -1,0 +1,176 @@
+// Beam power detector
+module detector
+  import sonar_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic [5:0]              detect_shift,
+
+  // Beam stream
+  input  logic                    beam_valid,
+  input  logic [BEAM_BITS-1:0]    beam_index,
+  input  logic [15:0]             beam_sample,
+  input  logic signed [23:0]      beam_i,
+  input  logic signed [23:0]      beam_q,
+  input  logic                    beam_ping_start,
+  input  ping_desc_t              beam_desc,
+  input  ping_flags_t             beam_flags,
+  input  logic                    beam_ping_end,
+  input  logic [BEAM_BITS-1:0]    beam_count,
+
+  // Bin stream
+  output logic                    bin_valid,
+  output logic [BEAM_BITS-1:0]    bin_beam,
+  output logic [12:0]             bin_index,
+  output logic [15:0]             bin_value,
+  output logic                    bin_ping_start,
+  output ping_desc_t              bin_desc,
+  output ping_flags_t             bin_flags,
+  output logic                    bin_ping_end,
+  output logic [BEAM_BITS-1:0]    bin_beam_count
+);
+
+  localparam int DEPTH = 8;
+
+  // Stage valid bits and the beam, bin and phase that travel with them
+  logic [5:0]           stage_valid;
+  logic [BEAM_BITS-1:0] stage_beam [DEPTH];
+  logic [12:0]          stage_bin [DEPTH];
+  logic [1:0]           stage_phase [DEPTH];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:0], beam_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_beam[0]  <= beam_index;
+    stage_bin[0]   <= beam_sample[14:2];
+    stage_phase[0] <= beam_sample[1:0];
+    for (int s = 1; s < DEPTH; s++) begin
+      stage_beam[s]  <= stage_beam[s-1];
+      stage_bin[s]   <= stage_bin[s-1];
+      stage_phase[s] <= stage_phase[s-1];
+    end
+  end
+
+  // Take magnitudes, so each square is three 12 x 12 products
+  logic [23:0] magnitude_i, magnitude_q;
+
+  always_ff @(posedge clk) begin
+    if (beam_valid) begin
+      magnitude_i <= beam_i[23] ? 24'(-beam_i) : 24'(beam_i);
+      magnitude_q <= beam_q[23] ? 24'(-beam_q) : 24'(beam_q);
+    end
+  end
+
+  // Share the multipliers: I in the first cycle, Q in the second. Beams are
+  // at least four cycles apart, so the two never meet.
+  logic [23:0] operand;
+  logic [23:0] product_high, product_middle, product_low;
+  logic [47:0] square_i, square_q;
+  logic [48:0] power;
+
+  assign operand = stage_valid[0] ? magnitude_i : magnitude_q;
+
+  always_ff @(posedge clk) begin
+    product_high  <= operand[23:12] * operand[23:12];
+    product_middle <= operand[23:12] * operand[11:0];
+    product_low   <= operand[11:0] * operand[11:0];
+  end
+
+  function automatic logic [47:0] combine(input logic [23:0] high, input logic [23:0] middle,
+                                          input logic [23:0] low);
+    return {high, 24'd0} + {11'd0, middle, 13'd0} + {24'd0, low};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) square_i <= combine(product_high, product_middle, product_low);
+    if (stage_valid[2]) square_q <= combine(product_high, product_middle, product_low);
+    if (stage_valid[3]) power    <= 49'(square_i) + 49'(square_q);
+  end
+
+  // Accumulate four samples per beam and bin
+  (* ram_style = "block" *) logic [50:0] accumulator [0:511];
+  logic [50:0] accumulated_raw;
+  logic [50:0] accumulated;
+  logic [50:0] bin_sum;
+
+  // Read two stages early and register the block RAM output
+  always_ff @(posedge clk) begin
+    accumulated_raw <= accumulator[stage_beam[2]];
+    accumulated     <= accumulated_raw;
+    if (stage_valid[4]) begin
+      bin_sum <= (stage_phase[4] == 0) ? 51'(power) : accumulated + 51'(power);
+    end
+    if (stage_valid[5]) accumulator[stage_beam[5]] <= bin_sum;
+  end
+
+  // Scale and saturate a complete bin
+  logic [50:0] shifted;
+  logic        complete;
+
+  always_ff @(posedge clk) begin
+    shifted  <= bin_sum >> detect_shift;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      bin_valid <= 1'b0;
+      bin_beam  <= '0;
+      bin_index <= '0;
+      bin_value <= '0;
+      complete  <= 1'b0;
+    end else begin
+      complete  <= stage_valid[5] && stage_phase[5] == 2'd3;
+      bin_valid <= complete;
+      bin_beam  <= stage_beam[6];
+      bin_index <= stage_bin[6];
+      bin_value <= (shifted[50:16] != 0) ? 16'hFFFF : shifted[15:0];
+    end
+  end
+
+  // Ping events keep their place behind the bins
+  logic [DEPTH-1:0] start_delay, end_delay;
+  ping_desc_t       start_desc;
+  ping_flags_t      start_flags, end_flags;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      start_delay    <= '0;
+      end_delay      <= '0;
+      start_desc     <= '0;
+      start_flags    <= '0;
+      end_flags      <= '0;
+      bin_ping_start <= 1'b0;
+      bin_ping_end   <= 1'b0;
+      bin_desc       <= '0;
+      bin_flags      <= '0;
+    end else begin
+      start_delay <= {start_delay[DEPTH-2:0], beam_ping_start};
+      end_delay   <= {end_delay[DEPTH-2:0], beam_ping_end};
+      if (beam_ping_start) begin
+        start_desc  <= beam_desc;
+        start_flags <= beam_flags;
+      end
+      if (beam_ping_end) end_flags <= beam_flags;
+      bin_ping_start <= start_delay[DEPTH-1];
+      bin_ping_end   <= end_delay[DEPTH-1];
+      if (start_delay[DEPTH-1]) begin
+        bin_desc  <= start_desc;
+        bin_flags <= start_flags;
+      end
+      if (end_delay[DEPTH-1]) bin_flags <= end_flags;
+    end
+  end
+
+  assign bin_beam_count = beam_count;
+
+  // Samples past 32,767 never reach a fan
+  logic unused_sample_bit;
+  assign unused_sample_bit = beam_sample[15];
+
+endmodule

@@ -1,0 +1,392 @@
+// Fan writer
+module fan_writer
+  import sonar_pkg::*;
+(
+  // Bin stream, core domain
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic [12:0]           bin_count,
+  input  logic [1:0]            active_slot,
+  input  logic                  bin_valid,
+  input  logic [BEAM_BITS-1:0]  bin_beam,
+  input  logic [12:0]           bin_index,
+  input  logic [15:0]           bin_value,
+  input  logic                  bin_ping_start,
+  input  ping_desc_t            bin_desc,
+  input  ping_flags_t           bin_flags,
+  input  logic                  bin_ping_end,
+  input  logic [BEAM_BITS-1:0]  bin_beam_count,
+  output logic                  ping_overflow,
+
+  // SDRAM client 1 and the merger, sdram domain
+  input  logic                  sdram_clk,
+  input  logic                  sdram_reset,
+  input  logic [3:0][31:0]      table_id,
+  output logic                  req_valid,
+  input  logic                  req_ready,
+  output logic                  req_write,
+  output logic [23:0]           req_address,
+  output logic [8:0]            req_length,
+  output logic                  wr_valid,
+  input  logic                  wr_ready,
+  output logic [31:0]           wr_data,
+  output logic [3:0]            wr_mask,
+  output logic                  buffer_claim,
+  output logic                  claim_buffer,
+  output logic                  fan_closed,
+  output logic                  closed_buffer,
+  output logic [2:0]            closed_sector,
+  output logic [2:0]            closed_position,
+  output logic [15:0]           closed_sweep
+);
+
+  // FIFO entries: data, descriptor A and B, start C, end
+  typedef enum logic [2:0] {
+    ENTRY_DATA    = 3'd0,
+    ENTRY_START_A = 3'd1,
+    ENTRY_START_B = 3'd2,
+    ENTRY_START_C = 3'd3,
+    ENTRY_END     = 3'd4
+  } entry_t;
+
+  localparam int FIFO_LOG2  = 9;
+  localparam int FIFO_WORDS = 1 << FIFO_LOG2;
+  localparam int RESERVE    = 8;
+  localparam logic [31:0] FAN_MAGIC = 32'h314E_4146;
+
+  logic              push;
+  logic [34:0]       push_entry;
+  logic              fifo_ready;
+  logic [FIFO_LOG2:0] fifo_level;
+
+  // Core side: pack beam pairs and keep whole bins only
+  logic [15:0]          even_value;
+  logic                 dropping;
+  logic                 accept_bin;
+  logic [BEAM_BITS-1:0] beams;
+  logic [1:0]           start_step;
+  ping_desc_t           held_desc;
+  logic [1:0]           held_slot;
+  logic [12:0]          held_bins;
+  logic                 end_pending;
+  ping_flags_t          end_flags;
+
+  assign beams = bin_beam_count;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      push          <= 1'b0;
+      push_entry    <= '0;
+      even_value    <= '0;
+      dropping      <= 1'b0;
+      accept_bin    <= 1'b0;
+      start_step    <= '0;
+      held_desc     <= '0;
+      held_slot     <= '0;
+      held_bins     <= '0;
+      end_pending   <= 1'b0;
+      end_flags     <= '0;
+      ping_overflow <= 1'b0;
+    end else begin
+      push          <= 1'b0;
+      ping_overflow <= 1'b0;
+
+      // Queue the ping start as three entries, one per cycle
+      if (bin_ping_start) begin
+        held_desc  <= bin_desc;
+        held_slot  <= active_slot;
+        held_bins  <= bin_count;
+        start_step <= 2'd1;
+        dropping   <= 1'b0;
+      end else if (start_step != 0) begin
+        push       <= 1'b1;
+        start_step <= start_step == 2'd3 ? 2'd0 : start_step + 1'b1;
+        unique case (start_step)
+          2'd1: push_entry <= {ENTRY_START_A, held_desc.ping_number, held_desc.sweep};
+          2'd2: push_entry <= {ENTRY_START_B, held_desc.samples, 7'd0, beams};
+          default: push_entry <= {ENTRY_START_C, 5'd0, held_desc.sector, 1'b0, held_desc.position,
+                                  2'd0, held_slot, 3'd0, held_bins};
+        endcase
+      end else if (end_pending) begin
+        push        <= 1'b1;
+        push_entry  <= {ENTRY_END, 27'd0, dropping, end_flags};
+        end_pending <= 1'b0;
+      end
+
+      // Decide at beam 0 whether the whole bin fits
+      if (bin_valid && bin_index < held_bins) begin
+        if (bin_beam == 0) begin
+          if (!dropping && int'(fifo_level) <= FIFO_WORDS - RESERVE - int'(beams) / 2 - 4) begin
+            accept_bin <= 1'b1;
+          end else begin
+            accept_bin <= 1'b0;
+            if (!dropping) ping_overflow <= 1'b1;
+            dropping <= 1'b1;
+          end
+        end
+        if (!bin_beam[0]) begin
+          even_value <= bin_value;
+        end else if (accept_bin) begin
+          push       <= 1'b1;
+          push_entry <= {ENTRY_DATA, bin_value, even_value};
+        end
+      end
+
+      if (bin_ping_end) begin
+        end_pending <= 1'b1;
+        end_flags   <= bin_flags;
+      end
+    end
+  end
+
+  // Cross to the sdram domain
+  logic        fifo_valid;
+  logic [34:0] fifo_entry;
+  logic        fifo_pop;
+  logic [FIFO_LOG2:0] fifo_count;
+
+  async_fifo #(.WIDTH(35), .DEPTH_LOG2(FIFO_LOG2)) bin_fifo (
+    .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
+    .wr_ready(fifo_ready), .wr_level(fifo_level),
+    .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
+    .rd_ready(fifo_pop), .rd_level(fifo_count)
+  );
+
+  // SDRAM side
+  typedef enum logic [2:0] {
+    TAKE,
+    ASK,
+    STREAM,
+    HEADER_ASK,
+    HEADER,
+    CLOSE
+  } state_t;
+
+  state_t      state;
+  entry_t      head_type;
+  logic [31:0] head_payload;
+  logic [15:0] ping_number, sweep, samples;
+  logic [8:0]  fan_beams;
+  logic [2:0]  sector, position;
+  logic [1:0]  slot;
+  logic [12:0] fan_bins, bin;
+  logic [7:0]  word, words_per_bin, segment;
+  logic [23:0] bin_base, address;
+  logic [4:1]  flags;
+  logic        overflowed;
+  logic [2:0]  header_word;
+  logic [12:0] bins_written;
+  logic [7:0]  segment_next;
+  logic [1:0]  settle;
+
+  assign head_type    = entry_t'(fifo_entry[34:32]);
+  assign head_payload = fifo_entry[31:0];
+
+  // Fan header words, little-endian fields as in the fan header table
+  logic        fan_valid;
+  logic [15:0] overlap_bin;
+  logic [31:0] header_data;
+
+  assign fan_valid   = !flags[4] && !flags[3] && !flags[2] && !overflowed && bins_written == fan_bins;
+  assign overlap_bin = (samples > 16'd13) ? 16'((samples - 16'd10) >> 2) : 16'd0;
+
+  always_comb begin
+    unique case (header_word)
+      3'd0: header_data = FAN_MAGIC;
+      3'd1: header_data = {16'd0, ping_number};
+      3'd2: header_data = {16'd0, sweep};
+      3'd3: header_data = {7'd0, fan_beams, 6'd0, slot, 5'd0, sector};
+      3'd4: header_data = {11'd0, flags[4:1], fan_valid, 3'd0, fan_bins};
+      3'd5: header_data = {16'd0, overlap_bin};
+      3'd6: header_data = table_id[slot];
+      default: header_data = 32'd0;
+    endcase
+  end
+
+  // Fan slot (8 x buffer + sector) times 0xC0000 words
+  function automatic logic [23:0] fan_offset(input logic buffer, input logic [2:0] fan_sector);
+    logic [3:0] index;
+    index = {buffer, fan_sector};
+    return {index, 20'd0} - {2'd0, index, 18'd0};
+  endfunction
+
+  // Next word address and segment length, registered; TAKE waits for them
+  // to settle after the position moves
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      address      <= '0;
+      segment_next <= '0;
+    end else begin
+      address      <= bin_base + 24'(word);
+      segment_next <= segment_length(word, words_per_bin, address[8:0]);
+    end
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      settle        <= '0;
+      state         <= TAKE;
+      ping_number   <= '0;
+      sweep         <= '0;
+      samples       <= '0;
+      fan_beams     <= '0;
+      sector        <= '0;
+      position      <= '0;
+      slot          <= '0;
+      fan_bins          <= '0;
+      bin           <= '0;
+      word          <= '0;
+      words_per_bin <= '0;
+      segment       <= '0;
+      bin_base      <= '0;
+      flags         <= '0;
+      overflowed    <= 1'b0;
+      header_word   <= '0;
+      bins_written  <= '0;
+      req_valid     <= 1'b0;
+      req_write     <= 1'b1;
+      req_address   <= '0;
+      req_length    <= '0;
+      buffer_claim  <= 1'b0;
+      claim_buffer  <= 1'b0;
+      fan_closed    <= 1'b0;
+      closed_buffer <= 1'b0;
+      closed_sector <= '0;
+      closed_position <= '0;
+      closed_sweep  <= '0;
+    end else begin
+      buffer_claim <= 1'b0;
+      fan_closed   <= 1'b0;
+      if (settle != 0) settle <= settle - 1'b1;
+
+      unique case (state)
+        // Read control entries; start a segment when its words are queued
+        TAKE: begin
+          if (fifo_valid) begin
+            unique case (head_type)
+              ENTRY_START_A: begin
+                ping_number <= head_payload[31:16];
+                sweep       <= head_payload[15:0];
+              end
+              ENTRY_START_B: begin
+                samples       <= head_payload[31:16];
+                fan_beams     <= head_payload[8:0];
+                words_per_bin <= 8'(head_payload[8:1]);
+              end
+              ENTRY_START_C: begin
+                fan_bins         <= head_payload[12:0];
+                slot         <= head_payload[17:16];
+                position     <= head_payload[22:20];
+                sector       <= head_payload[26:24];
+                bin_base     <= FAN_BASE_WORD + fan_offset(sweep[0], head_payload[26:24]);
+                bin          <= '0;
+                word         <= '0;
+                bins_written <= '0;
+                settle       <= 2'd3;
+                overflowed   <= 1'b0;
+                flags        <= '0;
+                buffer_claim <= head_payload[22:20] == 3'd0;
+                claim_buffer <= sweep[0];
+              end
+              ENTRY_END: begin
+                flags       <= head_payload[3:0];
+                overflowed  <= head_payload[4];
+                header_word <= '0;
+                state       <= HEADER_ASK;
+              end
+              default: begin
+                // Segment up to the end of the bin or the page
+                if (settle == 0 && fifo_count >= (FIFO_LOG2+1)'(segment_next)) begin
+                  segment     <= segment_next;
+                  req_valid   <= 1'b1;
+                  req_address <= address;
+                  req_length  <= 9'(segment_next);
+                  state       <= ASK;
+                end
+              end
+            endcase
+          end
+        end
+
+        ASK: begin
+          if (req_ready) begin
+            req_valid <= 1'b0;
+            state     <= STREAM;
+          end
+        end
+
+        // Stream the segment from the FIFO
+        STREAM: begin
+          if (wr_valid && wr_ready) begin
+            segment <= segment - 1'b1;
+            if (word + 1'b1 == words_per_bin) begin
+              word         <= '0;
+              bin          <= bin + 1'b1;
+              bins_written <= bins_written + 1'b1;
+              bin_base     <= bin_base + 24'(words_per_bin);
+            end else begin
+              word <= word + 1'b1;
+            end
+            if (segment == 1) begin
+              state  <= TAKE;
+              settle <= 2'd3;
+            end
+          end
+        end
+
+        HEADER_ASK: begin
+          if (!req_valid) begin
+            req_valid   <= 1'b1;
+            req_address <= FAN_HEADER_BASE_WORD + {17'd0, sweep[0], sector, 3'd0};
+            req_length  <= 9'd8;
+          end else if (req_ready) begin
+            req_valid <= 1'b0;
+            state     <= HEADER;
+          end
+        end
+
+        HEADER: begin
+          if (wr_ready) begin
+            header_word <= header_word + 1'b1;
+            if (header_word == 3'd7) state <= CLOSE;
+          end
+        end
+
+        // Tell the merger, then drop the end entry
+        CLOSE: begin
+          fan_closed      <= 1'b1;
+          closed_buffer   <= sweep[0];
+          closed_sector   <= sector;
+          closed_position <= position;
+          closed_sweep    <= sweep;
+          state           <= TAKE;
+        end
+
+        default: state <= TAKE;
+      endcase
+    end
+  end
+
+  function automatic logic [7:0] segment_length(input logic [7:0] at, input logic [7:0] per_bin,
+                                                input logic [8:0] column);
+    logic [9:0] to_page;
+    logic [7:0] to_bin;
+    to_page = 10'd512 - {1'b0, column};
+    to_bin  = per_bin - at;
+    return (10'(to_bin) < to_page) ? to_bin : to_page[7:0];
+  endfunction
+
+  // FIFO pops: control entries in TAKE, data while streaming, end after close
+  assign fifo_pop = (state == TAKE && fifo_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
+                    || (state == STREAM && wr_valid && wr_ready)
+                    || (state == CLOSE);
+
+  assign wr_valid = (state == STREAM && fifo_valid && head_type == ENTRY_DATA) || state == HEADER;
+  assign wr_data  = (state == HEADER) ? header_data : head_payload;
+  assign wr_mask  = 4'hF;
+
+  // The FIFO never refuses an entry: whole fan_bins are kept only with room to spare
+  logic unused_fifo_ready;
+  assign unused_fifo_ready = fifo_ready;
+
+endmodule

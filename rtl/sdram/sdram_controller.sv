@@ -1,0 +1,423 @@
+// SDR SDRAM controller
+module sdram_controller
+  import sdram_pkg::*;
+#(
+  parameter int INIT_WAIT_CYCLES = INIT_WAIT
+) (
+  input  logic                  clk,
+  input  logic                  pin_clk,
+  input  logic                  reset,
+  output logic                  ready,
+
+  // Chunks from the arbiter
+  input  logic                  chunk_valid,
+  output logic                  chunk_ready,
+  input  logic                  chunk_write,
+  input  logic [23:0]           chunk_address,
+  input  logic [CHUNK_BITS-1:0] chunk_length,
+  input  logic [2:0]            chunk_client,
+
+  // Write data of the running chunk
+  output logic [2:0]            write_client,
+  input  logic                  write_valid,
+  input  logic [31:0]           write_data,
+  input  logic [3:0]            write_mask,
+  output logic                  write_take,
+  output logic                  write_end,
+
+  // Read data, tagged with its client
+  output logic                  read_valid,
+  output logic [31:0]           read_data,
+  output logic [2:0]            read_client,
+
+  // Device pins
+  output logic                  sdram_clk,
+  output logic                  sdram_cke,
+  output logic                  sdram_cs_n,
+  output logic                  sdram_ras_n,
+  output logic                  sdram_cas_n,
+  output logic                  sdram_we_n,
+  output logic [1:0]            sdram_ba,
+  output logic [12:0]           sdram_a,
+  output logic [3:0]            sdram_dqm,
+  inout  wire  [31:0]           sdram_dq
+);
+
+  typedef enum logic [3:0] {
+    INIT_WAITING,
+    INIT_PRECHARGE,
+    INIT_REFRESH,
+    INIT_MODE,
+    IDLE,
+    PREPARE,
+    ACCESS,
+    REFRESH
+  } state_t;
+
+  state_t state, state_next;
+
+  // Latched chunk
+  logic                  current_write;
+  logic [1:0]            current_bank;
+  logic [12:0]           current_row;
+  logic [8:0]            current_column;
+  logic [CHUNK_BITS-1:0] current_length;
+  logic [2:0]            current_client;
+  logic [CHUNK_BITS-1:0] beat;
+  logic                  last_beat;
+
+  // Bank state and timers
+  logic [3:0]      bank_open;
+  logic [12:0]     bank_row [4];
+  logic [2:0]      ras_wait [4];
+  logic [2:0]      rc_wait [4];
+  logic [2:0]      rcd_wait [4];
+  logic [2:0]      rrd_wait;
+  logic [6:0]      turn_wait;
+  logic [15:0]     wait_count;
+  logic [3:0]      init_refreshes;
+  logic            burst_active;
+  logic [9:0]      refresh_timer;
+  logic            refresh_pending;
+  /* verilator lint_off PROCASSINIT */
+  logic            powered_up = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // Next values of the pin registers
+  sdram_command_t  command;
+  logic [1:0]      ba_next;
+  logic [12:0]     a_next;
+  logic [3:0]      dqm_next;
+  logic            drive_next;
+  logic [31:0]     dq_next;
+
+  // Decisions of this cycle
+  logic            take_chunk;
+  logic            issue_active;
+  logic            issue_precharge;
+  logic            issue_precharge_all;
+  logic            issue_read;
+  logic            issue_write;
+  logic            issue_refresh;
+  logic            load_wait;
+  logic [15:0]     wait_value;
+  logic            beat_advance;
+  logic            chunk_over;
+  logic            clear_burst;
+
+  logic [1:0]      offered_bank;
+  logic [12:0]     offered_row;
+  logic            offered_hit;
+  logic            all_ras_done;
+  logic            all_rc_done;
+  logic            can_continue;
+
+  assign offered_bank = address_bank(chunk_address);
+  assign offered_row  = address_row(chunk_address);
+  assign offered_hit  = bank_open[offered_bank] && bank_row[offered_bank] == offered_row
+                        && rcd_wait[offered_bank] == 0;
+  assign all_ras_done = ras_wait[0] == 0 && ras_wait[1] == 0 && ras_wait[2] == 0 && ras_wait[3] == 0;
+  assign all_rc_done  = rc_wait[0] == 0 && rc_wait[1] == 0 && rc_wait[2] == 0 && rc_wait[3] == 0;
+
+  // A read may be followed at once by a read to an open row; a write by any
+  // access to an open row. A read followed by a write waits for the bus.
+  assign can_continue = chunk_valid && !refresh_pending && offered_hit
+                        && (current_write || !chunk_write);
+
+  assign write_client = current_client;
+
+  always_comb begin
+    state_next          = state;
+    command             = CMD_NOP;
+    ba_next             = '0;
+    a_next              = '0;
+    dqm_next            = '0;
+    drive_next          = 1'b0;
+    dq_next             = write_data;
+    take_chunk          = 1'b0;
+    issue_active        = 1'b0;
+    issue_precharge     = 1'b0;
+    issue_precharge_all = 1'b0;
+    issue_read          = 1'b0;
+    issue_write         = 1'b0;
+    issue_refresh       = 1'b0;
+    load_wait           = 1'b0;
+    wait_value          = '0;
+    beat_advance        = 1'b0;
+    chunk_over          = 1'b0;
+    clear_burst         = 1'b0;
+    write_take          = 1'b0;
+
+    unique case (state)
+      // Power-up wait with the outputs quiet
+      INIT_WAITING: begin
+        command  = CMD_INHIBIT;
+        dqm_next = '1;
+        if (wait_count == 0 || powered_up) state_next = INIT_PRECHARGE;
+      end
+
+      INIT_PRECHARGE: begin
+        dqm_next = '1;
+        command  = CMD_PRECHARGE;
+        a_next[10] = 1'b1;
+        load_wait  = 1'b1;
+        wait_value = 16'(T_RP - 1);
+        state_next = INIT_REFRESH;
+      end
+
+      INIT_REFRESH: begin
+        dqm_next = '1;
+        if (wait_count == 0) begin
+          if (init_refreshes == 0) begin
+            state_next = INIT_MODE;
+          end else begin
+            command    = CMD_REFRESH;
+            load_wait  = 1'b1;
+            wait_value = 16'(T_RFC - 1);
+          end
+        end
+      end
+
+      INIT_MODE: begin
+        dqm_next = '1;
+        if (wait_count == 0) begin
+          command    = CMD_MODE;
+          a_next     = MODE_WORD;
+          load_wait  = 1'b1;
+          wait_value = 16'(T_MRD - 1);
+          state_next = IDLE;
+        end
+      end
+
+      // Close a read burst, refresh, or take the next chunk
+      IDLE: begin
+        if (burst_active) begin
+          command     = CMD_TERMINATE;
+          clear_burst = 1'b1;
+        end else if (wait_count != 0) begin
+          command = CMD_NOP;
+        end else if (refresh_pending) begin
+          state_next = REFRESH;
+        end else if (chunk_valid) begin
+          take_chunk = 1'b1;
+          state_next = PREPARE;
+        end
+      end
+
+      // Open the row, then start the access
+      PREPARE: begin
+        if (bank_open[current_bank] && bank_row[current_bank] != current_row) begin
+          if (ras_wait[current_bank] == 0) begin
+            command         = CMD_PRECHARGE;
+            ba_next         = current_bank;
+            issue_precharge = 1'b1;
+          end
+        end else if (!bank_open[current_bank]) begin
+          if (rc_wait[current_bank] == 0 && rrd_wait == 0) begin
+            command      = CMD_ACTIVE;
+            ba_next      = current_bank;
+            a_next       = current_row;
+            issue_active = 1'b1;
+          end
+        end else if (rcd_wait[current_bank] == 0 && (!current_write || turn_wait == 0)) begin
+          state_next = ACCESS;
+        end
+      end
+
+      // One beat per cycle; a write ends early when its data is late
+      ACCESS: begin
+        ba_next = current_bank;
+        a_next  = {4'b0000, current_column + 9'(beat)};
+        if (current_write) begin
+          if (write_valid) begin
+            command      = CMD_WRITE;
+            dqm_next     = ~write_mask;
+            drive_next   = 1'b1;
+            issue_write  = 1'b1;
+            write_take   = 1'b1;
+            beat_advance = 1'b1;
+          end
+          chunk_over = !write_valid || last_beat;
+        end else begin
+          command      = (beat == 0) ? CMD_READ : CMD_NOP;
+          issue_read   = (beat == 0);
+          beat_advance = 1'b1;
+          chunk_over   = last_beat;
+        end
+        if (chunk_over) begin
+          if (can_continue) begin
+            take_chunk = 1'b1;
+          end else begin
+            state_next = IDLE;
+          end
+        end
+      end
+
+      // Close every bank, then refresh
+      REFRESH: begin
+        if (bank_open != 0) begin
+          if (all_ras_done) begin
+            command             = CMD_PRECHARGE;
+            a_next[10]          = 1'b1;
+            issue_precharge_all = 1'b1;
+          end
+        end else if (all_rc_done) begin
+          command       = CMD_REFRESH;
+          issue_refresh = 1'b1;
+          state_next    = IDLE;
+        end
+      end
+
+      default: state_next = INIT_WAITING;
+    endcase
+  end
+
+  assign chunk_ready = take_chunk;
+  assign write_end   = state == ACCESS && current_write && chunk_over;
+
+  // Skip the power-up wait after a reset of this domain alone, so that the
+  // refresh gap stays short. The flag is outside every reset.
+  always_ff @(posedge clk) begin
+    if (state == INIT_MODE && command == CMD_MODE) powered_up <= 1'b1;
+  end
+
+  // Controller state
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state           <= INIT_WAITING;
+      ready           <= 1'b0;
+      wait_count      <= 16'(INIT_WAIT_CYCLES);
+      init_refreshes  <= 4'(INIT_REFRESHES);
+      current_write   <= 1'b0;
+      current_bank    <= '0;
+      current_row     <= '0;
+      current_column  <= '0;
+      current_length  <= '0;
+      current_client  <= '0;
+      beat            <= '0;
+      last_beat       <= 1'b0;
+      bank_open       <= '0;
+      burst_active    <= 1'b0;
+      rrd_wait        <= '0;
+      turn_wait       <= '0;
+      refresh_timer   <= 10'(REFRESH_INTERVAL - 1);
+      refresh_pending <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b] <= '0;
+        ras_wait[b] <= '0;
+        rc_wait[b]  <= '0;
+        rcd_wait[b] <= '0;
+      end
+    end else begin
+      state <= state_next;
+
+      // Count down the FSM wait
+      if (load_wait)            wait_count <= wait_value;
+      else if (wait_count != 0) wait_count <= wait_count - 1'b1;
+
+      if (state == INIT_REFRESH && command == CMD_REFRESH) init_refreshes <= init_refreshes - 1'b1;
+      if (state == INIT_MODE && command == CMD_MODE) ready <= 1'b1;
+
+      // Latch a new chunk; the last beat is flagged a cycle ahead
+      if (take_chunk) begin
+        current_write  <= chunk_write;
+        current_bank   <= offered_bank;
+        current_row    <= offered_row;
+        current_column <= address_column(chunk_address);
+        current_length <= chunk_length;
+        current_client <= chunk_client;
+        beat           <= '0;
+        last_beat      <= chunk_length == 1;
+      end else if (beat_advance) begin
+        beat      <= beat + 1'b1;
+        last_beat <= beat + 6'd2 == current_length;
+      end
+
+      // Refresh timer runs once the device is set up
+      if (ready) begin
+        if (refresh_timer == 0) begin
+          refresh_timer   <= 10'(REFRESH_INTERVAL - 1);
+          refresh_pending <= 1'b1;
+        end else begin
+          refresh_timer <= refresh_timer - 1'b1;
+        end
+      end
+      if (issue_refresh) refresh_pending <= 1'b0;
+
+      // Bank timers
+      if (rrd_wait != 0) rrd_wait <= rrd_wait - 1'b1;
+      if (turn_wait != 0) turn_wait <= turn_wait - 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (ras_wait[b] != 0) ras_wait[b] <= ras_wait[b] - 1'b1;
+        if (rc_wait[b] != 0)  rc_wait[b]  <= rc_wait[b] - 1'b1;
+        if (rcd_wait[b] != 0) rcd_wait[b] <= rcd_wait[b] - 1'b1;
+      end
+
+      if (issue_active) begin
+        bank_open[current_bank] <= 1'b1;
+        bank_row[current_bank]  <= current_row;
+        ras_wait[current_bank]  <= 3'(T_RAS - 1);
+        rc_wait[current_bank]   <= 3'(T_RC - 1);
+        rcd_wait[current_bank]  <= 3'(T_RCD - 1);
+        rrd_wait                <= 3'(T_RRD - 1);
+      end
+
+      if (issue_precharge) begin
+        bank_open[current_bank] <= 1'b0;
+        if (rc_wait[current_bank] <= 3'(T_RP - 1)) rc_wait[current_bank] <= 3'(T_RP - 1);
+      end
+
+      if (issue_precharge_all) begin
+        bank_open <= '0;
+        for (int b = 0; b < 4; b++)
+          if (rc_wait[b] <= 3'(T_RP - 1)) rc_wait[b] <= 3'(T_RP - 1);
+      end
+
+      if (issue_refresh || (state == INIT_REFRESH && command == CMD_REFRESH)) begin
+        for (int b = 0; b < 4; b++) rc_wait[b] <= 3'(T_RFC - 1);
+      end
+
+      // Write recovery before the bank may close
+      if (issue_write && ras_wait[current_bank] <= 3'(T_WR - 1))
+        ras_wait[current_bank] <= 3'(T_WR - 1);
+
+      // Bus turnaround after the last read word
+      if (issue_read) begin
+        burst_active <= 1'b1;
+        turn_wait    <= 7'(current_length) + 7'(CAS_LATENCY + 1);
+      end else if (clear_burst || issue_precharge_all) begin
+        burst_active <= 1'b0;
+      end
+    end
+  end
+
+  // Read tags, lined up with the input register
+  logic [READ_CAPTURE:0] tag_valid;
+  logic [2:0]            tag_client [READ_CAPTURE+1];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      tag_valid <= '0;
+      for (int i = 0; i <= READ_CAPTURE; i++) tag_client[i] <= '0;
+    end else begin
+      tag_valid[0]  <= state == ACCESS && !current_write;
+      tag_client[0] <= current_client;
+      for (int i = 1; i <= READ_CAPTURE; i++) begin
+        tag_valid[i]  <= tag_valid[i-1];
+        tag_client[i] <= tag_client[i-1];
+      end
+    end
+  end
+
+  assign read_valid  = tag_valid[READ_CAPTURE];
+  assign read_client = tag_client[READ_CAPTURE];
+
+  // Pin registers in the I/O cells
+  sdram_pins pins (
+    .clk, .pin_clk, .reset,
+    .command(4'(command)), .ba_next, .a_next, .dqm_next, .drive_next, .dq_next, .read_data,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+endmodule

@@ -1,0 +1,288 @@
+// SDRAM controller and arbiter testbench
+`timescale 1ns/1ps
+module tb_sdram;
+  import sdram_pkg::*;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input bit ok, input string detail);
+    if (ok) passed++;
+    else    failed++;
+    $display("check %-44s %s  %s", name, ok ? "passed" : "FAILED", detail);
+  endtask
+
+  // Clocks: the pin clock is 180 degrees late
+  logic clk = 1'b0;
+  logic pin_clk;
+  logic reset = 1'b1;
+  always #5 clk = ~clk;
+  assign pin_clk = ~clk;
+
+  // Client ports
+  logic [CLIENTS-1:0]       req_valid, req_ready, req_write;
+  logic [CLIENTS-1:0][23:0] req_address;
+  logic [CLIENTS-1:0][8:0]  req_length;
+  logic [CLIENTS-1:0]       wr_valid, wr_ready;
+  logic [CLIENTS-1:0][31:0] wr_data;
+  logic [CLIENTS-1:0][3:0]  wr_mask;
+  logic [CLIENTS-1:0]       rd_valid;
+  logic [31:0]              rd_data;
+  int                       words_now [CLIENTS];
+
+  int mode [CLIENTS];
+  int stall_percent = 20;
+
+  // Arbiter to controller
+  logic                  chunk_valid, chunk_ready, chunk_write;
+  logic [23:0]           chunk_address;
+  logic [CHUNK_BITS-1:0] chunk_length;
+  logic [2:0]            chunk_client, write_client, read_client;
+  logic                  write_valid, write_take, write_end, read_valid;
+  logic [31:0]           write_data, read_data;
+  logic [3:0]            write_mask;
+  logic                  memory_ready;
+
+  // Pins
+  wire         sdram_clk;
+  wire         sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+  logic [31:0] model_dq;
+  logic        model_enable;
+
+  assign sdram_dq = model_enable ? model_dq : 'z;
+
+  for (genvar k = 0; k < CLIENTS; k++) begin : clients
+    traffic_client #(.ID(k)) client (
+      .clk, .reset, .mode(mode[k]), .stall_percent,
+      .req_valid(req_valid[k]), .req_ready(req_ready[k]), .req_write(req_write[k]),
+      .req_address(req_address[k]), .req_length(req_length[k]),
+      .wr_valid(wr_valid[k]), .wr_ready(wr_ready[k]), .wr_data(wr_data[k]), .wr_mask(wr_mask[k]),
+      .rd_valid(rd_valid[k]), .rd_data
+    );
+  end
+
+  sdram_arbiter arbiter (
+    .clk, .reset, .memory_ready,
+    .req_valid, .req_ready, .req_write, .req_address, .req_length,
+    .wr_valid, .wr_ready, .wr_data, .wr_mask, .rd_valid, .rd_data,
+    .chunk_valid, .chunk_ready, .chunk_write, .chunk_address, .chunk_length, .chunk_client,
+    .write_client, .write_valid, .write_data, .write_mask, .write_take, .write_end,
+    .read_valid, .read_data, .read_client
+  );
+
+  // Words granted this cycle, reads when their chunk is taken
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) words_now[k] = 0;
+    if (chunk_valid && chunk_ready && !chunk_write) words_now[chunk_client] = int'(chunk_length);
+    if (write_take) words_now[write_client] = 1;
+  end
+
+  sdram_controller controller (
+    .clk, .pin_clk, .reset, .ready(memory_ready),
+    .chunk_valid, .chunk_ready, .chunk_write, .chunk_address, .chunk_length, .chunk_client,
+    .write_client, .write_valid, .write_data, .write_mask, .write_take, .write_end,
+    .read_valid, .read_data, .read_client,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+  sdram_chip_model chip (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq_in(sdram_dq), .controller_driving(!controller.pins.dq_tristate[0]),
+    .dq_out(model_dq), .dq_enable(model_enable)
+  );
+
+  // Transfers accepted while the memory is not ready
+  int early_accepts = 0;
+  always @(posedge clk)
+    if ((reset || !memory_ready) && (req_valid & req_ready) != 0) early_accepts++;
+
+  // Shares over a sliding window of 1,000 cycles
+  localparam int WINDOW = 1000;
+  bit   measuring = 1'b0;
+  int   history_table [WINDOW];
+  int   history_snap  [WINDOW];
+  int   window_table = 0;
+  int   window_snap = 0;
+  int   window_fill = 0;
+  int   window_index = 0;
+  int   worst_table = WINDOW;
+  int   worst_snap = WINDOW;
+  bit   table_asked = 1'b1;
+
+  always @(posedge clk) begin
+    if (measuring) begin
+      window_table -= history_table[window_index];
+      window_snap  -= history_snap[window_index];
+      history_table[window_index] = words_now[CLIENT_TABLE];
+      history_snap[window_index]  = words_now[CLIENT_SNAP_IN];
+      window_table += words_now[CLIENT_TABLE];
+      window_snap  += words_now[CLIENT_SNAP_IN];
+      window_index = (window_index + 1) % WINDOW;
+      if (!(arbiter.open[CLIENT_TABLE] || req_valid[CLIENT_TABLE])) table_asked = 1'b0;
+      if (window_fill < WINDOW) window_fill++;
+      else begin
+        if (window_table < worst_table) worst_table = window_table;
+        if (window_snap < worst_snap) worst_snap = window_snap;
+      end
+    end
+  end
+
+  // Longest run of an open request without a word
+  int run_length [CLIENTS];
+  int longest_run [CLIENTS];
+  initial for (int k = 0; k < CLIENTS; k++) begin run_length[k] = 0; longest_run[k] = 0; end
+  always @(posedge clk) begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (!reset && arbiter.open[k] && words_now[k] == 0) begin
+        run_length[k]++;
+        if (run_length[k] > longest_run[k]) longest_run[k] = run_length[k];
+      end else begin
+        run_length[k] = 0;
+      end
+    end
+  end
+
+  function automatic int total_mismatches();
+    return clients[0].client.mismatches + clients[1].client.mismatches + clients[2].client.mismatches +
+           clients[3].client.mismatches + clients[4].client.mismatches + clients[5].client.mismatches +
+           clients[6].client.mismatches;
+  endfunction
+
+  function automatic int total_checked();
+    return clients[0].client.checked + clients[1].client.checked + clients[2].client.checked +
+           clients[3].client.checked + clients[4].client.checked + clients[5].client.checked +
+           clients[6].client.checked;
+  endfunction
+
+  function automatic int total_unexpected();
+    return clients[0].client.unexpected + clients[1].client.unexpected + clients[2].client.unexpected +
+           clients[3].client.unexpected + clients[4].client.unexpected + clients[5].client.unexpected +
+           clients[6].client.unexpected;
+  endfunction
+
+  function automatic int fewest_requests();
+    int fewest;
+    fewest = clients[0].client.requests;
+    if (clients[1].client.requests < fewest) fewest = clients[1].client.requests;
+    if (clients[2].client.requests < fewest) fewest = clients[2].client.requests;
+    if (clients[3].client.requests < fewest) fewest = clients[3].client.requests;
+    if (clients[4].client.requests < fewest) fewest = clients[4].client.requests;
+    if (clients[5].client.requests < fewest) fewest = clients[5].client.requests;
+    if (clients[6].client.requests < fewest) fewest = clients[6].client.requests;
+    return fewest;
+  endfunction
+
+  // Bound on the service gap of a lower client. With clients 0 and 2
+  // saturated at least 1.2% of the cycles are left over for these traffic
+  // patterns, a free chunk every 16,000 cycles, and an overdue client waits
+  // for at most the six others.
+  localparam int WAIT_BOUND = 2048 + 6 * 16000;
+
+  longint start_cycle;
+  int     ready_cycles;
+  int     errors_before;
+  int     checked_before;
+  int     mismatches_before;
+
+  initial for (int i = 0; i < WINDOW; i++) begin history_table[i] = 0; history_snap[i] = 0; end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("sdram testbench, seed %0d", seed);
+    for (int k = 0; k < CLIENTS; k++) mode[k] = 1;
+
+    // Power-up, with every client asking from the first cycle
+    #95 reset = 1'b0;
+    ready_cycles = 0;
+    while (!memory_ready && ready_cycles < 30000) begin
+      @(posedge clk);
+      ready_cycles++;
+    end
+    check("power-up sequence ends in ready", memory_ready && ready_cycles >= INIT_WAIT,
+          $sformatf("%0d cycles", ready_cycles));
+    check("power-up commands meet the model", chip.errors == 0 && chip.mode_set,
+          $sformatf("%0d model errors, CL %0d", chip.errors, chip.cas_latency));
+
+    // Random traffic with write stalls
+    $display("random traffic, 7 clients, %0d%% write stalls", stall_percent);
+    repeat (150000) @(posedge clk);
+    check("random traffic reads match the image", total_mismatches() == 0 && total_checked() > 10000,
+          $sformatf("%0d words checked, %0d wrong", total_checked(), total_mismatches()));
+    check("no read word without a request", total_unexpected() == 0,
+          $sformatf("%0d", total_unexpected()));
+    check("every client is served", fewest_requests() > 50,
+          $sformatf("fewest requests %0d", fewest_requests()));
+    check("refresh gap within 7.81 us", chip.longest_gap > 0 && chip.longest_gap <= 7812.5,
+          $sformatf("longest %0.1f ns", chip.longest_gap));
+    check("command timing meets the model", chip.errors == 0,
+          $sformatf("%0d errors, %0d refreshes, %0d reads, %0d writes", chip.errors, chip.refreshes,
+                    chip.reads, chip.writes));
+
+    // Saturate the table stream and snapshot capture under load
+    $display("shares, clients 0 and 2 saturating, others random");
+    mode[CLIENT_TABLE]   = 2;
+    mode[CLIENT_SNAP_IN] = 2;
+    stall_percent = 5;
+    for (int k = 0; k < CLIENTS; k++) longest_run[k] = 0;
+    repeat (2000) @(posedge clk);
+    measuring = 1'b1;
+    repeat (200000) @(posedge clk);
+    measuring = 1'b0;
+    check("table stream gets 600 of every 1,000 cycles", table_asked && worst_table >= 600,
+          $sformatf("worst window %0d words", worst_table));
+    check("snapshot capture gets 100 of every 1,000 cycles", worst_snap >= 100,
+          $sformatf("worst window %0d words", worst_snap));
+    check("lower clients are served within the bound",
+          longest_run[1] <= WAIT_BOUND && longest_run[3] <= WAIT_BOUND && longest_run[4] <= WAIT_BOUND &&
+          longest_run[5] <= WAIT_BOUND && longest_run[6] <= WAIT_BOUND,
+          $sformatf("longest gaps %0d %0d %0d %0d %0d against %0d", longest_run[1], longest_run[3],
+                    longest_run[4], longest_run[5], longest_run[6], WAIT_BOUND));
+    check("reads under load match the image", total_mismatches() == 0,
+          $sformatf("%0d words checked, %0d wrong", total_checked(), total_mismatches()));
+
+    // Reset the domain alone in mid-traffic
+    $display("reset of the sdram domain in mid-traffic");
+    mode[CLIENT_TABLE]   = 1;
+    mode[CLIENT_SNAP_IN] = 1;
+    stall_percent = 20;
+    repeat (5000) @(posedge clk);
+    errors_before     = chip.errors;
+    checked_before    = total_checked();
+    mismatches_before = total_mismatches();
+    @(posedge clk);
+    #1 reset = 1'b1;
+    repeat (150) @(posedge clk);
+    #1 reset = 1'b0;
+    chip.last_refresh_time = -1.0;
+    ready_cycles = 0;
+    while (!memory_ready && ready_cycles < 30000) begin
+      @(posedge clk);
+      ready_cycles++;
+    end
+    check("restart skips the power-up wait", memory_ready && ready_cycles < 200,
+          $sformatf("ready after %0d cycles", ready_cycles));
+    check("nothing accepted in reset or before ready", early_accepts == 0,
+          $sformatf("%0d", early_accepts));
+    repeat (60000) @(posedge clk);
+    check("first accesses after the reset complete", fewest_requests() > 100,
+          $sformatf("fewest requests %0d", fewest_requests()));
+    check("reads after the reset match the image",
+          total_mismatches() == mismatches_before && total_checked() > checked_before + 2000,
+          $sformatf("%0d more words checked, %0d wrong", total_checked() - checked_before,
+                    total_mismatches() - mismatches_before));
+    check("command timing across the reset meets the model", chip.errors == errors_before,
+          $sformatf("%0d new errors", chip.errors - errors_before));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
