@@ -394,9 +394,15 @@ Code   State           Meaning
 =====  ==============  ====================================================
 
 A ``SLOT_WRITE`` or ``SLOT_COMMIT`` to a slot in ``CHECKING``, ``PENDING``,
-``LOADING`` or ``ACTIVE`` is refused with ``SLOT_BUSY``. A
-``SLOT_SELECT`` of a slot that is not ``COMMITTED`` is refused with
-``SLOT_BUSY``. Selecting the active slot is accepted and changes nothing.
+``LOADING`` or ``ACTIVE`` is refused with ``SLOT_BUSY``, and so is a
+``SLOT_COMMIT`` while the check of another slot is running, because there
+is one checker. A ``SLOT_COMMIT`` starts its check only after every earlier
+``SLOT_WRITE`` has landed in SDRAM, so the check never reads old contents.
+A ``SLOT_SELECT`` of a ``COMMITTED`` slot makes it pending. Selecting a
+slot that is already ``PENDING`` or ``LOADING`` is accepted and changes
+nothing. Selecting the ``ACTIVE`` slot cancels a pending selection, and is
+refused with ``SLOT_BUSY`` while another slot is ``LOADING``. Every other
+``SLOT_SELECT`` is refused with ``SLOT_BUSY``.
 
 After the last record of ping ``k`` has left SDRAM, the stream loads the
 initial delays and weights of ping ``k+1`` into the spare bank of every

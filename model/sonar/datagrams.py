@@ -579,7 +579,7 @@ class CommandExecutor:
         slot, _, length, crc = struct.unpack(">BBII", payload)
         if slot >= SLOTS:
             return BAD_ADDRESS, b""
-        if self.slot_state[slot] not in WRITABLE:
+        if self.slot_state[slot] not in WRITABLE or CHECKING in self.slot_state:
             return SLOT_BUSY, b""
         self.slot_state[slot] = CHECKING
         reason = 2 if length > p.SLOT_BYTES else self.checker(bytes(self.slots[slot][:length]), length, crc)
@@ -597,7 +597,14 @@ class CommandExecutor:
         slot = payload[0]
         if slot >= SLOTS:
             return BAD_ADDRESS, b""
+        if self.slot_state[slot] in (PENDING, LOADING):
+            return OK, b""
         if self.slot_state[slot] == ACTIVE:
+            if LOADING in self.slot_state:
+                return SLOT_BUSY, b""
+            for other in range(SLOTS):
+                if self.slot_state[other] == PENDING:
+                    self.slot_state[other] = COMMITTED
             return OK, b""
         if self.slot_state[slot] != COMMITTED:
             return SLOT_BUSY, b""

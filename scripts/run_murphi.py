@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Murphi model runs"""
+
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MODELS = ROOT / "model" / "murphi"
+LIMIT_S = 300
+
+# Model, constant edit (or none), text the verifier must print
+RUNS = [
+    ("host_protocol", None, "No error found"),
+    ("host_protocol", ("CHECK_NONCE: true", "CHECK_NONCE: false"), "host took a session of another host"),
+    ("host_protocol", ("NEXT_ONLY: true", "NEXT_ONLY: false"), "command ran twice"),
+    ("slot_pipeline", None, "No error found"),
+    ("slot_pipeline", ("DRAIN_BEFORE_CHECK: true", "DRAIN_BEFORE_CHECK: false"),
+     "check passed while writes were still queued"),
+    ("slot_pipeline", ("RECHECK_WRITES: true", "RECHECK_WRITES: false"), "No error found"),
+]
+
+
+def run(build, name, edit, expected):
+    source = (MODELS / f"{name}.m").read_text()
+    label = name if edit is None else f"{name} with {edit[1]}"
+    if edit is not None:
+        if edit[0] not in source:
+            return False, f"{label}: constant line not found"
+        source = source.replace(edit[0], edit[1])
+    stem = build / re.sub(r"\W+", "_", label)
+    stem.with_suffix(".m").write_text(source)
+
+    # Generate, compile and run the verifier
+    subprocess.run(["rumur", "--threads", "8", "--deadlock-detection", "stuck",
+                    str(stem.with_suffix(".m")), "--output", str(stem.with_suffix(".c"))],
+                   check=True, capture_output=True)
+    subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", str(stem.with_suffix(".c")),
+                    "-o", str(stem), "-lpthread"], check=True, capture_output=True)
+    try:
+        result = subprocess.run([str(stem)], capture_output=True, text=True, timeout=LIMIT_S)
+    except subprocess.TimeoutExpired:
+        return False, f"{label}: no verdict within {LIMIT_S} s"
+    output = result.stdout + result.stderr
+    states = re.search(r"(\d+) states, (\d+) rules fired in (\d+)s", output)
+    figures = f"{states.group(1)} states in {states.group(3)} s" if states else "no state count"
+    if expected not in output:
+        verdict = "No error found" if "No error found" in output else "an error"
+        return False, f"{label}: expected '{expected}', got {verdict} ({figures})"
+    return True, f"{label}: '{expected}' ({figures})"
+
+
+def main():
+    build = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "murphi")
+    build.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for name, edit, expected in RUNS:
+        try:
+            good, text = run(build, name, edit, expected)
+        except (OSError, subprocess.CalledProcessError) as error:
+            good, text = False, f"{name}: could not run ({error})"
+        print(("PASS " if good else "FAIL ") + text, flush=True)
+        passed += good
+        failed += not good
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
