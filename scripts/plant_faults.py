@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "faults" / "table.csv"
-FIELDS = ["id", "file", "line", "operator", "original", "replacement", "target"]
+FIELDS = ["id", "file", "line", "operator", "original", "replacement", "target", "status"]
 
 # Fault operators: name, pattern on the line, replacement of the first match
 OPERATORS = {
@@ -96,6 +96,8 @@ def draw(arguments):
     rows = read_table()
     generator = random.Random(arguments.seed)
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
+    for row in rows:
+        row.setdefault("status", "active")
     for folder in arguments.pools:
         operators, target = POOLS[folder]
         pool = [entry for entry in candidates(folder, operators) if entry not in taken]
@@ -105,7 +107,8 @@ def draw(arguments):
         name, line, operator = generator.choice(pool)
         changed = apply_operator(operator, line)
         rows.append({"id": f"F{len(rows) + 1}", "file": name, "line": line, "operator": operator,
-                     "original": line, "replacement": changed.strip(), "target": target})
+                     "original": line, "replacement": changed.strip(), "target": target,
+                     "status": "active"})
         print(f"drew F{len(rows)}: {operator} in {name}: {line}")
     TABLE.parent.mkdir(exist_ok=True)
     with open(TABLE, "w", newline="") as handle:
@@ -115,9 +118,7 @@ def draw(arguments):
     return 0
 
 
-def plant(row, work):
-    """Copy the tree, plant one fault and run its test; True when the test fails."""
-    tree = work / row["id"]
+def copy_tree(tree):
     if tree.exists():
         shutil.rmtree(tree)
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
@@ -126,6 +127,22 @@ def plant(row, work):
         destination = tree / name
         destination.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / name, destination)
+
+
+def baseline(target, work):
+    """Run a test on an unchanged copy; the faults of that test count only if it passes."""
+    tree = work / f"baseline-{target}"
+    copy_tree(tree)
+    result = subprocess.run(["make", "--no-print-directory", target, "BUILD=build"], cwd=tree,
+                            capture_output=True, text=True, timeout=1800)
+    (work / f"baseline-{target}.log").write_text(result.stdout + result.stderr)
+    return result.returncode == 0
+
+
+def plant(row, work):
+    """Copy the tree, plant one fault and run its test; True when the test fails."""
+    tree = work / row["id"]
+    copy_tree(tree)
 
     # Find the line by its text, wherever it has moved
     path = tree / row["file"]
@@ -149,7 +166,10 @@ def plant(row, work):
 
 
 def check(arguments):
-    rows = read_table()
+    rows = [row for row in read_table() if row.get("status", "active") == "active"]
+    for row in read_table():
+        if row.get("status", "active") != "active":
+            print(f"listed {row['id']} {row['operator']} in {row['file']}: {row['status']}")
     if len(rows) < 3:
         print(f"FAIL only {len(rows)} faults in {TABLE}")
         print("0 passed, 1 failed")
@@ -158,7 +178,13 @@ def check(arguments):
     work.mkdir(parents=True, exist_ok=True)
     caught = missed = 0
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [(row, pool.submit(plant, row, work)) for row in rows]
+        targets = sorted({row["target"] for row in rows})
+        clean = dict(zip(targets, pool.map(lambda target: baseline(target, work), targets)))
+        for target in targets:
+            print(f"{'clean' if clean[target] else 'broken'} baseline {target}", flush=True)
+            if not clean[target]:
+                missed += 1
+        futures = [(row, pool.submit(plant, row, work)) for row in rows if clean[row["target"]]]
         for row, future in futures:
             try:
                 verdict, text = future.result()

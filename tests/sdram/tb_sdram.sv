@@ -114,6 +114,8 @@ module tb_sdram;
   int   worst_table = WINDOW;
   int   worst_snap = WINDOW;
   bit   table_asked = 1'b1;
+  int   measured_cycles = 0;
+  int   measured_table = 0;
 
   always @(posedge clk) begin
     if (measuring) begin
@@ -124,6 +126,8 @@ module tb_sdram;
       window_table += words_now[CLIENT_TABLE];
       window_snap  += words_now[CLIENT_SNAP_IN];
       window_index = (window_index + 1) % WINDOW;
+      measured_cycles++;
+      measured_table += words_now[CLIENT_TABLE];
       if (!(arbiter.open[CLIENT_TABLE] || req_valid[CLIENT_TABLE])) table_asked = 1'b0;
       if (window_fill < WINDOW) window_fill++;
       else begin
@@ -238,6 +242,9 @@ module tb_sdram;
     measuring = 1'b0;
     check("table stream gets 600 of every 1,000 cycles", table_asked && worst_table >= 600,
           $sformatf("worst window %0d words", worst_table));
+    // Credit earns 0.7 words a cycle, and a read costs one word of credit
+    check("table stream takes no more than its credit", measured_table * 1000 <= 701 * measured_cycles,
+          $sformatf("%0d words in %0d cycles, at most 0.701 a cycle", measured_table, measured_cycles));
     check("snapshot capture gets 100 of every 1,000 cycles", worst_snap >= 100,
           $sformatf("worst window %0d words", worst_snap));
     check("lower clients are served within the bound",
