@@ -1,0 +1,269 @@
+Design review
+=============
+
+Each row is a concrete case that the plan or the design got wrong, its
+severity, the fix or the reason for none, and the test or run that covers
+the fix. Rows R1 to R14 were found in the plan before any design work, and
+the later rows in the design, the model and the quantum study. A serious
+fault breaks a requirement in normal use, a moderate one breaks it in a
+fault or mode change, and a minor one costs margin or clarity only. Rows
+marked open are not fixed yet and stand in the known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Serious
+     - Near field at 280 beams. Demand stays near 140 records per sample
+       from 1 m to about 1.9 m, peaking at about 170. A FIFO of about 500
+       records fed at 50 a sample would need 4,200 to 5,700, so every ping
+       underflows.
+     - 2,048-record FIFO, read ahead into the next ping, guaranteed share
+       for the table stream, and the loader runs every table against the
+       FIFO model. The rate was later raised to 150 (R17).
+     - ``make test-tables``, ``make test-sdram``, ``make test-beam``
+       (case ``underflow``)
+   * - R2
+     - Serious
+     - Rounding the envelope to a whole baseband sample loses 0.4 to
+       0.6 dB on average and up to 2 dB on a 20 µs pulse, and truncation
+       moves peaks by half a sample.
+     - Interpolation between stave samples in every engine, delays rounded
+       to the quantum. Measured later at 0.43 dB mean and 0.77 dB worst, so
+       interpolation alone on the 10 µs grid was not enough (R15).
+     - ``make qstudy-tables`` (``runs/delay_quantum.md``)
+   * - R3
+     - Serious
+     - A register-driven tx reset after every pulse clears the duty
+       history and grants a fresh full pulse each time. A PLL C lock loss
+       and power-up do the same.
+     - Limiter level outside every reset, starting at ``HMAX`` at
+       configuration.
+     - ``make test-tx`` (tx reset in mid-pulse, refused pulses),
+       ``make synth-tx`` (no reset reaches the level)
+   * - R4
+     - Serious
+     - The link drops just before the sync edge of ping k. Ping k fires and
+       queues its descriptor but no mark arrives, so the mark of ping k+1
+       pairs with descriptor k and every later fan carries the previous
+       ping's sector.
+     - Ping sync carries the ping number, the board echoes it in the marked
+       frame, and the core pairs by number and counts orphans.
+     - ``make test-ddc`` (``tests/ddc/tb_ping.sv``), ``make test-tx``
+       (descriptor numbers match ping sync)
+   * - R5
+     - Serious
+     - A dropped ping leaves last sweep's fan of its sector in the buffer,
+       and a 3.2 s old fan is merged under a valid volume number. A sector
+       order change in mid-sweep gives one sector twice.
+     - Fan header with ping, sweep, sector and validity. The merger needs a
+       valid fan of every sector from the current sweep, or abandons the
+       volume. Sector order changes only at a sweep boundary.
+     - ``make test-tx`` (sector order), ``make test-fan`` (header).
+       The merger is not built (open)
+   * - R6
+     - Serious
+     - 150 m needs 214 ms of listening at 1,400 m/s against 200 ms at five
+       pings a second, and at 1,500 m/s the last bins hold the next
+       transmission.
+     - Defaults kept (five pings a second, 5,000 bins of 40 µs), first
+       overlapping bin in every fan header, ping period set by the host.
+       The arithmetic is in the specification.
+     - ``model/sonar/fans.py``. The RTL field is wrong (R24)
+   * - R7
+     - Moderate
+     - A link reset alone at write pointer 37 of a 64-deep FIFO leaves the
+       core reading 91 stale entries. An eth_rx reset in mid-datagram
+       leaves half a command. The link domain has no PLL to reset it when
+       its clock returns.
+     - A reset on either side holds both FIFO pointers until both sides are
+       out of reset, frame FIFOs commit whole frames, and the watchdog
+       holds the link domain in reset while its clock is absent.
+     - ``make test-link`` (no stale frame after a link reset),
+       ``make test-host`` (eth_rx reset in mid-frame), ``make test-tx``
+       (absent link clock)
+   * - R8
+     - Moderate
+     - The host rewrites a selected slot whose initial delays are loaded,
+       and the next ping starts from old delays with new records.
+     - A slot is writable only while idle, a write clears its commit, and
+       only a committed slot can be selected.
+     - ``make model`` (slot pipeline model), ``make test-host`` (no slot
+       write reached a busy slot)
+   * - R9
+     - Moderate
+     - The link is lost at sample 100, the stream never ends, the spare
+       bank is never loaded, and the next ping starts from stale delays.
+     - The stream is flushed on a dropped ping or a lost link, and a spare
+       bank that is not loaded at the boundary drops the ping.
+     - ``make test-beam`` (not-loaded pings). No test loses the link in
+       the beam path yet
+   * - R10
+     - Moderate
+     - A stave that joins the aperture after 1 m keeps its 1 m delay and
+       misses up to 5 decrements (112 degrees) at F-number 25, up to
+       1.2 dB.
+     - The initial delay of a stave is its delay where it joins the
+       aperture.
+     - ``make test-tables``, case ``aperture_1500``
+   * - R11
+     - Moderate
+     - The link FIFO as one 1,024-bit vector needs 29 block RAMs against 8.
+     - One 36-bit FIFO per lane, four words per frame, aligned in the core.
+     - ``make synth-link`` (8 DP16KD)
+   * - R12
+     - Moderate
+     - Two banks of 1,120 18-bit delays in 1,024 × 18 blocks share a block
+       between banks, so the bank loader fights the read-modify-write.
+     - 9-bit codes with an offset of 256, one 2,048 × 9 block per bank.
+     - ``make synth-beam``, ``make test-beam`` (no loader write met a
+       write-back)
+   * - R13
+     - Moderate
+     - The one-fifth SDRAM target holds only on average. Early in a ping the
+       table stream, fan writes, a snapshot and unpaced volume reads reach
+       about 70 % of usable, and host uploads can pass 100 %.
+     - The average is taken over one ping period, volume reads are paced,
+       and the table stream and snapshot capture have guaranteed shares.
+     - ``make test-sdram`` (worst 1,000-cycle windows 640 and 150 words)
+   * - R14
+     - Moderate
+     - Ping sync and the sample clock change on the same edge, so the board
+       can latch a ping on either of two samples 625 ns apart.
+     - Ping sync changes on the falling edge of the sample clock, half a
+       period before the edge it marks.
+     - ``make test-tx`` (ping sync changes only on the falling edge)
+   * - R15
+     - Serious
+     - Linear interpolation between 10 µs samples loses more than rounding
+       to the nearest sample, because its response is sinc² where that of
+       rounding is sinc. On an 8-cycle pulse it loses 0.95 dB worst
+       (1.02 dB at 280 beams) against 0.77 dB for rounding and the 0.5 dB
+       bar.
+     - Half-band midpoint ahead of the stave buffers and interpolation on
+       the 5 µs grid, 0.38 dB worst (0.44 dB at 280 beams). The bar holds
+       from 8 carrier cycles.
+     - ``make qstudy-tables`` (``runs/delay_quantum.md``), ``make
+       test-ddc``, ``make test-beam``
+   * - R16
+     - Serious
+     - The lanes start writing their FIFOs at the first frame end after
+       training. When that end falls within the two bit periods of skew, one
+       lane starts a frame earlier than the others, so popping the heads
+       together keeps it a whole frame off after training, with every CRC
+       good, and its eight staves are 625 ns early for good.
+     - Each lane discards frames until a marked frame heads its FIFO, the
+       lanes start together, and a later mark that the lanes disagree on
+       starts the alignment again.
+     - ``make test-link`` (lane 3 one frame late, found at the next mark)
+   * - R17
+     - Serious
+     - On the plan's own figures (a first boundary of 280 records, then
+       about 140 a sample) a full 2,048-record FIFO fed at 100 a sample
+       loses 40 a sample and runs dry 1,768 / 40 = 44 samples after ``N0``, near
+       1.3 m.
+     - Guaranteed rate raised to 150 records a sample (600 of every 1,000
+       SDRAM cycles). On the real tables the worst level is 1,646 of
+       2,048 (280 beams, 1,400 m/s), and the loader model in
+       ``model/sonar/loader.py`` rejects any table that would underflow.
+     - ``make test-tables``, ``make test-sdram`` (table stream 640 words in
+       the worst window). The table checker is built but no testbench
+       drives it yet
+   * - R18
+     - Moderate
+     - A maximum-delay constraint on a clock crossing has no effect in
+       nextpnr for ECP5, so a crossing can be routed with any delay and
+       still pass.
+     - Routed crossing delays are to be read from the routed timing report
+       and checked against the bounds of the specification by a release
+       script. Open, the script is not written.
+     - None yet
+   * - R19
+     - Serious
+     - With sequence numbers and no sessions, a restarted host whose first
+       sequence number the image has already seen is ignored, and a delayed
+       duplicate from before the restart can run twice.
+     - Sessions opened by ``OPEN`` with a host nonce. Commands of an old
+       session get ``BAD_SESSION``.
+     - ``make test-host`` (restarted host opens a new session, old session
+       refused, delayed duplicate not executed)
+   * - R20
+     - Serious
+     - Without the nonce in the ``OPEN`` reply, a delayed reply to an earlier
+       host's ``OPEN`` hands a new host a session whose stored reply belongs
+       to the old host, and the new host's first command gets that reply.
+     - The reply echoes the nonce, and a host takes only the reply that
+       carries its own.
+     - ``make model`` (the run with ``CHECK_NONCE`` false gives the trace),
+       ``make test-host`` (echoed nonce checked on every open)
+   * - R21
+     - Serious
+     - The first limiter let the first pulse fire 31,744 ticks after
+       configuration (8 cycles × 128 ticks × 31) instead of after a whole
+       cool-down of 1,587,200 ticks.
+     - Arming flag outside every reset, set when the level first reaches
+       zero. No pulse starts before it is set.
+     - ``make test-tx`` (first 400-cycle pulse waits for the cool-down)
+   * - R22
+     - Minor
+     - A ``pulse_sync`` whose source, or whose destination, is reset while
+       its toggle is set reports one event that never happened.
+     - The tx events use toggles without reset and are ignored for three
+       cycles after a core reset. The cell in ``rtl/common`` is unchanged,
+       because its other users are harmless (specification, clock
+       crossings).
+     - ``make test-tx`` (link losses counted in the core domain). No test
+       resets a remaining user
+   * - R23
+     - Serious
+     - The fan writer ignores ``wr_ready`` of its FIFO. Write ``CONTROL``
+       bit 10 during a ping. The FIFO holds with its level at zero, so the
+       core side keeps taking bins that the FIFO drops, start entries
+       included. After the reset the sdram side takes data entries with
+       ``words_per_bin`` and ``bin_base`` at zero, asks for a zero-length
+       chunk at word 0 and can write fan data over the header and weights of
+       table slot 0.
+     - Open. The core side must end the ping as dropped while the FIFO is
+       not ready, and the sdram side must discard entries until a ping
+       start and never ask for zero words.
+     - None yet. ``tests/fan`` needs an sdram reset in mid-ping
+   * - R24
+     - Moderate
+     - ``PING_SAMPLES`` = 20,000, ``BINS`` = 5,000. The fan writer put
+       ``(20,000 − 10) >> 2`` = 4,997 into the first-overlap field, and the
+       model gives 4,996, because bin 4,996 reaches input 320,000, the next
+       mark. The field was also not limited to ``BINS``.
+     - The field is now ``min(BINS, ceil(PING_SAMPLES / 4) − 4)``, as in
+       ``model/sonar/fans.py``.
+     - ``make test-fan`` (overlap field of four pings against the model)
+   * - R25
+     - Moderate
+     - Slot 0 is ``ACTIVE`` and slot 1 ``PENDING``, and the host selects
+       slot 0 to stay on it. The host port answers ``OK`` as the interface
+       says, but the slot state machine of the beam path acts only on a
+       ``COMMITTED`` slot, so slot 1 stays pending and is loaded for the
+       next ping.
+     - Open. The beam path must return the pending slot to ``COMMITTED``
+       when the active slot is selected and no slot is loading.
+     - None yet. ``make test-beam`` has no such selection
+   * - R26
+     - Minor
+     - The plan's block RAM budget of 118 omits the engines' weight RAMs
+       and the second copy of each stave buffer. The built units need
+       about 155 of 208, the merger and snapshot estimated.
+     - None needed. The budget closes with about 50 blocks to spare.
+     - ``make synth-beam`` (100 DP16KD in the beam path)
+   * - R27
+     - Minor
+     - The link receivers take 5,750 LUT4 equivalents against an estimate
+       of 2,800, because every lane tests every bit position for a frame
+       end in every cycle.
+     - None needed. The built units take 37,963 against 49,900 estimated
+       in all.
+     - ``make synth-link``

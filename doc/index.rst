@@ -1,0 +1,32 @@
+Sonar head image documents
+==========================
+
+Start with the specification, which describes the design and links to the
+others. The interface document is the contract that host software, the
+acquisition board and every test are checked against.
+
+=============================================  ==============================================
+Document                                       Contents
+=============================================  ==============================================
+`Specification <specification.rst>`__          Units, clock crossings, resets, sizes and
+                                               margins, range window, known issues
+`Interfaces <interface.rst>`__                 Link frame, ping sync, transmit outputs, duty
+                                               limiter, registers, host protocol, tables,
+                                               fans and datagrams
+`Unit boundaries <units.rst>`__                Fixed-point chain, domains, streams between
+                                               units, model files, top-level ports
+`Pin and bank plan <pinout.rst>`__             Banks, pins, I/O standards and PLL sites
+`Clock and reset plan <clocks.rst>`__          PLL settings, reset causes, crossings of the
+                                               transmit domain
+`Delay quantum <delay_quantum.rst>`__          Table generator, loader model and the quantum
+                                               study
+`SDRAM <sdram.rst>`__                          Controller, arbiter, device figures and pin
+                                               timing
+`Protocol models <protocol_models.rst>`__      Murphi models of the host protocol and the
+                                               slot pipeline, runs and counterexamples
+`Design review <design_review.rst>`__          Failing cases, fixes and the tests that cover
+                                               them
+=============================================  ==============================================
+
+The Ethernet document (``ethernet.rst``) is not written yet. The run
+records are in ``runs/`` beside this folder.

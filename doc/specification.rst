@@ -1,0 +1,784 @@
+Sonar head image specification
+==============================
+
+The image runs the Mills-cross survey sonar head on an LFE5U-85F-8BG381.
+Each ping, a row of 16 projectors is steered into one of eight elevation
+sectors, and a column of 64 staves receives the echo. The image forms 256
+dynamically focused azimuth beams from the staves (280 in the second
+release), detects them into 3 cm bins, writes one fan per ping to SDRAM,
+merges the eight sector fans of a sweep into a volume and sends the volume
+to the topside host over gigabit Ethernet. Every beam is refocused on every
+stave at each baseband sample from a segmented delay table in SDRAM.
+
+You find the external contract in the `interface specification
+<interface.rst>`__, the unit boundaries and the fixed-point chain in `unit
+boundaries <units.rst>`__, the pins in the `pin and bank plan <pinout.rst>`__,
+the clocks in the `clock and reset plan <clocks.rst>`__, the delay tables and
+the quantum study in `delay tables and the delay quantum
+<delay_quantum.rst>`__, and the SDRAM unit in `SDRAM controller and arbiter
+<sdram.rst>`__. The sizes and margins are derived below, and every unit
+that is not built yet is marked so.
+
+Signal path
+-----------
+
+Each stave is sampled at 1.6 MS/s, four times the 400 kHz carrier. The
+down-converter mixes every stave to complex baseband by a sign and swap
+sequence, low-passes it and decimates by 16 to 100 kS/s. A half-band
+interpolator adds the midpoint between every two baseband samples, so the
+beam engines read each stave on a 5 µs grid. Sixteen beam engines in a
+chain each own four staves. For every baseband sample they visit every beam
+in turn, four cycles a beam, while the delay expander applies the segment
+records of the active table to the running delays.
+
+==============================  =======  ==============  =======
+Unit                            Clock    Directory       Built
+==============================  =======  ==============  =======
+Link receiver and lane aligner  link,    ``rtl/link``    yes
+                                core
+Down-converter and half-band    core     ``rtl/ddc``     yes
+Ping tracker                    core     ``rtl/ddc``     yes
+Stave buffers and beam engines  core     ``rtl/beam``    yes
+Delay expander, table stream    core,    ``rtl/beam``    yes
+                                sdram
+Detector and fan writer         core,    ``rtl/fan``     yes
+                                sdram
+Volume merger                   sdram,   ``rtl/fan``     not yet
+                                eth_tx
+Snapshot                        core,    ``rtl/fan``     not yet
+                                sdram
+SDRAM controller and arbiter    sdram    ``rtl/sdram``   yes
+Table checker                   sdram,   ``rtl/sdram``   yes
+                                core
+Host port and register file     eth_rx,  ``rtl/host``    yes
+                                eth_tx,
+                                core
+Transmit and ping sequencer     tx       ``rtl/tx``      yes
+Clocks and resets               all      ``rtl/top``     yes
+Top level ``sonar_top``         all      ``rtl/top``     not yet
+==============================  =======  ==============  =======
+
+Link receiver and lane aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight lanes has its own receiver (``link_lane``) in the link
+domain. A DELAYF and an IDDRX1F take two bits per link cycle. The lane keeps
+the last 149 bits and a sliding CRC of the last 142, so it can test every
+bit position for a frame end in every cycle. Training sweeps the input delay
+over all 128 taps, counts the frames with a bad sync word or CRC during 16
+frames at each tap, centres the sampling point in the widest error-free run
+and then places the frame boundary by bit slips. A lane is locked after 16
+consecutive good frames and loses lock after 4 bad ones. A locked lane writes
+each frame into its own frame FIFO as four 36-bit words, or drops the frame
+whole when the FIFO has no room.
+
+The lane aligner in the core domain discards whole frames of each lane until
+the frame at its head carries a ping mark, and holds each lane there until
+every lane has its marked frame at the head. It then pops one frame from all
+eight lanes together, at most one frame every 74 core cycles, and emits the
+64 staves in order. A later mark that not every lane shows in the same popped
+frame, or any change of a lane's lock, starts the alignment again and is
+counted in ``COUNT_REALIGN``. A frame with a bad CRC keeps its place, its
+eight samples are zeroed and ``stave_error`` is set.
+
+Every lane toggles a line on each good frame for the link watchdog, and a
+free-running divider of the link clock, which has no reset, tells the
+watchdog that the clock runs.
+
+Down-converter and half-band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The down-converter is a chain of 12 multiply-add stages shared by all 64
+staves. Each stave takes a slot of 17 cycles. In cycles 1 to 16 stage ``p``
+multiplies the 16 block samples by taps ``16p + 15`` down to ``16p``, and
+cycle 0 carries tap 192 on the last stage, so the 12 multipliers cover the
+193 taps. The mixing sign is folded into the taps, because mixing at fs/4
+only negates and zeroes samples, and I and Q are accumulated on alternate
+slot cycles. The input blocks are held in three banks of block RAM. The
+down-converter takes its decimation phase from the marked frame. It sets the
+phase after power-up or a realignment, emits zero before output 0 of a new
+phase, and reports a mark that falls off the phase (``mark_rephase``), which
+drops that ping.
+
+The half-band interpolator forms the midpoint between outputs ``j`` and
+``j+1`` from four symmetric pairs with one multiplier, eight cycles per
+stave, and writes output ``j`` and its midpoint as two half-samples once
+output ``j+4`` has arrived. ``half_ready_sample`` then tells the beam path
+which output is complete.
+
+Ping tracker
+~~~~~~~~~~~~
+
+The ping tracker pairs each ping mark with the descriptor of the same ping
+number from the sequencer. Descriptors cross from the tx domain in a
+16-entry FIFO. The tracker holds the latest mark until the descriptor whose
+low four bits match arrives. It drops a descriptor that is one to eight pings
+behind the waiting mark, or that no mark claims within 65,535 core cycles
+(546 µs), and counts it in ``COUNT_ORPHAN_PING``. It gives up a mark that
+finds no partner within 4,096 cycles (34 µs), or that is overtaken by the
+next mark, and issues an error ping start for it, which the beam path
+ignores, so no fan is formed. That mark is counted in ``COUNT_ORPHAN_MARK``.
+
+Stave buffers and beam engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Engine ``e`` owns staves ``4e`` to ``4e+3``. Its stave buffer holds the last
+64 half-samples of each of its staves. The buffer is kept twice in pair
+layout, so one read returns both neighbours of the interpolation. The low
+copy holds half-sample ``m`` at address ``m`` and the high copy holds
+``m+1`` there. The half-sample writes reach every engine over one registered
+bus, and each engine keeps the writes of its own four staves.
+
+The control word of each term passes from engine to engine with one register
+per hop, and so does the partial beam sum. For each term an engine reads the
+delay code, lowers it by one quantum when the term's increment bit is set,
+writes it back and reads the buffer at ``m0 = 2n + (d >> 5)``. It then
+interpolates (two multipliers), rotates by the phasor with the three-multiply
+Gauss form (three multipliers), scales by the aperture weight (two
+multipliers), sums its four staves and adds the sum to the one arriving from
+the previous engine, with the arithmetic of the `unit boundaries
+<units.rst>`__. An engine is 25 cycles deep, so a beam sum leaves the last
+engine 41 cycles after its control word enters the first.
+
+A code that would fall below zero is held at zero and marks the ping as an
+underflow. Each engine holds two delay banks of 2,048 codes (one per ping,
+the spare loaded during the previous ping) and a weight RAM with both banks
+of its four staves for all 64 apertures.
+
+Delay expander and table stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expander runs the sweeps. When ``half_ready_sample`` reaches ``n + 4``
+it issues the sweep of beam sample ``n``, four cycles per beam. At the first
+sweep of a ping it swaps to the spare bank, or drops the ping when the spare
+bank is not loaded, which sets the not-loaded flag and counts in
+``COUNT_NOT_LOADED``. During the sweep of sample ``n`` it pops the records of
+boundary ``n + 1`` from the prefetch FIFO, one decision every two cycles, and
+writes each increment vector and aperture into the vector RAM of the other
+sample parity. The sweep of ``n + 1`` reads the vector of each beam, sends it
+down the chain with the beam and clears the entry, so a beam without a record
+gets a zero vector. A record that arrives after its boundary, or a boundary
+whose records have not arrived when its sweep starts, marks the ping as an
+underflow and counts in ``COUNT_UNDERFLOW``.
+
+The stream control holds the slot states of the `interface specification
+<interface.rst>`__ and sends the table reader in the sdram domain three
+commands (``LOAD_INIT``, ``STREAM`` and ``FLUSH``). After the last record of a ping has left SDRAM, it loads the
+initial block of the next ping (apertures, weights, initial apertures and
+initial codes) into the spare bank of every engine and then starts the
+stream of that table. A dropped ping, a lost link or a reset of the reader
+flushes the stream and starts it again. The table reader asks for at most
+256 words at a time, never across a 512-word page, and only for what its FIFO
+can take, counting the words still in flight.
+
+Detector and fan writer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector squares the magnitudes of I and Q with three 12 × 12 products
+each, sharing the multipliers between I and Q on alternate cycles. It sums
+four samples per beam in block RAM, shifts the bin power right by
+``DETECT_SHIFT`` and saturates it to 16 bits. Beam samples from 32,768 on
+never reach a fan.
+
+The fan writer packs two beams into each 32-bit word and queues whole bins
+in a 512-entry FIFO to the sdram domain, beside the ping start and end
+entries. It takes a bin only while the FIFO keeps room for the whole bin and
+eight spare entries. Otherwise it drops the rest of the ping, which is then
+invalid. On the sdram side it writes the bins as SDRAM client 1 into fan
+buffer ``8k + s`` (sector ``s``) and closes the fan with its 32-byte header.
+
+The fan writer ignores the ready of its FIFO, so a reset of the sdram domain
+alone in mid-ping loses entries without marking the ping and can write fan
+data at word 0 of the SDRAM. That fault is open (design review R23).
+
+Volume merger and snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither is built yet. The merger must accept a sweep only when it holds a
+valid fan of every sector from that sweep, abandon it otherwise, read the
+fans as client 3 at the pace set by ``VOLUME_PACE`` and send the layers and
+the eight fan headers in the datagram order of the `interface specification
+<interface.rst>`__. The snapshot must capture 4,096 baseband samples of all staves from
+``SNAP_START`` of the next armed ping as client 2 and send them as client 4.
+
+SDRAM controller and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller drives a 16M × 32 SDR SDRAM at 100 MHz with full-page read
+bursts at CAS latency 3 and single-word writes. The arbiter serves seven
+clients in chunks of at most 32 words. It gives the table stream (client 0)
+600 and snapshot capture (client 2) 100 of every 1,000 cycles when they ask,
+then serves any client that has waited 2,048 cycles, then the rest by
+priority. The device figures, the pin budget, the credit arithmetic and the
+tests are in the `SDRAM document <sdram.rst>`__.
+
+Table checker
+~~~~~~~~~~~~~
+
+On ``SLOT_COMMIT`` the checker reads the image back as client 6 and applies
+the loader checks of the `interface specification <interface.rst>`__ in their
+order, including the prefetch FIFO model. ``model/sonar/loader.py`` is the
+reference for its reason codes and their order. The core side keeps one
+commit per slot and sends one at a time to the sdram side, where the image
+passes through a 512-word input FIFO in chunks of at most 256 words within a
+page. The checker forms the CRC-32, tests the header, the record order and
+the apertures, keeps a running count of decrements for every beam and stave
+to find a code that would fall below zero, and runs the FIFO model with its
+level limited to 2,048. A commit that an sdram reset cuts is sent again,
+because its slot stays ``CHECKING`` until a result arrives. The checker also
+keeps the table identifier and beam count of each slot for the fan writer.
+No testbench drives the checker yet.
+
+Host port and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive side checks the FCS and length of each frame in the eth_rx
+domain and commits only whole frames into the receive FIFOs. The command
+processor in the core domain answers ARP and ICMP echo, runs the sessions and
+the replay rule, masters the register bus and writes slot data through a FIFO
+into the sdram domain as client 5. Replies and data datagrams leave through
+the datagram sender in the eth_tx domain, which sends a waiting reply before
+the next data datagram. The PHY is held in reset for 10 ms of core clock
+after configuration, and no domain reset repeats that.
+
+The register file takes a bus access in four steps. Its counters saturate,
+and a clearing write wins over an event in the same cycle. It keeps copies of
+``PROJ_DELAY`` and ``MERGE_WEIGHT`` and sends the whole table to its unit
+after any write to it and after its own reset. The ``CONTROL`` bit that
+resets both Ethernet domains clears itself after 4,096 core cycles, because
+no command can reach the register file while those domains are held.
+
+Transmit and ping sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer in the tx domain runs the ping grid in stave sample periods.
+It takes the ping and sweep registers at the announcement of each ping,
+seven sample periods less 16 ticks before its ``E0``, sends the ping sync
+code, loads the 16 projector delays of the sector and sends one descriptor to
+the core for every ping that fires. No ping fires while the core is in reset,
+because its descriptor would be lost. The sample clock divider has no reset,
+so the acquisition board keeps its line clock through a tx reset. The
+transmitter forms the two bridge outputs of each projector from its own fire
+tick and launches every pin from its I/O register.
+
+The duty limiter follows the `interface specification <interface.rst>`__
+exactly. Its on-time level and its arming flag are outside every reset and
+take their values at configuration, so the first pulse waits a whole
+cool-down of 1,587,200 ticks (31 ms). The limiter tests the whole pulse
+against the level at ``E0``, cuts a running pulse when the level reaches its
+limit, and stops it within one tick when the link is lost.
+
+The link watchdog counts the good-frame toggles of each lane. It declares the
+link lost when lane 0 has shown no good frame for four sample periods, and
+up again after 1,024 consecutive good frames on every lane. It also watches
+the link clock through the reset-free divider and holds the link domain in
+reset while that clock is absent.
+
+Clocks and resets
+-----------------
+
+The image has six clock domains, all asynchronous to each other. The link
+clock is forwarded by the board, the Ethernet receive clock comes from the
+PHY, and three PLLs make core (120 MHz), sdram (100 MHz), eth_tx (125 MHz)
+and tx (51.2 MHz). Every domain has its own reset, asserted at once and
+released on the third edge of its own clock. The `clock and reset plan
+<clocks.rst>`__ gives the PLL settings, the causes of each reset and the
+watchdogs of the link and PHY clocks.
+
+No port takes a transfer while the logic behind it is in reset. Every
+asynchronous FIFO holds both of its pointers until both sides are out of
+reset, so its writer sees it full and its reader sees it empty. The arbiter
+accepts no request until the controller is ready, the sequencer refuses
+projector delay writes while the core is in reset, and the host port holds
+each of its crossings with its own copies of the FIFO hold, which release
+two cycles after the FIFO so a unit can drop a frame or burst that the hold
+has cut. Streams without ready (the stave, baseband, half-sample, beam and
+bin streams) stay inside the core domain and restart with it.
+
+What a reset of one domain does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========================================  ==========================================
+Reset      In its own domain                            In the other domains
+=========  ===========================================  ==========================================
+link       Every lane loses lock and trains again       The core sees no frames and drops its
+                                                        alignment. The watchdog declares the link
+                                                        lost four sample periods later, which ends
+                                                        a running pulse, stops pinging and marks
+                                                        the current ping invalid. Pinging resumes
+                                                        at the next ping period after 1,024 good
+                                                        frames on every lane
+core       Registers return to their defaults, so       No ping fires while it lasts. A ping
+           ``RUN`` is clear. Slot states return to      already announced still fires and its mark
+           ``EMPTY`` and the session is closed, so      becomes an orphan. Link frames are dropped
+           you must commit and select a table and       at the full frame FIFOs. The table reader,
+           open a session again                         fan writer and host port see their FIFOs
+                                                        held, and a datagram in flight is dropped
+sdram      The controller repeats its start-up without  The core restarts the table stream and
+           the 200 µs wait and is ready 62 cycles       drops a ping whose spare bank is then not
+           later. SDRAM contents are kept               loaded. Bins that find the fan FIFO held
+                                                        should make their ping invalid, but the
+                                                        fan writer does not do this yet (design
+                                                        review R23)
+eth_rx     A frame being received is dropped whole      The core sees no command until it ends
+eth_tx     A datagram being sent is lost                Queued replies and data datagrams are
+                                                        dropped whole. The host retransmits and
+                                                        gets the stored reply, and you see a gap
+                                                        in the volume or snapshot numbers
+tx         Sequencer, transmitter and watchdog return   The watchdog starts with the link lost and
+           to reset and every projector output goes     the link clock absent, so the link domain
+           low at once. The duty limiter keeps its      is held in reset for 1,024 link ticks after
+           level, so the reset grants no pulse          the tx reset and the lanes train again.
+                                                        Pinging resumes with ping number 0 and a
+                                                        new sweep
+=========  ===========================================  ==========================================
+
+A PLL losing lock resets the domains that it clocks in the same way.
+
+Each reset is tested alone in mid-traffic, together with a transfer offered
+in the first cycle after it ends.
+
+=========  =================================  =========================================
+Reset      Test in mid-traffic                First cycle after the reset
+=========  =================================  =========================================
+link       ``make test-link``                 Nothing written into the frame FIFOs
+core       ``make test-link``,                Nothing popped, a mark taken and paired,
+           ``make test-ddc``,                 an ``OPEN`` executed
+           ``make test-host``
+sdram      ``make test-sdram``,               Arbiter ready 62 cycles later, upload
+           ``make test-host``                 accepted after it
+eth_rx     ``make test-host``                 A frame that starts in that cycle is
+                                              executed
+eth_tx     ``make test-host``                 A payload offered in that cycle is sent
+tx         ``make test-tx``,                  No descriptor write accepted
+           ``make test-ddc``
+=========  =================================  =========================================
+
+``make test-clock-reset`` checks that each ``CONTROL`` bit resets its own
+domains and no others.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every signal that leaves its domain passes one of the cells of
+``rtl/common``. The bound is the largest routed delay allowed from the last
+source flip-flop to the first destination flip-flop. It is the smaller of
+the two clock periods, which is 8.33 ns for every crossing among link, core,
+tx and sdram, and 8.0 ns for every crossing with an Ethernet domain. The Gray pointers of a FIFO then change at most once in
+flight, and a ``bus_sync`` word has settled before its request is seen.
+
+=======  =======  =====================================  ==============================  ========
+From     To       What crosses                           Cell                            Bound
+=======  =======  =====================================  ==============================  ========
+link     core     Frame words of each lane               ``async_fifo`` 512 × 36, one    8.33 ns
+                                                         per lane
+link     core     Bad-frame event of each lane           ``pulse_sync``                  8.33 ns
+link     core     Lane lock, 8 bits                      ``sync_bits``                   8.33 ns
+link     tx       Good-frame toggle of each lane         ``sync_bits``                   8.33 ns
+link     tx       Link clock divider, bit 3              ``sync_bits``                   8.33 ns
+tx       link     ``link_clock_absent``                  ``reset_sync``                  8.33 ns
+tx       core     Ping descriptors                       ``async_fifo`` 16 × 54          8.33 ns
+tx       core     Link lost, pinging                     ``sync_bits``                   8.33 ns
+tx       core     Limiter and link-loss events           Reset-free toggles and          8.33 ns
+                                                         ``sync_bits``
+core     tx       Ping and sweep registers               ``bus_sync``, 50 bits           8.33 ns
+core     tx       Projector delay writes                 ``bus_sync``, 19 bits           8.33 ns
+core     tx       Core reset                             ``reset_sync``                  8.33 ns
+core     sdram    Table stream commands                  ``bus_sync``, 4 bits            8.33 ns
+sdram    core     Stream and flush done                  ``pulse_sync``                  8.33 ns
+sdram    core     Reader reset                           ``sync_bits``                   8.33 ns
+sdram    core     Initial block words                    ``async_fifo`` 512 × 32         8.33 ns
+sdram    core     Segment records                        ``async_fifo`` 2,048 × 128      8.33 ns
+core     sdram    Fan bins and ping events               ``async_fifo`` 512 × 35         8.33 ns
+core     sdram    Slot data and burst requests           ``async_fifo`` 512 × 32 and     8.33 ns
+                                                         16 × 33
+eth_rx   core     Received frames and descriptors        ``async_fifo`` 512 × 32 and     8.0 ns
+                                                         32 entries
+eth_rx   core     Bad-frame event                        ``pulse_sync``                  8.0 ns
+eth_rx   core     PHY clock divider, bit 3               ``sync_bits``                   8.0 ns
+core     eth_tx   Reply frames and descriptors           ``async_fifo`` 512 × 32 and     8.0 ns
+                                                         32 × 11
+core     eth_tx   Station and data addresses             ``bus_sync``                    8.0 ns
+any      any      FIFO and port holds                    ``reset_sync``                  smaller
+                                                                                         period
+sdram    eth_tx   Volume payloads                        not built                       8.0 ns
+sdram    eth_tx   Snapshot payloads                      not built                       8.0 ns
+core     sdram    Snapshot samples                       not built                       8.33 ns
+core     sdram    Commit of a slot, length and CRC       ``bus_sync``, 67 bits           8.33 ns
+sdram    core     Check result                           ``bus_sync``, 8 bits            8.33 ns
+sdram    core     sdram reset, for the checker           ``sync_bits``                   8.33 ns
+=======  =======  =====================================  ==============================  ========
+
+nextpnr for ECP5 ignores maximum-delay and false-path constraints, so the
+bounds cannot be set in the constraints. They must be read from the routed
+timing report instead, where nextpnr lists the worst path of every pair of
+clocks, and compared with the table. That release check is not written yet.
+
+Two cells report false events after a reset, so you must know where they
+are used. A ``pulse_sync`` whose source is reset while its toggle is set
+delivers one event that never happened, and so does one whose destination is
+reset while the toggle is set. The tx domain therefore sends its limiter and
+link-loss events over toggles without reset and ignores them for three core
+cycles after a core reset. The remaining users are harmless. After an sdram
+reset a false stream-done or flush-done arrives together with the
+reader-reset level, which forces the stream control to restart. After a core
+reset it arrives while the stream control still waits in its recovery state,
+which ignores it, with one cycle to spare. A false bad-frame event adds one
+count to ``COUNT_CRC`` or ``COUNT_RX_BAD``. A ``bus_sync`` whose source
+is reset while its request toggle is set delivers its reset value (zero)
+once. On the table command crossing that is ``COMMAND_NONE``. On the
+register and address crossings the next refresh replaces it within about
+0.3 µs, and ``RUN`` is clear after a core reset anyway. On the delay crossing
+the register file rewrites every delay after its own reset.
+
+Sizes and margins
+-----------------
+
+Link frame
+~~~~~~~~~~
+
+A lane carries eight 16-bit staves, 128 payload bits per sample. The frame
+adds an 8-bit sync word, the ping mark, a 4-bit ping number, a status bit and
+an 8-bit CRC, 22 bits of overhead, for 150 bits. At 1.6 MS/s a frame is
+625 ns and the line rate is 150 × 1.6 MHz = 240 Mb/s, of which 204.8 Mb/s is
+payload. The forwarded 120 MHz clock carries two bits per cycle, so a frame is
+exactly 75 link cycles.
+
+Lane skew and link FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board may skew a lane by two bit periods (8.33 ns). Each lane centres its
+own sampling point and finds its own frame boundary, so skew inside a bit is
+taken by the delay taps and whole bits by the bit slip. Skew near a frame
+end can still leave one lane's frame a whole frame earlier or later in its
+FIFO than the others, and that case is why the aligner starts every lane on a
+marked frame.
+
+A frame FIFO is 512 words of 36 bits, one DP16KD, which holds 128 frames.
+Alignment needs only the skew of one frame plus the synchronizer delay, a
+few frames. The aligner drops the marked frame of a held lane once 256
+words (64 frames) have piled up behind it, and waits for the next mark. The link and core clocks differ only
+by the oscillator tolerances, and the aligner can pop one frame every 74
+cycles against one that arrives every 75, so the FIFOs never fill while
+frames flow.
+
+Down-converter budget
+~~~~~~~~~~~~~~~~~~~~~
+
+A baseband output takes 64 staves × 17 cycles = 1,088 of the 1,200 core
+cycles of a sample period, which leaves 112 cycles (9 %). The half-band takes
+64 × 8 = 512 cycles per output.
+
+Stave buffer depth
+~~~~~~~~~~~~~~~~~~
+
+A delay spans −256 to 255 quanta, which is −8 to +7 half-samples plus the
+fraction, so the sweep of beam sample ``n`` reads half-samples ``2n − 8`` to
+``2n + 8``, 17 entries per stave. The half-band writes output ``j`` and its
+midpoint only after output ``j + 4`` has arrived, and the sweep of ``n``
+starts once ``half_ready_sample`` has reached ``n + 4``. Half-samples up to
+``2n + 9`` are then written, one ahead of the highest read. While the sweep
+runs, the next output writes ``2n + 10`` and ``2n + 11``.
+
+A write of half-sample ``w`` into the 64-entry buffer replaces ``w − 64``.
+The sweep of ``n`` is safe as long as no write passes ``2n − 8 + 63 =
+2n + 55``. Writes reach ``2n + 11`` during the sweep, so the buffer leaves
+44 half-samples, about 22 sample periods, between the half-band and the
+oldest entry in use. Sixty-four entries for four staves of 32 bits fit one
+DP16KD per copy, so a smaller buffer would save nothing.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A sample period is 1,200 core cycles (120 MHz × 10 µs). The sweep takes
+4 × 256 = 1,024 cycles, or 4 × 280 = 1,120 in the second release, plus about
+4 cycles to finish its last lookup. The chain fill of 41 cycles and the 4
+output cycles overlap the next sweep, because a new sweep can be issued
+while the last beams of the previous one are still in the chain.
+
+The core and the sample clock come from different oscillators, so a sample
+arrives every 1,200 core cycles only within their tolerances, and its
+arrival jitters by a few cycles through the synchronizers and the pop
+spacing of the aligner. At 280 beams the sweep leaves 1,200 − 1,124 = 76
+cycles (6 %). That is far more than the jitter and than any oscillator
+offset (100 ppm is 0.12 cycles a sample). One sweep request can also wait behind the running one, so
+a sample arriving early delays its sweep instead of losing it, and only a
+second request on top counts as an overrun.
+
+Prefetch FIFO
+~~~~~~~~~~~~~
+
+The segment records of a ping are streamed from SDRAM into a 2,048-record
+FIFO (2,048 × 128 bits). The stream reads ahead into the next ping as soon as
+the current ping's records have left SDRAM, so the FIFO is full when focusing
+begins. The arbiter guarantees client 0 600 words in every 1,000 sdram
+cycles, which is 150 records in every 10 µs sample period (240 MB/s).
+
+The records are dense near 1 m. Measured on the six production tables, the
+boundary ``N0`` takes one record per beam and the peak after it is 154 to
+174 records per sample. The loader model of ``model/sonar/loader.py`` starts
+full at ``N0 − 1``, takes each boundary's records in the sample before it and
+refills 150 after them. On the worst table (280 beams at 1,400 m/s) the level
+falls to 1,646 of 2,048 at boundary 156. That table would still pass at 99
+records per sample, or with a FIFO of 402 records at 150 per sample, so the
+rate has a margin of about 50 % and the depth about five times its need.
+
+A full-range table has left SDRAM by sample 1,561 to 2,247. The next initial
+block is then 41,472 bytes at 256 beams and 44,544 bytes at 280 (weights,
+initial apertures and codes), about 18.6 sample periods at the guaranteed
+rate. Both finish long before the ping ends at 20,000 samples. A ping
+shorter than about 2,300 samples needs a table that ends earlier, as
+the `delay quantum document <delay_quantum.rst>`__ explains.
+
+FIFO depths of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===========  =============================================
+FIFO                       Depth        Need
+=========================  ===========  =============================================
+Link frames, per lane      128 frames   A few frames of skew and synchronizer delay
+Ping descriptors           16           One descriptor per ping, at most one ping in
+                                        256 samples, paired within 34 µs
+Initial block words        512 words    Refilled at the guaranteed rate, drained at
+                                        one word a cycle by the bank loader
+Segment records            2,048        402 on the worst table, derived above
+Fan bins                   512 words    A bin is 128 words (140 at 280 beams) every
+                                        40 µs, and about three bins fit
+Received frames            512 words    One frame of up to 1,518 bytes (380 words)
+Replies                    512 words    One ICMP echo reply of a full frame (380
+                                        words), or several command replies
+Slot data                  512 words    One ``SLOT_WRITE`` of 1,424 bytes (356 words)
+=========================  ===========  =============================================
+
+The descriptor FIFOs of the host port hold 32 frames each.
+
+SDRAM budget
+~~~~~~~~~~~~
+
+The SDRAM peaks at 400 MB/s (32 bits at 100 MHz). Refresh takes 7 of every
+700 cycles, and a chunk that opens a new row loses about 7 cycles to
+precharge, activation and CAS latency, so 32-word chunks that each open a
+row would give 325 MB/s, and chunks that continue in an open row give more.
+The budget takes 340 MB/s as usable, and the target of the requirement is a
+load under a fifth of that, 68 MB/s. The target is an average over one
+ping period (``PING_SAMPLES`` × 10 µs, 200 ms by default), because the table
+stream is far above it during the near field of every ping.
+
+==========================  ==================  ===========================
+Client                      Average per ping    Peak
+==========================  ==================  ===========================
+0 Table stream              2.5 MB/s            240 MB/s guaranteed, while
+                            (2.7 at 280)        the near field is refilled
+1 Fan writer                12.8 MB/s           Same, in 512-byte bins
+                            (14.0 at 280)
+2 Snapshot capture          5.2 MB/s            25.6 MB/s while capturing,
+                                                40 MB/s guaranteed
+3 Volume merger             12.8 MB/s           Paced by ``VOLUME_PACE``
+                            (14.0 at 280)
+4 Snapshot readout          5.2 MB/s            Paced by Ethernet
+5 Host slot writes          under 1 MB/s        One 1,424-byte write at a
+                                                time
+6 Table checker             under 1 MB/s        One image per commit
+Total                       41 MB/s (43)
+==========================  ==================  ===========================
+
+The table stream is at most 30,902 records of 16 bytes plus one initial
+block per ping, 0.54 MB at five pings a second. A fan is 256 beams × 5,000
+bins × 2 bytes = 2.56 MB per ping, and the merger reads every fan once. A
+snapshot is 4,096 samples × 64 staves × 4 bytes = 1 MiB, at most one per
+ping. The total is 12 % of the usable rate at 256 beams and 13 % at 280.
+
+In the first milliseconds of a ping the table stream, the fan writer and a
+snapshot capture can together take 280 MB/s, 82 % of the usable rate. That
+peak is safe only because the two clients that cannot wait have guaranteed
+shares (600 and 100 of every 1,000 cycles), the merger and the snapshot
+readout are paced, and every other client is served within 2,048 cycles
+once it is overdue.
+
+Block RAMs and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The device has 208 DP16KD and 156 MULT18X18D. The counts of the built units
+come from the synthesis runs of the next section.
+
+=========================  ========  ==========================================
+Unit                       DP16KD    Contents
+=========================  ========  ==========================================
+Link receiver              8         One frame FIFO per lane
+Down-converter             14        Input blocks of the 64 staves
+Half-band                  1         Output history
+Ping tracker               2         Descriptor FIFO, 54 bits wide
+Beam engines               80        Per engine two stave buffer copies, two
+                                     delay banks and one weight RAM
+Expander and stream        20        Record FIFO 13, vector and aperture RAMs
+                                     6, initial block FIFO 1
+Detector and fan writer    3         Bin sums and the fan FIFO
+SDRAM controller           0
+Host port                  8         Frame, reply and slot FIFOs, frame memory
+Register file              1         Delay and weight copies
+Transmit                   2
+Table checker              10        Input FIFO, code counters, apertures
+Merger, snapshot           about 6   Estimate, not built
+Total                      155       Of 208, about 6 of them estimated
+=========================  ========  ==========================================
+
+The record FIFO takes 13 blocks rather than 15, because synthesis drops the
+reserved record bits that no logic reads. The engines take 80 blocks where
+the first budget had 48 for buffers and delays, because each buffer is kept twice in
+pair layout and each engine has its own weight RAM. The total still leaves
+about 50 blocks.
+
+The multipliers are 12 in the down-converter, 1 in the half-band, 7 in each
+of the 16 engines (112), 3 in the detector and 1 in the table checker, 129 in
+all. The merger's
+weighted sum is expected to need a few more, against 27 left.
+
+Logic
+~~~~~
+
+The table compares the estimate of the requirement with the cells that Yosys
+0.69 gives each built unit alone (``synth_ecp5``, run with the unit's own
+``synth-<unit>`` target, and for the table checker with a plain
+``synth_ecp5`` run). A LUT4 equivalent counts every LUT4 once and every
+CCU2C carry cell twice. Place and route will change these figures a little,
+and no full-design run exists yet.
+
+==============================  ========  ==========  ===========  ========
+Unit                            Estimate  LUT4 eq.    Flip-flops   Built
+==============================  ========  ==========  ===========  ========
+Link receivers (8 lanes)        2,800     5,750       5,074        yes
+Down-converter and half-band    5,600     2,447       3,672        yes
+Stave buffers, beam engines,    29,900    13,111      21,377       yes
+expander and table stream
+Detect, decimate, sector merge  3,200     1,576       1,324        in part
+SDRAM controller                2,400     3,063       809          yes
+Ethernet MAC, register bus      3,000     6,974       3,655        yes
+Transmit, ping sequencer        3,000     1,744       1,012        yes
+Table checker                             3,298       1,674        yes
+Total                           49,900    37,963      38,597
+==============================  ========  ==========  ===========  ========
+
+The down-converter row includes the ping tracker. The detector row holds the
+detector and the fan writer only, because the merger is not built. The link
+receivers take twice their estimate, because every lane keeps a 149-bit
+history and tests every bit position for a frame end in every cycle. The
+beam path takes under half of its estimate. The device has 83,640 LUT4.
+
+Range window
+------------
+
+The requirement asks for 5,000 bins of 3 cm at 150 m and five pings a
+second. A bin is four baseband samples, 40 µs of two-way time, and so
+``c × 20 µs`` of range. These figures agree only at 1,500 m/s.
+
+=========  ========  ==================  ======================
+``c``      Bin       Range of 5,000      Listening for 150 m
+           length    bins
+=========  ========  ==================  ======================
+1,400 m/s  2.8 cm    140 m               214 ms
+1,500 m/s  3.0 cm    150 m               200 ms
+1,600 m/s  3.2 cm    160 m               188 ms
+=========  ========  ==================  ======================
+
+At five pings a second the ping period is 200 ms (20,000 samples), so 150 m
+at 1,400 m/s cannot be reached. The last bins also see the next pulse.
+Beam sample ``n`` depends on stave inputs up to ``16n + 208`` after its mark
+(seven outputs of look-ahead and the 96 taps of the down-converter past its
+centre), so bin ``k`` reaches input ``64k + 256`` and overlaps the
+next pulse when ``64k + 256 ≥ 16 × PING_SAMPLES``. The first overlapping
+bin is ``ceil(PING_SAMPLES / 4) − 4``, never more than ``BINS``, which is
+bin 4,996 with the defaults.
+
+The image keeps the external figures as its defaults (``PING_SAMPLES`` =
+20,000 and ``BINS`` = 5,000) and records the first overlapping bin in every
+fan header, so you can discard bins 4,996 to 4,999. You get a clean full
+fan by lengthening the ping period to ``PING_SAMPLES ≥ 4 × BINS + 13``,
+20,013 samples for 5,000 bins. For 150 m at 1,400 m/s you need 5,358 bins
+and 21,445 samples (4.66 pings a second). ``model/sonar/fans.py`` holds the
+arithmetic, and the fan writer computes the field the same way.
+
+Delay quantum
+-------------
+
+The delay quantum ``q`` is ``T / 64`` = 156.25 ns, a 22.5 degree phase step
+at the carrier. It was set against an exact-delay floating-point beamformer
+on 819 point targets per pulse length, from 1 m to full range, across the
+fan and at 1,400, 1,500 and 1,600 m/s. The bar of the requirement (peak loss
+under 0.5 dB, peak within one beam and one bin) holds for pulses of 8
+carrier cycles (20 µs) and longer.
+
+=========  =====  ==========  =========  ===============
+Pulse      Beams  Worst loss  Mean loss  Largest offset
+=========  =====  ==========  =========  ===============
+8 cycles   256    0.377 dB    0.269 dB   1 beam, 0 bins
+8 cycles   280    0.435 dB    0.269 dB   1 beam, 0 bins
+7 cycles   256    0.547 dB    0.358 dB   1 beam, 0 bins
+=========  =====  ==========  =========  ===============
+
+Most of the loss comes from the linear interpolation, not from ``q``.
+The `delay quantum document <delay_quantum.rst>`__ gives the whole study and
+what it did not cover.
+
+Protocol models
+---------------
+
+The command protocol and the slot pipeline are model-checked in Murphi with
+``make model``, outside CI. The `protocol models <protocol_models.rst>`__
+document gives their sizes, what they leave out, the runs and the
+counterexamples. The protocol model showed that the ``OPEN`` reply must echo
+the nonce and that only the next sequence number may be executed. The
+pipeline model showed that a ``SLOT_COMMIT`` must wait until every earlier
+``SLOT_WRITE`` has landed, and that the host port may decide on a command
+from the slot states of the previous cycle without a second check, because
+only the host port itself can make an idle slot busy. Writing the models
+settled three rules of the interface. One check runs at a time, selecting the
+active slot cancels a pending selection unless another slot is loading, and
+selecting a slot that is already pending or loading changes nothing.
+
+The beam path does not follow the second rule yet. Its slot state machine
+acts on a selection only when the slot is ``COMMITTED``, so a selection of
+the active slot leaves the pending slot pending (design review R25).
+
+Tests
+-----
+
+==================  ==============================================================
+Target              What it covers
+==================  ==============================================================
+``test-link``       Training, alignment on a mark, a lane one frame late, CRC
+                    errors, retraining, link and core resets in mid-traffic
+``test-ddc``        Down-converter and half-band against the model, ping pairing,
+                    orphans and resets
+``test-beam``       Beam path against the model at 256 and 280 beams, table
+                    switch and underflow
+``test-fan``        Detector and fan writer against the model
+``test-sdram``      Controller and arbiter with seven random clients on three
+                    seeds, guaranteed shares, reset of the domain alone
+``test-host``       Host port and register file with sessions, replay and resets
+``test-tx``         Sequencer, transmitter, duty limiter and watchdog
+``test-tables``     Tables, loader and the exact beamformer
+``test-model``      Model smoke tests
+``test-pins``       Pin plan, placement and I/O registers
+``test-tb``         Top-level testbench, not runnable until ``sonar_top`` exists
+``model``           Murphi models of the protocol and the slot pipeline, outside CI
+==================  ==============================================================
+
+Known issues
+------------
+
+==========================================  =========================================
+Issue                                       Reason
+==========================================  =========================================
+Volume merger and snapshot not built        Not built yet
+Table checker untested                      No testbench drives it yet
+Top level ``sonar_top`` not built           Waits for the units above, so no
+                                            top-level test, full-design synthesis,
+                                            place and route or bitstream has run
+Fan writer loses entries on an sdram reset  Ignores the ready of its FIFO (design
+alone                                       review R23)
+Routed crossing delays not checked          Release script not written (R18)
+Selecting the active slot does not cancel   The beam path acts only on a
+a pending selection                         ``COMMITTED`` slot (R25)
+Pulses under 8 carrier cycles miss the      Linear interpolation on the 5 µs grid
+0.5 dB bar                                  (0.55 dB worst at 7 cycles)
+==========================================  =========================================
