@@ -1,0 +1,312 @@
+// Half-band midpoint interpolator
+module halfband
+  import filter_coeffs_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        bb_valid,
+  input  logic [5:0]  bb_stave,
+  input  logic [15:0] bb_i,
+  input  logic [15:0] bb_q,
+  input  logic [15:0] bb_sample,
+
+  output logic        half_valid,
+  output logic [5:0]  half_stave,
+  output logic [15:0] half_index,
+  output logic [15:0] half_i,
+  output logic [15:0] half_q,
+  output logic        half_ready_valid,
+  output logic [15:0] half_ready_sample
+);
+
+  localparam int SIDE     = 4;
+  localparam int HISTORY  = 2 * SIDE;
+  localparam int ACC_BITS = 38;
+
+  function automatic logic [15:0] round_saturate(input logic signed [ACC_BITS-1:0] value);
+    logic signed [ACC_BITS-1:0] rounded;
+    rounded = (value + (ACC_BITS'(1) <<< (HB_SHIFT - 1))) >>> HB_SHIFT;
+    if (rounded > 32767) return 16'h7FFF;
+    if (rounded < -32768) return 16'h8000;
+    return rounded[15:0];
+  endfunction
+
+  // Keep the last eight outputs of every stave
+  (* ram_style = "block" *) logic [31:0] history [0:64*HISTORY-1];
+
+  // Count outputs in sequence since reset
+  logic [6:0]  waiting;
+  logic [15:0] newest;
+  logic [3:0]  seen;
+  logic        job_start;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      waiting <= '0;
+      newest  <= '0;
+      seen    <= '0;
+    end else begin
+      waiting <= waiting + 7'(bb_valid) - 7'(job_start);
+      if (bb_valid && bb_stave == 6'd0) begin
+        newest <= bb_sample;
+        if (seen != 4'd0 && bb_sample == newest + 16'd1)
+          seen <= (seen == 4'(HISTORY)) ? seen : seen + 4'd1;
+        else
+          seen <= 4'd1;
+      end
+    end
+  end
+
+  // Run one eight-cycle job per arrived beat, in stave order
+  logic        job_active;
+  logic [2:0]  job_phase;
+  logic [5:0]  job_stave;
+  logic [15:0] job_output;
+  logic        job_live;
+  logic [2:0]  read_slot;
+
+  assign job_start = (!job_active || job_phase == 3'd7) && waiting != 7'd0;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      job_active <= 1'b0;
+      job_phase  <= '0;
+      job_stave  <= '0;
+      job_output <= '0;
+      job_live   <= 1'b0;
+    end else if (job_start) begin
+      job_active <= 1'b1;
+      job_phase  <= '0;
+      job_stave  <= job_active ? job_stave + 6'd1 : job_stave;
+      job_output <= newest;
+      job_live   <= seen == 4'(HISTORY);
+    end else if (job_active) begin
+      job_phase <= job_phase + 3'd1;
+      if (job_phase == 3'd7) begin
+        job_active <= 1'b0;
+        job_stave  <= job_stave + 6'd1;
+      end
+    end
+  end
+
+  // Read the pairs outermost first: n-7 with n, n-6 with n-1, and so on
+  always_comb begin
+    case (job_phase)
+      3'd0:    read_slot = job_output[2:0] - 3'd7;
+      3'd1:    read_slot = job_output[2:0];
+      3'd2:    read_slot = job_output[2:0] - 3'd6;
+      3'd3:    read_slot = job_output[2:0] - 3'd1;
+      3'd4:    read_slot = job_output[2:0] - 3'd5;
+      3'd5:    read_slot = job_output[2:0] - 3'd2;
+      3'd6:    read_slot = job_output[2:0] - 3'd4;
+      default: read_slot = job_output[2:0] - 3'd3;
+    endcase
+  end
+
+  logic [31:0] read_data;
+  logic        read_valid;
+  logic [2:0]  read_phase;
+  logic [5:0]  read_stave;
+  logic [15:0] read_output;
+  logic        read_live;
+
+  // Register the block RAM output before the pre-adder
+  logic [31:0] raw_data;
+  logic        raw_valid;
+  logic [2:0]  raw_phase;
+  logic [5:0]  raw_stave;
+  logic [15:0] raw_output;
+  logic        raw_live;
+
+  always_ff @(posedge clk) begin
+    if (bb_valid) history[{bb_sample[2:0], bb_stave}] <= {bb_i, bb_q};
+    raw_data  <= history[{read_slot, job_stave}];
+    read_data <= raw_data;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      raw_valid   <= 1'b0;
+      raw_phase   <= '0;
+      raw_stave   <= '0;
+      raw_output  <= '0;
+      raw_live    <= 1'b0;
+      read_valid  <= 1'b0;
+      read_phase  <= '0;
+      read_stave  <= '0;
+      read_output <= '0;
+      read_live   <= 1'b0;
+    end else begin
+      raw_valid   <= job_active;
+      raw_phase   <= job_phase;
+      raw_stave   <= job_stave;
+      raw_output  <= job_output;
+      raw_live    <= job_live;
+      read_valid  <= raw_valid;
+      read_phase  <= raw_phase;
+      read_stave  <= raw_stave;
+      read_output <= raw_output;
+      read_live   <= raw_live;
+    end
+  end
+
+  // Pre-add each pair
+  logic signed [15:0] first_i, first_q;
+  logic signed [16:0] pair_i, pair_q;
+  logic signed [17:0] pair_coef;
+  logic               pair_valid;
+  logic               pair_last;
+  logic [15:0]        pair_centre_i, pair_centre_q;
+  logic [15:0]        centre_i, centre_q;
+  logic [5:0]         pair_stave;
+  logic [15:0]        pair_output;
+  logic               pair_live;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+      pair_last  <= 1'b0;
+    end else begin
+      pair_valid <= read_valid && read_phase[0];
+      pair_last  <= read_valid && read_phase == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !read_phase[0]) begin
+      first_i <= read_data[31:16];
+      first_q <= read_data[15:0];
+    end
+    if (read_valid && read_phase == 3'd6) begin
+      centre_i <= read_data[31:16];
+      centre_q <= read_data[15:0];
+    end
+    if (read_valid && read_phase[0]) begin
+      pair_i    <= 17'(first_i) + 17'(signed'(read_data[31:16]));
+      pair_q    <= 17'(first_q) + 17'(signed'(read_data[15:0]));
+      pair_coef <= HB_COEF[3 - int'(read_phase[2:1])];
+    end
+    if (read_valid && read_phase == 3'd7) begin
+      pair_centre_i <= centre_i;
+      pair_centre_q <= centre_q;
+      pair_stave    <= read_stave;
+      pair_output   <= read_output;
+      pair_live     <= read_live;
+    end
+  end
+
+  // Share one multiplier between I and Q of each pair
+  logic               second;
+  logic               second_last;
+  logic               first_pair;
+  logic               issue_valid, issue_q, issue_first, issue_last;
+  logic               product_valid, product_q, product_first, product_last;
+  logic signed [17:0] multiplicand;
+  logic signed [35:0] product;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      second        <= 1'b0;
+      second_last   <= 1'b0;
+      first_pair    <= 1'b1;
+      issue_valid   <= 1'b0;
+      issue_q       <= 1'b0;
+      issue_first   <= 1'b0;
+      issue_last    <= 1'b0;
+      product_valid <= 1'b0;
+      product_q     <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+    end else begin
+      second        <= pair_valid;
+      second_last   <= pair_last;
+      issue_valid   <= pair_valid || second;
+      issue_q       <= second;
+      issue_first   <= first_pair;
+      issue_last    <= second && second_last;
+      if (second) first_pair <= second_last;
+      product_valid <= issue_valid;
+      product_q     <= issue_q;
+      product_first <= issue_first;
+      product_last  <= issue_last;
+    end
+  end
+
+  assign multiplicand = 18'(second ? pair_q : pair_i);
+
+  ddc_multiply multiplier (.clk, .a(multiplicand), .b(pair_coef), .product(product));
+
+  // Accumulate the four pairs
+  logic signed [ACC_BITS-1:0] acc_i, acc_q;
+  logic                       acc_done;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) acc_done <= 1'b0;
+    else       acc_done <= product_valid && product_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid && !product_q)
+      acc_i <= product_first ? ACC_BITS'(product) : acc_i + ACC_BITS'(product);
+    if (product_valid && product_q)
+      acc_q <= product_first ? ACC_BITS'(product) : acc_q + ACC_BITS'(product);
+  end
+
+  // Emit the output and then its midpoint
+  logic        emit_second;
+  logic        emit_ready;
+  logic [15:0] mid_i, mid_q;
+  logic [15:0] emit_output;
+  logic [5:0]  emit_stave;
+  logic [15:0] pair_centre_index;
+
+  assign pair_centre_index = pair_output - 16'(SIDE);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      half_valid        <= 1'b0;
+      half_stave        <= '0;
+      half_index        <= '0;
+      half_i            <= '0;
+      half_q            <= '0;
+      half_ready_valid  <= 1'b0;
+      half_ready_sample <= '0;
+      emit_second       <= 1'b0;
+      emit_ready        <= 1'b0;
+      mid_i             <= '0;
+      mid_q             <= '0;
+      emit_output       <= '0;
+      emit_stave        <= '0;
+    end else begin
+      half_valid       <= 1'b0;
+      half_ready_valid <= 1'b0;
+      emit_second      <= 1'b0;
+      emit_ready       <= 1'b0;
+      if (acc_done && pair_live) begin
+        half_valid  <= 1'b1;
+        half_stave  <= pair_stave;
+        half_index  <= {pair_centre_index[14:0], 1'b0};
+        half_i      <= pair_centre_i;
+        half_q      <= pair_centre_q;
+        mid_i       <= round_saturate(acc_i);
+        mid_q       <= round_saturate(acc_q);
+        emit_output <= pair_centre_index;
+        emit_stave  <= pair_stave;
+        emit_second <= 1'b1;
+      end
+      if (emit_second) begin
+        half_valid <= 1'b1;
+        half_index <= {emit_output[14:0], 1'b1};
+        half_i     <= mid_i;
+        half_q     <= mid_q;
+        emit_ready <= emit_stave == 6'd63;
+      end
+      if (emit_ready) begin
+        half_ready_valid  <= 1'b1;
+        half_ready_sample <= emit_output;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,294 @@
+// Lane aligner
+module lane_aligner
+  import sonar_pkg::*;
+#(
+  parameter int FRAME_SPACING = 74,
+  parameter int HOLD_LIMIT    = 256
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [7:0]  lane_locked,
+  input  logic [7:0]  fifo_valid,
+  input  logic [35:0] fifo_data  [LANES],
+  input  logic [9:0]  fifo_level [LANES],
+  output logic [7:0]  fifo_pop,
+
+  output logic        stave_valid,
+  output logic [5:0]  stave_index,
+  output logic [15:0] stave_sample,
+  output logic        stave_mark,
+  output logic [3:0]  stave_ping,
+  output logic        stave_error,
+  output logic        lanes_aligned,
+  output logic [7:0]  lane_status,
+  output logic        realign_pulse
+);
+
+  typedef enum logic [1:0] {A_ALIGN, A_IDLE, A_POP, A_EMIT} state_t;
+
+  state_t      state;
+  logic [7:0]  held;
+  logic [7:0]  dropping;
+  logic [1:0]  drop_word [LANES];
+  logic [7:0]  locked_last;
+  logic [7:0]  has_frame;
+  logic [7:0]  head_marked;
+  logic [1:0]  pop_word;
+  logic [6:0]  spacing;
+  logic [5:0]  beat;
+  logic        lock_change;
+  logic        restart_pending;
+  logic        restart_now;
+
+  // Shift the four words of every lane into the bank as they are popped
+  logic [127:0] bank [LANES];
+  logic [3:0]   tag  [LANES][2];
+
+  logic [7:0]  head_first;
+  logic [7:0]  head_good;
+  logic        heads_agree;
+
+  logic [7:0]  over_limit;
+  logic [7:0]  stale;
+
+  // Register the FIFO heads, which come straight out of block RAM. A head
+  // is stale for one cycle after its lane pops, so no decision uses it then.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      has_frame   <= '0;
+      head_first  <= '0;
+      head_good   <= '0;
+      head_marked <= '0;
+      over_limit  <= '0;
+      stale       <= '1;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        has_frame[lane]   <= fifo_valid[lane] && fifo_level[lane] >= 10'd4;
+        head_first[lane]  <= fifo_data[lane][35];
+        head_good[lane]   <= fifo_data[lane][35] && fifo_data[lane][34];
+        head_marked[lane] <= fifo_data[lane][35] && fifo_data[lane][34] && fifo_data[lane][33];
+        over_limit[lane]  <= fifo_level[lane] >= 10'(HOLD_LIMIT);
+      end
+      stale <= fifo_pop;
+    end
+  end
+
+  // Require the marks at the heads of the good lanes to agree before a pop
+  assign heads_agree = head_first == 8'hFF && ((head_marked == 8'h00) || (head_marked == head_good));
+
+  assign lock_change = lane_locked != locked_last;
+
+  // Check the marks, echoes and framing of the popped frame
+  logic [7:0] frame_good;
+  logic [7:0] frame_marked;
+  logic [7:0] frame_first;
+  logic [3:0] frame_ping [LANES];
+  logic       marks_agree;
+  logic       frame_mark;
+  logic [3:0] mark_ping;
+
+  always_comb begin
+    marks_agree = 1'b1;
+    frame_mark  = 1'b0;
+    mark_ping   = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      frame_first[lane]  = tag[lane][0][3];
+      frame_good[lane]   = tag[lane][0][2];
+      frame_marked[lane] = tag[lane][0][2] && tag[lane][0][1];
+      frame_ping[lane]   = tag[lane][1];
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (frame_marked[lane]) begin
+        frame_mark = 1'b1;
+        mark_ping  = frame_ping[lane];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (frame_good[lane] && frame_marked[lane] != frame_mark) marks_agree = 1'b0;
+      if (frame_marked[lane] && frame_ping[lane] != mark_ping) marks_agree = 1'b0;
+      if (!frame_first[lane]) marks_agree = 1'b0;
+    end
+  end
+
+  // Register the checks, the tags are complete two cycles before the first beat
+  logic       frame_ok;
+  logic       frame_mark_q;
+  logic [3:0] mark_ping_q;
+  logic       frame_error_q;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      frame_ok      <= 1'b0;
+      frame_mark_q  <= 1'b0;
+      mark_ping_q   <= '0;
+      frame_error_q <= 1'b0;
+    end else begin
+      frame_ok      <= marks_agree;
+      frame_mark_q  <= frame_mark;
+      mark_ping_q   <= mark_ping;
+      frame_error_q <= frame_good != 8'hFF;
+    end
+  end
+
+  // Finish a pop before restarting, so the FIFOs stay on frame boundaries
+  assign restart_now = (lock_change || restart_pending) && state != A_POP;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state         <= A_ALIGN;
+      held          <= '0;
+      dropping      <= '0;
+      restart_pending <= 1'b0;
+      locked_last   <= '0;
+      pop_word      <= '0;
+      spacing       <= '0;
+      beat          <= '0;
+      lanes_aligned <= 1'b0;
+      realign_pulse <= 1'b0;
+      lane_status   <= '0;
+      stave_mark    <= 1'b0;
+      stave_ping    <= '0;
+      stave_error   <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        drop_word[lane] <= '0;
+        tag[lane][0]    <= '0;
+        tag[lane][1]    <= '0;
+      end
+    end else begin
+      locked_last   <= lane_locked;
+      realign_pulse <= 1'b0;
+      if (spacing != 7'(FRAME_SPACING - 1)) spacing <= spacing + 7'd1;
+
+      // Discard whole frames of a lane that waits for its mark
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dropping[lane]) begin
+          drop_word[lane] <= drop_word[lane] + 2'd1;
+          if (drop_word[lane] == 2'd3) dropping[lane] <= 1'b0;
+        end
+      end
+
+      case (state)
+        // Hold each lane at its first marked frame until all lanes are there
+        A_ALIGN: begin
+          lanes_aligned <= 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (held[lane] && over_limit[lane]) begin
+              held[lane]      <= 1'b0;
+              dropping[lane]  <= 1'b1;
+              drop_word[lane] <= 2'd0;
+            end else if (!held[lane] && !dropping[lane] && !stale[lane] && has_frame[lane]) begin
+              if (head_marked[lane]) begin
+                held[lane] <= 1'b1;
+              end else begin
+                // Drop a word at a time until the head starts a frame
+                dropping[lane]  <= 1'b1;
+                drop_word[lane] <= head_first[lane] ? 2'd0 : 2'd3;
+              end
+            end
+          end
+          if (held == 8'hFF && lane_locked == 8'hFF) begin
+            lanes_aligned <= 1'b1;
+            state         <= A_IDLE;
+          end
+        end
+
+        // Pop one frame from every lane together
+        A_IDLE: begin
+          if (has_frame == 8'hFF && stale == 8'h00 && spacing == 7'(FRAME_SPACING - 1)) begin
+            if (heads_agree) begin
+              pop_word <= '0;
+              spacing  <= '0;
+              state    <= A_POP;
+            end else begin
+              // Keep the lanes that show the mark, the others catch up to it
+              realign_pulse <= 1'b1;
+              lanes_aligned <= 1'b0;
+              held          <= head_marked;
+              state         <= A_ALIGN;
+            end
+          end
+        end
+
+        A_POP: begin
+          pop_word <= pop_word + 2'd1;
+          if (pop_word == 2'd3) begin
+            beat  <= '0;
+            state <= A_EMIT;
+          end
+        end
+
+        // Emit the 64 staves, or start again on a mark that the lanes disagree on
+        A_EMIT: begin
+          if (beat == 6'd0 && !frame_ok) begin
+            realign_pulse <= 1'b1;
+            lanes_aligned <= 1'b0;
+            held          <= '0;
+            state         <= A_ALIGN;
+          end else begin
+            if (beat == 6'd0) begin
+              stave_mark  <= frame_mark_q;
+              stave_ping  <= mark_ping_q;
+              stave_error <= frame_error_q;
+              for (int lane = 0; lane < LANES; lane++) lane_status[lane] <= tag[lane][0][0];
+            end
+            beat <= beat + 6'd1;
+            if (beat == 6'd63) state <= A_IDLE;
+          end
+        end
+
+        default: state <= A_ALIGN;
+      endcase
+
+      if (state == A_POP) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pop_word == 2'd0) tag[lane][0] <= fifo_data[lane][35:32];
+          if (pop_word == 2'd1) tag[lane][1] <= fifo_data[lane][35:32];
+        end
+      end
+
+      // Any lock or loss of lock starts the alignment again
+      if (lock_change && state == A_POP) restart_pending <= 1'b1;
+      if (restart_now) begin
+        restart_pending <= 1'b0;
+        lanes_aligned   <= 1'b0;
+        held            <= '0;
+        state           <= A_ALIGN;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (state == A_POP) bank[lane] <= {bank[lane][95:0], fifo_data[lane][31:0]};
+    end
+  end
+
+  // Pop all lanes while popping a frame, one lane alone while discarding. Both
+  // follow a check of four words in the FIFO, so neither waits for rd_valid.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      fifo_pop[lane] = (state == A_POP) || dropping[lane];
+  end
+
+  // Stave 8L+2k+h is half h of word k of lane L. A lane writes a bad frame
+  // with zero samples, so no zeroing is needed here.
+  logic [127:0] beat_frame;
+  logic [15:0]  beat_stave;
+
+  assign beat_frame = bank[beat[5:3]];
+  assign beat_stave = beat_frame[127 - 16 * beat[2:0] -: 16];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stave_valid  <= 1'b0;
+      stave_index  <= '0;
+      stave_sample <= '0;
+    end else begin
+      stave_valid  <= state == A_EMIT && !(beat == 6'd0 && !frame_ok) && !restart_now;
+      stave_index  <= beat;
+      stave_sample <= beat_stave;
+    end
+  end
+
+endmodule

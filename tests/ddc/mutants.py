@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Build deliberately broken copies of the down-converter RTL and expect the tests to fail."""
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# File, text to replace, replacement, what the fault is
+MUTANTS = [
+    ("rtl/ddc/downconverter.sv", "return (i[1] == 1'b0) ? -DDC_COEF[k] : DDC_COEF[k];",
+     "return (i[1] == 1'b0) ? DDC_COEF[k] : -DDC_COEF[k];", "mixing sign inverted"),
+    ("rtl/ddc/downconverter.sv", "return (block > 4'(p)) || (block == 4'(p) && c == 5'd16);",
+     "return (block >= 4'(p));", "samples before the mark not masked"),
+    ("rtl/ddc/downconverter.sv", "round_zero  <= control[LATENCY+1].block < 4'(LEAD);",
+     "round_zero  <= control[LATENCY+1].block < 4'(LEAD - 1);", "output -1 not zeroed"),
+    ("rtl/ddc/downconverter.sv", "mark_sample  <= output_count + 16'(LEAD);",
+     "mark_sample  <= output_count + 16'(LEAD + 1);", "output 0 sample off by one"),
+    ("rtl/ddc/downconverter.sv", "frame_rephase <= stave_mark && phase_set && phase != 4'd0;",
+     "frame_rephase <= 1'b0;", "re-phase not reported"),
+    ("rtl/ddc/halfband.sv", "pair_coef <= HB_COEF[3 - int'(read_phase[2:1])];",
+     "pair_coef <= HB_COEF[int'(read_phase[2:1])];", "half-band taps reversed"),
+    ("rtl/ddc/halfband.sv", "emit_ready <= emit_stave == 6'd63;",
+     "emit_ready <= emit_stave == 6'd62;", "half-ready one stave early"),
+    ("rtl/ddc/ping_tracker.sv", "assign desc_older = distance >= 4'd1 && distance <= 4'd8;",
+     "assign desc_older = 1'b0;", "orphan descriptors never dropped"),
+    ("rtl/ddc/ping_tracker.sv", "ping_error  <= wait_rephase;",
+     "ping_error  <= 1'b0;", "re-phased ping not flagged"),
+]
+
+SOURCES = ["rtl/common/sonar_pkg.sv", "rtl/generated/filter_coeffs.svh", "rtl/common/sync_bits.sv",
+           "rtl/common/reset_sync.sv", "rtl/common/async_fifo.sv", "rtl/ddc/ddc_multiply.sv", "rtl/ddc/downconverter.sv",
+           "rtl/ddc/halfband.sv", "rtl/ddc/ping_tracker.sv"]
+
+
+def build(work, top, bench):
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1", "-j", "4",
+               "--Mdir", str(work / top), "--top-module", top]
+    command += [str(work / source) for source in SOURCES] + [str(ROOT / bench)]
+    return subprocess.run(command, capture_output=True, text=True).returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    passed = failed = 0
+    for number, (path, old, new, fault) in enumerate(MUTANTS):
+        work = pathlib.Path(args.work) / f"mutant{number}"
+        shutil.rmtree(work, ignore_errors=True)
+        for source in SOURCES:
+            (work / source).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / source, work / source)
+        text = (work / path).read_text()
+        if text.count(old) != 1:
+            print(f"FAIL mutant {number} ({fault}): text to replace not found once", flush=True)
+            failed += 1
+            continue
+        (work / path).write_text(text.replace(old, new))
+        print(f"mutants: building mutant {number}, {fault}", flush=True)
+        if not (build(work, "tb_ddc", "tests/ddc/tb_ddc.sv") and build(work, "tb_ping", "tests/ddc/tb_ping.sv")):
+            print(f"FAIL mutant {number} ({fault}): does not build", flush=True)
+            failed += 1
+            continue
+        run = subprocess.run([sys.executable, str(ROOT / "tests/ddc/run_tests.py"),
+                              "--ddc-sim", str(work / "tb_ddc/Vtb_ddc"), "--ping-sim", str(work / "tb_ping/Vtb_ping"),
+                              "--work", str(work / "run")], capture_output=True, text=True)
+        caught = run.returncode != 0
+        failing = [line[5:] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
+        passed += caught
+        failed += not caught
+        print(f"{'PASS' if caught else 'FAIL'} mutant {number} ({fault}) caught by: "
+              f"{'; '.join(failing[:3]) if failing else 'nothing'}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
