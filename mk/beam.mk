@@ -1,0 +1,57 @@
+# Beam path
+
+BEAM_BUILD   := $(BUILD)/beam
+BEAM_COMMON  := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+                rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv
+BEAM_SOURCES := rtl/beam/beam_pkg.sv rtl/beam/beam_multiply.sv rtl/beam/beam_engine.sv rtl/beam/beam_chain.sv \
+                rtl/beam/beam_expander.sv rtl/beam/beam_stream_control.sv \
+                rtl/beam/table_reader.sv rtl/beam/beam_path.sv
+BEAM_RTL     := $(firstword $(BEAM_COMMON)) rtl/beam/beam_pkg.sv \
+                $(wordlist 2,99,$(BEAM_COMMON)) $(wordlist 2,99,$(BEAM_SOURCES))
+BEAM_CASES   := basic256 switch280 underflow
+BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
+
+.PHONY: test-beam lint-beam synth-beam ooc-beam
+
+lint-beam:
+	verilator --lint-only $(BEAM_LINT) --top-module beam_path $(BEAM_RTL)
+	@echo "lint-beam: clean"
+
+# Simulation
+$(BEAM_BUILD)/sim/tb_beam_path: $(BEAM_RTL) tests/beam/tb_beam_path.sv
+	mkdir -p $(BEAM_BUILD)/sim
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	  --top-module tb_beam_path -Mdir $(BEAM_BUILD)/sim -o tb_beam_path \
+	  $(BEAM_RTL) tests/beam/tb_beam_path.sv > $(BEAM_BUILD)/sim/build.log
+
+$(BEAM_BUILD)/cases/done: tests/beam/beam_cases.py model/sonar/table_image.py model/sonar/params.py
+	mkdir -p $(BEAM_BUILD)/cases
+	$(PYTHON) tests/beam/beam_cases.py --out $(BEAM_BUILD)/cases --seed 1
+	touch $@
+
+test-beam: $(BEAM_BUILD)/sim/tb_beam_path $(BEAM_BUILD)/cases/done
+	$(PYTHON) tests/beam/run_beam_tests.py --model --binary $(BEAM_BUILD)/sim/tb_beam_path \
+	  --cases $(BEAM_BUILD)/cases $(BEAM_CASES)
+
+# Synthesis and out-of-context timing; the multiplier primitive is taken
+# from the blackbox cells installed with Yosys
+BEAM_ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+$(BEAM_BUILD)/synth/beam_path.json: $(BEAM_RTL)
+	mkdir -p $(BEAM_BUILD)/synth
+	yosys -q -l $(BEAM_BUILD)/synth/yosys.log \
+	  -p "read_slang -D SYNTHESIS -v $(BEAM_ECP5_CELLS) $(BEAM_RTL) --top beam_path" \
+	  -p "synth_ecp5 -nowidelut -top beam_path -json $@" \
+	  -p "tee -o $(BEAM_BUILD)/synth/stat.txt stat"
+
+synth-beam: $(BEAM_BUILD)/synth/beam_path.json
+	$(PYTHON) tests/beam/report_beam.py synth $(BEAM_BUILD)/synth/stat.txt
+
+# nextpnr stops with an error when a clock misses its target; the report
+# step after it reads the log and fails the target in that case
+ooc-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/ooc_clocks.py
+	mkdir -p $(BEAM_BUILD)/ooc
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
+	  --placer static --pre-pack tests/beam/ooc_clocks.py --report $(BEAM_BUILD)/ooc/report.json \
+	  --log $(BEAM_BUILD)/ooc/nextpnr.log -q
+	$(PYTHON) tests/beam/report_beam.py ooc $(BEAM_BUILD)/ooc/report.json --log $(BEAM_BUILD)/ooc/nextpnr.log

@@ -1,0 +1,68 @@
+// Beam engine chain
+module beam_chain
+  import sonar_pkg::*;
+  import beam_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            reset,
+  input  control_t                        control,
+  input  half_write_t                     half_write,
+  input  load_write_t                     load_write,
+  output logic signed [BEAM_SUM_BITS-1:0] sum_i,
+  output logic signed [BEAM_SUM_BITS-1:0] sum_q,
+  output logic [3:0]                      fault_by_serial,
+  output logic                            load_collision
+);
+
+  control_t                        control_link [0:ENGINES];
+  logic signed [BEAM_SUM_BITS-1:0] sum_i_link [0:ENGINES];
+  logic signed [BEAM_SUM_BITS-1:0] sum_q_link [0:ENGINES];
+  logic [ENGINES-1:0]              fault;
+  logic [1:0]                      fault_serial [0:ENGINES-1];
+  logic [ENGINES-1:0]              collision;
+
+  assign control_link[0] = control;
+  assign sum_i_link[0]   = '0;
+  assign sum_q_link[0]   = '0;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
+    beam_engine #(.INDEX(engine)) unit (
+      .clk            (clk),
+      .reset          (reset),
+      .control_in     (control_link[engine]),
+      .control_out    (control_link[engine + 1]),
+      .sum_i_in       (sum_i_link[engine]),
+      .sum_q_in       (sum_q_link[engine]),
+      .sum_i_out      (sum_i_link[engine + 1]),
+      .sum_q_out      (sum_q_link[engine + 1]),
+      .half_in        (half_write),
+      .load_in        (load_write),
+      .fault          (fault[engine]),
+      .fault_serial   (fault_serial[engine]),
+      .load_collision (collision[engine])
+    );
+  end
+
+  assign sum_i = sum_i_link[ENGINES];
+  assign sum_q = sum_q_link[ENGINES];
+
+  // Collect faults by ping serial
+  logic [3:0] fault_collect;
+
+  always_comb begin
+    fault_collect = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (fault[engine]) fault_collect[fault_serial[engine]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fault_by_serial <= '0;
+      load_collision  <= 1'b0;
+    end else begin
+      fault_by_serial <= fault_collect;
+      load_collision  <= |collision;
+    end
+  end
+
+endmodule

@@ -1,0 +1,347 @@
+// Beam engine
+module beam_engine
+  import sonar_pkg::*;
+  import beam_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+
+  input  control_t                           control_in,
+  output control_t                           control_out,
+  input  logic signed [BEAM_SUM_BITS-1:0]    sum_i_in,
+  input  logic signed [BEAM_SUM_BITS-1:0]    sum_q_in,
+  output logic signed [BEAM_SUM_BITS-1:0]    sum_i_out,
+  output logic signed [BEAM_SUM_BITS-1:0]    sum_q_out,
+
+  input  half_write_t                        half_in,
+  input  load_write_t                        load_in,
+
+  output logic                               fault,
+  output logic [1:0]                         fault_serial,
+  output logic                               load_collision
+);
+
+  // Chain hop
+  always_ff @(posedge clk) begin
+    if (reset) control_out <= '0;
+    else       control_out <= control_in;
+  end
+
+  // Local copies of the broadcast write buses
+  half_write_t half_q;
+  load_write_t load_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_q <= '0;
+      load_q <= '0;
+    end else begin
+      half_q <= half_in;
+      load_q <= load_in;
+    end
+  end
+
+  // Term pipeline registers, named by the stage that holds them
+  logic        valid_s1, valid_s2, valid_s3;
+  logic        increment_s1, increment_s2;
+  logic        bank_s1, bank_s2, bank_s3;
+  logic [1:0]  serial_s1, serial_s2, serial_s3;
+  logic [1:0]  stave_s1, stave_s2, stave_s3;
+  logic [BEAM_ADDRESS_BITS-1:0] address_s1, address_s2, address_s3;
+  logic [4:0]  sample_s1, sample_s2, sample_s3;
+  logic [8:0]  weight_address_s1, weight_address_s2, weight_address_s3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_s1 <= 1'b0;
+      valid_s2 <= 1'b0;
+      valid_s3 <= 1'b0;
+    end else begin
+      valid_s1 <= control_in.valid;
+      valid_s2 <= valid_s1;
+      valid_s3 <= valid_s2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    increment_s1      <= control_in.increments[{4'(INDEX), control_in.stave}];
+    bank_s1           <= control_in.bank;
+    serial_s1         <= control_in.serial;
+    stave_s1          <= control_in.stave;
+    address_s1        <= {control_in.beam, control_in.stave};
+    sample_s1         <= control_in.sample_low;
+    weight_address_s1 <= {control_in.bank, control_in.aperture, control_in.stave};
+
+    increment_s2      <= increment_s1;
+    bank_s2           <= bank_s1;
+    serial_s2         <= serial_s1;
+    stave_s2          <= stave_s1;
+    address_s2        <= address_s1;
+    sample_s2         <= sample_s1;
+    weight_address_s2 <= weight_address_s1;
+
+    bank_s3           <= bank_s2;
+    serial_s3         <= serial_s2;
+    stave_s3          <= stave_s2;
+    address_s3        <= address_s2;
+    sample_s3         <= sample_s2;
+    weight_address_s3 <= weight_address_s2;
+  end
+
+  // Delay banks, read and written back once per term
+  (* ram_style = "block" *) logic [DELAY_BITS-1:0] delay_bank0 [0:2047];
+  (* ram_style = "block" *) logic [DELAY_BITS-1:0] delay_bank1 [0:2047];
+  logic [DELAY_BITS-1:0] code0_s1, code1_s1, code0_s2, code1_s2;
+  logic [DELAY_BITS-1:0] code_s2, code_s3;
+  logic                  fault_s3;
+
+  always_ff @(posedge clk) begin
+    code0_s1 <= delay_bank0[{control_in.beam, control_in.stave}];
+    code1_s1 <= delay_bank1[{control_in.beam, control_in.stave}];
+    code0_s2 <= code0_s1;
+    code1_s2 <= code1_s1;
+  end
+
+  // Apply the increment, holding a code that would go below zero
+  assign code_s2 = bank_s2 ? code1_s2 : code0_s2;
+
+  always_ff @(posedge clk) begin
+    if (increment_s2 && code_s2 != '0) code_s3 <= code_s2 - 1'b1;
+    else                               code_s3 <= code_s2;
+    fault_s3 <= valid_s2 && increment_s2 && code_s2 == '0;
+  end
+
+  // Write back the new code, or a spare bank code from the loader
+  logic load_delay;
+  logic rmw_bank0, rmw_bank1, load_bank0, load_bank1;
+
+  assign load_delay = load_q.valid && load_q.engine == 4'(INDEX) && !load_q.weight;
+  assign rmw_bank0  = valid_s3 && !bank_s3;
+  assign rmw_bank1  = valid_s3 && bank_s3;
+  assign load_bank0 = load_delay && !load_q.bank && !rmw_bank0;
+  assign load_bank1 = load_delay && load_q.bank && !rmw_bank1;
+
+  always_ff @(posedge clk) begin
+    if (rmw_bank0)       delay_bank0[address_s3] <= code_s3;
+    else if (load_bank0) delay_bank0[load_q.address] <= load_q.data[DELAY_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rmw_bank1)       delay_bank1[address_s3] <= code_s3;
+    else if (load_bank1) delay_bank1[load_q.address] <= load_q.data[DELAY_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fault          <= 1'b0;
+      fault_serial   <= '0;
+      load_collision <= 1'b0;
+    end else begin
+      fault          <= fault_s3;
+      fault_serial   <= serial_s3;
+      load_collision <= load_delay && (load_q.bank ? rmw_bank1 : rmw_bank0);
+    end
+  end
+
+  // Stave buffer in pair layout: low word holds half-sample m, high word m + 1
+  (* ram_style = "block" *) logic [31:0] buffer_low  [0:255];
+  (* ram_style = "block" *) logic [31:0] buffer_high [0:255];
+  logic       half_write;
+  logic [7:0] half_low_address, half_high_address;
+
+  assign half_write        = half_q.valid && half_q.stave[5:2] == 4'(INDEX);
+  assign half_low_address  = {half_q.stave[1:0], half_q.index};
+  assign half_high_address = {half_q.stave[1:0], half_q.index - 6'd1};
+
+  always_ff @(posedge clk) begin
+    if (half_write) buffer_low[half_low_address] <= {half_q.i, half_q.q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_write) buffer_high[half_high_address] <= {half_q.i, half_q.q};
+  end
+
+  // Read both half-samples around the delay, m0 = 2n + (d >> 5)
+  logic [5:0]  read_offset;
+  logic [7:0]  read_address;
+  logic [31:0] pair_low_s4, pair_high_s4, pair_low_s5, pair_high_s5;
+
+  assign read_offset  = {sample_s3, 1'b0} + {{3{~code_s3[8]}}, code_s3[7:5]};
+  assign read_address = {stave_s3, read_offset};
+
+  always_ff @(posedge clk) begin
+    pair_low_s4  <= buffer_low[read_address];
+    pair_high_s4 <= buffer_high[read_address];
+    pair_low_s5  <= pair_low_s4;
+    pair_high_s5 <= pair_high_s4;
+  end
+
+  // Carry the fraction and phasor index with the samples
+  logic [4:0] fraction_s4, fraction_s5, fraction_s6;
+  logic [3:0] phase_s10 [4:10];
+
+  always_ff @(posedge clk) begin
+    fraction_s4  <= code_s3[4:0];
+    fraction_s5  <= fraction_s4;
+    fraction_s6  <= fraction_s5;
+    phase_s10[4] <= code_s3[3:0];
+    for (int stage = 5; stage <= 10; stage++) phase_s10[stage] <= phase_s10[stage - 1];
+  end
+
+  // Interpolate, u = (32 x0 + f (x1 - x0) + 16) >> 5
+  logic signed [16:0] difference_i_s6, difference_q_s6;
+  logic signed [15:0] x0_i_s9 [6:9];
+  logic signed [15:0] x0_q_s9 [6:9];
+  logic signed [35:0] interp_i_s8, interp_q_s8;
+  logic signed [22:0] interp_i_s9, interp_q_s9;
+  logic signed [22:0] rounded_i, rounded_q;
+  logic signed [15:0] u_i_s10, u_q_s10;
+
+  always_ff @(posedge clk) begin
+    difference_i_s6 <= $signed(pair_high_s5[31:16]) - $signed(pair_low_s5[31:16]);
+    difference_q_s6 <= $signed(pair_high_s5[15:0])  - $signed(pair_low_s5[15:0]);
+    x0_i_s9[6]      <= pair_low_s5[31:16];
+    x0_q_s9[6]      <= pair_low_s5[15:0];
+    for (int stage = 7; stage <= 9; stage++) begin
+      x0_i_s9[stage] <= x0_i_s9[stage - 1];
+      x0_q_s9[stage] <= x0_q_s9[stage - 1];
+    end
+  end
+
+  beam_multiply interp_i_multiply (
+    .clk(clk), .a(18'(difference_i_s6)), .b({13'd0, fraction_s6}), .product(interp_i_s8));
+  beam_multiply interp_q_multiply (
+    .clk(clk), .a(18'(difference_q_s6)), .b({13'd0, fraction_s6}), .product(interp_q_s8));
+
+  always_ff @(posedge clk) begin
+    interp_i_s9 <= interp_i_s8[22:0];
+    interp_q_s9 <= interp_q_s8[22:0];
+  end
+
+  assign rounded_i = 23'($signed({x0_i_s9[9], 5'd0})) + interp_i_s9 + 23'sd16;
+  assign rounded_q = 23'($signed({x0_q_s9[9], 5'd0})) + interp_q_s9 + 23'sd16;
+
+  always_ff @(posedge clk) begin
+    u_i_s10 <= rounded_i[20:5];
+    u_q_s10 <= rounded_q[20:5];
+  end
+
+  // Rotate with three multipliers: k1 = C (uI + uQ), k2 = uI (S - C), k3 = uQ (C + S)
+  logic signed [16:0] gauss_a1_s11;
+  logic signed [15:0] gauss_a2_s11, gauss_a3_s11;
+  logic signed [17:0] gauss_b1_s11, gauss_b2_s11, gauss_b3_s11;
+  logic signed [35:0] gauss_k1_s13, gauss_k2_s13, gauss_k3_s13;
+  logic signed [35:0] gauss_k1_s14, gauss_k2_s14, gauss_k3_s14;
+  logic signed [35:0] rotated_i_s15, rotated_q_s15;
+  logic signed [35:0] rounded_rotated_i, rounded_rotated_q;
+  logic signed [TERM_BITS-1:0] r_i_s16, r_q_s16;
+
+  always_ff @(posedge clk) begin
+    gauss_a1_s11 <= u_i_s10 + u_q_s10;
+    gauss_a2_s11 <= u_i_s10;
+    gauss_a3_s11 <= u_q_s10;
+    gauss_b1_s11 <= PHASOR_C[phase_s10[10]];
+    gauss_b2_s11 <= PHASOR_S[phase_s10[10]] - PHASOR_C[phase_s10[10]];
+    gauss_b3_s11 <= PHASOR_C[phase_s10[10]] + PHASOR_S[phase_s10[10]];
+  end
+
+  beam_multiply gauss_k1_multiply (
+    .clk(clk), .a(18'(gauss_a1_s11)), .b(gauss_b1_s11), .product(gauss_k1_s13));
+  beam_multiply gauss_k2_multiply (
+    .clk(clk), .a(18'(gauss_a2_s11)), .b(gauss_b2_s11), .product(gauss_k2_s13));
+  beam_multiply gauss_k3_multiply (
+    .clk(clk), .a(18'(gauss_a3_s11)), .b(gauss_b3_s11), .product(gauss_k3_s13));
+
+  always_ff @(posedge clk) begin
+    gauss_k1_s14  <= gauss_k1_s13;
+    gauss_k2_s14  <= gauss_k2_s13;
+    gauss_k3_s14  <= gauss_k3_s13;
+    rotated_i_s15 <= gauss_k1_s14 - gauss_k3_s14;
+    rotated_q_s15 <= gauss_k1_s14 + gauss_k2_s14;
+  end
+
+  assign rounded_rotated_i = rotated_i_s15 + 36'sd32768;
+  assign rounded_rotated_q = rotated_q_s15 + 36'sd32768;
+
+  always_ff @(posedge clk) begin
+    r_i_s16 <= rounded_rotated_i[16 +: TERM_BITS];
+    r_q_s16 <= rounded_rotated_q[16 +: TERM_BITS];
+  end
+
+  // Weight banks, read so that the weight meets the rotated sample
+  (* ram_style = "block" *) logic [15:0] weights [0:511];
+  logic [8:0]  weight_address_s14 [4:14];
+  logic [15:0] weight_s15, weight_s16;
+  logic        load_weight;
+
+  assign load_weight = load_q.valid && load_q.engine == 4'(INDEX) && load_q.weight;
+
+  always_ff @(posedge clk) begin
+    weight_address_s14[4] <= weight_address_s3;
+    for (int stage = 5; stage <= 14; stage++)
+      weight_address_s14[stage] <= weight_address_s14[stage - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_weight) weights[{load_q.bank, load_q.address[7:0]}] <= load_q.data;
+  end
+
+  always_ff @(posedge clk) begin
+    weight_s15 <= weights[weight_address_s14[14]];
+    weight_s16 <= weight_s15;
+  end
+
+  // Scale by the aperture weight, t = (r W + 2^15) >> 16
+  logic signed [35:0] weighted_i_s18, weighted_q_s18;
+  logic signed [34:0] weighted_i_s19, weighted_q_s19;
+  logic signed [34:0] rounded_weighted_i, rounded_weighted_q;
+  logic signed [TERM_BITS-1:0] term_i_s20, term_q_s20;
+
+  beam_multiply weight_i_multiply (
+    .clk(clk), .a(r_i_s16), .b({2'd0, weight_s16}), .product(weighted_i_s18));
+  beam_multiply weight_q_multiply (
+    .clk(clk), .a(r_q_s16), .b({2'd0, weight_s16}), .product(weighted_q_s18));
+
+  always_ff @(posedge clk) begin
+    weighted_i_s19 <= weighted_i_s18[34:0];
+    weighted_q_s19 <= weighted_q_s18[34:0];
+  end
+
+  assign rounded_weighted_i = weighted_i_s19 + 35'sd32768;
+  assign rounded_weighted_q = weighted_q_s19 + 35'sd32768;
+
+  always_ff @(posedge clk) begin
+    term_i_s20 <= rounded_weighted_i[16 +: TERM_BITS];
+    term_q_s20 <= rounded_weighted_q[16 +: TERM_BITS];
+  end
+
+  // Sum the four staves of a beam
+  logic [1:0] stave_s20 [4:20];
+  logic signed [LOCAL_SUM_BITS-1:0] local_i_s21, local_q_s21;
+
+  always_ff @(posedge clk) begin
+    stave_s20[4] <= stave_s3;
+    for (int stage = 5; stage <= 20; stage++)
+      stave_s20[stage] <= stave_s20[stage - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (stave_s20[20] == 2'd0) begin
+      local_i_s21 <= LOCAL_SUM_BITS'(term_i_s20);
+      local_q_s21 <= LOCAL_SUM_BITS'(term_q_s20);
+    end else begin
+      local_i_s21 <= local_i_s21 + LOCAL_SUM_BITS'(term_i_s20);
+      local_q_s21 <= local_q_s21 + LOCAL_SUM_BITS'(term_q_s20);
+    end
+  end
+
+  // Add to the partial sum from the previous engine; only the cycle after
+  // stave 3 carries a complete beam, the others are ignored downstream
+  always_ff @(posedge clk) begin
+    sum_i_out <= sum_i_in + BEAM_SUM_BITS'(local_i_s21);
+    sum_q_out <= sum_q_in + BEAM_SUM_BITS'(local_q_s21);
+  end
+
+endmodule

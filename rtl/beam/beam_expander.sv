@@ -1,0 +1,674 @@
+// Sweep control and delay expander
+module beam_expander
+  import sonar_pkg::*;
+  import beam_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            reset,
+
+  // Ping starts and half-sample progress
+  input  logic                            ping_valid,
+  input  ping_desc_t                      ping_desc,
+  input  logic [15:0]                     ping_sample,
+  input  logic                            ping_error,
+  input  logic                            half_ready_valid,
+  input  logic [15:0]                     half_ready_sample,
+  input  logic                            link_error_pulse,
+  input  logic                            link_lost,
+
+  // Spare bank state from the stream control
+  input  logic                            spare_loaded,
+  input  logic [8:0]                      spare_beams,
+  input  logic [1:0]                      spare_slot,
+  input  logic [31:0]                     spare_table_id,
+  input  logic                            batch_push,
+  input  logic [15:0]                     batch_records,
+  input  logic                            flush,
+  output logic                            running_bank,
+  output logic                            boundary_swap,
+  output logic                            boundary_drop,
+
+  // Initial apertures into the spare bank
+  input  logic                            aperture_load_valid,
+  input  logic [8:0]                      aperture_load_beam,
+  input  logic [5:0]                      aperture_load_value,
+
+  // Segment records
+  input  logic                            record_valid,
+  input  logic [RECORD_BITS-1:0]          record,
+  output logic                            record_ready,
+
+  // Engine chain
+  output control_t                        control,
+  input  logic signed [BEAM_SUM_BITS-1:0] chain_sum_i,
+  input  logic signed [BEAM_SUM_BITS-1:0] chain_sum_q,
+  input  logic [3:0]                      fault_by_serial,
+
+  // Beam stream
+  output logic                            beam_valid,
+  output logic [8:0]                      beam_index,
+  output logic [15:0]                     beam_sample,
+  output logic signed [BEAM_SUM_BITS-1:0] beam_i,
+  output logic signed [BEAM_SUM_BITS-1:0] beam_q,
+  output logic                            beam_ping_start,
+  output logic                            beam_ping_end,
+  output ping_desc_t                      beam_desc,
+  output ping_flags_t                     beam_flags,
+  output logic [8:0]                      beam_count,
+  output logic [31:0]                     beam_table_id,
+  output logic [1:0]                      beam_slot,
+
+  // Events for the counters
+  output logic                            underflow_event,
+  output logic                            not_loaded_event,
+  output logic                            sweep_overrun,
+  output logic                            vector_overwrite
+);
+
+  // Register the inputs from other units
+  logic        ping_valid_q, half_ready_q, link_error_q, link_lost_q;
+  ping_desc_t  ping_desc_q;
+  logic [15:0] ping_sample_q, half_sample_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ping_valid_q <= 1'b0;
+      half_ready_q <= 1'b0;
+      link_error_q <= 1'b0;
+      link_lost_q  <= 1'b0;
+    end else begin
+      ping_valid_q <= ping_valid && !ping_error;
+      half_ready_q <= half_ready_valid;
+      link_error_q <= link_error_pulse;
+      link_lost_q  <= link_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ping_desc_q   <= ping_desc;
+    ping_sample_q <= ping_sample;
+    half_sample_q <= half_ready_sample;
+  end
+
+  // Sweep requests, one queued behind the sweep being issued
+  typedef struct packed {
+    logic        null_ping;      // dropped ping: start and end markers only
+    logic        end_only;       // end marker of a ping cut short
+    logic        first;
+    logic        last;
+    logic [1:0]  serial;
+    logic        bank;
+    logic [8:0]  beams;
+    logic [15:0] sample;
+    logic [15:0] end_sample;
+    logic [4:0]  sample_low;
+  } sweep_t;
+
+  sweep_t      request;
+  logic        request_valid;
+  logic        issue_take;
+
+  // Ping being received and ping being formed
+  logic        pending_valid;
+  ping_desc_t  pending_desc;
+  logic [15:0] pending_start;
+  logic        pending_link_error;
+  logic        pending_link_lost;
+  logic        running_active;
+  logic [15:0] running_start;
+  logic [15:0] running_sample;
+  logic [15:0] running_end;
+  logic [8:0]  running_beams;
+  logic [1:0]  serial;
+
+  logic        boundary;
+  logic [15:0] cut_length;
+  logic        ping_info_write;
+  ping_desc_t  info_desc      [0:3];
+  logic [31:0] info_table_id  [0:3];
+  logic [1:0]  info_slot      [0:3];
+  logic [8:0]  info_beams     [0:3];
+  ping_flags_t info_flags     [0:3];
+
+  assign boundary   = half_ready_q && pending_valid && half_sample_q == pending_start + 16'd4;
+  assign cut_length = ping_sample_q - running_start;
+  assign running_sample = half_sample_q - 16'd4 - running_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid      <= 1'b0;
+      pending_link_error <= 1'b0;
+      pending_link_lost  <= 1'b0;
+      running_active     <= 1'b0;
+      running_bank       <= 1'b0;
+      running_beams      <= 9'd256;
+      serial             <= '0;
+      request_valid      <= 1'b0;
+      boundary_swap      <= 1'b0;
+      boundary_drop      <= 1'b0;
+      not_loaded_event   <= 1'b0;
+      sweep_overrun      <= 1'b0;
+    end else begin
+      boundary_swap    <= 1'b0;
+      boundary_drop    <= 1'b0;
+      not_loaded_event <= 1'b0;
+      sweep_overrun    <= 1'b0;
+      if (issue_take) request_valid <= 1'b0;
+
+      // Accept a ping start and cut the running ping short at it
+      if (ping_valid_q) begin
+        pending_valid      <= 1'b1;
+        pending_desc       <= ping_desc_q;
+        pending_start      <= ping_sample_q;
+        pending_link_error <= 1'b0;
+        pending_link_lost  <= link_lost_q;
+        if (running_active && cut_length < running_end) running_end <= cut_length;
+      end else begin
+        if (link_error_q) pending_link_error <= 1'b1;
+        if (link_lost_q)  pending_link_lost  <= 1'b1;
+      end
+
+      // Decide the sweep for this down-converter output
+      if (half_ready_q) begin
+        if (request_valid && !issue_take) sweep_overrun <= 1'b1;
+        request.sample_low <= 5'(half_sample_q - 16'd4);
+        request.null_ping  <= 1'b0;
+        request.end_only   <= 1'b0;
+        request.first      <= 1'b0;
+        request.last       <= 1'b0;
+        request.serial     <= serial;
+        request.bank       <= running_bank;
+        request.beams      <= running_beams;
+        request.sample     <= running_sample;
+        request.end_sample <= running_end;
+        if (boundary) begin
+          pending_valid <= 1'b0;
+          serial        <= serial + 2'd1;
+          request_valid <= 1'b1;
+          request.serial <= serial + 2'd1;
+          if (spare_loaded) begin
+            boundary_swap      <= 1'b1;
+            running_active     <= pending_desc.samples > 16'd1;
+            running_start      <= pending_start;
+            running_end        <= pending_desc.samples;
+            running_bank       <= ~running_bank;
+            running_beams      <= spare_beams;
+            request.first      <= 1'b1;
+            request.last       <= pending_desc.samples <= 16'd1;
+            request.bank       <= ~running_bank;
+            request.beams      <= spare_beams;
+            request.sample     <= 16'd0;
+            request.end_sample <= pending_desc.samples;
+          end else begin
+            boundary_drop    <= 1'b1;
+            not_loaded_event <= 1'b1;
+            running_active   <= 1'b0;
+            request.null_ping <= 1'b1;
+          end
+        end else if (running_active) begin
+          request_valid  <= 1'b1;
+          request.sample <= running_sample;
+          if (running_sample < running_end) begin
+            request.last <= running_sample + 16'd1 >= running_end;
+            if (running_sample + 16'd1 >= running_end) running_active <= 1'b0;
+          end else begin
+            request.end_only <= 1'b1;
+            running_active   <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Record what the output needs of each ping
+  assign ping_info_write = half_ready_q && boundary;
+
+  always_ff @(posedge clk) begin
+    if (ping_info_write) begin
+      info_desc[serial + 2'd1]     <= pending_desc;
+      info_table_id[serial + 2'd1] <= spare_table_id;
+      info_slot[serial + 2'd1]     <= spare_slot;
+      info_beams[serial + 2'd1]    <= spare_loaded ? spare_beams : 9'd0;
+    end
+  end
+
+  // Flags collect from several places, so each is set on its own
+  logic [3:0] flag_underflow_set;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (reset) begin
+        info_flags[entry] <= '0;
+      end else if (ping_info_write && 2'(entry) == serial + 2'd1) begin
+        info_flags[entry].link_error <= pending_link_error || link_error_q;
+        info_flags[entry].link_lost  <= pending_link_lost || link_lost_q;
+        info_flags[entry].not_loaded <= !spare_loaded;
+        info_flags[entry].underflow  <= 1'b0;
+      end else begin
+        if (flag_underflow_set[entry] || fault_by_serial[entry]) info_flags[entry].underflow <= 1'b1;
+        if (2'(entry) == serial && running_active) begin
+          if (link_error_q && !pending_valid) info_flags[entry].link_error <= 1'b1;
+          if (link_lost_q)                    info_flags[entry].link_lost  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Vector RAM: two buffers of one entry per beam, cleared as they are used
+  localparam int VECTOR_BITS = 1 + APERTURE_BITS + STAVES;
+
+  // Each buffer and each aperture bank is its own RAM with one write port.
+  // The sweep clears only the buffer it reads and the popper fills only the
+  // other one, and write-back and loader never meet in one aperture bank
+  (* ram_style = "block" *) logic [VECTOR_BITS-1:0] vectors_even [0:511];
+  (* ram_style = "block" *) logic [VECTOR_BITS-1:0] vectors_odd  [0:511];
+  (* ram_style = "block" *) logic [APERTURE_BITS-1:0] apertures_bank0 [0:511];
+  (* ram_style = "block" *) logic [APERTURE_BITS-1:0] apertures_bank1 [0:511];
+  logic [9:0]             vector_address_a, vector_address_b;
+  logic                   vector_write_a, vector_write_b;
+  logic [VECTOR_BITS-1:0] vector_data_b, vector_read, vector_read_even, vector_read_odd;
+  logic                   vector_collision;
+  logic [9:0]             aperture_address_a, aperture_address_b;
+  logic                   aperture_write_a, aperture_write_b;
+  logic [5:0]             aperture_data_a, aperture_data_b, aperture_read;
+  logic [5:0]             aperture_read0, aperture_read1;
+  logic                   read_parity, read_bank;
+
+  always_ff @(posedge clk) begin
+    vector_read_even <= vectors_even[vector_address_a[8:0]];
+    vector_read_odd  <= vectors_odd[vector_address_a[8:0]];
+    read_parity      <= vector_address_a[9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_write_a && !vector_address_a[9])      vectors_even[vector_address_a[8:0]] <= '0;
+    else if (vector_write_b && !vector_address_b[9]) vectors_even[vector_address_b[8:0]] <= vector_data_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_write_a && vector_address_a[9])       vectors_odd[vector_address_a[8:0]] <= '0;
+    else if (vector_write_b && vector_address_b[9])  vectors_odd[vector_address_b[8:0]] <= vector_data_b;
+  end
+
+  assign vector_read      = read_parity ? vector_read_odd : vector_read_even;
+  assign vector_collision = vector_write_a && vector_write_b && vector_address_a[9] == vector_address_b[9];
+
+  always_ff @(posedge clk) begin
+    aperture_read0 <= apertures_bank0[aperture_address_a[8:0]];
+    aperture_read1 <= apertures_bank1[aperture_address_a[8:0]];
+    read_bank      <= aperture_address_a[9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (aperture_write_a && !aperture_address_a[9])      apertures_bank0[aperture_address_a[8:0]] <= aperture_data_a;
+    else if (aperture_write_b && !aperture_address_b[9]) apertures_bank0[aperture_address_b[8:0]] <= aperture_data_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (aperture_write_a && aperture_address_a[9])       apertures_bank1[aperture_address_a[8:0]] <= aperture_data_a;
+    else if (aperture_write_b && aperture_address_b[9])  apertures_bank1[aperture_address_b[8:0]] <= aperture_data_b;
+  end
+
+  assign aperture_read = read_bank ? aperture_read1 : aperture_read0;
+
+  // Issue: four cycles per beam, reading the vector of a beam in phase 0
+  // and clearing it with its new aperture written back in phase 2
+  sweep_t      sweep;
+  logic        issuing;
+  logic [1:0]  phase;
+  logic [8:0]  read_beam;
+  logic        read_done;
+  logic        null_step;
+  logic [2:0]  lookup_valid;
+  logic [8:0]  lookup_beam [0:2];
+  logic [VECTOR_BITS-1:0] vector_q;
+  logic [5:0]  aperture_q;
+  logic        vector_hit;
+  logic [5:0]  aperture_selected;
+  marker_t     marker_in;
+
+  assign issue_take = request_valid && !issuing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issuing      <= 1'b0;
+      phase        <= '0;
+      read_beam    <= '0;
+      read_done    <= 1'b0;
+      null_step    <= 1'b0;
+      lookup_valid <= '0;
+    end else begin
+      lookup_valid <= {lookup_valid[1:0], issuing && !sweep.null_ping && !sweep.end_only
+                                          && phase == 2'd0 && !read_done};
+      if (issue_take) begin
+        sweep     <= request;
+        issuing   <= 1'b1;
+        phase     <= '0;
+        read_beam <= '0;
+        read_done <= 1'b0;
+        null_step <= 1'b0;
+      end else if (issuing) begin
+        phase <= phase + 2'd1;
+        if (sweep.null_ping || sweep.end_only) begin
+          null_step <= 1'b1;
+          if (null_step || sweep.end_only) issuing <= 1'b0;
+        end else begin
+          if (phase == 2'd0 && !read_done) begin
+            read_beam <= read_beam + 9'd1;
+            if (read_beam + 9'd1 >= sweep.beams) read_done <= 1'b1;
+          end
+          if (read_done && lookup_valid == '0 && phase == 2'd3) issuing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_beam[0] <= read_beam;
+    lookup_beam[1] <= lookup_beam[0];
+    lookup_beam[2] <= lookup_beam[1];
+    vector_q       <= vector_read;
+    aperture_q     <= aperture_read;
+  end
+
+  assign vector_hit        = vector_q[VECTOR_BITS-1];
+  assign aperture_selected = vector_hit ? vector_q[STAVES +: APERTURE_BITS] : aperture_q;
+
+  // Port A: lookup in phase 0, clear and write back in phase 2
+  always_comb begin
+    vector_write_a     = lookup_valid[1] && vector_hit;
+    vector_address_a   = vector_write_a ? {sweep.sample[0], lookup_beam[1]} : {sweep.sample[0], read_beam};
+    aperture_write_a   = vector_write_a;
+    aperture_address_a = aperture_write_a ? {sweep.bank, lookup_beam[1]} : {sweep.bank, read_beam};
+    aperture_data_a    = aperture_selected;
+  end
+
+  // Control word, held for the four staves of a beam
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      control <= '0;
+    end else if (lookup_valid[1]) begin
+      control.valid      <= 1'b1;
+      control.stave      <= 2'd0;
+      control.beam       <= lookup_beam[1];
+      control.aperture   <= aperture_selected;
+      control.bank       <= sweep.bank;
+      control.sample_low <= sweep.sample_low;
+      control.serial     <= sweep.serial;
+      control.increments <= vector_hit ? vector_q[STAVES-1:0] : '0;
+    end else if (control.valid) begin
+      control.stave <= control.stave + 2'd1;
+      if (control.stave == 2'd3) control.valid <= 1'b0;
+    end
+  end
+
+  // Markers beside the chain
+  marker_t marker_line [0:CHAIN_LATENCY-1];
+
+  always_comb begin
+    marker_in = '0;
+    marker_in.serial = sweep.serial;
+    marker_in.sample = sweep.sample;
+    marker_in.beam   = lookup_beam[1];
+    if (lookup_valid[1]) begin
+      marker_in.beam_valid = 1'b1;
+      marker_in.ping_start = sweep.first && lookup_beam[1] == 9'd0;
+      marker_in.ping_end   = sweep.last && lookup_beam[1] + 9'd1 == sweep.beams;
+    end else if (issuing && sweep.null_ping) begin
+      marker_in.ping_start = !null_step;
+      marker_in.ping_end   = null_step;
+    end else if (issuing && sweep.end_only) begin
+      marker_in.ping_end   = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int stage = 0; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= '0;
+    end else begin
+      marker_line[0] <= marker_in;
+      for (int stage = 1; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= marker_line[stage - 1];
+    end
+  end
+
+  // Beam output: the start event one cycle ahead of beam 0, the end event
+  // one cycle after the last beam
+  marker_t     tap;
+  logic        valid_a, end_a, end_b;
+  logic [8:0]  index_a;
+  logic [15:0] sample_a;
+  logic [1:0]  serial_a, serial_b;
+  logic signed [BEAM_SUM_BITS-1:0] sum_i_a, sum_q_a;
+
+  assign tap = marker_line[CHAIN_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_a         <= 1'b0;
+      end_a           <= 1'b0;
+      end_b           <= 1'b0;
+      beam_valid      <= 1'b0;
+      beam_ping_start <= 1'b0;
+      beam_ping_end   <= 1'b0;
+      beam_count      <= 9'd256;
+    end else begin
+      valid_a         <= tap.beam_valid;
+      end_a           <= tap.ping_end;
+      end_b           <= end_a;
+      beam_valid      <= valid_a;
+      beam_ping_start <= tap.ping_start;
+      beam_ping_end   <= end_b;
+      if (tap.ping_start && info_beams[tap.serial] != 9'd0) beam_count <= info_beams[tap.serial];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_a     <= tap.beam;
+    sample_a    <= tap.sample;
+    serial_a    <= tap.serial;
+    serial_b    <= serial_a;
+    sum_i_a     <= chain_sum_i;
+    sum_q_a     <= chain_sum_q;
+    beam_index  <= index_a;
+    beam_sample <= sample_a;
+    beam_i      <= sum_i_a;
+    beam_q      <= sum_q_a;
+    if (tap.ping_start) begin
+      beam_desc     <= info_desc[tap.serial];
+      beam_flags    <= info_flags[tap.serial];
+      beam_table_id <= info_table_id[tap.serial];
+      beam_slot     <= info_slot[tap.serial];
+    end else if (end_b) begin
+      beam_flags    <= info_flags[serial_b];
+    end
+  end
+
+  // Record popper: one decision in two cycles, so the FIFO pop is a register
+  logic        batch_valid, batch_bound, next_batch_valid, next_batch_bound;
+  logic [1:0]  batch_serial, next_batch_serial;
+  logic [15:0] batch_remaining, next_batch_records;
+  logic        popper_active;
+  logic [1:0]  popper_serial;
+  logic [8:0]  popper_beams;
+  logic [15:0] popper_next;
+  logic [15:0] popper_end;
+  logic        sweep_check;
+  logic        action_pending;
+  logic        clearing;
+  logic [9:0]  clear_address;
+
+  logic [15:0] record_boundary;
+  logic [8:0]  record_beam;
+  logic        evaluate;
+  logic        decide_write, decide_discard, decide_late;
+
+  // Hold the record at the FIFO head in a register, since the FIFO data
+  // comes straight from block RAM
+  logic                   head_valid;
+  logic [15:0]            head_boundary;
+  logic [8:0]             head_beam;
+  logic [VECTOR_BITS-1:0] head_vector;
+
+  assign record_ready    = !head_valid && record_valid && !flush && !clearing;
+  assign record_boundary = head_boundary;
+  assign record_beam     = head_beam;
+  assign evaluate = head_valid && batch_valid && batch_bound && batch_remaining != '0
+                    && !issue_take && !clearing && !flush;
+
+  always_comb begin
+    decide_write   = 1'b0;
+    decide_discard = 1'b0;
+    decide_late    = 1'b0;
+    if (evaluate) begin
+      if (!popper_active || batch_serial != popper_serial || record_beam >= popper_beams
+          || record_boundary >= popper_end)
+        decide_discard = 1'b1;
+      else if (record_boundary < popper_next)
+        decide_late = 1'b1;
+      else if (record_boundary == popper_next)
+        decide_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin : popper
+    logic        current_valid, current_bound, waiting_valid, waiting_bound;
+    logic [1:0]  current_serial, waiting_serial;
+    logic [15:0] remaining, waiting_records;
+    if (reset) begin
+      batch_valid      <= 1'b0;
+      batch_bound      <= 1'b0;
+      next_batch_valid <= 1'b0;
+      popper_active    <= 1'b0;
+      sweep_check      <= 1'b0;
+      action_pending   <= 1'b0;
+      head_valid       <= 1'b0;
+      vector_write_b   <= 1'b0;
+      clearing         <= 1'b1;
+      clear_address    <= '0;
+      underflow_event  <= 1'b0;
+      flag_underflow_set <= '0;
+    end else begin
+      vector_write_b     <= 1'b0;
+      action_pending     <= 1'b0;
+      if (record_ready) begin
+        head_valid    <= 1'b1;
+        head_boundary <= record[127:112];
+        head_beam     <= record[104:96];
+        head_vector   <= {1'b1, record[64 +: APERTURE_BITS], record[STAVES-1:0]};
+      end
+      underflow_event    <= 1'b0;
+      flag_underflow_set <= '0;
+      sweep_check        <= issue_take && !request.null_ping && !request.end_only;
+
+      // Clear the vector RAM after reset
+      if (clearing) begin
+        vector_write_b   <= 1'b1;
+        vector_address_b <= clear_address;
+        vector_data_b    <= '0;
+        clear_address    <= clear_address + 10'd1;
+        if (clear_address == 10'd1023) clearing <= 1'b0;
+      end
+
+      // Follow the sweeps being issued
+      if (issue_take) begin
+        popper_serial <= request.serial;
+        popper_active <= !request.null_ping && !request.end_only;
+        popper_beams  <= request.beams;
+        popper_next   <= request.sample + 16'd1;
+        popper_end    <= request.end_sample;
+      end
+
+      // Mark underflow when records are still due but none is waiting
+      if (sweep_check && popper_active && batch_valid && batch_bound
+          && batch_serial == popper_serial && batch_remaining != '0 && !head_valid && !record_valid) begin
+        flag_underflow_set[popper_serial] <= 1'b1;
+        underflow_event <= 1'b1;
+      end
+
+      // Act on the decision
+      remaining = batch_remaining;
+      if (evaluate && (decide_write || decide_discard || decide_late)) begin
+        action_pending <= 1'b1;
+        head_valid     <= 1'b0;
+        remaining      = remaining - 16'd1;
+        if (decide_write) begin
+          vector_write_b   <= 1'b1;
+          vector_address_b <= {record_boundary[0], record_beam};
+          vector_data_b    <= head_vector;
+        end
+        if (decide_late) begin
+          flag_underflow_set[popper_serial] <= 1'b1;
+          underflow_event <= 1'b1;
+        end
+      end
+
+      // Batches: the current one is popped, the next waits behind it
+      current_valid  = batch_valid;
+      current_bound  = batch_bound;
+      current_serial = batch_serial;
+      waiting_valid  = next_batch_valid;
+      waiting_bound  = next_batch_bound;
+      waiting_serial = next_batch_serial;
+      waiting_records = next_batch_records;
+
+      // Bind the unbound batch to the ping whose first sweep starts
+      if (issue_take && request.first) begin
+        if (current_valid && !current_bound) begin
+          current_bound  = 1'b1;
+          current_serial = request.serial;
+        end else if (waiting_valid && !waiting_bound) begin
+          waiting_bound  = 1'b1;
+          waiting_serial = request.serial;
+        end
+      end
+
+      // Move to the next batch once the current one is used up
+      if (current_valid && remaining == '0 && !action_pending) begin
+        current_valid  = waiting_valid;
+        current_bound  = waiting_bound;
+        current_serial = waiting_serial;
+        remaining      = waiting_records;
+        waiting_valid  = 1'b0;
+      end
+
+      // Queue the records of a newly loaded spare bank
+      if (batch_push) begin
+        if (!current_valid) begin
+          current_valid = 1'b1;
+          current_bound = 1'b0;
+          remaining     = batch_records;
+        end else begin
+          waiting_valid   = 1'b1;
+          waiting_bound   = 1'b0;
+          waiting_records = batch_records;
+        end
+      end
+
+      batch_valid        <= current_valid;
+      batch_bound        <= current_bound;
+      batch_serial       <= current_serial;
+      batch_remaining    <= remaining;
+      next_batch_valid   <= waiting_valid;
+      next_batch_bound   <= waiting_bound;
+      next_batch_serial  <= waiting_serial;
+      next_batch_records <= waiting_records;
+
+      if (flush) begin
+        batch_valid      <= 1'b0;
+        next_batch_valid <= 1'b0;
+        head_valid       <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) vector_overwrite <= 1'b0;
+    else       vector_overwrite <= vector_collision;
+  end
+
+  // Initial apertures go into the spare bank on port B
+  assign aperture_write_b   = aperture_load_valid;
+  assign aperture_address_b = {~running_bank, aperture_load_beam};
+  assign aperture_data_b    = aperture_load_value;
+
+endmodule

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Resource and timing figures of the beam path, checked against its budget."""
+
+import argparse
+import re
+import sys
+
+# Budget of the beam path within the device
+MULTIPLIERS = 112
+BLOCK_RAMS = 104
+CORE_MHZ = 160.0
+SDRAM_MHZ = 133.0
+
+
+def cell_counts(path):
+    counts = {}
+    for line in open(path):
+        match = re.match(r"\s+(\d+)\s+(\S+)$", line)
+        if match:
+            counts[match.group(2)] = int(match.group(1))
+    return counts
+
+
+def report_synth(args):
+    passed = failed = 0
+    counts = cell_counts(args.stat)
+    luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
+    print("| Cell | Count |")
+    print("|---|---|")
+    for name in ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
+        print(f"| {name} | {counts.get(name, 0)} |")
+    print(f"| LUT4 equivalents (LUT4 + 2 CCU2C) | {luts} |")
+    checks = [
+        ("LUT4" in counts and "TRELLIS_FF" in counts, "statistics section found"),
+        (counts.get("MULT18X18D", 0) == MULTIPLIERS, f"{MULTIPLIERS} multipliers, seven per engine"),
+        (0 < counts.get("DP16KD", 0) <= BLOCK_RAMS, f"at most {BLOCK_RAMS} block RAMs"),
+    ]
+    for condition, message in checks:
+        print(("PASS " if condition else "FAIL ") + message)
+        passed, failed = passed + bool(condition), failed + (not condition)
+    print(f"{passed} passed, {failed} failed")
+    return failed == 0
+
+
+def report_ooc(args):
+    passed = failed = 0
+    text = open(args.log).read()
+    found = {}
+    for clock, mhz in re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz", text):
+        found[clock] = float(mhz)
+    for clock, mhz in found.items():
+        print(f"{clock}: {mhz:.2f} MHz")
+    paths = text.split("Critical path report for clock")
+    for path in paths[1:]:
+        lines = [line for line in path.splitlines() if "Source" in line or "Sink" in line]
+        print("critical path for clock" + path.splitlines()[0])
+        for line in lines[:4] + lines[-2:]:
+            print("  " + line.replace("Info:", "").strip())
+    for clock, target in (("core_clk", CORE_MHZ), ("sdram_clk", SDRAM_MHZ)):
+        condition = clock in found and found[clock] >= target
+        print(("PASS " if condition else "FAIL ") + f"{clock} at {target:.0f} MHz or more out of context"
+              f" ({found.get(clock, 0):.2f})")
+        passed, failed = passed + condition, failed + (not condition)
+    print(f"{passed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest="step", required=True)
+    synth = sub.add_parser("synth")
+    synth.add_argument("stat")
+    ooc = sub.add_parser("ooc")
+    ooc.add_argument("report")
+    ooc.add_argument("--log", required=True)
+    args = parser.parse_args()
+    try:
+        ok = report_synth(args) if args.step == "synth" else report_ooc(args)
+    except OSError as error:
+        print(f"FAIL report readable ({error})")
+        print("0 passed, 1 failed")
+        ok = False
+    sys.exit(0 if ok else 1)
+
+
+if __name__ == "__main__":
+    main()
