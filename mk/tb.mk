@@ -1,0 +1,61 @@
+# Top-level testbench and ECP5 simulation models
+
+TB_DIR := $(BUILD)/tb
+TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-TIMESCALEMOD -Irtl/generated
+TB_MODELS := $(shell cat tests/sim/ecp5/models.f)
+TB_COMMON := tests/tb/check_pkg.sv tests/tb/clock_meter.sv tests/tb/transport_delay.sv
+TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_model.sv \
+	tests/tb/sdram_model.sv
+TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+TB_TOP := tests/tb/projector_monitor.sv tests/tb/tb_top.sv
+TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
+TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
+
+.PHONY: tb-models tb-harness tb-build test-tb test-tb-full coverage-tb gate-tb xcheck-tb
+
+$(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
+	mkdir -p $(TB_DIR)/models
+	$(TB_VERILATOR) --top-module ecp5_models_tb -Mdir $(TB_DIR)/models/obj -o ../ecp5_models_tb \
+		$(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv > $(TB_DIR)/models/build.log 2>&1 \
+		|| (tail -30 $(TB_DIR)/models/build.log; false)
+
+$(TB_DIR)/harness/tb_harness: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) tests/tb/tb_harness.sv
+	mkdir -p $(TB_DIR)/harness
+	$(TB_VERILATOR) --top-module tb_harness -Mdir $(TB_DIR)/harness/obj -o ../tb_harness \
+		$(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) tests/tb/tb_harness.sv > $(TB_DIR)/harness/build.log 2>&1 \
+		|| (tail -30 $(TB_DIR)/harness/build.log; false)
+
+tb-models: $(TB_DIR)/models/ecp5_models_tb
+tb-harness: $(TB_DIR)/harness/tb_harness
+
+# Top level against the model, built only when the RTL is present
+tb-build: $(TB_DIR)/top/tb_top
+
+$(TB_DIR)/top/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
+	mkdir -p $(TB_DIR)/top
+	$(TB_VERILATOR) $(TB_DEFINES) --threads 4 --top-module tb_top -Mdir $(TB_DIR)/top/obj -o ../tb_top \
+		$(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) > $(TB_DIR)/top/build.log 2>&1 \
+		|| (tail -30 $(TB_DIR)/top/build.log; false)
+
+test-tb:
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" short
+
+test-tb-full:
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" full
+
+# Line coverage of the RTL over the short case
+coverage-tb:
+	mkdir -p $(TB_DIR)/coverage
+	$(TB_VERILATOR) $(TB_DEFINES) --coverage-line --threads 4 --top-module tb_top -Mdir $(TB_DIR)/coverage/obj \
+		-o ../tb_top $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) \
+		> $(TB_DIR)/coverage/build.log 2>&1 || (tail -30 $(TB_DIR)/coverage/build.log; false)
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" --coverage top near_1500
+
+# Four-state check of the control outputs after reset
+xcheck-tb:
+	mkdir -p $(TB_DIR)/xcheck
+	iverilog -g2012 -Irtl/generated -o $(TB_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
+		tests/tb/tb_xcheck.sv > $(TB_DIR)/xcheck/build.log 2>&1 || (tail -30 $(TB_DIR)/xcheck/build.log; false)
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) xcheck

@@ -1,0 +1,439 @@
+// RGMII PHY and host model
+`timescale 1ps/1ps
+
+module phy_model #(
+  parameter real CLOCK_PERIOD_PS = 8000.0 / (1.0 + 40.0e-6),
+  parameter real RX_SKEW_PS = 2000.0,
+  parameter real SETUP_PS = 1000.0,
+  parameter real HOLD_PS = 800.0
+) (
+  output logic       rgmii_rxc,
+  output logic       rgmii_rx_ctl,
+  output logic [3:0] rgmii_rxd,
+  input  logic       rgmii_txc,
+  input  logic       rgmii_tx_ctl,
+  input  logic [3:0] rgmii_txd
+);
+  import check_pkg::*;
+
+  // Line clock of the PHY, forwarded to the image 2 ns after the data
+  logic line_clk = 1'b0;
+
+  initial begin
+    realtime next = 0.0;
+    forever begin
+      next = next + CLOCK_PERIOD_PS / 2.0;
+      #(next - $realtime);
+      line_clk = ~line_clk;
+    end
+  end
+
+  transport_delay #(.DELAY_PS(RX_SKEW_PS)) clock_line (.a(line_clk), .z(rgmii_rxc));
+
+  // Frames waiting to be sent, each without preamble and FCS
+  typedef byte unsigned frame_t [];
+  frame_t send_queue [$];
+  bit     send_bad_fcs [$];
+  bit     sending = 1'b0;
+  longint frames_sent = 0;
+
+  function automatic logic [31:0] crc32(input frame_t data, input integer length);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (integer i = 0; i < length; i++) begin
+      crc = crc ^ {24'h0, data[i]};
+      for (integer b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // Serialize preamble, frame and FCS as nibbles on both edges
+  initial begin
+    frame_t frame, wire_bytes;
+    logic [31:0] fcs;
+    bit bad;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'h0;
+    forever begin
+      @(posedge line_clk);
+      if (send_queue.size() > 0) begin
+        frame = send_queue.pop_front();
+        bad = send_bad_fcs.pop_front();
+        sending = 1'b1;
+        fcs = crc32(frame, frame.size());
+        if (bad) fcs = ~fcs;
+        wire_bytes = new[frame.size() + 12];
+        for (integer i = 0; i < 7; i++) wire_bytes[i] = 8'h55;
+        wire_bytes[7] = 8'hD5;
+        for (integer i = 0; i < frame.size(); i++) wire_bytes[8 + i] = frame[i];
+        for (integer i = 0; i < 4; i++) wire_bytes[8 + frame.size() + i] = fcs[8 * i +: 8];
+        for (integer i = 0; i < wire_bytes.size(); i++) begin
+          rgmii_rx_ctl = 1'b1;
+          rgmii_rxd = wire_bytes[i][3:0];
+          @(negedge line_clk);
+          rgmii_rxd = wire_bytes[i][7:4];
+          @(posedge line_clk);
+        end
+        rgmii_rx_ctl = 1'b0;
+        rgmii_rxd = 4'h0;
+        repeat (12) @(posedge line_clk);
+        frames_sent = frames_sent + 1;
+        sending = 1'b0;
+      end
+    end
+  end
+
+  // Check setup and hold of the image's transmit pins
+  realtime last_tx_change = -1.0e9;
+  realtime last_txc_edge = -1.0e9;
+  integer  tx_timing_errors = 0;
+  bit      tx_active = 1'b0;
+
+  always @(rgmii_txd or rgmii_tx_ctl) begin
+    last_tx_change = $realtime;
+    if (tx_active && $realtime - last_txc_edge < HOLD_PS) tx_timing_errors = tx_timing_errors + 1;
+  end
+
+  always @(rgmii_txc) begin
+    if (tx_active && $realtime - last_tx_change < SETUP_PS) tx_timing_errors = tx_timing_errors + 1;
+    last_txc_edge = $realtime;
+  end
+
+  // Collect received bytes and hand each frame to the decoder
+  byte unsigned rx_bytes [$];
+  logic [3:0]   low_nibble;
+  logic         rx_enable = 1'b0;
+  logic         rx_error_seen = 1'b0;
+  integer       idle_cycles = 100;
+  integer       ifg_errors = 0;
+  integer       rx_errors = 0;
+
+  always @(posedge rgmii_txc) begin
+    low_nibble = rgmii_txd;
+    if (rgmii_tx_ctl) begin
+      if (!rx_enable && idle_cycles < 12) ifg_errors = ifg_errors + 1;
+      rx_enable = 1'b1;
+      tx_active = 1'b1;
+      idle_cycles = 0;
+    end else begin
+      if (rx_enable) begin
+        receive_frame();
+        rx_bytes.delete();
+      end
+      rx_enable = 1'b0;
+      if (idle_cycles < 1000) idle_cycles = idle_cycles + 1;
+    end
+  end
+
+  always @(negedge rgmii_txc) begin
+    if (rx_enable) begin
+      rx_bytes.push_back({rgmii_txd, low_nibble});
+      if (!rgmii_tx_ctl) rx_errors = rx_errors + 1;
+    end
+  end
+
+  // Host state
+  logic [47:0] host_mac = 48'h02_48_4F_53_54_01;
+  logic [31:0] host_ip = 32'hC0A8_0101;
+  logic [47:0] station_mac = 48'h02_53_4F_4E_41_52;
+  logic [31:0] station_ip = 32'hC0A8_0132;
+  logic [15:0] session = 16'h0000;
+  logic [15:0] data_port = 16'd5001;
+
+  // Receive counters and logs
+  integer frames_received = 0;
+  integer preamble_errors = 0;
+  integer fcs_errors = 0;
+  integer length_errors = 0;
+  integer ip_errors = 0;
+  integer udp_errors = 0;
+  integer arp_replies = 0;
+  integer icmp_replies = 0;
+  integer command_frames = 0;
+  integer data_datagrams = 0;
+  integer other_frames = 0;
+  integer data_log = 0;
+  integer reply_log = 0;
+
+  // Last reply, for the script
+  bit          reply_ready = 1'b0;
+  logic [7:0]  reply_opcode;
+  logic [15:0] reply_session;
+  logic [15:0] reply_sequence;
+  byte unsigned reply_payload [$];
+
+  initial begin
+    string path;
+    if ($value$plusargs("data_log=%s", path)) data_log = $fopen(path, "wb");
+    if ($value$plusargs("reply_log=%s", path)) reply_log = $fopen(path, "w");
+  end
+
+  function automatic logic [15:0] word16(input integer at);
+    return {rx_bytes[at], rx_bytes[at + 1]};
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input integer first, input integer count,
+                                           input logic [31:0] start);
+    logic [31:0] sum = start;
+    for (integer i = 0; i < count; i += 2) begin
+      sum = sum + {rx_bytes[first + i], i + 1 < count ? rx_bytes[first + i + 1] : 8'h00};
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+    end
+    return sum[15:0];
+  endfunction
+
+  task automatic receive_frame();
+    integer length, ip_length, udp_length, payload_at;
+    logic [31:0] fcs;
+    frame_t body;
+    frames_received = frames_received + 1;
+
+    // Preamble, FCS and length
+    if (rx_bytes.size() < 8) begin
+      preamble_errors = preamble_errors + 1;
+      return;
+    end
+    for (integer i = 0; i < 7; i++) if (rx_bytes[i] != 8'h55) begin
+      preamble_errors = preamble_errors + 1;
+      return;
+    end
+    if (rx_bytes[7] != 8'hD5) begin
+      preamble_errors = preamble_errors + 1;
+      return;
+    end
+    for (integer i = 0; i < 8; i++) void'(rx_bytes.pop_front());
+    length = rx_bytes.size() - 4;
+    if (length < 60 || length > 1514) begin
+      length_errors = length_errors + 1;
+      return;
+    end
+    body = new[length];
+    for (integer i = 0; i < length; i++) body[i] = rx_bytes[i];
+    fcs = crc32(body, length);
+    if (fcs != {rx_bytes[length + 3], rx_bytes[length + 2], rx_bytes[length + 1], rx_bytes[length]}) begin
+      fcs_errors = fcs_errors + 1;
+      return;
+    end
+
+    // ARP reply
+    if (word16(12) == 16'h0806) begin
+      if (word16(20) == 16'd2) begin
+        arp_replies = arp_replies + 1;
+        if ({rx_bytes[22], rx_bytes[23], rx_bytes[24], rx_bytes[25], rx_bytes[26], rx_bytes[27]} != station_mac ||
+            {rx_bytes[28], rx_bytes[29], rx_bytes[30], rx_bytes[31]} != station_ip)
+          other_frames = other_frames + 1;
+      end else begin
+        other_frames = other_frames + 1;
+      end
+      return;
+    end
+    if (word16(12) != 16'h0800) begin
+      other_frames = other_frames + 1;
+      return;
+    end
+
+    // IPv4 header
+    ip_length = word16(16);
+    if (rx_bytes[14] != 8'h45 || ones_sum(14, 20, 0) != 16'hFFFF || ip_length < 20 ||
+        14 + ip_length > length) begin
+      ip_errors = ip_errors + 1;
+      return;
+    end
+    if (rx_bytes[23] == 8'd1) begin
+      if (rx_bytes[34] == 8'd0 && ones_sum(34, ip_length - 20, 0) == 16'hFFFF) icmp_replies = icmp_replies + 1;
+      else ip_errors = ip_errors + 1;
+      return;
+    end
+    if (rx_bytes[23] != 8'd17) begin
+      other_frames = other_frames + 1;
+      return;
+    end
+
+    // UDP header and checksum over the pseudo header
+    udp_length = word16(38);
+    if (udp_length < 8 || udp_length > ip_length - 20) begin
+      udp_errors = udp_errors + 1;
+      return;
+    end
+    if (word16(40) != 16'h0000) begin
+      logic [31:0] pseudo;
+      pseudo = {16'h0, word16(26)} + word16(28) + word16(30) + word16(32) + 32'd17 + udp_length;
+      pseudo = (pseudo & 32'hFFFF) + (pseudo >> 16);
+      if (ones_sum(34, udp_length, pseudo) != 16'hFFFF) begin
+        udp_errors = udp_errors + 1;
+        return;
+      end
+    end
+    payload_at = 42;
+
+    // Command replies, data datagrams and looped-back commands
+    if (word16(34) == 16'd5000 && udp_length >= 21) begin
+      reply_opcode = rx_bytes[payload_at + 3];
+      reply_session = word16(payload_at + 4);
+      reply_sequence = word16(payload_at + 6);
+      reply_payload.delete();
+      for (integer i = 12; i < udp_length - 8; i++) reply_payload.push_back(rx_bytes[payload_at + i]);
+      reply_ready = 1'b1;
+      if (reply_log != 0) begin
+        $fwrite(reply_log, "reply %02x session %0d sequence %0d status %0d", reply_opcode,
+                reply_session, reply_sequence, reply_payload.size() > 0 ? reply_payload[0] : -1);
+        $fwrite(reply_log, "\n");
+        $fflush(reply_log);
+      end
+    end else if (word16(36) == data_port) begin
+      data_datagrams = data_datagrams + 1;
+      if (data_log != 0) begin
+        integer count = udp_length - 8;
+        $fwrite(data_log, "%c%c%c%c", count[7:0], count[15:8], count[23:16], count[31:24]);
+        for (integer i = 0; i < count; i++) $fwrite(data_log, "%c", rx_bytes[payload_at + i]);
+      end
+    end else if (word16(36) == 16'd5000) begin
+      command_frames = command_frames + 1;
+    end else begin
+      other_frames = other_frames + 1;
+    end
+  endtask
+
+  // Queue one frame from its hex text
+  task automatic queue_hex(input string text, input bit bad_fcs, input bit patch_session);
+    frame_t frame;
+    integer value;
+    frame = new[text.len() / 2];
+    for (integer i = 0; i < frame.size(); i++) begin
+      void'($sscanf(text.substr(2 * i, 2 * i + 1), "%h", value));
+      frame[i] = value[7:0];
+    end
+    if (patch_session && frame.size() > 47) begin
+      frame[46] = session[15:8];
+      frame[47] = session[7:0];
+    end
+    send_queue.push_back(frame);
+    send_bad_fcs.push_back(bad_fcs);
+  endtask
+
+  // Host script
+  integer script_errors = 0;
+  integer commands_done = 0;
+  integer retransmits = 0;
+  integer timeouts = 0;
+  string  script_mark = "";
+  bit     script_done = 1'b0;
+
+  task automatic run_script(input string path);
+    integer file, got, timeout_us, retries, expected_status, index;
+    string  line, keyword, text, name;
+    longint value;
+    logic [7:0] opcode;
+    logic [15:0] sequence_number;
+    bit answered;
+    realtime deadline;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(1'b0, "phy_script_open", path);
+      script_errors = script_errors + 1;
+      script_done = 1'b1;
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      got = $fgets(line, file);
+      if (got <= 1 || line.substr(0, 0) == "#") continue;
+      got = $sscanf(line, "%s", keyword);
+      if (keyword == "wait_us") begin
+        void'($sscanf(line, "%s %d", keyword, timeout_us));
+        #(1.0e6 * timeout_us);
+      end else if (keyword == "mark") begin
+        void'($sscanf(line, "%s %s", keyword, name));
+        script_mark = name;
+        note($sformatf("script reached %s at %0.1f us", name, $realtime / 1.0e6));
+      end else if (keyword == "wait_mark_clear") begin
+        wait (script_mark == "");
+      end else if (keyword == "send" || keyword == "send_bad_fcs") begin
+        void'($sscanf(line, "%s %s", keyword, text));
+        queue_hex(text, keyword == "send_bad_fcs", 1'b0);
+        wait (send_queue.size() == 0 && !sending);
+      end else if (keyword == "expect_arp") begin
+        void'($sscanf(line, "%s %d", keyword, timeout_us));
+        value = arp_replies;
+        deadline = $realtime + 1.0e6 * timeout_us;
+        while (arp_replies == value && $realtime < deadline) #(100000);
+        if (arp_replies == value) script_errors = script_errors + 1;
+        check(arp_replies > value, "phy_arp_reply");
+      end else if (keyword == "command") begin
+        void'($sscanf(line, "%s %d %d %d %s", keyword, timeout_us, retries, expected_status, text));
+        opcode = 8'h00;
+        void'($sscanf(text.substr(90, 91), "%h", value));
+        opcode = value[7:0];
+        void'($sscanf(text.substr(96, 99), "%h", value));
+        sequence_number = value[15:0];
+        answered = 1'b0;
+        for (integer attempt = 0; attempt <= retries && !answered; attempt++) begin
+          if (attempt > 0) retransmits = retransmits + 1;
+          reply_ready = 1'b0;
+          queue_hex(text, 1'b0, opcode != 8'h01);
+          deadline = $realtime + 1.0e6 * timeout_us;
+          while (!answered && $realtime < deadline) begin
+            #(100000);
+            if (reply_ready) begin
+              if (reply_opcode == (opcode | 8'h80) && reply_sequence == sequence_number &&
+                  (opcode == 8'h01 || reply_session == session))
+                answered = 1'b1;
+              reply_ready = 1'b0;
+            end
+          end
+        end
+        commands_done = commands_done + 1;
+        if (!answered) begin
+          timeouts = timeouts + 1;
+          if (expected_status >= 0) script_errors = script_errors + 1;
+          check(expected_status < 0, $sformatf("phy_command_%0d_answered", commands_done),
+                $sformatf("opcode %02x sequence %0d", opcode, sequence_number));
+        end else begin
+          if (opcode == 8'h01 && reply_payload.size() >= 3) session = {reply_payload[1], reply_payload[2]};
+          if (reply_payload[0] != expected_status) script_errors = script_errors + 1;
+          check(reply_payload[0] == expected_status, $sformatf("phy_command_%0d_status", commands_done),
+                $sformatf("opcode %02x sequence %0d status %0d", opcode, sequence_number, reply_payload[0]));
+        end
+      end else if (keyword == "expect_word") begin
+        logic [31:0] expected_word, seen;
+        void'($sscanf(line, "%s %d %h", keyword, index, expected_word));
+        seen = reply_payload.size() >= 1 + 4 * (index + 1) ?
+               {reply_payload[1 + 4 * index], reply_payload[2 + 4 * index],
+                reply_payload[3 + 4 * index], reply_payload[4 + 4 * index]} : 32'hDEADDEAD;
+        if (seen != expected_word) script_errors = script_errors + 1;
+        check(seen == expected_word, $sformatf("phy_reply_word_%0d", commands_done),
+              $sformatf("word %0d is %08x, expected %08x", index, seen, expected_word));
+      end else if (keyword == "expect_nonzero") begin
+        logic [31:0] seen;
+        void'($sscanf(line, "%s %d", keyword, index));
+        seen = reply_payload.size() >= 1 + 4 * (index + 1) ?
+               {reply_payload[1 + 4 * index], reply_payload[2 + 4 * index],
+                reply_payload[3 + 4 * index], reply_payload[4 + 4 * index]} : 32'h0;
+        if (seen == 0) script_errors = script_errors + 1;
+        check(seen != 0, $sformatf("phy_reply_word_%0d_nonzero", commands_done),
+              $sformatf("word %0d is %08x", index, seen));
+      end else begin
+        script_errors = script_errors + 1;
+        check(1'b0, "phy_script_line", line);
+      end
+    end
+    $fclose(file);
+    script_done = 1'b1;
+  endtask
+
+  // Report the receive checks
+  function automatic void report();
+    check(preamble_errors == 0 && fcs_errors == 0 && length_errors == 0, "phy_rx_frames_intact",
+          $sformatf("%0d frames, %0d preamble, %0d FCS, %0d length errors", frames_received,
+                    preamble_errors, fcs_errors, length_errors));
+    check(ip_errors == 0 && udp_errors == 0, "phy_rx_ip_udp_intact",
+          $sformatf("%0d IP, %0d UDP errors", ip_errors, udp_errors));
+    check(ifg_errors == 0 && rx_errors == 0, "phy_rx_gap_and_error",
+          $sformatf("%0d short gaps, %0d error nibbles", ifg_errors, rx_errors));
+    check(tx_timing_errors == 0, "phy_rx_pin_timing",
+          $sformatf("%0d setup or hold violations", tx_timing_errors));
+    check(script_errors == 0, "phy_script_complete",
+          $sformatf("%0d commands, %0d retransmits, %0d timeouts", commands_done, retransmits, timeouts));
+    if (data_log != 0) $fflush(data_log);
+  endfunction
+
+endmodule

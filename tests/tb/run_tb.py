@@ -1,0 +1,283 @@
+"""Testbench runner: builds, simulations and comparisons with the model."""
+
+import argparse
+import json
+import os
+import re
+import select
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "tb"))
+
+import compare  # noqa: E402
+import host_script  # noqa: E402
+
+# Faults of the short run, all before the first ping fires
+FAULTS = ["+crc_burst_us=5000", "+link_drop_us=8000", "+link_drop_length_us=20"]
+
+TALLY = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, name, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {name}{'  ' + detail if detail else ''}", flush=True)
+        return ok
+
+    def note(self, text):
+        print(f"     {text}", flush=True)
+
+
+results = Results()
+
+
+def build(make, target, label):
+    """Run one make target, quietly, and report it as a check."""
+    started = time.time()
+    command = shlex.split(make) + ["--no-print-directory", "-C", str(ROOT), target]
+    done = subprocess.run(command, capture_output=True, text=True)
+    ok = done.returncode == 0
+    if not ok:
+        sys.stdout.write(done.stdout[-3000:] + done.stderr[-3000:])
+    return results.check(ok, f"{label}_build", f"{time.time() - started:.0f} s")
+
+
+def lines_until(process, deadline):
+    """Output lines of a process, ending it once the deadline has passed."""
+    buffer = b""
+    stream = process.stdout.fileno()
+    while True:
+        ready, _, _ = select.select([stream], [], [], max(0.0, min(5.0, deadline - time.time())))
+        if not ready:
+            if time.time() >= deadline:
+                process.kill()
+                return
+            continue
+        chunk = os.read(stream, 65536)
+        if not chunk:
+            if buffer:
+                yield buffer.decode(errors="replace")
+            return
+        buffer += chunk
+        while b"\n" in buffer:
+            line, buffer = buffer.split(b"\n", 1)
+            yield line.decode(errors="replace")
+
+
+def simulate(binary, arguments, label, timeout):
+    """Run a simulation, echo its checks, and fail it on a crash, time-out or missing tally."""
+    if not Path(binary).exists():
+        return results.check(False, f"{label}_runs", f"{binary} missing")
+    started = time.time()
+    tally = None
+    counted = [0, 0]
+    process = subprocess.Popen([str(binary)] + arguments, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, cwd=ROOT)
+    deadline = started + timeout
+    try:
+        for line in lines_until(process, deadline):
+            match = TALLY.match(line)
+            if match:
+                tally = (int(match.group(1)), int(match.group(2)))
+                continue
+            if line.startswith("PASS "):
+                counted[0] += 1
+                results.passed += 1
+            elif line.startswith("FAIL "):
+                counted[1] += 1
+                results.failed += 1
+            elif line.startswith("- ") and "Verilator" in line and "speed" not in line:
+                continue
+            print(line, flush=True)
+        process.wait(timeout=max(1, deadline - time.time()))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+    elapsed = time.time() - started
+    results.check(elapsed <= timeout, f"{label}_within_time", f"{elapsed:.0f} s of {timeout} s")
+    results.check(process.returncode == 0, f"{label}_exit", f"code {process.returncode}")
+    return results.check(tally is not None and tally == tuple(counted), f"{label}_finished",
+                         f"tally {tally}, counted {tuple(counted)}")
+
+
+def harness_inputs(work):
+    """Random staves, a table-sized image and the loopback script."""
+    work.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(7)
+    staves = rng.integers(-32768, 32767, size=(3 * 1024, 64), dtype=np.int16)
+    staves.astype("<i2").tofile(work / "staves.bin")
+    image = rng.integers(0, 255, size=70000, dtype=np.uint8).tobytes()
+    (work / "image.bin").write_bytes(image)
+    host_script.loopback_script(work / "phy.script", work / "datagrams.expected")
+
+
+def run_models(arguments):
+    build(arguments.make, "tb-models", "ecp5_models")
+    simulate(Path(arguments.build) / "models" / "ecp5_models_tb", [], "ecp5_models", 120)
+
+
+def run_harness(arguments):
+    work = Path(arguments.build) / "harness" / "run"
+    harness_inputs(work)
+    build(arguments.make, "tb-harness", "harness")
+    simulate(Path(arguments.build) / "harness" / "tb_harness",
+             [f"+staves={work / 'staves.bin'}", "+ping_stave_samples=1024",
+              f"+sdram_image={work / 'image.bin'}", f"+phy_script={work / 'phy.script'}",
+              f"+data_log={work / 'datagrams.bin'}", f"+mark_log={work / 'marks.txt'}"],
+             "harness", 300)
+
+    # Files written by the models
+    expected = (work / "datagrams.expected").read_bytes()
+    seen = (work / "datagrams.bin").read_bytes() if (work / "datagrams.bin").exists() else b""
+    results.check(seen == expected, "phy_data_log_matches_sent_datagram",
+                  f"{len(seen)} bytes logged, {len(expected)} sent")
+    image = (work / "image.bin").read_bytes()
+    dump = (work / "image.bin.dump").read_bytes() if (work / "image.bin.dump").exists() else b""
+    padded = image + bytes(-len(image) % 4)
+    results.check(dump == padded, "sdram_backdoor_dump_matches_load", f"{len(dump)} bytes")
+    marks = (work / "marks.txt").read_text().split("\n") if (work / "marks.txt").exists() else []
+    marks = [line.split() for line in marks if line.strip()]
+    results.check([int(m[1]) for m in marks] == [0, 1, 2] and
+                  [int(m[2]) for m in marks] == [0, 1024, 2048], "board_mark_log",
+                  f"{len(marks)} marks")
+
+
+def run_top(arguments, case_name, timeout):
+    top = ROOT / "rtl" / "top" / "sonar_top.sv"
+    if not results.check(top.exists(), "top_level_present", str(top.relative_to(ROOT))):
+        return
+    case = ROOT / "tests" / "cases" / f"{case_name}.json"
+    if not results.check(case.exists(), "case_present", str(case.relative_to(ROOT))):
+        return
+    work = Path(arguments.build) / "top" / case_name
+    model_dir = work / "model"
+    model_dir.mkdir(parents=True, exist_ok=True)
+    done = subprocess.run([sys.executable, "-m", "sonar.chain", str(case), str(model_dir)],
+                          cwd=ROOT / "model", capture_output=True, text=True)
+    if not results.check(done.returncode == 0, "model_writes_expected_files", done.stderr[-400:]):
+        return
+    config = json.loads(case.read_text())
+    preload = arguments.preload
+    host_script.case_script(config, model_dir, work / "host.script", preload)
+    pings = config.get("pings", 1)
+    pings = pings if isinstance(pings, int) else len(pings)
+    samples = config.get("registers", {}).get("PING_SAMPLES", 20000)
+    run_us = 40000 + pings * samples * 10 + 20000
+    plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
+                f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
+                f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={pings}",
+                f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16}"]
+    if preload:
+        for table in config.get("tables", [{"slot": 0}]):
+            plusargs.append(f"+table{table['slot']}={model_dir / ('table_%d.bin' % table['slot'])}")
+    plusargs += FAULTS
+    binary = Path(arguments.build) / ("coverage" if arguments.coverage else "top") / "tb_top"
+    if arguments.coverage:
+        data = Path(arguments.build) / "coverage" / "coverage.dat"
+        plusargs.append(f"+verilator+coverage+file+{data}")
+    elif not build(arguments.make, "tb-build", "top"):
+        return
+    simulate(binary, plusargs, f"top_{case_name}", timeout)
+    if arguments.coverage:
+        report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
+    compare.compare_run(results, model_dir, work)
+
+
+def report_coverage(data, info):
+    """RTL line coverage from the coverage data, testbench files left out."""
+    done = subprocess.run(["verilator_coverage", "--write-info", str(info), str(data)],
+                          capture_output=True, text=True, cwd=ROOT)
+    if not results.check(done.returncode == 0 and info.exists(), "coverage_data_read", done.stderr[-300:]):
+        return
+    lines, hit, current = {}, {}, None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            current = os.path.relpath(line[3:], ROOT)
+        elif line.startswith("DA:") and current and current.startswith("rtl/"):
+            number, count = line[3:].split(",")[:2]
+            lines.setdefault(current, set()).add(int(number))
+            if int(count) > 0:
+                hit.setdefault(current, set()).add(int(number))
+    total = sum(len(v) for v in lines.values())
+    covered = sum(len(v) for v in hit.values())
+    for name in sorted(lines):
+        results.note(f"{name}: {len(hit.get(name, ()))} of {len(lines[name])} lines")
+    share = 100.0 * covered / total if total else 0.0
+    results.check(total > 0 and share >= 90.0, "rtl_line_coverage_90_percent",
+                  f"{covered} of {total} lines, {share:.1f}%")
+
+
+def run_xcheck(arguments):
+    simulate_vvp = Path(arguments.build) / "xcheck" / "tb_xcheck.vvp"
+    if not results.check(simulate_vvp.exists(), "xcheck_built"):
+        return
+    started = time.time()
+    done = subprocess.run(["vvp", "-n", str(simulate_vvp)], capture_output=True, text=True,
+                          cwd=ROOT, timeout=1800)
+    tally = None
+    for line in done.stdout.splitlines():
+        if TALLY.match(line):
+            tally = line
+            continue
+        if line.startswith("PASS "):
+            results.passed += 1
+        elif line.startswith("FAIL "):
+            results.failed += 1
+        print(line, flush=True)
+    results.check(done.returncode == 0 and tally is not None, "xcheck_finished",
+                  f"{time.time() - started:.0f} s")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/tb")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--upload", dest="preload", action="store_false",
+                        help="upload the tables over UDP instead of preloading them")
+    parser.add_argument("--coverage", action="store_true",
+                        help="run the coverage build and report the RTL line coverage")
+    parser.add_argument("mode", choices=["short", "full", "models", "harness", "top", "xcheck"])
+    parser.add_argument("case", nargs="?", default="near_1500")
+    arguments = parser.parse_args()
+    arguments.build = str((ROOT / arguments.build).resolve()) if not os.path.isabs(arguments.build) \
+        else arguments.build
+
+    if arguments.mode in ("short", "models"):
+        print("Running the ECP5 model checks", flush=True)
+        run_models(arguments)
+    if arguments.mode in ("short", "harness"):
+        print("Running the harness checks", flush=True)
+        run_harness(arguments)
+    if arguments.mode == "short":
+        print("Running the short top-level case", flush=True)
+        run_top(arguments, "near_1500", 600)
+    if arguments.mode == "xcheck":
+        print("Running the four-state reset check", flush=True)
+        run_xcheck(arguments)
+    if arguments.mode == "top":
+        print(f"Running case {arguments.case}", flush=True)
+        run_top(arguments, arguments.case, 3600)
+    if arguments.mode == "full":
+        print("Running the full-length ping", flush=True)
+        run_top(arguments, "full_1500", 6 * 3600)
+
+    print(f"{results.passed} passed, {results.failed} failed", flush=True)
+    sys.exit(1 if results.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

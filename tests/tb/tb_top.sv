@@ -1,0 +1,240 @@
+// Top-level testbench
+`timescale 1ps/1ps
+
+`ifndef BEAM_PATH
+`define BEAM_PATH dut.beam
+`endif
+
+module tb_top;
+  import check_pkg::*;
+  import sonar_pkg::*;
+
+  // Oscillators, each with its own frequency offset
+  localparam real OSC_PERIOD  = 40000.0 / (1.0 + 30.0e-6);
+  localparam real TCXO_PERIOD = 78125.0 / (1.0 - 20.0e-6);
+
+  logic osc_25m = 1'b0;
+  logic tcxo_12m8 = 1'b0;
+
+  initial begin
+    realtime next = 0.0;
+    forever begin
+      next = next + OSC_PERIOD / 2.0;
+      #(next - $realtime);
+      osc_25m = ~osc_25m;
+    end
+  end
+
+  initial begin
+    realtime next = 3100.0;
+    forever begin
+      next = next + TCXO_PERIOD / 2.0;
+      #(next - $realtime);
+      tcxo_12m8 = ~tcxo_12m8;
+    end
+  end
+
+  // Pins
+  logic        link_clk;
+  logic [7:0]  link_data;
+  logic        sample_clk, ping_sync;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+  logic        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  logic [3:0]  rgmii_txd, rgmii_rxd;
+  logic        mdc, phy_reset_n;
+  wire         mdio;
+  logic [15:0] proj_a, proj_b;
+
+  pullup (mdio);
+
+  sonar_top dut (
+    .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8),
+    .link_clk(link_clk), .link_data(link_data), .sample_clk(sample_clk), .ping_sync(ping_sync),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+    .proj_a(proj_a), .proj_b(proj_b)
+  );
+
+  // Board, PHY, SDRAM and projector monitor
+  board_model board (
+    .sample_clk(sample_clk), .ping_sync(ping_sync), .link_clk(link_clk), .link_data(link_data)
+  );
+
+  phy_model phy (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
+  );
+
+  sdram_model sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
+  projector_monitor projectors (.proj_a(proj_a), .proj_b(proj_b));
+
+  // Beam stream probe, written per ping in the model's layout
+  string   out_dir = ".";
+  integer  beam_file = 0;
+  integer  beam_order_errors = 0;
+  integer  pings_ended = 0;
+  integer  beams_seen = 0;
+  logic [8:0]  expected_beam = '0;
+  logic [15:0] expected_sample = '0;
+
+  always @(posedge `BEAM_PATH.core_clk) begin
+    if (`BEAM_PATH.beam_ping_start) begin
+      if (beam_file != 0) $fclose(beam_file);
+      beam_file = $fopen($sformatf("%s/dut_beams_%0d.bin", out_dir,
+                                   `BEAM_PATH.beam_desc.ping_number), "wb");
+      expected_beam = '0;
+      expected_sample = '0;
+    end
+    if (`BEAM_PATH.beam_valid) begin
+      logic [31:0] i_word, q_word;
+      if (`BEAM_PATH.beam_index != expected_beam || `BEAM_PATH.beam_sample != expected_sample)
+        beam_order_errors = beam_order_errors + 1;
+      i_word = 32'(signed'(`BEAM_PATH.beam_i));
+      q_word = 32'(signed'(`BEAM_PATH.beam_q));
+      if (beam_file != 0)
+        $fwrite(beam_file, "%c%c%c%c%c%c%c%c", i_word[7:0], i_word[15:8], i_word[23:16], i_word[31:24],
+                q_word[7:0], q_word[15:8], q_word[23:16], q_word[31:24]);
+      beams_seen = beams_seen + 1;
+      if (`BEAM_PATH.beam_index + 1 >= `BEAM_PATH.beam_count) begin
+        expected_beam = '0;
+        expected_sample = `BEAM_PATH.beam_sample + 1;
+      end else begin
+        expected_beam = `BEAM_PATH.beam_index + 1;
+      end
+    end
+    if (`BEAM_PATH.beam_ping_end) begin
+      if (beam_file != 0) $fclose(beam_file);
+      beam_file = 0;
+      pings_ended = pings_ended + 1;
+      note($sformatf("beam stream: ping %0d ended at %0.1f us", pings_ended, $realtime / 1.0e6));
+    end
+  end
+
+  // Preload table slots through the SDRAM backdoor once the controller has initialized
+  task automatic preload_tables();
+    string  path;
+    integer words;
+    for (integer slot = 0; slot < 4; slot++) begin
+      if ($value$plusargs($sformatf("table%0d=%%s", slot), path)) begin
+        sdram.load_file(SLOT_BASE_WORD + 24'(slot) * SLOT_STRIDE_WORD, path, words);
+        check(words > 0, $sformatf("sdram_preload_slot_%0d", slot), $sformatf("%0d words", words));
+      end
+    end
+  endtask
+
+  // Dump every fan with a valid header from the SDRAM backdoor
+  task automatic dump_fans();
+    logic [23:0] header;
+    logic [31:0] words [8];
+    integer fans = 0;
+    for (integer index = 0; index < 16; index++) begin
+      header = FAN_HEADER_BASE_WORD + 24'(index * 8);
+      for (integer w = 0; w < 8; w++) words[w] = sdram.memory[sdram.word_location(header + 24'(w))];
+      if (words[0] == 32'h314E4146) begin
+        fans = fans + 1;
+        sdram.dump_file(header, 8, $sformatf("%s/dut_fan_header_%0d.bin", out_dir, words[1]));
+        sdram.dump_file(FAN_BASE_WORD + 24'(index) * FAN_STRIDE_WORD,
+                        integer'(words[4][15:0]) * integer'(words[3][31:16]) / 2,
+                        $sformatf("%s/dut_fan_%0d.bin", out_dir, words[1]));
+      end
+    end
+    note($sformatf("sdram: %0d fans dumped", fans));
+  endtask
+
+  // Faults from plusargs, each at its own time
+  task automatic inject_faults();
+    integer at_us, length_us, lane;
+    fork
+      if ($value$plusargs("crc_burst_us=%d", at_us)) begin
+        #(1.0e6 * at_us);
+        note("board: CRC error burst on lane 2");
+        board.crc_error_lane = 2;
+        board.crc_error_frames = 6;
+      end
+      if ($value$plusargs("link_drop_us=%d", at_us)) begin
+        if (!$value$plusargs("link_drop_length_us=%d", length_us)) length_us = 20;
+        #(1.0e6 * at_us);
+        note("board: link dropped");
+        board.link_dropped = 1'b1;
+        #(1.0e6 * length_us);
+        board.link_dropped = 1'b0;
+        note("board: link restored");
+      end
+      if ($value$plusargs("clock_stop_us=%d", at_us)) begin
+        if (!$value$plusargs("clock_stop_length_us=%d", length_us)) length_us = 20;
+        #(1.0e6 * at_us);
+        note("board: link clock stopped");
+        board.clock_stopped = 1'b1;
+        #(1.0e6 * length_us);
+        board.clock_stopped = 1'b0;
+      end
+      if ($value$plusargs("lane_drop_us=%d", at_us)) begin
+        if (!$value$plusargs("lane_drop_lane=%d", lane)) lane = 6;
+        #(1.0e6 * at_us);
+        board.dropped_lanes[lane] = 1'b1;
+        #(20.0e6);
+        board.dropped_lanes[lane] = 1'b0;
+      end
+    join_none
+  endtask
+
+  initial begin
+    string   path;
+    integer  pings_expected, timeout_us, tail_us, skip_marks;
+    realtime started;
+
+    $display("Top-level testbench");
+    if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+    if (!$value$plusargs("pings=%d", pings_expected)) pings_expected = 1;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 100000;
+    if (!$value$plusargs("tail_us=%d", tail_us)) tail_us = 2000;
+    inject_faults();
+
+    // Wait for the controller to finish its power-up sequence, then preload
+    wait (sdram.mode_set);
+    note($sformatf("sdram initialized at %0.1f us", $realtime / 1.0e6));
+    preload_tables();
+
+    // Configure over the network and wait for the pings to pass the probe
+    started = $realtime;
+    if ($value$plusargs("phy_script=%s", path)) begin
+      fork
+        phy.run_script(path);
+      join_none
+    end else begin
+      check(1'b0, "host_script_given");
+    end
+    while (!(phy.script_done && pings_ended >= pings_expected) &&
+           $realtime - started < 1.0e6 * timeout_us)
+      #(1.0e6);
+    check(phy.script_done, "host_script_finished", $sformatf("at %0.1f us", $realtime / 1.0e6));
+    check(pings_ended >= pings_expected, "beam_stream_pings",
+          $sformatf("%0d of %0d pings ended", pings_ended, pings_expected));
+    #(1.0e6 * tail_us);
+
+    // End of run checks
+    dump_fans();
+    check(beam_order_errors == 0 && beams_seen > 0, "beam_stream_order",
+          $sformatf("%0d beams, %0d out of order", beams_seen, beam_order_errors));
+    board.report();
+    phy.report();
+    sdram.report(1'b1);
+    projectors.report();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
