@@ -14,3 +14,13 @@ $(BUILD):
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Checks run by continuous integration, in one list
+CI_SINGLE  := lint-tx lint-sdram lint-fan
+CI_COUNTED := test-pins test-model test-tables test-tx test-clock-reset test-sdram test-fan \
+              test-faults synth
+
+ci:
+	$(PYTHON) scripts/run_tests.py --single $(CI_SINGLE) --counted $(CI_COUNTED)
+
+test: ci

@@ -2,7 +2,6 @@
 
 .PHONY: test-model coeffs-model break-model
 
-test: test-model
 
 test-model: | $(BUILD)
 	$(PYTHON) tests/model_smoke/run_smoke.py --work $(BUILD)/model/smoke

@@ -11,4 +11,3 @@ test-pins:
 	mkdir -p $(PINS_BUILD)
 	$(PYTHON) tests/pins/test_pins.py --scratch $(PINS_BUILD)
 
-test: test-pins

@@ -5,7 +5,6 @@ TABLES_CI_CASES := near_1500 near_1400 near_1600 near_1400_280 aperture_1500 swe
 
 .PHONY: test-tables tables-report cases-tables stimulus-tables qstudy-tables full-tables
 
-test: test-tables
 
 test-tables:
 	$(PYTHON) model/check_tables.py

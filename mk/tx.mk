@@ -41,7 +41,6 @@ ooc-tx: synth-tx
 	  --write $(TX_BUILD)/tx_domain_routed.json -l $(TX_BUILD)/ooc.log -q
 	grep -E "Max frequency|ERROR" $(TX_BUILD)/ooc.log
 
-test: test-tx
 
 $(TX_BUILD)/clock_obj/Vclock_reset_tb: rtl/top/clock_reset.sv tests/tx/clock_reset_tb.sv $(TX_COMMON)
 	mkdir -p $(TX_BUILD)
@@ -53,4 +52,3 @@ test-clock-reset: $(TX_BUILD)/clock_obj/Vclock_reset_tb
 	$(TX_BUILD)/clock_obj/Vclock_reset_tb | tee $(TX_BUILD)/clock_reset.log
 	tail -1 $(TX_BUILD)/clock_reset.log | grep -q " 0 failed$$"
 
-test: test-clock-reset

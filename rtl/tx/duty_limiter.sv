@@ -1,7 +1,10 @@
 // Projector duty limiter
 module duty_limiter
   import sonar_pkg::*;
-(
+#(
+  // Configuration state of the limiter; a testbench may start it cooled
+  parameter bit COOLED_AT_CONFIGURATION = 1'b0
+) (
   input  logic        tx_clk,
   input  logic        tx_reset,
 
@@ -28,10 +31,10 @@ module duty_limiter
   // Hold the on-time level outside every reset
   // The initial value is the configuration state of these flip-flops, so
   // the first pulse waits a full cool-down and no reset can lower the level.
-  logic [20:0] on_level = LEVEL_MAX;
+  logic [20:0] on_level = COOLED_AT_CONFIGURATION ? '0 : LEVEL_MAX;
 
   // Arm once the level has first reached zero, also outside every reset
-  logic        armed = 1'b0;
+  logic        armed = COOLED_AT_CONFIGURATION;
 
   always_ff @(posedge tx_clk) begin
     if (on_level == 0) armed <= 1'b1;

@@ -1,7 +1,9 @@
 // Transmit domain
 module tx_domain
   import sonar_pkg::*;
-(
+#(
+  parameter bit COOLED_AT_CONFIGURATION = 1'b0
+) (
   input  logic             tx_clk,
   input  logic             tx_reset,
   input  logic             core_clk,
@@ -62,7 +64,7 @@ module tx_domain
     .sample_clk, .ping_sync, .proj_a, .proj_b
   );
 
-  duty_limiter limiter (
+  duty_limiter #(.COOLED_AT_CONFIGURATION(COOLED_AT_CONFIGURATION)) limiter (
     .tx_clk, .tx_reset,
     .ping_start(limiter_start), .pulse_length, .request(limiter_request), .link_lost,
     .enable, .event_pulse(duty_event)

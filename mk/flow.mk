@@ -1,0 +1,51 @@
+# Full-design synthesis, place and route, and packing
+
+TOP          := sonar_top
+FLOW_BUILD   := $(BUILD)/flow
+RTL_PACKAGES := rtl/generated/filter_coeffs.svh $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_SOURCES  := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
+ECP5_LIBRARY := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v scripts/ecp5_io_cells.v
+DEVICE       := --85k --package CABGA381 --speed 8
+LPF          := constraints/sonar.lpf
+SEED         ?= 1
+SEEDS        ?= 1 2 3 4
+PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)
+
+.PHONY: synth pnr pack pnr-seeds flow-report
+
+synth: $(FLOW_BUILD)/$(TOP).json
+
+$(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES)
+	mkdir -p $(FLOW_BUILD)
+	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_slang --empty-blackboxes $(ECP5_LIBRARY) \
+	  $(RTL_SOURCES) --top $(TOP); \
+	  synth_ecp5 -top $(TOP) -nowidelut -json $@; \
+	  tee -q -o $(FLOW_BUILD)/utilization.txt stat"
+	$(PYTHON) scripts/report_synth.py $(FLOW_BUILD)/utilization.txt
+
+# Place and route one seed, with every clock judged
+pnr: $(FLOW_BUILD)/$(TOP).json
+	mkdir -p $(PNR_BUILD)
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) \
+	  --placer static --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
+	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
+	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q
+	$(PYTHON) scripts/report_pnr.py $(PNR_BUILD)
+
+# Pack a bitstream; CI packs the routing of a run that may miss timing
+pack: $(FLOW_BUILD)/pack/$(TOP).bit
+
+$(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
+	mkdir -p $(FLOW_BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) \
+	  --placer static --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
+	  --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q
+	ecppack --compress --input $(FLOW_BUILD)/pack/$(TOP).config --bit $@
+	$(PYTHON) scripts/report_pnr.py --pack-only $(FLOW_BUILD)/pack
+
+# Four seeds side by side, one core each
+pnr-seeds: $(FLOW_BUILD)/$(TOP).json
+	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
