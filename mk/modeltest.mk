@@ -1,0 +1,7 @@
+# Model unit tests
+
+.PHONY: test-modeltest
+
+
+test-modeltest:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q tests/model
