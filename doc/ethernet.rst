@@ -1,0 +1,304 @@
+Ethernet host port
+==================
+
+The host port connects the image to the topside host over gigabit Ethernet.
+An external PHY drives RGMII at 125 MHz. The port answers ARP and ICMP
+echo, executes the UDP command protocol of the interface document, drives
+the register bus and the table slots, and sends the volume and snapshot
+datagrams. It is written in SystemVerilog in ``rtl/host`` and contains no
+vendor core. Only 1000 Mb/s full duplex is supported.
+
+Design
+------
+
+The port runs in four clock domains. Received frames and the replies to
+them cross in whole-frame FIFOs, so a frame is never seen before its last
+byte has arrived and been checked.
+
+=====================  ========  ================================================
+Block                  Domain    Function
+=====================  ========  ================================================
+``rgmii_rx``           eth_rx    IDDRX1F on ``rgmii_rxd`` and ``rgmii_rx_ctl``,
+                                 nibble pairing, preamble and SFD
+``eth_receiver``       eth_rx    FCS and length checks, words into the frame
+                                 FIFO, one descriptor per frame at its end
+``command_processor``  core      Frame memory, ARP, ICMP echo, IPv4 and UDP
+                                 checks, sessions, command execution, register
+                                 bus master, slot control, reply frames
+``register_file``      core      Registers, counters, ``config_t``, table write
+                                 ports
+``slot_writer``        sdram     SDRAM client 5, bursts of slot data
+``datagram_sender``    eth_tx    Reply and data frame scheduling, data datagram
+                                 headers, IPv4 identification
+``eth_transmitter``    eth_tx    Preamble, padding, FCS, inter-frame gap
+``rgmii_tx``           eth_tx    ODDRX1F on ``rgmii_txd``, ``rgmii_tx_ctl`` and
+                                 ``rgmii_txc``
+=====================  ========  ================================================
+
+Each received frame is stored behind two pad bytes, so the IPv4 header and
+the command header fall on word boundaries. The core copies a good frame
+into its frame memory (512 words, one block RAM), checks it, and builds the
+reply straight into the reply FIFO. The reply of the last executed command
+is kept in the same memory for replay. Commands are executed one at a time,
+so they are executed in their arrival order.
+
+The sender in eth_tx chooses the next frame whenever the transmitter is
+idle, and a complete reply always goes first. A reply therefore waits
+behind at most the one data datagram that is on the wire. A data payload is
+collected whole in a buffer of 512 words before its frame starts, because
+the payload streams may stall. The buffer is filled between frames, so
+with a source that delivers a word per cycle about 95 MB/s of payload
+leaves, against the 27 MB/s that volumes and snapshots need. The volume
+pacing of ``VOLUME_PACE`` is left to the volume merger.
+
+Every IPv4 frame that leaves, reply or data, takes the next number of one
+16-bit identification counter in eth_tx, which starts at zero. A reply is
+built in the core with identification zero, and the sender writes the
+number and completes the header checksum from the partial sum that the
+reply descriptor carries.
+
+RGMII timing
+------------
+
+The PHY must be strapped for RGMII with its receive clock delay on and its
+transmit clock delay off. The management interface is idle (``mdc`` low,
+``mdio`` released), so the straps set the mode. ``phy_reset_n`` is held low
+for 1,200,000 cycles of running core clock (10 ms) after configuration. No
+register or domain reset asserts it again.
+
+The figures marked *assumed* are typical data-sheet values for RGMII PHYs
+and for the ECP5 I/O cells. They must be replaced by the figures of the
+PHY and board once these are chosen.
+
+Receive
+~~~~~~~
+
+The PHY delays ``rgmii_rxc`` internally, so the clock edges arrive in the
+middle of the data eye. ``rgmii_rxc`` enters on a primary clock pin and
+clocks the IDDRX1F cells through the primary clock network. The receiver
+takes the rising-edge nibble with ``RX_DV`` and the falling-edge nibble with
+``RX_DV`` XOR ``RX_ER``. It tries both pairings of the two IDDR outputs and
+keeps the one in which the SFD appears, so the byte lanes are right
+whichever output carries the earlier edge.
+
+================================================  ===========  ===========
+Item                                              Setup        Hold
+================================================  ===========  ===========
+Data valid around RXC at the PHY pins (assumed)   1.2 ns       1.2 ns
+Board skew of RXD against RXC (assumed)           -0.1 ns      -0.1 ns
+IDDRX1F setup and hold (assumed)                  -0.3 ns      -0.3 ns
+Clock network delay less data path delay, Δ       +Δ           -Δ
+Margin                                            0.8 ns + Δ   0.8 ns - Δ
+================================================  ===========  ===========
+
+The hold margin closes only while Δ stays below 0.8 ns. nextpnr does not
+time the I/O cells against the pins, so Δ has not been measured. If the
+board shows a shorter hold margin, a fixed DELAYG on each data input is the
+correction. It is not in the design.
+
+Transmit
+~~~~~~~~
+
+Data and ``TX_CTL`` leave from ODDRX1F cells clocked by ``eth_tx_clk``.
+``rgmii_txc`` leaves from an ODDRX1F clocked by ``eth_txc_clk``, which PLL B
+makes 90 degrees (2.0 ns) late, so the PHY sees each clock edge in the
+middle of its nibble.
+
+====================================================  =========  =========
+Item                                                  Setup      Hold
+====================================================  =========  =========
+Clock edge to nibble edge, 90 degrees                 2.0 ns     2.0 ns
+Output skew of TXC against TXD, same bank (assumed)   -0.2 ns    -0.2 ns
+PLL phase error of the 90 degree output (assumed)     -0.1 ns    -0.1 ns
+Board skew (assumed)                                  -0.1 ns    -0.1 ns
+PHY requirement without TX delay (assumed)            -1.0 ns    -1.0 ns
+Margin                                                0.6 ns     0.6 ns
+====================================================  =========  =========
+
+Crossings
+---------
+
+Every crossing uses the common cells. A reset on either side of a FIFO
+holds both of its pointers, which flushes it.
+
+=====================  ========  ========  ==========================================
+Crossing               From      To        Cell and use
+=====================  ========  ========  ==========================================
+Frame words            eth_rx    core      ``async_fifo`` 32 × 512, a two-entry output stage
+Frame descriptors      eth_rx    core      ``async_fifo`` 22 × 32, good flag, words, bytes
+Bad frame count        eth_rx    core      ``pulse_sync``, frames are at least 84 cycles apart
+Reply words            core      eth_tx    ``async_fifo`` 32 × 512
+Reply descriptors      core      eth_tx    ``async_fifo`` 28 × 32, bytes and header sum
+Addresses              core      eth_tx    ``bus_sync`` of the host and station addresses
+                                           and ``DATA_PORT``, refreshed continuously
+Slot data              core      sdram     ``async_fifo`` 32 × 512
+Slot bursts            core      sdram     ``async_fifo`` 33 × 16, address and length
+=====================  ========  ========  ==========================================
+
+A unit commits nothing that a flush can cut. The eth_rx side writes a
+descriptor only after all words of its frame. The core writes a reply
+descriptor only after the reply words, and a slot burst request only after
+its data. Each domain keeps its own copy of the FIFO hold, made by a
+five-stage ``reset_sync`` of the same two resets. It asserts in the same
+instant as the FIFO flush and releases two cycles after it, so a frame or
+burst that a flush cuts is dropped whole, and nothing is pushed while a
+FIFO still holds. Writers decide on room from levels registered twice with
+a margin of four entries, and never stall on a full FIFO.
+
+Resets
+------
+
+==============  ===============================================================
+Reset alone     Effect seen at the ports
+==============  ===============================================================
+eth_rx          The frame on the wire is lost, and no part of it is executed.
+                The next frame whose preamble starts after the reset ends is
+                received.
+eth_tx          The frame on the wire stops short and queued replies are lost.
+                An executed command whose reply was lost is answered from the
+                stored reply when the host retransmits it.
+core            Sessions close and every register returns to its default. The
+                table entries are sent again with their defaults through the
+                write ports. Frames in both FIFOs are lost, and a reply on the
+                wire is ended with ``TX_ER``. A burst that the sdram side has
+                started is finished with every byte masked.
+sdram           The burst in progress ends in the controller's own reset, and
+                the rest of a slot write in progress is dropped. Its reply is
+                OK, and the CRC check of ``SLOT_COMMIT`` rejects the image.
+==============  ===============================================================
+
+The Ethernet bit of ``CONTROL`` resets both Ethernet domains. It clears
+itself 4,096 core cycles after it is written, because no command could
+reach the register file to clear it while the port is held. The reply to the
+write that set it is lost, and the retransmitted write is answered from the
+stored reply.
+
+Host port and register file ports
+---------------------------------
+
+The ports listed in the unit boundaries are used as they are given there.
+These are added or made exact.
+
+=============================  =====  ======  ====================================================
+Signal                         Dir    Domain  Function
+=============================  =====  ======  ====================================================
+``slot_write_allowed[3:0]``    in     core    From the beam path, 1 where the slot may be written
+``slot_write_valid``           out    core    Pulse when a ``SLOT_WRITE`` to ``slot_write`` is
+                                              accepted, so the beam path returns the slot to
+                                              ``EMPTY``
+``slot_write[1:0]``            out    core    Slot of that write
+``snapshot_arm``               out    core    Pulse that arms one snapshot
+``snapshot_busy``              in     core    A snapshot is armed or running
+``mdio_out``, ``mdio_oe``      out    core    Management data, driven by the top level
+``rx_bad_pulse``               out    core    One pulse per frame dropped for FCS, length,
+                                              ``RX_ER`` or overflow, into ``count_pulse[9]``
+``status_bits[15:0]``          in     core    Bits 15:0 of ``STATUS``
+``slot_error[15:0]``           in     core    From the table checker, read as ``SLOT_ERROR``
+``count_pulse[10:0]``          in     core    Bit k counts the counter at 0x80 + 4k, one per cycle
+``ping_number[31:0]``          in     core    Read as ``PING_NUMBER``
+``volume_number[31:0]``        in     core    Read as ``VOLUME_NUMBER``
+``proj_delay_*``               out    core    Valid, ready, address[6:0] (16s + i), data[11:0]
+``merge_weight_*``             out    core    Valid, ready, address[5:0] (8l + s), data[15:0]
+=============================  =====  ======  ====================================================
+
+A register bus transfer completes in the cycle in which ``reg_valid`` and
+``reg_ready`` are both high, and ``reg_rdata`` and ``reg_status`` are valid in
+that cycle. The master holds its request until then. An access takes five
+core cycles, and none is accepted while the register file initialises its
+tables after a reset.
+
+The table write ports are valid/ready streams. Any write to a table marks
+it, and a marked table is sent whole, entry by entry, as the port accepts.
+A write during a sweep marks the table again. The last value of every entry
+therefore always reaches the unit, and a unit may see a value more than
+once. After a core reset both tables are sent with their defaults. The
+ports never hold up a register command, so a unit whose domain is in reset
+cannot stall the host port.
+
+Slot data reaches SDRAM client 5 in bursts of at most 256 words that never
+cross a 512-word page. Image byte 4w + j lands in byte j of word w of the
+slot (little-endian). ``SLOT_COMMIT`` is passed to the table checker only
+after every queued burst has been taken by the controller.
+
+Protocol decisions
+------------------
+
+Where the interface document is silent, the port does what the golden
+executor of the model does (``CommandExecutor`` in ``model/sonar/datagrams.py``).
+
+* The ``OPEN`` reply carries the nonce after the session number, so that a
+  host can tell the reply to its own ``OPEN``. A retransmitted ``OPEN`` leaves
+  the sequence state alone.
+* A reply whose status is not ``OK`` carries only the status byte, except a
+  well-formed ``WRITE``, which always carries the index.
+* ``WRITE`` applies every pair that is not refused and gives the status and
+  index of the first refused pair, or ``OK`` and the pair count.
+* ``READ`` has no address check. Unlisted and unaligned addresses, and those
+  past 0xFFFC, read zero.
+* A payload length field above 1,440 or different from the bytes that follow
+  the header is ``BAD_OPCODE``, and the sequence number is used. A wrong
+  magic or version is dropped without a reply.
+* A write to a read-only register other than a counter is ``BAD_ADDRESS``. A
+  value with bits set above the field is ``BAD_VALUE``.
+* ``SLOT_COMMIT`` is ``SLOT_BUSY`` while any slot is ``CHECKING``.
+  ``SLOT_SELECT`` is accepted for a slot that is ``COMMITTED``, ``PENDING`` or
+  ``LOADING``, and for the active slot while no slot is ``LOADING``.
+* IPv4 frames with options, fragments or a wrong header checksum are dropped,
+  and so are UDP datagrams with a wrong nonzero checksum and echo requests
+  with a wrong ICMP checksum. Data payloads that arrive while no session is
+  open are taken and dropped, as are payloads above 1,472 bytes.
+* Replies go to the source MAC, IP address and port of the command. Data
+  datagrams go from port 5000 to the MAC and IP address of the host that
+  opened the session, at ``DATA_PORT``. UDP checksums are sent as zero.
+
+Verification
+------------
+
+``make test-host`` builds a Verilator testbench with its own RGMII PHY model,
+frame encoder and models of the beam path slot states, the table checker,
+SDRAM client 5, the snapshot unit and the payload sources. The clocks run at
+their own rates, the PHY receive clock slightly slow. It first replays the
+43 command cases of ``tests/cases/host_commands.txt``, which
+``tests/host/golden_commands.py`` writes from the golden executor, and
+compares every reply byte for byte. It then checks ARP and echo replies,
+dropped and counted bad frames, IPv4 and UDP checksums, every opcode and
+status, the session rules, slot writes against the SDRAM model and its port
+rules, data datagrams and the reply priority, the shared identification,
+and each domain reset alone in mid-traffic with an access in the first
+cycle after it ends. ``make lint-host`` runs Verilator lint, ``make
+synth-host`` synthesises both top modules, and ``make ooc-host`` places and
+routes them out of context at 166 MHz (eth_rx, eth_tx), 160 MHz (core) and
+133 MHz (sdram). For that run the DDR cells are replaced by fabric flops,
+because nextpnr places them only at pins.
+
+``make mutate-host`` builds the testbench once with every check inverted,
+which must fail every check, and once for each of ten bugs planted in copies
+of the RTL, each of which must fail at least one check.
+
+==================================================  ===========================
+Run                                                 Result
+==================================================  ===========================
+``make lint-host``                                  clean
+``make test-host``                                  165 passed, 0 failed
+``make mutate-host``                                11 passed, 0 failed
+``make synth-host``, ``host_port``                  3,903 LUT4, 775 CCU2C,
+                                                    3,392 FF, 8 DP16KD
+``make synth-host``, ``register_file``              1,637 LUT4, 248 CCU2C,
+                                                    795 FF, 1 DP16KD
+``make ooc-host``, seed 1, eth_rx                   183 MHz, target 166 MHz
+``make ooc-host``, seed 1, eth_tx                   180 MHz, target 166 MHz
+``make ooc-host``, seed 1, sdram                    182 MHz, target 133 MHz
+``make ooc-host``, seed 1, core                     139 MHz, target 160 MHz
+``make ooc-host``, seed 1, ``register_file``        176 MHz, target 160 MHz
+==================================================  ===========================
+
+The core domain of the host port misses its out-of-context target, with
+139 MHz on seed 1 and 147 MHz on seed 2. Its worst paths are wide
+state-machine decisions with about 5 ns of routing, and they keep about
+1.1 ns of slack at 120 MHz. The paths into
+and out of the block RAMs of the common ``async_fifo`` take up to 6.0 ns,
+because its read data leaves the block RAM without an output register.
+
+The pin timing of the DDR cells, the PHY itself and the management
+interface were not simulated against a real device model. The testbench
+PHY samples and drives the pins at ideal edges.

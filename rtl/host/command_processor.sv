@@ -1,0 +1,1034 @@
+// Host command processor
+module command_processor
+  import sonar_pkg::SLOT_BASE_WORD;
+  import host_pkg::*;
+#(
+  parameter int LEVEL_BITS = 10
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Received frames, committed whole
+  input  logic                  rx_hold,
+  input  logic                  rx_descriptor_valid,
+  input  rx_descriptor_t        rx_descriptor,
+  output logic                  rx_descriptor_ready,
+  input  logic                  rx_word_valid,
+  input  logic [31:0]           rx_word_data,
+  output logic                  rx_word_ready,
+
+  // Reply frames
+  input  logic                  tx_hold,
+  output logic                  reply_word_valid,
+  output logic [31:0]           reply_word_data,
+  input  logic [LEVEL_BITS-1:0] reply_level,
+  output logic                  reply_descriptor_valid,
+  output reply_descriptor_t     reply_descriptor,
+  input  logic [5:0]            reply_descriptor_level,
+
+  // Station and data destination
+  input  logic [47:0]           station_mac,
+  input  logic [31:0]           station_ip,
+  output logic                  destination_valid,
+  output logic [47:0]           destination_mac,
+  output logic [31:0]           destination_ip,
+
+  // Register bus master
+  output logic                  reg_valid,
+  output logic                  reg_write,
+  output logic [15:0]           reg_address,
+  output logic [31:0]           reg_wdata,
+  input  logic                  reg_ready,
+  input  logic [31:0]           reg_rdata,
+  input  logic [2:0]            reg_status,
+
+  // Slot control
+  input  logic [3:0]            slot_write_allowed,
+  input  logic [15:0]           slot_state,
+  output logic                  slot_write_valid,
+  output logic [1:0]            slot_write,
+  output logic                  slot_select_valid,
+  output logic [1:0]            slot_select,
+  output logic                  slot_commit_valid,
+  output logic [1:0]            slot_commit,
+  output logic [31:0]           commit_length,
+  output logic [31:0]           commit_crc,
+
+  // Slot data towards the SDRAM client
+  input  logic                  sdram_hold,
+  output logic                  burst_valid,
+  output logic [32:0]           burst,
+  input  logic [4:0]            burst_level,
+  output logic                  data_valid,
+  output logic [31:0]           data,
+  input  logic [LEVEL_BITS-1:0] data_level,
+
+  // Snapshot
+  output logic                  snapshot_arm,
+  input  logic                  snapshot_busy
+);
+
+  // Frame memory: received frame in words 0 to 383, stored reply from 384,
+  // unstored replies from 456
+  localparam int          HEADER_WORDS = 17;
+  localparam int          FRAME_WORDS  = 384;
+  localparam logic [8:0]  STORE_BASE   = 9'd384;
+  localparam logic [8:0]  SCRATCH_BASE = 9'd456;
+
+  logic [31:0] memory [0:511];
+  logic        memory_write, memory_write_q;
+  logic [8:0]  memory_write_address, memory_write_address_q;
+  logic [31:0] memory_write_data, memory_write_data_q;
+  logic [8:0]  memory_read_address;
+  logic [31:0] memory_output, memory_read_data;
+
+  // Writes land a cycle after their step. Register the block RAM output
+  // once more, so reads take two cycles.
+  always_ff @(posedge clk) begin
+    memory_write_q         <= memory_write;
+    memory_write_address_q <= memory_write_address;
+    memory_write_data_q    <= memory_write_data;
+    if (memory_write_q) memory[memory_write_address_q] <= memory_write_data_q;
+    memory_output    <= memory[memory_read_address];
+    memory_read_data <= memory_output;
+  end
+
+  // FIFO room from levels registered twice, with a margin of four entries
+  // for the pushes that the levels do not show yet
+  localparam int FIFO_WORDS = 1 << (LEVEL_BITS - 1);
+
+  logic [LEVEL_BITS-1:0] reply_level_seen, data_level_seen, reply_free, data_free;
+  logic [5:0]            reply_descriptor_level_seen;
+  logic [4:0]            burst_level_seen;
+  logic                  reply_descriptor_room, burst_room;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      reply_level_seen            <= '0;
+      data_level_seen             <= '0;
+      reply_descriptor_level_seen <= '0;
+      burst_level_seen            <= '0;
+      reply_free                  <= '0;
+      data_free                   <= '0;
+      reply_descriptor_room       <= 1'b0;
+      burst_room                  <= 1'b0;
+    end else begin
+      reply_level_seen            <= reply_level;
+      data_level_seen             <= data_level;
+      reply_descriptor_level_seen <= reply_descriptor_level;
+      burst_level_seen            <= burst_level;
+      reply_free                  <= LEVEL_BITS'(FIFO_WORDS - 4) - reply_level_seen;
+      data_free                   <= LEVEL_BITS'(FIFO_WORDS - 4) - data_level_seen;
+      reply_descriptor_room       <= reply_descriptor_level_seen < 6'd28;
+      burst_room                  <= burst_level_seen < 5'd12;
+    end
+  end
+
+  typedef enum logic [5:0] {
+    WAIT_FRAME, COPY, COPY_END, DRAIN, CLASSIFY, CHECK_SUM, CHECK_FOLD, CHECK_PAYLOAD, DECIDE, PRECHECK, PREPARE,
+    COMMAND,
+    READ_BUS, READ_TAIL,
+    WRITE_SCAN, WRITE_FETCH, WRITE_FETCH_NEXT, WRITE_WAIT, WRITE_TAKE, WRITE_BUS,
+    SLOT_PLAN, SLOT_ROOM, SLOT_STREAM, SLOT_BURST, COMMIT_WAIT,
+    FINISH, SUM, SUM_ADD, SUM_FOLD, SUM_CARRY, EMIT_WAIT, EMIT, DESCRIPTOR
+  } state_t;
+
+  typedef enum logic [2:0] {
+    DO_REPLY, DO_READ, DO_WRITE, DO_SLOT_WRITE, DO_COMMIT, DO_SELECT, DO_SNAPSHOT
+  } action_t;
+
+  typedef enum logic [1:0] { REPLY_ARP, REPLY_ICMP, REPLY_UDP } reply_kind_t;
+
+  state_t      state;
+  logic [31:0] header [0:HEADER_WORDS-1];
+  logic [9:0]  frame_last;
+
+  // Received words pass one register before their many users
+  logic        copy_valid;
+  logic [31:0] copy_data;
+  logic [8:0]  copy_index;
+  logic [10:0] frame_bytes;
+  logic [9:0]  word_index;
+
+  // Header fields
+  logic [47:0] eth_destination, eth_source;
+  logic [15:0] ethertype;
+  logic [15:0] ip_total_length;
+  logic [31:0] ip_source;
+  logic [15:0] udp_source_port, udp_destination_port, udp_length;
+  logic [7:0]  opcode;
+  logic [15:0] command_session, command_sequence, payload_length;
+  logic [47:0] arp_sender_mac;
+  logic [31:0] arp_sender_ip;
+
+  assign eth_destination      = {header[0][15:0], header[1]};
+  assign eth_source           = {header[2], header[3][31:16]};
+  assign ethertype            = header[3][15:0];
+  assign ip_total_length      = header[4][15:0];
+  assign ip_source            = header[7];
+  assign udp_source_port      = header[9][31:16];
+  assign udp_destination_port = header[9][15:0];
+  assign udp_length           = header[10][31:16];
+  assign opcode               = header[11][7:0];
+  assign command_session      = header[12][31:16];
+  assign command_sequence     = header[12][15:0];
+  assign payload_length       = header[13][31:16];
+  assign arp_sender_mac       = {header[6], header[7][31:16]};
+  assign arp_sender_ip        = {header[7][15:0], header[8][31:16]};
+
+  // Payload checksum of ICMP and UDP, summed while the frame is copied: the
+  // words are masked at the end of the IP payload (ICMP) or of the UDP
+  // datagram, then added in two registered steps
+  logic [9:0]  payload_end_word;
+  logic        copy_beyond, copy_at_end;
+  logic [1:0]  payload_end_lane;
+  logic        sum_valid, pair_valid;
+  logic [15:0] sum_high, sum_low;
+  logic [16:0] pair_sum;
+  logic [25:0] payload_sum;
+  logic [17:0] pseudo_a, pseudo_b;
+  logic [19:0] pseudo_sum;
+  logic [25:0] payload_total;
+  logic [16:0] payload_folded;
+  logic [11:0] payload_length_field;
+  logic [11:0] payload_end;
+
+  // End of the checked bytes in padded frame positions (two pad bytes)
+  assign payload_length_field = (header[6][23:16] == PROTOCOL_UDP) ? rx_word_data[27:16]
+                                                                    : header[4][11:0] - 12'd20;
+  assign payload_end          = 12'd36 + payload_length_field;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      payload_end_word <= '0;
+      payload_end_lane <= '0;
+      copy_beyond      <= 1'b0;
+      copy_at_end      <= 1'b0;
+      sum_valid        <= 1'b0;
+      sum_high         <= '0;
+      sum_low          <= '0;
+      pair_valid       <= 1'b0;
+      pair_sum         <= '0;
+      payload_sum      <= '0;
+    end else begin
+      sum_valid  <= 1'b0;
+      pair_valid <= sum_valid;
+      pair_sum   <= {1'b0, sum_high} + {1'b0, sum_low};
+      if (state == WAIT_FRAME) payload_sum <= '0;
+      else if (pair_valid)     payload_sum <= payload_sum + 26'(pair_sum);
+
+      // The end comes from word 10 as it is taken, and each later word is
+      // compared with it as it is taken
+      if (state == COPY && rx_word_valid && word_index == 10'd10) begin
+        payload_end_word <= 10'(payload_end[11:2]);
+        payload_end_lane <= payload_end[1:0];
+      end
+      copy_beyond <= word_index >= 10'd11 && word_index > payload_end_word;
+      copy_at_end <= word_index >= 10'd11 && word_index == payload_end_word;
+
+      if (copy_valid && copy_index >= 9'd9) begin
+        sum_valid <= 1'b1;
+        sum_high  <= copy_data[31:16];
+        sum_low   <= copy_data[15:0];
+        if (copy_beyond) begin
+          sum_high <= '0;
+          sum_low  <= '0;
+        end else if (copy_at_end) begin
+          case (payload_end_lane)
+            2'd0: begin
+              sum_high <= '0;
+              sum_low  <= '0;
+            end
+            2'd1: begin
+              sum_high <= {copy_data[31:24], 8'h0};
+              sum_low  <= '0;
+            end
+            2'd2: sum_low <= '0;
+            default: sum_low <= {copy_data[15:8], 8'h0};
+          endcase
+        end
+      end
+    end
+  end
+
+  // Classification, registered
+  logic        is_arp_request, is_ipv4, is_echo, is_command_udp, command_header_ok, ip_length_fits;
+  logic [19:0] ip_header_sum_low, ip_header_sum_high, ip_header_sum;
+  logic [16:0] ip_header_folded;
+
+  // Command decode, registered one step ahead of its use
+  logic        is_open, nonce_match, session_match, sequence_next, sequence_repeat;
+  action_t     action;
+  logic [2:0]  early_status;
+  logic        fits, read_shape_ok, slot_shape_ok, slot_number_ok, slot_range_ok;
+  logic        slot_writable, slot_selectable, length_is_0, length_is_1, length_is_4, length_is_10;
+
+  // Session state
+  logic        session_open;
+  logic [15:0] session;
+  logic [31:0] session_nonce;
+  logic [15:0] last_sequence;
+  logic        stored_valid;
+  logic [8:0]  stored_length;
+
+  // Reply being built
+  reply_kind_t reply_kind;
+  logic [8:0]  reply_base;
+  logic [8:0]  reply_length;
+  logic [2:0]  status;
+  logic [7:0]  reply_index_byte;
+  logic [15:0] reply_session;
+  logic [15:0] reply_open_session;
+  logic        reply_stored;
+  logic        body_written;
+  logic [2:0]  finish_step;
+
+  // Command work registers
+  logic [6:0]  count;
+  logic [6:0]  item;
+  logic [10:0] byte_offset;
+  logic [7:0]  pending_byte;
+  logic        write_refused;
+  logic [31:0] fetched;
+  logic [1:0]  slot;
+  logic [23:0] sdram_address;
+  logic [8:0]  words_left;
+  logic [8:0]  burst_length;
+  logic [8:0]  data_index;
+  logic [15:0] previous_word;
+  logic [9:0]  page_room, burst_limit;
+
+  // Burst limit: 256 words and the end of the 512-word page
+  assign page_room   = 10'd512 - {1'b0, sdram_address[8:0]};
+  assign burst_limit = (page_room > 10'd256) ? 10'd256 : page_room;
+
+  // Reply emission
+  logic [9:0]  emit_index, emit_words, emit_last;
+  logic [10:0] emit_bytes;
+  logic [15:0] reply_total_length;
+  logic [15:0] reply_udp_length;
+  logic [19:0] checksum_fixed, checksum_addresses, checksum_total;
+  logic [16:0] checksum_folded, echo_sum;
+  logic [15:0] ip_checksum, icmp_checksum;
+  logic [15:0] echo_checksum_inverted;
+
+  // Echo reply checksum: the type drops from 8 to 0 (RFC 1624, equation 3)
+  assign echo_checksum_inverted = ~header[9][15:0];
+  logic [31:0] emit_word;
+  logic [47:0] reply_mac;
+
+  assign reply_mac = (reply_kind == REPLY_ARP) ? arp_sender_mac : eth_source;
+  logic [9:0]  stream_step;
+
+  // Command decode helpers
+  logic [3:0]  slot_state_of [4];
+  logic        slot_idle, slot_loading_any, slot_checking_any;
+  logic [1:0]  payload_slot;
+  logic [31:0] payload_offset;
+  logic [10:0] slot_data_bytes, slot_bytes;
+  logic [20:0] slot_end;
+  logic        read_wrapped;
+  logic [16:0] read_address_next;
+  logic        payload_fits;
+
+  for (genvar s = 0; s < 4; s++) begin : slot_fields
+    assign slot_state_of[s] = slot_state[4*s +: 4];
+  end
+
+  assign payload_slot     = header[14][25:24];
+  assign payload_offset   = {header[14][15:0], header[15][31:16]};
+  assign slot_data_bytes  = 11'(payload_length) - 11'd6;
+  assign slot_idle        = slot_state_of[payload_slot] == SLOT_EMPTY
+                            || slot_state_of[payload_slot] == SLOT_COMMITTED
+                            || slot_state_of[payload_slot] == SLOT_REJECTED;
+  assign slot_loading_any = slot_state_of[0] == SLOT_LOADING || slot_state_of[1] == SLOT_LOADING
+                            || slot_state_of[2] == SLOT_LOADING || slot_state_of[3] == SLOT_LOADING;
+  assign slot_checking_any = slot_state_of[0] == SLOT_CHECKING || slot_state_of[1] == SLOT_CHECKING
+                             || slot_state_of[2] == SLOT_CHECKING || slot_state_of[3] == SLOT_CHECKING;
+  assign read_address_next = {1'b0, reg_address} + 17'd4;
+  assign payload_fits     = payload_length <= 16'(MAX_COMMAND_PAYLOAD)
+                            && {1'b0, payload_length} + 17'd20 == {1'b0, udp_length};
+
+  // Memory ports. The reply stream reads two words ahead of its push, and
+  // never stalls because its room was checked before it started.
+  logic [8:0] read_address;
+
+  always_comb begin
+    memory_read_address = '0;
+    case (state)
+      WRITE_FETCH:      memory_read_address = 9'(10'd14 + 10'(byte_offset[10:2]));
+      WRITE_FETCH_NEXT: memory_read_address = 9'(10'd15 + 10'(byte_offset[10:2]));
+      SLOT_STREAM,
+      EMIT:             memory_read_address = read_address;
+      default:          memory_read_address = '0;
+    endcase
+  end
+
+  always_comb begin
+    memory_write         = 1'b0;
+    memory_write_address = '0;
+    memory_write_data    = '0;
+    if (copy_valid) begin
+      memory_write         = 1'b1;
+      memory_write_address = copy_index;
+      memory_write_data    = copy_data;
+    end else if (state == READ_BUS) begin
+      memory_write         = reg_ready;
+      memory_write_address = STORE_BASE + 9'd3 + 9'(item);
+      memory_write_data    = {pending_byte, read_wrapped ? 24'h0 : reg_rdata[31:8]};
+    end else if (state == READ_TAIL) begin
+      memory_write         = 1'b1;
+      memory_write_address = STORE_BASE + 9'd3 + 9'(count);
+      memory_write_data    = {pending_byte, 24'h0};
+    end else if (state == FINISH) begin
+      memory_write         = finish_step < 3'd3 || !body_written;
+      memory_write_address = reply_base + 9'(finish_step);
+      case (finish_step)
+        3'd0:    memory_write_data = {COMMAND_MAGIC, PROTOCOL_VERSION, opcode | 8'h80};
+        3'd1:    memory_write_data = {reply_session, command_sequence};
+        3'd2:    memory_write_data = {7'h0, reply_length - 9'd12, 16'h0};
+        3'd3:    memory_write_data = (opcode == OP_OPEN)
+                                     ? {5'h0, status, reply_open_session, header[14][31:24]}
+                                     : {5'h0, status, reply_index_byte, 16'h0};
+        default: memory_write_data = {header[14][23:0], 8'h0};
+      endcase
+    end
+  end
+
+  // Frame input
+  assign rx_descriptor_ready = (state == WAIT_FRAME) && !rx_hold;
+  assign rx_word_ready       = (state == COPY || state == DRAIN) && !rx_hold;
+
+  // Reply word mux, two pad bytes first
+  logic [3:0] emit_slot;
+
+  always_comb begin
+    emit_word = memory_read_data;
+    case (emit_slot)
+      4'd0:   emit_word = {16'h0, reply_mac[47:32]};
+      4'd1:   emit_word = reply_mac[31:0];
+      4'd2:   emit_word = station_mac[47:16];
+      4'd3:   emit_word = {station_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
+      4'd4:   emit_word = (reply_kind == REPLY_ARP) ? 32'h0001_0800 : {16'h4500, reply_total_length};
+      4'd5:   emit_word = (reply_kind == REPLY_ARP) ? 32'h0604_0002 : 32'h0000_4000;
+      4'd6:   emit_word = (reply_kind == REPLY_ARP) ? station_mac[47:16]
+                          : {IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP, ip_checksum};
+      4'd7:   emit_word = (reply_kind == REPLY_ARP) ? {station_mac[15:0], station_ip[31:16]} : station_ip;
+      4'd8:   emit_word = (reply_kind == REPLY_ARP) ? {station_ip[15:0], arp_sender_mac[47:32]} : ip_source;
+      4'd9:   emit_word = (reply_kind == REPLY_ARP) ? arp_sender_mac[31:0]
+                          : (reply_kind == REPLY_UDP) ? {COMMAND_PORT, udp_source_port}
+                          : {8'h00, header[9][23:16], icmp_checksum};
+      4'd10:  emit_word = (reply_kind == REPLY_ARP) ? arp_sender_ip
+                          : (reply_kind == REPLY_UDP) ? {reply_udp_length, 16'h0}
+                          : header[10];
+      default: emit_word = memory_read_data;
+    endcase
+  end
+
+  // Push the reply words and then the descriptor from registers. The FIFOs
+  // ignore pushes while they hold, and every step that pushes leaves on a
+  // hold, so the valids need not see the hold themselves.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      reply_word_valid       <= 1'b0;
+      reply_word_data        <= '0;
+      reply_descriptor_valid <= 1'b0;
+    end else begin
+      reply_word_valid       <= (state == EMIT) && !tx_hold;
+      reply_word_data        <= emit_word;
+      reply_descriptor_valid <= (state == DESCRIPTOR) && !tx_hold;
+    end
+  end
+
+  assign reply_descriptor = '{ipv4: reply_kind != REPLY_ARP, header_sum: ~ip_checksum, bytes: emit_bytes};
+
+  // Slot data word: image bytes in order, little-endian in the SDRAM word
+  assign data_valid  = (state == SLOT_STREAM) && stream_step >= 10'd2;
+  assign data        = {memory_read_data[23:16], memory_read_data[31:24],
+                        previous_word[7:0], previous_word[15:8]};
+  assign burst_valid = (state == SLOT_BURST) && burst_room;
+  assign burst       = {sdram_address, burst_length};
+
+  // Compares that steer the state machine, registered. The levels only rise
+  // while a step waits on them, so a flag a cycle old is safe.
+  logic       emit_room_ok, slot_room_ok, room_settled;
+  logic [6:0] count_last;
+  logic [9:0] stream_last;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      emit_room_ok <= 1'b0;
+      slot_room_ok <= 1'b0;
+      room_settled <= 1'b0;
+      count_last   <= '0;
+      stream_last  <= '0;
+    end else begin
+      emit_room_ok <= reply_descriptor_room && reply_free >= emit_words;
+      slot_room_ok <= data_free >= LEVEL_BITS'(burst_length);
+      room_settled <= state == SLOT_ROOM;
+      count_last   <= count - 1'b1;
+      stream_last  <= 10'(burst_length) + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state              <= WAIT_FRAME;
+      for (int i = 0; i < HEADER_WORDS; i++) header[i] <= '0;
+      frame_last         <= '0;
+      copy_valid         <= 1'b0;
+      copy_data          <= '0;
+      copy_index         <= '0;
+      frame_bytes        <= '0;
+      word_index         <= '0;
+      is_arp_request     <= 1'b0;
+      is_ipv4            <= 1'b0;
+      is_echo            <= 1'b0;
+      ip_length_fits     <= 1'b0;
+      is_command_udp     <= 1'b0;
+      command_header_ok  <= 1'b0;
+      ip_header_sum_low  <= '0;
+      ip_header_sum_high <= '0;
+      ip_header_sum      <= '0;
+      ip_header_folded   <= '0;
+      slot_bytes         <= '0;
+      slot_end           <= '0;
+      pseudo_a           <= '0;
+      pseudo_b           <= '0;
+      pseudo_sum         <= '0;
+      payload_total      <= '0;
+      payload_folded     <= '0;
+      is_open            <= 1'b0;
+      nonce_match        <= 1'b0;
+      session_match      <= 1'b0;
+      sequence_next      <= 1'b0;
+      sequence_repeat    <= 1'b0;
+      action             <= DO_REPLY;
+      early_status       <= STATUS_OK;
+      session_open       <= 1'b0;
+      session            <= '0;
+      session_nonce      <= '0;
+      last_sequence      <= '0;
+      stored_valid       <= 1'b0;
+      stored_length      <= '0;
+      reply_kind         <= REPLY_UDP;
+      reply_base         <= STORE_BASE;
+      reply_length       <= '0;
+      status             <= STATUS_OK;
+      reply_index_byte   <= '0;
+      reply_session      <= '0;
+      reply_open_session <= '0;
+      reply_stored       <= 1'b0;
+      body_written       <= 1'b0;
+      finish_step        <= '0;
+      count              <= '0;
+      item               <= '0;
+      byte_offset        <= '0;
+      pending_byte       <= '0;
+      write_refused      <= 1'b0;
+      fetched            <= '0;
+      read_wrapped       <= 1'b0;
+      slot               <= '0;
+      sdram_address      <= '0;
+      words_left         <= '0;
+      burst_length       <= '0;
+      data_index         <= '0;
+      previous_word      <= '0;
+      stream_step        <= '0;
+      read_address       <= '0;
+      emit_index         <= '0;
+      emit_slot          <= '0;
+      emit_words         <= '0;
+      emit_last          <= '0;
+      emit_bytes         <= '0;
+      reply_total_length <= '0;
+      reply_udp_length   <= '0;
+      checksum_fixed     <= '0;
+      checksum_addresses <= '0;
+      checksum_total     <= '0;
+      checksum_folded    <= '0;
+      echo_sum           <= '0;
+      ip_checksum        <= '0;
+      icmp_checksum      <= '0;
+      destination_valid  <= 1'b0;
+      destination_mac    <= '0;
+      destination_ip     <= '0;
+      reg_valid          <= 1'b0;
+      reg_write          <= 1'b0;
+      reg_address        <= '0;
+      reg_wdata          <= '0;
+      slot_write_valid   <= 1'b0;
+      slot_write         <= '0;
+      slot_select_valid  <= 1'b0;
+      slot_select        <= '0;
+      slot_commit_valid  <= 1'b0;
+      slot_commit        <= '0;
+      commit_length      <= '0;
+      commit_crc         <= '0;
+      snapshot_arm       <= 1'b0;
+    end else begin
+      slot_write_valid  <= 1'b0;
+      slot_select_valid <= 1'b0;
+      slot_commit_valid <= 1'b0;
+      snapshot_arm      <= 1'b0;
+
+      // Keep the popped word for the memory, the headers and the sums
+      copy_valid <= state == COPY && rx_word_valid && !rx_hold;
+      copy_data  <= rx_word_data;
+      copy_index <= word_index[8:0];
+      if (copy_valid && copy_index < 9'(HEADER_WORDS)) header[copy_index[4:0]] <= copy_data;
+
+      case (state)
+        // Take the next committed frame, keeping only good ones that fit
+        WAIT_FRAME: begin
+          word_index <= '0;
+          if (rx_descriptor_valid && !rx_hold) begin
+            frame_last  <= rx_descriptor.words - 1'b1;
+            frame_bytes <= rx_descriptor.bytes;
+            if (rx_descriptor.words == 10'd0) state <= WAIT_FRAME;
+            else if (rx_descriptor.good && rx_descriptor.words <= 10'(FRAME_WORDS)) state <= COPY;
+            else state <= DRAIN;
+          end
+        end
+
+        COPY, DRAIN: begin
+          if (rx_hold) begin
+            state <= WAIT_FRAME;
+          end else if (rx_word_valid) begin
+            word_index <= word_index + 1'b1;
+            if (word_index == frame_last) state <= (state == COPY) ? COPY_END : WAIT_FRAME;
+          end
+        end
+
+        COPY_END: begin
+          ip_length_fits <= {1'b0, ip_total_length} + 17'd18 <= 17'(frame_bytes);
+          state          <= CLASSIFY;
+        end
+
+        CLASSIFY: begin
+          is_arp_request <= ethertype == ETHERTYPE_ARP
+                            && (eth_destination == station_mac || eth_destination == '1)
+                            && header[4] == 32'h0001_0800 && header[5] == 32'h0604_0001
+                            && header[10] == station_ip;
+          is_ipv4        <= ethertype == ETHERTYPE_IPV4 && eth_destination == station_mac
+                            && header[4][31:24] == 8'h45 && header[5][13:0] == 14'h0
+                            && header[8] == station_ip && ip_total_length >= 16'd28 && ip_length_fits;
+          ip_header_sum_low  <= 20'(header[4][31:16]) + 20'(header[4][15:0]) + 20'(header[5][31:16])
+                                + 20'(header[5][15:0]) + 20'(header[6][31:16]);
+          ip_header_sum_high <= 20'(header[6][15:0]) + 20'(header[7][31:16]) + 20'(header[7][15:0])
+                                + 20'(header[8][31:16]) + 20'(header[8][15:0]);
+          is_echo        <= header[6][23:16] == PROTOCOL_ICMP && header[9][31:16] == 16'h0800;
+          is_command_udp <= header[6][23:16] == PROTOCOL_UDP && udp_destination_port == COMMAND_PORT
+                            && udp_length >= 16'd20 && {1'b0, udp_length} + 17'd20 <= {1'b0, ip_total_length};
+          command_header_ok <= header[11][31:8] == {COMMAND_MAGIC, PROTOCOL_VERSION};
+          pseudo_a          <= 18'(header[7][31:16]) + 18'(header[7][15:0]) + 18'(header[8][31:16]);
+          pseudo_b          <= 18'(header[8][15:0]) + 18'(PROTOCOL_UDP) + 18'(udp_length);
+          slot_bytes        <= slot_data_bytes;
+          state          <= CHECK_SUM;
+        end
+
+        CHECK_SUM: begin
+          ip_header_sum <= ip_header_sum_low + ip_header_sum_high;
+          slot_end      <= {1'b0, payload_offset[19:0]} + 21'(slot_bytes);
+          pseudo_sum    <= 20'(pseudo_a) + 20'(pseudo_b);
+          state         <= CHECK_FOLD;
+        end
+
+        // A folded sum with its carry set cannot reach 0xFFFF, so the carry
+        // step is not needed for the check
+        CHECK_FOLD: begin
+          ip_header_folded <= ones_fold_high(ip_header_sum);
+          payload_total    <= payload_sum + ((header[6][23:16] == PROTOCOL_UDP) ? 26'(pseudo_sum) : 26'h0);
+          state            <= CHECK_PAYLOAD;
+        end
+
+        CHECK_PAYLOAD: begin
+          payload_folded <= {1'b0, payload_total[15:0]} + {7'h0, payload_total[25:16]};
+          state          <= DECIDE;
+        end
+
+        DECIDE: begin
+          state <= WAIT_FRAME;
+          if (is_arp_request) begin
+            reply_kind <= REPLY_ARP;
+            state      <= SUM;
+          end else if (is_ipv4 && ip_header_folded == 17'h0FFFF) begin
+            if (is_echo && payload_folded == 17'h0FFFF) begin
+              reply_kind <= REPLY_ICMP;
+              state      <= SUM;
+            end else if (is_command_udp && command_header_ok
+                         && (header[10][15:0] == 16'h0 || payload_folded == 17'h0FFFF)) begin
+              reply_kind <= REPLY_UDP;
+              state      <= PRECHECK;
+            end
+          end
+        end
+
+        // Check the payload fields
+        PRECHECK: begin
+          fits            <= payload_fits;
+          read_shape_ok   <= payload_length == 16'd3 && header[14][15:8] != 8'd0 && header[14][15:8] <= 8'd64;
+          slot_shape_ok   <= payload_length >= 16'd10 && payload_length <= 16'd1430 && payload_length[1:0] == 2'd2;
+          slot_number_ok  <= header[14][31:26] == 6'd0;
+          slot_range_ok   <= payload_offset[1:0] == 2'b00 && payload_offset[31:20] == 12'h0
+                             && slot_end <= 21'(SLOT_BYTES);
+          slot_writable   <= slot_idle && slot_write_allowed[payload_slot];
+          slot_selectable <= slot_state_of[payload_slot] == SLOT_COMMITTED
+                             || slot_state_of[payload_slot] == SLOT_PENDING
+                             || slot_state_of[payload_slot] == SLOT_LOADING
+                             || (slot_state_of[payload_slot] == SLOT_ACTIVE && !slot_loading_any);
+          length_is_0     <= payload_length == 16'd0;
+          length_is_1     <= payload_length == 16'd1;
+          length_is_4     <= payload_length == 16'd4;
+          length_is_10    <= payload_length == 16'd10;
+          state           <= PREPARE;
+        end
+
+        // Decode the command
+        PREPARE: begin
+          is_open         <= opcode == OP_OPEN;
+          nonce_match     <= session_open && header[14] == session_nonce;
+          session_match   <= session_open && command_session == session;
+          sequence_next   <= command_sequence == last_sequence + 1'b1;
+          sequence_repeat <= command_sequence == last_sequence && stored_valid;
+          action          <= DO_REPLY;
+          early_status    <= STATUS_OK;
+          if (!fits) begin
+            early_status <= STATUS_BAD_OPCODE;
+          end else begin
+            case (opcode)
+              OP_READ: begin
+                if (!read_shape_ok) early_status <= STATUS_BAD_OPCODE;
+                else                action <= DO_READ;
+              end
+
+              OP_WRITE: action <= DO_WRITE;
+
+              OP_SLOT_WRITE: begin
+                if (!slot_shape_ok)                       early_status <= STATUS_BAD_OPCODE;
+                else if (!slot_number_ok || !slot_range_ok) early_status <= STATUS_BAD_ADDRESS;
+                else if (!slot_writable)                  early_status <= STATUS_SLOT_BUSY;
+                else                                      action <= DO_SLOT_WRITE;
+              end
+
+              OP_SLOT_COMMIT: begin
+                if (!length_is_10)        early_status <= STATUS_BAD_OPCODE;
+                else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
+                else if (!slot_idle || slot_checking_any) early_status <= STATUS_SLOT_BUSY;
+                else                      action <= DO_COMMIT;
+              end
+
+              OP_SLOT_SELECT: begin
+                if (!length_is_1)         early_status <= STATUS_BAD_OPCODE;
+                else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
+                else if (slot_selectable) action <= DO_SELECT;
+                else                      early_status <= STATUS_SLOT_BUSY;
+              end
+
+              OP_SNAPSHOT: begin
+                if (!length_is_0)       early_status <= STATUS_BAD_OPCODE;
+                else if (snapshot_busy) early_status <= STATUS_BUSY;
+                else                    action <= DO_SNAPSHOT;
+              end
+
+              OP_OPEN: if (!length_is_4) early_status <= STATUS_BAD_OPCODE;
+
+              default: early_status <= STATUS_BAD_OPCODE;
+            endcase
+          end
+          state <= COMMAND;
+        end
+
+        // Apply the session and sequence rules
+        COMMAND: begin
+          reply_session      <= command_session;
+          reply_open_session <= '0;
+          reply_index_byte   <= '0;
+          body_written       <= 1'b0;
+          finish_step        <= '0;
+          item               <= '0;
+          byte_offset        <= '0;
+          count              <= '0;
+          slot               <= payload_slot;
+          reply_base         <= STORE_BASE;
+          reply_stored       <= 1'b1;
+          reply_length       <= 9'd13;
+          status             <= early_status;
+          state              <= FINISH;
+          if (is_open) begin
+            reply_base   <= SCRATCH_BASE;
+            reply_stored <= 1'b0;
+            reply_length <= (early_status == STATUS_OK) ? 9'd19 : 9'd13;
+            if (early_status == STATUS_OK && nonce_match) begin
+              reply_open_session <= session;
+            end else if (early_status == STATUS_OK) begin
+              reply_open_session <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+              session_open       <= 1'b1;
+              session            <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+              session_nonce      <= header[14];
+              last_sequence      <= '0;
+              stored_valid       <= 1'b0;
+              destination_valid  <= 1'b1;
+              destination_mac    <= eth_source;
+              destination_ip     <= ip_source;
+            end
+          end else if (!session_match) begin
+            reply_base   <= SCRATCH_BASE;
+            reply_stored <= 1'b0;
+            status       <= STATUS_BAD_SESSION;
+          end else if (sequence_repeat) begin
+            reply_length <= stored_length;
+            state        <= SUM;
+          end else if (!sequence_next) begin
+            state <= WAIT_FRAME;
+          end else begin
+            last_sequence <= command_sequence;
+            stored_valid  <= 1'b1;
+            case (action)
+              DO_READ: begin
+                count        <= header[14][14:8];
+                pending_byte <= {5'h0, STATUS_OK};
+                read_wrapped <= 1'b0;
+                reply_length <= 9'd13 + {header[14][14:8], 2'b00};
+                body_written <= 1'b1;
+                reg_valid    <= 1'b1;
+                reg_write    <= 1'b0;
+                reg_address  <= header[14][31:16];
+                state        <= READ_BUS;
+              end
+
+              DO_WRITE: begin
+                reply_length  <= 9'd14;
+                write_refused <= 1'b0;
+                state         <= WRITE_SCAN;
+              end
+
+              DO_SLOT_WRITE: begin
+                slot_write_valid <= 1'b1;
+                slot_write       <= payload_slot;
+                sdram_address    <= SLOT_BASE_WORD + {4'h0, payload_slot, payload_offset[19:2]};
+                words_left       <= 9'(slot_data_bytes[10:2]);
+                data_index       <= '0;
+                previous_word    <= header[15][15:0];
+                state            <= SLOT_PLAN;
+              end
+
+              DO_COMMIT: begin
+                commit_length <= {header[14][15:0], header[15][31:16]};
+                commit_crc    <= {header[15][15:0], header[16][31:16]};
+                state         <= COMMIT_WAIT;
+              end
+
+              DO_SELECT: begin
+                slot_select_valid <= 1'b1;
+                slot_select       <= payload_slot;
+              end
+
+              DO_SNAPSHOT: snapshot_arm <= 1'b1;
+
+              default: ;
+            endcase
+          end
+        end
+
+        // Read one register per value, packed behind the status byte. An
+        // address past 0xFFFC reads zero.
+        READ_BUS: begin
+          if (reg_ready) begin
+            pending_byte <= read_wrapped ? 8'h0 : reg_rdata[7:0];
+            item         <= item + 1'b1;
+            reg_address  <= read_address_next[15:0];
+            if (read_address_next[16]) read_wrapped <= 1'b1;
+            if (item == count_last) begin
+              reg_valid <= 1'b0;
+              state     <= READ_TAIL;
+            end
+          end
+        end
+
+        READ_TAIL: state <= FINISH;
+
+        // Count the pairs first, so that a bad length executes nothing
+        WRITE_SCAN: begin
+          if (byte_offset >= 11'(payload_length) || count == 7'd65) begin
+            byte_offset <= '0;
+            if (byte_offset != 11'(payload_length) || count == 7'd0 || count > 7'd64) begin
+              status       <= STATUS_BAD_OPCODE;
+              reply_length <= 9'd13;
+              state        <= FINISH;
+            end else begin
+              state <= WRITE_FETCH;
+            end
+          end else begin
+            byte_offset <= byte_offset + 11'd6;
+            count       <= count + 1'b1;
+          end
+        end
+
+        WRITE_FETCH:      state <= WRITE_FETCH_NEXT;
+        WRITE_FETCH_NEXT: state <= WRITE_WAIT;
+
+        WRITE_WAIT: begin
+          fetched <= memory_read_data;
+          state   <= WRITE_TAKE;
+        end
+
+        WRITE_TAKE: begin
+          reg_valid   <= 1'b1;
+          reg_write   <= 1'b1;
+          reg_address <= byte_offset[1] ? fetched[15:0] : fetched[31:16];
+          reg_wdata   <= byte_offset[1] ? memory_read_data : {fetched[15:0], memory_read_data[31:16]};
+          state       <= WRITE_BUS;
+        end
+
+        // Apply every pair and name the first refused one
+        WRITE_BUS: begin
+          if (reg_ready) begin
+            reg_valid <= 1'b0;
+            if (reg_status != STATUS_OK && !write_refused) begin
+              write_refused    <= 1'b1;
+              status           <= reg_status;
+              reply_index_byte <= 8'(item);
+            end
+            if (item == count_last) begin
+              if (!write_refused && reg_status == STATUS_OK) reply_index_byte <= 8'(count);
+              state <= FINISH;
+            end else begin
+              item        <= item + 1'b1;
+              byte_offset <= byte_offset + 11'd6;
+              state       <= WRITE_FETCH;
+            end
+          end
+        end
+
+        // Stream each burst of a slot write once the data FIFO has room for
+        // all of it, and request it after its data
+        SLOT_PLAN: begin
+          burst_length <= (10'(words_left) < burst_limit) ? words_left : 9'(burst_limit);
+          stream_step  <= '0;
+          read_address <= 9'd16 + data_index;
+          state        <= sdram_hold ? FINISH : SLOT_ROOM;
+        end
+
+        SLOT_ROOM: begin
+          if (sdram_hold)                               state <= FINISH;
+          else if (room_settled && slot_room_ok)           state <= SLOT_STREAM;
+        end
+
+        SLOT_STREAM: begin
+          stream_step  <= stream_step + 1'b1;
+          read_address <= read_address + 1'b1;
+          if (stream_step >= 10'd2) previous_word <= memory_read_data[15:0];
+          if (sdram_hold) begin
+            state <= FINISH;
+          end else if (stream_step == stream_last) begin
+            data_index <= data_index + burst_length;
+            words_left <= words_left - burst_length;
+            state      <= SLOT_BURST;
+          end
+        end
+
+        SLOT_BURST: begin
+          if (sdram_hold) begin
+            state <= FINISH;
+          end else if (burst_room) begin
+            sdram_address <= sdram_address + 24'(burst_length);
+            state         <= (words_left == 9'd0) ? FINISH : SLOT_PLAN;
+          end
+        end
+
+        // Let queued slot writes reach the controller before the commit
+        COMMIT_WAIT: begin
+          if (sdram_hold || (burst_level_seen == '0 && data_level_seen == '0)) begin
+            slot_commit_valid <= 1'b1;
+            slot_commit       <= slot;
+            state             <= FINISH;
+          end
+        end
+
+        // Write the reply header and its status word
+        FINISH: begin
+          finish_step <= finish_step + 1'b1;
+          if (finish_step == 3'd4 || (finish_step == 3'd3 && !(opcode == OP_OPEN && status == STATUS_OK))) begin
+            if (reply_stored) stored_length <= reply_length;
+            state <= SUM;
+          end
+        end
+
+        // Sizes and IPv4 header checksum of the reply
+        SUM: begin
+          emit_index <= '0;
+          emit_slot  <= '0;
+          case (reply_kind)
+            REPLY_ARP: begin
+              emit_words <= 10'd11;
+              emit_bytes <= 11'd44;
+            end
+            REPLY_ICMP: begin
+              reply_total_length <= ip_total_length;
+              emit_words         <= 10'((ip_total_length + 16'd19) >> 2);
+              emit_bytes         <= 11'(ip_total_length + 16'd16);
+            end
+            default: begin
+              reply_total_length <= 16'(reply_length) + 16'd28;
+              emit_words         <= 10'd11 + 10'((reply_length + 9'd3) >> 2);
+              emit_bytes         <= 11'(reply_length) + 11'd44;
+            end
+          endcase
+          reply_udp_length   <= 16'(reply_length) + 16'd8;
+          checksum_fixed     <= 20'h4500 + 20'h4000
+                                + 20'({IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP});
+          checksum_addresses <= 20'(station_ip[31:16]) + 20'(station_ip[15:0])
+                                + 20'(ip_source[31:16]) + 20'(ip_source[15:0]);
+          echo_sum           <= {1'b0, echo_checksum_inverted} + 17'h0F7FF;
+          state              <= SUM_ADD;
+        end
+
+        SUM_ADD: begin
+          checksum_total <= checksum_fixed + checksum_addresses + 20'(reply_total_length);
+          icmp_checksum  <= ~ones_fold_carry(echo_sum);
+          state          <= SUM_FOLD;
+        end
+
+        SUM_FOLD: begin
+          checksum_folded <= ones_fold_high(checksum_total);
+          emit_last       <= emit_words - 1'b1;
+          state           <= SUM_CARRY;
+        end
+
+        // Start the reads at reply word 2. UDP payload word 0 is reply
+        // word 11.
+        SUM_CARRY: begin
+          ip_checksum  <= ~ones_fold_carry(checksum_folded);
+          read_address <= (reply_kind == REPLY_UDP) ? reply_base - 9'd9 : 9'd2;
+          state       <= tx_hold ? WAIT_FRAME : EMIT_WAIT;
+        end
+
+        // Wait for room for the whole frame. A reset of the transmit side
+        // drops the reply.
+        EMIT_WAIT: begin
+          if (tx_hold)                                                 state <= WAIT_FRAME;
+          else if (emit_room_ok)                                       state <= EMIT;
+        end
+
+        EMIT: begin
+          if (tx_hold) begin
+            state <= WAIT_FRAME;
+          end else begin
+            emit_index   <= emit_index + 1'b1;
+            read_address <= read_address + 1'b1;
+            if (emit_slot != 4'd11) emit_slot <= emit_slot + 1'b1;
+            if (emit_index == emit_last) state <= DESCRIPTOR;
+          end
+        end
+
+        DESCRIPTOR: begin
+          state <= WAIT_FRAME;
+        end
+
+        default: state <= WAIT_FRAME;
+      endcase
+    end
+  end
+
+endmodule

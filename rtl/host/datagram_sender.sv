@@ -1,0 +1,321 @@
+// Datagram sender
+module datagram_sender
+  import host_pkg::*;
+#(
+  parameter int LEVEL_BITS = 10
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Reply frames from the core, committed whole
+  input  logic                  reply_hold,
+  input  logic                  reply_descriptor_valid,
+  input  reply_descriptor_t     reply_descriptor,
+  output logic                  reply_descriptor_ready,
+  input  logic                  reply_word_valid,
+  input  logic [31:0]           reply_word_data,
+  output logic                  reply_word_ready,
+  input  logic [LEVEL_BITS-1:0] reply_level,
+
+  // Data payloads: 0 volume merger, 1 snapshot
+  input  logic [1:0]            payload_valid,
+  output logic [1:0]            payload_ready,
+  input  logic [1:0][31:0]      payload_data,
+  input  logic [1:0]            payload_last,
+  input  logic [1:0][15:0]      payload_length,
+
+  // Addresses
+  input  logic                  destination_valid,
+  input  logic [47:0]           destination_mac,
+  input  logic [31:0]           destination_ip,
+  input  logic [47:0]           station_mac,
+  input  logic [31:0]           station_ip,
+  input  logic [15:0]           data_port,
+
+  // Transmitter
+  output logic                  frame_valid,
+  output logic [10:0]           frame_bytes,
+  input  logic                  frame_ready,
+  output logic                  word_valid,
+  output logic [31:0]           word_data,
+  input  logic                  word_ready,
+  input  logic                  underrun
+);
+
+  localparam int HEADER_WORDS  = 11;
+  localparam int BUFFER_WORDS  = 512;
+  localparam int PAYLOAD_WORDS = MAX_UDP_PAYLOAD / 4;
+
+  typedef enum logic [2:0] { EMPTY, FILLING, SETTLE, HEADER, READY } buffer_state_t;
+  typedef enum logic [1:0] { IDLE, START, SEND } state_t;
+
+  buffer_state_t buffer_state;
+  state_t        state;
+  logic          source_reply;
+  logic          send_done;
+
+  // Data datagram buffer: the headers in words 0 to 10, the payload behind
+  logic [31:0] buffer [0:BUFFER_WORDS-1];
+  logic [8:0]  write_pointer, read_pointer;
+  logic [31:0] buffer_output, buffer_word;
+  logic        buffer_write;
+  logic [31:0] buffer_write_data;
+  logic        fill_source, last_source, fill_bad;
+  logic [15:0] held_length;
+  logic [8:0]  last_pointer;
+  logic [3:0]  header_index;
+  logic [2:0]  settle;
+  logic        pick, accept;
+
+  // Fill from one source at a time, alternating when both wait
+  assign pick   = (payload_valid[0] && payload_valid[1]) ? ~last_source : payload_valid[1];
+  assign accept = buffer_state == FILLING && payload_valid[fill_source];
+
+  always_comb begin
+    payload_ready = '0;
+    if (buffer_state == FILLING) payload_ready[fill_source] = 1'b1;
+  end
+
+  // Header sum without the identification, in registered steps while the
+  // buffer settles
+  logic [15:0] ip_identifier;
+  logic [15:0] total_length, udp_length;
+  logic [17:0] sum_fixed, sum_source, sum_destination;
+  logic [19:0] sum_total;
+  logic [16:0] sum_folded;
+  logic [15:0] header_sum;
+
+  always_ff @(posedge clk) begin
+    total_length    <= held_length + 16'd28;
+    udp_length      <= held_length + 16'd8;
+    sum_fixed       <= 18'h4500 + 18'h4000 + 18'h4011 + 18'(total_length);
+    sum_source      <= 18'(station_ip[31:16]) + 18'(station_ip[15:0]);
+    sum_destination <= 18'(destination_ip[31:16]) + 18'(destination_ip[15:0]);
+    sum_total       <= 20'(sum_fixed) + 20'(sum_source) + 20'(sum_destination);
+    sum_folded      <= ones_fold_high(sum_total);
+    header_sum      <= ones_fold_carry(sum_folded);
+  end
+
+  // Header words, two pad bytes first
+  logic [31:0] header_word;
+
+  always_comb begin
+    case (header_index)
+      4'd0:    header_word = {16'h0, destination_mac[47:32]};
+      4'd1:    header_word = destination_mac[31:0];
+      4'd2:    header_word = station_mac[47:16];
+      4'd3:    header_word = {station_mac[15:0], ETHERTYPE_IPV4};
+      4'd4:    header_word = {16'h4500, total_length};
+      4'd5:    header_word = 32'h0000_4000;
+      4'd6:    header_word = {IP_TTL, PROTOCOL_UDP, 16'h0};
+      4'd7:    header_word = station_ip;
+      4'd8:    header_word = destination_ip;
+      4'd9:    header_word = {COMMAND_PORT, data_port};
+      default: header_word = {udp_length, 16'h0};
+    endcase
+  end
+
+  assign buffer_write      = (accept && !fill_bad) || buffer_state == HEADER;
+  assign buffer_write_data = (buffer_state == HEADER) ? header_word : payload_data[fill_source];
+
+  always_ff @(posedge clk) begin
+    if (buffer_write) buffer[(buffer_state == HEADER) ? 9'(header_index) : write_pointer] <= buffer_write_data;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      buffer_state  <= EMPTY;
+      fill_source   <= 1'b0;
+      last_source   <= 1'b1;
+      fill_bad      <= 1'b0;
+      held_length   <= '0;
+      last_pointer  <= '0;
+      write_pointer <= '0;
+      header_index  <= '0;
+      settle        <= '0;
+    end else begin
+      case (buffer_state)
+        EMPTY: begin
+          if (payload_valid != 2'b00) begin
+            buffer_state  <= FILLING;
+            fill_source   <= pick;
+            last_source   <= pick;
+            write_pointer <= 9'(HEADER_WORDS);
+            held_length   <= payload_length[pick];
+            last_pointer  <= 9'((payload_length[pick] + 16'd3) >> 2) + 9'(HEADER_WORDS - 1);
+            fill_bad      <= payload_length[pick] > 16'(MAX_UDP_PAYLOAD) || payload_length[pick] == 16'd0;
+          end
+        end
+
+        // Take a whole payload. A wrong length or no session drops it.
+        FILLING: begin
+          if (accept) begin
+            if (!fill_bad) write_pointer <= write_pointer + 1'b1;
+            if (write_pointer == 9'(HEADER_WORDS + PAYLOAD_WORDS)) fill_bad <= 1'b1;
+            if (payload_last[fill_source]) begin
+              settle       <= '0;
+              header_index <= '0;
+              buffer_state <= (!fill_bad && destination_valid && write_pointer == last_pointer)
+                              ? SETTLE : EMPTY;
+            end
+          end
+        end
+
+        SETTLE: begin
+          settle <= settle + 1'b1;
+          if (settle == 3'd7) buffer_state <= HEADER;
+        end
+
+        HEADER: begin
+          header_index <= header_index + 1'b1;
+          if (header_index == 4'(HEADER_WORDS - 1)) buffer_state <= READY;
+        end
+
+        READY: if (state == SEND && !source_reply && send_done) buffer_state <= EMPTY;
+
+        default: buffer_state <= EMPTY;
+      endcase
+    end
+  end
+
+  // Read the buffer through two registers, one word every three cycles,
+  // which is faster than the transmitter takes them
+  logic [1:0] fetch_step;
+
+  always_ff @(posedge clk) begin
+    buffer_output <= buffer[read_pointer];
+    buffer_word   <= buffer_output;
+  end
+
+  // Start a reply once all its words have crossed
+  logic [10:0]           reply_bytes;
+  logic [9:0]            reply_words;
+  logic [LEVEL_BITS-1:0] reply_level_seen;
+  logic                  reply_complete, reply_waiting;
+  logic [1:0]            idle_cycles;
+
+  assign reply_bytes = reply_descriptor.bytes;
+  assign reply_words = 10'((reply_bytes + 11'd3) >> 2);
+
+  // The level passes two registers, so wait three cycles in IDLE before
+  // trusting it after the last pop
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      reply_level_seen <= '0;
+      reply_complete   <= 1'b0;
+      idle_cycles      <= '0;
+    end else begin
+      reply_level_seen <= reply_level;
+      reply_complete   <= 11'(reply_level_seen) >= 11'(reply_words);
+      if (state != IDLE)          idle_cycles <= '0;
+      else if (idle_cycles != 2'd3) idle_cycles <= idle_cycles + 1'b1;
+    end
+  end
+
+  assign reply_waiting = reply_descriptor_valid && !reply_hold && reply_complete && idle_cycles == 2'd3;
+  assign reply_descriptor_ready = (state == IDLE) && reply_waiting;
+
+  // Words pass through a two-entry stage, so no block RAM output reaches
+  // the transmitter logic in the same cycle
+  logic        push_valid, push_ready, push;
+  logic [31:0] push_data;
+  logic [9:0]  words_left;
+
+  fifo_stage #(.WIDTH(32)) word_stage (
+    .clk(clk), .reset(reset), .flush(underrun),
+    .in_valid(push_valid), .in_data(push_data), .in_ready(push_ready),
+    .out_valid(word_valid), .out_data(word_data), .out_ready(word_ready), .count()
+  );
+
+  // Number every IPv4 frame as it leaves, so replies and data datagrams
+  // share one identification sequence. Words 5 and 6 of the frame get the
+  // number and the completed header checksum.
+  logic        frame_ipv4;
+  logic [15:0] frame_header_sum, frame_checksum;
+  logic [16:0] frame_sum;
+  logic [3:0]  push_index;
+  logic [31:0] source_word;
+
+  always_ff @(posedge clk) begin
+    frame_sum      <= {1'b0, frame_header_sum} + {1'b0, ip_identifier};
+    frame_checksum <= ~ones_fold_carry(frame_sum);
+  end
+
+  always_comb begin
+    source_word = source_reply ? reply_word_data : buffer_word;
+    push_data   = source_word;
+    if (frame_ipv4 && push_index == 4'd5) push_data = {ip_identifier, 16'h4000};
+    if (frame_ipv4 && push_index == 4'd6) push_data = {source_word[31:16], frame_checksum};
+  end
+
+  assign push_valid       = state == SEND && (source_reply ? reply_word_valid : fetch_step == 2'd2);
+  assign push             = push_valid && push_ready;
+  assign reply_word_ready = state == SEND && source_reply && push_ready;
+  assign send_done        = state == SEND && ((push && words_left == 10'd1) || underrun);
+
+  // Frame scheduler: a waiting reply goes before the next data datagram
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state         <= IDLE;
+      source_reply  <= 1'b0;
+      words_left    <= '0;
+      read_pointer  <= '0;
+      fetch_step    <= '0;
+      frame_valid   <= 1'b0;
+      frame_bytes   <= '0;
+      ip_identifier <= '0;
+      frame_ipv4       <= 1'b0;
+      frame_header_sum <= '0;
+      push_index       <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          read_pointer <= '0;
+          fetch_step   <= '0;
+          push_index   <= '0;
+          if (reply_waiting) begin
+            source_reply     <= 1'b1;
+            frame_ipv4       <= reply_descriptor.ipv4;
+            frame_header_sum <= reply_descriptor.header_sum;
+            words_left   <= reply_words;
+            frame_bytes  <= reply_bytes;
+            frame_valid  <= 1'b1;
+            state        <= START;
+          end else if (buffer_state == READY) begin
+            source_reply     <= 1'b0;
+            frame_ipv4       <= 1'b1;
+            frame_header_sum <= header_sum;
+            words_left   <= 10'(HEADER_WORDS) + 10'((held_length + 16'd3) >> 2);
+            frame_bytes  <= 11'(held_length) + 11'd44;
+            frame_valid  <= 1'b1;
+            state        <= START;
+          end
+        end
+
+        START: begin
+          if (frame_ready) begin
+            frame_valid <= 1'b0;
+            state       <= SEND;
+          end
+        end
+
+        SEND: begin
+          if (push) words_left <= words_left - 1'b1;
+          if (push && push_index != 4'd15) push_index <= push_index + 1'b1;
+          if (fetch_step != 2'd2) fetch_step <= fetch_step + 1'b1;
+          if (push && !source_reply) begin
+            read_pointer <= read_pointer + 1'b1;
+            fetch_step   <= '0;
+          end
+          if (send_done) begin
+            state <= IDLE;
+            if (frame_ipv4) ip_identifier <= ip_identifier + 1'b1;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

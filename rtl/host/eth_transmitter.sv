@@ -1,0 +1,145 @@
+// Ethernet frame transmitter
+module eth_transmitter
+  import host_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        frame_valid,
+  input  logic [10:0] frame_bytes,
+  output logic        frame_ready,
+
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  output logic        word_ready,
+
+  output logic [7:0]  txd,
+  output logic        tx_en,
+  output logic        tx_er,
+  output logic        underrun
+);
+
+  localparam int PREAMBLE_BYTES = 7;
+  localparam int MIN_DATA_BYTES = MIN_FRAME_BYTES - 4;
+  localparam int GAP_BYTES      = 12;
+
+  typedef enum logic [2:0] { IDLE, PREAMBLE, SFD, DATA, PAD, FCS, GAP } state_t;
+
+  state_t      state;
+  logic [3:0]  count;
+  logic [10:0] remaining;
+  logic [10:0] sent;
+  logic [1:0]  lane;
+  logic [31:0] word;
+  logic [31:0] crc;
+  logic [7:0]  data_byte;
+
+  assign data_byte   = word[{~lane, 3'b000} +: 8];
+  assign frame_ready = (state == IDLE) && !reset;
+
+  always_comb begin
+    word_ready = 1'b0;
+    if (state == SFD) word_ready = 1'b1;
+    if (state == DATA && remaining > 11'd1 && lane == 2'd3) word_ready = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state     <= IDLE;
+      count     <= '0;
+      remaining <= '0;
+      sent      <= '0;
+      lane      <= '0;
+      word      <= '0;
+      crc       <= '1;
+      txd       <= '0;
+      tx_en     <= 1'b0;
+      tx_er     <= 1'b0;
+      underrun  <= 1'b0;
+    end else begin
+      tx_er    <= 1'b0;
+      underrun <= 1'b0;
+      case (state)
+        IDLE: begin
+          tx_en <= 1'b0;
+          txd   <= '0;
+          if (frame_valid) begin
+            remaining <= frame_bytes - 11'd2;
+            count     <= 4'(PREAMBLE_BYTES - 1);
+            state     <= PREAMBLE;
+          end
+        end
+
+        PREAMBLE: begin
+          tx_en <= 1'b1;
+          txd   <= 8'h55;
+          count <= count - 1'b1;
+          if (count == 0) state <= SFD;
+        end
+
+        // Take the first word and skip its two pad bytes
+        SFD: begin
+          txd   <= 8'hD5;
+          crc   <= '1;
+          sent  <= '0;
+          word  <= word_data;
+          lane  <= 2'd2;
+          state <= DATA;
+          if (!word_valid) begin
+            tx_er    <= 1'b1;
+            underrun <= 1'b1;
+            count    <= 4'(GAP_BYTES - 1);
+            state    <= GAP;
+          end
+        end
+
+        DATA: begin
+          txd       <= data_byte;
+          crc       <= crc32_byte(crc, data_byte);
+          sent      <= sent + 1'b1;
+          remaining <= remaining - 1'b1;
+          lane      <= lane + 1'b1;
+          if (remaining == 11'd1) begin
+            state <= (sent + 1'b1 < 11'(MIN_DATA_BYTES)) ? PAD : FCS;
+            count <= 4'd3;
+          end else if (lane == 2'd3) begin
+            word <= word_data;
+            if (!word_valid) begin
+              tx_er    <= 1'b1;
+              underrun <= 1'b1;
+              count    <= 4'(GAP_BYTES - 1);
+              state    <= GAP;
+            end
+          end
+        end
+
+        PAD: begin
+          txd  <= 8'h00;
+          crc  <= crc32_byte(crc, 8'h00);
+          sent <= sent + 1'b1;
+          if (sent + 1'b1 >= 11'(MIN_DATA_BYTES)) state <= FCS;
+        end
+
+        // Send the inverted CRC, low byte first
+        FCS: begin
+          txd   <= ~crc[8*(3 - count) +: 8];
+          count <= count - 1'b1;
+          if (count == 0) begin
+            count <= 4'(GAP_BYTES - 1);
+            state <= GAP;
+          end
+        end
+
+        GAP: begin
+          tx_en <= 1'b0;
+          txd   <= '0;
+          count <= count - 1'b1;
+          if (count == 0) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,500 @@
+// Register file
+module register_file
+  import sonar_pkg::*;
+  import host_pkg::*;
+#(
+  parameter logic [31:0] VERSION          = 32'h0001_0000,
+  parameter int          ETH_RESET_CYCLES = 4096
+) (
+  input  logic              clk,
+  input  logic              reset,
+
+  // Register bus
+  input  logic              reg_valid,
+  input  logic              reg_write,
+  input  logic [15:0]       reg_address,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ready,
+  output logic [31:0]       reg_rdata,
+  output logic [2:0]        reg_status,
+
+  // Units
+  output config_t           config_out,
+  input  logic [15:0]       status_bits,
+  input  logic [15:0]       slot_state,
+  input  logic [15:0]       slot_error,
+  input  logic [COUNTERS-1:0] count_pulse,
+  input  logic [31:0]       ping_number,
+  input  logic [31:0]       volume_number,
+
+  // Table write ports
+  output logic              proj_delay_valid,
+  output logic [6:0]        proj_delay_address,
+  output logic [11:0]       proj_delay_data,
+  input  logic              proj_delay_ready,
+  output logic              merge_weight_valid,
+  output logic [5:0]        merge_weight_address,
+  output logic [15:0]       merge_weight_data,
+  input  logic              merge_weight_ready
+);
+
+  // Scalar registers
+  logic        run;
+  logic [4:0]  domain_reset;
+  logic [15:0] ping_samples;
+  logic [8:0]  pulse_cycles;
+  logic [23:0] sector_order;
+  logic [12:0] bin_count;
+  logic [5:0]  detect_shift;
+  logic [47:0] mac_address;
+  logic [31:0] ip_address;
+  logic [15:0] data_port;
+  logic [15:0] snap_start;
+  logic [15:0] volume_pace;
+  logic [31:0] counter [COUNTERS];
+  logic [$clog2(ETH_RESET_CYCLES+1)-1:0] eth_reset_timer;
+
+  assign config_out = '{
+    run:          run,
+    domain_reset: domain_reset,
+    ping_samples: ping_samples,
+    pulse_cycles: pulse_cycles,
+    sector_order: sector_order,
+    bin_count:    bin_count,
+    detect_shift: detect_shift,
+    mac_address:  mac_address,
+    ip_address:   ip_address,
+    data_port:    data_port,
+    snap_start:   snap_start,
+    volume_pace:  volume_pace
+  };
+
+  // Delay and weight copies: delays at 0 to 127, weights at 128 to 191
+  logic [15:0] table_memory [0:255];
+  logic        table_write;
+  logic [7:0]  table_write_address;
+  logic [15:0] table_write_data;
+  logic [7:0]  table_read_address;
+  logic [15:0] table_read_data;
+
+  always_ff @(posedge clk) begin
+    if (table_write) table_memory[table_write_address] <= table_write_data;
+    table_read_data <= table_memory[table_read_address];
+  end
+
+  // Bus access in five steps: accept, check, decode, access, respond
+  typedef enum logic [2:0] { INIT, IDLE, CHECK, DECODE, ACCESS, RESPOND } state_t;
+
+  state_t      state;
+  logic [7:0]  init_index;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] scalar_rdata;
+  logic [31:0] scalar_result;
+  logic        table_access;
+  logic [2:0]  access_status;
+
+  // Decoded access, registered
+  typedef enum logic [3:0] {
+    TARGET_NONE, TARGET_CONTROL, TARGET_PING_SAMPLES, TARGET_PULSE_CYCLES, TARGET_SECTOR_ORDER,
+    TARGET_BINS, TARGET_DETECT_SHIFT, TARGET_MAC_HIGH, TARGET_MAC_LOW, TARGET_IP_ADDRESS,
+    TARGET_DATA_PORT, TARGET_SNAP_START, TARGET_VOLUME_PACE
+  } target_t;
+
+  target_t     write_target;
+  logic        table_read_request, table_write_request, counter_clear, delay_target;
+  logic [7:0]  table_index_decoded;
+  logic [3:0]  counter_index_decoded;
+
+  // Address decode
+  typedef enum logic [4:0] {
+    ID_NONE, ID_ID, ID_VERSION, ID_STATUS, ID_CONTROL, ID_PING_SAMPLES, ID_PULSE_CYCLES,
+    ID_SECTOR_ORDER, ID_BINS, ID_DETECT_SHIFT, ID_SLOT_SELECT, ID_SLOT_STATE, ID_SLOT_ERROR,
+    ID_MAC_HIGH, ID_MAC_LOW, ID_IP_ADDRESS, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE,
+    ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT
+  } register_id_t;
+
+  function automatic register_id_t decode(input logic [15:0] address);
+    if (address[1:0] != 2'b00) return ID_NONE;
+    if (address[15:8] == 8'h01) return ID_WEIGHT;
+    if (address[15:9] == 7'b0000_010) return ID_DELAY;
+    if (address[15:6] == REG_COUNT_FIRST[15:6] && address[5:2] < 4'(COUNTERS)) return ID_COUNTER;
+    case (address)
+      REG_ID:            return ID_ID;
+      REG_VERSION:       return ID_VERSION;
+      REG_STATUS:        return ID_STATUS;
+      REG_CONTROL:       return ID_CONTROL;
+      REG_PING_SAMPLES:  return ID_PING_SAMPLES;
+      REG_PULSE_CYCLES:  return ID_PULSE_CYCLES;
+      REG_SECTOR_ORDER:  return ID_SECTOR_ORDER;
+      REG_BINS:          return ID_BINS;
+      REG_DETECT_SHIFT:  return ID_DETECT_SHIFT;
+      REG_SLOT_SELECT:   return ID_SLOT_SELECT;
+      REG_SLOT_STATE:    return ID_SLOT_STATE;
+      REG_SLOT_ERROR:    return ID_SLOT_ERROR;
+      REG_MAC_HIGH:      return ID_MAC_HIGH;
+      REG_MAC_LOW:       return ID_MAC_LOW;
+      REG_IP_ADDRESS:    return ID_IP_ADDRESS;
+      REG_DATA_PORT:     return ID_DATA_PORT;
+      REG_SNAP_START:    return ID_SNAP_START;
+      REG_VOLUME_PACE:   return ID_VOLUME_PACE;
+      REG_PING_NUMBER:   return ID_PING_NUMBER;
+      REG_VOLUME_NUMBER: return ID_VOLUME_NUMBER;
+      default:           return ID_NONE;
+    endcase
+  endfunction
+
+  // The address is decoded in the check step
+  register_id_t register_id;
+  logic         is_weight, is_delay, is_counter, table_hit;
+  logic [7:0]   table_index;
+  logic [3:0]   counter_index;
+
+  assign is_weight     = register_id == ID_WEIGHT;
+  assign is_delay      = register_id == ID_DELAY;
+  assign table_hit     = is_weight || is_delay;
+  assign is_counter    = register_id == ID_COUNTER;
+  assign table_index   = is_weight ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
+  assign counter_index = access_address[5:2];
+
+  // Slot selection seen from the slot states
+  logic [1:0] active_slot, pending_slot;
+  logic       any_active, any_pending;
+
+  always_comb begin
+    active_slot  = '0;
+    pending_slot = '0;
+    any_active   = 1'b0;
+    any_pending  = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_state[4*s +: 4] == SLOT_ACTIVE) begin
+        active_slot = 2'(s);
+        any_active  = 1'b1;
+      end
+      if (slot_state[4*s +: 4] == SLOT_PENDING || slot_state[4*s +: 4] == SLOT_LOADING) begin
+        pending_slot = 2'(s);
+        any_pending  = 1'b1;
+      end
+    end
+  end
+
+  // Count unit events, saturating. A clearing write wins over a pulse in
+  // the same cycle.
+  for (genvar i = 0; i < COUNTERS; i++) begin : counters
+    logic clear;
+    assign clear = (state == ACCESS) && counter_clear && counter_index_decoded == 4'(i);
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset)                                counter[i] <= '0;
+      else if (clear)                           counter[i] <= '0;
+      else if (count_pulse[i] && counter[i] != '1) counter[i] <= counter[i] + 1'b1;
+    end
+  end
+
+  // Read values
+  always_comb begin
+    scalar_rdata = '0;
+    case (register_id)
+      ID_ID:            scalar_rdata = ID_VALUE;
+      ID_VERSION:       scalar_rdata = VERSION;
+      ID_STATUS:        scalar_rdata = {16'h0, status_bits};
+      ID_CONTROL:       scalar_rdata = {19'h0, domain_reset, 7'h0, run};
+      ID_PING_SAMPLES:  scalar_rdata = {16'h0, ping_samples};
+      ID_PULSE_CYCLES:  scalar_rdata = {23'h0, pulse_cycles};
+      ID_SECTOR_ORDER:  scalar_rdata = {8'h0, sector_order};
+      ID_BINS:          scalar_rdata = {19'h0, bin_count};
+      ID_DETECT_SHIFT:  scalar_rdata = {26'h0, detect_shift};
+      ID_SLOT_SELECT:   scalar_rdata = {19'h0, any_pending, 2'b00, pending_slot, 3'b000, any_active, 2'b00, active_slot};
+      ID_SLOT_STATE:    scalar_rdata = {16'h0, slot_state};
+      ID_SLOT_ERROR:    scalar_rdata = {16'h0, slot_error};
+      ID_MAC_HIGH:      scalar_rdata = {16'h0, mac_address[47:32]};
+      ID_MAC_LOW:       scalar_rdata = mac_address[31:0];
+      ID_IP_ADDRESS:    scalar_rdata = ip_address;
+      ID_DATA_PORT:     scalar_rdata = {16'h0, data_port};
+      ID_SNAP_START:    scalar_rdata = {16'h0, snap_start};
+      ID_VOLUME_PACE:   scalar_rdata = {16'h0, volume_pace};
+      ID_PING_NUMBER:   scalar_rdata = ping_number;
+      ID_VOLUME_NUMBER: scalar_rdata = volume_number;
+      ID_COUNTER:       scalar_rdata = counter[counter_index];
+      default:          scalar_rdata = 32'h0;
+    endcase
+  end
+
+  // Value checks, registered in the check step
+  logic        upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, shift_bad, delay_bad;
+  logic [2:0]  write_status;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      register_id <= ID_NONE;
+      upper_clear <= 1'b0;
+      control_bad <= 1'b0;
+      ping_bad    <= 1'b0;
+      pulse_bad   <= 1'b0;
+      sector_bad  <= 1'b0;
+      bins_bad    <= 1'b0;
+      shift_bad   <= 1'b0;
+      delay_bad   <= 1'b0;
+    end else if (state == CHECK) begin
+      register_id <= decode(access_address);
+      upper_clear <= access_data[31:16] == 16'h0;
+      control_bad <= (access_data & ~32'h0000_1F01) != 0;
+      ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
+      pulse_bad   <= access_data == 0 || access_data > 32'(MAX_PULSE_CYCLES);
+      sector_bad  <= access_data[31:24] != 8'h0;
+      bins_bad    <= access_data < 32'(MIN_BINS) || access_data > 32'(MAX_BINS) || access_data[0]
+                     || {access_data[15:0], 2'b00} > {2'b00, ping_samples};
+      shift_bad   <= access_data > 32'd63;
+      delay_bad   <= access_data > 32'd4095;
+    end
+  end
+
+  always_comb begin
+    write_status = STATUS_OK;
+    case (register_id)
+      ID_CONTROL:      if (control_bad) write_status = STATUS_BAD_VALUE;
+      ID_PING_SAMPLES: if (ping_bad)    write_status = STATUS_BAD_VALUE;
+      ID_PULSE_CYCLES: if (pulse_bad)   write_status = STATUS_BAD_VALUE;
+      ID_SECTOR_ORDER: if (sector_bad)  write_status = STATUS_BAD_VALUE;
+      ID_BINS:         if (bins_bad)    write_status = STATUS_BAD_VALUE;
+      ID_DETECT_SHIFT: if (shift_bad)   write_status = STATUS_BAD_VALUE;
+      ID_MAC_HIGH, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE:
+                       if (!upper_clear) write_status = STATUS_BAD_VALUE;
+      ID_MAC_LOW, ID_IP_ADDRESS, ID_COUNTER: write_status = STATUS_OK;
+      ID_DELAY:        if (delay_bad)   write_status = STATUS_BAD_VALUE;
+      ID_WEIGHT:       if (!upper_clear) write_status = STATUS_BAD_VALUE;
+      default:         write_status = STATUS_BAD_ADDRESS;
+    endcase
+  end
+
+  // Table sweeps: a write to a table marks it, and a marked table is sent
+  // whole through its port. A write during a sweep marks it again, so the
+  // last value of every entry always reaches the unit.
+  logic       bus_table_read, bus_table_write;
+  logic       delay_marked, delay_sweeping, weight_marked, weight_sweeping;
+  logic [6:0] delay_index;
+  logic [5:0] weight_index;
+  logic       delay_read, weight_read, delay_taken, weight_taken, prefer_weight;
+  logic       delay_free, weight_free;
+
+  assign bus_table_read  = (state == ACCESS) && table_read_request;
+  assign bus_table_write = (state == ACCESS) && table_write_request;
+  assign delay_free      = !proj_delay_valid && !delay_taken;
+  assign weight_free     = !merge_weight_valid && !weight_taken;
+
+  always_comb begin
+    delay_read  = 1'b0;
+    weight_read = 1'b0;
+    if (state != INIT && !bus_table_read) begin
+      if (weight_sweeping && weight_free && (prefer_weight || !(delay_sweeping && delay_free)))
+        weight_read = 1'b1;
+      else if (delay_sweeping && delay_free)
+        delay_read = 1'b1;
+    end
+  end
+
+  always_comb begin
+    table_write         = 1'b0;
+    table_write_address = table_index_decoded;
+    table_write_data    = access_data[15:0];
+    if (state == INIT) begin
+      table_write         = 1'b1;
+      table_write_address = init_index;
+      table_write_data    = (init_index >= 8'd128 && init_index[5:3] == init_index[2:0]) ? MERGE_WEIGHT_ONE : 16'h0;
+    end else if (bus_table_write) begin
+      table_write = 1'b1;
+    end
+    if (bus_table_read)   table_read_address = table_index_decoded;
+    else if (weight_read) table_read_address = {2'b10, weight_index};
+    else                  table_read_address = {1'b0, delay_index};
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      delay_marked         <= 1'b1;
+      delay_sweeping       <= 1'b0;
+      delay_index          <= '0;
+      weight_marked        <= 1'b1;
+      weight_sweeping      <= 1'b0;
+      weight_index         <= '0;
+      delay_taken          <= 1'b0;
+      weight_taken         <= 1'b0;
+      prefer_weight        <= 1'b0;
+      proj_delay_valid     <= 1'b0;
+      proj_delay_address   <= '0;
+      proj_delay_data      <= '0;
+      merge_weight_valid   <= 1'b0;
+      merge_weight_address <= '0;
+      merge_weight_data    <= '0;
+    end else begin
+      if (proj_delay_valid && proj_delay_ready)     proj_delay_valid   <= 1'b0;
+      if (merge_weight_valid && merge_weight_ready) merge_weight_valid <= 1'b0;
+
+      // Start a sweep of each marked table
+      if (state != INIT && delay_marked && !delay_sweeping) begin
+        delay_marked   <= 1'b0;
+        delay_sweeping <= 1'b1;
+        delay_index    <= '0;
+      end
+      if (state != INIT && weight_marked && !weight_sweeping) begin
+        weight_marked   <= 1'b0;
+        weight_sweeping <= 1'b1;
+        weight_index    <= '0;
+      end
+
+      // Read one entry, present it in the next cycle
+      delay_taken  <= delay_read;
+      weight_taken <= weight_read;
+      if (delay_read || weight_read) prefer_weight <= delay_read;
+      if (delay_read) begin
+        proj_delay_address <= delay_index;
+        delay_index        <= delay_index + 1'b1;
+        if (delay_index == 7'd127) delay_sweeping <= 1'b0;
+      end
+      if (weight_read) begin
+        merge_weight_address <= weight_index;
+        weight_index         <= weight_index + 1'b1;
+        if (weight_index == 6'd63) weight_sweeping <= 1'b0;
+      end
+      if (delay_taken) begin
+        proj_delay_valid <= 1'b1;
+        proj_delay_data  <= table_read_data[11:0];
+      end
+      if (weight_taken) begin
+        merge_weight_valid <= 1'b1;
+        merge_weight_data  <= table_read_data;
+      end
+
+      // Mark a table on every write to it
+      if (bus_table_write && delay_target)  delay_marked  <= 1'b1;
+      if (bus_table_write && !delay_target) weight_marked <= 1'b1;
+    end
+  end
+
+  // Bus side and scalar registers
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state           <= INIT;
+      init_index      <= '0;
+      access_write    <= 1'b0;
+      access_address  <= '0;
+      access_data     <= '0;
+      access_status   <= STATUS_OK;
+      table_access    <= 1'b0;
+      write_target          <= TARGET_NONE;
+      table_read_request    <= 1'b0;
+      table_write_request   <= 1'b0;
+      counter_clear         <= 1'b0;
+      delay_target          <= 1'b0;
+      table_index_decoded   <= '0;
+      counter_index_decoded <= '0;
+      scalar_result   <= '0;
+      run             <= 1'b0;
+      domain_reset    <= '0;
+      ping_samples    <= DEFAULT_PING_SAMPLES;
+      pulse_cycles    <= DEFAULT_PULSE_CYCLES;
+      sector_order    <= DEFAULT_SECTOR_ORDER;
+      bin_count       <= DEFAULT_BINS;
+      detect_shift    <= DEFAULT_DETECT_SHIFT;
+      mac_address     <= DEFAULT_MAC;
+      ip_address      <= DEFAULT_IP;
+      data_port       <= DEFAULT_DATA_PORT;
+      snap_start      <= '0;
+      volume_pace     <= DEFAULT_VOLUME_PACE;
+      eth_reset_timer <= '0;
+    end else begin
+      // Release the Ethernet reset by itself, since no command can reach
+      // the register file while the Ethernet domains are held
+      if (domain_reset[3]) begin
+        eth_reset_timer <= eth_reset_timer + 1'b1;
+        if (eth_reset_timer == $bits(eth_reset_timer)'(ETH_RESET_CYCLES - 1)) begin
+          domain_reset[3] <= 1'b0;
+          eth_reset_timer <= '0;
+        end
+      end
+
+      case (state)
+        INIT: begin
+          init_index <= init_index + 1'b1;
+          if (init_index == 8'd191) state <= IDLE;
+        end
+
+        IDLE: begin
+          if (reg_valid) begin
+            access_write   <= reg_write;
+            access_address <= reg_address;
+            access_data    <= reg_wdata;
+            state          <= CHECK;
+          end
+        end
+
+        DECODE: begin
+          table_access          <= table_hit && !access_write;
+          scalar_result         <= access_write ? 32'h0 : scalar_rdata;
+          access_status         <= access_write ? write_status : STATUS_OK;
+          table_read_request    <= table_hit && !access_write;
+          table_write_request   <= table_hit && access_write && write_status == STATUS_OK;
+          counter_clear         <= is_counter && access_write;
+          delay_target          <= is_delay;
+          table_index_decoded   <= table_index;
+          counter_index_decoded <= counter_index;
+          write_target          <= TARGET_NONE;
+          if (access_write && write_status == STATUS_OK) begin
+            case (register_id)
+              ID_CONTROL:      write_target <= TARGET_CONTROL;
+              ID_PING_SAMPLES: write_target <= TARGET_PING_SAMPLES;
+              ID_PULSE_CYCLES: write_target <= TARGET_PULSE_CYCLES;
+              ID_SECTOR_ORDER: write_target <= TARGET_SECTOR_ORDER;
+              ID_BINS:         write_target <= TARGET_BINS;
+              ID_DETECT_SHIFT: write_target <= TARGET_DETECT_SHIFT;
+              ID_MAC_HIGH:     write_target <= TARGET_MAC_HIGH;
+              ID_MAC_LOW:      write_target <= TARGET_MAC_LOW;
+              ID_IP_ADDRESS:   write_target <= TARGET_IP_ADDRESS;
+              ID_DATA_PORT:    write_target <= TARGET_DATA_PORT;
+              ID_SNAP_START:   write_target <= TARGET_SNAP_START;
+              ID_VOLUME_PACE:  write_target <= TARGET_VOLUME_PACE;
+              default:         write_target <= TARGET_NONE;
+            endcase
+          end
+          state <= ACCESS;
+        end
+
+        ACCESS: begin
+          state <= RESPOND;
+          case (write_target)
+            TARGET_CONTROL: begin
+              run             <= access_data[0];
+              domain_reset    <= access_data[12:8];
+              eth_reset_timer <= '0;
+            end
+            TARGET_PING_SAMPLES: ping_samples       <= access_data[15:0];
+            TARGET_PULSE_CYCLES: pulse_cycles       <= access_data[8:0];
+            TARGET_SECTOR_ORDER: sector_order       <= access_data[23:0];
+            TARGET_BINS:         bin_count          <= access_data[12:0];
+            TARGET_DETECT_SHIFT: detect_shift       <= access_data[5:0];
+            TARGET_MAC_HIGH:     mac_address[47:32] <= access_data[15:0];
+            TARGET_MAC_LOW:      mac_address[31:0]  <= access_data;
+            TARGET_IP_ADDRESS:   ip_address         <= access_data;
+            TARGET_DATA_PORT:    data_port          <= access_data[15:0];
+            TARGET_SNAP_START:   snap_start         <= access_data[15:0];
+            TARGET_VOLUME_PACE:  volume_pace        <= access_data[15:0];
+            default:             ;
+          endcase
+        end
+
+        CHECK:   state <= DECODE;
+        RESPOND: state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign reg_ready  = (state == RESPOND);
+  assign reg_status = access_status;
+
+  // Table reads take the memory word read during the access step
+  assign reg_rdata = table_access ? {16'h0, table_read_data} : scalar_result;
+
+endmodule

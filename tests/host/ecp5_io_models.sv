@@ -1,0 +1,57 @@
+// DDR I/O cell models for simulation
+
+// Input DDR: both samples of one clock period appear together at the
+// next rising edge, the rising-edge sample on Q0
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SCLK,
+  input  logic RST,
+  output logic Q0,
+  output logic Q1
+);
+
+  logic rise, fall;
+
+  always_ff @(posedge SCLK) rise <= D;
+  always_ff @(negedge SCLK) fall <= D;
+
+  always_ff @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      Q0 <= rise;
+      Q1 <= fall;
+    end
+  end
+
+endmodule
+
+// Output DDR: D0 in the high half of the next period, D1 in the low half
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic SCLK,
+  input  logic RST,
+  input  logic D0,
+  input  logic D1,
+  output logic Q
+);
+
+  logic first, second;
+
+  always_ff @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      first  <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first  <= D0;
+      second <= D1;
+    end
+  end
+
+  assign Q = SCLK ? first : second;
+
+endmodule

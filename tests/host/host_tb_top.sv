@@ -1,0 +1,127 @@
+// Host port testbench top
+module host_tb_top
+  import sonar_pkg::*;
+  import host_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        eth_rx_clk,
+  input  logic        eth_rx_reset,
+  input  logic        eth_tx_clk,
+  input  logic        eth_txc_clk,
+  input  logic        eth_tx_reset,
+  input  logic        sdram_clk,
+  input  logic        sdram_reset,
+
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  output logic        rgmii_txc,
+  output logic        mdc,
+  output logic        mdio_oe,
+  output logic        mdio_out,
+  output logic        phy_reset_n,
+
+  output config_t     config_out,
+  input  logic [15:0] status_bits,
+  input  logic [15:0] slot_error,
+  input  logic [10:0] count_pulse,
+  input  logic [31:0] ping_number,
+  input  logic [31:0] volume_number,
+  output logic        rx_bad_pulse,
+
+  output logic        proj_delay_valid,
+  output logic [6:0]  proj_delay_address,
+  output logic [11:0] proj_delay_data,
+  input  logic        proj_delay_ready,
+  output logic        merge_weight_valid,
+  output logic [5:0]  merge_weight_address,
+  output logic [15:0] merge_weight_data,
+  input  logic        merge_weight_ready,
+
+  input  logic [3:0]  slot_write_allowed,
+  input  logic [15:0] slot_state,
+  output logic        slot_write_valid,
+  output logic [1:0]  slot_write,
+  output logic        slot_select_valid,
+  output logic [1:0]  slot_select,
+  output logic        slot_commit_valid,
+  output logic [1:0]  slot_commit,
+  output logic [31:0] commit_length,
+  output logic [31:0] commit_crc,
+  output logic        snapshot_arm,
+  input  logic        snapshot_busy,
+
+  input  logic        volume_payload_valid,
+  output logic        volume_payload_ready,
+  input  logic [31:0] volume_payload_data,
+  input  logic        volume_payload_last,
+  input  logic [15:0] volume_payload_length,
+  input  logic        snapshot_payload_valid,
+  output logic        snapshot_payload_ready,
+  input  logic [31:0] snapshot_payload_data,
+  input  logic        snapshot_payload_last,
+  input  logic [15:0] snapshot_payload_length,
+
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic        req_write,
+  output logic [23:0] req_address,
+  output logic [8:0]  req_length,
+  output logic        wr_valid,
+  input  logic        wr_ready,
+  output logic [31:0] wr_data,
+  output logic [3:0]  wr_mask
+);
+
+  logic        reg_valid, reg_write, reg_ready;
+  logic [15:0] reg_address;
+  logic [31:0] reg_wdata, reg_rdata;
+  logic [2:0]  reg_status;
+
+  host_port #(.PHY_RESET_CYCLES(2000)) host (
+    .core_clk(core_clk), .core_reset(core_reset),
+    .eth_rx_clk(eth_rx_clk), .eth_rx_reset(eth_rx_reset),
+    .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_clk), .eth_tx_reset(eth_tx_reset),
+    .sdram_clk(sdram_clk), .sdram_reset(sdram_reset),
+    .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc),
+    .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .phy_reset_n(phy_reset_n),
+    .config_in(config_out), .rx_bad_pulse(rx_bad_pulse),
+    .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
+    .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
+    .slot_write_allowed(slot_write_allowed), .slot_state(slot_state),
+    .slot_write_valid(slot_write_valid), .slot_write(slot_write),
+    .slot_select_valid(slot_select_valid), .slot_select(slot_select),
+    .slot_commit_valid(slot_commit_valid), .slot_commit(slot_commit),
+    .commit_length(commit_length), .commit_crc(commit_crc),
+    .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy),
+    .volume_payload_valid(volume_payload_valid), .volume_payload_ready(volume_payload_ready),
+    .volume_payload_data(volume_payload_data), .volume_payload_last(volume_payload_last),
+    .volume_payload_length(volume_payload_length),
+    .snapshot_payload_valid(snapshot_payload_valid), .snapshot_payload_ready(snapshot_payload_ready),
+    .snapshot_payload_data(snapshot_payload_data), .snapshot_payload_last(snapshot_payload_last),
+    .snapshot_payload_length(snapshot_payload_length),
+    .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
+    .req_address(req_address), .req_length(req_length),
+    .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_mask(wr_mask)
+  );
+
+  // The host port counts its own dropped frames in COUNT_RX_BAD
+  logic [10:0] counts;
+  assign counts = count_pulse | (11'(rx_bad_pulse) << 9);
+
+  register_file #(.ETH_RESET_CYCLES(256)) registers (
+    .clk(core_clk), .reset(core_reset),
+    .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
+    .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
+    .config_out(config_out), .status_bits(status_bits), .slot_state(slot_state), .slot_error(slot_error),
+    .count_pulse(counts), .ping_number(ping_number), .volume_number(volume_number),
+    .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
+    .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),
+    .merge_weight_valid(merge_weight_valid), .merge_weight_address(merge_weight_address),
+    .merge_weight_data(merge_weight_data), .merge_weight_ready(merge_weight_ready)
+  );
+
+endmodule

@@ -1,0 +1,47 @@
+// DDR cell stand-ins for out-of-context timing
+
+// Input DDR as a rising and a falling flop
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SCLK,
+  input  logic RST,
+  output logic Q0,
+  output logic Q1
+);
+
+  logic fall;
+
+  always_ff @(negedge SCLK) fall <= D;
+
+  always_ff @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      Q0 <= D;
+      Q1 <= fall;
+    end
+  end
+
+endmodule
+
+// Output DDR as one flop taking both data inputs, so that both paths from
+// the fabric are timed
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic SCLK,
+  input  logic RST,
+  input  logic D0,
+  input  logic D1,
+  output logic Q
+);
+
+  always_ff @(posedge SCLK or posedge RST) begin
+    if (RST) Q <= 1'b0;
+    else     Q <= D0 ^ D1;
+  end
+
+endmodule
