@@ -7,21 +7,21 @@ import struct
 import sys
 import zlib
 
-# Colour of each unit, by the first part of the cell name
-COLOURS = [
-    ("beam", (220, 60, 40)), ("link", (40, 120, 220)), ("ddc", (40, 180, 200)),
-    ("sdram", (240, 170, 30)), ("fan", (160, 90, 200)), ("host", (60, 170, 70)),
-    ("tx", (120, 120, 120)), ("clock", (0, 0, 0)),
-]
+# Colour of each unit, by the instance name under the top level
+COLOURS = {
+    "beams": (220, 60, 40), "link": (40, 120, 220), "ddc": (40, 180, 200),
+    "interpolator": (40, 180, 200), "pings": (40, 180, 200), "arbiter": (240, 170, 30),
+    "memory": (240, 170, 30), "table_check": (200, 140, 20), "detect": (160, 90, 200),
+    "fans": (160, 90, 200), "merger": (160, 90, 200), "snapshots": (160, 90, 200),
+    "host": (60, 170, 70), "registers": (60, 170, 70), "transmit": (120, 120, 120),
+    "clocks": (0, 0, 0),
+}
 OTHER = (200, 200, 160)
 SCALE = 4
 
 
 def colour(name):
-    for key, value in COLOURS:
-        if key in name.split(".")[0]:
-            return value
-    return OTHER
+    return COLOURS.get(name.split(".")[0], OTHER)
 
 
 def write_png(path, width, height, pixels):

@@ -13,6 +13,13 @@ DOMAINS = {
     "eth_rx_clk": 125.0, "eth_tx_clk": 125.0, "tx_clk": 51.2,
 }
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"]
+ALIASES = {"rgmii_rxc": "eth_rx_clk"}
+
+
+def domain_of(net):
+    """Domain name of a clock net as nextpnr reports it."""
+    name = net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return ALIASES.get(name, name)
 
 
 def main():
@@ -45,7 +52,7 @@ def main():
         print(f"     {name:<13} {entry['used']:>6} of {entry['available']:>6}")
 
     # Clocks, each against its own constraint
-    fmax = report.get("fmax", {})
+    fmax = {domain_of(net): entry for net, entry in report.get("fmax", {}).items()}
     summary = {"fmax": {}, "utilization": report.get("utilization", {})}
     for clock, target in DOMAINS.items():
         entry = fmax.get(clock)
