@@ -49,3 +49,7 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# Routed clock crossings of one run
+crossings:
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)

@@ -131,8 +131,10 @@ module sonar_top
   ping_desc_t  ping_desc;
   logic [15:0] ping_sample;
 
+  // The sequencer already brings its descriptors into the core domain, so
+  // the tracker's own descriptor FIFO is written on the core clock
   ping_tracker pings (
-    .clk(core_clk), .reset(core_reset), .tx_clk(tx_clk), .tx_reset(tx_reset),
+    .clk(core_clk), .reset(core_reset), .tx_clk(core_clk), .tx_reset(core_reset),
     .desc_write_valid(desc_valid), .desc_write_data(desc), .desc_write_ready(desc_ready),
     .mark_valid(mark_valid), .mark_ping(mark_ping), .mark_sample(mark_sample),
     .mark_rephase(mark_rephase),
