@@ -15,12 +15,15 @@ $(BUILD):
 clean:
 	rm -rf $(BUILD)/*
 
-# Checks run by continuous integration, in one list
-CI_SINGLE  := lint-tx lint-sdram lint-fan
-CI_COUNTED := test-pins test-model test-tables test-tx test-clock-reset test-sdram test-fan \
-              test-faults synth
+# Checks run by continuous integration, in one list; synthesis, place and
+# route and packing run beside the others
+CI_SINGLE     := lint-tx lint-sdram lint-fan lint-link lint-ddc lint-beam lint-host
+CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
+                 test-sdram test-fan test-link test-ddc test-beam test-host test-faults
+CI_BACKGROUND := pack
 
 ci:
-	$(PYTHON) scripts/run_tests.py --single $(CI_SINGLE) --counted $(CI_COUNTED)
+	$(PYTHON) scripts/run_tests.py --background $(CI_BACKGROUND) --single $(CI_SINGLE) \
+	  --counted $(CI_COUNTED)
 
 test: ci

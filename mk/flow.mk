@@ -48,7 +48,8 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
-	$(MAKE) pnr SEED=$*
+	$(MAKE) --no-print-directory pnr SEED=$* > $(FLOW_BUILD)/seed$*.out 2>&1; \
+	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 
 # Routed clock crossings of one run
 crossings:

@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SUMMARY = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
@@ -25,10 +26,11 @@ def summary_of(lines):
     return None
 
 
-def run_suite(target, counted, logs, timeout):
+def run_suite(target, counted, logs, timeout, quiet=False):
     log = logs / f"{target}.log"
     started = time.time()
-    print(f"---- {target}", flush=True)
+    if not quiet:
+        print(f"---- {target}", flush=True)
     lines = []
     with open(log, "w") as handle:
         process = subprocess.Popen(["make", "--no-print-directory", target], stdout=subprocess.PIPE,
@@ -37,7 +39,7 @@ def run_suite(target, counted, logs, timeout):
             for line in process.stdout:
                 handle.write(line)
                 lines.append(line.rstrip("\n"))
-                if line.startswith(("PASS", "FAIL", "caught", "missed")):
+                if not quiet and line.startswith(("PASS", "FAIL", "caught", "missed")):
                     print("  " + line.rstrip(), flush=True)
                 if time.time() - started > timeout:
                     process.kill()
@@ -63,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--counted", nargs="*", default=[], help="targets that print a summary")
     parser.add_argument("--single", nargs="*", default=[], help="targets judged by exit status")
+    parser.add_argument("--background", nargs="*", default=[],
+                        help="counted targets started at once and collected at the end")
     parser.add_argument("--logs", default="build/tests")
     parser.add_argument("--timeout", type=float, default=1800)
     arguments = parser.parse_args()
@@ -71,13 +75,30 @@ def main():
 
     total_passed = total_failed = 0
     results = []
-    suites = [(t, False) for t in arguments.single] + [(t, True) for t in arguments.counted]
-    for target, counted in suites:
-        passed, failed, text = run_suite(target, counted, logs, arguments.timeout)
-        print(("ok   " if failed == 0 else "FAIL ") + f"{target}: {text}", flush=True)
-        results.append((target, failed, text))
-        total_passed += passed
-        total_failed += failed
+
+    # Start the long runs first, each writing only its own log
+    background = {}
+    with ThreadPoolExecutor(max_workers=max(1, len(arguments.background))) as pool:
+        for target in arguments.background:
+            print(f"---- {target} started in the background", flush=True)
+            background[target] = pool.submit(run_suite, target, True, logs, arguments.timeout, True)
+
+        suites = [(t, False) for t in arguments.single] + [(t, True) for t in arguments.counted]
+        for target, counted in suites:
+            passed, failed, text = run_suite(target, counted, logs, arguments.timeout)
+            print(("ok   " if failed == 0 else "FAIL ") + f"{target}: {text}", flush=True)
+            results.append((target, failed, text))
+            total_passed += passed
+            total_failed += failed
+
+        for target, future in background.items():
+            passed, failed, text = future.result()
+            print(f"---- {target} (background)", flush=True)
+            print((logs / f"{target}.log").read_text().rstrip()[-4000:], flush=True)
+            print(("ok   " if failed == 0 else "FAIL ") + f"{target}: {text}", flush=True)
+            results.append((target, failed, text))
+            total_passed += passed
+            total_failed += failed
 
     print("----")
     for target, failed, text in results:
