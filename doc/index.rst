@@ -20,6 +20,8 @@ Document                                       Contents
                                                transmit domain
 `Delay quantum <delay_quantum.rst>`__          Table generator, loader model and the quantum
                                                study
+`Ethernet host port <ethernet.rst>`__          MAC, RGMII timing, crossings, resets and
+                                               protocol decisions of the host port
 `SDRAM <sdram.rst>`__                          Controller, arbiter, device figures and pin
                                                timing
 `Protocol models <protocol_models.rst>`__      Murphi models of the host protocol and the
@@ -28,5 +30,4 @@ Document                                       Contents
                                                them
 =============================================  ==============================================
 
-The Ethernet document (``ethernet.rst``) is not written yet. The run
-records are in ``runs/`` beside this folder.
+The run records are in ``runs/`` beside this folder.

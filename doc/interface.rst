@@ -57,20 +57,30 @@ edge on which the board latches it, so the board always sees a settled level.
 For ping ``p`` the image sends, on seven consecutive sample clock rising
 edges ``E-6`` to ``E0``:
 
-=======  =====  ===============================================
-Edge     Level  Meaning
-=======  =====  ===============================================
-E-6      1      Start bit
-E-5..E-2 d0..d3 Bits 0 to 3 of the ping number, least significant first
-E-1      0      Guard bit
-E0       1      Mark: the sample taken on E0 is sample 0 of the ping
-=======  =====  ===============================================
+========  ======  ===================================================
+Edge      Level   Meaning
+========  ======  ===================================================
+E-6       1       Start bit
+E-5..E-2  d0..d3  Bits 0 to 3 of the ping number, least significant
+                  first
+E-1       0       Guard bit
+E0        1       Mark: the sample taken on E0 is sample 0 of the ping
+========  ======  ===================================================
 
 After ``E0`` the line returns low for at least eight edges. The board sets
 the ping mark in the frames of sample ``E0`` on every lane and echoes the
 four bits that it received. A code that breaks this pattern (a start bit
 followed by a missing guard or mark) is ignored by the board, so no frame
 carries a mark for that ping, and the image drops the ping.
+
+The image decides each ping at its announcement point, the falling edge
+of the sample clock before ``E-6`` (208 ticks before ``E0``). A ping is
+announced only while ``RUN`` is set, the link is up and the core domain is
+out of reset. If the link is lost before ``E0`` has been sent, the rest of
+the code is replaced by low levels, so the board sees no mark and the ping
+does not fire. If the link is lost after the mark, the ping fires with its
+outputs blocked by the watchdog. The ping number counts only the pings that
+fire, starting from zero after a transmit reset.
 
 Range zero is edge ``E0``. The projectors fire at ``E0`` plus their
 steering delays, in ticks of the 51.2 MHz transmit clock. Because the
@@ -81,21 +91,35 @@ jitter, whatever the lane delays, FIFO depths and training results.
 Link training
 ~~~~~~~~~~~~~
 
-After its reset, or when a lane loses frame sync, each lane trains alone.
-The receiver sweeps the input delay of the lane over all 128 taps, counts the
-frames with a bad sync word or CRC at each tap, centres the sampling point
-in the widest error-free window, and then searches for the frame boundary
-by bit slips. A lane is locked after 16 consecutive good frames and loses
-lock after 4 consecutive bad frames. After any lane locks or retrains, the
-core discards frames on each lane until its head frame carries a ping mark,
-so that all lanes restart on the same frame. After that the lanes are popped
-together, one frame from each, and a later mark that is not present on all
-eight lanes in the same popped frame restarts the alignment.
+After its reset, or when a lane loses lock, each lane trains alone. The
+receiver keeps a CRC over the last 142 bits as they arrive, so it tests
+every one of the 150 bit positions for a frame end. It steps the input
+delay of the lane over all 128 taps and measures 16 frames at each tap. A
+tap is clean when every frame measured there had a good sync word and CRC.
+The receiver centres the sampling point in the widest run of clean taps and
+then searches for the frame boundary at that tap. A lane is locked after 16
+consecutive good frames. A bad frame before lock repeats the boundary
+search, and a search that finds no boundary within 300 link cycles starts a
+full retrain. A locked lane loses lock after 4 consecutive bad frames and
+retrains in full. A sweep that finds no clean tap is repeated.
 
-A frame with a bad CRC in a locked lane keeps its place in the sample
-stream, its eight samples are replaced by zeros, and the ping that contains
-it is flagged with a link error in its fan header. This keeps every later
-sample of the ping at its range.
+After any lane locks or loses lock, the core discards frames on each lane
+until its head frame carries a ping mark, and holds the lane there until
+all eight lanes hold a mark, so that they restart on the same frame. A lane
+that has held its mark for 256 FIFO words gives it up and waits for the
+next mark. After that the lanes are popped together, one frame from each.
+Before every pop the marks at the heads of the lanes with good frames are
+compared. When they disagree, the lanes that show the mark are held and the
+others discard frames until they reach it. A popped frame whose marks or
+ping echoes disagree also restarts the alignment. Each such restart is
+counted in ``COUNT_REALIGN``, while a restart caused by a change of lock is
+not.
+
+A frame with a bad sync word or CRC in a locked lane keeps its place in
+the sample stream, its eight samples are replaced by zeros, its mark and
+echo are taken as zero, and the ping that contains it is flagged with a
+link error in its fan header. This keeps every later sample of the ping at
+its range. Each such frame is counted once in ``COUNT_CRC``.
 
 Transmit outputs
 ----------------
@@ -128,74 +152,117 @@ Link watchdog
 ~~~~~~~~~~~~~
 
 The watchdog declares the link lost when no good frame has arrived on
-lane 0 for four sample periods. A lost link ends a running pulse within
-one tick, stops new pings, and marks the current ping invalid. Pinging
-resumes by itself at the next ping period after the link has delivered
-1,024 consecutive good frames on every lane. When the forwarded clock
-itself stops, the watchdog also holds the link domain in reset until the
-clock has run again for 1,024 ticks.
+lane 0 for four sample periods, or when the forwarded clock stops. A good
+frame is one with a good sync word and CRC on a lane that is locking or
+locked. A lost link ends a running pulse within one tick, stops new pings,
+and marks the current ping invalid. Pinging resumes by itself at the next
+ping period after the link has delivered 1,024 consecutive good frames on
+every lane, where a gap of one and a half sample periods on a lane starts
+its count again. The link is also lost after a transmit reset until that
+count is reached.
+
+When the forwarded clock stops for 16 transmit ticks, the watchdog holds
+the link domain in reset until the clock has run again for 1,024 link
+ticks. It does the same after a transmit reset. The sample clock keeps
+running through a transmit reset.
 
 Registers
 ---------
 
 Registers are 32 bits wide at byte addresses that are multiples of four.
 You reach them with the register commands of the host protocol. A read of
-an address that is not listed returns zero, and a write to it is ignored
-and answered with status ``BAD_ADDRESS``. Registers marked *ping* are
-copied into the sequencer at the next ping boundary. Registers marked
-*sweep* take effect at the next sweep boundary. All others take effect when
-written.
+an address that is not listed, or not a multiple of four, returns zero. A
+write to such an address, or to a read-only register other than a counter,
+is ignored and answered with status ``BAD_ADDRESS``. Registers marked *ping*
+are taken by the sequencer at the announcement point of the next ping
+(see the ping sync code), and a write after that point applies to the ping
+after.
+Registers marked *sweep* apply to whole sweeps. ``SECTOR_ORDER`` is taken
+at the announcement of the first ping of a sweep and the merge weights when
+the first fan of a sweep starts. All others take effect when written.
 
-=========  ===================  =====  ========  ==========================================================
-Address    Name                 Access Default   Function
-=========  ===================  =====  ========  ==========================================================
-0x0000     ``ID``               R      0x534F4E31 Identifier (``SON1``)
-0x0004     ``VERSION``          R      build     Image version, major in bits 31:16
-0x0008     ``STATUS``           R      --        Bit 0 PLL A locked, 1 PLL B locked, 2 PLL C locked, 3 link
-                                                 up, 4 lanes aligned, 5 pinging, 6 SDRAM ready, 15:8 lanes
-                                                 locked (one bit per lane)
-0x000C     ``CONTROL``          RW     0         Bit 0 ``RUN`` (start pinging), bits 8 to 12 reset the
-                                                 link, core, SDRAM, Ethernet and transmit domains while set
-0x0010     ``PING_SAMPLES``     RW     20000     Ping period in baseband samples, 256 to 65,535 (*ping*)
-0x0014     ``PULSE_CYCLES``     RW     8         Pulse length in carrier cycles, 1 to 400 (*ping*)
-0x0018     ``SECTOR_ORDER``     RW     0x00FAC688 Eight 3-bit sector numbers, ping 0 of a sweep in bits 2:0
-                                                 (*sweep*)
-0x001C     ``BINS``             RW     5000      Bins per fan, 16 to 5,600, a multiple of 2
-0x0020     ``DETECT_SHIFT``     RW     24        Right shift of the bin power before saturation to 16 bits
-0x0024     ``SLOT_SELECT``      R      --        Bits 1:0 active slot, bit 4 a slot is active, bits 9:8
-                                                 pending slot, bit 12 a selection is pending
-0x0028     ``SLOT_STATE``       R      --        Four 4-bit slot states, slot 0 in bits 3:0
-0x002C     ``SLOT_ERROR``       R      --        Four 4-bit reasons for the last rejection of each slot
-0x0030     ``MAC_HIGH``         RW     0x0253    Station address bytes 0 and 1
-0x0034     ``MAC_LOW``          RW     0x4F4E4152 Station address bytes 2 to 5
-0x0038     ``IP_ADDRESS``       RW     0xC0A80132 Station address, 192.168.1.50
-0x003C     ``DATA_PORT``        RW     5001      Destination UDP port of volume and snapshot datagrams
-0x0040     ``SNAP_START``       RW     0         First baseband sample of a snapshot window
-0x0044     ``VOLUME_PACE``      RW     40        Gap between volume datagrams in 125 MHz cycles
-0x0080     ``COUNT_DROPPED``    R      0         Pings dropped, all causes
-0x0084     ``COUNT_ORPHAN_MARK`` R     0         Ping marks with no descriptor of the same number
-0x0088     ``COUNT_ORPHAN_PING`` R     0         Ping descriptors with no mark
-0x008C     ``COUNT_UNDERFLOW``  R      0         Pings with a segment-record underflow
-0x0090     ``COUNT_NOT_LOADED`` R      0         Pings dropped because the spare delay bank was not loaded
-0x0094     ``COUNT_ABANDONED``  R      0         Volumes abandoned
-0x0098     ``COUNT_LINK_LOST``  R      0         Link losses
-0x009C     ``COUNT_REALIGN``    R      0         Lane realignments
-0x00A0     ``COUNT_CRC``        R      0         Frames with a bad CRC, all lanes
-0x00A4     ``COUNT_RX_BAD``     R      0         Received Ethernet frames dropped (FCS, length, overflow)
-0x00A8     ``COUNT_DUTY``       R      0         Pulses refused or cut by the duty limiter
-0x00AC     ``PING_NUMBER``      R      0         Number of the last ping started
-0x00B0     ``VOLUME_NUMBER``    R      0         Number of the last volume sent
-0x0100     ``MERGE_WEIGHT``     RW     see text  64 registers, layer ``l`` and sector ``s`` at
-                                                 0x0100 + 4 × (8l + s), 16-bit unsigned, 1.0 = 0x8000 (*sweep*)
-0x0400     ``PROJ_DELAY``       RW     0         128 registers, sector ``s`` and projector ``i`` at
-                                                 0x0400 + 4 × (16s + i), delay in ticks, 0 to 4,095 (*ping*)
-=========  ===================  =====  ========  ==========================================================
+=======  =====================  ======  ==========  ========================================================
+Address  Name                   Access  Default     Function
+=======  =====================  ======  ==========  ========================================================
+0x0000   ``ID``                 R       0x534F4E31  Identifier (``SON1``)
+0x0004   ``VERSION``            R       build       Image version, major in bits 31:16
+0x0008   ``STATUS``             R       --          Bit 0 PLL A locked, 1 PLL B locked, 2 PLL C locked, 3
+                                                    link up, 4 lanes aligned, 5 the current ping fired, 6
+                                                    SDRAM ready, 15:8 lanes locked (one bit per lane)
+0x000C   ``CONTROL``            RW      0           Bit 0 ``RUN`` (start pinging), bits 8 to 12 reset the
+                                                    link, core, SDRAM, Ethernet and transmit domains while
+                                                    set (see below)
+0x0010   ``PING_SAMPLES``       RW      20000       Ping period in baseband samples (*ping*)
+0x0014   ``PULSE_CYCLES``       RW      8           Pulse length in carrier cycles (*ping*)
+0x0018   ``SECTOR_ORDER``       RW      0x00FAC688  Eight 3-bit sector numbers, ping 0 of a sweep in bits
+                                                    2:0 (*sweep*)
+0x001C   ``BINS``               RW      5000        Bins per fan
+0x0020   ``DETECT_SHIFT``       RW      24          Right shift of the bin power before saturation to 16
+                                                    bits
+0x0024   ``SLOT_SELECT``        R       --          Bits 1:0 active slot, bit 4 a slot is active, bits 9:8
+                                                    the slot in ``PENDING`` or ``LOADING`` (the higher
+                                                    number if there are two), bit 12 such a slot exists
+0x0028   ``SLOT_STATE``         R       --          Four 4-bit slot states, slot 0 in bits 3:0
+0x002C   ``SLOT_ERROR``         R       --          Four 4-bit reasons for the last rejection of each slot
+0x0030   ``MAC_HIGH``           RW      0x0253      Station address bytes 0 and 1
+0x0034   ``MAC_LOW``            RW      0x4F4E4152  Station address bytes 2 to 5
+0x0038   ``IP_ADDRESS``         RW      0xC0A80132  Station address, 192.168.1.50
+0x003C   ``DATA_PORT``          RW      5001        Destination UDP port of volume and snapshot datagrams
+0x0040   ``SNAP_START``         RW      0           First baseband sample of a snapshot window
+0x0044   ``VOLUME_PACE``        RW      40          Gap between volume datagrams in 125 MHz cycles
+0x0080   ``COUNT_DROPPED``      R       0           Pings dropped because the bank was not loaded, fans that
+                                                    lost a bin in the fan writer, and descriptors with no
+                                                    mark
+0x0084   ``COUNT_ORPHAN_MARK``  R       0           Ping marks with no descriptor of the same number
+0x0088   ``COUNT_ORPHAN_PING``  R       0           Ping descriptors with no mark
+0x008C   ``COUNT_UNDERFLOW``    R       0           Segment-record underflows, one per late record and one
+                                                    per sweep that finds the record FIFO empty
+0x0090   ``COUNT_NOT_LOADED``   R       0           Pings dropped because the spare delay bank was not
+                                                    loaded
+0x0094   ``COUNT_ABANDONED``    R       0           Volumes abandoned
+0x0098   ``COUNT_LINK_LOST``    R       0           Link losses
+0x009C   ``COUNT_REALIGN``      R       0           Lane realignments for marks or echoes that disagree
+0x00A0   ``COUNT_CRC``          R       0           Bad frames of locked lanes, all lanes
+0x00A4   ``COUNT_RX_BAD``       R       0           Received Ethernet frames dropped (FCS, length, overflow)
+0x00A8   ``COUNT_DUTY``         R       0           Pulses refused or cut by the duty limiter
+0x00AC   ``PING_NUMBER``        R       0           Number of the last ping started, 16 bits
+0x00B0   ``VOLUME_NUMBER``      R       0           Number of the last volume sent
+0x0100   ``MERGE_WEIGHT``       RW      see text    64 registers, layer ``l`` and sector ``s`` at 0x0100 + 4
+                                                    × (8l + s), 16-bit unsigned, 1.0 = 0x8000 (*sweep*)
+0x0400   ``PROJ_DELAY``         RW      0           128 registers, sector ``s`` and projector ``i`` at
+                                                    0x0400 + 4 × (16s + i), delay in ticks (*ping*)
+=======  =====================  ======  ==========  ========================================================
 
 The merge weights default to 0x8000 where the layer equals the sector and
 zero elsewhere. Counters saturate at 0xFFFFFFFF and are cleared by a write
-of any value. Writing ``PING_SAMPLES`` below 256, or
-``BINS`` above ``PING_SAMPLES / 4`` or 5,600, is answered with
-``BAD_VALUE`` and leaves the register unchanged.
+of any value. A write with a value outside the range of its register is
+answered with ``BAD_VALUE`` and leaves the register unchanged. The ranges
+are these.
+
+==============================================  ================================
+Register                                        Accepted values
+==============================================  ================================
+``CONTROL``                                     Bits 0 and 8 to 12 only
+``PING_SAMPLES``                                256 to 65,535
+``PULSE_CYCLES``                                1 to 400
+``SECTOR_ORDER``                                Bits 23:0 only
+``BINS``                                        Even, 16 to 5,600, and at most
+                                                ``PING_SAMPLES / 4`` at the
+                                                time of the write
+``DETECT_SHIFT``                                0 to 63
+``MAC_HIGH``, ``DATA_PORT``, ``SNAP_START``,    Bits 15:0 only
+``VOLUME_PACE``, ``MERGE_WEIGHT``
+``PROJ_DELAY``                                  0 to 4,095
+``MAC_LOW``, ``IP_ADDRESS``, counters           Any value
+==============================================  ================================
+
+``CONTROL`` bit 9 resets the core domain, which holds the register file,
+so every register returns to its default, the bit clears with it and the
+command that set it gets no reply. Bit 11 resets both Ethernet domains and
+clears itself after 4,096 core cycles, because no command can reach the
+register file while it is set. The reply to that write is lost, and a
+retransmission of the command gets the stored reply. Bits 8, 10 and 12
+stay set until you clear them.
 
 Host command protocol
 ---------------------
@@ -221,7 +288,11 @@ Offset  Bytes  Field
 ======  =====  =========================================================
 
 A reply carries the opcode with bit 7 set, the session and sequence of its
-command, and the status in the first payload byte.
+command, and the status in the first payload byte. The payload length
+field must equal the number of payload bytes that follow the header, or
+the command is answered with ``BAD_OPCODE``. A datagram with a wrong magic
+or version is dropped without a reply, and so are IPv4 frames with
+options, fragments or a wrong header checksum.
 
 ======  ==================  ====================================================
 Opcode  Command             Payload
@@ -229,9 +300,11 @@ Opcode  Command             Payload
 0x01    ``OPEN``            Host nonce (4 bytes). Reply: status, session (2),
                             nonce (4)
 0x02    ``READ``            Address (2), count (1, 1 to 64). Reply: status,
-                            values (4 each)
-0x03    ``WRITE``           Up to 64 pairs of address (2) and value (4). Reply:
-                            status, index of the first pair refused (1)
+                            values (4 each). Never ``BAD_ADDRESS``
+0x03    ``WRITE``           Up to 64 pairs of address (2) and value (4). Every
+                            acceptable pair is applied. Reply: status and
+                            index of the first pair refused (1), or ``OK``
+                            and the pair count
 0x10    ``SLOT_WRITE``      Slot (1), reserved (1), byte offset (4, a multiple
                             of 4), data (4 to 1,424 bytes, a multiple of 4)
 0x11    ``SLOT_COMMIT``     Slot (1), reserved (1), image length in bytes (4),
@@ -411,7 +484,10 @@ and from the active slot otherwise. A slot selected after that load has
 begun waits for the next ping. At the boundary of ping ``k+1`` the loaded
 slot becomes ``ACTIVE``, and the slot that it replaced returns to
 ``COMMITTED``. A new ``SLOT_SELECT`` while a slot is ``PENDING`` makes the
-new slot pending and returns the old one to ``COMMITTED``. While no slot
+new slot pending and returns the old one to ``COMMITTED``. When the table
+stream is flushed during a load (after a dropped ping, a lost link or an
+SDRAM reset), the ``LOADING`` slot becomes ``PENDING`` again, or
+``COMMITTED`` if another slot has been selected meanwhile. While no slot
 has ever been active, the image pings but drops every ping.
 
 Where requests meet:
@@ -421,10 +497,11 @@ Where requests meet:
   time. A write to a committed slot makes the following select fail.
 * A select that arrives in the same core cycle as the start of the spare
   bank load is treated as arriving after it.
-* A register write that arrives during a ping is applied at the next ping
-  boundary for *ping* registers, at the next sweep boundary for *sweep*
-  registers, and at once otherwise. All *ping* registers written before a
-  boundary are applied together at that boundary.
+* A register write that arrives during a ping is applied at the next
+  announcement point for *ping* registers, at the start of the next sweep
+  for *sweep* registers, and at once otherwise. All *ping* registers written
+  before an announcement point are applied together to the ping announced
+  there.
 * A ``SNAPSHOT`` while one is armed or running is refused with ``BUSY``.
 
 Fans and volumes
@@ -433,6 +510,10 @@ Fans and volumes
 The detector forms the power of each beam, sums four baseband samples into
 each 3 cm bin, and writes a 16-bit value per beam and bin into a fan in
 SDRAM. A sweep is eight pings, one in each sector of ``SECTOR_ORDER``.
+The first ping that fires after a ping that did not fire starts a new
+sweep at position 0. Sweeps are numbered from zero after a transmit reset,
+and the volume number is the sweep number, so a volume that is abandoned
+leaves a gap.
 When the last fan of a sweep closes, the merger checks the eight fan
 headers. If each sector has a valid fan from this sweep, it reads the
 fans and sends the volume, otherwise it abandons the volume and counts it.
@@ -451,7 +532,7 @@ where ``F_s`` is the fan of sector ``s`` and ``W`` the merge weights.
 Data datagrams
 ~~~~~~~~~~~~~~
 
-The image sends volumes and snapshots to the address and source port of
+The image sends volumes and snapshots from UDP port 5000 to the address of
 the host that opened the current session, at destination port
 ``DATA_PORT``. Every data datagram starts with this 24-byte header.
 
@@ -503,7 +584,10 @@ Offset  Bytes  Field
 28      4      Reserved, zero
 ======  =====  ========================================================
 
-A fan is valid when its ping fired, all its samples arrived, its delays
-came from a loaded bank and its record stream did not underflow. The
-first overlapping bin is the first bin whose samples reach past the start
-of the next pulse, counting the look-ahead of the beam engines.
+A fan is valid unless its link was lost, its bank was not loaded, its
+record stream underflowed, the fan writer dropped a bin for lack of room,
+or fewer than ``BINS`` bins arrived. A link error alone (a bad frame)
+leaves the fan valid. The ping number and sweep number fields hold 16-bit
+values. The first overlapping bin is the first bin whose samples reach
+past the start of the next pulse, counting the look-ahead of the beam
+engines, ``max(0, ceil(PING_SAMPLES / 4) − 4)`` capped at ``BINS``.

@@ -67,6 +67,12 @@ has reached ``n + 4``, which is after down-converter output ``n + 8``.
 Samples before the mark belong to the previous ping and are used as they
 are.
 
+The filter history of the down-converter is zero before every phase set
+(the first mark after the lanes align, or a mark off the decimation phase).
+Outputs −6 to −1 of a fresh phase are emitted as zeros, and output 0 is the
+first output that the model computes. The model pads the inputs before
+``t = 0`` with zeros in the same way.
+
 Domains
 -------
 
@@ -88,7 +94,8 @@ Units and their files
 Unit                     Directory    Top module
 =======================  ===========  =====================================
 Common cells             rtl/common   ``async_fifo``, ``sync_bits``,
-                                      ``reset_sync``, ``pulse_sync``
+                                      ``reset_sync``, ``pulse_sync``,
+                                      ``bus_sync``
 Clocks and resets        rtl/top      ``clock_reset``
 Top level                rtl/top      ``sonar_top``
 Link receiver            rtl/link     ``link_receiver``
@@ -103,9 +110,15 @@ SDRAM                    rtl/sdram    ``sdram_controller``,
 Table checker            rtl/sdram    ``table_checker``
 Host port                rtl/host     ``host_port``
 Register file            rtl/host     ``register_file``
-Transmit and sequencer   rtl/tx       ``ping_sequencer``, ``transmitter``,
-                                      ``duty_limiter``, ``link_watchdog``
+Transmit domain          rtl/tx       ``tx_domain``, which holds
+                                      ``ping_sequencer``, ``transmitter``,
+                                      ``duty_limiter`` and
+                                      ``link_watchdog``
 =======================  ===========  =====================================
+
+The ports of each top module are listed under `Unit ports`_. The SDRAM
+controller and arbiter are described in ``sdram.rst`` and the host port in
+``ethernet.rst``.
 
 Streams between units
 ---------------------
@@ -113,43 +126,114 @@ Streams between units
 Stave stream (link receiver to down-converter, core)
    ``stave_valid``, ``stave_index[5:0]``, ``stave_sample[15:0]``,
    ``stave_mark``, ``stave_ping[3:0]``, ``stave_error``. No ready. One
-   frame is 64 beats, staves 0 to 63 in order, at most one frame in 75
-   cycles. ``stave_mark``, ``stave_ping`` and ``stave_error`` are valid on
-   every beat of the frame. ``stave_error`` is a bad CRC (samples zeroed).
-   ``lanes_aligned`` is high while frames flow.
+   frame is 64 beats on consecutive cycles, staves 0 to 63 in order, and
+   frames start at least 74 cycles apart. ``stave_mark``, ``stave_ping``
+   and ``stave_error`` are valid on every beat of the frame.
+   ``stave_error`` is set when the frame of any lane had a bad sync word or
+   CRC, and that lane's eight samples are zero. ``lanes_aligned`` is high
+   while frames flow.
+
+Lane frame words (link lane to lane aligner, crossing link to core)
+   Each lane writes every frame of a locked lane as four 36-bit words into
+   its own 512-word FIFO, or drops the frame whole when fewer than eight
+   words are free. Bits 31:0 of word ``k`` hold staves ``8L + 2k`` (bits
+   31:16) and ``8L + 2k + 1``. The tags in bits 35:32 are
+   {first, crc_good, mark, status} in word 0, the ping echo in word 1 and
+   zero in words 2 and 3. A bad frame is written with zero samples, mark 0
+   and echo 0.
 
 Baseband stream (down-converter to half-band and snapshot, core)
    ``bb_valid``, ``bb_stave[5:0]``, ``bb_i[15:0]``, ``bb_q[15:0]``,
-   ``bb_sample[15:0]`` (free-running output count, wraps). No ready. 64
-   beats per output, staves in order, at most one output in 1,150 cycles.
+   ``bb_sample[15:0]`` (free-running output count, wraps). No ready. One
+   beat every 17 cycles, staves in order, so the 64 beats of one output
+   span 1,088 cycles.
+
+Ping mark (down-converter to ping tracker, core)
+   ``mark_valid`` is a one-cycle pulse when the filter period of a marked
+   frame starts. ``mark_ping[3:0]`` is the echoed ping number,
+   ``mark_sample[15:0]`` the ``bb_sample`` that output 0 of the ping will
+   carry, and ``mark_rephase`` is set when the mark was off the decimation
+   phase and the phase was set again. ``overrun`` flags a queue of more
+   than two filter blocks and is used only by the testbench.
+
+Ping descriptors (sequencer to ping tracker)
+   ``desc_write_valid``, ``desc_write_data`` (``ping_desc_t``),
+   ``desc_write_ready``, into a 16-entry asynchronous FIFO inside the
+   tracker, written on ``tx_clk`` with ``tx_reset``. The sequencer already
+   brings its descriptors into the core domain through its own FIFO, so the
+   top level connects ``tx_clk`` and ``tx_reset`` of the tracker to the core
+   clock and reset.
+
+   The tracker pairs a mark with the descriptor whose ``ping_number[3:0]``
+   equals the echo. A descriptor 1 to 8 numbers behind the waiting mark
+   (mod 16), or one that has waited 65,535 cycles with no mark, is dropped
+   as an orphan (``orphan_ping_pulse``). A mark is given up as an orphan
+   (``orphan_mark_pulse``) when the head descriptor is 9 to 15 numbers
+   behind it, when another mark arrives, or when no descriptor has paired
+   with it within 4,096 cycles.
 
 Ping start (ping tracker to beam path, core)
    ``ping_valid``, ``ping_desc`` (``ping_desc_t``), ``ping_sample[15:0]``
-   (the ``bb_sample`` of output 0 of the ping), ``ping_error`` (mark
-   without descriptor, or a mark off the decimation phase). One pulse per
-   ping, before the first baseband beat of that ping. ``link_error_pulse``
-   marks a frame with a bad CRC. ``link_lost`` is the watchdog state,
-   synchronized.
+   (the ``bb_sample`` of output 0 of the ping), ``ping_error``. One pulse
+   per mark, before the first baseband beat of that ping. ``ping_error``
+   is set for a mark off the decimation phase and for an orphan mark. An
+   orphan mark carries a ``ping_desc`` that is zero except
+   ``ping_number[3:0]``, which is the echo. ``link_error_pulse`` is one
+   pulse per frame with ``stave_error``. ``link_lost`` is the watchdog
+   state, synchronized into the core.
 
 Half-sample stream (half-band to beam path, core)
-   ``half_valid``, ``half_stave[5:0]``, ``half_index[15:0]`` (``m``, free
-   running, wraps), ``half_i[15:0]``, ``half_q[15:0]``. No ready. Two beats
-   per stave per output. ``half_ready_sample[15:0]`` with
-   ``half_ready_valid`` follows the last beat of each output and gives the
-   output ``j`` whose midpoint has just been written.
+   ``half_valid``, ``half_stave[5:0]``, ``half_index[15:0]``, ``half_i[15:0]``,
+   ``half_q[15:0]``. No ready. Two beats per stave per output, ``y[j]`` at
+   ``half_index = 2j`` and its midpoint at ``2j + 1`` (mod 2^16), where ``j``
+   is the ``bb_sample`` of the output. The half-band counts outputs with
+   consecutive ``bb_sample`` values and starts emitting at the eighth of
+   them after reset. A gap in ``bb_sample`` starts the count again.
+   ``half_ready_valid`` with ``half_ready_sample[15:0]`` comes one cycle
+   after the midpoint beat of stave 63 and gives the output ``j`` whose
+   midpoint has just been written.
 
 Beam stream (beam path to detector, core)
    ``beam_valid``, ``beam_index[8:0]``, ``beam_sample[15:0]`` (``n`` from
    the ping start), ``beam_i[23:0]``, ``beam_q[23:0]``. No ready. At most
-   one beam in 4 cycles. ``beam_ping_start`` with ``beam_desc`` and
-   ``beam_flags`` (``ping_flags_t``) precedes beam 0 of sample 0, and
-   ``beam_ping_end`` with the final flags follows the last beam of the
-   ping. ``beam_count[8:0]`` is the beam count of the active table.
+   one beam in 4 cycles. ``beam_ping_start`` with ``beam_desc``,
+   ``beam_flags`` (``ping_flags_t``), ``beam_table_id[31:0]`` and
+   ``beam_slot[1:0]`` comes one cycle ahead of beam 0 of sample 0, and
+   ``beam_ping_end`` with the final flags one cycle after the last beam of
+   the ping. ``beam_count[8:0]`` is the beam count of the active table.
+
+   The flags of a ping are set as follows.
+
+   * A ping start with ``ping_error`` set is ignored, so its samples belong
+     to the ping before it.
+   * A ping whose spare bank is not loaded at its boundary is dropped. It
+     gives ``beam_ping_start`` with ``not_loaded`` set and then
+     ``beam_ping_end`` with no beams, and ``not_loaded_event`` pulses.
+   * ``link_error_pulse`` flags the newest started ping.
+   * A rise of ``link_lost`` flags the running ping with ``link_lost``, and
+     the table stream is flushed and restarted.
+   * A delay code that would fall below zero holds at zero and flags the
+     ping with ``underflow``. So does a record that arrives after its
+     boundary has passed, a record with boundary 0 among them (the loader
+     rejects a table with ``N0 = 0``), and a sweep that finds the record
+     FIFO empty while its batch still has records. ``underflow_event``
+     pulses for each.
 
 Bin stream (detector to fan writer, core)
    ``bin_valid``, ``bin_beam[8:0]``, ``bin_index[12:0]``, ``bin_value[15:0]``.
    No ready. The ping start and end events of the beam stream pass through
-   with the same names prefixed ``bin_``.
+   with the same names prefixed ``bin_``, and ``bin_beam_count[8:0]`` follows
+   ``beam_count``. The detector has a latency of 8 cycles, and the ping
+   events are delayed to match.
+
+Fan hand-over (fan writer to volume merger, sdram)
+   ``buffer_claim`` pulses when the fan writer starts the fan of position 0
+   of a sweep in sweep buffer ``claim_buffer``, and the merger then gives up
+   any work on that buffer. ``fan_closed`` pulses once the fan header has
+   been written, with ``closed_buffer``, ``closed_sector``,
+   ``closed_position`` and ``closed_sweep[15:0]``. The sweep buffer is bit 0
+   of the sweep number. ``ping_overflow`` (core) pulses when a ping first
+   drops a bin because the fan writer's FIFO is full.
 
 SDRAM client port (sdram domain)
    ``req_valid``, ``req_ready``, ``req_write``, ``req_address[23:0]`` (word),
@@ -158,10 +242,23 @@ SDRAM client port (sdram domain)
    (1 keeps the byte), exactly ``req_length`` beats after the request is
    accepted. Read data: ``rd_valid``, ``rd_data[31:0]``, no ready, in order,
    ``req_length`` beats. A client asks for a read only when it can take all
-   of it. Clients in priority order: 0 table stream, 1 fan writer,
-   2 snapshot capture, 3 volume merger, 4 snapshot readout, 5 host slot
-   writes, 6 table checker. Client 0 is guaranteed 600 of every 1,000
-   cycles and client 2 100 of every 1,000 when they ask.
+   of it. ``req_ready`` is low while the client has a request open and
+   until the controller has finished its power-up sequence. Clients in
+   priority order: 0 table stream, 1 fan writer, 2 snapshot capture,
+   3 volume merger, 4 snapshot readout, 5 host slot writes, 6 table checker.
+   Client 0 is guaranteed 600 of every 1,000 cycles and client 2 100 of
+   every 1,000 when they ask. The arbiter, its chunks and credits are
+   described in ``sdram.rst``.
+
+SDRAM map
+   Word addresses, from ``sonar_pkg``. Slot ``s`` starts at
+   ``0x040000·s`` and holds the table image at byte offset ``4w + j`` in
+   byte ``j`` of word ``w``. The snapshot buffer starts at 0x100000. The fan
+   header of sector ``c`` in sweep buffer ``k`` is eight words at
+   ``0x140000 + 8·(8k + c)``, its fields little-endian as in the fan header
+   of the interface document. The fan itself starts at
+   ``0x400000 + 0x0C0000·(8k + c)``, and bin ``b`` starts ``b·B/2`` words
+   after it, two beams to a word with the even beam in bits 15:0.
 
 Data payload stream (volume merger and snapshot to host port, eth_tx)
    ``payload_valid``, ``payload_ready``, ``payload_data[31:0]``,
@@ -171,22 +268,164 @@ Data payload stream (volume merger and snapshot to host port, eth_tx)
    and interleaves the sources with the command replies.
 
 Table stream control (beam path to its SDRAM reader, crossing core to sdram)
-   Commands ``LOAD_INIT(slot)``, ``STREAM(slot, records)``, ``FLUSH``. The
-   reader answers with ``init_word`` beats (32-bit words of the image from
-   offset 0x200 to the end of the initial delays, in address order) and
-   fills the record FIFO (``record_valid``, ``record[127:0]``, ``record_ready``
-   on the core side), and reports ``init_done`` and ``stream_done``.
+   A 4-bit command word, the command in bits 3:2 and a slot in bits 1:0,
+   crosses in a ``bus_sync``. The commands are 0 none, 1 ``LOAD_INIT``,
+   2 ``STREAM`` and 3 ``FLUSH``. ``LOAD_INIT`` reads the initial block of
+   its slot into a 512-word FIFO (``init_valid``, ``init_word[31:0]``,
+   ``init_ready`` on the core side) in this order: header words 0 to 5, the
+   aperture table (64 words from byte 0x040), the weight table (2,048 words
+   from 0x200), the initial apertures (``ceil(B/4)`` words from 0x2200) and
+   the initial codes (``32·B`` words from 0x2400). ``STREAM`` ignores its
+   slot bits and streams the records of the slot last loaded into the
+   2,048-record FIFO (``record_valid``, ``record[127:0]``, ``record_ready``).
+   The reader takes ``B`` (256 unless the header says 280) and ``R``
+   (capped at 61,440) from the header words that it reads. It answers
+   ``STREAM`` with ``stream_done`` after the last record word has returned
+   and ``FLUSH`` with ``flush_done`` after every outstanding word has
+   returned, each a pulse brought into the core.
+
+   The loader writes the weights of stave ``s`` in aperture ``a`` as zero
+   when ``s`` lies outside first to last of that aperture, as the model
+   does.
 
 Register bus (host port to register file, core)
    ``reg_valid``, ``reg_write``, ``reg_address[15:0]``, ``reg_wdata[31:0]``,
-   ``reg_ready``, ``reg_rdata[31:0]``, ``reg_status[2:0]``. The register file
-   drives ``config_t`` to the units and takes counter increment pulses.
+   ``reg_ready``, ``reg_rdata[31:0]``, ``reg_status[2:0]``. A transfer
+   completes in the cycle in which ``reg_valid`` and ``reg_ready`` are both
+   high, with ``reg_rdata`` and ``reg_status`` valid in that cycle. An access
+   takes 5 cycles, and none is accepted during the 192 cycles after a reset
+   in which the register file writes its table defaults.
 
-Slot control (host port to beam path and table checker, core)
-   ``slot_write_allowed[3:0]``, ``slot_select_valid``, ``slot_select[1:0]``,
-   ``slot_commit_valid``, ``slot_commit[1:0]``, ``commit_length[31:0]``,
-   ``commit_crc[31:0]``, and ``slot_state[15:0]`` (four 4-bit states) back.
-   The slot state machine is in the beam path, which owns the ping boundary.
+   The register file drives ``config_t`` to the units. ``count_pulse[10:0]``
+   (core) increments the counter at ``0x80 + 4k`` for bit ``k``.
+
+   The projector delays and merge weights leave on valid/ready ports:
+   ``proj_delay_valid``, ``proj_delay_address[6:0]`` (``16s + i``),
+   ``proj_delay_data[11:0]``, ``proj_delay_ready``, and ``merge_weight_valid``,
+   ``merge_weight_address[5:0]`` (``8l + s``), ``merge_weight_data[15:0]``,
+   ``merge_weight_ready``. Any write to a table sends the whole table again,
+   and a core reset sends both tables with their defaults.
+
+Slot control (host port and table checker to beam path, core)
+   From the host port: ``slot_write_valid`` with ``slot_write[1:0]`` for every
+   accepted ``SLOT_WRITE``, ``slot_select_valid`` with ``slot_select[1:0]``,
+   and ``slot_commit_valid`` with ``slot_commit[1:0]``,
+   ``commit_length[31:0]`` and ``commit_crc[31:0]``, which also go to the table
+   checker. From the checker: ``check_done_valid`` with ``check_slot[1:0]``,
+   ``check_pass`` and ``check_reason[3:0]``. The beam path owns the slot state
+   machine, because it owns the ping boundary, and returns
+   ``slot_state[15:0]`` (four 4-bit states), ``slot_error[15:0]``,
+   ``slot_write_allowed[3:0]`` (1 for a slot in ``EMPTY``, ``COMMITTED`` or
+   ``REJECTED``) and ``slot_select_status[15:0]`` in the layout of the
+   ``SLOT_SELECT`` register. The table checker returns the identifier and
+   beam count of each committed table as ``table_id[3:0][31:0]`` and
+   ``table_beams[3:0][8:0]`` (sdram domain).
+
+Unit ports
+----------
+
+The streams above are not repeated here. Clocks and resets are named by
+domain (``core_clk``, ``core_reset`` and so on); units with one domain call
+them ``clk`` and ``reset``.
+
+======================  ===================================================
+Module                  Ports beyond the streams
+======================  ===================================================
+``link_receiver``       Parameter ``FRAMES_PER_TAP`` (16). Link domain:
+                        ``link_data[7:0]``, ``lane_locked[7:0]``,
+                        ``good_frame_toggle[7:0]`` (flips on every frame with
+                        good sync and CRC while a lane is locking or
+                        locked), ``link_activity_toggle`` (no reset, toggles
+                        every 8 cycles). Core domain:
+                        ``lane_locked_core[7:0]``, ``lane_status_core[7:0]``
+                        (status bit of each lane in the last popped frame),
+                        ``crc_error_pulse`` (one per bad frame of a locked
+                        lane), ``realign_pulse``
+``downconverter``       ``lanes_aligned`` in, the ping mark out
+``halfband``            None
+``ping_tracker``        Parameters ``MARK_WAIT`` (4,096) and ``DESC_LIMIT``
+                        (65,535). ``stave_valid``, ``stave_index``,
+                        ``stave_error`` and ``link_lost_tx`` in,
+                        ``orphan_mark_pulse`` and ``orphan_ping_pulse`` out
+``beam_path``           ``underflow_event``, ``not_loaded_event``; SDRAM
+                        client 0
+``detector``            ``detect_shift[5:0]``
+``fan_writer``          ``bin_count[12:0]``, ``active_slot[1:0]`` (from
+                        ``beam_slot``), ``ping_overflow``;
+                        ``table_id[3:0][31:0]``, SDRAM client 1 and the fan
+                        hand-over (sdram)
+``volume_merger``       Merge weight port, ``volume_pace[15:0]``,
+                        ``abandon_pulse``, ``volume_number[31:0]`` (core);
+                        fan hand-over and SDRAM client 3 (sdram); payload
+                        (eth_tx)
+``snapshot``            ``snapshot_arm``, ``snapshot_busy``,
+                        ``snap_start[15:0]``, ``ping_table_id[31:0]``, the
+                        ping start and the baseband stream (core); SDRAM
+                        clients 2 (``capture_*``) and 4 (``readout_*``);
+                        payload (eth_tx)
+``table_checker``       Slot commit in, check result out (core); SDRAM
+                        client 6, ``table_id``, ``table_beams`` (sdram)
+``sdram_arbiter``       Parameter ``WAIT_LIMIT`` (2,048). The seven client
+                        ports as packed arrays, ``memory_ready`` and the
+                        chunk port of the controller
+``sdram_controller``    Parameter ``INIT_WAIT_CYCLES`` (20,000).
+                        ``pin_clk``, ``ready``, the chunk port and the
+                        SDRAM pins
+``host_port``           Parameter ``PHY_RESET_CYCLES`` (1,200,000). RGMII
+                        pins, ``mdc``, ``mdio_out``, ``mdio_oe``,
+                        ``phy_reset_n``, ``config_in``, ``rx_bad_pulse``,
+                        ``snapshot_arm``, ``snapshot_busy``, two payload
+                        streams, SDRAM client 5
+``register_file``       Parameters ``VERSION`` and ``ETH_RESET_CYCLES``
+                        (4,096). ``config_out``, ``status_bits[15:0]``,
+                        ``slot_state``, ``slot_error``, ``count_pulse``,
+                        ``ping_number[31:0]``, ``volume_number[31:0]``, the
+                        table write ports
+``tx_domain``           Parameter ``COOLED_AT_CONFIGURATION``. See below
+======================  ===================================================
+
+``mdio_out`` and ``mdio_oe`` replace an inout in ``host_port``, and the top
+level drives the ``mdio`` pin from them. ``ping_number`` of the register
+file is the 16-bit ``ping_number`` of the last ping start, zero-extended.
+
+Transmit domain
+~~~~~~~~~~~~~~~
+
+``tx_domain`` holds the sequencer, the bridge drive, the duty limiter and
+the link watchdog with their crossings.
+
+==============================  ====  ======  ====================================
+Port                            Dir   Domain  Function
+==============================  ====  ======  ====================================
+``settings``                    in    core    ``config_t`` from the register file
+``delay_write_valid``           in    core    Projector delay write
+``delay_write_address[6:0]``    in    core    ``16 × sector + projector``
+``delay_write_data[11:0]``      in    core    Delay in ticks
+``delay_write_ready``           out   core    Low while a write is crossing and in
+                                              core reset
+``desc_valid``, ``desc``        out   core    Descriptor of every ping that fires,
+                                              from a 16-entry FIFO
+``desc_ready``                  in    core    Descriptor taken
+``link_lost_core``              out   core    Watchdog state
+``pinging_core``                out   core    The current ping fired
+``count_duty``                  out   core    One pulse per pulse refused or cut
+``count_link_lost``             out   core    One pulse per link loss
+``lane_good_toggle[7:0]``       in    link    ``good_frame_toggle`` of the lanes
+``link_clock_absent``           out   tx      To the clock unit, holds the link
+                                              domain in reset
+``sample_clk``, ``ping_sync``   out   pin     Sample clock and ping sync pins
+``proj_a``, ``proj_b``          out   pin     Bridge outputs
+==============================  ====  ======  ====================================
+
+``COOLED_AT_CONFIGURATION`` starts the duty limiter with its level at zero
+and armed. It is a build parameter of ``sonar_top`` that only a short
+testbench run sets, and the production image leaves it at 0.
+
+The sequencer takes ``PING_SAMPLES``, ``PULSE_CYCLES`` and the projector
+delays of the next sector at the announcement point of the interface
+document. It takes ``SECTOR_ORDER`` at the announcement of the first ping
+of a sweep. No ping is announced while the
+core domain is in reset, so no descriptor can be lost.
 
 Model files
 -----------
@@ -209,11 +448,21 @@ File                   Contents
                        settings and file list
 =====================  ====================================================
 
+The model returns only what the RTL has produced from the same inputs.
+From ``T`` stave samples ``decimate`` returns ``J = (T − 97) // 16 + 1``
+outputs, and ``halfband`` returns ``2(J − 4)`` half-samples from ``J``
+outputs. The model numbers pings from 0 with every ping fired, so ping
+``p`` has sweep ``p // 8`` and position ``p % 8``, and the volume number is
+the sweep number.
+
 Top-level ports
 ---------------
 
 ``sonar_top`` has these ports. Each LVDS pair is one port, its negative
-pin implied by the I/O standard.
+pin implied by the I/O standard. Its parameters are
+``COOLED_AT_CONFIGURATION`` (0) and ``TRAINING_FRAMES_PER_TAP`` (16, the
+frames measured at each delay tap). A short testbench run may lower both,
+and the production image keeps the defaults.
 
 =================  =====  =====  ==========================================
 Port               Dir    Width  Function
@@ -247,10 +496,16 @@ Port               Dir    Width  Function
 ``proj_b``         out    16     Bridge output B of each projector
 =================  =====  =====  ==========================================
 
+The PHY is assumed to delay ``rgmii_rxc`` by 2 ns against the receive data
+(its internal delay), so the image captures the data on the clock edges as
+they arrive.
+
 Clocks and resets unit
 ----------------------
 
-``clock_reset`` holds the three PLLs and every reset synchronizer.
+``clock_reset`` holds the three PLLs and every reset synchronizer. In the
+top level the SDRAM domain clock is the net ``sdram_domain_clk``, because
+``sdram_clk`` is the pin.
 
 ======================  =====  ============================================
 Port                    Dir    Function
@@ -264,11 +519,37 @@ Port                    Dir    Function
 ``link_clock_absent``   in     From the link watchdog, tx domain
 ``core_clk``            out    120 MHz, PLL A
 ``sdram_clk``           out    100 MHz, PLL A
-``sdram_pin_clk``       out    100 MHz, PLL A, phase-shifted for the pin
+``sdram_pin_clk``       out    100 MHz, PLL A, 180 degrees late, for the pin
 ``eth_tx_clk``          out    125 MHz, PLL B
 ``eth_txc_clk``         out    125 MHz, PLL B, 90 degrees late, for the pin
 ``tx_clk``              out    51.2 MHz, PLL C
 ``*_reset``             out    One per domain: link, core, sdram, eth_rx,
                                eth_tx, tx
-``pll_locked[2:0]``     out    A, B, C, unsynchronized
+``pll_locked[2:0]``     out    Bit 0 A, bit 1 B, bit 2 C, unsynchronized
 ======================  =====  ============================================
+
+PLL A is placed at the upper left site and fed directly from the oscillator
+pin, and PLL C at the upper right site directly from the TCXO pin. No pin
+reaches both PLL A and PLL B directly, so PLL B at the lower left site takes
+the oscillator over general routing.
+
+=============  ==================================================
+Reset          Asserted while
+=============  ==================================================
+``link``       ``CONTROL`` bit 8 is set or the watchdog reports
+               the link clock absent
+``core``       PLL A is unlocked or ``CONTROL`` bit 9 is set
+``sdram``      PLL A is unlocked or ``CONTROL`` bit 10 is set
+``eth_rx``     ``CONTROL`` bit 11 is set, PLL A is unlocked, or the
+               receive clock is absent (no edge for 64 core cycles,
+               present again after 1,024 receive cycles)
+``eth_tx``     PLL B is unlocked or ``CONTROL`` bit 11 is set
+``tx``         PLL C is unlocked or ``CONTROL`` bit 12 is set
+=============  ==================================================
+
+The watchdog reports the link clock absent after 16 tx ticks without a
+divided link clock edge, and present again after 1,024 link ticks. It
+starts absent after a tx reset, so a tx reset holds the link domain in
+reset until 1,024 link ticks after the tx reset ends. The sample clock
+keeps running through a tx reset, because the acquisition board derives
+its line clock from it.
