@@ -3,6 +3,10 @@
 TB_DIR := $(BUILD)/tb
 TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-TIMESCALEMOD -Irtl/generated
+
+# One thread, because most time steps carry only a few edges and threads
+# cost more to wake than the work they share
+TB_FAST := --threads 1 -MAKEFLAGS OPT_FAST=-O2
 TB_MODELS := $(shell cat tests/sim/ecp5/models.f)
 TB_COMMON := tests/tb/check_pkg.sv tests/tb/clock_meter.sv tests/tb/transport_delay.sv
 TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_model.sv \
@@ -13,7 +17,7 @@ TB_TOP := tests/tb/projector_monitor.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
-.PHONY: tb-models tb-harness tb-build test-tb test-tb-full coverage-tb gate-tb xcheck-tb
+.PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -35,9 +39,18 @@ tb-build: $(TB_DIR)/top/tb_top
 
 $(TB_DIR)/top/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
 	mkdir -p $(TB_DIR)/top
-	$(TB_VERILATOR) $(TB_DEFINES) --threads 4 --top-module tb_top -Mdir $(TB_DIR)/top/obj -o ../tb_top \
+	$(TB_VERILATOR) $(TB_DEFINES) $(TB_FAST) --top-module tb_top -Mdir $(TB_DIR)/top/obj -o ../tb_top \
 		$(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) > $(TB_DIR)/top/build.log 2>&1 \
 		|| (tail -30 $(TB_DIR)/top/build.log; false)
+
+# Production parameters of the top level, for the full-length ping
+tb-build-full: $(TB_DIR)/full/tb_top
+
+$(TB_DIR)/full/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
+	mkdir -p $(TB_DIR)/full
+	$(TB_VERILATOR) $(TB_DEFINES) $(TB_FAST) -GSHORT_RUN=0 --top-module tb_top -Mdir $(TB_DIR)/full/obj \
+		-o ../tb_top $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) > $(TB_DIR)/full/build.log 2>&1 \
+		|| (tail -30 $(TB_DIR)/full/build.log; false)
 
 test-tb:
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" short
@@ -48,10 +61,10 @@ test-tb-full:
 # Line coverage of the RTL over the short case
 coverage-tb:
 	mkdir -p $(TB_DIR)/coverage
-	$(TB_VERILATOR) $(TB_DEFINES) --coverage-line --threads 4 --top-module tb_top -Mdir $(TB_DIR)/coverage/obj \
+	$(TB_VERILATOR) $(TB_DEFINES) --coverage-line $(TB_FAST) --top-module tb_top -Mdir $(TB_DIR)/coverage/obj \
 		-o ../tb_top $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) \
 		> $(TB_DIR)/coverage/build.log 2>&1 || (tail -30 $(TB_DIR)/coverage/build.log; false)
-	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" --coverage top near_1500
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" --coverage top tb_1500
 
 # Four-state check of the control outputs after reset
 xcheck-tb:

@@ -33,6 +33,11 @@ SWEEP_TARGETS = [
     for ping in range(p.SECTORS)
 ]
 
+TESTBENCH_TARGETS = [
+    [target(1.1, -45.0, 4000.0), target(1.3, 25.0, 3000.0), target(1.55, -64.0, 5000.0)],
+    [target(1.15, 55.0, 4000.0), target(1.4, -10.0, 4000.0), target(1.5, 40.0, 3000.0)],
+]
+
 FULL_TARGETS = [
     target(1.5, -30.0, 6000.0), target(4.0, 60.0, 5000.0), target(12.0, 0.0, 4000.0),
     target(40.0, -64.5, 4000.0), target(80.0, 25.0, 3000.0), target(120.0, -10.0, 3000.0),
@@ -75,6 +80,23 @@ CASES = {
     "sweep_1500": short_case("sweep_1500", 1500.0, p.BEAMS,
                              "Eight short pings, one sweep, different targets in every ping",
                              targets=SWEEP_TARGETS, pings=p.SECTORS),
+    "tb_1500": {
+        "generated_by": GENERATOR,
+        "name": "tb_1500",
+        "description": "Two 256-sample pings for the top-level testbench, slot 0 preloaded and "
+                       "a small table uploaded into slot 1",
+        "ci": True,
+        "sound_speed": 1500.0,
+        "beams": p.BEAMS,
+        "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
+                      "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+        "pings": 2,
+        "select": 0,
+        "tables": [{"slot": 1, "preload": False, "generator": {"last_sample": 140, "table_id": 2}},
+                   {"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+        "targets": TESTBENCH_TARGETS,
+        "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    },
     "full_1500": {
         "generated_by": GENERATOR,
         "name": "full_1500",

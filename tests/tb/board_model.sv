@@ -16,8 +16,10 @@ module board_model #(
 
   localparam integer BITS = 150;
 
-  // Lane skew in ps, up to two bit periods
-  localparam real LANE_SKEW_PS [8] = '{0.0, 1700.0, 8300.0, 4100.0, 600.0, 6900.0, 2900.0, 8000.0};
+  // Lane skew in whole bit periods, up to two. Every lane changes at the
+  // same instant, so the lanes share their simulation time steps; only the
+  // forwarded clock has its own phase.
+  localparam integer LANE_SKEW_BITS [8] = '{0, 1, 2, 1, 0, 2, 1, 2};
 
   // Fault controls, set by the testbench
   integer crc_error_lane = -1;
@@ -154,42 +156,39 @@ module board_model #(
     return WANDER_PS * $sin(2.0 * 3.14159265358979 * at / WANDER_PERIOD_PS);
   endfunction
 
-  // Serialize the frame of sample k - LATENCY in the period after edge k
-  logic       clock_level = 1'b0;
-  logic [7:0] lane_level = '0;
-
-
+  // Serialize the frame of sample k - LATENCY in the period after edge k,
+  // the clock CLOCK_OFFSET_PS after the data
   initial begin
     longint  edge_seen;
     realtime start, at;
     real     step;
+    integer  frame, earlier, position;
+    logic    value;
+    link_clk = 1'b0;
+    link_data = '0;
     forever begin
       @(posedge sample_clk);
       #1;
       edge_seen = edge_count - 1;
       start = edge_time;
       step = sample_period / BITS;
+      frame = integer'((edge_seen - LATENCY + 8) % 8);
+      earlier = (frame + 7) % 8;
       for (integer i = 0; i < BITS; i++) begin
         at = start + step * i + wander(start) + 2000.0;
         if (at > $realtime) #(at - $realtime);
         for (integer lane = 0; lane < 8; lane++) begin
-          logic value;
-          value = frame_ring[(edge_seen - LATENCY + 8) % 8][lane][BITS - 1 - i];
-          if (link_dropped || dropped_lanes[lane]) value = 1'b0;
-          if (edge_seen < LATENCY) value = 1'b0;
-          lane_level[lane] = value;
+          position = i - LANE_SKEW_BITS[lane];
+          value = position >= 0 ? frame_ring[frame][lane][BITS - 1 - position]
+                                : frame_ring[earlier][lane][-1 - position];
+          if (link_dropped || dropped_lanes[lane] || edge_seen < LATENCY + 1) value = 1'b0;
+          link_data[lane] = value;
         end
-        clock_level = !clock_stopped && (i % 2) == 0;
+        #(CLOCK_OFFSET_PS);
+        link_clk = !clock_stopped && (i % 2) == 0;
       end
     end
   end
-
-  // Delay each lane by its skew and the clock by its offset
-  for (genvar lane = 0; lane < 8; lane++) begin : skew
-    transport_delay #(.DELAY_PS(LANE_SKEW_PS[lane])) line (.a(lane_level[lane]), .z(link_data[lane]));
-  end
-
-  transport_delay #(.DELAY_PS(CLOCK_OFFSET_PS)) clock_line (.a(clock_level), .z(link_clk));
 
   // Report the board checks at the end of a run
   function automatic void report();

@@ -86,15 +86,23 @@ def register_address(name):
     return REGISTER_NAMES[name]
 
 
-def case_script(case, model_dir, path, preload):
-    """OPEN, registers, table upload or commit, select, and RUN for one case."""
-    script = Script()
-    script.lines.append("send " + arp_request().hex())
-    script.lines.append("expect_arp 200")
-    script.command(d.OPEN, d.open_payload(case.get("nonce", 0x1234ABCD)))
-    script.read_expect(0x0000, [d.ID_VALUE])
+SLOT_STATE = 0x0028
+SLOT_SELECT_REGISTER = 0x0024
+SNAP_START = 0x0040
+COUNTERS = 0x0080
+COMMITTED = 2
+REJECTED = 3
+ACTIVE = 6
 
-    # Registers other than RUN
+# Counters after the short run, in register order from COUNT_DROPPED; None
+# where the interface leaves the count to the power-up history
+EXPECTED_COUNTERS = [("COUNT_DROPPED", 0), ("COUNT_ORPHAN_MARK", 0), ("COUNT_ORPHAN_PING", 0),
+                     ("COUNT_UNDERFLOW", 0), ("COUNT_NOT_LOADED", 0), ("COUNT_ABANDONED", 0),
+                     ("COUNT_LINK_LOST", None), ("COUNT_REALIGN", None), ("COUNT_CRC", 3),
+                     ("COUNT_RX_BAD", 0), ("COUNT_DUTY", 0)]
+
+
+def register_pairs(case):
     pairs = []
     for name, value in case.get("registers", {}).items():
         if name == "MERGE_WEIGHT":
@@ -105,28 +113,64 @@ def case_script(case, model_dir, path, preload):
                       for sector, row in enumerate(value) for index, delay in enumerate(row)]
         elif register_address(name) != 0x000C:
             pairs.append((register_address(name), int(value)))
+    return pairs
+
+
+def case_script(case, model_dir, path, preload):
+    """OPEN, registers, tables, select, RUN, an Ethernet reset in mid-traffic and the counters."""
+    script = Script()
+    script.lines.append("send " + arp_request().hex())
+    script.lines.append("expect_arp 200")
+    script.command(d.OPEN, d.open_payload(case.get("nonce", 0x1234ABCD)))
+    script.read_expect(0x0000, [d.ID_VALUE])
+
+    # Wait for every lane to lock, then corrupt a few frames of one lane
+    status = d.read_payload(0x0008, 1)
+    script.lines.append(f"poll 3000 20 0 8 255 255 -1 {command_frame(d.READ, 0, status).hex()}")
+    script.lines.append("crc_burst")
+
+    pairs = register_pairs(case)
     if pairs:
         script.write_registers(pairs)
 
-    # Tables, then the selection
+    # Upload or preload every table, commit it and wait for its check
+    slot_state = command_frame(d.READ, 0, d.read_payload(SLOT_STATE, 1)).hex()
     for table in case.get("tables", [{"slot": 0}]):
         image = (Path(model_dir) / f"table_{table['slot']}.bin").read_bytes()
-        script.upload(table["slot"], image, preload)
-    script.lines.append("wait_us 10000")
+        script.upload(table["slot"], image, preload and table.get("preload", True))
+        script.lines.append(f"poll 20000 50 0 {4 * table['slot']} 15 {COMMITTED} {REJECTED} {slot_state}")
+        script.command(d.READ, d.read_payload(SLOT_STATE, 2))
+        script.lines.append("show_word 0 SLOT_STATE")
+        script.lines.append("show_word 1 SLOT_ERROR")
     script.command(d.SLOT_SELECT, d.slot_select_payload(case.get("select", 0)))
     script.mark("configured")
     script.write_registers([(0x000C, 1)])
     script.mark("running")
 
-    # Reset the link domain alone while the board keeps sending, then count the faults
-    script.lines.append("wait_us 3000")
-    script.write_registers([(0x000C, 0x101)])
-    script.write_registers([(0x000C, 0x001)])
-    script.mark("link_reset_done")
-    script.lines.append("wait_us 9000")
-    script.command(d.READ, d.read_payload(0x0098, 3))
-    script.lines.append("expect_nonzero 0")
-    script.lines.append("expect_nonzero 2")
+    # Reset the Ethernet domains alone during the second ping. A command
+    # sent during the reset must be lost, and one that starts on the first
+    # receive cycle after it must run.
+    script.lines.append("wait_pings 1 20000")
+    script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x801)])).hex())
+    script.lines.append("wait_reset 1 200")
+    script.lines.append("post_again " + command_frame(d.WRITE, 0, d.write_payload([(SNAP_START, 0x1111)])).hex())
+    script.lines.append("wait_reset 0 200")
+    script.write_registers([(SNAP_START, 0x2222)])
+    script.read_expect(SNAP_START, [0x2222])
+    script.read_expect(0x000C, [0x1])
+
+    # Counters and slot states once both pings are formed
+    pings = case.get("pings", 1)
+    pings = pings if isinstance(pings, int) else len(pings)
+    script.lines.append(f"wait_pings {pings} 30000")
+    script.command(d.READ, d.read_payload(COUNTERS, len(EXPECTED_COUNTERS)))
+    for index, (name, value) in enumerate(EXPECTED_COUNTERS):
+        script.lines.append(f"expect_word {index} {value:08x}" if value is not None
+                            else f"show_word {index} {name}")
+    states = 0
+    for table in case.get("tables", [{"slot": 0}]):
+        states |= (ACTIVE if table["slot"] == case.get("select", 0) else COMMITTED) << 4 * table["slot"]
+    script.read_expect(SLOT_STATE, [states])
     script.write(path)
     return script
 

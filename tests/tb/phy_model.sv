@@ -294,7 +294,8 @@ module phy_model #(
   endtask
 
   // Queue one frame from its hex text
-  task automatic queue_hex(input string text, input bit bad_fcs, input bit patch_session);
+  task automatic queue_hex(input string text, input bit bad_fcs, input bit patch_session,
+                           input logic [15:0] patch_sequence = 16'h0);
     frame_t frame;
     integer value;
     frame = new[text.len() / 2];
@@ -302,16 +303,25 @@ module phy_model #(
       void'($sscanf(text.substr(2 * i, 2 * i + 1), "%h", value));
       frame[i] = value[7:0];
     end
-    if (patch_session && frame.size() > 47) begin
+    if (patch_session && frame.size() > 49) begin
       frame[46] = session[15:8];
       frame[47] = session[7:0];
+      frame[48] = patch_sequence[15:8];
+      frame[49] = patch_sequence[7:0];
     end
     send_queue.push_back(frame);
     send_bad_fcs.push_back(bad_fcs);
   endtask
 
-  // Host script
+  // Image state copied in by the testbench
+  logic   dut_rx_reset = 1'b0;
+  integer pings_seen = 0;
+
+  // Host script. Commands are numbered here, one more than the last
+  // executed one, so that the script can poll without counting.
+  logic [15:0] sequence_counter = 16'h0;
   integer script_errors = 0;
+  integer crc_burst_requests = 0;
   integer commands_done = 0;
   integer retransmits = 0;
   integer timeouts = 0;
@@ -345,6 +355,8 @@ module phy_model #(
         void'($sscanf(line, "%s %s", keyword, name));
         script_mark = name;
         note($sformatf("script reached %s at %0.1f us", name, $realtime / 1.0e6));
+      end else if (keyword == "crc_burst") begin
+        crc_burst_requests = crc_burst_requests + 1;
       end else if (keyword == "wait_mark_clear") begin
         wait (script_mark == "");
       end else if (keyword == "send" || keyword == "send_bad_fcs") begin
@@ -363,13 +375,14 @@ module phy_model #(
         opcode = 8'h00;
         void'($sscanf(text.substr(90, 91), "%h", value));
         opcode = value[7:0];
-        void'($sscanf(text.substr(96, 99), "%h", value));
-        sequence_number = value[15:0];
+        if (opcode == 8'h01) sequence_counter = 16'h0;
+        else sequence_counter = sequence_counter + 16'd1;
+        sequence_number = sequence_counter;
         answered = 1'b0;
         for (integer attempt = 0; attempt <= retries && !answered; attempt++) begin
           if (attempt > 0) retransmits = retransmits + 1;
           reply_ready = 1'b0;
-          queue_hex(text, 1'b0, opcode != 8'h01);
+          queue_hex(text, 1'b0, opcode != 8'h01, sequence_number);
           deadline = $realtime + 1.0e6 * timeout_us;
           while (!answered && $realtime < deadline) begin
             #(100000);
@@ -393,6 +406,60 @@ module phy_model #(
           check(reply_payload[0] == expected_status, $sformatf("phy_command_%0d_status", commands_done),
                 $sformatf("opcode %02x sequence %0d status %0d", opcode, sequence_number, reply_payload[0]));
         end
+      end else if (keyword == "post" || keyword == "post_again") begin
+        // Send a command without waiting; post_again reuses the next number
+        void'($sscanf(line, "%s %s", keyword, text));
+        if (keyword == "post") sequence_counter = sequence_counter + 16'd1;
+        queue_hex(text, 1'b0, 1'b1, keyword == "post" ? sequence_counter : sequence_counter + 16'd1);
+        wait (send_queue.size() == 0 && !sending);
+      end else if (keyword == "wait_reset") begin
+        integer level;
+        void'($sscanf(line, "%s %d %d", keyword, level, timeout_us));
+        deadline = $realtime + 1.0e6 * timeout_us;
+        while (dut_rx_reset !== 1'(level) && $realtime < deadline) @(negedge line_clk);
+        if (dut_rx_reset !== 1'(level)) script_errors = script_errors + 1;
+        check(dut_rx_reset === 1'(level), $sformatf("phy_eth_reset_%0d_seen", level),
+              $sformatf("at %0.3f us", $realtime / 1.0e6));
+      end else if (keyword == "wait_pings") begin
+        integer count;
+        void'($sscanf(line, "%s %d %d", keyword, count, timeout_us));
+        deadline = $realtime + 1.0e6 * timeout_us;
+        while (pings_seen < count && $realtime < deadline) #(1.0e6);
+        if (pings_seen < count) script_errors = script_errors + 1;
+        check(pings_seen >= count, $sformatf("phy_waited_for_%0d_pings", count),
+              $sformatf("%0d at %0.1f us", pings_seen, $realtime / 1.0e6));
+      end else if (keyword == "poll") begin
+        // Read one register until a field holds a value
+        integer interval_us, shift, field_mask, wanted, stop, polls;
+        logic [31:0] seen;
+        void'($sscanf(line, "%s %d %d %d %d %d %d %d %s", keyword, timeout_us, interval_us, index,
+                      shift, field_mask, wanted, stop, text));
+        deadline = $realtime + 1.0e6 * timeout_us;
+        polls = 0;
+        seen = 32'h0;
+        answered = 1'b0;
+        while (!(answered && (((seen >> shift) & field_mask) == wanted ||
+                              ((seen >> shift) & field_mask) == stop)) && $realtime < deadline) begin
+          if (polls > 0) #(1.0e6 * interval_us);
+          polls = polls + 1;
+          sequence_counter = sequence_counter + 16'd1;
+          reply_ready = 1'b0;
+          queue_hex(text, 1'b0, 1'b1, sequence_counter);
+          answered = 1'b0;
+          while (!answered && $realtime < deadline) begin
+            #(100000);
+            if (reply_ready && reply_sequence == sequence_counter && reply_opcode == 8'h82) answered = 1'b1;
+            reply_ready = 1'b0;
+          end
+          if (answered && reply_payload.size() >= 5 + 4 * index)
+            seen = {reply_payload[1 + 4 * index], reply_payload[2 + 4 * index],
+                    reply_payload[3 + 4 * index], reply_payload[4 + 4 * index]};
+        end
+        commands_done = commands_done + 1;
+        if (!answered || ((seen >> shift) & field_mask) != wanted) script_errors = script_errors + 1;
+        check(answered && ((seen >> shift) & field_mask) == wanted, $sformatf("phy_poll_%0d", commands_done),
+              $sformatf("bits %0d up of word %0d are %0d after %0d reads at %0.1f us, expected %0d",
+                        shift, index, (seen >> shift) & field_mask, polls, $realtime / 1.0e6, wanted));
       end else if (keyword == "expect_word") begin
         logic [31:0] expected_word, seen;
         void'($sscanf(line, "%s %d %h", keyword, index, expected_word));
@@ -402,6 +469,13 @@ module phy_model #(
         if (seen != expected_word) script_errors = script_errors + 1;
         check(seen == expected_word, $sformatf("phy_reply_word_%0d", commands_done),
               $sformatf("word %0d is %08x, expected %08x", index, seen, expected_word));
+      end else if (keyword == "show_word") begin
+        logic [31:0] seen;
+        void'($sscanf(line, "%s %d %s", keyword, index, name));
+        seen = reply_payload.size() >= 1 + 4 * (index + 1) ?
+               {reply_payload[1 + 4 * index], reply_payload[2 + 4 * index],
+                reply_payload[3 + 4 * index], reply_payload[4 + 4 * index]} : 32'hDEADDEAD;
+        note($sformatf("%s reads %0d (0x%h)", name, seen, seen));
       end else if (keyword == "expect_nonzero") begin
         logic [31:0] seen;
         void'($sscanf(line, "%s %d", keyword, index));

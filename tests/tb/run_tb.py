@@ -19,10 +19,12 @@ sys.path.insert(0, str(ROOT / "tests" / "tb"))
 import compare  # noqa: E402
 import host_script  # noqa: E402
 
-# Faults of the short run, all before the first ping fires
-FAULTS = ["+crc_burst_us=5000", "+link_drop_us=8000", "+link_drop_length_us=20"]
+# The CRC burst is started by the host script once the lanes are locked
+FAULTS = []
 
 TALLY = re.compile(r"^(\d+) passed, (\d+) failed$")
+HEARTBEAT = re.compile(r"^\s+sim (\d+) us$")
+CORE_HZ = 120e6
 
 
 class Results:
@@ -88,11 +90,20 @@ def simulate(binary, arguments, label, timeout):
     process = subprocess.Popen([str(binary)] + arguments, stdout=subprocess.PIPE,
                                stderr=subprocess.STDOUT, cwd=ROOT)
     deadline = started + timeout
+    last_beat = (started, 0)
     try:
         for line in lines_until(process, deadline):
             match = TALLY.match(line)
             if match:
                 tally = (int(match.group(1)), int(match.group(2)))
+                continue
+            beat = HEARTBEAT.match(line)
+            if beat:
+                now, simulated = time.time(), int(beat.group(1))
+                rate = (simulated - last_beat[1]) * 1e-6 * CORE_HZ / max(1e-3, now - last_beat[0])
+                print(f"     sim {simulated} us at {now - started:.0f} s, {rate:,.0f} core cycles per second",
+                      flush=True)
+                last_beat = (now, simulated)
                 continue
             if line.startswith("PASS "):
                 counted[0] += 1
@@ -108,6 +119,10 @@ def simulate(binary, arguments, label, timeout):
         process.kill()
         process.wait()
     elapsed = time.time() - started
+    if last_beat[1]:
+        results.note(f"{label}: {last_beat[1]} us simulated in {last_beat[0] - started:.0f} s, "
+                     f"{last_beat[1] * 1e-6 * CORE_HZ / max(1e-3, last_beat[0] - started):,.0f} "
+                     f"core cycles per second")
     results.check(elapsed <= timeout, f"{label}_within_time", f"{elapsed:.0f} s of {timeout} s")
     results.check(process.returncode == 0, f"{label}_exit", f"code {process.returncode}")
     return results.check(tally is not None and tally == tuple(counted), f"{label}_finished",
@@ -156,14 +171,15 @@ def run_harness(arguments):
                   f"{len(marks)} marks")
 
 
-def run_top(arguments, case_name, timeout):
+def run_top(arguments, case_name, timeout, full=False):
     top = ROOT / "rtl" / "top" / "sonar_top.sv"
     if not results.check(top.exists(), "top_level_present", str(top.relative_to(ROOT))):
         return
     case = ROOT / "tests" / "cases" / f"{case_name}.json"
     if not results.check(case.exists(), "case_present", str(case.relative_to(ROOT))):
         return
-    work = Path(arguments.build) / "top" / case_name
+    flavour = "coverage" if arguments.coverage else "full" if full else "top"
+    work = Path(arguments.build) / flavour / f"run_{case_name}"
     model_dir = work / "model"
     model_dir.mkdir(parents=True, exist_ok=True)
     done = subprocess.run([sys.executable, "-m", "sonar.chain", str(case), str(model_dir)],
@@ -176,20 +192,25 @@ def run_top(arguments, case_name, timeout):
     pings = config.get("pings", 1)
     pings = pings if isinstance(pings, int) else len(pings)
     samples = config.get("registers", {}).get("PING_SAMPLES", 20000)
-    run_us = 40000 + pings * samples * 10 + 20000
+    run_us = (40000 if full else 8000) + pings * samples * 10 * 2
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
                 f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
                 f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={pings}",
                 f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16}"]
     if preload:
         for table in config.get("tables", [{"slot": 0}]):
-            plusargs.append(f"+table{table['slot']}={model_dir / ('table_%d.bin' % table['slot'])}")
-    plusargs += FAULTS
-    binary = Path(arguments.build) / ("coverage" if arguments.coverage else "top") / "tb_top"
+            if table.get("preload", True):
+                plusargs.append(f"+table{table['slot']}={model_dir / ('table_%d.bin' % table['slot'])}")
+    plusargs += FAULTS + arguments.plusarg
+    binary = Path(arguments.build) / flavour / "tb_top"
+    if full:
+        results.note("full run: production duty limiter start (31 ms cool-down) and 16 training frames per tap")
+    else:
+        results.note("short run: duty limiter starts cooled, link training takes 4 frames per tap")
     if arguments.coverage:
         data = Path(arguments.build) / "coverage" / "coverage.dat"
         plusargs.append(f"+verilator+coverage+file+{data}")
-    elif not build(arguments.make, "tb-build", "top"):
+    elif not build(arguments.make, "tb-build-full" if full else "tb-build", flavour):
         return
     simulate(binary, plusargs, f"top_{case_name}", timeout)
     if arguments.coverage:
@@ -250,8 +271,10 @@ def main():
                         help="upload the tables over UDP instead of preloading them")
     parser.add_argument("--coverage", action="store_true",
                         help="run the coverage build and report the RTL line coverage")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra plusarg for the top-level simulation, for diagnostic runs")
     parser.add_argument("mode", choices=["short", "full", "models", "harness", "top", "xcheck"])
-    parser.add_argument("case", nargs="?", default="near_1500")
+    parser.add_argument("case", nargs="?", default="tb_1500")
     arguments = parser.parse_args()
     arguments.build = str((ROOT / arguments.build).resolve()) if not os.path.isabs(arguments.build) \
         else arguments.build
@@ -264,7 +287,7 @@ def main():
         run_harness(arguments)
     if arguments.mode == "short":
         print("Running the short top-level case", flush=True)
-        run_top(arguments, "near_1500", 600)
+        run_top(arguments, "tb_1500", 420)
     if arguments.mode == "xcheck":
         print("Running the four-state reset check", flush=True)
         run_xcheck(arguments)
@@ -273,7 +296,7 @@ def main():
         run_top(arguments, arguments.case, 3600)
     if arguments.mode == "full":
         print("Running the full-length ping", flush=True)
-        run_top(arguments, "full_1500", 6 * 3600)
+        run_top(arguments, "full_1500", 6 * 3600, full=True)
 
     print(f"{results.passed} passed, {results.failed} failed", flush=True)
     sys.exit(1 if results.failed else 0)

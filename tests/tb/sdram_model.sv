@@ -145,16 +145,25 @@ module sdram_model #(
     end
   end
 
+  // Output timing, which a diagnostic run may override
+  real access_ps = TAC_PS;
+  real hold_ps = TOH_PS;
+
+  initial begin
+    if ($value$plusargs("sdram_tac_ps=%f", access_ps)) note($sformatf("sdram: tAC set to %0.0f ps", access_ps));
+    if ($value$plusargs("sdram_toh_ps=%f", hold_ps)) note($sformatf("sdram: tOH set to %0.0f ps", hold_ps));
+  end
+
   task automatic drive_beat(input bit valid, input logic [31:0] data, input logic [3:0] mask);
     // Hold the old word for tOH, then show garbage until tAC
     fork
       begin
-        #(TOH_PS);
+        #(hold_ps);
         if (valid) begin
           driving = 1'b1;
           drive_value = $urandom;
           drive_enable = ~mask;
-          #(TAC_PS - TOH_PS);
+          if (access_ps > hold_ps) #(access_ps - hold_ps);
           drive_value = data;
         end else begin
           drive_enable = '0;
@@ -175,11 +184,30 @@ module sdram_model #(
     for (integer c = 0; c < 8; c++) commands[c] = 0;
   end
 
+  // Recent commands, shown with the first few timing faults
+  string   history [$];
+
+  function automatic void remember(input logic [2:0] command);
+    string names [8] = '{"MODE", "REFRESH", "PRECHARGE", "ACTIVE", "WRITE", "READ", "TERMINATE", "NOP"};
+    history.push_back($sformatf("cycle %0d %0.3f us %s bank %0d a %h dqm %b", cycle, $realtime / 1.0e6,
+                                names[command], ba, a, dqm));
+    if (history.size() > 12) void'(history.pop_front());
+  endfunction
+
+  function automatic void show_history();
+    if (first_errors_shown <= 4)
+      foreach (history[i]) note($sformatf("sdram:   %s", history[i]));
+  endfunction
+
   function automatic void close_bank(input integer bank);
     if (bank_open[bank]) begin
       if ($realtime - activate_time[bank] < TRAS_MIN_PS - 1.0) fault(timing_errors, "tRAS short");
       if ($realtime - activate_time[bank] > TRAS_MAX_PS) fault(timing_errors, "tRAS long");
-      if (cycle - last_write_cycle[bank] < TWR_CYCLES) fault(timing_errors, "tWR");
+      if (cycle - last_write_cycle[bank] < TWR_CYCLES) begin
+        fault(timing_errors, $sformatf("tWR on bank %0d, last write in cycle %0d, closed in cycle %0d",
+                                       bank, last_write_cycle[bank], cycle));
+        show_history();
+      end
     end
     bank_open[bank] = 1'b0;
     precharge_time[bank] = $realtime;
@@ -238,6 +266,7 @@ module sdram_model #(
       if (command != 3'b111) begin
         commands[command] = commands[command] + 1;
         started = 1'b1;
+        remember(command);
       end
       if (command != 3'b111 && cycle - mode_cycle < TMRD_CYCLES) fault(timing_errors, "tMRD");
       if (command != 3'b111 && $realtime < POWER_UP_PS) fault(init_errors, "command before power-up wait");
@@ -287,7 +316,9 @@ module sdram_model #(
     burst_bank = ba;
     burst_start = a[8:0];
     burst_column = a[8:0];
-    burst_left = full_page ? 1 << 30 : (write && single_write) ? 1 : burst_length;
+    // A set write burst mode bit makes every write a single location,
+    // whatever the burst length
+    burst_left = (write && single_write) ? 1 : full_page ? 1 << 30 : burst_length;
     burst_auto_precharge = a[10];
     if (write) begin
       writing = 1'b1;

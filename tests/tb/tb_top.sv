@@ -5,7 +5,12 @@
 `define BEAM_PATH dut.beam
 `endif
 
-module tb_top;
+module tb_top #(
+  // The short run starts the duty limiter cooled and trains each tap on 4
+  // frames, to save 31 ms and 1 ms of simulated time. The full run keeps
+  // the production values.
+  parameter bit SHORT_RUN = 1'b1
+);
   import check_pkg::*;
   import sonar_pkg::*;
 
@@ -51,7 +56,10 @@ module tb_top;
 
   pullup (mdio);
 
-  sonar_top dut (
+  sonar_top #(
+    .COOLED_AT_CONFIGURATION(SHORT_RUN),
+    .TRAINING_FRAMES_PER_TAP(SHORT_RUN ? 4 : 16)
+  ) dut (
     .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8),
     .link_clk(link_clk), .link_data(link_data), .sample_clk(sample_clk), .ping_sync(ping_sync),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
@@ -62,6 +70,17 @@ module tb_top;
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
     .proj_a(proj_a), .proj_b(proj_b)
   );
+
+  // Report simulated time, so the runner can work out the speed
+  initial begin
+    integer heartbeat_us;
+    if (!$value$plusargs("heartbeat_us=%d", heartbeat_us)) heartbeat_us = 500;
+    forever begin
+      #(1.0e6 * heartbeat_us);
+      $display("     sim %0d us", integer'($realtime / 1.0e6));
+      $fflush();
+    end
+  end
 
   // Board, PHY, SDRAM and projector monitor
   board_model board (
@@ -80,6 +99,30 @@ module tb_top;
   );
 
   projector_monitor projectors (.proj_a(proj_a), .proj_b(proj_b));
+
+  // Ethernet receive port around a reset of the Ethernet domains alone
+  integer rx_reset_cycles = 0;
+  integer rx_frame_cycles_in_reset = 0;
+  integer rx_accepted_in_reset = 0;
+  integer rx_releases = 0;
+  integer rx_frame_at_release = 0;
+  logic   rx_reset_before = 1'b1;
+
+  always @(posedge rgmii_rxc) begin
+    if (dut.eth_rx_reset) begin
+      rx_reset_cycles = rx_reset_cycles + 1;
+      if (rgmii_rx_ctl) rx_frame_cycles_in_reset = rx_frame_cycles_in_reset + 1;
+      if (dut.host.rx_push_valid || dut.host.rx_descriptor_push)
+        rx_accepted_in_reset = rx_accepted_in_reset + 1;
+    end else if (rx_reset_before) begin
+      rx_releases = rx_releases + 1;
+      if (rgmii_rx_ctl) rx_frame_at_release = rx_frame_at_release + 1;
+    end
+    rx_reset_before = dut.eth_rx_reset;
+  end
+
+  always @(dut.eth_rx_reset) phy.dut_rx_reset = dut.eth_rx_reset;
+  always @(pings_ended) phy.pings_seen = pings_ended;
 
   // Beam stream probe, written per ping in the model's layout
   string   out_dir = ".";
@@ -153,6 +196,15 @@ module tb_top;
     end
     note($sformatf("sdram: %0d fans dumped", fans));
   endtask
+
+  // Corrupt three frames of lane 2 when the host script asks for it, one
+  // fewer than loses the lane its lock
+  initial begin
+    wait (phy.crc_burst_requests > 0);
+    note("board: CRC error burst of 3 frames on lane 2");
+    board.crc_error_lane = 2;
+    board.crc_error_frames = 3;
+  end
 
   // Faults from plusargs, each at its own time
   task automatic inject_faults();
@@ -229,6 +281,11 @@ module tb_top;
     dump_fans();
     check(beam_order_errors == 0 && beams_seen > 0, "beam_stream_order",
           $sformatf("%0d beams, %0d out of order", beams_seen, beam_order_errors));
+    check(rx_frame_cycles_in_reset > 0 && rx_accepted_in_reset == 0, "eth_rx_port_idle_in_reset",
+          $sformatf("%0d of %0d reset cycles carried a frame, %0d words or frames accepted",
+                    rx_frame_cycles_in_reset, rx_reset_cycles, rx_accepted_in_reset));
+    check(rx_releases >= 2 && rx_frame_at_release > 0, "eth_rx_frame_in_first_cycle_after_reset",
+          $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
     board.report();
     phy.report();
     sdram.report(1'b1);
