@@ -8,7 +8,7 @@ BEAM_SOURCES := rtl/beam/beam_pkg.sv rtl/beam/beam_multiply.sv rtl/beam/beam_eng
                 rtl/beam/table_reader.sv rtl/beam/beam_path.sv
 BEAM_RTL     := $(firstword $(BEAM_COMMON)) rtl/beam/beam_pkg.sv \
                 $(wordlist 2,99,$(BEAM_COMMON)) $(wordlist 2,99,$(BEAM_SOURCES))
-BEAM_CASES   := basic256 switch280 underflow
+BEAM_CASES   := basic256 switch280 underflow linklost corereset
 BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
 .PHONY: test-beam lint-beam synth-beam ooc-beam
@@ -24,13 +24,20 @@ $(BEAM_BUILD)/sim/tb_beam_path: $(BEAM_RTL) tests/beam/tb_beam_path.sv
 	  --top-module tb_beam_path -Mdir $(BEAM_BUILD)/sim -o tb_beam_path \
 	  $(BEAM_RTL) tests/beam/tb_beam_path.sv > $(BEAM_BUILD)/sim/build.log
 
+$(BEAM_BUILD)/slots/tb_slot_states: $(BEAM_RTL) tests/beam/tb_slot_states.sv
+	mkdir -p $(BEAM_BUILD)/slots
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	  --top-module tb_slot_states -Mdir $(BEAM_BUILD)/slots -o tb_slot_states \
+	  $(BEAM_RTL) tests/beam/tb_slot_states.sv > $(BEAM_BUILD)/slots/build.log
+
 $(BEAM_BUILD)/cases/done: tests/beam/beam_cases.py model/sonar/table_image.py model/sonar/params.py
 	mkdir -p $(BEAM_BUILD)/cases
 	$(PYTHON) tests/beam/beam_cases.py --out $(BEAM_BUILD)/cases --seed 1
 	touch $@
 
-test-beam: $(BEAM_BUILD)/sim/tb_beam_path $(BEAM_BUILD)/cases/done
+test-beam: $(BEAM_BUILD)/sim/tb_beam_path $(BEAM_BUILD)/slots/tb_slot_states $(BEAM_BUILD)/cases/done
 	$(PYTHON) tests/beam/run_beam_tests.py --model --binary $(BEAM_BUILD)/sim/tb_beam_path \
+	  --slot-binary $(BEAM_BUILD)/slots/tb_slot_states \
 	  --cases $(BEAM_BUILD)/cases $(BEAM_CASES)
 
 # Synthesis and out-of-context timing; the multiplier primitive is taken
@@ -52,6 +59,6 @@ synth-beam: $(BEAM_BUILD)/synth/beam_path.json
 ooc-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/ooc_clocks.py
 	mkdir -p $(BEAM_BUILD)/ooc
 	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
-	  --placer static --pre-pack tests/beam/ooc_clocks.py --report $(BEAM_BUILD)/ooc/report.json \
+	  --placer static --pre-pack tests/beam/ooc_clocks.py --report $(BEAM_BUILD)/ooc/report.json --detailed-timing-report \
 	  --log $(BEAM_BUILD)/ooc/nextpnr.log -q
 	$(PYTHON) tests/beam/report_beam.py ooc $(BEAM_BUILD)/ooc/report.json --log $(BEAM_BUILD)/ooc/nextpnr.log

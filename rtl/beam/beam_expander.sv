@@ -622,8 +622,9 @@ module beam_expander
         end
       end
 
-      // Move to the next batch once the current one is used up
-      if (current_valid && remaining == '0 && !action_pending) begin
+      // Move to the next batch once the current one is used up, judged from
+      // the registered count to keep the decrement off this decision
+      if (current_valid && batch_remaining == '0 && !action_pending && !evaluate) begin
         current_valid  = waiting_valid;
         current_bound  = waiting_bound;
         current_serial = waiting_serial;

@@ -58,6 +58,35 @@ module beam_stream_control
   output logic [5:0]         aperture_load_value
 );
 
+  // Register the slot requests before the state machine
+  logic       select_valid_q, write_valid_q, commit_valid_q, check_valid_q;
+  logic [1:0] select_slot_q, write_slot_q, commit_slot_q, check_slot_q;
+  logic       check_pass_q;
+  logic [3:0] check_reason_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid_q <= 1'b0;
+      write_valid_q  <= 1'b0;
+      commit_valid_q <= 1'b0;
+      check_valid_q  <= 1'b0;
+    end else begin
+      select_valid_q <= slot_select_valid;
+      write_valid_q  <= slot_write_valid;
+      commit_valid_q <= slot_commit_valid;
+      check_valid_q  <= check_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_slot_q  <= slot_select;
+    write_slot_q   <= slot_write;
+    commit_slot_q  <= slot_commit;
+    check_slot_q   <= check_slot;
+    check_pass_q   <= check_pass;
+    check_reason_q <= check_reason;
+  end
+
   // Slot state machine
   slot_state_t state [0:3];
   logic [3:0]  error [0:3];
@@ -66,10 +95,12 @@ module beam_stream_control
   logic        load_start;
   logic        load_abandon;
   logic        load_go;
+  logic        checking_any;
+  logic        loading_valid;
 
   always_ff @(posedge clk) begin : slots
     slot_state_t next_state [0:3];
-    logic        next_active_valid, next_pending_valid;
+    logic        next_active_valid, next_pending_valid, next_loading;
     logic [1:0]  next_active_slot, next_pending_slot;
     if (reset) begin
       for (int slot = 0; slot < 4; slot++) begin
@@ -87,15 +118,23 @@ module beam_stream_control
       next_pending_valid = pending_valid;
       next_pending_slot  = pending_slot;
 
-      // Spare bank load starts from the pending slot
-      if (load_go && next_pending_valid) begin
-        next_state[next_pending_slot] = SLOT_LOADING;
-        next_pending_valid            = 1'b0;
+      // Loaded slot takes over at the ping boundary
+      if (boundary_swap && !(active_valid && active_slot == spare_slot)) begin
+        if (active_valid) next_state[active_slot] = SLOT_COMMITTED;
+        next_state[spare_slot] = SLOT_ACTIVE;
+        next_active_valid      = 1'b1;
+        next_active_slot       = spare_slot;
       end
 
-      // Abandoned load returns its slot to waiting
-      if (load_abandon && next_state[spare_slot] == SLOT_LOADING) begin
-        if (next_pending_valid) next_state[spare_slot] = SLOT_COMMITTED;
+      // Spare bank load starts from the pending slot
+      if (load_go && pending_valid) begin
+        next_state[pending_slot] = SLOT_LOADING;
+        next_pending_valid       = 1'b0;
+      end
+
+      // Abandoned load returns its slot to waiting, behind a newer selection
+      if (load_abandon && state[spare_slot] == SLOT_LOADING && !boundary_swap) begin
+        if (pending_valid) next_state[spare_slot] = SLOT_COMMITTED;
         else begin
           next_state[spare_slot] = SLOT_PENDING;
           next_pending_valid     = 1'b1;
@@ -103,28 +142,39 @@ module beam_stream_control
         end
       end
 
-      // Loaded slot takes over at the ping boundary
-      if (boundary_swap && !(next_active_valid && next_active_slot == spare_slot)) begin
-        if (next_active_valid) next_state[next_active_slot] = SLOT_COMMITTED;
-        next_state[spare_slot] = SLOT_ACTIVE;
-        next_active_valid      = 1'b1;
-        next_active_slot       = spare_slot;
+      next_loading = 1'b0;
+      for (int slot = 0; slot < 4; slot++)
+        if (next_state[slot] == SLOT_LOADING) next_loading = 1'b1;
+
+      // Host selection, after the load start of the same cycle. A pending
+      // or loading slot stays as it is, and the active slot cancels a
+      // pending selection unless another slot is loading
+      if (select_valid_q) begin
+        case (next_state[select_slot_q])
+          SLOT_COMMITTED: begin
+            if (next_pending_valid) next_state[next_pending_slot] = SLOT_COMMITTED;
+            next_state[select_slot_q] = SLOT_PENDING;
+            next_pending_valid        = 1'b1;
+            next_pending_slot         = select_slot_q;
+          end
+          SLOT_ACTIVE: begin
+            if (next_pending_valid && !next_loading) begin
+              next_state[next_pending_slot] = SLOT_COMMITTED;
+              next_pending_valid            = 1'b0;
+            end
+          end
+          default: ;
+        endcase
       end
 
-      // Host commands, after the load start of the same cycle
-      if (slot_select_valid && next_state[slot_select] == SLOT_COMMITTED) begin
-        if (next_pending_valid) next_state[next_pending_slot] = SLOT_COMMITTED;
-        next_state[slot_select] = SLOT_PENDING;
-        next_pending_valid      = 1'b1;
-        next_pending_slot       = slot_select;
-      end
-      if (slot_write_valid && slot_write_allowed[slot_write])
-        next_state[slot_write] = SLOT_EMPTY;
-      if (slot_commit_valid && slot_write_allowed[slot_commit])
-        next_state[slot_commit] = SLOT_CHECKING;
-      if (check_done_valid && next_state[check_slot] == SLOT_CHECKING) begin
-        next_state[check_slot] = check_pass ? SLOT_COMMITTED : SLOT_REJECTED;
-        if (!check_pass) error[check_slot] <= check_reason;
+      // Writes, commits and check results touch idle slots only
+      if (write_valid_q && slot_write_allowed[write_slot_q])
+        next_state[write_slot_q] = SLOT_EMPTY;
+      if (commit_valid_q && slot_write_allowed[commit_slot_q] && !checking_any)
+        next_state[commit_slot_q] = SLOT_CHECKING;
+      if (check_valid_q && state[check_slot_q] == SLOT_CHECKING) begin
+        next_state[check_slot_q] = check_pass_q ? SLOT_COMMITTED : SLOT_REJECTED;
+        if (!check_pass_q) error[check_slot_q] <= check_reason_q;
       end
 
       for (int slot = 0; slot < 4; slot++) state[slot] <= next_state[slot];
@@ -135,16 +185,16 @@ module beam_stream_control
     end
   end
 
-  logic loading_valid;
-
   always_comb begin
     loading_valid = 1'b0;
+    checking_any  = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
       slot_state[4 * slot +: 4] = state[slot];
       slot_error[4 * slot +: 4] = error[slot];
       slot_write_allowed[slot]  = state[slot] == SLOT_EMPTY || state[slot] == SLOT_COMMITTED
                                   || state[slot] == SLOT_REJECTED;
-      if (state[slot] == SLOT_LOADING) loading_valid = 1'b1;
+      if (state[slot] == SLOT_LOADING)  loading_valid = 1'b1;
+      if (state[slot] == SLOT_CHECKING) checking_any  = 1'b1;
     end
     slot_select_status = {3'd0, pending_valid || loading_valid, 2'd0,
                           pending_valid ? pending_slot : spare_slot,
@@ -166,9 +216,17 @@ module beam_stream_control
   logic [5:0]    settle_count;
   logic          link_lost_q;
   logic          load_finished;
+  logic          load_allowed;
 
-  assign load_go = stream_state == STREAM_IDLE && !spare_loaded && !command_busy && !command_valid
-                   && (pending_valid || active_valid);
+  // Decide a load from registers only, one cycle behind the reader's busy
+  // flag. In the idle state only the load itself can make the reader busy
+  // or the spare bank loaded, so the late view never starts a second load
+  always_ff @(posedge clk) begin
+    if (reset) load_allowed <= 1'b0;
+    else       load_allowed <= !spare_loaded && !command_busy && !command_valid && !boundary_swap;
+  end
+
+  assign load_go = stream_state == STREAM_IDLE && load_allowed && (pending_valid || active_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,6 +322,8 @@ module beam_stream_control
   } part_t;
 
   part_t       part;
+  logic [31:0] word;
+  logic        word_valid;
   logic [13:0] word_index;
   logic [1:0]  step;
   logic [13:0] part_words;
@@ -285,7 +345,7 @@ module beam_stream_control
 
   assign weight_aperture = word_index[10:5];
   assign weight_stave    = {word_index[4:0], step[0]};
-  assign weight_value    = step[0] ? init_word[31:16] : init_word[15:0];
+  assign weight_value    = step[0] ? word[31:16] : word[15:0];
   assign weight_inside   = {2'd0, weight_stave} >= aperture_first[weight_aperture]
                            && {2'd0, weight_stave} <= aperture_last[weight_aperture];
   assign code_beam       = word_index[13:5];
@@ -307,8 +367,19 @@ module beam_stream_control
     endcase
   end
 
-  assign take       = init_valid && part != PART_DONE && stream_state == STREAM_LOAD;
-  assign init_ready = take && word_last_step;
+  // Hold the FIFO head in a register, since its data comes straight from
+  // block RAM
+  assign take       = word_valid && part != PART_DONE && stream_state == STREAM_LOAD;
+  assign init_ready = stream_state == STREAM_LOAD && (!word_valid || (take && word_last_step));
+
+  always_ff @(posedge clk) begin
+    if (reset || load_start || fifo_flush) word_valid <= 1'b0;
+    else if (init_ready)                   word_valid <= init_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_ready && init_valid) word <= init_word;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -345,12 +416,12 @@ module beam_stream_control
         case (part)
           PART_HEADER: begin
             if (word_index == 14'd1) begin
-              table_beams <= init_word[15:0] == 16'd280 ? 9'd280 : 9'd256;
-              spare_beams <= init_word[15:0] == 16'd280 ? 9'd280 : 9'd256;
+              table_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
+              spare_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
             end
             if (word_index == 14'd2)
-              batch_records <= init_word[31:0] > 32'd61440 ? 16'd61440 : init_word[15:0];
-            if (word_index == 14'd5) spare_table_id <= init_word;
+              batch_records <= word[31:0] > 32'd61440 ? 16'd61440 : word[15:0];
+            if (word_index == 14'd5) spare_table_id <= word;
           end
           PART_WEIGHTS: begin
             load_write.valid   <= 1'b1;
@@ -363,7 +434,7 @@ module beam_stream_control
           PART_INITIAL_APERTURES: begin
             aperture_load_valid <= aperture_beam < table_beams;
             aperture_load_beam  <= aperture_beam;
-            aperture_load_value <= init_word[8 * step +: 6];
+            aperture_load_value <= word[8 * step +: 6];
           end
           PART_CODES: begin
             load_write.valid   <= 1'b1;
@@ -371,7 +442,7 @@ module beam_stream_control
             load_write.weight  <= 1'b0;
             load_write.bank    <= ~running_bank;
             load_write.address <= {code_beam, code_stave[1:0]};
-            load_write.data    <= step[0] ? init_word[31:16] : init_word[15:0];
+            load_write.data    <= step[0] ? word[31:16] : word[15:0];
           end
           default: ;
         endcase
@@ -381,8 +452,8 @@ module beam_stream_control
 
   always_ff @(posedge clk) begin
     if (take && part == PART_APERTURE_TABLE) begin
-      aperture_first[word_index[5:0]] <= init_word[7:0];
-      aperture_last[word_index[5:0]]  <= init_word[15:8];
+      aperture_first[word_index[5:0]] <= word[7:0];
+      aperture_last[word_index[5:0]]  <= word[15:8];
     end
   end
 

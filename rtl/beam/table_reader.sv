@@ -72,10 +72,9 @@ module table_reader
   logic [17:0] stream_left;      // record words still to request
   logic        header_seen;
   logic [10:0] outstanding;      // words requested and not yet returned
-  logic [8:0]  chunk, chunk_q;
-  logic [8:0]  page_room;
-  logic        space, space_q;
-  logic        settle;
+  logic [8:0]  chunk_q;
+  logic        space_q;
+  logic [1:0]  settle;
   logic [1:0]  word_count;
   logic [2:0]  header_index;
   logic        record_mode;
@@ -84,32 +83,44 @@ module table_reader
 
   assign beams_rounded = 10'(table_beams) + 10'd3;
 
-  // Chunk of at most 256 words that stays in its 512-word page
+  // Chunk of at most 256 words that stays in its 512-word page, in two
+  // register stages: the words left and the page room first, then the
+  // smaller of the two
   logic [17:0] left;
+  logic [8:0]  left_chunk_q;
+  logic [8:0]  page_room_q;
+  logic        page_start_q;
+  logic [11:0] used_q;
+  logic        fifo_ready_q;
 
-  assign left      = state == READ_STREAM ? stream_left : region_left;
-  assign page_room = 9'd511 - offset[8:0] + 9'd1;
+  assign left = state == READ_STREAM ? stream_left : region_left;
 
-  always_comb begin
-    chunk = 9'd256;
-    if (left < 18'd256) chunk = left[8:0];
-    if (page_room < chunk && offset[8:0] != 9'd0) chunk = page_room;
-  end
-
-  // Ask only for what the FIFO can take, counting words still in flight
-  always_comb begin
-    if (state == READ_STREAM)
-      space = 12'(record_level) + 12'((outstanding + 11'd7) >> 2) + 12'(chunk >> 2) <= 12'(RECORD_DEPTH)
-              && record_ready;
-    else
-      space = 12'(init_level) + 12'(outstanding) + 12'(chunk) <= 12'(INIT_DEPTH) && init_ready;
-  end
-
-  // Register the chunk and the space check, and let them settle for a
-  // cycle after any change of offset or outstanding words
   always_ff @(posedge clk) begin
-    chunk_q <= chunk;
-    space_q <= space;
+    left_chunk_q <= left < 18'd256 ? left[8:0] : 9'd256;
+    page_room_q  <= 9'd511 - offset[8:0] + 9'd1;
+    page_start_q <= offset[8:0] == 9'd0;
+  end
+
+  // Count what the FIFO holds and the words still in flight, taken in the
+  // same cycle so that a word is never counted in neither
+  always_ff @(posedge clk) begin
+    if (state == READ_STREAM) begin
+      used_q       <= 12'(record_level) + 12'((outstanding + 11'd7) >> 2);
+      fifo_ready_q <= record_ready;
+    end else begin
+      used_q       <= 12'(init_level) + 12'(outstanding);
+      fifo_ready_q <= init_ready;
+    end
+  end
+
+  // Test the space with the words-left chunk, which is never smaller than
+  // the chunk requested, so the check stays on the safe side
+  always_ff @(posedge clk) begin
+    chunk_q <= page_room_q < left_chunk_q && !page_start_q ? page_room_q : left_chunk_q;
+    if (state == READ_STREAM)
+      space_q <= used_q + 12'(left_chunk_q >> 2) <= 12'(RECORD_DEPTH) && fifo_ready_q;
+    else
+      space_q <= used_q + 12'(left_chunk_q) <= 12'(INIT_DEPTH) && fifo_ready_q;
   end
 
   function automatic logic [17:0] region_start(input region_t which);
@@ -138,7 +149,7 @@ module table_reader
     end else begin
       stream_done <= 1'b0;
       flush_done  <= 1'b0;
-      settle      <= 1'b0;
+      settle      <= settle == 2'd0 ? 2'd0 : settle - 2'd1;
 
       // Count returned words
       if (rd_valid) outstanding <= outstanding - 11'd1;
@@ -146,17 +157,17 @@ module table_reader
       // Present a request, held until it is accepted
       if (req_valid && req_ready) begin
         req_valid   <= 1'b0;
-        settle      <= 1'b1;
+        settle      <= 2'd2;
         outstanding <= outstanding + 11'(req_length) - 11'(rd_valid);
       end
 
       case (state)
         READ_INIT: begin
-          if (!req_valid && !settle) begin
+          if (!req_valid && settle == 2'd0) begin
             if (region_left == '0) begin
               if (region == REGION_CODES) state <= READ_IDLE;
               else if (region != REGION_WEIGHTS || header_seen) begin
-                settle      <= 1'b1;
+                settle      <= 2'd2;
                 region      <= region_t'(region + 3'd1);
                 offset      <= region_start(region_t'(region + 3'd1));
                 case (region_t'(region + 3'd1))
@@ -176,7 +187,7 @@ module table_reader
           end
         end
         READ_STREAM: begin
-          if (!req_valid && !settle) begin
+          if (!req_valid && settle == 2'd0) begin
             if (stream_left == '0) begin
               if (outstanding == '0) begin
                 stream_done <= 1'b1;
@@ -204,7 +215,7 @@ module table_reader
       if (command_valid) begin
         case (stream_command_t'(command_word[3:2]))
           COMMAND_LOAD_INIT: begin
-            settle      <= 1'b1;
+            settle      <= 2'd2;
             state       <= READ_INIT;
             slot        <= command_word[1:0];
             region      <= REGION_HEADER;
@@ -214,7 +225,7 @@ module table_reader
             record_mode <= 1'b0;
           end
           COMMAND_STREAM: begin
-            settle      <= 1'b1;
+            settle      <= 2'd2;
             state       <= READ_STREAM;
             offset      <= 18'h04000;
             record_mode <= 1'b1;

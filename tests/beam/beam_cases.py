@@ -16,7 +16,8 @@ from model.sonar.table_image import RECORD_DTYPE, TableImage  # noqa: E402
 
 CYCLES_PER_OUTPUT = 1200
 SLOT_WORDS = 0x40000
-KIND_FORMED, KIND_NOT_LOADED, KIND_UNDERFLOW = 0, 1, 2
+KIND_FORMED, KIND_NOT_LOADED, KIND_UNDERFLOW, KIND_CUT, KIND_LINK_LOST = 0, 1, 2, 3, 4
+START_CYCLE = 200
 
 
 def phasor_table():
@@ -106,7 +107,7 @@ def form_ping(table, half_i, half_q, start, samples):
     return beams
 
 
-def write_case(directory, name, tables, pings, selects, stalls, outputs, seed):
+def write_case(directory, name, tables, pings, selects, stalls, outputs, seed, windows=(), commits=()):
     rng = np.random.default_rng(seed + 1)
     os.makedirs(directory, exist_ok=True)
 
@@ -134,6 +135,10 @@ def write_case(directory, name, tables, pings, selects, stalls, outputs, seed):
         out.write(f"outputs {outputs}\n")
         for slot in tables:
             out.write(f"commit {30 + 4 * slot} {slot}\n")
+        for cycle, slot in commits:
+            out.write(f"commit {cycle} {slot}\n")
+        for kind, first, last in windows:
+            out.write(f"{kind} {first} {last}\n")
         for cycle, slot in selects:
             out.write(f"select {cycle} {slot}\n")
         for first, last in stalls:
@@ -171,6 +176,11 @@ def write_case(directory, name, tables, pings, selects, stalls, outputs, seed):
           f"records {[len(t.records) for t in tables.values()]}")
 
 
+def output_cycle(output):
+    """Core cycle near which the testbench starts down-converter output j."""
+    return START_CYCLE + CYCLES_PER_OUTPUT * output
+
+
 def ping_list(first_start, period, kinds, slots):
     return [{"start": first_start + index * period, "number": index, "samples": period,
              "kind": kind, "slot": slot} for index, (kind, slot) in enumerate(zip(kinds, slots))]
@@ -206,12 +216,42 @@ def make_cases(directory, seed):
                [(50, 0)], [stall], start + 3 * period + 16, seed + 11)
 
 
+def make_fault_cases(directory, seed):
+    rng = np.random.default_rng(seed + 13)
+    period = 48
+
+    # Link lost in mid-ping: that ping is flagged, the stream flushed and
+    # reloaded, and pinging resumes after the retraining gap
+    table = random_table(rng, 256, 6, 40, 8, 170, 0x4000)
+    starts = [8, 56, 104, 200, 248]
+    kinds = [KIND_NOT_LOADED, KIND_FORMED, KIND_LINK_LOST, KIND_FORMED, KIND_FORMED]
+    pings = [{"start": start, "number": index, "samples": period, "kind": kind, "slot": 0}
+             for index, (start, kind) in enumerate(zip(starts, kinds))]
+    window = ("linklost", output_cycle(114), output_cycle(120))
+    write_case(os.path.join(directory, "linklost"), "linklost", {0: table}, pings,
+               [(50, 0)], [], starts[-1] + period + 16, seed + 13, windows=[window])
+
+    # Core reset alone in mid-ping, a commit in the first cycle after it
+    # and a select soon after; the next ping is formed from a fresh load
+    table = random_table(rng, 256, 6, 40, 8, 170, 0x5000)
+    starts = [8, 56, 104, 152, 200]
+    kinds = [KIND_NOT_LOADED, KIND_FORMED, KIND_CUT, KIND_FORMED, KIND_FORMED]
+    pings = [{"start": start, "number": index, "samples": period, "kind": kind, "slot": 0}
+             for index, (start, kind) in enumerate(zip(starts, kinds))]
+    first = output_cycle(110) + 37
+    last = first + 300
+    write_case(os.path.join(directory, "corereset"), "corereset", {0: table}, pings,
+               [(50, 0), (last + 20, 0)], [], starts[-1] + period + 16, seed + 17,
+               windows=[("corereset", first, last)], commits=[(last, 0)])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     make_cases(args.out, args.seed)
+    make_fault_cases(args.out, args.seed)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Resource and timing figures of the beam path, checked against its budget."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -42,6 +43,27 @@ def report_synth(args):
     return failed == 0
 
 
+def slowest_endpoints(report, count=10):
+    """Slowest register and block inputs of each clock, one line per group."""
+    groups = {}
+    for net in report.get("detailed_net_timings", []):
+        for sink in net["endpoints"]:
+            clock = sink["event"].split()[-1]
+            group = re.sub(r"(_\d+)+$", "", re.sub(r"\[\d+\]", "", sink["cell"]))
+            arrival = max(sink["delay"])
+            key = (clock, group)
+            if key not in groups or arrival > groups[key][0]:
+                groups[key] = (arrival, sink["cell"], sink["port"], net["driver"])
+    by_clock = {}
+    for (clock, group), entry in groups.items():
+        by_clock.setdefault(clock, []).append((entry[0], group, entry[2], entry[3]))
+    for clock in sorted(by_clock):
+        print(f"slowest endpoints of {clock}:")
+        for arrival, group, port, driver in sorted(by_clock[clock], reverse=True)[:count]:
+            print(f"  {arrival:6.2f} ns  {group}.{port}  (driven by {driver})")
+    return bool(by_clock)
+
+
 def report_ooc(args):
     passed = failed = 0
     text = open(args.log).read()
@@ -56,6 +78,10 @@ def report_ooc(args):
         print("critical path for clock" + path.splitlines()[0])
         for line in lines[:4] + lines[-2:]:
             print("  " + line.replace("Info:", "").strip())
+    report = json.load(open(args.report))
+    condition = slowest_endpoints(report)
+    print(("PASS " if condition else "FAIL ") + "endpoint timing section found in the report")
+    passed, failed = passed + condition, failed + (not condition)
     for clock, target in (("core_clk", CORE_MHZ), ("sdram_clk", SDRAM_MHZ)):
         condition = clock in found and found[clock] >= target
         print(("PASS " if condition else "FAIL ") + f"{clock} at {target:.0f} MHz or more out of context"
@@ -76,7 +102,7 @@ def main():
     args = parser.parse_args()
     try:
         ok = report_synth(args) if args.step == "synth" else report_ooc(args)
-    except OSError as error:
+    except (OSError, ValueError) as error:
         print(f"FAIL report readable ({error})")
         print("0 passed, 1 failed")
         ok = False

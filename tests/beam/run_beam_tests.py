@@ -92,8 +92,12 @@ def check_model(tally, directory, names):
 def run_case(tally, binary, directory, name, timeout):
     """Run one case and take over its check lines."""
     print(f"case {name}", flush=True)
+    run_binary(tally, [binary, f"+case={os.path.join(directory, name)}"], name, timeout)
+
+
+def run_binary(tally, command, name, timeout):
     try:
-        result = subprocess.run([binary, f"+case={os.path.join(directory, name)}"],
+        result = subprocess.run(command,
                                 capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         tally.check(False, f"{name}: testbench finished within {timeout} s")
@@ -107,7 +111,7 @@ def run_case(tally, binary, directory, name, timeout):
             tally.check(line.startswith("PASS "), f"{name}: {line[5:]}")
         elif re.fullmatch(r"\d+ passed, \d+ failed", line):
             summary = line
-        elif line.startswith("cycle ") or line.startswith("  "):
+        elif line.startswith("cycle ") or line.startswith("  ") or line.startswith("stream "):
             print(f"  {line.strip()}", flush=True)
     counted = summary is not None and int(summary.split()[0]) > 0
     tally.check(counted and result.returncode == 0,
@@ -120,6 +124,7 @@ def main():
     parser.add_argument("--cases", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--model", action="store_true", help="compare the reference with model/sonar")
+    parser.add_argument("--slot-binary", help="slot state testbench")
     parser.add_argument("names", nargs="+")
     args = parser.parse_args()
 
@@ -127,6 +132,9 @@ def main():
     check_phasor_table(tally)
     if args.model:
         check_model(tally, args.cases, args.names)
+    if args.slot_binary:
+        print("slot states", flush=True)
+        run_binary(tally, [args.slot_binary], "slots", args.timeout)
     for name in args.names:
         run_case(tally, args.binary, args.cases, name, args.timeout)
     print(f"{tally.passed} passed, {tally.failed} failed")

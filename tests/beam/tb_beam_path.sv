@@ -31,6 +31,7 @@ module tb_beam_path;
   int commit_cycle [MAX_EVENTS], commit_slot [MAX_EVENTS];
   int stall_first  [MAX_EVENTS], stall_last  [MAX_EVENTS];
   int ping_start   [MAX_EVENTS], ping_number [MAX_EVENTS], ping_samples [MAX_EVENTS];
+  int lost_first = -1, lost_last = -1, reset_first = -1, reset_last = -1;
   int expect_number [MAX_EVENTS], expect_kind [MAX_EVENTS], expect_slot [MAX_EVENTS];
   int expect_beams  [MAX_EVENTS], expect_table [MAX_EVENTS], expect_offset [MAX_EVENTS];
 
@@ -68,6 +69,10 @@ module tb_beam_path;
       end else if (kind == "stall") begin
         fields = $fscanf(file, "%d %d\n", a, b);
         stall_first[stall_count] = a; stall_last[stall_count] = b; stall_count++;
+      end else if (kind == "linklost") begin
+        fields = $fscanf(file, "%d %d\n", lost_first, lost_last);
+      end else if (kind == "corereset") begin
+        fields = $fscanf(file, "%d %d\n", reset_first, reset_last);
       end else if (kind == "ping") begin
         fields = $fscanf(file, "%d %d %d\n", a, b, c);
         ping_start[ping_count] = a; ping_number[ping_count] = b; ping_samples[ping_count] = c;
@@ -133,6 +138,21 @@ module tb_beam_path;
     core_reset <= 1'b0;
     @(posedge sdram_clk);
     sdram_reset <= 1'b0;
+  end
+
+  // Lost link and core reset windows. The reset is low from cycle
+  // reset_last on, the cycle in which a commit event of that cycle is
+  // offered, so the commit is the access in the first cycle after it
+  int flushes_in_loss = 0;
+  bit reset_commit_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (lost_first >= 0) link_lost <= cycle >= lost_first && cycle < lost_last;
+    if (reset_first >= 0 && cycle >= reset_first - 1 && cycle < reset_last - 1) core_reset <= 1'b1;
+    if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
+    if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
+    if (reset_first >= 0 && cycle == reset_last + 3)
+      reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_valid_q == 1'b0;
   end
 
   // Slot commands: commit and pass the check, then select
@@ -311,8 +331,11 @@ module tb_beam_path;
         end
         1: check(beams_seen == 0 && beam_flags.not_loaded,
                  $sformatf("ping %0d dropped as not loaded with no beams", expect_number[current]));
-        default: check(beam_flags.underflow,
-                       $sformatf("ping %0d ends flagged underflow", expect_number[current]));
+        2: check(beam_flags.underflow,
+                 $sformatf("ping %0d ends flagged underflow", expect_number[current]));
+        4: check(beam_flags.link_lost,
+                 $sformatf("ping %0d ends flagged link lost", expect_number[current]));
+        default: check(1'b0, $sformatf("ping %0d cut by a reset ends no ping", expect_number[current]));
       endcase
     end
   end
@@ -337,6 +360,10 @@ module tb_beam_path;
     check(seen_pings == expect_count, $sformatf("%0d of %0d pings seen", seen_pings, expect_count));
     check(overruns == 0, $sformatf("no sweep overrun (%0d)", overruns));
     check(collisions == 0, $sformatf("no loader or popper write met a write-back or clear (%0d)", collisions));
+    if (lost_first >= 0)
+      check(flushes_in_loss > 0, $sformatf("stream flushed after the link loss (%0d)", flushes_in_loss));
+    if (reset_first >= 0)
+      check(reset_commit_seen, "commit in the first cycle after the core reset taken and checked");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "beam path checks failed");
     $finish;
