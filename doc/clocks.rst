@@ -58,10 +58,11 @@ CLKOS_CPHASE   5         4         --
 CLKOS          100 MHz   125 MHz,  --
                          +90°
 CLKOS2_DIV     6         --        --
-CLKOS2_CPHASE  8         --        --
+CLKOS2_CPHASE  9         --        --
+CLKOS2_FPHASE  6         --        --
 CLKOS2         100 MHz,  --        --
-               +180°
-FPHASE (all)   0         0         0
+               +285°
+FPHASE, other  0         0         0
 Site           UL        LL        UR
 =============  ========  ========  ========
 
@@ -72,16 +73,10 @@ period and a 32-tick sample clock period.
 
 PLL B turns CLKOS by one 2 ns VCO step, which is 90 degrees at 125 MHz, so
 ``rgmii_txc`` is centred in the transmit data eye. PLL A turns CLKOS2 by
-three 1.667 ns steps, 5 ns or 180 degrees at 100 MHz. Commands and write
-data leave their I/O registers on the rising edge of ``sdram_domain_clk``
-and reach the SDRAM about 5 ns before the rising edge of its clock, which
-leaves about 5 ns of setup and of hold against the 1.5 ns and 0.8 ns that
-a -7 grade SDR SDRAM needs. Read data is valid at the pins from about
-14.9 ns to 22.2 ns after the launching edge (assumed 4 ns output delay on
-both paths, 5.4 ns access time, 2.7 ns hold time, 0.5 ns of board), so
-the controller's rising edge at 20 ns samples it with about 5 ns of setup
-and 2 ns of hold. These board figures are assumed and must be replaced by
-the board's own when it is routed.
+four VCO steps and six fine steps, 4.75 × 1.667 ns = 7.92 ns (285 degrees
+at 100 MHz). That phase places the SDRAM read data over the controller edge
+four cycles after each READ and keeps the command hold at the SDRAM
+positive. The budget and its assumed board figures are in ``sdram.rst``.
 
 The PLL input pins and sites are described in the pin plan. The link and
 Ethernet receive clocks go straight onto the primary clock network.

@@ -68,38 +68,65 @@ its own enable register, and the clock pin is an ``ODDRX1F`` with D0 high and
 D1 low clocked by ``sdram_pin_clk``. You can confirm the packing with
 ``make pack-sdram``, which checks every pin in the packed design.
 
-``sdram_pin_clk`` must run 180 degrees behind ``sdram_clk``. On PLL A with
-its VCO at 600 MHz and the divide of 6 for 100 MHz, that is a phase of 3
-VCO steps. The budget below is worked for that phase. All figures marked
-*a* are assumed.
+``sdram_pin_clk`` lags ``sdram_clk`` by 4.75 VCO periods of PLL A, which
+is 7.92 ns (``CLKOS2_CPHASE`` 9 and ``CLKOS2_FPHASE`` 6 against a divider of
+6). The controller samples word 0 of a read on the edge four cycles after the
+READ leaves its register (``READ_CAPTURE`` in ``rtl/sdram/sdram_pkg.sv``).
+Take that launch edge at the I/O registers as time zero. Figures marked *a*
+are assumed, and the others come from the speed grade 8 timing data that
+nextpnr reads from the Trellis database.
 
-=================================  =========  ======================
-Item                               Value      Source
-=================================  =========  ======================
-Clock period                       10.0 ns
-Clock-to-pin, I/O register         3.0–5.0 ns *a*, -8 grade
-Trace, each way                    0.5–1.0 ns *a*, 10 to 15 cm
-Skew of clock pin to command pins  ±0.7 ns    *a*, same bank, matched
-SDRAM input setup, hold            1.5, 0.8 ns *a*
-SDRAM access time at CL 3          5.4 ns     *a*, maximum
-SDRAM output hold                  2.7 ns     *a*, minimum
-FPGA input setup, hold             1.0, 1.0 ns *a*
-=================================  =========  ======================
+===================================  ===============  =========================
+Item                                 Value            Source
+===================================  ===============  =========================
+Clock period                         10.0 ns
+Pin clock lag                        7.917 ns         PLL A settings
+Output register clock-to-out         1.018 ns         ``IOLOGIC`` ``OREG``
+ODDRX1F clock-to-out                 0.739–0.743 ns   ``IOLOGIC`` ``ODDRX1F``
+Output buffer, LVCMOS33              1.819–2.193 ns   ``PIO`` ``PADDO``–``PAD``
+Input buffer, LVCMOS33               0.921–0.970 ns   ``PIO`` ``PAD``–``PADDI``
+Input register setup, hold           0.317, 0.258 ns  ``IOLOGIC`` ``IREG``
+Pin clock tree against SDRAM clock   ±0.3 ns          *a*, both on primary nets
+Board trace, each way                0.25–0.50 ns     *a*, 4 to 7.5 cm
+Clock trace against command traces   ±0.1 ns          *a*, matched lengths
+SDRAM input setup, hold              1.5, 0.8 ns      *a*, -7 grade
+SDRAM access time at CL 3            5.4 ns           *a*, maximum
+SDRAM output hold                    2.5 ns           *a*, minimum
+===================================  ===============  =========================
 
-Commands and write data change at the launch edge plus clock-to-pin, and the
-SDRAM clock edge arrives 5.0 ns later with the same clock-to-pin. The setup
-margin is 5.0 − 0.7 − 1.5 = 2.8 ns and the hold margin 10.0 − 5.0 − 0.7 −
-0.8 = 3.5 ns.
+The SDRAM clock edge arrives 2.508 ns to 3.736 ns after the pin clock
+edge, and commands and write data between
+3.087 ns and 3.561 ns after the launch edge, both including the board. The
+output buffer range is treated as a mismatch between pins, which is
+pessimistic.
 
-For reads, take the READ launch edge as time zero. The SDRAM sees the READ
-at 5.0 ns plus 3.5 to 6.0 ns. Word 0 is valid at the FPGA pin from
-5.0 + 6.0 + 20.0 + 5.4 + 1.0 = 37.4 ns at the latest until
-5.0 + 3.5 + 30.0 + 2.7 + 0.5 = 41.7 ns at the earliest. The input register
-samples it on the edge at 40 ns, four cycles after the launch, with 1.6 ns
-of setup margin and 0.7 ns of hold margin. The read tag in the controller is
-delayed to match (``READ_CAPTURE`` in ``rtl/sdram/sdram_pkg.sv``). The hold
-margin is the tightest figure, so recheck it first when you have the board
-delays.
+Commands and write data
+   Setup is worst with the command slow and the clock fast,
+   7.917 + 2.508 − 3.561 − 1.5 = 5.36 ns. Hold is worst with the command
+   fast and the clock slow, 10.0 + 3.237 − 7.917 − 3.736 − 0.8 = 0.78 ns
+   (the fast command trace is taken 0.1 ns shorter than the clock trace).
+
+Read data
+   The SDRAM drives word 0 from tAC after its third clock edge after the
+   READ until tOH after its fourth. On the slow corner the data and the
+   input register setup need 7.917 + 3.736 + 20.0 + 5.4 + 0.5 + 0.970 +
+   0.317 = 38.84 ns, so the edge at 40 ns has 1.16 ns of setup. On the fast
+   corner the word holds until 7.917 + 2.508 + 30.0 + 2.5 + 0.25 + 0.921 −
+   0.258 = 43.84 ns, which leaves 3.84 ns of hold.
+
+Zero delay
+   A simulation with ideal pins and board (the top-level testbench) sees
+   the word from 33.32 ns to 40.42 ns, so the same edge has 0.42 ns of hold
+   there, and commands have 1.28 ns of hold.
+
+The phase was chosen as the smallest step that keeps the zero-delay hold
+above 0.4 ns, because every later step takes 0.21 ns from the command hold
+and the read setup of the board. With the board alone, a lag of about
+6.4 ns would balance the margins at about 2.3 ns. Move the phase there once
+the top-level testbench models the pin and board delays. The tightest
+figures are the command hold and the read setup, so recheck both first when
+you have the routed board. A board trace longer than 0.5 ns each way takes
+the read setup below 0.7 ns.
 
 A write may follow a read only once the SDRAM has released the bus, CL
 cycles after the burst ends plus its turn-off time of at most 5.4 ns. The
@@ -148,10 +175,17 @@ Tests
 seeds. It drives the arbiter and controller with seven random clients
 against a behavioural SDRAM model that checks tRCD, tRP, tRAS, tRC, tWR,
 tRRD, tRFC, tMRD, the power-up wait, the mode register, the bank state, the
-refresh gap and bus contention. The model puts read data on the bus only in
-the window of the budget above and garbage outside it, so a wrong capture
-offset fails the data check. Each client checks its reads against its own
-image of the memory.
+refresh gap, bus contention and the setup and hold of every input pin. The
+model drives read data from tAC to tOH of the datasheet figures above and
+garbage outside that window, and it releases the bus tHZ (5.4 ns) after the
+last word. The traces between controller and model are transport delays set
+to one corner of the budget per seed: seed 1 has the fast read path with
+slow commands, seed 2 the slow read path with fast commands, and seed 3 has
+no delay at all. The input register setup is added to the slow read path
+and its hold taken from the fast one. A wrong capture offset or pin clock
+phase therefore fails the data or pin check. Each client checks its reads
+against its own image of the memory. You can override the corner with
+``+corner=`` and the pin clock lag with ``+pin_lag_ns=``.
 
 ==========================================  ===============================
 Check                                       Result, seeds 1 to 3
@@ -164,4 +198,6 @@ Ready after a reset of the domain alone     62 cycles
 ==========================================  ===============================
 
 The testbench does not model the board delays as distributions. It checks
-the read window at its worst-case edges only.
+the read window at its worst-case edges only. With ``+pin_lag_ns=`` the data
+check fails at 5.0 ns on seed 3 and at 4.0 ns on seed 1, and the pin check
+fails at 8.8 ns on seed 2 and at 9.5 ns on seed 3.

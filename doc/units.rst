@@ -239,7 +239,7 @@ SDRAM client port (sdram domain)
    ``req_valid``, ``req_ready``, ``req_write``, ``req_address[23:0]`` (word),
    ``req_length[8:0]`` (1 to 256 words, never crossing a 512-word page).
    Write data: ``wr_valid``, ``wr_ready``, ``wr_data[31:0]``, ``wr_mask[3:0]``
-   (1 keeps the byte), exactly ``req_length`` beats after the request is
+   (1 writes the byte, DQM = ~mask), exactly ``req_length`` beats after the request is
    accepted. Read data: ``rd_valid``, ``rd_data[31:0]``, no ready, in order,
    ``req_length`` beats. A client asks for a read only when it can take all
    of it. ``req_ready`` is low while the client has a request open and
@@ -519,7 +519,7 @@ Port                    Dir    Function
 ``link_clock_absent``   in     From the link watchdog, tx domain
 ``core_clk``            out    120 MHz, PLL A
 ``sdram_clk``           out    100 MHz, PLL A
-``sdram_pin_clk``       out    100 MHz, PLL A, 180 degrees late, for the pin
+``sdram_pin_clk``       out    100 MHz, PLL A, 7.92 ns late, for the pin
 ``eth_tx_clk``          out    125 MHz, PLL B
 ``eth_txc_clk``         out    125 MHz, PLL B, 90 degrees late, for the pin
 ``tx_clk``              out    51.2 MHz, PLL C

@@ -50,5 +50,5 @@ $(TX_BUILD)/clock_obj/Vclock_reset_tb: rtl/top/clock_reset.sv tests/tx/clock_res
 
 test-clock-reset: $(TX_BUILD)/clock_obj/Vclock_reset_tb
 	$(TX_BUILD)/clock_obj/Vclock_reset_tb | tee $(TX_BUILD)/clock_reset.log
-	tail -1 $(TX_BUILD)/clock_reset.log | grep -q " 0 failed$$"
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TX_BUILD)/clock_reset.log | tail -1 | grep -q " 0 failed$$"
 

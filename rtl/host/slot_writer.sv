@@ -50,11 +50,12 @@ module slot_writer #(
   assign req_write   = 1'b1;
   assign burst_ready = (state == IDLE) && idle_settled && burst_valid && !hold && data_complete;
 
-  // Mask every beat after a flush, so the burst still ends on its count
+  // Mask every beat after a flush, so the burst still ends on its count.
+  // A mask bit of 1 writes its byte, as for every other client.
   assign flushed_now = flushed || hold || !data_valid;
   assign wr_valid    = (state == DATA);
   assign wr_data     = flushed_now ? 32'h0 : data;
-  assign wr_mask     = flushed_now ? 4'hF : 4'h0;
+  assign wr_mask     = flushed_now ? 4'h0 : 4'hF;
   assign data_ready  = (state == DATA) && wr_ready && !flushed_now;
 
   always_ff @(posedge clk or posedge reset) begin

@@ -27,12 +27,15 @@ module clock_reset (
   logic lock_a, lock_b, lock_c;
 
   // PLL A: 25 MHz to core 120 MHz and SDRAM 100 MHz, VCO 600 MHz
+  // CLKOS2 lags CLKOS by 4.75 VCO periods (7.92 ns), which places the SDRAM
+  // read window over the controller edge four cycles after a READ both in a
+  // zero-delay simulation and with the board delays of doc/sdram.rst.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV(5), .CLKFB_DIV(24), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(8), .CLKOS2_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(9), .CLKOS2_FPHASE(6),
     .CLKOS3_ENABLE("DISABLED"), .CLKOS3_DIV(6),
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),

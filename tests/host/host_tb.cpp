@@ -404,7 +404,7 @@ static void before_rising(int c) {
         uint32_t merged = 0;
         for (int k = 0; k < 4; k++) {
           uint32_t lane = 0xFFu << (8 * k);
-          merged |= ((top->wr_mask >> k) & 1) ? (old & lane) : (top->wr_data & lane);
+          merged |= ((top->wr_mask >> k) & 1) ? (top->wr_data & lane) : (old & lane);
         }
         sdram[burst_address] = merged;
         burst_address++;

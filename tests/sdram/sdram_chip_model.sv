@@ -13,10 +13,12 @@ module sdram_chip_model #(
   parameter real POWER_UP_NS     = 200000.0,
   parameter real REFRESH_GAP_NS  = 7812.5,
   parameter real ROW_OPEN_MAX_NS = 100000.0,
-  // Output window at the controller's pins after edge n+CL-1, with the
-  // round-trip board and I/O delays folded in
-  parameter real VALID_NS        = 12.4,
-  parameter real HOLD_NS         = 16.7
+  // Datasheet pin timing at the chip, -7 grade at CL 3 (assumed)
+  parameter real TAC_NS          = 5.4,
+  parameter real TOH_NS          = 2.5,
+  parameter real THZ_NS          = 5.4,
+  parameter real TIS_NS          = 1.5,
+  parameter real TIH_NS          = 0.8
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -109,29 +111,54 @@ module sdram_chip_model #(
     if (!condition) fail(text);
   endtask
 
-  // Drive one word in its output window
+  // Drive one word from tAC after this edge to tOH after the next, garbage around it
   task automatic launch(input logic [31:0] word);
     fork
       begin
-        #(VALID_NS);
+        #(TAC_NS);
         dq_out    = word;
         dq_enable = 1'b1;
       end
       begin
-        #(HOLD_NS);
+        #(CLOCK_NS + TOH_NS);
         dq_out = word ^ 32'h5A5A_A5A5;
       end
     join_none
   endtask
 
+  // Release the bus as late as tHZ allows
   task automatic release_bus();
     fork
       begin
-        #(HOLD_NS - CLOCK_NS + 0.1);
+        #(THZ_NS);
         dq_enable = 1'b0;
       end
     join_none
   endtask
+
+  // Input setup and hold against this clock, from the first command on
+  real   last_edge_time = -1.0e9;
+  real   last_input_change = -1.0e9;
+  real   last_data_change = -1.0e9;
+  bit    write_at_last_edge = 1'b0;
+  int unsigned pin_errors = 0;
+
+  task automatic pin_fault(input string text);
+    pin_errors++;
+    fail(text);
+  endtask
+
+  always @(cs_n or ras_n or cas_n or we_n or ba or a or dqm or cke) begin
+    if (first_command_time >= 0 && $realtime - last_edge_time < TIH_NS)
+      pin_fault($sformatf("command or address hold, %0.3f ns after the edge", $realtime - last_edge_time));
+    last_input_change = $realtime;
+  end
+
+  always @(dq_in) begin
+    if (write_at_last_edge && $realtime - last_edge_time < TIH_NS)
+      pin_fault($sformatf("write data hold, %0.3f ns after the edge", $realtime - last_edge_time));
+    last_data_change = $realtime;
+  end
 
   always @(posedge clk) begin
     logic [3:0] command;
@@ -140,6 +167,14 @@ module sdram_chip_model #(
 
     cycle++;
     command = {cs_n, ras_n, cas_n, we_n};
+
+    // Check setup of the inputs sampled on this edge
+    if (first_command_time >= 0 && $realtime - last_input_change < TIS_NS)
+      pin_fault($sformatf("command or address setup, %0.3f ns before the edge", $realtime - last_input_change));
+    write_at_last_edge = !cs_n && command == 4'b0100;
+    if (write_at_last_edge && $realtime - last_data_change < TIS_NS)
+      pin_fault($sformatf("write data setup, %0.3f ns before the edge", $realtime - last_data_change));
+    last_edge_time = $realtime;
 
     // Bus contention
     if (controller_driving && dq_enable) fail("controller drives the data bus during a read");

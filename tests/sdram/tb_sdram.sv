@@ -12,12 +12,44 @@ module tb_sdram;
     $display("check %-44s %s  %s", name, ok ? "passed" : "FAILED", detail);
   endtask
 
-  // Clocks: the pin clock is 180 degrees late
+  // Clocks: the pin clock lags by 4.75 VCO periods of PLL A (CLKOS2 against CLKOS)
+  localparam real PIN_CLOCK_LAG_NS = 4.75 * 10.0 / 6.0;
+  real  pin_lag_ns = PIN_CLOCK_LAG_NS;
   logic clk = 1'b0;
-  logic pin_clk;
+  logic pin_clk = 1'b0;
   logic reset = 1'b1;
   always #5 clk = ~clk;
-  assign pin_clk = ~clk;
+
+  initial begin
+    if ($value$plusargs("pin_lag_ns=%f", pin_lag_ns)) $display("pin clock lag set to %0.3f ns", pin_lag_ns);
+    #(pin_lag_ns);
+    forever #5 pin_clk = ~pin_clk;
+  end
+
+  // Board and I/O delays of one corner of the budget in doc/sdram.rst. The
+  // input register's setup is added to the slow read path and its hold taken
+  // from the fast one, so the model's datasheet window checks them too.
+  string corner_name = "zero-delay";
+  real   clock_out_ns = 0.0;
+  real   command_out_ns = 0.0;
+  real   data_in_ns = 0.0;
+
+  task automatic set_corner(input int index);
+    case (index)
+      1: begin
+        corner_name = "fast read, slow command";
+        clock_out_ns = 2.508; command_out_ns = 3.561; data_in_ns = 0.913;
+      end
+      2: begin
+        corner_name = "slow read, fast command";
+        clock_out_ns = 3.736; command_out_ns = 3.237; data_in_ns = 1.787;
+      end
+      default: begin
+        corner_name = "zero-delay";
+        clock_out_ns = 0.0; command_out_ns = 0.0; data_in_ns = 0.0;
+      end
+    endcase
+  endtask
 
   // Client ports
   logic [CLIENTS-1:0]       req_valid, req_ready, req_write;
@@ -43,7 +75,7 @@ module tb_sdram;
   logic [3:0]            write_mask;
   logic                  memory_ready;
 
-  // Pins
+  // Pins at the FPGA
   wire         sdram_clk;
   wire         sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire  [1:0]  sdram_ba;
@@ -52,6 +84,32 @@ module tb_sdram;
   wire  [31:0] sdram_dq;
   logic [31:0] model_dq;
   logic        model_enable;
+
+  // Pins at the chip, behind the corner's delays
+  logic        chip_clk;
+  logic [3:0]  chip_command;
+  logic        chip_cke;
+  logic [1:0]  chip_ba;
+  logic [12:0] chip_a;
+  logic [3:0]  chip_dqm;
+  logic [31:0] chip_dq_in;
+  logic        chip_driving;
+  logic [31:0] chip_dq_out;
+  logic        chip_enable;
+
+  board_delay #(.WIDTH(1)) clock_trace (.delay_ns(clock_out_ns), .a(sdram_clk), .z(chip_clk));
+  board_delay #(.WIDTH(25)) command_traces (
+    .delay_ns(command_out_ns),
+    .a({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke, sdram_ba, sdram_a, sdram_dqm}),
+    .z({chip_command, chip_cke, chip_ba, chip_a, chip_dqm})
+  );
+  board_delay #(.WIDTH(33)) write_traces (
+    .delay_ns(command_out_ns),
+    .a({sdram_dq, !controller.pins.dq_tristate[0]}), .z({chip_dq_in, chip_driving})
+  );
+  board_delay #(.WIDTH(33)) read_traces (
+    .delay_ns(data_in_ns), .a({chip_dq_out, chip_enable}), .z({model_dq, model_enable})
+  );
 
   assign sdram_dq = model_enable ? model_dq : 'z;
 
@@ -91,10 +149,10 @@ module tb_sdram;
   );
 
   sdram_chip_model chip (
-    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
-    .dq_in(sdram_dq), .controller_driving(!controller.pins.dq_tristate[0]),
-    .dq_out(model_dq), .dq_enable(model_enable)
+    .clk(chip_clk), .cke(chip_cke), .cs_n(chip_command[3]), .ras_n(chip_command[2]),
+    .cas_n(chip_command[1]), .we_n(chip_command[0]), .ba(chip_ba), .a(chip_a), .dqm(chip_dqm),
+    .dq_in(chip_dq_in), .controller_driving(chip_driving),
+    .dq_out(chip_dq_out), .dq_enable(chip_enable)
   );
 
   // Transfers accepted while the memory is not ready
@@ -198,9 +256,12 @@ module tb_sdram;
 
   initial begin
     int seed;
+    int corner_index;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("sdram testbench, seed %0d", seed);
+    if (!$value$plusargs("corner=%d", corner_index)) corner_index = seed % 3;
+    set_corner(corner_index % 3);
+    $display("sdram testbench, seed %0d, %s corner, pin clock lag %0.3f ns", seed, corner_name, pin_lag_ns);
     for (int k = 0; k < CLIENTS; k++) mode[k] = 1;
 
     // Power-up, with every client asking from the first cycle
@@ -212,6 +273,8 @@ module tb_sdram;
     end
     check("power-up sequence ends in ready", memory_ready && ready_cycles >= INIT_WAIT,
           $sformatf("%0d cycles", ready_cycles));
+    // Let the mode register command cross the board
+    repeat (2) @(posedge clk);
     check("power-up commands meet the model", chip.errors == 0 && chip.mode_set,
           $sformatf("%0d model errors, CL %0d", chip.errors, chip.cas_latency));
 
@@ -226,6 +289,8 @@ module tb_sdram;
           $sformatf("fewest requests %0d", fewest_requests()));
     check("refresh gap within 7.81 us", chip.longest_gap > 0 && chip.longest_gap <= 7812.5,
           $sformatf("longest %0.1f ns", chip.longest_gap));
+    check("pin setup and hold at the chip", chip.pin_errors == 0,
+          $sformatf("%0d violations", chip.pin_errors));
     check("command timing meets the model", chip.errors == 0,
           $sformatf("%0d errors, %0d refreshes, %0d reads, %0d writes", chip.errors, chip.refreshes,
                     chip.reads, chip.writes));
@@ -290,6 +355,40 @@ module tb_sdram;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
+  end
+
+endmodule
+
+// Transport delay of a group of traces, every edge kept
+module board_delay #(
+  parameter int WIDTH = 1
+) (
+  input  real              delay_ns,
+  input  logic [WIDTH-1:0] a,
+  output logic [WIDTH-1:0] z
+);
+
+  real              due [$];
+  logic [WIDTH-1:0] level [$];
+  event             pushed;
+
+  initial z = '0;
+
+  always @(a) begin
+    due.push_back($realtime + delay_ns);
+    level.push_back(a);
+    -> pushed;
+  end
+
+  initial begin
+    forever begin
+      if (due.size() == 0) @(pushed);
+      while (due.size() > 0) begin
+        if (due[0] > $realtime) #(due[0] - $realtime);
+        z = level.pop_front();
+        void'(due.pop_front());
+      end
+    end
   end
 
 endmodule

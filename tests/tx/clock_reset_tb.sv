@@ -81,7 +81,7 @@ module clock_reset_tb;
     measure(eth_tx_clk, "eth_tx_clk", 8000.0);
     measure(eth_txc_clk, "eth_txc_clk", 8000.0);
     measure(tx_clk, "tx_clk", 1.0e6 / 51.2);
-    lag(sdram_clk, sdram_pin_clk, "sdram_pin_clk 180 degrees", 5000.0);
+    lag(sdram_clk, sdram_pin_clk, "sdram_pin_clk 285 degrees", 7917.0);
     lag(eth_tx_clk, eth_txc_clk, "eth_txc_clk 90 degrees", 2000.0);
 
     // PHY clock starts, and stops again
