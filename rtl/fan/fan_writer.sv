@@ -188,7 +188,14 @@ module fan_writer
   logic [31:0] header_data;
 
   assign fan_valid   = !flags[4] && !flags[3] && !flags[2] && !overflowed && bins_written == fan_bins;
-  assign overlap_bin = (samples > 16'd13) ? 16'((samples - 16'd10) >> 2) : 16'd0;
+
+  // First overlapping bin, ceil(samples / 4) - 4, equal to the bin count when none overlaps
+  logic [14:0] quarter_samples;
+  logic [14:0] overlap_first;
+
+  assign quarter_samples = 15'(({1'b0, samples} + 17'd3) >> 2);
+  assign overlap_first   = (quarter_samples > 15'd4) ? quarter_samples - 15'd4 : 15'd0;
+  assign overlap_bin     = (overlap_first > 15'(fan_bins)) ? 16'(fan_bins) : 16'(overlap_first);
 
   always_comb begin
     unique case (header_word)

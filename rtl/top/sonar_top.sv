@@ -264,28 +264,47 @@ module sonar_top
   logic        volume_abandoned;
   logic [31:0] volume_number;
 
-  // Idle clients until the merger and snapshot are connected
-  for (genvar c = 2; c <= 4; c++) begin : idle_client
-    assign req_valid[c]   = 1'b0;
-    assign req_write[c]   = 1'b0;
-    assign req_address[c] = '0;
-    assign req_length[c]  = '0;
-    assign wr_valid[c]    = 1'b0;
-    assign wr_data[c]     = '0;
-    assign wr_mask[c]     = '0;
-  end
-  assign volume_payload_valid   = 1'b0;
-  assign volume_payload_data    = '0;
-  assign volume_payload_last    = 1'b0;
-  assign volume_payload_length  = '0;
-  assign snapshot_payload_valid = 1'b0;
-  assign snapshot_payload_data  = '0;
-  assign snapshot_payload_last  = 1'b0;
-  assign snapshot_payload_length = '0;
-  assign snapshot_busy      = 1'b0;
-  assign merge_weight_ready = 1'b1;
-  assign volume_abandoned   = 1'b0;
-  assign volume_number      = '0;
+  volume_merger merger (
+    .core_clk(core_clk), .core_reset(core_reset),
+    .weight_valid(merge_weight_valid), .weight_address(merge_weight_address),
+    .weight_data(merge_weight_data), .weight_ready(merge_weight_ready),
+    .volume_pace(settings.volume_pace), .abandon_pulse(volume_abandoned),
+    .volume_number(volume_number),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .buffer_claim(buffer_claim), .claim_buffer(claim_buffer), .fan_closed(fan_closed),
+    .closed_buffer(closed_buffer), .closed_sector(closed_sector),
+    .closed_position(closed_position), .closed_sweep(closed_sweep),
+    .req_valid(req_valid[3]), .req_ready(req_ready[3]), .req_write(req_write[3]),
+    .req_address(req_address[3]), .req_length(req_length[3]),
+    .wr_valid(wr_valid[3]), .wr_ready(wr_ready[3]), .wr_data(wr_data[3]), .wr_mask(wr_mask[3]),
+    .rd_valid(rd_valid[3]), .rd_data(rd_data),
+    .eth_tx_clk(eth_tx_clk), .eth_tx_reset(eth_tx_reset),
+    .payload_valid(volume_payload_valid), .payload_ready(volume_payload_ready),
+    .payload_data(volume_payload_data), .payload_last(volume_payload_last),
+    .payload_length(volume_payload_length)
+  );
+
+  snapshot snapshots (
+    .core_clk(core_clk), .core_reset(core_reset),
+    .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy),
+    .snap_start(settings.snap_start), .ping_table_id(beam_table_id),
+    .ping_valid(ping_valid), .ping_desc(ping_desc), .ping_sample(ping_sample),
+    .bb_valid(bb_valid), .bb_stave(bb_stave), .bb_i(bb_i), .bb_q(bb_q), .bb_sample(bb_sample),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .capture_req_valid(req_valid[2]), .capture_req_ready(req_ready[2]),
+    .capture_req_write(req_write[2]), .capture_req_address(req_address[2]),
+    .capture_req_length(req_length[2]), .capture_wr_valid(wr_valid[2]),
+    .capture_wr_ready(wr_ready[2]), .capture_wr_data(wr_data[2]), .capture_wr_mask(wr_mask[2]),
+    .readout_req_valid(req_valid[4]), .readout_req_ready(req_ready[4]),
+    .readout_req_write(req_write[4]), .readout_req_address(req_address[4]),
+    .readout_req_length(req_length[4]), .readout_wr_valid(wr_valid[4]),
+    .readout_wr_ready(wr_ready[4]), .readout_wr_data(wr_data[4]), .readout_wr_mask(wr_mask[4]),
+    .readout_rd_valid(rd_valid[4]), .readout_rd_data(rd_data),
+    .eth_tx_clk(eth_tx_clk), .eth_tx_reset(eth_tx_reset),
+    .payload_valid(snapshot_payload_valid), .payload_ready(snapshot_payload_ready),
+    .payload_data(snapshot_payload_data), .payload_last(snapshot_payload_last),
+    .payload_length(snapshot_payload_length)
+  );
 
   // SDRAM controller and arbiter
   logic                  memory_ready, chunk_valid, chunk_ready, chunk_write;

@@ -69,13 +69,14 @@ module tb_fan_writer;
 
   // Drive one ping: beams every four cycles, bins of all beams in turn
   task automatic drive_ping(input int ping, input int beams, input int fan_bins, input int sector,
-                            input int position, input int sweep, input ping_flags_t flags);
+                            input int position, input int sweep, input ping_flags_t flags,
+                            input int samples);
     @(posedge core_clk);
     bin_desc.ping_number <= 16'(ping);
     bin_desc.sweep       <= 16'(sweep);
     bin_desc.position    <= 3'(position);
     bin_desc.sector      <= 3'(sector);
-    bin_desc.samples     <= 16'(4 * fan_bins + 40);
+    bin_desc.samples     <= 16'(samples);
     bin_flags            <= '0;
     bin_beam_count       <= BEAM_BITS'(beams);
     bin_ping_start       <= 1'b1;
@@ -102,7 +103,7 @@ module tb_fan_writer;
   // Compare a fan and its header with what was driven
   task automatic check_fan(input string name, input int ping, input int beams, input int fan_bins,
                            input int sector, input int sweep, input bit expect_valid,
-                           input logic [3:0] expect_flags, input bit whole);
+                           input logic [3:0] expect_flags, input bit whole, input int overlap);
     int wrong = 0, missing = 0;
     logic [23:0] base, header;
     logic [31:0] word;
@@ -128,9 +129,10 @@ module tb_fan_writer;
           memory[header + 2] == 32'(sweep) &&
           memory[header + 3] == {7'd0, 9'(beams), 6'd0, 2'd2, 5'd0, 3'(sector)} &&
           word == {11'd0, expect_flags, expect_valid, 3'd0, 13'(fan_bins)} &&
-          memory[header + 5] == 32'((4 * fan_bins + 40 - 10) >> 2) &&
+          memory[header + 5] == 32'(overlap) &&
           memory[header + 6] == 32'hCAFE0002,
-          $sformatf("flags word 0x%08x", word));
+          $sformatf("flags word 0x%08x, overlap %0d", word,
+                    memory.exists(header + 5) ? int'(memory[header + 5]) : -1));
   endtask
 
   initial begin
@@ -143,30 +145,32 @@ module tb_fan_writer;
     repeat (10) @(posedge core_clk);
 
     $display("ping 1: 256 beams, sector 3, first of sweep 4");
-    drive_ping(1, 256, 6, 3, 0, 4, none);
+    // Overlap figures from fans.first_overlap_bin of the model: 64 samples
+    // give none of 6 bins (6), 30 give 4, 10 give 0 and 27 give 3
+    drive_ping(1, 256, 6, 3, 0, 4, none, 64);
     repeat (3000) @(posedge sdram_clk);
-    check_fan("256 beams", 1, 256, 6, 3, 4, 1'b1, 4'b0000, 1'b1);
+    check_fan("256 beams", 1, 256, 6, 3, 4, 1'b1, 4'b0000, 1'b1, 6);
 
     $display("ping 2: 280 beams, bins cross pages, link error flagged");
-    drive_ping(2, 280, 6, 5, 1, 4, 4'b0001);
+    drive_ping(2, 280, 6, 5, 1, 4, 4'b0001, 30);
     repeat (3000) @(posedge sdram_clk);
-    check_fan("280 beams", 2, 280, 6, 5, 4, 1'b1, 4'b0001, 1'b1);
+    check_fan("280 beams", 2, 280, 6, 5, 4, 1'b1, 4'b0001, 1'b1, 4);
     check("bin segments stay within a page", page_crossings == 0, $sformatf("%0d", page_crossings));
 
     $display("ping 3: SDRAM stalled, the FIFO fills");
     stalled = 1'b1;
     fork
-      drive_ping(3, 256, 6, 6, 2, 4, none);
+      drive_ping(3, 256, 6, 6, 2, 4, none, 10);
       begin repeat (9000) @(posedge sdram_clk); stalled = 1'b0; end
     join
     repeat (4000) @(posedge sdram_clk);
     check("overflow marks the ping and counts it", overflows == 1, $sformatf("%0d counted", overflows));
-    check_fan("overflowed ping", 3, 256, 6, 6, 4, 1'b0, 4'b0000, 1'b0);
+    check_fan("overflowed ping", 3, 256, 6, 6, 4, 1'b0, 4'b0000, 1'b0, 0);
 
     $display("ping 4: the next ping is whole again");
-    drive_ping(4, 256, 6, 7, 3, 4, 4'b1000);
+    drive_ping(4, 256, 6, 7, 3, 4, 4'b1000, 27);
     repeat (3000) @(posedge sdram_clk);
-    check_fan("ping after overflow", 4, 256, 6, 7, 4, 1'b0, 4'b1000, 1'b1);
+    check_fan("ping after overflow", 4, 256, 6, 7, 4, 1'b0, 4'b1000, 1'b1, 3);
     check("merger sees claims and closes", claims == 1 && closes == 4,
           $sformatf("%0d claims, %0d closes", claims, closes));
 

@@ -1,0 +1,550 @@
+// Stave snapshot
+module snapshot
+  import sonar_pkg::*;
+(
+  // Arm, ping start and baseband stream, core domain
+  input  logic              core_clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic              core_reset,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic              snapshot_arm,
+  output logic              snapshot_busy,
+  input  logic [15:0]       snap_start,
+  input  logic [31:0]       ping_table_id,
+  input  logic              ping_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  ping_desc_t        ping_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]       ping_sample,
+  input  logic              bb_valid,
+  input  logic [5:0]        bb_stave,
+  input  logic [15:0]       bb_i,
+  input  logic [15:0]       bb_q,
+  input  logic [15:0]       bb_sample,
+
+  // SDRAM client 2 for capture and client 4 for readout, sdram domain
+  input  logic              sdram_clk,
+  input  logic              sdram_reset,
+  output logic              capture_req_valid,
+  input  logic              capture_req_ready,
+  output logic              capture_req_write,
+  output logic [23:0]       capture_req_address,
+  output logic [8:0]        capture_req_length,
+  output logic              capture_wr_valid,
+  input  logic              capture_wr_ready,
+  output logic [31:0]       capture_wr_data,
+  output logic [3:0]        capture_wr_mask,
+  output logic              readout_req_valid,
+  input  logic              readout_req_ready,
+  output logic              readout_req_write,
+  output logic [23:0]       readout_req_address,
+  output logic [8:0]        readout_req_length,
+  output logic              readout_wr_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              readout_wr_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]       readout_wr_data,
+  output logic [3:0]        readout_wr_mask,
+  input  logic              readout_rd_valid,
+  input  logic [31:0]       readout_rd_data,
+
+  // Snapshot payload stream, eth_tx domain
+  input  logic              eth_tx_clk,
+  input  logic              eth_tx_reset,
+  output logic              payload_valid,
+  input  logic              payload_ready,
+  output logic [31:0]       payload_data,
+  output logic              payload_last,
+  output logic [15:0]       payload_length
+);
+
+  localparam int          SAMPLES       = 4096;
+  localparam int          WORDS         = SAMPLES * STAVES;
+  localparam int          IN_LOG2       = 9;
+  localparam int          OUT_LOG2      = 9;
+  localparam logic [15:0] DATA_MAGIC    = 16'h5344;
+  localparam logic [7:0]  TYPE_SNAPSHOT = 8'd2;
+
+  // Capture FIFO entries
+  localparam logic [1:0] ENTRY_DATA  = 2'd0;
+  localparam logic [1:0] ENTRY_START = 2'd1;
+  localparam logic [1:0] ENTRY_END   = 2'd2;
+  localparam logic [1:0] ENTRY_ABORT = 2'd3;
+
+  // Output FIFO entries
+  localparam logic [1:0] KIND_WORD       = 2'd0;
+  localparam logic [1:0] KIND_LAST       = 2'd1;
+  localparam logic [1:0] KIND_DESCRIPTOR = 2'd2;
+
+  // ------------------------------------------------------------------
+  // Core side: wait for the next ping, then for its first sample
+  // ------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_ARMED,
+    CORE_WAIT,
+    CORE_CAPTURE,
+    CORE_END
+  } core_state_t;
+
+  core_state_t core_state;
+  logic [15:0] start_sample;
+  logic [12:0] outputs;
+  logic        ended_well;
+  logic [31:0] held_table_id;
+  logic        push;
+  logic [33:0] push_entry;
+  logic        capture_room;
+  logic        push_ready;
+  logic [IN_LOG2:0] push_level;
+  logic        sdram_busy_seen;
+
+  // Room for a whole output, a cycle old, with spare for the push in that cycle
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) capture_room <= 1'b0;
+    else            capture_room <= int'(push_level) <= (1 << IN_LOG2) - STAVES - 4;
+  end
+  assign snapshot_busy = core_state != CORE_IDLE || snapshot_arm || sdram_busy_seen;
+
+  always_comb begin
+    push       = 1'b0;
+    push_entry = {ENTRY_DATA, bb_i, bb_q};
+    unique case (core_state)
+      CORE_ARMED: begin
+        push       = ping_valid;
+        push_entry = {ENTRY_START, ping_desc.ping_number, snap_start};
+      end
+      CORE_WAIT: push = bb_valid && bb_stave == 6'd0 && bb_sample == start_sample && capture_room;
+      CORE_CAPTURE: push = bb_valid && (bb_stave != 6'd0 || capture_room);
+      CORE_END: begin
+        push       = 1'b1;
+        push_entry = {ended_well ? ENTRY_END : ENTRY_ABORT, held_table_id};
+      end
+      default: ;
+    endcase
+  end
+
+  // Whole outputs only: room for 64 words is checked at stave 0
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      core_state    <= CORE_IDLE;
+      start_sample  <= '0;
+      outputs       <= '0;
+      ended_well    <= 1'b0;
+      held_table_id <= '0;
+    end else begin
+      unique case (core_state)
+        CORE_IDLE: if (snapshot_arm && !sdram_busy_seen) core_state <= CORE_ARMED;
+
+        CORE_ARMED: begin
+          if (ping_valid && push_ready) begin
+            start_sample <= ping_sample + snap_start;
+            core_state   <= CORE_WAIT;
+          end
+        end
+
+        CORE_WAIT: begin
+          if (bb_valid && bb_stave == 6'd0 && bb_sample == start_sample) begin
+            outputs       <= '0;
+            held_table_id <= ping_table_id;
+            ended_well    <= 1'b0;
+            core_state    <= capture_room ? CORE_CAPTURE : CORE_END;
+          end
+        end
+
+        CORE_CAPTURE: begin
+          if (bb_valid && bb_stave == 6'd0 && !capture_room) begin
+            core_state <= CORE_END;
+          end else if (bb_valid && bb_stave == 6'd63) begin
+            outputs <= outputs + 1'b1;
+            if (outputs == 13'(SAMPLES - 1)) begin
+              ended_well <= 1'b1;
+              core_state <= CORE_END;
+            end
+          end
+        end
+
+        CORE_END: if (push_ready) core_state <= CORE_IDLE;
+
+        default: core_state <= CORE_IDLE;
+      endcase
+    end
+  end
+
+  // Cross to the sdram domain, registers behind the block RAM output
+  logic        crossed_valid;
+  logic [33:0] crossed_entry;
+  logic        crossed_take;
+  logic        take_valid;
+  logic [33:0] take_entry;
+  logic        take;
+  logic [IN_LOG2:0] take_level;
+  logic        output_waiting;
+
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(IN_LOG2)) capture_fifo (
+    .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
+    .wr_ready(push_ready), .wr_level(push_level),
+    .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(crossed_valid), .rd_data(crossed_entry),
+    .rd_ready(crossed_take), .rd_level(take_level)
+  );
+
+  snapshot_stage #(.WIDTH(34)) capture_stage (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .in_valid(crossed_valid), .in_data(crossed_entry), .in_take(crossed_take),
+    .out_valid(take_valid), .out_data(take_entry), .out_take(take)
+  );
+
+  // Learn of a core reset, which ends a capture without its end entry
+  logic core_reset_seen;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(sdram_clk), .reset(sdram_reset), .d(core_reset), .q(core_reset_seen)
+  );
+
+  // ------------------------------------------------------------------
+  // SDRAM side: write the window, then read it out four samples at a time
+  // ------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CAPTURE,
+    WRITE_ASK,
+    WRITE,
+    ROOM_WAIT,
+    SEND_HEAD,
+    READ_ASK,
+    READ
+  } state_t;
+
+  state_t      state;
+  logic        sdram_busy;
+  logic [15:0] ping_number;
+  logic [15:0] first_sample;
+  logic [31:0] table_id;
+  logic [15:0] snapshot_number;
+  logic [18:0] words_written;
+  logic [5:0]  write_left;
+  logic [9:0]  datagram;
+  logic [8:0]  words_read;
+  logic [2:0]  step;
+  logic        out_push;
+  logic [33:0] out_entry_in;
+  logic        out_ready;
+  logic [OUT_LOG2:0] out_level;
+  logic [1:0]  take_kind;
+  logic        flushing;
+  logic        out_room;
+  logic [OUT_LOG2:0] level_held;
+
+  // Room in the output FIFO, two registers behind the pointer crossing, so
+  // it can miss the last two pushes; eight entries are kept spare for them
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      level_held <= '0;
+      out_room   <= 1'b0;
+    end else begin
+      level_held <= out_level;
+      out_room   <= int'(level_held) + 1 + 6 + 4 * STAVES <= (1 << OUT_LOG2) - 8;
+    end
+  end
+
+  assign take_kind  = take_entry[33:32];
+  assign sdram_busy = state != IDLE;
+
+  // A whole output is waiting when 63 more words follow the head; the
+  // figure is a cycle old and only ever low, since only this side pops
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) output_waiting <= 1'b0;
+    else             output_waiting <= int'(take_level) >= STAVES - 1 && state == CAPTURE;
+  end
+
+  sync_bits #(.WIDTH(1)) busy_sync (
+    .clk(core_clk), .reset(core_reset), .d(sdram_busy), .q(sdram_busy_seen)
+  );
+
+  assign capture_req_write = 1'b1;
+  assign capture_wr_mask   = 4'hF;
+  assign capture_wr_data   = flushing ? 32'd0 : take_entry[31:0];
+  assign capture_wr_valid  = state == WRITE && (flushing || (take_valid && take_kind == ENTRY_DATA));
+  assign readout_req_write = 1'b0;
+  assign readout_wr_valid  = 1'b0;
+  assign readout_wr_data   = '0;
+  assign readout_wr_mask   = '0;
+
+  // Pop control entries, written words and stray data outside a capture
+  assign take = take_valid && (
+                  (state == IDLE)
+               || (state == CAPTURE && take_kind != ENTRY_DATA)
+               || (state == WRITE && !flushing && take_kind == ENTRY_DATA && capture_wr_ready));
+
+  // Data header words of datagram d
+  logic [31:0] header_word;
+
+  always_comb begin
+    unique case (step)
+      3'd1:    header_word = {DATA_MAGIC, TYPE_SNAPSHOT, 8'd0};
+      3'd2:    header_word = {16'd0, snapshot_number};
+      3'd3:    header_word = {16'd0, ping_number};
+      3'd4:    header_word = {first_sample + {4'd0, datagram, 2'd0}, 16'd4};
+      3'd5:    header_word = {16'(STAVES), (datagram == 10'd1023) ? 16'd4 : 16'd0};
+      default: header_word = table_id;
+    endcase
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      state               <= IDLE;
+      ping_number         <= '0;
+      first_sample        <= '0;
+      table_id            <= '0;
+      snapshot_number     <= '0;
+      words_written       <= '0;
+      write_left          <= '0;
+      datagram            <= '0;
+      words_read          <= '0;
+      step                <= '0;
+      capture_req_valid   <= 1'b0;
+      capture_req_address <= '0;
+      capture_req_length  <= '0;
+      readout_req_valid   <= 1'b0;
+      readout_req_address <= '0;
+      readout_req_length  <= '0;
+      out_push            <= 1'b0;
+      out_entry_in        <= '0;
+      flushing            <= 1'b0;
+    end else begin
+      out_push <= 1'b0;
+
+      unique case (state)
+        IDLE: begin
+          if (take_valid && take_kind == ENTRY_START) begin
+            ping_number   <= take_entry[31:16];
+            first_sample  <= take_entry[15:0];
+            words_written <= '0;
+            state         <= CAPTURE;
+          end
+        end
+
+        // One request per baseband output, when all 64 words have crossed
+        CAPTURE: begin
+          if (core_reset_seen) begin
+            state <= IDLE;
+            snapshot_number <= snapshot_number + 1'b1;
+          end else if (take_valid) begin
+            unique case (take_kind)
+              ENTRY_DATA: begin
+                if (output_waiting) begin
+                  capture_req_valid   <= 1'b1;
+                  capture_req_address <= SNAP_BASE_WORD + 24'(words_written);
+                  capture_req_length  <= 9'(STAVES);
+                  write_left          <= 6'(STAVES - 1);
+                  state               <= WRITE_ASK;
+                end
+              end
+              ENTRY_START: begin
+                ping_number     <= take_entry[31:16];
+                first_sample    <= take_entry[15:0];
+                words_written   <= '0;
+                snapshot_number <= snapshot_number + 1'b1;
+              end
+              ENTRY_END: begin
+                table_id <= take_entry[31:0];
+                if (words_written == 19'(WORDS)) begin
+                  datagram <= '0;
+                  state    <= ROOM_WAIT;
+                end else begin
+                  snapshot_number <= snapshot_number + 1'b1;
+                  state           <= IDLE;
+                end
+              end
+              default: begin
+                snapshot_number <= snapshot_number + 1'b1;
+                state           <= IDLE;
+              end
+            endcase
+          end
+        end
+
+        // A core reset empties the FIFO under an open request, whose words
+        // are then written as zeros to close it
+        WRITE_ASK: begin
+          if (core_reset_seen) flushing <= 1'b1;
+          if (capture_req_ready) begin
+            capture_req_valid <= 1'b0;
+            state             <= WRITE;
+          end
+        end
+
+        WRITE: begin
+          if (core_reset_seen) flushing <= 1'b1;
+          if (capture_wr_valid && capture_wr_ready) begin
+            words_written <= words_written + 1'b1;
+            write_left    <= write_left - 1'b1;
+            if (write_left == 0) begin
+              flushing <= 1'b0;
+              state    <= flushing ? IDLE : CAPTURE;
+              if (flushing) snapshot_number <= snapshot_number + 1'b1;
+            end
+          end
+        end
+
+        // Room for the descriptor, the header and 256 words
+        ROOM_WAIT: begin
+          if (out_room) begin
+            step  <= '0;
+            state <= SEND_HEAD;
+          end
+        end
+
+        SEND_HEAD: begin
+          out_push     <= 1'b1;
+          out_entry_in <= (step == 3'd0) ? {KIND_DESCRIPTOR, 16'd0, 16'(24 + 16 * STAVES)}
+                                         : {KIND_WORD, header_word};
+          step <= step + 1'b1;
+          if (step == 3'd6) begin
+            readout_req_valid   <= 1'b1;
+            readout_req_address <= SNAP_BASE_WORD + {6'd0, datagram, 8'd0};
+            readout_req_length  <= 9'(4 * STAVES);
+            words_read          <= '0;
+            state               <= READ_ASK;
+          end
+        end
+
+        READ_ASK: begin
+          if (readout_rd_valid) words_read <= words_read + 1'b1;
+          if (readout_req_ready) begin
+            readout_req_valid <= 1'b0;
+            state             <= READ;
+          end
+        end
+
+        READ: begin
+          if (readout_rd_valid) words_read <= words_read + 1'b1;
+          if (readout_rd_valid && words_read == 9'(4 * STAVES - 1)) begin
+            datagram <= datagram + 1'b1;
+            if (datagram == 10'd1023) begin
+              snapshot_number <= snapshot_number + 1'b1;
+              state           <= IDLE;
+            end else begin
+              state <= ROOM_WAIT;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      // Read words go straight to the output
+      if (readout_rd_valid) begin
+        out_push     <= 1'b1;
+        out_entry_in <= {(words_read == 9'(4 * STAVES - 1)) ? KIND_LAST : KIND_WORD, readout_rd_data};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output FIFO and the payload stream
+  // ------------------------------------------------------------------
+
+  logic        fifo_valid;
+  logic [33:0] fifo_entry;
+  logic        fifo_pop;
+  logic        out_valid;
+  logic [33:0] out_entry;
+  logic        out_pop;
+  logic [OUT_LOG2:0] unused_read_level;
+  logic        unused_out_ready;
+
+  assign unused_out_ready = out_ready;
+
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2)) out_fifo (
+    .wr_clk(sdram_clk), .wr_reset(sdram_reset), .wr_valid(out_push), .wr_data(out_entry_in),
+    .wr_ready(out_ready), .wr_level(out_level),
+    .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
+    .rd_ready(fifo_pop), .rd_level(unused_read_level)
+  );
+
+  snapshot_stage #(.WIDTH(34)) out_stage (
+    .clk(eth_tx_clk), .reset(eth_tx_reset),
+    .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_pop),
+    .out_valid, .out_data(out_entry), .out_take(out_pop)
+  );
+
+  // A datagram starts only at its descriptor
+  logic sending;
+  logic out_word;
+
+  assign out_word      = out_entry[33:32] == KIND_WORD || out_entry[33:32] == KIND_LAST;
+  assign payload_valid = sending && out_valid;
+  assign payload_data  = out_word ? out_entry[31:0] : 32'd0;
+  assign payload_last  = !out_word || out_entry[33:32] == KIND_LAST;
+  assign out_pop       = (!sending && out_valid) || (sending && out_valid && out_word && payload_ready);
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_reset) begin
+    if (eth_tx_reset) begin
+      sending        <= 1'b0;
+      payload_length <= '0;
+    end else if (!sending) begin
+      if (out_valid && out_entry[33:32] == KIND_DESCRIPTOR) begin
+        payload_length <= out_entry[15:0];
+        sending        <= 1'b1;
+      end
+    end else if (out_valid && payload_ready && payload_last) begin
+      sending <= 1'b0;
+    end
+  end
+
+endmodule
+
+// Two-entry register stage behind a FIFO
+/* verilator lint_off DECLFILENAME */
+module snapshot_stage #(
+  parameter int WIDTH = 34
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_take,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_take
+);
+
+  logic             second_valid;
+  logic [WIDTH-1:0] second_data;
+
+  // Take whenever the second register is free, whatever the head does
+  assign in_take = in_valid && !second_valid;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      out_valid    <= 1'b0;
+      out_data     <= '0;
+      second_valid <= 1'b0;
+      second_data  <= '0;
+    end else begin
+      unique case ({in_take, out_take && out_valid})
+        2'b10: begin
+          if (!out_valid) begin
+            out_valid <= 1'b1;
+            out_data  <= in_data;
+          end else begin
+            second_valid <= 1'b1;
+            second_data  <= in_data;
+          end
+        end
+        2'b01: begin
+          out_valid    <= second_valid;
+          out_data     <= second_data;
+          second_valid <= 1'b0;
+        end
+        2'b11: out_data <= in_data;
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -1,0 +1,706 @@
+// Table loader checks
+module table_checker
+  import sonar_pkg::*;
+(
+  // Slot control, core domain
+  input  logic              core_clk,
+  input  logic              core_reset,
+  input  logic              slot_commit_valid,
+  input  logic [1:0]        slot_commit,
+  input  logic [31:0]       commit_length,
+  input  logic [31:0]       commit_crc,
+  output logic              check_done_valid,
+  output logic [1:0]        check_slot,
+  output logic              check_pass,
+  output logic [3:0]        check_reason,
+
+  // SDRAM client 6 and the figures of committed tables, sdram domain
+  input  logic              sdram_clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic              sdram_reset,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic              req_valid,
+  input  logic              req_ready,
+  output logic              req_write,
+  output logic [23:0]       req_address,
+  output logic [8:0]        req_length,
+  output logic              wr_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              wr_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]       wr_data,
+  output logic [3:0]        wr_mask,
+  input  logic              rd_valid,
+  input  logic [31:0]       rd_data,
+  output logic [3:0][31:0]  table_id,
+  output logic [3:0][8:0]   table_beams
+);
+
+  // Reasons, in the order they are checked
+  localparam logic [3:0] REASON_CRC       = 4'd1;
+  localparam logic [3:0] REASON_HEADER    = 4'd2;
+  localparam logic [3:0] REASON_ORDER     = 4'd3;
+  localparam logic [3:0] REASON_APERTURE  = 4'd4;
+  localparam logic [3:0] REASON_CODE      = 4'd5;
+  localparam logic [3:0] REASON_FIFO      = 4'd6;
+  localparam logic [3:0] REASON_BOUNDARY  = 4'd7;
+
+  // Image layout in words
+  localparam logic [31:0] TABLE_MAGIC       = 32'h3154_4453;
+  localparam int          SLOT_BYTES        = 1 << 20;
+  localparam int          HEADER_BYTES      = 64;
+  localparam int          MAX_RECORDS       = 61440;
+  localparam logic [18:0] APERTURE_WORD     = 19'h00010;
+  localparam logic [18:0] INITIAL_APERTURE_WORD = 19'h00880;
+  localparam logic [18:0] INITIAL_DELAY_WORD    = 19'h00900;
+  localparam logic [18:0] RECORD_WORD       = 19'h04000;
+  localparam int          COUNTER_WORDS     = MAX_BEAMS * 16;
+  localparam int          INPUT_LOG2        = 9;
+
+  // ------------------------------------------------------------------
+  // Core side: one commit in flight, the others wait by slot
+  // ------------------------------------------------------------------
+
+  logic [3:0]        pending;
+  logic [3:0][31:0]  pending_length;
+  logic [3:0][31:0]  pending_crc;
+  logic              in_flight;
+  logic [1:0]        flight_slot;
+  logic              sdram_reset_seen;
+  logic              commit_busy;
+  logic              commit_send;
+  logic [66:0]       commit_message;
+  logic [1:0]        send_slot;
+  logic              result_valid;
+  logic [6:0]        result_message;
+
+  // Sample the sdram reset as data, to learn that a commit was lost
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_reset_sync (
+    .clk(core_clk), .reset(core_reset), .d(sdram_reset), .q(sdram_reset_seen)
+  );
+
+  always_comb begin
+    send_slot = 2'd0;
+    for (int s = 3; s >= 0; s--) if (pending[s]) send_slot = 2'(s);
+  end
+
+  assign commit_send    = pending != 0 && !in_flight && !commit_busy && !sdram_reset_seen;
+  assign commit_message = {1'b1, send_slot, pending_length[send_slot], pending_crc[send_slot]};
+
+  // A commit lost to an sdram reset is sent again, since the slot stays
+  // CHECKING until its result arrives
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      pending          <= '0;
+      pending_length   <= '0;
+      pending_crc      <= '0;
+      in_flight        <= 1'b0;
+      flight_slot      <= '0;
+      check_done_valid <= 1'b0;
+      check_slot       <= '0;
+      check_pass       <= 1'b0;
+      check_reason     <= '0;
+    end else begin
+      check_done_valid <= 1'b0;
+
+      if (commit_send) begin
+        pending[send_slot] <= 1'b0;
+        in_flight          <= 1'b1;
+        flight_slot        <= send_slot;
+      end
+
+      if (sdram_reset_seen && in_flight) begin
+        pending[flight_slot] <= 1'b1;
+        in_flight            <= 1'b0;
+      end else if (result_valid && result_message[6] && in_flight
+                   && result_message[5:4] == flight_slot) begin
+        in_flight        <= 1'b0;
+        check_done_valid <= 1'b1;
+        check_slot       <= flight_slot;
+        check_pass       <= result_message[3:0] == 4'd0;
+        check_reason     <= result_message[3:0];
+      end
+
+      if (slot_commit_valid) begin
+        pending[slot_commit]        <= 1'b1;
+        pending_length[slot_commit] <= commit_length;
+        pending_crc[slot_commit]    <= commit_crc;
+      end
+    end
+  end
+
+  // Cross the commit and the result; bit 66 and bit 6 mark a real message,
+  // so the zero that a reset leaves in a crossing is ignored
+  logic        job_valid;
+  logic [66:0] job_message;
+  logic        result_send;
+  logic [6:0]  result_out;
+  logic        result_busy;
+
+  bus_sync #(.WIDTH(67)) commit_cross (
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(commit_send), .src_data(commit_message),
+    .src_busy(commit_busy),
+    .dst_clk(sdram_clk), .dst_reset(sdram_reset), .dst_valid(job_valid), .dst_data(job_message)
+  );
+
+  bus_sync #(.WIDTH(7)) result_cross (
+    .src_clk(sdram_clk), .src_reset(sdram_reset), .src_valid(result_send), .src_data(result_out),
+    .src_busy(result_busy),
+    .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(result_valid), .dst_data(result_message)
+  );
+
+  // ------------------------------------------------------------------
+  // SDRAM side
+  // ------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    RUN,
+    TAIL,
+    FINISH,
+    REPORT
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  slot;
+  logic [20:0] length;
+  logic [31:0] expected_crc;
+  logic [18:0] total_words;
+  logic        held_valid;
+  logic [65:0] held_job;
+
+  // Keep a commit that arrives during a check; at most one can, after a reset
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      held_valid <= 1'b0;
+      held_job   <= '0;
+    end else begin
+      if (job_valid && job_message[66]) begin
+        held_valid <= 1'b1;
+        held_job   <= job_message[65:0];
+      end else if (state == IDLE) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Input FIFO, 512 words, written by the read data
+  logic [31:0]         input_memory [0:(1 << INPUT_LOG2) - 1];
+  logic [INPUT_LOG2-1:0] input_write, input_read;
+  logic [INPUT_LOG2:0]   input_count;
+  logic [INPUT_LOG2:0]   promised;
+  logic                pop;
+  logic [31:0]         word;
+  logic                word_valid;
+  logic [18:0]         word_index;
+  logic [18:0]         pop_index;
+
+  always_ff @(posedge sdram_clk) begin
+    if (rd_valid) input_memory[input_write] <= rd_data;
+    word <= input_memory[input_read];
+  end
+
+  // Reader: requests up to 256 words within a page, when the FIFO has room
+  logic [18:0] read_index;
+  logic [18:0] words_left;
+  logic [8:0]  chunk;
+  logic [9:0]  to_page;
+
+  assign words_left = total_words - read_index;
+  assign to_page    = 10'd512 - {1'b0, read_index[8:0]};
+  always_comb begin
+    chunk = 9'd256;
+    if (10'(chunk) > to_page) chunk = to_page[8:0];
+    if (19'(chunk) > words_left) chunk = words_left[8:0];
+  end
+
+  assign req_write = 1'b0;
+  assign wr_valid  = 1'b0;
+  assign wr_data   = '0;
+  assign wr_mask   = '0;
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      req_valid   <= 1'b0;
+      req_address <= '0;
+      req_length  <= '0;
+      read_index  <= '0;
+      promised    <= '0;
+      input_write <= '0;
+      input_read  <= '0;
+      input_count <= '0;
+    end else begin
+      if (rd_valid) input_write <= input_write + 1'b1;
+      if (pop) input_read <= input_read + 1'b1;
+      input_count <= input_count + (INPUT_LOG2+1)'(rd_valid) - (INPUT_LOG2+1)'(pop);
+
+      // Room is promised at the request and returned at the pop
+      promised <= promised + ((req_valid && req_ready) ? (INPUT_LOG2+1)'(req_length) : '0)
+                  - (INPUT_LOG2+1)'(pop);
+
+      if (state == START) begin
+        read_index <= '0;
+      end else if (req_valid) begin
+        if (req_ready) req_valid <= 1'b0;
+      end else if (state == RUN && read_index < total_words
+                   && 10'(promised) + 10'(chunk) <= 10'(1 << INPUT_LOG2)) begin
+        req_valid   <= 1'b1;
+        req_address <= SLOT_BASE_WORD + {4'd0, slot, 18'd0} + 24'(read_index);
+        req_length  <= chunk;
+        read_index  <= read_index + 19'(chunk);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Word checks
+  // ------------------------------------------------------------------
+
+  logic [31:0] crc;
+  logic [31:0] magic;
+  logic [15:0] beams;
+  logic [31:0] records;
+  logic [15:0] first_boundary;
+  logic [15:0] last_boundary;
+  logic [31:0] image_table_id;
+  logic        crc_bad, header_bad, order_bad, aperture_bad, code_bad, fifo_bad, boundary_bad;
+  logic [1:0]  tail_bytes;
+  logic [31:0] tail_word;
+
+  // Aperture table: flags in registers, staves in a small RAM
+  logic [63:0] aperture_bad_flag;
+  (* ram_style = "block" *) logic [11:0] aperture_memory [0:63];
+  logic [11:0] aperture_entry;
+  logic [5:0]  aperture_lookup;
+  logic [5:0]  aperture_index;
+
+  assign aperture_index = 6'(word_index - APERTURE_WORD);
+
+  always_ff @(posedge sdram_clk) begin
+    if (word_valid && word_index >= APERTURE_WORD && word_index < APERTURE_WORD + 19'd64)
+      aperture_memory[aperture_index] <= {word[13:8], word[5:0]};
+    aperture_entry <= aperture_memory[aperture_lookup];
+  end
+
+  // Code counters: beam b, staves 4q to 4q + 3 at word 16b + q, 9 bits each
+  logic [35:0] counter_memory [0:COUNTER_WORDS-1];
+  logic        counter_write;
+  logic [12:0] counter_write_address;
+  logic [35:0] counter_write_data;
+  logic [12:0] counter_read_address;
+  logic [35:0] counter_read_data;
+
+  always_ff @(posedge sdram_clk) begin
+    if (counter_write) counter_memory[counter_write_address] <= counter_write_data;
+    counter_read_data <= counter_memory[counter_read_address];
+  end
+
+  // Record fields from its four words
+  logic [31:0] record_low;
+  logic [31:0] record_middle;
+  logic [5:0]  record_aperture;
+  logic [18:0] record_index;
+  logic [17:0] record_word;
+  logic        record_here;
+  logic        record_last_word;
+
+  assign record_word      = 18'(word_index - RECORD_WORD);
+  assign record_index     = {1'b0, record_word} >> 2;
+  assign record_here      = word_index >= RECORD_WORD && 32'(record_index) < records;
+  assign record_last_word = record_here && record_word[1:0] == 2'd3;
+
+  // Record in check: fields, then the code updates nibble by nibble
+  typedef enum logic [2:0] {
+    RECORD_IDLE,
+    RECORD_LOOKUP,
+    RECORD_HOLD,
+    RECORD_MASK,
+    RECORD_CHECK,
+    RECORD_UPDATE
+  } record_state_t;
+
+  record_state_t record_state;
+  logic [63:0]   increments;
+  logic [8:0]    beam;
+  logic [15:0]   boundary;
+  logic [5:0]    aperture;
+  logic [15:0]   nibbles_left;
+  logic [3:0]    nibble;
+  logic          have_previous;
+  logic [24:0]   previous_key;
+  logic [15:0]   run_boundary;
+  logic [11:0]   run_level;
+  logic [11:0]   run_need;
+  logic [11:0]   at_first_count;
+  logic [15:0]   lowest_boundary;
+  logic [15:0]   highest_boundary;
+  logic          update_valid, update_settle;
+  logic [3:0]    update_bits, settle_bits;
+  logic [12:0]   update_address, settle_address;
+  logic [2:0]    drain;
+  logic [11:0]   entry_held;
+  logic [63:0]   mask_held;
+  logic          refill_due;
+  logic [11:0]   after_held;
+  logic [15:0]   gap_held;
+
+  // Lowest counter word still to update
+  always_comb begin
+    nibble = 4'd0;
+    for (int q = 15; q >= 0; q--) if (nibbles_left[q]) nibble = 4'(q);
+  end
+
+  // Stave mask of an aperture
+  function automatic logic [63:0] aperture_mask(input logic [5:0] first, input logic [5:0] last);
+    logic [63:0] mask;
+    for (int s = 0; s < 64; s++) mask[s] = (6'(s) >= first) && (6'(s) <= last);
+    return mask;
+  endfunction
+
+  // CRC-32 of IEEE 802.3, reflected, bytes taken low first
+  function automatic logic [31:0] crc_step(input logic [31:0] value, input logic [31:0] data,
+                                           input int bits);
+    logic [31:0] next;
+    next = value;
+    for (int i = 0; i < bits; i++)
+      next = (next >> 1) ^ ((next[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    return next;
+  endfunction
+
+  // FIFO model level after a gap of samples, capped at 2,048
+  function automatic logic [11:0] refill(input logic [11:0] after, input logic [15:0] gap);
+    logic [15:0] filled;
+    if (gap >= 16'd14) return 12'(PREFETCH_RECORDS);
+    filled = 16'(after) + gap * 16'(GUARANTEED_RECORDS_PER_SAMPLE);
+    return (filled > 16'(PREFETCH_RECORDS)) ? 12'(PREFETCH_RECORDS) : 12'(filled);
+  endfunction
+
+  logic busy;
+  logic hold_pop;
+
+  assign busy     = record_state != RECORD_IDLE || drain != 0;
+  assign pop      = state == RUN && input_count != 0 && pop_index < total_words && !busy && !hold_pop
+                    && !(word_valid && record_last_word);
+  assign aperture_lookup = aperture;
+
+  // Counter port: initial codes while loading, updates while checking
+  logic [17:0] load_low;
+  logic [18:0] delay_word;
+
+  assign delay_word = word_index - INITIAL_DELAY_WORD;
+
+  always_comb begin
+    counter_write         = 1'b0;
+    counter_write_address = settle_address;
+    counter_write_data    = counter_read_data;
+    if (word_valid && state == RUN && word_index >= INITIAL_DELAY_WORD
+        && delay_word < {beams[13:0], 5'd0} && beams <= 16'(MAX_BEAMS) && delay_word[0]) begin
+      counter_write         = 1'b1;
+      counter_write_address = delay_word[13:1];
+      counter_write_data    = {word[24:16], word[8:0], load_low};
+    end else if (update_settle) begin
+      counter_write = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (settle_bits[j]) counter_write_data[9*j +: 9] = counter_read_data[9*j +: 9] - 9'd1;
+      end
+    end
+  end
+
+  assign counter_read_address = update_address;
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      state            <= IDLE;
+      slot             <= '0;
+      length           <= '0;
+      expected_crc     <= '0;
+      total_words      <= '0;
+      word_valid       <= 1'b0;
+      word_index       <= '0;
+      pop_index        <= '0;
+      hold_pop         <= 1'b0;
+      crc              <= '1;
+      magic            <= '0;
+      beams            <= '0;
+      records          <= '0;
+      first_boundary   <= '0;
+      last_boundary    <= '0;
+      image_table_id   <= '0;
+      crc_bad          <= 1'b0;
+      header_bad       <= 1'b0;
+      order_bad        <= 1'b0;
+      aperture_bad     <= 1'b0;
+      code_bad         <= 1'b0;
+      fifo_bad         <= 1'b0;
+      boundary_bad     <= 1'b0;
+      tail_bytes       <= '0;
+      tail_word        <= '0;
+      aperture_bad_flag <= '0;
+      record_low       <= '0;
+      record_middle    <= '0;
+      record_aperture  <= '0;
+      record_state     <= RECORD_IDLE;
+      increments       <= '0;
+      beam             <= '0;
+      boundary         <= '0;
+      aperture         <= '0;
+      nibbles_left     <= '0;
+      have_previous    <= 1'b0;
+      previous_key     <= '0;
+      run_boundary     <= '0;
+      run_level        <= '0;
+      run_need         <= '0;
+      at_first_count   <= '0;
+      lowest_boundary  <= '0;
+      highest_boundary <= '0;
+      update_valid     <= 1'b0;
+      update_settle    <= 1'b0;
+      update_bits      <= '0;
+      settle_bits      <= '0;
+      update_address   <= '0;
+      settle_address   <= '0;
+      drain            <= '0;
+      entry_held       <= '0;
+      mask_held        <= '0;
+      refill_due       <= 1'b0;
+      after_held       <= '0;
+      gap_held         <= '0;
+      load_low         <= '0;
+      result_send      <= 1'b0;
+      result_out       <= '0;
+    end else begin
+      result_send <= 1'b0;
+      word_valid  <= pop;
+      hold_pop    <= 1'b0;
+      if (pop) pop_index <= pop_index + 1'b1;
+      if (word_valid) word_index <= word_index + 1'b1;
+      if (drain != 0) drain <= drain - 1'b1;
+
+      unique case (state)
+        // Take a commit; a length past the slot or inside the header fails at once
+        IDLE: begin
+          if (held_valid) begin
+            slot         <= held_job[65:64];
+            length       <= held_job[63:32] > 32'(SLOT_BYTES) ? 21'(SLOT_BYTES) : held_job[52:32];
+            expected_crc <= held_job[31:0];
+            crc_bad      <= 1'b0;
+            header_bad   <= 1'b1;
+            order_bad    <= 1'b0;
+            aperture_bad <= 1'b0;
+            code_bad     <= 1'b0;
+            fifo_bad     <= 1'b0;
+            boundary_bad <= 1'b0;
+            if (held_job[63:32] > 32'(SLOT_BYTES) || held_job[63:32] < 32'(HEADER_BYTES)) begin
+              state <= REPORT;
+            end else begin
+              state <= START;
+            end
+          end
+        end
+
+        START: begin
+          total_words      <= 19'((length + 21'd3) >> 2);
+          word_index       <= '0;
+          pop_index        <= '0;
+          crc              <= '1;
+          crc_bad          <= 1'b0;
+          header_bad       <= 1'b0;
+          order_bad        <= 1'b0;
+          aperture_bad     <= 1'b0;
+          code_bad         <= 1'b0;
+          fifo_bad         <= 1'b0;
+          boundary_bad     <= 1'b0;
+          have_previous    <= 1'b0;
+          at_first_count   <= '0;
+          aperture_bad_flag <= '0;
+          state            <= RUN;
+        end
+
+        // Every word passes the CRC; the last partial word goes byte by byte
+        RUN: begin
+          if (word_valid) begin
+            if (word_index == total_words - 1'b1 && length[1:0] != 2'd0) begin
+              tail_bytes <= length[1:0];
+              tail_word  <= word;
+              state      <= TAIL;
+            end else begin
+              crc <= crc_step(crc, word, 32);
+              if (word_index == total_words - 1'b1) state <= FINISH;
+            end
+
+            // Header fields
+            unique case (word_index)
+              19'd0: magic <= word;
+              19'd1: beams <= word[15:0];
+              19'd2: records <= word;
+              19'd3: begin
+                first_boundary <= word[15:0];
+                last_boundary  <= word[31:16];
+              end
+              19'd5: image_table_id <= word;
+              default: ;
+            endcase
+
+            // Aperture table entries
+            if (word_index >= APERTURE_WORD && word_index < APERTURE_WORD + 19'd64)
+              aperture_bad_flag[aperture_index] <= word[7:0] > word[15:8] || word[15:8] >= 8'd64;
+
+            // Initial aperture of each beam
+            if (word_index >= INITIAL_APERTURE_WORD && word_index < INITIAL_APERTURE_WORD + 19'd70) begin
+              for (int j = 0; j < 4; j++) begin
+                if (16'({word_index - INITIAL_APERTURE_WORD, 2'(j)}) < beams
+                    && (word[8*j +: 8] >= 8'd64 || aperture_bad_flag[word[8*j +: 6]]))
+                  aperture_bad <= 1'b1;
+              end
+            end
+
+            // Initial codes, two words to a counter word
+            if (word_index >= INITIAL_DELAY_WORD && !delay_word[0]) load_low <= {word[24:16], word[8:0]};
+
+            // Record words
+            if (record_here) begin
+              unique case (record_word[1:0])
+                2'd0: record_low <= word;
+                2'd1: record_middle <= word;
+                2'd2: record_aperture <= word[5:0];
+                default: begin
+                  increments   <= {record_middle, record_low};
+                  beam         <= word[8:0];
+                  boundary     <= word[31:16];
+                  aperture     <= record_aperture;
+                  record_state <= RECORD_LOOKUP;
+                end
+              endcase
+            end
+          end
+        end
+
+        TAIL: begin
+          crc        <= crc_step(crc, tail_word, 8);
+          tail_word  <= tail_word >> 8;
+          tail_bytes <= tail_bytes - 1'b1;
+          if (tail_bytes == 2'd1) state <= FINISH;
+        end
+
+        // Header ranges, the boundaries, then the first failing reason
+        FINISH: begin
+          if (!busy) begin
+            state <= REPORT;
+            if (~crc != expected_crc) crc_bad <= 1'b1;
+            if (magic != TABLE_MAGIC || (beams != 16'd256 && beams != 16'd280)
+                || records == 0 || records > 32'(MAX_RECORDS)
+                || 32'h10000 + {records[27:0], 4'd0} > 32'(length))
+              header_bad <= 1'b1;
+            if (32'(at_first_count) != 32'(beams) || lowest_boundary < first_boundary
+                || highest_boundary > last_boundary)
+              boundary_bad <= 1'b1;
+          end
+        end
+
+        // Wait for the crossing, so that no result is merged into another
+        REPORT: if (!result_busy && !result_send) begin
+          result_send <= 1'b1;
+          result_out[6:4] <= {1'b1, slot};
+          if (crc_bad)           result_out[3:0] <= REASON_CRC;
+          else if (header_bad)   result_out[3:0] <= REASON_HEADER;
+          else if (order_bad)    result_out[3:0] <= REASON_ORDER;
+          else if (aperture_bad) result_out[3:0] <= REASON_APERTURE;
+          else if (code_bad)     result_out[3:0] <= REASON_CODE;
+          else if (fifo_bad)     result_out[3:0] <= REASON_FIFO;
+          else if (boundary_bad) result_out[3:0] <= REASON_BOUNDARY;
+          else                   result_out[3:0] <= 4'd0;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      // Check one record: order, aperture, FIFO model and boundaries first
+      update_valid  <= 1'b0;
+      update_settle <= update_valid;
+      settle_bits   <= update_bits;
+      settle_address <= update_address;
+      if (update_settle) begin
+        for (int j = 0; j < 4; j++)
+          if (settle_bits[j] && counter_read_data[9*j +: 9] == 9'd0) code_bad <= 1'b1;
+      end
+
+      unique case (record_state)
+        RECORD_LOOKUP: begin
+          record_state <= RECORD_HOLD;
+          if (have_previous && {boundary, beam} <= previous_key) order_bad <= 1'b1;
+          previous_key  <= {boundary, beam};
+          have_previous <= 1'b1;
+          if (16'(beam) >= beams) aperture_bad <= 1'b1;
+          if (aperture_bad_flag[aperture]) aperture_bad <= 1'b1;
+          for (int q = 0; q < 16; q++) nibbles_left[q] <= increments[4*q +: 4] != 4'd0;
+
+          // FIFO model, full at the first boundary
+          if (!have_previous) begin
+            run_boundary    <= boundary;
+            run_level       <= 12'(PREFETCH_RECORDS);
+            run_need        <= 12'd1;
+            lowest_boundary <= boundary;
+          end else if (boundary == run_boundary) begin
+            if (run_need + 1'b1 > run_level) fifo_bad <= 1'b1;
+            if (run_need != 12'hFFF) run_need <= run_need + 1'b1;
+          end else begin
+            run_boundary <= boundary;
+            refill_due   <= 1'b1;
+            after_held   <= run_level - run_need;
+            gap_held     <= boundary - run_boundary;
+            run_need     <= 12'd1;
+          end
+          highest_boundary <= boundary;
+          if (boundary == first_boundary && at_first_count != 12'hFFF) at_first_count <= at_first_count + 1'b1;
+        end
+
+        // Hold the aperture entry, then its mask, off the block RAM output
+        RECORD_HOLD: begin
+          entry_held   <= aperture_entry;
+          record_state <= RECORD_MASK;
+          if (refill_due) run_level <= refill(after_held, gap_held);
+          refill_due   <= 1'b0;
+        end
+
+        RECORD_MASK: begin
+          mask_held    <= aperture_mask(entry_held[5:0], entry_held[11:6]);
+          record_state <= RECORD_CHECK;
+        end
+
+        RECORD_CHECK: begin
+          if ((increments & ~mask_held) != 0) aperture_bad <= 1'b1;
+          record_state <= (beam < 9'(MAX_BEAMS)) ? RECORD_UPDATE : RECORD_IDLE;
+          if (beam >= 9'(MAX_BEAMS)) drain <= 3'd3;
+        end
+
+        // Read each counter word that has a set bit, lower it two cycles later
+        RECORD_UPDATE: begin
+          if (nibbles_left == 0) begin
+            record_state <= RECORD_IDLE;
+            drain        <= 3'd3;
+          end else begin
+            nibbles_left[nibble] <= 1'b0;
+            update_valid   <= 1'b1;
+            update_address <= {beam, nibble};
+            update_bits    <= increments[4*nibble +: 4];
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // Table figures per slot, kept over an sdram reset because the slot
+  // states in the core domain survive it
+  always_ff @(posedge sdram_clk) begin
+    if (state == REPORT && !crc_bad && !header_bad && !order_bad && !aperture_bad && !code_bad
+        && !fifo_bad && !boundary_bad) begin
+      table_id[slot]    <= image_table_id;
+      table_beams[slot] <= beams[8:0];
+    end
+  end
+
+endmodule

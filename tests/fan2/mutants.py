@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Build broken copies of the table checker, merger and snapshot, and expect their testbenches to fail."""
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+COMMON = ["rtl/common/sonar_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
+          "rtl/common/pulse_sync.sv", "rtl/common/bus_sync.sv", "rtl/common/async_fifo.sv"]
+MEMORY = ["rtl/sdram/sdram_pkg.sv", "rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_pins.sv",
+          "rtl/sdram/sdram_arbiter.sv", "tests/sdram/ecp5_cells.sv", "tests/sdram/sdram_chip_model.sv",
+          "tests/fan2/memory_system.sv"]
+BENCHES = {
+    "checker": (["rtl/sdram/table_checker.sv"], "tests/fan2/tb_table_checker.sv", "tb_table_checker", "cases=checker"),
+    "merger": (["rtl/fan/fan_writer.sv", "rtl/fan/volume_merger.sv"], "tests/fan2/tb_volume_merger.sv",
+               "tb_volume_merger", "case=merger"),
+    "snapshot": (["rtl/fan/snapshot.sv"], "tests/fan2/tb_snapshot.sv", "tb_snapshot", "case=snapshot"),
+}
+
+# Bench, file, text to replace, replacement, what the fault is
+MUTANTS = [
+    ("checker", "rtl/sdram/table_checker.sv", "32'hEDB8_8320", "32'hEDB8_8321", "CRC polynomial"),
+    ("checker", "rtl/sdram/table_checker.sv", "after_held   <= run_level - run_need;",
+     "after_held   <= run_level;", "FIFO model never drains"),
+    ("checker", "rtl/sdram/table_checker.sv", "update_address <= {beam, nibble};",
+     "update_address <= {beam, ~nibble};", "code counters of the wrong staves"),
+    ("checker", "rtl/sdram/table_checker.sv", "if (32'(at_first_count) != 32'(beams) ||",
+     "if (1'b0 ||", "beam missing at N0 not seen"),
+    ("checker", "rtl/sdram/table_checker.sv", "else if (aperture_bad) result_out[3:0] <= REASON_APERTURE;\n          else if (code_bad)     result_out[3:0] <= REASON_CODE;",
+     "else if (code_bad)     result_out[3:0] <= REASON_CODE;\n          else if (aperture_bad) result_out[3:0] <= REASON_APERTURE;",
+     "reasons 4 and 5 in the wrong order"),
+    ("merger", "rtl/fan/volume_merger.sv", "36'h4000", "36'h3FFF", "rounding constant"),
+    ("merger", "rtl/fan/volume_merger.sv", "3'd2: header_field_bad = header_field[15:0] != job.sweep;",
+     "3'd2: header_field_bad = 1'b0;", "stale fan of an earlier sweep accepted"),
+    ("merger", "rtl/fan/volume_merger.sv", ": {1'b0, load_set, load_layer, load_step[2:0]};",
+     ": {2'b10, load_layer, load_step[2:0]};", "weights not latched at the sweep boundary"),
+    ("merger", "rtl/fan/volume_merger.sv", "if (job.valid && job.buffer == claim_buffer && !job_end) abort <= 1'b1;",
+     "", "claimed buffer not abandoned"),
+    ("snapshot", "rtl/fan/snapshot.sv", "start_sample <= ping_sample + snap_start;",
+     "start_sample <= ping_sample + snap_start + 1'b1;", "window one sample late"),
+    ("snapshot", "rtl/fan/snapshot.sv", "(datagram == 10'd1023) ? 16'd4 : 16'd0",
+     "(datagram == 10'd1022) ? 16'd4 : 16'd0", "last flag on the wrong datagram"),
+]
+
+
+def build(work, bench):
+    sources, testbench, top, _ = BENCHES[bench]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+               "--timescale", "1ns/1ps", "--Mdir", str(work / "sim"), "--top-module", top, "-o", "Vbench"]
+    command += [str(work / path) for path in COMMON + MEMORY + sources] + [str(ROOT / testbench)]
+    return subprocess.run(command, capture_output=True, text=True).returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--cases", required=True, help="folder holding the checker, merger and snapshot cases")
+    arguments = parser.parse_args()
+    passed = failed = 0
+    for number, (bench, path, old, new, fault) in enumerate(MUTANTS):
+        work = pathlib.Path(arguments.work) / f"mutant{number}"
+        shutil.rmtree(work, ignore_errors=True)
+        for source in COMMON + MEMORY + BENCHES[bench][0]:
+            (work / source).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / source, work / source)
+
+        # Plant the fault
+        text = (work / path).read_text()
+        if text.count(old) != 1:
+            print(f"check mutant {number} {fault:<40} FAILED  text to replace not found once", flush=True)
+            failed += 1
+            continue
+        (work / path).write_text(text.replace(old, new))
+        if not build(work, bench):
+            print(f"check mutant {number} {fault:<40} FAILED  does not build", flush=True)
+            failed += 1
+            continue
+
+        # The testbench must report a failure
+        option = BENCHES[bench][3].split("=")
+        plusarg = f"+{option[0]}={pathlib.Path(arguments.cases) / option[1]}"
+        try:
+            run = subprocess.run([str(work / "sim" / "Vbench"), plusarg], capture_output=True, text=True,
+                                 timeout=900)
+            summary = [line for line in run.stdout.splitlines() if line.endswith(" failed")]
+        except subprocess.TimeoutExpired:
+            summary = ["time-out"]
+        caught = bool(summary) and not summary[-1].endswith(" 0 failed")
+        if caught:
+            passed += 1
+        else:
+            failed += 1
+        print(f"check mutant {number} {fault:<40} {'passed' if caught else 'FAILED'}  "
+              f"{bench} bench: {summary[-1] if summary else 'no summary line'}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,4 @@
+# Out-of-context clock targets, about a third above each domain
+ctx.addClock("sdram_clk", 133)
+ctx.addClock("eth_tx_clk", 166)
+ctx.addClock("core_clk", 160)
