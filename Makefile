@@ -17,9 +17,10 @@ clean:
 
 # Checks run by continuous integration, in one list; synthesis, place and
 # route and packing run beside the others
-CI_SINGLE     := lint-tx lint-sdram lint-fan lint-link lint-ddc lint-beam lint-host
+CI_SINGLE     := lint-tx lint-sdram lint-fan lint-fan2 lint-link lint-ddc lint-beam lint-host
 CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
-                 test-sdram test-fan test-link test-ddc test-beam test-host test-faults
+                 test-sdram test-fan test-fan2 test-link test-ddc test-beam test-host test-tb \
+                 test-faults
 CI_BACKGROUND := pack
 
 ci:

@@ -267,3 +267,46 @@ marked open are not fixed yet and stand in the known issues.
      - None needed. The built units take 37,963 against 49,900 estimated
        in all.
      - ``make synth-link``
+   * - R28
+     - Serious
+     - The ping sequencer already crosses each descriptor into the core
+       domain through its own FIFO, and the top level wrote that
+       core-domain descriptor into the ping tracker's FIFO on the
+       transmit clock. The routed netlist of run 1 shows 54 descriptor bits
+       and the FIFO's push net crossing from core_clk into tx_clk logic
+       with no synchronizer, so a descriptor could be written torn.
+     - The tracker's descriptor FIFO is written on the core clock in the
+       top level.
+     - ``make crossings`` on a routed run (``scripts/check_crossings.py``,
+       which found the fault in run 1)
+   * - R29
+     - Serious
+     - CAS latency 3, SDRAM pin clock 5 ns behind the controller clock,
+       read data captured four edges after the READ leaves its register.
+       With tAC 5.4 ns and tOH 2.5 ns the data is valid from 0.4 ns to
+       7.5 ns after a controller edge, and no capture edge falls in that
+       window, so every read is wrong and every table check fails with a
+       CRC mismatch.
+     - The pin clock lags by 7.917 ns (CPHASE 9, FPHASE 6), from the budget
+       in the SDRAM document, so the fourth edge falls inside the window.
+     - ``make test-tb`` (slot 0 commits and ping 0 is bit-equal), ``make
+       test-sdram`` (three delay corners with pin setup and hold checks)
+   * - R30
+     - Serious
+     - The unit boundaries said that a mask bit of 1 "keeps the byte". The
+       controller and the fan writer read that as "writes the byte" and
+       the slot writer as "keeps the old byte", so every host slot write
+       went out with all four DQM lines high and nothing landed.
+     - A 1 writes the byte (DQM is its inverse) in every client, and the
+       unit boundaries say so.
+     - ``make test-tb`` (the uploaded table commits), ``make test-host``
+   * - R31
+     - Moderate
+     - The command processor chooses the reply to ``SLOT_SELECT`` from the
+       slot states a few cycles before the beam path acts on it. A select
+       of the active slot is answered ``OK`` while the pending slot starts
+       loading in between, and the beam path then refuses it. A select of
+       a ``LOADING`` slot is answered as "no change" after that slot has
+       just become active.
+     - Open. The reply should wait for the beam path's accept or refuse.
+     - None yet
