@@ -29,17 +29,38 @@ module beam_engine
     else       control_out <= control_in;
   end
 
-  // Local copies of the broadcast write buses
+  // Local copies of the broadcast write buses. Each copy loads only the
+  // writes of its own engine, so the sixteen copies differ in their enables
+  // and synthesis cannot merge them back into one register
   half_write_t half_q;
   load_write_t load_q;
+  logic        half_mine, load_mine;
+
+  assign half_mine = half_in.valid && half_in.stave[5:2] == 4'(INDEX);
+  assign load_mine = load_in.valid && load_in.engine == 4'(INDEX);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      half_q <= '0;
-      load_q <= '0;
+      half_q.valid <= 1'b0;
+      load_q.valid <= 1'b0;
     end else begin
-      half_q <= half_in;
-      load_q <= load_in;
+      half_q.valid <= half_mine;
+      load_q.valid <= load_mine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_mine) begin
+      half_q.stave <= half_in.stave;
+      half_q.index <= half_in.index;
+      half_q.i     <= half_in.i;
+      half_q.q     <= half_in.q;
+    end
+    if (load_mine) begin
+      load_q.weight  <= load_in.weight;
+      load_q.bank    <= load_in.bank;
+      load_q.address <= load_in.address;
+      load_q.data    <= load_in.data;
     end
   end
 
@@ -117,7 +138,7 @@ module beam_engine
   logic load_delay;
   logic rmw_bank0, rmw_bank1, load_bank0, load_bank1;
 
-  assign load_delay = load_q.valid && load_q.engine == 4'(INDEX) && !load_q.weight;
+  assign load_delay = load_q.valid && !load_q.weight;
   assign rmw_bank0  = valid_s3 && !bank_s3;
   assign rmw_bank1  = valid_s3 && bank_s3;
   assign load_bank0 = load_delay && !load_q.bank && !rmw_bank0;
@@ -151,7 +172,7 @@ module beam_engine
   logic       half_write;
   logic [7:0] half_low_address, half_high_address;
 
-  assign half_write        = half_q.valid && half_q.stave[5:2] == 4'(INDEX);
+  assign half_write        = half_q.valid;
   assign half_low_address  = {half_q.stave[1:0], half_q.index};
   assign half_high_address = {half_q.stave[1:0], half_q.index - 6'd1};
 
@@ -276,7 +297,7 @@ module beam_engine
   logic [15:0] weight_s15, weight_s16;
   logic        load_weight;
 
-  assign load_weight = load_q.valid && load_q.engine == 4'(INDEX) && load_q.weight;
+  assign load_weight = load_q.valid && load_q.weight;
 
   always_ff @(posedge clk) begin
     weight_address_s14[4] <= weight_address_s3;

@@ -130,9 +130,30 @@ module beam_expander
   logic [8:0]  info_beams     [0:3];
   ping_flags_t info_flags     [0:3];
 
-  assign boundary   = half_ready_q && pending_valid && half_sample_q == pending_start + 16'd4;
-  assign cut_length = ping_sample_q - running_start;
-  assign running_sample = half_sample_q - 16'd4 - running_start;
+  // Precompute the sweep decision beside the input registers. Each value
+  // is formed from the raw input and the next value of the register that
+  // it is measured from, so it matches what the decision cycle would see
+  logic [15:0] ping_origin_q, ping_origin_less_q;
+  logic [15:0] pending_origin, pending_origin_less;
+  logic [15:0] running_origin, running_origin_less;
+  logic        start_match_q;
+  logic [15:0] running_sample_next_q;
+  logic [15:0] cut_length_q;
+  logic        swap_now;
+
+  assign swap_now = boundary && spare_loaded;
+
+  always_ff @(posedge clk) begin
+    ping_origin_q         <= ping_sample + 16'd4;
+    ping_origin_less_q    <= ping_sample + 16'd3;
+    start_match_q         <= half_ready_sample == (ping_valid_q ? ping_origin_q : pending_origin);
+    running_sample        <= half_ready_sample - (swap_now ? pending_origin : running_origin);
+    running_sample_next_q <= half_ready_sample - (swap_now ? pending_origin_less : running_origin_less);
+    cut_length_q          <= ping_sample - (swap_now ? pending_start : running_start);
+  end
+
+  assign boundary   = half_ready_q && pending_valid && start_match_q;
+  assign cut_length = cut_length_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -160,6 +181,8 @@ module beam_expander
         pending_valid      <= 1'b1;
         pending_desc       <= ping_desc_q;
         pending_start      <= ping_sample_q;
+        pending_origin      <= ping_origin_q;
+        pending_origin_less <= ping_origin_less_q;
         pending_link_error <= 1'b0;
         pending_link_lost  <= link_lost_q;
         if (running_active && cut_length < running_end) running_end <= cut_length;
@@ -190,6 +213,8 @@ module beam_expander
             boundary_swap      <= 1'b1;
             running_active     <= pending_desc.samples > 16'd1;
             running_start      <= pending_start;
+            running_origin      <= pending_origin;
+            running_origin_less <= pending_origin_less;
             running_end        <= pending_desc.samples;
             running_bank       <= ~running_bank;
             running_beams      <= spare_beams;
@@ -209,8 +234,8 @@ module beam_expander
           request_valid  <= 1'b1;
           request.sample <= running_sample;
           if (running_sample < running_end) begin
-            request.last <= running_sample + 16'd1 >= running_end;
-            if (running_sample + 16'd1 >= running_end) running_active <= 1'b0;
+            request.last <= running_sample_next_q >= running_end;
+            if (running_sample_next_q >= running_end) running_active <= 1'b0;
           end else begin
             request.end_only <= 1'b1;
             running_active   <= 1'b0;

@@ -58,31 +58,29 @@ module beam_stream_control
   output logic [5:0]         aperture_load_value
 );
 
-  // Register the slot requests before the state machine
-  logic       select_valid_q, write_valid_q, commit_valid_q, check_valid_q;
-  logic [1:0] select_slot_q, write_slot_q, commit_slot_q, check_slot_q;
+  // Register the slot requests before the state machine, decoded to one
+  // bit per slot so that no state is picked by a slot number
+  logic [3:0] select_hit, write_hit, commit_hit, check_hit;
   logic       check_pass_q;
   logic [3:0] check_reason_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_valid_q <= 1'b0;
-      write_valid_q  <= 1'b0;
-      commit_valid_q <= 1'b0;
-      check_valid_q  <= 1'b0;
+      select_hit     <= '0;
+      write_hit      <= '0;
+      commit_hit     <= '0;
+      check_hit      <= '0;
     end else begin
-      select_valid_q <= slot_select_valid;
-      write_valid_q  <= slot_write_valid;
-      commit_valid_q <= slot_commit_valid;
-      check_valid_q  <= check_done_valid;
+      for (int slot = 0; slot < 4; slot++) begin
+        select_hit[slot] <= slot_select_valid && slot_select == 2'(slot);
+        write_hit[slot]  <= slot_write_valid && slot_write == 2'(slot);
+        commit_hit[slot] <= slot_commit_valid && slot_commit == 2'(slot);
+        check_hit[slot]  <= check_done_valid && check_slot == 2'(slot);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    select_slot_q  <= slot_select;
-    write_slot_q   <= slot_write;
-    commit_slot_q  <= slot_commit;
-    check_slot_q   <= check_slot;
     check_pass_q   <= check_pass;
     check_reason_q <= check_reason;
   end
@@ -92,16 +90,78 @@ module beam_stream_control
   logic [3:0]  error [0:3];
   logic        active_valid, pending_valid;
   logic [1:0]  active_slot, pending_slot;
+  logic [3:0]  active_hot, pending_hot, spare_hot;
   logic        load_start;
   logic        load_abandon;
   logic        load_go;
   logic        checking_any;
   logic        loading_valid;
 
+  // Keep one-hot copies of the slot registers beside their encoded form
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      active_hot[slot]  = active_valid && active_slot == 2'(slot);
+      pending_hot[slot] = pending_valid && pending_slot == 2'(slot);
+      spare_hot[slot]   = spare_slot == 2'(slot);
+    end
+  end
+
+  // Boundary, load start and abandoned load, decided from registers
+  logic       swap_take, load_take, abandon_take;
+  logic [3:0] stage_loading, stage_committed, stage_active;
+  logic       stage_pending_valid;
+  logic [3:0] stage_pending_hot;
+  slot_state_t stage_state [0:3];
+
+  logic [3:0] loading_now;
+
+  always_comb
+    for (int slot = 0; slot < 4; slot++) loading_now[slot] = state[slot] == SLOT_LOADING;
+
+  assign swap_take    = boundary_swap && (active_hot & spare_hot) == '0;
+  assign load_take    = load_go && pending_valid;
+  assign abandon_take = load_abandon && !boundary_swap && (loading_now & spare_hot) != '0;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      stage_state[slot] = state[slot];
+      if (swap_take && active_hot[slot]) stage_state[slot] = SLOT_COMMITTED;
+      if (swap_take && spare_hot[slot])  stage_state[slot] = SLOT_ACTIVE;
+      if (load_take && pending_hot[slot]) stage_state[slot] = SLOT_LOADING;
+      if (abandon_take && spare_hot[slot])
+        stage_state[slot] = pending_valid ? SLOT_COMMITTED : SLOT_PENDING;
+      stage_loading[slot]   = stage_state[slot] == SLOT_LOADING;
+      stage_committed[slot] = stage_state[slot] == SLOT_COMMITTED;
+      stage_active[slot]    = stage_state[slot] == SLOT_ACTIVE;
+    end
+    stage_pending_valid = pending_valid && !load_take;
+    stage_pending_hot   = load_take ? 4'd0 : pending_hot;
+    if (abandon_take && !pending_valid) begin
+      stage_pending_valid = 1'b1;
+      stage_pending_hot   = spare_hot;
+    end
+  end
+
+  // Host selection, after the load start of the same cycle. A pending or
+  // loading slot stays as it is, and the active slot cancels a pending
+  // selection unless another slot is loading
+  logic select_committed, select_active, select_cancel;
+
+  assign select_committed = (select_hit & stage_committed) != '0;
+  assign select_active    = (select_hit & stage_active) != '0;
+  assign select_cancel    = select_active && stage_pending_valid && stage_loading == '0;
+
+  // Encode the selected slot
+  logic [1:0] select_slot_code;
+
+  always_comb begin
+    select_slot_code = '0;
+    for (int slot = 0; slot < 4; slot++)
+      if (select_hit[slot]) select_slot_code = 2'(slot);
+  end
+
   always_ff @(posedge clk) begin : slots
-    slot_state_t next_state [0:3];
-    logic        next_active_valid, next_pending_valid, next_loading;
-    logic [1:0]  next_active_slot, next_pending_slot;
+    slot_state_t next_state;
     if (reset) begin
       for (int slot = 0; slot < 4; slot++) begin
         state[slot] <= SLOT_EMPTY;
@@ -112,76 +172,36 @@ module beam_stream_control
       active_slot   <= '0;
       pending_slot  <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) next_state[slot] = state[slot];
-      next_active_valid  = active_valid;
-      next_active_slot   = active_slot;
-      next_pending_valid = pending_valid;
-      next_pending_slot  = pending_slot;
+      for (int slot = 0; slot < 4; slot++) begin
+        next_state = stage_state[slot];
+        if ((select_committed || select_cancel) && stage_pending_hot[slot]) next_state = SLOT_COMMITTED;
+        if (select_committed && select_hit[slot]) next_state = SLOT_PENDING;
 
-      // Loaded slot takes over at the ping boundary
-      if (boundary_swap && !(active_valid && active_slot == spare_slot)) begin
-        if (active_valid) next_state[active_slot] = SLOT_COMMITTED;
-        next_state[spare_slot] = SLOT_ACTIVE;
-        next_active_valid      = 1'b1;
-        next_active_slot       = spare_slot;
-      end
-
-      // Spare bank load starts from the pending slot
-      if (load_go && pending_valid) begin
-        next_state[pending_slot] = SLOT_LOADING;
-        next_pending_valid       = 1'b0;
-      end
-
-      // Abandoned load returns its slot to waiting, behind a newer selection
-      if (load_abandon && state[spare_slot] == SLOT_LOADING && !boundary_swap) begin
-        if (pending_valid) next_state[spare_slot] = SLOT_COMMITTED;
-        else begin
-          next_state[spare_slot] = SLOT_PENDING;
-          next_pending_valid     = 1'b1;
-          next_pending_slot      = spare_slot;
+        // Writes, commits and check results touch idle slots only
+        if (write_hit[slot] && slot_write_allowed[slot]) next_state = SLOT_EMPTY;
+        if (commit_hit[slot] && slot_write_allowed[slot] && !checking_any) next_state = SLOT_CHECKING;
+        if (check_hit[slot] && state[slot] == SLOT_CHECKING) begin
+          next_state = check_pass_q ? SLOT_COMMITTED : SLOT_REJECTED;
+          if (!check_pass_q) error[slot] <= check_reason_q;
         end
+
+        state[slot] <= next_state;
       end
 
-      next_loading = 1'b0;
-      for (int slot = 0; slot < 4; slot++)
-        if (next_state[slot] == SLOT_LOADING) next_loading = 1'b1;
-
-      // Host selection, after the load start of the same cycle. A pending
-      // or loading slot stays as it is, and the active slot cancels a
-      // pending selection unless another slot is loading
-      if (select_valid_q) begin
-        case (next_state[select_slot_q])
-          SLOT_COMMITTED: begin
-            if (next_pending_valid) next_state[next_pending_slot] = SLOT_COMMITTED;
-            next_state[select_slot_q] = SLOT_PENDING;
-            next_pending_valid        = 1'b1;
-            next_pending_slot         = select_slot_q;
-          end
-          SLOT_ACTIVE: begin
-            if (next_pending_valid && !next_loading) begin
-              next_state[next_pending_slot] = SLOT_COMMITTED;
-              next_pending_valid            = 1'b0;
-            end
-          end
-          default: ;
-        endcase
+      if (swap_take) begin
+        active_valid <= 1'b1;
+        active_slot  <= spare_slot;
       end
 
-      // Writes, commits and check results touch idle slots only
-      if (write_valid_q && slot_write_allowed[write_slot_q])
-        next_state[write_slot_q] = SLOT_EMPTY;
-      if (commit_valid_q && slot_write_allowed[commit_slot_q] && !checking_any)
-        next_state[commit_slot_q] = SLOT_CHECKING;
-      if (check_valid_q && state[check_slot_q] == SLOT_CHECKING) begin
-        next_state[check_slot_q] = check_pass_q ? SLOT_COMMITTED : SLOT_REJECTED;
-        if (!check_pass_q) error[check_slot_q] <= check_reason_q;
+      if (select_committed) begin
+        pending_valid <= 1'b1;
+        pending_slot  <= select_slot_code;
+      end else if (select_cancel) begin
+        pending_valid <= 1'b0;
+      end else begin
+        pending_valid <= stage_pending_valid;
+        if (abandon_take && !pending_valid) pending_slot <= spare_slot;
       end
-
-      for (int slot = 0; slot < 4; slot++) state[slot] <= next_state[slot];
-      active_valid  <= next_active_valid;
-      active_slot   <= next_active_slot;
-      pending_valid <= next_pending_valid;
-      pending_slot  <= next_pending_slot;
     end
   end
 
@@ -333,7 +353,9 @@ module beam_stream_control
   logic [5:0]  weight_aperture;
   logic [5:0]  weight_stave;
   logic [15:0] weight_value;
-  logic        weight_inside;
+  load_write_t load_early;
+  logic        early_weight;
+  logic [7:0]  early_stave, early_first, early_last;
   logic [8:0]  code_beam;
   logic [5:0]  code_stave;
   logic [8:0]  aperture_beam;
@@ -346,8 +368,6 @@ module beam_stream_control
   assign weight_aperture = word_index[10:5];
   assign weight_stave    = {word_index[4:0], step[0]};
   assign weight_value    = step[0] ? word[31:16] : word[15:0];
-  assign weight_inside   = {2'd0, weight_stave} >= aperture_first[weight_aperture]
-                           && {2'd0, weight_stave} <= aperture_last[weight_aperture];
   assign code_beam       = word_index[13:5];
   assign code_stave      = {word_index[4:0], step[0]};
   assign aperture_beam   = {word_index[6:0], step};
@@ -387,12 +407,14 @@ module beam_stream_control
       word_index          <= '0;
       step                <= '0;
       load_finished       <= 1'b0;
-      load_write          <= '0;
+      load_early          <= '0;
+      early_weight        <= 1'b0;
       aperture_load_valid <= 1'b0;
       table_beams         <= 9'd256;
     end else begin
       load_finished       <= 1'b0;
-      load_write.valid    <= 1'b0;
+      load_early.valid    <= 1'b0;
+      early_weight        <= 1'b0;
       aperture_load_valid <= 1'b0;
 
       if (load_start) begin
@@ -424,12 +446,13 @@ module beam_stream_control
             if (word_index == 14'd5) spare_table_id <= word;
           end
           PART_WEIGHTS: begin
-            load_write.valid   <= 1'b1;
-            load_write.engine  <= weight_stave[5:2];
-            load_write.weight  <= 1'b1;
-            load_write.bank    <= ~running_bank;
-            load_write.address <= {3'd0, weight_aperture, weight_stave[1:0]};
-            load_write.data    <= weight_inside ? weight_value : 16'd0;
+            early_weight       <= 1'b1;
+            load_early.valid   <= 1'b1;
+            load_early.engine  <= weight_stave[5:2];
+            load_early.weight  <= 1'b1;
+            load_early.bank    <= ~running_bank;
+            load_early.address <= {3'd0, weight_aperture, weight_stave[1:0]};
+            load_early.data    <= weight_value;
           end
           PART_INITIAL_APERTURES: begin
             aperture_load_valid <= aperture_beam < table_beams;
@@ -437,16 +460,34 @@ module beam_stream_control
             aperture_load_value <= word[8 * step +: 6];
           end
           PART_CODES: begin
-            load_write.valid   <= 1'b1;
-            load_write.engine  <= code_stave[5:2];
-            load_write.weight  <= 1'b0;
-            load_write.bank    <= ~running_bank;
-            load_write.address <= {code_beam, code_stave[1:0]};
-            load_write.data    <= step[0] ? word[31:16] : word[15:0];
+            load_early.valid   <= 1'b1;
+            load_early.engine  <= code_stave[5:2];
+            load_early.weight  <= 1'b0;
+            load_early.bank    <= ~running_bank;
+            load_early.address <= {code_beam, code_stave[1:0]};
+            load_early.data    <= step[0] ? word[31:16] : word[15:0];
           end
           default: ;
         endcase
       end
+    end
+  end
+
+  // Look the weight's aperture up in the cycle of its first register and
+  // mask it in a second, to keep the table read off the engine write bus
+  always_ff @(posedge clk) begin
+    early_stave <= {2'd0, weight_stave};
+    early_first <= aperture_first[weight_aperture];
+    early_last  <= aperture_last[weight_aperture];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_write <= '0;
+    end else begin
+      load_write <= load_early;
+      if (early_weight && (early_stave < early_first || early_stave > early_last))
+        load_write.data <= 16'd0;
     end
   end
 

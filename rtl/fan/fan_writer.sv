@@ -70,6 +70,8 @@ module fan_writer
   logic [12:0]          held_bins;
   logic                 end_pending;
   ping_flags_t          end_flags;
+  logic                 core_in_ping;
+  logic                 ping_lost;
 
   assign beams = bin_beam_count;
 
@@ -87,17 +89,30 @@ module fan_writer
       end_pending   <= 1'b0;
       end_flags     <= '0;
       ping_overflow <= 1'b0;
+      core_in_ping  <= 1'b0;
+      ping_lost     <= 1'b0;
     end else begin
       push          <= 1'b0;
       ping_overflow <= 1'b0;
 
-      // Queue the ping start as three entries, one per cycle
+      // Drop the rest of the ping, end entry included, once the FIFO refuses.
+      // An sdram reset empties the FIFO, so no later entry of this ping could be used.
       if (bin_ping_start) begin
-        held_desc  <= bin_desc;
-        held_slot  <= active_slot;
-        held_bins  <= bin_count;
-        start_step <= 2'd1;
-        dropping   <= 1'b0;
+        held_desc    <= bin_desc;
+        held_slot    <= active_slot;
+        held_bins    <= bin_count;
+        start_step   <= 2'd1;
+        dropping     <= 1'b0;
+        core_in_ping <= 1'b1;
+        ping_lost    <= 1'b0;
+      end else if ((core_in_ping || push) && !fifo_ready) begin
+        if (!dropping) ping_overflow <= 1'b1;
+        dropping     <= 1'b1;
+        ping_lost    <= 1'b1;
+        core_in_ping <= 1'b0;
+        start_step   <= '0;
+        end_pending  <= 1'b0;
+        accept_bin   <= 1'b0;
       end else if (start_step != 0) begin
         push       <= 1'b1;
         start_step <= start_step == 2'd3 ? 2'd0 : start_step + 1'b1;
@@ -108,13 +123,14 @@ module fan_writer
                                   2'd0, held_slot, 3'd0, held_bins};
         endcase
       end else if (end_pending) begin
-        push        <= 1'b1;
-        push_entry  <= {ENTRY_END, 27'd0, dropping, end_flags};
-        end_pending <= 1'b0;
+        push         <= 1'b1;
+        push_entry   <= {ENTRY_END, 27'd0, dropping, end_flags};
+        end_pending  <= 1'b0;
+        core_in_ping <= 1'b0;
       end
 
       // Decide at beam 0 whether the whole bin fits
-      if (bin_valid && bin_index < held_bins) begin
+      if (bin_valid && bin_index < held_bins && !ping_lost && fifo_ready) begin
         if (bin_beam == 0) begin
           if (!dropping && int'(fifo_level) <= FIFO_WORDS - RESERVE - int'(beams) / 2 - 4) begin
             accept_bin <= 1'b1;
@@ -132,7 +148,7 @@ module fan_writer
         end
       end
 
-      if (bin_ping_end) begin
+      if (bin_ping_end && !ping_lost && !((core_in_ping || push) && !fifo_ready)) begin
         end_pending <= 1'b1;
         end_flags   <= bin_flags;
       end
@@ -178,6 +194,11 @@ module fan_writer
   logic [12:0] bins_written;
   logic [7:0]  segment_next;
   logic [1:0]  settle;
+  logic [1:0]  start_seen;
+  logic        in_ping;
+  logic [24:0] fan_end;
+  logic        bin_fits;
+  logic        discard;
 
   assign head_type    = entry_t'(fifo_entry[34:32]);
   assign head_payload = fifo_entry[31:0];
@@ -223,11 +244,22 @@ module fan_writer
     if (sdram_reset) begin
       address      <= '0;
       segment_next <= '0;
+      bin_fits     <= 1'b0;
     end else begin
       address      <= bin_base + 24'(word);
       segment_next <= segment_length(word, words_per_bin, address[8:0]);
+      bin_fits     <= words_per_bin != 0 && bin < fan_bins && 25'(bin_base) + 25'(words_per_bin) <= fan_end;
     end
   end
+
+  // Discard entries outside a ping, out of order or past the fan, so that a
+  // FIFO emptied by a reset in mid-ping never writes over another region
+  assign discard = state == TAKE && fifo_valid
+                   && ((head_type == ENTRY_DATA && settle == 0 && (!in_ping || !bin_fits))
+                    || (head_type == ENTRY_END && !in_ping)
+                    || (head_type == ENTRY_START_B && start_seen != 2'd1)
+                    || (head_type == ENTRY_START_C && start_seen != 2'd2)
+                    || head_type > ENTRY_END);
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
@@ -250,6 +282,9 @@ module fan_writer
       overflowed    <= 1'b0;
       header_word   <= '0;
       bins_written  <= '0;
+      start_seen    <= '0;
+      in_ping       <= 1'b0;
+      fan_end       <= '0;
       req_valid     <= 1'b0;
       req_write     <= 1'b1;
       req_address   <= '0;
@@ -269,19 +304,25 @@ module fan_writer
       unique case (state)
         // Read control entries; start a segment when its words are queued
         TAKE: begin
-          if (fifo_valid) begin
+          if (fifo_valid && !discard) begin
             unique case (head_type)
               ENTRY_START_A: begin
                 ping_number <= head_payload[31:16];
                 sweep       <= head_payload[15:0];
+                start_seen  <= 2'd1;
+                in_ping     <= 1'b0;
               end
               ENTRY_START_B: begin
                 samples       <= head_payload[31:16];
                 fan_beams     <= head_payload[8:0];
                 words_per_bin <= 8'(head_payload[8:1]);
+                start_seen    <= 2'd2;
               end
               ENTRY_START_C: begin
-                fan_bins         <= head_payload[12:0];
+                start_seen   <= 2'd0;
+                in_ping      <= 1'b1;
+                fan_end      <= 25'(FAN_BASE_WORD) + 25'(fan_offset(sweep[0], head_payload[26:24])) + 25'h0C_0000;
+                fan_bins     <= head_payload[12:0];
                 slot         <= head_payload[17:16];
                 position     <= head_payload[22:20];
                 sector       <= head_payload[26:24];
@@ -296,6 +337,7 @@ module fan_writer
                 claim_buffer <= sweep[0];
               end
               ENTRY_END: begin
+                in_ping     <= 1'b0;
                 flags       <= head_payload[3:0];
                 overflowed  <= head_payload[4];
                 header_word <= '0;
@@ -303,7 +345,7 @@ module fan_writer
               end
               default: begin
                 // Segment up to the end of the bin or the page
-                if (settle == 0 && fifo_count >= (FIFO_LOG2+1)'(segment_next)) begin
+                if (settle == 0 && segment_next != 0 && fifo_count >= (FIFO_LOG2+1)'(segment_next)) begin
                   segment     <= segment_next;
                   req_valid   <= 1'b1;
                   req_address <= address;
@@ -384,16 +426,13 @@ module fan_writer
   endfunction
 
   // FIFO pops: control entries in TAKE, data while streaming, end after close
-  assign fifo_pop = (state == TAKE && fifo_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
+  assign fifo_pop = discard
+                    || (state == TAKE && fifo_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
                     || (state == STREAM && wr_valid && wr_ready)
                     || (state == CLOSE);
 
   assign wr_valid = (state == STREAM && fifo_valid && head_type == ENTRY_DATA) || state == HEADER;
   assign wr_data  = (state == HEADER) ? header_data : head_payload;
   assign wr_mask  = 4'hF;
-
-  // The FIFO never refuses an entry: whole fan_bins are kept only with room to spare
-  logic unused_fifo_ready;
-  assign unused_fifo_ready = fifo_ready;
 
 endmodule

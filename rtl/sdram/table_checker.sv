@@ -191,20 +191,27 @@ module table_checker
   logic [INPUT_LOG2:0]   input_count;
   logic [INPUT_LOG2:0]   promised;
   logic                pop;
+  logic [31:0]         fetched;
+  logic                fetch_valid;
   logic [31:0]         word;
   logic                word_valid;
   logic [18:0]         word_index;
   logic [18:0]         pop_index;
 
+  // Register the popped word once more, off the block RAM output
   always_ff @(posedge sdram_clk) begin
     if (rd_valid) input_memory[input_write] <= rd_data;
-    word <= input_memory[input_read];
+    fetched <= input_memory[input_read];
+    word    <= fetched;
   end
 
   // Reader: requests up to 256 words within a page, when the FIFO has room
   logic [18:0] read_index;
   logic [18:0] words_left;
   logic [8:0]  chunk;
+  logic [8:0]  chunk_held;
+  logic        read_more;
+  logic        reader_armed;
   logic [9:0]  to_page;
 
   assign words_left = total_words - read_index;
@@ -230,7 +237,16 @@ module table_checker
       input_write <= '0;
       input_read  <= '0;
       input_count <= '0;
+      chunk_held  <= '0;
+      read_more   <= 1'b0;
+      reader_armed <= 1'b0;
     end else begin
+      // Register the chunk a cycle ahead. A request holds req_valid for at least
+      // a cycle, and the reader waits a cycle into RUN, so neither is stale.
+      chunk_held   <= chunk;
+      read_more    <= read_index < total_words;
+      reader_armed <= state == RUN;
+
       if (rd_valid) input_write <= input_write + 1'b1;
       if (pop) input_read <= input_read + 1'b1;
       input_count <= input_count + (INPUT_LOG2+1)'(rd_valid) - (INPUT_LOG2+1)'(pop);
@@ -243,12 +259,12 @@ module table_checker
         read_index <= '0;
       end else if (req_valid) begin
         if (req_ready) req_valid <= 1'b0;
-      end else if (state == RUN && read_index < total_words
-                   && 10'(promised) + 10'(chunk) <= 10'(1 << INPUT_LOG2)) begin
+      end else if (state == RUN && reader_armed && read_more
+                   && 10'(promised) + 10'(chunk_held) <= 10'(1 << INPUT_LOG2)) begin
         req_valid   <= 1'b1;
         req_address <= SLOT_BASE_WORD + {4'd0, slot, 18'd0} + 24'(read_index);
-        req_length  <= chunk;
-        read_index  <= read_index + 19'(chunk);
+        req_length  <= chunk_held;
+        read_index  <= read_index + 19'(chunk_held);
       end
     end
   end
@@ -300,15 +316,21 @@ module table_checker
   logic [31:0] record_low;
   logic [31:0] record_middle;
   logic [5:0]  record_aperture;
-  logic [18:0] record_index;
-  logic [17:0] record_word;
+  logic [19:0] record_end;
+  logic        pop_record;
+  logic        fetch_record, fetch_record_last, fetch_final;
   logic        record_here;
   logic        record_last_word;
+  logic        word_final;
+  logic [18:0] last_index;
+  logic        pop_more;
 
-  assign record_word      = 18'(word_index - RECORD_WORD);
-  assign record_index     = {1'b0, record_word} >> 2;
-  assign record_here      = word_index >= RECORD_WORD && 32'(record_index) < records;
-  assign record_last_word = record_here && record_word[1:0] == 2'd3;
+  // Decode each word's place at its pop, so that no index compare follows the FIFO
+  always_ff @(posedge sdram_clk) begin
+    record_end <= records[31:17] != 0 ? 20'hFFFFF : 20'(RECORD_WORD) + {1'b0, records[16:0], 2'b00};
+  end
+
+  assign pop_record = pop_index >= RECORD_WORD && {1'b0, pop_index} < record_end;
 
   // Record in check: fields, then the code updates nibble by nibble
   typedef enum logic [2:0] {
@@ -335,9 +357,10 @@ module table_checker
   logic [11:0]   at_first_count;
   logic [15:0]   lowest_boundary;
   logic [15:0]   highest_boundary;
-  logic          update_valid, update_settle;
-  logic [3:0]    update_bits, settle_bits;
-  logic [12:0]   update_address, settle_address;
+  logic          update_valid, update_read, update_settle;
+  logic [3:0]    update_bits, read_bits, settle_bits;
+  logic [12:0]   update_address, read_address, settle_address;
+  logic [35:0]   counter_held;
   logic [2:0]    drain;
   logic [11:0]   entry_held;
   logic [63:0]   mask_held;
@@ -368,6 +391,34 @@ module table_checker
     return next;
   endfunction
 
+  // Build each CRC bit as one XOR over the state and data bits. The bit-serial loop
+  // maps to a chain about a dozen LUTs deep, where a balanced tree needs three.
+  function automatic logic [31:0][63:0] crc_matrix(input int bits);
+    logic [31:0][63:0] matrix;
+    logic [31:0]       column;
+    matrix = '0;
+    for (int i = 0; i < 64; i++) begin
+      column = (i < 32) ? crc_step(32'd1 << i, 32'd0, bits) : crc_step(32'd0, 32'd1 << (i - 32), bits);
+      for (int k = 0; k < 32; k++) matrix[k][i] = column[k];
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [31:0][63:0] CRC_WORD_MATRIX = crc_matrix(32);
+  localparam logic [31:0][63:0] CRC_BYTE_MATRIX = crc_matrix(8);
+
+  function automatic logic [31:0] crc_word(input logic [31:0] value, input logic [31:0] data);
+    logic [31:0] next;
+    for (int k = 0; k < 32; k++) next[k] = ^({data, value} & CRC_WORD_MATRIX[k]);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] value, input logic [7:0] data);
+    logic [31:0] next;
+    for (int k = 0; k < 32; k++) next[k] = ^({24'd0, data, value} & CRC_BYTE_MATRIX[k]);
+    return next;
+  endfunction
+
   // FIFO model level after a gap of samples, capped at 2,048
   function automatic logic [11:0] refill(input logic [11:0] after, input logic [15:0] gap);
     logic [15:0] filled;
@@ -377,11 +428,11 @@ module table_checker
   endfunction
 
   logic busy;
-  logic hold_pop;
 
+  // Stop popping at the last word of a record, in either stage, until its check ends
   assign busy     = record_state != RECORD_IDLE || drain != 0;
-  assign pop      = state == RUN && input_count != 0 && pop_index < total_words && !busy && !hold_pop
-                    && !(word_valid && record_last_word);
+  assign pop      = state == RUN && input_count != 0 && pop_more && !busy
+                    && !(fetch_valid && fetch_record_last) && !(word_valid && record_last_word);
   assign aperture_lookup = aperture;
 
   // Counter port: initial codes while loading, updates while checking
@@ -393,7 +444,7 @@ module table_checker
   always_comb begin
     counter_write         = 1'b0;
     counter_write_address = settle_address;
-    counter_write_data    = counter_read_data;
+    counter_write_data    = counter_held;
     if (word_valid && state == RUN && word_index >= INITIAL_DELAY_WORD
         && delay_word < {beams[13:0], 5'd0} && beams <= 16'(MAX_BEAMS) && delay_word[0]) begin
       counter_write         = 1'b1;
@@ -402,7 +453,7 @@ module table_checker
     end else if (update_settle) begin
       counter_write = 1'b1;
       for (int j = 0; j < 4; j++) begin
-        if (settle_bits[j]) counter_write_data[9*j +: 9] = counter_read_data[9*j +: 9] - 9'd1;
+        if (settle_bits[j]) counter_write_data[9*j +: 9] = counter_held[9*j +: 9] - 9'd1;
       end
     end
   end
@@ -416,10 +467,18 @@ module table_checker
       length           <= '0;
       expected_crc     <= '0;
       total_words      <= '0;
+      fetch_valid      <= 1'b0;
+      fetch_record     <= 1'b0;
+      fetch_record_last <= 1'b0;
+      fetch_final      <= 1'b0;
       word_valid       <= 1'b0;
+      record_here      <= 1'b0;
+      record_last_word <= 1'b0;
+      word_final       <= 1'b0;
       word_index       <= '0;
       pop_index        <= '0;
-      hold_pop         <= 1'b0;
+      last_index       <= '0;
+      pop_more         <= 1'b0;
       crc              <= '1;
       magic            <= '0;
       beams            <= '0;
@@ -455,11 +514,15 @@ module table_checker
       lowest_boundary  <= '0;
       highest_boundary <= '0;
       update_valid     <= 1'b0;
+      update_read      <= 1'b0;
       update_settle    <= 1'b0;
       update_bits      <= '0;
+      read_bits        <= '0;
       settle_bits      <= '0;
       update_address   <= '0;
+      read_address     <= '0;
       settle_address   <= '0;
+      counter_held     <= '0;
       drain            <= '0;
       entry_held       <= '0;
       mask_held        <= '0;
@@ -471,9 +534,16 @@ module table_checker
       result_out       <= '0;
     end else begin
       result_send <= 1'b0;
-      word_valid  <= pop;
-      hold_pop    <= 1'b0;
+      fetch_valid       <= pop;
+      fetch_record      <= pop && pop_record;
+      fetch_record_last <= pop && pop_record && pop_index[1:0] == 2'd3;
+      fetch_final       <= pop && pop_index == last_index;
+      word_valid        <= fetch_valid;
+      record_here       <= fetch_record;
+      record_last_word  <= fetch_record_last;
+      word_final        <= fetch_final;
       if (pop) pop_index <= pop_index + 1'b1;
+      if (pop && pop_index == last_index) pop_more <= 1'b0;
       if (word_valid) word_index <= word_index + 1'b1;
       if (drain != 0) drain <= drain - 1'b1;
 
@@ -501,6 +571,8 @@ module table_checker
 
         START: begin
           total_words      <= 19'((length + 21'd3) >> 2);
+          last_index       <= 19'((length + 21'd3) >> 2) - 1'b1;
+          pop_more         <= 1'b1;
           word_index       <= '0;
           pop_index        <= '0;
           crc              <= '1;
@@ -520,13 +592,13 @@ module table_checker
         // Every word passes the CRC; the last partial word goes byte by byte
         RUN: begin
           if (word_valid) begin
-            if (word_index == total_words - 1'b1 && length[1:0] != 2'd0) begin
+            if (word_final && length[1:0] != 2'd0) begin
               tail_bytes <= length[1:0];
               tail_word  <= word;
               state      <= TAIL;
             end else begin
-              crc <= crc_step(crc, word, 32);
-              if (word_index == total_words - 1'b1) state <= FINISH;
+              crc <= crc_word(crc, word);
+              if (word_final) state <= FINISH;
             end
 
             // Header fields
@@ -560,7 +632,7 @@ module table_checker
 
             // Record words
             if (record_here) begin
-              unique case (record_word[1:0])
+              unique case (word_index[1:0])
                 2'd0: record_low <= word;
                 2'd1: record_middle <= word;
                 2'd2: record_aperture <= word[5:0];
@@ -577,7 +649,7 @@ module table_checker
         end
 
         TAIL: begin
-          crc        <= crc_step(crc, tail_word, 8);
+          crc        <= crc_byte(crc, tail_word[7:0]);
           tail_word  <= tail_word >> 8;
           tail_bytes <= tail_bytes - 1'b1;
           if (tail_bytes == 2'd1) state <= FINISH;
@@ -617,13 +689,18 @@ module table_checker
       endcase
 
       // Check one record: order, aperture, FIFO model and boundaries first
-      update_valid  <= 1'b0;
-      update_settle <= update_valid;
-      settle_bits   <= update_bits;
-      settle_address <= update_address;
+      // Hold the counter word a cycle past the block RAM output mux
+      update_valid   <= 1'b0;
+      update_read    <= update_valid;
+      read_bits      <= update_bits;
+      read_address   <= update_address;
+      update_settle  <= update_read;
+      settle_bits    <= read_bits;
+      settle_address <= read_address;
+      counter_held   <= counter_read_data;
       if (update_settle) begin
         for (int j = 0; j < 4; j++)
-          if (settle_bits[j] && counter_read_data[9*j +: 9] == 9'd0) code_bad <= 1'b1;
+          if (settle_bits[j] && counter_held[9*j +: 9] == 9'd0) code_bad <= 1'b1;
       end
 
       unique case (record_state)
@@ -672,14 +749,14 @@ module table_checker
         RECORD_CHECK: begin
           if ((increments & ~mask_held) != 0) aperture_bad <= 1'b1;
           record_state <= (beam < 9'(MAX_BEAMS)) ? RECORD_UPDATE : RECORD_IDLE;
-          if (beam >= 9'(MAX_BEAMS)) drain <= 3'd3;
+          if (beam >= 9'(MAX_BEAMS)) drain <= 3'd4;
         end
 
-        // Read each counter word that has a set bit, lower it two cycles later
+        // Read each counter word that has a set bit, lower it three cycles later
         RECORD_UPDATE: begin
           if (nibbles_left == 0) begin
             record_state <= RECORD_IDLE;
-            drain        <= 3'd3;
+            drain        <= 3'd4;
           end else begin
             nibbles_left[nibble] <= 1'b0;
             update_valid   <= 1'b1;

@@ -152,7 +152,7 @@ module tb_beam_path;
     if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
     if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
     if (reset_first >= 0 && cycle == reset_last + 3)
-      reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_valid_q == 1'b0;
+      reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_hit == 4'd0;
   end
 
   // Slot commands: commit and pass the check, then select

@@ -140,7 +140,7 @@ module tb_slot_states;
 
   int same_cycle = 0;
 
-  always @(posedge clk) if (dut.load_go && dut.select_valid_q) same_cycle++;
+  always @(posedge clk) if (dut.load_go && dut.select_hit != 0) same_cycle++;
 
   initial begin
     repeat (5) @(posedge clk);

@@ -42,6 +42,7 @@ module tb_fan_writer;
   logic [23:0] beat_address;
   int          page_crossings = 0;
   int          claims = 0, closes = 0, overflows = 0;
+  int          zero_requests = 0, outside_writes = 0, refused_pushes = 0;
 
   assign req_ready = req_valid && beats_left == 0 && !stalled && ($urandom % 3 == 0);
   assign wr_ready  = beats_left > 0 && wr_valid && ($urandom % 4 != 0);
@@ -52,6 +53,10 @@ module tb_fan_writer;
       beat_address = req_address;
       if (req_address[8:0] + req_length > 10'd512) page_crossings++;
       if (!req_write || req_length == 0) page_crossings++;
+      if (req_length == 0) zero_requests++;
+      if (!(req_address >= FAN_BASE_WORD && req_address + req_length <= FAN_BASE_WORD + 16 * FAN_STRIDE_WORD)
+          && !(req_address >= FAN_HEADER_BASE_WORD && req_address + req_length <= FAN_HEADER_BASE_WORD + 128))
+        outside_writes++;
     end else if (wr_valid && wr_ready) begin
       memory[beat_address] = wr_data;
       beat_address++;
@@ -61,7 +66,10 @@ module tb_fan_writer;
     if (fan_closed) closes++;
   end
 
-  always @(posedge core_clk) if (ping_overflow) overflows++;
+  always @(posedge core_clk) begin
+    if (ping_overflow) overflows++;
+    if (dut.push && !dut.fifo_ready) refused_pushes++;
+  end
 
   function automatic logic [15:0] value_of(input int ping, input int beam, input int index);
     return 16'((ping * 7919 + beam * 131 + index * 17) & 16'hFFFF);
@@ -173,6 +181,36 @@ module tb_fan_writer;
     check_fan("ping after overflow", 4, 256, 6, 7, 4, 1'b0, 4'b1000, 1'b1, 3);
     check("merger sees claims and closes", claims == 1 && closes == 4,
           $sformatf("%0d claims, %0d closes", claims, closes));
+
+    $display("ping 5: SDRAM domain reset in mid-ping, a ping start in the first cycle after it");
+    memory.delete();
+    fork
+      drive_ping(5, 256, 6, 2, 0, 6, none, 64);
+      begin
+        repeat (400) @(posedge core_clk);
+        @(posedge sdram_clk);
+        sdram_reset <= 1'b1;
+        repeat (20) @(posedge sdram_clk);
+        sdram_reset <= 1'b0;
+      end
+    join
+    repeat (3000) @(posedge sdram_clk);
+    check("reset ping counted through ping_overflow", overflows == 2, $sformatf("%0d counted", overflows));
+    check("reset ping never pushes into a held FIFO", refused_pushes == 0, $sformatf("%0d refused", refused_pushes));
+    check("reset ping writes nothing", memory.size() == 0 && zero_requests == 0 && outside_writes == 0,
+          $sformatf("%0d words, %0d zero-length, %0d outside the fan", memory.size(), zero_requests, outside_writes));
+
+    // Start the next ping the cycle the FIFO takes entries again
+    sdram_reset <= 1'b1;
+    repeat (20) @(posedge sdram_clk);
+    sdram_reset <= 1'b0;
+    @(posedge core_clk);
+    while (!dut.fifo_ready) @(posedge core_clk);
+    drive_ping(6, 256, 6, 1, 0, 6, none, 64);
+    repeat (3000) @(posedge sdram_clk);
+    check_fan("ping started just after reset", 6, 256, 6, 1, 6, 1'b1, 4'b0000, 1'b1, 6);
+    check("no write outside the fan after reset", zero_requests == 0 && outside_writes == 0 && refused_pushes == 0,
+          $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
