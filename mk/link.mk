@@ -39,11 +39,34 @@ $(LINK_BUILD)/ooc/link_receiver.json: $(LINK_RTL) tests/link/link_capture_fabric
 	yosys -q -l $(LINK_BUILD)/ooc/synth.log -p "read_slang $(LINK_RTL) tests/link/link_capture_fabric.sv \
 	  --top link_receiver; synth_ecp5 -top link_receiver -json $@"
 
+# Old reports are removed first, so a crashed run leaves nothing for the
+# checks to pass on. A timing failure still lists the slowest paths.
 ooc-link: $(LINK_BUILD)/ooc/link_receiver.json
+	rm -f $(LINK_BUILD)/ooc/timing.json $(LINK_BUILD)/ooc/routed.sdf
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --json $< --pre-pack tests/link/ooc_clocks.py --threads 4 \
-	  --report $(LINK_BUILD)/ooc/timing.json -l $(LINK_BUILD)/ooc/nextpnr.log -q
+	  --report $(LINK_BUILD)/ooc/timing.json --sdf $(LINK_BUILD)/ooc/routed.sdf \
+	  -l $(LINK_BUILD)/ooc/nextpnr.log -q || echo "ooc-link: nextpnr exited with an error"
+	$(PYTHON) tests/link/slow_paths.py $< $(LINK_BUILD)/ooc/routed.sdf
 	$(PYTHON) tests/ddc/report_timing.py $(LINK_FREQ) $(LINK_BUILD)/ooc/timing.json
 
 mutants-link:
 	$(PYTHON) tests/link/mutants.py --work $(LINK_BUILD)/mutants
+
+# Crossing cells alone, the FIFO as every unit uses it and as the link uses it
+COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
+COMMON_TB  := $(LINK_BUILD)/tb_common_0_0/Vtb_common $(LINK_BUILD)/tb_common_1_0/Vtb_common \
+              $(LINK_BUILD)/tb_common_1_1/Vtb_common
+
+.PHONY: test-common
+
+# The two numbers in the folder name set FAST_FLAGS and OUTPUT_REG
+$(LINK_BUILD)/tb_common_%/Vtb_common: $(COMMON_RTL) tests/link/tb_common.sv
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
+	  -GFAST_FLAGS=$(word 1,$(subst _, ,$*)) -GOUTPUT_REG=$(word 2,$(subst _, ,$*)) \
+	  --Mdir $(@D) --top-module tb_common $(COMMON_RTL) tests/link/tb_common.sv \
+	  >$(@D).build.log 2>&1 || (tail -30 $(@D).build.log; false)
+
+test-common: $(COMMON_TB)
+	$(PYTHON) tests/link/run_tests.py $^

@@ -1,11 +1,9 @@
 // Asynchronous FIFO with Gray pointers
-//
-// A reset on either side holds both pointers until both sides are out of
-// reset, so neither side can see entries left over from before the reset.
-// The read side is first-word-fall-through.
 module async_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit FAST_FLAGS = 1'b0,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_reset,
@@ -26,14 +24,11 @@ module async_fifo #(
 
   logic wr_hold;
   logic rd_hold;
-  logic rd_reset_at_wr;
-  logic wr_reset_at_rd;
 
-  // Hold each side while the other is in reset
-  reset_sync rd_reset_cross (.clk(wr_clk), .reset_in(rd_reset | wr_reset), .reset_out(rd_reset_at_wr));
-  reset_sync wr_reset_cross (.clk(rd_clk), .reset_in(wr_reset | rd_reset), .reset_out(wr_reset_at_rd));
-  assign wr_hold = rd_reset_at_wr;
-  assign rd_hold = wr_reset_at_rd;
+  // Hold both pointers until both sides are out of reset, so neither side
+  // sees entries left over from before a reset
+  reset_sync rd_reset_cross (.clk(wr_clk), .reset_in(rd_reset | wr_reset), .reset_out(wr_hold));
+  reset_sync wr_reset_cross (.clk(rd_clk), .reset_in(wr_reset | rd_reset), .reset_out(rd_hold));
 
   function automatic logic [P-1:0] to_gray(input logic [P-1:0] b);
     return b ^ (b >> 1);
@@ -48,19 +43,23 @@ module async_fifo #(
 
   (* ram_style = "block" *) logic [WIDTH-1:0] memory [0:(1<<DEPTH_LOG2)-1];
 
-  logic [P-1:0] wr_binary, wr_gray, wr_gray_at_rd;
-  logic [P-1:0] rd_binary, rd_gray, rd_gray_at_wr;
-  logic [P-1:0] rd_binary_at_wr, wr_binary_at_rd;
-  logic         full, empty;
-  logic         push, pop;
-  logic [P-1:0] rd_binary_next;
+  logic [P-1:0]          wr_binary, wr_binary_step, wr_gray, wr_gray_step, wr_gray_at_rd, wr_binary_at_rd;
+  logic [P-1:0]          rd_binary, rd_binary_step, rd_gray, rd_gray_step, rd_gray_at_wr, rd_binary_at_wr;
+  logic [P-1:0]          full_gray;
+  logic [DEPTH_LOG2-1:0] rd_address;
+  logic                  full, empty;
+  logic                  push, pop;
+  logic                  head_valid, head_ready;
+  logic [WIDTH-1:0]      head_data;
+  logic [P-1:0]          head_level;
 
   // Write side
-  assign rd_binary_at_wr = from_gray(rd_gray_at_wr);
-  assign full     = (wr_gray == {~rd_gray_at_wr[P-1:P-2], rd_gray_at_wr[P-3:0]});
-  assign wr_ready = !full && !wr_hold;
-  assign push     = wr_valid && wr_ready;
-  assign wr_level = wr_binary - rd_binary_at_wr;
+  assign wr_ready       = !full && !wr_hold;
+  assign push           = wr_valid && wr_ready;
+  assign wr_level       = wr_binary - rd_binary_at_wr;
+  assign wr_binary_step = wr_binary + 1'b1;
+  assign wr_gray_step   = to_gray(wr_binary_step);
+  assign full_gray      = {~rd_gray_at_wr[P-1:P-2], rd_gray_at_wr[P-3:0]};
 
   always_ff @(posedge wr_clk) begin
     if (push) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
@@ -71,8 +70,8 @@ module async_fifo #(
       wr_binary <= '0;
       wr_gray   <= '0;
     end else if (push) begin
-      wr_binary <= wr_binary + 1'b1;
-      wr_gray   <= to_gray(wr_binary + 1'b1);
+      wr_binary <= wr_binary_step;
+      wr_gray   <= wr_gray_step;
     end
   end
 
@@ -85,27 +84,89 @@ module async_fifo #(
     .clk(rd_clk), .reset(rd_hold), .d(wr_gray), .q(wr_gray_at_rd)
   );
 
-  assign wr_binary_at_rd = from_gray(wr_gray_at_rd);
-  assign empty    = (rd_gray == wr_gray_at_rd);
-  assign rd_valid = !empty && !rd_hold;
-  assign pop      = rd_valid && rd_ready;
-  assign rd_level = wr_binary_at_rd - rd_binary;
-  assign rd_binary_next = pop ? rd_binary + 1'b1 : rd_binary;
+  assign head_valid     = !empty && !rd_hold;
+  assign pop            = head_valid && head_ready;
+  assign head_level     = wr_binary_at_rd - rd_binary;
+  assign rd_binary_step = rd_binary + 1'b1;
+  assign rd_gray_step   = to_gray(rd_binary_step);
+  assign rd_address     = pop ? rd_binary_step[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
 
   always_ff @(posedge rd_clk or posedge rd_hold) begin
     if (rd_hold) begin
       rd_binary <= '0;
       rd_gray   <= '0;
-    end else begin
-      rd_binary <= rd_binary_next;
-      rd_gray   <= to_gray(rd_binary_next);
+    end else if (pop) begin
+      rd_binary <= rd_binary_step;
+      rd_gray   <= rd_gray_step;
     end
   end
 
   // Re-read the head every cycle, so a word written just before the
   // pointer arrives is seen by the time the FIFO shows it
   always_ff @(posedge rd_clk) begin
-    rd_data <= memory[rd_binary_next[DEPTH_LOG2-1:0]];
+    head_data <= memory[rd_address];
+  end
+
+  // Register full, empty and each decoded far pointer from the same crossed
+  // value, so no port output passes through a Gray decode. The flags then
+  // see the far side a cycle later, and wr_ready is still exactly wr_level
+  // below the depth and head_valid exactly head_level above zero. Both
+  // candidate pointers are compared, and the handshake input only selects
+  // a result, since a full or empty FIFO cannot move its own pointer.
+  if (FAST_FLAGS) begin : g_fast_flags
+    always_ff @(posedge wr_clk or posedge wr_hold) begin
+      if (wr_hold) begin
+        full            <= 1'b0;
+        rd_binary_at_wr <= '0;
+      end else begin
+        full            <= wr_valid && !full ? wr_gray_step == full_gray : wr_gray == full_gray;
+        rd_binary_at_wr <= from_gray(rd_gray_at_wr);
+      end
+    end
+
+    always_ff @(posedge rd_clk or posedge rd_hold) begin
+      if (rd_hold) begin
+        empty           <= 1'b1;
+        wr_binary_at_rd <= '0;
+      end else begin
+        empty           <= head_ready && !empty ? rd_gray_step == wr_gray_at_rd : rd_gray == wr_gray_at_rd;
+        wr_binary_at_rd <= from_gray(wr_gray_at_rd);
+      end
+    end
+  end else begin : g_direct_flags
+    assign full            = wr_gray == full_gray;
+    assign rd_binary_at_wr = from_gray(rd_gray_at_wr);
+    assign empty           = rd_gray == wr_gray_at_rd;
+    assign wr_binary_at_rd = from_gray(wr_gray_at_rd);
+  end
+
+  // Refill the output register in the cycle it is taken, so the port keeps
+  // its full rate and the block RAM clock-to-out ends at a flip-flop. The
+  // level counts only words that the port shows, to keep rd_valid exactly
+  // rd_level above zero.
+  if (OUTPUT_REG) begin : g_output
+    logic             out_valid;
+    logic [WIDTH-1:0] out_data;
+
+    assign head_ready = !out_valid || rd_ready;
+
+    always_ff @(posedge rd_clk or posedge rd_hold) begin
+      if (rd_hold)         out_valid <= 1'b0;
+      else if (head_ready) out_valid <= head_valid;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (head_ready && head_valid) out_data <= head_data;
+    end
+
+    assign rd_valid = out_valid;
+    assign rd_data  = out_data;
+    assign rd_level = out_valid ? head_level + 1'b1 : '0;
+  end else begin : g_direct
+    assign head_ready = rd_ready;
+    assign rd_valid   = head_valid;
+    assign rd_data    = head_data;
+    assign rd_level   = head_level;
   end
 
 endmodule

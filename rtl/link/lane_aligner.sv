@@ -79,19 +79,24 @@ module lane_aligner
 
   assign lock_change = lane_locked != locked_last;
 
-  // Check the marks, echoes and framing of the popped frame
+  // Check the popped frame in two steps, first its mark and echo, then
+  // every lane against them. The tags are complete two cycles before the
+  // first beat.
   logic [7:0] frame_good;
   logic [7:0] frame_marked;
   logic [7:0] frame_first;
   logic [3:0] frame_ping [LANES];
-  logic       marks_agree;
   logic       frame_mark;
   logic [3:0] mark_ping;
+  logic       marks_agree;
+  logic       frame_ok;
+  logic       frame_mark_q;
+  logic [3:0] mark_ping_q;
+  logic       frame_error_q;
 
   always_comb begin
-    marks_agree = 1'b1;
-    frame_mark  = 1'b0;
-    mark_ping   = '0;
+    frame_mark = 1'b0;
+    mark_ping  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       frame_first[lane]  = tag[lane][0][3];
       frame_good[lane]   = tag[lane][0][2];
@@ -104,18 +109,16 @@ module lane_aligner
         mark_ping  = frame_ping[lane];
       end
     end
+  end
+
+  always_comb begin
+    marks_agree = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (frame_good[lane] && frame_marked[lane] != frame_mark) marks_agree = 1'b0;
-      if (frame_marked[lane] && frame_ping[lane] != mark_ping) marks_agree = 1'b0;
+      if (frame_good[lane] && frame_marked[lane] != frame_mark_q) marks_agree = 1'b0;
+      if (frame_marked[lane] && frame_ping[lane] != mark_ping_q) marks_agree = 1'b0;
       if (!frame_first[lane]) marks_agree = 1'b0;
     end
   end
-
-  // Register the checks, the tags are complete two cycles before the first beat
-  logic       frame_ok;
-  logic       frame_mark_q;
-  logic [3:0] mark_ping_q;
-  logic       frame_error_q;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -258,9 +261,19 @@ module lane_aligner
     end
   end
 
+  // Shift each bank by a word on every pop, and again after its lane has
+  // emitted a word, so the word being emitted is always at the top. Both
+  // shifts take the same input, which keeps a plain enable on every flop.
+  logic [7:0] bank_shift;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      bank_shift[lane] = state == A_POP || (state == A_EMIT && beat[5:3] == 3'(lane) && beat[0] && frame_ok);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
     always_ff @(posedge clk) begin
-      if (state == A_POP) bank[lane] <= {bank[lane][95:0], fifo_data[lane][31:0]};
+      if (bank_shift[lane]) bank[lane] <= {bank[lane][95:0], fifo_data[lane][31:0]};
     end
   end
 
@@ -271,13 +284,14 @@ module lane_aligner
       fifo_pop[lane] = (state == A_POP) || dropping[lane];
   end
 
-  // Stave 8L+2k+h is half h of word k of lane L. A lane writes a bad frame
-  // with zero samples, so no zeroing is needed here.
-  logic [127:0] beat_frame;
-  logic [15:0]  beat_stave;
+  // Stave 8L+2k+h is half h of word k of lane L, and word k is at the top
+  // of its bank by then. A lane writes a bad frame with zero samples, so no
+  // zeroing is needed here.
+  logic [31:0] beat_word;
+  logic [15:0] beat_stave;
 
-  assign beat_frame = bank[beat[5:3]];
-  assign beat_stave = beat_frame[127 - 16 * beat[2:0] -: 16];
+  assign beat_word  = bank[beat[5:3]][127:96];
+  assign beat_stave = beat[0] ? beat_word[15:0] : beat_word[31:16];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

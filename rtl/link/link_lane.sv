@@ -105,7 +105,7 @@ module link_lane
   logic [6:0] target;
   logic [8:0] timer;
   logic [4:0] frames;
-  logic [4:0] bad_frames;
+  logic       tap_dirty;
   logic [6:0] run_start;
   logic [7:0] run_length;
   logic [6:0] best_start;
@@ -115,6 +115,12 @@ module link_lane
   logic       tap_done;
   logic       tap_clean;
   logic       found;
+  logic       record_due;
+  logic       compare_due;
+  logic       centre_due;
+  logic       clean_seen;
+  logic       last_seen;
+  logic [6:0] tap_seen;
 
   assign found = end_early || end_late;
 
@@ -124,7 +130,7 @@ module link_lane
     if (state == S_FIND && timer == 9'(FIND_LIMIT)) tap_done = 1'b1;
     if (state == S_COUNT && frame_end && frames == 5'(FRAMES_PER_TAP - 1)) begin
       tap_done  = 1'b1;
-      tap_clean = bad_frames == 5'd0 && frame_good;
+      tap_clean = !tap_dirty && frame_good;
     end
   end
 
@@ -146,7 +152,7 @@ module link_lane
       target      <= '0;
       timer       <= '0;
       frames      <= '0;
-      bad_frames  <= '0;
+      tap_dirty   <= 1'b0;
       run_start   <= '0;
       run_length  <= '0;
       best_start  <= '0;
@@ -159,24 +165,49 @@ module link_lane
       locked      <= 1'b0;
       good_toggle <= 1'b0;
       bad_pulse   <= 1'b0;
+      record_due  <= 1'b0;
+      compare_due <= 1'b0;
+      centre_due  <= 1'b0;
+      clean_seen  <= 1'b0;
+      last_seen   <= 1'b0;
+      tap_seen    <= '0;
     end else begin
       bad_pulse   <= 1'b0;
       frame_count <= frame_end ? 7'd0 : frame_count + 7'd1;
       frame_end   <= frame_count == 7'd73 && !((state == S_FIND || state == S_SEARCH) && found);
       timer       <= timer + 9'd1;
 
-      // Record each tap of the sweep and keep the widest clean run
+      // Record each tap over the idle cycles after it: extend or end the
+      // clean run, keep the widest run, and after the last tap centre on it.
+      // The three steps fit in the four cycles of S_LOAD.
+      record_due  <= tap_done;
+      compare_due <= record_due;
+      centre_due  <= compare_due && last_seen;
       if (tap_done) begin
-        if (tap_clean) begin
-          if (run_length == 8'd0) run_start <= tap;
+        clean_seen <= tap_clean;
+        last_seen  <= tap == 7'(TAPS - 1);
+        tap_seen   <= tap;
+      end
+
+      if (record_due) begin
+        if (clean_seen) begin
+          if (run_length == 8'd0) run_start <= tap_seen;
           run_length <= run_length + 8'd1;
-          if (run_length + 8'd1 > best_length) begin
-            best_length <= run_length + 8'd1;
-            best_start  <= (run_length == 8'd0) ? tap : run_start;
-          end
         end else begin
           run_length <= '0;
         end
+      end
+
+      if (compare_due && run_length > best_length) begin
+        best_length <= run_length;
+        best_start  <= run_start;
+      end
+
+      if (centre_due) begin
+        sweeping    <= best_length == 8'd0;
+        target      <= best_start + 7'(best_length >> 1);
+        run_length  <= '0;
+        best_length <= '0;
       end
 
       case (state)
@@ -213,8 +244,8 @@ module link_lane
 
         // Find any frame end at this tap, then count bad frames from it
         S_FIND: begin
-          frames     <= '0;
-          bad_frames <= '0;
+          frames    <= '0;
+          tap_dirty <= 1'b0;
           if (found) begin
             slip        <= end_early;
             frame_count <= '0;
@@ -225,7 +256,7 @@ module link_lane
         S_COUNT: begin
           if (frame_end) begin
             frames <= frames + 5'd1;
-            if (!frame_good) bad_frames <= bad_frames + 5'd1;
+            if (!frame_good) tap_dirty <= 1'b1;
           end
         end
 
@@ -281,28 +312,15 @@ module link_lane
         default: state <= S_LOAD;
       endcase
 
-      // Step to the next tap, or centre on the widest clean run
+      // Step to the next tap, or return to tap 0 after the last
       if (tap_done) begin
         timer <= '0;
-        if (tap != 7'(TAPS - 1)) begin
-          state <= S_STEP;
-        end else begin
-          state    <= S_LOAD;
-          sweeping <= 1'b1;
-          if (best_length != 8'd0 || tap_clean) begin
-            sweeping <= 1'b0;
-            target   <= tap_clean && run_length + 8'd1 > best_length
-                        ? (run_length == 8'd0 ? tap : run_start) + 7'((run_length + 8'd1) >> 1)
-                        : best_start + 7'(best_length >> 1);
-          end
-          run_length  <= '0;
-          best_length <= '0;
-        end
+        state <= tap != 7'(TAPS - 1) ? S_STEP : S_LOAD;
       end
     end
   end
 
-  // Register the room check, since the FIFO level comes through its pointer decoder
+  // Register the room check for a whole frame, off the path of the write itself
   logic room;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -310,16 +328,22 @@ module link_lane
     else       room <= fifo_level <= 10'd504;
   end
 
-  // Write every frame of a locked lane as four words, or drop it whole
+  // Write every frame of a locked lane as four words 16 cycles apart, or drop
+  // it whole. The pairs shift by 32 bits in 16 cycles, so every word is taken
+  // from the same place and no word multiplexer is needed.
+  logic write_slot;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_active   <= 1'b0;
+      write_slot     <= 1'b0;
       write_word     <= '0;
       frame_mark     <= 1'b0;
       frame_ping     <= '0;
       frame_status   <= 1'b0;
       frame_crc_good <= 1'b0;
     end else begin
+      write_slot <= frame_end || frame_count[3:0] == 4'd15;
       if (state == S_LOCKED && frame_end) begin
         write_active   <= fifo_ready && room;
         write_word     <= '0;
@@ -327,23 +351,22 @@ module link_lane
         frame_mark     <= frame_good && aligned[141];
         frame_ping     <= frame_good ? aligned[140:137] : 4'd0;
         frame_status   <= frame_good && aligned[136];
-      end else if (write_active) begin
+      end else if (write_active && write_slot) begin
         write_word <= write_word + 2'd1;
         if (write_word == 2'd3 || !fifo_ready) write_active <= 1'b0;
       end
     end
   end
 
-  // Word k sits 2k bits further along the aligned pairs k cycles after the end
+  // Tag the first word with the frame header and the second with the echo
   always_comb begin
-    fifo_valid = write_active && fifo_ready;
+    fifo_valid = write_active && write_slot && fifo_ready;
     case (write_word)
-      2'd0:    fifo_data = {1'b1, frame_crc_good, frame_mark, frame_status, aligned[137:106]};
-      2'd1:    fifo_data = {frame_ping, aligned[107:76]};
-      2'd2:    fifo_data = {4'd0, aligned[77:46]};
-      default: fifo_data = {4'd0, aligned[47:16]};
+      2'd0:    fifo_data[35:32] = {1'b1, frame_crc_good, frame_mark, frame_status};
+      2'd1:    fifo_data[35:32] = frame_ping;
+      default: fifo_data[35:32] = 4'd0;
     endcase
-    if (!frame_crc_good) fifo_data[31:0] = '0;
+    fifo_data[31:0] = frame_crc_good ? aligned[137:106] : 32'd0;
   end
 
 endmodule

@@ -49,7 +49,7 @@ module link_receiver
       .fifo_ready(write_ready[lane]), .fifo_level(write_level[lane])
     );
 
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) frames (
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) frames (
       .wr_clk(link_clk), .wr_reset(link_reset), .wr_valid(write_valid[lane]), .wr_data(write_data[lane]),
       .wr_ready(write_ready[lane]), .wr_level(write_level[lane]),
       .rd_clk(core_clk), .rd_reset(core_reset), .rd_valid(read_valid[lane]), .rd_data(read_data[lane]),
