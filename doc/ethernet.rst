@@ -133,7 +133,13 @@ Addresses              core      eth_tx    ``bus_sync`` of the host and station 
                                            and ``DATA_PORT``, refreshed continuously
 Slot data              core      sdram     ``async_fifo`` 32 × 512
 Slot bursts            core      sdram     ``async_fifo`` 33 × 16, address and length
+Written bursts         sdram     core      ``sync_bits`` of a 6-bit Gray count
 =====================  ========  ========  ==========================================
+
+Every FIFO of the port is built with registered flags and a registered read
+port (``FAST_FLAGS`` and ``OUTPUT_REG`` of ``async_fifo``), so no block RAM
+output and no Gray decode reaches logic directly. The levels then lag the
+far side by one more cycle, which only makes the room checks more cautious.
 
 A unit commits nothing that a flush can cut. The eth_rx side writes a
 descriptor only after all words of its frame. The core writes a reply
@@ -218,7 +224,13 @@ cannot stall the host port.
 Slot data reaches SDRAM client 5 in bursts of at most 256 words that never
 cross a 512-word page. Image byte 4w + j lands in byte j of word w of the
 slot (little-endian). ``SLOT_COMMIT`` is passed to the table checker only
-after every queued burst has been taken by the controller.
+after every queued burst has been taken by the controller. Empty FIFOs do
+not show this, because the last words of a burst still sit in the sdram-side
+output stages when the core sees both FIFOs empty. The slot writer
+therefore counts every burst whose beats all reached the controller unmasked
+and returns the count in Gray code. The commit waits until that count equals
+the number of bursts that the core has requested, and both counts restart at
+every hold of the crossing. A burst cut by a hold is never counted.
 
 Protocol decisions
 ------------------
@@ -243,6 +255,17 @@ executor of the model does (``CommandExecutor`` in ``model/sonar/datagrams.py``)
 * ``SLOT_COMMIT`` is ``SLOT_BUSY`` while any slot is ``CHECKING``.
   ``SLOT_SELECT`` is accepted for a slot that is ``COMMITTED``, ``PENDING`` or
   ``LOADING``, and for the active slot while no slot is ``LOADING``.
+
+The reply to ``SLOT_SELECT`` is chosen from the slot states as the command
+is decoded, a few core cycles before the beam path applies the select with
+the states of that later cycle. Two races can therefore give a reply that
+disagrees with the outcome. A select of the active slot is answered ``OK``
+while the pending slot starts loading in those cycles, and the beam path
+then refuses it. A select of a ``LOADING`` slot is answered ``OK`` as a
+select that changes nothing, while the slot becomes ``ACTIVE`` in those
+cycles and the beam path treats it as a select of the active slot. Neither
+race is covered by the testbench, whose slot model applies a select in the
+cycle in which it arrives.
 * IPv4 frames with options, fragments or a wrong header checksum are dropped,
   and so are UDP datagrams with a wrong nonzero checksum and echo requests
   with a wrong ICMP checksum. Data payloads that arrive while no session is
@@ -281,23 +304,57 @@ Run                                                 Result
 ``make lint-host``                                  clean
 ``make test-host``                                  165 passed, 0 failed
 ``make mutate-host``                                11 passed, 0 failed
-``make synth-host``, ``host_port``                  3,903 LUT4, 775 CCU2C,
-                                                    3,392 FF, 8 DP16KD
+``make synth-host``, ``host_port``                  3,787 LUT4, 838 CCU2C,
+                                                    4,099 FF, 8 DP16KD
 ``make synth-host``, ``register_file``              1,637 LUT4, 248 CCU2C,
                                                     795 FF, 1 DP16KD
-``make ooc-host``, seed 1, eth_rx                   183 MHz, target 166 MHz
-``make ooc-host``, seed 1, eth_tx                   180 MHz, target 166 MHz
-``make ooc-host``, seed 1, sdram                    182 MHz, target 133 MHz
-``make ooc-host``, seed 1, core                     139 MHz, target 160 MHz
-``make ooc-host``, seed 1, ``register_file``        176 MHz, target 160 MHz
+``make ooc-host``, seed 1, core                     165.0 MHz, target 160 MHz
+``make ooc-host``, seed 1, eth_rx                   184.2 MHz, target 166 MHz
+``make ooc-host``, seed 1, eth_tx                   168.5 MHz, target 166 MHz
+``make ooc-host``, seed 1, sdram                    149.2 MHz, target 133 MHz
+``make ooc-host``, seed 1, ``register_file``        176.4 MHz, target 160 MHz
+Same commands, seed 2, core                         162.4 MHz, target 160 MHz
+Same commands, seed 2, eth_rx                       190.6 MHz, target 166 MHz
+Same commands, seed 2, eth_tx                       178.6 MHz, target 166 MHz
+Same commands, seed 2, sdram                        150.2 MHz, target 133 MHz
 ==================================================  ===========================
 
-The core domain of the host port misses its out-of-context target, with
-139 MHz on seed 1 and 147 MHz on seed 2. Its worst paths are wide
-state-machine decisions with about 5 ns of routing, and they keep about
-1.1 ns of slack at 120 MHz. The paths into
-and out of the block RAMs of the common ``async_fifo`` take up to 6.0 ns,
-because its read data leaves the block RAM without an output register.
+Core timing
+~~~~~~~~~~~
+
+The core domain of the port once missed its out-of-context target, at
+147.6 MHz on seed 1. Its worst paths were decisions of the command
+processor's state machine (a 6-bit binary state, 2.1 ns of logic and 4.7 ns
+of routing), the address and read-during-write bypass of the frame memory,
+a five-term IPv4 header sum in one step, and reads straight out of the
+block RAMs of the FIFOs.
+
+These changes closed it. The state is one-hot. The opcode, the session
+outcome (new or repeated ``OPEN``, wrong session, replay, discard, execute)
+and the frame checks are registered one step before the step that acts on
+them. The frame memory has no bypass, because no step reads a word in the
+cycle in which it is written, and the pair addresses of ``WRITE`` are
+registered. The header sum is added in pairs first. The reply header words
+are chosen while the emission waits for room, so the reply word mux selects
+only registers. Every FIFO has registered flags and a registered read port.
+Each command spends a few more core cycles in the port, against the
+microseconds that its frame takes on the wire.
+
+==========================================================  ======  ======
+Step, ``host_port`` core clock (MHz)                        Seed 1  Seed 2
+==========================================================  ======  ======
+Before                                                      147.6   --
+One-hot state, registered decode, registered FIFO ports     156.8   --
+Two-step pair scan, no frame memory bypass, header pairs    171.3   162.3
+Commit waits for written bursts (logic added)               158.7   --
+Registered reply header words                               161.9   161.7
+Registered length checks, final                             165.0   162.4
+==========================================================  ======  ======
+
+The placement moves the result by several MHz from run to run, so only the
+last row counts. The worst core paths left take 6.1 ns, of which 4.5 ns is
+routing of the state fan-out. Seeds 3 and 4 were not run, and the
+full-device figure is not known until the top level is placed.
 
 The pin timing of the DDR cells, the PHY itself and the management
 interface were not simulated against a real device model. The testbench

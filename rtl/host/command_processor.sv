@@ -62,6 +62,7 @@ module command_processor
   output logic                  data_valid,
   output logic [31:0]           data,
   input  logic [LEVEL_BITS-1:0] data_level,
+  input  logic [5:0]            bursts_written,
 
   // Snapshot
   output logic                  snapshot_arm,
@@ -75,7 +76,9 @@ module command_processor
   localparam logic [8:0]  STORE_BASE   = 9'd384;
   localparam logic [8:0]  SCRATCH_BASE = 9'd456;
 
-  logic [31:0] memory [0:511];
+  // No step reads a word in the cycle in which it is written, so the block
+  // RAM needs no bypass logic for a read during a write
+  (* no_rw_check *) logic [31:0] memory [0:511];
   logic        memory_write, memory_write_q;
   logic [8:0]  memory_write_address, memory_write_address_q;
   logic [31:0] memory_write_data, memory_write_data_q;
@@ -125,10 +128,11 @@ module command_processor
   end
 
   typedef enum logic [5:0] {
-    WAIT_FRAME, COPY, COPY_END, DRAIN, CLASSIFY, CHECK_SUM, CHECK_FOLD, CHECK_PAYLOAD, DECIDE, PRECHECK, PREPARE,
+    WAIT_FRAME, COPY, COPY_END, DRAIN, CLASSIFY, CHECK_SUM, CHECK_FOLD, CHECK_PAYLOAD, CHECK_RESULT, DECIDE,
+    PRECHECK, PREPARE,
     COMMAND,
     READ_BUS, READ_TAIL,
-    WRITE_SCAN, WRITE_FETCH, WRITE_FETCH_NEXT, WRITE_WAIT, WRITE_TAKE, WRITE_BUS,
+    WRITE_SCAN, WRITE_STEP, WRITE_SETUP, WRITE_FETCH, WRITE_FETCH_NEXT, WRITE_WAIT, WRITE_TAKE, WRITE_BUS,
     SLOT_PLAN, SLOT_ROOM, SLOT_STREAM, SLOT_BURST, COMMIT_WAIT,
     FINISH, SUM, SUM_ADD, SUM_FOLD, SUM_CARRY, EMIT_WAIT, EMIT, DESCRIPTOR
   } state_t;
@@ -139,7 +143,8 @@ module command_processor
 
   typedef enum logic [1:0] { REPLY_ARP, REPLY_ICMP, REPLY_UDP } reply_kind_t;
 
-  state_t      state;
+  // Keep the state one-hot, so each step decodes from a single flip-flop
+  (* fsm_encoding = "one-hot" *) state_t state;
   logic [31:0] header [0:HEADER_WORDS-1];
   logic [9:0]  frame_last;
 
@@ -254,10 +259,18 @@ module command_processor
   // Classification, registered
   logic        is_arp_request, is_ipv4, is_echo, is_command_udp, command_header_ok, ip_length_fits;
   logic [19:0] ip_header_sum_low, ip_header_sum_high, ip_header_sum;
+  logic [16:0] ip_header_pair [5];
+  logic [16:0] ip_length_end, payload_end_udp;
+  logic        payload_length_ok, udp_length_match;
   logic [16:0] ip_header_folded;
 
   // Command decode, registered one step ahead of its use
   logic        is_open, nonce_match, session_match, sequence_next, sequence_repeat;
+  logic        ip_header_ok, echo_ok, command_ok;
+  logic        op_read, op_write, op_slot_write, op_slot_commit, op_slot_select, op_snapshot;
+  logic        open_ok, open_new, open_same, run_bad_session, run_replay, run_discard, run_execute;
+  logic        reply_long;
+  logic [15:0] session_following;
   action_t     action;
   logic [2:0]  early_status;
   logic        fits, read_shape_ok, slot_shape_ok, slot_number_ok, slot_range_ok;
@@ -289,6 +302,7 @@ module command_processor
   logic [10:0] byte_offset;
   logic [7:0]  pending_byte;
   logic        write_refused;
+  logic        scan_stop, scan_bad;
   logic [31:0] fetched;
   logic [1:0]  slot;
   logic [23:0] sdram_address;
@@ -346,18 +360,24 @@ module command_processor
   assign slot_checking_any = slot_state_of[0] == SLOT_CHECKING || slot_state_of[1] == SLOT_CHECKING
                              || slot_state_of[2] == SLOT_CHECKING || slot_state_of[3] == SLOT_CHECKING;
   assign read_address_next = {1'b0, reg_address} + 17'd4;
-  assign payload_fits     = payload_length <= 16'(MAX_COMMAND_PAYLOAD)
-                            && {1'b0, payload_length} + 17'd20 == {1'b0, udp_length};
+  assign payload_fits     = payload_length_ok && udp_length_match;
 
   // Memory ports. The reply stream reads two words ahead of its push, and
   // never stalls because its room was checked before it started.
   logic [8:0] read_address;
+  logic [8:0] fetch_address, fetch_address_next;
+
+  // Register the pair addresses, which WRITE_SETUP gives a cycle to settle
+  always_ff @(posedge clk) begin
+    fetch_address      <= 9'(10'd14 + 10'(byte_offset[10:2]));
+    fetch_address_next <= 9'(10'd15 + 10'(byte_offset[10:2]));
+  end
 
   always_comb begin
     memory_read_address = '0;
     case (state)
-      WRITE_FETCH:      memory_read_address = 9'(10'd14 + 10'(byte_offset[10:2]));
-      WRITE_FETCH_NEXT: memory_read_address = 9'(10'd15 + 10'(byte_offset[10:2]));
+      WRITE_FETCH:      memory_read_address = fetch_address;
+      WRITE_FETCH_NEXT: memory_read_address = fetch_address_next;
       SLOT_STREAM,
       EMIT:             memory_read_address = read_address;
       default:          memory_read_address = '0;
@@ -387,7 +407,7 @@ module command_processor
         3'd0:    memory_write_data = {COMMAND_MAGIC, PROTOCOL_VERSION, opcode | 8'h80};
         3'd1:    memory_write_data = {reply_session, command_sequence};
         3'd2:    memory_write_data = {7'h0, reply_length - 9'd12, 16'h0};
-        3'd3:    memory_write_data = (opcode == OP_OPEN)
+        3'd3:    memory_write_data = is_open
                                      ? {5'h0, status, reply_open_session, header[14][31:24]}
                                      : {5'h0, status, reply_index_byte, 16'h0};
         default: memory_write_data = {header[14][23:0], 8'h0};
@@ -399,30 +419,36 @@ module command_processor
   assign rx_descriptor_ready = (state == WAIT_FRAME) && !rx_hold;
   assign rx_word_ready       = (state == COPY || state == DRAIN) && !rx_hold;
 
-  // Reply word mux, two pad bytes first
-  logic [3:0] emit_slot;
+  // Reply header words, chosen by reply kind while the emission waits for
+  // room, so the word mux below selects only registers
+  logic [3:0]  emit_slot;
+  logic [31:0] reply_header [0:10];
 
-  always_comb begin
-    emit_word = memory_read_data;
-    case (emit_slot)
-      4'd0:   emit_word = {16'h0, reply_mac[47:32]};
-      4'd1:   emit_word = reply_mac[31:0];
-      4'd2:   emit_word = station_mac[47:16];
-      4'd3:   emit_word = {station_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
-      4'd4:   emit_word = (reply_kind == REPLY_ARP) ? 32'h0001_0800 : {16'h4500, reply_total_length};
-      4'd5:   emit_word = (reply_kind == REPLY_ARP) ? 32'h0604_0002 : 32'h0000_4000;
-      4'd6:   emit_word = (reply_kind == REPLY_ARP) ? station_mac[47:16]
+  always_ff @(posedge clk) begin
+    if (state == EMIT_WAIT) begin
+      reply_header[0]  <= {16'h0, reply_mac[47:32]};
+      reply_header[1]  <= reply_mac[31:0];
+      reply_header[2]  <= station_mac[47:16];
+      reply_header[3]  <= {station_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
+      reply_header[4]  <= (reply_kind == REPLY_ARP) ? 32'h0001_0800 : {16'h4500, reply_total_length};
+      reply_header[5]  <= (reply_kind == REPLY_ARP) ? 32'h0604_0002 : 32'h0000_4000;
+      reply_header[6]  <= (reply_kind == REPLY_ARP) ? station_mac[47:16]
                           : {IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP, ip_checksum};
-      4'd7:   emit_word = (reply_kind == REPLY_ARP) ? {station_mac[15:0], station_ip[31:16]} : station_ip;
-      4'd8:   emit_word = (reply_kind == REPLY_ARP) ? {station_ip[15:0], arp_sender_mac[47:32]} : ip_source;
-      4'd9:   emit_word = (reply_kind == REPLY_ARP) ? arp_sender_mac[31:0]
+      reply_header[7]  <= (reply_kind == REPLY_ARP) ? {station_mac[15:0], station_ip[31:16]} : station_ip;
+      reply_header[8]  <= (reply_kind == REPLY_ARP) ? {station_ip[15:0], arp_sender_mac[47:32]} : ip_source;
+      reply_header[9]  <= (reply_kind == REPLY_ARP) ? arp_sender_mac[31:0]
                           : (reply_kind == REPLY_UDP) ? {COMMAND_PORT, udp_source_port}
                           : {8'h00, header[9][23:16], icmp_checksum};
-      4'd10:  emit_word = (reply_kind == REPLY_ARP) ? arp_sender_ip
+      reply_header[10] <= (reply_kind == REPLY_ARP) ? arp_sender_ip
                           : (reply_kind == REPLY_UDP) ? {reply_udp_length, 16'h0}
                           : header[10];
-      default: emit_word = memory_read_data;
-    endcase
+    end
+  end
+
+  // Reply word mux, two pad bytes first
+  always_comb begin
+    emit_word = memory_read_data;
+    if (emit_slot <= 4'd10) emit_word = reply_header[emit_slot];
   end
 
   // Push the reply words and then the descriptor from registers. The FIFOs
@@ -448,6 +474,28 @@ module command_processor
                         previous_word[7:0], previous_word[15:8]};
   assign burst_valid = (state == SLOT_BURST) && burst_room;
   assign burst       = {sdram_address, burst_length};
+
+  // Count the bursts requested since the last hold, to compare with the
+  // Gray count of bursts written that the sdram side returns
+  logic [5:0] bursts_issued, bursts_issued_gray;
+  logic       writes_landed;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      bursts_issued      <= '0;
+      bursts_issued_gray <= '0;
+      writes_landed      <= 1'b0;
+    end else if (sdram_hold) begin
+      bursts_issued      <= '0;
+      bursts_issued_gray <= '0;
+      writes_landed      <= 1'b0;
+    end else begin
+      if (burst_valid) bursts_issued <= bursts_issued + 1'b1;
+      bursts_issued_gray <= bursts_issued ^ (bursts_issued >> 1);
+      writes_landed      <= bursts_written == bursts_issued_gray && burst_level_seen == '0
+                            && data_level_seen == '0;
+    end
+  end
 
   // Compares that steer the state machine, registered. The levels only rise
   // while a step waits on them, so a flag a cycle old is safe.
@@ -488,6 +536,11 @@ module command_processor
       is_command_udp     <= 1'b0;
       command_header_ok  <= 1'b0;
       ip_header_sum_low  <= '0;
+      for (int i = 0; i < 5; i++) ip_header_pair[i] <= '0;
+      ip_length_end      <= '0;
+      payload_end_udp    <= '0;
+      payload_length_ok  <= 1'b0;
+      udp_length_match   <= 1'b0;
       ip_header_sum_high <= '0;
       ip_header_sum      <= '0;
       ip_header_folded   <= '0;
@@ -499,6 +552,24 @@ module command_processor
       payload_total      <= '0;
       payload_folded     <= '0;
       is_open            <= 1'b0;
+      ip_header_ok       <= 1'b0;
+      echo_ok            <= 1'b0;
+      command_ok         <= 1'b0;
+      op_read            <= 1'b0;
+      op_write           <= 1'b0;
+      op_slot_write      <= 1'b0;
+      op_slot_commit     <= 1'b0;
+      op_slot_select     <= 1'b0;
+      op_snapshot        <= 1'b0;
+      open_ok            <= 1'b0;
+      open_new           <= 1'b0;
+      open_same          <= 1'b0;
+      run_bad_session    <= 1'b0;
+      run_replay         <= 1'b0;
+      run_discard        <= 1'b0;
+      run_execute        <= 1'b0;
+      reply_long         <= 1'b0;
+      session_following  <= 16'd1;
       nonce_match        <= 1'b0;
       session_match      <= 1'b0;
       sequence_next      <= 1'b0;
@@ -526,6 +597,8 @@ module command_processor
       byte_offset        <= '0;
       pending_byte       <= '0;
       write_refused      <= 1'b0;
+      scan_stop          <= 1'b0;
+      scan_bad           <= 1'b0;
       fetched            <= '0;
       read_wrapped       <= 1'b0;
       slot               <= '0;
@@ -600,8 +673,12 @@ module command_processor
           end
         end
 
+        // Add the IPv4 header words in pairs first, to keep each step to
+        // two carry chains
         COPY_END: begin
-          ip_length_fits <= {1'b0, ip_total_length} + 17'd18 <= 17'(frame_bytes);
+          ip_length_end  <= {1'b0, ip_total_length} + 17'd18;
+          for (int i = 0; i < 5; i++)
+            ip_header_pair[i] <= 17'(header[4+i][31:16]) + 17'(header[4+i][15:0]);
           state          <= CLASSIFY;
         end
 
@@ -612,11 +689,12 @@ module command_processor
                             && header[10] == station_ip;
           is_ipv4        <= ethertype == ETHERTYPE_IPV4 && eth_destination == station_mac
                             && header[4][31:24] == 8'h45 && header[5][13:0] == 14'h0
-                            && header[8] == station_ip && ip_total_length >= 16'd28 && ip_length_fits;
-          ip_header_sum_low  <= 20'(header[4][31:16]) + 20'(header[4][15:0]) + 20'(header[5][31:16])
-                                + 20'(header[5][15:0]) + 20'(header[6][31:16]);
-          ip_header_sum_high <= 20'(header[6][15:0]) + 20'(header[7][31:16]) + 20'(header[7][15:0])
-                                + 20'(header[8][31:16]) + 20'(header[8][15:0]);
+                            && header[8] == station_ip && ip_total_length >= 16'd28;
+          ip_length_fits <= ip_length_end <= 17'(frame_bytes);
+          payload_length_ok <= payload_length <= 16'(MAX_COMMAND_PAYLOAD);
+          payload_end_udp   <= {1'b0, payload_length} + 17'd20;
+          ip_header_sum_low  <= 20'(ip_header_pair[0]) + 20'(ip_header_pair[1]) + 20'(ip_header_pair[2]);
+          ip_header_sum_high <= 20'(ip_header_pair[3]) + 20'(ip_header_pair[4]);
           is_echo        <= header[6][23:16] == PROTOCOL_ICMP && header[9][31:16] == 16'h0800;
           is_command_udp <= header[6][23:16] == PROTOCOL_UDP && udp_destination_port == COMMAND_PORT
                             && udp_length >= 16'd20 && {1'b0, udp_length} + 17'd20 <= {1'b0, ip_total_length};
@@ -644,7 +722,16 @@ module command_processor
 
         CHECK_PAYLOAD: begin
           payload_folded <= {1'b0, payload_total[15:0]} + {7'h0, payload_total[25:16]};
-          state          <= DECIDE;
+          state          <= CHECK_RESULT;
+        end
+
+        CHECK_RESULT: begin
+          ip_header_ok <= is_ipv4 && ip_length_fits && ip_header_folded == 17'h0FFFF;
+          udp_length_match <= payload_end_udp == {1'b0, udp_length};
+          echo_ok      <= is_echo && payload_folded == 17'h0FFFF;
+          command_ok   <= is_command_udp && command_header_ok
+                          && (header[10][15:0] == 16'h0 || payload_folded == 17'h0FFFF);
+          state        <= DECIDE;
         end
 
         DECIDE: begin
@@ -652,15 +739,12 @@ module command_processor
           if (is_arp_request) begin
             reply_kind <= REPLY_ARP;
             state      <= SUM;
-          end else if (is_ipv4 && ip_header_folded == 17'h0FFFF) begin
-            if (is_echo && payload_folded == 17'h0FFFF) begin
-              reply_kind <= REPLY_ICMP;
-              state      <= SUM;
-            end else if (is_command_udp && command_header_ok
-                         && (header[10][15:0] == 16'h0 || payload_folded == 17'h0FFFF)) begin
-              reply_kind <= REPLY_UDP;
-              state      <= PRECHECK;
-            end
+          end else if (ip_header_ok && echo_ok) begin
+            reply_kind <= REPLY_ICMP;
+            state      <= SUM;
+          end else if (ip_header_ok && command_ok) begin
+            reply_kind <= REPLY_UDP;
+            state      <= PRECHECK;
           end
         end
 
@@ -681,62 +765,64 @@ module command_processor
           length_is_1     <= payload_length == 16'd1;
           length_is_4     <= payload_length == 16'd4;
           length_is_10    <= payload_length == 16'd10;
-          state           <= PREPARE;
-        end
-
-        // Decode the command
-        PREPARE: begin
           is_open         <= opcode == OP_OPEN;
+          op_read         <= opcode == OP_READ;
+          op_write        <= opcode == OP_WRITE;
+          op_slot_write   <= opcode == OP_SLOT_WRITE;
+          op_slot_commit  <= opcode == OP_SLOT_COMMIT;
+          op_slot_select  <= opcode == OP_SLOT_SELECT;
+          op_snapshot     <= opcode == OP_SNAPSHOT;
           nonce_match     <= session_open && header[14] == session_nonce;
           session_match   <= session_open && command_session == session;
           sequence_next   <= command_sequence == last_sequence + 1'b1;
           sequence_repeat <= command_sequence == last_sequence && stored_valid;
-          action          <= DO_REPLY;
-          early_status    <= STATUS_OK;
+          session_following <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+          state           <= PREPARE;
+        end
+
+        // Decode the command from the registered opcode flags, and choose
+        // the session outcome
+        PREPARE: begin
+          action       <= DO_REPLY;
+          early_status <= STATUS_OK;
           if (!fits) begin
             early_status <= STATUS_BAD_OPCODE;
-          end else begin
-            case (opcode)
-              OP_READ: begin
-                if (!read_shape_ok) early_status <= STATUS_BAD_OPCODE;
-                else                action <= DO_READ;
-              end
-
-              OP_WRITE: action <= DO_WRITE;
-
-              OP_SLOT_WRITE: begin
-                if (!slot_shape_ok)                       early_status <= STATUS_BAD_OPCODE;
-                else if (!slot_number_ok || !slot_range_ok) early_status <= STATUS_BAD_ADDRESS;
-                else if (!slot_writable)                  early_status <= STATUS_SLOT_BUSY;
-                else                                      action <= DO_SLOT_WRITE;
-              end
-
-              OP_SLOT_COMMIT: begin
-                if (!length_is_10)        early_status <= STATUS_BAD_OPCODE;
-                else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
-                else if (!slot_idle || slot_checking_any) early_status <= STATUS_SLOT_BUSY;
-                else                      action <= DO_COMMIT;
-              end
-
-              OP_SLOT_SELECT: begin
-                if (!length_is_1)         early_status <= STATUS_BAD_OPCODE;
-                else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
-                else if (slot_selectable) action <= DO_SELECT;
-                else                      early_status <= STATUS_SLOT_BUSY;
-              end
-
-              OP_SNAPSHOT: begin
-                if (!length_is_0)       early_status <= STATUS_BAD_OPCODE;
-                else if (snapshot_busy) early_status <= STATUS_BUSY;
-                else                    action <= DO_SNAPSHOT;
-              end
-
-              OP_OPEN: if (!length_is_4) early_status <= STATUS_BAD_OPCODE;
-
-              default: early_status <= STATUS_BAD_OPCODE;
-            endcase
+          end else if (op_read) begin
+            if (!read_shape_ok) early_status <= STATUS_BAD_OPCODE;
+            else                action <= DO_READ;
+          end else if (op_write) begin
+            action <= DO_WRITE;
+          end else if (op_slot_write) begin
+            if (!slot_shape_ok)                       early_status <= STATUS_BAD_OPCODE;
+            else if (!slot_number_ok || !slot_range_ok) early_status <= STATUS_BAD_ADDRESS;
+            else if (!slot_writable)                  early_status <= STATUS_SLOT_BUSY;
+            else                                      action <= DO_SLOT_WRITE;
+          end else if (op_slot_commit) begin
+            if (!length_is_10)        early_status <= STATUS_BAD_OPCODE;
+            else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
+            else if (!slot_idle || slot_checking_any) early_status <= STATUS_SLOT_BUSY;
+            else                      action <= DO_COMMIT;
+          end else if (op_slot_select) begin
+            if (!length_is_1)         early_status <= STATUS_BAD_OPCODE;
+            else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
+            else if (slot_selectable) action <= DO_SELECT;
+            else                      early_status <= STATUS_SLOT_BUSY;
+          end else if (op_snapshot) begin
+            if (!length_is_0)       early_status <= STATUS_BAD_OPCODE;
+            else if (snapshot_busy) early_status <= STATUS_BUSY;
+            else                    action <= DO_SNAPSHOT;
+          end else if (!is_open || !length_is_4) begin
+            early_status <= STATUS_BAD_OPCODE;
           end
-          state <= COMMAND;
+
+          open_ok         <= is_open && fits && length_is_4;
+          open_same       <= is_open && fits && length_is_4 && nonce_match;
+          open_new        <= is_open && fits && length_is_4 && !nonce_match;
+          run_bad_session <= !is_open && !session_match;
+          run_replay      <= !is_open && session_match && sequence_repeat;
+          run_discard     <= !is_open && session_match && !sequence_repeat && !sequence_next;
+          run_execute     <= !is_open && session_match && !sequence_repeat && sequence_next;
+          state           <= COMMAND;
         end
 
         // Apply the session and sequence rules
@@ -753,18 +839,19 @@ module command_processor
           reply_base         <= STORE_BASE;
           reply_stored       <= 1'b1;
           reply_length       <= 9'd13;
+          reply_long         <= open_ok;
           status             <= early_status;
           state              <= FINISH;
           if (is_open) begin
             reply_base   <= SCRATCH_BASE;
             reply_stored <= 1'b0;
-            reply_length <= (early_status == STATUS_OK) ? 9'd19 : 9'd13;
-            if (early_status == STATUS_OK && nonce_match) begin
+            if (open_ok) reply_length <= 9'd19;
+            if (open_same) begin
               reply_open_session <= session;
-            end else if (early_status == STATUS_OK) begin
-              reply_open_session <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+            end else if (open_new) begin
+              reply_open_session <= session_following;
               session_open       <= 1'b1;
-              session            <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+              session            <= session_following;
               session_nonce      <= header[14];
               last_sequence      <= '0;
               stored_valid       <= 1'b0;
@@ -772,16 +859,16 @@ module command_processor
               destination_mac    <= eth_source;
               destination_ip     <= ip_source;
             end
-          end else if (!session_match) begin
+          end else if (run_bad_session) begin
             reply_base   <= SCRATCH_BASE;
             reply_stored <= 1'b0;
             status       <= STATUS_BAD_SESSION;
-          end else if (sequence_repeat) begin
+          end else if (run_replay) begin
             reply_length <= stored_length;
             state        <= SUM;
-          end else if (!sequence_next) begin
+          end else if (run_discard) begin
             state <= WAIT_FRAME;
-          end else begin
+          end else if (run_execute) begin
             last_sequence <= command_sequence;
             stored_valid  <= 1'b1;
             case (action)
@@ -848,23 +935,32 @@ module command_processor
 
         READ_TAIL: state <= FINISH;
 
-        // Count the pairs first, so that a bad length executes nothing
+        // Count the pairs first, so that a bad length executes nothing. The
+        // compares are registered, so each pair takes two steps.
         WRITE_SCAN: begin
-          if (byte_offset >= 11'(payload_length) || count == 7'd65) begin
+          scan_stop <= byte_offset >= 11'(payload_length) || count == 7'd65;
+          scan_bad  <= byte_offset != 11'(payload_length) || count == 7'd0 || count > 7'd64;
+          state     <= WRITE_STEP;
+        end
+
+        WRITE_STEP: begin
+          if (scan_stop) begin
             byte_offset <= '0;
-            if (byte_offset != 11'(payload_length) || count == 7'd0 || count > 7'd64) begin
+            if (scan_bad) begin
               status       <= STATUS_BAD_OPCODE;
               reply_length <= 9'd13;
               state        <= FINISH;
             end else begin
-              state <= WRITE_FETCH;
+              state <= WRITE_SETUP;
             end
           end else begin
             byte_offset <= byte_offset + 11'd6;
             count       <= count + 1'b1;
+            state       <= WRITE_SCAN;
           end
         end
 
+        WRITE_SETUP:      state <= WRITE_FETCH;
         WRITE_FETCH:      state <= WRITE_FETCH_NEXT;
         WRITE_FETCH_NEXT: state <= WRITE_WAIT;
 
@@ -896,7 +992,7 @@ module command_processor
             end else begin
               item        <= item + 1'b1;
               byte_offset <= byte_offset + 11'd6;
-              state       <= WRITE_FETCH;
+              state       <= WRITE_SETUP;
             end
           end
         end
@@ -937,9 +1033,11 @@ module command_processor
           end
         end
 
-        // Let queued slot writes reach the controller before the commit
+        // Let every queued slot write reach the controller before the
+        // commit. Empty FIFOs are not enough, because the sdram side still
+        // holds the last words of a burst in its output stages.
         COMMIT_WAIT: begin
-          if (sdram_hold || (burst_level_seen == '0 && data_level_seen == '0)) begin
+          if (sdram_hold || writes_landed) begin
             slot_commit_valid <= 1'b1;
             slot_commit       <= slot;
             state             <= FINISH;
@@ -949,7 +1047,7 @@ module command_processor
         // Write the reply header and its status word
         FINISH: begin
           finish_step <= finish_step + 1'b1;
-          if (finish_step == 3'd4 || (finish_step == 3'd3 && !(opcode == OP_OPEN && status == STATUS_OK))) begin
+          if (finish_step == 3'd4 || (finish_step == 3'd3 && !reply_long)) begin
             if (reply_stored) stored_length <= reply_length;
             state <= SUM;
           end

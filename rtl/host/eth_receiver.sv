@@ -24,7 +24,7 @@ module eth_receiver
   output logic           bad_frame
 );
 
-  logic        active, reserved, writing, aborted, overflow, too_long, errored;
+  logic        active, reserved, writing, aborted, overflow, too_long, at_limit, errored;
   logic [31:0] crc;
   logic [10:0] bytes;
   logic [9:0]  words;
@@ -58,6 +58,7 @@ module eth_receiver
       overflow         <= 1'b0;
       too_long         <= 1'b0;
       errored          <= 1'b0;
+      at_limit         <= 1'b0;
       crc              <= '1;
       bytes            <= '0;
       words            <= '0;
@@ -89,6 +90,7 @@ module eth_receiver
         overflow <= !descriptor_room && !hold;
         writing  <= descriptor_room && !hold;
         too_long <= 1'b0;
+        at_limit <= 1'b0;
         errored  <= data_error;
         crc      <= crc32_byte('1, data);
         bytes    <= 11'd1;
@@ -101,9 +103,10 @@ module eth_receiver
         crc     <= crc32_byte(crc, data);
         errored <= errored | data_error;
         if (bytes != '1) bytes <= bytes + 1'b1;
+        at_limit <= at_limit || bytes >= 11'(MAX_FRAME_BYTES - 1);
         lane     <= lane + 1'b1;
         assembly <= assembly_next[23:0];
-        if (bytes >= 11'(MAX_FRAME_BYTES)) begin
+        if (at_limit) begin
           too_long <= 1'b1;
           writing  <= 1'b0;
         end else if (lane == 2'd3 && writing && !hold) begin

@@ -150,7 +150,7 @@ module host_port
   logic           rx_word_valid, rx_word_ready, rx_descriptor_valid, rx_descriptor_ready;
   logic [31:0]    rx_word_data;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) rx_data_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) rx_data_fifo (
     .wr_clk(eth_rx_clk), .wr_reset(eth_rx_reset), .wr_valid(rx_push_valid), .wr_data(rx_push_data),
     .wr_ready(), .wr_level(rx_data_level),
     .rd_clk(core_clk), .rd_reset(core_reset), .rd_valid(rx_fifo_valid), .rd_data(rx_fifo_data),
@@ -163,7 +163,7 @@ module host_port
     .out_valid(rx_word_valid), .out_data(rx_word_data), .out_ready(rx_word_ready), .count()
   );
 
-  async_fifo #(.WIDTH($bits(rx_descriptor_t)), .DEPTH_LOG2(5)) rx_descriptor_fifo (
+  async_fifo #(.WIDTH($bits(rx_descriptor_t)), .DEPTH_LOG2(5), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) rx_descriptor_fifo (
     .wr_clk(eth_rx_clk), .wr_reset(eth_rx_reset), .wr_valid(rx_descriptor_push), .wr_data(rx_descriptor_in),
     .wr_ready(), .wr_level(rx_descriptor_level),
     .rd_clk(core_clk), .rd_reset(core_reset), .rd_valid(rx_descriptor_fifo_valid),
@@ -195,6 +195,7 @@ module host_port
   logic [31:0] slot_data_in;
   logic [4:0]  burst_level;
   logic [9:0]  slot_data_level;
+  logic [5:0]  bursts_written_sdram, bursts_written_core;
 
   command_processor commands (
     .clk(core_clk), .reset(core_reset),
@@ -218,6 +219,7 @@ module host_port
     .sdram_hold(sdram_hold_core),
     .burst_valid(burst_push), .burst(burst_in), .burst_level(burst_level),
     .data_valid(slot_data_push), .data(slot_data_in), .data_level(slot_data_level),
+    .bursts_written(bursts_written_core),
     .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy)
   );
 
@@ -232,7 +234,7 @@ module host_port
   reply_descriptor_t reply_descriptor;
   logic [9:0]  reply_level;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) reply_data_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) reply_data_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(reply_push_valid), .wr_data(reply_push_data),
     .wr_ready(), .wr_level(reply_push_level),
     .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(reply_fifo_valid), .rd_data(reply_fifo_data),
@@ -248,7 +250,7 @@ module host_port
 
   assign reply_level = reply_fifo_level + 10'(reply_stage_count);
 
-  async_fifo #(.WIDTH($bits(reply_descriptor_t)), .DEPTH_LOG2(5)) reply_descriptor_fifo (
+  async_fifo #(.WIDTH($bits(reply_descriptor_t)), .DEPTH_LOG2(5), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) reply_descriptor_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(reply_descriptor_push), .wr_data(reply_descriptor_in),
     .wr_ready(), .wr_level(reply_descriptor_push_level),
     .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(reply_descriptor_fifo_valid),
@@ -333,7 +335,7 @@ module host_port
   logic [31:0] slot_data;
   logic [9:0]  slot_data_level_sdram;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) burst_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) burst_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(burst_push), .wr_data(burst_in),
     .wr_ready(), .wr_level(burst_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(burst_fifo_valid), .rd_data(burst_fifo_data),
@@ -346,7 +348,7 @@ module host_port
     .out_valid(burst_valid), .out_data(burst), .out_ready(burst_ready), .count()
   );
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) slot_data_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) slot_data_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(slot_data_push), .wr_data(slot_data_in),
     .wr_ready(), .wr_level(slot_data_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(slot_fifo_valid), .rd_data(slot_fifo_data),
@@ -369,7 +371,13 @@ module host_port
     .data_level(slot_data_level_sdram),
     .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
     .req_address(req_address), .req_length(req_length),
-    .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_mask(wr_mask)
+    .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_mask(wr_mask),
+    .bursts_written(bursts_written_sdram)
+  );
+
+  // Written burst count, sdram to core, one Gray bit changing at a time
+  sync_bits #(.WIDTH(6)) bursts_written_cross (
+    .clk(core_clk), .reset(sdram_hold_core), .d(bursts_written_sdram), .q(bursts_written_core)
   );
 
   // Management interface idle

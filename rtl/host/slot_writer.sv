@@ -24,7 +24,10 @@ module slot_writer #(
   output logic                  wr_valid,
   input  logic                  wr_ready,
   output logic [31:0]           wr_data,
-  output logic [3:0]            wr_mask
+  output logic [3:0]            wr_mask,
+
+  // Bursts written in full since the last hold, Gray-coded for the core
+  output logic [5:0]            bursts_written
 );
 
   typedef enum logic [1:0] { IDLE, REQUEST, DATA } state_t;
@@ -57,6 +60,24 @@ module slot_writer #(
   assign wr_data     = flushed_now ? 32'h0 : data;
   assign wr_mask     = flushed_now ? 4'h0 : 4'hF;
   assign data_ready  = (state == DATA) && wr_ready && !flushed_now;
+
+  // Count every burst whose beats all reached the controller unmasked. A
+  // burst cut by a hold is never counted, so the core waits on no burst that
+  // a flush has removed.
+  logic [5:0] bursts_done;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      bursts_done    <= '0;
+      bursts_written <= '0;
+    end else if (hold) begin
+      bursts_done    <= '0;
+      bursts_written <= '0;
+    end else begin
+      if (state == DATA && wr_ready && beats == 9'd1 && !flushed_now) bursts_done <= bursts_done + 1'b1;
+      bursts_written <= bursts_done ^ (bursts_done >> 1);
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

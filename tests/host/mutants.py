@@ -30,7 +30,7 @@ MUTANTS = [
      "echo_sum           <= {1'b0, echo_checksum_inverted} + 17'h0F7FE;", "echo checksum off by one"),
     ("rtl/host/rgmii_rx.sv", "assign byte_crossed  = {rise_data, fall_data_last};",
      "assign byte_crossed  = {fall_data_last, rise_data};", "crossed nibble pairing swapped"),
-    ("rtl/host/command_processor.sv", "if (sdram_hold || (burst_level_seen == '0 && data_level_seen == '0)) begin",
+    ("rtl/host/command_processor.sv", "if (sdram_hold || writes_landed) begin",
      "if (1'b1) begin", "commit before the slot data is written"),
 ]
 
