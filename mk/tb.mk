@@ -72,3 +72,8 @@ xcheck-tb:
 	iverilog -g2012 -Irtl/generated -o $(TB_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
 		tests/tb/tb_xcheck.sv > $(TB_DIR)/xcheck/build.log 2>&1 || (tail -30 $(TB_DIR)/xcheck/build.log; false)
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) xcheck
+
+# Short pings at the two ends of the sound speed range, worst near-field tables
+test-tb-speeds:
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" top near_1400
+	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" top near_1600
