@@ -19,8 +19,8 @@ clean:
 # route and packing run beside the others
 CI_SINGLE     := lint-tx lint-sdram lint-fan lint-fan2 lint-link lint-ddc lint-beam lint-host
 CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
-                 test-sdram test-fan test-fan2 test-link test-ddc test-beam test-host test-tb \
-                 test-faults
+                 test-sdram test-fan test-fan2 test-link test-common test-ddc test-beam test-host \
+                 test-tb test-tb-speeds test-faults
 CI_BACKGROUND := pack
 
 ci:
