@@ -166,9 +166,13 @@ module beam_engine
     end
   end
 
-  // Stave buffer in pair layout: low word holds half-sample m, high word m + 1
-  (* ram_style = "block" *) logic [31:0] buffer_low  [0:255];
-  (* ram_style = "block" *) logic [31:0] buffer_high [0:255];
+  // Stave buffer in pair layout: low word holds half-sample m, high word m + 1.
+  // Mark a read during a write of the same word as undefined, because Yosys
+  // otherwise puts a bypass multiplexer after the block RAM. The sweep for
+  // sample n reads words 2n - 8 to 2n + 7 and starts after output n + 4, so
+  // the writes during it (words 2n + 9 on) never reach a word in use
+  (* ram_style = "block", no_rw_check *) logic [31:0] buffer_low  [0:255];
+  (* ram_style = "block", no_rw_check *) logic [31:0] buffer_high [0:255];
   logic       half_write;
   logic [7:0] half_low_address, half_high_address;
 
@@ -291,8 +295,11 @@ module beam_engine
     r_q_s16 <= rounded_rotated_q[16 +: TERM_BITS];
   end
 
-  // Weight banks, read so that the weight meets the rotated sample
-  (* ram_style = "block" *) logic [15:0] weights [0:511];
+  // Weight banks, read so that the weight meets the rotated sample. The
+  // loader writes only the spare bank, so a read in use never meets a write
+  // of its word and the read during a write is left undefined, which keeps
+  // the bypass multiplexer off the block RAM output
+  (* ram_style = "block", no_rw_check *) logic [15:0] weights [0:511];
   logic [8:0]  weight_address_s14 [4:14];
   logic [15:0] weight_s15, weight_s16;
   logic        load_weight;

@@ -284,11 +284,14 @@ module beam_expander
 
   // Each buffer and each aperture bank is its own RAM with one write port.
   // The sweep clears only the buffer it reads and the popper fills only the
-  // other one, and write-back and loader never meet in one aperture bank
-  (* ram_style = "block" *) logic [VECTOR_BITS-1:0] vectors_even [0:511];
-  (* ram_style = "block" *) logic [VECTOR_BITS-1:0] vectors_odd  [0:511];
-  (* ram_style = "block" *) logic [APERTURE_BITS-1:0] apertures_bank0 [0:511];
-  (* ram_style = "block" *) logic [APERTURE_BITS-1:0] apertures_bank1 [0:511];
+  // other one, and write-back and loader never meet in one aperture bank.
+  // The lookup read in phase 0 therefore never meets a write of its word, so
+  // a read during a write is left undefined to keep the bypass multiplexers
+  // off the block RAM outputs, and tb_beam_path counts any such meeting
+  (* ram_style = "block", no_rw_check *) logic [VECTOR_BITS-1:0] vectors_even [0:511];
+  (* ram_style = "block", no_rw_check *) logic [VECTOR_BITS-1:0] vectors_odd  [0:511];
+  (* ram_style = "block", no_rw_check *) logic [APERTURE_BITS-1:0] apertures_bank0 [0:511];
+  (* ram_style = "block", no_rw_check *) logic [APERTURE_BITS-1:0] apertures_bank1 [0:511];
   logic [9:0]             vector_address_a, vector_address_b;
   logic                   vector_write_a, vector_write_b;
   logic [VECTOR_BITS-1:0] vector_data_b, vector_read, vector_read_even, vector_read_odd;
@@ -512,6 +515,7 @@ module beam_expander
   logic        batch_valid, batch_bound, next_batch_valid, next_batch_bound;
   logic [1:0]  batch_serial, next_batch_serial;
   logic [15:0] batch_remaining, next_batch_records;
+  logic        batch_has_records;
   logic        popper_active;
   logic [1:0]  popper_serial;
   logic [8:0]  popper_beams;
@@ -534,10 +538,15 @@ module beam_expander
   logic [8:0]             head_beam;
   logic [VECTOR_BITS-1:0] head_vector;
 
+  // Compares of the head record against the sweep being popped, one cycle
+  // behind the head and the popper registers
+  logic compare_ready;
+  logic beam_outside, boundary_outside, boundary_before, boundary_due;
+
   assign record_ready    = !head_valid && record_valid && !flush && !clearing;
   assign record_boundary = head_boundary;
   assign record_beam     = head_beam;
-  assign evaluate = head_valid && batch_valid && batch_bound && batch_remaining != '0
+  assign evaluate = head_valid && compare_ready && batch_valid && batch_bound && batch_has_records
                     && !issue_take && !clearing && !flush;
 
   always_comb begin
@@ -545,14 +554,25 @@ module beam_expander
     decide_discard = 1'b0;
     decide_late    = 1'b0;
     if (evaluate) begin
-      if (!popper_active || batch_serial != popper_serial || record_beam >= popper_beams
-          || record_boundary >= popper_end)
+      if (!popper_active || batch_serial != popper_serial || beam_outside || boundary_outside)
         decide_discard = 1'b1;
-      else if (record_boundary < popper_next)
+      else if (boundary_before)
         decide_late = 1'b1;
-      else if (record_boundary == popper_next)
+      else if (boundary_due)
         decide_write = 1'b1;
     end
+  end
+
+  // Redo the compares whenever the head or the popper registers change, and
+  // hold off the decision until they match both again
+  always_ff @(posedge clk) begin
+    beam_outside     <= head_beam >= popper_beams;
+    boundary_outside <= head_boundary >= popper_end;
+    boundary_before  <= head_boundary < popper_next;
+    boundary_due     <= head_boundary == popper_next;
+    if (reset) compare_ready <= 1'b0;
+    else       compare_ready <= head_valid && !issue_take && !flush
+                                && !(evaluate && (decide_write || decide_discard || decide_late));
   end
 
   always_ff @(posedge clk) begin : popper
@@ -585,13 +605,18 @@ module beam_expander
       flag_underflow_set <= '0;
       sweep_check        <= issue_take && !request.null_ping && !request.end_only;
 
-      // Clear the vector RAM after reset
+      // Clear the vector RAM after reset, and otherwise stage the head
+      // record for it in every cycle, so that only the write strobe waits
+      // for the decision
       if (clearing) begin
         vector_write_b   <= 1'b1;
         vector_address_b <= clear_address;
         vector_data_b    <= '0;
         clear_address    <= clear_address + 10'd1;
         if (clear_address == 10'd1023) clearing <= 1'b0;
+      end else begin
+        vector_address_b <= {head_boundary[0], head_beam};
+        vector_data_b    <= head_vector;
       end
 
       // Follow the sweeps being issued
@@ -605,7 +630,7 @@ module beam_expander
 
       // Mark underflow when records are still due but none is waiting
       if (sweep_check && popper_active && batch_valid && batch_bound
-          && batch_serial == popper_serial && batch_remaining != '0 && !head_valid && !record_valid) begin
+          && batch_serial == popper_serial && batch_has_records && !head_valid && !record_valid) begin
         flag_underflow_set[popper_serial] <= 1'b1;
         underflow_event <= 1'b1;
       end
@@ -616,11 +641,7 @@ module beam_expander
         action_pending <= 1'b1;
         head_valid     <= 1'b0;
         remaining      = remaining - 16'd1;
-        if (decide_write) begin
-          vector_write_b   <= 1'b1;
-          vector_address_b <= {record_boundary[0], record_beam};
-          vector_data_b    <= head_vector;
-        end
+        if (decide_write) vector_write_b <= 1'b1;
         if (decide_late) begin
           flag_underflow_set[popper_serial] <= 1'b1;
           underflow_event <= 1'b1;
@@ -649,7 +670,7 @@ module beam_expander
 
       // Move to the next batch once the current one is used up, judged from
       // the registered count to keep the decrement off this decision
-      if (current_valid && batch_remaining == '0 && !action_pending && !evaluate) begin
+      if (current_valid && !batch_has_records && !action_pending && !evaluate) begin
         current_valid  = waiting_valid;
         current_bound  = waiting_bound;
         current_serial = waiting_serial;
@@ -674,6 +695,7 @@ module beam_expander
       batch_bound        <= current_bound;
       batch_serial       <= current_serial;
       batch_remaining    <= remaining;
+      batch_has_records  <= remaining != '0;
       next_batch_valid   <= waiting_valid;
       next_batch_bound   <= waiting_bound;
       next_batch_serial  <= waiting_serial;

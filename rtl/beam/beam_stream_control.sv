@@ -85,6 +85,45 @@ module beam_stream_control
     check_reason_q <= check_reason;
   end
 
+  // Hold the requests one more cycle, so that they are decided from the
+  // registered slot states alone. A boundary or abandoned load in the
+  // deciding cycle holds them for a cycle and merges the next requests in,
+  // which is safe because each kind of request comes from one source that
+  // never issues two within three cycles
+  logic [3:0] select_wait, write_wait, commit_wait, check_wait;
+  logic       check_pass_wait;
+  logic [3:0] check_reason_wait;
+  logic       request_waiting, request_hold, deciding;
+
+  assign request_waiting = (select_wait | write_wait | commit_wait | check_wait) != '0;
+  assign deciding        = request_waiting && !request_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_wait <= '0;
+      write_wait  <= '0;
+      commit_wait <= '0;
+      check_wait  <= '0;
+    end else if (request_hold) begin
+      select_wait <= select_wait | select_hit;
+      write_wait  <= write_wait | write_hit;
+      commit_wait <= commit_wait | commit_hit;
+      check_wait  <= check_wait | check_hit;
+    end else begin
+      select_wait <= select_hit;
+      write_wait  <= write_hit;
+      commit_wait <= commit_hit;
+      check_wait  <= check_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_hit != '0 && !(request_hold && check_wait != '0)) begin
+      check_pass_wait   <= check_pass_q;
+      check_reason_wait <= check_reason_q;
+    end
+  end
+
   // Slot state machine
   slot_state_t state [0:3];
   logic [3:0]  error [0:3];
@@ -108,9 +147,7 @@ module beam_stream_control
 
   // Boundary, load start and abandoned load, decided from registers
   logic       swap_take, load_take, abandon_take;
-  logic [3:0] stage_loading, stage_committed, stage_active;
   logic       stage_pending_valid;
-  logic [3:0] stage_pending_hot;
   slot_state_t stage_state [0:3];
 
   logic [3:0] loading_now;
@@ -121,6 +158,7 @@ module beam_stream_control
   assign swap_take    = boundary_swap && (active_hot & spare_hot) == '0;
   assign load_take    = load_go && pending_valid;
   assign abandon_take = load_abandon && !boundary_swap && (loading_now & spare_hot) != '0;
+  assign request_hold = request_waiting && (swap_take || abandon_take);
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -130,26 +168,27 @@ module beam_stream_control
       if (load_take && pending_hot[slot]) stage_state[slot] = SLOT_LOADING;
       if (abandon_take && spare_hot[slot])
         stage_state[slot] = pending_valid ? SLOT_COMMITTED : SLOT_PENDING;
-      stage_loading[slot]   = stage_state[slot] == SLOT_LOADING;
-      stage_committed[slot] = stage_state[slot] == SLOT_COMMITTED;
-      stage_active[slot]    = stage_state[slot] == SLOT_ACTIVE;
     end
     stage_pending_valid = pending_valid && !load_take;
-    stage_pending_hot   = load_take ? 4'd0 : pending_hot;
     if (abandon_take && !pending_valid) begin
       stage_pending_valid = 1'b1;
-      stage_pending_hot   = spare_hot;
     end
   end
 
-  // Host selection, after the load start of the same cycle. A pending or
-  // loading slot stays as it is, and the active slot cancels a pending
-  // selection unless another slot is loading
+  // Host selection. A pending or loading slot stays as it is, and the
+  // active slot cancels a pending selection unless another slot is loading
+  logic [3:0] state_committed, state_active;
   logic select_committed, select_active, select_cancel;
 
-  assign select_committed = (select_hit & stage_committed) != '0;
-  assign select_active    = (select_hit & stage_active) != '0;
-  assign select_cancel    = select_active && stage_pending_valid && stage_loading == '0;
+  always_comb
+    for (int slot = 0; slot < 4; slot++) begin
+      state_committed[slot] = state[slot] == SLOT_COMMITTED;
+      state_active[slot]    = state[slot] == SLOT_ACTIVE;
+    end
+
+  assign select_committed = deciding && (select_wait & state_committed) != '0;
+  assign select_active    = deciding && (select_wait & state_active) != '0;
+  assign select_cancel    = select_active && pending_valid && loading_now == '0;
 
   // Encode the selected slot
   logic [1:0] select_slot_code;
@@ -157,7 +196,7 @@ module beam_stream_control
   always_comb begin
     select_slot_code = '0;
     for (int slot = 0; slot < 4; slot++)
-      if (select_hit[slot]) select_slot_code = 2'(slot);
+      if (select_wait[slot]) select_slot_code = 2'(slot);
   end
 
   always_ff @(posedge clk) begin : slots
@@ -173,16 +212,21 @@ module beam_stream_control
       pending_slot  <= '0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
-        next_state = stage_state[slot];
-        if ((select_committed || select_cancel) && stage_pending_hot[slot]) next_state = SLOT_COMMITTED;
-        if (select_committed && select_hit[slot]) next_state = SLOT_PENDING;
+        // Apply the boundary and load events, or a host decision, never both
+        if (deciding) begin
+          next_state = state[slot];
+          if ((select_committed || select_cancel) && pending_hot[slot]) next_state = SLOT_COMMITTED;
+          if (select_committed && select_wait[slot]) next_state = SLOT_PENDING;
 
-        // Writes, commits and check results touch idle slots only
-        if (write_hit[slot] && slot_write_allowed[slot]) next_state = SLOT_EMPTY;
-        if (commit_hit[slot] && slot_write_allowed[slot] && !checking_any) next_state = SLOT_CHECKING;
-        if (check_hit[slot] && state[slot] == SLOT_CHECKING) begin
-          next_state = check_pass_q ? SLOT_COMMITTED : SLOT_REJECTED;
-          if (!check_pass_q) error[slot] <= check_reason_q;
+          // Writes, commits and check results touch idle slots only
+          if (write_wait[slot] && slot_write_allowed[slot]) next_state = SLOT_EMPTY;
+          if (commit_wait[slot] && slot_write_allowed[slot] && !checking_any) next_state = SLOT_CHECKING;
+          if (check_wait[slot] && state[slot] == SLOT_CHECKING) begin
+            next_state = check_pass_wait ? SLOT_COMMITTED : SLOT_REJECTED;
+            if (!check_pass_wait) error[slot] <= check_reason_wait;
+          end
+        end else begin
+          next_state = stage_state[slot];
         end
 
         state[slot] <= next_state;
@@ -246,7 +290,10 @@ module beam_stream_control
     else       load_allowed <= !spare_loaded && !command_busy && !command_valid && !boundary_swap;
   end
 
-  assign load_go = stream_state == STREAM_IDLE && load_allowed && (pending_valid || active_valid);
+  // Start no load while a host request waits, to keep it out of the
+  // deciding cycle
+  assign load_go = stream_state == STREAM_IDLE && load_allowed && !request_waiting
+                   && (pending_valid || active_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -387,18 +434,33 @@ module beam_stream_control
     endcase
   end
 
-  // Hold the FIFO head in a register, since its data comes straight from
-  // block RAM
+  // Hold the FIFO head in a register with a second one behind it, so that
+  // the FIFO is popped on a registered flag and the loader's decode stays
+  // out of the FIFO read address
+  logic [31:0] spare_word;
+  logic        spare_valid;
+  logic        init_take, word_free;
+
   assign take       = word_valid && part != PART_DONE && stream_state == STREAM_LOAD;
-  assign init_ready = stream_state == STREAM_LOAD && (!word_valid || (take && word_last_step));
+  assign init_ready = stream_state == STREAM_LOAD && !spare_valid;
+  assign init_take  = init_ready && init_valid;
+  assign word_free  = !word_valid || (take && word_last_step);
 
   always_ff @(posedge clk) begin
-    if (reset || load_start || fifo_flush) word_valid <= 1'b0;
-    else if (init_ready)                   word_valid <= init_valid;
+    if (reset || load_start || fifo_flush) begin
+      word_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (word_free) begin
+      word_valid  <= spare_valid || init_take;
+      spare_valid <= spare_valid && init_take;
+    end else if (init_take) begin
+      spare_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (init_ready && init_valid) word <= init_word;
+    if (word_free) word <= spare_valid ? spare_word : init_word;
+    if (init_take && (spare_valid || !word_free)) spare_word <= init_word;
   end
 
   always_ff @(posedge clk) begin

@@ -151,8 +151,8 @@ module tb_beam_path;
     if (reset_first >= 0 && cycle >= reset_first - 1 && cycle < reset_last - 1) core_reset <= 1'b1;
     if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
     if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
-    if (reset_first >= 0 && cycle == reset_last + 3)
-      reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_hit == 4'd0;
+    if (reset_first >= 0 && cycle == reset_last + 4)
+      reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_wait == 4'd0;
   end
 
   // Slot commands: commit and pass the check, then select
@@ -267,6 +267,53 @@ module tb_beam_path;
     end
   end
 
+  // Stave buffer reads in use against the newest word written for their
+  // stave. The next output writes the three words from the newest on, so a
+  // read must stay at least one word behind it, whatever the beat timing
+  int buffer_collisions = 0, weight_collisions = 0;
+
+  for (genvar engine = 0; engine < 16; engine++) begin : buffer_watch
+    logic [5:0] newest [0:3];
+    logic [5:0] distance;
+
+    assign distance = newest[dut.chain.engines[engine].unit.stave_s3]
+                      - dut.chain.engines[engine].unit.read_offset;
+
+    // Weight reads in use, eleven stages behind the buffer read, against
+    // the bank that the loader writes
+    logic [14:4] weight_in_use;
+
+    always @(posedge core_clk) begin
+      weight_in_use <= {weight_in_use[13:4], dut.chain.engines[engine].unit.valid_s3};
+      if (weight_in_use[14] && dut.chain.engines[engine].unit.load_weight
+          && dut.chain.engines[engine].unit.load_q.bank == dut.chain.engines[engine].unit.weight_address_s14[14][8])
+        weight_collisions++;
+    end
+
+    always @(posedge core_clk) begin
+      if (dut.chain.engines[engine].unit.half_write)
+        newest[dut.chain.engines[engine].unit.half_q.stave[1:0]] <= dut.chain.engines[engine].unit.half_q.index[5:0];
+      if (dut.chain.engines[engine].unit.valid_s3 && (distance == 6'd0 || distance > 6'd61))
+        buffer_collisions++;
+    end
+  end
+
+  // Vector and aperture lookups in use that meet a write of their word
+  int lookup_collisions = 0;
+  logic lookup_in_use;
+
+  assign lookup_in_use = dut.expander.issuing && dut.expander.phase == 2'd0 && !dut.expander.read_done
+                         && !dut.expander.sweep.null_ping && !dut.expander.sweep.end_only;
+
+  always @(posedge core_clk)
+    if (lookup_in_use
+        && ((dut.expander.vector_write_a && dut.expander.vector_address_a == {dut.expander.sweep.sample[0], dut.expander.read_beam})
+            || (dut.expander.vector_write_b && dut.expander.vector_address_b == dut.expander.vector_address_a)
+            || (dut.expander.aperture_write_a
+                && dut.expander.aperture_address_a == {dut.expander.sweep.bank, dut.expander.read_beam})
+            || (dut.expander.aperture_write_b && dut.expander.aperture_address_b == dut.expander.aperture_address_a)))
+      lookup_collisions++;
+
   // Beam monitor
   int seen_pings = 0;
   int current = -1;
@@ -360,6 +407,12 @@ module tb_beam_path;
     check(seen_pings == expect_count, $sformatf("%0d of %0d pings seen", seen_pings, expect_count));
     check(overruns == 0, $sformatf("no sweep overrun (%0d)", overruns));
     check(collisions == 0, $sformatf("no loader or popper write met a write-back or clear (%0d)", collisions));
+    check(buffer_collisions == 0,
+          $sformatf("every stave buffer read in use clear of the next writes (%0d)", buffer_collisions));
+    check(lookup_collisions == 0,
+          $sformatf("no vector or aperture lookup in use met a write of its word (%0d)", lookup_collisions));
+    check(weight_collisions == 0,
+          $sformatf("no weight read in use met a load of its bank (%0d)", weight_collisions));
     if (lost_first >= 0)
       check(flushes_in_loss > 0, $sformatf("stream flushed after the link loss (%0d)", flushes_in_loss));
     if (reset_first >= 0)

@@ -140,7 +140,11 @@ module tb_slot_states;
 
   int same_cycle = 0;
 
+  int decided_with_load = 0, held = 0;
+
   always @(posedge clk) if (dut.load_go && dut.select_hit != 0) same_cycle++;
+  always @(posedge clk) if (dut.deciding && (dut.load_take || dut.swap_take || dut.abandon_take)) decided_with_load++;
+  always @(posedge clk) if (dut.request_hold) held++;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -229,6 +233,32 @@ module tb_slot_states;
     finish_load();
     pulse_swap();
     expect_states("pending slot active after the restart", A, C, C, E);
+
+    // Select one cycle ahead of a load start, decided before the load
+    slot_select_valid <= 1'b1;
+    slot_select       <= 2'd1;
+    @(posedge clk);
+    slot_select_valid <= 1'b0;
+    stream_done       <= 1'b1;
+    @(posedge clk);
+    stream_done       <= 1'b0;
+    expect_states("select one cycle ahead of a load start loads at once", A, L, C, E);
+    finish_load();
+
+    // Boundary in the cycle in which a select is decided
+    slot_select_valid <= 1'b1;
+    slot_select       <= 2'd0;
+    @(posedge clk);
+    slot_select_valid <= 1'b0;
+    @(posedge clk);
+    boundary_swap     <= 1'b1;
+    @(posedge clk);
+    boundary_swap     <= 1'b0;
+    running_bank      <= ~running_bank;
+    expect_states("select meeting the boundary is taken after it", P, A, C, E);
+    check(held == 1, $sformatf("request held over the boundary once (%0d)", held));
+    check(decided_with_load == 0,
+          $sformatf("no request decided with a boundary or load event (%0d)", decided_with_load));
 
     // Core reset alone, with a command in the first cycle after it
     reset <= 1'b1;
