@@ -287,7 +287,7 @@ def main():
         run_harness(arguments)
     if arguments.mode == "short":
         print("Running the short top-level case", flush=True)
-        run_top(arguments, "tb_1500", 420)
+        run_top(arguments, "tb_1500", 1200)
     if arguments.mode == "xcheck":
         print("Running the four-state reset check", flush=True)
         run_xcheck(arguments)
