@@ -7,7 +7,8 @@ the fix. Rows R1 to R14 were found in the plan before any design work, and
 the later rows in the design, the model and the quantum study. A serious
 fault breaks a requirement in normal use, a moderate one breaks it in a
 fault or mode change, and a minor one costs margin or clarity only. Rows
-marked open are not fixed yet and stand in the known issues.
+marked open are not fixed yet and stand in the known issues of the
+`specification <specification.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +66,9 @@ marked open are not fixed yet and stand in the known issues.
      - Fan header with ping, sweep, sector and validity. The merger needs a
        valid fan of every sector from the current sweep, or abandons the
        volume. Sector order changes only at a sweep boundary.
-     - ``make test-tx`` (sector order), ``make test-fan`` (header).
-       The merger is not built (open)
+     - ``make test-tx`` (sector order), ``make test-fan`` (header),
+       ``make test-fan2`` (abandoned volumes counted, merged volumes
+       bit-equal to the model)
    * - R6
      - Serious
      - 150 m needs 214 ms of listening at 1,400 m/s against 200 ms at five
@@ -102,8 +104,8 @@ marked open are not fixed yet and stand in the known issues.
        bank is never loaded, and the next ping starts from stale delays.
      - The stream is flushed on a dropped ping or a lost link, and a spare
        bank that is not loaded at the boundary drops the ping.
-     - ``make test-beam`` (not-loaded pings). No test loses the link in
-       the beam path yet
+     - ``make test-beam`` (not-loaded pings, link lost in mid-ping with
+       the stream flushed)
    * - R10
      - Moderate
      - A stave that joins the aperture after 1 m keeps its 1 m delay and
@@ -173,17 +175,19 @@ marked open are not fixed yet and stand in the known issues.
        2,048 (280 beams, 1,400 m/s), and the loader model in
        ``model/sonar/loader.py`` rejects any table that would underflow.
      - ``make test-tables``, ``make test-sdram`` (table stream 640 words in
-       the worst window). The table checker is built but no testbench
-       drives it yet
+       the worst window), ``make test-fan2`` (table checker against the
+       loader model)
    * - R18
      - Moderate
      - A maximum-delay constraint on a clock crossing has no effect in
        nextpnr for ECP5, so a crossing can be routed with any delay and
        still pass.
-     - Routed crossing delays are to be read from the routed timing report
-       and checked against the bounds of the specification by a release
-       script. Open, the script is not written.
-     - None yet
+     - The routed delay of every crossing is read from the detailed timing
+       report of a routed run and checked against the bounds of the
+       specification, and any crossing that is not listed there or does not
+       run flip-flop to flip-flop fails.
+     - ``make crossings`` (``scripts/check_crossings.py``), which found R28
+       in run 1
    * - R19
      - Serious
      - With sequence numbers and no sessions, a restarted host whose first
@@ -214,12 +218,12 @@ marked open are not fixed yet and stand in the known issues.
      - Minor
      - A ``pulse_sync`` whose source, or whose destination, is reset while
        its toggle is set reports one event that never happened.
-     - The tx events use toggles without reset and are ignored for three
-       cycles after a core reset. The cell in ``rtl/common`` is unchanged,
-       because its other users are harmless (specification, clock
-       crossings).
-     - ``make test-tx`` (link losses counted in the core domain). No test
-       resets a remaining user
+     - ``pulse_sync`` holds each side while the other is in reset. A pulse
+       sent during a destination reset, or within three source cycles after
+       it, is dropped instead.
+     - ``make test-common`` (``tests/link/tb_common.sv`` shows the false
+       pulse on the cell before the fix), ``make test-tx`` (link losses
+       counted in the core domain)
    * - R23
      - Serious
      - The fan writer ignores ``wr_ready`` of its FIFO. Write ``CONTROL``
@@ -229,10 +233,12 @@ marked open are not fixed yet and stand in the known issues.
        ``words_per_bin`` and ``bin_base`` at zero, asks for a zero-length
        chunk at word 0 and can write fan data over the header and weights of
        table slot 0.
-     - Open. The core side must end the ping as dropped while the FIFO is
-       not ready, and the sdram side must discard entries until a ping
-       start and never ask for zero words.
-     - None yet. ``tests/fan`` needs an sdram reset in mid-ping
+     - The core side drops the ping whole while the FIFO is not ready and
+       counts it once in ``ping_overflow``, so no header is written. The
+       sdram side discards entries until a complete start sequence and
+       never asks for zero words.
+     - ``make test-fan`` (sdram reset in mid-ping, a ping start pushed in
+       the first cycle after it)
    * - R24
      - Moderate
      - ``PING_SAMPLES`` = 20,000, ``BINS`` = 5,000. The fan writer put
@@ -249,24 +255,27 @@ marked open are not fixed yet and stand in the known issues.
        says, but the slot state machine of the beam path acts only on a
        ``COMMITTED`` slot, so slot 1 stays pending and is loaded for the
        next ping.
-     - Open. The beam path must return the pending slot to ``COMMITTED``
-       when the active slot is selected and no slot is loading.
-     - None yet. ``make test-beam`` has no such selection
+     - The beam path returns the pending slot to ``COMMITTED`` when the
+       active slot is selected and no slot is loading.
+     - ``make test-beam`` (``tests/beam/tb_slot_states.sv``, select of the
+       active slot with a slot pending, during a reload and while another
+       slot loads)
    * - R26
      - Minor
      - The plan's block RAM budget of 118 omits the engines' weight RAMs
-       and the second copy of each stave buffer. The built units need
-       about 155 of 208, the merger and snapshot estimated.
-     - None needed. The budget closes with about 50 blocks to spare.
-     - ``make synth-beam`` (100 DP16KD in the beam path)
+       and the second copy of each stave buffer. The whole design needs
+       157 of 208.
+     - None needed. The budget closes with 51 blocks to spare.
+     - ``make synth`` (157 DP16KD), ``make synth-beam`` (100 DP16KD in the
+       beam path)
    * - R27
      - Minor
      - The link receivers take 5,750 LUT4 equivalents against an estimate
        of 2,800, because every lane tests every bit position for a frame
        end in every cycle.
-     - None needed. The built units take 37,963 against 49,900 estimated
-       in all.
-     - ``make synth-link``
+     - None needed. After its timing pass the receiver takes about 4,430,
+       and the whole design takes 37,516 against 49,900 estimated.
+     - ``make synth-link``, ``make synth``
    * - R28
      - Serious
      - The ping sequencer already crosses each descriptor into the core
@@ -310,3 +319,27 @@ marked open are not fixed yet and stand in the known issues.
        just become active.
      - Open. The reply should wait for the beam path's accept or refuse.
      - None yet
+   * - R32
+     - Serious
+     - The command processor sent ``SLOT_COMMIT`` to the checker as soon as
+       the slot data and burst FIFOs both looked empty. Up to three words
+       of the last burst could still be in the slot writer's output stages,
+       so the checker could read the image before it was complete and
+       reject a good upload with a CRC mismatch.
+     - The slot writer counts the bursts that it has written in full and
+       returns the count to the core in Gray code. The commit waits until
+       the count equals the bursts queued.
+     - ``make test-host`` (mutant 10 of ``tests/host/mutants.py`` commits
+       without the wait and is caught)
+   * - R33
+     - Minor
+     - Yosys adds a read-during-write bypass after every block RAM whose
+       read and write addresses may be equal. After the stave buffers and
+       the weight, vector and aperture RAMs of the beam path this put an
+       address compare and a multiplexer behind the block RAM output on
+       core paths, although no read there can meet a write of its word.
+     - The bypass is removed with ``no_rw_check`` on those RAMs. Each read
+       is ruled out by address (stave buffers), bank (weights and
+       apertures) or sample parity (vectors).
+     - ``make test-beam`` (the testbench counts buffer, weight and vector
+       collisions directly and requires zero)

@@ -16,8 +16,7 @@ boundaries <units.rst>`__, the pins in the `pin and bank plan <pinout.rst>`__,
 the clocks in the `clock and reset plan <clocks.rst>`__, the delay tables and
 the quantum study in `delay tables and the delay quantum
 <delay_quantum.rst>`__, and the SDRAM unit in `SDRAM controller and arbiter
-<sdram.rst>`__. The sizes and margins are derived below, and every unit
-that is not built yet is marked so.
+<sdram.rst>`__. The sizes and margins are derived below.
 
 Signal path
 -----------
@@ -31,32 +30,37 @@ chain each own four staves. For every baseband sample they visit every beam
 in turn, four cycles a beam, while the delay expander applies the segment
 records of the active table to the running delays.
 
-==============================  =======  ==============  =======
-Unit                            Clock    Directory       Built
-==============================  =======  ==============  =======
-Link receiver and lane aligner  link,    ``rtl/link``    yes
+Every unit is built and connected in ``rtl/top/sonar_top.sv``.
+
+==============================  ========  ==============
+Unit                            Clocks    Directory
+==============================  ========  ==============
+Link receiver and lane aligner  link,     ``rtl/link``
                                 core
-Down-converter and half-band    core     ``rtl/ddc``     yes
-Ping tracker                    core     ``rtl/ddc``     yes
-Stave buffers and beam engines  core     ``rtl/beam``    yes
-Delay expander, table stream    core,    ``rtl/beam``    yes
+Down-converter and half-band    core      ``rtl/ddc``
+Ping tracker                    core      ``rtl/ddc``
+Stave buffers and beam engines  core      ``rtl/beam``
+Delay expander, table stream    core,     ``rtl/beam``
                                 sdram
-Detector and fan writer         core,    ``rtl/fan``     yes
+Detector and fan writer         core,     ``rtl/fan``
                                 sdram
-Volume merger                   sdram,   ``rtl/fan``     not yet
+Volume merger                   core,     ``rtl/fan``
+                                sdram,
                                 eth_tx
-Snapshot                        core,    ``rtl/fan``     not yet
-                                sdram
-SDRAM controller and arbiter    sdram    ``rtl/sdram``   yes
-Table checker                   sdram,   ``rtl/sdram``   yes
+Snapshot                        core,     ``rtl/fan``
+                                sdram,
+                                eth_tx
+SDRAM controller and arbiter    sdram     ``rtl/sdram``
+Table checker                   sdram,    ``rtl/sdram``
                                 core
-Host port and register file     eth_rx,  ``rtl/host``    yes
+Host port and register file     eth_rx,   ``rtl/host``
                                 eth_tx,
-                                core
-Transmit and ping sequencer     tx       ``rtl/tx``      yes
-Clocks and resets               all      ``rtl/top``     yes
-Top level ``sonar_top``         all      ``rtl/top``     not yet
-==============================  =======  ==============  =======
+                                core,
+                                sdram
+Transmit and ping sequencer     tx        ``rtl/tx``
+Clocks and resets               all       ``rtl/top``
+Top level ``sonar_top``         all       ``rtl/top``
+==============================  ========  ==============
 
 Link receiver and lane aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,24 +186,38 @@ never reach a fan.
 
 The fan writer packs two beams into each 32-bit word and queues whole bins
 in a 512-entry FIFO to the sdram domain, beside the ping start and end
-entries. It takes a bin only while the FIFO keeps room for the whole bin and
-eight spare entries. Otherwise it drops the rest of the ping, which is then
-invalid. On the sdram side it writes the bins as SDRAM client 1 into fan
+entries. On the sdram side it writes the bins as SDRAM client 1 into fan
 buffer ``8k + s`` (sector ``s``) and closes the fan with its 32-byte header.
 
-The fan writer ignores the ready of its FIFO, so a reset of the sdram domain
-alone in mid-ping loses entries without marking the ping and can write fan
-data at word 0 of the SDRAM. That fault is open (design review R23).
+A bin is taken only while the FIFO is ready and keeps room for the whole bin
+and eight spare entries. Otherwise the rest of the ping is dropped, its fan
+is never closed and ``COUNT_DROPPED`` counts the ping once. The sdram side
+discards entries until it has seen a complete start sequence, so a reset of
+either domain in mid-ping cannot write bins without their ping.
 
 Volume merger and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Neither is built yet. The merger must accept a sweep only when it holds a
-valid fan of every sector from that sweep, abandon it otherwise, read the
-fans as client 3 at the pace set by ``VOLUME_PACE`` and send the layers and
-the eight fan headers in the datagram order of the `interface specification
-<interface.rst>`__. The snapshot must capture 4,096 baseband samples of all staves from
-``SNAP_START`` of the next armed ping as client 2 and send them as client 4.
+When the last fan of a sweep closes, the merger reads the eight fan headers
+as client 3. It merges the sweep only when every sector has a valid fan
+from that sweep, and otherwise abandons it, counts it in
+``COUNT_ABANDONED`` and sends nothing. Each layer is the weighted sum of
+the eight fans with the merge weights of that sweep, formed with two
+multipliers on two bins at a time. The datagrams pass a 512-entry FIFO into
+the eth_tx domain and leave in the order of the `interface specification
+<interface.rst>`__, at least ``VOLUME_PACE`` cycles apart. When the fan
+writer claims the sweep buffer of a volume that is still being sent, the
+volume is cut after the datagram in flight, so the host sees it without its
+last datagram.
+
+A ``SNAPSHOT`` command arms the snapshot unit. It waits for the next ping
+start and captures 4,096 baseband samples of all 64 staves from
+``SNAP_START`` of that ping, whole outputs only, through a 512-entry FIFO as
+client 2 into the snapshot buffer. It then reads the buffer back as client
+4, four samples at a time, and sends the datagrams through its own output
+FIFO. The unit stays busy from the arm until its last datagram is queued. A
+core reset ends a capture, and the sdram side learns of it through a
+synchronizer because no end entry arrives.
 
 SDRAM controller and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +245,6 @@ to find a code that would fall below zero, and runs the FIFO model with its
 level limited to 2,048. A commit that an sdram reset cuts is sent again,
 because its slot stays ``CHECKING`` until a result arrives. The checker also
 keeps the table identifier and beam count of each slot for the fan writer.
-No testbench drives the checker yet.
 
 Host port and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +253,10 @@ The receive side checks the FCS and length of each frame in the eth_rx
 domain and commits only whole frames into the receive FIFOs. The command
 processor in the core domain answers ARP and ICMP echo, runs the sessions and
 the replay rule, masters the register bus and writes slot data through a FIFO
-into the sdram domain as client 5. Replies and data datagrams leave through
+into the sdram domain as client 5. A ``SLOT_COMMIT`` reaches the checker only
+after the slot writer has reported every queued burst as written, because
+the last words of a burst can still be on their way to the controller when
+both FIFOs are empty (design review R32). Replies and data datagrams leave through
 the datagram sender in the eth_tx domain, which sends a waiting reply before
 the next data datagram. The PHY is held in reset for 10 ms of core clock
 after configuration, and no domain reset repeats that.
@@ -316,10 +336,9 @@ core       Registers return to their defaults, so       No ping fires while it l
                                                         held, and a datagram in flight is dropped
 sdram      The controller repeats its start-up without  The core restarts the table stream and
            the 200 µs wait and is ready 62 cycles       drops a ping whose spare bank is then not
-           later. SDRAM contents are kept               loaded. Bins that find the fan FIFO held
-                                                        should make their ping invalid, but the
-                                                        fan writer does not do this yet (design
-                                                        review R23)
+           later. SDRAM contents are kept               loaded. The fan writer drops the running
+                                                        ping whole and counts it in
+                                                        ``COUNT_DROPPED``
 eth_rx     A frame being received is dropped whole      The core sees no command until it ends
 eth_tx     A datagram being sent is lost                Queued replies and data datagrams are
                                                         dropped whole. The host retransmits and
@@ -346,10 +365,14 @@ core       ``make test-link``,                Nothing popped, a mark taken and p
            ``make test-ddc``,                 an ``OPEN`` executed
            ``make test-host``
 sdram      ``make test-sdram``,               Arbiter ready 62 cycles later, upload
-           ``make test-host``                 accepted after it
-eth_rx     ``make test-host``                 A frame that starts in that cycle is
-                                              executed
-eth_tx     ``make test-host``                 A payload offered in that cycle is sent
+           ``make test-host``,                accepted after it, a ping start pushed
+           ``make test-fan``                  into the fan FIFO
+eth_rx     ``make test-host``,                A frame that starts in that cycle is
+           ``make test-tb``                   executed, a command through the pins in
+                                              the first cycle after both Ethernet
+                                              domains leave reset
+eth_tx     ``make test-host``,                A payload offered in that cycle is sent
+           ``make test-tb``
 tx         ``make test-tx``,                  No descriptor write accepted
            ``make test-ddc``
 =========  =================================  =========================================
@@ -392,6 +415,7 @@ sdram    core     Segment records                        ``async_fifo`` 2,048 ×
 core     sdram    Fan bins and ping events               ``async_fifo`` 512 × 35         8.33 ns
 core     sdram    Slot data and burst requests           ``async_fifo`` 512 × 32 and     8.33 ns
                                                          16 × 33
+sdram    core     Slot bursts written, 6-bit Gray count  ``sync_bits``                   8.33 ns
 eth_rx   core     Received frames and descriptors        ``async_fifo`` 512 × 32 and     8.0 ns
                                                          32 entries
 eth_rx   core     Bad-frame event                        ``pulse_sync``                  8.0 ns
@@ -401,32 +425,36 @@ core     eth_tx   Reply frames and descriptors           ``async_fifo`` 512 × 3
 core     eth_tx   Station and data addresses             ``bus_sync``                    8.0 ns
 any      any      FIFO and port holds                    ``reset_sync``                  smaller
                                                                                          period
-sdram    eth_tx   Volume payloads                        not built                       8.0 ns
-sdram    eth_tx   Snapshot payloads                      not built                       8.0 ns
-core     sdram    Snapshot samples                       not built                       8.33 ns
+core     sdram    Merge weight writes                    ``bus_sync``, 23 bits           8.33 ns
+core     eth_tx   ``VOLUME_PACE``                        ``bus_sync``, 16 bits           8.0 ns
+sdram    core     Volume number                          ``bus_sync``, 17 bits           8.33 ns
+sdram    core     Abandoned volume event                 ``pulse_sync``                  8.33 ns
+sdram    eth_tx   Volume payloads                        ``async_fifo`` 512 × 34         8.0 ns
+core     sdram    Snapshot samples                       ``async_fifo`` 512 × 34         8.33 ns
+core     sdram    Core reset, for the snapshot           ``sync_bits``                   8.33 ns
+sdram    core     Snapshot busy                          ``sync_bits``                   8.33 ns
+sdram    eth_tx   Snapshot payloads                      ``async_fifo`` 512 × 34         8.0 ns
 core     sdram    Commit of a slot, length and CRC       ``bus_sync``, 67 bits           8.33 ns
-sdram    core     Check result                           ``bus_sync``, 8 bits            8.33 ns
+sdram    core     Check result                           ``bus_sync``, 7 bits            8.33 ns
 sdram    core     sdram reset, for the checker           ``sync_bits``                   8.33 ns
 =======  =======  =====================================  ==============================  ========
 
 nextpnr for ECP5 ignores maximum-delay and false-path constraints, so the
-bounds cannot be set in the constraints. They must be read from the routed
-timing report instead, where nextpnr lists the worst path of every pair of
-clocks, and compared with the table. That release check is not written yet.
+bounds cannot be set in the constraints. ``make crossings`` reads instead
+the detailed net timings of a routed run (``make pnr``) and checks every
+net that leaves its clock domain. It fails a crossing that is not
+flip-flop to flip-flop, a pair of domains that the table does not list and
+any delay over its bound. ``make release`` runs it on four seeds. It has
+been run on run 1 only, where it found design review R28, and not on the
+current design.
 
-Two cells report false events after a reset, so you must know where they
-are used. A ``pulse_sync`` whose source is reset while its toggle is set
-delivers one event that never happened, and so does one whose destination is
-reset while the toggle is set. The tx domain therefore sends its limiter and
-link-loss events over toggles without reset and ignores them for three core
-cycles after a core reset. The remaining users are harmless. After an sdram
-reset a false stream-done or flush-done arrives together with the
-reader-reset level, which forces the stream control to restart. After a core
-reset it arrives while the stream control still waits in its recovery state,
-which ignores it, with one cycle to spare. A false bad-frame event adds one
-count to ``COUNT_CRC`` or ``COUNT_RX_BAD``. A ``bus_sync`` whose source
-is reset while its request toggle is set delivers its reset value (zero)
-once. On the table command crossing that is ``COMMAND_NONE``. On the
+A ``pulse_sync`` holds each side while the other is in reset, so a reset
+never creates an event. A source pulse sent while the destination is in
+reset, or within three source cycles after that reset ends, is dropped. The
+tx domain sends its limiter and link-loss events over toggles without reset
+and ignores them for three core cycles after a core reset. A ``bus_sync``
+whose source is reset while its request toggle is set delivers its reset
+value (zero) once. On the table command crossing that is ``COMMAND_NONE``. On the
 register and address crossings the next refresh replaces it within about
 0.3 µs, and ``RUN`` is clear after a core reset anyway. On the delay crossing
 the register file rewrites every delay after its own reset.
@@ -548,6 +576,12 @@ Received frames            512 words    One frame of up to 1,518 bytes (380 word
 Replies                    512 words    One ICMP echo reply of a full frame (380
                                         words), or several command replies
 Slot data                  512 words    One ``SLOT_WRITE`` of 1,424 bytes (356 words)
+Snapshot capture           512 words    One output of 64 words every 10 µs, pushed
+                                        only when it fits whole
+Volume datagrams           512 words    One datagram of 6 header words and two bins,
+                                        286 words at 280 beams (262 at 256)
+Snapshot datagrams         512 words    One datagram of 6 header words and four
+                                        samples of 64 staves, 262 words
 =========================  ===========  =============================================
 
 The descriptor FIFOs of the host port hold 32 frames each.
@@ -595,74 +629,135 @@ shares (600 and 100 of every 1,000 cycles), the merger and the snapshot
 readout are paced, and every other client is served within 2,048 cycles
 once it is overdue.
 
-Block RAMs and multipliers
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Resources
+~~~~~~~~~
 
-The device has 208 DP16KD and 156 MULT18X18D. The counts of the built units
-come from the synthesis runs of the next section.
+Yosys 0.69 maps the whole design (``make synth``, ``synth_ecp5 -nowidelut``)
+to the cells below. A LUT4 equivalent counts every LUT4 once and every
+CCU2C carry cell twice.
 
-=========================  ========  ==========================================
-Unit                       DP16KD    Contents
-=========================  ========  ==========================================
-Link receiver              8         One frame FIFO per lane
-Down-converter             14        Input blocks of the 64 staves
-Half-band                  1         Output history
-Ping tracker               2         Descriptor FIFO, 54 bits wide
-Beam engines               80        Per engine two stave buffer copies, two
-                                     delay banks and one weight RAM
-Expander and stream        20        Record FIFO 13, vector and aperture RAMs
-                                     6, initial block FIFO 1
-Detector and fan writer    3         Bin sums and the fan FIFO
-SDRAM controller           0
-Host port                  8         Frame, reply and slot FIFOs, frame memory
-Register file              1         Delay and weight copies
-Transmit                   2
-Table checker              10        Input FIFO, code counters, apertures
-Merger, snapshot           about 6   Estimate, not built
-Total                      155       Of 208, about 6 of them estimated
-=========================  ========  ==========================================
+=================  =======  ==========  ======
+Cell               Used     Available   Share
+=================  =======  ==========  ======
+LUT4               22,952
+CCU2C              7,282
+LUT4 equivalents   37,516   83,640      45 %
+TRELLIS_FF         43,149   83,640      52 %
+TRELLIS_DPR16X4    136
+DP16KD             157      208         75 %
+MULT18X18D         131      156         84 %
+EHXPLLL            3        4
+=================  =======  ==========  ======
+
+The block RAMs and multipliers are spent as follows.
+
+=========================  ======  ====  ==========================================
+Unit                       DP16KD  MULT  Contents
+=========================  ======  ====  ==========================================
+Link receiver              8       0     One frame FIFO per lane
+Down-converter             14      12    Input blocks of the 64 staves
+Half-band                  1       1     Output history
+Ping tracker               2       0     Descriptor FIFO, 54 bits wide
+Beam engines               80      112   Per engine two stave buffer copies, two
+                                         delay banks and one weight RAM, and
+                                         seven multipliers
+Expander and stream        20      0     Record FIFO 13, vector and aperture RAMs
+                                         6, initial block FIFO 1
+Detector and fan writer    3       3     Bin sums and the fan FIFO
+Volume merger              5       2     Weights, fan headers, accumulator,
+                                         output FIFO
+Snapshot                   2       0     Capture and output FIFOs
+SDRAM controller           0       0
+Table checker              11      1     Input FIFO, code counters, apertures
+Host port                  8       0     Frame, reply and slot FIFOs, frame memory
+Register file              1       0     Delay and weight copies
+Transmit                   2       0
+Total                      157     131
+=========================  ======  ====  ==========================================
 
 The record FIFO takes 13 blocks rather than 15, because synthesis drops the
 reserved record bits that no logic reads. The engines take 80 blocks where
-the first budget had 48 for buffers and delays, because each buffer is kept twice in
-pair layout and each engine has its own weight RAM. The total still leaves
-about 50 blocks.
+the first budget had 48 for buffers and delays, because each buffer is kept
+twice in pair layout and each engine has its own weight RAM. The total
+leaves 51 blocks and 25 multipliers.
 
-The multipliers are 12 in the down-converter, 1 in the half-band, 7 in each
-of the 16 engines (112), 3 in the detector and 1 in the table checker, 129 in
-all. The merger's
-weighted sum is expected to need a few more, against 27 left.
+The next table compares the estimates of the requirement with each unit
+synthesized alone by its own target. The unit figures come from separate
+runs, several of them taken before the last changes to other units, so
+they do not add up exactly to the whole design.
 
-Logic
-~~~~~
-
-The table compares the estimate of the requirement with the cells that Yosys
-0.69 gives each built unit alone (``synth_ecp5``, run with the unit's own
-``synth-<unit>`` target, and for the table checker with a plain
-``synth_ecp5`` run). A LUT4 equivalent counts every LUT4 once and every
-CCU2C carry cell twice. Place and route will change these figures a little,
-and no full-design run exists yet.
-
-==============================  ========  ==========  ===========  ========
-Unit                            Estimate  LUT4 eq.    Flip-flops   Built
-==============================  ========  ==========  ===========  ========
-Link receivers (8 lanes)        2,800     5,750       5,074        yes
-Down-converter and half-band    5,600     2,447       3,672        yes
-Stave buffers, beam engines,    29,900    13,111      21,377       yes
+==============================  ========  ==========  =======================
+Unit                            Estimate  LUT4 eq.    Target
+==============================  ========  ==========  =======================
+Link receivers (8 lanes)        2,800     4,430       ``make synth-link``
+Down-converter and half-band    5,600     2,447       ``make synth-ddc``
+Stave buffers, beam engines,    29,900    11,559      ``make synth-beam``
 expander and table stream
-Detect, decimate, sector merge  3,200     1,576       1,324        in part
-SDRAM controller                2,400     3,063       809          yes
-Ethernet MAC, register bus      3,000     6,974       3,655        yes
-Transmit, ping sequencer        3,000     1,744       1,012        yes
-Table checker                             3,298       1,674        yes
-Total                           49,900    37,963      38,597
-==============================  ========  ==========  ===========  ========
+Detect, decimate, sector merge  3,200     3,368       ``make synth-fan``,
+                                                      ``make synth-fan2``
+SDRAM controller                2,400     3,063       ``make synth-sdram``
+Ethernet MAC, register bus      3,000     7,100       ``make synth-host``
+Transmit, ping sequencer        3,000     1,744       ``make synth-tx``
+Table checker                             3,502       ``make synth-fan2``
+Snapshot                                  866         ``make synth-fan2``
+Sum of the units                49,900    38,079
+Whole design                              37,516      ``make synth``
+==============================  ========  ==========  =======================
 
-The down-converter row includes the ping tracker. The detector row holds the
-detector and the fan writer only, because the merger is not built. The link
-receivers take twice their estimate, because every lane keeps a 149-bit
-history and tests every bit position for a frame end in every cycle. The
-beam path takes under half of its estimate. The device has 83,640 LUT4.
+The down-converter row includes the ping tracker. The beam path is 4,801
+LUT4 and 3,379 CCU2C with 22,322 flip-flops, about half of all flip-flops,
+most of them in the engine pipelines. The detect row is the detector and
+fan writer (1,576) and the volume merger (1,334 LUT4 and 229 CCU2C), and the
+fan writer figure predates its back-pressure fix. The Ethernet row is the
+host port (3,787 LUT4 and 838 CCU2C) and the register file (1,637 LUT4).
+The link receivers take more than their estimate, because every lane keeps
+a 149-bit history and tests every bit position for a frame end in every
+cycle. The host port also holds a frame memory, six FIFOs and the session
+and replay state of the command processor. Neither estimate has been
+changed.
+
+Timing
+~~~~~~
+
+One full-device place and route is recorded (``runs/pnr_01``, seed 1,
+static placer). It ran on an earlier copy of the design without the volume
+merger and the snapshot, before the timing passes below.
+
+=========  ===========  ===========  =======
+Clock      Constraint   Run 1        Result
+=========  ===========  ===========  =======
+link       120 MHz      118.8 MHz    fail
+core       120 MHz      70.1 MHz     fail
+sdram      100 MHz      63.0 MHz     fail
+eth_rx     125 MHz      144.0 MHz    pass
+eth_tx     125 MHz      165.5 MHz    pass
+tx         51.2 MHz     123.2 MHz    pass
+=========  ===========  ===========  =======
+
+Every failing path in run 1 started at a block RAM read without an output
+register. The units then registered those reads and were timed alone with
+``nextpnr-ecp5 --out-of-context``, each clock about a third above its
+device constraint (160 MHz for link and core, 133 MHz for sdram and 166 MHz
+for the Ethernet clocks). These figures hold for a unit alone. The full
+device takes part of the margin back, and no full-device run of the current
+design is recorded.
+
+==================  =========  ==========  ===========  ======================
+Unit                Clock      Target      Achieved     Target of make
+==================  =========  ==========  ===========  ======================
+Beam path           core       160 MHz     135.0 MHz    ``make ooc-beam``
+Beam path           sdram      133 MHz     150.1 MHz    ``make ooc-beam``
+Link receiver       link       160 MHz     181.4 MHz    ``make ooc-link``
+Link receiver       core       160 MHz     178.3 MHz    ``make ooc-link``
+Host port           core       160 MHz     165.0 MHz    ``make ooc-host``
+Table checker       sdram      133 MHz     103.3 MHz    ``make ooc-fan2``
+Volume merger       all        as above    pass         ``make ooc-fan2``
+Snapshot            all        as above    pass         ``make ooc-fan2``
+==================  =========  ==========  ===========  ======================
+
+The beam path figures come after three passes on its control paths. The
+table checker is placed with the heap placer, because the static placer
+does not settle its block RAMs when it is placed alone.
 
 Range window
 ------------
@@ -735,33 +830,83 @@ settled three rules of the interface. One check runs at a time, selecting the
 active slot cancels a pending selection unless another slot is loading, and
 selecting a slot that is already pending or loading changes nothing.
 
-The beam path does not follow the second rule yet. Its slot state machine
-acts on a selection only when the slot is ``COMMITTED``, so a selection of
-the active slot leaves the pending slot pending (design review R25).
+The beam path follows all three rules (design review R25), and the host
+port sends a commit only after the slot writer has counted every burst as
+written (R32). The reply to ``SLOT_SELECT`` is still chosen from slot states
+a few cycles older than the decision of the beam path (R31).
 
 Tests
 -----
 
-==================  ==============================================================
-Target              What it covers
-==================  ==============================================================
-``test-link``       Training, alignment on a mark, a lane one frame late, CRC
-                    errors, retraining, link and core resets in mid-traffic
-``test-ddc``        Down-converter and half-band against the model, ping pairing,
-                    orphans and resets
-``test-beam``       Beam path against the model at 256 and 280 beams, table
-                    switch and underflow
-``test-fan``        Detector and fan writer against the model
-``test-sdram``      Controller and arbiter with seven random clients on three
-                    seeds, guaranteed shares, reset of the domain alone
-``test-host``       Host port and register file with sessions, replay and resets
-``test-tx``         Sequencer, transmitter, duty limiter and watchdog
-``test-tables``     Tables, loader and the exact beamformer
-``test-model``      Model smoke tests
-``test-pins``       Pin plan, placement and I/O registers
-``test-tb``         Top-level testbench, not runnable until ``sonar_top`` exists
-``model``           Murphi models of the protocol and the slot pipeline, outside CI
-==================  ==============================================================
+``make ci`` runs the targets below that are marked CI, one after another,
+while synthesis, place and route and packing of the whole design run beside
+them. Every target reports one line per check and ends with
+``N passed, M failed``. A check that cannot run counts as failed.
+
+======================  =====  ======================================================
+Target                  Runs   What it covers
+======================  =====  ======================================================
+``lint-<unit>``         CI     Verilator lint of each unit (link, ddc, beam, fan,
+                               fan2, sdram, host, tx)
+``test-link``           CI     Training, alignment on a mark, a lane one frame late,
+                               CRC errors, retraining, link and core resets in
+                               mid-traffic
+``test-common``         CI     ``pulse_sync`` and ``async_fifo`` with resets on
+                               either side, three settings of ``FAST_FLAGS`` and
+                               ``OUTPUT_REG``
+``test-ddc``            CI     Down-converter and half-band against the model, ping
+                               pairing, orphans and resets
+``test-beam``           CI     Beam path against the model at 256 and 280 beams,
+                               table switch, underflow, link loss, slot states,
+                               block RAM collisions
+``test-fan``            CI     Detector and fan writer against the model, sdram
+                               reset in mid-ping
+``test-fan2``           CI     Table checker against the loader model, volume merger
+                               and snapshot against the model
+``test-sdram``          CI     Controller and arbiter with seven random clients on
+                               three seeds, guaranteed shares, reset of the domain
+                               alone
+``test-host``           CI     Host port and register file with sessions, replay,
+                               resets and the commit wait
+``test-tx``             CI     Sequencer, transmitter, duty limiter and watchdog
+``test-clock-reset``    CI     Each ``CONTROL`` bit resets its own domains only
+``test-tables``         CI     Tables, loader and the exact beamformer
+``test-model``          CI     Model smoke tests
+``test-modeltest``      CI     Model unit tests written from the documents
+``test-pins``           CI     Pin plan, placement and I/O registers
+``test-tb``             CI     Top level through its pins, described below
+``test-tb-speeds``      CI     Top level at ``near_1400`` and ``near_1600`` with the
+                               worst near-field tables, 65 checks each
+``test-faults``         CI     Every planted fault caught by its check
+``pack``                CI     Whole design placed, routed and packed into a
+                               bitstream, timing not judged
+``synth``                      Whole design synthesized, cell counts against the
+                               device
+``pnr``, ``pnr-seeds``         Place and route at full size, every clock judged, one
+                               seed or four
+``crossings``                  Routed crossing delays against their bounds
+``ooc-<unit>``                 Out-of-context timing of one unit
+``test-tb-full``               One full-length ping (20,000 samples, 256 beams)
+                               through the pins
+``coverage-tb``                RTL line coverage of the short top-level run
+``xcheck-tb``                  Four-state run in Icarus after reset
+``model``                      Murphi models of the protocol and the slot pipeline
+``qstudy-tables``              Delay quantum study against the exact-delay
+                               beamformer
+``release``                    The full-size runs above from a clean checkout
+======================  =====  ======================================================
+
+``make test-tb`` runs the real ``sonar_top`` through its pins against the
+board, PHY, SDRAM and projector models, with the clocks drifting against
+each other. Two pings of 256 samples at 1,500 m/s must give beams, fans and
+projector edges equal to the model, from a table preloaded into SDRAM and
+from a table uploaded over UDP. The run also sends a burst of CRC errors on
+one lane and resets both Ethernet domains in mid-traffic, with a command in
+their first cycle after the reset. The last run gave 200 passed, 0 failed.
+To keep it short, the run starts the duty limiter cooled and trains with 4
+frames per tap (``COOLED_AT_CONFIGURATION`` and
+``TRAINING_FRAMES_PER_TAP`` of ``sonar_top``). ``make test-tb-full`` keeps
+the production values of both.
 
 Known issues
 ------------
@@ -769,16 +914,27 @@ Known issues
 ==========================================  =========================================
 Issue                                       Reason
 ==========================================  =========================================
-Volume merger and snapshot not built        Not built yet
-Table checker untested                      No testbench drives it yet
-Top level ``sonar_top`` not built           Waits for the units above, so no
-                                            top-level test, full-design synthesis,
-                                            place and route or bitstream has run
-Fan writer loses entries on an sdram reset  Ignores the ready of its FIFO (design
-alone                                       review R23)
-Routed crossing delays not checked          Release script not written (R18)
-Selecting the active slot does not cancel   The beam path acts only on a
-a pending selection                         ``COMMITTED`` slot (R25)
+Core and sdram clocks fail on the full      Run 1 failed them, and out of context
+device                                      the beam path reaches 135.0 MHz on its
+                                            core clock after three passes and the
+                                            table checker 103.3 MHz on its sdram
+                                            clock
 Pulses under 8 carrier cycles miss the      Linear interpolation on the 5 µs grid
-0.5 dB bar                                  (0.55 dB worst at 7 cycles)
+0.5 dB bar                                  (0.55 dB worst at 7 cycles), not ``q``
+The reply to ``SLOT_SELECT`` can disagree   The command processor chooses the reply
+with its outcome in two races               before the beam path applies the select
+                                            (design review R31)
+Link receiver and host port use more LUTs   4,430 and 7,100 LUT4 equivalents
+than estimated                              against 2,800 and 3,000
+nextpnr reports no hold times for ECP5      Hold is not checked by the flow
+Icarus cannot read the generated filter     Unpacked array parameters, so
+package and some named-field patterns       ``make xcheck-tb`` does not build
+Gate-level smoke test not written           The synthesized netlist has not been
+                                            simulated
+Line coverage below 90 %                    86.2 % in one short run before the
+                                            last fixes (``make coverage-tb``)
+Merger and snapshot have no reset tests     Their testbenches check function only
+The static placer does not settle the       Its out-of-context timing uses the heap
+table checker alone                         placer, while the full design uses the
+                                            static placer
 ==========================================  =========================================

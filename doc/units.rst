@@ -120,6 +120,28 @@ The ports of each top module are listed under `Unit ports`_. The SDRAM
 controller and arbiter are described in ``sdram.rst`` and the host port in
 ``ethernet.rst``.
 
+Common cells
+~~~~~~~~~~~~
+
+Every clock crossing uses one of the cells in ``rtl/common``. Two of them
+have rules that a user must know.
+
+``async_fifo`` has two build parameters, ``FAST_FLAGS`` and
+``OUTPUT_REG``, both off by default. With both off the FIFO behaves cycle
+for cycle as it always has. ``FAST_FLAGS`` registers the full and empty
+flags and the decoded far pointers, so the flags see the far side one cycle
+later. ``OUTPUT_REG`` places a register after the block RAM read and counts
+in ``rd_level`` only the words that the port shows. In both cases
+``wr_ready`` and ``rd_valid`` still follow the levels exactly. The lane
+frame FIFOs of the link receiver and every FIFO of the host port set both
+parameters.
+
+``pulse_sync`` holds each side while the other side is in reset, so a reset
+on one side can never create a pulse. A source pulse sent while the
+destination is in reset, or within three source cycles after that reset
+ends, is dropped. A pulse in the first cycle after the source's own reset
+is delivered.
+
 Streams between units
 ---------------------
 
@@ -136,7 +158,8 @@ Stave stream (link receiver to down-converter, core)
 Lane frame words (link lane to lane aligner, crossing link to core)
    Each lane writes every frame of a locked lane as four 36-bit words into
    its own 512-word FIFO, or drops the frame whole when fewer than eight
-   words are free. Bits 31:0 of word ``k`` hold staves ``8L + 2k`` (bits
+   words are free. Words 0 to 3 are written 0, 16, 32 and 48 link cycles
+   after the frame end. Bits 31:0 of word ``k`` hold staves ``8L + 2k`` (bits
    31:16) and ``8L + 2k + 1``. The tags in bits 35:32 are
    {first, crc_good, mark, status} in word 0, the ping echo in word 1 and
    zero in words 2 and 3. A bad frame is written with zero samples, mark 0
@@ -232,8 +255,13 @@ Fan hand-over (fan writer to volume merger, sdram)
    any work on that buffer. ``fan_closed`` pulses once the fan header has
    been written, with ``closed_buffer``, ``closed_sector``,
    ``closed_position`` and ``closed_sweep[15:0]``. The sweep buffer is bit 0
-   of the sweep number. ``ping_overflow`` (core) pulses when a ping first
-   drops a bin because the fan writer's FIFO is full.
+   of the sweep number. ``ping_overflow`` (core) pulses once for a ping
+   that loses a bin, either because the fan writer's FIFO lacks room for
+   the whole bin or because the FIFO is not ready (an sdram reset). Such a
+   ping is dropped whole from that point, and its fan is never closed, so
+   no header is written. The sdram side of the fan writer discards FIFO
+   entries until it has seen a complete start sequence, and never asks the
+   controller for zero words.
 
 SDRAM client port (sdram domain)
    ``req_valid``, ``req_ready``, ``req_write``, ``req_address[23:0]`` (word),
@@ -317,7 +345,22 @@ Slot control (host port and table checker to beam path, core)
    ``slot_state[15:0]`` (four 4-bit states), ``slot_error[15:0]``,
    ``slot_write_allowed[3:0]`` (1 for a slot in ``EMPTY``, ``COMMITTED`` or
    ``REJECTED``) and ``slot_select_status[15:0]`` in the layout of the
-   ``SLOT_SELECT`` register. The table checker returns the identifier and
+   ``SLOT_SELECT`` register.
+
+   Inside the beam path each request is registered and decided two cycles
+   after it arrives, from the registered slot states alone. When the
+   deciding cycle meets a ping boundary or an abandoned load, the requests
+   are held one more cycle and merged with any that arrive in it. The order
+   given under "Where requests meet" in the interface document is
+   unchanged.
+
+   The host port raises ``slot_commit_valid`` only after every burst of
+   slot data has reached the controller. The slot writer counts the bursts
+   whose beats have all been written and returns the count
+   (``bursts_written[5:0]``, Gray code) to the command processor through a
+   ``sync_bits``. The commit waits until that count equals the number of
+   bursts queued and both slot FIFOs are empty. An sdram reset clears both
+   counts and lets a waiting commit go ahead. The table checker returns the identifier and
    beam count of each committed table as ``table_id[3:0][31:0]`` and
    ``table_beams[3:0][8:0]`` (sdram domain).
 
@@ -519,7 +562,7 @@ Port                    Dir    Function
 ``link_clock_absent``   in     From the link watchdog, tx domain
 ``core_clk``            out    120 MHz, PLL A
 ``sdram_clk``           out    100 MHz, PLL A
-``sdram_pin_clk``       out    100 MHz, PLL A, 7.92 ns late, for the pin
+``sdram_pin_clk``       out    100 MHz, PLL A, 7.917 ns late, for the pin
 ``eth_tx_clk``          out    125 MHz, PLL B
 ``eth_txc_clk``         out    125 MHz, PLL B, 90 degrees late, for the pin
 ``tx_clk``              out    51.2 MHz, PLL C
@@ -527,6 +570,11 @@ Port                    Dir    Function
                                eth_tx, tx
 ``pll_locked[2:0]``     out    Bit 0 A, bit 1 B, bit 2 C, unsynchronized
 ======================  =====  ============================================
+
+The lag of ``sdram_pin_clk`` (CPHASE 9 and FPHASE 6 of PLL A) places the
+read capture edge inside the data window of the SDRAM. The `SDRAM document
+<sdram.rst>`__ derives it and the `clock and reset plan <clocks.rst>`__
+gives the PLL settings.
 
 PLL A is placed at the upper left site and fed directly from the oscillator
 pin, and PLL C at the upper right site directly from the TCXO pin. No pin

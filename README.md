@@ -85,7 +85,7 @@ Figures name the run or command that made them.
 
 | Issue | Reason |
 |---|---|
-| Core and SDRAM clocks fail on the full device | Run 1 and later units out of context: the beam path reaches 117 MHz on its core clock out of context after three passes on its control paths, and the table checker 103 MHz on its SDRAM clock |
+| Core and SDRAM clocks fail on the full device | Run 1 and later units out of context: the beam path reaches 135.0 MHz on its core clock out of context (target 160) after three passes on its control paths, and the table checker 103.3 MHz on its SDRAM clock (target 133) |
 | Pulses shorter than 8 carrier cycles miss the 0.5 dB bar | Loss is set by linear interpolation on the 5 µs grid, not by q (`runs/delay_quantum.md`) |
 | The reply to `SLOT_SELECT` can disagree with its outcome in two races | The command processor decides the reply from the slot states before the beam path applies the select (design review R31) |
 | Link receiver and host port use more LUTs than estimated | 4,430 and about 7,100 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
