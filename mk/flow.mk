@@ -7,8 +7,8 @@ RTL_SOURCES  := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard r
 ECP5_LIBRARY := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v scripts/ecp5_io_cells.v
 DEVICE       := --85k --package CABGA381 --speed 8
 LPF          := constraints/sonar.lpf
-SEED         ?= 1
-SEEDS        ?= 1 2 3 4
+SEED         ?= 2
+SEEDS        ?= 2 1 3 4
 PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)
 
 .PHONY: synth pnr pack pnr-seeds flow-report
