@@ -68,7 +68,9 @@ def main():
     parser.add_argument("--background", nargs="*", default=[],
                         help="counted targets started at once and collected at the end")
     parser.add_argument("--logs", default="build/tests")
-    parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds a suite may take")
+    parser.add_argument("--background-timeout", type=float, default=9000,
+                        help="seconds a background suite may take")
     arguments = parser.parse_args()
     logs = Path(arguments.logs)
     logs.mkdir(parents=True, exist_ok=True)
@@ -81,7 +83,8 @@ def main():
     with ThreadPoolExecutor(max_workers=max(1, len(arguments.background))) as pool:
         for target in arguments.background:
             print(f"---- {target} started in the background", flush=True)
-            background[target] = pool.submit(run_suite, target, True, logs, arguments.timeout, True)
+            background[target] = pool.submit(run_suite, target, True, logs,
+                                             arguments.background_timeout, True)
 
         suites = [(t, False) for t in arguments.single] + [(t, True) for t in arguments.counted]
         for target, counted in suites:
