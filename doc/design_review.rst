@@ -343,3 +343,12 @@ marked open are not fixed yet and stand in the known issues of the
        apertures) or sample parity (vectors).
      - ``make test-beam`` (the testbench counts buffer, weight and vector
        collisions directly and requires zero)
+   * - R34
+     - Moderate
+     - The snapshot unit decoded its SDRAM-side busy flag from its state
+       and fed the decoded value into a two-flop synchronizer. A glitch of
+       the decode in the cycle of a state change can be sampled by the core
+       domain as a false busy or idle.
+     - The busy flag is registered in the SDRAM domain before the
+       synchronizer.
+     - ``make crossings`` (found it on run 4), ``make test-fan2``

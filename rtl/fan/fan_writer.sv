@@ -161,7 +161,7 @@ module fan_writer
   logic        fifo_pop;
   logic [FIFO_LOG2:0] fifo_count;
 
-  async_fifo #(.WIDTH(35), .DEPTH_LOG2(FIFO_LOG2)) bin_fifo (
+  async_fifo #(.WIDTH(35), .DEPTH_LOG2(FIFO_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) bin_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
     .wr_ready(fifo_ready), .wr_level(fifo_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),

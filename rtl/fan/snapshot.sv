@@ -250,7 +250,12 @@ module snapshot
   end
 
   assign take_kind  = take_entry[33:32];
-  assign sdram_busy = state != IDLE;
+
+  // Register the busy flag, because a decoded state must never feed a synchronizer
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) sdram_busy <= 1'b0;
+    else             sdram_busy <= state != IDLE;
+  end
 
   // A whole output is waiting when 63 more words follow the head; the
   // figure is a cycle old and only ever low, since only this side pops

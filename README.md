@@ -72,26 +72,38 @@ Figures name the run or command that made them.
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) |
-|---|---|---|
-| link | 120 MHz | 118.8 MHz |
-| core | 120 MHz | 70.1 MHz |
-| sdram | 100 MHz | 63.0 MHz |
-| eth_rx | 125 MHz | 144.0 MHz |
-| eth_tx | 125 MHz | 165.5 MHz |
-| tx | 51.2 MHz | 123.2 MHz |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) |
+|---|---|---|---|
+| link | 120 MHz | 118.8 MHz | 158.8 MHz |
+| core | 120 MHz | 70.1 MHz | 75.8 MHz |
+| sdram | 100 MHz | 63.0 MHz | 73.2 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz |
+
+Run 4 is commit 51c1d7b, with every unit connected: 42,433 TRELLIS_COMB,
+42,995 flip-flops, 157 DP16KD and 131 MULT18X18D. Its routed clock
+crossings were checked (`make crossings`): 13 domain pairs synchronized,
+worst 3.32 ns against 8.33 ns, and one fault, a decoded busy flag into a
+synchronizer, fixed since. The full-length ping (`runs/tb_full_1500`,
+commit 75cd000) gave every beam of 20,000 samples, the whole fan and every
+projector edge equal to the model; four checks of its host script failed
+because the script's waits are timed for short pings.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Core and SDRAM clocks fail on the full device | Run 1 and later units out of context: the beam path reaches 135.0 MHz on its core clock out of context (target 160) after three passes on its control paths, and the table checker 103.3 MHz on its SDRAM clock (target 133) |
+| Core and SDRAM clocks fail on the full device (75.8 and 73.2 MHz in run 4) | The worst paths run from FIFO reads straight out of block RAM (the ping tracker's descriptor FIFO, the fan writer's bin FIFO into the arbiter), mostly routing. The fan writer's FIFO now registers its output, not yet measured; the same change on the ping tracker failed a reset check and was taken back. Out of context the beam path reaches 135.0 MHz on its core clock (target 160) after three passes, and the table checker 103.3 MHz on its SDRAM clock (target 133) |
+| Hold times are not checked | nextpnr reports none for ECP5 |
+| Seeds 1, 3 and 4 not reported | Only seed 2 was routed to the end in run 4 |
 | Pulses shorter than 8 carrier cycles miss the 0.5 dB bar | Loss is set by linear interpolation on the 5 µs grid, not by q (`runs/delay_quantum.md`) |
 | The reply to `SLOT_SELECT` can disagree with its outcome in two races | The command processor decides the reply from the slot states before the beam path applies the select (design review R31) |
-| Link receiver and host port use more LUTs than estimated | 4,430 and about 7,100 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
-| nextpnr reports no hold times for ECP5 | Hold is not checked by the flow |
+| Full-length run's host script fails four checks | Its waits are timed for short pings (`runs/tb_full_1500`); beams, fan and edges are equal |
+| Link receiver and host port use more LUTs than estimated | About 4,430 and 7,100 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | Icarus cannot read the generated filter package and some named-field patterns | Unpacked array parameters; the four-state run (`make xcheck-tb`) does not build |
 | Gate-level smoke test not written | The synthesized netlist has not been simulated |
-| Line coverage below 90 % | 86.2 % in one short run before the last fixes (`make coverage-tb`) |
+| Line coverage not shown to reach 90 % | 86.2 % in one short run before the last fixes; not repeated (`make coverage-tb`) |
 | Merger and snapshot have no reset tests | Their units pass their functional tests only |
 | The static placer does not settle the table checker alone | Its unit timing uses the heap placer; the full design uses the static placer |
+| The full-length ping was not repeated after the last timing passes | It takes about two hours of simulation |

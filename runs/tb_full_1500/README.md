@@ -1,0 +1,45 @@
+# Full-length ping through the pins
+
+`make test-tb-full` ran case `full_1500` once: one 20,000-sample ping at
+1,500 m/s, 256 beams, 5,000 bins, with the production duty limiter start
+(a 31 ms cool-down after configuration) and 16 training frames per tap. The
+tree was commit 75cd000. Verilator simulated 404.5 ms in 6,895 s of wall
+time (7,040 core cycles per second, one thread) while other jobs shared
+the machine.
+
+## Result
+
+61 passed, 4 failed.
+
+```
+PASS beams_0_bit_equal  all equal
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+PASS fan_0_header_equal  (827212102, 0, 0, 0, 0, 256, 5000, 1, 4996, 0, 3, 0)
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS ping_numbers_paired  model [0], image [0, 1], first mark 0
+FAIL phy_waited_for_1_pings  0 at 25799.0 us
+FAIL phy_waited_for_1_pings  0 at 55839.6 us
+FAIL phy_reply_word_14  word 0 is 00000005, expected 00000006
+FAIL phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+```
+
+Every beam of all 20,000 samples, the whole 2.56 MB fan, its header (first
+overlapping bin 4,996) and every projector edge are equal to the model.
+
+## Cause of the four failures
+
+The host script of the case is the one written for the short pings. It
+waits 20 ms and then 30 ms for pings to be formed, which is shorter than
+the 31 ms cool-down plus the 200 ms ping, so both waits time out, the
+Ethernet reset in its middle lands before the ping, and the last register
+read (reply 14, which read 5 where the script expected 6) is taken while
+the ping is still being formed. These are faults of the script's timing for this case,
+not of the image: the beams, fan and edges that the script does not time
+are all equal. The fix is to scale the script's waits with the ping period
+and to read the counters after the ping ends; it has not been made or run.
+
+## Not checked
+
+The full run was not repeated after the later timing passes on the beam
+path, link receiver, host port and table checker. The short runs (`make
+test-tb`, `make test-tb-speeds`) were.
