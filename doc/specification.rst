@@ -914,11 +914,17 @@ Known issues
 ==========================================  =========================================
 Issue                                       Reason
 ==========================================  =========================================
-Core and sdram clocks fail on the full      Run 1 failed them, and out of context
-device                                      the beam path reaches 135.0 MHz on its
-                                            core clock after three passes and the
-                                            table checker 103.3 MHz on its sdram
+Core and sdram clocks fail on the full      75.8 and 73.2 MHz in run 4, each limited
+device                                      by a FIFO read straight out of block RAM
+                                            (ping tracker, fan writer). Out of
+                                            context the beam path reaches 135.0 MHz
+                                            on its core clock after three passes and
+                                            the table checker 103.3 MHz on its sdram
                                             clock
+Seeds 1, 3 and 4 not reported               Only seed 2 was routed to the end in
+                                            run 4
+Full-length run's host script fails four    Its waits are timed for short pings;
+checks                                      beams, fan and edges are equal
 Pulses under 8 carrier cycles miss the      Linear interpolation on the 5 µs grid
 0.5 dB bar                                  (0.55 dB worst at 7 cycles), not ``q``
 The reply to ``SLOT_SELECT`` can disagree   The command processor chooses the reply
