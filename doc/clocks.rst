@@ -92,7 +92,7 @@ gone (``rtl/common/reset_sync``). The causes of each reset are these.
 Reset           Asserted while
 ==============  =====================================================
 ``link_reset``  ``CONTROL`` bit 8, or the link clock is absent
-``core_reset``  ``CONTROL`` bit 9, or PLL A is unlocked
+``core_reset``  ``CONTROL`` bit 9 (held for 16 core cycles), or PLL A is unlocked
 ``sdram_reset`` ``CONTROL`` bit 10, or PLL A is unlocked
 ``eth_rx_reset`` ``CONTROL`` bit 11, or the PHY receive clock is absent
 ``eth_tx_reset`` ``CONTROL`` bit 11, or PLL B is unlocked
@@ -102,6 +102,11 @@ Reset           Asserted while
 The ``CONTROL`` bits reach ``clock_reset`` as ``domain_reset[4:0]``
 (link, core, SDRAM, Ethernet, transmit). They feed asynchronous reset
 inputs, so the register file must drive them straight from flip-flops.
+Bit 9 is cleared by the reset that it requests, so it is not taken into
+the synchronizer directly. ``clock_reset`` samples it on the core clock
+and holds the request for 16 cycles on a register that only the lock of
+PLL A resets, which keeps an asynchronous loop out of the core reset
+(``make test-clock-reset`` measures the reset that the bit gives).
 
 The link domain has no PLL, so the link watchdog in the tx domain watches
 a free-running divider of the link clock. It asserts ``link_clock_absent``

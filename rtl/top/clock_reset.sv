@@ -139,12 +139,30 @@ module clock_reset (
     end
   end
 
+  // Stretch a core reset request on a register outside the core reset. The
+  // request bit lives in the register file, which that reset clears, so
+  // taking it straight into the synchronizer would close an asynchronous loop
+  // whose pulse width is set by routing.
+  logic [3:0] core_request_count;
+  logic       core_request_hold;
+
+  always_ff @(posedge core_clk or posedge monitor_reset) begin
+    if (monitor_reset) begin
+      core_request_count <= '0;
+      core_request_hold  <= 1'b0;
+    end else begin
+      if (domain_reset[1])                core_request_count <= '1;
+      else if (core_request_count != '0)  core_request_count <= core_request_count - 1'b1;
+      core_request_hold <= domain_reset[1] || core_request_count != '0;
+    end
+  end
+
   // Assert each domain reset at once and release it on its own clock
   reset_sync link_reset_sync (
     .clk(link_clk), .reset_in(domain_reset[0] | link_clock_absent), .reset_out(link_reset)
   );
   reset_sync core_reset_sync (
-    .clk(core_clk), .reset_in(!lock_a | domain_reset[1]), .reset_out(core_reset)
+    .clk(core_clk), .reset_in(!lock_a | core_request_hold), .reset_out(core_reset)
   );
   reset_sync sdram_reset_sync (
     .clk(sdram_clk), .reset_in(!lock_a | domain_reset[2]), .reset_out(sdram_reset)

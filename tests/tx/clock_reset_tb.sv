@@ -16,7 +16,19 @@ module clock_reset_tb;
     rx_clk = rx_running ? ~rx_clk : 1'b0;
   end
 
-  logic [4:0] domain_reset = '0;
+  logic [4:0] domain_reset_bits = '0;
+  logic [4:0] domain_reset;
+  logic       core_request = 1'b0;
+
+  // The core reset bit lives in the register file, which the core reset
+  // clears, as in the image
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) core_request <= 1'b0;
+    else if (self_clearing_request) core_request <= 1'b1;
+  end
+
+  logic self_clearing_request = 1'b0;
+  assign domain_reset = domain_reset_bits | {3'b000, core_request, 1'b0};
   logic       link_clock_absent = 1'b1;
   logic       core_clk, sdram_clk, sdram_pin_clk, eth_tx_clk, eth_txc_clk, tx_clk;
   logic       link_reset, core_reset, sdram_reset, eth_rx_reset, eth_tx_reset, tx_reset;
@@ -54,13 +66,29 @@ module clock_reset_tb;
   // Pulse one register reset and see that only its own domains follow
   task automatic register_reset(input int bit_index, input logic [5:0] expected, input string name);
     logic [5:0] seen;
-    @(posedge core_clk) domain_reset[bit_index] <= 1'b1;
+    @(posedge core_clk) domain_reset_bits[bit_index] <= 1'b1;
     #200000;
     seen = resets();
     check(seen == expected, {name, " register reset alone"}, $sformatf("resets %b, expected %b", seen, expected));
-    @(posedge core_clk) domain_reset[bit_index] <= 1'b0;
+    @(posedge core_clk) domain_reset_bits[bit_index] <= 1'b0;
     #200000;
     check(resets() == '0, {name, " released"}, $sformatf("resets %b", resets()));
+  endtask
+
+  // Set the core bit once, as a register write does, and measure the reset
+  task automatic self_clearing_core_reset();
+    integer cycles = 0;
+    @(posedge core_clk) self_clearing_request <= 1'b1;
+    @(posedge core_clk) self_clearing_request <= 1'b0;
+    wait (core_reset);
+    while (core_reset && cycles < 1000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    check(cycles >= 16 && !core_reset, "core reset from its own register lasts 16 cycles or more",
+          $sformatf("%0d cycles", cycles));
+    check(!core_request && resets() == '0, "core reset bit cleared by its own reset",
+          $sformatf("resets %b", resets()));
   endtask
 
   initial begin
@@ -113,6 +141,7 @@ module clock_reset_tb;
     register_reset(2, 6'b000100, "sdram");
     register_reset(3, 6'b011000, "Ethernet");
     register_reset(4, 6'b100000, "transmit");
+    self_clearing_core_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
