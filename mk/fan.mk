@@ -1,7 +1,8 @@
 # Detector and fan writer
 
 FAN_BUILD  := $(BUILD)/fan
-FAN_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv
+FAN_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+              rtl/common/skid_buffer.sv
 FAN_RTL    := rtl/fan/detector.sv rtl/fan/fan_writer.sv
 FAN_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 FAN_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
@@ -35,6 +36,9 @@ synth-fan:
 	yosys -q -l $(FAN_BUILD)/synth/yosys.log -p "read_slang $(FAN_COMMON) $(FAN_RTL) tests/fan/fan_timing_top.sv --top fan_timing_top; synth_ecp5 -top fan_timing_top -json $(FAN_BUILD)/synth/fan.json; tee -o $(FAN_BUILD)/synth/stat.txt stat"
 	grep -E 'LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18' $(FAN_BUILD)/synth/stat.txt
 
+# Each clock about a third above its own domain
 ooc-fan: synth-fan
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FAN_BUILD)/synth/fan.json --out-of-context --placer static --freq 160 --log $(FAN_BUILD)/synth/nextpnr.log -q
-	grep -E 'Max frequency|TRELLIS_SLICE|DP16KD|MULT18' $(FAN_BUILD)/synth/nextpnr.log
+	mkdir -p $(FAN_BUILD)/ooc
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FAN_BUILD)/synth/fan.json --out-of-context --placer static \
+	  --pre-pack tests/fan/ooc_clocks.py --log $(FAN_BUILD)/ooc/fan.log -q; status=$$?; \
+	  $(PYTHON) tests/fan2/report_timing.py $(FAN_BUILD)/ooc/fan.log || status=1; exit $$status

@@ -2,7 +2,8 @@
 
 FAN2_BUILD  := $(BUILD)/fan2
 FAN2_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-               rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv
+               rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv \
+               rtl/common/skid_buffer.sv
 FAN2_MEMORY := rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/sdram_pins.sv \
                rtl/sdram/sdram_arbiter.sv tests/sdram/ecp5_cells.sv tests/sdram/sdram_chip_model.sv \
                tests/fan2/memory_system.sv
@@ -10,7 +11,8 @@ FAN2_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 FAN2_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 FAN2_RESULT := grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: test-fan2 lint-fan2 synth-fan2 ooc-fan2 mutants-fan2 test-fan2-checker test-fan2-merger test-fan2-snapshot
+.PHONY: test-fan2 lint-fan2 synth-fan2 ooc-fan2 mutants-fan2 test-fan2-checker test-fan2-merger test-fan2-snapshot \
+        test-fan2-merger-reset test-fan2-snapshot-reset
 
 # Table checker
 $(FAN2_BUILD)/checker_sim/Vtb_table_checker: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/sdram/table_checker.sv \
@@ -56,6 +58,36 @@ test-fan2-snapshot: $(FAN2_BUILD)/snapshot_sim/Vtb_snapshot $(FAN2_BUILD)/snapsh
 
 test-fan2: test-fan2-snapshot
 
+# Fan writer and volume merger with each reset in mid-traffic
+$(FAN2_BUILD)/merger_reset_sim/Vtb_merger_reset: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/fan/fan_writer.sv \
+    rtl/fan/volume_merger.sv tests/fan2/tb_merger_reset.sv
+	mkdir -p $(FAN2_BUILD)/merger_reset_sim
+	$(FAN2_VERILATOR) --top-module tb_merger_reset -Mdir $(FAN2_BUILD)/merger_reset_sim -o Vtb_merger_reset $^
+
+$(FAN2_BUILD)/merger_reset/payloads.txt: tests/fan2/make_merger_reset_case.py model/sonar/fans.py model/sonar/datagrams.py
+	$(PYTHON) tests/fan2/make_merger_reset_case.py $(FAN2_BUILD)/merger_reset
+
+test-fan2-merger-reset: $(FAN2_BUILD)/merger_reset_sim/Vtb_merger_reset $(FAN2_BUILD)/merger_reset/payloads.txt
+	$(FAN2_BUILD)/merger_reset_sim/Vtb_merger_reset +case=$(FAN2_BUILD)/merger_reset | tee $(FAN2_BUILD)/merger_reset.log
+	@$(FAN2_RESULT) $(FAN2_BUILD)/merger_reset.log
+
+test-fan2: test-fan2-merger-reset
+
+# Snapshot with each reset in mid-traffic
+$(FAN2_BUILD)/snapshot_reset_sim/Vtb_snapshot_reset: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/fan/snapshot.sv \
+    tests/fan2/tb_snapshot_reset.sv
+	mkdir -p $(FAN2_BUILD)/snapshot_reset_sim
+	$(FAN2_VERILATOR) --top-module tb_snapshot_reset -Mdir $(FAN2_BUILD)/snapshot_reset_sim -o Vtb_snapshot_reset $^
+
+$(FAN2_BUILD)/snapshot_reset/payloads.txt: tests/fan2/make_snapshot_reset_case.py model/sonar/datagrams.py
+	$(PYTHON) tests/fan2/make_snapshot_reset_case.py $(FAN2_BUILD)/snapshot_reset
+
+test-fan2-snapshot-reset: $(FAN2_BUILD)/snapshot_reset_sim/Vtb_snapshot_reset $(FAN2_BUILD)/snapshot_reset/payloads.txt
+	$(FAN2_BUILD)/snapshot_reset_sim/Vtb_snapshot_reset +case=$(FAN2_BUILD)/snapshot_reset | tee $(FAN2_BUILD)/snapshot_reset.log
+	@$(FAN2_RESULT) $(FAN2_BUILD)/snapshot_reset.log
+
+test-fan2: test-fan2-snapshot-reset
+
 # Lint, synthesis and out-of-context timing, one unit at a time
 FAN2_UNITS := table_checker volume_merger snapshot
 FAN2_SOURCE_table_checker := rtl/sdram/table_checker.sv
@@ -92,5 +124,6 @@ ooc-fan2: $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/ooc/$(unit).log)
 	$(PYTHON) tests/fan2/report_timing.py $^
 
 # Planted faults, each of which a testbench must catch; outside test-fan2 for its run time
-mutants-fan2: $(FAN2_BUILD)/checker/cases.txt $(FAN2_BUILD)/merger/payloads.txt $(FAN2_BUILD)/snapshot/payloads.txt
-	$(PYTHON) tests/fan2/mutants.py --work $(FAN2_BUILD)/mutants --cases $(FAN2_BUILD)
+mutants-fan2: $(FAN2_BUILD)/checker/cases.txt $(FAN2_BUILD)/merger/payloads.txt $(FAN2_BUILD)/snapshot/payloads.txt \
+    $(FAN2_BUILD)/merger_reset/payloads.txt $(FAN2_BUILD)/snapshot_reset/payloads.txt
+	$(PYTHON) tests/fan2/mutants.py --work $(FAN2_BUILD)/mutants --cases $(FAN2_BUILD) $(FAN2_MUTANT_OPTIONS)

@@ -57,24 +57,24 @@ module detector
     end
   end
 
-  // Take magnitudes, so each square is three 12 x 12 products
-  logic [23:0] magnitude_i, magnitude_q;
-
-  always_ff @(posedge clk) begin
-    if (beam_valid) begin
-      magnitude_i <= beam_i[23] ? 24'(-beam_i) : 24'(beam_i);
-      magnitude_q <= beam_q[23] ? 24'(-beam_q) : 24'(beam_q);
-    end
-  end
-
-  // Share the multipliers: I in the first cycle, Q in the second. Beams are
-  // at least four cycles apart, so the two never meet.
+  // Take magnitudes, so each square is three 12 x 12 products. The operand
+  // register holds I in the first cycle and Q in the second, so the shared
+  // multipliers start at a flip-flop. Beams are at least four cycles apart,
+  // so the two never meet.
+  logic [23:0] magnitude_q;
   logic [23:0] operand;
   logic [23:0] product_high, product_middle, product_low;
   logic [47:0] square_i, square_q;
   logic [48:0] power;
 
-  assign operand = stage_valid[0] ? magnitude_i : magnitude_q;
+  always_ff @(posedge clk) begin
+    if (beam_valid) begin
+      operand     <= beam_i[23] ? 24'(-beam_i) : 24'(beam_i);
+      magnitude_q <= beam_q[23] ? 24'(-beam_q) : 24'(beam_q);
+    end else if (stage_valid[0]) begin
+      operand <= magnitude_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     product_high  <= operand[23:12] * operand[23:12];

@@ -158,14 +158,25 @@ module fan_writer
   // Cross to the sdram domain
   logic        fifo_valid;
   logic [34:0] fifo_entry;
-  logic        fifo_pop;
+  logic        fifo_take;
   logic [FIFO_LOG2:0] fifo_count;
+  logic        head_valid;
+  logic [34:0] head_entry;
+  logic        fifo_pop;
 
   async_fifo #(.WIDTH(35), .DEPTH_LOG2(FIFO_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) bin_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
     .wr_ready(fifo_ready), .wr_level(fifo_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
-    .rd_ready(fifo_pop), .rd_level(fifo_count)
+    .rd_ready(fifo_take), .rd_level(fifo_count)
+  );
+
+  // Hold the head in a skid buffer, so wr_ready from the arbiter ends at
+  // these registers and never reaches the FIFO pointers or block RAM
+  skid_buffer #(.WIDTH(35)) head_stage (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_take),
+    .out_valid(head_valid), .out_data(head_entry), .out_take(fifo_pop)
   );
 
   // SDRAM side
@@ -199,9 +210,12 @@ module fan_writer
   logic [24:0] fan_end;
   logic        bin_fits;
   logic        discard;
+  logic [1:0]  stage_words;
+  logic [FIFO_LOG2+1:0] words_waiting;
+  logic        segment_ready;
 
-  assign head_type    = entry_t'(fifo_entry[34:32]);
-  assign head_payload = fifo_entry[31:0];
+  assign head_type    = entry_t'(head_entry[34:32]);
+  assign head_payload = head_entry[31:0];
 
   // Fan header words, little-endian fields as in the fan header table
   logic        fan_valid;
@@ -238,23 +252,31 @@ module fan_writer
     return {index, 20'd0} - {2'd0, index, 18'd0};
   endfunction
 
-  // Next word address and segment length, registered; TAKE waits for them
-  // to settle after the position moves
+  // Next word address, segment length and whether its words are queued,
+  // registered; TAKE waits for them to settle after the position moves. The
+  // queued count is two cycles old, so it can miss the latest pushes but
+  // never a pop, because settle covers every pop before a request.
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      address      <= '0;
-      segment_next <= '0;
-      bin_fits     <= 1'b0;
+      address       <= '0;
+      segment_next  <= '0;
+      bin_fits      <= 1'b0;
+      stage_words   <= '0;
+      words_waiting <= '0;
+      segment_ready <= 1'b0;
     end else begin
-      address      <= bin_base + 24'(word);
-      segment_next <= segment_length(word, words_per_bin, address[8:0]);
-      bin_fits     <= words_per_bin != 0 && bin < fan_bins && 25'(bin_base) + 25'(words_per_bin) <= fan_end;
+      address       <= bin_base + 24'(word);
+      segment_next  <= segment_length(word, words_per_bin, address[8:0]);
+      bin_fits      <= words_per_bin != 0 && bin < fan_bins && 25'(bin_base) + 25'(words_per_bin) <= fan_end;
+      stage_words   <= stage_words + 2'(fifo_valid && fifo_take) - 2'(head_valid && fifo_pop);
+      words_waiting <= (FIFO_LOG2+2)'(fifo_count) + (FIFO_LOG2+2)'(stage_words);
+      segment_ready <= words_waiting >= (FIFO_LOG2+2)'(segment_next);
     end
   end
 
   // Discard entries outside a ping, out of order or past the fan, so that a
   // FIFO emptied by a reset in mid-ping never writes over another region
-  assign discard = state == TAKE && fifo_valid
+  assign discard = state == TAKE && head_valid
                    && ((head_type == ENTRY_DATA && settle == 0 && (!in_ping || !bin_fits))
                     || (head_type == ENTRY_END && !in_ping)
                     || (head_type == ENTRY_START_B && start_seen != 2'd1)
@@ -304,7 +326,7 @@ module fan_writer
       unique case (state)
         // Read control entries; start a segment when its words are queued
         TAKE: begin
-          if (fifo_valid && !discard) begin
+          if (head_valid && !discard) begin
             unique case (head_type)
               ENTRY_START_A: begin
                 ping_number <= head_payload[31:16];
@@ -345,7 +367,7 @@ module fan_writer
               end
               default: begin
                 // Segment up to the end of the bin or the page
-                if (settle == 0 && segment_next != 0 && fifo_count >= (FIFO_LOG2+1)'(segment_next)) begin
+                if (settle == 0 && segment_next != 0 && segment_ready) begin
                   segment     <= segment_next;
                   req_valid   <= 1'b1;
                   req_address <= address;
@@ -427,11 +449,11 @@ module fan_writer
 
   // FIFO pops: control entries in TAKE, data while streaming, end after close
   assign fifo_pop = discard
-                    || (state == TAKE && fifo_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
+                    || (state == TAKE && head_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
                     || (state == STREAM && wr_valid && wr_ready)
                     || (state == CLOSE);
 
-  assign wr_valid = (state == STREAM && fifo_valid && head_type == ENTRY_DATA) || state == HEADER;
+  assign wr_valid = (state == STREAM && head_valid && head_type == ENTRY_DATA) || state == HEADER;
   assign wr_data  = (state == HEADER) ? header_data : head_payload;
   assign wr_mask  = 4'hF;
 

@@ -91,6 +91,7 @@ module snapshot
   core_state_t core_state;
   logic [15:0] start_sample;
   logic [12:0] outputs;
+  logic        outputs_last;
   logic        ended_well;
   logic [31:0] held_table_id;
   logic        push;
@@ -100,23 +101,54 @@ module snapshot
   logic [IN_LOG2:0] push_level;
   logic        sdram_busy_seen;
 
+  // Register the beats, the ping start and their compares one cycle
+  // behind the ports, so every push starts at a flip-flop
+  logic        beat_valid, beat_first, beat_last, beat_match;
+  logic [31:0] beat_data;
+  logic        start_valid;
+  logic [15:0] start_number, start_offset;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      beat_valid   <= 1'b0;
+      beat_first   <= 1'b0;
+      beat_last    <= 1'b0;
+      beat_match   <= 1'b0;
+      beat_data    <= '0;
+      start_valid  <= 1'b0;
+      start_number <= '0;
+      start_offset <= '0;
+    end else begin
+      beat_valid   <= bb_valid;
+      beat_first   <= bb_stave == 6'd0;
+      beat_last    <= bb_stave == 6'd63;
+      beat_match   <= bb_sample == start_sample;
+      beat_data    <= {bb_i, bb_q};
+      start_valid  <= ping_valid;
+      start_number <= ping_desc.ping_number;
+      start_offset <= snap_start;
+    end
+  end
+
   // Room for a whole output, a cycle old, with spare for the push in that cycle
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) capture_room <= 1'b0;
     else            capture_room <= int'(push_level) <= (1 << IN_LOG2) - STAVES - 4;
   end
-  assign snapshot_busy = core_state != CORE_IDLE || snapshot_arm || sdram_busy_seen;
+
+  // Report busy in reset too, because an arm would then be lost
+  assign snapshot_busy = core_reset || core_state != CORE_IDLE || snapshot_arm || sdram_busy_seen;
 
   always_comb begin
     push       = 1'b0;
-    push_entry = {ENTRY_DATA, bb_i, bb_q};
+    push_entry = {ENTRY_DATA, beat_data};
     unique case (core_state)
       CORE_ARMED: begin
-        push       = ping_valid;
-        push_entry = {ENTRY_START, ping_desc.ping_number, snap_start};
+        push       = start_valid && !sdram_busy_seen;
+        push_entry = {ENTRY_START, start_number, start_offset};
       end
-      CORE_WAIT: push = bb_valid && bb_stave == 6'd0 && bb_sample == start_sample && capture_room;
-      CORE_CAPTURE: push = bb_valid && (bb_stave != 6'd0 || capture_room);
+      CORE_WAIT: push = beat_valid && beat_first && beat_match && capture_room;
+      CORE_CAPTURE: push = beat_valid && (!beat_first || capture_room);
       CORE_END: begin
         push       = 1'b1;
         push_entry = {ended_well ? ENTRY_END : ENTRY_ABORT, held_table_id};
@@ -125,27 +157,34 @@ module snapshot
     endcase
   end
 
-  // Whole outputs only: room for 64 words is checked at stave 0
+  // Whole outputs only: room for 64 words is checked at stave 0. The window
+  // start is taken from the ping itself, a cycle ahead of its registered
+  // copy, so that the beat after the ping already compares against it. An
+  // arm waits while the sdram side is still busy, which it can be just
+  // after a core reset.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       core_state    <= CORE_IDLE;
       start_sample  <= '0;
       outputs       <= '0;
+      outputs_last  <= 1'b0;
       ended_well    <= 1'b0;
       held_table_id <= '0;
     end else begin
+      outputs_last <= outputs == 13'(SAMPLES - 1);
+      if (core_state == CORE_ARMED && ping_valid) start_sample <= ping_sample + snap_start;
+
       unique case (core_state)
         CORE_IDLE: if (snapshot_arm && !sdram_busy_seen) core_state <= CORE_ARMED;
 
-        CORE_ARMED: begin
-          if (ping_valid && push_ready) begin
-            start_sample <= ping_sample + snap_start;
-            core_state   <= CORE_WAIT;
-          end
-        end
+        CORE_ARMED: if (start_valid && push_ready && !sdram_busy_seen) core_state <= CORE_WAIT;
 
+        // A FIFO that stops taking entries has lost them to an sdram reset,
+        // so the capture ends at once and a new arm can follow
         CORE_WAIT: begin
-          if (bb_valid && bb_stave == 6'd0 && bb_sample == start_sample) begin
+          if (!push_ready) begin
+            core_state <= CORE_IDLE;
+          end else if (beat_valid && beat_first && beat_match) begin
             outputs       <= '0;
             held_table_id <= ping_table_id;
             ended_well    <= 1'b0;
@@ -154,11 +193,13 @@ module snapshot
         end
 
         CORE_CAPTURE: begin
-          if (bb_valid && bb_stave == 6'd0 && !capture_room) begin
+          if (!push_ready) begin
+            core_state <= CORE_IDLE;
+          end else if (beat_valid && beat_first && !capture_room) begin
             core_state <= CORE_END;
-          end else if (bb_valid && bb_stave == 6'd63) begin
+          end else if (beat_valid && beat_last) begin
             outputs <= outputs + 1'b1;
-            if (outputs == 13'(SAMPLES - 1)) begin
+            if (outputs_last) begin
               ended_well <= 1'b1;
               core_state <= CORE_END;
             end
@@ -172,7 +213,7 @@ module snapshot
     end
   end
 
-  // Cross to the sdram domain, registers behind the block RAM output
+  // Cross to the sdram domain
   logic        crossed_valid;
   logic [33:0] crossed_entry;
   logic        crossed_take;
@@ -182,14 +223,14 @@ module snapshot
   logic [IN_LOG2:0] take_level;
   logic        output_waiting;
 
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(IN_LOG2)) capture_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(IN_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) capture_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
     .wr_ready(push_ready), .wr_level(push_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(crossed_valid), .rd_data(crossed_entry),
     .rd_ready(crossed_take), .rd_level(take_level)
   );
 
-  snapshot_stage #(.WIDTH(34)) capture_stage (
+  skid_buffer #(.WIDTH(34)) capture_stage (
     .clk(sdram_clk), .reset(sdram_reset),
     .in_valid(crossed_valid), .in_data(crossed_entry), .in_take(crossed_take),
     .out_valid(take_valid), .out_data(take_entry), .out_take(take)
@@ -463,14 +504,14 @@ module snapshot
 
   assign unused_out_ready = out_ready;
 
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2)) out_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) out_fifo (
     .wr_clk(sdram_clk), .wr_reset(sdram_reset), .wr_valid(out_push), .wr_data(out_entry_in),
     .wr_ready(out_ready), .wr_level(out_level),
     .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
     .rd_ready(fifo_pop), .rd_level(unused_read_level)
   );
 
-  snapshot_stage #(.WIDTH(34)) out_stage (
+  skid_buffer #(.WIDTH(34)) out_stage (
     .clk(eth_tx_clk), .reset(eth_tx_reset),
     .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_pop),
     .out_valid, .out_data(out_entry), .out_take(out_pop)
@@ -501,55 +542,3 @@ module snapshot
   end
 
 endmodule
-
-// Two-entry register stage behind a FIFO
-/* verilator lint_off DECLFILENAME */
-module snapshot_stage #(
-  parameter int WIDTH = 34
-) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             in_valid,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             in_take,
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_take
-);
-
-  logic             second_valid;
-  logic [WIDTH-1:0] second_data;
-
-  // Take whenever the second register is free, whatever the head does
-  assign in_take = in_valid && !second_valid;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      out_valid    <= 1'b0;
-      out_data     <= '0;
-      second_valid <= 1'b0;
-      second_data  <= '0;
-    end else begin
-      unique case ({in_take, out_take && out_valid})
-        2'b10: begin
-          if (!out_valid) begin
-            out_valid <= 1'b1;
-            out_data  <= in_data;
-          end else begin
-            second_valid <= 1'b1;
-            second_data  <= in_data;
-          end
-        end
-        2'b01: begin
-          out_valid    <= second_valid;
-          out_data     <= second_data;
-          second_valid <= 1'b0;
-        end
-        2'b11: out_data <= in_data;
-        default: ;
-      endcase
-    end
-  end
-
-endmodule
-/* verilator lint_on DECLFILENAME */

@@ -4,7 +4,9 @@ module volume_merger
 (
   // Merge weights, pace and figures for the register file, core domain
   input  logic              core_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              core_reset,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic              weight_valid,
   input  logic [5:0]        weight_address,
   input  logic [15:0]       weight_data,
@@ -74,11 +76,16 @@ module volume_merger
   logic        weight_busy;
   logic        weight_arrived;
   logic [22:0] weight_entry;
+  logic        sdram_reset_at_core;
 
-  assign weight_ready = !weight_busy;
+  // Refuse weights while either side is in reset, because the crossing
+  // would drop them
+  reset_sync sdram_reset_cross (.clk(core_clk), .reset_in(sdram_reset), .reset_out(sdram_reset_at_core));
+
+  assign weight_ready = !weight_busy && !core_reset && !sdram_reset_at_core;
 
   bus_sync #(.WIDTH(23)) weight_cross (
-    .src_clk(core_clk), .src_reset(core_reset), .src_valid(weight_valid && !weight_busy),
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(weight_valid && weight_ready),
     .src_data({1'b1, weight_address, weight_data}), .src_busy(weight_busy),
     .dst_clk(sdram_clk), .dst_reset(sdram_reset), .dst_valid(weight_arrived), .dst_data(weight_entry)
   );
@@ -100,16 +107,16 @@ module volume_merger
     else if (pace_arrived) pace <= pace_value;
   end
 
-  // Volume number of the last volume sent
-  logic        number_send;
+  // Volume number of the last volume sent, sent over and over so that a
+  // core reset shows it again
+  logic        number_busy;
   logic [16:0] number_out;
   logic        number_arrived;
   logic [16:0] number_in;
-  logic        unused_number_busy;
 
   bus_sync #(.WIDTH(17)) number_cross (
-    .src_clk(sdram_clk), .src_reset(sdram_reset), .src_valid(number_send), .src_data(number_out),
-    .src_busy(unused_number_busy),
+    .src_clk(sdram_clk), .src_reset(sdram_reset), .src_valid(!number_busy), .src_data(number_out),
+    .src_busy(number_busy),
     .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(number_arrived), .dst_data(number_in)
   );
 
@@ -169,7 +176,9 @@ module volume_merger
   logic [21:0] held_entry;
   logic        copy_busy;
   logic        copy_set;
-  logic [6:0]  copy_step;
+  logic [5:0]  copy_word;
+  logic [1:0]  copy_phase;
+  logic [15:0] copy_data;
   logic        copy_request_valid;
   logic        copy_request_set;
   logic        copy_start;
@@ -184,15 +193,15 @@ module volume_merger
 
   always_comb begin
     port_write      = held_write;
-    port_copy_read  = !held_write && copy_busy && !copy_step[0];
-    port_copy_write = !held_write && copy_busy && copy_step[0];
+    port_copy_read  = !held_write && copy_busy && copy_phase == 2'd0;
+    port_copy_write = !held_write && copy_busy && copy_phase == 2'd2;
     port_load       = !held_write && !copy_busy && load_busy && load_step < 4'd8;
 
     weight_write         = port_write || port_copy_write;
-    weight_write_address = port_write ? {2'b10, held_entry[21:16]} : {1'b0, copy_set, copy_step[6:1]};
-    weight_write_data    = port_write ? held_entry[15:0] : weight_read_data;
+    weight_write_address = port_write ? {2'b10, held_entry[21:16]} : {1'b0, copy_set, copy_word};
+    weight_write_data    = port_write ? held_entry[15:0] : copy_data;
     weight_read          = port_copy_read || port_load;
-    weight_read_address  = port_copy_read ? {2'b10, copy_step[6:1]}
+    weight_read_address  = port_copy_read ? {2'b10, copy_word}
                                           : {1'b0, load_set, load_layer, load_step[2:0]};
   end
 
@@ -207,7 +216,9 @@ module volume_merger
       held_entry         <= '0;
       copy_busy          <= 1'b0;
       copy_set           <= 1'b0;
-      copy_step          <= '0;
+      copy_word          <= '0;
+      copy_phase         <= '0;
+      copy_data          <= '0;
       load_busy          <= 1'b0;
       load_step          <= '0;
       load_done          <= 1'b0;
@@ -224,14 +235,22 @@ module volume_merger
         held_write <= 1'b0;
       end
 
-      // Copy the register set into a buffer's set: read, then write
+      // Copy the register set into a buffer's set: read, register the block
+      // RAM output, then write
       if (copy_start) begin
-        copy_busy <= 1'b1;
-        copy_set  <= copy_request_set;
-        copy_step <= '0;
-      end else if (port_copy_read || port_copy_write) begin
-        copy_step <= copy_step + 1'b1;
-        if (port_copy_write && copy_step == 7'd127) copy_busy <= 1'b0;
+        copy_busy  <= 1'b1;
+        copy_set   <= copy_request_set;
+        copy_word  <= '0;
+        copy_phase <= '0;
+      end else if (port_copy_read) begin
+        copy_phase <= 2'd1;
+      end else if (copy_busy && copy_phase == 2'd1) begin
+        copy_data  <= weight_read_data;
+        copy_phase <= 2'd2;
+      end else if (port_copy_write) begin
+        copy_word  <= copy_word + 1'b1;
+        copy_phase <= 2'd0;
+        if (copy_word == 6'd63) copy_busy <= 1'b0;
       end
 
       // Load the eight weights of one layer
@@ -711,7 +730,6 @@ module volume_merger
       job_take        <= 1'b0;
       job_end         <= 1'b0;
       job_abandon     <= 1'b0;
-      number_send     <= 1'b0;
       number_out      <= '0;
       chunk_held      <= '0;
       chunk_stale     <= 1'b0;
@@ -726,7 +744,6 @@ module volume_merger
       job_end      <= 1'b0;
       job_abandon  <= 1'b0;
       load_request <= 1'b0;
-      number_send  <= 1'b0;
       if (drain != 0) drain <= drain - 1'b1;
       if (rd_valid) word_count <= word_count + 1'b1;
 
@@ -920,7 +937,6 @@ module volume_merger
         end
 
         FINISH: begin
-          number_send <= 1'b1;
           number_out  <= {1'b1, job.sweep};
           job_end     <= 1'b1;
           state       <= IDLE;
@@ -946,15 +962,15 @@ module volume_merger
 
   assign unused_push_ready = out_ready;
 
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2)) out_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) out_fifo (
     .wr_clk(sdram_clk), .wr_reset(sdram_reset), .wr_valid(push_valid), .wr_data(push_entry),
     .wr_ready(out_ready), .wr_level(out_level),
     .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
     .rd_ready(fifo_pop), .rd_level(unused_read_level)
   );
 
-  // Registers after the block RAM output, so that no decision waits on it
-  merger_stage #(.WIDTH(34)) out_stage (
+  // Keep payload_ready away from the FIFO pointers
+  skid_buffer #(.WIDTH(34)) out_stage (
     .clk(eth_tx_clk), .reset(eth_tx_reset),
     .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_pop),
     .out_valid, .out_data(out_entry), .out_take(out_pop)
@@ -1003,55 +1019,3 @@ module volume_merger
   end
 
 endmodule
-
-// Two-entry register stage behind a FIFO
-/* verilator lint_off DECLFILENAME */
-module merger_stage #(
-  parameter int WIDTH = 34
-) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             in_valid,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             in_take,
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_take
-);
-
-  logic             second_valid;
-  logic [WIDTH-1:0] second_data;
-
-  // Take whenever the second register is free, whatever the head does
-  assign in_take = in_valid && !second_valid;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      out_valid    <= 1'b0;
-      out_data     <= '0;
-      second_valid <= 1'b0;
-      second_data  <= '0;
-    end else begin
-      unique case ({in_take, out_take && out_valid})
-        2'b10: begin
-          if (!out_valid) begin
-            out_valid <= 1'b1;
-            out_data  <= in_data;
-          end else begin
-            second_valid <= 1'b1;
-            second_data  <= in_data;
-          end
-        end
-        2'b01: begin
-          out_valid    <= second_valid;
-          out_data     <= second_data;
-          second_valid <= 1'b0;
-        end
-        2'b11: out_data <= in_data;
-        default: ;
-      endcase
-    end
-  end
-
-endmodule
-/* verilator lint_on DECLFILENAME */

@@ -10,7 +10,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 COMMON = ["rtl/common/sonar_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
-          "rtl/common/pulse_sync.sv", "rtl/common/bus_sync.sv", "rtl/common/async_fifo.sv"]
+          "rtl/common/pulse_sync.sv", "rtl/common/bus_sync.sv", "rtl/common/async_fifo.sv",
+          "rtl/common/skid_buffer.sv"]
 MEMORY = ["rtl/sdram/sdram_pkg.sv", "rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_pins.sv",
           "rtl/sdram/sdram_arbiter.sv", "tests/sdram/ecp5_cells.sv", "tests/sdram/sdram_chip_model.sv",
           "tests/fan2/memory_system.sv"]
@@ -19,6 +20,10 @@ BENCHES = {
     "merger": (["rtl/fan/fan_writer.sv", "rtl/fan/volume_merger.sv"], "tests/fan2/tb_volume_merger.sv",
                "tb_volume_merger", "case=merger"),
     "snapshot": (["rtl/fan/snapshot.sv"], "tests/fan2/tb_snapshot.sv", "tb_snapshot", "case=snapshot"),
+    "merger_reset": (["rtl/fan/fan_writer.sv", "rtl/fan/volume_merger.sv"], "tests/fan2/tb_merger_reset.sv",
+                     "tb_merger_reset", "case=merger_reset"),
+    "snapshot_reset": (["rtl/fan/snapshot.sv"], "tests/fan2/tb_snapshot_reset.sv", "tb_snapshot_reset",
+                       "case=snapshot_reset"),
 }
 
 # Bench, file, text to replace, replacement, what the fault is
@@ -44,6 +49,20 @@ MUTANTS = [
      "start_sample <= ping_sample + snap_start + 1'b1;", "window one sample late"),
     ("snapshot", "rtl/fan/snapshot.sv", "(datagram == 10'd1023) ? 16'd4 : 16'd0",
      "(datagram == 10'd1022) ? 16'd4 : 16'd0", "last flag on the wrong datagram"),
+    ("merger_reset", "rtl/fan/volume_merger.sv", "!weight_busy && !core_reset && !sdram_reset_at_core;",
+     "!weight_busy && !sdram_reset_at_core;", "weight port open in core reset"),
+    ("merger_reset", "rtl/fan/volume_merger.sv", "!weight_busy && !core_reset && !sdram_reset_at_core;",
+     "!weight_busy && !core_reset;", "weight port open in sdram reset"),
+    ("merger_reset", "rtl/fan/volume_merger.sv", ".src_valid(!number_busy)", ".src_valid(number_busy)",
+     "volume number never sent"),
+    ("snapshot_reset", "rtl/fan/snapshot.sv", "assign snapshot_busy = core_reset || core_state",
+     "assign snapshot_busy = core_state", "arm open in core reset"),
+    ("snapshot_reset", "rtl/fan/snapshot.sv",
+     "if (!push_ready) begin\n            core_state <= CORE_IDLE;\n          end else if (beat_valid && beat_first && !capture_room)",
+     "if (1'b0) begin\n            core_state <= CORE_IDLE;\n          end else if (beat_valid && beat_first && !capture_room)",
+     "capture kept through an sdram reset"),
+    ("snapshot_reset", "rtl/fan/snapshot.sv", "if (start_valid && push_ready && !sdram_busy_seen) core_state",
+     "if (start_valid && push_ready) core_state", "arm starts during a read-out"),
 ]
 
 
@@ -59,9 +78,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
     parser.add_argument("--cases", required=True, help="folder holding the checker, merger and snapshot cases")
+    parser.add_argument("--benches", default=",".join(BENCHES), help="benches whose faults are planted")
     arguments = parser.parse_args()
+    chosen = arguments.benches.split(",")
     passed = failed = 0
     for number, (bench, path, old, new, fault) in enumerate(MUTANTS):
+        if bench not in chosen:
+            continue
         work = pathlib.Path(arguments.work) / f"mutant{number}"
         shutil.rmtree(work, ignore_errors=True)
         for source in COMMON + MEMORY + BENCHES[bench][0]:

@@ -1,0 +1,377 @@
+// Volume merger testbench with each reset in mid-traffic
+`timescale 1ns/1ps
+module tb_merger_reset;
+  import sonar_pkg::*;
+  import sdram_pkg::*;
+
+  logic core_clk = 1'b0, sdram_clk = 1'b0, eth_tx_clk = 1'b0;
+  logic core_reset = 1'b1, sdram_reset = 1'b1, eth_tx_reset = 1'b1;
+  always #4.167 core_clk = ~core_clk;
+  always #5.0   sdram_clk = ~sdram_clk;
+  always #4.0   eth_tx_clk = ~eth_tx_clk;
+
+  int passed = 0, failed = 0;
+  task automatic check(input string name, input bit ok, input string detail);
+    if (ok) passed++; else failed++;
+    $display("check %-52s %s  %s", name, ok ? "passed" : "FAILED", detail);
+  endtask
+
+  // Memory with the fan writer on client 1 and the merger on client 3
+  logic [CLIENTS-1:0]       req_valid, req_ready, req_write, wr_valid, wr_ready, rd_valid;
+  logic [CLIENTS-1:0][23:0] req_address;
+  logic [CLIENTS-1:0][8:0]  req_length;
+  logic [CLIENTS-1:0][31:0] wr_data;
+  logic [CLIENTS-1:0][3:0]  wr_mask;
+  logic [31:0]              rd_data;
+  logic                     memory_ready;
+
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (k != CLIENT_FAN && k != CLIENT_MERGE) begin
+        req_valid[k] = 1'b0; req_write[k] = 1'b0; req_address[k] = '0; req_length[k] = '0;
+        wr_valid[k] = 1'b0; wr_data[k] = '0; wr_mask[k] = '0;
+      end
+    end
+  end
+
+  memory_system memory (
+    .clk(sdram_clk), .reset(sdram_reset), .memory_ready,
+    .req_valid, .req_ready, .req_write, .req_address, .req_length,
+    .wr_valid, .wr_ready, .wr_data, .wr_mask, .rd_valid, .rd_data
+  );
+
+  // Fan writer
+  logic [12:0]          bin_count = 13'd6;
+  logic [1:0]           active_slot = 2'd1;
+  logic                 bin_valid = 1'b0, bin_ping_start = 1'b0, bin_ping_end = 1'b0;
+  logic [BEAM_BITS-1:0] bin_beam = '0, bin_beam_count = '0;
+  logic [12:0]          bin_index = '0;
+  logic [15:0]          bin_value = '0;
+  ping_desc_t           bin_desc = '0;
+  ping_flags_t          bin_flags = '0;
+  logic                 ping_overflow;
+  logic [3:0][31:0]     table_id = {32'h0, 32'h0, 32'hCAFE0001, 32'h0};
+  logic                 buffer_claim, claim_buffer, fan_closed, closed_buffer;
+  logic [2:0]           closed_sector, closed_position;
+  logic [15:0]          closed_sweep;
+
+  fan_writer writer (
+    .core_clk, .core_reset, .bin_count, .active_slot, .bin_valid, .bin_beam, .bin_index, .bin_value,
+    .bin_ping_start, .bin_desc, .bin_flags, .bin_ping_end, .bin_beam_count, .ping_overflow,
+    .sdram_clk, .sdram_reset, .table_id,
+    .req_valid(req_valid[CLIENT_FAN]), .req_ready(req_ready[CLIENT_FAN]),
+    .req_write(req_write[CLIENT_FAN]), .req_address(req_address[CLIENT_FAN]),
+    .req_length(req_length[CLIENT_FAN]), .wr_valid(wr_valid[CLIENT_FAN]),
+    .wr_ready(wr_ready[CLIENT_FAN]), .wr_data(wr_data[CLIENT_FAN]), .wr_mask(wr_mask[CLIENT_FAN]),
+    .buffer_claim, .claim_buffer, .fan_closed, .closed_buffer, .closed_sector, .closed_position,
+    .closed_sweep
+  );
+
+  // Merger
+  logic        weight_valid = 1'b0, weight_ready;
+  logic [5:0]  weight_address = '0;
+  logic [15:0] weight_data = '0;
+  logic [15:0] volume_pace = 16'd7;
+  logic        abandon_pulse;
+  logic [31:0] volume_number;
+  logic        payload_valid, payload_ready, payload_last;
+  logic [31:0] payload_data;
+  logic [15:0] payload_length;
+
+  volume_merger dut (
+    .core_clk, .core_reset, .weight_valid, .weight_address, .weight_data, .weight_ready,
+    .volume_pace, .abandon_pulse, .volume_number,
+    .sdram_clk, .sdram_reset, .buffer_claim, .claim_buffer, .fan_closed, .closed_buffer,
+    .closed_sector, .closed_position, .closed_sweep,
+    .req_valid(req_valid[CLIENT_MERGE]), .req_ready(req_ready[CLIENT_MERGE]),
+    .req_write(req_write[CLIENT_MERGE]), .req_address(req_address[CLIENT_MERGE]),
+    .req_length(req_length[CLIENT_MERGE]), .wr_valid(wr_valid[CLIENT_MERGE]),
+    .wr_ready(wr_ready[CLIENT_MERGE]), .wr_data(wr_data[CLIENT_MERGE]), .wr_mask(wr_mask[CLIENT_MERGE]),
+    .rd_valid(rd_valid[CLIENT_MERGE]), .rd_data,
+    .eth_tx_clk, .eth_tx_reset, .payload_valid, .payload_ready, .payload_data, .payload_last,
+    .payload_length
+  );
+
+  // Payloads with random stalls; a datagram shorter than its length was cut
+  // by a reset and is counted apart
+  typedef struct {
+    int          number;
+    int          bytes;
+    logic [31:0] words [$];
+  } payload_t;
+
+  logic [31:0] received [$];
+  int          received_length = 0;
+  payload_t    got [$];
+  int          cut = 0;
+
+  always @(posedge eth_tx_clk) payload_ready <= ($urandom % 100) >= 25;
+
+  always @(posedge eth_tx_clk) begin
+    if (payload_valid && payload_ready) begin
+      if (received.size() == 0) received_length = int'(payload_length);
+      received.push_back(payload_data);
+      if (payload_last) begin
+        if (received.size() == (received_length + 3) / 4) begin
+          payload_t entry;
+          entry.number = int'(received[1]);
+          entry.bytes  = received_length;
+          entry.words  = received;
+          got.push_back(entry);
+        end else begin
+          cut++;
+        end
+        received.delete();
+      end
+    end
+  end
+
+  // Ports while a domain is in reset
+  int abandons = 0, overflows = 0;
+  int ready_in_core_reset = 0, ready_in_sdram_reset = 0, core_reset_cycles = 0, sdram_reset_cycles = 0;
+  int requests_in_sdram_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (abandon_pulse) abandons++;
+    if (ping_overflow) overflows++;
+  end
+
+  // Sample the ports just after each falling edge, where the testbench makes
+  // its changes, so they hold what the next rising edge will take
+  always @(negedge core_clk) begin
+    #1;
+    if (core_reset) core_reset_cycles++;
+    if (core_reset && weight_ready) ready_in_core_reset++;
+    if (sdram_reset && weight_ready) ready_in_sdram_reset++;
+  end
+
+  always @(negedge sdram_clk) begin
+    #1;
+    if (sdram_reset) begin
+      sdram_reset_cycles++;
+      if (req_valid[CLIENT_MERGE]) requests_in_sdram_reset++;
+    end
+  end
+
+  // Write a weight table from a falling edge, so the first entry meets the
+  // next rising edge; returns the rising edges that the first entry waited
+  task automatic write_weights(input logic [15:0] values [64], output int first_wait);
+    first_wait = 0;
+    for (int i = 0; i < 64; i++) begin
+      bit taken;
+      weight_valid   = 1'b1;
+      weight_address = 6'(i);
+      weight_data    = values[i];
+      do begin
+        #0 taken = weight_ready;
+        @(posedge core_clk);
+        if (i == 0) first_wait++;
+        @(negedge core_clk);
+      end while (!taken);
+    end
+    weight_valid = 1'b0;
+  endtask
+
+  // Drive one ping into the fan writer, beams two cycles apart
+  int fan_file;
+  task automatic drive_ping(input int ping, input int sweep, input int position, input int sector,
+                            input int beams, input int fan_bins, input int samples, input int idle);
+    @(posedge core_clk);
+    bin_desc.ping_number <= 16'(ping);
+    bin_desc.sweep       <= 16'(sweep);
+    bin_desc.position    <= 3'(position);
+    bin_desc.sector      <= 3'(sector);
+    bin_desc.samples     <= 16'(samples);
+    bin_beam_count       <= BEAM_BITS'(beams);
+    bin_ping_start       <= 1'b1;
+    @(posedge core_clk);
+    bin_ping_start <= 1'b0;
+    repeat (30) @(posedge core_clk);
+    for (int k = 0; k < fan_bins; k++) begin
+      for (int b = 0; b < beams; b++) begin
+        int value;
+        void'($fscanf(fan_file, "%h\n", value));
+        bin_valid <= 1'b1;
+        bin_beam  <= BEAM_BITS'(b);
+        bin_index <= 13'(k);
+        bin_value <= 16'(value);
+        @(posedge core_clk);
+        bin_valid <= 1'b0;
+        @(posedge core_clk);
+      end
+    end
+    bin_flags    <= '0;
+    bin_ping_end <= 1'b1;
+    @(posedge core_clk);
+    bin_ping_end <= 1'b0;
+    repeat (idle) @(posedge core_clk);
+  endtask
+
+  task automatic wait_payloads(input int count);
+    int waited = 0;
+    while (got.size() < count && waited < 400000) begin @(posedge eth_tx_clk); waited++; end
+  endtask
+
+  // Expected payloads: volume number, whether only a prefix may arrive, words
+  payload_t expected [$];
+  bit       expected_prefix [$];
+  string    case_folder;
+
+  initial begin
+    int          file, count, wrong, first_wrong, prefix_got, prefix_full, g, first_wait;
+    int          ping, sweep, position, sector, beams, fan_bins, samples, flags;
+    int          core_wait, sdram_wait, number_after_reset;
+    bit          stopped;
+    string       weight_text;
+    logic [15:0] values [64];
+
+    if (!$value$plusargs("case=%s", case_folder)) case_folder = "build/fan2/merger_reset";
+    core_wait = -1;
+    sdram_wait = -1;
+    number_after_reset = -1;
+
+    file = $fopen({case_folder, "/payloads.txt"}, "r");
+    check("payload list opens", file != 0, {case_folder, "/payloads.txt"});
+    while (file != 0 && !$feof(file)) begin
+      payload_t entry;
+      int prefix;
+      entry.words.delete();
+      count = $fscanf(file, "%d %d %d", entry.number, prefix, entry.bytes);
+      if (count != 3) break;
+      for (int w = 0; w < (entry.bytes + 3) / 4; w++) begin
+        logic [31:0] value;
+        void'($fscanf(file, "%h", value));
+        entry.words.push_back(value);
+      end
+      expected.push_back(entry);
+      expected_prefix.push_back(prefix != 0);
+    end
+    if (file != 0) $fclose(file);
+    fan_file = $fopen({case_folder, "/fans.hex"}, "r");
+    file = $fopen({case_folder, "/pings.txt"}, "r");
+    check("case reads", file != 0 && fan_file != 0 && expected.size() == 160,
+          $sformatf("%0d payloads", expected.size()));
+
+    repeat (4) @(posedge sdram_clk);
+    core_reset   <= 1'b0;
+    sdram_reset  <= 1'b0;
+    eth_tx_reset <= 1'b0;
+    while (!memory_ready) @(posedge sdram_clk);
+
+    while (file != 0 && !$feof(file)) begin
+      count = $fscanf(file, "%d %d %d %d %d %d %d %d %s", ping, sweep, position, sector, beams, fan_bins,
+                      samples, flags, weight_text);
+      if (count != 9) break;
+      if (weight_text != "-") begin
+        values[0] = 16'(weight_text.atohex());
+        for (int i = 1; i < 64; i++) begin
+          int value;
+          void'($fscanf(file, "%h", value));
+          values[i] = 16'(value);
+        end
+      end
+
+      // Core reset in the read-out of volume 3, weights offered in the first cycle after it
+      if (ping == 32) begin
+        wait_payloads(40);
+        $display("core reset before ping 32, %0d datagrams of volumes 2 and 3 out", got.size());
+        check("core reset hits the read-out of volume 3", int'(dut.state) != 0 && got.size() < 64,
+              $sformatf("merge state %0d, %0d datagrams", dut.state, got.size()));
+        @(negedge core_clk);
+        core_reset = 1'b1;
+        repeat (20) @(negedge core_clk);
+        core_reset = 1'b0;
+        write_weights(values, core_wait);
+        number_after_reset = int'(volume_number);
+      end
+
+      // Sdram reset in the read-out of volume 4, weights offered in the first core cycle after it
+      else if (ping == 40) begin
+        wait_payloads(72);
+        $display("sdram reset before ping 40, %0d datagrams of volumes 2 to 4 out", got.size());
+        check("sdram reset hits the read-out of volume 4", int'(dut.state) != 0 && got.size() < 96,
+              $sformatf("merge state %0d, %0d datagrams", dut.state, got.size()));
+        @(negedge sdram_clk);
+        sdram_reset = 1'b1;
+        repeat (20) @(negedge sdram_clk);
+        sdram_reset = 1'b0;
+        @(negedge core_clk);
+        write_weights(values, sdram_wait);
+      end
+
+      else if (weight_text != "-") begin
+        @(negedge core_clk);
+        write_weights(values, first_wait);
+        repeat (50) @(posedge core_clk);
+      end
+      if (ping % 8 == 0) $display("sweep %0d from ping %0d", sweep, ping);
+      drive_ping(ping, sweep, position, sector, beams, fan_bins, samples, (ping % 8 == 7) ? 0 : 4000);
+    end
+
+    // Let the last volume out
+    repeat (600000) @(posedge eth_tx_clk) if (got.size() > 0 && got[got.size() - 1].words[4][2]
+                                              && got[got.size() - 1].number == 6) break;
+    repeat (2000) @(posedge eth_tx_clk);
+
+    // Compare in order; volume 4 may stop after any datagram
+    wrong = 0;
+    first_wrong = -1;
+    prefix_got = 0;
+    prefix_full = 0;
+    stopped = 1'b0;
+    g = 0;
+    for (int e = 0; e < expected.size(); e++) begin
+      bit same;
+      same = g < got.size() && got[g].bytes == expected[e].bytes && got[g].words.size() == expected[e].words.size();
+      for (int w = 0; same && w < expected[e].words.size(); w++)
+        if (got[g].words[w] !== expected[e].words[w]) same = 1'b0;
+      if (expected_prefix[e]) begin
+        prefix_full++;
+        if (same && !stopped) begin
+          prefix_got++;
+          g++;
+        end else begin
+          stopped = 1'b1;
+        end
+        continue;
+      end
+      if (!same) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = e;
+        if (wrong <= 8 && g < got.size())
+          for (int w = 0; w < expected[e].words.size() && w < got[g].words.size(); w++)
+            if (got[g].words[w] !== expected[e].words[w]) begin
+              $display("payload %0d (volume %0d) word %0d: 0x%08x, model 0x%08x", e, expected[e].number, w,
+                       got[g].words[w], expected[e].words[w]);
+              break;
+            end
+      end
+      g++;
+    end
+    check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
+    check("volumes 2, 3, 5 and 6 bit-equal to the model", wrong == 0,
+          $sformatf("%0d of 128 wrong, first %0d", wrong, first_wrong));
+    check("volume 4 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
+          $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
+    check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
+    check("weight port refuses throughout core reset", core_reset_cycles > 0 && ready_in_core_reset == 0,
+          $sformatf("ready in %0d of %0d cycles", ready_in_core_reset, core_reset_cycles));
+    check("weight port refuses throughout sdram reset", ready_in_sdram_reset == 0,
+          $sformatf("ready in %0d cycles", ready_in_sdram_reset));
+    check("weight offered in the first cycle after core reset taken there", core_wait == 1,
+          $sformatf("taken after %0d cycles", core_wait));
+    check("weight offered in the first cycle after sdram reset taken", sdram_wait >= 1 && sdram_wait <= 8,
+          $sformatf("taken after %0d cycles", sdram_wait));
+    check("no SDRAM request in sdram reset", sdram_reset_cycles > 0 && requests_in_sdram_reset == 0,
+          $sformatf("%0d of %0d cycles", requests_in_sdram_reset, sdram_reset_cycles));
+    check("volume number shown again after core reset", number_after_reset == 2 && volume_number == 32'd6,
+          $sformatf("%0d after the reset, %0d at the end", number_after_reset, volume_number));
+    check("no volume counted as abandoned", abandons == 0, $sformatf("%0d counted", abandons));
+    check("fan writer kept every bin", overflows == 0, $sformatf("%0d overflows", overflows));
+    check("SDRAM command timing", memory.timing_errors() == 0,
+          $sformatf("%0d model errors", memory.timing_errors()));
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,367 @@
+// Snapshot testbench with each reset in mid-traffic
+`timescale 1ns/1ps
+module tb_snapshot_reset;
+  import sonar_pkg::*;
+  import sdram_pkg::*;
+
+  logic core_clk = 1'b0, sdram_clk = 1'b0, eth_tx_clk = 1'b0;
+  logic core_reset = 1'b1, sdram_reset = 1'b1, eth_tx_reset = 1'b1;
+  always #4.167 core_clk = ~core_clk;
+  always #5.0   sdram_clk = ~sdram_clk;
+  always #4.0   eth_tx_clk = ~eth_tx_clk;
+
+  int passed = 0, failed = 0;
+  task automatic check(input string name, input bit ok, input string detail);
+    if (ok) passed++; else failed++;
+    $display("check %-52s %s  %s", name, ok ? "passed" : "FAILED", detail);
+  endtask
+
+  // Memory with capture on client 2 and readout on client 4
+  logic [CLIENTS-1:0]       req_valid, req_ready, req_write, wr_valid, wr_ready, rd_valid;
+  logic [CLIENTS-1:0][23:0] req_address;
+  logic [CLIENTS-1:0][8:0]  req_length;
+  logic [CLIENTS-1:0][31:0] wr_data;
+  logic [CLIENTS-1:0][3:0]  wr_mask;
+  logic [31:0]              rd_data;
+  logic                     memory_ready;
+
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (k != CLIENT_SNAP_IN && k != CLIENT_SNAP_OUT) begin
+        req_valid[k] = 1'b0; req_write[k] = 1'b0; req_address[k] = '0; req_length[k] = '0;
+        wr_valid[k] = 1'b0; wr_data[k] = '0; wr_mask[k] = '0;
+      end
+    end
+  end
+
+  memory_system memory (
+    .clk(sdram_clk), .reset(sdram_reset), .memory_ready,
+    .req_valid, .req_ready, .req_write, .req_address, .req_length,
+    .wr_valid, .wr_ready, .wr_data, .wr_mask, .rd_valid, .rd_data
+  );
+
+  logic        snapshot_arm = 1'b0, snapshot_busy;
+  logic [15:0] snap_start = '0;
+  logic [31:0] ping_table_id = '0;
+  logic        ping_valid = 1'b0;
+  ping_desc_t  ping_desc = '0;
+  logic [15:0] ping_sample = '0;
+  logic        bb_valid = 1'b0;
+  logic [5:0]  bb_stave = '0;
+  logic [15:0] bb_i = '0, bb_q = '0, bb_sample = '0;
+  logic        payload_valid, payload_ready, payload_last;
+  logic [31:0] payload_data;
+  logic [15:0] payload_length;
+
+  snapshot dut (
+    .core_clk, .core_reset, .snapshot_arm, .snapshot_busy, .snap_start, .ping_table_id,
+    .ping_valid, .ping_desc, .ping_sample, .bb_valid, .bb_stave, .bb_i, .bb_q, .bb_sample,
+    .sdram_clk, .sdram_reset,
+    .capture_req_valid(req_valid[CLIENT_SNAP_IN]), .capture_req_ready(req_ready[CLIENT_SNAP_IN]),
+    .capture_req_write(req_write[CLIENT_SNAP_IN]), .capture_req_address(req_address[CLIENT_SNAP_IN]),
+    .capture_req_length(req_length[CLIENT_SNAP_IN]), .capture_wr_valid(wr_valid[CLIENT_SNAP_IN]),
+    .capture_wr_ready(wr_ready[CLIENT_SNAP_IN]), .capture_wr_data(wr_data[CLIENT_SNAP_IN]),
+    .capture_wr_mask(wr_mask[CLIENT_SNAP_IN]),
+    .readout_req_valid(req_valid[CLIENT_SNAP_OUT]), .readout_req_ready(req_ready[CLIENT_SNAP_OUT]),
+    .readout_req_write(req_write[CLIENT_SNAP_OUT]), .readout_req_address(req_address[CLIENT_SNAP_OUT]),
+    .readout_req_length(req_length[CLIENT_SNAP_OUT]), .readout_wr_valid(wr_valid[CLIENT_SNAP_OUT]),
+    .readout_wr_ready(wr_ready[CLIENT_SNAP_OUT]), .readout_wr_data(wr_data[CLIENT_SNAP_OUT]),
+    .readout_wr_mask(wr_mask[CLIENT_SNAP_OUT]), .readout_rd_valid(rd_valid[CLIENT_SNAP_OUT]),
+    .readout_rd_data(rd_data),
+    .eth_tx_clk, .eth_tx_reset, .payload_valid, .payload_ready, .payload_data, .payload_last,
+    .payload_length
+  );
+
+  // Payloads as they leave, with random stalls; a datagram shorter than its
+  // length was cut by a reset and is counted apart
+  logic [31:0] received [$];
+  logic [31:0] got [$][$];
+  int          got_bytes [$];
+  int          length_now = 0;
+  int          cut = 0;
+
+  always @(posedge eth_tx_clk) payload_ready <= ($urandom % 100) >= 25;
+
+  always @(posedge eth_tx_clk) begin
+    if (payload_valid && payload_ready) begin
+      if (received.size() == 0) length_now = int'(payload_length);
+      received.push_back(payload_data);
+      if (payload_last) begin
+        if (received.size() == (length_now + 3) / 4) begin
+          got.push_back(received);
+          got_bytes.push_back(length_now);
+        end else begin
+          cut++;
+        end
+        received.delete();
+      end
+    end
+  end
+
+  // Ports while a domain is in reset
+  int busy_low_in_core_reset = 0, core_reset_cycles = 0;
+  int pushes_in_reset = 0, requests_in_sdram_reset = 0, sdram_reset_cycles = 0;
+
+  // Sample the ports just after each falling edge, where the testbench makes
+  // its changes, so they hold what the next rising edge will take
+  always @(negedge core_clk) begin
+    #1;
+    if (core_reset) begin
+      core_reset_cycles++;
+      if (!snapshot_busy) busy_low_in_core_reset++;
+    end
+    if ((core_reset || sdram_reset) && dut.push && dut.push_ready) pushes_in_reset++;
+  end
+
+  always @(negedge sdram_clk) begin
+    #1;
+    if (sdram_reset) begin
+      sdram_reset_cycles++;
+      if (req_valid[CLIENT_SNAP_IN] || req_valid[CLIENT_SNAP_OUT]) requests_in_sdram_reset++;
+    end
+  end
+
+  // Stream hash, the same as the case writer's: I in bits 31:16, Q in 15:0
+  function automatic logic [31:0] beat_word(input int index, input int stave);
+    logic [31:0] x;
+    x = 32'(index) * 32'd40503 + 32'(stave) * 32'd2654435761 + 32'd12345;
+    x = x ^ (x >> 15);
+    x = x * 32'd2246822519;
+    x = x ^ (x >> 13);
+    return x;
+  endfunction
+
+  // One output: 64 beats, then a gap to one output in 160 cycles
+  int next_output = 0;
+
+  task automatic drive_output();
+    for (int s = 0; s < STAVES; s++) begin
+      logic [31:0] word;
+      word = beat_word(next_output, s);
+      @(posedge core_clk);
+      bb_valid  <= 1'b1;
+      bb_stave  <= 6'(s);
+      bb_sample <= 16'(64000 + next_output);
+      bb_i      <= word[31:16];
+      bb_q      <= word[15:0];
+    end
+    @(posedge core_clk);
+    bb_valid <= 1'b0;
+    repeat (95) @(posedge core_clk);
+    next_output++;
+  endtask
+
+  // Pings from the case: output index, number, SNAP_START, table, snapshot number
+  int          ping_index [8], ping_number [8], ping_start [8], ping_snapshot [8];
+  logic [31:0] ping_table [8];
+
+  task automatic drive_to(input int last_output);
+    while (next_output < last_output) begin
+      for (int k = 0; k < 8; k++) begin
+        if (ping_index[k] == next_output) begin
+          @(posedge core_clk);
+          ping_valid            <= 1'b1;
+          ping_desc.ping_number <= 16'(ping_number[k]);
+          ping_sample           <= 16'(64000 + ping_index[k]);
+          snap_start            <= 16'(ping_start[k]);
+          ping_table_id         <= ping_table[k];
+          @(posedge core_clk);
+          ping_valid <= 1'b0;
+        end
+      end
+      drive_output();
+    end
+  endtask
+
+  task automatic arm();
+    @(posedge core_clk);
+    snapshot_arm <= 1'b1;
+    @(posedge core_clk);
+    snapshot_arm <= 1'b0;
+  endtask
+
+  // Reset a domain for a while, then offer an arm in the first core cycle
+  // after it; changes are made at falling edges, away from the rising ones
+  task automatic reset_then_arm(input bit core_domain, output bit armed);
+    if (core_domain) begin
+      @(negedge core_clk);
+      core_reset = 1'b1;
+      repeat (20) @(negedge core_clk);
+      core_reset = 1'b0;
+    end else begin
+      @(negedge sdram_clk);
+      sdram_reset = 1'b1;
+      repeat (20) @(negedge sdram_clk);
+      sdram_reset = 1'b0;
+      @(negedge core_clk);
+    end
+    snapshot_arm = 1'b1;
+    @(negedge core_clk);
+    snapshot_arm = 1'b0;
+    repeat (2) @(negedge core_clk);
+    armed = int'(dut.core_state) == 1;
+  endtask
+
+  task automatic wait_payloads(input int count);
+    int waited = 0;
+    while (got.size() < count && waited < 4000000) begin @(posedge eth_tx_clk); waited++; end
+  endtask
+
+  task automatic wait_idle(input bit armed_ahead);
+    int waited = 0;
+    while (((snapshot_busy && !armed_ahead) || int'(dut.state) != 0) && waited < 4000000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Expected payloads: group (ping), whether only a prefix may arrive, words
+  logic [31:0] expected [$][$];
+  int          expected_bytes [$], expected_group [$];
+  bit          expected_prefix [$];
+  string       case_folder;
+
+  initial begin
+    int  file, count, bytes, group, prefix;
+    int  wrong, first_wrong, prefix_got, prefix_full, g;
+    bit  armed, stopped;
+    if (!$value$plusargs("case=%s", case_folder)) case_folder = "build/fan2/snapshot_reset";
+
+    file = $fopen({case_folder, "/payloads.txt"}, "r");
+    check("payload list opens", file != 0, {case_folder, "/payloads.txt"});
+    while (file != 0 && !$feof(file)) begin
+      logic [31:0] words [$];
+      words.delete();
+      count = $fscanf(file, "%d %d %d", group, prefix, bytes);
+      if (count != 3) break;
+      for (int w = 0; w < (bytes + 3) / 4; w++) begin
+        logic [31:0] value;
+        void'($fscanf(file, "%h", value));
+        words.push_back(value);
+      end
+      expected.push_back(words);
+      expected_bytes.push_back(bytes);
+      expected_group.push_back(group);
+      expected_prefix.push_back(prefix != 0);
+    end
+    if (file != 0) $fclose(file);
+    file = $fopen({case_folder, "/pings.txt"}, "r");
+    count = 0;
+    for (int k = 0; k < 8 && file != 0; k++)
+      count += $fscanf(file, "%d %d %d %h %d", ping_index[k], ping_number[k], ping_start[k], ping_table[k],
+                       ping_snapshot[k]);
+    if (file != 0) $fclose(file);
+    check("case reads", expected.size() == 6 * 1024 && count == 40,
+          $sformatf("%0d payloads, %0d ping fields", expected.size(), count));
+
+    repeat (4) @(posedge sdram_clk);
+    core_reset   <= 1'b0;
+    sdram_reset  <= 1'b0;
+    eth_tx_reset <= 1'b0;
+    while (!memory_ready) @(posedge sdram_clk);
+
+    // A0: core reset in mid-capture, then A1 armed in the first cycle after it
+    $display("snapshot A0: core reset at output 400, 297 outputs into the capture");
+    arm();
+    drive_to(400);
+    check("A0 reset hits a running capture", int'(dut.core_state) == 3 && int'(dut.state) inside {[1:3]},
+          $sformatf("core state %0d, sdram state %0d", dut.core_state, dut.state));
+    reset_then_arm(1'b1, armed);
+    check("A1 arm in the first cycle after core reset taken", armed && snapshot_busy, "");
+    drive_to(4600);
+    wait_payloads(1024);
+    wait_idle(1'b0);
+
+    // B0: core reset in mid-read-out, then B1 armed in the first cycle after it
+    $display("snapshot B0: SNAP_START 0, core reset after 100 datagrams of its read-out");
+    arm();
+    drive_to(8800);
+    wait_payloads(1024 + 100);
+    check("B0 reset hits a running read-out", int'(dut.state) inside {[4:7]} && got.size() < 2048,
+          $sformatf("sdram state %0d, %0d datagrams", dut.state, got.size()));
+    reset_then_arm(1'b1, armed);
+    check("B1 arm in the first cycle after core reset taken", armed && snapshot_busy, "");
+    wait_payloads(2048);
+    wait_idle(1'b1);
+    $display("snapshot B1: armed during the read-out of B0");
+    drive_to(13000);
+    wait_payloads(3072);
+    wait_idle(1'b0);
+
+    // C0: sdram reset in mid-capture, then C1 armed in the first core cycle after it
+    $display("snapshot C0: sdram reset at output 13400, 296 outputs into the capture");
+    arm();
+    drive_to(13400);
+    check("C0 reset hits a running capture", int'(dut.core_state) == 3 && int'(dut.state) inside {[1:3]},
+          $sformatf("core state %0d, sdram state %0d", dut.core_state, dut.state));
+    reset_then_arm(1'b0, armed);
+    check("C1 arm in the first core cycle after sdram reset taken", armed && snapshot_busy,
+          $sformatf("core state %0d", dut.core_state));
+    drive_to(17600);
+    wait_payloads(4096);
+    wait_idle(1'b0);
+
+    // D0: sdram reset in mid-read-out, then D1 armed in the first core cycle after it
+    $display("snapshot D0: sdram reset after 100 datagrams of its read-out");
+    arm();
+    drive_to(21805);
+    wait_payloads(4096 + 100);
+    check("D0 reset hits a running read-out", int'(dut.state) inside {[4:7]} && got.size() < 5120,
+          $sformatf("sdram state %0d, %0d datagrams", dut.state, got.size()));
+    reset_then_arm(1'b0, armed);
+    check("D1 arm in the first core cycle after sdram reset taken", armed && snapshot_busy, "");
+    drive_to(26000);
+    begin
+      int waited = 0;
+      while (snapshot_busy && waited < 4000000) begin @(posedge core_clk); waited++; end
+    end
+    repeat (3000) @(posedge eth_tx_clk);
+
+    // Compare in order; D0 may stop after any datagram
+    wrong = 0;
+    first_wrong = -1;
+    prefix_got = 0;
+    prefix_full = 0;
+    stopped = 1'b0;
+    g = 0;
+    for (int e = 0; e < expected.size(); e++) begin
+      bit same;
+      same = g < got.size() && got_bytes[g] == expected_bytes[e] && got[g].size() == expected[e].size();
+      for (int w = 0; same && w < expected[e].size(); w++) if (got[g][w] !== expected[e][w]) same = 1'b0;
+      if (expected_prefix[e]) begin
+        prefix_full++;
+        if (same && !stopped) begin
+          prefix_got++;
+          g++;
+        end else begin
+          stopped = 1'b1;
+        end
+        continue;
+      end
+      if (!same) begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = e;
+          $display("payload %0d (ping %0d) differs from received %0d", e, expected_group[e], g);
+        end
+      end
+      g++;
+    end
+    check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
+    check("A1, B0, B1, C1 and D1 bit-equal to the model", wrong == 0,
+          $sformatf("%0d wrong, first %0d", wrong, first_wrong));
+    check("D0 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
+          $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
+    check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
+    check("arm refused throughout core reset", core_reset_cycles > 0 && busy_low_in_core_reset == 0,
+          $sformatf("busy low in %0d of %0d cycles", busy_low_in_core_reset, core_reset_cycles));
+    check("capture FIFO takes nothing in either reset", pushes_in_reset == 0, $sformatf("%0d pushes", pushes_in_reset));
+    check("no SDRAM request in sdram reset", sdram_reset_cycles > 0 && requests_in_sdram_reset == 0,
+          $sformatf("%0d of %0d cycles", requests_in_sdram_reset, sdram_reset_cycles));
+    check("SDRAM command timing", memory.timing_errors() == 0,
+          $sformatf("%0d model errors", memory.timing_errors()));
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
