@@ -52,14 +52,22 @@ synth-ddc: $(DDC_BUILD)/downconverter.json $(DDC_BUILD)/halfband.json $(DDC_BUIL
 	$(PYTHON) tests/ddc/report_synth.py $(DDC_BUILD)/downconverter.stat.txt \
 	  $(DDC_BUILD)/halfband.stat.txt $(DDC_BUILD)/ping_tracker.stat.txt
 
-ooc-ddc: $(DDC_BUILD)/downconverter.json $(DDC_BUILD)/halfband.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+# nextpnr exits non-zero when a clock misses, so every unit is placed and
+# the report script judges them all, a missing report included
+DDC_OOC := $(DDC_BUILD)/downconverter.ooc.json $(DDC_BUILD)/halfband.ooc.json $(DDC_BUILD)/ping_tracker.ooc.json
+
+ooc-ddc: $(DDC_BUILD)/downconverter.json $(DDC_BUILD)/halfband.json $(DDC_BUILD)/ping_tracker.json
+	rm -f $(DDC_OOC)
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --json $(DDC_BUILD)/downconverter.json --freq $(DDC_FREQ) --threads 4 \
 	  --report $(DDC_BUILD)/downconverter.ooc.json -l $(DDC_BUILD)/downconverter.ooc.log -q
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --json $(DDC_BUILD)/halfband.json --freq $(DDC_FREQ) --threads 4 \
 	  --report $(DDC_BUILD)/halfband.ooc.json -l $(DDC_BUILD)/halfband.ooc.log -q
-	$(PYTHON) tests/ddc/report_timing.py $(DDC_FREQ) $(DDC_BUILD)/downconverter.ooc.json $(DDC_BUILD)/halfband.ooc.json
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	  --json $(DDC_BUILD)/ping_tracker.json --freq $(DDC_FREQ) --threads 4 \
+	  --report $(DDC_BUILD)/ping_tracker.ooc.json -l $(DDC_BUILD)/ping_tracker.ooc.log -q
+	$(PYTHON) tests/ddc/report_timing.py $(DDC_FREQ) $(DDC_OOC)
 
 mutants-ddc:
 	$(PYTHON) tests/ddc/mutants.py --work $(DDC_BUILD)/mutants

@@ -41,7 +41,10 @@ module async_fifo #(
     return b;
   endfunction
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] memory [0:(1<<DEPTH_LOG2)-1];
+  // Skip the read-during-write bypass. A slot is never shown to the reader
+  // while it is being written, and where both clocks are one net Yosys would
+  // otherwise put a LUT after the block RAM read.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [0:(1<<DEPTH_LOG2)-1];
 
   logic [P-1:0]          wr_binary, wr_binary_step, wr_gray, wr_gray_step, wr_gray_at_rd, wr_binary_at_rd;
   logic [P-1:0]          rd_binary, rd_binary_step, rd_gray, rd_gray_step, rd_gray_at_wr, rd_binary_at_wr;

@@ -258,17 +258,26 @@ module downconverter
 
   // Fill the input banks from the stream and read them in stage 0. Every
   // block RAM output is registered before any logic, to keep its slow
-  // clock-to-out off the fabric paths.
-  logic [15:0] stage_data [STAGES];
-  logic [15:0] bank_data  [BANKS];
+  // clock-to-out off the fabric paths. No read whose data is used meets a
+  // write of the same address (the testbench counts such collisions), so
+  // no_rw_check keeps synthesis from building bypass logic behind the RAMs.
+  logic [15:0] stage_data   [STAGES];
+  logic [9:0]  read_address [STAGES];
+  logic [15:0] bank_data    [BANKS];
   logic [1:0]  data_bank;
 
+  // Address the block of each stage, the last stage a cycle early
+  for (genvar p = 0; p < STAGES; p++) begin : g_read
+    localparam int STEP = (p == STAGES - 1) ? p - 1 : p;
+    assign read_address[p] = {control[STEP].stave, control[STEP].cycle[3:0] - 4'd1};
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    (* ram_style = "block" *) logic [15:0] memory [0:1023];
+    (* ram_style = "block", no_rw_check *) logic [15:0] memory [0:1023];
     logic [15:0] raw;
     always_ff @(posedge clk) begin
       if (in_valid && frame_store && write_bank == 2'(b)) memory[{in_index, frame_slot}] <= in_sample;
-      raw          <= memory[{control[0].stave, control[0].cycle[3:0] - 4'd1}];
+      raw          <= memory[read_address[0]];
       bank_data[b] <= raw;
     end
   end
@@ -295,24 +304,29 @@ module downconverter
     end
 
     if (p > 0 && p < STAGES - 1) begin : g_ram
-      (* ram_style = "block" *) logic [15:0] memory [0:1023];
+      (* ram_style = "block", no_rw_check *) logic [15:0] memory [0:1023];
       logic [15:0] raw;
       always_ff @(posedge clk) begin
         if (forward_write[p-1]) memory[forward_address[p-1]] <= forward_data[p-1];
-        raw           <= memory[{control[p].stave, control[p].cycle[3:0] - 4'd1}];
+        raw           <= memory[read_address[p]];
         stage_data[p] <= raw;
       end
     end
 
-    // Last stage also keeps the newest sample of each stave for tap 192
+    // Last stage also keeps the newest sample of each stave for tap 192.
+    // Read its block a cycle early and register it once more, so the tap
+    // 192 select works on a flip-flop instead of the block RAM output. The
+    // write of the same address still follows the read, by three cycles.
     if (p == STAGES - 1) begin : g_last
-      (* ram_style = "block" *) logic [15:0] memory [0:1023];
+      (* ram_style = "block", no_rw_check *) logic [15:0] memory [0:1023];
       (* ram_style = "distributed" *) logic [15:0] oldest [0:63];
       logic [15:0] oldest_raw;
+      logic [15:0] early;
       logic [15:0] raw;
       always_ff @(posedge clk) begin
         if (forward_write[p-1]) memory[forward_address[p-1]] <= forward_data[p-1];
-        raw <= memory[{control[p].stave, control[p].cycle[3:0] - 4'd1}];
+        early <= memory[read_address[p]];
+        raw   <= early;
       end
       always_ff @(posedge clk) begin
         if (forward_write[p] && forward_address[p][3:0] == 4'd15)

@@ -24,16 +24,21 @@ module halfband
   localparam int HISTORY  = 2 * SIDE;
   localparam int ACC_BITS = 38;
 
-  function automatic logic [15:0] round_saturate(input logic signed [ACC_BITS-1:0] value);
-    logic signed [ACC_BITS-1:0] rounded;
-    rounded = (value + (ACC_BITS'(1) <<< (HB_SHIFT - 1))) >>> HB_SHIFT;
-    if (rounded > 32767) return 16'h7FFF;
-    if (rounded < -32768) return 16'h8000;
-    return rounded[15:0];
+  localparam int ROUND_BITS = ACC_BITS - HB_SHIFT;
+
+  function automatic logic signed [ROUND_BITS-1:0] round_shift(input logic signed [ACC_BITS-1:0] value);
+    return ROUND_BITS'((value + (ACC_BITS'(1) <<< (HB_SHIFT - 1))) >>> HB_SHIFT);
   endfunction
 
-  // Keep the last eight outputs of every stave
-  (* ram_style = "block" *) logic [31:0] history [0:64*HISTORY-1];
+  function automatic logic [15:0] saturate(input logic signed [ROUND_BITS-1:0] value);
+    if (value > 32767) return 16'h7FFF;
+    if (value < -32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  // Keep the last eight outputs of every stave. A job never reads the slot
+  // being written, so no bypass logic is built behind the block RAM.
+  (* ram_style = "block", no_rw_check *) logic [31:0] history [0:64*HISTORY-1];
 
   // Count outputs in sequence since reset
   logic [6:0]  waiting;
@@ -253,10 +258,11 @@ module halfband
       acc_q <= product_first ? ACC_BITS'(product) : acc_q + ACC_BITS'(product);
   end
 
-  // Emit the output and then its midpoint
-  logic        emit_second;
-  logic        emit_ready;
-  logic [15:0] mid_i, mid_q;
+  // Emit the output and then its midpoint, which is rounded in the first
+  // of the two cycles and saturated in the second
+  logic                         emit_second;
+  logic                         emit_ready;
+  logic signed [ROUND_BITS-1:0] mid_i, mid_q;
   logic [15:0] emit_output;
   logic [5:0]  emit_stave;
   logic [15:0] pair_centre_index;
@@ -289,8 +295,8 @@ module halfband
         half_index  <= {pair_centre_index[14:0], 1'b0};
         half_i      <= pair_centre_i;
         half_q      <= pair_centre_q;
-        mid_i       <= round_saturate(acc_i);
-        mid_q       <= round_saturate(acc_q);
+        mid_i       <= round_shift(acc_i);
+        mid_q       <= round_shift(acc_q);
         emit_output <= pair_centre_index;
         emit_stave  <= pair_stave;
         emit_second <= 1'b1;
@@ -298,8 +304,8 @@ module halfband
       if (emit_second) begin
         half_valid <= 1'b1;
         half_index <= {emit_output[14:0], 1'b1};
-        half_i     <= mid_i;
-        half_q     <= mid_q;
+        half_i     <= saturate(mid_i);
+        half_q     <= saturate(mid_q);
         emit_ready <= emit_stave == 6'd63;
       end
       if (emit_ready) begin

@@ -27,8 +27,13 @@ MUTANTS = [
      "emit_ready <= emit_stave == 6'd62;", "half-ready one stave early"),
     ("rtl/ddc/ping_tracker.sv", "assign desc_older = distance >= 4'd1 && distance <= 4'd8;",
      "assign desc_older = 1'b0;", "orphan descriptors never dropped"),
-    ("rtl/ddc/ping_tracker.sv", "ping_error  <= wait_rephase;",
-     "ping_error  <= 1'b0;", "re-phased ping not flagged"),
+    ("rtl/ddc/ping_tracker.sv", "ping_error            <= !pair || wait_rephase;",
+     "ping_error            <= !pair;", "re-phased ping not flagged"),
+    ("rtl/ddc/ping_tracker.sv", "assign head_valid = desc_valid && !pop_pending;",
+     "assign head_valid = desc_valid;", "head seen again in the cycle of its pop"),
+    ("rtl/ddc/downconverter.sv", "localparam int STEP = (p == STAGES - 1) ? p - 1 : p;",
+     "localparam int STEP = (p == STAGES - 1) ? p - 1 : (p == 0 ? 0 : p + 2);",
+     "stage blocks read in the cycle of their write"),
 ]
 
 SOURCES = ["rtl/common/sonar_pkg.sv", "rtl/generated/filter_coeffs.svh", "rtl/common/sync_bits.sv",

@@ -5,38 +5,50 @@ import json
 import sys
 
 
+def worst_path(report, clock):
+    """Start, end, logic and routing delay of the critical path of one clock."""
+    edge = f"posedge {clock}"
+    for entry in report.get("critical_paths", []):
+        if entry.get("from") != edge or entry.get("to") != edge or not entry.get("path"):
+            continue
+        steps = entry["path"]
+        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+        logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+        return steps[0]["from"]["cell"], steps[-1]["to"]["cell"], logic, routing
+    return None
+
+
 def main():
     target = float(sys.argv[1])
-    failed = 0
+    passed = failed = 0
     for path in sys.argv[2:]:
+        name = path.rsplit("/", 1)[-1]
         try:
             report = json.load(open(path))
             clocks = report["fmax"]
         except (OSError, ValueError, KeyError) as error:
-            print(f"FAIL {path}: {error}")
+            print(f"FAIL {name}: {error}")
             failed += 1
             continue
         if not clocks:
-            print(f"FAIL {path}: no clock in report")
+            print(f"FAIL {name}: no clock in report")
             failed += 1
             continue
-        for name, figures in clocks.items():
+        for clock, figures in clocks.items():
             achieved = figures["achieved"]
             good = achieved >= target
+            found = worst_path(report, clock)
+            if found is None:
+                good = False
+                detail = "no critical path in report"
+            else:
+                start, end, logic, routing = found
+                detail = f"worst {start} -> {end}, logic {logic:.2f} ns, routing {routing:.2f} ns"
+            passed += good
             failed += not good
-            print(f"{'PASS' if good else 'FAIL'} {path.rsplit('/', 1)[-1]} {name}: "
-                  f"{achieved:.1f} MHz against {target:.0f} MHz")
-    total = sum(len(json.load(open(p)).get("fmax", {})) or 1 for p in sys.argv[2:] if _readable(p))
-    print(f"{max(0, total - failed)} passed, {failed} failed")
+            print(f"{'PASS' if good else 'FAIL'} {name} {clock}: {achieved:.1f} MHz against {target:.0f} MHz, {detail}")
+    print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
-
-
-def _readable(path):
-    try:
-        json.load(open(path))
-        return True
-    except (OSError, ValueError):
-        return False
 
 
 if __name__ == "__main__":

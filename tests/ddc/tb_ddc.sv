@@ -64,6 +64,30 @@ module tb_ddc;
     if (mark_valid) $fdisplay(mark_file, "%0d %0d %0d", mark_sample, mark_ping, mark_rephase);
   end
 
+  // Count block RAM reads whose data is used and that meet a write of the
+  // same address in the same cycle, since synthesis builds no bypass logic
+  integer collisions = 0;
+
+  function automatic logic stage_used(input int step);
+    return dut.control[step].active && dut.control[step].cycle != 5'd0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < 3; b++)
+        if (dut.in_valid && dut.frame_store && dut.write_bank == 2'(b) && stage_used(0) &&
+            dut.control[0].bank == 2'(b) && {dut.in_index, dut.frame_slot} == dut.read_address[0])
+          collisions++;
+      for (int p = 1; p < 12; p++)
+        if (dut.forward_write[p-1] && stage_used(p == 11 ? 10 : p) &&
+            dut.forward_address[p-1] == dut.read_address[p])
+          collisions++;
+      if (bb_valid && interpolator.job_active &&
+          {bb_sample[2:0], bb_stave} == {interpolator.read_slot, interpolator.job_stave})
+        collisions++;
+    end
+  end
+
   // Play the frames of the case file
   initial begin
     string path;
@@ -106,6 +130,7 @@ module tb_ddc;
 
     // Let the last periods drain
     repeat (3000) @(posedge clk);
+    $display("tb_ddc: block RAM read-write collisions %0d", collisions);
     $display("tb_ddc: %0d frames played, overrun %0d, close baseband beats %0d", frames, overrun, bb_close);
     $fclose(bb_file);
     $fclose(half_file);

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -149,7 +150,7 @@ class Checks:
 
 def compare(results, segments, checks):
     outputs, marks, half, ready = expected_streams(segments)
-    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles = results
+    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions = results
 
     # Model against the formula
     spot = [(0, 5, 3), (0, 30, 60), (1, 13, 17), (2, 10, 0)]
@@ -165,6 +166,8 @@ def compare(results, segments, checks):
     checks.check("no input bank overrun", overrun)
     close = summary is not None and summary.endswith("close baseband beats 0")
     checks.check("baseband beats spaced", close)
+    checks.check("no block RAM read meets a write of its address", collisions == 0,
+                 "no collision count" if collisions is None else f"{collisions} collisions")
 
     want = len(outputs) * STAVES
     checks.check("baseband beat count", len(bb) == want, f"{len(bb)} of {want}")
@@ -218,7 +221,7 @@ def compare(results, segments, checks):
 
 
 def corrupt(results, which):
-    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles = \
+    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions = \
         [list(r) if isinstance(r, list) else r for r in results]
     if which == "value":
         row = bb[900]
@@ -238,7 +241,9 @@ def corrupt(results, which):
         summary = summary.replace("overrun 0", "overrun 1")
     elif which == "early":
         ready_cycles[3] = half_cycles[2 * STAVES * 4 - 2]
-    return bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles
+    elif which == "collision":
+        collisions = 1
+    return bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions
 
 
 def run(sim, work, checks, plant=False):
@@ -250,6 +255,7 @@ def run(sim, work, checks, plant=False):
 
     print("test_ddc: running testbench", flush=True)
     summary = None
+    collisions = None
     try:
         result = subprocess.run([sim, f"+frames={work / 'frames.txt'}", f"+out={work}"],
                                 capture_output=True, text=True, timeout=600)
@@ -257,9 +263,13 @@ def run(sim, work, checks, plant=False):
             print("  " + line, flush=True)
             if "frames played, overrun" in line:
                 summary = line.strip()
+            counted = re.search(r"block RAM read-write collisions (\d+)$", line)
+            if counted:
+                collisions = int(counted.group(1))
         if result.returncode != 0:
             print(result.stderr)
             summary = None
+            collisions = None
     except (OSError, subprocess.TimeoutExpired) as error:
         print(f"  testbench did not run: {error}")
 
@@ -268,13 +278,13 @@ def run(sim, work, checks, plant=False):
         ready_rows = read_rows(work / "ready.txt", 2)
         results = ([row[1:] for row in read_rows(work / "bb.txt", 5)], [row[1:] for row in half_rows],
                    [row[1:] for row in ready_rows], read_rows(work / "marks.txt", 3), summary,
-                   [row[0] for row in half_rows], [row[0] for row in ready_rows])
+                   [row[0] for row in half_rows], [row[0] for row in ready_rows], collisions)
     except (OSError, ValueError) as error:
         checks.check("testbench outputs readable", False, str(error))
         return
 
     if plant:
-        for kind in ["value", "order", "count", "half", "ready", "mark", "overrun", "early"]:
+        for kind in ["value", "order", "count", "half", "ready", "mark", "overrun", "early", "collision"]:
             print(f"test_ddc: planting {kind}", flush=True)
             planted = Checks()
             compare(corrupt(results, kind), segments, planted)
