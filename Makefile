@@ -15,16 +15,18 @@ $(BUILD):
 clean:
 	rm -rf $(BUILD)/*
 
-# Checks run by continuous integration, in one list; synthesis, place and
-# route and packing run beside the others
+# Checks run by continuous integration, side by side except where suites
+# share a build folder; synthesis, place and route and packing run beside
+# the others
 CI_SINGLE     := lint-tx lint-sdram lint-fan lint-fan2 lint-link lint-ddc lint-beam lint-host
 CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
                  test-sdram test-fan test-fan2 test-link test-common test-ddc test-beam test-host \
-                 test-tb test-tb-speeds test-faults
+                 test-tb test-tb-speeds test-faults test-flowcheck
 CI_BACKGROUND := pack
 
 ci:
-	$(PYTHON) scripts/run_tests.py --background $(CI_BACKGROUND) --single $(CI_SINGLE) \
+	$(PYTHON) scripts/run_tests.py --jobs $(CI_JOBS) --first $(CI_FIRST) --background $(CI_BACKGROUND) \
+	  --single $(CI_SINGLE) \
 	  --counted $(CI_COUNTED)
 
 test: ci

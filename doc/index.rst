@@ -24,6 +24,8 @@ Document                                       Contents
                                                protocol decisions of the host port
 `SDRAM <sdram.rst>`__                          Controller, arbiter, device figures and pin
                                                timing
+`Timing sign-off <timing_signoff.rst>`__      Place-and-route checks, hold analysis, seeds,
+                                               unit timing and floorplan
 `Protocol models <protocol_models.rst>`__      Murphi models of the host protocol and the
                                                slot pipeline, runs and counterexamples
 `Design review <design_review.rst>`__          Failing cases, fixes and the tests that cover

@@ -9,7 +9,9 @@ DEVICE       := --85k --package CABGA381 --speed 8
 LPF          := constraints/sonar.lpf
 SEED         ?= 2
 SEEDS        ?= 2 1 3 4
-PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)
+FLOORPLAN    ?= 0
+PNR_FLOORPLAN = $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
+PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 
 .PHONY: synth pnr pack pnr-seeds flow-report
 
@@ -23,13 +25,19 @@ $(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES)
 	  tee -q -o $(FLOW_BUILD)/utilization.txt stat"
 	$(PYTHON) scripts/report_synth.py $(FLOW_BUILD)/utilization.txt
 
-# Place and route one seed, with every clock judged
+# Place and route one seed, with every clock and hold judged. Old results
+# are removed first and the exit status is kept, so the report runs even
+# when nextpnr stops on a timing failure and never reads a stale run.
 pnr: $(FLOW_BUILD)/$(TOP).json
 	mkdir -p $(PNR_BUILD)
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) \
+	rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log $(PNR_BUILD)/nextpnr.status \
+	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png
+	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
 	  --placer static --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
-	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q
+	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
+	  echo $$? > $(PNR_BUILD)/nextpnr.status
 	$(PYTHON) scripts/report_pnr.py $(PNR_BUILD)
 
 # Pack a bitstream; CI packs the routing of a run that may miss timing
@@ -37,18 +45,23 @@ pack: $(FLOW_BUILD)/pack/$(TOP).bit
 
 $(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
 	mkdir -p $(FLOW_BUILD)/pack
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) \
+	nextpnr-ecp5 --version > $(FLOW_BUILD)/pack/version.txt 2>&1
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
 	  --placer static --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
-	  --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q
+	  --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q; \
+	  status=$$?; echo $$status > $(FLOW_BUILD)/pack/nextpnr.status; exit $$status
 	ecppack --compress --input $(FLOW_BUILD)/pack/$(TOP).config --bit $@
 	$(PYTHON) scripts/report_pnr.py --pack-only $(FLOW_BUILD)/pack
 
-# Four seeds side by side, one core each
+# Four seeds side by side, one core each, then one table of every seed. A
+# seed that fails still has its row, so its make error is not fatal here.
 pnr-seeds: $(FLOW_BUILD)/$(TOP).json
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+	-$(MAKE) -j4 --keep-going $(addprefix pnr-seed-,$(SEEDS))
+	$(PYTHON) scripts/seed_table.py --committed $(SEED) \
+	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)$(if $(filter 1,$(FLOORPLAN)),_floorplan))
 
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* > $(FLOW_BUILD)/seed$*.out 2>&1; \
+	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 
 # Routed clock crossings of one run

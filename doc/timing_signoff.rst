@@ -1,0 +1,260 @@
+Timing sign-off
+===============
+
+Timing of the image is judged by the static timing analysis that
+nextpnr-ecp5 0.11.1 runs after routing. ``make pnr SEED=n`` places and
+routes the synthesized netlist without any option that lets a failing run
+pass, and ``scripts/report_pnr.py`` then reads the log and ``report.json``
+of the run and gives one verdict per check. ``make pnr-seeds`` routes four
+seeds side by side and ends with one table of every clock of every seed
+(``scripts/seed_table.py``). The clock targets are those of the clock and
+reset plan.
+
+Sign-off runs
+-------------
+
+=========================  =====================================================
+Command                    What it does
+=========================  =====================================================
+``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn`` and
+                           judges every clock and hold
+``make pnr-seeds``         Seeds 2, 1, 3 and 4 side by side, then the seed table
+``FLOORPLAN=1``            Adds ``constraints/floorplan.py`` before placement,
+                           with results in ``build/flow/seedn_floorplan``
+``make test-flowcheck``    Checks of the report, the seed table, the test
+                           runner and the floorplan script, and two small
+                           designs through nextpnr
+=========================  =====================================================
+
+The ``pnr`` recipe removes the results of the previous run first, records
+``nextpnr-ecp5 --version`` in ``version.txt`` and the exit status in
+``nextpnr.status``, and runs the report even when nextpnr stops on a
+timing failure. A run passes only when every check below passes.
+
+=====================================  ==========================================
+Check                                  Fails when
+=====================================  ==========================================
+Exit status                            nextpnr exited non-zero or the status was
+                                       not recorded
+Complete run                           the log lacks ``Program finished
+                                       normally``, lacks the post-route section
+                                       (after ``Routing complete``), or holds
+                                       any other ``ERROR`` line
+Every domain timed                     a domain has no figure in ``report.json``
+                                       or no post-route critical path and
+                                       ``Max frequency`` line in the log
+Constraints                            a clock has no ``constraining clock
+                                       net`` line, or its constraint differs
+                                       from the clock plan
+Unexpected clocks                      ``report.json`` times a clock outside the
+                                       six domains and the four side clocks
+                                       (``sdram_pin_clk``, ``eth_txc_clk``,
+                                       ``osc_25m``, ``tcxo_12m8``)
+Related clocks                         the log has a ``Clock to clock delay``
+                                       line (see below)
+Fmax                                   a domain is below its constraint, or the
+                                       log and ``report.json`` disagree
+Hold                                   the log reports violations, or the hold
+                                       check is not established for the run
+=====================================  ==========================================
+
+The seed table passes when all four seeds are reported, the committed seed
+(``SEED``, 2) meets every clock and hold, and at least one of the other
+three does. A seed that crashes or never routes keeps its row, with its
+first failure.
+
+How nextpnr checks hold
+-----------------------
+
+The analysis is in ``common/kernel/timing.cc``. ``timing_analysis()`` builds
+a ``TimingAnalyser`` with ``setup_only`` cleared and ``with_clock_skew``
+set, so ``walk_forward()`` carries the least arrival time beside the
+greatest, and ``walk_backward()`` adds the hold time of each endpoint to
+its required time. Both include the routed delay of the clock net to the
+launching and capturing cell. ``get_min_delay_violations()`` then visits
+every endpoint of class ``TMG_REGISTER_INPUT`` and computes the hold slack
+for each launching domain that is the capturing domain itself or a clock
+related to it. A slack of zero or less is a violation.
+
+The check runs in every full analysis, but its paths are printed only by
+the analysis after routing (``router1`` in ``common/route/router1.cc`` asks
+for the critical paths). ``log_crit_paths()`` in
+``common/kernel/timing_log.cc`` prints, only when there is at least one
+violation::
+
+   Info: 2 Hold/min time violations (showing 10 worst paths):
+   ERROR: Hold/min time violation for clock 'posedge core_clk':
+
+Without ``--timing-allow-fail`` each of the ten printed paths is a
+non-fatal error, so nextpnr finishes, writes its outputs and exits with
+status 1. ``report.json`` carries no hold figure (``writeJsonReport()`` in
+``common/kernel/report.cc``). A clean run therefore prints nothing about
+hold, and the report counts hold as checked only when the run used a
+release whose analysis is known to include the check (0.11.1) and the log
+has the post-route critical path of every domain. ``make test-flowcheck``
+routes a small design with a violation (``tests/cases/flow_hold_probe.sv``)
+and fails if the installed nextpnr does not report it and exit non-zero.
+
+Hold data of the ECP5 cells
+---------------------------
+
+``Arch::getPortTimingClass()`` in ``ecp5/arch.cc`` decides which ports are
+clocked endpoints, and ``Arch::getPortClockingInfo()`` gives their setup
+and hold times. Most come from the speed-grade database of Project Trellis
+(``timing/ECP5/speed_8/cells.json``), which ``ecp5/trellis_import.py``
+takes into the chip database with the fast and slow figures of each entry.
+Interconnect delays come from the same database (``interconnect.json``),
+and the least of them are used for hold.
+
+======================  ==============================  ======================  ====================
+Cell                    Endpoints (clock)               Source                  Hold, speed grade 8
+======================  ==============================  ======================  ====================
+``TRELLIS_FF``          DI, M used as data, CE, LSR     ``SLOGICB``             DI and M 0.232 ns,
+                        (CLK)                                                   CE 0.116 ns, LSR 0
+``TRELLIS_COMB`` as     WD, WAD, WRE (WCK)              ``SDPRAME``             up to 0.278 ns
+distributed RAM
+``DP16KD``              every data, address and         ``DP16KD`` entry of     WEB 0.323 ns,
+                        control input (CLKA or CLKB,    its ``REGMODE``         CSB 0.297 ns,
+                        read side on CLKB in pseudo                             DIB 0.197 ns
+                        dual-port mode)
+``MULT18X18D`` with     A, B, SIGNEDA, SIGNEDB, CE,     ``MULT18X18D`` entry    A and B 0.032 ns,
+registers               RST (CLK0)                      of its register         SIGNED 0.147 ns
+                                                        settings
+``IOLOGIC``,            data inputs (CLK)               fixed in                0
+``SIOLOGIC``                                            ``ecp5/arch.cc``
+======================  ==============================  ======================  ====================
+
+nextpnr treats every clocked multiplier port as clocked by CLK0. The 125
+registered multipliers of the image use CLK0 for their inputs and output,
+so this holds. The I/O registers get a fixed setup of 0.1 ns, hold of 0 and
+clock-to-output of 0.5 ns, not the database figures (the database gives
+the ``IDDRX1F`` data input a hold of 0.197 ns).
+
+What the hold check does not cover
+----------------------------------
+
+These paths have no hold check, and each is covered elsewhere or absent
+from the image.
+
+=========================================  ============================================
+Path                                       Why, and what covers it
+=========================================  ============================================
+Pins (``TRELLIS_IO``)                      Pads are asynchronous start and end points.
+                                           Input and output timing is in the budgets of
+                                           the Ethernet, SDRAM and link interfaces
+Crossings between domains                  Every domain is asynchronous to every other,
+                                           and nextpnr checks hold only within a domain
+                                           or between related clocks. Crossings are
+                                           synchronized and bounded by ``make crossings``
+I/O registers (``IDDRX1F``, ``ODDRX1F``)   Hold fixed at zero instead of the database
+                                           figure
+``MULT18X18D`` without registers (6)       Combinational; the flip-flops around them
+                                           carry the check
+``ALU54B``, ``EHXPLLL``                    No timing class (``TMG_IGNORE``). The image
+                                           uses no ALU54B, and PLL phase is not part of
+                                           the analysis
+Same clock, opposite edges                 Launch and capture domains differ and are not
+                                           related, so the pair is skipped. The netlist
+                                           has no inverted clock on any flip-flop or RAM
+=========================================  ============================================
+
+Clocks that nextpnr relates through logic (one net driving both through
+combinational cells) are checked with the clock-to-clock delay of the
+wrong sign. On the hold probe, the path from the early clock to the late
+one (a real race) passed, while the reverse path was reported as a
+violation. A pair of related clocks without paths of their own also stops
+nextpnr with an exception. The image derives no clock through logic, and
+the report fails any run whose log has a ``Clock to clock delay`` line.
+
+Block RAM and multiplier sites
+------------------------------
+
+The LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to 93, as
+nextpnr numbers them. The sites below were listed from ``ctx.getBels()`` in
+a ``--pre-place`` script. Block RAM and multipliers sit in whole rows, 52
+sites to a row.
+
+===============  ===============  ===================================================
+Site             Rows (y)         Columns (x)
+===============  ===============  ===================================================
+``DP16KD``       22, 46, 70, 82   4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33,
+                                  35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62,
+                                  64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93,
+                                  96, 98, 100, 102, 105, 107, 109, 111, 114, 116,
+                                  118, 120
+``MULT18X18D``   10, 34, 58       4-5, 8-9, 13-14, 17-18, 22-23, 26-27, 31-32, 35-36,
+                                  40-41, 44-45, 49-50, 53-54, 58-59, 62-63, 69-70,
+                                  73-74, 78-79, 82-83, 87-88, 91-92, 96-97, 100-101,
+                                  105-106, 109-110, 114-115, 118-119
+``ALU54B``       10, 34, 58       26 columns from 7 to 121
+``EHXPLLL``      4, 94            1 and 125 in row 4, 2 and 124 in row 94
+===============  ===============  ===================================================
+
+There are no multipliers below row 58, so a unit that needs more than two
+rows of multipliers (the beam path uses 112 of the 156) spans the upper
+two thirds of the device.
+
+Floorplan
+---------
+
+``constraints/floorplan.py`` constrains cells to rectangular regions by the
+name of their top-level instance. Its two tables give the regions, in tile
+columns and rows with both corners included, and the region of each
+instance prefix. Only fabric cells are constrained (``TRELLIS_COMB``,
+``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``, ``MULT18X18D``), so the I/O
+cells and PLLs keep their sites. The script stops nextpnr when two regions
+overlap, when a prefix names an undefined region or matches no cell, and
+when a region has fewer sites of a type than the cells sent to it. It prints
+the demand and the sites of every region as it runs.
+
+The first proposal follows the placement of run 4 and the pins: the link
+receiver and the stave path at the left edge beside the LVDS banks, the
+host port under the Ethernet pins, and the SDRAM side (controller, arbiter,
+table checker, fan writer, merger, snapshot, detector) at the right edge
+beside the SDRAM pins, so that the fan writer's FIFO, the arbiter and the
+controller sit together. The beam path and the transmit domain are left
+free. The demand is what the script printed on the packed full netlist.
+
+======  ==============  =============================  ===============  ===============  ========  ==========
+Region  Corners         Instances                      Logic cells      Flip-flops       DP16KD    MULT18X18D
+======  ==============  =============================  ===============  ===============  ========  ==========
+west    (2,34) to       ``link``, ``ddc``, ``pings``,  7,125 of 13,640  8,695 of 13,640  25 of 39  13 of 28
+        (32,93)         ``interpolator``
+north   (2,2) to        ``host``, ``registers``        6,935 of 13,200  4,729 of 13,200  9 of 24   0 of 24
+        (56,33)
+east    (96,11) to      ``memory``, ``arbiter``,       7,907 of 15,312  5,460 of 15,312  21 of 36  6 of 24
+        (124,81)        ``table_check``, ``fans``,
+                        ``merger``, ``snapshots``,
+                        ``detect``
+======  ==============  =============================  ===============  ===============  ========  ==========
+
+The proposal has not been placed and routed on the full design. nextpnr
+applied it to the packed full netlist (40,995 cells constrained) and was
+stopped before placement, and ``make test-flowcheck``
+places a two-unit design with the same script and checks that every
+constrained cell lands in its region.
+
+Out-of-context unit timing
+--------------------------
+
+These figures come from ``make ooc-link ooc-host ooc-tx`` with the static
+placer, each unit alone with its clocks routed in fabric, and were
+tabulated by ``scripts/timing_table.py``. No unit reported a hold
+violation.
+
+=========  ===========  ==========  ==========  ===============================================  =====  =======
+Unit       Clock        Fmax (MHz)  Target      Worst path                                       Logic  Routing
+=========  ===========  ==========  ==========  ===============================================  =====  =======
+link       core_clk     178.3       160         lane FIFO read level to the aligner's beat       2.23   3.38
+                                                (``async_fifo`` to ``lane_aligner``, carry
+                                                chain)
+link       link_clk     181.4       160         capture bit to lane lock (``link_lane``)         1.48   4.04
+tx         tx_clk       163.6       70          ``sequencer.shadow_pulse_cycles`` to             2.41   3.70
+                                                ``limiter.armed`` (carry compare)
+host       core_clk     170.2       160         ``reg_valid`` to ``commands.header``             1.79   4.09
+host       eth_rx_clk   197.6       166         receive DDR stand-in to ``receiver.word_data``   1.60   3.46
+host       eth_tx_clk   179.5       166         ``transmitter.state`` to itself                  1.67   3.90
+host       sdram_clk    141.9       133         ``burst_stage.give`` to itself                   2.96   4.09
+registers  clk          167.3       160         ``table_memory`` block RAM read to               4.44   1.53
+                                                ``merge_weight_data``
+=========  ===========  ==========  ==========  ===============================================  =====  =======

@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Checks of the place-and-route report, seed table, test runner and floorplan"""
+
+import argparse
+import json
+import os
+import re
+import runpy
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+from build_folders import chains  # noqa: E402
+from report_pnr import DOMAINS, read_log  # noqa: E402
+
+FLOORPLAN = runpy.run_path(str(ROOT / "constraints" / "floorplan.py"))
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-rel-clk", "--ignore-loops",
+             "--force", " -f "]
+NETS = {"link_clk": "$glbnet$link_clk$TRELLIS_IO_IN", "eth_rx_clk": "$glbnet$rgmii_rxc$TRELLIS_IO_IN"}
+PORTS = {"link_clk": "link_clk", "eth_rx_clk": "rgmii_rxc"}
+
+passed = failed = 0
+
+
+def check(good, text):
+    global passed, failed
+    print(("PASS " if good else "FAIL ") + text, flush=True)
+    passed += bool(good)
+    failed += not good
+
+
+def run(command, **options):
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT, **options)
+
+
+def joined(text):
+    """Command lines with their continuations joined."""
+    return re.sub(r"\\\n\s*", " ", text)
+
+
+# Synthetic runs
+
+def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrained=(), constraint=None,
+              extra_clock=None, related=False, version=True, status=0, log_fmax=None):
+    """A run folder as make pnr leaves it, with the figures given."""
+    folder = Path(folder)
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    fmax = dict(fmax or {clock: target * 1.2 for clock, target in DOMAINS.items()})
+    constraint = constraint or {}
+    lines = []
+    for clock, target in DOMAINS.items():
+        if clock not in unconstrained:
+            lines.append(f"Info: constraining clock net '{PORTS.get(clock, clock)}' to "
+                         f"{constraint.get(clock, target):.2f} MHz")
+    lines += ["", "Info: Placing..", "Info: Max frequency for clock 'core_clk': 10.00 MHz (FAIL at 120.00 MHz)"]
+    if routed:
+        lines += ["Info: Routing complete.", "Info: Router1 time 1.00s", "Info: Checksum: 0x00000001", ""]
+        for clock in fmax:
+            lines += [f"Info: Critical path report for clock '{NETS.get(clock, clock)}' (posedge -> posedge):",
+                      "Info:       type curr  total name",
+                      f"Info:   clk-to-q  0.40  0.40 Source {clock}_start_TRELLIS_FF_Q.Q",
+                      f"Info:    routing  3.00  3.40 Net {clock}_start (1,1) -> (9,9)",
+                      f"Info:                          Sink {clock}_end_TRELLIS_FF_Q.DI",
+                      f"Info:      setup  0.00  3.40 Source {clock}_end_TRELLIS_FF_Q.DI",
+                      "Info: 0.40 ns logic, 3.00 ns routing", ""]
+        if hold:
+            lines += [f"Info: {hold} Hold/min time violations (showing 10 worst paths):", ""]
+            for _ in range(min(hold, 10)):
+                lines += ["ERROR: Hold/min time violation for clock 'posedge core_clk':",
+                          "Info:       type curr  total name",
+                          "Info:       hold -0.23 -0.10 Source b_TRELLIS_FF_Q.DI",
+                          "Info: 0.10 ns logic, -0.20 ns routing", ""]
+        for clock, achieved in (log_fmax or fmax).items():
+            target = constraint.get(clock, DOMAINS.get(clock, 100.0))
+            verdict = "PASS" if achieved >= target else "FAIL"
+            prefix = "Info" if verdict == "PASS" else "ERROR"
+            lines.append(f"{prefix}: Max frequency for clock '{NETS.get(clock, clock)}': {achieved:.2f} MHz "
+                         f"({verdict} at {target:.2f} MHz)")
+        if related:
+            lines.append("Info: Clock to clock delay posedge core_clk -> posedge sdram_domain_clk: 1.20 ns")
+        lines += ["", "Info: Slack histogram:", ""]
+    if finished:
+        lines.append("Info: Program finished normally.")
+    (folder / "nextpnr.log").write_text("\n".join(lines) + "\n")
+
+    report_fmax = {NETS.get(clock, clock): {"achieved": achieved,
+                                           "constraint": constraint.get(clock, DOMAINS.get(clock, 100.0))}
+                   for clock, achieved in fmax.items()}
+    if extra_clock:
+        report_fmax[extra_clock] = {"achieved": 200.0, "constraint": 100.0}
+    utilization = {name: {"used": 1, "available": 2} for name in
+                   ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"]}
+    (folder / "report.json").write_text(json.dumps({"utilization": utilization, "fmax": report_fmax}))
+    if version:
+        (folder / "version.txt").write_text('"nextpnr-ecp5" -- Next Generation Place and Route '
+                                            '(Version nextpnr-0.11.1)\n')
+    if status is not None:
+        (folder / "nextpnr.status").write_text(f"{status}\n")
+    return folder
+
+
+def report(folder):
+    result = run([sys.executable, str(SCRIPTS / "report_pnr.py"), str(folder)])
+    return result.returncode, result.stdout
+
+
+def test_report(work):
+    print("test_flow: place-and-route report on synthetic runs", flush=True)
+    code, text = report(write_run(work / "clean"))
+    check(code == 0 and "PASS hold: checked, no violation" in text, "clean run passes with hold checked")
+
+    code, text = report(write_run(work / "hold", hold=2))
+    check(code != 0 and "FAIL hold: 2 violations" in text, "hold violation fails the run")
+
+    code, text = report(write_run(work / "untimed", routed=False))
+    check(code != 0 and "no post-route timing section" in text and "FAIL hold: not established" in text,
+          "log without a timing section fails")
+
+    fmax = {clock: target * 1.2 for clock, target in DOMAINS.items() if clock != "core_clk"}
+    code, text = report(write_run(work / "missing", fmax=fmax))
+    check(code != 0 and "FAIL core_clk has no timing result" in text, "missing clock fails")
+
+    code, text = report(write_run(work / "unconstrained", unconstrained=["tx_clk"]))
+    check(code != 0 and "FAIL tx_clk is unconstrained" in text, "unconstrained clock fails")
+
+    code, text = report(write_run(work / "wrong", constraint={"sdram_domain_clk": 80.0}))
+    check(code != 0 and "the clock plan gives 100.00 MHz" in text, "clock constrained off its plan fails")
+
+    code, text = report(write_run(work / "unexpected", extra_clock="spare_clk"))
+    check(code != 0 and "FAIL unexpected clock spare_clk" in text, "unexpected clock fails")
+
+    code, text = report(write_run(work / "related", related=True))
+    check(code != 0 and "FAIL nextpnr relates clocks" in text, "clocks related through logic fail")
+
+    code, text = report(write_run(work / "noversion", version=False))
+    check(code != 0 and "version not recorded" in text and "hold: not established" in text,
+          "run without a recorded version fails")
+
+    code, text = report(write_run(work / "status", status=1))
+    check(code != 0 and "FAIL nextpnr exit status 1" in text, "non-zero exit status fails")
+
+    code, text = report(write_run(work / "crash", finished=False))
+    check(code != 0 and "did not finish normally" in text, "unfinished log fails")
+
+    fmax = {clock: target * 1.2 for clock, target in DOMAINS.items()}
+    log_fmax = dict(fmax, tx_clk=fmax["tx_clk"] + 5)
+    code, text = report(write_run(work / "mismatch", fmax=fmax, log_fmax=log_fmax))
+    check(code != 0 and "FAIL tx_clk log gives" in text, "log and report.json of different runs fail")
+
+    fmax = dict({clock: target * 1.2 for clock, target in DOMAINS.items()}, core_clk=75.8)
+    code, text = report(write_run(work / "slow", fmax=fmax))
+    check(code != 0 and "FAIL core_clk 75.8 MHz against 120.0 MHz" in text, "slow clock fails")
+
+
+def test_seeds(work):
+    print("test_flow: seed table", flush=True)
+    slow = dict({clock: target * 1.2 for clock, target in DOMAINS.items()}, core_clk=75.8)
+    write_run(work / "a" / "seed2")
+    write_run(work / "a" / "seed3", fmax=slow)
+    write_run(work / "a" / "seed4", hold=3)
+    folders = [str(work / "a" / f"seed{seed}") for seed in (2, 1, 3, 4)]
+    result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "2"] + folders)
+    rows = [line.split()[0] for line in result.stdout.splitlines() if re.match(r"^[1-4] {3}", line)]
+    check(result.returncode != 0 and rows == ["2", "1", "3", "4"] and "FAIL seed 1 has no complete result"
+          in result.stdout and "75.8*" in result.stdout, "unreported seed fails and keeps its row")
+    check("FAIL 0 of 3 other seeds" in result.stdout and "PASS committed seed 2" in result.stdout,
+          "seed with a hold violation does not count as meeting timing")
+
+    write_run(work / "b" / "seed2")
+    write_run(work / "b" / "seed1", fmax=slow)
+    write_run(work / "b" / "seed3")
+    write_run(work / "b" / "seed4", fmax=slow)
+    folders = [str(work / "b" / f"seed{seed}") for seed in (2, 1, 3, 4)]
+    result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "2"] + folders)
+    check(result.returncode == 0 and "PASS 1 of 3 other seeds meet every clock and hold (3)" in result.stdout,
+          "committed seed and one other meeting timing pass")
+
+    result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "1"] + folders)
+    check(result.returncode != 0 and "FAIL committed seed 1" in result.stdout, "failing committed seed fails")
+
+
+# Flow options
+
+def forbidden_in(text):
+    """Options in nextpnr command lines that would let a failing run pass."""
+    found = []
+    for line in text.splitlines():
+        if "nextpnr-ecp5" in line and "--version" not in line:
+            found += [option.strip() for option in FORBIDDEN if option in line + " "]
+    return found
+
+
+def test_options(work):
+    print("test_flow: place-and-route options", flush=True)
+    dry = work / "dry"
+    shutil.rmtree(dry, ignore_errors=True)
+    (dry / "flow").mkdir(parents=True)
+    result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "SEED=7"])
+    result.stdout = joined(result.stdout)
+    commands = [line for line in result.stdout.splitlines() if "nextpnr-ecp5 " in line and "--version" not in line]
+    check(result.returncode == 0 and len(commands) == 1 and "--seed 7" in commands[0]
+          and not forbidden_in(result.stdout), "make pnr runs nextpnr without an allow option")
+    check("report_pnr.py" in result.stdout and "nextpnr.status" in result.stdout and "version.txt" in result.stdout,
+          "make pnr records exit status and version and runs the report")
+
+    result = run(["make", "-n", "--no-print-directory", "pnr-seeds", f"BUILD={dry}"])
+    result.stdout = joined(result.stdout)
+    outputs = joined("".join((dry / "flow" / f"seed{seed}.out").read_text() for seed in (2, 1, 3, 4)
+                             if (dry / "flow" / f"seed{seed}.out").exists()))
+    seeds = sorted(re.findall(r"--seed (\d+)", outputs))
+    check(seeds == ["1", "2", "3", "4"] and not forbidden_in(outputs),
+          "make pnr-seeds runs four seeds without an allow option")
+    check(re.search(r"seed_table\.py --committed 2 .*seed2 .*seed1 .*seed3 .*seed4", result.stdout) is not None,
+          "make pnr-seeds ends with the table of every seed")
+
+    result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "FLOORPLAN=1"])
+    check("--pre-place constraints/floorplan.py" in result.stdout and "seed2_floorplan" in result.stdout,
+          "FLOORPLAN=1 adds the floorplan in a folder of its own")
+
+    bad = "nextpnr-ecp5 --85k --json x.json --lpf a.lpf --timing-allow-fail --seed 2\n"
+    check(forbidden_in(bad) == ["--timing-allow-fail"], "option check finds an allow option")
+
+
+# Test runner
+
+def runner(work, *arguments, timeout=120):
+    command = [sys.executable, str(SCRIPTS / "run_tests.py"), "--make",
+               f"make -f tests/flow/fake_suites.mk BUILD={work}", "--mk", "tests/flow/fake_suites.mk",
+               "--logs", str(work / "logs")] + list(arguments)
+    started = time.time()
+    result = run(command, timeout=timeout)
+    return result, time.time() - started
+
+
+def block_of(text, target):
+    """Lines printed for one suite between its header and its verdict."""
+    lines = text.splitlines()
+    start = lines.index(f"---- {target}")
+    end = next(index for index in range(start, len(lines)) if re.match(rf"^(ok  |FAIL) {target}:", lines[index]))
+    return lines[start + 1:end]
+
+
+def test_runner(work):
+    print("test_flow: test runner on stand-in suites", flush=True)
+    shutil.rmtree(work, ignore_errors=True)
+    result, _ = runner(work, "--jobs", "3", "--single", "fake-lint", "--counted", "fake-pass", "fake-fail",
+                       "fake-silent", "fake-exit")
+    last = result.stdout.strip().splitlines()[-1]
+    check(result.returncode != 0 and last == "5 passed, 3 failed", f"failures counted side by side ({last})")
+    check(block_of(result.stdout, "fake-fail") == ["  PASS one", "  FAIL two"]
+          and block_of(result.stdout, "fake-pass") == ["  PASS one", "  PASS two"],
+          "each suite's lines printed together when it finishes")
+    check("FAIL fake-silent: no pass/fail summary" in result.stdout, "counted suite without a summary fails")
+    check("FAIL fake-exit: 1 passed, 1 failed" in result.stdout, "suite with a clean summary but an error exit fails")
+
+    result, _ = runner(work, "--jobs", "3", "--counted", "fake-pass")
+    check(result.returncode == 0 and result.stdout.strip().endswith("2 passed, 0 failed"), "passing suites pass")
+
+    shutil.rmtree(work / "shared", ignore_errors=True)
+    result, _ = runner(work, "--jobs", "3", "--counted", "fake-first", "fake-lone", "fake-second")
+    order = (work / "shared" / "order.txt").read_text().split("\n")
+    check(result.returncode == 0 and "---- chain fake-first -> fake-second" in result.stdout
+          and order[:4] == ["start first", "end first", "start second", "end second"],
+          "suites sharing a build folder run one after another")
+    log = result.stdout
+    check(log.index("---- fake-lone started") < log.index("---- fake-first\n")
+          and log.index("---- fake-first started") < log.index("---- fake-lone\n"),
+          "suites in different folders run side by side")
+
+    result, _ = runner(work, "--jobs", "1", "--first", "fake-lone", "--counted", "fake-pass", "fake-lone")
+    log = result.stdout
+    check(log.index("---- fake-lone started") < log.index("---- fake-pass started"), "named suite starts first")
+
+    result, elapsed = runner(work, "--jobs", "2", "--timeout", "3", "--counted", "fake-hang", "fake-pass")
+    check(result.returncode != 0 and "FAIL fake-hang: timed out" in result.stdout and elapsed < 25,
+          f"hung suite is stopped at its time-out ({elapsed:.0f} s)")
+
+    ci = ["lint-tx", "lint-sdram", "lint-fan", "lint-fan2", "lint-link", "lint-ddc", "lint-beam", "lint-host",
+          "test-pins", "test-model", "test-modeltest", "test-tables", "test-tx", "test-clock-reset", "test-sdram",
+          "test-fan", "test-fan2", "test-link", "test-common", "test-ddc", "test-beam", "test-host", "test-tb",
+          "test-tb-speeds", "test-faults"]
+    groups, _ = chains(ci, sorted(str(path) for path in (ROOT / "mk").glob("*.mk")))
+    shared = sorted(group for group in groups if len(group) > 1)
+    expected = [["lint-host", "test-host"], ["test-link", "test-common"], ["test-tb", "test-tb-speeds"],
+                ["test-tx", "test-clock-reset"]]
+    check(all(pair in shared for pair in expected), f"CI suites sharing a build folder chained: {shared}")
+
+
+# Floorplan
+
+def test_floorplan_table():
+    print("test_flow: floorplan table", flush=True)
+    plan, check_fit, capacity = FLOORPLAN["plan"], FLOORPLAN["check_fit"], FLOORPLAN["capacity"]
+    regions = {"a": (0, 0, 9, 9), "b": (10, 0, 19, 9)}
+    cells = [("link.lane.q", "TRELLIS_FF"), ("linker.q", "TRELLIS_FF"), ("link.pad", "TRELLIS_IO"),
+             ("beams.mult", "MULT18X18D")]
+    assigned = plan(cells, regions, [("link", "a"), ("beams", "b")])
+    check(assigned == {"link.lane.q": ("a", "TRELLIS_FF"), "beams.mult": ("b", "MULT18X18D")},
+          "cells matched by whole hierarchical prefix, I/O cells left alone")
+
+    for label, table in [("overlapping regions", ({"a": (0, 0, 9, 9), "b": (9, 0, 19, 9)}, [("link", "a")])),
+                         ("undefined region", (regions, [("link", "c")])),
+                         ("prefix without cells", (regions, [("link", "a"), ("spare", "b")]))]:
+        try:
+            plan(cells, *table)
+            check(False, f"bad table rejected: {label}")
+        except ValueError as error:
+            check(True, f"bad table rejected: {label} ({error})")
+
+    sites = capacity([("TRELLIS_FF", 1, 1), ("MULT18X18D", 12, 3)], regions)
+    try:
+        check_fit({"x": ("a", "TRELLIS_FF"), "y": ("a", "TRELLIS_FF")}, sites)
+        check(False, "overfull region rejected")
+    except ValueError as error:
+        check("a TRELLIS_FF 2 of 1" in str(error), "overfull region rejected")
+
+    # The design's own table against the device and the top level
+    top = (ROOT / "rtl" / "top" / "sonar_top.sv").read_text()
+    instances = set(re.findall(r"^\s*\w+\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", top, re.M | re.S))
+    missing = [prefix for prefix, _ in FLOORPLAN["PLACEMENT"] if prefix not in instances]
+    check(not missing, f"every floorplan prefix is an instance of sonar_top (missing: {missing})")
+    inside = all(2 <= x0 and x1 <= 124 and 2 <= y0 and y1 <= 93 for x0, y0, x1, y1 in FLOORPLAN["REGIONS"].values())
+    try:
+        plan([(prefix + ".cell", "TRELLIS_FF") for prefix, _ in FLOORPLAN["PLACEMENT"]], FLOORPLAN["REGIONS"],
+             FLOORPLAN["PLACEMENT"])
+        check(inside, "design regions lie on the logic array and do not overlap")
+    except ValueError as error:
+        check(False, f"design regions lie on the logic array and do not overlap ({error})")
+
+
+def synthesize(source, top, output, reader="read_slang"):
+    if reader == "read_slang":
+        script = f"read_slang {source} --top {top}; synth_ecp5 -top {top} -json {output}"
+    else:
+        script = f"read_verilog -lib +/ecp5/cells_sim.v; read_verilog -sv {source}; " \
+                 f"synth_ecp5 -top {top} -json {output}"
+    return run(["yosys", "-q", "-p", script]).returncode == 0
+
+
+def place(work, netlist, name, clocks, options=(), environment=None):
+    (work / f"{name}_clocks.py").write_text("".join(f'ctx.addClock("{net}", {mhz})\n' for net, mhz in clocks))
+    log = work / f"{name}.log"
+    command = ["nextpnr-ecp5"] + DEVICE + ["--out-of-context", "--placer", "static", "--json", str(netlist),
+                                           "--pre-pack", str(work / f"{name}_clocks.py"), "--write",
+                                           str(work / f"{name}_routed.json"), "-l", str(log), "-q"] + list(options)
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=environment, timeout=900)
+    return result.returncode, log, result.stdout + result.stderr
+
+
+def test_nextpnr(work):
+    print("test_flow: nextpnr on small designs", flush=True)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Hold: capture clock delayed through logic
+    netlist = work / "hold_probe.json"
+    if not synthesize(ROOT / "tests/cases/flow_hold_probe.sv", "flow_hold_probe", netlist, reader="read_verilog"):
+        check(False, "hold probe synthesized")
+    else:
+        code, log, _ = place(work, netlist, "hold", [("clk", 100), ("divided", 50), ("chain[12]", 50)])
+        facts = read_log(log)
+        check(code != 0 and facts["hold"] >= 1 and facts["hold_paths"] and facts["finished"],
+              f"nextpnr reports a hold violation and exits non-zero (exit {code}, {facts['hold']} violations, "
+              f"{facts['hold_paths'][:1]})")
+
+    # Floorplan on a design of two units
+    netlist = work / "probe.json"
+    if not synthesize(ROOT / "tests/cases/flow_probe.sv", "flow_probe", netlist):
+        check(False, "floorplan probe synthesized")
+        return
+    table = work / "table.json"
+    table.write_text(json.dumps({"regions": {"low": [4, 60, 20, 75], "high": [100, 8, 120, 30]},
+                                 "placement": [["left", "low"], ["right", "high"]]}))
+    environment = dict(os.environ, FLOORPLAN_TABLE=str(table))
+    code, log, text = place(work, netlist, "probe", [("clk", 50)],
+                            ["--pre-place", str(ROOT / "constraints" / "floorplan.py")], environment)
+    facts = read_log(log) if log.exists() else {"routed": False, "hold": None, "paths": {}}
+    check(code == 0 and "floorplan: " in text and re.search(r"floorplan: \d+ cells constrained to 2", text),
+          f"nextpnr runs the floorplan script (exit {code})")
+    check(facts["routed"] and facts["hold"] == 0 and "clk" in facts["paths"] and facts["finished"],
+          "clean run shows the post-route analysis and no hold line")
+    outside = []
+    try:
+        cells = next(iter(json.load(open(work / "probe_routed.json"))["modules"].values()))["cells"]
+        bounds = {"left": (4, 60, 20, 75), "right": (100, 8, 120, 30)}
+        for name, cell in cells.items():
+            location = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
+            unit = name.split(".")[0]
+            if location and unit in bounds and cell["type"] in FLOORPLAN["FABRIC"]:
+                x, y = int(location.group(1)), int(location.group(2))
+                x0, y0, x1, y1 = bounds[unit]
+                if not (x0 <= x <= x1 and y0 <= y <= y1):
+                    outside.append(f"{name} at {x},{y}")
+        check(not outside, f"every constrained cell placed in its region ({len(outside)} outside)")
+    except (OSError, ValueError, StopIteration, KeyError) as error:
+        check(False, f"routed probe readable: {error}")
+    picture = run([sys.executable, str(SCRIPTS / "placement_png.py"), str(work / "probe_routed.json"),
+                   str(work / "probe.png"), "--floorplan"], env=environment)
+    check(picture.returncode == 0 and (work / "probe.png").stat().st_size > 0, "placement picture with regions")
+
+    # A region without block RAM for a unit that has one
+    table.write_text(json.dumps({"regions": {"low": [30, 60, 32, 65], "high": [100, 8, 120, 30]},
+                                 "placement": [["left", "low"], ["right", "high"]]}))
+    code, log, text = place(work, netlist, "overfull", [("clk", 50)],
+                            ["--pre-place", str(ROOT / "constraints" / "floorplan.py")], environment)
+    check(code != 0 and "regions too small" in text and "DP16KD 1 of 0" in text,
+          f"overfull region stops nextpnr (exit {code})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default=str(ROOT / "build" / "flowcheck" / "test"))
+    arguments = parser.parse_args()
+    work = Path(arguments.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    test_report(work / "report")
+    test_seeds(work / "seeds")
+    test_options(work / "options")
+    test_runner(work / "runner")
+    test_floorplan_table()
+    test_nextpnr(work / "nextpnr")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
