@@ -141,8 +141,53 @@ none and the controller is ready, so nothing is accepted in reset or during
 power-up. The arbiter serves an open request in chunks of at most 32 words.
 A chunk is the longest time the SDRAM is held by one client, so it bounds
 how long a higher client waits. A read chunk is issued whole. A write chunk
-takes one word per cycle and ends early at the first cycle without write
-data, so a slow client never holds the memory.
+takes one word per cycle and ends at the first cycle without write data
+after its first, so a slow client never holds the memory.
+
+Every path between a client, the arbiter and the controller starts and ends
+in a register of one of them, and no path crosses more than one unit
+boundary. The arbiter keeps each request in registers and grants from those
+registers. The grant is registered, and the chunk offered to the controller
+is registered again from it. The controller takes the offer into a one-chunk
+buffer while the current chunk runs, so the arbitration latency is hidden
+behind the running chunk. Write data passes through a two-word skid buffer
+per client, and the controller takes it from the head of the buffer that
+belongs to the running write chunk. Read data and its client strobe are
+registered in the arbiter on their way to the client.
+
+================  ===========  ==================================================
+Chunk port        Driven by    Meaning
+================  ===========  ==================================================
+``chunk_valid``   arbiter      Offer, registered. Withheld for two cycles after a
+                               take, until the grant has seen the request advance
+``chunk_ready``   controller   Register, high while the chunk buffer is empty and
+                               the device is set up. A chunk is taken in every
+                               cycle with both high
+``write_valid``   arbiter      The running write chunk has a word in its skid
+                               buffer (``write_data``, ``write_mask``)
+``write_take``    controller   Register, high in every access cycle of a write
+                               chunk. A word passes in every cycle with both high
+``write_end``     controller   Register, the write chunk ended a cycle earlier
+``write_client``  controller   Client of the current chunk
+``read_valid``    controller   Word in the input register, tagged ``read_client``
+================  ===========  ==================================================
+
+The arbiter follows the write chunks from the same registers that the
+controller decides on. Both end a chunk on its last word, or on a cycle of
+``write_take`` without ``write_valid`` after its first access cycle, so
+neither needs the other's decision. ``write_end`` and ``write_client`` are
+compared with the arbiter's own record by the testbench only.
+
+A client's ``wr_ready`` is high only while the client has a write chunk
+taken, its skid buffer has room, and fewer words have been handed over than
+the chunk holds. It is low while the chunk has started and the buffer is
+empty, because that cycle can end the chunk. Every word taken by ``wr_ready``
+therefore belongs to a chunk that is already taken, and it reaches the
+SDRAM before any chunk taken later. A request accepted after the last
+``wr_ready`` of a write reads the new data, whatever the two clients'
+priorities. This is the rule that the slot writer and the table checker rely
+on, and it replaces the older one, in which ``wr_ready`` marked the cycle of
+the WRITE command.
 
 At every free slot the arbiter picks, in this order:
 
@@ -151,14 +196,21 @@ At every free slot the arbiter picks, in this order:
 3. the next overdue client in turn, one that has waited 2,048 cycles,
 4. the first client that asks, in priority order 0 to 6.
 
+A write client asks once ``wr_valid`` has been high for a cycle, so that no
+chunk starts without data.
+
 Credit grows while the client has a request open, by 0.7 words per cycle for
-client 0 and 0.2 for client 2, and every word granted costs one. It is held
-between −32 and 64 words. A client with credit is served at the next free
-slot, so its credit is at most one blocking chunk and a refresh above zero,
-about 39 words, and at least −32. Over any 1,000 cycles client 0 therefore
-receives at least 700 − 39 − 32 = 629 words, and client 2 at least
-200 − 45 − 32 = 123 words, against the 600 and 100 that the specification
-guarantees.
+client 0 and 0.2 for client 2. A read costs its words when its chunk is
+taken and a write costs each word as it passes. Credit is held between −32
+and 64 words. A client with credit is taken as soon as the chunk buffer is
+free, which is at the end of the running chunk and any refresh (56 cycles)
+plus three cycles of offer and buffer registers, so client 0 holds at most
+0.7 × 59 = 41 words above zero. Client 2 can also wait for one table chunk
+(39 cycles), and its words are charged only after the chunk buffered ahead
+of them (39 cycles), so it holds at most 0.2 × 137 = 27 words. Over any
+1,000 cycles client 0 therefore receives at least 700 − 41 − 32 = 627
+words, and client 2 at least 200 − 27 − 32 = 141 words, against the 600 and
+100 that the specification guarantees.
 
 Clients 1 and 3 to 6 are served by priority while the memory has room. When
 clients 0 and 2 both ask without pause, what is left over is at least 1.2%
@@ -167,6 +219,99 @@ snapshot writes), a free chunk every 16,000 cycles, and an overdue client
 waits for at most the six others. Every client is therefore served within
 2,048 + 6 × 16,000 = 98,048 cycles (about 1 ms). In normal operation the
 total load is under a fifth of the bandwidth and the waits are far shorter.
+
+Latency and bandwidth
+---------------------
+
+The registers on the unit boundaries add cycles between a request and the
+SDRAM, but not between chunks. The table gives the latencies on an idle
+memory with every row closed, in sdram cycles from the edge that accepts the
+request or word. The READ or WRITE follows three cycles after the ACTIVE, as
+before, and the figures were measured on both designs by the testbench.
+
+==============================  ======  =====  ===========================================
+Latency                         Before  Now    Added by
+==============================  ======  =====  ===========================================
+Read request to ACTIVE          3       5      Registered grant, chunk buffer
+Write request to ACTIVE         3       6      As for reads, and ``wr_valid`` registered
+Write request to first word     6       5      None, the skid buffer takes words before
+taken by ``wr_ready``                          the access
+Word taken to its WRITE         0       1      Skid buffer
+READ to ``rd_valid``            5       6      Read data register
+==============================  ======  =====  ===========================================
+
+The accepting edge writes the open-request registers of a read. The next
+four edges write the grant, the offer, the controller's chunk buffer and its
+current chunk, and the fifth writes the ACTIVE into the pin registers. A
+write waits one more cycle, because the arbiter sees ``wr_valid`` through a
+register before it grants. A read word is in the input register
+``READ_CAPTURE`` + 1 = 5 cycles after the READ and is registered once more
+in the arbiter.
+
+The bandwidth budget of the specification (340 MB/s usable, 32-word chunks
+that each open a row) does not change. While a chunk runs, the next one is
+granted, offered and buffered, so the state machine finds it waiting when
+the chunk ends, and a read chunk that hits an open row still continues
+without a gap. The added cycles matter only in three cases, none of which
+the budget counts:
+
+* A memory that has been idle answers the first request two or three cycles
+  later, as in the table above.
+* Takes are at least three cycles apart, so chunks of one or two words can
+  leave a cycle between them.
+* A write chunk whose client has no word ready in its first access cycle
+  waits that cycle before it ends.
+
+The testbench confirms this under load: the worst 1,000-cycle windows of
+clients 0 and 2 and the gaps of the lower clients are no worse than before
+(see `Tests`_).
+
+Timing
+------
+
+The SDRAM clock closes at 100 MHz on the device only if each unit reaches
+about 133 MHz alone. ``make ooc-sdram`` places and routes the controller
+with the arbiter, and the table checker, out of context with the static
+placer of the full design, and checks every clock against its target
+(133 MHz for sdram, 160 MHz for the checker's core side). The client ports
+of the arbiter are top-level ports there, so the paths into the client
+units are not timed, but each starts or ends in a register of the arbiter.
+
+A block RAM of the ECP5 needs 4.26 ns from its clock to its data output
+when its output register is not used, and Yosys does not map that register.
+Every block RAM read in the table checker therefore goes straight into a
+fabric register. The code counters are nine block RAMs, one per 32 beams,
+each with its own output register, and the bank select follows those
+registers. This also lets the static placer settle. It legalises the block
+RAMs only once fewer than 15% of them overlap, and with a single read
+multiplexer behind the nine banks two of them stayed on one spot (18% of 11)
+for as long as the placer ran. The checker's other long paths were split
+over two cycles where the checks allow it: the length tests of a commit when
+it is held, the header and boundary judgements a cycle before the result,
+the place of each word in the image at its pop, the record compares a cycle
+before the FIFO model uses them, and the refill of the FIFO model over two
+states.
+
+==================  =====  ==========  ===========  ========  ===========  ======================================
+Unit                Clock  Before      After        Logic ns  Routing ns   Worst path after
+==================  =====  ==========  ===========  ========  ===========  ======================================
+Controller,         sdram  125.2 MHz   142.5 MHz    2.94      4.08         Table credit to itself, in the arbiter
+arbiter
+Table checker       sdram  103.3 MHz   166.1 MHz    4.44      1.58         Code counter bank RAM to its output
+                           (heap)                                          register
+Table checker       core   215.5 MHz   231.3 MHz    1.12      3.21         Commit slot to the commit crossing
+                           (heap)
+==================  =====  ==========  ===========  ========  ===========  ======================================
+
+Before the change the worst path of the controller ran from the open request
+through the grant into the offered length (2.15 ns logic, 5.83 ns routing),
+and that of the checker from the FIFO model's gap through the refill
+multiply into the counter write data (5.47 ns logic, 4.22 ns routing). The
+static placer did not settle the old checker. The controller with the
+arbiter uses 1,744 LUT4 and 248 CCU2C against 2,687 and 188 before, and
+1,460 flip-flops against 809. The skid buffers of clients that never write
+are removed when the whole design is synthesized. The checker uses 2,556
+LUT4, 539 CCU2C, 2,454 flip-flops and 11 DP16KD.
 
 Tests
 -----
@@ -187,15 +332,34 @@ phase therefore fails the data or pin check. Each client checks its reads
 against its own image of the memory. You can override the corner with
 ``+corner=`` and the pin clock lag with ``+pin_lag_ns=``.
 
+Two clients are then driven directly. On an idle memory, just after a
+refresh, they measure the latencies of the table above and compare them
+with the documented figures. Under random traffic, with the table stream
+saturating for the first rounds, client 6 writes 1 to 64 words with 30%
+stalls and client 3, which is above it in priority, asks for the same words
+in the cycle after the last ``wr_ready``. Throughout the run the testbench
+checks that every write word goes to the client of the running chunk, that
+the arbiter ends each write chunk on the cycle before ``write_end``, and
+that no write chunk is taken while two are queued.
+
 ==========================================  ===============================
 Check                                       Result, seeds 1 to 3
 ==========================================  ===============================
-Reads match the image, random traffic       about 16,000 words, 0 wrong
-Table stream, worst 1,000-cycle window      640 words
-Snapshot capture, worst window              146 to 160 words over seeds
-Longest gap of a lower client               10,000 to 12,500 cycles
+Reads match the image, random traffic       12,399 to 15,289 words, 0 wrong
+Table stream, worst 1,000-cycle window      640 to 672 words
+Snapshot capture, worst window              149 to 160 words
+Longest gap of a lower client               7,990 to 11,087 cycles
+Latencies on an idle memory                 as documented
+Reads after writes between clients          200 rounds, 0 words wrong
+Arbiter against controller, write chunks    12,313 to 12,747, none differ
 Ready after a reset of the domain alone     62 cycles
 ==========================================  ===============================
+
+Before the change the same seeds gave 11,981 to 16,388 words, 640 to 672
+words, 160 words and 10,561 to 12,839 cycles. The read-after-write check
+fails when the reader asks while the writer's words are still being taken
+(every round wrong), and the follow check fails when the arbiter ends a
+write chunk on a different cycle.
 
 The testbench does not model the board delays as distributions. It checks
 the read window at its worst-case edges only. With ``+pin_lag_ns=`` the data

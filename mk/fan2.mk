@@ -110,8 +110,7 @@ $(FAN2_BUILD)/synth/%.json: $(FAN2_COMMON) rtl/sdram/table_checker.sv rtl/fan/vo
 synth-fan2: $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit).json)
 	$(PYTHON) tests/fan2/report_resources.py $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit)_stat.txt)
 
-# The static placer does not settle the checker's eleven block RAMs, so it is placed with heap
-FAN2_PLACER_table_checker := heap
+FAN2_PLACER_table_checker := static
 FAN2_PLACER_volume_merger := static
 FAN2_PLACER_snapshot      := static
 

@@ -30,11 +30,27 @@ synth-sdram:
 	yosys -q -l $(SDRAM_BUILD)/synth/yosys.log -p "$(SDRAM_CELLS); read_slang $(SDRAM_RTL) tests/sdram/sdram_timing_top.sv --top sdram_timing_top; synth_ecp5 -top sdram_timing_top -json $(SDRAM_BUILD)/synth/sdram.json; tee -o $(SDRAM_BUILD)/synth/stat.txt stat"
 	grep -E 'LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18|TRELLIS_IO|ODDRX1F' $(SDRAM_BUILD)/synth/stat.txt
 
+# Out-of-context timing of the controller with the arbiter, and of the table
+# checker, both with the static placer of the full design. A placer that does
+# not settle runs into the time-out and fails.
+SDRAM_CHECKER := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+                 rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/sdram/table_checker.sv
+SDRAM_PNR     := timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
+
 ooc-sdram:
 	mkdir -p $(SDRAM_BUILD)/ooc
+	rm -f $(SDRAM_BUILD)/ooc/nextpnr.log $(SDRAM_BUILD)/ooc/table_checker.log
 	yosys -q -l $(SDRAM_BUILD)/ooc/yosys.log -p "read_slang $(filter-out rtl/sdram/sdram_pins.sv,$(SDRAM_RTL)) tests/sdram/sdram_pins_fabric.sv tests/sdram/sdram_timing_top.sv --top sdram_timing_top; synth_ecp5 -top sdram_timing_top -json $(SDRAM_BUILD)/ooc/sdram.json"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/ooc/sdram.json --out-of-context --placer static --freq 133 --log $(SDRAM_BUILD)/ooc/nextpnr.log -q
-	grep -E 'Max frequency|TRELLIS_SLICE|DP16KD' $(SDRAM_BUILD)/ooc/nextpnr.log
+	yosys -q -l $(SDRAM_BUILD)/ooc/checker_yosys.log -p "read_slang $(SDRAM_CHECKER) --top table_checker; synth_ecp5 -top table_checker -json $(SDRAM_BUILD)/ooc/table_checker.json"
+	@status=0; \
+	echo "ooc-sdram: controller and arbiter"; \
+	$(SDRAM_PNR) --json $(SDRAM_BUILD)/ooc/sdram.json --freq 133 --log $(SDRAM_BUILD)/ooc/nextpnr.log -q || status=1; \
+	echo "ooc-sdram: table checker"; \
+	$(SDRAM_PNR) --json $(SDRAM_BUILD)/ooc/table_checker.json --pre-pack tests/fan2/ooc_clocks.py \
+	  --log $(SDRAM_BUILD)/ooc/table_checker.log -q || status=1; \
+	$(PYTHON) tests/sdram/report_ooc.py --clock clk=133 --clock sdram_clk=133 --clock core_clk=160 \
+	  controller=$(SDRAM_BUILD)/ooc/nextpnr.log table_checker=$(SDRAM_BUILD)/ooc/table_checker.log || status=1; \
+	exit $$status
 
 pack-sdram: synth-sdram
 	$(PYTHON) tests/sdram/pin_plan.py > $(SDRAM_BUILD)/synth/sdram.lpf

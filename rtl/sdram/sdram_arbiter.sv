@@ -28,16 +28,24 @@ module sdram_arbiter
   output logic [23:0]               chunk_address,
   output logic [CHUNK_BITS-1:0]     chunk_length,
   output logic [2:0]                chunk_client,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]                write_client,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                      write_valid,
   output logic [31:0]               write_data,
   output logic [3:0]                write_mask,
   input  logic                      write_take,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      write_end,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      read_valid,
   input  logic [31:0]               read_data,
   input  logic [2:0]                read_client
 );
+
+  // The arbiter follows the write chunks itself, from the same registers that
+  // the controller decides on, so write_client and write_end are only checked
+  // by the testbench.
 
   // Guaranteed shares as credit in twentieths of a word per cycle. The rates
   // sit above 600 and 100 per 1,000 to cover one blocking chunk, refresh and
@@ -49,125 +57,258 @@ module sdram_arbiter
   localparam int CREDIT_FLOOR  = -CHUNK_WORDS * CREDIT_SCALE;
   localparam int CREDIT_BITS   = 13;
 
+  // Controller ready, a cycle late, so that no client path starts in the controller
+  logic memory_seen;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) memory_seen <= 1'b0;
+    else       memory_seen <= memory_ready;
+  end
+
   // Open request of each client
   logic [CLIENTS-1:0]        open;
   logic [CLIENTS-1:0]        open_write;
   logic [CLIENTS-1:0][23:0]  open_address;
   logic [CLIENTS-1:0][8:0]   open_remaining;
+  logic [CLIENTS-1:0]        data_waiting;
   logic [CLIENTS-1:0]        in_flight;
   logic [CLIENTS-1:0][11:0]  waited;
   logic [CLIENTS-1:0]        overdue;
+  logic [CLIENTS-1:0]        overdue_from;
   logic [CLIENTS-1:0]        eligible;
-  logic [2:0]                overdue_next;
 
   logic signed [CREDIT_BITS-1:0] table_credit;
   logic signed [CREDIT_BITS-1:0] snapshot_credit;
   logic                          table_has_credit;
   logic                          snapshot_has_credit;
 
-  // A take is applied to the open request one cycle later, to keep the
-  // controller's accept decision off the long update paths. Offers pause
-  // for three cycles after a take and a write chunk holds its client for
-  // two cycles after its end, until every copy of the state has caught up.
+  // Write data skid buffers, data and mask, two words per client
+  logic [CLIENTS-1:0][35:0]           skid_head;
+  logic [CLIENTS-1:0][35:0]           skid_tail;
+  logic [CLIENTS-1:0]                 skid_any;
+  logic [CLIENTS-1:0]                 skid_full;
+  logic [CLIENTS-1:0][CHUNK_BITS-1:0] skid_budget;
+  logic [CLIENTS-1:0]                 skid_open;
+  logic [CLIENTS-1:0]                 push;
+  logic [CLIENTS-1:0]                 pop;
+
+  // Write chunks taken and not yet ended, in the controller's order
+  logic [CLIENTS-1:0]    head_select;
+  logic [2:0]            head_client;
+  logic [CHUNK_BITS-1:0] head_left;
+  logic                  head_started;
+  logic [CLIENTS-1:0]    pending_select;
+  logic [2:0]            pending_client;
+  logic [CHUNK_BITS-1:0] pending_length;
+
   logic                  taken;
   logic                  taken_last;
-  logic                  taken_later;
-  logic                  end_later;
-  logic [2:0]            end_client;
-  logic [2:0]            taken_client;
-  logic                  taken_write;
-  logic [CHUNK_BITS-1:0] taken_length;
+  logic                  transfer;
+  logic                  head_end;
+  logic [CLIENTS-1:0]    chunk_select;
+  logic [CLIENTS-1:0]    grant;
+  logic [CLIENTS-1:0]    grant_select;
   logic                  beat_last;
-  logic                  end_last;
   logic [2:0]            beat_client;
 
-  assign req_ready = memory_ready ? ~open : '0;
+  assign req_ready = memory_seen ? ~open : '0;
   assign taken     = chunk_valid && chunk_ready;
 
+  // Write data of the head chunk
   always_comb begin
-    for (int k = 0; k < CLIENTS; k++)
-      eligible[k] = open[k] && !in_flight[k] && (!open_write[k] || wr_valid[k]);
+    write_valid = |(head_select & skid_any);
+    write_data  = '0;
+    write_mask  = '0;
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (head_select[k]) begin
+        write_data = write_data | skid_head[k][31:0];
+        write_mask = write_mask | skid_head[k][35:32];
+      end
+    end
+  end
+
+  // The controller ends a write chunk on its last word, or on a cycle without
+  // data after its first; the arbiter sees the same registers
+  assign transfer = write_valid && write_take;
+  assign head_end = write_take && (write_valid ? head_left == 1 : head_started);
+  assign pop      = transfer ? head_select : '0;
+
+  // A client writes into its skid buffer only for a chunk already taken, so
+  // every accepted word is ordered before every later chunk. An empty buffer
+  // under a started chunk takes no word, because that cycle can end the chunk.
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      wr_ready[k] = skid_open[k] && !skid_full[k] && !(head_select[k] && head_started && !skid_any[k]);
+      push[k]     = wr_valid[k] && wr_ready[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (push[k] && (!skid_any[k] || pop[k]))
+        skid_head[k] <= {wr_mask[k], wr_data[k]};
+      else if (pop[k])
+        skid_head[k] <= skid_tail[k];
+      if (push[k] && skid_any[k] && !pop[k])
+        skid_tail[k] <= {wr_mask[k], wr_data[k]};
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      skid_any    <= '0;
+      skid_full   <= '0;
+      skid_budget <= '0;
+      skid_open   <= '0;
+    end else begin
+      for (int k = 0; k < CLIENTS; k++) begin
+        if (push[k] && !pop[k]) begin
+          skid_any[k]  <= 1'b1;
+          skid_full[k] <= skid_any[k];
+        end else if (pop[k] && !push[k]) begin
+          skid_any[k]  <= skid_full[k];
+          skid_full[k] <= 1'b0;
+        end
+
+        // Words the client may still hand over for its chunk
+        if (taken && chunk_write && chunk_select[k]) begin
+          skid_budget[k] <= chunk_length;
+          skid_open[k]   <= 1'b1;
+        end else if (head_end && head_select[k]) begin
+          skid_open[k]   <= 1'b0;
+        end else if (push[k]) begin
+          skid_budget[k] <= skid_budget[k] - 1'b1;
+          if (skid_budget[k] == 1) skid_open[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Queue the write chunks; the head changes on the cycle that ends it
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      head_select    <= '0;
+      head_client    <= '0;
+      head_left      <= '0;
+      head_started   <= 1'b0;
+      pending_select <= '0;
+      pending_client <= '0;
+      pending_length <= '0;
+    end else begin
+      head_started <= write_take && head_select != 0 && !head_end;
+
+      if (head_end) begin
+        if (pending_select != 0) begin
+          head_select    <= pending_select;
+          head_client    <= pending_client;
+          head_left      <= pending_length;
+          pending_select <= (taken && chunk_write) ? chunk_select : '0;
+          pending_client <= chunk_client;
+          pending_length <= chunk_length;
+        end else begin
+          head_select <= (taken && chunk_write) ? chunk_select : '0;
+          head_client <= chunk_client;
+          head_left   <= chunk_length;
+        end
+      end else begin
+        if (transfer) head_left <= head_left - 1'b1;
+        if (taken && chunk_write) begin
+          if (head_select == 0) begin
+            head_select <= chunk_select;
+            head_client <= chunk_client;
+            head_left   <= chunk_length;
+          end else begin
+            pending_select <= chunk_select;
+            pending_client <= chunk_client;
+            pending_length <= chunk_length;
+          end
+        end
+      end
+    end
   end
 
   // Pick a client: guaranteed shares first, then the overdue in turn, then priority
-  logic [2:0] pick;
-  logic       pick_valid;
+  function automatic logic [CLIENTS-1:0] lowest(input logic [CLIENTS-1:0] requests);
+    logic [CLIENTS-1:0] first;
+    first = '0;
+    for (int k = CLIENTS - 1; k >= 0; k--) begin
+      if (requests[k]) first = '0;
+      if (requests[k]) first[k] = 1'b1;
+    end
+    return first;
+  endfunction
+
+  logic [CLIENTS-1:0] overdue_asking;
+  logic [CLIENTS-1:0] overdue_turn;
 
   always_comb begin
-    pick       = '0;
-    pick_valid = 1'b0;
-    if (eligible[CLIENT_TABLE] && table_has_credit) begin
-      pick       = 3'(CLIENT_TABLE);
-      pick_valid = 1'b1;
-    end else if (eligible[CLIENT_SNAP_IN] && snapshot_has_credit) begin
-      pick       = 3'(CLIENT_SNAP_IN);
-      pick_valid = 1'b1;
-    end else if ((eligible & overdue) != 0) begin
-      for (int k = 2 * CLIENTS - 1; k >= 0; k--) begin
-        if (k >= int'(overdue_next) && eligible[k % CLIENTS] && overdue[k % CLIENTS])
-          pick = 3'(k % CLIENTS);
-      end
-      pick_valid = 1'b1;
-    end else begin
-      for (int k = CLIENTS - 1; k >= 0; k--) begin
-        if (eligible[k]) pick = 3'(k);
-      end
-      pick_valid = eligible != 0;
+    for (int k = 0; k < CLIENTS; k++)
+      eligible[k] = open[k] && !in_flight[k] && (!open_write[k] || data_waiting[k]);
+    overdue_asking = eligible & overdue;
+    overdue_turn   = overdue_asking & overdue_from;
+
+    grant = '0;
+    if (eligible[CLIENT_TABLE] && table_has_credit)
+      grant[CLIENT_TABLE] = 1'b1;
+    else if (eligible[CLIENT_SNAP_IN] && snapshot_has_credit)
+      grant[CLIENT_SNAP_IN] = 1'b1;
+    else if (overdue_turn != 0)
+      grant = lowest(overdue_turn);
+    else if (overdue_asking != 0)
+      grant = lowest(overdue_asking);
+    else
+      grant = lowest(eligible);
+  end
+
+  // Register the grant, then the offer from it. The offer is withheld for two
+  // cycles after a take, until the grant has seen the open request advance.
+  logic [CLIENTS-1:0][8:0] granted_remaining;
+  logic [8:0]              remaining_select;
+  logic [23:0]             address_select;
+
+  always_comb begin
+    remaining_select = '0;
+    address_select   = '0;
+    for (int k = 0; k < CLIENTS; k++) begin
+      granted_remaining[k] = grant_select[k] ? open_remaining[k] : '0;
+      remaining_select     = remaining_select | granted_remaining[k];
+      if (grant_select[k]) address_select = address_select | open_address[k];
     end
   end
 
-  // Next chunk length of every client, a cycle old; offers pause long
-  // enough after a take for it to catch up
-  logic [CLIENTS-1:0][CHUNK_BITS-1:0] next_length;
-
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      next_length <= '0;
-    end else begin
-      for (int k = 0; k < CLIENTS; k++) begin
-        if (req_valid[k] && req_ready[k])
-          next_length[k] <= (req_length[k] > 9'(CHUNK_WORDS)) ? CHUNK_BITS'(CHUNK_WORDS)
-                                                              : CHUNK_BITS'(req_length[k]);
-        else
-          next_length[k] <= (open_remaining[k] > 9'(CHUNK_WORDS)) ? CHUNK_BITS'(CHUNK_WORDS)
-                                                                  : CHUNK_BITS'(open_remaining[k]);
-      end
-    end
-  end
-
-  // Register the offer; none while a take is being applied
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+      grant_select  <= '0;
       chunk_valid   <= 1'b0;
+      chunk_select  <= '0;
+      chunk_client  <= '0;
       chunk_write   <= 1'b0;
       chunk_address <= '0;
       chunk_length  <= '0;
-      chunk_client  <= '0;
     end else begin
-      chunk_valid   <= pick_valid && !taken && !taken_last && !taken_later && memory_ready;
-      chunk_write   <= open_write[pick];
-      chunk_address <= open_address[pick];
-      chunk_length  <= next_length[pick];
-      chunk_client  <= pick;
+      grant_select  <= grant;
+      chunk_valid   <= grant_select != 0 && !taken && !taken_last && memory_seen;
+      chunk_select  <= grant_select;
+      chunk_write   <= (grant_select & open_write) != 0;
+      chunk_address <= address_select;
+      chunk_length  <= (remaining_select[8:5] != 0) ? CHUNK_BITS'(CHUNK_WORDS)
+                                                    : CHUNK_BITS'(remaining_select[4:0]);
+      chunk_client  <= '0;
+      for (int k = 0; k < CLIENTS; k++)
+        if (grant_select[k]) chunk_client <= 3'(k);
     end
   end
 
-  // Write data of the running chunk
-  assign write_valid = wr_valid[write_client];
-  assign write_data  = wr_data[write_client];
-  assign write_mask  = wr_mask[write_client];
-
-  always_comb begin
-    wr_ready = '0;
-    wr_ready[write_client] = write_take;
+  // Read data to its client, registered on the way
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      rd_valid <= '0;
+      rd_data  <= '0;
+    end else begin
+      for (int k = 0; k < CLIENTS; k++) rd_valid[k] <= read_valid && read_client == 3'(k);
+      rd_data <= read_data;
+    end
   end
-
-  // Read data to its client
-  always_comb begin
-    rd_valid = '0;
-    rd_valid[read_client] = read_valid;
-  end
-  assign rd_data = read_data;
 
   // Words charged to the guaranteed clients, times the credit scale
   logic [9:0] table_charge;
@@ -180,10 +321,10 @@ module sdram_arbiter
     end else begin
       table_charge    <= '0;
       snapshot_charge <= '0;
-      if (taken_last && !taken_write && taken_client == 3'(CLIENT_TABLE))
-        table_charge <= {taken_length, 4'b0000} + {2'b00, taken_length, 2'b00};
-      if (taken_last && !taken_write && taken_client == 3'(CLIENT_SNAP_IN))
-        snapshot_charge <= {taken_length, 4'b0000} + {2'b00, taken_length, 2'b00};
+      if (taken && !chunk_write && chunk_select[CLIENT_TABLE])
+        table_charge <= {chunk_length, 4'b0000} + {2'b00, chunk_length, 2'b00};
+      if (taken && !chunk_write && chunk_select[CLIENT_SNAP_IN])
+        snapshot_charge <= {chunk_length, 4'b0000} + {2'b00, chunk_length, 2'b00};
       if (beat_last && beat_client == 3'(CLIENT_TABLE))   table_charge    <= 10'(CREDIT_SCALE);
       if (beat_last && beat_client == 3'(CLIENT_SNAP_IN)) snapshot_charge <= 10'(CREDIT_SCALE);
     end
@@ -233,38 +374,34 @@ module sdram_arbiter
     end
   end
 
-  // Open requests, advanced by every chunk and write beat a cycle late
+  // Open requests, advanced by every read chunk at its take and every write word.
+  // A request never crosses a page, so only the column moves.
+  logic [CLIENTS-1:0][CHUNK_BITS-1:0] step;
+
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++)
+      step[k] = (taken && !chunk_write && chunk_select[k]) ? chunk_length : CHUNK_BITS'(1);
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       open           <= '0;
       open_write     <= '0;
       open_address   <= '0;
       open_remaining <= '0;
+      data_waiting   <= '0;
       in_flight      <= '0;
       waited         <= '0;
       overdue        <= '0;
-      overdue_next   <= '0;
+      overdue_from   <= '1;
       taken_last     <= 1'b0;
-      taken_later    <= 1'b0;
-      end_later      <= 1'b0;
-      end_client     <= '0;
-      taken_client   <= '0;
-      taken_write    <= 1'b0;
-      taken_length   <= '0;
       beat_last      <= 1'b0;
-      end_last       <= 1'b0;
       beat_client    <= '0;
     end else begin
       taken_last   <= taken;
-      taken_later  <= taken_last;
-      end_later    <= end_last;
-      end_client   <= beat_client;
-      taken_client <= chunk_client;
-      taken_write  <= chunk_write;
-      taken_length <= chunk_length;
-      beat_last    <= write_take;
-      end_last     <= write_end;
-      beat_client  <= write_client;
+      beat_last    <= transfer;
+      beat_client  <= head_client;
+      data_waiting <= wr_valid;
 
       for (int k = 0; k < CLIENTS; k++) begin
         if (req_valid[k] && req_ready[k]) begin
@@ -272,10 +409,18 @@ module sdram_arbiter
           open_write[k]     <= req_write[k];
           open_address[k]   <= req_address[k];
           open_remaining[k] <= req_length[k];
+        end else if ((taken && !chunk_write && chunk_select[k]) || pop[k]) begin
+          open_address[k][8:0] <= open_address[k][8:0] + 9'(step[k]);
+          open_remaining[k]    <= open_remaining[k] - 9'(step[k]);
+          if (open_remaining[k] == 9'(step[k])) open[k] <= 1'b0;
         end
 
+        // A write chunk holds its client until it ends
+        if (taken && chunk_write && chunk_select[k]) in_flight[k] <= 1'b1;
+        else if (head_end && head_select[k])         in_flight[k] <= 1'b0;
+
         // Age a waiting client until it is served
-        if (taken_last && taken_client == 3'(k)) begin
+        if (taken && chunk_select[k]) begin
           waited[k]  <= '0;
           overdue[k] <= 1'b0;
         end else if (eligible[k] && !overdue[k]) begin
@@ -287,28 +432,12 @@ module sdram_arbiter
         end
       end
 
-      // Serve the overdue in turn
-      if (taken_last && overdue[taken_client])
-        overdue_next <= (taken_client == 3'(CLIENTS - 1)) ? 3'd0 : taken_client + 1'b1;
-
-      // A write chunk holds its client until it ends
-      if (taken) begin
-        if (chunk_write) in_flight[chunk_client] <= 1'b1;
+      // Serve the overdue in turn, starting after the one just served
+      if (taken && (overdue & chunk_select) != 0) begin
+        for (int k = 0; k < CLIENTS; k++)
+          overdue_from[k] <= (chunk_select & CLIENTS'((1 << k) - 1)) != 0;
+        if (chunk_select[CLIENTS-1]) overdue_from <= '1;
       end
-
-      if (taken_last && !taken_write) begin
-        open_address[taken_client]   <= open_address[taken_client] + 24'(taken_length);
-        open_remaining[taken_client] <= open_remaining[taken_client] - 9'(taken_length);
-        if (open_remaining[taken_client] == 9'(taken_length)) open[taken_client] <= 1'b0;
-      end
-
-      if (beat_last) begin
-        open_address[beat_client]   <= open_address[beat_client] + 1'b1;
-        open_remaining[beat_client] <= open_remaining[beat_client] - 1'b1;
-        if (open_remaining[beat_client] == 9'd1) open[beat_client] <= 1'b0;
-      end
-
-      if (end_later) in_flight[end_client] <= 1'b0;
     end
   end
 

@@ -56,6 +56,16 @@ module sdram_controller
 
   state_t state, state_next;
 
+  // Chunk buffer, filled while the current chunk runs
+  logic                  queued;
+  logic                  queued_write;
+  logic [1:0]            queued_bank;
+  logic [12:0]           queued_row;
+  logic [8:0]            queued_column;
+  logic [CHUNK_BITS-1:0] queued_length;
+  logic [2:0]            queued_client;
+  logic                  chunk_load;
+
   // Latched chunk
   logic                  current_write;
   logic [1:0]            current_bank;
@@ -65,6 +75,7 @@ module sdram_controller
   logic [2:0]            current_client;
   logic [CHUNK_BITS-1:0] beat;
   logic                  last_beat;
+  logic                  write_started;
 
   // Bank state and timers
   logic [3:0]      bank_open;
@@ -99,30 +110,28 @@ module sdram_controller
   logic            issue_read;
   logic            issue_write;
   logic            issue_refresh;
+  logic            issue_init_refresh;
+  logic            issue_mode;
   logic            load_wait;
   logic [15:0]     wait_value;
   logic            beat_advance;
   logic            chunk_over;
   logic            clear_burst;
 
-  logic [1:0]      offered_bank;
-  logic [12:0]     offered_row;
-  logic            offered_hit;
+  logic            queued_hit;
   logic            all_ras_done;
   logic            all_rc_done;
   logic            can_continue;
 
-  assign offered_bank = address_bank(chunk_address);
-  assign offered_row  = address_row(chunk_address);
-  assign offered_hit  = bank_open[offered_bank] && bank_row[offered_bank] == offered_row
-                        && rcd_wait[offered_bank] == 0;
+  assign queued_hit   = bank_open[queued_bank] && bank_row[queued_bank] == queued_row
+                        && rcd_wait[queued_bank] == 0;
   assign all_ras_done = ras_wait[0] == 0 && ras_wait[1] == 0 && ras_wait[2] == 0 && ras_wait[3] == 0;
   assign all_rc_done  = rc_wait[0] == 0 && rc_wait[1] == 0 && rc_wait[2] == 0 && rc_wait[3] == 0;
 
   // A read may be followed at once by a read to an open row; a write by any
   // access to an open row. A read followed by a write waits for the bus.
-  assign can_continue = chunk_valid && !refresh_pending && offered_hit
-                        && (current_write || !chunk_write);
+  assign can_continue = queued && !refresh_pending && queued_hit
+                        && (current_write || !queued_write);
 
   assign write_client = current_client;
 
@@ -141,12 +150,13 @@ module sdram_controller
     issue_read          = 1'b0;
     issue_write         = 1'b0;
     issue_refresh       = 1'b0;
+    issue_init_refresh  = 1'b0;
+    issue_mode          = 1'b0;
     load_wait           = 1'b0;
     wait_value          = '0;
     beat_advance        = 1'b0;
     chunk_over          = 1'b0;
     clear_burst         = 1'b0;
-    write_take          = 1'b0;
 
     unique case (state)
       // Power-up wait with the outputs quiet
@@ -171,9 +181,10 @@ module sdram_controller
           if (init_refreshes == 0) begin
             state_next = INIT_MODE;
           end else begin
-            command    = CMD_REFRESH;
-            load_wait  = 1'b1;
-            wait_value = 16'(T_RFC - 1);
+            command            = CMD_REFRESH;
+            issue_init_refresh = 1'b1;
+            load_wait          = 1'b1;
+            wait_value         = 16'(T_RFC - 1);
           end
         end
       end
@@ -182,6 +193,7 @@ module sdram_controller
         dqm_next = '1;
         if (wait_count == 0) begin
           command    = CMD_MODE;
+          issue_mode = 1'b1;
           a_next     = MODE_WORD;
           load_wait  = 1'b1;
           wait_value = 16'(T_MRD - 1);
@@ -198,7 +210,7 @@ module sdram_controller
           command = CMD_NOP;
         end else if (refresh_pending) begin
           state_next = REFRESH;
-        end else if (chunk_valid) begin
+        end else if (queued) begin
           take_chunk = 1'b1;
           state_next = PREPARE;
         end
@@ -224,20 +236,20 @@ module sdram_controller
         end
       end
 
-      // One beat per cycle; a write ends early when its data is late
+      // One beat per cycle. A write waits out its first cycle without data and
+      // ends at the next one, which the arbiter sees from the same registers.
       ACCESS: begin
         ba_next = current_bank;
         a_next  = {4'b0000, current_column + 9'(beat)};
         if (current_write) begin
-          if (write_valid) begin
+          if (write_take && write_valid) begin
             command      = CMD_WRITE;
             dqm_next     = ~write_mask;
             drive_next   = 1'b1;
             issue_write  = 1'b1;
-            write_take   = 1'b1;
             beat_advance = 1'b1;
           end
-          chunk_over = !write_valid || last_beat;
+          chunk_over = write_valid ? last_beat : write_started;
         end else begin
           command      = (beat == 0) ? CMD_READ : CMD_NOP;
           issue_read   = (beat == 0);
@@ -272,13 +284,12 @@ module sdram_controller
     endcase
   end
 
-  assign chunk_ready = take_chunk;
-  assign write_end   = state == ACCESS && current_write && chunk_over;
+  assign chunk_load = chunk_valid && chunk_ready;
 
   // Skip the power-up wait after a reset of this domain alone, so that the
   // refresh gap stays short. The flag is outside every reset.
   always_ff @(posedge clk) begin
-    if (state == INIT_MODE && command == CMD_MODE) powered_up <= 1'b1;
+    if (issue_mode) powered_up <= 1'b1;
   end
 
   // Controller state
@@ -286,6 +297,17 @@ module sdram_controller
     if (reset) begin
       state           <= INIT_WAITING;
       ready           <= 1'b0;
+      chunk_ready     <= 1'b0;
+      queued          <= 1'b0;
+      queued_write    <= 1'b0;
+      queued_bank     <= '0;
+      queued_row      <= '0;
+      queued_column   <= '0;
+      queued_length   <= '0;
+      queued_client   <= '0;
+      write_take      <= 1'b0;
+      write_started   <= 1'b0;
+      write_end       <= 1'b0;
       wait_count      <= 16'(INIT_WAIT_CYCLES);
       init_refreshes  <= 4'(INIT_REFRESHES);
       current_write   <= 1'b0;
@@ -315,19 +337,38 @@ module sdram_controller
       if (load_wait)            wait_count <= wait_value;
       else if (wait_count != 0) wait_count <= wait_count - 1'b1;
 
-      if (state == INIT_REFRESH && command == CMD_REFRESH) init_refreshes <= init_refreshes - 1'b1;
-      if (state == INIT_MODE && command == CMD_MODE) ready <= 1'b1;
+      if (issue_init_refresh) init_refreshes <= init_refreshes - 1'b1;
+      if (issue_mode) ready <= 1'b1;
+
+      // Buffer the offered chunk; the buffer is free again on the cycle after it empties
+      if (chunk_load) begin
+        queued        <= 1'b1;
+        queued_write  <= chunk_write;
+        queued_bank   <= address_bank(chunk_address);
+        queued_row    <= address_row(chunk_address);
+        queued_column <= address_column(chunk_address);
+        queued_length <= chunk_length;
+        queued_client <= chunk_client;
+      end else if (take_chunk) begin
+        queued <= 1'b0;
+      end
+      chunk_ready <= ready && !chunk_load && !(queued && !take_chunk);
+
+      // Take write data in every cycle of a write access
+      write_take    <= state_next == ACCESS && (take_chunk ? queued_write : current_write);
+      write_started <= state == ACCESS && current_write && !chunk_over;
+      write_end     <= state == ACCESS && current_write && chunk_over;
 
       // Latch a new chunk; the last beat is flagged a cycle ahead
       if (take_chunk) begin
-        current_write  <= chunk_write;
-        current_bank   <= offered_bank;
-        current_row    <= offered_row;
-        current_column <= address_column(chunk_address);
-        current_length <= chunk_length;
-        current_client <= chunk_client;
+        current_write  <= queued_write;
+        current_bank   <= queued_bank;
+        current_row    <= queued_row;
+        current_column <= queued_column;
+        current_length <= queued_length;
+        current_client <= queued_client;
         beat           <= '0;
-        last_beat      <= chunk_length == 1;
+        last_beat      <= queued_length == 1;
       end else if (beat_advance) begin
         beat      <= beat + 1'b1;
         last_beat <= beat + 6'd2 == current_length;
@@ -373,7 +414,7 @@ module sdram_controller
           if (rc_wait[b] <= 3'(T_RP - 1)) rc_wait[b] <= 3'(T_RP - 1);
       end
 
-      if (issue_refresh || (state == INIT_REFRESH && command == CMD_REFRESH)) begin
+      if (issue_refresh || issue_init_refresh) begin
         for (int b = 0; b < 4; b++) rc_wait[b] <= 3'(T_RFC - 1);
       end
 

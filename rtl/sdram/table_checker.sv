@@ -168,17 +168,30 @@ module table_checker
   logic [31:0] expected_crc;
   logic [18:0] total_words;
   logic        held_valid;
-  logic [65:0] held_job;
+  logic [1:0]  held_slot;
+  logic [20:0] held_length;
+  logic [31:0] held_crc;
+  logic        held_too_long;
+  logic        held_too_short;
 
-  // Keep a commit that arrives during a check; at most one can, after a reset
+  // Keep a commit that arrives during a check; at most one can, after a reset.
+  // Its length is judged here, so that no 32-bit compare follows the state.
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      held_valid <= 1'b0;
-      held_job   <= '0;
+      held_valid     <= 1'b0;
+      held_slot      <= '0;
+      held_length    <= '0;
+      held_crc       <= '0;
+      held_too_long  <= 1'b0;
+      held_too_short <= 1'b0;
     end else begin
       if (job_valid && job_message[66]) begin
-        held_valid <= 1'b1;
-        held_job   <= job_message[65:0];
+        held_valid     <= 1'b1;
+        held_slot      <= job_message[65:64];
+        held_length    <= job_message[52:32];
+        held_crc       <= job_message[31:0];
+        held_too_long  <= job_message[63:32] > 32'(SLOT_BYTES);
+        held_too_short <= job_message[63:32] < 32'(HEADER_BYTES);
       end else if (state == IDLE) begin
         held_valid <= 1'b0;
       end
@@ -195,7 +208,6 @@ module table_checker
   logic                fetch_valid;
   logic [31:0]         word;
   logic                word_valid;
-  logic [18:0]         word_index;
   logic [18:0]         pop_index;
 
   // Register the popped word once more, off the block RAM output
@@ -205,22 +217,14 @@ module table_checker
     word    <= fetched;
   end
 
-  // Reader: requests up to 256 words within a page, when the FIFO has room
+  // Reader: 256-word requests from the page-aligned slot, so that only the
+  // last one is short and none crosses a page, when the FIFO has room
   logic [18:0] read_index;
-  logic [18:0] words_left;
-  logic [8:0]  chunk;
   logic [8:0]  chunk_held;
   logic        read_more;
   logic        reader_armed;
-  logic [9:0]  to_page;
-
-  assign words_left = total_words - read_index;
-  assign to_page    = 10'd512 - {1'b0, read_index[8:0]};
-  always_comb begin
-    chunk = 9'd256;
-    if (10'(chunk) > to_page) chunk = to_page[8:0];
-    if (19'(chunk) > words_left) chunk = words_left[8:0];
-  end
+  logic        room;
+  logic        request_taken;
 
   assign req_write = 1'b0;
   assign wr_valid  = 1'b0;
@@ -229,23 +233,27 @@ module table_checker
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      req_valid   <= 1'b0;
-      req_address <= '0;
-      req_length  <= '0;
-      read_index  <= '0;
-      promised    <= '0;
-      input_write <= '0;
-      input_read  <= '0;
-      input_count <= '0;
-      chunk_held  <= '0;
-      read_more   <= 1'b0;
-      reader_armed <= 1'b0;
+      req_valid     <= 1'b0;
+      req_address   <= '0;
+      req_length    <= '0;
+      read_index    <= '0;
+      promised      <= '0;
+      input_write   <= '0;
+      input_read    <= '0;
+      input_count   <= '0;
+      chunk_held    <= '0;
+      read_more     <= 1'b0;
+      reader_armed  <= 1'b0;
+      room          <= 1'b0;
+      request_taken <= 1'b0;
     end else begin
-      // Register the chunk a cycle ahead. A request holds req_valid for at least
-      // a cycle, and the reader waits a cycle into RUN, so neither is stale.
-      chunk_held   <= chunk;
-      read_more    <= read_index < total_words;
-      reader_armed <= state == RUN;
+      // Register the next chunk and the room a cycle ahead. The reader waits a
+      // cycle into RUN and a cycle after each take, so that neither is stale.
+      chunk_held    <= (read_index[18:8] == total_words[18:8]) ? {1'b0, total_words[7:0]} : 9'd256;
+      read_more     <= read_index < total_words;
+      reader_armed  <= state == RUN;
+      room          <= promised <= (INPUT_LOG2+1)'(256);
+      request_taken <= req_valid && req_ready;
 
       if (rd_valid) input_write <= input_write + 1'b1;
       if (pop) input_read <= input_read + 1'b1;
@@ -259,10 +267,9 @@ module table_checker
         read_index <= '0;
       end else if (req_valid) begin
         if (req_ready) req_valid <= 1'b0;
-      end else if (state == RUN && reader_armed && read_more
-                   && 10'(promised) + 10'(chunk_held) <= 10'(1 << INPUT_LOG2)) begin
+      end else if (state == RUN && reader_armed && !request_taken && read_more && room) begin
         req_valid   <= 1'b1;
-        req_address <= SLOT_BASE_WORD + {4'd0, slot, 18'd0} + 24'(read_index);
+        req_address <= SLOT_BASE_WORD + {4'd0, slot, read_index[17:0]};
         req_length  <= chunk_held;
         read_index  <= read_index + 19'(chunk_held);
       end
@@ -289,50 +296,127 @@ module table_checker
   (* ram_style = "block" *) logic [11:0] aperture_memory [0:63];
   logic [11:0] aperture_entry;
   logic [5:0]  aperture_lookup;
-  logic [5:0]  aperture_index;
 
-  assign aperture_index = 6'(word_index - APERTURE_WORD);
+  // Place of each word, decoded at its pop from the index and carried along
+  logic        fetch_header, word_header;
+  logic [2:0]  fetch_field, word_field;
+  logic        fetch_table, word_table;
+  logic [5:0]  fetch_entry, word_entry;
+  logic        fetch_initial, word_initial;
+  logic [3:0]  fetch_beam_ok, word_beam_ok;
+  logic        fetch_delay, word_delay;
+  logic [13:0] fetch_delay_word, word_delay_word;
+  logic        fetch_record, record_here;
+  logic        fetch_record_last, record_last_word;
+  logic [1:0]  fetch_quarter, word_quarter;
+  logic        fetch_final, word_final;
+  logic [18:0] last_index;
+  logic        pop_more;
+  logic        pop_record;
+  logic [19:0] record_end;
+  logic [18:0] delay_end;
+  logic        beams_fit;
+
+  // Region limits from the header, a few cycles old when its first user pops
+  always_ff @(posedge sdram_clk) begin
+    record_end <= records[31:17] != 0 ? 20'hFFFFF : 20'(RECORD_WORD) + {1'b0, records[16:0], 2'b00};
+    delay_end  <= INITIAL_DELAY_WORD + {beams[13:0], 5'd0};
+    beams_fit  <= beams <= 16'(MAX_BEAMS);
+  end
+
+  assign pop_record = pop_index >= RECORD_WORD && {1'b0, pop_index} < record_end;
 
   always_ff @(posedge sdram_clk) begin
-    if (word_valid && word_index >= APERTURE_WORD && word_index < APERTURE_WORD + 19'd64)
-      aperture_memory[aperture_index] <= {word[13:8], word[5:0]};
+    fetch_header      <= pop_index < 19'd8;
+    fetch_field       <= pop_index[2:0];
+    fetch_table       <= pop_index >= APERTURE_WORD && pop_index < APERTURE_WORD + 19'd64;
+    fetch_entry       <= 6'(pop_index - APERTURE_WORD);
+    fetch_initial     <= pop_index >= INITIAL_APERTURE_WORD && pop_index < INITIAL_APERTURE_WORD + 19'd70;
+    for (int j = 0; j < 4; j++)
+      fetch_beam_ok[j] <= 16'({7'(pop_index - INITIAL_APERTURE_WORD), 2'(j)}) < beams;
+    fetch_delay       <= pop_index >= INITIAL_DELAY_WORD && pop_index < delay_end && beams_fit;
+    fetch_delay_word  <= 14'(pop_index - INITIAL_DELAY_WORD);
+    fetch_record      <= pop_record;
+    fetch_record_last <= pop_record && pop_index[1:0] == 2'd3;
+    fetch_quarter     <= pop_index[1:0];
+    fetch_final       <= pop_index == last_index;
+
+    word_header       <= fetch_header;
+    word_field        <= fetch_field;
+    word_table        <= fetch_table;
+    word_entry        <= fetch_entry;
+    word_initial      <= fetch_initial;
+    word_beam_ok      <= fetch_beam_ok;
+    word_delay        <= fetch_delay;
+    word_delay_word   <= fetch_delay_word;
+    record_here       <= fetch_record;
+    record_last_word  <= fetch_record_last;
+    word_quarter      <= fetch_quarter;
+    word_final        <= fetch_final;
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (word_valid && word_table) aperture_memory[word_entry] <= {word[13:8], word[5:0]};
     aperture_entry <= aperture_memory[aperture_lookup];
   end
 
-  // Code counters: beam b, staves 4q to 4q + 3 at word 16b + q, 9 bits each
-  logic [35:0] counter_memory [0:COUNTER_WORDS-1];
-  logic        counter_write;
-  logic [12:0] counter_write_address;
-  logic [35:0] counter_write_data;
-  logic [12:0] counter_read_address;
-  logic [35:0] counter_read_data;
+  // Code counters: beam b, staves 4q to 4q + 3 at word 16b + q, 9 bits each.
+  // Each bank of 32 beams is a block RAM with its own output register, so
+  // that the bank select follows a register and not the RAM output.
+  localparam int COUNTER_BANKS = (COUNTER_WORDS + 511) / 512;
 
-  always_ff @(posedge sdram_clk) begin
-    if (counter_write) counter_memory[counter_write_address] <= counter_write_data;
-    counter_read_data <= counter_memory[counter_read_address];
+  logic                          counter_write;
+  logic [12:0]                   counter_write_address;
+  logic [35:0]                   counter_write_data;
+  logic                          bank_write;
+  logic [12:0]                   bank_write_address;
+  logic [35:0]                   bank_write_data;
+  logic [12:0]                   counter_read_address;
+  logic [COUNTER_BANKS-1:0][35:0] bank_data;
+  logic [3:0]                    read_bank, fetch_bank;
+  logic [35:0]                   bank_selected;
+
+  for (genvar b = 0; b < COUNTER_BANKS; b++) begin : counter_banks
+    logic [35:0] memory [0:511];
+    logic [35:0] read_data;
+
+    always_ff @(posedge sdram_clk) begin
+      if (bank_write && bank_write_address[12:9] == 4'(b)) memory[bank_write_address[8:0]] <= bank_write_data;
+      read_data    <= memory[counter_read_address[8:0]];
+      bank_data[b] <= read_data;
+    end
+  end
+
+  always_comb begin
+    bank_selected = '0;
+    for (int b = 0; b < COUNTER_BANKS; b++)
+      if (fetch_bank == 4'(b)) bank_selected = bank_data[b];
+  end
+
+  // Register the write port, so that the RAM inputs follow registers too
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      bank_write         <= 1'b0;
+      bank_write_address <= '0;
+      bank_write_data    <= '0;
+      read_bank          <= '0;
+      fetch_bank         <= '0;
+    end else begin
+      bank_write         <= counter_write;
+      bank_write_address <= counter_write_address;
+      bank_write_data    <= counter_write_data;
+      read_bank          <= counter_read_address[12:9];
+      fetch_bank         <= read_bank;
+    end
   end
 
   // Record fields from its four words
   logic [31:0] record_low;
   logic [31:0] record_middle;
   logic [5:0]  record_aperture;
-  logic [19:0] record_end;
-  logic        pop_record;
-  logic        fetch_record, fetch_record_last, fetch_final;
-  logic        record_here;
-  logic        record_last_word;
-  logic        word_final;
-  logic [18:0] last_index;
-  logic        pop_more;
 
-  // Decode each word's place at its pop, so that no index compare follows the FIFO
-  always_ff @(posedge sdram_clk) begin
-    record_end <= records[31:17] != 0 ? 20'hFFFFF : 20'(RECORD_WORD) + {1'b0, records[16:0], 2'b00};
-  end
-
-  assign pop_record = pop_index >= RECORD_WORD && {1'b0, pop_index} < record_end;
-
-  // Record in check: fields, then the code updates nibble by nibble
+  // Record in check: compares, then the FIFO model and the mask, then the
+  // code updates nibble by nibble
   typedef enum logic [2:0] {
     RECORD_IDLE,
     RECORD_LOOKUP,
@@ -342,14 +426,20 @@ module table_checker
     RECORD_UPDATE
   } record_state_t;
 
+  // Cycles from the last counter read to its write, with a margin of two
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
+
   record_state_t record_state;
   logic [63:0]   increments;
   logic [8:0]    beam;
   logic [15:0]   boundary;
   logic [5:0]    aperture;
   logic [15:0]   nibbles_left;
+  logic [3:0]    nibble_first;
   logic [3:0]    nibble;
+  logic          nibble_pick;
   logic          have_previous;
+  logic          first_record;
   logic [24:0]   previous_key;
   logic [15:0]   run_boundary;
   logic [11:0]   run_level;
@@ -357,9 +447,15 @@ module table_checker
   logic [11:0]   at_first_count;
   logic [15:0]   lowest_boundary;
   logic [15:0]   highest_boundary;
-  logic          update_valid, update_read, update_settle;
-  logic [3:0]    update_bits, read_bits, settle_bits;
-  logic [12:0]   update_address, read_address, settle_address;
+  logic          key_not_after;
+  logic          beam_outside;
+  logic          aperture_flagged;
+  logic          boundary_same;
+  logic          need_full;
+  logic          at_first;
+  logic          update_valid, update_read, update_fetch, update_settle;
+  logic [3:0]    update_bits, read_bits, fetch_bits, settle_bits;
+  logic [12:0]   update_address, read_address, fetch_address, settle_address;
   logic [35:0]   counter_held;
   logic [2:0]    drain;
   logic [11:0]   entry_held;
@@ -367,11 +463,14 @@ module table_checker
   logic          refill_due;
   logic [11:0]   after_held;
   logic [15:0]   gap_held;
+  logic          refill_full;
+  logic [10:0]   refill_step;
+  logic [3:0]    initial_hit;
 
   // Lowest counter word still to update
   always_comb begin
-    nibble = 4'd0;
-    for (int q = 15; q >= 0; q--) if (nibbles_left[q]) nibble = 4'(q);
+    nibble_first = 4'd0;
+    for (int q = 15; q >= 0; q--) if (nibbles_left[q]) nibble_first = 4'(q);
   end
 
   // Stave mask of an aperture
@@ -419,14 +518,6 @@ module table_checker
     return next;
   endfunction
 
-  // FIFO model level after a gap of samples, capped at 2,048
-  function automatic logic [11:0] refill(input logic [11:0] after, input logic [15:0] gap);
-    logic [15:0] filled;
-    if (gap >= 16'd14) return 12'(PREFETCH_RECORDS);
-    filled = 16'(after) + gap * 16'(GUARANTEED_RECORDS_PER_SAMPLE);
-    return (filled > 16'(PREFETCH_RECORDS)) ? 12'(PREFETCH_RECORDS) : 12'(filled);
-  endfunction
-
   logic busy;
 
   // Stop popping at the last word of a record, in either stage, until its check ends
@@ -437,18 +528,14 @@ module table_checker
 
   // Counter port: initial codes while loading, updates while checking
   logic [17:0] load_low;
-  logic [18:0] delay_word;
-
-  assign delay_word = word_index - INITIAL_DELAY_WORD;
 
   always_comb begin
     counter_write         = 1'b0;
     counter_write_address = settle_address;
     counter_write_data    = counter_held;
-    if (word_valid && state == RUN && word_index >= INITIAL_DELAY_WORD
-        && delay_word < {beams[13:0], 5'd0} && beams <= 16'(MAX_BEAMS) && delay_word[0]) begin
+    if (word_valid && state == RUN && word_delay && word_delay_word[0]) begin
       counter_write         = 1'b1;
-      counter_write_address = delay_word[13:1];
+      counter_write_address = word_delay_word[13:1];
       counter_write_data    = {word[24:16], word[8:0], load_low};
     end else if (update_settle) begin
       counter_write = 1'b1;
@@ -460,6 +547,24 @@ module table_checker
 
   assign counter_read_address = update_address;
 
+  // Final judgements, registered every cycle from settled figures
+  logic        finish_settled;
+  logic [31:0] records_end;
+  logic        crc_wrong;
+  logic        header_wrong;
+  logic        boundary_wrong;
+
+  always_ff @(posedge sdram_clk) begin
+    crc_wrong    <= ~crc != expected_crc;
+    records_end  <= 32'h10000 + {records[27:0], 4'd0};
+    header_wrong <= magic != TABLE_MAGIC || (beams != 16'd256 && beams != 16'd280)
+                    || records == 0 || records > 32'(MAX_RECORDS) || records_end > 32'(length);
+    boundary_wrong <= 1'b0;
+    if (32'(at_first_count) != 32'(beams) || lowest_boundary < first_boundary
+        || highest_boundary > last_boundary)
+      boundary_wrong <= 1'b1;
+  end
+
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
       state            <= IDLE;
@@ -468,17 +573,11 @@ module table_checker
       expected_crc     <= '0;
       total_words      <= '0;
       fetch_valid      <= 1'b0;
-      fetch_record     <= 1'b0;
-      fetch_record_last <= 1'b0;
-      fetch_final      <= 1'b0;
       word_valid       <= 1'b0;
-      record_here      <= 1'b0;
-      record_last_word <= 1'b0;
-      word_final       <= 1'b0;
-      word_index       <= '0;
       pop_index        <= '0;
       last_index       <= '0;
       pop_more         <= 1'b0;
+      finish_settled   <= 1'b0;
       crc              <= '1;
       magic            <= '0;
       beams            <= '0;
@@ -496,6 +595,7 @@ module table_checker
       tail_bytes       <= '0;
       tail_word        <= '0;
       aperture_bad_flag <= '0;
+      initial_hit      <= '0;
       record_low       <= '0;
       record_middle    <= '0;
       record_aperture  <= '0;
@@ -505,7 +605,10 @@ module table_checker
       boundary         <= '0;
       aperture         <= '0;
       nibbles_left     <= '0;
+      nibble           <= '0;
+      nibble_pick      <= 1'b0;
       have_previous    <= 1'b0;
+      first_record     <= 1'b0;
       previous_key     <= '0;
       run_boundary     <= '0;
       run_level        <= '0;
@@ -513,14 +616,23 @@ module table_checker
       at_first_count   <= '0;
       lowest_boundary  <= '0;
       highest_boundary <= '0;
+      key_not_after    <= 1'b0;
+      beam_outside     <= 1'b0;
+      aperture_flagged <= 1'b0;
+      boundary_same    <= 1'b0;
+      need_full        <= 1'b0;
+      at_first         <= 1'b0;
       update_valid     <= 1'b0;
       update_read      <= 1'b0;
+      update_fetch     <= 1'b0;
       update_settle    <= 1'b0;
       update_bits      <= '0;
       read_bits        <= '0;
+      fetch_bits       <= '0;
       settle_bits      <= '0;
       update_address   <= '0;
       read_address     <= '0;
+      fetch_address    <= '0;
       settle_address   <= '0;
       counter_held     <= '0;
       drain            <= '0;
@@ -529,31 +641,31 @@ module table_checker
       refill_due       <= 1'b0;
       after_held       <= '0;
       gap_held         <= '0;
+      refill_full      <= 1'b0;
+      refill_step      <= '0;
       load_low         <= '0;
       result_send      <= 1'b0;
       result_out       <= '0;
     end else begin
       result_send <= 1'b0;
-      fetch_valid       <= pop;
-      fetch_record      <= pop && pop_record;
-      fetch_record_last <= pop && pop_record && pop_index[1:0] == 2'd3;
-      fetch_final       <= pop && pop_index == last_index;
-      word_valid        <= fetch_valid;
-      record_here       <= fetch_record;
-      record_last_word  <= fetch_record_last;
-      word_final        <= fetch_final;
+      fetch_valid <= pop;
+      word_valid  <= fetch_valid;
       if (pop) pop_index <= pop_index + 1'b1;
       if (pop && pop_index == last_index) pop_more <= 1'b0;
-      if (word_valid) word_index <= word_index + 1'b1;
       if (drain != 0) drain <= drain - 1'b1;
+      finish_settled <= state == FINISH;
+
+      // Initial apertures, a cycle after their lookup
+      initial_hit <= '0;
+      if (initial_hit != 0) aperture_bad <= 1'b1;
 
       unique case (state)
         // Take a commit; a length past the slot or inside the header fails at once
         IDLE: begin
           if (held_valid) begin
-            slot         <= held_job[65:64];
-            length       <= held_job[63:32] > 32'(SLOT_BYTES) ? 21'(SLOT_BYTES) : held_job[52:32];
-            expected_crc <= held_job[31:0];
+            slot         <= held_slot;
+            length       <= held_too_long ? 21'(SLOT_BYTES) : held_length;
+            expected_crc <= held_crc;
             crc_bad      <= 1'b0;
             header_bad   <= 1'b1;
             order_bad    <= 1'b0;
@@ -561,7 +673,7 @@ module table_checker
             code_bad     <= 1'b0;
             fifo_bad     <= 1'b0;
             boundary_bad <= 1'b0;
-            if (held_job[63:32] > 32'(SLOT_BYTES) || held_job[63:32] < 32'(HEADER_BYTES)) begin
+            if (held_too_long || held_too_short) begin
               state <= REPORT;
             end else begin
               state <= START;
@@ -571,9 +683,8 @@ module table_checker
 
         START: begin
           total_words      <= 19'((length + 21'd3) >> 2);
-          last_index       <= 19'((length + 21'd3) >> 2) - 1'b1;
+          last_index       <= 19'((length - 21'd1) >> 2);
           pop_more         <= 1'b1;
-          word_index       <= '0;
           pop_index        <= '0;
           crc              <= '1;
           crc_bad          <= 1'b0;
@@ -602,37 +713,37 @@ module table_checker
             end
 
             // Header fields
-            unique case (word_index)
-              19'd0: magic <= word;
-              19'd1: beams <= word[15:0];
-              19'd2: records <= word;
-              19'd3: begin
-                first_boundary <= word[15:0];
-                last_boundary  <= word[31:16];
-              end
-              19'd5: image_table_id <= word;
-              default: ;
-            endcase
+            if (word_header) begin
+              unique case (word_field)
+                3'd0: magic <= word;
+                3'd1: beams <= word[15:0];
+                3'd2: records <= word;
+                3'd3: begin
+                  first_boundary <= word[15:0];
+                  last_boundary  <= word[31:16];
+                end
+                3'd5: image_table_id <= word;
+                default: ;
+              endcase
+            end
 
             // Aperture table entries
-            if (word_index >= APERTURE_WORD && word_index < APERTURE_WORD + 19'd64)
-              aperture_bad_flag[aperture_index] <= word[7:0] > word[15:8] || word[15:8] >= 8'd64;
+            if (word_table)
+              aperture_bad_flag[word_entry] <= word[7:0] > word[15:8] || word[15:8] >= 8'd64;
 
             // Initial aperture of each beam
-            if (word_index >= INITIAL_APERTURE_WORD && word_index < INITIAL_APERTURE_WORD + 19'd70) begin
-              for (int j = 0; j < 4; j++) begin
-                if (16'({word_index - INITIAL_APERTURE_WORD, 2'(j)}) < beams
-                    && (word[8*j +: 8] >= 8'd64 || aperture_bad_flag[word[8*j +: 6]]))
-                  aperture_bad <= 1'b1;
-              end
+            if (word_initial) begin
+              for (int j = 0; j < 4; j++)
+                initial_hit[j] <= word_beam_ok[j]
+                                  && (word[8*j +: 8] >= 8'd64 || aperture_bad_flag[word[8*j +: 6]]);
             end
 
             // Initial codes, two words to a counter word
-            if (word_index >= INITIAL_DELAY_WORD && !delay_word[0]) load_low <= {word[24:16], word[8:0]};
+            if (word_delay && !word_delay_word[0]) load_low <= {word[24:16], word[8:0]};
 
             // Record words
             if (record_here) begin
-              unique case (word_index[1:0])
+              unique case (word_quarter)
                 2'd0: record_low <= word;
                 2'd1: record_middle <= word;
                 2'd2: record_aperture <= word[5:0];
@@ -655,18 +766,14 @@ module table_checker
           if (tail_bytes == 2'd1) state <= FINISH;
         end
 
-        // Header ranges, the boundaries, then the first failing reason
+        // Header ranges, the boundaries, then the first failing reason. The
+        // judgements lag a cycle, so the first cycle here only lets them settle.
         FINISH: begin
-          if (!busy) begin
+          if (!busy && finish_settled) begin
             state <= REPORT;
-            if (~crc != expected_crc) crc_bad <= 1'b1;
-            if (magic != TABLE_MAGIC || (beams != 16'd256 && beams != 16'd280)
-                || records == 0 || records > 32'(MAX_RECORDS)
-                || 32'h10000 + {records[27:0], 4'd0} > 32'(length))
-              header_bad <= 1'b1;
-            if (32'(at_first_count) != 32'(beams) || lowest_boundary < first_boundary
-                || highest_boundary > last_boundary)
-              boundary_bad <= 1'b1;
+            if (crc_wrong) crc_bad <= 1'b1;
+            if (header_wrong) header_bad <= 1'b1;
+            if (boundary_wrong) boundary_bad <= 1'b1;
           end
         end
 
@@ -688,80 +795,100 @@ module table_checker
         default: state <= IDLE;
       endcase
 
-      // Check one record: order, aperture, FIFO model and boundaries first
-      // Hold the counter word a cycle past the block RAM output mux
-      update_valid   <= 1'b0;
+      // Counter updates: read, bank register, select, then lower and write back
+      update_valid   <= nibble_pick;
+      if (nibble_pick) begin
+        update_address <= {beam, nibble};
+        update_bits    <= increments[4*nibble +: 4];
+      end
       update_read    <= update_valid;
       read_bits      <= update_bits;
       read_address   <= update_address;
-      update_settle  <= update_read;
-      settle_bits    <= read_bits;
-      settle_address <= read_address;
-      counter_held   <= counter_read_data;
+      update_fetch   <= update_read;
+      fetch_bits     <= read_bits;
+      fetch_address  <= read_address;
+      update_settle  <= update_fetch;
+      settle_bits    <= fetch_bits;
+      settle_address <= fetch_address;
+      counter_held   <= bank_selected;
       if (update_settle) begin
         for (int j = 0; j < 4; j++)
           if (settle_bits[j] && counter_held[9*j +: 9] == 9'd0) code_bad <= 1'b1;
       end
 
+      nibble_pick <= 1'b0;
+
       unique case (record_state)
+        // Compare the record with the running state; the results act next cycle
         RECORD_LOOKUP: begin
-          record_state <= RECORD_HOLD;
-          if (have_previous && {boundary, beam} <= previous_key) order_bad <= 1'b1;
-          previous_key  <= {boundary, beam};
-          have_previous <= 1'b1;
-          if (16'(beam) >= beams) aperture_bad <= 1'b1;
-          if (aperture_bad_flag[aperture]) aperture_bad <= 1'b1;
+          record_state     <= RECORD_HOLD;
+          key_not_after    <= have_previous && {boundary, beam} <= previous_key;
+          first_record     <= !have_previous;
+          previous_key     <= {boundary, beam};
+          have_previous    <= 1'b1;
+          beam_outside     <= 16'(beam) >= beams;
+          aperture_flagged <= aperture_bad_flag[aperture];
+          boundary_same    <= boundary == run_boundary;
+          need_full        <= run_need + 1'b1 > run_level;
+          at_first         <= boundary == first_boundary;
           for (int q = 0; q < 16; q++) nibbles_left[q] <= increments[4*q +: 4] != 4'd0;
 
-          // FIFO model, full at the first boundary
-          if (!have_previous) begin
+          // Level left and samples passed, used only at a new boundary
+          after_held   <= run_level - run_need;
+          gap_held     <= boundary - run_boundary;
+        end
+
+        // Order, beam and aperture flags; FIFO model, full at the first boundary
+        RECORD_HOLD: begin
+          entry_held   <= aperture_entry;
+          record_state <= RECORD_MASK;
+          if (key_not_after) order_bad <= 1'b1;
+          if (beam_outside || aperture_flagged) aperture_bad <= 1'b1;
+
+          if (first_record) begin
             run_boundary    <= boundary;
             run_level       <= 12'(PREFETCH_RECORDS);
             run_need        <= 12'd1;
             lowest_boundary <= boundary;
-          end else if (boundary == run_boundary) begin
-            if (run_need + 1'b1 > run_level) fifo_bad <= 1'b1;
+          end else if (boundary_same) begin
+            if (need_full) fifo_bad <= 1'b1;
             if (run_need != 12'hFFF) run_need <= run_need + 1'b1;
           end else begin
             run_boundary <= boundary;
             refill_due   <= 1'b1;
-            after_held   <= run_level - run_need;
-            gap_held     <= boundary - run_boundary;
             run_need     <= 12'd1;
           end
           highest_boundary <= boundary;
-          if (boundary == first_boundary && at_first_count != 12'hFFF) at_first_count <= at_first_count + 1'b1;
+          if (at_first && at_first_count != 12'hFFF) at_first_count <= at_first_count + 1'b1;
         end
 
-        // Hold the aperture entry, then its mask, off the block RAM output
-        RECORD_HOLD: begin
-          entry_held   <= aperture_entry;
-          record_state <= RECORD_MASK;
-          if (refill_due) run_level <= refill(after_held, gap_held);
-          refill_due   <= 1'b0;
-        end
-
+        // Stave mask off the held entry; the refill of the FIFO model in two steps
         RECORD_MASK: begin
           mask_held    <= aperture_mask(entry_held[5:0], entry_held[11:6]);
           record_state <= RECORD_CHECK;
+          refill_full  <= gap_held >= 16'd14;
+          refill_step  <= 11'(gap_held[3:0]) * 11'(GUARANTEED_RECORDS_PER_SAMPLE);
         end
 
         RECORD_CHECK: begin
           if ((increments & ~mask_held) != 0) aperture_bad <= 1'b1;
+          if (refill_due)
+            run_level <= (refill_full || 13'(after_held) + 13'(refill_step) > 13'(PREFETCH_RECORDS))
+                         ? 12'(PREFETCH_RECORDS) : 12'(after_held) + 12'(refill_step);
+          refill_due   <= 1'b0;
           record_state <= (beam < 9'(MAX_BEAMS)) ? RECORD_UPDATE : RECORD_IDLE;
-          if (beam >= 9'(MAX_BEAMS)) drain <= 3'd4;
+          if (beam >= 9'(MAX_BEAMS)) drain <= DRAIN_CYCLES;
         end
 
-        // Read each counter word that has a set bit, lower it three cycles later
+        // Pick each counter word that has a set bit; it is lowered five cycles later
         RECORD_UPDATE: begin
           if (nibbles_left == 0) begin
             record_state <= RECORD_IDLE;
-            drain        <= 3'd4;
+            drain        <= DRAIN_CYCLES;
           end else begin
-            nibbles_left[nibble] <= 1'b0;
-            update_valid   <= 1'b1;
-            update_address <= {beam, nibble};
-            update_bits    <= increments[4*nibble +: 4];
+            nibbles_left[nibble_first] <= 1'b0;
+            nibble       <= nibble_first;
+            nibble_pick  <= 1'b1;
           end
         end
 

@@ -113,13 +113,44 @@ module tb_sdram;
 
   assign sdram_dq = model_enable ? model_dq : 'z;
 
+  // Random clients, and directed ones that take over a port in some phases
+  logic [CLIENTS-1:0]       random_req_valid, random_req_ready, random_req_write;
+  logic [CLIENTS-1:0][23:0] random_req_address;
+  logic [CLIENTS-1:0][8:0]  random_req_length;
+  logic [CLIENTS-1:0]       random_wr_valid, random_wr_ready, random_rd_valid;
+  logic [CLIENTS-1:0][31:0] random_wr_data;
+  logic [CLIENTS-1:0][3:0]  random_wr_mask;
+
+  logic [CLIENTS-1:0]       directed = '0;
+  logic [CLIENTS-1:0]       drive_req_valid = '0;
+  logic [CLIENTS-1:0]       drive_req_write = '0;
+  logic [CLIENTS-1:0][23:0] drive_req_address = '0;
+  logic [CLIENTS-1:0][8:0]  drive_req_length = '0;
+  logic [CLIENTS-1:0]       drive_wr_valid = '0;
+  logic [CLIENTS-1:0][31:0] drive_wr_data = '0;
+
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      req_valid[k]          = directed[k] ? drive_req_valid[k]   : random_req_valid[k];
+      req_write[k]          = directed[k] ? drive_req_write[k]   : random_req_write[k];
+      req_address[k]        = directed[k] ? drive_req_address[k] : random_req_address[k];
+      req_length[k]         = directed[k] ? drive_req_length[k]  : random_req_length[k];
+      wr_valid[k]           = directed[k] ? drive_wr_valid[k]    : random_wr_valid[k];
+      wr_data[k]            = directed[k] ? drive_wr_data[k]     : random_wr_data[k];
+      wr_mask[k]            = directed[k] ? 4'hF                 : random_wr_mask[k];
+      random_req_ready[k]   = !directed[k] && req_ready[k];
+      random_wr_ready[k]    = !directed[k] && wr_ready[k];
+      random_rd_valid[k]    = !directed[k] && rd_valid[k];
+    end
+  end
+
   for (genvar k = 0; k < CLIENTS; k++) begin : clients
     traffic_client #(.ID(k)) client (
       .clk, .reset, .mode(mode[k]), .stall_percent,
-      .req_valid(req_valid[k]), .req_ready(req_ready[k]), .req_write(req_write[k]),
-      .req_address(req_address[k]), .req_length(req_length[k]),
-      .wr_valid(wr_valid[k]), .wr_ready(wr_ready[k]), .wr_data(wr_data[k]), .wr_mask(wr_mask[k]),
-      .rd_valid(rd_valid[k]), .rd_data
+      .req_valid(random_req_valid[k]), .req_ready(random_req_ready[k]), .req_write(random_req_write[k]),
+      .req_address(random_req_address[k]), .req_length(random_req_length[k]),
+      .wr_valid(random_wr_valid[k]), .wr_ready(random_wr_ready[k]), .wr_data(random_wr_data[k]),
+      .wr_mask(random_wr_mask[k]), .rd_valid(random_rd_valid[k]), .rd_data
     );
   end
 
@@ -132,11 +163,11 @@ module tb_sdram;
     .read_valid, .read_data, .read_client
   );
 
-  // Words granted this cycle, reads when their chunk is taken
+  // Words granted this cycle, reads when their chunk is taken, writes as they pass
   always_comb begin
     for (int k = 0; k < CLIENTS; k++) words_now[k] = 0;
     if (chunk_valid && chunk_ready && !chunk_write) words_now[chunk_client] = int'(chunk_length);
-    if (write_take) words_now[write_client] = 1;
+    if (write_take && write_valid) words_now[write_client] = 1;
   end
 
   sdram_controller controller (
@@ -154,6 +185,100 @@ module tb_sdram;
     .dq_in(chip_dq_in), .controller_driving(chip_driving),
     .dq_out(chip_dq_out), .dq_enable(chip_enable)
   );
+
+  // The arbiter follows the controller's write chunks: every word goes to the
+  // chunk's client, both end a chunk on the same cycle, and no write chunk is
+  // taken while two are queued
+  int   follow_errors = 0;
+  int   write_chunks = 0;
+  logic head_end_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (write_take && write_valid && arbiter.head_client != write_client) follow_errors++;
+      if (write_take && arbiter.head_select == 0) follow_errors++;
+      if (head_end_last != write_end) follow_errors++;
+      if (chunk_valid && chunk_ready && chunk_write && arbiter.pending_select != 0 && !arbiter.head_end)
+        follow_errors++;
+      if (write_end) write_chunks++;
+    end
+    head_end_last <= !reset && arbiter.head_end;
+  end
+
+  // Cycle count, and the cycles of the last commands, for the latency checks
+  longint cycle = 0;
+  longint active_cycle = 0;
+  longint read_cycle = 0;
+  longint write_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (controller.issue_active) active_cycle <= cycle;
+    if (controller.issue_read) read_cycle <= cycle;
+    if (controller.issue_write) write_cycle <= cycle;
+  end
+
+  // Read words of the directed reader, client 3
+  localparam int READER = 3;
+  localparam int WRITER = 6;
+  logic [31:0] reader_words [$];
+  longint      reader_first = 0;
+
+  always @(posedge clk) begin
+    if (directed[READER] && rd_valid[READER]) begin
+      if (reader_words.size() == 0) reader_first = cycle;
+      reader_words.push_back(rd_data);
+    end
+  end
+
+  // Directed request, returning the cycle in which it was accepted
+  task automatic directed_request(input int k, input bit write, input logic [23:0] address,
+                                  input int length, output longint accepted);
+    drive_req_valid[k]   <= 1'b1;
+    drive_req_write[k]   <= write;
+    drive_req_address[k] <= address;
+    drive_req_length[k]  <= 9'(length);
+    accepted = -1;
+    for (int wait_cycles = 0; wait_cycles < 200000 && accepted < 0; wait_cycles++) begin
+      @(posedge clk);
+      if (drive_req_valid[k] && req_ready[k]) accepted = cycle;
+    end
+
+    drive_req_valid[k] <= 1'b0;
+  endtask
+
+  // Directed write data with stalls, returning the cycles of the first and last word
+  task automatic directed_data(input int k, input logic [31:0] words [$], input int stall,
+                               output longint first, output longint last);
+    int sent;
+    sent  = 0;
+    first = -1;
+    last  = -1;
+    drive_wr_valid[k] <= ($urandom % 100 >= stall);
+    drive_wr_data[k]  <= words[0];
+    for (int wait_cycles = 0; wait_cycles < 200000 && sent < words.size(); wait_cycles++) begin
+      @(posedge clk);
+      if (drive_wr_valid[k] && wr_ready[k]) begin
+        if (sent == 0) first = cycle;
+        last = cycle;
+        sent++;
+      end
+      if (sent < words.size()) begin
+        drive_wr_valid[k] <= ($urandom % 100 >= stall);
+        drive_wr_data[k]  <= words[sent];
+      end else begin
+        drive_wr_valid[k] <= 1'b0;
+      end
+    end
+  endtask
+
+  // Random clients quiet and every request finished
+  function automatic bit random_idle();
+    bit idle;
+    idle = 1'b1;
+    for (int k = 0; k < CLIENTS; k++) if (arbiter.open[k] || req_valid[k]) idle = 1'b0;
+    return idle;
+  endfunction
 
   // Transfers accepted while the memory is not ready
   int early_accepts = 0;
@@ -246,6 +371,14 @@ module tb_sdram;
   // for at most the six others.
   localparam int WAIT_BOUND = 2048 + 6 * 16000;
 
+  // Latencies in cycles, as derived in doc/sdram.rst
+  localparam int READ_TO_ACTIVE  = 5;
+  localparam int READ_RETURN     = 6;
+  localparam int WRITE_TO_ACTIVE = 6;
+  localparam int WRITE_TO_DATA   = 5;
+  localparam int WRITE_HELD      = 1;
+  localparam int HANDOFF_ROUNDS  = 200;
+
   longint start_cycle;
   int     ready_cycles;
   int     errors_before;
@@ -319,6 +452,92 @@ module tb_sdram;
                     longest_run[4], longest_run[5], longest_run[6], WAIT_BOUND));
     check("reads under load match the image", total_mismatches() == 0,
           $sformatf("%0d words checked, %0d wrong", total_checked(), total_mismatches()));
+
+    // Latency on an idle memory, just after a refresh has closed every row
+    $display("latency on an idle memory");
+    for (int k = 0; k < CLIENTS; k++) mode[k] = 0;
+    repeat (3000) @(posedge clk);
+    check("random clients finish", random_idle(), "");
+    directed[READER] = 1'b1;
+    directed[WRITER] = 1'b1;
+    begin
+      longint      accepted, first, last;
+      logic [31:0] words [$];
+      int          refreshes_seen;
+
+      refreshes_seen = chip.refreshes;
+      for (int wait_cycles = 0; wait_cycles < 2000 && chip.refreshes == refreshes_seen; wait_cycles++)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      reader_words.delete();
+      directed_request(READER, 1'b0, {10'd5, 3'd7, 2'd1, 9'd16}, 8, accepted);
+      repeat (40) @(posedge clk);
+      check("read: request to ACTIVE", active_cycle - accepted == READ_TO_ACTIVE,
+            $sformatf("%0d cycles, documented %0d", active_cycle - accepted, READ_TO_ACTIVE));
+      check("read: READ to first word at the client", reader_first - read_cycle == READ_RETURN,
+            $sformatf("%0d cycles, documented %0d", reader_first - read_cycle, READ_RETURN));
+
+      refreshes_seen = chip.refreshes;
+      for (int wait_cycles = 0; wait_cycles < 2000 && chip.refreshes == refreshes_seen; wait_cycles++)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      words.delete();
+      for (int i = 0; i < 8; i++) words.push_back($urandom);
+      fork
+        directed_request(WRITER, 1'b1, {10'd6, 3'd7, 2'd2, 9'd40}, 8, accepted);
+        begin
+          @(posedge clk);
+          directed_data(WRITER, words, 0, first, last);
+        end
+      join
+      repeat (40) @(posedge clk);
+      check("write: request to ACTIVE", active_cycle - accepted == WRITE_TO_ACTIVE,
+            $sformatf("%0d cycles, documented %0d", active_cycle - accepted, WRITE_TO_ACTIVE));
+      check("write: request to first word taken", first - accepted == WRITE_TO_DATA,
+            $sformatf("%0d cycles, documented %0d", first - accepted, WRITE_TO_DATA));
+      check("write: last word taken to its WRITE", write_cycle - last == WRITE_HELD,
+            $sformatf("%0d cycles, documented %0d", write_cycle - last, WRITE_HELD));
+    end
+
+    // A read asked for after the last word of a write was taken returns that
+    // word, for a reader above the writer in priority, under random traffic
+    $display("read after write between clients, under load");
+    for (int k = 0; k < CLIENTS; k++) if (!directed[k]) mode[k] = 1;
+    mode[CLIENT_TABLE] = 2;
+    begin
+      longint      accepted, first, last;
+      logic [31:0] words [$];
+      logic [23:0] address;
+      int          length, rounds, wrong;
+
+      rounds = 0;
+      wrong  = 0;
+      for (int round = 0; round < HANDOFF_ROUNDS; round++) begin
+        if (round == HANDOFF_ROUNDS / 8) mode[CLIENT_TABLE] = 1;
+        length  = $urandom_range(64, 1);
+        address = {10'($urandom), 3'd7, 2'($urandom), 9'($urandom_range(512 - length, 0))};
+        words.delete();
+        for (int i = 0; i < length; i++) words.push_back($urandom);
+        directed_request(WRITER, 1'b1, address, length, accepted);
+        directed_data(WRITER, words, 30, first, last);
+        if (accepted < 0 || last < 0) break;
+        reader_words.delete();
+        directed_request(READER, 1'b0, address, length, accepted);
+        for (int wait_cycles = 0; wait_cycles < 200000 && reader_words.size() < length; wait_cycles++)
+          @(posedge clk);
+        if (accepted < 0 || reader_words.size() != length) break;
+        for (int i = 0; i < length; i++) if (reader_words[i] !== words[i]) wrong++;
+        rounds++;
+      end
+      check("reads after writes see every word", rounds == HANDOFF_ROUNDS && wrong == 0,
+            $sformatf("%0d of %0d rounds, %0d words wrong", rounds, HANDOFF_ROUNDS, wrong));
+    end
+    check("arbiter follows the controller's write chunks", follow_errors == 0 && write_chunks > 1000,
+          $sformatf("%0d write chunks, %0d disagreements", write_chunks, follow_errors));
+    for (int k = 0; k < CLIENTS; k++) mode[k] = 0;
+    repeat (3000) @(posedge clk);
+    directed = '0;
+    for (int k = 0; k < CLIENTS; k++) mode[k] = 1;
 
     // Reset the domain alone in mid-traffic
     $display("reset of the sdram domain in mid-traffic");
