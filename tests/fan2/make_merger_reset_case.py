@@ -21,7 +21,11 @@ FIRST_PING = 16
 LAST_PING = 55
 CORE_RESET_PING = 32        # before this ping, in the read-out of volume 3
 SDRAM_RESET_PING = 40       # before this ping, in the read-out of volume 4
-CUT_VOLUME = 4
+ETH_TX_RESET_PING = 48      # before this ping, in the read-out of volume 5
+
+# What may be missing from a volume's datagrams
+WHOLE, PREFIX, GAP = 0, 1, 2
+LOSS = {4: PREFIX, 5: GAP}
 
 
 def weight_sets(rng):
@@ -77,11 +81,12 @@ def main():
     with open(out / "payloads.txt", "w") as payload_file:
         for number, payload in payloads:
             words = np.frombuffer(payload + bytes(-len(payload) % 4), ">u4")
-            prefix = 1 if number == CUT_VOLUME else 0
-            payload_file.write(f"{number} {prefix} {len(payload)} " + " ".join(f"{w:08x}" for w in words) + "\n")
+            loss = LOSS.get(number, WHOLE)
+            payload_file.write(f"{number} {loss} {len(payload)} " + " ".join(f"{w:08x}" for w in words) + "\n")
     merged = sorted({number for number, _ in payloads})
     print(f"merger reset case: pings {FIRST_PING} to {LAST_PING}, volumes {merged}, {len(payloads)} payloads, "
-          f"core reset before ping {CORE_RESET_PING}, sdram reset before ping {SDRAM_RESET_PING}")
+          f"core reset before ping {CORE_RESET_PING}, sdram reset before ping {SDRAM_RESET_PING}, "
+          f"eth_tx reset before ping {ETH_TX_RESET_PING}")
 
 
 if __name__ == "__main__":

@@ -11,22 +11,30 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from sonar import datagrams as dg  # noqa: E402
 from sonar import params as p  # noqa: E402
 
-OUTPUTS = 26000
+OUTPUTS = 34500
+
+# What may be missing from a snapshot's datagrams
+WHOLE, PREFIX, GAP = 0, 1, 2
 
 # Output index of the ping start, ping number, SNAP_START, table identifier,
-# snapshot number (None for a capture that a reset ends) and whether only a
-# prefix of the datagrams can arrive. The testbench holds the same order:
-# a core reset in capture (A0), then in read-out (B0), an sdram reset in
-# capture (C0), then in read-out (D0), each followed by a whole snapshot.
+# snapshot number (None for a ping that sends nothing) and what may be
+# missing. The testbench holds the same order: a core reset in capture (A0),
+# then in read-out (B0) with B1 armed during it and a ping (Bx) that must not
+# start B1 while B0 is read out, an sdram reset in capture (C0), then in
+# read-out (D0), an eth_tx reset in read-out (E0), each followed by a whole
+# snapshot.
 PINGS = [
-    ("A0", 100, 21, 3, 0xBEEF0010, None, False),
-    ("A1", 500, 22, 2, 0xBEEF0011, 1, False),
-    ("B0", 4700, 23, 0, 0xBEEF0012, 2, False),
-    ("B1", 8900, 24, 1, 0xBEEF0013, 3, False),
-    ("C0", 13100, 25, 4, 0xBEEF0014, None, False),
-    ("C1", 13500, 26, 0, 0xBEEF0015, 0, False),
-    ("D0", 17700, 27, 5, 0xBEEF0016, 1, True),
-    ("D1", 21900, 28, 3, 0xBEEF0017, 0, False),
+    ("A0", 100, 21, 3, 0xBEEF0010, None, WHOLE),
+    ("A1", 500, 22, 2, 0xBEEF0011, 1, WHOLE),
+    ("B0", 4700, 23, 0, 0xBEEF0012, 2, WHOLE),
+    ("Bx", 8810, 40, 2, 0xBEEF0018, None, WHOLE),
+    ("B1", 8900, 24, 1, 0xBEEF0013, 3, WHOLE),
+    ("C0", 13100, 25, 4, 0xBEEF0014, None, WHOLE),
+    ("C1", 13500, 26, 0, 0xBEEF0015, 0, WHOLE),
+    ("D0", 17700, 27, 5, 0xBEEF0016, 1, PREFIX),
+    ("D1", 21900, 28, 3, 0xBEEF0017, 0, WHOLE),
+    ("E0", 26100, 29, 6, 0xBEEF0019, 1, GAP),
+    ("E1", 30300, 30, 2, 0xBEEF001A, 2, WHOLE),
 ]
 
 
@@ -54,14 +62,14 @@ def main():
 
     count = 0
     with open(out / "pings.txt", "w") as ping_file, open(out / "payloads.txt", "w") as payload_file:
-        for group, (name, index, number, snap_start, table_id, snapshot, prefix) in enumerate(PINGS):
+        for group, (name, index, number, snap_start, table_id, snapshot, loss) in enumerate(PINGS):
             ping_file.write(f"{index} {number} {snap_start} {table_id:08x} {-1 if snapshot is None else snapshot}\n")
             if snapshot is None:
                 continue
             snap_i, snap_q = dg.snapshot_window(baseband_i, baseband_q, index, snap_start)
             for payload in dg.snapshot_datagrams(snap_i, snap_q, snapshot, number, snap_start, table_id):
                 words = np.frombuffer(payload, ">u4")
-                payload_file.write(f"{group} {int(prefix)} {len(payload)} " + " ".join(f"{w:08x}" for w in words) + "\n")
+                payload_file.write(f"{group} {loss} {len(payload)} " + " ".join(f"{w:08x}" for w in words) + "\n")
                 count += 1
     print(f"snapshot reset case: {OUTPUTS} outputs, {len(PINGS)} pings, {count} payloads")
 

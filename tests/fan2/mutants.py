@@ -63,6 +63,14 @@ MUTANTS = [
      "capture kept through an sdram reset"),
     ("snapshot_reset", "rtl/fan/snapshot.sv", "if (start_valid && push_ready && !sdram_busy_seen) core_state",
      "if (start_valid && push_ready) core_state", "arm starts during a read-out"),
+    ("merger_reset", "rtl/fan/volume_merger.sv", ".rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid)",
+     ".rd_clk(eth_tx_clk), .rd_reset(1'b0), .rd_valid(fifo_valid)", "merger FIFO kept in eth_tx reset"),
+    ("merger_reset", "rtl/fan/volume_merger.sv", "if (out_valid && out_entry[33:32] == KIND_DESCRIPTOR) begin",
+     "if (out_valid) begin", "merger datagram without descriptor"),
+    ("snapshot_reset", "rtl/fan/snapshot.sv", ".rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid)",
+     ".rd_clk(eth_tx_clk), .rd_reset(1'b0), .rd_valid(fifo_valid)", "snapshot FIFO kept in eth_tx reset"),
+    ("snapshot_reset", "rtl/fan/snapshot.sv", "if (out_valid && out_entry[33:32] == KIND_DESCRIPTOR) begin",
+     "if (out_valid) begin", "snapshot datagram without descriptor"),
 ]
 
 

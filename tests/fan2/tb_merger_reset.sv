@@ -93,7 +93,8 @@ module tb_merger_reset;
   );
 
   // Payloads with random stalls; a datagram shorter than its length was cut
-  // by a reset and is counted apart
+  // by a reset and is counted apart, and the sender drops the one it holds
+  // when its own domain is reset
   typedef struct {
     int          number;
     int          bytes;
@@ -103,15 +104,32 @@ module tb_merger_reset;
   logic [31:0] received [$];
   int          received_length = 0;
   payload_t    got [$];
-  int          cut = 0;
+  int          cut = 0, cut_by_eth_tx = 0;
+  bit          ready_forced = 1'b0;
+  bit          watch_first = 1'b0, first_taken = 1'b0, first_starts = 1'b0;
+  bit          first_open = 1'b0, first_whole = 1'b0;
+  int          first_word_wait = 0;
 
-  always @(posedge eth_tx_clk) payload_ready <= ($urandom % 100) >= 25;
+  always @(posedge eth_tx_clk) payload_ready <= ready_forced || ($urandom % 100) >= 25;
 
   always @(posedge eth_tx_clk) begin
-    if (payload_valid && payload_ready) begin
+    if (watch_first) first_word_wait++;
+    if (eth_tx_reset) begin
+      if (received.size() > 0) cut_by_eth_tx++;
+      received.delete();
+    end else if (payload_valid && payload_ready) begin
       if (received.size() == 0) received_length = int'(payload_length);
+      if (watch_first) begin
+        first_taken  = 1'b1;
+        first_starts = received.size() == 0;
+        first_open   = 1'b1;
+        watch_first  = 1'b0;
+        ready_forced = 1'b0;
+      end
       received.push_back(payload_data);
       if (payload_last) begin
+        if (first_open) first_whole = received.size() == (received_length + 3) / 4;
+        first_open = 1'b0;
         if (received.size() == (received_length + 3) / 4) begin
           payload_t entry;
           entry.number = int'(received[1]);
@@ -152,6 +170,61 @@ module tb_merger_reset;
       if (req_valid[CLIENT_MERGE]) requests_in_sdram_reset++;
     end
   end
+
+  int valid_in_eth_tx_reset = 0, eth_tx_reset_cycles = 0;
+
+  always @(negedge eth_tx_clk) begin
+    #1;
+    if (eth_tx_reset) begin
+      eth_tx_reset_cycles++;
+      if (payload_valid) valid_in_eth_tx_reset++;
+    end
+  end
+
+  // Datagrams formed for the output FIFO: those whose descriptor goes in
+  // before the first push that the FIFO takes after an eth_tx reset are lost
+  int descriptors = 0, descriptors_at_resume = -1;
+  bit resumed_in_datagram = 1'b0;
+  int refused_in_eth_tx_reset = 0, refused_elsewhere = 0;
+  bit eth_tx_reset_started = 1'b0, pushes_resumed = 1'b0;
+
+  always @(negedge sdram_clk) begin
+    #1;
+    if (dut.push_valid) begin
+      if (!dut.out_ready) begin
+        if (eth_tx_reset_started && !pushes_resumed) refused_in_eth_tx_reset++;
+        else                                         refused_elsewhere++;
+      end else if (eth_tx_reset_started && !pushes_resumed) begin
+        pushes_resumed        = 1'b1;
+        descriptors_at_resume = descriptors;
+        resumed_in_datagram   = dut.push_entry[33:32] != 2'd2;
+      end
+      if (dut.push_entry[33:32] == 2'd2) descriptors++;
+    end
+  end
+
+  // Merger pushing the words of a data datagram (SEND_DATA)
+  function automatic bit forming_datagram();
+    return int'(dut.state) == 14 && dut.step >= 9'd16 && dut.step < 9'd128;
+  endfunction
+
+  // Reset the eth_tx domain for a while with the sender ready throughout,
+  // and end it while a datagram is being formed, so its tail enters the FIFO
+  // without its descriptor. Keep the sender ready from the first cycle after
+  // the reset to the first word.
+  int delivered_at_reset = 0;
+
+  task automatic reset_eth_tx(input int cycles);
+    @(negedge eth_tx_clk);
+    ready_forced         = 1'b1;
+    delivered_at_reset   = got.size();
+    eth_tx_reset_started = 1'b1;
+    eth_tx_reset         = 1'b1;
+    repeat (cycles) @(negedge eth_tx_clk);
+    for (int waited = 0; waited < 100000 && !forming_datagram(); waited++) @(negedge eth_tx_clk);
+    eth_tx_reset = 1'b0;
+    watch_first  = 1'b1;
+  endtask
 
   // Write a weight table from a falling edge, so the first entry meets the
   // next rising edge; returns the rising edges that the first entry waited
@@ -212,15 +285,19 @@ module tb_merger_reset;
     while (got.size() < count && waited < 400000) begin @(posedge eth_tx_clk); waited++; end
   endtask
 
-  // Expected payloads: volume number, whether only a prefix may arrive, words
+  // Expected payloads: volume number, what may be missing, words
+  localparam int WHOLE = 0, PREFIX = 1, GAP = 2;
+
   payload_t expected [$];
-  bit       expected_prefix [$];
+  int       expected_loss [$];
   string    case_folder;
 
   initial begin
-    int          file, count, wrong, first_wrong, prefix_got, prefix_full, g, first_wait;
+    int          file, count, wrong, first_wrong, prefix_got, prefix_full, g, weight_wait;
     int          ping, sweep, position, sector, beams, fan_bins, samples, flags;
     int          core_wait, sdram_wait, number_after_reset;
+    int          group_start, wire_words, lost_expected;
+    int          gap_before, gap_missing, gap_after, gap_wrong, gap_full;
     bit          stopped;
     string       weight_text;
     logic [15:0] values [64];
@@ -234,9 +311,9 @@ module tb_merger_reset;
     check("payload list opens", file != 0, {case_folder, "/payloads.txt"});
     while (file != 0 && !$feof(file)) begin
       payload_t entry;
-      int prefix;
+      int loss;
       entry.words.delete();
-      count = $fscanf(file, "%d %d %d", entry.number, prefix, entry.bytes);
+      count = $fscanf(file, "%d %d %d", entry.number, loss, entry.bytes);
       if (count != 3) break;
       for (int w = 0; w < (entry.bytes + 3) / 4; w++) begin
         logic [31:0] value;
@@ -244,7 +321,7 @@ module tb_merger_reset;
         entry.words.push_back(value);
       end
       expected.push_back(entry);
-      expected_prefix.push_back(prefix != 0);
+      expected_loss.push_back(loss);
     end
     if (file != 0) $fclose(file);
     fan_file = $fopen({case_folder, "/fans.hex"}, "r");
@@ -299,9 +376,27 @@ module tb_merger_reset;
         write_weights(values, sdram_wait);
       end
 
+      // Eth_tx reset in the read-out of volume 5, in the middle of a datagram
+      else if (ping == 48) begin
+        group_start = -1;
+        for (int waited = 0; waited < 400000; waited++) begin
+          @(posedge eth_tx_clk);
+          if (group_start < 0 && got.size() > 0 && got[got.size() - 1].number == 5) group_start = got.size() - 1;
+          if (group_start >= 0 && got.size() >= group_start + 8) break;
+        end
+        while (received.size() < 20) @(posedge eth_tx_clk);
+        wire_words = received.size();
+        $display("eth_tx reset before ping 48, %0d datagrams of volumes 2 to 5 out", got.size());
+        check("eth_tx reset hits a datagram of volume 5 on the wire", int'(dut.state) != 0 && wire_words > 0
+              && group_start >= 0,
+              $sformatf("merge state %0d, %0d words of datagram %0d taken", dut.state, wire_words,
+                        got.size() - group_start));
+        reset_eth_tx(3000);
+      end
+
       else if (weight_text != "-") begin
         @(negedge core_clk);
-        write_weights(values, first_wait);
+        write_weights(values, weight_wait);
         repeat (50) @(posedge core_clk);
       end
       if (ping % 8 == 0) $display("sweep %0d from ping %0d", sweep, ping);
@@ -319,13 +414,34 @@ module tb_merger_reset;
     prefix_got = 0;
     prefix_full = 0;
     stopped = 1'b0;
+    gap_before = 0;
+    gap_missing = 0;
+    gap_after = 0;
+    gap_wrong = 0;
+    gap_full = 0;
     g = 0;
     for (int e = 0; e < expected.size(); e++) begin
       bit same;
       same = g < got.size() && got[g].bytes == expected[e].bytes && got[g].words.size() == expected[e].words.size();
       for (int w = 0; same && w < expected[e].words.size(); w++)
         if (got[g].words[w] !== expected[e].words[w]) same = 1'b0;
-      if (expected_prefix[e]) begin
+
+      // One run of datagrams may be missing from the middle
+      if (expected_loss[e] == GAP) begin
+        gap_full++;
+        if (same) begin
+          if (gap_missing == 0) gap_before++;
+          else                  gap_after++;
+          g++;
+        end else if (gap_after == 0) begin
+          gap_missing++;
+        end else begin
+          gap_wrong++;
+        end
+        continue;
+      end
+
+      if (expected_loss[e] == PREFIX) begin
         prefix_full++;
         if (same && !stopped) begin
           prefix_got++;
@@ -348,12 +464,33 @@ module tb_merger_reset;
       end
       g++;
     end
+    lost_expected = descriptors_at_resume - delivered_at_reset;
     check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
-    check("volumes 2, 3, 5 and 6 bit-equal to the model", wrong == 0,
-          $sformatf("%0d of 128 wrong, first %0d", wrong, first_wrong));
+    check("volumes 2, 3 and 6 bit-equal to the model", wrong == 0,
+          $sformatf("%0d of 96 wrong, first %0d", wrong, first_wrong));
     check("volume 4 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
           $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
     check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
+    check("volume 5 whole up to the eth_tx reset", gap_before == delivered_at_reset - group_start,
+          $sformatf("%0d datagrams, %0d taken before the reset", gap_before, delivered_at_reset - group_start));
+    check("volume 5 loses what was on the wire, queued or formed in reset", lost_expected >= 1
+          && gap_missing == lost_expected, $sformatf("%0d lost, %0d formed before the FIFO took pushes again",
+          gap_missing, lost_expected));
+    check("eth_tx reset ends inside a datagram, whose tail is pushed", resumed_in_datagram,
+          $sformatf("first push taken after the reset is a %s",
+                    resumed_in_datagram ? string'("word") : string'("descriptor")));
+    check("volume 5 goes on after the eth_tx reset to its last fan header", gap_after > 0 && gap_wrong == 0
+          && gap_before + gap_missing + gap_after == gap_full,
+          $sformatf("%0d after the gap, %0d out of place, %0d in all", gap_after, gap_wrong, gap_full));
+    check("sender drops only the datagram on the wire", cut_by_eth_tx == 1,
+          $sformatf("%0d dropped with words taken", cut_by_eth_tx));
+    check("no payload offered in eth_tx reset", eth_tx_reset_cycles > 0 && valid_in_eth_tx_reset == 0,
+          $sformatf("valid in %0d of %0d cycles, ready held high", valid_in_eth_tx_reset, eth_tx_reset_cycles));
+    check("first word after the eth_tx reset starts a whole datagram",
+          first_taken && first_starts && first_whole,
+          $sformatf("first word taken %0d cycles after the reset", first_word_wait));
+    check("output FIFO refuses pushes only in eth_tx reset", refused_elsewhere == 0 && refused_in_eth_tx_reset > 0,
+          $sformatf("%0d refused in the reset, %0d elsewhere", refused_in_eth_tx_reset, refused_elsewhere));
     check("weight port refuses throughout core reset", core_reset_cycles > 0 && ready_in_core_reset == 0,
           $sformatf("ready in %0d of %0d cycles", ready_in_core_reset, core_reset_cycles));
     check("weight port refuses throughout sdram reset", ready_in_sdram_reset == 0,

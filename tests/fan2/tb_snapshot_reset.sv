@@ -73,20 +73,38 @@ module tb_snapshot_reset;
   );
 
   // Payloads as they leave, with random stalls; a datagram shorter than its
-  // length was cut by a reset and is counted apart
+  // length was cut by a reset and is counted apart, and the sender drops
+  // the one it holds when its own domain is reset
   logic [31:0] received [$];
   logic [31:0] got [$][$];
   int          got_bytes [$];
   int          length_now = 0;
-  int          cut = 0;
+  int          cut = 0, cut_by_eth_tx = 0;
+  bit          ready_forced = 1'b0;
+  bit          watch_first = 1'b0, first_taken = 1'b0, first_starts = 1'b0;
+  bit          first_open = 1'b0, first_whole = 1'b0;
+  int          first_word_wait = 0;
 
-  always @(posedge eth_tx_clk) payload_ready <= ($urandom % 100) >= 25;
+  always @(posedge eth_tx_clk) payload_ready <= ready_forced || ($urandom % 100) >= 25;
 
   always @(posedge eth_tx_clk) begin
-    if (payload_valid && payload_ready) begin
+    if (watch_first) first_word_wait++;
+    if (eth_tx_reset) begin
+      if (received.size() > 0) cut_by_eth_tx++;
+      received.delete();
+    end else if (payload_valid && payload_ready) begin
       if (received.size() == 0) length_now = int'(payload_length);
+      if (watch_first) begin
+        first_taken  = 1'b1;
+        first_starts = received.size() == 0;
+        first_open   = 1'b1;
+        watch_first  = 1'b0;
+        ready_forced = 1'b0;
+      end
       received.push_back(payload_data);
       if (payload_last) begin
+        if (first_open) first_whole = received.size() == (length_now + 3) / 4;
+        first_open = 1'b0;
         if (received.size() == (length_now + 3) / 4) begin
           got.push_back(received);
           got_bytes.push_back(length_now);
@@ -121,6 +139,38 @@ module tb_snapshot_reset;
     end
   end
 
+  int valid_in_eth_tx_reset = 0, eth_tx_reset_cycles = 0;
+
+  always @(negedge eth_tx_clk) begin
+    #1;
+    if (eth_tx_reset) begin
+      eth_tx_reset_cycles++;
+      if (payload_valid) valid_in_eth_tx_reset++;
+    end
+  end
+
+  // Datagrams formed for the output FIFO: those whose descriptor goes in
+  // before the first push that the FIFO takes after an eth_tx reset are lost
+  int descriptors = 0, descriptors_at_resume = -1;
+  bit resumed_in_datagram = 1'b0;
+  int refused_in_eth_tx_reset = 0, refused_elsewhere = 0;
+  bit eth_tx_reset_started = 1'b0, pushes_resumed = 1'b0;
+
+  always @(negedge sdram_clk) begin
+    #1;
+    if (dut.out_push) begin
+      if (!dut.out_ready) begin
+        if (eth_tx_reset_started && !pushes_resumed) refused_in_eth_tx_reset++;
+        else                                         refused_elsewhere++;
+      end else if (eth_tx_reset_started && !pushes_resumed) begin
+        pushes_resumed        = 1'b1;
+        descriptors_at_resume = descriptors;
+        resumed_in_datagram   = dut.out_entry_in[33:32] != 2'd2;
+      end
+      if (dut.out_entry_in[33:32] == 2'd2) descriptors++;
+    end
+  end
+
   // Stream hash, the same as the case writer's: I in bits 31:16, Q in 15:0
   function automatic logic [31:0] beat_word(input int index, input int stave);
     logic [31:0] x;
@@ -152,12 +202,12 @@ module tb_snapshot_reset;
   endtask
 
   // Pings from the case: output index, number, SNAP_START, table, snapshot number
-  int          ping_index [8], ping_number [8], ping_start [8], ping_snapshot [8];
-  logic [31:0] ping_table [8];
+  int          ping_index [$], ping_number [$], ping_start [$], ping_snapshot [$];
+  logic [31:0] ping_table [$];
 
   task automatic drive_to(input int last_output);
     while (next_output < last_output) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < ping_index.size(); k++) begin
         if (ping_index[k] == next_output) begin
           @(posedge core_clk);
           ping_valid            <= 1'b1;
@@ -202,6 +252,29 @@ module tb_snapshot_reset;
     armed = int'(dut.core_state) == 1;
   endtask
 
+  // Read-out pushing the words of a datagram (READ)
+  function automatic bit forming_datagram();
+    return int'(dut.state) == 7 && dut.words_read >= 9'd16 && dut.words_read < 9'd128;
+  endfunction
+
+  // Reset the eth_tx domain for a while with the sender ready throughout,
+  // and end it while a datagram is being formed, so its tail enters the FIFO
+  // without its descriptor. Keep the sender ready from the first cycle after
+  // the reset to the first word.
+  int delivered_at_reset = 0;
+
+  task automatic reset_eth_tx(input int cycles);
+    @(negedge eth_tx_clk);
+    ready_forced         = 1'b1;
+    delivered_at_reset   = got.size();
+    eth_tx_reset_started = 1'b1;
+    eth_tx_reset         = 1'b1;
+    repeat (cycles) @(negedge eth_tx_clk);
+    for (int waited = 0; waited < 100000 && !forming_datagram(); waited++) @(negedge eth_tx_clk);
+    eth_tx_reset = 1'b0;
+    watch_first  = 1'b1;
+  endtask
+
   task automatic wait_payloads(input int count);
     int waited = 0;
     while (got.size() < count && waited < 4000000) begin @(posedge eth_tx_clk); waited++; end
@@ -215,15 +288,18 @@ module tb_snapshot_reset;
     end
   endtask
 
-  // Expected payloads: group (ping), whether only a prefix may arrive, words
+  // Expected payloads: group (ping), what may be missing, words
+  localparam int WHOLE = 0, PREFIX = 1, GAP = 2;
+
   logic [31:0] expected [$][$];
-  int          expected_bytes [$], expected_group [$];
-  bit          expected_prefix [$];
+  int          expected_bytes [$], expected_group [$], expected_loss [$];
   string       case_folder;
 
   initial begin
-    int  file, count, bytes, group, prefix;
+    int  file, count, bytes, group, loss;
     int  wrong, first_wrong, prefix_got, prefix_full, g;
+    int  group_start, wire_words, lost_expected;
+    int  gap_before, gap_missing, gap_after, gap_wrong, gap_full;
     bit  armed, stopped;
     if (!$value$plusargs("case=%s", case_folder)) case_folder = "build/fan2/snapshot_reset";
 
@@ -232,7 +308,7 @@ module tb_snapshot_reset;
     while (file != 0 && !$feof(file)) begin
       logic [31:0] words [$];
       words.delete();
-      count = $fscanf(file, "%d %d %d", group, prefix, bytes);
+      count = $fscanf(file, "%d %d %d", group, loss, bytes);
       if (count != 3) break;
       for (int w = 0; w < (bytes + 3) / 4; w++) begin
         logic [31:0] value;
@@ -242,16 +318,25 @@ module tb_snapshot_reset;
       expected.push_back(words);
       expected_bytes.push_back(bytes);
       expected_group.push_back(group);
-      expected_prefix.push_back(prefix != 0);
+      expected_loss.push_back(loss);
     end
     if (file != 0) $fclose(file);
     file = $fopen({case_folder, "/pings.txt"}, "r");
     count = 0;
-    for (int k = 0; k < 8 && file != 0; k++)
-      count += $fscanf(file, "%d %d %d %h %d", ping_index[k], ping_number[k], ping_start[k], ping_table[k],
-                       ping_snapshot[k]);
+    while (file != 0 && !$feof(file)) begin
+      int          index, number, start, snapshot, fields;
+      logic [31:0] table_id;
+      fields = $fscanf(file, "%d %d %d %h %d", index, number, start, table_id, snapshot);
+      if (fields != 5) break;
+      ping_index.push_back(index);
+      ping_number.push_back(number);
+      ping_start.push_back(start);
+      ping_table.push_back(table_id);
+      ping_snapshot.push_back(snapshot);
+      count += fields;
+    end
     if (file != 0) $fclose(file);
-    check("case reads", expected.size() == 6 * 1024 && count == 40,
+    check("case reads", expected.size() == 8 * 1024 && count == 55,
           $sformatf("%0d payloads, %0d ping fields", expected.size(), count));
 
     repeat (4) @(posedge sdram_clk);
@@ -281,6 +366,10 @@ module tb_snapshot_reset;
           $sformatf("sdram state %0d, %0d datagrams", dut.state, got.size()));
     reset_then_arm(1'b1, armed);
     check("B1 arm in the first cycle after core reset taken", armed && snapshot_busy, "");
+    $display("snapshot Bx: ping at output 8810 during the read-out of B0");
+    drive_to(8830);
+    check("B1 stays armed through a ping during the read-out", int'(dut.core_state) == 1
+          && int'(dut.state) inside {[4:7]}, $sformatf("core state %0d, sdram state %0d", dut.core_state, dut.state));
     wait_payloads(2048);
     wait_idle(1'b1);
     $display("snapshot B1: armed during the read-out of B0");
@@ -311,10 +400,28 @@ module tb_snapshot_reset;
     reset_then_arm(1'b0, armed);
     check("D1 arm in the first core cycle after sdram reset taken", armed && snapshot_busy, "");
     drive_to(26000);
-    begin
-      int waited = 0;
-      while (snapshot_busy && waited < 4000000) begin @(posedge core_clk); waited++; end
-    end
+    wait_idle(1'b0);
+    repeat (3000) @(posedge eth_tx_clk);
+
+    // E0: eth_tx reset in mid-read-out, then E1 whole
+    $display("snapshot E0: eth_tx reset of at least 2000 cycles after 100 datagrams of its read-out");
+    group_start = got.size();
+    descriptors = 0;
+    arm();
+    drive_to(30210);
+    wait_payloads(group_start + 100);
+    while (received.size() < 20) @(posedge eth_tx_clk);
+    wire_words = received.size();
+    check("E0 reset hits a datagram on the wire", int'(dut.state) inside {[4:7]} && wire_words > 0,
+          $sformatf("sdram state %0d, %0d words of datagram %0d taken", dut.state, wire_words,
+                    got.size() - group_start));
+    reset_eth_tx(2000);
+    wait_idle(1'b0);
+    repeat (3000) @(posedge eth_tx_clk);
+    $display("snapshot E1: armed after the read-out of E0");
+    arm();
+    drive_to(34500);
+    wait_idle(1'b0);
     repeat (3000) @(posedge eth_tx_clk);
 
     // Compare in order; D0 may stop after any datagram
@@ -323,12 +430,33 @@ module tb_snapshot_reset;
     prefix_got = 0;
     prefix_full = 0;
     stopped = 1'b0;
+    gap_before = 0;
+    gap_missing = 0;
+    gap_after = 0;
+    gap_wrong = 0;
+    gap_full = 0;
     g = 0;
     for (int e = 0; e < expected.size(); e++) begin
       bit same;
       same = g < got.size() && got_bytes[g] == expected_bytes[e] && got[g].size() == expected[e].size();
       for (int w = 0; same && w < expected[e].size(); w++) if (got[g][w] !== expected[e][w]) same = 1'b0;
-      if (expected_prefix[e]) begin
+
+      // One run of datagrams may be missing from the middle
+      if (expected_loss[e] == GAP) begin
+        gap_full++;
+        if (same) begin
+          if (gap_missing == 0) gap_before++;
+          else                  gap_after++;
+          g++;
+        end else if (gap_after == 0) begin
+          gap_missing++;
+        end else begin
+          gap_wrong++;
+        end
+        continue;
+      end
+
+      if (expected_loss[e] == PREFIX) begin
         prefix_full++;
         if (same && !stopped) begin
           prefix_got++;
@@ -347,12 +475,33 @@ module tb_snapshot_reset;
       end
       g++;
     end
+    lost_expected = descriptors_at_resume - (delivered_at_reset - group_start);
     check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
-    check("A1, B0, B1, C1 and D1 bit-equal to the model", wrong == 0,
+    check("A1, B0, B1, C1, D1 and E1 bit-equal to the model", wrong == 0,
           $sformatf("%0d wrong, first %0d", wrong, first_wrong));
     check("D0 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
           $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
     check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
+    check("E0 whole up to the eth_tx reset", gap_before == delivered_at_reset - group_start,
+          $sformatf("%0d datagrams, %0d taken before the reset", gap_before, delivered_at_reset - group_start));
+    check("E0 loses what was on the wire, queued or formed in reset", lost_expected >= 1
+          && gap_missing == lost_expected, $sformatf("%0d lost, %0d formed before the FIFO took pushes again",
+          gap_missing, lost_expected));
+    check("eth_tx reset ends inside a datagram, whose tail is pushed", resumed_in_datagram,
+          $sformatf("first push taken after the reset is a %s",
+                    resumed_in_datagram ? string'("word") : string'("descriptor")));
+    check("E0 goes on after the eth_tx reset to its last datagram", gap_after > 0 && gap_wrong == 0
+          && gap_before + gap_missing + gap_after == gap_full,
+          $sformatf("%0d after the gap, %0d out of place, %0d in all", gap_after, gap_wrong, gap_full));
+    check("sender drops only the datagram on the wire", cut_by_eth_tx == 1,
+          $sformatf("%0d dropped with words taken", cut_by_eth_tx));
+    check("no payload offered in eth_tx reset", eth_tx_reset_cycles > 0 && valid_in_eth_tx_reset == 0,
+          $sformatf("valid in %0d of %0d cycles, ready held high", valid_in_eth_tx_reset, eth_tx_reset_cycles));
+    check("first word after the eth_tx reset starts a whole datagram",
+          first_taken && first_starts && first_whole,
+          $sformatf("first word taken %0d cycles after the reset", first_word_wait));
+    check("output FIFO refuses pushes only in eth_tx reset", refused_elsewhere == 0 && refused_in_eth_tx_reset > 0,
+          $sformatf("%0d refused in the reset, %0d elsewhere", refused_in_eth_tx_reset, refused_elsewhere));
     check("arm refused throughout core reset", core_reset_cycles > 0 && busy_low_in_core_reset == 0,
           $sformatf("busy low in %0d of %0d cycles", busy_low_in_core_reset, core_reset_cycles));
     check("capture FIFO takes nothing in either reset", pushes_in_reset == 0, $sformatf("%0d pushes", pushes_in_reset));
