@@ -172,8 +172,8 @@ Pulse      Beams  Worst loss  Mean loss  Largest offset
 =========  =====  ==========  =========  ===============
 
 The bar holds for pulses of 8 carrier cycles (20 µs) and longer, which
-includes the default ``PULSE_CYCLES``. Note that shorter pulses miss it,
-with a worst loss of 0.55 dB at 7 cycles and 1.4 dB at one cycle.
+includes the default ``PULSE_CYCLES``. Shorter pulses miss it (0.55 dB
+at 7 cycles, 1.4 dB at one cycle), so ``PULSE_CYCLES`` refuses them.
 
 Nearly all of the loss comes from the linear interpolation between
 half-samples, not from the quantum. Rounding the delays to ``q`` alone,

@@ -6,7 +6,8 @@ before and alongside its RTL. ``make model`` generates each verifier with
 rumur, compiles it with ``gcc -O2 -mcx16`` and runs it, and then runs each
 model once more with one rule broken to show that the properties catch it.
 The target is not part of CI. A run that takes longer than five minutes
-fails.
+fails. The verifiers run on four threads, and the times below are
+from such a run while other jobs shared the machine.
 
 Host command protocol
 ---------------------
@@ -30,7 +31,7 @@ numbers.
 =========================================  ===================================
 Run                                        Result
 =========================================  ===================================
-As designed                                No error, 8,557,791 states, 29 s
+As designed                                No error, 8,557,791 states, 70 s
 Host takes any ``OPEN`` reply              "host took a session of another
                                            host"
 Device runs any number but the last        "command ran twice"
@@ -60,21 +61,29 @@ command, so that a selection in the same cycle as the start of a load
 waits for the next ping. The model checks that at most one slot is active,
 pending or loading, that a selected or streamed slot holds checked
 contents with no write queued, that a load reads the loading slot, and
-that every commit and selection can complete.
+that every commit and selection can complete. A select is answered with
+the decision that the state machine takes when it applies it.
 
 ==========================================  ==================================
 Run                                         Result
 ==========================================  ==================================
-As designed                                 No error, 55,008 states, 21 s
+As designed                                 No error, 55,008 states, 34 s
 Check starts while writes are queued        "check passed while writes were
                                             still queued"
 No second write check in the state machine  No error
+Reply from the states seen by the command   "reply to a select disagrees with
+processor                                   its outcome"
 ==========================================  ==================================
 
 The first broken run is the reason why a ``SLOT_COMMIT`` waits until every
 earlier ``SLOT_WRITE`` has landed. The second shows that the decision taken
 from the states of the previous cycle is safe without a second check,
 because only the command processor itself can make an idle slot busy.
+The third is design review R31. A select of the loading slot is answered
+``OK`` from the states that the command processor saw, the ping boundary
+then makes that slot active and starts the load of the pending slot, and
+the select is refused when it is applied. The command processor now waits
+for the beam path's decision and answers from it.
 Writing the model also settled three rules that are now in the interface:
 one check runs at a time, so a second commit is refused; selecting the
 active slot cancels a pending selection but is refused while another slot

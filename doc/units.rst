@@ -345,7 +345,12 @@ Slot control (host port and table checker to beam path, core)
    ``slot_state[15:0]`` (four 4-bit states), ``slot_error[15:0]``,
    ``slot_write_allowed[3:0]`` (1 for a slot in ``EMPTY``, ``COMMITTED`` or
    ``REJECTED``) and ``slot_select_status[15:0]`` in the layout of the
-   ``SLOT_SELECT`` register.
+   ``SLOT_SELECT`` register. For every ``slot_select_valid`` it returns
+   ``slot_select_done`` with ``slot_select_refused`` three cycles later,
+   four when the decision is held over a ping boundary or an abandoned load
+   and five when both fall in consecutive cycles,
+   once the select has been applied or refused, and the command processor
+   answers the command from them.
 
    Inside the beam path each request is registered and decided two cycles
    after it arrives, from the registered slot states alone. When the

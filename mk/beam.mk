@@ -11,7 +11,7 @@ BEAM_RTL     := $(firstword $(BEAM_COMMON)) rtl/beam/beam_pkg.sv \
 BEAM_CASES   := basic256 switch280 underflow linklost corereset
 BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
-.PHONY: test-beam lint-beam synth-beam ooc-beam
+.PHONY: test-beam lint-beam synth-beam netlist-beam ooc-beam
 
 lint-beam:
 	verilator --lint-only $(BEAM_LINT) --top-module beam_path $(BEAM_RTL)
@@ -53,6 +53,11 @@ $(BEAM_BUILD)/synth/beam_path.json: $(BEAM_RTL)
 
 synth-beam: $(BEAM_BUILD)/synth/beam_path.json
 	$(PYTHON) tests/beam/report_beam.py synth $(BEAM_BUILD)/synth/stat.txt
+
+# Register copies of the engine write buses and registered block RAM
+# outputs, read from the netlist
+netlist-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/check_netlist.py
+	$(PYTHON) tests/beam/check_netlist.py $<
 
 # nextpnr stops with an error when a clock misses its target; the report
 # step after it reads the log and fails the target in that case

@@ -7,7 +7,7 @@ HOST_RTL := rtl/common/sonar_pkg.sv rtl/host/host_pkg.sv \
   rtl/host/rgmii_rx.sv rtl/host/rgmii_tx.sv rtl/host/eth_receiver.sv rtl/host/eth_transmitter.sv \
   rtl/host/datagram_sender.sv rtl/host/command_processor.sv rtl/host/slot_writer.sv \
   rtl/host/fifo_stage.sv rtl/host/register_file.sv rtl/host/host_port.sv
-HOST_TB := tests/host/ecp5_io_models.sv tests/host/host_tb_top.sv
+HOST_TB := rtl/beam/beam_pkg.sv rtl/beam/beam_stream_control.sv tests/host/ecp5_io_models.sv tests/host/host_tb_top.sv
 HOST_LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-PROCASSINIT
 HOST_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --pre-pack tests/host/ooc_clocks.py --seed 1
@@ -16,7 +16,8 @@ HOST_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --p
 
 lint-host:
 	@mkdir -p $(HOST_BUILD)
-	verilator --lint-only -Wall $(HOST_LINT_WAIVERS) --top-module host_tb_top $(HOST_RTL) $(HOST_TB)
+	verilator --lint-only -Wall $(HOST_LINT_WAIVERS) --top-module host_tb_top \
+	  tests/host/beam_lint.vlt $(HOST_RTL) $(HOST_TB)
 	@echo "lint-host: clean"
 
 $(HOST_BUILD)/obj/Vhost_tb_top: $(HOST_RTL) $(HOST_TB) tests/host/host_tb.cpp

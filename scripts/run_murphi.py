@@ -19,6 +19,8 @@ RUNS = [
     ("slot_pipeline", ("DRAIN_BEFORE_CHECK: true", "DRAIN_BEFORE_CHECK: false"),
      "check passed while writes were still queued"),
     ("slot_pipeline", ("RECHECK_WRITES: true", "RECHECK_WRITES: false"), "No error found"),
+    ("slot_pipeline", ("REPLY_FROM_DECISION: true", "REPLY_FROM_DECISION: false"),
+     "reply to a select disagrees with its outcome"),
 ]
 
 
@@ -33,7 +35,7 @@ def run(build, name, edit, expected):
     stem.with_suffix(".m").write_text(source)
 
     # Generate, compile and run the verifier
-    subprocess.run(["rumur", "--threads", "8", "--deadlock-detection", "stuck",
+    subprocess.run(["rumur", "--threads", "4", "--deadlock-detection", "stuck",
                     str(stem.with_suffix(".m")), "--output", str(stem.with_suffix(".c"))],
                    check=True, capture_output=True)
     subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", str(stem.with_suffix(".c")),

@@ -1,11 +1,13 @@
 -- Table slot pipeline, one core cycle per step
 
 -- The command processor decides on a command from the slot states that it
--- read in the previous cycle and applies it in this one. Slot writes pass
--- through the write FIFO to the SDRAM and land some cycles later. The
--- commit check and the spare bank load run in the SDRAM domain and report
--- back after a crossing. Ping boundaries and the end of each ping's record
--- stream come whenever the sequencer and the stream make them.
+-- read in the previous cycle and applies it in this one. A select is
+-- answered with the decision that the state machine takes when it applies
+-- it. Slot writes pass through the write FIFO to the SDRAM and land some
+-- cycles later. The commit check and the spare bank load run in the SDRAM
+-- domain and report back after a crossing. Ping boundaries and the end of
+-- each ping's record stream come whenever the sequencer and the stream make
+-- them.
 
 const
   SLOTS: 3;
@@ -19,6 +21,10 @@ const
   -- Set to false to grant writes from the states read a cycle earlier
   -- without the final check in the state machine
   RECHECK_WRITES: true;
+
+  -- Set to false to answer a select from the states read when it is
+  -- decided, and to send only the selects that those states allow
+  REPLY_FROM_DECISION: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -39,6 +45,7 @@ var
   opcode: opcode_t;
   target: slot_t;
   waiting_drain: boolean;
+  reply_ok: boolean;      -- reply to the select in flight, OK or SLOT_BUSY
 
   -- Write path and SDRAM contents
   queued: array [slot_t] of queue_t;
@@ -70,6 +77,19 @@ begin
   return false;
 end;
 
+-- Interface rule for a select of slot s, on the current or the seen states
+function select_allowed(s: slot_t; seen: boolean): boolean;
+var loading: boolean;
+    wanted: slot_state_t;
+begin
+  loading := false;
+  for k: slot_t do
+    if (seen & state_seen[k] = LOADING) | (!seen & state[k] = LOADING) then loading := true; endif;
+  endfor;
+  if seen then wanted := state_seen[s]; else wanted := state[s]; endif;
+  return wanted = COMMITTED | wanted = PENDING | wanted = LOADING | (wanted = ACTIVE & !loading);
+end;
+
 -- Spare bank load: begins after a ping's record stream has ended
 
 procedure start_load();
@@ -95,6 +115,8 @@ end;
 -- Command effects, applied in the cycle after the decision
 
 procedure apply_command();
+var accepted: boolean;
+    before: array [slot_t] of slot_state_t;
 begin
   switch opcode
   case WRITE:
@@ -116,6 +138,13 @@ begin
       check_saw_queue := false;
     endif;
   case SELECT:
+    accepted := select_allowed(target, false);
+    for s: slot_t do before[s] := state[s]; endfor;
+    if REPLY_FROM_DECISION then
+      reply_ok := accepted;
+    else
+      assert reply_ok = accepted "reply to a select disagrees with its outcome";
+    endif;
     if state[target] = COMMITTED then
       for s: slot_t do
         if state[s] = PENDING then state[s] := COMMITTED; endif;
@@ -126,6 +155,17 @@ begin
         if state[s] = PENDING then state[s] := COMMITTED; endif;
       endfor;
     endif;
+
+    -- The reply must state what was done
+    if reply_ok then
+      assert state[target] = PENDING | state[target] = LOADING | state[target] = ACTIVE
+        "select answered OK but not in force";
+    else
+      for s: slot_t do
+        assert state[s] = before[s] "select answered SLOT_BUSY but applied";
+      endfor;
+    endif;
+    undefine reply_ok;
   else
   endswitch;
 end;
@@ -143,6 +183,7 @@ begin
   opcode := NONE;
   target := 0;
   waiting_drain := false;
+  undefine reply_ok;
   check_slot := 0;
   check_delay := 0;
   check_running := false;
@@ -234,6 +275,13 @@ ruleset new_opcode: opcode_t; new_target: slot_t; lands: boolean; good: boolean;
       target := new_target;
       if new_opcode = WRITE & !idle(state_seen[new_target]) then
         opcode := NONE;
+      endif;
+      if new_opcode = SELECT & !REPLY_FROM_DECISION then
+        reply_ok := select_allowed(new_target, true);
+        if !reply_ok then
+          undefine reply_ok;
+          opcode := NONE;
+        endif;
       endif;
       if opcode != NONE then step := DECIDED; endif;
     endif;

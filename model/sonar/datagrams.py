@@ -374,7 +374,7 @@ NAMES = {
 def register_limits(address, registers):
     """(low, high, extra rule) of a writable register, or None when not writable."""
     fixed = {
-        0x000C: (0, 0x1F01), 0x0010: (256, 0xFFFF), 0x0014: (1, p.MAX_PULSE_CYCLES),
+        0x000C: (0, 0x1F01), 0x0010: (256, 0xFFFF), 0x0014: (p.MIN_PULSE_CYCLES, p.MAX_PULSE_CYCLES),
         0x0018: (0, 0xFFFFFF), 0x0020: (0, 63), 0x0030: (0, 0xFFFF),
         0x0034: (0, 0xFFFFFFFF), 0x0038: (0, 0xFFFFFFFF), 0x003C: (0, 0xFFFF),
         0x0040: (0, 0xFFFF), 0x0044: (0, 0xFFFF),

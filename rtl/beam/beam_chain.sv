@@ -14,12 +14,39 @@ module beam_chain
   output logic                            load_collision
 );
 
+  localparam int ENGINE_GROUPS = ENGINES / 4;
+
   control_t                        control_link [0:ENGINES];
   logic signed [BEAM_SUM_BITS-1:0] sum_i_link [0:ENGINES];
   logic signed [BEAM_SUM_BITS-1:0] sum_q_link [0:ENGINES];
   logic [ENGINES-1:0]              fault;
   logic [1:0]                      fault_serial [0:ENGINES-1];
   logic [ENGINES-1:0]              collision;
+
+  // Copy the broadcast write buses once for each group of four engines,
+  // placed near the group. The copies are equal, so they are kept, or
+  // synthesis merges them back into one register with sixteen loads
+  half_write_t half_group [0:ENGINE_GROUPS-1];
+  load_write_t load_group [0:ENGINE_GROUPS-1];
+
+  for (genvar group = 0; group < ENGINE_GROUPS; group++) begin : groups
+    (* keep *) half_write_t half_copy;
+    (* keep *) load_write_t load_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        half_copy <= '0;
+        load_copy <= '0;
+      end else begin
+        half_copy <= half_write;
+        load_copy <= load_write;
+      end
+    end
+
+    assign half_group[group] = half_copy;
+    assign load_group[group] = load_copy;
+  end
 
   assign control_link[0] = control;
   assign sum_i_link[0]   = '0;
@@ -35,8 +62,8 @@ module beam_chain
       .sum_q_in       (sum_q_link[engine]),
       .sum_i_out      (sum_i_link[engine + 1]),
       .sum_q_out      (sum_q_link[engine + 1]),
-      .half_in        (half_write),
-      .load_in        (load_write),
+      .half_in        (half_group[engine / 4]),
+      .load_in        (load_group[engine / 4]),
       .fault          (fault[engine]),
       .fault_serial   (fault_serial[engine]),
       .load_collision (collision[engine])

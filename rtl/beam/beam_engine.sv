@@ -111,11 +111,18 @@ module beam_engine
     weight_address_s3 <= weight_address_s2;
   end
 
-  // Delay banks, read and written back once per term
-  (* ram_style = "block" *) logic [DELAY_BITS-1:0] delay_bank0 [0:2047];
-  (* ram_style = "block" *) logic [DELAY_BITS-1:0] delay_bank1 [0:2047];
+  // Delay banks, read and written back once per term. A term's word is
+  // written back three cycles after its read, and the next read of that
+  // word is a sweep later. The loader writes only the spare bank, whose
+  // reads are discarded. A read never meets a write of its word in use, so
+  // the read during a write is left undefined to keep the bypass
+  // multiplexer off the block RAM output, and tb_beam_path counts any such
+  // meeting
+  (* ram_style = "block", no_rw_check *) logic [DELAY_BITS-1:0] delay_bank0 [0:2047];
+  (* ram_style = "block", no_rw_check *) logic [DELAY_BITS-1:0] delay_bank1 [0:2047];
   logic [DELAY_BITS-1:0] code0_s1, code1_s1, code0_s2, code1_s2;
   logic [DELAY_BITS-1:0] code_s2, code_s3;
+  logic [DELAY_BITS:0]   lowered_s2;
   logic                  fault_s3;
 
   always_ff @(posedge clk) begin
@@ -125,13 +132,16 @@ module beam_engine
     code1_s2 <= code1_s1;
   end
 
-  // Apply the increment, holding a code that would go below zero
-  assign code_s2 = bank_s2 ? code1_s2 : code0_s2;
+  // Apply the increment, holding a code that would go below zero. The
+  // borrow out of the decrement marks a zero code, so the zero test rides
+  // on the carry chain instead of a compare beside it
+  assign code_s2    = bank_s2 ? code1_s2 : code0_s2;
+  assign lowered_s2 = {1'b0, code_s2} - 1'b1;
 
   always_ff @(posedge clk) begin
-    if (increment_s2 && code_s2 != '0) code_s3 <= code_s2 - 1'b1;
-    else                               code_s3 <= code_s2;
-    fault_s3 <= valid_s2 && increment_s2 && code_s2 == '0;
+    if (increment_s2 && !lowered_s2[DELAY_BITS]) code_s3 <= lowered_s2[DELAY_BITS-1:0];
+    else                                         code_s3 <= code_s2;
+    fault_s3 <= valid_s2 && increment_s2 && lowered_s2[DELAY_BITS];
   end
 
   // Write back the new code, or a spare bank code from the loader
@@ -191,117 +201,123 @@ module beam_engine
   // Read both half-samples around the delay, m0 = 2n + (d >> 5)
   logic [5:0]  read_offset;
   logic [7:0]  read_address;
-  logic [31:0] pair_low_s4, pair_high_s4, pair_low_s5, pair_high_s5;
+  logic [31:0] pair_low_s4, pair_high_s4, pair_low_s5, pair_high_s5, pair_low_s6, pair_high_s6;
 
   assign read_offset  = {sample_s3, 1'b0} + {{3{~code_s3[8]}}, code_s3[7:5]};
   assign read_address = {stave_s3, read_offset};
 
+  // Land the block RAM outputs in a register that feeds only a second one.
+  // The block RAM clock-to-out leaves little of the cycle for routing, so
+  // the first register must sit beside the RAM and not be drawn towards the
+  // multipliers by the arithmetic behind it
   always_ff @(posedge clk) begin
     pair_low_s4  <= buffer_low[read_address];
     pair_high_s4 <= buffer_high[read_address];
     pair_low_s5  <= pair_low_s4;
     pair_high_s5 <= pair_high_s4;
+    pair_low_s6  <= pair_low_s5;
+    pair_high_s6 <= pair_high_s5;
   end
 
   // Carry the fraction and phasor index with the samples
-  logic [4:0] fraction_s4, fraction_s5, fraction_s6;
-  logic [3:0] phase_s10 [4:10];
+  logic [4:0] fraction_s7 [4:7];
+  logic [3:0] phase_s11 [4:11];
 
   always_ff @(posedge clk) begin
-    fraction_s4  <= code_s3[4:0];
-    fraction_s5  <= fraction_s4;
-    fraction_s6  <= fraction_s5;
-    phase_s10[4] <= code_s3[3:0];
-    for (int stage = 5; stage <= 10; stage++) phase_s10[stage] <= phase_s10[stage - 1];
+    fraction_s7[4] <= code_s3[4:0];
+    phase_s11[4]   <= code_s3[3:0];
+    for (int stage = 5; stage <= 7; stage++) fraction_s7[stage] <= fraction_s7[stage - 1];
+    for (int stage = 5; stage <= 11; stage++) phase_s11[stage] <= phase_s11[stage - 1];
   end
 
   // Interpolate, u = (32 x0 + f (x1 - x0) + 16) >> 5
-  logic signed [16:0] difference_i_s6, difference_q_s6;
-  logic signed [15:0] x0_i_s9 [6:9];
-  logic signed [15:0] x0_q_s9 [6:9];
-  logic signed [35:0] interp_i_s8, interp_q_s8;
-  logic signed [22:0] interp_i_s9, interp_q_s9;
+  logic signed [16:0] difference_i_s7, difference_q_s7;
+  logic signed [15:0] x0_i_s10 [7:10];
+  logic signed [15:0] x0_q_s10 [7:10];
+  logic signed [35:0] interp_i_s9, interp_q_s9;
+  logic signed [22:0] interp_i_s10, interp_q_s10;
   logic signed [22:0] rounded_i, rounded_q;
-  logic signed [15:0] u_i_s10, u_q_s10;
+  logic signed [15:0] u_i_s11, u_q_s11;
 
   always_ff @(posedge clk) begin
-    difference_i_s6 <= $signed(pair_high_s5[31:16]) - $signed(pair_low_s5[31:16]);
-    difference_q_s6 <= $signed(pair_high_s5[15:0])  - $signed(pair_low_s5[15:0]);
-    x0_i_s9[6]      <= pair_low_s5[31:16];
-    x0_q_s9[6]      <= pair_low_s5[15:0];
-    for (int stage = 7; stage <= 9; stage++) begin
-      x0_i_s9[stage] <= x0_i_s9[stage - 1];
-      x0_q_s9[stage] <= x0_q_s9[stage - 1];
+    difference_i_s7 <= $signed(pair_high_s6[31:16]) - $signed(pair_low_s6[31:16]);
+    difference_q_s7 <= $signed(pair_high_s6[15:0])  - $signed(pair_low_s6[15:0]);
+    x0_i_s10[7]     <= pair_low_s6[31:16];
+    x0_q_s10[7]     <= pair_low_s6[15:0];
+    for (int stage = 8; stage <= 10; stage++) begin
+      x0_i_s10[stage] <= x0_i_s10[stage - 1];
+      x0_q_s10[stage] <= x0_q_s10[stage - 1];
     end
   end
 
   beam_multiply interp_i_multiply (
-    .clk(clk), .a(18'(difference_i_s6)), .b({13'd0, fraction_s6}), .product(interp_i_s8));
+    .clk(clk), .a(18'(difference_i_s7)), .b({13'd0, fraction_s7[7]}), .product(interp_i_s9));
   beam_multiply interp_q_multiply (
-    .clk(clk), .a(18'(difference_q_s6)), .b({13'd0, fraction_s6}), .product(interp_q_s8));
+    .clk(clk), .a(18'(difference_q_s7)), .b({13'd0, fraction_s7[7]}), .product(interp_q_s9));
 
   always_ff @(posedge clk) begin
-    interp_i_s9 <= interp_i_s8[22:0];
-    interp_q_s9 <= interp_q_s8[22:0];
+    interp_i_s10 <= interp_i_s9[22:0];
+    interp_q_s10 <= interp_q_s9[22:0];
   end
 
-  assign rounded_i = 23'($signed({x0_i_s9[9], 5'd0})) + interp_i_s9 + 23'sd16;
-  assign rounded_q = 23'($signed({x0_q_s9[9], 5'd0})) + interp_q_s9 + 23'sd16;
+  assign rounded_i = 23'($signed({x0_i_s10[10], 5'd0})) + interp_i_s10 + 23'sd16;
+  assign rounded_q = 23'($signed({x0_q_s10[10], 5'd0})) + interp_q_s10 + 23'sd16;
 
   always_ff @(posedge clk) begin
-    u_i_s10 <= rounded_i[20:5];
-    u_q_s10 <= rounded_q[20:5];
+    u_i_s11 <= rounded_i[20:5];
+    u_q_s11 <= rounded_q[20:5];
   end
 
   // Rotate with three multipliers: k1 = C (uI + uQ), k2 = uI (S - C), k3 = uQ (C + S)
-  logic signed [16:0] gauss_a1_s11;
-  logic signed [15:0] gauss_a2_s11, gauss_a3_s11;
-  logic signed [17:0] gauss_b1_s11, gauss_b2_s11, gauss_b3_s11;
-  logic signed [35:0] gauss_k1_s13, gauss_k2_s13, gauss_k3_s13;
+  logic signed [16:0] gauss_a1_s12;
+  logic signed [15:0] gauss_a2_s12, gauss_a3_s12;
+  logic signed [17:0] gauss_b1_s12, gauss_b2_s12, gauss_b3_s12;
   logic signed [35:0] gauss_k1_s14, gauss_k2_s14, gauss_k3_s14;
-  logic signed [35:0] rotated_i_s15, rotated_q_s15;
+  logic signed [35:0] gauss_k1_s15, gauss_k2_s15, gauss_k3_s15;
+  logic signed [35:0] rotated_i_s16, rotated_q_s16;
   logic signed [35:0] rounded_rotated_i, rounded_rotated_q;
-  logic signed [TERM_BITS-1:0] r_i_s16, r_q_s16;
+  logic signed [TERM_BITS-1:0] r_i_s17, r_q_s17;
 
   always_ff @(posedge clk) begin
-    gauss_a1_s11 <= u_i_s10 + u_q_s10;
-    gauss_a2_s11 <= u_i_s10;
-    gauss_a3_s11 <= u_q_s10;
-    gauss_b1_s11 <= PHASOR_C[phase_s10[10]];
-    gauss_b2_s11 <= PHASOR_S[phase_s10[10]] - PHASOR_C[phase_s10[10]];
-    gauss_b3_s11 <= PHASOR_C[phase_s10[10]] + PHASOR_S[phase_s10[10]];
+    gauss_a1_s12 <= u_i_s11 + u_q_s11;
+    gauss_a2_s12 <= u_i_s11;
+    gauss_a3_s12 <= u_q_s11;
+    gauss_b1_s12 <= PHASOR_C[phase_s11[11]];
+    gauss_b2_s12 <= PHASOR_S[phase_s11[11]] - PHASOR_C[phase_s11[11]];
+    gauss_b3_s12 <= PHASOR_C[phase_s11[11]] + PHASOR_S[phase_s11[11]];
   end
 
   beam_multiply gauss_k1_multiply (
-    .clk(clk), .a(18'(gauss_a1_s11)), .b(gauss_b1_s11), .product(gauss_k1_s13));
+    .clk(clk), .a(18'(gauss_a1_s12)), .b(gauss_b1_s12), .product(gauss_k1_s14));
   beam_multiply gauss_k2_multiply (
-    .clk(clk), .a(18'(gauss_a2_s11)), .b(gauss_b2_s11), .product(gauss_k2_s13));
+    .clk(clk), .a(18'(gauss_a2_s12)), .b(gauss_b2_s12), .product(gauss_k2_s14));
   beam_multiply gauss_k3_multiply (
-    .clk(clk), .a(18'(gauss_a3_s11)), .b(gauss_b3_s11), .product(gauss_k3_s13));
+    .clk(clk), .a(18'(gauss_a3_s12)), .b(gauss_b3_s12), .product(gauss_k3_s14));
 
   always_ff @(posedge clk) begin
-    gauss_k1_s14  <= gauss_k1_s13;
-    gauss_k2_s14  <= gauss_k2_s13;
-    gauss_k3_s14  <= gauss_k3_s13;
-    rotated_i_s15 <= gauss_k1_s14 - gauss_k3_s14;
-    rotated_q_s15 <= gauss_k1_s14 + gauss_k2_s14;
+    gauss_k1_s15  <= gauss_k1_s14;
+    gauss_k2_s15  <= gauss_k2_s14;
+    gauss_k3_s15  <= gauss_k3_s14;
+    rotated_i_s16 <= gauss_k1_s15 - gauss_k3_s15;
+    rotated_q_s16 <= gauss_k1_s15 + gauss_k2_s15;
   end
 
-  assign rounded_rotated_i = rotated_i_s15 + 36'sd32768;
-  assign rounded_rotated_q = rotated_q_s15 + 36'sd32768;
+  assign rounded_rotated_i = rotated_i_s16 + 36'sd32768;
+  assign rounded_rotated_q = rotated_q_s16 + 36'sd32768;
 
   always_ff @(posedge clk) begin
-    r_i_s16 <= rounded_rotated_i[16 +: TERM_BITS];
-    r_q_s16 <= rounded_rotated_q[16 +: TERM_BITS];
+    r_i_s17 <= rounded_rotated_i[16 +: TERM_BITS];
+    r_q_s17 <= rounded_rotated_q[16 +: TERM_BITS];
   end
 
   // Weight banks, read so that the weight meets the rotated sample. The
   // loader writes only the spare bank, so a read in use never meets a write
   // of its word and the read during a write is left undefined, which keeps
-  // the bypass multiplexer off the block RAM output
+  // the bypass multiplexer off the block RAM output. The read lands in a
+  // register that feeds only a second one, as the stave buffer reads do
   (* ram_style = "block", no_rw_check *) logic [15:0] weights [0:511];
   logic [8:0]  weight_address_s14 [4:14];
-  logic [15:0] weight_s15, weight_s16;
+  logic [15:0] weight_s15, weight_s16, weight_s17;
   logic        load_weight;
 
   assign load_weight = load_q.valid && load_q.weight;
@@ -319,57 +335,58 @@ module beam_engine
   always_ff @(posedge clk) begin
     weight_s15 <= weights[weight_address_s14[14]];
     weight_s16 <= weight_s15;
+    weight_s17 <= weight_s16;
   end
 
   // Scale by the aperture weight, t = (r W + 2^15) >> 16
-  logic signed [35:0] weighted_i_s18, weighted_q_s18;
-  logic signed [34:0] weighted_i_s19, weighted_q_s19;
+  logic signed [35:0] weighted_i_s19, weighted_q_s19;
+  logic signed [34:0] weighted_i_s20, weighted_q_s20;
   logic signed [34:0] rounded_weighted_i, rounded_weighted_q;
-  logic signed [TERM_BITS-1:0] term_i_s20, term_q_s20;
+  logic signed [TERM_BITS-1:0] term_i_s21, term_q_s21;
 
   beam_multiply weight_i_multiply (
-    .clk(clk), .a(r_i_s16), .b({2'd0, weight_s16}), .product(weighted_i_s18));
+    .clk(clk), .a(r_i_s17), .b({2'd0, weight_s17}), .product(weighted_i_s19));
   beam_multiply weight_q_multiply (
-    .clk(clk), .a(r_q_s16), .b({2'd0, weight_s16}), .product(weighted_q_s18));
+    .clk(clk), .a(r_q_s17), .b({2'd0, weight_s17}), .product(weighted_q_s19));
 
   always_ff @(posedge clk) begin
-    weighted_i_s19 <= weighted_i_s18[34:0];
-    weighted_q_s19 <= weighted_q_s18[34:0];
+    weighted_i_s20 <= weighted_i_s19[34:0];
+    weighted_q_s20 <= weighted_q_s19[34:0];
   end
 
-  assign rounded_weighted_i = weighted_i_s19 + 35'sd32768;
-  assign rounded_weighted_q = weighted_q_s19 + 35'sd32768;
+  assign rounded_weighted_i = weighted_i_s20 + 35'sd32768;
+  assign rounded_weighted_q = weighted_q_s20 + 35'sd32768;
 
   always_ff @(posedge clk) begin
-    term_i_s20 <= rounded_weighted_i[16 +: TERM_BITS];
-    term_q_s20 <= rounded_weighted_q[16 +: TERM_BITS];
+    term_i_s21 <= rounded_weighted_i[16 +: TERM_BITS];
+    term_q_s21 <= rounded_weighted_q[16 +: TERM_BITS];
   end
 
   // Sum the four staves of a beam
-  logic [1:0] stave_s20 [4:20];
-  logic signed [LOCAL_SUM_BITS-1:0] local_i_s21, local_q_s21;
+  logic [1:0] stave_s21 [4:21];
+  logic signed [LOCAL_SUM_BITS-1:0] local_i_s22, local_q_s22;
 
   always_ff @(posedge clk) begin
-    stave_s20[4] <= stave_s3;
-    for (int stage = 5; stage <= 20; stage++)
-      stave_s20[stage] <= stave_s20[stage - 1];
+    stave_s21[4] <= stave_s3;
+    for (int stage = 5; stage <= 21; stage++)
+      stave_s21[stage] <= stave_s21[stage - 1];
   end
 
   always_ff @(posedge clk) begin
-    if (stave_s20[20] == 2'd0) begin
-      local_i_s21 <= LOCAL_SUM_BITS'(term_i_s20);
-      local_q_s21 <= LOCAL_SUM_BITS'(term_q_s20);
+    if (stave_s21[21] == 2'd0) begin
+      local_i_s22 <= LOCAL_SUM_BITS'(term_i_s21);
+      local_q_s22 <= LOCAL_SUM_BITS'(term_q_s21);
     end else begin
-      local_i_s21 <= local_i_s21 + LOCAL_SUM_BITS'(term_i_s20);
-      local_q_s21 <= local_q_s21 + LOCAL_SUM_BITS'(term_q_s20);
+      local_i_s22 <= local_i_s22 + LOCAL_SUM_BITS'(term_i_s21);
+      local_q_s22 <= local_q_s22 + LOCAL_SUM_BITS'(term_q_s21);
     end
   end
 
   // Add to the partial sum from the previous engine; only the cycle after
   // stave 3 carries a complete beam, the others are ignored downstream
   always_ff @(posedge clk) begin
-    sum_i_out <= sum_i_in + BEAM_SUM_BITS'(local_i_s21);
-    sum_q_out <= sum_q_in + BEAM_SUM_BITS'(local_q_s21);
+    sum_i_out <= sum_i_in + BEAM_SUM_BITS'(local_i_s22);
+    sum_q_out <= sum_q_in + BEAM_SUM_BITS'(local_q_s22);
   end
 
 endmodule

@@ -295,12 +295,13 @@ module beam_expander
   logic [9:0]             vector_address_a, vector_address_b;
   logic                   vector_write_a, vector_write_b;
   logic [VECTOR_BITS-1:0] vector_data_b, vector_read, vector_read_even, vector_read_odd;
+  logic [VECTOR_BITS-1:0] vector_even_q, vector_odd_q;
   logic                   vector_collision;
   logic [9:0]             aperture_address_a, aperture_address_b;
   logic                   aperture_write_a, aperture_write_b;
   logic [5:0]             aperture_data_a, aperture_data_b, aperture_read;
-  logic [5:0]             aperture_read0, aperture_read1;
-  logic                   read_parity, read_bank;
+  logic [5:0]             aperture_read0, aperture_read1, aperture_bank0_q, aperture_bank1_q;
+  logic                   read_parity, read_bank, read_parity_q, read_bank_q;
 
   always_ff @(posedge clk) begin
     vector_read_even <= vectors_even[vector_address_a[8:0]];
@@ -318,7 +319,14 @@ module beam_expander
     else if (vector_write_b && vector_address_b[9])  vectors_odd[vector_address_b[8:0]] <= vector_data_b;
   end
 
-  assign vector_read      = read_parity ? vector_read_odd : vector_read_even;
+  // Register the block RAM outputs before the buffer select
+  always_ff @(posedge clk) begin
+    vector_even_q <= vector_read_even;
+    vector_odd_q  <= vector_read_odd;
+    read_parity_q <= read_parity;
+  end
+
+  assign vector_read      = read_parity_q ? vector_odd_q : vector_even_q;
   assign vector_collision = vector_write_a && vector_write_b && vector_address_a[9] == vector_address_b[9];
 
   always_ff @(posedge clk) begin
@@ -337,10 +345,16 @@ module beam_expander
     else if (aperture_write_b && aperture_address_b[9])  apertures_bank1[aperture_address_b[8:0]] <= aperture_data_b;
   end
 
-  assign aperture_read = read_bank ? aperture_read1 : aperture_read0;
+  always_ff @(posedge clk) begin
+    aperture_bank0_q <= aperture_read0;
+    aperture_bank1_q <= aperture_read1;
+    read_bank_q      <= read_bank;
+  end
+
+  assign aperture_read = read_bank_q ? aperture_bank1_q : aperture_bank0_q;
 
   // Issue: four cycles per beam, reading the vector of a beam in phase 0
-  // and clearing it with its new aperture written back in phase 2
+  // and clearing it with its new aperture written back in phase 3
   sweep_t      sweep;
   logic        issuing;
   logic [1:0]  phase;
@@ -402,12 +416,12 @@ module beam_expander
   assign vector_hit        = vector_q[VECTOR_BITS-1];
   assign aperture_selected = vector_hit ? vector_q[STAVES +: APERTURE_BITS] : aperture_q;
 
-  // Port A: lookup in phase 0, clear and write back in phase 2
+  // Port A: lookup in phase 0, clear and write back in phase 3
   always_comb begin
-    vector_write_a     = lookup_valid[1] && vector_hit;
-    vector_address_a   = vector_write_a ? {sweep.sample[0], lookup_beam[1]} : {sweep.sample[0], read_beam};
+    vector_write_a     = lookup_valid[2] && vector_hit;
+    vector_address_a   = vector_write_a ? {sweep.sample[0], lookup_beam[2]} : {sweep.sample[0], read_beam};
     aperture_write_a   = vector_write_a;
-    aperture_address_a = aperture_write_a ? {sweep.bank, lookup_beam[1]} : {sweep.bank, read_beam};
+    aperture_address_a = aperture_write_a ? {sweep.bank, lookup_beam[2]} : {sweep.bank, read_beam};
     aperture_data_a    = aperture_selected;
   end
 
@@ -415,10 +429,10 @@ module beam_expander
   always_ff @(posedge clk) begin
     if (reset) begin
       control <= '0;
-    end else if (lookup_valid[1]) begin
+    end else if (lookup_valid[2]) begin
       control.valid      <= 1'b1;
       control.stave      <= 2'd0;
-      control.beam       <= lookup_beam[1];
+      control.beam       <= lookup_beam[2];
       control.aperture   <= aperture_selected;
       control.bank       <= sweep.bank;
       control.sample_low <= sweep.sample_low;
@@ -437,11 +451,11 @@ module beam_expander
     marker_in = '0;
     marker_in.serial = sweep.serial;
     marker_in.sample = sweep.sample;
-    marker_in.beam   = lookup_beam[1];
-    if (lookup_valid[1]) begin
+    marker_in.beam   = lookup_beam[2];
+    if (lookup_valid[2]) begin
       marker_in.beam_valid = 1'b1;
-      marker_in.ping_start = sweep.first && lookup_beam[1] == 9'd0;
-      marker_in.ping_end   = sweep.last && lookup_beam[1] + 9'd1 == sweep.beams;
+      marker_in.ping_start = sweep.first && lookup_beam[2] == 9'd0;
+      marker_in.ping_end   = sweep.last && lookup_beam[2] + 9'd1 == sweep.beams;
     end else if (issuing && sweep.null_ping) begin
       marker_in.ping_start = !null_step;
       marker_in.ping_end   = null_step;
@@ -515,7 +529,10 @@ module beam_expander
   logic        batch_valid, batch_bound, next_batch_valid, next_batch_bound;
   logic [1:0]  batch_serial, next_batch_serial;
   logic [15:0] batch_remaining, next_batch_records;
-  logic        batch_has_records;
+  logic        batch_has_records, batch_last, next_batch_has, next_batch_last;
+  logic [15:0] batch_remaining_less;
+  logic        batch_steady;
+  logic        push_has, push_last;
   logic        popper_active;
   logic [1:0]  popper_serial;
   logic [8:0]  popper_beams;
@@ -541,20 +558,20 @@ module beam_expander
   // Compares of the head record against the sweep being popped, one cycle
   // behind the head and the popper registers
   logic compare_ready;
-  logic beam_outside, boundary_outside, boundary_before, boundary_due;
+  logic discard_due, decision_due, boundary_before, boundary_due;
 
   assign record_ready    = !head_valid && record_valid && !flush && !clearing;
   assign record_boundary = head_boundary;
   assign record_beam     = head_beam;
   assign evaluate = head_valid && compare_ready && batch_valid && batch_bound && batch_has_records
-                    && !issue_take && !clearing && !flush;
+                    && batch_steady && !issue_take && !clearing && !flush;
 
   always_comb begin
     decide_write   = 1'b0;
     decide_discard = 1'b0;
     decide_late    = 1'b0;
     if (evaluate) begin
-      if (!popper_active || batch_serial != popper_serial || beam_outside || boundary_outside)
+      if (discard_due)
         decide_discard = 1'b1;
       else if (boundary_before)
         decide_late = 1'b1;
@@ -564,22 +581,43 @@ module beam_expander
   end
 
   // Redo the compares whenever the head or the popper registers change, and
-  // hold off the decision until they match both again
+  // hold off the decision until they match both again. A new batch changes
+  // the batch serial without a new compare, but no decision is taken in the
+  // cycle after it
+  logic discard_now;
+
+  assign discard_now = !popper_active || batch_serial != popper_serial
+                       || head_beam >= popper_beams || head_boundary >= popper_end;
+
   always_ff @(posedge clk) begin
-    beam_outside     <= head_beam >= popper_beams;
-    boundary_outside <= head_boundary >= popper_end;
-    boundary_before  <= head_boundary < popper_next;
-    boundary_due     <= head_boundary == popper_next;
+    discard_due     <= discard_now;
+    decision_due    <= discard_now || head_boundary <= popper_next;
+    boundary_before <= head_boundary < popper_next;
+    boundary_due    <= head_boundary == popper_next;
     if (reset) compare_ready <= 1'b0;
-    else       compare_ready <= head_valid && !issue_take && !flush
-                                && !(evaluate && (decide_write || decide_discard || decide_late));
+    else       compare_ready <= head_valid && !issue_take && !flush && !(evaluate && decision_due);
+  end
+
+  // Form the decremented count a cycle ahead. Decisions are at least three
+  // cycles apart, and none is taken in the cycle after a new batch is
+  // loaded, so the count below is always that of the current register
+  always_ff @(posedge clk) batch_remaining_less <= batch_remaining - 16'd1;
+
+  // Judge the record count of a new batch ahead of its push. The stream
+  // control sets the count from the table header while the initial block
+  // loads, thousands of cycles before it pushes the batch
+  always_ff @(posedge clk) begin
+    push_has  <= batch_records != '0;
+    push_last <= batch_records == 16'd1;
   end
 
   always_ff @(posedge clk) begin : popper
     logic        current_valid, current_bound, waiting_valid, waiting_bound;
     logic [1:0]  current_serial, waiting_serial;
     logic [15:0] remaining, waiting_records;
+    logic        has, last, waiting_has, waiting_last, loaded;
     if (reset) begin
+      batch_steady     <= 1'b0;
       batch_valid      <= 1'b0;
       batch_bound      <= 1'b0;
       next_batch_valid <= 1'b0;
@@ -635,12 +673,17 @@ module beam_expander
         underflow_event <= 1'b1;
       end
 
-      // Act on the decision
+      // Act on the decision. The batch flags are kept beside the count, so
+      // that no decision waits for a zero compare of the new count
       remaining = batch_remaining;
-      if (evaluate && (decide_write || decide_discard || decide_late)) begin
+      has       = batch_has_records;
+      last      = batch_last;
+      if (evaluate && decision_due) begin
         action_pending <= 1'b1;
         head_valid     <= 1'b0;
-        remaining      = remaining - 16'd1;
+        remaining      = batch_remaining_less;
+        has            = !batch_last;
+        last           = batch_remaining == 16'd2;
         if (decide_write) vector_write_b <= 1'b1;
         if (decide_late) begin
           flag_underflow_set[popper_serial] <= 1'b1;
@@ -656,6 +699,9 @@ module beam_expander
       waiting_bound  = next_batch_bound;
       waiting_serial = next_batch_serial;
       waiting_records = next_batch_records;
+      waiting_has     = next_batch_has;
+      waiting_last    = next_batch_last;
+      loaded          = 1'b0;
 
       // Bind the unbound batch to the ping whose first sweep starts
       if (issue_take && request.first) begin
@@ -670,11 +716,14 @@ module beam_expander
 
       // Move to the next batch once the current one is used up, judged from
       // the registered count to keep the decrement off this decision
-      if (current_valid && !batch_has_records && !action_pending && !evaluate) begin
+      if (current_valid && !batch_has_records && !action_pending) begin
         current_valid  = waiting_valid;
         current_bound  = waiting_bound;
         current_serial = waiting_serial;
         remaining      = waiting_records;
+        has            = waiting_has;
+        last           = waiting_last;
+        loaded         = 1'b1;
         waiting_valid  = 1'b0;
       end
 
@@ -684,10 +733,15 @@ module beam_expander
           current_valid = 1'b1;
           current_bound = 1'b0;
           remaining     = batch_records;
+          has           = push_has;
+          last          = push_last;
+          loaded        = 1'b1;
         end else begin
           waiting_valid   = 1'b1;
           waiting_bound   = 1'b0;
           waiting_records = batch_records;
+          waiting_has     = push_has;
+          waiting_last    = push_last;
         end
       end
 
@@ -695,11 +749,15 @@ module beam_expander
       batch_bound        <= current_bound;
       batch_serial       <= current_serial;
       batch_remaining    <= remaining;
-      batch_has_records  <= remaining != '0;
+      batch_has_records  <= has;
+      batch_last         <= last;
+      batch_steady       <= !loaded;
       next_batch_valid   <= waiting_valid;
       next_batch_bound   <= waiting_bound;
       next_batch_serial  <= waiting_serial;
       next_batch_records <= waiting_records;
+      next_batch_has     <= waiting_has;
+      next_batch_last    <= waiting_last;
 
       if (flush) begin
         batch_valid      <= 1'b0;

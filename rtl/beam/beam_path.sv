@@ -54,6 +54,8 @@ module beam_path
   output logic [15:0]                slot_error,
   output logic [15:0]                slot_select_status,
   output logic [3:0]                 slot_write_allowed,
+  output logic                       slot_select_done,
+  output logic                       slot_select_refused,
 
   // Counter events, core
   output logic                       underflow_event,
@@ -197,6 +199,8 @@ module beam_path
     .slot_error          (slot_error),
     .slot_select_status  (slot_select_status),
     .slot_write_allowed  (slot_write_allowed),
+    .slot_select_done    (slot_select_done),
+    .slot_select_refused (slot_select_refused),
     .boundary_swap       (boundary_swap),
     .boundary_drop       (boundary_drop),
     .link_lost           (link_lost),
@@ -283,7 +287,9 @@ module beam_path
   logic [RECORD_BITS-1:0] record_write;
   logic [11:0] record_write_level, record_read_level;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) init_fifo (
+  // Register both FIFO outputs and their flags, so that the consumers see
+  // flip-flops rather than block RAM and Gray compares
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) init_fifo (
     .wr_clk   (sdram_clk),
     .wr_reset (sdram_reset),
     .wr_valid (init_write_valid),
@@ -298,7 +304,7 @@ module beam_path
     .rd_level (init_read_level)
   );
 
-  async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(11)) record_fifo (
+  async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(11), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) record_fifo (
     .wr_clk   (sdram_clk),
     .wr_reset (sdram_reset),
     .wr_valid (record_write_valid),

@@ -5,7 +5,7 @@ package beam_pkg;
 
   localparam int BEAM_ADDRESS_BITS = 11;          // {beam, stave in engine}
   localparam int LOCAL_SUM_BITS    = TERM_BITS + 2;
-  localparam int ENGINE_LATENCY    = 25;          // control in to chain sum out
+  localparam int ENGINE_LATENCY    = 26;          // control in to chain sum out
   localparam int CHAIN_LATENCY     = ENGINES + ENGINE_LATENCY;
 
   // Phasor table, round(65536 (cos, sin)(2 pi p / 16)), with the Gauss

@@ -21,6 +21,8 @@ module beam_stream_control
   output logic [15:0]        slot_error,
   output logic [15:0]        slot_select_status,
   output logic [3:0]         slot_write_allowed,
+  output logic               slot_select_done,
+  output logic               slot_select_refused,
 
   // Ping boundary and link
   input  logic               boundary_swap,
@@ -61,16 +63,19 @@ module beam_stream_control
   // Register the slot requests before the state machine, decoded to one
   // bit per slot so that no state is picked by a slot number
   logic [3:0] select_hit, write_hit, commit_hit, check_hit;
+  logic       request_arrived;
   logic       check_pass_q;
   logic [3:0] check_reason_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_hit     <= '0;
-      write_hit      <= '0;
-      commit_hit     <= '0;
-      check_hit      <= '0;
+      select_hit      <= '0;
+      write_hit       <= '0;
+      commit_hit      <= '0;
+      check_hit       <= '0;
+      request_arrived <= 1'b0;
     end else begin
+      request_arrived <= slot_select_valid || slot_write_valid || slot_commit_valid || check_done_valid;
       for (int slot = 0; slot < 4; slot++) begin
         select_hit[slot] <= slot_select_valid && slot_select == 2'(slot);
         write_hit[slot]  <= slot_write_valid && slot_write == 2'(slot);
@@ -95,8 +100,14 @@ module beam_stream_control
   logic [3:0] check_reason_wait;
   logic       request_waiting, request_hold, deciding;
 
-  assign request_waiting = (select_wait | write_wait | commit_wait | check_wait) != '0;
-  assign deciding        = request_waiting && !request_hold;
+  assign deciding = request_waiting && !request_hold;
+
+  // Keep the any-request flag in a register of its own, formed the way the
+  // waiting requests are, to keep a wide OR off the deciding cycle
+  always_ff @(posedge clk) begin
+    if (reset) request_waiting <= 1'b0;
+    else       request_waiting <= request_arrived || request_hold;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,14 +147,10 @@ module beam_stream_control
   logic        checking_any;
   logic        loading_valid;
 
-  // Keep one-hot copies of the slot registers beside their encoded form
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      active_hot[slot]  = active_valid && active_slot == 2'(slot);
-      pending_hot[slot] = pending_valid && pending_slot == 2'(slot);
-      spare_hot[slot]   = spare_slot == 2'(slot);
-    end
-  end
+  // Keep one-hot copies of the slot registers and decoded copies of the
+  // slot states in registers beside their encoded form, each written with
+  // it, so that no decision starts with a compare
+  logic [3:0] is_committed, is_pending, is_loading, is_active, is_checking, is_writable;
 
   // Boundary, load start and abandoned load, decided from registers
   logic       swap_take, load_take, abandon_take;
@@ -152,13 +159,14 @@ module beam_stream_control
 
   logic [3:0] loading_now;
 
-  always_comb
-    for (int slot = 0; slot < 4; slot++) loading_now[slot] = state[slot] == SLOT_LOADING;
+  assign loading_now = is_loading;
 
   assign swap_take    = boundary_swap && (active_hot & spare_hot) == '0;
   assign load_take    = load_go && pending_valid;
   assign abandon_take = load_abandon && !boundary_swap && (loading_now & spare_hot) != '0;
-  assign request_hold = request_waiting && (swap_take || abandon_take);
+  // Hold on every boundary and abandoned load, including those that leave
+  // the slot states alone, so that the hold needs no slot compare
+  assign request_hold = request_waiting && (boundary_swap || load_abandon);
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -177,18 +185,30 @@ module beam_stream_control
 
   // Host selection. A pending or loading slot stays as it is, and the
   // active slot cancels a pending selection unless another slot is loading
-  logic [3:0] state_committed, state_active;
   logic select_committed, select_active, select_cancel;
 
-  always_comb
-    for (int slot = 0; slot < 4; slot++) begin
-      state_committed[slot] = state[slot] == SLOT_COMMITTED;
-      state_active[slot]    = state[slot] == SLOT_ACTIVE;
-    end
-
-  assign select_committed = deciding && (select_wait & state_committed) != '0;
-  assign select_active    = deciding && (select_wait & state_active) != '0;
+  assign select_committed = deciding && (select_wait & is_committed) != '0;
+  assign select_active    = deciding && (select_wait & is_active) != '0;
   assign select_cancel    = select_active && pending_valid && loading_now == '0;
+
+  // Answer each select with the decision that the slot states took. The
+  // answer is registered, so it comes with the states that it produced
+  logic select_decided, select_accepted;
+
+  assign select_decided  = deciding && select_wait != '0;
+  assign select_accepted = select_committed
+                           || (select_wait & (is_pending | loading_now)) != '0
+                           || (select_active && loading_now == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_select_done    <= 1'b0;
+      slot_select_refused <= 1'b0;
+    end else begin
+      slot_select_done    <= select_decided;
+      slot_select_refused <= select_decided && !select_accepted;
+    end
+  end
 
   // Encode the selected slot
   logic [1:0] select_slot_code;
@@ -210,6 +230,14 @@ module beam_stream_control
       pending_valid <= 1'b0;
       active_slot   <= '0;
       pending_slot  <= '0;
+      active_hot    <= '0;
+      pending_hot   <= '0;
+      is_committed  <= '0;
+      is_pending    <= '0;
+      is_loading    <= '0;
+      is_active     <= '0;
+      is_checking   <= '0;
+      is_writable   <= '1;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         // Apply the boundary and load events, or a host decision, never both
@@ -221,7 +249,7 @@ module beam_stream_control
           // Writes, commits and check results touch idle slots only
           if (write_wait[slot] && slot_write_allowed[slot]) next_state = SLOT_EMPTY;
           if (commit_wait[slot] && slot_write_allowed[slot] && !checking_any) next_state = SLOT_CHECKING;
-          if (check_wait[slot] && state[slot] == SLOT_CHECKING) begin
+          if (check_wait[slot] && is_checking[slot]) begin
             next_state = check_pass_wait ? SLOT_COMMITTED : SLOT_REJECTED;
             if (!check_pass_wait) error[slot] <= check_reason_wait;
           end
@@ -229,36 +257,46 @@ module beam_stream_control
           next_state = stage_state[slot];
         end
 
-        state[slot] <= next_state;
+        state[slot]        <= next_state;
+        is_committed[slot] <= next_state == SLOT_COMMITTED;
+        is_pending[slot]   <= next_state == SLOT_PENDING;
+        is_loading[slot]   <= next_state == SLOT_LOADING;
+        is_active[slot]    <= next_state == SLOT_ACTIVE;
+        is_checking[slot]  <= next_state == SLOT_CHECKING;
+        is_writable[slot]  <= next_state == SLOT_EMPTY || next_state == SLOT_COMMITTED
+                              || next_state == SLOT_REJECTED;
       end
 
       if (swap_take) begin
         active_valid <= 1'b1;
         active_slot  <= spare_slot;
+        active_hot   <= spare_hot;
       end
 
       if (select_committed) begin
         pending_valid <= 1'b1;
         pending_slot  <= select_slot_code;
+        pending_hot   <= 4'd1 << select_slot_code;
       end else if (select_cancel) begin
         pending_valid <= 1'b0;
+        pending_hot   <= '0;
       end else begin
         pending_valid <= stage_pending_valid;
         if (abandon_take && !pending_valid) pending_slot <= spare_slot;
+        if (!stage_pending_valid)               pending_hot <= '0;
+        else if (abandon_take && !pending_valid) pending_hot <= spare_hot;
       end
     end
   end
 
+  assign slot_write_allowed = is_writable;
+  assign loading_valid      = is_loading != '0;
+  assign checking_any       = is_checking != '0;
+
   always_comb begin
-    loading_valid = 1'b0;
-    checking_any  = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
       slot_state[4 * slot +: 4] = state[slot];
       slot_error[4 * slot +: 4] = error[slot];
-      slot_write_allowed[slot]  = state[slot] == SLOT_EMPTY || state[slot] == SLOT_COMMITTED
-                                  || state[slot] == SLOT_REJECTED;
-      if (state[slot] == SLOT_LOADING)  loading_valid = 1'b1;
-      if (state[slot] == SLOT_CHECKING) checking_any  = 1'b1;
     end
     slot_select_status = {3'd0, pending_valid || loading_valid, 2'd0,
                           pending_valid ? pending_slot : spare_slot,
@@ -279,8 +317,11 @@ module beam_stream_control
   stream_state_t stream_state;
   logic [5:0]    settle_count;
   logic          link_lost_q;
+  logic          stream_restart;
   logic          load_finished;
   logic          load_allowed;
+
+  assign stream_restart = reader_down || boundary_drop || (link_lost && !link_lost_q);
 
   // Decide a load from registers only, one cycle behind the reader's busy
   // flag. In the idle state only the load itself can make the reader busy
@@ -306,6 +347,7 @@ module beam_stream_control
       flush         <= 1'b0;
       spare_loaded  <= 1'b0;
       spare_slot    <= '0;
+      spare_hot     <= 4'b0001;
       batch_push    <= 1'b0;
       load_start    <= 1'b0;
       load_abandon  <= 1'b0;
@@ -345,6 +387,7 @@ module beam_stream_control
           if (load_go) begin
             load_start    <= 1'b1;
             spare_slot    <= pending_valid ? pending_slot : active_slot;
+            spare_hot     <= pending_valid ? pending_hot : active_hot;
             command_valid <= 1'b1;
             command_word  <= {COMMAND_LOAD_INIT, pending_valid ? pending_slot : active_slot};
             stream_state  <= STREAM_LOAD;
@@ -371,8 +414,7 @@ module beam_stream_control
       // Restart the stream after a dropped ping, a lost link or a reader reset
       if (reader_down)
         stream_state <= STREAM_RECOVER;
-      else if ((boundary_drop || (link_lost && !link_lost_q))
-               && stream_state != STREAM_RECOVER && stream_state != STREAM_FLUSH_WAIT)
+      else if (stream_restart && stream_state != STREAM_RECOVER && stream_state != STREAM_FLUSH_WAIT)
         stream_state <= STREAM_RECOVER;
     end
   end
@@ -393,7 +435,6 @@ module beam_stream_control
   logic        word_valid;
   logic [13:0] word_index;
   logic [1:0]  step;
-  logic [13:0] part_words;
   logic [8:0]  table_beams;
   logic [7:0]  aperture_first [0:63];
   logic [7:0]  aperture_last  [0:63];
@@ -406,11 +447,35 @@ module beam_stream_control
   logic [8:0]  code_beam;
   logic [5:0]  code_stave;
   logic [8:0]  aperture_beam;
-  logic        word_last_step;
+  logic        step_last;
+  logic        loader_run;
   logic        take;
   logic [9:0]  beams_rounded;
+  logic [13:0] words_left;
+  logic        last_word;
+  logic [13:0] next_part_less;
+  logic [13:0] aperture_words_less, code_words_less;
+  logic [15:0] records_capped;
 
   assign beams_rounded = 10'(table_beams) + 10'd3;
+
+  // Count the words of each part down to a registered last-word flag, so
+  // that no word waits for a compare against the part length. The lengths
+  // that depend on the beam count are formed once the header has set it,
+  // well before the parts that use them
+  always_ff @(posedge clk) begin
+    aperture_words_less <= 14'(beams_rounded[9:2]) - 14'd1;
+    code_words_less     <= {table_beams, 5'd0} - 14'd1;
+  end
+
+  always_comb begin
+    case (part)
+      PART_HEADER:         next_part_less = 14'(INIT_APERTURE_WORDS - 1);
+      PART_APERTURE_TABLE: next_part_less = 14'(INIT_WEIGHT_WORDS - 1);
+      PART_WEIGHTS:        next_part_less = aperture_words_less;
+      default:             next_part_less = code_words_less;
+    endcase
+  end
 
   assign weight_aperture = word_index[10:5];
   assign weight_stave    = {word_index[4:0], step[0]};
@@ -419,19 +484,16 @@ module beam_stream_control
   assign code_stave      = {word_index[4:0], step[0]};
   assign aperture_beam   = {word_index[6:0], step};
 
-  always_comb begin
-    case (part)
-      PART_HEADER:            part_words = 14'(INIT_HEADER_WORDS);
-      PART_APERTURE_TABLE:    part_words = 14'(INIT_APERTURE_WORDS);
-      PART_WEIGHTS:           part_words = 14'(INIT_WEIGHT_WORDS);
-      PART_INITIAL_APERTURES: part_words = 14'(beams_rounded[9:2]);
-      default:                part_words = {table_beams, 5'd0};
-    endcase
-    case (part)
-      PART_WEIGHTS, PART_CODES: word_last_step = step == 2'd1;
-      PART_INITIAL_APERTURES:   word_last_step = step == 2'd3;
-      default:                  word_last_step = 1'b1;
-    endcase
+  // Run the loader from a flag of its own, set by the load start and
+  // cleared after the last code word or when the stream restarts, so that
+  // taking a word needs no decode of the stream or part state
+  always_ff @(posedge clk) begin
+    if (reset || stream_restart)
+      loader_run <= 1'b0;
+    else if (load_start)
+      loader_run <= stream_state == STREAM_LOAD;
+    else if (take && step_last && last_word && part == PART_CODES)
+      loader_run <= 1'b0;
   end
 
   // Hold the FIFO head in a register with a second one behind it, so that
@@ -441,10 +503,10 @@ module beam_stream_control
   logic        spare_valid;
   logic        init_take, word_free;
 
-  assign take       = word_valid && part != PART_DONE && stream_state == STREAM_LOAD;
-  assign init_ready = stream_state == STREAM_LOAD && !spare_valid;
+  assign take       = word_valid && loader_run;
+  assign init_ready = loader_run && !spare_valid;
   assign init_take  = init_ready && init_valid;
-  assign word_free  = !word_valid || (take && word_last_step);
+  assign word_free  = !word_valid || (loader_run && step_last);
 
   always_ff @(posedge clk) begin
     if (reset || load_start || fifo_flush) begin
@@ -483,18 +545,31 @@ module beam_stream_control
         part       <= PART_HEADER;
         word_index <= '0;
         step       <= '0;
+        words_left <= 14'(INIT_HEADER_WORDS - 1);
+        last_word  <= 1'b0;
+        step_last  <= 1'b1;
       end else if (stream_state != STREAM_LOAD) begin
         part <= PART_DONE;
       end else if (take) begin
-        step <= word_last_step ? 2'd0 : step + 2'd1;
-        if (word_last_step) begin
-          if (word_index + 14'd1 == part_words) begin
+        // Step through the word: one step in the header and aperture
+        // table, two in the weights and codes, four in the initial apertures
+        step <= step_last ? 2'd0 : step + 2'd1;
+        if (step_last) begin
+          if (last_word) begin
             word_index <= '0;
+            words_left <= next_part_less;
+            last_word  <= next_part_less == '0;
+            step_last  <= part == PART_HEADER || part == PART_CODES;
             part       <= part_t'(part + 3'd1);
             if (part == PART_CODES) load_finished <= 1'b1;
           end else begin
             word_index <= word_index + 14'd1;
+            words_left <= words_left - 14'd1;
+            last_word  <= words_left == 14'd1;
+            step_last  <= part == PART_HEADER || part == PART_APERTURE_TABLE;
           end
+        end else begin
+          step_last <= part != PART_INITIAL_APERTURES || step == 2'd2;
         end
 
         case (part)
@@ -503,8 +578,7 @@ module beam_stream_control
               table_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
               spare_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
             end
-            if (word_index == 14'd2)
-              batch_records <= word[31:0] > 32'd61440 ? 16'd61440 : word[15:0];
+            if (word_index == 14'd3) batch_records <= records_capped;
             if (word_index == 14'd5) spare_table_id <= word;
           end
           PART_WEIGHTS: begin
@@ -534,6 +608,12 @@ module beam_stream_control
       end
     end
   end
+
+  // Cap the record count of each word as it is taken, and keep the one of
+  // header word 2 when word 3 is taken, to keep the 32-bit compare off the
+  // count register's enable
+  always_ff @(posedge clk)
+    if (take) records_capped <= word > 32'd61440 ? 16'd61440 : word[15:0];
 
   // Look the weight's aperture up in the cycle of its first register and
   // mask it in a second, to keep the table read off the engine write bus

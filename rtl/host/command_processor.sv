@@ -49,6 +49,8 @@ module command_processor
   output logic [1:0]            slot_write,
   output logic                  slot_select_valid,
   output logic [1:0]            slot_select,
+  input  logic                  slot_select_done,
+  input  logic                  slot_select_refused,
   output logic                  slot_commit_valid,
   output logic [1:0]            slot_commit,
   output logic [31:0]           commit_length,
@@ -133,7 +135,7 @@ module command_processor
     COMMAND,
     READ_BUS, READ_TAIL,
     WRITE_SCAN, WRITE_STEP, WRITE_SETUP, WRITE_FETCH, WRITE_FETCH_NEXT, WRITE_WAIT, WRITE_TAKE, WRITE_BUS,
-    SLOT_PLAN, SLOT_ROOM, SLOT_STREAM, SLOT_BURST, COMMIT_WAIT,
+    SLOT_PLAN, SLOT_ROOM, SLOT_STREAM, SLOT_BURST, COMMIT_WAIT, SELECT_WAIT,
     FINISH, SUM, SUM_ADD, SUM_FOLD, SUM_CARRY, EMIT_WAIT, EMIT, DESCRIPTOR
   } state_t;
 
@@ -274,7 +276,7 @@ module command_processor
   action_t     action;
   logic [2:0]  early_status;
   logic        fits, read_shape_ok, slot_shape_ok, slot_number_ok, slot_range_ok;
-  logic        slot_writable, slot_selectable, length_is_0, length_is_1, length_is_4, length_is_10;
+  logic        slot_writable, length_is_0, length_is_1, length_is_4, length_is_10;
 
   // Session state
   logic        session_open;
@@ -336,7 +338,7 @@ module command_processor
 
   // Command decode helpers
   logic [3:0]  slot_state_of [4];
-  logic        slot_idle, slot_loading_any, slot_checking_any;
+  logic        slot_idle, slot_checking_any;
   logic [1:0]  payload_slot;
   logic [31:0] payload_offset;
   logic [10:0] slot_data_bytes, slot_bytes;
@@ -355,8 +357,6 @@ module command_processor
   assign slot_idle        = slot_state_of[payload_slot] == SLOT_EMPTY
                             || slot_state_of[payload_slot] == SLOT_COMMITTED
                             || slot_state_of[payload_slot] == SLOT_REJECTED;
-  assign slot_loading_any = slot_state_of[0] == SLOT_LOADING || slot_state_of[1] == SLOT_LOADING
-                            || slot_state_of[2] == SLOT_LOADING || slot_state_of[3] == SLOT_LOADING;
   assign slot_checking_any = slot_state_of[0] == SLOT_CHECKING || slot_state_of[1] == SLOT_CHECKING
                              || slot_state_of[2] == SLOT_CHECKING || slot_state_of[3] == SLOT_CHECKING;
   assign read_address_next = {1'b0, reg_address} + 17'd4;
@@ -494,6 +494,19 @@ module command_processor
       bursts_issued_gray <= bursts_issued ^ (bursts_issued >> 1);
       writes_landed      <= bursts_written == bursts_issued_gray && burst_level_seen == '0
                             && data_level_seen == '0;
+    end
+  end
+
+  // Register the select decision as it arrives from the beam path
+  logic select_done_seen, select_refused_seen;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      select_done_seen    <= 1'b0;
+      select_refused_seen <= 1'b0;
+    end else begin
+      select_done_seen    <= slot_select_done;
+      select_refused_seen <= slot_select_refused;
     end
   end
 
@@ -757,10 +770,6 @@ module command_processor
           slot_range_ok   <= payload_offset[1:0] == 2'b00 && payload_offset[31:20] == 12'h0
                              && slot_end <= 21'(SLOT_BYTES);
           slot_writable   <= slot_idle && slot_write_allowed[payload_slot];
-          slot_selectable <= slot_state_of[payload_slot] == SLOT_COMMITTED
-                             || slot_state_of[payload_slot] == SLOT_PENDING
-                             || slot_state_of[payload_slot] == SLOT_LOADING
-                             || (slot_state_of[payload_slot] == SLOT_ACTIVE && !slot_loading_any);
           length_is_0     <= payload_length == 16'd0;
           length_is_1     <= payload_length == 16'd1;
           length_is_4     <= payload_length == 16'd4;
@@ -805,8 +814,7 @@ module command_processor
           end else if (op_slot_select) begin
             if (!length_is_1)         early_status <= STATUS_BAD_OPCODE;
             else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
-            else if (slot_selectable) action <= DO_SELECT;
-            else                      early_status <= STATUS_SLOT_BUSY;
+            else                      action <= DO_SELECT;
           end else if (op_snapshot) begin
             if (!length_is_0)       early_status <= STATUS_BAD_OPCODE;
             else if (snapshot_busy) early_status <= STATUS_BUSY;
@@ -909,6 +917,7 @@ module command_processor
               DO_SELECT: begin
                 slot_select_valid <= 1'b1;
                 slot_select       <= payload_slot;
+                state             <= SELECT_WAIT;
               end
 
               DO_SNAPSHOT: snapshot_arm <= 1'b1;
@@ -1041,6 +1050,17 @@ module command_processor
             slot_commit_valid <= 1'b1;
             slot_commit       <= slot;
             state             <= FINISH;
+          end
+        end
+
+        // Answer a select with the decision of the slot state machine, not
+        // with the states seen in the check, because a load start or a ping
+        // boundary can come in between. No time-out is needed, because the
+        // decision follows within a few cycles and a core reset clears both.
+        SELECT_WAIT: begin
+          if (select_done_seen) begin
+            status <= select_refused_seen ? STATUS_SLOT_BUSY : STATUS_OK;
+            state  <= FINISH;
           end
         end
 

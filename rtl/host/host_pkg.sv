@@ -83,6 +83,7 @@ package host_pkg;
   localparam logic [15:0] DEFAULT_DATA_PORT    = 16'd5001;
   localparam logic [15:0] DEFAULT_VOLUME_PACE  = 16'd40;
   localparam int          MIN_PING_SAMPLES     = 256;
+  localparam int          MIN_PULSE_CYCLES     = 8;
   localparam int          MAX_PULSE_CYCLES     = 400;
   localparam int          MIN_BINS             = 16;
   localparam int          MAX_BINS             = 5600;

@@ -241,7 +241,7 @@ module register_file
       upper_clear <= access_data[31:16] == 16'h0;
       control_bad <= (access_data & ~32'h0000_1F01) != 0;
       ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
-      pulse_bad   <= access_data == 0 || access_data > 32'(MAX_PULSE_CYCLES);
+      pulse_bad   <= access_data < 32'(MIN_PULSE_CYCLES) || access_data > 32'(MAX_PULSE_CYCLES);
       sector_bad  <= access_data[31:24] != 8'h0;
       bins_bad    <= access_data < 32'(MIN_BINS) || access_data > 32'(MAX_BINS) || access_data[0]
                      || {access_data[15:0], 2'b00} > {2'b00, ping_samples};

@@ -164,6 +164,7 @@ module sonar_top
   logic [31:0] beam_table_id;
   logic [1:0]  beam_slot;
   logic        slot_write_valid, slot_select_valid, slot_commit_valid;
+  logic        slot_select_done, slot_select_refused;
   logic [1:0]  slot_write, slot_select, slot_commit;
   logic [31:0] commit_length, commit_crc;
   logic        check_done_valid, check_pass;
@@ -191,6 +192,7 @@ module sonar_top
     .check_done_valid(check_done_valid), .check_slot(check_slot), .check_pass(check_pass),
     .check_reason(check_reason), .slot_state(slot_state), .slot_error(slot_error),
     .slot_select_status(slot_select_status), .slot_write_allowed(slot_write_allowed),
+    .slot_select_done(slot_select_done), .slot_select_refused(slot_select_refused),
     .underflow_event(underflow_event), .not_loaded_event(not_loaded_event),
     .req_valid(req_valid[0]), .req_ready(req_ready[0]), .req_write(req_write[0]),
     .req_address(req_address[0]), .req_length(req_length[0]),
@@ -360,6 +362,7 @@ module sonar_top
     .slot_write_allowed(slot_write_allowed), .slot_state(slot_state),
     .slot_write_valid(slot_write_valid), .slot_write(slot_write),
     .slot_select_valid(slot_select_valid), .slot_select(slot_select),
+    .slot_select_done(slot_select_done), .slot_select_refused(slot_select_refused),
     .slot_commit_valid(slot_commit_valid), .slot_commit(slot_commit),
     .commit_length(commit_length), .commit_crc(commit_crc),
     .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy),

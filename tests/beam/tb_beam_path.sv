@@ -121,6 +121,7 @@ module tb_beam_path;
   logic [3:0]  check_reason = '0;
   logic [15:0] slot_state, slot_error, slot_select_status;
   logic [3:0]  slot_write_allowed;
+  logic        slot_select_done, slot_select_refused;
   logic        underflow_event, not_loaded_event;
   logic        req_valid, req_ready, req_write, wr_valid, wr_ready, rd_valid;
   logic [23:0] req_address;
@@ -298,6 +299,26 @@ module tb_beam_path;
     end
   end
 
+  // Delay reads in use that meet a write of their word, from the write-back
+  // or the loader, in the bank that the term uses
+  int delay_collisions = 0;
+
+  for (genvar engine = 0; engine < 16; engine++) begin : delay_watch
+    logic [10:0] read_word;
+    logic        read_bank, write_back, load_write;
+
+    assign read_word  = {dut.chain.engines[engine].unit.control_in.beam, dut.chain.engines[engine].unit.control_in.stave};
+    assign read_bank  = dut.chain.engines[engine].unit.control_in.bank;
+    assign write_back = read_bank ? dut.chain.engines[engine].unit.rmw_bank1 : dut.chain.engines[engine].unit.rmw_bank0;
+    assign load_write = read_bank ? dut.chain.engines[engine].unit.load_bank1 : dut.chain.engines[engine].unit.load_bank0;
+
+    always @(posedge core_clk)
+      if (dut.chain.engines[engine].unit.control_in.valid
+          && ((write_back && dut.chain.engines[engine].unit.address_s3 == read_word)
+              || (load_write && dut.chain.engines[engine].unit.load_q.address == read_word)))
+        delay_collisions++;
+  end
+
   // Vector and aperture lookups in use that meet a write of their word
   int lookup_collisions = 0;
   logic lookup_in_use;
@@ -313,6 +334,14 @@ module tb_beam_path;
                 && dut.expander.aperture_address_a == {dut.expander.sweep.bank, dut.expander.read_beam})
             || (dut.expander.aperture_write_b && dut.expander.aperture_address_b == dut.expander.aperture_address_a)))
       lookup_collisions++;
+
+  // Select answers, one for each select taken out of reset
+  int selects_taken = 0, selects_answered = 0;
+
+  always @(posedge core_clk) begin
+    if (slot_select_valid && !core_reset) selects_taken++;
+    if (slot_select_done) selects_answered++;
+  end
 
   // Beam monitor
   int seen_pings = 0;
@@ -411,8 +440,13 @@ module tb_beam_path;
           $sformatf("every stave buffer read in use clear of the next writes (%0d)", buffer_collisions));
     check(lookup_collisions == 0,
           $sformatf("no vector or aperture lookup in use met a write of its word (%0d)", lookup_collisions));
+    check(delay_collisions == 0,
+          $sformatf("no delay read in use met a write of its word (%0d)", delay_collisions));
     check(weight_collisions == 0,
           $sformatf("no weight read in use met a load of its bank (%0d)", weight_collisions));
+    if (reset_first < 0)
+      check(selects_answered == selects_taken,
+            $sformatf("every select answered once (%0d selects, %0d answers)", selects_taken, selects_answered));
     if (lost_first >= 0)
       check(flushes_in_loss > 0, $sformatf("stream flushed after the link loss (%0d)", flushes_in_loss));
     if (reset_first >= 0)

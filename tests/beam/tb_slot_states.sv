@@ -21,6 +21,7 @@ module tb_slot_states;
   // Outputs
   logic [15:0] slot_state, slot_error, slot_select_status;
   logic [3:0]  slot_write_allowed;
+  logic        slot_select_done, slot_select_refused;
   logic        command_valid, fifo_flush, init_ready;
   logic [3:0]  command_word;
   logic        spare_loaded, batch_push, flush;
@@ -138,6 +139,144 @@ module tb_slot_states;
 
   localparam int E = 0, K = 1, C = 2, R = 3, P = 4, L = 5, A = 6;
 
+  // Select answers against the slot states. Every select must be answered
+  // once, and the answer must agree with the rules of the interface applied
+  // to the states that the decision was taken from, which are the states of
+  // the cycle before the answer, since the answer is registered with them
+  int select_slots [$];
+  int select_cycles [$];
+  int cycle = 0, longest_answer = 0;
+  int answered = 0, accepted = 0, refused = 0, answer_errors = 0, unanswered_wait = 0;
+  int issued = 0;
+  int covered [0:9];
+  string case_names [0:9] = '{"an empty slot", "a checking slot", "a committed slot",
+                              "a committed slot with another pending", "a rejected slot",
+                              "a pending slot", "a loading slot", "the active slot while another loads",
+                              "the active slot with another pending", "the active slot alone"};
+  logic [15:0] states_before;
+  bit          refused_last;
+
+  function automatic int state_of(input logic [15:0] states, input int slot);
+    return int'(states[4 * slot +: 4]);
+  endfunction
+
+  task automatic select_rule(input logic [15:0] prior, input int slot,
+                             output bit refuse, output logic [15:0] after);
+    bit loading = 1'b0, pending = 1'b0;
+    int chosen = state_of(prior, slot);
+    for (int other = 0; other < 4; other++) begin
+      if (state_of(prior, other) == L) loading = 1'b1;
+      if (state_of(prior, other) == P) pending = 1'b1;
+    end
+    case (chosen)
+      E: covered[0]++;
+      K: covered[1]++;
+      C: covered[pending ? 3 : 2]++;
+      R: covered[4]++;
+      P: covered[5]++;
+      L: covered[6]++;
+      A: covered[loading ? 7 : pending ? 8 : 9]++;
+      default: ;
+    endcase
+    after  = prior;
+    refuse = 1'b1;
+    if (chosen == C) begin
+      refuse = 1'b0;
+      for (int other = 0; other < 4; other++)
+        if (state_of(prior, other) == P) after[4 * other +: 4] = 4'(C);
+      after[4 * slot +: 4] = 4'(P);
+    end else if (chosen == P || chosen == L) begin
+      refuse = 1'b0;
+    end else if (chosen == A && !loading) begin
+      refuse = 1'b0;
+      for (int other = 0; other < 4; other++)
+        if (state_of(prior, other) == P) after[4 * other +: 4] = 4'(C);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    states_before <= slot_state;
+    cycle++;
+    if (reset) begin
+      select_slots.delete();
+      select_cycles.delete();
+    end else begin
+      if (slot_select_valid) begin
+        select_slots.push_back(int'(slot_select));
+        select_cycles.push_back(cycle);
+        issued++;
+      end
+      if (select_slots.size() > 0 && !slot_select_done) unanswered_wait++;
+      else                                             unanswered_wait = 0;
+      if (unanswered_wait > 6) begin
+        answer_errors++;
+        $display("FAIL select of slot %0d unanswered after 6 cycles", select_slots[0]);
+        void'(select_slots.pop_front());
+        void'(select_cycles.pop_front());
+        unanswered_wait = 0;
+      end
+      if (slot_select_done) begin
+        bit          refuse;
+        logic [15:0] after;
+        answered++;
+        if (select_slots.size() == 0) begin
+          answer_errors++;
+          $display("FAIL select answer without a select");
+        end else begin
+          automatic int slot = select_slots.pop_front();
+          automatic int latency = cycle - select_cycles.pop_front();
+          if (latency > longest_answer) longest_answer = latency;
+          select_rule(states_before, slot, refuse, after);
+          if (slot_select_refused) refused++;
+          else                     accepted++;
+          refused_last = slot_select_refused;
+          if (slot_select_refused != refuse || slot_state != after) begin
+            answer_errors++;
+            $display("FAIL select of slot %0d from states %h answered %s with states %h, rule gives %s and %h",
+                     slot, states_before, slot_select_refused ? "refused" : "accepted", slot_state,
+                     refuse ? "refused" : "accepted", after);
+          end
+        end
+      end
+    end
+  end
+
+  // Decoded and one-hot copies inside the stream control against the
+  // encoded registers that they stand for
+  int copy_errors = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (dut.active_hot[slot] != (dut.active_valid && dut.active_slot == 2'(slot))
+            || dut.pending_hot[slot] != (dut.pending_valid && dut.pending_slot == 2'(slot))
+            || dut.spare_hot[slot] != (dut.spare_slot == 2'(slot))
+            || dut.is_committed[slot] != (dut.state[slot] == SLOT_COMMITTED)
+            || dut.is_pending[slot] != (dut.state[slot] == SLOT_PENDING)
+            || dut.is_loading[slot] != (dut.state[slot] == SLOT_LOADING)
+            || dut.is_active[slot] != (dut.state[slot] == SLOT_ACTIVE)
+            || dut.is_checking[slot] != (dut.state[slot] == SLOT_CHECKING)
+            || dut.is_writable[slot] != (dut.state[slot] inside {SLOT_EMPTY, SLOT_COMMITTED, SLOT_REJECTED}))
+          copy_errors++;
+      end
+    end
+  end
+
+  // Select and expect its answer
+  task automatic wait_answer(input int count);
+    wait (answered > count);
+    @(posedge clk);
+  endtask
+
+  task automatic select_expect(input int slot, input bit refuse, input string message);
+    int    count = answered;
+    string answer;
+    pulse_select(slot);
+    wait_answer(count);
+    answer = refuse ? "refused" : "accepted";
+    check(refused_last == refuse, $sformatf("%s is %s", message, answer));
+  endtask
+
   int same_cycle = 0;
 
   int decided_with_load = 0, held = 0;
@@ -147,6 +286,7 @@ module tb_slot_states;
   always @(posedge clk) if (dut.request_hold) held++;
 
   initial begin
+    int count;
     repeat (5) @(posedge clk);
     reset <= 1'b0;
     wait (dut.stream_state == 3);
@@ -156,6 +296,7 @@ module tb_slot_states;
     // Commits, one check at a time
     pulse_commit(0);
     expect_states("commit of an empty slot starts its check", K, E, E, E);
+    select_expect(0, 1'b1, "select of a checking slot");
     pulse_commit(1);
     expect_states("commit while another check runs is refused", K, E, E, E);
     pulse_check(0, 1'b1);
@@ -163,6 +304,7 @@ module tb_slot_states;
     pulse_check(1, 1'b0);
     expect_states("checks end committed and rejected", C, R, E, E);
     check(slot_error[7:4] == 4'd3, "rejection reason kept");
+    select_expect(1, 1'b1, "select of a rejected slot");
     pulse_commit(1);
     pulse_check(1, 1'b1);
     pulse_commit(2);
@@ -170,17 +312,17 @@ module tb_slot_states;
     expect_states("three slots committed", C, C, C, E);
 
     // Selections around a load
-    pulse_select(0);
+    select_expect(0, 1'b0, "select of a committed slot");
     expect_states("selected slot starts loading", L, C, C, E);
-    pulse_select(0);
+    select_expect(0, 1'b0, "select of the loading slot");
     expect_states("select of the loading slot changes nothing", L, C, C, E);
-    pulse_select(1);
+    select_expect(1, 1'b0, "select of a committed slot while another loads");
     expect_states("select while loading makes another slot pending", L, P, C, E);
-    pulse_select(1);
+    select_expect(1, 1'b0, "select of the pending slot");
     expect_states("select of the pending slot changes nothing", L, P, C, E);
-    pulse_select(2);
+    select_expect(2, 1'b0, "select of a committed slot while another is pending");
     expect_states("newer select replaces the pending slot", L, C, P, E);
-    pulse_select(3);
+    select_expect(3, 1'b1, "select of an empty slot");
     expect_states("select of an empty slot is refused", L, C, P, E);
     pulse_write(0);
     pulse_commit(0);
@@ -193,8 +335,10 @@ module tb_slot_states;
     expect_states("write of the active slot is refused", A, C, P, E);
 
     // Select of the active slot
-    pulse_select(0);
+    select_expect(0, 1'b0, "select of the active slot with another pending");
     expect_states("select of the active slot cancels the pending one", A, C, C, E);
+    select_expect(0, 1'b0, "select of the active slot alone");
+    expect_states("select of the active slot alone changes nothing", A, C, C, E);
     pulse_stream_done();
     expect_states("reload of the active slot keeps the states", A, C, C, E);
     pulse_select(1);
@@ -206,8 +350,8 @@ module tb_slot_states;
     pulse_select(2);
     pulse_stream_done();
     expect_states("pending slot loads after the stream ends", A, C, L, E);
-    pulse_select(1);
-    pulse_select(0);
+    select_expect(1, 1'b0, "select of a committed slot while another loads");
+    select_expect(0, 1'b1, "select of the active slot while another loads");
     expect_states("select of the active slot while another loads is refused", A, P, L, E);
     finish_load();
     pulse_swap();
@@ -257,6 +401,46 @@ module tb_slot_states;
     running_bank      <= ~running_bank;
     expect_states("select meeting the boundary is taken after it", P, A, C, E);
     check(held == 1, $sformatf("request held over the boundary once (%0d)", held));
+
+    // Select of the active slot in the cycle of the load start, which loads
+    // the pending slot first
+    count = answered;
+    slot_select_valid <= 1'b1;
+    slot_select       <= 2'd1;
+    stream_done       <= 1'b1;
+    @(posedge clk);
+    slot_select_valid <= 1'b0;
+    stream_done       <= 1'b0;
+    wait_answer(count);
+    check(refused_last, "select of the active slot at a load start is refused");
+    expect_states("select of the active slot at a load start leaves the load going", L, A, C, E);
+    check(same_cycle == 2, $sformatf("active select met the load start in one cycle (%0d)", same_cycle));
+
+    // Select of the loading slot decided just after it becomes active, so
+    // it is answered as a select of the active slot and cancels the pending one
+    finish_load();
+    select_expect(2, 1'b0, "select of a committed slot while the spare bank is loaded");
+    expect_states("committed slot pending behind the loaded one", L, A, P, E);
+    count = answered;
+    slot_select_valid <= 1'b1;
+    slot_select       <= 2'd0;
+    @(posedge clk);
+    slot_select_valid <= 1'b0;
+    @(posedge clk);
+    boundary_swap     <= 1'b1;
+    @(posedge clk);
+    boundary_swap     <= 1'b0;
+    running_bank      <= ~running_bank;
+    wait_answer(count);
+    check(!refused_last, "select of a slot turning active is accepted");
+    expect_states("select of a slot turning active cancels the pending one", A, C, C, E);
+    check(held == 2, $sformatf("request held over the second boundary (%0d)", held));
+
+    // Write of a committed slot ahead of its select
+    pulse_write(2);
+    select_expect(2, 1'b1, "select right after a write of its slot");
+    expect_states("select after a write of its slot finds it empty", A, C, E, E);
+
     check(decided_with_load == 0,
           $sformatf("no request decided with a boundary or load event (%0d)", decided_with_load));
 
@@ -269,6 +453,16 @@ module tb_slot_states;
     @(posedge clk);
     slot_commit_valid <= 1'b0;
     expect_states("reset empties every slot and takes a commit in its first cycle", E, E, E, K);
+
+    check(copy_errors == 0, $sformatf("decoded slot copies equal their registers in every cycle (%0d differ)", copy_errors));
+
+    // Answers over the whole run
+    check(answer_errors == 0, $sformatf("every select answer agrees with the slot rules (%0d differ)", answer_errors));
+    check(answered == issued, $sformatf("every select answered once (%0d selects, %0d answers)", issued, answered));
+    for (int index = 0; index < 10; index++)
+      check(covered[index] > 0, $sformatf("select of %s answered (%0d)", case_names[index], covered[index]));
+    check(longest_answer <= 4, $sformatf("every select answered within 4 cycles (longest %0d)", longest_answer));
+    $display("selects: %0d accepted, %0d refused", accepted, refused);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "slot state checks failed");

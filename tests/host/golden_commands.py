@@ -103,6 +103,11 @@ def main():
     send(d.pack_command(d.OPEN, 0, 0, b"\x01\x02\x03"), "OPEN with a short nonce")
     command(d.READ, 2, d.read_payload(0x0010, 1), note="session kept after a bad OPEN")
 
+    # Shortest pulse
+    command(d.WRITE, 3, d.write_payload([(0x0014, 7), (0x0014, 20)]), note="WRITE of a pulse below the shortest")
+    command(d.READ, 4, d.read_payload(0x0014, 1), note="READ back of PULSE_CYCLES")
+    command(d.WRITE, 5, d.write_payload([(0x0014, 8)]), note="WRITE of the shortest pulse")
+
     OUTPUT.write_text("\n".join(lines) + "\n")
     print(f"wrote {OUTPUT.relative_to(ROOT)}, {(len(lines) - 1) // 3} cases")
 

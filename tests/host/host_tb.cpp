@@ -268,6 +268,36 @@ static int slot_busy_writes = 0;
 static const int CHECK_CYCLES = 30000;
 static bool slot_idle(int s) { return slot_states[s] == 0 || slot_states[s] == 2 || slot_states[s] == 3; }
 
+// Select decisions of the model, taken SELECT_DELAY cycles after the select
+// from the states of that cycle, as the beam path does
+struct SelectRequest {
+  int slot;
+  int cycles;
+};
+static const int SELECT_DELAY = 3;
+static std::deque<SelectRequest> select_requests;
+static std::function<void()> select_race_hook;
+static bool select_never_answers = false;
+static bool select_done_out = false, select_refused_out = false;
+static int selects_seen = 0;
+
+static bool select_accepted(int s) {
+  bool loading = false;
+  for (int k = 0; k < 4; k++) loading |= slot_states[k] == 5;
+  if (slot_states[s] == 2) {
+    for (int k = 0; k < 4; k++) if (slot_states[k] == 4) slot_states[k] = 2;
+    slot_states[s] = 4;
+    slot_timer[s] = 3000;
+    return true;
+  }
+  if (slot_states[s] == 4 || slot_states[s] == 5) return true;
+  if (slot_states[s] == 6 && !loading) {
+    for (int k = 0; k < 4; k++) if (slot_states[k] == 4) slot_states[k] = 2;
+    return true;
+  }
+  return false;
+}
+
 static void slot_model_edge() {
   if (top->slot_write_valid) {
     int s = top->slot_write;
@@ -287,13 +317,20 @@ static void slot_model_edge() {
     for (size_t i = 0; i < image.size(); i++) image[i] = sdram_byte(s * 0x100000 + i);
     slot_commit_image_ok[s] = crc32(image.data(), image.size()) == slot_commit_crc[s];
   }
+  select_done_out = select_refused_out = false;
+  if (top->core_reset) select_requests.clear();
   if (top->slot_select_valid) {
-    int s = top->slot_select;
-    if (slot_states[s] == 2) {
-      for (int k = 0; k < 4; k++) if (slot_states[k] == 4) slot_states[k] = 2;
-      slot_states[s] = 4;
-      slot_timer[s] = 3000;
+    selects_seen++;
+    select_requests.push_back({int(top->slot_select), SELECT_DELAY});
+    if (select_race_hook) {
+      select_race_hook();
+      select_race_hook = nullptr;
     }
+  }
+  if (!select_requests.empty() && !select_never_answers && --select_requests.front().cycles == 0) {
+    select_done_out = true;
+    select_refused_out = !select_accepted(select_requests.front().slot);
+    select_requests.pop_front();
   }
   for (int s = 0; s < 4; s++) {
     if (slot_timer[s] > 0 && --slot_timer[s] == 0) {
@@ -374,10 +411,102 @@ static void apply_resets() {
   top->sdram_reset = test_sdram_reset || (d & 4);
 }
 
+// Table reader and checker of the beam path, serving the real slot state
+// machine. A load takes every initial word of a 256-beam table.
+static const unsigned INIT_WORDS = 6 + 64 + 2048 + 64 + 256 * 32;
+static bool reader_hold = false;
+static int reader_command = 0;
+static int reader_countdown = 0;
+static unsigned init_index = 0;
+static int check_countdown = 0;
+static unsigned check_slot_next = 0;
+static bool flush_done_out = false, stream_done_out = false, check_done_out = false;
+static bool swap_request = false;
+
+// Select and decision cycles of the real state machine, and its states by cycle
+static std::vector<uint16_t> real_history;
+static uint64_t real_valid_cycle = 0, real_done_cycle = 0;
+static bool real_refused = false;
+static int real_decisions = 0;
+static uint64_t real_latency_max = 0;
+
+// Test event at a chosen core cycle, or a number of cycles after the next
+// select when that number is positive
+static uint64_t event_cycle = 0;
+static std::function<void()> event_action;
+static int event_after_select = 0;
+
+static uint32_t init_word_at(unsigned index) {
+  if (index == 1) return 256;
+  if (index == 2) return 16;
+  if (index >= 6 && index < 70) return 0x3F00;
+  return index;
+}
+
+static void reader_edge() {
+  flush_done_out = stream_done_out = check_done_out = false;
+  if (real_history.size() <= core_cycles) real_history.resize(core_cycles + 1);
+  real_history[core_cycles] = top->real_slot_state;
+  if (top->slot_select_valid) {
+    real_valid_cycle = core_cycles;
+    if (event_after_select > 0) event_cycle = core_cycles + event_after_select;
+    event_after_select = 0;
+  }
+  if (top->real_select_done) {
+    real_done_cycle = core_cycles;
+    real_refused = top->real_select_refused;
+    real_decisions++;
+    real_latency_max = std::max<uint64_t>(real_latency_max, core_cycles - real_valid_cycle);
+  }
+  if (top->core_reset) {
+    reader_command = 0;
+    check_countdown = 0;
+    return;
+  }
+  if (top->reader_command_valid) {
+    reader_command = top->reader_command_word >> 2;
+    reader_countdown = reader_command == 3 ? 10 : 30;
+    init_index = 0;
+  } else if (reader_command == 1) {
+    if (top->init_valid && top->init_ready) init_index++;
+    if (init_index == INIT_WORDS) reader_command = 0;
+  } else if (reader_command != 0 && --reader_countdown == 0) {
+    (reader_command == 3 ? flush_done_out : stream_done_out) = true;
+    reader_command = 0;
+  }
+  if (top->slot_commit_valid) {
+    check_countdown = 20;
+    check_slot_next = top->slot_commit;
+  } else if (check_countdown > 0 && --check_countdown == 0) {
+    check_done_out = true;
+  }
+}
+
+static void drive_reader() {
+  if (event_action && core_cycles == event_cycle) {
+    auto action = event_action;
+    event_action = nullptr;
+    action();
+  }
+  top->reader_busy = reader_hold || reader_command != 0;
+  top->flush_done = flush_done_out;
+  top->stream_done = stream_done_out;
+  top->init_valid = reader_command == 1 && init_index < INIT_WORDS;
+  top->init_word = init_word_at(init_index);
+  top->check_done_valid = check_done_out;
+  top->check_slot = check_slot_next;
+  top->check_pass = 1;
+  top->check_reason = 0;
+  top->boundary_swap = swap_request;
+  top->boundary_drop = 0;
+  swap_request = false;
+}
+
 // Before a rising edge: take the transfers that this edge completes
 static void before_rising(int c) {
   if (c == CORE) {
     slot_model_edge();
+    reader_edge();
     if (top->snapshot_arm) {
       snapshot_arms++;
       snapshot_busy_cycles = 2000;
@@ -437,6 +566,9 @@ static void after_rising(int c) {
     }
     top->slot_state = states;
     top->slot_write_allowed = allowed;
+    top->slot_select_done = select_done_out;
+    top->slot_select_refused = select_refused_out;
+    drive_reader();
     if (snapshot_busy_cycles > 0) snapshot_busy_cycles--;
     top->snapshot_busy = snapshot_busy_cycles > 0;
     top->proj_delay_ready = chance(30);
@@ -839,6 +971,10 @@ static void test_registers() {
   check("BINS above PING_SAMPLES / 4 is BAD_VALUE", write_register(host_a, 0x001C, 5002) == 4);
   check("PULSE_CYCLES 401 is BAD_VALUE", write_register(host_a, 0x0014, 401) == 4);
   check("PULSE_CYCLES 0 is BAD_VALUE", write_register(host_a, 0x0014, 0) == 4);
+  check("PULSE_CYCLES 20 is accepted", write_register(host_a, 0x0014, 20) == 0);
+  check("PULSE_CYCLES 7 is BAD_VALUE", write_register(host_a, 0x0014, 7) == 4);
+  check("refused PULSE_CYCLES keeps its value", read_register(host_a, 0x0014) == 20);
+  check("PULSE_CYCLES 8 is accepted", write_register(host_a, 0x0014, 8) == 0 && read_register(host_a, 0x0014) == 8);
   check("write of an unlisted address is BAD_ADDRESS", write_register(host_a, 0x0048, 1) == 3);
   check("write of ID is BAD_ADDRESS", write_register(host_a, 0x0000, 1) == 3);
   check("PROJ_DELAY 4,096 is BAD_VALUE", write_register(host_a, 0x0400, 4096) == 4);
@@ -1037,6 +1173,96 @@ static void test_slots() {
   check("SLOT_WRITE to a committed slot", upload(host_b, 3, 0, Bytes{1, 2, 3, 4}) && slot_states[3] == 0);
   check("write clears the commit, so select fails", select_slot(host_b, 3) == 5);
   check("no slot write reached a busy slot", slot_busy_writes == 0);
+}
+
+static void set_slots(std::initializer_list<int> states) {
+  int s = 0;
+  for (int state : states) {
+    slot_states[s] = state;
+    slot_timer[s] = 0;
+    s++;
+  }
+}
+
+static bool slots_are(std::initializer_list<int> states) {
+  int s = 0;
+  for (int state : states) if (slot_states[s++] != state) return false;
+  return true;
+}
+
+static std::string slots_text() {
+  std::string text = "states";
+  for (int s = 0; s < 4; s++) text += " " + std::to_string(slot_states[s]);
+  return text;
+}
+
+// The model changes the slot states between the select and its decision,
+// where the command processor once took its reply from the older states
+static void test_select_races_model() {
+  std::printf("-- SLOT_SELECT races against the slot state model\n");
+
+  // Select the active slot while the pending one starts loading
+  set_slots({2, 6, 4, 0});
+  select_race_hook = [] { slot_states[2] = 5; };
+  unsigned status = select_slot(host_b, 1);
+  check("select of the active slot as the pending slot starts loading is SLOT_BUSY",
+        status == 5 && slots_are({2, 6, 5, 0}), "status " + std::to_string(status) + ", " + slots_text());
+  set_slots({2, 6, 4, 0});
+  status = select_slot(host_b, 1);
+  check("select of the active slot with no load cancels the pending slot",
+        status == 0 && slots_are({2, 6, 2, 0}), "status " + std::to_string(status) + ", " + slots_text());
+
+  // Select the loading slot as it becomes active and the next load starts
+  set_slots({2, 6, 5, 4});
+  select_race_hook = [] { set_slots({2, 2, 6, 5}); };
+  status = select_slot(host_b, 2);
+  check("select of a loading slot that becomes active as the next load starts is SLOT_BUSY",
+        status == 5 && slots_are({2, 2, 6, 5}), "status " + std::to_string(status) + ", " + slots_text());
+  set_slots({2, 6, 5, 4});
+  select_race_hook = [] { set_slots({2, 2, 6, 4}); };
+  status = select_slot(host_b, 2);
+  check("select of a loading slot that becomes active cancels the pending slot",
+        status == 0 && slots_are({2, 2, 6, 2}), "status " + std::to_string(status) + ", " + slots_text());
+  set_slots({2, 6, 5, 4});
+  status = select_slot(host_b, 2);
+  check("select of a loading slot changes nothing", status == 0 && slots_are({2, 6, 5, 4}),
+        "status " + std::to_string(status) + ", " + slots_text());
+
+  // Select a committed slot that a write has just emptied
+  set_slots({2, 6, 0, 0});
+  select_race_hook = [] { slot_states[0] = 0; };
+  status = select_slot(host_b, 0);
+  check("select of a slot emptied before the decision is SLOT_BUSY", status == 5 && slots_are({0, 6, 0, 0}),
+        "status " + std::to_string(status) + ", " + slots_text());
+  set_slots({0, 0, 0, 0});
+}
+
+// A select that is never decided holds the command processor, which must
+// neither guess a reply nor take the next command, until a core reset
+static void test_unanswered_select() {
+  std::printf("-- SLOT_SELECT never decided, then a core reset\n");
+  set_slots({2, 0, 0, 0});
+  select_never_answers = true;
+  int seen = selects_seen;
+  unsigned select_sequence = sequence + 1;
+  Reply r = next(host_b, 0x12, Bytes{0}, 50000);
+  check("undecided select gets no reply", !r.present && selects_seen == seen + 1);
+  r = transact(host_b, 0x12, session, select_sequence, Bytes{0}, 30000);
+  check("retransmitted select waits behind it without a reply", !r.present && selects_seen == seen + 1);
+
+  test_core_reset = true;
+  run_ns(200);
+  select_never_answers = false;
+  set_slots({0, 0, 0, 0});
+  test_core_reset = false;
+  run_ns(5000);
+  unsigned reopened = 0;
+  tx_frames.clear();
+  check("core reset frees the command processor", open_session(host_b, 0xE0E0E0E0, &reopened) && reopened == 1);
+  bool late_reply = false;
+  for (auto& f : tx_frames)
+    if (is_command_reply(f, host_b) && parse_reply(f).opcode == 0x92) late_reply = true;
+  check("undecided select is not answered after the reset", !late_reply && selects_seen == seen + 1);
 }
 
 static Payload make_payload(unsigned type, unsigned number, unsigned length) {
@@ -1269,6 +1495,159 @@ static void test_domain_resets() {
   check("volume source drained after core reset", payload_queue[0].empty());
 }
 
+// Races against the real slot state machine of the beam path
+static unsigned real_state(int s) { return (top->real_slot_state >> (4 * s)) & 0xF; }
+static unsigned history_state(uint64_t cycle, int s) { return (real_history[cycle] >> (4 * s)) & 0xF; }
+
+// Decision of the interface rules on the states of one cycle
+static bool rule_accepts(uint64_t cycle, int s) {
+  bool loading = false;
+  for (int k = 0; k < 4; k++) loading |= history_state(cycle, k) == 5;
+  unsigned state = history_state(cycle, s);
+  return state == 2 || state == 4 || state == 5 || (state == 6 && !loading);
+}
+
+static bool real_start(uint32_t nonce) {
+  test_core_reset = true;
+  run_ns(200);
+  reader_hold = false;
+  test_core_reset = false;
+  run_ns(2000);
+  return open_session(host_b, nonce);
+}
+
+static bool real_commit(int s) {
+  unsigned status = commit(host_b, s, 64, 0);
+  run_until([s] { return real_state(s) != 1; }, 20000);
+  return status == 0 && real_state(s) == 2;
+}
+
+static bool real_load() {
+  return run_until([] { return top->spare_loaded && reader_command == 0; }, 400000);
+}
+
+static void real_swap() {
+  event_cycle = core_cycles + 1;
+  event_action = [] { swap_request = true; };
+  run_ns(100);
+}
+
+struct RaceResult {
+  bool ran = false;
+  unsigned status = 0xFF;
+  int64_t latency = 0, event_offset = 0;
+  uint64_t valid = 0, decision = 0;
+};
+
+// Send a select and fire the event at an offset from it. A positive offset
+// counts from the select itself, and any other from the end of the command
+// frame at the PHY, with the latency of an earlier select added.
+static RaceResult race_select(int s, int64_t offset, int64_t latency, const std::function<void()>& action) {
+  RaceResult result;
+  int decisions = real_decisions;
+  tx_frames.clear();
+  phy_send(command_frame(host_b, command(0x12, session, ++sequence, Bytes{uint8_t(s)})));
+  run_until([] { return rx_queue.empty(); }, 10000);
+  uint64_t frame_end = core_cycles;
+  event_cycle = offset > 0 ? ~uint64_t(0) : core_cycles + uint64_t(latency + offset);
+  event_after_select = offset > 0 ? int(offset) : 0;
+  event_action = action;
+  run_until([] { for (auto& f : tx_frames) if (is_command_reply(f, host_b)) return true; return false; }, 60000);
+  for (auto& f : tx_frames) if (is_command_reply(f, host_b)) result.status = parse_reply(f).status;
+  if (event_action) run_until([] { return !event_action; }, 20000);
+  result.ran = result.status != 0xFF && real_decisions == decisions + 1 && !event_action;
+  event_action = nullptr;
+  event_after_select = 0;
+  result.valid = real_valid_cycle;
+  result.decision = real_done_cycle - 1;
+  result.latency = int64_t(real_valid_cycle) - int64_t(frame_end);
+  result.event_offset = int64_t(event_cycle) - int64_t(real_valid_cycle);
+  return result;
+}
+
+// Outcome tallies of one race
+struct RaceTally {
+  bool setup = true, agree = true, follows_rule = true;
+  int refused = 0, accepted = 0, window = 0;
+  std::string detail;
+
+  void take(const RaceResult& r, int s, const char* event) {
+    bool is_refused = r.status == 5;
+    if (!r.ran || (r.status != 0 && r.status != 5) || is_refused != real_refused) {
+      agree = false;
+      detail = "status " + std::to_string(r.status) + " with the event at " + std::to_string(r.event_offset);
+    }
+    if (r.ran && rule_accepts(r.decision, s) == is_refused) follows_rule = false;
+    (is_refused ? refused : accepted)++;
+
+    // The old check read the slot states three cycles before the select
+    if (is_refused && r.valid >= 3 && rule_accepts(r.valid - 3, s)) window++;
+    std::printf("   %s %lld cycles after the select: status %u, decided %llu cycles after it\n", event,
+                (long long)r.event_offset, r.status, (unsigned long long)(r.decision - r.valid));
+  }
+
+  void report(const std::string& name) {
+    check(name + ": every race set up", setup, detail);
+    check(name + ": reply is the decision of the beam path", agree, detail);
+    check(name + ": decision follows the interface rules", follows_rule);
+    check(name + ": refused and accepted, and refused inside the window of the old check",
+          refused > 0 && accepted > 0 && window > 0,
+          std::to_string(refused) + " refused, " + std::to_string(accepted) + " accepted, "
+          + std::to_string(window) + " in the window");
+  }
+};
+
+static void test_select_races_real() {
+  std::printf("-- SLOT_SELECT races against the slot state machine of the beam path\n");
+  top->real_slots = 1;
+  uint32_t nonce = 0x51000000;
+  real_latency_max = 0;
+
+  // Select the active slot 0 while the pending slot 1 starts loading. The
+  // reader is held busy until the event, which lets the load start.
+  RaceTally active;
+  for (int offset = -5; offset <= 3; offset++) {
+    bool ok = real_start(nonce++) && real_commit(0) && real_commit(1) && select_slot(host_b, 0) == 0 && real_load();
+    reader_hold = true;
+    real_swap();
+    RaceResult probe = race_select(1, 0, 0, [] {});
+    ok = ok && real_state(0) == 6 && probe.status == 0 && real_state(1) == 4;
+    if (!ok) {
+      active.setup = false;
+      active.detail = "setup at offset " + std::to_string(offset);
+      break;
+    }
+    RaceResult r = race_select(0, offset, probe.latency, [] { reader_hold = false; });
+    active.take(r, 0, "active slot, load released");
+  }
+  active.report("select of the active slot as the pending slot starts loading");
+
+  // Select the loading slot 1, with slot 2 pending, while the boundary
+  // makes slot 1 active and the load of slot 2 follows
+  RaceTally loading;
+  for (int offset = -5; offset <= 4; offset++) {
+    bool ok = real_start(nonce++) && real_commit(1) && real_commit(2) && select_slot(host_b, 1) == 0 && real_load();
+    RaceResult probe = race_select(2, 0, 0, [] {});
+    ok = ok && real_state(1) == 5 && probe.status == 0 && real_state(2) == 4;
+    if (!ok) {
+      loading.setup = false;
+      loading.detail = "setup at offset " + std::to_string(offset);
+      break;
+    }
+    RaceResult r = race_select(1, offset, probe.latency, [] { swap_request = true; });
+    loading.take(r, 1, "loading slot, boundary");
+  }
+  loading.report("select of the loading slot as it becomes active");
+
+  check("beam path decides every select within four cycles", real_latency_max <= 4,
+        std::to_string(real_latency_max) + " cycles");
+  top->real_slots = 0;
+  test_core_reset = true;
+  run_ns(200);
+  test_core_reset = false;
+  run_ns(2000);
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   for (int i = 1; i < argc; i++) if (std::string(argv[i]) == "+negate") negate = true;
@@ -1288,8 +1667,11 @@ int main(int argc, char** argv) {
   test_registers();
   test_sessions();
   test_slots();
+  test_select_races_model();
+  test_unanswered_select();
   test_datagrams();
   test_domain_resets();
+  test_select_races_real();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   top->final();

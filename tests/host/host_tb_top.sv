@@ -46,6 +46,8 @@ module host_tb_top
   output logic [1:0]  slot_write,
   output logic        slot_select_valid,
   output logic [1:0]  slot_select,
+  input  logic        slot_select_done,
+  input  logic        slot_select_refused,
   output logic        slot_commit_valid,
   output logic [1:0]  slot_commit,
   output logic [31:0] commit_length,
@@ -72,8 +74,60 @@ module host_tb_top
   output logic        wr_valid,
   input  logic        wr_ready,
   output logic [31:0] wr_data,
-  output logic [3:0]  wr_mask
+  output logic [3:0]  wr_mask,
+
+  // Slot state machine of the beam path, in place of the model while
+  // real_slots is set
+  input  logic        real_slots,
+  input  logic        check_done_valid,
+  input  logic [1:0]  check_slot,
+  input  logic        check_pass,
+  input  logic [3:0]  check_reason,
+  input  logic        boundary_swap,
+  input  logic        boundary_drop,
+  output logic        reader_command_valid,
+  output logic [3:0]  reader_command_word,
+  input  logic        reader_busy,
+  input  logic        stream_done,
+  input  logic        flush_done,
+  input  logic        init_valid,
+  input  logic [31:0] init_word,
+  output logic        init_ready,
+  output logic        spare_loaded,
+  output logic [15:0] real_slot_state,
+  output logic        real_select_done,
+  output logic        real_select_refused
 );
+
+  logic [3:0] real_write_allowed;
+
+  beam_stream_control slots (
+    .clk(core_clk), .reset(core_reset),
+    .slot_write_valid(slot_write_valid), .slot_write(slot_write),
+    .slot_select_valid(slot_select_valid), .slot_select(slot_select),
+    .slot_commit_valid(slot_commit_valid), .slot_commit(slot_commit),
+    .check_done_valid(check_done_valid), .check_slot(check_slot), .check_pass(check_pass),
+    .check_reason(check_reason), .slot_state(real_slot_state), .slot_error(),
+    .slot_select_status(), .slot_write_allowed(real_write_allowed),
+    .slot_select_done(real_select_done), .slot_select_refused(real_select_refused),
+    .boundary_swap(boundary_swap), .boundary_drop(boundary_drop), .link_lost(1'b0), .running_bank(1'b0),
+    .command_valid(reader_command_valid), .command_word(reader_command_word), .command_busy(reader_busy),
+    .stream_done(stream_done), .flush_done(flush_done), .reader_down(1'b0), .fifo_flush(),
+    .init_valid(init_valid), .init_word(init_word), .init_ready(init_ready),
+    .spare_loaded(spare_loaded), .spare_beams(), .spare_slot(), .spare_table_id(),
+    .batch_push(), .batch_records(), .flush(), .load_write(), .aperture_load_valid(),
+    .aperture_load_beam(), .aperture_load_value()
+  );
+
+  // Slot inputs of the host port, from the model or the real state machine
+  logic [3:0]  host_write_allowed;
+  logic [15:0] host_slot_state;
+  logic        host_select_done, host_select_refused;
+
+  assign host_write_allowed  = real_slots ? real_write_allowed : slot_write_allowed;
+  assign host_slot_state     = real_slots ? real_slot_state : slot_state;
+  assign host_select_done    = real_slots ? real_select_done : slot_select_done;
+  assign host_select_refused = real_slots ? real_select_refused : slot_select_refused;
 
   logic        reg_valid, reg_write, reg_ready;
   logic [15:0] reg_address;
@@ -91,9 +145,10 @@ module host_tb_top
     .config_in(config_out), .rx_bad_pulse(rx_bad_pulse),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
-    .slot_write_allowed(slot_write_allowed), .slot_state(slot_state),
+    .slot_write_allowed(host_write_allowed), .slot_state(host_slot_state),
     .slot_write_valid(slot_write_valid), .slot_write(slot_write),
     .slot_select_valid(slot_select_valid), .slot_select(slot_select),
+    .slot_select_done(host_select_done), .slot_select_refused(host_select_refused),
     .slot_commit_valid(slot_commit_valid), .slot_commit(slot_commit),
     .commit_length(commit_length), .commit_crc(commit_crc),
     .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy),
@@ -116,7 +171,7 @@ module host_tb_top
     .clk(core_clk), .reset(core_reset),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
-    .config_out(config_out), .status_bits(status_bits), .slot_state(slot_state), .slot_error(slot_error),
+    .config_out(config_out), .status_bits(status_bits), .slot_state(host_slot_state), .slot_error(slot_error),
     .count_pulse(counts), .ping_number(ping_number), .volume_number(volume_number),
     .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
     .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),

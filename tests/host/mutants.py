@@ -32,6 +32,12 @@ MUTANTS = [
      "assign byte_crossed  = {fall_data_last, rise_data};", "crossed nibble pairing swapped"),
     ("rtl/host/command_processor.sv", "if (sdram_hold || writes_landed) begin",
      "if (1'b1) begin", "commit before the slot data is written"),
+    ("rtl/host/register_file.sv", "access_data < 32'(MIN_PULSE_CYCLES)",
+     "access_data < 32'(MIN_PULSE_CYCLES - 1)", "PULSE_CYCLES limit one low"),
+    ("rtl/host/command_processor.sv", "status <= select_refused_seen ? STATUS_SLOT_BUSY : STATUS_OK;",
+     "status <= STATUS_OK;", "select refusal not reported"),
+    ("rtl/host/command_processor.sv", "if (select_done_seen) begin",
+     "if (1'b1) begin", "select answered before its decision"),
 ]
 
 

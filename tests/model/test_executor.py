@@ -230,13 +230,13 @@ def test_read_count_limits(host):
 
 
 def test_write_of_unlisted_address(host):
-    status, body = host.send(dg.WRITE, dg.write_payload([(0x0014, 5), (0x0048, 1)]))
+    status, body = host.send(dg.WRITE, dg.write_payload([(0x0014, 9), (0x0048, 1)]))
     assert status == BAD_ADDRESS and body == b"\x01"
     assert host.read(0x0048) == 0
 
 
 @pytest.mark.parametrize("address, bad, good", [
-    (0x0010, 255, 256), (0x0014, 0, 1), (0x0014, 401, 400), (0x001C, 15, 16), (0x001C, 5001, 5000),
+    (0x0010, 255, 256), (0x0014, 7, 8), (0x0014, 401, 400), (0x001C, 15, 16), (0x001C, 5001, 5000),
     (0x001C, 101, 100), (0x0400, 4096, 4095), (0x05FC, 4096, 0)])
 def test_register_value_limits(host, address, bad, good):
     before = host.read(address)

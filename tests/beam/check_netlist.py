@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Check the synthesized beam path for its register copies and block RAM outputs."""
+
+import argparse
+import json
+import sys
+
+GROUPS = 4
+ENGINES = 16
+
+# Bits of each copy that must remain flip-flops of their own. The group
+# copies are kept whole; the engine copies lose the stave bits that only
+# select the engine, so they are held to the bits that their engine uses.
+GROUP_COPIES = {
+    "half_copy": 45,
+    "load_copy": 34,
+}
+ENGINE_COPIES = {
+    "half_q": 41,
+    "load_q": 30,
+}
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, message):
+        print(("PASS " if condition else "FAIL ") + message, flush=True)
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def flip_flop_outputs(module):
+    """Map each net bit to the flip-flop cell whose Q drives it."""
+    drivers = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        for bit in cell["connections"].get("Q", []):
+            drivers[bit] = name
+    return drivers
+
+
+def copy_bits(module, drivers, net):
+    """Flip-flops behind the bits of one net, or None when the net is gone."""
+    entry = module["netnames"].get(net)
+    if entry is None:
+        return None
+    return [drivers.get(bit) for bit in entry["bits"] if isinstance(bit, int)]
+
+
+def check_set(tally, module, drivers, label, nets, least):
+    """Every copy has enough flip-flops of its own, shared with no other copy."""
+    owners = {}
+    for net in nets:
+        cells = copy_bits(module, drivers, net)
+        if cells is None:
+            tally.check(False, f"{net} present in the netlist")
+            continue
+        own = {cell for cell in cells if cell is not None}
+        tally.check(len(own) >= least, f"{net} held in {len(own)} flip-flops (at least {least})")
+        for cell in own:
+            owners.setdefault(cell, []).append(net)
+    shared = {cell: names for cell, names in owners.items() if len(names) > 1}
+    example = next(iter(shared.values()), [])
+    tally.check(not shared, f"{label}: no flip-flop shared between copies ({len(shared)} shared"
+                + (f", e.g. {' and '.join(example)})" if example else ")"))
+
+
+def check_block_rams(tally, module, drivers):
+    """Every block RAM output bit drives flip-flops and nothing else."""
+    loads = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input":
+                continue
+            for bit in bits:
+                if isinstance(bit, int):
+                    loads.setdefault(bit, []).append((name, cell["type"]))
+    rams = [name for name, cell in module["cells"].items() if cell["type"] == "DP16KD"]
+    tally.check(len(rams) > 0, f"block RAMs found in the netlist ({len(rams)})")
+    offenders = {}
+    for name in rams:
+        cell = module["cells"][name]
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output":
+                continue
+            for bit in bits:
+                for load, kind in loads.get(bit, []):
+                    if kind != "TRELLIS_FF":
+                        offenders.setdefault(name, set()).add(f"{load} ({kind})")
+    for name in sorted(offenders)[:5]:
+        print(f"  {name} drives {sorted(offenders[name])[0]}", flush=True)
+    tally.check(not offenders, f"every block RAM output ends at a flip-flop ({len(offenders)} RAMs drive logic)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="JSON netlist of beam_path from synthesis")
+    args = parser.parse_args()
+
+    tally = Tally()
+    try:
+        design = json.load(open(args.netlist))
+        module = design["modules"]["beam_path"]
+    except (OSError, ValueError, KeyError) as error:
+        tally.check(False, f"netlist readable with a beam_path module ({error})")
+        print(f"{tally.passed} passed, {tally.failed} failed")
+        sys.exit(1)
+
+    print(f"reading {args.netlist}", flush=True)
+    drivers = flip_flop_outputs(module)
+    tally.check(len(drivers) > 0, f"flip-flops found in the netlist ({len(drivers)} outputs)")
+
+    for name, least in GROUP_COPIES.items():
+        nets = [f"chain.groups[{group}].{name}" for group in range(GROUPS)]
+        check_set(tally, module, drivers, f"group copies {name}", nets, least)
+    for name, least in ENGINE_COPIES.items():
+        nets = [f"chain.engines[{engine}].unit.{name}" for engine in range(ENGINES)]
+        check_set(tally, module, drivers, f"engine copies {name}", nets, least)
+    check_block_rams(tally, module, drivers)
+
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    sys.exit(1 if tally.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
