@@ -13,11 +13,12 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 	tests/tb/sdram_model.sv
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
-TB_TOP := tests/tb/projector_monitor.sv tests/tb/tb_top.sv
+TB_TOP := tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
-.PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb
+.PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
+	test-tb-resets test-tb-resets-tx test-tb-sweep
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -75,5 +76,18 @@ xcheck-tb:
 
 # Short pings at the two ends of the sound speed range, worst near-field tables
 test-tb-speeds:
-	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" top near_1400
-	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" top near_1600
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1400
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1600
+
+# Each domain reset alone in mid-traffic, short pings, in two cases that
+# run side by side in their own build folders
+test-tb-resets:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets --make "$(MAKE)" top resets_1500
+
+test-tb-resets-tx:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top resets_tx_core_1500
+
+# Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
+# near field, about 60 ms of simulated time
+test-tb-sweep:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top sweep_1400

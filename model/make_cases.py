@@ -114,6 +114,97 @@ CASES = {
 }
 
 
+# Cases of the scenarios through the pins: one point target repeated in every
+# ping, so that range zero can be compared across pings, retrains and runs
+SCENARIO_TARGETS = [target(1.3, 20.0, 6000.0), target(1.6, -35.0, 4000.0)]
+
+
+def scenario_case(name, description, pings, registers=None, targets=SCENARIO_TARGETS):
+    settings = {"PING_SAMPLES": 256, "PULSE_CYCLES": 16, "BINS": 64,
+                "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT}
+    settings.update(registers or {})
+    return {
+        "generated_by": GENERATOR,
+        "name": name,
+        "description": description,
+        "ci": True,
+        "sound_speed": 1500.0,
+        "beams": p.BEAMS,
+        "registers": settings,
+        "pings": pings,
+        "select": 0,
+        "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+        "targets": targets,
+        "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    }
+
+
+CASES.update({
+    "link_1500": scenario_case(
+        "link_1500", "Ten ping periods of 256 samples with the link dropped during a pulse and "
+        "during reception", 10),
+    "duty_1500": scenario_case(
+        "duty_1500", "Longest pulse at the shortest ping period, every other register at an "
+        "extreme, across a tx reset and a PLL C lock loss", 8,
+        {"PULSE_CYCLES": 400, "SECTOR_ORDER": 0xFFFFFF, "DETECT_SHIFT": 63,
+         "PROJ_DELAY": [[4095 * (index % 2) for index in range(p.PROJECTORS)]
+                        for _ in range(p.SECTORS)]},
+        targets=[]),
+    "host_1500": scenario_case(
+        "host_1500", "Host port through the pins around one ping: ARP, ICMP echo, bad frames, "
+        "session restart and delayed duplicates", 1),
+})
+# Top-level reset and sweep runs, matched to the model by their marks
+RESET_TARGETS = TESTBENCH_TARGETS[0]
+
+
+def reset_case(name, description, plan, pings, counters, ci=True):
+    case = dict(CASES["tb_1500"])
+    case.update({
+        "name": name, "description": description, "ci": ci, "scenario": "resets",
+        "reset_plan": plan, "pings": pings, "targets": RESET_TARGETS,
+        "counters_after": counters,
+    })
+    return case
+
+
+CASES["resets_1500"] = reset_case(
+    "resets_1500", "Resets of the eth_rx, eth_tx, sdram and link domains alone in mid-traffic",
+    ["eth_rx", "eth_tx", "sdram", "link", "sdram_upload"], 14,
+    {"eth_rx": {"COUNT_DROPPED": 0, "COUNT_LINK_LOST": 0, "COUNT_UNDERFLOW": 0},
+     "eth_tx": {"COUNT_DROPPED": 0, "COUNT_LINK_LOST": 0, "COUNT_UNDERFLOW": 0},
+     "sdram": {"COUNT_DROPPED": "nonzero", "COUNT_LINK_LOST": 0},
+     "link": {"COUNT_LINK_LOST": 1},
+     "sdram_upload": {"COUNT_LINK_LOST": 0}})
+CASES["resets_tx_core_1500"] = reset_case(
+    "resets_tx_core_1500", "Resets of the tx and core domains alone in mid-traffic",
+    ["tx", "core"], 10,
+    {"tx": {"COUNT_DROPPED": 0, "COUNT_UNDERFLOW": 0},
+     "core": {"COUNT_UNDERFLOW": 0}})
+CASES["sweep_1400"] = {
+    "generated_by": GENERATOR,
+    "name": "sweep_1400",
+    "description": "Sweep 0 spoiled by an sdram reset, sweep 1 merged, a snapshot and a table upload "
+                   "beside a volume read-out, densest 256-beam near field",
+    "ci": False,
+    "scenario": "sweep",
+    "sound_speed": 1400.0,
+    "beams": p.BEAMS,
+    "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
+                  "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+    "pings": [{"number": n, "underflow": n in (1, 2)} for n in range(21)],
+    "select": 0,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}},
+               {"slot": 1, "preload": False, "generator": {"last_sample": 180, "table_id": 2}}],
+    "targets": [[target(1.02 + 0.01 * (n % 8), -60.0 + 15.0 * (n % 8), 4000.0),
+                 target(1.1 - 0.01 * (n % 8), 50.0 - 12.0 * (n % 8), 3000.0)] for n in range(21)],
+    "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    "abandoned_volumes": [0],
+    "counters_after": {"sweep": {"COUNT_ABANDONED": 1, "COUNT_UNDERFLOW": 0}},
+    "tail_us": 3000,
+}
+
+
 def problems(case):
     """Reasons why a case would not run as intended, empty when none."""
     found = []

@@ -163,3 +163,214 @@ def compare_run(results, model_dir, work):
     compare_projectors(results, model_dir, work, marks)
     compare_fans(results, model_dir, mapping, work)
     compare_volumes(results, model_dir, work)
+
+
+# Runs with domain resets, where pings are matched by their marks
+
+DISTURBING = ("link", "core", "sdram", "tx")
+GUARD_PS = 200e6
+
+
+def read_table(path, kinds):
+    path = Path(path)
+    if not path.exists():
+        return []
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == len(kinds):
+            rows.append([kind(field) for kind, field in zip(kinds, fields)])
+    return rows
+
+
+class ModelStream:
+    """Model beams and baseband of a ping whose mark is at any stave sample."""
+
+    HISTORY = 64
+
+    def __init__(self, model_dir):
+        import sys
+        sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+        from sonar import beamformer, detect, downconverter
+        from sonar.table_image import TableImage
+        self.beamformer, self.detect, self.downconverter = beamformer, detect, downconverter
+        self.staves = np.fromfile(Path(model_dir) / "staves.bin", dtype="<i2").reshape(-1, 64)
+        self.tables = {}
+        for path in Path(model_dir).glob("table_*.bin"):
+            self.tables[int(path.stem.split("_")[1])] = TableImage.from_bytes(path.read_bytes())
+
+    def window(self, offset, outputs):
+        """Staves from HISTORY outputs before the mark, zeros before the file."""
+        first = offset - 16 * self.HISTORY
+        stop = offset + 16 * (outputs + 32)
+        window = np.zeros((stop - first, 64), dtype=np.int16)
+        source = self.staves[max(0, first):max(0, min(stop, len(self.staves)))]
+        at = max(0, -first)
+        window[at:at + len(source)] = source
+        return window
+
+    def beams(self, offset, slot, samples):
+        base_i, base_q = self.downconverter.decimate(self.window(offset, samples))
+        half_i, half_q = self.downconverter.halfband(base_i, base_q)
+        return self.beamformer.form_beams(half_i, half_q, self.tables[slot], self.HISTORY, samples)
+
+    def baseband(self, offset, first, count):
+        base_i, base_q = self.downconverter.decimate(self.window(offset, first + count))
+        return base_i[self.HISTORY + first:self.HISTORY + first + count], \
+            base_q[self.HISTORY + first:self.HISTORY + first + count]
+
+
+def mark_of(marks, number, started):
+    """The latest mark before a ping start that carries its number."""
+    found = None
+    for index, mark in enumerate(marks):
+        if mark["time"] < started and mark["number"] == number & 0xF:
+            found = index
+    return found
+
+
+def compare_reset_run(results, case, model_dir, work):
+    work = Path(work)
+    registers = case["registers"]
+    samples = registers["PING_SAMPLES"]
+    period_ps = samples * 10e6
+    marks = read_marks(work)
+    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if (work / "marks.txt").exists() else []):
+        marks[index]["offset"] = int(line.split()[2])
+    pings = read_table(work / "pings.txt", (int, int, int, float, int, int))
+    windows = read_table(work / "resets.txt", (str, float, float))
+    fans = read_table(work / "fans.txt", (int, int, int, int, int, float))
+    stream = ModelStream(model_dir)
+    results.check(len(pings) > 0 and len(marks) > 0, "reset_run_logs",
+                  f"{len(pings)} pings, {len(marks)} marks, {len(windows)} reset windows, {len(fans)} fans")
+
+    def disturbed(at):
+        return [w for w in windows if w[0] in DISTURBING and
+                w[1] - GUARD_PS <= at + period_ps and w[2] + GUARD_PS >= at - GUARD_PS]
+
+    # Beams of every ping that no disturbing reset touched
+    good, model_beams = {}, {}
+    for ordinal, number, sweep, started, slot, table_id in pings:
+        index = mark_of(marks, number, started)
+        if index is None:
+            results.check(False, f"ping_{ordinal}_has_a_mark", f"ping number {number} at {started / 1e6:.1f} us")
+            continue
+        mark = marks[index]
+        path = work / f"dut_ping_{ordinal}.bin"
+        seen = np.fromfile(path, dtype="<i4") if path.exists() else np.zeros(0, "<i4")
+        hit = disturbed(mark["time"])
+        if hit:
+            results.note(f"ping {ordinal} (number {number}, mark at {mark['time'] / 1e6:.1f} us) overlaps the "
+                         f"{hit[0][0]} reset, not compared")
+            continue
+        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
+        expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
+        if ordinal == pings[-1][0] and seen.size < expected.size:
+            results.note(f"ping {ordinal} was still being formed when the run ended, not compared")
+            continue
+        model_beams[number, index] = (beam_i, beam_q)
+        equal = seen.size == expected.size and np.array_equal(seen, expected)
+        detail = f"number {number}, slot {slot}, mark at stave {mark['offset']}"
+        if not equal and seen.size == expected.size:
+            wrong = np.nonzero(seen != expected)[0]
+            detail += f", {wrong.size} values differ, first at value {wrong[0]}"
+        elif not equal:
+            detail += f", {seen.size} values against {expected.size}"
+        results.check(equal, f"ping_{ordinal}_beams_bit_equal", detail)
+        good[ordinal] = (equal, mark["time"], number, sweep)
+
+    # Pinging resumes after every reset, and a reset of an Ethernet domain
+    # leaves the ping that it falls into untouched
+    for domain, start, end in windows:
+        if domain in DISTURBING:
+            after = [o for o, (equal, at, _, _) in good.items() if equal and at > end]
+            results.check(len(after) > 0, f"reset_{domain}_pinging_resumed",
+                          f"{len(after)} equal pings after the reset ended at {end / 1e6:.1f} us")
+        else:
+            during = [o for o, (equal, at, _, _) in good.items() if equal and at <= start <= at + period_ps]
+            results.check(len(during) > 0, f"reset_{domain}_ping_in_flight_equal",
+                          f"reset at {start / 1e6:.1f} us, ping {during[0] if during else None}")
+        if domain == "tx":
+            later = sorted((at, number, sweep) for equal, at, number, sweep in good.values() if at > end)
+            results.check(len(later) > 0 and later[0][1:] == (0, 0), "reset_tx_ping_and_sweep_restart_at_0",
+                          f"first ping after the reset: {later[0][1:] if later else None}")
+
+    # Fans of the compared pings, equal and valid
+    checked = 0
+    for order, number, sweep, sector, flags, closed in fans:
+        match = [key for key in model_beams if key[0] == number and marks[key[1]]["time"] < closed]
+        if not match:
+            continue
+        beam_i, beam_q = model_beams[max(match, key=lambda key: marks[key[1]]["time"])]
+        expected = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], registers["BINS"])
+        path = work / f"dut_fan_order_{order}.bin"
+        seen = path.read_bytes() if path.exists() else b""
+        results.check(seen == expected.astype("<u2").tobytes() and flags & 1 == 1, f"fan_order_{order}_equal",
+                      f"ping {number}, sector {sector}, flags {flags:#x}, {len(seen)} bytes")
+        checked += 1
+    results.check(checked > 0, "reset_run_fans_compared", f"{checked} of {len(fans)} closed fans")
+
+    # Projector edges of every undisturbed mark against the model's pattern
+    template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
+    edges = projector_edges(work)
+    worst, wrong, compared = 0.0, 0, 0
+    for index, mark in enumerate(marks):
+        if disturbed(mark["time"]):
+            continue
+        e0, tick = mark["time"], mark["period"] / 32.0
+        end = marks[index + 1]["time"] if index + 1 < len(marks) else float("inf")
+        compared += 1
+        for projector, outputs in enumerate(template):
+            for output in ("a", "b"):
+                seen = [(at - e0) / tick for at, p, o, level in edges if p == projector and o == output
+                        and e0 <= at < min(end, e0 + period_ps)]
+                want = sorted(outputs[output]["rise"] + outputs[output]["fall"])
+                if len(seen) != len(want):
+                    wrong += 1
+                    continue
+                worst = max([worst] + [abs(a - b) for a, b in zip(seen, want)])
+    results.check(compared > 0 and wrong == 0 and worst <= TICK_TOLERANCE, "reset_run_projector_edges",
+                  f"{compared} marks, worst {worst:.2f} ticks, {wrong} outputs with a wrong edge count")
+
+    if case.get("scenario") == "sweep":
+        compare_sweep(results, case, model_dir, work, marks, pings, stream)
+
+
+def compare_sweep(results, case, model_dir, work, marks, pings, stream):
+    """Volumes, the abandoned sweep's gap and the snapshot."""
+    compare_volumes(results, model_dir, work)
+    volumes, _ = decode_datagrams(work)
+    abandoned = case.get("abandoned_volumes", [])
+    for number in abandoned:
+        results.check(number not in volumes, f"volume_{number}_abandoned_leaves_a_gap",
+                      f"volumes sent {sorted(volumes)}")
+
+    # Snapshot against the model's baseband of its ping
+    data = Path(work) / "datagrams.bin"
+    raw = data.read_bytes() if data.exists() else b""
+    header, at = None, 0
+    while at + 4 <= len(raw):
+        length = struct.unpack("<I", raw[at:at + 4])[0]
+        payload = raw[at + 4:at + 4 + length]
+        at += 4 + length
+        if len(payload) >= 24 and payload[2] == 2:
+            header = struct.unpack(">HBBIIHHHHI", payload[:24])
+            break
+    snapshots = sorted(Path(work).glob("dut_snapshot_*.bin"))
+    if not results.check(header is not None and len(snapshots) == 1, "snapshot_sent",
+                         f"{len(snapshots)} snapshots, first header {header}"):
+        return
+    ping_number, first_sample = header[4], header[5]
+    started = [started for _, number, _, started, _, _ in pings if number == ping_number]
+    index = mark_of(marks, ping_number, started[0]) if started else None
+    if not results.check(index is not None, "snapshot_ping_found", f"ping {ping_number}"):
+        return
+    body = np.frombuffer(snapshots[0].read_bytes(), dtype=">i2")
+    want_i, want_q = stream.baseband(marks[index]["offset"], first_sample, 4096)
+    expected = np.stack([want_i, want_q], axis=2).astype(">i2").ravel()
+    detail = f"ping {ping_number}, first sample {first_sample}, {body.size // 128} of 4096 samples"
+    if body.size == expected.size and not np.array_equal(body, expected):
+        wrong = np.nonzero(body != expected)[0]
+        detail += f", {wrong.size} values differ, first at sample {wrong[0] // 128}"
+    results.check(body.size == expected.size and np.array_equal(body, expected), "snapshot_equals_model_staves",
+                  detail)

@@ -17,6 +17,13 @@ STATION_IP = d.ip_bytes(0xC0A80132)
 REPLY_TIMEOUT_US = 400
 RETRIES = 3
 
+# Waits of a case script, in microseconds. A ping wait covers the cool-down
+# of the production duty limiter, one ping period to reach the ping grid, the
+# pings themselves and the beam and fan pipeline behind the last one.
+COOL_DOWN_US = 31_000
+SAMPLE_US = 10
+PIPELINE_US = 2_000
+
 REGISTER_NAMES = {
     "CONTROL": 0x000C, "PING_SAMPLES": 0x0010, "PULSE_CYCLES": 0x0014, "SECTOR_ORDER": 0x0018,
     "BINS": 0x001C, "DETECT_SHIFT": 0x0020, "MAC_HIGH": 0x0030, "MAC_LOW": 0x0034,
@@ -116,9 +123,22 @@ def register_pairs(case):
     return pairs
 
 
-def case_script(case, model_dir, path, preload):
-    """OPEN, registers, tables, select, RUN, an Ethernet reset in mid-traffic and the counters."""
-    script = Script()
+def ping_us(case):
+    return case.get("registers", {}).get("PING_SAMPLES", 20000) * SAMPLE_US
+
+
+def ping_count(case):
+    pings = case.get("pings", 1)
+    return pings if isinstance(pings, int) else len(pings)
+
+
+def pings_wait_us(case, count):
+    """Longest time from RUN until `count` pings have left the beam path."""
+    return COOL_DOWN_US + (count + 2) * ping_us(case) + PIPELINE_US
+
+
+def configure(script, case, model_dir, preload, crc_burst=True):
+    """ARP, OPEN, lane lock, registers, tables and select, up to the RUN write."""
     script.lines.append("send " + arp_request().hex())
     script.lines.append("expect_arp 200")
     script.command(d.OPEN, d.open_payload(case.get("nonce", 0x1234ABCD)))
@@ -127,7 +147,8 @@ def case_script(case, model_dir, path, preload):
     # Wait for every lane to lock, then corrupt a few frames of one lane
     status = d.read_payload(0x0008, 1)
     script.lines.append(f"poll 3000 20 0 8 255 255 -1 {command_frame(d.READ, 0, status).hex()}")
-    script.lines.append("crc_burst")
+    if crc_burst:
+        script.lines.append("crc_burst")
 
     pairs = register_pairs(case)
     if pairs:
@@ -144,35 +165,207 @@ def case_script(case, model_dir, path, preload):
         script.lines.append("show_word 1 SLOT_ERROR")
     script.command(d.SLOT_SELECT, d.slot_select_payload(case.get("select", 0)))
     script.mark("configured")
-    script.write_registers([(0x000C, 1)])
-    script.mark("running")
 
-    # Reset the Ethernet domains alone during the second ping. A command
-    # sent during the reset must be lost, and one that starts on the first
-    # receive cycle after it must run.
-    script.lines.append("wait_pings 1 20000")
-    script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x801)])).hex())
+
+def ethernet_reset(script, control=0x1):
+    """Reset the Ethernet domains alone, with a command in the first cycle after it.
+
+    A command sent during the reset must be lost, and one that starts on the
+    first receive cycle after it must run.
+    """
+    script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, control | 0x800)])).hex())
     script.lines.append("wait_reset 1 200")
     script.lines.append("post_again " + command_frame(d.WRITE, 0, d.write_payload([(SNAP_START, 0x1111)])).hex())
     script.lines.append("wait_reset 0 200")
     script.write_registers([(SNAP_START, 0x2222)])
     script.read_expect(SNAP_START, [0x2222])
-    script.read_expect(0x000C, [0x1])
+    script.read_expect(0x000C, [control])
 
-    # Counters and slot states once both pings are formed
-    pings = case.get("pings", 1)
-    pings = pings if isinstance(pings, int) else len(pings)
-    script.lines.append(f"wait_pings {pings} 30000")
-    script.command(d.READ, d.read_payload(COUNTERS, len(EXPECTED_COUNTERS)))
-    for index, (name, value) in enumerate(EXPECTED_COUNTERS):
+
+def read_counters(script, expected):
+    """Read the counters from COUNT_DROPPED on; None shows a count without checking it."""
+    script.command(d.READ, d.read_payload(COUNTERS, len(expected)))
+    for index, (name, value) in enumerate(expected):
         script.lines.append(f"expect_word {index} {value:08x}" if value is not None
                             else f"show_word {index} {name}")
+
+
+def case_script(case, model_dir, path, preload, counters=None):
+    """OPEN, registers, tables, select, RUN, an Ethernet reset in mid-traffic and the counters."""
+    script = Script()
+    configure(script, case, model_dir, preload)
+    script.write_registers([(0x000C, 1)])
+    script.mark("running")
+
+    # Reset the Ethernet domains alone during the second ping
+    script.lines.append(f"wait_pings 1 {pings_wait_us(case, 1)}")
+    ethernet_reset(script)
+
+    # Counters and slot states once every ping is formed
+    pings = ping_count(case)
+    script.lines.append(f"wait_pings {pings} {pings_wait_us(case, pings)}")
+    read_counters(script, counters or EXPECTED_COUNTERS)
     states = 0
     for table in case.get("tables", [{"slot": 0}]):
         states |= (ACTIVE if table["slot"] == case.get("select", 0) else COMMITTED) << 4 * table["slot"]
     script.read_expect(SLOT_STATE, [states])
     script.write(path)
     return script
+
+
+CONTROL = 0x000C
+PING_SAMPLES = 0x0010
+PULSE_CYCLES = 0x0014
+VOLUME_PACE = 0x0044
+COUNT_RX_BAD = 0x00A4
+STATION_ADDRESSES = (CONTROL, 0x0030, 0x0034, 0x0038, 0x003C)
+OTHER_MAC = bytes.fromhex("025354415432")
+OTHER_IP = bytes([192, 168, 1, 51])
+
+
+def counters_with(**values):
+    """The expected counters with some replaced; None shows a count unchecked."""
+    return [(name, values.get(name, value)) for name, value in EXPECTED_COUNTERS]
+
+
+def finish(script, case, wait_us, counters):
+    """Wait, read the counters and the slot state, and write the script."""
+    script.lines.append(f"wait_us {wait_us}")
+    read_counters(script, counters)
+    script.read_expect(SLOT_STATE, [ACTIVE << 4 * case.get("select", 0)])
+
+
+def link_script(case, model_dir, path, drops):
+    """Run through the board's link drops without a host command."""
+    script = Script()
+    configure(script, case, model_dir, True, crc_burst=False)
+    script.write_registers([(CONTROL, 1)])
+    script.mark("running")
+    script.lines.append(f"wait_pings 1 {pings_wait_us(case, 1)}")
+    ethernet_reset(script)
+    script.mark("unattended")
+    none = {name: None for name, _ in EXPECTED_COUNTERS}
+    none.update(COUNT_UNDERFLOW=0, COUNT_LINK_LOST=drops, COUNT_RX_BAD=0, COUNT_DUTY=0)
+    finish(script, case, (ping_count(case) - 1) * ping_us(case), counters_with(**none))
+    script.write(path)
+    return 1
+
+
+def register_sweep(script, value):
+    """Write one value to every register address but the station addresses, any status."""
+    addresses = [a for a in range(0, 0x800, 4) if a not in STATION_ADDRESSES]
+    for start in range(0, len(addresses), d.WRITE_MAX):
+        pairs = [(a, value) for a in addresses[start:start + d.WRITE_MAX]]
+        script.command(d.WRITE, d.write_payload(pairs), status=255)
+
+
+def legal_extremes(script, case):
+    """Every writable register at the end of its range that favours the most drive."""
+    script.write_registers([(PING_SAMPLES, 256), (PULSE_CYCLES, 400), (SNAP_START, 0xFFFF),
+                            (VOLUME_PACE, 0xFFFF)] + register_pairs(case))
+    script.write_registers([(d.MERGE_BASE + 4 * index, 0xFFFF) for index in range(64)])
+
+
+def duty_script(case, model_dir, path):
+    """Longest pulse at the shortest period, across a tx reset and a PLL C lock loss."""
+    script = Script()
+    configure(script, case, model_dir, True, crc_burst=False)
+
+    # Values outside the ranges are refused and change nothing
+    script.command(d.WRITE, d.write_payload([(PULSE_CYCLES, 401)]), status=d.BAD_VALUE)
+    script.command(d.WRITE, d.write_payload([(PING_SAMPLES, 255)]), status=d.BAD_VALUE)
+    register_sweep(script, 0xFFFFFFFF)
+    legal_extremes(script, case)
+    script.read_expect(PING_SAMPLES, [256])
+    script.read_expect(PULSE_CYCLES, [400])
+
+    script.write_registers([(CONTROL, 1)])
+    script.mark("running")
+    script.lines.append(f"wait_pings 1 {pings_wait_us(case, 1)}")
+    ethernet_reset(script)
+
+    # Reset the tx domain alone, then stop the TCXO
+    script.mark("tx_reset")
+    script.write_registers([(CONTROL, 0x1001)])
+    script.lines.append("wait_us 100")
+    script.write_registers([(CONTROL, 1)])
+    script.lines.append(f"wait_us {2 * ping_us(case)}")
+    script.mark("tcxo_stop")
+    script.lines.append("tcxo_stop")
+    script.lines.append(f"wait_us {2 * ping_us(case)}")
+
+    # Write everything again while the limiter is still hot
+    script.command(d.READ, d.read_payload(COUNTERS + 4 * 10, 1))
+    script.lines.append("show_word 0 COUNT_DUTY_HOT")
+    script.mark("rewrite")
+    register_sweep(script, 0xFFFFFFFF)
+    legal_extremes(script, case)
+    none = {name: None for name, _ in EXPECTED_COUNTERS}
+    none.update(COUNT_UNDERFLOW=0, COUNT_RX_BAD=0)
+    finish(script, case, ping_us(case), counters_with(**none))
+    script.write(path)
+    return 1
+
+
+def host_port_script(case, model_dir, path):
+    """ARP, ICMP echo, a bad FCS, other addresses, delayed duplicates and a session restart."""
+    script = Script()
+    configure(script, case, model_dir, True, crc_burst=False)
+    write_snap = lambda value: command_frame(d.WRITE, 0, d.write_payload([(SNAP_START, value)]))
+
+    # Echo request
+    icmp = d.icmp_echo(8, 0x5348, 1, bytes(range(48)))
+    ip = d.ipv4_packet(HOST_IP, STATION_IP, 1, icmp, 77)
+    script.lines.append("send " + frame_without_fcs(STATION_MAC, HOST_MAC, d.ETHERTYPE_IPV4, ip).hex())
+    script.lines.append("expect_icmp 200")
+
+    # A bad FCS is counted and not executed, and a repeat of the last command
+    # gets its stored reply without running again
+    script.write_registers([(COUNT_RX_BAD, 0)])
+    script.lines.append(f"inject 1 1 0 100 0 {write_snap(0x0BAD).hex()}")
+    script.lines.append(f"inject 0 0 0 100 1 {command_frame(d.WRITE, 0, d.write_payload([(COUNT_RX_BAD, 0)])).hex()}")
+    script.lines.append("expect_status 0")
+    script.read_expect(COUNT_RX_BAD, [1])
+    script.read_expect(SNAP_START, [0])
+
+    # Frames for another station or another IP address are ignored and not counted
+    other = bytearray(write_snap(0x0BAD))
+    other[0:6] = OTHER_MAC
+    script.lines.append(f"inject 0 1 0 100 0 {bytes(other).hex()}")
+    body = d.pack_command(d.WRITE, 0, 0, d.write_payload([(SNAP_START, 0x0BAD)]))
+    udp = d.udp_datagram(HOST_IP, OTHER_IP, HOST_PORT, d.COMMAND_PORT, body, checksum=False)
+    foreign = frame_without_fcs(STATION_MAC, HOST_MAC, d.ETHERTYPE_IPV4,
+                                d.ipv4_packet(HOST_IP, OTHER_IP, d.PROTOCOL_UDP, udp))
+    script.lines.append(f"inject 0 1 0 100 0 {foreign.hex()}")
+    script.read_expect(SNAP_START, [0])
+    script.read_expect(COUNT_RX_BAD, [1])
+
+    # A delayed duplicate of an older command is dropped without a reply
+    script.write_registers([(SNAP_START, 0x1111)])
+    script.write_registers([(SNAP_START, 0x2222)])
+    script.lines.append(f"inject 0 -1 0 100 0 {write_snap(0x1111).hex()}")
+    script.read_expect(SNAP_START, [0x2222])
+
+    # A restarted host opens a new session, and the old one is refused
+    nonce = 0x5EC0_0D02
+    script.command(d.OPEN, d.open_payload(nonce))
+    script.lines.append(f"expect_bytes 3 {nonce:08x}")
+    script.lines.append(f"inject 0 1 1 100 1 {write_snap(0x3333).hex()}")
+    script.lines.append(f"expect_status {d.BAD_SESSION}")
+    script.read_expect(SNAP_START, [0x2222])
+
+    # A retransmitted OPEN keeps the session and its sequence number
+    script.lines.append(f"inject 0 0 2 100 1 {command_frame(d.OPEN, 0, d.open_payload(nonce)).hex()}")
+    script.lines.append(f"expect_bytes 3 {nonce:08x}")
+    script.read_expect(0x0000, [d.ID_VALUE])
+
+    script.write_registers([(CONTROL, 1)])
+    script.mark("running")
+    script.lines.append(f"wait_pings 1 {pings_wait_us(case, 1)}")
+    ethernet_reset(script)
+    finish(script, case, PIPELINE_US, counters_with(COUNT_CRC=0, COUNT_RX_BAD=1))
+    script.write(path)
+    return 1
 
 
 def loopback_script(path, data_log_expect):

@@ -2,7 +2,7 @@
 `timescale 1ps/1ps
 
 module phy_model #(
-  parameter real CLOCK_PERIOD_PS = 8000.0 / (1.0 + 40.0e-6),
+  parameter real CLOCK_PPM = 40.0,
   parameter real RX_SKEW_PS = 2000.0,
   parameter real SETUP_PS = 1000.0,
   parameter real HOLD_PS = 800.0
@@ -18,11 +18,16 @@ module phy_model #(
 
   // Line clock of the PHY, forwarded to the image 2 ns after the data
   logic line_clk = 1'b0;
+  real  clock_ppm = CLOCK_PPM;
+  real  clock_period = 8000.0;
 
   initial begin
     realtime next = 0.0;
+    if ($value$plusargs("phy_ppm=%f", clock_ppm)) ;
+    clock_period = 8000.0 / (1.0 + clock_ppm * 1.0e-6);
+    $display("     phy: receive clock at %0.1f ppm", clock_ppm);
     forever begin
-      next = next + CLOCK_PERIOD_PS / 2.0;
+      next = next + clock_period / 2.0;
       #(next - $realtime);
       line_clk = ~line_clk;
     end
@@ -137,6 +142,7 @@ module phy_model #(
   logic [47:0] station_mac = 48'h02_53_4F_4E_41_52;
   logic [31:0] station_ip = 32'hC0A8_0132;
   logic [15:0] session = 16'h0000;
+  logic [15:0] previous_session = 16'h0000;
   logic [15:0] data_port = 16'd5001;
 
   // Receive counters and logs
@@ -153,6 +159,11 @@ module phy_model #(
   integer other_frames = 0;
   integer data_log = 0;
   integer reply_log = 0;
+
+  // Replies that match an injected frame, counted as they arrive
+  logic [7:0]  watch_opcode = 8'h00;
+  logic [15:0] watch_sequence = 16'h0;
+  integer      watch_hits = 0;
 
   // Last reply, for the script
   bit          reply_ready = 1'b0;
@@ -265,14 +276,16 @@ module phy_model #(
     end
     payload_at = 42;
 
-    // Command replies, data datagrams and looped-back commands
-    if (word16(34) == 16'd5000 && udp_length >= 21) begin
+    // Command replies, data datagrams and looped-back commands. Data
+    // datagrams also leave from port 5000, so the destination tells them apart.
+    if (word16(34) == 16'd5000 && word16(36) != data_port && udp_length >= 21) begin
       reply_opcode = rx_bytes[payload_at + 3];
       reply_session = word16(payload_at + 4);
       reply_sequence = word16(payload_at + 6);
       reply_payload.delete();
       for (integer i = 12; i < udp_length - 8; i++) reply_payload.push_back(rx_bytes[payload_at + i]);
       reply_ready = 1'b1;
+      if (reply_opcode == watch_opcode && reply_sequence == watch_sequence) watch_hits = watch_hits + 1;
       if (reply_log != 0) begin
         $fwrite(reply_log, "reply %02x session %0d sequence %0d status %0d", reply_opcode,
                 reply_session, reply_sequence, reply_payload.size() > 0 ? reply_payload[0] : -1);
@@ -322,6 +335,7 @@ module phy_model #(
   logic [15:0] sequence_counter = 16'h0;
   integer script_errors = 0;
   integer crc_burst_requests = 0;
+  integer tcxo_stop_requests = 0;
   integer commands_done = 0;
   integer retransmits = 0;
   integer timeouts = 0;
@@ -357,6 +371,64 @@ module phy_model #(
         note($sformatf("script reached %s at %0.1f us", name, $realtime / 1.0e6));
       end else if (keyword == "crc_burst") begin
         crc_burst_requests = crc_burst_requests + 1;
+      end else if (keyword == "tcxo_stop") begin
+        tcxo_stop_requests = tcxo_stop_requests + 1;
+      end else if (keyword == "expect_icmp") begin
+        void'($sscanf(line, "%s %d", keyword, timeout_us));
+        value = icmp_replies;
+        deadline = $realtime + 1.0e6 * timeout_us;
+        while (icmp_replies == value && $realtime < deadline) #(100000);
+        if (icmp_replies == value) script_errors = script_errors + 1;
+        check(icmp_replies > value, "phy_icmp_echo_reply", $sformatf("%0d replies", icmp_replies));
+      end else if (keyword == "inject") begin
+        // Send a command frame as given, without retransmission, and count
+        // the replies that carry its opcode and sequence number. The
+        // sequence is the last one sent plus an offset, and the session is
+        // the open one (0), the one before it (1) or left as written (2).
+        integer bad_fcs, offset, session_mode, wait_us, wanted_replies;
+        logic [15:0] saved_session;
+        void'($sscanf(line, "%s %d %d %d %d %d %s", keyword, bad_fcs, offset, session_mode, wait_us,
+                      wanted_replies, text));
+        void'($sscanf(text.substr(90, 91), "%h", value));
+        opcode = value[7:0];
+        sequence_number = sequence_counter + 16'(offset);
+        if (session_mode == 2) begin
+          void'($sscanf(text.substr(96, 99), "%h", value));
+          sequence_number = value[15:0];
+        end
+        watch_opcode = opcode | 8'h80;
+        watch_sequence = sequence_number;
+        watch_hits = 0;
+        saved_session = session;
+        if (session_mode == 1) session = previous_session;
+        queue_hex(text, bad_fcs != 0, session_mode != 2, sequence_number);
+        session = saved_session;
+        wait (send_queue.size() == 0 && !sending);
+        #(1.0e6 * wait_us);
+        commands_done = commands_done + 1;
+        if (watch_hits != wanted_replies) script_errors = script_errors + 1;
+        check(watch_hits == wanted_replies, $sformatf("phy_inject_%0d_replies", commands_done),
+              $sformatf("opcode %02x sequence %0d, %0d replies, expected %0d", opcode, sequence_number,
+                        watch_hits, wanted_replies));
+        watch_opcode = 8'h00;
+      end else if (keyword == "expect_status") begin
+        integer wanted;
+        void'($sscanf(line, "%s %d", keyword, wanted));
+        if (reply_payload.size() == 0 || reply_payload[0] != wanted) script_errors = script_errors + 1;
+        check(reply_payload.size() > 0 && reply_payload[0] == wanted, $sformatf("phy_reply_status_%0d", commands_done),
+              $sformatf("status %0d, expected %0d", reply_payload.size() > 0 ? reply_payload[0] : -1, wanted));
+      end else if (keyword == "expect_bytes") begin
+        integer offset, byte_value;
+        bit same;
+        void'($sscanf(line, "%s %d %s", keyword, offset, text));
+        same = reply_payload.size() >= offset + text.len() / 2;
+        for (integer i = 0; same && i < text.len() / 2; i++) begin
+          void'($sscanf(text.substr(2 * i, 2 * i + 1), "%h", byte_value));
+          if (reply_payload[offset + i] != byte_value[7:0]) same = 1'b0;
+        end
+        if (!same) script_errors = script_errors + 1;
+        check(same, $sformatf("phy_reply_bytes_%0d", commands_done),
+              $sformatf("bytes %0d up of the reply, expected %s", offset, text));
       end else if (keyword == "wait_mark_clear") begin
         wait (script_mark == "");
       end else if (keyword == "send" || keyword == "send_bad_fcs") begin
@@ -401,7 +473,12 @@ module phy_model #(
           check(expected_status < 0, $sformatf("phy_command_%0d_answered", commands_done),
                 $sformatf("opcode %02x sequence %0d", opcode, sequence_number));
         end else begin
-          if (opcode == 8'h01 && reply_payload.size() >= 3) session = {reply_payload[1], reply_payload[2]};
+          if (opcode == 8'h01 && reply_payload.size() >= 3 && {reply_payload[1], reply_payload[2]} != session) begin
+            previous_session = session;
+            session = {reply_payload[1], reply_payload[2]};
+          end
+          // Status 255 takes any status, for writes whose refusal is the point
+          if (expected_status == 255) expected_status = reply_payload[0];
           if (reply_payload[0] != expected_status) script_errors = script_errors + 1;
           check(reply_payload[0] == expected_status, $sformatf("phy_command_%0d_status", commands_done),
                 $sformatf("opcode %02x sequence %0d status %0d", opcode, sequence_number, reply_payload[0]));

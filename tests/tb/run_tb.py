@@ -18,6 +18,7 @@ sys.path.insert(0, str(ROOT / "tests" / "tb"))
 
 import compare  # noqa: E402
 import host_script  # noqa: E402
+import reset_script  # noqa: E402
 
 # The CRC burst is started by the host script once the lanes are locked
 FAULTS = []
@@ -31,6 +32,7 @@ class Results:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.build = "build/tb"
 
     def check(self, ok, name, detail=""):
         if ok:
@@ -50,7 +52,7 @@ results = Results()
 def build(make, target, label):
     """Run one make target, quietly, and report it as a check."""
     started = time.time()
-    command = shlex.split(make) + ["--no-print-directory", "-C", str(ROOT), target]
+    command = shlex.split(make) + ["--no-print-directory", "-C", str(ROOT), f"TB_DIR={results.build}", target]
     done = subprocess.run(command, capture_output=True, text=True)
     ok = done.returncode == 0
     if not ok:
@@ -188,15 +190,28 @@ def run_top(arguments, case_name, timeout, full=False):
         return
     config = json.loads(case.read_text())
     preload = arguments.preload
-    host_script.case_script(config, model_dir, work / "host.script", preload)
+    scenario = config.get("scenario")
     pings = config.get("pings", 1)
     pings = pings if isinstance(pings, int) else len(pings)
     samples = config.get("registers", {}).get("PING_SAMPLES", 20000)
     run_us = (40000 if full else 8000) + pings * samples * 10 * 2
+    if scenario == "resets":
+        reset_script.resets_script(config, model_dir, work / "host.script")
+    elif scenario == "sweep":
+        reset_script.sweep_script(config, model_dir, work / "host.script")
+    else:
+        host_script.case_script(config, model_dir, work / "host.script", preload)
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
                 f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
                 f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={pings}",
                 f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16}"]
+    if scenario:
+        # Resets move the ping grid, so the pings are matched by their marks
+        plusargs = [arg for arg in plusargs if not arg.startswith(("+pings=", "+ping_stave_samples="))]
+        plusargs += ["+pings=1", "+beams_by_order", f"+tail_us={config.get('tail_us', 2000)}",
+                     "+reset_plan=" + ",".join(config.get("reset_plan", ["sdram"]))]
+        if "sdram_upload" in config.get("reset_plan", []):
+            plusargs.append(f"+slot2_image={model_dir / 'table_1.bin'}")
     if preload:
         for table in config.get("tables", [{"slot": 0}]):
             if table.get("preload", True):
@@ -215,7 +230,10 @@ def run_top(arguments, case_name, timeout, full=False):
     simulate(binary, plusargs, f"top_{case_name}", timeout)
     if arguments.coverage:
         report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
-    compare.compare_run(results, model_dir, work)
+    if scenario:
+        compare.compare_reset_run(results, config, model_dir, work)
+    else:
+        compare.compare_run(results, model_dir, work)
 
 
 def report_coverage(data, info):
@@ -274,10 +292,11 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the top-level simulation, for diagnostic runs")
     parser.add_argument("mode", choices=["short", "full", "models", "harness", "top", "xcheck"])
-    parser.add_argument("case", nargs="?", default="tb_1500")
+    parser.add_argument("case", nargs="*", default=["tb_1500"])
     arguments = parser.parse_args()
     arguments.build = str((ROOT / arguments.build).resolve()) if not os.path.isabs(arguments.build) \
         else arguments.build
+    results.build = arguments.build
 
     if arguments.mode in ("short", "models"):
         print("Running the ECP5 model checks", flush=True)
@@ -292,8 +311,11 @@ def main():
         print("Running the four-state reset check", flush=True)
         run_xcheck(arguments)
     if arguments.mode == "top":
-        print(f"Running case {arguments.case}", flush=True)
-        run_top(arguments, arguments.case, 3600)
+        for case in arguments.case:
+            print(f"Running case {case}", flush=True)
+            started = time.time()
+            run_top(arguments, case, 3600)
+            results.note(f"case {case}: {time.time() - started:.0f} s of wall time")
     if arguments.mode == "full":
         print("Running the full-length ping", flush=True)
         run_top(arguments, "full_1500", 6 * 3600, full=True)

@@ -15,16 +15,35 @@ module tb_top #(
   import sonar_pkg::*;
 
   // Oscillators, each with its own frequency offset
-  localparam real OSC_PERIOD  = 40000.0 / (1.0 + 30.0e-6);
-  localparam real TCXO_PERIOD = 78125.0 / (1.0 - 20.0e-6);
+  // The offsets default to +30 ppm and -20 ppm and are set by +osc_ppm and
+  // +tcxo_ppm. The TCXO stops for +tcxo_stop_length_us at +tcxo_stop_us or
+  // when the host script asks, which makes PLL C lose lock.
+  real    osc_ppm = 30.0;
+  real    tcxo_ppm = -20.0;
+  real    osc_period = 40000.0;
+  real    tcxo_period = 78125.0;
+  integer tcxo_stop_us = -1;
+  integer tcxo_stop_length_us = 20;
+  bit     tcxo_held = 1'b0;
+
+  initial begin
+    if ($value$plusargs("osc_ppm=%f", osc_ppm)) ;
+    if ($value$plusargs("tcxo_ppm=%f", tcxo_ppm)) ;
+    if ($value$plusargs("tcxo_stop_us=%d", tcxo_stop_us)) ;
+    if ($value$plusargs("tcxo_stop_length_us=%d", tcxo_stop_length_us)) ;
+    osc_period = 40000.0 / (1.0 + osc_ppm * 1.0e-6);
+    tcxo_period = 78125.0 / (1.0 + tcxo_ppm * 1.0e-6);
+    $display("     oscillators: 25 MHz at %0.1f ppm, 12.8 MHz TCXO at %0.1f ppm", osc_ppm, tcxo_ppm);
+  end
 
   logic osc_25m = 1'b0;
   logic tcxo_12m8 = 1'b0;
 
   initial begin
     realtime next = 0.0;
+    #1;
     forever begin
-      next = next + OSC_PERIOD / 2.0;
+      next = next + osc_period / 2.0;
       #(next - $realtime);
       osc_25m = ~osc_25m;
     end
@@ -32,10 +51,36 @@ module tb_top #(
 
   initial begin
     realtime next = 3100.0;
+    #1;
     forever begin
-      next = next + TCXO_PERIOD / 2.0;
+      next = next + tcxo_period / 2.0;
       #(next - $realtime);
-      tcxo_12m8 = ~tcxo_12m8;
+      tcxo_12m8 = tcxo_held ? 1'b0 : ~tcxo_12m8;
+    end
+  end
+
+  // Stop the TCXO for a while
+  task automatic hold_tcxo();
+    tcxo_held = 1'b1;
+    note($sformatf("tcxo: stopped at %0.1f us for %0d us", $realtime / 1.0e6, tcxo_stop_length_us));
+    #(1.0e6 * tcxo_stop_length_us);
+    tcxo_held = 1'b0;
+  endtask
+
+  initial begin
+    #1;
+    if (tcxo_stop_us >= 0) begin
+      #(1.0e6 * tcxo_stop_us);
+      hold_tcxo();
+    end
+  end
+
+  initial begin
+    integer requests = 0;
+    forever begin
+      wait (phy.tcxo_stop_requests > requests);
+      requests = phy.tcxo_stop_requests;
+      hold_tcxo();
     end
   end
 
@@ -100,6 +145,11 @@ module tb_top #(
 
   projector_monitor projectors (.proj_a(proj_a), .proj_b(proj_b));
 
+  // Domain reset tests and the port checks of every crossing FIFO
+  domain_resets resets ();
+
+  bind async_fifo fifo_port_check reset_ports (.*);
+
   // Ethernet receive port around a reset of the Ethernet domains alone
   integer rx_reset_cycles = 0;
   integer rx_frame_cycles_in_reset = 0;
@@ -130,14 +180,24 @@ module tb_top #(
   integer  beam_order_errors = 0;
   integer  pings_ended = 0;
   integer  beams_seen = 0;
+  integer  beam_pings = 0;
+  bit      beams_by_order = 1'b0;
   logic [8:0]  expected_beam = '0;
   logic [15:0] expected_sample = '0;
+
+  // Name the files by ping start rather than ping number when resets can
+  // restart the numbers
+  initial beams_by_order = $test$plusargs("beams_by_order");
 
   always @(posedge `BEAM_PATH.core_clk) begin
     if (`BEAM_PATH.beam_ping_start) begin
       if (beam_file != 0) $fclose(beam_file);
-      beam_file = $fopen($sformatf("%s/dut_beams_%0d.bin", out_dir,
-                                   `BEAM_PATH.beam_desc.ping_number), "wb");
+      if (beams_by_order)
+        beam_file = $fopen($sformatf("%s/dut_ping_%0d.bin", out_dir, beam_pings), "wb");
+      else
+        beam_file = $fopen($sformatf("%s/dut_beams_%0d.bin", out_dir,
+                                     `BEAM_PATH.beam_desc.ping_number), "wb");
+      beam_pings = beam_pings + 1;
       expected_beam = '0;
       expected_sample = '0;
     end
@@ -281,12 +341,18 @@ module tb_top #(
     dump_fans();
     check(beam_order_errors == 0 && beams_seen > 0, "beam_stream_order",
           $sformatf("%0d beams, %0d out of order", beams_seen, beam_order_errors));
-    check(rx_frame_cycles_in_reset > 0 && rx_accepted_in_reset == 0, "eth_rx_port_idle_in_reset",
-          $sformatf("%0d of %0d reset cycles carried a frame, %0d words or frames accepted",
-                    rx_frame_cycles_in_reset, rx_reset_cycles, rx_accepted_in_reset));
-    check(rx_releases >= 2 && rx_frame_at_release > 0, "eth_rx_frame_in_first_cycle_after_reset",
-          $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
+    if (rx_releases < 2 && $test$plusargs("reset_plan")) begin
+      note("no eth_rx reset in this case");
+    end else begin
+      check(rx_frame_cycles_in_reset > 0 && rx_accepted_in_reset == 0, "eth_rx_port_idle_in_reset",
+            $sformatf("%0d of %0d reset cycles carried a frame, %0d words or frames accepted",
+                      rx_frame_cycles_in_reset, rx_reset_cycles, rx_accepted_in_reset));
+      check(rx_releases >= 2 && rx_frame_at_release > 0, "eth_rx_frame_in_first_cycle_after_reset",
+            $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
+    end
+    resets.report();
     board.report();
+    resets.excuse_cut_frames();
     phy.report();
     sdram.report(1'b1);
     projectors.report();

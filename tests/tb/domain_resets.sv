@@ -1,0 +1,377 @@
+// Domain reset tests through the pins
+`timescale 1ps/1ps
+
+`ifndef BEAM_PATH
+`define BEAM_PATH dut.beam
+`endif
+
+module domain_resets;
+  import check_pkg::*;
+  import sonar_pkg::*;
+
+  string out_dir = ".";
+  integer reset_log = 0;
+  integer ping_log = 0;
+  integer fan_log = 0;
+
+  initial begin
+    if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+    reset_log = $fopen({out_dir, "/resets.txt"}, "w");
+    ping_log = $fopen({out_dir, "/pings.txt"}, "w");
+    fan_log = $fopen({out_dir, "/fans.txt"}, "w");
+  end
+
+  // Domain resets, in the order of check_pkg
+  logic [DOMAINS-1:0] resets;
+  assign resets = {tb_top.dut.tx_reset, tb_top.dut.eth_tx_reset, tb_top.dut.eth_rx_reset,
+                   tb_top.dut.sdram_reset, tb_top.dut.core_reset, tb_top.dut.link_reset};
+
+  // SDRAM client requests stay closed while the arbiter is in reset. A
+  // request offered as the reset ends waits for the controller start-up
+  // (62 cycles) and at most the 2,048-cycle overdue limit behind others.
+  for (genvar client = 0; client < 7; client++) begin : clients
+    port_watch #(.OFFERS(1'b1), .TAKE_LIMIT(2200)) request (
+      .clk(tb_top.dut.sdram_domain_clk), .reset(tb_top.dut.sdram_reset),
+      .valid(tb_top.dut.req_valid[client]), .ready(tb_top.dut.req_ready[client])
+    );
+  end
+
+  // Register bus and projector delay writes from the core
+  port_watch #(.OFFERS(1'b0)) register_bus (
+    .clk(tb_top.dut.core_clk), .reset(tb_top.dut.core_reset),
+    .valid(tb_top.dut.reg_valid), .ready(tb_top.dut.reg_ready)
+  );
+
+  port_watch #(.OFFERS(1'b0)) delay_writes (
+    .clk(tb_top.dut.core_clk), .reset(tb_top.dut.core_reset),
+    .valid(tb_top.dut.proj_delay_valid), .ready(tb_top.dut.proj_delay_ready)
+  );
+
+  // Open a test window on the first reset after a quiet spell, so a reset
+  // that another one causes (the link after tx) stays in its window
+  localparam real QUIET_PS = 20.0e6;
+  realtime all_clear_at = -1.0;
+  realtime window_start = 0.0;
+  integer  window_domain = -1;
+  integer  windows [DOMAINS];
+  logic [DOMAINS-1:0] resets_before = '1;
+
+  initial for (integer d = 0; d < DOMAINS; d++) windows[d] = 0;
+
+  function automatic void close_window();
+    if (window_domain >= 0 && reset_log != 0) begin
+      $fdisplay(reset_log, "%s %0.0f %0.0f", DOMAIN_NAMES[window_domain], window_start, all_clear_at);
+      $fflush(reset_log);
+    end
+  endfunction
+
+  always @(resets) begin
+    if (resets != '0 && resets_before == '0 && all_clear_at >= 0.0 &&
+        $realtime - all_clear_at >= QUIET_PS) begin
+      integer domain;
+      close_window();
+      domain = 0;
+      while (domain < DOMAINS - 1 && !resets[domain]) domain = domain + 1;
+      window_domain = domain;
+      window_start = $realtime;
+      windows[domain] = windows[domain] + 1;
+      reset_window = domain;
+      note($sformatf("reset: %s domain test at %0.3f us", DOMAIN_NAMES[domain], $realtime / 1.0e6));
+    end
+    if (resets == '0) all_clear_at = $realtime;
+    resets_before = resets;
+  end
+
+  // Reset the Ethernet receive domain alone by stopping the PHY receive
+  // clock at the pin while a frame is on the wire
+  integer  rx_clock_stops = 0;
+  integer  rx_frames_cut = 0;
+
+  task automatic stop_rx_clock();
+    wait (tb_top.phy.sending);
+    #(200000);
+    if (tb_top.rgmii_rx_ctl) rx_frames_cut = rx_frames_cut + 1;
+    note($sformatf("reset: PHY receive clock stopped at %0.3f us", $realtime / 1.0e6));
+    force tb_top.rgmii_rxc = 1'b0;
+    #(2.0e6);
+    release tb_top.rgmii_rxc;
+    rx_clock_stops = rx_clock_stops + 1;
+  endtask
+
+  // Reset the Ethernet transmit domain alone by dropping the lock of PLL B
+  // while a frame leaves the image
+  integer  tx_frames_cut = 0;
+  integer  phy_bad_cut = 0;
+  integer  phy_fcs_cut = 0;
+  integer  phy_length_cut = 0;
+  integer  phy_preamble_cut = 0;
+
+  // Hold it past the host's first retransmission, so the stored reply of
+  // the cut command meets the reset too
+  integer eth_tx_reset_us = 450;
+
+  task automatic unlock_pll_b();
+    realtime give_up;
+    give_up = $realtime + 2.0e9;
+    while (!tb_top.rgmii_tx_ctl && $realtime < give_up) @(posedge tb_top.rgmii_txc);
+    #(300000);
+    if (tb_top.rgmii_tx_ctl) tx_frames_cut = tx_frames_cut + 1;
+    phy_fcs_cut = tb_top.phy.fcs_errors;
+    phy_length_cut = tb_top.phy.length_errors;
+    phy_preamble_cut = tb_top.phy.preamble_errors;
+    note($sformatf("reset: PLL B lock dropped at %0.3f us", $realtime / 1.0e6));
+    force tb_top.dut.clocks.lock_b = 1'b0;
+    #(1.0e6 * eth_tx_reset_us);
+    release tb_top.dut.clocks.lock_b;
+    #(20.0e6);
+    phy_fcs_cut = tb_top.phy.fcs_errors - phy_fcs_cut;
+    phy_length_cut = tb_top.phy.length_errors - phy_length_cut;
+    phy_preamble_cut = tb_top.phy.preamble_errors - phy_preamble_cut;
+    phy_bad_cut = phy_fcs_cut + phy_length_cut + phy_preamble_cut;
+  endtask
+
+  // Reset the transmit domain alone by dropping the lock of PLL C in the
+  // middle of a pulse, so the outputs must fall at once
+  integer  pulses_cut = 0;
+  integer  outputs_left_high = 0;
+  realtime tx_reset_end = 0.0;
+
+  task automatic unlock_pll_c();
+    wait ((tb_top.proj_a | tb_top.proj_b) != '0);
+    // Stop 5.5 us in, where output A drives, clear of the dead time at the
+    // start of a carrier cycle
+    #(5.5e6);
+    note($sformatf("reset: PLL C lock dropped at %0.3f us, in a pulse", $realtime / 1.0e6));
+    if ((tb_top.proj_a | tb_top.proj_b) != '0) pulses_cut = pulses_cut + 1;
+    force tb_top.dut.clocks.lock_c = 1'b0;
+    #(20000);
+    if ((tb_top.proj_a | tb_top.proj_b) != '0) outputs_left_high = outputs_left_high + 1;
+    #(2.0e6);
+    release tb_top.dut.clocks.lock_c;
+  endtask
+
+  // A slot whose upload an sdram reset cut is rejected exactly when its
+  // image in SDRAM differs from the file
+  integer uploads_checked = 0;
+  integer upload_words_wrong = 0;
+  integer upload_state = -1;
+
+  task automatic check_cut_upload();
+    string  path;
+    integer file, got, words;
+    logic [7:0]  bytes [4];
+    logic [23:0] base;
+    logic [31:0] seen;
+    if (!$value$plusargs("slot2_image=%s", path)) return;
+    file = $fopen(path, "rb");
+    if (file == 0) return;
+    base = SLOT_BASE_WORD + 24'(2) * SLOT_STRIDE_WORD;
+    words = 0;
+    upload_words_wrong = 0;
+    forever begin
+      got = $fread(bytes, file);
+      if (got < 4) break;
+      seen = tb_top.sdram.memory[tb_top.sdram.word_location(base + 24'(words))];
+      if (seen != {bytes[3], bytes[2], bytes[1], bytes[0]}) upload_words_wrong = upload_words_wrong + 1;
+      words = words + 1;
+    end
+    $fclose(file);
+    upload_state = integer'(tb_top.dut.slot_state[11:8]);
+    uploads_checked = uploads_checked + 1;
+    note($sformatf("reset: slot 2 after the cut upload reads state %0d, %0d of %0d words differ",
+                   upload_state, upload_words_wrong, words));
+  endtask
+
+  // Run a forced reset when the host script reaches its mark, then let
+  // the script go on
+  initial begin
+    forever begin
+      #(50000);
+      if (tb_top.phy.script_mark == "reset_eth_rx") begin
+        fork stop_rx_clock(); join_none
+        tb_top.phy.script_mark = "";
+      end else if (tb_top.phy.script_mark == "reset_eth_tx") begin
+        fork unlock_pll_b(); join_none
+        tb_top.phy.script_mark = "";
+      end else if (tb_top.phy.script_mark == "reset_tx") begin
+        fork unlock_pll_c(); join_none
+        tb_top.phy.script_mark = "";
+      end else if (tb_top.phy.script_mark == "check_slot_2") begin
+        check_cut_upload();
+        tb_top.phy.script_mark = "";
+      end
+    end
+  end
+
+  // Outputs low and the link domain held after a tx reset
+  realtime link_held_after_tx = 0.0;
+  realtime link_released_at = 0.0;
+
+  always @(negedge tb_top.dut.tx_reset) tx_reset_end = $realtime;
+
+  always @(negedge tb_top.dut.link_reset) begin
+    link_released_at = $realtime;
+    if (window_domain == 5 && tx_reset_end > 0.0 && $realtime - tx_reset_end > link_held_after_tx)
+      link_held_after_tx = $realtime - tx_reset_end;
+  end
+
+  // A lane frame on the pins at the first link edge after a link reset
+  integer link_releases_with_data = 0;
+  integer link_releases = 0;
+
+  always @(negedge tb_top.dut.link_reset) begin
+    if (window_domain == 0 || window_domain == 5) begin
+      link_releases = link_releases + 1;
+      @(posedge tb_top.link_clk);
+      if (!tb_top.board.link_dropped && !tb_top.board.clock_stopped)
+        link_releases_with_data = link_releases_with_data + 1;
+    end
+  end
+
+  // Lanes relocked after each reset that retrains them
+  realtime lanes_down_at = -1.0;
+  realtime longest_relock = 0.0;
+  integer  relocks = 0;
+
+  always @(tb_top.dut.lane_locked) begin
+    if (tb_top.dut.lane_locked == 8'h00 && lanes_down_at < 0.0 && window_domain >= 0)
+      lanes_down_at = $realtime;
+    if (tb_top.dut.lane_locked == 8'hFF && lanes_down_at >= 0.0) begin
+      relocks = relocks + 1;
+      if ($realtime - lanes_down_at > longest_relock) longest_relock = $realtime - lanes_down_at;
+      note($sformatf("reset: every lane locked again %0.1f us after losing lock",
+                     ($realtime - lanes_down_at) / 1.0e6));
+      lanes_down_at = -1.0;
+    end
+  end
+
+  // Log every ping start of the beam path
+  integer pings_started = 0;
+
+  always @(posedge tb_top.`BEAM_PATH.core_clk) begin
+    if (tb_top.`BEAM_PATH.beam_ping_start) begin
+      if (ping_log != 0) begin
+        $fdisplay(ping_log, "%0d %0d %0d %0.0f %0d %0d", pings_started,
+                  tb_top.`BEAM_PATH.beam_desc.ping_number, tb_top.`BEAM_PATH.beam_desc.sweep,
+                  $realtime, tb_top.`BEAM_PATH.beam_slot, tb_top.`BEAM_PATH.beam_table_id);
+        $fflush(ping_log);
+      end
+      pings_started = pings_started + 1;
+    end
+  end
+
+  // Log every closed fan from the SDRAM backdoor once its header has landed
+  integer fans_closed = 0;
+
+  task automatic log_fan(input integer buffer_index);
+    logic [23:0] header;
+    logic [31:0] words [8];
+    integer number;
+    #(2.0e6);
+    number = fans_closed;
+    fans_closed = fans_closed + 1;
+    header = FAN_HEADER_BASE_WORD + 24'(buffer_index * 8);
+    for (integer w = 0; w < 8; w++) words[w] = tb_top.sdram.memory[tb_top.sdram.word_location(header + 24'(w))];
+    if (fan_log != 0) begin
+      $fdisplay(fan_log, "%0d %0d %0d %0d %0d %0.0f", number, words[1], words[2], words[3][2:0],
+                words[4][20:16], $realtime);
+      $fflush(fan_log);
+    end
+    tb_top.sdram.dump_file(header, 8, $sformatf("%s/dut_fan_header_order_%0d.bin", out_dir, number));
+    tb_top.sdram.dump_file(FAN_BASE_WORD + 24'(buffer_index) * FAN_STRIDE_WORD,
+                           integer'(words[4][15:0]) * integer'(words[3][31:16]) / 2,
+                           $sformatf("%s/dut_fan_order_%0d.bin", out_dir, number));
+  endtask
+
+  always @(posedge tb_top.dut.sdram_domain_clk) begin
+    if (tb_top.dut.fan_closed) begin
+      integer buffer_index;
+      buffer_index = 8 * integer'(tb_top.dut.closed_buffer) + integer'(tb_top.dut.closed_sector);
+      fork log_fan(buffer_index); join_none
+    end
+  end
+
+  // Take the frame that the eth_tx reset cut out of the PHY's receive
+  // errors, because the specification loses it on purpose
+  function automatic void excuse_cut_frames();
+    if (phy_bad_cut == 0 || phy_bad_cut > tx_frames_cut) return;
+    note($sformatf("reset: %0d frame cut by the eth_tx reset left out of the PHY's errors", phy_bad_cut));
+    tb_top.phy.fcs_errors = tb_top.phy.fcs_errors - phy_fcs_cut;
+    tb_top.phy.length_errors = tb_top.phy.length_errors - phy_length_cut;
+    tb_top.phy.preamble_errors = tb_top.phy.preamble_errors - phy_preamble_cut;
+  endfunction
+
+  // Report the port and domain checks of every window that ran
+  function automatic void report();
+    string tested, plan;
+    bit planned_run;
+    close_window();
+    planned_run = $test$plusargs("reset_plan");
+    if ($value$plusargs("reset_plan=%s", plan)) begin
+      for (integer d = 0; d < DOMAINS; d++) begin
+        string name = DOMAIN_NAMES[d];
+        bit planned = 1'b0;
+        for (integer at = 0; at + name.len() <= plan.len(); at++)
+          if (plan.substr(at, at + name.len() - 1) == name && (at == 0 || plan.getc(at - 1) == ",") &&
+              (at + name.len() == plan.len() || plan.getc(at + name.len()) == ",")) planned = 1'b1;
+        if (planned) check(windows[d] > 0, $sformatf("reset_%s_ran", name), $sformatf("%0d windows", windows[d]));
+      end
+    end
+    tested = "";
+    for (integer d = 0; d < DOMAINS; d++) if (windows[d] > 0) tested = {tested, " ", DOMAIN_NAMES[d]};
+    note($sformatf("reset: domains tested:%s", tested));
+    check(transfers_in_reset[POWER_UP] == 0, "power_up_ports_closed_in_reset",
+          transfers_in_reset[POWER_UP] == 0 ? $sformatf("%0d releases", releases_seen[POWER_UP])
+                                            : first_transfer_in_reset[POWER_UP]);
+    // Every reset keeps its ports closed. The rest needs a reset plan, so
+    // runs that reset a domain for other reasons are not judged by it.
+    for (integer d = 0; d < DOMAINS; d++) begin
+      string name = DOMAIN_NAMES[d];
+      if (windows[d] == 0) continue;
+      check(transfers_in_reset[d] == 0, $sformatf("reset_%s_ports_closed", name),
+            transfers_in_reset[d] == 0 ? $sformatf("%0d port releases", releases_seen[d])
+                                       : $sformatf("%0d transfers, first %s", transfers_in_reset[d],
+                                                   first_transfer_in_reset[d]));
+      if (!planned_run) continue;
+      check(taken_after_release[d] > 0 && late_after_release[d] == 0,
+            $sformatf("reset_%s_access_after_release_taken", name),
+            $sformatf("%0d ports offered in the first cycle, %0d followed, %0d taken (longest wait %0d cycles, earliest offer %0d cycles after), %0d withdrawn by their unit, %0d kept waiting%s",
+                      offered_at_release[d], offers_followed[d], taken_after_release[d], longest_take[d],
+                      earliest_offer[d], withdrawn_after_release[d], late_after_release[d],
+                      first_late_offer[d] == "" ? "" : {", first ", first_late_offer[d]}));
+    end
+
+    if (!planned_run) return;
+
+    // Causes that the testbench drives itself
+    if (windows[3] > 0)
+      check(rx_clock_stops > 0 && rx_frames_cut > 0, "reset_eth_rx_frame_on_the_wire",
+            $sformatf("%0d clock stops, %0d frames cut", rx_clock_stops, rx_frames_cut));
+    if (windows[4] > 0) begin
+      check(tx_frames_cut > 0, "reset_eth_tx_frame_leaving", $sformatf("%0d frames cut", tx_frames_cut));
+      check(phy_bad_cut <= tx_frames_cut, "reset_eth_tx_only_the_cut_frame_lost",
+            $sformatf("%0d frames seen bad by the PHY", phy_bad_cut));
+      check(tb_top.phy.retransmits > 0 && tb_top.phy.timeouts == 0, "reset_eth_tx_reply_retransmitted",
+            $sformatf("%0d retransmits, %0d commands unanswered", tb_top.phy.retransmits,
+                      tb_top.phy.timeouts));
+    end
+    if (windows[5] > 0) begin
+      check(pulses_cut > 0 && outputs_left_high == 0, "reset_tx_outputs_low_at_once",
+            $sformatf("%0d pulses cut, %0d outputs high 20 ns later", pulses_cut, outputs_left_high));
+      check(link_held_after_tx >= 1024.0 * 8333.0, "reset_tx_link_held_1024_ticks",
+            $sformatf("link domain released %0.2f us after the tx reset", link_held_after_tx / 1.0e6));
+    end
+    if ($test$plusargs("slot2_image"))
+      check(uploads_checked == 1 && (upload_words_wrong > 0 ? upload_state == 3 : upload_state == 2),
+            "reset_sdram_cut_upload_judged_by_its_image",
+            $sformatf("%0d words differ, slot state %0d", upload_words_wrong, upload_state));
+    if (windows[0] > 0 || windows[5] > 0)
+      check(link_releases > 0 && link_releases_with_data == link_releases, "reset_link_frame_at_first_edge",
+            $sformatf("%0d of %0d link releases with the board sending", link_releases_with_data,
+                      link_releases));
+    if (windows[0] > 0 || windows[5] > 0)
+      check(relocks >= windows[0] + windows[5] && lanes_down_at < 0.0, "reset_lanes_lock_again",
+            $sformatf("%0d relocks, longest %0.1f us", relocks, longest_relock / 1.0e6));
+  endfunction
+
+endmodule

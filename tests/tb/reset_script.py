@@ -1,0 +1,189 @@
+"""Host scripts for the domain reset and sweep cases."""
+
+from pathlib import Path
+
+import host_script as h
+from host_script import command_frame, d
+
+PING_US = 10
+COUNTER_NAMES = [name for name, _ in h.EXPECTED_COUNTERS]
+
+
+def configure(script, case, model_dir, nonce, first=True):
+    """OPEN, registers, commit of every preloaded slot, select and RUN."""
+    if first:
+        script.lines.append("send " + h.arp_request().hex())
+        script.lines.append("expect_arp 200")
+    script.command(d.OPEN, d.open_payload(nonce))
+    script.read_expect(0x0000, [d.ID_VALUE])
+    if first:
+        status = d.read_payload(0x0008, 1)
+        script.lines.append(f"poll 3000 20 0 8 255 255 -1 {command_frame(d.READ, 0, status).hex()}")
+    pairs = h.register_pairs(case)
+    if pairs:
+        script.write_registers(pairs)
+    slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
+    for table in case["tables"]:
+        if not table.get("preload", True):
+            continue
+        image = (Path(model_dir) / f"table_{table['slot']}.bin").read_bytes()
+        script.upload(table["slot"], image, True)
+        script.lines.append(f"poll 20000 50 0 {4 * table['slot']} 15 {h.COMMITTED} {h.REJECTED} {slot_state}")
+    script.command(d.SLOT_SELECT, d.slot_select_payload(case.get("select", 0)))
+    script.write_registers([(0x000C, 1)])
+    script.mark("running")
+
+
+def upload(script, case, model_dir, slot):
+    image = (Path(model_dir) / f"table_{slot}.bin").read_bytes()
+    script.upload(slot, image, False)
+    slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
+    script.lines.append(f"poll 20000 50 0 {4 * slot} 15 {h.COMMITTED} {h.REJECTED} {slot_state}")
+
+
+def clear_counters(script):
+    script.write_registers([(h.COUNTERS + 4 * index, 0) for index in range(len(COUNTER_NAMES))])
+
+
+def read_counters(script, expected):
+    """Show every counter and check those that the specification fixes."""
+    script.command(d.READ, d.read_payload(h.COUNTERS, len(COUNTER_NAMES)))
+    for index, name in enumerate(COUNTER_NAMES):
+        if name in expected and expected[name] == "nonzero":
+            script.lines.append(f"expect_nonzero {index}")
+        elif name in expected:
+            script.lines.append(f"expect_word {index} {expected[name]:08x}")
+        script.lines.append(f"show_word {index} {name}")
+
+
+def control(script, value):
+    script.write_registers([(0x000C, value)])
+
+
+def reset_step(script, case, model_dir, domain, ping_us):
+    """One reset in mid-traffic, then the wait for pinging to recover."""
+    settle = 2 * ping_us
+    clear_counters(script)
+    if domain == "eth_rx":
+        # Cut a command on the wire, lose one during the reset, then send
+        # one on the first receive cycle after it
+        script.lines.append("wait_us 900")
+        script.lines.append("mark reset_eth_rx")
+        write = command_frame(d.WRITE, 0, d.write_payload([(h.SNAP_START, 0x1111)])).hex()
+        script.lines.append("post_again " + write)
+        script.lines.append("wait_reset 1 200")
+        script.lines.append("wait_us 3")
+        script.lines.append("post_again " + write)
+        script.lines.append("wait_reset 0 200")
+        script.write_registers([(h.SNAP_START, 0x2222)])
+        script.read_expect(h.SNAP_START, [0x2222])
+        script.lines.append(f"wait_us {ping_us}")
+    elif domain == "eth_tx":
+        # Cut a reply during a table upload; the host retransmits
+        script.lines.append("wait_us 300")
+        script.lines.append("mark reset_eth_tx")
+        upload(script, case, model_dir, 1)
+        script.command(d.SLOT_SELECT, d.slot_select_payload(1))
+        script.lines.append(f"wait_us {ping_us}")
+    elif domain in ("sdram", "link"):
+        bit = {"link": 0x100, "sdram": 0x400}[domain]
+        script.lines.append("wait_us 600")
+        control(script, 0x1 | bit)
+        script.lines.append("wait_us 20")
+        control(script, 0x1)
+        script.lines.append(f"wait_us {settle}")
+    elif domain == "sdram_upload":
+        # Reset the sdram domain while a SLOT_WRITE is on its way to SDRAM.
+        # The commit that follows must reject the slot exactly when its
+        # image was cut, which the testbench checks against SDRAM, and a
+        # second upload must be committed.
+        image = (Path(model_dir) / "table_1.bin").read_bytes()
+        step = d.SLOT_DATA_MAX
+        chunks = [(offset, image[offset:offset + step]) for offset in range(0, len(image), step)]
+        cut = len(chunks) // 2
+        for offset, data in chunks[:cut]:
+            script.command(d.SLOT_WRITE, d.slot_write_payload(2, offset, data))
+        offset, data = chunks[cut]
+        script.lines.append("post " + command_frame(d.SLOT_WRITE, 0, d.slot_write_payload(2, offset, data)).hex())
+        script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x401)])).hex())
+        script.lines.append("wait_us 20")
+        control(script, 0x1)
+        for offset, data in chunks[cut + 1:]:
+            script.command(d.SLOT_WRITE, d.slot_write_payload(2, offset, data))
+        script.command(d.SLOT_COMMIT, d.slot_commit_payload(2, len(image), d.image_crc(image)))
+        slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
+        script.lines.append(f"poll 20000 50 0 9 3 1 -1 {slot_state}")
+        script.mark("check_slot_2")
+        script.command(d.READ, d.read_payload(h.SLOT_STATE, 2))
+        script.lines.append("show_word 0 SLOT_STATE")
+        script.lines.append("show_word 1 SLOT_ERROR")
+        for offset, data in chunks:
+            script.command(d.SLOT_WRITE, d.slot_write_payload(2, offset, data))
+        script.command(d.SLOT_COMMIT, d.slot_commit_payload(2, len(image), d.image_crc(image)))
+        script.lines.append(f"poll 20000 50 0 8 15 {h.COMMITTED} {h.REJECTED} {slot_state}")
+        script.lines.append(f"wait_us {settle}")
+    elif domain == "tx":
+        script.lines.append("mark reset_tx")
+        script.lines.append(f"wait_us {settle + ping_us}")
+    elif domain == "core":
+        # The core reset clears the register that caused it, so no reply
+        # comes, and the host must open and configure again
+        script.lines.append("wait_us 600")
+        script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x201)])).hex())
+        script.lines.append("wait_us 50")
+        script.command(d.OPEN, d.open_payload(0x5EC0A11))
+        script.read_expect(0x000C, [0])
+        script.read_expect(h.SLOT_STATE, [0])
+        configure(script, case, model_dir, 0x5EC0A12, first=False)
+        script.lines.append(f"wait_us {settle}")
+    else:
+        raise ValueError(f"unknown domain {domain}")
+    read_counters(script, case.get("counters_after", {}).get(domain, {}))
+
+
+def resets_script(case, model_dir, path):
+    """Configure, run one ping clean, then each reset of the plan in turn."""
+    ping_us = case["registers"]["PING_SAMPLES"] * PING_US
+    script = h.Script()
+    configure(script, case, model_dir, case.get("nonce", 0x1234ABCD))
+    script.lines.append("wait_pings 1 20000")
+    for domain in case["reset_plan"]:
+        script.mark(f"step_{domain}")
+        reset_step(script, case, model_dir, domain, ping_us)
+    script.write(path)
+    return script
+
+
+def sweep_script(case, model_dir, path):
+    """A sweep spoiled by an sdram reset, a snapshot, and a table upload
+    beside a volume read-out."""
+    ping_us = case["registers"]["PING_SAMPLES"] * PING_US
+    script = h.Script()
+    configure(script, case, model_dir, case.get("nonce", 0x1234ABCD))
+
+    # Spoil ping 1 of sweep 0
+    script.lines.append("wait_pings 1 20000")
+    script.mark("step_sdram")
+    script.lines.append("wait_us 600")
+    control(script, 0x401)
+    script.lines.append("wait_us 20")
+    control(script, 0x1)
+
+    # Arm the snapshot once the table stream has recovered
+    script.lines.append("wait_pings 3 20000")
+    script.write_registers([(h.SNAP_START, case.get("snap_start", 0))])
+    script.command(d.SNAPSHOT, b"")
+    script.mark("snapshot_armed")
+
+    # Upload a table while volume 1 is read out in the near field of ping 16
+    script.lines.append("wait_pings 16 60000")
+    script.mark("contention")
+    upload(script, case, model_dir, 1)
+    pings = case["pings"] if isinstance(case["pings"], int) else len(case["pings"])
+    script.lines.append(f"wait_pings {pings - 2} 60000")
+    script.lines.append(f"wait_us {6 * ping_us}")
+    read_counters(script, case.get("counters_after", {}).get("sweep", {}))
+    script.command(d.READ, d.read_payload(0x00B0, 1))
+    script.lines.append("show_word 0 VOLUME_NUMBER")
+    script.write(path)
+    return script
