@@ -317,8 +317,16 @@ marked open are not fixed yet and stand in the known issues of the
        loading in between, and the beam path then refuses it. A select of
        a ``LOADING`` slot is answered as "no change" after that slot has
        just become active.
-     - Open. The reply should wait for the beam path's accept or refuse.
-     - None yet
+     - The command processor passes every well-formed select to the beam
+       path and builds the reply from the decision that the slot state
+       machine returns (``slot_select_done`` with ``slot_select_refused``).
+       It waits with no time-out, because the decision follows within five
+       core cycles and a core reset clears both sides.
+     - ``make test-host`` (both races against a model of the slot states,
+       and swept over the timing of the load start and the boundary
+       against the real ``beam_stream_control``, mutants 12 and 13 of
+       ``tests/host/mutants.py``), ``make model`` (the pipeline model with
+       ``REPLY_FROM_DECISION`` false finds the second race)
    * - R32
      - Serious
      - The command processor sent ``SLOT_COMMIT`` to the checker as soon as
@@ -352,3 +360,60 @@ marked open are not fixed yet and stand in the known issues of the
      - The busy flag is registered in the SDRAM domain before the
        synchronizer.
      - ``make crossings`` (found it on run 4), ``make test-fan2``
+   * - R35
+     - Moderate
+     - ``PULSE_CYCLES`` accepted 1 to 400 carrier cycles, while the peak
+       loss against the exact-delay beamformer exceeds 0.5 dB below 8
+       cycles (0.547 dB at 7). A host could fire a pulse for which the
+       fan misses the bar of the requirement.
+     - The specification derives the shortest pulse, 8 cycles (20 µs),
+       from the 100 kHz baseband and the 3 cm bin, and the register file
+       and the model refuse shorter values with ``BAD_VALUE``.
+     - ``make test-host`` (a write of 7 is refused and leaves the register
+       unchanged, 8 is accepted, mutant 11), ``make test-modeltest``
+   * - R36
+     - Serious
+     - ``CONTROL`` bit 9 fed the core reset synchronizer directly, while
+       the core reset clears the register that holds the bit. The reset
+       then ends its own cause through an asynchronous loop, and the width
+       of the pulse that sets the synchronizer is set by routing.
+     - ``clock_reset`` samples the bit on the core clock and holds the
+       request for 16 cycles on a register that only the lock of PLL A
+       resets.
+     - ``make test-clock-reset`` (a self-clearing bit gives 20 cycles of
+       reset, and 3 with the old connection)
+   * - R37
+     - Moderate
+     - One-side resets of the volume merger and the snapshot unit lost or
+       refused transfers: merge weights were taken and lost while either
+       side was in reset, ``VOLUME_NUMBER`` lost the last volume after a
+       core reset, the snapshot was not busy during a core reset, an arm
+       right after a core reset was lost, and an arm after an sdram reset
+       was refused until a dead capture ended.
+     - Weights are refused in reset, the volume number is resent, the
+       snapshot is busy in reset, an arm waits for the sdram side to be
+       idle, and the core side abandons a capture once the FIFO stops
+       accepting.
+     - ``make test-fan2`` (merger and snapshot reset benches), planted
+       faults of ``make mutants-fan2``
+   * - R38
+     - Moderate
+     - The specification said that an eth_tx reset leaves a gap in the
+       volume or snapshot numbers. A reset shorter than a read-out keeps
+       the number, and the datagrams formed during the reset are lost.
+     - The specification now states the datagram gap. The sdram sides go
+       on forming datagrams during an eth_tx reset and drop them, which
+       loses more than the datagrams on the wire (open, see the known
+       issues).
+     - ``make test-fan2`` (eth_tx reset in mid-datagram for both units)
+   * - R39
+     - Serious
+     - Run 5 failed the SDRAM clock on a path from a client's FIFO through
+       the arbiter's ``write_take`` into the controller's command decision
+       and back, so one combinational path crossed three units.
+     - Requests and grants are registered in the arbiter, write data passes
+       a skid buffer per client, the controller buffers the next chunk, and
+       ``chunk_ready``, ``write_take`` and ``write_end`` are registers. The
+       new latencies are in the SDRAM document.
+     - ``make test-sdram`` (latency, read-after-write and follow checks on
+       three seeds), ``make ooc-sdram``

@@ -44,9 +44,10 @@ Bits          Width  Field
                      order)
 ============  =====  ===========================================================
 
-The board sends frames as soon as its line clock runs, with zero samples
-until its converters start. It never stops sending frames while it is
-powered, so a missing frame is a lost link.
+The sample clock, and with it the line rate, keeps the tolerance of the
+transmit TCXO (±50 ppm assumed). The board sends frames as soon as its line
+clock runs, with zero samples until its converters start. It never stops
+sending frames while it is powered, so a missing frame is a lost link.
 
 Ping sync code
 ~~~~~~~~~~~~~~
@@ -148,6 +149,15 @@ every reset too. The longest pulse that it
 lets through is 1 ms (51,200 ticks), and over any long window the pulses
 take at most one thirty-second of the time.
 
+Seen at the pins, the level ``H`` replayed from the outputs (+31 for every
+tick in which any output is high, -1 for every other tick) never stays at
+``HMAX`` for a whole tick with an output high. That holds for the longest
+pulse at the shortest ping period, with every register at either end of
+its range, across a transmit reset and across a loss of lock of PLL C, and
+``make test-tb-duty`` checks it. Every ping that fires while ``H`` is too
+high still sends its mark and descriptor, drives no output and counts once
+in ``COUNT_DUTY``.
+
 Link watchdog
 ~~~~~~~~~~~~~
 
@@ -165,6 +175,22 @@ When the forwarded clock stops for 16 transmit ticks, the watchdog holds
 the link domain in reset until the clock has run again for 1,024 link
 ticks. It does the same after a transmit reset. The sample clock keeps
 running through a transmit reset.
+
+At the pins this gives the following outcome of a lost link, which ``make
+test-tb-link`` checks.
+
+* Every projector output is low no later than four sample periods and
+  0.25 µs after the end of the last good frame on lane 0. The 0.25 µs
+  cover the lane pipeline, the synchronizer of the good-frame toggle and
+  the pin register.
+* From then until the link has delivered 1,024 good frames after it
+  returns, no ping sync code is completed and no projector output rises.
+* Pinging resumes on the ping grid without any host command, and the ping
+  number continues from the last ping that fired.
+* The peak of a point target in the beams of every ping after a retrain,
+  and after a power-up with other lane skews and another forwarded clock
+  phase, lies within one baseband sample of its peak before, because
+  sample 0 is the sample taken on ``E0`` whatever the lanes did.
 
 Registers
 ---------
@@ -244,7 +270,7 @@ Register                                        Accepted values
 ==============================================  ================================
 ``CONTROL``                                     Bits 0 and 8 to 12 only
 ``PING_SAMPLES``                                256 to 65,535
-``PULSE_CYCLES``                                1 to 400
+``PULSE_CYCLES``                                8 to 400
 ``SECTOR_ORDER``                                Bits 23:0 only
 ``BINS``                                        Even, 16 to 5,600, and at most
                                                 ``PING_SAMPLES / 4`` at the
@@ -263,6 +289,40 @@ clears itself after 4,096 core cycles, because no command can reach the
 register file while it is set. The reply to that write is lost, and a
 retransmission of the command gets the stored reply. Bits 8, 10 and 12
 stay set until you clear them.
+
+A domain is also reset alone when its clock source fails. The eth_rx domain
+is reset while the PHY receive clock is missing, the eth_tx domain while
+PLL B is out of lock, and the tx domain while PLL C is out of lock. At the
+ports a reset of one domain then gives these outcomes.
+
+=========  ====================================================================
+Reset      What you see
+=========  ====================================================================
+link       ``COUNT_LINK_LOST`` counts one loss. The ping being received is
+           invalid, and pinging resumes by itself once every lane has locked
+           again and sent 1,024 good frames
+core       The command that caused it gets no reply. Every register returns to
+           its default, every slot reads ``EMPTY`` and the session is closed, so
+           you must ``OPEN``, write the registers, commit and select a table
+           and set ``RUN`` again. Tables in SDRAM are kept, so a commit
+           without a new upload is enough
+sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
+           never closed, so the volume of its sweep is abandoned and its
+           number is missing. Pings after it are formed normally. Slot data
+           of a ``SLOT_WRITE`` still on its way to SDRAM is lost although
+           the command was answered ``OK``, so the next ``SLOT_COMMIT`` of
+           that slot rejects it with reason 1 and you must upload it again
+eth_rx     The frame on the wire and every frame sent during the reset are
+           dropped without a reply. A frame that starts in the first receive
+           cycle after the reset is executed
+eth_tx     The frame being sent is cut short, so the PHY receives it damaged,
+           and queued replies and data datagrams are dropped. A command that
+           you send again after the reset gets its stored reply
+tx         Every projector output is low within one transmit tick. Pinging
+           resumes without the host once the lanes have trained again, with
+           ping number 0 in sweep 0. ``COUNT_LINK_LOST`` does not count the
+           link loss that the reset causes
+=========  ====================================================================
 
 Host command protocol
 ---------------------
@@ -475,7 +535,9 @@ A ``SLOT_SELECT`` of a ``COMMITTED`` slot makes it pending. Selecting a
 slot that is already ``PENDING`` or ``LOADING`` is accepted and changes
 nothing. Selecting the ``ACTIVE`` slot cancels a pending selection, and is
 refused with ``SLOT_BUSY`` while another slot is ``LOADING``. Every other
-``SLOT_SELECT`` is refused with ``SLOT_BUSY``.
+``SLOT_SELECT`` is refused with ``SLOT_BUSY``. The reply states what was
+done. It is ``OK`` when the select was accepted, whether or not it changed
+a state, and ``SLOT_BUSY`` when it changed nothing.
 
 After the last record of ping ``k`` has left SDRAM, the stream loads the
 initial delays and weights of ping ``k+1`` into the spare bank of every
@@ -497,6 +559,13 @@ Where requests meet:
   time. A write to a committed slot makes the following select fail.
 * A select that arrives in the same core cycle as the start of the spare
   bank load is treated as arriving after it.
+* A ``SLOT_SELECT`` that meets the start of the spare bank load or a ping
+  boundary is decided on the slot states that they leave, and its reply
+  gives that decision. A select of the ``ACTIVE`` slot that meets the start
+  of the load of the pending slot is refused. A select of the ``LOADING``
+  slot that meets the boundary at which it becomes ``ACTIVE`` is taken as a
+  select of the active slot, so it cancels a pending selection, or is
+  refused if the load of the pending slot has already started.
 * A register write that arrives during a ping is applied at the next
   announcement point for *ping* registers, at the start of the next sweep
   for *sweep* registers, and at once otherwise. All *ping* registers written

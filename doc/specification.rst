@@ -130,8 +130,10 @@ Engine ``e`` owns staves ``4e`` to ``4e+3``. Its stave buffer holds the last
 64 half-samples of each of its staves. The buffer is kept twice in pair
 layout, so one read returns both neighbours of the interpolation. The low
 copy holds half-sample ``m`` at address ``m`` and the high copy holds
-``m+1`` there. The half-sample writes reach every engine over one registered
-bus, and each engine keeps the writes of its own four staves.
+``m+1`` there. The half-sample and spare-bank writes reach the engines
+through one register copy for each group of four engines, and each engine
+keeps the writes of its own four staves. The copies are kept apart in
+synthesis (``make netlist-beam`` checks the netlist).
 
 The control word of each term passes from engine to engine with one register
 per hop, and so does the partial beam sum. For each term an engine reads the
@@ -141,8 +143,8 @@ interpolates (two multipliers), rotates by the phasor with the three-multiply
 Gauss form (three multipliers), scales by the aperture weight (two
 multipliers), sums its four staves and adds the sum to the one arriving from
 the previous engine, with the arithmetic of the `unit boundaries
-<units.rst>`__. An engine is 25 cycles deep, so a beam sum leaves the last
-engine 41 cycles after its control word enters the first.
+<units.rst>`__. An engine is 26 cycles deep, so a beam sum leaves the last
+engine 42 cycles after its control word enters the first.
 
 A code that would fall below zero is held at zero and marks the ping as an
 underflow. Each engine holds two delay banks of 2,048 codes (one per ping,
@@ -336,14 +338,19 @@ core       Registers return to their defaults, so       No ping fires while it l
                                                         held, and a datagram in flight is dropped
 sdram      The controller repeats its start-up without  The core restarts the table stream and
            the 200 µs wait and is ready 62 cycles       drops a ping whose spare bank is then not
-           later. SDRAM contents are kept               loaded. The fan writer drops the running
-                                                        ping whole and counts it in
-                                                        ``COUNT_DROPPED``
+           later. SDRAM contents are kept, but slot     loaded. The fan writer drops the running
+           data still on its way to SDRAM is lost       ping whole and counts it in
+                                                        ``COUNT_DROPPED``. The next commit of a
+                                                        slot whose data was lost rejects it
+                                                        (reason 1)
 eth_rx     A frame being received is dropped whole      The core sees no command until it ends
-eth_tx     A datagram being sent is lost                Queued replies and data datagrams are
-                                                        dropped whole. The host retransmits and
-                                                        gets the stored reply, and you see a gap
-                                                        in the volume or snapshot numbers
+eth_tx     A datagram being sent is lost                Queued replies and data datagrams, and
+                                                        those that the merger and the snapshot
+                                                        unit form during the reset, are dropped
+                                                        whole. The host retransmits and gets the
+                                                        stored reply. The volume or snapshot
+                                                        being sent goes on, so you see a gap in
+                                                        its datagrams, not in the numbers
 tx         Sequencer, transmitter and watchdog return   The watchdog starts with the link lost and
            to reset and every projector output goes     the link clock absent, so the link domain
            low at once. The duty limiter keeps its      is held in reset for 1,024 link ticks after
@@ -354,28 +361,142 @@ tx         Sequencer, transmitter and watchdog return   The watchdog starts with
 
 A PLL losing lock resets the domains that it clocks in the same way.
 
+The volume merger and the snapshot unit each have a core side, an sdram
+side and an eth_tx side, and a reset of one side alone has the outcomes
+below. The merger
+refuses weights while either of its sides is in reset, because its crossing
+would lose them.
+
+=========  ==========================================  ==========================================
+Reset      Volume merger                               Snapshot
+=========  ==========================================  ==========================================
+core       A volume being sent goes on unchanged.      A capture ends, sends nothing and uses up
+           ``weight_ready`` is low during the reset    its snapshot number, so the next snapshot
+           and high in the first cycle after it, and   shows a gap. A read-out goes on unchanged.
+           ``VOLUME_NUMBER`` shows the last volume     ``snapshot_busy`` is high during the reset.
+           again a few cycles later                    An arm in the first cycle after it is
+                                                       taken, and its capture starts at the first
+                                                       ping after a running read-out
+sdram      The volume being merged stops after the     A capture or read-out is lost, and the
+           datagram in flight, which can be cut        core side returns to idle at once, so an
+           short, and is not counted in                arm in the first core cycle after the
+           ``COUNT_ABANDONED``. The merge weights      reset is taken. Snapshot numbers start
+           are kept, the next sweep merges             again at 0. A ping start in the three
+           normally, and a weight offered in the       core cycles after the reset cannot start
+           first core cycle after the reset is taken   a capture, which then waits for the next
+           three cycles later                          ping
+eth_tx     The datagram on the wire, the queued ones   The same. The read-out goes on,
+           and those formed until the output FIFO      ``snapshot_busy`` stays high until it
+           leaves its reset are lost whole. The        ends, and the snapshot number is kept
+           volume goes on and is not counted in
+           ``COUNT_ABANDONED``
+=========  ==========================================  ==========================================
+
 Each reset is tested alone in mid-traffic, together with a transfer offered
-in the first cycle after it ends.
+in the first cycle after it ends. The unit tests place that transfer
+exactly. ``make test-tb-resets`` resets each domain alone in ``sonar_top``
+through its pins and is described below the table.
 
 =========  =================================  =========================================
 Reset      Test in mid-traffic                First cycle after the reset
 =========  =================================  =========================================
-link       ``make test-link``                 Nothing written into the frame FIFOs
+link       ``make test-link``,                Nothing written into the frame FIFOs
+           ``make test-tb-resets``
 core       ``make test-link``,                Nothing popped, a mark taken and paired,
-           ``make test-ddc``,                 an ``OPEN`` executed
-           ``make test-host``
+           ``make test-ddc``,                 an ``OPEN`` executed, a merge weight and
+           ``make test-host``,                a snapshot arm taken
+           ``make test-fan2``,
+           ``make test-tb-resets``
 sdram      ``make test-sdram``,               Arbiter ready 62 cycles later, upload
            ``make test-host``,                accepted after it, a ping start pushed
-           ``make test-fan``                  into the fan FIFO
+           ``make test-fan``,                 into the fan FIFO, a snapshot arm taken,
+           ``make test-fan2``,                a merge weight taken three cycles later
+           ``make test-tb-resets``,
+           ``make test-tb-sweep``
 eth_rx     ``make test-host``,                A frame that starts in that cycle is
-           ``make test-tb``                   executed, a command through the pins in
-                                              the first cycle after both Ethernet
-                                              domains leave reset
+           ``make test-tb``,                  executed, a command through the pins in
+           ``make test-tb-resets``            the first cycle after both Ethernet
+                                              domains leave reset, and after the
+                                              eth_rx domain alone leaves it
 eth_tx     ``make test-host``,                A payload offered in that cycle is sent
-           ``make test-tb``
+           ``make test-tb``,
+           ``make test-fan2``,
+           ``make test-tb-resets``
 tx         ``make test-tx``,                  No descriptor write accepted
-           ``make test-ddc``
+           ``make test-ddc``,
+           ``make test-tb-resets``
 =========  =================================  =========================================
+
+``make test-tb-resets`` runs two cases of 256-sample pings at 1,500 m/s
+(``resets_1500`` and ``resets_tx_core_1500``). The host script configures
+the image, lets one ping pass and then resets one domain at a time while
+pings are received. The ``CONTROL`` bits reset the link, core and sdram
+domains. The eth_rx, eth_tx and tx domains are reset by the causes that
+reset them alone, because bit 11 resets both Ethernet domains together.
+The last run gave 378 passed, 0 failed, in 25 minutes of wall time.
+
+=========  =============================================  ===============================================
+Reset      Cause and moment                               Outcome checked
+=========  =============================================  ===============================================
+eth_rx     PHY receive clock stopped for 2 µs at the      The command on the wire and one sent during
+           pin, 200 ns into a command frame, 0.9 ms       the reset are lost, and one that starts in the
+           into a ping                                    first receive cycle after it is executed. The
+                                                          ping is bit-equal
+eth_tx     PLL B out of lock for 450 µs, 300 ns into a    Only the cut frame is lost. The host
+           reply during a table upload of slot 1          retransmits (twice) and gets the stored
+                                                          replies, the slot is ``COMMITTED`` and
+                                                          selected, and the pings that follow use it
+                                                          and are bit-equal
+sdram      ``CONTROL`` bit 10 for about 20 µs, 0.6 ms     ``COUNT_DROPPED`` is 1, no fan is closed for
+           into a ping                                    that ping, ``COUNT_LINK_LOST`` is 0, and the
+                                                          pings after it are bit-equal
+sdram      ``CONTROL`` bit 10 sent right behind a         The commit rejects slot 2 with reason 1
+           ``SLOT_WRITE``, halfway through an upload      exactly when its image in SDRAM differs from
+           of 83 KB into slot 2                           the file (59 of 20,824 words were lost), and
+                                                          a second upload is committed
+link       ``CONTROL`` bit 8 for about 20 µs, 0.6 ms      The board sends on the first link edge after
+           into a ping                                    the reset, every lane locks again (434 µs),
+                                                          ``COUNT_LINK_LOST`` is 1 and pinging resumes
+                                                          without the host
+tx         PLL C out of lock for 2 µs, 5.5 µs into a      Every projector output is low 20 ns later, the
+           pulse                                          link domain is released 8.6 µs after the tx
+                                                          reset and the lanes lock again. The first
+                                                          ping after it has ping number 0 in sweep 0,
+                                                          and ``COUNT_LINK_LOST`` stays 0
+core       ``CONTROL`` bit 9, 0.6 ms into a ping          The write gets no reply. ``CONTROL`` reads 0
+                                                          and ``SLOT_STATE`` reads every slot
+                                                          ``EMPTY`` after a new ``OPEN``, and after a
+                                                          commit of the table left in SDRAM, a select
+                                                          and ``RUN`` the pings are bit-equal again
+=========  =============================================  ===============================================
+
+In every case the testbench watches both ports of every clock-crossing
+FIFO, every SDRAM client request, the register bus and the projector delay
+writes. No port may take a transfer while either of the domains behind it
+is in reset, and after each release the first access offered at each port
+is followed until it is taken. Every ping that no link, core, sdram or tx
+reset touched must be bit-equal to the model at the stave sample where the
+board saw its mark, with its fan equal and valid and its projector edges
+within one tick. Pings touched by those resets are not compared, and the
+specification leaves their beams open.
+
+Through the pins, no access can be placed in the first cycle after a core,
+sdram, eth_tx or tx reset, because no unit keeps an offer waiting across a
+reset. The run therefore reports how many cycles after the release the
+first access came and that it was taken (the first SDRAM request 62
+cycles after an sdram reset, once the controller is ready, and the first
+reply 333 µs after the eth_tx reset, at the host's second retransmission). The unit tests in the table above place
+those transfers in the first cycle.
+
+``make test-tb-sweep`` runs ``sweep_1400`` outside CI, because it needs
+about 65 ms of simulated time. An sdram reset in ping 1 spoils sweep 0,
+which must be abandoned (``COUNT_ABANDONED`` is 1) and leave volume 0
+missing. Sweep 1 must give volume 1 equal to the model with its eight fan
+headers. A snapshot armed in ping 3 must equal the model's baseband of the
+64 staves, and a table upload runs while volume 1 is read out in the near
+field of ping 16, with the densest 256-beam table (1,400 m/s), so that the
+table stream, fan writer, snapshot capture, volume merger, slot writer and
+table checker all use the SDRAM at once. ``COUNT_UNDERFLOW`` must stay 0.
 
 ``make test-clock-reset`` checks that each ``CONTROL`` bit resets its own
 domains and no others.
@@ -520,7 +641,7 @@ Cycle budget
 
 A sample period is 1,200 core cycles (120 MHz × 10 µs). The sweep takes
 4 × 256 = 1,024 cycles, or 4 × 280 = 1,120 in the second release, plus about
-4 cycles to finish its last lookup. The chain fill of 41 cycles and the 4
+4 cycles to finish its last lookup. The chain fill of 42 cycles and the 4
 output cycles overlap the next sweep, because a new sweep can be issued
 while the last beams of the previous one are still in the chain.
 
@@ -532,6 +653,31 @@ cycles (6 %). That is far more than the jitter and than any oscillator
 offset (100 ppm is 0.12 cycles a sample). One sweep request can also wait behind the running one, so
 a sample arriving early delays its sweep instead of losing it, and only a
 second request on top counts as an overrun.
+
+Clock tolerances
+~~~~~~~~~~~~~~~~
+
+The image assumes these source tolerances. They are not yet confirmed
+against the parts of the board.
+
+=========================  ==========  ==========================================
+Source                     Tolerance   Clocks that follow it
+=========================  ==========  ==========================================
+25 MHz board oscillator    ±50 ppm     core, sdram, eth_tx
+12.8 MHz TCXO              ±50 ppm     tx, and through the board the sample
+                                       clock, the line rate and link
+PHY receive clock          ±100 ppm    eth_rx (the limit of IEEE 802.3)
+=========================  ==========  ==========================================
+
+Core and tx can then differ by 100 ppm, and eth_rx and eth_tx by 150 ppm.
+At 100 ppm a baseband sample arrives within 0.12 core cycles of 1,200,
+the lane aligner pops at most one frame every 74 cycles against one every
+75, and the arrival of the frames moves by a whole core cycle every 83 µs,
+so every crossing sees every phase within a short run. At 150 ppm a received
+frame of 1,518 bytes is 0.23 bytes longer or shorter in eth_tx time, which
+the frame FIFOs absorb because they commit whole frames. ``make
+test-tb-drift`` runs the short case with the oscillator at one end of its
+tolerance and the TCXO and PHY at the other, in both directions.
 
 Prefetch FIFO
 ~~~~~~~~~~~~~
@@ -814,6 +960,30 @@ Most of the loss comes from the linear interpolation, not from ``q``.
 The `delay quantum document <delay_quantum.rst>`__ gives the whole study and
 what it did not cover.
 
+Shortest pulse
+~~~~~~~~~~~~~~
+
+``PULSE_CYCLES`` accepts 8 to 400 carrier cycles and refuses a shorter
+pulse with ``BAD_VALUE``, so every pulse that the image can fire meets the
+bar. The limit follows from the bin and the baseband.
+
+A 3 cm bin holds 40 µs of two-way time (four baseband samples), so the bins
+resolve any pulse of up to 40 µs (16 cycles), and a shorter pulse gives no
+finer range in the fan. The baseband is 100 kS/s complex and passes 50 kHz
+on either side of the carrier. The main lobe of a pulse of length ``T``
+reaches ``1/T`` from the carrier, and it fits the baseband only when ``T``
+is at least 20 µs, which is 8 cycles at 400 kHz. A shorter pulse leaves the
+down-converter with energy up to its 50 kHz cutoff, where a linear
+interpolation halfway between samples 5 µs apart keeps only 0.71 of the
+amplitude, and the worst loss rises above the bar (0.547 dB at 7 cycles).
+The 8-cycle pulse covers half a bin (1.5 cm at 1,500 m/s), so the limit
+costs no range resolution.
+
+The study ran eight pulse lengths from 1 to 16 cycles on 256 beams, and 7
+and 8 cycles on 280 beams. On 256 beams the worst loss fell from 0.377 dB
+at 8 cycles to 0.319 dB at 12 and 0.263 dB at 16 as the spectrum narrows.
+Pulses longer than 16 cycles were not run.
+
 Protocol models
 ---------------
 
@@ -832,8 +1002,28 @@ selecting a slot that is already pending or loading changes nothing.
 
 The beam path follows all three rules (design review R25), and the host
 port sends a commit only after the slot writer has counted every burst as
-written (R32). The reply to ``SLOT_SELECT`` is still chosen from slot states
-a few cycles older than the decision of the beam path (R31).
+written (R32).
+
+The host port answers ``SLOT_SELECT`` with the decision of the beam path
+(R31). It passes every select with a valid slot number to the beam path,
+which decides it on its own slot states and returns ``slot_select_done``
+with ``slot_select_refused`` three core cycles later. The select passes two
+registers before it is decided and the decision is registered once. A ping
+boundary or an abandoned load in the deciding cycle holds it for one more
+cycle, and both in consecutive cycles for two. The reply is ``SLOT_BUSY`` when the select was refused and
+``OK`` otherwise, so a load start or a ping boundary that comes between the
+check of the command and the decision changes the reply with the outcome.
+Run with the reply taken from the slot states seen by the command processor,
+the pipeline model finds a select of a loading slot answered ``OK`` that the
+beam path refuses, because the slot became active and the load of the
+pending slot started before the decision.
+
+The command processor waits for the decision with no time-out, since a
+reply on a time-out could state something that was not done. It cannot
+hang, because the decision always follows within five cycles and both
+units share the core reset. A core reset while it waits clears the select
+in both, and the command gets no reply, like any command that a core reset
+cuts.
 
 Tests
 -----
@@ -867,9 +1057,11 @@ Target                  Runs   What it covers
                                three seeds, guaranteed shares, reset of the domain
                                alone
 ``test-host``           CI     Host port and register file with sessions, replay,
-                               resets and the commit wait
+                               resets, the commit wait and select races against
+                               the beam path's slot state machine
 ``test-tx``             CI     Sequencer, transmitter, duty limiter and watchdog
-``test-clock-reset``    CI     Each ``CONTROL`` bit resets its own domains only
+``test-clock-reset``    CI     Each ``CONTROL`` bit resets its own domains only, and
+                               the core bit holds its reset for 16 cycles
 ``test-tables``         CI     Tables, loader and the exact beamformer
 ``test-model``          CI     Model smoke tests
 ``test-modeltest``      CI     Model unit tests written from the documents
@@ -877,6 +1069,16 @@ Target                  Runs   What it covers
 ``test-tb``             CI     Top level through its pins, described below
 ``test-tb-speeds``      CI     Top level at ``near_1400`` and ``near_1600`` with the
                                worst near-field tables, 65 checks each
+``test-tb-link``               Link dropped during a pulse and during reception, after
+                               three power-ups with different lane skews and clock
+                               phases, range zero compared across all of them
+``test-tb-duty``               Longest pulse at the shortest ping period, registers at
+                               their extremes, tx reset and PLL C lock loss
+``test-tb-drift``              Short case with the oscillators at the ends of their
+                               tolerances, in both directions
+``test-tb-host``               ARP, ICMP echo, a bad FCS, frames for other addresses,
+                               a session restart and delayed duplicates, through the
+                               pins
 ``test-faults``         CI     Every planted fault caught by its check
 ``pack``                CI     Whole design placed, routed and packed into a
                                bitstream, timing not judged
@@ -908,6 +1110,72 @@ frames per tap (``COOLED_AT_CONFIGURATION`` and
 ``TRAINING_FRAMES_PER_TAP`` of ``sonar_top``). ``make test-tb-full`` keeps
 the production values of both.
 
+The scenario targets run the same testbench through ``tests/tb/run_scenario.py``
+with pings of 256 samples, one point target repeated in every ping and
+faults timed by the models themselves. Each passes when every check below
+holds, besides the checks of the testbench itself.
+
+``test-tb-link`` (case ``link_1500``, ten ping periods)
+   The board drops every lane for 50 µs from 10 µs into the pulse of the
+   fourth ping, and for 1.2 ms from 1.5 ms into the reception of the sixth,
+   so that the link is down at the announcement of the seventh. The
+   projector outputs must stop within the bound of the link watchdog in the
+   `interface specification <interface.rst>`__, no mark or projector edge
+   may follow until 1,024 frames after the link returns, at least one ping
+   period must pass without a ping, pinging must resume on the ping grid
+   with no host command and consecutive ping numbers, and
+   ``COUNT_LINK_LOST`` must read 2. Every ping that no drop
+   touches (a drop touches the ping before it through the 208 stave samples
+   of look-ahead) must give beams bit-equal to the model at its place on
+   the ping grid, with the peak of the target within one baseband sample
+   and one beam of the first ping.
+``test-tb-link-power``
+   The same after two more power-ups, lane skews ``21012100`` and
+   ``00000022`` bits with the forwarded clock 3.4 ns and 0.6 ns after the
+   data (``test-tb-link`` uses ``01210212`` and 1.3 ns). The peak sample of
+   the target in every intact ping of the three runs must lie within one
+   baseband sample.
+``test-tb-duty`` (case ``duty_1500``)
+   Pulses of 400 carrier cycles every 256 samples, every register written
+   with ``0xFFFFFFFF`` and with the end of its range, a tx reset by
+   ``CONTROL`` bit 12 and a 20 µs stop of the TCXO. The first pulse must
+   match the model, every later ping must fire without driving an output,
+   ``COUNT_DUTY`` must count them, and the level replayed from the pins
+   must never hold an output high at ``HMAX``.
+``test-tb-drift``
+   The short case ``tb_1500`` with the board oscillator at -50 ppm and the
+   TCXO at +50 ppm and the PHY at +100 ppm, and then with every sign
+   turned. Beams, fans and projector edges must equal the model, and
+   ``COUNT_UNDERFLOW``, ``COUNT_DROPPED``, ``COUNT_RX_BAD``,
+   ``COUNT_REALIGN`` and ``COUNT_LINK_LOST`` must read zero.
+``test-tb-host`` (case ``host_1500``)
+   An ARP request and an ICMP echo request must be answered. A command
+   with a bad FCS must count once in ``COUNT_RX_BAD`` and not run. A
+   command for another station address or another IP address must get no
+   reply and no count. A repeat of the last command must get its stored
+   reply without running again, a delayed duplicate of an older command no
+   reply, and a command of the old session after a new ``OPEN`` must get
+   ``BAD_SESSION``. A retransmitted ``OPEN`` must echo the nonce and keep
+   the session and its sequence number (design review R19 and R20).
+
+=======================  ===============  ============  =====================
+Target                   Simulated time   Wall time     Last result
+=======================  ===============  ============  =====================
+``test-tb-link``         30 ms            14 min 41 s   80 passed, 0 failed
+``test-tb-link-power``   2 × 30 ms        28 min 3 s    164 passed, 0 failed
+``test-tb-duty``         23 ms            11 min 1 s    101 passed, 2 failed
+``test-tb-drift``        2 × 12 ms        12 min 18 s   272 passed, 2 failed
+``test-tb-host``         12 ms            5 min 28 s    97 passed, 1 failed
+=======================  ===============  ============  =====================
+
+Every scenario check passed. The failures are checks of the domain reset
+monitor of the testbench, ``reset_eth_rx_frame_on_the_wire`` in every
+target but the first two and ``reset_tx_outputs_low_at_once`` in
+``test-tb-duty``. The monitor asks for a receive clock stop and for a pulse
+cut by the tx reset, while these scripts reset the Ethernet domains by
+``CONTROL`` bit 11 and reset the tx domain between pulses. The wall times
+were taken while other simulations and place and route shared the machine.
+
 Known issues
 ------------
 
@@ -925,11 +1193,6 @@ Seeds 1, 3 and 4 not reported               Only seed 2 was routed to the end in
                                             run 4
 Full-length run's host script fails four    Its waits are timed for short pings;
 checks                                      beams, fan and edges are equal
-Pulses under 8 carrier cycles miss the      Linear interpolation on the 5 µs grid
-0.5 dB bar                                  (0.55 dB worst at 7 cycles), not ``q``
-The reply to ``SLOT_SELECT`` can disagree   The command processor chooses the reply
-with its outcome in two races               before the beam path applies the select
-                                            (design review R31)
 Link receiver and host port use more LUTs   4,430 and 7,100 LUT4 equivalents
 than estimated                              against 2,800 and 3,000
 nextpnr reports no hold times for ECP5      Hold is not checked by the flow
