@@ -1,10 +1,11 @@
 # Flow scripts: place-and-route report, seed table, test runner, floorplan
 
 FLOWCHECK_BUILD := $(BUILD)/flowcheck
-CI_JOBS ?= 6
+CI_JOBS ?= 10
 
-# Suites known to run longest, started first by the parallel CI runner
-CI_FIRST ?= test-tb test-faults test-beam
+# Suites that run longest, started first
+CI_FIRST ?= test-tb-resets test-tb-link test-tb-drift test-tb-duty test-tb-resets-tx test-tb-speeds \
+            test-tb test-faults test-beam
 
 .PHONY: test-flowcheck
 
