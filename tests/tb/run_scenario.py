@@ -399,6 +399,7 @@ def main():
     arguments = parser.parse_args()
     arguments.build = str((ROOT / arguments.build).resolve()) if not os.path.isabs(arguments.build) \
         else arguments.build
+    results.build = arguments.build
     unknown = [name for name in arguments.scenarios if name not in SCENARIOS]
     if unknown:
         parser.error(f"unknown scenarios {unknown}, known {sorted(SCENARIOS)}")
