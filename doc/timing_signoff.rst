@@ -18,7 +18,7 @@ Command                    What it does
 =========================  =====================================================
 ``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn`` and
                            judges every clock and hold
-``make pnr-seeds``         Seeds 2, 1, 3 and 4 side by side, then the seed table
+``make pnr-seeds``         Seeds 3, 1, 2 and 4 side by side, then the seed table
 ``FLOORPLAN=1``            Adds ``constraints/floorplan.py`` before placement,
                            with results in ``build/flow/seedn_floorplan``
 ``make test-flowcheck``    Checks of the report, the seed table, the test
@@ -59,9 +59,11 @@ Hold                                   the log reports violations, or the hold
 =====================================  ==========================================
 
 The seed table passes when all four seeds are reported, the committed seed
-(``SEED``, 2) meets every clock and hold, and at least one of the other
+(``SEED``, 3) meets every clock and hold, and at least one of the other
 three does. A seed that crashes or never routes keeps its row, with its
-first failure.
+first failure. The committed seed is 3 because it is the seed on which
+router2 finishes the current netlist soonest. CI packs with it, and seed 2
+was still above 100 overused wires after 150 iterations (run 8).
 
 How nextpnr checks hold
 -----------------------

@@ -57,6 +57,8 @@ module board_model #(
   longint  edge_count = 0;
   realtime edge_time = 0.0;
   real     sample_period = 625000.0;
+  bit      sample_gap = 1'b0;
+  integer  sample_clock_jumps = 0;
   realtime last_sync_change = 0.0;
   integer  sync_position = -1;
   logic [3:0] sync_number = '0;
@@ -178,7 +180,11 @@ module board_model #(
   // Take one sample per rising edge and decode ping sync
   always @(posedge sample_clk) begin
     bit mark;
-    if (edge_count > 0) sample_period = $realtime - edge_time;
+    if (edge_count > 0) begin
+      if ($realtime - edge_time > 1.01 * sample_period || $realtime - edge_time < 0.99 * sample_period)
+        sample_gap = 1'b1;
+      if ($realtime - edge_time < 1.5 * sample_period) sample_period = $realtime - edge_time;
+    end
     edge_time = $realtime;
     mark = 1'b0;
     if (sync_position < 0) begin
@@ -243,7 +249,14 @@ module board_model #(
     forever begin
       @(posedge sample_clk);
       #1;
-      if (edge_seen >= 0 && edge_count - 1 != edge_seen + 1) frames_missed = frames_missed + 1;
+      // A sample clock that stops or jumps in phase (the TCXO stop of the
+      // duty case, while PLL C relocks) can end a period before its frame is
+      // out, which is not a serializer fault, so such edges are not counted
+      if (edge_seen >= 0 && edge_count - 1 != edge_seen + 1) begin
+        if (sample_gap) sample_clock_jumps = sample_clock_jumps + 1;
+        else frames_missed = frames_missed + 1;
+      end
+      sample_gap = 1'b0;
       edge_seen = edge_count - 1;
       start = edge_time;
       step = sample_period / BITS;
@@ -280,7 +293,8 @@ module board_model #(
             $sformatf("%0d marks, %0d off the ping grid, %0d grid restarts allowed", marks_seen,
                       mark_spacing_errors, grid_restarts));
     check(frames_missed == 0, "board_frame_every_period",
-          $sformatf("%0d sample periods without a frame", frames_missed));
+          $sformatf("%0d sample periods without a frame, %0d after a stop or phase jump of the sample clock",
+                    frames_missed, sample_clock_jumps));
     note($sformatf("board sent %0d stave rows from the file, %0d marks", staves_total, marks_seen));
   endfunction
 
