@@ -308,7 +308,6 @@ module fan_writer
       in_ping       <= 1'b0;
       fan_end       <= '0;
       req_valid     <= 1'b0;
-      req_write     <= 1'b1;
       req_address   <= '0;
       req_length    <= '0;
       buffer_claim  <= 1'b0;
@@ -456,5 +455,10 @@ module fan_writer
   assign wr_valid = (state == STREAM && head_valid && head_type == ENTRY_DATA) || state == HEADER;
   assign wr_data  = (state == HEADER) ? header_data : head_payload;
   assign wr_mask  = 4'hF;
+
+  // Every request of the fan writer is a write. A register set only in its
+  // reset branch was taken as a constant x by synthesis, which then issued
+  // reads, so the level is driven here.
+  assign req_write = 1'b1;
 
 endmodule
