@@ -295,28 +295,24 @@ routes them out of context at 166 MHz (eth_rx, eth_tx), 160 MHz (core) and
 because nextpnr places them only at pins.
 
 ``make mutate-host`` builds the testbench once with every check inverted,
-which must fail every check, and once for each of ten bugs planted in copies
+which must fail every check, and once for each of thirteen bugs planted in copies
 of the RTL, each of which must fail at least one check.
 
 ==================================================  ===========================
 Run                                                 Result
 ==================================================  ===========================
 ``make lint-host``                                  clean
-``make test-host``                                  165 passed, 0 failed
-``make mutate-host``                                11 passed, 0 failed
-``make synth-host``, ``host_port``                  3,787 LUT4, 838 CCU2C,
-                                                    4,099 FF, 8 DP16KD
-``make synth-host``, ``register_file``              1,637 LUT4, 248 CCU2C,
+``make test-host``                                  191 passed, 0 failed
+``make mutate-host``                                14 passed, 0 failed
+``make synth-host``, ``host_port``                  3,776 LUT4, 838 CCU2C,
+                                                    4,101 FF, 8 DP16KD
+``make synth-host``, ``register_file``              1,669 LUT4, 262 CCU2C,
                                                     795 FF, 1 DP16KD
-``make ooc-host``, seed 1, core                     165.0 MHz, target 160 MHz
-``make ooc-host``, seed 1, eth_rx                   184.2 MHz, target 166 MHz
-``make ooc-host``, seed 1, eth_tx                   168.5 MHz, target 166 MHz
-``make ooc-host``, seed 1, sdram                    149.2 MHz, target 133 MHz
-``make ooc-host``, seed 1, ``register_file``        176.4 MHz, target 160 MHz
-Same commands, seed 2, core                         162.4 MHz, target 160 MHz
-Same commands, seed 2, eth_rx                       190.6 MHz, target 166 MHz
-Same commands, seed 2, eth_tx                       178.6 MHz, target 166 MHz
-Same commands, seed 2, sdram                        150.2 MHz, target 133 MHz
+``make ooc-host``, seed 1, core                     170.2 MHz, target 160 MHz
+``make ooc-host``, seed 1, eth_rx                   197.6 MHz, target 166 MHz
+``make ooc-host``, seed 1, eth_tx                   179.5 MHz, target 166 MHz
+``make ooc-host``, seed 1, sdram                    141.9 MHz, target 133 MHz
+``make ooc-host``, seed 1, ``register_file``        167.3 MHz, target 160 MHz
 ==================================================  ===========================
 
 Core timing

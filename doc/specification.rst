@@ -865,45 +865,51 @@ changed.
 Timing
 ~~~~~~
 
-One full-device place and route is recorded (``runs/pnr_01``, seed 1,
-static placer). It ran on an earlier copy of the design without the volume
-merger and the snapshot, before the timing passes below.
+Each unit is first timed alone with ``nextpnr-ecp5 --out-of-context`` and
+the static placer, each clock about a third above its device constraint
+(160 MHz for link and core, 133 MHz for sdram, 166 MHz for the Ethernet
+clocks and 68 MHz for tx), because the full device takes part of that
+margin back. Every block RAM read in the core and sdram domains ends at a
+register, and no combinational path crosses more than one unit boundary.
 
-=========  ===========  ===========  =======
-Clock      Constraint   Run 1        Result
-=========  ===========  ===========  =======
-link       120 MHz      118.8 MHz    fail
-core       120 MHz      70.1 MHz     fail
-sdram      100 MHz      63.0 MHz     fail
-eth_rx     125 MHz      144.0 MHz    pass
-eth_tx     125 MHz      165.5 MHz    pass
-tx         51.2 MHz     123.2 MHz    pass
-=========  ===========  ===========  =======
+=============================  =========  ==========  ===========  ==================
+Unit                           Clock      Target      Achieved     Target of make
+=============================  =========  ==========  ===========  ==================
+Link receiver                  link       160 MHz     181.4 MHz    ``make ooc-link``
+Link receiver                  core       160 MHz     178.3 MHz    ``make ooc-link``
+Down-converter                 core       160 MHz     188.8 MHz    ``make ooc-ddc``
+Half-band                      core       160 MHz     195.1 MHz    ``make ooc-ddc``
+Ping tracker                   core       160 MHz     188.7 MHz    ``make ooc-ddc``
+Beam path                      core       160 MHz     157.6 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     173.8 MHz    ``make ooc-beam``
+Detector and fan writer        core       160 MHz     167.3 MHz    ``make ooc-fan``
+Detector and fan writer        sdram      133 MHz     136.0 MHz    ``make ooc-fan``
+Volume merger                  sdram      133 MHz     157.2 MHz    ``make ooc-fan2``
+Snapshot                       core       160 MHz     201.6 MHz    ``make ooc-fan2``
+Snapshot                       sdram      133 MHz     167.2 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     166.1 MHz    ``make ooc-sdram``
+SDRAM controller and arbiter   sdram      133 MHz     142.5 MHz    ``make ooc-sdram``
+Transmit domain                tx         68 MHz      163.6 MHz    ``make ooc-tx``
+=============================  =========  ==========  ===========  ==================
 
-Every failing path in run 1 started at a block RAM read without an output
-register. The units then registered those reads and were timed alone with
-``nextpnr-ecp5 --out-of-context``, each clock about a third above its
-device constraint (160 MHz for link and core, 133 MHz for sdram and 166 MHz
-for the Ethernet clocks). These figures hold for a unit alone. The full
-device takes part of the margin back, and no full-device run of the current
-design is recorded.
+The host port's figures are in the Ethernet document. The beam path misses
+its figure by 2.4 MHz on the slot-state decision of the stream control
+(eight logic levels from a decoded slot-state register back to itself).
+Deciding one cycle after every slot-state change would remove it, at the
+cost of one more cycle in the select answer.
 
-==================  =========  ==========  ===========  ======================
-Unit                Clock      Target      Achieved     Target of make
-==================  =========  ==========  ===========  ======================
-Beam path           core       160 MHz     135.0 MHz    ``make ooc-beam``
-Beam path           sdram      133 MHz     150.1 MHz    ``make ooc-beam``
-Link receiver       link       160 MHz     181.4 MHz    ``make ooc-link``
-Link receiver       core       160 MHz     178.3 MHz    ``make ooc-link``
-Host port           core       160 MHz     165.0 MHz    ``make ooc-host``
-Table checker       sdram      133 MHz     103.3 MHz    ``make ooc-fan2``
-Volume merger       all        as above    pass         ``make ooc-fan2``
-Snapshot            all        as above    pass         ``make ooc-fan2``
-==================  =========  ==========  ===========  ======================
-
-The beam path figures come after three passes on its control paths. The
-table checker is placed with the heap placer, because the static placer
-does not settle its block RAMs when it is placed alone.
+The full device does not keep these margins. In run 8 (``runs/pnr_05``)
+every unit is above its figure out of context, yet the core clock reaches
+75.8 MHz and the sdram clock 90.4 MHz on the committed seed. The worst
+paths are routing across the die: a detector multiplier placed 70 columns
+from its operand and product registers, because the beam engines take
+nearly every multiplier site, and the sdram reset routed from one register
+to the table reader on the far side of the die, where it enters logic.
+The beam path spreads over most of the die and the other units are placed
+in what it leaves. The fixes that follow from these paths are region
+constraints that keep the detector and its multipliers together, and a
+local register copy of each domain reset for every unit that uses it as
+logic. Neither is in this build.
 
 Range window
 ------------
@@ -1179,31 +1185,30 @@ were taken while other simulations and place and route shared the machine.
 Known issues
 ------------
 
-==========================================  =========================================
-Issue                                       Reason
-==========================================  =========================================
-Core and sdram clocks fail on the full      75.8 and 73.2 MHz in run 4, each limited
-device                                      by a FIFO read straight out of block RAM
-                                            (ping tracker, fan writer). Out of
-                                            context the beam path reaches 135.0 MHz
-                                            on its core clock after three passes and
-                                            the table checker 103.3 MHz on its sdram
-                                            clock
-Seeds 1, 3 and 4 not reported               Only seed 2 was routed to the end in
-                                            run 4
-Full-length run's host script fails four    Its waits are timed for short pings;
-checks                                      beams, fan and edges are equal
-Link receiver and host port use more LUTs   4,430 and 7,100 LUT4 equivalents
-than estimated                              against 2,800 and 3,000
-nextpnr reports no hold times for ECP5      Hold is not checked by the flow
-Icarus cannot read the generated filter     Unpacked array parameters, so
-package and some named-field patterns       ``make xcheck-tb`` does not build
-Gate-level smoke test not written           The synthesized netlist has not been
-                                            simulated
-Line coverage below 90 %                    86.2 % in one short run before the
-                                            last fixes (``make coverage-tb``)
-Merger and snapshot have no reset tests     Their testbenches check function only
-The static placer does not settle the       Its out-of-context timing uses the heap
-table checker alone                         placer, while the full design uses the
-                                            static placer
-==========================================  =========================================
+======================================  ==============================================
+Issue                                   Reason
+======================================  ==============================================
+Core, sdram and eth_tx clocks fail on   75.8, 90.4 and 123.9 MHz in run 8 on the
+the full device                         committed seed, limited by routing across the
+                                        die (see "Timing")
+Beam path misses its out-of-context     157.6 MHz against 160, on the slot-state
+figure                                  decision of the stream control
+No second seed routed to the end        Seeds 1, 2 and 4 of run 8 were stopped while
+                                        still routing
+Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
+hold data                               PLLs have none, and I/O registers use zero
+                                        (timing sign-off document)
+Full-length ping not repeated since     About two hours of simulation; its waits now
+the last changes                        scale with the ping period
+Line coverage below 90 %                87.7 % in the short run (``make coverage-tb``)
+Icarus cannot read the generated        Unpacked array parameters, so ``make
+filter package and some named-field     xcheck-tb`` does not build
+patterns
+Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against
+LUTs than estimated                     2,800 and 3,000
+An eth_tx reset loses the datagrams     The sdram sides of the merger and the
+formed during it                        snapshot unit go on forming datagrams while
+                                        their output FIFO is held (R38)
+A ``bus_sync`` entry in flight can be   No second handshake after a one-sided reset
+lost when its destination resets
+======================================  ==============================================

@@ -70,5 +70,7 @@ register, so a glitch could be sampled. The flag is now registered.
 
 ## Not checked
 
-nextpnr reports no hold times for ECP5. Seeds 1, 3 and 4 were not run to
-the end.
+Hold was not reported. nextpnr 0.11.1 prints a hold line only when it
+finds a violation, and this log has none, but the run predates the
+recorded version and exit status that the report now needs to count hold
+as checked. Seeds 1, 3 and 4 were not run to the end.
