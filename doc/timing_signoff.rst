@@ -18,7 +18,7 @@ Command                    What it does
 =========================  =====================================================
 ``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn`` and
                            judges every clock and hold
-``make pnr-seeds``         Seeds 3, 1, 2 and 4 side by side, then the seed table
+``make pnr-seeds``         Seeds 1, 2, 3 and 4 side by side, then the seed table
 ``FLOORPLAN=1``            Adds ``constraints/floorplan.py`` before placement,
                            with results in ``build/flow/seedn_floorplan``
 ``make test-flowcheck``    Checks of the report, the seed table, the test
@@ -59,11 +59,12 @@ Hold                                   the log reports violations, or the hold
 =====================================  ==========================================
 
 The seed table passes when all four seeds are reported, the committed seed
-(``SEED``, 3) meets every clock and hold, and at least one of the other
+(``SEED``, 1) meets every clock and hold, and at least one of the other
 three does. A seed that crashes or never routes keeps its row, with its
-first failure. The committed seed is 3 because it is the seed on which
-router2 finishes the current netlist soonest. CI packs with it, and seed 2
-was still above 100 overused wires after 150 iterations (run 8).
+first failure. The committed seed is 1 because router2 finishes the
+current netlist soonest with it (490 s in run 9, where seed 3, which was
+quickest on the netlist of run 8, still had 2,900 overused wires after 13
+iterations). CI packs with it.
 
 How nextpnr checks hold
 -----------------------

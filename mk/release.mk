@@ -8,7 +8,8 @@ release-check-clean:
 
 release: release-check-clean
 	$(PYTHON) scripts/run_tests.py --logs $(BUILD)/release \
-	  --counted pnr-seeds crossings-seeds test-tb-full coverage-tb xcheck-tb model pack
+	  --counted pnr-seeds crossings-seeds test-tb-full test-tb-sweep test-tb-link-power test-gate \
+	  coverage-tb xcheck-tb model pack
 
 crossings-seeds:
 	@status=0; for seed in $(SEEDS); do \

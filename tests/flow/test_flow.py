@@ -217,11 +217,11 @@ def test_options(work):
     seeds = sorted(re.findall(r"--seed (\d+)", outputs))
     check(seeds == ["1", "2", "3", "4"] and not forbidden_in(outputs),
           "make pnr-seeds runs four seeds without an allow option")
-    check(re.search(r"seed_table\.py --committed 3 .*seed3 .*seed1 .*seed2 .*seed4", result.stdout) is not None,
+    check(re.search(r"seed_table\.py --committed 1 .*seed1 .*seed2 .*seed3 .*seed4", result.stdout) is not None,
           "make pnr-seeds ends with the table of every seed")
 
     result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "FLOORPLAN=1"])
-    check("--pre-place constraints/floorplan.py" in result.stdout and "seed3_floorplan" in result.stdout,
+    check("--pre-place constraints/floorplan.py" in result.stdout and "seed1_floorplan" in result.stdout,
           "FLOORPLAN=1 adds the floorplan in a folder of its own")
 
     bad = "nextpnr-ecp5 --85k --json x.json --lpf a.lpf --timing-allow-fail --seed 2\n"
