@@ -898,13 +898,16 @@ its figure by 2.4 MHz on the slot-state decision of the stream control
 Deciding one cycle after every slot-state change would remove it, at the
 cost of one more cycle in the select answer.
 
-The full device does not keep these margins. In run 8 (``runs/pnr_05``)
-every unit is above its figure out of context, yet the core clock reaches
-75.8 MHz and the sdram clock 90.4 MHz on the committed seed. The worst
-paths are routing across the die: a detector multiplier placed 70 columns
+The full device does not keep these margins. In run 9 (``runs/pnr_06``)
+every unit but the beam path is above its figure out of context, yet the
+core clock reaches 78.1 MHz and the sdram clock 92.0 MHz on the committed
+seed. The worst paths are routing across the die. The core and sdram
+resets leave their synchronizers as single nets and enter unit logic on
+the far side of the die (the beam stream control, the table reader), the
+table checker's registers are spread over 45 rows between its block RAMs,
+and in run 8 (``runs/pnr_05``) a detector multiplier was placed 70 columns
 from its operand and product registers, because the beam engines take
-nearly every multiplier site, and the sdram reset routed from one register
-to the table reader on the far side of the die, where it enters logic.
+nearly every multiplier site.
 The beam path spreads over most of the die and the other units are placed
 in what it leaves. The fixes that follow from these paths are region
 constraints that keep the detector and its multipliers together, and a
@@ -1188,13 +1191,13 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Core, sdram and eth_tx clocks fail on   75.8, 90.4 and 123.9 MHz in run 8 on the
-the full device                         committed seed, limited by routing across the
-                                        die (see "Timing")
+Core and sdram clocks fail on the full  78.1 and 92.0 MHz in run 9 on the committed
+device                                  seed, limited by routing across the die (see
+                                        "Timing")
 Beam path misses its out-of-context     157.6 MHz against 160, on the slot-state
 figure                                  decision of the stream control
-No second seed routed to the end        Seeds 1, 2 and 4 of run 8 were stopped while
-                                        still routing
+No second seed routed to the end        Seeds 2, 3 and 4 of run 9 were still routing
+                                        when they were stopped
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
