@@ -417,3 +417,13 @@ marked open are not fixed yet and stand in the known issues of the
        new latencies are in the SDRAM document.
      - ``make test-sdram`` (latency, read-after-write and follow checks on
        three seeds), ``make ooc-sdram``
+   * - R40
+     - Critical
+     - The fan writer's ``req_write`` was a register assigned only in its
+       reset branch. Every RTL simulation saw it hold 1 after reset, but
+       synthesis took it for a constant x and the netlist's fan writer
+       asked the arbiter for reads, so no fan would reach SDRAM.
+     - ``req_write`` is driven as a constant level. A scan of the RTL for
+       other registers assigned a single constant found none that is used.
+     - ``make test-gate`` (found it; the fan is bit-equal with the fix),
+       ``make test-gate-fault``
