@@ -108,6 +108,17 @@ and holds the request for 16 cycles on a register that only the lock of
 PLL A resets, which keeps an asynchronous loop out of the core reset
 (``make test-clock-reset`` measures the reset that the bit gives).
 
+The core and SDRAM resets each reach their units through copies of the
+last synchronizer stage, one flip-flop for every unit and one for each of
+the stream control, the expander and the four engine groups of the beam
+path (19 core and 8 SDRAM copies, listed in ``sonar_top``). Every copy
+takes the same input and the same asynchronous assertion, so all of them
+change on the same edge and the release latency is still three cycles.
+Each copy can then be placed beside its own loads, and no reset net
+crosses the die into unit logic. The copies are kept in synthesis, and
+``make synth`` fails when ``scripts/check_reset_copies.py`` finds two
+copies merged into one flip-flop or a copy driving fewer than 20 loads.
+
 The link domain has no PLL, so the link watchdog in the tx domain watches
 a free-running divider of the link clock. It asserts ``link_clock_absent``
 when the divider has not moved for 16 tx ticks (about 0.3 µs) and releases

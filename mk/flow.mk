@@ -25,6 +25,7 @@ $(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES)
 	  synth_ecp5 -top $(TOP) -nowidelut -json $@; \
 	  tee -q -o $(FLOW_BUILD)/utilization.txt stat"
 	$(PYTHON) scripts/report_synth.py $(FLOW_BUILD)/utilization.txt
+	$(PYTHON) scripts/check_reset_copies.py $@ $(TOP)
 
 # Place and route one seed, with every clock and hold judged. Old results
 # are removed first and the exit status is kept, so the report runs even

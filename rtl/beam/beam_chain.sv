@@ -4,7 +4,7 @@ module beam_chain
   import beam_pkg::*;
 (
   input  logic                            clk,
-  input  logic                            reset,
+  input  logic [ENGINE_GROUPS-1:0]         reset,
   input  control_t                        control,
   input  half_write_t                     half_write,
   input  load_write_t                     load_write,
@@ -13,8 +13,6 @@ module beam_chain
   output logic [3:0]                      fault_by_serial,
   output logic                            load_collision
 );
-
-  localparam int ENGINE_GROUPS = ENGINES / 4;
 
   control_t                        control_link [0:ENGINES];
   logic signed [BEAM_SUM_BITS-1:0] sum_i_link [0:ENGINES];
@@ -35,7 +33,7 @@ module beam_chain
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset[group]) begin
         half_copy <= '0;
         load_copy <= '0;
       end else begin
@@ -55,7 +53,7 @@ module beam_chain
   for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
     beam_engine #(.INDEX(engine)) unit (
       .clk            (clk),
-      .reset          (reset),
+      .reset          (reset[engine / 4]),
       .control_in     (control_link[engine]),
       .control_out    (control_link[engine + 1]),
       .sum_i_in       (sum_i_link[engine]),
@@ -83,7 +81,7 @@ module beam_chain
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[0]) begin
       fault_by_serial <= '0;
       load_collision  <= 1'b0;
     end else begin

@@ -4,7 +4,7 @@ module beam_path
   import beam_pkg::*;
 (
   input  logic                       core_clk,
-  input  logic                       core_reset,
+  input  logic [BEAM_CORE_RESETS-1:0] core_resets,
   input  logic                       sdram_clk,
   input  logic                       sdram_reset,
 
@@ -75,6 +75,11 @@ module beam_path
   input  logic [31:0]                rd_data
 );
 
+  // Reset copies
+  logic core_reset;
+
+  assign core_reset = core_resets[0];
+
   // Half-sample writes, registered once before the engines
   half_write_t half_write;
 
@@ -99,7 +104,7 @@ module beam_path
 
   beam_chain chain (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (core_resets[3 +: ENGINE_GROUPS]),
     .control         (control),
     .half_write      (half_write),
     .load_write      (load_write),
@@ -126,7 +131,7 @@ module beam_path
 
   beam_expander expander (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (core_resets[2]),
     .ping_valid          (ping_valid),
     .ping_desc           (ping_desc),
     .ping_sample         (ping_sample),
@@ -184,7 +189,7 @@ module beam_path
 
   beam_stream_control stream_control (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (core_resets[1]),
     .slot_write_valid    (slot_write_valid),
     .slot_write          (slot_write),
     .slot_select_valid   (slot_select_valid),

@@ -7,6 +7,12 @@ package sonar_pkg;
   localparam int STAVES_PER_LANE = 8;
   localparam int ENGINES         = 16;
   localparam int STAVES_PER_ENGINE = 4;
+  localparam int ENGINE_GROUPS   = ENGINES / 4;
+
+  // Core reset copies of the beam path: its own logic, the stream control,
+  // the expander and one for each group of four engines
+  localparam int BEAM_CORE_RESETS = 3 + ENGINE_GROUPS;
+
   localparam int MAX_BEAMS       = 280;
   localparam int BEAM_BITS       = 9;
   localparam int CYCLES_PER_SAMPLE = 1200;

@@ -1,5 +1,8 @@
 // Clocks and resets
-module clock_reset (
+module clock_reset #(
+  parameter int CORE_COPIES  = 1,
+  parameter int SDRAM_COPIES = 1
+) (
   input  logic       osc_25m,
   input  logic       tcxo_12m8,
   input  logic       link_clk,
@@ -15,8 +18,8 @@ module clock_reset (
   output logic       tx_clk,
 
   output logic       link_reset,
-  output logic       core_reset,
-  output logic       sdram_reset,
+  output logic [CORE_COPIES-1:0]  core_reset,
+  output logic [SDRAM_COPIES-1:0] sdram_reset,
   output logic       eth_rx_reset,
   output logic       eth_tx_reset,
   output logic       tx_reset,
@@ -161,10 +164,10 @@ module clock_reset (
   reset_sync link_reset_sync (
     .clk(link_clk), .reset_in(domain_reset[0] | link_clock_absent), .reset_out(link_reset)
   );
-  reset_sync core_reset_sync (
+  reset_sync #(.COPIES(CORE_COPIES)) core_reset_sync (
     .clk(core_clk), .reset_in(!lock_a | core_request_hold), .reset_out(core_reset)
   );
-  reset_sync sdram_reset_sync (
+  reset_sync #(.COPIES(SDRAM_COPIES)) sdram_reset_sync (
     .clk(sdram_clk), .reset_in(!lock_a | domain_reset[2]), .reset_out(sdram_reset)
   );
   reset_sync eth_rx_reset_sync (

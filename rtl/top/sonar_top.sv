@@ -42,17 +42,52 @@ module sonar_top
 
   // Clocks and resets
   logic core_clk, sdram_domain_clk, sdram_pin_clk, eth_tx_clk, eth_txc_clk, tx_clk;
-  logic link_reset, core_reset, sdram_reset, eth_rx_reset, eth_tx_reset, tx_reset;
+  logic link_reset, eth_rx_reset, eth_tx_reset, tx_reset;
+
+  // Domain reset copies, one for each unit and one for each part of the
+  // beam path. Every copy is the last synchronizer stage, so all of them
+  // change in the same cycle.
+  localparam int CORE_LINK      = 0;
+  localparam int CORE_DDC       = 1;
+  localparam int CORE_HALFBAND  = 2;
+  localparam int CORE_TRANSMIT  = 3;
+  localparam int CORE_PINGS     = 4;
+  localparam int CORE_DETECT    = 5;
+  localparam int CORE_FANS      = 6;
+  localparam int CORE_CHECKER   = 7;
+  localparam int CORE_MERGER    = 8;
+  localparam int CORE_SNAPSHOT  = 9;
+  localparam int CORE_HOST      = 10;
+  localparam int CORE_REGISTERS = 11;
+  localparam int CORE_BEAMS     = 12;
+  localparam int CORE_COPIES    = CORE_BEAMS + BEAM_CORE_RESETS;
+
+  localparam int SDRAM_BEAMS    = 0;
+  localparam int SDRAM_FANS     = 1;
+  localparam int SDRAM_CHECKER  = 2;
+  localparam int SDRAM_MERGER   = 3;
+  localparam int SDRAM_SNAPSHOT = 4;
+  localparam int SDRAM_ARBITER  = 5;
+  localparam int SDRAM_MEMORY   = 6;
+  localparam int SDRAM_HOST     = 7;
+  localparam int SDRAM_COPIES   = 8;
+
+  logic [CORE_COPIES-1:0]  core_resets;
+  logic [SDRAM_COPIES-1:0] sdram_resets;
+  logic                    core_reset, sdram_reset;
+
+  assign core_reset  = core_resets[CORE_LINK];
+  assign sdram_reset = sdram_resets[SDRAM_BEAMS];
   logic [2:0] pll_locked;
   logic link_clock_absent;
   config_t settings;
 
-  clock_reset clocks (
+  clock_reset #(.CORE_COPIES(CORE_COPIES), .SDRAM_COPIES(SDRAM_COPIES)) clocks (
     .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8), .link_clk(link_clk), .eth_rx_clk(rgmii_rxc),
     .domain_reset(settings.domain_reset), .link_clock_absent(link_clock_absent),
     .core_clk(core_clk), .sdram_clk(sdram_domain_clk), .sdram_pin_clk(sdram_pin_clk),
     .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_clk), .tx_clk(tx_clk),
-    .link_reset(link_reset), .core_reset(core_reset), .sdram_reset(sdram_reset),
+    .link_reset(link_reset), .core_reset(core_resets), .sdram_reset(sdram_resets),
     .eth_rx_reset(eth_rx_reset), .eth_tx_reset(eth_tx_reset), .tx_reset(tx_reset),
     .pll_locked(pll_locked)
   );
@@ -67,7 +102,7 @@ module sonar_top
 
   link_receiver #(.FRAMES_PER_TAP(TRAINING_FRAMES_PER_TAP)) link (
     .link_clk(link_clk), .link_reset(link_reset), .link_data(link_data),
-    .core_clk(core_clk), .core_reset(core_reset),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_LINK]),
     .stave_valid(stave_valid), .stave_index(stave_index), .stave_sample(stave_sample),
     .stave_mark(stave_mark), .stave_ping(stave_ping), .stave_error(stave_error),
     .lanes_aligned(lanes_aligned), .lane_locked(lane_locked),
@@ -85,7 +120,7 @@ module sonar_top
   logic [15:0] mark_sample;
 
   downconverter ddc (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(core_resets[CORE_DDC]),
     .stave_valid(stave_valid), .stave_index(stave_index), .stave_sample(stave_sample),
     .stave_mark(stave_mark), .stave_ping(stave_ping), .stave_error(stave_error),
     .lanes_aligned(lanes_aligned),
@@ -99,7 +134,7 @@ module sonar_top
   logic [15:0] half_index, half_i, half_q, half_ready_sample;
 
   halfband interpolator (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(core_resets[CORE_HALFBAND]),
     .bb_valid(bb_valid), .bb_stave(bb_stave), .bb_i(bb_i), .bb_q(bb_q), .bb_sample(bb_sample),
     .half_valid(half_valid), .half_stave(half_stave), .half_index(half_index),
     .half_i(half_i), .half_q(half_q),
@@ -114,7 +149,7 @@ module sonar_top
   logic [11:0] proj_delay_data;
 
   tx_domain #(.COOLED_AT_CONFIGURATION(COOLED_AT_CONFIGURATION)) transmit (
-    .tx_clk(tx_clk), .tx_reset(tx_reset), .core_clk(core_clk), .core_reset(core_reset),
+    .tx_clk(tx_clk), .tx_reset(tx_reset), .core_clk(core_clk), .core_reset(core_resets[CORE_TRANSMIT]),
     .link_clk(link_clk), .settings(settings),
     .delay_write_valid(proj_delay_valid), .delay_write_address(proj_delay_address),
     .delay_write_data(proj_delay_data), .delay_write_ready(proj_delay_ready),
@@ -134,7 +169,7 @@ module sonar_top
   // The sequencer already brings its descriptors into the core domain, so
   // the tracker's own descriptor FIFO is written on the core clock
   ping_tracker pings (
-    .clk(core_clk), .reset(core_reset), .tx_clk(core_clk), .tx_reset(core_reset),
+    .clk(core_clk), .reset(core_resets[CORE_PINGS]), .tx_clk(core_clk), .tx_reset(core_resets[CORE_PINGS]),
     .desc_write_valid(desc_valid), .desc_write_data(desc), .desc_write_ready(desc_ready),
     .mark_valid(mark_valid), .mark_ping(mark_ping), .mark_sample(mark_sample),
     .mark_rephase(mark_rephase),
@@ -175,8 +210,8 @@ module sonar_top
   logic        underflow_event, not_loaded_event;
 
   beam_path beams (
-    .core_clk(core_clk), .core_reset(core_reset),
-    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .core_clk(core_clk), .core_resets(core_resets[CORE_BEAMS +: BEAM_CORE_RESETS]),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_BEAMS]),
     .ping_valid(ping_valid), .ping_desc(ping_desc), .ping_sample(ping_sample),
     .ping_error(ping_error), .link_error_pulse(link_error_pulse), .link_lost(link_lost),
     .half_valid(half_valid), .half_stave(half_stave), .half_index(half_index),
@@ -214,7 +249,7 @@ module sonar_top
   logic [15:0] closed_sweep;
 
   detector detect (
-    .clk(core_clk), .reset(core_reset), .detect_shift(settings.detect_shift),
+    .clk(core_clk), .reset(core_resets[CORE_DETECT]), .detect_shift(settings.detect_shift),
     .beam_valid(beam_valid), .beam_index(beam_index), .beam_sample(beam_sample),
     .beam_i(beam_i), .beam_q(beam_q), .beam_ping_start(beam_ping_start), .beam_desc(beam_desc),
     .beam_flags(beam_flags), .beam_ping_end(beam_ping_end), .beam_count(beam_count),
@@ -224,12 +259,12 @@ module sonar_top
   );
 
   fan_writer fans (
-    .core_clk(core_clk), .core_reset(core_reset), .bin_count(settings.bin_count),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_FANS]), .bin_count(settings.bin_count),
     .active_slot(beam_slot),
     .bin_valid(bin_valid), .bin_beam(bin_beam), .bin_index(bin_index), .bin_value(bin_value),
     .bin_ping_start(bin_ping_start), .bin_desc(bin_desc), .bin_flags(bin_flags),
     .bin_ping_end(bin_ping_end), .bin_beam_count(bin_beam_count), .ping_overflow(ping_overflow),
-    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset), .table_id(table_id),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_FANS]), .table_id(table_id),
     .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_write(req_write[1]),
     .req_address(req_address[1]), .req_length(req_length[1]),
     .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]), .wr_data(wr_data[1]), .wr_mask(wr_mask[1]),
@@ -240,12 +275,12 @@ module sonar_top
 
   // Table checker
   table_checker table_check (
-    .core_clk(core_clk), .core_reset(core_reset),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_CHECKER]),
     .slot_commit_valid(slot_commit_valid), .slot_commit(slot_commit),
     .commit_length(commit_length), .commit_crc(commit_crc),
     .check_done_valid(check_done_valid), .check_slot(check_slot), .check_pass(check_pass),
     .check_reason(check_reason),
-    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_CHECKER]),
     .req_valid(req_valid[6]), .req_ready(req_ready[6]), .req_write(req_write[6]),
     .req_address(req_address[6]), .req_length(req_length[6]),
     .wr_valid(wr_valid[6]), .wr_ready(wr_ready[6]), .wr_data(wr_data[6]), .wr_mask(wr_mask[6]),
@@ -267,12 +302,12 @@ module sonar_top
   logic [31:0] volume_number;
 
   volume_merger merger (
-    .core_clk(core_clk), .core_reset(core_reset),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_MERGER]),
     .weight_valid(merge_weight_valid), .weight_address(merge_weight_address),
     .weight_data(merge_weight_data), .weight_ready(merge_weight_ready),
     .volume_pace(settings.volume_pace), .abandon_pulse(volume_abandoned),
     .volume_number(volume_number),
-    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_MERGER]),
     .buffer_claim(buffer_claim), .claim_buffer(claim_buffer), .fan_closed(fan_closed),
     .closed_buffer(closed_buffer), .closed_sector(closed_sector),
     .closed_position(closed_position), .closed_sweep(closed_sweep),
@@ -287,12 +322,12 @@ module sonar_top
   );
 
   snapshot snapshots (
-    .core_clk(core_clk), .core_reset(core_reset),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_SNAPSHOT]),
     .snapshot_arm(snapshot_arm), .snapshot_busy(snapshot_busy),
     .snap_start(settings.snap_start), .ping_table_id(beam_table_id),
     .ping_valid(ping_valid), .ping_desc(ping_desc), .ping_sample(ping_sample),
     .bb_valid(bb_valid), .bb_stave(bb_stave), .bb_i(bb_i), .bb_q(bb_q), .bb_sample(bb_sample),
-    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_SNAPSHOT]),
     .capture_req_valid(req_valid[2]), .capture_req_ready(req_ready[2]),
     .capture_req_write(req_write[2]), .capture_req_address(req_address[2]),
     .capture_req_length(req_length[2]), .capture_wr_valid(wr_valid[2]),
@@ -318,7 +353,7 @@ module sonar_top
   logic [3:0]            write_mask;
 
   sdram_arbiter arbiter (
-    .clk(sdram_domain_clk), .reset(sdram_reset), .memory_ready(memory_ready),
+    .clk(sdram_domain_clk), .reset(sdram_resets[SDRAM_ARBITER]), .memory_ready(memory_ready),
     .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
     .req_address(req_address), .req_length(req_length),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_mask(wr_mask),
@@ -331,7 +366,7 @@ module sonar_top
   );
 
   sdram_controller memory (
-    .clk(sdram_domain_clk), .pin_clk(sdram_pin_clk), .reset(sdram_reset), .ready(memory_ready),
+    .clk(sdram_domain_clk), .pin_clk(sdram_pin_clk), .reset(sdram_resets[SDRAM_MEMORY]), .ready(memory_ready),
     .chunk_valid(chunk_valid), .chunk_ready(chunk_ready), .chunk_write(chunk_write),
     .chunk_address(chunk_address), .chunk_length(chunk_length), .chunk_client(chunk_client),
     .write_client(write_client), .write_valid(write_valid), .write_data(write_data),
@@ -350,9 +385,9 @@ module sonar_top
   logic        mdio_out, mdio_oe;
 
   host_port host (
-    .core_clk(core_clk), .core_reset(core_reset), .eth_rx_clk(rgmii_rxc),
+    .core_clk(core_clk), .core_reset(core_resets[CORE_HOST]), .eth_rx_clk(rgmii_rxc),
     .eth_rx_reset(eth_rx_reset), .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_clk),
-    .eth_tx_reset(eth_tx_reset), .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_reset),
+    .eth_tx_reset(eth_tx_reset), .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_HOST]),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc), .mdc(mdc), .mdio_out(mdio_out),
     .mdio_oe(mdio_oe), .phy_reset_n(phy_reset_n),
@@ -392,7 +427,7 @@ module sonar_top
                         orphan_mark_pulse, not_loaded_event | ping_overflow | orphan_ping_pulse};
 
   register_file registers (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(core_resets[CORE_REGISTERS]),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
     .config_out(settings), .status_bits(status_bits), .slot_state(slot_state),

@@ -12,6 +12,9 @@ module tb_beam_path;
   // Clocks and resets
   logic core_clk = 1'b0, sdram_clk = 1'b0;
   logic core_reset = 1'b1, sdram_reset = 1'b1;
+  logic [BEAM_CORE_RESETS-1:0] core_resets;
+
+  assign core_resets = {BEAM_CORE_RESETS{core_reset}};
   int   cycle = 0;
 
   always #4167 core_clk = ~core_clk;

@@ -419,6 +419,36 @@ def test_nextpnr(work):
           f"overfull region stops nextpnr (exit {code})")
 
 
+def reset_netlist(path, merged):
+    """A netlist with two copies of each domain reset, 25 loads each."""
+    cells, bits = {}, {}
+    for net, base in (("core_resets", 10), ("sdram_resets", 20)):
+        # Synthesis that merges the copies names one bit twice
+        bits[net] = [base, base] if merged else [base, base + 1]
+        for copy, bit in enumerate(bits[net]):
+            cells[f"{net}_copy{copy}"] = {"type": "TRELLIS_FF", "port_directions": {"Q": "output"},
+                                          "connections": {"Q": [bit]}}
+            for load in range(25):
+                cells[f"{net}_load{copy}_{load}"] = {"type": "TRELLIS_FF", "port_directions": {"LSR": "input"},
+                                                     "connections": {"LSR": [bit]}}
+    module = {"cells": cells, "netnames": {net: {"bits": value} for net, value in bits.items()}}
+    Path(path).write_text(json.dumps({"modules": {"sonar_top": module}}))
+
+
+def test_reset_copies(work):
+    work.mkdir(parents=True, exist_ok=True)
+    script = str(SCRIPTS / "check_reset_copies.py")
+    reset_netlist(work / "good.json", merged=False)
+    result = run([sys.executable, script, str(work / "good.json"), "sonar_top"])
+    check(result.returncode == 0 and "4 passed, 0 failed" in result.stdout, "distinct reset copies pass")
+    reset_netlist(work / "merged.json", merged=True)
+    result = run([sys.executable, script, str(work / "merged.json"), "sonar_top"])
+    check(result.returncode != 0 and "FAIL core_resets: 1 flip-flops for 2 copies" in result.stdout,
+          "merged reset copies fail")
+    result = run([sys.executable, script, str(work / "missing.json"), "sonar_top"])
+    check(result.returncode != 0 and "FAIL cannot read" in result.stdout, "missing netlist fails")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=str(ROOT / "build" / "flowcheck" / "test"))
@@ -431,6 +461,7 @@ def main():
     test_options(work / "options")
     test_runner(work / "runner")
     test_floorplan_table()
+    test_reset_copies(work / "resets")
     test_nextpnr(work / "nextpnr")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
