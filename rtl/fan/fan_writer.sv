@@ -232,14 +232,27 @@ module fan_writer
   assign overlap_first   = (quarter_samples > 15'd4) ? quarter_samples - 15'd4 : 15'd0;
   assign overlap_bin     = (overlap_first > 15'(fan_bins)) ? 16'(fan_bins) : 16'(overlap_first);
 
+  // Register the two fields that take carry chains, so the write data port
+  // sees at most a multiplexer. Their inputs are last changed by the end
+  // entry, and HEADER comes two cycles or more after it (HEADER_ASK raises
+  // the request and waits for its grant), so the registered values are the
+  // current ones whenever a header word is written.
+  logic        fan_valid_q;
+  logic [15:0] overlap_bin_q;
+
+  always_ff @(posedge sdram_clk) begin
+    fan_valid_q   <= fan_valid;
+    overlap_bin_q <= overlap_bin;
+  end
+
   always_comb begin
     unique case (header_word)
       3'd0: header_data = FAN_MAGIC;
       3'd1: header_data = {16'd0, ping_number};
       3'd2: header_data = {16'd0, sweep};
       3'd3: header_data = {7'd0, fan_beams, 6'd0, slot, 5'd0, sector};
-      3'd4: header_data = {11'd0, flags[4:1], fan_valid, 3'd0, fan_bins};
-      3'd5: header_data = {16'd0, overlap_bin};
+      3'd4: header_data = {11'd0, flags[4:1], fan_valid_q, 3'd0, fan_bins};
+      3'd5: header_data = {16'd0, overlap_bin_q};
       3'd6: header_data = table_id[slot];
       default: header_data = 32'd0;
     endcase
