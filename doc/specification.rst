@@ -573,12 +573,48 @@ A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in
 reset, or within three source cycles after that reset ends, is dropped. The
 tx domain sends its limiter and link-loss events over toggles without reset
-and ignores them for three core cycles after a core reset. A ``bus_sync``
-whose source is reset while its request toggle is set delivers its reset
-value (zero) once. On the table command crossing that is ``COMMAND_NONE``. On the
-register and address crossings the next refresh replaces it within about
-0.3 µs, and ``RUN`` is clear after a core reset anyway. On the delay crossing
-the register file rewrites every delay after its own reset.
+and ignores them for three core cycles after a core reset. A ``bus_sync`` keeps its handshake across a reset of either side and never
+shows a reset as a word. No reset reaches its request, acknowledge and
+refresh toggles, the held word or their synchronizers, and a side that
+leaves reset asks for the word again.
+
+A ``bus_sync`` takes a word at a rising ``src_clk`` edge with ``src_valid``
+high. A word given while ``src_busy`` is high replaces the one still
+waiting. ``src_busy`` is high from the cycle after a word is taken until
+the destination acknowledges it. With S and D the source and destination
+periods, a taken word reaches ``dst_data`` within 2S + 4D, and ``dst_valid``
+is high for the next destination cycle. A sender that waits for
+``src_busy`` can send every 6S + 5D.
+
+===========  ==========================================================
+Reset        Outcome
+===========  ==========================================================
+Destination  ``dst_data`` is zero and nothing is acknowledged during the
+             reset. A word in flight, or taken during the reset, is
+             delivered once with ``dst_valid`` in the first cycle after
+             the reset. A word whose ``dst_valid`` cycle the reset cuts is
+             delivered again. With no new word, ``dst_data`` equals the
+             source's last word within 6S + 6D of the release, without
+             ``dst_valid``.
+Source       A word whose request has toggled is delivered once. A word
+             taken in the two source cycles before the assertion, or still
+             waiting behind a refresh, is dropped. After the release,
+             ``dst_data`` shows zero, or the word taken in the first cycle,
+             within 6S + 9D, without ``dst_valid`` for the zero.
+===========  ==========================================================
+
+A word taken while a refresh is in flight waits up to 5S + 5D longer. The
+destination figure is the refresh toggle (2D), its synchronizer (3S), queue
+and start (2S), the request toggle (S), the request synchronizer (3D) and
+the capture (D). The source figure is one open handshake (5S + 5D) plus
+start and capture (S + 4D). ``make test-bus-sync`` resets each side alone
+at every 250 ps of the handshake, at eight clock ratios, and checks the
+bounds of its two-edge synchronizers (5S + 5D, 5S + 7D and delivery within
+2S + 3D). On the table command crossing a word dropped by a source reset
+is ``COMMAND_NONE``, and on the register and address crossings the next
+refresh replaces it. After an sdram reset, a table command or commit in
+flight is now delivered, so the core's commit re-send can give one extra
+check of the same slot, whose result the core ignores.
 
 Sizes and margins
 -----------------
@@ -1212,6 +1248,4 @@ LUTs than estimated                     2,800 and 3,000
 An eth_tx reset loses the datagrams     The sdram sides of the merger and the
 formed during it                        snapshot unit go on forming datagrams while
                                         their output FIFO is held (R38)
-A ``bus_sync`` entry in flight can be   No second handshake after a one-sided reset
-lost when its destination resets
 ======================================  ==============================================

@@ -130,6 +130,5 @@ placed 70 columns from its registers.
 | An eth_tx reset loses more datagrams than the ones on the wire | The merger's and snapshot's sdram sides go on forming datagrams while the output FIFO is held and drop them; a 450 µs PLL B loss drops about 100 volume or 190 snapshot datagrams (design review R38) |
 | The volume merger and the table checker repeat their SDRAM read-request logic | Not yet one shared unit. The output stage of the merger and the snapshot is shared (`rtl/common/skid_buffer.sv`), but the output FIFO around it is still written twice |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
-| A `bus_sync` entry in flight can be lost when its destination resets | The crossing does not handshake again after a one-sided reset |
 | The first access after a core, sdram, eth_tx or tx reset is not placed in the first cycle at the top level | Every unit drops its offer instead of holding it, so the top-level test follows the first access after release; the unit tests place it in the first cycle |
 | Top-level wall time | The reset, link and sweep cases take 15 to 30 minutes each, so CI runs them side by side and the whole run took 30 minutes on commit c9c3655 with packing beside it (2,334 checks passed), above the 20-minute aim |
