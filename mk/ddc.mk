@@ -7,7 +7,7 @@ DDC_SOURCES := rtl/common/sonar_pkg.sv $(DDC_COEFFS) rtl/common/sync_bits.sv rtl
 DDC_LINT    := -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME
 DDC_FREQ    ?= 160
 
-.PHONY: test-ddc lint-ddc synth-ddc ooc-ddc plant-ddc mutants-ddc
+.PHONY: test-ddc lint-ddc synth-ddc netlist-ddc ooc-ddc plant-ddc mutants-ddc
 
 $(DDC_BUILD)/tb_ddc/Vtb_ddc: $(DDC_SOURCES) tests/ddc/tb_ddc.sv
 	mkdir -p $(DDC_BUILD)/tb_ddc
@@ -51,6 +51,12 @@ $(DDC_BUILD)/%.json: $(DDC_SOURCES)
 synth-ddc: $(DDC_BUILD)/downconverter.json $(DDC_BUILD)/halfband.json $(DDC_BUILD)/ping_tracker.json
 	$(PYTHON) tests/ddc/report_synth.py $(DDC_BUILD)/downconverter.stat.txt \
 	  $(DDC_BUILD)/halfband.stat.txt $(DDC_BUILD)/ping_tracker.stat.txt
+
+# Every multiplier takes its operands from flip-flops and hands its product
+# to flip-flops, read from the netlists
+netlist-ddc: $(DDC_BUILD)/downconverter.json $(DDC_BUILD)/halfband.json tests/ddc/check_netlist.py
+	$(PYTHON) tests/ddc/check_netlist.py $(DDC_BUILD)/downconverter.json:downconverter:12 \
+	  $(DDC_BUILD)/halfband.json:halfband:1
 
 # nextpnr exits non-zero when a clock misses, so every unit is placed and
 # the report script judges them all, a missing report included

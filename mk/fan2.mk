@@ -3,7 +3,7 @@
 FAN2_BUILD  := $(BUILD)/fan2
 FAN2_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
                rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv \
-               rtl/common/skid_buffer.sv
+               rtl/common/skid_buffer.sv rtl/common/sdram_reader.sv rtl/common/payload_fifo.sv
 FAN2_MEMORY := rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/sdram_pins.sv \
                rtl/sdram/sdram_arbiter.sv tests/sdram/ecp5_cells.sv tests/sdram/sdram_chip_model.sv \
                tests/fan2/memory_system.sv
@@ -60,7 +60,7 @@ test-fan2: test-fan2-snapshot
 
 # Fan writer and volume merger with each reset in mid-traffic
 $(FAN2_BUILD)/merger_reset_sim/Vtb_merger_reset: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/fan/fan_writer.sv \
-    rtl/fan/volume_merger.sv tests/fan2/tb_merger_reset.sv
+    rtl/fan/volume_merger.sv tests/fan2/output_monitor.sv tests/fan2/tb_merger_reset.sv
 	mkdir -p $(FAN2_BUILD)/merger_reset_sim
 	$(FAN2_VERILATOR) --top-module tb_merger_reset -Mdir $(FAN2_BUILD)/merger_reset_sim -o Vtb_merger_reset $^
 
@@ -75,7 +75,7 @@ test-fan2: test-fan2-merger-reset
 
 # Snapshot with each reset in mid-traffic
 $(FAN2_BUILD)/snapshot_reset_sim/Vtb_snapshot_reset: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/fan/snapshot.sv \
-    tests/fan2/tb_snapshot_reset.sv
+    tests/fan2/output_monitor.sv tests/fan2/tb_snapshot_reset.sv
 	mkdir -p $(FAN2_BUILD)/snapshot_reset_sim
 	$(FAN2_VERILATOR) --top-module tb_snapshot_reset -Mdir $(FAN2_BUILD)/snapshot_reset_sim -o Vtb_snapshot_reset $^
 

@@ -11,6 +11,7 @@ SEED         ?= 1
 SEEDS        ?= 1 2 3 4
 FLOORPLAN    ?= 0
 ROUTER       ?= router2
+PNR_OPTIONS  ?=
 PNR_FLOORPLAN = $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
 PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 
@@ -36,7 +37,7 @@ pnr: $(FLOW_BUILD)/$(TOP).json
 	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png
 	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
-	  --placer static --router $(ROUTER) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
+	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
 	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
 	  echo $$? > $(PNR_BUILD)/nextpnr.status
@@ -49,7 +50,7 @@ $(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
 	mkdir -p $(FLOW_BUILD)/pack
 	nextpnr-ecp5 --version > $(FLOW_BUILD)/pack/version.txt 2>&1
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
-	  --placer static --router $(ROUTER) --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
+	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
 	  --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q; \
 	  status=$$?; echo $$status > $(FLOW_BUILD)/pack/nextpnr.status; exit $$status
 	ecppack --compress --input $(FLOW_BUILD)/pack/$(TOP).config --bit $@
@@ -63,7 +64,7 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)$(if $(filter 1,$(FLOORPLAN)),_floorplan))
 
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) > $(FLOW_BUILD)/seed$*.out 2>&1; \
+	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 
 # Routed clock crossings of one run

@@ -43,6 +43,7 @@ synth-host:
 	  synth_ecp5 -top register_file -json $(HOST_BUILD)/register_file.json; \
 	  tee -q -o $(HOST_BUILD)/register_file.stat stat"
 	$(PYTHON) tests/host/resources.py $(HOST_BUILD)/host_port.stat $(HOST_BUILD)/register_file.stat
+	$(PYTHON) tests/host/check_netlist.py $(HOST_BUILD)/register_file.json
 
 # Out of context the DDR cells are fabric stand-ins, because nextpnr places
 # the real ones only at pins. nextpnr stops with an error on a missed clock,

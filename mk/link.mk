@@ -9,7 +9,7 @@ LINK_MODELS  := tests/sim/ecp5/DELAYF.sv tests/sim/ecp5/IDDRX1F.sv
 LINK_LINT    := -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --timing tests/link/lint.vlt
 LINK_FREQ    ?= 160
 
-.PHONY: test-link lint-link synth-link ooc-link mutants-link
+.PHONY: test-link lint-link synth-link netlist-link ooc-link mutants-link
 
 $(LINK_BUILD)/tb_link/Vtb_link: $(LINK_RTL) $(LINK_CAPTURE) $(LINK_MODELS) tests/link/tb_link.sv
 	mkdir -p $(LINK_BUILD)/tb_link
@@ -33,6 +33,10 @@ $(LINK_BUILD)/link_receiver.json: $(LINK_RTL) $(LINK_CAPTURE)
 synth-link: $(LINK_BUILD)/link_receiver.json
 	$(PYTHON) tests/ddc/report_synth.py $(LINK_BUILD)/link_receiver.stat.txt
 
+# The bank shift copies of the aligner stay apart in synthesis
+netlist-link: $(LINK_BUILD)/link_receiver.json tests/link/check_netlist.py
+	$(PYTHON) tests/link/check_netlist.py $<
+
 # Out-of-context placement has no I/O cells, so the capture is in fabric here
 $(LINK_BUILD)/ooc/link_receiver.json: $(LINK_RTL) tests/link/link_capture_fabric.sv
 	mkdir -p $(LINK_BUILD)/ooc
@@ -55,16 +59,17 @@ mutants-link:
 
 # Crossing cells alone, the FIFO as every unit uses it and as the link uses it
 COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
-COMMON_TB  := $(LINK_BUILD)/tb_common_0_0/Vtb_common $(LINK_BUILD)/tb_common_1_0/Vtb_common \
-              $(LINK_BUILD)/tb_common_1_1/Vtb_common
+COMMON_TB  := $(LINK_BUILD)/tb_common_0_0_0/Vtb_common $(LINK_BUILD)/tb_common_1_0_0/Vtb_common \
+              $(LINK_BUILD)/tb_common_1_1_0/Vtb_common $(LINK_BUILD)/tb_common_1_1_1/Vtb_common
 
 .PHONY: test-common
 
-# The two numbers in the folder name set FAST_FLAGS and OUTPUT_REG
+# The three numbers in the folder name set FAST_FLAGS, OUTPUT_REG and INPUT_REG
 $(LINK_BUILD)/tb_common_%/Vtb_common: $(COMMON_RTL) tests/link/tb_common.sv
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
 	  -GFAST_FLAGS=$(word 1,$(subst _, ,$*)) -GOUTPUT_REG=$(word 2,$(subst _, ,$*)) \
+	  -GINPUT_REG=$(word 3,$(subst _, ,$*)) \
 	  --Mdir $(@D) --top-module tb_common $(COMMON_RTL) tests/link/tb_common.sv \
 	  >$(@D).build.log 2>&1 || (tail -30 $(@D).build.log; false)
 

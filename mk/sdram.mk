@@ -34,7 +34,8 @@ synth-sdram:
 # checker, both with the static placer of the full design. A placer that does
 # not settle runs into the time-out and fails.
 SDRAM_CHECKER := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-                 rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/sdram/table_checker.sv
+                 rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/sdram_reader.sv \
+                 rtl/sdram/table_checker.sv
 SDRAM_PNR     := timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
 
 ooc-sdram:
@@ -56,3 +57,4 @@ pack-sdram: synth-sdram
 	$(PYTHON) tests/sdram/pin_plan.py > $(SDRAM_BUILD)/synth/sdram.lpf
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/synth/sdram.json --lpf $(SDRAM_BUILD)/synth/sdram.lpf --lpf-allow-unconstrained --freq 100 --pack-only --write $(SDRAM_BUILD)/synth/packed.json --log $(SDRAM_BUILD)/synth/pack.log -q
 	$(PYTHON) tests/sdram/check_io_registers.py $(SDRAM_BUILD)/synth/packed.json
+	$(PYTHON) tests/sdram/check_pin_depth.py --limit 3 $(SDRAM_BUILD)/synth/sdram.json

@@ -40,9 +40,25 @@ def sv_literal(value):
     return f"-18'sd{-value}" if value < 0 else f"18'sd{value}"
 
 
-def sv_array(values, indent):
-    body = [indent + ", ".join(sv_literal(v) for v in row) for row in rows(list(values), 8)]
-    return "'{\n" + ",\n".join(body) + "\n  }"
+def sv_table(name, accessor, values, comments=()):
+    """One table as a flat vector, entry 0 in the top bits, and its accessor."""
+    values = list(values)
+    width = f"{len(values)}*18-1:0"
+    body = ",\n".join("    " + ", ".join(sv_literal(v) for v in row) for row in rows(values, 8))
+    lines = [""] + [f"  // {comment}" for comment in comments]
+    lines += [
+        f"  localparam logic [{width}] {name}_BITS = {{",
+        body,
+        "  };",
+        f"  function automatic logic signed [17:0] {accessor}(input int k);",
+        "    logic signed [17:0] value;",
+        "    value = '0;",
+        f"    for (int entry = 0; entry < {len(values)}; entry++)",
+        f"      if (k == entry) value = {name}_BITS[18*({len(values) - 1}-entry) +: 18];",
+        "    return value;",
+        "  endfunction",
+    ]
+    return "\n".join(lines) + "\n"
 
 
 def rtl_text(ddc, hb, cos, sin):
@@ -54,14 +70,15 @@ def rtl_text(ddc, hb, cos, sin):
         "package filter_coeffs_pkg;\n"
         f"  localparam int DDC_TAPS = {p.DDC_TAPS};\n"
         f"  localparam int DDC_SHIFT = {filters.DDC_SHIFT};\n"
-        f"  localparam logic signed [17:0] DDC_COEF [0:{p.DDC_TAPS - 1}] = "
-        f"{sv_array(ddc, '    ')};\n"
         f"  localparam int HB_SHIFT = {filters.HB_SHIFT};\n"
-        "  // g[0] nearest the midpoint\n"
-        f"  localparam logic signed [17:0] HB_COEF [0:3] = '{{{', '.join(sv_literal(v) for v in hb)}}};\n"
-        f"  localparam logic signed [17:0] PHASOR_COS [0:15] = {sv_array(cos, '    ')};\n"
-        f"  localparam logic signed [17:0] PHASOR_SIN [0:15] = {sv_array(sin, '    ')};\n"
-        "endpackage\n"
+        + sv_table("DDC_COEF", "ddc_coef", ddc, ("Each table is a flat vector read through its function, because",
+                                                 "Icarus takes no array parameter. The function selects at",
+                                                 "constant offsets only, because a computed offset is synthesized",
+                                                 "as a multiplier and a shifter."))
+        + sv_table("HB_COEF", "hb_coef", hb, ("g[0] nearest the midpoint",))
+        + sv_table("PHASOR_COS", "phasor_cos", cos)
+        + sv_table("PHASOR_SIN", "phasor_sin", sin)
+        + "endpackage\n"
         "/* verilator lint_on DECLFILENAME */\n"
         "`endif\n"
     )

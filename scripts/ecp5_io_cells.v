@@ -7,6 +7,14 @@ endmodule
   parameter GSR = "ENABLED";
 endmodule
 
+(* blackbox *) module OFS1P3IX (input CD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
+(* blackbox *) module OFS1P3JX (input PD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
 (* blackbox *) module IFS1P3BX (input PD, input D, input SP, input SCLK, output Q);
   parameter GSR = "ENABLED";
 endmodule

@@ -86,8 +86,14 @@ module beam_engine
     end
   end
 
+  // Copy the increments out of the control word, because Icarus cannot
+  // index a struct field with a variable
+  logic [63:0] increments_in;
+
+  assign increments_in = control_in.increments;
+
   always_ff @(posedge clk) begin
-    increment_s1      <= control_in.increments[{4'(INDEX), control_in.stave}];
+    increment_s1      <= increments_in[{4'(INDEX), control_in.stave}];
     bank_s1           <= control_in.bank;
     serial_s1         <= control_in.serial;
     stave_s1          <= control_in.stave;
@@ -268,6 +274,30 @@ module beam_engine
     u_q_s11 <= rounded_q[20:5];
   end
 
+  // Gauss operand tables S - C and C + S, formed from the phasor table at
+  // elaboration, entry 0 in the top bits like it
+  function automatic logic [16*18-1:0] gauss_table(input bit sum);
+    logic [16*18-1:0] bits;
+    for (int entry = 0; entry < 16; entry++)
+      bits[18*(15-entry) +: 18] = sum ? phasor_c(4'(entry)) + phasor_s(4'(entry))
+                                      : phasor_s(4'(entry)) - phasor_c(4'(entry));
+    return bits;
+  endfunction
+
+  localparam logic [16*18-1:0] GAUSS_DIFFERENCE_BITS = gauss_table(1'b0);
+  localparam logic [16*18-1:0] GAUSS_SUM_BITS        = gauss_table(1'b1);
+
+  // Look an entry up at constant offsets only. A part-select at a computed
+  // offset is synthesized as a multiplier and a shifter, and the table
+  // operands would then pass through an adder as well.
+  function automatic logic signed [17:0] table_entry(input logic [16*18-1:0] bits, input logic [3:0] index);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      if (index == 4'(entry)) value = bits[18*(15-entry) +: 18];
+    return value;
+  endfunction
+
   // Rotate with three multipliers: k1 = C (uI + uQ), k2 = uI (S - C), k3 = uQ (C + S)
   logic signed [16:0] gauss_a1_s12;
   logic signed [15:0] gauss_a2_s12, gauss_a3_s12;
@@ -282,9 +312,9 @@ module beam_engine
     gauss_a1_s12 <= u_i_s11 + u_q_s11;
     gauss_a2_s12 <= u_i_s11;
     gauss_a3_s12 <= u_q_s11;
-    gauss_b1_s12 <= PHASOR_C[phase_s11[11]];
-    gauss_b2_s12 <= PHASOR_S[phase_s11[11]] - PHASOR_C[phase_s11[11]];
-    gauss_b3_s12 <= PHASOR_C[phase_s11[11]] + PHASOR_S[phase_s11[11]];
+    gauss_b1_s12 <= table_entry(PHASOR_C_BITS, phase_s11[11]);
+    gauss_b2_s12 <= table_entry(GAUSS_DIFFERENCE_BITS, phase_s11[11]);
+    gauss_b3_s12 <= table_entry(GAUSS_SUM_BITS, phase_s11[11]);
   end
 
   beam_multiply gauss_k1_multiply (

@@ -65,19 +65,35 @@ module beam_expander
   output logic                            vector_overwrite
 );
 
-  // Register the inputs from other units
-  logic        ping_valid_q, half_ready_q, link_error_q, link_lost_q;
+  // Register the inputs from other units. The ping start is registered
+  // twice, once for the sweep decision and once to load the ping being
+  // received, since the two have about a hundred loads between them. The
+  // copies are equal, so they are kept, or synthesis merges them.
+  (* keep *) logic ping_valid_q;
+  (* keep *) logic ping_take;
+  logic        half_ready_q, link_error_q, link_lost_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) ping_valid_q <= 1'b0;
+    else       ping_valid_q <= ping_valid && !ping_error;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) ping_take <= 1'b0;
+    else       ping_take <= ping_valid && !ping_error;
+  end
+
   ping_desc_t  ping_desc_q;
   logic [15:0] ping_sample_q, half_sample_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ping_valid_q <= 1'b0;
       half_ready_q <= 1'b0;
       link_error_q <= 1'b0;
       link_lost_q  <= 1'b0;
     end else begin
-      ping_valid_q <= ping_valid && !ping_error;
       half_ready_q <= half_ready_valid;
       link_error_q <= link_error_pulse;
       link_lost_q  <= link_lost;
@@ -155,6 +171,16 @@ module beam_expander
   assign boundary   = half_ready_q && pending_valid && start_match_q;
   assign cut_length = cut_length_q;
 
+  // Load the ping being received
+  always_ff @(posedge clk) begin
+    if (ping_take) begin
+      pending_desc        <= ping_desc_q;
+      pending_start       <= ping_sample_q;
+      pending_origin      <= ping_origin_q;
+      pending_origin_less <= ping_origin_less_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid      <= 1'b0;
@@ -179,10 +205,6 @@ module beam_expander
       // Accept a ping start and cut the running ping short at it
       if (ping_valid_q) begin
         pending_valid      <= 1'b1;
-        pending_desc       <= ping_desc_q;
-        pending_start      <= ping_sample_q;
-        pending_origin      <= ping_origin_q;
-        pending_origin_less <= ping_origin_less_q;
         pending_link_error <= 1'b0;
         pending_link_lost  <= link_lost_q;
         if (running_active && cut_length < running_end) running_end <= cut_length;
@@ -260,34 +282,39 @@ module beam_expander
   // Flags collect from several places, so each is set on its own
   logic [3:0] flag_underflow_set;
 
+  // Work on a copy of each entry, because Icarus cannot write a field of an
+  // array element
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
-      if (reset) begin
-        info_flags[entry] <= '0;
-      end else if (ping_info_write && 2'(entry) == serial + 2'd1) begin
-        info_flags[entry].link_error <= pending_link_error || link_error_q;
-        info_flags[entry].link_lost  <= pending_link_lost || link_lost_q;
-        info_flags[entry].not_loaded <= !spare_loaded;
-        info_flags[entry].underflow  <= 1'b0;
+      ping_flags_t flags;
+      flags = info_flags[entry];
+      if (ping_info_write && 2'(entry) == serial + 2'd1) begin
+        flags.link_error = pending_link_error || link_error_q;
+        flags.link_lost  = pending_link_lost || link_lost_q;
+        flags.not_loaded = !spare_loaded;
+        flags.underflow  = 1'b0;
       end else begin
-        if (flag_underflow_set[entry] || fault_by_serial[entry]) info_flags[entry].underflow <= 1'b1;
+        if (flag_underflow_set[entry] || fault_by_serial[entry]) flags.underflow = 1'b1;
         if (2'(entry) == serial && running_active) begin
-          if (link_error_q && !pending_valid) info_flags[entry].link_error <= 1'b1;
-          if (link_lost_q)                    info_flags[entry].link_lost  <= 1'b1;
+          if (link_error_q && !pending_valid) flags.link_error = 1'b1;
+          if (link_lost_q)                    flags.link_lost  = 1'b1;
         end
       end
+      if (reset) info_flags[entry] <= '0;
+      else       info_flags[entry] <= flags;
     end
   end
 
   // Vector RAM: two buffers of one entry per beam, cleared as they are used
   localparam int VECTOR_BITS = 1 + APERTURE_BITS + STAVES;
 
-  // Each buffer and each aperture bank is its own RAM with one write port.
-  // The sweep clears only the buffer it reads and the popper fills only the
-  // other one, and write-back and loader never meet in one aperture bank.
-  // The lookup read in phase 0 therefore never meets a write of its word, so
-  // a read during a write is left undefined to keep the bypass multiplexers
-  // off the block RAM outputs, and tb_beam_path counts any such meeting
+  // Each buffer and each aperture bank is its own RAM with one read and one
+  // write port. The sweep clears only the buffer it reads and the popper
+  // fills only the other one, and write-back and loader never meet in one
+  // aperture bank. The lookup read in phase 0 therefore never meets a write
+  // of its word, so a read during a write is left undefined to keep the
+  // bypass multiplexers off the block RAM outputs, and tb_beam_path counts
+  // any such meeting
   (* ram_style = "block", no_rw_check *) logic [VECTOR_BITS-1:0] vectors_even [0:511];
   (* ram_style = "block", no_rw_check *) logic [VECTOR_BITS-1:0] vectors_odd  [0:511];
   (* ram_style = "block", no_rw_check *) logic [APERTURE_BITS-1:0] apertures_bank0 [0:511];
@@ -302,22 +329,50 @@ module beam_expander
   logic [5:0]             aperture_data_a, aperture_data_b, aperture_read;
   logic [5:0]             aperture_read0, aperture_read1, aperture_bank0_q, aperture_bank1_q;
   logic                   read_parity, read_bank, read_parity_q, read_bank_q;
+  logic [9:0]             vector_read_address, aperture_read_address;
+
+  // Write requests of the next cycle
+  logic                   vector_write_a_next, vector_write_b_next;
+  logic [9:0]             vector_address_a_next, vector_address_b_next, aperture_address_a_next;
+  logic [VECTOR_BITS-1:0] vector_data_b_next;
+  logic [5:0]             aperture_data_a_next;
+  logic                   even_from_a, odd_from_a, bank0_from_a, bank1_from_a;
+
+  // Write ports, one register set for each RAM
+  logic                   even_write, odd_write, bank0_write, bank1_write;
+  logic [8:0]             even_address, odd_address, bank0_address, bank1_address;
+  logic [VECTOR_BITS-1:0] even_data, odd_data;
+  logic [5:0]             bank0_data, bank1_data;
 
   always_ff @(posedge clk) begin
-    vector_read_even <= vectors_even[vector_address_a[8:0]];
-    vector_read_odd  <= vectors_odd[vector_address_a[8:0]];
-    read_parity      <= vector_address_a[9];
+    vector_read_even <= vectors_even[vector_read_address[8:0]];
+    vector_read_odd  <= vectors_odd[vector_read_address[8:0]];
+    read_parity      <= vector_read_address[9];
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_write_a && !vector_address_a[9])      vectors_even[vector_address_a[8:0]] <= '0;
-    else if (vector_write_b && !vector_address_b[9]) vectors_even[vector_address_b[8:0]] <= vector_data_b;
-  end
+  // Form the write ports a cycle ahead from the next requests, so that the
+  // RAM inputs come straight from flip-flops, which can sit beside the RAM.
+  // The port registers equal the requests of their own cycle, and the
+  // clear wins over the popper in one buffer, as the collision flag shows.
+  assign even_from_a = vector_write_a_next && !vector_address_a_next[9];
+  assign odd_from_a  = vector_write_a_next && vector_address_a_next[9];
 
   always_ff @(posedge clk) begin
-    if (vector_write_a && vector_address_a[9])       vectors_odd[vector_address_a[8:0]] <= '0;
-    else if (vector_write_b && vector_address_b[9])  vectors_odd[vector_address_b[8:0]] <= vector_data_b;
+    if (reset) begin
+      even_write <= 1'b0;
+      odd_write  <= 1'b0;
+    end else begin
+      even_write <= even_from_a || (vector_write_b_next && !vector_address_b_next[9]);
+      odd_write  <= odd_from_a || (vector_write_b_next && vector_address_b_next[9]);
+    end
+    even_address <= even_from_a ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
+    even_data    <= even_from_a ? '0 : vector_data_b_next;
+    odd_address  <= odd_from_a ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
+    odd_data     <= odd_from_a ? '0 : vector_data_b_next;
   end
+
+  always_ff @(posedge clk) if (even_write) vectors_even[even_address] <= even_data;
+  always_ff @(posedge clk) if (odd_write) vectors_odd[odd_address] <= odd_data;
 
   // Register the block RAM outputs before the buffer select
   always_ff @(posedge clk) begin
@@ -330,20 +385,33 @@ module beam_expander
   assign vector_collision = vector_write_a && vector_write_b && vector_address_a[9] == vector_address_b[9];
 
   always_ff @(posedge clk) begin
-    aperture_read0 <= apertures_bank0[aperture_address_a[8:0]];
-    aperture_read1 <= apertures_bank1[aperture_address_a[8:0]];
-    read_bank      <= aperture_address_a[9];
+    aperture_read0 <= apertures_bank0[aperture_read_address[8:0]];
+    aperture_read1 <= apertures_bank1[aperture_read_address[8:0]];
+    read_bank      <= aperture_read_address[9];
   end
 
-  always_ff @(posedge clk) begin
-    if (aperture_write_a && !aperture_address_a[9])      apertures_bank0[aperture_address_a[8:0]] <= aperture_data_a;
-    else if (aperture_write_b && !aperture_address_b[9]) apertures_bank0[aperture_address_b[8:0]] <= aperture_data_b;
-  end
+  // Form the aperture write ports the same way. The write-back of the next
+  // cycle is the vector clear, and the loader's request of this cycle is
+  // that of the next, since it is registered once.
+  assign bank0_from_a = vector_write_a_next && !aperture_address_a_next[9];
+  assign bank1_from_a = vector_write_a_next && aperture_address_a_next[9];
 
   always_ff @(posedge clk) begin
-    if (aperture_write_a && aperture_address_a[9])       apertures_bank1[aperture_address_a[8:0]] <= aperture_data_a;
-    else if (aperture_write_b && aperture_address_b[9])  apertures_bank1[aperture_address_b[8:0]] <= aperture_data_b;
+    if (reset) begin
+      bank0_write <= 1'b0;
+      bank1_write <= 1'b0;
+    end else begin
+      bank0_write <= bank0_from_a || (aperture_load_valid && running_bank);
+      bank1_write <= bank1_from_a || (aperture_load_valid && !running_bank);
+    end
+    bank0_address <= bank0_from_a ? aperture_address_a_next[8:0] : aperture_load_beam;
+    bank0_data    <= bank0_from_a ? aperture_data_a_next : aperture_load_value;
+    bank1_address <= bank1_from_a ? aperture_address_a_next[8:0] : aperture_load_beam;
+    bank1_data    <= bank1_from_a ? aperture_data_a_next : aperture_load_value;
   end
+
+  always_ff @(posedge clk) if (bank0_write) apertures_bank0[bank0_address] <= bank0_data;
+  always_ff @(posedge clk) if (bank1_write) apertures_bank1[bank1_address] <= bank1_data;
 
   always_ff @(posedge clk) begin
     aperture_bank0_q <= aperture_read0;
@@ -416,13 +484,21 @@ module beam_expander
   assign vector_hit        = vector_q[VECTOR_BITS-1];
   assign aperture_selected = vector_hit ? vector_q[STAVES +: APERTURE_BITS] : aperture_q;
 
-  // Port A: lookup in phase 0, clear and write back in phase 3
+  // Lookup in phase 0, clear and write back in phase 3. The write of the
+  // next cycle is known from the lookup stage before it, and the sweep
+  // cannot change while a lookup is in flight.
   always_comb begin
-    vector_write_a     = lookup_valid[2] && vector_hit;
-    vector_address_a   = vector_write_a ? {sweep.sample[0], lookup_beam[2]} : {sweep.sample[0], read_beam};
-    aperture_write_a   = vector_write_a;
-    aperture_address_a = aperture_write_a ? {sweep.bank, lookup_beam[2]} : {sweep.bank, read_beam};
-    aperture_data_a    = aperture_selected;
+    vector_read_address     = {sweep.sample[0], read_beam};
+    aperture_read_address   = {sweep.bank, read_beam};
+    vector_write_a          = lookup_valid[2] && vector_hit;
+    vector_address_a        = {sweep.sample[0], lookup_beam[2]};
+    aperture_write_a        = vector_write_a;
+    aperture_address_a      = {sweep.bank, lookup_beam[2]};
+    aperture_data_a         = aperture_selected;
+    vector_write_a_next     = lookup_valid[1] && vector_read[VECTOR_BITS-1];
+    vector_address_a_next   = {sweep.sample[0], lookup_beam[1]};
+    aperture_address_a_next = {sweep.bank, lookup_beam[1]};
+    aperture_data_a_next    = vector_read[STAVES +: APERTURE_BITS];
   end
 
   // Control word, held for the four staves of a beam
@@ -560,7 +636,14 @@ module beam_expander
   logic compare_ready;
   logic discard_due, decision_due, boundary_before, boundary_due;
 
-  assign record_ready    = !head_valid && record_valid && !flush && !clearing;
+  // Offer the FIFO a registered ready, high while the head is empty and
+  // the RAM is not being cleared, so its pop starts at a flip-flop. A record
+  // taken in a flush cycle is dropped with the head, as the FIFO is reset
+  // behind the flush.
+  logic head_free, head_load;
+
+  assign record_ready    = head_free;
+  assign head_load       = head_free && record_valid;
   assign record_boundary = head_boundary;
   assign record_beam     = head_beam;
   assign evaluate = head_valid && compare_ready && batch_valid && batch_bound && batch_has_records
@@ -631,10 +714,12 @@ module beam_expander
       underflow_event  <= 1'b0;
       flag_underflow_set <= '0;
     end else begin
-      vector_write_b     <= 1'b0;
+      vector_write_b     <= vector_write_b_next;
+      vector_address_b   <= vector_address_b_next;
+      vector_data_b      <= vector_data_b_next;
       action_pending     <= 1'b0;
-      if (record_ready) begin
-        head_valid    <= 1'b1;
+      if (head_load) head_valid <= 1'b1;
+      if (head_free) begin
         head_boundary <= record[127:112];
         head_beam     <= record[104:96];
         head_vector   <= {1'b1, record[64 +: APERTURE_BITS], record[STAVES-1:0]};
@@ -643,18 +728,10 @@ module beam_expander
       flag_underflow_set <= '0;
       sweep_check        <= issue_take && !request.null_ping && !request.end_only;
 
-      // Clear the vector RAM after reset, and otherwise stage the head
-      // record for it in every cycle, so that only the write strobe waits
-      // for the decision
+      // Clear the vector RAM after reset
       if (clearing) begin
-        vector_write_b   <= 1'b1;
-        vector_address_b <= clear_address;
-        vector_data_b    <= '0;
-        clear_address    <= clear_address + 10'd1;
+        clear_address <= clear_address + 10'd1;
         if (clear_address == 10'd1023) clearing <= 1'b0;
-      end else begin
-        vector_address_b <= {head_boundary[0], head_beam};
-        vector_data_b    <= head_vector;
       end
 
       // Follow the sweeps being issued
@@ -684,7 +761,6 @@ module beam_expander
         remaining      = batch_remaining_less;
         has            = !batch_last;
         last           = batch_remaining == 16'd2;
-        if (decide_write) vector_write_b <= 1'b1;
         if (decide_late) begin
           flag_underflow_set[popper_serial] <= 1'b1;
           underflow_event <= 1'b1;
@@ -767,14 +843,31 @@ module beam_expander
     end
   end
 
+  // Clear the vector RAM after reset, and otherwise stage the head record
+  // for it in every cycle, so that only the write strobe waits for the
+  // decision
+  assign vector_write_b_next   = clearing || (evaluate && decision_due && decide_write);
+  assign vector_address_b_next = clearing ? clear_address : {head_boundary[0], head_beam};
+  assign vector_data_b_next    = clearing ? '0 : head_vector;
+
+  // Form the ready from the next head and clear state
+  always_ff @(posedge clk) begin
+    if (reset) head_free <= 1'b0;
+    else       head_free <= (flush || (!(head_valid && !(evaluate && decision_due)) && !head_load))
+                            && !(clearing && clear_address != 10'd1023);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) vector_overwrite <= 1'b0;
     else       vector_overwrite <= vector_collision;
   end
 
-  // Initial apertures go into the spare bank on port B
-  assign aperture_write_b   = aperture_load_valid;
-  assign aperture_address_b = {~running_bank, aperture_load_beam};
-  assign aperture_data_b    = aperture_load_value;
+  // Initial apertures go into the spare bank, registered once
+  always_ff @(posedge clk) begin
+    if (reset) aperture_write_b <= 1'b0;
+    else       aperture_write_b <= aperture_load_valid;
+    aperture_address_b <= {~running_bank, aperture_load_beam};
+    aperture_data_b    <= aperture_load_value;
+  end
 
 endmodule

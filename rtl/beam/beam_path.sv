@@ -237,7 +237,6 @@ module beam_path
   logic       command_valid_sdram;
   logic [3:0] command_word_sdram;
   logic       stream_done_sdram, flush_done_sdram;
-  logic       fifo_reset_core;
 
   bus_sync #(.WIDTH(4)) command_cross (
     .src_clk   (core_clk),
@@ -278,10 +277,20 @@ module beam_path
   );
 
   // Flushing resets both FIFOs from the core side; async_fifo holds the
-  // write side too until both sides are out of reset
+  // write side too until both sides are out of reset. Each FIFO takes a
+  // copy of its own, so that their reset synchronizers stay apart and each
+  // FIFO's hold flag is placed by its own read logic.
+  (* keep *) logic init_fifo_reset, record_fifo_reset;
+
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) fifo_reset_core <= 1'b1;
-    else            fifo_reset_core <= fifo_flush;
+    if (core_reset) begin
+      init_fifo_reset   <= 1'b1;
+      record_fifo_reset <= 1'b1;
+    end else begin
+      init_fifo_reset   <= fifo_flush;
+      record_fifo_reset <= fifo_flush;
+    end
   end
 
   // FIFOs from the reader
@@ -302,7 +311,7 @@ module beam_path
     .wr_ready (init_write_ready),
     .wr_level (init_write_level),
     .rd_clk   (core_clk),
-    .rd_reset (fifo_reset_core),
+    .rd_reset (init_fifo_reset),
     .rd_valid (init_valid),
     .rd_data  (init_word),
     .rd_ready (init_ready),
@@ -317,7 +326,7 @@ module beam_path
     .wr_ready (record_write_ready),
     .wr_level (record_write_level),
     .rd_clk   (core_clk),
-    .rd_reset (fifo_reset_core),
+    .rd_reset (record_fifo_reset),
     .rd_valid (record_valid),
     .rd_data  (record),
     .rd_ready (record_ready),

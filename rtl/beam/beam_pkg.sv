@@ -8,18 +8,37 @@ package beam_pkg;
   localparam int ENGINE_LATENCY    = 26;          // control in to chain sum out
   localparam int CHAIN_LATENCY     = ENGINES + ENGINE_LATENCY;
 
-  // Phasor table, round(65536 (cos, sin)(2 pi p / 16)), with the Gauss
-  // rotation operands S - C and C + S beside it
-  localparam logic signed [17:0] PHASOR_C [0:15] = '{
+  // Phasor table, round(65536 (cos, sin)(2 pi p / 16)), entry 0 in the top
+  // bits. The tables are flat vectors because Icarus takes no array
+  // parameter.
+  localparam logic [16*18-1:0] PHASOR_C_BITS = {
     18'sd65536,  18'sd60547,  18'sd46341,  18'sd25080,
     18'sd0,     -18'sd25080, -18'sd46341, -18'sd60547,
    -18'sd65536, -18'sd60547, -18'sd46341, -18'sd25080,
     18'sd0,      18'sd25080,  18'sd46341,  18'sd60547};
-  localparam logic signed [17:0] PHASOR_S [0:15] = '{
+  localparam logic [16*18-1:0] PHASOR_S_BITS = {
     18'sd0,      18'sd25080,  18'sd46341,  18'sd60547,
     18'sd65536,  18'sd60547,  18'sd46341,  18'sd25080,
     18'sd0,     -18'sd25080, -18'sd46341, -18'sd60547,
    -18'sd65536, -18'sd60547, -18'sd46341, -18'sd25080};
+
+  // Select at constant offsets only, because a computed offset is
+  // synthesized as a multiplier and a shifter
+  function automatic logic signed [17:0] phasor_c(input logic [3:0] p);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      if (p == 4'(entry)) value = PHASOR_C_BITS[18*(15-entry) +: 18];
+    return value;
+  endfunction
+
+  function automatic logic signed [17:0] phasor_s(input logic [3:0] p);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      if (p == 4'(entry)) value = PHASOR_S_BITS[18*(15-entry) +: 18];
+    return value;
+  endfunction
 
   // Control word, one per term, passed engine to engine
   typedef struct packed {

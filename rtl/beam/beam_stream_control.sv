@@ -90,46 +90,73 @@ module beam_stream_control
     check_reason_q <= check_reason;
   end
 
-  // Hold the requests one more cycle, so that they are decided from the
-  // registered slot states alone. A boundary or abandoned load in the
-  // deciding cycle holds them for a cycle and merges the next requests in,
-  // which is safe because each kind of request comes from one source that
-  // never issues two within three cycles
+  // Requests wait until a decision takes them. Each decision is formed
+  // from registers in one cycle and applied in the next. It takes every
+  // waiting request and is formed on the slot states that the decision
+  // applied in the same cycle leaves, so requests in consecutive cycles are
+  // still decided one per cycle and in order. A boundary or an abandoned
+  // load in the forming or the applying cycle returns the requests to the
+  // wait, and the decision is formed again on the states that it leaves.
+  // Each kind of request comes from one source that never issues two
+  // within three cycles, so a returned request is never merged into an
+  // equal one.
   logic [3:0] select_wait, write_wait, commit_wait, check_wait;
+  logic [3:0] select_wait_next, write_wait_next, commit_wait_next, check_wait_next;
+  logic [3:0] select_taken, write_taken, commit_taken, check_taken;
   logic       check_pass_wait;
   logic [3:0] check_reason_wait;
-  logic       request_waiting, request_hold, deciding;
+  logic       request_event, request_waiting, request_hold, proposal_valid, deciding;
+  logic       load_abandon;
 
-  assign deciding = request_waiting && !request_hold;
+  assign request_event = boundary_swap || load_abandon;
+  assign request_hold  = request_waiting && request_event;
+  assign deciding      = proposal_valid && !request_event;
 
-  // Keep the any-request flag in a register of its own, formed the way the
-  // waiting requests are, to keep a wide OR off the deciding cycle
-  always_ff @(posedge clk) begin
-    if (reset) request_waiting <= 1'b0;
-    else       request_waiting <= request_arrived || request_hold;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      select_wait <= '0;
-      write_wait  <= '0;
-      commit_wait <= '0;
-      check_wait  <= '0;
-    end else if (request_hold) begin
-      select_wait <= select_wait | select_hit;
-      write_wait  <= write_wait | write_hit;
-      commit_wait <= commit_wait | commit_hit;
-      check_wait  <= check_wait | check_hit;
-    end else begin
-      select_wait <= select_hit;
-      write_wait  <= write_hit;
-      commit_wait <= commit_hit;
-      check_wait  <= check_hit;
+  always_comb begin
+    select_wait_next = select_hit;
+    write_wait_next  = write_hit;
+    commit_wait_next = commit_hit;
+    check_wait_next  = check_hit;
+    if (request_event) begin
+      select_wait_next = select_wait | select_taken | select_hit;
+      write_wait_next  = write_wait | write_taken | write_hit;
+      commit_wait_next = commit_wait | commit_taken | commit_hit;
+      check_wait_next  = check_wait | check_taken | check_hit;
     end
   end
 
+  // Keep the any-request flag in a register of its own, formed from the
+  // next waits, to keep a wide OR off the decision
   always_ff @(posedge clk) begin
-    if (check_hit != '0 && !(request_hold && check_wait != '0)) begin
+    if (reset) begin
+      select_wait     <= '0;
+      write_wait      <= '0;
+      commit_wait     <= '0;
+      check_wait      <= '0;
+      select_taken    <= '0;
+      write_taken     <= '0;
+      commit_taken    <= '0;
+      check_taken     <= '0;
+      request_waiting <= 1'b0;
+      proposal_valid  <= 1'b0;
+    end else begin
+      select_wait     <= select_wait_next;
+      write_wait      <= write_wait_next;
+      commit_wait     <= commit_wait_next;
+      check_wait      <= check_wait_next;
+      select_taken    <= request_event ? '0 : select_wait;
+      write_taken     <= request_event ? '0 : write_wait;
+      commit_taken    <= request_event ? '0 : commit_wait;
+      check_taken     <= request_event ? '0 : check_wait;
+      request_waiting <= {select_wait_next, write_wait_next, commit_wait_next, check_wait_next} != '0
+                         || (!request_event && {select_wait, write_wait, commit_wait, check_wait} != '0);
+      proposal_valid  <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
+    end
+  end
+
+  // Keep the result of a check until its decision is applied
+  always_ff @(posedge clk) begin
+    if (check_hit != '0 && check_wait == '0 && (check_taken == '0 || deciding)) begin
       check_pass_wait   <= check_pass_q;
       check_reason_wait <= check_reason_q;
     end
@@ -142,31 +169,38 @@ module beam_stream_control
   logic [1:0]  active_slot, pending_slot;
   logic [3:0]  active_hot, pending_hot, spare_hot;
   logic        load_start;
-  logic        load_abandon;
   logic        load_go;
-  logic        checking_any;
   logic        loading_valid;
 
   // Keep one-hot copies of the slot registers and decoded copies of the
   // slot states in registers beside their encoded form, each written with
   // it, so that no decision starts with a compare
-  logic [3:0] is_committed, is_pending, is_loading, is_active, is_checking, is_writable;
+  logic [3:0] is_committed, is_pending, is_loading, is_active, is_checking, is_writable, is_rejected;
+  logic       is_checking_any;
 
   // Boundary, load start and abandoned load, decided from registers
   logic       swap_take, load_take, abandon_take;
   logic       stage_pending_valid;
   slot_state_t stage_state [0:3];
 
-  logic [3:0] loading_now;
+  // Keep the test of the spare slot against the active one in a register,
+  // formed from the next values of both, so that a boundary meets one gate
+  logic       swap_allowed;
+  logic [3:0] active_hot_next, spare_hot_next;
 
-  assign loading_now = is_loading;
+  assign active_hot_next = swap_take ? spare_hot : active_hot;
+  assign spare_hot_next  = load_go ? (pending_valid ? pending_hot : active_hot) : spare_hot;
 
-  assign swap_take    = boundary_swap && (active_hot & spare_hot) == '0;
+  always_ff @(posedge clk) begin
+    if (reset) swap_allowed <= 1'b1;
+    else       swap_allowed <= (active_hot_next & spare_hot_next) == '0;
+  end
+
+  assign swap_take    = boundary_swap && swap_allowed;
   assign load_take    = load_go && pending_valid;
-  assign abandon_take = load_abandon && !boundary_swap && (loading_now & spare_hot) != '0;
-  // Hold on every boundary and abandoned load, including those that leave
-  // the slot states alone, so that the hold needs no slot compare
-  assign request_hold = request_waiting && (boundary_swap || load_abandon);
+  // A loading slot is always the spare slot, because no load starts while
+  // the spare bank holds one, so an abandoned load takes any loading slot
+  assign abandon_take = load_abandon && !boundary_swap && loading_valid;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -174,8 +208,10 @@ module beam_stream_control
       if (swap_take && active_hot[slot]) stage_state[slot] = SLOT_COMMITTED;
       if (swap_take && spare_hot[slot])  stage_state[slot] = SLOT_ACTIVE;
       if (load_take && pending_hot[slot]) stage_state[slot] = SLOT_LOADING;
-      if (abandon_take && spare_hot[slot])
-        stage_state[slot] = pending_valid ? SLOT_COMMITTED : SLOT_PENDING;
+      if (abandon_take && spare_hot[slot]) begin
+        if (pending_valid) stage_state[slot] = SLOT_COMMITTED;
+        else               stage_state[slot] = SLOT_PENDING;
+      end
     end
     stage_pending_valid = pending_valid && !load_take;
     if (abandon_take && !pending_valid) begin
@@ -183,32 +219,65 @@ module beam_stream_control
     end
   end
 
+  // Slot states that the decision of this cycle leaves, as decoded flags
+  logic [3:0]  assumed_committed, assumed_pending, assumed_loading;
+  logic [3:0]  assumed_active, assumed_checking, assumed_writable, assumed_rejected;
+  logic        assumed_checking_any;
+  logic        assumed_pending_valid;
+  logic [1:0]  assumed_pending_slot;
+  logic [3:0]  assumed_pending_hot;
+
+  logic [3:0]  proposed_committed, proposed_pending, proposed_loading;
+  logic [3:0]  proposed_active, proposed_checking, proposed_writable, proposed_rejected;
+  logic        proposed_checking_any;
+  logic        proposed_pending_valid;
+  logic [1:0]  proposed_pending_slot;
+  logic [3:0]  proposed_pending_hot;
+
+  always_comb begin
+    if (proposal_valid) begin
+      assumed_committed     = proposed_committed;
+      assumed_pending       = proposed_pending;
+      assumed_loading       = proposed_loading;
+      assumed_active        = proposed_active;
+      assumed_checking      = proposed_checking;
+      assumed_writable      = proposed_writable;
+      assumed_rejected      = proposed_rejected;
+      assumed_checking_any  = proposed_checking_any;
+      assumed_pending_valid = proposed_pending_valid;
+      assumed_pending_slot  = proposed_pending_slot;
+      assumed_pending_hot   = proposed_pending_hot;
+    end else begin
+      assumed_committed     = is_committed;
+      assumed_pending       = is_pending;
+      assumed_loading       = is_loading;
+      assumed_active        = is_active;
+      assumed_checking      = is_checking;
+      assumed_writable      = is_writable;
+      assumed_rejected      = is_rejected;
+      assumed_checking_any  = is_checking_any;
+      assumed_pending_valid = pending_valid;
+      assumed_pending_slot  = pending_slot;
+      assumed_pending_hot   = pending_hot;
+    end
+  end
+
   // Host selection. A pending or loading slot stays as it is, and the
   // active slot cancels a pending selection unless another slot is loading
   logic select_committed, select_active, select_cancel;
 
-  assign select_committed = deciding && (select_wait & is_committed) != '0;
-  assign select_active    = deciding && (select_wait & is_active) != '0;
-  assign select_cancel    = select_active && pending_valid && loading_now == '0;
+  assign select_committed = (select_wait & assumed_committed) != '0;
+  assign select_active    = (select_wait & assumed_active) != '0;
+  assign select_cancel    = select_active && assumed_pending_valid && assumed_loading == '0;
 
   // Answer each select with the decision that the slot states took. The
   // answer is registered, so it comes with the states that it produced
   logic select_decided, select_accepted;
 
-  assign select_decided  = deciding && select_wait != '0;
+  assign select_decided  = select_wait != '0;
   assign select_accepted = select_committed
-                           || (select_wait & (is_pending | loading_now)) != '0
-                           || (select_active && loading_now == '0);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_select_done    <= 1'b0;
-      slot_select_refused <= 1'b0;
-    end else begin
-      slot_select_done    <= select_decided;
-      slot_select_refused <= select_decided && !select_accepted;
-    end
-  end
+                           || (select_wait & (assumed_pending | assumed_loading)) != '0
+                           || (select_active && assumed_loading == '0);
 
   // Encode the selected slot
   logic [1:0] select_slot_code;
@@ -219,8 +288,98 @@ module beam_stream_control
       if (select_wait[slot]) select_slot_code = 2'(slot);
   end
 
+  // Form the decision on the waiting requests as decoded flags, each
+  // straight from the requests that take the slot
+  logic [3:0]  decided_error;
+  logic [3:0]  check_takes, commit_takes, write_takes, select_takes, return_takes, other_takes;
+  logic [3:0]  decided_committed, decided_pending, decided_loading;
+  logic [3:0]  decided_active, decided_checking, decided_writable, decided_rejected;
+  logic        decided_pending_valid;
+  logic [1:0]  decided_pending_slot;
+  logic [3:0]  decided_pending_hot;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      // Selects move the selected and the pending slot. Writes, commits and
+      // check results touch idle slots only. A later request in this list
+      // takes the slot ahead of an earlier one.
+      return_takes[slot] = (select_committed || select_cancel) && assumed_pending_hot[slot];
+      select_takes[slot] = select_committed && select_wait[slot];
+      write_takes[slot]  = write_wait[slot] && assumed_writable[slot];
+      commit_takes[slot] = commit_wait[slot] && assumed_writable[slot] && !assumed_checking_any;
+      check_takes[slot]  = check_wait[slot] && assumed_checking[slot];
+      other_takes[slot]  = check_takes[slot] || commit_takes[slot] || write_takes[slot];
+      decided_error[slot] = check_takes[slot] && !check_pass_wait;
+
+      decided_committed[slot] = check_takes[slot] ? check_pass_wait
+                                : !other_takes[slot] && !select_takes[slot]
+                                  && (return_takes[slot] || assumed_committed[slot]);
+      decided_pending[slot]   = !other_takes[slot]
+                                && (select_takes[slot] || (!return_takes[slot] && assumed_pending[slot]));
+      decided_loading[slot]   = !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
+                                && assumed_loading[slot];
+      decided_active[slot]    = !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
+                                && assumed_active[slot];
+      decided_checking[slot]  = !check_takes[slot]
+                                && (commit_takes[slot]
+                                    || (!write_takes[slot] && !select_takes[slot] && !return_takes[slot]
+                                        && assumed_checking[slot]));
+      decided_rejected[slot]  = check_takes[slot] ? !check_pass_wait
+                                : !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
+                                  && assumed_rejected[slot];
+      decided_writable[slot]  = check_takes[slot]
+                                || (!commit_takes[slot]
+                                    && (write_takes[slot]
+                                        || (!select_takes[slot] && (return_takes[slot] || assumed_writable[slot]))));
+    end
+
+    decided_pending_valid = assumed_pending_valid;
+    decided_pending_slot  = assumed_pending_slot;
+    decided_pending_hot   = assumed_pending_hot;
+    if (select_committed) begin
+      decided_pending_valid = 1'b1;
+      decided_pending_slot  = select_slot_code;
+      decided_pending_hot   = 4'd1 << select_slot_code;
+    end else if (select_cancel) begin
+      decided_pending_valid = 1'b0;
+      decided_pending_hot   = '0;
+    end
+  end
+
+  // Register the decision with its decoded states, to be applied next cycle
+  logic [3:0]  proposed_error;
+  logic [3:0]  proposed_reason;
+  logic        proposed_select_decided, proposed_select_accepted;
+
+  always_ff @(posedge clk) begin
+    proposed_committed       <= decided_committed;
+    proposed_pending         <= decided_pending;
+    proposed_loading         <= decided_loading;
+    proposed_active          <= decided_active;
+    proposed_checking        <= decided_checking;
+    proposed_writable        <= decided_writable;
+    proposed_rejected        <= decided_rejected;
+    proposed_checking_any    <= decided_checking != '0;
+    proposed_pending_valid   <= decided_pending_valid;
+    proposed_pending_slot    <= decided_pending_slot;
+    proposed_pending_hot     <= decided_pending_hot;
+    proposed_error           <= decided_error;
+    proposed_reason          <= check_reason_wait;
+    proposed_select_decided  <= select_decided;
+    proposed_select_accepted <= select_accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_select_done    <= 1'b0;
+      slot_select_refused <= 1'b0;
+    end else begin
+      slot_select_done    <= deciding && proposed_select_decided;
+      slot_select_refused <= deciding && proposed_select_decided && !proposed_select_accepted;
+    end
+  end
+
   always_ff @(posedge clk) begin : slots
-    slot_state_t next_state;
     if (reset) begin
       for (int slot = 0; slot < 4; slot++) begin
         state[slot] <= SLOT_EMPTY;
@@ -238,34 +397,41 @@ module beam_stream_control
       is_active     <= '0;
       is_checking   <= '0;
       is_writable   <= '1;
+      is_rejected   <= '0;
+      is_checking_any <= 1'b0;
     end else begin
+      // Apply the boundary and load events, or a host decision, never both.
+      // The decided flags are exclusive, so each bit of the encoded state is
+      // the OR of the flags of the states that set it.
       for (int slot = 0; slot < 4; slot++) begin
-        // Apply the boundary and load events, or a host decision, never both
         if (deciding) begin
-          next_state = state[slot];
-          if ((select_committed || select_cancel) && pending_hot[slot]) next_state = SLOT_COMMITTED;
-          if (select_committed && select_wait[slot]) next_state = SLOT_PENDING;
-
-          // Writes, commits and check results touch idle slots only
-          if (write_wait[slot] && slot_write_allowed[slot]) next_state = SLOT_EMPTY;
-          if (commit_wait[slot] && slot_write_allowed[slot] && !checking_any) next_state = SLOT_CHECKING;
-          if (check_wait[slot] && is_checking[slot]) begin
-            next_state = check_pass_wait ? SLOT_COMMITTED : SLOT_REJECTED;
-            if (!check_pass_wait) error[slot] <= check_reason_wait;
-          end
+          state[slot]        <= slot_state_t'({1'b0,
+                                               proposed_pending[slot] || proposed_loading[slot] || proposed_active[slot],
+                                               proposed_committed[slot] || proposed_rejected[slot] || proposed_active[slot],
+                                               proposed_checking[slot] || proposed_rejected[slot] || proposed_loading[slot]});
+          is_committed[slot] <= proposed_committed[slot];
+          is_pending[slot]   <= proposed_pending[slot];
+          is_loading[slot]   <= proposed_loading[slot];
+          is_active[slot]    <= proposed_active[slot];
+          is_checking[slot]  <= proposed_checking[slot];
+          is_writable[slot]  <= proposed_writable[slot];
+          is_rejected[slot]  <= proposed_rejected[slot];
+          if (proposed_error[slot]) error[slot] <= proposed_reason;
         end else begin
-          next_state = stage_state[slot];
+          state[slot]        <= stage_state[slot];
+          is_committed[slot] <= stage_state[slot] == SLOT_COMMITTED;
+          is_pending[slot]   <= stage_state[slot] == SLOT_PENDING;
+          is_loading[slot]   <= stage_state[slot] == SLOT_LOADING;
+          is_active[slot]    <= stage_state[slot] == SLOT_ACTIVE;
+          is_checking[slot]  <= stage_state[slot] == SLOT_CHECKING;
+          is_writable[slot]  <= stage_state[slot] == SLOT_EMPTY || stage_state[slot] == SLOT_COMMITTED
+                                || stage_state[slot] == SLOT_REJECTED;
+          is_rejected[slot]  <= stage_state[slot] == SLOT_REJECTED;
         end
-
-        state[slot]        <= next_state;
-        is_committed[slot] <= next_state == SLOT_COMMITTED;
-        is_pending[slot]   <= next_state == SLOT_PENDING;
-        is_loading[slot]   <= next_state == SLOT_LOADING;
-        is_active[slot]    <= next_state == SLOT_ACTIVE;
-        is_checking[slot]  <= next_state == SLOT_CHECKING;
-        is_writable[slot]  <= next_state == SLOT_EMPTY || next_state == SLOT_COMMITTED
-                              || next_state == SLOT_REJECTED;
       end
+
+      // Boundaries and loads never take a checking slot
+      if (deciding) is_checking_any <= proposed_checking_any;
 
       if (swap_take) begin
         active_valid <= 1'b1;
@@ -273,13 +439,10 @@ module beam_stream_control
         active_hot   <= spare_hot;
       end
 
-      if (select_committed) begin
-        pending_valid <= 1'b1;
-        pending_slot  <= select_slot_code;
-        pending_hot   <= 4'd1 << select_slot_code;
-      end else if (select_cancel) begin
-        pending_valid <= 1'b0;
-        pending_hot   <= '0;
+      if (deciding) begin
+        pending_valid <= proposed_pending_valid;
+        pending_slot  <= proposed_pending_slot;
+        pending_hot   <= proposed_pending_hot;
       end else begin
         pending_valid <= stage_pending_valid;
         if (abandon_take && !pending_valid) pending_slot <= spare_slot;
@@ -291,7 +454,6 @@ module beam_stream_control
 
   assign slot_write_allowed = is_writable;
   assign loading_valid      = is_loading != '0;
-  assign checking_any       = is_checking != '0;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -455,7 +617,6 @@ module beam_stream_control
   logic        last_word;
   logic [13:0] next_part_less;
   logic [13:0] aperture_words_less, code_words_less;
-  logic [15:0] records_capped;
 
   assign beams_rounded = 10'(table_beams) + 10'd3;
 
@@ -487,37 +648,49 @@ module beam_stream_control
   // Run the loader from a flag of its own, set by the load start and
   // cleared after the last code word or when the stream restarts, so that
   // taking a word needs no decode of the stream or part state
-  always_ff @(posedge clk) begin
+  logic loader_run_next;
+
+  always_comb begin
+    loader_run_next = loader_run;
     if (reset || stream_restart)
-      loader_run <= 1'b0;
+      loader_run_next = 1'b0;
     else if (load_start)
-      loader_run <= stream_state == STREAM_LOAD;
+      loader_run_next = stream_state == STREAM_LOAD;
     else if (take && step_last && last_word && part == PART_CODES)
-      loader_run <= 1'b0;
+      loader_run_next = 1'b0;
   end
 
-  // Hold the FIFO head in a register with a second one behind it, so that
-  // the FIFO is popped on a registered flag and the loader's decode stays
-  // out of the FIFO read address
+  always_ff @(posedge clk) loader_run <= loader_run_next;
+
+  // Hold the FIFO head in a register with a second one behind it. The
+  // ready flag is a register of its own, formed from the next values of
+  // both, so the FIFO pop and read address start at flip-flops.
   logic [31:0] spare_word;
-  logic        spare_valid;
+  logic        spare_valid, spare_valid_next, word_valid_next;
   logic        init_take, word_free;
 
   assign take       = word_valid && loader_run;
-  assign init_ready = loader_run && !spare_valid;
   assign init_take  = init_ready && init_valid;
   assign word_free  = !word_valid || (loader_run && step_last);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    word_valid_next  = word_valid;
+    spare_valid_next = spare_valid;
     if (reset || load_start || fifo_flush) begin
-      word_valid  <= 1'b0;
-      spare_valid <= 1'b0;
+      word_valid_next  = 1'b0;
+      spare_valid_next = 1'b0;
     end else if (word_free) begin
-      word_valid  <= spare_valid || init_take;
-      spare_valid <= spare_valid && init_take;
+      word_valid_next  = spare_valid || init_take;
+      spare_valid_next = spare_valid && init_take;
     end else if (init_take) begin
-      spare_valid <= 1'b1;
+      spare_valid_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_valid  <= word_valid_next;
+    spare_valid <= spare_valid_next;
+    init_ready  <= loader_run_next && !spare_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -534,7 +707,6 @@ module beam_stream_control
       load_early          <= '0;
       early_weight        <= 1'b0;
       aperture_load_valid <= 1'b0;
-      table_beams         <= 9'd256;
     end else begin
       load_finished       <= 1'b0;
       load_early.valid    <= 1'b0;
@@ -573,14 +745,6 @@ module beam_stream_control
         end
 
         case (part)
-          PART_HEADER: begin
-            if (word_index == 14'd1) begin
-              table_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
-              spare_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
-            end
-            if (word_index == 14'd3) batch_records <= records_capped;
-            if (word_index == 14'd5) spare_table_id <= word;
-          end
           PART_WEIGHTS: begin
             early_weight       <= 1'b1;
             load_early.valid   <= 1'b1;
@@ -609,11 +773,34 @@ module beam_stream_control
     end
   end
 
-  // Cap the record count of each word as it is taken, and keep the one of
-  // header word 2 when word 3 is taken, to keep the 32-bit compare off the
-  // count register's enable
-  always_ff @(posedge clk)
-    if (take) records_capped <= word > 32'd61440 ? 16'd61440 : word[15:0];
+  // Copy each header word as it is taken and decode it a cycle later. The
+  // word register sits by the FIFO, and the registers set from the header
+  // can be placed far from it.
+  logic        header_take;
+  logic [2:0]  header_index;
+  logic [31:0] header_word;
+
+  always_ff @(posedge clk) begin
+    header_take  <= !reset && !load_start && stream_state == STREAM_LOAD && take && part == PART_HEADER;
+    header_index <= word_index[2:0];
+    header_word  <= word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_beams <= 9'd256;
+    end else if (header_take) begin
+      case (header_index)
+        3'd1: begin
+          table_beams <= header_word[15:0] == 16'd280 ? 9'd280 : 9'd256;
+          spare_beams <= header_word[15:0] == 16'd280 ? 9'd280 : 9'd256;
+        end
+        3'd2: batch_records  <= header_word > 32'd61440 ? 16'd61440 : header_word[15:0];
+        3'd5: spare_table_id <= header_word;
+        default: ;
+      endcase
+    end
+  end
 
   // Look the weight's aperture up in the cycle of its first register and
   // mask it in a second, to keep the table read off the engine write bus

@@ -83,6 +83,19 @@ module table_reader
 
   assign beams_rounded = 10'(table_beams) + 10'd3;
 
+  // Register the read data at the reader, because the arbiter that drives
+  // it is placed far away. The reader then sees every word one cycle
+  // later, which its count of words in flight follows.
+  logic        word_valid;
+  logic [31:0] word;
+
+  always_ff @(posedge clk) begin
+    if (reset) word_valid <= 1'b0;
+    else       word_valid <= rd_valid;
+  end
+
+  always_ff @(posedge clk) word <= rd_data;
+
   // Chunk of at most 256 words that stays in its 512-word page, in two
   // register stages: the words left and the page room first, then the
   // smaller of the two
@@ -152,13 +165,13 @@ module table_reader
       settle      <= settle == 2'd0 ? 2'd0 : settle - 2'd1;
 
       // Count returned words
-      if (rd_valid) outstanding <= outstanding - 11'd1;
+      if (word_valid) outstanding <= outstanding - 11'd1;
 
       // Present a request, held until it is accepted
       if (req_valid && req_ready) begin
         req_valid   <= 1'b0;
         settle      <= 2'd2;
-        outstanding <= outstanding + 11'(req_length) - 11'(rd_valid);
+        outstanding <= outstanding + 11'(req_length) - 11'(word_valid);
       end
 
       case (state)
@@ -236,10 +249,10 @@ module table_reader
       end
 
       // Take the beam and record counts from the header as it returns
-      if (rd_valid && !record_mode && header_index == 3'd1 && region_index_header)
-        table_beams <= rd_data[15:0] == 16'd280 ? 9'd280 : 9'd256;
-      if (rd_valid && !record_mode && header_index == 3'd2 && region_index_header) begin
-        stream_left <= rd_data > 32'd61440 ? 18'd245760 : {rd_data[15:0], 2'b00};
+      if (word_valid && !record_mode && header_index == 3'd1 && region_index_header)
+        table_beams <= word[15:0] == 16'd280 ? 9'd280 : 9'd256;
+      if (word_valid && !record_mode && header_index == 3'd2 && region_index_header) begin
+        stream_left <= word > 32'd61440 ? 18'd245760 : {word[15:0], 2'b00};
         header_seen <= 1'b1;
       end
     end
@@ -249,7 +262,7 @@ module table_reader
   always_ff @(posedge clk) begin
     if (reset || (command_valid && command_word[3:2] == COMMAND_LOAD_INIT)) begin
       header_index <= '0;
-    end else if (rd_valid && !record_mode && header_index != 3'd7) begin
+    end else if (word_valid && !record_mode && header_index != 3'd7) begin
       header_index <= header_index + 3'd1;
     end
   end
@@ -263,19 +276,19 @@ module table_reader
       record_valid <= 1'b0;
       word_count   <= '0;
     end else begin
-      init_valid   <= rd_valid && !record_mode;
+      init_valid   <= word_valid && !record_mode;
       record_valid <= 1'b0;
       if (command_valid) word_count <= '0;
-      if (rd_valid && record_mode) begin
+      if (word_valid && record_mode) begin
         word_count <= word_count + 2'd1;
-        record[32 * word_count +: 32] <= rd_data;
+        record[32 * word_count +: 32] <= word;
         if (word_count == 2'd3) record_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    init_word <= rd_data;
+    init_word <= word;
   end
 
 endmodule

@@ -3,7 +3,8 @@ module async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 9,
   parameter bit FAST_FLAGS = 1'b0,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit INPUT_REG  = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_reset,
@@ -64,8 +65,35 @@ module async_fifo #(
   assign wr_gray_step   = to_gray(wr_binary_step);
   assign full_gray      = {~rd_gray_at_wr[P-1:P-2], rd_gray_at_wr[P-3:0]};
 
+  // Write the block RAM from registers a cycle after the push where its
+  // data pins may be placed far from the logic that forms the word. The
+  // read side is then shown the pointer a cycle later too, so it never sees
+  // a slot before the slot is written.
+  logic                  write_enable;
+  logic [DEPTH_LOG2-1:0] write_address;
+  logic [WIDTH-1:0]      write_data;
+  logic [P-1:0]          wr_gray_shown;
+
+  if (INPUT_REG) begin : g_input
+    always_ff @(posedge wr_clk) begin
+      write_enable  <= push;
+      write_address <= wr_binary[DEPTH_LOG2-1:0];
+      write_data    <= wr_data;
+    end
+
+    always_ff @(posedge wr_clk or posedge wr_hold) begin
+      if (wr_hold) wr_gray_shown <= '0;
+      else         wr_gray_shown <= wr_gray;
+    end
+  end else begin : g_direct_write
+    assign write_enable  = push;
+    assign write_address = wr_binary[DEPTH_LOG2-1:0];
+    assign write_data    = wr_data;
+    assign wr_gray_shown = wr_gray;
+  end
+
   always_ff @(posedge wr_clk) begin
-    if (push) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    if (write_enable) memory[write_address] <= write_data;
   end
 
   always_ff @(posedge wr_clk or posedge wr_hold) begin
@@ -84,7 +112,7 @@ module async_fifo #(
 
   // Read side
   sync_bits #(.WIDTH(P)) wr_pointer_sync (
-    .clk(rd_clk), .reset(rd_hold), .d(wr_gray), .q(wr_gray_at_rd)
+    .clk(rd_clk), .reset(rd_hold), .d(wr_gray_shown), .q(wr_gray_at_rd)
   );
 
   assign head_valid     = !empty && !rd_hold;

@@ -34,7 +34,7 @@ module downconverter
   localparam int CHAIN_BITS = 38;
   localparam int ACC_BITS   = 42;
   localparam int LEAD       = 6;
-  localparam int LATENCY    = STAGES + 4;
+  localparam int LATENCY    = STAGES + 5;
 
   typedef struct packed {
     logic       active;
@@ -46,7 +46,7 @@ module downconverter
 
   // Negating a tap of -2^17 would not fit the multiplier
   function automatic bit coef_range_ok();
-    for (int k = 0; k < DDC_TAPS; k++) if (DDC_COEF[k] == -18'sd131072) return 1'b0;
+    for (int k = 0; k < DDC_TAPS; k++) if (ddc_coef(k) == -18'sd131072) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -60,17 +60,19 @@ module downconverter
   function automatic logic signed [17:0] stage_coef(input int p, input logic [4:0] c);
     logic [3:0] i;
     logic [7:0] k;
-    if (c == 0) return (p == STAGES - 1) ? DDC_COEF[192] : 18'sd0;
+    if (c == 0) return (p == STAGES - 1) ? ddc_coef(192) : 18'sd0;
     i = 4'(c - 5'd1);
     k = 8'(16 * p + 15) - 8'(i);
-    return (i[1] == 1'b0) ? -DDC_COEF[k] : DDC_COEF[k];
+    return (i[1] == 1'b0) ? -ddc_coef(int'(k)) : ddc_coef(int'(k));
   endfunction
 
-  typedef logic signed [17:0] coef_table_t [SLOT];
+  // Keep the taps of cycle c in bits 18c+17:18c, because Icarus takes no
+  // array parameter
+  typedef logic [SLOT*18-1:0] coef_table_t;
 
   function automatic coef_table_t stage_table(input int p);
     coef_table_t table_out;
-    for (int c = 0; c < SLOT; c++) table_out[c] = stage_coef(p, 5'(c));
+    for (int c = 0; c < SLOT; c++) table_out[18*c +: 18] = stage_coef(p, 5'(c));
     return table_out;
   endfunction
 
@@ -244,14 +246,19 @@ module downconverter
     end
   end
 
-  // Delay the step control down the stages
-  step_t control [LATENCY+2];
+  // Delay the step control down the stages. The array is packed, because
+  // Icarus cannot select a field of an unpacked array element.
+  step_t [LATENCY+1:0] control;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       for (int d = 0; d < LATENCY + 2; d++) control[d] <= '0;
     end else begin
-      control[0] <= '{active: busy, stave: step_stave, cycle: step_cycle, block: run_block, bank: run_bank};
+      control[0].active <= busy;
+      control[0].stave  <= step_stave;
+      control[0].cycle  <= step_cycle;
+      control[0].block  <= run_block;
+      control[0].bank   <= run_bank;
       for (int d = 1; d < LATENCY + 2; d++) control[d] <= control[d-1];
     end
   end
@@ -266,8 +273,12 @@ module downconverter
   logic [15:0] bank_data    [BANKS];
   logic [1:0]  data_bank;
 
-  // Address the block of each stage, the last stage a cycle early
-  for (genvar p = 0; p < STAGES; p++) begin : g_read
+  // Address the block of each stage, the first and the last stage a cycle
+  // early. Stage 0 takes its address from the step counters, which hold the
+  // next control word.
+  assign read_address[0] = {step_stave, step_cycle[3:0] - 4'd1};
+
+  for (genvar p = 1; p < STAGES; p++) begin : g_read
     localparam int STEP = (p == STAGES - 1) ? p - 1 : p;
     assign read_address[p] = {control[STEP].stave, control[STEP].cycle[3:0] - 4'd1};
   end
@@ -282,8 +293,12 @@ module downconverter
     end
   end
 
-  always_ff @(posedge clk) data_bank <= control[1].bank;
-  assign stage_data[0] = bank_data[data_bank];
+  // Select the bank into a register, so the multiplier input comes
+  // straight from a flip-flop
+  always_ff @(posedge clk) begin
+    data_bank     <= control[0].bank;
+    stage_data[0] <= bank_data[data_bank];
+  end
 
   // Stage p reads its block and hands it on to stage p+1
   logic [15:0] forward_data    [STAGES];
@@ -341,20 +356,38 @@ module downconverter
   logic signed [17:0]          sample  [STAGES];
   logic signed [17:0]          coef    [STAGES];
   logic signed [35:0]          product [STAGES];
+  logic signed [35:0]          held    [STAGES];
   logic signed [CHAIN_BITS-1:0] chain  [STAGES];
 
   for (genvar p = 0; p < STAGES; p++) begin : g_mac
     localparam coef_table_t TAPS = stage_table(p);
 
-    assign sample[p] = (control[p+2].active && stage_live(p, control[p+2].cycle, control[p+2].block))
-                       ? 18'(signed'(stage_data[p])) : 18'sd0;
-    assign coef[p]   = TAPS[control[p+2].cycle];
+    // Pick the tap two cycles ahead and pass it through a second register,
+    // so the selection stays beside the control word and the register at
+    // the multiplier input is reached by one hop. A zero tap stands in for
+    // a sample that is not live, so the sample goes to the multiplier
+    // without a gate. Each cycle selects its tap by a constant index, so
+    // synthesis builds a small table and no shifter.
+    logic signed [17:0] tap;
+
+    always_ff @(posedge clk) begin
+      tap <= 18'sd0;
+      if (control[p].active && stage_live(p, control[p].cycle, control[p].block))
+        for (int c = 0; c < SLOT; c++)
+          if (control[p].cycle == 5'(c)) tap <= TAPS[18*c +: 18];
+      coef[p] <= tap;
+    end
+
+    assign sample[p] = 18'(signed'(stage_data[p]));
 
     ddc_multiply multiplier (.clk, .a(sample[p]), .b(coef[p]), .product(product[p]));
 
+    // Hold the product in the fabric before the add, because the multiplier
+    // may be placed far from the chain
     always_ff @(posedge clk) begin
-      if (p == 0) chain[p] <= CHAIN_BITS'(product[p]);
-      else        chain[p] <= chain[p-1] + CHAIN_BITS'(product[p]);
+      held[p] <= product[p];
+      if (p == 0) chain[p] <= CHAIN_BITS'(held[p]);
+      else        chain[p] <= chain[p-1] + CHAIN_BITS'(held[p]);
     end
   end
 

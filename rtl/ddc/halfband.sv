@@ -158,7 +158,7 @@ module halfband
 
   // Pre-add each pair
   logic signed [15:0] first_i, first_q;
-  logic signed [16:0] pair_i, pair_q;
+  logic signed [16:0] pair_q;
   logic signed [17:0] pair_coef;
   logic               pair_valid;
   logic               pair_last;
@@ -188,9 +188,10 @@ module halfband
       centre_q <= read_data[15:0];
     end
     if (read_valid && read_phase[0]) begin
-      pair_i    <= 17'(first_i) + 17'(signed'(read_data[31:16]));
       pair_q    <= 17'(first_q) + 17'(signed'(read_data[15:0]));
-      pair_coef <= HB_COEF[3 - int'(read_phase[2:1])];
+      // Index the taps by constants, so synthesis builds no shifter
+      for (int k = 0; k < 4; k++)
+        if (read_phase[2:1] == 2'(k)) pair_coef <= hb_coef(3 - k);
     end
     if (read_valid && read_phase == 3'd7) begin
       pair_centre_i <= centre_i;
@@ -207,8 +208,10 @@ module halfband
   logic               first_pair;
   logic               issue_valid, issue_q, issue_first, issue_last;
   logic               product_valid, product_q, product_first, product_last;
+  logic               held_valid, held_q, held_first, held_last;
   logic signed [17:0] multiplicand;
   logic signed [35:0] product;
+  logic signed [35:0] held;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -223,6 +226,10 @@ module halfband
       product_q     <= 1'b0;
       product_first <= 1'b0;
       product_last  <= 1'b0;
+      held_valid    <= 1'b0;
+      held_q        <= 1'b0;
+      held_first    <= 1'b0;
+      held_last     <= 1'b0;
     end else begin
       second        <= pair_valid;
       second_last   <= pair_last;
@@ -235,12 +242,26 @@ module halfband
       product_q     <= issue_q;
       product_first <= issue_first;
       product_last  <= issue_last;
+      held_valid    <= product_valid;
+      held_q        <= product_q;
+      held_first    <= product_first;
+      held_last     <= product_last;
     end
   end
 
-  assign multiplicand = 18'(second ? pair_q : pair_i);
+  // Form the I sum of a pair straight into the register that feeds the
+  // multiplier, and load the Q sum in the cycle after, so no select sits in
+  // front of the multiplier
+  always_ff @(posedge clk) begin
+    if (read_valid && read_phase[0]) multiplicand <= 18'(17'(first_i) + 17'(signed'(read_data[31:16])));
+    else                             multiplicand <= 18'(pair_q);
+  end
 
   ddc_multiply multiplier (.clk, .a(multiplicand), .b(pair_coef), .product(product));
+
+  // Hold the product in the fabric before the accumulators, because the
+  // multiplier may be placed far from them
+  always_ff @(posedge clk) held <= product;
 
   // Accumulate the four pairs
   logic signed [ACC_BITS-1:0] acc_i, acc_q;
@@ -248,14 +269,14 @@ module halfband
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) acc_done <= 1'b0;
-    else       acc_done <= product_valid && product_last;
+    else       acc_done <= held_valid && held_last;
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid && !product_q)
-      acc_i <= product_first ? ACC_BITS'(product) : acc_i + ACC_BITS'(product);
-    if (product_valid && product_q)
-      acc_q <= product_first ? ACC_BITS'(product) : acc_q + ACC_BITS'(product);
+    if (held_valid && !held_q)
+      acc_i <= held_first ? ACC_BITS'(held) : acc_i + ACC_BITS'(held);
+    if (held_valid && held_q)
+      acc_q <= held_first ? ACC_BITS'(held) : acc_q + ACC_BITS'(held);
   end
 
   // Emit the output and then its midpoint, which is rounded in the first

@@ -69,6 +69,27 @@ module ping_tracker
     else       link_error_pulse <= stave_valid && stave_index == 6'd0 && stave_error;
   end
 
+  // Register the mark where it arrives, because it comes from the far side
+  // of the down-converter
+  logic        mark_in_valid;
+  logic [3:0]  mark_in_ping;
+  logic [15:0] mark_in_sample;
+  logic        mark_in_rephase;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      mark_in_valid   <= 1'b0;
+      mark_in_ping    <= '0;
+      mark_in_sample  <= '0;
+      mark_in_rephase <= 1'b0;
+    end else begin
+      mark_in_valid   <= mark_valid;
+      mark_in_ping    <= mark_ping;
+      mark_in_sample  <= mark_sample;
+      mark_in_rephase <= mark_rephase;
+    end
+  end
+
   // Hold the latest mark until its descriptor shows up
   logic                 waiting;
   logic [3:0]           wait_ping;
@@ -100,12 +121,15 @@ module ping_tracker
   assign pair      = waiting && head_valid && desc_match;
   assign drop_desc = head_valid && (waiting ? desc_older : age_expired);
   assign drop_mark = waiting && (head_valid ? !desc_match && !desc_older :
-                                              mark_valid || (wait_expired && !pop_pending));
+                                              mark_in_valid || (wait_expired && !pop_pending));
   assign start     = pair || drop_mark;
   assign pop       = pair || drop_desc;
 
   // Age the head descriptor and time the waiting mark, with each limit
-  // compared a cycle ahead into a flag
+  // compared a cycle ahead into a flag. Neither counter waits for the
+  // decision, so the match logic does not reach them. A count taken in the
+  // cycle of a pop or a start is never used, because the head is hidden in
+  // the next cycle and the mark no longer waits.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       desc_age     <= '0;
@@ -113,7 +137,7 @@ module ping_tracker
       wait_count   <= '0;
       wait_expired <= 1'b0;
     end else begin
-      if (pop || !head_valid) begin
+      if (!head_valid) begin
         desc_age    <= '0;
         age_expired <= 1'b0;
       end else if (!age_expired) begin
@@ -121,10 +145,10 @@ module ping_tracker
         age_expired <= desc_age >= AGE_BITS'(DESC_LIMIT - 1);
       end
 
-      if (mark_valid) begin
+      if (mark_in_valid) begin
         wait_count   <= '0;
         wait_expired <= 1'b0;
-      end else if (waiting && !start && !wait_expired) begin
+      end else if (waiting && !wait_expired) begin
         wait_count   <= wait_count + 1'b1;
         wait_expired <= wait_count >= WAIT_BITS'(MARK_WAIT - 2);
       end
@@ -138,6 +162,40 @@ module ping_tracker
       wait_sample       <= '0;
       wait_rephase      <= 1'b0;
       pop_pending       <= 1'b0;
+    end else begin
+      pop_pending <= pop;
+      if (start) waiting <= 1'b0;
+
+      // Take a new mark
+      if (mark_in_valid) begin
+        waiting      <= 1'b1;
+        wait_ping    <= mark_in_ping;
+        wait_sample  <= mark_in_sample;
+        wait_rephase <= mark_in_rephase;
+      end
+    end
+  end
+
+  // Register the decision and issue the ping start a cycle later, so the
+  // match logic drives a few flip-flops and not the whole start. The paired
+  // descriptor is still on the FIFO port then, since its pop is registered.
+  logic        issue;
+  logic        issue_pair;
+  logic        issue_rephase;
+  logic [3:0]  issue_echo;
+  logic [15:0] issue_sample;
+  logic        issue_orphan_mark;
+  logic        issue_orphan_desc;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      issue             <= 1'b0;
+      issue_pair        <= 1'b0;
+      issue_rephase     <= 1'b0;
+      issue_echo        <= '0;
+      issue_sample      <= '0;
+      issue_orphan_mark <= 1'b0;
+      issue_orphan_desc <= 1'b0;
       ping_valid        <= 1'b0;
       ping_desc         <= '0;
       ping_sample       <= '0;
@@ -145,26 +203,24 @@ module ping_tracker
       orphan_mark_pulse <= 1'b0;
       orphan_ping_pulse <= 1'b0;
     end else begin
-      pop_pending       <= pop;
-      ping_valid        <= start;
-      orphan_mark_pulse <= drop_mark;
-      orphan_ping_pulse <= drop_desc;
+      issue             <= start;
+      issue_pair        <= pair;
+      issue_rephase     <= wait_rephase;
+      issue_echo        <= wait_ping;
+      issue_sample      <= wait_sample;
+      issue_orphan_mark <= drop_mark;
+      issue_orphan_desc <= drop_desc;
+
+      ping_valid        <= issue;
+      orphan_mark_pulse <= issue_orphan_mark;
+      orphan_ping_pulse <= issue_orphan_desc;
 
       // Pair, or give the mark up with an error ping start
-      if (start) begin
-        ping_desc             <= pair ? desc : '0;
-        ping_desc.ping_number <= pair ? desc.ping_number : {12'd0, wait_ping};
-        ping_sample           <= wait_sample;
-        ping_error            <= !pair || wait_rephase;
-        waiting               <= 1'b0;
-      end
-
-      // Take a new mark
-      if (mark_valid) begin
-        waiting      <= 1'b1;
-        wait_ping    <= mark_ping;
-        wait_sample  <= mark_sample;
-        wait_rephase <= mark_rephase;
+      if (issue) begin
+        ping_desc             <= issue_pair ? desc : '0;
+        ping_desc.ping_number <= issue_pair ? desc.ping_number : {12'd0, issue_echo};
+        ping_sample           <= issue_sample;
+        ping_error            <= !issue_pair || issue_rephase;
       end
     end
   end

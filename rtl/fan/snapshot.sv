@@ -40,9 +40,7 @@ module snapshot
   output logic [23:0]       readout_req_address,
   output logic [8:0]        readout_req_length,
   output logic              readout_wr_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              readout_wr_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]       readout_wr_data,
   output logic [3:0]        readout_wr_mask,
   input  logic              readout_rd_valid,
@@ -188,7 +186,8 @@ module snapshot
             outputs       <= '0;
             held_table_id <= ping_table_id;
             ended_well    <= 1'b0;
-            core_state    <= capture_room ? CORE_CAPTURE : CORE_END;
+            if (capture_room) core_state <= CORE_CAPTURE;
+            else              core_state <= CORE_END;
           end
         end
 
@@ -223,7 +222,7 @@ module snapshot
   logic [IN_LOG2:0] take_level;
   logic        output_waiting;
 
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(IN_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) capture_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(IN_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1), .INPUT_REG(1)) capture_fifo (
     .wr_clk(core_clk), .wr_reset(core_reset), .wr_valid(push), .wr_data(push_entry),
     .wr_ready(push_ready), .wr_level(push_level),
     .rd_clk(sdram_clk), .rd_reset(sdram_reset), .rd_valid(crossed_valid), .rd_data(crossed_entry),
@@ -247,7 +246,7 @@ module snapshot
   // SDRAM side: write the window, then read it out four samples at a time
   // ------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CAPTURE,
     WRITE_ASK,
@@ -255,7 +254,8 @@ module snapshot
     ROOM_WAIT,
     SEND_HEAD,
     READ_ASK,
-    READ
+    READ,
+    SENT
   } state_t;
 
   state_t      state;
@@ -271,23 +271,18 @@ module snapshot
   logic [2:0]  step;
   logic        out_push;
   logic [33:0] out_entry_in;
-  logic        out_ready;
-  logic [OUT_LOG2:0] out_level;
   logic [1:0]  take_kind;
   logic        flushing;
   logic        out_room;
   logic [OUT_LOG2:0] level_held;
+  logic        out_ready;
+  logic        out_cut;
 
-  // Room in the output FIFO, two registers behind the pointer crossing, so
-  // it can miss the last two pushes; eight entries are kept spare for them
+  // Room in the output FIFO; its level can miss the last two pushes, so
+  // eight entries are kept spare for them
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
-    if (sdram_reset) begin
-      level_held <= '0;
-      out_room   <= 1'b0;
-    end else begin
-      level_held <= out_level;
-      out_room   <= int'(level_held) + 1 + 6 + 4 * STAVES <= (1 << OUT_LOG2) - 8;
-    end
+    if (sdram_reset) out_room <= 1'b0;
+    else             out_room <= int'(level_held) + 1 + 6 + 4 * STAVES <= (1 << OUT_LOG2) - 8;
   end
 
   assign take_kind  = take_entry[33:32];
@@ -313,16 +308,29 @@ module snapshot
   assign capture_wr_mask   = 4'hF;
   assign capture_wr_data   = flushing ? 32'd0 : take_entry[31:0];
   assign capture_wr_valid  = state == WRITE && (flushing || (take_valid && take_kind == ENTRY_DATA));
-  assign readout_req_write = 1'b0;
-  assign readout_wr_valid  = 1'b0;
-  assign readout_wr_data   = '0;
-  assign readout_wr_mask   = '0;
 
   // Pop control entries, written words and stray data outside a capture
   assign take = take_valid && (
                   (state == IDLE)
                || (state == CAPTURE && take_kind != ENTRY_DATA)
                || (state == WRITE && !flushing && take_kind == ENTRY_DATA && capture_wr_ready));
+
+  // Read a datagram in one request, after its header
+  logic read_start;
+  logic unused_read_issued;
+
+  assign read_start = state == SEND_HEAD && step == 3'd6 && out_ready;
+
+  sdram_reader #(.COUNT_BITS(9)) reader (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .start(1'b0), .start_address('0), .start_words('0), .allow(1'b0),
+    .single(read_start), .single_address(SNAP_BASE_WORD + {6'd0, datagram, 8'd0}),
+    .single_length(9'(4 * STAVES)), .issued(unused_read_issued),
+    .req_valid(readout_req_valid), .req_ready(readout_req_ready), .req_write(readout_req_write),
+    .req_address(readout_req_address), .req_length(readout_req_length),
+    .wr_valid(readout_wr_valid), .wr_ready(readout_wr_ready), .wr_data(readout_wr_data),
+    .wr_mask(readout_wr_mask)
+  );
 
   // Data header words of datagram d
   logic [31:0] header_word;
@@ -353,9 +361,6 @@ module snapshot
       capture_req_valid   <= 1'b0;
       capture_req_address <= '0;
       capture_req_length  <= '0;
-      readout_req_valid   <= 1'b0;
-      readout_req_address <= '0;
-      readout_req_length  <= '0;
       out_push            <= 1'b0;
       out_entry_in        <= '0;
       flushing            <= 1'b0;
@@ -429,15 +434,18 @@ module snapshot
             write_left    <= write_left - 1'b1;
             if (write_left == 0) begin
               flushing <= 1'b0;
-              state    <= flushing ? IDLE : CAPTURE;
+              if (flushing) state <= IDLE;
+              else          state <= CAPTURE;
               if (flushing) snapshot_number <= snapshot_number + 1'b1;
             end
           end
         end
 
-        // Room for the descriptor, the header and 256 words
+        // Room for the descriptor, the header and 256 words. No read starts
+        // while the output FIFO is held, and a hold seen before the read
+        // cuts the header, so the datagram starts again.
         ROOM_WAIT: begin
-          if (out_room) begin
+          if (out_room && out_ready) begin
             step  <= '0;
             state <= SEND_HEAD;
           end
@@ -448,32 +456,42 @@ module snapshot
           out_entry_in <= (step == 3'd0) ? {KIND_DESCRIPTOR, 16'd0, 16'(24 + 16 * STAVES)}
                                          : {KIND_WORD, header_word};
           step <= step + 1'b1;
-          if (step == 3'd6) begin
-            readout_req_valid   <= 1'b1;
-            readout_req_address <= SNAP_BASE_WORD + {6'd0, datagram, 8'd0};
-            readout_req_length  <= 9'(4 * STAVES);
-            words_read          <= '0;
-            state               <= READ_ASK;
+          if (read_start) begin
+            words_read <= '0;
+            state      <= READ_ASK;
+          end else if (step == 3'd6) begin
+            state <= ROOM_WAIT;
           end
         end
 
         READ_ASK: begin
           if (readout_rd_valid) words_read <= words_read + 1'b1;
-          if (readout_req_ready) begin
-            readout_req_valid <= 1'b0;
-            state             <= READ;
-          end
+          if (readout_req_ready) state <= READ;
         end
 
         READ: begin
           if (readout_rd_valid) words_read <= words_read + 1'b1;
           if (readout_rd_valid && words_read == 9'(4 * STAVES - 1)) begin
-            datagram <= datagram + 1'b1;
-            if (datagram == 10'd1023) begin
-              snapshot_number <= snapshot_number + 1'b1;
-              state           <= IDLE;
-            end else begin
+            step  <= '0;
+            state <= SENT;
+          end
+        end
+
+        // Read the datagram again when a hold cut it, once its last word
+        // has reached the FIFO
+        SENT: begin
+          step <= step + 1'b1;
+          if (step == 3'd1) begin
+            if (out_cut) begin
               state <= ROOM_WAIT;
+            end else begin
+              datagram <= datagram + 1'b1;
+              if (datagram == 10'd1023) begin
+                snapshot_number <= snapshot_number + 1'b1;
+                state           <= IDLE;
+              end else begin
+                state <= ROOM_WAIT;
+              end
             end
           end
         end
@@ -493,52 +511,11 @@ module snapshot
   // Output FIFO and the payload stream
   // ------------------------------------------------------------------
 
-  logic        fifo_valid;
-  logic [33:0] fifo_entry;
-  logic        fifo_pop;
-  logic        out_valid;
-  logic [33:0] out_entry;
-  logic        out_pop;
-  logic [OUT_LOG2:0] unused_read_level;
-  logic        unused_out_ready;
-
-  assign unused_out_ready = out_ready;
-
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) out_fifo (
-    .wr_clk(sdram_clk), .wr_reset(sdram_reset), .wr_valid(out_push), .wr_data(out_entry_in),
-    .wr_ready(out_ready), .wr_level(out_level),
-    .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
-    .rd_ready(fifo_pop), .rd_level(unused_read_level)
+  payload_fifo #(.PACED(1'b0), .DEPTH_LOG2(OUT_LOG2)) output_fifo (
+    .push_clk(sdram_clk), .push_reset(sdram_reset), .push_valid(out_push), .push_entry(out_entry_in),
+    .push_ready(out_ready), .push_level(level_held), .push_cut(out_cut),
+    .out_clk(eth_tx_clk), .out_reset(eth_tx_reset), .pace(16'd0),
+    .payload_valid, .payload_ready, .payload_data, .payload_last, .payload_length
   );
-
-  skid_buffer #(.WIDTH(34)) out_stage (
-    .clk(eth_tx_clk), .reset(eth_tx_reset),
-    .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_pop),
-    .out_valid, .out_data(out_entry), .out_take(out_pop)
-  );
-
-  // A datagram starts only at its descriptor
-  logic sending;
-  logic out_word;
-
-  assign out_word      = out_entry[33:32] == KIND_WORD || out_entry[33:32] == KIND_LAST;
-  assign payload_valid = sending && out_valid;
-  assign payload_data  = out_word ? out_entry[31:0] : 32'd0;
-  assign payload_last  = !out_word || out_entry[33:32] == KIND_LAST;
-  assign out_pop       = (!sending && out_valid) || (sending && out_valid && out_word && payload_ready);
-
-  always_ff @(posedge eth_tx_clk or posedge eth_tx_reset) begin
-    if (eth_tx_reset) begin
-      sending        <= 1'b0;
-      payload_length <= '0;
-    end else if (!sending) begin
-      if (out_valid && out_entry[33:32] == KIND_DESCRIPTOR) begin
-        payload_length <= out_entry[15:0];
-        sending        <= 1'b1;
-      end
-    end else if (out_valid && payload_ready && payload_last) begin
-      sending <= 1'b0;
-    end
-  end
 
 endmodule

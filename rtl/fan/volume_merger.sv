@@ -31,9 +31,7 @@ module volume_merger
   output logic [23:0]       req_address,
   output logic [8:0]        req_length,
   output logic              wr_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              wr_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]       wr_data,
   output logic [3:0]        wr_mask,
   input  logic              rd_valid,
@@ -61,11 +59,6 @@ module volume_merger
   localparam logic [1:0] KIND_WORD       = 2'd0;
   localparam logic [1:0] KIND_LAST       = 2'd1;
   localparam logic [1:0] KIND_DESCRIPTOR = 2'd2;
-
-  assign req_write = 1'b0;
-  assign wr_valid  = 1'b0;
-  assign wr_data   = '0;
-  assign wr_mask   = '0;
 
   // ------------------------------------------------------------------
   // Crossings
@@ -378,7 +371,9 @@ module volume_merger
     NEXT_PAIR,
     FAN_ROOM,
     FAN_SEND,
-    FINISH
+    FINISH,
+    PAIR_SENT,
+    FAN_SENT
   } state_t;
 
   state_t      state;
@@ -393,8 +388,6 @@ module volume_merger
   logic        first_pass;
   logic        layer_empty;
   logic [15:0] pass_weight;
-  logic [23:0] pass_address;
-  logic [8:0]  pass_left;
   logic [8:0]  pass_received;
   logic [8:0]  step;
   logic [2:0]  drain;
@@ -403,10 +396,8 @@ module volume_merger
   logic [31:0] volume_table_id;
   logic        headers_bad;
   logic [5:0]  header_index;
-  logic [8:0]  chunk;
-  logic [8:0]  chunk_held;
-  logic        chunk_stale;
-  logic [9:0]  to_page;
+  logic        out_ready;
+  logic        out_cut;
 
   // Fan slot (8 x buffer + sector) times 0xC0000 words
   function automatic logic [23:0] fan_offset(input logic buffer, input logic [2:0] fan_sector);
@@ -436,12 +427,27 @@ module volume_merger
     for (int s = 7; s >= 0; s--) if (ahead[s]) pass_sector = 3'(s);
   end
 
-  assign to_page = 10'd512 - {1'b0, pass_address[8:0]};
-  always_comb begin
-    chunk = 9'd256;
-    if (10'(chunk) > to_page) chunk = to_page[8:0];
-    if (chunk > pass_left) chunk = pass_left;
-  end
+  // Request the header block at once, then a run of chunks for each pass.
+  // Neither starts while the output FIFO is held, so an eth_tx reset
+  // leaves the next datagram unformed rather than dropped.
+  logic head_start;
+  logic pass_start;
+  logic pass_issued;
+
+  assign head_start = state == IDLE && job.valid && !job_end && out_ready;
+  assign pass_start = state == PASS_SETUP && seek_found && out_ready;
+
+  sdram_reader #(.COUNT_BITS(9)) reader (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .start(pass_start),
+    .start_address(FAN_BASE_WORD + fan_offset(job.buffer, seek_sector) + 24'(pair_offset)),
+    .start_words(pair_words), .allow(state == PASS_ASK),
+    .single(head_start),
+    .single_address(FAN_HEADER_BASE_WORD + {17'd0, job.buffer, 6'd0}), .single_length(9'd64),
+    .issued(pass_issued),
+    .req_valid, .req_ready, .req_write, .req_address, .req_length,
+    .wr_valid, .wr_ready, .wr_data, .wr_mask
+  );
 
   // Header words: read back with the fields checked as they pass
   logic [31:0] header_memory [0:63];
@@ -546,20 +552,17 @@ module volume_merger
   logic [31:0] late_header;
   logic        push_valid;
   logic [33:0] push_entry;
-  logic        out_ready;
-  logic [OUT_LOG2:0] out_level;
   logic        room_pair, room_fan;
   logic [OUT_LOG2:0] level_held;
 
-  // Room in the output FIFO, two registers behind the pointer crossing; the
-  // states wait six cycles after a push and keep eight entries spare
+  // Room in the output FIFO from its level, which is two registers behind
+  // the pointer crossing; the states wait six cycles after a push and keep
+  // eight entries spare
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      level_held <= '0;
       room_pair  <= 1'b0;
       room_fan   <= 1'b0;
     end else begin
-      level_held <= out_level;
       room_pair  <= int'(level_held) + 1 + HEADER_WORDS + int'(pair_words) <= OUT_WORDS - 8;
       room_fan   <= int'(level_held) + 1 + HEADER_WORDS + 8 <= OUT_WORDS - 8;
     end
@@ -699,9 +702,6 @@ module volume_merger
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
       state           <= IDLE;
-      req_valid       <= 1'b0;
-      req_address     <= '0;
-      req_length      <= '0;
       layer           <= '0;
       sector          <= '0;
       first_bin       <= '0;
@@ -713,8 +713,6 @@ module volume_merger
       first_pass      <= 1'b0;
       layer_empty     <= 1'b0;
       pass_weight     <= '0;
-      pass_address    <= '0;
-      pass_left       <= '0;
       pass_received   <= '0;
       step            <= '0;
       drain           <= '0;
@@ -731,15 +729,9 @@ module volume_merger
       job_end         <= 1'b0;
       job_abandon     <= 1'b0;
       number_out      <= '0;
-      chunk_held      <= '0;
-      chunk_stale     <= 1'b0;
       seek_found      <= 1'b0;
       seek_sector     <= '0;
     end else begin
-      // Chunk of the next request, a cycle behind the address; a request
-      // stays open for at least a cycle, and a new pass waits one
-      chunk_held <= chunk;
-
       job_take     <= 1'b0;
       job_end      <= 1'b0;
       job_abandon  <= 1'b0;
@@ -750,10 +742,7 @@ module volume_merger
       unique case (state)
         IDLE: begin
           if (queued.valid && !job.valid && !job_take && !job_end) job_take <= 1'b1;
-          if (job.valid && !job_end) begin
-            req_valid    <= 1'b1;
-            req_address  <= FAN_HEADER_BASE_WORD + {17'd0, job.buffer, 6'd0};
-            req_length   <= 9'd64;
+          if (head_start) begin
             header_index <= '0;
             headers_bad  <= 1'b0;
             data_flags   <= '0;
@@ -761,12 +750,7 @@ module volume_merger
           end
         end
 
-        HEAD_ASK: begin
-          if (req_ready) begin
-            req_valid <= 1'b0;
-            state     <= HEAD_READ;
-          end
-        end
+        HEAD_ASK: if (req_ready) state <= HEAD_READ;
 
         // Every sector needs a valid fan of this sweep with the same shape
         HEAD_READ: begin
@@ -829,12 +813,11 @@ module volume_merger
         end
 
         PASS_SETUP: begin
-          if (seek_found) begin
+          if (seek_found && !out_ready) begin
+            state         <= PASS_SEEK;
+          end else if (seek_found) begin
             sector        <= seek_sector;
             pass_weight   <= layer_weight[seek_sector];
-            pass_address  <= FAN_BASE_WORD + fan_offset(job.buffer, seek_sector) + 24'(pair_offset);
-            pass_left     <= pair_words;
-            chunk_stale   <= 1'b1;
             pass_received <= '0;
             word_count    <= '0;
             state         <= PASS_ASK;
@@ -847,19 +830,7 @@ module volume_merger
 
         PASS_ASK: begin
           if (rd_valid) pass_received <= pass_received + 1'b1;
-          if (req_valid) begin
-            if (req_ready) req_valid <= 1'b0;
-          end else if (chunk_stale) begin
-            chunk_stale <= 1'b0;
-          end else if (pass_left != 0) begin
-            req_valid    <= 1'b1;
-            req_address  <= pass_address;
-            req_length   <= chunk_held;
-            pass_address <= pass_address + 24'(chunk_held);
-            pass_left    <= pass_left - chunk_held;
-          end else begin
-            state <= PASS_WAIT;
-          end
+          if (pass_issued) state <= PASS_WAIT;
         end
 
         PASS_WAIT: begin
@@ -867,7 +838,8 @@ module volume_merger
           if (pass_received + 9'(rd_valid) == pair_words) begin
             first_pass <= 1'b0;
             sector     <= sector + 1'b1;
-            state      <= (sector == 3'd7) ? PAIR_DRAIN : PASS_SEEK;
+            if (sector == 3'd7) state <= PAIR_DRAIN;
+            else                state <= PASS_SEEK;
             drain      <= 3'd7;
             layer_empty <= 1'b0;
           end
@@ -882,7 +854,7 @@ module volume_merger
             job_end     <= 1'b1;
             job_abandon <= 1'b1;
             state       <= IDLE;
-          end else if (room_pair && drain == 0) begin
+          end else if (room_pair && drain == 0 && out_ready) begin
             step  <= '0;
             state <= SEND_HEAD;
           end
@@ -898,7 +870,18 @@ module volume_merger
 
         SEND_DATA: begin
           step <= step + 1'b1;
-          if (step == pair_words - 1'b1) state <= NEXT_PAIR;
+          if (step == pair_words - 1'b1) begin
+            drain <= 3'd7;
+            state <= PAIR_SENT;
+          end
+        end
+
+        // Form a datagram again from its start when a hold cut it
+        PAIR_SENT: begin
+          if (drain == 0) begin
+            if (out_cut) state <= ROOM_WAIT;
+            else         state <= NEXT_PAIR;
+          end
         end
 
         NEXT_PAIR: begin
@@ -907,7 +890,8 @@ module volume_merger
             pair_offset <= '0;
             layer       <= layer + 1'b1;
             sector      <= '0;
-            state       <= (layer == 3'd7) ? FAN_ROOM : LAYER_LOAD;
+            if (layer == 3'd7) state <= FAN_ROOM;
+            else               state <= LAYER_LOAD;
           end else begin
             first_bin   <= first_bin + 13'd2;
             pair_offset <= pair_offset + 20'(beams);
@@ -921,7 +905,7 @@ module volume_merger
             job_end     <= 1'b1;
             job_abandon <= 1'b1;
             state       <= IDLE;
-          end else if (room_fan && drain == 0) begin
+          end else if (room_fan && drain == 0 && out_ready) begin
             step  <= '0;
             state <= FAN_SEND;
           end
@@ -930,9 +914,18 @@ module volume_merger
         FAN_SEND: begin
           step <= step + 1'b1;
           if (step == 9'd15) begin
+            drain <= 3'd7;
+            state <= FAN_SENT;
+          end
+        end
+
+        FAN_SENT: begin
+          if (drain == 0 && out_cut) begin
+            state <= FAN_ROOM;
+          end else if (drain == 0) begin
             sector <= sector + 1'b1;
-            drain  <= 3'd7;
-            state  <= (sector == 3'd7) ? FINISH : FAN_ROOM;
+            if (sector == 3'd7) state <= FINISH;
+            else                state <= FAN_ROOM;
           end
         end
 
@@ -951,71 +944,11 @@ module volume_merger
   // Output FIFO and the payload stream
   // ------------------------------------------------------------------
 
-  logic        fifo_valid;
-  logic [33:0] fifo_entry;
-  logic        fifo_pop;
-  logic        out_valid;
-  logic [33:0] out_entry;
-  logic        out_pop;
-  logic [OUT_LOG2:0] unused_read_level;
-  logic        unused_push_ready;
-
-  assign unused_push_ready = out_ready;
-
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(OUT_LOG2), .FAST_FLAGS(1), .OUTPUT_REG(1)) out_fifo (
-    .wr_clk(sdram_clk), .wr_reset(sdram_reset), .wr_valid(push_valid), .wr_data(push_entry),
-    .wr_ready(out_ready), .wr_level(out_level),
-    .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(fifo_valid), .rd_data(fifo_entry),
-    .rd_ready(fifo_pop), .rd_level(unused_read_level)
+  payload_fifo #(.PACED(1'b1), .DEPTH_LOG2(OUT_LOG2)) output_fifo (
+    .push_clk(sdram_clk), .push_reset(sdram_reset), .push_valid, .push_entry,
+    .push_ready(out_ready), .push_level(level_held), .push_cut(out_cut),
+    .out_clk(eth_tx_clk), .out_reset(eth_tx_reset), .pace,
+    .payload_valid, .payload_ready, .payload_data, .payload_last, .payload_length
   );
-
-  // Keep payload_ready away from the FIFO pointers
-  skid_buffer #(.WIDTH(34)) out_stage (
-    .clk(eth_tx_clk), .reset(eth_tx_reset),
-    .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_pop),
-    .out_valid, .out_data(out_entry), .out_take(out_pop)
-  );
-
-  // A datagram starts only at its descriptor, after the pace gap
-  typedef enum logic [1:0] { OUT_IDLE, OUT_GAP, OUT_SEND } out_state_t;
-
-  out_state_t  out_state;
-  logic [15:0] gap;
-  logic        out_word;
-
-  assign out_word       = out_entry[33:32] == KIND_WORD || out_entry[33:32] == KIND_LAST;
-  assign payload_valid  = out_state == OUT_SEND && out_valid;
-  assign payload_data   = out_word ? out_entry[31:0] : 32'd0;
-  assign payload_last   = !out_word || out_entry[33:32] == KIND_LAST;
-  assign out_pop        = (out_state == OUT_IDLE && out_valid)
-                          || (out_state == OUT_SEND && out_valid && out_word && payload_ready);
-
-  always_ff @(posedge eth_tx_clk or posedge eth_tx_reset) begin
-    if (eth_tx_reset) begin
-      out_state      <= OUT_IDLE;
-      gap            <= '0;
-      payload_length <= '0;
-    end else begin
-      unique case (out_state)
-        OUT_IDLE: begin
-          if (out_valid && out_entry[33:32] == KIND_DESCRIPTOR) begin
-            payload_length <= out_entry[15:0];
-            gap            <= pace;
-            out_state      <= OUT_GAP;
-          end
-        end
-        OUT_GAP: begin
-          if (gap == 0) out_state <= OUT_SEND;
-          else          gap <= gap - 1'b1;
-        end
-        // A descriptor in place of a word ends the datagram short, and the
-        // host port drops it for its length
-        OUT_SEND: begin
-          if (out_valid && payload_ready && payload_last) out_state <= OUT_IDLE;
-        end
-        default: out_state <= OUT_IDLE;
-      endcase
-    end
-  end
 
 endmodule

@@ -5,7 +5,13 @@
 package filter_coeffs_pkg;
   localparam int DDC_TAPS = 193;
   localparam int DDC_SHIFT = 20;
-  localparam logic signed [17:0] DDC_COEF [0:192] = '{
+  localparam int HB_SHIFT = 17;
+
+  // Each table is a flat vector read through its function, because
+  // Icarus takes no array parameter. The function selects at
+  // constant offsets only, because a computed offset is synthesized
+  // as a multiplier and a shifter.
+  localparam logic [193*18-1:0] DDC_COEF_BITS = {
     18'sd0, -18'sd2, -18'sd6, -18'sd11, -18'sd18, -18'sd26, -18'sd35, -18'sd46,
     -18'sd56, -18'sd66, -18'sd73, -18'sd78, -18'sd77, -18'sd70, -18'sd56, -18'sd33,
     18'sd0, 18'sd42, 18'sd94, 18'sd154, 18'sd221, 18'sd291, 18'sd362, 18'sd428,
@@ -32,17 +38,49 @@ package filter_coeffs_pkg;
     -18'sd56, -18'sd46, -18'sd35, -18'sd26, -18'sd18, -18'sd11, -18'sd6, -18'sd2,
     18'sd0
   };
-  localparam int HB_SHIFT = 17;
+  function automatic logic signed [17:0] ddc_coef(input int k);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 193; entry++)
+      if (k == entry) value = DDC_COEF_BITS[18*(192-entry) +: 18];
+    return value;
+  endfunction
+
   // g[0] nearest the midpoint
-  localparam logic signed [17:0] HB_COEF [0:3] = '{18'sd80549, -18'sd20002, 18'sd6324, -18'sd1335};
-  localparam logic signed [17:0] PHASOR_COS [0:15] = '{
+  localparam logic [4*18-1:0] HB_COEF_BITS = {
+    18'sd80549, -18'sd20002, 18'sd6324, -18'sd1335
+  };
+  function automatic logic signed [17:0] hb_coef(input int k);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 4; entry++)
+      if (k == entry) value = HB_COEF_BITS[18*(3-entry) +: 18];
+    return value;
+  endfunction
+
+  localparam logic [16*18-1:0] PHASOR_COS_BITS = {
     18'sd65536, 18'sd60547, 18'sd46341, 18'sd25080, 18'sd0, -18'sd25080, -18'sd46341, -18'sd60547,
     -18'sd65536, -18'sd60547, -18'sd46341, -18'sd25080, 18'sd0, 18'sd25080, 18'sd46341, 18'sd60547
   };
-  localparam logic signed [17:0] PHASOR_SIN [0:15] = '{
+  function automatic logic signed [17:0] phasor_cos(input int k);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      if (k == entry) value = PHASOR_COS_BITS[18*(15-entry) +: 18];
+    return value;
+  endfunction
+
+  localparam logic [16*18-1:0] PHASOR_SIN_BITS = {
     18'sd0, 18'sd25080, 18'sd46341, 18'sd60547, 18'sd65536, 18'sd60547, 18'sd46341, 18'sd25080,
     18'sd0, -18'sd25080, -18'sd46341, -18'sd60547, -18'sd65536, -18'sd60547, -18'sd46341, -18'sd25080
   };
+  function automatic logic signed [17:0] phasor_sin(input int k);
+    logic signed [17:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      if (k == entry) value = PHASOR_SIN_BITS[18*(15-entry) +: 18];
+    return value;
+  endfunction
 endpackage
 /* verilator lint_on DECLFILENAME */
 `endif

@@ -129,6 +129,21 @@ module command_processor
     end
   end
 
+  // Register the station address where it arrives, because the register
+  // file that holds it is placed away from the header compares
+  logic [47:0] own_mac;
+  logic [31:0] own_ip;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      own_mac <= '0;
+      own_ip  <= '0;
+    end else begin
+      own_mac <= station_mac;
+      own_ip  <= station_ip;
+    end
+  end
+
   typedef enum logic [5:0] {
     WAIT_FRAME, COPY, COPY_END, DRAIN, CLASSIFY, CHECK_SUM, CHECK_FOLD, CHECK_PAYLOAD, CHECK_RESULT, DECIDE,
     PRECHECK, PREPARE,
@@ -151,9 +166,10 @@ module command_processor
   logic [9:0]  frame_last;
 
   // Received words pass one register before their many users
-  logic        copy_valid;
-  logic [31:0] copy_data;
-  logic [8:0]  copy_index;
+  logic                    copy_valid;
+  logic [31:0]             copy_data;
+  logic [8:0]              copy_index;
+  logic [HEADER_WORDS-1:0] header_write;
   logic [10:0] frame_bytes;
   logic [9:0]  word_index;
 
@@ -259,7 +275,7 @@ module command_processor
   end
 
   // Classification, registered
-  logic        is_arp_request, is_ipv4, is_echo, is_command_udp, command_header_ok, ip_length_fits;
+  logic        is_arp_request, is_ipv4, is_echo, is_udp, is_command_udp, command_header_ok, ip_length_fits;
   logic [19:0] ip_header_sum_low, ip_header_sum_high, ip_header_sum;
   logic [16:0] ip_header_pair [5];
   logic [16:0] ip_length_end, payload_end_udp;
@@ -335,6 +351,9 @@ module command_processor
 
   assign reply_mac = (reply_kind == REPLY_ARP) ? arp_sender_mac : eth_source;
   logic [9:0]  stream_step;
+
+  // Flag stream_step >= 2 in a register, so that the FIFO push needs no compare
+  logic        stream_data;
 
   // Command decode helpers
   logic [3:0]  slot_state_of [4];
@@ -428,14 +447,14 @@ module command_processor
     if (state == EMIT_WAIT) begin
       reply_header[0]  <= {16'h0, reply_mac[47:32]};
       reply_header[1]  <= reply_mac[31:0];
-      reply_header[2]  <= station_mac[47:16];
-      reply_header[3]  <= {station_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
+      reply_header[2]  <= own_mac[47:16];
+      reply_header[3]  <= {own_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
       reply_header[4]  <= (reply_kind == REPLY_ARP) ? 32'h0001_0800 : {16'h4500, reply_total_length};
       reply_header[5]  <= (reply_kind == REPLY_ARP) ? 32'h0604_0002 : 32'h0000_4000;
-      reply_header[6]  <= (reply_kind == REPLY_ARP) ? station_mac[47:16]
+      reply_header[6]  <= (reply_kind == REPLY_ARP) ? own_mac[47:16]
                           : {IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP, ip_checksum};
-      reply_header[7]  <= (reply_kind == REPLY_ARP) ? {station_mac[15:0], station_ip[31:16]} : station_ip;
-      reply_header[8]  <= (reply_kind == REPLY_ARP) ? {station_ip[15:0], arp_sender_mac[47:32]} : ip_source;
+      reply_header[7]  <= (reply_kind == REPLY_ARP) ? {own_mac[15:0], own_ip[31:16]} : own_ip;
+      reply_header[8]  <= (reply_kind == REPLY_ARP) ? {own_ip[15:0], arp_sender_mac[47:32]} : ip_source;
       reply_header[9]  <= (reply_kind == REPLY_ARP) ? arp_sender_mac[31:0]
                           : (reply_kind == REPLY_UDP) ? {COMMAND_PORT, udp_source_port}
                           : {8'h00, header[9][23:16], icmp_checksum};
@@ -466,10 +485,12 @@ module command_processor
     end
   end
 
-  assign reply_descriptor = '{ipv4: reply_kind != REPLY_ARP, header_sum: ~ip_checksum, bytes: emit_bytes};
+  assign reply_descriptor.ipv4       = reply_kind != REPLY_ARP;
+  assign reply_descriptor.header_sum = ~ip_checksum;
+  assign reply_descriptor.bytes      = emit_bytes;
 
   // Slot data word: image bytes in order, little-endian in the SDRAM word
-  assign data_valid  = (state == SLOT_STREAM) && stream_step >= 10'd2;
+  assign data_valid  = (state == SLOT_STREAM) && stream_data;
   assign data        = {memory_read_data[23:16], memory_read_data[31:24],
                         previous_word[7:0], previous_word[15:8]};
   assign burst_valid = (state == SLOT_BURST) && burst_room;
@@ -538,6 +559,7 @@ module command_processor
       for (int i = 0; i < HEADER_WORDS; i++) header[i] <= '0;
       frame_last         <= '0;
       copy_valid         <= 1'b0;
+      header_write       <= '0;
       copy_data          <= '0;
       copy_index         <= '0;
       frame_bytes        <= '0;
@@ -545,6 +567,7 @@ module command_processor
       is_arp_request     <= 1'b0;
       is_ipv4            <= 1'b0;
       is_echo            <= 1'b0;
+      is_udp             <= 1'b0;
       ip_length_fits     <= 1'b0;
       is_command_udp     <= 1'b0;
       command_header_ok  <= 1'b0;
@@ -621,6 +644,7 @@ module command_processor
       data_index         <= '0;
       previous_word      <= '0;
       stream_step        <= '0;
+      stream_data        <= 1'b0;
       read_address       <= '0;
       emit_index         <= '0;
       emit_slot          <= '0;
@@ -662,7 +686,10 @@ module command_processor
       copy_valid <= state == COPY && rx_word_valid && !rx_hold;
       copy_data  <= rx_word_data;
       copy_index <= word_index[8:0];
-      if (copy_valid && copy_index < 9'(HEADER_WORDS)) header[copy_index[4:0]] <= copy_data;
+      for (int i = 0; i < HEADER_WORDS; i++) begin
+        header_write[i] <= state == COPY && rx_word_valid && !rx_hold && word_index == 10'(i);
+        if (header_write[i]) header[i] <= copy_data;
+      end
 
       case (state)
         // Take the next committed frame, keeping only good ones that fit
@@ -682,7 +709,10 @@ module command_processor
             state <= WAIT_FRAME;
           end else if (rx_word_valid) begin
             word_index <= word_index + 1'b1;
-            if (word_index == frame_last) state <= (state == COPY) ? COPY_END : WAIT_FRAME;
+            if (word_index == frame_last) begin
+              if (state == COPY) state <= COPY_END;
+              else               state <= WAIT_FRAME;
+            end
           end
         end
 
@@ -697,18 +727,19 @@ module command_processor
 
         CLASSIFY: begin
           is_arp_request <= ethertype == ETHERTYPE_ARP
-                            && (eth_destination == station_mac || eth_destination == '1)
+                            && (eth_destination == own_mac || eth_destination == '1)
                             && header[4] == 32'h0001_0800 && header[5] == 32'h0604_0001
-                            && header[10] == station_ip;
-          is_ipv4        <= ethertype == ETHERTYPE_IPV4 && eth_destination == station_mac
+                            && header[10] == own_ip;
+          is_ipv4        <= ethertype == ETHERTYPE_IPV4 && eth_destination == own_mac
                             && header[4][31:24] == 8'h45 && header[5][13:0] == 14'h0
-                            && header[8] == station_ip && ip_total_length >= 16'd28;
+                            && header[8] == own_ip && ip_total_length >= 16'd28;
           ip_length_fits <= ip_length_end <= 17'(frame_bytes);
           payload_length_ok <= payload_length <= 16'(MAX_COMMAND_PAYLOAD);
           payload_end_udp   <= {1'b0, payload_length} + 17'd20;
           ip_header_sum_low  <= 20'(ip_header_pair[0]) + 20'(ip_header_pair[1]) + 20'(ip_header_pair[2]);
           ip_header_sum_high <= 20'(ip_header_pair[3]) + 20'(ip_header_pair[4]);
           is_echo        <= header[6][23:16] == PROTOCOL_ICMP && header[9][31:16] == 16'h0800;
+          is_udp         <= header[6][23:16] == PROTOCOL_UDP;
           is_command_udp <= header[6][23:16] == PROTOCOL_UDP && udp_destination_port == COMMAND_PORT
                             && udp_length >= 16'd20 && {1'b0, udp_length} + 17'd20 <= {1'b0, ip_total_length};
           command_header_ok <= header[11][31:8] == {COMMAND_MAGIC, PROTOCOL_VERSION};
@@ -729,7 +760,7 @@ module command_processor
         // step is not needed for the check
         CHECK_FOLD: begin
           ip_header_folded <= ones_fold_high(ip_header_sum);
-          payload_total    <= payload_sum + ((header[6][23:16] == PROTOCOL_UDP) ? 26'(pseudo_sum) : 26'h0);
+          payload_total    <= payload_sum + (is_udp ? 26'(pseudo_sum) : 26'h0);
           state            <= CHECK_PAYLOAD;
         end
 
@@ -1011,8 +1042,10 @@ module command_processor
         SLOT_PLAN: begin
           burst_length <= (10'(words_left) < burst_limit) ? words_left : 9'(burst_limit);
           stream_step  <= '0;
+          stream_data  <= 1'b0;
           read_address <= 9'd16 + data_index;
-          state        <= sdram_hold ? FINISH : SLOT_ROOM;
+          if (sdram_hold) state <= FINISH;
+          else            state <= SLOT_ROOM;
         end
 
         SLOT_ROOM: begin
@@ -1022,8 +1055,9 @@ module command_processor
 
         SLOT_STREAM: begin
           stream_step  <= stream_step + 1'b1;
+          stream_data  <= stream_step != 10'd0;
           read_address <= read_address + 1'b1;
-          if (stream_step >= 10'd2) previous_word <= memory_read_data[15:0];
+          if (stream_data) previous_word <= memory_read_data[15:0];
           if (sdram_hold) begin
             state <= FINISH;
           end else if (stream_step == stream_last) begin
@@ -1038,7 +1072,8 @@ module command_processor
             state <= FINISH;
           end else if (burst_room) begin
             sdram_address <= sdram_address + 24'(burst_length);
-            state         <= (words_left == 9'd0) ? FINISH : SLOT_PLAN;
+            if (words_left == 9'd0) state <= FINISH;
+            else                    state <= SLOT_PLAN;
           end
         end
 
@@ -1096,7 +1131,7 @@ module command_processor
           reply_udp_length   <= 16'(reply_length) + 16'd8;
           checksum_fixed     <= 20'h4500 + 20'h4000
                                 + 20'({IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP});
-          checksum_addresses <= 20'(station_ip[31:16]) + 20'(station_ip[15:0])
+          checksum_addresses <= 20'(own_ip[31:16]) + 20'(own_ip[15:0])
                                 + 20'(ip_source[31:16]) + 20'(ip_source[15:0]);
           echo_sum           <= {1'b0, echo_checksum_inverted} + 17'h0F7FF;
           state              <= SUM_ADD;
@@ -1119,7 +1154,8 @@ module command_processor
         SUM_CARRY: begin
           ip_checksum  <= ~ones_fold_carry(checksum_folded);
           read_address <= (reply_kind == REPLY_UDP) ? reply_base - 9'd9 : 9'd2;
-          state       <= tx_hold ? WAIT_FRAME : EMIT_WAIT;
+          if (tx_hold) state <= WAIT_FRAME;
+          else         state <= EMIT_WAIT;
         end
 
         // Wait for room for the whole frame. A reset of the transmit side

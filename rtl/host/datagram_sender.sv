@@ -155,8 +155,8 @@ module datagram_sender
             if (payload_last[fill_source]) begin
               settle       <= '0;
               header_index <= '0;
-              buffer_state <= (!fill_bad && destination_valid && write_pointer == last_pointer)
-                              ? SETTLE : EMPTY;
+              if (!fill_bad && destination_valid && write_pointer == last_pointer) buffer_state <= SETTLE;
+              else                                                                 buffer_state <= EMPTY;
             end
           end
         end
@@ -206,7 +206,7 @@ module datagram_sender
       idle_cycles      <= '0;
     end else begin
       reply_level_seen <= reply_level;
-      reply_complete   <= 11'(reply_level_seen) >= 11'(reply_words);
+      reply_complete   <= reply_descriptor_valid && 11'(reply_level_seen) >= 11'(reply_words);
       if (state != IDLE)          idle_cycles <= '0;
       else if (idle_cycles != 2'd3) idle_cycles <= idle_cycles + 1'b1;
     end

@@ -100,7 +100,8 @@ module eth_transmitter
           remaining <= remaining - 1'b1;
           lane      <= lane + 1'b1;
           if (remaining == 11'd1) begin
-            state <= (sent + 1'b1 < 11'(MIN_DATA_BYTES)) ? PAD : FCS;
+            if (sent + 1'b1 < 11'(MIN_DATA_BYTES)) state <= PAD;
+            else                                   state <= FCS;
             count <= 4'd3;
           end else if (lane == 2'd3) begin
             word <= word_data;

@@ -54,23 +54,39 @@ module register_file
   logic [31:0] counter [COUNTERS];
   logic [$clog2(ETH_RESET_CYCLES+1)-1:0] eth_reset_timer;
 
-  assign config_out = '{
-    run:          run,
-    domain_reset: domain_reset,
-    ping_samples: ping_samples,
-    pulse_cycles: pulse_cycles,
-    sector_order: sector_order,
-    bin_count:    bin_count,
-    detect_shift: detect_shift,
-    mac_address:  mac_address,
-    ip_address:   ip_address,
-    data_port:    data_port,
-    snap_start:   snap_start,
-    volume_pace:  volume_pace
-  };
+  (* keep *) logic [12:0] bin_count_copy;
+  (* keep *) logic [5:0]  detect_shift_copy;
 
-  // Delay and weight copies: delays at 0 to 127, weights at 128 to 191
-  logic [15:0] table_memory [0:255];
+  assign config_out.run          = run;
+  assign config_out.domain_reset = domain_reset;
+  assign config_out.ping_samples = ping_samples;
+  assign config_out.pulse_cycles = pulse_cycles;
+  assign config_out.sector_order = sector_order;
+  assign config_out.bin_count    = bin_count_copy;
+  assign config_out.detect_shift = detect_shift_copy;
+  assign config_out.mac_address  = mac_address;
+  assign config_out.ip_address   = ip_address;
+  assign config_out.data_port    = data_port;
+  assign config_out.snap_start   = snap_start;
+  assign config_out.volume_pace  = volume_pace;
+
+  // Copy the settings of the far units at the output, one register for each
+  // unit, so that the placer can put it beside its loads. A write reaches
+  // these units one cycle after the others.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      bin_count_copy    <= DEFAULT_BINS;
+      detect_shift_copy <= DEFAULT_DETECT_SHIFT;
+    end else begin
+      bin_count_copy    <= bin_count;
+      detect_shift_copy <= detect_shift;
+    end
+  end
+
+  // Delay and weight copies: delays at 0 to 127, weights at 128 to 191.
+  // No word read in a cycle that writes is ever used, so the block RAM
+  // needs no bypass logic for a read during a write.
+  (* no_rw_check *) logic [15:0] table_memory [0:255];
   logic        table_write;
   logic [7:0]  table_write_address;
   logic [15:0] table_write_data;
@@ -87,12 +103,13 @@ module register_file
 
   state_t      state;
   logic [7:0]  init_index;
+  logic        init_done;
   logic        access_write;
   logic [15:0] access_address;
   logic [31:0] access_data;
-  logic [31:0] scalar_rdata;
-  logic [31:0] scalar_result;
-  logic        table_access;
+  logic [31:0] setting_rdata, status_rdata;
+  logic [31:0] setting_read, status_read, counter_read;
+  logic [31:0] read_result;
   logic [2:0]  access_status;
 
   // Decoded access, registered
@@ -102,10 +119,10 @@ module register_file
     TARGET_DATA_PORT, TARGET_SNAP_START, TARGET_VOLUME_PACE
   } target_t;
 
-  target_t     write_target;
-  logic        table_read_request, table_write_request, counter_clear, delay_target;
-  logic [7:0]  table_index_decoded;
-  logic [3:0]  counter_index_decoded;
+  target_t             write_target;
+  logic                table_read_request, delay_target;
+  logic [7:0]          table_index_decoded;
+  logic [COUNTERS-1:0] counter_clear_select;
 
   // Address decode
   typedef enum logic [4:0] {
@@ -146,21 +163,61 @@ module register_file
   endfunction
 
   // The address is decoded in the check step
-  register_id_t register_id;
+  register_id_t address_id, register_id;
   logic         is_weight, is_delay, is_counter, table_hit;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
 
+  assign address_id    = decode(access_address);
   assign is_weight     = register_id == ID_WEIGHT;
   assign is_delay      = register_id == ID_DELAY;
   assign table_hit     = is_weight || is_delay;
   assign is_counter    = register_id == ID_COUNTER;
-  assign table_index   = is_weight ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
+  assign table_index   = (access_address[15:8] == 8'h01) ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
   assign counter_index = access_address[5:2];
 
-  // Slot selection seen from the slot states
-  logic [1:0] active_slot, pending_slot;
-  logic       any_active, any_pending;
+  // Copy the counter index for each half of the counter read mux, because
+  // a single copy drives more than 160 loads per bit
+  (* keep *) logic [3:0] counter_index_low, counter_index_high;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      counter_index_low  <= '0;
+      counter_index_high <= '0;
+    end else if (state == CHECK) begin
+      counter_index_low  <= counter_index;
+      counter_index_high <= counter_index;
+    end
+  end
+
+  // Register the unit inputs where they arrive
+  logic [15:0]         status_seen, slot_state_seen, slot_error_seen;
+  logic [31:0]         ping_number_seen, volume_number_seen;
+  logic [COUNTERS-1:0] count_seen;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      status_seen        <= '0;
+      slot_state_seen    <= '0;
+      slot_error_seen    <= '0;
+      ping_number_seen   <= '0;
+      volume_number_seen <= '0;
+      count_seen         <= '0;
+    end else begin
+      status_seen        <= status_bits;
+      slot_state_seen    <= slot_state;
+      slot_error_seen    <= slot_error;
+      ping_number_seen   <= ping_number;
+      volume_number_seen <= volume_number;
+      count_seen         <= count_pulse;
+    end
+  end
+
+  // Slot selection seen from the slot states, registered
+  logic [1:0]  active_slot, pending_slot;
+  logic        any_active, any_pending;
+  logic [31:0] slot_select_word;
 
   always_comb begin
     active_slot  = '0;
@@ -168,66 +225,80 @@ module register_file
     any_active   = 1'b0;
     any_pending  = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      if (slot_state[4*s +: 4] == SLOT_ACTIVE) begin
+      if (slot_state_seen[4*s +: 4] == SLOT_ACTIVE) begin
         active_slot = 2'(s);
         any_active  = 1'b1;
       end
-      if (slot_state[4*s +: 4] == SLOT_PENDING || slot_state[4*s +: 4] == SLOT_LOADING) begin
+      if (slot_state_seen[4*s +: 4] == SLOT_PENDING || slot_state_seen[4*s +: 4] == SLOT_LOADING) begin
         pending_slot = 2'(s);
         any_pending  = 1'b1;
       end
     end
   end
 
-  // Count unit events, saturating. A clearing write wins over a pulse in
-  // the same cycle.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) slot_select_word <= '0;
+    else       slot_select_word <= {19'h0, any_pending, 2'b00, pending_slot, 3'b000, any_active, 2'b00, active_slot};
+  end
+
+  // Count unit events from the registered pulses, saturating. A clearing
+  // write wins over a pulse in the same cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : counters
     logic clear;
-    assign clear = (state == ACCESS) && counter_clear && counter_index_decoded == 4'(i);
+    assign clear = (state == ACCESS) && counter_clear_select[i];
 
     always_ff @(posedge clk or posedge reset) begin
-      if (reset)                                counter[i] <= '0;
-      else if (clear)                           counter[i] <= '0;
-      else if (count_pulse[i] && counter[i] != '1) counter[i] <= counter[i] + 1'b1;
+      if (reset)                                  counter[i] <= '0;
+      else if (clear)                             counter[i] <= '0;
+      else if (count_seen[i] && counter[i] != '1) counter[i] <= counter[i] + 1'b1;
     end
   end
 
-  // Read values
+  // Read values in groups, each registered in the decode step and all of
+  // them merged in the access step
   always_comb begin
-    scalar_rdata = '0;
+    setting_rdata = '0;
     case (register_id)
-      ID_ID:            scalar_rdata = ID_VALUE;
-      ID_VERSION:       scalar_rdata = VERSION;
-      ID_STATUS:        scalar_rdata = {16'h0, status_bits};
-      ID_CONTROL:       scalar_rdata = {19'h0, domain_reset, 7'h0, run};
-      ID_PING_SAMPLES:  scalar_rdata = {16'h0, ping_samples};
-      ID_PULSE_CYCLES:  scalar_rdata = {23'h0, pulse_cycles};
-      ID_SECTOR_ORDER:  scalar_rdata = {8'h0, sector_order};
-      ID_BINS:          scalar_rdata = {19'h0, bin_count};
-      ID_DETECT_SHIFT:  scalar_rdata = {26'h0, detect_shift};
-      ID_SLOT_SELECT:   scalar_rdata = {19'h0, any_pending, 2'b00, pending_slot, 3'b000, any_active, 2'b00, active_slot};
-      ID_SLOT_STATE:    scalar_rdata = {16'h0, slot_state};
-      ID_SLOT_ERROR:    scalar_rdata = {16'h0, slot_error};
-      ID_MAC_HIGH:      scalar_rdata = {16'h0, mac_address[47:32]};
-      ID_MAC_LOW:       scalar_rdata = mac_address[31:0];
-      ID_IP_ADDRESS:    scalar_rdata = ip_address;
-      ID_DATA_PORT:     scalar_rdata = {16'h0, data_port};
-      ID_SNAP_START:    scalar_rdata = {16'h0, snap_start};
-      ID_VOLUME_PACE:   scalar_rdata = {16'h0, volume_pace};
-      ID_PING_NUMBER:   scalar_rdata = ping_number;
-      ID_VOLUME_NUMBER: scalar_rdata = volume_number;
-      ID_COUNTER:       scalar_rdata = counter[counter_index];
-      default:          scalar_rdata = 32'h0;
+      ID_ID:            setting_rdata = ID_VALUE;
+      ID_VERSION:       setting_rdata = VERSION;
+      ID_CONTROL:       setting_rdata = {19'h0, domain_reset, 7'h0, run};
+      ID_PING_SAMPLES:  setting_rdata = {16'h0, ping_samples};
+      ID_PULSE_CYCLES:  setting_rdata = {23'h0, pulse_cycles};
+      ID_SECTOR_ORDER:  setting_rdata = {8'h0, sector_order};
+      ID_BINS:          setting_rdata = {19'h0, bin_count};
+      ID_DETECT_SHIFT:  setting_rdata = {26'h0, detect_shift};
+      ID_MAC_HIGH:      setting_rdata = {16'h0, mac_address[47:32]};
+      ID_MAC_LOW:       setting_rdata = mac_address[31:0];
+      ID_IP_ADDRESS:    setting_rdata = ip_address;
+      ID_DATA_PORT:     setting_rdata = {16'h0, data_port};
+      ID_SNAP_START:    setting_rdata = {16'h0, snap_start};
+      ID_VOLUME_PACE:   setting_rdata = {16'h0, volume_pace};
+      default:          setting_rdata = 32'h0;
     endcase
   end
 
-  // Value checks, registered in the check step
+  always_comb begin
+    status_rdata = '0;
+    case (register_id)
+      ID_STATUS:        status_rdata = {16'h0, status_seen};
+      ID_SLOT_SELECT:   status_rdata = slot_select_word;
+      ID_SLOT_STATE:    status_rdata = {16'h0, slot_state_seen};
+      ID_SLOT_ERROR:    status_rdata = {16'h0, slot_error_seen};
+      ID_PING_NUMBER:   status_rdata = ping_number_seen;
+      ID_VOLUME_NUMBER: status_rdata = volume_number_seen;
+      default:          status_rdata = 32'h0;
+    endcase
+  end
+
+  // Value checks and the table access, registered in the check step
   logic        upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, shift_bad, delay_bad;
   logic [2:0]  write_status;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      register_id <= ID_NONE;
+      register_id         <= ID_NONE;
+      table_read_request  <= 1'b0;
+      table_index_decoded <= '0;
       upper_clear <= 1'b0;
       control_bad <= 1'b0;
       ping_bad    <= 1'b0;
@@ -237,7 +308,9 @@ module register_file
       shift_bad   <= 1'b0;
       delay_bad   <= 1'b0;
     end else if (state == CHECK) begin
-      register_id <= decode(access_address);
+      register_id         <= address_id;
+      table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
+      table_index_decoded <= table_index;
       upper_clear <= access_data[31:16] == 16'h0;
       control_bad <= (access_data & ~32'h0000_1F01) != 0;
       ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
@@ -278,15 +351,17 @@ module register_file
   logic       delay_read, weight_read, delay_taken, weight_taken, prefer_weight;
   logic       delay_free, weight_free;
 
-  assign bus_table_read  = (state == ACCESS) && table_read_request;
-  assign bus_table_write = (state == ACCESS) && table_write_request;
+  // The bus reads a table in the decode step, so that the word is
+  // registered in the access step, and writes it in the access step. Both
+  // flags are registered a step ahead, which keeps the state decode out of
+  // the block RAM address.
   assign delay_free      = !proj_delay_valid && !delay_taken;
   assign weight_free     = !merge_weight_valid && !weight_taken;
 
   always_comb begin
     delay_read  = 1'b0;
     weight_read = 1'b0;
-    if (state != INIT && !bus_table_read) begin
+    if (init_done && !bus_table_read && !bus_table_write) begin
       if (weight_sweeping && weight_free && (prefer_weight || !(delay_sweeping && delay_free)))
         weight_read = 1'b1;
       else if (delay_sweeping && delay_free)
@@ -332,12 +407,12 @@ module register_file
       if (merge_weight_valid && merge_weight_ready) merge_weight_valid <= 1'b0;
 
       // Start a sweep of each marked table
-      if (state != INIT && delay_marked && !delay_sweeping) begin
+      if (init_done && delay_marked && !delay_sweeping) begin
         delay_marked   <= 1'b0;
         delay_sweeping <= 1'b1;
         delay_index    <= '0;
       end
-      if (state != INIT && weight_marked && !weight_sweeping) begin
+      if (init_done && weight_marked && !weight_sweeping) begin
         weight_marked   <= 1'b0;
         weight_sweeping <= 1'b1;
         weight_index    <= '0;
@@ -377,19 +452,20 @@ module register_file
     if (reset) begin
       state           <= INIT;
       init_index      <= '0;
+      init_done       <= 1'b0;
       access_write    <= 1'b0;
       access_address  <= '0;
       access_data     <= '0;
       access_status   <= STATUS_OK;
-      table_access    <= 1'b0;
       write_target          <= TARGET_NONE;
-      table_read_request    <= 1'b0;
-      table_write_request   <= 1'b0;
-      counter_clear         <= 1'b0;
+      bus_table_read        <= 1'b0;
+      bus_table_write       <= 1'b0;
+      counter_clear_select  <= '0;
       delay_target          <= 1'b0;
-      table_index_decoded   <= '0;
-      counter_index_decoded <= '0;
-      scalar_result   <= '0;
+      setting_read    <= '0;
+      status_read     <= '0;
+      counter_read    <= '0;
+      read_result     <= '0;
       run             <= 1'b0;
       domain_reset    <= '0;
       ping_samples    <= DEFAULT_PING_SAMPLES;
@@ -414,10 +490,16 @@ module register_file
         end
       end
 
+      bus_table_read  <= 1'b0;
+      bus_table_write <= 1'b0;
+
       case (state)
         INIT: begin
           init_index <= init_index + 1'b1;
-          if (init_index == 8'd191) state <= IDLE;
+          if (init_index == 8'd191) begin
+            init_done <= 1'b1;
+            state     <= IDLE;
+          end
         end
 
         IDLE: begin
@@ -430,15 +512,15 @@ module register_file
         end
 
         DECODE: begin
-          table_access          <= table_hit && !access_write;
-          scalar_result         <= access_write ? 32'h0 : scalar_rdata;
+          setting_read          <= access_write ? 32'h0 : setting_rdata;
+          status_read           <= access_write ? 32'h0 : status_rdata;
+          counter_read          <= (is_counter && !access_write)
+                                   ? {counter[counter_index_high][31:16], counter[counter_index_low][15:0]} : 32'h0;
           access_status         <= access_write ? write_status : STATUS_OK;
-          table_read_request    <= table_hit && !access_write;
-          table_write_request   <= table_hit && access_write && write_status == STATUS_OK;
-          counter_clear         <= is_counter && access_write;
+          bus_table_write       <= table_hit && access_write && write_status == STATUS_OK;
+          for (int i = 0; i < COUNTERS; i++)
+            counter_clear_select[i] <= is_counter && access_write && counter_index == 4'(i);
           delay_target          <= is_delay;
-          table_index_decoded   <= table_index;
-          counter_index_decoded <= counter_index;
           write_target          <= TARGET_NONE;
           if (access_write && write_status == STATUS_OK) begin
             case (register_id)
@@ -461,7 +543,8 @@ module register_file
         end
 
         ACCESS: begin
-          state <= RESPOND;
+          state       <= RESPOND;
+          read_result <= table_read_request ? {16'h0, table_read_data} : setting_read | status_read | counter_read;
           case (write_target)
             TARGET_CONTROL: begin
               run             <= access_data[0];
@@ -483,7 +566,11 @@ module register_file
           endcase
         end
 
-        CHECK:   state <= DECODE;
+        CHECK: begin
+          bus_table_read <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
+          state          <= DECODE;
+        end
+
         RESPOND: state <= IDLE;
 
         default: state <= IDLE;
@@ -494,7 +581,6 @@ module register_file
   assign reg_ready  = (state == RESPOND);
   assign reg_status = access_status;
 
-  // Table reads take the memory word read during the access step
-  assign reg_rdata = table_access ? {16'h0, table_read_data} : scalar_result;
+  assign reg_rdata = read_result;
 
 endmodule

@@ -30,6 +30,7 @@ module lane_aligner
   state_t      state;
   logic [7:0]  held;
   logic [7:0]  dropping;
+  logic [7:0]  drop_next;
   logic [1:0]  drop_word [LANES];
   logic [7:0]  locked_last;
   logic [7:0]  has_frame;
@@ -40,6 +41,8 @@ module lane_aligner
   logic        lock_change;
   logic        restart_pending;
   logic        restart_now;
+  logic        frame_go;
+  logic        pop_start;
 
   // Shift the four words of every lane into the bank as they are popped
   logic [127:0] bank [LANES];
@@ -76,8 +79,6 @@ module lane_aligner
 
   // Require the marks at the heads of the good lanes to agree before a pop
   assign heads_agree = head_first == 8'hFF && ((head_marked == 8'h00) || (head_marked == head_good));
-
-  assign lock_change = lane_locked != locked_last;
 
   // Check the popped frame in two steps, first its mark and echo, then
   // every lane against them. The tags are complete two cycles before the
@@ -136,6 +137,19 @@ module lane_aligner
 
   // Finish a pop before restarting, so the FIFOs stay on frame boundaries
   assign restart_now = (lock_change || restart_pending) && state != A_POP;
+  assign frame_go    = has_frame == 8'hFF && stale == 8'h00 && spacing == 7'(FRAME_SPACING - 1);
+
+  // Decide the discard of each lane for the next cycle, once for the lane
+  // state and its registered pop
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      drop_next[lane] = dropping[lane] && drop_word[lane] != 2'd3;
+      if (state == A_ALIGN && ((held[lane] && over_limit[lane]) ||
+                               (!held[lane] && !dropping[lane] && !stale[lane] && has_frame[lane] &&
+                                !head_marked[lane])))
+        drop_next[lane] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -143,7 +157,9 @@ module lane_aligner
       held          <= '0;
       dropping      <= '0;
       restart_pending <= 1'b0;
+      pop_start     <= 1'b0;
       locked_last   <= '0;
+      lock_change   <= 1'b0;
       pop_word      <= '0;
       spacing       <= '0;
       beat          <= '0;
@@ -159,17 +175,19 @@ module lane_aligner
         tag[lane][1]    <= '0;
       end
     end else begin
+      // Judge the lock a cycle late, from the register and a registered
+      // change, so the synchronizer output lands on flip-flops before the
+      // decisions that spread over every lane
       locked_last   <= lane_locked;
+      lock_change   <= lane_locked != locked_last;
       realign_pulse <= 1'b0;
+      pop_start     <= 1'b0;
+      dropping      <= drop_next;
       if (spacing != 7'(FRAME_SPACING - 1)) spacing <= spacing + 7'd1;
 
       // Discard whole frames of a lane that waits for its mark
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (dropping[lane]) begin
-          drop_word[lane] <= drop_word[lane] + 2'd1;
-          if (drop_word[lane] == 2'd3) dropping[lane] <= 1'b0;
-        end
-      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (dropping[lane]) drop_word[lane] <= drop_word[lane] + 2'd1;
 
       case (state)
         // Hold each lane at its first marked frame until all lanes are there
@@ -178,31 +196,33 @@ module lane_aligner
           for (int lane = 0; lane < LANES; lane++) begin
             if (held[lane] && over_limit[lane]) begin
               held[lane]      <= 1'b0;
-              dropping[lane]  <= 1'b1;
               drop_word[lane] <= 2'd0;
             end else if (!held[lane] && !dropping[lane] && !stale[lane] && has_frame[lane]) begin
               if (head_marked[lane]) begin
                 held[lane] <= 1'b1;
               end else begin
                 // Drop a word at a time until the head starts a frame
-                dropping[lane]  <= 1'b1;
                 drop_word[lane] <= head_first[lane] ? 2'd0 : 2'd3;
               end
             end
           end
-          if (held == 8'hFF && lane_locked == 8'hFF) begin
+          if (held == 8'hFF && locked_last == 8'hFF) begin
             lanes_aligned <= 1'b1;
             state         <= A_IDLE;
           end
         end
 
-        // Pop one frame from every lane together
+        // Pop one frame from every lane together. The pop starts a cycle
+        // after the decision, so the check over all lanes ends at a register
+        // and the pops and shifts at the lanes follow from central flip-flops.
         A_IDLE: begin
-          if (has_frame == 8'hFF && stale == 8'h00 && spacing == 7'(FRAME_SPACING - 1)) begin
+          if (pop_start) begin
+            pop_word <= '0;
+            state    <= A_POP;
+          end else if (frame_go) begin
             if (heads_agree) begin
-              pop_word <= '0;
-              spacing  <= '0;
-              state    <= A_POP;
+              pop_start <= 1'b1;
+              spacing   <= '0;
             end else begin
               // Keep the lanes that show the mark, the others catch up to it
               realign_pulse <= 1'b1;
@@ -264,24 +284,52 @@ module lane_aligner
   // Shift each bank by a word on every pop, and again after its lane has
   // emitted a word, so the word being emitted is always at the top. Both
   // shifts take the same input, which keeps a plain enable on every flop.
-  logic [7:0] bank_shift;
+  // The shift is decided a cycle ahead from the next state, and every word
+  // of a bank has its own copy of it, because the banks sit at their FIFOs
+  // while the state machine is central. The frame check stands for its own
+  // next value while emitting, since the tags settle before the first beat.
+  logic             pop_next;
+  logic [7:0]       shift_next;
+  logic [7:0][3:0]  bank_shift;
 
   always_comb begin
+    pop_next = (state == A_IDLE && pop_start) || (state == A_POP && pop_word != 2'd3);
     for (int lane = 0; lane < LANES; lane++)
-      bank_shift[lane] = state == A_POP || (state == A_EMIT && beat[5:3] == 3'(lane) && beat[0] && frame_ok);
+      shift_next[lane] = !restart_now && (pop_next || (state == A_EMIT && frame_ok && !beat[0] &&
+                                                       beat[5:3] == 3'(lane)));
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      (* keep *) logic shift_copy;
+
+      (* keep *)
+      always_ff @(posedge clk or posedge reset) begin
+        if (reset) shift_copy <= 1'b0;
+        else       shift_copy <= shift_next[lane];
+      end
+
+      assign bank_shift[lane][word] = shift_copy;
+    end
+
     always_ff @(posedge clk) begin
-      if (bank_shift[lane]) bank[lane] <= {bank[lane][95:0], fifo_data[lane][31:0]};
+      if (bank_shift[lane][0]) bank[lane][31:0] <= fifo_data[lane][31:0];
+      for (int word = 1; word < 4; word++)
+        if (bank_shift[lane][word]) bank[lane][32*word +: 32] <= bank[lane][32*(word-1) +: 32];
     end
   end
 
   // Pop all lanes while popping a frame, one lane alone while discarding. Both
   // follow a check of four words in the FIFO, so neither waits for rd_valid.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      fifo_pop[lane] = (state == A_POP) || dropping[lane];
+  // The pop is registered from the next state, so it reaches each FIFO from
+  // a flip-flop of its own lane.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      fifo_pop <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        fifo_pop[lane] <= (pop_next && !restart_now) || drop_next[lane];
+    end
   end
 
   // Stave 8L+2k+h is half h of word k of lane L, and word k is at the top

@@ -315,7 +315,8 @@ module link_lane
       // Step to the next tap, or return to tap 0 after the last
       if (tap_done) begin
         timer <= '0;
-        state <= tap != 7'(TAPS - 1) ? S_STEP : S_LOAD;
+        if (tap != 7'(TAPS - 1)) state <= S_STEP;
+        else                     state <= S_LOAD;
       end
     end
   end

@@ -86,6 +86,7 @@ module sdram_arbiter
   logic [CLIENTS-1:0][35:0]           skid_head;
   logic [CLIENTS-1:0][35:0]           skid_tail;
   logic [CLIENTS-1:0]                 skid_any;
+  logic [CLIENTS-1:0]                 skid_any_next;
   logic [CLIENTS-1:0]                 skid_full;
   logic [CLIENTS-1:0][CHUNK_BITS-1:0] skid_budget;
   logic [CLIENTS-1:0]                 skid_open;
@@ -94,6 +95,7 @@ module sdram_arbiter
 
   // Write chunks taken and not yet ended, in the controller's order
   logic [CLIENTS-1:0]    head_select;
+  logic [CLIENTS-1:0]    head_select_next;
   logic [2:0]            head_client;
   logic [CHUNK_BITS-1:0] head_left;
   logic                  head_started;
@@ -114,16 +116,18 @@ module sdram_arbiter
   assign req_ready = memory_seen ? ~open : '0;
   assign taken     = chunk_valid && chunk_ready;
 
-  // Write data of the head chunk
+  // Write data of the head chunk. The controller decides on write_valid
+  // directly for the pins, so it is registered from the next head and buffers.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) write_valid <= 1'b0;
+    else       write_valid <= |(head_select_next & skid_any_next);
+  end
+
   always_comb begin
-    write_valid = |(head_select & skid_any);
     write_data  = '0;
     write_mask  = '0;
     for (int k = 0; k < CLIENTS; k++) begin
-      if (head_select[k]) begin
-        write_data = write_data | skid_head[k][31:0];
-        write_mask = write_mask | skid_head[k][35:32];
-      end
+      if (head_select[k]) {write_mask, write_data} = {write_mask, write_data} | skid_head[k];
     end
   end
 
@@ -154,6 +158,14 @@ module sdram_arbiter
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (push[k] && !pop[k])      skid_any_next[k] = 1'b1;
+      else if (pop[k] && !push[k]) skid_any_next[k] = skid_full[k];
+      else                         skid_any_next[k] = skid_any[k];
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       skid_any    <= '0;
@@ -161,14 +173,10 @@ module sdram_arbiter
       skid_budget <= '0;
       skid_open   <= '0;
     end else begin
+      skid_any <= skid_any_next;
       for (int k = 0; k < CLIENTS; k++) begin
-        if (push[k] && !pop[k]) begin
-          skid_any[k]  <= 1'b1;
-          skid_full[k] <= skid_any[k];
-        end else if (pop[k] && !push[k]) begin
-          skid_any[k]  <= skid_full[k];
-          skid_full[k] <= 1'b0;
-        end
+        if (push[k] && !pop[k])      skid_full[k] <= skid_any[k];
+        else if (pop[k] && !push[k]) skid_full[k] <= 1'b0;
 
         // Words the client may still hand over for its chunk
         if (taken && chunk_write && chunk_select[k]) begin
@@ -185,6 +193,14 @@ module sdram_arbiter
   end
 
   // Queue the write chunks; the head changes on the cycle that ends it
+  always_comb begin
+    head_select_next = head_select;
+    if (head_end)
+      head_select_next = (pending_select != 0) ? pending_select : (taken && chunk_write) ? chunk_select : '0;
+    else if (taken && chunk_write && head_select == 0)
+      head_select_next = chunk_select;
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       head_select    <= '0;
@@ -196,17 +212,16 @@ module sdram_arbiter
       pending_length <= '0;
     end else begin
       head_started <= write_take && head_select != 0 && !head_end;
+      head_select  <= head_select_next;
 
       if (head_end) begin
         if (pending_select != 0) begin
-          head_select    <= pending_select;
           head_client    <= pending_client;
           head_left      <= pending_length;
           pending_select <= (taken && chunk_write) ? chunk_select : '0;
           pending_client <= chunk_client;
           pending_length <= chunk_length;
         end else begin
-          head_select <= (taken && chunk_write) ? chunk_select : '0;
           head_client <= chunk_client;
           head_left   <= chunk_length;
         end
@@ -214,7 +229,6 @@ module sdram_arbiter
         if (transfer) head_left <= head_left - 1'b1;
         if (taken && chunk_write) begin
           if (head_select == 0) begin
-            head_select <= chunk_select;
             head_client <= chunk_client;
             head_left   <= chunk_length;
           end else begin
@@ -378,6 +392,12 @@ module sdram_arbiter
   // A request never crosses a page, so only the column moves.
   logic [CLIENTS-1:0][CHUNK_BITS-1:0] step;
 
+  // Step the column only. The function takes the whole address, because
+  // Icarus cannot select part of a packed element picked by a variable.
+  function automatic logic [23:0] column_step(input logic [23:0] address, input logic [CHUNK_BITS-1:0] words);
+    return {address[23:9], address[8:0] + 9'(words)};
+  endfunction
+
   always_comb begin
     for (int k = 0; k < CLIENTS; k++)
       step[k] = (taken && !chunk_write && chunk_select[k]) ? chunk_length : CHUNK_BITS'(1);
@@ -410,7 +430,7 @@ module sdram_arbiter
           open_address[k]   <= req_address[k];
           open_remaining[k] <= req_length[k];
         end else if ((taken && !chunk_write && chunk_select[k]) || pop[k]) begin
-          open_address[k][8:0] <= open_address[k][8:0] + 9'(step[k]);
+          open_address[k]      <= column_step(open_address[k], step[k]);
           open_remaining[k]    <= open_remaining[k] - 9'(step[k]);
           if (open_remaining[k] == 9'(step[k])) open[k] <= 1'b0;
         end
@@ -442,3 +462,4 @@ module sdram_arbiter
   end
 
 endmodule
+

@@ -74,6 +74,7 @@ module sdram_controller
   logic [CHUNK_BITS-1:0] current_length;
   logic [2:0]            current_client;
   logic [CHUNK_BITS-1:0] beat;
+  logic                  first_beat;
   logic                  last_beat;
   logic                  write_started;
 
@@ -87,6 +88,8 @@ module sdram_controller
   logic [6:0]      turn_wait;
   logic [15:0]     wait_count;
   logic [3:0]      init_refreshes;
+  logic            wait_done;
+  logic            initializing;
   logic            burst_active;
   logic [9:0]      refresh_timer;
   logic            refresh_pending;
@@ -94,8 +97,32 @@ module sdram_controller
   logic            powered_up = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // Bank state and timers of the next cycle
+  logic [3:0]      bank_open_next;
+  logic [12:0]     bank_row_next [4];
+  logic [2:0]      ras_next [4];
+  logic [2:0]      rc_next [4];
+  logic [2:0]      rcd_next [4];
+  logic [2:0]      rrd_next;
+  logic [6:0]      turn_next;
+
+  // Conditions and commands, registered a cycle ahead from the next state.
+  // An issue flag is set exactly in the cycle that issues its command, and
+  // prepare_access holds for the current chunk in PREPARE.
+  logic [3:0]      queued_match;
+  logic [3:0]      rcd_done;
+  logic            row_hit;
+  logic            prepare_access;
+  logic            issue_active;
+  logic            issue_precharge;
+  logic            issue_precharge_all;
+  logic            issue_read;
+  logic            issue_refresh;
+  logic            issue_init_refresh;
+  logic            issue_mode;
+
   // Next values of the pin registers
-  sdram_command_t  command;
+  logic [3:0]      command;
   logic [1:0]      ba_next;
   logic [12:0]     a_next;
   logic [3:0]      dqm_next;
@@ -104,14 +131,8 @@ module sdram_controller
 
   // Decisions of this cycle
   logic            take_chunk;
-  logic            issue_active;
-  logic            issue_precharge;
-  logic            issue_precharge_all;
-  logic            issue_read;
   logic            issue_write;
-  logic            issue_refresh;
-  logic            issue_init_refresh;
-  logic            issue_mode;
+  logic            issue_terminate;
   logic            load_wait;
   logic [15:0]     wait_value;
   logic            beat_advance;
@@ -119,14 +140,9 @@ module sdram_controller
   logic            clear_burst;
 
   logic            queued_hit;
-  logic            all_ras_done;
-  logic            all_rc_done;
   logic            can_continue;
 
-  assign queued_hit   = bank_open[queued_bank] && bank_row[queued_bank] == queued_row
-                        && rcd_wait[queued_bank] == 0;
-  assign all_ras_done = ras_wait[0] == 0 && ras_wait[1] == 0 && ras_wait[2] == 0 && ras_wait[3] == 0;
-  assign all_rc_done  = rc_wait[0] == 0 && rc_wait[1] == 0 && rc_wait[2] == 0 && rc_wait[3] == 0;
+  assign queued_hit   = bank_open[queued_bank] && queued_match[queued_bank] && rcd_done[queued_bank];
 
   // A read may be followed at once by a read to an open row; a write by any
   // access to an open row. A read followed by a write waits for the bus.
@@ -135,66 +151,41 @@ module sdram_controller
 
   assign write_client = current_client;
 
+  assign issue_write     = write_take && write_valid;
+  assign issue_terminate = state == IDLE && burst_active;
+
   always_comb begin
-    state_next          = state;
-    command             = CMD_NOP;
-    ba_next             = '0;
-    a_next              = '0;
-    dqm_next            = '0;
-    drive_next          = 1'b0;
-    dq_next             = write_data;
-    take_chunk          = 1'b0;
-    issue_active        = 1'b0;
-    issue_precharge     = 1'b0;
-    issue_precharge_all = 1'b0;
-    issue_read          = 1'b0;
-    issue_write         = 1'b0;
-    issue_refresh       = 1'b0;
-    issue_init_refresh  = 1'b0;
-    issue_mode          = 1'b0;
-    load_wait           = 1'b0;
-    wait_value          = '0;
-    beat_advance        = 1'b0;
-    chunk_over          = 1'b0;
-    clear_burst         = 1'b0;
+    state_next   = state;
+    take_chunk   = 1'b0;
+    load_wait    = 1'b0;
+    wait_value   = '0;
+    beat_advance = 1'b0;
+    chunk_over   = 1'b0;
+    clear_burst  = 1'b0;
 
     unique case (state)
       // Power-up wait with the outputs quiet
       INIT_WAITING: begin
-        command  = CMD_INHIBIT;
-        dqm_next = '1;
-        if (wait_count == 0 || powered_up) state_next = INIT_PRECHARGE;
+        if (wait_done || powered_up) state_next = INIT_PRECHARGE;
       end
 
       INIT_PRECHARGE: begin
-        dqm_next = '1;
-        command  = CMD_PRECHARGE;
-        a_next[10] = 1'b1;
         load_wait  = 1'b1;
         wait_value = 16'(T_RP - 1);
         state_next = INIT_REFRESH;
       end
 
       INIT_REFRESH: begin
-        dqm_next = '1;
-        if (wait_count == 0) begin
-          if (init_refreshes == 0) begin
-            state_next = INIT_MODE;
-          end else begin
-            command            = CMD_REFRESH;
-            issue_init_refresh = 1'b1;
-            load_wait          = 1'b1;
-            wait_value         = 16'(T_RFC - 1);
-          end
+        if (issue_init_refresh) begin
+          load_wait  = 1'b1;
+          wait_value = 16'(T_RFC - 1);
+        end else if (wait_done) begin
+          state_next = INIT_MODE;
         end
       end
 
       INIT_MODE: begin
-        dqm_next = '1;
-        if (wait_count == 0) begin
-          command    = CMD_MODE;
-          issue_mode = 1'b1;
-          a_next     = MODE_WORD;
+        if (issue_mode) begin
           load_wait  = 1'b1;
           wait_value = 16'(T_MRD - 1);
           state_next = IDLE;
@@ -204,55 +195,29 @@ module sdram_controller
       // Close a read burst, refresh, or take the next chunk
       IDLE: begin
         if (burst_active) begin
-          command     = CMD_TERMINATE;
           clear_burst = 1'b1;
-        end else if (wait_count != 0) begin
-          command = CMD_NOP;
-        end else if (refresh_pending) begin
-          state_next = REFRESH;
-        end else if (queued) begin
-          take_chunk = 1'b1;
-          state_next = PREPARE;
+        end else if (wait_done) begin
+          if (refresh_pending) begin
+            state_next = REFRESH;
+          end else if (queued) begin
+            take_chunk = 1'b1;
+            state_next = PREPARE;
+          end
         end
       end
 
       // Open the row, then start the access
       PREPARE: begin
-        if (bank_open[current_bank] && bank_row[current_bank] != current_row) begin
-          if (ras_wait[current_bank] == 0) begin
-            command         = CMD_PRECHARGE;
-            ba_next         = current_bank;
-            issue_precharge = 1'b1;
-          end
-        end else if (!bank_open[current_bank]) begin
-          if (rc_wait[current_bank] == 0 && rrd_wait == 0) begin
-            command      = CMD_ACTIVE;
-            ba_next      = current_bank;
-            a_next       = current_row;
-            issue_active = 1'b1;
-          end
-        end else if (rcd_wait[current_bank] == 0 && (!current_write || turn_wait == 0)) begin
-          state_next = ACCESS;
-        end
+        if (prepare_access) state_next = ACCESS;
       end
 
       // One beat per cycle. A write waits out its first cycle without data and
       // ends at the next one, which the arbiter sees from the same registers.
       ACCESS: begin
-        ba_next = current_bank;
-        a_next  = {4'b0000, current_column + 9'(beat)};
         if (current_write) begin
-          if (write_take && write_valid) begin
-            command      = CMD_WRITE;
-            dqm_next     = ~write_mask;
-            drive_next   = 1'b1;
-            issue_write  = 1'b1;
-            beat_advance = 1'b1;
-          end
-          chunk_over = write_valid ? last_beat : write_started;
+          beat_advance = issue_write;
+          chunk_over   = write_valid ? last_beat : write_started;
         end else begin
-          command      = (beat == 0) ? CMD_READ : CMD_NOP;
-          issue_read   = (beat == 0);
           beat_advance = 1'b1;
           chunk_over   = last_beat;
         end
@@ -267,24 +232,93 @@ module sdram_controller
 
       // Close every bank, then refresh
       REFRESH: begin
-        if (bank_open != 0) begin
-          if (all_ras_done) begin
-            command             = CMD_PRECHARGE;
-            a_next[10]          = 1'b1;
-            issue_precharge_all = 1'b1;
-          end
-        end else if (all_rc_done) begin
-          command       = CMD_REFRESH;
-          issue_refresh = 1'b1;
-          state_next    = IDLE;
-        end
+        if (issue_refresh) state_next = IDLE;
       end
 
       default: state_next = INIT_WAITING;
     endcase
   end
 
+  // Pin values straight from the issue flags, which exclude each other, so
+  // that no decision lies between a register and the I/O cells. A command
+  // line is low for every command that pulls it low.
+  assign command[3] = state == INIT_WAITING;
+  assign command[2] = !(issue_active || issue_precharge || issue_precharge_all || state == INIT_PRECHARGE
+                        || issue_refresh || issue_init_refresh || issue_mode);
+  assign command[1] = !(issue_read || issue_write || issue_refresh || issue_init_refresh || issue_mode);
+  assign command[0] = !(issue_write || issue_terminate || issue_precharge || issue_precharge_all
+                        || state == INIT_PRECHARGE || issue_mode);
+
+  assign ba_next    = (issue_active || issue_precharge || state == ACCESS) ? current_bank : 2'b00;
+  assign a_next     = ({13{issue_active}} & current_row)
+                    | ({13{state == ACCESS}} & {4'b0000, current_column})
+                    | ({13{issue_mode}} & MODE_WORD)
+                    | {2'b00, state == INIT_PRECHARGE || issue_precharge_all, 10'b0};
+  assign dqm_next   = {4{initializing}} | (issue_write ? ~write_mask : 4'b0000);
+  assign drive_next = issue_write;
+  assign dq_next    = write_data;
+
   assign chunk_load = chunk_valid && chunk_ready;
+
+  // Next bank state and timers
+  always_comb begin
+    bank_open_next = bank_open;
+    rrd_next       = (rrd_wait != 0) ? rrd_wait - 1'b1 : rrd_wait;
+    turn_next      = (turn_wait != 0) ? turn_wait - 1'b1 : turn_wait;
+    for (int b = 0; b < 4; b++) begin
+      bank_row_next[b] = bank_row[b];
+      ras_next[b]      = (ras_wait[b] != 0) ? ras_wait[b] - 1'b1 : ras_wait[b];
+      rc_next[b]       = (rc_wait[b] != 0) ? rc_wait[b] - 1'b1 : rc_wait[b];
+      rcd_next[b]      = (rcd_wait[b] != 0) ? rcd_wait[b] - 1'b1 : rcd_wait[b];
+    end
+
+    if (issue_active) begin
+      bank_open_next[current_bank] = 1'b1;
+      bank_row_next[current_bank]  = current_row;
+      ras_next[current_bank]       = 3'(T_RAS - 1);
+      rc_next[current_bank]        = 3'(T_RC - 1);
+      rcd_next[current_bank]       = 3'(T_RCD - 1);
+      rrd_next                     = 3'(T_RRD - 1);
+    end
+
+    if (issue_precharge) begin
+      bank_open_next[current_bank] = 1'b0;
+      if (rc_wait[current_bank] <= 3'(T_RP - 1)) rc_next[current_bank] = 3'(T_RP - 1);
+    end
+
+    if (issue_precharge_all) begin
+      bank_open_next = '0;
+      for (int b = 0; b < 4; b++)
+        if (rc_wait[b] <= 3'(T_RP - 1)) rc_next[b] = 3'(T_RP - 1);
+    end
+
+    if (issue_refresh || issue_init_refresh)
+      for (int b = 0; b < 4; b++) rc_next[b] = 3'(T_RFC - 1);
+
+    // Write recovery before the bank may close
+    if (issue_write && ras_wait[current_bank] <= 3'(T_WR - 1))
+      ras_next[current_bank] = 3'(T_WR - 1);
+
+    // Bus turnaround after the last read word
+    if (issue_read) turn_next = 7'(current_length) + 7'(CAS_LATENCY + 1);
+  end
+
+  // A chunk enters PREPARE only from IDLE, where no bank changes, so the
+  // prepare conditions follow the queued chunk in IDLE and the current one
+  // after. In PREPARE the row can only come to match, by its own ACTIVE.
+  logic [1:0] next_bank;
+  logic       next_hit;
+  logic       next_write;
+  logic       wait_done_next;
+  logic       refreshes_done_next;
+  logic       first_beat_next;
+
+  assign next_bank           = (state == IDLE) ? queued_bank : current_bank;
+  assign next_hit            = (state == IDLE) ? queued_match[queued_bank] : row_hit || issue_active;
+  assign next_write          = (state == IDLE) ? queued_write : current_write;
+  assign wait_done_next      = load_wait ? wait_value == 0 : wait_count <= 1;
+  assign refreshes_done_next = (issue_init_refresh ? init_refreshes - 1'b1 : init_refreshes) == 0;
+  assign first_beat_next     = take_chunk || (first_beat && !beat_advance);
 
   // Skip the power-up wait after a reset of this domain alone, so that the
   // refresh gap stays short. The flag is outside every reset.
@@ -309,6 +343,8 @@ module sdram_controller
       write_started   <= 1'b0;
       write_end       <= 1'b0;
       wait_count      <= 16'(INIT_WAIT_CYCLES);
+      wait_done       <= INIT_WAIT_CYCLES == 0;
+      initializing    <= 1'b1;
       init_refreshes  <= 4'(INIT_REFRESHES);
       current_write   <= 1'b0;
       current_bank    <= '0;
@@ -317,6 +353,7 @@ module sdram_controller
       current_length  <= '0;
       current_client  <= '0;
       beat            <= '0;
+      first_beat      <= 1'b1;
       last_beat       <= 1'b0;
       bank_open       <= '0;
       burst_active    <= 1'b0;
@@ -330,12 +367,26 @@ module sdram_controller
         rc_wait[b]  <= '0;
         rcd_wait[b] <= '0;
       end
+      queued_match      <= '1;
+      rcd_done          <= '1;
+      row_hit           <= 1'b1;
+      prepare_access      <= 1'b0;
+      issue_active        <= 1'b0;
+      issue_precharge     <= 1'b0;
+      issue_precharge_all <= 1'b0;
+      issue_read          <= 1'b0;
+      issue_refresh       <= 1'b0;
+      issue_init_refresh  <= 1'b0;
+      issue_mode          <= 1'b0;
     end else begin
-      state <= state_next;
+      state        <= state_next;
+      initializing <= state_next == INIT_WAITING || state_next == INIT_PRECHARGE
+                      || state_next == INIT_REFRESH || state_next == INIT_MODE;
 
       // Count down the FSM wait
       if (load_wait)            wait_count <= wait_value;
       else if (wait_count != 0) wait_count <= wait_count - 1'b1;
+      wait_done <= wait_done_next;
 
       if (issue_init_refresh) init_refreshes <= init_refreshes - 1'b1;
       if (issue_mode) ready <= 1'b1;
@@ -370,9 +421,11 @@ module sdram_controller
         beat           <= '0;
         last_beat      <= queued_length == 1;
       end else if (beat_advance) begin
-        beat      <= beat + 1'b1;
-        last_beat <= beat + 6'd2 == current_length;
+        current_column <= current_column + 1'b1;
+        beat           <= beat + 1'b1;
+        last_beat      <= beat + 6'd2 == current_length;
       end
+      first_beat <= first_beat_next;
 
       // Refresh timer runs once the device is set up
       if (ready) begin
@@ -385,50 +438,41 @@ module sdram_controller
       end
       if (issue_refresh) refresh_pending <= 1'b0;
 
-      // Bank timers
-      if (rrd_wait != 0) rrd_wait <= rrd_wait - 1'b1;
-      if (turn_wait != 0) turn_wait <= turn_wait - 1'b1;
+      // Bank state and timers
+      bank_open <= bank_open_next;
+      rrd_wait  <= rrd_next;
+      turn_wait <= turn_next;
       for (int b = 0; b < 4; b++) begin
-        if (ras_wait[b] != 0) ras_wait[b] <= ras_wait[b] - 1'b1;
-        if (rc_wait[b] != 0)  rc_wait[b]  <= rc_wait[b] - 1'b1;
-        if (rcd_wait[b] != 0) rcd_wait[b] <= rcd_wait[b] - 1'b1;
+        bank_row[b] <= bank_row_next[b];
+        ras_wait[b] <= ras_next[b];
+        rc_wait[b]  <= rc_next[b];
+        rcd_wait[b] <= rcd_next[b];
+        rcd_done[b] <= rcd_next[b] == 0;
+        queued_match[b] <= bank_row_next[b] == (chunk_load ? address_row(chunk_address) : queued_row);
       end
 
-      if (issue_active) begin
-        bank_open[current_bank] <= 1'b1;
-        bank_row[current_bank]  <= current_row;
-        ras_wait[current_bank]  <= 3'(T_RAS - 1);
-        rc_wait[current_bank]   <= 3'(T_RC - 1);
-        rcd_wait[current_bank]  <= 3'(T_RCD - 1);
-        rrd_wait                <= 3'(T_RRD - 1);
-      end
-
-      if (issue_precharge) begin
-        bank_open[current_bank] <= 1'b0;
-        if (rc_wait[current_bank] <= 3'(T_RP - 1)) rc_wait[current_bank] <= 3'(T_RP - 1);
-      end
-
-      if (issue_precharge_all) begin
-        bank_open <= '0;
-        for (int b = 0; b < 4; b++)
-          if (rc_wait[b] <= 3'(T_RP - 1)) rc_wait[b] <= 3'(T_RP - 1);
-      end
-
-      if (issue_refresh || issue_init_refresh) begin
-        for (int b = 0; b < 4; b++) rc_wait[b] <= 3'(T_RFC - 1);
-      end
-
-      // Write recovery before the bank may close
-      if (issue_write && ras_wait[current_bank] <= 3'(T_WR - 1))
-        ras_wait[current_bank] <= 3'(T_WR - 1);
-
-      // Bus turnaround after the last read word
       if (issue_read) begin
         burst_active <= 1'b1;
-        turn_wait    <= 7'(current_length) + 7'(CAS_LATENCY + 1);
       end else if (clear_burst || issue_precharge_all) begin
         burst_active <= 1'b0;
       end
+
+      // Conditions and commands of the next cycle
+      row_hit         <= next_hit;
+      prepare_access  <= bank_open_next[next_bank] && next_hit && rcd_next[next_bank] == 0
+                         && (!next_write || turn_next == 0);
+      issue_precharge <= state_next == PREPARE && bank_open_next[next_bank] && !next_hit
+                         && ras_next[next_bank] == 0;
+      issue_active    <= state_next == PREPARE && !bank_open_next[next_bank] && rc_next[next_bank] == 0
+                         && rrd_next == 0;
+      issue_read      <= state_next == ACCESS && !(take_chunk ? queued_write : current_write)
+                         && first_beat_next;
+      issue_precharge_all <= state_next == REFRESH && bank_open_next != 0
+                             && ras_next[0] == 0 && ras_next[1] == 0 && ras_next[2] == 0 && ras_next[3] == 0;
+      issue_refresh       <= state_next == REFRESH && bank_open_next == 0
+                             && rc_next[0] == 0 && rc_next[1] == 0 && rc_next[2] == 0 && rc_next[3] == 0;
+      issue_init_refresh  <= state_next == INIT_REFRESH && wait_done_next && !refreshes_done_next;
+      issue_mode          <= state_next == INIT_MODE && wait_done_next;
     end
   end
 

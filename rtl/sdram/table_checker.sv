@@ -25,9 +25,7 @@ module table_checker
   output logic [23:0]       req_address,
   output logic [8:0]        req_length,
   output logic              wr_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              wr_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]       wr_data,
   output logic [3:0]        wr_mask,
   input  logic              rd_valid,
@@ -166,7 +164,6 @@ module table_checker
   logic [1:0]  slot;
   logic [20:0] length;
   logic [31:0] expected_crc;
-  logic [18:0] total_words;
   logic        held_valid;
   logic [1:0]  held_slot;
   logic [20:0] held_length;
@@ -198,11 +195,15 @@ module table_checker
     end
   end
 
-  // Input FIFO, 512 words, written by the read data
+  // Input FIFO, 512 words, written by the read data. The pointers and the
+  // count of requested words carry one bit more than the address, so the
+  // promised room and the last-word test are differences of registers, and
+  // the pop drives only enables and the empty flag.
   logic [31:0]         input_memory [0:(1 << INPUT_LOG2) - 1];
-  logic [INPUT_LOG2-1:0] input_write, input_read;
-  logic [INPUT_LOG2:0]   input_count;
-  logic [INPUT_LOG2:0]   promised;
+  logic [INPUT_LOG2:0] input_write, input_read;
+  logic [INPUT_LOG2:0] requested;
+  logic                input_empty;
+  logic                input_last;
   logic                pop;
   logic [31:0]         fetched;
   logic                fetch_valid;
@@ -212,67 +213,47 @@ module table_checker
 
   // Register the popped word once more, off the block RAM output
   always_ff @(posedge sdram_clk) begin
-    if (rd_valid) input_memory[input_write] <= rd_data;
-    fetched <= input_memory[input_read];
+    if (rd_valid) input_memory[input_write[INPUT_LOG2-1:0]] <= rd_data;
+    fetched <= input_memory[input_read[INPUT_LOG2-1:0]];
     word    <= fetched;
   end
 
   // Reader: 256-word requests from the page-aligned slot, so that only the
   // last one is short and none crosses a page, when the FIFO has room
-  logic [18:0] read_index;
-  logic [8:0]  chunk_held;
-  logic        read_more;
-  logic        reader_armed;
-  logic        room;
-  logic        request_taken;
+  logic room;
+  logic request_taken;
+  logic unused_issued;
 
-  assign req_write = 1'b0;
-  assign wr_valid  = 1'b0;
-  assign wr_data   = '0;
-  assign wr_mask   = '0;
+  sdram_reader #(.COUNT_BITS(19)) reader (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .start(state == START), .start_address(SLOT_BASE_WORD + {4'd0, slot, 18'd0}),
+    .start_words(19'((length + 21'd3) >> 2)), .allow(state == RUN && !request_taken && room),
+    .single(1'b0), .single_address('0), .single_length('0), .issued(unused_issued),
+    .req_valid, .req_ready, .req_write, .req_address, .req_length,
+    .wr_valid, .wr_ready, .wr_data, .wr_mask
+  );
+
+  assign input_last = (INPUT_LOG2+1)'(input_write - input_read) == (INPUT_LOG2+1)'(1);
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      req_valid     <= 1'b0;
-      req_address   <= '0;
-      req_length    <= '0;
-      read_index    <= '0;
-      promised      <= '0;
+      requested     <= '0;
       input_write   <= '0;
       input_read    <= '0;
-      input_count   <= '0;
-      chunk_held    <= '0;
-      read_more     <= 1'b0;
-      reader_armed  <= 1'b0;
+      input_empty   <= 1'b1;
       room          <= 1'b0;
       request_taken <= 1'b0;
     end else begin
-      // Register the next chunk and the room a cycle ahead. The reader waits a
-      // cycle into RUN and a cycle after each take, so that neither is stale.
-      chunk_held    <= (read_index[18:8] == total_words[18:8]) ? {1'b0, total_words[7:0]} : 9'd256;
-      read_more     <= read_index < total_words;
-      reader_armed  <= state == RUN;
-      room          <= promised <= (INPUT_LOG2+1)'(256);
+      // Register the room a cycle ahead; the reader waits a cycle after each
+      // take, so that it is never stale. Room is promised at the request and
+      // returned at the pop.
+      room          <= (INPUT_LOG2+1)'(requested - input_read) <= (INPUT_LOG2+1)'(256);
       request_taken <= req_valid && req_ready;
 
       if (rd_valid) input_write <= input_write + 1'b1;
       if (pop) input_read <= input_read + 1'b1;
-      input_count <= input_count + (INPUT_LOG2+1)'(rd_valid) - (INPUT_LOG2+1)'(pop);
-
-      // Room is promised at the request and returned at the pop
-      promised <= promised + ((req_valid && req_ready) ? (INPUT_LOG2+1)'(req_length) : '0)
-                  - (INPUT_LOG2+1)'(pop);
-
-      if (state == START) begin
-        read_index <= '0;
-      end else if (req_valid) begin
-        if (req_ready) req_valid <= 1'b0;
-      end else if (state == RUN && reader_armed && !request_taken && read_more && room) begin
-        req_valid   <= 1'b1;
-        req_address <= SLOT_BASE_WORD + {4'd0, slot, read_index[17:0]};
-        req_length  <= chunk_held;
-        read_index  <= read_index + 19'(chunk_held);
-      end
+      input_empty <= !rd_valid && (input_empty || (input_last && pop));
+      if (req_valid && req_ready) requested <= requested + (INPUT_LOG2+1)'(req_length);
     end
   end
 
@@ -307,9 +288,15 @@ module table_checker
   logic        fetch_delay, word_delay;
   logic [13:0] fetch_delay_word, word_delay_word;
   logic        fetch_record, record_here;
-  logic        fetch_record_last, record_last_word;
+  logic        fetch_stop, word_stop;
   logic [1:0]  fetch_quarter, word_quarter;
   logic        fetch_final, word_final;
+  logic        check_valid;
+  logic [31:0] check_word;
+  logic        check_header, check_table, check_initial;
+  logic [2:0]  check_field;
+  logic [5:0]  check_entry;
+  logic [3:0]  check_beam_ok;
   logic [18:0] last_index;
   logic        pop_more;
   logic        pop_record;
@@ -337,7 +324,6 @@ module table_checker
     fetch_delay       <= pop_index >= INITIAL_DELAY_WORD && pop_index < delay_end && beams_fit;
     fetch_delay_word  <= 14'(pop_index - INITIAL_DELAY_WORD);
     fetch_record      <= pop_record;
-    fetch_record_last <= pop_record && pop_index[1:0] == 2'd3;
     fetch_quarter     <= pop_index[1:0];
     fetch_final       <= pop_index == last_index;
 
@@ -350,13 +336,25 @@ module table_checker
     word_delay        <= fetch_delay;
     word_delay_word   <= fetch_delay_word;
     record_here       <= fetch_record;
-    record_last_word  <= fetch_record_last;
     word_quarter      <= fetch_quarter;
     word_final        <= fetch_final;
   end
 
+  // Register the word once more for the header, aperture table and initial
+  // aperture checks, so that their compares read registers placed beside
+  // them. Their results are used thousands of words later, or in REPORT.
   always_ff @(posedge sdram_clk) begin
-    if (word_valid && word_table) aperture_memory[word_entry] <= {word[13:8], word[5:0]};
+    check_word    <= word;
+    check_header  <= word_header;
+    check_field   <= word_field;
+    check_table   <= word_table;
+    check_entry   <= word_entry;
+    check_initial <= word_initial;
+    check_beam_ok <= word_beam_ok;
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (check_valid && check_table) aperture_memory[check_entry] <= {check_word[13:8], check_word[5:0]};
     aperture_entry <= aperture_memory[aperture_lookup];
   end
 
@@ -465,7 +463,23 @@ module table_checker
   logic [15:0]   gap_held;
   logic          refill_full;
   logic [10:0]   refill_step;
+  logic          initial_valid;
+  logic [3:0][15:0] initial_group;
+  logic [3:0][3:0]  initial_stave;
+  logic [3:0]    initial_outside;
+  logic [3:0]    initial_beam_ok;
   logic [3:0]    initial_hit;
+
+  // Look up the initial aperture of each beam in two steps: the 16 flags
+  // that its top stave bits pick, then one of them
+  always_ff @(posedge sdram_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      initial_group[j]   <= aperture_bad_flag[16 * check_word[8*j+4 +: 2] +: 16];
+      initial_stave[j]   <= check_word[8*j +: 4];
+      initial_outside[j] <= check_word[8*j+6 +: 2] != 2'd0;
+      initial_beam_ok[j] <= check_beam_ok[j];
+    end
+  end
 
   // Lowest counter word still to update
   always_comb begin
@@ -492,38 +506,39 @@ module table_checker
 
   // Build each CRC bit as one XOR over the state and data bits. The bit-serial loop
   // maps to a chain about a dozen LUTs deep, where a balanced tree needs three.
-  function automatic logic [31:0][63:0] crc_matrix(input int bits);
-    logic [31:0][63:0] matrix;
+  function automatic logic [32*64-1:0] crc_matrix(input int bits);
+    logic [32*64-1:0] matrix;
     logic [31:0]       column;
     matrix = '0;
     for (int i = 0; i < 64; i++) begin
       column = (i < 32) ? crc_step(32'd1 << i, 32'd0, bits) : crc_step(32'd0, 32'd1 << (i - 32), bits);
-      for (int k = 0; k < 32; k++) matrix[k][i] = column[k];
+      for (int k = 0; k < 32; k++) matrix[64*k + i] = column[k];
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][63:0] CRC_WORD_MATRIX = crc_matrix(32);
-  localparam logic [31:0][63:0] CRC_BYTE_MATRIX = crc_matrix(8);
+  localparam logic [32*64-1:0] CRC_WORD_MATRIX = crc_matrix(32);
+  localparam logic [32*64-1:0] CRC_BYTE_MATRIX = crc_matrix(8);
 
   function automatic logic [31:0] crc_word(input logic [31:0] value, input logic [31:0] data);
     logic [31:0] next;
-    for (int k = 0; k < 32; k++) next[k] = ^({data, value} & CRC_WORD_MATRIX[k]);
+    for (int k = 0; k < 32; k++) next[k] = ^({data, value} & CRC_WORD_MATRIX[64*k +: 64]);
     return next;
   endfunction
 
   function automatic logic [31:0] crc_byte(input logic [31:0] value, input logic [7:0] data);
     logic [31:0] next;
-    for (int k = 0; k < 32; k++) next[k] = ^({24'd0, data, value} & CRC_BYTE_MATRIX[k]);
+    for (int k = 0; k < 32; k++) next[k] = ^({24'd0, data, value} & CRC_BYTE_MATRIX[64*k +: 64]);
     return next;
   endfunction
 
   logic busy;
 
-  // Stop popping at the last word of a record, in either stage, until its check ends
+  // Stop popping at the last word of a record, in either stage, until its
+  // check ends. The pop needs no state decode, because pop_more is set only
+  // as RUN starts and falls at the last pop.
   assign busy     = record_state != RECORD_IDLE || drain != 0;
-  assign pop      = state == RUN && input_count != 0 && pop_more && !busy
-                    && !(fetch_valid && fetch_record_last) && !(word_valid && record_last_word);
+  assign pop      = pop_more && !input_empty && !busy && !fetch_stop && !word_stop;
   assign aperture_lookup = aperture;
 
   // Counter port: initial codes while loading, updates while checking
@@ -571,9 +586,11 @@ module table_checker
       slot             <= '0;
       length           <= '0;
       expected_crc     <= '0;
-      total_words      <= '0;
       fetch_valid      <= 1'b0;
       word_valid       <= 1'b0;
+      fetch_stop       <= 1'b0;
+      word_stop        <= 1'b0;
+      check_valid      <= 1'b0;
       pop_index        <= '0;
       last_index       <= '0;
       pop_more         <= 1'b0;
@@ -595,6 +612,7 @@ module table_checker
       tail_bytes       <= '0;
       tail_word        <= '0;
       aperture_bad_flag <= '0;
+      initial_valid    <= 1'b0;
       initial_hit      <= '0;
       record_low       <= '0;
       record_middle    <= '0;
@@ -650,14 +668,46 @@ module table_checker
       result_send <= 1'b0;
       fetch_valid <= pop;
       word_valid  <= fetch_valid;
+      fetch_stop  <= pop && pop_record && pop_index[1:0] == 2'd3;
+      word_stop   <= fetch_stop;
+      check_valid <= word_valid && state == RUN;
       if (pop) pop_index <= pop_index + 1'b1;
       if (pop && pop_index == last_index) pop_more <= 1'b0;
       if (drain != 0) drain <= drain - 1'b1;
       finish_settled <= state == FINISH;
 
-      // Initial apertures, a cycle after their lookup
-      initial_hit <= '0;
+      // Flag a bad initial aperture a cycle after its lookup. The flag lands
+      // four cycles after the word, a cycle after the earliest REPORT, but an
+      // image that ends inside the initial apertures always fails its header
+      // check, which is reported first.
+      initial_valid <= check_valid && check_initial;
+      initial_hit   <= '0;
       if (initial_hit != 0) aperture_bad <= 1'b1;
+      if (initial_valid) begin
+        for (int j = 0; j < 4; j++)
+          initial_hit[j] <= initial_beam_ok[j] && (initial_outside[j] || 1'(initial_group[j] >> initial_stave[j]));
+      end
+
+      if (check_valid) begin
+        // Header fields
+        if (check_header) begin
+          unique case (check_field)
+            3'd0: magic <= check_word;
+            3'd1: beams <= check_word[15:0];
+            3'd2: records <= check_word;
+            3'd3: begin
+              first_boundary <= check_word[15:0];
+              last_boundary  <= check_word[31:16];
+            end
+            3'd5: image_table_id <= check_word;
+            default: ;
+          endcase
+        end
+
+        // Aperture table entries
+        if (check_table)
+          aperture_bad_flag[check_entry] <= check_word[7:0] > check_word[15:8] || check_word[15:8] >= 8'd64;
+      end
 
       unique case (state)
         // Take a commit; a length past the slot or inside the header fails at once
@@ -682,7 +732,6 @@ module table_checker
         end
 
         START: begin
-          total_words      <= 19'((length + 21'd3) >> 2);
           last_index       <= 19'((length - 21'd1) >> 2);
           pop_more         <= 1'b1;
           pop_index        <= '0;
@@ -710,32 +759,6 @@ module table_checker
             end else begin
               crc <= crc_word(crc, word);
               if (word_final) state <= FINISH;
-            end
-
-            // Header fields
-            if (word_header) begin
-              unique case (word_field)
-                3'd0: magic <= word;
-                3'd1: beams <= word[15:0];
-                3'd2: records <= word;
-                3'd3: begin
-                  first_boundary <= word[15:0];
-                  last_boundary  <= word[31:16];
-                end
-                3'd5: image_table_id <= word;
-                default: ;
-              endcase
-            end
-
-            // Aperture table entries
-            if (word_table)
-              aperture_bad_flag[word_entry] <= word[7:0] > word[15:8] || word[15:8] >= 8'd64;
-
-            // Initial aperture of each beam
-            if (word_initial) begin
-              for (int j = 0; j < 4; j++)
-                initial_hit[j] <= word_beam_ok[j]
-                                  && (word[8*j +: 8] >= 8'd64 || aperture_bad_flag[word[8*j +: 6]]);
             end
 
             // Initial codes, two words to a counter word
@@ -876,7 +899,8 @@ module table_checker
             run_level <= (refill_full || 13'(after_held) + 13'(refill_step) > 13'(PREFETCH_RECORDS))
                          ? 12'(PREFETCH_RECORDS) : 12'(after_held) + 12'(refill_step);
           refill_due   <= 1'b0;
-          record_state <= (beam < 9'(MAX_BEAMS)) ? RECORD_UPDATE : RECORD_IDLE;
+          if (beam < 9'(MAX_BEAMS)) record_state <= RECORD_UPDATE;
+          else                      record_state <= RECORD_IDLE;
           if (beam >= 9'(MAX_BEAMS)) drain <= DRAIN_CYCLES;
         end
 

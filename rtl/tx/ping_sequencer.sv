@@ -85,7 +85,7 @@ module ping_sequencer
   reset_sync core_reset_seen (.clk(tx_clk), .reset_in(core_reset), .reset_out(core_held));
 
   // Take projector delay writes into the shadow table
-  // One write crosses per handshake, about 0.1 us, which is faster than the
+  // One write crosses per handshake, about 0.15 us, which is faster than the
   // host port delivers them and saves a block RAM over a FIFO.
   logic [DELAY_WRITE_BITS-1:0] delay_write_word;
   logic                        delay_write_arrived;
@@ -101,7 +101,13 @@ module ping_sequencer
     .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(delay_write_arrived), .dst_data(delay_write_word)
   );
 
-  assign delay_write_ready = !delay_write_busy && !core_reset;
+  // Refuse delay writes while the tx side is in reset too, so none is taken
+  // that the sequencer cannot have written
+  logic tx_reset_at_core;
+
+  reset_sync tx_reset_cross (.clk(core_clk), .reset_in(tx_reset), .reset_out(tx_reset_at_core));
+
+  assign delay_write_ready = !delay_write_busy && !core_reset && !tx_reset_at_core;
 
   always_ff @(posedge tx_clk) begin
     if (delay_write_arrived) delay_table[delay_write_word[18:12]] <= delay_write_word[11:0];
@@ -268,8 +274,11 @@ module ping_sequencer
       fired_desc  <= '0;
     end else begin
       fired_valid <= boundary_next && announcing;
-      fired_desc  <= '{ping_number: ping_number, sweep: next_sweep, position: next_position,
-                       sector: next_sector, samples: next_samples};
+      fired_desc.ping_number <= ping_number;
+      fired_desc.sweep       <= next_sweep;
+      fired_desc.position    <= next_position;
+      fired_desc.sector      <= next_sector;
+      fired_desc.samples     <= next_samples;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the synthesized beam path for its register copies and block RAM outputs."""
+"""Check the synthesized beam path for its register copies and block RAM ports."""
 
 import argparse
 import json
@@ -19,6 +19,15 @@ ENGINE_COPIES = {
     "half_q": 41,
     "load_q": 30,
 }
+
+# Flags kept in two flip-flops each, one for each group of loads
+FLAG_COPIES = {
+    "ping start": ["expander.ping_valid_q", "expander.ping_take"],
+    "FIFO flush": ["init_fifo_reset", "record_fifo_reset"],
+}
+
+# Block RAMs whose inputs must come straight from flip-flops
+FED_RAMS = "expander."
 
 
 class Tally:
@@ -98,6 +107,36 @@ def check_block_rams(tally, module, drivers):
     tally.check(not offenders, f"every block RAM output ends at a flip-flop ({len(offenders)} RAMs drive logic)")
 
 
+def check_ram_inputs(tally, module, prefix):
+    """Every address, data and enable input of the named block RAMs is a flip-flop output."""
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = (name, cell["type"])
+    rams = [name for name, cell in module["cells"].items()
+            if cell["type"] == "DP16KD" and name.startswith(prefix)]
+    tally.check(len(rams) > 0, f"block RAMs of {prefix.rstrip('.')} found ({len(rams)})")
+    offenders = []
+    for name in rams:
+        cell = module["cells"][name]
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input" or port.startswith("CLK"):
+                continue
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                driver, kind = drivers.get(bit, ("no driver", "none"))
+                if kind != "TRELLIS_FF":
+                    offenders.append(f"{name}.{port} from {driver} ({kind})")
+    for line in offenders[:5]:
+        print(f"  {line}", flush=True)
+    tally.check(not offenders, f"every input of the {prefix.rstrip('.')} block RAMs comes from a flip-flop"
+                f" ({len(offenders)} do not)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist of beam_path from synthesis")
@@ -122,7 +161,10 @@ def main():
     for name, least in ENGINE_COPIES.items():
         nets = [f"chain.engines[{engine}].unit.{name}" for engine in range(ENGINES)]
         check_set(tally, module, drivers, f"engine copies {name}", nets, least)
+    for label, nets in FLAG_COPIES.items():
+        check_set(tally, module, drivers, f"{label} copies", nets, 1)
     check_block_rams(tally, module, drivers)
+    check_ram_inputs(tally, module, FED_RAMS)
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)

@@ -29,12 +29,16 @@ class Tally:
             print(f"FAIL {message}", flush=True)
 
 
-def check_phasor_table(tally):
+def check_phasor_table(tally, text=None):
     """The package's phasor table must be the rounded cos and sin."""
-    text = open(os.path.join(ROOT, "rtl", "beam", "beam_pkg.sv")).read()
+    if text is None:
+        text = open(os.path.join(ROOT, "rtl", "beam", "beam_pkg.sv")).read()
     cos, sin = beam_cases.phasor_table()
     for name, expected in (("PHASOR_C", cos), ("PHASOR_S", sin)):
-        match = re.search(name + r"\s*\[0:15\]\s*=\s*'\{([^}]*)\}", text)
+        # Take the table as an unpacked array or as a flat vector with entry
+        # 0 in the top bits, both listed from entry 0 on
+        match = (re.search(name + r"\s*\[0:15\]\s*=\s*'\{([^}]*)\}", text)
+                 or re.search(name + r"_BITS\s*=\s*\{([^}]*)\}", text))
         if not match:
             tally.check(False, f"{name} found in beam_pkg.sv")
             continue

@@ -146,7 +146,9 @@ module tb_beam_path;
 
   // Lost link and core reset windows. The reset is low from cycle
   // reset_last on, the cycle in which a commit event of that cycle is
-  // offered, so the commit is the access in the first cycle after it
+  // offered, so the commit is the access in the first cycle after it. Its
+  // check result follows a cycle later, and each takes effect in the slot
+  // states four cycles after it arrives
   int flushes_in_loss = 0;
   bit reset_commit_seen = 1'b0;
 
@@ -155,7 +157,7 @@ module tb_beam_path;
     if (reset_first >= 0 && cycle >= reset_first - 1 && cycle < reset_last - 1) core_reset <= 1'b1;
     if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
     if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
-    if (reset_first >= 0 && cycle == reset_last + 4)
+    if (reset_first >= 0 && cycle == reset_last + 5)
       reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_wait == 4'd0;
   end
 
@@ -322,21 +324,61 @@ module tb_beam_path;
         delay_collisions++;
   end
 
-  // Vector and aperture lookups in use that meet a write of their word
+  // Vector and aperture lookups in use that meet a write of their word, at
+  // the RAM ports
   int lookup_collisions = 0;
   logic lookup_in_use;
+  logic [9:0] vector_word, aperture_word;
 
   assign lookup_in_use = dut.expander.issuing && dut.expander.phase == 2'd0 && !dut.expander.read_done
                          && !dut.expander.sweep.null_ping && !dut.expander.sweep.end_only;
+  assign vector_word   = {dut.expander.sweep.sample[0], dut.expander.read_beam};
+  assign aperture_word = {dut.expander.sweep.bank, dut.expander.read_beam};
 
   always @(posedge core_clk)
     if (lookup_in_use
-        && ((dut.expander.vector_write_a && dut.expander.vector_address_a == {dut.expander.sweep.sample[0], dut.expander.read_beam})
-            || (dut.expander.vector_write_b && dut.expander.vector_address_b == dut.expander.vector_address_a)
-            || (dut.expander.aperture_write_a
-                && dut.expander.aperture_address_a == {dut.expander.sweep.bank, dut.expander.read_beam})
-            || (dut.expander.aperture_write_b && dut.expander.aperture_address_b == dut.expander.aperture_address_a)))
+        && ((dut.expander.even_write && {1'b0, dut.expander.even_address} == vector_word)
+            || (dut.expander.odd_write && {1'b1, dut.expander.odd_address} == vector_word)
+            || (dut.expander.bank0_write && {1'b0, dut.expander.bank0_address} == aperture_word)
+            || (dut.expander.bank1_write && {1'b1, dut.expander.bank1_address} == aperture_word)))
       lookup_collisions++;
+
+  // Expander RAM write ports, formed a cycle ahead, against the write
+  // requests of their own cycle, and the registered FIFO ready against the
+  // head it stands for
+  int port_errors = 0, ready_errors = 0;
+
+  function automatic bit port_matches(input bit write, input logic [8:0] address, input logic [70:0] data,
+                                      input bit write_a, input logic [9:0] address_a, input logic [70:0] data_a,
+                                      input bit write_b, input logic [9:0] address_b, input logic [70:0] data_b,
+                                      input bit upper);
+    bit from_a = write_a && address_a[9] == upper;
+    bit from_b = write_b && address_b[9] == upper;
+    if (write != (from_a || from_b)) return 1'b0;
+    if (from_a) return address == address_a[8:0] && data === data_a;
+    if (from_b) return address == address_b[8:0] && data === data_b;
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      if (!port_matches(dut.expander.even_write, dut.expander.even_address, dut.expander.even_data,
+                        dut.expander.vector_write_a, dut.expander.vector_address_a, '0,
+                        dut.expander.vector_write_b, dut.expander.vector_address_b, dut.expander.vector_data_b, 1'b0)
+          || !port_matches(dut.expander.odd_write, dut.expander.odd_address, dut.expander.odd_data,
+                           dut.expander.vector_write_a, dut.expander.vector_address_a, '0,
+                           dut.expander.vector_write_b, dut.expander.vector_address_b, dut.expander.vector_data_b, 1'b1)
+          || !port_matches(dut.expander.bank0_write, dut.expander.bank0_address, 71'(dut.expander.bank0_data),
+                           dut.expander.aperture_write_a, dut.expander.aperture_address_a, 71'(dut.expander.aperture_data_a),
+                           dut.expander.aperture_write_b, dut.expander.aperture_address_b, 71'(dut.expander.aperture_data_b), 1'b0)
+          || !port_matches(dut.expander.bank1_write, dut.expander.bank1_address, 71'(dut.expander.bank1_data),
+                           dut.expander.aperture_write_a, dut.expander.aperture_address_a, 71'(dut.expander.aperture_data_a),
+                           dut.expander.aperture_write_b, dut.expander.aperture_address_b, 71'(dut.expander.aperture_data_b), 1'b1))
+        port_errors++;
+      if (dut.expander.head_free != (!dut.expander.head_valid && !dut.expander.clearing))
+        ready_errors++;
+    end
+  end
 
   // Select answers, one for each select taken out of reset
   int selects_taken = 0, selects_answered = 0;
@@ -443,6 +485,10 @@ module tb_beam_path;
           $sformatf("every stave buffer read in use clear of the next writes (%0d)", buffer_collisions));
     check(lookup_collisions == 0,
           $sformatf("no vector or aperture lookup in use met a write of its word (%0d)", lookup_collisions));
+    check(port_errors == 0,
+          $sformatf("expander RAM write ports equal the write requests in every cycle (%0d differ)", port_errors));
+    check(ready_errors == 0,
+          $sformatf("record FIFO ready equals an empty head out of clearing in every cycle (%0d differ)", ready_errors));
     check(delay_collisions == 0,
           $sformatf("no delay read in use met a write of its word (%0d)", delay_collisions));
     check(weight_collisions == 0,

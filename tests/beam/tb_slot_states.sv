@@ -208,9 +208,9 @@ module tb_slot_states;
       end
       if (select_slots.size() > 0 && !slot_select_done) unanswered_wait++;
       else                                             unanswered_wait = 0;
-      if (unanswered_wait > 6) begin
+      if (unanswered_wait > 8) begin
         answer_errors++;
-        $display("FAIL select of slot %0d unanswered after 6 cycles", select_slots[0]);
+        $display("FAIL select of slot %0d unanswered after 8 cycles", select_slots[0]);
         void'(select_slots.pop_front());
         void'(select_cycles.pop_front());
         unanswered_wait = 0;
@@ -242,7 +242,8 @@ module tb_slot_states;
   end
 
   // Decoded and one-hot copies inside the stream control against the
-  // encoded registers that they stand for
+  // encoded registers that they stand for, and a loading slot that is not
+  // the spare slot
   int copy_errors = 0;
 
   always @(posedge clk) begin
@@ -251,12 +252,16 @@ module tb_slot_states;
         if (dut.active_hot[slot] != (dut.active_valid && dut.active_slot == 2'(slot))
             || dut.pending_hot[slot] != (dut.pending_valid && dut.pending_slot == 2'(slot))
             || dut.spare_hot[slot] != (dut.spare_slot == 2'(slot))
+            || dut.swap_allowed != ((dut.active_hot & dut.spare_hot) == 4'd0)
+            || dut.is_checking_any != (dut.is_checking != 4'd0)
+            || (dut.is_loading[slot] && !dut.spare_hot[slot])
             || dut.is_committed[slot] != (dut.state[slot] == SLOT_COMMITTED)
             || dut.is_pending[slot] != (dut.state[slot] == SLOT_PENDING)
             || dut.is_loading[slot] != (dut.state[slot] == SLOT_LOADING)
             || dut.is_active[slot] != (dut.state[slot] == SLOT_ACTIVE)
             || dut.is_checking[slot] != (dut.state[slot] == SLOT_CHECKING)
-            || dut.is_writable[slot] != (dut.state[slot] inside {SLOT_EMPTY, SLOT_COMMITTED, SLOT_REJECTED}))
+            || dut.is_writable[slot] != (dut.state[slot] inside {SLOT_EMPTY, SLOT_COMMITTED, SLOT_REJECTED})
+            || dut.is_rejected[slot] != (dut.state[slot] == SLOT_REJECTED))
           copy_errors++;
       end
     end
@@ -436,10 +441,36 @@ module tb_slot_states;
     expect_states("select of a slot turning active cancels the pending one", A, C, C, E);
     check(held == 2, $sformatf("request held over the second boundary (%0d)", held));
 
+    // Boundary in the cycle in which a decision is applied. The select of
+    // the loading slot is formed again on the states that the boundary
+    // leaves, so it is taken as a select of the active slot
+    pulse_select(1);
+    expect_states("committed slot pending behind the active one", A, P, C, E);
+    pulse_stream_done();
+    expect_states("pending slot loads after the stream ends", A, L, C, E);
+    finish_load();
+    select_expect(2, 1'b0, "select of a committed slot while the spare bank is loaded");
+    expect_states("committed slot pending behind the loaded one", A, L, P, E);
+    count = answered;
+    slot_select_valid <= 1'b1;
+    slot_select       <= 2'd1;
+    @(posedge clk);
+    slot_select_valid <= 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    boundary_swap     <= 1'b1;
+    @(posedge clk);
+    boundary_swap     <= 1'b0;
+    running_bank      <= ~running_bank;
+    wait_answer(count);
+    check(!refused_last, "select of a slot turning active in the applying cycle is accepted");
+    expect_states("select formed again after the boundary cancels the pending one", C, A, C, E);
+    check(held == 3, $sformatf("request held over the boundary in the applying cycle (%0d)", held));
+
     // Write of a committed slot ahead of its select
     pulse_write(2);
     select_expect(2, 1'b1, "select right after a write of its slot");
-    expect_states("select after a write of its slot finds it empty", A, C, E, E);
+    expect_states("select after a write of its slot finds it empty", C, A, E, E);
 
     check(decided_with_load == 0,
           $sformatf("no request decided with a boundary or load event (%0d)", decided_with_load));
@@ -461,7 +492,7 @@ module tb_slot_states;
     check(answered == issued, $sformatf("every select answered once (%0d selects, %0d answers)", issued, answered));
     for (int index = 0; index < 10; index++)
       check(covered[index] > 0, $sformatf("select of %s answered (%0d)", case_names[index], covered[index]));
-    check(longest_answer <= 4, $sformatf("every select answered within 4 cycles (longest %0d)", longest_answer));
+    check(longest_answer <= 6, $sformatf("every select answered within 6 cycles (longest %0d)", longest_answer));
     $display("selects: %0d accepted, %0d refused", accepted, refused);
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -75,8 +75,8 @@ module tb_ddc;
   always @(posedge clk) begin
     if (!reset) begin
       for (int b = 0; b < 3; b++)
-        if (dut.in_valid && dut.frame_store && dut.write_bank == 2'(b) && stage_used(0) &&
-            dut.control[0].bank == 2'(b) && {dut.in_index, dut.frame_slot} == dut.read_address[0])
+        if (dut.in_valid && dut.frame_store && dut.write_bank == 2'(b) && dut.busy && dut.step_cycle != 5'd0 &&
+            dut.run_bank == 2'(b) && {dut.in_index, dut.frame_slot} == dut.read_address[0])
           collisions++;
       for (int p = 1; p < 12; p++)
         if (dut.forward_write[p-1] && stage_used(p == 11 ? 10 : p) &&

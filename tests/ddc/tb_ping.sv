@@ -31,6 +31,11 @@ module tb_ping;
 
   ping_tracker #(.MARK_WAIT(4096), .DESC_LIMIT(65535)) dut (.*);
 
+  // Cycles from a mark to its ping start when the descriptor waits, and
+  // the wait after each mark, which leaves room for a dropped head first
+  localparam int START_LATENCY = 4;
+  localparam int START_WAIT    = 8;
+
   integer passed = 0;
   integer failed = 0;
 
@@ -45,9 +50,15 @@ module tb_ping;
   ping_desc_t  last_desc;
   logic [15:0] last_sample;
   logic        last_error;
+  longint      cycle = 0;
+  longint      last_mark_cycle = 0;
+  longint      last_ping_cycle = 0;
 
   always @(posedge clk) begin
+    cycle++;
+    if (mark_valid) last_mark_cycle = cycle;
     if (ping_valid) begin
+      last_ping_cycle = cycle;
       pings++;
       if (ping_error) errors++;
       last_desc   = ping_desc;
@@ -97,16 +108,18 @@ module tb_ping;
     send_desc(3);
     settle(40);
     send_mark(3, 1006, 1'b0);
-    settle(5);
+    settle(START_WAIT);
     check(pings == 1 && !last_error && last_desc.ping_number == 3 && last_sample == 1006 &&
           last_desc.sector == 4, "descriptor and mark of ping 3 paired");
+    check(last_ping_cycle - last_mark_cycle == START_LATENCY,
+          $sformatf("ping start %0d cycles after its mark (want %0d)", last_ping_cycle - last_mark_cycle, START_LATENCY));
 
     // A descriptor whose mark never came is dropped at the next mark
     send_desc(4);
     send_desc(5);
     settle(40);
     send_mark(5, 2000, 1'b0);
-    settle(5);
+    settle(START_WAIT);
     check(pings == 2 && !last_error && last_desc.ping_number == 5 && orphan_pings == 1,
           "orphan descriptor 4 dropped, ping 5 paired");
 
@@ -122,17 +135,17 @@ module tb_ping;
     send_desc(8);
     settle(40);
     send_mark(7, 4000, 1'b0);
-    settle(5);
+    settle(START_WAIT);
     check(pings == 4 && last_error && orphan_marks == 2, "mark 7 behind descriptor 8 is an orphan");
     send_mark(8, 5000, 1'b0);
-    settle(5);
+    settle(START_WAIT);
     check(pings == 5 && !last_error && last_desc.ping_number == 8, "descriptor 8 kept for its mark");
 
     // A re-phased mark pairs but carries a ping error
     send_desc(9);
     settle(40);
     send_mark(9, 6000, 1'b1);
-    settle(5);
+    settle(START_WAIT);
     check(pings == 6 && last_error && last_desc.ping_number == 9, "re-phased mark flagged");
 
     // Echo numbers wrap at 16
@@ -140,7 +153,7 @@ module tb_ping;
       send_desc(n);
       settle(30);
       send_mark(n % 16, 7000 + n, 1'b0);
-      settle(5);
+      settle(START_WAIT);
     end
     check(pings == 11 && !last_error && last_desc.ping_number == 18 && orphan_pings == 1,
           "echo wraps from 15 to 0");
@@ -175,7 +188,7 @@ module tb_ping;
     desc_write_valid = 1'b0;
     settle(40);
     send_mark(21, 9000, 1'b0);
-    settle(5);
+    settle(START_WAIT);
     check(last_desc.ping_number == 21 && !last_error && orphan_pings == earlier,
           "tx reset cleared descriptor 20, descriptor 21 pairs");
 
@@ -197,7 +210,7 @@ module tb_ping;
     @(negedge clk);
     mark_valid = 1'b0;
     send_desc(23);
-    settle(5);
+    settle(START_WAIT);
     check(last_desc.ping_number == 23 && !last_error, "pairing resumes after core reset");
 
     // Link errors and the watchdog state

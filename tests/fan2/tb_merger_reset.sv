@@ -106,9 +106,8 @@ module tb_merger_reset;
   payload_t    got [$];
   int          cut = 0, cut_by_eth_tx = 0;
   bit          ready_forced = 1'b0;
-  bit          watch_first = 1'b0, first_taken = 1'b0, first_starts = 1'b0;
-  bit          first_open = 1'b0, first_whole = 1'b0;
-  int          first_word_wait = 0;
+  bit          watch_first = 1'b0, first_open = 1'b0, first_starts = 1'b0;
+  int          first_taken = 0, first_bad = 0, first_word_wait = 0, first_word_longest = 0;
 
   always @(posedge eth_tx_clk) payload_ready <= ready_forced || ($urandom % 100) >= 25;
 
@@ -120,15 +119,16 @@ module tb_merger_reset;
     end else if (payload_valid && payload_ready) begin
       if (received.size() == 0) received_length = int'(payload_length);
       if (watch_first) begin
-        first_taken  = 1'b1;
+        first_taken++;
         first_starts = received.size() == 0;
         first_open   = 1'b1;
         watch_first  = 1'b0;
         ready_forced = 1'b0;
+        if (first_word_wait > first_word_longest) first_word_longest = first_word_wait;
       end
       received.push_back(payload_data);
       if (payload_last) begin
-        if (first_open) first_whole = received.size() == (received_length + 3) / 4;
+        if (first_open && !(first_starts && received.size() == (received_length + 3) / 4)) first_bad++;
         first_open = 1'b0;
         if (received.size() == (received_length + 3) / 4) begin
           payload_t entry;
@@ -171,59 +171,63 @@ module tb_merger_reset;
     end
   end
 
-  int valid_in_eth_tx_reset = 0, eth_tx_reset_cycles = 0;
+  // Payload port, FIFO write port and SDRAM requests around each eth_tx reset
+  output_monitor output_watch (
+    .sdram_clk, .eth_tx_clk, .eth_tx_reset,
+    .payload_valid, .payload_ready, .payload_data, .payload_last, .payload_length,
+    .write_valid(dut.output_fifo.fifo.wr_valid), .write_ready(dut.output_fifo.fifo.wr_ready),
+    .write_entry(dut.output_fifo.fifo.wr_data),
+    .request_valid(req_valid[CLIENT_MERGE]), .request_ready(req_ready[CLIENT_MERGE]),
+    .request_length(req_length[CLIENT_MERGE])
+  );
 
-  always @(negedge eth_tx_clk) begin
-    #1;
-    if (eth_tx_reset) begin
-      eth_tx_reset_cycles++;
-      if (payload_valid) valid_in_eth_tx_reset++;
-    end
-  end
+  // Merger phases in which an eth_tx reset asserts. A PLL B loss of 450 us
+  // is 56,250 cycles of eth_tx, and the short reset is four.
+  localparam int LONG = 56250, SHORT = 4;
+  localparam int PHASE_PASS = 0, PHASE_HEAD = 1, PHASE_DATA = 2, PHASE_LAST = 3, PHASE_SENT = 4, PHASE_FAN = 5,
+                 PHASE_IDLE = 6;
 
-  // Datagrams formed for the output FIFO: those whose descriptor goes in
-  // before the first push that the FIFO takes after an eth_tx reset are lost
-  int descriptors = 0, descriptors_at_resume = -1;
-  bit resumed_in_datagram = 1'b0;
-  int refused_in_eth_tx_reset = 0, refused_elsewhere = 0;
-  bit eth_tx_reset_started = 1'b0, pushes_resumed = 1'b0;
-
-  always @(negedge sdram_clk) begin
-    #1;
-    if (dut.push_valid) begin
-      if (!dut.out_ready) begin
-        if (eth_tx_reset_started && !pushes_resumed) refused_in_eth_tx_reset++;
-        else                                         refused_elsewhere++;
-      end else if (eth_tx_reset_started && !pushes_resumed) begin
-        pushes_resumed        = 1'b1;
-        descriptors_at_resume = descriptors;
-        resumed_in_datagram   = dut.push_entry[33:32] != 2'd2;
-      end
-      if (dut.push_entry[33:32] == 2'd2) descriptors++;
-    end
-  end
-
-  // Merger pushing the words of a data datagram (SEND_DATA)
-  function automatic bit forming_datagram();
-    return int'(dut.state) == 14 && dut.step >= 9'd16 && dut.step < 9'd128;
+  function automatic bit in_phase(input int phase);
+    string name;
+    name = dut.state.name();
+    unique case (phase)
+      PHASE_PASS: return (name == "PASS_ASK" || name == "PASS_WAIT") && received.size() > 0;
+      PHASE_HEAD: return name == "SEND_HEAD";
+      PHASE_DATA: return name == "SEND_DATA" && dut.step >= 9'd16 && dut.step < 9'd128;
+      PHASE_LAST: return name == "PAIR_SENT" && dut.drain >= 3'd5;
+      PHASE_SENT: return name == "PAIR_SENT" && dut.drain <= 3'd3;
+      PHASE_FAN:  return name == "FAN_SEND";
+      default:    return name == "IDLE" && !dut.job.valid && !dut.queued.valid;
+    endcase
   endfunction
 
-  // Reset the eth_tx domain for a while with the sender ready throughout,
-  // and end it while a datagram is being formed, so its tail enters the FIFO
-  // without its descriptor. Keep the sender ready from the first cycle after
-  // the reset to the first word.
-  int delivered_at_reset = 0;
+  // Assert the reset in its phase with the sender ready throughout, and keep
+  // the sender ready from the first cycle after it to the first word
+  int resets_on_wire = 0;
+  int reset_phase [$];
 
-  task automatic reset_eth_tx(input int cycles);
-    @(negedge eth_tx_clk);
-    ready_forced         = 1'b1;
-    delivered_at_reset   = got.size();
-    eth_tx_reset_started = 1'b1;
-    eth_tx_reset         = 1'b1;
+  task automatic reset_eth_tx(input int phase, input int cycles, input string name);
+    bit reached;
+    reached = 1'b0;
+    for (int waited = 0; waited < 400000 && (watch_first || first_open); waited++) @(negedge eth_tx_clk);
+    for (int waited = 0; waited < 400000; waited++) begin
+      @(negedge eth_tx_clk);
+      if (in_phase(phase)) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+    check({"eth_tx reset ", name, " asserts in its phase"}, reached,
+          $sformatf("merge state %s, step %0d, %0d words on the port", dut.state.name(), dut.step,
+                    received.size()));
+    if (received.size() > 0) resets_on_wire++;
+    reset_phase.push_back(phase);
+    ready_forced = 1'b1;
+    eth_tx_reset = 1'b1;
     repeat (cycles) @(negedge eth_tx_clk);
-    for (int waited = 0; waited < 100000 && !forming_datagram(); waited++) @(negedge eth_tx_clk);
-    eth_tx_reset = 1'b0;
-    watch_first  = 1'b1;
+    eth_tx_reset    = 1'b0;
+    first_word_wait = 0;
+    watch_first     = 1'b1;
   endtask
 
   // Write a weight table from a falling edge, so the first entry meets the
@@ -296,8 +300,9 @@ module tb_merger_reset;
     int          file, count, wrong, first_wrong, prefix_got, prefix_full, g, weight_wait;
     int          ping, sweep, position, sector, beams, fan_bins, samples, flags;
     int          core_wait, sdram_wait, number_after_reset;
-    int          group_start, wire_words, lost_expected;
-    int          gap_before, gap_missing, gap_after, gap_wrong, gap_full;
+    int          group_start, number_after_gaps;
+    int          gap_got, gap_lost, gap_unexplained, gap_full;
+    int          lost_total, requested_most, refused_most, first_not_descriptor, requested_wrong;
     bit          stopped;
     string       weight_text;
     logic [15:0] values [64];
@@ -376,22 +381,37 @@ module tb_merger_reset;
         write_weights(values, sdram_wait);
       end
 
-      // Eth_tx reset in the read-out of volume 5, in the middle of a datagram
+      // Eth_tx resets, long and short, in each phase of the read-out of volume 5
       else if (ping == 48) begin
         group_start = -1;
         for (int waited = 0; waited < 400000; waited++) begin
           @(posedge eth_tx_clk);
           if (group_start < 0 && got.size() > 0 && got[got.size() - 1].number == 5) group_start = got.size() - 1;
-          if (group_start >= 0 && got.size() >= group_start + 8) break;
+          if (group_start >= 0 && got.size() >= group_start + 2) break;
         end
-        while (received.size() < 20) @(posedge eth_tx_clk);
-        wire_words = received.size();
-        $display("eth_tx reset before ping 48, %0d datagrams of volumes 2 to 5 out", got.size());
-        check("eth_tx reset hits a datagram of volume 5 on the wire", int'(dut.state) != 0 && wire_words > 0
-              && group_start >= 0,
-              $sformatf("merge state %0d, %0d words of datagram %0d taken", dut.state, wire_words,
-                        got.size() - group_start));
-        reset_eth_tx(3000);
+        $display("eth_tx resets before ping 48, %0d datagrams of volumes 2 to 5 out", got.size());
+        check("eth_tx resets start in the read-out of volume 5", group_start >= 0, "");
+        reset_eth_tx(PHASE_DATA, SHORT, "1, short, data words");
+        reset_eth_tx(PHASE_HEAD, SHORT, "2, short, header words");
+        reset_eth_tx(PHASE_PASS, SHORT, "3, short, merge reads");
+        reset_eth_tx(PHASE_LAST, SHORT, "4, short, last words in flight");
+        reset_eth_tx(PHASE_DATA, LONG, "5, long, data words");
+        reset_eth_tx(PHASE_HEAD, LONG, "6, long, header words");
+        reset_eth_tx(PHASE_PASS, LONG, "7, long, merge reads");
+        reset_eth_tx(PHASE_SENT, LONG, "8, long, after the last word");
+        reset_eth_tx(PHASE_FAN, LONG, "9, long, fan header");
+        reset_eth_tx(PHASE_FAN, SHORT, "10, short, fan header");
+      end
+
+      // Long eth_tx reset with the merger idle, so the job of volume 6 arrives in it
+      else if (ping == 55) begin
+        for (int waited = 0; waited < 400000 && !(int'(dut.state) == 0 && !dut.job.valid); waited++)
+          @(posedge eth_tx_clk);
+        repeat (1000) @(posedge core_clk);
+        number_after_gaps = int'(volume_number);
+        fork
+          reset_eth_tx(PHASE_IDLE, LONG, "11, long, merger idle");
+        join_none
       end
 
       else if (weight_text != "-") begin
@@ -414,10 +434,9 @@ module tb_merger_reset;
     prefix_got = 0;
     prefix_full = 0;
     stopped = 1'b0;
-    gap_before = 0;
-    gap_missing = 0;
-    gap_after = 0;
-    gap_wrong = 0;
+    gap_got = 0;
+    gap_lost = 0;
+    gap_unexplained = 0;
     gap_full = 0;
     g = 0;
     for (int e = 0; e < expected.size(); e++) begin
@@ -426,17 +445,19 @@ module tb_merger_reset;
       for (int w = 0; same && w < expected[e].words.size(); w++)
         if (got[g].words[w] !== expected[e].words[w]) same = 1'b0;
 
-      // One run of datagrams may be missing from the middle
+      // Only the datagrams that an eth_tx reset found written whole may be missing
       if (expected_loss[e] == GAP) begin
         gap_full++;
         if (same) begin
-          if (gap_missing == 0) gap_before++;
-          else                  gap_after++;
+          gap_got++;
           g++;
-        end else if (gap_after == 0) begin
-          gap_missing++;
+        end else if (output_watch.take_lost(expected[e].words)) begin
+          gap_lost++;
         end else begin
-          gap_wrong++;
+          gap_unexplained++;
+          if (gap_unexplained <= 4)
+            $display("payload %0d (volume %0d, layer %0d, word 3 0x%08x) missing and not lost by the rule", e,
+                     expected[e].number, expected[e].words[0][7:0], expected[e].words[3]);
         end
         continue;
       end
@@ -464,33 +485,56 @@ module tb_merger_reset;
       end
       g++;
     end
-    lost_expected = descriptors_at_resume - delivered_at_reset;
+    lost_total = output_watch.lost_size.size();
+    requested_most = 0;
+    refused_most = 0;
+    first_not_descriptor = 0;
+    requested_wrong = 0;
+    for (int r = 0; r < output_watch.resets; r++) begin
+      if (output_watch.requested_in[r] > requested_most) requested_most = output_watch.requested_in[r];
+      if (output_watch.requested_in[r] > ((reset_phase[r] == PHASE_PASS) ? 256 : 0)) requested_wrong++;
+      if (output_watch.refused_in[r] > refused_most) refused_most = output_watch.refused_in[r];
+      if (output_watch.first_entry_kind[r] != 2) first_not_descriptor++;
+    end
     check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
     check("volumes 2, 3 and 6 bit-equal to the model", wrong == 0,
           $sformatf("%0d of 96 wrong, first %0d", wrong, first_wrong));
     check("volume 4 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
           $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
     check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
-    check("volume 5 whole up to the eth_tx reset", gap_before == delivered_at_reset - group_start,
-          $sformatf("%0d datagrams, %0d taken before the reset", gap_before, delivered_at_reset - group_start));
-    check("volume 5 loses what was on the wire, queued or formed in reset", lost_expected >= 1
-          && gap_missing == lost_expected, $sformatf("%0d lost, %0d formed before the FIFO took pushes again",
-          gap_missing, lost_expected));
-    check("eth_tx reset ends inside a datagram, whose tail is pushed", resumed_in_datagram,
-          $sformatf("first push taken after the reset is a %s",
-                    resumed_in_datagram ? string'("word") : string'("descriptor")));
-    check("volume 5 goes on after the eth_tx reset to its last fan header", gap_after > 0 && gap_wrong == 0
-          && gap_before + gap_missing + gap_after == gap_full,
-          $sformatf("%0d after the gap, %0d out of place, %0d in all", gap_after, gap_wrong, gap_full));
-    check("sender drops only the datagram on the wire", cut_by_eth_tx == 1,
-          $sformatf("%0d dropped with words taken", cut_by_eth_tx));
-    check("no payload offered in eth_tx reset", eth_tx_reset_cycles > 0 && valid_in_eth_tx_reset == 0,
-          $sformatf("valid in %0d of %0d cycles, ready held high", valid_in_eth_tx_reset, eth_tx_reset_cycles));
-    check("first word after the eth_tx reset starts a whole datagram",
-          first_taken && first_starts && first_whole,
-          $sformatf("first word taken %0d cycles after the reset", first_word_wait));
-    check("output FIFO refuses pushes only in eth_tx reset", refused_elsewhere == 0 && refused_in_eth_tx_reset > 0,
-          $sformatf("%0d refused in the reset, %0d elsewhere", refused_in_eth_tx_reset, refused_elsewhere));
+    check("eleven eth_tx resets", output_watch.resets == 11, $sformatf("%0d", output_watch.resets));
+    check("volume 5 misses only datagrams written whole before a reset", gap_unexplained == 0
+          && gap_got + gap_lost == gap_full,
+          $sformatf("%0d of %0d missing and not lost by the rule", gap_unexplained, gap_full));
+    check("every datagram written whole before a reset is lost", gap_lost == lost_total
+          && output_watch.lost_checked == lost_total,
+          $sformatf("%0d lost in %0d resets, %0d of them missing in order", lost_total, output_watch.resets,
+                    gap_lost));
+    check("every datagram taken whole was written whole", output_watch.delivered_unwritten == 0
+          && output_watch.strays == 0, $sformatf("%0d not written whole, %0d entries outside a datagram",
+          output_watch.delivered_unwritten, output_watch.strays));
+    check("no SDRAM read starts in a hold but the pass in flight", requested_wrong == 0,
+          $sformatf("%0d holds with more, at most %0d words requested in one hold", requested_wrong,
+                    requested_most));
+    check("at most one entry offered in each hold", refused_most <= 1,
+          $sformatf("at most %0d refused in one hold", refused_most));
+    check("first entry written after each hold is a descriptor", first_not_descriptor == 0,
+          $sformatf("%0d holds followed by another entry", first_not_descriptor));
+    check("sender drops only the datagram on the wire", cut_by_eth_tx == resets_on_wire,
+          $sformatf("%0d dropped with words taken, %0d resets with words on the port", cut_by_eth_tx,
+                    resets_on_wire));
+    check("no payload offered in eth_tx reset",
+          output_watch.eth_tx_reset_cycles > 0 && output_watch.valid_in_eth_tx_reset == 0,
+          $sformatf("valid in %0d of %0d cycles, ready held high", output_watch.valid_in_eth_tx_reset,
+                    output_watch.eth_tx_reset_cycles));
+    check("first word after each eth_tx reset starts a whole datagram",
+          first_taken == output_watch.resets && first_bad == 0,
+          $sformatf("%0d of %0d resets followed by a word, %0d not starting a whole datagram, longest wait %0d",
+                    first_taken, output_watch.resets, first_bad, first_word_longest));
+    check("output FIFO refuses pushes only in eth_tx reset", output_watch.refused_elsewhere == 0,
+          $sformatf("%0d refused elsewhere", output_watch.refused_elsewhere));
+    check("volume 5 shown in VOLUME_NUMBER after its read-out", number_after_gaps == 5,
+          $sformatf("%0d", number_after_gaps));
     check("weight port refuses throughout core reset", core_reset_cycles > 0 && ready_in_core_reset == 0,
           $sformatf("ready in %0d of %0d cycles", ready_in_core_reset, core_reset_cycles));
     check("weight port refuses throughout sdram reset", ready_in_sdram_reset == 0,

@@ -81,9 +81,8 @@ module tb_snapshot_reset;
   int          length_now = 0;
   int          cut = 0, cut_by_eth_tx = 0;
   bit          ready_forced = 1'b0;
-  bit          watch_first = 1'b0, first_taken = 1'b0, first_starts = 1'b0;
-  bit          first_open = 1'b0, first_whole = 1'b0;
-  int          first_word_wait = 0;
+  bit          watch_first = 1'b0, first_open = 1'b0, first_starts = 1'b0;
+  int          first_taken = 0, first_bad = 0, first_word_wait = 0, first_word_longest = 0;
 
   always @(posedge eth_tx_clk) payload_ready <= ready_forced || ($urandom % 100) >= 25;
 
@@ -95,15 +94,16 @@ module tb_snapshot_reset;
     end else if (payload_valid && payload_ready) begin
       if (received.size() == 0) length_now = int'(payload_length);
       if (watch_first) begin
-        first_taken  = 1'b1;
+        first_taken++;
         first_starts = received.size() == 0;
         first_open   = 1'b1;
         watch_first  = 1'b0;
         ready_forced = 1'b0;
+        if (first_word_wait > first_word_longest) first_word_longest = first_word_wait;
       end
       received.push_back(payload_data);
       if (payload_last) begin
-        if (first_open) first_whole = received.size() == (length_now + 3) / 4;
+        if (first_open && !(first_starts && received.size() == (length_now + 3) / 4)) first_bad++;
         first_open = 1'b0;
         if (received.size() == (length_now + 3) / 4) begin
           got.push_back(received);
@@ -122,8 +122,12 @@ module tb_snapshot_reset;
 
   // Sample the ports just after each falling edge, where the testbench makes
   // its changes, so they hold what the next rising edge will take
+  bit watch_busy = 1'b0;
+  int busy_low_in_read_out = 0;
+
   always @(negedge core_clk) begin
     #1;
+    if (watch_busy && !snapshot_busy && int'(dut.state) != 0) busy_low_in_read_out++;
     if (core_reset) begin
       core_reset_cycles++;
       if (!snapshot_busy) busy_low_in_core_reset++;
@@ -139,37 +143,15 @@ module tb_snapshot_reset;
     end
   end
 
-  int valid_in_eth_tx_reset = 0, eth_tx_reset_cycles = 0;
-
-  always @(negedge eth_tx_clk) begin
-    #1;
-    if (eth_tx_reset) begin
-      eth_tx_reset_cycles++;
-      if (payload_valid) valid_in_eth_tx_reset++;
-    end
-  end
-
-  // Datagrams formed for the output FIFO: those whose descriptor goes in
-  // before the first push that the FIFO takes after an eth_tx reset are lost
-  int descriptors = 0, descriptors_at_resume = -1;
-  bit resumed_in_datagram = 1'b0;
-  int refused_in_eth_tx_reset = 0, refused_elsewhere = 0;
-  bit eth_tx_reset_started = 1'b0, pushes_resumed = 1'b0;
-
-  always @(negedge sdram_clk) begin
-    #1;
-    if (dut.out_push) begin
-      if (!dut.out_ready) begin
-        if (eth_tx_reset_started && !pushes_resumed) refused_in_eth_tx_reset++;
-        else                                         refused_elsewhere++;
-      end else if (eth_tx_reset_started && !pushes_resumed) begin
-        pushes_resumed        = 1'b1;
-        descriptors_at_resume = descriptors;
-        resumed_in_datagram   = dut.out_entry_in[33:32] != 2'd2;
-      end
-      if (dut.out_entry_in[33:32] == 2'd2) descriptors++;
-    end
-  end
+  // Payload port, FIFO write port and read-out requests around each eth_tx reset
+  output_monitor output_watch (
+    .sdram_clk, .eth_tx_clk, .eth_tx_reset,
+    .payload_valid, .payload_ready, .payload_data, .payload_last, .payload_length,
+    .write_valid(dut.output_fifo.fifo.wr_valid), .write_ready(dut.output_fifo.fifo.wr_ready),
+    .write_entry(dut.output_fifo.fifo.wr_data),
+    .request_valid(req_valid[CLIENT_SNAP_OUT]), .request_ready(req_ready[CLIENT_SNAP_OUT]),
+    .request_length(req_length[CLIENT_SNAP_OUT])
+  );
 
   // Stream hash, the same as the case writer's: I in bits 31:16, Q in 15:0
   function automatic logic [31:0] beat_word(input int index, input int stave);
@@ -252,27 +234,50 @@ module tb_snapshot_reset;
     armed = int'(dut.core_state) == 1;
   endtask
 
-  // Read-out pushing the words of a datagram (READ)
-  function automatic bit forming_datagram();
-    return int'(dut.state) == 7 && dut.words_read >= 9'd16 && dut.words_read < 9'd128;
+  // Read-out phases in which an eth_tx reset asserts. A PLL B loss of
+  // 450 us is 56,250 cycles of eth_tx, and the short reset is four.
+  localparam int LONG = 56250, SHORT = 4;
+  localparam int PHASE_ROOM = 0, PHASE_HEAD = 1, PHASE_ASK = 2, PHASE_DATA = 3, PHASE_SENT = 4;
+
+  function automatic bit in_phase(input int phase);
+    string name;
+    name = dut.state.name();
+    unique case (phase)
+      PHASE_ROOM: return name == "ROOM_WAIT" && received.size() > 0;
+      PHASE_HEAD: return name == "SEND_HEAD";
+      PHASE_ASK:  return name == "READ_ASK";
+      PHASE_DATA: return name == "READ" && dut.words_read >= 9'd16 && dut.words_read < 9'd128;
+      default:    return name == "SENT";
+    endcase
   endfunction
 
-  // Reset the eth_tx domain for a while with the sender ready throughout,
-  // and end it while a datagram is being formed, so its tail enters the FIFO
-  // without its descriptor. Keep the sender ready from the first cycle after
-  // the reset to the first word.
-  int delivered_at_reset = 0;
+  // Assert the reset in its phase with the sender ready throughout, and keep
+  // the sender ready from the first cycle after it to the first word
+  int resets_on_wire = 0;
+  int reset_phase [$];
 
-  task automatic reset_eth_tx(input int cycles);
-    @(negedge eth_tx_clk);
-    ready_forced         = 1'b1;
-    delivered_at_reset   = got.size();
-    eth_tx_reset_started = 1'b1;
-    eth_tx_reset         = 1'b1;
+  task automatic reset_eth_tx(input int phase, input int cycles, input string name);
+    bit reached;
+    reached = 1'b0;
+    for (int waited = 0; waited < 400000 && (watch_first || first_open); waited++) @(negedge eth_tx_clk);
+    for (int waited = 0; waited < 400000; waited++) begin
+      @(negedge eth_tx_clk);
+      if (in_phase(phase)) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+    check({"eth_tx reset ", name, " asserts in its phase"}, reached,
+          $sformatf("sdram state %s, %0d words read, %0d words on the port", dut.state.name(), dut.words_read,
+                    received.size()));
+    if (received.size() > 0) resets_on_wire++;
+    reset_phase.push_back(phase);
+    ready_forced = 1'b1;
+    eth_tx_reset = 1'b1;
     repeat (cycles) @(negedge eth_tx_clk);
-    for (int waited = 0; waited < 100000 && !forming_datagram(); waited++) @(negedge eth_tx_clk);
-    eth_tx_reset = 1'b0;
-    watch_first  = 1'b1;
+    eth_tx_reset    = 1'b0;
+    first_word_wait = 0;
+    watch_first     = 1'b1;
   endtask
 
   task automatic wait_payloads(input int count);
@@ -298,8 +303,9 @@ module tb_snapshot_reset;
   initial begin
     int  file, count, bytes, group, loss;
     int  wrong, first_wrong, prefix_got, prefix_full, g;
-    int  group_start, wire_words, lost_expected;
-    int  gap_before, gap_missing, gap_after, gap_wrong, gap_full;
+    int  group_start;
+    int  gap_got, gap_lost, gap_unexplained, gap_full;
+    int  lost_total, requested_most, refused_most, first_not_descriptor, requested_wrong;
     bit  armed, stopped;
     if (!$value$plusargs("case=%s", case_folder)) case_folder = "build/fan2/snapshot_reset";
 
@@ -362,14 +368,14 @@ module tb_snapshot_reset;
     arm();
     drive_to(8800);
     wait_payloads(1024 + 100);
-    check("B0 reset hits a running read-out", int'(dut.state) inside {[4:7]} && got.size() < 2048,
+    check("B0 reset hits a running read-out", int'(dut.state) inside {[4:8]} && got.size() < 2048,
           $sformatf("sdram state %0d, %0d datagrams", dut.state, got.size()));
     reset_then_arm(1'b1, armed);
     check("B1 arm in the first cycle after core reset taken", armed && snapshot_busy, "");
     $display("snapshot Bx: ping at output 8810 during the read-out of B0");
     drive_to(8830);
     check("B1 stays armed through a ping during the read-out", int'(dut.core_state) == 1
-          && int'(dut.state) inside {[4:7]}, $sformatf("core state %0d, sdram state %0d", dut.core_state, dut.state));
+          && int'(dut.state) inside {[4:8]}, $sformatf("core state %0d, sdram state %0d", dut.core_state, dut.state));
     wait_payloads(2048);
     wait_idle(1'b1);
     $display("snapshot B1: armed during the read-out of B0");
@@ -395,7 +401,7 @@ module tb_snapshot_reset;
     arm();
     drive_to(21805);
     wait_payloads(4096 + 100);
-    check("D0 reset hits a running read-out", int'(dut.state) inside {[4:7]} && got.size() < 5120,
+    check("D0 reset hits a running read-out", int'(dut.state) inside {[4:8]} && got.size() < 5120,
           $sformatf("sdram state %0d, %0d datagrams", dut.state, got.size()));
     reset_then_arm(1'b0, armed);
     check("D1 arm in the first core cycle after sdram reset taken", armed && snapshot_busy, "");
@@ -403,19 +409,27 @@ module tb_snapshot_reset;
     wait_idle(1'b0);
     repeat (3000) @(posedge eth_tx_clk);
 
-    // E0: eth_tx reset in mid-read-out, then E1 whole
-    $display("snapshot E0: eth_tx reset of at least 2000 cycles after 100 datagrams of its read-out");
+    // E0: eth_tx resets, long and short, in each phase of its read-out, then E1 whole
+    $display("snapshot E0: eth_tx resets from 100 datagrams into its read-out");
     group_start = got.size();
-    descriptors = 0;
     arm();
     drive_to(30210);
     wait_payloads(group_start + 100);
-    while (received.size() < 20) @(posedge eth_tx_clk);
-    wire_words = received.size();
-    check("E0 reset hits a datagram on the wire", int'(dut.state) inside {[4:7]} && wire_words > 0,
-          $sformatf("sdram state %0d, %0d words of datagram %0d taken", dut.state, wire_words,
-                    got.size() - group_start));
-    reset_eth_tx(2000);
+    check("E0 resets start in its read-out", int'(dut.state) inside {[4:8]},
+          $sformatf("sdram state %s", dut.state.name()));
+    watch_busy = 1'b1;
+    reset_eth_tx(PHASE_DATA, LONG, "1, long, data words");
+    reset_eth_tx(PHASE_DATA, SHORT, "2, short, data words");
+    reset_eth_tx(PHASE_HEAD, LONG, "3, long, header words");
+    reset_eth_tx(PHASE_HEAD, SHORT, "4, short, header words");
+    reset_eth_tx(PHASE_ASK, LONG, "5, long, read in flight");
+    reset_eth_tx(PHASE_ASK, SHORT, "6, short, read in flight");
+    reset_eth_tx(PHASE_ROOM, LONG, "7, long, waiting for room");
+    reset_eth_tx(PHASE_ROOM, SHORT, "8, short, waiting for room");
+    reset_eth_tx(PHASE_SENT, SHORT, "9, short, after the last word");
+    reset_eth_tx(PHASE_SENT, LONG, "10, long, after the last word");
+    for (int waited = 0; waited < 4000000 && int'(dut.state) != 0; waited++) @(posedge core_clk);
+    watch_busy = 1'b0;
     wait_idle(1'b0);
     repeat (3000) @(posedge eth_tx_clk);
     $display("snapshot E1: armed after the read-out of E0");
@@ -430,10 +444,9 @@ module tb_snapshot_reset;
     prefix_got = 0;
     prefix_full = 0;
     stopped = 1'b0;
-    gap_before = 0;
-    gap_missing = 0;
-    gap_after = 0;
-    gap_wrong = 0;
+    gap_got = 0;
+    gap_lost = 0;
+    gap_unexplained = 0;
     gap_full = 0;
     g = 0;
     for (int e = 0; e < expected.size(); e++) begin
@@ -441,17 +454,19 @@ module tb_snapshot_reset;
       same = g < got.size() && got_bytes[g] == expected_bytes[e] && got[g].size() == expected[e].size();
       for (int w = 0; same && w < expected[e].size(); w++) if (got[g][w] !== expected[e][w]) same = 1'b0;
 
-      // One run of datagrams may be missing from the middle
+      // Only the datagrams that an eth_tx reset found written whole may be missing
       if (expected_loss[e] == GAP) begin
         gap_full++;
         if (same) begin
-          if (gap_missing == 0) gap_before++;
-          else                  gap_after++;
+          gap_got++;
           g++;
-        end else if (gap_after == 0) begin
-          gap_missing++;
+        end else if (output_watch.take_lost(expected[e])) begin
+          gap_lost++;
         end else begin
-          gap_wrong++;
+          gap_unexplained++;
+          if (gap_unexplained <= 4)
+            $display("payload %0d (ping %0d, first sample %0d) missing and not lost by the rule", e,
+                     expected_group[e], expected[e][3][31:16]);
         end
         continue;
       end
@@ -475,33 +490,56 @@ module tb_snapshot_reset;
       end
       g++;
     end
-    lost_expected = descriptors_at_resume - (delivered_at_reset - group_start);
+    lost_total = output_watch.lost_size.size();
+    requested_most = 0;
+    refused_most = 0;
+    first_not_descriptor = 0;
+    requested_wrong = 0;
+    for (int r = 0; r < output_watch.resets; r++) begin
+      if (output_watch.requested_in[r] > requested_most) requested_most = output_watch.requested_in[r];
+      if (output_watch.requested_in[r] > ((reset_phase[r] == PHASE_ASK) ? 4 * STAVES : 0)) requested_wrong++;
+      if (output_watch.refused_in[r] > refused_most) refused_most = output_watch.refused_in[r];
+      if (output_watch.first_entry_kind[r] != 2) first_not_descriptor++;
+    end
     check("payload count", g == got.size(), $sformatf("%0d received whole, %0d matched in order", got.size(), g));
     check("A1, B0, B1, C1, D1 and E1 bit-equal to the model", wrong == 0,
           $sformatf("%0d wrong, first %0d", wrong, first_wrong));
     check("D0 sends a prefix and stops at the sdram reset", prefix_got > 0 && prefix_got < prefix_full,
           $sformatf("%0d of %0d datagrams", prefix_got, prefix_full));
     check("at most the datagram in flight is cut", cut <= 1, $sformatf("%0d cut", cut));
-    check("E0 whole up to the eth_tx reset", gap_before == delivered_at_reset - group_start,
-          $sformatf("%0d datagrams, %0d taken before the reset", gap_before, delivered_at_reset - group_start));
-    check("E0 loses what was on the wire, queued or formed in reset", lost_expected >= 1
-          && gap_missing == lost_expected, $sformatf("%0d lost, %0d formed before the FIFO took pushes again",
-          gap_missing, lost_expected));
-    check("eth_tx reset ends inside a datagram, whose tail is pushed", resumed_in_datagram,
-          $sformatf("first push taken after the reset is a %s",
-                    resumed_in_datagram ? string'("word") : string'("descriptor")));
-    check("E0 goes on after the eth_tx reset to its last datagram", gap_after > 0 && gap_wrong == 0
-          && gap_before + gap_missing + gap_after == gap_full,
-          $sformatf("%0d after the gap, %0d out of place, %0d in all", gap_after, gap_wrong, gap_full));
-    check("sender drops only the datagram on the wire", cut_by_eth_tx == 1,
-          $sformatf("%0d dropped with words taken", cut_by_eth_tx));
-    check("no payload offered in eth_tx reset", eth_tx_reset_cycles > 0 && valid_in_eth_tx_reset == 0,
-          $sformatf("valid in %0d of %0d cycles, ready held high", valid_in_eth_tx_reset, eth_tx_reset_cycles));
-    check("first word after the eth_tx reset starts a whole datagram",
-          first_taken && first_starts && first_whole,
-          $sformatf("first word taken %0d cycles after the reset", first_word_wait));
-    check("output FIFO refuses pushes only in eth_tx reset", refused_elsewhere == 0 && refused_in_eth_tx_reset > 0,
-          $sformatf("%0d refused in the reset, %0d elsewhere", refused_in_eth_tx_reset, refused_elsewhere));
+    check("ten eth_tx resets", output_watch.resets == 10, $sformatf("%0d", output_watch.resets));
+    check("E0 misses only datagrams written whole before a reset", gap_unexplained == 0
+          && gap_got + gap_lost == gap_full,
+          $sformatf("%0d of %0d missing and not lost by the rule", gap_unexplained, gap_full));
+    check("every datagram written whole before a reset is lost", gap_lost == lost_total
+          && output_watch.lost_checked == lost_total,
+          $sformatf("%0d lost in %0d resets, %0d of them missing in order", lost_total, output_watch.resets,
+                    gap_lost));
+    check("every datagram taken whole was written whole", output_watch.delivered_unwritten == 0
+          && output_watch.strays == 0, $sformatf("%0d not written whole, %0d entries outside a datagram",
+          output_watch.delivered_unwritten, output_watch.strays));
+    check("no SDRAM read starts in a hold but the read in flight", requested_wrong == 0,
+          $sformatf("%0d holds with more, at most %0d words requested in one hold", requested_wrong,
+                    requested_most));
+    check("at most one entry offered in each hold", refused_most <= 1,
+          $sformatf("at most %0d refused in one hold", refused_most));
+    check("first entry written after each hold is a descriptor", first_not_descriptor == 0,
+          $sformatf("%0d holds followed by another entry", first_not_descriptor));
+    check("sender drops only the datagram on the wire", cut_by_eth_tx == resets_on_wire,
+          $sformatf("%0d dropped with words taken, %0d resets with words on the port", cut_by_eth_tx,
+                    resets_on_wire));
+    check("no payload offered in eth_tx reset",
+          output_watch.eth_tx_reset_cycles > 0 && output_watch.valid_in_eth_tx_reset == 0,
+          $sformatf("valid in %0d of %0d cycles, ready held high", output_watch.valid_in_eth_tx_reset,
+                    output_watch.eth_tx_reset_cycles));
+    check("first word after each eth_tx reset starts a whole datagram",
+          first_taken == output_watch.resets && first_bad == 0,
+          $sformatf("%0d of %0d resets followed by a word, %0d not starting a whole datagram, longest wait %0d",
+                    first_taken, output_watch.resets, first_bad, first_word_longest));
+    check("output FIFO refuses pushes only in eth_tx reset", output_watch.refused_elsewhere == 0,
+          $sformatf("%0d refused elsewhere", output_watch.refused_elsewhere));
+    check("snapshot_busy high through the read-out of E0", busy_low_in_read_out == 0,
+          $sformatf("low in %0d core cycles", busy_low_in_read_out));
     check("arm refused throughout core reset", core_reset_cycles > 0 && busy_low_in_core_reset == 0,
           $sformatf("busy low in %0d of %0d cycles", busy_low_in_core_reset, core_reset_cycles));
     check("capture FIFO takes nothing in either reset", pushes_in_reset == 0, $sformatf("%0d pushes", pushes_in_reset));

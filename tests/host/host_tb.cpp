@@ -355,6 +355,11 @@ static int snapshot_busy_cycles = 0;
 static uint32_t proj_delay_seen[128];
 static uint32_t merge_weight_seen[64];
 
+// Table memory of the register file: cycles that write it during a sweep,
+// and cycles that also take a word from it, which its block RAM does not
+// allow
+static uint64_t table_writes_in_sweep = 0, table_read_write_cycles = 0;
+
 // Counter pulses requested by the test
 static int count_pulse_pending[11];
 
@@ -513,6 +518,15 @@ static void before_rising(int c) {
     }
     if (top->proj_delay_valid && top->proj_delay_ready) proj_delay_seen[top->proj_delay_address] = top->proj_delay_data;
     if (top->merge_weight_valid && top->merge_weight_ready) merge_weight_seen[top->merge_weight_address] = top->merge_weight_data;
+    auto* root = top->rootp;
+    if (root->host_tb_top__DOT__registers__DOT__table_write) {
+      if (root->host_tb_top__DOT__registers__DOT__delay_sweeping
+          || root->host_tb_top__DOT__registers__DOT__weight_sweeping)
+        table_writes_in_sweep++;
+      if (root->host_tb_top__DOT__registers__DOT__delay_read || root->host_tb_top__DOT__registers__DOT__weight_read
+          || root->host_tb_top__DOT__registers__DOT__bus_table_read)
+        table_read_write_cycles++;
+    }
   } else if (c == SDRAM) {
     // The controller drops its burst in its own reset
     if (top->sdram_reset) burst_beats_left = 0;
@@ -1639,7 +1653,7 @@ static void test_select_races_real() {
   }
   loading.report("select of the loading slot as it becomes active");
 
-  check("beam path decides every select within four cycles", real_latency_max <= 4,
+  check("beam path decides every select within six cycles", real_latency_max <= 6,
         std::to_string(real_latency_max) + " cycles");
   top->real_slots = 0;
   test_core_reset = true;
@@ -1672,6 +1686,11 @@ int main(int argc, char** argv) {
   test_datagrams();
   test_domain_resets();
   test_select_races_real();
+
+  std::printf("-- register file table memory\n");
+  check("no table word is read in a cycle that writes the table", table_writes_in_sweep > 0
+        && table_read_write_cycles == 0, std::to_string(table_read_write_cycles) + " of "
+        + std::to_string(table_writes_in_sweep) + " writes during a sweep");
 
   std::printf("%d passed, %d failed\n", passed, failed);
   top->final();

@@ -165,6 +165,27 @@ module tb_link;
     end
   end
 
+  // Compare every copy of the bank shift, and the pops, with what the
+  // current state decodes to, since both are decided a cycle ahead
+  integer shift_checks = 0;
+  integer shift_misses = 0;
+  integer pop_misses = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      if (dut.read_pop !== ({8{dut.aligner.state == 2'd2}} | dut.aligner.dropping)) pop_misses++;
+      for (int lane = 0; lane < 8; lane++) begin
+        logic want;
+        want = dut.aligner.state == 2'd2 || (dut.aligner.state == 2'd3 && dut.aligner.beat[5:3] == 3'(lane) &&
+                                             dut.aligner.beat[0] && dut.aligner.frame_ok);
+        for (int word = 0; word < 4; word++) begin
+          shift_checks++;
+          if (dut.aligner.bank_shift[lane][word] !== want) shift_misses++;
+        end
+      end
+    end
+  end
+
   // Good-frame toggles of lane 0 in the link domain
   integer toggles = 0;
   logic   toggle_last = 1'b0;
@@ -291,6 +312,9 @@ module tb_link;
     wait_frames(PERIOD);
     check(lanes_aligned && frames_bad == frames_then, "stream correct after the core reset");
     check(short_spacing == 0, "frame spacing held through every reset");
+    check(shift_checks > 0 && shift_misses == 0,
+          $sformatf("bank shift copies match the state in %0d of %0d checks", shift_checks - shift_misses, shift_checks));
+    check(shift_checks > 0 && pop_misses == 0, $sformatf("FIFO pops match the state in every cycle, %0d differ", pop_misses));
 
     $display("tb_link: %0d frames checked, %0d with a CRC error, %0d realignments", frames_seen, frames_error, realigns);
     $display("%0d passed, %0d failed", passed, failed);

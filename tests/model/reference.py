@@ -37,13 +37,13 @@ B_HIGH = range(68, 124)
 
 
 def read_coeffs(path=COEFFS_SVH):
-    """Integer and array parameters of filter_coeffs_pkg."""
+    """Integer parameters and tables of filter_coeffs_pkg."""
     text = Path(path).read_text()
     values = {}
     for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(-?\d+)\s*;", text):
         values[name] = int(value)
-    pattern = r"localparam\s+logic\s+signed\s+\[17:0\]\s+(\w+)\s*\[0:(\d+)\]\s*=\s*'\{(.*?)\}\s*;"
-    for name, last, body in re.findall(pattern, text, re.S):
+    pattern = r"localparam\s+logic\s+\[(\d+)\*18-1:0\]\s+(\w+)_BITS\s*=\s*\{(.*?)\}\s*;"
+    for count, name, body in re.findall(pattern, text, re.S):
         entries = [entry.strip() for entry in body.split(",") if entry.strip()]
         numbers = []
         for entry in entries:
@@ -51,8 +51,8 @@ def read_coeffs(path=COEFFS_SVH):
             if match is None:
                 raise ValueError(f"cannot parse {entry!r} in {name}")
             numbers.append(-int(match.group(2)) if match.group(1) else int(match.group(2)))
-        if len(numbers) != int(last) + 1:
-            raise ValueError(f"{name} has {len(numbers)} entries, expected {int(last) + 1}")
+        if len(numbers) != int(count):
+            raise ValueError(f"{name} has {len(numbers)} entries, expected {count}")
         values[name] = numbers
     return values
 

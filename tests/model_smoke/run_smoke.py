@@ -122,9 +122,9 @@ def package_values_in_verilator(bad, work):
         "  import filter_coeffs_pkg::*;\n"
         "  initial begin\n"
         '    $display("coef %0d %0d", DDC_SHIFT, HB_SHIFT);\n'
-        '    for (int k = 0; k < DDC_TAPS; k++) $display("coef %0d", DDC_COEF[k]);\n'
-        '    for (int k = 0; k < 4; k++) $display("coef %0d", HB_COEF[k]);\n'
-        '    for (int k = 0; k < 16; k++) $display("coef %0d %0d", PHASOR_COS[k], PHASOR_SIN[k]);\n'
+        '    for (int k = 0; k < DDC_TAPS; k++) $display("coef %0d", ddc_coef(k));\n'
+        '    for (int k = 0; k < 4; k++) $display("coef %0d", hb_coef(k));\n'
+        '    for (int k = 0; k < 16; k++) $display("coef %0d %0d", phasor_cos(k), phasor_sin(k));\n'
         "    $finish;\n"
         "  end\n"
         "endmodule\n")
@@ -149,7 +149,8 @@ def package_values_in_verilator(bad, work):
         '`include "filter_coeffs.svh"\n'
         "module lookup_coeffs (input logic [7:0] tap, output logic signed [17:0] coef);\n"
         "  import filter_coeffs_pkg::*;\n"
-        "  assign coef = DDC_COEF[tap] + HB_COEF[tap[1:0]] + PHASOR_COS[tap[3:0]] + PHASOR_SIN[tap[3:0]];\n"
+        "  assign coef = ddc_coef(int'(tap)) + hb_coef(int'(tap[1:0])) + phasor_cos(int'(tap[3:0]))\n"
+        "                + phasor_sin(int'(tap[3:0]));\n"
         "endmodule\n")
     slang = subprocess.run(["yosys", "-q", "-p",
                             f"read_slang -I {ROOT / 'rtl/generated'} {lookup}; hierarchy -top lookup_coeffs"],

@@ -21,6 +21,26 @@ module OFS1P3DX #(parameter string GSR = "ENABLED") (
     else if (SP) Q <= D;
 endmodule
 
+// Output register with synchronous preset over enable
+module OFS1P3JX #(parameter string GSR = "ENABLED") (
+  input  logic PD, D, SP, SCLK,
+  output logic Q
+);
+  always_ff @(posedge SCLK)
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+endmodule
+
+// Output register with synchronous clear over enable
+module OFS1P3IX #(parameter string GSR = "ENABLED") (
+  input  logic CD, D, SP, SCLK,
+  output logic Q
+);
+  always_ff @(posedge SCLK)
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+endmodule
+
 // Input register with asynchronous clear
 module IFS1P3DX #(parameter string GSR = "ENABLED") (
   input  logic CD, D, SP, SCLK,

@@ -205,6 +205,53 @@ module tb_sdram;
     head_end_last <= !reset && arbiter.head_end;
   end
 
+  // Conditions and commands that the controller and arbiter register a cycle
+  // ahead must equal the expressions on the state they stand for, in every cycle
+  int   ahead_errors = 0;
+  int   prepare_cycles = 0;
+
+  task automatic expect_ahead(input bit registered, input bit expected);
+    if (registered != expected) ahead_errors++;
+  endtask
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      automatic int  b = int'(controller.current_bank);
+      automatic bit  ras_idle = 1'b1;
+      automatic bit  rc_idle = 1'b1;
+      automatic bit  in_prepare = controller.state == controller.PREPARE;
+      automatic bit  in_refresh = controller.state == controller.REFRESH;
+      automatic bit  row_open = controller.bank_open[b];
+      automatic bit  row_same = controller.bank_row[b] == controller.current_row;
+      for (int i = 0; i < 4; i++) begin
+        if (controller.ras_wait[i] != 0) ras_idle = 1'b0;
+        if (controller.rc_wait[i] != 0) rc_idle = 1'b0;
+        expect_ahead(controller.rcd_done[i], controller.rcd_wait[i] == 0);
+        expect_ahead(controller.queued_match[i], controller.bank_row[i] == controller.queued_row);
+      end
+      expect_ahead(arbiter.write_valid, (arbiter.head_select & arbiter.skid_any) != 0);
+      expect_ahead(controller.wait_done, controller.wait_count == 0);
+      expect_ahead(controller.first_beat, controller.beat == 0);
+      expect_ahead(controller.initializing, controller.state inside {controller.INIT_WAITING,
+                   controller.INIT_PRECHARGE, controller.INIT_REFRESH, controller.INIT_MODE});
+      expect_ahead(controller.issue_precharge, in_prepare && row_open && !row_same && controller.ras_wait[b] == 0);
+      expect_ahead(controller.issue_active, in_prepare && !row_open && controller.rc_wait[b] == 0
+                   && controller.rrd_wait == 0);
+      expect_ahead(controller.issue_read, controller.state == controller.ACCESS && !controller.current_write
+                   && controller.beat == 0);
+      expect_ahead(controller.issue_precharge_all, in_refresh && controller.bank_open != 0 && ras_idle);
+      expect_ahead(controller.issue_refresh, in_refresh && controller.bank_open == 0 && rc_idle);
+      expect_ahead(controller.issue_init_refresh, controller.state == controller.INIT_REFRESH
+                   && controller.wait_count == 0 && controller.init_refreshes != 0);
+      expect_ahead(controller.issue_mode, controller.state == controller.INIT_MODE && controller.wait_count == 0);
+      if (in_prepare) begin
+        prepare_cycles++;
+        expect_ahead(controller.prepare_access, row_open && row_same && controller.rcd_wait[b] == 0
+                     && (!controller.current_write || controller.turn_wait == 0));
+      end
+    end
+  end
+
   // Cycle count, and the cycles of the last commands, for the latency checks
   longint cycle = 0;
   longint active_cycle = 0;
@@ -571,6 +618,8 @@ module tb_sdram;
                     total_mismatches() - mismatches_before));
     check("command timing across the reset meets the model", chip.errors == errors_before,
           $sformatf("%0d new errors", chip.errors - errors_before));
+    check("registered conditions equal their expressions", ahead_errors == 0 && prepare_cycles > 10000,
+          $sformatf("%0d differences, %0d cycles in PREPARE", ahead_errors, prepare_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Multiplier inputs and outputs of a synthesized unit, read from its netlist."""
+
+import argparse
+import json
+import sys
+
+INPUTS = [f"A{bit}" for bit in range(18)] + [f"B{bit}" for bit in range(18)]
+OUTPUTS = [f"P{bit}" for bit in range(36)]
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, message):
+        print(("PASS " if condition else "FAIL ") + message, flush=True)
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def drivers_and_loads(module):
+    """Map each net bit to the cell that drives it and to the cells it feeds."""
+    drivers = {}
+    loads = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            direction = cell["port_directions"].get(port)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == "output":
+                    drivers[bit] = (name, cell["type"])
+                elif direction == "input":
+                    loads.setdefault(bit, []).append((name, cell["type"], port))
+    return drivers, loads
+
+
+def check_unit(tally, path, top, expected):
+    try:
+        module = json.load(open(path))["modules"][top]
+    except (OSError, ValueError, KeyError) as error:
+        tally.check(False, f"{top}: netlist readable ({error})")
+        return
+    print(f"check_netlist: {top} from {path}", flush=True)
+    drivers, loads = drivers_and_loads(module)
+    multipliers = sorted(name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D")
+    tally.check(len(multipliers) == expected, f"{top}: {len(multipliers)} multipliers (want {expected})")
+    if not multipliers:
+        return
+
+    # Every operand bit comes from a flip-flop or is a constant
+    gated = []
+    for name in multipliers:
+        connections = module["cells"][name]["connections"]
+        for port in INPUTS:
+            bits = connections.get(port)
+            if bits is None:
+                gated.append(f"{name}.{port} unconnected")
+                continue
+            bit = bits[0]
+            if not isinstance(bit, int):
+                continue
+            source = drivers.get(bit)
+            if source is None or source[1] != "TRELLIS_FF":
+                gated.append(f"{name}.{port} from {source[1] if source else 'no driver'}")
+    for line in gated[:5]:
+        print(f"  {line}", flush=True)
+    tally.check(not gated, f"{top}: every multiplier input comes straight from a flip-flop "
+                f"({len(gated)} of {len(multipliers) * len(INPUTS)} do not)")
+
+    # Every product bit in use ends at flip-flops alone
+    spread = []
+    for name in multipliers:
+        connections = module["cells"][name]["connections"]
+        for port in OUTPUTS:
+            bit = connections.get(port, [None])[0]
+            for load, kind, load_port in loads.get(bit, []) if isinstance(bit, int) else []:
+                if kind != "TRELLIS_FF":
+                    spread.append(f"{name}.{port} drives {load}.{load_port} ({kind})")
+    for line in spread[:5]:
+        print(f"  {line}", flush=True)
+    tally.check(not spread, f"{top}: every product bit ends at a flip-flop ({len(spread)} drive logic)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("unit", nargs="+", help="NETLIST:TOP:MULTIPLIERS for each unit")
+    args = parser.parse_args()
+
+    tally = Tally()
+    for unit in args.unit:
+        try:
+            path, top, expected = unit.rsplit(":", 2)
+            expected = int(expected)
+        except ValueError:
+            tally.check(False, f"unit argument {unit!r} parsed")
+            continue
+        check_unit(tally, path, top, expected)
+
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 1 if tally.failed or not tally.passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Bank shift copies of the lane aligner, read from the synthesized link receiver."""
+
+import argparse
+import json
+import sys
+
+LANES = 8
+WORDS = 4
+BANK_WORD_BITS = 32
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, message):
+        print(("PASS " if condition else "FAIL ") + message, flush=True)
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="JSON netlist of link_receiver from synthesis")
+    parser.add_argument("--top", default="link_receiver")
+    args = parser.parse_args()
+
+    tally = Tally()
+    try:
+        module = json.load(open(args.netlist))["modules"][args.top]
+    except (OSError, ValueError, KeyError) as error:
+        tally.check(False, f"netlist readable with a {args.top} module ({error})")
+        print(f"{tally.passed} passed, {tally.failed} failed")
+        return 1
+    print(f"check_netlist: reading {args.netlist}", flush=True)
+
+    flops = {}
+    enables = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        for bit in cell["connections"].get("Q", []):
+            flops[bit] = name
+        for bit in cell["connections"].get("CE", []):
+            enables[bit] = enables.get(bit, 0) + 1
+    tally.check(len(flops) > 0, f"flip-flops found in the netlist ({len(flops)})")
+
+    # Each copy is a flip-flop of its own that enables one word of a bank
+    owners = {}
+    for lane in range(LANES):
+        for word in range(WORDS):
+            net = f"aligner.g_bank[{lane}].g_word[{word}].shift_copy"
+            entry = module["netnames"].get(net)
+            if entry is None:
+                tally.check(False, f"{net} present in the netlist")
+                continue
+            bit = entry["bits"][0]
+            owner = flops.get(bit)
+            loads = enables.get(bit, 0)
+            tally.check(owner is not None and loads == BANK_WORD_BITS,
+                        f"{net} is a flip-flop enabling {loads} bank flip-flops (want {BANK_WORD_BITS})")
+            if owner is not None:
+                owners.setdefault(owner, []).append(net)
+    shared = [names for names in owners.values() if len(names) > 1]
+    tally.check(not shared, f"no flip-flop shared between shift copies ({len(shared)} shared"
+                + (f", e.g. {' and '.join(shared[0][:2])})" if shared else ")"))
+
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 1 if tally.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
