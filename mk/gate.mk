@@ -38,7 +38,7 @@ GATE_CELLS := -v $(GATE_YOSYS_CELLS)/cells_sim.v -v $(shell yosys-config --datdi
 GATE_MODELS := $(shell cat tests/sim/ecp5/models.f)
 GATE_PRIMITIVES := $(GATE_MODELS) tests/gate/DP16KD.sv tests/gate/MULT18X18D.sv tests/gate/TRELLIS_IO.sv
 GATE_BENCH := tests/tb/check_pkg.sv tests/tb/transport_delay.sv tests/tb/board_model.sv tests/tb/phy_model.sv \
-	tests/tb/sdram_model.sv tests/tb/projector_monitor.sv tests/gate/tb_gate.sv
+	tests/tb/sdram_model.sv tests/tb/projector_monitor.sv tests/tb/oscillator.sv tests/gate/tb_gate.sv
 GATE_SONAR_PKG := $(GATE_SNAPSHOT)/rtl/common/sonar_pkg.sv
 GATE_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 4 --threads 1 -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -I$(GATE_YOSYS_CELLS) \

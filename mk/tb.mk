@@ -13,12 +13,13 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 	tests/tb/sdram_model.sv
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
-TB_TOP := tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv tests/tb/tb_top.sv
+TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
-	test-tb-resets test-tb-resets-tx test-tb-sweep
+	test-tb-resets test-tb-resets-tx test-tb-sweep \
+	test-tb-commands coverage-tb-report
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -38,10 +39,18 @@ tb-harness: $(TB_DIR)/harness/tb_harness
 # Top level against the model, built only when the RTL is present
 tb-build: $(TB_DIR)/top/tb_top
 
-$(TB_DIR)/top/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
+TB_TOP_SOURCES := $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
+
+# TB_COVERAGE=1 adds line coverage and builds from the copy of the sources
+# that the coverage run keeps in its folder, so that every case runs the
+# same build while the tree moves on
+TB_COVERAGE ?=
+TB_BUILD_SOURCES := $(if $(TB_COVERAGE),$(addprefix $(TB_DIR)/source/,$(shell cat $(TB_DIR)/source/sources.f)),$(TB_TOP_SOURCES))
+
+$(TB_DIR)/top/tb_top: $(TB_BUILD_SOURCES)
 	mkdir -p $(TB_DIR)/top
-	$(TB_VERILATOR) $(TB_DEFINES) $(TB_FAST) --top-module tb_top -Mdir $(TB_DIR)/top/obj -o ../tb_top \
-		$(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) > $(TB_DIR)/top/build.log 2>&1 \
+	$(TB_VERILATOR) $(TB_DEFINES) $(if $(TB_COVERAGE),--coverage-line) $(TB_FAST) --top-module tb_top \
+		-Mdir $(TB_DIR)/top/obj -o ../tb_top $(TB_BUILD_SOURCES) > $(TB_DIR)/top/build.log 2>&1 \
 		|| (tail -30 $(TB_DIR)/top/build.log; false)
 
 # Production parameters of the top level, for the full-length ping
@@ -56,22 +65,49 @@ $(TB_DIR)/full/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TO
 test-tb:
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" short
 
+# Refused commands, every register and the receive counter through the pins
+test-tb-commands:
+	$(PYTHON) tests/tb/run_commands.py --build $(BUILD)/tb_commands --make "$(MAKE)"
+
 test-tb-full:
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" full
 
-# Line coverage of the RTL over the short case
+# Line coverage of the RTL over the top-level cases of CI and the command
+# port case, merged. A line is left out only when it cannot hold code, that
+# is blank, a comment alone or a block keyword alone (begin, end, endcase,
+# endgenerate, join), because a block's count says nothing of such a line.
+COVERAGE_DIR := $(BUILD)/tb_coverage
+COVERAGE_JOBS ?= 4
+COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600
+COVERAGE_SCENARIOS ?= link_a duty host drift_up drift_down
+COVERAGE_RUNNERS ?= commands
+COVERAGE_NOT_CODE := --not-code '^\s*(//.*)?$$' \
+	--not-code '^\s*(begin|end|endcase|endgenerate|join|join_any|join_none)\s*(:\s*\w+)?\s*(//.*)?$$'
+COVERAGE_RUN = $(PYTHON) tests/tb/run_coverage.py --build $(COVERAGE_DIR) --source $(COVERAGE_DIR)/source \
+	--make "$(MAKE) TB_COVERAGE=1" \
+	--jobs $(COVERAGE_JOBS) --minimum 90 --cases $(COVERAGE_CASES) --scenarios $(COVERAGE_SCENARIOS) \
+	--runners $(COVERAGE_RUNNERS) \
+	$(COVERAGE_NOT_CODE)
+
 coverage-tb:
-	mkdir -p $(TB_DIR)/coverage
-	$(TB_VERILATOR) $(TB_DEFINES) --coverage-line $(TB_FAST) --top-module tb_top -Mdir $(TB_DIR)/coverage/obj \
-		-o ../tb_top $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP) \
-		> $(TB_DIR)/coverage/build.log 2>&1 || (tail -30 $(TB_DIR)/coverage/build.log; false)
-	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" --coverage top tb_1500
+	rm -rf $(COVERAGE_DIR)/source
+	mkdir -p $(COVERAGE_DIR)/source
+	cp --parents $(TB_TOP_SOURCES) $(COVERAGE_DIR)/source
+	echo $(TB_TOP_SOURCES) > $(COVERAGE_DIR)/source/sources.f
+	$(MAKE) --no-print-directory TB_DIR=$(COVERAGE_DIR) TB_COVERAGE=1 tb-build
+	$(COVERAGE_RUN)
+
+# Merge and report what the last coverage run left, without running again
+coverage-tb-report:
+	$(COVERAGE_RUN) --report-only
 
 # Four-state check of the control outputs after reset
 xcheck-tb:
 	mkdir -p $(TB_DIR)/xcheck
-	iverilog -g2012 -Irtl/generated -o $(TB_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
-		tests/tb/tb_xcheck.sv > $(TB_DIR)/xcheck/build.log 2>&1 || (tail -30 $(TB_DIR)/xcheck/build.log; false)
+	rm -f $(TB_DIR)/xcheck/tb_xcheck.vvp
+	iverilog -g2012 -Irtl/generated -s tb_xcheck -o $(TB_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
+		tests/tb/tb_xcheck.sv > $(TB_DIR)/xcheck/build.log 2>&1 \
+		|| (grep -v 'qualities are ignored\|constant selects in always_' $(TB_DIR)/xcheck/build.log | tail -30; false)
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) xcheck
 
 # Short pings at the two ends of the sound speed range, worst near-field tables

@@ -6,31 +6,14 @@ module tb_gate;
   import sonar_pkg::*;
 
   // Oscillators, 25 MHz at +30 ppm and the 12.8 MHz TCXO at -20 ppm
-  localparam real OSC_PERIOD = 40000.0 / (1.0 + 30.0e-6);
-  localparam real TCXO_PERIOD = 78125.0 / (1.0 - 20.0e-6);
+  logic osc_25m, tcxo_12m8;
 
-  logic osc_25m = 1'b0;
-  logic tcxo_12m8 = 1'b0;
+  oscillator #(.NAME("25 MHz oscillator"), .PERIOD_PS(40000.0), .PPM(30.0), .PPM_PLUSARG("osc_ppm"))
+    system_oscillator (.hold(1'b0), .clk(osc_25m));
 
-  initial begin
-    realtime next = 0.0;
-    #1;
-    forever begin
-      next = next + OSC_PERIOD / 2.0;
-      #(next - $realtime);
-      osc_25m = ~osc_25m;
-    end
-  end
-
-  initial begin
-    realtime next = 3100.0;
-    #1;
-    forever begin
-      next = next + TCXO_PERIOD / 2.0;
-      #(next - $realtime);
-      tcxo_12m8 = ~tcxo_12m8;
-    end
-  end
+  oscillator #(.NAME("12.8 MHz TCXO"), .PERIOD_PS(78125.0), .PPM(-20.0), .PPM_PLUSARG("tcxo_ppm"),
+               .PHASE_PS(3100.0))
+    tcxo (.hold(1'b0), .clk(tcxo_12m8));
 
   // Pins
   logic        link_clk;

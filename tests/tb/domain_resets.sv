@@ -301,6 +301,309 @@ module domain_resets;
     tb_top.phy.preamble_errors = tb_top.phy.preamble_errors - phy_preamble_cut;
   endfunction
 
+  // Projector delay writes against a tx reset. The port is in the core
+  // domain, but the table behind it is in the tx domain.
+  port_watch #(.OFFERS(1'b1), .TAKE_LIMIT(64)) delay_writes_tx (
+    .clk(tb_top.dut.core_clk), .reset(tb_top.dut.tx_reset),
+    .valid(tb_top.dut.proj_delay_valid), .ready(tb_top.dut.proj_delay_ready)
+  );
+
+  // Follow every delay write from its port to the sequencer's table. A
+  // write taken again to an entry whose last write never arrived counts as
+  // lost, because a later sweep would otherwise hide the loss.
+  logic [127:0] delay_pending = '0;
+  integer       delay_writes_taken = 0;
+  integer       delay_writes_arrived = 0;
+  integer       delay_writes_lost = 0;
+  string        first_lost_delay = "";
+
+  always @(posedge tb_top.dut.core_clk) begin
+    if (tb_top.dut.proj_delay_valid && tb_top.dut.proj_delay_ready) begin
+      if (delay_pending[tb_top.dut.proj_delay_address]) begin
+        if (delay_writes_lost == 0)
+          first_lost_delay = $sformatf("entry %0d, written again at %0.3f us", tb_top.dut.proj_delay_address,
+                                       $realtime / 1.0e6);
+        delay_writes_lost = delay_writes_lost + 1;
+      end
+      delay_pending[tb_top.dut.proj_delay_address] = 1'b1;
+      delay_writes_taken = delay_writes_taken + 1;
+    end
+  end
+
+  always @(posedge tb_top.dut.tx_clk) begin
+    if (tb_top.dut.transmit.sequencer.delay_write_arrived) begin
+      delay_pending[tb_top.dut.transmit.sequencer.delay_write_word[18:12]] = 1'b0;
+      delay_writes_arrived = delay_writes_arrived + 1;
+    end
+  end
+
+  // Merge weights against an sdram reset, whose port is in the core domain
+  port_watch #(.OFFERS(1'b1), .TAKE_LIMIT(64)) weights_sdram (
+    .clk(tb_top.dut.core_clk), .reset(tb_top.dut.sdram_reset),
+    .valid(tb_top.dut.merge_weight_valid), .ready(tb_top.dut.merge_weight_ready)
+  );
+
+  // Follow every merge weight from its port to the merger's sdram side.
+  // Bit 22 of the crossing marks a real entry.
+  logic [63:0] weight_pending = '0;
+  integer      weights_taken = 0;
+  integer      weights_arrived = 0;
+  integer      weights_lost = 0;
+
+  always @(posedge tb_top.dut.core_clk) begin
+    if (tb_top.dut.merge_weight_valid && tb_top.dut.merge_weight_ready) begin
+      if (weight_pending[tb_top.dut.merge_weight_address]) weights_lost = weights_lost + 1;
+      weight_pending[tb_top.dut.merge_weight_address] = 1'b1;
+      weights_taken = weights_taken + 1;
+    end
+  end
+
+  always @(posedge tb_top.dut.sdram_domain_clk) begin
+    if (tb_top.dut.merger.weight_arrived && tb_top.dut.merger.weight_entry[22]) begin
+      weight_pending[tb_top.dut.merger.weight_entry[21:16]] = 1'b0;
+      weights_arrived = weights_arrived + 1;
+    end
+  end
+
+  // A merge weight waiting at the sdram release must be offered in the
+  // first core cycle after it and taken once the merger opens
+  integer weight_releases = 0;
+  integer weight_offers_at_release = 0;
+  integer weight_offers_taken = 0;
+  integer weight_take_cycles = 0;
+
+  task automatic weight_at_release();
+    integer cycles;
+    wait (resets[2]);
+    wait (!resets[2]);
+    weight_releases = weight_releases + 1;
+    @(posedge tb_top.dut.core_clk);
+    if (tb_top.dut.merge_weight_valid) weight_offers_at_release = weight_offers_at_release + 1;
+    cycles = 0;
+    while (!(tb_top.dut.merge_weight_valid && tb_top.dut.merge_weight_ready) && cycles < 256) begin
+      @(posedge tb_top.dut.core_clk);
+      cycles = cycles + 1;
+    end
+    if (tb_top.dut.merge_weight_valid && tb_top.dut.merge_weight_ready) weight_offers_taken = weight_offers_taken + 1;
+    weight_take_cycles = cycles;
+    note($sformatf("reset: merge weight offered at the sdram release taken %0d core cycles later", cycles));
+  endtask
+
+  // First accesses after a release, each started by its script mark. The
+  // host script waits on the mark, so clearing it at the release puts the
+  // next command on the receive pins at the next PHY clock edge.
+  localparam real RX_PERIOD_PS = 8000.0;
+
+  // A diagnostic run can place the accesses late, to see the checks fail
+  integer first_access_late_ns = 0;
+  integer tx_register_cycle_limit = 64;
+
+  initial begin
+    if ($value$plusargs("first_access_late_ns=%d", first_access_late_ns)) ;
+    if ($value$plusargs("tx_register_cycle_limit=%d", tx_register_cycle_limit)) ;
+  end
+
+  integer  first_requested [DOMAINS];
+  integer  first_commands [DOMAINS];
+  integer  first_commands_late [DOMAINS];
+  integer  first_commands_kept [DOMAINS];
+  realtime first_command_delay [DOMAINS];
+
+  initial for (integer d = 0; d < DOMAINS; d++) begin
+    first_requested[d] = 0;
+    first_commands[d] = 0;
+    first_commands_late[d] = 0;
+    first_commands_kept[d] = 0;
+    first_command_delay[d] = 0.0;
+  end
+
+  task automatic command_after_release(input integer domain);
+    realtime released, started;
+    integer  cycles, started_cycles;
+    bit      kept;
+    string   outcome;
+    wait (resets[domain]);
+    wait (!resets[domain]);
+    released = $realtime;
+    #(1000.0 * first_access_late_ns);
+    tb_top.phy.script_mark = "";
+    wait (tb_top.rgmii_rx_ctl);
+    started = $realtime;
+    first_commands[domain] = first_commands[domain] + 1;
+    if (started - released > first_command_delay[domain]) first_command_delay[domain] = started - released;
+    if (started - released > RX_PERIOD_PS) first_commands_late[domain] = first_commands_late[domain] + 1;
+
+    // Count the receive cycles until the receiver starts the frame
+    started_cycles = 0;
+    while (!tb_top.dut.host.receiver.active && started_cycles < 64) begin
+      @(posedge tb_top.rgmii_rxc);
+      started_cycles = started_cycles + 1;
+    end
+
+    // Wait for the receiver to commit the frame, or give up after a
+    // frame's worth of cycles
+    kept = 1'b0;
+    cycles = 0;
+    while (!kept && cycles < 4000) begin
+      @(posedge tb_top.rgmii_rxc);
+      if (tb_top.dut.host.rx_descriptor_push && tb_top.dut.host.rx_descriptor_in.good) kept = 1'b1;
+      cycles = cycles + 1;
+    end
+    outcome = "not committed";
+    if (kept) begin
+      first_commands_kept[domain] = first_commands_kept[domain] + 1;
+      outcome = "committed";
+    end
+    note($sformatf("reset: command on the receive pins %0.1f ns after the %s release, started by the receiver %0d cycles later, %s",
+                   (started - released) / 1000.0, DOMAIN_NAMES[domain], started_cycles, outcome));
+  endtask
+
+  // Reset the Ethernet transmit domain again between frames, with the
+  // host waiting to send a command at its release
+  task automatic eth_tx_reset_between_frames();
+    while (tb_top.rgmii_tx_ctl) @(posedge tb_top.rgmii_txc);
+    note($sformatf("reset: PLL B lock dropped between frames at %0.3f us", $realtime / 1.0e6));
+    force tb_top.dut.clocks.lock_b = 1'b0;
+    #(20.0e6);
+    release tb_top.dut.clocks.lock_b;
+    command_after_release(4);
+  endtask
+
+  // Reset the transmit domain while the register file sweeps the delay
+  // table. The lock drops just after a write leaves the core side, before
+  // the tx side has seen it, which is the worst moment for the crossing.
+  integer  delay_resets = 0;
+  integer  delay_offers_at_release = 0;
+  integer  delay_offers_taken = 0;
+  integer  delay_take_cycles = 0;
+
+  task automatic tx_reset_in_delay_sweep();
+    integer cycles;
+    wait (tb_top.dut.proj_delay_valid);
+    repeat (8) @(posedge tb_top.dut.proj_delay_ready);
+    @(negedge tb_top.dut.transmit.sequencer.delay_write_sync.request);
+    note($sformatf("reset: PLL C lock dropped at %0.3f us, in a delay table sweep", $realtime / 1.0e6));
+    force tb_top.dut.clocks.lock_c = 1'b0;
+    #(2.0e6);
+    release tb_top.dut.clocks.lock_c;
+    wait (!tb_top.dut.tx_reset);
+    delay_resets = delay_resets + 1;
+
+    // A delay write must be waiting in the first core cycle after the release
+    @(posedge tb_top.dut.core_clk);
+    if (tb_top.dut.proj_delay_valid) delay_offers_at_release = delay_offers_at_release + 1;
+    cycles = 0;
+    while (!(tb_top.dut.proj_delay_valid && tb_top.dut.proj_delay_ready) && cycles < 256) begin
+      @(posedge tb_top.dut.core_clk);
+      cycles = cycles + 1;
+    end
+    if (tb_top.dut.proj_delay_valid && tb_top.dut.proj_delay_ready) delay_offers_taken = delay_offers_taken + 1;
+    delay_take_cycles = cycles;
+    note($sformatf("reset: delay write offered at the tx release taken %0d core cycles later", cycles));
+  endtask
+
+  // Registers reach the sequencer again after every tx release
+  integer tx_register_releases = 0;
+  integer tx_register_wrong = 0;
+  integer tx_register_cycles = 0;
+
+  always @(negedge tb_top.dut.tx_reset) begin
+    integer cycles;
+    logic [49:0] core_side;
+    if (window_domain == 5) begin
+      cycles = 0;
+      while (!tb_top.dut.transmit.sequencer.settings_valid && cycles < tx_register_cycle_limit) begin
+        @(posedge tb_top.dut.tx_clk);
+        cycles = cycles + 1;
+      end
+      core_side = {tb_top.dut.settings.run, tb_top.dut.settings.ping_samples,
+                   tb_top.dut.settings.pulse_cycles, tb_top.dut.settings.sector_order};
+      tx_register_releases = tx_register_releases + 1;
+      if (!tb_top.dut.transmit.sequencer.settings_valid ||
+          tb_top.dut.transmit.sequencer.settings_bits != core_side)
+        tx_register_wrong = tx_register_wrong + 1;
+      if (cycles > tx_register_cycles) tx_register_cycles = cycles;
+    end
+  end
+
+  // A lane frame on the pins at the first link edge after a core reset
+  integer core_releases = 0;
+  integer core_releases_with_data = 0;
+
+  always @(negedge tb_top.dut.core_reset) begin
+    if (window_domain == 1) begin
+      core_releases = core_releases + 1;
+      @(posedge tb_top.link_clk);
+      if (!tb_top.board.link_dropped && !tb_top.board.clock_stopped)
+        core_releases_with_data = core_releases_with_data + 1;
+    end
+  end
+
+  // Slot data written in the first command after an sdram reset must be
+  // in SDRAM exactly as the file has it
+  integer slot3_checked = 0;
+  integer slot3_words = 0;
+  integer slot3_wrong = 0;
+  integer slot3_expected = 0;
+
+  task automatic check_first_slot_write(input string mark);
+    string  path;
+    integer file, got, bytes_written;
+    logic [7:0]  bytes [4];
+    logic [23:0] base;
+    logic [31:0] seen;
+    slot3_checked = slot3_checked + 1;
+    bytes_written = 0;
+    void'($sscanf(mark.substr(13, mark.len() - 1), "%d", bytes_written));
+    slot3_expected = (bytes_written + 3) / 4;
+    if (!$value$plusargs("slot3_image=%s", path) && !$value$plusargs("table0=%s", path)) return;
+    file = $fopen(path, "rb");
+    if (file == 0) return;
+    base = SLOT_BASE_WORD + 24'(3) * SLOT_STRIDE_WORD;
+    slot3_words = 0;
+    slot3_wrong = 0;
+    while (4 * slot3_words < bytes_written) begin
+      got = $fread(bytes, file);
+      if (got < 4) break;
+      seen = tb_top.sdram.memory[tb_top.sdram.word_location(base + 24'(slot3_words))];
+      if (seen != {bytes[3], bytes[2], bytes[1], bytes[0]}) slot3_wrong = slot3_wrong + 1;
+      slot3_words = slot3_words + 1;
+    end
+    $fclose(file);
+    note($sformatf("reset: slot 3 holds %0d words of the first command after the sdram reset, %0d differ",
+                   slot3_words, slot3_wrong));
+  endtask
+
+  // Start each first access when the host script reaches its mark
+  string first_mark_seen = "";
+
+  initial begin
+    forever begin
+      #(10000);
+      if (tb_top.phy.script_mark != first_mark_seen) begin
+        first_mark_seen = tb_top.phy.script_mark;
+        if (first_mark_seen == "first_cycle_core") begin
+          first_requested[1] = first_requested[1] + 1;
+          fork command_after_release(1); join_none
+        end else if (first_mark_seen == "first_cycle_sdram") begin
+          first_requested[2] = first_requested[2] + 1;
+          fork command_after_release(2); join_none
+          fork weight_at_release(); join_none
+        end else if (first_mark_seen == "first_cycle_eth_tx") begin
+          first_requested[4] = first_requested[4] + 1;
+          fork eth_tx_reset_between_frames(); join_none
+        end else if (first_mark_seen == "reset_tx_delays") begin
+          first_requested[5] = first_requested[5] + 1;
+          fork tx_reset_in_delay_sweep(); join_none
+          tb_top.phy.script_mark = "";
+        end else if (first_mark_seen.len() > 13 && first_mark_seen.substr(0, 12) == "check_slot_3:") begin
+          check_first_slot_write(first_mark_seen);
+          tb_top.phy.script_mark = "";
+        end
+      end
+    end
+  end
+
   // Report the port and domain checks of every window that ran
   function automatic void report();
     string tested, plan;
@@ -372,6 +675,47 @@ module domain_resets;
     if (windows[0] > 0 || windows[5] > 0)
       check(relocks >= windows[0] + windows[5] && lanes_down_at < 0.0, "reset_lanes_lock_again",
             $sformatf("%0d relocks, longest %0.1f us", relocks, longest_relock / 1.0e6));
+
+    // Accesses placed in the first cycle after a release
+    for (integer d = 1; d < DOMAINS; d++) begin
+      string name = DOMAIN_NAMES[d];
+      if (d == 3 || d == 5 || first_requested[d] == 0) continue;
+      check(first_commands[d] == first_requested[d] && first_commands_late[d] == 0 &&
+            first_commands_kept[d] == first_commands[d], $sformatf("reset_%s_command_in_first_receive_cycle", name),
+            $sformatf("%0d of %0d commands placed, latest %0.1f ns after the release (one receive cycle is %0.1f ns), %0d committed by the receiver",
+                      first_commands[d], first_requested[d], first_command_delay[d] / 1000.0,
+                      RX_PERIOD_PS / 1000.0, first_commands_kept[d]));
+    end
+    if (windows[1] > 0)
+      check(core_releases > 0 && core_releases_with_data == core_releases, "reset_core_frame_at_first_link_edge",
+            $sformatf("%0d of %0d core releases with the board sending", core_releases_with_data, core_releases));
+    if (first_requested[2] > 0)
+      check(slot3_checked == 1 && slot3_expected > 0 && slot3_words == slot3_expected && slot3_wrong == 0,
+            "reset_sdram_first_slot_write_in_sdram",
+            $sformatf("%0d checks, %0d of %0d words compared, %0d differ", slot3_checked, slot3_words,
+                      slot3_expected, slot3_wrong));
+    if (first_requested[2] > 0)
+      check(weight_releases == first_requested[2] && weight_offers_at_release == weight_releases &&
+            weight_offers_taken == weight_releases, "reset_sdram_merge_weight_in_first_cycle_taken",
+            $sformatf("%0d releases in a weight sweep, %0d with a weight offered in the first core cycle, %0d taken (%0d cycles)",
+                      weight_releases, weight_offers_at_release, weight_offers_taken, weight_take_cycles));
+    check(weight_pending == '0 && weights_lost == 0, "merge_weights_reach_the_merger",
+          $sformatf("%0d weights taken, %0d arrived, %0d lost before the same entry was written again, %0d still on their way",
+                    weights_taken, weights_arrived, weights_lost, $countones(weight_pending)));
+    if (windows[5] > 0)
+      check(tx_register_releases >= windows[5] && tx_register_wrong == 0, "reset_tx_registers_after_release",
+            $sformatf("%0d tx releases, registers in the sequencer at most %0d tx cycles later, %0d wrong",
+                      tx_register_releases, tx_register_cycles, tx_register_wrong));
+    if (first_requested[5] > 0) begin
+      check(delay_resets == first_requested[5] && delay_offers_at_release == delay_resets &&
+            delay_offers_taken == delay_resets, "reset_tx_delay_write_in_first_cycle_taken",
+            $sformatf("%0d resets in a delay sweep, %0d with a write offered in the first core cycle, %0d taken (%0d cycles)",
+                      delay_resets, delay_offers_at_release, delay_offers_taken, delay_take_cycles));
+    end
+    check(delay_pending == '0 && delay_writes_lost == 0, "delay_writes_reach_the_sequencer",
+          $sformatf("%0d writes taken, %0d arrived, %0d lost before the same entry was written again%s, %0d still on their way",
+                    delay_writes_taken, delay_writes_arrived, delay_writes_lost,
+                    first_lost_delay == "" ? "" : {" (first ", first_lost_delay, ")"}, $countones(delay_pending)));
   endfunction
 
 endmodule

@@ -63,6 +63,7 @@ def control(script, value):
 def reset_step(script, case, model_dir, domain, ping_us):
     """One reset in mid-traffic, then the wait for pinging to recover."""
     settle = 2 * ping_us
+    expected = case.get("counters_after", {}).get(domain, {})
     clear_counters(script)
     if domain == "eth_rx":
         # Cut a command on the wire, lose one during the reset, then send
@@ -79,16 +80,40 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.read_expect(h.SNAP_START, [0x2222])
         script.lines.append(f"wait_us {ping_us}")
     elif domain == "eth_tx":
+        # Reset it between frames with a command due on the first receive
+        # cycle after the release, whose reply must come without a retry
+        script.mark("first_cycle_eth_tx")
+        script.lines.append("wait_mark_clear")
+        script.command(d.READ, d.read_payload(0x0000, 1), retries=0)
+        script.lines.append(f"expect_word 0 {d.ID_VALUE:08x}")
+
         # Cut a reply during a table upload; the host retransmits
         script.lines.append("wait_us 300")
         script.lines.append("mark reset_eth_tx")
         upload(script, case, model_dir, 1)
         script.command(d.SLOT_SELECT, d.slot_select_payload(1))
         script.lines.append(f"wait_us {ping_us}")
-    elif domain in ("sdram", "link"):
-        bit = {"link": 0x100, "sdram": 0x400}[domain]
+    elif domain == "sdram":
+        # Start a sweep of the merge weights just before the release, so
+        # that a weight waits at the crossing when the reset ends. Release
+        # the reset with a slot write due on the first receive cycle after
+        # it, and find its data in SDRAM.
         script.lines.append("wait_us 600")
-        control(script, 0x1 | bit)
+        control(script, 0x401)
+        script.lines.append("wait_us 20")
+        script.mark("first_cycle_sdram")
+        weights = case["registers"].get("MERGE_WEIGHT", [[d.p.MERGE_WEIGHT_ONE]])
+        script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(d.MERGE_BASE, int(weights[0][0]))])).hex())
+        script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x1)])).hex())
+        script.lines.append("wait_mark_clear")
+        chunk = (Path(model_dir) / "table_0.bin").read_bytes()[:d.SLOT_DATA_MAX]
+        script.command(d.SLOT_WRITE, d.slot_write_payload(3, 0, chunk), retries=0)
+        script.lines.append("wait_us 20")
+        script.mark(f"check_slot_3:{len(chunk)}")
+        script.lines.append(f"wait_us {settle}")
+    elif domain == "link":
+        script.lines.append("wait_us 600")
+        control(script, 0x101)
         script.lines.append("wait_us 20")
         control(script, 0x1)
         script.lines.append(f"wait_us {settle}")
@@ -125,20 +150,36 @@ def reset_step(script, case, model_dir, domain, ping_us):
     elif domain == "tx":
         script.lines.append("mark reset_tx")
         script.lines.append(f"wait_us {settle + ping_us}")
+
+        # Reset it again while the register file sweeps the delay table,
+        # which a write of one entry starts. Where this reset falls in the
+        # ping decides whether a ping is dropped, so its counters are shown
+        # only. Ping numbers start again at 0 after each tx reset, so the
+        # reset waits one more ping, which keeps a ping that it touches from
+        # sharing its number with an earlier ping that the run compares.
+        read_counters(script, expected)
+        clear_counters(script)
+        expected = {}
+        script.lines.append(f"wait_us {ping_us}")
+        delays = case["registers"].get("PROJ_DELAY", [[0]])
+        script.mark("reset_tx_delays")
+        script.write_registers([(d.PROJ_BASE, int(delays[0][0]))])
+        script.lines.append(f"wait_us {settle + ping_us}")
     elif domain == "core":
         # The core reset clears the register that caused it, so no reply
         # comes, and the host must open and configure again
         script.lines.append("wait_us 600")
+        script.mark("first_cycle_core")
         script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x201)])).hex())
-        script.lines.append("wait_us 50")
-        script.command(d.OPEN, d.open_payload(0x5EC0A11))
+        script.lines.append("wait_mark_clear")
+        script.command(d.OPEN, d.open_payload(0x5EC0A11), retries=0)
         script.read_expect(0x000C, [0])
         script.read_expect(h.SLOT_STATE, [0])
         configure(script, case, model_dir, 0x5EC0A12, first=False)
         script.lines.append(f"wait_us {settle}")
     else:
         raise ValueError(f"unknown domain {domain}")
-    read_counters(script, case.get("counters_after", {}).get(domain, {}))
+    read_counters(script, expected)
 
 
 def resets_script(case, model_dir, path):

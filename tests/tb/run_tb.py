@@ -260,25 +260,58 @@ def report_coverage(data, info):
                   f"{covered} of {total} lines, {share:.1f}%")
 
 
+# Host plan of the four-state run: open a session, then reset each domain
+# alone through CONTROL. The Ethernet bit clears itself, and the core goes
+# last because its reset closes the session.
+XCHECK_HELD_RESETS = [("link", 0x100), ("sdram", 0x400), ("tx", 0x1000)]
+XCHECK_TIMEOUT_S = 3600
+
+
+def xcheck_frame(opcode, session, sequence, payload):
+    """Command frame with preamble and FCS, as the PHY sends it."""
+    d = host_script.d
+    body = d.pack_command(opcode, session, sequence, payload)
+    udp = d.udp_datagram(host_script.HOST_IP, host_script.STATION_IP, host_script.HOST_PORT,
+                         d.COMMAND_PORT, body, checksum=False)
+    ip = d.ipv4_packet(host_script.HOST_IP, host_script.STATION_IP, d.PROTOCOL_UDP, udp, sequence)
+    return d.PREAMBLE + d.ethernet_frame(host_script.STATION_MAC, host_script.HOST_MAC,
+                                         d.ETHERTYPE_IPV4, ip)
+
+
+def xcheck_inputs(work):
+    """Frame bytes and the plan that times them."""
+    d = host_script.d
+    steps = [(20, xcheck_frame(d.OPEN, 0, 0, d.open_payload(0x58434B31)), "open_session")]
+    sequence = 0
+    for name, bit in XCHECK_HELD_RESETS:
+        for value, wait_us, label in ((bit, 30, f"{name}_reset_set"), (0, 20, f"{name}_reset_clear")):
+            sequence += 1
+            steps.append((wait_us, xcheck_frame(d.WRITE, 1, sequence, d.write_payload([(0x000C, value)])), label))
+    sequence += 1
+    steps.append((30, xcheck_frame(d.WRITE, 1, sequence, d.write_payload([(0x000C, 0x800)])), "ethernet_reset"))
+    sequence += 1
+    steps.append((60, xcheck_frame(d.WRITE, 1, sequence, d.write_payload([(0x000C, 0x200)])), "core_reset"))
+
+    work.mkdir(parents=True, exist_ok=True)
+    frames = b"".join(frame for _, frame, _ in steps)
+    (work / "frames.hex").write_text("".join(f"{byte:02x}\n" for byte in frames))
+    plan = [f"{wait_us} {len(frame)} {label}" for wait_us, frame, label in steps] + ["40 0 end"]
+    (work / "plan.txt").write_text("\n".join(plan) + "\n")
+    results.note(f"host plan: {len(steps)} frames, {len(frames)} bytes")
+    return work / "frames.hex", work / "plan.txt"
+
+
 def run_xcheck(arguments):
-    simulate_vvp = Path(arguments.build) / "xcheck" / "tb_xcheck.vvp"
-    if not results.check(simulate_vvp.exists(), "xcheck_built"):
+    import shutil
+    compiled = Path(arguments.build) / "xcheck" / "tb_xcheck.vvp"
+    if not results.check(compiled.exists(), "xcheck_built", str(compiled)):
         return
-    started = time.time()
-    done = subprocess.run(["vvp", "-n", str(simulate_vvp)], capture_output=True, text=True,
-                          cwd=ROOT, timeout=1800)
-    tally = None
-    for line in done.stdout.splitlines():
-        if TALLY.match(line):
-            tally = line
-            continue
-        if line.startswith("PASS "):
-            results.passed += 1
-        elif line.startswith("FAIL "):
-            results.failed += 1
-        print(line, flush=True)
-    results.check(done.returncode == 0 and tally is not None, "xcheck_finished",
-                  f"{time.time() - started:.0f} s")
+    vvp = shutil.which("vvp")
+    if not results.check(vvp is not None, "vvp_found"):
+        return
+    frames, plan = xcheck_inputs(Path(arguments.build) / "xcheck" / "run")
+    simulate(vvp, ["-n", str(compiled), f"+frames={frames}", f"+plan={plan}"] + arguments.plusarg,
+             "xcheck", XCHECK_TIMEOUT_S)
 
 
 def main():

@@ -14,50 +14,25 @@ module tb_top #(
   import check_pkg::*;
   import sonar_pkg::*;
 
-  // Oscillators, each with its own frequency offset
-  // The offsets default to +30 ppm and -20 ppm and are set by +osc_ppm and
-  // +tcxo_ppm. The TCXO stops for +tcxo_stop_length_us at +tcxo_stop_us or
+  // Oscillators, +30 ppm and -20 ppm unless +osc_ppm and +tcxo_ppm say
+  // otherwise. The TCXO stops for +tcxo_stop_length_us at +tcxo_stop_us or
   // when the host script asks, which makes PLL C lose lock.
-  real    osc_ppm = 30.0;
-  real    tcxo_ppm = -20.0;
-  real    osc_period = 40000.0;
-  real    tcxo_period = 78125.0;
   integer tcxo_stop_us = -1;
   integer tcxo_stop_length_us = 20;
   bit     tcxo_held = 1'b0;
+  logic   osc_25m, tcxo_12m8;
 
   initial begin
-    if ($value$plusargs("osc_ppm=%f", osc_ppm)) ;
-    if ($value$plusargs("tcxo_ppm=%f", tcxo_ppm)) ;
     if ($value$plusargs("tcxo_stop_us=%d", tcxo_stop_us)) ;
     if ($value$plusargs("tcxo_stop_length_us=%d", tcxo_stop_length_us)) ;
-    osc_period = 40000.0 / (1.0 + osc_ppm * 1.0e-6);
-    tcxo_period = 78125.0 / (1.0 + tcxo_ppm * 1.0e-6);
-    $display("     oscillators: 25 MHz at %0.1f ppm, 12.8 MHz TCXO at %0.1f ppm", osc_ppm, tcxo_ppm);
   end
 
-  logic osc_25m = 1'b0;
-  logic tcxo_12m8 = 1'b0;
+  oscillator #(.NAME("25 MHz oscillator"), .PERIOD_PS(40000.0), .PPM(30.0), .PPM_PLUSARG("osc_ppm"))
+    system_oscillator (.hold(1'b0), .clk(osc_25m));
 
-  initial begin
-    realtime next = 0.0;
-    #1;
-    forever begin
-      next = next + osc_period / 2.0;
-      #(next - $realtime);
-      osc_25m = ~osc_25m;
-    end
-  end
-
-  initial begin
-    realtime next = 3100.0;
-    #1;
-    forever begin
-      next = next + tcxo_period / 2.0;
-      #(next - $realtime);
-      tcxo_12m8 = tcxo_held ? 1'b0 : ~tcxo_12m8;
-    end
-  end
+  oscillator #(.NAME("12.8 MHz TCXO"), .PERIOD_PS(78125.0), .PPM(-20.0), .PPM_PLUSARG("tcxo_ppm"),
+               .PHASE_PS(3100.0))
+    tcxo (.hold(tcxo_held), .clk(tcxo_12m8));
 
   // Stop the TCXO for a while
   task automatic hold_tcxo();
@@ -339,8 +314,12 @@ module tb_top #(
 
     // End of run checks
     dump_fans();
-    check(beam_order_errors == 0 && beams_seen > 0, "beam_stream_order",
-          $sformatf("%0d beams, %0d out of order", beams_seen, beam_order_errors));
+    if (pings_expected > 0)
+      check(beam_order_errors == 0 && beams_seen > 0, "beam_stream_order",
+            $sformatf("%0d beams, %0d out of order", beams_seen, beam_order_errors));
+    else
+      check(beams_seen == 0 && beam_pings == 0, "beam_stream_idle",
+            $sformatf("%0d beams in %0d pings", beams_seen, beam_pings));
     if (rx_releases < 2 && $test$plusargs("reset_plan")) begin
       note("no eth_rx reset in this case");
     end else begin

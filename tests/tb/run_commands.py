@@ -1,0 +1,210 @@
+"""Command port through the pins: refused commands, every register and the receive counter."""
+
+import argparse
+import os
+import struct
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "tb"))
+
+import host_script as h  # noqa: E402
+import run_tb  # noqa: E402
+from sonar import datagrams as d  # noqa: E402
+
+results = run_tb.results
+NONCES = (0x0C0FFEE1, 0x0C0FFEE2)
+COUNT_RX_BAD = 0x00A4
+SLOT_SELECT = 0x0024
+SLOT_STATE = 0x0028
+CHECK_WAIT_US = 500
+
+# Registers whose value depends on the link and the power-up history
+RUNTIME = {0x0008} | set(d.COUNTERS)
+
+
+def command_frame(opcode, payload, length=None):
+    """Command to port 5000 whose length field may differ from its payload."""
+    body = d.pack_command(opcode, 0, 0, payload, length)
+    udp = d.udp_datagram(h.HOST_IP, h.STATION_IP, h.HOST_PORT, d.COMMAND_PORT, body, checksum=False)
+    ip = d.ipv4_packet(h.HOST_IP, h.STATION_IP, d.PROTOCOL_UDP, udp)
+    return h.frame_without_fcs(h.STATION_MAC, h.HOST_MAC, d.ETHERTYPE_IPV4, ip)
+
+
+class Session:
+    """Script lines with the reply of the model's executor for each command."""
+
+    def __init__(self):
+        self.executor = d.CommandExecutor()
+        self.lines = []
+        self.commands = 0
+
+    def send(self, opcode, payload, length=None, whole_reply=True):
+        sequence = 0 if opcode == d.OPEN else self.executor.last_sequence + 1
+        session = 0 if opcode == d.OPEN else self.executor.session
+        reply = self.executor.handle(d.pack_command(opcode, session, sequence, payload, length))
+        if reply is None:
+            raise ValueError(f"the model gives no reply to opcode {opcode:02x}")
+        _, status, _ = d.parse_reply(reply)
+        self.lines.append(f"command {h.REPLY_TIMEOUT_US} {h.RETRIES} {status} "
+                          f"{command_frame(opcode, payload, length).hex()}")
+        if whole_reply:
+            self.lines.append(f"expect_bytes 0 {reply[d.COMMAND_HEADER_BYTES:].hex()}")
+        self.commands += 1
+
+    def read(self, address, count):
+        """Read words, in runs that either depend on the run or are compared whole."""
+        while count:
+            steady = address not in RUNTIME
+            length = 1
+            while length < count and (address + 4 * length not in RUNTIME) == steady:
+                length += 1
+            self.send(d.READ, d.read_payload(address, length), whole_reply=steady)
+            address, count = address + 4 * length, count - length
+
+    def write(self, pairs):
+        self.send(d.WRITE, d.write_payload(pairs))
+
+
+def refused_commands(session):
+    """Every shape, address and value that the command port must refuse."""
+    session.send(d.READ, struct.pack(">H", 0x0000))
+    session.send(d.READ, d.read_payload(0x0000, 0))
+    session.send(d.READ, d.read_payload(0x0000, d.READ_MAX + 1))
+    session.send(d.READ, d.read_payload(0x0000, 1), length=4)
+    session.send(d.READ, d.read_payload(0x0000, 1), length=d.MAX_PAYLOAD + 1)
+    session.send(d.WRITE, b"")
+    session.send(d.WRITE, d.write_payload([(0x0044, 40)]) + b"\x00")
+    session.send(d.WRITE, d.write_payload([(0x0044, 40)] * (d.WRITE_MAX + 1)))
+    session.write([(0x0000, 1)])
+    session.write([(0x0048, 1)])
+    session.write([(0x001C, 33)])
+    session.write([(0x0020, 64)])
+    session.write([(0x000C, 0x2)])
+    session.write([(0x0010, 255)])
+    session.write([(d.PROJ_BASE, 4096)])
+    session.write([(0x0044, 41), (0x0000, 1), (0x0040, 7), (0x0020, 99)])
+    session.send(d.SLOT_WRITE, d.slot_write_payload(2, 0, b""))
+    session.send(d.SLOT_WRITE, d.slot_write_payload(2, 0, bytes(6)))
+    session.send(d.SLOT_WRITE, d.slot_write_payload(4, 0, bytes(4)))
+    session.send(d.SLOT_WRITE, d.slot_write_payload(2, 2, bytes(4)))
+    session.send(d.SLOT_WRITE, d.slot_write_payload(2, (1 << 20) - 4, bytes(8)))
+    session.send(d.SLOT_COMMIT, d.slot_commit_payload(2, 64, 0)[:9])
+    session.send(d.SLOT_COMMIT, d.slot_commit_payload(4, 64, 0))
+    session.send(d.SLOT_SELECT, b"")
+    session.send(d.SLOT_SELECT, bytes(2))
+    session.send(d.SLOT_SELECT, bytes([4]))
+    session.send(d.SLOT_SELECT, bytes([1]))
+    session.send(d.SNAPSHOT, bytes(1))
+    session.send(0x04, b"")
+    session.send(0x30, bytes(4))
+
+
+def registers(session):
+    """Read every register, write every writable one and read it back."""
+    session.read(0x0000, 0x40)
+    for start in range(0x0100, 0x0800, 4 * d.READ_MAX):
+        session.read(start, d.READ_MAX)
+    session.write([(0x0010, 512), (0x0014, 20), (0x0018, 0x00123456), (0x001C, 96),
+                   (0x0020, 20), (0x0040, 0x0123), (0x0044, 77)])
+    session.write([(0x0030, d.DEFAULTS[0x0030]), (0x0034, d.DEFAULTS[0x0034]),
+                   (0x0038, d.DEFAULTS[0x0038]), (0x003C, 5003)])
+    session.write([(d.MERGE_BASE + 4 * index, 0x1000 + 37 * index) for index in range(0, 64, 9)])
+    session.write([(d.PROJ_BASE + 4 * index, 4095 - 29 * index) for index in range(0, 128, 13)])
+    session.read(0x0000, 0x40)
+    session.read(d.MERGE_BASE, 64)
+    session.read(d.PROJ_BASE, 64)
+    session.read(d.PROJ_BASE + 0x100, 64)
+
+
+def table_checks(session):
+    """Slot images that the checker must reject, one reason each."""
+    image = bytes(range(64)) + bytes(range(2))
+    session.send(d.SLOT_WRITE, d.slot_write_payload(2, 0, image + bytes(2)))
+    for length, crc in ((len(image), d.image_crc(image) ^ 1), (len(image), d.image_crc(image)),
+                        ((1 << 20) + 4, 0)):
+        session.send(d.SLOT_COMMIT, d.slot_commit_payload(2, length, crc))
+        session.lines.append(f"wait_us {CHECK_WAIT_US}")
+        session.read(SLOT_SELECT, 3)
+    session.send(d.SLOT_SELECT, bytes([2]))
+
+
+def receive_counter(session):
+    """Frames that the receiver drops and counts, and a counter cleared by a write."""
+    session.write([(COUNT_RX_BAD, 0)])
+    oversized = d.udp_datagram(h.HOST_IP, h.STATION_IP, h.HOST_PORT, d.COMMAND_PORT, bytes(1600))
+    ip = d.ipv4_packet(h.HOST_IP, h.STATION_IP, d.PROTOCOL_UDP, oversized)
+    session.lines.append("send " + h.frame_without_fcs(h.STATION_MAC, h.HOST_MAC, d.ETHERTYPE_IPV4, ip).hex())
+    session.lines.append("send_bad_fcs " + command_frame(d.READ, d.read_payload(0x0000, 1)).hex())
+    for _ in range(2):
+        session.executor.count("rx_bad")
+    session.lines.append("wait_us 50")
+    session.send(d.READ, d.read_payload(COUNT_RX_BAD, 1))
+
+
+def command_script(path):
+    """ARP, OPEN, the refused commands, the registers, the checker, the counter, a snapshot."""
+    session = Session()
+    session.lines.append("send " + h.arp_request().hex())
+    session.lines.append("expect_arp 200")
+    session.send(d.OPEN, d.open_payload(NONCES[0]))
+    session.send(d.OPEN, d.open_payload(NONCES[0])[:3])
+    session.send(d.OPEN, d.open_payload(NONCES[1]))
+    session.lines.append("mark refused")
+    refused_commands(session)
+    session.lines.append("mark registers")
+    registers(session)
+    session.lines.append("mark checker")
+    table_checks(session)
+    session.lines.append("mark counter")
+    receive_counter(session)
+
+    # Arm a snapshot twice, so the second finds it busy; nothing runs, so it stays armed
+    session.send(d.SNAPSHOT, b"")
+    session.send(d.SNAPSHOT, b"")
+
+    # An Ethernet reset with frames around it, for the receive port checks
+    session.lines.append("mark reset_eth")
+    script = h.Script()
+    h.ethernet_reset(script, control=0x0)
+    session.lines += script.lines
+    Path(path).write_text("\n".join(session.lines) + "\n")
+    return session.commands
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/tb")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra plusarg for the simulation, for diagnostic runs")
+    arguments = parser.parse_args()
+    arguments.build = str((ROOT / arguments.build).resolve()) if not os.path.isabs(arguments.build) \
+        else arguments.build
+    results.build = arguments.build
+
+    work = Path(arguments.build) / "top" / "run_commands"
+    work.mkdir(parents=True, exist_ok=True)
+    for stale in list(work.glob("*.txt")) + list(work.glob("*.bin")):
+        stale.unlink()
+    print("Writing the host script from the model's command executor", flush=True)
+    count = command_script(work / "host.script")
+    results.note(f"{count} commands, each answered as the model answers it")
+
+    print("Running the command port case", flush=True)
+    started = time.time()
+    if run_tb.build(arguments.make, "tb-build", "top"):
+        plusargs = [f"+phy_script={work / 'host.script'}", f"+reply_log={work / 'replies.txt'}",
+                    f"+data_log={work / 'datagrams.bin'}", f"+out={work}", "+pings=0",
+                    "+timeout_us=20000", "+tail_us=200"] + arguments.plusarg
+        run_tb.simulate(Path(arguments.build) / "top" / "tb_top", plusargs, "top_commands", 1800)
+    results.note(f"case commands: {time.time() - started:.0f} s of wall time")
+
+    print(f"{results.passed} passed, {results.failed} failed", flush=True)
+    sys.exit(1 if results.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
