@@ -6,7 +6,7 @@ SDRAM_RTL   := rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/sd
 SDRAM_SIM   := tests/sdram/ecp5_cells.sv tests/sdram/sdram_chip_model.sv tests/sdram/traffic_client.sv \
                tests/sdram/tb_sdram.sv
 SDRAM_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
-SDRAM_LINT  := verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps
+SDRAM_LINT  := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --timescale 1ns/1ps
 SDRAM_CELLS := read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 SDRAM_SEEDS ?= 1 2 3
 

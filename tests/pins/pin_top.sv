@@ -93,8 +93,14 @@ module sonar_top (
     .sample_clk, .ping_sync, .proj_a, .proj_b
   );
 
-  always_ff @(posedge core_clk)
-    status <= {status[30:0], ^{desc_valid, desc, delay_write_ready, link_lost_core, pinging_core,
-                               count_duty, count_link_lost}};
+  // Register the transmit outputs before folding them, so this stand-in
+  // logic stays off the block RAM read of the descriptor FIFO
+  logic [$bits(desc) + 5:0] tx_outputs;
+
+  always_ff @(posedge core_clk) begin
+    tx_outputs <= {desc_valid, desc, delay_write_ready, link_lost_core, pinging_core, count_duty,
+                   count_link_lost};
+    status     <= {status[30:0], ^tx_outputs};
+  end
 
 endmodule
