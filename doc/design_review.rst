@@ -320,7 +320,7 @@ marked open are not fixed yet and stand in the known issues of the
      - The command processor passes every well-formed select to the beam
        path and builds the reply from the decision that the slot state
        machine returns (``slot_select_done`` with ``slot_select_refused``).
-       It waits with no time-out, because the decision follows within five
+       It waits with no time-out, because the decision follows within eight
        core cycles and a core reset clears both sides.
      - ``make test-host`` (both races against a model of the slot states,
        and swept over the timing of the load start and the boundary
@@ -427,3 +427,39 @@ marked open are not fixed yet and stand in the known issues of the
        other registers assigned a single constant found none that is used.
      - ``make test-gate`` (found it; the fan is bit-equal with the fix),
        ``make test-gate-fault``
+   * - R41
+     - Major
+     - The SDRAM pin registers were reset asynchronously. A domain reset
+       requested through ``CONTROL`` changed the command, address and data
+       enable pins between clock edges, inside the chip's setup and hold
+       window, so a write in flight could land at a wrong column.
+     - The pin registers take the reset on the clock edge (``OFS1P3JX``,
+       ``OFS1P3IX``), and the pins go idle at the next edge.
+     - ``make test-tb-resets`` (found it as an SDRAM model pin timing
+       violation), ``make pack-sdram`` (registers still in the I/O cells)
+   * - R42
+     - Major
+     - The ping sequencer took projector delay writes while its tx side was
+       in reset, and the crossing dropped them.
+     - The delay port is closed while the tx reset, synchronized into the
+       core, is asserted, and ``bus_sync`` delivers a word in flight after
+       a destination reset.
+     - ``make test-tb-resets-tx`` (found it; every write arrives),
+       ``make test-bus-sync``
+   * - R43
+     - Major
+     - The datagram sender judged a reply complete from registers without a
+       reset, so after reset it could compare a new reply against an old
+       descriptor's word count, and a four-state simulation never replied.
+     - ``reply_complete`` is qualified by the valid descriptor.
+     - ``make xcheck-tb`` (found it; the image replies)
+   * - R44
+     - Major
+     - Coefficient and phasor functions indexed with a variable argument
+       made synthesis build a multiplier and a shifter for each offset: 16
+       extra multipliers in the beam engines and a second one in the
+       half-band, and the beam path fell to 65.5 MHz out of context.
+     - Every caller indexes the tables at constant offsets, and the
+       generated package says so.
+     - ``make netlist-beam`` (112 multipliers), ``make netlist-ddc``,
+       ``make ooc-beam``

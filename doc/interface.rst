@@ -205,7 +205,9 @@ are taken by the sequencer at the announcement point of the next ping
 after.
 Registers marked *sweep* apply to whole sweeps. ``SECTOR_ORDER`` is taken
 at the announcement of the first ping of a sweep and the merge weights when
-the first fan of a sweep starts. All others take effect when written.
+the first fan of a sweep starts. All others take effect when written, which
+means that each reaches its unit no later than one core cycle after the
+register bus transfer of the write, before the reply is sent.
 
 =======  =====================  ======  ==========  ========================================================
 Address  Name                   Access  Default     Function
@@ -305,23 +307,29 @@ core       The command that caused it gets no reply. Every register returns to
            its default, every slot reads ``EMPTY`` and the session is closed, so
            you must ``OPEN``, write the registers, commit and select a table
            and set ``RUN`` again. Tables in SDRAM are kept, so a commit
-           without a new upload is enough
+           without a new upload is enough. A command that starts in the
+           first receive cycle after the reset is executed, so you can send
+           ``OPEN`` at once
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its
            number is missing. Pings after it are formed normally. Slot data
            of a ``SLOT_WRITE`` still on its way to SDRAM is lost although
            the command was answered ``OK``, so the next ``SLOT_COMMIT`` of
-           that slot rejects it with reason 1 and you must upload it again
+           that slot rejects it with reason 1 and you must upload it again.
+           A ``SLOT_WRITE`` that starts in the first receive cycle after the
+           reset is written
 eth_rx     The frame on the wire and every frame sent during the reset are
            dropped without a reply. A frame that starts in the first receive
            cycle after the reset is executed
 eth_tx     The frame being sent is cut short, so the PHY receives it damaged,
            and queued replies and data datagrams are dropped. A command that
-           you send again after the reset gets its stored reply
+           you send again after the reset gets its stored reply. A command
+           that starts in the first receive cycle after the reset is answered
 tx         Every projector output is low within one transmit tick. Pinging
            resumes without the host once the lanes have trained again, with
            ping number 0 in sweep 0. ``COUNT_LINK_LOST`` does not count the
-           link loss that the reset causes
+           link loss that the reset causes. A ``PROJ_DELAY`` write made
+           during the reset reaches the sequencer after it
 =========  ====================================================================
 
 Host command protocol

@@ -68,6 +68,19 @@ its own enable register, and the clock pin is an ``ODDRX1F`` with D0 high and
 D1 low clocked by ``sdram_pin_clk``. You can confirm the packing with
 ``make pack-sdram``, which checks every pin in the packed design.
 
+The I/O cells sit in one column at the edge of the die, so the last route
+into them is long (about 2 ns on the full device). The controller therefore
+decides every command a cycle ahead. Each command has an issue flag, a
+register set from the next state of the controller exactly in the cycle
+that issues the command, and the pin values are formed from these flags, the
+current chunk and the write data alone. The flags exclude each other, so a
+command line is the NOR of the flags of the commands that pull it low. A
+WRITE is the one command decided in its own cycle, from ``write_take`` and
+the arbiter's ``write_valid``, both registers. No more than three logic cells
+lie between a register and a pin register, against seven before, and
+``make pack-sdram`` fails if any pin register of the synthesized netlist has
+more. The command sequence on the pins is unchanged cycle for cycle.
+
 ``sdram_pin_clk`` lags ``sdram_clk`` by 4.75 VCO periods of PLL A, which
 is 7.92 ns (``CLKOS2_CPHASE`` 9 and ``CLKOS2_FPHASE`` 6 against a divider of
 6). The controller samples word 0 of a read on the edge four cycles after the
@@ -163,8 +176,8 @@ Chunk port        Driven by    Meaning
 ``chunk_ready``   controller   Register, high while the chunk buffer is empty and
                                the device is set up. A chunk is taken in every
                                cycle with both high
-``write_valid``   arbiter      The running write chunk has a word in its skid
-                               buffer (``write_data``, ``write_mask``)
+``write_valid``   arbiter      Register, the running write chunk has a word in
+                               its skid buffer (``write_data``, ``write_mask``)
 ``write_take``    controller   Register, high in every access cycle of a write
                                chunk. A word passes in every cycle with both high
 ``write_end``     controller   Register, the write chunk ended a cycle earlier
@@ -289,17 +302,20 @@ for as long as the placer ran. The checker's other long paths were split
 over two cycles where the checks allow it: the length tests of a commit when
 it is held, the header and boundary judgements a cycle before the result,
 the place of each word in the image at its pop, the record compares a cycle
-before the FIFO model uses them, and the refill of the FIFO model over two
-states.
+before the FIFO model uses them, the refill of the FIFO model over two
+states, the header, aperture table and initial aperture checks from a second
+copy of the word register, and the initial aperture lookup over two cycles.
+The pop of the input FIFO reads only registers, because its empty flag is a
+register and the room is taken from a count of requested words.
 
 ==================  =====  ==========  ===========  ========  ===========  ======================================
 Unit                Clock  Before      After        Logic ns  Routing ns   Worst path after
 ==================  =====  ==========  ===========  ========  ===========  ======================================
-Controller,         sdram  125.2 MHz   142.5 MHz    2.94      4.08         Table credit to itself, in the arbiter
+Controller,         sdram  125.2 MHz   147.8 MHz    2.94      4.08         Table credit to itself, in the arbiter
 arbiter
-Table checker       sdram  103.3 MHz   166.1 MHz    4.44      1.58         Code counter bank RAM to its output
+Table checker       sdram  103.3 MHz   171.1 MHz    4.44      1.40         Code counter bank RAM to its output
                            (heap)                                          register
-Table checker       core   215.5 MHz   231.3 MHz    1.12      3.21         Commit slot to the commit crossing
+Table checker       core   215.5 MHz   191.1 MHz    1.12      3.21         Commit slot to the commit crossing
                            (heap)
 ==================  =====  ==========  ===========  ========  ===========  ======================================
 
@@ -312,6 +328,39 @@ arbiter uses 1,744 LUT4 and 248 CCU2C against 2,687 and 188 before, and
 1,460 flip-flops against 809. The skid buffers of clients that never write
 are removed when the whole design is synthesized. The checker uses 2,556
 LUT4, 539 CCU2C, 2,454 flip-flops and 11 DP16KD.
+
+The paths into the pin registers are not timed out of context, because the
+stand-ins for the I/O registers are placed next to the logic. On the full
+device the worst of them ran from a controller state register through ten
+logic cells of the command decision into ``sdram_ras_n``, and two more came
+from a skid buffer of snapshot capture through ``write_valid`` into
+``sdram_cas_n`` and the data enables. With the issue flags of `Pin timing`_
+and ``write_valid`` registered in the arbiter, every such path starts at a
+register of the controller or the arbiter and passes through at most three
+logic cells. The decision itself now ends in the issue flags, next to the
+logic that computes it. The figures below are from the netlist of
+``make pack-sdram`` and from ``make ooc-sdram``.
+
+=====================================  ===============  ===============
+Measure                                Before           After
+=====================================  ===============  ===============
+Logic cells into a pin register, most  7                3
+Pin registers over three cells         54 of 88         0 of 88
+Controller and arbiter alone           145.2 MHz        147.8 MHz
+LUT4, CCU2C, flip-flops                1,715, 248,      1,781, 250,
+                                       1,460            1,481
+=====================================  ===============  ===============
+
+The worst path out of context is the table credit of the arbiter both
+times, which the change does not touch. Its figure moves by several MHz
+between placements of nearly equal netlists (139.5 MHz for one of them), so
+the out-of-context figure says little about this change.
+
+The registered ``write_valid`` moves logic the other way. A client's
+``wr_valid`` now passes through up to seven logic cells into that register,
+against three into the skid buffers before, because synthesis folds it into
+the logic of the next head chunk. Check this path first in the next
+full-device run, because ``wr_valid`` comes from another unit.
 
 Tests
 -----
@@ -340,7 +389,11 @@ stalls and client 3, which is above it in priority, asks for the same words
 in the cycle after the last ``wr_ready``. Throughout the run the testbench
 checks that every write word goes to the client of the running chunk, that
 the arbiter ends each write chunk on the cycle before ``write_end``, and
-that no write chunk is taken while two are queued.
+that no write chunk is taken while two are queued. In every cycle it also
+compares each condition and issue flag that is registered a cycle ahead
+with the expression on the present state that it replaces, for example
+``issue_precharge`` with PREPARE, an open bank of another row and tRAS
+done.
 
 ==========================================  ===============================
 Check                                       Result, seeds 1 to 3
@@ -352,6 +405,8 @@ Longest gap of a lower client               7,990 to 11,087 cycles
 Latencies on an idle memory                 as documented
 Reads after writes between clients          200 rounds, 0 words wrong
 Arbiter against controller, write chunks    12,313 to 12,747, none differ
+Registered conditions against expressions   78,124 to 82,463 PREPARE
+                                            cycles, none differ
 Ready after a reset of the domain alone     62 cycles
 ==========================================  ===============================
 
@@ -359,7 +414,10 @@ Before the change the same seeds gave 11,981 to 16,388 words, 640 to 672
 words, 160 words and 10,561 to 12,839 cycles. The read-after-write check
 fails when the reader asks while the writer's words are still being taken
 (every round wrong), and the follow check fails when the arbiter ends a
-write chunk on a different cycle.
+write chunk on a different cycle. The check of the registered conditions
+fails when ``write_valid`` is registered from the present head chunk instead
+of the next one (6,040 differences on seed 1), a fault that every other
+check misses.
 
 The testbench does not model the board delays as distributions. It checks
 the read window at its worst-case edges only. With ``+pin_lag_ns=`` the data

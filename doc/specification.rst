@@ -264,7 +264,8 @@ the next data datagram. The PHY is held in reset for 10 ms of core clock
 after configuration, and no domain reset repeats that.
 
 The register file takes a bus access in four steps. Its counters saturate,
-and a clearing write wins over an event in the same cycle. It keeps copies of
+and a clearing write wins over an event that reaches the counter in the same
+cycle (events pass one register on arrival). It keeps copies of
 ``PROJ_DELAY`` and ``MERGE_WEIGHT`` and sends the whole table to its unit
 after any write to it and after its own reset. The ``CONTROL`` bit that
 resets both Ethernet domains clears itself after 4,096 core cycles, because
@@ -480,13 +481,46 @@ board saw its mark, with its fan equal and valid and its projector edges
 within one tick. Pings touched by those resets are not compared, and the
 specification leaves their beams open.
 
-Through the pins, no access can be placed in the first cycle after a core,
-sdram, eth_tx or tx reset, because no unit keeps an offer waiting across a
-reset. The run therefore reports how many cycles after the release the
-first access came and that it was taken (the first SDRAM request 62
-cycles after an sdram reset, once the controller is ready, and the first
-reply 333 µs after the eth_tx reset, at the host's second retransmission). The unit tests in the table above place
-those transfers in the first cycle.
+The testbench places an access in the first cycle after each reset ends,
+timed from the release it observes. A command starts on the receive pins at
+the first PHY clock edge after the release. A delay or weight sweep is kept
+waiting at its crossing, so its next entry is offered in the first core
+cycle.
+
+======  ===============================  =====================================================
+Reset   Port                             First cycle after the release
+======  ===============================  =====================================================
+core    Link frame FIFOs                 The board sends in every cycle. The FIFO opens on
+                                         the third link cycle, and a lane writes the first
+                                         frame that ends after that
+core    Receive FIFOs                    An ``OPEN`` on the pins reaches the receiver 13
+                                         cycles later, after the 5-cycle hold, and is
+                                         executed
+core    Ping descriptors, register bus,  None. ``RUN`` is clear and no ping is announced
+        delay and weight ports,          until 3 tx cycles after the release. Both sides of
+        core-side writers                the other ports are in the core domain
+sdram   SDRAM client requests            None. Both sides are in the sdram domain, and the
+                                         arbiter takes no request until the controller is
+                                         ready 62 cycles later
+sdram   Slot data and burst FIFOs        A ``SLOT_WRITE`` on the pins is written to SDRAM
+                                         unchanged
+sdram   Merge weights                    A waiting weight is offered in the first core
+                                         cycle and taken 3 cycles later
+eth_tx  Reply FIFOs                      A command on the pins is answered without
+                                         retransmission
+eth_tx  Payload FIFOs                    Not placed. They open on the third sdram cycle,
+                                         and datagrams formed earlier are lost
+tx      Delay writes                     A waiting write is offered in the first core cycle
+                                         and taken 9 cycles later. The port is closed during
+                                         the reset and no write is lost
+tx      Register crossing                The registers arrive at most 4 tx cycles later
+tx      Descriptors, good-frame toggles  None. The link domain is held in reset for 1,024
+                                         link ticks
+======  ===============================  =====================================================
+
+The reset cases also drop PLL B for 20 µs between frames, with a ``READ``
+sent at the release and answered, and PLL C for 2 µs during a delay
+sweep, after which every write has arrived.
 
 ``make test-tb-sweep`` runs ``sweep_1400`` outside CI, because it needs
 about 65 ms of simulated time. An sdram reset in ping 1 spoils sweep 0,
@@ -573,7 +607,9 @@ A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in
 reset, or within three source cycles after that reset ends, is dropped. The
 tx domain sends its limiter and link-loss events over toggles without reset
-and ignores them for three core cycles after a core reset. A ``bus_sync`` keeps its handshake across a reset of either side and never
+and ignores them for three core cycles after a core reset.
+
+A ``bus_sync`` keeps its handshake across a reset of either side and never
 shows a reset as a word. No reset reaches its request, acknowledge and
 refresh toggles, the held word or their synchronizers, and a side that
 leaves reset asks for the word again.
@@ -911,44 +947,43 @@ register, and no combinational path crosses more than one unit boundary.
 =============================  =========  ==========  ===========  ==================
 Unit                           Clock      Target      Achieved     Target of make
 =============================  =========  ==========  ===========  ==================
-Link receiver                  link       160 MHz     181.4 MHz    ``make ooc-link``
-Link receiver                  core       160 MHz     178.3 MHz    ``make ooc-link``
-Down-converter                 core       160 MHz     188.8 MHz    ``make ooc-ddc``
-Half-band                      core       160 MHz     195.1 MHz    ``make ooc-ddc``
-Ping tracker                   core       160 MHz     188.7 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     157.6 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     173.8 MHz    ``make ooc-beam``
+Link receiver                  link       160 MHz     179.3 MHz    ``make ooc-link``
+Link receiver                  core       160 MHz     174.9 MHz    ``make ooc-link``
+Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
+Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
+Ping tracker                   core       160 MHz     195.6 MHz    ``make ooc-ddc``
+Beam path                      core       160 MHz     175.0 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     176.7 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     167.3 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     136.0 MHz    ``make ooc-fan``
-Volume merger                  sdram      133 MHz     157.2 MHz    ``make ooc-fan2``
-Snapshot                       core       160 MHz     201.6 MHz    ``make ooc-fan2``
-Snapshot                       sdram      133 MHz     167.2 MHz    ``make ooc-fan2``
-Table checker                  sdram      133 MHz     166.1 MHz    ``make ooc-sdram``
-SDRAM controller and arbiter   sdram      133 MHz     142.5 MHz    ``make ooc-sdram``
+Volume merger                  sdram      133 MHz     163.1 MHz    ``make ooc-fan2``
+Snapshot                       core       160 MHz     195.6 MHz    ``make ooc-fan2``
+Snapshot                       sdram      133 MHz     171.4 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     171.1 MHz    ``make ooc-sdram``
+SDRAM controller and arbiter   sdram      133 MHz     147.8 MHz    ``make ooc-sdram``
 Transmit domain                tx         68 MHz      163.6 MHz    ``make ooc-tx``
 =============================  =========  ==========  ===========  ==================
 
-The host port's figures are in the Ethernet document. The beam path misses
-its figure by 2.4 MHz on the slot-state decision of the stream control
-(eight logic levels from a decoded slot-state register back to itself).
-Deciding one cycle after every slot-state change would remove it, at the
-cost of one more cycle in the select answer.
+The host port's figures are in the Ethernet document. The detector and fan
+writer rows are from before the fan writer registered its header fields.
+These figures come from the units' own targets on the RTL of this checkout,
+each run once while the machine was shared, and a placement of the same
+netlist can move them by 5 to 20 MHz.
 
-The full device does not keep these margins. In run 9 (``runs/pnr_06``)
-every unit but the beam path is above its figure out of context, yet the
-core clock reaches 78.1 MHz and the sdram clock 92.0 MHz on the committed
-seed. The worst paths are routing across the die. The core and sdram
-resets leave their synchronizers as single nets and enter unit logic on
-the far side of the die (the beam stream control, the table reader), the
-table checker's registers are spread over 45 rows between its block RAMs,
-and in run 8 (``runs/pnr_05``) a detector multiplier was placed 70 columns
-from its operand and product registers, because the beam engines take
-nearly every multiplier site.
-The beam path spreads over most of the die and the other units are placed
-in what it leaves. The fixes that follow from these paths are region
-constraints that keep the detector and its multipliers together, and a
-local register copy of each domain reset for every unit that uses it as
-logic. Neither is in this build.
+The full device does not keep these margins. The worst paths there are
+routing across the die, not logic depth, because the beam path spreads over
+most of the die and the other units are placed in what it leaves. The
+records in ``runs/`` give every full-device run, and ``make survey`` lists
+every failing endpoint of a routed run, grouped by unit. In run 9
+(``runs/pnr_06``) 843 of the 1,268 failing core endpoints ran through the
+core reset, a single net of 8,018 loads, so each unit now takes its own
+copy of the last synchronizer stage (see the clock and reset plan). In run
+10 (``runs/pnr_07``) that left 565, in unit logic spread by placement: the
+register file decode, the record FIFO pop of the beam path, an engine
+operand split across two multiplier rows, the stream control and the ping
+tracker's pairing. Each unit then registered the inputs that arrive from
+far away, split the decisions behind them, and registered every operand in
+front of a multiplier or block RAM whose site can be far away.
 
 Range window
 ------------
@@ -1052,10 +1087,11 @@ written (R32).
 The host port answers ``SLOT_SELECT`` with the decision of the beam path
 (R31). It passes every select with a valid slot number to the beam path,
 which decides it on its own slot states and returns ``slot_select_done``
-with ``slot_select_refused`` three core cycles later. The select passes two
-registers before it is decided and the decision is registered once. A ping
-boundary or an abandoned load in the deciding cycle holds it for one more
-cycle, and both in consecutive cycles for two. The reply is ``SLOT_BUSY`` when the select was refused and
+with ``slot_select_refused`` four core cycles later. The select passes two
+registers, its decision is formed from registers in the next cycle and
+applied in the one after. A ping boundary or an abandoned load in the
+forming cycle adds one cycle, and one in the applying cycle adds two. The
+reply is ``SLOT_BUSY`` when the select was refused and
 ``OK`` otherwise, so a load start or a ping boundary that comes between the
 check of the command and the decision changes the reply with the outcome.
 Run with the reply taken from the slot states seen by the command processor,
@@ -1065,7 +1101,7 @@ pending slot started before the decision.
 
 The command processor waits for the decision with no time-out, since a
 reply on a time-out could state something that was not done. It cannot
-hang, because the decision always follows within five cycles and both
+hang, because the decision always follows within eight cycles and both
 units share the core reset. A core reset while it waits clears the select
 in both, and the command gets no reply, like any command that a core reset
 cuts.
@@ -1135,8 +1171,20 @@ Target                  Runs   What it covers
 ``ooc-<unit>``                 Out-of-context timing of one unit
 ``test-tb-full``               One full-length ping (20,000 samples, 256 beams)
                                through the pins
-``coverage-tb``                RTL line coverage of the short top-level run
-``xcheck-tb``                  Four-state run in Icarus after reset
+``test-tb-commands``    CI     Every command and register through the pins against
+                               the model's command executor
+``test-bus-sync``       CI     ``bus_sync`` reset on each side at every phase of its
+                               handshake
+``netlist-ddc``,        CI     Multiplier operands and kept copies in the synthesized
+``netlist-link``               down-converter and link receiver
+``test-survey``         CI     The timing survey on a small routed probe and five bad
+                               inputs
+``survey``                     Every failing endpoint of a routed run, by unit
+``coverage-tb``                RTL line coverage of the top-level testbench over the
+                               CI cases and the command case, at least 90 %
+``xcheck-tb``                  Four-state run in Icarus: power-up, then each domain
+                               reset alone through ``CONTROL``, every control output
+                               known from the first release of its domain
 ``model``                      Murphi models of the protocol and the slot pipeline
 ``qstudy-tables``              Delay quantum study against the exact-delay
                                beamformer
@@ -1227,25 +1275,26 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Core and sdram clocks fail on the full  78.1 and 92.0 MHz in run 9 on the committed
-device                                  seed, limited by routing across the die (see
-                                        "Timing")
-Beam path misses its out-of-context     157.6 MHz against 160, on the slot-state
-figure                                  decision of the stream control
-No second seed routed to the end        Seeds 2, 3 and 4 of run 9 were still routing
-                                        when they were stopped
+Core clock fails on the full device     100.5 MHz in run 11 on the committed seed,
+                                        limited by routing in the command processor,
+                                        the snapshot capture and the stream control
+                                        (see "Timing")
+Only some seeds route to the end        Router2 stops converging on about half of
+                                        them; such seeds are stopped and reported
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
-Full-length ping not repeated since     About two hours of simulation; its waits now
-the last changes                        scale with the ping period
-Line coverage below 90 %                87.7 % in the short run (``make coverage-tb``)
-Icarus cannot read the generated        Unpacked array parameters, so ``make
-filter package and some named-field     xcheck-tb`` does not build
-patterns
+Full-length ping not repeated on the    Two to three hours of simulation; the last
+current RTL                             run is of the RTL before this timing round
+Coverage figure predates the last       90.9 % over the CI cases and the command
+fixes                                   case (``make coverage-tb``)
+Four-state run covers no ping           A ping needs about 4 ms of simulated time,
+                                        over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000
 An eth_tx reset loses the datagrams     The sdram sides of the merger and the
 formed during it                        snapshot unit go on forming datagrams while
                                         their output FIFO is held (R38)
+Slot pipeline model predates the        The decision is now formed in one cycle and
+stream control's last change            applied in the next
 ======================================  ==============================================

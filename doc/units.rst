@@ -51,12 +51,21 @@ That file holds one package:
    package filter_coeffs_pkg;
      localparam int DDC_TAPS = 193;
      localparam int DDC_SHIFT = ...;
-     localparam logic signed [17:0] DDC_COEF [0:192] = '{...};
      localparam int HB_SHIFT = ...;
-     localparam logic signed [17:0] HB_COEF [0:3] = '{...};   // g[0] nearest the midpoint
-     localparam logic signed [17:0] PHASOR_COS [0:15] = '{...};
-     localparam logic signed [17:0] PHASOR_SIN [0:15] = '{...};
+     localparam logic [193*18-1:0] DDC_COEF_BITS = {...};   // tap 0 in the top bits
+     function automatic logic signed [17:0] ddc_coef(input int k);
+     localparam logic [4*18-1:0] HB_COEF_BITS = {...};      // g[0] nearest the midpoint
+     function automatic logic signed [17:0] hb_coef(input int k);
+     localparam logic [16*18-1:0] PHASOR_COS_BITS = {...};
+     function automatic logic signed [17:0] phasor_cos(input int k);
+     localparam logic [16*18-1:0] PHASOR_SIN_BITS = {...};
+     function automatic logic signed [17:0] phasor_sin(input int k);
    endpackage
+
+Each table is a flat vector read through its function, because Icarus
+Verilog takes no array parameter. Call the functions with constant
+arguments only: with a variable argument synthesis builds a multiplier
+and a shifter for the offset.
 
 Beam sample ``n`` of a ping is formed at the time of down-converter output
 ``n`` of that ping. A delay spans at most ±256 quanta (four baseband
@@ -95,7 +104,8 @@ Unit                     Directory    Top module
 =======================  ===========  =====================================
 Common cells             rtl/common   ``async_fifo``, ``sync_bits``,
                                       ``reset_sync``, ``pulse_sync``,
-                                      ``bus_sync``
+                                      ``bus_sync``, ``skid_buffer``,
+                                      ``sdram_reader``, ``payload_fifo``
 Clocks and resets        rtl/top      ``clock_reset``
 Top level                rtl/top      ``sonar_top``
 Link receiver            rtl/link     ``link_receiver``
@@ -126,15 +136,34 @@ Common cells
 Every clock crossing uses one of the cells in ``rtl/common``. Two of them
 have rules that a user must know.
 
-``async_fifo`` has two build parameters, ``FAST_FLAGS`` and
-``OUTPUT_REG``, both off by default. With both off the FIFO behaves cycle
+``async_fifo`` has three build parameters, ``FAST_FLAGS``, ``OUTPUT_REG``
+and ``INPUT_REG``, all off by default. With both off the FIFO behaves cycle
 for cycle as it always has. ``FAST_FLAGS`` registers the full and empty
 flags and the decoded far pointers, so the flags see the far side one cycle
 later. ``OUTPUT_REG`` places a register after the block RAM read and counts
 in ``rd_level`` only the words that the port shows. In both cases
 ``wr_ready`` and ``rd_valid`` still follow the levels exactly. The lane
 frame FIFOs of the link receiver and every FIFO of the host port set both
-parameters.
+parameters. ``INPUT_REG`` writes the block RAM from registers one cycle
+after the push and shows the read side the write pointer one cycle later
+too, so a word reaches the reader one write cycle later. The snapshot's
+capture FIFO sets it, because the logic that forms its words can be placed
+far from the block RAM.
+
+``sdram_reader`` forms the requests of a client that only reads. A run
+starts with its first word address and word count and is requested in
+chunks of at most 256 words that never cross a page, while ``allow`` is
+high. Its first request leaves two cycles after ``start``, and every
+request stays open for at least a cycle. ``single`` opens one request of a
+given length at once, and ``issued`` is high when the run has been
+requested whole and no request is open. The volume merger and the table
+checker use it.
+
+``payload_fifo`` is the output FIFO of the volume merger and the snapshot.
+Bits 33:32 of an entry give its kind (0 a word, 1 the last word, 2 a
+descriptor with the length in bits 15:0). A datagram starts only at a
+descriptor, after the ``pace`` gap when ``PACED`` is set, and
+``push_level`` is two registers behind the pointer crossing.
 
 ``pulse_sync`` holds each side while the other side is in reset, so a reset
 on one side can never create a pulse. A source pulse sent while the
@@ -201,7 +230,9 @@ Ping start (ping tracker to beam path, core)
    per mark, before the first baseband beat of that ping. ``ping_error``
    is set for a mark off the decimation phase and for an orphan mark. An
    orphan mark carries a ``ping_desc`` that is zero except
-   ``ping_number[3:0]``, which is the echo. ``link_error_pulse`` is one
+   ``ping_number[3:0]``, which is the echo. ``ping_valid`` comes four
+   cycles after the ``mark_valid`` that it answers when the descriptor
+   already waits at the head of the FIFO. ``link_error_pulse`` is one
    pulse per frame with ``stave_error``. ``link_lost`` is the watchdog
    state, synchronized into the core.
 
@@ -324,8 +355,13 @@ Register bus (host port to register file, core)
    takes 5 cycles, and none is accepted during the 192 cycles after a reset
    in which the register file writes its table defaults.
 
-   The register file drives ``config_t`` to the units. ``count_pulse[10:0]``
-   (core) increments the counter at ``0x80 + 4k`` for bit ``k``.
+   The register file drives ``config_t`` from flip-flops. ``bin_count`` and
+   ``detect_shift`` come from copy registers one cycle behind the registers,
+   so that each copy can be placed beside its unit. The unit inputs
+   (``status_bits``, ``slot_state``, ``slot_error``, ``ping_number``,
+   ``volume_number``, ``count_pulse[10:0]``) are registered where they
+   arrive, and bit ``k`` of ``count_pulse`` increments the counter at
+   ``0x80 + 4k`` one cycle after it is seen.
 
    The projector delays and merge weights leave on valid/ready ports:
    ``proj_delay_valid``, ``proj_delay_address[6:0]`` (``16s + i``),
@@ -346,18 +382,17 @@ Slot control (host port and table checker to beam path, core)
    ``slot_write_allowed[3:0]`` (1 for a slot in ``EMPTY``, ``COMMITTED`` or
    ``REJECTED``) and ``slot_select_status[15:0]`` in the layout of the
    ``SLOT_SELECT`` register. For every ``slot_select_valid`` it returns
-   ``slot_select_done`` with ``slot_select_refused`` three cycles later,
-   four when the decision is held over a ping boundary or an abandoned load
-   and five when both fall in consecutive cycles,
+   ``slot_select_done`` with ``slot_select_refused`` four cycles later,
+   five when the decision is formed in the cycle of a ping boundary or an
+   abandoned load, six when it is applied in it, and at most eight,
    once the select has been applied or refused, and the command processor
    answers the command from them.
 
-   Inside the beam path each request is registered and decided two cycles
-   after it arrives, from the registered slot states alone. When the
-   deciding cycle meets a ping boundary or an abandoned load, the requests
-   are held one more cycle and merged with any that arrive in it. The order
-   given under "Where requests meet" in the interface document is
-   unchanged.
+   Inside the beam path each request is registered twice, its decision is
+   formed from registers in the next cycle and applied in the one after,
+   so back-to-back requests are still decided one per cycle and in order.
+   The order given under "Where requests meet" in the interface document is
+   unchanged. The table reader registers the SDRAM read data at its input.
 
    The host port raises ``slot_commit_valid`` only after every burst of
    slot data has reached the controller. The slot writer counts the bursts

@@ -18,9 +18,11 @@ make ci
 
 `make ci` runs every lint target, every unit testbench, the model tests,
 the pin check, the short top-level cases through the pins (a clean ping,
-the three sound speeds, each domain reset alone, link loss, the duty
-limit, drifting clocks and the host port), the beam netlist check, the
-flow checks and the planted-fault check. Ten suites run side by side, and
+the three sound speeds, each domain reset alone with an access placed in
+the first cycle after it, link loss, the duty limit, drifting clocks, the
+host port and the command case), the netlist checks of the beam path,
+down-converter and link receiver, the flow checks, the timing survey's own
+check and the planted-fault check. Ten suites run side by side, and
 suites that share a build folder run one after another. Synthesis, place
 and route and packing of the whole design run beside them. It ends with a
 line `N passed, M failed` and exits non-zero on any failure. `.ci/run`
@@ -45,7 +47,10 @@ Runs outside CI:
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
 | `make test-gate` | Smoke test of the synthesized netlist: one ping through its pins, fan compared with the model |
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
-| `make coverage-tb` | RTL line coverage of the short top-level run |
+| `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases and the command case, merged (about 35 minutes, four runs at a time); fails under 90 % |
+| `make coverage-tb-report` | The merged coverage report of the last `coverage-tb` run again |
+| `make xcheck-tb` | Four-state run in Icarus: every control output known from the first release of its domain, through a reset of each domain (about 15 minutes) |
+| `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays |
 | `make mutants-fan2`, `mutants-ddc`, `mutate-host` | Unit planted-fault lists |
 | `make qstudy-tables` | Delay quantum study against the exact-delay beamformer |
 | `make release` | The full-size runs from a clean checkout |
@@ -68,8 +73,8 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run,
-they come from commit c9c3655, the RTL of this checkout, where every
-suite of `make ci` passed in one run.
+they come from commit e7067e3, the RTL of this checkout, where every suite
+of `make ci` passed in one run (see the CI line under "Known issues").
 
 | Item | Status |
 |---|---|
@@ -78,57 +83,60 @@ suite of `make ci` passed in one run.
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
-| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`) |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset and the first access after release taken (`make test-tb-resets`, `test-tb-resets-tx`: 379 passed); merger and snapshot reset on each side (`make test-fan2`) |
+| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`); see the known issues for the slot pipeline after the stream control's last change |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 309 passed, `test-tb-resets-tx` 96 passed); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link`, `test-tb-link-power`) |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
-| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
+| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`); it found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`) |
-| Full-device timing | Not met; see below |
+| Line coverage | 90.9 % of the RTL's lines over the CI top-level cases and the command case, on the tree before the last fixes (`make coverage-tb`) |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
+| Full-device timing | Not met for the core clock; every other clock and hold met on seed 1 (run 11); see below |
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 5, seed 2 (`runs/pnr_04`) | Run 8, seed 3 (`runs/pnr_05`) | Run 9, seed 1 (`runs/pnr_06`) |
-|---|---|---|---|---|---|---|
-| link | 120 MHz | 118.8 MHz | 158.8 MHz | 150.9 MHz | 148.9 MHz | 147.3 MHz |
-| core | 120 MHz | 70.1 MHz | 75.8 MHz | 81.5 MHz | 75.8 MHz | 78.1 MHz |
-| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 82.2 MHz | 90.4 MHz | 92.0 MHz |
-| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 173.5 MHz | 166.2 MHz | 154.5 MHz |
-| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 152.5 MHz | 123.9 MHz | 144.4 MHz |
-| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 123.6 MHz | 109.1 MHz | 105.8 MHz |
-| hold | | not recorded | not recorded | no line in the log | checked, no violation | checked, no violation |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 9, seed 1 (`runs/pnr_06`) | Run 10, seed 2 (`runs/pnr_07`) | Run 11, seed 1 (`runs/pnr_08`) |
+|---|---|---|---|---|---|---|---|
+| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 147.3 MHz | 146.6 MHz | 152.6 MHz |
+| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 78.1 MHz | 83.5 MHz | 100.5 MHz |
+| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 92.0 MHz | 87.0 MHz | 102.4 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 154.5 MHz | 140.2 MHz | 164.3 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 144.4 MHz | 129.8 MHz | 129.2 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 105.8 MHz | 103.0 MHz | 86.6 MHz |
+| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
 
-Run 9 is the netlist of commit beeb9f7, which is the RTL of this
-checkout, routed with router2 on the committed seed 1: 41,582
-TRELLIS_COMB, 44,709 flip-flops, 157 DP16KD and 131 MULT18X18D. Its
-routed clock crossings were checked (`make crossings`): 13 domain pairs
-synchronized, worst 3.59 ns, no fault. Seeds 2, 3 and 4 of run 9 were
-still routing after about 55 minutes, with 2,800 to 14,400 overused wires,
-and were stopped; they are reported as such in its record. Out of context every
-unit reaches about a third above its clock except the beam path
-(157.6 MHz against 160); the table is in the specification ("Timing").
-The worst full-device paths are distance, not logic depth: the core and
-sdram resets routed across the die into unit logic, registers of the
-table checker spread over 45 rows, and in run 8 a detector multiplier
-placed 70 columns from its registers.
+Run 11 is the netlist of commit e7067e3, which is the RTL of this
+checkout, on the committed seed 1: 41,300 TRELLIS_COMB, 46,623 flip-flops,
+157 DP16KD and 131 MULT18X18D. Every clock but core meets its constraint
+and hold shows no violation. Its routed clock crossings were checked
+(`make crossings`): 13 domain pairs synchronized, worst 6.81 ns against
+8.33 ns, no fault. Seed 2 of the same netlist routed too, with core at
+80.6 MHz and eth_tx at 122.6 MHz; seeds 3 to 5 had not finished routing
+when these figures were written. `make survey` lists 107 failing core
+endpoints on seed 1 (worst -1.618 ns), against 1,268 in run 9. They lie in
+the command processor's register write enables, the snapshot's capture
+count and the stream control's slot decision, and on seed 2 in a detector
+multiplier placed far from its registers (`runs/pnr_08`). Out of context
+every unit reaches about a third above its clock; the table is in the
+specification ("Timing").
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Core and sdram clocks fail on the full device (78.1 and 92.0 MHz in run 9 on the committed seed; eth_tx also failed in run 8 at 123.9 MHz) | Three attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths in every unit (runs 5 to 8), and a floorplan of region constraints (run 8, which did not get through legalisation). The remaining worst paths are distance across the die (`runs/pnr_05`, `runs/pnr_06`). Local register copies of the domain resets for units that use them in logic, and region constraints that hold units near their block RAM and multiplier sites, are the next steps, not yet built |
-| Beam path misses its out-of-context figure | 157.6 MHz against 160, on the slot-state decision of the stream control (eight logic levels) |
-| No second seed routes to the end | Seeds 2, 3 and 4 of run 9 were still routing after about 55 minutes with 2,800 to 14,400 overused wires, two of them rising; router1 stalled on every seed of the netlists after run 5 |
+| The core clock fails on the full device: 100.5 MHz against 120 in run 11 on the committed seed, 80.6 MHz on seed 2 (where eth_tx also misses, 122.6 MHz against 125) | Four attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies for every unit (run 10, 78.1 to 83.5 MHz), and a round of fixes in every unit from the timing survey (run 11, 100.5 MHz, sdram closed). The floorplan of run 8 did not place. 107 core endpoints still fail on seed 1, in the command processor, the snapshot's capture count and the stream control, and on seed 2 a detector multiplier placed far from its registers (`runs/pnr_08`) |
+| Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. CI packs on the committed seed, which routed for this netlist |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| Full-length ping not repeated since the last changes | It takes about two hours of simulation; its host script's waits now scale with the ping period (633 ms for `full_1500`), checked by arithmetic only |
-| Line coverage below 90 % | 87.7 % in the short run on commit 1e83b19 (`make coverage-tb`) |
-| Icarus cannot read the generated filter package and some named-field patterns | Unpacked array parameters; the four-state run (`make xcheck-tb`) does not build |
+| Full-length ping not repeated on the RTL of this checkout | It takes two to three hours of simulation. It was started on commit 6fd9a11, the RTL before this round of timing changes |
+| Coverage figure is from the tree before the last fixes | 90.9 % over the CI cases and the command case, with one reset case then failing on the SDRAM pin timing fixed since; the remaining gap is the volume merger, snapshot and datagram sender, whose datagrams no CI case sends (`make coverage-tb`) |
+| The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | An eth_tx reset loses more datagrams than the ones on the wire | The merger's and snapshot's sdram sides go on forming datagrams while the output FIFO is held and drop them; a 450 µs PLL B loss drops about 100 volume or 190 snapshot datagrams (design review R38) |
-| The volume merger and the table checker repeat their SDRAM read-request logic | Not yet one shared unit. The output stage of the merger and the snapshot is shared (`rtl/common/skid_buffer.sv`), but the output FIFO around it is still written twice |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
-| The first access after a core, sdram, eth_tx or tx reset is not placed in the first cycle at the top level | Every unit drops its offer instead of holding it, so the top-level test follows the first access after release; the unit tests place it in the first cycle |
-| Top-level wall time | The reset, link and sweep cases take 15 to 30 minutes each, so CI runs them side by side and the whole run took 30 minutes on commit c9c3655 with packing beside it (2,334 checks passed), above the 20-minute aim |
+| Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset; the payload FIFOs of the merger and snapshot, and the bin and capture FIFOs, are placed only in the unit tests (`make test-fan2`) |
+| The slot pipeline model may not match the stream control | The stream control now forms each select decision in one cycle and applies it in the next; the Murphi model is being brought up to that pipeline and its result is not in this checkout |
+| Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
+| CI wall time | 27 minutes on commit c42619d with packing beside the tests, above the 20-minute aim; the packing run alone takes about 25 minutes |
