@@ -401,11 +401,14 @@ marked open are not fixed yet and stand in the known issues of the
      - The specification said that an eth_tx reset leaves a gap in the
        volume or snapshot numbers. A reset shorter than a read-out keeps
        the number, and the datagrams formed during the reset are lost.
-     - The specification now states the datagram gap. The sdram sides go
-       on forming datagrams during an eth_tx reset and drop them, which
-       loses more than the datagrams on the wire (open, see the known
-       issues).
-     - ``make test-fan2`` (eth_tx reset in mid-datagram for both units)
+     - The specification now states the datagram gap. The sdram sides of
+       the merger and the snapshot unit hold while their output FIFO is in
+       reset: no pass, header read, read-out request or datagram starts,
+       and a datagram cut by the reset is formed again from its start, so
+       only the datagrams written whole and not yet sent are lost.
+     - ``make test-fan2`` (eleven and ten eth_tx resets in every phase of a
+       datagram for the two units, the loss checked against the rule, and
+       the payload FIFO bench)
    * - R39
      - Serious
      - Run 5 failed the SDRAM clock on a path from a client's FIFO through

@@ -322,7 +322,12 @@ eth_rx     The frame on the wire and every frame sent during the reset are
            dropped without a reply. A frame that starts in the first receive
            cycle after the reset is executed
 eth_tx     The frame being sent is cut short, so the PHY receives it damaged,
-           and queued replies and data datagrams are dropped. A command that
+           and queued replies are dropped. Of the volume and snapshot
+           datagrams, exactly those formed whole before the reset and not yet
+           sent are lost, and every later one follows whole and in order. The
+           volume or snapshot number, ``VOLUME_NUMBER`` and
+           ``COUNT_ABANDONED`` are not affected, so a partly lost volume shows
+           only as missing bins, layers or fan headers. A command that
            you send again after the reset gets its stored reply. A command
            that starts in the first receive cycle after the reset is answered
 tx         Every projector output is low within one transmit tick. Pinging

@@ -345,13 +345,17 @@ sdram      The controller repeats its start-up without  The core restarts the ta
                                                         slot whose data was lost rejects it
                                                         (reason 1)
 eth_rx     A frame being received is dropped whole      The core sees no command until it ends
-eth_tx     A datagram being sent is lost                Queued replies and data datagrams, and
-                                                        those that the merger and the snapshot
-                                                        unit form during the reset, are dropped
-                                                        whole. The host retransmits and gets the
-                                                        stored reply. The volume or snapshot
-                                                        being sent goes on, so you see a gap in
-                                                        its datagrams, not in the numbers
+eth_tx     A datagram being sent is lost                Queued replies are dropped, and so is
+                                                        every volume or snapshot datagram written
+                                                        whole into its output FIFO before the
+                                                        reset and not yet sent. A datagram still
+                                                        being written is formed again from its
+                                                        start once the FIFO leaves its reset, and
+                                                        the later ones follow whole and in order.
+                                                        The host retransmits and gets the stored
+                                                        reply. The volume or snapshot being sent
+                                                        goes on, so you see a gap in its
+                                                        datagrams, not in the numbers
 tx         Sequencer, transmitter and watchdog return   The watchdog starts with the link lost and
            to reset and every projector output goes     the link clock absent, so the link domain
            low at once. The duty limiter keeps its      is held in reset for 1,024 link ticks after
@@ -386,11 +390,14 @@ sdram      The volume being merged stops after the     A capture or read-out is 
            normally, and a weight offered in the       core cycles after the reset cannot start
            first core cycle after the reset is taken   a capture, which then waits for the next
            three cycles later                          ping
-eth_tx     The datagram on the wire, the queued ones   The same. The read-out goes on,
-           and those formed until the output FIFO      ``snapshot_busy`` stays high until it
-           leaves its reset are lost whole. The        ends, and the snapshot number is kept
-           volume goes on and is not counted in
-           ``COUNT_ABANDONED``
+eth_tx     The datagrams written whole into the        The same. The read-out goes on,
+           output FIFO and not yet sent are lost.      ``snapshot_busy`` stays high until it
+           The datagram being written when the reset   ends, and the snapshot number is kept
+           asserts is formed again from its start,
+           and no pass, header read, read-out
+           request or datagram starts while the
+           FIFO is held. The volume goes on and is
+           not counted in ``COUNT_ABANDONED``
 =========  ==========================================  ==========================================
 
 Each reset is tested alone in mid-traffic, together with a transfer offered
@@ -1292,9 +1299,6 @@ Four-state run covers no ping           A ping needs about 4 ms of simulated tim
                                         over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000
-An eth_tx reset loses the datagrams     The sdram sides of the merger and the
-formed during it                        snapshot unit go on forming datagrams while
-                                        their output FIFO is held (R38)
 Slot pipeline model predates the        The decision is now formed in one cycle and
 stream control's last change            applied in the next
 ======================================  ==============================================

@@ -157,13 +157,18 @@ high. Its first request leaves two cycles after ``start``, and every
 request stays open for at least a cycle. ``single`` opens one request of a
 given length at once, and ``issued`` is high when the run has been
 requested whole and no request is open. The volume merger and the table
-checker use it.
+checker use it, and the snapshot's read-out uses its single request.
 
 ``payload_fifo`` is the output FIFO of the volume merger and the snapshot.
 Bits 33:32 of an entry give its kind (0 a word, 1 the last word, 2 a
 descriptor with the length in bits 15:0). A datagram starts only at a
 descriptor, after the ``pace`` gap when ``PACED`` is set, and
-``push_level`` is two registers behind the pointer crossing.
+``push_level`` is two registers behind the pointer crossing. ``push_ready``
+is low while the FIFO is held by an eth_tx reset. A hold between a
+datagram's descriptor and its last entry drops the rest of that datagram
+and raises ``push_cut`` until the next descriptor, so the unit forms the
+datagram again. A hold after the last entry leaves the datagram whole in
+the FIFO, where the reset erases it.
 
 ``pulse_sync`` holds each side while the other side is in reset, so a reset
 on one side can never create a pulse. A source pulse sent while the

@@ -12,7 +12,7 @@ FAN2_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 FAN2_RESULT := grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 .PHONY: test-fan2 lint-fan2 synth-fan2 ooc-fan2 mutants-fan2 test-fan2-checker test-fan2-merger test-fan2-snapshot \
-        test-fan2-merger-reset test-fan2-snapshot-reset
+        test-fan2-merger-reset test-fan2-snapshot-reset test-fan2-payload-fifo
 
 # Table checker
 $(FAN2_BUILD)/checker_sim/Vtb_table_checker: $(FAN2_COMMON) $(FAN2_MEMORY) rtl/sdram/table_checker.sv \
@@ -87,6 +87,17 @@ test-fan2-snapshot-reset: $(FAN2_BUILD)/snapshot_reset_sim/Vtb_snapshot_reset $(
 	@$(FAN2_RESULT) $(FAN2_BUILD)/snapshot_reset.log
 
 test-fan2: test-fan2-snapshot-reset
+
+# Payload FIFO with holds around and inside datagrams
+$(FAN2_BUILD)/payload_fifo_sim/Vtb_payload_fifo: $(FAN2_COMMON) tests/fan2/tb_payload_fifo.sv
+	mkdir -p $(FAN2_BUILD)/payload_fifo_sim
+	$(FAN2_VERILATOR) --top-module tb_payload_fifo -Mdir $(FAN2_BUILD)/payload_fifo_sim -o Vtb_payload_fifo $^
+
+test-fan2-payload-fifo: $(FAN2_BUILD)/payload_fifo_sim/Vtb_payload_fifo
+	$(FAN2_BUILD)/payload_fifo_sim/Vtb_payload_fifo | tee $(FAN2_BUILD)/payload_fifo.log
+	@$(FAN2_RESULT) $(FAN2_BUILD)/payload_fifo.log
+
+test-fan2: test-fan2-payload-fifo
 
 # Lint, synthesis and out-of-context timing, one unit at a time
 FAN2_UNITS := table_checker volume_merger snapshot

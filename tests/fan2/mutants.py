@@ -25,6 +25,7 @@ BENCHES = {
                      "case=merger_reset"),
     "snapshot_reset": (["rtl/fan/snapshot.sv"], ["tests/fan2/output_monitor.sv", "tests/fan2/tb_snapshot_reset.sv"],
                        "tb_snapshot_reset", "case=snapshot_reset"),
+    "payload_fifo": ([], ["tests/fan2/tb_payload_fifo.sv"], "tb_payload_fifo", "case=payload_fifo"),
 }
 
 # Bench, file, text to replace, replacement, what the fault is
@@ -100,7 +101,7 @@ MUTANTS = [
     ("merger_reset", "rtl/common/payload_fifo.sv",
      "assign fifo_push       = push_valid && (push_descriptor || !push_cut);",
      "assign fifo_push       = push_valid;", "rest of a cut datagram written"),
-    ("snapshot_reset", "rtl/common/payload_fifo.sv",
+    ("payload_fifo", "rtl/common/payload_fifo.sv",
      "if ((push_open || push_valid) && !push_ready)     push_cut  <= 1'b1;",
      "if (push_valid && !push_ready)     push_cut  <= 1'b1;", "hold between entries not seen"),
     ("merger_reset", "rtl/common/payload_fifo.sv",

@@ -134,7 +134,6 @@ specification ("Timing").
 | Coverage figure is from the tree before the last fixes | 90.9 % over the CI cases and the command case, with one reset case then failing on the SDRAM pin timing fixed since; the remaining gap is the volume merger, snapshot and datagram sender, whose datagrams no CI case sends (`make coverage-tb`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
-| An eth_tx reset loses more datagrams than the ones on the wire | The merger's and snapshot's sdram sides go on forming datagrams while the output FIFO is held and drop them; a 450 µs PLL B loss drops about 100 volume or 190 snapshot datagrams (design review R38) |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
 | Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset; the payload FIFOs of the merger and snapshot, and the bin and capture FIFOs, are placed only in the unit tests (`make test-fan2`) |
 | The slot pipeline model may not match the stream control | The stream control now forms each select decision in one cycle and applies it in the next; the Murphi model is being brought up to that pipeline and its result is not in this checkout |
