@@ -570,8 +570,8 @@ Where requests meet:
 * A ``SLOT_WRITE`` and a ``SLOT_SELECT`` of the same slot are executed in
   their sequence order, since the host port executes one command at a
   time. A write to a committed slot makes the following select fail.
-* A select that arrives in the same core cycle as the start of the spare
-  bank load is treated as arriving after it.
+* A start of the spare bank load in the core cycle of ``slot_select_valid``,
+  or in the next cycle, is taken before the select.
 * A ``SLOT_SELECT`` that meets the start of the spare bank load or a ping
   boundary is decided on the slot states that they leave, and its reply
   gives that decision. A select of the ``ACTIVE`` slot that meets the start

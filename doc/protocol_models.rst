@@ -49,43 +49,71 @@ next number is executed.
 Slot pipeline
 -------------
 
-``model/murphi/slot_pipeline.m`` steps the slot state machine one core
-cycle at a time, with three slots. The command processor decides on a
-command from the slot states registered a cycle earlier and applies it in
-the next cycle. Slot writes pass through a queue of two towards the SDRAM
-and land later. The commit check and the spare bank load cross into the
-SDRAM domain and report back two cycles later. Ping boundaries and the end
-of each ping's record stream can come in any cycle. In a cycle, the
-boundary is taken first, then the start of a spare bank load, and then the
-command, so that a selection in the same cycle as the start of a load
-waits for the next ping. The model checks that at most one slot is active,
-pending or loading, that a selected or streamed slot holds checked
-contents with no write queued, that a load reads the loading slot, and
-that every commit and selection can complete. A select is answered with
-the decision that the state machine takes when it applies it.
+``model/murphi/slot_pipeline.m`` steps the slot state machine of the beam
+path one core cycle at a time, with the slots as a scalarset of three. A
+request passes the command processor's register and the beam path's hit,
+wait and taken registers. Each decision is formed from registers on the
+states that the decision being applied leaves, and applied in the next
+cycle, with the RTL's flag equations. Ping boundaries, abandoned loads,
+the expander's registered swap and drop, the write FIFO and the table
+checker are modelled around it. The model checks that at most one slot is
+active, pending or loading and that the registers agree with the states;
+that a selected, loaded or read slot holds checked contents with no write
+queued; that every applied decision was formed on the states it is applied
+to, that no event is lost under a decision and that a returned request is
+never merged with another of its kind; that the reply to a select matches
+its outcome; that every request is answered 4 to 8 cycles after its valid;
+and that every commit and selection can complete.
 
 ==========================================  ==================================
 Run                                         Result
 ==========================================  ==================================
-As designed                                 No error, 55,008 states, 34 s
+As designed                                 No error, 218,106 states, 93 s
 Check starts while writes are queued        "check passed while writes were
                                             still queued"
 No second write check in the state machine  No error
 Reply from the states seen by the command   "reply to a select disagrees with
 processor                                   its outcome"
+Decision formed on the registered states    "decision applied to states other
+alone                                       than those it was formed on"
 ==========================================  ==================================
 
 The first broken run is the reason why a ``SLOT_COMMIT`` waits until every
-earlier ``SLOT_WRITE`` has landed. The second shows that the decision taken
-from the states of the previous cycle is safe without a second check,
-because only the command processor itself can make an idle slot busy.
-The third is design review R31. A select of the loading slot is answered
-``OK`` from the states that the command processor saw, the ping boundary
-then makes that slot active and starts the load of the pending slot, and
-the select is refused when it is applied. The command processor now waits
-for the beam path's decision and answers from it.
-Writing the model also settled three rules that are now in the interface:
-one check runs at a time, so a second commit is refused; selecting the
-active slot cancels a pending selection but is refused while another slot
-is loading; and selecting a slot that is already pending or loading is
-accepted without change.
+earlier ``SLOT_WRITE`` has landed. The second shows that the second write
+check is still redundant. The third is design review R31: a select of the
+active slot, while another slot is pending, is answered ``OK`` from the
+states that the command processor saw, the load of the pending slot then
+starts while the select sits in its first register, and the beam path
+refuses it. The fourth is why each decision is formed on the states left
+by the decision applied in the same cycle: formed on the registered states
+alone, the decision of a write of slot 0 put slot 1 back into
+``CHECKING`` one cycle after its check result, and the result was lost.
+With the applying limit set to seven cycles the model fails with "request
+not applied in time", so the eight-cycle bound is reached, when a ping
+boundary falls in one applying cycle and an abandoned load in the next.
+
+Writing the model settled these rules. ``SLOT_WRITE`` and ``SLOT_COMMIT``
+get no answer from the beam path, so the command processor must not check
+its next slot command until 8 cycles after its previous request (it takes
+more than 20). A check result must reach the beam path after its commit
+has been applied, at least 6 core cycles after ``slot_commit_valid``; the
+checker's two crossings take about 10 or more, which the model assumes and
+does not prove. Requests of the host and the checker that are returned
+together are decided at once, the check result last, and a select merged
+with the check result of its own slot is refused, so the order between the
+two sources is free. One check runs at a time, so a second commit is
+refused; selecting the active slot cancels a pending selection but is
+refused while another slot is loading; and selecting a slot that is
+already pending or loading is accepted without change.
+
+To stay under five minutes the model leaves out the fourth slot and the
+second write in flight, allows one ``REJECTED`` slot at a time, drops the
+64-cycle settle and the start state of the stream, has no
+``command_valid`` interlock in the command processor and never a busy
+reader at a load start, keeps ping boundaries two cycles apart, restarts
+the link or reader only while the spare bank is loaded, answers a check
+only after its commit is applied, checks the next command no sooner than
+the cycle after the previous request is applied, and has no error or
+reason registers and no reset. The five-minute limit is wall time, so a
+heavily loaded machine can fail a run, and state counts vary slightly
+because the search uses four threads.

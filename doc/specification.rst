@@ -1299,6 +1299,4 @@ Four-state run covers no ping           A ping needs about 4 ms of simulated tim
                                         over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000
-Slot pipeline model predates the        The decision is now formed in one cycle and
-stream control's last change            applied in the next
 ======================================  ==============================================

@@ -21,6 +21,8 @@ RUNS = [
     ("slot_pipeline", ("RECHECK_WRITES: true", "RECHECK_WRITES: false"), "No error found"),
     ("slot_pipeline", ("REPLY_FROM_DECISION: true", "REPLY_FROM_DECISION: false"),
      "reply to a select disagrees with its outcome"),
+    ("slot_pipeline", ("FORM_ON_APPLIED: true", "FORM_ON_APPLIED: false"),
+     "decision applied to states other than those it was formed on"),
 ]
 
 

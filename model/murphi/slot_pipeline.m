@@ -1,66 +1,114 @@
--- Table slot pipeline, one core cycle per step
-
--- The command processor decides on a command from the slot states that it
--- read in the previous cycle and applies it in this one. A select is
--- answered with the decision that the state machine takes when it applies
--- it. Slot writes pass through the write FIFO to the SDRAM and land some
--- cycles later. The commit check and the spare bank load run in the SDRAM
--- domain and report back after a crossing. Ping boundaries and the end of
--- each ping's record stream come whenever the sequencer and the stream make
--- them.
+-- Slot pipeline, one core cycle per step
 
 const
   SLOTS: 3;
-  IN_FLIGHT: 2;         -- slot writes queued towards the SDRAM
-  CROSSING: 2;          -- cycles for a request to reach the SDRAM domain
+  IN_FLIGHT: 1;         -- slot writes queued towards the SDRAM
+  APPLY_LIMIT: 8;       -- latest answer to a request, in cycles after it
 
   -- Set to false to start the commit check while writes are still queued;
   -- the check can then pass contents that are not the ones in the SDRAM
   DRAIN_BEFORE_CHECK: true;
 
-  -- Set to false to grant writes from the states read a cycle earlier
-  -- without the final check in the state machine
+  -- Set to false to apply writes without the writable check in the beam
+  -- path
   RECHECK_WRITES: true;
 
-  -- Set to false to answer a select from the states read when it is
-  -- decided, and to send only the selects that those states allow
+  -- Set to false to answer a select from the states that the command
+  -- processor checked, and to send only the selects that those states allow
   REPLY_FROM_DECISION: true;
 
+  -- Set to false to form each decision on the registered slot states even
+  -- while the decision before it is being applied
+  FORM_ON_APPLIED: true;
+
 type
-  slot_t: 0..SLOTS-1;
-  queue_t: 0..IN_FLIGHT;
-  delay_t: 0..CROSSING;
+  slot_t: scalarset(SLOTS);
+  fifo_t: 0..IN_FLIGHT-1;
+  age_t: 0..APPLY_LIMIT;
   slot_state_t: enum { EMPTY, CHECKING, COMMITTED, REJECTED, PENDING, LOADING, ACTIVE };
-  opcode_t: enum { NONE, WRITE, COMMIT, SELECT };
-  step_t: enum { IDLE, DECIDED };
+  command_t: enum { WRITE, COMMIT, SELECT, NO_COMMAND };
+  host_step_t: enum { READY, DRAIN, APPLY };
+  result_t: enum { RUNNING, PASS, FAIL };
+  stream_t: enum { RECOVER, FLUSH_WAIT, IDLE, LOAD, RUN };
+
+  -- One request field, the one-hot vector of the RTL
+  pick_t: record
+    valid: boolean;
+    slot: slot_t;
+  end;
+
+  requests_t: record
+    select: pick_t;
+    write: pick_t;
+    commit: pick_t;
+    check: pick_t;
+  end;
+
+  -- Slot states with the decoded copies that decisions read
+  slots_t: record
+    state: array [slot_t] of slot_state_t;
+    writable: array [slot_t] of boolean;
+    checking_any: boolean;
+    pending_valid: boolean;
+    pending_slot: slot_t;
+  end;
+
+  proposal_t: record
+    slots: slots_t;
+    select_decided: boolean;
+    select_accepted: boolean;
+    host_request: boolean;
+    formed_on: slots_t;
+  end;
 
 var
-  -- State machine in the beam path
-  state: array [slot_t] of slot_state_t;
-  state_seen: array [slot_t] of slot_state_t;   -- as read a cycle earlier
-  spare_loaded: boolean;                         -- spare bank holds the loading slot
-
   -- Command processor
-  step: step_t;
-  opcode: opcode_t;
-  target: slot_t;
-  waiting_drain: boolean;
-  reply_ok: boolean;      -- reply to the select in flight, OK or SLOT_BUSY
+  host_step: host_step_t;
+  host_target: slot_t;
+  host_reply_ok: boolean;
+  request_age: age_t;
+  issued: requests_t;
 
-  -- Write path and SDRAM contents
-  queued: array [slot_t] of queue_t;
-  checked: array [slot_t] of boolean;    -- the check passed on the SDRAM contents
-
-  -- Commit check, SDRAM domain
-  check_slot: slot_t;
-  check_delay: delay_t;
+  -- Table checker, SDRAM domain
   check_running: boolean;
+  check_slot: slot_t;
+  check_armed: boolean;
   check_saw_queue: boolean;
+  check_done: pick_t;
+  check_done_pass: boolean;
 
-  -- Spare bank load, SDRAM domain
-  load_slot: slot_t;
-  load_delay: delay_t;
-  load_running: boolean;
+  -- Slot writes in flight, oldest first, and SDRAM contents
+  writes: array [fifo_t] of pick_t;
+  checked: array [slot_t] of boolean;
+
+  -- Request registers of the beam path
+  hit: requests_t;
+  check_pass_q: boolean;
+  waits: requests_t;
+  taken: requests_t;
+  check_pass_wait: boolean;
+  request_waiting: boolean;
+  proposal_valid: boolean;
+  proposal: proposal_t;
+
+  -- Slot registers
+  slots: slots_t;
+  active_valid: boolean;
+  active_slot: slot_t;
+  spare_slot: slot_t;
+  swap_allowed: boolean;
+  select_done: boolean;
+  select_refused: boolean;
+  host_applied: boolean;
+
+  -- Stream control and ping boundary
+  stream: stream_t;
+  reading: boolean;
+  spare_loaded: boolean;
+  load_allowed: boolean;
+  load_abandon: boolean;
+  boundary_swap: boolean;
+  boundary_drop: boolean;
 
 -- Helpers
 
@@ -69,226 +117,577 @@ begin
   return s = EMPTY | s = COMMITTED | s = REJECTED;
 end;
 
-function find(wanted: slot_state_t): boolean;
+function holds(set: slots_t; wanted: slot_state_t): boolean;
 begin
   for s: slot_t do
-    if state[s] = wanted then return true; endif;
+    if set.state[s] = wanted then return true; endif;
   endfor;
   return false;
 end;
 
--- Interface rule for a select of slot s, on the current or the seen states
-function select_allowed(s: slot_t; seen: boolean): boolean;
-var loading: boolean;
-    wanted: slot_state_t;
+function picks(p: pick_t; s: slot_t): boolean;
 begin
-  loading := false;
-  for k: slot_t do
-    if (seen & state_seen[k] = LOADING) | (!seen & state[k] = LOADING) then loading := true; endif;
-  endfor;
-  if seen then wanted := state_seen[s]; else wanted := state[s]; endif;
-  return wanted = COMMITTED | wanted = PENDING | wanted = LOADING | (wanted = ACTIVE & !loading);
+  return p.valid & p.slot = s;
 end;
 
--- Spare bank load: begins after a ping's record stream has ended
-
-procedure start_load();
-var chosen: boolean;
+function no_request(r: requests_t): boolean;
 begin
-  chosen := false;
-  for s: slot_t do
-    if !chosen & state[s] = PENDING then
-      state[s] := LOADING;
-      load_slot := s;
-      chosen := true;
-    endif;
+  return !r.select.valid & !r.write.valid & !r.commit.valid & !r.check.valid;
+end;
+
+procedure drop(var p: pick_t);
+begin
+  p.valid := false;
+  undefine p.slot;
+end;
+
+procedure empty_requests(var r: requests_t);
+begin
+  drop(r.select);
+  drop(r.write);
+  drop(r.commit);
+  drop(r.check);
+end;
+
+function queued(s: slot_t): boolean;
+begin
+  for i: fifo_t do
+    if picks(writes[i], s) then return true; endif;
   endfor;
-  if chosen then
-    assert checked[load_slot] "loading contents that were never checked";
-    assert queued[load_slot] = 0 "loading a slot with writes still queued";
-    load_running := true;
-    load_delay := CROSSING;
-    spare_loaded := false;
+  return false;
+end;
+
+-- Return a request to the wait. The RTL ORs the one-hot fields, so two
+-- requests of one kind would merge into a wrong one.
+function merge(waiting: pick_t; returned: pick_t; arriving: pick_t): pick_t;
+var count: 0..3;
+    result: pick_t;
+begin
+  count := 0;
+  drop(result);
+  if waiting.valid then count := count + 1; result := waiting; endif;
+  if returned.valid then count := count + 1; result := returned; endif;
+  if arriving.valid then count := count + 1; result := arriving; endif;
+  assert count <= 1 "returned request merged with another of its kind";
+  return result;
+end;
+
+-- Interface rule for a select, as the command processor sees it
+function select_allowed(s: slot_t): boolean;
+begin
+  return slots.state[s] = COMMITTED | slots.state[s] = PENDING | slots.state[s] = LOADING
+         | (slots.state[s] = ACTIVE & !holds(slots, LOADING));
+end;
+
+-- Decision forming
+
+-- The flags follow the decision equations of the state machine. A later
+-- request in the list takes a slot ahead of an earlier one.
+procedure form_decision(assumed: slots_t; requests: requests_t; pass: boolean;
+                        var decision: proposal_t);
+var loading_any, select_committed, select_active, select_cancel: boolean;
+    returns, selects, writes_slot, commits, checks, others: boolean;
+    committed, pending, loading, active, checking, rejected, writable: boolean;
+    flags: 0..6;
+    next: slot_state_t;
+begin
+  loading_any := holds(assumed, LOADING);
+
+  -- Select outcome and answer
+  select_committed := false;
+  select_active := false;
+  decision.select_decided := requests.select.valid;
+  decision.select_accepted := false;
+  decision.host_request := requests.select.valid | requests.write.valid | requests.commit.valid;
+  if requests.select.valid then
+    select_committed := assumed.state[requests.select.slot] = COMMITTED;
+    select_active := assumed.state[requests.select.slot] = ACTIVE;
+    decision.select_accepted := select_committed
+                                | assumed.state[requests.select.slot] = PENDING
+                                | assumed.state[requests.select.slot] = LOADING
+                                | (select_active & !loading_any);
   endif;
+  select_cancel := select_active & assumed.pending_valid & !loading_any;
+
+  -- The host port streams a write before the beam path decides on it, and
+  -- answers a commit as soon as it has raised it
+  if requests.write.valid then
+    assert assumed.writable[requests.write.slot] "write reached a busy slot";
+  endif;
+  if requests.commit.valid then
+    assert assumed.writable[requests.commit.slot] & !assumed.checking_any
+      "commit answered OK but refused";
+  endif;
+
+  for s: slot_t do
+    returns := (select_committed | select_cancel) & assumed.pending_valid
+               & assumed.pending_slot = s;
+    selects := select_committed & picks(requests.select, s);
+    writes_slot := picks(requests.write, s) & (assumed.writable[s] | !RECHECK_WRITES);
+    commits := picks(requests.commit, s) & assumed.writable[s] & !assumed.checking_any;
+    checks := picks(requests.check, s) & assumed.state[s] = CHECKING;
+    others := checks | commits | writes_slot;
+
+    if checks then
+      committed := pass;
+      rejected := !pass;
+    else
+      committed := !others & !selects & (returns | assumed.state[s] = COMMITTED);
+      rejected := !others & !selects & !returns & assumed.state[s] = REJECTED;
+    endif;
+    pending := !others & (selects | (!returns & assumed.state[s] = PENDING));
+    loading := !others & !selects & !returns & assumed.state[s] = LOADING;
+    active := !others & !selects & !returns & assumed.state[s] = ACTIVE;
+    checking := !checks & (commits | (!writes_slot & !selects & !returns & assumed.state[s] = CHECKING));
+    writable := checks | (!commits & (writes_slot | (!selects & (returns | assumed.writable[s]))));
+
+    -- Encode the flags, which must exclude each other
+    flags := 0;
+    next := EMPTY;
+    if committed then flags := flags + 1; next := COMMITTED; endif;
+    if rejected then flags := flags + 1; next := REJECTED; endif;
+    if pending then flags := flags + 1; next := PENDING; endif;
+    if loading then flags := flags + 1; next := LOADING; endif;
+    if active then flags := flags + 1; next := ACTIVE; endif;
+    if checking then flags := flags + 1; next := CHECKING; endif;
+    assert flags <= 1 "decided flags of a slot overlap";
+    assert writable = idle(next) "writable flag disagrees with the decided state";
+
+    if selects then
+      assert checked[s] & !queued(s) "selected contents never checked";
+    endif;
+
+    decision.slots.state[s] := next;
+    decision.slots.writable[s] := writable;
+  endfor;
+
+  -- Pending registers
+  decision.slots.pending_valid := assumed.pending_valid;
+  if assumed.pending_valid then
+    decision.slots.pending_slot := assumed.pending_slot;
+  else
+    undefine decision.slots.pending_slot;
+  endif;
+  if select_committed then
+    decision.slots.pending_valid := true;
+    decision.slots.pending_slot := requests.select.slot;
+  elsif select_cancel then
+    decision.slots.pending_valid := false;
+    undefine decision.slots.pending_slot;
+  endif;
+
+  decision.slots.checking_any := holds(decision.slots, CHECKING);
+  decision.formed_on := assumed;
 end;
 
--- Command effects, applied in the cycle after the decision
-
-procedure apply_command();
-var accepted: boolean;
-    before: array [slot_t] of slot_state_t;
+-- One core cycle. The command processor may check a command, the oldest
+-- queued write may land, the checker may answer, a ping boundary may come,
+-- the reader may answer the stream control, and the link or the reader may
+-- force a restart.
+procedure cycle(command: command_t; target: pick_t; lands: boolean; result: result_t;
+                boundary: boolean; step: boolean; restart: boolean);
+var event, deciding, swap_take, load_go, load_take, abandon_take: boolean;
+    pass, commit_now, placed: boolean;
+    next_proposal_valid, next_request_waiting: boolean;
+    next_waits, next_taken: requests_t;
+    next_proposal: proposal_t;
+    assumed, next_slots: slots_t;
+    next_active_valid: boolean;
+    next_active_slot, next_spare_slot: slot_t;
+    next_select_done, next_select_refused, next_host_applied: boolean;
+    next_stream: stream_t;
+    next_spare_loaded, next_load_abandon: boolean;
 begin
-  switch opcode
-  case WRITE:
-    if (RECHECK_WRITES & !idle(state[target])) | queued[target] = IN_FLIGHT then
-      -- refused with SLOT_BUSY
+  -- Events and the decision being applied
+  event := boundary_swap | load_abandon;
+  deciding := proposal_valid & !event;
+
+  -- Boundary, load start and abandoned load
+  swap_take := boundary_swap & swap_allowed;
+  load_go := stream = IDLE & load_allowed & !request_waiting
+             & (slots.pending_valid | active_valid);
+  load_take := load_go & slots.pending_valid;
+  abandon_take := load_abandon & !boundary_swap & holds(slots, LOADING);
+  assert !(deciding & (swap_take | load_take | abandon_take)) "slot event lost under a decision";
+  assert !(swap_take & load_go) "swap and load start in one cycle";
+
+  -- Form the decision on the waiting requests
+  next_proposal_valid := !event & !no_request(waits);
+  if next_proposal_valid then
+    if FORM_ON_APPLIED & proposal_valid then
+      assumed := proposal.slots;
     else
-      assert !(state[target] = CHECKING | state[target] = PENDING
-               | state[target] = LOADING | state[target] = ACTIVE) "write reached a busy slot";
-      state[target] := EMPTY;
-      checked[target] := false;
-      queued[target] := queued[target] + 1;
+      assumed := slots;
     endif;
+    pass := false;
+    if waits.check.valid then pass := check_pass_wait; endif;
+    form_decision(assumed, waits, pass, next_proposal);
+  else
+    undefine next_proposal;
+  endif;
+
+  -- Apply the decision
+  next_active_valid := active_valid;
+  undefine next_active_slot;
+  if active_valid then next_active_slot := active_slot; endif;
+  if deciding then
+    assert proposal.formed_on = slots "decision applied to states other than those it was formed on";
+    if proposal.select_decided then
+      if !REPLY_FROM_DECISION then
+        assert host_reply_ok = proposal.select_accepted "reply to a select disagrees with its outcome";
+      endif;
+      if proposal.select_accepted then
+        assert proposal.slots.state[host_target] = PENDING
+               | proposal.slots.state[host_target] = LOADING
+               | proposal.slots.state[host_target] = ACTIVE
+          "select answered OK but not in force";
+      else
+        for s: slot_t do
+          assert (proposal.slots.state[s] = PENDING) = (slots.state[s] = PENDING)
+            "select answered SLOT_BUSY but applied";
+        endfor;
+      endif;
+    endif;
+    next_host_applied := proposal.host_request;
+    next_select_done := proposal.select_decided;
+    next_select_refused := proposal.select_decided & !proposal.select_accepted;
+    next_slots := proposal.slots;
+
+  -- Or apply the boundary and load events
+  else
+    next_host_applied := false;
+    next_select_done := false;
+    next_select_refused := false;
+    next_slots := slots;
+    for s: slot_t do
+      if swap_take & active_valid & active_slot = s then next_slots.state[s] := COMMITTED; endif;
+      if swap_take & spare_slot = s then
+        assert slots.state[s] = LOADING "swap to a slot that is not loading";
+        next_slots.state[s] := ACTIVE;
+      endif;
+      if load_take & slots.pending_slot = s then next_slots.state[s] := LOADING; endif;
+      if abandon_take & spare_slot = s then
+        assert slots.state[s] = LOADING "abandoned load of a slot that is not loading";
+        if slots.pending_valid then
+          next_slots.state[s] := COMMITTED;
+        else
+          next_slots.state[s] := PENDING;
+        endif;
+      endif;
+      next_slots.writable[s] := idle(next_slots.state[s]);
+    endfor;
+    next_slots.pending_valid := slots.pending_valid & !load_take;
+    if abandon_take & !slots.pending_valid then
+      next_slots.pending_valid := true;
+      next_slots.pending_slot := spare_slot;
+    endif;
+    if !next_slots.pending_valid then undefine next_slots.pending_slot; endif;
+    if swap_take then
+      next_active_valid := true;
+      next_active_slot := spare_slot;
+    endif;
+  endif;
+
+  -- Return the requests to the wait on an event
+  if event then
+    next_waits.select := merge(waits.select, taken.select, hit.select);
+    next_waits.write := merge(waits.write, taken.write, hit.write);
+    next_waits.commit := merge(waits.commit, taken.commit, hit.commit);
+    next_waits.check := merge(waits.check, taken.check, hit.check);
+    empty_requests(next_taken);
+  else
+    next_waits := hit;
+    next_taken := waits;
+  endif;
+  next_request_waiting := !no_request(next_waits) | next_proposal_valid;
+
+  -- Keep the check result until its decision is applied
+  if hit.check.valid & !waits.check.valid & (!taken.check.valid | deciding) then
+    check_pass_wait := check_pass_q;
+  endif;
+  if !next_waits.check.valid & !next_taken.check.valid then
+    undefine check_pass_wait;
+  endif;
+
+  -- Stream control
+  next_load_abandon := false;
+  next_spare_loaded := spare_loaded & !boundary_swap;
+  undefine next_spare_slot;
+  if !isundefined(spare_slot) then next_spare_slot := spare_slot; endif;
+  next_stream := stream;
+  switch stream
+  case RECOVER:
+    if step then
+      next_stream := FLUSH_WAIT;
+    endif;
+  case FLUSH_WAIT:
+    if step then
+      next_spare_loaded := false;
+      next_load_abandon := true;
+      reading := false;
+      next_stream := IDLE;
+    endif;
+  case IDLE:
+    if load_go then
+      if slots.pending_valid then
+        next_spare_slot := slots.pending_slot;
+      else
+        next_spare_slot := active_slot;
+      endif;
+      assert checked[next_spare_slot] & !queued(next_spare_slot)
+        "loading contents that were never checked";
+      reading := true;
+      next_stream := LOAD;
+    endif;
+  case LOAD:
+    if step then
+      next_spare_loaded := true;
+      next_stream := RUN;
+    endif;
+  case RUN:
+    if step then
+      reading := false;
+      next_stream := IDLE;
+    endif;
+  endswitch;
+  if (boundary_drop | restart) & stream != RECOVER & stream != FLUSH_WAIT then
+    next_stream := RECOVER;
+  endif;
+
+  -- Pass the requests of the last cycle on
+  hit := issued;
+  hit.check := check_done;
+  if hit.check.valid then
+    check_pass_q := check_done_pass;
+  else
+    undefine check_pass_q;
+  endif;
+  empty_requests(issued);
+
+  -- Run the commit check in the SDRAM domain
+  drop(check_done);
+  undefine check_done_pass;
+  if check_running then
+    if queued(check_slot) then check_saw_queue := true; endif;
+    if result != RUNNING then
+      if result = PASS then
+        assert !check_saw_queue "check passed while writes were still queued";
+      endif;
+      checked[check_slot] := result = PASS;
+      check_done.valid := true;
+      check_done.slot := check_slot;
+      check_done_pass := result = PASS;
+      check_running := false;
+      undefine check_slot;
+      undefine check_armed;
+      undefine check_saw_queue;
+    endif;
+  endif;
+
+  -- Wait until the previous request has been applied
+  if select_done then
+    assert host_applied "select answered without a request";
+  endif;
+  if host_applied then
+    assert host_step = APPLY "request applied twice";
+    if check_running then check_armed := true; endif;
+    assert request_age >= 4 "request applied early";
+    host_step := READY;
+    undefine host_target;
+    undefine host_reply_ok;
+    undefine request_age;
+  elsif host_step = APPLY then
+    assert request_age < APPLY_LIMIT "request not applied in time";
+    request_age := request_age + 1;
+  endif;
+
+  -- Check a new command, or raise a commit whose writes have landed
+  commit_now := false;
+  switch command
+  case WRITE:
+    issued.write := target;
+    placed := false;
+    for i: fifo_t do
+      if !placed & !writes[i].valid then
+        writes[i] := target;
+        placed := true;
+      endif;
+    endfor;
+    checked[target.slot] := false;
+    host_step := APPLY;
+    request_age := 0;
   case COMMIT:
-    if idle(state[target]) & !check_running then
-      state[target] := CHECKING;
-      check_slot := target;
-      check_running := true;
-      check_delay := CROSSING;
-      check_saw_queue := false;
+    host_target := target.slot;
+    if DRAIN_BEFORE_CHECK & queued(target.slot) then
+      host_step := DRAIN;
+    else
+      commit_now := true;
     endif;
   case SELECT:
-    accepted := select_allowed(target, false);
-    for s: slot_t do before[s] := state[s]; endfor;
-    if REPLY_FROM_DECISION then
-      reply_ok := accepted;
-    else
-      assert reply_ok = accepted "reply to a select disagrees with its outcome";
-    endif;
-    if state[target] = COMMITTED then
-      for s: slot_t do
-        if state[s] = PENDING then state[s] := COMMITTED; endif;
-      endfor;
-      state[target] := PENDING;
-    elsif state[target] = ACTIVE & !find(LOADING) then
-      for s: slot_t do
-        if state[s] = PENDING then state[s] := COMMITTED; endif;
-      endfor;
-    endif;
-
-    -- The reply must state what was done
-    if reply_ok then
-      assert state[target] = PENDING | state[target] = LOADING | state[target] = ACTIVE
-        "select answered OK but not in force";
-    else
-      for s: slot_t do
-        assert state[s] = before[s] "select answered SLOT_BUSY but applied";
-      endfor;
-    endif;
-    undefine reply_ok;
+    issued.select := target;
+    host_target := target.slot;
+    if !REPLY_FROM_DECISION then host_reply_ok := true; endif;
+    host_step := APPLY;
+    request_age := 0;
   else
+    if host_step = DRAIN then
+      if !queued(host_target) then commit_now := true; endif;
+    endif;
   endswitch;
+  if commit_now then
+    assert !check_running "second check while one runs";
+    issued.commit.valid := true;
+    issued.commit.slot := host_target;
+    check_running := true;
+    check_slot := host_target;
+    check_armed := false;
+    check_saw_queue := false;
+    host_step := APPLY;
+    request_age := 0;
+  endif;
+
+  -- Land the oldest queued write
+  if lands then
+    for i: fifo_t do
+      if i < IN_FLIGHT - 1 then
+        writes[i] := writes[i + 1];
+      endif;
+    endfor;
+    drop(writes[IN_FLIGHT - 1]);
+  endif;
+
+  -- Step the registers
+  waits := next_waits;
+  taken := next_taken;
+  request_waiting := next_request_waiting;
+  proposal_valid := next_proposal_valid;
+  proposal := next_proposal;
+  slots := next_slots;
+  active_valid := next_active_valid;
+  if next_active_valid then active_slot := next_active_slot; endif;
+  if !isundefined(next_spare_slot) then spare_slot := next_spare_slot; endif;
+  swap_allowed := !(next_active_valid & next_active_slot = next_spare_slot);
+  select_done := next_select_done;
+  select_refused := next_select_refused;
+  host_applied := next_host_applied;
+
+  load_allowed := !spare_loaded & !boundary_swap;
+  stream := next_stream;
+  load_abandon := next_load_abandon;
+
+  -- Register the ping boundary in the expander
+  boundary_swap := boundary & spare_loaded;
+  boundary_drop := boundary & !spare_loaded;
+  spare_loaded := next_spare_loaded;
 end;
 
 startstate
 begin
-  for s: slot_t do
-    state[s] := EMPTY;
-    state_seen[s] := EMPTY;
-    queued[s] := 0;
-    checked[s] := false;
-  endfor;
-  spare_loaded := false;
-  step := IDLE;
-  opcode := NONE;
-  target := 0;
-  waiting_drain := false;
-  undefine reply_ok;
-  check_slot := 0;
-  check_delay := 0;
+  host_step := READY;
+  undefine host_target;
+  undefine host_reply_ok;
+  undefine request_age;
+  empty_requests(issued);
+
   check_running := false;
-  check_saw_queue := false;
-  load_slot := 0;
-  load_delay := 0;
-  load_running := false;
+  undefine check_slot;
+  undefine check_armed;
+  undefine check_saw_queue;
+  drop(check_done);
+  undefine check_done_pass;
+
+  for i: fifo_t do
+    drop(writes[i]);
+  endfor;
+  for s: slot_t do
+    checked[s] := false;
+    slots.state[s] := EMPTY;
+    slots.writable[s] := true;
+  endfor;
+  slots.checking_any := false;
+  slots.pending_valid := false;
+  undefine slots.pending_slot;
+
+  empty_requests(hit);
+  undefine check_pass_q;
+  empty_requests(waits);
+  empty_requests(taken);
+  undefine check_pass_wait;
+  request_waiting := false;
+  proposal_valid := false;
+  undefine proposal;
+
+  active_valid := false;
+  undefine active_slot;
+  undefine spare_slot;
+  swap_allowed := true;
+  select_done := false;
+  select_refused := false;
+  host_applied := false;
+
+  stream := RECOVER;
+  reading := false;
+  spare_loaded := false;
+  load_allowed := false;
+  load_abandon := false;
+  boundary_swap := false;
+  boundary_drop := false;
 end;
 
--- One core cycle: the command processor may decide on a new command,
--- a queued write may land, and the sequencer and stream may raise their
--- events
+-- Cycles, with a command checked or without
 
-ruleset new_opcode: opcode_t; new_target: slot_t; lands: boolean; good: boolean;
-        stream_end: boolean; boundary: boolean do
-  rule "cycle"
-    (new_opcode = NONE -> new_target = 0)
+function environment(lands: boolean; result: result_t; boundary: boolean; step: boolean;
+                     restart: boolean): boolean;
+begin
+  -- The checker answers only after its commit has been applied, because its
+  -- two crossings take longer than the latest decision. Boundaries come at
+  -- least two cycles apart, a restart that the boundaries cannot cause needs
+  -- a loaded spare bank, and at most one slot is REJECTED, to bound the
+  -- states.
+  return (lands -> writes[0].valid)
+         & (step -> stream != IDLE)
+         & (result != RUNNING -> check_running & check_armed)
+         & (result = FAIL -> !holds(slots, REJECTED))
+         & (boundary -> !boundary_swap & !boundary_drop)
+         & (restart -> spare_loaded & stream != RECOVER & stream != FLUSH_WAIT);
+end;
+
+function may_check(command: command_t; s: slot_t): boolean;
+begin
+  if host_step = DRAIN | (host_step = APPLY & !host_applied) then return false; endif;
+  switch command
+  case WRITE:
+    return slots.writable[s] & !writes[IN_FLIGHT - 1].valid;
+  case COMMIT:
+    return slots.writable[s] & !holds(slots, CHECKING);
+  case SELECT:
+    return REPLY_FROM_DECISION | select_allowed(s);
+  else
+    return false;
+  endswitch;
+end;
+
+ruleset command: command_t; s: slot_t; lands: boolean; result: result_t;
+        boundary: boolean; step: boolean; restart: boolean do
+  rule "cycle with a command"
+    command != NO_COMMAND & may_check(command, s) & environment(lands, result, boundary, step, restart)
   ==>
-  var landing: boolean;
+  var target: pick_t;
   begin
-    -- Land one queued write
-    landing := false;
-    if lands then
-      for s: slot_t do
-        if !landing & queued[s] > 0 then
-          queued[s] := queued[s] - 1;
-          landing := true;
-        endif;
-      endfor;
-    endif;
+    target.valid := true;
+    target.slot := s;
+    cycle(command, target, lands, result, boundary, step, restart);
+  endrule;
+endruleset;
 
-    -- Run the commit check in the SDRAM domain
-    if check_running then
-      if queued[check_slot] > 0 then check_saw_queue := true; endif;
-      if check_delay > 0 then
-        check_delay := check_delay - 1;
-      else
-        check_running := false;
-        if good then
-          state[check_slot] := COMMITTED;
-          checked[check_slot] := !check_saw_queue;
-          assert checked[check_slot] "check passed while writes were still queued";
-        else
-          state[check_slot] := REJECTED;
-        endif;
-      endif;
-    endif;
-
-    -- Run the spare bank load
-    if load_running then
-      if load_delay > 0 then
-        load_delay := load_delay - 1;
-      else
-        load_running := false;
-        spare_loaded := true;
-      endif;
-    endif;
-
-    -- Swap banks at a ping boundary; an unloaded spare bank drops the ping
-    if boundary & find(LOADING) & spare_loaded then
-      for s: slot_t do
-        if state[s] = ACTIVE then state[s] := COMMITTED; endif;
-      endfor;
-      for s: slot_t do
-        if state[s] = LOADING then state[s] := ACTIVE; endif;
-      endfor;
-      spare_loaded := false;
-    endif;
-
-    -- Start the next load when a ping's record stream has ended; a select
-    -- in this same cycle is taken after it
-    if stream_end & !find(LOADING) & !load_running then
-      start_load();
-    endif;
-
-    -- Apply the command decided a cycle earlier
-    if step = DECIDED then
-      if opcode = COMMIT & DRAIN_BEFORE_CHECK & queued[target] > 0 then
-        waiting_drain := true;
-      else
-        waiting_drain := false;
-        apply_command();
-        step := IDLE;
-        opcode := NONE;
-      endif;
-    elsif new_opcode != NONE then
-      -- Decide from the states read a cycle ago
-      opcode := new_opcode;
-      target := new_target;
-      if new_opcode = WRITE & !idle(state_seen[new_target]) then
-        opcode := NONE;
-      endif;
-      if new_opcode = SELECT & !REPLY_FROM_DECISION then
-        reply_ok := select_allowed(new_target, true);
-        if !reply_ok then
-          undefine reply_ok;
-          opcode := NONE;
-        endif;
-      endif;
-      if opcode != NONE then step := DECIDED; endif;
-    endif;
-
-    for s: slot_t do
-      state_seen[s] := state[s];
-    endfor;
+ruleset lands: boolean; result: result_t; boundary: boolean; step: boolean; restart: boolean do
+  rule "cycle"
+    environment(lands, result, boundary, step, restart)
+  ==>
+  var target: pick_t;
+  begin
+    drop(target);
+    cycle(NO_COMMAND, target, lands, result, boundary, step, restart);
   endrule;
 endruleset;
 
@@ -297,19 +696,33 @@ endruleset;
 invariant "one active, one pending, one loading"
   forall a: slot_t do forall b: slot_t do
     a != b ->
-      !(state[a] = ACTIVE & state[b] = ACTIVE) &
-      !(state[a] = PENDING & state[b] = PENDING) &
-      !(state[a] = LOADING & state[b] = LOADING)
+      !(slots.state[a] = ACTIVE & slots.state[b] = ACTIVE) &
+      !(slots.state[a] = PENDING & slots.state[b] = PENDING) &
+      !(slots.state[a] = LOADING & slots.state[b] = LOADING)
   end end;
+
+invariant "slot registers agree with the states"
+  (slots.pending_valid = holds(slots, PENDING))
+  & (slots.pending_valid -> slots.state[slots.pending_slot] = PENDING)
+  & (active_valid -> slots.state[active_slot] = ACTIVE)
+  & (holds(slots, ACTIVE) -> active_valid)
+  & (slots.checking_any = holds(slots, CHECKING))
+  & (swap_allowed = !(active_valid & active_slot = spare_slot))
+  & (request_waiting = (!no_request(waits) | proposal_valid))
+  & forall s: slot_t do
+      (slots.writable[s] = idle(slots.state[s]))
+      & (slots.state[s] = LOADING -> s = spare_slot)
+    end;
 
 invariant "selected and streamed slots hold checked contents"
   forall s: slot_t do
-    (state[s] = PENDING | state[s] = LOADING | state[s] = ACTIVE | state[s] = COMMITTED)
-      -> (checked[s] & queued[s] = 0)
+    (slots.state[s] = PENDING | slots.state[s] = LOADING | slots.state[s] = ACTIVE)
+      -> (checked[s] & !queued(s))
   end;
 
-invariant "the load reads the loading slot"
-  load_running -> state[load_slot] = LOADING;
+invariant "the reader reads the spare slot while it is loading or active"
+  reading -> (slots.state[spare_slot] = LOADING | slots.state[spare_slot] = ACTIVE)
+             & checked[spare_slot] & !queued(spare_slot);
 
 liveness "every commit and selection can complete"
-  !find(CHECKING) & !find(PENDING) & !find(LOADING);
+  !holds(slots, CHECKING) & !holds(slots, PENDING) & !holds(slots, LOADING);
