@@ -130,7 +130,7 @@ specification ("Timing").
 | Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. CI packs on the committed seed, which routed for this netlist |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| Full-length ping not repeated on the RTL of this checkout | It takes two to three hours of simulation. It was started on commit 6fd9a11, the RTL before this round of timing changes |
+| Full-length ping not repeated on the RTL of this checkout | It passed every check (69 passed) on commit 6fd9a11 with the host script's waits scaled, in 12,378 s of simulation (`runs/tb_full_1500`), before this round of timing changes; a run on the current RTL takes three to four hours |
 | Coverage figure is from the tree before the last fixes | 90.9 % over the CI cases and the command case, with one reset case then failing on the SDRAM pin timing fixed since; the remaining gap is the volume merger, snapshot and datagram sender, whose datagrams no CI case sends (`make coverage-tb`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |

@@ -43,3 +43,29 @@ and to read the counters after the ping ends; it has not been made or run.
 The full run was not repeated after the later timing passes on the beam
 path, link receiver, host port and table checker. The short runs (`make
 test-tb`, `make test-tb-speeds`) were.
+
+## Second run, with the host script's waits scaled
+
+`make test-tb-full` ran again on commit 6fd9a11, after the host script's
+waits were made to scale with the ping period. Verilator simulated
+404.5 ms in 12,378 s of wall time (3,935 core cycles per second, one
+thread) while place-and-route runs and unit simulations loaded the machine.
+
+```
+PASS phy_waited_for_1_pings  1 at 402724.8 us
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS beams_0_bit_equal  all equal
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+69 passed, 0 failed
+```
+
+| Run | Commit | Result |
+|---|---|---|
+| First | 75cd000 | 61 passed, 4 failed (script waits) |
+| Second | 6fd9a11 | 69 passed, 0 failed |
+
+The second run is of the RTL before the timing round of commits d31dec5
+and after (registered unit inputs, reset copies, the slot decision formed
+and applied over two cycles, the detector's registered multipliers). It
+was not repeated on that RTL, whose short pings pass (`make test-tb`).
