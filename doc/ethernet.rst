@@ -302,17 +302,20 @@ of the RTL, each of which must fail at least one check.
 Run                                                 Result
 ==================================================  ===========================
 ``make lint-host``                                  clean
-``make test-host``                                  191 passed, 0 failed
-``make mutate-host``                                14 passed, 0 failed
-``make synth-host``, ``host_port``                  3,776 LUT4, 838 CCU2C,
-                                                    4,101 FF, 8 DP16KD
-``make synth-host``, ``register_file``              1,669 LUT4, 262 CCU2C,
-                                                    795 FF, 1 DP16KD
-``make ooc-host``, seed 1, core                     170.2 MHz, target 160 MHz
-``make ooc-host``, seed 1, eth_rx                   197.6 MHz, target 166 MHz
-``make ooc-host``, seed 1, eth_tx                   179.5 MHz, target 166 MHz
-``make ooc-host``, seed 1, sdram                    141.9 MHz, target 133 MHz
-``make ooc-host``, seed 1, ``register_file``        167.3 MHz, target 160 MHz
+``make test-host``                                  192 passed, 0 failed
+``make mutate-host``                                13 passed, 1 failed before the
+                                                    select bound moved to six
+                                                    cycles; not run since
+``make synth-host``, ``host_port``                  3,750 LUT4, 830 CCU2C,
+                                                    4,393 FF, 8 DP16KD
+``make synth-host``, ``register_file``              1,434 LUT4, 262 CCU2C,
+                                                    1,011 FF, 1 DP16KD
+``make ooc-host``, seed 1, core                     175.6 MHz, target 160 MHz
+``make ooc-host``, seed 1, eth_rx                   199.1 MHz, target 166 MHz
+``make ooc-host``, seed 1, eth_tx                   161.2 MHz, target 166 MHz
+                                                    (fails; 168.1 MHz on seed 2)
+``make ooc-host``, seed 1, sdram                    148.9 MHz, target 133 MHz
+``make ooc-host``, seed 1, ``register_file``        171.8 MHz, target 160 MHz
 ==================================================  ===========================
 
 Core timing

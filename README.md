@@ -73,8 +73,9 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run,
-they come from commit e7067e3, the RTL of this checkout, where every suite
-of `make ci` passed in one run (see the CI line under "Known issues").
+they come from commit e7067e3, the RTL of this checkout. Every suite of
+`make ci` passed in one run of `.ci/run` on commit 5e438ea (2,764 checks,
+33 minutes, packing included).
 
 | Item | Status |
 |---|---|
@@ -137,5 +138,6 @@ specification ("Timing").
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
 | Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset; the payload FIFOs of the merger and snapshot, and the bin and capture FIFOs, are placed only in the unit tests (`make test-fan2`) |
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
+| The host port's eth_tx clock misses its out-of-context figure on one seed | 161.2 MHz against 166 on seed 1 and 168.1 MHz on seed 2 (`make ooc-host`), on transmitter logic that this round did not change; on the full device eth_tx passes on the committed seed (129.2 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time | 27 minutes on commit c42619d with packing beside the tests, above the 20-minute aim; the packing run alone takes about 25 minutes |
+| CI wall time | 33 minutes on commit 5e438ea with packing beside the tests, above the 20-minute aim; the packing run alone took 1,977 s of it |
