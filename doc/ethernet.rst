@@ -310,12 +310,12 @@ Run                                                 Result
                                                     4,393 FF, 8 DP16KD
 ``make synth-host``, ``register_file``              1,434 LUT4, 262 CCU2C,
                                                     1,011 FF, 1 DP16KD
-``make ooc-host``, seed 1, core                     175.6 MHz, target 160 MHz
-``make ooc-host``, seed 1, eth_rx                   199.1 MHz, target 166 MHz
-``make ooc-host``, seed 1, eth_tx                   161.2 MHz, target 166 MHz
-                                                    (fails; 168.1 MHz on seed 2)
-``make ooc-host``, seed 1, sdram                    148.9 MHz, target 133 MHz
-``make ooc-host``, seed 1, ``register_file``        171.8 MHz, target 160 MHz
+``make ooc-host``, seed 1, core                     176.0 MHz, target 160 MHz
+``make ooc-host``, seed 1, eth_rx                   170.3 MHz, target 166 MHz
+                                                    (159.4 MHz on seed 2)
+``make ooc-host``, seed 1, eth_tx                   179.1 MHz, target 166 MHz
+``make ooc-host``, seed 1, sdram                    144.6 MHz, target 133 MHz
+``make ooc-host``, seed 1, ``register_file``        169.0 MHz, target 160 MHz
 ==================================================  ===========================
 
 Core timing

@@ -127,7 +127,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| The core clock fails on the full device: 100.5 MHz against 120 in run 11 on the committed seed, 80.6 MHz on seed 2 (where eth_tx also misses, 122.6 MHz against 125) | Four attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies for every unit (run 10, 78.1 to 83.5 MHz), and a round of fixes in every unit from the timing survey (run 11, 100.5 MHz, sdram closed). The floorplan of run 8 did not place. 107 core endpoints still fail on seed 1, in the command processor, the snapshot's capture count and the stream control, and on seed 2 a detector multiplier placed far from its registers (`runs/pnr_08`) |
+| The core clock fails on the full device: 100.5 MHz against 120 in run 11 on the committed seed, 80.6 MHz on seed 2 (where eth_tx also misses, 122.6 MHz against 125) | Four attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies for every unit (run 10, 78.1 to 83.5 MHz), and a round of fixes in every unit from the timing survey (run 11, 100.5 MHz, sdram closed). The floorplan of run 8 did not place. 107 core endpoints still fail on seed 1, in the command processor, the half-band's sample count and the stream control, and on seed 2 a detector multiplier placed far from its registers (`runs/pnr_08`). A second round on those paths (branch `timing-round-2`, run 12, `runs/pnr_09`) routed two seeds at 93.2 and 92.5 MHz with sdram failing, so it is not on main |
 | Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. CI packs on the committed seed, which routed for this netlist |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
@@ -138,6 +138,6 @@ specification ("Timing").
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
 | Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset; the payload FIFOs of the merger and snapshot, and the bin and capture FIFOs, are placed only in the unit tests (`make test-fan2`) |
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
-| The host port's eth_tx clock misses its out-of-context figure on one seed | 161.2 MHz against 166 on seed 1 and 168.1 MHz on seed 2 (`make ooc-host`), on transmitter logic that this round did not change; on the full device eth_tx passes on the committed seed (129.2 MHz against 125) |
+| The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time | 33 minutes on commit 5e438ea with packing beside the tests, above the 20-minute aim; the packing run alone took 1,977 s of it |
