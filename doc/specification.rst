@@ -1293,8 +1293,6 @@ hold data                               PLLs have none, and I/O registers use ze
                                         (timing sign-off document)
 Full-length ping not repeated on the    Two to three hours of simulation; the last
 current RTL                             run is of the RTL before this timing round
-Coverage figure predates the last       90.9 % over the CI cases and the command
-fixes                                   case (``make coverage-tb``)
 Four-state run covers no ping           A ping needs about 4 ms of simulated time,
                                         over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against

@@ -74,8 +74,8 @@ Runs outside CI:
 
 Figures name the run or command that made them. Unless a row names a run,
 they come from commit e7067e3, the RTL of this checkout. Every suite of
-`make ci` passed in one run of `.ci/run` on commit 5e438ea (2,764 checks,
-33 minutes, packing included).
+`make ci` passed in one run of `.ci/run` on commit 27f540f (2,731 checks,
+35 minutes, packing included).
 
 | Item | Status |
 |---|---|
@@ -92,7 +92,7 @@ they come from commit e7067e3, the RTL of this checkout. Every suite of
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`); it found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`) |
-| Line coverage | 90.9 % of the RTL's lines over the CI top-level cases and the command case, on the tree before the last fixes (`make coverage-tb`) |
+| Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
 | Full-device timing | Not met for the core clock; every other clock and hold met on seed 1 (run 11); see below |
 
@@ -132,7 +132,6 @@ specification ("Timing").
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | Full-length ping not repeated on the RTL of this checkout | It passed every check (69 passed) on commit 6fd9a11 with the host script's waits scaled, in 12,378 s of simulation (`runs/tb_full_1500`), before this round of timing changes; a run on the current RTL takes three to four hours |
-| Coverage figure is from the tree before the last fixes | 90.9 % over the CI cases and the command case, with one reset case then failing on the SDRAM pin timing fixed since; the remaining gap is the volume merger, snapshot and datagram sender, whose datagrams no CI case sends (`make coverage-tb`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
@@ -140,4 +139,4 @@ specification ("Timing").
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time | 33 minutes on commit 5e438ea with packing beside the tests, above the 20-minute aim; the packing run alone took 1,977 s of it |
+| CI wall time | 35 minutes on commit 27f540f with packing beside the tests, above the 20-minute aim; the test suites end after about 22 minutes, and packing alone takes about 33 minutes because placement and routing run on one core |
