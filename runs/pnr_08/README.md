@@ -26,8 +26,8 @@ in 411 s; CI's packing run of the same netlist and seed routed as well.
 The sdram clock closes on both routed seeds for the first time. `make
 crossings` on seed 1: 13 domain pairs synchronized, worst 6.81 ns (tx to
 core, against 8.33 ns), 170 reset assertions into reset chains, no fault.
-Seeds 3, 4 and 5 were still routing when this record was written; seed 3 had
-10,928 overused wires after 7 iterations.
+Seeds 3, 4 and 5 were stopped while router2 still had overused wires (seed 3
+had 10,928 after 7 iterations).
 
 ## What the survey shows
 
@@ -39,7 +39,7 @@ Seeds 3, 4 and 5 were still routing when this record was written; seed 3 had
 
 ```
 seed 1  -1.618   79  host.commands -> host.commands       a state register (fan-out 41) into the register write enables, 3.7 ns hop
-seed 1  -0.842    8  interpolator -> snapshots            half-band output through the snapshot's capture count
+seed 1  -0.842    8  interpolator -> snapshots            the half-band's own sample count (cells named after the snapshot's nets)
 seed 1  -0.807    6  beams.stream_control (internal)      nine levels of the slot decision from proposal_valid
 seed 2  -4.069   27  detect -> detect                     a detector multiplier placed far from its operand register
 seed 2  -1.999   22  beams.stream_control (internal)
