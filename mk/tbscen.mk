@@ -13,10 +13,11 @@ test-tb-link:
 	$(TBSCEN_RUN) link_a
 
 # The same after two more power-ups, one with two bit periods of lane skew,
-# and range zero compared across these and the run of test-tb-link
+# and range zero compared across these and a run of test-tb-link's case,
+# which is run again here so that a release run has it from this RTL
 test-tb-link-power: TBSCEN_DIR := $(BUILD)/tb_link
 test-tb-link-power:
-	$(TBSCEN_RUN) link_b link_skew --range-zero link_a link_b link_skew
+	$(TBSCEN_RUN) link_a link_b link_skew --range-zero link_a link_b link_skew
 
 # Longest pulse at the shortest ping period across a tx reset and a PLL C loss
 test-tb-duty: TBSCEN_DIR := $(BUILD)/tb_duty

@@ -10,8 +10,8 @@ compare of each new sample, and the stream control keeps copies of
 `proposal_valid`. Seeds 1 to 5 were placed and routed side by side (router2,
 static placer) beside CI's dry run. Seeds 3 and 5 routed in about 470 s;
 seeds 2 and 4 had 936 and 4,450 overused wires after 27 and 14 iterations
-and were stopped, and seed 1 was still routing with 21 overused wires after
-168 iterations when this record was written.
+and were stopped, and seed 1 fell to 21 overused wires by iteration 168 and
+rose again to 2,200 by iteration 391, when it was stopped.
 
 ## Result
 
@@ -48,6 +48,6 @@ of four, and per block inside the host port, and the remaining host paths.
 
 ## Not checked
 
-Seed 1 of this netlist had not finished, and seeds 2 and 4 were stopped, so
-only two seeds are reported. The placement picture is `placement.png` (seed
+Seeds 1, 2 and 4 of this netlist did not converge and were stopped, so only
+two seeds are reported. The placement picture is `placement.png` (seed
 5, colours as in run 8).
