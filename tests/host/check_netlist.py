@@ -4,6 +4,10 @@
 import argparse
 import json
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from netlist_checks import Tally, flip_flop_outputs  # noqa: E402
 
 # Setting copies for the far units, each beside the register it copies
 COPIES = {
@@ -18,30 +22,6 @@ INDEX_BITS = 4
 # Ports that must come straight from flip-flops. The domain resets in
 # config_out feed asynchronous reset inputs.
 REGISTERED_PORTS = ("reg_rdata", "reg_status", "config_out")
-
-
-class Tally:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, condition, message):
-        print(("PASS " if condition else "FAIL ") + message, flush=True)
-        if condition:
-            self.passed += 1
-        else:
-            self.failed += 1
-
-
-def flip_flop_outputs(module):
-    """Map each net bit to the flip-flop cell whose Q drives it."""
-    drivers = {}
-    for name, cell in module["cells"].items():
-        if cell["type"] != "TRELLIS_FF":
-            continue
-        for bit in cell["connections"].get("Q", []):
-            drivers[bit] = name
-    return drivers
 
 
 def net_bits(module, net):

@@ -4,23 +4,14 @@
 import argparse
 import json
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from netlist_checks import Tally  # noqa: E402
 
 LANES = 8
 WORDS = 4
 BANK_WORD_BITS = 32
-
-
-class Tally:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, condition, message):
-        print(("PASS " if condition else "FAIL ") + message, flush=True)
-        if condition:
-            self.passed += 1
-        else:
-            self.failed += 1
 
 
 def main():
