@@ -3,14 +3,15 @@
 FAN_BUILD  := $(BUILD)/fan
 FAN_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
               rtl/common/skid_buffer.sv
-FAN_RTL    := rtl/fan/detector.sv rtl/fan/fan_writer.sv
+FAN_RTL    := rtl/beam/beam_multiply.sv rtl/fan/detector.sv rtl/fan/fan_writer.sv
 FAN_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 FAN_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 FAN_SEED   ?= 1
 
 .PHONY: test-fan lint-fan synth-fan ooc-fan
 
-$(FAN_BUILD)/detector/Vtb_detector: rtl/common/sonar_pkg.sv rtl/fan/detector.sv tests/fan/tb_detector.sv
+$(FAN_BUILD)/detector/Vtb_detector: rtl/common/sonar_pkg.sv rtl/beam/beam_multiply.sv rtl/fan/detector.sv \
+    tests/fan/tb_detector.sv
 	mkdir -p $(FAN_BUILD)/detector
 	$(FAN_VERILATOR) --top-module tb_detector -Mdir $(FAN_BUILD)/detector -o Vtb_detector $^
 
@@ -28,7 +29,7 @@ test-fan: $(FAN_BUILD)/detector/Vtb_detector $(FAN_BUILD)/writer/Vtb_fan_writer
 	exit $$status
 
 lint-fan:
-	$(FAN_LINT) --top-module detector rtl/common/sonar_pkg.sv rtl/fan/detector.sv
+	$(FAN_LINT) --top-module detector rtl/common/sonar_pkg.sv rtl/beam/beam_multiply.sv rtl/fan/detector.sv
 	$(FAN_LINT) --top-module fan_writer $(FAN_COMMON) rtl/fan/fan_writer.sv
 
 synth-fan:

@@ -393,23 +393,33 @@ module beam_engine
   end
 
   // Sum the four staves of a beam
-  logic [1:0] stave_s21 [4:21];
+  logic [1:0] stave_s21 [4:20];
   logic signed [LOCAL_SUM_BITS-1:0] local_i_s22, local_q_s22;
 
   always_ff @(posedge clk) begin
     stave_s21[4] <= stave_s3;
-    for (int stage = 5; stage <= 21; stage++)
+    for (int stage = 5; stage <= 20; stage++)
       stave_s21[stage] <= stave_s21[stage - 1];
   end
 
+  // Decode the first stave a stage early into one flag for each sum. The
+  // two copies are kept so that each is placed beside its own adder.
+  (* keep *) logic first_i_s21, first_q_s21;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (stave_s21[21] == 2'd0) begin
-      local_i_s22 <= LOCAL_SUM_BITS'(term_i_s21);
-      local_q_s22 <= LOCAL_SUM_BITS'(term_q_s21);
-    end else begin
-      local_i_s22 <= local_i_s22 + LOCAL_SUM_BITS'(term_i_s21);
-      local_q_s22 <= local_q_s22 + LOCAL_SUM_BITS'(term_q_s21);
-    end
+    first_i_s21 <= stave_s21[20] == 2'd0;
+    first_q_s21 <= stave_s21[20] == 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_i_s21) local_i_s22 <= LOCAL_SUM_BITS'(term_i_s21);
+    else             local_i_s22 <= local_i_s22 + LOCAL_SUM_BITS'(term_i_s21);
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_q_s21) local_q_s22 <= LOCAL_SUM_BITS'(term_q_s21);
+    else             local_q_s22 <= local_q_s22 + LOCAL_SUM_BITS'(term_q_s21);
   end
 
   // Add to the partial sum from the previous engine; only the cycle after

@@ -105,8 +105,14 @@ module beam_stream_control
   logic [3:0] select_taken, write_taken, commit_taken, check_taken;
   logic       check_pass_wait;
   logic [3:0] check_reason_wait;
-  logic       request_event, request_waiting, request_hold, proposal_valid, deciding;
+  logic       request_event, request_waiting, request_hold, deciding;
   logic       load_abandon;
+
+  // Drive the assumed states from two copies of the proposal flag, one for
+  // the select terms and one for the other slot terms. They are kept apart
+  // from the flag that applies the decision, which has loads across every
+  // slot register, so that the decision starts on a short net.
+  (* keep *) logic proposal_valid, proposal_select, proposal_slot;
 
   assign request_event = boundary_swap || load_abandon;
   assign request_hold  = request_waiting && request_event;
@@ -138,7 +144,6 @@ module beam_stream_control
       commit_taken    <= '0;
       check_taken     <= '0;
       request_waiting <= 1'b0;
-      proposal_valid  <= 1'b0;
     end else begin
       select_wait     <= select_wait_next;
       write_wait      <= write_wait_next;
@@ -150,8 +155,25 @@ module beam_stream_control
       check_taken     <= request_event ? '0 : check_wait;
       request_waiting <= {select_wait_next, write_wait_next, commit_wait_next, check_wait_next} != '0
                          || (!request_event && {select_wait, write_wait, commit_wait, check_wait} != '0);
-      proposal_valid  <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) proposal_valid <= 1'b0;
+    else       proposal_valid <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) proposal_select <= 1'b0;
+    else       proposal_select <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) proposal_slot <= 1'b0;
+    else       proposal_slot <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
   end
 
   // Keep the result of a check until its decision is applied
@@ -235,15 +257,11 @@ module beam_stream_control
   logic [3:0]  proposed_pending_hot;
 
   always_comb begin
-    if (proposal_valid) begin
+    if (proposal_select) begin
       assumed_committed     = proposed_committed;
       assumed_pending       = proposed_pending;
       assumed_loading       = proposed_loading;
       assumed_active        = proposed_active;
-      assumed_checking      = proposed_checking;
-      assumed_writable      = proposed_writable;
-      assumed_rejected      = proposed_rejected;
-      assumed_checking_any  = proposed_checking_any;
       assumed_pending_valid = proposed_pending_valid;
       assumed_pending_slot  = proposed_pending_slot;
       assumed_pending_hot   = proposed_pending_hot;
@@ -252,13 +270,23 @@ module beam_stream_control
       assumed_pending       = is_pending;
       assumed_loading       = is_loading;
       assumed_active        = is_active;
+      assumed_pending_valid = pending_valid;
+      assumed_pending_slot  = pending_slot;
+      assumed_pending_hot   = pending_hot;
+    end
+  end
+
+  always_comb begin
+    if (proposal_slot) begin
+      assumed_checking      = proposed_checking;
+      assumed_writable      = proposed_writable;
+      assumed_rejected      = proposed_rejected;
+      assumed_checking_any  = proposed_checking_any;
+    end else begin
       assumed_checking      = is_checking;
       assumed_writable      = is_writable;
       assumed_rejected      = is_rejected;
       assumed_checking_any  = is_checking_any;
-      assumed_pending_valid = pending_valid;
-      assumed_pending_slot  = pending_slot;
-      assumed_pending_hot   = pending_hot;
     end
   end
 

@@ -43,25 +43,42 @@ module halfband
   // Count outputs in sequence since reset
   logic [6:0]  waiting;
   logic [15:0] newest;
+  logic [15:0] expected;
+  logic [15:0] bit_equal;
+  logic        arrived;
+  logic        in_sequence;
   logic [3:0]  seen;
+  logic [3:0]  seen_next;
   logic        job_start;
 
+  // Compare an arriving sample bit by bit against the last one plus one and
+  // count the run a cycle later, so that the sample, which comes from the
+  // down-converter, lands on flip-flops through one LUT. A job starting in
+  // that cycle takes the count as it will be.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      waiting <= '0;
-      newest  <= '0;
-      seen    <= '0;
+      waiting   <= '0;
+      newest    <= '0;
+      expected  <= 16'd1;
+      bit_equal <= '0;
+      arrived   <= 1'b0;
+      seen      <= '0;
     end else begin
       waiting <= waiting + 7'(bb_valid) - 7'(job_start);
+      arrived <= bb_valid && bb_stave == 6'd0;
       if (bb_valid && bb_stave == 6'd0) begin
-        newest <= bb_sample;
-        if (seen != 4'd0 && bb_sample == newest + 16'd1)
-          seen <= (seen == 4'(HISTORY)) ? seen : seen + 4'd1;
-        else
-          seen <= 4'd1;
+        newest    <= bb_sample;
+        expected  <= bb_sample + 16'd1;
+        bit_equal <= ~(bb_sample ^ expected);
       end
+      if (arrived) seen <= seen_next;
     end
   end
+
+  assign in_sequence = &bit_equal;
+  assign seen_next   = (seen == 4'd0 || !in_sequence) ? 4'd1
+                     : (seen == 4'(HISTORY))          ? seen
+                     :                                  seen + 4'd1;
 
   // Run one eight-cycle job per arrived beat, in stave order
   logic        job_active;
@@ -85,7 +102,7 @@ module halfband
       job_phase  <= '0;
       job_stave  <= job_active ? job_stave + 6'd1 : job_stave;
       job_output <= newest;
-      job_live   <= seen == 4'(HISTORY);
+      job_live   <= (arrived ? seen_next : seen) == 4'(HISTORY);
     end else if (job_active) begin
       job_phase <= job_phase + 3'd1;
       if (job_phase == 3'd7) begin

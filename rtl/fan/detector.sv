@@ -33,7 +33,7 @@ module detector
   localparam int DEPTH = 8;
 
   // Stage valid bits and the beam, bin and phase that travel with them
-  logic [5:0]           stage_valid;
+  logic [6:0]           stage_valid;
   logic [BEAM_BITS-1:0] stage_beam [DEPTH];
   logic [12:0]          stage_bin [DEPTH];
   logic [1:0]           stage_phase [DEPTH];
@@ -42,7 +42,7 @@ module detector
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], beam_valid};
+      stage_valid <= {stage_valid[5:0], beam_valid};
     end
   end
 
@@ -60,7 +60,9 @@ module detector
   // Take magnitudes, so each square is three 12 x 12 products. The operand
   // register holds I in the first cycle and Q in the second, so the shared
   // multipliers start at a flip-flop. Beams are at least four cycles apart,
-  // so the two never meet.
+  // so the two never meet. The multipliers register their inputs and their
+  // product inside the block, because the beam engines take nearly every
+  // multiplier site and one of these can be placed far from its logic.
   logic [23:0] magnitude_q;
   logic [23:0] operand;
   logic [23:0] product_high, product_middle, product_low;
@@ -76,11 +78,25 @@ module detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    product_high  <= operand[23:12] * operand[23:12];
-    product_middle <= operand[23:12] * operand[11:0];
-    product_low   <= operand[11:0] * operand[11:0];
-  end
+  logic signed [35:0] full_high, full_middle, full_low;
+
+  beam_multiply high_multiplier (
+    .clk(clk), .a({6'd0, operand[23:12]}), .b({6'd0, operand[23:12]}), .product(full_high)
+  );
+  beam_multiply middle_multiplier (
+    .clk(clk), .a({6'd0, operand[23:12]}), .b({6'd0, operand[11:0]}), .product(full_middle)
+  );
+  beam_multiply low_multiplier (
+    .clk(clk), .a({6'd0, operand[11:0]}), .b({6'd0, operand[11:0]}), .product(full_low)
+  );
+
+  assign product_high   = full_high[23:0];
+  assign product_middle = full_middle[23:0];
+  assign product_low    = full_low[23:0];
+
+  // Products of two 12-bit magnitudes fit in 24 bits
+  logic unused_product_bits;
+  assign unused_product_bits = ^{full_high[35:24], full_middle[35:24], full_low[35:24]};
 
   function automatic logic [47:0] combine(input logic [23:0] high, input logic [23:0] middle,
                                           input logic [23:0] low);
@@ -88,9 +104,9 @@ module detector
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) square_i <= combine(product_high, product_middle, product_low);
-    if (stage_valid[2]) square_q <= combine(product_high, product_middle, product_low);
-    if (stage_valid[3]) power    <= 49'(square_i) + 49'(square_q);
+    if (stage_valid[2]) square_i <= combine(product_high, product_middle, product_low);
+    if (stage_valid[3]) square_q <= combine(product_high, product_middle, product_low);
+    if (stage_valid[4]) power    <= 49'(square_i) + 49'(square_q);
   end
 
   // Accumulate four samples per beam and bin
@@ -101,12 +117,12 @@ module detector
 
   // Read two stages early and register the block RAM output
   always_ff @(posedge clk) begin
-    accumulated_raw <= accumulator[stage_beam[2]];
+    accumulated_raw <= accumulator[stage_beam[3]];
     accumulated     <= accumulated_raw;
-    if (stage_valid[4]) begin
-      bin_sum <= (stage_phase[4] == 0) ? 51'(power) : accumulated + 51'(power);
+    if (stage_valid[5]) begin
+      bin_sum <= (stage_phase[5] == 0) ? 51'(power) : accumulated + 51'(power);
     end
-    if (stage_valid[5]) accumulator[stage_beam[5]] <= bin_sum;
+    if (stage_valid[6]) accumulator[stage_beam[6]] <= bin_sum;
   end
 
   // Scale and saturate a complete bin
@@ -125,16 +141,16 @@ module detector
       bin_value <= '0;
       complete  <= 1'b0;
     end else begin
-      complete  <= stage_valid[5] && stage_phase[5] == 2'd3;
+      complete  <= stage_valid[6] && stage_phase[6] == 2'd3;
       bin_valid <= complete;
-      bin_beam  <= stage_beam[6];
-      bin_index <= stage_bin[6];
+      bin_beam  <= stage_beam[7];
+      bin_index <= stage_bin[7];
       bin_value <= (shifted[50:16] != 0) ? 16'hFFFF : shifted[15:0];
     end
   end
 
   // Ping events keep their place behind the bins
-  logic [DEPTH-1:0] start_delay, end_delay;
+  logic [DEPTH:0]   start_delay, end_delay;
   ping_desc_t       start_desc;
   ping_flags_t      start_flags, end_flags;
 
@@ -150,24 +166,30 @@ module detector
       bin_desc       <= '0;
       bin_flags      <= '0;
     end else begin
-      start_delay <= {start_delay[DEPTH-2:0], beam_ping_start};
-      end_delay   <= {end_delay[DEPTH-2:0], beam_ping_end};
+      start_delay <= {start_delay[DEPTH-1:0], beam_ping_start};
+      end_delay   <= {end_delay[DEPTH-1:0], beam_ping_end};
       if (beam_ping_start) begin
         start_desc  <= beam_desc;
         start_flags <= beam_flags;
       end
       if (beam_ping_end) end_flags <= beam_flags;
-      bin_ping_start <= start_delay[DEPTH-1];
-      bin_ping_end   <= end_delay[DEPTH-1];
-      if (start_delay[DEPTH-1]) begin
+      bin_ping_start <= start_delay[DEPTH];
+      bin_ping_end   <= end_delay[DEPTH];
+      if (start_delay[DEPTH]) begin
         bin_desc  <= start_desc;
         bin_flags <= start_flags;
       end
-      if (end_delay[DEPTH-1]) bin_flags <= end_flags;
+      if (end_delay[DEPTH]) bin_flags <= end_flags;
     end
   end
 
-  assign bin_beam_count = beam_count;
+  // Register the beam count where it enters, because it comes from the far
+  // expander and feeds the room compare of the fan writer. It changes at the
+  // expander's ping start, long before that ping's first bin.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) bin_beam_count <= BEAM_BITS'(256);
+    else       bin_beam_count <= beam_count;
+  end
 
   // Samples past 32,767 never reach a fan
   logic unused_sample_bit;

@@ -154,10 +154,6 @@ module command_processor
     FINISH, SUM, SUM_ADD, SUM_FOLD, SUM_CARRY, EMIT_WAIT, EMIT, DESCRIPTOR
   } state_t;
 
-  typedef enum logic [2:0] {
-    DO_REPLY, DO_READ, DO_WRITE, DO_SLOT_WRITE, DO_COMMIT, DO_SELECT, DO_SNAPSHOT
-  } action_t;
-
   typedef enum logic [1:0] { REPLY_ARP, REPLY_ICMP, REPLY_UDP } reply_kind_t;
 
   // Keep the state one-hot, so each step decodes from a single flip-flop
@@ -289,7 +285,8 @@ module command_processor
   logic        open_ok, open_new, open_same, run_bad_session, run_replay, run_discard, run_execute;
   logic        reply_long;
   logic [15:0] session_following;
-  action_t     action;
+  logic        execute_next;
+  logic        exec_read, exec_write, exec_slot_write, exec_commit, exec_select, exec_snapshot;
   logic [2:0]  early_status;
   logic        fits, read_shape_ok, slot_shape_ok, slot_number_ok, slot_range_ok;
   logic        slot_writable, length_is_0, length_is_1, length_is_4, length_is_10;
@@ -380,6 +377,7 @@ module command_processor
                              || slot_state_of[2] == SLOT_CHECKING || slot_state_of[3] == SLOT_CHECKING;
   assign read_address_next = {1'b0, reg_address} + 17'd4;
   assign payload_fits     = payload_length_ok && udp_length_match;
+  assign execute_next     = !is_open && session_match && !sequence_repeat && sequence_next;
 
   // Memory ports. The reply stream reads two words ahead of its push, and
   // never stalls because its room was checked before it started.
@@ -610,7 +608,12 @@ module command_processor
       session_match      <= 1'b0;
       sequence_next      <= 1'b0;
       sequence_repeat    <= 1'b0;
-      action             <= DO_REPLY;
+      exec_read          <= 1'b0;
+      exec_write         <= 1'b0;
+      exec_slot_write    <= 1'b0;
+      exec_commit        <= 1'b0;
+      exec_select        <= 1'b0;
+      exec_snapshot      <= 1'b0;
       early_status       <= STATUS_OK;
       session_open       <= 1'b0;
       session            <= '0;
@@ -681,6 +684,12 @@ module command_processor
       slot_select_valid <= 1'b0;
       slot_commit_valid <= 1'b0;
       snapshot_arm      <= 1'b0;
+      exec_read         <= 1'b0;
+      exec_write        <= 1'b0;
+      exec_slot_write   <= 1'b0;
+      exec_commit       <= 1'b0;
+      exec_select       <= 1'b0;
+      exec_snapshot     <= 1'b0;
 
       // Keep the popped word for the memory, the headers and the sums
       copy_valid <= state == COPY && rx_word_valid && !rx_hold;
@@ -821,35 +830,35 @@ module command_processor
         end
 
         // Decode the command from the registered opcode flags, and choose
-        // the session outcome
+        // the session outcome. The command to start is flagged here, so the
+        // enables of its registers in COMMAND need no state decode.
         PREPARE: begin
-          action       <= DO_REPLY;
           early_status <= STATUS_OK;
           if (!fits) begin
             early_status <= STATUS_BAD_OPCODE;
           end else if (op_read) begin
             if (!read_shape_ok) early_status <= STATUS_BAD_OPCODE;
-            else                action <= DO_READ;
+            else                exec_read <= execute_next;
           end else if (op_write) begin
-            action <= DO_WRITE;
+            exec_write <= execute_next;
           end else if (op_slot_write) begin
             if (!slot_shape_ok)                       early_status <= STATUS_BAD_OPCODE;
             else if (!slot_number_ok || !slot_range_ok) early_status <= STATUS_BAD_ADDRESS;
             else if (!slot_writable)                  early_status <= STATUS_SLOT_BUSY;
-            else                                      action <= DO_SLOT_WRITE;
+            else                                      exec_slot_write <= execute_next;
           end else if (op_slot_commit) begin
             if (!length_is_10)        early_status <= STATUS_BAD_OPCODE;
             else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
             else if (!slot_idle || slot_checking_any) early_status <= STATUS_SLOT_BUSY;
-            else                      action <= DO_COMMIT;
+            else                      exec_commit <= execute_next;
           end else if (op_slot_select) begin
             if (!length_is_1)         early_status <= STATUS_BAD_OPCODE;
             else if (!slot_number_ok) early_status <= STATUS_BAD_ADDRESS;
-            else                      action <= DO_SELECT;
+            else                      exec_select <= execute_next;
           end else if (op_snapshot) begin
             if (!length_is_0)       early_status <= STATUS_BAD_OPCODE;
             else if (snapshot_busy) early_status <= STATUS_BUSY;
-            else                    action <= DO_SNAPSHOT;
+            else                    exec_snapshot <= execute_next;
           end else if (!is_open || !length_is_4) begin
             early_status <= STATUS_BAD_OPCODE;
           end
@@ -910,51 +919,6 @@ module command_processor
           end else if (run_execute) begin
             last_sequence <= command_sequence;
             stored_valid  <= 1'b1;
-            case (action)
-              DO_READ: begin
-                count        <= header[14][14:8];
-                pending_byte <= {5'h0, STATUS_OK};
-                read_wrapped <= 1'b0;
-                reply_length <= 9'd13 + {header[14][14:8], 2'b00};
-                body_written <= 1'b1;
-                reg_valid    <= 1'b1;
-                reg_write    <= 1'b0;
-                reg_address  <= header[14][31:16];
-                state        <= READ_BUS;
-              end
-
-              DO_WRITE: begin
-                reply_length  <= 9'd14;
-                write_refused <= 1'b0;
-                state         <= WRITE_SCAN;
-              end
-
-              DO_SLOT_WRITE: begin
-                slot_write_valid <= 1'b1;
-                slot_write       <= payload_slot;
-                sdram_address    <= SLOT_BASE_WORD + {4'h0, payload_slot, payload_offset[19:2]};
-                words_left       <= 9'(slot_data_bytes[10:2]);
-                data_index       <= '0;
-                previous_word    <= header[15][15:0];
-                state            <= SLOT_PLAN;
-              end
-
-              DO_COMMIT: begin
-                commit_length <= {header[14][15:0], header[15][31:16]};
-                commit_crc    <= {header[15][15:0], header[16][31:16]};
-                state         <= COMMIT_WAIT;
-              end
-
-              DO_SELECT: begin
-                slot_select_valid <= 1'b1;
-                slot_select       <= payload_slot;
-                state             <= SELECT_WAIT;
-              end
-
-              DO_SNAPSHOT: snapshot_arm <= 1'b1;
-
-              default: ;
-            endcase
           end
         end
 
@@ -1182,6 +1146,50 @@ module command_processor
 
         default: state <= WAIT_FRAME;
       endcase
+
+      // Start the command flagged in PREPARE. It runs in the COMMAND step and
+      // overrides the defaults set there.
+      if (exec_read) begin
+        count        <= header[14][14:8];
+        pending_byte <= {5'h0, STATUS_OK};
+        read_wrapped <= 1'b0;
+        reply_length <= 9'd13 + {header[14][14:8], 2'b00};
+        body_written <= 1'b1;
+        reg_valid    <= 1'b1;
+        reg_write    <= 1'b0;
+        reg_address  <= header[14][31:16];
+        state        <= READ_BUS;
+      end
+
+      if (exec_write) begin
+        reply_length  <= 9'd14;
+        write_refused <= 1'b0;
+        state         <= WRITE_SCAN;
+      end
+
+      if (exec_slot_write) begin
+        slot_write_valid <= 1'b1;
+        slot_write       <= payload_slot;
+        sdram_address    <= SLOT_BASE_WORD + {4'h0, payload_slot, payload_offset[19:2]};
+        words_left       <= 9'(slot_data_bytes[10:2]);
+        data_index       <= '0;
+        previous_word    <= header[15][15:0];
+        state            <= SLOT_PLAN;
+      end
+
+      if (exec_commit) begin
+        commit_length <= {header[14][15:0], header[15][31:16]};
+        commit_crc    <= {header[15][15:0], header[16][31:16]};
+        state         <= COMMIT_WAIT;
+      end
+
+      if (exec_select) begin
+        slot_select_valid <= 1'b1;
+        slot_select       <= payload_slot;
+        state             <= SELECT_WAIT;
+      end
+
+      if (exec_snapshot) snapshot_arm <= 1'b1;
     end
   end
 

@@ -277,17 +277,19 @@ module register_file
     endcase
   end
 
+  // Select the status group from flags set in the check step, which also
+  // hold the read qualifier. A decode of the register identifier here
+  // drives too many loads to settle in one cycle.
+  logic [5:0] status_select;
+
   always_comb begin
     status_rdata = '0;
-    case (register_id)
-      ID_STATUS:        status_rdata = {16'h0, status_seen};
-      ID_SLOT_SELECT:   status_rdata = slot_select_word;
-      ID_SLOT_STATE:    status_rdata = {16'h0, slot_state_seen};
-      ID_SLOT_ERROR:    status_rdata = {16'h0, slot_error_seen};
-      ID_PING_NUMBER:   status_rdata = ping_number_seen;
-      ID_VOLUME_NUMBER: status_rdata = volume_number_seen;
-      default:          status_rdata = 32'h0;
-    endcase
+    if (status_select[0]) status_rdata |= {16'h0, status_seen};
+    if (status_select[1]) status_rdata |= slot_select_word;
+    if (status_select[2]) status_rdata |= {16'h0, slot_state_seen};
+    if (status_select[3]) status_rdata |= {16'h0, slot_error_seen};
+    if (status_select[4]) status_rdata |= ping_number_seen;
+    if (status_select[5]) status_rdata |= volume_number_seen;
   end
 
   // Value checks and the table access, registered in the check step
@@ -297,6 +299,7 @@ module register_file
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       register_id         <= ID_NONE;
+      status_select       <= '0;
       table_read_request  <= 1'b0;
       table_index_decoded <= '0;
       upper_clear <= 1'b0;
@@ -309,6 +312,9 @@ module register_file
       delay_bad   <= 1'b0;
     end else if (state == CHECK) begin
       register_id         <= address_id;
+      status_select       <= {6{!access_write}} & {address_id == ID_VOLUME_NUMBER, address_id == ID_PING_NUMBER,
+                                                   address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
+                                                   address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
       table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
       table_index_decoded <= table_index;
       upper_clear <= access_data[31:16] == 16'h0;
@@ -513,7 +519,7 @@ module register_file
 
         DECODE: begin
           setting_read          <= access_write ? 32'h0 : setting_rdata;
-          status_read           <= access_write ? 32'h0 : status_rdata;
+          status_read           <= status_rdata;
           counter_read          <= (is_counter && !access_write)
                                    ? {counter[counter_index_high][31:16], counter[counter_index_low][15:0]} : 32'h0;
           access_status         <= access_write ? write_status : STATUS_OK;

@@ -28,6 +28,13 @@ ENGINE_COPIES = {
 FLAG_COPIES = {
     "ping start": ["expander.ping_valid_q", "expander.ping_take"],
     "FIFO flush": ["init_fifo_reset", "record_fifo_reset"],
+    "slot proposal": ["stream_control.proposal_valid", "stream_control.proposal_select",
+                      "stream_control.proposal_slot"],
+}
+
+# Flags kept in one flip-flop for each sum of every engine
+ENGINE_FLAG_COPIES = {
+    "first stave": ["first_i_s21", "first_q_s21"],
 }
 
 # Block RAMs whose inputs must come straight from flip-flops
@@ -143,6 +150,10 @@ def main():
         check_set(tally, module, drivers, f"engine copies {name}", nets, least)
     for label, nets in FLAG_COPIES.items():
         check_set(tally, module, drivers, f"{label} copies", nets, 1)
+    for label, names in ENGINE_FLAG_COPIES.items():
+        for engine in range(ENGINES):
+            nets = [f"chain.engines[{engine}].unit.{name}" for name in names]
+            check_set(tally, module, drivers, f"engine {engine} {label} copies", nets, 1)
     check_block_rams(tally, module, drivers)
     check_ram_inputs(tally, module, FED_RAMS)
 
