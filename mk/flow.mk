@@ -15,7 +15,7 @@ PNR_OPTIONS  ?=
 PNR_FLOORPLAN = $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
 PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 
-.PHONY: synth pnr pack pnr-seeds flow-report
+.PHONY: synth synth-pack pnr pack pnr-seeds flow-report
 
 synth: $(FLOW_BUILD)/$(TOP).json
 
@@ -41,9 +41,25 @@ pnr: $(FLOW_BUILD)/$(TOP).json
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
 	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
 	  echo $$? > $(PNR_BUILD)/nextpnr.status
-	$(PYTHON) scripts/report_pnr.py $(PNR_BUILD)
+	status=0; $(PYTHON) scripts/report_pnr.py $(PNR_BUILD) || status=1; \
+	  $(PYTHON) scripts/check_routed.py $(PNR_BUILD) || status=1; exit $$status
 
-# Pack a bitstream; CI packs the routing of a run that may miss timing
+# Synthesize and run the packer alone, which proves in CI that the design
+# packs and fits the device; placement, routing and the bitstream are left
+# to make pack. The status is kept so the report runs on a failed packer too.
+PACKER_BUILD := $(FLOW_BUILD)/packer
+
+synth-pack: $(FLOW_BUILD)/$(TOP).json $(LPF)
+	mkdir -p $(PACKER_BUILD)
+	rm -f $(PACKER_BUILD)/nextpnr.log $(PACKER_BUILD)/nextpnr.status $(PACKER_BUILD)/report.json
+	nextpnr-ecp5 --version > $(PACKER_BUILD)/version.txt 2>&1
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) --pack-only \
+	  --report $(PACKER_BUILD)/report.json --log $(PACKER_BUILD)/nextpnr.log -q; \
+	  echo $$? > $(PACKER_BUILD)/nextpnr.status
+	$(PYTHON) scripts/report_pack.py $(PACKER_BUILD)
+
+# Place, route and pack a bitstream for the release, on a run that may miss
+# timing
 pack: $(FLOW_BUILD)/pack/$(TOP).bit
 
 $(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
@@ -51,10 +67,11 @@ $(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
 	nextpnr-ecp5 --version > $(FLOW_BUILD)/pack/version.txt 2>&1
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
 	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
-	  --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q; \
+	  --write $(FLOW_BUILD)/pack/routed.json --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q; \
 	  status=$$?; echo $$status > $(FLOW_BUILD)/pack/nextpnr.status; exit $$status
 	ecppack --compress --input $(FLOW_BUILD)/pack/$(TOP).config --bit $@
 	$(PYTHON) scripts/report_pnr.py --pack-only $(FLOW_BUILD)/pack
+	$(PYTHON) scripts/check_routed.py $(FLOW_BUILD)/pack
 
 # Four seeds side by side, one core each, then one table of every seed. A
 # seed that fails still has its row, so its make error is not fatal here.

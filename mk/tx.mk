@@ -14,7 +14,7 @@ ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 lint-tx:
 	verilator --lint-only -Wall $(TX_WAIVERS) $(TX_COMMON) $(TX_RTL) --top-module tx_domain
 	verilator --lint-only -Wall --timing $(TX_WAIVERS) -Wno-ZERODLY tests/tx/lint.vlt $(TX_COMMON) \
-	  tests/sim/ecp5/EHXPLLL.sv rtl/top/clock_reset.sv --top-module clock_reset
+	  tests/sim/ecp5/EHXPLLL.sv tests/sim/ecp5/clock_buffers.sv rtl/top/clock_reset.sv --top-module clock_reset
 	@echo "lint-tx: tx_domain and clock_reset clean"
 
 $(TX_BUILD)/obj/Vtx_tb: $(TX_COMMON) $(TX_RTL) tests/tx/tx_tb.sv tests/tb/check_pkg.sv
@@ -42,11 +42,11 @@ ooc-tx: synth-tx
 	grep -E "Max frequency|ERROR" $(TX_BUILD)/ooc.log
 
 
-$(TX_BUILD)/clock_obj/Vclock_reset_tb: rtl/top/clock_reset.sv tests/tx/clock_reset_tb.sv $(TX_COMMON)
+$(TX_BUILD)/clock_obj/Vclock_reset_tb: rtl/top/clock_reset.sv tests/sim/ecp5/clock_buffers.sv tests/tx/clock_reset_tb.sv $(TX_COMMON)
 	mkdir -p $(TX_BUILD)
 	verilator --binary --timing -O2 -Wno-fatal $(TX_WAIVERS) --top-module clock_reset_tb \
 	  -Mdir $(TX_BUILD)/clock_obj -j 4 tests/tb/check_pkg.sv $(TX_COMMON) \
-	  tests/sim/ecp5/EHXPLLL.sv rtl/top/clock_reset.sv tests/tx/clock_reset_tb.sv
+	  tests/sim/ecp5/EHXPLLL.sv tests/sim/ecp5/clock_buffers.sv rtl/top/clock_reset.sv tests/tx/clock_reset_tb.sv
 
 test-clock-reset: $(TX_BUILD)/clock_obj/Vclock_reset_tb
 	$(TX_BUILD)/clock_obj/Vclock_reset_tb | tee $(TX_BUILD)/clock_reset.log

@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
-"""Domain reset copies in the synthesized netlist: one flip-flop of its own per copy"""
+"""Core and sdram resets in the synthesized netlist: one global line each, and the fabric copies"""
 
 import json
 import sys
 
-# Top-level reset copy nets and the fewest loads each copy must drive
-NETS = {"core_resets": 20, "sdram_resets": 20}
+# Top-level reset nets: each bit is the domain's global line, except the
+# fabric copies named here, and the fewest loads that the global line drives
+NETS = {"core_resets": ([], 1000), "sdram_resets": ([6], 100)}
 
 
 def drivers_of(module):
-    """Flip-flop whose Q drives each net bit."""
+    """Cell and type whose output drives each net bit."""
     drivers = {}
     for name, cell in module["cells"].items():
-        if cell["type"] == "TRELLIS_FF":
-            for bit in cell["connections"].get("Q", []):
-                drivers[bit] = name
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = (name, cell["type"])
     return drivers
 
 
@@ -30,25 +32,33 @@ def loads_of(module):
 
 
 def check(module):
-    """PASS and FAIL lines for every copy net."""
+    """PASS and FAIL lines for every reset net."""
     lines = []
     drivers, loads = drivers_of(module), loads_of(module)
-    for net, least in NETS.items():
+    for net, (local, least) in NETS.items():
         entry = module["netnames"].get(net)
         if entry is None:
             lines.append(f"FAIL {net}: net not in the netlist")
             continue
         bits = entry["bits"]
-        owners = [drivers.get(bit) for bit in bits]
-        if None in owners:
-            lines.append(f"FAIL {net}: bit {owners.index(None)} is not driven by a flip-flop")
+        global_bits = {bits[index] for index in range(len(bits)) if index not in local}
+        buffers = {drivers.get(bit, (None, None)) for bit in global_bits}
+        if len(buffers) != 1 or next(iter(buffers))[1] != "DCCA":
+            lines.append(f"FAIL {net}: global copies are driven by {sorted(map(str, buffers))}, not one DCCA")
             continue
-        distinct = len(set(owners))
-        lines.append(f"{'PASS' if distinct == len(bits) else 'FAIL'} {net}: {distinct} flip-flops "
-                     f"for {len(bits)} copies")
-        light = [index for index, bit in enumerate(bits) if loads.get(bit, 0) < least]
-        lines.append(f"{'PASS' if not light else 'FAIL'} {net}: every copy drives {least} loads or more"
-                     + (f" (copies {light} do not)" if light else ""))
+        buffer = next(iter(buffers))[0]
+        source = module["cells"][buffer]["connections"]["CLKI"][0]
+        source_type = drivers.get(source, (None, None))[1]
+        lines.append(f"{'PASS' if source_type == 'TRELLIS_FF' else 'FAIL'} {net}: DCCA {buffer} "
+                     f"is fed by a {source_type}")
+        bit = next(iter(global_bits))
+        lines.append(f"{'PASS' if loads.get(bit, 0) >= least else 'FAIL'} {net}: the global line drives "
+                     f"{loads.get(bit, 0)} loads, at least {least}")
+        for index in local:
+            name, kind = drivers.get(bits[index], (None, None))
+            fabric = kind == "TRELLIS_FF" and bits[index] not in global_bits and bits[index] != source
+            lines.append(f"{'PASS' if fabric else 'FAIL'} {net}: copy {index} is a flip-flop of its own "
+                         f"({name}, {kind})")
     return lines
 
 

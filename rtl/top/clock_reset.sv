@@ -1,7 +1,8 @@
 // Clocks and resets
 module clock_reset #(
   parameter int CORE_COPIES  = 1,
-  parameter int SDRAM_COPIES = 1
+  parameter int SDRAM_COPIES = 1,
+  parameter int SDRAM_LOCAL  = 0
 ) (
   input  logic       osc_25m,
   input  logic       tcxo_12m8,
@@ -28,6 +29,7 @@ module clock_reset #(
 );
 
   logic lock_a, lock_b, lock_c;
+  logic core_pll, sdram_pll, sdram_pin_pll, eth_tx_pll, eth_txc_pll, tx_pll;
 
   // PLL A: 25 MHz to core 120 MHz and SDRAM 100 MHz, VCO 600 MHz
   // CLKOS2 lags CLKOS by 4.75 VCO periods (7.92 ns), which places the SDRAM
@@ -45,11 +47,11 @@ module clock_reset #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED")
   ) pll_a (
-    .CLKI(osc_25m), .CLKFB(core_clk), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(osc_25m), .CLKFB(core_pll), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(core_clk), .CLKOS(sdram_clk), .CLKOS2(sdram_pin_clk), .CLKOS3(),
+    .CLKOP(core_pll), .CLKOS(sdram_pll), .CLKOS2(sdram_pin_pll), .CLKOS3(),
     .LOCK(lock_a), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -69,11 +71,11 @@ module clock_reset #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED")
   ) pll_b (
-    .CLKI(osc_25m), .CLKFB(eth_tx_clk), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(osc_25m), .CLKFB(eth_tx_pll), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(eth_tx_clk), .CLKOS(eth_txc_clk), .CLKOS2(), .CLKOS3(),
+    .CLKOP(eth_tx_pll), .CLKOS(eth_txc_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_b), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -90,15 +92,31 @@ module clock_reset #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED")
   ) pll_c (
-    .CLKI(tcxo_12m8), .CLKFB(tx_clk), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(tcxo_12m8), .CLKFB(tx_pll), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(tx_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .CLKOP(tx_pll), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_c), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
   assign pll_locked = {lock_c, lock_b, lock_a};
+
+  // Global lines
+  // nextpnr gives global lines to the buffers in reverse order of their
+  // instance names, after the two pin clocks that it promotes itself. Only
+  // lines 0 to 7 reach logic inputs and the block RAM and multiplier clocks,
+  // and a buffer that needs one when all are taken is skipped, its net left
+  // unrouted with no error. The names give lines 2 to 7 to the six buffers
+  // with such loads, the resets on 4 and 5, which reach the LSR inputs
+  // directly, and lines 8 and 9 to the two pin clocks. The flow fails a run
+  // that leaves any net unrouted.
+  DCCA global_h_eth_tx    (.CLKI(eth_tx_pll),    .CE(1'b1), .CLKO(eth_tx_clk));
+  DCCA global_g_tx        (.CLKI(tx_pll),        .CE(1'b1), .CLKO(tx_clk));
+  DCCA global_d_sdram     (.CLKI(sdram_pll),     .CE(1'b1), .CLKO(sdram_clk));
+  DCCA global_c_core      (.CLKI(core_pll),      .CE(1'b1), .CLKO(core_clk));
+  DCCA global_b_sdram_pin (.CLKI(sdram_pin_pll), .CE(1'b1), .CLKO(sdram_pin_clk));
+  DCCA global_a_eth_txc   (.CLKI(eth_txc_pll),   .CE(1'b1), .CLKO(eth_txc_clk));
 
   // Watch the PHY receive clock from the core clock
   // The divider has no reset, so it keeps running while eth_rx is held in
@@ -164,12 +182,31 @@ module clock_reset #(
   reset_sync link_reset_sync (
     .clk(link_clk), .reset_in(domain_reset[0] | link_clock_absent), .reset_out(link_reset)
   );
-  reset_sync #(.COPIES(CORE_COPIES)) core_reset_sync (
-    .clk(core_clk), .reset_in(!lock_a | core_request_hold), .reset_out(core_reset)
+  logic core_reset_local, core_reset_global;
+  logic [1:0] sdram_reset_local;
+  logic sdram_reset_global;
+
+  reset_sync core_reset_sync (
+    .clk(core_clk), .reset_in(!lock_a | core_request_hold), .reset_out(core_reset_local)
   );
-  reset_sync #(.COPIES(SDRAM_COPIES)) sdram_reset_sync (
-    .clk(sdram_clk), .reset_in(!lock_a | domain_reset[2]), .reset_out(sdram_reset)
+  reset_sync #(.COPIES(2)) sdram_reset_sync (
+    .clk(sdram_clk), .reset_in(!lock_a | domain_reset[2]), .reset_out(sdram_reset_local)
   );
+
+  // Carry the core and sdram resets on global lines
+  // A fabric copy with a thousand loads spread over the die was routed for
+  // over 8 ns, while a global line reaches every LSR input at one delay.
+  // The SDRAM pin registers keep a fabric copy, because the global lines do
+  // not reach the I/O cells' LSR inputs.
+  DCCA global_f_sdram_reset (.CLKI(sdram_reset_local[0]), .CE(1'b1), .CLKO(sdram_reset_global));
+  DCCA global_e_core_reset  (.CLKI(core_reset_local),     .CE(1'b1), .CLKO(core_reset_global));
+
+  always_comb begin
+    core_reset  = {CORE_COPIES{core_reset_global}};
+    sdram_reset = {SDRAM_COPIES{sdram_reset_global}};
+    sdram_reset[SDRAM_LOCAL] = sdram_reset_local[1];
+  end
+
   reset_sync eth_rx_reset_sync (
     .clk(eth_rx_clk), .reset_in(rx_clock_absent | domain_reset[3]), .reset_out(eth_rx_reset)
   );

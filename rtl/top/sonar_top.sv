@@ -82,7 +82,7 @@ module sonar_top
   logic link_clock_absent;
   config_t settings;
 
-  clock_reset #(.CORE_COPIES(CORE_COPIES), .SDRAM_COPIES(SDRAM_COPIES)) clocks (
+  clock_reset #(.CORE_COPIES(CORE_COPIES), .SDRAM_COPIES(SDRAM_COPIES), .SDRAM_LOCAL(SDRAM_MEMORY)) clocks (
     .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8), .link_clk(link_clk), .eth_rx_clk(rgmii_rxc),
     .domain_reset(settings.domain_reset), .link_clock_absent(link_clock_absent),
     .core_clk(core_clk), .sdram_clk(sdram_domain_clk), .sdram_pin_clk(sdram_pin_clk),

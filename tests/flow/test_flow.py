@@ -186,6 +186,110 @@ def test_seeds(work):
     check(result.returncode != 0 and "FAIL committed seed 1" in result.stdout, "failing committed seed fails")
 
 
+# Packer report
+
+PACK_ROWS = {"TRELLIS_IO": (117, 365), "DCCA": (8, 56), "DP16KD": (157, 208), "MULT18X18D": (131, 156),
+             "EHXPLLL": (3, 4), "IOLOGIC": (67, 224), "SIOLOGIC": (43, 141), "TRELLIS_FF": (46623, 83640),
+             "TRELLIS_COMB": (41300, 83640), "TRELLIS_RAMW": (136, 10455)}
+
+
+def write_pack_run(folder, rows=None, report_rows=None, cut_after=None, status=0, extra=()):
+    """A run folder as make synth-pack leaves it, with the cell counts given."""
+    folder = Path(folder)
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    rows = dict(PACK_ROWS if rows is None else rows)
+    lines = [f"Info: constraining clock net '{PORTS.get(clock, clock)}' to {target:.2f} MHz"
+             for clock, target in DOMAINS.items()]
+    lines += ["", "Info: Logic utilisation before packing:", "Info:     Total LUT4s:     37219/83640    44%",
+              "Info:         logic LUTs:  22231/83640    26%", "", "Info:      Total DFFs:     46777/83640    55%",
+              "", "Info: Packing IOs..", "Info: Packing constants..", "Info: Packing carries...",
+              "Info: Packing LUTs...", "Info: Packing LUT5-7s...", "Info: Packing FFs...",
+              "Info: Promoting globals...", "Info: Checksum: 0x28050c97", "", "Info: Device utilisation:"]
+    lines += [f"Info: \t{name:>20}: {used:>7}/{available:>7} {100 * used // available:>4}%"
+              for name, (used, available) in rows.items()]
+    lines += ["", *extra, "Info: Program finished normally."]
+    if cut_after is not None:
+        lines = lines[:lines.index(cut_after) + 1]
+    (folder / "nextpnr.log").write_text("\n".join(lines) + "\n")
+    report_rows = rows if report_rows is None else report_rows
+    (folder / "report.json").write_text(json.dumps({"utilization": {
+        name: {"used": used, "available": available} for name, (used, available) in report_rows.items()}}))
+    if status is not None:
+        (folder / "nextpnr.status").write_text(f"{status}\n")
+    return folder
+
+
+def report_pack(folder):
+    result = run([sys.executable, str(SCRIPTS / "report_pack.py"), str(folder)])
+    return result.returncode, result.stdout
+
+
+def test_pack_report(work):
+    print("test_flow: packer report on synthetic and real runs", flush=True)
+    code, text = report_pack(write_pack_run(work / "clean"))
+    check(code == 0 and "PASS packer ran to its end" in text and re.search(r"MULT18X18D\s+131 of\s+156", text),
+          "clean packer run passes with its figures printed")
+
+    code, text = report_pack(write_pack_run(work / "cut", cut_after="Info: Packing LUTs..."))
+    check(code != 0 and "FAIL packer log stops short" in text and "FAIL log has no device utilisation" in text,
+          "truncated packer log fails")
+
+    code, text = report_pack(write_pack_run(work / "unfinished", cut_after="Info: \t        TRELLIS_RAMW:"
+                                            "     136/  10455    1%"))
+    check(code != 0 and "missing in order: Program finished normally." in text, "log without its closing line fails")
+
+    rows = dict(PACK_ROWS, DP16KD=(209, 208))
+    code, text = report_pack(write_pack_run(work / "full_ram", rows=rows))
+    check(code != 0 and "FAIL DP16KD 209 of 208 does not fit the device" in text,
+          "one block RAM over the device fails although nextpnr prints 100 %")
+
+    rows = dict(PACK_ROWS, TRELLIS_COMB=(83641, 83640))
+    code, text = report_pack(write_pack_run(work / "full_logic", rows=rows))
+    check(code != 0 and "FAIL TRELLIS_COMB 83641 of 83640" in text, "logic over the device fails")
+
+    rows = {name: value for name, value in PACK_ROWS.items() if name != "EHXPLLL"}
+    code, text = report_pack(write_pack_run(work / "no_pll", rows=rows))
+    check(code != 0 and "FAIL EHXPLLL missing from the device utilisation table" in text,
+          "table without the PLL row fails")
+
+    folder = write_pack_run(work / "garbled")
+    log = (folder / "nextpnr.log").read_text().replace("DCCA:       8/", "DCCA:       8 of ")
+    (folder / "nextpnr.log").write_text(log)
+    code, text = report_pack(folder)
+    check(code != 0 and "device utilisation line not understood" in text, "unparsed utilisation line fails")
+
+    code, text = report_pack(write_pack_run(work / "other_report", report_rows=dict(PACK_ROWS, DCCA=(9, 56))))
+    check(code != 0 and "FAIL report.json and the log differ for DCCA" in text, "report.json of another run fails")
+
+    code, text = report_pack(write_pack_run(work / "status", status=None))
+    check(code != 0 and "FAIL nextpnr exit status not recorded" in text, "run without an exit status fails")
+
+    code, text = report_pack(write_pack_run(work / "placed", extra=["Info: Running Static placer..."]))
+    check(code != 0 and "FAIL log runs past packing" in text, "run that goes on to placement fails")
+
+    # The real packer on a probe that fits and on one with a block RAM too many
+    for label, copies, fits in (("fits", 4, True), ("over", 209, False)):
+        folder = work / label
+        folder.mkdir(parents=True, exist_ok=True)
+        netlist = folder / "probe.json"
+        result = run(["yosys", "-q", "-p", f"read_verilog -lib +/ecp5/cells_sim.v; read_verilog -sv "
+                      f"{ROOT / 'tests/cases/flow_pack_probe.sv'}; chparam -set COPIES {copies} flow_pack_probe; "
+                      f"synth_ecp5 -top flow_pack_probe -json {netlist}"], timeout=600)
+        check(result.returncode == 0, f"pack probe with {copies} block RAMs synthesized")
+        if result.returncode != 0:
+            continue
+        result = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--pack-only", "--report",
+                                                  str(folder / "report.json"), "--log", str(folder / "nextpnr.log"),
+                                                  "-q"], timeout=600)
+        (folder / "nextpnr.status").write_text(f"{result.returncode}\n")
+        code, text = report_pack(folder)
+        over = f"FAIL DP16KD {copies} of 208 does not fit the device" in text
+        check("PASS packer ran to its end" in text and "PASS report.json utilization equals the log" in text
+              and over != fits and ("PASS every cell type fits" in text) == fits,
+              f"real packer log read, {copies} block RAMs {'fit' if fits else 'fail'} (nextpnr exit {result.returncode})")
+
+
 # Flow options
 
 def forbidden_in(text):
@@ -223,6 +327,25 @@ def test_options(work):
     result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "FLOORPLAN=1"])
     check("--pre-place constraints/floorplan.py" in result.stdout and "seed1_floorplan" in result.stdout,
           "FLOORPLAN=1 adds the floorplan in a folder of its own")
+
+    # The packer stage reads what make pnr reads
+    def inputs(command):
+        words = command.split()
+        return [word for word in words if re.fullmatch(r"--(?:um5g-|um-)?\d+k", word)] + \
+            [(word, words[index + 1]) for index, word in enumerate(words) if word in ("--package", "--speed",
+                                                                                      "--json", "--lpf")]
+
+    pnr = [line for line in joined(run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}"]).stdout)
+           .splitlines() if "nextpnr-ecp5 " in line and "--version" not in line]
+    result = run(["make", "-n", "--no-print-directory", "synth-pack", f"BUILD={dry}"])
+    result.stdout = joined(result.stdout)
+    commands = [line for line in result.stdout.splitlines() if "nextpnr-ecp5 " in line and "--version" not in line]
+    check(result.returncode == 0 and len(commands) == 1 and len(pnr) == 1 and "--pack-only" in commands[0]
+          and inputs(commands[0]) == inputs(pnr[0]) and not forbidden_in(result.stdout),
+          f"make synth-pack runs the packer alone on the device, pin file and netlist of make pnr "
+          f"({inputs(commands[0]) if commands else None})")
+    check(all(script in result.stdout for script in ("report_synth.py", "check_reset_copies.py", "report_pack.py"))
+          and "nextpnr.status" in result.stdout, "make synth-pack keeps the synthesis checks and runs the packer report")
 
     bad = "nextpnr-ecp5 --85k --json x.json --lpf a.lpf --timing-allow-fail --seed 2\n"
     check(forbidden_in(bad) == ["--timing-allow-fail"], "option check finds an allow option")
@@ -419,18 +542,34 @@ def test_nextpnr(work):
           f"overfull region stops nextpnr (exit {code})")
 
 
-def reset_netlist(path, merged):
-    """A netlist with two copies of each domain reset, 25 loads each."""
+def reset_netlist(path, fault=None):
+    """A netlist with each domain reset on a DCCA, and the sdram pin copy of its own."""
     cells, bits = {}, {}
-    for net, base in (("core_resets", 10), ("sdram_resets", 20)):
-        # Synthesis that merges the copies names one bit twice
-        bits[net] = [base, base] if merged else [base, base + 1]
-        for copy, bit in enumerate(bits[net]):
-            cells[f"{net}_copy{copy}"] = {"type": "TRELLIS_FF", "port_directions": {"Q": "output"},
-                                          "connections": {"Q": [bit]}}
-            for load in range(25):
-                cells[f"{net}_load{copy}_{load}"] = {"type": "TRELLIS_FF", "port_directions": {"LSR": "input"},
-                                                     "connections": {"LSR": [bit]}}
+
+    def flip_flop(name, bit):
+        cells[name] = {"type": "TRELLIS_FF", "port_directions": {"Q": "output"}, "connections": {"Q": [bit]}}
+
+    def loads(name, bit, count):
+        for load in range(count):
+            cells[f"{name}_load{load}"] = {"type": "TRELLIS_FF", "port_directions": {"LSR": "input"},
+                                           "connections": {"LSR": [bit]}}
+
+    for net, base, width, count in (("core_resets", 10, 13, 1200), ("sdram_resets", 20, 8, 150)):
+        source, line = base, base + 1
+        flip_flop(f"{net}_sync", source)
+        if fault == "fabric" and net == "core_resets":
+            # Synthesis that drops the buffer leaves a flip-flop on the line
+            line = source
+        else:
+            cells[f"{net}_buffer"] = {"type": "DCCA", "port_directions": {"CLKI": "input", "CLKO": "output"},
+                                      "connections": {"CLKI": [source], "CLKO": [line]}}
+        loads(net, line, count)
+        bits[net] = [line] * width
+    local = 40 if fault != "merged" else 20
+    if local != 20:
+        flip_flop("sdram_pin_copy", local)
+    bits["sdram_resets"][6] = local
+    loads("sdram_pin", local, 30)
     module = {"cells": cells, "netnames": {net: {"bits": value} for net, value in bits.items()}}
     Path(path).write_text(json.dumps({"modules": {"sonar_top": module}}))
 
@@ -438,15 +577,55 @@ def reset_netlist(path, merged):
 def test_reset_copies(work):
     work.mkdir(parents=True, exist_ok=True)
     script = str(SCRIPTS / "check_reset_copies.py")
-    reset_netlist(work / "good.json", merged=False)
+    reset_netlist(work / "good.json")
     result = run([sys.executable, script, str(work / "good.json"), "sonar_top"])
-    check(result.returncode == 0 and "4 passed, 0 failed" in result.stdout, "distinct reset copies pass")
-    reset_netlist(work / "merged.json", merged=True)
+    check(result.returncode == 0 and "5 passed, 0 failed" in result.stdout, "reset lines on DCCAs pass")
+    reset_netlist(work / "fabric.json", fault="fabric")
+    result = run([sys.executable, script, str(work / "fabric.json"), "sonar_top"])
+    check(result.returncode != 0 and "FAIL core_resets: global copies are driven by" in result.stdout,
+          "a reset line without its DCCA fails")
+    reset_netlist(work / "merged.json", fault="merged")
     result = run([sys.executable, script, str(work / "merged.json"), "sonar_top"])
-    check(result.returncode != 0 and "FAIL core_resets: 1 flip-flops for 2 copies" in result.stdout,
-          "merged reset copies fail")
+    check(result.returncode != 0 and "FAIL sdram_resets: copy 6 is a flip-flop of its own" in result.stdout,
+          "a pin copy merged into the synchronizer fails")
     result = run([sys.executable, script, str(work / "missing.json"), "sonar_top"])
     check(result.returncode != 0 and "FAIL cannot read" in result.stdout, "missing netlist fails")
+
+
+def routed_run(folder, unrouted=False, skipped=False):
+    """A routed netlist and log with one buffered clock net."""
+    folder.mkdir(parents=True, exist_ok=True)
+    cells = {
+        "buffer": {"type": "DCCA", "port_directions": {"CLKI": "input", "CLKO": "output"},
+                   "connections": {"CLKI": [2], "CLKO": [3]}},
+        "pll": {"type": "EHXPLLL", "port_directions": {"CLKOP": "output"}, "connections": {"CLKOP": [2]}},
+        "flop": {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "Q": "output", "DI": "input"},
+                 "connections": {"CLK": [3], "Q": [4], "DI": [4]}},
+    }
+    routing = {"attributes": {"ROUTING": "X1/Y1/A;X1/Y1/P;1"}}
+    netnames = {"pll_out": {"bits": [2], **routing},
+                "core_clk": {"bits": [3], "attributes": {"ROUTING": "" if unrouted else "X2/Y2/G;;1"}},
+                "q": {"bits": [4], **routing}}
+    module = {"cells": cells, "netnames": netnames}
+    (folder / "routed.json").write_text(json.dumps({"modules": {"top": module}}))
+    log = "Info: Routing globals...\n"
+    if not skipped:
+        log += "Info:     routing clock net core_clk using global 7\n"
+    (folder / "nextpnr.log").write_text(log)
+
+
+def test_routed(work):
+    script = str(SCRIPTS / "check_routed.py")
+    routed_run(work / "good")
+    result = run([sys.executable, script, str(work / "good")])
+    check(result.returncode == 0 and "2 passed, 0 failed" in result.stdout, "routed run with its global passes")
+    routed_run(work / "open", unrouted=True, skipped=True)
+    result = run([sys.executable, script, str(work / "open")])
+    check(result.returncode != 0 and "FAIL 1 driven nets with loads are unrouted: core_clk" in result.stdout
+          and "FAIL the log has no global line assignments" in result.stdout,
+          "a skipped buffer with its net unrouted fails")
+    result = run([sys.executable, script, str(work / "missing")])
+    check(result.returncode != 0 and "FAIL cannot read" in result.stdout, "missing run fails")
 
 
 def main():
@@ -457,11 +636,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     test_report(work / "report")
+    test_pack_report(work / "pack")
     test_seeds(work / "seeds")
     test_options(work / "options")
     test_runner(work / "runner")
     test_floorplan_table()
     test_reset_copies(work / "resets")
+    test_routed(work / "routed")
     test_nextpnr(work / "nextpnr")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
