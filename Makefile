@@ -16,14 +16,14 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Checks run by continuous integration, side by side except where suites
-# share a build folder; synthesis, place and route and packing run beside
-# the others
+# share a build folder; synthesis and the packer run beside the others, and
+# the routed pack is left to the release
 CI_SINGLE     := lint-tx lint-sdram lint-fan lint-fan2 lint-link lint-ddc lint-beam lint-host
 CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
                  test-sdram test-fan test-fan2 test-link test-common test-ddc test-beam test-host \
                  netlist-beam netlist-ddc netlist-link test-bus-sync test-tb test-tb-speeds test-tb-resets test-tb-resets-tx test-tb-link \
                  test-tb-duty test-tb-drift test-tb-host test-tb-commands test-faults test-flowcheck test-survey
-CI_BACKGROUND := pack
+CI_BACKGROUND := synth-pack
 
 ci:
 	$(PYTHON) scripts/run_tests.py --jobs $(CI_JOBS) --first $(CI_FIRST) --background $(CI_BACKGROUND) \

@@ -1,11 +1,18 @@
 # Flow scripts: place-and-route report, seed table, test runner, floorplan
 
 FLOWCHECK_BUILD := $(BUILD)/flowcheck
+
+# Chains side by side on the 15 cores of the CI machine. Once the shared
+# testbench build exists, the nine top-level suites run 13 simulations of
+# one core each, so with synthesis and one more chain the cores are full.
+# More chains would share the cores with test-tb-link, whose 30 ms of
+# simulated time set the wall time of CI.
 CI_JOBS ?= 10
 
-# Suites that run longest, started first
-CI_FIRST ?= test-tb-resets test-tb-link test-tb-drift test-tb-duty test-tb-resets-tx test-tb-speeds \
-            test-tb test-faults test-beam
+# Suites started first: every top-level suite, so that all of them wait for
+# the one shared build, then the longest of the others
+CI_FIRST ?= test-tb-link test-tb-resets-tx test-tb-resets test-tb-duty test-tb-speeds test-tb \
+            test-tb-drift test-tb-host test-tb-commands test-fan2 test-faults test-beam
 
 .PHONY: test-flowcheck
 

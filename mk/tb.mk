@@ -47,11 +47,30 @@ TB_TOP_SOURCES := $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TOP)
 TB_COVERAGE ?=
 TB_BUILD_SOURCES := $(if $(TB_COVERAGE),$(addprefix $(TB_DIR)/source/,$(shell cat $(TB_DIR)/source/sources.f)),$(TB_TOP_SOURCES))
 
+# Every case folder links to one shared build, so that the cases of CI
+# compile the top level once. The build runs in a make of its own under a
+# lock, so the cases that wait for it find it up to date and never compile
+# into the same objects. The coverage build keeps its own folder.
+TB_SHARED_DIR := $(abspath $(BUILD)/tb_top)
+TB_OWN_BUILD := $(or $(TB_COVERAGE),$(filter $(TB_SHARED_DIR),$(abspath $(TB_DIR))))
+
+.PHONY: tb-build-shared
+
+ifeq ($(TB_OWN_BUILD),)
+$(TB_DIR)/top/tb_top: tb-build-shared
+	mkdir -p $(TB_DIR)/top
+	ln -sfn $(TB_SHARED_DIR)/top/tb_top $@
+
+tb-build-shared:
+	mkdir -p $(TB_SHARED_DIR) && flock $(TB_SHARED_DIR)/build.lock \
+	  $(MAKE) --no-print-directory TB_DIR=$(TB_SHARED_DIR) tb-build
+else
 $(TB_DIR)/top/tb_top: $(TB_BUILD_SOURCES)
 	mkdir -p $(TB_DIR)/top
 	$(TB_VERILATOR) $(TB_DEFINES) $(if $(TB_COVERAGE),--coverage-line) $(TB_FAST) --top-module tb_top \
 		-Mdir $(TB_DIR)/top/obj -o ../tb_top $(TB_BUILD_SOURCES) > $(TB_DIR)/top/build.log 2>&1 \
 		|| (tail -30 $(TB_DIR)/top/build.log; false)
+endif
 
 # Production parameters of the top level, for the full-length ping
 tb-build-full: $(TB_DIR)/full/tb_top
@@ -110,18 +129,21 @@ xcheck-tb:
 		|| (grep -v 'qualities are ignored\|constant selects in always_' $(TB_DIR)/xcheck/build.log | tail -30; false)
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) xcheck
 
-# Short pings at the two ends of the sound speed range, worst near-field tables
+# Short pings at the two ends of the sound speed range, worst near-field
+# tables, side by side
 test-tb-speeds:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1400
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1600
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1400 near_1600
 
-# Each domain reset alone in mid-traffic, short pings, in two cases that
-# run side by side in their own build folders
+# Each domain reset alone in mid-traffic, short pings. Each case runs its
+# reset plan in two parts side by side, each part from its own power-up,
+# because the whole plan in one run sets the wall time of CI.
 test-tb-resets:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets --make "$(MAKE)" top resets_1500
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets --make "$(MAKE)" top \
+	  resets_1500@eth_rx,eth_tx,sdram resets_1500@link,sdram_upload
 
 test-tb-resets-tx:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top resets_tx_core_1500
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
+	  resets_tx_core_1500@tx resets_tx_core_1500@core
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
 # near field, about 60 ms of simulated time

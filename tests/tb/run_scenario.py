@@ -404,9 +404,16 @@ def main():
     if unknown:
         parser.error(f"unknown scenarios {unknown}, known {sorted(SCENARIOS)}")
 
-    for name in arguments.scenarios:
-        print(f"Running scenario {name}", flush=True)
-        run_scenario(arguments, name)
+    if len(arguments.scenarios) == 1:
+        print(f"Running scenario {arguments.scenarios[0]}", flush=True)
+        run_scenario(arguments, arguments.scenarios[0])
+    elif arguments.scenarios:
+        command = [sys.executable, str(Path(__file__).resolve()), "--build", arguments.build,
+                   "--make", arguments.make] + [f"--plusarg={plusarg}" for plusarg in arguments.plusarg]
+        print(f"Running {len(arguments.scenarios)} scenarios side by side", flush=True)
+        started = time.time()
+        run_tb.run_side_by_side([(name, command + [name]) for name in arguments.scenarios])
+        results.note(f"scenarios {' '.join(arguments.scenarios)}: {time.time() - started:.0f} s of wall time")
     if arguments.range_zero:
         print("Comparing range zero across runs", flush=True)
         compare_range_zero([Path(arguments.build) / "top" / f"run_{name}" for name in arguments.range_zero])

@@ -8,6 +8,7 @@ import select
 import shlex
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -131,6 +132,50 @@ def simulate(binary, arguments, label, timeout):
                          f"tally {tally}, counted {tuple(counted)}")
 
 
+def run_side_by_side(units):
+    """Run each (label, command) in a process of its own, all at once, and
+    fold their checks into the results. Progress lines are shown as they
+    come, and the lines of each run together when it ends."""
+    printing = threading.Lock()
+
+    def run(label, command):
+        started = time.time()
+        lines = []
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=ROOT,
+                                   text=True, bufsize=1)
+        for line in process.stdout:
+            line = line.rstrip("\n")
+            lines.append(line)
+            if line.startswith(("     sim ", "Running ")):
+                with printing:
+                    print(f"     {label}: {line.strip()}", flush=True)
+        process.wait()
+        return lines, process.returncode, time.time() - started
+
+    threads, outcomes = [], {}
+    for label, command in units:
+        thread = threading.Thread(target=lambda label=label, command=command:
+                                  outcomes.__setitem__(label, run(label, command)))
+        thread.start()
+        threads.append(thread)
+    for thread in threads:
+        thread.join()
+
+    for label, _ in units:
+        lines, code, elapsed = outcomes[label]
+        tallies = [TALLY.match(line) for line in lines if TALLY.match(line)]
+        tally = (int(tallies[-1].group(1)), int(tallies[-1].group(2))) if tallies else None
+        counted = (sum(line.startswith("PASS ") for line in lines), sum(line.startswith("FAIL ") for line in lines))
+        print(f"---- {label}", flush=True)
+        for line in lines:
+            if not TALLY.match(line) and not line.startswith("     sim "):
+                print(line, flush=True)
+        results.passed += counted[0]
+        results.failed += counted[1]
+        results.check(tally is not None and tally == counted and (code == 0) == (counted[1] == 0),
+                      f"{label}_part_finished", f"tally {tally}, counted {counted}, exit {code}, {elapsed:.0f} s")
+
+
 def harness_inputs(work):
     """Random staves, a table-sized image and the loopback script."""
     work.mkdir(parents=True, exist_ok=True)
@@ -173,7 +218,7 @@ def run_harness(arguments):
                   f"{len(marks)} marks")
 
 
-def run_top(arguments, case_name, timeout, full=False):
+def run_top(arguments, case_name, timeout, full=False, plan=None):
     top = ROOT / "rtl" / "top" / "sonar_top.sv"
     if not results.check(top.exists(), "top_level_present", str(top.relative_to(ROOT))):
         return
@@ -181,7 +226,8 @@ def run_top(arguments, case_name, timeout, full=False):
     if not results.check(case.exists(), "case_present", str(case.relative_to(ROOT))):
         return
     flavour = "coverage" if arguments.coverage else "full" if full else "top"
-    work = Path(arguments.build) / flavour / f"run_{case_name}"
+    label = case_name + "".join(f"+{step}" for step in plan or [])
+    work = Path(arguments.build) / flavour / f"run_{label}"
     model_dir = work / "model"
     model_dir.mkdir(parents=True, exist_ok=True)
     done = subprocess.run([sys.executable, "-m", "sonar.chain", str(case), str(model_dir)],
@@ -189,6 +235,8 @@ def run_top(arguments, case_name, timeout, full=False):
     if not results.check(done.returncode == 0, "model_writes_expected_files", done.stderr[-400:]):
         return
     config = json.loads(case.read_text())
+    if plan:
+        config["reset_plan"] = plan
     preload = arguments.preload
     scenario = config.get("scenario")
     pings = config.get("pings", 1)
@@ -227,7 +275,7 @@ def run_top(arguments, case_name, timeout, full=False):
         plusargs.append(f"+verilator+coverage+file+{data}")
     elif not build(arguments.make, "tb-build-full" if full else "tb-build", flavour):
         return
-    simulate(binary, plusargs, f"top_{case_name}", timeout)
+    simulate(binary, plusargs, f"top_{label}", timeout)
     if arguments.coverage:
         report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
     if scenario:
@@ -314,6 +362,29 @@ def run_xcheck(arguments):
              "xcheck", XCHECK_TIMEOUT_S)
 
 
+def run_cases(arguments):
+    """Cases side by side, each in a process of its own. A case given as
+    CASE@STEP,STEP runs only those steps of its reset plan, and the parts of
+    one case must run every step of its plan once, in order."""
+    parts = {}
+    for unit in arguments.case:
+        case, _, steps = unit.partition("@")
+        if steps:
+            parts.setdefault(case, []).extend(steps.split(","))
+    for case, steps in parts.items():
+        path = ROOT / "tests" / "cases" / f"{case}.json"
+        plan = json.loads(path.read_text()).get("reset_plan") if path.exists() else None
+        results.check(steps == plan, f"{case}_parts_run_the_plan", f"parts {steps}, plan {plan}")
+
+    command = [sys.executable, str(Path(__file__).resolve()), "--build", arguments.build, "--make", arguments.make]
+    command += ([] if arguments.preload else ["--upload"]) + (["--coverage"] if arguments.coverage else [])
+    command += [f"--plusarg={plusarg}" for plusarg in arguments.plusarg]
+    print(f"Running {len(arguments.case)} cases side by side", flush=True)
+    started = time.time()
+    run_side_by_side([(unit, command + ["top", unit]) for unit in arguments.case])
+    results.note(f"cases {' '.join(arguments.case)}: {time.time() - started:.0f} s of wall time")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/tb")
@@ -343,12 +414,14 @@ def main():
     if arguments.mode == "xcheck":
         print("Running the four-state reset check", flush=True)
         run_xcheck(arguments)
-    if arguments.mode == "top":
-        for case in arguments.case:
-            print(f"Running case {case}", flush=True)
-            started = time.time()
-            run_top(arguments, case, 3600)
-            results.note(f"case {case}: {time.time() - started:.0f} s of wall time")
+    if arguments.mode == "top" and len(arguments.case) == 1:
+        case, _, steps = arguments.case[0].partition("@")
+        print(f"Running case {arguments.case[0]}", flush=True)
+        started = time.time()
+        run_top(arguments, case, 3600, plan=steps.split(",") if steps else None)
+        results.note(f"case {arguments.case[0]}: {time.time() - started:.0f} s of wall time")
+    elif arguments.mode == "top":
+        run_cases(arguments)
     if arguments.mode == "full":
         print("Running the full-length ping", flush=True)
         run_top(arguments, "full_1500", 6 * 3600, full=True)
