@@ -97,29 +97,70 @@ module datagram_sender
   end
 
   // Header words, two pad bytes first
-  logic [31:0] header_word;
+  function automatic logic [31:0] header_field(input logic [3:0] index);
+    case (index)
+      4'd0:    return {16'h0, destination_mac[47:32]};
+      4'd1:    return destination_mac[31:0];
+      4'd2:    return station_mac[47:16];
+      4'd3:    return {station_mac[15:0], ETHERTYPE_IPV4};
+      4'd4:    return {16'h4500, total_length};
+      4'd5:    return 32'h0000_4000;
+      4'd6:    return {IP_TTL, PROTOCOL_UDP, 16'h0};
+      4'd7:    return station_ip;
+      4'd8:    return destination_ip;
+      4'd9:    return {COMMAND_PORT, data_port};
+      default: return {udp_length, 16'h0};
+    endcase
+  endfunction
+
+  // Step the header index
+  logic [3:0] header_index_next;
 
   always_comb begin
-    case (header_index)
-      4'd0:    header_word = {16'h0, destination_mac[47:32]};
-      4'd1:    header_word = destination_mac[31:0];
-      4'd2:    header_word = station_mac[47:16];
-      4'd3:    header_word = {station_mac[15:0], ETHERTYPE_IPV4};
-      4'd4:    header_word = {16'h4500, total_length};
-      4'd5:    header_word = 32'h0000_4000;
-      4'd6:    header_word = {IP_TTL, PROTOCOL_UDP, 16'h0};
-      4'd7:    header_word = station_ip;
-      4'd8:    header_word = destination_ip;
-      4'd9:    header_word = {COMMAND_PORT, data_port};
-      default: header_word = {udp_length, 16'h0};
-    endcase
+    header_index_next = header_index;
+    if (accept && payload_last[fill_source]) header_index_next = '0;
+    if (buffer_state == HEADER)              header_index_next = header_index + 1'b1;
   end
 
-  assign buffer_write      = (accept && !fill_bad) || buffer_state == HEADER;
-  assign buffer_write_data = (buffer_state == HEADER) ? header_word : payload_data[fill_source];
+  // Choose each byte lane of the header word from its own copy of the
+  // index. The copies are equal, so they are kept, or synthesis merges
+  // them back into one register that drives every lane.
+  logic [31:0] header_data;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    (* keep *) logic [3:0] index_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) index_copy <= '0;
+      else       index_copy <= header_index_next;
+    end
+
+    always_ff @(posedge clk) begin
+      header_data[8*lane +: 8] <= header_field(index_copy)[8*lane +: 8];
+    end
+  end
+
+  // Write each header word one cycle after it is chosen, so the field
+  // multiplexer ends in a register and the buffer input sees a 3:1 choice.
+  // The last word lands in the first READY cycle, long before it is read.
+  logic        header_write;
+  logic [3:0]  header_address;
 
   always_ff @(posedge clk) begin
-    if (buffer_write) buffer[(buffer_state == HEADER) ? 9'(header_index) : write_pointer] <= buffer_write_data;
+    header_address <= header_index;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) header_write <= 1'b0;
+    else       header_write <= buffer_state == HEADER;
+  end
+
+  assign buffer_write      = (accept && !fill_bad) || header_write;
+  assign buffer_write_data = header_write ? header_data : payload_data[fill_source];
+
+  always_ff @(posedge clk) begin
+    if (buffer_write) buffer[header_write ? 9'(header_address) : write_pointer] <= buffer_write_data;
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -134,6 +175,7 @@ module datagram_sender
       header_index  <= '0;
       settle        <= '0;
     end else begin
+      header_index <= header_index_next;
       case (buffer_state)
         EMPTY: begin
           if (payload_valid != 2'b00) begin
@@ -153,8 +195,7 @@ module datagram_sender
             if (!fill_bad) write_pointer <= write_pointer + 1'b1;
             if (write_pointer == 9'(HEADER_WORDS + PAYLOAD_WORDS)) fill_bad <= 1'b1;
             if (payload_last[fill_source]) begin
-              settle       <= '0;
-              header_index <= '0;
+              settle <= '0;
               if (!fill_bad && destination_valid && write_pointer == last_pointer) buffer_state <= SETTLE;
               else                                                                 buffer_state <= EMPTY;
             end
@@ -167,7 +208,6 @@ module datagram_sender
         end
 
         HEADER: begin
-          header_index <= header_index + 1'b1;
           if (header_index == 4'(HEADER_WORDS - 1)) buffer_state <= READY;
         end
 
@@ -220,6 +260,7 @@ module datagram_sender
   logic        push_valid, push_ready, push;
   logic [31:0] push_data;
   logic [9:0]  words_left;
+  logic        final_word;
 
   fifo_stage #(.WIDTH(32)) word_stage (
     .clk(clk), .reset(reset), .flush(underrun),
@@ -251,7 +292,7 @@ module datagram_sender
   assign push_valid       = state == SEND && (source_reply ? reply_word_valid : fetch_step == 2'd2);
   assign push             = push_valid && push_ready;
   assign reply_word_ready = state == SEND && source_reply && push_ready;
-  assign send_done        = state == SEND && ((push && words_left == 10'd1) || underrun);
+  assign send_done        = state == SEND && ((push && final_word) || underrun);
 
   // Frame scheduler: a waiting reply goes before the next data datagram
   always_ff @(posedge clk or posedge reset) begin
@@ -259,6 +300,7 @@ module datagram_sender
       state         <= IDLE;
       source_reply  <= 1'b0;
       words_left    <= '0;
+      final_word    <= 1'b0;
       read_pointer  <= '0;
       fetch_step    <= '0;
       frame_valid   <= 1'b0;
@@ -278,6 +320,7 @@ module datagram_sender
             frame_ipv4       <= reply_descriptor.ipv4;
             frame_header_sum <= reply_descriptor.header_sum;
             words_left   <= reply_words;
+            final_word   <= reply_words == 10'd1;
             frame_bytes  <= reply_bytes;
             frame_valid  <= 1'b1;
             state        <= START;
@@ -286,6 +329,7 @@ module datagram_sender
             frame_ipv4       <= 1'b1;
             frame_header_sum <= header_sum;
             words_left   <= 10'(HEADER_WORDS) + 10'((held_length + 16'd3) >> 2);
+            final_word   <= 1'b0;
             frame_bytes  <= 11'(held_length) + 11'd44;
             frame_valid  <= 1'b1;
             state        <= START;
@@ -300,7 +344,12 @@ module datagram_sender
         end
 
         SEND: begin
-          if (push) words_left <= words_left - 1'b1;
+          // Flag the last word a push ahead to keep the count compare off
+          // the frame end decision
+          if (push) begin
+            words_left <= words_left - 1'b1;
+            final_word <= words_left == 10'd2;
+          end
           if (push && push_index != 4'd15) push_index <= push_index + 1'b1;
           if (fetch_step != 2'd2) fetch_step <= fetch_step + 1'b1;
           if (push && !source_reply) begin

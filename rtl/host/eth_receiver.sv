@@ -49,6 +49,14 @@ module eth_receiver
     endcase
   end
 
+  // Load the word on every byte and at every frame end. The FIFO takes it
+  // only with word_valid, so the push decision stays off the data inputs.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)          word_data <= '0;
+    else if (frame_end) word_data <= assembly_partial;
+    else                word_data <= assembly_next;
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       active           <= 1'b0;
@@ -66,7 +74,6 @@ module eth_receiver
       assembly         <= '0;
       closing          <= 1'b0;
       word_valid       <= 1'b0;
-      word_data        <= '0;
       descriptor_valid <= 1'b0;
       descriptor       <= '0;
       bad_frame        <= 1'b0;
@@ -112,7 +119,6 @@ module eth_receiver
         end else if (lane == 2'd3 && writing && !hold) begin
           if (word_room) begin
             word_valid <= 1'b1;
-            word_data  <= assembly_next;
           end else begin
             overflow <= 1'b1;
             writing  <= 1'b0;
@@ -127,7 +133,6 @@ module eth_receiver
         if (lane != 2'd0 && writing && !hold) begin
           if (word_room) begin
             word_valid <= 1'b1;
-            word_data  <= assembly_partial;
           end else begin
             overflow <= 1'b1;
             writing  <= 1'b0;

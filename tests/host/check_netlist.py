@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the synthesized register file for its setting copies and registered outputs."""
+"""Check the synthesized register file and host port for their kept copies and registered outputs."""
 
 import argparse
 import json
@@ -18,6 +18,11 @@ COPIES = {
 # Index copies of the counter read mux, which must not merge
 INDEX_COPIES = ("counter_index_low", "counter_index_high")
 INDEX_BITS = 4
+
+# Header index copies of the datagram sender, one per byte lane, which must
+# not merge
+LANE_COPIES = tuple(f"sender.lanes[{lane}].index_copy" for lane in range(4))
+LANE_BITS = 4
 
 # Ports that must come straight from flip-flops. The domain resets in
 # config_out feed asynchronous reset inputs.
@@ -64,6 +69,22 @@ def check_index_copies(tally, module, drivers):
     tally.check(not shared, f"counter index copies share no flip-flop ({len(shared)} shared)")
 
 
+def check_lane_copies(tally, module, drivers):
+    cells = set()
+    for net in LANE_COPIES:
+        bits = net_bits(module, net)
+        if bits is None:
+            tally.check(False, f"{net} present in the netlist")
+            continue
+        owners = {drivers.get(bit) for bit in bits}
+        tally.check(None not in owners and len(owners) == LANE_BITS,
+                    f"{net} held in {len(owners - {None})} flip-flops (expected {LANE_BITS})")
+        cells |= owners - {None}
+    expected = LANE_BITS * len(LANE_COPIES)
+    tally.check(len(cells) == expected, f"sender header index copies hold {len(cells)} distinct flip-flops "
+                f"(expected {expected})")
+
+
 def check_registered_ports(tally, module, drivers):
     for port in REGISTERED_PORTS:
         entry = module["ports"].get(port)
@@ -79,25 +100,35 @@ def check_registered_ports(tally, module, drivers):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist of register_file from synthesis")
+    parser.add_argument("port_netlist", nargs="?",
+                        help="JSON netlist of host_port (default: host_port.json beside the first)")
     args = parser.parse_args()
+    port_netlist = args.port_netlist or str(Path(args.netlist).with_name("host_port.json"))
 
     tally = Tally()
-    try:
-        design = json.load(open(args.netlist))
-        module = design["modules"]["register_file"]
-    except (OSError, ValueError, KeyError) as error:
-        tally.check(False, f"netlist readable with a register_file module ({error})")
+    modules = {}
+    for path, top in ((args.netlist, "register_file"), (port_netlist, "host_port")):
+        print(f"reading {path}", flush=True)
+        try:
+            modules[top] = json.load(open(path))["modules"][top]
+        except (OSError, ValueError, KeyError) as error:
+            tally.check(False, f"{path} readable with a {top} module ({error})")
+    if len(modules) < 2:
         print(f"{tally.passed} passed, {tally.failed} failed")
         sys.exit(1)
 
-    print(f"reading {args.netlist}", flush=True)
+    module = modules["register_file"]
     drivers = flip_flop_outputs(module)
-    tally.check(len(drivers) > 0, f"flip-flops found in the netlist ({len(drivers)} outputs)")
-
+    tally.check(len(drivers) > 0, f"flip-flops found in register_file ({len(drivers)} outputs)")
     for copy, (original, width) in COPIES.items():
         check_copy(tally, module, drivers, copy, original, width)
     check_index_copies(tally, module, drivers)
     check_registered_ports(tally, module, drivers)
+
+    port = modules["host_port"]
+    port_drivers = flip_flop_outputs(port)
+    tally.check(len(port_drivers) > 0, f"flip-flops found in host_port ({len(port_drivers)} outputs)")
+    check_lane_copies(tally, port, port_drivers)
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)
