@@ -227,13 +227,13 @@ module beam_engine
 
   // Carry the fraction and phasor index with the samples
   logic [4:0] fraction_s7 [4:7];
-  logic [3:0] phase_s11 [4:11];
+  logic [3:0] phase_s10 [4:10];
 
   always_ff @(posedge clk) begin
     fraction_s7[4] <= code_s3[4:0];
-    phase_s11[4]   <= code_s3[3:0];
+    phase_s10[4]   <= code_s3[3:0];
     for (int stage = 5; stage <= 7; stage++) fraction_s7[stage] <= fraction_s7[stage - 1];
-    for (int stage = 5; stage <= 11; stage++) phase_s11[stage] <= phase_s11[stage - 1];
+    for (int stage = 5; stage <= 10; stage++) phase_s10[stage] <= phase_s10[stage - 1];
   end
 
   // Interpolate, u = (32 x0 + f (x1 - x0) + 16) >> 5
@@ -301,6 +301,7 @@ module beam_engine
   // Rotate with three multipliers: k1 = C (uI + uQ), k2 = uI (S - C), k3 = uQ (C + S)
   logic signed [16:0] gauss_a1_s12;
   logic signed [15:0] gauss_a2_s12, gauss_a3_s12;
+  logic signed [17:0] gauss_b1_s11, gauss_b2_s11, gauss_b3_s11;
   logic signed [17:0] gauss_b1_s12, gauss_b2_s12, gauss_b3_s12;
   logic signed [35:0] gauss_k1_s14, gauss_k2_s14, gauss_k3_s14;
   logic signed [35:0] gauss_k1_s15, gauss_k2_s15, gauss_k3_s15;
@@ -308,13 +309,23 @@ module beam_engine
   logic signed [35:0] rounded_rotated_i, rounded_rotated_q;
   logic signed [TERM_BITS-1:0] r_i_s17, r_q_s17;
 
+  // Look the table operands up a stage early and pass them through one
+  // more register. Synthesis maps a lookup onto the set and reset pins of
+  // its register, and a lookup at the multipliers drew the phase register's
+  // fan-out of 35 across the die into those pins.
+  always_ff @(posedge clk) begin
+    gauss_b1_s11 <= table_entry(PHASOR_C_BITS, phase_s10[10]);
+    gauss_b2_s11 <= table_entry(GAUSS_DIFFERENCE_BITS, phase_s10[10]);
+    gauss_b3_s11 <= table_entry(GAUSS_SUM_BITS, phase_s10[10]);
+  end
+
   always_ff @(posedge clk) begin
     gauss_a1_s12 <= u_i_s11 + u_q_s11;
     gauss_a2_s12 <= u_i_s11;
     gauss_a3_s12 <= u_q_s11;
-    gauss_b1_s12 <= table_entry(PHASOR_C_BITS, phase_s11[11]);
-    gauss_b2_s12 <= table_entry(GAUSS_DIFFERENCE_BITS, phase_s11[11]);
-    gauss_b3_s12 <= table_entry(GAUSS_SUM_BITS, phase_s11[11]);
+    gauss_b1_s12 <= gauss_b1_s11;
+    gauss_b2_s12 <= gauss_b2_s11;
+    gauss_b3_s12 <= gauss_b3_s11;
   end
 
   beam_multiply gauss_k1_multiply (

@@ -108,11 +108,7 @@ module beam_stream_control
   logic       request_event, request_waiting, request_hold, deciding;
   logic       load_abandon;
 
-  // Drive the assumed states from two copies of the proposal flag, one for
-  // the select terms and one for the other slot terms. They are kept apart
-  // from the flag that applies the decision, which has loads across every
-  // slot register, so that the decision starts on a short net.
-  (* keep *) logic proposal_valid, proposal_select, proposal_slot;
+  logic       proposal_valid;
 
   assign request_event = boundary_swap || load_abandon;
   assign request_hold  = request_waiting && request_event;
@@ -158,22 +154,9 @@ module beam_stream_control
     end
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) proposal_valid <= 1'b0;
     else       proposal_valid <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset) proposal_select <= 1'b0;
-    else       proposal_select <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset) proposal_slot <= 1'b0;
-    else       proposal_slot <= !request_event && {select_wait, write_wait, commit_wait, check_wait} != '0;
   end
 
   // Keep the result of a check until its decision is applied
@@ -241,7 +224,11 @@ module beam_stream_control
     end
   end
 
-  // Slot states that the decision of this cycle leaves, as decoded flags
+  // Slot states that the decision being applied leaves, as decoded flags in
+  // registers of their own. The decision formed in a cycle sets them, and a
+  // boundary or a load start sets them to the states that it leaves, so the
+  // next decision starts at flip-flops and not at a multiplexer between the
+  // applied and the registered states.
   logic [3:0]  assumed_committed, assumed_pending, assumed_loading;
   logic [3:0]  assumed_active, assumed_checking, assumed_writable, assumed_rejected;
   logic        assumed_checking_any;
@@ -249,54 +236,15 @@ module beam_stream_control
   logic [1:0]  assumed_pending_slot;
   logic [3:0]  assumed_pending_hot;
 
-  logic [3:0]  proposed_committed, proposed_pending, proposed_loading;
-  logic [3:0]  proposed_active, proposed_checking, proposed_writable, proposed_rejected;
-  logic        proposed_checking_any;
-  logic        proposed_pending_valid;
-  logic [1:0]  proposed_pending_slot;
-  logic [3:0]  proposed_pending_hot;
-
-  always_comb begin
-    if (proposal_select) begin
-      assumed_committed     = proposed_committed;
-      assumed_pending       = proposed_pending;
-      assumed_loading       = proposed_loading;
-      assumed_active        = proposed_active;
-      assumed_pending_valid = proposed_pending_valid;
-      assumed_pending_slot  = proposed_pending_slot;
-      assumed_pending_hot   = proposed_pending_hot;
-    end else begin
-      assumed_committed     = is_committed;
-      assumed_pending       = is_pending;
-      assumed_loading       = is_loading;
-      assumed_active        = is_active;
-      assumed_pending_valid = pending_valid;
-      assumed_pending_slot  = pending_slot;
-      assumed_pending_hot   = pending_hot;
-    end
-  end
-
-  always_comb begin
-    if (proposal_slot) begin
-      assumed_checking      = proposed_checking;
-      assumed_writable      = proposed_writable;
-      assumed_rejected      = proposed_rejected;
-      assumed_checking_any  = proposed_checking_any;
-    end else begin
-      assumed_checking      = is_checking;
-      assumed_writable      = is_writable;
-      assumed_rejected      = is_rejected;
-      assumed_checking_any  = is_checking_any;
-    end
-  end
-
   // Host selection. A pending or loading slot stays as it is, and the
   // active slot cancels a pending selection unless another slot is loading
-  logic select_committed, select_active, select_cancel;
+  logic loading_any, select_committed, select_active, select_cancel, select_moves;
 
+  assign loading_any      = assumed_loading != '0;
   assign select_committed = (select_wait & assumed_committed) != '0;
   assign select_active    = (select_wait & assumed_active) != '0;
-  assign select_cancel    = select_active && assumed_pending_valid && assumed_loading == '0;
+  assign select_cancel    = select_active && assumed_pending_valid && !loading_any;
+  assign select_moves     = select_committed || select_cancel;
 
   // Answer each select with the decision that the slot states took. The
   // answer is registered, so it comes with the states that it produced
@@ -305,7 +253,7 @@ module beam_stream_control
   assign select_decided  = select_wait != '0;
   assign select_accepted = select_committed
                            || (select_wait & (assumed_pending | assumed_loading)) != '0
-                           || (select_active && assumed_loading == '0);
+                           || (select_active && !loading_any);
 
   // Encode the selected slot
   logic [1:0] select_slot_code;
@@ -316,50 +264,54 @@ module beam_stream_control
       if (select_wait[slot]) select_slot_code = 2'(slot);
   end
 
-  // Form the decision on the waiting requests as decoded flags, each
-  // straight from the requests that take the slot
+  // Form the decision on the waiting requests as decoded flags. A check
+  // result takes a checking slot, a commit or a write takes an idle slot,
+  // and a select takes a committed slot and moves the pending one. A later
+  // request in that list takes the slot ahead of an earlier one.
+  //
+  // The terms are reduced with the invariants of the slot registers, so
+  // that no flag waits for more than the select outcome. The flags of a
+  // slot exclude each other, the pending registers name the one PENDING
+  // slot, the checking flag is the OR of the CHECKING flags, and each kind
+  // of request names one slot at most. A loading or active slot is then
+  // never taken by a decision. tests/beam/slot_rules.py holds the reduced
+  // terms against the full rules on every legal state.
+  logic [3:0]  commit_takes, idle_kept, returned, checked;
   logic [3:0]  decided_error;
-  logic [3:0]  check_takes, commit_takes, write_takes, select_takes, return_takes, other_takes;
   logic [3:0]  decided_committed, decided_pending, decided_loading;
   logic [3:0]  decided_active, decided_checking, decided_writable, decided_rejected;
+  logic        decided_checking_any;
   logic        decided_pending_valid;
   logic [1:0]  decided_pending_slot;
   logic [3:0]  decided_pending_hot;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      // Selects move the selected and the pending slot. Writes, commits and
-      // check results touch idle slots only. A later request in this list
-      // takes the slot ahead of an earlier one.
-      return_takes[slot] = (select_committed || select_cancel) && assumed_pending_hot[slot];
-      select_takes[slot] = select_committed && select_wait[slot];
-      write_takes[slot]  = write_wait[slot] && assumed_writable[slot];
-      commit_takes[slot] = commit_wait[slot] && assumed_writable[slot] && !assumed_checking_any;
-      check_takes[slot]  = check_wait[slot] && assumed_checking[slot];
-      other_takes[slot]  = check_takes[slot] || commit_takes[slot] || write_takes[slot];
-      decided_error[slot] = check_takes[slot] && !check_pass_wait;
+      commit_takes[slot] = commit_wait[slot] && !assumed_checking_any;
+      idle_kept[slot]    = !write_wait[slot] && !commit_takes[slot];
+      returned[slot]     = select_moves && assumed_pending_hot[slot];
+      checked[slot]      = check_wait[slot] && assumed_checking[slot];
 
-      decided_committed[slot] = check_takes[slot] ? check_pass_wait
-                                : !other_takes[slot] && !select_takes[slot]
-                                  && (return_takes[slot] || assumed_committed[slot]);
-      decided_pending[slot]   = !other_takes[slot]
-                                && (select_takes[slot] || (!return_takes[slot] && assumed_pending[slot]));
-      decided_loading[slot]   = !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
-                                && assumed_loading[slot];
-      decided_active[slot]    = !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
-                                && assumed_active[slot];
-      decided_checking[slot]  = !check_takes[slot]
-                                && (commit_takes[slot]
-                                    || (!write_takes[slot] && !select_takes[slot] && !return_takes[slot]
-                                        && assumed_checking[slot]));
-      decided_rejected[slot]  = check_takes[slot] ? !check_pass_wait
-                                : !other_takes[slot] && !select_takes[slot] && !return_takes[slot]
-                                  && assumed_rejected[slot];
-      decided_writable[slot]  = check_takes[slot]
-                                || (!commit_takes[slot]
-                                    && (write_takes[slot]
-                                        || (!select_takes[slot] && (return_takes[slot] || assumed_writable[slot]))));
+      decided_error[slot]     = checked[slot] && !check_pass_wait;
+      decided_committed[slot] = (checked[slot] && check_pass_wait)
+                                || (assumed_committed[slot] && idle_kept[slot] && !select_wait[slot])
+                                || returned[slot];
+      decided_pending[slot]   = (assumed_pending[slot] && !select_moves)
+                                || (assumed_committed[slot] && idle_kept[slot] && select_wait[slot]);
+      decided_loading[slot]   = assumed_loading[slot];
+      decided_active[slot]    = assumed_active[slot];
+      decided_checking[slot]  = (assumed_checking[slot] && !check_wait[slot])
+                                || (assumed_writable[slot] && commit_takes[slot]);
+      decided_rejected[slot]  = (checked[slot] && !check_pass_wait)
+                                || (assumed_rejected[slot] && idle_kept[slot]);
+      decided_writable[slot]  = checked[slot]
+                                || (assumed_writable[slot] && !commit_takes[slot]
+                                    && (write_wait[slot] || !(select_wait[slot] && assumed_committed[slot])))
+                                || returned[slot];
     end
+
+    decided_checking_any = (assumed_checking & ~check_wait) != '0
+                           || (!assumed_checking_any && (assumed_writable & commit_wait) != '0);
 
     decided_pending_valid = assumed_pending_valid;
     decided_pending_slot  = assumed_pending_slot;
@@ -374,23 +326,12 @@ module beam_stream_control
     end
   end
 
-  // Register the decision with its decoded states, to be applied next cycle
+  // Register the parts of the decision that the slot flags do not carry
   logic [3:0]  proposed_error;
   logic [3:0]  proposed_reason;
   logic        proposed_select_decided, proposed_select_accepted;
 
   always_ff @(posedge clk) begin
-    proposed_committed       <= decided_committed;
-    proposed_pending         <= decided_pending;
-    proposed_loading         <= decided_loading;
-    proposed_active          <= decided_active;
-    proposed_checking        <= decided_checking;
-    proposed_writable        <= decided_writable;
-    proposed_rejected        <= decided_rejected;
-    proposed_checking_any    <= decided_checking != '0;
-    proposed_pending_valid   <= decided_pending_valid;
-    proposed_pending_slot    <= decided_pending_slot;
-    proposed_pending_hot     <= decided_pending_hot;
     proposed_error           <= decided_error;
     proposed_reason          <= check_reason_wait;
     proposed_select_decided  <= select_decided;
@@ -404,6 +345,61 @@ module beam_stream_control
     end else begin
       slot_select_done    <= deciding && proposed_select_decided;
       slot_select_refused <= deciding && proposed_select_decided && !proposed_select_accepted;
+    end
+  end
+
+  // Take the assumed states from the decision, or from a boundary or a load
+  // start. A load starts only with no request waiting, so it never meets a
+  // decision, and a boundary returns the decision's requests to the wait.
+  logic stage_take;
+
+  assign stage_take = request_event || load_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assumed_committed     <= '0;
+      assumed_pending       <= '0;
+      assumed_loading       <= '0;
+      assumed_active        <= '0;
+      assumed_checking      <= '0;
+      assumed_writable      <= '1;
+      assumed_rejected      <= '0;
+      assumed_checking_any  <= 1'b0;
+      assumed_pending_valid <= 1'b0;
+      assumed_pending_slot  <= '0;
+      assumed_pending_hot   <= '0;
+    end else if (stage_take) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        assumed_committed[slot] <= stage_state[slot] == SLOT_COMMITTED;
+        assumed_pending[slot]   <= stage_state[slot] == SLOT_PENDING;
+        assumed_loading[slot]   <= stage_state[slot] == SLOT_LOADING;
+        assumed_active[slot]    <= stage_state[slot] == SLOT_ACTIVE;
+        assumed_checking[slot]  <= stage_state[slot] == SLOT_CHECKING;
+        assumed_writable[slot]  <= stage_state[slot] == SLOT_EMPTY || stage_state[slot] == SLOT_COMMITTED
+                                   || stage_state[slot] == SLOT_REJECTED;
+        assumed_rejected[slot]  <= stage_state[slot] == SLOT_REJECTED;
+      end
+      assumed_checking_any  <= is_checking_any;
+      assumed_pending_valid <= stage_pending_valid;
+      if (abandon_take && !pending_valid) begin
+        assumed_pending_slot <= spare_slot;
+        assumed_pending_hot  <= spare_hot;
+      end else begin
+        assumed_pending_slot <= pending_slot;
+        assumed_pending_hot  <= stage_pending_valid ? pending_hot : '0;
+      end
+    end else begin
+      assumed_committed     <= decided_committed;
+      assumed_pending       <= decided_pending;
+      assumed_loading       <= decided_loading;
+      assumed_active        <= decided_active;
+      assumed_checking      <= decided_checking;
+      assumed_writable      <= decided_writable;
+      assumed_rejected      <= decided_rejected;
+      assumed_checking_any  <= decided_checking_any;
+      assumed_pending_valid <= decided_pending_valid;
+      assumed_pending_slot  <= decided_pending_slot;
+      assumed_pending_hot   <= decided_pending_hot;
     end
   end
 
@@ -429,21 +425,22 @@ module beam_stream_control
       is_checking_any <= 1'b0;
     end else begin
       // Apply the boundary and load events, or a host decision, never both.
-      // The decided flags are exclusive, so each bit of the encoded state is
-      // the OR of the flags of the states that set it.
+      // The assumed flags hold the decision in its applying cycle. They
+      // exclude each other, so each bit of the encoded state is the OR of
+      // the flags of the states that set it.
       for (int slot = 0; slot < 4; slot++) begin
         if (deciding) begin
           state[slot]        <= slot_state_t'({1'b0,
-                                               proposed_pending[slot] || proposed_loading[slot] || proposed_active[slot],
-                                               proposed_committed[slot] || proposed_rejected[slot] || proposed_active[slot],
-                                               proposed_checking[slot] || proposed_rejected[slot] || proposed_loading[slot]});
-          is_committed[slot] <= proposed_committed[slot];
-          is_pending[slot]   <= proposed_pending[slot];
-          is_loading[slot]   <= proposed_loading[slot];
-          is_active[slot]    <= proposed_active[slot];
-          is_checking[slot]  <= proposed_checking[slot];
-          is_writable[slot]  <= proposed_writable[slot];
-          is_rejected[slot]  <= proposed_rejected[slot];
+                                               assumed_pending[slot] || assumed_loading[slot] || assumed_active[slot],
+                                               assumed_committed[slot] || assumed_rejected[slot] || assumed_active[slot],
+                                               assumed_checking[slot] || assumed_rejected[slot] || assumed_loading[slot]});
+          is_committed[slot] <= assumed_committed[slot];
+          is_pending[slot]   <= assumed_pending[slot];
+          is_loading[slot]   <= assumed_loading[slot];
+          is_active[slot]    <= assumed_active[slot];
+          is_checking[slot]  <= assumed_checking[slot];
+          is_writable[slot]  <= assumed_writable[slot];
+          is_rejected[slot]  <= assumed_rejected[slot];
           if (proposed_error[slot]) error[slot] <= proposed_reason;
         end else begin
           state[slot]        <= stage_state[slot];
@@ -459,7 +456,7 @@ module beam_stream_control
       end
 
       // Boundaries and loads never take a checking slot
-      if (deciding) is_checking_any <= proposed_checking_any;
+      if (deciding) is_checking_any <= assumed_checking_any;
 
       if (swap_take) begin
         active_valid <= 1'b1;
@@ -468,9 +465,9 @@ module beam_stream_control
       end
 
       if (deciding) begin
-        pending_valid <= proposed_pending_valid;
-        pending_slot  <= proposed_pending_slot;
-        pending_hot   <= proposed_pending_hot;
+        pending_valid <= assumed_pending_valid;
+        pending_slot  <= assumed_pending_slot;
+        pending_hot   <= assumed_pending_hot;
       end else begin
         pending_valid <= stage_pending_valid;
         if (abandon_take && !pending_valid) pending_slot <= spare_slot;

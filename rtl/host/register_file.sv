@@ -106,6 +106,7 @@ module register_file
   logic        init_done;
   logic        access_write;
   logic [15:0] access_address;
+  logic        access_first_page;
   logic [31:0] access_data;
   logic [31:0] setting_rdata, status_rdata;
   logic [31:0] setting_read, status_read, counter_read;
@@ -132,12 +133,16 @@ module register_file
     ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT
   } register_id_t;
 
-  function automatic register_id_t decode(input logic [15:0] address);
+  // Every scalar register and counter sits in the first 256 bytes, so the
+  // compare of the upper address byte is taken a step early, in the accept
+  // step
+  function automatic register_id_t decode(input logic [15:0] address, input logic first_page);
     if (address[1:0] != 2'b00) return ID_NONE;
     if (address[15:8] == 8'h01) return ID_WEIGHT;
     if (address[15:9] == 7'b0000_010) return ID_DELAY;
-    if (address[15:6] == REG_COUNT_FIRST[15:6] && address[5:2] < 4'(COUNTERS)) return ID_COUNTER;
-    case (address)
+    if (!first_page) return ID_NONE;
+    if (address[7:6] == REG_COUNT_FIRST[7:6] && address[5:2] < 4'(COUNTERS)) return ID_COUNTER;
+    case ({8'h00, address[7:0]})
       REG_ID:            return ID_ID;
       REG_VERSION:       return ID_VERSION;
       REG_STATUS:        return ID_STATUS;
@@ -164,15 +169,11 @@ module register_file
 
   // The address is decoded in the check step
   register_id_t address_id, register_id;
-  logic         is_weight, is_delay, is_counter, table_hit;
+  logic         is_delay, is_counter, table_hit;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
 
-  assign address_id    = decode(access_address);
-  assign is_weight     = register_id == ID_WEIGHT;
-  assign is_delay      = register_id == ID_DELAY;
-  assign table_hit     = is_weight || is_delay;
-  assign is_counter    = register_id == ID_COUNTER;
+  assign address_id    = decode(access_address, access_first_page);
   assign table_index   = (access_address[15:8] == 8'h01) ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
   assign counter_index = access_address[5:2];
 
@@ -292,13 +293,73 @@ module register_file
     if (status_select[5]) status_rdata |= volume_number_seen;
   end
 
-  // Value checks and the table access, registered in the check step
-  logic        upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, shift_bad, delay_bad;
-  logic [2:0]  write_status;
+  // Map a register to the value check of its writes, one bit for each
+  // check in the order of the flags below, and to the setting it writes.
+  // Neither is used for a read.
+  localparam int CHECKS = 8;
+
+  function automatic logic [CHECKS-1:0] check_of(input register_id_t id);
+    case (id)
+      ID_CONTROL:      return 8'b0000_0001;
+      ID_PING_SAMPLES: return 8'b0000_0010;
+      ID_PULSE_CYCLES: return 8'b0000_0100;
+      ID_SECTOR_ORDER: return 8'b0000_1000;
+      ID_BINS:         return 8'b0001_0000;
+      ID_DETECT_SHIFT: return 8'b0010_0000;
+      ID_MAC_HIGH, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE, ID_WEIGHT:
+                       return 8'b0100_0000;
+      ID_DELAY:        return 8'b1000_0000;
+      default:         return 8'b0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic writable_id(input register_id_t id);
+    case (id)
+      ID_CONTROL, ID_PING_SAMPLES, ID_PULSE_CYCLES, ID_SECTOR_ORDER, ID_BINS, ID_DETECT_SHIFT,
+      ID_MAC_HIGH, ID_MAC_LOW, ID_IP_ADDRESS, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE,
+      ID_COUNTER, ID_DELAY, ID_WEIGHT:
+               return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic target_t target_of(input register_id_t id);
+    case (id)
+      ID_CONTROL:      return TARGET_CONTROL;
+      ID_PING_SAMPLES: return TARGET_PING_SAMPLES;
+      ID_PULSE_CYCLES: return TARGET_PULSE_CYCLES;
+      ID_SECTOR_ORDER: return TARGET_SECTOR_ORDER;
+      ID_BINS:         return TARGET_BINS;
+      ID_DETECT_SHIFT: return TARGET_DETECT_SHIFT;
+      ID_MAC_HIGH:     return TARGET_MAC_HIGH;
+      ID_MAC_LOW:      return TARGET_MAC_LOW;
+      ID_IP_ADDRESS:   return TARGET_IP_ADDRESS;
+      ID_DATA_PORT:    return TARGET_DATA_PORT;
+      ID_SNAP_START:   return TARGET_SNAP_START;
+      ID_VOLUME_PACE:  return TARGET_VOLUME_PACE;
+      default:         return TARGET_NONE;
+    endcase
+  endfunction
+
+  // Value checks, the table access and the decoded register, registered in
+  // the check step. The decode step then meets no compare of the register
+  // identifier on its way to the write status and the write target.
+  logic              upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, shift_bad, delay_bad;
+  logic [2:0]        write_status;
+  logic [CHECKS-1:0] value_check;
+  logic              address_bad;
+  target_t           write_candidate;
+  logic              value_bad;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       register_id         <= ID_NONE;
+      value_check         <= '0;
+      address_bad         <= 1'b0;
+      write_candidate     <= TARGET_NONE;
+      is_delay            <= 1'b0;
+      is_counter          <= 1'b0;
+      table_hit           <= 1'b0;
       status_select       <= '0;
       table_read_request  <= 1'b0;
       table_index_decoded <= '0;
@@ -312,6 +373,12 @@ module register_file
       delay_bad   <= 1'b0;
     end else if (state == CHECK) begin
       register_id         <= address_id;
+      value_check         <= check_of(address_id);
+      address_bad         <= !writable_id(address_id);
+      write_candidate     <= target_of(address_id);
+      is_delay            <= address_id == ID_DELAY;
+      is_counter          <= address_id == ID_COUNTER;
+      table_hit           <= address_id == ID_WEIGHT || address_id == ID_DELAY;
       status_select       <= {6{!access_write}} & {address_id == ID_VOLUME_NUMBER, address_id == ID_PING_NUMBER,
                                                    address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
                                                    address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
@@ -329,22 +396,13 @@ module register_file
     end
   end
 
+  assign value_bad = (value_check & {delay_bad, !upper_clear, shift_bad, bins_bad,
+                                     sector_bad, pulse_bad, ping_bad, control_bad}) != '0;
+
   always_comb begin
-    write_status = STATUS_OK;
-    case (register_id)
-      ID_CONTROL:      if (control_bad) write_status = STATUS_BAD_VALUE;
-      ID_PING_SAMPLES: if (ping_bad)    write_status = STATUS_BAD_VALUE;
-      ID_PULSE_CYCLES: if (pulse_bad)   write_status = STATUS_BAD_VALUE;
-      ID_SECTOR_ORDER: if (sector_bad)  write_status = STATUS_BAD_VALUE;
-      ID_BINS:         if (bins_bad)    write_status = STATUS_BAD_VALUE;
-      ID_DETECT_SHIFT: if (shift_bad)   write_status = STATUS_BAD_VALUE;
-      ID_MAC_HIGH, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE:
-                       if (!upper_clear) write_status = STATUS_BAD_VALUE;
-      ID_MAC_LOW, ID_IP_ADDRESS, ID_COUNTER: write_status = STATUS_OK;
-      ID_DELAY:        if (delay_bad)   write_status = STATUS_BAD_VALUE;
-      ID_WEIGHT:       if (!upper_clear) write_status = STATUS_BAD_VALUE;
-      default:         write_status = STATUS_BAD_ADDRESS;
-    endcase
+    if (address_bad)    write_status = STATUS_BAD_ADDRESS;
+    else if (value_bad) write_status = STATUS_BAD_VALUE;
+    else                write_status = STATUS_OK;
   end
 
   // Table sweeps: a write to a table marks it, and a marked table is sent
@@ -461,6 +519,7 @@ module register_file
       init_done       <= 1'b0;
       access_write    <= 1'b0;
       access_address  <= '0;
+      access_first_page <= 1'b1;
       access_data     <= '0;
       access_status   <= STATUS_OK;
       write_target          <= TARGET_NONE;
@@ -512,6 +571,7 @@ module register_file
           if (reg_valid) begin
             access_write   <= reg_write;
             access_address <= reg_address;
+            access_first_page <= reg_address[15:8] == 8'h00;
             access_data    <= reg_wdata;
             state          <= CHECK;
           end
@@ -527,24 +587,7 @@ module register_file
           for (int i = 0; i < COUNTERS; i++)
             counter_clear_select[i] <= is_counter && access_write && counter_index == 4'(i);
           delay_target          <= is_delay;
-          write_target          <= TARGET_NONE;
-          if (access_write && write_status == STATUS_OK) begin
-            case (register_id)
-              ID_CONTROL:      write_target <= TARGET_CONTROL;
-              ID_PING_SAMPLES: write_target <= TARGET_PING_SAMPLES;
-              ID_PULSE_CYCLES: write_target <= TARGET_PULSE_CYCLES;
-              ID_SECTOR_ORDER: write_target <= TARGET_SECTOR_ORDER;
-              ID_BINS:         write_target <= TARGET_BINS;
-              ID_DETECT_SHIFT: write_target <= TARGET_DETECT_SHIFT;
-              ID_MAC_HIGH:     write_target <= TARGET_MAC_HIGH;
-              ID_MAC_LOW:      write_target <= TARGET_MAC_LOW;
-              ID_IP_ADDRESS:   write_target <= TARGET_IP_ADDRESS;
-              ID_DATA_PORT:    write_target <= TARGET_DATA_PORT;
-              ID_SNAP_START:   write_target <= TARGET_SNAP_START;
-              ID_VOLUME_PACE:  write_target <= TARGET_VOLUME_PACE;
-              default:         write_target <= TARGET_NONE;
-            endcase
-          end
+          write_target          <= (access_write && write_status == STATUS_OK) ? write_candidate : TARGET_NONE;
           state <= ACCESS;
         end
 

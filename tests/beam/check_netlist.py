@@ -28,14 +28,17 @@ ENGINE_COPIES = {
 FLAG_COPIES = {
     "ping start": ["expander.ping_valid_q", "expander.ping_take"],
     "FIFO flush": ["init_fifo_reset", "record_fifo_reset"],
-    "slot proposal": ["stream_control.proposal_valid", "stream_control.proposal_select",
-                      "stream_control.proposal_slot"],
 }
 
 # Flags kept in one flip-flop for each sum of every engine
 ENGINE_FLAG_COPIES = {
     "first stave": ["first_i_s21", "first_q_s21"],
 }
+
+# Multiplier operands of every engine that must be plain copies of a
+# register a stage earlier, with no logic in front of their data or reset
+# pins, because the multipliers are placed far from the phase registers
+ENGINE_OPERAND_COPIES = ["gauss_b1_s12", "gauss_b2_s12", "gauss_b3_s12"]
 
 # Block RAMs whose inputs must come straight from flip-flops
 FED_RAMS = "expander."
@@ -65,6 +68,31 @@ def check_set(tally, module, drivers, label, nets, least):
     example = next(iter(shared.values()), [])
     tally.check(not shared, f"{label}: no flip-flop shared between copies ({len(shared)} shared"
                 + (f", e.g. {' and '.join(example)})" if example else ")"))
+
+
+def check_plain_copies(tally, module, drivers, engine, nets):
+    """Each flip-flop of the nets loads another flip-flop's output and has no reset from logic."""
+    cells = module["cells"]
+    held, offenders = 0, []
+    for net in nets:
+        bits = copy_bits(module, drivers, net)
+        if bits is None:
+            tally.check(False, f"engine {engine} {net} present in the netlist")
+            return
+        for cell_name in bits:
+            if cell_name is None:
+                continue
+            held += 1
+            connections = cells[cell_name]["connections"]
+            data = connections.get("DI", [None])[0]
+            reset = connections.get("LSR", ["0"])[0]
+            if data not in drivers or isinstance(reset, int):
+                offenders.append(cell_name)
+    if offenders:
+        print(f"  {offenders[0]} is loaded through logic", flush=True)
+    tally.check(held > 0 and not offenders,
+                f"engine {engine} multiplier operands are plain register copies "
+                f"({held} flip-flops, {len(offenders)} loaded through logic)")
 
 
 def check_block_rams(tally, module, drivers):
@@ -154,6 +182,9 @@ def main():
         for engine in range(ENGINES):
             nets = [f"chain.engines[{engine}].unit.{name}" for name in names]
             check_set(tally, module, drivers, f"engine {engine} {label} copies", nets, 1)
+    for engine in range(ENGINES):
+        nets = [f"chain.engines[{engine}].unit.{name}" for name in ENGINE_OPERAND_COPIES]
+        check_plain_copies(tally, module, drivers, engine, nets)
     check_block_rams(tally, module, drivers)
     check_ram_inputs(tally, module, FED_RAMS)
 

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.dirname(__file__))
 
 import beam_cases  # noqa: E402
+import slot_rules  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..")
 
@@ -134,6 +135,7 @@ def main():
 
     tally = Tally()
     check_phasor_table(tally)
+    slot_rules.check_rules(tally)
     if args.model:
         check_model(tally, args.cases, args.names)
     if args.slot_binary:

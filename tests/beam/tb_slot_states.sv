@@ -267,6 +267,69 @@ module tb_slot_states;
     end
   end
 
+  // Full slot rules against the reduced decision terms of the stream
+  // control, in every cycle with a waiting request. The assumed states must
+  // equal the registered ones whenever no decision is being applied.
+  int rule_cycles = 0, rule_errors = 0, assumed_errors = 0;
+
+  always @(negedge clk) begin
+    if (!reset && !dut.proposal_valid
+        && (dut.assumed_committed != dut.is_committed || dut.assumed_pending != dut.is_pending
+            || dut.assumed_loading != dut.is_loading || dut.assumed_active != dut.is_active
+            || dut.assumed_checking != dut.is_checking || dut.assumed_writable != dut.is_writable
+            || dut.assumed_rejected != dut.is_rejected || dut.assumed_checking_any != dut.is_checking_any
+            || dut.assumed_pending_valid != dut.pending_valid || dut.assumed_pending_hot != dut.pending_hot
+            || (dut.pending_valid && dut.assumed_pending_slot != dut.pending_slot)))
+      assumed_errors++;
+  end
+
+  always @(negedge clk) begin
+    logic       committed, active, cancel, moves;
+    logic [3:0] returns, selects, writes, commits, checks, others;
+    logic [3:0] rule_committed, rule_pending, rule_loading, rule_active;
+    logic [3:0] rule_checking, rule_writable, rule_rejected, rule_error, rule_hot;
+    logic       rule_valid;
+    if (!reset && {dut.select_wait, dut.write_wait, dut.commit_wait, dut.check_wait} != '0) begin
+      rule_cycles++;
+      committed = (dut.select_wait & dut.assumed_committed) != '0;
+      active    = (dut.select_wait & dut.assumed_active) != '0;
+      cancel    = active && dut.assumed_pending_valid && dut.assumed_loading == '0;
+      moves     = committed || cancel;
+      for (int slot = 0; slot < 4; slot++) begin
+        returns[slot] = moves && dut.assumed_pending_hot[slot];
+        selects[slot] = committed && dut.select_wait[slot];
+        writes[slot]  = dut.write_wait[slot] && dut.assumed_writable[slot];
+        commits[slot] = dut.commit_wait[slot] && dut.assumed_writable[slot] && !dut.assumed_checking_any;
+        checks[slot]  = dut.check_wait[slot] && dut.assumed_checking[slot];
+        others[slot]  = checks[slot] || commits[slot] || writes[slot];
+        rule_error[slot]     = checks[slot] && !dut.check_pass_wait;
+        rule_committed[slot] = checks[slot] ? dut.check_pass_wait
+                               : !others[slot] && !selects[slot] && (returns[slot] || dut.assumed_committed[slot]);
+        rule_pending[slot]   = !others[slot] && (selects[slot] || (!returns[slot] && dut.assumed_pending[slot]));
+        rule_loading[slot]   = !others[slot] && !selects[slot] && !returns[slot] && dut.assumed_loading[slot];
+        rule_active[slot]    = !others[slot] && !selects[slot] && !returns[slot] && dut.assumed_active[slot];
+        rule_checking[slot]  = !checks[slot] && (commits[slot] || (!writes[slot] && !selects[slot]
+                                                                  && !returns[slot] && dut.assumed_checking[slot]));
+        rule_rejected[slot]  = checks[slot] ? !dut.check_pass_wait
+                               : !others[slot] && !selects[slot] && !returns[slot] && dut.assumed_rejected[slot];
+        rule_writable[slot]  = checks[slot] || (!commits[slot] && (writes[slot]
+                               || (!selects[slot] && (returns[slot] || dut.assumed_writable[slot]))));
+      end
+      rule_valid = committed ? 1'b1 : cancel ? 1'b0 : dut.assumed_pending_valid;
+      rule_hot   = committed ? dut.select_wait : cancel ? 4'd0 : dut.assumed_pending_hot;
+      if (rule_committed != dut.decided_committed || rule_pending != dut.decided_pending
+          || rule_loading != dut.decided_loading || rule_active != dut.decided_active
+          || rule_checking != dut.decided_checking || rule_writable != dut.decided_writable
+          || rule_rejected != dut.decided_rejected || rule_error != dut.decided_error
+          || (rule_checking != '0) != dut.decided_checking_any
+          || rule_valid != dut.decided_pending_valid || rule_hot != dut.decided_pending_hot) begin
+        rule_errors++;
+        if (rule_errors <= 5)
+          $display("  cycle %0d: decision differs from the full rules on states %h", cycle, slot_state);
+      end
+    end
+  end
+
   // Select and expect its answer
   task automatic wait_answer(input int count);
     wait (answered > count);
@@ -486,6 +549,11 @@ module tb_slot_states;
     expect_states("reset empties every slot and takes a commit in its first cycle", E, E, E, K);
 
     check(copy_errors == 0, $sformatf("decoded slot copies equal their registers in every cycle (%0d differ)", copy_errors));
+    check(assumed_errors == 0,
+          $sformatf("assumed states equal the registered ones outside an applying cycle (%0d differ)", assumed_errors));
+    check(rule_cycles > 0 && rule_errors == 0,
+          $sformatf("decision equals the full slot rules in every cycle with a request (%0d of %0d differ)",
+                    rule_errors, rule_cycles));
 
     // Answers over the whole run
     check(answer_errors == 0, $sformatf("every select answer agrees with the slot rules (%0d differ)", answer_errors));
