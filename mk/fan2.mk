@@ -11,7 +11,7 @@ FAN2_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 FAN2_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 FAN2_RESULT := grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: test-fan2 lint-fan2 synth-fan2 ooc-fan2 mutants-fan2 test-fan2-checker test-fan2-merger test-fan2-snapshot \
+.PHONY: test-fan2 lint-fan2 synth-fan2 netlist-fan2 ooc-fan2 mutants-fan2 test-fan2-checker test-fan2-merger test-fan2-snapshot \
         test-fan2-merger-reset test-fan2-snapshot-reset test-fan2-payload-fifo
 
 # Table checker
@@ -120,6 +120,11 @@ $(FAN2_BUILD)/synth/%.json: $(FAN2_COMMON) rtl/sdram/table_checker.sv rtl/fan/vo
 
 synth-fan2: $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit).json)
 	$(PYTHON) tests/fan2/report_resources.py $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit)_stat.txt)
+
+# The table checker's counter banks write from registers of their own, and
+# its commit crossing takes its valid from a flip-flop, read from the netlist
+netlist-fan2: $(FAN2_BUILD)/synth/table_checker.json tests/fan2/check_netlist.py
+	$(PYTHON) tests/fan2/check_netlist.py $<
 
 FAN2_PLACER_table_checker := static
 FAN2_PLACER_volume_merger := static

@@ -173,6 +173,31 @@ module halfband
     end
   end
 
+  // Decode the loads of the pre-add stage from the raw stage, one kept
+  // register for each group of loads. Decoded from read_valid they left one
+  // LUT with about 60 loads spread over the unit, some of them set and reset
+  // pins of the tap registers.
+  (* keep *) logic take_first, take_centre, take_pair, take_sum, take_last, take_tag;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      take_first  <= 1'b0;
+      take_centre <= 1'b0;
+      take_pair   <= 1'b0;
+      take_sum    <= 1'b0;
+      take_last   <= 1'b0;
+      take_tag    <= 1'b0;
+    end else begin
+      take_first  <= raw_valid && !raw_phase[0];
+      take_centre <= raw_valid && raw_phase == 3'd6;
+      take_pair   <= raw_valid && raw_phase[0];
+      take_sum    <= raw_valid && raw_phase[0];
+      take_last   <= raw_valid && raw_phase == 3'd7;
+      take_tag    <= raw_valid && raw_phase == 3'd7;
+    end
+  end
+
   // Pre-add each pair
   logic signed [15:0] first_i, first_q;
   logic signed [16:0] pair_q;
@@ -196,23 +221,25 @@ module halfband
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid && !read_phase[0]) begin
+    if (take_first) begin
       first_i <= read_data[31:16];
       first_q <= read_data[15:0];
     end
-    if (read_valid && read_phase == 3'd6) begin
+    if (take_centre) begin
       centre_i <= read_data[31:16];
       centre_q <= read_data[15:0];
     end
-    if (read_valid && read_phase[0]) begin
+    if (take_pair) begin
       pair_q    <= 17'(first_q) + 17'(signed'(read_data[15:0]));
       // Index the taps by constants, so synthesis builds no shifter
       for (int k = 0; k < 4; k++)
         if (read_phase[2:1] == 2'(k)) pair_coef <= hb_coef(3 - k);
     end
-    if (read_valid && read_phase == 3'd7) begin
+    if (take_last) begin
       pair_centre_i <= centre_i;
       pair_centre_q <= centre_q;
+    end
+    if (take_tag) begin
       pair_stave    <= read_stave;
       pair_output   <= read_output;
       pair_live     <= read_live;
@@ -270,7 +297,7 @@ module halfband
   // multiplier, and load the Q sum in the cycle after, so no select sits in
   // front of the multiplier
   always_ff @(posedge clk) begin
-    if (read_valid && read_phase[0]) multiplicand <= 18'(17'(first_i) + 17'(signed'(read_data[31:16])));
+    if (take_sum)                    multiplicand <= 18'(17'(first_i) + 17'(signed'(read_data[31:16])));
     else                             multiplicand <= 18'(pair_q);
   end
 

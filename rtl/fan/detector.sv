@@ -67,7 +67,7 @@ module detector
   logic [23:0] operand;
   logic [23:0] product_high, product_middle, product_low;
   logic [47:0] square_i, square_q;
-  logic [48:0] power;
+  logic [50:0] accumulated;
 
   always_ff @(posedge clk) begin
     if (beam_valid) begin
@@ -103,25 +103,39 @@ module detector
     return {high, 24'd0} + {11'd0, middle, 13'd0} + {24'd0, low};
   endfunction
 
+  // Take the products into fabric registers before the adders. A multiplier
+  // can be placed across the die from this logic, so its output route gets a
+  // cycle of its own.
+  logic [23:0] held_high, held_middle, held_low;
+
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) square_i <= combine(product_high, product_middle, product_low);
-    if (stage_valid[3]) square_q <= combine(product_high, product_middle, product_low);
-    if (stage_valid[4]) power    <= 49'(square_i) + 49'(square_q);
+    held_high   <= product_high;
+    held_middle <= product_middle;
+    held_low    <= product_low;
+  end
+
+  // Add the I square to the running sum while the Q square is formed, so the
+  // bin sum stays where it was and each cycle holds one adder
+  logic [50:0] partial;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) square_i <= combine(held_high, held_middle, held_low);
+    if (stage_valid[4]) square_q <= combine(held_high, held_middle, held_low);
+    if (stage_valid[4]) partial  <= ((stage_phase[4] == 0) ? 51'd0 : accumulated) + 51'(square_i);
   end
 
   // Accumulate four samples per beam and bin
   (* ram_style = "block" *) logic [50:0] accumulator [0:511];
   logic [50:0] accumulated_raw;
-  logic [50:0] accumulated;
   logic [50:0] bin_sum;
 
-  // Read two stages early and register the block RAM output
+  // Read three stages early and register the block RAM output. The read
+  // comes four cycles before the write of the same stage, so a beam may not
+  // return within five cycles; a table has 256 or 280 beams.
   always_ff @(posedge clk) begin
-    accumulated_raw <= accumulator[stage_beam[3]];
+    accumulated_raw <= accumulator[stage_beam[2]];
     accumulated     <= accumulated_raw;
-    if (stage_valid[5]) begin
-      bin_sum <= (stage_phase[5] == 0) ? 51'(power) : accumulated + 51'(power);
-    end
+    if (stage_valid[5]) bin_sum <= partial + 51'(square_q);
     if (stage_valid[6]) accumulator[stage_beam[6]] <= bin_sum;
   end
 

@@ -266,6 +266,7 @@ module snapshot
   logic [15:0] snapshot_number;
   logic [18:0] words_written;
   logic [5:0]  write_left;
+  logic        write_done;
   logic [9:0]  datagram;
   logic [8:0]  words_read;
   logic [2:0]  step;
@@ -304,16 +305,31 @@ module snapshot
     .clk(core_clk), .reset(core_reset), .d(sdram_busy), .q(sdram_busy_seen)
   );
 
+  // Hand the words to the arbiter from a skid buffer, so that wr_ready
+  // ends in its registers and the pop below reads only this unit's
+  // registers. Without it, synthesis folded the capture state into the
+  // arbiter's next-chunk logic and the path crossed the boundary twice.
+  logic        capture_valid;
+  logic        capture_take;
+  logic [31:0] capture_word;
+
+  assign capture_valid = state == WRITE && !write_done && (flushing || (take_valid && take_kind == ENTRY_DATA));
+  assign capture_word  = flushing ? 32'd0 : take_entry[31:0];
+
+  skid_buffer #(.WIDTH(32)) write_stage (
+    .clk(sdram_clk), .reset(sdram_reset),
+    .in_valid(capture_valid), .in_data(capture_word), .in_take(capture_take),
+    .out_valid(capture_wr_valid), .out_data(capture_wr_data), .out_take(capture_wr_ready)
+  );
+
   assign capture_req_write = 1'b1;
   assign capture_wr_mask   = 4'hF;
-  assign capture_wr_data   = flushing ? 32'd0 : take_entry[31:0];
-  assign capture_wr_valid  = state == WRITE && (flushing || (take_valid && take_kind == ENTRY_DATA));
 
   // Pop control entries, written words and stray data outside a capture
   assign take = take_valid && (
                   (state == IDLE)
                || (state == CAPTURE && take_kind != ENTRY_DATA)
-               || (state == WRITE && !flushing && take_kind == ENTRY_DATA && capture_wr_ready));
+               || (state == WRITE && !flushing && take_kind == ENTRY_DATA && capture_take));
 
   // Read a datagram in one request, after its header
   logic read_start;
@@ -355,6 +371,7 @@ module snapshot
       snapshot_number     <= '0;
       words_written       <= '0;
       write_left          <= '0;
+      write_done          <= 1'b0;
       datagram            <= '0;
       words_read          <= '0;
       step                <= '0;
@@ -427,17 +444,21 @@ module snapshot
           end
         end
 
+        // Leave only once the skid buffer is empty, because the ordering
+        // of a later read behind these words starts at wr_ready
         WRITE: begin
           if (core_reset_seen) flushing <= 1'b1;
-          if (capture_wr_valid && capture_wr_ready) begin
+          if (capture_take) begin
             words_written <= words_written + 1'b1;
             write_left    <= write_left - 1'b1;
-            if (write_left == 0) begin
-              flushing <= 1'b0;
-              if (flushing) state <= IDLE;
-              else          state <= CAPTURE;
-              if (flushing) snapshot_number <= snapshot_number + 1'b1;
-            end
+            if (write_left == 0) write_done <= 1'b1;
+          end
+          if (write_done && !capture_wr_valid) begin
+            write_done <= 1'b0;
+            flushing   <= 1'b0;
+            if (flushing) state <= IDLE;
+            else          state <= CAPTURE;
+            if (flushing) snapshot_number <= snapshot_number + 1'b1;
           end
         end
 

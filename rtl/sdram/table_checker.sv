@@ -68,6 +68,8 @@ module table_checker
   logic              commit_busy;
   logic              commit_send;
   logic [66:0]       commit_message;
+  logic              send_valid;
+  logic [66:0]       send_message;
   logic [1:0]        send_slot;
   logic              result_valid;
   logic [6:0]        result_message;
@@ -84,6 +86,17 @@ module table_checker
 
   assign commit_send    = pending != 0 && !in_flight && !commit_busy && !sdram_reset_seen;
   assign commit_message = {1'b1, send_slot, pending_length[send_slot], pending_crc[send_slot]};
+
+  // Hand the commit to the crossing from registers a cycle after the
+  // decision, because the crossing loads all 67 bits on its valid. The
+  // message register loads every cycle, so the decision drives only a few
+  // flags. In the cycle between, in_flight already holds off another send.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) send_valid <= 1'b0;
+    else            send_valid <= commit_send;
+  end
+
+  always_ff @(posedge core_clk) send_message <= commit_message;
 
   // A commit lost to an sdram reset is sent again, since the slot stays
   // CHECKING until its result arrives
@@ -136,7 +149,7 @@ module table_checker
   logic        result_busy;
 
   bus_sync #(.WIDTH(67)) commit_cross (
-    .src_clk(core_clk), .src_reset(core_reset), .src_valid(commit_send), .src_data(commit_message),
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(send_valid), .src_data(send_message),
     .src_busy(commit_busy),
     .dst_clk(sdram_clk), .dst_reset(sdram_reset), .dst_valid(job_valid), .dst_data(job_message)
   );
@@ -366,20 +379,38 @@ module table_checker
   logic                          counter_write;
   logic [12:0]                   counter_write_address;
   logic [35:0]                   counter_write_data;
-  logic                          bank_write;
-  logic [12:0]                   bank_write_address;
   logic [35:0]                   bank_write_data;
   logic [12:0]                   counter_read_address;
   logic [COUNTER_BANKS-1:0][35:0] bank_data;
   logic [3:0]                    read_bank, fetch_bank;
   logic [35:0]                   bank_selected;
 
+  // A counter is read only after the write of its previous update, so the
+  // RAMs are built without the bypass that Yosys adds for a read and write
+  // of one address in the same cycle. That bypass compared the shared write
+  // address with the read address across all nine banks. The testbench
+  // counts such collisions on reads that are used.
   for (genvar b = 0; b < COUNTER_BANKS; b++) begin : counter_banks
-    logic [35:0] memory [0:511];
+    (* no_rw_check *) logic [35:0] memory [0:511];
     logic [35:0] read_data;
 
+    // Register the enable and address of each bank beside its RAM
+    (* keep *) logic       write_enable;
+    (* keep *) logic [8:0] write_address;
+
+    (* keep *)
+    always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+      if (sdram_reset) begin
+        write_enable  <= 1'b0;
+        write_address <= '0;
+      end else begin
+        write_enable  <= counter_write && counter_write_address[12:9] == 4'(b);
+        write_address <= counter_write_address[8:0];
+      end
+    end
+
     always_ff @(posedge sdram_clk) begin
-      if (bank_write && bank_write_address[12:9] == 4'(b)) memory[bank_write_address[8:0]] <= bank_write_data;
+      if (write_enable) memory[write_address] <= bank_write_data;
       read_data    <= memory[counter_read_address[8:0]];
       bank_data[b] <= read_data;
     end
@@ -391,17 +422,13 @@ module table_checker
       if (fetch_bank == 4'(b)) bank_selected = bank_data[b];
   end
 
-  // Register the write port, so that the RAM inputs follow registers too
+  // Register the write data, so that the RAM inputs follow registers too
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      bank_write         <= 1'b0;
-      bank_write_address <= '0;
       bank_write_data    <= '0;
       read_bank          <= '0;
       fetch_bank         <= '0;
     end else begin
-      bank_write         <= counter_write;
-      bank_write_address <= counter_write_address;
       bank_write_data    <= counter_write_data;
       read_bank          <= counter_read_address[12:9];
       fetch_bank         <= read_bank;

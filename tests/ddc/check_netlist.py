@@ -7,10 +7,15 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from netlist_checks import Tally  # noqa: E402
+from netlist_checks import Tally, flip_flop_outputs  # noqa: E402
 
 INPUTS = [f"A{bit}" for bit in range(18)] + [f"B{bit}" for bit in range(18)]
 OUTPUTS = [f"P{bit}" for bit in range(36)]
+
+# Load flags kept in one flip-flop for each group of loads
+KEPT_FLAGS = {
+    "halfband": ["take_first", "take_centre", "take_pair", "take_sum", "take_last", "take_tag"],
+}
 
 
 def drivers_and_loads(module):
@@ -30,6 +35,22 @@ def drivers_and_loads(module):
     return drivers, loads
 
 
+def check_kept(tally, module, top):
+    """Every kept flag is a flip-flop of its own, shared with no other flag."""
+    drivers = flip_flop_outputs(module)
+    owners = {}
+    for net in KEPT_FLAGS.get(top, []):
+        entry = module["netnames"].get(net)
+        cells = {drivers.get(bit) for bit in entry["bits"]} - {None} if entry else set()
+        tally.check(len(cells) == 1, f"{top}: {net} held in a flip-flop ({len(cells)} found)")
+        for cell in cells:
+            owners.setdefault(cell, []).append(net)
+    shared = [names for names in owners.values() if len(names) > 1]
+    if KEPT_FLAGS.get(top):
+        tally.check(not shared, f"{top}: no flip-flop shared between kept flags"
+                    + (f" ({' and '.join(shared[0])} merged)" if shared else ""))
+
+
 def check_unit(tally, path, top, expected):
     try:
         module = json.load(open(path))["modules"][top]
@@ -37,6 +58,7 @@ def check_unit(tally, path, top, expected):
         tally.check(False, f"{top}: netlist readable ({error})")
         return
     print(f"check_netlist: {top} from {path}", flush=True)
+    check_kept(tally, module, top)
     drivers, loads = drivers_and_loads(module)
     multipliers = sorted(name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D")
     tally.check(len(multipliers) == expected, f"{top}: {len(multipliers)} multipliers (want {expected})")

@@ -30,6 +30,13 @@ module tb_detector;
   int bins_seen = 0, bins_wrong = 0, starts = 0, ends = 0, order_errors = 0;
   bit in_ping = 1'b0;
 
+  // Cycle of each last sample of a bin and of each ping event, for the latency
+  localparam int BIN_LATENCY   = 9;
+  localparam int EVENT_LATENCY = 10;
+  int cycle = 0;
+  int bin_due[$], start_due[$], end_due[$];
+  int late_bins = 0, late_events = 0;
+
   task automatic check(input string name, input bit ok, input string detail);
     if (ok) passed++; else failed++;
     $display("check %-44s %s  %s", name, ok ? "passed" : "FAILED", detail);
@@ -37,6 +44,13 @@ module tb_detector;
 
   // Compare every bin with the next expected line
   always @(posedge clk) begin
+    cycle++;
+    if (beam_valid && beam_sample[1:0] == 2'd3) bin_due.push_back(cycle + BIN_LATENCY);
+    if (beam_ping_start) start_due.push_back(cycle + EVENT_LATENCY);
+    if (beam_ping_end) end_due.push_back(cycle + EVENT_LATENCY);
+    if (bin_ping_start && (start_due.size() == 0 || start_due.pop_front() != cycle)) late_events++;
+    if (bin_ping_end && (end_due.size() == 0 || end_due.pop_front() != cycle)) late_events++;
+    if (bin_valid && (bin_due.size() == 0 || bin_due.pop_front() != cycle)) late_bins++;
     if (bin_ping_start) begin starts++; in_ping = 1'b1; end
     if (bin_valid) begin
       int beam, index, value;
@@ -112,6 +126,10 @@ module tb_detector;
           $sformatf("%0d of %0d bins, %0d wrong", bins_seen, expected_total, bins_wrong));
     check("bins lie between ping start and end", order_errors == 0 && starts == pings && ends == pings,
           $sformatf("%0d starts, %0d ends, %0d outside", starts, ends, order_errors));
+    check("bins come 9 cycles after their last sample", late_bins == 0 && bin_due.size() == 0,
+          $sformatf("%0d late or early, %0d never came", late_bins, bin_due.size()));
+    check("ping events keep their delay of 10 cycles", late_events == 0 && start_due.size() == 0
+          && end_due.size() == 0, $sformatf("%0d late or early", late_events));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -78,6 +78,21 @@ module tb_table_checker;
   int words_read = 0;
   always @(posedge sdram_clk) if (rd_valid[CLIENT_CHECKER]) words_read++;
 
+  // A used counter read must never meet a write of the same word, because
+  // the counter RAMs are built without a bypass for it
+  localparam int COUNTER_BANKS = (sonar_pkg::MAX_BEAMS * 16 + 511) / 512;
+  int counter_reads = 0, collisions = 0;
+
+  always @(posedge sdram_clk) if (dut.update_valid) counter_reads++;
+
+  for (genvar b = 0; b < COUNTER_BANKS; b++) begin : collision_watch
+    always @(posedge sdram_clk) begin
+      if (dut.update_valid && dut.update_address[12:9] == 4'(b) && dut.counter_banks[b].write_enable
+          && dut.counter_banks[b].write_address == dut.update_address[8:0])
+        collisions++;
+    end
+  end
+
   // Case list written by make_checker_cases.py
   typedef struct {
     int          slot;
@@ -243,6 +258,8 @@ module tb_table_checker;
     check("SDRAM command timing", memory.timing_errors() == 0,
           $sformatf("%0d model errors", memory.timing_errors()));
     check("no result left over", result_slot.size() == 0, $sformatf("%0d", result_slot.size()));
+    check("no counter read meets a write of its word", counter_reads > 0 && collisions == 0,
+          $sformatf("%0d reads, %0d collisions", counter_reads, collisions));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
