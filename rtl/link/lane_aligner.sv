@@ -37,7 +37,9 @@ module lane_aligner
   logic [7:0]  head_marked;
   logic [1:0]  pop_word;
   logic [6:0]  spacing;
-  logic [5:0]  beat;
+  logic        spacing_done;
+  (* keep *) logic [5:0] beat;
+  logic [5:0]  beat_next;
   logic        lock_change;
   logic        restart_pending;
   logic        restart_now;
@@ -49,36 +51,45 @@ module lane_aligner
   logic [3:0]   tag  [LANES][2];
 
   logic [7:0]  head_first;
-  logic [7:0]  head_good;
+  logic [7:0]  head_plain;
+  logic [7:0]  head_agreeing;
   logic        heads_agree;
 
   logic [7:0]  over_limit;
   logic [7:0]  stale;
+  logic        stale_any;
 
   // Register the FIFO heads, which come straight out of block RAM. A head
   // is stale for one cycle after its lane pops, so no decision uses it then.
+  // Each lane's part of the head check is formed here too, so the decision
+  // over all lanes is a plain AND of flip-flops.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      has_frame   <= '0;
-      head_first  <= '0;
-      head_good   <= '0;
-      head_marked <= '0;
-      over_limit  <= '0;
-      stale       <= '1;
+      has_frame     <= '0;
+      head_first    <= '0;
+      head_plain    <= '0;
+      head_agreeing <= '0;
+      head_marked   <= '0;
+      over_limit    <= '0;
+      stale         <= '1;
+      stale_any     <= 1'b1;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        has_frame[lane]   <= fifo_valid[lane] && fifo_level[lane] >= 10'd4;
-        head_first[lane]  <= fifo_data[lane][35];
-        head_good[lane]   <= fifo_data[lane][35] && fifo_data[lane][34];
-        head_marked[lane] <= fifo_data[lane][35] && fifo_data[lane][34] && fifo_data[lane][33];
-        over_limit[lane]  <= fifo_level[lane] >= 10'(HOLD_LIMIT);
+        has_frame[lane]     <= fifo_valid[lane] && fifo_level[lane] >= 10'd4;
+        head_first[lane]    <= fifo_data[lane][35];
+        head_plain[lane]    <= fifo_data[lane][35] && !(fifo_data[lane][34] && fifo_data[lane][33]);
+        head_agreeing[lane] <= fifo_data[lane][35] && (!fifo_data[lane][34] || fifo_data[lane][33]);
+        head_marked[lane]   <= fifo_data[lane][35] && fifo_data[lane][34] && fifo_data[lane][33];
+        over_limit[lane]    <= fifo_level[lane] >= 10'(HOLD_LIMIT);
       end
-      stale <= fifo_pop;
+      stale     <= fifo_pop;
+      stale_any <= fifo_pop != 8'h00;
     end
   end
 
-  // Require the marks at the heads of the good lanes to agree before a pop
-  assign heads_agree = head_first == 8'hFF && ((head_marked == 8'h00) || (head_marked == head_good));
+  // Require the marks at the heads of the good lanes to agree before a pop,
+  // either no lane marked or every good lane marked
+  assign heads_agree = head_plain == 8'hFF || head_agreeing == 8'hFF;
 
   // Check the popped frame in two steps, first its mark and echo, then
   // every lane against them. The tags are complete two cycles before the
@@ -137,7 +148,22 @@ module lane_aligner
 
   // Finish a pop before restarting, so the FIFOs stay on frame boundaries
   assign restart_now = (lock_change || restart_pending) && state != A_POP;
-  assign frame_go    = has_frame == 8'hFF && stale == 8'h00 && spacing == 7'(FRAME_SPACING - 1);
+  assign frame_go    = has_frame == 8'hFF && !stale_any && spacing_done;
+
+  // Count the beats from the last pop word, and stand still on a frame
+  // that fails its check. The counter is kept, because synthesis would
+  // otherwise merge its low bit into a lane's copy of it.
+  always_comb begin
+    beat_next = beat;
+    if (state == A_POP && pop_word == 2'd3)                  beat_next = '0;
+    else if (state == A_EMIT && !(beat == 6'd0 && !frame_ok)) beat_next = beat + 6'd1;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) beat <= '0;
+    else       beat <= beat_next;
+  end
 
   // Decide the discard of each lane for the next cycle, once for the lane
   // state and its registered pop
@@ -162,7 +188,7 @@ module lane_aligner
       lock_change   <= 1'b0;
       pop_word      <= '0;
       spacing       <= '0;
-      beat          <= '0;
+      spacing_done  <= 1'b0;
       lanes_aligned <= 1'b0;
       realign_pulse <= 1'b0;
       lane_status   <= '0;
@@ -184,6 +210,10 @@ module lane_aligner
       pop_start     <= 1'b0;
       dropping      <= drop_next;
       if (spacing != 7'(FRAME_SPACING - 1)) spacing <= spacing + 7'd1;
+
+      // Flag the last spacing count a cycle ahead, cleared with the count
+      spacing_done  <= (spacing_done || spacing == 7'(FRAME_SPACING - 2)) &&
+                       !(state == A_IDLE && !pop_start && frame_go && heads_agree);
 
       // Discard whole frames of a lane that waits for its mark
       for (int lane = 0; lane < LANES; lane++)
@@ -235,10 +265,7 @@ module lane_aligner
 
         A_POP: begin
           pop_word <= pop_word + 2'd1;
-          if (pop_word == 2'd3) begin
-            beat  <= '0;
-            state <= A_EMIT;
-          end
+          if (pop_word == 2'd3) state <= A_EMIT;
         end
 
         // Emit the 64 staves, or start again on a mark that the lanes disagree on
@@ -255,7 +282,6 @@ module lane_aligner
               stave_error <= frame_error_q;
               for (int lane = 0; lane < LANES; lane++) lane_status[lane] <= tag[lane][0][0];
             end
-            beat <= beat + 6'd1;
             if (beat == 6'd63) state <= A_IDLE;
           end
         end
@@ -291,15 +317,37 @@ module lane_aligner
   logic             pop_next;
   logic [7:0]       shift_next;
   logic [7:0][3:0]  bank_shift;
+  logic [7:0]       beat_lane;
+  logic [7:0]       beat_half;
 
   always_comb begin
     pop_next = (state == A_IDLE && pop_start) || (state == A_POP && pop_word != 2'd3);
     for (int lane = 0; lane < LANES; lane++)
-      shift_next[lane] = !restart_now && (pop_next || (state == A_EMIT && frame_ok && !beat[0] &&
-                                                       beat[5:3] == 3'(lane)));
+      shift_next[lane] = !restart_now && (pop_next || (state == A_EMIT && frame_ok && !beat_half[lane] &&
+                                                       beat_lane[lane]));
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    // Keep a copy of the beat's lane and half at every bank, loaded from the
+    // next beat, so the counter itself drives only the central logic.
+    // beat_lane is beat[5:3] == lane and beat_half is beat[0] in every cycle.
+    (* keep *) logic lane_copy;
+    (* keep *) logic half_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        lane_copy <= lane == 0;
+        half_copy <= 1'b0;
+      end else begin
+        lane_copy <= beat_next[5:3] == 3'(lane);
+        half_copy <= beat_next[0];
+      end
+    end
+
+    assign beat_lane[lane] = lane_copy;
+    assign beat_half[lane] = half_copy;
+
     for (genvar word = 0; word < 4; word++) begin : g_word
       (* keep *) logic shift_copy;
 
@@ -334,12 +382,16 @@ module lane_aligner
 
   // Stave 8L+2k+h is half h of word k of lane L, and word k is at the top
   // of its bank by then. A lane writes a bad frame with zero samples, so no
-  // zeroing is needed here.
-  logic [31:0] beat_word;
+  // zeroing is needed here. Each lane offers its half under its own lane
+  // select, which leaves an OR over the lanes in place of a wide multiplexer.
   logic [15:0] beat_stave;
 
-  assign beat_word  = bank[beat[5:3]][127:96];
-  assign beat_stave = beat[0] ? beat_word[15:0] : beat_word[31:16];
+  always_comb begin
+    beat_stave = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (beat_lane[lane])
+        beat_stave = beat_stave | (beat_half[lane] ? bank[lane][111:96] : bank[lane][127:112]);
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bank shift copies of the lane aligner, read from the synthesized link receiver."""
+"""Bank shift and beat copies of the lane aligner, read from the synthesized link receiver."""
 
 import argparse
 import json
@@ -59,6 +59,28 @@ def main():
     shared = [names for names in owners.values() if len(names) > 1]
     tally.check(not shared, f"no flip-flop shared between shift copies ({len(shared)} shared"
                 + (f", e.g. {' and '.join(shared[0][:2])})" if shared else ")"))
+
+    # Each lane holds its own copy of the beat's lane and half, apart from the beat counter
+    beat_owners = {}
+    beat = module["netnames"].get("aligner.beat")
+    tally.check(beat is not None and len(beat["bits"]) == 6, "aligner.beat present with 6 bits")
+    if beat is not None:
+        for index, bit in enumerate(beat["bits"]):
+            owner = flops.get(bit)
+            tally.check(owner is not None, f"aligner.beat[{index}] is a flip-flop")
+            if owner is not None:
+                beat_owners.setdefault(owner, []).append(f"aligner.beat[{index}]")
+    for lane in range(LANES):
+        for copy in ("lane_copy", "half_copy"):
+            net = f"aligner.g_bank[{lane}].{copy}"
+            entry = module["netnames"].get(net)
+            owner = flops.get(entry["bits"][0]) if entry is not None else None
+            tally.check(owner is not None, f"{net} is a flip-flop")
+            if owner is not None:
+                beat_owners.setdefault(owner, []).append(net)
+    merged = [names for names in beat_owners.values() if len(names) > 1]
+    tally.check(not merged, f"no flip-flop shared between beat copies and the beat counter ({len(merged)} shared"
+                + (f", e.g. {' and '.join(merged[0][:2])})" if merged else ")"))
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed else 0
