@@ -324,7 +324,8 @@ eth_rx     The frame on the wire and every frame sent during the reset are
 eth_tx     The frame being sent is cut short, so the PHY receives it damaged,
            and queued replies are dropped. Of the volume and snapshot
            datagrams, exactly those formed whole before the reset and not yet
-           sent are lost, and every later one follows whole and in order. The
+           sent are lost, and every later one follows whole and in order. A
+           datagram that was being formed is formed again and sent first. The
            volume or snapshot number, ``VOLUME_NUMBER`` and
            ``COUNT_ABANDONED`` are not affected, so a partly lost volume shows
            only as missing bins, layers or fan headers. A command that

@@ -515,8 +515,14 @@ sdram   Merge weights                    A waiting weight is offered in the firs
                                          cycle and taken 3 cycles later
 eth_tx  Reply FIFOs                      A command on the pins is answered without
                                          retransmission
-eth_tx  Payload FIFOs                    Not placed. They open on the third sdram cycle,
-                                         and datagrams formed earlier are lost
+eth_tx  Payload FIFOs                    A datagram cut by the reset waits in its writer,
+                                         which writes nothing while the FIFO is held. The
+                                         FIFO opens on the third sdram cycle, and the
+                                         descriptor is taken on the eighth from the merger
+                                         and the sixth from the snapshot. The datagram is
+                                         the next of its stream at the pins, whole and
+                                         equal to the model (``payload_1500``, outside
+                                         CI). Datagrams written whole earlier are lost
 tx      Delay writes                     A waiting write is offered in the first core cycle
                                          and taken 9 cycles later. The port is closed during
                                          the reset and no write is lost
@@ -1116,9 +1122,13 @@ cuts.
 Tests
 -----
 
-``make ci`` runs the targets below that are marked CI, one after another,
-while synthesis, place and route and packing of the whole design run beside
-them. Every target reports one line per check and ends with
+``make ci`` runs the targets below that are marked CI side by side, except
+where two of them share a build folder, while ``synth-pack`` synthesizes the
+whole design and packs it beside them. The top-level targets link to one
+Verilator build of the testbench, which the first of them makes under a
+lock, and a target with several cases or parts runs them side by side.
+Placement, routing and the bitstream are left to ``make pack`` in the
+release. Every target reports one line per check and ends with
 ``N passed, M failed``. A check that cannot run counts as failed.
 
 ======================  =====  ======================================================
@@ -1157,19 +1167,24 @@ Target                  Runs   What it covers
 ``test-tb``             CI     Top level through its pins, described below
 ``test-tb-speeds``      CI     Top level at ``near_1400`` and ``near_1600`` with the
                                worst near-field tables, 65 checks each
-``test-tb-link``               Link dropped during a pulse and during reception, after
+``test-tb-resets``,     CI     Each domain reset alone in mid-traffic, every reset
+``test-tb-resets-tx``          plan in two parts that run side by side
+``test-tb-link``        CI     Link dropped during a pulse and during reception, after
                                three power-ups with different lane skews and clock
                                phases, range zero compared across all of them
-``test-tb-duty``               Longest pulse at the shortest ping period, registers at
+``test-tb-duty``        CI     Longest pulse at the shortest ping period, registers at
                                their extremes, tx reset and PLL C lock loss
-``test-tb-drift``              Short case with the oscillators at the ends of their
+``test-tb-drift``       CI     Short case with the oscillators at the ends of their
                                tolerances, in both directions
-``test-tb-host``               ARP, ICMP echo, a bad FCS, frames for other addresses,
+``test-tb-host``        CI     ARP, ICMP echo, a bad FCS, frames for other addresses,
                                a session restart and delayed duplicates, through the
                                pins
 ``test-faults``         CI     Every planted fault caught by its check
-``pack``                CI     Whole design placed, routed and packed into a
-                               bitstream, timing not judged
+``synth-pack``          CI     Whole design synthesized with the checks of
+                               ``synth`` and packed by nextpnr alone, every cell
+                               type against the device
+``pack``                       Whole design placed, routed and packed into a
+                               bitstream, timing not judged, in the release
 ``synth``                      Whole design synthesized, cell counts against the
                                device
 ``pnr``, ``pnr-seeds``         Place and route at full size, every clock judged, one

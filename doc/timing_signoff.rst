@@ -64,7 +64,7 @@ three does. A seed that crashes or never routes keeps its row, with its
 first failure. The committed seed is 1 because router2 finishes the
 current netlist soonest with it (490 s in run 9, where seed 3, which was
 quickest on the netlist of run 8, still had 2,900 overused wires after 13
-iterations). CI packs with it.
+iterations). ``make pack`` routes it for the bitstream of a release.
 
 How nextpnr checks hold
 -----------------------

@@ -8,7 +8,7 @@ release-check-clean:
 
 release: release-check-clean
 	$(PYTHON) scripts/run_tests.py --logs $(BUILD)/release \
-	  --counted pnr-seeds crossings-seeds test-tb-full test-tb-sweep test-tb-link-power test-gate \
+	  --counted pnr-seeds crossings-seeds test-tb-full test-tb-sweep test-tb-payload test-tb-link-power test-gate \
 	  coverage-tb xcheck-tb model pack
 
 crossings-seeds:

@@ -18,7 +18,7 @@ TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
-	test-tb-resets test-tb-resets-tx test-tb-sweep \
+	test-tb-resets test-tb-resets-tx test-tb-sweep test-tb-payload \
 	test-tb-commands coverage-tb-report
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
@@ -149,3 +149,9 @@ test-tb-resets-tx:
 # near field, about 60 ms of simulated time
 test-tb-sweep:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top sweep_1400
+
+# eth_tx reset while a volume and a snapshot datagram are being formed, the
+# payload FIFOs placed through the pins (outside CI: a volume needs eight
+# pings of one sweep)
+test-tb-payload:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_payload --make "$(MAKE)" top payload_1500

@@ -109,6 +109,7 @@ module domain_resets;
   // Hold it past the host's first retransmission, so the stored reply of
   // the cut command meets the reset too
   integer eth_tx_reset_us = 450;
+  integer pll_b_cuts_requested = 0;
 
   task automatic unlock_pll_b();
     realtime give_up;
@@ -191,6 +192,7 @@ module domain_resets;
         fork stop_rx_clock(); join_none
         tb_top.phy.script_mark = "";
       end else if (tb_top.phy.script_mark == "reset_eth_tx") begin
+        pll_b_cuts_requested = pll_b_cuts_requested + 1;
         fork unlock_pll_b(); join_none
         tb_top.phy.script_mark = "";
       end else if (tb_top.phy.script_mark == "reset_tx") begin
@@ -574,6 +576,238 @@ module domain_resets;
                    slot3_words, slot3_wrong));
   endtask
 
+  // Payload FIFOs of the volume merger (unit 0) and the snapshot (unit 1).
+  // Neither writer offers an entry while its FIFO is held, so the access
+  // placed at an eth_tx release is a datagram that the reset cut and that
+  // waits in its writer to be written again.
+  localparam int PAYLOAD_UNITS = 2;
+  localparam string PAYLOAD_NAMES [PAYLOAD_UNITS] = '{"volume", "snapshot"};
+
+  // The hold lifts on the third sdram edge after the release and the
+  // writers leave ROOM_WAIT on the fourth. The merger's descriptor then
+  // passes its three output stages, the snapshot's only its entry register.
+  localparam int PAYLOAD_TAKE_EDGE [PAYLOAD_UNITS] = '{8, 6};
+
+  // A diagnostic run can hold the FIFO longer, to see the check fail
+  integer payload_hold_extra_cycles = 0;
+
+  initial if ($value$plusargs("payload_hold_extra_cycles=%d", payload_hold_extra_cycles)) ;
+
+  integer payload_requested [PAYLOAD_UNITS];
+  integer payload_cuts [PAYLOAD_UNITS];
+  integer payload_waiting [PAYLOAD_UNITS];
+  integer payload_take_edge [PAYLOAD_UNITS];
+  integer payload_first_kind [PAYLOAD_UNITS];
+  integer payload_at_pins [PAYLOAD_UNITS];
+  integer payload_model_wrong [PAYLOAD_UNITS];
+  string  payload_cut_detail [PAYLOAD_UNITS];
+  string  payload_pins_detail [PAYLOAD_UNITS];
+
+  initial for (integer unit = 0; unit < PAYLOAD_UNITS; unit++) begin
+    payload_requested[unit] = 0;
+    payload_cuts[unit] = 0;
+    payload_waiting[unit] = 0;
+    payload_take_edge[unit] = -1;
+    payload_first_kind[unit] = -1;
+    payload_at_pins[unit] = 0;
+    payload_model_wrong[unit] = -1;
+    payload_cut_detail[unit] = "not reached";
+    payload_pins_detail[unit] = "not reached";
+  end
+
+  function automatic string payload_state(input integer unit);
+    return unit == 0 ? tb_top.dut.merger.state.name() : tb_top.dut.snapshots.state.name();
+  endfunction
+
+  function automatic bit payload_cut(input integer unit);
+    return unit == 0 ? tb_top.dut.merger.output_fifo.push_cut : tb_top.dut.snapshots.output_fifo.push_cut;
+  endfunction
+
+  function automatic bit payload_taken(input integer unit);
+    return unit == 0 ? tb_top.dut.merger.output_fifo.fifo.wr_valid && tb_top.dut.merger.output_fifo.fifo.wr_ready
+                     : tb_top.dut.snapshots.output_fifo.fifo.wr_valid && tb_top.dut.snapshots.output_fifo.fifo.wr_ready;
+  endfunction
+
+  function automatic integer payload_kind(input integer unit);
+    return unit == 0 ? integer'(tb_top.dut.merger.output_fifo.fifo.wr_data[33:32])
+                     : integer'(tb_top.dut.snapshots.output_fifo.fifo.wr_data[33:32]);
+  endfunction
+
+  function automatic integer payload_level(input integer unit);
+    return unit == 0 ? integer'(tb_top.dut.merger.output_fifo.fifo.wr_level)
+                     : integer'(tb_top.dut.snapshots.output_fifo.fifo.wr_level);
+  endfunction
+
+  // First datagram of a read-out, with some of its words already pushed
+  function automatic bit payload_writing(input integer unit);
+    if (unit == 0)
+      return tb_top.dut.merger.state.name() == "SEND_DATA" && tb_top.dut.merger.step >= 9'd32 &&
+             tb_top.dut.merger.layer == 3'd0 && tb_top.dut.merger.first_bin == 13'd0;
+    return tb_top.dut.snapshots.state.name() == "READ" && tb_top.dut.snapshots.datagram == 10'd0 &&
+           tb_top.dut.snapshots.words_read >= 9'd32;
+  endfunction
+
+  // Hold the write side of the FIFO for the diagnostic knob
+  task automatic hold_payload_fifo(input integer unit, input bit hold);
+    if (unit == 0) begin
+      if (hold) force tb_top.dut.merger.output_fifo.fifo.wr_hold = 1'b1;
+      else      release tb_top.dut.merger.output_fifo.fifo.wr_hold;
+    end else begin
+      if (hold) force tb_top.dut.snapshots.output_fifo.fifo.wr_hold = 1'b1;
+      else      release tb_top.dut.snapshots.output_fifo.fifo.wr_hold;
+    end
+  endtask
+
+  // Collect the next frame on the transmit pins as the PHY model does,
+  // without its preamble
+  byte unsigned pins_frame [$];
+
+  task automatic next_pins_frame(input realtime give_up);
+    logic [3:0] low;
+    bit         enabled;
+    pins_frame.delete();
+    enabled = 1'b0;
+    while ($realtime < give_up) begin
+      @(posedge tb_top.rgmii_txc);
+      low = tb_top.rgmii_txd;
+      if (tb_top.rgmii_tx_ctl) enabled = 1'b1;
+      else if (enabled) break;
+      @(negedge tb_top.rgmii_txc);
+      if (enabled) pins_frame.push_back({tb_top.rgmii_txd, low});
+    end
+    if (pins_frame.size() < 8) pins_frame.delete();
+    else repeat (8) void'(pins_frame.pop_front());
+  endtask
+
+  // Compare a volume datagram from the pins with the model's volume file
+  function automatic integer volume_words_wrong(input integer number, input integer layer, input integer first,
+                                                input integer count, input integer width);
+    integer file, size, layer_bins, wrong, at;
+    logic [7:0] pair [2];
+    file = $fopen($sformatf("%s/model/volume_%0d.bin", out_dir, number), "rb");
+    if (file == 0) return -1;
+    void'($fseek(file, 0, 2));
+    size = $ftell(file);
+    layer_bins = size / (2 * 8 * width);
+    wrong = 0;
+    for (integer row = 0; row < count; row++) begin
+      void'($fseek(file, 2 * ((layer * layer_bins + first + row) * width), 0));
+      for (integer beam = 0; beam < width; beam++) begin
+        at = 42 + 24 + 2 * (row * width + beam);
+        if ($fread(pair, file) != 2 || {pair[1], pair[0]} != {pins_frame[at], pins_frame[at + 1]})
+          wrong = wrong + 1;
+      end
+    end
+    $fclose(file);
+    return wrong;
+  endfunction
+
+  task automatic payload_reset(input integer unit);
+    string   name, other_state, sender_state;
+    integer  edge_count, phy_errors, wanted_number, wanted_first, other_level;
+    realtime give_up, cut_at;
+    bit      quiet, found;
+    name = PAYLOAD_NAMES[unit];
+
+    // Wait for the first datagram of the read-out
+    give_up = $realtime + 12.0e9;
+    while (!payload_writing(unit) && $realtime < give_up) @(posedge tb_top.dut.sdram_domain_clk);
+    if (!payload_writing(unit)) begin
+      payload_cut_detail[unit] = $sformatf("no %s read-out by %0.3f us", name, $realtime / 1.0e6);
+      tb_top.phy.script_mark = "";
+      return;
+    end
+
+    // Nothing whole may wait elsewhere, so that the reset loses no datagram
+    other_state = payload_state(1 - unit);
+    other_level = payload_level(1 - unit);
+    sender_state = tb_top.dut.host.sender.buffer_state.name();
+    quiet = other_level == 0 && !tb_top.rgmii_tx_ctl && tb_top.dut.host.sender.state.name() == "IDLE" &&
+            (sender_state == "EMPTY" || sender_state == "FILLING");
+    if (unit == 0) begin
+      wanted_number = integer'(tb_top.dut.merger.job.sweep);
+      wanted_first = 0;
+    end else begin
+      wanted_number = integer'(tb_top.dut.snapshots.snapshot_number);
+      wanted_first = integer'(tb_top.dut.snapshots.first_sample);
+    end
+    phy_errors = tb_top.phy.fcs_errors + tb_top.phy.length_errors + tb_top.phy.preamble_errors;
+    cut_at = $realtime;
+    note($sformatf("reset: PLL B lock dropped at %0.3f us, in the first %s datagram", $realtime / 1.0e6, name));
+    force tb_top.dut.clocks.lock_b = 1'b0;
+    repeat (4) @(posedge tb_top.dut.sdram_domain_clk);
+    if (quiet && payload_cut(unit)) payload_cuts[unit] = payload_cuts[unit] + 1;
+    payload_cut_detail[unit] = $sformatf("reset at %0.3f us in %s, other writer in %s with %0d entries, sender %s, push_cut %0d",
+                                         cut_at / 1.0e6, payload_state(unit), other_state, other_level, sender_state,
+                                         payload_cut(unit));
+    #(20.0e6);
+    release tb_top.dut.clocks.lock_b;
+
+    // Follow the waiting datagram from the first sdram edge after the release
+    wait (tb_top.dut.eth_tx_reset);
+    @(negedge tb_top.dut.eth_tx_reset);
+    if (payload_hold_extra_cycles > 0) hold_payload_fifo(unit, 1'b1);
+    edge_count = 1;
+    @(posedge tb_top.dut.sdram_domain_clk);
+    if (payload_state(unit) == "ROOM_WAIT" && payload_cut(unit)) payload_waiting[unit] = 1;
+    while (!payload_taken(unit) && edge_count < 256) begin
+      if (payload_hold_extra_cycles > 0 && edge_count == 3 + payload_hold_extra_cycles) begin
+        @(negedge tb_top.dut.sdram_domain_clk);
+        hold_payload_fifo(unit, 1'b0);
+      end
+      @(posedge tb_top.dut.sdram_domain_clk);
+      edge_count = edge_count + 1;
+    end
+    if (payload_hold_extra_cycles > 0) hold_payload_fifo(unit, 1'b0);
+    if (payload_taken(unit)) begin
+      payload_take_edge[unit] = edge_count;
+      payload_first_kind[unit] = payload_kind(unit);
+    end
+    note($sformatf("reset: %s datagram waiting at the eth_tx release, first entry taken on sdram edge %0d after it",
+                   name, payload_take_edge[unit]));
+
+    // The next datagram of this writer at the pins is the one cut
+    found = 1'b0;
+    give_up = $realtime + 200.0e6;
+    while (!found && $realtime < give_up) begin
+      next_pins_frame(give_up);
+      if (pins_frame.size() >= 66 && {pins_frame[12], pins_frame[13]} == 16'h0800 && pins_frame[23] == 8'd17 &&
+          {pins_frame[36], pins_frame[37]} == tb_top.phy.data_port && pins_frame[44] == 8'(unit == 0 ? 1 : 2))
+        found = 1'b1;
+    end
+    if (found) begin
+      integer layer, number, first, count, width, bytes;
+      layer = integer'(pins_frame[45]);
+      number = integer'({pins_frame[46], pins_frame[47], pins_frame[48], pins_frame[49]});
+      first = integer'({pins_frame[54], pins_frame[55]});
+      count = integer'({pins_frame[56], pins_frame[57]});
+      width = integer'({pins_frame[58], pins_frame[59]});
+      bytes = integer'({pins_frame[38], pins_frame[39]}) - 8;
+      if (unit == 0) payload_model_wrong[unit] = volume_words_wrong(number, layer, first, count, width);
+
+      // Let the PHY model judge the frame before its counts are read
+      repeat (4) @(posedge tb_top.rgmii_txc);
+      if (number == wanted_number && first == wanted_first && layer == 0 &&
+          bytes == 24 + (unit == 0 ? 2 : 4) * count * width &&
+          tb_top.phy.fcs_errors + tb_top.phy.length_errors + tb_top.phy.preamble_errors == phy_errors)
+        payload_at_pins[unit] = 1;
+      payload_pins_detail[unit] = $sformatf("number %0d, layer %0d, first %0d, %0d x %0d values in %0d bytes, %0d frames damaged on the wire%s",
+                                            number, layer, first, count, width, bytes,
+                                            tb_top.phy.fcs_errors + tb_top.phy.length_errors +
+                                            tb_top.phy.preamble_errors - phy_errors,
+                                            unit == 0 ? $sformatf(", %0d values differ from the model", payload_model_wrong[unit]) : "");
+    end else begin
+      payload_pins_detail[unit] = "no datagram of this writer at the pins within 200 us";
+    end
+    note($sformatf("reset: %s datagram at the pins: %s", name, payload_pins_detail[unit]));
+
+    // Let the read-out end before the host script goes on
+    give_up = $realtime + 20.0e9;
+    while (payload_state(unit) != "IDLE" && $realtime < give_up) #(1.0e6);
+    #(100.0e6);
+    tb_top.phy.script_mark = "";
+  endtask
+
   // Start each first access when the host script reaches its mark
   string first_mark_seen = "";
 
@@ -592,6 +826,12 @@ module domain_resets;
         end else if (first_mark_seen == "first_cycle_eth_tx") begin
           first_requested[4] = first_requested[4] + 1;
           fork eth_tx_reset_between_frames(); join_none
+        end else if (first_mark_seen == "payload_volume") begin
+          payload_requested[0] = payload_requested[0] + 1;
+          fork payload_reset(0); join_none
+        end else if (first_mark_seen == "payload_snapshot") begin
+          payload_requested[1] = payload_requested[1] + 1;
+          fork payload_reset(1); join_none
         end else if (first_mark_seen == "reset_tx_delays") begin
           first_requested[5] = first_requested[5] + 1;
           fork tx_reset_in_delay_sweep(); join_none
@@ -650,7 +890,9 @@ module domain_resets;
     if (windows[3] > 0)
       check(rx_clock_stops > 0 && rx_frames_cut > 0, "reset_eth_rx_frame_on_the_wire",
             $sformatf("%0d clock stops, %0d frames cut", rx_clock_stops, rx_frames_cut));
-    if (windows[4] > 0) begin
+    // The frame checks belong to the reset that cuts a reply, so they are
+    // left out only where the run places payload datagrams instead
+    if (windows[4] > 0 && (pll_b_cuts_requested > 0 || payload_requested[0] + payload_requested[1] == 0)) begin
       check(tx_frames_cut > 0, "reset_eth_tx_frame_leaving", $sformatf("%0d frames cut", tx_frames_cut));
       check(phy_bad_cut <= tx_frames_cut, "reset_eth_tx_only_the_cut_frame_lost",
             $sformatf("%0d frames seen bad by the PHY", phy_bad_cut));
@@ -699,6 +941,22 @@ module domain_resets;
             weight_offers_taken == weight_releases, "reset_sdram_merge_weight_in_first_cycle_taken",
             $sformatf("%0d releases in a weight sweep, %0d with a weight offered in the first core cycle, %0d taken (%0d cycles)",
                       weight_releases, weight_offers_at_release, weight_offers_taken, weight_take_cycles));
+
+    // Datagrams cut at a payload FIFO and written again after the release
+    for (integer unit = 0; unit < PAYLOAD_UNITS; unit++) begin
+      string name = PAYLOAD_NAMES[unit];
+      if (payload_requested[unit] == 0) continue;
+      check(payload_cuts[unit] == payload_requested[unit], $sformatf("reset_eth_tx_%s_datagram_cut", name),
+            payload_cut_detail[unit]);
+      check(payload_waiting[unit] == 1 && payload_first_kind[unit] == 2 &&
+            payload_take_edge[unit] == PAYLOAD_TAKE_EDGE[unit],
+            $sformatf("reset_eth_tx_%s_datagram_written_at_release", name),
+            $sformatf("%s in the first sdram cycle after the release, first entry of kind %0d taken on sdram edge %0d (specification: edge %0d)",
+                      payload_waiting[unit] == 1 ? string'("waiting") : string'("not waiting"), payload_first_kind[unit],
+                      payload_take_edge[unit], PAYLOAD_TAKE_EDGE[unit]));
+      check(payload_at_pins[unit] == 1 && (unit == 1 || payload_model_wrong[unit] == 0),
+            $sformatf("reset_eth_tx_%s_datagram_at_the_pins", name), payload_pins_detail[unit]);
+    end
     check(weight_pending == '0 && weights_lost == 0, "merge_weights_reach_the_merger",
           $sformatf("%0d weights taken, %0d arrived, %0d lost before the same entry was written again, %0d still on their way",
                     weights_taken, weights_arrived, weights_lost, $countones(weight_pending)));

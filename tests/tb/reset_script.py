@@ -198,6 +198,8 @@ def resets_script(case, model_dir, path):
 def sweep_script(case, model_dir, path):
     """A sweep spoiled by an sdram reset, a snapshot, and a table upload
     beside a volume read-out."""
+    if case.get("payload_resets"):
+        return payload_script(case, model_dir, path)
     ping_us = case["registers"]["PING_SAMPLES"] * PING_US
     script = h.Script()
     configure(script, case, model_dir, case.get("nonce", 0x1234ABCD))
@@ -224,6 +226,34 @@ def sweep_script(case, model_dir, path):
     script.lines.append(f"wait_pings {pings - 2} 60000")
     script.lines.append(f"wait_us {6 * ping_us}")
     read_counters(script, case.get("counters_after", {}).get("sweep", {}))
+    script.command(d.READ, d.read_payload(0x00B0, 1))
+    script.lines.append("show_word 0 VOLUME_NUMBER")
+    script.write(path)
+    return script
+
+
+def payload_script(case, model_dir, path):
+    """A volume and a snapshot, each with an eth_tx reset in its first
+    datagram, which the testbench starts at its mark."""
+    script = h.Script()
+    configure(script, case, model_dir, case.get("nonce", 0x1234ABCD))
+
+    # Arm the snapshot, whose capture starts with ping 2 and ends in ping 18
+    script.lines.append("wait_pings 1 20000")
+    script.write_registers([(h.SNAP_START, case.get("snap_start", 0))])
+    script.command(d.SNAPSHOT, b"")
+    script.mark("snapshot_armed")
+
+    # Stay quiet from ping 7 until volume 0 has been read out
+    script.lines.append("wait_pings 7 40000")
+    script.mark("payload_volume")
+    script.lines.append("wait_mark_clear")
+
+    # Volume 1 leaves after ping 15, so the snapshot read-out starts alone
+    script.lines.append("wait_pings 17 40000")
+    script.mark("payload_snapshot")
+    script.lines.append("wait_mark_clear")
+    read_counters(script, case.get("counters_after", {}).get("payload", {}))
     script.command(d.READ, d.read_payload(0x00B0, 1))
     script.lines.append("show_word 0 VOLUME_NUMBER")
     script.write(path)

@@ -23,15 +23,24 @@ the first cycle after it, link loss, the duty limit, drifting clocks, the
 host port and the command case), the netlist checks of the beam path,
 down-converter and link receiver, the flow checks, the timing survey's own
 check and the planted-fault check. Ten suites run side by side, and
-suites that share a build folder run one after another. Synthesis, place
-and route and packing of the whole design run beside them. It ends with a
-line `N passed, M failed` and exits non-zero on any failure. `.ci/run`
-installs what the checks use and calls it. Yosys (with read_slang),
-nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are those of the build
-machine; pytest is installed from PyPI. The packing step lets nextpnr
-finish when a clock misses its constraint (`--timing-allow-fail`) only to
-prove that the design packs; timing is judged by `make pnr`, which has no
-such option.
+suites that share a build folder run one after another. The top-level
+cases link to one Verilator build of the testbench, which the first of
+them makes under a lock, and each target runs its cases or parts side by
+side (the two sound speeds, both drift directions, and each reset case in
+two parts of its reset plan, each from its own power-up). Beside them,
+`make synth-pack` synthesizes the whole design with the checks of
+`make synth` and runs nextpnr's packer alone on it (`--pack-only`, the
+device, pin file and netlist of `make pnr`); its report fails unless the
+packer ran to its end and every cell type that nextpnr reports fits the
+device. It ends with a line `N passed, M failed` and exits non-zero on any
+failure. `.ci/run` installs what the checks use and calls it. Yosys (with
+read_slang), nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are those
+of the build machine; pytest is installed from PyPI.
+
+Placement, routing and the bitstream run in `make release` (`make pack`).
+That step lets nextpnr finish when a clock misses its constraint
+(`--timing-allow-fail`) only to prove that the design packs; timing is
+judged by `make pnr`, which has no such option.
 
 Runs outside CI:
 
@@ -40,7 +49,7 @@ Runs outside CI:
 | `make pnr SEED=n` | Place and route one seed at full size and judge every clock and hold (`FLOORPLAN=1` adds the region constraints) |
 | `make pnr-seeds` | Seeds 1 (the committed seed), 2, 3 and 4 side by side, then one table of every clock of every seed |
 | `make crossings` | Routed delay of every clock crossing against its bound |
-| `make pack` | Place, route and pack a bitstream |
+| `make pack` | Place, route and pack a bitstream on the committed seed (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
@@ -75,7 +84,7 @@ Runs outside CI:
 Figures name the run or command that made them. Unless a row names a run,
 they come from commit e7067e3, the RTL of this checkout. Every suite of
 `make ci` passed in one run of `.ci/run` on commit 27f540f (2,731 checks,
-35 minutes, packing included).
+35 minutes, with the routed pack that CI then ran).
 
 | Item | Status |
 |---|---|
@@ -128,15 +137,15 @@ specification ("Timing").
 | Issue | Reason |
 |---|---|
 | The core clock fails on the full device: 100.5 MHz against 120 in run 11 on the committed seed, 80.6 MHz on seed 2 (where eth_tx also misses, 122.6 MHz against 125) | Four attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies for every unit (run 10, 78.1 to 83.5 MHz), and a round of fixes in every unit from the timing survey (run 11, 100.5 MHz, sdram closed). The floorplan of run 8 did not place. 107 core endpoints still fail on seed 1, in the command processor, the half-band's sample count and the stream control, and on seed 2 a detector multiplier placed far from its registers (`runs/pnr_08`). A second round on those paths (branch `timing-round-2`, run 12, `runs/pnr_09`) routed two seeds at 93.2 and 92.5 MHz with sdram failing, so it is not on main |
-| Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. CI packs on the committed seed, which routed for this netlist |
+| Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. `make pack` routes the committed seed, which routed for this netlist |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | Full-length ping not repeated on the RTL of this checkout | It passed every check (69 passed) on commit 6fd9a11 with the host script's waits scaled, in 12,378 s of simulation (`runs/tb_full_1500`), before this round of timing changes; a run on the current RTL takes three to four hours |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
-| Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset; the payload FIFOs of the merger and snapshot, and the bin and capture FIFOs, are placed only in the unit tests (`make test-fan2`) |
+| Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset, and the bin and capture FIFOs are placed only in the unit tests (`make test-fan2`). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`python3 tests/tb/run_tb.py --build build/tb_payload top payload_1500`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time |
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time | 35 minutes on commit 27f540f with packing beside the tests, above the 20-minute aim; the test suites end after about 22 minutes, and packing alone takes about 33 minutes because placement and routing run on one core |
+| CI wall time not yet confirmed by a run of `make ci` | The last full run took 35 minutes on commit 27f540f, with the routed pack (33 minutes on one core) beside the tests and every top-level suite compiling its own testbench. With the packer alone in CI, one shared testbench build and the cases split into parts, each top-level target was run alone on a shared machine: test-tb 392 s, test-tb-speeds 563 s, test-tb-resets 839 s, test-tb-resets-tx 953 s, test-tb-link 1,029 s, test-tb-duty 775 s, test-tb-drift 391 s, test-tb-host 362 s and test-tb-commands 309 s. From these times and the job schedule, CI should take about 18 to 19 minutes. test-tb-link sets it, with the shared build (80 to 130 s) and 30 ms of simulation (941 s) that cannot be split without changing its checks |
