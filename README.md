@@ -82,9 +82,9 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run,
-they come from commit e7067e3, the RTL of this checkout. Every suite of
-`make ci` passed in one run of `.ci/run` on commit 27f540f (2,731 checks,
-35 minutes, with the routed pack that CI then ran).
+they come from commit 5584c64, the RTL of this checkout. Every suite of
+`make ci` passed in one run of `.ci/run` on commit 5584c64 from a clean
+clone with an empty HOME: 3,050 passed, 0 failed in 530 s.
 
 | Item | Status |
 |---|---|
@@ -100,25 +100,39 @@ they come from commit e7067e3, the RTL of this checkout. Every suite of
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca, the RTL of this checkout. It found the fan writer's request synthesized as a read, now fixed |
-| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca) |
+| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca and again on commit 5584c64) |
 | Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
-| Full-device timing | Not met for the core clock; every other clock and hold met on seed 1 (run 11); see below |
+| Full-device timing | Not met for the core clock: 109.2 MHz against 120 on seed 4 of run 16 (`runs/pnr_12`), where every other clock and hold are met; see below |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 5584c64 (`runs/tb_full_1500`, third run) |
+| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 |
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 9, seed 1 (`runs/pnr_06`) | Run 10, seed 2 (`runs/pnr_07`) | Run 11, seed 1 (`runs/pnr_08`) |
-|---|---|---|---|---|---|---|---|
-| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 147.3 MHz | 146.6 MHz | 152.6 MHz |
-| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 78.1 MHz | 83.5 MHz | 100.5 MHz |
-| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 92.0 MHz | 87.0 MHz | 102.4 MHz |
-| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 154.5 MHz | 140.2 MHz | 164.3 MHz |
-| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 144.4 MHz | 129.8 MHz | 129.2 MHz |
-| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 105.8 MHz | 103.0 MHz | 86.6 MHz |
-| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 9, seed 1 (`runs/pnr_06`) | Run 10, seed 2 (`runs/pnr_07`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) |
+|---|---|---|---|---|---|---|---|---|
+| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 147.3 MHz | 146.6 MHz | 152.6 MHz | 134.8 MHz |
+| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 78.1 MHz | 83.5 MHz | 100.5 MHz | 109.2 MHz |
+| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 92.0 MHz | 87.0 MHz | 102.4 MHz | 103.2 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 154.5 MHz | 140.2 MHz | 164.3 MHz | 160.2 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 144.4 MHz | 129.8 MHz | 129.2 MHz | 140.8 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 105.8 MHz | 103.0 MHz | 86.6 MHz | 105.9 MHz |
+| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
 
-Run 11 is the netlist of commit e7067e3, which is the RTL of this
-checkout, on the committed seed 1: 41,300 TRELLIS_COMB, 46,623 flip-flops,
+Run 16 (`runs/pnr_12`) is the netlist of commit 5584c64, the RTL of this
+checkout: 41,054 TRELLIS_COMB, 47,279 flip-flops, 157 DP16KD and 131
+MULT18X18D. Seeds 4 and 6 routed; seeds 1, 2, 3 and 5 did not converge in
+router2 and were stopped. On seed 4 every clock but core (109.2 MHz) meets
+its constraint and hold shows no violation; 34 core endpoints fail (worst
+-0.825 ns) in the beam expander's marker line, the register file's address
+decode and two engine paths. On seed 6 core is 99.4 MHz and sdram 83.2 MHz
+(a merger multiplier placed far from its weight register). Routed
+crossings on seed 4: 13 domain pairs synchronized, worst 4.06 ns, and two
+failures of the check on the core and sdram resets that pass through
+their global buffers into the other domain's reset synchronizer. Runs 13
+and 14 are in `runs/pnr_10` and `runs/pnr_11`.
+
+Run 11 was the netlist of commit e7067e3, on the committed seed 1: 41,300 TRELLIS_COMB, 46,623 flip-flops,
 157 DP16KD and 131 MULT18X18D. Every clock but core meets its constraint
 and hold shows no violation. Its routed clock crossings were checked
 (`make crossings`): 13 domain pairs synchronized, worst 6.81 ns against
@@ -136,11 +150,11 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| The core clock fails on the full device: 100.5 MHz against 120 in run 11 on the committed seed, 80.6 MHz on seed 2 (where eth_tx also misses, 122.6 MHz against 125) | Four attempts are recorded: the beam path's control passes (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies for every unit (run 10, 78.1 to 83.5 MHz), and a round of fixes in every unit from the timing survey (run 11, 100.5 MHz, sdram closed). The floorplan of run 8 did not place. 107 core endpoints still fail on seed 1, in the command processor, the half-band's sample count and the stream control, and on seed 2 a detector multiplier placed far from its registers (`runs/pnr_08`). A second round on those paths (branch `timing-round-2`, run 12, `runs/pnr_09`) routed two seeds at 93.2 and 92.5 MHz with sdram failing, so it is not on main |
-| Two seeds of four or five route to the end | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen (runs 9 to 11); such seeds are stopped and reported. `make pack` routes the committed seed, which routed for this netlist |
+| The core clock fails on the full device: 109.2 MHz against 120 on seed 4 of run 16 (`runs/pnr_12`), its best figure; 99.4 MHz on seed 6, where sdram also misses (83.2 MHz) | Attempts recorded: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), two rounds of fixes from the timing survey (runs 11 and 12), resets on global lines (runs 13 and 14), and a third round in every failing unit (runs 15 and 16). On seed 4, 34 core endpoints still fail (worst -0.825 ns): one bit of the beam expander's marker line drives 106 loads across the die, and the register file decodes the address through eight LUT levels in its check step. The fixes they name (a marker-line copy per consumer group, the decode moved to the accept step, a weight register copy at the merger's multiplier) were not made |
+| The committed seed does not route the current netlist | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen or hundred (runs 9 to 16); such seeds are stopped and reported. In run 16 seeds 4 and 6 routed and seeds 1 (the committed seed), 2, 3 and 5 did not, so `make pack` and `make pnr-seeds` on this netlist fail on seed 1; the committed seed was not changed |
+| `scripts/check_crossings.py` fails on the global reset buffers | Since run 13 the core and sdram resets reach the other domain's reset synchronizer through a DCCA, and the script accepts only a flip-flop as the driver of a crossing, so two lines fail on run 16 seed 4 although each ends at a synchronizer's first flip-flop (`runs/pnr_12`); the script was not changed |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| Full-length ping not repeated on the RTL of this checkout | It passed every check (69 passed) on commit 6fd9a11 with the host script's waits scaled, in 12,378 s of simulation (`runs/tb_full_1500`), before this round of timing changes; a run on the current RTL takes three to four hours |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
@@ -148,4 +162,4 @@ specification ("Timing").
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time not yet confirmed by a run of `make ci` | The last full run took 35 minutes on commit 27f540f, with the routed pack (33 minutes on one core) beside the tests and every top-level suite compiling its own testbench. With the packer alone in CI, one shared testbench build and the cases split into parts, each top-level target was run alone on a shared machine: test-tb 392 s, test-tb-speeds 563 s, test-tb-resets 839 s, test-tb-resets-tx 953 s, test-tb-link 1,029 s, test-tb-duty 775 s, test-tb-drift 391 s, test-tb-host 362 s and test-tb-commands 309 s. From these times and the job schedule, CI should take about 18 to 19 minutes. test-tb-link sets it, with the shared build (80 to 130 s) and 30 ms of simulation (941 s) that cannot be split without changing its checks |
+| CI wall time measured once | One run of `.ci/run` on commit 5584c64 took 530 s (3,050 passed) on this 15-core machine while a place-and-route run and the full-length ping shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |

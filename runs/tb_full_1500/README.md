@@ -69,3 +69,21 @@ The second run is of the RTL before the timing round of commits d31dec5
 and after (registered unit inputs, reset copies, the slot decision formed
 and applied over two cycles, the detector's registered multipliers). It
 was not repeated on that RTL, whose short pings pass (`make test-tb`).
+
+## Third run, after the timing rounds of runs 13 to 16
+
+`make test-tb-full` ran again on commit 5584c64, which carries every RTL
+change of the timing rounds recorded in runs 13 to 16 (global reset lines,
+datagram sender, stream control, register file, engines, detector,
+half-band, table checker, snapshot and lane aligner). Verilator simulated
+404.5 ms in 6,366 s of wall time (7,625 core cycles per second, one
+thread) beside a place-and-route run and CI.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS beams_0_bit_equal  all equal
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS top_full_1500_within_time  6370 s of 21600 s
+69 passed, 0 failed
+```
