@@ -32,16 +32,21 @@ def inputs():
     return flag, wait, requests[:, 4].astype(bool)
 
 
-def full_rules(flag, wait, passed):
-    """Decision terms as the interface rules state them, on any flags."""
+def shared_terms(flag, wait, passed):
+    """Waits, flags and the select outcome, which both forms of the rules share."""
     sw, ww, cw, kw = wait["select"], wait["write"], wait["commit"], wait["check"]
     C, P, L, A, K, W, R = (flag[kind] for kind in "CPLAKWR")
     cany = K.any(axis=1, keepdims=True)
     pv = P.any(axis=1, keepdims=True)
-    p = passed[:, None]
     committed = (sw & C).any(axis=1, keepdims=True)
     active = (sw & A).any(axis=1, keepdims=True)
     cancel = active & pv & ~L.any(axis=1, keepdims=True)
+    return sw, ww, cw, kw, C, P, L, A, K, W, R, cany, pv, passed[:, None], committed, cancel
+
+
+def full_rules(flag, wait, passed):
+    """Decision terms as the interface rules state them, on any flags."""
+    sw, ww, cw, kw, C, P, L, A, K, W, R, cany, pv, p, committed, cancel = shared_terms(flag, wait, passed)
     returns = (committed | cancel) & P
     selects = committed & sw
     writes = ww & W
@@ -65,14 +70,7 @@ def full_rules(flag, wait, passed):
 
 def reduced_rules(flag, wait, passed):
     """Decision terms as beam_stream_control forms them."""
-    sw, ww, cw, kw = wait["select"], wait["write"], wait["commit"], wait["check"]
-    C, P, L, A, K, W, R = (flag[kind] for kind in "CPLAKWR")
-    cany = K.any(axis=1, keepdims=True)
-    pv = P.any(axis=1, keepdims=True)
-    p = passed[:, None]
-    committed = (sw & C).any(axis=1, keepdims=True)
-    active = (sw & A).any(axis=1, keepdims=True)
-    cancel = active & pv & ~L.any(axis=1, keepdims=True)
+    sw, ww, cw, kw, C, P, L, A, K, W, R, cany, pv, p, committed, cancel = shared_terms(flag, wait, passed)
     moves = committed | cancel
     commit_takes = cw & ~cany
     idle_kept = ~ww & ~commit_takes
