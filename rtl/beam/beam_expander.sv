@@ -540,12 +540,22 @@ module beam_expander
     end
   end
 
+  // Copy the ping serial of the last stage for each group of ping records
+  // it selects, because a single copy drives over a hundred loads
+  (* keep *) logic [1:0] tap_serial_desc, tap_serial_table, tap_serial_flags;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 0; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= '0;
+      tap_serial_desc  <= '0;
+      tap_serial_table <= '0;
+      tap_serial_flags <= '0;
     end else begin
       marker_line[0] <= marker_in;
       for (int stage = 1; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= marker_line[stage - 1];
+      tap_serial_desc  <= marker_line[CHAIN_LATENCY-2].serial;
+      tap_serial_table <= marker_line[CHAIN_LATENCY-2].serial;
+      tap_serial_flags <= marker_line[CHAIN_LATENCY-2].serial;
     end
   end
 
@@ -576,7 +586,7 @@ module beam_expander
       beam_valid      <= valid_a;
       beam_ping_start <= tap.ping_start;
       beam_ping_end   <= end_b;
-      if (tap.ping_start && info_beams[tap.serial] != 9'd0) beam_count <= info_beams[tap.serial];
+      if (tap.ping_start && info_beams[tap_serial_flags] != 9'd0) beam_count <= info_beams[tap_serial_flags];
     end
   end
 
@@ -592,10 +602,10 @@ module beam_expander
     beam_i      <= sum_i_a;
     beam_q      <= sum_q_a;
     if (tap.ping_start) begin
-      beam_desc     <= info_desc[tap.serial];
-      beam_flags    <= info_flags[tap.serial];
-      beam_table_id <= info_table_id[tap.serial];
-      beam_slot     <= info_slot[tap.serial];
+      beam_desc     <= info_desc[tap_serial_desc];
+      beam_flags    <= info_flags[tap_serial_flags];
+      beam_table_id <= info_table_id[tap_serial_table];
+      beam_slot     <= info_slot[tap_serial_table];
     end else if (end_b) begin
       beam_flags    <= info_flags[serial_b];
     end

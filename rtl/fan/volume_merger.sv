@@ -478,7 +478,11 @@ module volume_merger
   logic [8:0]  data_index, product_index, held_index, add_index;
   logic        data_first, product_first, held_first;
   logic [31:0] data_word;
-  logic [15:0] data_weight;
+
+  // Give each multiplier its own weight register, so that both can be
+  // placed beside their multipliers
+  (* keep *) logic [15:0] data_weight_low;
+  (* keep *) logic [15:0] data_weight_high;
   logic [31:0] product_low, product_high, held_low, held_high;
   logic [69:0] held_sum;
   logic [34:0] sum_low, sum_high;
@@ -494,7 +498,8 @@ module volume_merger
       data_index    <= '0;
       data_first    <= 1'b0;
       data_word     <= '0;
-      data_weight   <= '0;
+      data_weight_low  <= '0;
+      data_weight_high <= '0;
       product_valid <= 1'b0;
       product_index <= '0;
       product_first <= 1'b0;
@@ -515,13 +520,14 @@ module volume_merger
       data_index  <= word_count;
       data_first  <= first_pass;
       data_word   <= rd_data;
-      data_weight <= pass_weight;
+      data_weight_low  <= pass_weight;
+      data_weight_high <= pass_weight;
 
       product_valid <= data_valid;
       product_index <= data_index;
       product_first <= data_first;
-      product_low   <= data_weight * data_word[15:0];
-      product_high  <= data_weight * data_word[31:16];
+      product_low   <= data_weight_low * data_word[15:0];
+      product_high  <= data_weight_high * data_word[31:16];
 
       held_valid <= product_valid;
       held_index <= product_index;

@@ -105,8 +105,7 @@ module register_file
   logic [7:0]  init_index;
   logic        init_done;
   logic        access_write;
-  logic [15:0] access_address;
-  logic        access_first_page;
+  logic [15:2] access_address;
   logic [31:0] access_data;
   logic [31:0] setting_rdata, status_rdata;
   logic [31:0] setting_read, status_read, counter_read;
@@ -133,14 +132,12 @@ module register_file
     ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT
   } register_id_t;
 
-  // Every scalar register and counter sits in the first 256 bytes, so the
-  // compare of the upper address byte is taken a step early, in the accept
-  // step
-  function automatic register_id_t decode(input logic [15:0] address, input logic first_page);
+  // Every scalar register and counter sits in the first 256 bytes
+  function automatic register_id_t decode(input logic [15:0] address);
     if (address[1:0] != 2'b00) return ID_NONE;
     if (address[15:8] == 8'h01) return ID_WEIGHT;
     if (address[15:9] == 7'b0000_010) return ID_DELAY;
-    if (!first_page) return ID_NONE;
+    if (address[15:8] != 8'h00) return ID_NONE;
     if (address[7:6] == REG_COUNT_FIRST[7:6] && address[5:2] < 4'(COUNTERS)) return ID_COUNTER;
     case ({8'h00, address[7:0]})
       REG_ID:            return ID_ID;
@@ -167,13 +164,13 @@ module register_file
     endcase
   endfunction
 
-  // The address is decoded in the check step
+  // The address is decoded in the accept step, and the check step sees
+  // only the registered identifier
   register_id_t address_id, register_id;
   logic         is_delay, is_counter, table_hit;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
 
-  assign address_id    = decode(access_address, access_first_page);
   assign table_index   = (access_address[15:8] == 8'h01) ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
   assign counter_index = access_address[5:2];
 
@@ -519,7 +516,7 @@ module register_file
       init_done       <= 1'b0;
       access_write    <= 1'b0;
       access_address  <= '0;
-      access_first_page <= 1'b1;
+      address_id      <= ID_NONE;
       access_data     <= '0;
       access_status   <= STATUS_OK;
       write_target          <= TARGET_NONE;
@@ -570,8 +567,8 @@ module register_file
         IDLE: begin
           if (reg_valid) begin
             access_write   <= reg_write;
-            access_address <= reg_address;
-            access_first_page <= reg_address[15:8] == 8'h00;
+            access_address <= reg_address[15:2];
+            address_id     <= decode(reg_address);
             access_data    <= reg_wdata;
             state          <= CHECK;
           end
