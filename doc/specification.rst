@@ -612,9 +612,12 @@ bounds cannot be set in the constraints. ``make crossings`` reads instead
 the detailed net timings of a routed run (``make pnr``) and checks every
 net that leaves its clock domain. It fails a crossing that is not
 flip-flop to flip-flop, a pair of domains that the table does not list and
-any delay over its bound. ``make release`` runs it on four seeds. It has
-been run on run 1 only, where it found design review R28, and not on the
-current design.
+any delay over its bound. A reset carried on a global line is traced
+through its DCCA to the flip-flop that drives it, and its delay is the
+arrival at the destination flip-flop from that flip-flop's clock edge,
+which includes the route into the DCCA. ``make release`` runs it on four
+seeds. It has been run on run 1 only, where it found design review R28, and
+not on the current design.
 
 A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in

@@ -19,6 +19,7 @@ CI_FIRST ?= test-tb-link test-tb-resets-tx test-tb-resets test-tb-duty test-tb-s
 test-flowcheck:
 	mkdir -p $(FLOWCHECK_BUILD)
 	$(PYTHON) tests/flow/test_flow.py --work $(FLOWCHECK_BUILD)/test
+	$(PYTHON) tests/flow/test_check_crossings.py --work $(FLOWCHECK_BUILD)/crossings
 
 # Timing survey of a routed run, and its own check on a small routed probe
 SURVEY_BUILD := $(BUILD)/survey

@@ -25,21 +25,75 @@ LISTED = {
 FLOP = "TRELLIS_FF"
 FLOP_DATA_PORTS = {"M", "DI"}
 RESET_NET = re.compile(r"(reset|hold)")
+BUFFER = "DCCA"
+
+
+def clock_name(name):
+    name = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return ALIASES.get(name, name)
 
 
 def domain_of(event):
     match = re.match(r"(pos|neg)edge (.+)", event)
     if not match:
         return None
-    name = match.group(2).replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return ALIASES.get(name, name)
+    return clock_name(match.group(2))
+
+
+def connect(module):
+    """Driver and loads of every bit of the routed netlist."""
+    drivers, loads = {}, defaultdict(list)
+    for name, cell in module["cells"].items():
+        for port, bits in cell.get("connections", {}).items():
+            direction = cell.get("port_directions", {}).get(port)
+            for bit in bits:
+                if direction == "output":
+                    drivers[bit] = (name, port)
+                elif direction == "input":
+                    loads[bit].append((name, port))
+    names = defaultdict(list)
+    for name, net in module.get("netnames", {}).items():
+        for bit in net.get("bits", []):
+            names[bit].append(name)
+    return drivers, loads, names
+
+
+def behind_buffer(buffer, source, cells, drivers, names):
+    """The flip-flop on the CLKI input of a global buffer, or why it cannot be taken as the start."""
+    cell = cells.get(buffer)
+    if cell is None:
+        return None, f"DCCA {buffer} is not in the routed netlist"
+    bits = cell.get("connections", {}).get("CLKI", [])
+    if len(bits) != 1 or not isinstance(bits[0], int) or bits[0] not in drivers:
+        return None, f"DCCA {buffer} has no driven CLKI input"
+    origin, port = drivers[bits[0]]
+    kind = cells[origin]["type"]
+    if kind != FLOP:
+        return None, f"DCCA {buffer} is fed by {kind} {origin}.{port}, not by a flip-flop"
+
+    # nextpnr times through the buffer, so the arrival at the sink counts from
+    # this flip-flop's clock edge and holds the leg into CLKI as well. An
+    # arrival from any other clock would leave that leg out.
+    clock = cells[origin].get("connections", {}).get("CLK", [None])[0]
+    clocks = sorted({clock_name(name) for name in names.get(clock, [])})
+    if source not in clocks:
+        return None, (f"DCCA {buffer} is fed by TRELLIS_FF {origin}, clocked by {', '.join(clocks) or 'nothing'}, "
+                      f"but its arrival is timed from {source or 'no clock'}")
+    return origin, None
 
 
 def main():
     run = sys.argv[1]
-    report = json.load(open(f"{run}/report.json"))
-    modules = json.load(open(f"{run}/routed.json"))["modules"]
-    types = {name: cell["type"] for name, cell in next(iter(modules.values()))["cells"].items()}
+    try:
+        report = json.load(open(f"{run}/report.json"))
+        module = next(iter(json.load(open(f"{run}/routed.json"))["modules"].values()))
+        cells = module["cells"]
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"FAIL cannot read the routed run {run}: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    types = {name: cell["type"] for name, cell in cells.items()}
+    drivers, loads, names = connect(module)
     nets = report.get("detailed_net_timings")
     if not nets:
         print("FAIL the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
@@ -50,22 +104,40 @@ def main():
     seen = defaultdict(int)
     worst = defaultdict(float)
     problems = []
+    buffered = []
+    timed = set()
     for net in nets:
         source = domain_of(net["event"])
+        driver = types.get(net.get("driver", ""), "unknown")
         for endpoint in net["endpoints"]:
             destination = domain_of(endpoint["event"])
-            if source is None or destination is None or source == destination:
+            cell, port = endpoint["cell"], endpoint["port"]
+            sink = types.get(cell, "unknown")
+            if driver == BUFFER:
+                timed.add((cell, port))
+            if destination is None or source == destination:
+                continue
+            # A buffered net without a clock may still carry a crossing, so
+            # only the other asynchronous starts (pins) are left out
+            if source is None and not (driver == BUFFER and sink == FLOP and port in FLOP_DATA_PORTS):
                 continue
             delay = max(endpoint["delay"])
-            cell, port = endpoint["cell"], endpoint["port"]
             pair = (source, destination)
-            driver = types.get(net.get("driver", ""), "unknown")
-            sink = types.get(cell, "unknown")
             # Resets cross as asynchronous asserts into the LSR of a reset chain
             if sink == FLOP and port == "LSR" and RESET_NET.search(net["net"]):
                 resets += 1
                 continue
-            if driver != FLOP or sink != FLOP or port not in FLOP_DATA_PORTS:
+
+            # Follow a reset on a global buffer back to its flip-flop
+            if driver == BUFFER and sink == FLOP and port in FLOP_DATA_PORTS:
+                origin, problem = behind_buffer(net["driver"], source, cells, drivers, names)
+                if problem:
+                    problems.append(f"unsynchronized {source or net['event']} -> {destination}: {problem}, "
+                                    f"into TRELLIS_FF {cell}.{port} (net {net['net']}, {delay:.2f} ns)")
+                    continue
+                buffered.append(f"{source} -> {destination}: TRELLIS_FF {origin} through DCCA {net['driver']} "
+                                f"into {cell}.{port} (net {net['net']}, {delay:.2f} ns)")
+            elif driver != FLOP or sink != FLOP or port not in FLOP_DATA_PORTS:
                 problems.append(f"unsynchronized {source} -> {destination}: {driver} "
                                 f"{net.get('driver')} drives {sink} {cell}.{port} "
                                 f"(net {net['net']}, {delay:.2f} ns)")
@@ -80,6 +152,16 @@ def main():
                 problems.append(f"over its bound {source} -> {destination}: net {net['net']} "
                                 f"{delay:.2f} ns against {bound:.2f} ns")
 
+    # Flip-flop data inputs on a global buffer that the report does not time
+    for name, cell in cells.items():
+        if cell["type"] != BUFFER:
+            continue
+        for bit in cell.get("connections", {}).get("CLKO", []):
+            for load, port in loads.get(bit, []):
+                if types[load] == FLOP and port in FLOP_DATA_PORTS and (load, port) not in timed:
+                    problems.append(f"untimed DCCA {name} drives TRELLIS_FF {load}.{port}, "
+                                    f"and the report has no arrival for it")
+
     # One line per listed pair
     for pair in sorted(LISTED):
         if pair in seen:
@@ -90,6 +172,8 @@ def main():
             print(f"FAIL {pair[0]} -> {pair[1]}: no routed crossing found", flush=True)
             failed += 1
     print(f"     {resets} reset assertions cross asynchronously into reset chains")
+    for line in buffered:
+        print(f"     {line}")
     for problem in problems:
         print(f"FAIL {problem}", flush=True)
         failed += 1
