@@ -547,12 +547,19 @@ module beam_expander
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 0; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= '0;
+    end else begin
+      marker_line[0] <= marker_in;
+      for (int stage = 1; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= marker_line[stage - 1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
       tap_serial_desc  <= '0;
       tap_serial_table <= '0;
       tap_serial_flags <= '0;
     end else begin
-      marker_line[0] <= marker_in;
-      for (int stage = 1; stage < CHAIN_LATENCY; stage++) marker_line[stage] <= marker_line[stage - 1];
       tap_serial_desc  <= marker_line[CHAIN_LATENCY-2].serial;
       tap_serial_table <= marker_line[CHAIN_LATENCY-2].serial;
       tap_serial_flags <= marker_line[CHAIN_LATENCY-2].serial;

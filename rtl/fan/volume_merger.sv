@@ -480,9 +480,21 @@ module volume_merger
   logic [31:0] data_word;
 
   // Give each multiplier its own weight register, so that both can be
-  // placed beside their multipliers
+  // placed beside their multipliers. The copies are equal, so they are
+  // kept, or synthesis merges them into one register with two loads
   (* keep *) logic [15:0] data_weight_low;
   (* keep *) logic [15:0] data_weight_high;
+
+  (* keep *)
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      data_weight_low  <= '0;
+      data_weight_high <= '0;
+    end else begin
+      data_weight_low  <= pass_weight;
+      data_weight_high <= pass_weight;
+    end
+  end
   logic [31:0] product_low, product_high, held_low, held_high;
   logic [69:0] held_sum;
   logic [34:0] sum_low, sum_high;
@@ -498,8 +510,6 @@ module volume_merger
       data_index    <= '0;
       data_first    <= 1'b0;
       data_word     <= '0;
-      data_weight_low  <= '0;
-      data_weight_high <= '0;
       product_valid <= 1'b0;
       product_index <= '0;
       product_first <= 1'b0;
@@ -520,8 +530,6 @@ module volume_merger
       data_index  <= word_count;
       data_first  <= first_pass;
       data_word   <= rd_data;
-      data_weight_low  <= pass_weight;
-      data_weight_high <= pass_weight;
 
       product_valid <= data_valid;
       product_index <= data_index;
