@@ -121,10 +121,12 @@ $(FAN2_BUILD)/synth/%.json: $(FAN2_COMMON) rtl/sdram/table_checker.sv rtl/fan/vo
 synth-fan2: $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit).json)
 	$(PYTHON) tests/fan2/report_resources.py $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit)_stat.txt)
 
-# The table checker's counter banks write from registers of their own, and
-# its commit crossing takes its valid from a flip-flop, read from the netlist
-netlist-fan2: $(FAN2_BUILD)/synth/table_checker.json tests/fan2/check_netlist.py
-	$(PYTHON) tests/fan2/check_netlist.py $<
+# The table checker's counter banks write from registers of their own, its
+# commit crossing takes its valid from a flip-flop, and each merger
+# multiplier has a weight register of its own, read from the netlists
+netlist-fan2: $(FAN2_BUILD)/synth/table_checker.json $(FAN2_BUILD)/synth/volume_merger.json \
+    tests/fan2/check_netlist.py tests/beam/check_netlist.py
+	$(PYTHON) tests/fan2/check_netlist.py $(filter %.json,$^)
 
 FAN2_PLACER_table_checker := static
 FAN2_PLACER_volume_merger := static

@@ -541,7 +541,8 @@ module beam_expander
   end
 
   // Copy the ping serial of the last stage for each group of ping records
-  // it selects, because a single copy drives over a hundred loads
+  // it selects, because a single copy addresses every record and was the
+  // start of the longest routed core path
   (* keep *) logic [1:0] tap_serial_desc, tap_serial_table, tap_serial_flags;
 
   always_ff @(posedge clk) begin

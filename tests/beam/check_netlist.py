@@ -30,6 +30,11 @@ FLAG_COPIES = {
     "FIFO flush": ["init_fifo_reset", "record_fifo_reset"],
 }
 
+# Ping serial at the end of the marker line, one copy for each group of
+# ping records that it selects, so no cell may take two copies
+SERIAL_COPIES = ["expander.tap_serial_desc", "expander.tap_serial_table", "expander.tap_serial_flags"]
+SERIAL_BITS = 2
+
 # Flags kept in one flip-flop for each sum of every engine
 ENGINE_FLAG_COPIES = {
     "first stave": ["first_i_s21", "first_q_s21"],
@@ -68,6 +73,30 @@ def check_set(tally, module, drivers, label, nets, least):
     example = next(iter(shared.values()), [])
     tally.check(not shared, f"{label}: no flip-flop shared between copies ({len(shared)} shared"
                 + (f", e.g. {' and '.join(example)})" if example else ")"))
+
+
+def check_separate_loads(tally, module, drivers, label, nets):
+    """No cell is driven by the flip-flops of more than one copy."""
+    flops = {}
+    for net in nets:
+        cells = copy_bits(module, drivers, net)
+        flops[net] = {cell for cell in cells or [] if cell is not None}
+    owners = {}
+    for name, cell in module["cells"].items():
+        sources = set()
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input":
+                continue
+            for bit in bits:
+                source = drivers.get(bit)
+                sources.update(net for net in nets if source in flops[net])
+        if sources:
+            owners[name] = sorted(sources)
+    mixed = {name: sources for name, sources in owners.items() if len(sources) > 1}
+    for name in sorted(mixed)[:3]:
+        print(f"  {name} takes {' and '.join(mixed[name])}", flush=True)
+    tally.check(bool(owners) and not mixed, f"{label}: no cell driven by two copies "
+                f"({len(owners)} loads, {len(mixed)} mixed)")
 
 
 def check_plain_copies(tally, module, drivers, engine, nets):
@@ -178,6 +207,8 @@ def main():
         check_set(tally, module, drivers, f"engine copies {name}", nets, least)
     for label, nets in FLAG_COPIES.items():
         check_set(tally, module, drivers, f"{label} copies", nets, 1)
+    check_set(tally, module, drivers, "ping serial copies", SERIAL_COPIES, SERIAL_BITS)
+    check_separate_loads(tally, module, drivers, "ping serial copies", SERIAL_COPIES)
     for label, names in ENGINE_FLAG_COPIES.items():
         for engine in range(ENGINES):
             nets = [f"chain.engines[{engine}].unit.{name}" for name in names]
