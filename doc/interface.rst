@@ -309,7 +309,9 @@ core       The command that caused it gets no reply. Every register returns to
            and set ``RUN`` again. Tables in SDRAM are kept, so a commit
            without a new upload is enough. A command that starts in the
            first receive cycle after the reset is executed, so you can send
-           ``OPEN`` at once
+           ``OPEN`` at once. So is one that starts up to five receive cycles
+           earlier, while the reset lasts. A frame that starts earlier in the
+           reset is dropped
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its
            number is missing. Pings after it are formed normally. Slot data

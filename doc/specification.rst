@@ -418,9 +418,10 @@ core       ``make test-link``,                Nothing popped, a mark taken and p
 sdram      ``make test-sdram``,               Arbiter ready 62 cycles later, upload
            ``make test-host``,                accepted after it, a ping start pushed
            ``make test-fan``,                 into the fan FIFO, a snapshot arm taken,
-           ``make test-fan2``,                a merge weight taken three cycles later
-           ``make test-tb-resets``,
-           ``make test-tb-sweep``
+           ``make test-fan2``,                a merge weight taken three cycles later,
+           ``make test-tb-resets``,           and through the pins a ping start at the
+           ``make test-tb-sweep``,            snapshot and at the fan writer on the
+           ``make test-tb-first-access``      cycle where their FIFOs open
 eth_rx     ``make test-host``,                A frame that starts in that cycle is
            ``make test-tb``,                  executed, a command through the pins in
            ``make test-tb-resets``            the first cycle after both Ethernet
@@ -435,13 +436,15 @@ tx         ``make test-tx``,                  No descriptor write accepted
            ``make test-tb-resets``
 =========  =================================  =========================================
 
-``make test-tb-resets`` runs two cases of 256-sample pings at 1,500 m/s
-(``resets_1500`` and ``resets_tx_core_1500``). The host script configures
-the image, lets one ping pass and then resets one domain at a time while
-pings are received. The ``CONTROL`` bits reset the link, core and sdram
-domains. The eth_rx, eth_tx and tx domains are reset by the causes that
-reset them alone, because bit 11 resets both Ethernet domains together.
-The last run gave 378 passed, 0 failed, in 25 minutes of wall time.
+``make test-tb-resets`` and ``make test-tb-resets-tx`` run two cases of
+256-sample pings at 1,500 m/s (``resets_1500`` and
+``resets_tx_core_1500``). The host script configures the image, lets one
+ping pass and then resets one domain at a time while pings are received.
+The ``CONTROL`` bits reset the link, core and sdram domains. The eth_rx,
+eth_tx and tx domains are reset by the causes that reset them alone,
+because bit 11 resets both Ethernet domains together. The last runs gave
+362 passed, 0 failed, in 9.4 minutes of wall time, and 146 passed, 0
+failed, in 11 minutes.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -471,11 +474,12 @@ tx         PLL C out of lock for 2 µs, 5.5 µs into a      Every projector outp
                                                           reset and the lanes lock again. The first
                                                           ping after it has ping number 0 in sweep 0,
                                                           and ``COUNT_LINK_LOST`` stays 0
-core       ``CONTROL`` bit 9, 0.6 ms into a ping          The write gets no reply. ``CONTROL`` reads 0
-                                                          and ``SLOT_STATE`` reads every slot
-                                                          ``EMPTY`` after a new ``OPEN``, and after a
-                                                          commit of the table left in SDRAM, a select
-                                                          and ``RUN`` the pings are bit-equal again
+core       ``CONTROL`` bit 9, 0.6 ms into a ping, and     The write gets no reply. ``CONTROL`` reads 0
+           again after an ``OPEN`` a few microseconds     and ``SLOT_STATE`` reads every slot
+           later                                          ``EMPTY`` after the ``OPEN`` placed against
+                                                          the second release, and after a commit of
+                                                          the table left in SDRAM, a select and
+                                                          ``RUN`` the pings are bit-equal again
 =========  =============================================  ===============================================
 
 In every case the testbench watches both ports of every clock-crossing
@@ -494,18 +498,35 @@ the first PHY clock edge after the release. A delay or weight sweep is kept
 waiting at its crossing, so its next entry is offered in the first core
 cycle.
 
+Where a port cannot take an entry until some cycles after the release, the
+access is placed on the cycle where the port opens. Such an access must be
+on its way before the release, so the testbench aims it from what it has
+measured earlier in the same run: the length of a first core reset, the
+path of a ``CONTROL`` write from the pins to the reset request, and the
+half-band events that pace the ping starts. The check fails unless the
+access lands on that cycle and is taken there. Moved one cycle earlier or
+later with ``+first_access_shift``, each placement was seen to fail.
+
 ======  ===============================  =====================================================
 Reset   Port                             First cycle after the release
 ======  ===============================  =====================================================
 core    Link frame FIFOs                 The board sends in every cycle. The FIFO opens on
                                          the third link cycle, and a lane writes the first
                                          frame that ends after that
-core    Receive FIFOs                    An ``OPEN`` on the pins reaches the receiver 13
-                                         cycles later, after the 5-cycle hold, and is
-                                         executed
+core    Receive FIFOs                    An ``OPEN`` starts on the pins five receive cycles
+                                         ahead of the first one after the release. Its first
+                                         byte reaches the receiver on the seventh, its first
+                                         word is offered to the FIFO on the ninth and taken,
+                                         and it is executed. No word can come earlier,
+                                         although the FIFO opens on the third cycle, because
+                                         the receiver drops a frame whose first byte arrives
+                                         during its own hold of five cycles and sets its room
+                                         flags a cycle after that hold. A frame started one
+                                         cycle earlier is dropped
 core    Ping descriptors, register bus,  None. ``RUN`` is clear and no ping is announced
         delay and weight ports,          until 3 tx cycles after the release. Both sides of
-        core-side writers                the other ports are in the core domain
+        core-side writers, among them    the other ports are in the core domain
+        the bin and capture FIFOs
 sdram   SDRAM client requests            None. Both sides are in the sdram domain, and the
                                          arbiter takes no request until the controller is
                                          ready 62 cycles later
@@ -513,6 +534,23 @@ sdram   Slot data and burst FIFOs        A ``SLOT_WRITE`` on the pins is written
                                          unchanged
 sdram   Merge weights                    A waiting weight is offered in the first core
                                          cycle and taken 3 cycles later
+sdram   Capture FIFO                     A ping start reaches the armed snapshot on the
+                                         third core cycle, where the FIFO's write hold
+                                         lifts. Its start entry is offered on the fourth and
+                                         taken, and the capture starts. The write hold of
+                                         every ``async_fifo`` lasts three cycles of its
+                                         writer's clock, and an entry offered during it is
+                                         refused, so a ping start one cycle earlier leaves
+                                         the capture waiting for the next ping
+                                         (``first_access_1500``)
+sdram   Bin FIFO                         A ping start reaches the fan writer on the third
+                                         core cycle. Its first entry is offered on the fifth
+                                         and taken, and the ping's fan is closed. No entry
+                                         can come earlier, because the writer pushes only
+                                         when the FIFO was ready a cycle before and drops a
+                                         ping that starts while the hold lasts. A ping start
+                                         one cycle earlier is dropped and counted in
+                                         ``COUNT_DROPPED`` (``first_access_1500``)
 eth_tx  Reply FIFOs                      A command on the pins is answered without
                                          retransmission
 eth_tx  Payload FIFOs                    A datagram cut by the reset waits in its writer,
@@ -544,6 +582,19 @@ headers. A snapshot armed in ping 3 must equal the model's baseband of the
 field of ping 16, with the densest 256-beam table (1,400 m/s), so that the
 table stream, fan writer, snapshot capture, volume merger, slot writer and
 table checker all use the SDRAM at once. ``COUNT_UNDERFLOW`` must stay 0.
+
+``make test-tb-first-access`` runs ``first_access_1500`` in CI, in about
+16 ms of simulated time. After two pings the testbench resets the
+sdram domain from ``CONTROL`` writes of its own, 50 µs ahead of the next
+ping, arms the snapshot during the reset and releases it so that the ping
+start reaches the snapshot on the core cycle where the capture FIFO opens.
+One ping later it does the same for the fan writer and the bin FIFO. The
+ping start is foreseen from the half-band events, whose pattern of 1,200
+and 1,201 core cycles repeats with the beat of the oscillators (every 200
+samples at the case's offsets), and the release from the path of the
+reset write measured in the same run. A placement that misses its cycle is
+made again on the next ping, at most three times. The last run placed both
+at the first try and gave 57 passed, 0 failed, in 7.5 minutes of wall time.
 
 ``make test-clock-reset`` checks that each ``CONTROL`` bit resets its own
 domains and no others.

@@ -18,7 +18,7 @@ TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
-	test-tb-resets test-tb-resets-tx test-tb-sweep test-tb-payload \
+	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-sweep test-tb-payload \
 	test-tb-commands coverage-tb-report
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
@@ -144,6 +144,12 @@ test-tb-resets:
 test-tb-resets-tx:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
 	  resets_tx_core_1500@tx resets_tx_core_1500@core
+
+# sdram resets released so that a ping start reaches the snapshot, then the
+# fan writer, on the core edge where the capture or bin FIFO opens; each
+# release is aimed from the pings before it, 16 ms of simulated time
+test-tb-first-access:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_first_access --make "$(MAKE)" top first_access_1500
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
 # near field, about 60 ms of simulated time

@@ -262,8 +262,12 @@ module domain_resets;
     end
   end
 
-  // Log every closed fan from the SDRAM backdoor once its header has landed
-  integer fans_closed = 0;
+  // Log every closed fan from the SDRAM backdoor once its header has landed,
+  // and look out for the fan of a ping placed after an sdram reset
+  integer      fans_closed = 0;
+  logic [15:0] placed_fan_ping = '0;
+  bit          placed_fan_wanted = 1'b0;
+  integer      placed_fan_closed = 0;
 
   task automatic log_fan(input integer buffer_index);
     logic [23:0] header;
@@ -274,6 +278,7 @@ module domain_resets;
     fans_closed = fans_closed + 1;
     header = FAN_HEADER_BASE_WORD + 24'(buffer_index * 8);
     for (integer w = 0; w < 8; w++) words[w] = tb_top.sdram.memory[tb_top.sdram.word_location(header + 24'(w))];
+    if (placed_fan_wanted && words[1][15:0] == placed_fan_ping) placed_fan_closed = placed_fan_closed + 1;
     if (fan_log != 0) begin
       $fdisplay(fan_log, "%0d %0d %0d %0d %0d %0.0f", number, words[1], words[2], words[3][2:0],
                 words[4][20:16], $realtime);
@@ -808,6 +813,541 @@ module domain_resets;
     tb_top.phy.script_mark = "";
   endtask
 
+  // Accesses placed on the cycle where a port opens after a release. A
+  // diagnostic run can move each of them by some cycles of its port's
+  // clock, to see the checks fail.
+  integer first_access_shift = 0;
+  localparam int PLACE_ATTEMPTS = 3;
+
+  initial if ($value$plusargs("first_access_shift=%d", first_access_shift)) ;
+
+  // Command frames that the host script leaves for the testbench to send
+  string script_frames [string];
+
+  initial begin
+    string path, line, name, text;
+    integer file;
+    if ($value$plusargs("phy_script=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file != 0) begin
+        while (!$feof(file)) begin
+          line = "";
+          void'($fgets(line, file));
+          if ($sscanf(line, "# frame %s %s", name, text) == 2) script_frames[name] = text;
+        end
+        $fclose(file);
+      end
+    end
+  end
+
+  // Send a command frame as the host, with the next sequence number
+  task automatic send_frame(input string name);
+    if (!script_frames.exists(name)) begin
+      note($sformatf("reset: the host script gives no frame %s", name));
+      return;
+    end
+    tb_top.phy.sequence_counter = tb_top.phy.sequence_counter + 16'd1;
+    tb_top.phy.queue_hex(script_frames[name], 1'b0, 1'b1, tb_top.phy.sequence_counter);
+  endtask
+
+  function automatic longint floor_div(input longint value, input longint divisor);
+    return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // Core edges, counted from power-up, and the latest sdram edge
+  longint  core_index = 0;
+  realtime core_time = 0.0;
+  longint  core_base_index = 0;
+  realtime core_base_time = 0.0;
+  real     core_period = 8333.3;
+  realtime sdram_time = 0.0;
+
+  // Half-band ready events, by sample
+  longint  half_edges [$];
+  int      half_samples [$];
+
+  // Ping starts at the snapshot (ping_valid) and at the fan writer, each
+  // timed from the half-band event before it. A ping that the beam path
+  // drops starts the fan writer a few cycles early, so the delay most
+  // often seen is the one aimed at.
+  integer  pings_valid = 0;
+  int      ping_sample_last = 0;
+  int      ping_sample_step = 0;
+  longint  ping_valid_edge = 0;
+  int      valid_sample_offset = 0;
+  longint  valid_delays [$];
+  integer  bin_starts = 0;
+  longint  bin_start_edge = 0;
+  int      bin_sample_offset = 0;
+  longint  bin_delays [$];
+  logic [15:0] bin_start_ping = '0;
+
+  function automatic longint usual_delay(input longint delays [$]);
+    longint usual = -1;
+    int     most = 0;
+    foreach (delays[i]) begin
+      int count = 0;
+      foreach (delays[j]) if (delays[j] == delays[i]) count++;
+      if (count >= most) begin
+        most = count;
+        usual = delays[i];
+      end
+    end
+    return usual;
+  endfunction
+
+  // Edge on which the sdram reset request last changed
+  logic    sdram_request_seen = 1'b1;
+  longint  sdram_request_edge = 0;
+
+  always @(posedge tb_top.dut.core_clk) begin
+    core_index = core_index + 1;
+    core_time = $realtime;
+    if (core_index == 1000) begin
+      core_base_index = core_index;
+      core_base_time = $realtime;
+    end else if (core_index > 2000) begin
+      core_period = ($realtime - core_base_time) / real'(core_index - core_base_index);
+    end
+
+    // Keep a run of consecutive samples
+    if (tb_top.dut.half_ready_valid) begin
+      if (half_samples.size() > 0 && 16'(tb_top.dut.half_ready_sample) != 16'(half_samples[$] + 1)) begin
+        half_edges.delete();
+        half_samples.delete();
+      end
+      half_edges.push_back(core_index);
+      half_samples.push_back(int'(tb_top.dut.half_ready_sample));
+      if (half_edges.size() > 1000) begin
+        void'(half_edges.pop_front());
+        void'(half_samples.pop_front());
+      end
+    end
+
+    if (tb_top.dut.ping_valid) begin
+      if (pings_valid > 0) ping_sample_step = int'(tb_top.dut.ping_sample) - ping_sample_last;
+      ping_sample_last = int'(tb_top.dut.ping_sample);
+      ping_valid_edge = core_index;
+      pings_valid = pings_valid + 1;
+      if (half_edges.size() > 0) begin
+        valid_sample_offset = ping_sample_last - half_samples[$];
+        valid_delays.push_back(core_index - half_edges[$]);
+        if (valid_delays.size() > 8) void'(valid_delays.pop_front());
+      end
+    end
+
+    if (tb_top.dut.bin_ping_start) begin
+      bin_start_edge = core_index;
+      bin_start_ping = tb_top.dut.bin_desc.ping_number;
+      bin_starts = bin_starts + 1;
+      if (half_edges.size() > 0) begin
+        bin_sample_offset = half_samples[$] - ping_sample_last;
+        bin_delays.push_back(core_index - half_edges[$]);
+        if (bin_delays.size() > 8) void'(bin_delays.pop_front());
+      end
+    end
+
+    if (tb_top.dut.settings.domain_reset[2] !== sdram_request_seen) begin
+      sdram_request_seen = tb_top.dut.settings.domain_reset[2];
+      sdram_request_edge = core_index - 1;
+    end
+  end
+
+  always @(posedge tb_top.dut.sdram_domain_clk) sdram_time = $realtime;
+
+  // PHY line clock, the receive clock behind it, frame starts and the
+  // receiver's first byte and descriptor push
+  realtime line_time = 0.0;
+  real     rx_skew = 2000.0;
+  realtime frame_started_at = 0.0;
+  realtime first_byte_at = 0.0;
+  realtime descriptor_at = 0.0;
+  integer  frame_starts = 0;
+
+  always @(posedge tb_top.phy.line_clk) line_time = $realtime;
+  always @(posedge tb_top.rgmii_rx_ctl) begin
+    frame_started_at = $realtime;
+    frame_starts = frame_starts + 1;
+  end
+
+  always @(posedge tb_top.rgmii_rxc) begin
+    if ($realtime > line_time && $realtime - line_time < tb_top.phy.clock_period) rx_skew = $realtime - line_time;
+    if (tb_top.dut.host.receiver.data_valid && !tb_top.dut.host.receiver.active) first_byte_at = $realtime;
+    if (tb_top.dut.host.rx_descriptor_push) descriptor_at = $realtime;
+  end
+
+  function automatic realtime core_edge_time(input longint index);
+    return core_time + real'(index - core_index) * core_period;
+  endfunction
+
+  // Receive cycles from the frame start to an event on the receive clock
+  function automatic integer receive_cycles(input realtime from_line, input realtime at_rxc);
+    return integer'((at_rxc - rx_skew - from_line) / tb_top.phy.clock_period);
+  endfunction
+
+  // Time at which to queue a frame so that its start on the pins is
+  // `cycles` receive cycles ahead of the receive edge `at_rxc`
+  function automatic realtime queue_time(input realtime at_rxc, input integer cycles);
+    return at_rxc - rx_skew - (real'(cycles) + 0.5) * tb_top.phy.clock_period;
+  endfunction
+
+  // Half-band events repeat their pattern of 1,200 and 1,201 core cycles
+  // with the beat of the oscillators. Return the shortest period that the
+  // whole history keeps, or 0 before it has been seen twice.
+  function automatic int half_period();
+    int last = half_edges.size() - 1;
+    for (int period = 1; period <= 400 && 2 * period <= last; period++) begin
+      bit same = 1'b1;
+      for (int i = period + 1; same && i <= last; i++)
+        if (half_edges[i] - half_edges[i - 1] != half_edges[i - period] - half_edges[i - period - 1]) same = 1'b0;
+      if (same) return period;
+    end
+    return 0;
+  endfunction
+
+  // Core edge of the half-band event of a sample, looked up or stepped on
+  // from the latest one with the intervals one period earlier
+  function automatic longint half_edge_of(input int sample);
+    int      last = half_edges.size() - 1;
+    int      period, ahead;
+    longint  steps [$];
+    longint  edge_index;
+    if (last < 1) return -1;
+    ahead = sample - half_samples[last];
+    if (ahead <= 0) return -ahead <= last ? half_edges[last + ahead] : -1;
+    period = half_period();
+    edge_index = half_edges[last];
+    for (int step = 1; step <= ahead; step++) begin
+      longint interval;
+      int     earlier = last + step - period;
+      if (period == 0) interval = 1200;
+      else if (earlier <= last) interval = half_edges[earlier] - half_edges[earlier - 1];
+      else interval = steps[earlier - last - 1];
+      steps.push_back(interval);
+      edge_index = edge_index + interval;
+    end
+    return edge_index;
+  endfunction
+
+  // Core edge on which the write hold of a core-to-sdram FIFO lifts when
+  // the sdram reset request falls on core edge `request`. Core and sdram
+  // edges lie on the 600 MHz grid of PLL A, five and six steps apart, and
+  // an edge that meets the request or the reset in the same step does not
+  // count, as in the RTL. The sdram reset and the FIFO hold are each
+  // released by a three-stage reset_sync. Should a hold lift elsewhere,
+  // the difference is kept for that phase of the request and used from
+  // then on.
+  localparam int SDRAM_SYNC_EDGES = 3;
+  localparam int HOLD_LIFT_EDGES = 3;
+  integer hold_correction [2][6];
+
+  initial for (int unit = 0; unit < 2; unit++) for (int phase = 0; phase < 6; phase++) hold_correction[unit][phase] = 0;
+
+  function automatic longint grid_offset();
+    return longint'($floor((sdram_time - core_time) / (core_period / 5.0) + 0.5));
+  endfunction
+
+  function automatic int request_phase(input longint request);
+    longint at = 5 * (request - core_index) - grid_offset();
+    return int'(((at % 30) + 30) % 30) / 5;
+  endfunction
+
+  function automatic longint hold_lift(input int unit, input longint request);
+    longint offset = grid_offset();
+    longint at = 5 * (request - core_index);
+    longint released = offset + 6 * (floor_div(at - offset, 6) + SDRAM_SYNC_EDGES);
+    return core_index + floor_div(released, 5) + HOLD_LIFT_EDGES + hold_correction[unit][request_phase(request)];
+  endfunction
+
+  // Command path of a CONTROL write, from the frame start to the request
+  // edge, measured on each write
+  integer control_line_cycles = 0;
+  integer control_core_edges = 0;
+
+  task automatic measure_control_write(input integer starts, output bit measured);
+    realtime started, give_up;
+    logic    request_was;
+    longint  first_edge;
+    measured = 1'b0;
+    give_up = $realtime + 20.0e6;
+    while (frame_starts <= starts && $realtime < give_up) @(posedge tb_top.dut.core_clk);
+    started = frame_started_at;
+    request_was = sdram_request_seen;
+    while (!(descriptor_at > started && sdram_request_seen !== request_was) && $realtime < give_up)
+      @(posedge tb_top.dut.core_clk);
+    if ($realtime >= give_up) return;
+    control_line_cycles = receive_cycles(started, descriptor_at);
+    first_edge = core_index + 1 - longint'($ceil((core_time - descriptor_at - 1.0) / core_period));
+    control_core_edges = integer'(sdram_request_edge - first_edge + 1);
+    measured = 1'b1;
+  endtask
+
+  // Placements after an sdram reset: a ping start reaching the snapshot
+  // (unit 0, capture FIFO) or the fan writer (unit 1, bin FIFO) on the
+  // core edge where the FIFO's write hold lifts. The snapshot pushes its
+  // start entry one edge later, the fan writer its first entry two later.
+  localparam string PLACE_NAMES [2] = '{"capture", "bin"};
+  localparam int    PLACE_PUSH [2] = '{1, 2};
+
+  integer placed_requested = 0;
+  integer place_attempts [2] = '{0, 0};
+  integer placed_taken [2] = '{0, 0};
+  integer placed_wait [2] = '{-1, -1};
+  integer placed_opening [2] = '{-1, -1};
+  integer capture_started = 0;
+  longint place_opening_edge [2] = '{0, 0};
+  string  place_detail [2] = '{"not reached", "not reached"};
+
+  // Core edge on which the write hold of each FIFO last lifted
+  longint fifo_opening [2] = '{0, 0};
+  integer fifo_openings [2] = '{0, 0};
+
+  always @(negedge tb_top.dut.snapshots.capture_fifo.wr_hold) begin
+    fifo_opening[0] = core_index;
+    fifo_openings[0] = fifo_openings[0] + 1;
+  end
+
+  always @(negedge tb_top.dut.fans.bin_fifo.wr_hold) begin
+    fifo_opening[1] = core_index;
+    fifo_openings[1] = fifo_openings[1] + 1;
+  end
+
+  task automatic wait_half_sample(input int sample, input realtime give_up);
+    while ((half_samples.size() == 0 || half_samples[$] < sample) && $realtime < give_up)
+      @(posedge tb_top.dut.core_clk);
+  endtask
+
+  task automatic place_after_sdram(input int unit, output bit aimed);
+    int      target_sample, event_sample;
+    longint  target, request, chosen, event_edge, opening, foreseen;
+    int      phase;
+    realtime give_up, low, high, queue_at, pushed;
+    integer  pings_before, starts_before, starts, openings_before;
+    bit      measured, release_measured;
+    string   name = PLACE_NAMES[unit];
+    aimed = 1'b0;
+    give_up = $realtime + 8.0e9;
+
+    // Time the next ping from the last two, once the latest has reached
+    // the fan writer
+    while (!(pings_valid >= 2 && valid_delays.size() > 0 && (unit == 0 || bin_start_edge > ping_valid_edge)) &&
+           $realtime < give_up)
+      @(posedge tb_top.dut.core_clk);
+    pings_before = pings_valid;
+    starts_before = bin_starts;
+    event_sample = ping_sample_last + ping_sample_step;
+    target_sample = unit == 0 ? event_sample - valid_sample_offset : event_sample + bin_sample_offset;
+
+    // Reset the domain 50 us ahead, and arm the snapshot while it lasts
+    wait_half_sample(target_sample - 5, give_up);
+    starts = frame_starts;
+    send_frame("sdram_reset");
+    measure_control_write(starts, measured);
+    if (unit == 0) begin
+      #(2.0e6);
+      send_frame("snapshot_arm");
+    end
+
+    // Aim the release once the half-band event before the target is seen
+    wait_half_sample(target_sample - 1, give_up);
+    target = half_edge_of(target_sample) + usual_delay(unit == 0 ? valid_delays : bin_delays);
+    chosen = -1;
+    for (request = target; request > target - 40 && chosen < 0; request--)
+      if (hold_lift(unit, request) == target - first_access_shift) chosen = request;
+    queue_at = -1.0;
+    if (chosen >= 0 && measured) begin
+      // Push the descriptor between the two core edges ahead of the path
+      // from it to the request
+      low = core_edge_time(chosen - control_core_edges) + 2.0;
+      high = core_edge_time(chosen - control_core_edges + 1) - 2.0;
+      pushed = line_time + rx_skew + tb_top.phy.clock_period *
+               $ceil((low - line_time - rx_skew) / tb_top.phy.clock_period);
+      if (pushed < high) queue_at = queue_time(pushed, control_line_cycles);
+    end
+    place_attempts[unit] = place_attempts[unit] + 1;
+    if (queue_at > $realtime) #(queue_at - $realtime);
+    starts = frame_starts;
+    openings_before = fifo_openings[unit];
+    send_frame("sdram_release");
+    measure_control_write(starts, release_measured);
+
+    // See where the ping start landed against the opening
+    while (!(fifo_openings[unit] > openings_before &&
+             (unit == 0 ? pings_valid > pings_before : bin_starts > starts_before)) && $realtime < give_up)
+      @(posedge tb_top.dut.core_clk);
+    opening = fifo_opening[unit];
+    place_opening_edge[unit] = opening;
+    event_edge = unit == 0 ? ping_valid_edge : bin_start_edge;
+    note($sformatf("reset: %s placement %0d aimed the ping start at core edge %0d with the request on %0d (%0s), ping start on %0d, FIFO open on %0d, request on %0d",
+                   name, place_attempts[unit], target, chosen, queue_at > 0.0 ? "placed" : "no fit",
+                   event_edge, opening, sdram_request_edge));
+
+    // Learn the phase correction where the hold lifted elsewhere than foreseen
+    foreseen = hold_lift(unit, chosen);
+    phase = request_phase(chosen);
+    if (release_measured && chosen == sdram_request_edge && opening != foreseen)
+      hold_correction[unit][phase] = hold_correction[unit][phase] + integer'(opening - foreseen);
+    aimed = event_edge - opening == first_access_shift;
+    if (!aimed)
+      place_detail[unit] = $sformatf("ping start %0d core edges after the FIFO opened, %0d wanted, in %0d placements",
+                                     event_edge - opening, first_access_shift, place_attempts[unit]);
+  endtask
+
+  task automatic place_sdram_first();
+    bit aimed;
+    placed_requested = placed_requested + 1;
+    for (int unit = 0; unit < 2; unit++) begin
+      aimed = 1'b0;
+      for (int attempt = 0; attempt < PLACE_ATTEMPTS && !aimed; attempt++) begin
+        place_after_sdram(unit, aimed);
+        if (aimed) judge_placement(unit);
+      end
+    end
+    tb_top.phy.script_mark = "";
+  endtask
+
+  // Judge a placement that landed where it was aimed, from the port check
+  // of the FIFO's write side and what the sdram side did with the entry
+  task automatic judge_placement(input int unit);
+    realtime give_up, opened;
+    integer  delay, expected;
+    bit      taken, judged;
+    longint  first_edge;
+    give_up = $realtime + 5.0e6;
+    while (!(unit == 0 ? tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.first_judged
+                       : tb_top.dut.fans.bin_fifo.reset_ports.write_port.first_judged) && $realtime < give_up)
+      @(posedge tb_top.dut.core_clk);
+    if (unit == 0) begin
+      judged = tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.first_judged;
+      opened = tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.opened_at;
+      delay = tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.first_delay;
+      placed_wait[unit] = tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.first_wait;
+      taken = tb_top.dut.snapshots.capture_fifo.reset_ports.write_port.first_taken;
+    end else begin
+      judged = tb_top.dut.fans.bin_fifo.reset_ports.write_port.first_judged;
+      opened = tb_top.dut.fans.bin_fifo.reset_ports.write_port.opened_at;
+      delay = tb_top.dut.fans.bin_fifo.reset_ports.write_port.first_delay;
+      placed_wait[unit] = tb_top.dut.fans.bin_fifo.reset_ports.write_port.first_wait;
+      taken = tb_top.dut.fans.bin_fifo.reset_ports.write_port.first_taken;
+    end
+
+    // Cycles after the first one after the release, as the port check counts
+    first_edge = core_index - longint'($floor((core_time - opened) / core_period + 0.5));
+    placed_opening[unit] = integer'(place_opening_edge[unit] - first_edge);
+    expected = placed_opening[unit] + PLACE_PUSH[unit];
+    if (judged && taken && placed_wait[unit] == 0 && delay == expected) placed_taken[unit] = 1;
+    if (judged)
+      place_detail[unit] = $sformatf("FIFO open on core edge %0d after the release, first entry offered on edge %0d (%0d wanted) and %0s after %0d cycles, %0d placements",
+                                     placed_opening[unit] + 1, delay + 1, expected + 1,
+                                     taken ? "taken" : "not taken", placed_wait[unit], place_attempts[unit]);
+    else
+      place_detail[unit] = $sformatf("FIFO open on core edge %0d after the release, no entry offered within 5 us, %0d placements",
+                                     placed_opening[unit] + 1, place_attempts[unit]);
+
+    if (unit == 0) begin
+      give_up = $realtime + 2.0e6;
+      while (tb_top.dut.snapshots.state.name() != "CAPTURE" && $realtime < give_up)
+        @(posedge tb_top.dut.sdram_domain_clk);
+      if (tb_top.dut.snapshots.state.name() == "CAPTURE") capture_started = 1;
+    end else begin
+      placed_fan_ping = bin_start_ping;
+      placed_fan_wanted = 1;
+    end
+    note($sformatf("reset: %s placement: %s", PLACE_NAMES[unit], place_detail[unit]));
+  endtask
+
+  // Placement after a core reset: a command whose first byte reaches the
+  // receiver on the receive cycle where it opens again. A first core reset
+  // measures the reset length and that cycle.
+  integer  core_reset_edges = 0;
+  integer  receiver_open_cycle = 0;
+  integer  first_byte_cycles = 0;
+  integer  core_placed = 0;
+  integer  core_placed_right = 0;
+  integer  core_placed_cycle = -1;
+  integer  core_placed_offer = -1;
+  integer  core_placed_wait = -1;
+  bit      core_placed_taken = 1'b0;
+  bit      core_placed_answered = 1'b0;
+  string   core_placed_detail = "not reached";
+
+  // Receive cycles after a core release until the receiver would take the
+  // first byte of a frame: its hold lifted and its room flags set again
+  task automatic receiver_opening(output integer cycles);
+    cycles = 0;
+    do begin
+      @(posedge tb_top.rgmii_rxc);
+      cycles = cycles + 1;
+    end while ((tb_top.dut.host.rx_hold_eth || !tb_top.dut.host.rx_descriptor_room) && cycles < 64);
+  endtask
+
+  task automatic calibrate_core();
+    realtime asserted;
+    integer  starts;
+    wait (resets[1]);
+    asserted = $realtime;
+    wait (!resets[1]);
+    core_reset_edges = integer'(($realtime - asserted) / core_period);
+    receiver_opening(receiver_open_cycle);
+
+    // Receive cycles from a frame start to its first byte at the receiver
+    starts = frame_starts;
+    while (!(frame_starts > starts && first_byte_at > frame_started_at)) @(posedge tb_top.rgmii_rxc);
+    first_byte_cycles = receive_cycles(frame_started_at, first_byte_at);
+    note($sformatf("reset: core reset lasts %0d core cycles, the receiver opens %0d receive cycles after it, a first byte reaches it %0d cycles after the frame starts",
+                   core_reset_edges, receiver_open_cycle, first_byte_cycles));
+  endtask
+
+  task automatic place_after_core();
+    realtime asserted, released, first_rx, first_byte, queue_at, give_up;
+    integer  frames_before, starts, landed;
+    longint  asserted_edge;
+    core_placed = core_placed + 1;
+    wait (resets[1]);
+    asserted = $realtime;
+    asserted_edge = core_index;
+
+    // The release falls on a known core edge, and the receive edges after it
+    // follow from the line clock
+    released = core_edge_time(asserted_edge + core_reset_edges);
+    first_rx = line_time + rx_skew + tb_top.phy.clock_period *
+               ($floor((released + 1.0 - line_time - rx_skew) / tb_top.phy.clock_period) + 1.0);
+    first_byte = first_rx + real'(receiver_open_cycle + first_access_shift - 1) * tb_top.phy.clock_period;
+    queue_at = queue_time(first_byte, first_byte_cycles);
+    frames_before = tb_top.phy.frames_received;
+    starts = frame_starts;
+    if (queue_at > $realtime) #(queue_at - $realtime);
+    tb_top.phy.script_mark = "";
+
+    // See where the first byte landed and whether the command was answered
+    if (resets[1]) @(negedge resets[1]);
+    note($sformatf("reset: core released at %0.3f ns, %0.3f ns foreseen", $realtime / 1000.0, released / 1000.0));
+    released = $realtime;
+    give_up = $realtime + 20.0e6;
+    while (!(frame_starts > starts && first_byte_at > frame_started_at) && $realtime < give_up)
+      @(posedge tb_top.rgmii_rxc);
+    landed = integer'($floor((first_byte_at - released) / tb_top.phy.clock_period)) + 1;
+    core_placed_cycle = landed;
+    if (landed == receiver_open_cycle + first_access_shift) core_placed_right = core_placed_right + 1;
+    while (!tb_top.dut.host.rx_data_fifo.reset_ports.write_port.first_judged && $realtime < give_up)
+      @(posedge tb_top.rgmii_rxc);
+    if (tb_top.dut.host.rx_data_fifo.reset_ports.write_port.first_judged)
+      core_placed_offer = tb_top.dut.host.rx_data_fifo.reset_ports.write_port.first_delay;
+    core_placed_wait = tb_top.dut.host.rx_data_fifo.reset_ports.write_port.first_wait;
+    core_placed_taken = tb_top.dut.host.rx_data_fifo.reset_ports.write_port.first_taken;
+    give_up = $realtime + 100.0e6;
+    while (!(tb_top.phy.frames_received > frames_before && tb_top.phy.reply_opcode == 8'h81) && $realtime < give_up)
+      #(50000);
+    core_placed_answered = tb_top.phy.frames_received > frames_before && tb_top.phy.reply_opcode == 8'h81;
+    core_placed_detail = $sformatf("first byte on receive cycle %0d after the release (the receiver opens on %0d), %0s, OPEN %0s",
+                                   landed, receiver_open_cycle,
+                                   core_placed_offer < 0 ? "no word offered within 20 us" :
+                                   $sformatf("first word offered on cycle %0d and %0s after %0d cycles", core_placed_offer + 1,
+                                             core_placed_taken ? "taken" : "not taken", core_placed_wait),
+                                   core_placed_answered ? "answered" : "not answered");
+    note($sformatf("reset: command placed at the core release: %s", core_placed_detail));
+  endtask
+
   // Start each first access when the host script reaches its mark
   string first_mark_seen = "";
 
@@ -818,7 +1358,11 @@ module domain_resets;
         first_mark_seen = tb_top.phy.script_mark;
         if (first_mark_seen == "first_cycle_core") begin
           first_requested[1] = first_requested[1] + 1;
-          fork command_after_release(1); join_none
+          fork place_after_core(); join_none
+        end else if (first_mark_seen == "calibrate_core") begin
+          fork calibrate_core(); join_none
+        end else if (first_mark_seen == "place_sdram_first") begin
+          fork place_sdram_first(); join_none
         end else if (first_mark_seen == "first_cycle_sdram") begin
           first_requested[2] = first_requested[2] + 1;
           fork command_after_release(2); join_none
@@ -921,12 +1465,23 @@ module domain_resets;
     // Accesses placed in the first cycle after a release
     for (integer d = 1; d < DOMAINS; d++) begin
       string name = DOMAIN_NAMES[d];
-      if (d == 3 || d == 5 || first_requested[d] == 0) continue;
+      if (d == 1 || d == 3 || d == 5 || first_requested[d] == 0) continue;
       check(first_commands[d] == first_requested[d] && first_commands_late[d] == 0 &&
             first_commands_kept[d] == first_commands[d], $sformatf("reset_%s_command_in_first_receive_cycle", name),
             $sformatf("%0d of %0d commands placed, latest %0.1f ns after the release (one receive cycle is %0.1f ns), %0d committed by the receiver",
                       first_commands[d], first_requested[d], first_command_delay[d] / 1000.0,
                       RX_PERIOD_PS / 1000.0, first_commands_kept[d]));
+    end
+    if (core_placed > 0)
+      check(core_placed_right == core_placed && core_placed_taken && core_placed_wait == 0 &&
+            core_placed_offer == receiver_open_cycle + 1 && core_placed_answered,
+            "reset_core_command_at_receiver_opening", core_placed_detail);
+    if (placed_requested > 0) begin
+      check(placed_taken[0] == 1 && capture_started == 1, "reset_sdram_capture_start_at_fifo_opening",
+            $sformatf("%s, capture %0s", place_detail[0], capture_started == 1 ? "started" : "not started"));
+      check(placed_taken[1] == 1 && placed_fan_closed > 0, "reset_sdram_bin_entry_at_fifo_opening",
+            $sformatf("%s, fan of ping %0d %0s", place_detail[1], placed_fan_ping,
+                      placed_fan_closed > 0 ? "closed" : "not closed"));
     end
     if (windows[1] > 0)
       check(core_releases > 0 && core_releases_with_data == core_releases, "reset_core_frame_at_first_link_edge",

@@ -20,7 +20,24 @@ module port_watch #(
   int      waiting = -1;
   int      window = POWER_UP;
 
+  // First access offered after the latest release, for the checks that
+  // place one on a chosen cycle
+  realtime opened_at = -1.0;
+  int      first_delay = -1;
+  int      first_wait = -1;
+  bit      first_taken = 1'b0;
+  bit      first_judged = 1'b0;
+
   always @(posedge reset) reset_rose = $realtime;
+
+  // Keep the outcome of the first offer of each release
+  function automatic void first_outcome(int delay, int cycles, bit taken);
+    if (first_judged) return;
+    first_judged = 1'b1;
+    first_delay = delay;
+    first_wait = cycles;
+    first_taken = taken;
+  endfunction
 
   // A transfer counts against the reset only once the reset has settled
   // before the edge, because an asynchronous assertion can share the time
@@ -37,6 +54,11 @@ module port_watch #(
         window = reset_window;
         port_release(window, OFFERS && valid);
         since = OFFERS ? 0 : -1;
+        opened_at = $realtime;
+        first_judged = 1'b0;
+        first_delay = -1;
+        first_wait = -1;
+        first_taken = 1'b0;
       end
       if (since >= 0 && waiting < 0 && valid) begin
         waiting = 0;
@@ -44,13 +66,16 @@ module port_watch #(
       end
       if (waiting >= 0) begin
         if (valid && ready) begin
+          first_outcome(offered_after, waiting, 1'b1);
           port_offer_outcome($sformatf("%m"), window, offered_after, waiting, 1'b1, 1'b0);
           waiting = -1;
           since = -1;
         end else if (!valid) begin
+          first_outcome(offered_after, waiting, 1'b0);
           port_offer_outcome($sformatf("%m"), window, offered_after, waiting, 1'b0, 1'b0);
           waiting = -1;
         end else if (waiting >= TAKE_LIMIT) begin
+          first_outcome(offered_after, waiting, 1'b0);
           port_offer_outcome($sformatf("%m"), window, offered_after, waiting, 1'b0, 1'b1);
           waiting = -1;
           since = -1;

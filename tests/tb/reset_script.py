@@ -167,15 +167,34 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.lines.append(f"wait_us {settle + ping_us}")
     elif domain == "core":
         # The core reset clears the register that caused it, so no reply
-        # comes, and the host must open and configure again
+        # comes, and the host must open and configure again. A first reset
+        # lets the testbench measure the reset and the receiver's opening,
+        # and the OPEN after the second reaches the receiver as it opens.
+        core_reset = "post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x201)])).hex()
         script.lines.append("wait_us 600")
+        script.mark("calibrate_core")
+        script.lines.append(core_reset)
+        script.lines.append("wait_us 2")
+        script.command(d.OPEN, d.open_payload(0x5EC0A10))
         script.mark("first_cycle_core")
-        script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x201)])).hex())
+        script.lines.append(core_reset)
         script.lines.append("wait_mark_clear")
         script.command(d.OPEN, d.open_payload(0x5EC0A11), retries=0)
         script.read_expect(0x000C, [0])
         script.read_expect(h.SLOT_STATE, [0])
         configure(script, case, model_dir, 0x5EC0A12, first=False)
+        script.lines.append(f"wait_us {settle}")
+    elif domain == "sdram_first":
+        # The testbench sends these frames itself, each sdram release timed
+        # so that a ping start reaches the snapshot, then the fan writer,
+        # on the core edge where its FIFO opens
+        frames = {"sdram_reset": (d.WRITE, d.write_payload([(0x000C, 0x401)])),
+                  "sdram_release": (d.WRITE, d.write_payload([(0x000C, 0x1)])),
+                  "snapshot_arm": (d.SNAPSHOT, b"")}
+        for name, (opcode, payload) in frames.items():
+            script.lines.append(f"# frame {name} {command_frame(opcode, 0, payload).hex()}")
+        script.mark("place_sdram_first")
+        script.lines.append("wait_mark_clear")
         script.lines.append(f"wait_us {settle}")
     else:
         raise ValueError(f"unknown domain {domain}")
