@@ -19,6 +19,8 @@ Command                    What it does
 ``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn`` and
                            judges every clock and hold
 ``make pnr-seeds``         Seeds 1, 2, 3 and 4 side by side, then the seed table
+``DSP_PLAN=0``             Leaves out ``constraints/dsp_plan.py``, which binds
+                           the beam engines' multipliers before placement
 ``FLOORPLAN=1``            Adds ``constraints/floorplan.py`` before placement,
                            with results in ``build/flow/seedn_floorplan``
 ``make test-flowcheck``    Checks of the report, the seed table, the test
@@ -59,12 +61,12 @@ Hold                                   the log reports violations, or the hold
 =====================================  ==========================================
 
 The seed table passes when all four seeds are reported, the committed seed
-(``SEED``, 1) meets every clock and hold, and at least one of the other
+(``SEED``, 3) meets every clock and hold, and at least one of the other
 three does. A seed that crashes or never routes keeps its row, with its
-first failure. The committed seed is 1 because router2 finishes the
-current netlist soonest with it (490 s in run 9, where seed 3, which was
-quickest on the netlist of run 8, still had 2,900 overused wires after 13
-iterations). ``make pack`` routes it for the bitstream of a release.
+first failure. The committed seed is 3 because it is the seed on which the
+netlist of commit df18a0c met every clock and hold with the multiplier plan
+(run 18, ``runs/pnr_13``). ``make pack`` routes it for the bitstream of a
+release.
 
 How nextpnr checks hold
 -----------------------
@@ -196,6 +198,22 @@ Site             Rows (y)         Columns (x)
 There are no multipliers below row 58, so a unit that needs more than two
 rows of multipliers (the beam path uses 112 of the 156) spans the upper
 two thirds of the device.
+
+Multiplier plan
+---------------
+
+``constraints/dsp_plan.py`` binds the 112 multipliers of the sixteen beam
+engines to sites before placement and leaves every other cell to the
+placer. Each engine gets seven neighbouring sites of one multiplier row, in
+pipeline order from left to right (interpolator I and Q, the three Gauss
+products, the two weights). Engines 0 to 5 take row 58, engines 6 to 10 row 34 running back,
+and engines 11 to 15 row 10, each row's engines centred in it, so the chain
+turns at the row ends. Without it the static placer spreads the
+multipliers of one engine over all three rows, every engine pipeline
+crosses the die, and router2 stops converging on most seeds (runs 17 and
+18, ``runs/pnr_13``). The script stops nextpnr when the device has fewer
+rows or sites than the plan needs, or when an engine multiplier is missing
+from the netlist.
 
 Floorplan
 ---------

@@ -7,12 +7,14 @@ RTL_SOURCES  := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard r
 ECP5_LIBRARY := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v scripts/ecp5_io_cells.v
 DEVICE       := --85k --package CABGA381 --speed 8
 LPF          := constraints/sonar.lpf
-SEED         ?= 1
+SEED         ?= 3
 SEEDS        ?= 1 2 3 4
 FLOORPLAN    ?= 0
+DSP_PLAN     ?= 1
 ROUTER       ?= router2
 PNR_OPTIONS  ?=
-PNR_FLOORPLAN = $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
+PNR_FLOORPLAN = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py) \
+                $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
 PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 
 .PHONY: synth synth-pack pnr pack pnr-seeds flow-report
@@ -81,7 +83,7 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)$(if $(filter 1,$(FLOORPLAN)),_floorplan))
 
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" > $(FLOW_BUILD)/seed$*.out 2>&1; \
+	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 
 # Routed clock crossings of one run

@@ -321,11 +321,17 @@ def test_options(work):
     seeds = sorted(re.findall(r"--seed (\d+)", outputs))
     check(seeds == ["1", "2", "3", "4"] and not forbidden_in(outputs),
           "make pnr-seeds runs four seeds without an allow option")
-    check(re.search(r"seed_table\.py --committed 1 .*seed1 .*seed2 .*seed3 .*seed4", result.stdout) is not None,
+    check(re.search(r"seed_table\.py --committed 3 .*seed1 .*seed2 .*seed3 .*seed4", result.stdout) is not None,
           "make pnr-seeds ends with the table of every seed")
 
+    result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}"])
+    planned = "--pre-place constraints/dsp_plan.py" in result.stdout
+    result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "DSP_PLAN=0"])
+    check(planned and "dsp_plan.py" not in result.stdout,
+          "make pnr binds the engine multipliers unless DSP_PLAN=0")
+
     result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "FLOORPLAN=1"])
-    check("--pre-place constraints/floorplan.py" in result.stdout and "seed1_floorplan" in result.stdout,
+    check("--pre-place constraints/floorplan.py" in result.stdout and "seed3_floorplan" in result.stdout,
           "FLOORPLAN=1 adds the floorplan in a folder of its own")
 
     # The packer stage reads what make pnr reads
@@ -462,6 +468,82 @@ def test_floorplan_table():
         check(inside, "design regions lie on the logic array and do not overlap")
     except ValueError as error:
         check(False, f"design regions lie on the logic array and do not overlap ({error})")
+
+
+# Engine multiplier sites
+
+PIPELINE = ["interp_i", "interp_q", "gauss_k1", "gauss_k2", "gauss_k3", "weight_i", "weight_q"]
+MULTIPLIER_ROWS = {58: (range(0, 6), 1), 34: (range(6, 11), -1), 10: (range(11, 16), 1)}
+
+
+def multiplier_sites(counts):
+    """Sites of the given count in each row, x unevenly spaced and the list shuffled."""
+    sites = []
+    for y, count in counts.items():
+        for index in range(count):
+            x = 4 + 2 * index + index // 9
+            sites.append((x, y, f"X{x}/Y{y}/MULT18_{index % 2}"))
+    return sites[1::2] + sites[-2::-2]
+
+
+def test_dsp_plan(path=ROOT / "constraints" / "dsp_plan.py"):
+    print("test_flow: engine multiplier sites", flush=True)
+    plan = runpy.run_path(str(path))["plan"]
+    sites = multiplier_sites({y: 52 for y in MULTIPLIER_ROWS})
+    location = {name: (x, y) for x, y, name in sites}
+    try:
+        placement = plan(sites)
+    except Exception as error:
+        check(False, f"plan of three rows of 52 sites ({error!r})")
+        return
+
+    # Every engine multiplier on its own site
+    cells = {(engine, stage): f"beams.chain.engines[{engine}].unit.{stage}_multiply.multiplier"
+             for engine in range(16) for stage in PIPELINE}
+    check(set(placement) == set(cells.values()), f"exactly the 112 engine multipliers placed ({len(placement)})")
+    check(all(placement.get(name) in location for name in cells.values()), "every cell on a multiplier site")
+    check(len(set(placement.values())) == len(placement), "no two multipliers share a site")
+    if not all(placement.get(name) in location for name in cells.values()):
+        return
+
+    # Each engine in its row, in pipeline order from left to right, and the
+    # engines in chain order along the row's direction
+    columns = {y: sorted(x for x, row, _ in sites if row == y) for y in MULTIPLIER_ROWS}
+    blocks = {}
+    for y, (engines, direction) in MULTIPLIER_ROWS.items():
+        for engine in engines:
+            where = [location[placement[cells[engine, stage]]] for stage in PIPELINE]
+            rows = sorted(set(row for _, row in where))
+            indices = [columns[row].index(x) for x, row in where]
+            steps = [later - earlier for earlier, later in zip(indices, indices[1:])]
+            check(rows == [y], f"engine {engine} in row y={y} (rows {rows})")
+            check(steps == [1] * 6,
+                  f"engine {engine} on seven adjacent sites in pipeline order, left to right "
+                  f"(row positions {indices})")
+            blocks[engine] = indices
+
+        # Engines of the row chained and centred
+        if direction > 0:
+            chained = all(blocks[engine + 1][0] == blocks[engine][-1] + 1 for engine in engines[:-1])
+        else:
+            chained = all(blocks[engine + 1][-1] == blocks[engine][0] - 1 for engine in engines[:-1])
+        check(chained, f"engines {engines[0]}-{engines[-1]} neighbours in chain order in row y={y}")
+        used = [index for engine in engines for index in blocks[engine]]
+        left, right = min(used), len(columns[y]) - 1 - max(used)
+        check(abs(left - right) <= 1, f"engines of row y={y} centred ({left} sites left, {right} right)")
+
+    # Too few rows or sites
+    for label, counts in [("two multiplier rows", {58: 52, 34: 52}),
+                          ("top row of 30 sites", {58: 30, 34: 52, 10: 52}),
+                          ("middle row of 30 sites", {58: 52, 34: 30, 10: 52}),
+                          ("bottom row of 30 sites", {58: 52, 34: 52, 10: 30})]:
+        try:
+            plan(multiplier_sites(counts))
+            check(False, f"{label} rejected")
+        except ValueError as error:
+            check(True, f"{label} rejected ({error})")
+        except Exception as error:
+            check(False, f"{label} rejected with ValueError ({error!r})")
 
 
 def synthesize(source, top, output, reader="read_slang"):
@@ -641,6 +723,7 @@ def main():
     test_options(work / "options")
     test_runner(work / "runner")
     test_floorplan_table()
+    test_dsp_plan()
     test_reset_copies(work / "resets")
     test_routed(work / "routed")
     test_nextpnr(work / "nextpnr")

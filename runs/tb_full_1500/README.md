@@ -87,3 +87,25 @@ PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
 PASS top_full_1500_within_time  6370 s of 21600 s
 69 passed, 0 failed
 ```
+
+## Fourth run, after the register decode moved to the accept step
+
+`make test-tb-full` ran on commit 54f7734 (the register file's address
+decode in the accept step, and copies of the expander's ping serial and of
+the merger's weight). Verilator simulated 404.5 ms in 11,382 s of wall
+time (4,267 core cycles per second, one thread) while up to thirteen
+place-and-route runs and CI shared the machine.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS top_full_1500_within_time  11382 s of 21600 s
+PASS beams_0_bit_equal  all equal
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+69 passed, 0 failed
+```
+
+Commit df18a0c, the RTL that closed timing in run 18, changes only how
+those copies are written (each set in an always block of its own, so that
+synthesis keeps them apart) and no function. Its own full-length run was
+started and had not finished when these figures were recorded.
