@@ -667,8 +667,8 @@ any delay over its bound. A reset carried on a global line is traced
 through its DCCA to the flip-flop that drives it, and its delay is the
 arrival at the destination flip-flop from that flip-flop's clock edge,
 which includes the route into the DCCA. ``make release`` runs it on four
-seeds. It has been run on run 1 only, where it found design review R28, and
-not on the current design.
+seeds. On run 1 it found design review R28. On run 18, seed 3, it passed
+every pair (13 passed, worst 2.93 ns).
 
 A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in
@@ -1351,17 +1351,18 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Core clock fails on the full device     100.5 MHz in run 11 on the committed seed,
-                                        limited by routing in the command processor,
-                                        the snapshot capture and the stream control
-                                        (see "Timing")
-Only some seeds route to the end        Router2 stops converging on about half of
-                                        them; such seeds are stopped and reported
+Core clock met on one seed of four      Run 18 meets every clock on seed 3 (core
+                                        123.1 MHz); seeds 1, 2 and 4 miss core by
+                                        up to 0.883 ns on 2 to 11 endpoints
+Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
+plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
 Full-length ping not repeated on the    Two to three hours of simulation; the last
-current RTL                             run is of the RTL before this timing round
+current RTL                             run is of commit 54f7734, whose copies of
+                                        the expander and merger were merged by
+                                        synthesis
 Four-state run covers no ping           A ping needs about 4 ms of simulated time,
                                         over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against

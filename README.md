@@ -46,8 +46,8 @@ Runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | Place and route one seed at full size and judge every clock and hold (`FLOORPLAN=1` adds the region constraints) |
-| `make pnr-seeds` | Seeds 1 (the committed seed), 2, 3 and 4 side by side, then one table of every clock of every seed |
+| `make pnr SEED=n` | Place and route one seed at full size, with the engine multipliers bound in rows (`DSP_PLAN=0` leaves them free), and judge every clock and hold (`FLOORPLAN=1` adds the region constraints) |
+| `make pnr-seeds` | Seeds 1, 2, 3 (the committed seed) and 4 side by side, then one table of every clock of every seed |
 | `make crossings` | Routed delay of every clock crossing against its bound |
 | `make pack` | Place, route and pack a bitstream on the committed seed (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline |
@@ -82,9 +82,11 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run,
-they come from commit 5584c64, the RTL of this checkout. Every suite of
-`make ci` passed in one run of `.ci/run` on commit 5584c64 from a clean
-clone with an empty HOME: 3,050 passed, 0 failed in 530 s.
+they come from commit df18a0c, the RTL of this checkout (later commits
+change one RTL comment, the tests, the flow and the documents). Every suite
+of `make ci` passed in one run of `.ci/run` on commit 331eef8 from a clean
+clone with an empty HOME: 3,062 passed, 0 failed in 957 s, while
+place-and-route runs and two full-length pings shared the machine.
 
 | Item | Status |
 |---|---|
@@ -94,7 +96,7 @@ clone with an empty HOME: 3,050 passed, 0 failed in 530 s.
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 309 passed, `test-tb-resets-tx` 96 passed); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 362 passed, `test-tb-resets-tx` 146 passed); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 57 passed; all three in the CI run on commit 331eef8); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). On this RTL `make test-tb-link-power` gave 162 passed, 2 failed: both power-ups held range zero at sample 176, but the target read test-tb-link's record, which a fresh build folder lacks; it now runs that case itself and was not run again |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
@@ -103,24 +105,39 @@ clone with an empty HOME: 3,050 passed, 0 failed in 530 s.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca and again on commit 5584c64) |
 | Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
-| Full-device timing | Not met for the core clock: 109.2 MHz against 120 on seed 4 of run 16 (`runs/pnr_12`), where every other clock and hold are met; see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 5584c64 (`runs/tb_full_1500`, third run) |
+| Full-device timing | Every clock and hold met on seed 3 of run 18, the committed seed, with the engine multipliers bound in rows (`runs/pnr_13`): core 123.1 MHz against 120. Seeds 1, 2 and 4 of the same run miss core only (108.5 to 112.9 MHz); see below |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run); not yet repeated on df18a0c |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 |
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 9, seed 1 (`runs/pnr_06`) | Run 10, seed 2 (`runs/pnr_07`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) |
-|---|---|---|---|---|---|---|---|---|
-| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 147.3 MHz | 146.6 MHz | 152.6 MHz | 134.8 MHz |
-| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 78.1 MHz | 83.5 MHz | 100.5 MHz | 109.2 MHz |
-| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 92.0 MHz | 87.0 MHz | 102.4 MHz | 103.2 MHz |
-| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 154.5 MHz | 140.2 MHz | 164.3 MHz | 160.2 MHz |
-| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 144.4 MHz | 129.8 MHz | 129.2 MHz | 140.8 MHz |
-| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 105.8 MHz | 103.0 MHz | 86.6 MHz | 105.9 MHz |
-| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) | Run 18, seed 1 | Run 18, seed 2 | Run 18, seed 3 (`runs/pnr_13`) | Run 18, seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 152.6 MHz | 134.8 MHz | 147.8 MHz | 148.5 MHz | 151.8 MHz | 158.6 MHz |
+| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 100.5 MHz | 109.2 MHz | 108.5 MHz | 112.9 MHz | 123.1 MHz | 109.8 MHz |
+| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 102.4 MHz | 103.2 MHz | 106.4 MHz | 112.4 MHz | 110.3 MHz | 113.2 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 164.3 MHz | 160.2 MHz | 168.6 MHz | 166.8 MHz | 168.2 MHz | 178.9 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 129.2 MHz | 140.8 MHz | 130.5 MHz | 137.9 MHz | 129.3 MHz | 134.4 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 86.6 MHz | 105.9 MHz | 96.0 MHz | 107.4 MHz | 112.1 MHz | 98.3 MHz |
+| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
 
-Run 16 (`runs/pnr_12`) is the netlist of commit 5584c64, the RTL of this
-checkout: 41,054 TRELLIS_COMB, 47,279 flip-flops, 157 DP16KD and 131
+Run 18 (`runs/pnr_13`) is the netlist of commit df18a0c, the RTL of this
+checkout: 41,069 TRELLIS_COMB, 47,294 flip-flops, 157 DP16KD and 131
+MULT18X18D, placed with the 112 engine multipliers bound to seven
+neighbouring sites per engine in the multiplier rows
+(`constraints/dsp_plan.py`, which `make pnr` applies unless `DSP_PLAN=0`).
+All four seeds routed. Seed 3, now the committed seed, meets every clock
+and hold (worst core slack 0.208 ns, eth_tx 0.264 ns); seeds 1, 2 and 4
+miss core only, on 3, 2 and 11 endpoints (worst -0.883 ns, in the fan
+writer's bin FIFO, the command processor, the table checker and one
+engine). Routed crossings on seed 3: 13 domain pairs synchronized, worst
+2.93 ns, with the core and sdram resets traced through their global
+buffers (`make crossings`, 13 passed). Without the plan, three of eight
+seeds of the same netlist routed, with core at 103.2 to 110.4 MHz. The
+columns of runs 9, 10 and 16 and the records of runs 13 to 17 are in
+`runs/pnr_06` to `runs/pnr_13`.
+
+Run 16 (`runs/pnr_12`) was the netlist of commit 5584c64: 41,054 TRELLIS_COMB, 47,279 flip-flops, 157 DP16KD and 131
 MULT18X18D. Seeds 4 and 6 routed; seeds 1, 2, 3 and 5 did not converge in
 router2 and were stopped. On seed 4 every clock but core (109.2 MHz) meets
 its constraint and hold shows no violation; 34 core endpoints fail (worst
@@ -150,16 +167,16 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| The core clock fails on the full device: 109.2 MHz against 120 on seed 4 of run 16 (`runs/pnr_12`), its best figure; 99.4 MHz on seed 6, where sdram also misses (83.2 MHz) | Attempts recorded: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), two rounds of fixes from the timing survey (runs 11 and 12), resets on global lines (runs 13 and 14), and a third round in every failing unit (runs 15 and 16). On seed 4, 34 core endpoints still fail (worst -0.825 ns): one bit of the beam expander's marker line drives 106 loads across the die, and the register file decodes the address through eight LUT levels in its check step. The fixes they name (a marker-line copy per consumer group, the decode moved to the accept step, a weight register copy at the merger's multiplier) were not made |
-| The committed seed does not route the current netlist | Router2 stops converging on about half the seeds of each netlist, with overused wires rising again after falling to a few dozen or hundred (runs 9 to 16); such seeds are stopped and reported. In run 16 seeds 4 and 6 routed and seeds 1 (the committed seed), 2, 3 and 5 did not, so `make pack` and `make pnr-seeds` on this netlist fail on seed 1; the committed seed was not changed |
-| `scripts/check_crossings.py` fails on the global reset buffers | Since run 13 the core and sdram resets reach the other domain's reset synchronizer through a DCCA, and the script accepts only a flip-flop as the driver of a crossing, so two lines fail on run 16 seed 4 although each ends at a synchronizer's first flip-flop (`runs/pnr_12`); the script was not changed |
+| The core clock meets its constraint on one seed of four | Run 18 (`runs/pnr_13`, commit df18a0c, engine multipliers bound in rows): seed 3 gives 123.1 MHz and meets every clock and hold, seeds 1, 2 and 4 give 108.5, 112.9 and 109.8 MHz with 3, 2 and 11 failing core endpoints (worst -0.883 ns) in the fan writer's bin FIFO, the command processor's write to the register file, the table checker and one engine. The sign-off rule asks for the committed seed and one of three others, so `make pnr-seeds` fails on this netlist. Earlier attempts: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), timing-survey rounds (runs 11, 12, 15, 16), resets on global lines (runs 13 and 14), and the multiplier plan (run 18) |
+| Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
+| The full-length ping has not run on commit df18a0c | Its last run, on commit 54f7734, passed every check (`runs/tb_full_1500`, fourth run); df18a0c only puts the expander and merger copies in kept blocks of their own, and its run did not finish before these figures were recorded |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
-| Not every first access after a reset is placed in the first cycle | Commands placed at the pins reach the receive FIFO 13 cycles after a core reset, and the bin and capture FIFOs are placed only in the unit tests (`make test-fan2`). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`python3 tests/tb/run_tb.py --build build/tb_payload top payload_1500`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time |
+| Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 57 passed). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured once | One run of `.ci/run` on commit 5584c64 took 530 s (3,050 passed) on this 15-core machine while a place-and-route run and the full-length ping shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64 and 957 s (3,062 passed) on commit 331eef8, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
