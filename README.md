@@ -84,9 +84,9 @@ Runs outside CI:
 Figures name the run or command that made them. Unless a row names a run,
 they come from commit df18a0c, the RTL of this checkout (later commits
 change one RTL comment, the tests, the flow and the documents). Every suite
-of `make ci` passed in one run of `.ci/run` on commit 331eef8 from a clean
-clone with an empty HOME: 3,062 passed, 0 failed in 957 s, while
-place-and-route runs and two full-length pings shared the machine.
+of `make ci` passed in one run of `.ci/run` on commit b326133 from a clean
+clone with an empty HOME: 3,062 passed, 0 failed in 963 s, while
+place-and-route runs and a full-length ping shared the machine.
 
 | Item | Status |
 |---|---|
@@ -126,7 +126,7 @@ checkout: 41,069 TRELLIS_COMB, 47,294 flip-flops, 157 DP16KD and 131
 MULT18X18D, placed with the 112 engine multipliers bound to seven
 neighbouring sites per engine in the multiplier rows
 (`constraints/dsp_plan.py`, which `make pnr` applies unless `DSP_PLAN=0`).
-All four seeds routed. Seed 3, now the committed seed, meets every clock
+All four seeds routed, and seeds 5 to 8 too. Seed 3, now the committed seed, meets every clock
 and hold (worst core slack 0.208 ns, eth_tx 0.264 ns); seeds 1, 2 and 4
 miss core only, on 3, 2 and 11 endpoints (worst -0.883 ns, in the fan
 writer's bin FIFO, the command processor, the table checker and one
@@ -167,7 +167,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| The core clock meets its constraint on one seed of four | Run 18 (`runs/pnr_13`, commit df18a0c, engine multipliers bound in rows): seed 3 gives 123.1 MHz and meets every clock and hold, seeds 1, 2 and 4 give 108.5, 112.9 and 109.8 MHz with 3, 2 and 11 failing core endpoints (worst -0.883 ns) in the fan writer's bin FIFO, the command processor's write to the register file, the table checker and one engine. The sign-off rule asks for the committed seed and one of three others, so `make pnr-seeds` fails on this netlist. Earlier attempts: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), timing-survey rounds (runs 11, 12, 15, 16), resets on global lines (runs 13 and 14), and the multiplier plan (run 18) |
+| The core clock meets its constraint on one seed of four | Run 18 (`runs/pnr_13`, commit df18a0c, engine multipliers bound in rows): seed 3 gives 123.1 MHz and meets every clock and hold, seeds 1, 2 and 4 give 108.5, 112.9 and 109.8 MHz with 3, 2 and 11 failing core endpoints (worst -0.883 ns) in the fan writer's bin FIFO, the command processor's write to the register file, the table checker and one engine. Seeds 5 to 8 with the plan give 113.5, 116.9, 105.7 and 117.4 MHz, every other clock met. The sign-off rule asks for the committed seed and one of three others, so `make pnr-seeds` fails on this netlist. Earlier attempts: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), timing-survey rounds (runs 11, 12, 15, 16), resets on global lines (runs 13 and 14), and the multiplier plan (run 18) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
@@ -179,4 +179,4 @@ specification ("Timing").
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock misses its out-of-context figure on one seed | 170.3 MHz against 166 on seed 1 and 159.4 MHz on seed 2 (`make ooc-host`); the Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on the committed seed (164.3 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64 and 957 s (3,062 passed) on commit 331eef8, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |

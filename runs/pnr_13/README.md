@@ -93,8 +93,10 @@ seed 8 without the plan it also gave 13 passed, 0 failed.
 
 ## Not checked
 
-Seeds 5 to 8 with the plan were started after the closing run and are
-reported in the README only if they finished. `make pnr-seeds` and
+Seeds 5 to 8 with the plan, run after the closing run, all routed (seed 5
+after 84 router2 iterations) and miss core only: seed 5 113.5 MHz, seed 6
+116.9 MHz, seed 7 105.7 MHz, seed 8 117.4 MHz, every other clock and hold
+met on each. Crossings were not run on them. `make pnr-seeds` and
 `make pack` were not run as make targets on this netlist; the seeds above
 were run with `make pnr` in clones of the commit, with the plan passed as a
 pre-place option before it became the default. No run was made with the
