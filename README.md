@@ -126,7 +126,7 @@ checkout: 41,069 TRELLIS_COMB, 47,294 flip-flops, 157 DP16KD and 131
 MULT18X18D, placed with the 112 engine multipliers bound to seven
 neighbouring sites per engine in the multiplier rows
 (`constraints/dsp_plan.py`, which `make pnr` applies unless `DSP_PLAN=0`).
-All four seeds routed, and seeds 5 to 8 too. Seed 3, now the committed seed, meets every clock
+All four seeds routed, and seeds 5 to 8 too. Seed 3, now the committed seed (and again through `make pnr-seeds` from a clean clone of commit 7c359a8, with the same figures), meets every clock
 and hold (worst core slack 0.208 ns, eth_tx 0.264 ns); seeds 1, 2 and 4
 miss core only, on 3, 2 and 11 endpoints (worst -0.883 ns, in the fan
 writer's bin FIFO, the command processor, the table checker and one

@@ -96,9 +96,12 @@ seed 8 without the plan it also gave 13 passed, 0 failed.
 Seeds 5 to 8 with the plan, run after the closing run, all routed (seed 5
 after 84 router2 iterations) and miss core only: seed 5 113.5 MHz, seed 6
 116.9 MHz, seed 7 105.7 MHz, seed 8 117.4 MHz, every other clock and hold
-met on each. Crossings were not run on them. `make pnr-seeds` and
-`make pack` were not run as make targets on this netlist; the seeds above
-were run with `make pnr` in clones of the commit, with the plan passed as a
-pre-place option before it became the default. No run was made with the
+met on each. Crossings were not run on them. The seeds above were run with `make pnr` in clones of the commit, with
+the plan passed as a pre-place option before it became the default.
+`make pnr-seeds` was then started from a clean clone of commit 7c359a8,
+where the plan is the default and the netlist differs only in source line
+attributes. Seed 3 gave the same figures, every clock and hold met (report
+9 passed, 0 failed); seeds 1, 2 and 4 and the seed table had not finished
+when these figures were recorded. `make pack` was not run. No run was made with the
 floorplan regions. The placement picture is `placement.png` (seed 3 with
 the plan).
