@@ -1359,10 +1359,6 @@ plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
-Full-length ping not repeated on the    Two to three hours of simulation; the last
-current RTL                             run is of commit 54f7734, whose copies of
-                                        the expander and merger were merged by
-                                        synthesis
 Four-state run covers no ping           A ping needs about 4 ms of simulated time,
                                         over an hour in Icarus
 Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against

@@ -106,7 +106,7 @@ place-and-route runs and a full-length ping shared the machine.
 | Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
 | Full-device timing | Every clock and hold met on seed 3 of run 18, the committed seed, with the engine multipliers bound in rows (`runs/pnr_13`): core 123.1 MHz against 120. Seeds 1, 2 and 4 of the same run miss core only (108.5 to 112.9 MHz); see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run); not yet repeated on df18a0c |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), and 69 passed, 0 failed on commit df18a0c (fifth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 |
 
 ## Full-device timing
@@ -171,7 +171,6 @@ specification ("Timing").
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| The full-length ping has not run on commit df18a0c | Its last run, on commit 54f7734, passed every check (`runs/tb_full_1500`, fourth run); df18a0c only puts the expander and merger copies in kept blocks of their own, and its run did not finish before these figures were recorded |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |

@@ -105,7 +105,19 @@ PASS fan_0_bins_equal  2560000 of 2560000 bytes
 69 passed, 0 failed
 ```
 
+## Fifth run, on the RTL that closed timing
+
 Commit df18a0c, the RTL that closed timing in run 18, changes only how
 those copies are written (each set in an always block of its own, so that
-synthesis keeps them apart) and no function. Its own full-length run was
-started and had not finished when these figures were recorded.
+synthesis keeps them apart). `make test-tb-full` on it simulated 404.5 ms
+in 11,346 s of wall time (4,278 core cycles per second, one thread)
+beside place-and-route runs and CI.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS top_full_1500_within_time  11352 s of 21600 s
+PASS beams_0_bit_equal  all equal
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+69 passed, 0 failed
+```
