@@ -34,4 +34,4 @@ test-survey:
 survey:
 	mkdir -p $(SURVEY_BUILD)/$(notdir $(SURVEY_RUN))
 	$(PYTHON) scripts/timing_survey.py $(SURVEY_RUN) --work $(SURVEY_BUILD)/$(notdir $(SURVEY_RUN)) \
-	  --output $(SURVEY_BUILD)/$(notdir $(SURVEY_RUN))/survey.txt
+	  --output $(SURVEY_BUILD)/$(notdir $(SURVEY_RUN))/survey.txt $(if $(SURVEY_MARGIN),--margin $(SURVEY_MARGIN))

@@ -454,7 +454,7 @@ def format_path(steps, cells, indent="      "):
 
 # Survey
 
-def survey(run, sdf_path, work, tolerance, group_limit, net_limit):
+def survey(run, sdf_path, work, tolerance, group_limit, net_limit, margin=0):
     started = time.time()
     run = Path(run)
     text = []
@@ -548,7 +548,7 @@ def survey(run, sdf_path, work, tolerance, group_limit, net_limit):
     for clock in sorted(endpoints, key=lambda clock: min(item[0] for item in endpoints[clock])):
         progress(f"grouping the endpoints of {clock_name(clock)}")
         emit()
-        emit_clock(emit, context, clock, endpoints[clock], periods[clock], group_limit, net_limit)
+        emit_clock(emit, context, clock, endpoints[clock], periods[clock], group_limit, net_limit, margin)
 
     # Unclocked paths
     emit()
@@ -713,13 +713,15 @@ def validate(report, log, graph, arrivals, launch_delay, ends, endpoints, all_sl
           f"({len(rows)} bins, legend {legend} against {log['legend']}{differs})")
 
 
-def emit_clock(emit, context, clock, found, period, group_limit, net_limit):
+def emit_clock(emit, context, clock, found, period, group_limit, net_limit, under=0):
     graph, cells, names, fanout = context["graph"], context["cells"], context["names"], context["fanout"]
-    failing = sorted((item for item in found if item[0] < 0), key=lambda item: item[0])
+    # With a margin, the groups below take every endpoint whose slack is under it (near-critical paths);
+    # the endpoint count and total negative slack stay those of the endpoints that fail.
+    failing = sorted((item for item in found if item[0] < under), key=lambda item: item[0])
     pins = {item[1] for item in found}
-    failing_pins = {item[1] for item in failing}
+    failing_pins = {item[1] for item in failing if item[0] < 0}
     worst = min(item[0] for item in found)
-    total = sum(item[0] for item in failing)
+    total = sum(item[0] for item in failing if item[0] < 0)
     emit(f"Clock {clock_name(clock)} ({1.0e6 / period:.2f} MHz, period {ns(period):.3f} ns)")
     emit(f"  {len(pins)} endpoints, {len(failing_pins)} failing, worst slack {ns(worst):.3f} ns, "
          f"total negative slack {ns(total):.3f} ns")
@@ -755,7 +757,8 @@ def emit_clock(emit, context, clock, found, period, group_limit, net_limit):
                 entry["delay"] = max(entry["delay"], step[1])
 
     ranked = sorted(groups.items(), key=lambda item: (min(entry[0] for entry in item[1]), -len(item[1])))
-    emit(f"  Failing endpoints by source unit -> destination unit ({len(groups)} groups)")
+    label = "Failing endpoints" if under == 0 else f"Endpoints with slack under {ns(under):.3f} ns"
+    emit(f"  {label} by source unit -> destination unit ({len(groups)} groups)")
     emit(f"    {'worst':>7} {'count':>6} {'routing':>8} {'logic':>7} {'routing':>8}  group")
     emit(f"    {'(ns)':>7} {'':>6} {'(ns)':>8} {'(ns)':>7} {'share':>8}")
     for (source_unit, sink_unit), entries in ranked:
@@ -812,11 +815,13 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed difference from nextpnr")
     parser.add_argument("--groups", type=int, default=20, help="groups whose worst path is listed")
     parser.add_argument("--nets", type=int, default=20, help="nets listed by fan-out")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="group every endpoint with slack under this many ns (default 0: failing only)")
     arguments = parser.parse_args()
 
     try:
         lines = survey(arguments.run, arguments.sdf, arguments.work, arguments.tolerance, arguments.groups,
-                       arguments.nets)
+                       arguments.nets, round(arguments.margin * 1000))
     except (InputError, OSError, ValueError, KeyError) as error:
         check(False, f"survey could not run: {error}")
         print(f"{sum(good for good, _ in checks)} passed, {sum(not good for good, _ in checks)} failed")

@@ -118,7 +118,22 @@ def test_good(work, folder):
           and any("taken out of the graph" in line for line in fast), "fan-out nets and their effect listed")
     slow = section(text, "Clock slow_clk ")
     check(slow and re.search(r" 0 failing", slow[1]), "slow_clk: no failing endpoint")
-    return work / "sdf" / "routed.sdf"
+    return work / "sdf" / "routed.sdf", failing
+
+
+def test_margin(work, folder, sdf, failing):
+    """With a margin, endpoints that meet their clock are grouped too, and the failing count stays."""
+    print("test_timing_survey: survey with a margin", flush=True)
+    code, text = survey(folder, "--sdf", str(sdf), "--margin", "100")
+    check(code == 0, f"survey with a margin passes its own checks (exit {code})")
+    fast = section(text, "Clock clk ")
+    counts = re.search(r"(\d+) endpoints, (\d+) failing", "\n".join(fast))
+    check(counts and int(counts.group(2)) == failing,
+          f"clk: failing count unchanged by the margin ({counts.group(2) if counts else 'none'} against {failing})")
+    slow = section(text, "Clock slow_clk ")
+    check(slow and re.search(r" 0 failing", slow[1])
+          and any("Endpoints with slack under 100.000 ns by source unit" in line for line in slow),
+          "slow_clk: endpoints that meet the clock are grouped under the margin")
 
 
 def copy_run(folder, target):
@@ -185,8 +200,9 @@ def main():
     print("test_timing_survey: routing the probe", flush=True)
     folder = route_probe(work)
     if folder is not None:
-        sdf = test_good(work, folder)
+        sdf, failing = test_good(work, folder)
         if sdf.exists():
+            test_margin(work, folder, sdf, failing)
             test_bad(work, folder, sdf)
         else:
             check(False, "SDF of the probe written")

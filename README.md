@@ -59,7 +59,7 @@ Runs outside CI:
 | `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases and the command case, merged (about 35 minutes, four runs at a time); fails under 90 % |
 | `make coverage-tb-report` | The merged coverage report of the last `coverage-tb` run again |
 | `make xcheck-tb` | Four-state run in Icarus: every control output known from the first release of its domain, through a reset of each domain (about 15 minutes) |
-| `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays |
+| `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays; `SURVEY_MARGIN=0.6` groups every endpoint with less than 0.6 ns of slack instead |
 | `make mutants-fan2`, `mutants-ddc`, `mutate-host` | Unit planted-fault lists |
 | `make qstudy-tables` | Delay quantum study against the exact-delay beamformer |
 | `make release` | The full-size runs from a clean checkout |
