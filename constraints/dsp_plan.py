@@ -7,7 +7,13 @@
 # left to right, and the engines follow the chain along the rows. The other
 # multipliers and every fabric cell are left to the placer.
 
-ENGINES = 16
+import sys
+from pathlib import Path
+
+# nextpnr runs this file as a script, so its folder is put on the path for the shared helpers
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from nextpnr_maps import entries  # noqa: E402
+
 ENGINE_MULTIPLIERS = ["interp_i_multiply", "interp_q_multiply", "gauss_k1_multiply",
                       "gauss_k2_multiply", "gauss_k3_multiply", "weight_i_multiply",
                       "weight_q_multiply"]
@@ -38,28 +44,16 @@ def plan(sites):
             raise ValueError(f"dsp plan: row {y} has {len(row)} sites, {needed} needed")
 
         # Centre the engines of the row, and keep each engine in pipeline order
+        # from left to right; a row that runs right to left takes its engines
+        # in reverse chain order
         start = (len(row) - needed) // 2
         used = row[start:start + needed]
-        if not left_to_right:
-            used = used[::-1]
-        for index, engine in enumerate(engines):
+        ordered = engines if left_to_right else reversed(engines)
+        for index, engine in enumerate(ordered):
             group = used[index * len(ENGINE_MULTIPLIERS):(index + 1) * len(ENGINE_MULTIPLIERS)]
-            if not left_to_right:
-                group = group[::-1]
             for multiplier, site in zip(ENGINE_MULTIPLIERS, group):
                 placement[cell_name(engine, multiplier)] = site
     return placement
-
-
-def entries(mapping):
-    """Key and value pairs of a nextpnr map, whose iterator cannot be used in a for loop."""
-    iterator = iter(mapping)
-    while True:
-        try:
-            item = next(iterator)
-        except StopIteration:
-            return
-        yield str(item.first), item.second
 
 
 def apply(context):

@@ -2,6 +2,12 @@
 
 import json
 import os
+import sys
+from pathlib import Path
+
+# nextpnr runs this file as a script, so its folder is put on the path for the shared helpers
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from nextpnr_maps import entries  # noqa: E402
 
 # Regions in tile columns (x) and rows (y), both corners included
 REGIONS = {
@@ -93,17 +99,6 @@ def table():
     data = json.load(open(path))
     return {name: tuple(corners) for name, corners in data["regions"].items()}, \
         [tuple(entry) for entry in data["placement"]]
-
-
-def entries(mapping):
-    """Key and value pairs of a nextpnr map, whose iterator cannot be used in a for loop."""
-    iterator = iter(mapping)
-    while True:
-        try:
-            item = next(iterator)
-        except StopIteration:
-            return
-        yield str(item.first), item.second
 
 
 def apply(context):

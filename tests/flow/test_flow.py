@@ -623,6 +623,13 @@ def test_nextpnr(work):
     check(code != 0 and "regions too small" in text and "DP16KD 1 of 0" in text,
           f"overfull region stops nextpnr (exit {code})")
 
+    # The multiplier plan runs in nextpnr with its shared helpers, and stops a
+    # netlist that lacks the engine multipliers
+    code, log, text = place(work, netlist, "dsp_plan", [("clk", 50)],
+                            ["--pre-place", str(ROOT / "constraints" / "dsp_plan.py")])
+    check(code != 0 and "dsp plan: 112 engine multipliers not in the netlist" in text,
+          f"nextpnr runs the multiplier plan and stops a netlist without engines (exit {code})")
+
 
 def reset_netlist(path, fault=None):
     """A netlist with each domain reset on a DCCA, and the sdram pin copy of its own."""

@@ -1,0 +1,12 @@
+# Helpers shared by the nextpnr pre-place scripts
+
+
+def entries(mapping):
+    """Key and value pairs of a nextpnr map, whose iterator cannot be used in a for loop."""
+    iterator = iter(mapping)
+    while True:
+        try:
+            item = next(iterator)
+        except StopIteration:
+            return
+        yield str(item.first), item.second
