@@ -209,7 +209,7 @@ Signal                         Dir    Domain  Function
 
 A register bus transfer completes in the cycle in which ``reg_valid`` and
 ``reg_ready`` are both high, and ``reg_rdata`` and ``reg_status`` are valid in
-that cycle. The master holds its request until then. An access takes five
+that cycle. The master holds its request until then. An access takes six
 core cycles, and none is accepted while the register file initialises its
 tables after a reset.
 

@@ -132,8 +132,11 @@ layout, so one read returns both neighbours of the interpolation. The low
 copy holds half-sample ``m`` at address ``m`` and the high copy holds
 ``m+1`` there. The half-sample and spare-bank writes reach the engines
 through one register copy for each group of four engines, and each engine
-keeps the writes of its own four staves. The copies are kept apart in
-synthesis (``make netlist-beam`` checks the netlist).
+keeps the writes of its own four staves. The group copy stage also decodes
+the engine of each write into two equal enable registers per engine, which
+share the clock enables of that engine's copy, so no compare stands between
+a register and those enables. The copies are kept apart in synthesis
+(``make netlist-beam`` checks the netlist).
 
 The control word of each term passes from engine to engine with one register
 per hop, and so does the partial beam sum. For each term an engine reads the
@@ -193,7 +196,10 @@ buffer ``8k + s`` (sector ``s``) and closes the fan with its 32-byte header.
 
 A bin is taken only while the FIFO is ready and keeps room for the whole bin
 and eight spare entries. Otherwise the rest of the ping is dropped, its fan
-is never closed and ``COUNT_DROPPED`` counts the ping once. The sdram side
+is never closed and ``COUNT_DROPPED`` counts the ping once. The room is
+judged from the FIFO level of the cycle before beam 0, held to one entry
+less, because the level can rise by one push in that cycle. The limit
+follows the beam count, which changes only between pings. The sdram side
 discards entries until it has seen a complete start sequence, so a reset of
 either domain in mid-ping cannot write bins without their ping.
 
@@ -263,9 +269,12 @@ the datagram sender in the eth_tx domain, which sends a waiting reply before
 the next data datagram. The PHY is held in reset for 10 ms of core clock
 after configuration, and no domain reset repeats that.
 
-The register file takes a bus access in four steps. Its counters saturate,
-and a clearing write wins over an event that reaches the counter in the same
-cycle (events pass one register on arrival). It keeps copies of
+The register file answers a bus access five cycles after it accepts it.
+The accepting cycle only registers the bus, and the address is decoded in
+the next, because the command processor that masters the bus is placed away
+from the register file. The counters saturate, and a clearing write wins
+over an event that reaches the counter in the same cycle (events pass one
+register on arrival). It keeps copies of
 ``PROJ_DELAY`` and ``MERGE_WEIGHT`` and sends the whole table to its unit
 after any write to it and after its own reset. The ``CONTROL`` bit that
 resets both Ethernet domains clears itself after 4,096 core cycles, because

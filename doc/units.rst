@@ -358,7 +358,7 @@ Register bus (host port to register file, core)
    ``reg_ready``, ``reg_rdata[31:0]``, ``reg_status[2:0]``. A transfer
    completes in the cycle in which ``reg_valid`` and ``reg_ready`` are both
    high, with ``reg_rdata`` and ``reg_status`` valid in that cycle. An access
-   takes 5 cycles, and none is accepted during the 192 cycles after a reset
+   takes 6 cycles, and none is accepted during the 192 cycles after a reset
    in which the register file writes its table defaults.
 
    The register file drives ``config_t`` from flip-flops. ``bin_count`` and

@@ -7,6 +7,7 @@ FAN_RTL    := rtl/beam/beam_multiply.sv rtl/fan/detector.sv rtl/fan/fan_writer.s
 FAN_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 FAN_LINT   := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 FAN_SEED   ?= 1
+FAN_ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test-fan lint-fan synth-fan ooc-fan
 
@@ -34,7 +35,7 @@ lint-fan:
 
 synth-fan:
 	mkdir -p $(FAN_BUILD)/synth
-	yosys -q -l $(FAN_BUILD)/synth/yosys.log -p "read_slang $(FAN_COMMON) $(FAN_RTL) tests/fan/fan_timing_top.sv --top fan_timing_top; synth_ecp5 -top fan_timing_top -json $(FAN_BUILD)/synth/fan.json; tee -o $(FAN_BUILD)/synth/stat.txt stat"
+	yosys -q -l $(FAN_BUILD)/synth/yosys.log -p "read_slang -v $(FAN_ECP5_CELLS) $(FAN_COMMON) $(FAN_RTL) tests/fan/fan_timing_top.sv --top fan_timing_top; synth_ecp5 -top fan_timing_top -json $(FAN_BUILD)/synth/fan.json; tee -o $(FAN_BUILD)/synth/stat.txt stat"
 	grep -E 'LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18' $(FAN_BUILD)/synth/stat.txt
 
 # Each clock about a third above its own domain

@@ -26,6 +26,8 @@ module beam_chain
   // synthesis merges them back into one register with sixteen loads
   half_write_t half_group [0:ENGINE_GROUPS-1];
   load_write_t load_group [0:ENGINE_GROUPS-1];
+  logic [1:0]  half_mine [0:ENGINES-1];
+  logic [1:0]  load_mine [0:ENGINES-1];
 
   for (genvar group = 0; group < ENGINE_GROUPS; group++) begin : groups
     (* keep *) half_write_t half_copy;
@@ -44,6 +46,32 @@ module beam_chain
 
     assign half_group[group] = half_copy;
     assign load_group[group] = load_copy;
+
+    // Decode the owner of each write in the copy stage, so that every
+    // engine's write enables leave a flip-flop and not a compare. Each
+    // enable is held twice to share its forty clock enables between two
+    // drivers, and the equal pair is kept apart in synthesis.
+    for (genvar member = 0; member < 4; member++) begin : members
+      localparam logic [3:0] ENGINE = 4'(group * 4 + member);
+
+      for (genvar copy = 0; copy < 2; copy++) begin : copies
+        (* keep *) logic half_mine_copy, load_mine_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (reset[group]) begin
+            half_mine_copy <= 1'b0;
+            load_mine_copy <= 1'b0;
+          end else begin
+            half_mine_copy <= half_write.valid && half_write.stave[5:2] == ENGINE;
+            load_mine_copy <= load_write.valid && load_write.engine == ENGINE;
+          end
+        end
+
+        assign half_mine[group * 4 + member][copy] = half_mine_copy;
+        assign load_mine[group * 4 + member][copy] = load_mine_copy;
+      end
+    end
   end
 
   assign control_link[0] = control;
@@ -62,6 +90,8 @@ module beam_chain
       .sum_q_out      (sum_q_link[engine + 1]),
       .half_in        (half_group[engine / 4]),
       .load_in        (load_group[engine / 4]),
+      .half_mine      (half_mine[engine]),
+      .load_mine      (load_mine[engine]),
       .fault          (fault[engine]),
       .fault_serial   (fault_serial[engine]),
       .load_collision (collision[engine])

@@ -17,6 +17,8 @@ module beam_engine
 
   input  half_write_t                        half_in,
   input  load_write_t                        load_in,
+  input  logic [1:0]                         half_mine,
+  input  logic [1:0]                         load_mine,
 
   output logic                               fault,
   output logic [1:0]                         fault_serial,
@@ -31,37 +33,35 @@ module beam_engine
 
   // Local copies of the broadcast write buses. Each copy loads only the
   // writes of its own engine, so the sixteen copies differ in their enables
-  // and synthesis cannot merge them back into one register
+  // and synthesis cannot merge them back into one register. The chain
+  // decodes the enables (half_mine, load_mine) in its copy stage and sends
+  // two equal copies of each, which share out the clock enables below.
   half_write_t half_q;
   load_write_t load_q;
-  logic        half_mine, load_mine;
-
-  assign half_mine = half_in.valid && half_in.stave[5:2] == 4'(INDEX);
-  assign load_mine = load_in.valid && load_in.engine == 4'(INDEX);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       half_q.valid <= 1'b0;
       load_q.valid <= 1'b0;
     end else begin
-      half_q.valid <= half_mine;
-      load_q.valid <= load_mine;
+      half_q.valid <= half_mine[1];
+      load_q.valid <= load_mine[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (half_mine) begin
+    if (half_mine[0]) begin
       half_q.stave <= half_in.stave;
       half_q.index <= half_in.index;
       half_q.i     <= half_in.i;
-      half_q.q     <= half_in.q;
     end
-    if (load_mine) begin
+    if (half_mine[1]) half_q.q <= half_in.q;
+    if (load_mine[0]) begin
       load_q.weight  <= load_in.weight;
       load_q.bank    <= load_in.bank;
       load_q.address <= load_in.address;
-      load_q.data    <= load_in.data;
     end
+    if (load_mine[1]) load_q.data <= load_in.data;
   end
 
   // Term pipeline registers, named by the stage that holds them
@@ -150,24 +150,46 @@ module beam_engine
     fault_s3 <= valid_s2 && increment_s2 && lowered_s2[DELAY_BITS];
   end
 
-  // Write back the new code, or a spare bank code from the loader
+  // Write back the new code, or a spare bank code from the loader. The
+  // write-back takes the bank's port, and a loader write that meets it is
+  // dropped and reported.
   logic load_delay;
-  logic rmw_bank0, rmw_bank1, load_bank0, load_bank1;
+  logic rmw_bank0, rmw_bank1, load_bank0, load_bank1, load_weight;
 
   assign load_delay = load_q.valid && !load_q.weight;
-  assign rmw_bank0  = valid_s3 && !bank_s3;
-  assign rmw_bank1  = valid_s3 && bank_s3;
-  assign load_bank0 = load_delay && !load_q.bank && !rmw_bank0;
-  assign load_bank1 = load_delay && load_q.bank && !rmw_bank1;
 
+  // Decide the bank writes a cycle ahead, from the stage 2 term and the
+  // loader word arriving in load_q, so that every enable and multiplexer
+  // select of the block RAM ports leaves a flip-flop
   always_ff @(posedge clk) begin
-    if (rmw_bank0)       delay_bank0[address_s3] <= code_s3;
-    else if (load_bank0) delay_bank0[load_q.address] <= load_q.data[DELAY_BITS-1:0];
+    if (reset) begin
+      rmw_bank0   <= 1'b0;
+      rmw_bank1   <= 1'b0;
+      load_bank0  <= 1'b0;
+      load_bank1  <= 1'b0;
+      load_weight <= 1'b0;
+    end else begin
+      rmw_bank0   <= valid_s2 && !bank_s2;
+      rmw_bank1   <= valid_s2 && bank_s2;
+      load_bank0  <= load_mine[0] && !load_in.weight && !load_in.bank && !(valid_s2 && !bank_s2);
+      load_bank1  <= load_mine[0] && !load_in.weight && load_in.bank && !(valid_s2 && bank_s2);
+      load_weight <= load_mine[0] && load_in.weight;
+    end
+  end
+
+  // Select the address by the write-back and the data by the loader. The
+  // two never write in one cycle, so either flag can steer either
+  // multiplexer, and splitting them halves each select's fan-out.
+  always_ff @(posedge clk) begin
+    if (rmw_bank0 || load_bank0)
+      delay_bank0[rmw_bank0 ? address_s3 : load_q.address]
+        <= load_bank0 ? load_q.data[DELAY_BITS-1:0] : code_s3;
   end
 
   always_ff @(posedge clk) begin
-    if (rmw_bank1)       delay_bank1[address_s3] <= code_s3;
-    else if (load_bank1) delay_bank1[load_q.address] <= load_q.data[DELAY_BITS-1:0];
+    if (rmw_bank1 || load_bank1)
+      delay_bank1[rmw_bank1 ? address_s3 : load_q.address]
+        <= load_bank1 ? load_q.data[DELAY_BITS-1:0] : code_s3;
   end
 
   always_ff @(posedge clk) begin
@@ -359,9 +381,6 @@ module beam_engine
   (* ram_style = "block", no_rw_check *) logic [15:0] weights [0:511];
   logic [8:0]  weight_address_s14 [4:14];
   logic [15:0] weight_s15, weight_s16, weight_s17;
-  logic        load_weight;
-
-  assign load_weight = load_q.valid && load_q.weight;
 
   always_ff @(posedge clk) begin
     weight_address_s14[4] <= weight_address_s3;

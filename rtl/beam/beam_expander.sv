@@ -88,6 +88,9 @@ module beam_expander
   ping_desc_t  ping_desc_q;
   logic [15:0] ping_sample_q, half_sample_q;
 
+  // Kept, so that synthesis does not merge half_ready_q with its copy
+  // half_ready_select below
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       half_ready_q <= 1'b0;
@@ -155,17 +158,49 @@ module beam_expander
   logic        start_match_q;
   logic [15:0] running_sample_next_q;
   logic [15:0] cut_length_q;
-  logic        swap_now;
 
-  assign swap_now = boundary && spare_loaded;
+  // Form each value against both origins and pick one at the register, so
+  // that the swap select meets no carry chain. The select has its own
+  // copies of the boundary terms, since the boundary itself has over a
+  // hundred loads.
+  (* keep *) logic start_match_select, half_ready_select, pending_valid_select;
+  logic        swap_select;
+  logic [15:0] sample_from_pending, sample_from_running;
+  logic [15:0] sample_next_from_pending, sample_next_from_running;
+  logic [15:0] cut_from_pending, cut_from_running;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_match_select   <= 1'b0;
+      half_ready_select    <= 1'b0;
+      pending_valid_select <= 1'b0;
+    end else begin
+      start_match_select <= ping_valid_q ? half_ready_sample == ping_origin_q
+                                         : half_ready_sample == pending_origin;
+      half_ready_select  <= half_ready_valid;
+      if (boundary)          pending_valid_select <= 1'b0;
+      else if (ping_valid_q) pending_valid_select <= 1'b1;
+    end
+  end
+
+  assign swap_select = half_ready_select && pending_valid_select && start_match_select && spare_loaded;
+
+  assign sample_from_pending      = half_ready_sample - pending_origin;
+  assign sample_from_running      = half_ready_sample - running_origin;
+  assign sample_next_from_pending = half_ready_sample - pending_origin_less;
+  assign sample_next_from_running = half_ready_sample - running_origin_less;
+  assign cut_from_pending         = ping_sample - pending_start;
+  assign cut_from_running         = ping_sample - running_start;
 
   always_ff @(posedge clk) begin
     ping_origin_q         <= ping_sample + 16'd4;
     ping_origin_less_q    <= ping_sample + 16'd3;
-    start_match_q         <= half_ready_sample == (ping_valid_q ? ping_origin_q : pending_origin);
-    running_sample        <= half_ready_sample - (swap_now ? pending_origin : running_origin);
-    running_sample_next_q <= half_ready_sample - (swap_now ? pending_origin_less : running_origin_less);
-    cut_length_q          <= ping_sample - (swap_now ? pending_start : running_start);
+    start_match_q         <= ping_valid_q ? half_ready_sample == ping_origin_q
+                                          : half_ready_sample == pending_origin;
+    running_sample        <= swap_select ? sample_from_pending : sample_from_running;
+    running_sample_next_q <= swap_select ? sample_next_from_pending : sample_next_from_running;
+    cut_length_q          <= swap_select ? cut_from_pending : cut_from_running;
   end
 
   assign boundary   = half_ready_q && pending_valid && start_match_q;

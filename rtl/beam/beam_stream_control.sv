@@ -186,7 +186,26 @@ module beam_stream_control
   // Boundary, load start and abandoned load, decided from registers
   logic       swap_take, load_take, abandon_take;
   logic       stage_pending_valid;
+
+  // Decoded flags of one slot state
+  typedef struct packed {
+    logic committed, pending, loading, active, checking, writable, rejected;
+  } slot_flags_t;
+
+  slot_flags_t stage_flags [0:3];
   slot_state_t stage_state [0:3];
+
+  function automatic slot_flags_t flags_of(input slot_state_t kind);
+    slot_flags_t flags;
+    flags.committed = kind == SLOT_COMMITTED;
+    flags.pending   = kind == SLOT_PENDING;
+    flags.loading   = kind == SLOT_LOADING;
+    flags.active    = kind == SLOT_ACTIVE;
+    flags.checking  = kind == SLOT_CHECKING;
+    flags.writable  = kind == SLOT_EMPTY || kind == SLOT_COMMITTED || kind == SLOT_REJECTED;
+    flags.rejected  = kind == SLOT_REJECTED;
+    return flags;
+  endfunction
 
   // Keep the test of the spare slot against the active one in a register,
   // formed from the next values of both, so that a boundary meets one gate
@@ -202,20 +221,33 @@ module beam_stream_control
   end
 
   assign swap_take    = boundary_swap && swap_allowed;
-  assign load_take    = load_go && pending_valid;
   // A loading slot is always the spare slot, because no load starts while
   // the spare bank holds one, so an abandoned load takes any loading slot
   assign abandon_take = load_abandon && !boundary_swap && loading_valid;
 
+  // Apply the events to the encoded states and, apart, to the decoded
+  // flags of each slot, which equal the decode of its encoded state, so
+  // that no flag waits for a decode
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       stage_state[slot] = state[slot];
-      if (swap_take && active_hot[slot]) stage_state[slot] = SLOT_COMMITTED;
-      if (swap_take && spare_hot[slot])  stage_state[slot] = SLOT_ACTIVE;
-      if (load_take && pending_hot[slot]) stage_state[slot] = SLOT_LOADING;
+      stage_flags[slot] = {is_committed[slot], is_pending[slot], is_loading[slot], is_active[slot],
+                           is_checking[slot], is_writable[slot], is_rejected[slot]};
+      if (swap_take && active_hot[slot]) begin
+        stage_state[slot] = SLOT_COMMITTED;
+        stage_flags[slot] = flags_of(SLOT_COMMITTED);
+      end
+      if (swap_take && spare_hot[slot]) begin
+        stage_state[slot] = SLOT_ACTIVE;
+        stage_flags[slot] = flags_of(SLOT_ACTIVE);
+      end
+      if (load_take && pending_hot[slot]) begin
+        stage_state[slot] = SLOT_LOADING;
+        stage_flags[slot] = flags_of(SLOT_LOADING);
+      end
       if (abandon_take && spare_hot[slot]) begin
-        if (pending_valid) stage_state[slot] = SLOT_COMMITTED;
-        else               stage_state[slot] = SLOT_PENDING;
+        stage_state[slot] = pending_valid ? SLOT_COMMITTED : SLOT_PENDING;
+        stage_flags[slot] = flags_of(pending_valid ? SLOT_COMMITTED : SLOT_PENDING);
       end
     end
     stage_pending_valid = pending_valid && !load_take;
@@ -370,14 +402,13 @@ module beam_stream_control
       assumed_pending_hot   <= '0;
     end else if (stage_take) begin
       for (int slot = 0; slot < 4; slot++) begin
-        assumed_committed[slot] <= stage_state[slot] == SLOT_COMMITTED;
-        assumed_pending[slot]   <= stage_state[slot] == SLOT_PENDING;
-        assumed_loading[slot]   <= stage_state[slot] == SLOT_LOADING;
-        assumed_active[slot]    <= stage_state[slot] == SLOT_ACTIVE;
-        assumed_checking[slot]  <= stage_state[slot] == SLOT_CHECKING;
-        assumed_writable[slot]  <= stage_state[slot] == SLOT_EMPTY || stage_state[slot] == SLOT_COMMITTED
-                                   || stage_state[slot] == SLOT_REJECTED;
-        assumed_rejected[slot]  <= stage_state[slot] == SLOT_REJECTED;
+        assumed_committed[slot] <= stage_flags[slot].committed;
+        assumed_pending[slot]   <= stage_flags[slot].pending;
+        assumed_loading[slot]   <= stage_flags[slot].loading;
+        assumed_active[slot]    <= stage_flags[slot].active;
+        assumed_checking[slot]  <= stage_flags[slot].checking;
+        assumed_writable[slot]  <= stage_flags[slot].writable;
+        assumed_rejected[slot]  <= stage_flags[slot].rejected;
       end
       assumed_checking_any  <= is_checking_any;
       assumed_pending_valid <= stage_pending_valid;
@@ -444,14 +475,13 @@ module beam_stream_control
           if (proposed_error[slot]) error[slot] <= proposed_reason;
         end else begin
           state[slot]        <= stage_state[slot];
-          is_committed[slot] <= stage_state[slot] == SLOT_COMMITTED;
-          is_pending[slot]   <= stage_state[slot] == SLOT_PENDING;
-          is_loading[slot]   <= stage_state[slot] == SLOT_LOADING;
-          is_active[slot]    <= stage_state[slot] == SLOT_ACTIVE;
-          is_checking[slot]  <= stage_state[slot] == SLOT_CHECKING;
-          is_writable[slot]  <= stage_state[slot] == SLOT_EMPTY || stage_state[slot] == SLOT_COMMITTED
-                                || stage_state[slot] == SLOT_REJECTED;
-          is_rejected[slot]  <= stage_state[slot] == SLOT_REJECTED;
+          is_committed[slot] <= stage_flags[slot].committed;
+          is_pending[slot]   <= stage_flags[slot].pending;
+          is_loading[slot]   <= stage_flags[slot].loading;
+          is_active[slot]    <= stage_flags[slot].active;
+          is_checking[slot]  <= stage_flags[slot].checking;
+          is_writable[slot]  <= stage_flags[slot].writable;
+          is_rejected[slot]  <= stage_flags[slot].rejected;
         end
       end
 
@@ -477,8 +507,16 @@ module beam_stream_control
     end
   end
 
+  // Keep the any-loading flag in a register of its own, formed from the
+  // next loading flags, since it starts the abandoned load
+  always_ff @(posedge clk) begin
+    if (reset)         loading_valid <= 1'b0;
+    else if (deciding) loading_valid <= assumed_loading != '0;
+    else               loading_valid <= {stage_flags[0].loading, stage_flags[1].loading,
+                                         stage_flags[2].loading, stage_flags[3].loading} != '0;
+  end
+
   assign slot_write_allowed = is_writable;
-  assign loading_valid      = is_loading != '0;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -512,20 +550,18 @@ module beam_stream_control
 
   // Decide a load from registers only, one cycle behind the reader's busy
   // flag. In the idle state only the load itself can make the reader busy
-  // or the spare bank loaded, so the late view never starts a second load
-  always_ff @(posedge clk) begin
-    if (reset) load_allowed <= 1'b0;
-    else       load_allowed <= !spare_loaded && !command_busy && !command_valid && !boundary_swap;
-  end
+  // or the spare bank loaded, so the late view never starts a second load.
+  // The flag takes the idle state from the next state, so that the load
+  // start meets no state decode on its way to the slot events. No load
+  // starts while a host request waits, to keep it out of the deciding cycle.
+  assign load_go   = load_allowed && !request_waiting && (pending_valid || active_valid);
+  assign load_take = load_allowed && !request_waiting && pending_valid;
 
-  // Start no load while a host request waits, to keep it out of the
-  // deciding cycle
-  assign load_go = stream_state == STREAM_IDLE && load_allowed && !request_waiting
-                   && (pending_valid || active_valid);
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin : stream
+    stream_state_t state_next;
     if (reset) begin
       stream_state  <= STREAM_RECOVER;
+      load_allowed  <= 1'b0;
       settle_count  <= '0;
       link_lost_q   <= 1'b0;
       command_valid <= 1'b0;
@@ -547,12 +583,13 @@ module beam_stream_control
       load_abandon  <= 1'b0;
       if (boundary_swap) spare_loaded <= 1'b0;
 
+      state_next = stream_state;
       case (stream_state)
         STREAM_RECOVER: begin
           if (!command_busy && !reader_down && !command_valid) begin
             command_valid <= 1'b1;
             command_word  <= {COMMAND_FLUSH, 2'd0};
-            stream_state  <= STREAM_FLUSH_WAIT;
+            state_next    = STREAM_FLUSH_WAIT;
           end
         end
         STREAM_FLUSH_WAIT: begin
@@ -562,13 +599,13 @@ module beam_stream_control
             spare_loaded <= 1'b0;
             load_abandon <= 1'b1;
             settle_count <= '0;
-            stream_state <= STREAM_SETTLE;
+            state_next   = STREAM_SETTLE;
           end
         end
         STREAM_SETTLE: begin
           settle_count <= settle_count + 6'd1;
           if (settle_count == 6'd15) fifo_flush <= 1'b0;
-          if (settle_count == 6'd63) stream_state <= STREAM_IDLE;
+          if (settle_count == 6'd63) state_next = STREAM_IDLE;
         end
         STREAM_IDLE: begin
           if (load_go) begin
@@ -577,11 +614,11 @@ module beam_stream_control
             spare_hot     <= pending_valid ? pending_hot : active_hot;
             command_valid <= 1'b1;
             command_word  <= {COMMAND_LOAD_INIT, pending_valid ? pending_slot : active_slot};
-            stream_state  <= STREAM_LOAD;
+            state_next    = STREAM_LOAD;
           end
         end
         STREAM_LOAD: begin
-          if (load_finished) stream_state <= STREAM_START;
+          if (load_finished) state_next = STREAM_START;
         end
         STREAM_START: begin
           if (!command_busy && !command_valid) begin
@@ -589,20 +626,24 @@ module beam_stream_control
             batch_push    <= 1'b1;
             command_valid <= 1'b1;
             command_word  <= {COMMAND_STREAM, spare_slot};
-            stream_state  <= STREAM_RUN;
+            state_next    = STREAM_RUN;
           end
         end
         STREAM_RUN: begin
-          if (stream_done) stream_state <= STREAM_IDLE;
+          if (stream_done) state_next = STREAM_IDLE;
         end
-        default: stream_state <= STREAM_RECOVER;
+        default: state_next = STREAM_RECOVER;
       endcase
 
       // Restart the stream after a dropped ping, a lost link or a reader reset
       if (reader_down)
-        stream_state <= STREAM_RECOVER;
+        state_next = STREAM_RECOVER;
       else if (stream_restart && stream_state != STREAM_RECOVER && stream_state != STREAM_FLUSH_WAIT)
-        stream_state <= STREAM_RECOVER;
+        state_next = STREAM_RECOVER;
+
+      stream_state <= state_next;
+      load_allowed <= state_next == STREAM_IDLE && !spare_loaded && !command_busy && !command_valid
+                      && !boundary_swap;
     end
   end
 

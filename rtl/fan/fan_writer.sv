@@ -72,13 +72,58 @@ module fan_writer
   ping_flags_t          end_flags;
   logic                 core_in_ping;
   logic                 ping_lost;
+  logic                 refused;
+  logic                 bin_taken;
+  logic                 data_push;
 
   assign beams = bin_beam_count;
+
+  // Judge the room for a whole bin a cycle ahead
+  logic [FIFO_LOG2:0] room_limit;
+  logic               bin_room;
+
+  // The limit follows the beam count, which changes only between pings, so
+  // its register is current long before the first bin. The room flag is a
+  // cycle old when beam 0 arrives. The level rises by at most one push a
+  // cycle and falls only as the reader moves, so the limit is one entry
+  // lower than the room that the bin needs.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      room_limit <= '0;
+      bin_room   <= 1'b0;
+    end else begin
+      room_limit <= (FIFO_LOG2+1)'(FIFO_WORDS - RESERVE - int'(beams) / 2 - 5);
+      bin_room   <= fifo_level <= room_limit;
+    end
+  end
+
+  // Refused is a push that the FIFO did not take, or a FIFO not ready in a ping
+  assign refused   = (core_in_ping || push) && !fifo_ready;
+  assign bin_taken = bin_valid && bin_index < held_bins && !ping_lost;
+  assign data_push = bin_taken && bin_beam[0] && accept_bin && fifo_ready;
+
+  // Form the next entry without the FIFO handshake, which gates only push.
+  // An entry formed in a refused cycle is never pushed.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      push_entry <= '0;
+    end else if (data_push) begin
+      push_entry <= {ENTRY_DATA, bin_value, even_value};
+    end else if (!bin_ping_start && start_step != 0) begin
+      unique case (start_step)
+        2'd1: push_entry <= {ENTRY_START_A, held_desc.ping_number, held_desc.sweep};
+        2'd2: push_entry <= {ENTRY_START_B, held_desc.samples, 7'd0, beams};
+        default: push_entry <= {ENTRY_START_C, 5'd0, held_desc.sector, 1'b0, held_desc.position,
+                                2'd0, held_slot, 3'd0, held_bins};
+      endcase
+    end else if (!bin_ping_start && end_pending) begin
+      push_entry <= {ENTRY_END, 27'd0, dropping, end_flags};
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       push          <= 1'b0;
-      push_entry    <= '0;
       even_value    <= '0;
       dropping      <= 1'b0;
       accept_bin    <= 1'b0;
@@ -92,7 +137,7 @@ module fan_writer
       core_in_ping  <= 1'b0;
       ping_lost     <= 1'b0;
     end else begin
-      push          <= 1'b0;
+      push          <= data_push;
       ping_overflow <= 1'b0;
 
       // Drop the rest of the ping, end entry included, once the FIFO refuses.
@@ -105,7 +150,7 @@ module fan_writer
         dropping     <= 1'b0;
         core_in_ping <= 1'b1;
         ping_lost    <= 1'b0;
-      end else if ((core_in_ping || push) && !fifo_ready) begin
+      end else if (refused) begin
         if (!dropping) ping_overflow <= 1'b1;
         dropping     <= 1'b1;
         ping_lost    <= 1'b1;
@@ -116,23 +161,16 @@ module fan_writer
       end else if (start_step != 0) begin
         push       <= 1'b1;
         start_step <= start_step == 2'd3 ? 2'd0 : start_step + 1'b1;
-        unique case (start_step)
-          2'd1: push_entry <= {ENTRY_START_A, held_desc.ping_number, held_desc.sweep};
-          2'd2: push_entry <= {ENTRY_START_B, held_desc.samples, 7'd0, beams};
-          default: push_entry <= {ENTRY_START_C, 5'd0, held_desc.sector, 1'b0, held_desc.position,
-                                  2'd0, held_slot, 3'd0, held_bins};
-        endcase
       end else if (end_pending) begin
         push         <= 1'b1;
-        push_entry   <= {ENTRY_END, 27'd0, dropping, end_flags};
         end_pending  <= 1'b0;
         core_in_ping <= 1'b0;
       end
 
       // Decide at beam 0 whether the whole bin fits
-      if (bin_valid && bin_index < held_bins && !ping_lost && fifo_ready) begin
+      if (bin_taken && fifo_ready) begin
         if (bin_beam == 0) begin
-          if (!dropping && int'(fifo_level) <= FIFO_WORDS - RESERVE - int'(beams) / 2 - 4) begin
+          if (!dropping && bin_room) begin
             accept_bin <= 1'b1;
           end else begin
             accept_bin <= 1'b0;
@@ -140,15 +178,10 @@ module fan_writer
             dropping <= 1'b1;
           end
         end
-        if (!bin_beam[0]) begin
-          even_value <= bin_value;
-        end else if (accept_bin) begin
-          push       <= 1'b1;
-          push_entry <= {ENTRY_DATA, bin_value, even_value};
-        end
+        if (!bin_beam[0]) even_value <= bin_value;
       end
 
-      if (bin_ping_end && !ping_lost && !((core_in_ping || push) && !fifo_ready)) begin
+      if (bin_ping_end && !ping_lost && !refused) begin
         end_pending <= 1'b1;
         end_flags   <= bin_flags;
       end
@@ -227,22 +260,26 @@ module fan_writer
   // First overlapping bin, ceil(samples / 4) - 4, equal to the bin count when none overlaps
   logic [14:0] quarter_samples;
   logic [14:0] overlap_first;
+  logic [14:0] overlap_first_q;
 
   assign quarter_samples = 15'(({1'b0, samples} + 17'd3) >> 2);
   assign overlap_first   = (quarter_samples > 15'd4) ? quarter_samples - 15'd4 : 15'd0;
-  assign overlap_bin     = (overlap_first > 15'(fan_bins)) ? 16'(fan_bins) : 16'(overlap_first);
+  assign overlap_bin     = (overlap_first_q > 15'(fan_bins)) ? 16'(fan_bins) : 16'(overlap_first_q);
 
   // Register the two fields that take carry chains, so the write data port
   // sees at most a multiplexer. Their inputs are last changed by the end
   // entry, and HEADER comes two cycles or more after it (HEADER_ASK raises
   // the request and waits for its grant), so the registered values are the
-  // current ones whenever a header word is written.
+  // current ones whenever a header word is written. The overlap can take
+  // two stages, because its inputs change only at the start entries, which
+  // come before the end entry.
   logic        fan_valid_q;
   logic [15:0] overlap_bin_q;
 
   always_ff @(posedge sdram_clk) begin
-    fan_valid_q   <= fan_valid;
-    overlap_bin_q <= overlap_bin;
+    fan_valid_q     <= fan_valid;
+    overlap_first_q <= overlap_first;
+    overlap_bin_q   <= overlap_bin;
   end
 
   always_comb begin

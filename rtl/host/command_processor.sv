@@ -278,6 +278,9 @@ module command_processor
   logic        payload_length_ok, udp_length_match;
   logic [16:0] ip_header_folded;
 
+  // Partial address compares, registered a step ahead of the classification
+  logic        to_own_mac, to_broadcast, arp_fixed_ok, arp_target_own, ipv4_fixed_ok, ip_target_own;
+
   // Command decode, registered one step ahead of its use
   logic        is_open, nonce_match, session_match, sequence_next, sequence_repeat;
   logic        ip_header_ok, echo_ok, command_ok;
@@ -401,35 +404,53 @@ module command_processor
     endcase
   end
 
-  always_comb begin
-    memory_write         = 1'b0;
-    memory_write_address = '0;
-    memory_write_data    = '0;
-    if (copy_valid) begin
-      memory_write         = 1'b1;
-      memory_write_address = copy_index;
-      memory_write_data    = copy_data;
-    end else if (state == READ_BUS) begin
-      memory_write         = reg_ready;
-      memory_write_address = STORE_BASE + 9'd3 + 9'(item);
-      memory_write_data    = {pending_byte, read_wrapped ? 24'h0 : reg_rdata[31:8]};
-    end else if (state == READ_TAIL) begin
-      memory_write         = 1'b1;
-      memory_write_address = STORE_BASE + 9'd3 + 9'(count);
-      memory_write_data    = {pending_byte, 24'h0};
-    end else if (state == FINISH) begin
-      memory_write         = finish_step < 3'd3 || !body_written;
-      memory_write_address = reply_base + 9'(finish_step);
+  // Register each word of the command reply header before the memory write
+  // mux, so its field mux and the source mux sit in separate steps. These
+  // words land a cycle later than the other writes, in the SUM step at the
+  // latest, long before the emission reads them.
+  logic        finish_write;
+  logic [8:0]  finish_write_address;
+  logic [31:0] finish_write_data;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      finish_write         <= 1'b0;
+      finish_write_address <= '0;
+      finish_write_data    <= '0;
+    end else begin
+      finish_write         <= state == FINISH && (finish_step < 3'd3 || !body_written);
+      finish_write_address <= reply_base + 9'(finish_step);
       case (finish_step)
-        3'd0:    memory_write_data = {COMMAND_MAGIC, PROTOCOL_VERSION, opcode | 8'h80};
-        3'd1:    memory_write_data = {reply_session, command_sequence};
-        3'd2:    memory_write_data = {7'h0, reply_length - 9'd12, 16'h0};
-        3'd3:    memory_write_data = is_open
-                                     ? {5'h0, status, reply_open_session, header[14][31:24]}
-                                     : {5'h0, status, reply_index_byte, 16'h0};
-        default: memory_write_data = {header[14][23:0], 8'h0};
+        3'd0:    finish_write_data <= {COMMAND_MAGIC, PROTOCOL_VERSION, opcode | 8'h80};
+        3'd1:    finish_write_data <= {reply_session, command_sequence};
+        3'd2:    finish_write_data <= {7'h0, reply_length - 9'd12, 16'h0};
+        3'd3:    finish_write_data <= is_open
+                                      ? {5'h0, status, reply_open_session, header[14][31:24]}
+                                      : {5'h0, status, reply_index_byte, 16'h0};
+        default: finish_write_data <= {header[14][23:0], 8'h0};
       endcase
     end
+  end
+
+  // Gate each write source by its own flag and OR them. The sources never
+  // meet in one cycle: copies write in COPY and COPY_END, register reads in
+  // READ_BUS and READ_TAIL, and header words in FINISH and SUM.
+  logic       read_bus, read_tail;
+  logic [8:0] read_store_address;
+
+  assign read_bus           = state == READ_BUS;
+  assign read_tail          = state == READ_TAIL;
+  assign read_store_address = STORE_BASE + 9'd3 + 9'(read_tail ? count : item);
+
+  always_comb begin
+    memory_write         = copy_valid || (read_bus && reg_ready) || read_tail || finish_write;
+    memory_write_address = ({9{copy_valid}} & copy_index)
+                           | ({9{read_bus || read_tail}} & read_store_address)
+                           | ({9{finish_write}} & finish_write_address);
+    memory_write_data    = ({32{copy_valid}} & copy_data)
+                           | ({32{read_bus || read_tail}} & {pending_byte, 24'h0})
+                           | ({32{read_bus && !read_wrapped}} & {8'h0, reg_rdata[31:8]})
+                           | ({32{finish_write}} & finish_write_data);
   end
 
   // Frame input
@@ -437,8 +458,13 @@ module command_processor
   assign rx_word_ready       = (state == COPY || state == DRAIN) && !rx_hold;
 
   // Reply header words, chosen by reply kind while the emission waits for
-  // room, so the word mux below selects only registers
+  // room. Each sent header word rotates to the back, so the word to send is
+  // always in word 0 and the word mux below has two inputs. The header
+  // flag stands for emit_slot <= 10. The rotation ignores the transmit
+  // hold to keep it off the enables, because a hold ends the emission and
+  // the next one loads the words afresh.
   logic [3:0]  emit_slot;
+  logic        emit_header;
   logic [31:0] reply_header [0:10];
 
   always_ff @(posedge clk) begin
@@ -459,14 +485,14 @@ module command_processor
       reply_header[10] <= (reply_kind == REPLY_ARP) ? arp_sender_ip
                           : (reply_kind == REPLY_UDP) ? {reply_udp_length, 16'h0}
                           : header[10];
+    end else if (state == EMIT && emit_header) begin
+      for (int i = 0; i < 10; i++) reply_header[i] <= reply_header[i+1];
+      reply_header[10] <= reply_header[0];
     end
   end
 
   // Reply word mux, two pad bytes first
-  always_comb begin
-    emit_word = memory_read_data;
-    if (emit_slot <= 4'd10) emit_word = reply_header[emit_slot];
-  end
+  assign emit_word = emit_header ? reply_header[0] : memory_read_data;
 
   // Push the reply words and then the descriptor from registers. The FIFOs
   // ignore pushes while they hold, and every step that pushes leaves on a
@@ -530,10 +556,12 @@ module command_processor
   end
 
   // Compares that steer the state machine, registered. The levels only rise
-  // while a step waits on them, so a flag a cycle old is safe.
+  // while a step waits on them, so a flag a cycle old is safe. A stream
+  // ends at step burst_length + 1, so its end is flagged one cycle ahead,
+  // at step burst_length.
   logic       emit_room_ok, slot_room_ok, room_settled;
   logic [6:0] count_last;
-  logic [9:0] stream_last;
+  logic       stream_end;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -541,13 +569,13 @@ module command_processor
       slot_room_ok <= 1'b0;
       room_settled <= 1'b0;
       count_last   <= '0;
-      stream_last  <= '0;
+      stream_end   <= 1'b0;
     end else begin
       emit_room_ok <= reply_descriptor_room && reply_free >= emit_words;
       slot_room_ok <= data_free >= LEVEL_BITS'(burst_length);
       room_settled <= state == SLOT_ROOM;
       count_last   <= count - 1'b1;
-      stream_last  <= 10'(burst_length) + 10'd1;
+      stream_end   <= state == SLOT_STREAM && stream_step == 10'(burst_length);
     end
   end
 
@@ -578,6 +606,12 @@ module command_processor
       ip_header_sum_high <= '0;
       ip_header_sum      <= '0;
       ip_header_folded   <= '0;
+      to_own_mac         <= 1'b0;
+      to_broadcast       <= 1'b0;
+      arp_fixed_ok       <= 1'b0;
+      arp_target_own     <= 1'b0;
+      ipv4_fixed_ok      <= 1'b0;
+      ip_target_own      <= 1'b0;
       slot_bytes         <= '0;
       slot_end           <= '0;
       pseudo_a           <= '0;
@@ -651,6 +685,7 @@ module command_processor
       read_address       <= '0;
       emit_index         <= '0;
       emit_slot          <= '0;
+      emit_header        <= 1'b1;
       emit_words         <= '0;
       emit_last          <= '0;
       emit_bytes         <= '0;
@@ -726,22 +761,27 @@ module command_processor
         end
 
         // Add the IPv4 header words in pairs first, to keep each step to
-        // two carry chains
+        // two carry chains. The wide address compares are split here too.
+        // A good frame has at least 17 words, so header words 0 to 15 are
+        // in place although the last word is still on its way.
         COPY_END: begin
           ip_length_end  <= {1'b0, ip_total_length} + 17'd18;
           for (int i = 0; i < 5; i++)
             ip_header_pair[i] <= 17'(header[4+i][31:16]) + 17'(header[4+i][15:0]);
+          to_own_mac     <= eth_destination == own_mac;
+          to_broadcast   <= eth_destination == '1;
+          arp_fixed_ok   <= ethertype == ETHERTYPE_ARP && header[4] == 32'h0001_0800
+                            && header[5] == 32'h0604_0001;
+          arp_target_own <= header[10] == own_ip;
+          ipv4_fixed_ok  <= ethertype == ETHERTYPE_IPV4 && header[4][31:24] == 8'h45
+                            && header[5][13:0] == 14'h0 && ip_total_length >= 16'd28;
+          ip_target_own  <= header[8] == own_ip;
           state          <= CLASSIFY;
         end
 
         CLASSIFY: begin
-          is_arp_request <= ethertype == ETHERTYPE_ARP
-                            && (eth_destination == own_mac || eth_destination == '1)
-                            && header[4] == 32'h0001_0800 && header[5] == 32'h0604_0001
-                            && header[10] == own_ip;
-          is_ipv4        <= ethertype == ETHERTYPE_IPV4 && eth_destination == own_mac
-                            && header[4][31:24] == 8'h45 && header[5][13:0] == 14'h0
-                            && header[8] == own_ip && ip_total_length >= 16'd28;
+          is_arp_request <= arp_fixed_ok && (to_own_mac || to_broadcast) && arp_target_own;
+          is_ipv4        <= ipv4_fixed_ok && to_own_mac && ip_target_own;
           ip_length_fits <= ip_length_end <= 17'(frame_bytes);
           payload_length_ok <= payload_length <= 16'(MAX_COMMAND_PAYLOAD);
           payload_end_udp   <= {1'b0, payload_length} + 17'd20;
@@ -1024,7 +1064,7 @@ module command_processor
           if (stream_data) previous_word <= memory_read_data[15:0];
           if (sdram_hold) begin
             state <= FINISH;
-          end else if (stream_step == stream_last) begin
+          end else if (stream_end) begin
             data_index <= data_index + burst_length;
             words_left <= words_left - burst_length;
             state      <= SLOT_BURST;
@@ -1074,8 +1114,9 @@ module command_processor
 
         // Sizes and IPv4 header checksum of the reply
         SUM: begin
-          emit_index <= '0;
-          emit_slot  <= '0;
+          emit_index  <= '0;
+          emit_slot   <= '0;
+          emit_header <= 1'b1;
           case (reply_kind)
             REPLY_ARP: begin
               emit_words <= 10'd11;
@@ -1136,6 +1177,7 @@ module command_processor
             emit_index   <= emit_index + 1'b1;
             read_address <= read_address + 1'b1;
             if (emit_slot != 4'd11) emit_slot <= emit_slot + 1'b1;
+            emit_header  <= emit_slot < 4'd10;
             if (emit_index == emit_last) state <= DESCRIPTOR;
           end
         end

@@ -98,14 +98,14 @@ module register_file
     table_read_data <= table_memory[table_read_address];
   end
 
-  // Bus access in five steps: accept, check, decode, access, respond
-  typedef enum logic [2:0] { INIT, IDLE, CHECK, DECODE, ACCESS, RESPOND } state_t;
+  // Bus access in six steps: accept, identify, check, decode, access, respond
+  typedef enum logic [2:0] { INIT, IDLE, IDENTIFY, CHECK, DECODE, ACCESS, RESPOND } state_t;
 
   state_t      state;
   logic [7:0]  init_index;
   logic        init_done;
   logic        access_write;
-  logic [15:2] access_address;
+  logic [15:0] access_address;
   logic [31:0] access_data;
   logic [31:0] setting_rdata, status_rdata;
   logic [31:0] setting_read, status_read, counter_read;
@@ -164,8 +164,10 @@ module register_file
     endcase
   endfunction
 
-  // The address is decoded in the accept step, and the check step sees
-  // only the registered identifier
+  // The bus lands in registers in the accept step, the address is decoded
+  // in the identify step, and the check step sees only the registered
+  // identifier. A decode in the accept step would hang behind the routing
+  // from the command processor.
   register_id_t address_id, register_id;
   logic         is_delay, is_counter, table_hit;
   logic [7:0]   table_index;
@@ -567,11 +569,15 @@ module register_file
         IDLE: begin
           if (reg_valid) begin
             access_write   <= reg_write;
-            access_address <= reg_address[15:2];
-            address_id     <= decode(reg_address);
+            access_address <= reg_address;
             access_data    <= reg_wdata;
-            state          <= CHECK;
+            state          <= IDENTIFY;
           end
+        end
+
+        IDENTIFY: begin
+          address_id <= decode(access_address);
+          state      <= CHECK;
         end
 
         DECODE: begin

@@ -79,13 +79,58 @@ module table_checker
     .clk(core_clk), .reset(core_reset), .d(sdram_reset), .q(sdram_reset_seen)
   );
 
+  logic [3:0] pending_next;
+  logic [3:0] pending_seen;
+  logic [1:0] first_pending;
+
+  // Pick the slot to send a cycle early and hold it in registers, so the
+  // 64 message multiplexers are driven from flip-flops and not from the
+  // priority logic. The control logic and each quarter of the message take
+  // copies of their own, which are kept because they are equal. The pick
+  // leaves out the clear of a slot being sent, which keeps commit_send off
+  // its path. It then differs from the lowest pending slot only in the
+  // cycle after a send, when in_flight holds off the next one.
   always_comb begin
-    send_slot = 2'd0;
-    for (int s = 3; s >= 0; s--) if (pending[s]) send_slot = 2'(s);
+    pending_seen = pending;
+    if (sdram_reset_seen && in_flight) pending_seen[flight_slot] = 1'b1;
+    if (slot_commit_valid) pending_seen[slot_commit] = 1'b1;
+
+    pending_next = pending;
+    if (commit_send) pending_next[send_slot] = 1'b0;
+    if (sdram_reset_seen && in_flight) pending_next[flight_slot] = 1'b1;
+    if (slot_commit_valid) pending_next[slot_commit] = 1'b1;
+
+    first_pending = 2'd0;
+    for (int s = 3; s >= 0; s--) if (pending_seen[s]) first_pending = 2'(s);
+  end
+
+  logic [3:0][63:0] pending_words;
+  logic [63:0]      message_words;
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) send_slot <= '0;
+    else            send_slot <= first_pending;
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : slot_copies
+    (* keep *) logic [1:0] message_slot;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_reset) begin
+      if (core_reset) message_slot <= '0;
+      else            message_slot <= first_pending;
+    end
+
+    assign message_words[16*quarter +: 16] = pending_words[message_slot][16*quarter +: 16];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : slot_words
+    assign pending_words[s] = {pending_length[s], pending_crc[s]};
   end
 
   assign commit_send    = pending != 0 && !in_flight && !commit_busy && !sdram_reset_seen;
-  assign commit_message = {1'b1, send_slot, pending_length[send_slot], pending_crc[send_slot]};
+  assign commit_message = {1'b1, send_slot, message_words};
 
   // Hand the commit to the crossing from registers a cycle after the
   // decision, because the crossing loads all 67 bits on its valid. The
@@ -113,16 +158,15 @@ module table_checker
       check_reason     <= '0;
     end else begin
       check_done_valid <= 1'b0;
+      pending          <= pending_next;
 
       if (commit_send) begin
-        pending[send_slot] <= 1'b0;
-        in_flight          <= 1'b1;
-        flight_slot        <= send_slot;
+        in_flight   <= 1'b1;
+        flight_slot <= send_slot;
       end
 
       if (sdram_reset_seen && in_flight) begin
-        pending[flight_slot] <= 1'b1;
-        in_flight            <= 1'b0;
+        in_flight <= 1'b0;
       end else if (result_valid && result_message[6] && in_flight
                    && result_message[5:4] == flight_slot) begin
         in_flight        <= 1'b0;
@@ -133,7 +177,6 @@ module table_checker
       end
 
       if (slot_commit_valid) begin
-        pending[slot_commit]        <= 1'b1;
         pending_length[slot_commit] <= commit_length;
         pending_crc[slot_commit]    <= commit_crc;
       end

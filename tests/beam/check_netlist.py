@@ -15,19 +15,34 @@ ENGINES = 16
 # Bits of each copy that must remain flip-flops of their own. The group
 # copies are kept whole; the engine copies lose the stave bits that only
 # select the engine, so they are held to the bits that their engine uses.
+# The loader's valid and weight bits go too, because the bank write flags
+# are decided from the group copy a stage early.
 GROUP_COPIES = {
     "half_copy": 45,
     "load_copy": 34,
 }
 ENGINE_COPIES = {
     "half_q": 41,
-    "load_q": 30,
+    "load_q": 28,
 }
+
+# Write enables of each engine, decoded in the group copy stage and held in
+# two flip-flops, which between them drive every clock enable of the copy
+ENABLE_COPIES = {
+    "half_mine_copy": "half_q",
+    "load_mine_copy": "load_q",
+}
+
+# Bank write flags of every engine, decided a cycle early
+ENGINE_FLAGS = ["rmw_bank0", "rmw_bank1", "load_bank0", "load_bank1", "load_weight"]
 
 # Flags kept in two flip-flops each, one for each group of loads
 FLAG_COPIES = {
     "ping start": ["expander.ping_valid_q", "expander.ping_take"],
     "FIFO flush": ["init_fifo_reset", "record_fifo_reset"],
+    "swap select start match": ["expander.start_match_q", "expander.start_match_select"],
+    "swap select half-sample": ["expander.half_ready_q", "expander.half_ready_select"],
+    "swap select pending ping": ["expander.pending_valid", "expander.pending_valid_select"],
 }
 
 # Ping serial at the end of the marker line, one copy for each group of
@@ -97,6 +112,46 @@ def check_separate_loads(tally, module, drivers, label, nets):
         print(f"  {name} takes {' and '.join(mixed[name])}", flush=True)
     tally.check(bool(owners) and not mixed, f"{label}: no cell driven by two copies "
                 f"({len(owners)} loads, {len(mixed)} mixed)")
+
+
+def check_enable_copies(tally, module, drivers, engine, enable, copy):
+    """The two enable copies are separate flip-flops, each driving a share of the copy's clock enables."""
+    group, member = divmod(engine, 4)
+    nets = [f"chain.groups[{group}].members[{member}].copies[{index}].{enable}" for index in range(2)]
+    check_set(tally, module, drivers, f"engine {engine} {enable}", nets, 1)
+    sources = {}
+    for index, net in enumerate(nets):
+        for cell in copy_bits(module, drivers, net) or []:
+            if cell is not None:
+                sources[cell] = index
+    flops = {cell for cell in copy_bits(module, drivers, f"chain.engines[{engine}].unit.{copy}") or []
+             if cell is not None}
+    shares, offenders = [0, 0], []
+    for cell in sorted(flops):
+        enable_bits = module["cells"][cell]["connections"].get("CE")
+        if enable_bits is None or not isinstance(enable_bits[0], int):
+            continue
+        source = drivers.get(enable_bits[0])
+        if source in sources:
+            shares[sources[source]] += 1
+        else:
+            offenders.append(f"{cell} from {source or 'logic'}")
+    if offenders:
+        print(f"  {offenders[0]}", flush=True)
+    tally.check(all(shares) and not offenders,
+                f"engine {engine} {copy} clock enables come straight from the {enable} flip-flops "
+                f"({shares[0]} and {shares[1]}, {len(offenders)} through logic)")
+
+
+def check_flags(tally, module, drivers, engine, names):
+    """Each named flag of the engine is a flip-flop output."""
+    missing = []
+    for name in names:
+        cells = copy_bits(module, drivers, f"chain.engines[{engine}].unit.{name}")
+        if not cells or None in cells:
+            missing.append(name)
+    tally.check(not missing, f"engine {engine} bank write flags are flip-flops"
+                + (f" ({', '.join(missing)} not)" if missing else ""))
 
 
 def check_plain_copies(tally, module, drivers, engine, nets):
@@ -205,6 +260,10 @@ def main():
     for name, least in ENGINE_COPIES.items():
         nets = [f"chain.engines[{engine}].unit.{name}" for engine in range(ENGINES)]
         check_set(tally, module, drivers, f"engine copies {name}", nets, least)
+    for engine in range(ENGINES):
+        for enable, copy in ENABLE_COPIES.items():
+            check_enable_copies(tally, module, drivers, engine, enable, copy)
+        check_flags(tally, module, drivers, engine, ENGINE_FLAGS)
     for label, nets in FLAG_COPIES.items():
         check_set(tally, module, drivers, f"{label} copies", nets, 1)
     check_set(tally, module, drivers, "ping serial copies", SERIAL_COPIES, SERIAL_BITS)

@@ -21,6 +21,9 @@ COUNTER_BANKS = 9
 # Write port pins of a counter bank in its 36-bit mode: byte enables and address
 WRITE_PINS = [f"ADA{bit}" for bit in range(14)] + ["WEA"]
 
+# Copies of the picked commit slot: control and each quarter of the message
+COMMIT_SLOT_COPIES = ["send_slot"] + [f"slot_copies[{quarter}].message_slot" for quarter in range(4)]
+
 # Weight copies of the merger and the data word half that each one multiplies
 WEIGHT_COPIES = {
     "data_weight_low": (0, 16),
@@ -67,6 +70,12 @@ def check_commit_send(tally, module):
     entry = module["netnames"].get("send_valid")
     source = drivers.get(entry["bits"][0]) if entry else None
     tally.check(source is not None, f"commit send valid held in a flip-flop ({source})")
+
+
+def check_commit_slot(tally, module):
+    """The commit message multiplexers select with slot copies held in flip-flops."""
+    drivers = flip_flop_outputs(module)
+    beam_netlist.check_set(tally, module, drivers, "commit slot copies", COMMIT_SLOT_COPIES, 2)
 
 
 def operand_pin(pin):
@@ -121,7 +130,8 @@ def main():
     args = parser.parse_args()
 
     tally = Tally()
-    for top, path, checks in [("table_checker", args.checker, [check_counter_banks, check_commit_send]),
+    checker_checks = [check_counter_banks, check_commit_send, check_commit_slot]
+    for top, path, checks in [("table_checker", args.checker, checker_checks),
                               ("volume_merger", args.merger, [check_weight_copies])]:
         try:
             module = json.load(open(path))["modules"][top]
