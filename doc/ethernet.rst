@@ -296,26 +296,24 @@ because nextpnr places them only at pins.
 
 ``make mutate-host`` builds the testbench once with every check inverted,
 which must fail every check, and once for each of thirteen bugs planted in copies
-of the RTL, each of which must fail at least one check.
+of the RTL, each of which must fail at least one check. The figures below
+are from the host RTL of commit 314c613.
 
 ==================================================  ===========================
 Run                                                 Result
 ==================================================  ===========================
 ``make lint-host``                                  clean
 ``make test-host``                                  192 passed, 0 failed
-``make mutate-host``                                13 passed, 1 failed before the
-                                                    select bound moved to six
-                                                    cycles; not run since
-``make synth-host``, ``host_port``                  3,750 LUT4, 830 CCU2C,
-                                                    4,393 FF, 8 DP16KD
-``make synth-host``, ``register_file``              1,434 LUT4, 262 CCU2C,
-                                                    1,011 FF, 1 DP16KD
-``make ooc-host``, seed 1, core                     176.0 MHz, target 160 MHz
-``make ooc-host``, seed 1, eth_rx                   170.3 MHz, target 166 MHz
-                                                    (159.4 MHz on seed 2)
-``make ooc-host``, seed 1, eth_tx                   179.1 MHz, target 166 MHz
-``make ooc-host``, seed 1, sdram                    144.6 MHz, target 133 MHz
-``make ooc-host``, seed 1, ``register_file``        169.0 MHz, target 160 MHz
+``make mutate-host``                                14 passed, 0 failed
+``make synth-host``, ``host_port``                  3,849 LUT4, 821 CCU2C,
+                                                    4,550 FF, 8 DP16KD
+``make synth-host``, ``register_file``              1,546 LUT4, 262 CCU2C,
+                                                    1,044 FF, 1 DP16KD
+``make ooc-host``, seed 1, core                     166.9 MHz, target 160 MHz
+``make ooc-host``, seed 1, eth_rx                   200.2 MHz, target 166 MHz
+``make ooc-host``, seed 1, eth_tx                   174.2 MHz, target 166 MHz
+``make ooc-host``, seed 1, sdram                    153.7 MHz, target 133 MHz
+``make ooc-host``, seed 1, ``register_file``        168.1 MHz, target 160 MHz
 ==================================================  ===========================
 
 Core timing

@@ -1023,28 +1023,41 @@ register, and no combinational path crosses more than one unit boundary.
 =============================  =========  ==========  ===========  ==================
 Unit                           Clock      Target      Achieved     Target of make
 =============================  =========  ==========  ===========  ==================
-Link receiver                  link       160 MHz     179.3 MHz    ``make ooc-link``
-Link receiver                  core       160 MHz     174.9 MHz    ``make ooc-link``
+Link receiver                  link       160 MHz     187.1 MHz    ``make ooc-link``
+Link receiver                  core       160 MHz     176.8 MHz    ``make ooc-link``
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.6 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     175.0 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     176.7 MHz    ``make ooc-beam``
-Detector and fan writer        core       160 MHz     167.3 MHz    ``make ooc-fan``
-Detector and fan writer        sdram      133 MHz     136.0 MHz    ``make ooc-fan``
-Volume merger                  sdram      133 MHz     163.1 MHz    ``make ooc-fan2``
-Snapshot                       core       160 MHz     195.6 MHz    ``make ooc-fan2``
-Snapshot                       sdram      133 MHz     171.4 MHz    ``make ooc-fan2``
-Table checker                  sdram      133 MHz     171.1 MHz    ``make ooc-sdram``
+Beam path                      core       160 MHz     138.4 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     139.3 MHz    ``make ooc-beam``
+Detector and fan writer        core       160 MHz     176.9 MHz    ``make ooc-fan``
+Detector and fan writer        sdram      133 MHz     158.4 MHz    ``make ooc-fan``
+Volume merger                  sdram      133 MHz     160.7 MHz    ``make ooc-fan2``
+Volume merger                  eth_tx     166 MHz     179.9 MHz    ``make ooc-fan2``
+Snapshot                       core       160 MHz     194.2 MHz    ``make ooc-fan2``
+Snapshot                       sdram      133 MHz     158.3 MHz    ``make ooc-fan2``
+Table checker                  core       160 MHz     224.4 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     168.3 MHz    ``make ooc-fan2``
 SDRAM controller and arbiter   sdram      133 MHz     147.8 MHz    ``make ooc-sdram``
-Transmit domain                tx         68 MHz      163.6 MHz    ``make ooc-tx``
+Host port                      core       160 MHz     166.9 MHz    ``make ooc-host``
+Host port                      eth_rx     166 MHz     200.2 MHz    ``make ooc-host``
+Host port                      eth_tx     166 MHz     174.2 MHz    ``make ooc-host``
+Host port                      sdram      133 MHz     153.7 MHz    ``make ooc-host``
+Register file                  core       160 MHz     168.1 MHz    ``make ooc-host``
+Transmit domain                tx         68 MHz      160.3 MHz    ``make ooc-tx``
 =============================  =========  ==========  ===========  ==================
 
-The host port's figures are in the Ethernet document. The detector and fan
-writer rows are from before the fan writer registered its header fields.
-These figures come from the units' own targets on the RTL of this checkout,
-each run once while the machine was shared, and a placement of the same
-netlist can move them by 5 to 20 MHz.
+These figures come from the units' own targets on commit 314c613, each run
+once while the machine was shared, and a placement of the same netlist can
+move them by 5 to 20 MHz. The beam path misses its figure out of context:
+its worst path runs from the record FIFO's read-side reset hold through the
+FIFO's pop into the read address of its thirteen block RAMs (1.1 ns of logic,
+6.1 ns of routing). With router1, which ``make ooc-beam`` used until then,
+the same netlist left 46 arcs unrouted after 20 minutes of rip-up; netlists
+of the same round with only the beam chain or only the beam control changed
+gave 166.3 and 164.9 MHz with router1. On the full device no record FIFO
+path comes within 0.6 ns of failing on the three seeds of run 19 that
+routed.
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over

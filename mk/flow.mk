@@ -13,6 +13,11 @@ FLOORPLAN    ?= 0
 DSP_PLAN     ?= 1
 ROUTER       ?= router2
 PNR_OPTIONS  ?=
+# Wall-clock limit of one place and route, in seconds. router2 either
+# converges within about an hour on this design or keeps thousands of
+# overused wires for hours, so a seed that reaches the limit is stopped and
+# reported (exit status 124) and make pnr-seeds still ends with its table.
+PNR_TIME_LIMIT ?= 5400
 PNR_FLOORPLAN = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py) \
                 $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
 PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
@@ -38,7 +43,7 @@ pnr: $(FLOW_BUILD)/$(TOP).json
 	rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log $(PNR_BUILD)/nextpnr.status \
 	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png
 	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
 	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
 	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
@@ -83,7 +88,8 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)$(if $(filter 1,$(FLOORPLAN)),_floorplan))
 
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" > $(FLOW_BUILD)/seed$*.out 2>&1; \
+	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" \
+	  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 
 # Routed clock crossings of one run

@@ -106,7 +106,8 @@ def judge(run, pack_only=False):
     try:
         status = int((run / "nextpnr.status").read_text().split()[0])
         summary["status"] = status
-        verdicts.append((status == 0, f"nextpnr exit status {status}"))
+        stopped = " (stopped at the time limit of make pnr)" if status == 124 else ""
+        verdicts.append((status == 0, f"nextpnr exit status {status}{stopped}"))
     except (OSError, ValueError, IndexError) as error:
         verdicts.append((False, f"nextpnr exit status not recorded: {error}"))
     try:

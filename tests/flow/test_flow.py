@@ -146,6 +146,10 @@ def test_report(work):
     code, text = report(write_run(work / "status", status=1))
     check(code != 0 and "FAIL nextpnr exit status 1" in text, "non-zero exit status fails")
 
+    code, text = report(write_run(work / "limit", status=124, finished=False))
+    check(code != 0 and "FAIL nextpnr exit status 124 (stopped at the time limit of make pnr)" in text,
+          "run stopped at the time limit fails and says so")
+
     code, text = report(write_run(work / "crash", finished=False))
     check(code != 0 and "did not finish normally" in text, "unfinished log fails")
 
@@ -313,14 +317,17 @@ def test_options(work):
           and not forbidden_in(result.stdout), "make pnr runs nextpnr without an allow option")
     check("report_pnr.py" in result.stdout and "nextpnr.status" in result.stdout and "version.txt" in result.stdout,
           "make pnr records exit status and version and runs the report")
+    check(re.search(r"timeout 5400 nextpnr-ecp5 ", result.stdout) is not None,
+          "make pnr stops nextpnr at its time limit of 5400 s")
 
     result = run(["make", "-n", "--no-print-directory", "pnr-seeds", f"BUILD={dry}"])
     result.stdout = joined(result.stdout)
     outputs = joined("".join((dry / "flow" / f"seed{seed}.out").read_text() for seed in (2, 1, 3, 4)
                              if (dry / "flow" / f"seed{seed}.out").exists()))
     seeds = sorted(re.findall(r"--seed (\d+)", outputs))
-    check(seeds == ["1", "2", "3", "4"] and not forbidden_in(outputs),
-          "make pnr-seeds runs four seeds without an allow option")
+    check(seeds == ["1", "2", "3", "4"] and not forbidden_in(outputs)
+          and len(re.findall(r"timeout 5400 nextpnr-ecp5 ", outputs)) == 4,
+          "make pnr-seeds runs four seeds without an allow option, each under the time limit")
     check(re.search(r"seed_table\.py --committed 3 .*seed1 .*seed2 .*seed3 .*seed4", result.stdout) is not None,
           "make pnr-seeds ends with the table of every seed")
 
