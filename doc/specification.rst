@@ -326,6 +326,12 @@ each of its crossings with its own copies of the FIFO hold, which release
 two cycles after the FIFO so a unit can drop a frame or burst that the hold
 has cut. Streams without ready (the stave, baseband, half-sample, beam and
 bin streams) stay inside the core domain and restart with it.
+A delay write that a core reset catches on the source side of its crossing
+is dropped there (a source reset of ``bus_sync``, table below),
+and the register file, back at its defaults, sends its whole delay table
+after the reset. ``make test-tb-resets-tx`` counts such a write as cut and
+checks that its entry is taken again after the reset and arrives; the run
+on commit 9a02132 cut one.
 
 What a reset of one domain does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -317,15 +317,31 @@ module domain_resets;
 
   // Follow every delay write from its port to the sequencer's table. A
   // write taken again to an entry whose last write never arrived counts as
-  // lost, because a later sweep would otherwise hide the loss.
+  // lost, because a later sweep would otherwise hide the loss. A core reset
+  // drops a write still on its source side of the crossing, and returns
+  // the register file's table to its defaults, which it then sends whole;
+  // such a write is counted as cut, and its entry must be taken again
+  // after the reset and arrive.
   logic [127:0] delay_pending = '0;
+  logic [127:0] delay_cut = '0;
   integer       delay_writes_taken = 0;
   integer       delay_writes_arrived = 0;
   integer       delay_writes_lost = 0;
+  integer       delay_writes_cut = 0;
+  integer       delay_cut_resent = 0;
   string        first_lost_delay = "";
 
   always @(posedge tb_top.dut.core_clk) begin
+    if (tb_top.dut.transmit.sequencer.core_reset && delay_pending != '0) begin
+      delay_writes_cut = delay_writes_cut + $countones(delay_pending);
+      delay_cut = delay_cut | delay_pending;
+      delay_pending = '0;
+    end
     if (tb_top.dut.proj_delay_valid && tb_top.dut.proj_delay_ready) begin
+      if (delay_cut[tb_top.dut.proj_delay_address]) begin
+        delay_cut[tb_top.dut.proj_delay_address] = 1'b0;
+        delay_cut_resent = delay_cut_resent + 1;
+      end
       if (delay_pending[tb_top.dut.proj_delay_address]) begin
         if (delay_writes_lost == 0)
           first_lost_delay = $sformatf("entry %0d, written again at %0.3f us", tb_top.dut.proj_delay_address,
@@ -1526,9 +1542,14 @@ module domain_resets;
                       delay_resets, delay_offers_at_release, delay_offers_taken, delay_take_cycles));
     end
     check(delay_pending == '0 && delay_writes_lost == 0, "delay_writes_reach_the_sequencer",
-          $sformatf("%0d writes taken, %0d arrived, %0d lost before the same entry was written again%s, %0d still on their way",
+          $sformatf("%0d writes taken, %0d arrived, %0d lost before the same entry was written again%s, %0d still on their way, %0d cut by a core reset",
                     delay_writes_taken, delay_writes_arrived, delay_writes_lost,
-                    first_lost_delay == "" ? "" : {" (first ", first_lost_delay, ")"}, $countones(delay_pending)));
+                    first_lost_delay == "" ? "" : {" (first ", first_lost_delay, ")"}, $countones(delay_pending),
+                    delay_writes_cut));
+    check(delay_cut == '0 && delay_cut_resent == delay_writes_cut,
+          "delay_writes_cut_by_core_reset_sent_again",
+          $sformatf("%0d cut, %0d of their entries taken again after the reset, %0d not yet", delay_writes_cut,
+                    delay_cut_resent, $countones(delay_cut)));
   endfunction
 
 endmodule

@@ -50,7 +50,7 @@ Runs outside CI:
 | `make pnr-seeds` | Seeds 1, 2, 3 (the committed seed) and 4 side by side, then one table of every clock of every seed |
 | `make crossings` | Routed delay of every clock crossing against its bound |
 | `make pack` | Place, route and pack a bitstream on the committed seed (part of `make release`) |
-| `make model` | Murphi models of the host protocol and the slot pipeline |
+| `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
@@ -95,79 +95,63 @@ place-and-route runs and a full-length ping shared the machine.
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
-| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 362 passed, `test-tb-resets-tx` 146 passed); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 57 passed; all three in the CI run on commit 331eef8); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
+| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, again on commit 9a02132); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 362 passed, `test-tb-resets-tx` 148 passed; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 57 passed; all three in the CI run on commit 331eef8); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). On this RTL `make test-tb-link-power` gave 162 passed, 2 failed: both power-ups held range zero at sample 176, but the target read test-tb-link's record, which a fresh build folder lacks; it now runs that case itself and was not run again |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
-| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca, the RTL of this checkout. It found the fan writer's request synthesized as a read, now fixed |
-| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca and again on commit 5584c64) |
-| Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s) |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`); no ping |
-| Full-device timing | Every clock and hold met on seed 3 of run 18, the committed seed, with the engine multipliers bound in rows (`runs/pnr_13`): core 123.1 MHz against 120. Seeds 1, 2 and 4 of the same run miss core only (108.5 to 112.9 MHz); see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), and 69 passed, 0 failed on commit df18a0c (fifth run) |
-| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 |
+| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca; not run on the RTL of this checkout (commit 314c613). It found the fan writer's request synthesized as a read, now fixed |
+| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca, on commit 5584c64 and on commit 9a02132) |
+| Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s); not run again since |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`, commit 5e438ea and earlier); no ping |
+| Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
+| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 and again on commit 9a02132 |
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 8, seed 3 (`runs/pnr_05`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) | Run 18, seed 1 | Run 18, seed 2 | Run 18, seed 3 (`runs/pnr_13`) | Run 18, seed 4 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| link | 120 MHz | 118.8 MHz | 158.8 MHz | 148.9 MHz | 152.6 MHz | 134.8 MHz | 147.8 MHz | 148.5 MHz | 151.8 MHz | 158.6 MHz |
-| core | 120 MHz | 70.1 MHz | 75.8 MHz | 75.8 MHz | 100.5 MHz | 109.2 MHz | 108.5 MHz | 112.9 MHz | 123.1 MHz | 109.8 MHz |
-| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 90.4 MHz | 102.4 MHz | 103.2 MHz | 106.4 MHz | 112.4 MHz | 110.3 MHz | 113.2 MHz |
-| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 166.2 MHz | 164.3 MHz | 160.2 MHz | 168.6 MHz | 166.8 MHz | 168.2 MHz | 178.9 MHz |
-| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 123.9 MHz | 129.2 MHz | 140.8 MHz | 130.5 MHz | 137.9 MHz | 129.3 MHz | 134.4 MHz |
-| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 109.1 MHz | 86.6 MHz | 105.9 MHz | 96.0 MHz | 107.4 MHz | 112.1 MHz | 98.3 MHz |
-| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) | Run 18, seed 3 (`runs/pnr_13`) | Run 19, seed 2 | Run 19, seed 3 (`runs/pnr_14`) | Run 19, seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| link | 120 MHz | 118.8 MHz | 158.8 MHz | 152.6 MHz | 134.8 MHz | 151.8 MHz | 153.8 MHz | 135.3 MHz | 143.5 MHz |
+| core | 120 MHz | 70.1 MHz | 75.8 MHz | 100.5 MHz | 109.2 MHz | 123.1 MHz | 126.2 MHz | 129.4 MHz | 126.2 MHz |
+| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 102.4 MHz | 103.2 MHz | 110.3 MHz | 114.1 MHz | 110.2 MHz | 112.5 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 164.3 MHz | 160.2 MHz | 168.2 MHz | 170.2 MHz | 180.4 MHz | 185.7 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 129.2 MHz | 140.8 MHz | 129.3 MHz | 135.2 MHz | 137.6 MHz | 131.7 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 86.6 MHz | 105.9 MHz | 112.1 MHz | 101.3 MHz | 105.7 MHz | 99.3 MHz |
+| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
 
-Run 18 (`runs/pnr_13`) is the netlist of commit df18a0c, the RTL of this
-checkout: 41,069 TRELLIS_COMB, 47,294 flip-flops, 157 DP16KD and 131
+Run 19 (`runs/pnr_14`) is the netlist of commit 314c613, the RTL of this
+checkout: 41,123 TRELLIS_COMB, 47,573 flip-flops, 157 DP16KD and 131
 MULT18X18D, placed with the 112 engine multipliers bound to seven
 neighbouring sites per engine in the multiplier rows
 (`constraints/dsp_plan.py`, which `make pnr` applies unless `DSP_PLAN=0`).
-All four seeds routed, and seeds 5 to 8 too. Seed 3, now the committed seed (and again through `make pnr-seeds` from a clean clone of commit 7c359a8, with the same figures), meets every clock
-and hold (worst core slack 0.208 ns, eth_tx 0.264 ns); seeds 1, 2 and 4
-miss core only, on 3, 2 and 11 endpoints (worst -0.883 ns, in the fan
-writer's bin FIFO, the command processor, the table checker and one
-engine). Routed crossings on seed 3: 13 domain pairs synchronized, worst
-2.93 ns, with the core and sdram resets traced through their global
-buffers (`make crossings`, 13 passed). Without the plan, three of eight
-seeds of the same netlist routed, with core at 103.2 to 110.4 MHz. The
-columns of runs 9, 10 and 16 and the records of runs 13 to 17 are in
-`runs/pnr_06` to `runs/pnr_13`.
+Seeds 2, 3 (the committed seed) and 4 meet every clock and hold, so the
+sign-off rule of the committed seed and one of three others is met. Worst
+core slack 0.407, 0.603 and 0.406 ns. Routed crossings on each of the three:
+13 domain pairs synchronized, every one within its bound, with the core
+and sdram resets traced through their global buffers (`make crossings`, 13
+passed). Seeds 1, 5 and 6 did not converge in router2 (at least 3,987,
+1,487 and 809 overused wires, rising again) and were stopped after 80
+minutes; `make pnr` now stops a seed at 90 minutes. The fourth timing round
+that made this netlist registered a cycle ahead the decisions that the
+survey of run 18's eight seeds found within 0.6 ns of failing (expander
+swap select, engine write enables, fan writer bin room, command processor
+reply and classify, register bus decode, stream control slot flags, table
+checker send slot). Run 18 (`runs/pnr_13`, commit df18a0c) met on seed 3
+only, core 108.5 to 117.4 MHz on seven other seeds.
 
-Run 16 (`runs/pnr_12`) was the netlist of commit 5584c64: 41,054 TRELLIS_COMB, 47,279 flip-flops, 157 DP16KD and 131
-MULT18X18D. Seeds 4 and 6 routed; seeds 1, 2, 3 and 5 did not converge in
-router2 and were stopped. On seed 4 every clock but core (109.2 MHz) meets
-its constraint and hold shows no violation; 34 core endpoints fail (worst
--0.825 ns) in the beam expander's marker line, the register file's address
-decode and two engine paths. On seed 6 core is 99.4 MHz and sdram 83.2 MHz
-(a merger multiplier placed far from its weight register). Routed
-crossings on seed 4: 13 domain pairs synchronized, worst 4.06 ns, and two
-failures of the check on the core and sdram resets that pass through
-their global buffers into the other domain's reset synchronizer. Runs 13
-and 14 are in `runs/pnr_10` and `runs/pnr_11`.
-
-Run 11 was the netlist of commit e7067e3, on the committed seed 1: 41,300 TRELLIS_COMB, 46,623 flip-flops,
-157 DP16KD and 131 MULT18X18D. Every clock but core meets its constraint
-and hold shows no violation. Its routed clock crossings were checked
-(`make crossings`): 13 domain pairs synchronized, worst 6.81 ns against
-8.33 ns, no fault. Seed 2 of the same netlist routed too, with core at
-80.6 MHz and eth_tx at 122.6 MHz; seeds 3 to 5 were stopped while router2
-still had overused wires. `make survey` lists 107 failing core
-endpoints on seed 1 (worst -1.618 ns), against 1,268 in run 9. They lie in
-the command processor's register write enables, the half-band's sample
-count and the stream control's slot decision, and on seed 2 in a detector
-multiplier placed far from its registers (`runs/pnr_08`). Out of context
-every unit reaches about a third above its clock; the table is in the
-specification ("Timing").
+Every earlier full-device run, failed ones too, is recorded in
+`runs/pnr_01` to `runs/pnr_13` with its cause, fix and report lines. Out of
+context every unit but the beam path reaches about a third above its
+clock; the table is in the specification ("Timing").
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| The core clock meets its constraint on one seed of four | Run 18 (`runs/pnr_13`, commit df18a0c, engine multipliers bound in rows): seed 3 gives 123.1 MHz and meets every clock and hold, seeds 1, 2 and 4 give 108.5, 112.9 and 109.8 MHz with 3, 2 and 11 failing core endpoints (worst -0.883 ns) in the fan writer's bin FIFO, the command processor's write to the register file, the table checker and one engine. Seeds 5 to 8 with the plan give 113.5, 116.9, 105.7 and 117.4 MHz, every other clock met. The sign-off rule asks for the committed seed and one of three others, so `make pnr-seeds` fails on this netlist. Earlier attempts: the beam path's control (run 4), registered block RAM reads and one-boundary paths (runs 5 to 8), reset copies (run 10), timing-survey rounds (runs 11, 12, 15, 16), resets on global lines (runs 13 and 14), and the multiplier plan (run 18) |
+| router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it |
+| The beam path misses its out-of-context figure | 138.4 MHz core against 160 (`make ooc-beam`, router2, commit 314c613): the record FIFO's read-side reset hold through its pop into the read address of thirteen block RAMs, 6.1 ns of the 7.2 ns in routing. The hold term is redundant with the FIFO's empty flag, which the same hold resets, and could be dropped in a later round; on the full device no record FIFO path comes within 0.6 ns of failing on seeds 2, 3 and 4 of run 19 |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |

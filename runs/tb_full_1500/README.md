@@ -121,3 +121,21 @@ PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
 PASS fan_0_bins_equal  2560000 of 2560000 bytes
 69 passed, 0 failed
 ```
+
+## Sixth run, after the fourth timing round
+
+Commit 314c613, the RTL of run 19, registers a cycle ahead the decisions of
+the beam control, engines, command processor, register file, fan writer
+and table checker, and an access of the register bus takes six core
+cycles instead of five. `make test-tb-full` on it, from a clean clone,
+simulated 404.5 ms in 10,022 s of wall time (4,843 core cycles per
+second, one thread) beside place-and-route runs and CI.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS top_full_1500_within_time  10029 s of 21600 s
+PASS beams_0_bit_equal  all equal
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+69 passed, 0 failed
+```
