@@ -683,7 +683,8 @@ through its DCCA to the flip-flop that drives it, and its delay is the
 arrival at the destination flip-flop from that flip-flop's clock edge,
 which includes the route into the DCCA. ``make release`` runs it on four
 seeds. On run 1 it found design review R28. On run 18, seed 3, it passed
-every pair (13 passed, worst 2.93 ns).
+every pair (13 passed, worst 2.93 ns), and on run 19 it passed every pair
+on each of seeds 2, 3 and 4 (13 passed).
 
 A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in
@@ -1379,9 +1380,11 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Core clock met on one seed of four      Run 18 meets every clock on seed 3 (core
-                                        123.1 MHz); seeds 1, 2 and 4 miss core by
-                                        up to 0.883 ns on 2 to 11 endpoints
+Half the seeds do not route            Run 19 meets every clock on seeds 2, 3 and
+                                        4 (core 126.2 to 129.4 MHz); router2 does
+                                        not converge on seeds 1, 5 and 6
+Beam path below its figure out of       138.4 MHz core against 160: the record
+context                                 FIFO's pop into its block RAM address
 Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
 plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the

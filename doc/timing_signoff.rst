@@ -65,8 +65,11 @@ The seed table passes when all four seeds are reported, the committed seed
 three does. A seed that crashes or never routes keeps its row, with its
 first failure. The committed seed is 3 because it is the seed on which the
 netlist of commit df18a0c met every clock and hold with the multiplier plan
-(run 18, ``runs/pnr_13``). ``make pack`` routes it for the bitstream of a
-release.
+(run 18, ``runs/pnr_13``); on the netlist of commit 314c613 it meets again,
+with seeds 2 and 4 (run 19, ``runs/pnr_14``). ``make pnr`` stops a seed
+after ``PNR_TIME_LIMIT`` seconds (5,400 by default), and the table then
+gives the seed no result and fails its check that every seed is reported.
+``make pack`` routes the committed seed for the bitstream of a release.
 
 How nextpnr checks hold
 -----------------------

@@ -81,12 +81,15 @@ Runs outside CI:
 
 ## Status
 
-Figures name the run or command that made them. Unless a row names a run,
-they come from commit df18a0c, the RTL of this checkout (later commits
-change one RTL comment, the tests, the flow and the documents). Every suite
-of `make ci` passed in one run of `.ci/run` on commit b326133 from a clean
-clone with an empty HOME: 3,062 passed, 0 failed in 963 s, while
-place-and-route runs and a full-length ping shared the machine.
+Figures name the run or command that made them. Unless a row names a run
+or commit, they come from commit 314c613, the RTL of this checkout (later
+commits change the tests, the flow and the documents). Every suite of
+`make ci` passed in one run of `.ci/run` on commit 4088dcf from a clean
+clone with an empty HOME: 3,229 passed, 0 failed in 1,062 s, while
+place-and-route runs, a gate-level run and a four-state build shared the
+machine. The same run on commit 9a02132 had failed one check of
+`test-tb-resets-tx` (a delay write cut by a core reset, now counted as
+such; see the specification's reset section).
 
 | Item | Status |
 |---|---|
@@ -96,15 +99,15 @@ place-and-route runs and a full-length ping shared the machine.
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, again on commit 9a02132); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 362 passed, `test-tb-resets-tx` 148 passed; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 57 passed; all three in the CI run on commit 331eef8); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
-| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). On this RTL `make test-tb-link-power` gave 162 passed, 2 failed: both power-ups held range zero at sample 176, but the target read test-tb-link's record, which a fresh build folder lacks; it now runs that case itself and was not run again |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 364 passed, `test-tb-resets-tx` 148 passed, in the CI run on commit 4088dcf; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 58 passed in the same CI run); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
+| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). On the RTL of commit 27f540f `make test-tb-link-power` gave 162 passed, 2 failed: both power-ups held range zero at sample 176, but the target read test-tb-link's record, which a fresh build folder lacks; it now runs that case itself and was not run again |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca; not run on the RTL of this checkout (commit 314c613). It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca, on commit 5584c64 and on commit 9a02132) |
 | Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s); not run again since |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`, commit 5e438ea and earlier); no ping |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`) up to commit 5e438ea; no ping. It no longer builds (see known issues) |
 | Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 and again on commit 9a02132 |
@@ -150,11 +153,12 @@ clock; the table is in the specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it |
+| router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it. `make pnr-seeds` from a clean clone of commit 9a02132 therefore ends with 5 passed, 1 failed: seed 1 has no complete result, while the committed seed 3 and seeds 2 and 4 meet every clock and hold |
 | The beam path misses its out-of-context figure | 138.4 MHz core against 160 (`make ooc-beam`, router2, commit 314c613): the record FIFO's read-side reset hold through its pop into the read address of thirteen block RAMs, 6.1 ns of the 7.2 ns in routing. The hold term is redundant with the FIFO's empty flag, which the same hold resets, and could be dropped in a later round; on the full device no record FIFO path comes within 0.6 ns of failing on seeds 2, 3 and 4 of run 19 |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
+| `make xcheck-tb` does not build on the RTL of this checkout | Icarus 13 rejects a part-select of a function's result in `rtl/host/datagram_sender.sv` (line 140, the per-lane header field copies); Verilator and Yosys accept it. A named word in between would serve, but it changes the netlist of the closing run, so it was left for the next timing run (the line came in with commit b0af013; found on commit 9a02132) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
@@ -163,4 +167,4 @@ clock; the table is in the specification ("Timing").
 | Top-level fan comparison matches fans to pings by ping number | Ping numbers restart after a tx reset, so a fan of an uncompared ping could be checked against an earlier ping of the same number; the tx reset case waits one more ping to avoid it |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on commit 314c613 seed 1 gives 200.2 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every routed seed of run 19 (170.2 to 185.7 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 and 1,062 s (3,229 passed) on commit 4088dcf, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |

@@ -121,8 +121,29 @@ of the closing run and was left for a later round. With router1, which
 unrouted after 20 minutes; the beam netlists with only the chain change or
 only the control change reached 166.3 and 164.9 MHz with router1.
 
+## make pnr-seeds from a clean clone
+
+`make pnr-seeds` from a clean clone of commit 9a02132 (the RTL of 314c613
+with the time limit in the flow) gave seeds 2, 3 and 4 with the same
+figures as above, and stopped seed 1 at the 90-minute limit:
+
+```
+seed       link     core    sdram   eth_rx   eth_tx       tx   hold  result
+target    120.0    120.0    100.0    125.0    125.0     51.2
+1             -        -        -        -        -        -      -  fails: nextpnr exit status 124 (stopped at the time limit of make pnr) (+1 more)
+2        153.8    126.2    114.1    170.2    135.2    101.3       0  meets
+3        135.3    129.4    110.2    180.4    137.6    105.7       0  meets
+4        143.5    126.2    112.5    185.7    131.7     99.3       0  meets
+FAIL seed 1 has no complete result
+PASS committed seed 3 meets every clock and hold
+PASS 2 of 3 other seeds meet every clock and hold (2, 4)
+5 passed, 1 failed
+```
+
+The target fails on its own rule that every seed has a complete result;
+the timing rule of the committed seed and one of three others passes.
+
 ## Unchecked
 
-- `make pnr-seeds` from a clean clone of the commit: see below.
 - Crossings were not run on seeds 1, 5 and 6, which did not route.
 - `make pack` was not run.
