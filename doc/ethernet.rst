@@ -266,6 +266,7 @@ select that changes nothing, while the slot becomes ``ACTIVE`` in those
 cycles and the beam path treats it as a select of the active slot. Neither
 race is covered by the testbench, whose slot model applies a select in the
 cycle in which it arrives.
+
 * IPv4 frames with options, fragments or a wrong header checksum are dropped,
   and so are UDP datagrams with a wrong nonzero checksum and echo requests
   with a wrong ICMP checksum. Data payloads that arrive while no session is

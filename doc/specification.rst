@@ -1380,7 +1380,7 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Half the seeds do not route            Run 19 meets every clock on seeds 2, 3 and
+Half the seeds do not route             Run 19 meets every clock on seeds 2, 3 and
                                         4 (core 126.2 to 129.4 MHz); router2 does
                                         not converge on seeds 1, 5 and 6
 Beam path below its figure out of       138.4 MHz core against 160: the record
