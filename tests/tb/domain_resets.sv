@@ -333,8 +333,7 @@ module domain_resets;
 
   always @(posedge tb_top.dut.core_clk) begin
     if (tb_top.dut.transmit.sequencer.core_reset && delay_pending != '0) begin
-      // An entry already cut and not yet taken again is counted once
-      delay_writes_cut = delay_writes_cut + $countones(delay_pending & ~delay_cut);
+      delay_writes_cut = delay_writes_cut + $countones(delay_pending);
       delay_cut = delay_cut | delay_pending;
       delay_pending = '0;
     end
