@@ -115,7 +115,9 @@ module async_fifo #(
     .clk(rd_clk), .reset(rd_hold), .d(wr_gray_shown), .q(wr_gray_at_rd)
   );
 
-  assign head_valid     = !empty && !rd_hold;
+  // The read-side hold resets empty with the pointers, so empty alone
+  // keeps the head hidden while it is held
+  assign head_valid     = !empty;
   assign pop            = head_valid && head_ready;
   assign head_level     = wr_binary_at_rd - rd_binary;
   assign rd_binary_step = rd_binary + 1'b1;

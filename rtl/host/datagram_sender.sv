@@ -113,6 +113,12 @@ module datagram_sender
     endcase
   endfunction
 
+  function automatic logic [7:0] header_byte(input logic [3:0] index, input int lane);
+    logic [31:0] field;
+    field = header_field(index);
+    return field[8*lane +: 8];
+  endfunction
+
   // Step the header index
   logic [3:0] header_index_next;
 
@@ -137,7 +143,7 @@ module datagram_sender
     end
 
     always_ff @(posedge clk) begin
-      header_data[8*lane +: 8] <= header_field(index_copy)[8*lane +: 8];
+      header_data[8*lane +: 8] <= header_byte(index_copy, lane);
     end
   end
 
