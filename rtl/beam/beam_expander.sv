@@ -589,6 +589,10 @@ module beam_expander
     end
   end
 
+  marker_t marker_early;
+
+  assign marker_early = marker_line[CHAIN_LATENCY-2];
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -596,9 +600,9 @@ module beam_expander
       tap_serial_table <= '0;
       tap_serial_flags <= '0;
     end else begin
-      tap_serial_desc  <= marker_line[CHAIN_LATENCY-2].serial;
-      tap_serial_table <= marker_line[CHAIN_LATENCY-2].serial;
-      tap_serial_flags <= marker_line[CHAIN_LATENCY-2].serial;
+      tap_serial_desc  <= marker_early.serial;
+      tap_serial_table <= marker_early.serial;
+      tap_serial_flags <= marker_early.serial;
     end
   end
 

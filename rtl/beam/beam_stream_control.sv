@@ -192,7 +192,7 @@ module beam_stream_control
     logic committed, pending, loading, active, checking, writable, rejected;
   } slot_flags_t;
 
-  slot_flags_t stage_flags [0:3];
+  slot_flags_t [3:0] stage_flags;
   slot_state_t stage_state [0:3];
 
   function automatic slot_flags_t flags_of(input slot_state_t kind);
@@ -245,9 +245,12 @@ module beam_stream_control
         stage_state[slot] = SLOT_LOADING;
         stage_flags[slot] = flags_of(SLOT_LOADING);
       end
-      if (abandon_take && spare_hot[slot]) begin
-        stage_state[slot] = pending_valid ? SLOT_COMMITTED : SLOT_PENDING;
-        stage_flags[slot] = flags_of(pending_valid ? SLOT_COMMITTED : SLOT_PENDING);
+      if (abandon_take && spare_hot[slot] && pending_valid) begin
+        stage_state[slot] = SLOT_COMMITTED;
+        stage_flags[slot] = flags_of(SLOT_COMMITTED);
+      end else if (abandon_take && spare_hot[slot]) begin
+        stage_state[slot] = SLOT_PENDING;
+        stage_flags[slot] = flags_of(SLOT_PENDING);
       end
     end
     stage_pending_valid = pending_valid && !load_take;

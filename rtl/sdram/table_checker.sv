@@ -122,7 +122,13 @@ module table_checker
       else            message_slot <= first_pending;
     end
 
-    assign message_words[16*quarter +: 16] = pending_words[message_slot][16*quarter +: 16];
+    logic [3:0][15:0] slot_quarters;
+
+    for (genvar s = 0; s < 4; s++) begin : quarters
+      assign slot_quarters[s] = pending_words[s][16*quarter +: 16];
+    end
+
+    assign message_words[16*quarter +: 16] = slot_quarters[message_slot];
   end
 
   for (genvar s = 0; s < 4; s++) begin : slot_words
