@@ -10,9 +10,16 @@ fault or mode change, and a minor one costs margin or clarity only. Rows
 marked open are not fixed yet and stand in the known issues of the
 `specification <specification.rst>`__.
 
+The last column names each test by its make target and by the check or
+case that shows the failing case, quoted as the test prints it. A target
+runs in CI unless the cell says otherwise. ``make release`` runs the
+targets marked release, and you run those marked outside CI and the
+release by hand. A cell that begins with None says why no test judges the
+case.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 38 30 18
+   :widths: 5 8 31 26 30
 
    * - No.
      - Severity
@@ -28,8 +35,10 @@ marked open are not fixed yet and stand in the known issues of the
      - 2,048-record FIFO, read ahead into the next ping, guaranteed share
        for the table stream, and the loader runs every table against the
        FIFO model. The rate was later raised to 150 (R17).
-     - ``make test-tables``, ``make test-sdram``, ``make test-beam``
-       (case ``underflow``)
+     - ``make test-tables``, checks "FIFO figures of the worst table" and
+       "loader rejects an underflowing table". ``make test-sdram``, check
+       "table stream gets 600 of every 1,000 cycles". ``make test-beam``, case
+       underflow, check "ping 1 ends flagged underflow".
    * - R2
      - Serious
      - Rounding the envelope to a whole baseband sample loses 0.4 to
@@ -38,7 +47,11 @@ marked open are not fixed yet and stand in the known issues of the
      - Interpolation between stave samples in every engine, delays rounded
        to the quantum. Measured later at 0.43 dB mean and 0.77 dB worst, so
        interpolation alone on the 10 µs grid was not enough (R15).
-     - ``make qstudy-tables`` (``runs/delay_quantum.md``)
+     - ``make test-modeltest``, test
+       "test_point_target_against_exact_beamformer" (ten targets, 8-cycle
+       pulse), and ``make test-tables``, check "study point meets the bar". The
+       nearest-sample and 10 µs figures come from ``make qstudy-tables``
+       (outside CI and the release), recorded in ``runs/delay_quantum.md``.
    * - R3
      - Serious
      - A register-driven tx reset after every pulse clears the duty
@@ -46,8 +59,12 @@ marked open are not fixed yet and stand in the known issues of the
        and power-up do the same.
      - Limiter level outside every reset, starting at ``HMAX`` at
        configuration.
-     - ``make test-tx`` (tx reset in mid-pulse, refused pulses),
-       ``make synth-tx`` (no reset reaches the level)
+     - ``make test-tx``, checks "tx reset in mid-pulse ended the pulse", "after
+       a tx reset: a 400-cycle pulse refused" and "power-up: long pulses
+       refused until cool-down". ``make test-tb-duty``, checks
+       "duty_later_pings_refused", "duty_pinging_after_tx_reset" and
+       "duty_pinging_after_tcxo_stop" (PLL C lock loss). ``make synth-tx``
+       (outside CI and the release), check "no reset reaches the level".
    * - R4
      - Serious
      - The link drops just before the sync edge of ping k. Ping k fires and
@@ -56,8 +73,9 @@ marked open are not fixed yet and stand in the known issues of the
        ping's sector.
      - Ping sync carries the ping number, the board echoes it in the marked
        frame, and the core pairs by number and counts orphans.
-     - ``make test-ddc`` (``tests/ddc/tb_ping.sv``), ``make test-tx``
-       (descriptor numbers match ping sync)
+     - ``make test-ddc``, ping tracker check "orphan descriptor 4 dropped, ping
+       5 paired" (a descriptor whose mark never came). ``make test-tx``, check
+       "one descriptor per ping, numbers match ping sync".
    * - R5
      - Serious
      - A dropped ping leaves last sweep's fan of its sector in the buffer,
@@ -66,9 +84,14 @@ marked open are not fixed yet and stand in the known issues of the
      - Fan header with ping, sweep, sector and validity. The merger needs a
        valid fan of every sector from the current sweep, or abandons the
        volume. Sector order changes only at a sweep boundary.
-     - ``make test-tx`` (sector order), ``make test-fan`` (header),
-       ``make test-fan2`` (abandoned volumes counted, merged volumes
-       bit-equal to the model)
+     - ``make test-tx``, check "sectors follow SECTOR_ORDER, changed only at
+       sweep boundaries". ``make test-fan``, check "256 beams header" (ping,
+       sweep, sector and validity). ``make test-fan2``, merger bench with a
+       stale fan, an invalid fan and a missing ping, checks "abandoned volumes
+       counted" and "merged volumes bit-equal to the model".
+       ``make test-modeltest``, tests
+       "test_stale_fan_of_earlier_sweep_is_not_merged" and
+       "test_repeated_sector_is_abandoned".
    * - R6
      - Serious
      - 150 m needs 214 ms of listening at 1,400 m/s against 200 ms at five
@@ -77,7 +100,11 @@ marked open are not fixed yet and stand in the known issues of the
      - Defaults kept (five pings a second, 5,000 bins of 40 µs), first
        overlapping bin in every fan header, ping period set by the host.
        The arithmetic is in the specification.
-     - ``model/sonar/fans.py``. The RTL field is wrong (R24)
+     - ``make test-modeltest``, test "test_first_overlapping_bin" (20,000
+       samples and 5,000 bins give 4,996). ``make test-fan``, check "280 beams
+       header" (overlap field). ``make test-tx``, check "ping period follows
+       PING_SAMPLES of each ping". The listening-time arithmetic is a document
+       fix with no test.
    * - R7
      - Moderate
      - A link reset alone at write pointer 37 of a 64-deep FIFO leaves the
@@ -87,25 +114,33 @@ marked open are not fixed yet and stand in the known issues of the
      - A reset on either side holds both FIFO pointers until both sides are
        out of reset, frame FIFOs commit whole frames, and the watchdog
        holds the link domain in reset while its clock is absent.
-     - ``make test-link`` (no stale frame after a link reset),
-       ``make test-host`` (eth_rx reset in mid-frame), ``make test-tx``
-       (absent link clock)
+     - ``make test-common``, check "no stale word after either reset, order
+       kept". ``make test-link``, check "no stale frame after the link reset".
+       ``make test-host``, checks "eth_rx reset in mid-frame: no reply" and
+       "eth_rx reset in mid-frame: command not executed".
+       ``make test-clock-reset``, checks "link reset at once when its clock is
+       absent" and "link held while its clock is absent". ``make test-tx``,
+       check "absent link clock seen".
    * - R8
      - Moderate
      - The host rewrites a selected slot whose initial delays are loaded,
        and the next ping starts from old delays with new records.
      - A slot is writable only while idle, a write clears its commit, and
        only a committed slot can be selected.
-     - ``make model`` (slot pipeline model), ``make test-host`` (no slot
-       write reached a busy slot)
+     - ``make test-host``, checks "SLOT_WRITE while PENDING is SLOT_BUSY",
+       "SLOT_WRITE while ACTIVE is SLOT_BUSY", "write clears the commit, so
+       select fails" and "no slot write reached a busy slot". ``make model``
+       (release, outside CI), slot pipeline invariant "selected and streamed
+       slots hold checked contents".
    * - R9
      - Moderate
      - The link is lost at sample 100, the stream never ends, the spare
        bank is never loaded, and the next ping starts from stale delays.
      - The stream is flushed on a dropped ping or a lost link, and a spare
        bank that is not loaded at the boundary drops the ping.
-     - ``make test-beam`` (not-loaded pings, link lost in mid-ping with
-       the stream flushed)
+     - ``make test-beam``, case linklost, checks "ping 0 dropped as not loaded
+       with no beams", "ping 2 ends flagged link lost", "stream flushed after
+       the link loss" and "ping 3 beams bit-equal".
    * - R10
      - Moderate
      - A stave that joins the aperture after 1 m keeps its 1 m delay and
@@ -113,19 +148,24 @@ marked open are not fixed yet and stand in the known issues of the
        1.2 dB.
      - The initial delay of a stave is its delay where it joins the
        aperture.
-     - ``make test-tables``, case ``aperture_1500``
+     - ``make test-tables``, checks "late joins and aperture records" (a wrong
+       join planted beside it must fail), "codes with growing aperture" and
+       "chain peaks of aperture_1500".
    * - R11
      - Moderate
      - The link FIFO as one 1,024-bit vector needs 29 block RAMs against 8.
      - One 36-bit FIFO per lane, four words per frame, aligned in the core.
-     - ``make synth-link`` (8 DP16KD)
+     - None judges it. ``make synth-link`` (outside CI and the release) prints
+       the receiver's block RAMs (8 DP16KD) against no bar, and the synthesis
+       report of ``make synth-pack`` checks only the device total of 208.
    * - R12
      - Moderate
      - Two banks of 1,120 18-bit delays in 1,024 × 18 blocks share a block
        between banks, so the bank loader fights the read-modify-write.
      - 9-bit codes with an offset of 256, one 2,048 × 9 block per bank.
-     - ``make synth-beam``, ``make test-beam`` (no loader write met a
-       write-back)
+     - ``make test-beam``, check "no loader or popper write met a write-back or
+       clear". ``make synth-beam`` (outside CI and the release), check "at most
+       104 block RAMs". No check counts the blocks of each bank.
    * - R13
      - Moderate
      - The one-fifth SDRAM target holds only on average. Early in a ping the
@@ -133,14 +173,17 @@ marked open are not fixed yet and stand in the known issues of the
        about 70 % of usable, and host uploads can pass 100 %.
      - The average is taken over one ping period, volume reads are paced,
        and the table stream and snapshot capture have guaranteed shares.
-     - ``make test-sdram`` (worst 1,000-cycle windows 640 and 150 words)
+     - ``make test-sdram``, checks "table stream gets 600 of every 1,000
+       cycles" and "snapshot capture gets 100 of every 1,000 cycles".
+       ``make test-fan2``, check "gap between datagrams at least VOLUME_PACE".
+       The averaging window is a document fix with no test.
    * - R14
      - Moderate
      - Ping sync and the sample clock change on the same edge, so the board
        can latch a ping on either of two samples 625 ns apart.
      - Ping sync changes on the falling edge of the sample clock, half a
        period before the edge it marks.
-     - ``make test-tx`` (ping sync changes only on the falling edge)
+     - ``make test-tx``, check "ping sync changes only on the falling edge".
    * - R15
      - Serious
      - Linear interpolation between 10 µs samples loses more than rounding
@@ -151,8 +194,12 @@ marked open are not fixed yet and stand in the known issues of the
      - Half-band midpoint ahead of the stave buffers and interpolation on
        the 5 µs grid, 0.38 dB worst (0.44 dB at 280 beams). The bar holds
        from 8 carrier cycles.
-     - ``make qstudy-tables`` (``runs/delay_quantum.md``), ``make
-       test-ddc``, ``make test-beam``
+     - ``make test-modeltest``, test
+       "test_point_target_against_exact_beamformer" (8-cycle pulse, 256 and 280
+       beams). ``make test-ddc``, check "half-samples equal model halfband".
+       ``make test-beam``, check "ping 0 beams bit-equal". The worst figures
+       over 819 targets come from ``make qstudy-tables`` (outside CI and the
+       release), recorded in ``runs/delay_quantum.md``.
    * - R16
      - Serious
      - The lanes start writing their FIFOs at the first frame end after
@@ -163,7 +210,8 @@ marked open are not fixed yet and stand in the known issues of the
      - Each lane discards frames until a marked frame heads its FIFO, the
        lanes start together, and a later mark that the lanes disagree on
        starts the alignment again.
-     - ``make test-link`` (lane 3 one frame late, found at the next mark)
+     - ``make test-link``, checks "late lane found at the next mark" and
+       "stream recovered at that mark" (lane 3 one frame late).
    * - R17
      - Serious
      - On the plan's own figures (a first boundary of 280 records, then
@@ -174,9 +222,11 @@ marked open are not fixed yet and stand in the known issues of the
        SDRAM cycles). On the real tables the worst level is 1,646 of
        2,048 (280 beams, 1,400 m/s), and the loader model in
        ``model/sonar/loader.py`` rejects any table that would underflow.
-     - ``make test-tables``, ``make test-sdram`` (table stream 640 words in
-       the worst window), ``make test-fan2`` (table checker against the
-       loader model)
+     - ``make test-tables``, checks "FIFO figures of the worst table" and
+       "loader rejects the worst table below its rate". ``make test-sdram``,
+       check "table stream gets 600 of every 1,000 cycles". ``make test-fan2``,
+       table checker cases "prefetch FIFO underflow" and "worst table, 280
+       beams at 1,400 m/s" against the loader model.
    * - R18
      - Moderate
      - A maximum-delay constraint on a clock crossing has no effect in
@@ -186,8 +236,11 @@ marked open are not fixed yet and stand in the known issues of the
        report of a routed run and checked against the bounds of the
        specification, and any crossing that is not listed there or does not
        run flip-flop to flip-flop fails.
-     - ``make crossings`` (``scripts/check_crossings.py``), which found R28
-       in run 1
+     - ``make crossings-seeds`` (release, outside CI) on every routed seed.
+       ``runs/pnr_14`` records 13 passed on seeds 2, 3 and 4. In CI,
+       ``make test-flowcheck`` runs the check on synthetic routed runs, checks
+       "LUT into another domain's flip-flop fails" and "reset through a DCCA
+       over its bound fails".
    * - R19
      - Serious
      - With sequence numbers and no sessions, a restarted host whose first
@@ -195,8 +248,12 @@ marked open are not fixed yet and stand in the known issues of the
        duplicate from before the restart can run twice.
      - Sessions opened by ``OPEN`` with a host nonce. Commands of an old
        session get ``BAD_SESSION``.
-     - ``make test-host`` (restarted host opens a new session, old session
-       refused, delayed duplicate not executed)
+     - ``make test-host``, checks "restarted host opens a new session", "old
+       session is answered BAD_SESSION" and "delayed duplicate of an earlier
+       command is not executed". ``make test-modeltest``, test
+       "test_new_open_ends_old_session". ``make model`` (release, outside CI),
+       the host protocol run with ``NEXT_ONLY`` false must print "command ran
+       twice".
    * - R20
      - Serious
      - Without the nonce in the ``OPEN`` reply, a delayed reply to an earlier
@@ -204,8 +261,12 @@ marked open are not fixed yet and stand in the known issues of the
        to the old host, and the new host's first command gets that reply.
      - The reply echoes the nonce, and a host takes only the reply that
        carries its own.
-     - ``make model`` (the run with ``CHECK_NONCE`` false gives the trace),
-       ``make test-host`` (echoed nonce checked on every open)
+     - ``make test-modeltest``, test
+       "test_delayed_open_reply_is_ignored_by_host". ``make test-host``
+       compares the echoed nonce in "OPEN opens a session" and "restarted host
+       opens a new session", but replays no delayed reply. ``make model``
+       (release, outside CI), the host protocol run with ``CHECK_NONCE`` false
+       must print "host took a session of another host".
    * - R21
      - Serious
      - The first limiter let the first pulse fire 31,744 ticks after
@@ -213,7 +274,7 @@ marked open are not fixed yet and stand in the known issues of the
        cool-down of 1,587,200 ticks.
      - Arming flag outside every reset, set when the level first reaches
        zero. No pulse starts before it is set.
-     - ``make test-tx`` (first 400-cycle pulse waits for the cool-down)
+     - ``make test-tx``, check "first 400-cycle pulse waits for the cool-down".
    * - R22
      - Minor
      - A ``pulse_sync`` whose source, or whose destination, is reset while
@@ -221,9 +282,9 @@ marked open are not fixed yet and stand in the known issues of the
      - ``pulse_sync`` holds each side while the other is in reset. A pulse
        sent during a destination reset, or within three source cycles after
        it, is dropped instead.
-     - ``make test-common`` (``tests/link/tb_common.sv`` shows the false
-       pulse on the cell before the fix), ``make test-tx`` (link losses
-       counted in the core domain)
+     - ``make test-common``, checks "source reset with the toggle set gives 0
+       pulses" and "destination reset with the toggle set gives 0 pulses".
+       ``make test-tx``, check "link losses counted in the core domain".
    * - R23
      - Serious
      - The fan writer ignores ``wr_ready`` of its FIFO. Write ``CONTROL``
@@ -237,8 +298,9 @@ marked open are not fixed yet and stand in the known issues of the
        counts it once in ``ping_overflow``, so no header is written. The
        sdram side discards entries until a complete start sequence and
        never asks for zero words.
-     - ``make test-fan`` (sdram reset in mid-ping, a ping start pushed in
-       the first cycle after it)
+     - ``make test-fan``, checks "reset ping counted through ping_overflow",
+       "reset ping writes nothing", "ping started just after reset header" and
+       "no write outside the fan after reset".
    * - R24
      - Moderate
      - ``PING_SAMPLES`` = 20,000, ``BINS`` = 5,000. The fan writer put
@@ -247,7 +309,11 @@ marked open are not fixed yet and stand in the known issues of the
        mark. The field was also not limited to ``BINS``.
      - The field is now ``min(BINS, ceil(PING_SAMPLES / 4) − 4)``, as in
        ``model/sonar/fans.py``.
-     - ``make test-fan`` (overlap field of four pings against the model)
+     - ``make test-fan``, checks "256 beams header", "280 beams header",
+       "overflowed ping header" and "ping after overflow header", whose overlap
+       fields (6, 4, 0 and 3) come from the model, the first limited to
+       ``BINS``. ``make test-modeltest``, test "test_first_overlapping_bin"
+       (20,000 and 5,000 give 4,996).
    * - R25
      - Moderate
      - Slot 0 is ``ACTIVE`` and slot 1 ``PENDING``, and the host selects
@@ -257,17 +323,18 @@ marked open are not fixed yet and stand in the known issues of the
        next ping.
      - The beam path returns the pending slot to ``COMMITTED`` when the
        active slot is selected and no slot is loading.
-     - ``make test-beam`` (``tests/beam/tb_slot_states.sv``, select of the
-       active slot with a slot pending, during a reload and while another
-       slot loads)
+     - ``make test-beam``, slot state bench, checks "select of the active slot
+       cancels the pending one", "select of the active slot during its reload
+       cancels" and "select of the active slot while another loads is refused".
    * - R26
      - Minor
      - The plan's block RAM budget of 118 omits the engines' weight RAMs
        and the second copy of each stave buffer. The whole design needs
        157 of 208.
      - None needed. The budget closes with 51 blocks to spare.
-     - ``make synth`` (157 DP16KD), ``make synth-beam`` (100 DP16KD in the
-       beam path)
+     - The synthesis report of ``make synth-pack`` checks the design against
+       the device (DP16KD at most 208). ``make synth-beam`` (outside CI and the
+       release), check "at most 104 block RAMs".
    * - R27
      - Minor
      - The link receivers take 5,750 LUT4 equivalents against an estimate
@@ -275,7 +342,9 @@ marked open are not fixed yet and stand in the known issues of the
        end in every cycle.
      - None needed. After its timing pass the receiver takes about 4,430,
        and the whole design takes 37,516 against 49,900 estimated.
-     - ``make synth-link``, ``make synth``
+     - The synthesis report of ``make synth-pack`` checks the design against
+       the device (LUTs at most 83,640). ``make synth-link`` (outside CI and
+       the release) prints the receiver's LUTs against no bar.
    * - R28
      - Serious
      - The ping sequencer already crosses each descriptor into the core
@@ -286,8 +355,10 @@ marked open are not fixed yet and stand in the known issues of the
        with no synchronizer, so a descriptor could be written torn.
      - The tracker's descriptor FIFO is written on the core clock in the
        top level.
-     - ``make crossings`` on a routed run (``scripts/check_crossings.py``,
-       which found the fault in run 1)
+     - ``make crossings-seeds`` (release, outside CI) on every routed seed.
+       ``runs/pnr_14`` records 13 passed on seeds 2, 3 and 4. In CI,
+       ``make test-flowcheck``, check "LUT into another domain's flip-flop
+       fails" on a synthetic routed run.
    * - R29
      - Serious
      - CAS latency 3, SDRAM pin clock 5 ns behind the controller clock,
@@ -298,8 +369,11 @@ marked open are not fixed yet and stand in the known issues of the
        CRC mismatch.
      - The pin clock lags by 7.917 ns (CPHASE 9, FPHASE 6), from the budget
        in the SDRAM document, so the fourth edge falls inside the window.
-     - ``make test-tb`` (slot 0 commits and ping 0 is bit-equal), ``make
-       test-sdram`` (three delay corners with pin setup and hold checks)
+     - ``make test-sdram``, checks "pin setup and hold at the chip" and "random
+       traffic reads match the image" at the three delay corners, one for each
+       seed. ``make test-tb``, checks "sdram_pin_timing" and
+       "beams_0_bit_equal", and the phy_poll check that waits for each slot to
+       commit.
    * - R30
      - Serious
      - The unit boundaries said that a mask bit of 1 "keeps the byte". The
@@ -308,7 +382,10 @@ marked open are not fixed yet and stand in the known issues of the
        went out with all four DQM lines high and nothing landed.
      - A 1 writes the byte (DQM is its inverse) in every client, and the
        unit boundaries say so.
-     - ``make test-tb`` (the uploaded table commits), ``make test-host``
+     - ``make test-tb``, the phy_poll check that waits for the uploaded slot 1
+       to commit. ``make test-host``, checks "slot writes land in client 5
+       memory" and "commit sees every written byte and the slot is COMMITTED",
+       with the bench memory writing a byte where its mask bit is 1.
    * - R31
      - Moderate
      - The command processor chooses the reply to ``SLOT_SELECT`` from the
@@ -322,11 +399,14 @@ marked open are not fixed yet and stand in the known issues of the
        machine returns (``slot_select_done`` with ``slot_select_refused``).
        It waits with no time-out, because the decision follows within eight
        core cycles and a core reset clears both sides.
-     - ``make test-host`` (both races against a model of the slot states,
-       and swept over the timing of the load start and the boundary
-       against the real ``beam_stream_control``, mutants 12 and 13 of
-       ``tests/host/mutants.py``), ``make model`` (the pipeline model with
-       ``REPLY_FROM_DECISION`` false finds the second race)
+     - ``make test-host``, checks "select of the active slot as the pending
+       slot starts loading is SLOT_BUSY", "select of a loading slot that
+       becomes active as the next load starts is SLOT_BUSY" and, swept against
+       the real ``beam_stream_control``, "reply is the decision of the beam
+       path". ``make mutate-host`` (outside CI and the release), mutants 12 and
+       13 must be caught. ``make model`` (release, outside CI), the slot
+       pipeline run with ``REPLY_FROM_DECISION`` false must print "reply to a
+       select disagrees with its outcome".
    * - R32
      - Serious
      - The command processor sent ``SLOT_COMMIT`` to the checker as soon as
@@ -337,8 +417,12 @@ marked open are not fixed yet and stand in the known issues of the
      - The slot writer counts the bursts that it has written in full and
        returns the count to the core in Gray code. The commit waits until
        the count equals the bursts queued.
-     - ``make test-host`` (mutant 10 of ``tests/host/mutants.py`` commits
-       without the wait and is caught)
+     - ``make test-host``, check "commit sees every written byte and the slot
+       is COMMITTED". That this check catches an early commit is shown by
+       mutant 10 of ``make mutate-host`` (outside CI and the release).
+       ``make model`` (release, outside CI), the slot pipeline run with
+       ``DRAIN_BEFORE_CHECK`` false must print "check passed while writes were
+       still queued".
    * - R33
      - Minor
      - Yosys adds a read-during-write bypass after every block RAM whose
@@ -349,8 +433,10 @@ marked open are not fixed yet and stand in the known issues of the
      - The bypass is removed with ``no_rw_check`` on those RAMs. Each read
        is ruled out by address (stave buffers), bank (weights and
        apertures) or sample parity (vectors).
-     - ``make test-beam`` (the testbench counts buffer, weight and vector
-       collisions directly and requires zero)
+     - ``make test-beam``, checks "every stave buffer read in use clear of the
+       next writes", "no weight read in use met a load of its bank" and "no
+       vector or aperture lookup in use met a write of its word", each
+       requiring zero.
    * - R34
      - Moderate
      - The snapshot unit decoded its SDRAM-side busy flag from its state
@@ -359,7 +445,11 @@ marked open are not fixed yet and stand in the known issues of the
        domain as a false busy or idle.
      - The busy flag is registered in the SDRAM domain before the
        synchronizer.
-     - ``make crossings`` (found it on run 4), ``make test-fan2``
+     - ``make crossings-seeds`` (release, outside CI), which requires every
+       crossing to run flip-flop to flip-flop. ``runs/pnr_03`` (run 4) records
+       the fault. In CI, ``make test-flowcheck``, check "LUT into another
+       domain's flip-flop fails". ``make test-fan2`` runs the unit but cannot
+       show a decode glitch.
    * - R35
      - Moderate
      - ``PULSE_CYCLES`` accepted 1 to 400 carrier cycles, while the peak
@@ -369,8 +459,10 @@ marked open are not fixed yet and stand in the known issues of the
      - The specification derives the shortest pulse, 8 cycles (20 µs),
        from the 100 kHz baseband and the 3 cm bin, and the register file
        and the model refuse shorter values with ``BAD_VALUE``.
-     - ``make test-host`` (a write of 7 is refused and leaves the register
-       unchanged, 8 is accepted, mutant 11), ``make test-modeltest``
+     - ``make test-host``, checks "PULSE_CYCLES 7 is BAD_VALUE", "refused
+       PULSE_CYCLES keeps its value" and "PULSE_CYCLES 8 is accepted".
+       ``make test-modeltest``, test "test_register_value_limits".
+       ``make mutate-host`` (outside CI and the release), mutant 11.
    * - R36
      - Serious
      - ``CONTROL`` bit 9 fed the core reset synchronizer directly, while
@@ -380,8 +472,8 @@ marked open are not fixed yet and stand in the known issues of the
      - ``clock_reset`` samples the bit on the core clock and holds the
        request for 16 cycles on a register that only the lock of PLL A
        resets.
-     - ``make test-clock-reset`` (a self-clearing bit gives 20 cycles of
-       reset, and 3 with the old connection)
+     - ``make test-clock-reset``, checks "core reset bit cleared by its own
+       reset" and "core reset from its own register lasts 16 cycles or more".
    * - R37
      - Moderate
      - One-side resets of the volume merger and the snapshot unit lost or
@@ -394,8 +486,12 @@ marked open are not fixed yet and stand in the known issues of the
        snapshot is busy in reset, an arm waits for the sdram side to be
        idle, and the core side abandons a capture once the FIFO stops
        accepting.
-     - ``make test-fan2`` (merger and snapshot reset benches), planted
-       faults of ``make mutants-fan2``
+     - ``make test-fan2``, merger and snapshot reset benches, checks "weight
+       port refuses throughout core reset", "weight port refuses throughout
+       sdram reset", "volume number shown again after core reset", "arm refused
+       throughout core reset", "A1 arm in the first cycle after core reset
+       taken" and "C1 arm in the first core cycle after sdram reset taken".
+       ``make mutants-fan2`` (outside CI and the release) plants the faults.
    * - R38
      - Moderate
      - The specification said that an eth_tx reset leaves a gap in the
@@ -406,9 +502,11 @@ marked open are not fixed yet and stand in the known issues of the
        reset: no pass, header read, read-out request or datagram starts,
        and a datagram cut by the reset is formed again from its start, so
        only the datagrams written whole and not yet sent are lost.
-     - ``make test-fan2`` (eleven and ten eth_tx resets in every phase of a
-       datagram for the two units, the loss checked against the rule, and
-       the payload FIFO bench)
+     - ``make test-fan2``, checks "eleven eth_tx resets", "ten eth_tx resets",
+       "every datagram written whole before a reset is lost", "first word after
+       each eth_tx reset starts a whole datagram" and, in the payload FIFO
+       bench, "reset erases a datagram written whole". ``make test-tb-payload``
+       (release, outside CI) runs the eth_tx reset through the pins.
    * - R39
      - Serious
      - Run 5 failed the SDRAM clock on a path from a client's FIFO through
@@ -418,51 +516,64 @@ marked open are not fixed yet and stand in the known issues of the
        a skid buffer per client, the controller buffers the next chunk, and
        ``chunk_ready``, ``write_take`` and ``write_end`` are registers. The
        new latencies are in the SDRAM document.
-     - ``make test-sdram`` (latency, read-after-write and follow checks on
-       three seeds), ``make ooc-sdram``
+     - ``make test-sdram``, checks "write: last word taken to its WRITE",
+       "read: READ to first word at the client", "reads after writes see every
+       word" and "registered conditions equal their expressions", on three
+       seeds. The clock is met by ``make pnr-seeds`` (release, outside CI), and
+       ``runs/pnr_14`` records 110.2 to 114.1 MHz against 100 MHz.
+       ``make ooc-sdram`` (outside CI and the release) times the unit alone.
    * - R40
-     - Critical
+     - Serious
      - The fan writer's ``req_write`` was a register assigned only in its
        reset branch. Every RTL simulation saw it hold 1 after reset, but
        synthesis took it for a constant x and the netlist's fan writer
        asked the arbiter for reads, so no fan would reach SDRAM.
      - ``req_write`` is driven as a constant level. A scan of the RTL for
        other registers assigned a single constant found none that is used.
-     - ``make test-gate`` (found it; the fan is bit-equal with the fix),
-       ``make test-gate-fault``
+     - ``make test-gate`` (release, outside CI), checks "gate_fan_0_bins_equal"
+       and "gate_fan_0_header_equal" of the netlist against the model.
+       ``make test-gate-fault`` (outside CI and the release) shows that the
+       comparison catches a planted fault of another kind (swapped multiplier
+       outputs). No test repeats the scan for other constant registers.
    * - R41
-     - Major
+     - Moderate
      - The SDRAM pin registers were reset asynchronously. A domain reset
        requested through ``CONTROL`` changed the command, address and data
        enable pins between clock edges, inside the chip's setup and hold
        window, so a write in flight could land at a wrong column.
      - The pin registers take the reset on the clock edge (``OFS1P3JX``,
        ``OFS1P3IX``), and the pins go idle at the next edge.
-     - ``make test-tb-resets`` (found it as an SDRAM model pin timing
-       violation), ``make pack-sdram`` (registers still in the I/O cells)
+     - ``make test-tb-resets``, with the sdram reset written to ``CONTROL`` in
+       mid-traffic, checks "sdram_pin_timing" and
+       "reset_sdram_pinging_resumed". ``make pack-sdram`` (outside CI and the
+       release), check "sdram_a registered in the I/O cell", which does not
+       check the reset mode.
    * - R42
-     - Major
+     - Moderate
      - The ping sequencer took projector delay writes while its tx side was
        in reset, and the crossing dropped them.
      - The delay port is closed while the tx reset, synchronized into the
        core, is asserted, and ``bus_sync`` delivers a word in flight after
        a destination reset.
-     - ``make test-tb-resets-tx`` (found it; every write arrives),
-       ``make test-bus-sync``
+     - ``make test-tb-resets-tx``, checks "delay_writes_reach_the_sequencer"
+       and "reset_tx_delay_write_in_first_cycle_taken". ``make test-bus-sync``,
+       checks "every word delivered once, in order" with destination resets.
    * - R43
-     - Major
+     - Moderate
      - The datagram sender judged a reply complete from registers without a
        reset, so after reset it could compare a new reply against an old
        descriptor's word count, and a four-state simulation never replied.
      - ``reply_complete`` is qualified by the valid descriptor.
-     - ``make xcheck-tb`` (found it; the image replies)
+     - ``make xcheck-tb`` (release, outside CI), check "image_replied_to_host".
    * - R44
-     - Major
+     - Serious
      - Coefficient and phasor functions indexed with a variable argument
        made synthesis build a multiplier and a shifter for each offset: 16
        extra multipliers in the beam engines and a second one in the
        half-band, and the beam path fell to 65.5 MHz out of context.
      - Every caller indexes the tables at constant offsets, and the
        generated package says so.
-     - ``make netlist-beam`` (112 multipliers), ``make netlist-ddc``,
-       ``make ooc-beam``
+     - ``make netlist-ddc`` counts 12 multipliers in the down-converter and 1
+       in the half-band. ``make synth-beam`` (outside CI and the release),
+       check "112 multipliers, seven per engine". ``make ooc-beam`` (outside CI
+       and the release) times the beam path, 138.4 MHz in ``runs/pnr_14``.

@@ -20,6 +20,7 @@ test-flowcheck:
 	mkdir -p $(FLOWCHECK_BUILD)
 	$(PYTHON) tests/flow/test_flow.py --work $(FLOWCHECK_BUILD)/test
 	$(PYTHON) tests/flow/test_check_crossings.py --work $(FLOWCHECK_BUILD)/crossings
+	$(PYTHON) tests/flow/test_review_table.py --work $(FLOWCHECK_BUILD)/review
 
 # Timing survey of a routed run, and its own check on a small routed probe
 SURVEY_BUILD := $(BUILD)/survey
