@@ -76,7 +76,8 @@ PLL B turns CLKOS by one 2 ns VCO step, which is 90 degrees at 125 MHz, so
 four VCO steps and six fine steps, 4.75 × 1.667 ns = 7.92 ns (285 degrees
 at 100 MHz). That phase places the SDRAM read data over the controller edge
 four cycles after each READ and keeps the command hold at the SDRAM
-positive. The budget and its assumed board figures are in ``sdram.rst``.
+positive. The budget and its assumed board figures are in `Input and
+output timing <io_timing.rst>`__, with those of the other interfaces.
 
 The PLL input pins and sites are described in the pin plan. The link and
 Ethernet receive clocks go straight onto the primary clock network.
@@ -88,16 +89,16 @@ Every domain has its own active-high reset, asserted asynchronously and
 released on the third rising edge of its own clock after its causes have
 gone (``rtl/common/reset_sync``). The causes of each reset are these.
 
-==============  =====================================================
-Reset           Asserted while
-==============  =====================================================
-``link_reset``  ``CONTROL`` bit 8, or the link clock is absent
-``core_reset``  ``CONTROL`` bit 9 (held for 16 core cycles), or PLL A is unlocked
-``sdram_reset`` ``CONTROL`` bit 10, or PLL A is unlocked
-``eth_rx_reset`` ``CONTROL`` bit 11, or the PHY receive clock is absent
-``eth_tx_reset`` ``CONTROL`` bit 11, or PLL B is unlocked
-``tx_reset``    ``CONTROL`` bit 12, or PLL C is unlocked
-==============  =====================================================
+================  ============================================================
+Reset             Asserted while
+================  ============================================================
+``link_reset``    ``CONTROL`` bit 8, or the link clock is absent
+``core_reset``    ``CONTROL`` bit 9 (held for 16 core cycles), or PLL A is unlocked
+``sdram_reset``   ``CONTROL`` bit 10, or PLL A is unlocked
+``eth_rx_reset``  ``CONTROL`` bit 11, or the PHY receive clock is absent
+``eth_tx_reset``  ``CONTROL`` bit 11, or PLL B is unlocked
+``tx_reset``      ``CONTROL`` bit 12, or PLL C is unlocked
+================  ============================================================
 
 The ``CONTROL`` bits reach ``clock_reset`` as ``domain_reset[4:0]``
 (link, core, SDRAM, Ethernet, transmit). They feed asynchronous reset

@@ -66,13 +66,6 @@ transmit clock delay off. The management interface is idle (``mdc`` low,
 for 1,200,000 cycles of running core clock (10 ms) after configuration. No
 register or domain reset asserts it again.
 
-The figures marked *assumed* are typical data-sheet values for RGMII PHYs
-and for the ECP5 I/O cells. They must be replaced by the figures of the
-PHY and board once these are chosen.
-
-Receive
-~~~~~~~
-
 The PHY delays ``rgmii_rxc`` internally, so the clock edges arrive in the
 middle of the data eye. ``rgmii_rxc`` enters on a primary clock pin and
 clocks the IDDRX1F cells through the primary clock network. The receiver
@@ -81,39 +74,16 @@ takes the rising-edge nibble with ``RX_DV`` and the falling-edge nibble with
 keeps the one in which the SFD appears, so the byte lanes are right
 whichever output carries the earlier edge.
 
-================================================  ===========  ===========
-Item                                              Setup        Hold
-================================================  ===========  ===========
-Data valid around RXC at the PHY pins (assumed)   1.2 ns       1.2 ns
-Board skew of RXD against RXC (assumed)           -0.1 ns      -0.1 ns
-IDDRX1F setup and hold (assumed)                  -0.3 ns      -0.3 ns
-Clock network delay less data path delay, Δ       +Δ           -Δ
-Margin                                            0.8 ns + Δ   0.8 ns - Δ
-================================================  ===========  ===========
-
-The hold margin closes only while Δ stays below 0.8 ns. nextpnr does not
-time the I/O cells against the pins, so Δ has not been measured. If the
-board shows a shorter hold margin, a fixed DELAYG on each data input is the
-correction. It is not in the design.
-
-Transmit
-~~~~~~~~
-
 Data and ``TX_CTL`` leave from ODDRX1F cells clocked by ``eth_tx_clk``.
 ``rgmii_txc`` leaves from an ODDRX1F clocked by ``eth_txc_clk``, which PLL B
 makes 90 degrees (2.0 ns) late, so the PHY sees each clock edge in the
 middle of its nibble.
 
-====================================================  =========  =========
-Item                                                  Setup      Hold
-====================================================  =========  =========
-Clock edge to nibble edge, 90 degrees                 2.0 ns     2.0 ns
-Output skew of TXC against TXD, same bank (assumed)   -0.2 ns    -0.2 ns
-PLL phase error of the 90 degree output (assumed)     -0.1 ns    -0.1 ns
-Board skew (assumed)                                  -0.1 ns    -0.1 ns
-PHY requirement without TX delay (assumed)            -1.0 ns    -1.0 ns
-Margin                                                0.6 ns     0.6 ns
-====================================================  =========  =========
+The budgets of both directions, with their device figures and the assumed
+PHY and board figures, are in the RGMII section of `Input and output
+timing <io_timing.rst>`__. The receive hold is open there, because it
+depends on the delay of the primary clock network, which has not been
+measured.
 
 Crossings
 ---------

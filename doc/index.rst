@@ -20,12 +20,13 @@ Document                                       Contents
                                                transmit domain
 `Delay quantum <delay_quantum.rst>`__          Table generator, loader model and the quantum
                                                study
-`Ethernet host port <ethernet.rst>`__          MAC, RGMII timing, crossings, resets and
-                                               protocol decisions of the host port
-`SDRAM <sdram.rst>`__                          Controller, arbiter, device figures and pin
-                                               timing
-`Timing sign-off <timing_signoff.rst>`__      Place-and-route checks, hold analysis, seeds,
+`Ethernet host port <ethernet.rst>`__          MAC, crossings, resets and protocol
+                                               decisions of the host port
+`SDRAM <sdram.rst>`__                          Controller, arbiter and device figures
+`Timing sign-off <timing_signoff.rst>`__       Place-and-route checks, hold analysis, seeds,
                                                unit timing and floorplan
+`Input and output timing <io_timing.rst>`__    Timing budget of every external interface,
+                                               with its device and assumed figures
 `Protocol models <protocol_models.rst>`__      Murphi models of the host protocol and the
                                                slot pipeline, runs and counterexamples
 `Design review <design_review.rst>`__          Failing cases, fixes and the tests that cover

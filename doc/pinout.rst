@@ -9,17 +9,17 @@ flash. Every pin was taken from the Trellis package database for CABGA381,
 and ``constraints/sonar.lpf`` gives every top-level port its pin and I/O
 standard.
 
-========  ======  ==========================================  =====  =====
-Bank      VCCIO   Signals                                     Used   Pins
-========  ======  ==========================================  =====  =====
-0 (top)   2.5 V   RGMII, MDC, MDIO, PHY reset, 25 MHz clock   16     27
-1 (top)   3.3 V   32 projector bridge outputs                 32     33
-2 (right) 3.3 V   SDRAM data 0 to 15, address, TCXO           34     34
-3 (right) 3.3 V   SDRAM clock, command, data 16 to 31         24     33
-6 (left)  2.5 V   Lanes 4 to 7, ping sync                     10     33
-7 (left)  2.5 V   Forwarded clock, lanes 0 to 3, sample clock 12     32
-8         3.3 V   Configuration flash                         --     13
-========  ======  ==========================================  =====  =====
+=========  ======  ============================================  =====  =====
+Bank       VCCIO   Signals                                       Used   Pins
+=========  ======  ============================================  =====  =====
+0 (top)    2.5 V   RGMII, MDC, MDIO, PHY reset, 25 MHz clock     16     27
+1 (top)    3.3 V   32 projector bridge outputs                   32     33
+2 (right)  3.3 V   SDRAM data 0 to 15, address, TCXO             34     34
+3 (right)  3.3 V   SDRAM clock, command, data 16 to 31           24     33
+6 (left)   2.5 V   Lanes 4 to 7, ping sync                       10     33
+7 (left)   2.5 V   Forwarded clock, lanes 0 to 3, sample clock   12     32
+8          3.3 V   Configuration flash                           --     13
+=========  ======  ============================================  =====  =====
 
 The Used column counts both pins of every LVDS pair.
 
@@ -165,7 +165,8 @@ routed side by side on the board. A15 is spare. The bridge outputs, the
 sample clock and ping sync are registered in their I/O cells. The
 transmitter marks those registers with ``syn_useioff``, and nextpnr packs
 them into the output register (``OUTREG``) of each I/O cell, so every pin
-changes within the clock-to-out of one tick edge.
+changes within the clock-to-out of one tick edge. The skew between them is
+budgeted in `Input and output timing <io_timing.rst>`__.
 
 =========  ======  ======    =========  ======  ======
 Projector  A pin   B pin     Projector  A pin   B pin

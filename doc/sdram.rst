@@ -85,61 +85,9 @@ more. The command sequence on the pins is unchanged cycle for cycle.
 is 7.92 ns (``CLKOS2_CPHASE`` 9 and ``CLKOS2_FPHASE`` 6 against a divider of
 6). The controller samples word 0 of a read on the edge four cycles after the
 READ leaves its register (``READ_CAPTURE`` in ``rtl/sdram/sdram_pkg.sv``).
-Take that launch edge at the I/O registers as time zero. Figures marked *a*
-are assumed, and the others come from the speed grade 8 timing data that
-nextpnr reads from the Trellis database.
-
-===================================  ===============  =========================
-Item                                 Value            Source
-===================================  ===============  =========================
-Clock period                         10.0 ns
-Pin clock lag                        7.917 ns         PLL A settings
-Output register clock-to-out         1.018 ns         ``IOLOGIC`` ``OREG``
-ODDRX1F clock-to-out                 0.739–0.743 ns   ``IOLOGIC`` ``ODDRX1F``
-Output buffer, LVCMOS33              1.819–2.193 ns   ``PIO`` ``PADDO``–``PAD``
-Input buffer, LVCMOS33               0.921–0.970 ns   ``PIO`` ``PAD``–``PADDI``
-Input register setup, hold           0.317, 0.258 ns  ``IOLOGIC`` ``IREG``
-Pin clock tree against SDRAM clock   ±0.3 ns          *a*, both on primary nets
-Board trace, each way                0.25–0.50 ns     *a*, 4 to 7.5 cm
-Clock trace against command traces   ±0.1 ns          *a*, matched lengths
-SDRAM input setup, hold              1.5, 0.8 ns      *a*, -7 grade
-SDRAM access time at CL 3            5.4 ns           *a*, maximum
-SDRAM output hold                    2.5 ns           *a*, minimum
-===================================  ===============  =========================
-
-The SDRAM clock edge arrives 2.508 ns to 3.736 ns after the pin clock
-edge, and commands and write data between
-3.087 ns and 3.561 ns after the launch edge, both including the board. The
-output buffer range is treated as a mismatch between pins, which is
-pessimistic.
-
-Commands and write data
-   Setup is worst with the command slow and the clock fast,
-   7.917 + 2.508 − 3.561 − 1.5 = 5.36 ns. Hold is worst with the command
-   fast and the clock slow, 10.0 + 3.237 − 7.917 − 3.736 − 0.8 = 0.78 ns
-   (the fast command trace is taken 0.1 ns shorter than the clock trace).
-
-Read data
-   The SDRAM drives word 0 from tAC after its third clock edge after the
-   READ until tOH after its fourth. On the slow corner the data and the
-   input register setup need 7.917 + 3.736 + 20.0 + 5.4 + 0.5 + 0.970 +
-   0.317 = 38.84 ns, so the edge at 40 ns has 1.16 ns of setup. On the fast
-   corner the word holds until 7.917 + 2.508 + 30.0 + 2.5 + 0.25 + 0.921 −
-   0.258 = 43.84 ns, which leaves 3.84 ns of hold.
-
-Zero delay
-   A simulation with ideal pins and board (the top-level testbench) sees
-   the word from 33.32 ns to 40.42 ns, so the same edge has 0.42 ns of hold
-   there, and commands have 1.28 ns of hold.
-
-The phase was chosen as the smallest step that keeps the zero-delay hold
-above 0.4 ns, because every later step takes 0.21 ns from the command hold
-and the read setup of the board. With the board alone, a lag of about
-6.4 ns would balance the margins at about 2.3 ns. Move the phase there once
-the top-level testbench models the pin and board delays. The tightest
-figures are the command hold and the read setup, so recheck both first when
-you have the routed board. A board trace longer than 0.5 ns each way takes
-the read setup below 0.7 ns.
+The budget of these pins, with its device figures, its assumed board and
+SDRAM figures and the reason for the phase, is in the SDRAM section of
+`Input and output timing <io_timing.rst>`__.
 
 A write may follow a read only once the SDRAM has released the bus, CL
 cycles after the burst ends plus its turn-off time of at most 5.4 ns. The
@@ -370,10 +318,10 @@ seeds. It drives the arbiter and controller with seven random clients
 against a behavioural SDRAM model that checks tRCD, tRP, tRAS, tRC, tWR,
 tRRD, tRFC, tMRD, the power-up wait, the mode register, the bank state, the
 refresh gap, bus contention and the setup and hold of every input pin. The
-model drives read data from tAC to tOH of the datasheet figures above and
-garbage outside that window, and it releases the bus tHZ (5.4 ns) after the
-last word. The traces between controller and model are transport delays set
-to one corner of the budget per seed: seed 1 has the fast read path with
+model drives read data from tAC to tOH of the assumed SDRAM figures of the
+pin budget and garbage outside that window, and it releases the bus tHZ
+(5.4 ns) after the last word. The traces between controller and model are
+transport delays set to one corner of that budget per seed: seed 1 has the fast read path with
 slow commands, seed 2 the slow read path with fast commands, and seed 3 has
 no delay at all. The input register setup is added to the slow read path
 and its hold taken from the fast one. A wrong capture offset or pin clock

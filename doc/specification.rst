@@ -235,8 +235,9 @@ bursts at CAS latency 3 and single-word writes. The arbiter serves seven
 clients in chunks of at most 32 words. It gives the table stream (client 0)
 600 and snapshot capture (client 2) 100 of every 1,000 cycles when they ask,
 then serves any client that has waited 2,048 cycles, then the rest by
-priority. The device figures, the pin budget, the credit arithmetic and the
-tests are in the `SDRAM document <sdram.rst>`__.
+priority. The device figures, the credit arithmetic and the tests are in
+the `SDRAM document <sdram.rst>`__, and the pin budget is in `Input and
+output timing <io_timing.rst>`__.
 
 Table checker
 ~~~~~~~~~~~~~

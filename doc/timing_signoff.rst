@@ -148,8 +148,8 @@ from the image.
 Path                                       Why, and what covers it
 =========================================  ============================================
 Pins (``TRELLIS_IO``)                      Pads are asynchronous start and end points.
-                                           Input and output timing is in the budgets of
-                                           the Ethernet, SDRAM and link interfaces
+                                           Every external interface has its budget in
+                                           `Input and output timing <io_timing.rst>`__
 Crossings between domains                  Every domain is asynchronous to every other,
                                            and nextpnr checks hold only within a domain
                                            or between related clocks. Crossings are

@@ -21,6 +21,7 @@ test-flowcheck:
 	$(PYTHON) tests/flow/test_flow.py --work $(FLOWCHECK_BUILD)/test
 	$(PYTHON) tests/flow/test_check_crossings.py --work $(FLOWCHECK_BUILD)/crossings
 	$(PYTHON) tests/flow/test_review_table.py --work $(FLOWCHECK_BUILD)/review
+	$(PYTHON) tests/flow/test_io_budget.py --work $(FLOWCHECK_BUILD)/io_budget
 
 # Timing survey of a routed run, and its own check on a small routed probe
 SURVEY_BUILD := $(BUILD)/survey
