@@ -16,22 +16,31 @@ Sign-off runs
 =========================  =====================================================
 Command                    What it does
 =========================  =====================================================
-``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn`` and
-                           judges every clock and hold
+``make pnr SEED=n``        Routes seed ``n`` into ``build/flow/seedn``, judges
+                           every clock, hold and the routing, and writes the
+                           configuration for the bitstream
 ``make pnr-seeds``         Seeds 1, 2, 3 and 4 side by side, then the seed table
 ``DSP_PLAN=0``             Leaves out ``constraints/dsp_plan.py``, which binds
                            the beam engines' multipliers before placement
-``FLOORPLAN=1``            Adds ``constraints/floorplan.py`` before placement,
-                           with results in ``build/flow/seedn_floorplan``
-``make test-flowcheck``    Checks of the report, the seed table, the test
-                           runner and the floorplan script, and two small
+``make flow-report``       Judges the run of ``SEED`` again without placing or
+                           routing it
+``make pack``              Packs ``build/flow/seedn/sonar_top.bit`` from the
+                           judged run of ``SEED`` (3 by default)
+``make release``           Every full-size part side by side, ``make pack`` and
+                           the routed crossings after ``make pnr-seeds``, with
+                           one table in ``build/release/summary.txt``
+``make test-flowcheck``    Checks of the report, the seed table, the pack gate,
+                           the test runner and the flow options, and small
                            designs through nextpnr
 =========================  =====================================================
 
-The ``pnr`` recipe removes the results of the previous run first, records
-``nextpnr-ecp5 --version`` in ``version.txt`` and the exit status in
-``nextpnr.status``, and runs the report even when nextpnr stops on a
-timing failure. A run passes only when every check below passes.
+The ``pnr`` recipe removes the results of the previous run first, its
+configuration and bitstream too, records ``nextpnr-ecp5 --version`` in
+``version.txt`` and the exit status in ``nextpnr.status``, and runs the
+report even when nextpnr stops on a timing failure. A run passes only when
+every check below passes. No make file or script of the flow passes
+``--timing-allow-fail`` or ``--lpf-allow-unconstrained`` to nextpnr, and
+``make test-flowcheck`` fails if one does.
 
 =====================================  ==========================================
 Check                                  Fails when
@@ -58,7 +67,20 @@ Fmax                                   a domain is below its constraint, or the
                                        log and ``report.json`` disagree
 Hold                                   the log reports violations, or the hold
                                        check is not established for the run
+Routing                                a net with a driver and loads is unrouted,
+                                       or a global buffer has no global line
+                                       (``scripts/check_routed.py``)
+Configuration                          ``sonar_top.config`` is missing or older
+                                       than the start of the run
+Netlist                                ``build/flow/sonar_top.json`` is missing
+                                       or newer than the start of the run
 =====================================  ==========================================
+
+The report writes its verdicts to ``summary.json`` in the run folder:
+``verdict`` (``pass`` or ``fail``), the list of ``failures``, the routing
+check in ``routed_check``, the SHA-256 digest of the configuration, the
+log, ``report.json`` and ``routed.json``, and that of the synthesized
+netlist in ``netlist``.
 
 The seed table passes when all four seeds are reported, the committed seed
 (``SEED``, 3) meets every clock and hold, and at least one of the other
@@ -69,7 +91,18 @@ netlist of commit df18a0c met every clock and hold with the multiplier plan
 with seeds 2 and 4 (run 19, ``runs/pnr_14``). ``make pnr`` stops a seed
 after ``PNR_TIME_LIMIT`` seconds (5,400 by default), and the table then
 gives the seed no result and fails its check that every seed is reported.
-``make pack`` routes the committed seed for the bitstream of a release.
+
+``make pack`` never places or routes. It packs the configuration that
+``make pnr`` wrote for seed ``SEED`` with ``ecppack``, and only after the
+gate of ``scripts/report_pnr.py --judged`` passes. The gate fails when
+``summary.json`` is missing, was written by an older report or records a
+failure, when any of the four sealed files has changed since the run was
+judged, when the synthesized netlist is no longer the one that the run
+placed, when the log and reports fail when judged again (so a summary
+edited by hand does not pass), or when the configuration is older than the
+start of the run. After ``ecppack`` the gate runs again and also checks
+that the bitstream is newer than the configuration. The bitstream stays in
+the build folder.
 
 How nextpnr checks hold
 -----------------------
@@ -221,42 +254,50 @@ from the netlist.
 Floorplan
 ---------
 
-``constraints/floorplan.py`` constrains cells to rectangular regions by the
-name of their top-level instance. Its two tables give the regions, in tile
-columns and rows with both corners included, and the region of each
-instance prefix. Only fabric cells are constrained (``TRELLIS_COMB``,
-``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``, ``MULT18X18D``), so the I/O
-cells and PLLs keep their sites. The script stops nextpnr when two regions
-overlap, when a prefix names an undefined region or matches no cell, and
-when a region has fewer sites of a type than the cells sent to it. It prints
-the demand and the sites of every region as it runs.
+The image is placed by nextpnr's static placer with no region constraints.
+The multiplier plan above binds the 112 engine multipliers before placement,
+the pin file fixes the I/O cells, and every other cell, block RAM included,
+is left to the placer. ``make pnr`` writes a picture of the placement of each
+run (``placement.png``, one block per tile, drawn by
+``scripts/placement_png.py`` from ``routed.json``) coloured by the top-level
+instance of each cell. The picture of the closing run, seed 3 of run 19, is
+kept as ``runs/pnr_14/placement.png``.
 
-The first proposal follows the placement of run 4 and the pins: the link
-receiver and the stave path at the left edge beside the LVDS banks, the
-host port under the Ethernet pins, and the SDRAM side (controller, arbiter,
-table checker, fan writer, merger, snapshot, detector) at the right edge
-beside the SDRAM pins, so that the fan writer's FIFO, the arbiter and the
-controller sit together. The beam path and the transmit domain are left
-free. The demand is what the script printed on the packed full netlist.
+.. figure:: ../runs/pnr_14/placement.png
 
-======  ==============  =============================  ===============  ===============  ========  ==========
-Region  Corners         Instances                      Logic cells      Flip-flops       DP16KD    MULT18X18D
-======  ==============  =============================  ===============  ===============  ========  ==========
-west    (2,34) to       ``link``, ``ddc``, ``pings``,  7,125 of 13,640  8,695 of 13,640  25 of 39  13 of 28
-        (32,93)         ``interpolator``
-north   (2,2) to        ``host``, ``registers``        6,935 of 13,200  4,729 of 13,200  9 of 24   0 of 24
-        (56,33)
-east    (96,11) to      ``memory``, ``arbiter``,       7,907 of 15,312  5,460 of 15,312  21 of 36  6 of 24
-        (124,81)        ``table_check``, ``fans``,
-                        ``merger``, ``snapshots``,
-                        ``detect``
-======  ==============  =============================  ===============  ===============  ========  ==========
+   Placement of seed 3, run 19 (``runs/pnr_14``)
 
-The proposal has not been placed and routed on the full design. nextpnr
-applied it to the packed full netlist (40,995 cells constrained) and was
-stopped before placement, and ``make test-flowcheck``
-places a two-unit design with the same script and checks that every
-constrained cell lands in its region.
+===========  =========================================================  ===========================
+Colour       Instances                                                  Unit
+===========  =========================================================  ===========================
+Red          ``beams``                                                  Beam path
+Blue         ``link``                                                   Stave link receivers
+Cyan         ``ddc``, ``interpolator``, ``pings``                       Down-converter, half-band
+                                                                        interpolator, ping tracker
+Green        ``host``, ``registers``                                    Ethernet port, register file
+Orange       ``memory``, ``arbiter``                                    SDRAM controller and arbiter
+Dark orange  ``table_check``                                            Delay table checker
+Purple       ``detect``, ``fans``, ``merger``, ``snapshots``            Detector, fan writer, sector
+                                                                        merger, snapshots
+Grey         ``transmit``                                               Transmit domain
+Black        ``clocks``                                                 PLLs, clock and reset
+                                                                        buffers
+Pale olive   any other name                                             Cells that synthesis named
+                                                                        outside a top-level
+                                                                        instance
+===========  =========================================================  ===========================
+
+The placer puts the link receivers against the left edge beside the LVDS
+banks, with the stave path above and beside them. The beam path takes the
+middle of the die over the three multiplier rows (rows 12 to 71 hold 80 %
+of its cells). The host port and register file sit in the upper half of
+the centre. The SDRAM controller and arbiter lie at the right edge beside
+the SDRAM pins, with the detector, fan writer, merger and snapshots next to
+them, and the table checker lies along the bottom, right of the centre. The
+transmit cells are spread over the upper half. A region floorplan was
+proposed before the multiplier plan, but the static placer stayed in strict
+legalisation for over 40 minutes on it and never placed the full design, so
+it was dropped.
 
 Out-of-context unit timing
 --------------------------

@@ -9,7 +9,6 @@ DEVICE       := --85k --package CABGA381 --speed 8
 LPF          := constraints/sonar.lpf
 SEED         ?= 3
 SEEDS        ?= 1 2 3 4
-FLOORPLAN    ?= 0
 DSP_PLAN     ?= 1
 ROUTER       ?= router2
 PNR_OPTIONS  ?=
@@ -18,11 +17,10 @@ PNR_OPTIONS  ?=
 # overused wires for hours, so a seed that reaches the limit is stopped and
 # reported (exit status 124) and make pnr-seeds still ends with its table.
 PNR_TIME_LIMIT ?= 5400
-PNR_FLOORPLAN = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py) \
-                $(if $(filter 1,$(FLOORPLAN)),--pre-place constraints/floorplan.py)
-PNR_BUILD     = $(FLOW_BUILD)/seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
+PNR_PLAN     = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py)
+PNR_BUILD    = $(FLOW_BUILD)/seed$(SEED)
 
-.PHONY: synth synth-pack pnr pack pnr-seeds flow-report
+.PHONY: synth synth-pack pnr pack pnr-seeds flow-report crossings
 
 synth: $(FLOW_BUILD)/$(TOP).json
 
@@ -37,23 +35,29 @@ $(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES)
 
 # Place and route one seed, with every clock and hold judged. Old results
 # are removed first and the exit status is kept, so the report runs even
-# when nextpnr stops on a timing failure and never reads a stale run.
+# when nextpnr stops on a timing failure and never reads a stale run. The
+# report also checks the routing and seals the run for make pack.
 pnr: $(FLOW_BUILD)/$(TOP).json
 	mkdir -p $(PNR_BUILD)
 	rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log $(PNR_BUILD)/nextpnr.status \
-	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png
+	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png \
+	  $(PNR_BUILD)/$(TOP).config $(PNR_BUILD)/$(TOP).bit
 	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
-	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_PLAN) \
 	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
 	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
 	  echo $$? > $(PNR_BUILD)/nextpnr.status
-	status=0; $(PYTHON) scripts/report_pnr.py $(PNR_BUILD) || status=1; \
-	  $(PYTHON) scripts/check_routed.py $(PNR_BUILD) || status=1; exit $$status
+	$(PYTHON) scripts/report_pnr.py $(PNR_BUILD)
+
+# Judge an existing run again without placing or routing it
+flow-report:
+	$(PYTHON) scripts/report_pnr.py $(PNR_BUILD)
 
 # Synthesize and run the packer alone, which proves in CI that the design
 # packs and fits the device; placement, routing and the bitstream are left
-# to make pack. The status is kept so the report runs on a failed packer too.
+# to make pnr and make pack. The status is kept so the report runs on a
+# failed packer too.
 PACKER_BUILD := $(FLOW_BUILD)/packer
 
 synth-pack: $(FLOW_BUILD)/$(TOP).json $(LPF)
@@ -65,30 +69,24 @@ synth-pack: $(FLOW_BUILD)/$(TOP).json $(LPF)
 	  echo $$? > $(PACKER_BUILD)/nextpnr.status
 	$(PYTHON) scripts/report_pack.py $(PACKER_BUILD)
 
-# Place, route and pack a bitstream for the release, on a run that may miss
-# timing
-pack: $(FLOW_BUILD)/pack/$(TOP).bit
-
-$(FLOW_BUILD)/pack/$(TOP).bit: $(FLOW_BUILD)/$(TOP).json $(LPF)
-	mkdir -p $(FLOW_BUILD)/pack
-	nextpnr-ecp5 --version > $(FLOW_BUILD)/pack/version.txt 2>&1
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_FLOORPLAN) \
-	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --timing-allow-fail --report $(FLOW_BUILD)/pack/report.json \
-	  --write $(FLOW_BUILD)/pack/routed.json --textcfg $(FLOW_BUILD)/pack/$(TOP).config --log $(FLOW_BUILD)/pack/nextpnr.log -q; \
-	  status=$$?; echo $$status > $(FLOW_BUILD)/pack/nextpnr.status; exit $$status
-	ecppack --compress --input $(FLOW_BUILD)/pack/$(TOP).config --bit $@
-	$(PYTHON) scripts/report_pnr.py --pack-only $(FLOW_BUILD)/pack
-	$(PYTHON) scripts/check_routed.py $(FLOW_BUILD)/pack
+# Pack the bitstream from the judged run of the seed. Nothing is placed or
+# routed here. The report stops the pack unless the run's summary passed and
+# still matches the configuration, log and reports of the run.
+pack:
+	rm -f $(PNR_BUILD)/$(TOP).bit
+	$(PYTHON) scripts/report_pnr.py --judged $(PNR_BUILD)
+	ecppack --compress --input $(PNR_BUILD)/$(TOP).config --bit $(PNR_BUILD)/$(TOP).bit
+	$(PYTHON) scripts/report_pnr.py --judged $(PNR_BUILD) --bitstream $(PNR_BUILD)/$(TOP).bit
 
 # Four seeds side by side, one core each, then one table of every seed. A
 # seed that fails still has its row, so its make error is not fatal here.
 pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	-$(MAKE) -j4 --keep-going $(addprefix pnr-seed-,$(SEEDS))
 	$(PYTHON) scripts/seed_table.py --committed $(SEED) \
-	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)$(if $(filter 1,$(FLOORPLAN)),_floorplan))
+	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
 
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* FLOORPLAN=$(FLOORPLAN) DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" \
+	$(MAKE) --no-print-directory pnr SEED=$* DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" \
 	  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 

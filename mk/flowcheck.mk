@@ -1,4 +1,4 @@
-# Flow scripts: place-and-route report, seed table, test runner, floorplan
+# Flow scripts: place-and-route report, seed table, pack gate, test runner, flow options
 
 FLOWCHECK_BUILD := $(BUILD)/flowcheck
 

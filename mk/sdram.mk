@@ -53,8 +53,14 @@ ooc-sdram:
 	  controller=$(SDRAM_BUILD)/ooc/nextpnr.log table_checker=$(SDRAM_BUILD)/ooc/table_checker.log || status=1; \
 	exit $$status
 
+# Pack the controller with its SDRAM pins in the I/O cells. The timing top
+# has 618 port bits, more than the device has pins, so every port but the
+# SDRAM pins is turned into an internal net before packing and every pin left
+# is placed by the pin plan.
 pack-sdram: synth-sdram
 	$(PYTHON) tests/sdram/pin_plan.py > $(SDRAM_BUILD)/synth/sdram.lpf
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/synth/sdram.json --lpf $(SDRAM_BUILD)/synth/sdram.lpf --lpf-allow-unconstrained --freq 100 --pack-only --write $(SDRAM_BUILD)/synth/packed.json --log $(SDRAM_BUILD)/synth/pack.log -q
+	yosys -q -p "read_json $(SDRAM_BUILD)/synth/sdram.json; delete -port sdram_timing_top/w:* sdram_timing_top/w:sdram_* %d; \
+	  write_json $(SDRAM_BUILD)/synth/pack_input.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/synth/pack_input.json --lpf $(SDRAM_BUILD)/synth/sdram.lpf --freq 100 --pack-only --write $(SDRAM_BUILD)/synth/packed.json --log $(SDRAM_BUILD)/synth/pack.log -q
 	$(PYTHON) tests/sdram/check_io_registers.py $(SDRAM_BUILD)/synth/packed.json
 	$(PYTHON) tests/sdram/check_pin_depth.py --limit 3 $(SDRAM_BUILD)/synth/sdram.json

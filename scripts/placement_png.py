@@ -4,11 +4,9 @@
 import argparse
 import json
 import re
-import runpy
 import struct
 import sys
 import zlib
-from pathlib import Path
 
 # Colour of each unit, by the instance name under the top level
 COLOURS = {
@@ -40,25 +38,10 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def outline(pixels, width, height, corners):
-    """Draw a one-pixel frame around a region given in tiles, corners included."""
-    x0, y0, x1, y1 = corners
-    left, top = x0 * SCALE, y0 * SCALE
-    right, bottom = min((x1 + 1) * SCALE - 1, width - 1), min((y1 + 1) * SCALE - 1, height - 1)
-    points = [(x, y) for x in range(left, right + 1) for y in (top, bottom)]
-    points += [(x, y) for y in range(top, bottom + 1) for x in (left, right)]
-    for x, y in points:
-        if x >= width or y >= height:
-            continue
-        offset = (y * width + x) * 3
-        pixels[offset:offset + 3] = bytes((0, 0, 0))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
     parser.add_argument("output")
-    parser.add_argument("--floorplan", action="store_true", help="frame the regions of the floorplan")
     arguments = parser.parse_args()
     routed, output = arguments.routed, arguments.output
     modules = json.load(open(routed))["modules"]
@@ -82,10 +65,6 @@ def main():
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(rgb)
-    if arguments.floorplan:
-        script = Path(__file__).resolve().parents[1] / "constraints" / "floorplan.py"
-        for corners in runpy.run_path(str(script))["table"]()[0].values():
-            outline(pixels, width, height, corners)
     write_png(output, width, height, pixels)
     print(f"wrote {output}: {len(places)} placed cells, {width} x {height} pixels")
     return 0

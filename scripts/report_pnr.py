@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Place-and-route report: clocks, hold, utilization and placement picture"""
+"""Place-and-route report: clocks, hold, routing, placement picture and the pack gate"""
 
 import argparse
+import hashlib
 import json
 import re
 import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_routed  # noqa: E402
 
 # Every clock domain and its constraint in MHz
 DOMAINS = {
@@ -96,7 +100,7 @@ def read_log(path):
     return facts
 
 
-def judge(run, pack_only=False):
+def judge(run):
     """Verdicts of one run as (good, text) pairs, and a summary of its figures."""
     run = Path(run)
     verdicts = []
@@ -152,7 +156,7 @@ def judge(run, pack_only=False):
     for clock, target in expected.items():
         entry = fmax.get(clock)
         if entry is None:
-            verdicts.append((pack_only, f"{clock} has no timing result in report.json"))
+            verdicts.append((False, f"{clock} has no timing result in report.json"))
             continue
         summary["fmax"][clock] = entry
         text = f"{clock} {entry['achieved']:.1f} MHz against {entry['constraint']:.1f} MHz"
@@ -163,14 +167,11 @@ def judge(run, pack_only=False):
             verdicts.append((False, f"{clock} constrained to {entry['constraint']:.2f} MHz, "
                                     f"the clock plan gives {target:.2f} MHz"))
         if clock not in log["paths"] or clock not in log["fmax"]:
-            verdicts.append((pack_only, f"{clock} has no post-route critical path in the log"))
+            verdicts.append((False, f"{clock} has no post-route critical path in the log"))
         elif abs(log["fmax"][clock][0] - entry["achieved"]) > 0.01:
             verdicts.append((False, f"{clock} log gives {log['fmax'][clock][0]:.2f} MHz, "
                                     f"report.json {entry['achieved']:.2f} MHz"))
-        if pack_only:
-            print(f"     {text} (pack run, timing not judged)")
-        else:
-            verdicts.append((entry["achieved"] >= entry["constraint"], text))
+        verdicts.append((entry["achieved"] >= entry["constraint"], text))
     for clock in fmax:
         if clock not in expected:
             verdicts.append((False, f"unexpected clock {clock} in the report"))
@@ -191,40 +192,76 @@ def judge(run, pack_only=False):
         text = f"hold: checked, no violation ({version} post-route analysis)"
     else:
         text = f"hold: not established (version {version}, post-route analysis of every domain required)"
-    if pack_only:
-        print(f"     {text} (pack run, timing not judged)")
-    else:
-        verdicts.append((summary["hold"] == 0, text))
+    verdicts.append((summary["hold"] == 0, text))
     return verdicts, summary
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run")
-    parser.add_argument("--pack-only", action="store_true")
-    arguments = parser.parse_args()
-    run = Path(arguments.run)
+# Files of a run that its summary is bound to, so that make pack finds out
+# when any of them changed after the run was judged
+SEALED = ["sonar_top.config", "nextpnr.log", "report.json", "routed.json"]
 
-    print(f"report_pnr: reading {run}", flush=True)
-    verdicts, summary = judge(run, arguments.pack_only)
+
+def digest(path):
+    """SHA-256 of one file, or None when it cannot be read."""
+    try:
+        with open(path, "rb") as handle:
+            return hashlib.file_digest(handle, "sha256").hexdigest()
+    except OSError:
+        return None
+
+
+def netlist_of(run):
+    """Synthesized netlist that make pnr places, beside the run folders."""
+    return run.parent / "sonar_top.json"
+
+
+def written_by_run(run, name):
+    """Whether a file of the run exists and is newer than the start of its run."""
+    try:
+        return (run / name).stat().st_mtime >= (run / "version.txt").stat().st_mtime
+    except OSError:
+        return False
+
+
+def report(run):
+    """Judge a finished run, write its summary and return the exit status."""
+    verdicts, summary = judge(run)
     for name in RESOURCES:
         entry = summary["utilization"].get(name)
         if entry:
             print(f"     {name:<13} {entry['used']:>6} of {entry['available']:>6}")
 
+    # Routing and the configuration for the bitstream
+    routing = check_routed.check(run)
+    for line in routing:
+        verdicts.append((line.startswith("PASS"), "routing: " + line[5:]))
+    config = run / "sonar_top.config"
+    verdicts.append((written_by_run(run, config.name), f"{config.name} written by this run"))
+    netlist = netlist_of(run)
+    try:
+        placed = netlist.stat().st_mtime <= (run / "version.txt").stat().st_mtime
+    except OSError:
+        placed = False
+    verdicts.append((placed, f"synthesized netlist {netlist} written before the run started"))
+
     # Placement picture
     routed = run / "routed.json"
     if routed.exists():
         script = Path(__file__).with_name("placement_png.py")
-        frame = ["--floorplan"] if run.name.endswith("_floorplan") else []
-        result = subprocess.run([sys.executable, str(script), str(routed), str(run / "placement.png")] + frame)
+        result = subprocess.run([sys.executable, str(script), str(routed), str(run / "placement.png")])
         verdicts.append((result.returncode == 0, "placement picture written"))
 
     for good, text in verdicts:
         print(("PASS " if good else "FAIL ") + text, flush=True)
     passed = sum(1 for good, _ in verdicts if good)
     failed = len(verdicts) - passed
+
+    # Seal the verdict to the files it was drawn from
+    summary["failures"] = [text for good, text in verdicts if not good]
+    summary["routed_check"] = "pass" if all(line.startswith("PASS") for line in routing) else "fail"
     summary["verdict"] = "pass" if failed == 0 else "fail"
+    summary["digests"] = {name: digest(run / name) for name in SEALED}
+    summary["netlist"] = digest(netlist)
     try:
         json.dump(summary, open(run / "summary.json", "w"), indent=1)
     except OSError as error:
@@ -232,6 +269,89 @@ def main():
         failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+def judged(run, bitstream=None):
+    """Check that a run passed when it was judged and is unchanged since; return the exit status."""
+    checks = []
+    try:
+        summary = json.load(open(run / "summary.json"))
+    except (OSError, ValueError) as error:
+        summary = None
+        checks.append((False, f"no readable summary of a judged run: {error}"))
+
+    if summary is not None:
+        failures = summary.get("failures", ["the summary has no sealed verdict (make flow-report judges the run)"])
+        checks.append((summary.get("verdict") == "pass" and not failures,
+                       "judged run passed" if not failures else
+                       f"judged run failed: {failures[0]}" + (f" (+{len(failures) - 1} more)"
+                                                              if len(failures) > 1 else "")))
+        routed = summary.get("routed_check") == "pass"
+        checks.append((routed, "routing check of the judged run " + ("passed" if routed else "did not pass")))
+        recorded = summary.get("digests") or {}
+        for name in SEALED:
+            now = digest(run / name)
+            if now is None:
+                checks.append((False, f"{name} missing"))
+            elif recorded.get(name) is None:
+                checks.append((False, f"summary has no digest of {name}"))
+            else:
+                checks.append((now == recorded[name], f"{name} is the one judged" if now == recorded[name] else
+                               f"{name} changed after the run was judged"))
+
+        now = digest(netlist_of(run))
+        if now is None or summary.get("netlist") is None:
+            checks.append((False, f"synthesized netlist {netlist_of(run)} or its digest missing"))
+        else:
+            checks.append((now == summary["netlist"], "synthesized netlist is the one the run placed"
+                           if now == summary["netlist"] else
+                           "synthesized netlist changed since the run (route the seed again)"))
+
+        # Judge the log and reports again, so a summary edited by hand does not pass
+        verdicts, again = judge(run)
+        bad = [text for good, text in verdicts if not good]
+        checks.append((not bad, "log and reports pass when judged again" if not bad else
+                       f"log and reports fail when judged again: {bad[0]}"))
+        checks.append((written_by_run(run, "sonar_top.config"), "sonar_top.config written by the judged run"))
+        fmax = again.get("fmax", {})
+        core = fmax.get("core_clk")
+        if core:
+            print(f"     core_clk {core['achieved']:.1f} MHz against {core['constraint']:.1f} MHz, "
+                  f"hold violations {again.get('hold')}")
+
+    if bitstream is not None:
+        bitstream = Path(bitstream)
+        try:
+            size = bitstream.stat().st_size
+            newer = bitstream.stat().st_mtime >= (run / "sonar_top.config").stat().st_mtime
+        except OSError as error:
+            size, newer = 0, False
+            print(f"     {bitstream}: {error}")
+        checks.append((size > 0 and newer, f"bitstream {bitstream} packed from the judged configuration "
+                                           f"({size} bytes)"))
+
+    for good, text in checks:
+        print(("PASS " if good else "FAIL ") + text, flush=True)
+    passed = sum(1 for good, _ in checks if good)
+    failed = len(checks) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run")
+    parser.add_argument("--judged", action="store_true",
+                        help="check the sealed verdict of an earlier report instead of judging the run")
+    parser.add_argument("--bitstream", help="bitstream that make pack wrote from the run")
+    arguments = parser.parse_args()
+    run = Path(arguments.run)
+
+    if arguments.judged:
+        print(f"report_pnr: pack gate of {run}", flush=True)
+        return judged(run, arguments.bitstream)
+    print(f"report_pnr: reading {run}", flush=True)
+    return report(run)
 
 
 if __name__ == "__main__":

@@ -38,6 +38,12 @@ def summary_of(lines):
     return None
 
 
+def clock(seconds):
+    """Seconds as hours, minutes and seconds."""
+    seconds = round(seconds)
+    return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
+
+
 def run_suite(make, target, counted, logs, timeout):
     """Run one make target into its own log and return its counts, text and shown lines."""
     log = logs / f"{target}.log"
@@ -107,6 +113,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=1800, help="seconds a suite may take")
     parser.add_argument("--background-timeout", type=float, default=9000,
                         help="seconds a background suite may take")
+    parser.add_argument("--summary", help="file that receives the closing table too")
     arguments = parser.parse_args()
     logs = Path(arguments.logs)
     logs.mkdir(parents=True, exist_ok=True)
@@ -133,6 +140,7 @@ def main():
 
     groups.sort(key=rank)
 
+    started = time.time()
     results = {}
     background = {}
     with ThreadPoolExecutor(max_workers=max(1, len(arguments.background))) as long_pool:
@@ -157,14 +165,23 @@ def main():
     durations.update({target: round(result[3]) for target, result in results.items()})
     json.dump(durations, open(durations_file, "w"), indent=1, sort_keys=True)
 
+    # One table of every suite, its counts and wall time
     total_passed = total_failed = 0
-    print("----")
+    table = [f"{'result':<6} {'suite':<22} {'passed':>7} {'failed':>7} {'wall time':>10}"]
     for target in suites + arguments.background:
-        passed, failed, text, _ = results[target]
-        print(f"{'ok  ' if failed == 0 else 'FAIL'} {target:<22} {text}")
+        passed, failed, text, elapsed = results[target]
+        note = "" if re.fullmatch(r"\d+ passed, \d+ failed in \d+ s", text) else "  " + text
+        table.append(f"{'ok' if failed == 0 else 'FAIL':<6} {target:<22} {passed:>7} {failed:>7} "
+                     f"{clock(elapsed):>10}{note}")
         total_passed += passed
         total_failed += failed
-    print(f"{total_passed} passed, {total_failed} failed")
+    table.append(f"total wall time {clock(time.time() - started)}")
+    table.append(f"{total_passed} passed, {total_failed} failed")
+    print("----")
+    print("\n".join(table), flush=True)
+    if arguments.summary:
+        Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.summary).write_text("\n".join(table) + "\n")
     return 1 if total_failed else 0
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Checks of the place-and-route report, seed table, test runner and floorplan"""
+"""Checks of the place-and-route report, seed table, pack gate, test runner and flow options"""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -18,10 +19,12 @@ sys.path.insert(0, str(SCRIPTS))
 from build_folders import chains  # noqa: E402
 from report_pnr import DOMAINS, read_log  # noqa: E402
 
-FLOORPLAN = runpy.run_path(str(ROOT / "constraints" / "floorplan.py"))
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
-FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-rel-clk", "--ignore-loops",
-             "--force", " -f "]
+
+# Options that let a failing or unconstrained run pass. Each is spelled in
+# two parts, so that the scan of the flow's own files does not find this one.
+ALLOW = ["--timing-" + "allow-fail", "--lpf-" + "allow-unconstrained"]
+FORBIDDEN = ALLOW + ["--ignore-rel-clk", "--ignore-loops", "--force", " -f "]
 NETS = {"link_clk": "$glbnet$link_clk$TRELLIS_IO_IN", "eth_rx_clk": "$glbnet$rgmii_rxc$TRELLIS_IO_IN"}
 PORTS = {"link_clk": "link_clk", "eth_rx_clk": "rgmii_rxc"}
 
@@ -52,6 +55,9 @@ def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrain
     folder = Path(folder)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
+    netlist = folder.parent / "sonar_top.json"
+    if not netlist.exists():
+        netlist.write_text('{"modules": {}}\n')
     fmax = dict(fmax or {clock: target * 1.2 for clock, target in DOMAINS.items()})
     constraint = constraint or {}
     lines = []
@@ -61,7 +67,8 @@ def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrain
                          f"{constraint.get(clock, target):.2f} MHz")
     lines += ["", "Info: Placing..", "Info: Max frequency for clock 'core_clk': 10.00 MHz (FAIL at 120.00 MHz)"]
     if routed:
-        lines += ["Info: Routing complete.", "Info: Router1 time 1.00s", "Info: Checksum: 0x00000001", ""]
+        lines += ["Info: Routing globals...", "Info:     routing clock net core_clk using global 7",
+                  "Info: Routing complete.", "Info: Router1 time 1.00s", "Info: Checksum: 0x00000001", ""]
         for clock in fmax:
             lines += [f"Info: Critical path report for clock '{NETS.get(clock, clock)}' (posedge -> posedge):",
                       "Info:       type curr  total name",
@@ -103,6 +110,17 @@ def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrain
                                             '(Version nextpnr-0.11.1)\n')
     if status is not None:
         (folder / "nextpnr.status").write_text(f"{status}\n")
+
+    # Routed netlist of one placed flip-flop, and the configuration written last
+    if routed:
+        flop = {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X5/Y5/SLICEA"},
+                "port_directions": {"CLK": "input", "Q": "output", "DI": "input"},
+                "connections": {"CLK": [3], "Q": [4], "DI": [4]}}
+        netnames = {"core_clk": {"bits": [3], "attributes": {"ROUTING": "X2/Y2/G;;1"}},
+                    "q": {"bits": [4], "attributes": {"ROUTING": "X5/Y5/Q;;1"}}}
+        module = {"cells": {"flop": flop}, "netnames": netnames}
+        (folder / "routed.json").write_text(json.dumps({"modules": {"sonar_top": module}}))
+        (folder / "sonar_top.config").write_text(".device LFE5U-85F\n")
     return folder
 
 
@@ -188,6 +206,116 @@ def test_seeds(work):
 
     result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "1"] + folders)
     check(result.returncode != 0 and "FAIL committed seed 1" in result.stdout, "failing committed seed fails")
+
+
+# Pack gate
+
+def gate(folder, *options):
+    result = run([sys.executable, str(SCRIPTS / "report_pnr.py"), "--judged", str(folder)] + list(options))
+    return result.returncode, result.stdout
+
+
+def seal(folder):
+    """Digests of the sealed files of a run, as the report writes them."""
+    return {name: hashlib.sha256((folder / name).read_bytes()).hexdigest() for name in
+            ("sonar_top.config", "nextpnr.log", "report.json", "routed.json")}
+
+
+def test_pack_gate(work):
+    print("test_flow: pack gate on judged runs", flush=True)
+    folder = write_run(work / "clean")
+    code, text = report(folder)
+    summary = json.loads((folder / "summary.json").read_text())
+    check(code == 0 and summary["verdict"] == "pass" and summary["routed_check"] == "pass"
+          and summary["failures"] == [] and summary["digests"] == seal(folder),
+          "passing run sealed with its verdict, routing check and the digests of its files")
+    code, text = gate(folder)
+    check(code == 0 and "9 passed, 0 failed" in text, "pack gate passes a sealed passing run")
+    code, text = gate(folder, "--bitstream", str(folder / "sonar_top.bit"))
+    check(code != 0 and "FAIL bitstream" in text, "pack gate fails when no bitstream was written")
+    (folder / "sonar_top.bit").write_bytes(b"\xff" * 64)
+    code, text = gate(folder, "--bitstream", str(folder / "sonar_top.bit"))
+    check(code == 0 and "PASS bitstream" in text, "pack gate passes the bitstream of the sealed configuration")
+
+    folder = write_run(work / "unjudged")
+    code, text = gate(folder)
+    check(code != 0 and "FAIL no readable summary of a judged run" in text, "run never judged fails")
+
+    slow = dict({clock: target * 1.2 for clock, target in DOMAINS.items()}, core_clk=75.8)
+    folder = write_run(work / "slow", fmax=slow)
+    report(folder)
+    code, text = gate(folder)
+    check(code != 0 and "FAIL judged run failed: core_clk 75.8 MHz against 120.0 MHz" in text,
+          "failing seed fails")
+
+    folder = write_run(work / "changed")
+    report(folder)
+    (folder / "sonar_top.config").write_text(".device LFE5U-85F\n.comment another run\n")
+    code, text = gate(folder)
+    check(code != 0 and "FAIL sonar_top.config changed after the run was judged" in text,
+          "configuration not from the judged run fails")
+
+    folder = write_run(work / "stale")
+    report(folder)
+    (folder / "nextpnr.log").write_text((folder / "nextpnr.log").read_text() + "Info: a later run\n")
+    code, text = gate(folder)
+    check(code != 0 and "FAIL nextpnr.log changed after the run was judged" in text, "stale summary fails")
+
+    folder = write_run(work / "resynthesized" / "seed3")
+    report(folder)
+    (folder.parent / "sonar_top.json").write_text('{"modules": {"sonar_top": {}}}\n')
+    code, text = gate(folder)
+    check(code != 0 and "FAIL synthesized netlist changed since the run" in text,
+          "run of an earlier netlist fails")
+    code, text = report(folder)
+    check(code != 0 and "written before the run started" in text and "FAIL synthesized netlist" in text,
+          "and judging it again after the new synthesis fails too")
+
+    folder = write_run(work / "old")
+    report(folder)
+    summary = json.loads((folder / "summary.json").read_text())
+    for key in ("failures", "digests", "routed_check"):
+        del summary[key]
+    (folder / "summary.json").write_text(json.dumps(summary))
+    code, text = gate(folder)
+    check(code != 0 and "FAIL judged run failed: the summary has no sealed verdict" in text
+          and "FAIL summary has no digest of sonar_top.config" in text, "summary of an older report fails")
+
+    folder = write_run(work / "forged", hold=2)
+    report(folder)
+    summary = json.loads((folder / "summary.json").read_text())
+    summary.update(verdict="pass", failures=[], routed_check="pass", digests=seal(folder))
+    (folder / "summary.json").write_text(json.dumps(summary))
+    code, text = gate(folder)
+    check(code != 0 and "FAIL log and reports fail when judged again: hold: 2 violations" in text,
+          "summary edited to pass fails on the run's own log")
+
+    folder = write_run(work / "early")
+    started = (folder / "version.txt").stat().st_mtime
+    os.utime(folder / "sonar_top.config", (started - 600, started - 600))
+    code, text = report(folder)
+    check(code != 0 and "FAIL sonar_top.config written by this run" in text,
+          "configuration older than the start of the run fails the report")
+    code, text = gate(folder)
+    check(code != 0, "and the pack gate")
+
+    # make pack packs the configuration of make pnr after the gate, and routes nothing
+    dry = work / "dry"
+    (dry / "flow").mkdir(parents=True, exist_ok=True)
+    commands = joined(run(["make", "-n", "--no-print-directory", "pack", f"BUILD={dry}"]).stdout).splitlines()
+    pnr = joined(run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}"]).stdout)
+    config = f"{dry}/flow/seed3/sonar_top.config"
+    order = [index for index, line in enumerate(commands) if "report_pnr.py --judged" in line or "ecppack" in line]
+    check(not any(tool in line for line in commands for tool in ("nextpnr", "yosys"))
+          and f"--textcfg {config}" in pnr and any(f"--input {config}" in line for line in commands)
+          and [("ecppack" in commands[index]) for index in order] == [False, True, False],
+          "make pack runs ecppack on the configuration of make pnr between two gates, without place and route")
+    folder = write_run(dry / "flow" / "seed5", hold=2)
+    report(folder)
+    result = run(["make", "--no-print-directory", "pack", f"BUILD={dry}", "SEED=5"])
+    check(result.returncode != 0 and "FAIL judged run failed: hold: 2 violations" in result.stdout
+          and "ecppack" not in result.stdout and not (folder / "sonar_top.bit").exists(),
+          "make pack stops on a failing seed before ecppack")
 
 
 # Packer report
@@ -338,8 +466,9 @@ def test_options(work):
           "make pnr binds the engine multipliers unless DSP_PLAN=0")
 
     result = run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}", "FLOORPLAN=1"])
-    check("--pre-place constraints/floorplan.py" in result.stdout and "seed3_floorplan" in result.stdout,
-          "FLOORPLAN=1 adds the floorplan in a folder of its own")
+    check("--pre-place constraints/dsp_plan.py" in result.stdout and "floorplan" not in result.stdout
+          and not (ROOT / "constraints" / "floorplan.py").exists(),
+          "no region floorplan: the multiplier plan is the only pre-place script")
 
     # The packer stage reads what make pnr reads
     def inputs(command):
@@ -360,8 +489,44 @@ def test_options(work):
     check(all(script in result.stdout for script in ("report_synth.py", "check_reset_copies.py", "report_pack.py"))
           and "nextpnr.status" in result.stdout, "make synth-pack keeps the synthesis checks and runs the packer report")
 
-    bad = "nextpnr-ecp5 --85k --json x.json --lpf a.lpf --timing-allow-fail --seed 2\n"
-    check(forbidden_in(bad) == ["--timing-allow-fail"], "option check finds an allow option")
+    bad = f"nextpnr-ecp5 --85k --json x.json --lpf a.lpf {ALLOW[0]} --seed 2\n"
+    check(forbidden_in(bad) == [ALLOW[0]], "option check finds an allow option")
+
+    # No make file or script of the flow names an allow option, and a planted one is found
+    found = allow_options(ROOT)
+    check(not found, f"no make file or script of the flow carries {' or '.join(ALLOW)} ({found[:3]})")
+    copy = work / "planted"
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
+    for name in ("Makefile", "mk", "scripts", "constraints", "tests/sdram"):
+        source = ROOT / name
+        (shutil.copytree if source.is_dir() else shutil.copy)(source, copy / name)
+    flow = (copy / "mk" / "flow.mk").read_text()
+    (copy / "mk" / "flow.mk").write_text(flow.replace("--seed $(SEED)", f"--seed $(SEED) {ALLOW[0]}"))
+    script = (copy / "tests" / "sdram" / "pin_plan.py")
+    script.write_text(script.read_text() + f'# nextpnr-ecp5 {ALLOW[1]}\n')
+    found = allow_options(copy)
+    check(sorted(found) == sorted([("mk/flow.mk", ALLOW[0]), ("tests/sdram/pin_plan.py", ALLOW[1])]),
+          f"allow options planted in copies of a make file and a script are found ({found})")
+
+
+FLOW_FOLDERS = ("mk", "scripts", "constraints", "tests", ".ci")
+FLOW_SUFFIXES = (".mk", ".py", ".sh", ".tcl")
+
+
+def allow_options(root):
+    """(file, option) pairs of every allow option in the make files and scripts under root."""
+    root = Path(root)
+    files = [root / "Makefile"] if (root / "Makefile").exists() else []
+    for folder in FLOW_FOLDERS:
+        for path in sorted((root / folder).rglob("*")) if (root / folder).is_dir() else []:
+            if path.is_file() and (path.suffix in FLOW_SUFFIXES or path.parent.name == ".ci"):
+                files.append(path)
+    found = []
+    for path in files:
+        text = path.read_text(errors="replace")
+        found += [(str(path.relative_to(root)), option) for option in ALLOW if option in text]
+    return found
 
 
 # Test runner
@@ -395,6 +560,22 @@ def test_runner(work):
           "each suite's lines printed together when it finishes")
     check("FAIL fake-silent: no pass/fail summary" in result.stdout, "counted suite without a summary fails")
     check("FAIL fake-exit: 1 passed, 1 failed" in result.stdout, "suite with a clean summary but an error exit fails")
+
+    result, _ = runner(work, "--jobs", "3", "--counted", "fake-pass", "fake-fail", "fake-silent",
+                       "--summary", str(work / "release" / "summary.txt"))
+    check(result.returncode != 0, "runner with failing suites fails")
+    table = (work / "release" / "summary.txt").read_text() if (work / "release" / "summary.txt").exists() else ""
+    rows = {line.split()[1]: line.split() for line in table.splitlines()[1:] if line.startswith(("ok ", "FAIL "))}
+    check(table.splitlines()[:1] == ["result suite                   passed  failed  wall time"]
+          and rows.get("fake-pass", [])[:4] == ["ok", "fake-pass", "2", "0"]
+          and rows.get("fake-fail", [])[:4] == ["FAIL", "fake-fail", "1", "1"]
+          and "no pass/fail summary" in " ".join(rows.get("fake-silent", []))
+          and all(re.fullmatch(r"\d+:\d\d:\d\d", row[4]) for row in rows.values())
+          and re.search(r"^total wall time \d+:\d\d:\d\d$", table, re.M)
+          and table.splitlines()[-1] == "3 passed, 2 failed" and table.strip() in result.stdout
+          and result.stdout.count("total wall time") == 1,
+          f"one closing table with each suite's counts and wall time and the total wall time, "
+          f"also written to the table file ({len(rows)} rows)")
 
     result, _ = runner(work, "--jobs", "3", "--counted", "fake-pass")
     check(result.returncode == 0 and result.stdout.strip().endswith("2 passed, 0 failed"), "passing suites pass")
@@ -434,47 +615,24 @@ def test_runner(work):
           and not any(name in group for group in shared for name in alone),
           f"CI suites sharing a build folder chained, the others alone: {shared}")
 
-
-# Floorplan
-
-def test_floorplan_table():
-    print("test_flow: floorplan table", flush=True)
-    plan, check_fit, capacity = FLOORPLAN["plan"], FLOORPLAN["check_fit"], FLOORPLAN["capacity"]
-    regions = {"a": (0, 0, 9, 9), "b": (10, 0, 19, 9)}
-    cells = [("link.lane.q", "TRELLIS_FF"), ("linker.q", "TRELLIS_FF"), ("link.pad", "TRELLIS_IO"),
-             ("beams.mult", "MULT18X18D")]
-    assigned = plan(cells, regions, [("link", "a"), ("beams", "b")])
-    check(assigned == {"link.lane.q": ("a", "TRELLIS_FF"), "beams.mult": ("b", "MULT18X18D")},
-          "cells matched by whole hierarchical prefix, I/O cells left alone")
-
-    for label, table in [("overlapping regions", ({"a": (0, 0, 9, 9), "b": (9, 0, 19, 9)}, [("link", "a")])),
-                         ("undefined region", (regions, [("link", "c")])),
-                         ("prefix without cells", (regions, [("link", "a"), ("spare", "b")]))]:
-        try:
-            plan(cells, *table)
-            check(False, f"bad table rejected: {label}")
-        except ValueError as error:
-            check(True, f"bad table rejected: {label} ({error})")
-
-    sites = capacity([("TRELLIS_FF", 1, 1), ("MULT18X18D", 12, 3)], regions)
-    try:
-        check_fit({"x": ("a", "TRELLIS_FF"), "y": ("a", "TRELLIS_FF")}, sites)
-        check(False, "overfull region rejected")
-    except ValueError as error:
-        check("a TRELLIS_FF 2 of 1" in str(error), "overfull region rejected")
-
-    # The design's own table against the device and the top level
-    top = (ROOT / "rtl" / "top" / "sonar_top.sv").read_text()
-    instances = set(re.findall(r"^\s*\w+\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", top, re.M | re.S))
-    missing = [prefix for prefix, _ in FLOORPLAN["PLACEMENT"] if prefix not in instances]
-    check(not missing, f"every floorplan prefix is an instance of sonar_top (missing: {missing})")
-    inside = all(2 <= x0 and x1 <= 124 and 2 <= y0 and y1 <= 93 for x0, y0, x1, y1 in FLOORPLAN["REGIONS"].values())
-    try:
-        plan([(prefix + ".cell", "TRELLIS_FF") for prefix, _ in FLOORPLAN["PLACEMENT"]], FLOORPLAN["REGIONS"],
-             FLOORPLAN["PLACEMENT"])
-        check(inside, "design regions lie on the logic array and do not overlap")
-    except ValueError as error:
-        check(False, f"design regions lie on the logic array and do not overlap ({error})")
+    # Release: the parts side by side, pack and crossings after the routed seeds
+    dry = work / "release"
+    result = run(["make", "-n", "--no-print-directory", "release", f"BUILD={dry}"])
+    line = next((line for line in joined(result.stdout).splitlines() if "run_tests.py" in line), "")
+    parts = line.split("--counted")[-1].split() if "--counted" in line else []
+    expected = ["pnr-seeds", "crossings-seeds", "pack", "test-tb-full", "test-tb-sweep", "test-tb-payload",
+                "test-tb-link-power", "test-gate", "coverage-tb", "xcheck-tb", "model"]
+    jobs = re.search(r"--jobs (\d+)", line)
+    timeout = re.search(r"--timeout (\d+)", line)
+    check(sorted(parts) == sorted(expected) and f"--summary {dry}/release/summary.txt" in line
+          and jobs and 4 <= int(jobs.group(1)) <= 8 and timeout and int(timeout.group(1)) > 5400 + 1800,
+          f"make release runs every part, at most 8 chains side by side, with a table file ({line[:60]}...)")
+    check("command -v rumur" in result.stdout and "release-check-clean" not in line,
+          "make release checks its tools, the Murphi verifier among them")
+    groups, _ = chains(parts, sorted(str(path) for path in (ROOT / "mk").glob("*.mk")))
+    flow = next((group for group in groups if "pnr-seeds" in group), [])
+    check(flow == ["pnr-seeds", "crossings-seeds", "pack"] and len(groups) >= 7,
+          f"pack and crossings-seeds run after pnr-seeds, the other parts beside them ({groups})")
 
 
 # Engine multiplier sites
@@ -587,48 +745,18 @@ def test_nextpnr(work):
               f"nextpnr reports a hold violation and exits non-zero (exit {code}, {facts['hold']} violations, "
               f"{facts['hold_paths'][:1]})")
 
-    # Floorplan on a design of two units
+    # Clean run of a design of two units
     netlist = work / "probe.json"
     if not synthesize(ROOT / "tests/cases/flow_probe.sv", "flow_probe", netlist):
-        check(False, "floorplan probe synthesized")
+        check(False, "two-unit probe synthesized")
         return
-    table = work / "table.json"
-    table.write_text(json.dumps({"regions": {"low": [4, 60, 20, 75], "high": [100, 8, 120, 30]},
-                                 "placement": [["left", "low"], ["right", "high"]]}))
-    environment = dict(os.environ, FLOORPLAN_TABLE=str(table))
-    code, log, text = place(work, netlist, "probe", [("clk", 50)],
-                            ["--pre-place", str(ROOT / "constraints" / "floorplan.py")], environment)
-    facts = read_log(log) if log.exists() else {"routed": False, "hold": None, "paths": {}}
-    check(code == 0 and "floorplan: " in text and re.search(r"floorplan: \d+ cells constrained to 2", text),
-          f"nextpnr runs the floorplan script (exit {code})")
-    check(facts["routed"] and facts["hold"] == 0 and "clk" in facts["paths"] and facts["finished"],
-          "clean run shows the post-route analysis and no hold line")
-    outside = []
-    try:
-        cells = next(iter(json.load(open(work / "probe_routed.json"))["modules"].values()))["cells"]
-        bounds = {"left": (4, 60, 20, 75), "right": (100, 8, 120, 30)}
-        for name, cell in cells.items():
-            location = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
-            unit = name.split(".")[0]
-            if location and unit in bounds and cell["type"] in FLOORPLAN["FABRIC"]:
-                x, y = int(location.group(1)), int(location.group(2))
-                x0, y0, x1, y1 = bounds[unit]
-                if not (x0 <= x <= x1 and y0 <= y <= y1):
-                    outside.append(f"{name} at {x},{y}")
-        check(not outside, f"every constrained cell placed in its region ({len(outside)} outside)")
-    except (OSError, ValueError, StopIteration, KeyError) as error:
-        check(False, f"routed probe readable: {error}")
+    code, log, text = place(work, netlist, "probe", [("clk", 50)])
+    facts = read_log(log) if log.exists() else {"routed": False, "hold": None, "paths": {}, "finished": False}
+    check(code == 0 and facts["routed"] and facts["hold"] == 0 and "clk" in facts["paths"] and facts["finished"],
+          f"clean run shows the post-route analysis and no hold line (exit {code})")
     picture = run([sys.executable, str(SCRIPTS / "placement_png.py"), str(work / "probe_routed.json"),
-                   str(work / "probe.png"), "--floorplan"], env=environment)
-    check(picture.returncode == 0 and (work / "probe.png").stat().st_size > 0, "placement picture with regions")
-
-    # A region without block RAM for a unit that has one
-    table.write_text(json.dumps({"regions": {"low": [30, 60, 32, 65], "high": [100, 8, 120, 30]},
-                                 "placement": [["left", "low"], ["right", "high"]]}))
-    code, log, text = place(work, netlist, "overfull", [("clk", 50)],
-                            ["--pre-place", str(ROOT / "constraints" / "floorplan.py")], environment)
-    check(code != 0 and "regions too small" in text and "DP16KD 1 of 0" in text,
-          f"overfull region stops nextpnr (exit {code})")
+                   str(work / "probe.png")])
+    check(picture.returncode == 0 and (work / "probe.png").stat().st_size > 0, "placement picture written")
 
     # The multiplier plan runs in nextpnr with its shared helpers, and stops a
     # netlist that lacks the engine multipliers
@@ -734,9 +862,9 @@ def main():
     test_report(work / "report")
     test_pack_report(work / "pack")
     test_seeds(work / "seeds")
+    test_pack_gate(work / "gate")
     test_options(work / "options")
     test_runner(work / "runner")
-    test_floorplan_table()
     test_dsp_plan()
     test_reset_copies(work / "resets")
     test_routed(work / "routed")
