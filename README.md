@@ -37,19 +37,24 @@ failure. `.ci/run` installs what the checks use and calls it. Yosys (with
 read_slang), nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are those
 of the build machine; pytest is installed from PyPI.
 
-Placement, routing and the bitstream run in `make release` (`make pack`).
-That step lets nextpnr finish when a clock misses its constraint
-(`--timing-allow-fail`) only to prove that the design packs; timing is
-judged by `make pnr`, which has no such option.
+Placement, routing and the bitstream run in `make release`. `make pnr`
+judges every clock, hold and the routing without any option that lets a
+failing run pass, and seals its verdict in the run's `summary.json`.
+`make pack` never places or routes: it packs that run's own configuration
+with `ecppack`, and fails unless the sealed verdict passed and the
+configuration, log, reports and synthesized netlist are still those that
+were judged. No make file or script of the flow carries
+`--timing-allow-fail` or `--lpf-allow-unconstrained`, and
+`make test-flowcheck` fails if one does.
 
 Runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | Place and route one seed at full size, with the engine multipliers bound in rows (`DSP_PLAN=0` leaves them free), and judge every clock and hold (`FLOORPLAN=1` adds the region constraints) |
+| `make pnr SEED=n` | Place and route one seed at full size, with the engine multipliers bound in rows (`DSP_PLAN=0` leaves them free), judge every clock, hold and the routing, and seal the verdict in `summary.json` |
 | `make pnr-seeds` | Seeds 1, 2, 3 (the committed seed) and 4 side by side, then one table of every clock of every seed |
 | `make crossings` | Routed delay of every clock crossing against its bound |
-| `make pack` | Place, route and pack a bitstream on the committed seed (part of `make release`) |
+| `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
@@ -62,7 +67,7 @@ Runs outside CI:
 | `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays; `SURVEY_MARGIN=0.6` groups every endpoint with less than 0.6 ns of slack instead |
 | `make mutants-fan2`, `mutants-ddc`, `mutate-host` | Unit planted-fault lists |
 | `make qstudy-tables` | Delay quantum study against the exact-delay beamformer |
-| `make release` | The full-size runs from a clean checkout |
+| `make release` | The full-size runs from a clean checkout, six chains side by side (`pack` and `crossings-seeds` after `pnr-seeds`), ending with one table of each part's counts and wall time and the total, also in `build/release/summary.txt`; fails if any part fails, cannot run, or a tool (rumur among them) is missing |
 
 `build/` holds every output and is never committed.
 
@@ -107,7 +112,7 @@ such; see the specification's reset section).
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca, and 106 passed, 0 failed on commit 4088dcf, the RTL of this checkout, in 60 minutes beside other runs. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca, on commit 5584c64 and on commit 9a02132) |
 | Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s); not run again since |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed in Icarus (`make xcheck-tb`) up to commit 5e438ea; no ping. It no longer builds (see known issues) |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 and again on commit 9a02132 |
@@ -156,9 +161,7 @@ clock; the table is in the specification ("Timing").
 | router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it. `make pnr-seeds` from a clean clone of commit 9a02132 therefore ends with 5 passed, 1 failed: seed 1 has no complete result, while the committed seed 3 and seeds 2 and 4 meet every clock and hold |
 | The beam path misses its out-of-context figure | 138.4 MHz core against 160 (`make ooc-beam`, router2, commit 314c613): the record FIFO's read-side reset hold through its pop into the read address of thirteen block RAMs, 6.1 ns of the 7.2 ns in routing. The hold term is redundant with the FIFO's empty flag, which the same hold resets, and could be dropped in a later round; on the full device no record FIFO path comes within 0.6 ns of failing on seeds 2, 3 and 4 of run 19 |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
-| Floorplan run does not place | The first region proposal kept the static placer in strict legalisation for over 40 minutes |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| `make xcheck-tb` does not build on the RTL of this checkout | Icarus 13 rejects a part-select of a function's result in `rtl/host/datagram_sender.sv` (line 140, the per-lane header field copies); Verilator and Yosys accept it. A named word in between would serve, but it changes the netlist of the closing run, so it was left for the next timing run (the line came in with commit b0af013; found on commit 9a02132) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
