@@ -72,9 +72,11 @@ which clocks the IDDRX1F of all eight lanes and the link domain behind
 them. Each IDDRX1F takes the bit of the rising edge into Q0 and the bit of
 the falling edge into Q1. The insertion delay of that network and the
 phase of the board's clock against the data are unknown but fixed, and each
-lane absorbs them in training together with its cable skew. What the
-budget has to cover is therefore the eye, the reach of the input delay, and
-whatever moves after training (the drift term).
+lane absorbs them in training together with its cable skew. A routed run
+gives no figure for that insertion delay either, because nextpnr's model
+takes the global network as zero delay (see the RGMII receive budget).
+What the budget has to cover is therefore the eye, the reach of the input
+delay, and whatever moves after training (the drift term).
 
 A skew of up to two bit periods is taken in two parts. Whole bits are taken
 by the frame search, which tests every one of the 150 bit positions of a
@@ -321,9 +323,36 @@ of the data eye. The clock and the data pass through the same input
 buffers, but the clock then crosses the primary clock network to the
 IDDRX1F cells while the data goes straight into them. That difference, Δ,
 adds to the setup margin and takes from the hold margin. The timing
-database holds no clock network delays and nextpnr does not time the I/O
-cells against the pins, so Δ has not been measured, and the hold does not
-close until it is known.
+database holds no clock network delays, and nextpnr's delay model does not
+give Δ either. ``scripts/clock_delays.py`` loads a routed design back into
+nextpnr and adds up nextpnr's route delay from each clock pad to the clock
+of every I/O register, and from each data pad to its register. You run it
+after ``make pnr`` as::
+
+   CLOCK_DELAYS=build/flow/seed3/clock_delays.json nextpnr-ecp5 --85k \
+     --package CABGA381 --speed 8 --json build/flow/seed3/routed.json \
+     --lpf constraints/sonar.lpf --run scripts/clock_delays.py
+
+On run 19, seed 3, it gives the figures below, which are nextpnr's delay
+model of that run and not silicon figures.
+
+==========================================  ================  ================
+Path in nextpnr's model, run 19, seed 3     ``rgmii_rxc``     ``link_clk``
+==========================================  ================  ================
+Clock pad to its DCCA                       250 ps, 5 pips    250 ps, 5 pips
+DCCA, and global net to the I/O registers   0 ps              0 ps
+Data pad to the IDDRX1F                     50 ps, 1 pip      150 ps, 3 pips
+Clock less data                             200 ps            100 ps
+==========================================  ================  ================
+
+The global net counts nothing because the router binds the row wires of
+the clock network without a pip, so nextpnr's sum stops short of the DCCA
+and gives 0 ps at every one of the 60,841 loads of the ten global nets.
+The DCCA and the DELAYF have no delay in the model, and every pip on these
+paths counts a flat 50 ps, whether it stays in one tile or carries the
+pad's clock into the central clock multiplexer. The 200 ps left are
+therefore four pips counted, not an estimate of Δ, and the hold does not
+close until Δ is known from the device data sheet or the board.
 
 .. io_budget: rgmii-rx-items
 
@@ -336,7 +365,7 @@ IDDRX1F setup, hold                    0.305, 0.197 ns     speed 8, ``IOLOGIC`` 
 IDDRX1F clock pulse width              2.000 ns            speed 8, ``IOLOGIC`` ``IDDRX1F``
 LVCMOS25 input buffer, clock and data  0.826–0.876 ns      speed 8, ``PIO`` ``LVCMOS25`` ``PAD``–``PADDI``
 RXC half period, duty error            4.000, 0.800 ns     *assumed*, 45 to 55 %
-Clock network less data path, Δ        not known           in no database, not measured
+Clock network less data path, Δ        not known           in no database, zero in nextpnr's model
 =====================================  ==================  ===============================================
 
 .. io_budget: rgmii-rx-results

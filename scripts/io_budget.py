@@ -479,7 +479,7 @@ def rgmii_budgets(cells, lpf, pll_step):
                  io(pad) + " ``PAD``\u2013``PADDI``")
     receive.item("RXC half period, duty error", f"{ns(half)}, {ns(duty * 2 * half)} ns",
                  ASSUMED + ", 45 to 55 %")
-    receive.item("Clock network less data path, Δ", "not known", "in no database, not measured")
+    receive.item("Clock network less data path, Δ", "not known", "in no database, zero in nextpnr's model")
 
     text, margin = sum_text(window, (-1, board), (-1, setup))
     receive.result("Setup at the IDDRX1F", text + " + Δ", ns(margin) + " ns + Δ",
