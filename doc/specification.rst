@@ -180,6 +180,23 @@ flushes the stream and starts it again. The table reader asks for at most
 256 words at a time, never across a 512-word page, and only for what its FIFO
 can take, counting the words still in flight.
 
+The host port carries out one command at a time, so a host write and a select
+of the same slot never reach the stream control together, and its outcome for
+that pair is not specified. An assertion bound into the stream control checks
+this. In every cycle out of reset, the writes and the selects waiting for the
+decision formed in that cycle (``write_wait`` and ``select_wait``, one bit per
+slot) must name no slot in common. A pair arriving in one cycle at the slot
+inputs (``slot_write_valid`` and ``slot_select_valid`` with ``slot_write``
+equal to ``slot_select``) meets there two cycles later, and so does a pair
+that a boundary or an abandoned load holds over into one decision. The
+assertion is compiled into the top-level testbench on the RTL, so every case
+of ``test-tb`` and its variants runs it, and into both beam testbenches. A
+failure prints a ``FAIL`` line and stops the simulation with an error, so the
+run fails on its exit code and its missing summary. ``make test-beam`` also
+runs the slot state testbench with a write and a select of slot 2 driven in
+one cycle (``+same_slot``), and that check passes only if the assertion stops
+the run.
+
 Detector and fan writer
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,6 +11,10 @@ BEAM_RTL     := $(firstword $(BEAM_COMMON)) rtl/beam/beam_pkg.sv \
 BEAM_CASES   := basic256 switch280 underflow linklost corereset
 BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
+# Request checks bound into the stream control of every simulation
+BEAM_CHECKS  := tests/beam/stream_control_checks.sv
+BEAM_SIM     := verilator --binary --timing --assert -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
+
 .PHONY: test-beam lint-beam synth-beam netlist-beam ooc-beam
 
 lint-beam:
@@ -18,17 +22,15 @@ lint-beam:
 	@echo "lint-beam: clean"
 
 # Simulation
-$(BEAM_BUILD)/sim/tb_beam_path: $(BEAM_RTL) tests/beam/tb_beam_path.sv
+$(BEAM_BUILD)/sim/tb_beam_path: $(BEAM_RTL) $(BEAM_CHECKS) tests/beam/tb_beam_path.sv
 	mkdir -p $(BEAM_BUILD)/sim
-	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-	  --top-module tb_beam_path -Mdir $(BEAM_BUILD)/sim -o tb_beam_path \
-	  $(BEAM_RTL) tests/beam/tb_beam_path.sv > $(BEAM_BUILD)/sim/build.log
+	$(BEAM_SIM) --top-module tb_beam_path -Mdir $(BEAM_BUILD)/sim -o tb_beam_path \
+	  $(BEAM_RTL) $(BEAM_CHECKS) tests/beam/tb_beam_path.sv > $(BEAM_BUILD)/sim/build.log
 
-$(BEAM_BUILD)/slots/tb_slot_states: $(BEAM_RTL) tests/beam/tb_slot_states.sv
+$(BEAM_BUILD)/slots/tb_slot_states: $(BEAM_RTL) $(BEAM_CHECKS) tests/beam/tb_slot_states.sv
 	mkdir -p $(BEAM_BUILD)/slots
-	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-	  --top-module tb_slot_states -Mdir $(BEAM_BUILD)/slots -o tb_slot_states \
-	  $(BEAM_RTL) tests/beam/tb_slot_states.sv > $(BEAM_BUILD)/slots/build.log
+	$(BEAM_SIM) --top-module tb_slot_states -Mdir $(BEAM_BUILD)/slots -o tb_slot_states \
+	  $(BEAM_RTL) $(BEAM_CHECKS) tests/beam/tb_slot_states.sv > $(BEAM_BUILD)/slots/build.log
 
 $(BEAM_BUILD)/cases/done: tests/beam/beam_cases.py model/sonar/table_image.py model/sonar/params.py
 	mkdir -p $(BEAM_BUILD)/cases

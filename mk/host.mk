@@ -8,6 +8,7 @@ HOST_RTL := rtl/common/sonar_pkg.sv rtl/host/host_pkg.sv \
   rtl/host/datagram_sender.sv rtl/host/command_processor.sv rtl/host/slot_writer.sv \
   rtl/host/fifo_stage.sv rtl/host/register_file.sv rtl/host/host_port.sv
 HOST_TB := rtl/beam/beam_pkg.sv rtl/beam/beam_stream_control.sv tests/host/ecp5_io_models.sv tests/host/host_tb_top.sv
+HOST_CHECKS := tests/beam/stream_control_checks.sv
 HOST_LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-PROCASSINIT
 HOST_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --pre-pack tests/host/ooc_clocks.py --seed 1
@@ -20,11 +21,11 @@ lint-host:
 	  tests/host/beam_lint.vlt $(HOST_RTL) $(HOST_TB)
 	@echo "lint-host: clean"
 
-$(HOST_BUILD)/obj/Vhost_tb_top: $(HOST_RTL) $(HOST_TB) tests/host/host_tb.cpp
+$(HOST_BUILD)/obj/Vhost_tb_top: $(HOST_RTL) $(HOST_TB) $(HOST_CHECKS) tests/host/host_tb.cpp
 	@mkdir -p $(HOST_BUILD)
-	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --public-flat-rw \
+	verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style --public-flat-rw \
 	  --top-module host_tb_top -Mdir $(HOST_BUILD)/obj -o Vhost_tb_top \
-	  $(HOST_RTL) $(HOST_TB) tests/host/host_tb.cpp > $(HOST_BUILD)/verilator.log 2>&1 \
+	  $(HOST_RTL) $(HOST_TB) $(HOST_CHECKS) tests/host/host_tb.cpp > $(HOST_BUILD)/verilator.log 2>&1 \
 	  || (tail -30 $(HOST_BUILD)/verilator.log; false)
 
 test-host: $(HOST_BUILD)/obj/Vhost_tb_top tests/cases/host_commands.txt

@@ -30,6 +30,21 @@ class Tally:
             print(f"FAIL {message}", flush=True)
 
 
+class QuietTally(Tally):
+    """A tally that keeps its failures instead of printing every check."""
+
+    def __init__(self):
+        super().__init__()
+        self.failures = []
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+            self.failures.append(message)
+
+
 def check_phasor_table(tally, text=None):
     """The package's phasor table must be the rounded cos and sin."""
     if text is None:
@@ -106,10 +121,10 @@ def run_binary(tally, command, name, timeout):
                                 capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         tally.check(False, f"{name}: testbench finished within {timeout} s")
-        return
+        return None
     except OSError as error:
         tally.check(False, f"{name}: testbench started ({error})")
-        return
+        return None
     summary = None
     for line in result.stdout.splitlines():
         if line.startswith("PASS ") or line.startswith("FAIL "):
@@ -121,6 +136,33 @@ def run_binary(tally, command, name, timeout):
     counted = summary is not None and int(summary.split()[0]) > 0
     tally.check(counted and result.returncode == 0,
                 f"{name}: testbench ran to its summary ({summary}, exit {result.returncode})")
+    return result
+
+
+def check_same_slot(tally, binary, timeout):
+    """Drive a host write and a select of one slot in one cycle, which the
+    request checks must stop. The run is judged as every other bench run is,
+    and passes here only if that judgement fails it through the assertion."""
+    print("slot write and select in one cycle, expected to stop", flush=True)
+    judged = QuietTally()
+    result = run_binary(judged, [binary, "+same_slot"], "same_slot", timeout)
+    if result is None:
+        tally.check(False, "same_slot: testbench started and finished")
+        return
+    output = result.stdout + result.stderr
+    fired = [line for line in output.splitlines() if "Assertion failed" in line]
+    reported = [line for line in result.stdout.splitlines()
+                if line.startswith("FAIL stream control decided a host write and a select")]
+    for line in judged.failures:
+        print(f"  judged FAIL {line}", flush=True)
+    for line in fired[:1]:
+        print(f"  {line.strip()}", flush=True)
+    ran_past = any("ran 10 cycles past" in line for line in judged.failures)
+    tally.check(bool(fired) and bool(reported) and judged.failed > 0 and not ran_past
+                and result.returncode != 0,
+                f"same_slot: assertion fired on a write and a select of slot 2 in one cycle and failed "
+                f"the run ({judged.failed} FAIL, exit {result.returncode}, "
+                f"{reported[0][5:] if reported else 'no FAIL line from the checks'})")
 
 
 def main():
@@ -141,6 +183,7 @@ def main():
     if args.slot_binary:
         print("slot states", flush=True)
         run_binary(tally, [args.slot_binary], "slots", args.timeout)
+        check_same_slot(tally, args.slot_binary, args.timeout)
     for name in args.names:
         run_case(tally, args.binary, args.cases, name, args.timeout)
     print(f"{tally.passed} passed, {tally.failed} failed")

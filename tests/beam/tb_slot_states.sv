@@ -361,6 +361,25 @@ module tb_slot_states;
     @(posedge clk);
     $display("stream control idle after its start-up flush");
 
+    // Host write and select of one slot in one cycle, which the request
+    // checks must stop within a few cycles
+    if ($test$plusargs("same_slot")) begin
+      pulse_commit(2);
+      pulse_check(2, 1'b1);
+      expect_states("slot committed ahead of its write and select", E, E, C, E);
+      slot_write_valid  <= 1'b1;
+      slot_write        <= 2'd2;
+      slot_select_valid <= 1'b1;
+      slot_select       <= 2'd2;
+      @(posedge clk);
+      slot_write_valid  <= 1'b0;
+      slot_select_valid <= 1'b0;
+      repeat (10) @(posedge clk);
+      check(1'b0, "write and select of slot 2 in one cycle ran 10 cycles past the request checks");
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
     // Commits, one check at a time
     pulse_commit(0);
     expect_states("commit of an empty slot starts its check", K, E, E, E);
