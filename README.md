@@ -159,7 +159,7 @@ clock; the table is in the specification ("Timing").
 | Issue | Reason |
 |---|---|
 | router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it. `make pnr-seeds` from a clean clone of commit 9a02132 therefore ends with 5 passed, 1 failed: seed 1 has no complete result, while the committed seed 3 and seeds 2 and 4 meet every clock and hold |
-| The beam path misses its out-of-context figure | 138.4 MHz core against 160 (`make ooc-beam`, router2, commit 314c613): the record FIFO's read-side reset hold through its pop into the read address of thirteen block RAMs, 6.1 ns of the 7.2 ns in routing. The hold term is redundant with the FIFO's empty flag, which the same hold resets, and could be dropped in a later round; on the full device no record FIFO path comes within 0.6 ns of failing on seeds 2, 3 and 4 of run 19 |
+| The beam path misses its out-of-context figure | 123.98 MHz core against 160 on commit 8ad2077 (`make ooc-beam`, router2; 138.4 MHz on commit 314c613). Commit 9e42226 dropped the record FIFO's redundant read-side hold term from its pop, and that path no longer leads. The worst path is now an engine multiplier output (`chain.engines[9].unit.gauss_k3_multiply`) placed 49 columns from its register, 7.49 ns of routing: out of context the multiplier plan is not applied, so the placer is free to split an engine from its multipliers. The full device places them with the plan |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
