@@ -476,8 +476,8 @@ ping pass and then resets one domain at a time while pings are received.
 The ``CONTROL`` bits reset the link, core and sdram domains. The eth_rx,
 eth_tx and tx domains are reset by the causes that reset them alone,
 because bit 11 resets both Ethernet domains together. The last runs gave
-362 passed, 0 failed, in 9.4 minutes of wall time, and 146 passed, 0
-failed, in 11 minutes.
+373 passed, 0 failed, in 9.8 minutes of wall time, and 152 passed, 0
+failed, in 10 minutes.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -524,6 +524,17 @@ reset touched must be bit-equal to the model at the stave sample where the
 board saw its mark, with its fan equal and valid and its projector edges
 within one tick. Pings touched by those resets are not compared, and the
 specification leaves their beams open.
+
+Ping and sweep numbers start again at 0 after a tx reset, so the testbench
+pairs each fan with its ping by the order of the ping starts instead. It
+follows every ping start of the beam path into the fan writer's bin FIFO
+and out of it, and logs each closed fan with the ordinal of its ping. A fan
+that it cannot follow to a ping fails. The header of a compared fan must
+carry the ping and sweep numbers of its ping, and every compared ping ahead
+of the last fan logged must have exactly one fan. Before its simulations,
+``make test-tb-resets-tx`` runs this comparison on logs made up for it, in
+which a ping is offered the fan or the bins of an earlier ping with the
+same number, and each of them must fail.
 
 The testbench places an access in the first cycle after each reset ends,
 timed from the release it observes. A command starts on the receive pins at

@@ -143,6 +143,7 @@ test-tb-resets:
 	  resets_1500@eth_rx,eth_tx,sdram resets_1500@link,sdram_upload
 
 test-tb-resets-tx:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_compare.py
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
 	  resets_tx_core_1500@tx resets_tx_core_1500@core
 

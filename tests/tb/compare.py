@@ -239,7 +239,7 @@ def compare_reset_run(results, case, model_dir, work):
         marks[index]["offset"] = int(line.split()[2])
     pings = read_table(work / "pings.txt", (int, int, int, float, int, int))
     windows = read_table(work / "resets.txt", (str, float, float))
-    fans = read_table(work / "fans.txt", (int, int, int, int, int, float))
+    fans = read_table(work / "fans.txt", (int, int, int, int, int, float, int))
     stream = ModelStream(model_dir)
     results.check(len(pings) > 0 and len(marks) > 0, "reset_run_logs",
                   f"{len(pings)} pings, {len(marks)} marks, {len(windows)} reset windows, {len(fans)} fans")
@@ -249,7 +249,7 @@ def compare_reset_run(results, case, model_dir, work):
                 w[1] - GUARD_PS <= at + period_ps and w[2] + GUARD_PS >= at - GUARD_PS]
 
     # Beams of every ping that no disturbing reset touched
-    good, model_beams = {}, {}
+    good, model_fans = {}, {}
     for ordinal, number, sweep, started, slot, table_id in pings:
         index = mark_of(marks, number, started)
         if index is None:
@@ -268,7 +268,8 @@ def compare_reset_run(results, case, model_dir, work):
         if ordinal == pings[-1][0] and seen.size < expected.size:
             results.note(f"ping {ordinal} was still being formed when the run ended, not compared")
             continue
-        model_beams[number, index] = (beam_i, beam_q)
+        bins = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], registers["BINS"])
+        model_fans[ordinal] = bins.astype("<u2").tobytes()
         equal = seen.size == expected.size and np.array_equal(seen, expected)
         detail = f"number {number}, slot {slot}, mark at stave {mark['offset']}"
         if not equal and seen.size == expected.size:
@@ -295,20 +296,7 @@ def compare_reset_run(results, case, model_dir, work):
             results.check(len(later) > 0 and later[0][1:] == (0, 0), "reset_tx_ping_and_sweep_restart_at_0",
                           f"first ping after the reset: {later[0][1:] if later else None}")
 
-    # Fans of the compared pings, equal and valid
-    checked = 0
-    for order, number, sweep, sector, flags, closed in fans:
-        match = [key for key in model_beams if key[0] == number and marks[key[1]]["time"] < closed]
-        if not match:
-            continue
-        beam_i, beam_q = model_beams[max(match, key=lambda key: marks[key[1]]["time"])]
-        expected = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], registers["BINS"])
-        path = work / f"dut_fan_order_{order}.bin"
-        seen = path.read_bytes() if path.exists() else b""
-        results.check(seen == expected.astype("<u2").tobytes() and flags & 1 == 1, f"fan_order_{order}_equal",
-                      f"ping {number}, sector {sector}, flags {flags:#x}, {len(seen)} bytes")
-        checked += 1
-    results.check(checked > 0, "reset_run_fans_compared", f"{checked} of {len(fans)} closed fans")
+    compare_reset_fans(results, work, pings, fans, model_fans)
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -334,6 +322,37 @@ def compare_reset_run(results, case, model_dir, work):
 
     if case.get("scenario") == "sweep":
         compare_sweep(results, case, model_dir, work, marks, pings, stream)
+
+
+def compare_reset_fans(results, work, pings, fans, model_fans):
+    """Fans of the compared pings, paired with their pings by ordinal."""
+    logged = {ordinal: (number, sweep) for ordinal, number, sweep, *_ in pings}
+    paired = {}
+    for order, number, sweep, sector, flags, closed, ordinal in fans:
+        if ordinal not in logged:
+            results.check(False, f"fan_order_{order}_ping_known",
+                          f"ping number {number}, sweep {sweep}, testbench ordinal {ordinal}")
+            continue
+        if ordinal not in model_fans:
+            continue
+        paired.setdefault(ordinal, []).append(order)
+        path = Path(work) / f"dut_fan_order_{order}.bin"
+        seen = path.read_bytes() if path.exists() else b""
+        equal = seen == model_fans[ordinal] and logged[ordinal] == (number, sweep) and flags & 1 == 1
+        results.check(equal, f"fan_order_{order}_equal",
+                      f"ping {ordinal} (number {number}, sweep {sweep}, logged {logged[ordinal]}), "
+                      f"sector {sector}, flags {flags:#x}, {len(seen)} bytes")
+
+    # Fans close in ping order, so a compared ping before the last fan
+    # logged must have exactly one
+    last = max((ordinal for *_, ordinal in fans), default=-1)
+    for ordinal in sorted(model_fans):
+        if ordinal < last or len(paired.get(ordinal, [])) > 1:
+            results.check(len(paired.get(ordinal, [])) == 1, f"ping_{ordinal}_one_fan",
+                          f"fan orders {paired.get(ordinal, [])}")
+    checked = sum(len(orders) for orders in paired.values())
+    results.check(checked > 0, "reset_run_fans_compared", f"{checked} of {len(fans)} closed fans")
+    return checked
 
 
 def compare_sweep(results, case, model_dir, work, marks, pings, stream):

@@ -248,7 +248,8 @@ module domain_resets;
   end
 
   // Log every ping start of the beam path
-  integer pings_started = 0;
+  integer      pings_started = 0;
+  logic [31:0] started_pings [$];
 
   always @(posedge tb_top.`BEAM_PATH.core_clk) begin
     if (tb_top.`BEAM_PATH.beam_ping_start) begin
@@ -258,7 +259,33 @@ module domain_resets;
                   $realtime, tb_top.`BEAM_PATH.beam_slot, tb_top.`BEAM_PATH.beam_table_id);
         $fflush(ping_log);
       end
+      started_pings.push_back({tb_top.`BEAM_PATH.beam_desc.ping_number, tb_top.`BEAM_PATH.beam_desc.sweep});
       pings_started = pings_started + 1;
+    end
+  end
+
+  // Follow each ping start into the fan writer's bin FIFO and out of it,
+  // so that every fan is logged with the ordinal of its ping. Ping and
+  // sweep numbers start again at 0 after a tx reset, so they only confirm
+  // the ordinal. The detector delays a ping start by a few cycles, so the
+  // start entry belongs to the latest ping started. Entries that a reset
+  // empties from the FIFO are skipped at the next start entry taken, and
+  // an sdram reset of the writer empties both sides.
+  typedef struct {
+    integer      ordinal;
+    logic [31:0] ping;
+  } start_entry_t;
+
+  start_entry_t fan_starts [$];
+  integer       fan_ping = -1;
+
+  always @(posedge tb_top.dut.core_clk) begin
+    if (tb_top.dut.fans.bin_fifo.push && tb_top.dut.fans.bin_fifo.wr_data[34:32] == 3'd1) begin
+      start_entry_t entry;
+      entry.ping = tb_top.dut.fans.bin_fifo.wr_data[31:0];
+      entry.ordinal = (pings_started > 0 && started_pings[pings_started - 1] == entry.ping)
+                      ? pings_started - 1 : -1;
+      fan_starts.push_back(entry);
     end
   end
 
@@ -269,19 +296,23 @@ module domain_resets;
   bit          placed_fan_wanted = 1'b0;
   integer      placed_fan_closed = 0;
 
+  integer closed_pings [$];
+
   task automatic log_fan(input integer buffer_index);
     logic [23:0] header;
     logic [31:0] words [8];
     integer number;
+    integer ordinal;
     #(2.0e6);
+    ordinal = closed_pings.pop_front();
     number = fans_closed;
     fans_closed = fans_closed + 1;
     header = FAN_HEADER_BASE_WORD + 24'(buffer_index * 8);
     for (integer w = 0; w < 8; w++) words[w] = tb_top.sdram.memory[tb_top.sdram.word_location(header + 24'(w))];
     if (placed_fan_wanted && words[1][15:0] == placed_fan_ping) placed_fan_closed = placed_fan_closed + 1;
     if (fan_log != 0) begin
-      $fdisplay(fan_log, "%0d %0d %0d %0d %0d %0.0f", number, words[1], words[2], words[3][2:0],
-                words[4][20:16], $realtime);
+      $fdisplay(fan_log, "%0d %0d %0d %0d %0d %0.0f %0d", number, words[1], words[2], words[3][2:0],
+                words[4][20:16], $realtime, ordinal);
       $fflush(fan_log);
     end
     tb_top.sdram.dump_file(header, 8, $sformatf("%s/dut_fan_header_order_%0d.bin", out_dir, number));
@@ -290,11 +321,32 @@ module domain_resets;
                            $sformatf("%s/dut_fan_order_%0d.bin", out_dir, number));
   endtask
 
+  // Close a fan before taking the next start entry, which can come in the
+  // same cycle. The ordinal is queued here, because a forked call reads its
+  // arguments only once it runs.
   always @(posedge tb_top.dut.sdram_domain_clk) begin
     if (tb_top.dut.fan_closed) begin
       integer buffer_index;
       buffer_index = 8 * integer'(tb_top.dut.closed_buffer) + integer'(tb_top.dut.closed_sector);
+      closed_pings.push_back(fan_ping);
       fork log_fan(buffer_index); join_none
+    end
+
+    if (tb_top.dut.fans.sdram_reset) begin
+      fan_starts.delete();
+      fan_ping = -1;
+    end else if (tb_top.dut.fans.state == 3'd0 && tb_top.dut.fans.head_valid && !tb_top.dut.fans.discard
+                 && tb_top.dut.fans.head_type == 3'd1) begin
+      bit found;
+      found = 1'b0;
+      fan_ping = -1;
+      while (fan_starts.size() > 0 && !found) begin
+        start_entry_t entry;
+        entry = fan_starts.pop_front();
+        found = entry.ping == tb_top.dut.fans.head_payload;
+        if (found) fan_ping = entry.ordinal;
+        else note($sformatf("fans: start entry of ping %0d lost before the SDRAM side", entry.ordinal));
+      end
     end
   end
 

@@ -154,13 +154,13 @@ def reset_step(script, case, model_dir, domain, ping_us):
         # Reset it again while the register file sweeps the delay table,
         # which a write of one entry starts. Where this reset falls in the
         # ping decides whether a ping is dropped, so its counters are shown
-        # only. Ping numbers start again at 0 after each tx reset, so the
-        # reset waits one more ping, which keeps a ping that it touches from
-        # sharing its number with an earlier ping that the run compares.
+        # only. Wait 400 us first, because without it this reset starts
+        # 40 us inside the 200 us guard after the first ping since the last
+        # reset, and that ping, the first with number 0, is not compared.
         read_counters(script, expected)
         clear_counters(script)
         expected = {}
-        script.lines.append(f"wait_us {ping_us}")
+        script.lines.append("wait_us 400")
         delays = case["registers"].get("PROJ_DELAY", [[0]])
         script.mark("reset_tx_delays")
         script.write_registers([(d.PROJ_BASE, int(delays[0][0]))])

@@ -1,0 +1,119 @@
+"""Fan and ping pairing of the domain reset runs"""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import compare  # noqa: E402
+
+# Ordinal, ping number, sweep and start of each ping, with a tx reset after
+# ordinal 1, so that ordinals 2 and 3 have the numbers of 0 and 1 again
+PINGS = [(0, 0, 0, 2.7e9), (1, 1, 0, 5.3e9), (2, 0, 0, 10.4e9), (3, 1, 0, 13.0e9), (4, 2, 0, 15.5e9)]
+VALID = 0x1
+LINK_LOST = 0x10
+
+
+class Results:
+    def __init__(self):
+        self.failed = []
+
+    def check(self, ok, name, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'} {name}{'  ' + detail if detail else ''}", flush=True)
+        if not ok:
+            self.failed.append(name)
+        return ok
+
+    def note(self, text):
+        print(f"     {text}", flush=True)
+
+
+def model_bins(ordinal):
+    return (np.arange(16) + 100 * ordinal).astype("<u2").tobytes()
+
+
+def write_run(work, fans, columns=7):
+    """Write the logs of a run. Each fan gives the ordinal that the testbench
+    logged, the ping number of its header, its flags and the ping whose bins
+    it holds."""
+    (work / "pings.txt").write_text("".join(f"{o} {n} {s} {t:.0f} 0 1\n" for o, n, s, t in PINGS))
+    lines = []
+    for order, (ordinal, number, flags, source) in enumerate(fans):
+        closed = PINGS[min(source, len(PINGS) - 1)][3] + 2.6e9
+        fields = [order, number, 0, 0, flags, f"{closed:.0f}", ordinal]
+        lines.append(" ".join(str(field) for field in fields[:columns]) + "\n")
+        (work / f"dut_fan_order_{order}.bin").write_bytes(model_bins(source))
+    (work / "fans.txt").write_text("".join(lines))
+
+
+def compare_fans(work, compared):
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    results = Results()
+    compare.compare_reset_fans(results, work, pings, fans, {o: model_bins(o) for o in compared})
+    return results.failed
+
+
+def own_fans():
+    return [(o, n, VALID, o) for o, n, _, _ in PINGS]
+
+
+def test_own_fans_pass(tmp_path):
+    print("checking every fan against its own ping")
+    write_run(tmp_path, own_fans())
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == []
+
+
+def test_fan_of_touched_ping_left_out(tmp_path):
+    print("checking that the fan of a touched ping is not judged against an earlier ping of its number")
+    fans = own_fans()
+    fans[3] = (3, 1, LINK_LOST, 99)
+    write_run(tmp_path, fans)
+    assert compare_fans(tmp_path, [0, 1, 2, 4]) == []
+
+
+@pytest.mark.parametrize("stale", [False, True])
+def test_stale_fan_refused(tmp_path, stale):
+    print(f"offering ping 3 {'the fan of ping 1, the same ping number' if stale else 'its own fan'}")
+    fans = own_fans()
+    if stale:
+        fans[3] = (1, 1, VALID, 1)
+    write_run(tmp_path, fans)
+    failed = compare_fans(tmp_path, [0, 1, 2, 3, 4])
+    assert failed == (["ping_1_one_fan", "ping_3_one_fan"] if stale else [])
+
+
+@pytest.mark.parametrize("stale", [False, True])
+def test_stale_bins_refused(tmp_path, stale):
+    print(f"offering ping 3 {'the bins of ping 1' if stale else 'its own bins'} under its own ordinal")
+    fans = own_fans()
+    if stale:
+        fans[3] = (3, 1, VALID, 1)
+    write_run(tmp_path, fans)
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == (["fan_order_3_equal"] if stale else [])
+
+
+def test_wrong_header_number_refused(tmp_path):
+    print("offering ping 3 a fan whose header carries ping number 0")
+    fans = own_fans()
+    fans[3] = (3, 0, VALID, 3)
+    write_run(tmp_path, fans)
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == ["fan_order_3_equal"]
+
+
+def test_unknown_ordinal_refused(tmp_path):
+    print("offering a fan that the testbench could not follow to a ping")
+    fans = own_fans()
+    fans[4] = (-1, 2, VALID, 4)
+    write_run(tmp_path, fans)
+    assert compare_fans(tmp_path, [0, 1, 2, 3]) == ["fan_order_4_ping_known"]
+
+
+def test_log_without_ordinals_refused(tmp_path):
+    print("offering a fan log without ping ordinals")
+    write_run(tmp_path, own_fans(), columns=6)
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == ["reset_run_fans_compared"]
