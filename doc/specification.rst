@@ -1064,8 +1064,8 @@ Link receiver                  core       160 MHz     176.8 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.6 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     138.4 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     139.3 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     124.0 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     147.1 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     176.9 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     158.4 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     160.7 MHz    ``make ooc-fan2``
@@ -1085,15 +1085,16 @@ Transmit domain                tx         68 MHz      160.3 MHz    ``make ooc-tx
 
 These figures come from the units' own targets on commit 314c613, each run
 once while the machine was shared, and a placement of the same netlist can
-move them by 5 to 20 MHz. The beam path misses its figure out of context:
-its worst path runs from the record FIFO's read-side reset hold through the
-FIFO's pop into the read address of its thirteen block RAMs (1.1 ns of logic,
-6.1 ns of routing). With router1, which ``make ooc-beam`` used until then,
-the same netlist left 46 arcs unrouted after 20 minutes of rip-up; netlists
-of the same round with only the beam chain or only the beam control changed
-gave 166.3 and 164.9 MHz with router1. On the full device no record FIFO
-path comes within 0.6 ns of failing on the three seeds of run 19 that
-routed.
+move them by 5 to 20 MHz. The beam path row is from commit 8ad2077, after
+the record FIFO lost its redundant read-side hold term. That term was the
+start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
+hold through the FIFO's pop into the read address of its thirteen block
+RAMs, 6.1 ns of routing), and the path no longer leads. The beam path still
+misses its figure out of context. Its worst path is now an engine
+multiplier output placed 49 columns from its register (7.49 ns of
+routing), because out of context the multiplier plan is not applied and the
+placer can split an engine from its multipliers. The full device places
+them with the plan.
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over
@@ -1243,87 +1244,92 @@ Placement, routing and the bitstream are left to ``make pack`` in the
 release. Every target reports one line per check and ends with
 ``N passed, M failed``. A check that cannot run counts as failed.
 
-======================  =====  ======================================================
-Target                  Runs   What it covers
-======================  =====  ======================================================
-``lint-<unit>``         CI     Verilator lint of each unit (link, ddc, beam, fan,
-                               fan2, sdram, host, tx)
-``test-link``           CI     Training, alignment on a mark, a lane one frame late,
-                               CRC errors, retraining, link and core resets in
-                               mid-traffic
-``test-common``         CI     ``pulse_sync`` and ``async_fifo`` with resets on
-                               either side, three settings of ``FAST_FLAGS`` and
-                               ``OUTPUT_REG``
-``test-ddc``            CI     Down-converter and half-band against the model, ping
-                               pairing, orphans and resets
-``test-beam``           CI     Beam path against the model at 256 and 280 beams,
-                               table switch, underflow, link loss, slot states,
-                               block RAM collisions
-``test-fan``            CI     Detector and fan writer against the model, sdram
-                               reset in mid-ping
-``test-fan2``           CI     Table checker against the loader model, volume merger
-                               and snapshot against the model
-``test-sdram``          CI     Controller and arbiter with seven random clients on
-                               three seeds, guaranteed shares, reset of the domain
-                               alone
-``test-host``           CI     Host port and register file with sessions, replay,
-                               resets, the commit wait and select races against
-                               the beam path's slot state machine
-``test-tx``             CI     Sequencer, transmitter, duty limiter and watchdog
-``test-clock-reset``    CI     Each ``CONTROL`` bit resets its own domains only, and
-                               the core bit holds its reset for 16 cycles
-``test-tables``         CI     Tables, loader and the exact beamformer
-``test-model``          CI     Model smoke tests
-``test-modeltest``      CI     Model unit tests written from the documents
-``test-pins``           CI     Pin plan, placement and I/O registers
-``test-tb``             CI     Top level through its pins, described below
-``test-tb-speeds``      CI     Top level at ``near_1400`` and ``near_1600`` with the
-                               worst near-field tables, 65 checks each
-``test-tb-resets``,     CI     Each domain reset alone in mid-traffic, every reset
-``test-tb-resets-tx``          plan in two parts that run side by side
-``test-tb-link``        CI     Link dropped during a pulse and during reception, after
-                               three power-ups with different lane skews and clock
-                               phases, range zero compared across all of them
-``test-tb-duty``        CI     Longest pulse at the shortest ping period, registers at
-                               their extremes, tx reset and PLL C lock loss
-``test-tb-drift``       CI     Short case with the oscillators at the ends of their
-                               tolerances, in both directions
-``test-tb-host``        CI     ARP, ICMP echo, a bad FCS, frames for other addresses,
-                               a session restart and delayed duplicates, through the
-                               pins
-``test-faults``         CI     Every planted fault caught by its check
-``synth-pack``          CI     Whole design synthesized with the checks of
-                               ``synth`` and packed by nextpnr alone, every cell
-                               type against the device
-``pack``                       Whole design placed, routed and packed into a
-                               bitstream, timing not judged, in the release
-``synth``                      Whole design synthesized, cell counts against the
-                               device
-``pnr``, ``pnr-seeds``         Place and route at full size, every clock judged, one
-                               seed or four
-``crossings``                  Routed crossing delays against their bounds
-``ooc-<unit>``                 Out-of-context timing of one unit
-``test-tb-full``               One full-length ping (20,000 samples, 256 beams)
-                               through the pins
-``test-tb-commands``    CI     Every command and register through the pins against
-                               the model's command executor
-``test-bus-sync``       CI     ``bus_sync`` reset on each side at every phase of its
-                               handshake
-``netlist-ddc``,        CI     Multiplier operands and kept copies in the synthesized
-``netlist-link``               down-converter and link receiver
-``test-survey``         CI     The timing survey on a small routed probe and five bad
-                               inputs
-``survey``                     Every failing endpoint of a routed run, by unit
-``coverage-tb``                RTL line coverage of the top-level testbench over the
-                               CI cases and the command case, at least 90 %
-``xcheck-tb``                  Four-state run in Icarus: power-up, then each domain
-                               reset alone through ``CONTROL``, every control output
-                               known from the first release of its domain
-``model``                      Murphi models of the protocol and the slot pipeline
-``qstudy-tables``              Delay quantum study against the exact-delay
-                               beamformer
-``release``                    The full-size runs above from a clean checkout
-======================  =====  ======================================================
+========================  =====  ======================================================
+Target                    Runs   What it covers
+========================  =====  ======================================================
+``lint-<unit>``           CI     Verilator lint of each unit (link, ddc, beam, fan,
+                                 fan2, sdram, host, tx)
+``test-link``             CI     Training, alignment on a mark, a lane one frame late,
+                                 CRC errors, retraining, link and core resets in
+                                 mid-traffic
+``test-common``           CI     ``pulse_sync`` and ``async_fifo`` with resets on
+                                 either side, three settings of ``FAST_FLAGS`` and
+                                 ``OUTPUT_REG``
+``test-ddc``              CI     Down-converter and half-band against the model, ping
+                                 pairing, orphans and resets
+``test-beam``             CI     Beam path against the model at 256 and 280 beams,
+                                 table switch, underflow, link loss, slot states,
+                                 block RAM collisions
+``test-fan``              CI     Detector and fan writer against the model, sdram
+                                 reset in mid-ping
+``test-fan2``             CI     Table checker against the loader model, volume merger
+                                 and snapshot against the model
+``test-sdram``            CI     Controller and arbiter with seven random clients on
+                                 three seeds, guaranteed shares, reset of the domain
+                                 alone
+``test-host``             CI     Host port and register file with sessions, replay,
+                                 resets, the commit wait and select races against
+                                 the beam path's slot state machine
+``test-tx``               CI     Sequencer, transmitter, duty limiter and watchdog
+``test-clock-reset``      CI     Each ``CONTROL`` bit resets its own domains only, and
+                                 the core bit holds its reset for 16 cycles
+``test-tables``           CI     Tables, loader and the exact beamformer
+``test-model``            CI     Model smoke tests
+``test-modeltest``        CI     Model unit tests written from the documents
+``test-pins``             CI     Pin plan, placement and I/O registers
+``test-tb``               CI     Top level through its pins, described below
+``test-tb-speeds``        CI     Top level at ``near_1400`` and ``near_1600`` with the
+                                 worst near-field tables, 65 checks each
+``test-tb-resets``,       CI     Each domain reset alone in mid-traffic, every reset
+``test-tb-resets-tx``            plan in two parts that run side by side
+``test-tb-link``          CI     Link dropped during a pulse and during reception, after
+                                 three power-ups with different lane skews and clock
+                                 phases, range zero compared across all of them
+``test-tb-duty``          CI     Longest pulse at the shortest ping period, registers at
+                                 their extremes, tx reset and PLL C lock loss
+``test-tb-drift``         CI     Short case with the oscillators at the ends of their
+                                 tolerances, in both directions
+``test-tb-host``          CI     ARP, ICMP echo, a bad FCS, frames for other addresses,
+                                 a session restart and delayed duplicates, through the
+                                 pins
+``test-faults``           CI     Every planted fault caught by its check
+``synth-pack``            CI     Whole design synthesized with the checks of
+                                 ``synth`` and packed by nextpnr alone, every cell
+                                 type against the device
+``pack``                         Bitstream packed from the committed seed's judged
+                                 ``pnr`` run, only when that run passed
+``synth``                        Whole design synthesized, cell counts against the
+                                 device
+``pnr``, ``pnr-seeds``           Place and route at full size, every clock judged, one
+                                 seed or four
+``crossings``                    Routed crossing delays against their bounds
+``ooc-<unit>``                   Out-of-context timing of one unit
+``test-tb-full``                 One full-length ping (20,000 samples, 256 beams)
+                                 through the pins
+``test-tb-rates``                Two back-to-back full-length pings and a volume of
+                                 eight full-size fans, the cycle, FIFO, SDRAM and
+                                 Ethernet rates against the budgets above
+``test-tb-rates-short``   CI     The same monitors on 256-sample pings, under ten
+                                 minutes
+``test-tb-commands``      CI     Every command and register through the pins against
+                                 the model's command executor
+``test-bus-sync``         CI     ``bus_sync`` reset on each side at every phase of its
+                                 handshake
+``netlist-ddc``,          CI     Multiplier operands and kept copies in the synthesized
+``netlist-link``                 down-converter and link receiver
+``test-survey``           CI     The timing survey on a small routed probe and five bad
+                                 inputs
+``survey``                       Every failing endpoint of a routed run, by unit
+``coverage-tb``                  RTL line coverage of the top-level testbench over the
+                                 CI cases and the command case, at least 90 %
+``xcheck-tb``                    Four-state run in Icarus: power-up, then each domain
+                                 reset alone through ``CONTROL``, every control output
+                                 known from the first release of its domain
+``model``                        Murphi models of the protocol and the slot pipeline
+``qstudy-tables``                Delay quantum study against the exact-delay
+                                 beamformer
+``release``                      The full-size runs above from a clean checkout
+========================  =====  ======================================================
 
 ``make test-tb`` runs the real ``sonar_top`` through its pins against the
 board, PHY, SDRAM and projector models, with the clocks drifting against

@@ -123,6 +123,10 @@ module tb_top #(
   // Domain reset tests and the port checks of every crossing FIFO
   domain_resets resets ();
 
+`ifdef RATE_MONITOR
+  rate_monitor rates ();
+`endif
+
   bind async_fifo fifo_port_check reset_ports (.*);
 
   // Ethernet receive port around a reset of the Ethernet domains alone

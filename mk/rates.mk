@@ -1,0 +1,35 @@
+# Rates of full-length runs through the pins of the top level
+
+RATES_DIR := $(BUILD)/tb_rates
+RATES_SOURCES = $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) tests/tb/rate_monitor.sv $(TB_TOP)
+RATES_DEPENDS := $(shell cat tests/sim/ecp5/models.f 2>/dev/null) $(wildcard rtl/*/*.sv rtl/generated/*.svh) \
+	$(wildcard tests/tb/*.sv tests/beam/*_checks.sv)
+
+.PHONY: rates-build-short rates-build-full test-tb-rates test-tb-rates-short
+
+# The tb.mk variables are used in the recipes only, because this file is
+# read before tb.mk
+$(RATES_DIR)/short/tb_top: $(RATES_DEPENDS)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) $(TB_DEFINES) +define+RATE_MONITOR $(TB_FAST) --top-module tb_top -Mdir $(@D)/obj \
+		-o ../tb_top $(RATES_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+$(RATES_DIR)/full/tb_top: $(RATES_DEPENDS)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) $(TB_DEFINES) +define+RATE_MONITOR $(TB_FAST) -GSHORT_RUN=0 --top-module tb_top \
+		-Mdir $(@D)/obj -o ../tb_top $(RATES_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+rates-build-short: $(RATES_DIR)/short/tb_top
+rates-build-full: $(RATES_DIR)/full/tb_top
+
+# Two back-to-back full-length pings on the densest near-field table, a
+# volume of eight full-size fans and the load of every shared resource,
+# outside CI (four to six hours of wall time)
+RATES_CASE ?= rates_full_1400
+test-tb-rates:
+	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --full $(RATES_CASE)
+
+# The same monitors on short pings, under ten minutes
+RATES_SHORT_CASE ?= rates_short_1400
+test-tb-rates-short:
+	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" $(RATES_SHORT_CASE)

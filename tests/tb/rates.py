@@ -1,0 +1,593 @@
+"""Rates of the top level through its pins: sweep schedule, FIFOs, SDRAM load and Ethernet."""
+
+import argparse
+import json
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "tb"))
+
+import compare  # noqa: E402
+import host_script  # noqa: E402
+import run_tb  # noqa: E402
+
+# Figures of the specification (cycle budget, SDRAM budget, FIFO depths)
+CORE_HZ = 120e6
+SAMPLE_CYCLES = 1200
+CYCLES_PER_BEAM = 4
+SWEEP_FINISH_CYCLES = 4
+SDRAM_HZ = 100e6
+PEAK_MBPS = 400.0
+USABLE_MBPS = 340.0
+LOAD_SHARE = 0.2
+ROW_CYCLES = 7
+REFRESH_CYCLES = 7
+REFRESH_INTERVAL_CYCLES = 700
+RECORD_DEPTH = 2048
+ETH_HZ = 125e6
+GAP_BYTES = 12
+SAMPLE_US = 10
+PEAK_WINDOW_US = 1000
+DEFAULT_PING_SAMPLES = 20000
+
+# Pings formed by the image; the rest of the model's sweep is preloaded
+DUT_PINGS = 2
+
+# FIFOs whose filling loses data, by instance path; the others hold their
+# writer back and may fill
+LOSING_FIFOS = {
+    "link.g_lane": "link frames",
+    "pings.desc_fifo": "ping descriptors",
+    "transmit": "ping descriptors",
+    "fans.bin_fifo": "fan bins",
+    "snapshots.capture_fifo": "snapshot capture",
+    "host.rx_data_fifo": "received frames",
+    "host.rx_descriptor_fifo": "received frame descriptors",
+}
+
+# Counters that must stay zero, in register order from COUNT_DROPPED; the
+# interface leaves COUNT_LINK_LOST and COUNT_REALIGN to the power-up history
+ZERO_COUNTERS = ["COUNT_DROPPED", "COUNT_ORPHAN_MARK", "COUNT_ORPHAN_PING", "COUNT_UNDERFLOW",
+                 "COUNT_NOT_LOADED", "COUNT_ABANDONED", "COUNT_CRC", "COUNT_RX_BAD", "COUNT_DUTY"]
+COUNTER_READ = re.compile(r"^\s+(COUNT_\w+) reads (\d+) ")
+
+ROW_FIELDS = ["tag", "index", "time", "sdram_cycle", "read_beats", "write_beats", "active", "read", "write",
+              "precharge", "refresh", "terminate"] + [f"client_{c}" for c in range(7)] + \
+             ["eth_cycles", "other_cycles", "other_frames", "volume_cycles", "volume_frames",
+              "snapshot_cycles", "snapshot_frames", "header_cycles", "header_frames", "core_cycle"]
+CLIENT_NAMES = ["table stream", "fan writer", "snapshot capture", "volume merger", "snapshot readout",
+                "host slot writes", "table checker"]
+
+
+class Judge:
+    """PASS or FAIL lines with the measured figure, the limit and the margin.
+    A planted check has its limit moved past the measured figure."""
+
+    def __init__(self, results, planted):
+        self.results = results
+        self.planted = planted
+
+    def compare(self, name, measured, relation, limit, unit="", text=""):
+        if measured is None:
+            return self.results.check(False, name, f"not measured{', ' + text if text else ''}")
+        if name in self.planted or "all" in self.planted:
+            step = 1 if float(measured).is_integer() else max(1e-3, abs(measured) * 0.01)
+            limit = {"<": measured, "<=": measured - step, ">": measured, ">=": measured + step,
+                     "==": measured + 1}[relation]
+            text = (text + ", " if text else "") + "planted limit"
+        ok = {"<": measured < limit, "<=": measured <= limit, ">": measured > limit,
+              ">=": measured >= limit, "==": measured == limit}[relation]
+        margin = limit - measured if relation in ("<", "<=") else measured - limit
+        figure = lambda value: f"{value:,.0f}" if float(value).is_integer() or abs(value) >= 100 \
+            else f"{value:,.3g}"
+        detail = f"measured {figure(measured)}{unit}, limit {relation} {figure(limit)}{unit}"
+        if relation != "==":
+            detail += f", margin {figure(margin)}{unit}"
+        return self.results.check(ok, name, detail + (f", {text}" if text else ""))
+
+
+def read_summary(path):
+    summary, lists = {}, {}
+    if not path.exists():
+        return None, None
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2:
+            summary[fields[0]] = float(fields[1])
+        elif len(fields) > 2:
+            lists.setdefault(fields[0], []).append([float(value) for value in fields[1:]])
+    return summary, lists
+
+
+def read_rows(path):
+    rows = []
+    if not path.exists():
+        return rows
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != len(ROW_FIELDS):
+            continue
+        row = {name: (value if name == "tag" else float(value)) for name, value in zip(ROW_FIELDS, fields)}
+        rows.append(row)
+    return rows
+
+
+def read_fifos(path):
+    fifos = []
+    if not path.exists():
+        return fifos
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5:
+            fifos.append({"path": fields[0], "depth": int(fields[1]), "highest": int(fields[2]),
+                          "pushes": int(fields[3]), "refused": int(fields[4])})
+    return fifos
+
+
+def between(first, last, key):
+    return last[key] - first[key]
+
+
+def load_mbps(first, last):
+    """SDRAM data rate at the pins between two rows, in MB/s."""
+    seconds = (last["time"] - first["time"]) * 1e-12
+    beats = between(first, last, "read_beats") + between(first, last, "write_beats")
+    return 4.0 * beats / seconds / 1e6 if seconds > 0 else None
+
+
+def judge_schedule(judge, case, summary):
+    """Engine cycles per range sample and the slack left by the sample schedule."""
+    beams = case.get("beams", 256)
+    used_limit = CYCLES_PER_BEAM * beams + SWEEP_FINISH_CYCLES
+    if summary is None:
+        for name in ("engine_cycles_per_sample", "sample_schedule_slack", "sweep_overruns", "sweep_beams"):
+            judge.compare(name, None, "<=", 0, text="no monitor summary")
+        return
+    judge.compare("sweep_beams", summary.get("sweep_beams"), "==", beams, "",
+                  f"{summary.get('sweeps', 0):.0f} sweeps of the image's pings")
+    judge.compare("engine_cycles_per_sample", summary.get("sweep_used_most"), "<=", used_limit, " cycles",
+                  f"{CYCLES_PER_BEAM * beams} of {SAMPLE_CYCLES} plus {SWEEP_FINISH_CYCLES} to finish, "
+                  f"fewest {summary.get('sweep_used_least', 0):.0f}")
+    nominal = SAMPLE_CYCLES - used_limit
+    judge.compare("sample_schedule_slack", summary.get("slack_least") if summary.get("slack_samples") else None,
+                  ">", 0, " cycles",
+                  f"{summary.get('slack_samples', 0):.0f} samples, nominal {nominal}, sample period "
+                  f"{summary.get('sample_period_least', 0):.0f} to {summary.get('sample_period_most', 0):.0f} "
+                  f"cycles, longest wait for a sweep {summary.get('sweep_wait_most', 0):.0f}")
+    judge.compare("sweep_overruns", summary.get("sweep_overruns"), "==", 0)
+
+
+def judge_records(judge, summary, lists):
+    """Lowest record FIFO level while each ping of the image is formed."""
+    levels = lists.get("record_least", []) if lists else []
+    for ping in range(DUT_PINGS):
+        found = [row for row in levels if int(row[0]) == ping]
+        level = found[0][1] if found else None
+        sample = f"at sample {found[0][2]:.0f}" if found else "ping not formed"
+        judge.compare(f"record_fifo_lowest_ping_{ping}", level, ">", 0, " records",
+                      f"{sample} of a {RECORD_DEPTH}-record FIFO")
+
+
+def judge_fifos(judge, fifos, results):
+    """High-water mark of every FIFO of the data path against its depth."""
+    if not results.check(len(fifos) > 0, "fifo_monitors_reported", f"{len(fifos)} FIFOs"):
+        return
+    for fifo in sorted(fifos, key=lambda entry: entry["path"]):
+        path = re.sub(r"\.unnamedblk\d+$", "", fifo["path"].replace("tb_top.dut.", "").replace(".rate_level", ""))
+        losing = [label for key, label in LOSING_FIFOS.items() if path.startswith(key)]
+        if losing:
+            judge.compare(f"fifo_high_water {path}", fifo["highest"], "<", fifo["depth"], " entries",
+                          f"{losing[0]}, {fifo['pushes']} pushes, {fifo['refused']} refused")
+        else:
+            results.note(f"fifo {path}: high-water {fifo['highest']} of {fifo['depth']}, {fifo['pushes']} pushes, "
+                         f"{fifo['refused']} cycles held back (the writer waits)")
+    refused = [fifo for fifo in fifos if any(fifo["path"].replace("tb_top.dut.", "").startswith(key)
+                                               for key in LOSING_FIFOS) and fifo["refused"]]
+    judge.compare("fifo_pushes_refused", sum(fifo["refused"] for fifo in refused), "==", 0, "",
+                  "writes refused by the FIFOs that lose data")
+
+
+def judge_counters(judge, log_lines):
+    """Drop, overflow and underflow counters read through the host script at the end."""
+    seen = {}
+    for line in log_lines:
+        match = COUNTER_READ.match(line)
+        if match:
+            seen[match.group(1)] = int(match.group(2))
+    for name in ZERO_COUNTERS:
+        judge.compare(f"counter {name}", seen.get(name), "==", 0, "", "read through the host port")
+    for name in ("COUNT_LINK_LOST", "COUNT_REALIGN"):
+        judge.results.note(f"{name} reads {seen.get(name)} (power-up history, not judged)")
+
+
+def judge_marks(judge, case, work, summary, lists):
+    """Ping starts at the pins and at the beam path, PING_SAMPLES apart."""
+    samples = case["registers"]["PING_SAMPLES"]
+    marks = []
+    path = work / "marks.txt"
+    if path.exists():
+        marks = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    offsets = [int(mark[2]) for mark in marks]
+    spacing = [b - a for a, b in zip(offsets, offsets[1:])]
+    judge.compare("ping_marks_seen", len(marks), "==", DUT_PINGS, "", "marks at ping_sync")
+    judge.compare("ping_start_spacing", spacing[0] / 16 if spacing else None, "==", samples, " samples",
+                  f"stave samples between marks {spacing}")
+    starts = [row[1] for row in (lists.get("ping_start_cycle", []) if lists else [])]
+    if len(starts) >= 2:
+        judge.results.note(f"beam path ping starts {starts[1] - starts[0]:,.0f} core cycles apart, "
+                           f"{samples * SAMPLE_CYCLES:,} nominal")
+    return marks
+
+
+def load_limit(samples):
+    """A fifth of the usable rate at the default ping period. A shorter ping
+    carries a whole near-field table stream in less time, so its limit is
+    scaled by the period, up to the usable rate itself."""
+    return min(USABLE_MBPS, USABLE_MBPS * LOAD_SHARE * DEFAULT_PING_SAMPLES / samples)
+
+
+def judge_sdram(judge, case, rows, summary, marks):
+    """Load at the SDRAM pins per ping period and in 1 ms windows, clients from the arbiter."""
+    samples = case["registers"]["PING_SAMPLES"]
+    period_ps = samples * SAMPLE_US * 1e6
+    limit = load_limit(samples)
+    starts = {int(row["index"]): row for row in rows if row["tag"] == "mark"}
+    ends = {int(row["index"]): row for row in rows if row["tag"] == "period_end"}
+    ticks = [row for row in rows if row["tag"] == "tick"]
+    averages = []
+    for ping in range(DUT_PINGS):
+        first, last = starts.get(ping), ends.get(ping)
+        load = load_mbps(first, last) if first and last else None
+        averages.append(load)
+        detail = ""
+        if first and last:
+            shares = [between(first, last, f"client_{c}") * 4 / (period_ps * 1e-12) / 1e6 for c in range(7)]
+            detail = ", ".join(f"{CLIENT_NAMES[c]} {shares[c]:.2f}" for c in range(7) if shares[c] > 0)
+            cycles = between(first, last, "sdram_cycle")
+            detail += (f"; per cycle {between(first, last, 'read_beats') / cycles:.4f} read and "
+                       f"{between(first, last, 'write_beats') / cycles:.4f} write beats, "
+                       f"{between(first, last, 'active') / cycles:.5f} ACTIVE, "
+                       f"{between(first, last, 'refresh') / cycles:.5f} REFRESH")
+        judge.compare(f"sdram_load_ping_{ping}", load, "<", limit, " MB/s",
+                      f"{limit / USABLE_MBPS:.2f} of {USABLE_MBPS:.0f} usable; MB/s by client: {detail}")
+
+    # Peak over 1 ms windows from the first mark to the end of the last volume datagram
+    peak, peak_at = None, None
+    if ticks:
+        step = ticks[1]["time"] - ticks[0]["time"] if len(ticks) > 1 else 1.0
+        span = max(1, int(round(PEAK_WINDOW_US * 1e6 / step)))
+        begin = starts[0]["time"] if 0 in starts else ticks[0]["time"]
+        for low, high in zip(ticks, ticks[span:]):
+            if low["time"] < begin:
+                continue
+            load = load_mbps(low, high)
+            if peak is None or load > peak:
+                peak, peak_at = load, low["time"]
+    judge.compare("sdram_peak_1ms", peak, "<", USABLE_MBPS, " MB/s",
+                  f"window from {peak_at / 1e6 if peak_at else 0:.1f} us, the usable rate of the budget")
+    if ticks:
+        for client in range(7):
+            best = 0.0
+            for low, high in zip(ticks, ticks[span:]):
+                seconds = (high["time"] - low["time"]) * 1e-12
+                best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
+            if best > 0:
+                judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms")
+
+    # The sweep's volume read, spread over its eight ping periods, on top of each ping
+    last_fan = [row for row in rows if row["tag"] == "last_fan"]
+    last_volume = [row for row in rows if row["tag"] == "last_volume"]
+    merger = None
+    if last_fan and last_volume and 0 in starts:
+        merger_words = between(starts[0], last_volume[0], "client_3")
+        merger = 4 * merger_words / (8 * period_ps * 1e-12) / 1e6
+    steady = max(averages) + merger if merger is not None and all(a is not None for a in averages) else None
+    judge.compare("sdram_load_with_volume", steady, "<", limit, " MB/s",
+                  f"busiest ping plus the volume merger's {merger if merger else 0:.2f} MB/s over a sweep")
+
+    # Row and refresh overhead against the figure of the usable rate
+    final = [row for row in rows if row["tag"] == "final"]
+    if 0 in starts and final:
+        first, last = starts[0], final[0]
+        beats = between(first, last, "read_beats") + between(first, last, "write_beats")
+        cycles = between(first, last, "sdram_cycle")
+        refreshes = between(first, last, "refresh")
+        refresh_share = REFRESH_CYCLES * refreshes / cycles if cycles else None
+        refresh_limit = REFRESH_CYCLES * (cycles / REFRESH_INTERVAL_CYCLES + 1) / cycles if cycles else 0
+        judge.compare("sdram_refresh_share", refresh_share, "<=", refresh_limit, "",
+                      f"{refreshes:.0f} refreshes in {cycles:,.0f} cycles, {REFRESH_CYCLES} of every "
+                      f"{REFRESH_INTERVAL_CYCLES} in the budget")
+
+        # The budget's 340 MB/s leaves this many row cycles per beat once
+        # refresh has taken its share
+        row_overhead = ROW_CYCLES * between(first, last, "active") / beats if beats else None
+        row_limit = PEAK_MBPS * (1 - REFRESH_CYCLES / REFRESH_INTERVAL_CYCLES) / USABLE_MBPS - 1
+        usable = PEAK_MBPS * (1 - refresh_share) / (1 + row_overhead) if row_overhead is not None else 0
+        judge.compare("sdram_row_overhead", row_overhead, "<=", row_limit, " cycles per beat",
+                      f"{between(first, last, 'active'):,.0f} ACTIVE for {beats:,.0f} beats at {ROW_CYCLES} "
+                      f"cycles each, usable rate at this pattern {usable:.0f} MB/s against {USABLE_MBPS:.0f}")
+    else:
+        judge.compare("sdram_refresh_share", None, "<=", 0)
+        judge.compare("sdram_row_overhead", None, "<=", 0)
+
+
+def judge_volume(judge, case, rows, summary):
+    """Read-out time of the volume and the RGMII line occupancy of its datagrams."""
+    samples = case["registers"]["PING_SAMPLES"]
+    sweep_ps = 8 * samples * SAMPLE_US * 1e6
+    last_fan = [row for row in rows if row["tag"] == "last_fan"]
+    last_volume = [row for row in rows if row["tag"] == "last_volume"]
+    judge.compare("volume_fans_preloaded", summary.get("fans_injected") if summary else None, "==",
+                  8 - DUT_PINGS, "", f"{summary.get('inject_errors', 0) if summary else 0:.0f} load errors, "
+                  f"{summary.get('fans_closed', 0) if summary else 0:.0f} fans closed at the merger")
+    if not (last_fan and last_volume):
+        judge.compare("volume_readout_time", None, "<", sweep_ps / 1e9, " ms", "no volume")
+        judge.compare("rgmii_occupancy_over_sweep", None, "<", 1.0)
+        return
+    first, last = last_fan[0], last_volume[0]
+    readout_ms = (last["time"] - first["time"]) / 1e9
+    judge.compare("volume_readout_time", readout_ms, "<", sweep_ps / 1e9, " ms",
+                  "from the last fan closed to the end of the last volume datagram, against the sweep period")
+    window = between(first, last, "eth_cycles")
+    data_cycles = sum(between(first, last, f"{kind}_cycles") + GAP_BYTES * between(first, last, f"{kind}_frames")
+                      for kind in ("volume", "header"))
+    busy = data_cycles / window if window else 0.0
+    judge.results.note(f"rgmii: {between(first, last, 'volume_frames'):.0f} volume and "
+                       f"{between(first, last, 'header_frames'):.0f} fan header datagrams in {readout_ms:.3f} ms, "
+                       f"{between(first, last, 'other_frames'):.0f} other frames, "
+                       f"line {100 * busy:.1f}% busy over the read-out with gaps")
+    eth_sweep = sweep_ps * 1e-12 * ETH_HZ
+    judge.compare("rgmii_occupancy_over_sweep", data_cycles / eth_sweep, "<", 1.0, "",
+                  f"volume and fan header datagrams with preamble and gap, {data_cycles:,.0f} of "
+                  f"{eth_sweep:,.0f} line cycles a sweep")
+
+
+def view_of_model(model_dir, view, planted):
+    """The model's files of the pings that the image forms, and the volume.
+    A planted view flips one value in each, so that every comparison fails."""
+    if view.exists():
+        shutil.rmtree(view)
+    view.mkdir(parents=True)
+    names = []
+    for ping in range(DUT_PINGS):
+        names += [f"beams_{ping}.bin", f"beams_{ping}.json", f"fan_{ping}.bin", f"fan_{ping}.json",
+                  f"tx_{ping}.json"]
+    names += ["volume_0.bin", "volume_0.json"]
+    missing = []
+    for name in names:
+        source = model_dir / name
+        if not source.exists():
+            missing.append(name)
+            continue
+        target = view / name
+        if planted and name.endswith(".bin"):
+            data = bytearray(source.read_bytes())
+            data[len(data) // 3] ^= 0x01
+            if name.startswith("fan_"):
+                data[-20] ^= 0x01
+            target.write_bytes(bytes(data))
+        elif planted and name.startswith("tx_"):
+            record = json.loads(source.read_text())
+            record["projectors"][0]["a"]["rise"][0] += 2
+            target.write_text(json.dumps(record))
+        else:
+            os.symlink(source, target)
+    return missing
+
+
+def injection_plan(model_dir, work, case):
+    """Fans of the sweep's later positions, split into bins and header for the backdoor."""
+    lines = [f"{DUT_PINGS}"]
+    for ping in range(DUT_PINGS, 8):
+        data = (model_dir / f"fan_{ping}.bin").read_bytes()
+        header = json.loads((model_dir / f"fan_{ping}.json").read_text())["header"]
+        bins, head = data[:-32], data[-32:]
+        (work / f"inject_bins_{ping}.bin").write_bytes(bins)
+        (work / f"inject_header_{ping}.bin").write_bytes(head)
+        lines.append(f"{ping % 8} {header['sector']} {header['sweep'] & 1} {header['sweep']} "
+                     f"{work / f'inject_bins_{ping}.bin'} {work / f'inject_header_{ping}.bin'}")
+    (work / "inject.txt").write_text("\n".join(lines) + "\n")
+
+
+def rates_script(case, model_dir, path):
+    """Two pings, pinging stopped during the second, the volume, then the counters."""
+    script = host_script.Script()
+    host_script.configure(script, case, model_dir, True, crc_burst=False)
+    script.write_registers([(host_script.CONTROL, 1)])
+    script.mark("running")
+
+    # The Ethernet reset after the first ping also clears RUN, so the
+    # second ping is the last
+    script.lines.append(f"wait_pings 1 {host_script.pings_wait_us(case, 1)}")
+    host_script.ethernet_reset(script, control=0)
+    script.lines.append(f"wait_pings {DUT_PINGS} {host_script.pings_wait_us(case, DUT_PINGS)}")
+
+    # The testbench preloads the rest of the sweep and clears the mark once
+    # the volume has left the pins
+    script.mark("rates_volume")
+    script.lines.append("wait_mark_clear")
+    host_script.read_counters(script, [(name, None) for name, _ in host_script.EXPECTED_COUNTERS])
+    script.write(path)
+
+
+def model_files(case_path, model_dir):
+    """The model's run of the case, kept while the case is unchanged."""
+    stamp = model_dir / "case.source.json"
+    if stamp.exists() and stamp.read_text() == case_path.read_text() and (model_dir / "case.json").exists():
+        print(f"     model files of {case_path.name} kept from an earlier run", flush=True)
+        return True
+    model_dir.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    done = subprocess.run([sys.executable, "-m", "sonar.chain", str(case_path), str(model_dir)],
+                          cwd=ROOT / "model", capture_output=True, text=True)
+    print(f"     model: {time.time() - started:.0f} s", flush=True)
+    if done.returncode == 0:
+        stamp.write_text(case_path.read_text())
+    else:
+        sys.stdout.write(done.stderr[-2000:])
+    return done.returncode == 0
+
+
+def simulate(results, binary, plusargs, label, timeout, log_path):
+    """Run the simulation, echo and count its checks, and keep its log."""
+    if not results.check(Path(binary).exists(), f"{label}_built", str(binary)):
+        return []
+    started = time.time()
+    lines, tally, counted = [], None, [0, 0]
+    process = subprocess.Popen([str(binary)] + plusargs, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=ROOT)
+    with open(log_path, "w") as log:
+        for line in run_tb.lines_until(process, started + timeout):
+            log.write(line + "\n")
+            log.flush()
+            lines.append(line)
+            match = run_tb.TALLY.match(line)
+            if match:
+                tally = (int(match.group(1)), int(match.group(2)))
+                continue
+            beat = run_tb.HEARTBEAT.match(line)
+            if beat:
+                simulated = int(beat.group(1))
+                print(f"     sim {simulated} us at {time.time() - started:.0f} s, "
+                      f"{simulated * 1e-6 * CORE_HZ / max(1e-3, time.time() - started):,.0f} core cycles per second",
+                      flush=True)
+                continue
+            if line.startswith("PASS "):
+                counted[0] += 1
+                results.passed += 1
+            elif line.startswith("FAIL "):
+                counted[1] += 1
+                results.failed += 1
+            print(line, flush=True)
+    try:
+        process.wait(timeout=30)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+    elapsed = time.time() - started
+    results.check(elapsed <= timeout, f"{label}_within_time", f"{elapsed:.0f} s of {timeout} s")
+    results.check(process.returncode == 0, f"{label}_exit", f"code {process.returncode}")
+    results.check(tally is not None and tally == tuple(counted), f"{label}_finished",
+                  f"tally {tally}, counted {tuple(counted)}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/tb_rates")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--full", action="store_true", help="production parameters of the top level")
+    parser.add_argument("--judge-only", action="store_true", help="judge the files of the last run again")
+    parser.add_argument("--plant", action="append", default=[],
+                        help="move the limit of a check past its figure (a check name, or all); with "
+                             "--judge-only and all, the model's files are also corrupted")
+    parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("case")
+    arguments = parser.parse_args()
+    build = Path(arguments.build) if os.path.isabs(arguments.build) else (ROOT / arguments.build).resolve()
+    flavour = "full" if arguments.full else "short"
+    results = run_tb.Results()
+    results.build = str(build)
+    judge = Judge(results, set(arguments.plant))
+
+    case_path = ROOT / "tests" / "cases" / f"{arguments.case}.json"
+    if not results.check(case_path.exists(), "case_present", str(case_path.relative_to(ROOT))):
+        print(f"{results.passed} passed, {results.failed} failed", flush=True)
+        sys.exit(1)
+    case = json.loads(case_path.read_text())
+    samples = case["registers"]["PING_SAMPLES"]
+    bins = case["registers"]["BINS"]
+    work = build / flavour / f"run_{arguments.case}"
+    model_dir = build / "model" / arguments.case
+    view = work / ("model_view_planted" if "all" in arguments.plant else "model_view")
+    started = time.time()
+    print(f"Running the rates of case {arguments.case} ({flavour} build)", flush=True)
+
+    if not arguments.judge_only:
+        # Model, build and inputs
+        if not results.check(model_files(case_path, model_dir), "model_writes_expected_files"):
+            print(f"{results.passed} passed, {results.failed} failed", flush=True)
+            sys.exit(1)
+        if not rates_build(results, arguments.make, flavour, build):
+            print(f"{results.passed} passed, {results.failed} failed", flush=True)
+            sys.exit(1)
+        if work.exists():
+            shutil.rmtree(work)
+        work.mkdir(parents=True)
+        injection_plan(model_dir, work, case)
+        rates_script(case, model_dir, work / "host.script")
+
+        # Simulated time: configuration, two pings and the pipeline, then
+        # the volume at the line rate with a pace gap per datagram
+        volume_frames = 8 * math.ceil(bins / 2)
+        volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
+        run_us = (40000 if arguments.full else 8000) + 2 * (DUT_PINGS + 1) * samples * SAMPLE_US + 2 * int(volume_us)
+        plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
+                    f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
+                    f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={DUT_PINGS}",
+                    f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16}",
+                    f"+table0={model_dir / 'table_0.bin'}",
+                    f"+rates_summary={work / 'rates.txt'}", f"+rates_rows={work / 'rates_rows.txt'}",
+                    f"+rates_fifo_log={work / 'rates_fifos.txt'}", f"+rates_plan={work / 'inject.txt'}",
+                    f"+rates_period_us={samples * SAMPLE_US}", f"+rates_volume_frames={volume_frames}",
+                    f"+rates_volume_wait_us={int(2 * volume_us) + samples * SAMPLE_US * 2}"]
+        plusargs += arguments.plusarg
+        results.note(f"{DUT_PINGS} pings of {samples} samples, {case.get('beams', 256)} beams, {bins} bins; "
+                     f"{8 - DUT_PINGS} fans of the sweep preloaded from the model; run limit {run_us} us")
+        timeout = 12 * 3600 if arguments.full else 1500
+        log = simulate(results, build / flavour / "tb_top", plusargs, f"rates_{arguments.case}", timeout,
+                       work / "simulation.log")
+    else:
+        path = work / "simulation.log"
+        log = path.read_text().splitlines() if path.exists() else []
+        results.check(path.exists(), "simulation_log_present", str(path))
+
+    # Beams, fans, projector edges and the volume against the model
+    missing = view_of_model(model_dir, view, "all" in arguments.plant)
+    results.check(not missing, "model_files_of_the_comparison", f"{len(missing)} missing {' '.join(missing[:4])}")
+    marks = compare.read_marks(work)
+    mapping = compare.ping_map(results, view, work, marks)
+    compare.compare_beams(results, view, work, mapping)
+    compare.compare_projectors(results, view, work, marks)
+    compare.compare_fans(results, view, mapping, work)
+    compare.compare_volumes(results, view, work)
+
+    # Rates
+    summary, lists = read_summary(work / "rates.txt")
+    rows = read_rows(work / "rates_rows.txt")
+    results.check(summary is not None and len(rows) > 0, "rate_monitor_reported",
+                  f"{len(rows)} rows of running totals")
+    judge_schedule(judge, case, summary)
+    judge_records(judge, summary, lists)
+    judge_fifos(judge, read_fifos(work / "rates_fifos.txt"), results)
+    judge_counters(judge, log)
+    judge_marks(judge, case, work, summary, lists)
+    judge_sdram(judge, case, rows, summary, marks)
+    judge_volume(judge, case, rows, summary)
+
+    if rows:
+        results.note(f"{rows[-1]['time'] / 1e9:.1f} ms simulated, {time.time() - started:.0f} s of wall time")
+    print(f"{results.passed} passed, {results.failed} failed", flush=True)
+    sys.exit(1 if results.failed else 0)
+
+
+def rates_build(results, make, flavour, build):
+    """Build the testbench with the rate monitors, quietly."""
+    started = time.time()
+    command = make.split() + ["--no-print-directory", "-C", str(ROOT), f"RATES_DIR={build}", f"rates-build-{flavour}"]
+    done = subprocess.run(command, capture_output=True, text=True)
+    if done.returncode:
+        sys.stdout.write(done.stdout[-3000:] + done.stderr[-3000:])
+    return results.check(done.returncode == 0, f"rates_{flavour}_build", f"{time.time() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
