@@ -57,6 +57,7 @@ Runs outside CI:
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
+| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field and a volume of eight full-size fans (six preloaded from the model), with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about six hours) |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
 | `make test-gate` | Smoke test of the synthesized netlist: one ping through its pins, fan compared with the model |
@@ -116,6 +117,7 @@ such; see the specification's reset section).
 | Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 and again on commit 9a02132 |
+| Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
 
 ## Full-device timing
 
@@ -161,6 +163,9 @@ clock; the table is in the specification ("Timing").
 | router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it. `make pnr-seeds` from a clean clone of commit 9a02132 therefore ends with 5 passed, 1 failed: seed 1 has no complete result, while the committed seed 3 and seeds 2 and 4 meet every clock and hold |
 | The beam path misses its out-of-context figure | 123.98 MHz core against 160 on commit 8ad2077 (`make ooc-beam`, router2; 138.4 MHz on commit 314c613). Commit 9e42226 dropped the record FIFO's redundant read-side hold term from its pop, and that path no longer leads. The worst path is now an engine multiplier output (`chain.engines[9].unit.gauss_k3_multiply`) placed 49 columns from its register, 7.49 ns of routing: out of context the multiplier plan is not applied, so the placer is free to split an engine from its multipliers. The full device places them with the plan |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
+| The stated rates are not yet measured at full length | `make test-tb-rates` needs about 800 ms of simulated time (the first ping waits for the 200 ms ping grid, and the volume of 20,000 datagrams takes about 190 ms at the line rate), about six hours in Verilator on a loaded machine. It was started on commit cbc6a3c and stopped after 61.5 ms of simulated time, so the 1,024 of 1,200 cycles, the SDRAM load under a fifth of 340 MB/s and the volume read-out rest on the short form and on the specification's arithmetic. The volume of the case takes six of its eight fans from the model through the SDRAM model's backdoor, the snapshot clients are not exercised, and the row cost is the budget's 7 cycles per ACTIVE (`runs/tb_rates`) |
+| RGMII receive hold does not close on the figures known | The PHY delays `rgmii_rxc`, which then crosses the primary clock network to the IDDRX1F cells while the data goes straight in. The hold margin is 0.903 ns less that clock network delay, which is in no database, and nextpnr models the global network as zero delay and every clock pip as a flat 50 ps (`scripts/clock_delays.py` on run 19, seed 3), so it needs the device data sheet or a board measurement. A fixed input delay on the data would move the sampling point, but changes the netlist (`doc/io_timing.rst`) |
+| DELAYF tap step assumed at 25 ps | The step is in neither Trellis database. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
