@@ -36,8 +36,12 @@ def run(build, name, edit, expected):
     stem = build / re.sub(r"\W+", "_", label)
     stem.with_suffix(".m").write_text(source)
 
-    # Generate, compile and run the verifier
-    subprocess.run(["rumur", "--threads", "4", "--deadlock-detection", "stuck",
+    # Generate, compile and run the verifier. A run that must find an error
+    # takes one thread, because with several the first error found depends
+    # on their timing, and a variant that breaks two properties can then
+    # report the other one.
+    threads = "4" if expected == "No error found" else "1"
+    subprocess.run(["rumur", "--threads", threads, "--deadlock-detection", "stuck",
                     str(stem.with_suffix(".m")), "--output", str(stem.with_suffix(".c"))],
                    check=True, capture_output=True)
     subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", str(stem.with_suffix(".c")),
@@ -50,7 +54,9 @@ def run(build, name, edit, expected):
     states = re.search(r"(\d+) states, (\d+) rules fired in (\d+)s", output)
     figures = f"{states.group(1)} states in {states.group(3)} s" if states else "no state count"
     if expected not in output:
-        verdict = "No error found" if "No error found" in output else "an error"
+        found = re.search(r"(?:Assertion|Invariant) failed: \S+ (.*)", output)
+        verdict = ("No error found" if "No error found" in output
+                   else f"'{found.group(1).strip()}'" if found else "an error")
         return False, f"{label}: expected '{expected}', got {verdict} ({figures})"
     return True, f"{label}: '{expected}' ({figures})"
 
