@@ -1,11 +1,19 @@
-# Multiplier sites of the beam engines
+# Multiplier and block RAM sites of the beam engines
 
 # The static placer spreads the seven multipliers of one engine over all
 # three multiplier rows, so every engine pipeline crosses the die and the
 # router cannot resolve the congestion between the rows. Each engine is
 # given seven neighbouring sites in one row instead, in pipeline order from
-# left to right, and the engines follow the chain along the rows. The other
-# multipliers and every fabric cell are left to the placer.
+# left to right, and the engines follow the chain along the rows.
+#
+# The placer's legalisation then can put the stave buffer copies of an
+# engine 50 to 70 columns from its interpolator, and the 32-bit write and
+# read buses of each such engine pile up along the block RAM row between
+# two multiplier rows, where router2 stops converging. Both copies of every
+# engine are bound to the two sites under its interpolator multipliers,
+# in the next block RAM row below, so each block RAM row takes the buffers
+# of one row of engines. The delay banks, the weight RAMs, the other
+# multipliers and block RAMs and every fabric cell are left to the placer.
 
 import sys
 from pathlib import Path
@@ -17,6 +25,11 @@ from nextpnr_maps import entries  # noqa: E402
 ENGINE_MULTIPLIERS = ["interp_i_multiply", "interp_q_multiply", "gauss_k1_multiply",
                       "gauss_k2_multiply", "gauss_k3_multiply", "weight_i_multiply",
                       "weight_q_multiply"]
+
+# Stave buffer copies of an engine from left to right, and the multipliers
+# they feed
+ENGINE_MEMORIES = ["buffer_low", "buffer_high"]
+MEMORY_ANCHOR = ["interp_i_multiply", "interp_q_multiply"]
 
 # Engines of each row, from the top row down; a row runs left to right when
 # its flag is set, so the chain turns at the row ends
@@ -56,23 +69,70 @@ def plan(sites):
     return placement
 
 
+def memory_name(engine, memory):
+    return f"beams.chain.engines[{engine}].unit.{memory}.0.0"
+
+
+def memory_plan(placement, sites, memories):
+    """Site of every stave buffer copy, from the multiplier plan and (x, y, name) triples of both site types."""
+    location = {name: (x, y) for x, y, name in sites}
+    rows = {}
+    for x, y, name in memories:
+        rows.setdefault(y, []).append((x, name))
+
+    engines = {}
+    for engine in range(sum(len(group) for group, _ in ROWS)):
+        columns = [location[placement[cell_name(engine, multiplier)]] for multiplier in MEMORY_ANCHOR]
+        engines[engine] = columns
+
+    result = {}
+    taken = set()
+    for engine, columns in engines.items():
+        # Take the next block RAM row below the engine's multiplier row
+        y = columns[0][1]
+        below = sorted(row for row in rows if row > y)
+        if not below:
+            raise ValueError(f"dsp plan: no block RAM row below multiplier row {y}")
+        row = below[0]
+
+        # Take the free sites nearest the interpolator, then order them left to right
+        middle = sum(x for x, _ in columns) / len(columns)
+        free = [(x, name) for x, name in rows[row] if name not in taken]
+        if len(free) < len(ENGINE_MEMORIES):
+            raise ValueError(f"dsp plan: block RAM row {row} has {len(free)} free sites, "
+                             f"{len(ENGINE_MEMORIES)} needed for engine {engine}")
+        nearest = sorted(sorted(free, key=lambda site: (abs(site[0] - middle), site[0]))[:len(ENGINE_MEMORIES)])
+        for memory, (_, name) in zip(ENGINE_MEMORIES, nearest):
+            result[memory_name(engine, memory)] = name
+            taken.add(name)
+    return result
+
+
 def apply(context):
     sites = []
+    memories = []
     for bel in context.getBels():
-        if str(context.getBelType(bel)) == "MULT18X18D":
+        kind = str(context.getBelType(bel))
+        if kind in ("MULT18X18D", "DP16KD"):
             location = context.getBelLocation(bel)
-            sites.append((location.x, location.y, str(bel)))
+            (sites if kind == "MULT18X18D" else memories).append((location.x, location.y, str(bel)))
     placement = plan(sites)
+    placement.update(memory_plan(placement, sites, memories))
 
     names = set(name for name, _ in entries(context.cells))
     missing = sorted(name for name in placement if name not in names)
+    multipliers = [name for name in missing if name.endswith(".multiplier")]
+    if multipliers:
+        raise ValueError(f"dsp plan: {len(multipliers)} engine multipliers not in the netlist, first {multipliers[0]}")
     if missing:
-        raise ValueError(f"dsp plan: {len(missing)} engine multipliers not in the netlist, first {missing[0]}")
+        raise ValueError(f"dsp plan: {len(missing)} stave buffer copies not in the netlist, first {missing[0]}")
 
     strength = globals().get("STRENGTH_USER")
     for name, site in placement.items():
         context.bindBel(site, context.cells[name], strength)
-    print(f"dsp plan: {len(placement)} engine multipliers bound in {len(ROWS)} rows", flush=True)
+    bound = sum(1 for name in placement if name.endswith(".multiplier"))
+    print(f"dsp plan: {bound} engine multipliers bound in {len(ROWS)} rows, "
+          f"{len(placement) - bound} stave buffer copies under them", flush=True)
 
 
 if "ctx" in globals():

@@ -239,29 +239,40 @@ Multiplier plan
 ---------------
 
 ``constraints/dsp_plan.py`` binds the 112 multipliers of the sixteen beam
-engines to sites before placement and leaves every other cell to the
-placer. Each engine gets seven neighbouring sites of one multiplier row, in
-pipeline order from left to right (interpolator I and Q, the three Gauss
-products, the two weights). Engines 0 to 5 take row 58, engines 6 to 10 row 34 running back,
-and engines 11 to 15 row 10, each row's engines centred in it, so the chain
-turns at the row ends. Without it the static placer spreads the
+engines and their 32 stave buffer copies to sites before placement and
+leaves every other cell to the placer. Each engine gets seven neighbouring
+sites of one multiplier row, in pipeline order from left to right
+(interpolator I and Q, the three Gauss products, the two weights). Engines
+0 to 5 take row 58, engines 6 to 10 row 34 running back, and engines 11 to
+15 row 10, each row's engines centred in it, so the chain turns at the row
+ends. Without it the static placer spreads the
 multipliers of one engine over all three rows, every engine pipeline
 crosses the die, and router2 stops converging on most seeds (runs 17 and
 18, ``runs/pnr_13``). The script stops nextpnr when the device has fewer
 rows or sites than the plan needs, or when an engine multiplier is missing
 from the netlist.
 
+Both stave buffer copies of each engine take the two block RAM sites
+nearest its interpolator multipliers, in the next block RAM row below its
+multiplier row (rows 22, 46 and 70 for multiplier rows 10, 34 and 58), so
+each block RAM row holds the buffers of one engine row. Left to the placer,
+the block RAM legalisation put the buffers of some engines 40 to 70
+columns from their interpolator, and the buffer buses of those engines
+filled row 46 until router2 stopped converging (runs 19 and 20,
+``runs/pnr_15``). The script also stops nextpnr when a multiplier row has
+no block RAM row below it or that row has too few free sites.
+
 Floorplan
 ---------
 
 The image is placed by nextpnr's static placer with no region constraints.
-The multiplier plan above binds the 112 engine multipliers before placement,
-the pin file fixes the I/O cells, and every other cell, block RAM included,
-is left to the placer. ``make pnr`` writes a picture of the placement of each
-run (``placement.png``, one block per tile, drawn by
-``scripts/placement_png.py`` from ``routed.json``) coloured by the top-level
-instance of each cell. The picture of the closing run, seed 3 of run 19, is
-kept as ``runs/pnr_14/placement.png``.
+The multiplier plan above binds the 112 engine multipliers and the 32 stave
+buffer copies before placement, the pin file fixes the I/O cells, and every
+other cell, the other block RAMs included, is left to the placer. ``make
+pnr`` writes a picture of the placement of each run (``placement.png``, one
+block per tile, drawn by ``scripts/placement_png.py`` from ``routed.json``)
+coloured by the top-level instance of each cell. The picture of the closing
+run, seed 3 of run 19, is kept as ``runs/pnr_14/placement.png``.
 
 .. figure:: ../runs/pnr_14/placement.png
 

@@ -22,6 +22,7 @@ test-flowcheck:
 	$(PYTHON) tests/flow/test_check_crossings.py --work $(FLOWCHECK_BUILD)/crossings
 	$(PYTHON) tests/flow/test_review_table.py --work $(FLOWCHECK_BUILD)/review
 	$(PYTHON) tests/flow/test_io_budget.py --work $(FLOWCHECK_BUILD)/io_budget
+	$(PYTHON) tests/flow/test_congestion_report.py --work $(FLOWCHECK_BUILD)/congestion
 
 # Timing survey of a routed run, and its own check on a small routed probe
 SURVEY_BUILD := $(BUILD)/survey

@@ -711,6 +711,63 @@ def test_dsp_plan(path=ROOT / "constraints" / "dsp_plan.py"):
             check(False, f"{label} rejected with ValueError ({error!r})")
 
 
+# Stave buffer sites
+
+BUFFERS = ["buffer_low", "buffer_high"]
+
+
+def memory_sites(rows, count=52):
+    """Block RAM sites of the given rows, x unevenly spaced and the list reversed."""
+    return [(4 + 2 * index + index // 4, y, f"X{4 + 2 * index + index // 4}/Y{y}/EBR") for y in rows
+            for index in range(count)][::-1]
+
+
+def test_memory_plan(path=ROOT / "constraints" / "dsp_plan.py"):
+    print("test_flow: stave buffer sites", flush=True)
+    script = runpy.run_path(str(path))
+    sites = multiplier_sites({y: 52 for y in MULTIPLIER_ROWS})
+    memories = memory_sites([22, 46, 70, 82])
+    location = {name: (x, y) for x, y, name in sites + memories}
+    try:
+        multipliers = script["plan"](sites)
+        placement = script["memory_plan"](multipliers, sites, memories)
+    except Exception as error:
+        check(False, f"stave buffer plan of four rows of 52 sites ({error!r})")
+        return
+
+    cells = {(engine, memory): f"beams.chain.engines[{engine}].unit.{memory}.0.0"
+             for engine in range(16) for memory in BUFFERS}
+    check(set(placement) == set(cells.values()), f"exactly the 32 stave buffer copies placed ({len(placement)})")
+    check(len(set(placement.values())) == len(placement), "no two copies share a site")
+    if set(placement) != set(cells.values()) or not all(site in location for site in placement.values()):
+        return
+
+    # Both copies of each engine in the next row below its multipliers,
+    # under its interpolator, the low copy on the left
+    for engine in range(16):
+        interpolator = [location[multipliers[f"beams.chain.engines[{engine}].unit.{stage}_multiply.multiplier"]]
+                        for stage in PIPELINE[:2]]
+        where = [location[placement[cells[engine, memory]]] for memory in BUFFERS]
+        below = min(y for y in (22, 46, 70, 82) if y > interpolator[0][1])
+        columns = [x for x, _ in where]
+        check(all(y == below for _, y in where), f"engine {engine} stave buffers in row y={below}")
+        check(columns == sorted(columns) and interpolator[0][0] - 3 <= columns[0]
+              and columns[-1] <= interpolator[1][0] + 3,
+              f"engine {engine} stave buffers under its interpolator at {interpolator[0][0]} to "
+              f"{interpolator[1][0]} ({columns})")
+
+    # Too few rows or sites
+    for label, trial in [("no block RAM row below the bottom multiplier row", memory_sites([22, 46])),
+                         ("a block RAM row of 11 sites", memory_sites([22, 46, 82]) + memory_sites([70], 11))]:
+        try:
+            script["memory_plan"](multipliers, sites, trial)
+            check(False, f"{label} rejected")
+        except ValueError as error:
+            check(True, f"{label} rejected ({error})")
+        except Exception as error:
+            check(False, f"{label} rejected with ValueError ({error!r})")
+
+
 def synthesize(source, top, output, reader="read_slang"):
     if reader == "read_slang":
         script = f"read_slang {source} --top {top}; synth_ecp5 -top {top} -json {output}"
@@ -857,7 +914,10 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "flowcheck" / "test"))
     arguments = parser.parse_args()
     work = Path(arguments.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+
+    # Start from an empty folder, since some cases share a netlist between runs
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
 
     test_report(work / "report")
     test_pack_report(work / "pack")
@@ -866,6 +926,7 @@ def main():
     test_options(work / "options")
     test_runner(work / "runner")
     test_dsp_plan()
+    test_memory_plan()
     test_reset_copies(work / "resets")
     test_routed(work / "routed")
     test_nextpnr(work / "nextpnr")
