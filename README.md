@@ -88,14 +88,14 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run
-or commit, they come from commit 314c613, the RTL of this checkout (later
-commits change the tests, the flow and the documents). Every suite of
-`make ci` passed in one run of `.ci/run` on commit 4088dcf from a clean
-clone with an empty HOME: 3,229 passed, 0 failed in 1,062 s, while
-place-and-route runs, a gate-level run and a four-state build shared the
-machine. The same run on commit 9a02132 had failed one check of
-`test-tb-resets-tx` (a delay write cut by a core reset, now counted as
-such; see the specification's reset section).
+or commit, they come from commit 8ad2077, the RTL of this checkout (later
+commits change the tests, the flow, the placement inputs and the
+documents). Every suite of `make ci` passed in one run of `.ci/run` on
+commit c9d966e from a clean clone with an empty HOME: 3,364 passed,
+0 failed in 1,086 s, while a full-length ping and place-and-route runs
+shared the machine. An earlier run on commit 552e63d under a load of about
+40 timed out two reset suites at the runner's 30-minute limit with no
+check failed. The release runs are recorded in `runs/release_1`.
 
 | Item | Status |
 |---|---|
@@ -104,19 +104,19 @@ such; see the specification's reset section).
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
-| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, again on commit 9a02132); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 364 passed, `test-tb-resets-tx` 148 passed, in the CI run on commit 4088dcf; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 58 passed in the same CI run); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
-| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). On the RTL of commit 27f540f `make test-tb-link-power` gave 162 passed, 2 failed: both power-ups held range zero at sample 176, but the target read test-tb-link's record, which a fresh build folder lacks; it now runs that case itself and was not run again |
+| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
+| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226 and again in the release run on commit 552e63d, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
-| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model, 106 passed on commit c9c3655 in about 45 minutes (`make test-gate`), and 106 passed again on commit ccdc6ca, and 106 passed, 0 failed on commit 4088dcf, the RTL of this checkout, in 60 minutes beside other runs. It found the fan writer's request synthesized as a read, now fixed |
-| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model (`make test-tb-sweep`: 219 passed on commit ccdc6ca, on commit 5584c64 and on commit 9a02132) |
-| Line coverage | 90.6 % of the RTL's lines (5,220 of 5,763) over the CI top-level cases and the command case, 11 runs, every case passing, on commit 27f540f (`make coverage-tb`, 1,924 s); not run again since |
+| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model: 106 passed, 0 failed in the release run on commit 552e63d (`make test-gate`, 4,170 s), as on commits c9c3655, ccdc6ca and 4088dcf before. It found the fan writer's request synthesized as a read, now fixed |
+| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 25 of 25 closed fans paired with their pings by ordinal (`make test-tb-sweep`: 244 passed, 0 failed in the release run on commit 552e63d) |
+| Line coverage | 90.4 % of the RTL's lines (5,420 of 5,995) over the CI top-level cases and the command case, 11 runs, every case passing, in the release run on commit 552e63d (`make coverage-tb`, 2,651 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
-| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 118 passed, 0 failed on commit 5584c64 and again on commit 9a02132 |
+| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release run on commit 552e63d (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
 | Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
 
 ## Full-device timing
@@ -170,8 +170,8 @@ clock; the table is in the specification ("Timing").
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
 | Link receiver and host port use more LUTs than estimated | About 4,430 and 7,650 LUT equivalents against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | No domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`) |
-| Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 57 passed). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
+| Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on commit 314c613 seed 1 gives 200.2 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every routed seed of run 19 (170.2 to 185.7 MHz against 125) |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 and 1,062 s (3,229 passed) on commit 4088dcf, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf and 1,086 s (3,364 passed) on commit c9d966e, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
