@@ -88,7 +88,9 @@ three does. A seed that crashes or never routes keeps its row, with its
 first failure. The committed seed is 3 because it is the seed on which the
 netlist of commit df18a0c met every clock and hold with the multiplier plan
 (run 18, ``runs/pnr_13``); on the netlist of commit 314c613 it meets again,
-with seeds 2 and 4 (run 19, ``runs/pnr_14``). ``make pnr`` stops a seed
+with seeds 2 and 4 (run 19, ``runs/pnr_14``), and on the netlist of commit
+8ad2077 with the stave buffers bound it meets with seeds 1 and 4 (run 22,
+``runs/pnr_15``). ``make pnr`` stops a seed
 after ``PNR_TIME_LIMIT`` seconds (5,400 by default), and the table then
 gives the seed no result and fails its check that every seed is reported.
 
@@ -272,11 +274,12 @@ other cell, the other block RAMs included, is left to the placer. ``make
 pnr`` writes a picture of the placement of each run (``placement.png``, one
 block per tile, drawn by ``scripts/placement_png.py`` from ``routed.json``)
 coloured by the top-level instance of each cell. The picture of the closing
-run, seed 3 of run 19, is kept as ``runs/pnr_14/placement.png``.
+run, seed 3 of run 22 (commit de84e76, the stave buffers bound), is kept as
+``runs/pnr_15/placement.png``.
 
-.. figure:: ../runs/pnr_14/placement.png
+.. figure:: ../runs/pnr_15/placement.png
 
-   Placement of seed 3, run 19 (``runs/pnr_14``)
+   Placement of seed 3, run 22 (``runs/pnr_15``)
 
 ===========  =========================================================  ===========================
 Colour       Instances                                                  Unit

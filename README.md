@@ -114,45 +114,49 @@ check failed. The release runs are recorded in `runs/release_1`.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 25 of 25 closed fans paired with their pings by ordinal (`make test-tb-sweep`: 244 passed, 0 failed in the release run on commit 552e63d) |
 | Line coverage | 90.4 % of the RTL's lines (5,420 of 5,995) over the CI top-level cases and the command case, 11 runs, every case passing, in the release run on commit 552e63d (`make coverage-tb`, 2,651 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
-| Full-device timing | Every clock and hold met on seeds 2, 3 (the committed seed) and 4 of run 19 (`runs/pnr_14`, commit 314c613): core 126.2, 129.4 and 126.2 MHz against 120; seeds 1, 5 and 6 did not converge in router2; see below |
+| Full-device timing | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz; see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release run on commit 552e63d (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
 | Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
 
 ## Full-device timing
 
-| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 4, seed 2 (`runs/pnr_03`) | Run 11, seed 1 (`runs/pnr_08`) | Run 16, seed 4 (`runs/pnr_12`) | Run 18, seed 3 (`runs/pnr_13`) | Run 19, seed 2 | Run 19, seed 3 (`runs/pnr_14`) | Run 19, seed 4 |
+| Clock | Constraint | Run 1 (`runs/pnr_01`) | Run 11, seed 1 (`runs/pnr_08`) | Run 18, seed 3 (`runs/pnr_13`) | Run 19, seed 3 (`runs/pnr_14`) | Run 22, seed 1 | Run 22, seed 2 | Run 22, seed 3 (`runs/pnr_15`) | Run 22, seed 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| link | 120 MHz | 118.8 MHz | 158.8 MHz | 152.6 MHz | 134.8 MHz | 151.8 MHz | 153.8 MHz | 135.3 MHz | 143.5 MHz |
-| core | 120 MHz | 70.1 MHz | 75.8 MHz | 100.5 MHz | 109.2 MHz | 123.1 MHz | 126.2 MHz | 129.4 MHz | 126.2 MHz |
-| sdram | 100 MHz | 63.0 MHz | 73.2 MHz | 102.4 MHz | 103.2 MHz | 110.3 MHz | 114.1 MHz | 110.2 MHz | 112.5 MHz |
-| eth_rx | 125 MHz | 144.0 MHz | 182.7 MHz | 164.3 MHz | 160.2 MHz | 168.2 MHz | 170.2 MHz | 180.4 MHz | 185.7 MHz |
-| eth_tx | 125 MHz | 165.5 MHz | 152.4 MHz | 129.2 MHz | 140.8 MHz | 129.3 MHz | 135.2 MHz | 137.6 MHz | 131.7 MHz |
-| tx | 51.2 MHz | 123.2 MHz | 131.8 MHz | 86.6 MHz | 105.9 MHz | 112.1 MHz | 101.3 MHz | 105.7 MHz | 99.3 MHz |
-| hold | | not recorded | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
+| link | 120 MHz | 118.8 MHz | 152.6 MHz | 151.8 MHz | 135.3 MHz | 139.5 MHz | 138.0 MHz | 130.4 MHz | 122.1 MHz |
+| core | 120 MHz | 70.1 MHz | 100.5 MHz | 123.1 MHz | 129.4 MHz | 121.7 MHz | 116.3 MHz (misses) | 134.7 MHz | 124.1 MHz |
+| sdram | 100 MHz | 63.0 MHz | 102.4 MHz | 110.3 MHz | 110.2 MHz | 106.1 MHz | 109.0 MHz | 111.7 MHz | 113.3 MHz |
+| eth_rx | 125 MHz | 144.0 MHz | 164.3 MHz | 168.2 MHz | 180.4 MHz | 149.7 MHz | 170.8 MHz | 175.4 MHz | 172.4 MHz |
+| eth_tx | 125 MHz | 165.5 MHz | 129.2 MHz | 129.3 MHz | 137.6 MHz | 126.9 MHz | 135.5 MHz | 129.6 MHz | 139.0 MHz |
+| tx | 51.2 MHz | 123.2 MHz | 86.6 MHz | 112.1 MHz | 105.7 MHz | 106.1 MHz | 105.1 MHz | 110.2 MHz | 108.7 MHz |
+| hold | | not recorded | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation | checked, no violation |
 
-Run 19 (`runs/pnr_14`) is the netlist of commit 314c613, the RTL of this
-checkout: 41,123 TRELLIS_COMB, 47,573 flip-flops, 157 DP16KD and 131
-MULT18X18D, placed with the 112 engine multipliers bound to seven
-neighbouring sites per engine in the multiplier rows
-(`constraints/dsp_plan.py`, which `make pnr` applies unless `DSP_PLAN=0`).
-Seeds 2, 3 (the committed seed) and 4 meet every clock and hold, so the
-sign-off rule of the committed seed and one of three others is met. Worst
-core slack 0.407, 0.603 and 0.406 ns. Routed crossings on each of the three:
-13 domain pairs synchronized, every one within its bound, with the core
-and sdram resets traced through their global buffers (`make crossings`, 13
-passed). Seeds 1, 5 and 6 did not converge in router2 (at least 3,987,
-1,487 and 809 overused wires, rising again) and were stopped after 80
-minutes; `make pnr` now stops a seed at 90 minutes. The fourth timing round
-that made this netlist registered a cycle ahead the decisions that the
-survey of run 18's eight seeds found within 0.6 ns of failing (expander
-swap select, engine write enables, fan writer bin room, command processor
-reply and classify, register bus decode, stream control slot flags, table
-checker send slot). Run 18 (`runs/pnr_13`, commit df18a0c) met on seed 3
-only, core 108.5 to 117.4 MHz on seven other seeds.
+Run 22 (`runs/pnr_15`) is `make pnr-seeds`, `make crossings-seeds` and
+`make pack` from a clean clone of commit de84e76: the netlist of commit
+8ad2077, the RTL of this checkout, placed with the 112 engine multipliers
+bound to seven neighbouring sites per engine in the multiplier rows and,
+new in that commit, both stave buffer copies of each engine bound in the
+block RAM row below them (`constraints/dsp_plan.py`, which `make pnr`
+applies unless `DSP_PLAN=0`). All four seeds routed, in 32 to 62 router2
+iterations. Seeds 1, 3 (the committed seed) and 4 meet every clock and
+hold, so the sign-off rule of the committed seed and one of three others
+is met. Seed 2 misses core at 116.3 MHz (the register file's table memory
+read into its weight merge, 45 columns away). Routed crossings: 13 domain
+pairs synchronized on each seed, every one within its bound, with the core
+and sdram resets traced through their global buffers (`make
+crossings-seeds`, 13 passed on each). `make pack` packed the bitstream of
+seed 3 from that run's own configuration (10 passed, 0 failed).
+
+Without the stave buffer binding the same netlist routed on seeds 1, 2
+and 4 only (runs 20 and 21): the static placer's block RAM legalisation
+left some engines' buffers 50 to 70 columns from their interpolators, and
+their read buses filled the block RAM row between the middle and bottom
+multiplier rows until router2 stopped converging. The wirelength that step
+added separated the seeds that routed from those that did not on all ten
+seeds of runs 19 and 20 (`runs/pnr_15`).
 
 Every earlier full-device run, failed ones too, is recorded in
-`runs/pnr_01` to `runs/pnr_13` with its cause, fix and report lines. Out of
+`runs/pnr_01` to `runs/pnr_15` with its cause, fix and report lines. Out of
 context every unit but the beam path reaches about a third above its
 clock; the table is in the specification ("Timing").
 
@@ -160,7 +164,7 @@ clock; the table is in the specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| router2 does not converge on half the seeds of the closing netlist | Run 19 (`runs/pnr_14`, commit 314c613): seeds 2, 3 and 4 routed in 38 to 48 iterations and meet every clock; seeds 1, 5 and 6 fell to 3,987, 1,487 and 809 overused wires and rose again, and were stopped after 80 minutes. With the plan, run 18 routed all eight seeds of its netlist. The cause on these seeds was not studied; `make pnr` stops a seed at 90 minutes (`PNR_TIME_LIMIT`) and `make pnr-seeds` reports it. `make pnr-seeds` from a clean clone of commit 9a02132 therefore ends with 5 passed, 1 failed: seed 1 has no complete result, while the committed seed 3 and seeds 2 and 4 meet every clock and hold |
+| The static placer is not repeatable on every seed, and seed 2 misses core | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 123.98 MHz core against 160 on commit 8ad2077 (`make ooc-beam`, router2; 138.4 MHz on commit 314c613). Commit 9e42226 dropped the record FIFO's redundant read-side hold term from its pop, and that path no longer leads. The worst path is now an engine multiplier output (`chain.engines[9].unit.gauss_k3_multiply`) placed 49 columns from its register, 7.49 ns of routing: out of context the multiplier plan is not applied, so the placer is free to split an engine from its multipliers. The full device places them with the plan |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The stated rates are not yet measured at full length | `make test-tb-rates` needs about 800 ms of simulated time (the first ping waits for the 200 ms ping grid, and the volume of 20,000 datagrams takes about 190 ms at the line rate), about six hours in Verilator on a loaded machine. It was started on commit cbc6a3c and stopped after 61.5 ms of simulated time, so the 1,024 of 1,200 cycles, the SDRAM load under a fifth of 340 MB/s and the volume read-out rest on the short form and on the specification's arithmetic. The volume of the case takes six of its eight fans from the model through the SDRAM model's backdoor, the snapshot clients are not exercised, and the row cost is the budget's 7 cycles per ACTIVE (`runs/tb_rates`) |

@@ -134,20 +134,64 @@ seed 1  core    0.115 ns  2  fans.bin_fifo -> fans
         sdram   0.579 ns  1  merger.reader -> merger.reader
 ```
 
+## Runs 21 and 22, from clean clones
+
+Run 21 is the place-and-route part of the first release run (`make
+release` from a clean clone of commit 552e63d, the RTL of commit 8ad2077,
+with the multiplier plan only; `runs/release_1`). It repeated run 20 on
+seeds 2, 3 and 4: seed 3 stopped at the 90-minute limit, seed 2 missed
+core at 109.9 MHz and seed 4 met at 122.2 MHz. Seed 1 did not repeat run
+20. On the same netlist (the same digest) its first legalisation ended at a
+wirelength of 396,377 against 410,032, and it met with core at 130.0 MHz
+against 123.7, so the static placer is not repeatable on every seed.
+
+Run 22 is `make pnr-seeds`, `make crossings-seeds` and `make pack` from a
+clean clone of commit de84e76, which binds the stave buffers, run one after
+another by `scripts/run_tests.py` as the release runs them. Every seed
+repeated the study's figures above exactly, and every seed routed, in 32 to
+62 iterations. The four seeds took 28 minutes side by side on a lightly
+loaded machine.
+
+```
+seed       link     core    sdram   eth_rx   eth_tx       tx   hold  result
+target    120.0    120.0    100.0    125.0    125.0     51.2
+1        139.5    121.7    106.1    149.7    126.9    106.1       0  meets
+2        138.0    116.3*   109.0    170.8    135.5    105.1       0  fails: nextpnr exit status 1 (+1 more)
+3        130.4    134.7    111.7    175.4    129.6    110.2       0  meets
+4        122.1    124.1    113.3    172.4    139.0    108.7       0  meets
+PASS committed seed 3 meets every clock and hold
+PASS 2 of 3 other seeds meet every clock and hold (1, 4)
+6 passed, 0 failed
+PASS bitstream build/flow/seed3/sonar_top.bit packed from the judged configuration (1438715 bytes)
+```
+
+`make crossings-seeds` found the 13 domain pairs of every seed
+synchronized and within their bounds (13 passed on each). `make pack`
+passed its gate (10 passed, 0 failed) and packed the bitstream of seed 3
+from the configuration that `make pnr` wrote. The placement of seed 3 is
+`placement.png` in this folder.
+
+| Run | Commit | Plan | Seeds that routed | Seeds that meet every clock and hold |
+|---|---|---|---|---|
+| 19 | 314c613 | multipliers | 2, 3, 4 of 6 | 2, 3, 4 |
+| 20 | 8ad2077 | multipliers | 1, 2, 4 of 4 | 1, 4 |
+| 21 | 552e63d | multipliers | 1, 2, 4 of 4 | 1, 4 |
+| 22 | de84e76 | multipliers and stave buffers | 1, 2, 3, 4 of 4 | 1, 3, 4 |
+
 ## Unchecked
 
-- `make pnr-seeds` was not run. Each seed was placed and routed once by a
+- The study's own runs above were not made by `make pnr-seeds`; run 22
+  repeats them from a clean clone. Each study seed was placed and routed once by a
   script that gives nextpnr the options of `make pnr` with `--pre-route`
   (a dump of the placement) and `--router2-heatmap` added and without
   `--placed-svg` and `--textcfg`. These do not change placement or
   routing: run 19's seeds 3 and 6 repeated that run's iteration lines and
   figures exactly. The multiplier plan was given as a copy of the final
   script that differs from it only in comments and messages.
-- Run 20's seed 3 without the plan has no final state: its log ends at
-  iteration 6. A release run of the same netlist and seed, in another
-  checkout, showed the same first six iterations.
-- Seeds 5 and 6 with the stave buffers bound had not finished when this
-  record was written. Their legalisation added 91,354 and 93,834, in the
+- Run 20's seed 3 was stopped at iteration 6. Run 21 repeated its first
+  iterations and ran it to the 90-minute limit without converging.
+- Seeds 5 and 6 with the stave buffers bound were stopped in placement
+  and have no result. Their legalisation added 91,354 and 93,834, in the
   range of the seeds that routed.
 - The form with all five engine block RAMs bound was not tried on seed 4,
   and its seed 1 core failure was not surveyed (the run had no detailed
@@ -155,4 +199,3 @@ seed 1  core    0.115 ns  2  fans.bin_fifo -> fans
 - Run 19's seeds 1, 2, 4 and 5 were not routed again with heatmaps; seed 5
   was placed again to confirm the block RAM rows (27 engine block RAMs in
   row 46).
-- `make pack` was not run.
