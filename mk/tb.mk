@@ -121,14 +121,17 @@ coverage-tb:
 coverage-tb-report:
 	$(COVERAGE_RUN) --report-only
 
-# Four-state check of the control outputs after reset
+# Four-state check of the control outputs after reset, in a build folder
+# of its own so that it runs beside the Verilator cases
+XCHECK_DIR := $(BUILD)/tb_xcheck
+
 xcheck-tb:
-	mkdir -p $(TB_DIR)/xcheck
-	rm -f $(TB_DIR)/xcheck/tb_xcheck.vvp
-	iverilog -g2012 -Irtl/generated -s tb_xcheck -o $(TB_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
-		tests/tb/tb_xcheck.sv > $(TB_DIR)/xcheck/build.log 2>&1 \
-		|| (grep -v 'qualities are ignored\|constant selects in always_' $(TB_DIR)/xcheck/build.log | tail -30; false)
-	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) xcheck
+	mkdir -p $(XCHECK_DIR)/xcheck
+	rm -f $(XCHECK_DIR)/xcheck/tb_xcheck.vvp
+	iverilog -g2012 -Irtl/generated -s tb_xcheck -o $(XCHECK_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
+		tests/tb/tb_xcheck.sv > $(XCHECK_DIR)/xcheck/build.log 2>&1 \
+		|| (grep -v 'qualities are ignored\|constant selects in always_' $(XCHECK_DIR)/xcheck/build.log | tail -30; false)
+	$(PYTHON) tests/tb/run_tb.py --build $(XCHECK_DIR) xcheck
 
 # Short pings at the two ends of the sound speed range, worst near-field
 # tables, side by side

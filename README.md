@@ -20,7 +20,9 @@ make ci
 the pin check, the short top-level cases through the pins (a clean ping,
 the three sound speeds, each domain reset alone with an access placed in
 the first cycle after it, link loss, the duty limit, drifting clocks, the
-host port and the command case), the netlist checks of the beam path,
+host port, the command case and the short rate case, which has a
+Verilator build of its own with the rate monitors), the netlist checks of
+the beam path,
 down-converter and link receiver, the flow checks, the timing survey's own
 check and the planted-fault check. Ten suites run side by side, and
 suites that share a build folder run one after another. The top-level
@@ -118,6 +120,47 @@ check failed. The release runs are recorded in `runs/release_1`.
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release run on commit 552e63d (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
 | Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
+
+## Release 1.0
+
+Release 1.0 is not yet made: no single commit has passed every part of
+`make release`. The candidate RTL is that of commit 8ad2077, which every
+figure of this README names or comes from. `make release` ran from a clean
+clone of commit 552e63d (that RTL, with the multiplier plan alone) in
+RELEASE_TIME of wall time (`runs/release_1`). Its place-and-route parts
+failed, because the committed seed 3 never converged in router2. The
+stave buffer binding of commit de84e76, a change of the placement inputs
+only, made every seed route, and `make pnr-seeds`, `make crossings-seeds`
+and `make pack` passed from a clean clone of that commit (run 22,
+`runs/pnr_15`). The Murphi models failed one broken variant on thread
+timing in the release run and pass since commit c9d966e.
+
+| Part | Result | Commit | Wall time |
+|---|---|---|---|
+| `pnr-seeds` | Seeds 1, 3 and 4 meet every clock and hold, seed 2 misses core at 116.3 MHz, all four routed: 6 passed, 0 failed | de84e76 | 1,698 s |
+| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each seed | de84e76 | 36 s |
+| `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | de84e76 | 7 s |
+| `test-tb-full` | FULL_ROW | 552e63d | FULL_TIME |
+| `xcheck-tb` | XCHECK_ROW | 552e63d | XCHECK_TIME |
+| `test-tb-sweep` | 244 passed, 0 failed | 552e63d | 2,675 s |
+| `test-tb-payload` | 141 passed, 0 failed | 552e63d | 2,604 s |
+| `test-tb-link-power` | 247 passed, 0 failed | 552e63d | 774 s |
+| `test-gate` | 106 passed, 0 failed | 552e63d | 4,170 s |
+| `coverage-tb` | 90.4 % of the RTL's lines, 29 passed, 0 failed | 552e63d | 2,651 s |
+| `model` | 7 passed, 1 failed in the release run; 8 passed, 0 failed | 552e63d, c9d966e | 309 s |
+
+Met on this RTL: every clock and hold on the committed seed and two of
+three others, all four reported, with no allow-fail or allow-unconstrained
+option; every port on its pin and I/O standard; every clock crossing
+listed, synchronized and bounded in the routed delays; the bitstream
+packed from the judged run; 90.4 % line coverage; the gate-level smoke
+test; the four-state run; beams, fans and projector edges bit-equal to the
+model through the pins, at full length too. Open: a release run that
+passes every part on one commit (the next one, on the commit that carries
+the binding and the model fix); the stated rates at full length (`make
+test-tb-rates`, no result, see known issues); the RGMII receive hold,
+which needs a clock network delay that no database gives; and the other
+known issues below.
 
 ## Full-device timing
 
