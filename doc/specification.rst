@@ -1059,34 +1059,34 @@ register, and no combinational path crosses more than one unit boundary.
 =============================  =========  ==========  ===========  ==================
 Unit                           Clock      Target      Achieved     Target of make
 =============================  =========  ==========  ===========  ==================
-Link receiver                  link       160 MHz     187.1 MHz    ``make ooc-link``
-Link receiver                  core       160 MHz     176.8 MHz    ``make ooc-link``
+Link receiver                  link       160 MHz     187.6 MHz    ``make ooc-link``
+Link receiver                  core       160 MHz     180.4 MHz    ``make ooc-link``
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
-Ping tracker                   core       160 MHz     195.6 MHz    ``make ooc-ddc``
+Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
 Beam path                      core       160 MHz     124.0 MHz    ``make ooc-beam``
 Beam path                      sdram      133 MHz     147.1 MHz    ``make ooc-beam``
-Detector and fan writer        core       160 MHz     176.9 MHz    ``make ooc-fan``
-Detector and fan writer        sdram      133 MHz     158.4 MHz    ``make ooc-fan``
-Volume merger                  sdram      133 MHz     160.7 MHz    ``make ooc-fan2``
-Volume merger                  eth_tx     166 MHz     179.9 MHz    ``make ooc-fan2``
-Snapshot                       core       160 MHz     194.2 MHz    ``make ooc-fan2``
-Snapshot                       sdram      133 MHz     158.3 MHz    ``make ooc-fan2``
-Table checker                  core       160 MHz     224.4 MHz    ``make ooc-fan2``
-Table checker                  sdram      133 MHz     168.3 MHz    ``make ooc-fan2``
+Detector and fan writer        core       160 MHz     173.8 MHz    ``make ooc-fan``
+Detector and fan writer        sdram      133 MHz     155.7 MHz    ``make ooc-fan``
+Volume merger                  sdram      133 MHz     158.7 MHz    ``make ooc-fan2``
+Volume merger                  eth_tx     166 MHz     189.0 MHz    ``make ooc-fan2``
+Snapshot                       core       160 MHz     196.9 MHz    ``make ooc-fan2``
+Snapshot                       sdram      133 MHz     166.1 MHz    ``make ooc-fan2``
+Table checker                  core       160 MHz     238.2 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     175.6 MHz    ``make ooc-fan2``
 SDRAM controller and arbiter   sdram      133 MHz     147.8 MHz    ``make ooc-sdram``
-Host port                      core       160 MHz     166.9 MHz    ``make ooc-host``
-Host port                      eth_rx     166 MHz     200.2 MHz    ``make ooc-host``
-Host port                      eth_tx     166 MHz     174.2 MHz    ``make ooc-host``
-Host port                      sdram      133 MHz     153.7 MHz    ``make ooc-host``
-Register file                  core       160 MHz     168.1 MHz    ``make ooc-host``
-Transmit domain                tx         68 MHz      160.3 MHz    ``make ooc-tx``
+Host port                      core       160 MHz     164.8 MHz    ``make ooc-host``
+Host port                      eth_rx     166 MHz     193.9 MHz    ``make ooc-host``
+Host port                      eth_tx     166 MHz     171.5 MHz    ``make ooc-host``
+Host port                      sdram      133 MHz     146.5 MHz    ``make ooc-host``
+Register file                  core       160 MHz     168.0 MHz    ``make ooc-host``
+Transmit domain                tx         68 MHz      148.3 MHz    ``make ooc-tx``
 =============================  =========  ==========  ===========  ==================
 
-These figures come from the units' own targets on commit 314c613, each run
-once while the machine was shared, and a placement of the same netlist can
-move them by 5 to 20 MHz. The beam path row is from commit 8ad2077, after
-the record FIFO lost its redundant read-side hold term. That term was the
+These figures come from the units' own targets on the RTL of commit
+8ad2077, each run once, and a placement of the same netlist can move them
+by 5 to 20 MHz. The beam path lost the record FIFO's redundant read-side
+hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
 hold through the FIFO's pop into the read address of its thirteen block
 RAMs, 6.1 ns of routing), and the path no longer leads. The beam path still

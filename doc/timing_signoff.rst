@@ -316,9 +316,11 @@ it was dropped.
 Out-of-context unit timing
 --------------------------
 
-These figures come from ``make ooc-link ooc-host ooc-tx`` with the static
-placer, each unit alone with its clocks routed in fabric, and were
-tabulated by ``scripts/timing_table.py``. No unit reported a hold
+These figures come from ``make ooc-link ooc-host ooc-tx`` on the RTL of
+commit 9555109, before the timing rounds, with the static placer, each unit
+alone with its clocks routed in fabric, and were tabulated by
+``scripts/timing_table.py``. The specification's Timing table gives every
+unit on the RTL of this release. No unit reported a hold
 violation.
 
 =========  ===========  ==========  ==========  ===============================================  =====  =======
