@@ -102,6 +102,7 @@ check failed. The release runs are recorded in `runs/release_1`.
 | Item | Status |
 |---|---|
 | Pin, bank and clock plan | Every port on its pin and I/O standard, checked against the Trellis database (`make test-pins`) |
+| Interface timing budgets | The link, the sample clock and ping sync pairs, the projector drives, SDRAM, RGMII both ways and the PHY reset in `doc/io_timing.rst`, device figures from the speed-8 Trellis database and board or partner figures marked assumed; the tables are printed by `scripts/io_budget.py` and held to the document by `make test-flowcheck`. Every budget closes on its figures except the RGMII receive hold, which is open (see known issues) |
 | Bit-exact model | Whole chain, 253 unit tests written from the documents (`make test-modeltest`) |
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
@@ -117,7 +118,7 @@ check failed. The release runs are recorded in `runs/release_1`.
 | Line coverage | 90.4 % of the RTL's lines (5,420 of 5,995) over the CI top-level cases and the command case, 11 runs, every case passing, in the release run on commit 552e63d (`make coverage-tb`, 2,651 s) |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz; see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing (69 passed) on commit 54f7734 (`runs/tb_full_1500`, fourth run), 69 passed, 0 failed on commit df18a0c (fifth run), and 69 passed, 0 failed on commit 314c613, the RTL of this checkout (sixth run) |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`, fourth to sixth runs), and 69 passed, 0 failed in the release run on commit 552e63d, the RTL of this checkout (seventh run, 10,548 s) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release run on commit 552e63d (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
 | Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
 
@@ -127,7 +128,7 @@ Release 1.0 is not yet made: no single commit has passed every part of
 `make release`. The candidate RTL is that of commit 8ad2077, which every
 figure of this README names or comes from. `make release` ran from a clean
 clone of commit 552e63d (that RTL, with the multiplier plan alone) in
-RELEASE_TIME of wall time (`runs/release_1`). Its place-and-route parts
+3 h 6 min of wall time (`runs/release_1`). Its place-and-route parts
 failed, because the committed seed 3 never converged in router2. The
 stave buffer binding of commit de84e76, a change of the placement inputs
 only, made every seed route, and `make pnr-seeds`, `make crossings-seeds`
@@ -140,8 +141,8 @@ timing in the release run and pass since commit c9d966e.
 | `pnr-seeds` | Seeds 1, 3 and 4 meet every clock and hold, seed 2 misses core at 116.3 MHz, all four routed: 6 passed, 0 failed | de84e76 | 1,698 s |
 | `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each seed | de84e76 | 36 s |
 | `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | de84e76 | 7 s |
-| `test-tb-full` | FULL_ROW | 552e63d | FULL_TIME |
-| `xcheck-tb` | XCHECK_ROW | 552e63d | XCHECK_TIME |
+| `test-tb-full` | One full-length ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 552e63d | 10,548 s |
+| `xcheck-tb` | Every control output known from the first release of its domain: 34 passed, 0 failed | 552e63d | 613 s |
 | `test-tb-sweep` | 244 passed, 0 failed | 552e63d | 2,675 s |
 | `test-tb-payload` | 141 passed, 0 failed | 552e63d | 2,604 s |
 | `test-tb-link-power` | 247 passed, 0 failed | 552e63d | 774 s |
@@ -152,8 +153,9 @@ timing in the release run and pass since commit c9d966e.
 Met on this RTL: every clock and hold on the committed seed and two of
 three others, all four reported, with no allow-fail or allow-unconstrained
 option; every port on its pin and I/O standard; every clock crossing
-listed, synchronized and bounded in the routed delays; the bitstream
-packed from the judged run; 90.4 % line coverage; the gate-level smoke
+listed, synchronized and bounded in the routed delays; a timing budget
+for each external interface with its assumed figures marked
+(`doc/io_timing.rst`); the bitstream packed from the judged run; 90.4 % line coverage; the gate-level smoke
 test; the four-state run; beams, fans and projector edges bit-equal to the
 model through the pins, at full length too. Open: a release run that
 passes every part on one commit (the next one, on the commit that carries

@@ -139,3 +139,21 @@ PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
 PASS fan_0_bins_equal  2560000 of 2560000 bytes
 69 passed, 0 failed
 ```
+
+## Seventh run, in the first release run
+
+Commit 552e63d carries the RTL of commit 8ad2077 (the record FIFO's head
+shown from its empty flag alone, and the forms that Icarus rejected
+rewritten) and the stream control checker bound into the testbench.
+`make test-tb-full`, as a part of `make release` from a clean clone,
+simulated 404.5 ms in 10,238 s of wall time (4,741 core cycles per second,
+one thread) beside the other parts of the release (`runs/release_1`). The
+checker did not fire.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS beams_0_bit_equal  all equal
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+69 passed, 0 failed
+```
