@@ -368,7 +368,7 @@ case.
        window, so every read is wrong and every table check fails with a
        CRC mismatch.
      - The pin clock lags by 7.917 ns (CPHASE 9, FPHASE 6), from the budget
-       in the SDRAM document, so the fourth edge falls inside the window.
+       in the interface timing document, so the fourth edge falls inside the window.
      - ``make test-sdram``, checks "pin setup and hold at the chip" and "random
        traffic reads match the image" at the three delay corners, one for each
        seed. ``make test-tb``, checks "sdram_pin_timing" and
