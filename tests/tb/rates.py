@@ -21,7 +21,6 @@ import host_script  # noqa: E402
 import run_tb  # noqa: E402
 
 # Figures of the specification (cycle budget, SDRAM budget, FIFO depths)
-CORE_HZ = 120e6
 SAMPLE_CYCLES = 1200
 CYCLES_PER_BEAM = 4
 SWEEP_FINISH_CYCLES = 4
@@ -437,49 +436,6 @@ def model_files(case_path, model_dir):
     return done.returncode == 0
 
 
-def simulate(results, binary, plusargs, label, timeout, log_path):
-    """Run the simulation, echo and count its checks, and keep its log."""
-    if not results.check(Path(binary).exists(), f"{label}_built", str(binary)):
-        return []
-    started = time.time()
-    lines, tally, counted = [], None, [0, 0]
-    process = subprocess.Popen([str(binary)] + plusargs, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=ROOT)
-    with open(log_path, "w") as log:
-        for line in run_tb.lines_until(process, started + timeout):
-            log.write(line + "\n")
-            log.flush()
-            lines.append(line)
-            match = run_tb.TALLY.match(line)
-            if match:
-                tally = (int(match.group(1)), int(match.group(2)))
-                continue
-            beat = run_tb.HEARTBEAT.match(line)
-            if beat:
-                simulated = int(beat.group(1))
-                print(f"     sim {simulated} us at {time.time() - started:.0f} s, "
-                      f"{simulated * 1e-6 * CORE_HZ / max(1e-3, time.time() - started):,.0f} core cycles per second",
-                      flush=True)
-                continue
-            if line.startswith("PASS "):
-                counted[0] += 1
-                results.passed += 1
-            elif line.startswith("FAIL "):
-                counted[1] += 1
-                results.failed += 1
-            print(line, flush=True)
-    try:
-        process.wait(timeout=30)
-    except subprocess.TimeoutExpired:
-        process.kill()
-        process.wait()
-    elapsed = time.time() - started
-    results.check(elapsed <= timeout, f"{label}_within_time", f"{elapsed:.0f} s of {timeout} s")
-    results.check(process.returncode == 0, f"{label}_exit", f"code {process.returncode}")
-    results.check(tally is not None and tally == tuple(counted), f"{label}_finished",
-                  f"tally {tally}, counted {tuple(counted)}")
-    return lines
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/tb_rates")
@@ -494,7 +450,7 @@ def main():
     arguments = parser.parse_args()
     build = Path(arguments.build) if os.path.isabs(arguments.build) else (ROOT / arguments.build).resolve()
     flavour = "full" if arguments.full else "short"
-    results = run_tb.Results()
+    results = run_tb.results
     results.build = str(build)
     judge = Judge(results, set(arguments.plant))
 
@@ -543,8 +499,9 @@ def main():
         results.note(f"{DUT_PINGS} pings of {samples} samples, {case.get('beams', 256)} beams, {bins} bins; "
                      f"{8 - DUT_PINGS} fans of the sweep preloaded from the model; run limit {run_us} us")
         timeout = 12 * 3600 if arguments.full else 1500
-        log = simulate(results, build / flavour / "tb_top", plusargs, f"rates_{arguments.case}", timeout,
-                       work / "simulation.log")
+        log = []
+        run_tb.simulate(build / flavour / "tb_top", plusargs, f"rates_{arguments.case}", timeout,
+                        lines=log, log_path=work / "simulation.log")
     else:
         path = work / "simulation.log"
         log = path.read_text().splitlines() if path.exists() else []

@@ -58,44 +58,6 @@ SCENARIOS = {
 }
 
 
-def simulate(binary, arguments, label, timeout):
-    """Run the simulation like run_tb.simulate, and keep its output lines."""
-    output = []
-    if not Path(binary).exists():
-        results.check(False, f"{label}_runs", f"{binary} missing")
-        return output
-    started = time.time()
-    tally = None
-    counted = [0, 0]
-    process = subprocess.Popen([str(binary)] + arguments, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, cwd=ROOT)
-    for line in run_tb.lines_until(process, started + timeout):
-        match = run_tb.TALLY.match(line)
-        if match:
-            tally = (int(match.group(1)), int(match.group(2)))
-            continue
-        if line.startswith("PASS "):
-            counted[0] += 1
-            results.passed += 1
-        elif line.startswith("FAIL "):
-            counted[1] += 1
-            results.failed += 1
-        output.append(line)
-        if not run_tb.HEARTBEAT.match(line) or line.strip().endswith("000 us"):
-            print(line, flush=True)
-    try:
-        process.wait(timeout=max(1, started + timeout - time.time()))
-    except subprocess.TimeoutExpired:
-        process.kill()
-        process.wait()
-    elapsed = time.time() - started
-    results.check(elapsed <= timeout, f"{label}_within_time", f"{elapsed:.0f} s of {timeout} s")
-    results.check(process.returncode == 0, f"{label}_exit", f"code {process.returncode}")
-    results.check(tally is not None and tally == tuple(counted), f"{label}_finished",
-                  f"tally {tally}, counted {tuple(counted)}")
-    return output
-
-
 def read_marks(work):
     """Marks seen by the board: number, edge offset from the first mark, time and period."""
     path = Path(work) / "marks.txt"
@@ -376,7 +338,8 @@ def run_scenario(arguments, name):
     if not built:
         return
     started = time.time()
-    output = simulate(Path(arguments.build) / "top" / "tb_top", plusargs, name, 3600)
+    output = []
+    run_tb.simulate(Path(arguments.build) / "top" / "tb_top", plusargs, name, 3600, lines=output)
     results.note(f"{name}: simulation took {time.time() - started:.0f} s")
 
     kind = scenario["script"]

@@ -83,8 +83,9 @@ def lines_until(process, deadline):
             yield line.decode(errors="replace")
 
 
-def simulate(binary, arguments, label, timeout):
-    """Run a simulation, echo its checks, and fail it on a crash, time-out or missing tally."""
+def simulate(binary, arguments, label, timeout, lines=None, log_path=None):
+    """Run a simulation, echo its checks, and fail it on a crash, time-out or missing tally.
+    Every output line is appended to lines and written to log_path where they are given."""
     if not Path(binary).exists():
         return results.check(False, f"{label}_runs", f"{binary} missing")
     started = time.time()
@@ -94,8 +95,14 @@ def simulate(binary, arguments, label, timeout):
                                stderr=subprocess.STDOUT, cwd=ROOT)
     deadline = started + timeout
     last_beat = (started, 0)
+    log = open(log_path, "w") if log_path else None
     try:
         for line in lines_until(process, deadline):
+            if lines is not None:
+                lines.append(line)
+            if log:
+                log.write(line + "\n")
+                log.flush()
             match = TALLY.match(line)
             if match:
                 tally = (int(match.group(1)), int(match.group(2)))
@@ -121,6 +128,9 @@ def simulate(binary, arguments, label, timeout):
     except subprocess.TimeoutExpired:
         process.kill()
         process.wait()
+    finally:
+        if log:
+            log.close()
     elapsed = time.time() - started
     if last_beat[1]:
         results.note(f"{label}: {last_beat[1]} us simulated in {last_beat[0] - started:.0f} s, "
