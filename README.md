@@ -93,8 +93,10 @@ Figures name the run or command that made them. Unless a row names a run
 or commit, they come from commit 8ad2077, the RTL of this checkout (later
 commits change the tests, the flow, the placement inputs and the
 documents). Every suite of `make ci` passed in one run of `.ci/run` on
-commit 1ad7491 from a clean clone with an empty HOME: 3,355 passed,
-0 failed in 845 s on a lightly loaded machine (the runner counts the last
+commit 3e0e529 from a clean clone with an empty HOME: 3,354 passed,
+0 failed in 917 s on a lightly loaded machine (one PASS line fewer than
+on commit 1ad7491, 3,355 in 845 s, since the rate runner now uses the
+shared simulation loop) (the runner counts the last
 summary line of each suite, so the flow checks count 16 where commit
 c9d966e counted 25). On commit c9d966e the same run gave 3,364 passed,
 0 failed in 1,086 s beside a full-length ping and place-and-route runs. An earlier run on commit 552e63d under a load of about
@@ -229,4 +231,4 @@ specification ("Timing").
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | One review row's finding is not traced to its run | Row R28 says the torn descriptor crossing was seen in the routed netlist of run 1, while the record of run 1 (`runs/pnr_01`) says its crossings were not read; where the finding came from was not traced |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e and 845 s (3,355 passed) on commit 1ad7491, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
