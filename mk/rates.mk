@@ -22,14 +22,17 @@ $(RATES_DIR)/full/tb_top: $(RATES_DEPENDS)
 rates-build-short: $(RATES_DIR)/short/tb_top
 rates-build-full: $(RATES_DIR)/full/tb_top
 
-# Two back-to-back full-length pings on the densest near-field table, a
-# volume of eight full-size fans and the load of every shared resource,
-# outside CI (four to six hours of wall time)
+# Two back-to-back full-length pings on the densest near-field table, and
+# a volume of eight full-size fans preloaded from the model, in two
+# simulations side by side, with the load of every shared resource. Outside
+# CI; the pings take about four hours of wall time. RATES_PART=all runs the
+# pings and the volume in one simulation (about six hours).
 RATES_CASE ?= rates_full_1400
+RATES_PART ?= split
 test-tb-rates:
-	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --full $(RATES_CASE)
+	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) --full $(RATES_CASE)
 
-# The same monitors on short pings, under ten minutes
+# The same monitors and parts on short pings, under ten minutes
 RATES_SHORT_CASE ?= rates_short_1400
 test-tb-rates-short:
-	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" $(RATES_SHORT_CASE)
+	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) $(RATES_SHORT_CASE)

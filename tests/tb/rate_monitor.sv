@@ -357,6 +357,22 @@ module rate_monitor;
     release tb_top.dut.closed_sweep;
   endtask
 
+  // Claim a buffer at the merger as the fan writer does at the first
+  // position of a sweep, so that the buffer takes the registered weights.
+  // Used only when the image forms none of the sweep's fans.
+  task automatic claim_fan_buffer(input integer buffer);
+    @(negedge tb_top.dut.sdram_domain_clk);
+    force tb_top.dut.buffer_claim = 1'b1;
+    force tb_top.dut.claim_buffer = 1'(buffer);
+    @(negedge tb_top.dut.sdram_domain_clk);
+    force tb_top.dut.buffer_claim = 1'b0;
+    @(negedge tb_top.dut.sdram_domain_clk);
+    release tb_top.dut.buffer_claim;
+    release tb_top.dut.claim_buffer;
+    // The weights are copied one a cycle
+    repeat (256) @(negedge tb_top.dut.sdram_domain_clk);
+  endtask
+
   task automatic inject_fans();
     integer  file, got, position, sector, buffer, sweep, words, first;
     string   bins_path, header_path;
@@ -379,6 +395,10 @@ module rate_monitor;
     while (!$feof(file)) begin
       got = $fscanf(file, "%d %d %d %d %s %s\n", position, sector, buffer, sweep, bins_path, header_path);
       if (got != 6) break;
+      if (first == 0 && fans_injected == 0) begin
+        claim_fan_buffer(buffer);
+        note($sformatf("rates: buffer %0d claimed at the merger at %0.1f us", buffer, $realtime / 1.0e6));
+      end
       tb_top.sdram.load_file(FAN_BASE_WORD + 24'(8 * buffer + sector) * FAN_STRIDE_WORD, bins_path, words);
       if (words == 0) inject_errors = inject_errors + 1;
       tb_top.sdram.load_file(FAN_HEADER_BASE_WORD + 24'(8 * (8 * buffer + sector)), header_path, words);

@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -74,10 +75,12 @@ class Judge:
     def __init__(self, results, planted):
         self.results = results
         self.planted = planted
+        # Added to the names of the checks that each part of a split run makes
+        self.suffix = ""
 
     def compare(self, name, measured, relation, limit, unit="", text=""):
         if measured is None:
-            return self.results.check(False, name, f"not measured{', ' + text if text else ''}")
+            return self.results.check(False, name + self.suffix, f"not measured{', ' + text if text else ''}")
         if name in self.planted or "all" in self.planted:
             step = 1 if float(measured).is_integer() else max(1e-3, abs(measured) * 0.01)
             limit = {"<": measured, "<=": measured - step, ">": measured, ">=": measured + step,
@@ -91,7 +94,7 @@ class Judge:
         detail = f"measured {figure(measured)}{unit}, limit {relation} {figure(limit)}{unit}"
         if relation != "==":
             detail += f", margin {figure(margin)}{unit}"
-        return self.results.check(ok, name, detail + (f", {text}" if text else ""))
+        return self.results.check(ok, name + self.suffix, detail + (f", {text}" if text else ""))
 
 
 def read_summary(path):
@@ -178,7 +181,7 @@ def judge_records(judge, summary, lists):
 
 def judge_fifos(judge, fifos, results):
     """High-water mark of every FIFO of the data path against its depth."""
-    if not results.check(len(fifos) > 0, "fifo_monitors_reported", f"{len(fifos)} FIFOs"):
+    if not results.check(len(fifos) > 0, "fifo_monitors_reported" + judge.suffix, f"{len(fifos)} FIFOs"):
         return
     for fifo in sorted(fifos, key=lambda entry: entry["path"]):
         path = re.sub(r"\.unnamedblk\d+$", "", fifo["path"].replace("tb_top.dut.", "").replace(".rate_level", ""))
@@ -234,14 +237,13 @@ def load_limit(samples):
     return min(USABLE_MBPS, USABLE_MBPS * LOAD_SHARE * DEFAULT_PING_SAMPLES / samples)
 
 
-def judge_sdram(judge, case, rows, summary, marks):
-    """Load at the SDRAM pins per ping period and in 1 ms windows, clients from the arbiter."""
+def judge_ping_loads(judge, case, rows):
+    """Load at the SDRAM pins over each ping period of the image, clients from the arbiter."""
     samples = case["registers"]["PING_SAMPLES"]
     period_ps = samples * SAMPLE_US * 1e6
     limit = load_limit(samples)
     starts = {int(row["index"]): row for row in rows if row["tag"] == "mark"}
     ends = {int(row["index"]): row for row in rows if row["tag"] == "period_end"}
-    ticks = [row for row in rows if row["tag"] == "tick"]
     averages = []
     for ping in range(DUT_PINGS):
         first, last = starts.get(ping), ends.get(ping)
@@ -258,75 +260,93 @@ def judge_sdram(judge, case, rows, summary, marks):
                        f"{between(first, last, 'refresh') / cycles:.5f} REFRESH")
         judge.compare(f"sdram_load_ping_{ping}", load, "<", limit, " MB/s",
                       f"{limit / USABLE_MBPS:.2f} of {USABLE_MBPS:.0f} usable; MB/s by client: {detail}")
+    return averages
 
-    # Peak over 1 ms windows from the first mark to the end of the last volume datagram
-    peak, peak_at = None, None
-    if ticks:
+
+def first_row(rows, tag):
+    """The row that a measurement starts from: the first ping mark, or the first row."""
+    if tag is None:
+        return rows[0] if rows else None
+    found = [row for row in rows if row["tag"] == tag and int(row["index"]) == 0]
+    return found[0] if found else None
+
+
+def judge_peak(judge, rows, tag, name):
+    """Peak load over 1 ms windows from the first mark (or the first row) to the end of the run."""
+    ticks = [row for row in rows if row["tag"] == "tick"]
+    begin_row = first_row(rows, tag)
+    peak, peak_at, span = None, None, 1
+    if ticks and begin_row:
         step = ticks[1]["time"] - ticks[0]["time"] if len(ticks) > 1 else 1.0
         span = max(1, int(round(PEAK_WINDOW_US * 1e6 / step)))
-        begin = starts[0]["time"] if 0 in starts else ticks[0]["time"]
         for low, high in zip(ticks, ticks[span:]):
-            if low["time"] < begin:
+            if low["time"] < begin_row["time"]:
                 continue
             load = load_mbps(low, high)
             if peak is None or load > peak:
                 peak, peak_at = load, low["time"]
-    judge.compare("sdram_peak_1ms", peak, "<", USABLE_MBPS, " MB/s",
+    judge.compare(name, peak, "<", USABLE_MBPS, " MB/s",
                   f"window from {peak_at / 1e6 if peak_at else 0:.1f} us, the usable rate of the budget")
-    if ticks:
-        for client in range(7):
-            best = 0.0
-            for low, high in zip(ticks, ticks[span:]):
-                seconds = (high["time"] - low["time"]) * 1e-12
-                best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
-            if best > 0:
-                judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms")
+    for client in range(7):
+        best = 0.0
+        for low, high in zip(ticks, ticks[span:]):
+            seconds = (high["time"] - low["time"]) * 1e-12
+            best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
+        if best > 0:
+            judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms{name[13:]}")
 
-    # The sweep's volume read, spread over its eight ping periods, on top of each ping
-    last_fan = [row for row in rows if row["tag"] == "last_fan"]
+
+def judge_volume_load(judge, case, rows, averages):
+    """The sweep's volume read, spread over its eight ping periods, on top of the busiest ping."""
+    samples = case["registers"]["PING_SAMPLES"]
+    period_ps = samples * SAMPLE_US * 1e6
+    limit = load_limit(samples)
     last_volume = [row for row in rows if row["tag"] == "last_volume"]
     merger = None
-    if last_fan and last_volume and 0 in starts:
-        merger_words = between(starts[0], last_volume[0], "client_3")
-        merger = 4 * merger_words / (8 * period_ps * 1e-12) / 1e6
-    steady = max(averages) + merger if merger is not None and all(a is not None for a in averages) else None
+    if last_volume and rows:
+        merger = 4 * between(rows[0], last_volume[0], "client_3") / (8 * period_ps * 1e-12) / 1e6
+    steady = max(averages) + merger if merger is not None and averages and \
+        all(a is not None for a in averages) else None
     judge.compare("sdram_load_with_volume", steady, "<", limit, " MB/s",
                   f"busiest ping plus the volume merger's {merger if merger else 0:.2f} MB/s over a sweep")
 
-    # Row and refresh overhead against the figure of the usable rate
+
+def judge_overhead(judge, rows, tag, suffix):
+    """Row and refresh overhead against the figure of the usable rate."""
     final = [row for row in rows if row["tag"] == "final"]
-    if 0 in starts and final:
-        first, last = starts[0], final[0]
-        beats = between(first, last, "read_beats") + between(first, last, "write_beats")
-        cycles = between(first, last, "sdram_cycle")
-        refreshes = between(first, last, "refresh")
-        refresh_share = REFRESH_CYCLES * refreshes / cycles if cycles else None
-        refresh_limit = REFRESH_CYCLES * (cycles / REFRESH_INTERVAL_CYCLES + 1) / cycles if cycles else 0
-        judge.compare("sdram_refresh_share", refresh_share, "<=", refresh_limit, "",
-                      f"{refreshes:.0f} refreshes in {cycles:,.0f} cycles, {REFRESH_CYCLES} of every "
-                      f"{REFRESH_INTERVAL_CYCLES} in the budget")
+    first = first_row(rows, tag)
+    if not (first and final):
+        judge.compare("sdram_refresh_share" + suffix, None, "<=", 0)
+        judge.compare("sdram_row_overhead" + suffix, None, "<=", 0)
+        return
+    last = final[0]
+    beats = between(first, last, "read_beats") + between(first, last, "write_beats")
+    cycles = between(first, last, "sdram_cycle")
+    refreshes = between(first, last, "refresh")
+    refresh_share = REFRESH_CYCLES * refreshes / cycles if cycles else None
+    refresh_limit = REFRESH_CYCLES * (cycles / REFRESH_INTERVAL_CYCLES + 1) / cycles if cycles else 0
+    judge.compare("sdram_refresh_share" + suffix, refresh_share, "<=", refresh_limit, "",
+                  f"{refreshes:.0f} refreshes in {cycles:,.0f} cycles, {REFRESH_CYCLES} of every "
+                  f"{REFRESH_INTERVAL_CYCLES} in the budget")
 
-        # The budget's 340 MB/s leaves this many row cycles per beat once
-        # refresh has taken its share
-        row_overhead = ROW_CYCLES * between(first, last, "active") / beats if beats else None
-        row_limit = PEAK_MBPS * (1 - REFRESH_CYCLES / REFRESH_INTERVAL_CYCLES) / USABLE_MBPS - 1
-        usable = PEAK_MBPS * (1 - refresh_share) / (1 + row_overhead) if row_overhead is not None else 0
-        judge.compare("sdram_row_overhead", row_overhead, "<=", row_limit, " cycles per beat",
-                      f"{between(first, last, 'active'):,.0f} ACTIVE for {beats:,.0f} beats at {ROW_CYCLES} "
-                      f"cycles each, usable rate at this pattern {usable:.0f} MB/s against {USABLE_MBPS:.0f}")
-    else:
-        judge.compare("sdram_refresh_share", None, "<=", 0)
-        judge.compare("sdram_row_overhead", None, "<=", 0)
+    # The budget's 340 MB/s leaves this many row cycles per beat once
+    # refresh has taken its share
+    row_overhead = ROW_CYCLES * between(first, last, "active") / beats if beats else None
+    row_limit = PEAK_MBPS * (1 - REFRESH_CYCLES / REFRESH_INTERVAL_CYCLES) / USABLE_MBPS - 1
+    usable = PEAK_MBPS * (1 - refresh_share) / (1 + row_overhead) if row_overhead is not None else 0
+    judge.compare("sdram_row_overhead" + suffix, row_overhead, "<=", row_limit, " cycles per beat",
+                  f"{between(first, last, 'active'):,.0f} ACTIVE for {beats:,.0f} beats at {ROW_CYCLES} "
+                  f"cycles each, usable rate at this pattern {usable:.0f} MB/s against {USABLE_MBPS:.0f}")
 
 
-def judge_volume(judge, case, rows, summary):
+def judge_volume(judge, case, rows, summary, image_fans):
     """Read-out time of the volume and the RGMII line occupancy of its datagrams."""
     samples = case["registers"]["PING_SAMPLES"]
     sweep_ps = 8 * samples * SAMPLE_US * 1e6
     last_fan = [row for row in rows if row["tag"] == "last_fan"]
     last_volume = [row for row in rows if row["tag"] == "last_volume"]
     judge.compare("volume_fans_preloaded", summary.get("fans_injected") if summary else None, "==",
-                  8 - DUT_PINGS, "", f"{summary.get('inject_errors', 0) if summary else 0:.0f} load errors, "
+                  8 - image_fans, "", f"{summary.get('inject_errors', 0) if summary else 0:.0f} load errors, "
                   f"{summary.get('fans_closed', 0) if summary else 0:.0f} fans closed at the merger")
     if not (last_fan and last_volume):
         judge.compare("volume_readout_time", None, "<", sweep_ps / 1e9, " ms", "no volume")
@@ -350,17 +370,18 @@ def judge_volume(judge, case, rows, summary):
                   f"{eth_sweep:,.0f} line cycles a sweep")
 
 
-def view_of_model(model_dir, view, planted):
+def view_of_model(model_dir, view, planted, pings, volume):
     """The model's files of the pings that the image forms, and the volume.
     A planted view flips one value in each, so that every comparison fails."""
     if view.exists():
         shutil.rmtree(view)
     view.mkdir(parents=True)
     names = []
-    for ping in range(DUT_PINGS):
+    for ping in (range(DUT_PINGS) if pings else []):
         names += [f"beams_{ping}.bin", f"beams_{ping}.json", f"fan_{ping}.bin", f"fan_{ping}.json",
                   f"tx_{ping}.json"]
-    names += ["volume_0.bin", "volume_0.json"]
+    if volume:
+        names += ["volume_0.bin", "volume_0.json"]
     missing = []
     for name in names:
         source = model_dir / name
@@ -383,10 +404,12 @@ def view_of_model(model_dir, view, planted):
     return missing
 
 
-def injection_plan(model_dir, work, case):
-    """Fans of the sweep's later positions, split into bins and header for the backdoor."""
-    lines = [f"{DUT_PINGS}"]
-    for ping in range(DUT_PINGS, 8):
+def injection_plan(model_dir, work, first, load=True):
+    """Fans of the sweep's positions from `first` on, split into bins and
+    header for the backdoor, after the image's first `first` fans close.
+    Without load, the testbench waits for the image's fans and loads none."""
+    lines = [f"{first}"]
+    for ping in (range(first, 8) if load else []):
         data = (model_dir / f"fan_{ping}.bin").read_bytes()
         header = json.loads((model_dir / f"fan_{ping}.json").read_text())["header"]
         bins, head = data[:-32], data[-32:]
@@ -397,21 +420,27 @@ def injection_plan(model_dir, work, case):
     (work / "inject.txt").write_text("\n".join(lines) + "\n")
 
 
-def rates_script(case, model_dir, path):
-    """Two pings, pinging stopped during the second, the volume, then the counters."""
+def rates_script(case, model_dir, path, part):
+    """Two pings, pinging stopped during the second, the volume, then the
+    counters. The pings part leaves out the volume, and the volume part the
+    pings; both wait at the mark until the testbench clears it."""
     script = host_script.Script()
     host_script.configure(script, case, model_dir, True, crc_burst=False)
-    script.write_registers([(host_script.CONTROL, 1)])
-    script.mark("running")
+    if part == "volume":
+        # The Ethernet reset that the top-level bench judges, with RUN clear
+        host_script.ethernet_reset(script, control=0)
+    else:
+        script.write_registers([(host_script.CONTROL, 1)])
+        script.mark("running")
 
-    # The Ethernet reset after the first ping also clears RUN, so the
-    # second ping is the last
-    script.lines.append(f"wait_pings 1 {host_script.pings_wait_us(case, 1)}")
-    host_script.ethernet_reset(script, control=0)
-    script.lines.append(f"wait_pings {DUT_PINGS} {host_script.pings_wait_us(case, DUT_PINGS)}")
+        # The Ethernet reset after the first ping also clears RUN, so the
+        # second ping is the last
+        script.lines.append(f"wait_pings 1 {host_script.pings_wait_us(case, 1)}")
+        host_script.ethernet_reset(script, control=0)
+        script.lines.append(f"wait_pings {DUT_PINGS} {host_script.pings_wait_us(case, DUT_PINGS)}")
 
-    # The testbench preloads the rest of the sweep and clears the mark once
-    # the volume has left the pins
+    # The testbench waits for the image's fans, preloads the rest of the
+    # sweep and clears the mark once the volume has left the pins
     script.mark("rates_volume")
     script.lines.append("wait_mark_clear")
     host_script.read_counters(script, [(name, None) for name, _ in host_script.EXPECTED_COUNTERS])
@@ -436,11 +465,120 @@ def model_files(case_path, model_dir):
     return done.returncode == 0
 
 
+def simulate_part(case, model_dir, work, binary, part, full, extra):
+    """One simulation of the case: the whole run, its pings or its volume."""
+    samples = case["registers"]["PING_SAMPLES"]
+    bins = case["registers"]["BINS"]
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    image_fans = {"all": DUT_PINGS, "pings": DUT_PINGS, "volume": 0}[part]
+    injection_plan(model_dir, work, image_fans, load=part != "pings")
+    rates_script(case, model_dir, work / "host.script", part)
+
+    # Simulated time: configuration, the pings and the pipeline, then the
+    # volume at the line rate with a pace gap per datagram
+    volume_frames = 8 * math.ceil(bins / 2) if part != "pings" else 0
+    header_frames = 8 if part != "pings" else 0
+    volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
+    ping_us = 2 * (DUT_PINGS + 1) * samples * SAMPLE_US if part != "volume" else 0
+    run_us = (40000 if full else 8000) + ping_us + 2 * int(volume_us)
+    plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
+                f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
+                f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={image_fans}",
+                f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16 if image_fans else 0}",
+                f"+table0={model_dir / 'table_0.bin'}",
+                f"+rates_summary={work / 'rates.txt'}", f"+rates_rows={work / 'rates_rows.txt'}",
+                f"+rates_fifo_log={work / 'rates_fifos.txt'}", f"+rates_plan={work / 'inject.txt'}",
+                f"+rates_period_us={samples * SAMPLE_US}", f"+rates_volume_frames={volume_frames}",
+                f"+rates_header_frames={header_frames}",
+                f"+rates_volume_wait_us={int(2 * volume_us) + ping_us}"]
+    plusargs += extra
+    run_tb.results.note(f"part {part}: {image_fans} pings of {samples} samples, {case.get('beams', 256)} beams, "
+                        f"{bins} bins; {8 - image_fans if part != 'pings' else 0} fans of the sweep preloaded "
+                        f"from the model; run limit {run_us} us")
+    timeout = 12 * 3600 if full else 1500
+    run_tb.simulate(binary, plusargs, f"rates_{part}", timeout, lines=[], log_path=work / "simulation.log")
+
+
+def run_parts(arguments, parts):
+    """The parts side by side, each in a process of its own, with their
+    lines prefixed by the part and their tallies added to this run's."""
+    processes = {}
+    for part in parts:
+        command = [sys.executable, str(Path(__file__).resolve()), "--build", arguments.build, "--part", part,
+                   "--simulate-only"] + (["--full"] if arguments.full else []) + \
+                  [f"--plusarg={value}" for value in arguments.plusarg] + [arguments.case]
+        processes[part] = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                           cwd=ROOT)
+    tallies = {}
+
+    def follow(part, process):
+        for line in process.stdout:
+            line = line.rstrip("\n")
+            match = run_tb.TALLY.match(line)
+            if match:
+                tallies[part] = (int(match.group(1)), int(match.group(2)))
+            else:
+                print(f"[{part}] {line}", flush=True)
+        process.wait()
+
+    threads = [threading.Thread(target=follow, args=item) for item in processes.items()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    for part, process in processes.items():
+        passed, failed = tallies.get(part, (0, 0))
+        run_tb.results.passed += passed
+        run_tb.results.failed += failed
+        run_tb.results.check(part in tallies and process.returncode in (0, 1), f"rates_part_{part}_ended",
+                             f"exit {process.returncode}, {passed} passed, {failed} failed"
+                             if part in tallies else f"exit {process.returncode} with no tally")
+
+
+def judge_part(judge, case, model_dir, work, view, part, planted):
+    """The comparisons with the model and the rates that one part measures."""
+    results = judge.results
+    pings, volume = part in ("all", "pings"), part in ("all", "volume")
+    path = work / "simulation.log"
+    log = path.read_text().splitlines() if path.exists() else []
+    results.check(path.exists(), f"simulation_log_present ({part})", str(path))
+    missing = view_of_model(model_dir, view, planted, pings, volume)
+    results.check(not missing, f"model_files_of_the_comparison ({part})",
+                  f"{len(missing)} missing {' '.join(missing[:4])}")
+    marks = compare.read_marks(work)
+    if pings:
+        mapping = compare.ping_map(results, view, work, marks)
+        compare.compare_beams(results, view, work, mapping)
+        compare.compare_projectors(results, view, work, marks)
+        compare.compare_fans(results, view, mapping, work)
+    if volume:
+        compare.compare_volumes(results, view, work)
+
+    summary, lists = read_summary(work / "rates.txt")
+    rows = read_rows(work / "rates_rows.txt")
+    results.check(summary is not None and len(rows) > 0, f"rate_monitor_reported ({part})",
+                  f"{len(rows)} rows of running totals")
+    judge.suffix = "" if part == "all" else f" ({part})"
+    if pings:
+        judge_schedule(judge, case, summary)
+        judge_records(judge, summary, lists)
+        judge_marks(judge, case, work, summary, lists)
+    judge_fifos(judge, read_fifos(work / "rates_fifos.txt"), results)
+    judge_counters(judge, log)
+    judge.suffix = ""
+    return rows, summary, marks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/tb_rates")
     parser.add_argument("--make", default="make")
     parser.add_argument("--full", action="store_true", help="production parameters of the top level")
+    parser.add_argument("--part", choices=["all", "pings", "volume", "split"], default="all",
+                        help="one simulation of the pings and the volume, one of them, or both side by side")
+    parser.add_argument("--simulate-only", action="store_true", help="run one part's simulation, judge nothing")
     parser.add_argument("--judge-only", action="store_true", help="judge the files of the last run again")
     parser.add_argument("--plant", action="append", default=[],
                         help="move the limit of a check past its figure (a check name, or all); with "
@@ -449,6 +587,7 @@ def main():
     parser.add_argument("case")
     arguments = parser.parse_args()
     build = Path(arguments.build) if os.path.isabs(arguments.build) else (ROOT / arguments.build).resolve()
+    arguments.build = str(build)
     flavour = "full" if arguments.full else "short"
     results = run_tb.results
     results.build = str(build)
@@ -459,79 +598,61 @@ def main():
         print(f"{results.passed} passed, {results.failed} failed", flush=True)
         sys.exit(1)
     case = json.loads(case_path.read_text())
-    samples = case["registers"]["PING_SAMPLES"]
-    bins = case["registers"]["BINS"]
-    work = build / flavour / f"run_{arguments.case}"
     model_dir = build / "model" / arguments.case
-    view = work / ("model_view_planted" if "all" in arguments.plant else "model_view")
+    parts = ["pings", "volume"] if arguments.part == "split" else [arguments.part]
+    works = {part: build / flavour / (f"run_{arguments.case}" if part == "all" else f"run_{arguments.case}_{part}")
+             for part in parts}
     started = time.time()
-    print(f"Running the rates of case {arguments.case} ({flavour} build)", flush=True)
 
+    if arguments.simulate_only:
+        if len(parts) != 1:
+            results.check(False, "simulate_only_one_part", arguments.part)
+        else:
+            simulate_part(case, model_dir, works[parts[0]], build / flavour / "tb_top", parts[0], arguments.full,
+                          arguments.plusarg)
+        print(f"{results.passed} passed, {results.failed} failed", flush=True)
+        sys.exit(1 if results.failed else 0)
+
+    print(f"Running the rates of case {arguments.case} ({flavour} build, {' and '.join(parts)})", flush=True)
     if not arguments.judge_only:
-        # Model, build and inputs
+        # Model and build, once for every part
         if not results.check(model_files(case_path, model_dir), "model_writes_expected_files"):
             print(f"{results.passed} passed, {results.failed} failed", flush=True)
             sys.exit(1)
         if not rates_build(results, arguments.make, flavour, build):
             print(f"{results.passed} passed, {results.failed} failed", flush=True)
             sys.exit(1)
-        if work.exists():
-            shutil.rmtree(work)
-        work.mkdir(parents=True)
-        injection_plan(model_dir, work, case)
-        rates_script(case, model_dir, work / "host.script")
+        if len(parts) == 1:
+            simulate_part(case, model_dir, works[parts[0]], build / flavour / "tb_top", parts[0], arguments.full,
+                          arguments.plusarg)
+        else:
+            run_parts(arguments, parts)
 
-        # Simulated time: configuration, two pings and the pipeline, then
-        # the volume at the line rate with a pace gap per datagram
-        volume_frames = 8 * math.ceil(bins / 2)
-        volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
-        run_us = (40000 if arguments.full else 8000) + 2 * (DUT_PINGS + 1) * samples * SAMPLE_US + 2 * int(volume_us)
-        plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
-                    f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
-                    f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={DUT_PINGS}",
-                    f"+timeout_us={run_us}", f"+ping_stave_samples={samples * 16}",
-                    f"+table0={model_dir / 'table_0.bin'}",
-                    f"+rates_summary={work / 'rates.txt'}", f"+rates_rows={work / 'rates_rows.txt'}",
-                    f"+rates_fifo_log={work / 'rates_fifos.txt'}", f"+rates_plan={work / 'inject.txt'}",
-                    f"+rates_period_us={samples * SAMPLE_US}", f"+rates_volume_frames={volume_frames}",
-                    f"+rates_volume_wait_us={int(2 * volume_us) + samples * SAMPLE_US * 2}"]
-        plusargs += arguments.plusarg
-        results.note(f"{DUT_PINGS} pings of {samples} samples, {case.get('beams', 256)} beams, {bins} bins; "
-                     f"{8 - DUT_PINGS} fans of the sweep preloaded from the model; run limit {run_us} us")
-        timeout = 12 * 3600 if arguments.full else 1500
-        log = []
-        run_tb.simulate(build / flavour / "tb_top", plusargs, f"rates_{arguments.case}", timeout,
-                        lines=log, log_path=work / "simulation.log")
-    else:
-        path = work / "simulation.log"
-        log = path.read_text().splitlines() if path.exists() else []
-        results.check(path.exists(), "simulation_log_present", str(path))
+    # Beams, fans, projector edges and the volume against the model, and the
+    # rates of each part
+    planted = "all" in arguments.plant
+    measured = {}
+    for part in parts:
+        view = works[part] / ("model_view_planted" if planted else "model_view")
+        measured[part] = judge_part(judge, case, model_dir, works[part], view, part, planted)
 
-    # Beams, fans, projector edges and the volume against the model
-    missing = view_of_model(model_dir, view, "all" in arguments.plant)
-    results.check(not missing, "model_files_of_the_comparison", f"{len(missing)} missing {' '.join(missing[:4])}")
-    marks = compare.read_marks(work)
-    mapping = compare.ping_map(results, view, work, marks)
-    compare.compare_beams(results, view, work, mapping)
-    compare.compare_projectors(results, view, work, marks)
-    compare.compare_fans(results, view, mapping, work)
-    compare.compare_volumes(results, view, work)
+    # SDRAM load: the pings' periods and the volume's read, which the split
+    # runs measure apart and this judge adds
+    ping_rows = measured.get("all", measured.get("pings"))[0]
+    volume_rows, volume_summary, _ = measured.get("all", measured.get("volume"))
+    averages = judge_ping_loads(judge, case, ping_rows)
+    judge_peak(judge, ping_rows, "mark", "sdram_peak_1ms")
+    judge_overhead(judge, ping_rows, "mark", "")
+    if "volume" in measured:
+        judge_peak(judge, volume_rows, None, "sdram_peak_1ms (volume)")
+        judge_overhead(judge, volume_rows, None, " (volume)")
+    judge_volume_load(judge, case, volume_rows, averages)
+    judge_volume(judge, case, volume_rows, volume_summary, 0 if "volume" in measured else DUT_PINGS)
 
-    # Rates
-    summary, lists = read_summary(work / "rates.txt")
-    rows = read_rows(work / "rates_rows.txt")
-    results.check(summary is not None and len(rows) > 0, "rate_monitor_reported",
-                  f"{len(rows)} rows of running totals")
-    judge_schedule(judge, case, summary)
-    judge_records(judge, summary, lists)
-    judge_fifos(judge, read_fifos(work / "rates_fifos.txt"), results)
-    judge_counters(judge, log)
-    judge_marks(judge, case, work, summary, lists)
-    judge_sdram(judge, case, rows, summary, marks)
-    judge_volume(judge, case, rows, summary)
-
-    if rows:
-        results.note(f"{rows[-1]['time'] / 1e9:.1f} ms simulated, {time.time() - started:.0f} s of wall time")
+    simulated = [rows[-1]["time"] / 1e9 for rows, _, _ in measured.values() if rows]
+    if simulated:
+        results.note(f"{' and '.join(f'{value:.1f}' for value in simulated)} ms simulated, "
+                     f"{time.time() - started:.0f} s of wall time")
     print(f"{results.passed} passed, {results.failed} failed", flush=True)
     sys.exit(1 if results.failed else 0)
 
