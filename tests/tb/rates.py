@@ -271,7 +271,7 @@ def first_row(rows, tag):
     return found[0] if found else None
 
 
-def judge_peak(judge, rows, tag, name):
+def judge_peak(judge, rows, tag, suffix):
     """Peak load over 1 ms windows from the first mark (or the first row) to the end of the run."""
     ticks = [row for row in rows if row["tag"] == "tick"]
     begin_row = first_row(rows, tag)
@@ -285,7 +285,7 @@ def judge_peak(judge, rows, tag, name):
             load = load_mbps(low, high)
             if peak is None or load > peak:
                 peak, peak_at = load, low["time"]
-    judge.compare(name, peak, "<", USABLE_MBPS, " MB/s",
+    judge.compare("sdram_peak_1ms" + suffix, peak, "<", USABLE_MBPS, " MB/s",
                   f"window from {peak_at / 1e6 if peak_at else 0:.1f} us, the usable rate of the budget")
     for client in range(7):
         best = 0.0
@@ -293,7 +293,7 @@ def judge_peak(judge, rows, tag, name):
             seconds = (high["time"] - low["time"]) * 1e-12
             best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
         if best > 0:
-            judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms{name[13:]}")
+            judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms{suffix}")
 
 
 def judge_volume_load(judge, case, rows, averages):
@@ -641,10 +641,10 @@ def main():
     ping_rows = measured.get("all", measured.get("pings"))[0]
     volume_rows, volume_summary, _ = measured.get("all", measured.get("volume"))
     averages = judge_ping_loads(judge, case, ping_rows)
-    judge_peak(judge, ping_rows, "mark", "sdram_peak_1ms")
+    judge_peak(judge, ping_rows, "mark", "")
     judge_overhead(judge, ping_rows, "mark", "")
     if "volume" in measured:
-        judge_peak(judge, volume_rows, None, "sdram_peak_1ms (volume)")
+        judge_peak(judge, volume_rows, None, " (volume)")
         judge_overhead(judge, volume_rows, None, " (volume)")
     judge_volume_load(judge, case, volume_rows, averages)
     judge_volume(judge, case, volume_rows, volume_summary, 0 if "volume" in measured else DUT_PINGS)
