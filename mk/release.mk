@@ -6,13 +6,14 @@ RELEASE_BUILD   := $(BUILD)/release
 RELEASE_SUMMARY ?= $(RELEASE_BUILD)/summary.txt
 
 # Chains side by side on the 15 cores. pnr-seeds and coverage-tb take four
-# cores each and the others one or two, so six chains keep the cores busy
-# without sharing them; the longest chains start first.
-RELEASE_JOBS  ?= 6
-RELEASE_FIRST ?= pnr-seeds test-gate coverage-tb test-tb-full test-tb-payload test-tb-sweep
+# cores each, test-tb-rates two and the others one or two, so seven chains
+# keep the cores busy without sharing them; the longest chains start first.
+RELEASE_JOBS  ?= 7
+RELEASE_FIRST ?= test-tb-rates pnr-seeds test-gate coverage-tb test-tb-full test-tb-payload test-tb-sweep
 
-# Seconds a part may take; pnr-seeds stops each seed at PNR_TIME_LIMIT
-RELEASE_TIMEOUT ?= 14400
+# Seconds a part may take; pnr-seeds stops each seed at PNR_TIME_LIMIT, and
+# test-tb-rates, the longest part, takes about four hours
+RELEASE_TIMEOUT ?= 18000
 
 release-check-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || \
@@ -31,8 +32,8 @@ release-check-tools:
 release: release-check-clean release-check-tools
 	$(PYTHON) scripts/run_tests.py --logs $(RELEASE_BUILD) --jobs $(RELEASE_JOBS) --timeout $(RELEASE_TIMEOUT) \
 	  --first $(RELEASE_FIRST) --summary $(RELEASE_SUMMARY) \
-	  --counted pnr-seeds crossings-seeds pack test-tb-full test-tb-sweep test-tb-payload test-tb-link-power \
-	  test-gate coverage-tb xcheck-tb model
+	  --counted pnr-seeds crossings-seeds pack test-tb-full test-tb-rates test-tb-sweep test-tb-payload \
+	  test-tb-link-power test-gate coverage-tb xcheck-tb model
 
 crossings-seeds:
 	@status=0; for seed in $(SEEDS); do \

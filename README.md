@@ -59,7 +59,7 @@ Runs outside CI:
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
-| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field and a volume of eight full-size fans (six preloaded from the model), with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about six hours) |
+| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about four hours, part of `make release`; `RATES_PART=all` runs both in one simulation, about six hours) |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
 | `make test-gate` | Smoke test of the synthesized netlist: one ping through its pins, fan compared with the model |
@@ -70,7 +70,7 @@ Runs outside CI:
 | `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays; `SURVEY_MARGIN=0.6` groups every endpoint with less than 0.6 ns of slack instead |
 | `make mutants-fan2`, `mutants-ddc`, `mutate-host` | Unit planted-fault lists |
 | `make qstudy-tables` | Delay quantum study against the exact-delay beamformer |
-| `make release` | The full-size runs from a clean checkout, six chains side by side (`pack` and `crossings-seeds` after `pnr-seeds`), ending with one table of each part's counts and wall time and the total, also in `build/release/summary.txt`; fails if any part fails, cannot run, or a tool (rumur among them) is missing |
+| `make release` | The full-size runs from a clean checkout, seven chains side by side (`pack` and `crossings-seeds` after `pnr-seeds`), ending with one table of each part's counts and wall time and the total, also in `build/release/summary.txt`; fails if any part fails, cannot run, or a tool (rumur among them) is missing |
 
 `build/` holds every output and is never committed.
 
