@@ -1306,11 +1306,13 @@ Target                    Runs   What it covers
 ``ooc-<unit>``                   Out-of-context timing of one unit
 ``test-tb-full``                 One full-length ping (20,000 samples, 256 beams)
                                  through the pins
-``test-tb-rates``                Two back-to-back full-length pings and a volume of
-                                 eight full-size fans, the cycle, FIFO, SDRAM and
-                                 Ethernet rates against the budgets above
-``test-tb-rates-short``   CI     The same monitors on 256-sample pings, under ten
-                                 minutes
+``test-tb-rates``                Two back-to-back full-length pings and, in a second
+                                 simulation beside them, a volume of eight full-size
+                                 fans preloaded from the model; the cycle, FIFO,
+                                 SDRAM and Ethernet rates against the budgets above
+                                 (part of ``release``)
+``test-tb-rates-short``   CI     The same monitors and parts on 256-sample pings,
+                                 under ten minutes
 ``test-tb-commands``      CI     Every command and register through the pins against
                                  the model's command executor
 ``test-bus-sync``         CI     ``bus_sync`` reset on each side at every phase of its
