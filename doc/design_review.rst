@@ -350,9 +350,11 @@ case.
      - The ping sequencer already crosses each descriptor into the core
        domain through its own FIFO, and the top level wrote that
        core-domain descriptor into the ping tracker's FIFO on the
-       transmit clock. The routed netlist of run 1 shows 54 descriptor bits
-       and the FIFO's push net crossing from core_clk into tx_clk logic
-       with no synchronizer, so a descriptor could be written torn.
+       transmit clock, with no synchronizer between them, so a descriptor
+       could be written torn. ``scripts/check_crossings.py``, written after
+       the record of run 1, found it in run 1's routed netlist (commit
+       4ee1bda, which added the check and the fix); the number of crossing
+       bits was not recorded.
      - The tracker's descriptor FIFO is written on the core clock in the
        top level.
      - ``make crossings-seeds`` (release, outside CI) on every routed seed.

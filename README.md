@@ -229,6 +229,5 @@ specification ("Timing").
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | No single commit has passed every part of `make release` | The release run on commit 552e63d passed every simulation part but failed place and route (the committed seed never converged) and one Murphi variant (thread timing); both were fixed by commits de84e76 and c9d966e, and the place-and-route parts passed on commit de84e76, but the whole release has not been run again on one commit (`runs/release_1`) |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
-| One review row's finding is not traced to its run | Row R28 says the torn descriptor crossing was seen in the routed netlist of run 1, while the record of run 1 (`runs/pnr_01`) says its crossings were not read; where the finding came from was not traced |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |

@@ -65,4 +65,9 @@ pointer increment.
 ## Not checked
 
 Hold times are not reported by nextpnr for ECP5, and the routed delays of
-the clock crossings were not read from this run.
+the clock crossings were not read from this run when this record was
+written. The crossing check, `scripts/check_crossings.py`, was written
+next and run on this run's routed netlist: it found the ping descriptor,
+already in the core domain, written into the ping tracker's FIFO on the
+transmit clock, which commit 4ee1bda fixed with the check. Its output was
+not kept, so the bits it listed are not recorded.
