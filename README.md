@@ -101,7 +101,8 @@ summary line of each suite, so the flow checks count 16 where commit
 c9d966e counted 25). On commit c9d966e the same run gave 3,364 passed,
 0 failed in 1,086 s beside a full-length ping and place-and-route runs. An earlier run on commit 552e63d under a load of about
 40 timed out two reset suites at the runner's 30-minute limit with no
-check failed. The release runs are recorded in `runs/release_1`.
+check failed. The release runs are recorded in `runs/release_1` and
+`runs/release_2` (release 1.0, commit 9cca48e).
 
 | Item | Status |
 |---|---|
@@ -111,62 +112,60 @@ check failed. The release runs are recorded in `runs/release_1`.
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`) |
-| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
+| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e and in the release run on commit 9cca48e); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
-| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226 and again in the release run on commit 552e63d, range zero at sample 176 in all 18 pings of three runs |
+| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226 and again in the release runs on commits 552e63d and 9cca48e, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
-| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model: 106 passed, 0 failed in the release run on commit 552e63d (`make test-gate`, 4,170 s), as on commits c9c3655, ccdc6ca and 4088dcf before. It found the fan writer's request synthesized as a read, now fixed |
-| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 25 of 25 closed fans paired with their pings by ordinal (`make test-tb-sweep`: 244 passed, 0 failed in the release run on commit 552e63d) |
-| Line coverage | 90.4 % of the RTL's lines (5,420 of 5,995) over the CI top-level cases and the command case, 11 runs, every case passing, in the release run on commit 552e63d (`make coverage-tb`, 2,651 s) |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
-| Full-device timing | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz; see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`, fourth to sixth runs), and 69 passed, 0 failed in the release run on commit 552e63d, the RTL of this checkout (seventh run, 10,548 s) |
-| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release run on commit 552e63d (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
+| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model: 106 passed, 0 failed in the release runs on commits 552e63d and 9cca48e (`make test-gate`, 4,170 s and 2,705 s), as on commits c9c3655, ccdc6ca and 4088dcf before. It found the fan writer's request synthesized as a read, now fixed |
+| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 25 of 25 closed fans paired with their pings by ordinal (`make test-tb-sweep`: 244 passed, 0 failed in the release runs on commits 552e63d and 9cca48e) |
+| Line coverage | 90.4 % of the RTL's lines (5,420 of 5,995) over the CI top-level cases and the command case, 11 runs, every case passing, in the release runs on commits 552e63d and 9cca48e (`make coverage-tb`, 2,651 s and 1,635 s) |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus on commit 8ad2077 (`make xcheck-tb`, 1,669 s beside other runs) and in the release run on commit 9cca48e (559 s); no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
+| Full-device timing | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`, fourth to sixth runs), and 69 passed, 0 failed in the release runs on commits 552e63d and 9cca48e, the RTL of this checkout (seventh and eighth runs, 10,548 s and 9,288 s) |
+| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
 | Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
 
 ## Release 1.0
 
-Release 1.0 is not yet made: no single commit has passed every part of
-`make release`. The candidate RTL is that of commit 8ad2077, which every
-figure of this README names or comes from. `make release` ran from a clean
-clone of commit 552e63d (that RTL, with the multiplier plan alone) in
-3 h 6 min of wall time (`runs/release_1`). Its place-and-route parts
-failed, because the committed seed 3 never converged in router2. The
-stave buffer binding of commit de84e76, a change of the placement inputs
-only, made every seed route, and `make pnr-seeds`, `make crossings-seeds`
-and `make pack` passed from a clean clone of that commit (run 22,
-`runs/pnr_15`). The Murphi models failed one broken variant on thread
-timing in the release run and pass since commit c9d966e.
+Release 1.0 is commit 9cca48e, whose RTL is that of commit 8ad2077, the
+RTL of every figure in this README. `make release` ran from a clean clone
+of commit 9cca48e with an empty build folder and passed every part: 907
+passed, 0 failed in 2 h 35 min of wall time, set by the full-length ping
+(`runs/release_2`). The bitstream is packed at release from the committed
+seed's judged run and is not committed. Later commits change the tests,
+the release definition and the documents, not the RTL or the placement
+inputs. The first release run, on commit 552e63d, failed place and route
+and one Murphi variant (`runs/release_1`).
 
-| Part | Result | Commit | Wall time |
-|---|---|---|---|
-| `pnr-seeds` | Seeds 1, 3 and 4 meet every clock and hold, seed 2 misses core at 116.3 MHz, all four routed: 6 passed, 0 failed | de84e76 | 1,698 s |
-| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each seed | de84e76 | 36 s |
-| `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | de84e76 | 7 s |
-| `test-tb-full` | One full-length ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 552e63d | 10,548 s |
-| `xcheck-tb` | Every control output known from the first release of its domain: 34 passed, 0 failed | 552e63d | 613 s |
-| `test-tb-sweep` | 244 passed, 0 failed | 552e63d | 2,675 s |
-| `test-tb-payload` | 141 passed, 0 failed | 552e63d | 2,604 s |
-| `test-tb-link-power` | 247 passed, 0 failed | 552e63d | 774 s |
-| `test-gate` | 106 passed, 0 failed | 552e63d | 4,170 s |
-| `coverage-tb` | 90.4 % of the RTL's lines, 29 passed, 0 failed | 552e63d | 2,651 s |
-| `model` | 7 passed, 1 failed in the release run; 8 passed, 0 failed | 552e63d, c9d966e | 309 s |
+| Part | Result | Wall time |
+|---|---|---|
+| `pnr-seeds` | Seeds 1, 3 (committed) and 4 meet every clock and hold, seed 2 misses core at 116.3 MHz, all four routed: 6 passed, 0 failed | 1,605 s |
+| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each of the four seeds | 25 s |
+| `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | 6 s |
+| `test-tb-full` | One full-length ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 9,288 s |
+| `xcheck-tb` | Every control output known from the first release of its domain: 34 passed, 0 failed | 559 s |
+| `test-tb-sweep` | 244 passed, 0 failed | 1,811 s |
+| `test-tb-payload` | 141 passed, 0 failed | 1,641 s |
+| `test-tb-link-power` | 247 passed, 0 failed | 752 s |
+| `test-gate` | 106 passed, 0 failed | 2,705 s |
+| `coverage-tb` | 90.4 % of the RTL's lines, 29 passed, 0 failed | 1,635 s |
+| `model` | 8 passed, 0 failed | 302 s |
 
 Met on this RTL: every clock and hold on the committed seed and two of
 three others, all four reported, with no allow-fail or allow-unconstrained
 option; every port on its pin and I/O standard; every clock crossing
 listed, synchronized and bounded in the routed delays; a timing budget
 for each external interface with its assumed figures marked
-(`doc/io_timing.rst`); the bitstream packed from the judged run; 90.4 % line coverage; the gate-level smoke
-test; the four-state run; beams, fans and projector edges bit-equal to the
-model through the pins, at full length too. Open: a release run that
-passes every part on one commit (the next one, on the commit that carries
-the binding and the model fix); the stated rates at full length (`make
-test-tb-rates`, no result, see known issues); the RGMII receive hold,
-which needs a clock network delay that no database gives; and the other
-known issues below.
+(`doc/io_timing.rst`); the bitstream packed from the judged run; 90.4 %
+line coverage; the gate-level smoke test; the four-state run; beams, fans
+and projector edges bit-equal to the model through the pins, at full
+length too. Open: the RGMII receive hold, which needs a clock network
+delay that no database gives, and the other known issues below. The rate
+run (`make test-tb-rates`) was not a part of the release of commit 9cca48e;
+commit bb9f655 makes it one, and that release definition has not yet run
+as a whole.
 
 ## Full-device timing
 
@@ -227,7 +226,7 @@ specification ("Timing").
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
-| No single commit has passed every part of `make release` | The release run on commit 552e63d passed every simulation part but failed place and route (the committed seed never converged) and one Murphi variant (thread timing); both were fixed by commits de84e76 and c9d966e, and the place-and-route parts passed on commit de84e76, but the whole release has not been run again on one commit (`runs/release_1`) |
+| The release with the rate run has not run as a whole | Release 1.0 (commit 9cca48e, `runs/release_2`) passed every part of its release definition, which did not hold `make test-tb-rates`. Commit bb9f655 adds it as a seventh chain, about four hours long, so the next release should take about that; it has not been run |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time |
