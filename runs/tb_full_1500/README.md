@@ -157,3 +157,21 @@ PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
 PASS fan_0_bins_equal  2560000 of 2560000 bytes
 69 passed, 0 failed
 ```
+
+## Eighth run, in release 1.0
+
+Commit 9cca48e, the same RTL and testbench as the seventh run.
+`make test-tb-full`, as a part of `make release` from a clean clone
+(`runs/release_2`), simulated 404.5 ms in 9,164 s of wall time (5,297 core
+cycles per second, one thread) beside the other parts of the release and,
+for most of it, the two simulations of the rate run. The checker did not
+fire.
+
+```
+PASS phy_script_complete  14 commands, 0 retransmits, 0 timeouts
+PASS top_full_1500_within_time  9164 s of 21600 s
+PASS beams_0_bit_equal  all equal
+PASS tx_0_within_one_tick  worst 0.00 ticks, 0 outputs with a wrong edge count
+PASS fan_0_bins_equal  2560000 of 2560000 bytes
+69 passed, 0 failed
+```
