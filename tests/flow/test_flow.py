@@ -620,8 +620,8 @@ def test_runner(work):
     result = run(["make", "-n", "--no-print-directory", "release", f"BUILD={dry}"])
     line = next((line for line in joined(result.stdout).splitlines() if "run_tests.py" in line), "")
     parts = line.split("--counted")[-1].split() if "--counted" in line else []
-    expected = ["pnr-seeds", "crossings-seeds", "pack", "test-tb-full", "test-tb-sweep", "test-tb-payload",
-                "test-tb-link-power", "test-gate", "coverage-tb", "xcheck-tb", "model"]
+    expected = ["pnr-seeds", "crossings-seeds", "pack", "test-tb-full", "test-tb-rates", "test-tb-sweep",
+                "test-tb-payload", "test-tb-link-power", "test-gate", "coverage-tb", "xcheck-tb", "model"]
     jobs = re.search(r"--jobs (\d+)", line)
     timeout = re.search(r"--timeout (\d+)", line)
     check(sorted(parts) == sorted(expected) and f"--summary {dry}/release/summary.txt" in line
