@@ -838,6 +838,13 @@ offset (100 ppm is 0.12 cycles a sample). One sweep request can also wait behind
 a sample arriving early delays its sweep instead of losing it, and only a
 second request on top counts as an overrun.
 
+Measured through the pins by ``make test-tb-rates`` on the RTL of commit
+8ad2077 (run record ``runs/tb_rates``): 1,028 cycles in every one of the
+40,000 sweeps of two back-to-back full-length pings at 256 beams, the
+smallest slack 171 cycles over 39,999 samples, sample periods of 1,200 to
+1,201 cycles and no overrun. At 280 beams only the short form has run:
+1,124 cycles and a slack of 75.
+
 Clock tolerances
 ~~~~~~~~~~~~~~~~
 
@@ -951,6 +958,15 @@ block per ping, 0.54 MB at five pings a second. A fan is 256 beams × 5,000
 bins × 2 bytes = 2.56 MB per ping, and the merger reads every fan once. A
 snapshot is 4,096 samples × 64 staves × 4 bytes = 1 MiB, at most one per
 ping. The total is 12 % of the usable rate at 256 beams and 13 % at 280.
+
+Measured at the SDRAM model's pins by ``make test-tb-rates`` on the RTL of
+commit 8ad2077 (``runs/tb_rates``), at 256 beams without snapshots: 15.3
+MB/s over each of two full-length ping periods (table stream 2.46, fan
+writer 12.8), 28.1 MB/s with the volume merger's 12.8 MB/s spread over a
+sweep, against 68 MB/s; the peak over 1 ms was 172 MB/s, in the near field.
+Refresh took 7 of every 700 cycles, and the row cost, at the 7 cycles per
+ACTIVE of this budget, was 0.059 cycles per data beat, so this access
+pattern could use 374 MB/s against the 340 MB/s taken as usable.
 
 In the first milliseconds of a ping the table stream, the fan writer and a
 snapshot capture can together take 280 MB/s, 82 % of the usable rate. That

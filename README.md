@@ -59,7 +59,7 @@ Runs outside CI:
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
-| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about four hours, part of `make release`; `RATES_PART=all` runs both in one simulation, about six hours) |
+| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about four and a half hours, part of `make release`; `RATES_PART=all` runs both in one simulation, about six hours) |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
 | `make test-gate` | Smoke test of the synthesized netlist: one ping through its pins, fan compared with the model |
@@ -90,18 +90,17 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. Unless a row names a run
-or commit, they come from commit 8ad2077, the RTL of this checkout (later
-commits change the tests, the flow, the placement inputs and the
-documents). Every suite of `make ci` passed in one run of `.ci/run` on
-commit 3e0e529 from a clean clone with an empty HOME: 3,354 passed,
-0 failed in 917 s on a lightly loaded machine (one PASS line fewer than
-on commit 1ad7491, 3,355 in 845 s, since the rate runner now uses the
-shared simulation loop) (the runner counts the last
-summary line of each suite, so the flow checks count 16 where commit
-c9d966e counted 25). On commit c9d966e the same run gave 3,364 passed,
-0 failed in 1,086 s beside a full-length ping and place-and-route runs. An earlier run on commit 552e63d under a load of about
-40 timed out two reset suites at the runner's 30-minute limit with no
-check failed. The release runs are recorded in `runs/release_1` and
+or commit, they come from commit 8ad2077, the RTL of this checkout and of
+release 1.0 (later commits change the tests, the flow, the placement
+inputs and the documents). Every suite of `make ci` passed in one run of
+`.ci/run` on commit 7e37576 from a clean clone with an empty HOME: 3,435
+passed, 0 failed in 1,210 s, beside the full-length rate run (the runner
+counts the last summary line of each suite). The same run on commit
+9a19dad failed one flow check, the release's list of parts, which commit
+7e37576 brought up to date with the rate run; on commit 0630d64 it gave
+3,435 passed, 0 failed in 877 s. An earlier run on commit 552e63d under a
+load of about 40 timed out two reset suites at the runner's 30-minute
+limit with no check failed. The release runs are recorded in `runs/release_1` and
 `runs/release_2` (release 1.0, commit 9cca48e).
 
 | Item | Status |
@@ -125,7 +124,7 @@ check failed. The release runs are recorded in `runs/release_1` and
 | Full-device timing | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`, fourth to sixth runs), and 69 passed, 0 failed in the release runs on commits 552e63d and 9cca48e, the RTL of this checkout (seventh and eighth runs, 10,548 s and 9,288 s) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
-| Rates through the pins | Short form in CI (`make test-tb-rates-short`, 256-sample pings): 1,028 of 1,028 engine cycles per range sample, schedule slack 171 cycles, lowest record FIFO level 481, drop and overflow counters 0, volume read out in 2.82 ms, 108 passed, 0 failed on commit b5abd8f and again on the tree of commit ea8785e in 1,348 s on the loaded machine; 280 beams 1,124 cycles, slack 75 (`runs/tb_rates`). The full-length case has no result (see known issues) |
+| Rates through the pins | `make test-tb-rates` from a clean clone of commit 0630d64 (the RTL of release 1.0): 188 passed, 0 failed in 4 h 22 min. Two back-to-back full-length pings bit-equal to the model, 1,028 of 1,028 engine cycles per range sample over 40,000 sweeps, schedule slack 171 cycles, lowest record FIFO level 1,902, every drop and overflow counter 0, marks 20,000 samples apart; SDRAM 15.3 MB/s a ping and 28.1 MB/s with the volume read against 68 MB/s, 172 MB/s peak over 1 ms; a volume of 20,000 datagrams equal to the model, read out in 219 ms against the 1.6 s sweep, RGMII 11.1 % of a sweep. The volume is formed in a second simulation from eight fans of the model (`runs/tb_rates`). Short form in CI (`make test-tb-rates-short`): 188 passed in the CI runs on commits 0630d64 and 7e37576; 280 beams at short length 1,124 cycles, slack 75 |
 
 ## Release 1.0
 
@@ -163,9 +162,11 @@ line coverage; the gate-level smoke test; the four-state run; beams, fans
 and projector edges bit-equal to the model through the pins, at full
 length too. Open: the RGMII receive hold, which needs a clock network
 delay that no database gives, and the other known issues below. The rate
-run (`make test-tb-rates`) was not a part of the release of commit 9cca48e;
-commit bb9f655 makes it one, and that release definition has not yet run
-as a whole.
+run (`make test-tb-rates`) was not a part of the release of commit 9cca48e.
+It ran beside it from a clean clone of commit 0630d64, on the same RTL,
+and passed (188 passed, 0 failed, `runs/tb_rates`); commit bb9f655 makes
+it a part of the release, and that release definition has not yet run as
+a whole.
 
 ## Full-device timing
 
@@ -216,7 +217,7 @@ specification ("Timing").
 | The static placer is not repeatable on every seed, and seed 2 misses core | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 123.98 MHz core against 160 on commit 8ad2077 (`make ooc-beam`, router2; 138.4 MHz on commit 314c613). Commit 9e42226 dropped the record FIFO's redundant read-side hold term from its pop, and that path no longer leads. The worst path is now an engine multiplier output (`chain.engines[9].unit.gauss_k3_multiply`) placed 49 columns from its register, 7.49 ns of routing: out of context the multiplier plan is not applied, so the placer is free to split an engine from its multipliers. The full device places them with the plan |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
-| The stated rates are not yet measured at full length | `make test-tb-rates` needs about 800 ms of simulated time (the first ping waits for the 200 ms ping grid, and the volume of 20,000 datagrams takes about 190 ms at the line rate), about six hours in Verilator on a loaded machine. It was started on commit cbc6a3c and stopped after 61.5 ms of simulated time, so the 1,024 of 1,200 cycles, the SDRAM load under a fifth of 340 MB/s and the volume read-out rest on the short form and on the specification's arithmetic. The volume of the case takes six of its eight fans from the model through the SDRAM model's backdoor, the snapshot clients are not exercised, and the row cost is the budget's 7 cycles per ACTIVE (`runs/tb_rates`) |
+| The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations, so that it ends in about four and a half hours: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The snapshot clients are not exercised, the row cost is the budget's 7 cycles per ACTIVE, and the full 280-beam case has not been run (`runs/tb_rates`) |
 | RGMII receive hold does not close on the figures known | The PHY delays `rgmii_rxc`, which then crosses the primary clock network to the IDDRX1F cells while the data goes straight in. The hold margin is 0.903 ns less that clock network delay, which is in no database, and nextpnr models the global network as zero delay and every clock pip as a flat 50 ps (`scripts/clock_delays.py` on run 19, seed 3), so it needs the device data sheet or a board measurement. A fixed input delay on the data would move the sampling point, but changes the netlist (`doc/io_timing.rst`) |
 | DELAYF tap step assumed at 25 ps | The step is in neither Trellis database. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
