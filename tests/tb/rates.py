@@ -639,19 +639,21 @@ def main():
     # SDRAM load: the pings' periods and the volume's read, which the split
     # runs measure apart and this judge adds. A run of one part judges the
     # figures of that part, and the sum fails as not measured.
+    ping_part = next((part for part in ("all", "pings") if part in measured), None)
+    volume_part = next((part for part in ("all", "volume") if part in measured), None)
     averages = [None]
-    if "all" in measured or "pings" in measured:
-        ping_rows = measured.get("all", measured.get("pings"))[0]
+    if ping_part:
+        ping_rows = measured[ping_part][0]
         averages = judge_ping_loads(judge, case, ping_rows)
         judge_peak(judge, ping_rows, "mark", "")
         judge_overhead(judge, ping_rows, "mark", "")
     volume_rows = []
-    if "all" in measured or "volume" in measured:
-        volume_rows, volume_summary, _ = measured.get("all", measured.get("volume"))
-        if "volume" in measured:
+    if volume_part:
+        volume_rows, volume_summary, _ = measured[volume_part]
+        if volume_part == "volume":
             judge_peak(judge, volume_rows, None, " (volume)")
             judge_overhead(judge, volume_rows, None, " (volume)")
-        judge_volume(judge, case, volume_rows, volume_summary, 0 if "volume" in measured else DUT_PINGS)
+        judge_volume(judge, case, volume_rows, volume_summary, 0 if volume_part == "volume" else DUT_PINGS)
     judge_volume_load(judge, case, volume_rows, averages)
 
     simulated = [rows[-1]["time"] / 1e9 for rows, _, _ in measured.values() if rows]
