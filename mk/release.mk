@@ -15,6 +15,9 @@ RELEASE_FIRST ?= test-tb-rates pnr-seeds test-gate coverage-tb test-tb-full test
 # test-tb-rates, the longest part, takes about four hours
 RELEASE_TIMEOUT ?= 18000
 
+# The rate part runs the 280-beam fan of the second release
+RELEASE_RATES_CASE ?= rates_full_1400_280
+
 release-check-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || \
 	  { echo "FAIL the checkout has uncommitted changes"; exit 1; }
@@ -31,6 +34,7 @@ release-check-tools:
 # run after pnr-seeds in this order, and every other part runs beside them.
 release: release-check-clean release-check-tools
 	$(PYTHON) scripts/run_tests.py --logs $(RELEASE_BUILD) --jobs $(RELEASE_JOBS) --timeout $(RELEASE_TIMEOUT) \
+	  --make "make RATES_CASE=$(RELEASE_RATES_CASE)" \
 	  --first $(RELEASE_FIRST) --summary $(RELEASE_SUMMARY) \
 	  --counted pnr-seeds crossings-seeds pack test-tb-full test-tb-rates test-tb-sweep test-tb-payload \
 	  test-tb-link-power test-gate coverage-tb xcheck-tb model

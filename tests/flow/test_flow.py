@@ -629,6 +629,16 @@ def test_runner(work):
           f"make release runs every part, at most 8 chains side by side, with a table file ({line[:60]}...)")
     check("command -v rumur" in result.stdout and "release-check-clean" not in line,
           "make release checks its tools, the Murphi verifier among them")
+
+    # The rate part's case is passed on the runner's make command, so a run
+    # of test-tb-rates outside the release keeps its own RATES_CASE
+    rate_case = re.search(r'--make "make RATES_CASE=(\w+)"', line)
+    case_path = ROOT / "tests" / "cases" / f"{rate_case.group(1) if rate_case else 'none'}.json"
+    beams = json.loads(case_path.read_text()).get("beams") if case_path.exists() else None
+    check(rate_case is not None and rate_case.group(1) == "rates_full_1400_280" and beams == 280,
+          f"make release runs the rate part on the 280-beam case ({rate_case.group(0) if rate_case else None}, "
+          f"{beams} beams)")
+
     groups, _ = chains(parts, sorted(str(path) for path in (ROOT / "mk").glob("*.mk")))
     flow = next((group for group in groups if "pnr-seeds" in group), [])
     check(flow == ["pnr-seeds", "crossings-seeds", "pack"] and len(groups) >= 7,
