@@ -22,17 +22,20 @@ $(RATES_DIR)/full/tb_top: $(RATES_DEPENDS)
 rates-build-short: $(RATES_DIR)/short/tb_top
 rates-build-full: $(RATES_DIR)/full/tb_top
 
-# Two back-to-back full-length pings on the densest near-field table, and
-# a volume of eight full-size fans preloaded from the model, in two
-# simulations side by side, with the load of every shared resource. Outside
-# CI; the pings take about four hours of wall time. RATES_PART=all runs the
-# pings and the volume in one simulation (about six hours).
+# Two back-to-back full-length pings on the densest near-field table with a
+# snapshot of the first, and a volume of eight full-size fans preloaded from
+# the model, in two simulations side by side, with the load of every shared
+# resource. Outside CI; the pings take about four hours of wall time.
+# RATES_PART=all runs the pings and the volume in one simulation (about six
+# hours).
 RATES_CASE ?= rates_full_1400
 RATES_PART ?= split
 test-tb-rates:
 	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) --full $(RATES_CASE)
 
-# The same monitors and parts on short pings, under ten minutes
+# The same monitors and parts on short pings. The snapshot's capture of
+# 4,096 samples sets the pings part at about 57 ms of simulated time, half
+# an hour of wall time.
 RATES_SHORT_CASE ?= rates_short_1400
 test-tb-rates-short:
 	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) $(RATES_SHORT_CASE)

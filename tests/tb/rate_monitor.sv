@@ -63,6 +63,7 @@ module rate_monitor;
   integer row_us = 100;
   integer volume_frames_wanted = 0;
   integer header_frames_wanted = 8;
+  integer snapshot_frames_wanted = 0;
   integer volume_wait_us = 100000;
 
   initial begin
@@ -73,6 +74,7 @@ module rate_monitor;
     void'($value$plusargs("rates_row_us=%d", row_us));
     void'($value$plusargs("rates_volume_frames=%d", volume_frames_wanted));
     void'($value$plusargs("rates_header_frames=%d", header_frames_wanted));
+    void'($value$plusargs("rates_snapshot_frames=%d", snapshot_frames_wanted));
     void'($value$plusargs("rates_volume_wait_us=%d", volume_wait_us));
     if (rows_path != "") rows_file = $fopen(rows_path, "w");
   end
@@ -235,6 +237,10 @@ module rate_monitor;
     return kind_frames[1] >= volume_frames_wanted && kind_frames[3] >= header_frames_wanted;
   endfunction
 
+  function automatic bit snapshot_sent();
+    return kind_frames[2] >= snapshot_frames_wanted;
+  endfunction
+
   function automatic integer frame_kind();
     integer base = -1;
     for (integer i = 0; i < 9; i++) if (base < 0 && frame_head[i] == 8'hD5) base = i + 1;
@@ -270,6 +276,8 @@ module rate_monitor;
           volume_logged = 1'b1;
         end
       end
+      if (kind == 2 && kind_frames[2] == 1) write_row("first_snapshot", 0);
+      if (kind == 2 && kind_frames[2] == snapshot_frames_wanted) write_row("last_snapshot", 0);
     end
   end
 
@@ -414,7 +422,8 @@ module rate_monitor;
                    last_fan_time / 1.0e6));
   endtask
 
-  // The host script waits at its mark until the volume has left the pins
+  // The host script waits at its mark until the volume and the snapshot
+  // have left the pins
   initial begin
     realtime deadline;
     if (plan_path != "") begin
@@ -424,10 +433,10 @@ module rate_monitor;
       end
       inject_fans();
       deadline = $realtime + 1.0e6 * volume_wait_us;
-      while (!volume_sent() && $realtime < deadline) #(1.0e6);
-      note($sformatf("rates: %0d of %0d volume and %0d of %0d fan header datagrams at %0.1f us",
+      while (!(volume_sent() && snapshot_sent()) && $realtime < deadline) #(1.0e6);
+      note($sformatf("rates: %0d of %0d volume, %0d of %0d fan header and %0d of %0d snapshot datagrams at %0.1f us",
                      kind_frames[1], volume_frames_wanted, kind_frames[3], header_frames_wanted,
-                     $realtime / 1.0e6));
+                     kind_frames[2], snapshot_frames_wanted, $realtime / 1.0e6));
       tb_top.phy.script_mark = "";
     end
   end
@@ -462,6 +471,7 @@ module rate_monitor;
       $fdisplay(file, "last_fan_ps %0.0f", last_fan_time);
       $fdisplay(file, "first_volume_ps %0.0f", first_volume_start);
       $fdisplay(file, "last_volume_ps %0.0f", last_volume_end);
+      $fdisplay(file, "snapshot_frames %0d", kind_frames[2]);
       for (integer c = 0; c < 7; c++)
         $fdisplay(file, "client %0d %0d %0d", c, client_words[c], client_chunks[c]);
       $fclose(file);

@@ -20,6 +20,7 @@ sys.path.insert(0, str(ROOT / "tests" / "tb"))
 import compare  # noqa: E402
 import host_script  # noqa: E402
 import run_tb  # noqa: E402
+from sonar import datagrams  # noqa: E402
 
 # Figures of the specification (cycle budget, SDRAM budget, FIFO depths)
 SAMPLE_CYCLES = 1200
@@ -38,6 +39,10 @@ GAP_BYTES = 12
 SAMPLE_US = 10
 PEAK_WINDOW_US = 1000
 DEFAULT_PING_SAMPLES = 20000
+SNAPSHOT_SAMPLES = 4096
+SNAPSHOT_WORDS = SNAPSHOT_SAMPLES * 64
+SNAPSHOT_FRAMES = SNAPSHOT_SAMPLES // 4
+CAPTURE_SHARE_MBPS = PEAK_MBPS * 100 / 1000
 
 # Pings formed by the image; the rest of the model's sweep is preloaded
 DUT_PINGS = 2
@@ -238,20 +243,23 @@ def load_limit(samples):
 
 
 def judge_ping_loads(judge, case, rows):
-    """Load at the SDRAM pins over each ping period of the image, clients from the arbiter."""
+    """Load at the SDRAM pins over each ping period of the image, clients
+    from the arbiter. Returns each ping's load without the snapshot's two
+    clients."""
     samples = case["registers"]["PING_SAMPLES"]
     period_ps = samples * SAMPLE_US * 1e6
     limit = load_limit(samples)
     starts = {int(row["index"]): row for row in rows if row["tag"] == "mark"}
     ends = {int(row["index"]): row for row in rows if row["tag"] == "period_end"}
-    averages = []
+    without_snapshot = []
     for ping in range(DUT_PINGS):
         first, last = starts.get(ping), ends.get(ping)
         load = load_mbps(first, last) if first and last else None
-        averages.append(load)
+        without_snapshot.append(None)
         detail = ""
         if first and last:
             shares = [between(first, last, f"client_{c}") * 4 / (period_ps * 1e-12) / 1e6 for c in range(7)]
+            without_snapshot[-1] = load - shares[2] - shares[4]
             detail = ", ".join(f"{CLIENT_NAMES[c]} {shares[c]:.2f}" for c in range(7) if shares[c] > 0)
             cycles = between(first, last, "sdram_cycle")
             detail += (f"; per cycle {between(first, last, 'read_beats') / cycles:.4f} read and "
@@ -260,7 +268,7 @@ def judge_ping_loads(judge, case, rows):
                        f"{between(first, last, 'refresh') / cycles:.5f} REFRESH")
         judge.compare(f"sdram_load_ping_{ping}", load, "<", limit, " MB/s",
                       f"{limit / USABLE_MBPS:.2f} of {USABLE_MBPS:.0f} usable; MB/s by client: {detail}")
-    return averages
+    return without_snapshot
 
 
 def first_row(rows, tag):
@@ -288,16 +296,96 @@ def judge_peak(judge, rows, tag, suffix):
     judge.compare("sdram_peak_1ms" + suffix, peak, "<", USABLE_MBPS, " MB/s",
                   f"window from {peak_at / 1e6 if peak_at else 0:.1f} us, the usable rate of the budget")
     for client in range(7):
-        best = 0.0
-        for low, high in zip(ticks, ticks[span:]):
-            seconds = (high["time"] - low["time"]) * 1e-12
-            best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
-        if best > 0:
+        best = client_peak(rows, client)
+        if best:
             judge.results.note(f"sdram: {CLIENT_NAMES[client]} peaks at {best:.1f} MB/s in 1 ms{suffix}")
 
 
-def judge_volume_load(judge, case, rows, averages):
-    """The sweep's volume read, spread over its eight ping periods, on top of the busiest ping."""
+def client_peak(rows, client):
+    """Highest rate of one client over 1 ms windows, in MB/s."""
+    ticks = [row for row in rows if row["tag"] == "tick"]
+    if len(ticks) < 2:
+        return None
+    span = max(1, int(round(PEAK_WINDOW_US * 1e6 / (ticks[1]["time"] - ticks[0]["time"]))))
+    best = 0.0
+    for low, high in zip(ticks, ticks[span:]):
+        seconds = (high["time"] - low["time"]) * 1e-12
+        best = max(best, 4 * between(low, high, f"client_{client}") / seconds / 1e6)
+    return best
+
+
+def judge_snapshot(judge, case, rows, summary):
+    """Datagrams of the snapshot armed for the first ping, the words of its
+    two SDRAM clients, the capture's peak, and the interval over which one
+    snapshot spreads: a ping period, or the snapshot's own span from the
+    first mark to its last datagram where that is longer, because a second
+    SNAPSHOT is refused while one runs."""
+    period_ps = case["registers"]["PING_SAMPLES"] * SAMPLE_US * 1e6
+    frames = summary.get("snapshot_frames") if summary else None
+    judge.compare("snapshot_datagrams", frames, "==", SNAPSHOT_FRAMES, "", "seen at the RGMII pins")
+    start = first_row(rows, "mark")
+    last = [row for row in rows if row["tag"] == "last_snapshot"]
+    final = [row for row in rows if row["tag"] == "final"]
+    first_sent = [row for row in rows if row["tag"] == "first_snapshot"]
+    if not (start and last and final and first_sent):
+        for name in ("sdram_client_2_snapshot_capture", "sdram_client_4_snapshot_readout",
+                     "sdram_client_2_capture_peak_1ms"):
+            judge.compare(name, None, "==", 0, text="no complete snapshot")
+        return None
+    span_ps = last[0]["time"] - start["time"]
+    interval_ps = max(period_ps, span_ps)
+    words = {client: between(rows[0], final[0], f"client_{client}") for client in (2, 4)}
+    for client, name in ((2, "capture"), (4, "readout")):
+        average = 4 * words[client] / (interval_ps * 1e-12) / 1e6
+        judge.compare(f"sdram_client_{client}_snapshot_{name}", words[client], "==", SNAPSHOT_WORDS, " words",
+                      f"{average:.2f} MB/s over {interval_ps / 1e9:.2f} ms, peak "
+                      f"{client_peak(rows, client) or 0:.1f} MB/s in 1 ms")
+    judge.compare("sdram_client_2_capture_peak_1ms", client_peak(rows, 2), "<=", CAPTURE_SHARE_MBPS, " MB/s",
+                  "the capture's guaranteed share, 100 of every 1,000 cycles")
+
+    # Line occupancy while the snapshot is read out
+    readout = first_sent[0], last[0]
+    cycles = between(*readout, "snapshot_cycles") + GAP_BYTES * between(*readout, "snapshot_frames")
+    window = between(*readout, "eth_cycles")
+    judge.results.note(f"rgmii: {between(rows[0], final[0], 'snapshot_frames'):.0f} snapshot datagrams, the last "
+                       f"{span_ps / 1e9:.3f} ms after the first mark, line {100 * cycles / window if window else 0:.1f}%"
+                       f" busy over the read-out with gaps")
+    line_cycles = between(rows[0], final[0], "snapshot_cycles") + \
+        GAP_BYTES * between(rows[0], final[0], "snapshot_frames")
+    return {"mbps": 4 * (words[2] + words[4]) / (interval_ps * 1e-12) / 1e6, "interval_ps": interval_ps,
+            "line_cycles": line_cycles}
+
+
+def judge_snapshot_load(judge, case, averages, snapshot):
+    """The busiest ping without the snapshot's clients, plus one snapshot
+    spread over its interval."""
+    limit = load_limit(case["registers"]["PING_SAMPLES"])
+    measured = averages and all(a is not None for a in averages) and snapshot is not None
+    load = max(averages) + snapshot["mbps"] if measured else None
+    judge.compare("sdram_load_with_snapshot", load, "<", limit, " MB/s",
+                  f"busiest ping without clients 2 and 4 plus the snapshot's "
+                  f"{snapshot['mbps'] if snapshot else 0:.2f} MB/s")
+    return load
+
+
+def judge_line_with_snapshot(judge, case, volume_cycles, snapshot):
+    """RGMII occupancy over a sweep of the volume with a snapshot every
+    snapshot interval."""
+    sweep_ps = 8 * case["registers"]["PING_SAMPLES"] * SAMPLE_US * 1e6
+    eth_sweep = sweep_ps * 1e-12 * ETH_HZ
+    occupancy, detail = None, "no volume or no snapshot"
+    if volume_cycles is not None and snapshot is not None:
+        snapshots = sweep_ps / snapshot["interval_ps"]
+        cycles = volume_cycles + snapshots * snapshot["line_cycles"]
+        occupancy = cycles / eth_sweep
+        detail = (f"volume and fan headers {volume_cycles:,.0f} and {snapshots:.2f} snapshots of "
+                  f"{snapshot['line_cycles']:,.0f} line cycles, with preamble and gap, of {eth_sweep:,.0f} a sweep")
+    judge.compare("rgmii_occupancy_with_snapshot", occupancy, "<", 1.0, "", detail)
+
+
+def judge_volume_load(judge, case, rows, busiest):
+    """The sweep's volume read, spread over its eight ping periods, on top of
+    the busiest ping and its snapshot."""
     samples = case["registers"]["PING_SAMPLES"]
     period_ps = samples * SAMPLE_US * 1e6
     limit = load_limit(samples)
@@ -305,10 +393,10 @@ def judge_volume_load(judge, case, rows, averages):
     merger = None
     if last_volume and rows:
         merger = 4 * between(rows[0], last_volume[0], "client_3") / (8 * period_ps * 1e-12) / 1e6
-    steady = max(averages) + merger if merger is not None and averages and \
-        all(a is not None for a in averages) else None
+    steady = busiest + merger if merger is not None and busiest is not None else None
     judge.compare("sdram_load_with_volume", steady, "<", limit, " MB/s",
-                  f"busiest ping plus the volume merger's {merger if merger else 0:.2f} MB/s over a sweep")
+                  f"busiest ping with its snapshot plus the volume merger's {merger if merger else 0:.2f} "
+                  f"MB/s over a sweep")
 
 
 def judge_overhead(judge, rows, tag, suffix):
@@ -351,7 +439,7 @@ def judge_volume(judge, case, rows, summary, image_fans):
     if not (last_fan and last_volume):
         judge.compare("volume_readout_time", None, "<", sweep_ps / 1e9, " ms", "no volume")
         judge.compare("rgmii_occupancy_over_sweep", None, "<", 1.0)
-        return
+        return None
     first, last = last_fan[0], last_volume[0]
     readout_ms = (last["time"] - first["time"]) / 1e9
     judge.compare("volume_readout_time", readout_ms, "<", sweep_ps / 1e9, " ms",
@@ -368,6 +456,7 @@ def judge_volume(judge, case, rows, summary, image_fans):
     judge.compare("rgmii_occupancy_over_sweep", data_cycles / eth_sweep, "<", 1.0, "",
                   f"volume and fan header datagrams with preamble and gap, {data_cycles:,.0f} of "
                   f"{eth_sweep:,.0f} line cycles a sweep")
+    return data_cycles
 
 
 def view_of_model(model_dir, view, planted, pings, volume):
@@ -421,15 +510,22 @@ def injection_plan(model_dir, work, first, load=True):
 
 
 def rates_script(case, model_dir, path, part):
-    """Two pings, pinging stopped during the second, the volume, then the
-    counters. The pings part leaves out the volume, and the volume part the
-    pings; both wait at the mark until the testbench clears it."""
+    """A snapshot, two pings, pinging stopped during the second, the volume,
+    then the counters. The pings part leaves out the volume, and the volume
+    part the pings and the snapshot; both wait at the mark until the
+    testbench clears it."""
     script = host_script.Script()
     host_script.configure(script, case, model_dir, True, crc_burst=False)
     if part == "volume":
         # The Ethernet reset that the top-level bench judges, with RUN clear
         host_script.ethernet_reset(script, control=0)
     else:
+        # Arm the snapshot before RUN, so that it captures from the first
+        # ping and its capture shares that ping's near field
+        script.write_registers([(host_script.SNAP_START, case.get("snap_start", 0))])
+        script.command(datagrams.SNAPSHOT, b"")
+        script.mark("snapshot_armed")
+
         script.write_registers([(host_script.CONTROL, 1)])
         script.mark("running")
 
@@ -440,7 +536,8 @@ def rates_script(case, model_dir, path, part):
         script.lines.append(f"wait_pings {DUT_PINGS} {host_script.pings_wait_us(case, DUT_PINGS)}")
 
     # The testbench waits for the image's fans, preloads the rest of the
-    # sweep and clears the mark once the volume has left the pins
+    # sweep and clears the mark once the volume and the snapshot have left
+    # the pins
     script.mark("rates_volume")
     script.lines.append("wait_mark_clear")
     host_script.read_counters(script, [(name, None) for name, _ in host_script.EXPECTED_COUNTERS])
@@ -482,7 +579,10 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
     header_frames = 8 if part != "pings" else 0
     volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
     ping_us = 2 * (DUT_PINGS + 1) * samples * SAMPLE_US if part != "volume" else 0
-    run_us = (40000 if full else 8000) + ping_us + 2 * int(volume_us)
+    snapshot_frames = SNAPSHOT_FRAMES if part != "volume" else 0
+    snapshot_us = (case.get("snap_start", 0) + SNAPSHOT_SAMPLES) * SAMPLE_US + 20 * snapshot_frames \
+        if snapshot_frames else 0
+    run_us = (40000 if full else 8000) + ping_us + snapshot_us + 2 * int(volume_us)
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
                 f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
                 f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={image_fans}",
@@ -491,13 +591,13 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
                 f"+rates_summary={work / 'rates.txt'}", f"+rates_rows={work / 'rates_rows.txt'}",
                 f"+rates_fifo_log={work / 'rates_fifos.txt'}", f"+rates_plan={work / 'inject.txt'}",
                 f"+rates_period_us={samples * SAMPLE_US}", f"+rates_volume_frames={volume_frames}",
-                f"+rates_header_frames={header_frames}",
-                f"+rates_volume_wait_us={int(2 * volume_us) + ping_us}"]
+                f"+rates_header_frames={header_frames}", f"+rates_snapshot_frames={snapshot_frames}",
+                f"+rates_volume_wait_us={int(2 * volume_us) + ping_us + snapshot_us}"]
     plusargs += extra
     run_tb.results.note(f"part {part}: {image_fans} pings of {samples} samples, {case.get('beams', 256)} beams, "
                         f"{bins} bins; {8 - image_fans if part != 'pings' else 0} fans of the sweep preloaded "
-                        f"from the model; run limit {run_us} us")
-    timeout = 12 * 3600 if full else 1500
+                        f"from the model; {snapshot_frames // SNAPSHOT_FRAMES} snapshot; run limit {run_us} us")
+    timeout = 12 * 3600 if full else 3600
     run_tb.simulate(binary, plusargs, f"rates_{part}", timeout, lines=[], log_path=work / "simulation.log")
 
 
@@ -537,6 +637,36 @@ def run_parts(arguments, parts):
                              if part in tallies else f"exit {process.returncode} with no tally")
 
 
+class PlantedStream:
+    """The model's baseband with one value flipped, for the planted judge."""
+
+    def __init__(self, stream):
+        self.stream = stream
+
+    def baseband(self, offset, first, count):
+        base_i, base_q = self.stream.baseband(offset, first, count)
+        base_i = np.array(base_i)
+        base_i.flat[base_i.size // 3] ^= 1
+        return base_i, base_q
+
+
+def compare_snapshot(results, case, model_dir, work, planted):
+    """The snapshot against the model's baseband of its ping, by the sweep
+    run's comparison, which is given an empty folder of volumes here."""
+    marks = compare.read_marks(work)
+    path = work / "marks.txt"
+    for mark, line in zip(marks, path.read_text().splitlines() if path.exists() else []):
+        mark["offset"] = int(line.split()[2])
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    stream = compare.ModelStream(model_dir)
+    no_volumes = work / "snapshot_view"
+    if no_volumes.exists():
+        shutil.rmtree(no_volumes)
+    no_volumes.mkdir()
+    compare.compare_sweep(results, case, no_volumes, work, marks, pings,
+                          PlantedStream(stream) if planted else stream)
+
+
 def judge_part(judge, case, model_dir, work, view, part, planted):
     """The comparisons with the model and the rates that one part measures."""
     results = judge.results
@@ -553,6 +683,7 @@ def judge_part(judge, case, model_dir, work, view, part, planted):
         compare.compare_beams(results, view, work, mapping)
         compare.compare_projectors(results, view, work, marks)
         compare.compare_fans(results, view, mapping, work)
+        compare_snapshot(results, case, model_dir, work, planted)
     if volume:
         compare.compare_volumes(results, view, work)
 
@@ -636,25 +767,30 @@ def main():
         view = works[part] / ("model_view_planted" if planted else "model_view")
         measured[part] = judge_part(judge, case, model_dir, works[part], view, part, planted)
 
-    # SDRAM load: the pings' periods and the volume's read, which the split
-    # runs measure apart and this judge adds. A run of one part judges the
-    # figures of that part, and the sum fails as not measured.
+    # SDRAM load: the pings' periods with the snapshot and the volume's
+    # read, which the split runs measure apart and this judge adds. A run of
+    # one part judges the figures of that part, and the sums fail as not
+    # measured.
     ping_part = next((part for part in ("all", "pings") if part in measured), None)
     volume_part = next((part for part in ("all", "volume") if part in measured), None)
-    averages = [None]
+    averages, snapshot = [None], None
     if ping_part:
-        ping_rows = measured[ping_part][0]
+        ping_rows, ping_summary, _ = measured[ping_part]
         averages = judge_ping_loads(judge, case, ping_rows)
         judge_peak(judge, ping_rows, "mark", "")
         judge_overhead(judge, ping_rows, "mark", "")
-    volume_rows = []
+        snapshot = judge_snapshot(judge, case, ping_rows, ping_summary)
+    busiest = judge_snapshot_load(judge, case, averages, snapshot)
+    volume_rows, volume_cycles = [], None
     if volume_part:
         volume_rows, volume_summary, _ = measured[volume_part]
         if volume_part == "volume":
             judge_peak(judge, volume_rows, None, " (volume)")
             judge_overhead(judge, volume_rows, None, " (volume)")
-        judge_volume(judge, case, volume_rows, volume_summary, 0 if volume_part == "volume" else DUT_PINGS)
-    judge_volume_load(judge, case, volume_rows, averages)
+        volume_cycles = judge_volume(judge, case, volume_rows, volume_summary,
+                                     0 if volume_part == "volume" else DUT_PINGS)
+    judge_volume_load(judge, case, volume_rows, busiest)
+    judge_line_with_snapshot(judge, case, volume_cycles, snapshot)
 
     simulated = [rows[-1]["time"] / 1e9 for rows, _, _ in measured.values() if rows]
     if simulated:
