@@ -968,6 +968,63 @@ Refresh took 7 of every 700 cycles, and the row cost, at the 7 cycles per
 ACTIVE of this budget, was 0.059 cycles per data beat, so this access
 pattern could use 374 MB/s against the 340 MB/s taken as usable.
 
+The snapshot clients are now measured rather than taken from the table
+above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at
+0, so the capture starts with the first ping and shares its near field
+with the table stream. On full-length pings the capture and its read-out
+both end inside the first ping period, whose load therefore holds a whole
+snapshot. The judge requires the following figures.
+
+======================================  =============================================
+Figure                                  Requirement
+======================================  =============================================
+Snapshot datagrams                      1,024, equal to the model's baseband of the
+                                        64 staves
+Client 2 and client 4 words             262,144 each (1 MiB)
+Client 2 peak over 1 ms                 At most 40 MB/s, the guaranteed share
+Busiest ping with one snapshot          Under 68 MB/s (scaled on short pings)
+Busiest ping, snapshot and volume read  Under 68 MB/s (scaled on short pings)
+RGMII occupancy with snapshots          Under 1 over a sweep
+======================================  =============================================
+
+For the two load figures the busiest ping is taken without clients 2 and 4,
+and one snapshot is added, spread over a ping period or over its own span
+from the ping mark to its last datagram where that is longer. The span
+bounds the rate because a ``SNAPSHOT`` is refused while one runs, and it
+sets the number of snapshots in a sweep for the RGMII figure. On
+256-sample pings the span is about 52 ms, so you should not expect one
+snapshot per 2.56 ms ping. The load with the volume read now contains the
+snapshot, so it is the total of every client.
+
+Short-run figures of ``make test-tb-rates-short`` (256-sample pings, commit
+6891bdb) are given below. On these pings the 41 ms capture spans every ping
+period, so each period carries about 25 MB/s of client 2 and its load rises
+by that much. The 1 ms peak and the row cost rise for the same reason.
+Engine cycles, schedule slack and the lowest record FIFO level at 256
+beams are those of the run without the snapshot, because the table stream
+keeps its guaranteed share.
+
+=================================  ==================  ==================
+Short-run figure                   256 beams           280 beams
+=================================  ==================  ==================
+Snapshot datagrams                 1,024, equal        1,024, equal
+Client 2 and client 4 words        262,144 each        262,144 each
+Client 2 peak over 1 ms            25.9 MB/s           25.9 MB/s
+Client 4 peak over 1 ms            94.0 MB/s           94.0 MB/s
+Snapshot span from the ping mark   52.3 ms             52.3 ms
+Ping 0 and ping 1 load             109 and 109 MB/s    136 and 117 MB/s
+Busiest ping with one snapshot     124 MB/s            151 MB/s
+With the volume read               137 MB/s            165 MB/s
+Peak over 1 ms                     218 MB/s            236 MB/s
+RGMII occupancy with snapshots     0.286               0.296
+=================================  ==================  ==================
+
+The load limit of these short pings is the usable rate itself (340 MB/s),
+because the limit is scaled by the ping period.
+
+The full-length run with the snapshot has not been made yet, so the
+measured figures of the paragraph above are still those without it.
+
 In the first milliseconds of a ping the table stream, the fan writer and a
 snapshot capture can together take 280 MB/s, 82 % of the usable rate. That
 peak is safe only because the two clients that cannot wait have guaranteed
