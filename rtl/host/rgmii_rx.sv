@@ -10,14 +10,27 @@ module rgmii_rx (
   output logic       frame_end
 );
 
+  // Input delay word, the one nextpnr sets for SCLK_CENTERED. It is given
+  // as USER_DEFINED because synthesis writes DEL_VALUE 0 into the netlist
+  // and nextpnr lets that override a fixed DEL_MODE.
+  localparam int RX_DELAY_TAPS = 39;
+
+  logic [3:0] rxd_delayed;
+  logic       rx_ctl_delayed;
   logic [3:0] rise_data, fall_data, fall_data_last;
   logic       rise_ctl, fall_ctl, fall_ctl_last;
 
+  // Delay the data by about the clock network
+  for (genvar i = 0; i < 4; i++) begin : data_delay
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) delay (.A(rxd[i]), .Z(rxd_delayed[i]));
+  end
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay (.A(rx_ctl), .Z(rx_ctl_delayed));
+
   // Capture both edges
   for (genvar i = 0; i < 4; i++) begin : capture
-    IDDRX1F data_ddr (.D(rxd[i]), .SCLK(clk), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
+    IDDRX1F data_ddr (.D(rxd_delayed[i]), .SCLK(clk), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
   end
-  IDDRX1F ctl_ddr (.D(rx_ctl), .SCLK(clk), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
+  IDDRX1F ctl_ddr (.D(rx_ctl_delayed), .SCLK(clk), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
 
   always_ff @(posedge clk) begin
     fall_data_last <= fall_data;

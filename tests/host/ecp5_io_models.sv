@@ -55,3 +55,16 @@ module ODDRX1F #(
   assign Q = SCLK ? first : second;
 
 endmodule
+
+// Input delay as a wire, because this testbench steps whole clock cycles
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+
+  assign Z = A;
+
+endmodule

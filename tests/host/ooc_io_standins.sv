@@ -45,3 +45,16 @@ module ODDRX1F #(
   end
 
 endmodule
+
+// Input delay as a wire, since the pad side is untimed here
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+
+  assign Z = A;
+
+endmodule

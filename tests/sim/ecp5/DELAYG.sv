@@ -9,7 +9,16 @@ module DELAYG #(
   output Z
 );
 
-  localparam realtime DELAY = DEL_MODE == "USER_DEFINED" ? 25.0 * DEL_VALUE : 0.0;
+  // Take DEL_VALUE taps in every mode, as the flow does. Synthesis writes
+  // DEL_VALUE into the netlist and nextpnr lets it override a fixed mode,
+  // so a fixed mode is refused here rather than simulated with its word.
+  localparam realtime DELAY = 25.0 * DEL_VALUE;
+
+  initial begin
+    if (DEL_MODE != "USER_DEFINED")
+      $error("DELAYG %m: DEL_MODE %s is lost in synthesis, give the word as USER_DEFINED", DEL_MODE);
+    if (DEL_VALUE < 0 || DEL_VALUE > 127) $error("DELAYG %m: DEL_VALUE %0d outside 0 to 127", DEL_VALUE);
+  end
 
   logic z = 1'b0;
 
