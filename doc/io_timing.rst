@@ -36,23 +36,24 @@ which is pessimistic.
 
 .. io_budget: summary
 
-==========================  ========================================  ============  =============================
-Interface                   Worst check                               Margin        Result
-==========================  ========================================  ============  =============================
-Acquisition link            Least margin after training, either side  0.278 ns      closes
-Sample clock and ping sync  Sample clock jitter                       0.700 ns      closes
-Projector drives            Skew against one tick                     16.557 ns     closes
-SDRAM                       Command and write data hold               0.784 ns      closes
-RGMII receive               Hold at the IDDRX1F                       0.903 ns − Δ  open, closes for Δ < 0.903 ns
-RGMII transmit              Setup at the PHY                          0.466 ns      closes
-PHY reset                   Reset pulse                               9.53 µs       closes
-==========================  ========================================  ============  =============================
+==========================  ========================================  =============  ===============================
+Interface                   Worst check                               Margin         Result
+==========================  ========================================  =============  ===============================
+Acquisition link            Least margin after training, either side  0.278 ns       closes
+Sample clock and ping sync  Sample clock jitter                       0.700 ns       closes
+Projector drives            Skew against one tick                     16.557 ns      closes
+SDRAM                       Command and write data hold               0.784 ns       closes
+RGMII receive               Setup and hold together                   1.698 ns of Δ  closes for 0.180 < Δ < 1.878 ns
+RGMII transmit              Setup at the PHY                          0.466 ns       closes
+PHY reset                   Reset pulse                               9.53 µs        closes
+==========================  ========================================  =============  ===============================
 
-Every budget closes on its assumed figures except the RGMII receive hold,
-which depends on a clock network delay that neither the database nor a run
-gives. Two more rest on figures that nobody has supplied yet: the DELAYF
-tap step, which neither database gives, and the sample clock jitter that
-the acquisition board accepts.
+Every budget closes on its assumed figures. The RGMII receive budget
+closes over a range of the clock network delay Δ, which neither the
+database nor a run gives, and you must show that the board's Δ lies in that
+range. Two more rest on figures that nobody has supplied yet: the input
+delay tap step, which neither database gives, and the sample clock jitter
+that the acquisition board accepts.
 
 Acquisition link
 ----------------
@@ -307,7 +308,7 @@ Port                                   Pin     Cells and clock
 =====================================  ======  ======================================================
 ``rgmii_rxc``                          A10     PCLKT0_1 straight onto the primary clock network, the
                                                eth_rx domain
-``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``   bank 0  IDDRX1F on ``rgmii_rxc``
+``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``   bank 0  DELAYG of 39 taps, then IDDRX1F on ``rgmii_rxc``
 ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``   bank 0  ODDRX1F on ``eth_tx_clk``
 ``rgmii_txc``                          D9      ODDRX1F with D0 high and D1 low, on ``eth_txc_clk``
 =====================================  ======  ======================================================
@@ -322,7 +323,10 @@ The PHY delays ``rgmii_rxc`` internally, so its edges arrive in the middle
 of the data eye. The clock and the data pass through the same input
 buffers, but the clock then crosses the primary clock network to the
 IDDRX1F cells while the data goes straight into them. That difference, Δ,
-adds to the setup margin and takes from the hold margin. The timing
+adds to the setup margin and takes from the hold margin. A DELAYG in front
+of each of the five IDDRX1F cells delays the data by a fixed word, so the
+sampling point moves back towards the middle of the eye and both margins
+close over a range of Δ instead of only below the hold margin. The timing
 database holds no clock network delays, and nextpnr's delay model does not
 give Δ either. ``scripts/clock_delays.py`` loads a routed design back into
 nextpnr and adds up nextpnr's route delay from each clock pad to the clock
@@ -348,40 +352,84 @@ Clock less data                             200 ps            100 ps
 The global net counts nothing because the router binds the row wires of
 the clock network without a pip, so nextpnr's sum stops short of the DCCA
 and gives 0 ps at every one of the 60,841 loads of the ten global nets.
-The DCCA and the DELAYF have no delay in the model, and every pip on these
-paths counts a flat 50 ps, whether it stays in one tile or carries the
-pad's clock into the central clock multiplexer. The 200 ps left are
-therefore four pips counted, not an estimate of Δ, and the hold does not
-close until Δ is known from the device data sheet or the board.
+The DCCA and the input delays have no delay in the model, and every pip on
+these paths counts a flat 50 ps, whether it stays in one tile or carries
+the pad's clock into the central clock multiplexer. The 200 ps left are
+therefore four pips counted, not an estimate of Δ, so the budget gives the
+range of Δ over which it closes, and Δ must be taken from the device data
+sheet or the board.
 
 .. io_budget: rgmii-rx-items
 
-=====================================  ==================  ===============================================
+=====================================  ==================  =============================================================
 Item                                   Value               Source
-=====================================  ==================  ===============================================
+=====================================  ==================  =============================================================
 Data valid around RXC at the PHY pins  1.200 ns each side  *assumed*, PHY with delay
 Board skew of RXD against RXC          ±0.100 ns           *assumed*, board
 IDDRX1F setup, hold                    0.305, 0.197 ns     speed 8, ``IOLOGIC`` ``IDDRX1F`` ``DI``
 IDDRX1F clock pulse width              2.000 ns            speed 8, ``IOLOGIC`` ``IDDRX1F``
 LVCMOS25 input buffer, clock and data  0.826–0.876 ns      speed 8, ``PIO`` ``LVCMOS25`` ``PAD``–``PADDI``
 RXC half period, duty error            4.000, 0.800 ns     *assumed*, 45 to 55 %
+DELAYG word on RXD and RX_CTL          39 taps             ``RX_DELAY_TAPS``, ``rgmii_rx``, nextpnr's SCLK_CENTERED word
+DELAYG tap step                        0.025 ns            *assumed*, in neither database
+DELAYG tap step, least to greatest     0.020–0.030 ns      *assumed*, ±20 %
 Clock network less data path, Δ        not known           in no database, zero in nextpnr's model
-=====================================  ==================  ===============================================
+=====================================  ==================  =============================================================
 
 .. io_budget: rgmii-rx-results
 
-==============================  =========================  ============  =============================
-Check                           Arithmetic                 Margin        Result
-==============================  =========================  ============  =============================
-Setup at the IDDRX1F            1.200 − 0.100 − 0.305 + Δ  0.795 ns + Δ  closes for any Δ ≥ 0
-Hold at the IDDRX1F             1.200 − 0.100 − 0.197 − Δ  0.903 ns − Δ  open, closes for Δ < 0.903 ns
-RXC pulse width at the IDDRX1F  4.000 − 0.800 − 2.000      1.200 ns      closes
-==============================  =========================  ============  =============================
+===================================  ===========================================  =============  ===============================
+Check                                Arithmetic                                   Margin         Result
+===================================  ===========================================  =============  ===============================
+Input delay                          39 × 0.025                                   0.975 ns       delay
+Setup at the IDDRX1F                 1.200 − 0.100 − 0.305 − 0.975 + Δ            −0.180 ns + Δ  lower bound of Δ
+Hold at the IDDRX1F                  1.200 − 0.100 − 0.197 + 0.975 − Δ            1.878 ns − Δ   upper bound of Δ
+Setup and hold together              0.180 < Δ < 1.878                            1.698 ns of Δ  closes for 0.180 < Δ < 1.878 ns
+The same, any step from 20 to 30 ps  39 × 0.030 − 0.795 < Δ < 39 × 0.020 + 0.903  1.308 ns of Δ  closes for 0.375 < Δ < 1.683 ns
+RXC pulse width at the IDDRX1F       4.000 − 0.800 − 2.000                        1.200 ns       closes
+===================================  ===========================================  =============  ===============================
 
-The setup and hold margins add up to 1.698 ns whatever Δ is, so the eye is
-wide enough. If the board shows Δ above the hold margin, a fixed DELAYG on
-each data input of about Δ moves the sampling point back to the middle. It
-is not in the design, because it changes the netlist.
+The setup and hold margins add up to 1.698 ns whatever the delay and Δ
+are, so the delay only chooses where that window of Δ lies. Without it the
+window ran from 0 to 0.903 ns. With 39 taps it runs from 0.180 to 1.878 ns,
+and from 0.375 to 1.683 ns for any tap step from 20 to 30 ps. The lower
+end is below the 200 ps that nextpnr's model of run 19 already counts
+between the clock pad and the DCCA, before any of the global network.
+
+The word is 39 because that is the word that nextpnr's packer writes for
+the fixed mode ``SCLK_CENTERED``, the vendor's mode for data centred on a
+clock that comes in on a primary clock pin. A small design with a DELAYG
+on each of these pins, packed by nextpnr 0.11.1 in each fixed mode with
+the textual configuration read back, gives these words.
+
+=====================  ==================  ======================
+``DEL_MODE``           Word in the config  Delay at 25 ps a tap
+=====================  ==================  ======================
+``USER_DEFINED``       ``DEL_VALUE``       ``DEL_VALUE`` × 25 ps
+``SCLK_CENTERED``      39 (``0100111``)    0.975 ns
+``SCLK_ALIGNED``       50 (``0110010``)    1.250 ns
+``SCLK_ZEROHOLD``      59 (``0111011``)    1.475 ns
+=====================  ==================  ======================
+
+The cell is written with ``DEL_MODE`` ``USER_DEFINED`` and ``DEL_VALUE``
+39, because a fixed mode is lost in this flow. Synthesis writes the default
+``DEL_VALUE`` of 0 into the netlist, and nextpnr lets a numeric
+``DEL_VALUE`` override the word of the mode, so ``SCLK_CENTERED`` packs as
+0 taps without a warning. The ECP5 simulation model of DELAYG refuses a
+fixed mode for the same reason.
+
+The word is ``RX_DELAY_TAPS`` in ``rtl/host/rgmii_rx.sv``, and the script
+reads it there. It stops with an error unless every receive input has a
+``USER_DEFINED`` DELAYG of that word feeding its IDDRX1F, and the word fits
+the seven bits of ``DEL_VALUE``. In the routed netlist the DELAYG is packed
+into the SIOLOGIC of its pin, which carries ``DELAY.DEL_VALUE`` as 39, and
+the textual configuration sets ``IOLOGICA.DELAY.DEL_VALUE`` or
+``IOLOGICB.DELAY.DEL_VALUE`` to ``0100111`` in the pin's PICT tile. The
+delay of a tap is not in the database, so the 25 ps of the link budget is
+assumed here too, and the tap step is the first figure to check against
+the device data sheet. If the board shows Δ outside the window, set
+``RX_DELAY_TAPS`` to 39 + (Δ − 1.029 ns) / 25 ps, which puts Δ in the middle
+of the window.
 
 Transmit
 ~~~~~~~~
@@ -460,7 +508,7 @@ What the budgets leave out
 
 The database gives no delay of the primary clock network, so every budget
 that compares two clock nets takes an assumed ±0.3 ns between them, and
-the RGMII receive budget is open on it. It gives one figure for every slew
+the RGMII receive budget closes only over a range of it. It gives one figure for every slew
 rate and drive strength, so the slow-slew projector outputs carry an
 assumed spread. Signal integrity, crosstalk and the PCB are not modelled,
 and no budget has been checked against a routed board or a measurement.

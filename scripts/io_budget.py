@@ -13,6 +13,7 @@ DATABASE = Path("/usr/local/share/trellis/database")
 CELLS = Path("ECP5/timing/speed_8/cells.json")
 LEFT_IO_TILE = Path("ECP5/tiledata/PICL0/bits.db")
 MINUS = "\u2212"
+TAP_STEP = 0.025
 
 
 class BudgetError(Exception):
@@ -185,14 +186,14 @@ class Budget:
         if verdict is None:
             verdict = "closes" if margin > 0 else "does not close"
         self.results.append((text, arithmetic, ns(margin) + " ns" if isinstance(margin, float) else margin, verdict))
-        if verdict in ("closes", "does not close") or verdict.startswith("open"):
-            self.margins.append((verdict.startswith("open"), margin if isinstance(margin, float) else math.inf,
-                                 self.results[-1]))
+        if verdict in ("closes", "does not close") or verdict.startswith(("open", "closes for")):
+            rank = 0 if verdict.startswith("open") else 1 if verdict.startswith("closes for") else 2
+            self.margins.append((rank, margin if isinstance(margin, float) else math.inf, self.results[-1]))
 
     def worst(self):
-        """Row of the open check, or else of the least margin."""
+        """Row of the open check, or else of a range of Δ, or else of the least margin."""
         need(self.margins, f"budget {self.name} has no checked margin")
-        row = min(self.margins, key=lambda margin: (not margin[0], margin[1]))[2]
+        row = min(self.margins, key=lambda margin: (margin[0], margin[1]))[2]
         return (self.title, row[0], row[2], row[3])
 
     def print(self):
@@ -257,7 +258,7 @@ def link_budget(cells, taps, lpf):
     capture_width = cells.width(capture)
     pad_width = cells.width(pad)
     pad_delay = cells.path_delay(pad, "PAD", "PADDI")
-    step = 0.025
+    step = TAP_STEP
     jitter = 0.5
     duty = 0.2
     drift = 0.2
@@ -457,7 +458,21 @@ def sdram_budget(cells, lpf, reference_mhz, lag_vco, lag_steps, cas, capture):
 
 # RGMII
 
-def rgmii_budgets(cells, lpf, pll_step):
+def receive_delay(path, taps):
+    """Delay word of the RGMII receive inputs, checked to sit between each pad and its IDDRX1F."""
+    text = read_text(path)
+    word = parameter(path, "RX_DELAY_TAPS")
+    need(0 <= word < taps, f"{path}: RX_DELAY_TAPS {word} outside 0 to {taps - 1}")
+    cell = r'DELAYG #\(\.DEL_MODE\("USER_DEFINED"\), \.DEL_VALUE\(RX_DELAY_TAPS\)\) \w+ '
+    for pin, index in (("rxd", r"\[i\]"), ("rx_ctl", "")):
+        match = re.search(cell + rf"\(\.A\({pin}{index}\), \.Z\((\w+){index}\)\)", text)
+        need(match, f"{path}: no USER_DEFINED DELAYG of RX_DELAY_TAPS on {pin}")
+        need(re.search(rf"IDDRX1F \w+ \(\.D\({match.group(1)}{index}\)", text),
+             f"{path}: the delayed {pin} does not feed an IDDRX1F")
+    return word
+
+
+def rgmii_budgets(cells, lpf, pll_step, delay_word):
     receive = Budget("rgmii-rx", "RGMII receive")
     inputs = ["rgmii_rxc", "rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]
     standard = lpf.setting(inputs, "IO_TYPE")
@@ -470,6 +485,8 @@ def rgmii_budgets(cells, lpf, pll_step):
     window = 1.2
     board = 0.1
     duty = 0.1
+    step = TAP_STEP
+    step_low, step_high = 0.020, 0.030
 
     receive.item("Data valid around RXC at the PHY pins", f"{ns(window)} ns each side", ASSUMED + ", PHY with delay")
     receive.item("Board skew of RXD against RXC", f"±{ns(board)} ns", ASSUMED + ", board")
@@ -479,14 +496,30 @@ def rgmii_budgets(cells, lpf, pll_step):
                  io(pad) + " ``PAD``\u2013``PADDI``")
     receive.item("RXC half period, duty error", f"{ns(half)}, {ns(duty * 2 * half)} ns",
                  ASSUMED + ", 45 to 55 %")
+    receive.item("DELAYG word on RXD and RX_CTL", f"{delay_word} taps",
+                 "``RX_DELAY_TAPS``, ``rgmii_rx``, nextpnr's SCLK_CENTERED word")
+    receive.item("DELAYG tap step", f"{ns(step)} ns", ASSUMED + ", in neither database")
+    receive.item("DELAYG tap step, least to greatest", f"{ns(step_low)}–{ns(step_high)} ns", ASSUMED + ", ±20 %")
     receive.item("Clock network less data path, Δ", "not known", "in no database, zero in nextpnr's model")
 
-    text, margin = sum_text(window, (-1, board), (-1, setup))
-    receive.result("Setup at the IDDRX1F", text + " + Δ", ns(margin) + " ns + Δ",
-                   "closes for Δ > " + ns(-margin) + " ns" if margin < 0 else "closes for any Δ ≥ 0")
-    text, margin = sum_text(window, (-1, board), (-1, hold))
-    receive.result("Hold at the IDDRX1F", text + f" {MINUS} Δ", ns(margin) + f" ns {MINUS} Δ",
-                   "open, closes for Δ < " + ns(margin) + " ns")
+    delay = ps(delay_word * step)
+    receive.result("Input delay", f"{delay_word} × {ns(step)}", delay, "delay")
+    setup_text, setup_margin = sum_text(window, (-1, board), (-1, setup), (-1, delay))
+    receive.result("Setup at the IDDRX1F", setup_text + " + Δ", ns(setup_margin) + " ns + Δ",
+                   "lower bound of Δ")
+    hold_text, hold_margin = sum_text(window, (-1, board), (-1, hold), (1, delay))
+    receive.result("Hold at the IDDRX1F", hold_text + f" {MINUS} Δ", ns(hold_margin) + f" ns {MINUS} Δ",
+                   "upper bound of Δ")
+    need(hold_margin > -setup_margin, "RGMII receive: setup and hold close for no Δ")
+    receive.result("Setup and hold together", f"{ns(-setup_margin)} < Δ < {ns(hold_margin)}",
+                   f"{ns(ps(hold_margin + setup_margin))} ns of Δ",
+                   f"closes for {ns(-setup_margin)} < Δ < {ns(hold_margin)} ns")
+    low = ps(delay_word * step_high - (setup_margin + delay))
+    high = ps(delay_word * step_low + (hold_margin - delay))
+    receive.result(f"The same, any step from {step_low * 1000:g} to {step_high * 1000:g} ps",
+                   f"{delay_word} × {ns(step_high)} {MINUS} {ns(ps(setup_margin + delay))} < Δ < "
+                   f"{delay_word} × {ns(step_low)} + {ns(ps(hold_margin - delay))}",
+                   f"{ns(ps(high - low))} ns of Δ", f"closes for {ns(low)} < Δ < {ns(high)} ns")
     text, width = sum_text(half, (-1, ps(duty * 2 * half)), (-1, capture_width))
     receive.result("RXC pulse width at the IDDRX1F", text, width)
 
@@ -567,7 +600,7 @@ def main():
             projector_budget(cells, lpf, tx_mhz, parameter(package, "PROJECTORS")),
             sdram_budget(cells, lpf, oscillator, sdram_vco, sdram_lag, parameter(memory, "CAS_LATENCY"),
                          parameter(memory, "READ_CAPTURE"))[0],
-            *rgmii_budgets(cells, lpf, ps(eth_vco * eth_lag)),
+            *rgmii_budgets(cells, lpf, ps(eth_vco * eth_lag), receive_delay(rtl / "host" / "rgmii_rx.sv", taps)),
             phy_budget(lpf.frequency("NET", "core_clk"), parameter(rtl / "host" / "host_port.sv", "PHY_RESET_CYCLES"), 50),
         ]
     except BudgetError as error:
@@ -580,6 +613,7 @@ def main():
         budget.print()
     verdicts = [row[3] for budget in budgets for row in budget.results]
     print(f"io_budget: {len(budgets)} budgets, {sum(v == 'closes' for v in verdicts)} checks close, "
+          f"{sum(v.startswith('closes for') for v in verdicts)} close over a range of Δ, "
           f"{sum(v.startswith('open') for v in verdicts)} open, {sum(v == 'does not close' for v in verdicts)} do not close",
           file=sys.stderr)
     return 0
