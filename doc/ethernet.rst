@@ -18,8 +18,9 @@ byte has arrived and been checked.
 =====================  ========  ================================================
 Block                  Domain    Function
 =====================  ========  ================================================
-``rgmii_rx``           eth_rx    IDDRX1F on ``rgmii_rxd`` and ``rgmii_rx_ctl``,
-                                 nibble pairing, preamble and SFD
+``rgmii_rx``           eth_rx    DELAYG and IDDRX1F on ``rgmii_rxd`` and
+                                 ``rgmii_rx_ctl``, nibble pairing, preamble and
+                                 SFD
 ``eth_receiver``       eth_rx    FCS and length checks, words into the frame
                                  FIFO, one descriptor per frame at its end
 ``command_processor``  core      Frame memory, ARP, ICMP echo, IPv4 and UDP
@@ -68,7 +69,9 @@ register or domain reset asserts it again.
 
 The PHY delays ``rgmii_rxc`` internally, so the clock edges arrive in the
 middle of the data eye. ``rgmii_rxc`` enters on a primary clock pin and
-clocks the IDDRX1F cells through the primary clock network. The receiver
+clocks the IDDRX1F cells through the primary clock network, and a DELAYG
+of 39 taps on each data input and ``rgmii_rx_ctl`` offsets that network's
+delay. The receiver
 takes the rising-edge nibble with ``RX_DV`` and the falling-edge nibble with
 ``RX_DV`` XOR ``RX_ER``. It tries both pairings of the two IDDR outputs and
 keeps the one in which the SFD appears, so the byte lanes are right
@@ -81,9 +84,8 @@ middle of its nibble.
 
 The budgets of both directions, with their device figures and the assumed
 PHY and board figures, are in the RGMII section of `Input and output
-timing <io_timing.rst>`__. The receive hold is open there, because it
-depends on the delay of the primary clock network, which has not been
-measured.
+timing <io_timing.rst>`__. The receive budget closes there over a range
+of the primary clock network's delay, which has not been measured.
 
 Crossings
 ---------
