@@ -66,9 +66,12 @@ $(GATE_REFERENCE_DIR)/tb_gate: $(GATE_NETLIST_DIR)/sonar_top.v $(GATE_MODELS) $(
 
 gate-reference-build: $(GATE_REFERENCE_DIR)/tb_gate
 
+# The first ping of the 280-beam rate smoke case, from its preloaded slot
+GATE_CASE := tests/cases/rates_short_1400_280.json
+
 test-gate:
 	$(PYTHON) tests/gate/run_gate.py --build $(GATE_NETLIST_DIR) --target gate-build \
-		--reference $(GATE_REFERENCE_DIR) --make "$(MAKE)"
+		--reference $(GATE_REFERENCE_DIR) --make "$(MAKE)" --case $(GATE_CASE)
 
 # The same run on a copy of the netlist with a planted fault, which passes
 # only when the comparison with the model catches it
@@ -81,7 +84,7 @@ gate-fault-build: $(GATE_FAULT_DIR)/tb_gate
 
 test-gate-fault:
 	$(PYTHON) tests/gate/run_gate.py --build $(GATE_FAULT_DIR) --target gate-fault-build --make "$(MAKE)" \
-		--planted-fault
+		--case $(GATE_CASE) --planted-fault
 
 # Block RAM and multiplier models against the RTL that Yosys maps onto them
 GATE_PROBE_DIR := $(GATE_DIR)/primitives

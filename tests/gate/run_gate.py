@@ -15,7 +15,7 @@ import host_script  # noqa: E402
 import run_tb  # noqa: E402
 
 results = run_tb.results
-BASE_CASE = ROOT / "tests" / "cases" / "tb_1500.json"
+DEFAULT_CASE = ROOT / "tests" / "cases" / "tb_1500.json"
 
 
 class Labelled:
@@ -31,11 +31,12 @@ class Labelled:
         results.note(text)
 
 
-def smoke_case():
-    """The first ping of the short top-level case, with only its preloaded table."""
-    case = json.loads(BASE_CASE.read_text())
-    case["name"] = "gate_1500"
-    case["description"] = "One ping of tb_1500 from the preloaded slot, for the netlist"
+def smoke_case(base):
+    """The first ping of a short top-level case, with only its preloaded table."""
+    case = json.loads(base.read_text())
+    base_name = case["name"]
+    case["name"] = f"gate_{base_name}"
+    case["description"] = f"One ping of {base_name} from the preloaded slot, for the netlist"
     case["pings"] = 1
     case["targets"] = case["targets"][:1]
     case["tables"] = [table for table in case["tables"] if table["slot"] == case.get("select", 0)]
@@ -59,13 +60,13 @@ def smoke_script(case, model_dir, path):
     script.write(path)
 
 
-def write_inputs(work):
+def write_inputs(work, base):
     """Case, the model's expected files and the host script of one run."""
     model_dir = work / "model"
     for stale in list(work.glob("dut_fan*.bin")) + [work / "projector_edges.txt", work / "marks.txt"]:
         stale.unlink(missing_ok=True)
     model_dir.mkdir(parents=True, exist_ok=True)
-    case = smoke_case()
+    case = smoke_case(base)
     case_path = work / "case.json"
     case_path.write_text(json.dumps(case, indent=1) + "\n")
     done = subprocess.run([sys.executable, "-m", "sonar.chain", str(case_path), str(model_dir)],
@@ -104,7 +105,7 @@ def run_one(arguments, label, folder, target, expected):
     """Build one testbench, run the case through its pins and compare it with the model."""
     started = time.time()
     work = folder / "run"
-    case = write_inputs(work)
+    case = write_inputs(work, arguments.case)
     if case is None:
         return None
     expected = expected or work / "model"
@@ -125,7 +126,7 @@ def run_one(arguments, label, folder, target, expected):
                 f"+mark_log={work / 'marks.txt'}", f"+out={work}", "+fans=1",
                 f"+timeout_us={first_fan_us(case) + 8000}", f"+ping_stave_samples={samples * 16}",
                 f"+table{table}={model_dir / ('table_%d.bin' % table)}"]
-    run_tb.simulate(folder / "tb_gate", plusargs, f"{label}_1500", arguments.timeout)
+    run_tb.simulate(folder / "tb_gate", plusargs, f"{label}_{case['name']}", arguments.timeout)
     fan_failures = compare_with_model(label, work, expected)
     results.note(f"{label} case: {time.time() - started:.0f} s of wall time")
     return fan_failures
@@ -137,6 +138,8 @@ def main():
     parser.add_argument("--target", default="gate-build", help="make target that builds the testbench")
     parser.add_argument("--reference", help="folder of the same testbench on the netlist's RTL, run first")
     parser.add_argument("--make", default="make")
+    parser.add_argument("--case", type=Path, default=DEFAULT_CASE,
+                        help="top-level case whose first ping and preloaded table are run")
     parser.add_argument("--expected", help="model folder to compare with instead of the one written here")
     parser.add_argument("--timeout", type=int, default=3 * 3600, help="wall time limit of the simulation, s")
     parser.add_argument("--compare-only", action="store_true",
