@@ -36,11 +36,15 @@ MEMORY_ANCHOR = ["interp_i_multiply", "interp_q_multiply"]
 ROWS = [(range(0, 6), True), (range(6, 11), False), (range(11, 16), True)]
 
 
-def cell_name(engine, multiplier):
-    return f"beams.chain.engines[{engine}].unit.{multiplier}.multiplier"
+# Instance of the beam path in the full device, empty out of context
+PREFIX = "beams."
 
 
-def plan(sites):
+def cell_name(engine, multiplier, prefix=PREFIX):
+    return f"{prefix}chain.engines[{engine}].unit.{multiplier}.multiplier"
+
+
+def plan(sites, prefix=PREFIX):
     """Site of every engine multiplier, from (x, y, name) triples of the multiplier sites."""
     rows = {}
     for x, y, name in sites:
@@ -65,15 +69,15 @@ def plan(sites):
         for index, engine in enumerate(ordered):
             group = used[index * len(ENGINE_MULTIPLIERS):(index + 1) * len(ENGINE_MULTIPLIERS)]
             for multiplier, site in zip(ENGINE_MULTIPLIERS, group):
-                placement[cell_name(engine, multiplier)] = site
+                placement[cell_name(engine, multiplier, prefix)] = site
     return placement
 
 
-def memory_name(engine, memory):
-    return f"beams.chain.engines[{engine}].unit.{memory}.0.0"
+def memory_name(engine, memory, prefix=PREFIX):
+    return f"{prefix}chain.engines[{engine}].unit.{memory}.0.0"
 
 
-def memory_plan(placement, sites, memories):
+def memory_plan(placement, sites, memories, prefix=PREFIX):
     """Site of every stave buffer copy, from the multiplier plan and (x, y, name) triples of both site types."""
     location = {name: (x, y) for x, y, name in sites}
     rows = {}
@@ -82,7 +86,7 @@ def memory_plan(placement, sites, memories):
 
     engines = {}
     for engine in range(sum(len(group) for group, _ in ROWS)):
-        columns = [location[placement[cell_name(engine, multiplier)]] for multiplier in MEMORY_ANCHOR]
+        columns = [location[placement[cell_name(engine, multiplier, prefix)]] for multiplier in MEMORY_ANCHOR]
         engines[engine] = columns
 
     result = {}
@@ -103,12 +107,12 @@ def memory_plan(placement, sites, memories):
                              f"{len(ENGINE_MEMORIES)} needed for engine {engine}")
         nearest = sorted(sorted(free, key=lambda site: (abs(site[0] - middle), site[0]))[:len(ENGINE_MEMORIES)])
         for memory, (_, name) in zip(ENGINE_MEMORIES, nearest):
-            result[memory_name(engine, memory)] = name
+            result[memory_name(engine, memory, prefix)] = name
             taken.add(name)
     return result
 
 
-def apply(context):
+def apply(context, prefix=PREFIX, strength=None):
     sites = []
     memories = []
     for bel in context.getBels():
@@ -116,8 +120,8 @@ def apply(context):
         if kind in ("MULT18X18D", "DP16KD"):
             location = context.getBelLocation(bel)
             (sites if kind == "MULT18X18D" else memories).append((location.x, location.y, str(bel)))
-    placement = plan(sites)
-    placement.update(memory_plan(placement, sites, memories))
+    placement = plan(sites, prefix)
+    placement.update(memory_plan(placement, sites, memories, prefix))
 
     names = set(name for name, _ in entries(context.cells))
     missing = sorted(name for name in placement if name not in names)
@@ -127,7 +131,7 @@ def apply(context):
     if missing:
         raise ValueError(f"dsp plan: {len(missing)} stave buffer copies not in the netlist, first {missing[0]}")
 
-    strength = globals().get("STRENGTH_USER")
+    strength = globals().get("STRENGTH_USER") if strength is None else strength
     for name, site in placement.items():
         context.bindBel(site, context.cells[name], strength)
     bound = sum(1 for name in placement if name.endswith(".multiplier"))

@@ -64,10 +64,14 @@ netlist-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/check_netlist.py
 # nextpnr stops with an error when a clock misses its target; the report
 # step after it reads the log and fails the target in that case. router2, as
 # in the full flow: router1 left 46 arcs unrouted after 20 minutes of rip-up
-# on the netlist of the fourth timing round.
-ooc-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/ooc_clocks.py
+# on the netlist of the fourth timing round. The engine multipliers and
+# stave buffers take the sites of the full device's plan, because left to the
+# placer an engine can land 49 columns from its multipliers.
+ooc-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/ooc_clocks.py tests/beam/ooc_plan.py constraints/dsp_plan.py
 	mkdir -p $(BEAM_BUILD)/ooc
+	rm -f $(BEAM_BUILD)/ooc/report.json $(BEAM_BUILD)/ooc/nextpnr.log
 	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
-	  --placer static --router $(ROUTER) --pre-pack tests/beam/ooc_clocks.py --report $(BEAM_BUILD)/ooc/report.json --detailed-timing-report \
+	  --placer static --router $(ROUTER) --pre-pack tests/beam/ooc_clocks.py --pre-place tests/beam/ooc_plan.py \
+	  --report $(BEAM_BUILD)/ooc/report.json --detailed-timing-report \
 	  --log $(BEAM_BUILD)/ooc/nextpnr.log -q
 	$(PYTHON) tests/beam/report_beam.py ooc $(BEAM_BUILD)/ooc/report.json --log $(BEAM_BUILD)/ooc/nextpnr.log
