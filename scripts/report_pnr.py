@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_rgmii_delay  # noqa: E402
 import check_routed  # noqa: E402
 
 # Every clock domain and its constraint in MHz
@@ -235,6 +236,8 @@ def report(run):
     routing = check_routed.check(run)
     for line in routing:
         verdicts.append((line.startswith("PASS"), "routing: " + line[5:]))
+    for line in check_rgmii_delay.check(run / "routed.json", check_rgmii_delay.EXPECTED):
+        verdicts.append((line.startswith("PASS"), "RGMII receive delay: " + line[5:]))
     config = run / "sonar_top.config"
     verdicts.append((written_by_run(run, config.name), f"{config.name} written by this run"))
     netlist = netlist_of(run)

@@ -50,7 +50,7 @@ def joined(text):
 # Synthetic runs
 
 def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrained=(), constraint=None,
-              extra_clock=None, related=False, version=True, status=0, log_fmax=None):
+              extra_clock=None, related=False, version=True, status=0, log_fmax=None, rgmii_delay=59):
     """A run folder as make pnr leaves it, with the figures given."""
     folder = Path(folder)
     shutil.rmtree(folder, ignore_errors=True)
@@ -118,7 +118,8 @@ def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrain
                 "connections": {"CLK": [3], "Q": [4], "DI": [4]}}
         netnames = {"core_clk": {"bits": [3], "attributes": {"ROUTING": "X2/Y2/G;;1"}},
                     "q": {"bits": [4], "attributes": {"ROUTING": "X5/Y5/Q;;1"}}}
-        module = {"cells": {"flop": flop}, "netnames": netnames}
+        ports, cells = rgmii_inputs([rgmii_delay] * len(RGMII_PINS))
+        module = {"ports": ports, "cells": dict(cells, flop=flop), "netnames": netnames}
         (folder / "routed.json").write_text(json.dumps({"modules": {"sonar_top": module}}))
         (folder / "sonar_top.config").write_text(".device LFE5U-85F\n")
     return folder
@@ -179,6 +180,10 @@ def test_report(work):
     fmax = dict({clock: target * 1.2 for clock, target in DOMAINS.items()}, core_clk=75.8)
     code, text = report(write_run(work / "slow", fmax=fmax))
     check(code != 0 and "FAIL core_clk 75.8 MHz against 120.0 MHz" in text, "slow clock fails")
+
+    code, text = report(write_run(work / "undelayed", rgmii_delay=None))
+    check(code != 0 and "FAIL RGMII receive delay: rgmii_rx_ctl: 0 delay cells" in text,
+          "run without the RGMII receive delay fails")
 
 
 def test_seeds(work):
@@ -681,6 +686,11 @@ def test_dsp_plan(path=ROOT / "constraints" / "dsp_plan.py"):
     if not all(placement.get(name) in location for name in cells.values()):
         return
 
+    # The beam path as the top, out of context, takes the same sites
+    alone = plan(sites, prefix="")
+    check(alone == {name.removeprefix("beams."): site for name, site in placement.items()},
+          "plan of the beam path alone binds the same sites without the instance name")
+
     # Each engine in its row, in pipeline order from left to right, and the
     # engines in chain order along the row's direction
     columns = {y: sorted(x for x, row, _ in sites if row == y) for y in MULTIPLIER_ROWS}
@@ -905,6 +915,128 @@ def routed_run(folder, unrouted=False, skipped=False):
     (folder / "nextpnr.log").write_text(log)
 
 
+# RGMII receive delay
+
+RGMII_PINS = ["rgmii_rxd[0]", "rgmii_rxd[1]", "rgmii_rxd[2]", "rgmii_rxd[3]", "rgmii_rx_ctl"]
+
+
+def rgmii_inputs(delays, packed=True):
+    """Ports and cells of the RGMII receive inputs, each with its delay word or None for no delay.
+
+    Packed, as nextpnr writes them: pad, I/O buffer, and I/O logic holding the
+    capture and the delay. Unpacked, as Yosys writes them: port, DELAYG or
+    DELAYF (a delay word given as a mode name or DEL_VALUE), IDDRX1F.
+    """
+    ports, cells = {}, {}
+    for index, (pin, delay) in enumerate(zip(RGMII_PINS, delays)):
+        pad, buffered, delayed = 100 + 4 * index, 101 + 4 * index, 102 + 4 * index
+        name, _, bit = pin.partition("[")
+        ports.setdefault(name, {"direction": "input", "bits": []})["bits"].append(pad)
+        if not packed:
+            source = pad
+            if delay is not None:
+                kind = "DELAYF" if isinstance(delay, int) else "DELAYG"
+                parameters = {"DEL_VALUE": f"{delay:032b}", "DEL_MODE": "USER_DEFINED"} if kind == "DELAYF" \
+                    else {"DEL_MODE": delay + " "}
+                cells[f"delay_{index}"] = {"type": kind, "parameters": parameters,
+                                           "port_directions": {"A": "input", "Z": "output"},
+                                           "connections": {"A": [pad], "Z": [delayed]}}
+                source = delayed
+            cells[f"capture_{index}"] = {"type": "IDDRX1F", "parameters": {},
+                                         "port_directions": {"D": "input", "Q0": "output"},
+                                         "connections": {"D": [source], "Q0": [103 + 4 * index]}}
+            continue
+
+        cells[f"{pin}$tr_io"] = {"type": "TRELLIS_IO", "parameters": {"DIR": "INPUT"},
+                                 "port_directions": {"B": "inout", "O": "output"},
+                                 "connections": {"B": [pad], "O": [buffered]}}
+        logic = {"type": "SIOLOGIC",
+                 "parameters": {"MODE": "IDDRX1_ODDRX1", "DELAY.DEL_VALUE": f"{delay or 0:032b}"},
+                 "port_directions": {"PADDI": "input", "DI": "input", "INDD": "output", "RXDATA0": "output"},
+                 "connections": {"PADDI": [buffered], "RXDATA0": [103 + 4 * index]}}
+        if delay is not None:
+            logic["connections"].update(INDD=[delayed], DI=[delayed])
+        cells[f"{pin}$tr_io$IOL"] = logic
+    return ports, cells
+
+
+def rgmii_netlist(path, delays, packed=True, drop=None):
+    ports, cells = rgmii_inputs(delays, packed)
+    if drop:
+        name = drop.partition("[")[0]
+        ports.pop(name)
+        cells = {key: cell for key, cell in cells.items() if not key.startswith(drop)}
+    path.write_text(json.dumps({"modules": {"top": {"ports": ports, "cells": cells, "netnames": {}}}}, indent=1))
+    return path
+
+
+def test_rgmii_delay(work):
+    print("test_flow: RGMII receive delay", flush=True)
+    work.mkdir(parents=True, exist_ok=True)
+    script = str(SCRIPTS / "check_rgmii_delay.py")
+
+    def delay_check(path, *options):
+        result = run([sys.executable, script, str(path)] + list(options))
+        return result.returncode, result.stdout
+
+    code, text = delay_check(rgmii_netlist(work / "packed.json", [59] * 5))
+    check(code == 0 and "5 passed, 0 failed" in text and "PASS rgmii_rx_ctl: delay word 59 (DEL_MODE=SCLK_ZEROHOLD)"
+          in text, f"packed SCLK_ZEROHOLD delay on all five inputs passes (exit {code})")
+
+    code, text = delay_check(rgmii_netlist(work / "none.json", [None] * 5))
+    check(code != 0 and "0 passed, 5 failed" in text and "FAIL rgmii_rxd[0]: 0 delay cells before" in text,
+          f"netlist without delays fails on every input (exit {code})")
+
+    code, text = delay_check(rgmii_netlist(work / "mode.json", [59, 59, 59, 59, 11]))
+    check(code != 0 and "4 passed, 1 failed" in text and "FAIL rgmii_rx_ctl: delay word 11" in text,
+          f"rx_ctl in ECLK_CENTERED fails (exit {code})")
+
+    code, text = delay_check(rgmii_netlist(work / "one.json", [59, 59, None, 59, 59]))
+    check(code != 0 and "4 passed, 1 failed" in text and "FAIL rgmii_rxd[2]: 0 delay cells" in text,
+          f"one input without its delay fails (exit {code})")
+
+    code, text = delay_check(rgmii_netlist(work / "dropped.json", [59] * 5, drop="rgmii_rx_ctl"))
+    check(code != 0 and "FAIL rgmii_rx_ctl is not a port of the netlist" in text,
+          f"netlist without rgmii_rx_ctl fails (exit {code})")
+
+    # Unpacked cells of Yosys, a fixed mode and a delay word
+    code, text = delay_check(rgmii_netlist(work / "unpacked.json", ["SCLK_ZEROHOLD"] * 5, packed=False))
+    check(code == 0 and "PASS rgmii_rxd[3]: delay word 59 (DEL_MODE=SCLK_ZEROHOLD) before capture_3" in text,
+          f"DELAYG in SCLK_ZEROHOLD before IDDRX1F passes (exit {code})")
+    path = rgmii_netlist(work / "word.json", [20] * 5, packed=False)
+    code, text = delay_check(path, "--expected", "DEL_VALUE=20")
+    check(code == 0 and "5 passed, 0 failed" in text, f"DELAYF of word 20 passes against DEL_VALUE=20 (exit {code})")
+    code, text = delay_check(path)
+    check(code != 0 and "FAIL rgmii_rxd[0]: delay word 20 before capture_0, 59 expected" in text,
+          f"DELAYF of word 20 fails against SCLK_ZEROHOLD (exit {code})")
+
+    # Yosys and the nextpnr packer on a probe with and without its delays
+    pins = {"rgmii_rxc": "A10", "rgmii_rx_ctl": "A11", "rgmii_rxd[0]": "A9", "rgmii_rxd[1]": "B10",
+            "rgmii_rxd[2]": "B9", "rgmii_rxd[3]": "C10", "result": "E9"}
+    (work / "probe.lpf").write_text("".join(f'LOCATE COMP "{pin}" SITE "{site}";\n' for pin, site in pins.items()))
+    for label, delayed in (("delayed", 1), ("direct", 0)):
+        netlist, packed = work / f"{label}_synth.json", work / f"{label}_packed.json"
+        result = run(["yosys", "-q", "-p", f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog -sv "
+                      f"{ROOT / 'tests/cases/flow_rgmii_probe.sv'}; chparam -set DELAYED {delayed} flow_rgmii_probe; "
+                      f"synth_ecp5 -top flow_rgmii_probe -json {netlist}"], timeout=600)
+        packer = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--lpf", str(work / "probe.lpf"),
+                                                  "--pack-only", "--write", str(packed), "-q"], timeout=600)
+        check(result.returncode == 0 and packer.returncode == 0,
+              f"{label} probe synthesized and packed (exit {result.returncode}, {packer.returncode})")
+        for stage, path in (("synthesized", netlist), ("packed", packed)):
+            code, text = delay_check(path)
+            good = code == 0 and "5 passed, 0 failed" in text if delayed else code != 0 and "0 passed, 5 failed" in text
+            check(good, f"{label} probe {stage} {'passes' if delayed else 'fails'} (exit {code})")
+
+    # A zero delay word, a bad expected value, no netlist
+    code, text = delay_check(rgmii_netlist(work / "double.json", ["SCLK_ZEROHOLD", 0, 0, 0, 0], packed=False))
+    check(code != 0 and "FAIL rgmii_rxd[1]: delay word 0" in text, f"zero delay word fails (exit {code})")
+    code, text = delay_check(work / "packed.json", "--expected", "DEL_MODE=SCLK_LATE")
+    check(code != 0 and "FAIL expected value" in text, f"unknown expected mode fails (exit {code})")
+    code, text = delay_check(work / "missing.json")
+    check(code != 0 and "FAIL cannot read the netlist" in text, f"missing netlist fails (exit {code})")
+
+
 def test_routed(work):
     script = str(SCRIPTS / "check_routed.py")
     routed_run(work / "good")
@@ -939,6 +1071,7 @@ def main():
     test_memory_plan()
     test_reset_copies(work / "resets")
     test_routed(work / "routed")
+    test_rgmii_delay(work / "rgmii")
     test_nextpnr(work / "nextpnr")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
