@@ -69,9 +69,10 @@ netlist-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/check_netlist.py
 # placer an engine can land 49 columns from its multipliers.
 ooc-beam: $(BEAM_BUILD)/synth/beam_path.json tests/beam/ooc_clocks.py tests/beam/ooc_plan.py constraints/dsp_plan.py
 	mkdir -p $(BEAM_BUILD)/ooc
-	rm -f $(BEAM_BUILD)/ooc/report.json $(BEAM_BUILD)/ooc/nextpnr.log
+	rm -f $(BEAM_BUILD)/ooc/report.json $(BEAM_BUILD)/ooc/nextpnr.log $(BEAM_BUILD)/ooc/stdout.txt
 	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
 	  --placer static --router $(ROUTER) --pre-pack tests/beam/ooc_clocks.py --pre-place tests/beam/ooc_plan.py \
 	  --report $(BEAM_BUILD)/ooc/report.json --detailed-timing-report \
-	  --log $(BEAM_BUILD)/ooc/nextpnr.log -q
-	$(PYTHON) tests/beam/report_beam.py ooc $(BEAM_BUILD)/ooc/report.json --log $(BEAM_BUILD)/ooc/nextpnr.log
+	  --log $(BEAM_BUILD)/ooc/nextpnr.log -q | tee $(BEAM_BUILD)/ooc/stdout.txt
+	$(PYTHON) tests/beam/report_beam.py ooc $(BEAM_BUILD)/ooc/report.json --log $(BEAM_BUILD)/ooc/nextpnr.log \
+	  --plan $(BEAM_BUILD)/ooc/stdout.txt

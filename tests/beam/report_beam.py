@@ -12,6 +12,9 @@ BLOCK_RAMS = 104
 CORE_MHZ = 160.0
 SDRAM_MHZ = 133.0
 
+# Line that the multiplier plan prints once it has bound its cells
+PLAN_LINE = "dsp plan: 112 engine multipliers bound in 3 rows, 32 stave buffer copies under them"
+
 
 def cell_counts(path):
     counts = {}
@@ -78,6 +81,11 @@ def report_ooc(args):
         print("critical path for clock" + path.splitlines()[0])
         for line in lines[:4] + lines[-2:]:
             print("  " + line.replace("Info:", "").strip())
+    # Figures only count with the engines on the sites of the full device
+    condition = PLAN_LINE in open(args.plan).read().splitlines()
+    print(("PASS " if condition else "FAIL ") + "multiplier plan applied before placement")
+    passed, failed = passed + condition, failed + (not condition)
+
     report = json.load(open(args.report))
     condition = slowest_endpoints(report)
     print(("PASS " if condition else "FAIL ") + "endpoint timing section found in the report")
@@ -99,6 +107,7 @@ def main():
     ooc = sub.add_parser("ooc")
     ooc.add_argument("report")
     ooc.add_argument("--log", required=True)
+    ooc.add_argument("--plan", required=True, help="standard output of nextpnr, with the plan's line")
     args = parser.parse_args()
     try:
         ok = report_synth(args) if args.step == "synth" else report_ooc(args)
