@@ -70,11 +70,24 @@ Hold                                   the log reports violations, or the hold
 Routing                                a net with a driver and loads is unrouted,
                                        or a global buffer has no global line
                                        (``scripts/check_routed.py``)
+RGMII receive delay                    ``rgmii_rxd[3:0]`` or ``rgmii_rx_ctl``
+                                       reaches its IDDRX1F through no delay or
+                                       more than one, or with a delay word other
+                                       than the expected one
+                                       (``scripts/check_rgmii_delay.py``)
 Configuration                          ``sonar_top.config`` is missing or older
                                        than the start of the run
 Netlist                                ``build/flow/sonar_top.json`` is missing
                                        or newer than the start of the run
 =====================================  ==========================================
+
+The expected RGMII receive delay is set once, as ``EXPECTED`` in
+``scripts/check_rgmii_delay.py`` (``DEL_MODE=SCLK_ZEROHOLD``, or
+``DEL_VALUE=n`` for a delay word). nextpnr packs a DELAYG or DELAYF into
+the I/O logic of the pin and keeps only its delay word, so a fixed mode is
+compared as the tap count that nextpnr's packer writes for it (59 for
+``SCLK_ZEROHOLD``). The check also reads a netlist of Yosys, where the
+delay is still a cell of its own.
 
 The report writes its verdicts to ``summary.json`` in the run folder:
 ``verdict`` (``pass`` or ``fail``), the list of ``failures``, the routing
