@@ -82,12 +82,13 @@ Netlist                                ``build/flow/sonar_top.json`` is missing
 =====================================  ==========================================
 
 The expected RGMII receive delay is set once, as ``EXPECTED`` in
-``scripts/check_rgmii_delay.py`` (``DEL_MODE=SCLK_ZEROHOLD``, or
-``DEL_VALUE=n`` for a delay word). nextpnr packs a DELAYG or DELAYF into
-the I/O logic of the pin and keeps only its delay word, so a fixed mode is
-compared as the tap count that nextpnr's packer writes for it (59 for
-``SCLK_ZEROHOLD``). The check also reads a netlist of Yosys, where the
-delay is still a cell of its own.
+``scripts/check_rgmii_delay.py``. It is a delay word of 39 taps
+(``DEL_VALUE=39``, a DELAYG in ``USER_DEFINED`` mode), and a fixed mode
+can be given instead (``DEL_MODE=SCLK_ZEROHOLD``). nextpnr packs a DELAYG
+or DELAYF into the I/O logic of the pin and keeps only its delay word, so a
+fixed mode is compared as the tap count that nextpnr's packer writes for it
+(59 for ``SCLK_ZEROHOLD``). The check also reads a netlist of Yosys, where
+the delay is still a cell of its own.
 
 The report writes its verdicts to ``summary.json`` in the run folder:
 ``verdict`` (``pass`` or ``fail``), the list of ``failures``, the routing

@@ -8,7 +8,7 @@ from pathlib import Path
 
 # Expected delay of every RGMII receive input, a fixed DEL_MODE or a delay
 # word of USER_DEFINED (DEL_VALUE=n)
-EXPECTED = "DEL_MODE=SCLK_ZEROHOLD"
+EXPECTED = "DEL_VALUE=39"
 
 PINS = ["rgmii_rxd[0]", "rgmii_rxd[1]", "rgmii_rxd[2]", "rgmii_rxd[3]", "rgmii_rx_ctl"]
 

@@ -17,6 +17,7 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPTS = ROOT / "scripts"
 sys.path.insert(0, str(SCRIPTS))
 from build_folders import chains  # noqa: E402
+from check_rgmii_delay import EXPECTED, expected_taps  # noqa: E402
 from report_pnr import DOMAINS, read_log  # noqa: E402
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
@@ -50,7 +51,7 @@ def joined(text):
 # Synthetic runs
 
 def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrained=(), constraint=None,
-              extra_clock=None, related=False, version=True, status=0, log_fmax=None, rgmii_delay=59):
+              extra_clock=None, related=False, version=True, status=0, log_fmax=None, rgmii_delay=expected_taps(EXPECTED)):
     """A run folder as make pnr leaves it, with the figures given."""
     folder = Path(folder)
     shutil.rmtree(folder, ignore_errors=True)
@@ -975,9 +976,20 @@ def test_rgmii_delay(work):
     work.mkdir(parents=True, exist_ok=True)
     script = str(SCRIPTS / "check_rgmii_delay.py")
 
+    # Cases are judged against SCLK_ZEROHOLD unless they give their own value
     def delay_check(path, *options):
-        result = run([sys.executable, script, str(path)] + list(options))
+        options = list(options) or ["--expected", "DEL_MODE=SCLK_ZEROHOLD"]
+        result = run([sys.executable, script, str(path)] + options)
         return result.returncode, result.stdout
+
+    # The flow's own value when none is given
+    flow = expected_taps(EXPECTED)
+    result = run([sys.executable, script, str(rgmii_netlist(work / "flow.json", [flow] * 5))])
+    check(result.returncode == 0 and "5 passed, 0 failed" in result.stdout and f"({EXPECTED})" in result.stdout,
+          f"delay word {flow} on all five inputs passes against the flow's {EXPECTED} (exit {result.returncode})")
+    result = run([sys.executable, script, str(rgmii_netlist(work / "other.json", [flow + 1] * 5))])
+    check(result.returncode != 0 and "0 passed, 5 failed" in result.stdout,
+          f"delay word {flow + 1} fails against the flow's {EXPECTED} (exit {result.returncode})")
 
     code, text = delay_check(rgmii_netlist(work / "packed.json", [59] * 5))
     check(code == 0 and "5 passed, 0 failed" in text and "PASS rgmii_rx_ctl: delay word 59 (DEL_MODE=SCLK_ZEROHOLD)"
@@ -1006,7 +1018,7 @@ def test_rgmii_delay(work):
     path = rgmii_netlist(work / "word.json", [20] * 5, packed=False)
     code, text = delay_check(path, "--expected", "DEL_VALUE=20")
     check(code == 0 and "5 passed, 0 failed" in text, f"DELAYF of word 20 passes against DEL_VALUE=20 (exit {code})")
-    code, text = delay_check(path)
+    code, text = delay_check(path, "--expected", "DEL_MODE=SCLK_ZEROHOLD")
     check(code != 0 and "FAIL rgmii_rxd[0]: delay word 20 before capture_0, 59 expected" in text,
           f"DELAYF of word 20 fails against SCLK_ZEROHOLD (exit {code})")
 
