@@ -1137,8 +1137,8 @@ Link receiver                  core       160 MHz     180.4 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     124.0 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     147.1 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     136.3 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     141.7 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     173.8 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     155.7 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     158.7 MHz    ``make ooc-fan2``
@@ -1157,17 +1157,33 @@ Transmit domain                tx         68 MHz      148.3 MHz    ``make ooc-tx
 =============================  =========  ==========  ===========  ==================
 
 These figures come from the units' own targets on the RTL of commit
-8ad2077, each run once, and a placement of the same netlist can move them
-by 5 to 20 MHz. The beam path lost the record FIFO's redundant read-side
-hold term in that RTL. That term was the
+8ad2077, each run once, except the two beam path rows, which come from
+``make ooc-beam`` on commit c4c3862. A placement of the same netlist can
+move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
+read-side hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
 hold through the FIFO's pop into the read address of its thirteen block
-RAMs, 6.1 ns of routing), and the path no longer leads. The beam path still
-misses its figure out of context. Its worst path is now an engine
-multiplier output placed 49 columns from its register (7.49 ns of
-routing), because out of context the multiplier plan is not applied and the
-placer can split an engine from its multipliers. The full device places
-them with the plan.
+RAMs, 6.1 ns of routing), and the path no longer leads.
+
+``make ooc-beam`` binds the engine multipliers and stave buffer copies to
+the sites of the full device's multiplier plan before placement, as
+``make pnr`` does, and its report fails unless the plan ran. Without the
+plan, on commit 8ad2077, the worst path was an engine multiplier output
+placed 49 columns from its register (124.0 MHz, 7.49 ns of routing). With
+the plan the beam path reaches 136.3 MHz and still misses its figure. The
+worst path now starts at a block RAM of the delay expander
+(``expander.vectors_even``) whose output is not registered inside the RAM
+(``REGMODE_B`` is ``NOREG``), so its clock-to-output delay alone takes
+4.26 ns of the 6.25 ns period. The placer put that RAM 34 columns from its
+output register, which added 3.08 ns of routing (7.34 ns in all). The next
+endpoints are block RAM reads into a register too (the record FIFO at
+6.79 ns, an engine's weight RAM at 6.29 ns), so the figure is set by the
+RAM's clock-to-output delay and the distance that the placer leaves to the
+register. The same run with ``--seed 2`` reaches 141.8 MHz, its worst path
+a read of the init FIFO's block RAM (4.10 ns) placed 33 columns from its
+register (2.95 ns of routing). The RAM's own output register would remove
+most of the 4.26 ns at the cost of one cycle of read latency, which is a
+change to the RTL.
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over
