@@ -509,6 +509,13 @@ def injection_plan(model_dir, work, first, load=True):
     (work / "inject.txt").write_text("\n".join(lines) + "\n")
 
 
+def snapshot_armed(case):
+    """Whether the case arms a snapshot during its pings. The short cases of
+    CI leave it out, because a snapshot is 4,096 baseband samples, 41 ms of
+    simulated time against their 10 ms of pings."""
+    return case.get("snapshot", True)
+
+
 def rates_script(case, model_dir, path, part):
     """A snapshot, two pings, pinging stopped during the second, the volume,
     then the counters. The pings part leaves out the volume, and the volume
@@ -522,9 +529,10 @@ def rates_script(case, model_dir, path, part):
     else:
         # Arm the snapshot before RUN, so that it captures from the first
         # ping and its capture shares that ping's near field
-        script.write_registers([(host_script.SNAP_START, case.get("snap_start", 0))])
-        script.command(datagrams.SNAPSHOT, b"")
-        script.mark("snapshot_armed")
+        if snapshot_armed(case):
+            script.write_registers([(host_script.SNAP_START, case.get("snap_start", 0))])
+            script.command(datagrams.SNAPSHOT, b"")
+            script.mark("snapshot_armed")
 
         script.write_registers([(host_script.CONTROL, 1)])
         script.mark("running")
@@ -579,7 +587,7 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
     header_frames = 8 if part != "pings" else 0
     volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
     ping_us = 2 * (DUT_PINGS + 1) * samples * SAMPLE_US if part != "volume" else 0
-    snapshot_frames = SNAPSHOT_FRAMES if part != "volume" else 0
+    snapshot_frames = SNAPSHOT_FRAMES if part != "volume" and snapshot_armed(case) else 0
     snapshot_us = (case.get("snap_start", 0) + SNAPSHOT_SAMPLES) * SAMPLE_US + 20 * snapshot_frames \
         if snapshot_frames else 0
     run_us = (40000 if full else 8000) + ping_us + snapshot_us + 2 * int(volume_us)
@@ -683,7 +691,8 @@ def judge_part(judge, case, model_dir, work, view, part, planted):
         compare.compare_beams(results, view, work, mapping)
         compare.compare_projectors(results, view, work, marks)
         compare.compare_fans(results, view, mapping, work)
-        compare_snapshot(results, case, model_dir, work, planted)
+        if snapshot_armed(case):
+            compare_snapshot(results, case, model_dir, work, planted)
     if volume:
         compare.compare_volumes(results, view, work)
 
@@ -779,8 +788,14 @@ def main():
         averages = judge_ping_loads(judge, case, ping_rows)
         judge_peak(judge, ping_rows, "mark", "")
         judge_overhead(judge, ping_rows, "mark", "")
-        snapshot = judge_snapshot(judge, case, ping_rows, ping_summary)
-    busiest = judge_snapshot_load(judge, case, averages, snapshot)
+        if snapshot_armed(case):
+            snapshot = judge_snapshot(judge, case, ping_rows, ping_summary)
+    if snapshot_armed(case):
+        busiest = judge_snapshot_load(judge, case, averages, snapshot)
+    else:
+        busiest = max(averages) if averages and all(a is not None for a in averages) else None
+        results.note("snapshot not armed in this case: clients 2 and 4, the snapshot datagrams and the "
+                     "load and line occupancy with a snapshot are not measured")
     volume_rows, volume_cycles = [], None
     if volume_part:
         volume_rows, volume_summary, _ = measured[volume_part]
@@ -790,7 +805,8 @@ def main():
         volume_cycles = judge_volume(judge, case, volume_rows, volume_summary,
                                      0 if volume_part == "volume" else DUT_PINGS)
     judge_volume_load(judge, case, volume_rows, busiest)
-    judge_line_with_snapshot(judge, case, volume_cycles, snapshot)
+    if snapshot_armed(case):
+        judge_line_with_snapshot(judge, case, volume_cycles, snapshot)
 
     simulated = [rows[-1]["time"] / 1e9 for rows, _, _ in measured.values() if rows]
     if simulated:
