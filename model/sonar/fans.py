@@ -110,8 +110,9 @@ class SweepAssembler:
     A sweep is evaluated when the fan of its last position (7) arrives or
     when a fan of a later sweep arrives first.  It is merged only when
     every sector has a valid fan from that sweep, the latest one being
-    used where a sector appears twice.  Otherwise it is abandoned.  The
-    volume number is the sweep number, so an abandoned sweep leaves a gap.
+    used where a sector appears twice, and the eight fans have the beam
+    and bin counts of sector 0.  Otherwise it is abandoned.  The volume
+    number is the sweep number, so an abandoned sweep leaves a gap.
     """
 
     def __init__(self, weights=None):
@@ -139,6 +140,12 @@ class SweepAssembler:
         sweep, fans, first_ping = self.sweep, self.fans, self.first_ping
         self.sweep, self.fans, self.first_ping = None, {}, None
         if sorted(fans) != list(range(p.SECTORS)):
+            self.abandoned.append(sweep)
+            return []
+
+        # Abandon a sweep whose table changed width inside it
+        shapes = {(fans[s][0].beams, fans[s][0].bins) for s in range(p.SECTORS)}
+        if len(shapes) != 1:
             self.abandoned.append(sweep)
             return []
         stack = np.stack([fans[s][1] for s in range(p.SECTORS)])
