@@ -204,6 +204,43 @@ CASES["sweep_1400"] = {
     "tail_us": 3000,
 }
 
+# Table swaps between the two fan widths through the pins. Slot 1 is
+# selected early in ping 2, before the spare load of ping 3, and slot 2,
+# uploaded during sweep 1, late in ping 14, after the spare load of ping 15
+# has begun. Pinging then stops, slot 0 is selected, and two more pings fire.
+WIDTH_SLOTS = [0] * 3 + [1] * 13 + [2] * 8 + [2, 0]
+CASES["widths_1500"] = {
+    "generated_by": GENERATOR,
+    "name": "widths_1500",
+    "description": "256-beam and 280-beam tables swapped inside a sweep, between sweeps and after a stop, "
+                   "with the upload, commit and selects sent during pings",
+    "ci": False,
+    "scenario": "widths",
+    "reset_plan": [],
+    "sound_speed": 1500.0,
+    "beams": p.BEAMS,
+    "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
+                  "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+    "pings": [{"number": n, "slot": slot} for n, slot in enumerate(WIDTH_SLOTS)],
+    "select": 0,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}},
+               {"slot": 1, "preload": True, "beams": p.BEAMS_RELEASE_2,
+                "generator": {"last_sample": 220, "table_id": 2}},
+               {"slot": 2, "preload": False, "generator": {"last_sample": 180, "table_id": 3}}],
+    "targets": [[target(1.02 + 0.01 * (n % 8), -60.0 + 15.0 * (n % 8), 4000.0),
+                 target(1.1 - 0.01 * (n % 8), 50.0 - 12.0 * (n % 8), 3000.0)]
+                for n in range(len(WIDTH_SLOTS))],
+    "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    "selects": [{"slot": 1, "ping": 2, "wait_us": 1000},
+                {"slot": 2, "ping": 14, "wait_us": 2200, "upload_after_ping": 8}],
+    "abandoned_volumes": [0],
+    "merged_volumes": [1, 2],
+    "counters_after": {"widths": {"COUNT_ABANDONED": 1, "COUNT_UNDERFLOW": 0, "COUNT_NOT_LOADED": 0,
+                                  "COUNT_DROPPED": 0}},
+    "tail_us": 3000,
+    "timeout_s": 7200,
+}
+
 
 def problems(case):
     """Reasons why a case would not run as intended, empty when none."""
@@ -216,7 +253,8 @@ def problems(case):
 
     # Check the table with the loader and its stream end
     for entry in case["tables"]:
-        table = tables.generate(sound_speed=speed, beams=case["beams"], **entry["generator"])
+        table = tables.generate(sound_speed=speed, beams=entry.get("beams", case["beams"]),
+                                **entry["generator"])
         reason = loader.check(table.to_bytes())
         if reason != loader.OK:
             found.append(f"table of slot {entry['slot']} rejected with reason {reason}")
