@@ -322,6 +322,8 @@ def compare_reset_run(results, case, model_dir, work):
 
     if case.get("scenario") == "sweep":
         compare_sweep(results, case, model_dir, work, marks, pings, stream)
+    if case.get("scenario") == "widths":
+        compare_widths(results, case, model_dir, work, pings)
 
 
 def compare_reset_fans(results, work, pings, fans, model_fans):
@@ -393,3 +395,62 @@ def compare_sweep(results, case, model_dir, work, marks, pings, stream):
         detail += f", {wrong.size} values differ, first at sample {wrong[0] // 128}"
     results.check(body.size == expected.size and np.array_equal(body, expected), "snapshot_equals_model_staves",
                   detail)
+
+
+def data_payloads(work):
+    """Volume and fan header datagrams by volume number, in the order sent."""
+    path = Path(work) / "datagrams.bin"
+    data = path.read_bytes() if path.exists() else b""
+    sent, at = {}, 0
+    while at + 4 <= len(data):
+        length = struct.unpack("<I", data[at:at + 4])[0]
+        payload = data[at + 4:at + 4 + length]
+        at += 4 + length
+        if len(payload) >= 24 and payload[2] in (1, 3):
+            sent.setdefault(struct.unpack(">I", payload[4:8])[0], []).append(payload)
+    return sent
+
+
+def compare_widths(results, case, model_dir, work, pings):
+    """Table of every ping, and each volume's datagrams against the model."""
+    import sys
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+    from sonar import datagrams, fans
+
+    # Check the slot and table of every ping in order
+    table_ids = {table["slot"]: table["generator"]["table_id"] for table in case["tables"]}
+    logged = {ordinal: (slot, table_id) for ordinal, _, _, _, slot, table_id in pings}
+    for ordinal, entry in enumerate(case["pings"]):
+        wanted = (entry["slot"], table_ids[entry["slot"]])
+        results.check(logged.get(ordinal) == wanted, f"ping_{ordinal}_table",
+                      f"slot and table {logged.get(ordinal)}, expected {wanted}")
+    results.check(len(logged) == len(case["pings"]), "pings_formed",
+                  f"{len(logged)} pings, expected {len(case['pings'])}")
+
+    # Compare every datagram of each merged volume with the model's
+    sent = data_payloads(work)
+    for number in case["merged_volumes"]:
+        path = Path(model_dir) / f"volume_{number}.bin"
+        if not results.check(path.exists(), f"volume_{number}_merged_by_model", str(path.name)):
+            continue
+        shape = json.loads(path.with_suffix(".json").read_text())
+        volume = np.fromfile(path, dtype="<u2").reshape(shape["shape"])
+        headers = []
+        for fan in Path(model_dir).glob("fan_*.json"):
+            header = fans.FanHeader(**json.loads(fan.read_text())["header"])
+            if header.sweep == number:
+                headers.append(header)
+        headers.sort(key=lambda header: header.sector)
+        expected = datagrams.volume_datagrams(volume, number, shape["first_ping"], headers,
+                                              headers[0].table_id)
+        seen = sent.get(number, [])
+        same = [a == b for a, b in zip(seen, expected)]
+        detail = f"{len(seen)} of {len(expected)} datagrams, {volume.shape[2]} beams"
+        if False in same:
+            detail += f", first difference in datagram {same.index(False)}"
+        results.check(len(seen) == len(expected) and all(same), f"volume_{number}_datagrams_equal", detail)
+    for number in case["abandoned_volumes"]:
+        results.check(number not in sent, f"volume_{number}_abandoned_leaves_a_gap",
+                      f"volumes sent {sorted(sent)}")
+    extra = sorted(set(sent) - set(case["merged_volumes"]))
+    results.check(not extra, "no_other_volume_sent", f"volumes sent {sorted(sent)}")

@@ -20,6 +20,7 @@ sys.path.insert(0, str(ROOT / "tests" / "tb"))
 import compare  # noqa: E402
 import host_script  # noqa: E402
 import reset_script  # noqa: E402
+import widths_script  # noqa: E402
 
 # The CRC burst is started by the host script once the lanes are locked
 FAULTS = []
@@ -245,6 +246,7 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
     if not results.check(done.returncode == 0, "model_writes_expected_files", done.stderr[-400:]):
         return
     config = json.loads(case.read_text())
+    timeout = config.get("timeout_s", timeout)
     if plan:
         config["reset_plan"] = plan
     preload = arguments.preload
@@ -257,6 +259,8 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         reset_script.resets_script(config, model_dir, work / "host.script")
     elif scenario == "sweep":
         reset_script.sweep_script(config, model_dir, work / "host.script")
+    elif scenario == "widths":
+        widths_script.widths_script(config, model_dir, work / "host.script")
     else:
         host_script.case_script(config, model_dir, work / "host.script", preload)
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
