@@ -157,12 +157,20 @@ test-tb-first-access:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_first_access --make "$(MAKE)" top first_access_1500
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
-# near field, about 60 ms of simulated time
+# near field, about 60 ms of simulated time, and beside it the fan width
+# swaps of test-tb-widths, so that the release runs both
 test-tb-sweep:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top sweep_1400
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top sweep_1400 widths_1500
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight
 # pings of one sweep)
 test-tb-payload:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_payload --make "$(MAKE)" top payload_1500
+
+# Tables of 256 and 280 beams swapped inside a sweep, between sweeps and
+# across a stop, with the upload and selects sent during pings
+.PHONY: test-tb-widths
+
+test-tb-widths:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_widths --make "$(MAKE)" top widths_1500
