@@ -50,10 +50,12 @@ def widths_script(case, model_dir, path):
     script.lines.append("wait_us 200")
     r.control(script, 0)
     script.mark("stopped")
-    script.lines.append(f"wait_us {2 * ping_us}")
+
+    # Wait for the last volume to be sent, which takes about 3 ms after
+    # its last fan closes, and read the counters
+    volume_number = command_frame(d.READ, 0, d.read_payload(0x00B0, 1)).hex()
+    script.lines.append(f"poll 20000 100 0 0 65535 {case['merged_volumes'][-1]} -1 {volume_number}")
     r.read_counters(script, case["counters_after"]["widths"])
-    script.command(d.READ, d.read_payload(0x00B0, 1))
-    script.lines.append(f"expect_word 0 {case['merged_volumes'][-1]:08x}")
 
     # Select slot 0 while stopped, then ping again. The spare bank still
     # holds the active table, so the slot stays pending for one ping.
@@ -62,8 +64,9 @@ def widths_script(case, model_dir, path):
     script.lines.append(f"poll 200 20 0 0 15 {SLOT_PENDING} -1 {slot_state}")
     r.control(script, 1)
     script.mark("restarted")
-    script.lines.append(f"wait_pings {len(case['pings'])} 40000")
-    script.lines.append(f"wait_us {ping_us}")
+    wait_ping_number(script, len(case["pings"]) - 1)
+    script.lines.append("wait_us 200")
     r.control(script, 0)
+    script.lines.append(f"wait_us {ping_us}")
     script.write(path)
     return script
