@@ -568,6 +568,22 @@ SDRAM reset), the ``LOADING`` slot becomes ``PENDING`` again, or
 ``COMMITTED`` if another slot has been selected meanwhile. While no slot
 has ever been active, the image pings but drops every ping.
 
+A table of the other fan width (256 or 280 beams) is selected in the same
+way. Every ping is formed and its fan written at the width of its own
+table, and the fan header and the datagrams of a volume carry that width.
+A sweep whose pings used tables of both widths is abandoned and counted in
+``COUNT_ABANDONED``, so its volume number is missing. To change the width
+without losing a sweep, the new table must start with the first ping of a
+sweep. You can follow the change in ``SLOT_STATE`` and ``PING_NUMBER``. The
+selected slot reads ``PENDING`` until its load starts, ``LOADING`` until
+the next ping starts, and ``ACTIVE`` from that ping on. With 256-sample
+pings (2.56 ms) and the short test tables, a select made 1 ms after ping
+``k`` starts is used from ping ``k+1``, and one made 2.2 ms after it from
+ping ``k+2``. A
+select made while pinging is stopped (``RUN`` cleared) waits for the first
+ping after ``RUN`` is set again, which still uses the old table, so the
+sweep that starts there is abandoned when the old and new widths differ.
+
 Where requests meet:
 
 * A ``SLOT_WRITE`` and a ``SLOT_SELECT`` of the same slot are executed in

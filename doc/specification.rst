@@ -244,6 +244,54 @@ FIFO. The unit stays busy from the arm until its last datagram is queued. A
 core reset ends a capture, and the sdram side learns of it through a
 synchronizer because no end entry arrives.
 
+Table swaps between fan widths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beam count of a ping is that of the table loaded into the spare bank
+for it, read from the table header by the stream control. A selected slot
+waits as ``PENDING`` until the next spare load. The load for ping ``k+1``
+starts once ping ``k`` has started and the last record of ping ``k`` has
+left SDRAM, so a select accepted before that point is used from ping
+``k+1`` and one accepted after it from ping ``k+2``. The table stream
+runs at 150 records a sample or faster, so the 9,114 records of a short
+test table have left SDRAM by about sample 194 of a 256-sample ping, and at
+full length a large table streams for most of the ping.
+
+The fan writer writes each fan at the beam count of its own ping, with
+that count and the table identifier in its header. The merger compares the
+beam and bin counts of sectors 1 to 7 with those of sector 0, so a sweep
+whose fans have two widths is abandoned. Nothing is merged at a wrong
+width.
+
+=====================  ==================  =============  =================  ==================  ===================
+Case                   First ping with     Fan writer     Merger             Datagrams           Counters
+                       the new table
+=====================  ==================  =============  =================  ==================  ===================
+Select inside a        ``k+1`` or          Every fan at   The mixed sweep    No volume datagram  ``COUNT_ABANDONED``
+sweep                  ``k+2`` by the      its own width  is abandoned       or fan header of    counts 1
+                       rule above                                            that sweep, so its
+                                                                             number is missing
+New table from the     As above            As above       Both sweeps        Each volume at its  None
+first ping of a sweep                                     merged, each at    own width (beams
+                                                          its own width      field 256 or 280)
+Select while pinging   The first ping      As above       The first sweep    As for a select     ``COUNT_ABANDONED``
+is stopped             after the restart                  after the restart  inside a sweep      counts 1
+                       keeps the old                      is abandoned
+                       table, the second
+                       uses the new one
+Upload, commit and     By the rule above   The ping in    As for the ping    As for that ping    None from the
+select during a ping                       flight is      where the table                        commands
+                                           unchanged      starts
+=====================  ==================  =============  =================  ==================  ===================
+
+The third case follows from the load rule. The spare bank was loaded with
+the active table after the last ping before the stop, and no ping boundary
+comes while pinging is stopped, so the new slot stays ``PENDING`` until the
+first ping after the restart has taken the old table. ``make
+test-tb-widths`` runs every case of the table. After the restart it runs
+two pings only, so the abandonment of that sweep is derived from the
+merger's rule and not seen in the run.
+
 SDRAM controller and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -626,6 +674,26 @@ headers. A snapshot armed in ping 3 must equal the model's baseband of the
 field of ping 16, with the densest 256-beam table (1,400 m/s), so that the
 table stream, fan writer, snapshot capture, volume merger, slot writer and
 table checker all use the SDRAM at once. ``COUNT_UNDERFLOW`` must stay 0.
+
+``make test-tb-widths`` runs ``widths_1500`` through the pins, and ``make
+test-tb-sweep`` runs it beside ``sweep_1400``, so the release runs it too.
+It needs about 80 ms of simulated time, 43 minutes of wall time on one
+core, which is too long for CI. Slot 0 holds a 256-beam table and slot 1 a 280-beam
+table, both preloaded and committed. The host selects slot 1 1 ms after
+``PING_NUMBER`` reads 2, which is before the spare load of ping 3, so ping 3
+is the first at 280 beams and sweep 0 mixes the widths. During sweep 1 it
+uploads and commits a 256-beam table into slot 2 and selects it 2.2 ms
+after ``PING_NUMBER`` reads 14, after the spare load of ping 15 has begun,
+so ping 16 is the first at 256 beams and starts sweep 2. After ping 23 it
+clears ``RUN``, selects slot 0, which must read ``PENDING``, and sets
+``RUN`` again until ping 25 has started, and ping 24 must still use slot 2.
+The slot and table identifier of every ping must be those of the case
+(``ping_<n>_table``), every ping's beams and fan must equal the model at
+its own width, volume 0 must be missing, every datagram of volumes 1 (280
+beams) and 2 (256 beams) must equal the model's, with its header and fan
+headers, and no other volume may be sent. Read through the pins after the
+stop, ``COUNT_ABANDONED`` must be 1, ``COUNT_UNDERFLOW``,
+``COUNT_NOT_LOADED`` and ``COUNT_DROPPED`` 0, and ``VOLUME_NUMBER`` 2.
 
 ``make test-tb-first-access`` runs ``first_access_1500`` in CI, in about
 16 ms of simulated time. After two pings the testbench resets the
