@@ -579,3 +579,30 @@ case.
        in the half-band. ``make synth-beam`` (outside CI and the release),
        check "112 multipliers, seven per engine". ``make ooc-beam`` (outside CI
        and the release) times the beam path, 138.4 MHz in ``runs/pnr_14``.
+   * - R45
+     - Moderate
+     - A sweep whose pings used a 256-beam and a 280-beam table. The merger
+       abandons it because the beam counts of its fan headers differ, but
+       the model's sweep assembler stacked the eight fans without comparing
+       them and stopped with an error, so no case could hold a width change.
+     - The model abandons a sweep whose fans differ in beam or bin count
+       from sector 0, as the merger does, and a case can give each table
+       its own beam count.
+     - ``make test-tb-sweep`` (release, outside CI), case ``widths_1500``,
+       checks "volume_0_abandoned_leaves_a_gap",
+       "volume_1_datagrams_equal" and "volume_2_datagrams_equal".
+   * - R46
+     - Moderate
+     - The host stops pinging between sweeps, selects a table of the other
+       width and sets ``RUN`` again. The spare bank already holds the old
+       table, and no ping boundary comes while pinging is stopped, so the
+       first ping after the restart uses the old table and the sweep that
+       it starts mixes two widths and is abandoned.
+     - None. The outcome follows the load rule of the interface
+       specification, which states it for the host. Reloading
+       the spare bank from a pending slot when pinging restarts would need
+       a change to the stream control and its slot pipeline model.
+     - ``make test-tb-sweep`` (release, outside CI), case ``widths_1500``,
+       checks "ping_24_table" and "ping_25_table". The
+       abandonment of the sweep after the restart is not run, because it
+       needs eight more pings.
