@@ -342,7 +342,13 @@ from the register file. The counters saturate, and a clearing write wins
 over an event that reaches the counter in the same cycle (events pass one
 register on arrival). It keeps copies of
 ``PROJ_DELAY`` and ``MERGE_WEIGHT`` and sends the whole table to its unit
-after any write to it and after its own reset. The ``CONTROL`` bit that
+after any write to it and after its own reset. Every word read from the
+table memory passes one register beside the block RAM before it reaches the
+bus or a table port, because the block RAM's output delay and the route to
+the merger do not fit one core cycle together. A table port is offered an
+entry three cycles after the cycle that reads it, one more than without
+the register. The bus reads a table in the third cycle of an access, so
+the answer keeps its five cycles. The ``CONTROL`` bit that
 resets both Ethernet domains clears itself after 4,096 core cycles, because
 no command can reach the register file while those domains are held.
 

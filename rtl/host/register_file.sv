@@ -92,11 +92,17 @@ module register_file
   logic [15:0] table_write_data;
   logic [7:0]  table_read_address;
   logic [15:0] table_read_data;
+  logic [15:0] table_read_hold;
 
   always_ff @(posedge clk) begin
     if (table_write) table_memory[table_write_address] <= table_write_data;
     table_read_data <= table_memory[table_read_address];
   end
+
+  // Register the read word beside the block RAM. Its output delay and the
+  // route to the far units do not fit one core cycle together, so every
+  // reader takes the word two cycles after its read.
+  always_ff @(posedge clk) table_read_hold <= table_read_data;
 
   // Bus access in six steps: accept, identify, check, decode, access, respond
   typedef enum logic [2:0] { INIT, IDLE, IDENTIFY, CHECK, DECODE, ACCESS, RESPOND } state_t;
@@ -169,11 +175,13 @@ module register_file
   // identifier. A decode in the accept step would hang behind the routing
   // from the command processor.
   register_id_t address_id, register_id;
-  logic         is_delay, is_counter, table_hit;
+  logic         is_delay, is_counter, table_hit, table_address;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
 
   assign table_index   = (access_address[15:8] == 8'h01) ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
+  assign table_address = access_address[1:0] == 2'b00
+                         && (access_address[15:8] == 8'h01 || access_address[15:9] == 7'b0000_010);
   assign counter_index = access_address[5:2];
 
   // Copy the counter index for each half of the counter read mux, because
@@ -361,7 +369,6 @@ module register_file
       table_hit           <= 1'b0;
       status_select       <= '0;
       table_read_request  <= 1'b0;
-      table_index_decoded <= '0;
       upper_clear <= 1'b0;
       control_bad <= 1'b0;
       ping_bad    <= 1'b0;
@@ -382,7 +389,6 @@ module register_file
                                                    address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
                                                    address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
       table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
-      table_index_decoded <= table_index;
       upper_clear <= access_data[31:16] == 16'h0;
       control_bad <= (access_data & ~32'h0000_1F01) != 0;
       ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
@@ -411,15 +417,15 @@ module register_file
   logic       delay_marked, delay_sweeping, weight_marked, weight_sweeping;
   logic [6:0] delay_index;
   logic [5:0] weight_index;
-  logic       delay_read, weight_read, delay_taken, weight_taken, prefer_weight;
+  logic       delay_read, weight_read, delay_taken, weight_taken, delay_held, weight_held, prefer_weight;
   logic       delay_free, weight_free;
 
-  // The bus reads a table in the decode step, so that the word is
-  // registered in the access step, and writes it in the access step. Both
-  // flags are registered a step ahead, which keeps the state decode out of
-  // the block RAM address.
-  assign delay_free      = !proj_delay_valid && !delay_taken;
-  assign weight_free     = !merge_weight_valid && !weight_taken;
+  // The bus reads a table in the check step, so that the word is held in
+  // the access step, and writes it in the access step. Both flags are
+  // registered a step ahead, which keeps the state decode out of the block
+  // RAM address.
+  assign delay_free      = !proj_delay_valid && !delay_taken && !delay_held;
+  assign weight_free     = !merge_weight_valid && !weight_taken && !weight_held;
 
   always_comb begin
     delay_read  = 1'b0;
@@ -458,6 +464,8 @@ module register_file
       weight_index         <= '0;
       delay_taken          <= 1'b0;
       weight_taken         <= 1'b0;
+      delay_held           <= 1'b0;
+      weight_held          <= 1'b0;
       prefer_weight        <= 1'b0;
       proj_delay_valid     <= 1'b0;
       proj_delay_address   <= '0;
@@ -481,9 +489,11 @@ module register_file
         weight_index    <= '0;
       end
 
-      // Read one entry, present it in the next cycle
+      // Read one entry, present it two cycles later
       delay_taken  <= delay_read;
       weight_taken <= weight_read;
+      delay_held   <= delay_taken;
+      weight_held  <= weight_taken;
       if (delay_read || weight_read) prefer_weight <= delay_read;
       if (delay_read) begin
         proj_delay_address <= delay_index;
@@ -495,13 +505,13 @@ module register_file
         weight_index         <= weight_index + 1'b1;
         if (weight_index == 6'd63) weight_sweeping <= 1'b0;
       end
-      if (delay_taken) begin
+      if (delay_held) begin
         proj_delay_valid <= 1'b1;
-        proj_delay_data  <= table_read_data[11:0];
+        proj_delay_data  <= table_read_hold[11:0];
       end
-      if (weight_taken) begin
+      if (weight_held) begin
         merge_weight_valid <= 1'b1;
-        merge_weight_data  <= table_read_data;
+        merge_weight_data  <= table_read_hold;
       end
 
       // Mark a table on every write to it
@@ -524,6 +534,7 @@ module register_file
       write_target          <= TARGET_NONE;
       bus_table_read        <= 1'b0;
       bus_table_write       <= 1'b0;
+      table_index_decoded   <= '0;
       counter_clear_select  <= '0;
       delay_target          <= 1'b0;
       setting_read    <= '0;
@@ -576,8 +587,10 @@ module register_file
         end
 
         IDENTIFY: begin
-          address_id <= decode(access_address);
-          state      <= CHECK;
+          address_id          <= decode(access_address);
+          table_index_decoded <= table_index;
+          bus_table_read      <= !access_write && table_address;
+          state               <= CHECK;
         end
 
         DECODE: begin
@@ -597,7 +610,7 @@ module register_file
 
         ACCESS: begin
           state       <= RESPOND;
-          read_result <= table_read_request ? {16'h0, table_read_data} : setting_read | status_read | counter_read;
+          read_result <= table_read_request ? {16'h0, table_read_hold} : setting_read | status_read | counter_read;
           case (write_target)
             TARGET_CONTROL: begin
               run             <= access_data[0];
@@ -619,10 +632,7 @@ module register_file
           endcase
         end
 
-        CHECK: begin
-          bus_table_read <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
-          state          <= DECODE;
-        end
+        CHECK: state <= DECODE;
 
         RESPOND: state <= IDLE;
 

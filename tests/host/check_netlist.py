@@ -24,6 +24,10 @@ INDEX_BITS = 4
 LANE_COPIES = tuple(f"sender.lanes[{lane}].index_copy" for lane in range(4))
 LANE_BITS = 4
 
+# Table memory output register, the only load of the block RAM read port
+TABLE_HOLD = "table_read_hold"
+TABLE_BITS = 16
+
 # Ports that must come straight from flip-flops. The domain resets in
 # config_out feed asynchronous reset inputs.
 REGISTERED_PORTS = ("reg_rdata", "reg_status", "config_out")
@@ -85,6 +89,34 @@ def check_lane_copies(tally, module, drivers):
                 f"(expected {expected})")
 
 
+def check_table_hold(tally, module, drivers):
+    bits = net_bits(module, TABLE_HOLD)
+    if bits is None:
+        tally.check(False, f"{TABLE_HOLD} present in the netlist")
+        return
+    cells = {drivers.get(bit) for bit in bits}
+    tally.check(None not in cells and len(cells) == TABLE_BITS,
+                f"{TABLE_HOLD} held in {len(cells - {None})} flip-flops (expected {TABLE_BITS})")
+
+    # Collect the block RAM outputs and every input that they drive
+    ram_outputs = set()
+    for cell in module["cells"].values():
+        if cell["type"] == "DP16KD":
+            for pin, pin_bits in cell["connections"].items():
+                if pin.startswith("DO"):
+                    ram_outputs.update(bit for bit in pin_bits if isinstance(bit, int))
+    tally.check(bool(ram_outputs), f"table memory mapped to block RAM ({len(ram_outputs)} output bits)")
+    loads = []
+    for name, cell in module["cells"].items():
+        for pin, pin_bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input" and ram_outputs & set(pin_bits):
+                loads.append((name, pin))
+    hold_loads = [(name, pin) for name, pin in loads if name in cells and pin == "DI"]
+    tally.check(len(hold_loads) == TABLE_BITS and len(loads) == TABLE_BITS,
+                f"block RAM output drives only the {TABLE_HOLD} flip-flops "
+                f"({len(hold_loads)} of {len(loads)} loads)")
+
+
 def check_registered_ports(tally, module, drivers):
     for port in REGISTERED_PORTS:
         entry = module["ports"].get(port)
@@ -123,6 +155,7 @@ def main():
     for copy, (original, width) in COPIES.items():
         check_copy(tally, module, drivers, copy, original, width)
     check_index_copies(tally, module, drivers)
+    check_table_hold(tally, module, drivers)
     check_registered_ports(tally, module, drivers)
 
     port = modules["host_port"]
