@@ -74,6 +74,7 @@ module fan_writer
   logic                 ping_lost;
   logic                 refused;
   logic                 bin_taken;
+  logic                 data_entry;
   logic                 data_push;
 
   assign beams = bin_beam_count;
@@ -99,15 +100,20 @@ module fan_writer
 
   // Refused is a push that the FIFO did not take, or a FIFO not ready in a ping
   assign refused   = (core_in_ping || push) && !fifo_ready;
-  assign bin_taken = bin_valid && bin_index < held_bins && !ping_lost;
-  assign data_push = bin_taken && bin_beam[0] && accept_bin && fifo_ready;
+  assign bin_taken  = bin_valid && bin_index < held_bins && !ping_lost;
+  assign data_entry = bin_taken && bin_beam[0] && accept_bin;
+  assign data_push  = data_entry && fifo_ready;
 
-  // Form the next entry without the FIFO handshake, which gates only push.
-  // An entry formed in a refused cycle is never pushed.
+  // Form the next entry and the even value without the FIFO handshake,
+  // which gates only push and the ping state. fifo_ready starts at the
+  // FIFO's reset crossing and would otherwise drive about 50 enables. A bin
+  // is taken only inside a ping, so a bin that meets a low fifo_ready is
+  // refused and its ping dropped, and the entry formed in that cycle is
+  // never pushed.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       push_entry <= '0;
-    end else if (data_push) begin
+    end else if (data_entry) begin
       push_entry <= {ENTRY_DATA, bin_value, even_value};
     end else if (!bin_ping_start && start_step != 0) begin
       unique case (start_step)
@@ -178,8 +184,8 @@ module fan_writer
             dropping <= 1'b1;
           end
         end
-        if (!bin_beam[0]) even_value <= bin_value;
       end
+      if (bin_taken && !bin_beam[0]) even_value <= bin_value;
 
       if (bin_ping_end && !ping_lost && !refused) begin
         end_pending <= 1'b1;

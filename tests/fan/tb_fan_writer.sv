@@ -43,6 +43,7 @@ module tb_fan_writer;
   int          page_crossings = 0;
   int          claims = 0, closes = 0, overflows = 0;
   int          zero_requests = 0, outside_writes = 0, refused_pushes = 0;
+  int          bins_outside_ping = 0;
 
   assign req_ready = req_valid && beats_left == 0 && !stalled && ($urandom % 3 == 0);
   assign wr_ready  = beats_left > 0 && wr_valid && ($urandom % 4 != 0);
@@ -69,6 +70,7 @@ module tb_fan_writer;
   always @(posedge core_clk) begin
     if (ping_overflow) overflows++;
     if (dut.push && !dut.fifo_ready) refused_pushes++;
+    if (dut.bin_taken && !dut.core_in_ping) bins_outside_ping++;
   end
 
   function automatic logic [15:0] value_of(input int ping, input int beam, input int index);
@@ -211,6 +213,10 @@ module tb_fan_writer;
     check_fan("ping started just after reset", 6, 256, 6, 1, 6, 1'b1, 4'b0000, 1'b1, 6);
     check("no write outside the fan after reset", zero_requests == 0 && outside_writes == 0 && refused_pushes == 0,
           $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
+
+    // The entry and even value load without fifo_ready, which holds only
+    // while every bin taken falls inside a ping
+    check("every bin taken inside a ping", bins_outside_ping == 0, $sformatf("%0d outside", bins_outside_ping));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
