@@ -74,6 +74,10 @@ CASES = {
                             "Short ping at 1,600 m/s"),
     "near_1400_280": short_case("near_1400_280", 1400.0, p.BEAMS_RELEASE_2,
                                 "Short ping, 280 beams at 1,400 m/s, the worst near-field table"),
+    "near_1500_280": short_case("near_1500_280", 1500.0, p.BEAMS_RELEASE_2,
+                                "Short ping, 280 beams at 1,500 m/s"),
+    "near_1600_280": short_case("near_1600_280", 1600.0, p.BEAMS_RELEASE_2,
+                                "Short ping, 280 beams at 1,600 m/s"),
     "aperture_1500": short_case("aperture_1500", 1500.0, p.BEAMS,
                                 "Short ping with an aperture growing from 20 to 64 staves (F-number 25)",
                                 generator={"f_number": 25.0, "table_id": 2}),
@@ -240,6 +244,55 @@ CASES["widths_1500"] = {
     "tail_us": 3000,
     "timeout_s": 7200,
 }
+
+
+# Sweep of 280-beam fans merged with overlapping weights. Layer 7 takes
+# every sector at the largest weight, so its sums reach the widest
+# accumulator value and saturate.
+def overlap_weights():
+    weights = []
+    for layer in range(p.SECTORS):
+        row = [0] * p.SECTORS
+        if layer == p.SECTORS - 1:
+            row = [0xFFFF] * p.SECTORS
+        else:
+            row[layer] = p.MERGE_WEIGHT_ONE
+            row[(layer + 1) % p.SECTORS] = p.MERGE_WEIGHT_ONE // 2
+            row[(layer - 1) % p.SECTORS] = p.MERGE_WEIGHT_ONE // 4
+        weights.append(row)
+    return weights
+
+
+CASES["sweep_1400_280"] = {
+    "generated_by": GENERATOR,
+    "name": "sweep_1400_280",
+    "description": "One sweep of eight 280-beam pings merged with overlapping weights into a volume "
+                   "sent over RGMII, densest near field",
+    "ci": True,
+    "sound_speed": 1400.0,
+    "beams": p.BEAMS_RELEASE_2,
+    "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
+                  "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT,
+                  "MERGE_WEIGHT": overlap_weights()},
+    "pings": p.SECTORS,
+    "select": 0,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 5}}],
+    "targets": [[target(1.02 + 0.02 * n, -60.0 + 15.0 * n, 4000.0),
+                 target(1.4 - 0.03 * n, 50.0 - 12.0 * n, 3000.0)] for n in range(p.SECTORS)],
+    "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    "tail_us": 9000,
+}
+CASES["resets_1400_280"] = reset_case(
+    "resets_1400_280", "Resets of the sdram and core domains alone in mid-traffic, 280-beam tables "
+    "at 1,400 m/s", ["sdram", "core"], 10,
+    {"sdram": {"COUNT_DROPPED": "nonzero", "COUNT_LINK_LOST": 0},
+     "core": {"COUNT_UNDERFLOW": 0}})
+CASES["resets_1400_280"].update({
+    "sound_speed": 1400.0,
+    "beams": p.BEAMS_RELEASE_2,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+    "targets": [target(1.05, -45.0, 4000.0), target(1.25, 25.0, 3000.0), target(1.45, -64.0, 5000.0)],
+})
 
 
 def problems(case):
