@@ -6,6 +6,7 @@ import os
 import re
 import select
 import shlex
+import struct
 import subprocess
 import sys
 import threading
@@ -274,6 +275,8 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
                      "+reset_plan=" + ",".join(config.get("reset_plan", ["sdram"]))]
         if "sdram_upload" in config.get("reset_plan", []):
             plusargs.append(f"+slot2_image={model_dir / 'table_1.bin'}")
+    elif "tail_us" in config:
+        plusargs.append(f"+tail_us={config['tail_us']}")
     if preload:
         for table in config.get("tables", [{"slot": 0}]):
             if table.get("preload", True):
@@ -296,6 +299,53 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         compare.compare_reset_run(results, config, model_dir, work)
     else:
         compare.compare_run(results, model_dir, work)
+        compare_volume_datagrams(model_dir, work)
+
+
+def compare_volume_datagrams(model_dir, work):
+    """Every volume and fan header datagram of each model volume, in order."""
+    sys.path.insert(0, str(ROOT / "model"))
+    from sonar import datagrams, fans
+    volumes = sorted(Path(model_dir).glob("volume_*.bin"))
+    if not volumes:
+        return
+
+    # Split the data log into the datagrams of each volume
+    data = (work / "datagrams.bin").read_bytes() if (work / "datagrams.bin").exists() else b""
+    sent, at = {}, 0
+    while at + 4 <= len(data):
+        length = struct.unpack("<I", data[at:at + 4])[0]
+        payload = data[at + 4:at + 4 + length]
+        at += 4 + length
+        if len(payload) >= datagrams.DATA_HEADER_BYTES and payload[2] in (datagrams.TYPE_VOLUME,
+                                                                           datagrams.TYPE_FAN_HEADER):
+            sent.setdefault(struct.unpack(">I", payload[4:8])[0], []).append(payload)
+
+    # Shift the model's ping numbers to those of the image
+    marks = compare.read_marks(work)
+    paired = [n for n in compare.dut_ping_numbers(work, "dut_beams") if marks and n & 0xF == marks[0]["number"]]
+    first = paired[0] if paired else None
+    for path in volumes:
+        number = int(path.stem.split("_")[1])
+        shape = json.loads(path.with_suffix(".json").read_text())
+        volume = np.fromfile(path, dtype="<u2").reshape(shape["shape"])
+        first_ping = shape["first_ping"]
+        headers = []
+        for ping in range(first_ping, first_ping + 8):
+            header = fans.FanHeader.unpack((Path(model_dir) / f"fan_{ping}.bin").read_bytes()[-fans.HEADER_BYTES:])
+            header.ping = (header.ping + (first or 0)) & 0xFFFF
+            headers.append(header)
+        headers.sort(key=lambda header: header.sector)
+        expected = datagrams.volume_datagrams(volume, number, (first_ping + (first or 0)) & 0xFFFF, headers,
+                                              headers[0].table_id)
+        seen = sent.get(number, [])
+        wrong = [index for index, (got, want) in enumerate(zip(seen, expected)) if got != want]
+        detail = f"{len(seen)} of {len(expected)} datagrams, {len(expected[0])} bytes with two bins"
+        if wrong:
+            fields = struct.unpack(datagrams.DATA_HEADER, seen[wrong[0]][:datagrams.DATA_HEADER_BYTES])
+            detail += f", {len(wrong)} differ, first datagram {wrong[0]} with header {fields}"
+        results.check(first is not None and len(seen) == len(expected) and not wrong,
+                      f"volume_{number}_datagrams_equal", detail)
 
 
 def report_coverage(data, info):
