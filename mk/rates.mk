@@ -5,7 +5,7 @@ RATES_SOURCES = $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) tests/tb/rate_
 RATES_DEPENDS := $(shell cat tests/sim/ecp5/models.f 2>/dev/null) $(wildcard rtl/*/*.sv rtl/generated/*.svh) \
 	$(wildcard tests/tb/*.sv tests/beam/*_checks.sv)
 
-.PHONY: rates-build-short rates-build-full test-tb-rates test-tb-rates-short
+.PHONY: rates-build-short rates-build-full test-tb-rates test-tb-rates-short test-tb-rates-short-280
 
 # The tb.mk variables are used in the recipes only, because this file is
 # read before tb.mk
@@ -39,3 +39,10 @@ test-tb-rates:
 RATES_SHORT_CASE ?= rates_short_1400
 test-tb-rates-short:
 	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) $(RATES_SHORT_CASE)
+
+# The short case at 280 beams, in a build folder of its own so that it runs
+# beside the 256-beam case
+RATES_SHORT_280_CASE ?= rates_short_1400_280
+test-tb-rates-short-280:
+	$(PYTHON) tests/tb/rates.py --build $(BUILD)/tb_rates_280 --make "$(MAKE)" --part $(RATES_PART) \
+	  $(RATES_SHORT_280_CASE)

@@ -134,9 +134,10 @@ xcheck-tb:
 	$(PYTHON) tests/tb/run_tb.py --build $(XCHECK_DIR) xcheck
 
 # Short pings at the two ends of the sound speed range, worst near-field
-# tables, side by side
+# tables, and the three sound speeds at 280 beams, side by side
 test-tb-speeds:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1400 near_1600
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_speeds --make "$(MAKE)" top near_1400 near_1600 \
+	  near_1400_280 near_1500_280 near_1600_280
 
 # Each domain reset alone in mid-traffic, short pings. Each case runs its
 # reset plan in two parts side by side, each part from its own power-up,
@@ -157,10 +158,13 @@ test-tb-first-access:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_first_access --make "$(MAKE)" top first_access_1500
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
-# near field, about 60 ms of simulated time, and beside it the fan width
-# swaps of test-tb-widths, so that the release runs both
+# near field, about 60 ms of simulated time. Beside it, the fan width swaps
+# of test-tb-widths, a sweep of 280-beam fans merged with overlapping
+# weights, and sdram and core resets with 280-beam tables, one part each.
+# TB_SWEEP_CASES=sweep_1400_280 runs one alone.
+TB_SWEEP_CASES ?= sweep_1400 widths_1500 sweep_1400_280 resets_1400_280@sdram resets_1400_280@core
 test-tb-sweep:
-	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top sweep_1400 widths_1500
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top $(TB_SWEEP_CASES)
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight
