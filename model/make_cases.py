@@ -248,7 +248,8 @@ CASES["widths_1500"] = {
 
 # Sweep of 280-beam fans merged with overlapping weights. Layer 7 takes
 # every sector at the largest weight, so its sums reach the widest
-# accumulator value and saturate.
+# accumulator value. The detector shift is lowered from 24 to 18 so that
+# the peak bins saturate in the fans and in the layers.
 def overlap_weights():
     weights = []
     for layer in range(p.SECTORS):
@@ -272,7 +273,7 @@ CASES["sweep_1400_280"] = {
     "sound_speed": 1400.0,
     "beams": p.BEAMS_RELEASE_2,
     "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
-                  "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT,
+                  "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": 18,
                   "MERGE_WEIGHT": overlap_weights()},
     "pings": p.SECTORS,
     "select": 0,
