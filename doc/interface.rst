@@ -659,6 +659,24 @@ and then bin ``k+1``, as 16-bit values. A volume is sent layer by layer,
 bin pair by bin pair, followed by eight fan header datagrams (type 3),
 one per sector, whose payload is the fan header below.
 
+The beam count comes from the table of each ping and is given in the fan
+header and in every volume datagram. With ``B`` beams and ``BINS`` bins the
+sizes are these, shown for the default of 5,000 bins.
+
+=========================  ==================  ============  ============
+Size                       Formula             256 beams     280 beams
+=========================  ==================  ============  ============
+Bin of a fan or layer      2B bytes            512 bytes     560 bytes
+Fan or layer               2B × ``BINS``       2,560,000     2,800,000
+                           bytes               bytes         bytes
+Volume                     8 layers            20,480,000    22,400,000
+                                               bytes         bytes
+Volume datagram payload    24 + 4B bytes       1,048 bytes   1,144 bytes
+Fan header datagram        24 + 32 bytes       56 bytes      56 bytes
+payload
+Datagrams of a volume      4 × ``BINS`` + 8    20,008        20,008
+=========================  ==================  ============  ============
+
 A snapshot holds 4,096 consecutive baseband samples of all 64 staves,
 from ``SNAP_START`` of the next ping, before the half-band interpolator.
 A snapshot datagram holds four samples, each as 64 staves of I (2 bytes)

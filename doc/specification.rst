@@ -706,6 +706,34 @@ stated. The run before it, on commit 4d1abe2, read ``VOLUME_NUMBER`` while
 volume 2 was still being sent and let two pings too many fire after the
 restart, so its script now polls ``VOLUME_NUMBER`` and stops after ping 25.
 
+Two cases with the densest 280-beam table run beside it, each from its own
+power-up. In ``sweep_1400_280`` one sweep of eight 256-sample pings is
+merged with overlapping weights: each layer takes its own sector at 1.0,
+the next at 0.5 and the one before at 0.25, and layer 7 takes every sector
+at 0xFFFF, so that its sums reach the widest accumulator value. With
+``DETECT_SHIFT`` at 18 the peak bins saturate, 10 in the fans and 69 in
+the layers of the model. The beams, fans and projector edges of every ping
+must equal the model, and the volume must arrive as the model's 264 datagrams, in order
+and byte for byte, fan header datagrams included. ``resets_1400_280``
+resets the sdram domain and then the core domain alone, in two parts, as
+``resets_1500`` and ``resets_tx_core_1500`` do. The fan writer must drop the
+ping that the sdram reset cuts, and every compared ping after each reset
+must give beams and a fan of 140 words a bin equal to the model. The sdram
+reset closes the bin FIFO, so the dropped ping goes through the refused
+path. Neither case fills the bin FIFO up to its room limit of 359 words.
+
+On the RTL of commit 8ad2077, with the machine under a load of about 25,
+``sweep_1400_280`` gave 101 passed, 0 failed in 836 s of wall time (32 ms
+simulated) and ``resets_1400_280`` 142 passed, 0 failed in 661 s for its
+two parts side by side. A first run of the sweep with a tail of 4 ms after
+the eighth ping ended with 247 of the 264 datagrams sent, each equal to the
+model, so the tail is now 9 ms. Both cases run outside CI, because the
+sweep takes about as long as ``test-tb-link``, the longest suite of CI, and
+the reset parts would add two more simulations of about 11 minutes to a
+CI whose cores are already full. A log with one all-zero datagram removed,
+or model files with the table identifier of one fan header changed, still
+pass ``volume_0_equal``, and ``volume_0_datagrams_equal`` fails on each.
+
 ``make test-tb-first-access`` runs ``first_access_1500`` in CI, in about
 16 ms of simulated time. After two pings the testbench resets the
 sdram domain from ``CONTROL`` writes of its own, 50 µs ahead of the next
@@ -1111,6 +1139,55 @@ shares (600 and 100 of every 1,000 cycles), the merger and the snapshot
 readout are paced, and every other client is served within 2,048 cycles
 once it is overdue.
 
+Beam count
+~~~~~~~~~~
+
+The beam path takes the beam count of each ping from its table header, and
+the detector, fan writer and volume merger follow it, so the second release
+changes the sizes below and no RAM. A fan word holds two beams, so a bin is
+``B / 2`` words for ``B`` beams. The fan, layer and datagram formats are
+those of the `interface specification <interface.rst>`__ ("Fans and
+volumes"). The figures are for the default of 5,000 bins and were
+checked against ``fans.fan_file_bytes`` and ``datagrams.volume_datagrams``
+of the model.
+
+=============================  ===========  ===========  ==========================================
+Size                           256 beams    280 beams    Derivation
+=============================  ===========  ===========  ==========================================
+Bin in the fan FIFO            128 words    140 words    B / 2
+Fan writer room limit          371 words    359 words    Highest FIFO level that takes a bin,
+                                                         512 − 8 − B / 2 − 5 in ``fan_writer``
+Fan of one ping                2,560,032    2,800,032    2B × 5,000 bytes and the 32-byte header
+                               bytes        bytes
+Fan buffer at 5,600 bins       716,800      784,000      Of the 786,432-word stride of a buffer
+                               words        words        (``FAN_STRIDE_WORD``)
+Fan writes, merger reads       12.8 MB/s    14.0 MB/s    One fan a ping at five pings a second
+Volume layer                   2,560,000    2,800,000    2B × 5,000 bytes
+                               bytes        bytes
+Merger output FIFO             262 words    286 words    6 header words and two bins
+Volume datagram on the wire    1,114 bytes  1,210 bytes  Payload of 24 + 4B bytes, 66 bytes of
+                                                         UDP, IPv4, Ethernet, FCS, preamble and
+                                                         gap
+Datagrams of a volume          20,008       20,008       8 layers × 2,500 bin pairs, 8 fan headers
+Volume read-out, line bound    184.6 ms     200.0 ms     8.912 µs and 9.680 µs on the wire, each
+                                                         with ``VOLUME_PACE`` (0.32 µs)
+Volume read-out, short         2.89 ms      3.13 ms      Measured, 256 volume and 8 fan header
+                                                         datagrams of 64 bins
+Volume read-out                219 ms       237 ms       Measured at 256 beams, scaled from the
+                                                         short run at 280 beams
+=============================  ===========  ===========  ==========================================
+
+The read-out is measured at the RGMII pins from the last fan closed to the
+end of the last datagram, with the default merge weights and no ping
+running. At 256 beams both figures come from ``make test-tb-rates`` and
+``make test-tb-rates-short`` (run record ``runs/tb_rates``). At 280 beams
+only the short volume has run (``make test-tb-rates-short-280`` on the RTL
+of commit 8ad2077, 188 passed, 0 failed), with the line 79.4 % busy, so
+the full figure is the short one times 20,008 / 264. Both are far below the
+1.6 s of a sweep. The same run at 280 beams gave 1,124 engine cycles per
+sample, the fan bin FIFO at most 245 entries against the room limit of 359,
+and the lowest record FIFO level at 236.
+
 Resources
 ~~~~~~~~~
 
@@ -1412,94 +1489,105 @@ Placement, routing and the bitstream are left to ``make pack`` in the
 release. Every target reports one line per check and ends with
 ``N passed, M failed``. A check that cannot run counts as failed.
 
-========================  =====  ======================================================
-Target                    Runs   What it covers
-========================  =====  ======================================================
-``lint-<unit>``           CI     Verilator lint of each unit (link, ddc, beam, fan,
-                                 fan2, sdram, host, tx)
-``test-link``             CI     Training, alignment on a mark, a lane one frame late,
-                                 CRC errors, retraining, link and core resets in
-                                 mid-traffic
-``test-common``           CI     ``pulse_sync`` and ``async_fifo`` with resets on
-                                 either side, three settings of ``FAST_FLAGS`` and
-                                 ``OUTPUT_REG``
-``test-ddc``              CI     Down-converter and half-band against the model, ping
-                                 pairing, orphans and resets
-``test-beam``             CI     Beam path against the model at 256 and 280 beams,
-                                 table switch, underflow, link loss, slot states,
-                                 block RAM collisions
-``test-fan``              CI     Detector and fan writer against the model, sdram
-                                 reset in mid-ping
-``test-fan2``             CI     Table checker against the loader model, volume merger
-                                 and snapshot against the model
-``test-sdram``            CI     Controller and arbiter with seven random clients on
-                                 three seeds, guaranteed shares, reset of the domain
-                                 alone
-``test-host``             CI     Host port and register file with sessions, replay,
-                                 resets, the commit wait and select races against
-                                 the beam path's slot state machine
-``test-tx``               CI     Sequencer, transmitter, duty limiter and watchdog
-``test-clock-reset``      CI     Each ``CONTROL`` bit resets its own domains only, and
-                                 the core bit holds its reset for 16 cycles
-``test-tables``           CI     Tables, loader and the exact beamformer
-``test-model``            CI     Model smoke tests
-``test-modeltest``        CI     Model unit tests written from the documents
-``test-pins``             CI     Pin plan, placement and I/O registers
-``test-tb``               CI     Top level through its pins, described below
-``test-tb-speeds``        CI     Top level at ``near_1400`` and ``near_1600`` with the
-                                 worst near-field tables, 65 checks each
-``test-tb-resets``,       CI     Each domain reset alone in mid-traffic, every reset
-``test-tb-resets-tx``            plan in two parts that run side by side
-``test-tb-link``          CI     Link dropped during a pulse and during reception, after
-                                 three power-ups with different lane skews and clock
-                                 phases, range zero compared across all of them
-``test-tb-duty``          CI     Longest pulse at the shortest ping period, registers at
-                                 their extremes, tx reset and PLL C lock loss
-``test-tb-drift``         CI     Short case with the oscillators at the ends of their
-                                 tolerances, in both directions
-``test-tb-host``          CI     ARP, ICMP echo, a bad FCS, frames for other addresses,
-                                 a session restart and delayed duplicates, through the
-                                 pins
-``test-faults``           CI     Every planted fault caught by its check
-``synth-pack``            CI     Whole design synthesized with the checks of
-                                 ``synth`` and packed by nextpnr alone, every cell
-                                 type against the device
-``pack``                         Bitstream packed from the committed seed's judged
-                                 ``pnr`` run, only when that run passed
-``synth``                        Whole design synthesized, cell counts against the
-                                 device
-``pnr``, ``pnr-seeds``           Place and route at full size, every clock judged, one
-                                 seed or four
-``crossings``                    Routed crossing delays against their bounds
-``ooc-<unit>``                   Out-of-context timing of one unit
-``test-tb-full``                 One full-length ping (20,000 samples, 256 beams)
-                                 through the pins
-``test-tb-rates``                Two back-to-back full-length pings and, in a second
-                                 simulation beside them, a volume of eight full-size
-                                 fans preloaded from the model; the cycle, FIFO,
-                                 SDRAM and Ethernet rates against the budgets above
-                                 (part of ``release``)
-``test-tb-rates-short``   CI     The same monitors and parts on 256-sample pings,
-                                 under ten minutes
-``test-tb-commands``      CI     Every command and register through the pins against
-                                 the model's command executor
-``test-bus-sync``         CI     ``bus_sync`` reset on each side at every phase of its
-                                 handshake
-``netlist-ddc``,          CI     Multiplier operands and kept copies in the synthesized
-``netlist-link``                 down-converter and link receiver
-``test-survey``           CI     The timing survey on a small routed probe and five bad
-                                 inputs
-``survey``                       Every failing endpoint of a routed run, by unit
-``coverage-tb``                  RTL line coverage of the top-level testbench over the
-                                 CI cases and the command case, at least 90 %
-``xcheck-tb``                    Four-state run in Icarus: power-up, then each domain
-                                 reset alone through ``CONTROL``, every control output
-                                 known from the first release of its domain
-``model``                        Murphi models of the protocol and the slot pipeline
-``qstudy-tables``                Delay quantum study against the exact-delay
-                                 beamformer
-``release``                      The full-size runs above from a clean checkout
-========================  =====  ======================================================
+============================  =====  ======================================================
+Target                        Runs   What it covers
+============================  =====  ======================================================
+``lint-<unit>``               CI     Verilator lint of each unit (link, ddc, beam, fan,
+                                     fan2, sdram, host, tx)
+``test-link``                 CI     Training, alignment on a mark, a lane one frame late,
+                                     CRC errors, retraining, link and core resets in
+                                     mid-traffic
+``test-common``               CI     ``pulse_sync`` and ``async_fifo`` with resets on
+                                     either side, three settings of ``FAST_FLAGS`` and
+                                     ``OUTPUT_REG``
+``test-ddc``                  CI     Down-converter and half-band against the model, ping
+                                     pairing, orphans and resets
+``test-beam``                 CI     Beam path against the model at 256 and 280 beams,
+                                     table switch, underflow, link loss, slot states,
+                                     block RAM collisions
+``test-fan``                  CI     Detector and fan writer against the model, sdram
+                                     reset in mid-ping
+``test-fan2``                 CI     Table checker against the loader model, volume merger
+                                     and snapshot against the model
+``test-sdram``                CI     Controller and arbiter with seven random clients on
+                                     three seeds, guaranteed shares, reset of the domain
+                                     alone
+``test-host``                 CI     Host port and register file with sessions, replay,
+                                     resets, the commit wait and select races against
+                                     the beam path's slot state machine
+``test-tx``                   CI     Sequencer, transmitter, duty limiter and watchdog
+``test-clock-reset``          CI     Each ``CONTROL`` bit resets its own domains only, and
+                                     the core bit holds its reset for 16 cycles
+``test-tables``               CI     Tables, loader and the exact beamformer
+``test-model``                CI     Model smoke tests
+``test-modeltest``            CI     Model unit tests written from the documents
+``test-pins``                 CI     Pin plan, placement and I/O registers
+``test-tb``                   CI     Top level through its pins, described below
+``test-tb-speeds``            CI     Top level at ``near_1400`` and ``near_1600`` with the
+                                     worst near-field tables, 65 checks each, and at 280
+                                     beams at each sound speed (``near_1400_280``,
+                                     ``near_1500_280``, ``near_1600_280``)
+``test-tb-resets``,           CI     Each domain reset alone in mid-traffic, every reset
+``test-tb-resets-tx``                plan in two parts that run side by side
+``test-tb-link``              CI     Link dropped during a pulse and during reception, after
+                                     three power-ups with different lane skews and clock
+                                     phases, range zero compared across all of them
+``test-tb-duty``              CI     Longest pulse at the shortest ping period, registers at
+                                     their extremes, tx reset and PLL C lock loss
+``test-tb-drift``             CI     Short case with the oscillators at the ends of their
+                                     tolerances, in both directions
+``test-tb-host``              CI     ARP, ICMP echo, a bad FCS, frames for other addresses,
+                                     a session restart and delayed duplicates, through the
+                                     pins
+``test-faults``               CI     Every planted fault caught by its check
+``synth-pack``                CI     Whole design synthesized with the checks of
+                                     ``synth`` and packed by nextpnr alone, every cell
+                                     type against the device
+``pack``                             Bitstream packed from the committed seed's judged
+                                     ``pnr`` run, only when that run passed
+``synth``                            Whole design synthesized, cell counts against the
+                                     device
+``pnr``, ``pnr-seeds``               Place and route at full size, every clock judged, one
+                                     seed or four
+``crossings``                        Routed crossing delays against their bounds
+``ooc-<unit>``                       Out-of-context timing of one unit
+``test-tb-full``                     One full-length ping (20,000 samples, 256 beams)
+                                     through the pins
+``test-tb-rates``                    Two back-to-back full-length pings and, in a second
+                                     simulation beside them, a volume of eight full-size
+                                     fans preloaded from the model; the cycle, FIFO,
+                                     SDRAM and Ethernet rates against the budgets above
+                                     (part of ``release``)
+``test-tb-rates-short``       CI     The same monitors and parts on 256-sample pings,
+                                     under ten minutes
+``test-tb-rates-short-280``   CI     The same at 280 beams (``rates_short_1400_280``), in
+                                     a build folder of its own
+``test-tb-sweep``                    An abandoned and a merged sweep, a snapshot and SDRAM
+                                     contention (``sweep_1400``), a sweep of 280-beam fans
+                                     merged with overlapping weights, every volume
+                                     datagram against the model (``sweep_1400_280``), and
+                                     sdram and core resets with 280-beam tables
+                                     (``resets_1400_280``), side by side (part of
+                                     ``release``)
+``test-tb-commands``          CI     Every command and register through the pins against
+                                     the model's command executor
+``test-bus-sync``             CI     ``bus_sync`` reset on each side at every phase of its
+                                     handshake
+``netlist-ddc``,              CI     Multiplier operands and kept copies in the synthesized
+``netlist-link``                     down-converter and link receiver
+``test-survey``               CI     The timing survey on a small routed probe and five bad
+                                     inputs
+``survey``                           Every failing endpoint of a routed run, by unit
+``coverage-tb``                      RTL line coverage of the top-level testbench over the
+                                     CI cases and the command case, at least 90 %
+``xcheck-tb``                        Four-state run in Icarus: power-up, then each domain
+                                     reset alone through ``CONTROL``, every control output
+                                     known from the first release of its domain
+``model``                            Murphi models of the protocol and the slot pipeline
+``qstudy-tables``                    Delay quantum study against the exact-delay
+                                     beamformer
+``release``                          The full-size runs above from a clean checkout
+============================  =====  ======================================================
 
 ``make test-tb`` runs the real ``sonar_top`` through its pins against the
 board, PHY, SDRAM and projector models, with the clocks drifting against
