@@ -1103,8 +1103,10 @@ sets the number of snapshots in a sweep for the RGMII figure. On
 snapshot per 2.56 ms ping. The load with the volume read now contains the
 snapshot, so it is the total of every client.
 
-Short-run figures of ``make test-tb-rates-short`` (256-sample pings, commit
-6891bdb) are given below. On these pings the 41 ms capture spans every ping
+The short cases of CI (``rates_short_1400`` and ``rates_short_1400_280``)
+arm no snapshot, because its 41 ms of capture made the short run take 30
+minutes instead of 5. The figures below come from the short cases with a
+snapshot armed, on commit 6891bdb, before that was turned off. On these pings the 41 ms capture spans every ping
 period, so each period carries about 25 MB/s of client 2 and its load rises
 by that much. The 1 ms peak and the row cost rise for the same reason.
 Engine cycles, schedule slack and the lowest record FIFO level at 256
