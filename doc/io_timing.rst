@@ -425,7 +425,7 @@ the seven bits of ``DEL_VALUE``. In the routed netlist the DELAYG is packed
 into the SIOLOGIC of its pin, which carries ``DELAY.DEL_VALUE`` as 39, and
 the textual configuration sets ``IOLOGICA.DELAY.DEL_VALUE`` or
 ``IOLOGICB.DELAY.DEL_VALUE`` to ``0100111`` in the pin's PICT tile, as the
-``make pnr`` run of seed 3 on commit 7b88ac6 shows for all five pins. The
+``make pnr`` run of seed 3 on commit 28ad6db shows for all five pins. The
 delay of a tap is not in the database, so the 25 ps of the link budget is
 assumed here too, and the tap step is the first figure to check against
 the device data sheet. If the board shows Δ outside the window, set

@@ -700,9 +700,10 @@ beams) and 2 (256 beams) must equal the model's, with its header and fan
 headers, and no other volume may be sent. Read through the pins after the
 stop, ``COUNT_ABANDONED`` must be 1, ``COUNT_UNDERFLOW``,
 ``COUNT_NOT_LOADED`` and ``COUNT_DROPPED`` 0, and ``VOLUME_NUMBER`` 2.
-The run of ``make test-tb-widths`` on commit c781abe gave 292 passed, 0
+The run of ``make test-tb-widths`` on the RTL of commit 8ad2077, with the
+case and script of commit c49c6a8, gave 292 passed, 0
 failed in 2,415 s of wall time, every outcome of the table above as
-stated. The run before it, on commit 4d1abe2, read ``VOLUME_NUMBER`` while
+stated. The run before it, with the script of commit 29958b1, read ``VOLUME_NUMBER`` while
 volume 2 was still being sent and let two pings too many fire after the
 restart, so its script now polls ``VOLUME_NUMBER`` and stops after ping 25.
 
@@ -1106,7 +1107,7 @@ snapshot, so it is the total of every client.
 The short cases of CI (``rates_short_1400`` and ``rates_short_1400_280``)
 arm no snapshot, because its 41 ms of capture made the short run take 30
 minutes instead of 5. The figures below come from the short cases with a
-snapshot armed, on commit 6891bdb, before that was turned off. On these pings the 41 ms capture spans every ping
+snapshot armed, on commit ff3bbe9, before that was turned off. On these pings the 41 ms capture spans every ping
 period, so each period carries about 25 MB/s of client 2 and its load rises
 by that much. The 1 ms peak and the row cost rise for the same reason.
 Engine cycles, schedule slack and the lowest record FIFO level at 256
@@ -1316,7 +1317,7 @@ Transmit domain                tx         68 MHz      148.3 MHz    ``make ooc-tx
 
 These figures come from the units' own targets on the RTL of commit
 8ad2077, each run once, except the two beam path rows, which come from
-``make ooc-beam`` on commit c4c3862. A placement of the same netlist can
+``make ooc-beam`` on commit dd5d0d6. A placement of the same netlist can
 move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
 read-side hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
