@@ -37,8 +37,8 @@ cases-host:
 
 synth-host:
 	@mkdir -p $(HOST_BUILD)
-	yosys -q -l $(HOST_BUILD)/synth_host_port.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(HOST_RTL) --top host_port; hierarchy -check -top host_port; \
+	yosys -q -l $(HOST_BUILD)/synth_host_port.log -p "read_slang --empty-blackboxes \
+	  -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(HOST_RTL) --top host_port; hierarchy -check -top host_port; \
 	  synth_ecp5 -top host_port -json $(HOST_BUILD)/host_port.json; tee -q -o $(HOST_BUILD)/host_port.stat stat"
 	yosys -q -l $(HOST_BUILD)/synth_register_file.log -p "read_slang $(HOST_RTL) --top register_file; \
 	  synth_ecp5 -top register_file -json $(HOST_BUILD)/register_file.json; \
