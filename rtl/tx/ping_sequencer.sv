@@ -49,11 +49,16 @@ module ping_sequencer
   assign sample_level = !stave_tick[4];
 
   // Bring the registers over, refreshed all the time
+  // The offer is taken low in reset rather than tied high, which changes
+  // nothing outside reset. Tied high, the crossing's pending flag is a bare
+  // reset release flop, and synthesis merges it with every such flop of the
+  // core domain, so the load enable of the held word reads a flop placed
+  // beside another unit.
   logic [SETTINGS_BITS-1:0] settings_bits;
   logic                     settings_valid;
 
   bus_sync #(.WIDTH(SETTINGS_BITS)) settings_sync (
-    .src_clk(core_clk), .src_reset(core_reset), .src_valid(1'b1),
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(!core_reset),
     .src_data({settings.run, settings.ping_samples, settings.pulse_cycles, settings.sector_order}),
     .src_busy(),
     .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(settings_valid), .dst_data(settings_bits)

@@ -7,6 +7,7 @@ import sys
 
 LEVEL_MAX = 1_587_200
 LEVEL_NET = "limiter.on_level"
+SETTINGS_PENDING = "sequencer.settings_sync.pending"
 
 passed = 0
 failed = 0
@@ -59,6 +60,20 @@ def main():
     report(not resets, "no reset reaches the level", "bits %s" % resets if resets else "")
     global_reset = [index for index, cell in drivers.items() if cell["parameters"].get("GSR") != "DISABLED"]
     report(not global_reset, "global set/reset disabled on the level")
+
+    # Check that the settings crossing keeps a pending flag of its own
+    # A bare reset release flop here merges with the settled flag of every
+    # core side crossing and is placed away from the held word.
+    pending = next((net["bits"][0] for name, net in module["netnames"].items() if name == SETTINGS_PENDING), None)
+    flop = next((cell for cell in module["cells"].values()
+                 if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] == pending), None)
+    report(flop is not None, "settings pending flag is a flip-flop", SETTINGS_PENDING)
+    if flop is not None:
+        shared = sorted(name for name, net in module["netnames"].items()
+                        if pending in net["bits"] and name.endswith(".settled"))
+        constant = all(not isinstance(bit, int) for bit in flop["connections"].get("DI", []))
+        report(not shared and not constant, "settings pending flag merged with no settled flag",
+               ", ".join(shared) or ("constant input" if constant else ""))
 
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
