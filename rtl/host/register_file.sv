@@ -174,7 +174,7 @@ module register_file
   // in the identify step, and the check step sees only the registered
   // identifier. A decode in the accept step would hang behind the routing
   // from the command processor.
-  register_id_t address_id, register_id;
+  register_id_t address_id;
   logic         is_delay, is_counter, table_hit, table_address;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
@@ -263,31 +263,26 @@ module register_file
   end
 
   // Read values in groups, each registered in the decode step and all of
-  // them merged in the access step
+  // them merged in the access step. Every group selects with flags set in
+  // the check step, which also hold the read qualifier, because a decode of
+  // the register identifier here drives too many loads to settle in one
+  // cycle.
+  localparam int SETTINGS = 14;
+
+  logic [SETTINGS-1:0] setting_select;
+  logic [31:0]         setting_value [SETTINGS];
+
+  assign setting_value = '{ID_VALUE, VERSION, {19'h0, domain_reset, 7'h0, run}, {16'h0, ping_samples},
+                           {23'h0, pulse_cycles}, {8'h0, sector_order}, {19'h0, bin_count},
+                           {26'h0, detect_shift}, {16'h0, mac_address[47:32]}, mac_address[31:0],
+                           ip_address, {16'h0, data_port}, {16'h0, snap_start}, {16'h0, volume_pace}};
+
   always_comb begin
     setting_rdata = '0;
-    case (register_id)
-      ID_ID:            setting_rdata = ID_VALUE;
-      ID_VERSION:       setting_rdata = VERSION;
-      ID_CONTROL:       setting_rdata = {19'h0, domain_reset, 7'h0, run};
-      ID_PING_SAMPLES:  setting_rdata = {16'h0, ping_samples};
-      ID_PULSE_CYCLES:  setting_rdata = {23'h0, pulse_cycles};
-      ID_SECTOR_ORDER:  setting_rdata = {8'h0, sector_order};
-      ID_BINS:          setting_rdata = {19'h0, bin_count};
-      ID_DETECT_SHIFT:  setting_rdata = {26'h0, detect_shift};
-      ID_MAC_HIGH:      setting_rdata = {16'h0, mac_address[47:32]};
-      ID_MAC_LOW:       setting_rdata = mac_address[31:0];
-      ID_IP_ADDRESS:    setting_rdata = ip_address;
-      ID_DATA_PORT:     setting_rdata = {16'h0, data_port};
-      ID_SNAP_START:    setting_rdata = {16'h0, snap_start};
-      ID_VOLUME_PACE:   setting_rdata = {16'h0, volume_pace};
-      default:          setting_rdata = 32'h0;
-    endcase
+    for (int k = 0; k < SETTINGS; k++)
+      if (setting_select[k]) setting_rdata |= setting_value[k];
   end
 
-  // Select the status group from flags set in the check step, which also
-  // hold the read qualifier. A decode of the register identifier here
-  // drives too many loads to settle in one cycle.
   logic [5:0] status_select;
 
   always_comb begin
@@ -348,67 +343,84 @@ module register_file
     endcase
   endfunction
 
-  // Value checks, the table access and the decoded register, registered in
-  // the check step. The decode step then meets no compare of the register
-  // identifier on its way to the write status and the write target.
-  logic              upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, shift_bad, delay_bad;
-  logic [2:0]        write_status;
-  logic [CHECKS-1:0] value_check;
-  logic              address_bad;
-  target_t           write_candidate;
-  logic              value_bad;
+  // Value checks of the write data, registered in the identify step while
+  // the address is decoded. The check step masks them with the checks of
+  // the decoded register, so the decode step forms the write status from
+  // nine registered flags.
+  logic upper_clear, control_bad, ping_bad, pulse_bad, sector_bad, bins_bad, bins_long, shift_bad, delay_bad;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      register_id         <= ID_NONE;
-      value_check         <= '0;
-      address_bad         <= 1'b0;
-      write_candidate     <= TARGET_NONE;
-      is_delay            <= 1'b0;
-      is_counter          <= 1'b0;
-      table_hit           <= 1'b0;
-      status_select       <= '0;
-      table_read_request  <= 1'b0;
       upper_clear <= 1'b0;
       control_bad <= 1'b0;
       ping_bad    <= 1'b0;
       pulse_bad   <= 1'b0;
       sector_bad  <= 1'b0;
       bins_bad    <= 1'b0;
+      bins_long   <= 1'b0;
       shift_bad   <= 1'b0;
       delay_bad   <= 1'b0;
-    end else if (state == CHECK) begin
-      register_id         <= address_id;
-      value_check         <= check_of(address_id);
-      address_bad         <= !writable_id(address_id);
-      write_candidate     <= target_of(address_id);
-      is_delay            <= address_id == ID_DELAY;
-      is_counter          <= address_id == ID_COUNTER;
-      table_hit           <= address_id == ID_WEIGHT || address_id == ID_DELAY;
-      status_select       <= {6{!access_write}} & {address_id == ID_VOLUME_NUMBER, address_id == ID_PING_NUMBER,
-                                                   address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
-                                                   address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
-      table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
+    end else if (state == IDENTIFY) begin
       upper_clear <= access_data[31:16] == 16'h0;
       control_bad <= (access_data & ~32'h0000_1F01) != 0;
       ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
       pulse_bad   <= access_data < 32'(MIN_PULSE_CYCLES) || access_data > 32'(MAX_PULSE_CYCLES);
       sector_bad  <= access_data[31:24] != 8'h0;
-      bins_bad    <= access_data < 32'(MIN_BINS) || access_data > 32'(MAX_BINS) || access_data[0]
-                     || {access_data[15:0], 2'b00} > {2'b00, ping_samples};
+      bins_bad    <= access_data < 32'(MIN_BINS) || access_data > 32'(MAX_BINS) || access_data[0];
+      bins_long   <= {access_data[15:0], 2'b00} > {2'b00, ping_samples};
       shift_bad   <= access_data > 32'd63;
       delay_bad   <= access_data > 32'd4095;
     end
   end
 
-  assign value_bad = (value_check & {delay_bad, !upper_clear, shift_bad, bins_bad,
-                                     sector_bad, pulse_bad, ping_bad, control_bad}) != '0;
+  // Failed checks, read selects and the table access, registered in the
+  // check step
+  logic              address_bad, write_allowed;
+  logic [CHECKS-1:0] value_fault;
+  logic [2:0]        write_status;
+  target_t           write_candidate;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      address_bad         <= 1'b0;
+      value_fault         <= '0;
+      write_candidate     <= TARGET_NONE;
+      is_delay            <= 1'b0;
+      is_counter          <= 1'b0;
+      table_hit           <= 1'b0;
+      setting_select      <= '0;
+      status_select       <= '0;
+      table_read_request  <= 1'b0;
+    end else if (state == CHECK) begin
+      address_bad         <= access_write && !writable_id(address_id);
+      value_fault         <= {CHECKS{access_write}} & check_of(address_id)
+                             & {delay_bad, !upper_clear, shift_bad, bins_bad || bins_long, sector_bad, pulse_bad, ping_bad,
+                                control_bad};
+      write_candidate     <= target_of(address_id);
+      is_delay            <= address_id == ID_DELAY;
+      is_counter          <= address_id == ID_COUNTER;
+      table_hit           <= address_id == ID_WEIGHT || address_id == ID_DELAY;
+      setting_select      <= {SETTINGS{!access_write}} & {address_id == ID_VOLUME_PACE, address_id == ID_SNAP_START,
+                                                         address_id == ID_DATA_PORT, address_id == ID_IP_ADDRESS,
+                                                         address_id == ID_MAC_LOW, address_id == ID_MAC_HIGH,
+                                                         address_id == ID_DETECT_SHIFT, address_id == ID_BINS,
+                                                         address_id == ID_SECTOR_ORDER, address_id == ID_PULSE_CYCLES,
+                                                         address_id == ID_PING_SAMPLES, address_id == ID_CONTROL,
+                                                         address_id == ID_VERSION, address_id == ID_ID};
+      status_select       <= {6{!access_write}} & {address_id == ID_VOLUME_NUMBER, address_id == ID_PING_NUMBER,
+                                                   address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
+                                                   address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
+      table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
+    end
+  end
 
   always_comb begin
-    if (address_bad)    write_status = STATUS_BAD_ADDRESS;
-    else if (value_bad) write_status = STATUS_BAD_VALUE;
-    else                write_status = STATUS_OK;
+    if (address_bad)            write_status = STATUS_BAD_ADDRESS;
+    else if (value_fault != '0) write_status = STATUS_BAD_VALUE;
+    else                        write_status = STATUS_OK;
   end
+
+  assign write_allowed = access_write && write_status == STATUS_OK;
 
   // Table sweeps: a write to a table marks it, and a marked table is sent
   // whole through its port. A write during a sweep marks it again, so the
@@ -594,17 +606,16 @@ module register_file
         end
 
         DECODE: begin
-          setting_read          <= access_write ? 32'h0 : setting_rdata;
+          setting_read          <= setting_rdata;
           status_read           <= status_rdata;
           counter_read          <= (is_counter && !access_write)
                                    ? {counter[counter_index_high][31:16], counter[counter_index_low][15:0]} : 32'h0;
-          access_status         <= access_write ? write_status : STATUS_OK;
-          bus_table_write       <= table_hit && access_write && write_status == STATUS_OK;
+          access_status         <= write_status;
+          bus_table_write       <= table_hit && write_allowed;
           for (int i = 0; i < COUNTERS; i++)
             counter_clear_select[i] <= is_counter && access_write && counter_index == 4'(i);
           delay_target          <= is_delay;
-          if (access_write && write_status == STATUS_OK) write_target <= write_candidate;
-          else                                           write_target <= TARGET_NONE;
+          write_target          <= write_allowed ? write_candidate : TARGET_NONE;
           state <= ACCESS;
         end
 
