@@ -615,7 +615,8 @@ module register_file
           for (int i = 0; i < COUNTERS; i++)
             counter_clear_select[i] <= is_counter && access_write && counter_index == 4'(i);
           delay_target          <= is_delay;
-          write_target          <= write_allowed ? write_candidate : TARGET_NONE;
+          if (write_allowed) write_target <= write_candidate;
+          else               write_target <= TARGET_NONE;
           state <= ACCESS;
         end
 
