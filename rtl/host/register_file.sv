@@ -138,14 +138,11 @@ module register_file
     ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT
   } register_id_t;
 
-  // Every scalar register and counter sits in the first 256 bytes
-  function automatic register_id_t decode(input logic [15:0] address);
-    if (address[1:0] != 2'b00) return ID_NONE;
-    if (address[15:8] == 8'h01) return ID_WEIGHT;
-    if (address[15:9] == 7'b0000_010) return ID_DELAY;
-    if (address[15:8] != 8'h00) return ID_NONE;
-    if (address[7:6] == REG_COUNT_FIRST[7:6] && address[5:2] < 4'(COUNTERS)) return ID_COUNTER;
-    case ({8'h00, address[7:0]})
+  // Every scalar register and counter sits in the first 256 bytes, so the
+  // word offset alone names one of them
+  function automatic register_id_t decode_offset(input logic [7:2] offset);
+    if (offset[7:6] == REG_COUNT_FIRST[7:6] && offset[5:2] < 4'(COUNTERS)) return ID_COUNTER;
+    case ({8'h00, offset, 2'b00})
       REG_ID:            return ID_ID;
       REG_VERSION:       return ID_VERSION;
       REG_STATUS:        return ID_STATUS;
@@ -170,11 +167,12 @@ module register_file
     endcase
   endfunction
 
-  // The bus lands in registers in the accept step, the address is decoded
-  // in the identify step, and the check step sees only the registered
-  // identifier. A decode in the accept step would hang behind the routing
-  // from the command processor.
-  register_id_t address_id;
+  // The bus lands in registers in the accept step, and the identify step
+  // decodes the word offset and the page apart. The check step joins them,
+  // so neither step has more than the depth of one compare. A decode in the
+  // accept step would hang behind the routing from the command processor.
+  register_id_t offset_id, address_id;
+  logic         page_scalar, page_weight, page_delay;
   logic         is_delay, is_counter, table_hit, table_address;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
@@ -183,6 +181,13 @@ module register_file
   assign table_address = access_address[1:0] == 2'b00
                          && (access_address[15:8] == 8'h01 || access_address[15:9] == 7'b0000_010);
   assign counter_index = access_address[5:2];
+
+  always_comb begin
+    if (page_scalar)      address_id = offset_id;
+    else if (page_weight) address_id = ID_WEIGHT;
+    else if (page_delay)  address_id = ID_DELAY;
+    else                  address_id = ID_NONE;
+  end
 
   // Copy the counter index for each half of the counter read mux, because
   // a single copy drives more than 160 loads per bit
@@ -540,7 +545,10 @@ module register_file
       init_done       <= 1'b0;
       access_write    <= 1'b0;
       access_address  <= '0;
-      address_id      <= ID_NONE;
+      offset_id       <= ID_NONE;
+      page_scalar     <= 1'b0;
+      page_weight     <= 1'b0;
+      page_delay      <= 1'b0;
       access_data     <= '0;
       access_status   <= STATUS_OK;
       write_target          <= TARGET_NONE;
@@ -599,7 +607,10 @@ module register_file
         end
 
         IDENTIFY: begin
-          address_id          <= decode(access_address);
+          offset_id           <= decode_offset(access_address[7:2]);
+          page_scalar         <= access_address[15:8] == 8'h00 && access_address[1:0] == 2'b00;
+          page_weight         <= access_address[15:8] == 8'h01 && access_address[1:0] == 2'b00;
+          page_delay          <= access_address[15:9] == 7'b0000_010 && access_address[1:0] == 2'b00;
           table_index_decoded <= table_index;
           bus_table_read      <= !access_write && table_address;
           state               <= CHECK;
