@@ -280,8 +280,10 @@ module host_port
   assign address_core = {destination_valid, destination_mac, destination_ip,
                          config_in.mac_address, config_in.ip_address, config_in.data_port};
 
+  // Offered low in reset, not tied high, so that its pending flag is not
+  // merged with the reset release flops of other units
   bus_sync #(.WIDTH(ADDRESS_BITS)) address_cross (
-    .src_clk(core_clk), .src_reset(core_reset), .src_valid(1'b1), .src_data(address_core), .src_busy(),
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(!core_reset), .src_data(address_core), .src_busy(),
     .dst_clk(eth_tx_clk), .dst_reset(tx_hold_eth), .dst_valid(),
     .dst_data({destination_valid_tx, destination_mac_tx, destination_ip_tx,
                station_mac_tx, station_ip_tx, data_port_tx})
