@@ -389,6 +389,8 @@ module volume_merger
   logic        layer_empty;
   logic [15:0] pass_weight;
   logic [8:0]  pass_received;
+  logic        pass_at_end;
+  logic        pass_near_end;
   logic [8:0]  step;
   logic [2:0]  drain;
   logic [15:0] first_ping;
@@ -728,6 +730,8 @@ module volume_merger
       layer_empty     <= 1'b0;
       pass_weight     <= '0;
       pass_received   <= '0;
+      pass_at_end     <= 1'b1;
+      pass_near_end   <= 1'b0;
       step            <= '0;
       drain           <= '0;
       first_ping      <= '0;
@@ -752,6 +756,14 @@ module volume_merger
       load_request <= 1'b0;
       if (drain != 0) drain <= drain - 1'b1;
       if (rd_valid) word_count <= word_count + 1'b1;
+
+      // Compare the received count a word ahead. The read data valid arrives
+      // from the arbiter at a high fan-out, so it only selects between the
+      // two flags and never passes through the adder and compare.
+      if ((state == PASS_ASK || state == PASS_WAIT) && rd_valid) begin
+        pass_at_end   <= pass_near_end;
+        pass_near_end <= pass_received + 9'd2 == pair_words;
+      end
 
       unique case (state)
         IDLE: begin
@@ -833,6 +845,8 @@ module volume_merger
             sector        <= seek_sector;
             pass_weight   <= layer_weight[seek_sector];
             pass_received <= '0;
+            pass_at_end   <= pair_words == 9'd0;
+            pass_near_end <= pair_words == 9'd1;
             word_count    <= '0;
             state         <= PASS_ASK;
           end else begin
@@ -849,7 +863,7 @@ module volume_merger
 
         PASS_WAIT: begin
           if (rd_valid) pass_received <= pass_received + 1'b1;
-          if (pass_received + 9'(rd_valid) == pair_words) begin
+          if (rd_valid ? pass_near_end : pass_at_end) begin
             first_pass <= 1'b0;
             sector     <= sector + 1'b1;
             if (sector == 3'd7) state <= PAIR_DRAIN;
