@@ -70,8 +70,10 @@ module sdram_arbiter
   logic [CLIENTS-1:0]        open_write;
   logic [CLIENTS-1:0][23:0]  open_address;
   logic [CLIENTS-1:0][8:0]   open_remaining;
-  logic [CLIENTS-1:0]        data_waiting;
   logic [CLIENTS-1:0]        in_flight;
+  logic [CLIENTS-1:0]        open_next;
+  logic [CLIENTS-1:0]        open_write_next;
+  logic [CLIENTS-1:0]        in_flight_next;
   logic [CLIENTS-1:0][11:0]  waited;
   logic [CLIENTS-1:0]        overdue;
   logic [CLIENTS-1:0]        overdue_from;
@@ -256,8 +258,6 @@ module sdram_arbiter
   logic [CLIENTS-1:0] overdue_turn;
 
   always_comb begin
-    for (int k = 0; k < CLIENTS; k++)
-      eligible[k] = open[k] && !in_flight[k] && (!open_write[k] || data_waiting[k]);
     overdue_asking = eligible & overdue;
     overdue_turn   = overdue_asking & overdue_from;
 
@@ -403,14 +403,36 @@ module sdram_arbiter
       step[k] = (taken && !chunk_write && chunk_select[k]) ? chunk_length : CHUNK_BITS'(1);
   end
 
+  // Form the next request state, from which the eligible flags are
+  // registered. The grant then starts at those flags, not at the open
+  // request, whose register is placed near the client that reads req_ready.
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      open_next[k]       = open[k];
+      open_write_next[k] = open_write[k];
+      if (req_valid[k] && req_ready[k]) begin
+        open_next[k]       = 1'b1;
+        open_write_next[k] = req_write[k];
+      end else if (((taken && !chunk_write && chunk_select[k]) || pop[k])
+                   && open_remaining[k] == 9'(step[k])) begin
+        open_next[k] = 1'b0;
+      end
+
+      // A write chunk holds its client until it ends
+      in_flight_next[k] = in_flight[k];
+      if (taken && chunk_write && chunk_select[k]) in_flight_next[k] = 1'b1;
+      else if (head_end && head_select[k])         in_flight_next[k] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       open           <= '0;
       open_write     <= '0;
       open_address   <= '0;
       open_remaining <= '0;
-      data_waiting   <= '0;
       in_flight      <= '0;
+      eligible       <= '0;
       waited         <= '0;
       overdue        <= '0;
       overdue_from   <= '1;
@@ -421,23 +443,21 @@ module sdram_arbiter
       taken_last   <= taken;
       beat_last    <= transfer;
       beat_client  <= head_client;
-      data_waiting <= wr_valid;
+      open       <= open_next;
+      open_write <= open_write_next;
+      in_flight  <= in_flight_next;
+
+      // A write client asks once wr_valid has been high for a cycle
+      eligible <= open_next & ~in_flight_next & (~open_write_next | wr_valid);
 
       for (int k = 0; k < CLIENTS; k++) begin
         if (req_valid[k] && req_ready[k]) begin
-          open[k]           <= 1'b1;
-          open_write[k]     <= req_write[k];
           open_address[k]   <= req_address[k];
           open_remaining[k] <= req_length[k];
         end else if ((taken && !chunk_write && chunk_select[k]) || pop[k]) begin
-          open_address[k]      <= column_step(open_address[k], step[k]);
-          open_remaining[k]    <= open_remaining[k] - 9'(step[k]);
-          if (open_remaining[k] == 9'(step[k])) open[k] <= 1'b0;
+          open_address[k]   <= column_step(open_address[k], step[k]);
+          open_remaining[k] <= open_remaining[k] - 9'(step[k]);
         end
-
-        // A write chunk holds its client until it ends
-        if (taken && chunk_write && chunk_select[k]) in_flight[k] <= 1'b1;
-        else if (head_end && head_select[k])         in_flight[k] <= 1'b0;
 
         // Age a waiting client until it is served
         if (taken && chunk_select[k]) begin
