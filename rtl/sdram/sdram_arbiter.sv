@@ -74,9 +74,14 @@ module sdram_arbiter
   logic [CLIENTS-1:0]        open_next;
   logic [CLIENTS-1:0]        open_write_next;
   logic [CLIENTS-1:0]        in_flight_next;
+  logic [CLIENTS-1:0]        eligible_next;
   logic [CLIENTS-1:0][11:0]  waited;
   logic [CLIENTS-1:0]        overdue;
   logic [CLIENTS-1:0]        overdue_from;
+  logic [CLIENTS-1:0]        overdue_next;
+  logic [CLIENTS-1:0]        overdue_from_next;
+  logic [CLIENTS-1:0]        overdue_asking;
+  logic [CLIENTS-1:0]        overdue_turn;
   logic [CLIENTS-1:0]        eligible;
 
   logic signed [CREDIT_BITS-1:0] table_credit;
@@ -254,24 +259,28 @@ module sdram_arbiter
     return first;
   endfunction
 
-  logic [CLIENTS-1:0] overdue_asking;
-  logic [CLIENTS-1:0] overdue_turn;
+  // Form the grant as one sum of terms rather than a chain of choices. The
+  // overdue clients in turn are a subset of the overdue ones, so an empty
+  // set of overdue clients also means that no client is in turn.
+  logic               shares_first;
+  logic [CLIENTS-1:0] turn_first;
+  logic [CLIENTS-1:0] asking_first;
+  logic [CLIENTS-1:0] eligible_first;
 
   always_comb begin
-    overdue_asking = eligible & overdue;
-    overdue_turn   = overdue_asking & overdue_from;
+    shares_first   = (eligible[CLIENT_TABLE] && table_has_credit)
+                     || (eligible[CLIENT_SNAP_IN] && snapshot_has_credit);
+    turn_first     = lowest(overdue_turn);
+    asking_first   = lowest(overdue_asking);
+    eligible_first = lowest(eligible);
 
-    grant = '0;
+    for (int k = 0; k < CLIENTS; k++)
+      grant[k] = !shares_first && (turn_first[k] || (overdue_turn == 0 && asking_first[k])
+                                   || (overdue_asking == 0 && eligible_first[k]));
     if (eligible[CLIENT_TABLE] && table_has_credit)
       grant[CLIENT_TABLE] = 1'b1;
     else if (eligible[CLIENT_SNAP_IN] && snapshot_has_credit)
       grant[CLIENT_SNAP_IN] = 1'b1;
-    else if (overdue_turn != 0)
-      grant = lowest(overdue_turn);
-    else if (overdue_asking != 0)
-      grant = lowest(overdue_asking);
-    else
-      grant = lowest(eligible);
   end
 
   // Register the grant, then the offer from it. The offer is withheld for two
@@ -413,15 +422,38 @@ module sdram_arbiter
       if (req_valid[k] && req_ready[k]) begin
         open_next[k]       = 1'b1;
         open_write_next[k] = req_write[k];
-      end else if (((taken && !chunk_write && chunk_select[k]) || pop[k])
-                   && open_remaining[k] == 9'(step[k])) begin
-        open_next[k] = 1'b0;
+      end else if (taken && !chunk_write && chunk_select[k]) begin
+        if (open_remaining[k] == 9'(chunk_length)) open_next[k] = 1'b0;
+      end else if (pop[k]) begin
+        if (open_remaining[k] == 9'd1) open_next[k] = 1'b0;
       end
 
       // A write chunk holds its client until it ends
       in_flight_next[k] = in_flight[k];
       if (taken && chunk_write && chunk_select[k]) in_flight_next[k] = 1'b1;
       else if (head_end && head_select[k])         in_flight_next[k] = 1'b0;
+
+      // A write client asks once wr_valid has been high for a cycle
+      eligible_next[k] = open_next[k] && !in_flight_next[k] && (!open_write_next[k] || wr_valid[k]);
+    end
+  end
+
+  // Form the next overdue state, registered beside the eligible flags so
+  // that the grant reads the overdue requests from registers alone
+  always_comb begin
+    for (int k = 0; k < CLIENTS; k++) begin
+      overdue_next[k] = overdue[k];
+      if (taken && chunk_select[k])        overdue_next[k] = 1'b0;
+      else if (eligible[k] && !overdue[k]) overdue_next[k] = waited[k] >= 12'(WAIT_LIMIT - 1);
+      else if (!open[k])                   overdue_next[k] = 1'b0;
+    end
+
+    // Serve the overdue in turn, starting after the one just served
+    overdue_from_next = overdue_from;
+    if (taken && (overdue & chunk_select) != 0) begin
+      for (int k = 0; k < CLIENTS; k++)
+        overdue_from_next[k] = (chunk_select & CLIENTS'((1 << k) - 1)) != 0;
+      if (chunk_select[CLIENTS-1]) overdue_from_next = '1;
     end
   end
 
@@ -436,6 +468,8 @@ module sdram_arbiter
       waited         <= '0;
       overdue        <= '0;
       overdue_from   <= '1;
+      overdue_asking <= '0;
+      overdue_turn   <= '0;
       taken_last     <= 1'b0;
       beat_last      <= 1'b0;
       beat_client    <= '0;
@@ -447,8 +481,11 @@ module sdram_arbiter
       open_write <= open_write_next;
       in_flight  <= in_flight_next;
 
-      // A write client asks once wr_valid has been high for a cycle
-      eligible <= open_next & ~in_flight_next & (~open_write_next | wr_valid);
+      eligible       <= eligible_next;
+      overdue        <= overdue_next;
+      overdue_from   <= overdue_from_next;
+      overdue_asking <= eligible_next & overdue_next;
+      overdue_turn   <= eligible_next & overdue_next & overdue_from_next;
 
       for (int k = 0; k < CLIENTS; k++) begin
         if (req_valid[k] && req_ready[k]) begin
@@ -460,23 +497,9 @@ module sdram_arbiter
         end
 
         // Age a waiting client until it is served
-        if (taken && chunk_select[k]) begin
-          waited[k]  <= '0;
-          overdue[k] <= 1'b0;
-        end else if (eligible[k] && !overdue[k]) begin
-          waited[k]  <= waited[k] + 1'b1;
-          overdue[k] <= waited[k] >= 12'(WAIT_LIMIT - 1);
-        end else if (!open[k]) begin
-          waited[k]  <= '0;
-          overdue[k] <= 1'b0;
-        end
-      end
-
-      // Serve the overdue in turn, starting after the one just served
-      if (taken && (overdue & chunk_select) != 0) begin
-        for (int k = 0; k < CLIENTS; k++)
-          overdue_from[k] <= (chunk_select & CLIENTS'((1 << k) - 1)) != 0;
-        if (chunk_select[CLIENTS-1]) overdue_from <= '1;
+        if (taken && chunk_select[k])           waited[k] <= '0;
+        else if (eligible[k] && !overdue[k])    waited[k] <= waited[k] + 1'b1;
+        else if (!open[k])                      waited[k] <= '0;
       end
     end
   end

@@ -209,6 +209,8 @@ module tb_sdram;
   // ahead must equal the expressions on the state they stand for, in every cycle
   int   ahead_errors = 0;
   int   prepare_cycles = 0;
+  int   overdue_cycles = 0;
+  logic [CLIENTS-1:0] wr_valid_seen = '0;
 
   task automatic expect_ahead(input bit registered, input bit expected);
     if (registered != expected) ahead_errors++;
@@ -230,6 +232,10 @@ module tb_sdram;
         expect_ahead(controller.queued_match[i], controller.bank_row[i] == controller.queued_row);
       end
       expect_ahead(arbiter.write_valid, (arbiter.head_select & arbiter.skid_any) != 0);
+      expect_ahead(arbiter.eligible == (arbiter.open & ~arbiter.in_flight & (~arbiter.open_write | wr_valid_seen)), 1'b1);
+      expect_ahead(arbiter.overdue_asking == (arbiter.eligible & arbiter.overdue), 1'b1);
+      expect_ahead(arbiter.overdue_turn == (arbiter.overdue_asking & arbiter.overdue_from), 1'b1);
+      if (arbiter.overdue_asking != 0) overdue_cycles++;
       expect_ahead(controller.wait_done, controller.wait_count == 0);
       expect_ahead(controller.first_beat, controller.beat == 0);
       expect_ahead(controller.initializing, controller.state inside {controller.INIT_WAITING,
@@ -250,6 +256,7 @@ module tb_sdram;
                      && (!controller.current_write || controller.turn_wait == 0));
       end
     end
+    wr_valid_seen <= reset ? '0 : wr_valid;
   end
 
   // Cycle count, and the cycles of the last commands, for the latency checks
@@ -619,7 +626,8 @@ module tb_sdram;
     check("command timing across the reset meets the model", chip.errors == errors_before,
           $sformatf("%0d new errors", chip.errors - errors_before));
     check("registered conditions equal their expressions", ahead_errors == 0 && prepare_cycles > 10000,
-          $sformatf("%0d differences, %0d cycles in PREPARE", ahead_errors, prepare_cycles));
+          $sformatf("%0d differences, %0d cycles in PREPARE, %0d with an overdue client", ahead_errors,
+                    prepare_cycles, overdue_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
