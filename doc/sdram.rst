@@ -108,7 +108,10 @@ after its first, so a slow client never holds the memory.
 Every path between a client, the arbiter and the controller starts and ends
 in a register of one of them, and no path crosses more than one unit
 boundary. The arbiter keeps each request in registers and grants from those
-registers. The grant is registered, and the chunk offered to the controller
+registers. The flags that the grant reads (eligible, overdue, overdue in
+turn) are registered from the next request state, so the grant never starts
+at the open-request register, which drives ``req_ready`` and is placed near
+its client. The grant is registered, and the chunk offered to the controller
 is registered again from it. The controller takes the offer into a one-chunk
 buffer while the current chunk runs, so the arbitration latency is hidden
 behind the running chunk. Write data passes through a two-word skid buffer
