@@ -76,6 +76,19 @@ module datagram_sender
     if (buffer_state == FILLING) payload_ready[fill_source] = 1'b1;
   end
 
+  // Size up each source's payload before the pick, so the source choice
+  // only selects between finished values. The choice starts at the valid
+  // of another unit and would otherwise pass through both adders.
+  logic [1:0][8:0] source_last_pointer;
+  logic [1:0]      source_bad;
+
+  always_comb begin
+    for (int source = 0; source < 2; source++) begin
+      source_last_pointer[source] = 9'((payload_length[source] + 16'd3) >> 2) + 9'(HEADER_WORDS - 1);
+      source_bad[source]          = payload_length[source] > 16'(MAX_UDP_PAYLOAD) || payload_length[source] == 16'd0;
+    end
+  end
+
   // Header sum without the identification, in registered steps while the
   // buffer settles
   logic [15:0] ip_identifier;
@@ -190,8 +203,8 @@ module datagram_sender
             last_source   <= pick;
             write_pointer <= 9'(HEADER_WORDS);
             held_length   <= payload_length[pick];
-            last_pointer  <= 9'((payload_length[pick] + 16'd3) >> 2) + 9'(HEADER_WORDS - 1);
-            fill_bad      <= payload_length[pick] > 16'(MAX_UDP_PAYLOAD) || payload_length[pick] == 16'd0;
+            last_pointer  <= source_last_pointer[pick];
+            fill_bad      <= source_bad[pick];
           end
         end
 
