@@ -85,6 +85,13 @@ frame, or any change of a lane's lock, starts the alignment again and is
 counted in ``COUNT_REALIGN``. A frame with a bad CRC keeps its place, its
 eight samples are zeroed and ``stave_error`` is set.
 
+The pop decision is taken from checks over all eight lanes that are
+registered a cycle behind the registered lane heads, so they lag the FIFOs
+by two cycles and both cycles after any pop are masked. A frame therefore
+leaves the aligner one core cycle later than a decision on the lane heads
+alone would allow. Range zero does not move, because the mark travels with
+its frame and the down-converter takes its phase from the marked frame.
+
 Every lane toggles a line on each good frame for the link watchdog, and a
 free-running divider of the link clock, which has no reset, tells the
 watchdog that the clock runs.

@@ -54,15 +54,16 @@ module lane_aligner
   logic [7:0]  head_plain;
   logic [7:0]  head_agreeing;
   logic        heads_agree;
+  logic        frames_ready;
 
   logic [7:0]  over_limit;
   logic [7:0]  stale;
+  logic        pop_last;
   logic        stale_any;
 
   // Register the FIFO heads, which come straight out of block RAM. A head
-  // is stale for one cycle after its lane pops, so no decision uses it then.
-  // Each lane's part of the head check is formed here too, so the decision
-  // over all lanes is a plain AND of flip-flops.
+  // is stale for one cycle after its lane pops, so no lane decision uses it
+  // then. Each lane's part of the head check is formed here too.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       has_frame     <= '0;
@@ -72,7 +73,10 @@ module lane_aligner
       head_marked   <= '0;
       over_limit    <= '0;
       stale         <= '1;
+      pop_last      <= 1'b1;
       stale_any     <= 1'b1;
+      frames_ready  <= 1'b0;
+      heads_agree   <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         has_frame[lane]     <= fifo_valid[lane] && fifo_level[lane] >= 10'd4;
@@ -83,13 +87,19 @@ module lane_aligner
         over_limit[lane]    <= fifo_level[lane] >= 10'(HOLD_LIMIT);
       end
       stale     <= fifo_pop;
-      stale_any <= fifo_pop != 8'h00;
+
+      // Register the checks over all lanes a cycle behind the heads, so the
+      // pop decision starts at flip-flops beside the state machine. They lag
+      // the FIFOs by two cycles, so both cycles after any pop are masked.
+      pop_last     <= fifo_pop != 8'h00;
+      stale_any    <= fifo_pop != 8'h00 || pop_last;
+      frames_ready <= has_frame == 8'hFF;
+
+      // Require the marks at the heads of the good lanes to agree before a
+      // pop, either no lane marked or every good lane marked
+      heads_agree  <= head_plain == 8'hFF || head_agreeing == 8'hFF;
     end
   end
-
-  // Require the marks at the heads of the good lanes to agree before a pop,
-  // either no lane marked or every good lane marked
-  assign heads_agree = head_plain == 8'hFF || head_agreeing == 8'hFF;
 
   // Check the popped frame in two steps, first its mark and echo, then
   // every lane against them. The tags are complete two cycles before the
@@ -148,7 +158,7 @@ module lane_aligner
 
   // Finish a pop before restarting, so the FIFOs stay on frame boundaries
   assign restart_now = (lock_change || restart_pending) && state != A_POP;
-  assign frame_go    = has_frame == 8'hFF && !stale_any && spacing_done;
+  assign frame_go    = frames_ready && !stale_any && spacing_done;
 
   // Count the beats from the last pop word, and stand still on a frame
   // that fails its check. The counter is kept, because synthesis would
