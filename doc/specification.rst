@@ -211,7 +211,9 @@ The detector squares the magnitudes of I and Q with three 12 × 12 products
 each, sharing the multipliers between I and Q on alternate cycles. It sums
 four samples per beam in block RAM, shifts the bin power right by
 ``DETECT_SHIFT`` and saturates it to 16 bits. Beam samples from 32,768 on
-never reach a fan.
+never reach a fan. The shift is registered again beside the shifter, so a
+write of ``DETECT_SHIFT`` reaches the bins two cycles after the register
+changes, one cycle behind the register file's copy.
 
 The fan writer packs two beams into each 32-bit word and queues whole bins
 in a 512-entry FIFO to the sdram domain, beside the ping start and end

@@ -142,9 +142,14 @@ module detector
   // Scale and saturate a complete bin
   logic [50:0] shifted;
   logic        complete;
+  logic [5:0]  shift_amount;
 
+  // Register the shift setting beside the shifter, because the register
+  // file's copy drives 52 loads from across the die. A write of the setting
+  // reaches the bins one cycle later.
   always_ff @(posedge clk) begin
-    shifted  <= bin_sum >> detect_shift;
+    shift_amount <= detect_shift;
+    shifted      <= bin_sum >> shift_amount;
   end
 
   always_ff @(posedge clk or posedge reset) begin
