@@ -225,7 +225,9 @@ and eight spare entries. Otherwise the rest of the ping is dropped, its fan
 is never closed and ``COUNT_DROPPED`` counts the ping once. The room is
 judged from the FIFO level of the cycle before beam 0, held to one entry
 less, because the level can rise by one push in that cycle. The limit
-follows the beam count, which changes only between pings. The sdram side
+follows the beam count, which changes only between pings. Beam 0 also
+decides for its whole bin whether the bin lies inside the fan (``BINS``),
+so the later beams of a bin are pushed without a compare of their index. The sdram side
 discards entries until it has seen a complete start sequence, so a reset of
 either domain in mid-ping cannot write bins without their ping.
 

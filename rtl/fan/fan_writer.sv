@@ -101,7 +101,11 @@ module fan_writer
   // Refused is a push that the FIFO did not take, or a FIFO not ready in a ping
   assign refused   = (core_in_ping || push) && !fifo_ready;
   assign bin_taken  = bin_valid && bin_index < held_bins && !ping_lost;
-  assign data_entry = bin_taken && bin_beam[0] && accept_bin;
+
+  // Push the odd beams on accept_bin alone, which beam 0 clears for a bin
+  // past the fan. Every beam of a bin carries the index of its beam 0, so
+  // the bin compare and its carry chain stay off the entry enables.
+  assign data_entry = bin_valid && bin_beam[0] && accept_bin && !ping_lost;
   assign data_push  = data_entry && fifo_ready;
 
   // Form the next entry and the even value without the FIFO handshake,
@@ -185,7 +189,10 @@ module fan_writer
           end
         end
       end
-      if (bin_taken && !bin_beam[0]) even_value <= bin_value;
+      if (bin_valid && bin_beam == 0 && bin_index >= held_bins) accept_bin <= 1'b0;
+
+      // Keep every even beam, since only a taken odd beam pushes it
+      if (bin_valid && !bin_beam[0]) even_value <= bin_value;
 
       if (bin_ping_end && !ping_lost && !refused) begin
         end_pending <= 1'b1;

@@ -44,6 +44,7 @@ module tb_fan_writer;
   int          claims = 0, closes = 0, overflows = 0;
   int          zero_requests = 0, outside_writes = 0, refused_pushes = 0;
   int          bins_outside_ping = 0;
+  int          pushes_past_fan = 0;
 
   assign req_ready = req_valid && beats_left == 0 && !stalled && ($urandom % 3 == 0);
   assign wr_ready  = beats_left > 0 && wr_valid && ($urandom % 4 != 0);
@@ -71,6 +72,7 @@ module tb_fan_writer;
     if (ping_overflow) overflows++;
     if (dut.push && !dut.fifo_ready) refused_pushes++;
     if (dut.bin_taken && !dut.core_in_ping) bins_outside_ping++;
+    if (dut.data_push && dut.bin_index >= dut.held_bins) pushes_past_fan++;
   end
 
   function automatic logic [15:0] value_of(input int ping, input int beam, input int index);
@@ -214,9 +216,13 @@ module tb_fan_writer;
     check("no write outside the fan after reset", zero_requests == 0 && outside_writes == 0 && refused_pushes == 0,
           $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
 
-    // The entry and even value load without fifo_ready, which holds only
-    // while every bin taken falls inside a ping
+    // The entry loads without fifo_ready, which holds only while every bin
+    // taken falls inside a ping
     check("every bin taken inside a ping", bins_outside_ping == 0, $sformatf("%0d outside", bins_outside_ping));
+
+    // Odd beams push on accept_bin alone, so beam 0 of a bin past the fan
+    // must have closed it
+    check("no bin past the fan pushed", pushes_past_fan == 0, $sformatf("%0d pushed", pushes_past_fan));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
