@@ -40,6 +40,7 @@ module lane_aligner
   logic        spacing_done;
   (* keep *) logic [5:0] beat;
   logic [5:0]  beat_next;
+  logic        beat_first;
   logic        lock_change;
   logic        restart_pending;
   logic        restart_now;
@@ -162,17 +163,24 @@ module lane_aligner
 
   // Count the beats from the last pop word, and stand still on a frame
   // that fails its check. The counter is kept, because synthesis would
-  // otherwise merge its low bit into a lane's copy of it.
+  // otherwise merge its low bit into a lane's copy of it. beat_first is
+  // beat == 0 in every cycle, loaded from the next beat, so the frame check
+  // at the first beat does not wait for a compare of the counter.
   always_comb begin
     beat_next = beat;
-    if (state == A_POP && pop_word == 2'd3)                  beat_next = '0;
-    else if (state == A_EMIT && !(beat == 6'd0 && !frame_ok)) beat_next = beat + 6'd1;
+    if (state == A_POP && pop_word == 2'd3)               beat_next = '0;
+    else if (state == A_EMIT && !(beat_first && !frame_ok)) beat_next = beat + 6'd1;
   end
 
   (* keep *)
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) beat <= '0;
-    else       beat <= beat_next;
+    if (reset) begin
+      beat       <= '0;
+      beat_first <= 1'b1;
+    end else begin
+      beat       <= beat_next;
+      beat_first <= beat_next == 6'd0;
+    end
   end
 
   // Decide the discard of each lane for the next cycle, once for the lane
@@ -280,13 +288,13 @@ module lane_aligner
 
         // Emit the 64 staves, or start again on a mark that the lanes disagree on
         A_EMIT: begin
-          if (beat == 6'd0 && !frame_ok) begin
+          if (beat_first && !frame_ok) begin
             realign_pulse <= 1'b1;
             lanes_aligned <= 1'b0;
             held          <= '0;
             state         <= A_ALIGN;
           end else begin
-            if (beat == 6'd0) begin
+            if (beat_first) begin
               stave_mark  <= frame_mark_q;
               stave_ping  <= mark_ping_q;
               stave_error <= frame_error_q;
@@ -409,7 +417,7 @@ module lane_aligner
       stave_index  <= '0;
       stave_sample <= '0;
     end else begin
-      stave_valid  <= state == A_EMIT && !(beat == 6'd0 && !frame_ok) && !restart_now;
+      stave_valid  <= state == A_EMIT && !(beat_first && !frame_ok) && !restart_now;
       stave_index  <= beat;
       stave_sample <= beat_stave;
     end

@@ -170,10 +170,12 @@ module tb_link;
   integer shift_checks = 0;
   integer shift_misses = 0;
   integer pop_misses = 0;
+  integer first_misses = 0;
 
   always @(posedge core_clk) begin
     if (!core_reset) begin
       if (dut.read_pop !== ({8{dut.aligner.state == 2'd2}} | dut.aligner.dropping)) pop_misses++;
+      if (dut.aligner.beat_first !== (dut.aligner.beat == 6'd0)) first_misses++;
       for (int lane = 0; lane < 8; lane++) begin
         logic want;
         want = dut.aligner.state == 2'd2 || (dut.aligner.state == 2'd3 && dut.aligner.beat[5:3] == 3'(lane) &&
@@ -315,6 +317,8 @@ module tb_link;
     check(shift_checks > 0 && shift_misses == 0,
           $sformatf("bank shift copies match the state in %0d of %0d checks", shift_checks - shift_misses, shift_checks));
     check(shift_checks > 0 && pop_misses == 0, $sformatf("FIFO pops match the state in every cycle, %0d differ", pop_misses));
+    check(shift_checks > 0 && first_misses == 0,
+          $sformatf("first-beat flag matches the beat counter in every cycle, %0d differ", first_misses));
 
     $display("tb_link: %0d frames checked, %0d with a CRC error, %0d realignments", frames_seen, frames_error, realigns);
     $display("%0d passed, %0d failed", passed, failed);
