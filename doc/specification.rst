@@ -227,9 +227,10 @@ judged from the FIFO level of the cycle before beam 0, held to one entry
 less, because the level can rise by one push in that cycle. The limit
 follows the beam count, which changes only between pings. Beam 0 also
 decides for its whole bin whether the bin lies inside the fan (``BINS``),
-so the later beams of a bin are pushed without a compare of their index. The sdram side
-discards entries until it has seen a complete start sequence, so a reset of
-either domain in mid-ping cannot write bins without their ping.
+so the later beams of a bin are pushed without a compare of their index.
+The sdram side discards entries until it has seen a complete start
+sequence, so a reset of either domain in mid-ping cannot write bins without
+their ping.
 
 Volume merger and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
