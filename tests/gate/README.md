@@ -14,8 +14,9 @@ under `rtl/` is newer than it. Synthesis takes about six minutes of one
 core, and the Verilator build of the netlist about 14 minutes and 3.5 GB.
 The same testbench is first built on the copied RTL and run as a reference,
 which takes about three minutes and tells a fault of the RTL from one of
-the netlist. The gate-level run simulates about 5 µs per second, so the case
-takes about 20 minutes.
+the netlist. The gate-level run simulates about 5 µs per second. With the 280-beam case
+the netlist run took 4,158 s and the reference run 837 s on commit 5b055ad
+(83 minutes for the target, two cores, beside other runs).
 
 Two top-level parameters are set to the values of the short top-level run
 (`COOLED_AT_CONFIGURATION=1`, `TRAINING_FRAMES_PER_TAP=4`), because the
@@ -24,8 +25,9 @@ first ping. Every other part of the netlist is that of the flow.
 
 ## The case
 
-The case is the first ping of `tb_1500` (256 samples, 64 bins, 256 beams)
-with its preloaded table in slot 0. The host script answers ARP, opens a
+The case is the first ping of `rates_short_1400_280` (256 samples, 64 bins,
+280 beams, the densest near-field table of the second release) with its
+preloaded table in slot 0. The host script answers ARP, opens a
 session, reads `ID`, waits for the eight lanes to lock, writes the
 registers, commits and selects the table, writes `RUN` and waits for the
 first valid fan in SDRAM. It then reads the counters and the slot states.
