@@ -14,9 +14,10 @@ under `rtl/` is newer than it. Synthesis takes about six minutes of one
 core, and the Verilator build of the netlist about 14 minutes and 3.5 GB.
 The same testbench is first built on the copied RTL and run as a reference,
 which takes about three minutes and tells a fault of the RTL from one of
-the netlist. The gate-level run simulates about 5 µs per second. With the 280-beam case
-the netlist run took 4,158 s and the reference run 837 s on commit 5b055ad
-(83 minutes for the target, two cores, beside other runs).
+the netlist. The gate-level run simulates about 5 µs per second. With the
+280-beam case the netlist run took 4,158 s and the reference run 837 s on
+the RTL of commit 8ad2077 (83 minutes for the target, two cores, beside
+other runs).
 
 Two top-level parameters are set to the values of the short top-level run
 (`COOLED_AT_CONFIGURATION=1`, `TRAINING_FRAMES_PER_TAP=4`), because the
