@@ -33,9 +33,8 @@ RATES_PART ?= split
 test-tb-rates:
 	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) --full $(RATES_CASE)
 
-# The same monitors and parts on short pings. The snapshot's capture of
-# 4,096 samples sets the pings part at about 57 ms of simulated time, half
-# an hour of wall time.
+# The same monitors and parts on short pings, under ten minutes. The short
+# cases arm no snapshot, whose 4,096 samples would take half an hour here.
 RATES_SHORT_CASE ?= rates_short_1400
 test-tb-rates-short:
 	$(PYTHON) tests/tb/rates.py --build $(RATES_DIR) --make "$(MAKE)" --part $(RATES_PART) $(RATES_SHORT_CASE)
