@@ -719,7 +719,7 @@ stated. The run before it, with the script of commit 29958b1, read ``VOLUME_NUMB
 volume 2 was still being sent and let two pings too many fire after the
 restart, so its script now polls ``VOLUME_NUMBER`` and stops after ping 25.
 
-Two cases with the densest 280-beam table run beside it, each from its own
+Two cases with the densest 280-beam table run in CI, each from its own
 power-up. In ``sweep_1400_280`` one sweep of eight 256-sample pings is
 merged with overlapping weights: each layer takes its own sector at 1.0,
 the next at 0.5 and the one before at 0.25, and layer 7 takes every sector
@@ -740,10 +740,9 @@ On the RTL of commit 8ad2077, with the machine under a load of about 25,
 simulated) and ``resets_1400_280`` 142 passed, 0 failed in 661 s for its
 two parts side by side. A first run of the sweep with a tail of 4 ms after
 the eighth ping ended with 247 of the 264 datagrams sent, each equal to the
-model, so the tail is now 9 ms. Both cases run outside CI, because the
-sweep takes about as long as ``test-tb-link``, the longest suite of CI, and
-the reset parts would add two more simulations of about 11 minutes to a
-CI whose cores are already full. A log with one all-zero datagram removed,
+model, so the tail is now 9 ms. ``make test-tb-280`` runs both cases in
+CI, the sweep and the two reset parts side by side, each about as long as
+``test-tb-link``, the longest suite. A log with one all-zero datagram removed,
 or model files with the table identifier of one fan header changed, still
 pass ``volume_0_equal``, and ``volume_0_datagrams_equal`` fails on each.
 
@@ -1577,13 +1576,13 @@ Target                        Runs   What it covers
                                      under ten minutes
 ``test-tb-rates-short-280``   CI     The same at 280 beams (``rates_short_1400_280``), in
                                      a build folder of its own
+``test-tb-280``               CI     A sweep of 280-beam fans merged with overlapping
+                                     weights, every volume datagram against the model
+                                     (``sweep_1400_280``), and sdram and core resets with
+                                     280-beam tables (``resets_1400_280``), side by side
 ``test-tb-sweep``                    An abandoned and a merged sweep, a snapshot and SDRAM
-                                     contention (``sweep_1400``), a sweep of 280-beam fans
-                                     merged with overlapping weights, every volume
-                                     datagram against the model (``sweep_1400_280``), and
-                                     sdram and core resets with 280-beam tables
-                                     (``resets_1400_280``), side by side (part of
-                                     ``release``)
+                                     contention (``sweep_1400``), and the fan width swaps
+                                     (``widths_1500``) beside it (part of ``release``)
 ``test-tb-commands``          CI     Every command and register through the pins against
                                      the model's command executor
 ``test-bus-sync``             CI     ``bus_sync`` reset on each side at every phase of its

@@ -19,7 +19,7 @@ TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
-	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-sweep test-tb-payload \
+	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-sweep test-tb-payload \
 	test-tb-commands coverage-tb-report
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
@@ -158,13 +158,17 @@ test-tb-first-access:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_first_access --make "$(MAKE)" top first_access_1500
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
-# near field, about 60 ms of simulated time. Beside it, the fan width swaps
-# of test-tb-widths, a sweep of 280-beam fans merged with overlapping
-# weights, and sdram and core resets with 280-beam tables, one part each.
-# TB_SWEEP_CASES=sweep_1400_280 runs one alone.
-TB_SWEEP_CASES ?= sweep_1400 widths_1500 sweep_1400_280 resets_1400_280@sdram resets_1400_280@core
+# near field, about 60 ms of simulated time, and beside it the fan width
+# swaps of test-tb-widths. TB_SWEEP_CASES=widths_1500 runs one alone.
+TB_SWEEP_CASES ?= sweep_1400 widths_1500
 test-tb-sweep:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top $(TB_SWEEP_CASES)
+
+# A sweep of 280-beam fans merged with overlapping weights, and an sdram and
+# a core reset with 280-beam tables, each from its own power-up
+test-tb-280:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_280 --make "$(MAKE)" top \
+	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight

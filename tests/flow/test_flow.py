@@ -608,13 +608,13 @@ def test_runner(work):
     ci = ["lint-tx", "lint-sdram", "lint-fan", "lint-fan2", "lint-link", "lint-ddc", "lint-beam", "lint-host",
           "test-pins", "test-model", "test-modeltest", "test-tables", "test-tx", "test-clock-reset", "test-sdram",
           "test-fan", "test-fan2", "test-link", "test-common", "test-ddc", "test-beam", "test-host", "test-tb",
-          "test-tb-speeds", "test-tb-resets", "test-tb-resets-tx", "test-tb-link", "test-tb-link-power",
+          "test-tb-speeds", "test-tb-280", "test-tb-resets", "test-tb-resets-tx", "test-tb-link", "test-tb-link-power",
           "test-tb-duty", "test-tb-drift", "test-tb-host", "netlist-beam", "test-faults"]
     groups, _ = chains(ci, sorted(str(path) for path in (ROOT / "mk").glob("*.mk")))
     shared = sorted(group for group in groups if len(group) > 1)
     expected = [["lint-host", "test-host"], ["test-link", "test-common"], ["test-tx", "test-clock-reset"],
                 ["test-beam", "netlist-beam"], ["test-tb-link", "test-tb-link-power"]]
-    alone = ["test-tb", "test-tb-speeds", "test-tb-resets", "test-tb-resets-tx", "test-tb-duty"]
+    alone = ["test-tb", "test-tb-speeds", "test-tb-280", "test-tb-resets", "test-tb-resets-tx", "test-tb-duty"]
     expected = [sorted(pair) for pair in expected]
     shared = [sorted(group) for group in shared]
     check(all(pair in shared for pair in expected)

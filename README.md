@@ -18,10 +18,12 @@ make ci
 
 `make ci` runs every lint target, every unit testbench, the model tests,
 the pin check, the short top-level cases through the pins (a clean ping,
-the three sound speeds, each domain reset alone with an access placed in
-the first cycle after it, link loss, the duty limit, drifting clocks, the
-host port, the command case and the short rate case, which has a
-Verilator build of its own with the rate monitors), the netlist checks of
+the three sound speeds at 256 and at 280 beams, each domain reset alone
+with an access placed in the first cycle after it, link loss, the duty
+limit, drifting clocks, the host port, the command case, a merged sweep
+and an sdram and a core reset with 280-beam tables, and the short rate
+cases at 256 and 280 beams, which have Verilator builds of their own with
+the rate monitors), the netlist checks of
 the beam path,
 down-converter and link receiver, the flow checks, the timing survey's own
 check and the planted-fault check. Ten suites run side by side, and
@@ -59,10 +61,11 @@ Runs outside CI:
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
-| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load and RGMII occupancy judged against the specification (about four and a half hours, part of `make release`; `RATES_PART=all` runs both in one simulation, about six hours) |
-| `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field |
+| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field with a snapshot armed for the first, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load of every client and RGMII occupancy judged against the specification (about four and a half hours; `RATES_CASE=rates_full_1400_280` runs the 280-beam case, which `make release` runs; `RATES_PART=all` runs both parts in one simulation, about six hours) |
+| `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field, and beside it the fan width swaps of `widths_1500` (`TB_SWEEP_CASES` picks one) |
+| `make test-tb-widths` | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop: every ping's table, beams and fan, the abandoned sweep and every volume datagram against the model (about 40 minutes, also run by `make test-tb-sweep`) |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
-| `make test-gate` | Smoke test of the synthesized netlist: one ping through its pins, fan compared with the model |
+| `make test-gate` | Smoke test of the synthesized netlist: one 280-beam ping through its pins, fan compared with the model (about 85 minutes) |
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
 | `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases and the command case, merged (about 35 minutes, four runs at a time); fails under 90 % |
 | `make coverage-tb-report` | The merged coverage report of the last `coverage-tb` run again |
