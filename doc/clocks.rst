@@ -120,13 +120,6 @@ crosses the die into unit logic. The copies are kept in synthesis, and
 ``make synth`` fails when ``scripts/check_reset_copies.py`` finds two
 copies merged into one flip-flop or a copy driving fewer than 20 loads.
 
-The core, SDRAM and link resets leave their synchronizers on global lines
-(a DCCA each), because a fabric copy with a thousand or more loads was
-routed for over 7 ns, while a global line reaches every LSR input at one
-delay. Global lines do not reach the LSR inputs of I/O cells, so the SDRAM
-pin registers keep a fabric copy, and the link lanes' IDDRX1F cells take
-no reset, their bit history behind them being reset instead.
-
 The link domain has no PLL, so the link watchdog in the tx domain watches
 a free-running divider of the link clock. It asserts ``link_clock_absent``
 when the divider has not moved for 16 tx ticks (about 0.3 µs) and releases

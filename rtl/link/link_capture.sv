@@ -1,6 +1,7 @@
 // Lane input delay and capture
 module link_capture (
   input  logic clk,
+  input  logic reset,
   input  logic pad,
   input  logic loadn,
   input  logic move,
@@ -17,9 +18,6 @@ module link_capture (
   );
 
   // Q0 holds the bit of the rising edge, Q1 the later bit of the falling edge
-  // The capture cell takes no reset, because the link reset is on a global
-  // line, which does not reach the LSR of an I/O cell. The bit history
-  // behind it is reset.
-  IDDRX1F input_ddr (.D(delayed), .SCLK(clk), .RST(1'b0), .Q0(early_bit), .Q1(late_bit));
+  IDDRX1F input_ddr (.D(delayed), .SCLK(clk), .RST(reset), .Q0(early_bit), .Q1(late_bit));
 
 endmodule

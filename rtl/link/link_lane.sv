@@ -34,7 +34,7 @@ module link_lane
   logic late_bit;
 
   link_capture capture (
-    .clk, .pad, .loadn, .move, .early_bit, .late_bit
+    .clk, .reset, .pad, .loadn, .move, .early_bit, .late_bit
   );
 
   // Bit history, newest bit in bit 0

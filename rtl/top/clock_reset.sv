@@ -179,10 +179,8 @@ module clock_reset #(
   end
 
   // Assert each domain reset at once and release it on its own clock
-  logic link_reset_local;
-
   reset_sync link_reset_sync (
-    .clk(link_clk), .reset_in(domain_reset[0] | link_clock_absent), .reset_out(link_reset_local)
+    .clk(link_clk), .reset_in(domain_reset[0] | link_clock_absent), .reset_out(link_reset)
   );
   logic core_reset_local, core_reset_global;
   logic [1:0] sdram_reset_local;
@@ -202,10 +200,6 @@ module clock_reset #(
   // not reach the I/O cells' LSR inputs.
   DCCA global_f_sdram_reset (.CLKI(sdram_reset_local[0]), .CE(1'b1), .CLKO(sdram_reset_global));
   DCCA global_e_core_reset  (.CLKI(core_reset_local),     .CE(1'b1), .CLKO(core_reset_global));
-
-  // The link reset reaches about 2,200 loads in the eight lanes along the
-  // left edge, and its fabric route to the far lanes took 7.7 ns
-  DCCA global_i_link_reset  (.CLKI(link_reset_local),     .CE(1'b1), .CLKO(link_reset));
 
   always_comb begin
     core_reset  = {CORE_COPIES{core_reset_global}};

@@ -1,6 +1,7 @@
 // Lane capture in fabric flip-flops, for out-of-context timing only
 module link_capture (
   input  logic clk,
+  input  logic reset,
   input  logic pad,
   input  logic loadn,
   input  logic move,
@@ -16,9 +17,14 @@ module link_capture (
   always_ff @(posedge clk) rise_bit <= pad ^ (loadn & move);
   always_ff @(negedge clk) fall_bit <= pad;
 
-  always_ff @(posedge clk) begin
-    early_bit <= rise_bit;
-    late_bit  <= fall_bit;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      early_bit <= 1'b0;
+      late_bit  <= 1'b0;
+    end else begin
+      early_bit <= rise_bit;
+      late_bit  <= fall_bit;
+    end
   end
 
 endmodule
