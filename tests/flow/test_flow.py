@@ -213,6 +213,20 @@ def test_seeds(work):
     result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "1"] + folders)
     check(result.returncode != 0 and "FAIL committed seed 1" in result.stdout, "failing committed seed fails")
 
+    write_run(work / "c" / "seed2")
+    write_run(work / "c" / "seed3")
+    write_run(work / "c" / "seed4", rgmii_delay=None)
+    routed = work / "c" / "seed3" / "routed.json"
+    netlist = json.loads(routed.read_text())
+    for module in netlist["modules"].values():
+        module["netnames"]["q"]["attributes"]["ROUTING"] = ""
+    routed.write_text(json.dumps(netlist))
+    folders = [str(work / "c" / f"seed{seed}") for seed in (2, 3, 4)]
+    result = run([sys.executable, str(SCRIPTS / "seed_table.py"), "--committed", "2"] + folders)
+    check("PASS committed seed 2" in result.stdout and "FAIL 0 of 2 other seeds" in result.stdout
+          and "fails: routing" in result.stdout and "fails: RGMII receive delay" in result.stdout,
+          "seed with an unrouted net or without the receive delay does not count as meeting timing")
+
 
 # Pack gate
 
