@@ -2,7 +2,8 @@
 module sdram_controller
   import sdram_pkg::*;
 #(
-  parameter int INIT_WAIT_CYCLES = INIT_WAIT
+  parameter int INIT_WAIT_CYCLES = INIT_WAIT,
+  parameter int REFRESH_CYCLES   = REFRESH_INTERVAL
 ) (
   input  logic                  clk,
   input  logic                  pin_clk,
@@ -359,7 +360,7 @@ module sdram_controller
       burst_active    <= 1'b0;
       rrd_wait        <= '0;
       turn_wait       <= '0;
-      refresh_timer   <= 10'(REFRESH_INTERVAL - 1);
+      refresh_timer   <= 10'(REFRESH_CYCLES - 1);
       refresh_pending <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         bank_row[b] <= '0;
@@ -430,7 +431,7 @@ module sdram_controller
       // Refresh timer runs once the device is set up
       if (ready) begin
         if (refresh_timer == 0) begin
-          refresh_timer   <= 10'(REFRESH_INTERVAL - 1);
+          refresh_timer   <= 10'(REFRESH_CYCLES - 1);
           refresh_pending <= 1'b1;
         end else begin
           refresh_timer <= refresh_timer - 1'b1;
