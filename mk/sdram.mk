@@ -64,3 +64,36 @@ pack-sdram: synth-sdram
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SDRAM_BUILD)/synth/pack_input.json --lpf $(SDRAM_BUILD)/synth/sdram.lpf --freq 100 --pack-only --write $(SDRAM_BUILD)/synth/packed.json --log $(SDRAM_BUILD)/synth/pack.log -q
 	$(PYTHON) tests/sdram/check_io_registers.py $(SDRAM_BUILD)/synth/packed.json
 	$(PYTHON) tests/sdram/check_pin_depth.py --limit 3 $(SDRAM_BUILD)/synth/sdram.json
+
+# Bounded proof of the command timing at the pins, with a 12-cycle refresh
+# interval so that several refreshes fall inside the depth. The second run
+# arms PRECHARGE ALL for one cycle instead of tRP and must fail, which shows
+# that the properties reach a REFRESH behind a PRECHARGE ALL.
+SDRAM_FORMAL := $(SDRAM_BUILD)/formal
+
+.PHONY: formal-sdram
+formal-sdram:
+	mkdir -p $(SDRAM_FORMAL)/mutant
+	@echo "formal-sdram: controller"
+	sby -f -d $(SDRAM_FORMAL)/bmc tests/sdram/sdram_formal.sby bmc > $(SDRAM_FORMAL)/bmc.log 2>&1 || true
+	grep -qx 'PASS.*' $(SDRAM_FORMAL)/bmc/status
+	@echo "formal-sdram: controller with PRECHARGE ALL one cycle short"
+	sed "s/rc_next\[b\] = 3'(T_RP - 1)/rc_next[b] = 3'(T_RP - 2)/" rtl/sdram/sdram_controller.sv \
+	  > $(SDRAM_FORMAL)/mutant/sdram_controller.sv
+	! cmp -s rtl/sdram/sdram_controller.sv $(SDRAM_FORMAL)/mutant/sdram_controller.sv
+	sed "s|^rtl/sdram/sdram_controller.sv|$(SDRAM_FORMAL)/mutant/sdram_controller.sv|" tests/sdram/sdram_formal.sby \
+	  > $(SDRAM_FORMAL)/mutant/sdram_formal.sby
+	sby -f -d $(SDRAM_FORMAL)/mutant/bmc $(SDRAM_FORMAL)/mutant/sdram_formal.sby bmc > $(SDRAM_FORMAL)/mutant.log 2>&1 || true
+	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/mutant/bmc/status
+	@echo "formal-sdram: passed, and the mutant failed"
+
+# Two-cycle spans of the forwarded SDRAM clock in the top-level testbench
+# clock models, with every span under the tRP of the SDRAM model listed
+.PHONY: clock-pairs-sdram
+clock-pairs-sdram:
+	mkdir -p $(SDRAM_BUILD)/clock_pairs
+	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
+	  --top-module clock_pairs -Mdir $(SDRAM_BUILD)/clock_pairs -o Vclock_pairs \
+	  tests/tb/check_pkg.sv tests/tb/oscillator.sv tests/sim/ecp5/EHXPLLL.sv tests/sim/ecp5/clock_buffers.sv \
+	  tests/sim/ecp5/ODDRX1F.sv tests/sdram/clock_pairs.sv
+	$(SDRAM_BUILD)/clock_pairs/Vclock_pairs | tee $(SDRAM_BUILD)/clock_pairs/clock_pairs.log
