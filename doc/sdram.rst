@@ -374,3 +374,69 @@ The testbench does not model the board delays as distributions. It checks
 the read window at its worst-case edges only. With ``+pin_lag_ns=`` the data
 check fails at 5.0 ns on seed 3 and at 4.0 ns on seed 1, and the pin check
 fails at 8.8 ns on seed 2 and at 9.5 ns on seed 3.
+
+Command timing proof
+--------------------
+
+``make formal-sdram`` checks the controller alone with SymbiYosys. The
+chunk interface and the write data are free inputs, the power-up wait is
+zero and the refresh interval is 12 cycles, so that several refreshes and
+row changes fall inside the bounded depth of 120 cycles. The properties
+decode the pins as the testbench SDRAM model does and require, in cycles
+of 10 ns:
+
+=====================================  ======
+Rule                                   Cycles
+=====================================  ======
+PRECHARGE or PRECHARGE ALL to ACTIVE   2
+PRECHARGE ALL to REFRESH, every bank   2
+REFRESH to any command                 7
+ACTIVE to ACTIVE, same bank            7
+ACTIVE to ACTIVE, any bank             2
+ACTIVE to READ or WRITE                2
+ACTIVE to PRECHARGE                    5
+WRITE to PRECHARGE                     2
+LOAD MODE to any command               2
+=====================================  ======
+
+A REFRESH and a LOAD MODE also need every bank closed, and a READ or WRITE
+needs its bank open. The target then runs the same check on a copy of the
+controller whose PRECHARGE ALL arms one cycle instead of tRP, and fails
+unless that copy fails. On commit 821aa9c the controller passes to depth 120
+(182 s with the abc bmc3 engine), and the copy fails at step 77 on tRP
+before REFRESH.
+
+The ``reset`` task of ``tests/sdram/sdram_formal.sby`` also lets the reset
+rise at any cycle. It fails at step 8 and is not part of the target. A
+reset of one cycle right after a REFRESH brings the controller back to its
+initial PRECHARGE ALL three cycles after that REFRESH, inside tRFC, because
+a reset of the SDRAM domain alone skips the power-up wait. A reset that
+lasts at least tRFC cannot do this. The proof does not cover the length of
+the domain reset in the full design.
+
+The check was written after a full-length 280-beam rate run reported
+"tRP before REFRESH" on all four banks at 81,761.535 µs. The controller
+passes the proof, so it never issues REFRESH within two cycles of
+PRECHARGE ALL. The fault comes from the testbench clock instead. The SDRAM
+model takes tRP as 20 ns with 1 ps of tolerance, exactly two cycles,
+while the 25 MHz oscillator runs 30 ppm fast and the PLL model places its
+edges on a 1 ps grid. Two cycles of the forwarded clock then last 19,999 or
+20,000 ps, and 19,998 ps about once in every 1.1 ms, so a PRECHARGE ALL
+that the controller follows with REFRESH after exactly two cycles can land
+on a short span. ``make clock-pairs-sdram`` simulates only the oscillator,
+PLL and clock register models of the testbench for 82 ms and lists those
+spans (commit 821aa9c):
+
+==========  ===========
+Span (ps)   Count
+==========  ===========
+19,998      150
+19,999      4,919,674
+20,000      3,280,382
+==========  ===========
+
+One of the 19,998 ps spans ends at 81,761.535072 µs, the time of the fault.
+The controller is built for the 18 ns of the table above, which leaves
+2 ns of margin on the board. The SDRAM model of the top-level testbench
+keeps its 20 ns until the board part is chosen, so the fault can recur on
+any run that refreshes behind a PRECHARGE ALL at exactly two cycles.
