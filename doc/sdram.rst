@@ -402,7 +402,7 @@ LOAD MODE to any command               2
 A REFRESH and a LOAD MODE also need every bank closed, and a READ or WRITE
 needs its bank open. The target then runs the same check on a copy of the
 controller whose PRECHARGE ALL arms one cycle instead of tRP, and fails
-unless that copy fails. On commit 821aa9c the controller passes to depth 120
+unless that copy fails. On commit 9ac86ac the controller passes to depth 120
 (182 s with the abc bmc3 engine), and the copy fails at step 77 on tRP
 before REFRESH.
 
@@ -425,7 +425,7 @@ edges on a 1 ps grid. Two cycles of the forwarded clock then last 19,999 or
 that the controller follows with REFRESH after exactly two cycles can land
 on a short span. ``make clock-pairs-sdram`` simulates only the oscillator,
 PLL and clock register models of the testbench for 82 ms and lists those
-spans (commit 821aa9c):
+spans (commit 9ac86ac):
 
 ==========  ===========
 Span (ps)   Count
