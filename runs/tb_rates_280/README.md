@@ -1,0 +1,71 @@
+# Rate run at 280 beams, first attempt: stopped, and an SDRAM timing fault
+
+`make test-tb-rates RATES_CASE=rates_full_1400_280` ran from a clean clone
+of commit 0aad5b4 (the RTL of release 1.0, commit 8ad2077, before the
+snapshot was armed in the rate run) with an empty build folder. Its two
+simulations ran side by side with the place and route seeds, the CI runs
+and the unit runs of the second release's RTL changes, under a load of 15
+to 47 on 15 cores. The volume part ended. The pings part ran at 5,400 core
+cycles a second when the machine was quiet and at a few hundred when it
+was not, so it was stopped after 13,275 s at 403 ms of about 620 ms of
+simulated time, just after the end of the first ping. The run gives no
+verdict, and the items of the rate run at 280 beams stay open.
+
+## Volume part
+
+Eight fans of 280 beams and 5,000 bins were preloaded from the model
+through the SDRAM model's backdoor and read out by the volume merger, 248
+ms of simulated time in 8,688 s. Judged on its own (`rates.py --judge-only
+--full --part volume`), it gave 37 passed, 1 failed; the failure is the
+load with the pings added, which a run of one part cannot measure.
+
+| Figure | Measured | Limit | Margin |
+|---|---|---|---|
+| Volume datagrams equal to the model | 20,000 and 8 of 8 fan headers | all | |
+| Read-out time, last fan closed to last datagram | 239 ms | 1,600 ms (the sweep) | 1,361 ms |
+| RGMII occupancy over a sweep | 0.121 | 1 | 0.879 |
+| Volume merger over a sweep | 14.00 MB/s | | |
+| SDRAM peak over 1 ms | 157 MB/s | 340 MB/s | 183 MB/s |
+| Row cost | 0.0469 cycles a beat (38,601 ACTIVE for 5,759,396 beats) | 0.165 | 0.118 |
+| Drop, underflow, abandon and other counters | 0 | 0 | |
+
+At 256 beams the same read took 219 ms and 11.1 % of the line
+(`runs/tb_rates`), so both grow with the beam count, as the
+specification's size table predicts.
+
+## The SDRAM timing fault
+
+The testbench's SDRAM model counted one fault in the volume part, which
+the simulation's own tally failed (41 passed, 1 failed):
+
+```
+     sdram: tRP before REFRESH at 81761.535 us
+     sdram: tRP before REFRESH at 81761.535 us
+     sdram: tRP before REFRESH at 81761.535 us
+     sdram: tRP before REFRESH at 81761.535 us
+FAIL sdram_command_timing  4 violations
+```
+
+A REFRESH reached the device less than t<sub>RP</sub> after the last
+precharge of all four banks, once in 248 ms, while the merger read the
+volume and nothing else ran but refresh. Every datagram was still equal to
+the model. The 256-beam run never showed it. The cause is not found yet:
+the run keeps no command trace, and reading the controller's refresh path
+(`rtl/sdram/sdram_controller.sv`) found no sequence that gives it. A
+bounded proof of the controller's command spacing is the next step.
+
+## Pings part
+
+The first full-length 280-beam ping through the pins (20,000 samples,
+11,200,000 beam values, 30,234 of them non-zero) is byte-equal to the
+model's `beams_0.bin`, the comparison that `compare.py` makes. The fan,
+the projector edges, the engine cycles, the record FIFO level and the
+loads of the pings were not judged, because the judge runs at the end of
+the part.
+
+## Not run or not checked
+
+The second ping, the snapshot (not armed on that commit), the load of the
+pings with the volume read, and every figure of the pings part. The run
+must be made again on a quiet machine, about four and a half hours, and is
+a part of the release.
