@@ -173,13 +173,15 @@ module register_file
   // accept step would hang behind the routing from the command processor.
   register_id_t offset_id, address_id;
   logic         page_scalar, page_weight, page_delay;
-  logic         is_delay, is_counter, table_hit, table_address;
+  logic         is_delay, is_counter, table_hit;
+  logic         on_scalar_page, on_weight_page, on_delay_page;
   logic [7:0]   table_index;
   logic [3:0]   counter_index;
 
   assign table_index   = (access_address[15:8] == 8'h01) ? {2'b10, access_address[7:2]} : {1'b0, access_address[8:2]};
-  assign table_address = access_address[1:0] == 2'b00
-                         && (access_address[15:8] == 8'h01 || access_address[15:9] == 7'b0000_010);
+  assign on_scalar_page = access_address[15:8] == 8'h00 && access_address[1:0] == 2'b00;
+  assign on_weight_page = access_address[15:8] == 8'h01 && access_address[1:0] == 2'b00;
+  assign on_delay_page  = access_address[15:9] == 7'b0000_010 && access_address[1:0] == 2'b00;
   assign counter_index = access_address[5:2];
 
   always_comb begin
@@ -608,11 +610,11 @@ module register_file
 
         IDENTIFY: begin
           offset_id           <= decode_offset(access_address[7:2]);
-          page_scalar         <= access_address[15:8] == 8'h00 && access_address[1:0] == 2'b00;
-          page_weight         <= access_address[15:8] == 8'h01 && access_address[1:0] == 2'b00;
-          page_delay          <= access_address[15:9] == 7'b0000_010 && access_address[1:0] == 2'b00;
+          page_scalar         <= on_scalar_page;
+          page_weight         <= on_weight_page;
+          page_delay          <= on_delay_page;
           table_index_decoded <= table_index;
-          bus_table_read      <= !access_write && table_address;
+          bus_table_read      <= !access_write && (on_weight_page || on_delay_page);
           state               <= CHECK;
         end
 
