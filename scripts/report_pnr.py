@@ -224,6 +224,16 @@ def written_by_run(run, name):
         return False
 
 
+def routed_checks(run):
+    """Routing and RGMII receive delay checks of a routed run as (good, text)
+    pairs, and the routing check's own lines."""
+    routing = check_routed.check(run)
+    verdicts = [(line.startswith("PASS"), "routing: " + line[5:]) for line in routing]
+    for line in check_rgmii_delay.check(run / "routed.json", check_rgmii_delay.EXPECTED):
+        verdicts.append((line.startswith("PASS"), "RGMII receive delay: " + line[5:]))
+    return verdicts, routing
+
+
 def report(run):
     """Judge a finished run, write its summary and return the exit status."""
     verdicts, summary = judge(run)
@@ -233,11 +243,8 @@ def report(run):
             print(f"     {name:<13} {entry['used']:>6} of {entry['available']:>6}")
 
     # Routing and the configuration for the bitstream
-    routing = check_routed.check(run)
-    for line in routing:
-        verdicts.append((line.startswith("PASS"), "routing: " + line[5:]))
-    for line in check_rgmii_delay.check(run / "routed.json", check_rgmii_delay.EXPECTED):
-        verdicts.append((line.startswith("PASS"), "RGMII receive delay: " + line[5:]))
+    routed_verdicts, routing = routed_checks(run)
+    verdicts += routed_verdicts
     config = run / "sonar_top.config"
     verdicts.append((written_by_run(run, config.name), f"{config.name} written by this run"))
     netlist = netlist_of(run)

@@ -6,9 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import check_rgmii_delay  # noqa: E402
-import check_routed  # noqa: E402
-from report_pnr import DOMAINS, judge  # noqa: E402
+from report_pnr import DOMAINS, judge, routed_checks  # noqa: E402
 
 SHORT = {"link_clk": "link", "core_clk": "core", "sdram_domain_clk": "sdram", "eth_rx_clk": "eth_rx",
          "eth_tx_clk": "eth_tx", "tx_clk": "tx"}
@@ -31,10 +29,7 @@ def main():
         verdicts, summary = judge(folder)
 
         # A seed meets timing only on a routing that make pnr accepts
-        for line in check_routed.check(Path(folder)):
-            verdicts.append((line.startswith("PASS"), "routing: " + line[5:]))
-        for line in check_rgmii_delay.check(Path(folder) / "routed.json", check_rgmii_delay.EXPECTED):
-            verdicts.append((line.startswith("PASS"), "RGMII receive delay: " + line[5:]))
+        verdicts += routed_checks(Path(folder))[0]
         failures = [text for good, text in verdicts if not good]
         reported = all(clock in summary["fmax"] for clock in DOMAINS) and summary["hold"] is not None
         rows.append((seed_of(folder), summary, failures, reported))
