@@ -93,7 +93,8 @@ Runs outside CI:
 ## Status
 
 Figures name the run or command that made them. The RTL of this checkout
-is that of commit 759f6bb, the first RTL of the second release: release
+is that of commit 759f6bb (with two later commits that change no logic,
+see below), the first RTL of the second release: release
 1.0's RTL (commit 8ad2077) with the RGMII receive delay and the changes of
 runs 23 to 27 for timing margin (`runs/pnr_16`). Rows that name commit
 8ad2077, 9cca48e or an earlier one give figures of release 1.0's RTL that
@@ -173,9 +174,10 @@ a whole.
 
 ## Second release (280 beams), in progress
 
-The RTL of this checkout (commit 759f6bb, and commit a628f63, which adds
-a parameter with the old default to the SDRAM controller) is the first RTL
-of release 2.0. It adds the RGMII receive delay, the register file's held
+The RTL of this checkout (commit 759f6bb, with commit a628f63, which adds
+a parameter with the old default to the SDRAM controller, and commit
+52eda09, which forms the register file's page compares once, neither
+placed) is the first RTL of release 2.0. It adds the RGMII receive delay, the register file's held
 table read and the timing changes of `runs/pnr_16`. On it: CI passes
 (4,080 passed, 0 failed on commit 9a3734d), the committed seed and seeds 1,
 4 and 5 meet every clock (run 27), the 280-beam cases of CI pass through
