@@ -135,9 +135,10 @@ that of seed 3.
 | eth_tx | 126.9 MHz | 140.7 MHz |
 | Seeds of 1 to 4 meeting | 1, 3, 4 | 1, 3, 4 |
 
-Commit a628f63, after the run, gives the SDRAM controller a refresh
-interval parameter with the old value as its default. It changes no logic
-but was not placed.
+After the run, commit a628f63 gives the SDRAM controller a refresh
+interval parameter with the old value as its default, and commit 52eda09
+forms the register file's three page compares once. Neither changes the
+logic, and neither was placed.
 
 ## Not checked
 
