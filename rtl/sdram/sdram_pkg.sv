@@ -15,16 +15,18 @@ package sdram_pkg;
   localparam int CHUNK_WORDS      = 32;
   localparam int CHUNK_BITS       = 6;
 
-  // Device timing in 10 ns cycles, from the assumed datasheet figures
+  // Device timing in 10 ns cycles, from the assumed figures of a -7 part.
+  // A figure of exactly two cycles would leave nothing for a clock that runs
+  // fast, so 20 ns takes three.
   localparam int CAS_LATENCY      = 3;
-  localparam int T_RCD            = 2;     // 18 ns
-  localparam int T_RP             = 2;     // 18 ns
+  localparam int T_RCD            = 3;     // 20 ns
+  localparam int T_RP             = 3;     // 20 ns
   localparam int T_RAS            = 5;     // 42 ns
-  localparam int T_RC             = 6;     // 60 ns
+  localparam int T_RC             = 7;     // 63 ns
   localparam int T_WR             = 2;     // 14 ns
-  localparam int T_RFC            = 7;     // 66 ns
+  localparam int T_RFC            = 7;     // 63 ns
   localparam int T_MRD            = 2;
-  localparam int T_RRD            = 2;     // 12 ns
+  localparam int T_RRD            = 2;     // 14 ns
   localparam int REFRESH_INTERVAL = 700;   // 7.81 us less the longest deferral
   localparam int INIT_REFRESHES   = 8;
   localparam int INIT_WAIT        = 20000; // 200 us

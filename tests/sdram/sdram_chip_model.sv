@@ -2,10 +2,10 @@
 `timescale 1ns/1ps
 module sdram_chip_model #(
   parameter real CLOCK_NS        = 10.0,
-  parameter int  T_RCD           = 2,
-  parameter int  T_RP            = 2,
+  parameter int  T_RCD           = 3,
+  parameter int  T_RP            = 3,
   parameter int  T_RAS           = 5,
-  parameter int  T_RC            = 6,
+  parameter int  T_RC            = 7,
   parameter int  T_WR            = 2,
   parameter int  T_RFC           = 7,
   parameter int  T_MRD           = 2,

@@ -15,9 +15,10 @@ module sdram_formal #(
   input  logic [3:0]  write_mask
 );
 
-  // Device limits in 10 ns cycles, rounded up from the testbench SDRAM model
-  localparam int TRCD = 2;  // 20 ns
-  localparam int TRP  = 2;  // 20 ns
+  // Device limits in 10 ns cycles from the testbench SDRAM model. 20 ns
+  // takes three cycles, since two would fail on a clock that runs fast.
+  localparam int TRCD = 3;  // 20 ns
+  localparam int TRP  = 3;  // 20 ns
   localparam int TRAS = 5;  // 42 ns
   localparam int TRC  = 7;  // 63 ns
   localparam int TRRD = 2;  // 14 ns
