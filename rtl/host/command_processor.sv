@@ -393,6 +393,13 @@ module command_processor
     fetch_address_next <= 9'(10'd15 + 10'(byte_offset[10:2]));
   end
 
+  // The first address of the emission, formed a cycle ahead of SUM_CARRY,
+  // which loads it. The reply kind and base are set while the command is
+  // taken and hold through the SUM steps, so the subtraction stays off the
+  // path from the state decode into the read address.
+  logic [8:0] emit_start;
+  always_ff @(posedge clk) emit_start <= (reply_kind == REPLY_UDP) ? reply_base - 9'd9 : 9'd2;
+
   always_comb begin
     memory_read_address = '0;
     case (state)
@@ -1158,7 +1165,7 @@ module command_processor
         // word 11.
         SUM_CARRY: begin
           ip_checksum  <= ~ones_fold_carry(checksum_folded);
-          read_address <= (reply_kind == REPLY_UDP) ? reply_base - 9'd9 : 9'd2;
+          read_address <= emit_start;
           if (tx_hold) state <= WAIT_FRAME;
           else         state <= EMIT_WAIT;
         end
