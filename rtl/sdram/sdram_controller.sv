@@ -97,6 +97,8 @@ module sdram_controller
   /* verilator lint_off PROCASSINIT */
   logic            powered_up = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic [2:0]      restart_count;
+  logic            restart_done;
 
   // Bank state and timers of the next cycle
   logic [3:0]      bank_open_next;
@@ -167,7 +169,7 @@ module sdram_controller
     unique case (state)
       // Power-up wait with the outputs quiet
       INIT_WAITING: begin
-        if (wait_done || powered_up) state_next = INIT_PRECHARGE;
+        if ((wait_done || powered_up) && restart_done) state_next = INIT_PRECHARGE;
       end
 
       INIT_PRECHARGE: begin
@@ -325,6 +327,20 @@ module sdram_controller
   // refresh gap stays short. The flag is outside every reset.
   always_ff @(posedge clk) begin
     if (issue_mode) powered_up <= 1'b1;
+  end
+
+  // A reset may end in any cycle, even one right after a REFRESH, an ACTIVE
+  // or a WRITE, and the restart skips the power-up wait. Holding the first
+  // command for tRFC after the reset covers tRFC, tRAS, tRC, tWR and tRP of
+  // whatever the device was doing.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      restart_count <= 3'(T_RFC);
+      restart_done  <= 1'b0;
+    end else begin
+      if (restart_count != 0) restart_count <= restart_count - 1'b1;
+      restart_done <= restart_count <= 3'd1;
+    end
   end
 
   // Controller state
