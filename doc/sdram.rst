@@ -35,20 +35,24 @@ chunk, under 3% of a 32-word chunk.
 ============  ========  =======  ====================================
 Figure        Assumed   Cycles   Note
 ============  ========  =======  ====================================
-tRCD          18 ns     2
-tRP           18 ns     2
+tRCD          20 ns     3        two cycles leave no margin
+tRP           20 ns     3        two cycles leave no margin
 tRAS          42 ns     5        maximum 100 µs, rows close at refresh
-tRC           60 ns     6
+tRC           63 ns     7
 tWR           14 ns     2        from the last write word
-tRFC          66 ns     7
+tRFC          63 ns     7
 tMRD          2 cycles  2
-tRRD          12 ns     2
+tRRD          14 ns     2
 Refresh       64 ms     700      8,192 rows, one REFRESH per 7 µs
 ============  ========  =======  ====================================
 
+Each figure takes whole 10 ns cycles with room for a clock that runs fast.
+Two cycles for 20 ns would hold only at exactly 100 MHz, so tRCD and tRP
+take three (see `Command timing proof`_).
+
 The controller issues a refresh every 700 cycles. It may defer one by the
-chunk in progress and the precharge of every bank, at most 50 cycles, so
-the gap between two refreshes never exceeds 7.5 µs against the 7.81 µs of
+chunk in progress and the precharge of every bank, at most 51 cycles, so
+the gap between two refreshes never exceeds 7.51 µs against the 7.81 µs of
 the specification.
 
 At power-up the controller waits 200 µs with the command inhibited and DQM
@@ -388,12 +392,12 @@ of 10 ns:
 =====================================  ======
 Rule                                   Cycles
 =====================================  ======
-PRECHARGE or PRECHARGE ALL to ACTIVE   2
-PRECHARGE ALL to REFRESH, every bank   2
+PRECHARGE or PRECHARGE ALL to ACTIVE   3
+PRECHARGE ALL to REFRESH, every bank   3
 REFRESH to any command                 7
 ACTIVE to ACTIVE, same bank            7
 ACTIVE to ACTIVE, any bank             2
-ACTIVE to READ or WRITE                2
+ACTIVE to READ or WRITE                3
 ACTIVE to PRECHARGE                    5
 WRITE to PRECHARGE                     2
 LOAD MODE to any command               2
@@ -414,18 +418,19 @@ a reset of the SDRAM domain alone skips the power-up wait. A reset that
 lasts at least tRFC cannot do this. The proof does not cover the length of
 the domain reset in the full design.
 
-The check was written after a full-length 280-beam rate run reported
-"tRP before REFRESH" on all four banks at 81,761.535 µs. The controller
-passes the proof, so it never issues REFRESH within two cycles of
-PRECHARGE ALL. The fault comes from the testbench clock instead. The SDRAM
-model takes tRP as 20 ns with 1 ps of tolerance, exactly two cycles,
-while the 25 MHz oscillator runs 30 ppm fast and the PLL model places its
-edges on a 1 ps grid. Two cycles of the forwarded clock then last 19,999 or
-20,000 ps, and 19,998 ps about once in every 1.1 ms, so a PRECHARGE ALL
-that the controller follows with REFRESH after exactly two cycles can land
-on a short span. ``make clock-pairs-sdram`` simulates only the oscillator,
-PLL and clock register models of the testbench for 82 ms and lists those
-spans (commit 9ac86ac):
+The check was written after a full-length 280-beam rate run on commit
+0aad5b4 reported "tRP before REFRESH" on all four banks at 81,761.535 µs.
+The controller of that commit waited two cycles for tRP and tRCD, built
+for 18 ns, and passed the proof with those rules, so it never issued
+REFRESH within two cycles of PRECHARGE ALL. The fault came from the
+testbench clock. The SDRAM model takes tRP as 20 ns with 1 ps of
+tolerance, exactly two cycles, while the 25 MHz oscillator runs 30 ppm fast
+and the PLL model places its edges on a 1 ps grid. Two cycles of the
+forwarded clock then last 19,999 or 20,000 ps, and 19,998 ps about once in
+every 1.1 ms, so a PRECHARGE ALL that the controller followed with REFRESH
+after exactly two cycles could land on a short span. ``make
+clock-pairs-sdram`` simulates only the oscillator, PLL and clock register
+models of the testbench for 82 ms and lists those spans (commit 9ac86ac):
 
 ==========  ===========
 Span (ps)   Count
@@ -436,7 +441,9 @@ Span (ps)   Count
 ==========  ===========
 
 One of the 19,998 ps spans ends at 81,761.535072 µs, the time of the fault.
-The controller is built for the 18 ns of the table above, which leaves
-2 ns of margin on the board. The SDRAM model of the top-level testbench
-keeps its 20 ns until the board part is chosen, so the fault can recur on
-any run that refreshes behind a PRECHARGE ALL at exactly two cycles.
+The model was right: on a 20 ns part, two cycles of a clock 30 ppm fast
+are 0.6 ps short. Since commit 58c3269 the controller takes the 20 ns of
+the -7 part in the table above and waits three cycles for tRP and tRCD,
+10 ns more than the figure, and the proof's rules are three cycles. A row
+change costs two more cycles than before, which the specification's SDRAM
+budget counts.

@@ -1046,9 +1046,10 @@ SDRAM budget
 ~~~~~~~~~~~~
 
 The SDRAM peaks at 400 MB/s (32 bits at 100 MHz). Refresh takes 7 of every
-700 cycles, and a chunk that opens a new row loses about 7 cycles to
-precharge, activation and CAS latency, so 32-word chunks that each open a
-row would give 325 MB/s, and chunks that continue in an open row give more.
+700 cycles, and a chunk that opens a new row loses about 9 cycles to
+precharge (3), activation (3) and CAS latency (3), so 32-word chunks that
+each open a row would give 309 MB/s, and chunks that continue in an open
+row give more.
 The budget takes 340 MB/s as usable, and the target of the requirement is a
 load under a fifth of that, 68 MB/s. The target is an average over one
 ping period (``PING_SAMPLES`` × 10 µs, 200 ms by default), because the table
