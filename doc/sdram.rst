@@ -59,8 +59,9 @@ At power-up the controller waits 200 µs with the command inhibited and DQM
 high, precharges every bank, gives eight refreshes and sets the mode
 register. It then asserts ``ready`` and the arbiter starts accepting
 requests. A reset of the sdram domain alone repeats the sequence without the
-200 µs wait, so the refresh gap stays short. A flag outside every reset
-records that the device has been set up once.
+200 µs wait, so the refresh gap stays short, but holds its first command
+for tRFC after the reset, because the reset may end just after a REFRESH.
+A flag outside every reset records that the device has been set up once.
 
 Pin timing
 ----------
@@ -406,17 +407,19 @@ LOAD MODE to any command               2
 A REFRESH and a LOAD MODE also need every bank closed, and a READ or WRITE
 needs its bank open. The target then runs the same check on a copy of the
 controller whose PRECHARGE ALL arms one cycle instead of tRP, and fails
-unless that copy fails. On commit 9ac86ac the controller passes to depth 120
-(182 s with the abc bmc3 engine), and the copy fails at step 77 on tRP
-before REFRESH.
+unless that copy fails. On commit 5e8f713 the controller passes to depth
+120 (6 minutes with the abc bmc3 engine on a loaded machine), and the copy
+fails at step 86 on tRP before REFRESH.
 
-The ``reset`` task of ``tests/sdram/sdram_formal.sby`` also lets the reset
-rise at any cycle. It fails at step 8 and is not part of the target. A
-reset of one cycle right after a REFRESH brings the controller back to its
-initial PRECHARGE ALL three cycles after that REFRESH, inside tRFC, because
-a reset of the SDRAM domain alone skips the power-up wait. A reset that
-lasts at least tRFC cannot do this. The proof does not cover the length of
-the domain reset in the full design.
+The ``reset`` task of ``tests/sdram/sdram_formal.sby`` lets the reset rise
+and fall in any cycle, to depth 60. Until commit 5e8f713 it failed at step
+8: a reset of one cycle right after a REFRESH brought the controller back
+to its initial PRECHARGE ALL three cycles after that REFRESH, inside tRFC,
+because a reset of the SDRAM domain alone skips the power-up wait. The
+controller now holds its first command after any reset for tRFC, which
+also covers tRAS, tRC, tWR and tRP of a row that the reset left open. The
+task passes on commit 5e8f713 (54 s), and ``make formal-sdram`` runs it and
+then a copy without that wait, which fails at step 9 on tRFC, as before.
 
 The check was written after a full-length 280-beam rate run on commit
 0aad5b4 reported "tRP before REFRESH" on all four banks at 81,761.535 µs.

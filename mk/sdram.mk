@@ -68,7 +68,9 @@ pack-sdram: synth-sdram
 # Bounded proof of the command timing at the pins, with a 12-cycle refresh
 # interval so that several refreshes fall inside the depth. The second run
 # arms PRECHARGE ALL for one cycle instead of tRP and must fail, which shows
-# that the properties reach a REFRESH behind a PRECHARGE ALL.
+# that the properties reach a REFRESH behind a PRECHARGE ALL. The third lets
+# the reset rise and fall in any cycle, and the fourth repeats it without
+# the controller's wait after a reset and must fail.
 SDRAM_FORMAL := $(SDRAM_BUILD)/formal
 
 .PHONY: formal-sdram
@@ -85,7 +87,20 @@ formal-sdram:
 	  > $(SDRAM_FORMAL)/mutant/sdram_formal.sby
 	sby -f -d $(SDRAM_FORMAL)/mutant/bmc $(SDRAM_FORMAL)/mutant/sdram_formal.sby bmc > $(SDRAM_FORMAL)/mutant.log 2>&1 || true
 	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/mutant/bmc/status
-	@echo "formal-sdram: passed, and the mutant failed"
+	@echo "formal-sdram: controller with the reset free in any cycle"
+	sby -f -d $(SDRAM_FORMAL)/reset tests/sdram/sdram_formal.sby reset > $(SDRAM_FORMAL)/reset.log 2>&1 || true
+	grep -qx 'PASS.*' $(SDRAM_FORMAL)/reset/status
+	@echo "formal-sdram: the same without the wait after a reset"
+	mkdir -p $(SDRAM_FORMAL)/restart
+	sed "s/if ((wait_done || powered_up) \&\& restart_done)/if (wait_done || powered_up)/" \
+	  rtl/sdram/sdram_controller.sv > $(SDRAM_FORMAL)/restart/sdram_controller.sv
+	! cmp -s rtl/sdram/sdram_controller.sv $(SDRAM_FORMAL)/restart/sdram_controller.sv
+	sed "s|^rtl/sdram/sdram_controller.sv|$(SDRAM_FORMAL)/restart/sdram_controller.sv|" tests/sdram/sdram_formal.sby \
+	  > $(SDRAM_FORMAL)/restart/sdram_formal.sby
+	sby -f -d $(SDRAM_FORMAL)/restart/reset $(SDRAM_FORMAL)/restart/sdram_formal.sby reset \
+	  > $(SDRAM_FORMAL)/restart.log 2>&1 || true
+	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/restart/reset/status
+	@echo "formal-sdram: passed, and both mutants failed"
 
 # Two-cycle spans of the forwarded SDRAM clock in the top-level testbench
 # clock models, with every span under the tRP of the SDRAM model listed
