@@ -120,6 +120,12 @@ crosses the die into unit logic. The copies are kept in synthesis, and
 ``make synth`` fails when ``scripts/check_reset_copies.py`` finds two
 copies merged into one flip-flop or a copy driving fewer than 20 loads.
 
+A reset of the SDRAM domain may end in any cycle of the device's command
+timing. The controller then holds its first command for tRFC before it
+precharges every bank again, which ``make formal-sdram`` proves for a reset
+that rises and falls in any cycle (SDRAM controller and arbiter, "Command
+timing proof").
+
 The link domain has no PLL, so the link watchdog in the tx domain watches
 a free-running divider of the link clock. It asserts ``link_clock_absent``
 when the divider has not moved for 16 tx ticks (about 0.3 µs) and releases

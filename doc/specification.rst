@@ -1085,8 +1085,9 @@ MB/s over each of two full-length ping periods (table stream 2.46, fan
 writer 12.8), 28.1 MB/s with the volume merger's 12.8 MB/s spread over a
 sweep, against 68 MB/s; the peak over 1 ms was 172 MB/s, in the near field.
 Refresh took 7 of every 700 cycles, and the row cost, at the 7 cycles per
-ACTIVE of this budget, was 0.059 cycles per data beat, so this access
-pattern could use 374 MB/s against the 340 MB/s taken as usable.
+ACTIVE that this budget took before commit 58c3269, was 0.059 cycles per
+data beat, so this access pattern could use 374 MB/s against the 340 MB/s
+taken as usable.
 
 The snapshot clients are now measured rather than taken from the table
 above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at
