@@ -1208,21 +1208,27 @@ Resources
 ~~~~~~~~~
 
 Yosys 0.69 maps the whole design (``make synth``, ``synth_ecp5 -nowidelut``)
-to the cells below. A LUT4 equivalent counts every LUT4 once and every
+to the cells below, in the release 2.0 run on commit 64c3232
+(``runs/release_3``). A LUT4 equivalent counts every LUT4 once and every
 CCU2C carry cell twice.
 
 =================  =======  ==========  ======
 Cell               Used     Available   Share
 =================  =======  ==========  ======
-LUT4               22,952
-CCU2C              7,282
-LUT4 equivalents   37,516   83,640      45 %
-TRELLIS_FF         43,149   83,640      52 %
+LUT4               22,043
+CCU2C              7,112
+LUT4 equivalents   36,267   83,640      43 %
+TRELLIS_FF         47,817   83,640      57 %
 TRELLIS_DPR16X4    136
 DP16KD             157      208         75 %
 MULT18X18D         131      156         84 %
 EHXPLLL            3        4
 =================  =======  ==========  ======
+
+Release 1.0 (commit 8ad2077) mapped to 22,952 LUT4, 7,282 CCU2C (37,516
+LUT4 equivalents) and 43,149 flip-flops. The second release's timing
+changes hold more decisions and copies in registers, which adds 4,668
+flip-flops, and the LUT4 count fell by 909.
 
 The block RAMs and multipliers are spent as follows.
 
@@ -1276,7 +1282,7 @@ Transmit, ping sequencer        3,000     1,744       ``make synth-tx``
 Table checker                             3,502       ``make synth-fan2``
 Snapshot                                  866         ``make synth-fan2``
 Sum of the units                49,900    38,079
-Whole design                              37,516      ``make synth``
+Whole design                              36,267      ``make synth``
 ==============================  ========  ==========  =======================
 
 The down-converter row includes the ping tracker. The beam path is 4,801
