@@ -179,20 +179,14 @@ a whole.
 
 ## Second release (280 beams), in progress
 
-The RTL of this checkout (commit 759f6bb, with commit a628f63, which adds
-a parameter with the old default to the SDRAM controller, and commit
-52eda09, which forms the register file's page compares once, neither
-placed) is the first RTL of release 2.0. It adds the RGMII receive delay, the register file's held
-table read and the timing changes of `runs/pnr_16`. On it: CI passes
-(4,080 passed, 0 failed on commit 9a3734d), the committed seed and seeds 1,
-4 and 5 meet every clock (run 27), the 280-beam cases of CI pass through
-the pins, and `make formal-sdram` passes. Not yet run on it: `make
-release`, and with it the full-length ping, the full-length 280-beam rate
-run with the snapshot, the sweep with the width swaps, the payload and
-link-power runs, the gate-level test, coverage, the four-state run and
-the protocol models. Release 2.0 needs all of them from a clean clone of
-one commit. The core path of the command processor and the SDRAM model's
-tRP tolerance (known issues) are the changes expected before it.
+`make release` runs from a clean clone of commit 64c3232, the RTL of
+release 2.0 (`runs/release_3`). Every part but two has passed: pnr-seeds
+(6 passed), crossings-seeds (13 passed on each seed), pack (10), the sweep
+with the width swaps (538), payload (141), link-power (247), the gate-level
+280-beam ping (106), coverage (35, 90.4 %), the four-state run (34) and
+the protocol models (8), each with 0 failed. The full-length ping and the
+full-length 280-beam rate run with the snapshot armed had not ended when
+this was written. Release 2.0 needs every part of one run.
 
 ## Full-device timing
 
@@ -269,7 +263,7 @@ specification ("Timing").
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
-| Release 2.0 has not been run | The release definition of this checkout runs the rate part on the 280-beam case, the gate-level test on a 280-beam ping and coverage over the 280-beam CI cases, and no `make release` has run on it or on the RTL of this checkout. The release definition of commit 0aad5b4 (release 1.0's RTL with the 256-beam rate run) was run once from a clean clone outside the project's records |
+| Release 2.0 has not passed as a whole yet | The release run of commit 64c3232 had passed every part but the full-length ping and the 280-beam rate run when this was written (`runs/release_3`); the rate part is the longest, and its pings simulation ran at about 4,400 core cycles a second, so it needs close to the 18,000 s that `RELEASE_TIMEOUT` allows each part |
 | The full-length rate run at 280 beams has not ended | The run of `runs/tb_rates_280` was stopped after its first ping under the load of other runs. Engine cycles and slack against the 1,120-cycle budget, the lowest record FIFO level at 280 beams against the specification's prediction, the second ping, the loads of the pings with the volume and the snapshot armed during the pings (commit ff3bbe9) are not measured at full length; the specification's budgets still cite the 256-beam run and the 280-beam short run |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's bin room at 280 beams is not reached | No case fills the bin FIFO to its 280-beam room limit of 359 entries: the highest level seen is 245 (`rates_short_1400_280`), and the sdram reset of `resets_1400_280` drops its ping through the refused path when the FIFO closes, not through the room check |
