@@ -606,3 +606,29 @@ case.
        checks "ping_24_table" and "ping_25_table". The
        abandonment of the sweep after the restart is not run, because it
        needs eight more pings.
+   * - R47
+     - Moderate
+     - The SDRAM controller waited two 10 ns cycles for tRCD and tRP, built
+       for 18 ns, while the testbench's SDRAM model takes the 20 ns of a
+       -7 part. With the oscillator 30 ppm fast two cycles are 0.6 ps short
+       of 20 ns, and the 280-beam rate run's SDRAM model faulted tRP before
+       REFRESH once in 248 ms.
+     - tRCD and tRP take three cycles for the 20 ns of the assumed part
+       (commit 58c3269). The unit testbench's chip model and the formal
+       properties require three.
+     - ``make formal-sdram`` (outside CI and the release), with a copy whose
+       PRECHARGE ALL is one cycle short that must fail. ``make test-sdram``,
+       check "command timing meets the model". The top-level SDRAM model's
+       check "sdram_command_timing" in every top-level case.
+   * - R48
+     - Moderate
+     - A reset of the SDRAM domain alone skips the power-up wait, so a
+       reset of one cycle right after a REFRESH brought the controller's
+       initial PRECHARGE ALL inside tRFC.
+     - The controller holds its first command for tRFC after any reset,
+       which also covers tRAS, tRC, tWR and tRP of a row that the reset
+       left open (commit 5e8f713).
+     - ``make formal-sdram`` (outside CI and the release), the reset task
+       with the reset free in any cycle, and a copy without the wait that
+       must fail. ``make test-sdram``, check "command timing across the
+       reset meets the model".
