@@ -341,7 +341,8 @@ case.
        of 2,800, because every lane tests every bit position for a frame
        end in every cycle.
      - None needed. After its timing pass the receiver takes about 4,430,
-       and the whole design takes 37,516 against 49,900 estimated.
+       and the whole design takes 37,516 against 49,900 estimated (4,380
+       and 36,267 on the RTL of release 2.0, commit 64c3232).
      - The synthesis report of ``make synth-pack`` checks the design against
        the device (LUTs at most 83,640). ``make synth-link`` (outside CI and
        the release) prints the receiver's LUTs against no bar.

@@ -1263,39 +1263,41 @@ twice in pair layout and each engine has its own weight RAM. The total
 leaves 51 blocks and 25 multipliers.
 
 The next table compares the estimates of the requirement with each unit
-synthesized alone by its own target. The unit figures come from separate
-runs, several of them taken before the last changes to other units, so
-they do not add up exactly to the whole design.
+synthesized alone by its own target, on a clean clone of commit 0910aea,
+whose RTL is that of release 2.0 (commit 64c3232). A LUT4 equivalent is
+again every LUT4 plus twice every CCU2C. The units are synthesized
+without their neighbours, so the sum does not equal the whole design,
+where synthesis shares and removes logic across unit boundaries.
 
 ==============================  ========  ==========  =======================
 Unit                            Estimate  LUT4 eq.    Target
 ==============================  ========  ==========  =======================
-Link receivers (8 lanes)        2,800     4,430       ``make synth-link``
-Down-converter and half-band    5,600     2,447       ``make synth-ddc``
-Stave buffers, beam engines,    29,900    11,559      ``make synth-beam``
+Link receivers (8 lanes)        2,800     4,380       ``make synth-link``
+Down-converter and half-band    5,600     2,260       ``make synth-ddc``
+Stave buffers, beam engines,    29,900    10,756      ``make synth-beam``
 expander and table stream
-Detect, decimate, sector merge  3,200     3,368       ``make synth-fan``,
+Detect, decimate, sector merge  3,200     3,637       ``make synth-fan``,
                                                       ``make synth-fan2``
-SDRAM controller                2,400     3,063       ``make synth-sdram``
-Ethernet MAC, register bus      3,000     7,100       ``make synth-host``
-Transmit, ping sequencer        3,000     1,744       ``make synth-tx``
-Table checker                             3,502       ``make synth-fan2``
-Snapshot                                  866         ``make synth-fan2``
-Sum of the units                49,900    38,079
+SDRAM controller                2,400     2,291       ``make synth-sdram``
+Ethernet MAC, register bus      3,000     7,439       ``make synth-host``
+Transmit, ping sequencer        3,000     1,761       ``make synth-tx``
+Table checker                             3,351       ``make synth-fan2``
+Snapshot                                  990         ``make synth-fan2``
+Sum of the units                49,900    36,865
 Whole design                              36,267      ``make synth``
 ==============================  ========  ==========  =======================
 
-The down-converter row includes the ping tracker. The beam path is 4,801
-LUT4 and 3,379 CCU2C with 22,322 flip-flops, about half of all flip-flops,
+The down-converter row includes the ping tracker. The beam path is 4,512
+LUT4 and 3,122 CCU2C with 24,061 flip-flops, about half of all flip-flops,
 most of them in the engine pipelines. The detect row is the detector and
-fan writer (1,576) and the volume merger (1,334 LUT4 and 229 CCU2C), and the
-fan writer figure predates its back-pressure fix. The Ethernet row is the
-host port (3,787 LUT4 and 838 CCU2C) and the register file (1,637 LUT4).
-The link receivers take more than their estimate, because every lane keeps
-a 149-bit history and tests every bit position for a frame end in every
-cycle. The host port also holds a frame memory, six FIFOs and the session
-and replay state of the command processor. Neither estimate has been
-changed.
+fan writer (1,264 LUT4 and 265 CCU2C) and the volume merger (1,389 LUT4
+and 227 CCU2C). The SDRAM row is the controller, its pin registers and the
+arbiter. The Ethernet row is the host port (3,852 LUT4 and 836 CCU2C) and
+the register file (1,391 LUT4 and 262 CCU2C). The link receivers take more
+than their estimate, because every lane keeps a 149-bit history and tests
+every bit position for a frame end in every cycle. The host port also
+holds a frame memory, six FIFOs and the session and replay state of the
+command processor. Neither estimate has been changed.
 
 Timing
 ~~~~~~
@@ -1310,34 +1312,36 @@ register, and no combinational path crosses more than one unit boundary.
 =============================  =========  ==========  ===========  ==================
 Unit                           Clock      Target      Achieved     Target of make
 =============================  =========  ==========  ===========  ==================
-Link receiver                  link       160 MHz     187.6 MHz    ``make ooc-link``
-Link receiver                  core       160 MHz     180.4 MHz    ``make ooc-link``
+Link receiver                  link       160 MHz     182.2 MHz    ``make ooc-link``
+Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-link``
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
 Beam path                      core       160 MHz     136.3 MHz    ``make ooc-beam``
 Beam path                      sdram      133 MHz     141.7 MHz    ``make ooc-beam``
-Detector and fan writer        core       160 MHz     173.8 MHz    ``make ooc-fan``
-Detector and fan writer        sdram      133 MHz     155.7 MHz    ``make ooc-fan``
-Volume merger                  sdram      133 MHz     158.7 MHz    ``make ooc-fan2``
-Volume merger                  eth_tx     166 MHz     189.0 MHz    ``make ooc-fan2``
+Detector and fan writer        core       160 MHz     178.7 MHz    ``make ooc-fan``
+Detector and fan writer        sdram      133 MHz     167.7 MHz    ``make ooc-fan``
+Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
+Volume merger                  eth_tx     166 MHz     182.2 MHz    ``make ooc-fan2``
 Snapshot                       core       160 MHz     196.9 MHz    ``make ooc-fan2``
 Snapshot                       sdram      133 MHz     166.1 MHz    ``make ooc-fan2``
 Table checker                  core       160 MHz     238.2 MHz    ``make ooc-fan2``
 Table checker                  sdram      133 MHz     175.6 MHz    ``make ooc-fan2``
-SDRAM controller and arbiter   sdram      133 MHz     147.8 MHz    ``make ooc-sdram``
-Host port                      core       160 MHz     164.8 MHz    ``make ooc-host``
-Host port                      eth_rx     166 MHz     193.9 MHz    ``make ooc-host``
-Host port                      eth_tx     166 MHz     171.5 MHz    ``make ooc-host``
-Host port                      sdram      133 MHz     146.5 MHz    ``make ooc-host``
-Register file                  core       160 MHz     168.0 MHz    ``make ooc-host``
-Transmit domain                tx         68 MHz      148.3 MHz    ``make ooc-tx``
+SDRAM controller and arbiter   sdram      133 MHz     146.7 MHz    ``make ooc-sdram``
+Host port                      core       160 MHz     166.8 MHz    ``make ooc-host``
+Host port                      eth_rx     166 MHz     210.7 MHz    ``make ooc-host``
+Host port                      eth_tx     166 MHz     171.8 MHz    ``make ooc-host``
+Host port                      sdram      133 MHz     148.9 MHz    ``make ooc-host``
+Register file                  core       160 MHz     197.7 MHz    ``make ooc-host``
+Transmit domain                tx         68 MHz      158.6 MHz    ``make ooc-tx``
 =============================  =========  ==========  ===========  ==================
 
-These figures come from the units' own targets on the RTL of commit
-8ad2077, each run once, except the two beam path rows, which come from
-``make ooc-beam`` on commit dd5d0d6. A placement of the same netlist can
-move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
+These figures come from the units' own targets on a clean clone of commit
+0910aea, whose RTL is that of release 2.0 (commit 64c3232), each run once
+(the down-converter, half-band, ping tracker, snapshot and table checker
+figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
+figure, and the beam path those of commit dd5d0d6). A placement of the
+same netlist can move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
 read-side hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
 hold through the FIFO's pop into the read address of its thirteen block
@@ -1695,11 +1699,13 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Half the seeds do not route             Run 19 meets every clock on seeds 2, 3 and
-                                        4 (core 126.2 to 129.4 MHz); router2 does
-                                        not converge on seeds 1, 5 and 6
-Beam path below its figure out of       138.4 MHz core against 160: the record
-context                                 FIFO's pop into its block RAM address
+Core misses on one seed of four         Release 2.0 run (commit 64c3232): seeds 2,
+                                        3 and 4 meet every clock, seed 1 misses
+                                        core at 117.0 MHz on the command
+                                        processor's reply header words
+Beam path below its figure out of       136.3 MHz core against 160 (commit
+context                                 0910aea): a block RAM read of the delay
+                                        expander, not registered in the RAM
 Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
 plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
@@ -1707,6 +1713,6 @@ hold data                               PLLs have none, and I/O registers use ze
                                         (timing sign-off document)
 Four-state run covers no ping           A ping needs about 4 ms of simulated time,
                                         over an hour in Icarus
-Link receiver and host port use more    4,430 and 7,650 LUT4 equivalents against
-LUTs than estimated                     2,800 and 3,000
+Link receiver and host port use more    4,380 and 7,439 LUT4 equivalents against
+LUTs than estimated                     2,800 and 3,000 (commit 64c3232's RTL)
 ======================================  ==============================================
