@@ -104,7 +104,8 @@ netlist of commit df18a0c met every clock and hold with the multiplier plan
 (run 18, ``runs/pnr_13``); on the netlist of commit 314c613 it meets again,
 with seeds 2 and 4 (run 19, ``runs/pnr_14``), and on the netlist of commit
 8ad2077 with the stave buffers bound it meets with seeds 1 and 4 (run 22,
-``runs/pnr_15``). ``make pnr`` stops a seed
+``runs/pnr_15``), and on the netlist of commit 64c3232, release 2.0, with
+seeds 2 and 4 (``runs/release_3``). ``make pnr`` stops a seed
 after ``PNR_TIME_LIMIT`` seconds (5,400 by default), and the table then
 gives the seed no result and fails its check that every seed is reported.
 
@@ -287,13 +288,15 @@ buffer copies before placement, the pin file fixes the I/O cells, and every
 other cell, the other block RAMs included, is left to the placer. ``make
 pnr`` writes a picture of the placement of each run (``placement.png``, one
 block per tile, drawn by ``scripts/placement_png.py`` from ``routed.json``)
-coloured by the top-level instance of each cell. The picture of the closing
-run, seed 3 of run 22 (commit de84e76, the stave buffers bound), is kept as
-``runs/pnr_15/placement.png``.
+coloured by the top-level instance of each cell. The picture of the release
+2.0 run, seed 3 (the committed seed) on the netlist of commit 64c3232, is
+kept as ``runs/release_3/placement.png``; that of release 1.0, seed 3 of
+run 22 (commit de84e76), as ``runs/pnr_15/placement.png``. The two place
+every unit in the same regions.
 
-.. figure:: ../runs/pnr_15/placement.png
+.. figure:: ../runs/release_3/placement.png
 
-   Placement of seed 3, run 22 (``runs/pnr_15``)
+   Placement of seed 3, release 2.0 run (``runs/release_3``)
 
 ===========  =========================================================  ===========================
 Colour       Instances                                                  Unit
