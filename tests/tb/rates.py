@@ -522,7 +522,14 @@ def rates_script(case, model_dir, path, part):
     part the pings and the snapshot; both wait at the mark until the
     testbench clears it."""
     script = host_script.Script()
-    host_script.configure(script, case, model_dir, True, crc_burst=False)
+    # The pings part writes PING_SAMPLES with RUN, while the ping grid still
+    # runs the short period it takes from reset. The first ping then fires
+    # at the next boundary of that grid, instead of at the end of a whole
+    # ping period taken on while RUN was clear (about 200 ms of simulated
+    # time at 20,000 samples).
+    registers = dict(case.get("registers", {}))
+    ping_samples = registers.pop("PING_SAMPLES", None) if part != "volume" else None
+    host_script.configure(script, dict(case, registers=registers), model_dir, True, crc_burst=False)
     if part == "volume":
         # The Ethernet reset that the top-level bench judges, with RUN clear
         host_script.ethernet_reset(script, control=0)
@@ -534,7 +541,8 @@ def rates_script(case, model_dir, path, part):
             script.command(datagrams.SNAPSHOT, b"")
             script.mark("snapshot_armed")
 
-        script.write_registers([(host_script.CONTROL, 1)])
+        run = [(host_script.PING_SAMPLES, ping_samples)] if ping_samples is not None else []
+        script.write_registers(run + [(host_script.CONTROL, 1)])
         script.mark("running")
 
         # The Ethernet reset after the first ping also clears RUN, so the
