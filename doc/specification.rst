@@ -1583,7 +1583,10 @@ Target                        Runs   What it covers
                                      simulation beside them, a volume of eight full-size
                                      fans preloaded from the model; the cycle, FIFO,
                                      SDRAM and Ethernet rates against the budgets above
-                                     (part of ``release``)
+                                     (part of ``release``). The host script writes
+                                     ``PING_SAMPLES`` with ``RUN``, so the first ping
+                                     fires at the next boundary of the short grid that
+                                     runs from reset (since commit 40a2d8a)
 ``test-tb-rates-short``       CI     The same monitors and parts on 256-sample pings,
                                      under ten minutes
 ``test-tb-rates-short-280``   CI     The same at 280 beams (``rates_short_1400_280``), in

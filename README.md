@@ -254,7 +254,7 @@ specification ("Timing").
 | The beam path misses its out-of-context figure | 136.3 MHz core and 141.7 MHz sdram against 160 and 133 (`make ooc-beam` on commit 0910aea, whose RTL is that of release 2.0, the same figures as on commit dd5d0d6, with the full device's multiplier and stave buffer plan applied out of context; 141.8 MHz core on seed 2 of commit dd5d0d6). The limit is a block RAM read whose output is not registered inside the RAM, placed far from its register: the expander's `vectors_even` read, 4.26 ns in the RAM and 3.08 ns of routing, then the record FIFO (6.79 ns) and the weight RAM (6.29 ns). Turning on the RAMs' output registers would add a cycle of read latency in the expander, which is not done. Before the plan was applied, 124.0 MHz (commit 8ad2077) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The row cost is the budget's 9 cycles per ACTIVE since commit 58c3269 (7 before). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
-| The rate run's pings simulation spends a third of its time before the first ping | The host script writes `PING_SAMPLES` during configuration and sets `RUN` about 6 ms later, by when the ping grid has taken the 20,000-sample period, so the first ping fires at the grid boundary near 202 ms, and the pings part simulates about 605 ms for 400 ms of pings. At 280 beams with the snapshot it runs at about 4,400 core cycles a second, so the part takes close to the 18,000 s that `RELEASE_TIMEOUT` gives it. Writing `PING_SAMPLES` together with `RUN` could let the first ping fire at the next boundary of the short grid that runs from reset; this was not tried |
+| The rate run's pings simulation spent a third of its time before the first ping | Until commit 40a2d8a the host script wrote `PING_SAMPLES` during configuration and set `RUN` about 6 ms later, by when the ping grid had taken the 20,000-sample period, so the first ping fired at the grid boundary near 202 ms, and the pings part simulated about 605 ms for 400 ms of pings. At 280 beams with the snapshot it ran at 3,700 to 4,500 core cycles a second, so the part needs more than the 18,000 s that `RELEASE_TIMEOUT` gives it (`runs/release_3`). The script now writes `PING_SAMPLES` with `RUN`, and the first ping fires at the next boundary of the short grid that runs from reset (0.4 ms after `RUN` in a 512-sample probe case; the short CI cases pass, 188 each). No full-length run has been made with it |
 | RGMII receive closes over a range of clock network delay only | A DELAYG of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode) now sits on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` (commit 28ad6db). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database, so the window needs the device data sheet or a board measurement; the lower end is 20 ps below the 200 ps of clock pips that nextpnr already counts. `make pnr` fails unless all five inputs carry the word (`scripts/check_rgmii_delay.py`, seen to fail on the routed netlist of commit 0aad5b4) |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
