@@ -961,8 +961,11 @@ Measured through the pins by ``make test-tb-rates`` on the RTL of commit
 8ad2077 (run record ``runs/tb_rates``): 1,028 cycles in every one of the
 40,000 sweeps of two back-to-back full-length pings at 256 beams, the
 smallest slack 171 cycles over 39,999 samples, sample periods of 1,200 to
-1,201 cycles and no overrun. At 280 beams only the short form has run:
-1,124 cycles and a slack of 75.
+1,201 cycles and no overrun. At 280 beams only the short form has
+measured them: 1,124 cycles and a slack of 75. The full-length 280-beam
+run of the release 2.0 run (commit 64c3232, ``runs/release_3``) stopped at
+its time limit during its second ping, before the monitor's summary that
+holds these figures.
 
 Clock tolerances
 ~~~~~~~~~~~~~~~~
@@ -1006,6 +1009,11 @@ refills 150 after them. On the worst table (280 beams at 1,400 m/s) the level
 falls to 1,646 of 2,048 at boundary 156. That table would still pass at 99
 records per sample, or with a FIFO of 402 records at 150 per sample, so the
 rate has a margin of about 50 % and the depth about five times its need.
+Through the pins the lowest level was 1,902 at 256 beams at full length
+(``runs/tb_rates``) and 236 on the 280-beam short ping; the full-length
+280-beam figure, the one to hold against 1,646, is not yet measured,
+because the release 2.0 run's pings part stopped at its time limit before
+the monitor's summary (``runs/release_3``).
 
 A full-range table has left SDRAM by sample 1,561 to 2,247. The next initial
 block is then 41,472 bytes at 256 beams and 44,544 bytes at 280 (weights,
@@ -1088,6 +1096,17 @@ Refresh took 7 of every 700 cycles, and the row cost, at the 7 cycles per
 ACTIVE that this budget took before commit 58c3269, was 0.059 cycles per
 data beat, so this access pattern could use 374 MB/s against the 340 MB/s
 taken as usable.
+
+At 280 beams, in the release 2.0 run on commit 64c3232
+(``runs/release_3``, judged alone from the files of each part because the
+pings part stopped at its time limit): the first full-length ping took
+27.2 MB/s with its snapshot (table stream 2.69, fan writer 13.99, snapshot
+capture 5.24 and read-out 5.24) against 68 MB/s, the peak over 1 ms was
+214 MB/s in that ping's near field with the snapshot capture, and the
+volume read gave a row cost of 0.0603 cycles per data beat at the 9 cycles
+per ACTIVE of this budget (usable rate at that pattern 373 MB/s) and a
+peak of 157 MB/s. The load of the busiest ping with the volume read was
+not formed, because it needs both parts.
 
 The snapshot clients are now measured rather than taken from the table
 above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at
@@ -1189,18 +1208,21 @@ Volume read-out, line bound    184.6 ms     200.0 ms     8.912 µs and 9.680 µs
                                                          with ``VOLUME_PACE`` (0.32 µs)
 Volume read-out, short         2.89 ms      3.13 ms      Measured, 256 volume and 8 fan header
                                                          datagrams of 64 bins
-Volume read-out                219 ms       237 ms       Measured at 256 beams, scaled from the
-                                                         short run at 280 beams
+Volume read-out                219 ms       239 ms       Measured in the full-length rate runs
+                                                         (280 beams: release 2.0 run, volume
+                                                         part)
 =============================  ===========  ===========  ==========================================
 
 The read-out is measured at the RGMII pins from the last fan closed to the
 end of the last datagram, with the default merge weights and no ping
 running. At 256 beams both figures come from ``make test-tb-rates`` and
 ``make test-tb-rates-short`` (run record ``runs/tb_rates``). At 280 beams
-only the short volume has run (``make test-tb-rates-short-280`` on the RTL
-of commit 8ad2077, 188 passed, 0 failed), with the line 79.4 % busy, so
-the full figure is the short one times 20,008 / 264. Both are far below the
-1.6 s of a sweep. The same run at 280 beams gave 1,124 engine cycles per
+the full figure comes from the volume part of the release 2.0 run's rate
+part on commit 64c3232 (``runs/release_3``), 239 ms with the line 81.1 %
+busy, and the short one from ``make test-tb-rates-short-280`` on the RTL
+of commit 8ad2077 (188 passed, 0 failed), with the line 79.4 % busy. The
+full figure is close to the short one times 20,008 / 264 (237 ms). Both
+are far below the 1.6 s of a sweep. The same run at 280 beams gave 1,124 engine cycles per
 sample, the fan bin FIFO at most 245 entries against the room limit of 359,
 and the lowest record FIFO level at 236.
 

@@ -97,8 +97,9 @@ is that of commit 64c3232, the RTL of release 2.0: release 1.0's RTL
 (commit 8ad2077) with the RGMII receive delay, the changes of runs 23 to 27
 for timing margin (`runs/pnr_16`), the three-cycle SDRAM tRCD and tRP, the
 SDRAM controller's wait after a reset and the command processor's
-registered emission start. Later commits change documents, records and
-the `formal-sdram` target only. Rows that name commit 8ad2077, 9cca48e or
+registered emission start. Later commits change documents, records, the
+`formal-sdram` target and, in commit 40a2d8a, the rate run's host script
+(`PING_SAMPLES` written with `RUN`); no later commit changes the RTL. Rows that name commit 8ad2077, 9cca48e or
 an earlier one give figures of release 1.0's RTL that have not been run
 again on this RTL. `.ci/run` from a clean clone of commit 64c3232 with an
 empty HOME, beside the release run of the same commit under a load of up
@@ -132,9 +133,9 @@ release runs are recorded in `runs/release_1`, `runs/release_2` and
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 run on commit 64c3232 (`make xcheck-tb`, 814 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`, fourth to sixth runs), and 69 passed, 0 failed in the release runs on commits 552e63d and 9cca48e, the RTL of this checkout (seventh and eighth runs, 10,548 s and 9,288 s) |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 run on commit 64c3232 (12,608 s under load), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 run on commit 64c3232 (2,796 s) and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
-| Rates through the pins at 280 beams | `make test-tb-rates RATES_CASE=rates_full_1400_280` from a clean clone of commit 0aad5b4 (the RTL of release 1.0) was stopped after 13,275 s, at the end of its first ping, on a machine loaded with other runs, so it gives no verdict (`runs/tb_rates_280`). Its first 280-beam ping through the pins is byte-equal to the model (20,000 samples, 11,200,000 beam values). Its volume part ended: 20,000 datagrams and 8 fan headers equal to the model, read out in 239 ms against the 1.6 s sweep, RGMII 12.1 % of a sweep, merger 14.0 MB/s over a sweep, 157 MB/s peak over 1 ms, every counter 0, and one fault of the SDRAM model (see known issues) |
+| Rates through the pins at 280 beams | Not ended at full length. The rate part of the release 2.0 run (`make test-tb-rates RATES_CASE=rates_full_1400_280` on commit 64c3232, snapshot armed) stopped at its 18,000 s limit (`runs/release_3`, `runs/tb_rates_280`). Its volume part ended and, judged alone, gave 20,000 datagrams and 8 fan headers equal to the model, read-out 239 ms against the 1.6 s sweep, RGMII 0.121 of a sweep, 157 MB/s peak over 1 ms, row overhead 0.0603 cycles a beat, no SDRAM timing fault, every counter 0. Its pings part, judged alone at 409 ms: the first ping's 5,600,000 beam values bit-equal to the model, projector edges within one tick, marks 20,000 samples apart, SDRAM load of that ping with the snapshot 27.2 MB/s against 68, peak 214 MB/s against 340, and 4,080 of 4,096 snapshot samples written and equal to the model. Engine cycles, slack, the lowest record FIFO level and the FIFO high-water marks at full length are not measured. The first attempt, on commit 0aad5b4, was stopped after its first ping |
 | Rates through the pins | `make test-tb-rates` from a clean clone of commit 0630d64 (the RTL of release 1.0): 188 passed, 0 failed in 4 h 22 min. Two back-to-back full-length pings bit-equal to the model, 1,028 of 1,028 engine cycles per range sample over 40,000 sweeps, schedule slack 171 cycles, lowest record FIFO level 1,902, every drop and overflow counter 0, marks 20,000 samples apart; SDRAM 15.3 MB/s a ping and 28.1 MB/s with the volume read against 68 MB/s, 172 MB/s peak over 1 ms; a volume of 20,000 datagrams equal to the model, read out in 219 ms against the 1.6 s sweep, RGMII 11.1 % of a sweep. The volume is formed in a second simulation from eight fans of the model (`runs/tb_rates`). Short form in CI (`make test-tb-rates-short`): 188 passed in the CI runs on commits 0630d64 and 7e37576; 280 beams at short length 1,124 cycles, slack 75 |
 
 ## Release 1.0
@@ -177,16 +178,49 @@ and passed (188 passed, 0 failed, `runs/tb_rates`); commit bb9f655 makes
 it a part of the release, and that release definition has not yet run as
 a whole.
 
-## Second release (280 beams), in progress
+## Release 2.0 (280 beams): release run not passed
 
-`make release` runs from a clean clone of commit 64c3232, the RTL of
-release 2.0 (`runs/release_3`). Every part but two has passed: pnr-seeds
-(6 passed), crossings-seeds (13 passed on each seed), pack (10), the sweep
-with the width swaps (538), payload (141), link-power (247), the gate-level
-280-beam ping (106), coverage (35, 90.4 %), the four-state run (34) and
-the protocol models (8), each with 0 failed. The full-length ping and the
-full-length 280-beam rate run with the snapshot armed had not ended when
-this was written. Release 2.0 needs every part of one run.
+The RTL of release 2.0 is commit 64c3232. `make release` ran from a clean
+clone of it with an empty build folder (`runs/release_3`). Every part but
+the rate part passed; the rate part, the 280-beam case with a snapshot
+armed, did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a
+part, so release 2.0 is not made.
+
+| Part | Result | Wall time |
+|---|---|---|
+| `pnr-seeds` | Seeds 2, 3 (committed) and 4 meet every clock and hold, seed 1 misses core at 117.0 MHz, all four routed: 6 passed, 0 failed | 4,037 s |
+| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each of the four seeds | 33 s |
+| `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | 8 s |
+| `test-tb-full` | One full-length 256-beam ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 12,608 s |
+| `test-tb-rates` | `rates_full_1400_280`: stopped at the time limit; judged alone, the volume part and the first ping passed what they measure (see Status) | 18,000 s |
+| `test-tb-sweep` | Sweep, snapshot and width swaps: 538 passed, 0 failed | 4,090 s |
+| `test-tb-payload` | 141 passed, 0 failed | 2,796 s |
+| `test-tb-link-power` | 247 passed, 0 failed | 1,089 s |
+| `test-gate` | A 280-beam ping at gate level: 106 passed, 0 failed | 5,034 s |
+| `coverage-tb` | 90.4 % of the RTL's lines over the CI cases with the 280-beam ones, 35 passed, 0 failed | 3,307 s |
+| `xcheck-tb` | 34 passed, 0 failed | 814 s |
+| `model` | 8 passed, 0 failed | 345 s |
+
+Met on this RTL: every clock and hold on the committed seed and two of
+three others, all four reported, with no allow-fail or allow-unconstrained
+option; the RGMII receive delay on all five inputs, checked in the routed
+netlist of every seed, and the receive budget closed for a clock network
+delay of 0.180 to 1.878 ns; every clock crossing synchronized and within
+its bound; the bitstream packed from the judged run; 280-beam pings,
+sweeps, resets and width swaps bit-equal to the model through the pins;
+a 280-beam ping at gate level; 90.4 % line coverage; the four-state run;
+the protocol models; CI (every suite passed on this commit, four of them
+run again alone after reaching the runner's limit under load). Changed
+since release 1.0 besides the 280-beam cases: the SDRAM controller waits
+three cycles for the 20 ns of tRCD and tRP and holds its first command for
+tRFC after any reset, both proved by `make formal-sdram` with a mutant
+that must fail for each (R47, R48 in the design review).
+
+Open: the full-length 280-beam rate run, whose pings part needs more than
+the part's time limit (commit 40a2d8a shortens it by about 200 ms of
+simulated time, not yet run at full length); core at 117.0 MHz on seed 1
+from the command processor's reply header; the beam path's out-of-context
+figure; and the other known issues below.
 
 ## Full-device timing
 
@@ -264,8 +298,8 @@ specification ("Timing").
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
-| Release 2.0 has not passed as a whole yet | The release run of commit 64c3232 had passed every part but the full-length ping and the 280-beam rate run when this was written (`runs/release_3`); the rate part is the longest, and its pings simulation ran at about 4,400 core cycles a second, so it needs close to the 18,000 s that `RELEASE_TIMEOUT` allows each part |
-| The full-length rate run at 280 beams has not ended | The run of `runs/tb_rates_280` was stopped after its first ping under the load of other runs. Engine cycles and slack against the 1,120-cycle budget, the lowest record FIFO level at 280 beams against the specification's prediction, the second ping, the loads of the pings with the volume and the snapshot armed during the pings (commit ff3bbe9) are not measured at full length; the specification's budgets still cite the 256-beam run and the 280-beam short run |
+| Release 2.0 has not passed | `make release` from a clean clone of commit 64c3232 passed every part but the rate part, which did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a part (`runs/release_3`). Its pings simulation ran at about 4,300 core cycles a second and spent its first 195 ms of simulated time waiting for the ping grid; commit 40a2d8a removes that wait, which should bring the part to about four hours. The release must run again from a clean clone of one commit |
+| The full-length rate run at 280 beams has not ended | Two attempts, on commits 0aad5b4 and 64c3232, ended after the first ping (`runs/tb_rates_280`). Engine cycles and slack against the 1,120-cycle budget, the lowest record FIFO level against the specification's prediction of 1,646, the FIFO high-water marks and counters of the pings, the second ping and the fans are not measured at full length at 280 beams; the first ping's beams, projector edges, SDRAM load with the snapshot and the volume part are |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's bin room at 280 beams is not reached | No case fills the bin FIFO to its 280-beam room limit of 359 entries: the highest level seen is 245 (`rates_short_1400_280`), and the sdram reset of `resets_1400_280` drops its ping through the refused path when the FIFO closes, not through the room check |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |

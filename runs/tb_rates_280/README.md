@@ -1,4 +1,4 @@
-# Rate run at 280 beams, first attempt: stopped, and an SDRAM timing fault
+# Rate run at 280 beams: two attempts, neither ended
 
 `make test-tb-rates RATES_CASE=rates_full_1400_280` ran from a clean clone
 of commit 0aad5b4 (the RTL of release 1.0, commit 8ad2077, before the
@@ -69,3 +69,30 @@ The second ping, the snapshot (not armed on that commit), the load of the
 pings with the volume read, and every figure of the pings part. The run
 must be made again on a quiet machine, about four and a half hours, and is
 a part of the release.
+
+## Second attempt, the rate part of the release 2.0 run
+
+The release run of commit 64c3232 ran this case, with the snapshot armed,
+as its rate part (`runs/release_3`), beside the release's other parts and,
+in its first hour, a CI run of the same commit, and later four CI suites
+and the unit timing runs. The SDRAM controller now
+waits three cycles for tRP and tRCD (commit 58c3269).
+
+- The volume part ended (248.2 ms in 7,689 s). Judged alone: 20,000
+  datagrams and 8 fan headers equal to the model, read out in 239 ms,
+  RGMII 0.121 of a sweep, 157 MB/s peak, row overhead 0.0603 cycles a
+  beat at 9 cycles per ACTIVE, no SDRAM command timing fault, every
+  counter 0 (37 passed; the 3 failures are the sums with the pings part).
+- The pings part did not end within the part's 18,000 s. A copy of its
+  files at 409 ms, judged alone: ping 0's 5,600,000 beam values bit-equal
+  to the model, its projector edges within one tick, the marks 20,000
+  samples apart, the SDRAM load of ping 0 with the snapshot 27.2 MB/s
+  against 68, the 1 ms peak 214 MB/s against 340, and 4,080 of the
+  snapshot's 4,096 samples written and equal to the model.
+
+The engine cycles per sample against 1,120, the schedule slack, the
+lowest record FIFO level against the prediction of 1,646, the FIFO
+high-water marks, the counters of the pings part, the second ping and the
+fans are still not measured at full length at 280 beams. The part spent
+its first 195 ms of simulated time waiting for the ping grid; commit
+40a2d8a removes that wait, and the run must be made again.
