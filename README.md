@@ -119,10 +119,10 @@ release runs are recorded in `runs/release_1`, `runs/release_2` and
 | Bit-exact model | Whole chain, 253 unit tests written from the documents (`make test-modeltest`) |
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
-| 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
+| 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f and again on commit 64c3232); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
 | Fan width swaps | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop, with the outcome of each stated in the specification: a mixed sweep is abandoned and counted in `COUNT_ABANDONED`, sweeps of one width are merged at that width, every formed ping and every datagram equal to the model (`make test-tb-widths`, 292 passed, 0 failed in 2,415 s on the RTL of commit 8ad2077 with the case of commit c49c6a8). In the release 2.0 run on commit 64c3232 it ran inside `make test-tb-sweep` (538 passed, 0 failed for both cases, the width case in 3,868 s) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 run on commit 64c3232); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
-| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
+| Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 run on commit 64c3232, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
