@@ -30,7 +30,7 @@ SDRAM_HZ = 100e6
 PEAK_MBPS = 400.0
 USABLE_MBPS = 340.0
 LOAD_SHARE = 0.2
-ROW_CYCLES = 9
+ROW_CYCLES = 10
 REFRESH_CYCLES = 7
 REFRESH_INTERVAL_CYCLES = 700
 RECORD_DEPTH = 2048
@@ -522,13 +522,17 @@ def rates_script(case, model_dir, path, part):
     part the pings and the snapshot; both wait at the mark until the
     testbench clears it."""
     script = host_script.Script()
-    # The pings part writes PING_SAMPLES with RUN, while the ping grid still
-    # runs the short period it takes from reset. The first ping then fires
-    # at the next boundary of that grid, instead of at the end of a whole
-    # ping period taken on while RUN was clear (about 200 ms of simulated
-    # time at 20,000 samples).
+    # Hold the ping grid at its shortest period until RUN, and write the
+    # case's period with RUN, so that the first ping fires at the next
+    # boundary of the short grid. The reset value of PING_SAMPLES (20,000)
+    # would otherwise be taken at the grid's first announcement, and the
+    # first full-length ping would wait a whole period with RUN clear. BINS
+    # goes first, because its write is checked against PING_SAMPLES.
     registers = dict(case.get("registers", {}))
-    ping_samples = registers.pop("PING_SAMPLES", None) if part != "volume" else None
+    ping_samples = None
+    if part != "volume" and "PING_SAMPLES" in registers:
+        ping_samples = registers.pop("PING_SAMPLES")
+        registers["PING_SAMPLES"] = host_script.MIN_PING_SAMPLES
     host_script.configure(script, dict(case, registers=registers), model_dir, True, crc_burst=False)
     if part == "volume":
         # The Ethernet reset that the top-level bench judges, with RUN clear
