@@ -616,7 +616,8 @@ case.
        REFRESH once in 248 ms.
      - tRCD and tRP take three cycles for the 20 ns of the assumed part
        (commit 58c3269). The unit testbench's chip model and the formal
-       properties require three.
+       properties require three. For tRCD this is a cycle more than needed,
+       because the access is prepared in the cycle after the ACTIVE.
      - ``make formal-sdram`` (outside CI and the release), with a copy whose
        PRECHARGE ALL is one cycle short that must fail. ``make test-sdram``,
        check "command timing meets the model". The top-level SDRAM model's

@@ -35,7 +35,7 @@ chunk, under 3% of a 32-word chunk.
 ============  ========  =======  ====================================
 Figure        Assumed   Cycles   Note
 ============  ========  =======  ====================================
-tRCD          20 ns     3        two cycles leave no margin
+tRCD          20 ns     3        the access comes a cycle later
 tRP           20 ns     3        two cycles leave no margin
 tRAS          42 ns     5        maximum 100 µs, rows close at refresh
 tRC           63 ns     7
@@ -47,8 +47,12 @@ Refresh       64 ms     700      8,192 rows, one REFRESH per 7 µs
 ============  ========  =======  ====================================
 
 Each figure takes whole 10 ns cycles with room for a clock that runs fast.
-Two cycles for 20 ns would hold only at exactly 100 MHz, so tRCD and tRP
-take three (see `Command timing proof`_).
+Two cycles for 20 ns would hold only at exactly 100 MHz, so tRP takes three
+(see `Command timing proof`_). tRCD was raised to three with it, but the
+controller prepares each access in the cycle after the ACTIVE, so a READ or
+WRITE comes four cycles (40 ns) after its ACTIVE, and a ``T_RCD`` of two
+would already give 30 ns. The third cycle costs one cycle at every row
+change and is not needed.
 
 The controller issues a refresh every 700 cycles. It may defer one by the
 chunk in progress and the precharge of every bank, at most 51 cycles, so
@@ -182,7 +186,10 @@ of them (41 cycles), so it holds at most 0.2 × 144 = 29 words. Over any
 1,000 cycles client 0 therefore receives at least 700 − 44 − 32 = 624
 words, and client 2 at least 200 − 29 − 32 = 139 words, against the 600 and
 100 that the specification guarantees. ``make test-sdram`` measured worst
-windows of 640 and 128 words over its three seeds on commit 5e8f713.
+windows of 640 and 128 words over its three seeds on commit 5e8f713. The
+128 words of client 2 lie below the 139 derived here, so this derivation
+misses a wait of client 2 that the three-cycle tRP and tRCD lengthened;
+the guarantee of 100 words held in every window measured.
 
 Clients 1 and 3 to 6 are served by priority while the memory has room. When
 clients 0 and 2 both ask without pause, what is left over is at least 1.2%
@@ -198,7 +205,8 @@ Latency and bandwidth
 The registers on the unit boundaries add cycles between a request and the
 SDRAM, but not between chunks. The table gives the latencies on an idle
 memory with every row closed, in sdram cycles from the edge that accepts the
-request or word. The READ or WRITE follows three cycles after the ACTIVE, as
+request or word. The READ or WRITE follows four cycles after the ACTIVE
+(three before commit 58c3269), as
 before, and the figures were measured on both designs by the testbench.
 
 ==============================  ======  =====  ===========================================
@@ -359,15 +367,20 @@ Check                                       Result, seeds 1 to 3
 ==========================================  ===============================
 Reads match the image, random traffic       12,399 to 15,289 words, 0 wrong
 Table stream, worst 1,000-cycle window      640 to 672 words
-Snapshot capture, worst window              149 to 160 words
+Snapshot capture, worst window              128 to 154 words
 Longest gap of a lower client               7,990 to 11,087 cycles
 Latencies on an idle memory                 as documented
 Reads after writes between clients          200 rounds, 0 words wrong
 Arbiter against controller, write chunks    12,313 to 12,747, none differ
 Registered conditions against expressions   78,124 to 82,463 PREPARE
                                             cycles, none differ
-Ready after a reset of the domain alone     62 cycles
+Ready after a reset of the domain alone     70 cycles
 ==========================================  ===============================
+
+The snapshot and ready rows were measured again on commit 5e8f713, with the
+three-cycle tRCD and tRP and the wait after a reset (149 to 160 words and
+62 cycles before); the other rows come from the earlier run of the arbiter
+change described above.
 
 Before the change the same seeds gave 11,981 to 16,388 words, 640 to 672
 words, 160 words and 10,561 to 12,839 cycles. The read-after-write check
@@ -449,7 +462,9 @@ Span (ps)   Count
 One of the 19,998 ps spans ends at 81,761.535072 µs, the time of the fault.
 The model was right: on a 20 ns part, two cycles of a clock 30 ppm fast
 are 0.6 ps short. Since commit 58c3269 the controller takes the 20 ns of
-the -7 part in the table above and waits three cycles for tRP and tRCD,
-10 ns more than the figure, and the proof's rules are three cycles. A row
-change costs two more cycles than before, which the specification's SDRAM
-budget counts.
+the -7 part in the table above and waits three cycles for tRP, 10 ns more
+than the figure, and the proof's rules are three cycles. ``T_RCD`` became
+three as well, which puts a READ or WRITE four cycles after its ACTIVE,
+one cycle more than the part needs (see the table above). A row change
+costs two more cycles than before, which the specification's SDRAM budget
+counts.

@@ -1054,10 +1054,10 @@ SDRAM budget
 ~~~~~~~~~~~~
 
 The SDRAM peaks at 400 MB/s (32 bits at 100 MHz). Refresh takes 7 of every
-700 cycles, and a chunk that opens a new row loses about 9 cycles to
-precharge (3), activation (3) and CAS latency (3), so 32-word chunks that
-each open a row would give 309 MB/s, and chunks that continue in an open
-row give more.
+700 cycles, and a chunk that opens a new row loses about 10 cycles to
+precharge (3), the ACTIVE and the access prepared after it (4) and CAS
+latency (3), so 32-word chunks that each open a row would give 302 MB/s,
+and chunks that continue in an open row give more.
 The budget takes 340 MB/s as usable, and the target of the requirement is a
 load under a fifth of that, 68 MB/s. The target is an average over one
 ping period (``PING_SAMPLES`` × 10 µs, 200 ms by default), because the table
@@ -1104,7 +1104,8 @@ pings part stopped at its time limit): the first full-length ping took
 capture 5.24 and read-out 5.24) against 68 MB/s, the peak over 1 ms was
 214 MB/s in that ping's near field with the snapshot capture, and the
 volume read gave a row cost of 0.0603 cycles per data beat at the 9 cycles
-per ACTIVE of this budget (usable rate at that pattern 373 MB/s) and a
+per ACTIVE that the judge of that commit took (usable rate at that pattern
+373 MB/s; the judge takes 10 cycles since commit 0d05111) and a
 peak of 157 MB/s. The load of the busiest ping with the volume read was
 not formed, because it needs both parts.
 
@@ -1606,9 +1607,10 @@ Target                        Runs   What it covers
                                      fans preloaded from the model; the cycle, FIFO,
                                      SDRAM and Ethernet rates against the budgets above
                                      (part of ``release``). The host script writes
-                                     ``PING_SAMPLES`` with ``RUN``, so the first ping
-                                     fires at the next boundary of the short grid that
-                                     runs from reset (since commit 40a2d8a)
+                                     ``PING_SAMPLES`` as 256 during configuration and
+                                     its value with ``RUN``, so the first ping fires
+                                     at the next boundary of the short grid (since
+                                     commit 0d05111)
 ``test-tb-rates-short``       CI     The same monitors and parts on 256-sample pings,
                                      under ten minutes
 ``test-tb-rates-short-280``   CI     The same at 280 beams (``rates_short_1400_280``), in

@@ -98,8 +98,8 @@ is that of commit 64c3232, the RTL of release 2.0: release 1.0's RTL
 for timing margin (`runs/pnr_16`), the three-cycle SDRAM tRCD and tRP, the
 SDRAM controller's wait after a reset and the command processor's
 registered emission start. Later commits change documents, records, the
-`formal-sdram` target and, in commit 40a2d8a, the rate run's host script
-(`PING_SAMPLES` written with `RUN`); no later commit changes the RTL. Rows that name commit 8ad2077, 9cca48e or
+`formal-sdram` target and, in commits 40a2d8a and 0d05111, the rate run's
+host script and judge; no later commit changes the RTL. Rows that name commit 8ad2077, 9cca48e or
 an earlier one give figures of release 1.0's RTL that have not been run
 again on this RTL. `.ci/run` from a clean clone of commit 64c3232 with an
 empty HOME, beside the release run of the same commit under a load of up
@@ -217,7 +217,7 @@ tRFC after any reset, both proved by `make formal-sdram` with a mutant
 that must fail for each (R47, R48 in the design review).
 
 Open: the full-length 280-beam rate run, whose pings part needs more than
-the part's time limit (commit 40a2d8a shortens it by about 200 ms of
+the part's time limit (commit 0d05111 shortens it by about 195 ms of
 simulated time, not yet run at full length); core at 117.0 MHz on seed 1
 from the command processor's reply header; the beam path's out-of-context
 figure; and the other known issues below.
@@ -288,7 +288,7 @@ specification ("Timing").
 | The beam path misses its out-of-context figure | 136.3 MHz core and 141.7 MHz sdram against 160 and 133 (`make ooc-beam` on commit 0910aea, whose RTL is that of release 2.0, the same figures as on commit dd5d0d6, with the full device's multiplier and stave buffer plan applied out of context; 141.8 MHz core on seed 2 of commit dd5d0d6). The limit is a block RAM read whose output is not registered inside the RAM, placed far from its register: the expander's `vectors_even` read, 4.26 ns in the RAM and 3.08 ns of routing, then the record FIFO (6.79 ns) and the weight RAM (6.29 ns). Turning on the RAMs' output registers would add a cycle of read latency in the expander, which is not done. Before the plan was applied, 124.0 MHz (commit 8ad2077) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The row cost is the budget's 9 cycles per ACTIVE since commit 58c3269 (7 before). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
-| The rate run's pings simulation spent a third of its time before the first ping | Until commit 40a2d8a the host script wrote `PING_SAMPLES` during configuration and set `RUN` about 6 ms later, by when the ping grid had taken the 20,000-sample period, so the first ping fired at the grid boundary near 202 ms, and the pings part simulated about 605 ms for 400 ms of pings. At 280 beams with the snapshot it ran at 3,700 to 4,500 core cycles a second, so the part needs more than the 18,000 s that `RELEASE_TIMEOUT` gives it (`runs/release_3`). The script now writes `PING_SAMPLES` with `RUN`, and the first ping fires at the next boundary of the short grid that runs from reset (0.4 ms after `RUN` in a 512-sample probe case; the short CI cases pass, 188 each). No full-length run has been made with it |
+| The rate run's pings simulation spent a third of its time before the first ping | In the release 2.0 run the first full-length ping fired at the ping grid's boundary near 202 ms, because the grid takes the reset value of `PING_SAMPLES` (20,000) at its first announcement, so the pings part needed about 605 ms of simulated time for 400 ms of pings. At 280 beams with the snapshot it ran at a median 4,344 core cycles a second and did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a part (`runs/release_3`). Commit 40a2d8a, which only moved the `PING_SAMPLES` write to `RUN`, did not change this and made the short cases depend on `RUN` arriving before the grid's first announcement. Commit 0d05111 writes 256 during configuration and the case's value with `RUN`: in a full-length 280-beam build the first mark then came 0.2 ms after `RUN` (the run was stopped there), the short CI cases pass (188 each), and a 512-sample probe case kept its marks 512 samples apart with both pings equal to the model. No full-length run has been made with it, so the time the part now needs is an estimate (about four hours) |
 | RGMII receive closes over a range of clock network delay only | A DELAYG of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode) now sits on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` (commit 28ad6db). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database, so the window needs the device data sheet or a board measurement; the lower end is 20 ps below the 200 ps of clock pips that nextpnr already counts. `make pnr` fails unless all five inputs carry the word (`scripts/check_rgmii_delay.py`, seen to fail on the routed netlist of commit 0aad5b4) |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
@@ -298,7 +298,10 @@ specification ("Timing").
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
-| Release 2.0 has not passed | `make release` from a clean clone of commit 64c3232 passed every part but the rate part, which did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a part (`runs/release_3`). Its pings simulation ran at about 4,300 core cycles a second and spent its first 195 ms of simulated time waiting for the ping grid; commit 40a2d8a removes that wait, which should bring the part to about four hours. The release must run again from a clean clone of one commit |
+| tRCD takes one cycle more than it needs | Commit 58c3269 raised `T_RCD` to three cycles with `T_RP`, but the controller prepares each access in the cycle after the ACTIVE, so a READ or WRITE follows its ACTIVE by four cycles (40 ns) and two would give 30 ns against the 20 ns of the part. A bounded proof with the ACTIVE-to-access rule raised to four cycles passes to depth 95 and fails at five, run by hand outside `make formal-sdram`. The cycle costs one cycle at every row change, and the proof's rule of three cycles cannot catch a `T_RCD` lowered to two. Not changed, because release 2.0's RTL was under its release run |
+| The arbiter's share bound for snapshot capture is not derived correctly | The SDRAM document derives at least 139 words of client 2 in any 1,000 cycles with the three-cycle tRP and tRCD, but `make test-sdram` measured a worst window of 128 words on seed 1 (commit 5e8f713), so the derivation misses a wait. The specification's guarantee of 100 words held in every window measured |
+| The restart wait's counter is sized for tRFC of seven cycles | `restart_count` in the SDRAM controller is three bits wide and loads `T_RFC`; a `T_RFC` of eight would load zero and drop the wait after a reset without a warning |
+| Release 2.0 has not passed | `make release` from a clean clone of commit 64c3232 passed every part but the rate part, which did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a part (`runs/release_3`). Its pings simulation ran at about 4,300 core cycles a second and spent its first 195 ms of simulated time waiting for the ping grid; commit 0d05111 removes that wait. The release must run again from a clean clone of one commit |
 | The full-length rate run at 280 beams has not ended | Two attempts, on commits 0aad5b4 and 64c3232, ended after the first ping (`runs/tb_rates_280`). Engine cycles and slack against the 1,120-cycle budget, the lowest record FIFO level against the specification's prediction of 1,646, the FIFO high-water marks and counters of the pings, the second ping and the fans are not measured at full length at 280 beams; the first ping's beams, projector edges, SDRAM load with the snapshot and the volume part are |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's bin room at 280 beams is not reached | No case fills the bin FIFO to its 280-beam room limit of 359 entries: the highest level seen is 245 (`rates_short_1400_280`), and the sdram reset of `resets_1400_280` drops its ping through the refused path when the FIFO closes, not through the room check |

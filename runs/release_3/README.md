@@ -110,11 +110,15 @@ from the monitor summary, the counter reads and the SDRAM dump that the
 testbench writes at the end of the run, so none of them was measured at
 full length at 280 beams.
 
-Commit 40a2d8a makes the pings part write `PING_SAMPLES` with `RUN`, so
-the first ping fires at the next boundary of the short grid that runs from
-reset. That removes about 200 ms of the 605 ms, at the pings' slower speed
-about 80 to 100 minutes of wall time, and the part should then end in
-about four hours. No full-length run has been made with it.
+The grid takes the reset value of `PING_SAMPLES` (20,000) at its first
+announcement, about 2.5 ms after the tx reset, so writing the register
+with `RUN` alone (commit 40a2d8a) changed nothing at full length. Commit
+0d05111 writes 256 during configuration and the case's value with `RUN`.
+In a full-length 280-beam build the first mark then came 0.2 ms after
+`RUN`, at 7.685 ms instead of near 202 ms (that simulation was stopped
+there). That removes about 195 ms of the 605 ms, about 80 to 100 minutes
+of wall time at the measured speeds, so the part should end in about four
+hours. No full-length run has been made with it.
 
 
 ## Place and route

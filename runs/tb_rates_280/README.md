@@ -95,4 +95,4 @@ lowest record FIFO level against the prediction of 1,646, the FIFO
 high-water marks, the counters of the pings part, the second ping and the
 fans are still not measured at full length at 280 beams. The part spent
 its first 195 ms of simulated time waiting for the ping grid; commit
-40a2d8a removes that wait, and the run must be made again.
+0d05111 removes that wait, and the run must be made again.
