@@ -180,7 +180,7 @@ a whole.
 
 ## Release 2.0 (280 beams): release run not passed
 
-The RTL of release 2.0 is commit 64c3232. `make release` ran from a clean
+The RTL meant for release 2.0 is that of commit 64c3232. `make release` ran from a clean
 clone of it with an empty build folder (`runs/release_3`). Every part but
 the rate part passed; the rate part, the 280-beam case with a snapshot
 armed, did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a
@@ -212,9 +212,10 @@ a 280-beam ping at gate level; 90.4 % line coverage; the four-state run;
 the protocol models; CI (every suite passed on this commit, four of them
 run again alone after reaching the runner's limit under load). Changed
 since release 1.0 besides the 280-beam cases: the SDRAM controller waits
-three cycles for the 20 ns of tRCD and tRP and holds its first command for
-tRFC after any reset, both proved by `make formal-sdram` with a mutant
-that must fail for each (R47, R48 in the design review).
+three cycles for the 20 ns of tRP (and of tRCD, one cycle more than it
+needs) and holds its first command for tRFC after any reset, both proved
+by `make formal-sdram` with a mutant that must fail for each (R47, R48 in
+the design review).
 
 Open: the full-length 280-beam rate run, whose pings part needs more than
 the part's time limit (commit 0d05111 shortens it by about 195 ms of
