@@ -184,7 +184,8 @@ The RTL meant for release 2.0 is that of commit 64c3232. `make release` ran from
 clone of it with an empty build folder (`runs/release_3`). Every part but
 the rate part passed; the rate part, the 280-beam case with a snapshot
 armed, did not end within the 18,000 s that `RELEASE_TIMEOUT` gives a
-part, so release 2.0 is not made.
+part, so release 2.0 is not made. The runner's summary: 1,207 passed, 1
+failed in 5 h 0 min of wall time, set by the rate part's limit.
 
 | Part | Result | Wall time |
 |---|---|---|

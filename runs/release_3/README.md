@@ -20,7 +20,14 @@ with the RGMII receive delay, the timing changes of runs 23 to 27
 
 Every part but the rate part passed. The rate part, the longest, did not
 end within the 18,000 s that `RELEASE_TIMEOUT` gives each part and was
-stopped by the runner, so this run does not make release 2.0.
+stopped by the runner, so this run does not make release 2.0. The
+runner's summary:
+
+```
+FAIL   test-tb-rates                0       1    5:00:00  timed out after 18000 s (log build/release/test-tb-rates.log)
+total wall time 5:00:00
+1207 passed, 1 failed
+```
 
 | Part | Result | Wall time |
 |---|---|---|
@@ -81,11 +88,10 @@ The pings part simulated at a median of 4,344 core cycles a second over
 its 500 µs steps (3,306 to 4,886 for the middle 80 % of them), about 1.8
 to 2.4 ms of simulated time a minute, slower in the pings than before
 them. Its first ping fired at the ping grid's boundary near 202
-ms, because the host script wrote `PING_SAMPLES` during configuration and
-the grid had taken the 20,000-sample period before `RUN`. At 06:58 it had
-reached 409 ms, with the first ping formed and the second begun, and at
-its measured speed it would have needed about 605 ms, well past the time
-limit.
+ms, because the grid had taken the 20,000-sample period before `RUN`. At
+06:58 it had reached 409 ms, with the first ping formed and the second
+begun, and when the runner stopped it at the part's limit it had reached
+555.5 ms of the about 605 ms it needed.
 
 A copy of the pings part's files taken at 409 ms, with the half-written
 last line of two running files cut, was judged alone in the same way. The
