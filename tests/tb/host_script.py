@@ -215,7 +215,7 @@ def case_script(case, model_dir, path, preload, counters=None):
 
 CONTROL = 0x000C
 PING_SAMPLES = 0x0010
-MIN_PING_SAMPLES = 256
+MIN_PING_SAMPLES = d.register_limits(PING_SAMPLES, {})[0]
 PULSE_CYCLES = 0x0014
 VOLUME_PACE = 0x0044
 COUNT_RX_BAD = 0x00A4
