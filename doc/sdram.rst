@@ -174,22 +174,72 @@ chunk starts without data.
 
 Credit grows while the client has a request open, by 0.7 words per cycle for
 client 0 and 0.2 for client 2. A read costs its words when its chunk is
-taken and a write costs each word as it passes. Credit is held between −32
-and 64 words. A client with credit is taken as soon as the chunk buffer is
-free, which is at the end of the running chunk and any refresh (59 cycles:
-56 with the two-cycle tRP and tRCD of the first design, two more for the
-chunk's row change and one for the PRECHARGE ALL before the refresh) plus
-three cycles of offer and buffer registers, so client 0 holds at most
-0.7 × 62 = 44 words above zero. Client 2 can also wait for one table chunk
-(41 cycles), and its words are charged only after the chunk buffered ahead
-of them (41 cycles), so it holds at most 0.2 × 144 = 29 words. Over any
-1,000 cycles client 0 therefore receives at least 700 − 44 − 32 = 624
-words, and client 2 at least 200 − 29 − 32 = 139 words, against the 600 and
-100 that the specification guarantees. ``make test-sdram`` measured worst
-windows of 640 and 128 words over its three seeds on commit 5e8f713. The
-128 words of client 2 lie below the 139 derived here, so this derivation
-misses a wait of client 2 that the three-cycle tRP and tRCD lengthened;
-the guarantee of 100 words held in every window measured.
+taken and a write costs each word as it passes, and the charge reaches the
+credit register two cycles after the take or three after the word. Credit is
+held between −32 and 64 words and stops growing at 64. Over any 1,000 cycles
+a client therefore receives the credit it earned, less the credit it holds
+at the end of the window, less 32 words at most for the credit it lacked at
+the start. The bounds below follow from the largest credit that a client can
+hold before it is charged.
+
+A chunk that changes rows lasts 41 cycles from the controller's take to its
+next take: a cycle for the BURST TERMINATE of the read before it, a cycle to
+take the chunk, tRP from PRECHARGE to ACTIVE, four cycles from ACTIVE to the
+first access and 32 words. A chunk that continues a read burst in an open
+row lasts 32 cycles. A refresh adds 7 cycles between two chunks that change
+rows, and 16 when it splits a read burst in an open row, because the next
+chunk must then open its row again.
+
+Client 0 is taken at the first free slot once it has credit. At worst its
+credit turns positive just as another client's chunk fills the buffer, and
+the running chunk changes rows and is followed by a refresh, so the
+controller takes its next chunk 46 cycles later. The offer is taken in
+the next cycle and charged two cycles after that, so client 0 earns for at
+most 49 cycles and holds at most 0.7 × 49 = 34.3 words. Its request is
+closed for one cycle in every 256 words, which costs at most 2.8 words of
+earnings in a window. Over any 1,000 cycles client 0 therefore receives at
+least 700 − 2.8 − 34.3 − 32 = 630.9 words.
+
+Client 2 can wait much longer, because client 0 takes every slot for as long
+as its own credit stays positive. A chunk that changes rows earns client 0
+0.7 × 41 = 28.7 of the 32 words that it costs, so its credit falls by only
+3.3 words over such a chunk and by 9.6 over a chunk in an open row. The
+three-cycle tRP and tRCD made this run longer, because a row change took 39
+cycles with two-cycle figures and the credit fell by 4.7 words. For the
+table stream's 256-word reads, in which only the first chunk of a request
+and a chunk after another client's chunk in its bank change rows, the longest
+wait from positive credit to the first charge of client 2 is 319 cycles:
+
+=============================================================  ======
+Wait of client 2                                               Cycles
+=============================================================  ======
+Running chunk, changing rows                                   41
+Chunk of an overdue client in the buffer, closing the row of   41
+client 0
+Six chunks of client 0, taken while its credit stays positive  226
+(from 28.7 words, two row changes, a refresh inside a burst)
+Row change of its own chunk, up to the first WRITE             8
+Charge registers                                               3
+Total                                                          319
+=============================================================  ======
+
+Client 2 then holds 0.2 × 319 = 63.8 words. The second chunk of a 64-word
+write starts its wait with the credit left from the first, so the credit can
+reach the limit of 64 words. Over any 1,000 cycles in which the credit stays
+below the limit, client 2 therefore receives at least 200 − 0.8 − 64 − 32 =
+103.2 words, where 0.8 words are lost in the cycles between two requests.
+Both bounds meet the 600 and 100 words that the specification guarantees.
+Every cycle that client 2 spends at the limit loses 0.2 words of earnings,
+and this derivation does not bound those cycles, so a window that contains
+them is not covered. Shorter table reads also lengthen the run. In a
+testbench run with 32-word table reads, each in a new row, client 2
+received only 64 words in its worst window.
+
+``make test-sdram`` measured worst windows of 640 and 128 words over its
+three seeds on the RTL of commit 5e8f713, and it checks the held credit of
+client 0 and the wait of client 2 against the figures above (see `Tests`_).
+The worst window of client 2 began with −12.2 words of credit and ended with
+56.4, while client 2 waited with the credit left from its previous chunk.
 
 Clients 1 and 3 to 6 are served by priority while the memory has room. When
 clients 0 and 2 both ask without pause, what is left over is at least 1.2%
@@ -242,9 +292,11 @@ the budget counts:
 * A write chunk whose client has no word ready in its first access cycle
   waits that cycle before it ends.
 
-The testbench confirms this under load: the worst 1,000-cycle windows of
-clients 0 and 2 and the gaps of the lower clients are no worse than before
-(see `Tests`_).
+The testbench measures the worst 1,000-cycle windows of clients 0 and 2
+and the gaps of the lower clients under load (see `Tests`_). The windows
+of client 0 are as before. Those of client 2 and the gaps are longer than
+before on the present RTL, which also has the three-cycle tRP and tRCD, and
+both stay within their bounds.
 
 Timing
 ------
@@ -362,13 +414,22 @@ with the expression on the present state that it replaces, for example
 ``issue_precharge`` with PREPARE, an open bank of another row and tRAS
 done.
 
+Under the saturating load the testbench also checks the credit figures of
+`Arbiter`_. Client 0 must never hold more than 34.3 words of credit, and
+client 2 must never wait more than 319 cycles from positive credit to its
+first charge. The testbench prints the credit of client 2 at both ends of
+its worst window, the cycles that this credit spent at the limit, and the
+fewest words in a window that contains any of them.
+
 ==========================================  ===============================
 Check                                       Result, seeds 1 to 3
 ==========================================  ===============================
 Reads match the image, random traffic       12,399 to 15,289 words, 0 wrong
 Table stream, worst 1,000-cycle window      640 to 672 words
 Snapshot capture, worst window              128 to 154 words
-Longest gap of a lower client               7,990 to 11,087 cycles
+Table stream, most credit held              32.1 to 33.4 words
+Snapshot capture, longest wait with credit  262 to 271 cycles
+Longest gap of a lower client               25,209 to 44,831 cycles
 Latencies on an idle memory                 as documented
 Reads after writes between clients          200 rounds, 0 words wrong
 Arbiter against controller, write chunks    12,313 to 12,747, none differ
@@ -379,8 +440,16 @@ Ready after a reset of the domain alone     70 cycles
 
 The snapshot and ready rows were measured again on commit 5e8f713, with the
 three-cycle tRCD and tRP and the wait after a reset (149 to 160 words and
-62 cycles before); the other rows come from the earlier run of the arbiter
-change described above.
+62 cycles before). The two credit rows and the gap row come from the run
+that added the credit checks, on the same RTL; the gap row had read 7,990
+to 11,087 cycles in the earlier run of the arbiter change described above,
+from which the other rows come. In that run the credit of client 2 was at the
+limit for 101, 88 and 0 cycles, and every window that contains such cycles
+received at least 160 words. The credit check fails on seed 1 with tRP
+raised to four cycles (35.7 words), and the wait check fails with its limit
+set to 250 cycles (271 cycles). With 32-word table reads the wait check
+fails as well, because client 2 never runs out of credit and no wait can be
+measured.
 
 Before the change the same seeds gave 11,981 to 16,388 words, 640 to 672
 words, 160 words and 10,561 to 12,839 cycles. The read-after-write check

@@ -26,9 +26,10 @@ module tb_sdram;
     forever #5 pin_clk = ~pin_clk;
   end
 
-  // Board and I/O delays of one corner of the budget in doc/sdram.rst. The
-  // input register's setup is added to the slow read path and its hold taken
-  // from the fast one, so the model's datasheet window checks them too.
+  // Board and I/O delays of one corner of the pin timing budget in "SDRAM
+  // controller and arbiter". The input register's setup is added to the slow
+  // read path and its hold taken from the fast one, so the model's datasheet
+  // window checks them too.
   string corner_name = "zero-delay";
   real   clock_out_ns = 0.0;
   real   command_out_ns = 0.0;
@@ -354,14 +355,41 @@ module tb_sdram;
   int   measured_cycles = 0;
   int   measured_table = 0;
 
+  // Credit of the guaranteed clients, in twentieths of a word. The bounds
+  // are derived in the Arbiter section of the SDRAM controller and arbiter
+  // document: client 0 earns for at most 49 cycles before its charge, and
+  // client 2 waits at most 319 cycles from positive credit to its first charge.
+  localparam int TABLE_CREDIT_HELD = 686;
+  localparam int SNAPSHOT_WAIT     = 319;
+  int     history_credit [WINDOW];
+  int     history_limit  [WINDOW];
+  int     window_limit = 0;
+  int     worst_start_credit = 0;
+  int     worst_end_credit = 0;
+  int     worst_limit_cycles = 0;
+  int     limit_cycles = 0;
+  int     worst_limited_snap = WINDOW;
+  int     most_table_credit = 0;
+  int     snapshot_credit_last = 0;
+  longint credit_since = -1;
+  int     longest_credit_wait = 0;
+
   always @(posedge clk) begin
     if (measuring) begin
+      automatic int credit     = int'(arbiter.snapshot_credit);
+      automatic int at_limit   = int'(arbiter.snapshot_full && arbiter.open[CLIENT_SNAP_IN]);
+      automatic int credit_old = history_credit[window_index];
+
       window_table -= history_table[window_index];
       window_snap  -= history_snap[window_index];
-      history_table[window_index] = words_now[CLIENT_TABLE];
-      history_snap[window_index]  = words_now[CLIENT_SNAP_IN];
+      window_limit -= history_limit[window_index];
+      history_table[window_index]  = words_now[CLIENT_TABLE];
+      history_snap[window_index]   = words_now[CLIENT_SNAP_IN];
+      history_credit[window_index] = credit;
+      history_limit[window_index]  = at_limit;
       window_table += words_now[CLIENT_TABLE];
       window_snap  += words_now[CLIENT_SNAP_IN];
+      window_limit += at_limit;
       window_index = (window_index + 1) % WINDOW;
       measured_cycles++;
       measured_table += words_now[CLIENT_TABLE];
@@ -369,8 +397,28 @@ module tb_sdram;
       if (window_fill < WINDOW) window_fill++;
       else begin
         if (window_table < worst_table) worst_table = window_table;
-        if (window_snap < worst_snap) worst_snap = window_snap;
+        if (window_snap < worst_snap) begin
+          worst_snap         = window_snap;
+          worst_start_credit = credit_old;
+          worst_end_credit   = credit;
+          worst_limit_cycles = window_limit;
+        end
+        if (window_limit > 0 && window_snap < worst_limited_snap) worst_limited_snap = window_snap;
       end
+      limit_cycles += at_limit;
+
+      // Time client 2 holds positive credit before its first charge
+      if (measured_cycles > 1) begin
+        if (credit > 0 && snapshot_credit_last <= 0) credit_since = cycle;
+        if (credit < snapshot_credit_last) begin
+          if (credit_since >= 0 && int'(cycle - credit_since) > longest_credit_wait)
+            longest_credit_wait = int'(cycle - credit_since);
+          credit_since = -1;
+        end
+      end
+      snapshot_credit_last = credit;
+
+      if (int'(arbiter.table_credit) > most_table_credit) most_table_credit = int'(arbiter.table_credit);
     end
   end
 
@@ -425,7 +473,8 @@ module tb_sdram;
   // for at most the six others.
   localparam int WAIT_BOUND = 2048 + 6 * 16000;
 
-  // Latencies in cycles, as derived in doc/sdram.rst
+  // Latencies in cycles, as derived in "SDRAM controller and arbiter"
+  // (Latency and bandwidth)
   localparam int READ_TO_ACTIVE  = 5;
   localparam int READ_RETURN     = 6;
   localparam int WRITE_TO_ACTIVE = 6;
@@ -439,7 +488,12 @@ module tb_sdram;
   int     checked_before;
   int     mismatches_before;
 
-  initial for (int i = 0; i < WINDOW; i++) begin history_table[i] = 0; history_snap[i] = 0; end
+  initial for (int i = 0; i < WINDOW; i++) begin
+    history_table[i]  = 0;
+    history_snap[i]   = 0;
+    history_credit[i] = 0;
+    history_limit[i]  = 0;
+  end
 
   initial begin
     int seed;
@@ -499,6 +553,19 @@ module tb_sdram;
           $sformatf("%0d words in %0d cycles, at most 0.701 a cycle", measured_table, measured_cycles));
     check("snapshot capture gets 100 of every 1,000 cycles", worst_snap >= 100,
           $sformatf("worst window %0d words", worst_snap));
+    check("table stream holds at most 34.3 words of credit",
+          most_table_credit > 0 && most_table_credit <= TABLE_CREDIT_HELD,
+          $sformatf("most %0.2f words", real'(most_table_credit) / 20.0));
+    check("snapshot capture waits at most 319 cycles",
+          longest_credit_wait > 0 && longest_credit_wait <= SNAPSHOT_WAIT,
+          $sformatf("longest %0d cycles from credit to its first charge", longest_credit_wait));
+    $display("snapshot worst window: credit %0.2f words at its start, %0.2f at its end, %0d cycles at the limit",
+             real'(worst_start_credit) / 20.0, real'(worst_end_credit) / 20.0, worst_limit_cycles);
+    if (limit_cycles > 0)
+      $display("snapshot credit at the limit for %0d cycles, fewest words in a window with any of them %0d",
+               limit_cycles, worst_limited_snap);
+    else
+      $display("snapshot credit never at the limit");
     check("lower clients are served within the bound",
           longest_run[1] <= WAIT_BOUND && longest_run[3] <= WAIT_BOUND && longest_run[4] <= WAIT_BOUND &&
           longest_run[5] <= WAIT_BOUND && longest_run[6] <= WAIT_BOUND,
