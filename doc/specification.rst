@@ -221,8 +221,12 @@ entries. On the sdram side it writes the bins as SDRAM client 1 into fan
 buffer ``8k + s`` (sector ``s``) and closes the fan with its 32-byte header.
 
 A bin is taken only while the FIFO is ready and keeps room for the whole bin
-and eight spare entries. Otherwise the rest of the ping is dropped, its fan
-is never closed and ``COUNT_DROPPED`` counts the ping once. The room is
+and eight spare entries. Otherwise the rest of the ping is dropped and
+``COUNT_DROPPED`` counts the ping once. A ping dropped for room still queues
+its end entry, so its fan is closed with the valid flag clear and holds only
+the bins taken before the drop. A ping that finds the FIFO not ready, which
+happens only while a reset holds it, loses its end entry too, and its fan
+is never closed. The room is
 judged from the FIFO level of the cycle before beam 0, held to one entry
 less, because the level can rise by one push in that cycle. The limit
 follows the beam count, which changes only between pings. Beam 0 also
@@ -719,7 +723,7 @@ stated. The run before it, with the script of commit 29958b1, read ``VOLUME_NUMB
 volume 2 was still being sent and let two pings too many fire after the
 restart, so its script now polls ``VOLUME_NUMBER`` and stops after ping 25.
 
-Two cases with the densest 280-beam table run in CI, each from its own
+Three cases with the densest 280-beam table run in CI, each from its own
 power-up. In ``sweep_1400_280`` one sweep of eight 256-sample pings is
 merged with overlapping weights: each layer takes its own sector at 1.0,
 the next at 0.5 and the one before at 0.25, and layer 7 takes every sector
@@ -733,18 +737,77 @@ resets the sdram domain and then the core domain alone, in two parts, as
 ping that the sdram reset cuts, and every compared ping after each reset
 must give beams and a fan of 140 words a bin equal to the model. The sdram
 reset closes the bin FIFO, so the dropped ping goes through the refused
-path. Neither case fills the bin FIFO up to its room limit of 359 words.
+path.
+
+Neither of these cases fills the bin FIFO up to its room limit of 359
+words, so ``fan_stall_1400_280`` holds the fan writer off the SDRAM instead.
+From 600 µs to 800 µs into ping 1 (``+fan_stall_ping``, ``+fan_stall_us``
+and ``+fan_stall_length_us``) the testbench forces ``req_ready`` of client 1
+low where the arbiter drives it, so that the arbiter and the fan writer
+both see the request refused. The arbiter takes a request only after the
+last one has ended, so the force cuts no chunk. ``req_valid`` is not forced,
+because a released register keeps the forced value until it is assigned
+again. A bin of 140 words arrives every 40 µs, and the FIFO level reaches
+417 (three bins, less three entries held on its read side) when bin 18 is
+refused for room. The beams and projector edges of every ping and the fans
+of pings 0 and 2 must equal the model, and the stalled ping must have the
+outcomes below.
+
+==============================================  ============================================
+Check                                           Outcome
+==============================================  ============================================
+``COUNT_DROPPED``, read through the pins after  Exactly 1, and the other counters that the
+ping 2                                          case fixes are 0
+``fan_stall_ping_dropped_for_room``             One ping dropped, ping 1, at the first bin
+                                                whose level was above 359, every bin
+                                                before it taken
+``fan_stall_drop_reported_by_the_room_check``   The drop is reported in the cycle after
+                                                that bin's beam 0
+``fan_stall_no_bins_after_drop``                No entry pushed after the drop, and client
+                                                1 writes 140 words for each bin taken
+``bin_fifo_room_rule``                          Every bin of the run taken whole exactly
+                                                when the level of the cycle before its
+                                                beam 0 is at most 512 − 8 − B / 2 − 5, and
+                                                no bin taken after a drop
+``bin_fifo_never_refused``                      ``wr_ready`` never low out of reset, so the
+                                                refused path is never taken
+``bin_fifo_kept_eight_spare_entries``           The level never above 504
+``ping_1_fan_closed_invalid``                   One fan closed, with the valid flag clear
+                                                and bins 0 to 17 equal to the model
+``ping_1_sweep_not_sent``                       No volume or fan header datagram of sweep 0
+==============================================  ============================================
+
+The merger would abandon sweep 0 once its eighth fan closed, which the case
+does not run to. Before its simulations, ``make test-tb-resets-tx`` offers
+the comparison a dropped ping whose fan has the valid flag set, holds other
+bins or is missing, a volume datagram of its sweep, and no fan for the ping
+after it, and each must fail. A copy of ``fan_writer`` without the room
+check fails ten checks of the case. Its FIFO fills to 512 entries, ping 1 is
+dropped through the refused path after 95 words of bin 18 (``COUNT_DROPPED``
+reads 3), and neither ping 1 nor ping 2 gets a fan. A stall that does not
+end within the run fails ``fan_stall_window``. A room limit left at its
+256-beam value (371) passes the case. With the writer held at a request, the
+level at a beam 0 is the part of a bin still queued plus whole bins of 140
+entries, less the three entries held on the read side, and with the page
+splits of a 280-beam fan it never lies between 360 and 371. No stall of this
+kind can tell the two limits apart.
 
 On the RTL of commit 8ad2077, with the machine under a load of about 25,
 ``sweep_1400_280`` gave 101 passed, 0 failed in 836 s of wall time (32 ms
 simulated) and ``resets_1400_280`` 142 passed, 0 failed in 661 s for its
 two parts side by side. A first run of the sweep with a tail of 4 ms after
 the eighth ping ended with 247 of the 264 datagrams sent, each equal to the
-model, so the tail is now 9 ms. ``make test-tb-280`` runs both cases in
-CI, the sweep and the two reset parts side by side, each about as long as
-``test-tb-link``, the longest suite. A log with one all-zero datagram removed,
-or model files with the table identifier of one fan header changed, still
-pass ``volume_0_equal``, and ``volume_0_datagrams_equal`` fails on each.
+model, so the tail is now 9 ms. ``make test-tb-280`` runs the three cases
+in CI, the sweep, the two reset parts and the stall side by side, and the
+sweep sets its time, about as long as ``test-tb-link``, the longest suite.
+A log with one all-zero datagram removed, or model files with the table
+identifier of one fan header changed, still pass ``volume_0_equal``, and
+``volume_0_datagrams_equal`` fails on each.
+
+On the RTL of release 2.0 (commit 64c3232), under a load of about 4, ``make test-tb-280``
+gave 316 passed, 0 failed in 684 s of wall time. ``fan_stall_1400_280``
+gave 71 of the checks in 258 s beside the other parts (10.5 ms simulated)
+and took 240 s alone.
 
 ``make test-tb-first-access`` runs ``first_access_1500`` in CI, in about
 16 ms of simulated time. After two pings the testbench resets the
@@ -1617,8 +1680,10 @@ Target                        Runs   What it covers
                                      a build folder of its own
 ``test-tb-280``               CI     A sweep of 280-beam fans merged with overlapping
                                      weights, every volume datagram against the model
-                                     (``sweep_1400_280``), and sdram and core resets with
-                                     280-beam tables (``resets_1400_280``), side by side
+                                     (``sweep_1400_280``), sdram and core resets with
+                                     280-beam tables (``resets_1400_280``), and the fan
+                                     writer's bin FIFO filled to its room limit
+                                     (``fan_stall_1400_280``), side by side
 ``test-tb-sweep``                    An abandoned and a merged sweep, a snapshot and SDRAM
                                      contention (``sweep_1400``), and the fan width swaps
                                      (``widths_1500``) beside it (part of ``release``)

@@ -14,7 +14,7 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv \
-	tests/beam/stream_control_checks.sv tests/tb/tb_top.sv
+	tests/tb/fan_stall.sv tests/beam/stream_control_checks.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
@@ -164,11 +164,12 @@ TB_SWEEP_CASES ?= sweep_1400 widths_1500
 test-tb-sweep:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top $(TB_SWEEP_CASES)
 
-# A sweep of 280-beam fans merged with overlapping weights, and an sdram and
-# a core reset with 280-beam tables, each from its own power-up
+# A sweep of 280-beam fans merged with overlapping weights, an sdram and a
+# core reset with 280-beam tables, and the fan writer held off the SDRAM
+# until its bin FIFO reaches the room limit, each from its own power-up
 test-tb-280:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_280 --make "$(MAKE)" top \
-	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core
+	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core fan_stall_1400_280
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight

@@ -296,6 +296,23 @@ CASES["resets_1400_280"].update({
 })
 
 
+# The fan writer's SDRAM client held off in ping 1 until the bin FIFO
+# reaches the room limit, so that the ping is dropped by the room check
+CASES["fan_stall_1400_280"] = reset_case(
+    "fan_stall_1400_280", "Fan writer held off the SDRAM in mid-ping until its bin FIFO reaches the room "
+    "limit, 280-beam tables at 1,400 m/s", ["fan_stall"], 3,
+    {"fan_stall": {"COUNT_DROPPED": 1, "COUNT_ORPHAN_MARK": 0, "COUNT_ORPHAN_PING": 0, "COUNT_UNDERFLOW": 0,
+                   "COUNT_NOT_LOADED": 0, "COUNT_ABANDONED": 0, "COUNT_LINK_LOST": 0}})
+CASES["fan_stall_1400_280"].update({
+    "sound_speed": 1400.0,
+    "beams": p.BEAMS_RELEASE_2,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+    "targets": CASES["resets_1400_280"]["targets"],
+    "fan_stall": {"ping": 1, "start_us": 600, "length_us": 200},
+    "tail_us": 500,
+})
+
+
 def problems(case):
     """Reasons why a case would not run as intended, empty when none."""
     found = []

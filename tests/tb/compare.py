@@ -296,7 +296,10 @@ def compare_reset_run(results, case, model_dir, work):
             results.check(len(later) > 0 and later[0][1:] == (0, 0), "reset_tx_ping_and_sweep_restart_at_0",
                           f"first ping after the reset: {later[0][1:] if later else None}")
 
-    compare_reset_fans(results, work, pings, fans, model_fans)
+    stall = case.get("fan_stall")
+    compare_reset_fans(results, work, pings, fans, model_fans, stall["ping"] if stall else None)
+    if stall:
+        compare_stalled_fan(results, case, work, pings, fans, model_fans, stall["ping"])
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -326,8 +329,9 @@ def compare_reset_run(results, case, model_dir, work):
         compare_widths(results, case, model_dir, work, pings)
 
 
-def compare_reset_fans(results, work, pings, fans, model_fans):
-    """Fans of the compared pings, paired with their pings by ordinal."""
+def compare_reset_fans(results, work, pings, fans, model_fans, dropped=None):
+    """Fans of the compared pings, paired with their pings by ordinal. The
+    fan of a ping that the fan writer dropped on purpose is judged apart."""
     logged = {ordinal: (number, sweep) for ordinal, number, sweep, *_ in pings}
     paired = {}
     for order, number, sweep, sector, flags, closed, ordinal in fans:
@@ -335,7 +339,7 @@ def compare_reset_fans(results, work, pings, fans, model_fans):
             results.check(False, f"fan_order_{order}_ping_known",
                           f"ping number {number}, sweep {sweep}, testbench ordinal {ordinal}")
             continue
-        if ordinal not in model_fans:
+        if ordinal not in model_fans or ordinal == dropped:
             continue
         paired.setdefault(ordinal, []).append(order)
         path = Path(work) / f"dut_fan_order_{order}.bin"
@@ -346,15 +350,48 @@ def compare_reset_fans(results, work, pings, fans, model_fans):
                       f"sector {sector}, flags {flags:#x}, {len(seen)} bytes")
 
     # Fans close in ping order, so a compared ping before the last fan
-    # logged must have exactly one
+    # logged must have exactly one. A run with a dropped ping waits until
+    # the ping after it is formed, so that ping must have its fan too.
     last = max((ordinal for *_, ordinal in fans), default=-1)
+    if dropped is not None:
+        last = max(last, dropped + 2)
     for ordinal in sorted(model_fans):
+        if ordinal == dropped:
+            continue
         if ordinal < last or len(paired.get(ordinal, [])) > 1:
             results.check(len(paired.get(ordinal, [])) == 1, f"ping_{ordinal}_one_fan",
                           f"fan orders {paired.get(ordinal, [])}")
     checked = sum(len(orders) for orders in paired.values())
     results.check(checked > 0, "reset_run_fans_compared", f"{checked} of {len(fans)} closed fans")
     return checked
+
+
+def compare_stalled_fan(results, case, work, pings, fans, model_fans, ordinal):
+    """The ping dropped for room in the fan writer: one fan closed without
+    its valid flag, holding the model's bins up to the drop, and nothing of
+    its sweep sent."""
+    logged = {o: (number, sweep) for o, number, sweep, *_ in pings}
+    rows = read_table(Path(work) / "fan_stall.txt", (int, int, int, int, int, int))
+    dropped, taken = (rows[0][0], rows[0][1]) if rows else (None, 0)
+    closed = [(order, number, sweep, flags) for order, number, sweep, _, flags, _, o in fans if o == ordinal]
+    model = model_fans.get(ordinal, b"")
+    bin_bytes = len(model) // case["registers"]["BINS"]
+    detail = f"ping {ordinal}, testbench drop in ping {dropped} after {taken} bins, {len(closed)} fans closed"
+    ok = dropped == ordinal and taken > 0 and len(model) > 0 and len(closed) == 1
+    if len(closed) == 1:
+        order, number, sweep, flags = closed[0]
+        path = Path(work) / f"dut_fan_order_{order}.bin"
+        seen = path.read_bytes() if path.exists() else b""
+        same = seen[:taken * bin_bytes] == model[:taken * bin_bytes] and len(seen) == len(model)
+        ok = ok and flags & 1 == 0 and logged.get(ordinal) == (number, sweep) and same
+        detail += (f", number {number}, sweep {sweep}, flags {flags:#x}, "
+                   f"bins before the drop {'equal' if same else 'different'}")
+    results.check(ok, f"ping_{ordinal}_fan_closed_invalid", detail)
+
+    sweep = logged.get(ordinal, (None, None))[1]
+    sent = data_payloads(work)
+    results.check(sweep is not None and sweep not in sent, f"ping_{ordinal}_sweep_not_sent",
+                  f"sweep {sweep}, volumes sent {sorted(sent)}")
 
 
 def compare_sweep(results, case, model_dir, work, marks, pings, stream):

@@ -196,6 +196,10 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.mark("place_sdram_first")
         script.lines.append("wait_mark_clear")
         script.lines.append(f"wait_us {settle}")
+    elif domain == "fan_stall":
+        # The testbench holds the fan writer off the SDRAM in the ping of
+        # the case; read the counters once the ping after it is formed
+        script.lines.append(f"wait_pings {case['fan_stall']['ping'] + 2} 20000")
     else:
         raise ValueError(f"unknown domain {domain}")
     read_counters(script, expected)

@@ -275,6 +275,10 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
                      "+reset_plan=" + ",".join(config.get("reset_plan", ["sdram"]))]
         if "sdram_upload" in config.get("reset_plan", []):
             plusargs.append(f"+slot2_image={model_dir / 'table_1.bin'}")
+        if "fan_stall" in config:
+            stall = config["fan_stall"]
+            plusargs += [f"+fan_stall_ping={stall['ping']}", f"+fan_stall_us={stall['start_us']}",
+                         f"+fan_stall_length_us={stall['length_us']}"]
     elif "tail_us" in config:
         plusargs.append(f"+tail_us={config['tail_us']}")
     if preload:

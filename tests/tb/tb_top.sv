@@ -123,6 +123,10 @@ module tb_top #(
   // Domain reset tests and the port checks of every crossing FIFO
   domain_resets resets ();
 
+  // Fan writer held off the SDRAM for +fan_stall_length_us from
+  // +fan_stall_us into ping +fan_stall_ping, and the bin FIFO room checks
+  fan_stall stall ();
+
 `ifdef RATE_MONITOR
   rate_monitor rates ();
 `endif
@@ -334,6 +338,7 @@ module tb_top #(
             $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
     end
     resets.report();
+    stall.report();
     board.report();
     resets.excuse_cut_frames();
     phy.report();

@@ -1,5 +1,6 @@
 """Fan and ping pairing of the domain reset runs"""
 
+import struct
 import sys
 from pathlib import Path
 
@@ -117,3 +118,63 @@ def test_log_without_ordinals_refused(tmp_path):
     print("offering a fan log without ping ordinals")
     write_run(tmp_path, own_fans(), columns=6)
     assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == ["reset_run_fans_compared"]
+
+
+# Ping 1 dropped for room in the fan writer after 2 of its 4 bins
+STALL_CASE = {"registers": {"BINS": 4}}
+
+
+def compare_dropped(work, sent_sweep=None):
+    (work / "fan_stall.txt").write_text("1 2 2 417 417 280\n")
+    if sent_sweep is not None:
+        payload = struct.pack(">HBBIIHHHHI", 0x5344, 1, 0, sent_sweep, 0, 0, 2, 4, 0, 1) + bytes(16)
+        (work / "datagrams.bin").write_bytes(struct.pack("<I", len(payload)) + payload)
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    model = {o: model_bins(o) for o, *_ in PINGS}
+    results = Results()
+    compare.compare_reset_fans(results, work, pings, fans, model, 1)
+    compare.compare_stalled_fan(results, STALL_CASE, work, pings, fans, model, 1)
+    return results.failed
+
+
+def dropped_fans():
+    fans = own_fans()
+    fans[1] = (1, 1, 0, 1)
+    return fans
+
+
+def test_dropped_fan_passes(tmp_path):
+    print("offering ping 1, dropped for room, its own fan without the valid flag")
+    write_run(tmp_path, dropped_fans())
+    assert compare_dropped(tmp_path) == []
+
+
+DROPPED_FAULTS = {"valid": "a fan with the valid flag set", "bins": "a fan holding the bins of ping 3",
+                  "missing": "no fan"}
+
+
+@pytest.mark.parametrize("fault", sorted(DROPPED_FAULTS))
+def test_dropped_fan_refused(tmp_path, fault):
+    print(f"offering ping 1, dropped for room, {DROPPED_FAULTS[fault]}")
+    fans = dropped_fans()
+    if fault == "valid":
+        fans[1] = (1, 1, VALID, 1)
+    elif fault == "bins":
+        fans[1] = (1, 1, 0, 3)
+    else:
+        del fans[1]
+    write_run(tmp_path, fans)
+    assert compare_dropped(tmp_path) == ["ping_1_fan_closed_invalid"]
+
+
+def test_sweep_of_dropped_ping_sent_refused(tmp_path):
+    print("offering a volume datagram of the sweep of the dropped ping")
+    write_run(tmp_path, dropped_fans())
+    assert compare_dropped(tmp_path, sent_sweep=0) == ["ping_1_sweep_not_sent"]
+
+
+def test_ping_after_drop_without_fan_refused(tmp_path):
+    print("offering no fan for the ping after the dropped one")
+    write_run(tmp_path, dropped_fans()[:2])
+    assert compare_dropped(tmp_path) == ["ping_2_one_fan"]
