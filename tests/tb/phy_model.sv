@@ -365,6 +365,9 @@ module phy_model #(
       if (keyword == "wait_us") begin
         void'($sscanf(line, "%s %d", keyword, timeout_us));
         #(1.0e6 * timeout_us);
+      end else if (keyword == "wait_until_us") begin
+        void'($sscanf(line, "%s %d", keyword, timeout_us));
+        if ($realtime < 1.0e6 * timeout_us) #(1.0e6 * timeout_us - $realtime);
       end else if (keyword == "mark") begin
         void'($sscanf(line, "%s %s", keyword, name));
         script_mark = name;

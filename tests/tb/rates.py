@@ -39,6 +39,8 @@ GAP_BYTES = 12
 SAMPLE_US = 10
 PEAK_WINDOW_US = 1000
 DEFAULT_PING_SAMPLES = 20000
+# RUN after the duty limiter's cool-down, in a full-length build
+RUN_MARGIN_US = 1000
 SNAPSHOT_SAMPLES = 4096
 SNAPSHOT_WORDS = SNAPSHOT_SAMPLES * 64
 SNAPSHOT_FRAMES = SNAPSHOT_SAMPLES // 4
@@ -516,7 +518,7 @@ def snapshot_armed(case):
     return case.get("snapshot", True)
 
 
-def rates_script(case, model_dir, path, part):
+def rates_script(case, model_dir, path, part, full=False):
     """A snapshot, two pings, pinging stopped during the second, the volume,
     then the counters. The pings part leaves out the volume, and the volume
     part the pings and the snapshot; both wait at the mark until the
@@ -545,6 +547,12 @@ def rates_script(case, model_dir, path, part):
             script.command(datagrams.SNAPSHOT, b"")
             script.mark("snapshot_armed")
 
+        # Set RUN only once the production duty limiter has cooled down. With
+        # the short grid the first ping follows RUN within one short period,
+        # and a ping inside the cool-down drives no output and counts in
+        # COUNT_DUTY.
+        if full:
+            script.lines.append(f"wait_until_us {host_script.COOL_DOWN_US + RUN_MARGIN_US}")
         run = [(host_script.PING_SAMPLES, ping_samples)] if ping_samples is not None else []
         script.write_registers(run + [(host_script.CONTROL, 1)])
         script.mark("running")
@@ -591,7 +599,7 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
     work.mkdir(parents=True)
     image_fans = {"all": DUT_PINGS, "pings": DUT_PINGS, "volume": 0}[part]
     injection_plan(model_dir, work, image_fans, load=part != "pings")
-    rates_script(case, model_dir, work / "host.script", part)
+    rates_script(case, model_dir, work / "host.script", part, full)
 
     # Simulated time: configuration, the pings and the pipeline, then the
     # volume at the line rate with a pace gap per datagram
