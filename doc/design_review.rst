@@ -634,3 +634,38 @@ case.
        with the reset free in any cycle, and a copy without the wait that
        must fail. ``make test-sdram``, check "command timing across the
        reset meets the model".
+   * - R49
+     - Minor
+     - The full-length rate run's host script set ``RUN`` at 7.5 ms, inside
+       the production duty limiter's 31 ms cool-down, once the ping grid was
+       held at its shortest period. The first ping drove no output and
+       counted in ``COUNT_DUTY``, as the limiter is specified to do.
+     - A full-length build sets ``RUN`` at 32 ms (commit ee8e807). The
+       image is unchanged.
+     - ``make test-tb-rates`` (release, outside CI), checks
+       "tx_0_within_one_tick" and "counter COUNT_DUTY", which failed in the
+       release run on commit 0623731.
+   * - R50
+     - Minor
+     - The specification said that the fan of a ping dropped by the fan
+       writer is never closed. A ping dropped for room still queues its end
+       entry, so its fan is closed with the valid flag clear. Only a ping
+       refused while a reset holds the bin FIFO leaves its fan open. No case
+       had reached the room limit at 280 beams.
+     - The specification states both outcomes. The case
+       ``fan_stall_1400_280`` holds the fan writer off the SDRAM from the
+       testbench until the bin FIFO reaches its 280-beam room limit.
+     - ``make test-tb-280`` (CI), checks "fan_stall_ping_dropped_for_room",
+       "bin_fifo_room_rule" and "bin_fifo_kept_eight_spare_entries".
+   * - R51
+     - Minor
+     - The SDRAM document derived at least 139 words of snapshot capture in
+       any 1,000 cycles, but 128 were measured. The table stream keeps
+       every slot while its credit stays positive, which the derivation
+       left out. The 100 words of the specification still hold, but only
+       for the table stream's 256-word reads.
+     - The derivation counts the controller's cycles and gives 103.2 words
+       (commit cbb595f). The dependence on the read length is listed as a
+       known issue.
+     - ``make test-sdram`` (CI), checks "table stream holds at most 34.3
+       words of credit" and "snapshot capture waits at most 319 cycles".

@@ -1024,11 +1024,12 @@ Measured through the pins by ``make test-tb-rates`` on the RTL of commit
 8ad2077 (run record ``runs/tb_rates``): 1,028 cycles in every one of the
 40,000 sweeps of two back-to-back full-length pings at 256 beams, the
 smallest slack 171 cycles over 39,999 samples, sample periods of 1,200 to
-1,201 cycles and no overrun. At 280 beams only the short form has
-measured them: 1,124 cycles and a slack of 75. The full-length 280-beam
-run of the release 2.0 run (commit 64c3232, ``runs/release_3``) stopped at
-its time limit during its second ping, before the monitor's summary that
-holds these figures.
+1,201 cycles and no overrun. At 280 beams the full-length run of the
+release run on commit 0623731 (the RTL of commit 64c3232,
+``runs/release_4``) measured 1,124 cycles in every one of the 40,000
+sweeps of its two pings (1,120 of the budget and 4 to finish), the
+smallest slack 75 cycles over 39,999 samples, sample periods of 1,200 to
+1,201 cycles and no overrun, as the short form had.
 
 Clock tolerances
 ~~~~~~~~~~~~~~~~
@@ -1073,10 +1074,14 @@ falls to 1,646 of 2,048 at boundary 156. That table would still pass at 99
 records per sample, or with a FIFO of 402 records at 150 per sample, so the
 rate has a margin of about 50 % and the depth about five times its need.
 Through the pins the lowest level was 1,902 at 256 beams at full length
-(``runs/tb_rates``) and 236 on the 280-beam short ping; the full-length
-280-beam figure, the one to hold against 1,646, is not yet measured,
-because the release 2.0 run's pings part stopped at its time limit before
-the monitor's summary (``runs/release_3``).
+(``runs/tb_rates``) and 236 on the 280-beam short ping. On the worst table
+at full length, 280 beams at 1,400 m/s, it was 1,885 in the first ping and
+1,895 in the second, at samples 143 and 142, against the loader model's
+1,646 (``runs/release_4``, on the RTL of commit 64c3232). The FIFO holds
+more than the model predicts, most likely because the model refills at the
+guaranteed 150 records a sample, while the stream, first in priority, can
+take more whenever the memory is free. The run does not record the refill
+rate, so this reason is not measured.
 
 A full-range table has left SDRAM by sample 1,561 to 2,247. The next initial
 block is then 41,472 bytes at 256 beams and 44,544 bytes at 280 (weights,
@@ -1160,17 +1165,18 @@ ACTIVE that this budget took before commit 58c3269, was 0.059 cycles per
 data beat, so this access pattern could use 374 MB/s against the 340 MB/s
 taken as usable.
 
-At 280 beams, in the release 2.0 run on commit 64c3232
-(``runs/release_3``, judged alone from the files of each part because the
-pings part stopped at its time limit): the first full-length ping took
-27.2 MB/s with its snapshot (table stream 2.69, fan writer 13.99, snapshot
-capture 5.24 and read-out 5.24) against 68 MB/s, the peak over 1 ms was
-214 MB/s in that ping's near field with the snapshot capture, and the
-volume read gave a row cost of 0.0603 cycles per data beat at the 9 cycles
-per ACTIVE that the judge of that commit took (usable rate at that pattern
-373 MB/s; the judge takes 10 cycles since commit 0d05111) and a
-peak of 157 MB/s. The load of the busiest ping with the volume read was
-not formed, because it needs both parts.
+At 280 beams, in the release run on commit 0623731 (the RTL of commit
+64c3232, ``runs/release_4``), with a snapshot armed: the first full-length
+ping took 27.3 MB/s with its snapshot (table stream 2.80, fan writer
+13.99, snapshot capture 5.24 and read-out 5.24) and the second 16.7 MB/s,
+41.3 MB/s with the volume merger's 14.00 MB/s spread over a sweep, all
+against 68 MB/s. The peak over 1 ms was 213 MB/s, in the first ping's
+near field with the table checker and the snapshot capture, against 340.
+Refresh took 7 of every 700 cycles. At 10 cycles per ACTIVE the row cost
+was 0.103 cycles per data beat in the pings (usable rate at that pattern
+359 MB/s) and 0.067 in the volume read (371 MB/s), whose peak was 157
+MB/s. The snapshot adds 10.5 MB/s to its ping, as the table above
+assumes, and changes no other compared figure.
 
 The snapshot clients are now measured rather than taken from the table
 above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at
@@ -1281,9 +1287,10 @@ The read-out is measured at the RGMII pins from the last fan closed to the
 end of the last datagram, with the default merge weights and no ping
 running. At 256 beams both figures come from ``make test-tb-rates`` and
 ``make test-tb-rates-short`` (run record ``runs/tb_rates``). At 280 beams
-the full figure comes from the volume part of the release 2.0 run's rate
-part on commit 64c3232 (``runs/release_3``), 239 ms with the line 81.1 %
-busy, and the short one from ``make test-tb-rates-short-280`` on the RTL
+the full figure comes from the volume part of the rate part of the
+release runs on commits 64c3232 and 0623731 (``runs/release_3``,
+``runs/release_4``), 239 ms with the line 81.1 % busy and 0.121 of a
+sweep, and the short one from ``make test-tb-rates-short-280`` on the RTL
 of commit 8ad2077 (188 passed, 0 failed), with the line 79.4 % busy. The
 full figure is close to the short one times 20,008 / 264 (237 ms). Both
 are far below the 1.6 s of a sweep. The same run at 280 beams gave 1,124 engine cycles per
@@ -1673,7 +1680,9 @@ Target                        Runs   What it covers
                                      ``PING_SAMPLES`` as 256 during configuration and
                                      its value with ``RUN``, so the first ping fires
                                      at the next boundary of the short grid (since
-                                     commit 0d05111)
+                                     commit 0d05111). In a full-length build ``RUN``
+                                     waits until 32 ms, after the duty limiter's
+                                     cool-down (since commit ee8e807)
 ``test-tb-rates-short``       CI     The same monitors and parts on 256-sample pings,
                                      under ten minutes
 ``test-tb-rates-short-280``   CI     The same at 280 beams (``rates_short_1400_280``), in

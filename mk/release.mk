@@ -12,7 +12,7 @@ RELEASE_JOBS  ?= 7
 RELEASE_FIRST ?= test-tb-rates pnr-seeds test-gate coverage-tb test-tb-full test-tb-payload test-tb-sweep
 
 # Seconds a part may take; pnr-seeds stops each seed at PNR_TIME_LIMIT, and
-# test-tb-rates, the longest part, takes about four hours
+# test-tb-rates, the longest part, takes over two hours
 RELEASE_TIMEOUT ?= 18000
 
 # The rate part runs the 280-beam fan of the second release
