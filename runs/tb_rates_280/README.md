@@ -96,3 +96,29 @@ high-water marks, the counters of the pings part, the second ping and the
 fans are still not measured at full length at 280 beams. The part spent
 its first 195 ms of simulated time waiting for the ping grid; commit
 0d05111 removes that wait, and the run must be made again.
+
+## Third attempt, the rate part of the second release 2.0 run
+
+The release run of commit 0623731 (the same RTL, with commit 0d05111's
+host script) ran this case as its rate part on a quiet machine
+(`runs/release_4`). Both simulations ended: the pings part at 409.8 ms in
+7,276 s, the volume part at 248.2 ms in 4,219 s. The part gave 197
+passed, 2 failed in 7,517 s, and its table of figures is in that record.
+
+| Figure | Second attempt (commit 64c3232) | Third attempt (commit 0623731) |
+|---|---|---|
+| First mark | near 202 ms | 7.69 ms |
+| Pings part | stopped at 555.5 ms | ended at 409.8 ms |
+| Engine cycles per sample | not reached | 1,124 in 40,000 sweeps |
+| Schedule slack | not reached | 75 cycles |
+| Lowest record FIFO level | not reached | 1,885 (prediction 1,646) |
+| Ping 0 projector edges | within one tick | none driven (duty cool-down) |
+| Ping 1 projector edges | not reached | within one tick |
+| `COUNT_DUTY` | not read | 1 |
+
+The first ping now fired inside the production duty limiter's 31 ms
+cool-down, so the limiter refused it and counted it. The host script
+caused this, and commit ee8e807 sets `RUN` at 32 ms in a full-length
+build. A run of the pings part with that commit, stopped at 45 ms, had the
+first ping's first 445 edges within 0.00 ticks of the model. The case has
+not yet passed whole.
