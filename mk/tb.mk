@@ -98,7 +98,8 @@ test-tb-full:
 # endgenerate, join), because a block's count says nothing of such a line.
 COVERAGE_DIR := $(BUILD)/tb_coverage
 COVERAGE_JOBS ?= 4
-COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600 near_1400_280 near_1500_280 near_1600_280
+COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600 near_1400_280 near_1500_280 near_1600_280 \
+	fan_stall_1400_280
 COVERAGE_SCENARIOS ?= link_a duty host drift_up drift_down
 COVERAGE_RUNNERS ?= commands
 COVERAGE_NOT_CODE := --not-code '^\s*(//.*)?$$' \

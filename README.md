@@ -103,14 +103,12 @@ cbb595f), the new 280-beam stall case (commit e6ed7cb) and, in commits
 40a2d8a, 0d05111 and ee8e807, the rate run's host script and judge; no
 later commit changes the RTL. Rows that name commit 8ad2077, 9cca48e or
 an earlier one give figures of release 1.0's RTL that have not been run
-again on this RTL. `.ci/run` from a clean clone of commit 64c3232 with an
-empty HOME, beside the release run of the same commit under a load of up
-to 52 on 15 cores, gave 2,961 passed, 4 failed in 40 min 29 s: the four
-failures are `test-tb-resets`, `test-tb-resets-tx`, `test-tb-speeds` and
-`test-tb-280` stopped at the runner's 1,800 s limit with no check failed.
-Each of the four then ran alone through `make` in the same clone and
-passed (373, 152, 350 and 244 passed, 0 failed), so every suite of `make
-ci` passed on that commit, 4,080 checks in all, but not in one run. The
+again on this RTL. `.ci/run` from a clean clone of commit ee8e807 with an
+empty HOME, on a machine that nothing else loaded, gave 4,154 passed, 0
+failed in 14 min 58 s; later commits change documents and records, and the
+coverage case list. On commit 64c3232, beside a release run under a load
+of up to 52, four top-level suites had reached the runner's 1,800 s limit
+per suite with no check failed, and passed when run again alone. The
 release runs are recorded in `runs/release_1` to `runs/release_4`.
 
 | Item | Status |
@@ -130,7 +128,7 @@ release runs are recorded in `runs/release_1` to `runs/release_4`.
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load) and 0623731 (1,289 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232 and 0623731; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
-| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). The stall case added in commit e6ed7cb is not yet in the coverage case list. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
+| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s; the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 run on commit 64c3232 (`make xcheck-tb`, 814 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release run on commit 0623731 (`runs/release_4`, the same RTL) repeated every figure of every seed. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
@@ -230,8 +228,9 @@ review).
 Open: the release run on a commit with the host script of commit ee8e807,
 expected to take about 2 h 15 min; core at 117.0 MHz on seed 1 from the
 command processor's reply header; the beam path's out-of-context figure;
-and the other known issues below. The coverage figure was taken over the
-CI cases before the stall case of commit e6ed7cb was added.
+and the other known issues below. The coverage figure of the release run
+was taken before the stall case joined the coverage cases, which raises it
+to 90.5 %.
 
 ## Full-device timing
 
@@ -318,4 +317,4 @@ specification ("Timing").
 | The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
-| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run |
+| CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run; on commit ee8e807, alone on the machine, 14 min 58 s (4,154 passed) |
