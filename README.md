@@ -185,7 +185,7 @@ passed every part, so release 2.0 is not made.
 
 The second run, on commit 0623731 (the same RTL, `runs/release_4`), passed
 every part but the rate part: 1,404 passed, 2 failed in 2 h 5 min of wall
-time on a quiet machine. The rate part ended and measured every figure of
+time with no CI run beside it. The rate part ended and measured every figure of
 the full-length 280-beam case, but its first ping fired inside the
 production duty limiter's 31 ms cool-down and drove no output
 (`tx_0_within_one_tick` failed and `COUNT_DUTY` read 1). The host script

@@ -2,7 +2,8 @@
 
 `make release` ran from a clean clone of commit 0623731 with an empty
 build folder, starting at 13:55 on 2026-12-24 (the clock of the machine),
-on a machine that nothing else loaded. The RTL of commit 0623731 is that
+on a machine that only unit runs and the short 280-beam cases shared
+(a load of 3 to 5 once the shorter parts had ended). The RTL of commit 0623731 is that
 of commit 64c3232, the RTL of release 2.0 that the third release run
 (`runs/release_3`) took. The commits between them change the rate run's
 host script and judge (0d05111, 0623731) and documents. The run's two
@@ -128,7 +129,7 @@ PASS committed seed 3 meets every clock and hold
 PASS 2 of 3 other seeds meet every clock and hold (2, 4)
 ```
 
-On a quiet machine the four seeds took 1,020 s against 4,037 s under load
+Without a CI run beside them the four seeds took 1,020 s against 4,037 s under load
 in `runs/release_3`, and the full-length 256-beam ping 6,939 s against
 12,608 s.
 

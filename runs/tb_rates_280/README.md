@@ -100,7 +100,7 @@ its first 195 ms of simulated time waiting for the ping grid; commit
 ## Third attempt, the rate part of the second release 2.0 run
 
 The release run of commit 0623731 (the same RTL, with commit 0d05111's
-host script) ran this case as its rate part on a quiet machine
+host script) ran this case as its rate part, with no CI run beside it
 (`runs/release_4`). Both simulations ended: the pings part at 409.8 ms in
 7,276 s, the volume part at 248.2 ms in 4,219 s. The part gave 197
 passed, 2 failed in 7,517 s, and its table of figures is in that record.
