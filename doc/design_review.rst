@@ -669,3 +669,18 @@ case.
        known issue.
      - ``make test-sdram`` (CI), checks "table stream holds at most 34.3
        words of credit" and "snapshot capture waits at most 319 cycles".
+   * - R52
+     - Minor
+     - Seed 1 of the release 2.0 netlist misses core at 117.0 MHz on the
+       command processor's state decode into the reply header words, and
+       the committed seed's worst core path (122.5 MHz) is of the same kind.
+       Giving the 352 header flip-flops a step flag of their own took the
+       decode off those two seeds, but the whole placement moved and only
+       one seed of four met every clock (run 28, on the working tree of
+       commit 30c648d with the change applied).
+     - None in the RTL. The change is kept as a patch beside the run's
+       record and is not committed. Seed 1's figure stays a known issue
+       after three different changes for the command processor.
+     - ``make pnr-seeds`` (release, outside CI), the seed table of the
+       committed seed and the three others, each read against every
+       clock and hold.

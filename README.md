@@ -293,7 +293,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. The reply header words, written from the state decode, are not yet registered a step earlier. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
+| Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. A third change (run 28, `runs/pnr_17`, not committed) gave the 352 reply header flip-flops a step flag of their own, set and cleared with the `EMIT` state and held equal to it by a bound check: it took the state decode off seeds 1 and 3, but the placement moved and only seed 4 of four met (seed 1 core 94.8 MHz on a link frame FIFO pop routed 90 columns, seed 3 110.8 MHz in the beam expander, seed 2 118.0 MHz still into `reply_header[0]` through the reply kind's mux). Three different changes have now been tried, and seed 1's 117.0 MHz stays as the best figure on that seed. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 136.3 MHz core and 141.7 MHz sdram against 160 and 133 (`make ooc-beam` on commit 0910aea, whose RTL is that of release 2.0, the same figures as on commit dd5d0d6, with the full device's multiplier and stave buffer plan applied out of context; 141.8 MHz core on seed 2 of commit dd5d0d6). The limit is a block RAM read whose output is not registered inside the RAM, placed far from its register: the expander's `vectors_even` read, 4.26 ns in the RAM and 3.08 ns of routing, then the record FIFO (6.79 ns) and the weight RAM (6.29 ns). Turning on the RAMs' output registers would add a cycle of read latency in the expander, which is not done. Before the plan was applied, 124.0 MHz (commit 8ad2077) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
