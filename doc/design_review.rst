@@ -644,7 +644,8 @@ case.
        image is unchanged.
      - ``make test-tb-rates`` (release, outside CI), checks
        "tx_0_within_one_tick" and "counter COUNT_DUTY", which failed in the
-       release run on commit 0623731.
+       release run on commit 0623731 and passed in the release 2.0 run on
+       commit 30c648d.
    * - R50
      - Minor
      - The specification said that the fan of a ping dropped by the fan

@@ -1025,8 +1025,8 @@ Measured through the pins by ``make test-tb-rates`` on the RTL of commit
 40,000 sweeps of two back-to-back full-length pings at 256 beams, the
 smallest slack 171 cycles over 39,999 samples, sample periods of 1,200 to
 1,201 cycles and no overrun. At 280 beams the full-length run of the
-release run on commit 0623731 (the RTL of commit 64c3232,
-``runs/release_4``) measured 1,124 cycles in every one of the 40,000
+release 2.0 run on commit 30c648d (the RTL of commit 64c3232,
+``runs/release_5``) measured 1,124 cycles in every one of the 40,000
 sweeps of its two pings (1,120 of the budget and 4 to finish), the
 smallest slack 75 cycles over 39,999 samples, sample periods of 1,200 to
 1,201 cycles and no overrun, as the short form had.
@@ -1075,9 +1075,10 @@ records per sample, or with a FIFO of 402 records at 150 per sample, so the
 rate has a margin of about 50 % and the depth about five times its need.
 Through the pins the lowest level was 1,902 at 256 beams at full length
 (``runs/tb_rates``) and 236 on the 280-beam short ping. On the worst table
-at full length, 280 beams at 1,400 m/s, it was 1,885 in the first ping and
-1,895 in the second, at samples 143 and 142, against the loader model's
-1,646 (``runs/release_4``, on the RTL of commit 64c3232). The FIFO holds
+at full length, 280 beams at 1,400 m/s, it was 1,882 in the first ping and
+1,892 in the second, at samples 143 and 142, against the loader model's
+1,646 (``runs/release_5``, on the RTL of commit 64c3232; 1,885 and 1,895
+in ``runs/release_4``, whose first ping started 25.6 ms earlier). The FIFO holds
 more than the model predicts, most likely because the model refills at the
 guaranteed 150 records a sample, while the stream, first in priority, can
 take more whenever the memory is free. The run does not record the refill
@@ -1165,15 +1166,15 @@ ACTIVE that this budget took before commit 58c3269, was 0.059 cycles per
 data beat, so this access pattern could use 374 MB/s against the 340 MB/s
 taken as usable.
 
-At 280 beams, in the release run on commit 0623731 (the RTL of commit
-64c3232, ``runs/release_4``), with a snapshot armed: the first full-length
-ping took 27.3 MB/s with its snapshot (table stream 2.80, fan writer
+At 280 beams, in the release 2.0 run on commit 30c648d (the RTL of commit
+64c3232, ``runs/release_5``), with a snapshot armed: the first full-length
+ping took 27.2 MB/s with its snapshot (table stream 2.69, fan writer
 13.99, snapshot capture 5.24 and read-out 5.24) and the second 16.7 MB/s,
-41.3 MB/s with the volume merger's 14.00 MB/s spread over a sweep, all
+41.2 MB/s with the volume merger's 14.00 MB/s spread over a sweep, all
 against 68 MB/s. The peak over 1 ms was 213 MB/s, in the first ping's
 near field with the table checker and the snapshot capture, against 340.
 Refresh took 7 of every 700 cycles. At 10 cycles per ACTIVE the row cost
-was 0.103 cycles per data beat in the pings (usable rate at that pattern
+was 0.104 cycles per data beat in the pings (usable rate at that pattern
 359 MB/s) and 0.067 in the volume read (371 MB/s), whose peak was 157
 MB/s. The snapshot adds 10.5 MB/s to its ping, as the table above
 assumes, and changes no other compared figure.
@@ -1288,8 +1289,8 @@ end of the last datagram, with the default merge weights and no ping
 running. At 256 beams both figures come from ``make test-tb-rates`` and
 ``make test-tb-rates-short`` (run record ``runs/tb_rates``). At 280 beams
 the full figure comes from the volume part of the rate part of the
-release runs on commits 64c3232 and 0623731 (``runs/release_3``,
-``runs/release_4``), 239 ms with the line 81.1 % busy and 0.121 of a
+release runs on commits 64c3232, 0623731 and 30c648d (``runs/release_3``,
+``runs/release_4``, ``runs/release_5``), 239 ms with the line 81.1 % busy and 0.121 of a
 sweep, and the short one from ``make test-tb-rates-short-280`` on the RTL
 of commit 8ad2077 (188 passed, 0 failed), with the line 79.4 % busy. The
 full figure is close to the short one times 20,008 / 264 (237 ms). Both
@@ -1800,7 +1801,7 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Core misses on one seed of four         Release 2.0 run (commit 64c3232): seeds 2,
+Core misses on one seed of four         Release 2.0 runs (RTL of commit 64c3232): seeds 2,
                                         3 and 4 meet every clock, seed 1 misses
                                         core at 117.0 MHz on the command
                                         processor's reply header words

@@ -101,15 +101,18 @@ registered emission start. Later commits change documents, records, the
 `formal-sdram` target, the SDRAM unit testbench's credit checks (commit
 cbb595f), the new 280-beam stall case (commit e6ed7cb) and, in commits
 40a2d8a, 0d05111 and ee8e807, the rate run's host script and judge; no
-later commit changes the RTL. Rows that name commit 8ad2077, 9cca48e or
+later commit changes the RTL. Release 2.0 passed `make release` from a
+clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed in
+2 h 26 min); see "Release 2.0" below. Rows that name commit 8ad2077, 9cca48e or
 an earlier one give figures of release 1.0's RTL that have not been run
 again on this RTL. `.ci/run` from a clean clone of commit ee8e807 with an
 empty HOME, on a machine that nothing else loaded, gave 4,154 passed, 0
-failed in 14 min 58 s; later commits change documents and records, and the
-coverage case list. On commit 64c3232, beside a release run under a load
+failed in 14 min 58 s, on commit 30c648d 4,154 passed, 0 failed in
+15 min 48 s, and on commit fa95f6f 4,154 passed, 0 failed in 14 min 45 s
+beside nothing else; later commits change documents and records. On commit 64c3232, beside a release run under a load
 of up to 52, four top-level suites had reached the runner's 1,800 s limit
 per suite with no check failed, and passed when run again alone. The
-release runs are recorded in `runs/release_1` to `runs/release_4`.
+release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
 |---|---|
@@ -120,21 +123,21 @@ release runs are recorded in `runs/release_1` to `runs/release_4`.
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal, and the fan writer held off the SDRAM until its bin FIFO reaches the 280-beam room limit, the ping dropped by the room check and counted once in `COUNT_DROPPED`, its fan closed without the valid flag, every other ping equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f and again on commit 64c3232 without the stall case; 316 passed, 0 failed in 684 s with it, on the working tree that became commit e6ed7cb); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
 | Fan width swaps | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop, with the outcome of each stated in the specification: a mixed sweep is abandoned and counted in `COUNT_ABANDONED`, sweeps of one width are merged at that width, every formed ping and every datagram equal to the model (`make test-tb-widths`, 292 passed, 0 failed in 2,415 s on the RTL of commit 8ad2077 with the case of commit c49c6a8). In the release 2.0 run on commit 64c3232 it ran inside `make test-tb-sweep` (538 passed, 0 failed for both cases, the width case in 3,868 s) |
-| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 run on commit 64c3232); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
+| Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
-| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 run on commit 64c3232, range zero at sample 176 in all 18 pings of three runs |
+| Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
-| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load) and 0623731 (1,289 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
-| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232 and 0623731; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
-| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s; the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 run on commit 64c3232 (`make xcheck-tb`, 814 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
-| Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release run on commit 0623731 (`runs/release_4`, the same RTL) repeated every figure of every seed. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
+| Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
+| Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
+| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
+| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 runs on commits 64c3232 (`make xcheck-tb`, 814 s) and 30c648d (269 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
+| Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
-| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load) and 0623731 (6,939 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
-| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 runs on commits 64c3232 (2,796 s) and 0623731 and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
-| Rates through the pins at 280 beams | Ended at full length with two checks failed, both from the testbench's host script. The rate part of the release run on commit 0623731 (`make test-tb-rates RATES_CASE=rates_full_1400_280`, snapshot armed, `runs/release_4`): 197 passed, 2 failed in 7,517 s. Two back-to-back full-length 280-beam pings bit-equal to the model, fans and headers equal, 1,124 engine cycles per range sample in all 40,000 sweeps (1,120 of the budget and 4 to finish), slack 75 cycles, lowest record FIFO level 1,885 against the prediction of 1,646, bin FIFO high-water 137, every other FIFO under its depth and every drop, overflow and underflow counter 0, marks 20,000 samples apart, SDRAM 27.3 MB/s in the ping with the snapshot, 16.7 in the other and 41.3 with the volume read against 68, peak 213 MB/s against 340, 4,096 of 4,096 snapshot samples equal, and the volume of 20,000 datagrams equal, read out in 239 ms, RGMII 0.121 of a sweep (0.167 with the snapshots). Failed: `tx_0_within_one_tick` and `COUNT_DUTY` 1, because the first ping fired at 7.69 ms, inside the production duty limiter's 31 ms cool-down, and was refused as specified. Commit ee8e807 sets `RUN` at 32 ms; a check run of it was stopped at 45 ms with the first ping's first 445 edges within 0.00 ticks. The case has not yet passed whole |
+| Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
+| Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 runs on commits 64c3232 (2,796 s), 0623731 and 30c648d and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
+| Rates through the pins at 280 beams | Passed at full length. The rate part of the release 2.0 run on commit 30c648d (`make test-tb-rates RATES_CASE=rates_full_1400_280`, snapshot armed, `runs/release_5`): 199 passed, 0 failed in 8,751 s. Two back-to-back full-length 280-beam pings bit-equal to the model, fans and headers equal, every projector edge of both pings within one tick, 1,124 engine cycles per range sample in all 40,000 sweeps (1,120 of the budget and 4 to finish), slack 75 cycles, lowest record FIFO level 1,882 against the prediction of 1,646, bin FIFO high-water 137, every other FIFO under its depth and every drop, overflow, underflow and duty counter 0, marks 20,000 samples apart, SDRAM 27.2 MB/s in the ping with the snapshot, 16.7 in the other and 41.2 with the volume read against 68, peak 213 MB/s against 340, 4,096 of 4,096 snapshot samples equal, and the volume of 20,000 datagrams equal, read out in 239 ms, RGMII 0.121 of a sweep (0.167 with the snapshots). The release run on commit 0623731 (`runs/release_4`) measured the same figures within 3 records and 0.1 MB/s but failed `tx_0_within_one_tick` and `COUNT_DUTY`: its first ping fired inside the production duty limiter's 31 ms cool-down, which commit ee8e807 fixed in the host script |
 | Rates through the pins | `make test-tb-rates` from a clean clone of commit 0630d64 (the RTL of release 1.0): 188 passed, 0 failed in 4 h 22 min. Two back-to-back full-length pings bit-equal to the model, 1,028 of 1,028 engine cycles per range sample over 40,000 sweeps, schedule slack 171 cycles, lowest record FIFO level 1,902, every drop and overflow counter 0, marks 20,000 samples apart; SDRAM 15.3 MB/s a ping and 28.1 MB/s with the volume read against 68 MB/s, 172 MB/s peak over 1 ms; a volume of 20,000 datagrams equal to the model, read out in 219 ms against the 1.6 s sweep, RGMII 11.1 % of a sweep. The volume is formed in a second simulation from eight fans of the model (`runs/tb_rates`). Short form in CI (`make test-tb-rates-short`): 188 passed in the CI runs on commits 0630d64 and 7e37576; 280 beams at short length 1,124 cycles, slack 75 |
 
 ## Release 1.0
@@ -174,39 +177,37 @@ delay that no database gives, and the other known issues below. The rate
 run (`make test-tb-rates`) was not a part of the release of commit 9cca48e.
 It ran beside it from a clean clone of commit 0630d64, on the same RTL,
 and passed (188 passed, 0 failed, `runs/tb_rates`); commit bb9f655 makes
-it a part of the release, and that release definition has not yet run as
-a whole.
+it a part of the release, and release definitions with the rate run ran
+as a whole from release 2.0's runs on (`runs/release_3` to `runs/release_5`).
 
-## Release 2.0 (280 beams): release run not passed
+## Release 2.0 (280 beams)
 
-The RTL meant for release 2.0 is that of commit 64c3232. `make release` ran
-twice from a clean clone with an empty build folder, and neither run
-passed every part, so release 2.0 is not made.
+Release 2.0 is commit 30c648d, whose RTL is that of commit 64c3232. `make
+release` ran from a clean clone of commit 30c648d with an empty build
+folder and passed every part: 1,408 passed, 0 failed in 2 h 26 min of wall
+time, set by the rate part (`runs/release_5`). The bitstream is packed at
+release from the committed seed's judged run and is not committed. Two
+earlier runs on the same RTL did not pass: on commit 64c3232 the rate part
+did not end within its 18,000 s (`runs/release_3`), and on commit 0623731
+the rate part's first ping fired inside the production duty limiter's
+cool-down (`runs/release_4`, 1,404 passed, 2 failed); commit ee8e807 fixed
+that in the host script. The first hour of the passing run shared the
+machine with four place and route seeds of run 28 and two unit runs.
 
-The second run, on commit 0623731 (the same RTL, `runs/release_4`), passed
-every part but the rate part: 1,404 passed, 2 failed in 2 h 5 min of wall
-time with no CI run beside it. The rate part ended and measured every figure of
-the full-length 280-beam case, but its first ping fired inside the
-production duty limiter's 31 ms cool-down and drove no output
-(`tx_0_within_one_tick` failed and `COUNT_DUTY` read 1). The host script
-caused it, and commit ee8e807 sets `RUN` after the cool-down. The first run,
-on commit 64c3232 (`runs/release_3`), passed every part but the rate part,
-which did not end within its 18,000 s.
-
-| Part | Result on commit 0623731 | Wall time |
+| Part | Result on commit 30c648d | Wall time |
 |---|---|---|
-| `pnr-seeds` | Seeds 2, 3 (committed) and 4 meet every clock and hold, seed 1 misses core at 117.0 MHz, all four routed: 6 passed, 0 failed | 1,020 s |
-| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each of the four seeds | 15 s |
+| `pnr-seeds` | Seeds 2, 3 (committed) and 4 meet every clock and hold, seed 1 misses core at 117.0 MHz, all four routed: 6 passed, 0 failed | 1,243 s |
+| `crossings-seeds` | 13 domain pairs synchronized and within their bounds on each of the four seeds | 17 s |
 | `pack` | Bitstream of seed 3 from its judged run, 10 passed, 0 failed | 4 s |
-| `test-tb-full` | One full-length 256-beam ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 6,939 s |
-| `test-tb-rates` | `rates_full_1400_280` with a snapshot: 197 passed, 2 failed (the first ping's edges and `COUNT_DUTY`, see above) | 7,517 s |
-| `test-tb-sweep` | Sweep, snapshot and width swaps: 538 passed, 0 failed | 1,281 s |
-| `test-tb-payload` | 141 passed, 0 failed | 1,021 s |
-| `test-tb-link-power` | 247 passed, 0 failed | 494 s |
-| `test-gate` | A 280-beam ping at gate level: 106 passed, 0 failed | 1,289 s |
-| `coverage-tb` | 90.4 % of the RTL's lines over the CI cases with the 280-beam ones, 35 passed, 0 failed | 1,292 s |
-| `xcheck-tb` | 34 passed, 0 failed | 232 s |
-| `model` | 8 passed, 0 failed | 198 s |
+| `test-tb-full` | One full-length 256-beam ping, beams, fan and projector edges equal to the model: 69 passed, 0 failed | 7,781 s |
+| `test-tb-rates` | `rates_full_1400_280` with a snapshot, two full-length 280-beam pings and the volume: 199 passed, 0 failed | 8,751 s |
+| `test-tb-sweep` | Sweep, snapshot and width swaps: 538 passed, 0 failed | 1,756 s |
+| `test-tb-payload` | 141 passed, 0 failed | 1,398 s |
+| `test-tb-link-power` | 247 passed, 0 failed | 720 s |
+| `test-gate` | A 280-beam ping at gate level: 106 passed, 0 failed | 1,606 s |
+| `coverage-tb` | 90.5 % of the RTL's lines (5,471 of 6,045) over the CI cases with the 280-beam ones, 15 runs, 37 passed, 0 failed | 1,749 s |
+| `xcheck-tb` | 34 passed, 0 failed | 269 s |
+| `model` | 8 passed, 0 failed | 255 s |
 
 Met on this RTL: every clock and hold on the committed seed and two of
 three others, all four reported, with no allow-fail or allow-unconstrained
@@ -215,22 +216,22 @@ netlist of every seed, and the receive budget closed for a clock network
 delay of 0.180 to 1.878 ns; every clock crossing synchronized and within
 its bound; the bitstream packed from the judged run; 280-beam pings,
 sweeps, resets and width swaps bit-equal to the model through the pins;
-two back-to-back full-length 280-beam pings bit-equal with the engine
-cycles, slack, record FIFO level, FIFO high-waters, SDRAM loads and the
-volume read-out within their budgets; a 280-beam ping at gate level; 90.4 %
-line coverage; the four-state run; the protocol models. Changed since
-release 1.0 besides the 280-beam cases: the SDRAM controller waits three
-cycles for the 20 ns of tRP (and of tRCD, one cycle more than it needs)
-and holds its first command for tRFC after any reset, both proved by `make
-formal-sdram` with a mutant that must fail for each (R47, R48 in the design
-review).
+two back-to-back full-length 280-beam pings bit-equal, every projector
+edge within a tick, with the engine cycles (1,124 a sample, slack 75),
+the record FIFO level (lowest 1,882 against the predicted 1,646), the FIFO
+high-waters, the counters, the SDRAM loads (27.2, 16.7 and 41.2 MB/s
+against 68) and the volume read-out (239 ms, RGMII 0.121 of a sweep)
+within their budgets; a 280-beam ping at gate level; 90.5 % line
+coverage; the four-state run; the protocol models. Changed since release
+1.0 besides the 280-beam cases: the SDRAM controller waits three cycles
+for the 20 ns of tRP (and of tRCD, one cycle more than it needs) and holds
+its first command for tRFC after any reset, both proved by `make
+formal-sdram` with a mutant that must fail for each (R47, R48 in the
+design review).
 
-Open: the release run on a commit with the host script of commit ee8e807,
-expected to take about 2 h 15 min; core at 117.0 MHz on seed 1 from the
-command processor's reply header; the beam path's out-of-context figure;
-and the other known issues below. The coverage figure of the release run
-was taken before the stall case joined the coverage cases, which raises it
-to 90.5 %.
+Open: core at 117.0 MHz on seed 1 from the command processor's reply
+header, after three changes (the third, run 28, not committed); the beam
+path's out-of-context figure; and the other known issues below.
 
 ## Full-device timing
 
@@ -298,7 +299,6 @@ specification ("Timing").
 | The beam path misses its out-of-context figure | 136.3 MHz core and 141.7 MHz sdram against 160 and 133 (`make ooc-beam` on commit 0910aea, whose RTL is that of release 2.0, the same figures as on commit dd5d0d6, with the full device's multiplier and stave buffer plan applied out of context; 141.8 MHz core on seed 2 of commit dd5d0d6). The limit is a block RAM read whose output is not registered inside the RAM, placed far from its register: the expander's `vectors_even` read, 4.26 ns in the RAM and 3.08 ns of routing, then the record FIFO (6.79 ns) and the weight RAM (6.29 ns). Turning on the RAMs' output registers would add a cycle of read latency in the expander, which is not done. Before the plan was applied, 124.0 MHz (commit 8ad2077) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The row cost is 10 cycles per ACTIVE since commit 0d05111 (7 before commit 58c3269, 9 until commit 0d05111). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
-| The full-length rate run at 280 beams has not passed whole | Its pings simulation now ends (409.8 ms in 7,276 s, `runs/release_4`) since commit 0d05111 removed the 195 ms wait for the ping grid, but that change also brought the first ping inside the production duty limiter's 31 ms cool-down, so the first ping drove no output (`tx_0_within_one_tick` failed and `COUNT_DUTY` read 1). Commit ee8e807 sets `RUN` at 32 ms. Only its first 45 ms have run (the first ping's first 445 edges within 0.00 ticks), so the first ping's projector edges and `COUNT_DUTY` are not yet judged at full length at 280 beams; every other figure of the case was measured and passed in that run |
 | RGMII receive closes over a range of clock network delay only | A DELAYG of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode) now sits on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` (commit 28ad6db). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database, so the window needs the device data sheet or a board measurement; the lower end is 20 ps below the 200 ps of clock pips that nextpnr already counts. `make pnr` fails unless all five inputs carry the word (`scripts/check_rgmii_delay.py`, seen to fail on the routed netlist of commit 0aad5b4) |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
@@ -312,7 +312,6 @@ specification ("Timing").
 | The arbiter's share bound for snapshot capture rests on the table stream's access pattern | The SDRAM document now derives the bounds from the cycles of the controller: client 0 holds at most 34.3 words of credit and receives at least 630.9 words in any 1,000 cycles (640 measured), and client 2 waits at most 319 cycles with credit, because client 0 keeps every slot while its own credit stays positive, and receives at least 103.2 words (128 measured). `make test-sdram` checks the held credit and the wait (29 passed on each of seeds 1 to 3, on the RTL of release 2.0; each check seen to fail with tRP raised to four cycles or its limit lowered). Two gaps remain. The bound holds only for the table stream's 256-word reads, and a testbench run with 32-word table reads, each in a new row, gave client 2 only 64 words in a window, below the specification's 100. Cycles in which client 2's credit sits at its limit of 64 words are not bounded, and windows holding them are not covered by the derivation (101, 88 and 0 such cycles on seeds 1 to 3, at least 160 words in every such window) |
 | A reset run does not require a fan for a compared ping after the last fan logged | `compare_reset_fans` requires exactly one fan for each compared ping before the last fan that the testbench logged, so a missing fan at the end of a reset run passes unnoticed. A fan writer without its room check showed it: ping 2 of `fan_stall_1400_280` had no fan and that check did not fail. The stall case now requires a fan for the ping after the dropped one; the other reset cases keep the older rule |
 | The restart wait's counter is sized for tRFC of seven cycles | `restart_count` in the SDRAM controller is three bits wide and loads `T_RFC`; a `T_RFC` of eight would load zero and drop the wait after a reset without a warning |
-| Release 2.0 has not passed | `make release` from a clean clone of commit 64c3232 passed every part but the rate part, which did not end within its 18,000 s (`runs/release_3`). From a clean clone of commit 0623731 every part passed but the rate part, which ended in 2 h 5 min with two checks failed on the first ping's duty cool-down (`runs/release_4`, 1,404 passed, 2 failed). With commit ee8e807 the release is expected to take about 2 h 15 min, set by the rate part, and has not run. It must run again from a clean clone of one commit |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |

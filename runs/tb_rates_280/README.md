@@ -1,4 +1,4 @@
-# Rate run at 280 beams: two attempts, neither ended
+# Rate run at 280 beams: four attempts, the fourth passed
 
 `make test-tb-rates RATES_CASE=rates_full_1400_280` ran from a clean clone
 of commit 0aad5b4 (the RTL of release 1.0, commit 8ad2077, before the
@@ -122,3 +122,27 @@ caused this, and commit ee8e807 sets `RUN` at 32 ms in a full-length
 build. A run of the pings part with that commit, stopped at 45 ms, had the
 first ping's first 445 edges within 0.00 ticks of the model. The case has
 not yet passed whole.
+
+## Fourth attempt, the rate part of release 2.0
+
+The release run of commit 30c648d (the same RTL, with commit ee8e807's
+host script) ran this case as its rate part (`runs/release_5`). The
+script set `RUN` at 32 ms and the first mark came at 33.29 ms, after the
+cool-down. Both simulations ended: the pings part at 435.5 ms in 8,440 s,
+the volume part at 248.2 ms in 4,954 s. The part gave 199 passed, 0 failed
+in 8,751 s, and its table of figures is in that record.
+
+| Figure | Third attempt (commit 0623731) | Fourth attempt (commit 30c648d) |
+|---|---|---|
+| First mark | 7.69 ms | 33.29 ms |
+| Pings part | ended at 409.8 ms | ended at 435.5 ms |
+| Engine cycles per sample | 1,124 in 40,000 sweeps | 1,124 in 40,000 sweeps |
+| Schedule slack | 75 cycles | 75 cycles |
+| Lowest record FIFO level | 1,885 and 1,895 | 1,882 and 1,892 (prediction 1,646) |
+| Ping 0 projector edges | none driven (duty cool-down) | within one tick |
+| Ping 1 projector edges | within one tick | within one tick |
+| `COUNT_DUTY` | 1 | 0 |
+| SDRAM, ping 0 with the snapshot / with the volume | 27.3 / 41.3 MB/s | 27.2 / 41.2 MB/s |
+| Checks | 197 passed, 2 failed | 199 passed, 0 failed |
+
+The case has passed whole from a clean clone.
