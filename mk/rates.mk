@@ -3,7 +3,7 @@
 RATES_DIR := $(BUILD)/tb_rates
 RATES_SOURCES = $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) tests/tb/rate_monitor.sv $(TB_TOP)
 RATES_DEPENDS := $(shell cat tests/sim/ecp5/models.f 2>/dev/null) $(wildcard rtl/*/*.sv rtl/generated/*.svh) \
-	$(wildcard tests/tb/*.sv tests/beam/*_checks.sv)
+	$(wildcard tests/tb/*.sv tests/beam/*_checks.sv tests/host/*_checks.sv)
 
 .PHONY: rates-build-short rates-build-full test-tb-rates test-tb-rates-short test-tb-rates-short-280
 

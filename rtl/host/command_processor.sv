@@ -347,9 +347,6 @@ module command_processor
   // Echo reply checksum: the type drops from 8 to 0 (RFC 1624, equation 3)
   assign echo_checksum_inverted = ~header[9][15:0];
   logic [31:0] emit_word;
-  logic [47:0] reply_mac;
-
-  assign reply_mac = (reply_kind == REPLY_ARP) ? arp_sender_mac : eth_source;
   logic [9:0]  stream_step;
 
   // Flag stream_step >= 2 in a register, so that the FIFO push needs no compare
@@ -464,42 +461,129 @@ module command_processor
   assign rx_descriptor_ready = (state == WAIT_FRAME) && !rx_hold;
   assign rx_word_ready       = (state == COPY || state == DRAIN) && !rx_hold;
 
-  // Reply header words, chosen by reply kind while the emission waits for
-  // room. Each sent header word rotates to the back, so the word to send is
-  // always in word 0 and the word mux below has two inputs. The header
-  // flag stands for emit_slot <= 10. The rotation ignores the transmit
-  // hold to keep it off the enables, because a hold ends the emission and
-  // the next one loads the words afresh.
-  logic [3:0]  emit_slot;
-  logic        emit_header;
-  logic [31:0] reply_header [0:10];
+  // Reply header words in distributed RAM, written and read one word a
+  // cycle. The writer starts in SUM and takes three steps a word: the step
+  // count, a one-hot select of the word's source by reply kind, and the
+  // word as an AND-OR of the selects and their registers. Each word lands
+  // at least a cycle before EMIT reads it, so neither side waits for the
+  // other. Word 6 takes the IP checksum, which holds from EMIT_WAIT on, four
+  // cycles before the writer forms that word.
+  localparam logic [3:0] REPLY_HEADER_WORDS = 4'd11;
 
-  always_ff @(posedge clk) begin
-    if (state == EMIT_WAIT) begin
-      reply_header[0]  <= {16'h0, reply_mac[47:32]};
-      reply_header[1]  <= reply_mac[31:0];
-      reply_header[2]  <= own_mac[47:16];
-      reply_header[3]  <= {own_mac[15:0], (reply_kind == REPLY_ARP) ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
-      reply_header[4]  <= (reply_kind == REPLY_ARP) ? 32'h0001_0800 : {16'h4500, reply_total_length};
-      reply_header[5]  <= (reply_kind == REPLY_ARP) ? 32'h0604_0002 : 32'h0000_4000;
-      reply_header[6]  <= (reply_kind == REPLY_ARP) ? own_mac[47:16]
-                          : {IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP, ip_checksum};
-      reply_header[7]  <= (reply_kind == REPLY_ARP) ? {own_mac[15:0], own_ip[31:16]} : own_ip;
-      reply_header[8]  <= (reply_kind == REPLY_ARP) ? {own_ip[15:0], arp_sender_mac[47:32]} : ip_source;
-      reply_header[9]  <= (reply_kind == REPLY_ARP) ? arp_sender_mac[31:0]
-                          : (reply_kind == REPLY_UDP) ? {COMMAND_PORT, udp_source_port}
-                          : {8'h00, header[9][23:16], icmp_checksum};
-      reply_header[10] <= (reply_kind == REPLY_ARP) ? arp_sender_ip
-                          : (reply_kind == REPLY_UDP) ? {reply_udp_length, 16'h0}
-                          : header[10];
-    end else if (state == EMIT && emit_header) begin
-      for (int i = 0; i < 10; i++) reply_header[i] <= reply_header[i+1];
-      reply_header[10] <= reply_header[0];
+  // Header word sources
+  localparam int SOURCE_HOST_MAC_HIGH    = 0;
+  localparam int SOURCE_HOST_MAC_LOW     = 1;
+  localparam int SOURCE_ARP_MAC_HIGH     = 2;
+  localparam int SOURCE_ARP_MAC_LOW      = 3;
+  localparam int SOURCE_OWN_MAC_HIGH     = 4;
+  localparam int SOURCE_ETHERTYPE_ARP    = 5;
+  localparam int SOURCE_ETHERTYPE_IPV4   = 6;
+  localparam int SOURCE_ARP_TYPES        = 7;
+  localparam int SOURCE_ARP_SIZES        = 8;
+  localparam int SOURCE_ARP_OWN_MAC_IP   = 9;
+  localparam int SOURCE_ARP_OWN_IP_MAC   = 10;
+  localparam int SOURCE_ARP_TARGET_IP    = 11;
+  localparam int SOURCE_IP_LENGTH        = 12;
+  localparam int SOURCE_IP_FLAGS         = 13;
+  localparam int SOURCE_IP_CHECKSUM_UDP  = 14;
+  localparam int SOURCE_IP_CHECKSUM_ICMP = 15;
+  localparam int SOURCE_OWN_IP           = 16;
+  localparam int SOURCE_IP_SOURCE        = 17;
+  localparam int SOURCE_UDP_PORTS        = 18;
+  localparam int SOURCE_UDP_LENGTH       = 19;
+  localparam int SOURCE_ICMP_CHECKSUM    = 20;
+  localparam int SOURCE_ICMP_ECHO_ID     = 21;
+  localparam int HEADER_SOURCES          = 22;
+
+  function automatic int header_source(input reply_kind_t kind, input logic [3:0] word);
+    case (word)
+      4'd0:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_HIGH : SOURCE_HOST_MAC_HIGH;
+      4'd1:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_LOW : SOURCE_HOST_MAC_LOW;
+      4'd2:    return SOURCE_OWN_MAC_HIGH;
+      4'd3:    return (kind == REPLY_ARP) ? SOURCE_ETHERTYPE_ARP : SOURCE_ETHERTYPE_IPV4;
+      4'd4:    return (kind == REPLY_ARP) ? SOURCE_ARP_TYPES : SOURCE_IP_LENGTH;
+      4'd5:    return (kind == REPLY_ARP) ? SOURCE_ARP_SIZES : SOURCE_IP_FLAGS;
+      4'd6:    return (kind == REPLY_ARP) ? SOURCE_OWN_MAC_HIGH
+                      : (kind == REPLY_UDP) ? SOURCE_IP_CHECKSUM_UDP : SOURCE_IP_CHECKSUM_ICMP;
+      4'd7:    return (kind == REPLY_ARP) ? SOURCE_ARP_OWN_MAC_IP : SOURCE_OWN_IP;
+      4'd8:    return (kind == REPLY_ARP) ? SOURCE_ARP_OWN_IP_MAC : SOURCE_IP_SOURCE;
+      4'd9:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_LOW
+                      : (kind == REPLY_UDP) ? SOURCE_UDP_PORTS : SOURCE_ICMP_CHECKSUM;
+      default: return (kind == REPLY_ARP) ? SOURCE_ARP_TARGET_IP
+                      : (kind == REPLY_UDP) ? SOURCE_UDP_LENGTH : SOURCE_ICMP_ECHO_ID;
+    endcase
+  endfunction
+
+  logic [3:0]                emit_slot;
+  logic                      emit_header;
+  logic [31:0]               reply_header [0:15];
+  logic [3:0]                reply_header_step;
+  logic                      header_select_valid;
+  logic [3:0]                header_select_address;
+  logic [HEADER_SOURCES-1:0] header_select;
+  logic [31:0]               header_sources [HEADER_SOURCES];
+  logic [31:0]               header_word;
+  logic                      reply_header_write;
+  logic [3:0]                reply_header_address;
+  logic [31:0]               reply_header_data;
+
+  // Count the words and select each word's source
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      reply_header_step   <= REPLY_HEADER_WORDS;
+      header_select_valid <= 1'b0;
+      header_select       <= '0;
+      reply_header_write  <= 1'b0;
+    end else begin
+      if (state == SUM)                                 reply_header_step <= '0;
+      else if (reply_header_step != REPLY_HEADER_WORDS) reply_header_step <= reply_header_step + 1'b1;
+      header_select_valid <= reply_header_step != REPLY_HEADER_WORDS;
+      for (int i = 0; i < HEADER_SOURCES; i++)
+        header_select[i] <= reply_header_step != REPLY_HEADER_WORDS
+                            && header_source(reply_kind, reply_header_step) == i;
+      reply_header_write  <= header_select_valid;
     end
   end
 
-  // Reply word mux, two pad bytes first
-  assign emit_word = emit_header ? reply_header[0] : memory_read_data;
+  assign header_sources[SOURCE_HOST_MAC_HIGH]    = {16'h0, eth_source[47:32]};
+  assign header_sources[SOURCE_HOST_MAC_LOW]     = eth_source[31:0];
+  assign header_sources[SOURCE_ARP_MAC_HIGH]     = {16'h0, arp_sender_mac[47:32]};
+  assign header_sources[SOURCE_ARP_MAC_LOW]      = arp_sender_mac[31:0];
+  assign header_sources[SOURCE_OWN_MAC_HIGH]     = own_mac[47:16];
+  assign header_sources[SOURCE_ETHERTYPE_ARP]    = {own_mac[15:0], ETHERTYPE_ARP};
+  assign header_sources[SOURCE_ETHERTYPE_IPV4]   = {own_mac[15:0], ETHERTYPE_IPV4};
+  assign header_sources[SOURCE_ARP_TYPES]        = 32'h0001_0800;
+  assign header_sources[SOURCE_ARP_SIZES]        = 32'h0604_0002;
+  assign header_sources[SOURCE_ARP_OWN_MAC_IP]   = {own_mac[15:0], own_ip[31:16]};
+  assign header_sources[SOURCE_ARP_OWN_IP_MAC]   = {own_ip[15:0], arp_sender_mac[47:32]};
+  assign header_sources[SOURCE_ARP_TARGET_IP]    = arp_sender_ip;
+  assign header_sources[SOURCE_IP_LENGTH]        = {16'h4500, reply_total_length};
+  assign header_sources[SOURCE_IP_FLAGS]         = 32'h0000_4000;
+  assign header_sources[SOURCE_IP_CHECKSUM_UDP]  = {IP_TTL, PROTOCOL_UDP, ip_checksum};
+  assign header_sources[SOURCE_IP_CHECKSUM_ICMP] = {IP_TTL, PROTOCOL_ICMP, ip_checksum};
+  assign header_sources[SOURCE_OWN_IP]           = own_ip;
+  assign header_sources[SOURCE_IP_SOURCE]        = ip_source;
+  assign header_sources[SOURCE_UDP_PORTS]        = {COMMAND_PORT, udp_source_port};
+  assign header_sources[SOURCE_UDP_LENGTH]       = {reply_udp_length, 16'h0};
+  assign header_sources[SOURCE_ICMP_CHECKSUM]    = {8'h00, header[9][23:16], icmp_checksum};
+  assign header_sources[SOURCE_ICMP_ECHO_ID]     = header[10];
+
+  always_comb begin
+    header_word = '0;
+    for (int i = 0; i < HEADER_SOURCES; i++) header_word |= {32{header_select[i]}} & header_sources[i];
+  end
+
+  // Write the selected word
+  always_ff @(posedge clk) begin
+    header_select_address <= reply_header_step;
+    reply_header_address  <= header_select_address;
+    reply_header_data     <= header_word;
+    if (reply_header_write) reply_header[reply_header_address] <= reply_header_data;
+  end
+
+  // Reply word mux, two pad bytes first. The header flag stands for
+  // emit_slot <= 10.
+  assign emit_word = emit_header ? reply_header[emit_slot] : memory_read_data;
 
   // Push the reply words and then the descriptor from registers. The FIFOs
   // ignore pushes while they hold, and every step that pushes leaves on a
