@@ -210,6 +210,26 @@ eth_rx            core    PHY clock divider       ``sync_bits`` on bit 3 of a fr
                                                   divider, edges 8 PHY cycles apart
 ================  ======  ======================  ==========================================
 
+The receive delay adds three crossings between the core and eth_rx
+domains, all on the common cells and listed with their bounds in the
+specification.
+
+================  ======  ======================  ==========================================
+From              To      What crosses            How
+================  ======  ======================  ==========================================
+core              eth_rx  Target word of the      ``bus_sync``, 8 bits, refreshed
+                          delay cells             continuously, top bit clear when unknown
+eth_rx            core    Count and target seen   ``bus_sync``, 16 bits, refreshed
+                          by the delay control    continuously, taken as unknown while the
+                                                  receive FIFO hold is set
+eth_rx            core    Good-frame event        ``pulse_sync``, frames at least 84 cycles
+                                                  apart
+================  ======  ======================  ==========================================
+
+The cells' ``LOADN`` has no clock. It is driven by a flip-flop of the
+eth_rx domain that the eth_rx reset sets low asynchronously, so the cells
+return to the built-in word at once, even while ``rgmii_rxc`` is absent.
+
 The registers reach the sequencer within about 0.3 µs of a write. All of
 them are taken together at the announcement point of the next ping, 7
 sample periods less 16 ticks before its E0, when the sync code starts and

@@ -685,3 +685,18 @@ case.
      - ``make pnr-seeds`` (release, outside CI), the seed table of the
        committed seed and the three others, each read against every
        clock and hold.
+   * - R56
+     - Serious
+     - A confirmed working word of 55 and then an eth_rx reset. The DELAYF
+       has no reset but ``LOADN``, so the cells stay at 55 while a
+       controller whose count restarts at 39 steps them 16 taps further, to
+       71. Each further reset adds 16 taps, and the clean window is only
+       57 to 68 taps wide, so the second or third reset cuts the host off
+       until a power cycle.
+     - ``LOADN`` is held low through every eth_rx reset, which returns the
+       cells to 39 together with the count, and the controller then steps
+       from 39 to its target (``rx_delay_control``).
+     - ``make test-host`` (CI), check "three eth_rx resets, one in a trial:
+       LOADN low, cells at 39, then back at their word"; ``make
+       mutate-host`` (outside CI and the release), mutant "receive delay
+       cells not loaded in an eth_rx reset".

@@ -18,9 +18,11 @@ byte has arrived and been checked.
 =====================  ========  ================================================
 Block                  Domain    Function
 =====================  ========  ================================================
-``rgmii_rx``           eth_rx    DELAYG and IDDRX1F on ``rgmii_rxd`` and
+``rgmii_rx``           eth_rx    DELAYF and IDDRX1F on ``rgmii_rxd`` and
                                  ``rgmii_rx_ctl``, nibble pairing, preamble and
                                  SFD
+``rx_delay_control``   eth_rx    Steps the five DELAYF cells toward their
+                                 target word, ``LOADN`` low in reset
 ``eth_receiver``       eth_rx    FCS and length checks, words into the frame
                                  FIFO, one descriptor per frame at its end
 ``command_processor``  core      Frame memory, ARP, ICMP echo, IPv4 and UDP
@@ -28,6 +30,8 @@ Block                  Domain    Function
                                  bus master, slot control, reply frames
 ``register_file``      core      Registers, counters, ``config_t``, table write
                                  ports
+``rx_delay_trial``     core      Working word, receive delay trial, its
+                                 time-out and frame counts
 ``slot_writer``        sdram     SDRAM client 5, bursts of slot data
 ``datagram_sender``    eth_tx    Reply and data frame scheduling, data datagram
                                  headers, IPv4 identification
@@ -69,9 +73,11 @@ register or domain reset asserts it again.
 
 The PHY delays ``rgmii_rxc`` internally, so the clock edges arrive in the
 middle of the data eye. ``rgmii_rxc`` enters on a primary clock pin and
-clocks the IDDRX1F cells through the primary clock network, and a DELAYG
-of 39 taps on each data input and ``rgmii_rx_ctl`` offsets that network's
-delay. The receiver
+clocks the IDDRX1F cells through the primary clock network, and a DELAYF
+on each data input and ``rgmii_rx_ctl`` offsets that network's delay. The
+cells start at the built-in word of 39 taps, and you can move them from
+the host with a trial that returns by itself unless you confirm it
+(interface specification, "RGMII receive delay"). The receiver
 takes the rising-edge nibble with ``RX_DV`` and the falling-edge nibble with
 ``RX_DV`` XOR ``RX_ER``. It tries both pairings of the two IDDR outputs and
 keeps the one in which the SFD appears, so the byte lanes are right
@@ -87,6 +93,37 @@ PHY and board figures, are in the RGMII section of `Input and output
 timing <io_timing.rst>`__. The receive budget closes there over a range
 of the primary clock network's delay, which has not been measured.
 
+Receive delay control
+---------------------
+
+The five DELAYF cells share one ``LOADN``, ``MOVE`` and ``DIRECTION``,
+driven from flip-flops of ``rx_delay_control``. A step sets ``DIRECTION``
+(high lowers the delay), raises ``MOVE`` two cycles later for two cycles
+and keeps ``DIRECTION`` for four more cycles before the count moves, one
+step every 9 receive cycles. Sources differ on which edge of ``MOVE``
+samples ``DIRECTION``, so it is held steady around both. The reset of the
+eth_rx domain sets ``LOADN`` low asynchronously and restarts the count at
+the built-in word, so the count and the cells agree after every reset
+without a clock (design review R56). ``LOADN`` rises on the first clock
+after the reset and ``MOVE`` no sooner than three cycles later.
+
+The target word crosses from the core with a flag that is set whenever
+the core side is out of reset. A reset of the sending side delivers zero,
+so a cleared flag tells the controller that the word is unknown, and the
+cells then stay where they are. The cells' state crosses back the same
+way, and the core takes it as unknown while its copy of the receive FIFO
+hold is set, so ``RX_DELAY`` never shows the count of before an eth_rx
+reset. ``rx_delay_trial`` compares the target that the eth_rx side
+reports as well as the count, so a count that passes the trial word on
+its way elsewhere does not start the trial counts.
+
+The register file passes a trial or confirm write on from flip-flops in
+the cycle after its decode step. In that cycle the trial's running flag
+and the registered word compare decide both the answer and whether
+``rx_delay_trial`` takes the write, so a time-out cannot fall between the
+two. The decision stays off the write status, whose decode would
+otherwise drive the trial's load enables in the same cycle.
+
 Crossings
 ---------
 
@@ -99,6 +136,11 @@ Crossing               From      To        Cell and use
 Frame words            eth_rx    core      ``async_fifo`` 32 × 512, a two-entry output stage
 Frame descriptors      eth_rx    core      ``async_fifo`` 22 × 32, good flag, words, bytes
 Bad frame count        eth_rx    core      ``pulse_sync``, frames are at least 84 cycles apart
+Good frame count       eth_rx    core      ``pulse_sync``, for the trial counts
+Delay target word      core      eth_rx    ``bus_sync`` of the word and a known flag,
+                                           refreshed continuously
+Delay cell state       eth_rx    core      ``bus_sync`` of the count, the target seen
+                                           and its flags, refreshed continuously
 Reply words            core      eth_tx    ``async_fifo`` 32 × 512
 Reply descriptors      core      eth_tx    ``async_fifo`` 28 × 32, bytes and header sum
 Addresses              core      eth_tx    ``bus_sync`` of the host and station addresses

@@ -238,6 +238,18 @@ Address  Name                   Access  Default     Function
 0x003C   ``DATA_PORT``          RW      5001        Destination UDP port of volume and snapshot datagrams
 0x0040   ``SNAP_START``         RW      0           First baseband sample of a snapshot window
 0x0044   ``VOLUME_PACE``        RW      40          Gap between volume datagrams in 125 MHz cycles
+0x0048   ``RX_DELAY``           R       0x00022727  Bits 6:0 working word, bits 14:8 word that the five
+                                                    receive delay cells hold now, bit 16 a trial runs, bit
+                                                    17 the cells hold the target word (see "RGMII receive
+                                                    delay")
+0x004C   ``RX_DELAY_TRIAL``     RW      0           Write: bits 6:0 trial word, bits 31:16 time-out in
+                                                    milliseconds, bits 15:7 zero. A write starts a trial.
+                                                    Reads return the last accepted value
+0x0050   ``RX_DELAY_CONFIRM``   RW      0           Write of the running trial's word makes it the working
+                                                    word and ends the trial. Reads return zero
+0x0054   ``TRIAL_GOOD``         R       0           Frames with a good FCS and length received during the
+                                                    last trial while the cells held its word
+0x0058   ``TRIAL_BAD``          R       0           Frames with a bad FCS or length in the same interval
 0x0080   ``COUNT_DROPPED``      R       0           Pings dropped because the bank was not loaded, fans that
                                                     lost a bin in the fan writer, and descriptors with no
                                                     mark
@@ -281,6 +293,10 @@ Register                                        Accepted values
 ``MAC_HIGH``, ``DATA_PORT``, ``SNAP_START``,    Bits 15:0 only
 ``VOLUME_PACE``, ``MERGE_WEIGHT``
 ``PROJ_DELAY``                                  0 to 4,095
+``RX_DELAY_TRIAL``                              Bits 15:7 zero and a time-out of
+                                                1 to 65,535 in bits 31:16
+``RX_DELAY_CONFIRM``                            The word of the running trial,
+                                                bits 31:7 zero
 ``MAC_LOW``, ``IP_ADDRESS``, counters           Any value
 ==============================================  ================================
 
@@ -322,7 +338,9 @@ sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            reset is written
 eth_rx     The frame on the wire and every frame sent during the reset are
            dropped without a reply. A frame that starts in the first receive
-           cycle after the reset is executed
+           cycle after the reset is executed. The receive delay cells return
+           to the built-in word and then step back to their target (see
+           "RGMII receive delay")
 eth_tx     The frame being sent is cut short, so the PHY receives it damaged,
            and queued replies are dropped. Of the volume and snapshot
            datagrams, exactly those formed whole before the reset and not yet
@@ -339,6 +357,79 @@ tx         Every projector output is low within one transmit tick. Pinging
            link loss that the reset causes. A ``PROJ_DELAY`` write made
            during the reset reaches the sequencer after it
 =========  ====================================================================
+
+RGMII receive delay
+-------------------
+
+The five receive inputs (``rgmii_rxd[3:0]`` and ``rgmii_rx_ctl``) each pass
+through a DELAYF in front of their IDDRX1F, so you can move the sampling
+point against ``rgmii_rxc`` from the host. All five cells always hold the
+same word, a delay of 0 to 127 taps. The built-in word is 39. The cells
+load it at configuration and whenever the eth_rx domain is in reset,
+because ``LOADN`` is held low through every eth_rx reset. A power cycle
+therefore returns the port to the built-in word, and so does every
+eth_rx reset until the cells have stepped back.
+
+The cells follow a target word. The target is the trial word while a
+trial runs and the working word otherwise. The working word is 39 after a
+core reset and changes only by a confirm. A controller in the eth_rx
+domain moves the cells one tap at a time toward the target, and each tap
+takes 9 receive cycles (72 ns). ``RX_DELAY`` shows the cells at the target
+(bit 17 set, bits 14:8 equal to the target) no later than 1 µs plus 72 ns
+per tap of the move after the write that changed the target, or after the
+end of the trial or eth_rx reset that changed it. A frame that is being
+received while the cells step may be lost or counted as bad.
+
+Trials
+~~~~~~
+
+You never set the working word blindly. A write of ``RX_DELAY_TRIAL`` with
+the trial word ``T`` in bits 6:0 and a time-out of ``M`` milliseconds in
+bits 31:16 starts a trial, and the outcome is the following.
+
+#. The write is answered ``BAD_VALUE`` if ``M`` is 0 or any of bits 15:7
+   is set, and ``BUSY`` if a trial already runs. Either way nothing
+   changes.
+#. Otherwise it is answered ``OK``, ``TRIAL_GOOD`` and ``TRIAL_BAD`` are
+   cleared, ``RX_DELAY`` bit 16 is set, and the cells step to ``T``.
+   ``RX_DELAY_TRIAL`` reads the value written until the next accepted
+   trial or core reset.
+#. From the first cycle in which the cells hold ``T``, as ``RX_DELAY``
+   would show it, every received frame is counted, whatever its address
+   or type, until the trial ends. A frame is counted at its last byte, so
+   the command that reads a count is itself counted in ``TRIAL_GOOD``. A
+   frame is good when its FCS is right, it holds 64 to 1,518 bytes, no
+   byte carries ``RX_ER`` and the receive FIFO had room for it, and it is
+   bad otherwise, as for ``COUNT_RX_BAD``. A frame that ends within 0.1 µs
+   of either end of the interval may fall on either side. Both counts
+   saturate at 0xFFFFFFFF.
+#. The trial ends exactly ``M`` × 120,000 core cycles (``M`` ms) after the
+   write took effect, unless a confirm ends it first. At the time-out the
+   cells step back to the working word by themselves, so a trial word
+   outside the clean window costs at most the time-out, and the first
+   command that you send after the cells are back is answered.
+#. A write of ``RX_DELAY_CONFIRM`` with exactly ``T`` (bits 31:7 zero)
+   while the trial runs is answered ``OK``. ``T`` becomes the working word,
+   the trial ends, counting stops and the cells stay at ``T``. Any other
+   confirm, including one that arrives after the time-out, is answered
+   ``BAD_VALUE`` and changes nothing. A confirm and the time-out that fall
+   in the same core cycle give the confirm.
+
+The counts of the last trial stay readable after it ends, until the next
+accepted trial or a core reset. A ``WRITE`` applies its pairs in order, so
+one command can start a trial and confirm it, which sets the working word
+without a test and defeats the purpose of the trial.
+
+An eth_rx reset, during a trial or not, returns the cells to 39 through
+``LOADN``. After it the controller starts again from 39 and steps to the
+current target, so a confirmed word other than 39 holds over any number
+of eth_rx resets, and a trial that is still running continues at its
+word. The trial's time-out runs on in the core domain through the reset,
+and frames that are lost in the reset are not counted. A core reset
+returns the working word, the trial, ``RX_DELAY_TRIAL`` and both counts
+to their defaults, like every other register. The cells keep their word
+during the core reset and then step to 39. An eth_rx reset changes none
+of these registers.
 
 Host command protocol
 ---------------------
@@ -398,7 +489,8 @@ Status  Name                 Meaning
 3       ``BAD_ADDRESS``      Register address or slot offset out of range
 4       ``BAD_VALUE``        Register value out of range
 5       ``SLOT_BUSY``        Slot is not idle, or not committed for select
-6       ``BUSY``             A snapshot is already armed or running
+6       ``BUSY``             A snapshot is already armed or running, or a
+                             receive delay trial runs
 ======  ===================  ==============================================
 
 Sessions and replay

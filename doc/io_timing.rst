@@ -308,7 +308,7 @@ Port                                   Pin     Cells and clock
 =====================================  ======  ======================================================
 ``rgmii_rxc``                          A10     PCLKT0_1 straight onto the primary clock network, the
                                                eth_rx domain
-``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``   bank 0  DELAYG of 39 taps, then IDDRX1F on ``rgmii_rxc``
+``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``   bank 0  DELAYF, built-in word 39, then IDDRX1F on ``rgmii_rxc``
 ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``   bank 0  ODDRX1F on ``eth_tx_clk``
 ``rgmii_txc``                          D9      ODDRX1F with D0 high and D1 low, on ``eth_txc_clk``
 =====================================  ======  ======================================================
@@ -323,10 +323,13 @@ The PHY delays ``rgmii_rxc`` internally, so its edges arrive in the middle
 of the data eye. The clock and the data pass through the same input
 buffers, but the clock then crosses the primary clock network to the
 IDDRX1F cells while the data goes straight into them. That difference, Δ,
-adds to the setup margin and takes from the hold margin. A DELAYG in front
-of each of the five IDDRX1F cells delays the data by a fixed word, so the
-sampling point moves back towards the middle of the eye and both margins
-close over a range of Δ instead of only below the hold margin. The timing
+adds to the setup margin and takes from the hold margin. A DELAYF in front
+of each of the five IDDRX1F cells delays the data by its word, which is the
+built-in 39 at configuration and can be stepped from the host (interface
+specification, "RGMII receive delay"). The sampling point moves back
+towards the middle of the eye, so both margins close over a range of Δ
+instead of only below the hold margin. The budget below is that of the
+built-in word. The timing
 database holds no clock network delays, and nextpnr's delay model does not
 give Δ either. ``scripts/clock_delays.py`` loads a routed design back into
 nextpnr and adds up nextpnr's route delay from each clock pad to the clock
@@ -361,20 +364,20 @@ sheet or the board.
 
 .. io_budget: rgmii-rx-items
 
-=====================================  ==================  =============================================================
-Item                                   Value               Source
-=====================================  ==================  =============================================================
-Data valid around RXC at the PHY pins  1.200 ns each side  *assumed*, PHY with delay
-Board skew of RXD against RXC          ±0.100 ns           *assumed*, board
-IDDRX1F setup, hold                    0.305, 0.197 ns     speed 8, ``IOLOGIC`` ``IDDRX1F`` ``DI``
-IDDRX1F clock pulse width              2.000 ns            speed 8, ``IOLOGIC`` ``IDDRX1F``
-LVCMOS25 input buffer, clock and data  0.826–0.876 ns      speed 8, ``PIO`` ``LVCMOS25`` ``PAD``–``PADDI``
-RXC half period, duty error            4.000, 0.800 ns     *assumed*, 45 to 55 %
-DELAYG word on RXD and RX_CTL          39 taps             ``RX_DELAY_TAPS``, ``rgmii_rx``, nextpnr's SCLK_CENTERED word
-DELAYG tap step                        0.025 ns            *assumed*, in neither database
-DELAYG tap step, least to greatest     0.020–0.030 ns      *assumed*, ±20 %
-Clock network less data path, Δ        not known           in no database, zero in nextpnr's model
-=====================================  ==================  =============================================================
+======================================  ==================  =============================================================
+Item                                    Value               Source
+======================================  ==================  =============================================================
+Data valid around RXC at the PHY pins   1.200 ns each side  *assumed*, PHY with delay
+Board skew of RXD against RXC           ±0.100 ns           *assumed*, board
+IDDRX1F setup, hold                     0.305, 0.197 ns     speed 8, ``IOLOGIC`` ``IDDRX1F`` ``DI``
+IDDRX1F clock pulse width               2.000 ns            speed 8, ``IOLOGIC`` ``IDDRX1F``
+LVCMOS25 input buffer, clock and data   0.826–0.876 ns      speed 8, ``PIO`` ``LVCMOS25`` ``PAD``–``PADDI``
+RXC half period, duty error             4.000, 0.800 ns     *assumed*, 45 to 55 %
+DELAYF built-in word on RXD and RX_CTL  39 taps             ``RX_DELAY_TAPS``, ``host_pkg``, nextpnr's SCLK_CENTERED word
+DELAYF tap step                         0.025 ns            *assumed*, in neither database
+DELAYF tap step, least to greatest      0.020–0.030 ns      *assumed*, ±20 %
+Clock network less data path, Δ         not known           in no database, zero in nextpnr's model
+======================================  ==================  =============================================================
 
 .. io_budget: rgmii-rx-results
 
@@ -396,9 +399,9 @@ and from 0.375 to 1.683 ns for any tap step from 20 to 30 ps. The lower
 end is below the 200 ps that nextpnr's model of run 19 already counts
 between the clock pad and the DCCA, before any of the global network.
 
-The word is 39 because that is the word that nextpnr's packer writes for
-the fixed mode ``SCLK_CENTERED``, the vendor's mode for data centred on a
-clock that comes in on a primary clock pin. A small design with a DELAYG
+The built-in word is 39 because that is the word that nextpnr's packer
+writes for the fixed mode ``SCLK_CENTERED``, the vendor's mode for data
+centred on a clock that comes in on a primary clock pin. A small design with a DELAYG
 on each of these pins, packed by nextpnr 0.11.1 in each fixed mode with
 the textual configuration read back, gives these words.
 
@@ -415,22 +418,89 @@ The cell is written with ``DEL_MODE`` ``USER_DEFINED`` and ``DEL_VALUE``
 39, because a fixed mode is lost in this flow. Synthesis writes the default
 ``DEL_VALUE`` of 0 into the netlist, and nextpnr lets a numeric
 ``DEL_VALUE`` override the word of the mode, so ``SCLK_CENTERED`` packs as
-0 taps without a warning. The ECP5 simulation model of DELAYG refuses a
-fixed mode for the same reason.
+0 taps without a warning. The ECP5 simulation models of DELAYG and DELAYF
+refuse a fixed mode for the same reason. Their tap step is 25 ps unless a
+build sets ``ECP5_DELAY_TAP_PS`` or an instance sets ``TAP_PS``.
 
-The word is ``RX_DELAY_TAPS`` in ``rtl/host/rgmii_rx.sv``, and the script
-reads it there. It stops with an error unless every receive input has a
-``USER_DEFINED`` DELAYG of that word feeding its IDDRX1F, and the word fits
-the seven bits of ``DEL_VALUE``. In the routed netlist the DELAYG is packed
-into the SIOLOGIC of its pin, which carries ``DELAY.DEL_VALUE`` as 39, and
-the textual configuration sets ``IOLOGICA.DELAY.DEL_VALUE`` or
-``IOLOGICB.DELAY.DEL_VALUE`` to ``0100111`` in the pin's PICT tile, as the
-``make pnr`` run of seed 3 on commit 28ad6db shows for all five pins. The
-delay of a tap is not in the database, so the 25 ps of the link budget is
-assumed here too, and the tap step is the first figure to check against
-the device data sheet. If the board shows Δ outside the window, set
-``RX_DELAY_TAPS`` to 39 + (Δ − 1.029 ns) / 25 ps, which puts Δ in the middle
-of the window.
+The built-in word is ``RX_DELAY_TAPS`` in ``rtl/host/host_pkg.sv``, and the
+script reads it there. It stops with an error unless every receive input
+has a ``USER_DEFINED`` DELAYF of that word feeding its IDDRX1F, and the word
+fits the seven bits of ``DEL_VALUE``. The DELAYF is packed into the
+SIOLOGIC of its pin, which carries ``DELAY.DEL_VALUE`` as the word and
+takes ``LOADN``, ``MOVE`` and ``DIRECTION`` from the fabric, and the
+textual configuration sets ``IOLOGICA.DELAY.DEL_VALUE`` or
+``IOLOGICB.DELAY.DEL_VALUE`` to ``0100111`` and ``LOADNMUX`` to ``LOADN``
+in the pin's PICT tile. nextpnr packs a DELAYG the same way but ties its
+three control inputs to its constant net, which holds ``LOADN`` low, so the
+two differ in the routed netlist only by what drives those inputs.
+``scripts/check_rgmii_delay.py`` therefore passes an input only when
+flip-flops drive all three, the five cells share one set of them, and the
+word is the built-in word. ``make pnr`` runs it on every routed run. It
+fails on the synthesized and the routed netlist of a probe with DELAYG
+cells, and on a netlist whose word is 40 (``make test-flowcheck``).
+
+The delay of a tap is not in the database, so the 25 ps of the link
+budget is assumed here too. The bench procedure below measures the window
+on the board in taps, which gives Δ and a figure for the step, and sets
+the built-in word of the next build.
+
+Bench procedure
+~~~~~~~~~~~~~~~
+
+Run this procedure on every new board revision, with the PHY strapped and
+the cables as in service. You need a host on the link that can send ICMP
+echo requests and the commands of the interface specification. Every
+trial ends by itself, so a word outside the window costs you only its
+time-out, and the port is back at the working word before you send the
+next command.
+
+#. Open a session and read ``RX_DELAY``. It should read 0x00022727 on a
+   fresh image: working word 39, the cells at 39 and settled.
+#. For a trial word ``W``, write ``RX_DELAY_TRIAL`` with ``W`` and a
+   time-out of 5,000 ms (``0x13880000 | W``). Wait 1 ms, then send a burst
+   of 1,000 echo requests of 1,000 bytes, for example
+   ``ping -c 1000 -i 0.002 -s 1000 192.168.1.50``, and count the replies.
+   After the time-out, read ``TRIAL_GOOD`` and ``TRIAL_BAD``. The word is
+   clean when all 1,000 replies came back, ``TRIAL_BAD`` is 0 and
+   ``TRIAL_GOOD`` is at least 1,000.
+#. Step ``W`` up from the working word, 4 taps at a time, until a word is
+   not clean, and then back down one tap at a time to the last clean word.
+   That word is the upper edge ``W_high``. Find the lower edge ``W_low``
+   the same way below the working word.
+#. Take the middle ``W_mid``, (``W_low`` + ``W_high``) / 2 rounded to a whole
+   tap. Run a trial at ``W_mid`` with its burst, and while it still runs
+   write ``RX_DELAY_CONFIRM`` with ``W_mid``. ``RX_DELAY`` then reads
+   ``W_mid`` in bits 6:0 and in bits 14:8, with bit 16 clear. The port
+   keeps this word until the next power cycle or core reset.
+#. Work out the tap step and Δ from the edges, as below, and record both
+   with the board revision.
+#. Set ``RX_DELAY_TAPS`` in ``rtl/host/host_pkg.sv`` to ``W_mid`` for the
+   next build. Set ``TAP_STEP`` in ``scripts/io_budget.py`` to the step that
+   you measured, run the script and paste its tables here. ``make pnr``
+   then checks the new word on all five inputs.
+
+The budget gives the arithmetic. A word ``W`` samples cleanly while setup
+and hold both close, which with the figures of the tables is
+
+   (Δ − 0.903 ns) / s ≤ W ≤ (Δ + 0.795 ns) / s
+
+for a tap step ``s``. The distance between the edges is the width of the
+clean window in taps, and the window is 1.698 ns wide whatever Δ is, so
+
+   s = 1.698 ns / (``W_high`` − ``W_low``)
+
+and
+
+   Δ = s × (``W_low`` + ``W_high``) / 2 + 0.054 ns.
+
+At the assumed 25 ps the window is 68 taps wide, and at 20 and 30 ps it is
+85 and 57 taps wide. Each edge is found to within one tap, so the step is
+known to about 3 % and Δ to about one step. The step is only as good as
+the 1.698 ns, which rests on the PHY's assumed data valid time of 1.2 ns
+on each side of ``rgmii_rxc``. If the device data sheet gives the step,
+use it in the formula for Δ, and the edges then measure the PHY's real
+window instead. An edge that lies outside 0 to 127 cannot be found, and
+then only the other edge and a step from the data sheet give Δ.
 
 Transmit
 ~~~~~~~~

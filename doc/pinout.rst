@@ -137,9 +137,9 @@ Top banks: Ethernet and projectors
 
 Bank 0 holds the PHY at 2.5 V. The receive group sits around the primary
 clock pins so that ``rgmii_rxc`` and its data are close together. Each of
-``rgmii_rxd[3:0]`` and ``rgmii_rx_ctl`` passes through a DELAYG of 39 taps
-into an IDDRX1F, both in the I/O logic of its own pin, so a pin swap within
-the group keeps the timing. The delay offsets the primary clock network
+``rgmii_rxd[3:0]`` and ``rgmii_rx_ctl`` passes through a DELAYF, 39 taps at
+configuration, into an IDDRX1F, both in the I/O logic of its own pin, so a
+pin swap within the group keeps the timing. The delay offsets the primary clock network
 that ``rgmii_rxc`` crosses, as budgeted in `Input and output timing
 <io_timing.rst>`__.
 

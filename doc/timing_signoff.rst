@@ -72,8 +72,9 @@ Routing                                a net with a driver and loads is unrouted
                                        (``scripts/check_routed.py``)
 RGMII receive delay                    ``rgmii_rxd[3:0]`` or ``rgmii_rx_ctl``
                                        reaches its IDDRX1F through no delay or
-                                       more than one, or with a delay word other
-                                       than the expected one
+                                       more than one, through a delay that is
+                                       not a DELAYF driven by flip-flops, or
+                                       with a word other than the built-in one
                                        (``scripts/check_rgmii_delay.py``)
 Configuration                          ``sonar_top.config`` is missing or older
                                        than the start of the run
@@ -81,14 +82,19 @@ Netlist                                ``build/flow/sonar_top.json`` is missing
                                        or newer than the start of the run
 =====================================  ==========================================
 
-The expected RGMII receive delay is set once, as ``EXPECTED`` in
-``scripts/check_rgmii_delay.py``. It is a delay word of 39 taps
-(``DEL_VALUE=39``, a DELAYG in ``USER_DEFINED`` mode), and a fixed mode
-can be given instead (``DEL_MODE=SCLK_ZEROHOLD``). nextpnr packs a DELAYG
-or DELAYF into the I/O logic of the pin and keeps only its delay word, so a
-fixed mode is compared as the tap count that nextpnr's packer writes for it
-(59 for ``SCLK_ZEROHOLD``). The check also reads a netlist of Yosys, where
-the delay is still a cell of its own.
+The expected RGMII receive delay is the built-in word ``RX_DELAY_TAPS``
+of ``rtl/host/host_pkg.sv``, 39 taps, which ``scripts/check_rgmii_delay.py``
+reads there as ``EXPECTED`` (``DEL_VALUE=39``). Every receive input must
+reach its IDDRX1F through a DELAYF whose ``LOADN``, ``MOVE`` and
+``DIRECTION`` are driven by flip-flops, the same ones for all five inputs.
+nextpnr packs a DELAYG or DELAYF into the I/O logic of the pin and keeps
+its delay word, and ties the three control inputs of a DELAYG to its
+constant net, so the drivers of those inputs tell the two apart. For other
+netlists the script takes a fixed mode instead of a word
+(``--expected DEL_MODE=SCLK_ZEROHOLD``), compared as the tap count that
+nextpnr's packer writes for it (59 for ``SCLK_ZEROHOLD``), and any delay
+cell (``--cell any``). The check also reads a netlist of Yosys, where the
+delay is still a cell of its own.
 
 The report writes its verdicts to ``summary.json`` in the run folder:
 ``verdict`` (``pass`` or ``fail``), the list of ``failures``, the routing

@@ -4,6 +4,7 @@ HOST_BUILD := $(BUILD)/host
 HOST_RTL := rtl/common/sonar_pkg.sv rtl/host/host_pkg.sv \
   rtl/common/async_fifo.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
   rtl/common/pulse_sync.sv rtl/common/bus_sync.sv \
+  rtl/host/rx_delay_control.sv rtl/host/rx_delay_trial.sv \
   rtl/host/rgmii_rx.sv rtl/host/rgmii_tx.sv rtl/host/eth_receiver.sv rtl/host/eth_transmitter.sv \
   rtl/host/datagram_sender.sv rtl/host/command_processor.sv rtl/host/slot_writer.sv \
   rtl/host/fifo_stage.sv rtl/host/register_file.sv rtl/host/host_port.sv

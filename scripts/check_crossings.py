@@ -11,7 +11,11 @@ PERIODS = {"link_clk": 8.333, "core_clk": 8.333, "sdram_domain_clk": 10.0,
            "eth_rx_clk": 8.0, "eth_tx_clk": 8.0, "tx_clk": 19.531}
 ALIASES = {"rgmii_rxc": "eth_rx_clk"}
 
-# Domain pairs that the specification lists as crossings
+# Domain pairs that the specification lists as crossings. Between core and
+# eth_rx they carry the frame and descriptor FIFOs, the bad and good frame
+# events and the PHY clock divider, and both ways the receive delay target
+# word and the state of its cells (bus_sync). The delay cells' LOADN, MOVE
+# and DIRECTION stay in eth_rx and have no clock at the cell.
 LISTED = {
     ("link_clk", "core_clk"), ("core_clk", "link_clk"), ("link_clk", "tx_clk"),
     ("tx_clk", "core_clk"), ("core_clk", "tx_clk"), ("core_clk", "sdram_domain_clk"),

@@ -458,15 +458,17 @@ def sdram_budget(cells, lpf, reference_mhz, lag_vco, lag_steps, cas, capture):
 
 # RGMII
 
-def receive_delay(path, taps):
-    """Delay word of the RGMII receive inputs, checked to sit between each pad and its IDDRX1F."""
+def receive_delay(rtl, taps):
+    """Built-in word of the RGMII receive inputs, checked to sit in a DELAYF between each pad and its IDDRX1F."""
+    package = rtl / "host" / "host_pkg.sv"
+    path = rtl / "host" / "rgmii_rx.sv"
     text = read_text(path)
-    word = parameter(path, "RX_DELAY_TAPS")
-    need(0 <= word < taps, f"{path}: RX_DELAY_TAPS {word} outside 0 to {taps - 1}")
-    cell = r'DELAYG #\(\.DEL_MODE\("USER_DEFINED"\), \.DEL_VALUE\(RX_DELAY_TAPS\)\) \w+ '
+    word = parameter(package, "RX_DELAY_TAPS")
+    need(0 <= word < taps, f"{package}: RX_DELAY_TAPS {word} outside 0 to {taps - 1}")
+    cell = r'DELAYF #\(\.DEL_MODE\("USER_DEFINED"\), \.DEL_VALUE\(RX_DELAY_TAPS\)\) \w+ \(\s*'
     for pin, index in (("rxd", r"\[i\]"), ("rx_ctl", "")):
-        match = re.search(cell + rf"\(\.A\({pin}{index}\), \.Z\((\w+){index}\)\)", text)
-        need(match, f"{path}: no USER_DEFINED DELAYG of RX_DELAY_TAPS on {pin}")
+        match = re.search(cell + rf"\.A\({pin}{index}\),[^;]*?\.Z\((\w+){index}\)", text)
+        need(match, f"{path}: no USER_DEFINED DELAYF of RX_DELAY_TAPS on {pin}")
         need(re.search(rf"IDDRX1F \w+ \(\.D\({match.group(1)}{index}\)", text),
              f"{path}: the delayed {pin} does not feed an IDDRX1F")
     return word
@@ -496,10 +498,10 @@ def rgmii_budgets(cells, lpf, pll_step, delay_word):
                  io(pad) + " ``PAD``\u2013``PADDI``")
     receive.item("RXC half period, duty error", f"{ns(half)}, {ns(duty * 2 * half)} ns",
                  ASSUMED + ", 45 to 55 %")
-    receive.item("DELAYG word on RXD and RX_CTL", f"{delay_word} taps",
-                 "``RX_DELAY_TAPS``, ``rgmii_rx``, nextpnr's SCLK_CENTERED word")
-    receive.item("DELAYG tap step", f"{ns(step)} ns", ASSUMED + ", in neither database")
-    receive.item("DELAYG tap step, least to greatest", f"{ns(step_low)}–{ns(step_high)} ns", ASSUMED + ", ±20 %")
+    receive.item("DELAYF built-in word on RXD and RX_CTL", f"{delay_word} taps",
+                 "``RX_DELAY_TAPS``, ``host_pkg``, nextpnr's SCLK_CENTERED word")
+    receive.item("DELAYF tap step", f"{ns(step)} ns", ASSUMED + ", in neither database")
+    receive.item("DELAYF tap step, least to greatest", f"{ns(step_low)}–{ns(step_high)} ns", ASSUMED + ", ±20 %")
     receive.item("Clock network less data path, Δ", "not known", "in no database, zero in nextpnr's model")
 
     delay = ps(delay_word * step)
@@ -600,7 +602,7 @@ def main():
             projector_budget(cells, lpf, tx_mhz, parameter(package, "PROJECTORS")),
             sdram_budget(cells, lpf, oscillator, sdram_vco, sdram_lag, parameter(memory, "CAS_LATENCY"),
                          parameter(memory, "READ_CAPTURE"))[0],
-            *rgmii_budgets(cells, lpf, ps(eth_vco * eth_lag), receive_delay(rtl / "host" / "rgmii_rx.sv", taps)),
+            *rgmii_budgets(cells, lpf, ps(eth_vco * eth_lag), receive_delay(rtl, taps)),
             phy_budget(lpf.frequency("NET", "core_clk"), parameter(rtl / "host" / "host_port.sv", "PHY_RESET_CYCLES"), 50),
         ]
     except BudgetError as error:

@@ -354,7 +354,14 @@ ID_VALUE = 0x534F4E31
 COUNTERS = range(0x0080, 0x00AC, 4)
 PING_NUMBER = 0x00AC
 VOLUME_NUMBER = 0x00B0
-READ_ONLY = (0x0000, 0x0004, 0x0008, 0x0024, 0x0028, 0x002C, PING_NUMBER, VOLUME_NUMBER)
+RX_DELAY = 0x0048
+RX_DELAY_TRIAL = 0x004C
+RX_DELAY_CONFIRM = 0x0050
+TRIAL_GOOD = 0x0054
+TRIAL_BAD = 0x0058
+RX_DELAY_BUILT_IN = 39
+READ_ONLY = (0x0000, 0x0004, 0x0008, 0x0024, 0x0028, 0x002C, PING_NUMBER, VOLUME_NUMBER,
+             RX_DELAY, TRIAL_GOOD, TRIAL_BAD)
 MERGE_BASE = 0x0100
 PROJ_BASE = 0x0400
 
@@ -412,6 +419,9 @@ class CommandExecutor:
     * A slot number above 3 or a slot byte range past 1 MiB is
       BAD_ADDRESS.  A commit whose length exceeds the slot is rejected
       with reason 2.  A passing check leaves SLOT_ERROR unchanged.
+    * A trial or confirm of the receive delay takes the cells to their
+      word at once, and the model counts no trial frames.  trial_timeout()
+      ends a running trial as its time-out would.
     """
 
     def __init__(self, checker=None):
@@ -426,6 +436,11 @@ class CommandExecutor:
             self.registers[address] = 0
         self.registers[PING_NUMBER] = 0
         self.registers[VOLUME_NUMBER] = 0
+        self.registers[TRIAL_GOOD] = 0
+        self.registers[TRIAL_BAD] = 0
+        self.rx_working = RX_DELAY_BUILT_IN
+        self.rx_trial = None
+        self.rx_trial_value = 0
         self.status_bits = 0
         self.version = 0x00010000
 
@@ -467,9 +482,37 @@ class CommandExecutor:
             return sum(state << 4 * s for s, state in enumerate(self.slot_state))
         if address == 0x002C:
             return sum(reason << 4 * s for s, reason in enumerate(self.slot_error))
+        if address == RX_DELAY:
+            running = self.rx_trial is not None
+            cells = self.rx_trial if running else self.rx_working
+            return self.rx_working | cells << 8 | running << 16 | 1 << 17
+        if address == RX_DELAY_TRIAL:
+            return self.rx_trial_value
         return self.registers.get(address, 0)
 
+    def write_receive_delay(self, address, value):
+        """A trial or confirm write; the cells are taken to reach a word at once."""
+        if address == RX_DELAY_TRIAL:
+            if value & 0xFF80 or not value >> 16:
+                return BAD_VALUE
+            if self.rx_trial is not None:
+                return BUSY
+            self.rx_trial = value & 0x7F
+            self.rx_trial_value = value
+            self.registers[TRIAL_GOOD] = self.registers[TRIAL_BAD] = 0
+            return OK
+        if self.rx_trial is None or value != self.rx_trial:
+            return BAD_VALUE
+        self.rx_working, self.rx_trial = self.rx_trial, None
+        return OK
+
+    def trial_timeout(self):
+        """The running trial reaches its time-out."""
+        self.rx_trial = None
+
     def write_register(self, address, value):
+        if address in (RX_DELAY_TRIAL, RX_DELAY_CONFIRM):
+            return self.write_receive_delay(address, value)
         if address in COUNTERS:
             self.registers[address] = 0
             return OK

@@ -21,7 +21,8 @@ module eth_receiver
   output rx_descriptor_t descriptor,
   input  logic           descriptor_room,
 
-  output logic           bad_frame
+  output logic           bad_frame,
+  output logic           good_frame
 );
 
   logic        active, reserved, writing, aborted, overflow, too_long, at_limit, errored;
@@ -77,10 +78,12 @@ module eth_receiver
       descriptor_valid <= 1'b0;
       descriptor       <= '0;
       bad_frame        <= 1'b0;
+      good_frame       <= 1'b0;
     end else begin
       word_valid       <= 1'b0;
       descriptor_valid <= 1'b0;
       bad_frame        <= 1'b0;
+      good_frame       <= 1'b0;
       if (word_valid) words <= words + 1'b1;
 
       // Drop the frame without a trace when the core side resets
@@ -149,6 +152,7 @@ module eth_receiver
           descriptor.words <= words + 10'(word_valid);
           descriptor.bytes <= bytes;
           bad_frame        <= !good;
+          good_frame       <= good;
         end
       end
     end

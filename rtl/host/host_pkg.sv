@@ -67,6 +67,13 @@ package host_pkg;
   localparam logic [15:0] REG_COUNT_FIRST   = 16'h0080;
   localparam logic [15:0] REG_PING_NUMBER   = 16'h00AC;
   localparam logic [15:0] REG_VOLUME_NUMBER = 16'h00B0;
+
+  // Receive delay registers
+  localparam logic [15:0] REG_RX_DELAY         = 16'h0048;
+  localparam logic [15:0] REG_RX_DELAY_TRIAL   = 16'h004C;
+  localparam logic [15:0] REG_RX_DELAY_CONFIRM = 16'h0050;
+  localparam logic [15:0] REG_TRIAL_GOOD       = 16'h0054;
+  localparam logic [15:0] REG_TRIAL_BAD        = 16'h0058;
   localparam logic [15:0] REG_MERGE_WEIGHT  = 16'h0100;
   localparam logic [15:0] REG_PROJ_DELAY    = 16'h0400;
   localparam int          COUNTERS          = 11;
@@ -88,6 +95,11 @@ package host_pkg;
   localparam int          MIN_BINS             = 16;
   localparam int          MAX_BINS             = 5600;
   localparam logic [15:0] MERGE_WEIGHT_ONE     = 16'h8000;
+
+  // Built-in word of the RGMII receive delay cells, the word nextpnr sets
+  // for SCLK_CENTERED. The cells load it at configuration and whenever
+  // LOADN is low, and it is the working word after a core reset.
+  localparam int RX_DELAY_TAPS = 39;
 
   // Reply frame descriptor, core to eth_tx. The transmit side numbers every
   // IPv4 frame, so a reply leaves with identification zero and the sum of

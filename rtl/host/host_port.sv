@@ -31,6 +31,14 @@ module host_port
   input  config_t          config_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic             rx_bad_pulse,
+  output logic             rx_good_pulse,
+
+  // Receive delay cells, target in and state out in the core domain
+  input  logic [6:0]       rx_delay_target,
+  output logic             rx_delay_alive,
+  output logic             rx_delay_target_valid,
+  output logic [6:0]       rx_delay_cells_target,
+  output logic [6:0]       rx_delay_count,
 
   output logic             reg_valid,
   output logic             reg_write,
@@ -102,6 +110,33 @@ module host_port
   reset_sync #(.STAGES(HOLD_STAGES)) sdram_hold_at_sdram (
     .clk(sdram_clk), .reset_in(core_reset | sdram_reset), .reset_out(sdram_hold_sdram));
 
+  // Receive delay word, core to eth_rx and back, refreshed continuously.
+  // A reset of the sending side delivers zero, whose clear top bit tells
+  // the far side that the word is unknown, so the cells then stay where
+  // they are.
+  logic       delay_target_known;
+  logic [6:0] delay_target_eth, delay_count_eth;
+
+  bus_sync #(.WIDTH(8)) delay_target_cross (
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(!core_reset), .src_data({1'b1, rx_delay_target}),
+    .src_busy(), .dst_clk(eth_rx_clk), .dst_reset(eth_rx_reset), .dst_valid(),
+    .dst_data({delay_target_known, delay_target_eth})
+  );
+
+  // The last word sent before an eth_rx reset stays at the core side
+  // through the reset, so the core takes it as unknown while its copy of
+  // the FIFO hold is set
+  logic delay_alive_core;
+
+  bus_sync #(.WIDTH(16)) delay_state_cross (
+    .src_clk(eth_rx_clk), .src_reset(eth_rx_reset), .src_valid(!eth_rx_reset),
+    .src_data({1'b1, delay_target_known, delay_target_eth, delay_count_eth}), .src_busy(),
+    .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(),
+    .dst_data({delay_alive_core, rx_delay_target_valid, rx_delay_cells_target, rx_delay_count})
+  );
+
+  assign rx_delay_alive = delay_alive_core && !rx_hold_core;
+
   // Receive path, eth_rx
   logic       rx_data_valid, rx_data_error, rx_frame_end;
   logic [7:0] rx_data;
@@ -109,10 +144,11 @@ module host_port
   rgmii_rx receive_pins (
     .clk(eth_rx_clk), .reset(eth_rx_reset),
     .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
-    .data_valid(rx_data_valid), .data(rx_data), .data_error(rx_data_error), .frame_end(rx_frame_end)
+    .data_valid(rx_data_valid), .data(rx_data), .data_error(rx_data_error), .frame_end(rx_frame_end),
+    .delay_target_valid(delay_target_known), .delay_target(delay_target_eth), .delay_count(delay_count_eth)
   );
 
-  logic           rx_push_valid, rx_descriptor_push, rx_word_room, rx_descriptor_room, rx_bad_eth;
+  logic           rx_push_valid, rx_descriptor_push, rx_word_room, rx_descriptor_room, rx_bad_eth, rx_good_eth;
   logic [31:0]    rx_push_data;
   logic [9:0]     rx_data_level;
   logic [5:0]     rx_descriptor_level;
@@ -142,7 +178,7 @@ module host_port
     .data_valid(rx_data_valid), .data(rx_data), .data_error(rx_data_error), .frame_end(rx_frame_end),
     .word_valid(rx_push_valid), .word_data(rx_push_data), .word_room(rx_word_room),
     .descriptor_valid(rx_descriptor_push), .descriptor(rx_descriptor_in), .descriptor_room(rx_descriptor_room),
-    .bad_frame(rx_bad_eth)
+    .bad_frame(rx_bad_eth), .good_frame(rx_good_eth)
   );
 
   // Receive crossing, eth_rx to core, with registered output stages
@@ -181,6 +217,11 @@ module host_port
   pulse_sync rx_bad_cross (
     .src_clk(eth_rx_clk), .src_reset(eth_rx_reset), .src_pulse(rx_bad_eth),
     .dst_clk(core_clk), .dst_reset(rx_hold_core), .dst_pulse(rx_bad_pulse)
+  );
+
+  pulse_sync rx_good_cross (
+    .src_clk(eth_rx_clk), .src_reset(eth_rx_reset), .src_pulse(rx_good_eth),
+    .dst_clk(core_clk), .dst_reset(rx_hold_core), .dst_pulse(rx_good_pulse)
   );
 
   // Command processor, core

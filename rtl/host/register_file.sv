@@ -35,7 +35,18 @@ module register_file
   output logic              merge_weight_valid,
   output logic [5:0]        merge_weight_address,
   output logic [15:0]       merge_weight_data,
-  input  logic              merge_weight_ready
+  input  logic              merge_weight_ready,
+
+  // Receive delay trial
+  output logic              rx_trial_start,
+  output logic              rx_trial_confirm,
+  output logic [31:0]       rx_trial_data,
+  input  logic              rx_trial_running,
+  input  logic [6:0]        rx_trial_word,
+  input  logic [31:0]       rx_delay_word,
+  input  logic [31:0]       rx_trial_value,
+  input  logic [31:0]       rx_trial_good,
+  input  logic [31:0]       rx_trial_bad
 );
 
   // Scalar registers
@@ -131,11 +142,12 @@ module register_file
   logic [COUNTERS-1:0] counter_clear_select;
 
   // Address decode
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     ID_NONE, ID_ID, ID_VERSION, ID_STATUS, ID_CONTROL, ID_PING_SAMPLES, ID_PULSE_CYCLES,
     ID_SECTOR_ORDER, ID_BINS, ID_DETECT_SHIFT, ID_SLOT_SELECT, ID_SLOT_STATE, ID_SLOT_ERROR,
     ID_MAC_HIGH, ID_MAC_LOW, ID_IP_ADDRESS, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE,
-    ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT
+    ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT,
+    ID_RX_DELAY, ID_RX_TRIAL, ID_RX_CONFIRM, ID_TRIAL_GOOD, ID_TRIAL_BAD
   } register_id_t;
 
   // Every scalar register and counter sits in the first 256 bytes, so the
@@ -163,6 +175,11 @@ module register_file
       REG_VOLUME_PACE:   return ID_VOLUME_PACE;
       REG_PING_NUMBER:   return ID_PING_NUMBER;
       REG_VOLUME_NUMBER: return ID_VOLUME_NUMBER;
+      REG_RX_DELAY:         return ID_RX_DELAY;
+      REG_RX_DELAY_TRIAL:   return ID_RX_TRIAL;
+      REG_RX_DELAY_CONFIRM: return ID_RX_CONFIRM;
+      REG_TRIAL_GOOD:       return ID_TRIAL_GOOD;
+      REG_TRIAL_BAD:        return ID_TRIAL_BAD;
       default:           return ID_NONE;
     endcase
   endfunction
@@ -328,6 +345,8 @@ module register_file
       ID_MAC_HIGH, ID_MAC_LOW, ID_IP_ADDRESS, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE,
       ID_COUNTER, ID_DELAY, ID_WEIGHT:
                return 1'b1;
+      ID_RX_TRIAL, ID_RX_CONFIRM:
+               return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -421,10 +440,76 @@ module register_file
     end
   end
 
+  // Receive delay registers
+  // A trial or confirm goes to the trial one cycle after the decode step,
+  // from flip-flops, and is taken or refused there in the same cycle as
+  // its answer is set, so a time-out never falls between the answer and
+  // the outcome. A confirm in the cycle of the time-out is taken.
+  logic        rx_trial_format_bad, rx_confirm_format_bad;
+  logic        rx_is_trial, rx_is_confirm, rx_value_fault, rx_confirm_match;
+  logic        rx_trial_request, rx_confirm_request;
+  logic [3:0]  rx_delay_select;
+  logic [31:0] rx_delay_rdata, rx_delay_read;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      rx_trial_format_bad   <= 1'b0;
+      rx_confirm_format_bad <= 1'b0;
+    end else if (state == IDENTIFY) begin
+      rx_trial_format_bad   <= access_data[15:7] != 9'h0 || access_data[31:16] == 16'h0;
+      rx_confirm_format_bad <= access_data[31:7] != 25'h0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      rx_is_trial      <= 1'b0;
+      rx_is_confirm    <= 1'b0;
+      rx_value_fault   <= 1'b0;
+      rx_confirm_match <= 1'b0;
+      rx_delay_select  <= '0;
+    end else if (state == CHECK) begin
+      rx_is_trial      <= access_write && address_id == ID_RX_TRIAL;
+      rx_is_confirm    <= access_write && address_id == ID_RX_CONFIRM;
+      rx_value_fault   <= access_write && (address_id == ID_RX_TRIAL && rx_trial_format_bad
+                                           || address_id == ID_RX_CONFIRM && rx_confirm_format_bad);
+      rx_confirm_match <= access_data[6:0] == rx_trial_word;
+      rx_delay_select  <= {4{!access_write}} & {address_id == ID_TRIAL_BAD, address_id == ID_TRIAL_GOOD,
+                                                address_id == ID_RX_TRIAL, address_id == ID_RX_DELAY};
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      rx_trial_request   <= 1'b0;
+      rx_confirm_request <= 1'b0;
+    end else begin
+      rx_trial_request   <= state == DECODE && rx_is_trial && !rx_value_fault;
+      rx_confirm_request <= state == DECODE && rx_is_confirm && !rx_value_fault;
+    end
+  end
+
+  assign rx_trial_start   = rx_trial_request && !rx_trial_running;
+  assign rx_trial_confirm = rx_confirm_request && rx_trial_running && rx_confirm_match;
+  assign rx_trial_data    = access_data;
+
   always_comb begin
-    if (address_bad)            write_status = STATUS_BAD_ADDRESS;
-    else if (value_fault != '0) write_status = STATUS_BAD_VALUE;
-    else                        write_status = STATUS_OK;
+    rx_delay_rdata = '0;
+    if (rx_delay_select[0]) rx_delay_rdata |= rx_delay_word;
+    if (rx_delay_select[1]) rx_delay_rdata |= rx_trial_value;
+    if (rx_delay_select[2]) rx_delay_rdata |= rx_trial_good;
+    if (rx_delay_select[3]) rx_delay_rdata |= rx_trial_bad;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)                rx_delay_read <= '0;
+    else if (state == DECODE) rx_delay_read <= rx_delay_rdata;
+  end
+
+  always_comb begin
+    if (address_bad)                              write_status = STATUS_BAD_ADDRESS;
+    else if (value_fault != '0 || rx_value_fault) write_status = STATUS_BAD_VALUE;
+    else                                          write_status = STATUS_OK;
   end
 
   assign write_allowed = access_write && write_status == STATUS_OK;
@@ -635,7 +720,10 @@ module register_file
 
         ACCESS: begin
           state       <= RESPOND;
-          read_result <= table_read_request ? {16'h0, table_read_hold} : setting_read | status_read | counter_read;
+          if (rx_trial_request && rx_trial_running) access_status <= STATUS_BUSY;
+          if (rx_confirm_request && !(rx_trial_running && rx_confirm_match)) access_status <= STATUS_BAD_VALUE;
+          read_result <= table_read_request ? {16'h0, table_read_hold}
+                                            : setting_read | status_read | counter_read | rx_delay_read;
           case (write_target)
             TARGET_CONTROL: begin
               run             <= access_data[0];

@@ -1,5 +1,7 @@
 // RGMII receive pins
-module rgmii_rx (
+module rgmii_rx
+  import host_pkg::*;
+(
   input  logic       clk,
   input  logic       reset,
   input  logic [3:0] rxd,
@@ -7,24 +9,35 @@ module rgmii_rx (
   output logic       data_valid,
   output logic [7:0] data,
   output logic       data_error,
-  output logic       frame_end
-);
+  output logic       frame_end,
 
-  // Input delay word, the one nextpnr sets for SCLK_CENTERED. It is given
-  // as USER_DEFINED because synthesis writes DEL_VALUE 0 into the netlist
-  // and nextpnr lets that override a fixed DEL_MODE.
-  localparam int RX_DELAY_TAPS = 39;
+  // Delay word of the cells
+  input  logic       delay_target_valid,
+  input  logic [6:0] delay_target,
+  output logic [6:0] delay_count
+);
 
   logic [3:0] rxd_delayed;
   logic       rx_ctl_delayed;
   logic [3:0] rise_data, fall_data, fall_data_last;
   logic       rise_ctl, fall_ctl, fall_ctl_last;
+  logic       delay_loadn, delay_move, delay_direction;
 
-  // Delay the data by about the clock network
+  rx_delay_control #(.BUILT_IN(RX_DELAY_TAPS)) delay_control (
+    .clk(clk), .reset(reset),
+    .target_valid(delay_target_valid), .target(delay_target),
+    .loadn(delay_loadn), .move(delay_move), .direction(delay_direction), .count(delay_count)
+  );
+
+  // Delay the data by about the clock network. The word is given as
+  // USER_DEFINED because synthesis writes DEL_VALUE 0 into the netlist and
+  // nextpnr lets that override a fixed DEL_MODE.
   for (genvar i = 0; i < 4; i++) begin : data_delay
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) delay (.A(rxd[i]), .Z(rxd_delayed[i]));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) delay (.A(rxd[i]),
+      .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction), .Z(rxd_delayed[i]), .CFLAG());
   end
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay (.A(rx_ctl), .Z(rx_ctl_delayed));
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay (.A(rx_ctl),
+    .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction), .Z(rx_ctl_delayed), .CFLAG());
 
   // Capture both edges
   for (genvar i = 0; i < 4; i++) begin : capture

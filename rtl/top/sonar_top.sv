@@ -378,7 +378,9 @@ module sonar_top
   );
 
   // Host port and registers
-  logic        reg_valid, reg_write, reg_ready, rx_bad_pulse;
+  logic        reg_valid, reg_write, reg_ready, rx_bad_pulse, rx_good_pulse;
+  logic [6:0]  rx_delay_target, rx_delay_cells_target, rx_delay_count;
+  logic        rx_delay_alive, rx_delay_target_valid;
   logic [15:0] reg_address;
   logic [31:0] reg_wdata, reg_rdata;
   logic [2:0]  reg_status;
@@ -391,7 +393,10 @@ module sonar_top
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc), .mdc(mdc), .mdio_out(mdio_out),
     .mdio_oe(mdio_oe), .phy_reset_n(phy_reset_n),
-    .config_in(settings), .rx_bad_pulse(rx_bad_pulse),
+    .config_in(settings), .rx_bad_pulse(rx_bad_pulse), .rx_good_pulse(rx_good_pulse),
+    .rx_delay_target(rx_delay_target), .rx_delay_alive(rx_delay_alive),
+    .rx_delay_target_valid(rx_delay_target_valid), .rx_delay_cells_target(rx_delay_cells_target),
+    .rx_delay_count(rx_delay_count),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
     .slot_write_allowed(slot_write_allowed), .slot_state(slot_state),
@@ -426,6 +431,10 @@ module sonar_top
                         volume_abandoned, not_loaded_event, underflow_event, orphan_ping_pulse,
                         orphan_mark_pulse, not_loaded_event | ping_overflow | orphan_ping_pulse};
 
+  logic        rx_trial_start, rx_trial_confirm, rx_trial_running;
+  logic [6:0]  rx_trial_word;
+  logic [31:0] rx_trial_data, rx_delay_word, rx_trial_value, rx_trial_good, rx_trial_bad;
+
   register_file registers (
     .clk(core_clk), .reset(core_resets[CORE_REGISTERS]),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
@@ -436,7 +445,21 @@ module sonar_top
     .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
     .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),
     .merge_weight_valid(merge_weight_valid), .merge_weight_address(merge_weight_address),
-    .merge_weight_data(merge_weight_data), .merge_weight_ready(merge_weight_ready)
+    .merge_weight_data(merge_weight_data), .merge_weight_ready(merge_weight_ready),
+    .rx_trial_start(rx_trial_start), .rx_trial_confirm(rx_trial_confirm), .rx_trial_data(rx_trial_data),
+    .rx_trial_running(rx_trial_running), .rx_trial_word(rx_trial_word), .rx_delay_word(rx_delay_word),
+    .rx_trial_value(rx_trial_value), .rx_trial_good(rx_trial_good), .rx_trial_bad(rx_trial_bad)
+  );
+
+  // Receive delay trial
+  rx_delay_trial rx_trial (
+    .clk(core_clk), .reset(core_resets[CORE_REGISTERS]),
+    .trial_start(rx_trial_start), .trial_confirm(rx_trial_confirm), .write_data(rx_trial_data),
+    .running(rx_trial_running), .trial_word(rx_trial_word),
+    .delay_word(rx_delay_word), .trial_value(rx_trial_value), .good_count(rx_trial_good), .bad_count(rx_trial_bad),
+    .target(rx_delay_target), .cells_alive(rx_delay_alive), .cells_target_valid(rx_delay_target_valid),
+    .cells_target(rx_delay_cells_target), .cells_count(rx_delay_count),
+    .good_pulse(rx_good_pulse), .bad_pulse(rx_bad_pulse)
   );
 
 endmodule

@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPTS = ROOT / "scripts"
 sys.path.insert(0, str(SCRIPTS))
 from build_folders import chains  # noqa: E402
-from check_rgmii_delay import EXPECTED, expected_taps  # noqa: E402
+from check_rgmii_delay import EXPECTED, built_in_word, expected_taps  # noqa: E402
 from report_pnr import DOMAINS, read_log  # noqa: E402
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
@@ -119,7 +119,7 @@ def write_run(folder, fmax=None, hold=0, routed=True, finished=True, unconstrain
                 "connections": {"CLK": [3], "Q": [4], "DI": [4]}}
         netnames = {"core_clk": {"bits": [3], "attributes": {"ROUTING": "X2/Y2/G;;1"}},
                     "q": {"bits": [4], "attributes": {"ROUTING": "X5/Y5/Q;;1"}}}
-        ports, cells = rgmii_inputs([rgmii_delay] * len(RGMII_PINS))
+        ports, cells = rgmii_inputs([rgmii_delay] * len(RGMII_PINS), controls=True)
         module = {"ports": ports, "cells": dict(cells, flop=flop), "netnames": netnames}
         (folder / "routed.json").write_text(json.dumps({"modules": {"sonar_top": module}}))
         (folder / "sonar_top.config").write_text(".device LFE5U-85F\n")
@@ -935,14 +935,28 @@ def routed_run(folder, unrouted=False, skipped=False):
 RGMII_PINS = ["rgmii_rxd[0]", "rgmii_rxd[1]", "rgmii_rxd[2]", "rgmii_rxd[3]", "rgmii_rx_ctl"]
 
 
-def rgmii_inputs(delays, packed=True):
+def rgmii_inputs(delays, packed=True, controls=False, split=False):
     """Ports and cells of the RGMII receive inputs, each with its delay word or None for no delay.
 
     Packed, as nextpnr writes them: pad, I/O buffer, and I/O logic holding the
     capture and the delay. Unpacked, as Yosys writes them: port, DELAYG or
-    DELAYF (a delay word given as a mode name or DEL_VALUE), IDDRX1F.
+    DELAYF (a delay word given as a mode name or DEL_VALUE), IDDRX1F. With
+    controls, flip-flops drive LOADN, MOVE and DIRECTION of every delay, as
+    for a DELAYF; without, the packed controls are tied to the packer's
+    constant, as nextpnr ties those of a DELAYG. With split, the last input
+    takes flip-flops of its own.
     """
     ports, cells = {}, {}
+    control_bits = {}
+    if controls:
+        for copy in (0, 1) if split else (0,):
+            for offset, port in enumerate(("LOADN", "MOVE", "DIRECTION")):
+                bit = 900 + 10 * copy + offset
+                cells[f"delay_{port.lower()}_{copy}"] = {"type": "TRELLIS_FF", "port_directions": {"Q": "output"},
+                                                         "connections": {"Q": [bit]}}
+                control_bits[(copy, port)] = bit
+    else:
+        cells["$PACKER_GND"] = {"type": "TRELLIS_COMB", "port_directions": {"F": "output"}, "connections": {"F": [899]}}
     for index, (pin, delay) in enumerate(zip(RGMII_PINS, delays)):
         pad, buffered, delayed = 100 + 4 * index, 101 + 4 * index, 102 + 4 * index
         name, _, bit = pin.partition("[")
@@ -956,6 +970,11 @@ def rgmii_inputs(delays, packed=True):
                 cells[f"delay_{index}"] = {"type": kind, "parameters": parameters,
                                            "port_directions": {"A": "input", "Z": "output"},
                                            "connections": {"A": [pad], "Z": [delayed]}}
+                if kind == "DELAYF" and controls:
+                    copy = int(split and index == len(RGMII_PINS) - 1)
+                    for port in ("LOADN", "MOVE", "DIRECTION"):
+                        cells[f"delay_{index}"]["port_directions"][port] = "input"
+                        cells[f"delay_{index}"]["connections"][port] = [control_bits[(copy, port)]]
                 source = delayed
             cells[f"capture_{index}"] = {"type": "IDDRX1F", "parameters": {},
                                          "port_directions": {"D": "input", "Q0": "output"},
@@ -971,12 +990,16 @@ def rgmii_inputs(delays, packed=True):
                  "connections": {"PADDI": [buffered], "RXDATA0": [103 + 4 * index]}}
         if delay is not None:
             logic["connections"].update(INDD=[delayed], DI=[delayed])
+        copy = int(split and index == len(RGMII_PINS) - 1)
+        for port in ("LOADN", "MOVE", "DIRECTION"):
+            logic["port_directions"][port] = "input"
+            logic["connections"][port] = [control_bits[(copy, port)] if controls else 899]
         cells[f"{pin}$tr_io$IOL"] = logic
     return ports, cells
 
 
-def rgmii_netlist(path, delays, packed=True, drop=None):
-    ports, cells = rgmii_inputs(delays, packed)
+def rgmii_netlist(path, delays, packed=True, drop=None, controls=False, split=False):
+    ports, cells = rgmii_inputs(delays, packed, controls, split)
     if drop:
         name = drop.partition("[")[0]
         ports.pop(name)
@@ -990,24 +1013,39 @@ def test_rgmii_delay(work):
     work.mkdir(parents=True, exist_ok=True)
     script = str(SCRIPTS / "check_rgmii_delay.py")
 
-    # Cases are judged against SCLK_ZEROHOLD unless they give their own value
+    # Cases are judged against SCLK_ZEROHOLD with any delay cell unless they give their own options
     def delay_check(path, *options):
-        options = list(options) or ["--expected", "DEL_MODE=SCLK_ZEROHOLD"]
+        options = list(options) or ["--expected", "DEL_MODE=SCLK_ZEROHOLD", "--cell", "any"]
         result = run([sys.executable, script, str(path)] + options)
         return result.returncode, result.stdout
 
-    # The flow's own value when none is given
+    # The flow's own word and cell when none is given: a DELAYF of the built-in word
     flow = expected_taps(EXPECTED)
-    result = run([sys.executable, script, str(rgmii_netlist(work / "flow.json", [flow] * 5))])
-    check(result.returncode == 0 and "5 passed, 0 failed" in result.stdout and f"({EXPECTED})" in result.stdout,
-          f"delay word {flow} on all five inputs passes against the flow's {EXPECTED} (exit {result.returncode})")
-    result = run([sys.executable, script, str(rgmii_netlist(work / "other.json", [flow + 1] * 5))])
+    check(EXPECTED == f"DEL_VALUE={built_in_word()}", f"the flow expects the RTL's built-in word ({EXPECTED})")
+    for packed in (True, False):
+        form = "packed" if packed else "synthesized"
+        result = run([sys.executable, script, str(rgmii_netlist(work / f"flow_{form}.json", [flow] * 5, packed,
+                                                                controls=True))])
+        check(result.returncode == 0 and "5 passed, 0 failed" in result.stdout
+              and f"PASS rgmii_rx_ctl: DELAYF word {flow} ({EXPECTED})" in result.stdout,
+              f"{form} DELAYF of word {flow} on all five inputs passes against the flow's {EXPECTED} "
+              f"(exit {result.returncode})")
+        result = run([sys.executable, script, str(rgmii_netlist(work / f"fixed_{form}.json", [flow] * 5, packed))])
+        check(result.returncode != 0 and "0 passed, 5 failed" in result.stdout
+              and "is not a DELAYF with LOADN, MOVE and DIRECTION driven" in result.stdout,
+              f"{form} fixed delay of word {flow} fails against the flow's DELAYF (exit {result.returncode})")
+    result = run([sys.executable, script, str(rgmii_netlist(work / "other.json", [flow + 1] * 5, controls=True))])
     check(result.returncode != 0 and "0 passed, 5 failed" in result.stdout,
-          f"delay word {flow + 1} fails against the flow's {EXPECTED} (exit {result.returncode})")
+          f"DELAYF of word {flow + 1} fails against the flow's {EXPECTED} (exit {result.returncode})")
+    result = run([sys.executable, script, str(rgmii_netlist(work / "split.json", [flow] * 5, controls=True,
+                                                            split=True))])
+    check(result.returncode != 0 and "5 passed, 1 failed" in result.stdout
+          and "2 sets of control nets" in result.stdout,
+          f"DELAYF cells on two sets of control nets fail (exit {result.returncode})")
 
     code, text = delay_check(rgmii_netlist(work / "packed.json", [59] * 5))
     check(code == 0 and "5 passed, 0 failed" in text and "PASS rgmii_rx_ctl: delay word 59 (DEL_MODE=SCLK_ZEROHOLD)"
-          in text, f"packed SCLK_ZEROHOLD delay on all five inputs passes (exit {code})")
+          in text, f"packed SCLK_ZEROHOLD delay on all five inputs passes with any cell (exit {code})")
 
     code, text = delay_check(rgmii_netlist(work / "none.json", [None] * 5))
     check(code != 0 and "0 passed, 5 failed" in text and "FAIL rgmii_rxd[0]: 0 delay cells before" in text,
@@ -1030,17 +1068,17 @@ def test_rgmii_delay(work):
     check(code == 0 and "PASS rgmii_rxd[3]: delay word 59 (DEL_MODE=SCLK_ZEROHOLD) before capture_3" in text,
           f"DELAYG in SCLK_ZEROHOLD before IDDRX1F passes (exit {code})")
     path = rgmii_netlist(work / "word.json", [20] * 5, packed=False)
-    code, text = delay_check(path, "--expected", "DEL_VALUE=20")
+    code, text = delay_check(path, "--expected", "DEL_VALUE=20", "--cell", "any")
     check(code == 0 and "5 passed, 0 failed" in text, f"DELAYF of word 20 passes against DEL_VALUE=20 (exit {code})")
-    code, text = delay_check(path, "--expected", "DEL_MODE=SCLK_ZEROHOLD")
+    code, text = delay_check(path, "--expected", "DEL_MODE=SCLK_ZEROHOLD", "--cell", "any")
     check(code != 0 and "FAIL rgmii_rxd[0]: delay word 20 before capture_0, 59 expected" in text,
           f"DELAYF of word 20 fails against SCLK_ZEROHOLD (exit {code})")
 
-    # Yosys and the nextpnr packer on a probe with and without its delays
+    # Yosys and the nextpnr packer on a probe with a DELAYF, a DELAYG and no delay
     pins = {"rgmii_rxc": "A10", "rgmii_rx_ctl": "A11", "rgmii_rxd[0]": "A9", "rgmii_rxd[1]": "B10",
-            "rgmii_rxd[2]": "B9", "rgmii_rxd[3]": "C10", "result": "E9"}
+            "rgmii_rxd[2]": "B9", "rgmii_rxd[3]": "C10", "result": "E9", "step": "E10"}
     (work / "probe.lpf").write_text("".join(f'LOCATE COMP "{pin}" SITE "{site}";\n' for pin, site in pins.items()))
-    for label, delayed in (("delayed", 1), ("direct", 0)):
+    for label, delayed in (("stepped", 2), ("fixed", 1), ("direct", 0)):
         netlist, packed = work / f"{label}_synth.json", work / f"{label}_packed.json"
         result = run(["yosys", "-q", "-p", f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog -sv "
                       f"{ROOT / 'tests/cases/flow_rgmii_probe.sv'}; chparam -set DELAYED {delayed} flow_rgmii_probe; "
@@ -1052,7 +1090,10 @@ def test_rgmii_delay(work):
         for stage, path in (("synthesized", netlist), ("packed", packed)):
             code, text = delay_check(path)
             good = code == 0 and "5 passed, 0 failed" in text if delayed else code != 0 and "0 passed, 5 failed" in text
-            check(good, f"{label} probe {stage} {'passes' if delayed else 'fails'} (exit {code})")
+            check(good, f"{label} probe {stage} {'passes' if delayed else 'fails'} with any cell (exit {code})")
+            code, text = delay_check(path, "--expected", "DEL_MODE=SCLK_ZEROHOLD")
+            good = code == 0 and "5 passed, 0 failed" in text if delayed == 2 else code != 0 and "0 passed, 5 failed" in text
+            check(good, f"{label} probe {stage} {'passes' if delayed == 2 else 'fails'} as a DELAYF (exit {code})")
 
     # A zero delay word, a bad expected value, no netlist
     code, text = delay_check(rgmii_netlist(work / "double.json", ["SCLK_ZEROHOLD", 0, 0, 0, 0], packed=False))

@@ -180,18 +180,19 @@ def test_inputs(work):
     check(code != 0 and "DEL_VALUE" in errors, f"missing delay word fails (exit {code})")
 
     # Bypass, refuse or overrun the RGMII receive delay
-    receive = ROOT / "rtl" / "host" / "rgmii_rx.sv"
     plants = [
-        ("bypassed", ".D(rxd_delayed[i])", ".D(rxd[i])", "does not feed an IDDRX1F"),
-        ("fixed_mode", '.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay',
+        ("bypassed", "rgmii_rx.sv", ".D(rxd_delayed[i])", ".D(rxd[i])", "does not feed an IDDRX1F"),
+        ("fixed_mode", "rgmii_rx.sv", '.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay',
          '.DEL_MODE("SCLK_CENTERED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay', "on rx_ctl"),
-        ("overrun", "RX_DELAY_TAPS = 39;", "RX_DELAY_TAPS = 128;", "outside 0 to 127"),
+        ("fixed_cell", "rgmii_rx.sv", "DELAYF #(.DEL_MODE(\"USER_DEFINED\"), .DEL_VALUE(RX_DELAY_TAPS)) delay",
+         "DELAYG #(.DEL_MODE(\"USER_DEFINED\"), .DEL_VALUE(RX_DELAY_TAPS)) delay", "DELAYF of RX_DELAY_TAPS on rxd"),
+        ("overrun", "host_pkg.sv", "RX_DELAY_TAPS = 39;", "RX_DELAY_TAPS = 128;", "outside 0 to 127"),
     ]
-    for name, old, new, message in plants:
+    for name, file, old, new, message in plants:
         folder = work / f"rtl_{name}"
         shutil.copytree(ROOT / "rtl", folder)
-        text = receive.read_text()
-        (folder / "host" / "rgmii_rx.sv").write_text(text.replace(old, new, 1))
+        text = (ROOT / "rtl" / "host" / file).read_text()
+        (folder / "host" / file).write_text(text.replace(old, new, 1))
         code, _, errors = budget("--rtl", folder)
         check(old in text and code != 0 and message in errors,
               f"RGMII receive delay {name.replace('_', ' ')} fails (exit {code}): {errors.strip().splitlines()[-1:]}")

@@ -68,3 +68,39 @@ module DELAYG #(
   assign Z = A;
 
 endmodule
+
+// Stepped input delay as a wire that keeps its word, so that a test can
+// follow the steps. The delay itself is left out, as for DELAYG, and the
+// tap step only completes the parameters of the other models.
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0,
+  parameter real TAP_PS = 25.0
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+
+  logic [6:0] tap = 7'(DEL_VALUE);
+  logic       going_down = 1'b0;
+
+  assign Z = A;
+  assign CFLAG = (going_down && tap == 7'd0) || (!going_down && tap == 7'd127);
+
+  // Return to the word while LOADN is low, and step on the falling edge of MOVE
+  always @(negedge LOADN or negedge MOVE) begin
+    if (!LOADN) begin
+      tap        <= 7'(DEL_VALUE);
+      going_down <= 1'b0;
+    end else begin
+      going_down <= DIRECTION;
+      if (DIRECTION && tap != 7'd0)        tap <= tap - 7'd1;
+      else if (!DIRECTION && tap != 7'd127) tap <= tap + 7'd1;
+    end
+  end
+
+endmodule

@@ -180,6 +180,7 @@ struct RxNibble {
 };
 static std::deque<RxNibble> rx_queue;
 static std::function<void()> rx_byte_hook;
+static std::function<void()> rx_edge_hook;
 
 static void phy_byte(bool dv, bool er, uint8_t data) {
   rx_queue.push_back({dv, uint8_t(data & 0xF), true});
@@ -643,6 +644,7 @@ static void step() {
   if (rising) {
     after_rising(c);
     top->eval();
+    if (c == RX && rx_edge_hook) rx_edge_hook();
   }
   if (top->rgmii_txc != tx_last_txc) {
     tx_last_txc = top->rgmii_txc;
@@ -963,7 +965,7 @@ static void test_registers() {
   }
   check("READ of 18 registers returns the defaults", ok, detail);
 
-  r = next(host_a, 0x02, read_payload(0x0048, 4));
+  r = next(host_a, 0x02, read_payload(0x005C, 4));
   check("READ of unlisted addresses returns zero", r.status == 0 && r.payload.size() == 17
         && get32(r.payload, 1) == 0 && get32(r.payload, 13) == 0);
   r = next(host_a, 0x02, read_payload(0x0002, 1));
@@ -989,11 +991,11 @@ static void test_registers() {
   check("PULSE_CYCLES 7 is BAD_VALUE", write_register(host_a, 0x0014, 7) == 4);
   check("refused PULSE_CYCLES keeps its value", read_register(host_a, 0x0014) == 20);
   check("PULSE_CYCLES 8 is accepted", write_register(host_a, 0x0014, 8) == 0 && read_register(host_a, 0x0014) == 8);
-  check("write of an unlisted address is BAD_ADDRESS", write_register(host_a, 0x0048, 1) == 3);
+  check("write of an unlisted address is BAD_ADDRESS", write_register(host_a, 0x005C, 1) == 3);
   check("write of ID is BAD_ADDRESS", write_register(host_a, 0x0000, 1) == 3);
   check("PROJ_DELAY 4,096 is BAD_VALUE", write_register(host_a, 0x0400, 4096) == 4);
 
-  r = next(host_a, 0x03, write_payload({{0x001C, 2000}, {0x0010, 8000}, {0x0014, 500}, {0x0020, 10}, {0x0048, 1}}));
+  r = next(host_a, 0x03, write_payload({{0x001C, 2000}, {0x0010, 8000}, {0x0014, 500}, {0x0020, 10}, {0x005C, 1}}));
   check("WRITE names the first refused pair", r.status == 4 && r.payload.size() == 2 && r.payload[1] == 2);
   check("WRITE applies every pair that is not refused", read_register(host_a, 0x001C) == 2000
         && read_register(host_a, 0x0010) == 8000 && read_register(host_a, 0x0014) == 8
@@ -1662,6 +1664,212 @@ static void test_select_races_real() {
   run_ns(2000);
 }
 
+// Receive delay cells and the trial registers
+static const unsigned RX_DELAY = 0x0048, RX_DELAY_TRIAL = 0x004C, RX_DELAY_CONFIRM = 0x0050;
+static const unsigned TRIAL_GOOD = 0x0054, TRIAL_BAD = 0x0058;
+static const uint64_t CORE_CYCLES_PER_MS = 2000;
+
+// Follow the cell controls on every eth_rx edge
+struct DelayMonitor {
+  int move_high = 0, direction_age = 100, since_move_fall = 100, loadn_age = 100;
+  bool last_move = false, last_direction = false;
+  int moves = 0, pulse_errors = 0, direction_errors = 0, loadn_errors = 0, tap_errors = 0, split_errors = 0;
+  unsigned last_tap = 39;
+  std::vector<unsigned> taps;
+  bool last_running = false;
+  uint64_t running_rise = 0, running_fall = 0, rise_ps = 0, settled_ps = 0;
+
+  unsigned tap(int cell) const { return unsigned((top->rx_delay_taps >> (7 * cell)) & 0x7F); }
+
+  void edge() {
+    bool move = top->rx_delay_move, direction = top->rx_delay_direction;
+    direction_age = direction == last_direction ? direction_age + 1 : 0;
+    loadn_age = top->rx_delay_loadn ? loadn_age + 1 : 0;
+    if (direction != last_direction && since_move_fall < 2) direction_errors++;
+    if (move && !last_move && (direction_age < 2 || loadn_age < 3)) direction_errors++;
+    if (move && !last_move && direction != last_direction) direction_errors++;
+    if (move) move_high++;
+    if (!move && last_move) {
+      moves++;
+      if (move_high != 2) pulse_errors++;
+      move_high = 0;
+      since_move_fall = 0;
+    } else {
+      since_move_fall++;
+    }
+    for (int cell = 1; cell < 5; cell++) if (tap(cell) != tap(0)) split_errors++;
+    unsigned now = tap(0);
+    if (now != last_tap) {
+      if (top->rx_delay_loadn && now != last_tap + 1 && now + 1 != last_tap) tap_errors++;
+      taps.push_back(now);
+      last_tap = now;
+    }
+    if (top->rx_trial_running && !last_running) {
+      running_rise = core_cycles;
+      rise_ps = now_ps;
+      settled_ps = 0;
+    }
+    uint32_t word = top->rootp->host_tb_top__DOT__rx_delay_word;
+    unsigned trial = top->rootp->host_tb_top__DOT__rx_trial_word;
+    if (top->rx_trial_running && settled_ps == 0 && (word >> 17 & 1) && (word >> 8 & 0x7F) == trial) settled_ps = now_ps;
+    if (!top->rx_trial_running && last_running) running_fall = core_cycles;
+    last_running = top->rx_trial_running;
+    last_move = move;
+    last_direction = direction;
+  }
+};
+
+static DelayMonitor delay_monitor;
+
+static unsigned cells_tap() { return delay_monitor.tap(0); }
+
+// Wait until the cells hold a word and the core sees them settled there
+static bool settle_at(unsigned word, uint64_t timeout_ns = 40000) {
+  return run_until([&] {
+    return cells_tap() == word && top->rx_delay_count == word;
+  }, timeout_ns) && (run_ns(500), true);
+}
+
+static uint32_t rx_delay_expected(unsigned working, unsigned cells, bool running, bool settled) {
+  return working | cells << 8 | uint32_t(running) << 16 | uint32_t(settled) << 17;
+}
+
+static void test_receive_delay() {
+  std::printf("-- receive delay cells and trials\n");
+  delay_monitor = DelayMonitor();
+  rx_edge_hook = [] { delay_monitor.edge(); };
+  check("receive delay: session opens", open_session(host_a, 0x0DE1A700));
+  check("receive delay: all five cells at the built-in word 39", cells_tap() == 39 && delay_monitor.split_errors == 0,
+        "tap " + std::to_string(cells_tap()));
+
+  // Defaults and refusals
+  check("RX_DELAY reads its default 0x0002_2727", read_register(host_a, RX_DELAY) == 0x00022727,
+        hex(read_register(host_a, RX_DELAY)));
+  check("RX_DELAY_TRIAL, RX_DELAY_CONFIRM and the counts read zero",
+        read_register(host_a, RX_DELAY_TRIAL) == 0 && read_register(host_a, RX_DELAY_CONFIRM) == 0
+        && read_register(host_a, TRIAL_GOOD) == 0 && read_register(host_a, TRIAL_BAD) == 0);
+  check("write of RX_DELAY is BAD_ADDRESS", write_register(host_a, RX_DELAY, 0x27) == 3);
+  check("write of TRIAL_GOOD is BAD_ADDRESS", write_register(host_a, TRIAL_GOOD, 0) == 3);
+  check("write of TRIAL_BAD is BAD_ADDRESS", write_register(host_a, TRIAL_BAD, 0) == 3);
+  check("trial with a time-out of 0 is BAD_VALUE", write_register(host_a, RX_DELAY_TRIAL, 45) == 4);
+  check("trial with bit 7 set is BAD_VALUE", write_register(host_a, RX_DELAY_TRIAL, 0x00140080) == 4);
+  check("trial with bit 15 set is BAD_VALUE", write_register(host_a, RX_DELAY_TRIAL, 0x00148000) == 4);
+  check("confirm with no trial running is BAD_VALUE", write_register(host_a, RX_DELAY_CONFIRM, 39) == 4);
+  check("refused writes change nothing", read_register(host_a, RX_DELAY_TRIAL) == 0
+        && read_register(host_a, RX_DELAY) == 0x00022727 && cells_tap() == 39 && delay_monitor.moves == 0);
+
+  // A trial steps the cells up one tap at a time and counts from its word
+  check("trial of word 45 for 20 ms is accepted", write_register(host_a, RX_DELAY_TRIAL, 0x00140000 | 45) == 0);
+  check("cells step to the trial word", settle_at(45), "tap " + std::to_string(cells_tap()));
+  bool upward = delay_monitor.taps.size() == 6;
+  for (size_t i = 0; upward && i < delay_monitor.taps.size(); i++) upward = delay_monitor.taps[i] == 40 + i;
+  check("steps run 40 to 45, one tap per MOVE pulse", upward && delay_monitor.moves == 6 && delay_monitor.tap_errors == 0,
+        std::to_string(delay_monitor.moves) + " pulses");
+  check("RX_DELAY shows 6 taps of steps within 1 us and 72 ns a tap", delay_monitor.settled_ps > delay_monitor.rise_ps
+        && delay_monitor.settled_ps - delay_monitor.rise_ps <= 1000000 + 6 * 72000,
+        std::to_string((delay_monitor.settled_ps - delay_monitor.rise_ps) / 1000) + " ns");
+  check("RX_DELAY shows the trial running and the cells settled at 45",
+        read_register(host_a, RX_DELAY) == rx_delay_expected(39, 45, true, true), hex(read_register(host_a, RX_DELAY)));
+  check("second trial while one runs is BUSY", write_register(host_a, RX_DELAY_TRIAL, 0x00140000 | 50) == 6);
+  check("RX_DELAY_TRIAL reads the accepted value", read_register(host_a, RX_DELAY_TRIAL) == (0x00140000u | 45));
+  check("confirm of another word is BAD_VALUE", write_register(host_a, RX_DELAY_CONFIRM, 46) == 4);
+  check("confirm with upper bits is BAD_VALUE", write_register(host_a, RX_DELAY_CONFIRM, 0x100 | 45) == 4);
+
+  // Good and bad frames while the cells hold the word, and every command frame counts too
+  uint32_t good_before = read_register(host_a, TRIAL_GOOD);
+  for (int i = 0; i < 3; i++) phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x11)));
+  for (int i = 0; i < 2; i++) phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x22), true));
+  wait_rx_idle();
+  run_ns(2000);
+  uint32_t bad = read_register(host_a, TRIAL_BAD);
+  uint32_t good = read_register(host_a, TRIAL_GOOD);
+  check("TRIAL_BAD counts the two bad frames", bad == 2, std::to_string(bad));
+  check("TRIAL_GOOD counts the three good frames and the command frames", good == good_before + 3 + 2,
+        std::to_string(good_before) + " then " + std::to_string(good));
+
+  // The time-out returns the cells to the working word and keeps the counts
+  bool ended = run_until([] { return !top->rx_trial_running; }, 400000);
+  run_ns(100);
+  uint64_t length = delay_monitor.running_fall - delay_monitor.running_rise;
+  check("trial ends at its time-out of 20 ms", ended && length + 2 >= 20 * CORE_CYCLES_PER_MS
+        && length <= 20 * CORE_CYCLES_PER_MS + 2, std::to_string(length) + " core cycles");
+  check("cells step back to the working word 39", settle_at(39) && delay_monitor.moves == 12
+        && delay_monitor.tap_errors == 0, "tap " + std::to_string(cells_tap()));
+  check("RX_DELAY after the time-out", read_register(host_a, RX_DELAY) == 0x00022727, hex(read_register(host_a, RX_DELAY)));
+  check("counts of the last trial stay readable", read_register(host_a, TRIAL_BAD) == 2
+        && read_register(host_a, TRIAL_GOOD) == good);
+  check("confirm after the time-out is refused", write_register(host_a, RX_DELAY_CONFIRM, 45) == 4
+        && read_register(host_a, RX_DELAY) == 0x00022727 && cells_tap() == 39);
+
+  // A frame that ends while the cells still step is not counted
+  check("trial of word 100 for 5 ms is accepted", write_register(host_a, RX_DELAY_TRIAL, 0x00050000 | 100) == 0);
+  phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x33)));
+  wait_rx_idle();
+  bool stepping = cells_tap() < 100;
+  check("cells reach 100 after the frame", stepping && settle_at(100), "tap " + std::to_string(cells_tap()));
+  check("RX_DELAY shows 61 taps of steps within 1 us and 72 ns a tap", delay_monitor.settled_ps > delay_monitor.rise_ps
+        && delay_monitor.settled_ps - delay_monitor.rise_ps <= 1000000 + 61 * 72000,
+        std::to_string((delay_monitor.settled_ps - delay_monitor.rise_ps) / 1000) + " ns");
+  uint32_t early = read_register(host_a, TRIAL_GOOD);
+  check("frame received before the cells hold the word is not counted", early == 1, std::to_string(early));
+  run_until([] { return !top->rx_trial_running; }, 200000);
+  check("cells return to 39 after the 5 ms trial", settle_at(39));
+
+  // A confirmed trial keeps its word
+  check("trial of word 33 is accepted", write_register(host_a, RX_DELAY_TRIAL, 0x00640000 | 33) == 0);
+  check("cells step down to 33", settle_at(33) && delay_monitor.tap_errors == 0);
+  check("counts cleared when the trial starts", read_register(host_a, TRIAL_BAD) == 0
+        && read_register(host_a, TRIAL_GOOD) <= 2);
+  check("confirm of the trial word is accepted", write_register(host_a, RX_DELAY_CONFIRM, 33) == 0);
+  check("RX_DELAY shows working word 33 and no trial", read_register(host_a, RX_DELAY) == rx_delay_expected(33, 33, false, true),
+        hex(read_register(host_a, RX_DELAY)));
+  int moves = delay_monitor.moves;
+  run_ns(5000);
+  check("cells stay at the confirmed word", cells_tap() == 33 && delay_monitor.moves == moves);
+  check("second confirm is refused", write_register(host_a, RX_DELAY_CONFIRM, 33) == 4);
+
+  // An eth_rx reset returns the cells through LOADN, then they step back
+  bool all_resets = true;
+  std::string detail;
+  for (int round = 0; round < 3; round++) {
+    if (round == 2) write_register(host_a, RX_DELAY_TRIAL, 0x00640000 | 52);
+    unsigned goal = round == 2 ? 52 : 33;
+    if (round == 2) settle_at(52);
+    test_rx_reset = true;
+    run_ns(100);
+    uint32_t seen = top->rootp->host_tb_top__DOT__rx_delay_word;
+    bool loaded = !top->rx_delay_loadn && cells_tap() == 39 && top->rx_delay_count_eth == 39
+                  && seen == rx_delay_expected(33, 39, round == 2, false);
+    run_ns(1000);
+    test_rx_reset = false;
+    bool back = settle_at(goal);
+    all_resets = all_resets && loaded && back && delay_monitor.tap_errors == 0;
+    if (!(loaded && back)) detail = "round " + std::to_string(round) + " tap " + std::to_string(cells_tap())
+                                    + " RX_DELAY in the reset " + hex(seen);
+  }
+  check("three eth_rx resets, one in a trial: LOADN low, cells at 39, then back at their word", all_resets, detail);
+  check("RX_DELAY after the resets", read_register(host_a, RX_DELAY) == rx_delay_expected(33, 52, true, true),
+        hex(read_register(host_a, RX_DELAY)));
+  run_until([] { return !top->rx_trial_running; }, 2000000);
+  check("the trial in the reset ends and the cells return to 33", settle_at(33)
+        && read_register(host_a, RX_DELAY) == rx_delay_expected(33, 33, false, true));
+
+  // A core reset returns the working word to 39
+  test_core_reset = true;
+  run_ns(200);
+  test_core_reset = false;
+  run_ns(5000);
+  check("core reset steps the cells back to 39", settle_at(39));
+  open_session(host_a, 0x0DE1A701);
+  check("registers at their defaults after a core reset", read_register(host_a, RX_DELAY) == 0x00022727
+        && read_register(host_a, RX_DELAY_TRIAL) == 0 && read_register(host_a, TRIAL_GOOD) == 0);
+  check("MOVE pulses two cycles wide, DIRECTION held around each, five cells together",
+        delay_monitor.pulse_errors == 0 && delay_monitor.direction_errors == 0 && delay_monitor.split_errors == 0,
+        std::to_string(delay_monitor.pulse_errors) + " pulse, " + std::to_string(delay_monitor.direction_errors)
+        + " direction, " + std::to_string(delay_monitor.split_errors) + " split");
+  rx_edge_hook = nullptr;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   for (int i = 1; i < argc; i++) if (std::string(argv[i]) == "+negate") negate = true;
@@ -1686,6 +1894,7 @@ int main(int argc, char** argv) {
   test_datagrams();
   test_domain_resets();
   test_select_races_real();
+  test_receive_delay();
 
   std::printf("-- register file table memory\n");
   check("no table word is read in a cycle that writes the table", table_writes_in_sweep > 0

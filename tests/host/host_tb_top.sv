@@ -96,7 +96,16 @@ module host_tb_top
   output logic        spare_loaded,
   output logic [15:0] real_slot_state,
   output logic        real_select_done,
-  output logic        real_select_refused
+  output logic        real_select_refused,
+
+  // Receive delay cells and the trial, for the delay tests
+  output logic        rx_delay_loadn,
+  output logic        rx_delay_move,
+  output logic        rx_delay_direction,
+  output logic [34:0] rx_delay_taps,
+  output logic [6:0]  rx_delay_count,
+  output logic [6:0]  rx_delay_count_eth,
+  output logic        rx_trial_running
 );
 
   logic [3:0] real_write_allowed;
@@ -130,6 +139,11 @@ module host_tb_top
   assign host_select_refused = real_slots ? real_select_refused : slot_select_refused;
 
   logic        reg_valid, reg_write, reg_ready;
+  logic        rx_good_pulse, rx_delay_alive, rx_delay_target_valid;
+  logic [6:0]  rx_delay_target, rx_delay_cells_target;
+  logic        rx_trial_start, rx_trial_confirm;
+  logic [6:0]  rx_trial_word;
+  logic [31:0] rx_trial_data, rx_delay_word, rx_trial_value, rx_trial_good, rx_trial_bad;
   logic [15:0] reg_address;
   logic [31:0] reg_wdata, reg_rdata;
   logic [2:0]  reg_status;
@@ -142,7 +156,10 @@ module host_tb_top
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .phy_reset_n(phy_reset_n),
-    .config_in(config_out), .rx_bad_pulse(rx_bad_pulse),
+    .config_in(config_out), .rx_bad_pulse(rx_bad_pulse), .rx_good_pulse(rx_good_pulse),
+    .rx_delay_target(rx_delay_target), .rx_delay_alive(rx_delay_alive),
+    .rx_delay_target_valid(rx_delay_target_valid), .rx_delay_cells_target(rx_delay_cells_target),
+    .rx_delay_count(rx_delay_count),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
     .slot_write_allowed(host_write_allowed), .slot_state(host_slot_state),
@@ -176,7 +193,30 @@ module host_tb_top
     .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
     .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),
     .merge_weight_valid(merge_weight_valid), .merge_weight_address(merge_weight_address),
-    .merge_weight_data(merge_weight_data), .merge_weight_ready(merge_weight_ready)
+    .merge_weight_data(merge_weight_data), .merge_weight_ready(merge_weight_ready),
+    .rx_trial_start(rx_trial_start), .rx_trial_confirm(rx_trial_confirm), .rx_trial_data(rx_trial_data),
+    .rx_trial_running(rx_trial_running), .rx_trial_word(rx_trial_word), .rx_delay_word(rx_delay_word),
+    .rx_trial_value(rx_trial_value), .rx_trial_good(rx_trial_good), .rx_trial_bad(rx_trial_bad)
   );
+
+  // Receive delay trial, with a millisecond of 2,000 core cycles
+  rx_delay_trial #(.CYCLES_PER_MS(2000)) rx_trial (
+    .clk(core_clk), .reset(core_reset),
+    .trial_start(rx_trial_start), .trial_confirm(rx_trial_confirm), .write_data(rx_trial_data),
+    .running(rx_trial_running), .trial_word(rx_trial_word),
+    .delay_word(rx_delay_word), .trial_value(rx_trial_value), .good_count(rx_trial_good), .bad_count(rx_trial_bad),
+    .target(rx_delay_target), .cells_alive(rx_delay_alive), .cells_target_valid(rx_delay_target_valid),
+    .cells_target(rx_delay_cells_target), .cells_count(rx_delay_count),
+    .good_pulse(rx_good_pulse), .bad_pulse(rx_bad_pulse)
+  );
+
+  // Cell controls and words, taken from inside the port
+  assign rx_delay_loadn     = host.receive_pins.delay_loadn;
+  assign rx_delay_move      = host.receive_pins.delay_move;
+  assign rx_delay_direction = host.receive_pins.delay_direction;
+  assign rx_delay_count_eth = host.receive_pins.delay_count;
+  assign rx_delay_taps = {host.receive_pins.ctl_delay.tap, host.receive_pins.data_delay[3].delay.tap,
+                          host.receive_pins.data_delay[2].delay.tap, host.receive_pins.data_delay[1].delay.tap,
+                          host.receive_pins.data_delay[0].delay.tap};
 
 endmodule

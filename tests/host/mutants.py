@@ -38,6 +38,14 @@ MUTANTS = [
      "status <= STATUS_OK;", "select refusal not reported"),
     ("rtl/host/command_processor.sv", "if (select_done_seen) begin",
      "if (1'b1) begin", "select answered before its decision"),
+    ("rtl/host/rx_delay_control.sv", "      loadn     <= 1'b0;",
+     "      loadn     <= 1'b1;", "receive delay cells not loaded in an eth_rx reset"),
+    ("rtl/host/register_file.sv", "assign rx_trial_confirm = rx_confirm_request && rx_trial_running && rx_confirm_match;",
+     "assign rx_trial_confirm = rx_confirm_request && rx_confirm_match;", "confirm taken after the trial ended"),
+    ("rtl/host/rx_delay_trial.sv", "if (running && holds_trial) counting <= 1'b1;",
+     "if (running) counting <= 1'b1;", "trial frames counted before the cells hold the word"),
+    ("rtl/host/rx_delay_trial.sv", "assign expire      = running && millisecond && ms_left == 16'd1;",
+     "assign expire      = running && millisecond && ms_left == 16'd0;", "trial one millisecond long"),
 ]
 
 

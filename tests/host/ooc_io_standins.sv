@@ -58,3 +58,22 @@ module DELAYG #(
   assign Z = A;
 
 endmodule
+
+// Input delay as a wire, with its controls folded into the data so that
+// the flip-flops that drive them are kept and timed
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+
+  assign Z = A ^ (LOADN & MOVE & DIRECTION);
+  assign CFLAG = 1'b0;
+
+endmodule

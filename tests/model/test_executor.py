@@ -219,7 +219,7 @@ def test_register_defaults(host):
 
 
 def test_read_of_unlisted_address_is_zero(host):
-    assert host.read(0x0048) == 0
+    assert host.read(0x005C) == 0
     assert host.read(0x0700) == 0
 
 
@@ -230,9 +230,28 @@ def test_read_count_limits(host):
 
 
 def test_write_of_unlisted_address(host):
-    status, body = host.send(dg.WRITE, dg.write_payload([(0x0014, 9), (0x0048, 1)]))
+    status, body = host.send(dg.WRITE, dg.write_payload([(0x0014, 9), (0x005C, 1)]))
     assert status == BAD_ADDRESS and body == b"\x01"
-    assert host.read(0x0048) == 0
+    assert host.read(0x005C) == 0
+
+
+def test_receive_delay_trial(host):
+    assert host.read(dg.RX_DELAY, 5) == [0x00022727, 0, 0, 0, 0]
+    for address in (dg.RX_DELAY, dg.TRIAL_GOOD, dg.TRIAL_BAD):
+        assert host.send(dg.WRITE, dg.write_payload([(address, 0)]))[0] == BAD_ADDRESS
+    for value in (45, 0x00140080, 0x00148000):
+        assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_TRIAL, value)]))[0] == BAD_VALUE
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_CONFIRM, 39)]))[0] == BAD_VALUE
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_TRIAL, 0x0014002D)]))[0] == OK
+    assert host.read(dg.RX_DELAY, 2) == [0x00032D27, 0x0014002D]
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_TRIAL, 0x00140030)]))[0] == dg.BUSY
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_CONFIRM, 0x2E)]))[0] == BAD_VALUE
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_CONFIRM, 0x2D)]))[0] == OK
+    assert host.read(dg.RX_DELAY, 3) == [0x00022D2D, 0x0014002D, 0]
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_TRIAL, 0x00010030)]))[0] == OK
+    host.executor.trial_timeout()
+    assert host.send(dg.WRITE, dg.write_payload([(dg.RX_DELAY_CONFIRM, 0x30)]))[0] == BAD_VALUE
+    assert host.read(dg.RX_DELAY) == 0x00022D2D
 
 
 @pytest.mark.parametrize("address, bad, good", [

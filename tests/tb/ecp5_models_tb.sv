@@ -142,6 +142,16 @@ module ecp5_models_tb;
   always @(posedge spare_in) spare_in_time = $realtime;
   always @(posedge spare_out) spare_out_time = $realtime;
 
+  // Delay line with a tap step of its own
+  logic    wide_move = 1'b0, wide_out, wide_flag;
+  realtime wide_out_time;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(10), .TAP_PS(30.0)) wide_delay (
+    .A(spare_in), .LOADN(1'b1), .MOVE(wide_move), .DIRECTION(1'b0), .Z(wide_out), .CFLAG(wide_flag)
+  );
+
+  always @(posedge wide_out) wide_out_time = $realtime;
+
   // Output register pair
   logic oddr_d0 = 1'b0, oddr_d1 = 1'b0, oddr_q;
   longint oddr_index = 0;
@@ -312,6 +322,20 @@ module ecp5_models_tb;
     spare_in = 1'b1;
     #5000;
     check(spare_out_time == spare_in_time, "delayf_zero_taps");
+    spare_in = 1'b0;
+
+    // Tap step set by instance
+    #1000 spare_in = 1'b1;
+    #5000;
+    check(wide_out_time - spare_in_time == 300.0, "delayf_tap_step_parameter",
+          $sformatf("%0.0f ps for 10 taps of 30 ps", wide_out_time - spare_in_time));
+    spare_in = 1'b0;
+    #1000 wide_move = 1'b1;
+    #1000 wide_move = 1'b0;
+    #1000 spare_in = 1'b1;
+    #5000;
+    check(wide_out_time - spare_in_time == 330.0, "delayf_tap_step_parameter_after_a_step",
+          $sformatf("%0.0f ps for 11 taps of 30 ps", wide_out_time - spare_in_time));
     spare_in = 1'b0;
 
     // Sweep the capture delay across the eye

@@ -35,6 +35,49 @@ module phy_model #(
 
   transport_delay #(.DELAY_PS(RX_SKEW_PS)) clock_line (.a(line_clk), .z(rgmii_rxc));
 
+  // Data delay behind the line clock, set by +phy_data_delay_ps or the
+  // script command data_delay_ps. A data edge then sits RX_SKEW_PS less
+  // the data delay before the next RXC edge, modulo the 4 ns half period,
+  // so any phase can be set with a delay from 0 to 8 ns. A whole number of
+  // half periods only moves the frame to the other IDDR output, which the
+  // receiver accepts.
+  logic       line_rx_ctl = 1'b0;
+  logic [3:0] line_rxd = 4'h0;
+  real        data_delay_ps = 0.0;
+  realtime    data_due [$];
+  logic [4:0] data_level [$];
+  event       data_pushed;
+
+  initial begin
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'h0;
+    if ($value$plusargs("phy_data_delay_ps=%f", data_delay_ps))
+      $display("     phy: receive data %0.1f ps behind the line clock", data_delay_ps);
+  end
+
+  // Queue every data edge, never ahead of one already queued
+  always @(line_rx_ctl or line_rxd) begin
+    realtime at;
+    at = $realtime + data_delay_ps;
+    if (data_due.size() > 0 && at < data_due[data_due.size() - 1]) at = data_due[data_due.size() - 1];
+    data_due.push_back(at);
+    data_level.push_back({line_rx_ctl, line_rxd});
+    -> data_pushed;
+  end
+
+  initial begin
+    logic [4:0] level;
+    forever begin
+      if (data_due.size() == 0) @(data_pushed);
+      while (data_due.size() > 0) begin
+        if (data_due[0] > $realtime) #(data_due[0] - $realtime);
+        level = data_level.pop_front();
+        {rgmii_rx_ctl, rgmii_rxd} = level;
+        void'(data_due.pop_front());
+      end
+    end
+  end
+
   // Frames waiting to be sent, each without preamble and FCS
   typedef byte unsigned frame_t [];
   frame_t send_queue [$];
@@ -56,8 +99,8 @@ module phy_model #(
     frame_t frame, wire_bytes;
     logic [31:0] fcs;
     bit bad;
-    rgmii_rx_ctl = 1'b0;
-    rgmii_rxd = 4'h0;
+    line_rx_ctl = 1'b0;
+    line_rxd = 4'h0;
     forever begin
       @(posedge line_clk);
       if (send_queue.size() > 0) begin
@@ -72,14 +115,14 @@ module phy_model #(
         for (integer i = 0; i < frame.size(); i++) wire_bytes[8 + i] = frame[i];
         for (integer i = 0; i < 4; i++) wire_bytes[8 + frame.size() + i] = fcs[8 * i +: 8];
         for (integer i = 0; i < wire_bytes.size(); i++) begin
-          rgmii_rx_ctl = 1'b1;
-          rgmii_rxd = wire_bytes[i][3:0];
+          line_rx_ctl = 1'b1;
+          line_rxd = wire_bytes[i][3:0];
           @(negedge line_clk);
-          rgmii_rxd = wire_bytes[i][7:4];
+          line_rxd = wire_bytes[i][7:4];
           @(posedge line_clk);
         end
-        rgmii_rx_ctl = 1'b0;
-        rgmii_rxd = 4'h0;
+        line_rx_ctl = 1'b0;
+        line_rxd = 4'h0;
         repeat (12) @(posedge line_clk);
         frames_sent = frames_sent + 1;
         sending = 1'b0;
@@ -434,6 +477,15 @@ module phy_model #(
               $sformatf("bytes %0d up of the reply, expected %s", offset, text));
       end else if (keyword == "wait_mark_clear") begin
         wait (script_mark == "");
+      end else if (keyword == "data_delay_ps") begin
+        // Move the data edge between frames only, so that no edge of a
+        // frame overtakes another
+        integer delay;
+        void'($sscanf(line, "%s %d", keyword, delay));
+        wait (send_queue.size() == 0 && !sending);
+        #(data_delay_ps + 100.0);
+        data_delay_ps = delay;
+        note($sformatf("receive data %0d ps behind the line clock at %0.1f us", delay, $realtime / 1.0e6));
       end else if (keyword == "send" || keyword == "send_bad_fcs") begin
         void'($sscanf(line, "%s %s", keyword, text));
         queue_hex(text, keyword == "send_bad_fcs", 1'b0);

@@ -1,9 +1,16 @@
 // DELAYF simulation model
 `timescale 1ps/1ps
 
+// Tap step in ps, which no database gives. A build can set it for every
+// cell with +define+ECP5_DELAY_TAP_PS=<ps>, or an instance by TAP_PS.
+`ifndef ECP5_DELAY_TAP_PS
+`define ECP5_DELAY_TAP_PS 25.0
+`endif
+
 module DELAYF #(
   parameter DEL_MODE = "USER_DEFINED",
-  parameter integer DEL_VALUE = 0
+  parameter integer DEL_VALUE = 0,
+  parameter real TAP_PS = `ECP5_DELAY_TAP_PS
 ) (
   input  A,
   input  LOADN,
@@ -13,8 +20,15 @@ module DELAYF #(
   output CFLAG
 );
 
-  localparam realtime TAP = 25.0;
+  localparam realtime TAP = TAP_PS;
   localparam integer LOAD_VALUE = DEL_MODE == "USER_DEFINED" ? DEL_VALUE : 0;
+
+  initial begin
+    if (DEL_MODE != "USER_DEFINED")
+      $error("DELAYF %m: DEL_MODE %s is lost in synthesis, give the word as USER_DEFINED", DEL_MODE);
+    if (DEL_VALUE < 0 || DEL_VALUE > 127) $error("DELAYF %m: DEL_VALUE %0d outside 0 to 127", DEL_VALUE);
+    if (TAP_PS <= 0.0) $error("DELAYF %m: tap step %0.1f ps", TAP_PS);
+  end
 
   integer tap = LOAD_VALUE;
   logic   going_down = 1'b0;

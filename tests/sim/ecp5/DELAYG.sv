@@ -1,9 +1,14 @@
 // DELAYG simulation model
 `timescale 1ps/1ps
 
+`ifndef ECP5_DELAY_TAP_PS
+`define ECP5_DELAY_TAP_PS 25.0
+`endif
+
 module DELAYG #(
   parameter DEL_MODE = "USER_DEFINED",
-  parameter integer DEL_VALUE = 0
+  parameter integer DEL_VALUE = 0,
+  parameter real TAP_PS = `ECP5_DELAY_TAP_PS
 ) (
   input  A,
   output Z
@@ -12,7 +17,7 @@ module DELAYG #(
   // Take DEL_VALUE taps in every mode, as the flow does. Synthesis writes
   // DEL_VALUE into the netlist and nextpnr lets it override a fixed mode,
   // so a fixed mode is refused here rather than simulated with its word.
-  localparam realtime DELAY = 25.0 * DEL_VALUE;
+  localparam realtime DELAY = TAP_PS * DEL_VALUE;
 
   initial begin
     if (DEL_MODE != "USER_DEFINED")

@@ -117,7 +117,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Item | Status |
 |---|---|
 | Pin, bank and clock plan | Every port on its pin and I/O standard, checked against the Trellis database (`make test-pins`) |
-| Interface timing budgets | The link, the sample clock and ping sync pairs, the projector drives, SDRAM, RGMII both ways and the PHY reset in `doc/io_timing.rst`, device figures from the speed-8 Trellis database and board or partner figures marked assumed; the tables are printed by `scripts/io_budget.py` and held to the document by `make test-flowcheck`. Every budget closes on its figures. The RGMII receive budget closes for a clock network delay Δ of 0.180 to 1.878 ns with the DELAYG of 39 taps on the five receive inputs, at the assumed 25 ps tap (see known issues) |
+| Interface timing budgets | The link, the sample clock and ping sync pairs, the projector drives, SDRAM, RGMII both ways and the PHY reset in `doc/io_timing.rst`, device figures from the speed-8 Trellis database and board or partner figures marked assumed; the tables are printed by `scripts/io_budget.py` and held to the document by `make test-flowcheck`. Every budget closes on its figures. The RGMII receive budget closes for a clock network delay Δ of 0.180 to 1.878 ns with the DELAYF cells of the five receive inputs at their built-in word of 39 taps, at the assumed 25 ps tap (see known issues) |
 | Bit-exact model | Whole chain, 253 unit tests written from the documents (`make test-modeltest`) |
 | Delay quantum | q = T/64; the 0.5 dB, one-beam, one-bin bar holds for pulses of 8 carrier cycles or longer, worst loss 0.377 dB at 256 beams and 0.435 dB at 280 (`runs/delay_quantum.md`) |
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
@@ -128,7 +128,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
-| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`) |
+| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word (`make test-host`, 238 passed, and four planted faults caught by `make mutate-host`) |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
@@ -299,7 +299,7 @@ specification ("Timing").
 | The beam path misses its out-of-context figure | 136.3 MHz core and 141.7 MHz sdram against 160 and 133 (`make ooc-beam` on commit 0910aea, whose RTL is that of release 2.0, the same figures as on commit dd5d0d6, with the full device's multiplier and stave buffer plan applied out of context; 141.8 MHz core on seed 2 of commit dd5d0d6). The limit is a block RAM read whose output is not registered inside the RAM, placed far from its register: the expander's `vectors_even` read, 4.26 ns in the RAM and 3.08 ns of routing, then the record FIFO (6.79 ns) and the weight RAM (6.29 ns). Turning on the RAMs' output registers would add a cycle of read latency in the expander, which is not done. Before the plan was applied, 124.0 MHz (commit 8ad2077) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The row cost is 10 cycles per ACTIVE since commit 0d05111 (7 before commit 58c3269, 9 until commit 0d05111). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
-| RGMII receive closes over a range of clock network delay only | A DELAYG of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode) now sits on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` (commit 28ad6db). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database, so the window needs the device data sheet or a board measurement; the lower end is 20 ps below the 200 ps of clock pips that nextpnr already counts. `make pnr` fails unless all five inputs carry the word (`scripts/check_rgmii_delay.py`, seen to fail on the routed netlist of commit 0aad5b4) |
+| RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). The top-level cases through the pins with the PHY model's data edge moved against `rgmii_rxc` are not written yet |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
