@@ -1034,6 +1034,15 @@ sweeps of its two pings (1,120 of the budget and 4 to finish), the
 smallest slack 75 cycles over 39,999 samples, sample periods of 1,200 to
 1,201 cycles and no overrun, as the short form had.
 
+The block RAM output registers of the expander's vector and aperture
+reads, the record FIFO and the weight RAMs (``runs/ooc_beam_01``) take the
+place of the fabric registers that followed those reads, so the lookup,
+the chain latency and the sweep keep their cycle counts. The short rate
+cases on that working tree measured the same figures: 1,028 cycles and a
+smallest slack of 171 at 256 beams (``make test-tb-rates-short``), and
+1,124 cycles and 75 at 280 beams (``make test-tb-rates-short-280``), each
+188 passed, 0 failed over 511 samples with no overrun.
+
 Clock tolerances
 ~~~~~~~~~~~~~~~~
 
@@ -1063,8 +1072,10 @@ Prefetch FIFO
 ~~~~~~~~~~~~~
 
 The segment records of a ping are streamed from SDRAM into a 2,048-record
-FIFO (2,048 × 128 bits). The stream reads ahead into the next ping as soon as
-the current ping's records have left SDRAM, so the FIFO is full when focusing
+FIFO, which keeps the 95 bits of each record that the expander reads
+(2,048 × 95 bits) and returns the reserved bits as zero. The stream reads
+ahead into the next ping as soon as the current ping's records have left
+SDRAM, so the FIFO is full when focusing
 begins. The arbiter guarantees client 0 600 words in every 1,000 sdram
 cycles, which is 150 records in every 10 µs sample period (240 MB/s).
 
@@ -1325,7 +1336,12 @@ EHXPLLL            3        4
 Release 1.0 (commit 8ad2077) mapped to 22,952 LUT4, 7,282 CCU2C (37,516
 LUT4 equivalents) and 43,149 flip-flops. The second release's timing
 changes hold more decisions and copies in registers, which adds 4,668
-flip-flops, and the LUT4 count fell by 909.
+flip-flops, and the LUT4 count fell by 909. With the beam path's block RAM
+reads registered in the RAMs (``runs/ooc_beam_01``), ``make synth`` maps
+to 21,999 LUT4, 7,112 CCU2C (36,223 LUT4 equivalents), 47,298 flip-flops
+and 155 DP16KD, 33 of them with the output register. The fabric registers
+that the output registers replace account for most of the 519 flip-flops
+fewer, and the narrower record FIFO for the two block RAMs fewer.
 
 The block RAMs and multipliers are spent as follows.
 
@@ -1339,7 +1355,7 @@ Ping tracker               2       0     Descriptor FIFO, 54 bits wide
 Beam engines               80      112   Per engine two stave buffer copies, two
                                          delay banks and one weight RAM, and
                                          seven multipliers
-Expander and stream        20      0     Record FIFO 13, vector and aperture RAMs
+Expander and stream        18      0     Record FIFO 11, vector and aperture RAMs
                                          6, initial block FIFO 1
 Detector and fan writer    3       3     Bin sums and the fan FIFO
 Volume merger              5       2     Weights, fan headers, accumulator,
@@ -1350,7 +1366,7 @@ Table checker              11      1     Input FIFO, code counters, apertures
 Host port                  8       0     Frame, reply and slot FIFOs, frame memory
 Register file              1       0     Delay and weight copies
 Transmit                   2       0
-Total                      157     131
+Total                      155     131
 =========================  ======  ====  ==========================================
 
 The record FIFO takes 13 blocks rather than 15, because synthesis drops the
@@ -1414,8 +1430,8 @@ Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     136.3 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     141.7 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     151.6 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     159.1 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     178.7 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     167.7 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
@@ -1437,7 +1453,10 @@ These figures come from the units' own targets on a clean clone of commit
 0910aea, whose RTL is that of release 2.0 (commit 64c3232), each run once
 (the down-converter, half-band, ping tracker, snapshot and table checker
 figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
-figure, and the beam path those of commit dd5d0d6). A placement of the
+figure). The beam path's two rows come from ``make ooc-beam`` on the
+working tree that registers its block RAM reads in the RAMs, run once
+(``runs/ooc_beam_01``). On release 2.0's RTL it gave 136.3 MHz core and
+141.7 MHz sdram, as on commit dd5d0d6. A placement of the
 same netlist can move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
 read-side hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
@@ -1449,20 +1468,43 @@ the sites of the full device's multiplier plan before placement, as
 ``make pnr`` does, and its report fails unless the plan ran. Without the
 plan, on commit 8ad2077, the worst path was an engine multiplier output
 placed 49 columns from its register (124.0 MHz, 7.49 ns of routing). With
-the plan the beam path reaches 136.3 MHz and still misses its figure. The
-worst path now starts at a block RAM of the delay expander
-(``expander.vectors_even``) whose output is not registered inside the RAM
-(``REGMODE_B`` is ``NOREG``), so its clock-to-output delay alone takes
-4.26 ns of the 6.25 ns period. The placer put that RAM 34 columns from its
-output register, which added 3.08 ns of routing (7.34 ns in all). The next
-endpoints are block RAM reads into a register too (the record FIFO at
-6.79 ns, an engine's weight RAM at 6.29 ns), so the figure is set by the
-RAM's clock-to-output delay and the distance that the placer leaves to the
-register. The same run with ``--seed 2`` reaches 141.8 MHz, its worst path
-a read of the init FIFO's block RAM (4.10 ns) placed 33 columns from its
-register (2.95 ns of routing). The RAM's own output register would remove
-most of the 4.26 ns at the cost of one cycle of read latency, which is a
-change to the RTL.
+the plan, on release 2.0's RTL, the beam path reached 136.3 MHz. Its worst
+paths were block RAM reads whose output was not registered inside the RAM
+(``REGMODE_B`` ``NOREG``, 4.26 ns of clock-to-output delay in the 6.25 ns
+period), each placed far from the fabric register after it: the
+expander's ``vectors_even`` (3.08 ns of routing, 7.34 ns in all), the
+record FIFO (6.79 ns) and an engine's weight RAM (6.29 ns).
+
+These reads now take the DP16KD output register (``registered_ram``),
+whose clock-to-output delay is 0.72 ns. The output register takes the
+place of the fabric register that followed each read, so no read gains a
+cycle and the beam schedule is unchanged. The expander's two aperture RAMs,
+which read the same way, take it too. The record FIFO stores only the 95
+bits of a record that the expander reads, in 11 block RAMs instead of 13.
+With its output register in the RAMs, the record FIFO's read address
+became the worst path (132.4 MHz): the pop, formed from the expander's
+ready, passed through a multiplexer to address pins spread over 36
+columns. The FIFO therefore addresses its RAMs from the read pointer
+register alone and takes no pop in the cycle after one. It passes at most
+one record in two cycles, and the expander takes one at most every third
+cycle, so the record stream keeps its rate.
+
+The beam path then reaches 151.6 MHz core and 159.1 MHz sdram, and still
+misses its core figure. The worst core paths are now:
+
+=====================================================  =======  =========================
+Endpoint                                               Arrival  Start
+=====================================================  =======  =========================
+Stave buffer read of engine 8 into ``pair_low_s5``     6.60 ns  ``buffer_low`` block RAM,
+                                                                4.10 ns, 2.50 ns routing
+Init FIFO read into its output register                6.49 ns  ``init_fifo`` block RAM
+Stream control ``assumed_pending``                     6.35 ns  slot state decode
+=====================================================  =======  =========================
+
+The stave buffers are read the same way, but their cells are named in the
+multiplier plan, which binds them under their interpolators, so they are
+left as they are. ``RAM_OUTPUT`` on the init FIFO would halve the rate of
+its port, which has not been judged against the initial block load.
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over
@@ -1808,9 +1850,11 @@ Core misses on one seed of four         Release 2.0 runs (RTL of commit 64c3232)
                                         3 and 4 meet every clock, seed 1 misses
                                         core at 117.0 MHz on the command
                                         processor's reply header words
-Beam path below its figure out of       136.3 MHz core against 160 (commit
-context                                 0910aea): a block RAM read of the delay
-                                        expander, not registered in the RAM
+Beam path below its figure out of       151.6 MHz core against 160 with the
+context                                 reads of the expander, record FIFO and
+                                        weight RAMs registered in the RAMs: a
+                                        stave buffer read, which the
+                                        multiplier plan names
 Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
 plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the

@@ -133,11 +133,11 @@ controller and arbiter are described in ``sdram.rst`` and the host port in
 Common cells
 ~~~~~~~~~~~~
 
-Every clock crossing uses one of the cells in ``rtl/common``. Two of them
+Every clock crossing uses one of the cells in ``rtl/common``. Three of them
 have rules that a user must know.
 
-``async_fifo`` has three build parameters, ``FAST_FLAGS``, ``OUTPUT_REG``
-and ``INPUT_REG``, all off by default. With both off the FIFO behaves cycle
+``async_fifo`` has four build parameters, ``FAST_FLAGS``, ``OUTPUT_REG``,
+``INPUT_REG`` and ``RAM_OUTPUT``, all off by default. With both off the FIFO behaves cycle
 for cycle as it always has. ``FAST_FLAGS`` registers the full and empty
 flags and the decoded far pointers, so the flags see the far side one cycle
 later. ``OUTPUT_REG`` places a register after the block RAM read and counts
@@ -148,7 +148,26 @@ parameters. ``INPUT_REG`` writes the block RAM from registers one cycle
 after the push and shows the read side the write pointer one cycle later
 too, so a word reaches the reader one write cycle later. The snapshot's
 capture FIFO sets it, because the logic that forms its words can be placed
-far from the block RAM.
+far from the block RAM. ``RAM_OUTPUT`` needs ``OUTPUT_REG`` and moves that
+register into the block RAMs (``registered_ram``). Their read address then
+comes from the read pointer register alone, so the RAMs show a new head one
+cycle after each pop, and the port passes at most one word in two read
+cycles. Only the record FIFO of the beam path sets it, and the expander
+takes a record at most every third cycle.
+
+``registered_ram`` is a block RAM with one write port, one read port and
+the DP16KD output register (``REGMODE`` ``OUTREG``), so a read address
+shows its word on ``read_data`` two read clocks later. ``read_enable``
+loads the word and ``output_enable`` the output register. Synthesis
+instantiates the DP16KD cells directly, because Yosys maps every inferred
+block RAM without the output register. The clock-to-output delay of the
+RAM then falls from 4.26 ns to 0.72 ns on speed grade 8. Memories of up to
+512 words wider than 18 bits use the 36-bit mode, and there both clocks
+must be the same net. A read of a word in the cycle it is written returns
+the old word in simulation and is undefined in the device, so the users
+keep reads and writes of one word apart, as they did with the inferred
+RAMs. The beam expander's vector and aperture RAMs, the record FIFO and
+every engine's weight RAM use it.
 
 ``sdram_reader`` forms the requests of a client that only reads. A run
 starts with its first word address and word count and is requested in
@@ -343,6 +362,8 @@ Table stream control (beam path to its SDRAM reader, crossing core to sdram)
    the initial codes (``32·B`` words from 0x2400). ``STREAM`` ignores its
    slot bits and streams the records of the slot last loaded into the
    2,048-record FIFO (``record_valid``, ``record[127:0]``, ``record_ready``).
+   The FIFO keeps only the 95 bits that the expander reads, and the
+   reserved bits leave it as zero.
    The reader takes ``B`` (256 unless the header says 280) and ``R``
    (capped at 61,440) from the header words that it reads. It answers
    ``STREAM`` with ``stream_done`` after the last record word has returned

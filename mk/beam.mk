@@ -2,7 +2,7 @@
 
 BEAM_BUILD   := $(BUILD)/beam
 BEAM_COMMON  := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-                rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv
+                rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/registered_ram.sv rtl/common/async_fifo.sv
 BEAM_SOURCES := rtl/beam/beam_pkg.sv rtl/beam/beam_multiply.sv rtl/beam/beam_engine.sv rtl/beam/beam_chain.sv \
                 rtl/beam/beam_expander.sv rtl/beam/beam_stream_control.sv \
                 rtl/beam/table_reader.sv rtl/beam/beam_path.sv
@@ -43,13 +43,14 @@ test-beam: $(BEAM_BUILD)/sim/tb_beam_path $(BEAM_BUILD)/slots/tb_slot_states $(B
 	  --cases $(BEAM_BUILD)/cases $(BEAM_CASES)
 
 # Synthesis and out-of-context timing; the multiplier primitive is taken
-# from the blackbox cells installed with Yosys
+# from the blackbox cells installed with Yosys, and the block RAM, which
+# they leave out, from the project's own declaration
 BEAM_ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-$(BEAM_BUILD)/synth/beam_path.json: $(BEAM_RTL)
+$(BEAM_BUILD)/synth/beam_path.json: $(BEAM_RTL) scripts/ecp5_ram_cells.v
 	mkdir -p $(BEAM_BUILD)/synth
 	yosys -q -l $(BEAM_BUILD)/synth/yosys.log \
-	  -p "read_slang -D SYNTHESIS -v $(BEAM_ECP5_CELLS) $(BEAM_RTL) --top beam_path" \
+	  -p "read_slang -D SYNTHESIS -v $(BEAM_ECP5_CELLS) -v scripts/ecp5_ram_cells.v $(BEAM_RTL) --top beam_path" \
 	  -p "synth_ecp5 -nowidelut -top beam_path -json $@" \
 	  -p "tee -o $(BEAM_BUILD)/synth/stat.txt stat"
 

@@ -6,7 +6,7 @@ GATE_SNAPSHOT := $(GATE_NETLIST_DIR)/source
 GATE_PACKAGES := rtl/generated/filter_coeffs.svh $(sort $(wildcard rtl/*/*_pkg.sv))
 GATE_RTL := $(GATE_PACKAGES) $(filter-out $(GATE_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 GATE_YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5
-GATE_LIBRARY := -v $(GATE_YOSYS_CELLS)/cells_bb.v -v scripts/ecp5_io_cells.v
+GATE_LIBRARY := -v $(GATE_YOSYS_CELLS)/cells_bb.v -v scripts/ecp5_io_cells.v -v scripts/ecp5_ram_cells.v
 
 .PHONY: gate-netlist gate-build gate-reference-build gate-fault-build test-gate test-gate-fault \
 	test-gate-primitives
@@ -89,10 +89,11 @@ test-gate-fault:
 # Block RAM and multiplier models against the RTL that Yosys maps onto them
 GATE_PROBE_DIR := $(GATE_DIR)/primitives
 
-$(GATE_PROBE_DIR)/primitive_probe.v: tests/gate/primitive_probe.sv rtl/ddc/ddc_multiply.sv
+$(GATE_PROBE_DIR)/primitive_probe.v: tests/gate/primitive_probe.sv rtl/ddc/ddc_multiply.sv rtl/common/registered_ram.sv \
+		scripts/ecp5_ram_cells.v
 	mkdir -p $(GATE_PROBE_DIR)
 	yosys -q -l $(GATE_PROBE_DIR)/synth.log -p "read_slang --empty-blackboxes $(GATE_LIBRARY) \
-	  rtl/ddc/ddc_multiply.sv tests/gate/primitive_probe.sv --top primitive_probe; \
+	  rtl/ddc/ddc_multiply.sv rtl/common/registered_ram.sv tests/gate/primitive_probe.sv --top primitive_probe; \
 	  synth_ecp5 -top primitive_probe -nowidelut; \
 	  rename primitive_probe primitive_probe_netlist; \
 	  tee -q -o $(GATE_PROBE_DIR)/utilization.txt stat; \
@@ -103,7 +104,7 @@ $(GATE_PROBE_DIR)/tb_primitives: $(GATE_PROBE_DIR)/primitive_probe.v $(GATE_PRIM
 	$(GATE_VERILATOR) --top-module tb_primitives -Mdir $(GATE_PROBE_DIR)/obj -o ../tb_primitives \
 		$(GATE_CELLS) tests/gate/DP16KD.sv tests/gate/MULT18X18D.sv tests/gate/TRELLIS_IO.sv \
 		$(GATE_PROBE_DIR)/primitive_probe.v tests/tb/check_pkg.sv rtl/ddc/ddc_multiply.sv \
-		tests/gate/primitive_probe.sv tests/gate/tb_primitives.sv \
+		rtl/common/registered_ram.sv tests/gate/primitive_probe.sv tests/gate/tb_primitives.sv \
 		> $(GATE_PROBE_DIR)/build.log 2>&1 || (tail -30 $(GATE_PROBE_DIR)/build.log; false)
 
 test-gate-primitives: $(GATE_PROBE_DIR)/tb_primitives

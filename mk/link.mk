@@ -58,18 +58,21 @@ mutants-link:
 	$(PYTHON) tests/link/mutants.py --work $(LINK_BUILD)/mutants
 
 # Crossing cells alone, the FIFO as every unit uses it and as the link uses it
-COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
+COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/registered_ram.sv \
+              rtl/common/async_fifo.sv
 COMMON_TB  := $(LINK_BUILD)/tb_common_0_0_0/Vtb_common $(LINK_BUILD)/tb_common_1_0_0/Vtb_common \
-              $(LINK_BUILD)/tb_common_1_1_0/Vtb_common $(LINK_BUILD)/tb_common_1_1_1/Vtb_common
+              $(LINK_BUILD)/tb_common_1_1_0/Vtb_common $(LINK_BUILD)/tb_common_1_1_1/Vtb_common \
+              $(LINK_BUILD)/tb_common_1_1_0_1/Vtb_common
 
 .PHONY: test-common
 
-# The three numbers in the folder name set FAST_FLAGS, OUTPUT_REG and INPUT_REG
+# The numbers in the folder name set FAST_FLAGS, OUTPUT_REG, INPUT_REG and,
+# where there is a fourth, RAM_OUTPUT (the record FIFO of the beam path)
 $(LINK_BUILD)/tb_common_%/Vtb_common: $(COMMON_RTL) tests/link/tb_common.sv
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
 	  -GFAST_FLAGS=$(word 1,$(subst _, ,$*)) -GOUTPUT_REG=$(word 2,$(subst _, ,$*)) \
-	  -GINPUT_REG=$(word 3,$(subst _, ,$*)) \
+	  -GINPUT_REG=$(word 3,$(subst _, ,$*)) -GRAM_OUTPUT=$(or $(word 4,$(subst _, ,$*)),0) \
 	  --Mdir $(@D) --top-module tb_common $(COMMON_RTL) tests/link/tb_common.sv \
 	  >$(@D).build.log 2>&1 || (tail -30 $(@D).build.log; false)
 

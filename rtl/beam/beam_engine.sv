@@ -375,12 +375,11 @@ module beam_engine
 
   // Weight banks, read so that the weight meets the rotated sample. The
   // loader writes only the spare bank, so a read in use never meets a write
-  // of its word and the read during a write is left undefined, which keeps
-  // the bypass multiplexer off the block RAM output. The read lands in a
-  // register that feeds only a second one, as the stave buffer reads do
-  (* ram_style = "block", no_rw_check *) logic [15:0] weights [0:511];
+  // of its word. The read passes the block RAM's own output register
+  // (weight_s16) and then one fabric register, because the RAM can be
+  // placed far from the multipliers.
   logic [8:0]  weight_address_s14 [4:14];
-  logic [15:0] weight_s15, weight_s16, weight_s17;
+  logic [15:0] weight_s16, weight_s17;
 
   always_ff @(posedge clk) begin
     weight_address_s14[4] <= weight_address_s3;
@@ -388,15 +387,19 @@ module beam_engine
       weight_address_s14[stage] <= weight_address_s14[stage - 1];
   end
 
-  always_ff @(posedge clk) begin
-    if (load_weight) weights[{load_q.bank, load_q.address[7:0]}] <= load_q.data;
-  end
+  registered_ram #(.WIDTH(16), .DEPTH_LOG2(9)) weights (
+    .write_clk     (clk),
+    .write_enable  (load_weight),
+    .write_address ({load_q.bank, load_q.address[7:0]}),
+    .write_data    (load_q.data),
+    .read_clk      (clk),
+    .read_enable   (1'b1),
+    .read_address  (weight_address_s14[14]),
+    .output_enable (1'b1),
+    .read_data     (weight_s16)
+  );
 
-  always_ff @(posedge clk) begin
-    weight_s15 <= weights[weight_address_s14[14]];
-    weight_s16 <= weight_s15;
-    weight_s17 <= weight_s16;
-  end
+  always_ff @(posedge clk) weight_s17 <= weight_s16;
 
   // Scale by the aperture weight, t = (r W + 2^15) >> 16
   logic signed [35:0] weighted_i_s19, weighted_q_s19;

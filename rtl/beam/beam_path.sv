@@ -318,17 +318,32 @@ module beam_path
     .rd_level (init_read_level)
   );
 
-  async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(11), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) record_fifo (
+  // Keep only the fields that the expander reads (increments, aperture,
+  // beam and boundary), 95 bits in 11 block RAMs in place of 15. The
+  // reserved bits are zero in every table and come back as zero.
+  localparam int STORED_BITS = STAVES + APERTURE_BITS + 9 + 16;
+
+  logic [STORED_BITS-1:0] stored_write, stored_read;
+
+  assign stored_write = {record_write[127:112], record_write[104:96],
+                         record_write[64 +: APERTURE_BITS], record_write[STAVES-1:0]};
+  assign record       = {stored_read[STORED_BITS-1 -: 16], 7'd0, stored_read[STAVES + APERTURE_BITS +: 9],
+                         26'd0, stored_read[STAVES +: APERTURE_BITS], stored_read[STAVES-1:0]};
+
+  // Show the records from the block RAMs' own output registers, because
+  // the RAMs of a FIFO this deep spread along a row far from the expander
+  async_fifo #(.WIDTH(STORED_BITS), .DEPTH_LOG2(11), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1),
+               .RAM_OUTPUT(1'b1)) record_fifo (
     .wr_clk   (sdram_clk),
     .wr_reset (sdram_reset),
     .wr_valid (record_write_valid),
-    .wr_data  (record_write),
+    .wr_data  (stored_write),
     .wr_ready (record_write_ready),
     .wr_level (record_write_level),
     .rd_clk   (core_clk),
     .rd_reset (record_fifo_reset),
     .rd_valid (record_valid),
-    .rd_data  (record),
+    .rd_data  (stored_read),
     .rd_ready (record_ready),
     .rd_level (record_read_level)
   );

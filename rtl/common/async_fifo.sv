@@ -4,7 +4,8 @@ module async_fifo #(
   parameter int DEPTH_LOG2 = 9,
   parameter bit FAST_FLAGS = 1'b0,
   parameter bit OUTPUT_REG = 1'b0,
-  parameter bit INPUT_REG  = 1'b0
+  parameter bit INPUT_REG  = 1'b0,
+  parameter bit RAM_OUTPUT = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_reset,
@@ -42,18 +43,13 @@ module async_fifo #(
     return b;
   endfunction
 
-  // Skip the read-during-write bypass. A slot is never shown to the reader
-  // while it is being written, and where both clocks are one net Yosys would
-  // otherwise put a LUT after the block RAM read.
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [0:(1<<DEPTH_LOG2)-1];
-
   logic [P-1:0]          wr_binary, wr_binary_step, wr_gray, wr_gray_step, wr_gray_at_rd, wr_binary_at_rd;
   logic [P-1:0]          rd_binary, rd_binary_step, rd_gray, rd_gray_step, rd_gray_at_wr, rd_binary_at_wr;
   logic [P-1:0]          full_gray;
   logic [DEPTH_LOG2-1:0] rd_address;
   logic                  full, empty;
   logic                  push, pop;
-  logic                  head_valid, head_ready;
+  logic                  head_valid, head_ready, head_settled;
   logic [WIDTH-1:0]      head_data;
   logic [P-1:0]          head_level;
 
@@ -92,10 +88,6 @@ module async_fifo #(
     assign wr_gray_shown = wr_gray;
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write_enable) memory[write_address] <= write_data;
-  end
-
   always_ff @(posedge wr_clk or posedge wr_hold) begin
     if (wr_hold) begin
       wr_binary <= '0;
@@ -118,7 +110,7 @@ module async_fifo #(
   // The read-side hold resets empty with the pointers, so empty alone
   // keeps the head hidden while it is held
   assign head_valid     = !empty;
-  assign pop            = head_valid && head_ready;
+  assign pop            = head_valid && head_ready && head_settled;
   assign head_level     = wr_binary_at_rd - rd_binary;
   assign rd_binary_step = rd_binary + 1'b1;
   assign rd_gray_step   = to_gray(rd_binary_step);
@@ -135,9 +127,50 @@ module async_fifo #(
   end
 
   // Re-read the head every cycle, so a word written just before the
-  // pointer arrives is seen by the time the FIFO shows it
-  always_ff @(posedge rd_clk) begin
-    head_data <= memory[rd_address];
+  // pointer arrives is seen by the time the FIFO shows it. With RAM_OUTPUT
+  // the port's output register below is the block RAM's own, loaded when
+  // the head is taken, and head_data is that register.
+  if (RAM_OUTPUT) begin : g_ram_output
+    if (!OUTPUT_REG) begin : g_check
+      $error("async_fifo: RAM_OUTPUT needs OUTPUT_REG");
+    end
+
+    // Address the block RAMs from the read pointer register alone, because
+    // their address pins spread along a row of block RAMs and a pop decided
+    // in the same cycle cannot reach them in time. The RAM then shows the
+    // new head a cycle after each pop, so no pop is taken in that cycle,
+    // which holds the port to one word in two cycles.
+    always_ff @(posedge rd_clk or posedge rd_hold) begin
+      if (rd_hold) head_settled <= 1'b0;
+      else         head_settled <= !pop;
+    end
+
+    registered_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) memory (
+      .write_clk     (wr_clk),
+      .write_enable  (write_enable),
+      .write_address (write_address),
+      .write_data    (write_data),
+      .read_clk      (rd_clk),
+      .read_enable   (1'b1),
+      .read_address  (rd_binary[DEPTH_LOG2-1:0]),
+      .output_enable (pop),
+      .read_data     (head_data)
+    );
+  end else begin : g_fabric_output
+    // Skip the read-during-write bypass. A slot is never shown to the reader
+    // while it is being written, and where both clocks are one net Yosys would
+    // otherwise put a LUT after the block RAM read.
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [0:(1<<DEPTH_LOG2)-1];
+
+    always_ff @(posedge wr_clk) begin
+      if (write_enable) memory[write_address] <= write_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      head_data <= memory[rd_address];
+    end
+
+    assign head_settled = 1'b1;
   end
 
   // Register full, empty and each decoded far pointer from the same crossed
@@ -162,7 +195,7 @@ module async_fifo #(
         empty           <= 1'b1;
         wr_binary_at_rd <= '0;
       end else begin
-        empty           <= head_ready && !empty ? rd_gray_step == wr_gray_at_rd : rd_gray == wr_gray_at_rd;
+        empty           <= pop ? rd_gray_step == wr_gray_at_rd : rd_gray == wr_gray_at_rd;
         wr_binary_at_rd <= from_gray(wr_gray_at_rd);
       end
     end
@@ -185,11 +218,15 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or posedge rd_hold) begin
       if (rd_hold)         out_valid <= 1'b0;
-      else if (head_ready) out_valid <= head_valid;
+      else if (head_ready) out_valid <= head_valid && head_settled;
     end
 
-    always_ff @(posedge rd_clk) begin
-      if (head_ready && head_valid) out_data <= head_data;
+    if (RAM_OUTPUT) begin : g_held
+      assign out_data = head_data;
+    end else begin : g_held
+      always_ff @(posedge rd_clk) begin
+        if (pop) out_data <= head_data;
+      end
     end
 
     assign rd_valid = out_valid;

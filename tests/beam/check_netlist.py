@@ -63,6 +63,18 @@ ENGINE_OPERAND_COPIES = ["gauss_b1_s12", "gauss_b2_s12", "gauss_b3_s12"]
 # Block RAMs whose inputs must come straight from flip-flops
 FED_RAMS = "expander."
 
+# Reads that take the block RAM's output register, with the number of
+# DP16KD cells of each: both vector buffers and aperture banks, the record
+# FIFO and the weight RAM of every engine
+REGISTERED_READS = {
+    "expander.vectors_even.": 2,
+    "expander.vectors_odd.": 2,
+    "expander.apertures_bank0.": 1,
+    "expander.apertures_bank1.": 1,
+    "record_fifo.": 11,
+}
+REGISTERED_READS.update({f"chain.engines[{engine}].unit.weights.": 1 for engine in range(ENGINES)})
+
 
 def copy_bits(module, drivers, net):
     """Flip-flops behind the bits of one net, or None when the net is gone."""
@@ -179,8 +191,17 @@ def check_plain_copies(tally, module, drivers, engine, nets):
                 f"({held} flip-flops, {len(offenders)} loaded through logic)")
 
 
+def read_registered(cell):
+    """The block RAM's read port ends at its own output register."""
+    parameters = cell["parameters"]
+    width = str(parameters.get("DATA_WIDTH_B", "18"))
+    wide = int(width, 2 if set(width) <= {"0", "1"} else 10) == 36
+    ports = ["REGMODE_A", "REGMODE_B"] if wide else ["REGMODE_B"]
+    return all(parameters.get(port) == "OUTREG" for port in ports)
+
+
 def check_block_rams(tally, module, drivers):
-    """Every block RAM output bit drives flip-flops and nothing else."""
+    """Every block RAM output bit drives flip-flops and nothing else, unless it is registered in the RAM."""
     loads = {}
     for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
@@ -189,8 +210,9 @@ def check_block_rams(tally, module, drivers):
             for bit in bits:
                 if isinstance(bit, int):
                     loads.setdefault(bit, []).append((name, cell["type"]))
-    rams = [name for name, cell in module["cells"].items() if cell["type"] == "DP16KD"]
-    tally.check(len(rams) > 0, f"block RAMs found in the netlist ({len(rams)})")
+    rams = [name for name, cell in module["cells"].items()
+            if cell["type"] == "DP16KD" and not read_registered(cell)]
+    tally.check(len(rams) > 0, f"block RAMs without an output register found in the netlist ({len(rams)})")
     offenders = {}
     for name in rams:
         cell = module["cells"][name]
@@ -204,6 +226,17 @@ def check_block_rams(tally, module, drivers):
     for name in sorted(offenders)[:5]:
         print(f"  {name} drives {sorted(offenders[name])[0]}", flush=True)
     tally.check(not offenders, f"every block RAM output ends at a flip-flop ({len(offenders)} RAMs drive logic)")
+
+
+def check_registered_reads(tally, module):
+    """Each listed read is mapped to DP16KD cells whose read port has REGMODE OUTREG."""
+    for prefix, count in REGISTERED_READS.items():
+        cells = [cell for name, cell in module["cells"].items() if name.startswith(prefix)]
+        rams = [cell for cell in cells if cell["type"] == "DP16KD"]
+        registered = [cell for cell in rams if read_registered(cell)]
+        tally.check(len(rams) == count and len(registered) == count,
+                    f"{prefix.rstrip('.')} read through the output register of {count} block RAMs "
+                    f"({len(registered)} of {len(rams)} registered)")
 
 
 def check_ram_inputs(tally, module, prefix):
@@ -276,6 +309,7 @@ def main():
         nets = [f"chain.engines[{engine}].unit.{name}" for name in ENGINE_OPERAND_COPIES]
         check_plain_copies(tally, module, drivers, engine, nets)
     check_block_rams(tally, module, drivers)
+    check_registered_reads(tally, module)
     check_ram_inputs(tally, module, FED_RAMS)
 
     print(f"{tally.passed} passed, {tally.failed} failed")

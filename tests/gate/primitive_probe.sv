@@ -19,7 +19,10 @@ module primitive_probe (
   output logic signed [35:0] signed_product,
   output logic [31:0]        unsigned_product,
   output logic signed [35:0] mixed_product,
-  output logic signed [35:0] registered_product
+  output logic signed [35:0] registered_product,
+  output logic [70:0]        registered_wide_out,
+  output logic [15:0]        registered_half_out,
+  output logic [94:0]        registered_nine_out
 );
 
   // 512 x 36, simple dual port with byte enables
@@ -92,5 +95,23 @@ module primitive_probe (
 
   // Multiplier with its own input and output registers
   ddc_multiply registered (.clk(clk), .a(a), .b(b), .product(registered_product));
+
+  // Block RAMs read through their output registers in the 36-bit, 18-bit
+  // and 9-bit modes, with both read enables driven
+  registered_ram #(.WIDTH(71), .DEPTH_LOG2(9)) registered_wide (
+    .write_clk(clk), .write_enable(write), .write_address(write_address[8:0]), .write_data({data[34:0], data}),
+    .read_clk(clk), .read_enable(byte_enable[1]), .read_address(read_address[8:0]),
+    .output_enable(byte_enable[0]), .read_data(registered_wide_out));
+
+  registered_ram #(.WIDTH(16), .DEPTH_LOG2(9)) registered_half (
+    .write_clk(clk), .write_enable(write), .write_address(write_address[8:0]), .write_data(data[15:0]),
+    .read_clk(clk), .read_enable(byte_enable[1]), .read_address(read_address[8:0]),
+    .output_enable(byte_enable[0]), .read_data(registered_half_out));
+
+  registered_ram #(.WIDTH(95), .DEPTH_LOG2(11)) registered_nine (
+    .write_clk(clk), .write_enable(write), .write_address(write_address[10:0]),
+    .write_data({data[22:0], data, data}),
+    .read_clk(clk), .read_enable(byte_enable[1]), .read_address(read_address[10:0]),
+    .output_enable(byte_enable[0]), .read_data(registered_nine_out));
 
 endmodule

@@ -30,6 +30,9 @@ module tb_primitives;
     logic [31:0] unsigned_product;
     logic [35:0] mixed_product;
     logic [35:0] registered_product;
+    logic [70:0] registered_wide;
+    logic [15:0] registered_half;
+    logic [94:0] registered_nine;
   } outputs_t;
 
   outputs_t rtl, gate;
@@ -39,7 +42,8 @@ module tb_primitives;
     .wide_out(rtl.wide), .half_out(rtl.half), .first_out(rtl.first), .nine_out(rtl.nine),
     .four_out(rtl.four), .one_out(rtl.one), .rom_out(rtl.rom), .lut_out(rtl.lut), .signed_product(rtl.signed_product),
     .unsigned_product(rtl.unsigned_product), .mixed_product(rtl.mixed_product),
-    .registered_product(rtl.registered_product)
+    .registered_product(rtl.registered_product), .registered_wide_out(rtl.registered_wide),
+    .registered_half_out(rtl.registered_half), .registered_nine_out(rtl.registered_nine)
   );
 
   primitive_probe_netlist netlist (
@@ -47,34 +51,40 @@ module tb_primitives;
     .wide_out(gate.wide), .half_out(gate.half), .first_out(gate.first), .nine_out(gate.nine),
     .four_out(gate.four), .one_out(gate.one), .rom_out(gate.rom), .lut_out(gate.lut), .signed_product(gate.signed_product),
     .unsigned_product(gate.unsigned_product), .mixed_product(gate.mixed_product),
-    .registered_product(gate.registered_product)
+    .registered_product(gate.registered_product), .registered_wide_out(gate.registered_wide),
+    .registered_half_out(gate.registered_half), .registered_nine_out(gate.registered_nine)
   );
 
   always #5000 clk = ~clk;
 
   // Count differing cycles per output once every address has been written
-  integer mismatches [12];
-  string  first_mismatch [12];
+  localparam integer OUTPUTS = 15;
+
+  integer mismatches [OUTPUTS];
+  string  first_mismatch [OUTPUTS];
   integer compared = 0;
 
   task automatic compare_outputs();
-    logic [11:0] differs;
+    logic [OUTPUTS-1:0] differs;
     differs = {rtl.wide != gate.wide, rtl.half != gate.half, rtl.first != gate.first,
                rtl.nine != gate.nine, rtl.four != gate.four, rtl.one != gate.one, rtl.rom != gate.rom, rtl.lut != gate.lut,
                rtl.signed_product != gate.signed_product, rtl.unsigned_product != gate.unsigned_product,
-               rtl.mixed_product != gate.mixed_product, rtl.registered_product != gate.registered_product};
-    for (integer index = 0; index < 12; index++) begin
-      if (differs[11 - index] && mismatches[index] == 0)
+               rtl.mixed_product != gate.mixed_product, rtl.registered_product != gate.registered_product,
+               rtl.registered_wide != gate.registered_wide, rtl.registered_half != gate.registered_half,
+               rtl.registered_nine != gate.registered_nine};
+    for (integer index = 0; index < OUTPUTS; index++) begin
+      if (differs[OUTPUTS - 1 - index] && mismatches[index] == 0)
         first_mismatch[index] = $sformatf(", first at cycle %0d: %h against %h", compared, gate, rtl);
-      if (differs[11 - index]) mismatches[index]++;
+      if (differs[OUTPUTS - 1 - index]) mismatches[index]++;
     end
     compared++;
   endtask
 
   initial begin
-    string names [12] = '{"wide_36_byte_enables", "single_port_write_through", "single_port_read_first",
-                          "width_9", "width_4", "width_1", "rom_initial_values", "lut_ram", "signed_multiply",
-                          "unsigned_multiply", "mixed_sign_multiply", "registered_multiply"};
+    string names [OUTPUTS] = '{"wide_36_byte_enables", "single_port_write_through", "single_port_read_first",
+                               "width_9", "width_4", "width_1", "rom_initial_values", "lut_ram", "signed_multiply",
+                               "unsigned_multiply", "mixed_sign_multiply", "registered_multiply",
+                               "output_register_width_36", "output_register_width_18", "output_register_width_9"};
     foreach (mismatches[index]) mismatches[index] = 0;
     $display("Block RAM and multiplier models");
 
@@ -90,7 +100,7 @@ module tb_primitives;
       a = 18'($urandom);
       b = 18'($urandom);
     end
-    for (integer index = 0; index < 12; index++)
+    for (integer index = 0; index < OUTPUTS; index++)
       check(mismatches[index] == 0, names[index], $sformatf("%0d of %0d cycles differ%s", mismatches[index], compared, first_mismatch[index]));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

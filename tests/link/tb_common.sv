@@ -4,7 +4,8 @@
 module tb_common #(
   parameter bit FAST_FLAGS = 1'b0,
   parameter bit OUTPUT_REG = 1'b0,
-  parameter bit INPUT_REG  = 1'b0
+  parameter bit INPUT_REG  = 1'b0,
+  parameter bit RAM_OUTPUT = 1'b0
 );
 
   localparam int DEPTH_LOG2 = 4;
@@ -61,7 +62,7 @@ module tb_common #(
   logic [DEPTH_LOG2:0] rd_level;
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .FAST_FLAGS(FAST_FLAGS), .OUTPUT_REG(OUTPUT_REG),
-               .INPUT_REG(INPUT_REG)) fifo (
+               .INPUT_REG(INPUT_REG), .RAM_OUTPUT(RAM_OUTPUT)) fifo (
     .wr_clk(fast_clk), .wr_reset, .wr_valid, .wr_data, .wr_ready, .wr_level,
     .rd_clk(slow_clk), .rd_reset, .rd_valid, .rd_data, .rd_ready, .rd_level
   );
@@ -213,8 +214,8 @@ module tb_common #(
     check(arrived == count_then + 5, "5 pulses after the resets give 5 destination pulses");
 
     // FIFO traffic with a slow reader, so it fills
-    $display("tb_common: asynchronous FIFO, fast flags %0d, output register %0d, input register %0d",
-             FAST_FLAGS, OUTPUT_REG, INPUT_REG);
+    $display("tb_common: asynchronous FIFO, fast flags %0d, output register %0d, input register %0d, in the RAM %0d",
+             FAST_FLAGS, OUTPUT_REG, INPUT_REG, RAM_OUTPUT);
     write_chance = 90;
     read_chance  = 30;
     run_traffic(1500);
