@@ -10,29 +10,38 @@ ROOT = Path(__file__).resolve().parent.parent
 MODELS = ROOT / "model" / "murphi"
 LIMIT_S = 300
 
-# Model, constant edit (or none), text the verifier must print
+HOLD = ("HOLD_PINGING: false", "HOLD_PINGING: true")
+
+# Model, constant edits, text the verifier must print
 RUNS = [
-    ("host_protocol", None, "No error found"),
-    ("host_protocol", ("CHECK_NONCE: true", "CHECK_NONCE: false"), "host took a session of another host"),
-    ("host_protocol", ("NEXT_ONLY: true", "NEXT_ONLY: false"), "command ran twice"),
-    ("slot_pipeline", None, "No error found"),
-    ("slot_pipeline", ("DRAIN_BEFORE_CHECK: true", "DRAIN_BEFORE_CHECK: false"),
+    ("host_protocol", [], "No error found"),
+    ("host_protocol", [("CHECK_NONCE: true", "CHECK_NONCE: false")], "host took a session of another host"),
+    ("host_protocol", [("NEXT_ONLY: true", "NEXT_ONLY: false")], "command ran twice"),
+    ("slot_pipeline", [], "No error found"),
+    ("slot_pipeline", [("DRAIN_BEFORE_CHECK: true", "DRAIN_BEFORE_CHECK: false")],
      "check passed while writes were still queued"),
-    ("slot_pipeline", ("RECHECK_WRITES: true", "RECHECK_WRITES: false"), "No error found"),
-    ("slot_pipeline", ("REPLY_FROM_DECISION: true", "REPLY_FROM_DECISION: false"),
+    ("slot_pipeline", [("RECHECK_WRITES: true", "RECHECK_WRITES: false")], "No error found"),
+    ("slot_pipeline", [("REPLY_FROM_DECISION: true", "REPLY_FROM_DECISION: false")],
      "reply to a select disagrees with its outcome"),
-    ("slot_pipeline", ("FORM_ON_APPLIED: true", "FORM_ON_APPLIED: false"),
+    ("slot_pipeline", [("FORM_ON_APPLIED: true", "FORM_ON_APPLIED: false")],
      "decision applied to states other than those it was formed on"),
+    ("slot_pipeline", [HOLD], "No error found"),
+    ("slot_pipeline", [HOLD, ("WAIT_FOR_SPARE: true", "WAIT_FOR_SPARE: false")],
+     "first ping after the hold missed the table selected when it resumed"),
+    ("slot_pipeline", [HOLD, ("RELOAD_WHILE_HELD: true", "RELOAD_WHILE_HELD: false")],
+     'liveness property "pinging resumes after the last hold" violated'),
+    ("slot_pipeline", [HOLD, ("HELD_UNTIL_PASSED: true", "HELD_UNTIL_PASSED: false")],
+     'liveness property "pinging resumes after the last hold" violated'),
 ]
 
 
-def run(build, name, edit, expected):
+def run(build, name, edits, expected):
     source = (MODELS / f"{name}.m").read_text()
-    label = name if edit is None else f"{name} with {edit[1]}"
-    if edit is not None:
-        if edit[0] not in source:
-            return False, f"{label}: constant line not found"
-        source = source.replace(edit[0], edit[1])
+    label = name if not edits else f"{name} with " + ", ".join(new for _, new in edits)
+    for old, new in edits:
+        if source.count(old) != 1:
+            return False, f"{label}: constant line '{old}' not found once"
+        source = source.replace(old, new)
     stem = build / re.sub(r"\W+", "_", label)
     stem.with_suffix(".m").write_text(source)
 
@@ -65,9 +74,9 @@ def main():
     build = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "murphi")
     build.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    for name, edit, expected in RUNS:
+    for name, edits, expected in RUNS:
         try:
-            good, text = run(build, name, edit, expected)
+            good, text = run(build, name, edits, expected)
         except (OSError, subprocess.CalledProcessError) as error:
             good, text = False, f"{name}: could not run ({error})"
         print(("PASS " if good else "FAIL ") + text, flush=True)

@@ -21,6 +21,22 @@ const
   -- while the decision before it is being applied
   FORM_ON_APPLIED: true;
 
+  -- Set to true to hold and resume pinging. The run then starts from three
+  -- committed slots and the host only selects, to keep it short.
+  HOLD_PINGING: false;
+
+  -- Set to false to pass RUN to the ping sequencer as soon as the hold
+  -- lifts, without waiting for the spare bank to hold the selected slot
+  WAIT_FOR_SPARE: true;
+
+  -- Set to false to leave a slot selected while pinging is held pending
+  -- until a ping boundary, with no flush and reload
+  RELOAD_WHILE_HELD: true;
+
+  -- Set to false to count pinging as held only while the hold is set, and
+  -- not until the run has been passed on
+  HELD_UNTIL_PASSED: true;
+
 type
   slot_t: scalarset(SLOTS);
   fifo_t: 0..IN_FLIGHT-1;
@@ -110,6 +126,19 @@ var
   boundary_swap: boolean;
   boundary_drop: boolean;
 
+  -- Pinging hold and the run passed to the ping sequencer
+  hold: boolean;
+  run_granted: boolean;
+  ping_announced: boolean;
+  released_for_good: boolean;
+
+  -- A slot selected while pinging was held is still pending
+  held_selection: boolean;
+
+  -- Slot selected when the run was passed on, until the first ping
+  resume_due: boolean;
+  resume_slot: slot_t;
+
 -- Helpers
 
 function idle(s: slot_state_t): boolean;
@@ -170,6 +199,19 @@ begin
   if arriving.valid then count := count + 1; result := arriving; endif;
   assert count <= 1 "returned request merged with another of its kind";
   return result;
+end;
+
+-- Slot that the next ping should use, if any
+function has_selection(): boolean;
+begin
+  return slots.pending_valid | holds(slots, LOADING) | active_valid;
+end;
+
+function selected_slot(): slot_t;
+begin
+  if slots.pending_valid then return slots.pending_slot; endif;
+  if holds(slots, LOADING) then return spare_slot; endif;
+  return active_slot;
 end;
 
 -- Interface rule for a select, as the command processor sees it
@@ -287,7 +329,7 @@ end;
 procedure cycle(command: command_t; target: pick_t; lands: boolean; result: result_t;
                 boundary: boolean; step: boolean; restart: boolean);
 var event, deciding, swap_take, load_go, load_take, abandon_take: boolean;
-    pass, commit_now, placed: boolean;
+    pass, commit_now, placed, held, reload, ready, resumes, on_table: boolean;
     next_proposal_valid, next_request_waiting: boolean;
     next_waits, next_taken: requests_t;
     next_proposal: proposal_t;
@@ -409,6 +451,15 @@ begin
     undefine check_pass_wait;
   endif;
 
+  -- Reload a slot selected while pinging is held. Flush the stream that
+  -- holds or reads another table, then let the normal load take the slot.
+  if HELD_UNTIL_PASSED then
+    held := !run_granted;
+  else
+    held := hold;
+  endif;
+  reload := RELOAD_WHILE_HELD & held & slots.pending_valid & (spare_loaded | stream = LOAD | stream = RUN);
+
   -- Stream control
   next_load_abandon := false;
   next_spare_loaded := spare_loaded & !boundary_swap;
@@ -450,8 +501,19 @@ begin
       next_stream := IDLE;
     endif;
   endswitch;
-  if (boundary_drop | restart) & stream != RECOVER & stream != FLUSH_WAIT then
+  if (boundary_drop | restart | reload) & stream != RECOVER & stream != FLUSH_WAIT then
     next_stream := RECOVER;
+  endif;
+
+  -- End the announced ping
+  if boundary then
+    assert !(run_granted & held_selection) "ping fired before the slot selected during the hold was loaded";
+    if resume_due then
+      on_table := spare_loaded;
+      if on_table then on_table := spare_slot = resume_slot; endif;
+      assert on_table "first ping after the hold missed the table selected when it resumed";
+    endif;
+    ping_announced := false;
   endif;
 
   -- Pass the requests of the last cycle on
@@ -579,6 +641,29 @@ begin
   boundary_swap := boundary & spare_loaded;
   boundary_drop := boundary & !spare_loaded;
   spare_loaded := next_spare_loaded;
+
+  -- Pass the run on once the spare bank holds the selected slot. The flag
+  -- is formed from the next states, because the loaded flag is cleared a
+  -- cycle after a boundary swap and stays set until a flush has finished.
+  -- With no slot ever selected the run passes at once, and the image pings
+  -- and drops every ping as before.
+  ready := !WAIT_FOR_SPARE
+           | (!slots.pending_valid & !boundary_swap & !boundary_drop
+              & stream != RECOVER & stream != FLUSH_WAIT
+              & (spare_loaded | (!active_valid & !holds(slots, LOADING))));
+  resumes := !hold & !run_granted & ready;
+  run_granted := !hold & (run_granted | ready);
+  held_selection := slots.pending_valid & (held_selection | !run_granted);
+
+  -- Follow the first ping after the run is passed on, unless a fault
+  -- restarts the stream before it
+  if resumes & has_selection() then
+    resume_due := true;
+    resume_slot := selected_slot();
+  elsif boundary | restart | !run_granted then
+    resume_due := false;
+  endif;
+  if !resume_due then undefine resume_slot; endif;
 end;
 
 startstate
@@ -600,8 +685,8 @@ begin
     drop(writes[i]);
   endfor;
   for s: slot_t do
-    checked[s] := false;
-    slots.state[s] := EMPTY;
+    checked[s] := HOLD_PINGING;
+    slots.state[s] := HOLD_PINGING ? COMMITTED : EMPTY;
     slots.writable[s] := true;
   endfor;
   slots.checking_any := false;
@@ -632,6 +717,14 @@ begin
   load_abandon := false;
   boundary_swap := false;
   boundary_drop := false;
+
+  hold := HOLD_PINGING;
+  run_granted := false;
+  ping_announced := false;
+  released_for_good := false;
+  held_selection := false;
+  resume_due := false;
+  undefine resume_slot;
 end;
 
 -- Cycles, with a command checked or without
@@ -640,21 +733,24 @@ function environment(lands: boolean; result: result_t; boundary: boolean; step: 
                      restart: boolean): boolean;
 begin
   -- The checker answers only after its commit has been applied, because its
-  -- two crossings take longer than the latest decision. Boundaries come at
-  -- least two cycles apart, a restart that the boundaries cannot cause needs
-  -- a loaded spare bank, and at most one slot is REJECTED, to bound the
-  -- states.
+  -- two crossings take longer than the latest decision. A boundary ends an
+  -- announced ping, at least two cycles after the one before. A restart that
+  -- the boundaries cannot cause needs a loaded spare bank, or a load while
+  -- pinging is held, and at most one slot is REJECTED, to bound the states.
   return (lands -> writes[0].valid)
          & (step -> stream != IDLE)
          & (result != RUNNING -> check_running & check_armed)
          & (result = FAIL -> !holds(slots, REJECTED))
-         & (boundary -> !boundary_swap & !boundary_drop)
-         & (restart -> spare_loaded & stream != RECOVER & stream != FLUSH_WAIT);
+         & (boundary -> (HOLD_PINGING ? ping_announced : run_granted)
+                        & !boundary_swap & !boundary_drop)
+         & (restart -> (spare_loaded | (stream = LOAD & !run_granted))
+                       & stream != RECOVER & stream != FLUSH_WAIT & !released_for_good);
 end;
 
 function may_check(command: command_t; s: slot_t): boolean;
 begin
   if host_step = DRAIN | (host_step = APPLY & !host_applied) then return false; endif;
+  if HOLD_PINGING & command != SELECT then return false; endif;
   switch command
   case WRITE:
     return slots.writable[s] & !writes[IN_FLIGHT - 1].valid;
@@ -691,6 +787,40 @@ ruleset lands: boolean; result: result_t; boundary: boolean; step: boolean; rest
   endrule;
 endruleset;
 
+-- Hold and ping sequencer
+
+-- Take the run back in the step that sets the hold. The model gives the
+-- hold no crossing delay, and a ping announced before it still ends.
+rule "pinging held or released"
+  HOLD_PINGING & !released_for_good
+==>
+begin
+  hold := !hold;
+  if hold then
+    run_granted := false;
+    resume_due := false;
+    undefine resume_slot;
+  endif;
+end;
+
+-- Release the hold with no further hold or fault, so that the liveness
+-- property below cannot count on one to restart the stream
+rule "pinging released for good"
+  HOLD_PINGING & hold & !released_for_good
+==>
+begin
+  hold := false;
+  released_for_good := true;
+end;
+
+-- Announce a ping, whose boundary may reach the beam path after a hold
+rule "ping announced"
+  HOLD_PINGING & run_granted & !ping_announced
+==>
+begin
+  ping_announced := true;
+end;
+
 -- Properties
 
 invariant "one active, one pending, one loading"
@@ -724,5 +854,8 @@ invariant "the reader reads the spare slot while it is loading or active"
   reading -> (slots.state[spare_slot] = LOADING | slots.state[spare_slot] = ACTIVE)
              & checked[spare_slot] & !queued(spare_slot);
 
-liveness "every commit and selection can complete"
-  !holds(slots, CHECKING) & !holds(slots, PENDING) & !holds(slots, LOADING);
+liveness "every commit and selection can complete and pinging can resume"
+  !holds(slots, CHECKING) & !holds(slots, PENDING) & !holds(slots, LOADING) & run_granted;
+
+liveness "pinging resumes after the last hold"
+  run_granted | !released_for_good;
