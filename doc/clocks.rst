@@ -184,6 +184,28 @@ A PLL losing lock acts as a register reset of the domains that it clocks,
 asserted at once. A lost PLL C also holds the link domain in reset, as
 above.
 
+Lane eye crossing
+-----------------
+
+Each lane sends its training result (chosen tap, width and training
+count, 23 bits) to the register file through a ``bus_sync`` of its own,
+one word at the end of every sweep of its 128 taps. A sweep takes at least
+128 × 16 frames, so the handshake (6S + 5D) is idle long before the next
+word. A link reset sends zero, and a core reset delivers the last word
+again, as for every ``bus_sync``. The lock bit beside it in ``LANE_EYE``
+is the existing ``sync_bits`` copy of the lane locks. ``make crossings``
+fails unless it finds routed nets into the ``eye_sync`` cells in both
+directions (request and word from link to core, acknowledge and refresh
+back), each within the 8.33 ns bound.
+
+====  ====  ==================================  ======================================
+From  To    What crosses                        How
+====  ====  ==================================  ======================================
+link  core  Tap, width and count of each lane   ``bus_sync``, 23 bits, one per lane
+core  link  Acknowledge and refresh toggles of  ``sync_bits`` inside each ``bus_sync``
+            those words
+====  ====  ==================================  ======================================
+
 Crossings of the transmit domain
 --------------------------------
 

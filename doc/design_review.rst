@@ -700,3 +700,15 @@ case.
        LOADN low, cells at 39, then back at their word"; ``make
        mutate-host`` (outside CI and the release), mutant "receive delay
        cells not loaded in an eth_rx reset".
+   * - R57
+     - Serious
+     - ``make pack`` runs ``ecpbram`` on the routed configuration to write
+       the identity words, but the place-and-route verdict seals that file,
+       so every pack fails. Patching an unchecked copy instead would pack a
+       configuration that no run judged.
+     - ``make pack`` patches a copy, checks that it differs from the sealed
+       file only in the identity block RAM's initial values, records both
+       digests, packs the copy and reads the words back from the bitstream.
+     - ``make test-flowcheck`` (CI), checks "make pack passes on the probe",
+       "sealed configuration left as it was", "unpatched copy fails" and
+       "bitstream without the identity words fails the read-back".

@@ -267,6 +267,16 @@ Address  Name                   Access  Default     Function
 0x00A8   ``COUNT_DUTY``         R       0           Pulses refused or cut by the duty limiter
 0x00AC   ``PING_NUMBER``        R       0           Number of the last ping started, 16 bits
 0x00B0   ``VOLUME_NUMBER``      R       0           Number of the last volume sent
+0x00C0   ``LANE_EYE``           R       0           Eight registers, lane ``l`` at 0x00C0 + 4l. Bits 6:0 the
+                                                    tap chosen at the last training, bits 15:8 the width in
+                                                    taps of the widest clean run found at that training (0
+                                                    to 128), bit 16 the lane is locked now, bits 31:24
+                                                    trainings completed since the link reset, modulo 256
+0x00E0   ``IMAGE_RELEASE``      R       image       Release number, major in bits 31:16, minor in bits 15:0
+                                                    (release 3.0 is 0x00030000)
+0x00E4   ``IMAGE_COMMIT``       R       image       First 32 bits of the build commit's hash (its first
+                                                    eight hex digits)
+0x00E8   ``IMAGE_SEED``         R       image       Place-and-route seed of the packed image
 0x0100   ``MERGE_WEIGHT``       RW      see text    64 registers, layer ``l`` and sector ``s`` at 0x0100 + 4
                                                     × (8l + s), 16-bit unsigned, 1.0 = 0x8000 (*sweep*)
 0x0400   ``PROJ_DELAY``         RW      0           128 registers, sector ``s`` and projector ``i`` at
@@ -299,6 +309,96 @@ Register                                        Accepted values
                                                 bits 31:7 zero
 ``MAC_LOW``, ``IP_ADDRESS``, counters           Any value
 ==============================================  ================================
+
+Lane eye
+~~~~~~~~
+
+A training is one sweep of a lane's input delay over its 128 taps. A tap
+is clean when the lane finds a frame end within 160 link cycles of the
+tap settling and the next 16 frames all pass their sync word and CRC
+(4 frames in the short testbench builds, ``TRAINING_FRAMES_PER_TAP``).
+At the end of the sweep the lane takes the widest run of consecutive clean
+taps, the one nearest tap 0 when two are equally wide, and chooses the tap
+``start + width / 2`` (rounded down). ``LANE_EYE`` reports that choice,
+the width and the training count together, because the lane sends the
+three fields as one word through a ``bus_sync`` when the sweep ends. They
+reach the register within 2S + 5D of the end of the sweep (60 ns, S and D
+the link and core periods). Bit 16 is the lane's lock synchronized on its
+own, so it changes at other times. After a training the lane still has to
+place the frame boundary and see 16 good frames before bit 16 is set, so a
+read in those few microseconds shows the new tap with bit 16 clear.
+
+================================  ==============================================
+Event                             ``LANE_EYE`` of the lane
+================================  ==============================================
+Sweep ends with a clean run       Tap, width and count (plus one) change together
+Sweep ends with no clean tap      Tap 0, width 0 and the count plus one. The
+                                  lane starts the next sweep at once
+Lock lost (4 bad frames in a      Bit 16 clears. Tap, width and count keep the
+row), or no frame boundary        last training until the next sweep ends
+found at the chosen tap
+Link reset                        Tap, width and count read zero within 8S + 10D
+                                  (150 ns) of the release and count from 1 at the
+                                  next training. During the reset they may still
+                                  read the words from before it
+Core reset                        Every field is kept. The crossing sends the
+                                  word again within 6S + 7D (110 ns) of the
+                                  release, long before the register file takes
+                                  its first command
+================================  ==============================================
+
+The tap delays the lane's data by tap × the DELAYF step, assumed to be
+25 ps (`Input and output timing <io_timing.rst>`__). At that step the
+sweep (3.2 ns) is shorter than a bit (4.167 ns), so a lane whose eye
+covers the whole sweep reads width 128, and a run that meets an end of
+the sweep is cut there. Whole bits of skew are taken up by the frame
+search, which ``LANE_EYE`` does not show.
+
+Image identity
+~~~~~~~~~~~~~~
+
+``IMAGE_RELEASE``, ``IMAGE_COMMIT`` and ``IMAGE_SEED`` are words 0 to 2
+of a block RAM that no logic writes. No reset changes them. The
+synthesized netlist holds a fixed random pattern in that RAM
+(``rtl/generated/identity_pattern.hex``, written by ``python3
+scripts/identity_image.py pattern``), and ``make pack`` writes the
+image's own words into a copy of the routed configuration with Project
+Trellis' ``ecpbram``, so the netlist and the placement are the same for
+every commit. The words are these.
+
+=================  ============================================================
+Register           Value written by ``make pack SEED=n``
+=================  ============================================================
+``IMAGE_RELEASE``  The make variable ``RELEASE`` (default 3.0) as major << 16 |
+                   minor
+``IMAGE_COMMIT``   The first eight hex digits of ``git rev-parse HEAD`` when the
+                   pack runs, or the make variable ``COMMIT``
+``IMAGE_SEED``     n, the seed of the judged run ``build/flow/seedn`` that is
+                   packed
+=================  ============================================================
+
+In a tree whose tracked files differ from HEAD, ``IMAGE_COMMIT`` still
+names HEAD, the pack prints a ``NOTE`` line and records
+``"tree_modified": true`` in ``build/flow/seedn/identity.json``. Only a
+pack from a clean checkout therefore names the sources exactly. The
+commit is that of the pack, so a run routed before a later commit is
+packed with the later commit's digits.
+
+An image that did not pass through ``make pack`` reads the first words of
+the pattern (0xFDF00FCB, 0x987AB3F8, 0x924C010A). The testbench builds
+read the words of ``tests/cases/identity_tb.hex`` (0x00030000,
+0xA5C30E17, 0x00000007).
+
+``make pack`` never writes the sealed routed configuration
+``sonar_top.config``. It runs ``ecpbram`` into a scratch file, copies the
+identity RAM's ``.bram_init`` lines from it into a byte copy of the sealed
+file (``identity.config``), and stops unless the copy has the same lines as
+the sealed file everywhere else and the RAM holds exactly the pack words.
+It records the digests of the sealed file, the copy and the bitstream in
+``identity.json``, packs the copy, unpacks the bitstream with
+``ecpunpack`` and stops unless the three words read back. ``ecpbram``
+output is not packed whole, because Trellis writes the whole
+configuration again and repeats a tile on some ``.tile_group`` lines.
 
 ``CONTROL`` bit 9 resets the core domain, which holds the register file,
 so every register returns to its default, the bit clears with it and the

@@ -842,6 +842,7 @@ link     core     Frame words of each lane               ``async_fifo`` 512 × 3
                                                          per lane
 link     core     Bad-frame event of each lane           ``pulse_sync``                  8.33 ns
 link     core     Lane lock, 8 bits                      ``sync_bits``                   8.33 ns
+link     core     Lane eye of each lane, 23 bits         ``bus_sync``, one per lane      8.33 ns
 link     tx       Good-frame toggle of each lane         ``sync_bits``                   8.33 ns
 link     tx       Link clock divider, bit 3              ``sync_bits``                   8.33 ns
 tx       link     ``link_clock_absent``                  ``reset_sync``                  8.33 ns
@@ -1661,7 +1662,8 @@ Target                        Runs   What it covers
                                      fan2, sdram, host, tx)
 ``test-link``                 CI     Training, alignment on a mark, a lane one frame late,
                                      CRC errors, retraining, link and core resets in
-                                     mid-traffic
+                                     mid-traffic, and each lane's eye report against the
+                                     widest clean run of its own tap verdicts
 ``test-common``               CI     ``pulse_sync`` and ``async_fifo`` with resets on
                                      either side, three settings of ``FAST_FLAGS`` and
                                      ``OUTPUT_REG``
@@ -1679,7 +1681,8 @@ Target                        Runs   What it covers
                                      alone
 ``test-host``                 CI     Host port and register file with sessions, replay,
                                      resets, the commit wait and select races against
-                                     the beam path's slot state machine
+                                     the beam path's slot state machine, ``LANE_EYE``
+                                     and the identity words of the testbench build
 ``test-tx``                   CI     Sequencer, transmitter, duty limiter and watchdog
 ``test-clock-reset``          CI     Each ``CONTROL`` bit resets its own domains only, and
                                      the core bit holds its reset for 16 cycles

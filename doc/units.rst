@@ -386,7 +386,8 @@ Register bus (host port to register file, core)
    ``detect_shift`` come from copy registers one cycle behind the registers,
    so that each copy can be placed beside its unit. The unit inputs
    (``status_bits``, ``slot_state``, ``slot_error``, ``ping_number``,
-   ``volume_number``, ``count_pulse[10:0]``) are registered where they
+   ``volume_number``, ``count_pulse[10:0]``, ``lane_eye``,
+   ``lane_locked``) are registered where they
    arrive, and bit ``k`` of ``count_pulse`` increments the counter at
    ``0x80 + 4k`` one cycle after it is seen.
 
@@ -450,7 +451,9 @@ Module                  Ports beyond the streams
                         ``lane_locked_core[7:0]``, ``lane_status_core[7:0]``
                         (status bit of each lane in the last popped frame),
                         ``crc_error_pulse`` (one per bad frame of a locked
-                        lane), ``realign_pulse``
+                        lane), ``realign_pulse``, ``lane_eye_core[7:0]``
+                        (``lane_eye_t``: tap, width and count of each lane's
+                        last training)
 ``downconverter``       ``lanes_aligned`` in, the ping mark out
 ``halfband``            None
 ``ping_tracker``        Parameters ``MARK_WAIT`` (4,096) and ``DESC_LIMIT``
@@ -486,11 +489,14 @@ Module                  Ports beyond the streams
                         ``phy_reset_n``, ``config_in``, ``rx_bad_pulse``,
                         ``snapshot_arm``, ``snapshot_busy``, two payload
                         streams, SDRAM client 5
-``register_file``       Parameters ``VERSION`` and ``ETH_RESET_CYCLES``
-                        (4,096). ``config_out``, ``status_bits[15:0]``,
-                        ``slot_state``, ``slot_error``, ``count_pulse``,
-                        ``ping_number[31:0]``, ``volume_number[31:0]``, the
-                        table write ports
+``register_file``       Parameters ``VERSION``, ``ETH_RESET_CYCLES``
+                        (4,096) and ``IDENTITY_FILE`` (the hex file that
+                        fills the identity block RAM). ``config_out``,
+                        ``status_bits[15:0]``, ``slot_state``,
+                        ``slot_error``, ``count_pulse``,
+                        ``ping_number[31:0]``, ``volume_number[31:0]``,
+                        ``lane_eye[7:0]``, ``lane_locked[7:0]``, the table
+                        write ports
 ``tx_domain``           Parameter ``COOLED_AT_CONFIGURATION``. See below
 ======================  ===================================================
 

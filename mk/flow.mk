@@ -19,12 +19,13 @@ PNR_OPTIONS  ?=
 PNR_TIME_LIMIT ?= 5400
 PNR_PLAN     = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py)
 PNR_BUILD    = $(FLOW_BUILD)/seed$(SEED)
+IDENTITY_PATTERN := rtl/generated/identity_pattern.hex
 
 .PHONY: synth synth-pack pnr pack pnr-seeds flow-report crossings
 
 synth: $(FLOW_BUILD)/$(TOP).json
 
-$(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES)
+$(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES) $(IDENTITY_PATTERN)
 	mkdir -p $(FLOW_BUILD)
 	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_slang --empty-blackboxes $(ECP5_LIBRARY) \
 	  $(RTL_SOURCES) --top $(TOP); \
@@ -71,11 +72,30 @@ synth-pack: $(FLOW_BUILD)/$(TOP).json $(LPF)
 
 # Pack the bitstream from the judged run of the seed. Nothing is placed or
 # routed here. The report stops the pack unless the run's summary passed and
-# still matches the configuration, log and reports of the run.
+# still matches the configuration, log and reports of the run. The sealed
+# configuration is never written: the identity words go into a copy, which
+# must differ from it only in the identity block RAM, and the words are read
+# back from the bitstream. COMMIT empty takes HEAD from git.
+RELEASE ?= 3.0
+COMMIT  ?=
+IDENTITY = $(PNR_BUILD)/identity
+
 pack:
-	rm -f $(PNR_BUILD)/$(TOP).bit
+	rm -f $(PNR_BUILD)/$(TOP).bit $(IDENTITY).hex $(IDENTITY).json $(IDENTITY)_ecpbram.config \
+	  $(IDENTITY).config $(IDENTITY)_unpacked.config
 	$(PYTHON) scripts/report_pnr.py --judged $(PNR_BUILD)
-	ecppack --compress --input $(PNR_BUILD)/$(TOP).config --bit $(PNR_BUILD)/$(TOP).bit
+	$(PYTHON) scripts/identity_image.py words --release $(RELEASE) $(if $(COMMIT),--commit $(COMMIT)) \
+	  --seed $(SEED) --run $(PNR_BUILD) --out $(IDENTITY).hex --record $(IDENTITY).json
+	ecpbram --input $(PNR_BUILD)/$(TOP).config --output $(IDENTITY)_ecpbram.config \
+	  --from $(IDENTITY_PATTERN) --to $(IDENTITY).hex
+	$(PYTHON) scripts/identity_image.py patch --sealed $(PNR_BUILD)/$(TOP).config \
+	  --rewritten $(IDENTITY)_ecpbram.config --pattern $(IDENTITY_PATTERN) --words $(IDENTITY).hex \
+	  --out $(IDENTITY).config --record $(IDENTITY).json
+	ecppack --compress --input $(IDENTITY).config --bit $(PNR_BUILD)/$(TOP).bit
+	ecpunpack $(PNR_BUILD)/$(TOP).bit $(IDENTITY)_unpacked.config
+	$(PYTHON) scripts/identity_image.py readback --sealed $(PNR_BUILD)/$(TOP).config --copy $(IDENTITY).config \
+	  --unpacked $(IDENTITY)_unpacked.config --pattern $(IDENTITY_PATTERN) --words $(IDENTITY).hex \
+	  --bitstream $(PNR_BUILD)/$(TOP).bit --record $(IDENTITY).json
 	$(PYTHON) scripts/report_pnr.py --judged $(PNR_BUILD) --bitstream $(PNR_BUILD)/$(TOP).bit
 
 # Four seeds side by side, one core each, then one table of every seed. A

@@ -19,6 +19,7 @@ CI_FIRST ?= test-tb-link test-tb-speeds test-tb-280 test-tb-resets-tx test-tb-re
 test-flowcheck:
 	mkdir -p $(FLOWCHECK_BUILD)
 	$(PYTHON) tests/flow/test_flow.py --work $(FLOWCHECK_BUILD)/test
+	$(PYTHON) tests/flow/test_identity.py --work $(FLOWCHECK_BUILD)/identity
 	$(PYTHON) tests/flow/test_check_crossings.py --work $(FLOWCHECK_BUILD)/crossings
 	$(PYTHON) tests/flow/test_review_table.py --work $(FLOWCHECK_BUILD)/review
 	$(PYTHON) tests/flow/test_io_budget.py --work $(FLOWCHECK_BUILD)/io_budget

@@ -7,7 +7,7 @@ HOST_RTL := rtl/common/sonar_pkg.sv rtl/host/host_pkg.sv \
   rtl/host/rx_delay_control.sv rtl/host/rx_delay_trial.sv \
   rtl/host/rgmii_rx.sv rtl/host/rgmii_tx.sv rtl/host/eth_receiver.sv rtl/host/eth_transmitter.sv \
   rtl/host/datagram_sender.sv rtl/host/command_processor.sv rtl/host/slot_writer.sv \
-  rtl/host/fifo_stage.sv rtl/host/register_file.sv rtl/host/host_port.sv
+  rtl/host/fifo_stage.sv rtl/host/image_identity.sv rtl/host/register_file.sv rtl/host/host_port.sv
 HOST_TB := rtl/beam/beam_pkg.sv rtl/beam/beam_stream_control.sv tests/host/ecp5_io_models.sv tests/host/host_tb_top.sv
 HOST_CHECKS := tests/beam/stream_control_checks.sv tests/host/command_processor_checks.sv
 HOST_LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-PROCASSINIT

@@ -2,7 +2,7 @@
 
 LINK_BUILD   := $(BUILD)/link
 LINK_RTL     := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-                rtl/common/pulse_sync.sv rtl/common/async_fifo.sv \
+                rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/common/bus_sync.sv \
                 rtl/link/link_lane.sv rtl/link/lane_aligner.sv rtl/link/link_receiver.sv
 LINK_CAPTURE := rtl/link/link_capture.sv
 LINK_MODELS  := tests/sim/ecp5/DELAYF.sv tests/sim/ecp5/IDDRX1F.sv

@@ -23,7 +23,7 @@ release-check-clean:
 	  { echo "FAIL the checkout has uncommitted changes"; exit 1; }
 
 release-check-tools:
-	@status=0; for tool in yosys nextpnr-ecp5 ecppack verilator iverilog; do \
+	@status=0; for tool in yosys nextpnr-ecp5 ecppack ecpbram ecpunpack git verilator iverilog; do \
 	  command -v $$tool > /dev/null || { echo "FAIL $$tool is not installed"; status=1; }; \
 	done; \
 	command -v rumur > /dev/null || { echo "FAIL rumur is not installed (make model needs Debian's rumur package)"; status=1; }; \

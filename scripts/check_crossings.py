@@ -24,6 +24,13 @@ LISTED = {
     ("eth_tx_clk", "sdram_domain_clk"),
 }
 
+# Crossings of release 3.0 on pairs listed above, each named by the cells
+# whose routed nets must be found on its pair
+NAMED = {
+    "lane eye words": (("link_clk", "core_clk"), re.compile(r"g_lane\[\d\]\.eye_sync\.")),
+    "lane eye handshake return": (("core_clk", "link_clk"), re.compile(r"g_lane\[\d\]\.eye_sync\.")),
+}
+
 # A crossing must run from a flip-flop into a flip-flop's data input, or
 # assert a reset; anything else is an unsynchronized crossing
 FLOP = "TRELLIS_FF"
@@ -106,6 +113,7 @@ def main():
 
     passed = failed = resets = 0
     seen = defaultdict(int)
+    named = defaultdict(int)
     worst = defaultdict(float)
     problems = []
     buffered = []
@@ -146,6 +154,9 @@ def main():
                                 f"{net.get('driver')} drives {sink} {cell}.{port} "
                                 f"(net {net['net']}, {delay:.2f} ns)")
                 continue
+            for name, (named_pair, named_cells) in NAMED.items():
+                if pair == named_pair and named_cells.search(cell):
+                    named[name] += 1
             if pair not in LISTED:
                 problems.append(f"crossing not in the specification: {source} -> {destination} "
                                 f"net {net['net']}")
@@ -174,6 +185,13 @@ def main():
             passed += 1
         else:
             print(f"FAIL {pair[0]} -> {pair[1]}: no routed crossing found", flush=True)
+            failed += 1
+    for name, (pair, _) in NAMED.items():
+        if named[name]:
+            print(f"PASS {name}: {named[name]} synchronized nets on {pair[0]} -> {pair[1]}", flush=True)
+            passed += 1
+        else:
+            print(f"FAIL {name}: no routed crossing into its cells on {pair[0]} -> {pair[1]}", flush=True)
             failed += 1
     print(f"     {resets} reset assertions cross asynchronously into reset chains")
     for line in buffered:

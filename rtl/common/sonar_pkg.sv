@@ -93,4 +93,11 @@ package sonar_pkg;
     logic [15:0] volume_pace;
   } config_t;
 
+  // Lane training result, taken at the end of each tap sweep
+  typedef struct packed {
+    logic [7:0] count;    // sweeps since the link reset, modulo 256
+    logic [7:0] width;    // widest clean run in taps, 0 to 128
+    logic [6:0] tap;      // middle of that run, 0 when the width is 0
+  } lane_eye_t;
+
 endpackage

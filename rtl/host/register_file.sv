@@ -4,7 +4,8 @@ module register_file
   import host_pkg::*;
 #(
   parameter logic [31:0] VERSION          = 32'h0001_0000,
-  parameter int          ETH_RESET_CYCLES = 4096
+  parameter int          ETH_RESET_CYCLES = 4096,
+  parameter              IDENTITY_FILE    = "rtl/generated/identity_pattern.hex"
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -26,6 +27,8 @@ module register_file
   input  logic [COUNTERS-1:0] count_pulse,
   input  logic [31:0]       ping_number,
   input  logic [31:0]       volume_number,
+  input  lane_eye_t [LANES-1:0] lane_eye,
+  input  logic [LANES-1:0]  lane_locked,
 
   // Table write ports
   output logic              proj_delay_valid,
@@ -125,7 +128,7 @@ module register_file
   logic [15:0] access_address;
   logic [31:0] access_data;
   logic [31:0] setting_rdata, status_rdata;
-  logic [31:0] setting_read, status_read, counter_read;
+  logic [31:0] setting_read, status_read, counter_read, eye_image_read;
   logic [31:0] read_result;
   logic [2:0]  access_status;
 
@@ -147,13 +150,15 @@ module register_file
     ID_SECTOR_ORDER, ID_BINS, ID_DETECT_SHIFT, ID_SLOT_SELECT, ID_SLOT_STATE, ID_SLOT_ERROR,
     ID_MAC_HIGH, ID_MAC_LOW, ID_IP_ADDRESS, ID_DATA_PORT, ID_SNAP_START, ID_VOLUME_PACE,
     ID_PING_NUMBER, ID_VOLUME_NUMBER, ID_COUNTER, ID_DELAY, ID_WEIGHT,
-    ID_RX_DELAY, ID_RX_TRIAL, ID_RX_CONFIRM, ID_TRIAL_GOOD, ID_TRIAL_BAD
+    ID_RX_DELAY, ID_RX_TRIAL, ID_RX_CONFIRM, ID_TRIAL_GOOD, ID_TRIAL_BAD,
+    ID_LANE_EYE, ID_IMAGE
   } register_id_t;
 
   // Every scalar register and counter sits in the first 256 bytes, so the
   // word offset alone names one of them
   function automatic register_id_t decode_offset(input logic [7:2] offset);
     if (offset[7:6] == REG_COUNT_FIRST[7:6] && offset[5:2] < 4'(COUNTERS)) return ID_COUNTER;
+    if (offset[7:5] == REG_LANE_EYE[7:5]) return ID_LANE_EYE;
     case ({8'h00, offset, 2'b00})
       REG_ID:            return ID_ID;
       REG_VERSION:       return ID_VERSION;
@@ -180,6 +185,9 @@ module register_file
       REG_RX_DELAY_CONFIRM: return ID_RX_CONFIRM;
       REG_TRIAL_GOOD:       return ID_TRIAL_GOOD;
       REG_TRIAL_BAD:        return ID_TRIAL_BAD;
+      REG_IMAGE_RELEASE: return ID_IMAGE;
+      REG_IMAGE_COMMIT:  return ID_IMAGE;
+      REG_IMAGE_SEED:    return ID_IMAGE;
       default:           return ID_NONE;
     endcase
   endfunction
@@ -319,6 +327,42 @@ module register_file
     if (status_select[5]) status_rdata |= volume_number_seen;
   end
 
+  // Lane eye words from the link crossing, registered where they arrive
+  logic [31:0] eye_word [LANES];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      for (int lane = 0; lane < LANES; lane++) eye_word[lane] <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        eye_word[lane] <= {lane_eye[lane].count, 7'h0, lane_locked[lane], lane_eye[lane].width, 1'b0,
+                           lane_eye[lane].tap};
+    end
+  end
+
+  // Identity memory, read from the held bus address. The word offset is
+  // turned by 0x38 so that IMAGE_RELEASE, IMAGE_COMMIT and IMAGE_SEED are
+  // words 0 to 2, and all nine address bits stay live, which keeps
+  // synthesis from shrinking the ROM out of its block RAM.
+  logic [31:0] image_word, image_hold;
+
+  image_identity #(.WORDS_FILE(IDENTITY_FILE)) identity (
+    .clk, .address(access_address[10:2] ^ 9'h038), .word(image_word)
+  );
+
+  // Register the word beside the block RAM, as for the table memory
+  always_ff @(posedge clk) image_hold <= image_word;
+
+  logic [LANES-1:0] eye_select;
+  logic             image_select;
+  logic [31:0]      eye_image_rdata;
+
+  always_comb begin
+    eye_image_rdata = image_select ? image_hold : 32'h0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (eye_select[lane]) eye_image_rdata |= eye_word[lane];
+  end
+
   // Map a register to the value check of its writes, one bit for each
   // check in the order of the flags below, and to the setting it writes.
   // Neither is used for a read.
@@ -417,6 +461,8 @@ module register_file
       setting_select      <= '0;
       status_select       <= '0;
       table_read_request  <= 1'b0;
+      eye_select          <= '0;
+      image_select        <= 1'b0;
     end else if (state == CHECK) begin
       address_bad         <= access_write && !writable_id(address_id);
       value_fault         <= {CHECKS{access_write}} & check_of(address_id)
@@ -437,6 +483,9 @@ module register_file
                                                    address_id == ID_SLOT_ERROR, address_id == ID_SLOT_STATE,
                                                    address_id == ID_SLOT_SELECT, address_id == ID_STATUS};
       table_read_request  <= !access_write && (address_id == ID_WEIGHT || address_id == ID_DELAY);
+      for (int lane = 0; lane < LANES; lane++)
+        eye_select[lane]  <= !access_write && address_id == ID_LANE_EYE && access_address[4:2] == 3'(lane);
+      image_select        <= !access_write && address_id == ID_IMAGE;
     end
   end
 
@@ -647,6 +696,7 @@ module register_file
       setting_read    <= '0;
       status_read     <= '0;
       counter_read    <= '0;
+      eye_image_read  <= '0;
       read_result     <= '0;
       run             <= 1'b0;
       domain_reset    <= '0;
@@ -706,6 +756,7 @@ module register_file
         DECODE: begin
           setting_read          <= setting_rdata;
           status_read           <= status_rdata;
+          eye_image_read        <= eye_image_rdata;
           counter_read          <= (is_counter && !access_write)
                                    ? {counter[counter_index_high][31:16], counter[counter_index_low][15:0]} : 32'h0;
           access_status         <= write_status;
@@ -723,7 +774,8 @@ module register_file
           if (rx_trial_request && rx_trial_running) access_status <= STATUS_BUSY;
           if (rx_confirm_request && !(rx_trial_running && rx_confirm_match)) access_status <= STATUS_BAD_VALUE;
           read_result <= table_read_request ? {16'h0, table_read_hold}
-                                            : setting_read | status_read | counter_read | rx_delay_read;
+                                            : setting_read | status_read | counter_read | rx_delay_read
+                                              | eye_image_read;
           case (write_target)
             TARGET_CONTROL: begin
               run             <= access_data[0];

@@ -11,6 +11,8 @@ module link_lane
   output logic        locked,
   output logic        good_toggle,
   output logic        bad_pulse,
+  output logic        eye_valid,
+  output lane_eye_t   eye,
 
   output logic        fifo_valid,
   output logic [35:0] fifo_data,
@@ -171,6 +173,8 @@ module link_lane
       clean_seen  <= 1'b0;
       last_seen   <= 1'b0;
       tap_seen    <= '0;
+      eye_valid   <= 1'b0;
+      eye         <= '0;
     end else begin
       bad_pulse   <= 1'b0;
       frame_count <= frame_end ? 7'd0 : frame_count + 7'd1;
@@ -208,6 +212,14 @@ module link_lane
         target      <= best_start + 7'(best_length >> 1);
         run_length  <= '0;
         best_length <= '0;
+      end
+
+      // Report the sweep result beside the target it sets
+      eye_valid <= centre_due;
+      if (centre_due) begin
+        eye.count <= eye.count + 8'd1;
+        eye.width <= best_length;
+        eye.tap   <= best_length == 8'd0 ? 7'd0 : best_start + 7'(best_length >> 1);
       end
 
       case (state)

@@ -25,6 +25,7 @@ module link_receiver
 
   output logic [7:0]  lane_locked_core,
   output logic [7:0]  lane_status_core,
+  output lane_eye_t [7:0] lane_eye_core,
   output logic        crc_error_pulse,
   output logic        realign_pulse
 );
@@ -40,11 +41,14 @@ module link_receiver
   logic [9:0]  read_level [LANES];
   logic [7:0]  bad_pulse;
   logic [7:0]  bad_core;
+  logic [7:0]  eye_valid;
+  lane_eye_t   eye [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     link_lane #(.FRAMES_PER_TAP(FRAMES_PER_TAP)) receiver (
       .clk(link_clk), .reset(link_reset), .pad(link_data[lane]),
       .locked(lane_locked[lane]), .good_toggle(good_frame_toggle[lane]), .bad_pulse(bad_pulse[lane]),
+      .eye_valid(eye_valid[lane]), .eye(eye[lane]),
       .fifo_valid(write_valid[lane]), .fifo_data(write_data[lane]),
       .fifo_ready(write_ready[lane]), .fifo_level(write_level[lane])
     );
@@ -59,6 +63,21 @@ module link_receiver
     pulse_sync bad_sync (
       .src_clk(link_clk), .src_reset(link_reset), .src_pulse(bad_pulse[lane]),
       .dst_clk(core_clk), .dst_reset(core_reset), .dst_pulse(bad_core[lane])
+    );
+
+    // Give the eye crossing a reset copy beside it. bus_sync reads its
+    // source reset in logic as well as on the flip-flops, and the link reset
+    // reaches the far lanes through 5 ns of fabric, too long for a path with
+    // three LUTs behind it.
+    logic eye_reset;
+
+    reset_sync #(.STAGES(2)) eye_reset_sync (.clk(link_clk), .reset_in(link_reset), .reset_out(eye_reset));
+
+    // Carry the sweep result whole, so tap, width and count change together
+    bus_sync #(.WIDTH($bits(lane_eye_t))) eye_sync (
+      .src_clk(link_clk), .src_reset(eye_reset), .src_valid(eye_valid[lane]), .src_data(eye[lane]),
+      .src_busy(),
+      .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(), .dst_data(lane_eye_core[lane])
     );
   end
 

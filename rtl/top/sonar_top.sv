@@ -5,7 +5,10 @@ module sonar_top
   // Production values; a short testbench run may start the duty limiter
   // cooled and train the lanes on fewer frames per tap
   parameter bit COOLED_AT_CONFIGURATION = 1'b0,
-  parameter int TRAINING_FRAMES_PER_TAP = 16
+  parameter int TRAINING_FRAMES_PER_TAP = 16,
+  // The testbench gives its own identity words; make pack writes the
+  // image's own into the bitstream
+  parameter IDENTITY_FILE = "rtl/generated/identity_pattern.hex"
 ) (
   input  logic        osc_25m,
   input  logic        tcxo_12m8,
@@ -99,6 +102,7 @@ module sonar_top
   logic [3:0]  stave_ping;
   logic [7:0]  lane_locked, good_frame_toggle, lane_locked_core, lane_status_core;
   logic        link_activity_toggle, crc_error_pulse, realign_pulse;
+  lane_eye_t [7:0] lane_eye_core;
 
   link_receiver #(.FRAMES_PER_TAP(TRAINING_FRAMES_PER_TAP)) link (
     .link_clk(link_clk), .link_reset(link_reset), .link_data(link_data),
@@ -108,6 +112,7 @@ module sonar_top
     .lanes_aligned(lanes_aligned), .lane_locked(lane_locked),
     .good_frame_toggle(good_frame_toggle), .link_activity_toggle(link_activity_toggle),
     .lane_locked_core(lane_locked_core), .lane_status_core(lane_status_core),
+    .lane_eye_core(lane_eye_core),
     .crc_error_pulse(crc_error_pulse), .realign_pulse(realign_pulse)
   );
 
@@ -435,13 +440,14 @@ module sonar_top
   logic [6:0]  rx_trial_word;
   logic [31:0] rx_trial_data, rx_delay_word, rx_trial_value, rx_trial_good, rx_trial_bad;
 
-  register_file registers (
+  register_file #(.IDENTITY_FILE(IDENTITY_FILE)) registers (
     .clk(core_clk), .reset(core_resets[CORE_REGISTERS]),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
     .config_out(settings), .status_bits(status_bits), .slot_state(slot_state),
     .slot_error(slot_error), .count_pulse(count_pulse),
     .ping_number({16'h0, ping_desc.ping_number}), .volume_number(volume_number),
+    .lane_eye(lane_eye_core), .lane_locked(lane_locked_core),
     .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
     .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),
     .merge_weight_valid(merge_weight_valid), .merge_weight_address(merge_weight_address),

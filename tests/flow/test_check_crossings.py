@@ -17,6 +17,8 @@ PAIRS = [("link_clk", "core_clk"), ("core_clk", "link_clk"), ("link_clk", "tx_cl
          ("eth_rx_clk", "core_clk"), ("core_clk", "eth_rx_clk"), ("core_clk", "eth_tx_clk"),
          ("eth_tx_clk", "core_clk"), ("sdram_domain_clk", "eth_tx_clk"), ("eth_tx_clk", "sdram_domain_clk")]
 
+EYE = {("link_clk", "core_clk"): "link.g_lane[2].eye_sync.request_cross.meta_TRELLIS_FF_Q",
+       ("core_clk", "link_clk"): "link.g_lane[2].eye_sync.acknowledge_cross.meta_TRELLIS_FF_Q"}
 BUFFER = "clocks.global_e_core_reset"
 ORIGIN = "clocks.core_reset_sync.copies[0].last_TRELLIS_FF_Q"
 META = "snapshots.core_reset_sync.meta_TRELLIS_FF_Q"
@@ -35,12 +37,14 @@ def check(good, text):
 class Run:
     """A routed netlist and its detailed net timings, built a net at a time."""
 
-    def __init__(self):
+    def __init__(self, eye=True):
         self.cells, self.netnames, self.nets = {}, {}, []
         self.bits = 10
         self.clock_bits = {clock: self.net(clock) for clock in CLOCKS}
         for number, (source, destination) in enumerate(PAIRS):
             self.crossing(f"{source}_{destination}_{number}", source, destination)
+        for number, ((source, destination), capture) in enumerate(EYE.items() if eye else ()):
+            self.crossing(f"eye_{number}", source, destination, capture=capture)
 
     def net(self, name):
         self.bits += 1
@@ -60,15 +64,16 @@ class Run:
                           "endpoints": [{"cell": cell, "port": pin, "event": f"posedge {clock}",
                                          "delay": [delay - 0.1, delay]} for cell, pin, clock, delay in endpoints]})
 
-    def crossing(self, name, source, destination, delay=1.0, driver="TRELLIS_FF"):
+    def crossing(self, name, source, destination, delay=1.0, driver="TRELLIS_FF", capture=None):
         bit = self.net(name)
+        capture = capture or f"{name}_capture"
         if driver == "TRELLIS_FF":
             self.flop(f"{name}_launch", source, Q=("output", bit))
         else:
             self.cell(f"{name}_launch", driver, F=("output", bit))
-        self.flop(f"{name}_capture", destination, M=("input", bit))
+        self.flop(capture, destination, M=("input", bit))
         self.timing(name, f"{name}_launch", "Q" if driver == "TRELLIS_FF" else "F", f"posedge {source}",
-                    [(f"{name}_capture", "M", destination, delay)])
+                    [(capture, "M", destination, delay)])
 
     def buffered_reset(self, delay, origin="TRELLIS_FF", event="posedge core_clk", timed=True, clki=True):
         """The core reset from its synchronizer through a DCCA into the sdram meta flip-flop and core LSRs."""
@@ -109,15 +114,21 @@ def crossings(folder):
 def test_synchronized(work):
     print("test_check_crossings: synchronized crossings", flush=True)
     code, text, tally = crossings(Run().write(work / "plain"))
-    check(code == 0 and tally == (13, 0) and "PASS core_clk -> sdram_domain_clk: 1 synchronized nets, worst 1.00 ns"
-          in text, f"flip-flop into a flip-flop's M input passes ({tally})")
+    check(code == 0 and tally == (15, 0) and "PASS core_clk -> sdram_domain_clk: 1 synchronized nets, worst 1.00 ns"
+          in text and "PASS lane eye words: 1 synchronized nets on link_clk -> core_clk" in text,
+          f"flip-flop into a flip-flop's M input passes ({tally})")
+
+    code, text, tally = crossings(Run(eye=False).write(work / "no_eye"))
+    check(code != 0 and tally == (13, 2) and "FAIL lane eye words: no routed crossing into its cells" in text
+          and "FAIL lane eye handshake return: no routed crossing" in text,
+          f"run without the lane eye crossings fails ({tally})")
 
     # The arrival at the sink counts from the launching clock edge, so it
     # holds clock-to-output, the leg into CLKI and the global line
     run = Run()
     run.buffered_reset(0.40 + 2.35 + 1.20)
     code, text, tally = crossings(run.write(work / "buffered"))
-    check(code == 0 and tally == (13, 0)
+    check(code == 0 and tally == (15, 0)
           and "PASS core_clk -> sdram_domain_clk: 2 synchronized nets, worst 3.95 ns" in text
           and f"TRELLIS_FF {ORIGIN} through DCCA {BUFFER} into {META}.M (net core_reset, 3.95 ns)" in text,
           f"reset through a DCCA from its flip-flop passes at the arrival over both legs ({tally})")

@@ -325,11 +325,17 @@ def test_pack_gate(work):
     commands = joined(run(["make", "-n", "--no-print-directory", "pack", f"BUILD={dry}"]).stdout).splitlines()
     pnr = joined(run(["make", "-n", "--no-print-directory", "pnr", f"BUILD={dry}"]).stdout)
     config = f"{dry}/flow/seed3/sonar_top.config"
+    copy = f"{dry}/flow/seed3/identity.config"
     order = [index for index, line in enumerate(commands) if "report_pnr.py --judged" in line or "ecppack" in line]
+    packs = [line for line in commands if line.startswith("ecppack")]
     check(not any(tool in line for line in commands for tool in ("nextpnr", "yosys"))
-          and f"--textcfg {config}" in pnr and any(f"--input {config}" in line for line in commands)
+          and f"--textcfg {config}" in pnr and any(line.startswith("ecpbram") and f"--input {config}" in line
+                                                   for line in commands)
+          and len(packs) == 1 and f"--input {copy}" in packs[0]
+          and not any(re.search(rf"(--output|--out|-o|>)\s*{re.escape(config)}(\s|$)", line) for line in commands)
           and [("ecppack" in commands[index]) for index in order] == [False, True, False],
-          "make pack runs ecppack on the configuration of make pnr between two gates, without place and route")
+          "make pack patches a copy of the configuration of make pnr and packs it between two gates, "
+          "without place and route and without writing the sealed file")
     folder = write_run(dry / "flow" / "seed5", hold=2)
     report(folder)
     result = run(["make", "--no-print-directory", "pack", f"BUILD={dry}", "SEED=5"])

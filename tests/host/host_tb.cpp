@@ -1050,6 +1050,58 @@ static void test_registers() {
         read_register(host_a, 0x00AC) == 0x00001234 && read_register(host_a, 0x00B0) == 0x00000056);
 }
 
+// Lane eye words and the identity memory of the testbench build
+static uint32_t eye_field(unsigned lane) {
+  unsigned tap = (lane * 13 + 5) & 0x7F;
+  unsigned width = lane == 7 ? 128 : 40 + 9 * lane;
+  unsigned count = 250 + lane;
+  return (count & 0xFF) << 15 | width << 7 | tap;
+}
+
+static void set_lane_eye(unsigned lane, uint32_t value) {
+  for (unsigned bit = 0; bit < 23; bit++) {
+    unsigned at = 23 * lane + bit;
+    uint32_t mask = 1u << (at % 32);
+    if (value >> bit & 1) top->lane_eye[at / 32] |= mask;
+    else top->lane_eye[at / 32] &= ~mask;
+  }
+}
+
+static void test_lane_eye_and_identity() {
+  std::printf("-- lane eye and image identity\n");
+  for (unsigned lane = 0; lane < 8; lane++) set_lane_eye(lane, eye_field(lane));
+  run_ns(200);
+  Reply r = next(host_a, 0x02, read_payload(0x00C0, 12));
+  bool ok = r.status == 0 && r.payload.size() == 1 + 4 * 12;
+  std::string detail;
+  for (unsigned lane = 0; ok && lane < 8; lane++) {
+    uint32_t field = eye_field(lane);
+    uint32_t want = (field >> 15) << 24 | ((top->status_bits >> (8 + lane)) & 1) << 16 | ((field >> 7) & 0xFF) << 8
+                    | (field & 0x7F);
+    if (get32(r.payload, 1 + 4 * lane) != want) {
+      ok = false;
+      detail = "LANE_EYE " + std::to_string(lane) + " reads " + hex(get32(r.payload, 1 + 4 * lane)) + ", want "
+               + hex(want);
+    }
+  }
+  check("LANE_EYE of every lane: tap, width, lock from STATUS and count", ok, detail);
+  check("IMAGE_RELEASE, IMAGE_COMMIT and IMAGE_SEED read the testbench identity words",
+        r.status == 0 && get32(r.payload, 33) == 0x00030000 && get32(r.payload, 37) == 0xA5C30E17
+        && get32(r.payload, 41) == 0x00000007,
+        hex(get32(r.payload, 33)) + " " + hex(get32(r.payload, 37)) + " " + hex(get32(r.payload, 41)));
+  r = next(host_a, 0x02, read_payload(0x00EC, 5));
+  check("unlisted addresses after IMAGE_SEED read zero", r.status == 0 && r.payload.size() == 21
+        && get32(r.payload, 1) == 0 && get32(r.payload, 17) == 0);
+
+  set_lane_eye(2, 0);
+  run_ns(200);
+  check("LANE_EYE follows its lane", read_register(host_a, 0x00C8) == 0x00010000);
+  check("write of LANE_EYE is BAD_ADDRESS", write_register(host_a, 0x00C4, 1) == 3);
+  check("write of IMAGE_RELEASE is BAD_ADDRESS", write_register(host_a, 0x00E0, 0) == 3);
+  check("write of IMAGE_SEED is BAD_ADDRESS and keeps the word", write_register(host_a, 0x00E8, 9) == 3
+        && read_register(host_a, 0x00E8) == 7);
+}
+
 static void test_sessions() {
   std::printf("-- sessions and replay\n");
   unsigned first = session;
@@ -1887,6 +1939,7 @@ int main(int argc, char** argv) {
   test_arp_and_ping();
   test_receive_errors();
   test_registers();
+  test_lane_eye_and_identity();
   test_sessions();
   test_slots();
   test_select_races_model();

@@ -29,6 +29,7 @@ module host_tb_top
   input  logic [10:0] count_pulse,
   input  logic [31:0] ping_number,
   input  logic [31:0] volume_number,
+  input  lane_eye_t [7:0] lane_eye,
   output logic        rx_bad_pulse,
 
   output logic        proj_delay_valid,
@@ -184,12 +185,13 @@ module host_tb_top
   logic [10:0] counts;
   assign counts = count_pulse | (11'(rx_bad_pulse) << 9);
 
-  register_file #(.ETH_RESET_CYCLES(256)) registers (
+  register_file #(.ETH_RESET_CYCLES(256), .IDENTITY_FILE("tests/cases/identity_tb.hex")) registers (
     .clk(core_clk), .reset(core_reset),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_status(reg_status),
     .config_out(config_out), .status_bits(status_bits), .slot_state(host_slot_state), .slot_error(slot_error),
     .count_pulse(counts), .ping_number(ping_number), .volume_number(volume_number),
+    .lane_eye(lane_eye), .lane_locked(status_bits[15:8]),
     .proj_delay_valid(proj_delay_valid), .proj_delay_address(proj_delay_address),
     .proj_delay_data(proj_delay_data), .proj_delay_ready(proj_delay_ready),
     .merge_weight_valid(merge_weight_valid), .merge_weight_address(merge_weight_address),

@@ -46,6 +46,10 @@ MUTANTS = [
      "if (running) counting <= 1'b1;", "trial frames counted before the cells hold the word"),
     ("rtl/host/rx_delay_trial.sv", "assign expire      = running && millisecond && ms_left == 16'd1;",
      "assign expire      = running && millisecond && ms_left == 16'd0;", "trial one millisecond long"),
+    ("rtl/host/register_file.sv", ".address(access_address[10:2] ^ 9'h038)",
+     ".address(access_address[10:2] ^ 9'h039)", "identity words read from the wrong memory word"),
+    ("rtl/host/register_file.sv", "access_address[4:2] == 3'(lane);", "access_address[4:2] == 3'(7 - lane);",
+     "lane eye registers in reverse lane order"),
 ]
 
 

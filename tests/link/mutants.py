@@ -37,11 +37,17 @@ MUTANTS = [
      "drop_next[lane] = dropping[lane] && drop_word[lane] != 2'd2;", "discard ends a word early"),
     ("rtl/link/lane_aligner.sv", "fifo_pop[lane] <= (pop_next && !restart_now) || drop_next[lane];",
      "fifo_pop[lane] <= (pop_next && !restart_now) || dropping[lane];", "discard pops a cycle late"),
+    ("rtl/link/link_lane.sv", "eye.tap   <= best_length == 8'd0 ? 7'd0 : best_start + 7'(best_length >> 1);",
+     "eye.tap   <= best_length == 8'd0 ? 7'd0 : best_start;", "eye reports the start of the run, not its middle"),
+    ("rtl/link/link_lane.sv", "eye.width <= best_length;", "eye.width <= run_length;",
+     "eye reports the last run, not the widest"),
+    ("rtl/link/link_receiver.sv", ".src_valid(eye_valid[lane])", ".src_valid(eye_valid[0])",
+     "every lane's eye sent on lane 0's sweeps"),
 ]
 
 SOURCES = ["tests/sim/ecp5/DELAYF.sv", "tests/sim/ecp5/IDDRX1F.sv", "rtl/common/sonar_pkg.sv",
            "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/pulse_sync.sv",
-           "rtl/common/async_fifo.sv", "rtl/link/link_lane.sv", "rtl/link/lane_aligner.sv",
+           "rtl/common/async_fifo.sv", "rtl/common/bus_sync.sv", "rtl/link/link_lane.sv", "rtl/link/lane_aligner.sv",
            "rtl/link/link_receiver.sv", "rtl/link/link_capture.sv"]
 
 

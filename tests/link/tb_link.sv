@@ -25,6 +25,7 @@ module tb_link;
   logic [3:0]  stave_ping;
   logic [7:0]  lane_locked, good_frame_toggle, lane_locked_core, lane_status_core;
   logic        link_activity_toggle, crc_error_pulse, realign_pulse;
+  lane_eye_t [7:0] lane_eye_core;
 
   link_receiver dut (.*);
 
@@ -201,6 +202,99 @@ module tb_link;
     activity_last = link_activity_toggle;
   end
 
+  // Lane eye: each sweep's tap verdicts kept beside the trainer, the widest
+  // clean run worked out again here and compared with the reported result
+  lane_eye_t sent_eye [8];
+  integer    sweeps [8] = '{default: 0};
+  integer    eye_misses [8] = '{default: 0};
+  integer    target_misses [8] = '{default: 0};
+  integer    eye_events = 0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_eye
+    bit clean [128];
+
+    always @(posedge link_clk) begin
+      if (link_reset) begin
+        sweeps[lane]   = 0;
+        sent_eye[lane] = '0;
+      end else begin
+        if (dut.g_lane[lane].receiver.tap_done)
+          clean[dut.g_lane[lane].receiver.tap] = dut.g_lane[lane].receiver.tap_clean;
+        if (dut.g_lane[lane].receiver.eye_valid) begin
+          lane_eye_t want;
+          integer run, start, best, best_start;
+          run = 0;
+          start = 0;
+          best = 0;
+          best_start = 0;
+          for (int tap = 0; tap < 128; tap++) begin
+            if (clean[tap]) begin
+              if (run == 0) start = tap;
+              run++;
+              if (run > best) begin
+                best = run;
+                best_start = start;
+              end
+            end else begin
+              run = 0;
+            end
+          end
+          sweeps[lane]++;
+          want.count = 8'(sweeps[lane]);
+          want.width = 8'(best);
+          want.tap   = best == 0 ? 7'd0 : 7'(best_start + best / 2);
+          sent_eye[lane] = dut.g_lane[lane].receiver.eye;
+          eye_events++;
+          if (sent_eye[lane] !== want) begin
+            eye_misses[lane]++;
+            $display("tb_link: lane %0d sweep %0d reports tap %0d width %0d count %0d, the verdicts give %0d, %0d, %0d",
+                     lane, sweeps[lane], sent_eye[lane].tap, sent_eye[lane].width, sent_eye[lane].count,
+                     want.tap, want.width, want.count);
+          end
+          if (best != 0 && dut.g_lane[lane].receiver.target !== want.tap) target_misses[lane]++;
+        end
+      end
+    end
+  end
+
+  // Every change of a core-side eye word must be a whole word that the lane
+  // sent, or zero while a reset of either side is being refreshed
+  lane_eye_t core_last [8];
+  integer    torn_words = 0;
+  integer    core_changes = 0;
+  bit        refreshing = 1'b0;
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_eye_core[lane] !== core_last[lane]) begin
+        core_changes++;
+        if (lane_eye_core[lane] !== sent_eye[lane] && !(refreshing && lane_eye_core[lane] === '0)) begin
+          torn_words++;
+          $display("tb_link: lane %0d core eye word %h, the lane sent %h", lane, lane_eye_core[lane], sent_eye[lane]);
+        end
+      end
+      core_last[lane] = lane_eye_core[lane];
+    end
+  end
+
+  function automatic bit eye_settled(input integer lane);
+    return lane_eye_core[lane] === sent_eye[lane];
+  endfunction
+
+  task automatic check_eyes(input string when, input integer expect_sweeps []);
+    bit     good = 1'b1;
+    integer misses = 0;
+    string  counts = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      misses += eye_misses[lane] + target_misses[lane];
+      if (!eye_settled(lane) || sweeps[lane] != expect_sweeps[lane] || sent_eye[lane].width == 8'd0) good = 1'b0;
+      counts = {counts, $sformatf(" %0d/%0d/%0d", lane_eye_core[lane].tap, lane_eye_core[lane].width,
+                                  lane_eye_core[lane].count)};
+    end
+    check(good && misses == 0 && torn_words == 0,
+          $sformatf("lane eye %s: tap/width/count%s", when, counts));
+  endtask
+
   task automatic wait_frames(input int count);
     #(longint'(count) * FRAME_PS);
   endtask
@@ -225,11 +319,14 @@ module tb_link;
     #200000;
     @(negedge link_clk) link_reset = 1'b0;
     @(negedge core_clk) core_reset = 1'b0;
+    #(longint'(100000000));
+    check(lane_eye_core == '0 && eye_events == 0, "lane eye reads zero before the first sweep ends");
 
     // Train every lane and align on the first mark
     wait_locked(4000000000, took);
     check(lane_locked == 8'hFF, $sformatf("all lanes locked after %0d us", took / 1000000));
     wait_aligned(1000000000);
+    check_eyes("after the first training", '{1, 1, 1, 1, 1, 1, 1, 1});
     check(lanes_aligned, "lanes aligned on a ping mark");
     frames_then = frames_seen;
     wait_frames(2 * PERIOD);
@@ -269,6 +366,7 @@ module tb_link;
     wait_locked(4000000000, took);
     check(lane_locked == 8'hFF, $sformatf("lane 5 retrained in %0d us", took / 1000000));
     wait_aligned(1000000000);
+    check_eyes("after lane 5 retrained", '{1, 1, 1, 1, 1, 2, 1, 1});
     wait_frames(5);
     checking = 1'b1;
     frames_then = frames_bad;
@@ -278,6 +376,7 @@ module tb_link;
     // Reset the link domain alone in mid-traffic
     checking = 1'b0;
     count = frames_seen;
+    refreshing = 1'b1;
     @(negedge link_clk) link_reset = 1'b1;
     repeat (8) @(posedge core_clk);
     check(!lanes_aligned || lane_locked_core != 8'hFF, "link reset drops the alignment");
@@ -289,6 +388,8 @@ module tb_link;
     check(activity_edges > 0, "activity toggle runs");
     wait_frames(10);
     check(frames_seen - count <= 1, "no stale frame after the link reset");
+    check(lane_eye_core == '0, "lane eye cleared by the link reset");
+    refreshing = 1'b0;
     wait_locked(4000000000, took);
     wait_aligned(1000000000);
     wait_frames(5);
@@ -297,16 +398,22 @@ module tb_link;
     wait_frames(PERIOD);
     check(lane_locked == 8'hFF && lanes_aligned && frames_bad == frames_then,
           $sformatf("retrained and realigned after the link reset in %0d us", took / 1000000));
+    check_eyes("counted again from the link reset", '{1, 1, 1, 1, 1, 1, 1, 1});
 
     // Reset the core domain alone in mid-traffic
     checking = 1'b0;
+    refreshing = 1'b1;
     @(negedge core_clk) core_reset = 1'b1;
     repeat (10) @(negedge core_clk);
+    check(lane_eye_core == '0, "lane eye reads zero in core reset");
     core_reset = 1'b0;
     @(posedge core_clk);
     #1;
     check(!stave_valid && dut.read_pop == 8'h00, "nothing popped in the first core cycle after reset");
     check(lane_locked == 8'hFF, "core reset leaves the lanes locked");
+    repeat (40) @(posedge core_clk);
+    refreshing = 1'b0;
+    check_eyes("restored after the core reset", '{1, 1, 1, 1, 1, 1, 1, 1});
     wait_aligned(1000000000);
     wait_frames(5);
     checking = 1'b1;

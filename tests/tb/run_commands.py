@@ -22,7 +22,7 @@ SLOT_STATE = 0x0028
 CHECK_WAIT_US = 500
 
 # Registers whose value depends on the link and the power-up history
-RUNTIME = {0x0008} | set(d.COUNTERS)
+RUNTIME = {0x0008} | set(d.COUNTERS) | set(d.LANE_EYE) | {d.IMAGE_RELEASE, d.IMAGE_COMMIT, d.IMAGE_SEED}
 
 
 def command_frame(opcode, payload, length=None):

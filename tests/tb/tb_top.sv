@@ -78,7 +78,8 @@ module tb_top #(
 
   sonar_top #(
     .COOLED_AT_CONFIGURATION(SHORT_RUN),
-    .TRAINING_FRAMES_PER_TAP(SHORT_RUN ? 4 : 16)
+    .TRAINING_FRAMES_PER_TAP(SHORT_RUN ? 4 : 16),
+    .IDENTITY_FILE("tests/cases/identity_tb.hex")
   ) dut (
     .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8),
     .link_clk(link_clk), .link_data(link_data), .sample_clk(sample_clk), .ping_sync(ping_sync),

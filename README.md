@@ -44,10 +44,13 @@ of the build machine; pytest is installed from PyPI.
 Placement, routing and the bitstream run in `make release`. `make pnr`
 judges every clock, hold and the routing without any option that lets a
 failing run pass, and seals its verdict in the run's `summary.json`.
-`make pack` never places or routes: it packs that run's own configuration
-with `ecppack`, and fails unless the sealed verdict passed and the
-configuration, log, reports and synthesized netlist are still those that
-were judged. No make file or script of the flow carries
+`make pack` never places or routes: it writes the release number, commit
+and seed into a copy of that run's own configuration with `ecpbram`, packs
+the copy with `ecppack` and reads the words back with `ecpunpack`. It fails
+unless the sealed verdict passed, the configuration, log, reports and
+synthesized netlist are still those that were judged, and the copy differs
+from the sealed configuration only in the identity block RAM (interface,
+"Image identity"). No make file or script of the flow carries
 `--timing-allow-fail` or `--lpf-allow-unconstrained`, and
 `make test-flowcheck` fails if one does.
 
@@ -58,7 +61,7 @@ Runs outside CI:
 | `make pnr SEED=n` | Place and route one seed at full size, with the engine multipliers bound in rows (`DSP_PLAN=0` leaves them free), judge every clock, hold and the routing, and seal the verdict in `summary.json` |
 | `make pnr-seeds` | Seeds 1, 2, 3 (the committed seed) and 4 side by side, then one table of every clock of every seed |
 | `make crossings` | Routed delay of every clock crossing against its bound |
-| `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged (part of `make release`) |
+| `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged, with `IMAGE_RELEASE` from `RELEASE` (default 3.0), `IMAGE_COMMIT` from HEAD (or `COMMIT`) and `IMAGE_SEED` written into a copy of its configuration; the digests are kept in `identity.json` beside it (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
 | `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field with a snapshot armed for the first, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load of every client and RGMII occupancy judged against the specification (about four and a half hours; `RATES_CASE=rates_full_1400_280` runs the 280-beam case, which `make release` runs; `RATES_PART=all` runs both parts in one simulation, about six hours) |
@@ -132,6 +135,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word (`make test-host`, 238 passed, and four planted faults caught by `make mutate-host`) |
+| Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`); no top-level case through the pins compares them yet |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
@@ -317,6 +321,7 @@ specification ("Timing").
 | The restart wait's counter is sized for tRFC of seven cycles | `restart_count` in the SDRAM controller is three bits wide and loads `T_RFC`; a `T_RFC` of eight would load zero and drop the wait after a reset without a warning |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
+| `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run; on commit ee8e807, alone on the machine, 14 min 58 s (4,154 passed) |
