@@ -615,13 +615,16 @@ case.
        of 20 ns, and the 280-beam rate run's SDRAM model faulted tRP before
        REFRESH once in 248 ms.
      - tRCD and tRP take three cycles for the 20 ns of the assumed part
-       (commit 58c3269). The unit testbench's chip model and the formal
-       properties require three. For tRCD this is a cycle more than needed,
-       because the access is prepared in the cycle after the ACTIVE.
-     - ``make formal-sdram`` (outside CI and the release), with a copy whose
-       PRECHARGE ALL is one cycle short that must fail. ``make test-sdram``,
-       check "command timing meets the model". The top-level SDRAM model's
-       check "sdram_command_timing" in every top-level case.
+       (commit 58c3269). ``T_RCD`` counts from the ACTIVE to the access as
+       the controller issues it, which removed a fourth cycle that the
+       access had taken after its ACTIVE. The formal properties state each
+       figure in nanoseconds against the shortest clock period.
+     - ``make formal-sdram`` (outside CI and the release), with copies whose
+       PRECHARGE ALL is one cycle short and whose ``T_RCD`` is one cycle
+       below its value, both of which must fail. ``make test-sdram``,
+       checks "command timing meets the model" and "ACTIVE to first access
+       takes exactly T_RCD". The top-level SDRAM model's check
+       "sdram_command_timing" in every top-level case.
    * - R48
      - Moderate
      - A reset of the SDRAM domain alone skips the power-up wait, so a
@@ -665,11 +668,17 @@ case.
        every slot while its credit stays positive, which the derivation
        left out. The 100 words of the specification still hold, but only
        for the table stream's 256-word reads.
-     - The derivation counts the controller's cycles and gives 103.2 words
-       (commit cbb595f). The dependence on the read length is listed as a
-       known issue.
-     - ``make test-sdram`` (CI), checks "table stream holds at most 34.3
-       words of credit" and "snapshot capture waits at most 319 cycles".
+     - The derivation counts the controller's cycles (commit cbb595f). The
+       arbiter now puts client 2, asking with credit, ahead of client 0 once
+       four chunks have been taken since its last one, so client 2 waits at
+       most 174 cycles with credit and receives at least 128 words in any
+       window, for any read length of the table stream and with its credit
+       at the limit too. Client 0 keeps at least 603.6 words for the table
+       stream's 256-word reads.
+     - ``make test-sdram`` (CI), checks "table stream holds at most 61.6
+       words of credit", "snapshot capture waits at most 174 cycles with
+       credit" and "snapshot capture gets 100 of every 1,000 cycles, short
+       table reads".
    * - R52
      - Minor
      - Seed 1 of the release 2.0 netlist misses core at 117.0 MHz on the

@@ -35,7 +35,7 @@ chunk, under 3% of a 32-word chunk.
 ============  ========  =======  ====================================
 Figure        Assumed   Cycles   Note
 ============  ========  =======  ====================================
-tRCD          20 ns     3        the access comes a cycle later
+tRCD          20 ns     3        ACTIVE to the access as issued
 tRP           20 ns     3        two cycles leave no margin
 tRAS          42 ns     5        maximum 100 µs, rows close at refresh
 tRC           63 ns     7
@@ -47,12 +47,22 @@ Refresh       64 ms     700      8,192 rows, one REFRESH per 7 µs
 ============  ========  =======  ====================================
 
 Each figure takes whole 10 ns cycles with room for a clock that runs fast.
-Two cycles for 20 ns would hold only at exactly 100 MHz, so tRP takes three
-(see `Command timing proof`_). tRCD was raised to three with it, but the
-controller prepares each access in the cycle after the ACTIVE, so a READ or
-WRITE comes four cycles (40 ns) after its ACTIVE, and a ``T_RCD`` of two
-would already give 30 ns. The third cycle costs one cycle at every row
-change and is not needed.
+Two cycles for 20 ns would hold only at exactly 100 MHz, so tRP and tRCD
+take three (see `Command timing proof`_). ``T_RCD`` counts from the ACTIVE
+to the READ or WRITE as the controller issues them. The access is issued a
+cycle after the tRCD wait of its bank ends, because the condition that
+starts it is registered, so the wait loads ``T_RCD`` − 2. The RTL of release
+2.0 loaded ``T_RCD`` − 1, which put every access four cycles (40 ns) after
+its ACTIVE and cost a cycle at every row change.
+
+The controller fails at elaboration if ``T_RCD`` is under two cycles, if a
+figure does not fit the three-bit bank timers, or if the restart counter
+cannot hold ``T_RFC``. That counter is sized from ``T_RFC``, and
+``make lint-sdram`` lints a copy whose counter is a bit short and fails
+unless the copy stops with the message
+``restart_count is too narrow to hold T_RFC``. Note that the Verilator
+builds of the testbenches turn off fatal warnings, so in them the message
+is a warning only.
 
 The controller issues a refresh every 700 cycles. It may defer one by the
 chunk in progress and the precharge of every bank, at most 51 cycles, so
@@ -64,7 +74,8 @@ high, precharges every bank, gives eight refreshes and sets the mode
 register. It then asserts ``ready`` and the arbiter starts accepting
 requests. A reset of the sdram domain alone repeats the sequence without the
 200 µs wait, so the refresh gap stays short, but holds its first command
-for tRFC after the reset, because the reset may end just after a REFRESH.
+for tRFC after the reset (``restart_count``), because the reset may end
+just after a REFRESH.
 A flag outside every reset records that the device has been set up once.
 
 Pin timing
@@ -164,82 +175,110 @@ the WRITE command.
 
 At every free slot the arbiter picks, in this order:
 
-1. the table stream (client 0) if it has credit,
+1. the table stream (client 0) if it has credit, unless four chunks have
+   been taken since the last chunk of client 2 and client 2 asks with
+   credit,
 2. snapshot capture (client 2) if it has credit,
 3. the next overdue client in turn, one that has waited 2,048 cycles,
 4. the first client that asks, in priority order 0 to 6.
 
 A write client asks once ``wr_valid`` has been high for a cycle, so that no
-chunk starts without data.
+chunk starts without data. The count of chunks since the last chunk of
+client 2 takes in the chunks of every other client and stops at four.
 
 Credit grows while the client has a request open, by 0.7 words per cycle for
 client 0 and 0.2 for client 2. A read costs its words when its chunk is
 taken and a write costs each word as it passes, and the charge reaches the
 credit register two cycles after the take or three after the word. Credit is
 held between −32 and 64 words and stops growing at 64. Over any 1,000 cycles
-a client therefore receives the credit it earned, less the credit it holds
-at the end of the window, less 32 words at most for the credit it lacked at
-the start. The bounds below follow from the largest credit that a client can
-hold before it is charged.
+in which its credit stays below 64, a client therefore receives the credit
+it earned, less the credit it holds at the end of the window, less 32 words
+at most for the credit it lacked at the start.
 
-A chunk that changes rows lasts 41 cycles from the controller's take to its
+A chunk that changes rows lasts 40 cycles from the controller's take to its
 next take: a cycle for the BURST TERMINATE of the read before it, a cycle to
-take the chunk, tRP from PRECHARGE to ACTIVE, four cycles from ACTIVE to the
-first access and 32 words. A chunk that continues a read burst in an open
-row lasts 32 cycles. A refresh adds 7 cycles between two chunks that change
-rows, and 16 when it splits a read burst in an open row, because the next
-chunk must then open its row again.
+take the chunk, tRP from PRECHARGE to ACTIVE, three cycles from ACTIVE to
+the first access and 32 words. A chunk that continues a read burst in an
+open row lasts 32 cycles, and no chunk lasts longer than 40, whatever its
+length. A refresh adds 7 cycles between two chunks that change rows, and 15
+when it splits a read burst in an open row, because the next chunk must
+then open its row again.
 
-Client 0 is taken at the first free slot once it has credit. At worst its
-credit turns positive just as another client's chunk fills the buffer, and
-the running chunk changes rows and is followed by a refresh, so the
-controller takes its next chunk 46 cycles later. The offer is taken in
-the next cycle and charged two cycles after that, so client 0 earns for at
-most 49 cycles and holds at most 0.7 × 49 = 34.3 words. Its request is
-closed for one cycle in every 256 words, which costs at most 2.8 words of
-earnings in a window. Over any 1,000 cycles client 0 therefore receives at
-least 700 − 2.8 − 34.3 − 32 = 630.9 words.
+Table stream
+~~~~~~~~~~~~
 
-Client 2 can wait much longer, because client 0 takes every slot for as long
-as its own credit stays positive. A chunk that changes rows earns client 0
-0.7 × 41 = 28.7 of the 32 words that it costs, so its credit falls by only
-3.3 words over such a chunk and by 9.6 over a chunk in an open row. The
-three-cycle tRP and tRCD made this run longer, because a row change took 39
-cycles with two-cycle figures and the credit fell by 4.7 words. For the
-table stream's 256-word reads, in which only the first chunk of a request
-and a chunk after another client's chunk in its bank change rows, the longest
-wait from positive credit to the first charge of client 2 is 319 cycles:
+At worst client 0's credit turns positive just as another client's chunk
+fills the buffer, and the running chunk changes rows and is followed by a
+refresh, so the controller takes its next chunk 45 cycles later. If the
+chunk in the buffer is not the fourth since the last chunk of client 2,
+client 0's offer is taken in the next cycle and charged two cycles after
+that, so client 0 earns for at most 48 cycles and holds at most 0.7 × 48 =
+33.6 words. A chunk that follows at once adds credit only when a refresh
+stretches it to 48 cycles, so while client 0 keeps every slot it holds at
+most 33.6 + 1.6 = 35.2 words.
+
+When four chunks have passed client 2 and it asks with credit, its chunk
+takes the buffer first, and client 0's offer is taken when that chunk
+starts. If the fourth chunk was another client's, client 0 then earns for
+45 + 40 + 3 = 88 cycles and holds at most 0.7 × 88 = 61.6 words. If it was
+client 0's own, the next charge of client 0 comes two chunks after its last
+one. For the table stream's 256-word reads these two chunks continue a read
+burst or one of them opens a row, so with a refresh they last at most 79
+cycles (32 + 32 + 15, or 32 + 40 + 7), and client 0 holds at most
+35.2 − 32 + 0.7 × 79 = 58.5 words. Both stay below the limit of 64. Its
+request is closed for one cycle in every 256 words, which costs at most 2.8
+words of earnings in a window. Over any 1,000 cycles client 0 therefore
+receives at least 700 − 2.8 − 61.6 − 32 = 603.6 words.
+
+This bound is for the table stream's 256-word reads. With 32-word reads
+that each open a row, every chunk of client 0 lasts 40 cycles and earns
+only 28 of the 32 words it costs, so client 0 cannot keep its share while
+client 2 takes every fifth slot. The testbench measures 608 words in that
+case.
+
+Snapshot capture
+~~~~~~~~~~~~~~~~
+
+Without the count, client 0 keeps every slot for as long as its own credit
+stays positive, so the wait of client 2 depended on the table stream's read
+length. With 32-word reads that each open a row, client 0's credit falls by
+only 4 words a chunk, and client 2 received 64 to 69 words in a window on
+the RTL of release 2.0 (96 with the present tRCD on seed 1), below the 100
+of the specification. With the count, at most four chunks of any length
+pass client 2 while it asks with credit. The longest wait comes right after
+a chunk of its own:
 
 =============================================================  ======
-Wait of client 2                                               Cycles
+Wait of client 2 with credit, from its last word to the next   Cycles
 =============================================================  ======
-Running chunk, changing rows                                   41
-Chunk of an overdue client in the buffer, closing the row of   41
-client 0
-Six chunks of client 0, taken while its credit stays positive  226
-(from 28.7 words, two row changes, a refresh inside a burst)
-Row change of its own chunk, up to the first WRITE             8
-Charge registers                                               3
-Total                                                          319
+Chunk that took the buffer when its own chunk started          40
+Three more chunks, up to four since its own                    120
+A refresh between two of them                                  7
+Row change of its next chunk, up to the first WRITE            7
+Total                                                          174
 =============================================================  ======
 
-Client 2 then holds 0.2 × 319 = 63.8 words. The second chunk of a 64-word
-write starts its wait with the credit left from the first, so the credit can
-reach the limit of 64 words. Over any 1,000 cycles in which the credit stays
-below the limit, client 2 therefore receives at least 200 − 0.8 − 64 − 32 =
-103.2 words, where 0.8 words are lost in the cycles between two requests.
-Both bounds meet the 600 and 100 words that the specification guarantees.
-Every cycle that client 2 spends at the limit loses 0.2 words of earnings,
-and this derivation does not bound those cycles, so a window that contains
-them is not covered. Shorter table reads also lengthen the run. In a
-testbench run with 32-word table reads, each in a new row, client 2
-received only 64 words in its worst window.
+When its credit turns positive after four chunks have passed it, client 2
+waits at most for the credit, grant and offer registers, the running chunk,
+the chunk in the buffer, a refresh and its own row change, 3 + 40 + 40 + 7
++ 7 = 97 cycles.
 
-``make test-sdram`` measured worst windows of 640 and 128 words over its
-three seeds on the RTL of commit 5e8f713, and it checks the held credit of
-client 0 and the wait of client 2 against the figures above (see `Tests`_).
-The worst window of client 2 began with −12.2 words of credit and ended with
-56.4, while client 2 waited with the credit left from its previous chunk.
+The words of client 2 in a window follow from the time between its chunks,
+and its credit is used only to bound that time. The bound therefore covers
+the cycles in which its credit sits at the limit of 64 words, a fifth of the
+testbench run with 32-word table reads. Client 2 writes each 64-word request
+in two chunks of 32 words, one word a cycle. From the end of one chunk to
+the end of the next at most 174 + 32 = 206 cycles pass while it keeps
+credit. A chunk taken without credit can leave it at −32 words. It then
+earns for up to 160 cycles before it asks with credit, by which time four
+chunks have passed it, so its next chunk ends within 160 + 97 + 32 = 289
+cycles. The 57.8 words earned over that gap leave client 2 at least −6.2
+words after that chunk, and the gap after it is again at most 206 cycles.
+Any 1,000 cycles in which client 2 asks therefore hold four of its chunks
+whole, because even a window that opens inside a chunk sees the fourth
+whole chunk end within 32 + 289 + 3 × 206 = 939 cycles. That is 128 words
+against the 100 of the specification, for any read length of the table
+stream.
 
 Clients 1 and 3 to 6 are served by priority while the memory has room. When
 clients 0 and 2 both ask without pause, what is left over is at least 1.2%
@@ -255,9 +294,9 @@ Latency and bandwidth
 The registers on the unit boundaries add cycles between a request and the
 SDRAM, but not between chunks. The table gives the latencies on an idle
 memory with every row closed, in sdram cycles from the edge that accepts the
-request or word. The READ or WRITE follows four cycles after the ACTIVE
-(three before commit 58c3269), as
-before, and the figures were measured on both designs by the testbench.
+request or word, measured by the testbench on both designs. The READ or
+WRITE follows three cycles after the ACTIVE, as it did before commit
+58c3269, and no figure of the table depends on it.
 
 ==============================  ======  =====  ===========================================
 Latency                         Before  Now    Added by
@@ -375,6 +414,13 @@ times, which the change does not touch. Its figure moves by several MHz
 between placements of nearly equal netlists (139.5 MHz for one of them), so
 the out-of-context figure says little about this change.
 
+With the present tRCD and the count of four chunks for client 2, ``make
+ooc-sdram`` on the working tree gives 144.8 MHz for the controller with the
+arbiter, whose worst path is now the snapshot credit to itself (3.03 ns of
+logic, 3.88 ns of routing), and 175.6 and 238.2 MHz for the checker's sdram
+and core clocks (8 passed, 0 failed). The count adds one registered term to
+the grant and is not on a limiting path.
+
 The registered ``write_valid`` moves logic the other way. A client's
 ``wr_valid`` now passes through up to seven logic cells into that register,
 against three into the skid buffers before, because synthesis folds it into
@@ -414,48 +460,60 @@ with the expression on the present state that it replaces, for example
 ``issue_precharge`` with PREPARE, an open bank of another row and tRAS
 done.
 
-Under the saturating load the testbench also checks the credit figures of
-`Arbiter`_. Client 0 must never hold more than 34.3 words of credit, and
-client 2 must never wait more than 319 cycles from positive credit to its
-first charge. The testbench prints the credit of client 2 at both ends of
-its worst window, the cycles that this credit spent at the limit, and the
-fewest words in a window that contains any of them.
+Under the saturating load the testbench also checks the figures of
+`Arbiter`_, first with 256-word table reads and then with 32-word reads that
+each open a row. Client 0 must never hold more than 61.6 words of credit,
+client 2 must never ask with credit for more than 174 cycles without a word
+of its own passing, and client 2 must receive 100 words in every window of
+either run. The testbench prints the credit of client 2 at both ends of its
+worst window, the cycles that this credit spent at the limit, and the fewest
+words in a window that contains any of them. A further check requires the
+shortest ACTIVE to READ or WRITE seen by the SDRAM model to equal
+``T_RCD``.
 
 ==========================================  ===============================
 Check                                       Result, seeds 1 to 3
 ==========================================  ===============================
-Reads match the image, random traffic       12,399 to 15,289 words, 0 wrong
-Table stream, worst 1,000-cycle window      640 to 672 words
-Snapshot capture, worst window              128 to 154 words
-Table stream, most credit held              32.1 to 33.4 words
-Snapshot capture, longest wait with credit  262 to 271 cycles
-Longest gap of a lower client               25,209 to 44,831 cycles
+Reads match the image, random traffic       12,524 to 15,312 words, 0 wrong
+Shortest ACTIVE to access                   3 cycles
+Table stream, worst 1,000-cycle window      640 words
+Snapshot capture, worst window              160 words
+Table stream, most credit held              56.3 to 58.5 words
+Snapshot capture, longest wait with credit  160 to 166 cycles
+Snapshot capture, 32-word table reads       157 to 159 words, table
+                                            stream 608 words
+Longest wait, 32-word table reads           174 cycles
+Longest gap of a lower client               12,189 to 17,503 cycles
 Latencies on an idle memory                 as documented
 Reads after writes between clients          200 rounds, 0 words wrong
-Arbiter against controller, write chunks    12,313 to 12,747, none differ
-Registered conditions against expressions   78,124 to 82,463 PREPARE
+Arbiter against controller, write chunks    13,406 to 14,102, none differ
+Registered conditions against expressions   116,038 to 124,739 PREPARE
                                             cycles, none differ
 Ready after a reset of the domain alone     70 cycles
 ==========================================  ===============================
 
-The snapshot and ready rows were measured again on commit 5e8f713, with the
-three-cycle tRCD and tRP and the wait after a reset (149 to 160 words and
-62 cycles before). The two credit rows and the gap row come from the run
-that added the credit checks, on the same RTL; the gap row had read 7,990
-to 11,087 cycles in the earlier run of the arbiter change described above,
-from which the other rows come. In that run the credit of client 2 was at the
-limit for 101, 88 and 0 cycles, and every window that contains such cycles
-received at least 160 words. The credit check fails on seed 1 with tRP
-raised to four cycles (35.7 words), and the wait check fails with its limit
-set to 250 cycles (271 cycles). With 32-word table reads the wait check
-fails as well, because client 2 never runs out of credit and no wait can be
-measured.
+The table comes from ``make test-sdram`` on the working tree with the
+present tRCD and the count of four chunks (33 passed, 0 failed on each
+seed). With 256-word table reads the credit of client 2 never reached the
+limit. With 32-word reads it sat there for about 38,100 of the 200,000
+cycles, and every window that contains such cycles received at least 157
+words. The wait of 174 cycles with 32-word reads is the bound of `Arbiter`_,
+reached with every chunk opening a row and a refresh in the wait.
 
-Before the change the same seeds gave 11,981 to 16,388 words, 640 to 672
-words, 160 words and 10,561 to 12,839 cycles. The read-after-write check
-fails when the reader asks while the writer's words are still being taken
-(every round wrong), and the follow check fails when the arbiter ends a
-write chunk on a different cycle. The check of the registered conditions
+On the RTL of release 2.0 the same testbench fails four checks on each seed:
+the ACTIVE to access time (4 cycles), the wait with 256-word reads (254 to
+260 cycles) and both checks of the 32-word run (64 to 69 words, waits of 380
+to 384 cycles). On the present RTL with client 2 never put ahead of client
+0, seed 1 fails the wait with 256-word reads (254 cycles) and both checks of
+the 32-word run (96 words, 294 cycles). With a count of six it fails the
+same three (215 cycles, 96 words, 254 cycles), and with a count of three
+client 0 holds 64.4 words of credit and fails that check.
+
+Before the registered grant the same seeds gave 11,981 to 16,388 words, 640
+to 672 words, 160 words and 10,561 to 12,839 cycles. The read-after-write
+check fails when the reader asks while the writer's words are still being
+taken (every round wrong), and the follow check fails when the arbiter ends
+a write chunk on a different cycle. The check of the registered conditions
 fails when ``write_valid`` is registered from the present head chunk instead
 of the next one (6,040 differences on seed 1), a fault that every other
 check misses.
@@ -472,29 +530,37 @@ Command timing proof
 chunk interface and the write data are free inputs, the power-up wait is
 zero and the refresh interval is 12 cycles, so that several refreshes and
 row changes fall inside the bounded depth of 120 cycles. The properties
-decode the pins as the testbench SDRAM model does and require, in cycles
-of 10 ns:
+decode the pins as the testbench SDRAM model does. Each rule is written in
+nanoseconds and turned into whole cycles of the shortest sdram period, the
+nominal period less the tolerance of the board oscillator (parameters
+``CLOCK_PERIOD_PS`` of 10,000 and ``CLOCK_FAST_PPM`` of 50 in
+``tests/sdram/sdram_formal.sv``, the tolerance from the specification's
+clock tolerances). At 9.9995 ns, 20 ns takes three cycles:
 
-=====================================  ======
-Rule                                   Cycles
-=====================================  ======
-PRECHARGE or PRECHARGE ALL to ACTIVE   3
-PRECHARGE ALL to REFRESH, every bank   3
-REFRESH to any command                 7
-ACTIVE to ACTIVE, same bank            7
-ACTIVE to ACTIVE, any bank             2
-ACTIVE to READ or WRITE                3
-ACTIVE to PRECHARGE                    5
-WRITE to PRECHARGE                     2
-LOAD MODE to any command               2
-=====================================  ======
+=====================================  ========  ======
+Rule                                   Figure    Cycles
+=====================================  ========  ======
+PRECHARGE or PRECHARGE ALL to ACTIVE   20 ns     3
+PRECHARGE ALL to REFRESH, every bank   20 ns     3
+REFRESH to any command                 63 ns     7
+ACTIVE to ACTIVE, same bank            63 ns     7
+ACTIVE to ACTIVE, any bank             14 ns     2
+ACTIVE to READ or WRITE                20 ns     3
+ACTIVE to PRECHARGE                    42 ns     5
+WRITE to PRECHARGE                     14 ns     2
+LOAD MODE to any command               2 cycles  2
+=====================================  ========  ======
 
 A REFRESH and a LOAD MODE also need every bank closed, and a READ or WRITE
-needs its bank open. The target then runs the same check on a copy of the
-controller whose PRECHARGE ALL arms one cycle instead of tRP, and fails
-unless that copy fails. On commit 5e8f713 the controller passes to depth
-120 (6 minutes with the abc bmc3 engine on a loaded machine), and the copy
-fails at step 86 on tRP before REFRESH.
+needs its bank open. The target then runs the same check on two copies and
+fails unless both fail: one whose PRECHARGE ALL arms one cycle instead of
+tRP, and one whose ``T_RCD`` is a cycle below its value, which must fail on
+the ACTIVE to access rule by name (``access_after_trcd``). On the working
+tree with the present tRCD the controller passes to depth 120 in 73 to 83 s
+with the abc bmc3 engine (two runs), the first copy fails at step 86 on tRP
+before REFRESH and the second at step 76 on tRCD. Until the present tRCD the
+rule was three cycles against an access that came four cycles after its
+ACTIVE, so a ``T_RCD`` of two passed it.
 
 The ``reset`` task of ``tests/sdram/sdram_formal.sby`` lets the reset rise
 and fall in any cycle, to depth 60. Until commit 5e8f713 it failed at step
@@ -503,8 +569,9 @@ to its initial PRECHARGE ALL three cycles after that REFRESH, inside tRFC,
 because a reset of the SDRAM domain alone skips the power-up wait. The
 controller now holds its first command after any reset for tRFC, which
 also covers tRAS, tRC, tWR and tRP of a row that the reset left open. The
-task passes on commit 5e8f713 (54 s), and ``make formal-sdram`` runs it and
-then a copy without that wait, which fails at step 9 on tRFC, as before.
+task passes on commit 5e8f713 (54 s, and 10 to 12 s on the working tree
+with the present tRCD), and ``make formal-sdram`` runs it and then a copy
+without that wait, which fails at step 9 on tRFC, as before.
 
 The check was written after a full-length 280-beam rate run on commit
 0aad5b4 reported "tRP before REFRESH" on all four banks at 81,761.535 µs.
@@ -533,7 +600,8 @@ The model was right: on a 20 ns part, two cycles of a clock 30 ppm fast
 are 0.6 ps short. Since commit 58c3269 the controller takes the 20 ns of
 the -7 part in the table above and waits three cycles for tRP, 10 ns more
 than the figure, and the proof's rules are three cycles. ``T_RCD`` became
-three as well, which puts a READ or WRITE four cycles after its ACTIVE,
-one cycle more than the part needs (see the table above). A row change
-costs two more cycles than before, which the specification's SDRAM budget
-counts.
+three as well, but it put a READ or WRITE four cycles after its ACTIVE, one
+cycle more than the part needs, until the wait was counted from the ACTIVE
+to the access as issued (see `Device settings`_). A row change now costs one
+cycle more than with two-cycle figures, which the specification's SDRAM
+budget counts.

@@ -316,7 +316,9 @@ bursts at CAS latency 3 and single-word writes. The arbiter serves seven
 clients in chunks of at most 32 words. It gives the table stream (client 0)
 600 and snapshot capture (client 2) 100 of every 1,000 cycles when they ask,
 then serves any client that has waited 2,048 cycles, then the rest by
-priority. The device figures, the credit arithmetic and the tests are in
+priority. Once four chunks have been taken since the last chunk of
+client 2, client 2 goes ahead of client 0 if it asks with credit, so the
+share of client 2 holds for any read length of the table stream. The device figures, the credit arithmetic and the tests are in
 the `SDRAM document <sdram.rst>`__, and the pin budget is in `Input and
 output timing <io_timing.rst>`__.
 
@@ -1138,10 +1140,10 @@ SDRAM budget
 ~~~~~~~~~~~~
 
 The SDRAM peaks at 400 MB/s (32 bits at 100 MHz). Refresh takes 7 of every
-700 cycles, and a chunk that opens a new row loses about 10 cycles to
-precharge (3), the ACTIVE and the access prepared after it (4) and CAS
-latency (3), so 32-word chunks that each open a row would give 302 MB/s,
-and chunks that continue in an open row give more.
+700 cycles, and a chunk that opens a new row loses about 9 cycles to
+precharge (3), the ACTIVE to its access (3) and CAS latency (3), so 32-word
+chunks that each open a row would give 309 MB/s, and chunks that continue
+in an open row give more.
 The budget takes 340 MB/s as usable, and the target of the requirement is a
 load under a fifth of that, 68 MB/s. The target is an average over one
 ping period (``PING_SAMPLES`` × 10 µs, 200 ms by default), because the table
@@ -1193,6 +1195,35 @@ was 0.104 cycles per data beat in the pings (usable rate at that pattern
 359 MB/s) and 0.067 in the volume read (371 MB/s), whose peak was 157
 MB/s. The snapshot adds 10.5 MB/s to its ping, as the table above
 assumes, and changes no other compared figure.
+
+With the access three cycles after its ACTIVE instead of four, the row
+cost is 9 cycles per ACTIVE instead of 10. ``make test-tb-rates-short`` and ``make
+test-tb-rates-short-280`` on the working tree with that change and the
+arbiter's count of four chunks for client 2, against the same
+targets on the RTL of release 2.0 (188 passed, 0 failed in each of the four
+runs), changed only these SDRAM figures:
+
+==============================  =====================  =====================
+Short-run figure                Release 2.0 RTL        Present RTL
+==============================  =====================  =====================
+256 beams, pings                505 ACTIVE, 0.0471     504 ACTIVE, 0.0423
+                                cycles a beat,         cycles a beat,
+                                378 MB/s usable        380 MB/s usable
+256 beams, volume read          644 ACTIVE, 0.0477,    651 ACTIVE, 0.0434,
+                                378 MB/s               380 MB/s
+256 beams, ping 0 load          83.8 MB/s              83.7 MB/s
+256 beams, with the volume      96.6 MB/s              96.5 MB/s
+280 beams, pings                632 ACTIVE, 0.0486,    627 ACTIVE, 0.0434,
+                                378 MB/s               380 MB/s
+280 beams, volume read          814 ACTIVE, 0.0559,    815 ACTIVE, 0.0504,
+                                375 MB/s               377 MB/s
+280 beams, lowest record FIFO   235 records            236 records
+==============================  =====================  =====================
+
+The lowest record FIFO level is that of ping 0. The loads of the other
+pings, the 1 ms peaks (192 and 211 MB/s in the pings, 157 and 159 MB/s in
+the volume reads), the refresh share, the engine cycles and the slack did
+not change.
 
 The snapshot clients are now measured rather than taken from the table
 above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at

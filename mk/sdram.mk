@@ -22,8 +22,20 @@ test-sdram: $(SDRAM_BUILD)/sim/Vtb_sdram
 	  tail -n 20 $(SDRAM_BUILD)/sim/seed$$seed.log | grep -Eq '^[0-9]+ passed, 0 failed$$' || status=1; \
 	done; exit $$status
 
+# The second lint takes a controller whose restart counter is a bit short
+# of T_RFC and must fail at elaboration
 lint-sdram:
 	$(SDRAM_LINT) --top-module sdram_timing_top $(SDRAM_RTL) tests/sdram/ecp5_cells.sv tests/sdram/sdram_timing_top.sv
+	@echo "lint-sdram: restart counter one bit short"
+	mkdir -p $(SDRAM_BUILD)/narrow
+	sed 's/RESTART_BITS = $$clog2(T_RFC + 1);/RESTART_BITS = $$clog2(T_RFC + 1) - 1;/' rtl/sdram/sdram_controller.sv \
+	  > $(SDRAM_BUILD)/narrow/sdram_controller.sv
+	! cmp -s rtl/sdram/sdram_controller.sv $(SDRAM_BUILD)/narrow/sdram_controller.sv
+	! $(SDRAM_LINT) --top-module sdram_timing_top $(filter-out rtl/sdram/sdram_controller.sv,$(SDRAM_RTL)) \
+	  $(SDRAM_BUILD)/narrow/sdram_controller.sv tests/sdram/ecp5_cells.sv tests/sdram/sdram_timing_top.sv \
+	  > $(SDRAM_BUILD)/narrow/lint.log 2>&1
+	grep -q 'restart_count is too narrow to hold T_RFC' $(SDRAM_BUILD)/narrow/lint.log
+	@echo "lint-sdram: passed, and the narrow restart counter failed elaboration"
 
 synth-sdram:
 	mkdir -p $(SDRAM_BUILD)/synth
@@ -68,9 +80,10 @@ pack-sdram: synth-sdram
 # Bounded proof of the command timing at the pins, with a 12-cycle refresh
 # interval so that several refreshes fall inside the depth. The second run
 # arms PRECHARGE ALL for one cycle instead of tRP and must fail, which shows
-# that the properties reach a REFRESH behind a PRECHARGE ALL. The third lets
-# the reset rise and fall in any cycle, and the fourth repeats it without
-# the controller's wait after a reset and must fail.
+# that the properties reach a REFRESH behind a PRECHARGE ALL. The third
+# lowers T_RCD by one and must fail on the ACTIVE to access rule. The fourth
+# lets the reset rise and fall in any cycle, and the fifth repeats it
+# without the controller's wait after a reset and must fail.
 SDRAM_FORMAL := $(SDRAM_BUILD)/formal
 
 .PHONY: formal-sdram
@@ -87,6 +100,15 @@ formal-sdram:
 	  > $(SDRAM_FORMAL)/mutant/sdram_formal.sby
 	sby -f -d $(SDRAM_FORMAL)/mutant/bmc $(SDRAM_FORMAL)/mutant/sdram_formal.sby bmc > $(SDRAM_FORMAL)/mutant.log 2>&1 || true
 	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/mutant/bmc/status
+	@echo "formal-sdram: controller with T_RCD one cycle short"
+	mkdir -p $(SDRAM_FORMAL)/rcd
+	perl -pe 's/(T_RCD\s*=\s*)(\d+);/$$1.($$2 - 1).";"/e' rtl/sdram/sdram_pkg.sv > $(SDRAM_FORMAL)/rcd/sdram_pkg.sv
+	! cmp -s rtl/sdram/sdram_pkg.sv $(SDRAM_FORMAL)/rcd/sdram_pkg.sv
+	sed "s|^rtl/sdram/sdram_pkg.sv|$(SDRAM_FORMAL)/rcd/sdram_pkg.sv|" tests/sdram/sdram_formal.sby \
+	  > $(SDRAM_FORMAL)/rcd/sdram_formal.sby
+	sby -f -d $(SDRAM_FORMAL)/rcd/bmc $(SDRAM_FORMAL)/rcd/sdram_formal.sby bmc > $(SDRAM_FORMAL)/rcd.log 2>&1 || true
+	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/rcd/bmc/status
+	grep -q 'access_after_trcd' $(SDRAM_FORMAL)/rcd.log
 	@echo "formal-sdram: controller with the reset free in any cycle"
 	sby -f -d $(SDRAM_FORMAL)/reset tests/sdram/sdram_formal.sby reset > $(SDRAM_FORMAL)/reset.log 2>&1 || true
 	grep -qx 'PASS.*' $(SDRAM_FORMAL)/reset/status
@@ -100,7 +122,7 @@ formal-sdram:
 	sby -f -d $(SDRAM_FORMAL)/restart/reset $(SDRAM_FORMAL)/restart/sdram_formal.sby reset \
 	  > $(SDRAM_FORMAL)/restart.log 2>&1 || true
 	grep -qx 'FAIL.*' $(SDRAM_FORMAL)/restart/reset/status
-	@echo "formal-sdram: passed, and both mutants failed"
+	@echo "formal-sdram: passed, and every mutant failed"
 
 # Two-cycle spans of the forwarded SDRAM clock in the top-level testbench
 # clock models, with every span under the tRP of the SDRAM model listed

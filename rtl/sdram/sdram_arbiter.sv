@@ -57,6 +57,10 @@ module sdram_arbiter
   localparam int CREDIT_FLOOR  = -CHUNK_WORDS * CREDIT_SCALE;
   localparam int CREDIT_BITS   = 13;
 
+  // Chunks of other clients after which client 2, asking with credit, goes
+  // ahead of client 0
+  localparam int SNAPSHOT_PASS = 4;
+
   // Controller ready, a cycle late, so that no client path starts in the controller
   logic memory_seen;
 
@@ -88,6 +92,9 @@ module sdram_arbiter
   logic signed [CREDIT_BITS-1:0] snapshot_credit;
   logic                          table_has_credit;
   logic                          snapshot_has_credit;
+  logic [2:0]                    snapshot_passed;
+  logic [2:0]                    snapshot_passed_next;
+  logic                          snapshot_due;
 
   // Write data skid buffers, data and mask, two words per client
   logic [CLIENTS-1:0][35:0]           skid_head;
@@ -248,7 +255,8 @@ module sdram_arbiter
     end
   end
 
-  // Pick a client: guaranteed shares first, then the overdue in turn, then priority
+  // Pick a client: guaranteed shares first, client 2 ahead of client 0 once
+  // four chunks have passed it, then the overdue in turn, then priority
   function automatic logic [CLIENTS-1:0] lowest(input logic [CLIENTS-1:0] requests);
     logic [CLIENTS-1:0] first;
     first = '0;
@@ -263,6 +271,7 @@ module sdram_arbiter
   // overdue clients in turn are a subset of the overdue ones, so an empty
   // set of overdue clients also means that no client is in turn.
   logic               shares_first;
+  logic               snapshot_turn;
   logic [CLIENTS-1:0] turn_first;
   logic [CLIENTS-1:0] asking_first;
   logic [CLIENTS-1:0] eligible_first;
@@ -270,6 +279,7 @@ module sdram_arbiter
   always_comb begin
     shares_first   = (eligible[CLIENT_TABLE] && table_has_credit)
                      || (eligible[CLIENT_SNAP_IN] && snapshot_has_credit);
+    snapshot_turn  = eligible[CLIENT_SNAP_IN] && snapshot_has_credit && snapshot_due;
     turn_first     = lowest(overdue_turn);
     asking_first   = lowest(overdue_asking);
     eligible_first = lowest(eligible);
@@ -277,10 +287,29 @@ module sdram_arbiter
     for (int k = 0; k < CLIENTS; k++)
       grant[k] = !shares_first && (turn_first[k] || (overdue_turn == 0 && asking_first[k])
                                    || (overdue_asking == 0 && eligible_first[k]));
-    if (eligible[CLIENT_TABLE] && table_has_credit)
+    if (eligible[CLIENT_TABLE] && table_has_credit && !snapshot_turn)
       grant[CLIENT_TABLE] = 1'b1;
     else if (eligible[CLIENT_SNAP_IN] && snapshot_has_credit)
       grant[CLIENT_SNAP_IN] = 1'b1;
+  end
+
+  // Count the chunks taken since client 2's last one, up to the limit
+  always_comb begin
+    snapshot_passed_next = snapshot_passed;
+    if (taken && chunk_select[CLIENT_SNAP_IN])
+      snapshot_passed_next = '0;
+    else if (taken && snapshot_passed != 3'(SNAPSHOT_PASS))
+      snapshot_passed_next = snapshot_passed + 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      snapshot_passed <= '0;
+      snapshot_due    <= 1'b0;
+    end else begin
+      snapshot_passed <= snapshot_passed_next;
+      snapshot_due    <= snapshot_passed_next == 3'(SNAPSHOT_PASS);
+    end
   end
 
   // Register the grant, then the offer from it. The offer is withheld for two

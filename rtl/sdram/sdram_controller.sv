@@ -97,7 +97,8 @@ module sdram_controller
   /* verilator lint_off PROCASSINIT */
   logic            powered_up = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [2:0]      restart_count;
+  localparam int RESTART_BITS = $clog2(T_RFC + 1);
+  logic [RESTART_BITS-1:0] restart_count;
   logic            restart_done;
 
   // Bank state and timers of the next cycle
@@ -275,12 +276,14 @@ module sdram_controller
       rcd_next[b]      = (rcd_wait[b] != 0) ? rcd_wait[b] - 1'b1 : rcd_wait[b];
     end
 
+    // The access is issued a cycle after the tRCD wait ends, because
+    // prepare_access is registered, so the wait loads two less than T_RCD.
     if (issue_active) begin
       bank_open_next[current_bank] = 1'b1;
       bank_row_next[current_bank]  = current_row;
       ras_next[current_bank]       = 3'(T_RAS - 1);
       rc_next[current_bank]        = 3'(T_RC - 1);
-      rcd_next[current_bank]       = 3'(T_RCD - 1);
+      rcd_next[current_bank]       = 3'(T_RCD - 2);
       rrd_next                     = 3'(T_RRD - 1);
     end
 
@@ -323,6 +326,17 @@ module sdram_controller
   assign refreshes_done_next = (issue_init_refresh ? init_refreshes - 1'b1 : init_refreshes) == 0;
   assign first_beat_next     = take_chunk || (first_beat && !beat_advance);
 
+  // Check the timer loads at elaboration
+  if (T_RCD < 2) begin : short_rcd
+    $error("T_RCD is shorter than the controller's own ACTIVE to access");
+  end
+  if (T_RFC >= 2 ** RESTART_BITS) begin : narrow_restart
+    $error("restart_count is too narrow to hold T_RFC");
+  end
+  if (T_RAS > 8 || T_RC > 8 || T_RCD > 9 || T_RFC > 8 || T_RRD > 8 || T_WR > 8 || T_RP > 8) begin : long_figure
+    $error("a device figure does not fit the three-bit bank timers");
+  end
+
   // Skip the power-up wait after a reset of this domain alone, so that the
   // refresh gap stays short. The flag is outside every reset.
   always_ff @(posedge clk) begin
@@ -335,11 +349,11 @@ module sdram_controller
   // whatever the device was doing.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      restart_count <= 3'(T_RFC);
+      restart_count <= RESTART_BITS'(T_RFC);
       restart_done  <= 1'b0;
     end else begin
       if (restart_count != 0) restart_count <= restart_count - 1'b1;
-      restart_done <= restart_count <= 3'd1;
+      restart_done <= restart_count <= RESTART_BITS'(1);
     end
   end
 

@@ -17,7 +17,8 @@ package sdram_pkg;
 
   // Device timing in 10 ns cycles, from the assumed figures of a -7 part.
   // A figure of exactly two cycles would leave nothing for a clock that runs
-  // fast, so 20 ns takes three.
+  // fast, so 20 ns takes three. T_RCD counts from the ACTIVE to the READ or
+  // WRITE as the controller issues them.
   localparam int CAS_LATENCY      = 3;
   localparam int T_RCD            = 3;     // 20 ns
   localparam int T_RP             = 3;     // 20 ns

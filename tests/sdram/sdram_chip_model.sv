@@ -59,6 +59,7 @@ module sdram_chip_model #(
   longint      last_write [4];
   real         active_time [4];
   longint      last_any_active = -100;
+  longint      shortest_rcd = 1000;
   longint      last_refresh_cycle = -100;
   real         last_refresh_time = -1.0;
   real         last_command_time = -1.0;
@@ -247,6 +248,7 @@ module sdram_chip_model #(
           need(mode_set, "read before the mode register is set");
           need(bank_active[ba], $sformatf("read of closed bank %0d", ba));
           need(cycle - last_active[ba] >= T_RCD, $sformatf("tRCD violated by read on bank %0d", ba));
+          if (cycle - last_active[ba] < shortest_rcd) shortest_rcd = cycle - last_active[ba];
           need(!a[10], "read with auto precharge");
           reads++;
           burst        = 1'b1;
@@ -261,6 +263,7 @@ module sdram_chip_model #(
           need(mode_set && single_write, "write without single-location write mode");
           need(bank_active[ba], $sformatf("write to closed bank %0d", ba));
           need(cycle - last_active[ba] >= T_RCD, $sformatf("tRCD violated by write on bank %0d", ba));
+          if (cycle - last_active[ba] < shortest_rcd) shortest_rcd = cycle - last_active[ba];
           need(!a[10], "write with auto precharge");
           need(controller_driving, "write without data driven");
           writes++;

@@ -1,7 +1,9 @@
 // SDRAM command timing properties
 module sdram_formal #(
-  parameter int REFRESH_CYCLES = 12,
-  parameter bit RESET_ANYTIME  = 1'b0
+  parameter int REFRESH_CYCLES  = 12,
+  parameter bit RESET_ANYTIME   = 1'b0,
+  parameter int CLOCK_PERIOD_PS = 10000,
+  parameter int CLOCK_FAST_PPM  = 50
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -15,15 +17,23 @@ module sdram_formal #(
   input  logic [3:0]  write_mask
 );
 
-  // Device limits in 10 ns cycles from the testbench SDRAM model. 20 ns
-  // takes three cycles, since two would fail on a clock that runs fast.
-  localparam int TRCD = 3;  // 20 ns
-  localparam int TRP  = 3;  // 20 ns
-  localparam int TRAS = 5;  // 42 ns
-  localparam int TRC  = 7;  // 63 ns
-  localparam int TRRD = 2;  // 14 ns
-  localparam int TRFC = 7;  // 63 ns
-  localparam int TWR  = 2;
+  // Cycles that cover a device figure at the shortest clock period, the
+  // nominal period less the board oscillator's tolerance. The period is
+  // kept in attoseconds (ps times 10^-6), so the division is exact.
+  localparam longint SHORTEST_PERIOD_AS = longint'(CLOCK_PERIOD_PS) * (1000000 - CLOCK_FAST_PPM);
+
+  function automatic int cycles_for(input int nanoseconds);
+    return int'((longint'(nanoseconds) * 1000000000 + SHORTEST_PERIOD_AS - 1) / SHORTEST_PERIOD_AS);
+  endfunction
+
+  // Device limits of the testbench SDRAM model
+  localparam int TRCD = cycles_for(20);
+  localparam int TRP  = cycles_for(20);
+  localparam int TRAS = cycles_for(42);
+  localparam int TRC  = cycles_for(63);
+  localparam int TRRD = cycles_for(14);
+  localparam int TRFC = cycles_for(63);
+  localparam int TWR  = cycles_for(14);
   localparam int TMRD = 2;
 
   logic        ready, chunk_ready, write_take, write_end, read_valid;
@@ -125,7 +135,7 @@ module sdram_formal #(
 
       if (is_read || is_write) begin
         assert (open_bank[sdram_ba]);
-        assert (since_active[sdram_ba] >= TRCD);
+        access_after_trcd: assert (since_active[sdram_ba] >= TRCD);
       end
 
       if (is_precharge)

@@ -343,36 +343,62 @@ module tb_sdram;
   // Shares over a sliding window of 1,000 cycles
   localparam int WINDOW = 1000;
   bit   measuring = 1'b0;
-  int   history_table [WINDOW];
-  int   history_snap  [WINDOW];
-  int   window_table = 0;
-  int   window_snap = 0;
-  int   window_fill = 0;
-  int   window_index = 0;
-  int   worst_table = WINDOW;
-  int   worst_snap = WINDOW;
-  bit   table_asked = 1'b1;
-  int   measured_cycles = 0;
-  int   measured_table = 0;
+  int   history_table  [WINDOW];
+  int   history_snap   [WINDOW];
+  int   history_credit [WINDOW];
+  int   history_limit  [WINDOW];
+  int   window_table;
+  int   window_snap;
+  int   window_limit;
+  int   window_fill;
+  int   window_index;
+  int   worst_table;
+  int   worst_snap;
+  int   worst_start_credit;
+  int   worst_end_credit;
+  int   worst_limit_cycles;
+  int   limit_cycles;
+  int   worst_limited_snap;
+  bit   table_asked;
+  int   measured_cycles;
+  int   measured_table;
+  int   most_table_credit;
+  int   snapshot_wait;
+  int   longest_snapshot_wait;
 
-  // Credit of the guaranteed clients, in twentieths of a word. The bounds
-  // are derived in the Arbiter section of the SDRAM controller and arbiter
-  // document: client 0 earns for at most 49 cycles before its charge, and
-  // client 2 waits at most 319 cycles from positive credit to its first charge.
-  localparam int TABLE_CREDIT_HELD = 686;
-  localparam int SNAPSHOT_WAIT     = 319;
-  int     history_credit [WINDOW];
-  int     history_limit  [WINDOW];
-  int     window_limit = 0;
-  int     worst_start_credit = 0;
-  int     worst_end_credit = 0;
-  int     worst_limit_cycles = 0;
-  int     limit_cycles = 0;
-  int     worst_limited_snap = WINDOW;
-  int     most_table_credit = 0;
-  int     snapshot_credit_last = 0;
-  longint credit_since = -1;
-  int     longest_credit_wait = 0;
+  // Bounds of the Arbiter section of the SDRAM controller and arbiter
+  // document. Client 0 holds at most 61.6 words of credit, and client 2
+  // waits at most 174 cycles with credit for its next word, whatever the
+  // table stream's read length.
+  localparam int TABLE_CREDIT_HELD = 1232;
+  localparam int SNAPSHOT_WAIT     = 174;
+
+  task automatic clear_shares();
+    for (int i = 0; i < WINDOW; i++) begin
+      history_table[i]  = 0;
+      history_snap[i]   = 0;
+      history_credit[i] = 0;
+      history_limit[i]  = 0;
+    end
+    window_table          = 0;
+    window_snap           = 0;
+    window_limit          = 0;
+    window_fill           = 0;
+    window_index          = 0;
+    worst_table           = WINDOW;
+    worst_snap            = WINDOW;
+    worst_start_credit    = 0;
+    worst_end_credit      = 0;
+    worst_limit_cycles    = 0;
+    limit_cycles          = 0;
+    worst_limited_snap    = WINDOW;
+    table_asked           = 1'b1;
+    measured_cycles       = 0;
+    measured_table        = 0;
+    most_table_credit     = 0;
+    snapshot_wait         = 0;
+    longest_snapshot_wait = 0;
+  endtask
 
   always @(posedge clk) begin
     if (measuring) begin
@@ -407,20 +433,34 @@ module tb_sdram;
       end
       limit_cycles += at_limit;
 
-      // Time client 2 holds positive credit before its first charge
-      if (measured_cycles > 1) begin
-        if (credit > 0 && snapshot_credit_last <= 0) credit_since = cycle;
-        if (credit < snapshot_credit_last) begin
-          if (credit_since >= 0 && int'(cycle - credit_since) > longest_credit_wait)
-            longest_credit_wait = int'(cycle - credit_since);
-          credit_since = -1;
-        end
-      end
-      snapshot_credit_last = credit;
+      // Cycles that client 2 asks with credit and no word of its own passes
+      if (arbiter.open[CLIENT_SNAP_IN] && credit > 0 && words_now[CLIENT_SNAP_IN] == 0) snapshot_wait++;
+      else snapshot_wait = 0;
+      if (snapshot_wait > longest_snapshot_wait) longest_snapshot_wait = snapshot_wait;
 
       if (int'(arbiter.table_credit) > most_table_credit) most_table_credit = int'(arbiter.table_credit);
     end
   end
+
+  // Saturate clients 0 and 2 with the others random, and measure the shares
+  task automatic measure_shares(input int table_mode);
+    mode[CLIENT_TABLE]   = table_mode;
+    mode[CLIENT_SNAP_IN] = 2;
+    stall_percent = 5;
+    for (int k = 0; k < CLIENTS; k++) longest_run[k] = 0;
+    repeat (2000) @(posedge clk);
+    clear_shares();
+    measuring = 1'b1;
+    repeat (200000) @(posedge clk);
+    measuring = 1'b0;
+    $display("snapshot worst window: credit %0.2f words at its start, %0.2f at its end, %0d cycles at the limit",
+             real'(worst_start_credit) / 20.0, real'(worst_end_credit) / 20.0, worst_limit_cycles);
+    if (limit_cycles > 0)
+      $display("snapshot credit at the limit for %0d cycles, fewest words in a window with any of them %0d",
+               limit_cycles, worst_limited_snap);
+    else
+      $display("snapshot credit never at the limit");
+  endtask
 
   // Longest run of an open request without a word
   int run_length [CLIENTS];
@@ -488,13 +528,6 @@ module tb_sdram;
   int     checked_before;
   int     mismatches_before;
 
-  initial for (int i = 0; i < WINDOW; i++) begin
-    history_table[i]  = 0;
-    history_snap[i]   = 0;
-    history_credit[i] = 0;
-    history_limit[i]  = 0;
-  end
-
   initial begin
     int seed;
     int corner_index;
@@ -535,17 +568,12 @@ module tb_sdram;
     check("command timing meets the model", chip.errors == 0,
           $sformatf("%0d errors, %0d refreshes, %0d reads, %0d writes", chip.errors, chip.refreshes,
                     chip.reads, chip.writes));
+    check("ACTIVE to first access takes exactly T_RCD", chip.shortest_rcd == T_RCD,
+          $sformatf("shortest %0d cycles, T_RCD %0d", chip.shortest_rcd, T_RCD));
 
     // Saturate the table stream and snapshot capture under load
-    $display("shares, clients 0 and 2 saturating, others random");
-    mode[CLIENT_TABLE]   = 2;
-    mode[CLIENT_SNAP_IN] = 2;
-    stall_percent = 5;
-    for (int k = 0; k < CLIENTS; k++) longest_run[k] = 0;
-    repeat (2000) @(posedge clk);
-    measuring = 1'b1;
-    repeat (200000) @(posedge clk);
-    measuring = 1'b0;
+    $display("shares, clients 0 and 2 saturating with 256-word table reads, others random");
+    measure_shares(2);
     check("table stream gets 600 of every 1,000 cycles", table_asked && worst_table >= 600,
           $sformatf("worst window %0d words", worst_table));
     // Credit earns 0.7 words a cycle, and a read costs one word of credit
@@ -553,25 +581,30 @@ module tb_sdram;
           $sformatf("%0d words in %0d cycles, at most 0.701 a cycle", measured_table, measured_cycles));
     check("snapshot capture gets 100 of every 1,000 cycles", worst_snap >= 100,
           $sformatf("worst window %0d words", worst_snap));
-    check("table stream holds at most 34.3 words of credit",
+    check("table stream holds at most 61.6 words of credit",
           most_table_credit > 0 && most_table_credit <= TABLE_CREDIT_HELD,
           $sformatf("most %0.2f words", real'(most_table_credit) / 20.0));
-    check("snapshot capture waits at most 319 cycles",
-          longest_credit_wait > 0 && longest_credit_wait <= SNAPSHOT_WAIT,
-          $sformatf("longest %0d cycles from credit to its first charge", longest_credit_wait));
-    $display("snapshot worst window: credit %0.2f words at its start, %0.2f at its end, %0d cycles at the limit",
-             real'(worst_start_credit) / 20.0, real'(worst_end_credit) / 20.0, worst_limit_cycles);
-    if (limit_cycles > 0)
-      $display("snapshot credit at the limit for %0d cycles, fewest words in a window with any of them %0d",
-               limit_cycles, worst_limited_snap);
-    else
-      $display("snapshot credit never at the limit");
+    check("snapshot capture waits at most 174 cycles with credit",
+          longest_snapshot_wait > 0 && longest_snapshot_wait <= SNAPSHOT_WAIT,
+          $sformatf("longest %0d cycles with credit and no word", longest_snapshot_wait));
     check("lower clients are served within the bound",
           longest_run[1] <= WAIT_BOUND && longest_run[3] <= WAIT_BOUND && longest_run[4] <= WAIT_BOUND &&
           longest_run[5] <= WAIT_BOUND && longest_run[6] <= WAIT_BOUND,
           $sformatf("longest gaps %0d %0d %0d %0d %0d against %0d", longest_run[1], longest_run[3],
                     longest_run[4], longest_run[5], longest_run[6], WAIT_BOUND));
     check("reads under load match the image", total_mismatches() == 0,
+          $sformatf("%0d words checked, %0d wrong", total_checked(), total_mismatches()));
+
+    // The same with 32-word table reads, each opening a row, the pattern that
+    // keeps client 0's credit positive longest
+    $display("shares, clients 0 and 2 saturating with 32-word table reads, others random");
+    measure_shares(3);
+    check("snapshot capture gets 100 of every 1,000 cycles, short table reads", worst_snap >= 100,
+          $sformatf("worst window %0d words, table stream %0d", worst_snap, worst_table));
+    check("snapshot capture waits at most 174 cycles, short table reads",
+          longest_snapshot_wait > 0 && longest_snapshot_wait <= SNAPSHOT_WAIT,
+          $sformatf("longest %0d cycles with credit and no word", longest_snapshot_wait));
+    check("reads under short table reads match the image", total_mismatches() == 0,
           $sformatf("%0d words checked, %0d wrong", total_checked(), total_mismatches()));
 
     // Latency on an idle memory, just after a refresh has closed every row

@@ -5,7 +5,7 @@ module traffic_client #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  int          mode,          // 0 quiet, 1 random, 2 saturating
+  input  int          mode,          // 0 quiet, 1 random, 2 saturating, 3 saturating with short reads
   input  int          stall_percent,
 
   output logic        req_valid,
@@ -68,9 +68,17 @@ module traffic_client #(
     return {row, bank, 9'(column)};
   endfunction
 
+  int unsigned short_reads = 0;
+
   task automatic new_request();
     int length;
-    if (mode == 2) begin
+    if (mode == 3 && ID == 0) begin
+      // Saturating with short reads: 32 words, each in a row of its own
+      r_write     = 1'b0;
+      r_length    = 9'd32;
+      r_address   = {10'(short_reads), 3'(ID), 2'($urandom), 4'($urandom), 5'd0};
+      short_reads++;
+    end else if (mode >= 2) begin
       // Saturating: client 0 reads half pages, the others write 64 words
       if (ID == 0) begin
         r_write     = 1'b0;
@@ -100,7 +108,7 @@ module traffic_client #(
   task automatic next_write_beat();
     w_data  = $urandom;
     w_mask  = ($urandom % 8 == 0) ? 4'($urandom) : 4'hF;
-    w_valid = (mode == 2) || ($urandom % 100 >= stall_percent);
+    w_valid = (mode >= 2) || ($urandom % 100 >= stall_percent);
   endtask
 
   always @(posedge clk or posedge reset) begin
@@ -191,7 +199,7 @@ module traffic_client #(
 
       // Ask again once the last write beat has gone, at once after a reset
       if (!r_valid && write_left == 0 && mode != 0) begin
-        if (after_reset || mode == 2 || $urandom % 512 == 0) new_request();
+        if (after_reset || mode >= 2 || $urandom % 512 == 0) new_request();
       end
       after_reset = 1'b0;
     end

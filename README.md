@@ -136,6 +136,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word (`make test-host`, 238 passed, and four planted faults caught by `make mutate-host`) |
 | Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`); no top-level case through the pins compares them yet |
+| SDRAM controller and arbiter, on the working tree | `T_RCD` counts from the ACTIVE to the READ or WRITE as the controller issues them, so every access follows its ACTIVE by three cycles (30 ns) for the 20 ns of the part, a cycle sooner than in release 2.0, and a row change costs 9 cycles instead of 10. `make test-sdram` checks the shortest ACTIVE to access against `T_RCD` (3 cycles; 4 on the RTL of release 2.0, where the check fails). `make formal-sdram` states every rule in nanoseconds at the shortest sdram period, 10 ns less 50 ppm: the controller passes to depth 120 in 73 to 83 s, and copies with PRECHARGE ALL one cycle short, with `T_RCD` one cycle lower (step 76, on the ACTIVE to access rule) and without the wait after a reset all fail, as the target requires. `restart_count` is sized from `T_RFC`, and `make lint-sdram` fails unless a copy whose counter is a bit short fails elaboration. The arbiter puts client 2, asking with credit, ahead of client 0 once four chunks have been taken since its last one, so client 2 waits at most 174 cycles with credit and receives at least 128 words in any 1,000 cycles for any table read length, limit cycles included, and client 0 keeps at least 603.6 words for its 256-word reads (the SDRAM document). `make test-sdram`: 33 passed, 0 failed on each of seeds 1 to 3, worst windows 640 words for client 0 and 160 for client 2, and with 32-word table reads that each open a row 157 to 159 for client 2 (96 on seed 1 without the count, 64 to 69 on the RTL of release 2.0) and 608 for client 0. Through the pins on the same tree: `make test-tb` 205 passed, 0 failed; `make test-tb-280` 316 passed, 0 failed; `make test-tb-resets` 373 passed, 0 failed; `make test-tb-first-access` 59 passed, 0 failed; `make test-tb-rates-short` and `make test-tb-rates-short-280` 188 passed, 0 failed each, engine cycles and slack unchanged (1,028 and 171, 1,124 and 75), the SDRAM figures that moved in the specification ("SDRAM budget"). `make ooc-sdram`: controller with arbiter 144.8 MHz against 133 |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
@@ -305,7 +306,7 @@ specification ("Timing").
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 151.6 MHz core and 159.1 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree that registers the block RAM reads, `runs/ooc_beam_01`), from 136.3 MHz core and 141.7 MHz sdram on the RTL of release 2.0. The expander's vector and aperture reads, the record FIFO read and every engine's weight read now take the DP16KD output register in place of the fabric register after them, so the schedule gains no cycle, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The record FIFO stores the 95 bits that the expander reads and takes no pop in the cycle after one, so its read address leaves the pointer register alone. The limit is now a stave buffer read of engine 8 (`buffer_low`, 4.10 ns in the RAM and 2.50 ns of routing, 6.60 ns), then the init FIFO's block RAM read (6.49 ns) and the stream control's `assumed_pending` (6.35 ns). The stave buffers keep the inferred RAMs because the multiplier plan binds them by their cell names |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
-| The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The row cost is 10 cycles per ACTIVE since commit 0d05111 (7 before commit 58c3269, 9 until commit 0d05111). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
+| The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The judge's row cost is 9 cycles per ACTIVE now that an access follows its ACTIVE by three cycles (10 from commit 0d05111 to release 2.0, 9 before it, 7 before commit 58c3269). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). The top-level cases through the pins with the PHY model's data edge moved against `rgmii_rxc` are not written yet |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
@@ -315,10 +316,8 @@ specification ("Timing").
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
-| tRCD takes one cycle more than it needs | Commit 58c3269 raised `T_RCD` to three cycles with `T_RP`, but the controller prepares each access in the cycle after the ACTIVE, so a READ or WRITE follows its ACTIVE by four cycles (40 ns) and two would give 30 ns against the 20 ns of the part. A bounded proof with the ACTIVE-to-access rule raised to four cycles passes to depth 95 and fails at five, run by hand outside `make formal-sdram`. The cycle costs one cycle at every row change, and the proof's rule of three cycles cannot catch a `T_RCD` lowered to two. Not changed, because release 2.0's RTL was under its release run |
-| The arbiter's share bound for snapshot capture rests on the table stream's access pattern | The SDRAM document now derives the bounds from the cycles of the controller: client 0 holds at most 34.3 words of credit and receives at least 630.9 words in any 1,000 cycles (640 measured), and client 2 waits at most 319 cycles with credit, because client 0 keeps every slot while its own credit stays positive, and receives at least 103.2 words (128 measured). `make test-sdram` checks the held credit and the wait (29 passed on each of seeds 1 to 3, on the RTL of release 2.0; each check seen to fail with tRP raised to four cycles or its limit lowered). Two gaps remain. The bound holds only for the table stream's 256-word reads, and a testbench run with 32-word table reads, each in a new row, gave client 2 only 64 words in a window, below the specification's 100. Cycles in which client 2's credit sits at its limit of 64 words are not bounded, and windows holding them are not covered by the derivation (101, 88 and 0 such cycles on seeds 1 to 3, at least 160 words in every such window) |
+| The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
 | A reset run does not require a fan for a compared ping after the last fan logged | `compare_reset_fans` requires exactly one fan for each compared ping before the last fan that the testbench logged, so a missing fan at the end of a reset run passes unnoticed. A fan writer without its room check showed it: ping 2 of `fan_stall_1400_280` had no fan and that check did not fail. The stall case now requires a fan for the ping after the dropped one; the other reset cases keep the older rule |
-| The restart wait's counter is sized for tRFC of seven cycles | `restart_count` in the SDRAM controller is three bits wide and loads `T_RFC`; a `T_RFC` of eight would load zero and drop the wait after a reset without a warning |
 | A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
 | The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
