@@ -599,14 +599,21 @@ case.
        table, and no ping boundary comes while pinging is stopped, so the
        first ping after the restart uses the old table and the sweep that
        it starts mixes two widths and is abandoned.
-     - None. The outcome follows the load rule of the interface
-       specification, which states it for the host. Reloading
-       the spare bank from a pending slot when pinging restarts would need
-       a change to the stream control and its slot pipeline model.
-     - ``make test-tb-sweep`` (release, outside CI), case ``widths_1500``,
-       checks "ping_24_table" and "ping_25_table". The
-       abandonment of the sweep after the restart is not run, because it
-       needs eight more pings.
+     - Fixed in release 3.0. While pinging is held (``RUN`` clear, link
+       down, transmit or core reset), a ``PENDING`` slot holds the run to
+       the sequencer, the stream is flushed as after a dropped ping once
+       the last ping has ended, and the spare bank is loaded from the
+       pending slot before the run is released (interface specification,
+       restart load). A select during a link outage is covered by the same
+       rule. The slot pipeline model does not yet hold the restart.
+     - ``make test-beam``, slot state checks "select while stopped holds
+       the run", "restart load takes the pending slot", "first ping after
+       the restart takes the selected slot", "second select restarts the
+       load from its slot" and "first ping after the outage takes the
+       selection". ``make test-tb-sweep`` (release, outside CI), case
+       ``widths_1500``, checks "ping_24_table" and "ping_25_table". The
+       first still expects ping 24 on the old slot and fails, since ping
+       24 now uses the selected slot.
    * - R47
      - Moderate
      - The SDRAM controller waited two 10 ns cycles for tRCD and tRP, built

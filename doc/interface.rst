@@ -186,7 +186,9 @@ test-tb-link`` checks.
 * From then until the link has delivered 1,024 good frames after it
   returns, no ping sync code is completed and no projector output rises.
 * Pinging resumes on the ping grid without any host command, and the ping
-  number continues from the last ping that fired.
+  number continues from the last ping that fired. When a slot was selected
+  during the outage, the first ping waits for its restart load (see the
+  slot states).
 * The peak of a point target in the beams of every ping after a retrain,
   and after a power-up with other lane skews and another forwarded clock
   phase, lies within one baseband sample of its peak before, because
@@ -771,10 +773,123 @@ selected slot reads ``PENDING`` until its load starts, ``LOADING`` until
 the next ping starts, and ``ACTIVE`` from that ping on. With 256-sample
 pings (2.56 ms) and the short test tables, a select made 1 ms after ping
 ``k`` starts is used from ping ``k+1``, and one made 2.2 ms after it from
-ping ``k+2``. A
-select made while pinging is stopped (``RUN`` cleared) waits for the first
-ping after ``RUN`` is set again, which still uses the old table, so the
-sweep that starts there is abandoned when the old and new widths differ.
+ping ``k+2``. A select made while pinging is held is used from the first
+ping after pinging resumes, at either width (see the restart load below).
+
+Restart load
+~~~~~~~~~~~~
+
+Pinging is held while ``RUN`` is clear, while the link is down (``STATUS``
+bit 3 clear) and while the transmit or core domain is in reset. A transmit
+reset holds it until the lanes have trained again, because the link counts
+as down until then. While pinging is held no ping boundary comes, so a
+selected slot cannot wait for one. Whenever a slot is ``PENDING`` while
+pinging is held, the image therefore loads that slot before any further
+ping fires:
+
+#. From the core cycle after the slot becomes ``PENDING``, the run that the
+   ping sequencer sees is held low. ``CONTROL`` still reads ``RUN`` as you
+   wrote it.
+#. The stream waits 1,024 core cycles (8.5 µs) after the run to the
+   sequencer went low. It then waits until the last ping that fired has
+   ended, both in the sequencer (``STATUS`` bit 5 clear) and in the beam
+   path, unless that ping's table stream has already been flushed.
+#. The stream is flushed as after a dropped ping. The table reader, the
+   record FIFO and the batch of the old table queued in the expander are
+   cleared, and a slot that was ``LOADING`` returns to ``COMMITTED``.
+#. The spare bank is loaded from the pending slot by the normal load, and
+   the slot reads ``LOADING``.
+#. When the initial block of the slot is in the spare bank, the run is
+   released. The next announcement point fires the first ping, which uses
+   the selected slot. No ping is dropped for a bank that is not loaded.
+
+When the stream is idle with nothing loaded, as after the flush at a link
+loss, the load in step 4 starts at once and nothing is flushed. While
+pinging runs, the load rule above applies and the run is never held.
+
+The wait in step 2 covers the settings crossing to the sequencer and the
+6.5 sample periods from an announcement point to its ``E0``. A ping that the
+sequencer announced before the hold reached it still fires, on the table in
+the spare bank. It is formed normally and counted in ``PING_NUMBER``, and
+its boundary may load the pending slot by the normal load, so no flush is
+needed.
+
+What you see during a restart load:
+
+=================  ==========================================================
+Register or field  Value
+=================  ==========================================================
+``SLOT_STATE``     The selected slot reads ``PENDING`` from the select,
+                   ``LOADING`` from the start of its load until the first ping
+                   after the restart, and ``ACTIVE`` from that ping on. The
+                   active slot stays ``ACTIVE`` until that ping and then
+                   returns to ``COMMITTED``
+``SLOT_SELECT``    Bit 12 set and bits 9:8 the selected slot from the select
+                   on. Bits 1:0 keep the old active slot until the first ping
+``STATUS`` bit 5   Clear, since no ping fires
+``PING_NUMBER``    Unchanged while pinging is held. The first ping after the
+                   restart takes the next number, or number 0 after a
+                   transmit reset
+Fan header         The first fan after the restart carries the next ping
+                   number, the selected slot, its table identifier and beam
+                   count, the valid flag and a clear not-loaded flag
+Counters           The restart load counts in no counter
+=================  ==========================================================
+
+``SLOT_STATE`` does not show whether a ``LOADING`` slot has finished its
+load. If you set ``RUN`` before it has, the first ping simply fires later.
+The hold lasts the wait of step 2, the end of the last ping and the load of
+one initial block.
+
+Where the restart load meets other events, the outcome is the following.
+
+===========================  ==================================================
+Event                        Outcome
+===========================  ==================================================
+Link loss during the load    The stream is flushed as at every link loss, the
+                             ``LOADING`` slot returns to ``PENDING`` and its
+                             load starts again at once. Pinging resumes at the
+                             first announcement point after the link has
+                             trained and the load has ended
+SDRAM reset during the load  The reader reset flushes the stream, the slot
+                             returns to ``PENDING`` and loads again once the
+                             reset ends. The run stays held, so no ping is
+                             dropped and ``COUNT_DROPPED`` does not count
+Core reset during the load   As every core reset. Every slot reads ``EMPTY``
+                             and ``RUN`` is clear, so nothing is pending
+Transmit reset during the    As a link loss, since the link is down from the
+load                         reset on. The first ping after the lanes have
+                             trained uses the selected slot and has ping
+                             number 0 in sweep 0
+Second select during the     A select of another ``COMMITTED`` slot makes it
+load                         pending, the stream is flushed again at once, the
+                             slot that was ``LOADING`` returns to
+                             ``COMMITTED`` and the new slot is loaded. A select
+                             of the loading slot changes nothing. A select of
+                             the ``ACTIVE`` slot is refused with ``SLOT_BUSY``,
+                             as always while another slot is ``LOADING``.
+                             Before the load starts, it cancels the selection,
+                             and the run is released once the spare bank holds
+                             the active slot
+``RUN`` cleared again        The load goes on and the run stays low. After
+during the load              ``RUN`` is set again, the next announcement point
+                             fires a ping with the selected slot
+Duty limiter cool-down       The hold and the limiter are independent. A ping
+                             that the hold releases during the cool-down sends
+                             its mark and descriptor, is formed with the
+                             selected slot, drives no projector output and
+                             counts in ``COUNT_DUTY``
+Width change while stopped   The sweep that the stop cut short is abandoned as
+in mid-sweep                 at every stop in mid-sweep, and counted in
+                             ``COUNT_ABANDONED`` when the first fan of the next
+                             sweep closes. The first ping after the restart
+                             starts a new sweep at position 0 (the sector in
+                             bits 2:0 of ``SECTOR_ORDER``), with the next sweep
+                             number. Every ping of that sweep uses the new
+                             table, so its volume is merged at the new width.
+                             A stop after the last ping of a sweep loses no
+                             volume
+===========================  ==================================================
 
 Where requests meet:
 

@@ -187,6 +187,22 @@ flushes the stream and starts it again. The table reader asks for at most
 256 words at a time, never across a 512-word page, and only for what its FIFO
 can take, counting the words still in flight.
 
+While pinging is held (``RUN`` clear or the link lost, which includes a
+transmit reset), a ``PENDING`` slot sets ``run_hold``. The top level clears
+``RUN`` in the settings that it passes to the ping sequencer while
+``run_hold`` is set, so the hold crosses to the tx domain in the existing
+``bus_sync`` of the settings. The stream control then counts 1,024 cycles
+(``hold_settle``) and waits for ``sequencer_pinging`` (the sequencer's
+pinging flag, already synchronized for ``STATUS``) and the expander's
+``ping_forming`` (a ping being formed) to fall. It skips the second wait when
+the stream has been flushed since the last bank swap (``stream_cut``),
+because a ping whose link was lost can stay in formation until the link
+returns. It then issues ``select_restart``, one more cause of the same
+flush, when the spare bank is loaded or being loaded from another slot. The
+load that follows takes the pending slot, and ``run_hold`` clears once the
+spare bank is loaded and no slot is pending. The rule and what the host sees are in the restart load of
+the `interface specification <interface.rst>`__.
+
 The host port carries out one command at a time, so a host write and a select
 of the same slot never reach the stream control together, and its outcome for
 that pair is not specified. An assertion bound into the stream control checks
@@ -264,11 +280,11 @@ Table swaps between fan widths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The beam count of a ping is that of the table loaded into the spare bank
-for it, read from the table header by the stream control. A selected slot
-waits as ``PENDING`` until the next spare load. The load for ping ``k+1``
-starts once ping ``k`` has started and the last record of ping ``k`` has
-left SDRAM, so a select accepted before that point is used from ping
-``k+1`` and one accepted after it from ping ``k+2``. The table stream
+for it, read from the table header by the stream control. While pinging
+runs, a selected slot waits as ``PENDING`` until the next spare load. The
+load for ping ``k+1`` starts once ping ``k`` has started and the last record
+of ping ``k`` has left SDRAM, so a select accepted before that point is used
+from ping ``k+1`` and one accepted after it from ping ``k+2``. The table stream
 runs at 150 records a sample or faster, so the 9,114 records of a short
 test table have left SDRAM by about sample 194 of a 256-sample ping, and at
 full length a large table streams for most of the ping.
@@ -290,23 +306,25 @@ sweep                  ``k+2`` by the      its own width  is abandoned       or 
 New table from the     As above            As above       Both sweeps        Each volume at its  None
 first ping of a sweep                                     merged, each at    own width (beams
                                                           its own width      field 256 or 280)
-Select while pinging   The first ping      As above       The first sweep    As for a select     ``COUNT_ABANDONED``
-is stopped             after the restart                  after the restart  inside a sweep      counts 1
-                       keeps the old                      is abandoned
-                       table, the second
-                       uses the new one
+Select while pinging   The first ping      As above       A sweep cut short  As for a select     ``COUNT_ABANDONED``
+is held                after the restart                  by the stop is     inside a sweep for  counts 1 for a
+                                                          abandoned. The     the sweep cut       sweep cut short,
+                                                          sweep after the    short, each volume  none otherwise
+                                                          restart is merged  at its own width
+                                                          at the new width   after it
 Upload, commit and     By the rule above   The ping in    As for the ping    As for that ping    None from the
 select during a ping                       flight is      where the table                        commands
                                            unchanged      starts
 =====================  ==================  =============  =================  ==================  ===================
 
-The third case follows from the load rule. The spare bank was loaded with
-the active table after the last ping before the stop, and no ping boundary
-comes while pinging is stopped, so the new slot stays ``PENDING`` until the
-first ping after the restart has taken the old table. ``make
-test-tb-widths`` runs every case of the table. After the restart it runs
-two pings only, so the abandonment of that sweep is derived from the
-merger's rule and not seen in the run.
+The third case follows from the restart load. The spare bank was loaded
+with the active table after the last ping before the stop, so the stream is
+flushed and the spare bank loaded again from the pending slot while the run
+to the sequencer is held. The first ping after the restart starts a new
+sweep at position 0, because the ping before it did not fire, and uses the
+new table. ``make test-tb-widths`` runs every case of the table. After the
+restart it runs two pings only, so the merge of that sweep is derived from
+the merger's rule and not seen in the run.
 
 SDRAM controller and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,6 +27,7 @@ module beam_expander
   output logic                            running_bank,
   output logic                            boundary_swap,
   output logic                            boundary_drop,
+  output logic                            ping_forming,
 
   // Initial apertures into the spare bank
   input  logic                            aperture_load_valid,
@@ -204,6 +205,14 @@ module beam_expander
   end
 
   assign boundary   = half_ready_q && pending_valid && start_match_q;
+
+  // Copy the running flag for the stream control, which can be placed far
+  // from the sweep decision that loads the flag itself
+  (* keep *) logic forming_copy;
+
+  always_ff @(posedge clk) forming_copy <= running_active;
+
+  assign ping_forming = forming_copy;
   assign cut_length = cut_length_q;
 
   // Load the ping being received

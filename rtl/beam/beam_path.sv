@@ -16,6 +16,11 @@ module beam_path
   input  logic                       link_error_pulse,
   input  logic                       link_lost,
 
+  // Run and pinging state, core
+  input  logic                       run,
+  input  logic                       sequencer_pinging,
+  output logic                       run_hold,
+
   // Half-sample stream, core
   input  logic                       half_valid,
   input  logic [5:0]                 half_stave,
@@ -116,7 +121,7 @@ module beam_path
 
   // Expander and sweep control
   logic        spare_loaded, batch_push, flush, running_bank;
-  logic        boundary_swap, boundary_drop;
+  logic        boundary_swap, boundary_drop, ping_forming;
   logic [8:0]  spare_beams;
   logic [1:0]  spare_slot;
   logic [31:0] spare_table_id;
@@ -150,6 +155,7 @@ module beam_path
     .running_bank        (running_bank),
     .boundary_swap       (boundary_swap),
     .boundary_drop       (boundary_drop),
+    .ping_forming        (ping_forming),
     .aperture_load_valid (aperture_load_valid),
     .aperture_load_beam  (aperture_load_beam),
     .aperture_load_value (aperture_load_value),
@@ -210,6 +216,10 @@ module beam_path
     .boundary_drop       (boundary_drop),
     .link_lost           (link_lost),
     .running_bank        (running_bank),
+    .run                 (run),
+    .sequencer_pinging   (sequencer_pinging),
+    .ping_forming        (ping_forming),
+    .run_hold            (run_hold),
     .command_valid       (command_valid),
     .command_word        (command_word),
     .command_busy        (command_busy),

@@ -30,6 +30,12 @@ module beam_stream_control
   input  logic               link_lost,
   input  logic               running_bank,
 
+  // Pinging held and the run to the ping sequencer
+  input  logic               run,
+  input  logic               sequencer_pinging,
+  input  logic               ping_forming,
+  output logic               run_hold,
+
   // Reader commands and status
   output logic               command_valid,
   output logic [3:0]         command_word,
@@ -549,7 +555,9 @@ module beam_stream_control
   logic          load_finished;
   logic          load_allowed;
 
-  assign stream_restart = reader_down || boundary_drop || (link_lost && !link_lost_q);
+  logic          select_restart;
+
+  assign stream_restart = reader_down || boundary_drop || (link_lost && !link_lost_q) || select_restart;
 
   // Decide a load from registers only, one cycle behind the reader's busy
   // flag. In the idle state only the load itself can make the reader busy
@@ -647,6 +655,45 @@ module beam_stream_control
       stream_state <= state_next;
       load_allowed <= state_next == STREAM_IDLE && !spare_loaded && !command_busy && !command_valid
                       && !boundary_swap;
+    end
+  end
+
+  // Restart load while pinging is held
+  //
+  // The flush waits 1,024 cycles after the run to the sequencer fell, which
+  // covers the settings crossing and the 6.5 sample periods from an
+  // announcement to its E0, and then for the last ping to end. A ping
+  // announced before the hold arrived then takes its boundary on the old
+  // table instead of being dropped, and no ping in formation loses its
+  // records. A stream already flushed since the last swap has none to lose.
+  logic        stream_cut;
+  logic [10:0] hold_settle;
+  logic        stream_quiet;
+  logic        restart_needed;
+
+  assign restart_needed = pending_valid
+                          && (stream_state inside {STREAM_LOAD, STREAM_START, STREAM_RUN}
+                              || (stream_state == STREAM_IDLE && spare_loaded));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_hold       <= 1'b0;
+      hold_settle    <= '0;
+      stream_cut     <= 1'b0;
+      stream_quiet   <= 1'b0;
+      select_restart <= 1'b0;
+    end else begin
+      if (pending_valid && (!run || link_lost)) run_hold <= 1'b1;
+      else if (!pending_valid && spare_loaded)  run_hold <= 1'b0;
+
+      if (run && !run_hold)     hold_settle <= '0;
+      else if (!hold_settle[10]) hold_settle <= hold_settle + 11'd1;
+
+      if (boundary_swap) stream_cut <= 1'b0;
+      else if (flush)    stream_cut <= 1'b1;
+
+      stream_quiet   <= hold_settle[10] && !sequencer_pinging && (!ping_forming || stream_cut);
+      select_restart <= run_hold && stream_quiet && restart_needed && !select_restart;
     end
   end
 

@@ -153,9 +153,18 @@ module sonar_top
   logic [6:0] proj_delay_address;
   logic [11:0] proj_delay_data;
 
+  // Hold the run to the sequencer during a restart load
+  logic    run_hold;
+  config_t transmit_settings;
+
+  always_comb begin
+    transmit_settings     = settings;
+    transmit_settings.run = settings.run && !run_hold;
+  end
+
   tx_domain #(.COOLED_AT_CONFIGURATION(COOLED_AT_CONFIGURATION)) transmit (
     .tx_clk(tx_clk), .tx_reset(tx_reset), .core_clk(core_clk), .core_reset(core_resets[CORE_TRANSMIT]),
-    .link_clk(link_clk), .settings(settings),
+    .link_clk(link_clk), .settings(transmit_settings),
     .delay_write_valid(proj_delay_valid), .delay_write_address(proj_delay_address),
     .delay_write_data(proj_delay_data), .delay_write_ready(proj_delay_ready),
     .desc_valid(desc_valid), .desc(desc), .desc_ready(desc_ready),
@@ -219,6 +228,7 @@ module sonar_top
     .sdram_clk(sdram_domain_clk), .sdram_reset(sdram_resets[SDRAM_BEAMS]),
     .ping_valid(ping_valid), .ping_desc(ping_desc), .ping_sample(ping_sample),
     .ping_error(ping_error), .link_error_pulse(link_error_pulse), .link_lost(link_lost),
+    .run(settings.run), .sequencer_pinging(pinging_core), .run_hold(run_hold),
     .half_valid(half_valid), .half_stave(half_stave), .half_index(half_index),
     .half_i(half_i), .half_q(half_q),
     .half_ready_valid(half_ready_valid), .half_ready_sample(half_ready_sample),

@@ -107,6 +107,7 @@ module tb_beam_path;
   logic        ping_valid = 1'b0, ping_error = 1'b0, link_error_pulse = 1'b0, link_lost = 1'b0;
   ping_desc_t  ping_desc = '0;
   logic [15:0] ping_sample = '0;
+  logic        run = 1'b1, sequencer_pinging = 1'b0, run_hold;
   logic        half_valid = 1'b0, half_ready_valid = 1'b0;
   logic [5:0]  half_stave = '0;
   logic [15:0] half_index = '0, half_i = '0, half_q = '0, half_ready_sample = '0;

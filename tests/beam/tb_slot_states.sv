@@ -13,6 +13,7 @@ module tb_slot_states;
   logic        check_pass = 0;
   logic [3:0]  check_reason = 0;
   logic        boundary_swap = 0, boundary_drop = 0, link_lost = 0, running_bank = 0;
+  logic        run = 1, sequencer_pinging = 0, ping_forming = 0;
   logic        command_busy = 0, stream_done = 0, flush_done = 0, reader_down = 0;
   logic        init_valid = 0;
   logic [31:0] init_word = 0;
@@ -31,6 +32,7 @@ module tb_slot_states;
   logic [15:0] batch_records;
   load_write_t load_write;
   logic        aperture_load_valid;
+  logic        run_hold;
   logic [8:0]  aperture_load_beam;
   logic [5:0]  aperture_load_value;
 
@@ -353,6 +355,38 @@ module tb_slot_states;
   always @(posedge clk) if (dut.deciding && (dut.load_take || dut.swap_take || dut.abandon_take)) decided_with_load++;
   always @(posedge clk) if (dut.request_hold) held++;
 
+  // Flushes and loads seen at the reader port, and any hold raised while
+  // pinging runs with the link up
+  int flushes = 0, loads = 0, last_load_slot = -1, running_holds = 0;
+  logic run_hold_q = 1'b0;
+
+  always @(posedge clk) begin
+    run_hold_q <= run_hold;
+    if (command_valid && command_word[3:2] == COMMAND_FLUSH) flushes++;
+    if (command_valid && command_word[3:2] == COMMAND_LOAD_INIT) begin
+      loads++;
+      last_load_slot = int'(command_word[1:0]);
+    end
+    if (!reset && run_hold && !run_hold_q && run && !link_lost) running_holds++;
+  end
+
+  // Wait for a flush or a load, or give up after a number of cycles
+  task automatic wait_flushes(input int count, input int limit, output int waited);
+    waited = 0;
+    while (flushes < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_loads(input int count, input int limit);
+    int waited = 0;
+    while (loads < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   initial begin
     int count;
     repeat (5) @(posedge clk);
@@ -556,6 +590,119 @@ module tb_slot_states;
 
     check(decided_with_load == 0,
           $sformatf("no request decided with a boundary or load event (%0d)", decided_with_load));
+    check(running_holds == 0,
+          $sformatf("no run hold raised while pinging with the link up (%0d)", running_holds));
+
+    // Select while stopped, with the spare bank loaded from the active slot
+    // and its stream running
+    pulse_commit(2);
+    pulse_check(2, 1'b1);
+    pulse_stream_done();
+    finish_load();
+    expect_states("spare bank reloaded from the active slot", C, A, C, E);
+    check(!run_hold, "no run hold while pinging");
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    count = flushes;
+    pulse_select(0);
+    expect_states("select while stopped leaves the slot pending", P, A, C, E);
+    repeat (3) @(posedge clk);
+    check(run_hold, "select while stopped holds the run");
+    repeat (900) @(posedge clk);
+    check(flushes == count, "no restart flush before the settling wait");
+    begin
+      int waited;
+      wait_flushes(count + 1, 400, waited);
+      check(flushes == count + 1 && waited < 200,
+            $sformatf("restart flush after the settling wait (%0d cycles after 900)", waited));
+    end
+    count = loads;
+    wait_loads(count + 1, 300);
+    check(loads == count + 1 && last_load_slot == 0, $sformatf("restart load from slot %0d", last_load_slot));
+    expect_states("restart load takes the pending slot", L, A, C, E);
+    check(run_hold, "run held while the restart load runs");
+
+    // SDRAM reset during the restart load
+    reader_down <= 1'b1;
+    repeat (4) @(posedge clk);
+    reader_down <= 1'b0;
+    repeat (20) @(posedge clk);
+    expect_states("reader reset returns the loading slot to pending", P, A, C, E);
+    check(run_hold, "run still held after the reader reset");
+    count = loads;
+    wait_loads(count + 1, 300);
+    check(loads == count + 1 && last_load_slot == 0, "pending slot loads again after the reader reset");
+    finish_load();
+    check(spare_slot == 2'd0 && spare_loaded, "spare bank holds the selected slot");
+    repeat (3) @(posedge clk);
+    check(!run_hold, "run released once the spare bank holds the selected slot");
+    run <= 1'b1;
+    pulse_swap();
+    expect_states("first ping after the restart takes the selected slot", A, C, C, E);
+
+    // Select while stopped waits for the last ping to end in the
+    // sequencer and in the expander
+    pulse_stream_done();
+    finish_load();
+    run               <= 1'b0;
+    sequencer_pinging <= 1'b1;
+    ping_forming      <= 1'b1;
+    count = flushes;
+    pulse_select(1);
+    repeat (2000) @(posedge clk);
+    check(flushes == count && run_hold, "no restart flush while the sequencer still pings");
+    sequencer_pinging <= 1'b0;
+    repeat (300) @(posedge clk);
+    check(flushes == count, "no restart flush while the expander forms a ping");
+    ping_forming <= 1'b0;
+    begin
+      int waited;
+      wait_flushes(count + 1, 100, waited);
+      check(flushes == count + 1, $sformatf("restart flush once the ping has ended (%0d cycles)", waited));
+    end
+    count = loads;
+    wait_loads(count + 1, 300);
+    expect_states("restart load of the second selection", A, L, C, E);
+
+    // Second select during the restart load, and RUN set and cleared again
+    count = loads;
+    run <= 1'b1;
+    pulse_select(2);
+    repeat (5) @(posedge clk);
+    run <= 1'b0;
+    wait_loads(count + 1, 300);
+    check(loads == count + 1 && last_load_slot == 2, "second select restarts the load from its slot");
+    expect_states("earlier selection returns to committed", A, C, L, E);
+    run <= 1'b1;
+    repeat (50) @(posedge clk);
+    check(run_hold, "run held until the second selection has loaded");
+    finish_load();
+    repeat (3) @(posedge clk);
+    check(!run_hold && spare_slot == 2'd2, "run released with the second selection in the spare bank");
+    pulse_swap();
+    expect_states("first ping after the restart takes the second selection", C, C, A, E);
+
+    // Select during a link outage after the loss has reloaded the active slot
+    pulse_stream_done();
+    finish_load();
+    link_lost <= 1'b1;
+    repeat (100) @(posedge clk);
+    count = loads;
+    finish_load();
+    check(last_load_slot == 2, "link loss reloads the active slot");
+    count = loads;
+    pulse_select(0);
+    expect_states("select during the outage leaves the slot pending", P, C, A, E);
+    repeat (3) @(posedge clk);
+    check(run_hold, "select during the outage holds the run");
+    wait_loads(count + 1, 1500);
+    check(loads == count + 1 && last_load_slot == 0, "restart load during the outage takes the pending slot");
+    link_lost <= 1'b0;
+    finish_load();
+    repeat (3) @(posedge clk);
+    check(!run_hold, "run released after the outage once the selection has loaded");
+    pulse_swap();
+    expect_states("first ping after the outage takes the selection", A, C, C, E);
 
     // Core reset alone, with a command in the first cycle after it
     reset <= 1'b1;

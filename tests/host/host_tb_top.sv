@@ -121,6 +121,7 @@ module host_tb_top
     .slot_select_status(), .slot_write_allowed(real_write_allowed),
     .slot_select_done(real_select_done), .slot_select_refused(real_select_refused),
     .boundary_swap(boundary_swap), .boundary_drop(boundary_drop), .link_lost(1'b0), .running_bank(1'b0),
+    .run(1'b1), .sequencer_pinging(1'b0), .ping_forming(1'b0), .run_hold(),
     .command_valid(reader_command_valid), .command_word(reader_command_word), .command_busy(reader_busy),
     .stream_done(stream_done), .flush_done(flush_done), .reader_down(1'b0), .fifo_flush(),
     .init_valid(init_valid), .init_word(init_word), .init_ready(init_ready),

@@ -318,7 +318,7 @@ specification ("Timing").
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
 | A reset run does not require a fan for a compared ping after the last fan logged | `compare_reset_fans` requires exactly one fan for each compared ping before the last fan that the testbench logged, so a missing fan at the end of a reset run passes unnoticed. A fan writer without its room check showed it: ping 2 of `fan_stall_1400_280` had no fan and that check did not fail. The stall case now requires a fan for the ping after the dropped one; the other reset cases keep the older rule |
-| A select made while pinging is stopped misses the first ping after the restart | The spare bank was loaded with the active table after the last ping before the stop, and no ping boundary comes while stopped, so the new slot stays `PENDING` and the first ping after `RUN` takes the old table. With tables of two widths that sweep is abandoned. Design review R46; `make test-tb-widths` checks this outcome (ping 24 on the old slot), and a change would touch the stream control and its Murphi model |
+| The width swap case does not yet follow the restart load | A slot selected while pinging is held is now loaded into the spare bank before the run reaches the sequencer (interface specification, restart load; design review R46), checked by the slot state testbench of `make test-beam`. The slot pipeline model holds the stopped state and the restart (`make model`), but the `widths_1500` case (`make test-tb-widths`) still expects the old outcome: its poll for slot 0 reading `PENDING` and its check "ping_24_table" fail, because ping 24 now uses slot 0 |
 | The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
