@@ -701,6 +701,53 @@ case.
      - ``make pnr-seeds`` (release, outside CI), the seed table of the
        committed seed and the three others, each read against every
        clock and hold.
+   * - R53
+     - Serious
+     - Stop after ping k, select slot B and set ``RUN``. The stream has
+       already loaded the spare bank from slot A and is streaming ping
+       k+1's records with the record FIFO full, and a load starts only from
+       the idle state, so B is never loaded and pinging stalls once
+       boundaries are skipped. A load forced in that state would bind A's
+       queued batch to a ping that runs B's initial delays.
+     - A select while pinging is held flushes the stream as after a dropped
+       ping (reader, record FIFO and queued batch cleared) once the last
+       ping has ended, and the normal load then takes the pending slot
+       (``beam_stream_control``, ``select_restart``).
+     - ``make test-beam`` (CI), slot state checks "no restart flush before
+       the settling wait", "restart load takes the pending slot" and "no
+       restart flush while the expander forms a ping"; ``make model``
+       (release, outside CI), the held configuration of the slot pipeline
+       model.
+   * - R54
+     - Serious
+     - ``RUN`` is set shortly before an announcement point. The sequencer
+       fires on ``RUN``, link and core state alone, so the projectors fire,
+       the ping number advances and sweep position 0 is used while the core
+       skips the ping for a bank that is not loaded. The merger then
+       abandons the sweep, the loss that the restart load was meant to
+       remove.
+     - The run that reaches the sequencer, through the existing settings
+       crossing, is held low from the select until the spare bank holds the
+       selected slot (``run_hold``), so no boundary is skipped.
+     - ``make test-beam`` (CI), slot state checks "select while stopped
+       holds the run", "run held while the restart load runs" and "run
+       released once the spare bank holds the selected slot"; ``make
+       model`` (release, outside CI), the mutant without the hold fails
+       "first ping after the hold missed the table selected when it
+       resumed".
+   * - R55
+     - Serious
+     - The link is lost while ``RUN`` is set and the host selects B during
+       the outage. The flush at link loss reloads the spare bank from A at
+       once, so the first ping after retraining uses A, the fault of R46
+       again. A transmit reset does the same.
+     - The restart load applies whenever pinging is held (``RUN`` clear or
+       the link lost, which a transmit reset shows as well), not only at
+       the ``RUN`` edge.
+     - ``make test-beam`` (CI), slot state checks "select during the outage
+       holds the run", "restart load during the outage takes the pending
+       slot" and "run released after the outage once the selection has
+       loaded".
    * - R56
      - Serious
      - A confirmed working word of 55 and then an eth_rx reset. The DELAYF
