@@ -620,11 +620,12 @@ pairs each fan with its ping by the order of the ping starts instead. It
 follows every ping start of the beam path into the fan writer's bin FIFO
 and out of it, and logs each closed fan with the ordinal of its ping. A fan
 that it cannot follow to a ping fails. The header of a compared fan must
-carry the ping and sweep numbers of its ping, and every compared ping ahead
-of the last fan logged must have exactly one fan. Before its simulations,
+carry the ping and sweep numbers of its ping, and every compared ping,
+the last one too, must have exactly one fan. Before its simulations,
 ``make test-tb-resets-tx`` runs this comparison on logs made up for it, in
 which a ping is offered the fan or the bins of an earlier ping with the
-same number, and each of them must fail.
+same number, or the last compared ping has no fan, and each of them must
+fail.
 
 The testbench places an access in the first cycle after each reset ends,
 timed from the release it observes. A command starts on the receive pins at
@@ -761,17 +762,28 @@ path.
 
 Neither of these cases fills the bin FIFO up to its room limit of 359
 words, so ``fan_stall_1400_280`` holds the fan writer off the SDRAM instead.
-From 600 µs to 800 µs into ping 1 (``+fan_stall_ping``, ``+fan_stall_us``
-and ``+fan_stall_length_us``) the testbench forces ``req_ready`` of client 1
-low where the arbiter drives it, so that the arbiter and the fan writer
-both see the request refused. The arbiter takes a request only after the
-last one has ended, so the force cuts no chunk. ``req_valid`` is not forced,
-because a released register keeps the forced value until it is assigned
-again. A bin of 140 words arrives every 40 µs, and the FIFO level reaches
-417 (three bins, less three entries held on its read side) when bin 18 is
-refused for room. The beams and projector edges of every ping and the fans
-of pings 0 and 2 must equal the model, and the stalled ping must have the
-outcomes below.
+From 600 µs into ping 1 for 149,375 ns (``+fan_stall_ping``,
+``+fan_stall_us`` and ``+fan_stall_length_ns``) the testbench forces
+``req_ready`` of client 1 low where the arbiter drives it, so that the
+arbiter and the fan writer both see the request refused. The arbiter takes
+a request only after the last one has ended, so the force cuts no chunk.
+``req_valid`` is not forced, because a released register keeps the forced
+value until it is assigned again.
+
+A bin of 140 words arrives every 40 µs. While the writer is held, the level
+at a beam 0 is the part of a bin still queued plus whole bins, less the
+three entries held on the read side (137, 277 and 417 in this case), and
+with the page splits of a 280-beam fan it never lies between 360 and 371.
+The stall therefore ends 0.71 µs before the beam 0 of bin 18, and the
+writer streams 53 words of bin 15 by then, so bin 18 meets a level of 364.
+That is above the 280-beam room limit (512 − 8 − 140 − 5 = 359) and within
+the 256-beam one (512 − 8 − 128 − 5 = 371), so only the right limit refuses
+the bin. The release time was set from the level trace that the testbench
+writes (``fan_levels.txt``: the level at every beam 0 of pings 0 and 1, and
+at every core cycle from the release to the next beam 0), in which the
+level falls by one word in about 10 ns, from 0.10 µs after the release.
+The beams and projector edges of every ping and the fans of pings 0 and 2
+must equal the model, and the stalled ping must have the outcomes below.
 
 ==============================================  ============================================
 Check                                           Outcome
@@ -780,7 +792,9 @@ Check                                           Outcome
 ping 2                                          case fixes are 0
 ``fan_stall_ping_dropped_for_room``             One ping dropped, ping 1, at the first bin
                                                 whose level was above 359, every bin
-                                                before it taken
+                                                before it taken, during the stall or at
+                                                the first bin after it
+``fan_stall_drop_under_256_beam_limit``         The level at the drop is at most 371
 ``fan_stall_drop_reported_by_the_room_check``   The drop is reported in the cycle after
                                                 that bin's beam 0
 ``fan_stall_no_bins_after_drop``                No entry pushed after the drop, and client
@@ -801,16 +815,17 @@ The merger would abandon sweep 0 once its eighth fan closed, which the case
 does not run to. Before its simulations, ``make test-tb-resets-tx`` offers
 the comparison a dropped ping whose fan has the valid flag set, holds other
 bins or is missing, a volume datagram of its sweep, and no fan for the ping
-after it, and each must fail. A copy of ``fan_writer`` without the room
-check fails ten checks of the case. Its FIFO fills to 512 entries, ping 1 is
-dropped through the refused path after 95 words of bin 18 (``COUNT_DROPPED``
-reads 3), and neither ping 1 nor ping 2 gets a fan. A stall that does not
-end within the run fails ``fan_stall_window``. A room limit left at its
-256-beam value (371) passes the case. With the writer held at a request, the
-level at a beam 0 is the part of a bin still queued plus whole bins of 140
-entries, less the three entries held on the read side, and with the page
-splits of a 280-beam fan it never lies between 360 and 371. No stall of this
-kind can tell the two limits apart.
+after it or for the last ping, and each must fail. A copy of ``fan_writer``
+without the room check failed ten checks of the case with the stall of
+release 2.0 (200 µs). A stall that does not end within the run fails
+``fan_stall_window``. A copy of ``fan_writer`` whose room limit is left at
+its 256-beam value (371) takes bin 18 at 364 and fails 8 checks of the case
+(64 passed), among them ``bin_fifo_room_rule``,
+``fan_stall_ping_dropped_for_room`` and ``fan_stall_drop_under_256_beam_limit``.
+The release time is a fixed time, so a change of the beam path's latency or
+of the arbiter's grants can move the level at bin 18 out of the window, and
+``fan_stall_drop_under_256_beam_limit`` then fails. The stall must then be
+set again from the level trace.
 
 On the RTL of commit 8ad2077, with the machine under a load of about 25,
 ``sweep_1400_280`` gave 101 passed, 0 failed in 836 s of wall time (32 ms
@@ -1805,9 +1820,12 @@ Target                        Runs   What it covers
 ``survey``                           Every failing endpoint of a routed run, by unit
 ``coverage-tb``                      RTL line coverage of the top-level testbench over the
                                      CI cases and the command case, at least 90 %
-``xcheck-tb``                        Four-state run in Icarus: power-up, then each domain
-                                     reset alone through ``CONTROL``, every control output
-                                     known from the first release of its domain
+``xcheck-tb``                        Four-state run in Icarus: power-up, a 256-sample ping
+                                     from ``RUN`` to its fan on a preloaded table, then
+                                     each domain reset alone through ``CONTROL``, every
+                                     control output known from the first release of its
+                                     domain. Its build starts the duty limiter cooled and
+                                     trains each tap on 4 frames
 ``model``                            Murphi models of the protocol and the slot pipeline
 ``qstudy-tables``                    Delay quantum study against the exact-delay
                                      beamformer
@@ -1912,8 +1930,10 @@ plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
-Four-state run covers no ping           A ping needs about 4 ms of simulated time,
-                                        over an hour in Icarus
+Four-state run writes unknown fan data  The ping reaches its fan with every control
+                                        pin known, but the image drives unknown data on
+                                        ``sdram_dq`` from the first bin written
+                                        (README known issues)
 Link receiver and host port use more    4,380 and 7,439 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000 (commit 64c3232's RTL)
 ======================================  ==============================================

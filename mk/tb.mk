@@ -130,7 +130,7 @@ xcheck-tb:
 	mkdir -p $(XCHECK_DIR)/xcheck
 	rm -f $(XCHECK_DIR)/xcheck/tb_xcheck.vvp
 	iverilog -g2012 -Irtl/generated -s tb_xcheck -o $(XCHECK_DIR)/xcheck/tb_xcheck.vvp $(TB_MODELS) $(TB_RTL) \
-		tests/tb/tb_xcheck.sv > $(XCHECK_DIR)/xcheck/build.log 2>&1 \
+		tests/tb/xcheck_models.sv tests/tb/tb_xcheck.sv > $(XCHECK_DIR)/xcheck/build.log 2>&1 \
 		|| (grep -v 'qualities are ignored\|constant selects in always_' $(XCHECK_DIR)/xcheck/build.log | tail -30; false)
 	$(PYTHON) tests/tb/run_tb.py --build $(XCHECK_DIR) xcheck
 

@@ -297,9 +297,9 @@ def compare_reset_run(results, case, model_dir, work):
                           f"first ping after the reset: {later[0][1:] if later else None}")
 
     stall = case.get("fan_stall")
-    compare_reset_fans(results, work, pings, fans, model_fans, stall["ping"] if stall else None)
+    logged = compare_reset_fans(results, work, pings, fans, model_fans, stall["ping"] if stall else None)
     if stall:
-        compare_stalled_fan(results, case, work, pings, fans, model_fans, stall["ping"])
+        compare_stalled_fan(results, case, work, logged, fans, model_fans, stall["ping"])
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -331,7 +331,8 @@ def compare_reset_run(results, case, model_dir, work):
 
 def compare_reset_fans(results, work, pings, fans, model_fans, dropped=None):
     """Fans of the compared pings, paired with their pings by ordinal. The
-    fan of a ping that the fan writer dropped on purpose is judged apart."""
+    fan of a ping that the fan writer dropped on purpose is judged apart.
+    Returns the ping number and sweep of every logged ping by ordinal."""
     logged = {ordinal: (number, sweep) for ordinal, number, sweep, *_ in pings}
     paired = {}
     for order, number, sweep, sector, flags, closed, ordinal in fans:
@@ -349,28 +350,21 @@ def compare_reset_fans(results, work, pings, fans, model_fans, dropped=None):
                       f"ping {ordinal} (number {number}, sweep {sweep}, logged {logged[ordinal]}), "
                       f"sector {sector}, flags {flags:#x}, {len(seen)} bytes")
 
-    # Fans close in ping order, so a compared ping before the last fan
-    # logged must have exactly one. A run with a dropped ping waits until
-    # the ping after it is formed, so that ping must have its fan too.
-    last = max((ordinal for *_, ordinal in fans), default=-1)
-    if dropped is not None:
-        last = max(last, dropped + 2)
+    # Require exactly one fan for every compared ping, the last one too
     for ordinal in sorted(model_fans):
         if ordinal == dropped:
             continue
-        if ordinal < last or len(paired.get(ordinal, [])) > 1:
-            results.check(len(paired.get(ordinal, [])) == 1, f"ping_{ordinal}_one_fan",
-                          f"fan orders {paired.get(ordinal, [])}")
+        results.check(len(paired.get(ordinal, [])) == 1, f"ping_{ordinal}_one_fan",
+                      f"fan orders {paired.get(ordinal, [])}")
     checked = sum(len(orders) for orders in paired.values())
     results.check(checked > 0, "reset_run_fans_compared", f"{checked} of {len(fans)} closed fans")
-    return checked
+    return logged
 
 
-def compare_stalled_fan(results, case, work, pings, fans, model_fans, ordinal):
+def compare_stalled_fan(results, case, work, logged, fans, model_fans, ordinal):
     """The ping dropped for room in the fan writer: one fan closed without
     its valid flag, holding the model's bins up to the drop, and nothing of
-    its sweep sent."""
-    logged = {o: (number, sweep) for o, number, sweep, *_ in pings}
+    its sweep sent. logged is the map that compare_reset_fans returns."""
     rows = read_table(Path(work) / "fan_stall.txt", (int, int, int, int, int, int))
     dropped, taken = (rows[0][0], rows[0][1]) if rows else (None, 0)
     closed = [(order, number, sweep, flags) for order, number, sweep, _, flags, _, o in fans if o == ordinal]

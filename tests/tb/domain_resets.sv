@@ -335,8 +335,7 @@ module domain_resets;
     if (tb_top.dut.fans.sdram_reset) begin
       fan_starts.delete();
       fan_ping = -1;
-    end else if (tb_top.dut.fans.state == 3'd0 && tb_top.dut.fans.head_valid && !tb_top.dut.fans.discard
-                 && tb_top.dut.fans.head_type == 3'd1) begin
+    end else if (tb_top.fan_ping_start) begin
       bit found;
       found = 1'b0;
       fan_ping = -1;

@@ -10,22 +10,23 @@ module fan_stall;
 
   localparam int FIFO_WORDS = 512;
   localparam int SPARE_WORDS = 8;
-  localparam logic [2:0] ENTRY_DATA = 3'd0;
-  localparam logic [2:0] ENTRY_START_A = 3'd1;
-  localparam logic [2:0] STATE_TAKE = 3'd0;
-  localparam logic [2:0] STATE_STREAM = 3'd2;
+  localparam int NARROW_BIN_WORDS = 128;
 
   string  out_dir = ".";
   bit     enabled = 1'b0;
   integer stall_ping = 1;
   integer stall_us = 0;
-  integer stall_length_us = 200;
+  integer stall_length_ns = 200000;
+
+  // Level trace of every bin judged in the stalled ping and the one before
+  integer level_log = 0;
 
   initial begin
     if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
     enabled = $value$plusargs("fan_stall_us=%d", stall_us);
-    void'($value$plusargs("fan_stall_length_us=%d", stall_length_us));
+    void'($value$plusargs("fan_stall_length_ns=%d", stall_length_ns));
     void'($value$plusargs("fan_stall_ping=%d", stall_ping));
+    if (enabled) level_log = $fopen({out_dir, "/fan_levels.txt"}, "w");
   end
 
   // Count the ping starts of the beam path
@@ -40,6 +41,12 @@ module fan_stall;
   // once the last one has ended, so no chunk or write burst is cut. The
   // writer's req_valid is not forced, because a released register would
   // keep the forced value until the writer assigns it again.
+  //
+  // Held, the level at each beam 0 is a partly queued bin plus whole bins
+  // of 140 entries (137, 277, 417), and no page split of a 280-beam fan
+  // puts it between 360 and 371. The window therefore ends just before a
+  // beam 0, so that the writer has streamed part of the oldest queued bin
+  // by then; its length is set in nanoseconds from the level trace.
   realtime stall_start = -1.0;
   realtime stall_end = -1.0;
 
@@ -53,7 +60,7 @@ module fan_stall;
       stall_start = $realtime;
       note($sformatf("fan stall: client 1 requests held from %0.3f us, %0d us into ping %0d",
                      $realtime / 1.0e6, stall_us, stall_ping));
-      #(1.0e6 * stall_length_us);
+      #(1.0e3 * stall_length_ns);
       @(negedge tb_top.dut.sdram_domain_clk);
       release tb_top.dut.arbiter.req_ready[1];
       stall_end = $realtime;
@@ -99,6 +106,8 @@ module fan_stall;
   integer drop_bins_taken = 0;
   integer drop_highest = 0;
   realtime drop_time = -1.0;
+  integer bins_after_release = 0;
+  integer drop_bins_after_release = 0;
   integer drops_at_room_check = 0;
   integer pushes_after_drop = 0;
 
@@ -130,7 +139,7 @@ module fan_stall;
       if (tb_top.dut.fans.bin_fifo.wr_valid && !tb_top.dut.fans.bin_fifo.wr_ready)
         refused_pushes = refused_pushes + 1;
       if (tb_top.dut.fans.bin_fifo.wr_valid && tb_top.dut.fans.bin_fifo.wr_ready &&
-          tb_top.dut.fans.bin_fifo.wr_data[34:32] == ENTRY_DATA) begin
+          tb_top.dut.fans.bin_fifo.wr_data[34:32] == tb_top.dut.fans.ENTRY_DATA) begin
         bin_pushes = bin_pushes + 1;
         if (ping_dropped) pushes_after_drop = pushes_after_drop + 1;
       end
@@ -149,6 +158,7 @@ module fan_stall;
           drop_bins_taken = ping_taken;
           drop_highest = ping_highest;
           drop_time = $realtime;
+          drop_bins_after_release = bins_after_release;
         end
       end
       overflow_due = 1'b0;
@@ -168,6 +178,7 @@ module fan_stall;
       if (tb_top.dut.fans.bin_valid && tb_top.dut.fans.bin_beam == 0 && fan_pings >= 0) begin
         close_bin();
         if (integer'(tb_top.dut.fans.bin_index) < ping_bins) begin
+          if (stall_end >= 0.0 && fan_pings == stall_ping) bins_after_release = bins_after_release + 1;
           bin_open = 1'b1;
           bin_number = integer'(tb_top.dut.fans.bin_index);
           bin_words = integer'(tb_top.dut.fans.bin_beam_count) / 2;
@@ -179,9 +190,16 @@ module fan_stall;
             ping_refused = 1'b1;
             overflow_due = 1'b1;
           end
+          if (level_log != 0 && fan_pings >= stall_ping - 1 && fan_pings <= stall_ping)
+            $fdisplay(level_log, "%0d %0d %0.3f %0d %0d %0d", fan_pings, bin_number, $realtime / 1.0e6,
+                      level_before, bin_limit, bin_wanted);
         end
       end
       level_before = level;
+
+      // Trace the level from the release to the next beam 0 of the stalled ping
+      if (level_log != 0 && stall_end >= 0.0 && fan_pings == stall_ping && bins_after_release == 0)
+        $fdisplay(level_log, "level %0.3f %0d", $realtime / 1.0e6, level);
     end
   end
 
@@ -192,12 +210,11 @@ module fan_stall;
 
   always @(posedge tb_top.dut.sdram_domain_clk) begin
     if (!tb_top.dut.fans.sdram_reset) begin
-      if (tb_top.dut.fans.state == STATE_TAKE && tb_top.dut.fans.head_valid && !tb_top.dut.fans.discard &&
-          tb_top.dut.fans.head_type == ENTRY_START_A) begin
+      if (tb_top.fan_ping_start) begin
         sdram_pings = sdram_pings + 1;
         client_words[sdram_pings] = 0;
       end
-      if (tb_top.dut.fans.state == STATE_STREAM && tb_top.dut.wr_valid[1] && tb_top.dut.wr_ready[1] &&
+      if (tb_top.dut.fans.state == tb_top.dut.fans.STREAM && tb_top.dut.wr_valid[1] && tb_top.dut.wr_ready[1] &&
           sdram_pings >= 0)
         client_words[sdram_pings] = client_words[sdram_pings] + 1;
     end
@@ -213,11 +230,11 @@ module fan_stall;
 
     check(stall_start >= 0.0 && stall_end > stall_start, "fan_stall_window",
           $sformatf("client 1 held from %0.3f us to %0.3f us", stall_start / 1.0e6, stall_end / 1.0e6));
-    check(drops == 1 && drop_ping == stall_ping && drop_time >= stall_start && drop_time <= stall_end &&
+    check(drops == 1 && drop_ping == stall_ping && drop_time >= stall_start && drop_bins_after_release <= 1 &&
           drop_level > drop_limit && drop_bin == drop_bins_taken, "fan_stall_ping_dropped_for_room",
-          $sformatf("%0d pings dropped, the first ping %0d (stalled %0d) at bin %0d with the level at %0d against the room limit %0d of %0d beams, %0d bins taken before it, highest level %0d",
+          $sformatf("%0d pings dropped, the first ping %0d (stalled %0d) at bin %0d with the level at %0d against the room limit %0d of %0d beams, %0d bins taken before it, %0d bins judged after the release, highest level %0d",
                     drops, drop_ping, stall_ping, drop_bin, drop_level, drop_limit, drop_beams,
-                    drop_bins_taken, drop_highest));
+                    drop_bins_taken, drop_bins_after_release, drop_highest));
     check(drops == 1 && drops_at_room_check == 1, "fan_stall_drop_reported_by_the_room_check",
           $sformatf("%0d drops reported, %0d in the cycle after a bin refused for room", drops,
                     drops_at_room_check));
@@ -233,6 +250,14 @@ module fan_stall;
                     refused_pushes));
     check(highest_level <= FIFO_WORDS - SPARE_WORDS, "bin_fifo_kept_eight_spare_entries",
           $sformatf("highest level %0d of %0d", highest_level, FIFO_WORDS));
+
+    // A limit left at the 256-beam value would take the bin refused here
+    if (drop_beams != 2 * NARROW_BIN_WORDS)
+      check(drops > 0 && drop_level > drop_limit &&
+            drop_level <= FIFO_WORDS - SPARE_WORDS - NARROW_BIN_WORDS - 5, "fan_stall_drop_under_256_beam_limit",
+            $sformatf("level %0d at the drop, room limits %0d at %0d beams and %0d at 256 beams", drop_level,
+                      drop_limit, drop_beams, FIFO_WORDS - SPARE_WORDS - NARROW_BIN_WORDS - 5));
+    if (level_log != 0) $fclose(level_log);
 
     file = $fopen({out_dir, "/fan_stall.txt"}, "w");
     if (file != 0) begin

@@ -278,7 +278,7 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         if "fan_stall" in config:
             stall = config["fan_stall"]
             plusargs += [f"+fan_stall_ping={stall['ping']}", f"+fan_stall_us={stall['start_us']}",
-                         f"+fan_stall_length_us={stall['length_us']}"]
+                         f"+fan_stall_length_ns={stall['length_ns']}"]
     elif "tail_us" in config:
         plusargs.append(f"+tail_us={config['tail_us']}")
     if preload:
@@ -376,11 +376,16 @@ def report_coverage(data, info):
                   f"{covered} of {total} lines, {share:.1f}%")
 
 
-# Host plan of the four-state run: open a session, then reset each domain
-# alone through CONTROL. The Ethernet bit clears itself, and the core goes
-# last because its reset closes the session.
+# Host plan of the four-state run: open a session, preload and commit a
+# small table, set RUN and wait for the first fan, then reset each domain
+# alone through CONTROL. The first reset write clears RUN, the Ethernet bit
+# clears itself, and the core goes last because its reset closes the session.
 XCHECK_HELD_RESETS = [("link", 0x100), ("sdram", 0x400), ("tx", 0x1000)]
-XCHECK_TIMEOUT_S = 3600
+XCHECK_TIMEOUT_S = 14400
+XCHECK_PING = {"PING_SAMPLES": 256, "PULSE_CYCLES": 8, "BINS": 64, "DETECT_SHIFT": 24}
+XCHECK_TABLE = {"sound_speed": 1500.0, "last_sample": 140, "table_id": 2}
+XCHECK_COMMIT_US = 3000
+XCHECK_FAN_US = 8000
 
 
 def xcheck_frame(opcode, session, sequence, payload):
@@ -394,11 +399,33 @@ def xcheck_frame(opcode, session, sequence, payload):
                                          d.ETHERTYPE_IPV4, ip)
 
 
+def xcheck_table(work):
+    """Table image of slot 0 as words for the SDRAM backdoor."""
+    sys.path.insert(0, str(ROOT / "model"))
+    from sonar import params, tables
+    image = tables.generate(beams=params.BEAMS, **XCHECK_TABLE).to_bytes()
+    padded = image + bytes(-len(image) % 4)
+    words = struct.unpack(f"<{len(padded) // 4}I", padded)
+    (work / "table_0.hex").write_text("".join(f"{word:08x}\n" for word in words))
+    results.note(f"table of slot 0: {len(image)} bytes")
+    return image
+
+
 def xcheck_inputs(work):
-    """Frame bytes and the plan that times them."""
+    """Frame bytes, the plan that times them and the table."""
     d = host_script.d
-    steps = [(20, xcheck_frame(d.OPEN, 0, 0, d.open_payload(0x58434B31)), "open_session")]
-    sequence = 0
+    work.mkdir(parents=True, exist_ok=True)
+    image = xcheck_table(work)
+    registers = [(host_script.REGISTER_NAMES[name], value) for name, value in XCHECK_PING.items()]
+    steps = [(20, xcheck_frame(d.OPEN, 0, 0, d.open_payload(0x58434B31)), "open_session"),
+             (10, xcheck_frame(d.WRITE, 1, 1, d.write_payload(registers)), "ping_registers"),
+             (10, xcheck_frame(d.SLOT_COMMIT, 1, 2, d.slot_commit_payload(0, len(image), d.image_crc(image))),
+              "slot_commit"),
+             (XCHECK_COMMIT_US, b"", "committed"),
+             (5, xcheck_frame(d.SLOT_SELECT, 1, 3, d.slot_select_payload(0)), "slot_select"),
+             (50, xcheck_frame(d.WRITE, 1, 4, d.write_payload([(0x000C, 0x1)])), "run"),
+             (XCHECK_FAN_US, b"", "fan")]
+    sequence = 4
     for name, bit in XCHECK_HELD_RESETS:
         for value, wait_us, label in ((bit, 30, f"{name}_reset_set"), (0, 20, f"{name}_reset_clear")):
             sequence += 1
@@ -408,13 +435,12 @@ def xcheck_inputs(work):
     sequence += 1
     steps.append((60, xcheck_frame(d.WRITE, 1, sequence, d.write_payload([(0x000C, 0x200)])), "core_reset"))
 
-    work.mkdir(parents=True, exist_ok=True)
     frames = b"".join(frame for _, frame, _ in steps)
     (work / "frames.hex").write_text("".join(f"{byte:02x}\n" for byte in frames))
     plan = [f"{wait_us} {len(frame)} {label}" for wait_us, frame, label in steps] + ["40 0 end"]
     (work / "plan.txt").write_text("\n".join(plan) + "\n")
-    results.note(f"host plan: {len(steps)} frames, {len(frames)} bytes")
-    return work / "frames.hex", work / "plan.txt"
+    results.note(f"host plan: {len(steps)} steps, {len(frames)} bytes of frames")
+    return work / "frames.hex", work / "plan.txt", work / "table_0.hex", (len(image) + 3) // 4
 
 
 def run_xcheck(arguments):
@@ -425,9 +451,9 @@ def run_xcheck(arguments):
     vvp = shutil.which("vvp")
     if not results.check(vvp is not None, "vvp_found"):
         return
-    frames, plan = xcheck_inputs(Path(arguments.build) / "xcheck" / "run")
-    simulate(vvp, ["-n", str(compiled), f"+frames={frames}", f"+plan={plan}"] + arguments.plusarg,
-             "xcheck", XCHECK_TIMEOUT_S)
+    frames, plan, table, words = xcheck_inputs(Path(arguments.build) / "xcheck" / "run")
+    simulate(vvp, ["-n", str(compiled), f"+frames={frames}", f"+plan={plan}", f"+table={table}",
+                   f"+table_words={words}"] + arguments.plusarg, "xcheck", XCHECK_TIMEOUT_S)
 
 
 def run_cases(arguments):

@@ -121,6 +121,11 @@ module tb_top #(
 
   projector_monitor projectors (.proj_a(proj_a), .proj_b(proj_b));
 
+  // Fan writer's sdram side taking the first start entry of a ping, in the
+  // writer's own state and entry names
+  wire fan_ping_start = dut.fans.state == dut.fans.TAKE && dut.fans.head_valid && !dut.fans.discard &&
+                        dut.fans.head_type == dut.fans.ENTRY_START_A;
+
   // Domain reset tests and the port checks of every crossing FIFO
   domain_resets resets ();
 

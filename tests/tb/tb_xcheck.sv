@@ -90,15 +90,14 @@ module known_watch #(
 endmodule
 
 module tb_xcheck;
+  import sonar_pkg::FAN_HEADER_BASE_WORD;
 
-  // Oscillators and the link clock
+  // Oscillators
   reg osc_25m = 1'b0;
   reg tcxo_12m8 = 1'b0;
-  reg link_clk = 1'b0;
 
   always #20000 osc_25m = ~osc_25m;
   always #39063 tcxo_12m8 = ~tcxo_12m8;
-  always #4167 link_clk = ~link_clk;
 
   // PHY receive clock, forwarded 2 ns after the data as the PHY does
   reg  line_clk = 1'b0;
@@ -117,11 +116,18 @@ module tb_xcheck;
   wire [31:0] sdram_dq;
   wire        mdio;
   wire [15:0] proj_a, proj_b;
+  wire        link_clk;
+  wire [7:0]  link_data;
 
   pullup (mdio);
 
-  sonar_top dut (
-    .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8), .link_clk(link_clk), .link_data(8'h00),
+  // The duty limiter starts cooled and each tap trains on 4 frames, as in
+  // the short top-level runs, to save 31 ms and 1 ms of simulated time
+  sonar_top #(
+    .COOLED_AT_CONFIGURATION(1'b1),
+    .TRAINING_FRAMES_PER_TAP(4)
+  ) dut (
+    .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8), .link_clk(link_clk), .link_data(link_data),
     .sample_clk(sample_clk), .ping_sync(ping_sync),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
@@ -129,6 +135,15 @@ module tb_xcheck;
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n), .proj_a(proj_a), .proj_b(proj_b)
+  );
+
+  xcheck_board board (
+    .sample_clk(sample_clk), .ping_sync(ping_sync), .link_clk(link_clk), .link_data(link_data)
+  );
+
+  xcheck_sdram sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
   // Domains
@@ -189,7 +204,8 @@ module tb_xcheck;
 
   // Frames of the host script, preamble and FCS included. Each line of the
   // plan gives the wait before a frame in microseconds, its length in bytes
-  // and a label; a length of 0 ends the plan after the wait.
+  // and a label. A line of length 0 waits up to its time for the event that
+  // its label names (committed, fan), and the label end ends the plan.
   localparam integer MAX_STEPS = 64;
 
   reg [7:0]      frame_bytes [0:65535];
@@ -223,6 +239,93 @@ module tb_xcheck;
 
   always @(posedge rgmii_tx_ctl) if (eth_tx_armed) frames_received = frames_received + 1;
 
+  // Drive the table checker's read start address with the expression of its
+  // port, the package constant named in full. Icarus 13 gives a wildcard
+  // imported package constant in a port expression the value x, which would
+  // make every table read address unknown. The force goes through a net,
+  // because Icarus evaluates a forced expression only once.
+  wire [23:0] table_start_address = sonar_pkg::SLOT_BASE_WORD + {4'd0, dut.table_check.slot, 18'd0};
+
+  initial force dut.table_check.reader.start_address = table_start_address;
+
+  // Preload the table of slot 0 through the SDRAM backdoor
+  reg [8*1024-1:0] table_path;
+  integer          table_words;
+
+  initial
+    if ($value$plusargs("table=%s", table_path) && $value$plusargs("table_words=%d", table_words))
+      $readmemh(table_path, sdram.memory, 0, table_words - 1);
+
+  // Count projector edges between known levels, once the tx domain has come out of reset
+  integer     projector_edges = 0;
+  reg  [31:0] projector_last = 32'bx;
+  reg  [31:0] projector_now;
+  integer     projector_bit;
+
+  always @(proj_a or proj_b) begin
+    projector_now = {proj_b, proj_a};
+    if (tx_armed)
+      for (projector_bit = 0; projector_bit < 32; projector_bit = projector_bit + 1)
+        if (^projector_last[projector_bit] !== 1'bx && ^projector_now[projector_bit] !== 1'bx &&
+            projector_now[projector_bit] !== projector_last[projector_bit])
+          projector_edges = projector_edges + 1;
+    projector_last = projector_now;
+  end
+
+  // Name the driver of the first unknown on the data pins
+  reg dq_unknown_seen = 1'b0;
+
+  always @(sdram_dq)
+    if (sdram_armed && !dq_unknown_seen && ^sdram_dq === 1'bx && sdram_dq !== 32'bz) begin
+      #1;
+      if (^sdram_dq === 1'bx && sdram_dq !== 32'bz) begin
+        dq_unknown_seen = 1'b1;
+        $display("     sdram_dq: %h at %0.3f us, SDRAM model driving bytes %b, %0d words read, %0d never written",
+                 sdram_dq, $realtime / 1.0e6, sdram.drive_enable, sdram.words_read, sdram.unwritten_reads);
+        $fflush();
+      end
+    end
+
+  // Follow the fans that the fan writer closes
+  integer   fans_closed = 0;
+  realtime  first_fan_time = -1.0;
+  reg [3:0] first_fan_index = 4'd0;
+
+  always @(posedge dut.sdram_domain_clk)
+    if (dut.fan_closed === 1'b1) begin
+      fans_closed = fans_closed + 1;
+      if (fans_closed == 1) begin
+        first_fan_time = $realtime;
+        first_fan_index = {dut.closed_buffer, dut.closed_sector};
+        $display("     fans: first fan closed at %0.3f us, buffer %0d, sector %0d", $realtime / 1.0e6,
+                 dut.closed_buffer, dut.closed_sector);
+        $fflush();
+      end
+    end
+
+  // Wait for an event of the plan
+  integer events_missed = 0;
+  reg     reached;
+
+  task wait_event(input [8*40-1:0] name, input integer limit_us);
+    realtime deadline;
+    begin
+      deadline = $realtime + 1.0e6 * limit_us;
+      reached = 1'b0;
+      while (!reached && $realtime < deadline) begin
+        if (name == "committed") reached = dut.slot_state[3:0] === 4'd2;
+        else if (name == "fan") reached = fans_closed > 0;
+        if (!reached) #(1.0e6);
+      end
+      if (reached) $display("     host: %0s at %0.3f us", name, $realtime / 1.0e6);
+      else begin
+        events_missed = events_missed + 1;
+        $display("     host: no %0s within %0d us, at %0.3f us", name, limit_us, $realtime / 1.0e6);
+      end
+      $fflush();
+    end
+  endtask
+
   // Wait for the first mode register load at the pins, which ends the
   // SDRAM start-up, then play the plan
   reg [8*1024-1:0] frames_path, plan_path;
@@ -250,10 +353,10 @@ module tb_xcheck;
       $finish;
     end
 
-    // Read the plan, which must end in a step of length 0
+    // Read the plan, which must end in the step end
     total = 0;
     got = 3;
-    while (got == 3 && steps < MAX_STEPS && (steps == 0 || step_length[steps - 1] != 0)) begin
+    while (got == 3 && steps < MAX_STEPS && (steps == 0 || step_label[steps - 1] != "end")) begin
       got = $fscanf(plan_file, "%d %d %s\n", wait_us, length, label);
       if (got == 3) begin
         step_wait[steps] = wait_us;
@@ -271,9 +374,10 @@ module tb_xcheck;
 
     first = 0;
     for (step = 0; step < steps; step = step + 1) begin
-      #(1.0e6 * step_wait[step]);
-      if (step_length[step] == 0) plan_done = 1;
-      else begin
+      if (step_length[step] == 0 && step_label[step] != "end") wait_event(step_label[step], step_wait[step]);
+      else #(1.0e6 * step_wait[step]);
+      if (step_label[step] == "end") plan_done = 1;
+      else if (step_length[step] > 0) begin
         $display("     host: %0s at %0.3f us", step_label[step], $realtime / 1.0e6);
         $fflush();
         send_frame(first, step_length[step]);
@@ -299,6 +403,19 @@ module tb_xcheck;
     end
   endtask
 
+  // Fan header words 0 (magic) and 4 (valid flag and bin count)
+
+  task fan_header(input [23:0] address);
+    reg [31:0] magic, bins_word;
+    begin
+      magic = sdram.memory[address];
+      bins_word = sdram.memory[address + 24'd4];
+      check(fans_closed > 0 && magic === 32'h314E4146 && bins_word[16] === 1'b1 && bins_word[12:0] === 13'd64,
+            "fan_closed_valid", $sformatf("%0d fans closed, first at %0.3f us, header %h %h", fans_closed,
+                                          first_fan_time / 1.0e6, magic, bins_word));
+    end
+  endtask
+
   task judge_domain(input string name, input integer releases, input integer cycles,
                     input realtime last_release, input integer unknown_resets);
     string detail;
@@ -313,8 +430,13 @@ module tb_xcheck;
     wait (plan_over);
     $display("     plan over at %0.3f us, %0d frames sent, %0d frames received",
              $realtime / 1.0e6, frames_sent, frames_received);
-    check(plan_done, "host_plan_played", "");
-    check(frames_received >= 7, "image_replied_to_host", "");
+    check(plan_done && events_missed == 0, "host_plan_played", $sformatf("%0d events missed", events_missed));
+    check(frames_received >= 7, "image_replied_to_host", $sformatf("%0d frames", frames_received));
+
+    // One ping from RUN to its fan
+    check(board.marks_seen > 0 && projector_edges > 0, "ping_fired",
+          $sformatf("%0d marks at the board, %0d projector edges", board.marks_seen, projector_edges));
+    fan_header(FAN_HEADER_BASE_WORD + 24'd8 * first_fan_index);
     judge_domain("link_reset_released_twice", link_domain.releases, link_domain.cycles_after_release,
                  link_domain.last_release, link_domain.unknown_resets);
     judge_domain("core_reset_released_twice", core_domain.releases, core_domain.cycles_after_release,

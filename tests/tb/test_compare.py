@@ -69,6 +69,13 @@ def test_own_fans_pass(tmp_path):
     assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == []
 
 
+@pytest.mark.parametrize("missing", [False, True])
+def test_last_fan_required(tmp_path, missing):
+    print(f"offering {'no fan' if missing else 'its own fan'} for the last compared ping")
+    write_run(tmp_path, own_fans()[:-1] if missing else own_fans())
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == (["ping_4_one_fan"] if missing else [])
+
+
 def test_fan_of_touched_ping_left_out(tmp_path):
     print("checking that the fan of a touched ping is not judged against an earlier ping of its number")
     fans = own_fans()
@@ -117,7 +124,8 @@ def test_unknown_ordinal_refused(tmp_path):
 def test_log_without_ordinals_refused(tmp_path):
     print("offering a fan log without ping ordinals")
     write_run(tmp_path, own_fans(), columns=6)
-    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == ["reset_run_fans_compared"]
+    assert compare_fans(tmp_path, [0, 1, 2, 3, 4]) == [f"ping_{o}_one_fan" for o in range(5)] + \
+        ["reset_run_fans_compared"]
 
 
 # Ping 1 dropped for room in the fan writer after 2 of its 4 bins
@@ -133,8 +141,8 @@ def compare_dropped(work, sent_sweep=None):
     fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
     model = {o: model_bins(o) for o, *_ in PINGS}
     results = Results()
-    compare.compare_reset_fans(results, work, pings, fans, model, 1)
-    compare.compare_stalled_fan(results, STALL_CASE, work, pings, fans, model, 1)
+    logged = compare.compare_reset_fans(results, work, pings, fans, model, 1)
+    compare.compare_stalled_fan(results, STALL_CASE, work, logged, fans, model, 1)
     return results.failed
 
 
@@ -176,5 +184,13 @@ def test_sweep_of_dropped_ping_sent_refused(tmp_path):
 
 def test_ping_after_drop_without_fan_refused(tmp_path):
     print("offering no fan for the ping after the dropped one")
-    write_run(tmp_path, dropped_fans()[:2])
+    fans = dropped_fans()
+    del fans[2]
+    write_run(tmp_path, fans)
     assert compare_dropped(tmp_path) == ["ping_2_one_fan"]
+
+
+def test_last_fan_after_drop_missing_refused(tmp_path):
+    print("offering a stall run without the fan of its last compared ping")
+    write_run(tmp_path, dropped_fans()[:-1])
+    assert compare_dropped(tmp_path) == ["ping_4_one_fan"]

@@ -72,7 +72,7 @@ Runs outside CI:
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
 | `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases and the command case, merged (about 35 minutes, four runs at a time); fails under 90 % |
 | `make coverage-tb-report` | The merged coverage report of the last `coverage-tb` run again |
-| `make xcheck-tb` | Four-state run in Icarus: every control output known from the first release of its domain, through a reset of each domain (about 15 minutes) |
+| `make xcheck-tb` | Four-state run in Icarus: every control output known from the first release of its domain, through a 256-sample ping from `RUN` to its fan on a preloaded table and then a reset of each domain. Its build alone starts the duty limiter cooled and trains each tap on 4 frames (`COOLED_AT_CONFIGURATION`, `TRAINING_FRAMES_PER_TAP`), as the short Verilator runs do, about an hour; it fails on unknown fan data at the SDRAM pins (see known issues) |
 | `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays; `SURVEY_MARGIN=0.6` groups every endpoint with less than 0.6 ns of slack instead |
 | `make mutants-fan2`, `mutants-ddc`, `mutate-host` | Unit planted-fault lists |
 | `make qstudy-tables` | Delay quantum study against the exact-delay beamformer |
@@ -310,17 +310,16 @@ specification ("Timing").
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). The top-level cases through the pins with the PHY model's data edge moved against `rgmii_rxc` are not written yet |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| The four-state run covers no ping | A ping needs about 4 ms of simulated time before it fires, over an hour in Icarus, so the run ends about 40 µs after the last domain reset and sees the projector drives idle only |
+| The four-state run writes unknown fan data to the SDRAM | `make xcheck-tb` runs one 256-sample ping from `RUN` to its fan before the domain resets: 35 passed, 1 failed in 57 min 53 s of wall time (5.57 ms simulated, about 1.6 µs a second). The lanes locked at 425.8 µs, the slot was committed at 638.9 µs, `RUN` was set at 694.5 µs, the ping's mark came at 2,565.2 µs and its fan closed valid at 5,288.3 µs, and every projector, ping sync, SDRAM command and address, RGMII transmit and MDIO pin stayed known. `sdram_dq_never_x` fails: from 2,757.6 µs, the first bin written, the image drives unknown data on `sdram_dq` (824 of 1,167,782 samples) while the SDRAM model is not driving and no word never written was read. The unknown bin data have not been traced to their source; a memory read before it is written, which the device initialises at configuration, is a likely cause. Icarus 13 also gives a package constant imported with `import sonar_pkg::*` the value x in a port expression, which made the table checker's read address unknown, so `tests/tb/tb_xcheck.sv` forces the port of its `sdram_reader` with the same expression and the constant named in full; writing `sonar_pkg::SLOT_BASE_WORD` in the RTL would remove the force. The minimum ping of 256 samples (`MIN_PING_SAMPLES`) has no parameter to shorten it |
 | Link receiver and host port use more LUTs than estimated | 4,380 and 7,439 LUT4 equivalents on the RTL of release 2.0 (the specification's Resources) against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | One 280-beam ping of `rates_short_1400_280` since commit 5b055ad (106 passed, 0 failed in the release 2.0 run on commit 64c3232); no domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`). `make test-gate-fault` on the 280-beam case caught its planted fault (one fan check failed, the target 1 passed, 0 failed in 45 min, on a clone whose RTL is that of commit 64c3232) |
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| A reset run does not require a fan for a compared ping after the last fan logged | `compare_reset_fans` requires exactly one fan for each compared ping before the last fan that the testbench logged, so a missing fan at the end of a reset run passes unnoticed. A fan writer without its room check showed it: ping 2 of `fan_stall_1400_280` had no fan and that check did not fail. The stall case now requires a fan for the ping after the dropped one; the other reset cases keep the older rule |
 | The width swap case does not yet follow the restart load | A slot selected while pinging is held is now loaded into the spare bank before the run reaches the sequencer (interface specification, restart load; design review R46), checked by the slot state testbench of `make test-beam`. The slot pipeline model holds the stopped state and the restart (`make model`), but the `widths_1500` case (`make test-tb-widths`) still expects the old outcome: its poll for slot 0 reading `PENDING` and its check "ping_24_table" fail, because ping 24 now uses slot 0 |
-| The fan writer's room limit is reached at 280 beams only by a forced stall, and one wrong limit passes | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low for 200 µs from the testbench, because no traffic at the pins holds the fan writer back that long. With the writer held at a request the level at each beam 0 is a partly queued bin plus whole bins of 140 entries, and it never lies between 360 and 371, so a room limit left at its 256-beam value (371) passes the case; the fan writer's unit testbench stalls at 256 beams only. A fan writer without the room check fails ten checks of the case |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
+| The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall ends 0.71 µs before the beam 0 of bin 18, so that bin meets a level of 364, between the 280-beam limit (359) and the 256-beam one (371); a copy of the fan writer with the 256-beam limit fails 8 checks of the case. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run; on commit ee8e807, alone on the machine, 14 min 58 s (4,154 passed) |
