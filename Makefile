@@ -22,7 +22,7 @@ CI_SINGLE     := lint-tx lint-sdram lint-fan lint-fan2 lint-link lint-ddc lint-b
 CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-clock-reset \
                  test-sdram test-fan test-fan2 test-link test-common test-ddc test-beam test-host \
                  netlist-beam netlist-ddc netlist-link netlist-fan2 test-bus-sync test-tb test-tb-speeds test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-link \
-                 test-tb-duty test-tb-drift test-tb-host test-tb-commands test-tb-rates-short test-tb-rates-short-280 \
+                 test-tb-duty test-tb-drift test-tb-host test-tb-commands test-tb-rx-delay test-tb-rates-short test-tb-rates-short-280 \
                  test-faults test-flowcheck test-survey
 CI_BACKGROUND := synth-pack
 

@@ -14,13 +14,13 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv \
-	tests/tb/fan_stall.sv tests/beam/stream_control_checks.sv tests/host/command_processor_checks.sv tests/tb/tb_top.sv
+	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/beam/stream_control_checks.sv tests/host/command_processor_checks.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
 	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-sweep test-tb-payload \
-	test-tb-commands coverage-tb-report
+	test-tb-commands test-tb-rx-delay coverage-tb-report
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -89,6 +89,11 @@ test-tb:
 test-tb-commands:
 	$(PYTHON) tests/tb/run_commands.py --build $(BUILD)/tb_commands --make "$(MAKE)"
 
+# Receive delay trials, a confirm and three eth_rx resets, with the PHY's
+# data edge moved against RXC
+test-tb-rx-delay:
+	$(PYTHON) tests/tb/run_rx_delay.py --build $(BUILD)/tb_rx_delay --make "$(MAKE)"
+
 test-tb-full:
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" full
 
@@ -101,7 +106,7 @@ COVERAGE_JOBS ?= 4
 COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600 near_1400_280 near_1500_280 near_1600_280 \
 	fan_stall_1400_280
 COVERAGE_SCENARIOS ?= link_a duty host drift_up drift_down
-COVERAGE_RUNNERS ?= commands
+COVERAGE_RUNNERS ?= commands rx_delay
 COVERAGE_NOT_CODE := --not-code '^\s*(//.*)?$$' \
 	--not-code '^\s*(begin|end|endcase|endgenerate|join|join_any|join_none)\s*(:\s*\w+)?\s*(//.*)?$$'
 COVERAGE_RUN = $(PYTHON) tests/tb/run_coverage.py --build $(COVERAGE_DIR) --source $(COVERAGE_DIR)/source \

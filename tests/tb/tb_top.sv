@@ -133,6 +133,9 @@ module tb_top #(
   // +fan_stall_us into ping +fan_stall_ping, and the bin FIFO room checks
   fan_stall stall ();
 
+  // Receive delay cells against the words that the host script names
+  rx_delay_cells delay_cells ();
+
 `ifdef RATE_MONITOR
   rate_monitor rates ();
 `endif
@@ -340,8 +343,13 @@ module tb_top #(
       check(rx_frame_cycles_in_reset > 0 && rx_accepted_in_reset == 0, "eth_rx_port_idle_in_reset",
             $sformatf("%0d of %0d reset cycles carried a frame, %0d words or frames accepted",
                       rx_frame_cycles_in_reset, rx_reset_cycles, rx_accepted_in_reset));
-      check(rx_releases >= 2 && rx_frame_at_release > 0, "eth_rx_frame_in_first_cycle_after_reset",
-            $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
+      // A case that moves the PHY's data edge past the first RXC edge
+      // cannot place a frame there, and says so with +rx_first_cycle_unplaced
+      if ($test$plusargs("rx_first_cycle_unplaced"))
+        note($sformatf("eth_rx: %0d releases, no frame placed on the first edge", rx_releases));
+      else
+        check(rx_releases >= 2 && rx_frame_at_release > 0, "eth_rx_frame_in_first_cycle_after_reset",
+              $sformatf("%0d releases, %0d with a frame on the first edge", rx_releases, rx_frame_at_release));
     end
     resets.report();
     stall.report();

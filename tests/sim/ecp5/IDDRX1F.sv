@@ -13,15 +13,33 @@ module IDDRX1F #(
 
   // Capture window around each edge, in ps
 `ifdef ECP5_IDDR_SETUP_PS
-  localparam realtime SETUP = `ECP5_IDDR_SETUP_PS;
+  realtime setup_time = `ECP5_IDDR_SETUP_PS;
 `else
-  localparam realtime SETUP = 150.0;
+  realtime setup_time = 150.0;
 `endif
 `ifdef ECP5_IDDR_HOLD_PS
-  localparam realtime HOLD = `ECP5_IDDR_HOLD_PS;
+  realtime hold_time = `ECP5_IDDR_HOLD_PS;
 `else
-  localparam realtime HOLD = 150.0;
+  realtime hold_time = 150.0;
 `endif
+
+  // Widen the window of the cells whose path holds +iddr_scope, so that a
+  // run can stand in the data valid time and board skew of an interface
+  // for the ideal edges of its pin model
+  initial begin
+    string scope, path;
+    real   setup_value, hold_value;
+    if ($value$plusargs("iddr_scope=%s", scope)) begin
+      path = $sformatf("%m");
+      for (integer at = 0; at + scope.len() <= path.len(); at++) begin
+        if (path.substr(at, at + scope.len() - 1) == scope) begin
+          if ($value$plusargs("iddr_setup_ps=%f", setup_value)) setup_time = setup_value;
+          if ($value$plusargs("iddr_hold_ps=%f", hold_value)) hold_time = hold_value;
+          break;
+        end
+      end
+    end
+  end
 
   logic    rise_bit = 1'b0;
   logic    fall_bit = 1'b0;
@@ -38,11 +56,11 @@ module IDDRX1F #(
   // Corrupt a bit captured less than the hold time ago
   always @(D) begin
     last_change = $realtime;
-    if ($realtime - last_rise < HOLD) begin
+    if ($realtime - last_rise < hold_time) begin
       rise_bit = 1'($urandom);
       violations = violations + 1;
     end
-    if ($realtime - last_fall < HOLD) begin
+    if ($realtime - last_fall < hold_time) begin
       fall_bit = 1'($urandom);
       violations = violations + 1;
     end
@@ -58,7 +76,7 @@ module IDDRX1F #(
     end else begin
       q0 <= rise_bit;
       q1 <= fall_bit;
-      if ($realtime - last_change < SETUP) begin
+      if ($realtime - last_change < setup_time) begin
         rise_bit = 1'($urandom);
         violations = violations + 1;
       end else begin
@@ -70,7 +88,7 @@ module IDDRX1F #(
 
   always @(negedge SCLK) begin
     if (!RST) begin
-      if ($realtime - last_change < SETUP) begin
+      if ($realtime - last_change < setup_time) begin
         fall_bit = 1'($urandom);
         violations = violations + 1;
       end else begin

@@ -20,7 +20,8 @@ make ci
 the pin check, the short top-level cases through the pins (a clean ping,
 the three sound speeds at 256 and at 280 beams, each domain reset alone
 with an access placed in the first cycle after it, link loss, the duty
-limit, drifting clocks, the host port, the command case, a merged sweep
+limit, drifting clocks, the host port, the command case, the receive
+delay case, a merged sweep
 and an sdram and a core reset with 280-beam tables, and the short rate
 cases at 256 and 280 beams, which have Verilator builds of their own with
 the rate monitors), the netlist checks of
@@ -70,7 +71,7 @@ Runs outside CI:
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
 | `make test-gate` | Smoke test of the synthesized netlist: one 280-beam ping through its pins, fan compared with the model (about 85 minutes) |
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
-| `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases and the command case, merged (about 35 minutes, four runs at a time); fails under 90 % |
+| `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases, the command case and the receive delay case, merged (about 35 minutes, four runs at a time); fails under 90 % |
 | `make coverage-tb-report` | The merged coverage report of the last `coverage-tb` run again |
 | `make xcheck-tb` | Four-state run in Icarus: every control output known from the first release of its domain, through a 256-sample ping from `RUN` to its fan on a preloaded table and then a reset of each domain. Its build alone starts the duty limiter cooled and trains each tap on 4 frames (`COOLED_AT_CONFIGURATION`, `TRAINING_FRAMES_PER_TAP`), as the short Verilator runs do, about an hour; it fails on unknown fan data at the SDRAM pins (see known issues) |
 | `make survey SURVEY_RUN=<run folder>` | Every failing endpoint of a routed run, grouped by unit, with nextpnr's own delays; `SURVEY_MARGIN=0.6` groups every endpoint with less than 0.6 ns of slack instead |
@@ -134,12 +135,12 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
-| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word (`make test-host`, 238 passed, and four planted faults caught by `make mutate-host`) |
+| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word (`make test-host`, 238 passed, and four planted faults caught by `make mutate-host`). Through the pins, with the PHY model's data edge 2.86 ns behind its line clock (a clock network delay Δ of 1.140 ns, clean words 10 to 77 at the model's 25 ps tap by the I/O timing budget): trials at 9 and 78 lose every frame and at 10 and 77 count every frame, a trial at 100 loses its frames and the port answers the first command after its 2 ms time-out, a confirmed word of 62 holds over two `CONTROL` bit 11 resets and a stop of the PHY receive clock, one of them in a trial at 20, and a confirm after the time-out is refused (`make test-tb-rx-delay`, 181 passed, 0 failed, 10.5 ms simulated in 184 s on the working tree after commit 01b837e; the checks caught a `DEL_VALUE` of 40, a `LOADN` left high in reset, a late confirm taken, counts that run on after the trial and a missing `BUSY`) |
 | Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`); no top-level case through the pins compares them yet |
 | SDRAM controller and arbiter, on the working tree | `T_RCD` counts from the ACTIVE to the READ or WRITE as the controller issues them, so every access follows its ACTIVE by three cycles (30 ns) for the 20 ns of the part, a cycle sooner than in release 2.0, and a row change costs 9 cycles instead of 10. `make test-sdram` checks the shortest ACTIVE to access against `T_RCD` (3 cycles; 4 on the RTL of release 2.0, where the check fails). `make formal-sdram` states every rule in nanoseconds at the shortest sdram period, 10 ns less 50 ppm: the controller passes to depth 120 in 73 to 83 s, and copies with PRECHARGE ALL one cycle short, with `T_RCD` one cycle lower (step 76, on the ACTIVE to access rule) and without the wait after a reset all fail, as the target requires. `restart_count` is sized from `T_RFC`, and `make lint-sdram` fails unless a copy whose counter is a bit short fails elaboration. The arbiter puts client 2, asking with credit, ahead of client 0 once four chunks have been taken since its last one, so client 2 waits at most 174 cycles with credit and receives at least 128 words in any 1,000 cycles for any table read length, limit cycles included, and client 0 keeps at least 603.6 words for its 256-word reads (the SDRAM document). `make test-sdram`: 33 passed, 0 failed on each of seeds 1 to 3, worst windows 640 words for client 0 and 160 for client 2, and with 32-word table reads that each open a row 157 to 159 for client 2 (96 on seed 1 without the count, 64 to 69 on the RTL of release 2.0) and 608 for client 0. Through the pins on the same tree: `make test-tb` 205 passed, 0 failed; `make test-tb-280` 316 passed, 0 failed; `make test-tb-resets` 373 passed, 0 failed; `make test-tb-first-access` 59 passed, 0 failed; `make test-tb-rates-short` and `make test-tb-rates-short-280` 188 passed, 0 failed each, engine cycles and slack unchanged (1,028 and 171, 1,124 and 75), the SDRAM figures that moved in the specification ("SDRAM budget"). `make ooc-sdram`: controller with arbiter 144.8 MHz against 133 |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
-| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
+| Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 runs on commits 64c3232 (`make xcheck-tb`, 814 s) and 30c648d (269 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
 | Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
@@ -307,7 +308,7 @@ specification ("Timing").
 | The beam path misses its out-of-context figure | 151.6 MHz core and 159.1 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree that registers the block RAM reads, `runs/ooc_beam_01`), from 136.3 MHz core and 141.7 MHz sdram on the RTL of release 2.0. The expander's vector and aperture reads, the record FIFO read and every engine's weight read now take the DP16KD output register in place of the fabric register after them, so the schedule gains no cycle, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The record FIFO stores the 95 bits that the expander reads and takes no pop in the cycle after one, so its read address leaves the pointer register alone. The limit is now a stave buffer read of engine 8 (`buffer_low`, 4.10 ns in the RAM and 2.50 ns of routing, 6.60 ns), then the init FIFO's block RAM read (6.49 ns) and the stream control's `assumed_pending` (6.35 ns). The stave buffers keep the inferred RAMs because the multiplier plan binds them by their cell names |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The judge's row cost is 9 cycles per ACTIVE now that an access follows its ACTIVE by three cycles (10 from commit 0d05111 to release 2.0, 9 before it, 7 before commit 58c3269). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
-| RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). The top-level cases through the pins with the PHY model's data edge moved against `rgmii_rxc` are not written yet |
+| RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
 | The four-state run writes unknown fan data to the SDRAM | `make xcheck-tb` runs one 256-sample ping from `RUN` to its fan before the domain resets: 35 passed, 1 failed in 57 min 53 s of wall time (5.57 ms simulated, about 1.6 µs a second). The lanes locked at 425.8 µs, the slot was committed at 638.9 µs, `RUN` was set at 694.5 µs, the ping's mark came at 2,565.2 µs and its fan closed valid at 5,288.3 µs, and every projector, ping sync, SDRAM command and address, RGMII transmit and MDIO pin stayed known. `sdram_dq_never_x` fails: from 2,757.6 µs, the first bin written, the image drives unknown data on `sdram_dq` (824 of 1,167,782 samples) while the SDRAM model is not driving and no word never written was read. The unknown bin data have not been traced to their source; a memory read before it is written, which the device initialises at configuration, is a likely cause. Icarus 13 also gives a package constant imported with `import sonar_pkg::*` the value x in a port expression, which made the table checker's read address unknown, so `tests/tb/tb_xcheck.sv` forces the port of its `sdram_reader` with the same expression and the constant named in full; writing `sonar_pkg::SLOT_BASE_WORD` in the RTL would remove the force. The minimum ping of 256 samples (`MIN_PING_SAMPLES`) has no parameter to shorten it |
