@@ -303,7 +303,9 @@ dropped and counted bad frames, IPv4 and UDP checksums, every opcode and
 status, the session rules, slot writes against the SDRAM model and its port
 rules, data datagrams and the reply priority, the shared identification,
 and each domain reset alone in mid-traffic with an access in the first
-cycle after it ends. ``make lint-host`` runs Verilator lint, ``make
+cycle after it ends. Bound checks stop the run when a flag of the sender or
+transmitter that is formed ahead for timing differs from the state or count
+compare that it replaces. ``make lint-host`` runs Verilator lint, ``make
 synth-host`` synthesises both top modules, and ``make ooc-host`` places and
 routes them out of context at 166 MHz (eth_rx, eth_tx), 160 MHz (core) and
 133 MHz (sdram). For that run the DDR cells are replaced by fabric flops,
@@ -371,3 +373,32 @@ full-device figure is not known until the top level is placed.
 The pin timing of the DDR cells, the PHY itself and the management
 interface were not simulated against a real device model. The testbench
 PHY samples and drives the pins at ideal edges.
+
+Transmit timing
+~~~~~~~~~~~~~~~
+
+The eth_tx logic of the port is small, but synthesis of the flattened port
+can chain its handshakes into eight LUTs. On commit 3b94591 the sender's
+single push term, which chose between the reply stage and the buffer fetch,
+reached the data buffer's release through the reply stage's pop, and seed 1
+fell well below its target. Four rules keep these paths short:
+
+* The sender keeps a send flag for each source beside ``state``. Push, the
+  reply pop and the buffer release are formed from these flags, and the
+  release never depends on the reply stage.
+* A reply is complete when four times the level reaches its byte count, so
+  the descriptor read passes one carry chain only.
+* The transmitter shifts each word up a byte at a time. The CRC takes its
+  byte from a register, and pad bytes take the same step from a cleared
+  word.
+* ``word_ready``, ``final_byte``, ``more_after_next`` and ``pad_needed`` are
+  registers formed a cycle ahead from the byte counts.
+
+The frames on the wire are the same, cycle for cycle. If you change the
+sender or the transmitter, keep the bound checks in step with the flags.
+``make ooc-host`` takes the seed from ``HOST_SEED`` (1 by default), and each
+seed needs its own ``BUILD`` folder when seeds run side by side. With
+these rules eth_tx is more than 6 % above its target on seeds 1, 2 and 3,
+and seed 1 is limited by the sender's buffer read, a block RAM without its
+output register. The figures of every clock before and after are in
+``runs/ooc_host_1``.

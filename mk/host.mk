@@ -9,10 +9,11 @@ HOST_RTL := rtl/common/sonar_pkg.sv rtl/host/host_pkg.sv \
   rtl/host/datagram_sender.sv rtl/host/command_processor.sv rtl/host/slot_writer.sv \
   rtl/host/fifo_stage.sv rtl/host/image_identity.sv rtl/host/register_file.sv rtl/host/host_port.sv
 HOST_TB := rtl/beam/beam_pkg.sv rtl/beam/beam_stream_control.sv tests/host/ecp5_io_models.sv tests/host/host_tb_top.sv
-HOST_CHECKS := tests/beam/stream_control_checks.sv tests/host/command_processor_checks.sv
+HOST_CHECKS := tests/beam/stream_control_checks.sv tests/host/command_processor_checks.sv tests/host/eth_tx_checks.sv
 HOST_LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-PROCASSINIT
+HOST_SEED ?= 1
 HOST_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-  --pre-pack tests/host/ooc_clocks.py --seed 1
+  --pre-pack tests/host/ooc_clocks.py --seed $(HOST_SEED)
 
 .PHONY: lint-host test-host synth-host ooc-host mutate-host cases-host
 

@@ -52,7 +52,10 @@ module datagram_sender
   buffer_state_t buffer_state;
   state_t        state;
   logic          source_reply;
-  logic          send_done;
+  logic          send_done, data_done;
+
+  // SEND split by source, set and cleared with the state
+  logic          sending_reply, sending_data;
 
   // Data datagram buffer: the headers in words 0 to 10, the payload behind
   logic [31:0] buffer [0:BUFFER_WORDS-1];
@@ -230,7 +233,7 @@ module datagram_sender
           if (header_index == 4'(HEADER_WORDS - 1)) buffer_state <= READY;
         end
 
-        READY: if (state == SEND && !source_reply && send_done) buffer_state <= EMPTY;
+        READY: if (data_done) buffer_state <= EMPTY;
 
         default: buffer_state <= EMPTY;
       endcase
@@ -257,7 +260,9 @@ module datagram_sender
   assign reply_words = 10'((reply_bytes + 11'd3) >> 2);
 
   // The level passes two registers, so wait three cycles in IDLE before
-  // trusting it after the last pop
+  // trusting it after the last pop. The level is compared in bytes, which
+  // equals the word compare and keeps the rounding adder off the descriptor
+  // read.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       reply_level_seen <= '0;
@@ -265,7 +270,7 @@ module datagram_sender
       idle_cycles      <= '0;
     end else begin
       reply_level_seen <= reply_level;
-      reply_complete   <= reply_descriptor_valid && 11'(reply_level_seen) >= 11'(reply_words);
+      reply_complete   <= reply_descriptor_valid && 13'({reply_level_seen, 2'b00}) >= 13'(reply_bytes);
       if (state != IDLE)          idle_cycles <= '0;
       else if (idle_cycles != 2'd3) idle_cycles <= idle_cycles + 1'b1;
     end
@@ -276,7 +281,7 @@ module datagram_sender
 
   // Words pass through a two-entry stage, so no block RAM output reaches
   // the transmitter logic in the same cycle
-  logic        push_valid, push_ready, push;
+  logic        push_valid, push_ready, push, data_push, fetched;
   logic [31:0] push_data;
   logic [9:0]  words_left;
   logic        final_word;
@@ -308,10 +313,16 @@ module datagram_sender
     if (frame_ipv4 && push_index == 4'd6) push_data = {source_word[31:16], frame_checksum};
   end
 
-  assign push_valid       = state == SEND && (source_reply ? reply_word_valid : fetch_step == 2'd2);
+  // Push from the send flags, so no push term decodes the state or picks
+  // between the sources. The data frame's end is formed apart from the
+  // reply's, which keeps the reply stage out of the buffer release.
+  assign fetched          = fetch_step == 2'd2;
+  assign push_valid       = (sending_reply && reply_word_valid) || (sending_data && fetched);
   assign push             = push_valid && push_ready;
-  assign reply_word_ready = state == SEND && source_reply && push_ready;
-  assign send_done        = state == SEND && ((push && final_word) || underrun);
+  assign data_push        = sending_data && fetched && push_ready;
+  assign reply_word_ready = sending_reply && push_ready;
+  assign send_done        = (push && final_word) || ((sending_reply || sending_data) && underrun);
+  assign data_done        = (data_push && final_word) || (sending_data && underrun);
 
   // Frame scheduler: a waiting reply goes before the next data datagram
   always_ff @(posedge clk or posedge reset) begin
@@ -328,6 +339,8 @@ module datagram_sender
       frame_ipv4       <= 1'b0;
       frame_header_sum <= '0;
       push_index       <= '0;
+      sending_reply    <= 1'b0;
+      sending_data     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -357,8 +370,10 @@ module datagram_sender
 
         START: begin
           if (frame_ready) begin
-            frame_valid <= 1'b0;
-            state       <= SEND;
+            frame_valid   <= 1'b0;
+            state         <= SEND;
+            sending_reply <= source_reply;
+            sending_data  <= !source_reply;
           end
         end
 
@@ -371,17 +386,23 @@ module datagram_sender
           end
           if (push && push_index != 4'd15) push_index <= push_index + 1'b1;
           if (fetch_step != 2'd2) fetch_step <= fetch_step + 1'b1;
-          if (push && !source_reply) begin
+          if (data_push) begin
             read_pointer <= read_pointer + 1'b1;
             fetch_step   <= '0;
           end
           if (send_done) begin
-            state <= IDLE;
+            state         <= IDLE;
+            sending_reply <= 1'b0;
+            sending_data  <= 1'b0;
             if (frame_ipv4) ip_identifier <= ip_identifier + 1'b1;
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state         <= IDLE;
+          sending_reply <= 1'b0;
+          sending_data  <= 1'b0;
+        end
       endcase
     end
   end

@@ -29,44 +29,56 @@ module eth_transmitter
   logic [3:0]  count;
   logic [10:0] remaining;
   logic [10:0] sent;
+  logic        final_byte, more_after_next, pad_needed;
   logic [1:0]  lane;
   logic [31:0] word;
   logic [31:0] crc;
   logic [7:0]  data_byte;
 
-  assign data_byte   = word[{~lane, 3'b000} +: 8];
+  // Shift the word up a byte at a time, so the CRC takes its byte straight
+  // from a register and not through a lane multiplexer
+  assign data_byte   = word[31:24];
   assign frame_ready = (state == IDLE) && !reset;
-
-  always_comb begin
-    word_ready = 1'b0;
-    if (state == SFD) word_ready = 1'b1;
-    if (state == DATA && remaining > 11'd1 && lane == 2'd3) word_ready = 1'b1;
-  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state     <= IDLE;
-      count     <= '0;
-      remaining <= '0;
-      sent      <= '0;
-      lane      <= '0;
-      word      <= '0;
-      crc       <= '1;
-      txd       <= '0;
-      tx_en     <= 1'b0;
-      tx_er     <= 1'b0;
-      underrun  <= 1'b0;
+      state           <= IDLE;
+      count           <= '0;
+      remaining       <= '0;
+      sent            <= '0;
+      final_byte      <= 1'b0;
+      more_after_next <= 1'b0;
+      pad_needed      <= 1'b0;
+      lane            <= '0;
+      word            <= '0;
+      word_ready      <= 1'b0;
+      crc             <= '1;
+      txd             <= '0;
+      tx_en           <= 1'b0;
+      tx_er           <= 1'b0;
+      underrun        <= 1'b0;
     end else begin
       tx_er    <= 1'b0;
       underrun <= 1'b0;
+
+      // Take a word in SFD and on the last lane of each word while bytes
+      // remain. The flag is set a cycle ahead, so the word stage's pop
+      // starts at a register and not at the byte count compare.
+      word_ready <= 1'b0;
+
+      // Pad bytes pass the same CRC step as data, from a cleared word
+      if (state == DATA || state == PAD) crc <= crc32_byte(crc, data_byte);
+
       case (state)
         IDLE: begin
           tx_en <= 1'b0;
           txd   <= '0;
           if (frame_valid) begin
-            remaining <= frame_bytes - 11'd2;
-            count     <= 4'(PREAMBLE_BYTES - 1);
-            state     <= PREAMBLE;
+            remaining       <= frame_bytes - 11'd2;
+            final_byte      <= frame_bytes - 11'd2 == 11'd1;
+            more_after_next <= frame_bytes - 11'd3 > 11'd1;
+            count           <= 4'(PREAMBLE_BYTES - 1);
+            state           <= PREAMBLE;
           end
         end
 
@@ -74,17 +86,21 @@ module eth_transmitter
           tx_en <= 1'b1;
           txd   <= 8'h55;
           count <= count - 1'b1;
-          if (count == 0) state <= SFD;
+          if (count == 0) begin
+            state      <= SFD;
+            word_ready <= 1'b1;
+          end
         end
 
         // Take the first word and skip its two pad bytes
         SFD: begin
-          txd   <= 8'hD5;
-          crc   <= '1;
-          sent  <= '0;
-          word  <= word_data;
-          lane  <= 2'd2;
-          state <= DATA;
+          txd        <= 8'hD5;
+          crc        <= '1;
+          sent       <= '0;
+          pad_needed <= 11'd1 < 11'(MIN_DATA_BYTES);
+          word       <= {word_data[15:0], 16'h0};
+          lane       <= 2'd2;
+          state      <= DATA;
           if (!word_valid) begin
             tx_er    <= 1'b1;
             underrun <= 1'b1;
@@ -93,16 +109,23 @@ module eth_transmitter
           end
         end
 
+        // Form the byte count flags a cycle ahead, so no count compare
+        // reaches the state or the word stage
         DATA: begin
-          txd       <= data_byte;
-          crc       <= crc32_byte(crc, data_byte);
-          sent      <= sent + 1'b1;
-          remaining <= remaining - 1'b1;
-          lane      <= lane + 1'b1;
-          if (remaining == 11'd1) begin
-            if (sent + 1'b1 < 11'(MIN_DATA_BYTES)) state <= PAD;
-            else                                   state <= FCS;
+          txd             <= data_byte;
+          sent            <= sent + 1'b1;
+          pad_needed      <= sent + 11'd2 < 11'(MIN_DATA_BYTES);
+          remaining       <= remaining - 1'b1;
+          final_byte      <= remaining - 11'd1 == 11'd1;
+          more_after_next <= remaining - 11'd2 > 11'd1;
+          lane            <= lane + 1'b1;
+          word            <= word << 8;
+          if (lane == 2'd2 && !final_byte && more_after_next) word_ready <= 1'b1;
+          if (final_byte) begin
+            if (pad_needed) state <= PAD;
+            else            state <= FCS;
             count <= 4'd3;
+            word  <= '0;
           end else if (lane == 2'd3) begin
             word <= word_data;
             if (!word_valid) begin
@@ -115,10 +138,10 @@ module eth_transmitter
         end
 
         PAD: begin
-          txd  <= 8'h00;
-          crc  <= crc32_byte(crc, 8'h00);
-          sent <= sent + 1'b1;
-          if (sent + 1'b1 >= 11'(MIN_DATA_BYTES)) state <= FCS;
+          txd        <= 8'h00;
+          sent       <= sent + 1'b1;
+          pad_needed <= sent + 11'd2 < 11'(MIN_DATA_BYTES);
+          if (!pad_needed) state <= FCS;
         end
 
         // Send the inverted CRC, low byte first
