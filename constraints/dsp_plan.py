@@ -74,7 +74,7 @@ def plan(sites, prefix=PREFIX):
 
 
 def memory_name(engine, memory, prefix=PREFIX):
-    return f"{prefix}chain.engines[{engine}].unit.{memory}.0.0"
+    return f"{prefix}chain.engines[{engine}].unit.{memory}.columns[0].block"
 
 
 def memory_plan(placement, sites, memories, prefix=PREFIX):

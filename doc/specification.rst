@@ -1151,7 +1151,8 @@ Link frames, per lane      128 frames   A few frames of skew and synchronizer de
 Ping descriptors           16           One descriptor per ping, at most one ping in
                                         256 samples, paired within 34 µs
 Initial block words        512 words    Refilled at the guaranteed rate, drained at
-                                        one word a cycle by the bank loader
+                                        up to one word in two cycles by the bank
+                                        loader
 Segment records            2,048        402 on the worst table, derived above
 Fan bins                   512 words    A bin is 128 words (140 at 280 beams) every
                                         40 µs, and about three bins fit
@@ -1495,8 +1496,8 @@ Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     151.6 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     159.1 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     140.7 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     152.5 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     178.7 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     167.7 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
@@ -1519,10 +1520,11 @@ These figures come from the units' own targets on a clean clone of commit
 (the down-converter, half-band, ping tracker, snapshot and table checker
 figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
 figure). The beam path's two rows come from ``make ooc-beam`` on the
-working tree that registers its block RAM reads in the RAMs, run once
-(``runs/ooc_beam_01``). On release 2.0's RTL it gave 136.3 MHz core and
-141.7 MHz sdram, as on commit dd5d0d6. A placement of the
-same netlist can move them by 5 to 20 MHz. The beam path lost the record FIFO's redundant
+working tree of the second round of ``runs/ooc_beam_01``, which also
+registers the stave buffer and init FIFO reads in the RAMs. On release
+2.0's RTL it gave 136.3 MHz core and 141.7 MHz sdram, as on commit
+dd5d0d6, and after the first round 151.6 MHz and 159.1 MHz. A placement
+of the same netlist can move them by 20 to 25 MHz. The beam path lost the record FIFO's redundant
 read-side hold term in that RTL. That term was the
 start of the beam path's worst path on commit 314c613 (138.4 MHz, from the
 hold through the FIFO's pop into the read address of its thirteen block
@@ -1554,22 +1556,41 @@ register alone and takes no pop in the cycle after one. It passes at most
 one record in two cycles, and the expander takes one at most every third
 cycle, so the record stream keeps its rate.
 
-The beam path then reaches 151.6 MHz core and 159.1 MHz sdram, and still
-misses its core figure. The worst core paths are now:
+The beam path then reached 151.6 MHz core and 159.1 MHz sdram. Its worst
+core paths were a stave buffer read of engine 8 into ``pair_low_s5``
+(4.10 ns in the RAM and 2.50 ns of routing) and the init FIFO read into
+its fabric output register (6.49 ns). Both now take the output register
+too. Each stave buffer copy is a ``registered_ram`` whose output register
+is ``pair_low_s5`` or ``pair_high_s5``, so the engine latency is
+unchanged, and the multiplier plan binds the copies by their new cell
+names. The init FIFO sets ``RAM_OUTPUT`` and takes two 18-bit columns,
+because its write and read clocks differ. Its port passes one word in two
+core cycles, which equals the guaranteed refill rate, and the bank loader
+needs a word a cycle only for the 70 words of the header and aperture
+table.
 
-=====================================================  =======  =========================
-Endpoint                                               Arrival  Start
-=====================================================  =======  =========================
-Stave buffer read of engine 8 into ``pair_low_s5``     6.60 ns  ``buffer_low`` block RAM,
-                                                                4.10 ns, 2.50 ns routing
-Init FIFO read into its output register                6.49 ns  ``init_fifo`` block RAM
-Stream control ``assumed_pending``                     6.35 ns  slot state decode
-=====================================================  =======  =========================
+Over five placements of that netlist (seeds 1 to 5) the stave buffer reads
+end by 3.65 ns and the init FIFO by 5.91 ns, but the core reaches only
+123.7 to 141.7 MHz (140.7 MHz on seed 1, which ``make ooc-beam`` uses).
+The netlist before this change gave 151.6, 148.5, 154.2 and 129.9 MHz on
+seeds 1 to 4, so the change is lower on three seeds of four, but the
+spread of one netlist over seeds is as large. The worst paths are control
+logic, most of their delay in routing:
 
-The stave buffers are read the same way, but their cells are named in the
-multiplier plan, which binds them under their interpolators, so they are
-left as they are. ``RAM_OUTPUT`` on the init FIFO would halve the rate of
-its port, which has not been judged against the initial block load.
+===================================================  =======  ==============================
+Endpoint                                             Arrival  Start
+===================================================  =======  ==============================
+Expander ``batch_last`` (seed 5)                     8.09 ns  ``batch_bound``, nine LUTs
+Expander ``even_address`` (seed 2)                   8.06 ns  ``vectors_even`` output, 45
+                                                              columns away
+Stream control ``words_left`` reset (seed 1)         7.11 ns  ``stream_state`` through
+                                                              ``load_start``
+Stream control ``assumed_pending`` (seed 2)          7.53 ns  slot state decode
+Engine ``code0_s2`` and ``code1_s2``                 6.81 ns  delay bank block RAM
+===================================================  =======  ==============================
+
+The expander paths lead on four of the five seeds. The delay banks are the
+last inferred block RAM reads of the engines.
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over
@@ -1920,11 +1941,12 @@ Core misses on one seed of four         Release 2.0 runs (RTL of commit 64c3232)
                                         3 and 4 meet every clock, seed 1 misses
                                         core at 117.0 MHz on the command
                                         processor's reply header words
-Beam path below its figure out of       151.6 MHz core against 160 with the
-context                                 reads of the expander, record FIFO and
-                                        weight RAMs registered in the RAMs: a
-                                        stave buffer read, which the
-                                        multiplier plan names
+Beam path below its figure out of       140.7 MHz core against 160 with the
+context                                 expander, FIFO, weight and stave
+                                        buffer reads registered in the RAMs
+                                        (123.7 to 141.7 MHz on seeds 1 to
+                                        5): control paths of the expander
+                                        and the stream control
 Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
 plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the

@@ -152,8 +152,9 @@ far from the block RAM. ``RAM_OUTPUT`` needs ``OUTPUT_REG`` and moves that
 register into the block RAMs (``registered_ram``). Their read address then
 comes from the read pointer register alone, so the RAMs show a new head one
 cycle after each pop, and the port passes at most one word in two read
-cycles. Only the record FIFO of the beam path sets it, and the expander
-takes a record at most every third cycle.
+cycles. The beam path's two FIFOs set it. The expander takes a record at
+most every third cycle, and the bank loader needs one initial block word a
+cycle only for the 70 words of the header and aperture table.
 
 ``registered_ram`` is a block RAM with one write port, one read port and
 the DP16KD output register (``REGMODE`` ``OUTREG``), so a read address
@@ -162,12 +163,14 @@ loads the word and ``output_enable`` the output register. Synthesis
 instantiates the DP16KD cells directly, because Yosys maps every inferred
 block RAM without the output register. The clock-to-output delay of the
 RAM then falls from 4.26 ns to 0.72 ns on speed grade 8. Memories of up to
-512 words wider than 18 bits use the 36-bit mode, and there both clocks
-must be the same net. A read of a word in the cycle it is written returns
-the old word in simulation and is undefined in the device, so the users
-keep reads and writes of one word apart, as they did with the inferred
-RAMs. The beam expander's vector and aperture RAMs, the record FIFO and
-every engine's weight RAM use it.
+512 words wider than 18 bits use the 36-bit mode, in which the output
+register of port A runs on the write clock, so both clocks must be the same
+net. A RAM built with ``ONE_CLOCK`` clear takes 18-bit columns instead, as
+``async_fifo`` builds it for ``RAM_OUTPUT``. A read of a word in the cycle
+it is written returns the old word in simulation and is undefined in the
+device, so the users keep reads and writes of one word apart, as they did
+with the inferred RAMs. The beam expander's vector and aperture RAMs, both FIFOs of the beam
+path and every engine's weight RAM and stave buffer copies use it.
 
 ``sdram_reader`` forms the requests of a client that only reads. A run
 starts with its first word address and word count and is requested in

@@ -205,12 +205,12 @@ module beam_engine
   end
 
   // Stave buffer in pair layout: low word holds half-sample m, high word m + 1.
-  // Mark a read during a write of the same word as undefined, because Yosys
-  // otherwise puts a bypass multiplexer after the block RAM. The sweep for
-  // sample n reads words 2n - 8 to 2n + 7 and starts after output n + 4, so
-  // the writes during it (words 2n + 9 on) never reach a word in use
-  (* ram_style = "block", no_rw_check *) logic [31:0] buffer_low  [0:255];
-  (* ram_style = "block", no_rw_check *) logic [31:0] buffer_high [0:255];
+  // The sweep for sample n reads words 2n - 8 to 2n + 7 and starts after
+  // output n + 4, so the writes during it (words 2n + 9 on) never reach a
+  // word in use, and the read during a write is left to the block RAM.
+  // Both copies read through the block RAM's own output register
+  // (pair_low_s5, pair_high_s5), because the clock-to-output of an
+  // unregistered read leaves too little of the cycle for routing.
   logic       half_write;
   logic [7:0] half_low_address, half_high_address;
 
@@ -218,31 +218,39 @@ module beam_engine
   assign half_low_address  = {half_q.stave[1:0], half_q.index};
   assign half_high_address = {half_q.stave[1:0], half_q.index - 6'd1};
 
-  always_ff @(posedge clk) begin
-    if (half_write) buffer_low[half_low_address] <= {half_q.i, half_q.q};
-  end
-
-  always_ff @(posedge clk) begin
-    if (half_write) buffer_high[half_high_address] <= {half_q.i, half_q.q};
-  end
-
   // Read both half-samples around the delay, m0 = 2n + (d >> 5)
   logic [5:0]  read_offset;
   logic [7:0]  read_address;
-  logic [31:0] pair_low_s4, pair_high_s4, pair_low_s5, pair_high_s5, pair_low_s6, pair_high_s6;
+  logic [31:0] pair_low_s5, pair_high_s5, pair_low_s6, pair_high_s6;
 
   assign read_offset  = {sample_s3, 1'b0} + {{3{~code_s3[8]}}, code_s3[7:5]};
   assign read_address = {stave_s3, read_offset};
 
-  // Land the block RAM outputs in a register that feeds only a second one.
-  // The block RAM clock-to-out leaves little of the cycle for routing, so
-  // the first register must sit beside the RAM and not be drawn towards the
-  // multipliers by the arithmetic behind it
+  registered_ram #(.WIDTH(32), .DEPTH_LOG2(8)) buffer_low (
+    .write_clk     (clk),
+    .write_enable  (half_write),
+    .write_address (half_low_address),
+    .write_data    ({half_q.i, half_q.q}),
+    .read_clk      (clk),
+    .read_enable   (1'b1),
+    .read_address  (read_address),
+    .output_enable (1'b1),
+    .read_data     (pair_low_s5)
+  );
+
+  registered_ram #(.WIDTH(32), .DEPTH_LOG2(8)) buffer_high (
+    .write_clk     (clk),
+    .write_enable  (half_write),
+    .write_address (half_high_address),
+    .write_data    ({half_q.i, half_q.q}),
+    .read_clk      (clk),
+    .read_enable   (1'b1),
+    .read_address  (read_address),
+    .output_enable (1'b1),
+    .read_data     (pair_high_s5)
+  );
+
   always_ff @(posedge clk) begin
-    pair_low_s4  <= buffer_low[read_address];
-    pair_high_s4 <= buffer_high[read_address];
-    pair_low_s5  <= pair_low_s4;
-    pair_high_s5 <= pair_high_s4;
     pair_low_s6  <= pair_low_s5;
     pair_high_s6 <= pair_high_s5;
   end

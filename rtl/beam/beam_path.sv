@@ -313,7 +313,12 @@ module beam_path
 
   // Register both FIFO outputs and their flags, so that the consumers see
   // flip-flops rather than block RAM and Gray compares
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) init_fifo (
+  // Show the initial block from the block RAMs' own output registers. The
+  // port then passes one word in two cycles, which the bank loader needs
+  // only in the header and aperture table, so a load takes about 70 cycles
+  // longer.
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1),
+               .RAM_OUTPUT(1'b1)) init_fifo (
     .wr_clk   (sdram_clk),
     .wr_reset (sdram_reset),
     .wr_valid (init_write_valid),

@@ -135,12 +135,6 @@ module async_fifo #(
       $error("async_fifo: RAM_OUTPUT needs OUTPUT_REG");
     end
 
-    // The 36-bit mode of registered_ram reads through both ports of the
-    // block, which then share one clock, so it cannot serve two domains
-    if (DEPTH_LOG2 <= 9 && WIDTH > 18) begin : g_mode_check
-      $error("async_fifo: RAM_OUTPUT with %0d words of %0d bits takes the 36-bit mode, which needs one clock", 1 << DEPTH_LOG2, WIDTH);
-    end
-
     // Address the block RAMs from the read pointer register alone, because
     // their address pins spread along a row of block RAMs and a pop decided
     // in the same cycle cannot reach them in time. The RAM then shows the
@@ -151,7 +145,7 @@ module async_fifo #(
       else         head_settled <= !pop;
     end
 
-    registered_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) memory (
+    registered_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .ONE_CLOCK(1'b0)) memory (
       .write_clk     (wr_clk),
       .write_enable  (write_enable),
       .write_address (write_address),

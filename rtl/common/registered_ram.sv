@@ -1,7 +1,8 @@
 // Block RAM with output register
 module registered_ram #(
   parameter int WIDTH      = 16,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit ONE_CLOCK  = 1'b1
 ) (
   input  logic                  write_clk,
   input  logic                  write_enable,
@@ -21,8 +22,11 @@ module registered_ram #(
   // fabric. Port A writes and port B reads. Memories of 512 words or fewer
   // that are wider than 18 bits take the 36-bit mode, which reads through
   // both output ports, so both carry the output register there and the
-  // two clocks must then be one net.
-  localparam int PORT_WIDTH = DEPTH_LOG2 <= 9 && WIDTH > 18 ? 36 : DEPTH_LOG2 <= 10 ? 18 : 9;
+  // two clocks must then be one net. A RAM across two clock domains
+  // (ONE_CLOCK clear) takes 18-bit columns instead, because the output
+  // register of port A would run on the write clock.
+  localparam bit WIDE_MODE  = ONE_CLOCK && DEPTH_LOG2 <= 9 && WIDTH > 18;
+  localparam int PORT_WIDTH = WIDE_MODE ? 36 : DEPTH_LOG2 <= 10 ? 18 : 9;
   localparam int LOW_BITS   = PORT_WIDTH == 36 ? 5 : PORT_WIDTH == 18 ? 4 : 3;
   localparam int COLUMNS    = (WIDTH + PORT_WIDTH - 1) / PORT_WIDTH;
 

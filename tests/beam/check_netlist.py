@@ -64,16 +64,20 @@ ENGINE_OPERAND_COPIES = ["gauss_b1_s12", "gauss_b2_s12", "gauss_b3_s12"]
 FED_RAMS = "expander."
 
 # Reads that take the block RAM's output register, with the number of
-# DP16KD cells of each: both vector buffers and aperture banks, the record
-# FIFO and the weight RAM of every engine
+# DP16KD cells of each: both vector buffers and aperture banks, both FIFOs,
+# and the weight RAM and both stave buffer copies of every engine. The init
+# FIFO crosses from sdram to core, so it takes two 18-bit columns.
 REGISTERED_READS = {
     "expander.vectors_even.": 2,
     "expander.vectors_odd.": 2,
     "expander.apertures_bank0.": 1,
     "expander.apertures_bank1.": 1,
     "record_fifo.": 11,
+    "init_fifo.": 2,
 }
-REGISTERED_READS.update({f"chain.engines[{engine}].unit.weights.": 1 for engine in range(ENGINES)})
+for engine in range(ENGINES):
+    for memory in ("weights", "buffer_low", "buffer_high"):
+        REGISTERED_READS[f"chain.engines[{engine}].unit.{memory}."] = 1
 
 
 def copy_bits(module, drivers, net):

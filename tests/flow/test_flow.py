@@ -776,7 +776,7 @@ def test_memory_plan(path=ROOT / "constraints" / "dsp_plan.py"):
         check(False, f"stave buffer plan of four rows of 52 sites ({error!r})")
         return
 
-    cells = {(engine, memory): f"beams.chain.engines[{engine}].unit.{memory}.0.0"
+    cells = {(engine, memory): f"beams.chain.engines[{engine}].unit.{memory}.columns[0].block"
              for engine in range(16) for memory in BUFFERS}
     check(set(placement) == set(cells.values()), f"exactly the 32 stave buffer copies placed ({len(placement)})")
     check(len(set(placement.values())) == len(placement), "no two copies share a site")

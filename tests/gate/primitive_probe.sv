@@ -22,7 +22,8 @@ module primitive_probe (
   output logic signed [35:0] registered_product,
   output logic [70:0]        registered_wide_out,
   output logic [15:0]        registered_half_out,
-  output logic [94:0]        registered_nine_out
+  output logic [94:0]        registered_nine_out,
+  output logic [33:0]        registered_split_out
 );
 
   // 512 x 36, simple dual port with byte enables
@@ -113,5 +114,11 @@ module primitive_probe (
     .write_data({data[22:0], data, data}),
     .read_clk(clk), .read_enable(byte_enable[1]), .read_address(read_address[10:0]),
     .output_enable(byte_enable[0]), .read_data(registered_nine_out));
+
+  // Wide RAM declared across two clocks, which takes 18-bit columns
+  registered_ram #(.WIDTH(34), .DEPTH_LOG2(9), .ONE_CLOCK(1'b0)) registered_split (
+    .write_clk(clk), .write_enable(write), .write_address(write_address[8:0]), .write_data(data[33:0]),
+    .read_clk(clk), .read_enable(byte_enable[1]), .read_address(read_address[8:0]),
+    .output_enable(byte_enable[0]), .read_data(registered_split_out));
 
 endmodule

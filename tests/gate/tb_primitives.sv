@@ -33,6 +33,7 @@ module tb_primitives;
     logic [70:0] registered_wide;
     logic [15:0] registered_half;
     logic [94:0] registered_nine;
+    logic [33:0] registered_split;
   } outputs_t;
 
   outputs_t rtl, gate;
@@ -43,7 +44,8 @@ module tb_primitives;
     .four_out(rtl.four), .one_out(rtl.one), .rom_out(rtl.rom), .lut_out(rtl.lut), .signed_product(rtl.signed_product),
     .unsigned_product(rtl.unsigned_product), .mixed_product(rtl.mixed_product),
     .registered_product(rtl.registered_product), .registered_wide_out(rtl.registered_wide),
-    .registered_half_out(rtl.registered_half), .registered_nine_out(rtl.registered_nine)
+    .registered_half_out(rtl.registered_half), .registered_nine_out(rtl.registered_nine),
+    .registered_split_out(rtl.registered_split)
   );
 
   primitive_probe_netlist netlist (
@@ -52,13 +54,14 @@ module tb_primitives;
     .four_out(gate.four), .one_out(gate.one), .rom_out(gate.rom), .lut_out(gate.lut), .signed_product(gate.signed_product),
     .unsigned_product(gate.unsigned_product), .mixed_product(gate.mixed_product),
     .registered_product(gate.registered_product), .registered_wide_out(gate.registered_wide),
-    .registered_half_out(gate.registered_half), .registered_nine_out(gate.registered_nine)
+    .registered_half_out(gate.registered_half), .registered_nine_out(gate.registered_nine),
+    .registered_split_out(gate.registered_split)
   );
 
   always #5000 clk = ~clk;
 
   // Count differing cycles per output once every address has been written
-  localparam integer OUTPUTS = 15;
+  localparam integer OUTPUTS = 16;
 
   integer mismatches [OUTPUTS];
   string  first_mismatch [OUTPUTS];
@@ -71,7 +74,7 @@ module tb_primitives;
                rtl.signed_product != gate.signed_product, rtl.unsigned_product != gate.unsigned_product,
                rtl.mixed_product != gate.mixed_product, rtl.registered_product != gate.registered_product,
                rtl.registered_wide != gate.registered_wide, rtl.registered_half != gate.registered_half,
-               rtl.registered_nine != gate.registered_nine};
+               rtl.registered_nine != gate.registered_nine, rtl.registered_split != gate.registered_split};
     for (integer index = 0; index < OUTPUTS; index++) begin
       if (differs[OUTPUTS - 1 - index] && mismatches[index] == 0)
         first_mismatch[index] = $sformatf(", first at cycle %0d: %h against %h", compared, gate, rtl);
@@ -84,7 +87,8 @@ module tb_primitives;
     string names [OUTPUTS] = '{"wide_36_byte_enables", "single_port_write_through", "single_port_read_first",
                                "width_9", "width_4", "width_1", "rom_initial_values", "lut_ram", "signed_multiply",
                                "unsigned_multiply", "mixed_sign_multiply", "registered_multiply",
-                               "output_register_width_36", "output_register_width_18", "output_register_width_9"};
+                               "output_register_width_36", "output_register_width_18", "output_register_width_9",
+                               "output_register_split_columns"};
     foreach (mismatches[index]) mismatches[index] = 0;
     $display("Block RAM and multiplier models");
 

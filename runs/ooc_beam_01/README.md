@@ -86,3 +86,88 @@ smoke test, the four-state run and CI as one run. The 36-bit mode sets
 both output registers of the DP16KD, which nextpnr times at 0.72 ns, but
 which of them holds the low half of a 36-bit read has not been checked on
 a device.
+
+## Second round: stave buffers and the init FIFO
+
+The two reads left without the output register are now registered in the
+RAMs. Each stave buffer copy is a `registered_ram` whose output register
+is `pair_low_s5` (`pair_high_s5`), in place of the fabric register that
+followed the read, so the engine latency and the beam schedule are
+unchanged. The multiplier plan binds the copies under their new cell
+names (`chain.engines[e].unit.buffer_low.columns[0].block`), and
+`make netlist-beam` counts one registered DP16KD for each copy.
+
+The init FIFO takes `RAM_OUTPUT`, as the record FIFO does. Its 32-bit
+words would take the 36-bit mode, whose port A output register runs on
+the write clock (sdram), so `registered_ram` gained `ONE_CLOCK`, which
+`async_fifo` clears. The init FIFO then takes two 18-bit columns, and the
+beam path 99 DP16KD instead of 98. Its port passes one word in two core
+cycles (60 M words/s at 120 MHz), which equals the guaranteed refill of
+600 words in 1,000 sdram cycles. The bank loader takes a word in one cycle
+only in the header and the aperture table (70 words) and needs two or four
+cycles for every other word, so a load takes about 70 cycles longer.
+
+The reads no longer limit. Across the five placements of this round, the
+stave buffer reads end at `pair_low_s6` and `pair_high_s6` by 3.65 ns at
+most (6.60 ns into `pair_low_s5` before), and no init FIFO endpoint is
+slower than 5.91 ns. The core figure fell nevertheless, and the worst paths are now control
+logic of the expander and the stream control, with most of the delay in
+routing:
+
+```
+seed 1  7.11 ns  stream_control.stream_state -> load_start -> step enable -> words_left.LSR  (1.58 logic, 5.53 routing)
+seed 2  8.06 ns  expander.vectors_even.columns[1].block.DOB16 (96,46) -> vector_read -> even_from_a -> even_address  (3.54 ns first hop)
+seed 5  8.09 ns  expander.batch_bound -> sweep_check -> batch_steady -> decision_due -> next_batch_last -> batch_last  (9 LUTs, 6.07 routing)
+```
+
+Each figure below is one placement with the static placer (`make
+ooc-beam` is seed 1). The columns are the netlist of commit 8402b1f, this
+round with the stave buffers alone and with the init FIFO alone, and the
+whole round, each as core / sdram:
+
+| Seed | 8402b1f | Stave buffers alone | Init FIFO alone | This round |
+|---|---|---|---|---|
+| 1 | 151.6 / 159.1 MHz | 157.3 / 137.6 MHz | 139.2 / 156.1 MHz | 140.7 / 152.5 MHz |
+| 2 | 148.5 / 151.7 MHz | 138.2 / 131.2 MHz | 146.4 / 159.8 MHz | 124.1 / 133.8 MHz |
+| 3 | 154.2 / 158.7 MHz | 136.5 / 131.1 MHz | 143.1 / 129.5 MHz | 141.7 / 141.9 MHz |
+| 4 | 129.9 / 145.6 MHz | | | 137.5 / 147.0 MHz |
+| 5 | | | | 123.7 / 144.1 MHz |
+| DP16KD, flip-flops | 98, 23,542 | | | 99, 22,487 |
+
+With one change alone, the read left unregistered still led on some seeds
+(the init FIFO read at 7.24 and 7.30 ns, a stave buffer read at 6.65 ns),
+and the sdram domain missed 133 MHz on three of six placements, each time
+in the table reader's own logic, which this round does not change.
+
+No seed meets 160 MHz core. The spread of one netlist over seeds is 20 to
+25 MHz, so the columns cannot be ranked from these runs, although the
+whole round is below commit 8402b1f on three of four seeds. The next
+limits are the expander's batch decision (`batch_last`, `batch_remaining`,
+`flag_underflow_set`) and its vector read decode into `even_address` and
+`even_data`, which lead on four of five seeds, then the stream control's
+loader reset and `assumed_pending` (5.71 to 7.53 ns), and the delay bank
+reads into `code0_s2` and `code1_s2` (6.01 to 6.81 ns), the last
+inferred block RAM reads of the engines. The stream control was not
+changed in this round.
+
+## Checks of the second round
+
+| Check | Result |
+|---|---|
+| `make netlist-beam` | 331 passed, 0 failed; on the netlist of commit 8402b1f 298 passed, 33 failed (the 32 stave buffer copies and the init FIFO without `OUTREG`); with `ONE_CLOCK` ignored 330 passed, 1 failed (the init FIFO in one 36-bit cell) |
+| `make test-common` | 85 passed, 0 failed |
+| `make test-flowcheck` | every part 0 failed, the stave buffer plan with the new cell names |
+| `make test-gate-primitives` | 16 passed, 0 failed, with a 34-bit RAM built with `ONE_CLOCK` clear in two 18-bit columns |
+| `make synth` (whole design) | 156 DP16KD, 67 with the output register, and the 32 stave buffer copies under the names of the plan; its reports 5 passed, 0 failed |
+| `make lint-beam` and the seven other unit lints | clean |
+| `make test-beam` | 252 passed, 0 failed |
+| `make test-tb` | 207 passed, 0 failed |
+| `make test-tb-280` | 316 passed, 0 failed in 650 s |
+| `make test-tb-rates-short` | 188 passed, 0 failed: 1,028 engine cycles a sample, smallest slack 171, lowest record FIFO level 481 |
+| `make test-tb-rates-short-280` | 188 passed, 0 failed: 1,124 engine cycles, smallest slack 75, lowest record FIFO level 227 (235 and 239 before) |
+
+Not run on this RTL: a full-device seed (`make pnr`, `make crossings`),
+the gate-level smoke test, the four-state run and CI as one run. The
+primitive probe runs both ports on one clock, so it cannot show the
+hazard that `ONE_CLOCK` avoids. The lower record FIFO level at 280 beams
+is most likely the longer initial block load, which no monitor records.
