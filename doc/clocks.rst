@@ -234,19 +234,35 @@ eth_rx            core    PHY clock divider       ``sync_bits`` on bit 3 of a fr
 
 The receive delay adds three crossings between the core and eth_rx
 domains, all on the common cells and listed with their bounds in the
-specification.
+specification. ``make crossings`` fails unless it finds routed nets into
+each of the three cells (``delay_target_cross``, ``delay_state_cross``
+and ``rx_good_cross``) on their pairs, and for both ``bus_sync`` cells
+into their handshake return as well.
 
 ================  ======  ======================  ==========================================
 From              To      What crosses            How
 ================  ======  ======================  ==========================================
-core              eth_rx  Target word of the      ``bus_sync``, 8 bits, refreshed
-                          delay cells             continuously, top bit clear when unknown
-eth_rx            core    Count and target seen   ``bus_sync``, 16 bits, refreshed
-                          by the delay control    continuously, taken as unknown while the
-                                                  receive FIFO hold is set
+core              eth_rx  Target word of the      ``bus_sync``, 7 bits, refreshed
+                          delay cells             continuously, known only from the first
+                                                  word delivered after the eth_rx copy of
+                                                  the receive FIFO hold releases
+eth_rx            core    Count, target seen by   ``bus_sync``, 15 bits, refreshed
+                          the delay control and   continuously, taken as live only from the
+                          its known flag          first word delivered after the core copy
+                                                  of the receive FIFO hold releases
 eth_rx            core    Good-frame event        ``pulse_sync``, frames at least 84 cycles
                                                   apart
 ================  ======  ======================  ==========================================
+
+A ``bus_sync`` keeps its last word through a reset of its sending side.
+Each hold copy releases five cycles of its own clock after the resets
+end, which at most clock phases is before the first word sent after the
+reset arrives, so the word already held must not be trusted. A word that
+was in flight when the reset asserted is delivered within three cycles of
+its request or of the end of a reset of the receiving side, while the
+hold is still set, and is ignored as well. While the core's word is
+unknown the controller steps the cells to the built-in word, which is the
+working word after every core reset.
 
 The cells' ``LOADN`` has no clock. It is driven by a flip-flop of the
 eth_rx domain that the eth_rx reset sets low asynchronously, so the cells

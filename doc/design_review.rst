@@ -775,3 +775,69 @@ case.
      - ``make test-flowcheck`` (CI), checks "make pack passes on the probe",
        "sealed configuration left as it was", "unpatched copy fails" and
        "bitstream without the identity words fails the read-back".
+   * - R58
+     - Moderate
+     - A working word of 55 is confirmed, and one ``WRITE`` sets
+       ``CONTROL`` bit 11 and then ``RX_DELAY_TRIAL`` to 55, so the trial
+       starts while the eth_rx domain is in reset. The core's copy of the
+       cell state keeps the word of before the reset (target and count 55),
+       masked only while the core copy of the receive FIFO hold is set, and
+       that hold releases before the first word sent after the reset
+       arrives. At 7 of 8 clock phases the old word is live for one core
+       cycle while the cells are at 39, so the trial counts start as the
+       cells step from 39 to 55 and ``RX_DELAY`` reads settled at 55.
+     - The core takes the cell state as live only from the first word
+       delivered after its copy of the hold releases (``host_port``,
+       ``rx_delay_alive``).
+     - ``make test-host`` (CI), checks "trial counts start only once the
+       cells hold 55 again after the eth_rx reset" and "RX_DELAY never
+       reads settled at a word that the cells do not hold after the eth_rx
+       reset", eight clock phases; ``make mutate-host`` (outside CI and the
+       release), mutant "cell state of before an eth_rx reset taken as
+       live".
+   * - R59
+     - Moderate
+     - A long core reset during a trial, such as a loss of PLL A. The
+       target crossing is offered a word again in the first cycle after
+       the reset, so the zero that should mark the target unknown is never
+       delivered, and the eth_rx side keeps the trial word through the
+       reset. The cells go on stepping toward an unconfirmed trial word
+       for as long as the reset lasts, although the working word after it
+       is 39.
+     - The eth_rx side takes the target as known only from the first word
+       delivered after its copy of the hold releases, and while the target
+       is unknown the controller steps the cells to the built-in word
+       (``host_port``, ``rx_delay_control``). The interface specification
+       states that the cells step to 39 during a core reset.
+     - ``make test-host`` (CI), checks "long core reset in a trial: cells
+       step from the trial word to 39 while the reset lasts" and "eth_rx
+       side never takes the trial word as known after the core reset
+       asserts"; ``make mutate-host`` (outside CI and the release), mutants
+       "target of before a core reset kept as known" and "cells keep their
+       word while the target is unknown".
+   * - R60
+     - Minor
+     - The interface specification said that ``TRIAL_GOOD`` counts frames
+       received while the cells held the trial word. The RTL counts from
+       the first cycle in which the cells hold it until the trial ends, so
+       frames received while the cells step back after an eth_rx reset are
+       counted, and ``TRIAL_BAD`` counts frames with ``RX_ER`` and receive
+       FIFO overflows as ``COUNT_RX_BAD`` does.
+     - The register rows and the trial rules state the interval and the
+       frames that each count takes, as the RTL counts them.
+     - ``make test-host`` (CI), checks "frame received while the cells
+       step back after an eth_rx reset counts in TRIAL_GOOD" and
+       "TRIAL_BAD counts the two bad frames and the frame with RX_ER, as
+       COUNT_RX_BAD does".
+   * - R61
+     - Minor
+     - ``make crossings`` checked the receive delay crossings only as the
+       core and eth_rx domain pairs, which the frame FIFOs also cross, so a
+       netlist without one of the three crossing cells still passed.
+     - The check names ``delay_target_cross``, ``delay_state_cross`` and
+       ``rx_good_cross`` and fails unless it finds routed nets into each,
+       and into the handshake return of both ``bus_sync`` cells.
+     - ``make test-flowcheck`` (CI), checks "run without the receive delay
+       cell state crossing fails", "run without the receive delay target
+       word crossing fails" and "run without the receive good-frame event
+       crossing fails".

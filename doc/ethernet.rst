@@ -107,15 +107,18 @@ the built-in word, so the count and the cells agree after every reset
 without a clock (design review R56). ``LOADN`` rises on the first clock
 after the reset and ``MOVE`` no sooner than three cycles later.
 
-The target word crosses from the core with a flag that is set whenever
-the core side is out of reset. A reset of the sending side delivers zero,
-so a cleared flag tells the controller that the word is unknown, and the
-cells then stay where they are. The cells' state crosses back the same
-way, and the core takes it as unknown while its copy of the receive FIFO
-hold is set, so ``RX_DELAY`` never shows the count of before an eth_rx
-reset. ``rx_delay_trial`` compares the target that the eth_rx side
-reports as well as the count, so a count that passes the trial word on
-its way elsewhere does not start the trial counts.
+The target word crosses from the core through a ``bus_sync`` that is
+refreshed continuously. The eth_rx side takes it as known only from the
+first word delivered after its copy of the receive FIFO hold releases,
+because the crossing keeps the word of before a core reset and can
+deliver it once more. While the word is unknown the controller steps the
+cells to the built-in word, so they leave a trial word as soon as a core
+reset asserts. The cells' state crosses back the same way, and the core
+takes it as live only from the first word delivered after its own copy
+of the hold releases, so ``RX_DELAY`` never shows the count or target of
+before an eth_rx reset. ``rx_delay_trial`` compares the target that the
+eth_rx side reports as well as the count, so a count that passes the
+trial word on its way elsewhere does not start the trial counts.
 
 The register file passes a trial or confirm write on from flip-flops in
 the cycle after its decode step. In that cycle the trial's running flag
@@ -137,10 +140,10 @@ Frame words            eth_rx    core      ``async_fifo`` 32 × 512, a two-entry
 Frame descriptors      eth_rx    core      ``async_fifo`` 22 × 32, good flag, words, bytes
 Bad frame count        eth_rx    core      ``pulse_sync``, frames are at least 84 cycles apart
 Good frame count       eth_rx    core      ``pulse_sync``, for the trial counts
-Delay target word      core      eth_rx    ``bus_sync`` of the word and a known flag,
-                                           refreshed continuously
+Delay target word      core      eth_rx    ``bus_sync`` of the word, refreshed
+                                           continuously
 Delay cell state       eth_rx    core      ``bus_sync`` of the count, the target seen
-                                           and its flags, refreshed continuously
+                                           and its known flag, refreshed continuously
 Reply words            core      eth_tx    ``async_fifo`` 32 × 512
 Reply descriptors      core      eth_tx    ``async_fifo`` 28 × 32, bytes and header sum
 Addresses              core      eth_tx    ``bus_sync`` of the host and station addresses

@@ -249,9 +249,11 @@ Address  Name                   Access  Default     Function
                                                     Reads return the last accepted value
 0x0050   ``RX_DELAY_CONFIRM``   RW      0           Write of the running trial's word makes it the working
                                                     word and ends the trial. Reads return zero
-0x0054   ``TRIAL_GOOD``         R       0           Frames with a good FCS and length received during the
-                                                    last trial while the cells held its word
-0x0058   ``TRIAL_BAD``          R       0           Frames with a bad FCS or length in the same interval
+0x0054   ``TRIAL_GOOD``         R       0           Good frames received in the last trial, from the first
+                                                    cycle in which the cells hold its word until the trial
+                                                    ends (see "Trials")
+0x0058   ``TRIAL_BAD``          R       0           Frames dropped as bad (FCS, length, ``RX_ER`` or
+                                                    receive FIFO overflow) in the same interval
 0x0080   ``COUNT_DROPPED``      R       0           Pings dropped because the bank was not loaded, fans that
                                                     lost a bin in the fan writer, and descriptors with no
                                                     mark
@@ -265,7 +267,8 @@ Address  Name                   Access  Default     Function
 0x0098   ``COUNT_LINK_LOST``    R       0           Link losses
 0x009C   ``COUNT_REALIGN``      R       0           Lane realignments for marks or echoes that disagree
 0x00A0   ``COUNT_CRC``          R       0           Bad frames of locked lanes, all lanes
-0x00A4   ``COUNT_RX_BAD``       R       0           Received Ethernet frames dropped (FCS, length, overflow)
+0x00A4   ``COUNT_RX_BAD``       R       0           Received Ethernet frames dropped (FCS, length,
+                                                    ``RX_ER``, overflow)
 0x00A8   ``COUNT_DUTY``         R       0           Pulses refused or cut by the duty limiter
 0x00AC   ``PING_NUMBER``        R       0           Number of the last ping started, 16 bits
 0x00B0   ``VOLUME_NUMBER``      R       0           Number of the last volume sent
@@ -429,7 +432,8 @@ core       The command that caused it gets no reply. Every register returns to
            first receive cycle after the reset is executed, so you can send
            ``OPEN`` at once. So is one that starts up to five receive cycles
            earlier, while the reset lasts. A frame that starts earlier in the
-           reset is dropped
+           reset is dropped. The receive delay cells step to the built-in
+           word during the reset (see "RGMII receive delay")
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its
            number is missing. Pings after it are formed normally. Slot data
@@ -496,15 +500,19 @@ bits 31:16 starts a trial, and the outcome is the following.
    cleared, ``RX_DELAY`` bit 16 is set, and the cells step to ``T``.
    ``RX_DELAY_TRIAL`` reads the value written until the next accepted
    trial or core reset.
-#. From the first cycle in which the cells hold ``T``, as ``RX_DELAY``
-   would show it, every received frame is counted, whatever its address
-   or type, until the trial ends. A frame is counted at its last byte, so
-   the command that reads a count is itself counted in ``TRIAL_GOOD``. A
-   frame is good when its FCS is right, it holds 64 to 1,518 bytes, no
-   byte carries ``RX_ER`` and the receive FIFO had room for it, and it is
-   bad otherwise, as for ``COUNT_RX_BAD``. A frame that ends within 0.1 µs
-   of either end of the interval may fall on either side. Both counts
-   saturate at 0xFFFFFFFF.
+#. Counting starts in the first cycle in which ``RX_DELAY`` would show
+   the cells settled at ``T`` (bit 17 set, bits 14:8 equal to ``T``) and
+   stops when the trial ends. Every frame received in that interval is
+   counted, whatever its address or type, and this includes frames
+   received while the cells are away from ``T`` after an eth_rx reset and
+   step back to it. A frame is counted at its last byte, so the command
+   that reads a count is itself counted in ``TRIAL_GOOD``. A frame is good
+   when its FCS is right, it holds 64 to 1,518 bytes, no byte carries
+   ``RX_ER`` and the receive FIFO had room for it. Every other frame is
+   bad and is counted in ``TRIAL_BAD``, exactly as ``COUNT_RX_BAD`` counts
+   it. A frame cut by an eth_rx or core reset is in neither count. A
+   frame that ends within 0.1 µs of either end of the interval may fall
+   on either side. Both counts saturate at 0xFFFFFFFF.
 #. The trial ends exactly ``M`` × 120,000 core cycles (``M`` ms) after the
    write took effect, unless a confirm ends it first. At the time-out the
    cells step back to the working word by themselves, so a trial word
@@ -527,11 +535,19 @@ An eth_rx reset, during a trial or not, returns the cells to 39 through
 current target, so a confirmed word other than 39 holds over any number
 of eth_rx resets, and a trial that is still running continues at its
 word. The trial's time-out runs on in the core domain through the reset,
-and frames that are lost in the reset are not counted. A core reset
-returns the working word, the trial, ``RX_DELAY_TRIAL`` and both counts
-to their defaults, like every other register. The cells keep their word
-during the core reset and then step to 39. An eth_rx reset changes none
-of these registers.
+and frames that are lost in the reset are not counted. ``RX_DELAY``
+shows the cells at 39 and not settled from the start of the reset until
+the eth_rx domain reports the cells again after it, and never shows a
+state from before the reset. A trial that starts during the reset
+therefore starts counting only once the cells hold its word again after
+the reset, even when that word is the one that they held before it. An
+eth_rx reset changes none of the registers.
+
+A core reset returns the working word, the trial, ``RX_DELAY_TRIAL`` and
+both counts to their defaults, like every other register. The cells
+start to step to 39 as soon as the core reset asserts, so a long core
+reset (a loss of PLL A, for example) never leaves them at a trial word.
+After a reset shorter than the move they finish it once the reset ends.
 
 Host command protocol
 ---------------------

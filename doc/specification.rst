@@ -901,8 +901,8 @@ eth_rx   core     Received frames and descriptors        ``async_fifo`` 512 × 3
                                                          32 entries
 eth_rx   core     Bad-frame event                        ``pulse_sync``                  8.0 ns
 eth_rx   core     Good-frame event                       ``pulse_sync``                  8.0 ns
-eth_rx   core     Receive delay cell state               ``bus_sync``, 16 bits           8.0 ns
-core     eth_rx   Receive delay target word              ``bus_sync``, 8 bits            8.0 ns
+eth_rx   core     Receive delay cell state               ``bus_sync``, 15 bits           8.0 ns
+core     eth_rx   Receive delay target word              ``bus_sync``, 7 bits            8.0 ns
 eth_rx   core     PHY clock divider, bit 3               ``sync_bits``                   8.0 ns
 core     eth_tx   Reply frames and descriptors           ``async_fifo`` 512 × 32 and     8.0 ns
                                                          32 × 11

@@ -29,6 +29,13 @@ LISTED = {
 NAMED = {
     "lane eye words": (("link_clk", "core_clk"), re.compile(r"g_lane\[\d\]\.eye_sync\.")),
     "lane eye handshake return": (("core_clk", "link_clk"), re.compile(r"g_lane\[\d\]\.eye_sync\.")),
+    "receive delay target word": (("core_clk", "eth_rx_clk"), re.compile(r"^host\.delay_target_cross\.")),
+    "receive delay target handshake return": (("eth_rx_clk", "core_clk"),
+                                              re.compile(r"^host\.delay_target_cross\.")),
+    "receive delay cell state": (("eth_rx_clk", "core_clk"), re.compile(r"^host\.delay_state_cross\.")),
+    "receive delay cell state handshake return": (("core_clk", "eth_rx_clk"),
+                                                  re.compile(r"^host\.delay_state_cross\.")),
+    "receive good-frame event": (("eth_rx_clk", "core_clk"), re.compile(r"^host\.rx_good_cross\.")),
 }
 
 # A crossing must run from a flip-flop into a flip-flop's data input, or

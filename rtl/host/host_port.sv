@@ -111,31 +111,37 @@ module host_port
     .clk(sdram_clk), .reset_in(core_reset | sdram_reset), .reset_out(sdram_hold_sdram));
 
   // Receive delay word, core to eth_rx and back, refreshed continuously.
-  // A reset of the sending side delivers zero, whose clear top bit tells
-  // the far side that the word is unknown, so the cells then stay where
-  // they are.
-  logic       delay_target_known;
+  // A bus_sync keeps its last word through a reset of the sending side, and
+  // the hold copies release before the first word sent after the reset can
+  // arrive. Each side therefore takes the far side's word as known only from
+  // the first word delivered after its own copy of the hold releases.
+  logic       delay_target_fresh, delay_target_known, delay_state_fresh;
   logic [6:0] delay_target_eth, delay_count_eth;
 
-  bus_sync #(.WIDTH(8)) delay_target_cross (
-    .src_clk(core_clk), .src_reset(core_reset), .src_valid(!core_reset), .src_data({1'b1, rx_delay_target}),
-    .src_busy(), .dst_clk(eth_rx_clk), .dst_reset(eth_rx_reset), .dst_valid(),
-    .dst_data({delay_target_known, delay_target_eth})
+  bus_sync #(.WIDTH(7)) delay_target_cross (
+    .src_clk(core_clk), .src_reset(core_reset), .src_valid(!core_reset), .src_data(rx_delay_target),
+    .src_busy(), .dst_clk(eth_rx_clk), .dst_reset(eth_rx_reset), .dst_valid(delay_target_fresh),
+    .dst_data(delay_target_eth)
   );
 
-  // The last word sent before an eth_rx reset stays at the core side
-  // through the reset, so the core takes it as unknown while its copy of
-  // the FIFO hold is set
-  logic delay_alive_core;
+  // Hold the target unknown through a core reset, so the cells step to the built-in word
+  always_ff @(posedge eth_rx_clk or posedge rx_hold_eth) begin
+    if (rx_hold_eth)             delay_target_known <= 1'b0;
+    else if (delay_target_fresh) delay_target_known <= 1'b1;
+  end
 
-  bus_sync #(.WIDTH(16)) delay_state_cross (
+  bus_sync #(.WIDTH(15)) delay_state_cross (
     .src_clk(eth_rx_clk), .src_reset(eth_rx_reset), .src_valid(!eth_rx_reset),
-    .src_data({1'b1, delay_target_known, delay_target_eth, delay_count_eth}), .src_busy(),
-    .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(),
-    .dst_data({delay_alive_core, rx_delay_target_valid, rx_delay_cells_target, rx_delay_count})
+    .src_data({delay_target_known, delay_target_eth, delay_count_eth}), .src_busy(),
+    .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(delay_state_fresh),
+    .dst_data({rx_delay_target_valid, rx_delay_cells_target, rx_delay_count})
   );
 
-  assign rx_delay_alive = delay_alive_core && !rx_hold_core;
+  // Hold the cell state unknown until the eth_rx side reports after its reset
+  always_ff @(posedge core_clk or posedge rx_hold_core) begin
+    if (rx_hold_core)           rx_delay_alive <= 1'b0;
+    else if (delay_state_fresh) rx_delay_alive <= 1'b1;
+  end
 
   // Receive path, eth_rx
   logic       rx_data_valid, rx_data_error, rx_frame_end;

@@ -19,6 +19,11 @@ module rx_delay_control #(
   // The count restarts from the same word and so always matches the cells.
   logic       stepping;
   logic [2:0] phase;
+  logic [6:0] goal;
+
+  // Step to the built-in word while the core's word is unknown, as it will
+  // be the working word once the core leaves its reset
+  assign goal = target_valid ? target : 7'(BUILT_IN);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -34,9 +39,9 @@ module rx_delay_control #(
       // Choose the direction of the next step a cycle ahead of it
       if (!stepping) begin
         phase <= '0;
-        if (loadn && target_valid && target != count) begin
+        if (loadn && goal != count) begin
           stepping  <= 1'b1;
-          direction <= target < count;
+          direction <= goal < count;
         end
 
       // Pulse MOVE for two cycles after two cycles of settled DIRECTION, and

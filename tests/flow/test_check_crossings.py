@@ -17,8 +17,20 @@ PAIRS = [("link_clk", "core_clk"), ("core_clk", "link_clk"), ("link_clk", "tx_cl
          ("eth_rx_clk", "core_clk"), ("core_clk", "eth_rx_clk"), ("core_clk", "eth_tx_clk"),
          ("eth_tx_clk", "core_clk"), ("sdram_domain_clk", "eth_tx_clk"), ("eth_tx_clk", "sdram_domain_clk")]
 
-EYE = {("link_clk", "core_clk"): "link.g_lane[2].eye_sync.request_cross.meta_TRELLIS_FF_Q",
-       ("core_clk", "link_clk"): "link.g_lane[2].eye_sync.acknowledge_cross.meta_TRELLIS_FF_Q"}
+# Named crossings and the capture flip-flop that each one's routed net reaches
+NAMED = {
+    "lane eye words": ("link_clk", "core_clk", "link.g_lane[2].eye_sync.request_cross.meta_TRELLIS_FF_Q"),
+    "lane eye handshake return": ("core_clk", "link_clk",
+                                  "link.g_lane[2].eye_sync.acknowledge_cross.meta_TRELLIS_FF_Q"),
+    "receive delay target word": ("core_clk", "eth_rx_clk", "host.delay_target_cross.request_cross.meta_TRELLIS_FF_Q"),
+    "receive delay target handshake return": ("eth_rx_clk", "core_clk",
+                                              "host.delay_target_cross.acknowledge_cross.meta_TRELLIS_FF_Q"),
+    "receive delay cell state": ("eth_rx_clk", "core_clk", "host.delay_state_cross.request_cross.meta_TRELLIS_FF_Q"),
+    "receive delay cell state handshake return": ("core_clk", "eth_rx_clk",
+                                                  "host.delay_state_cross.refresh_cross.meta_TRELLIS_FF_Q"),
+    "receive good-frame event": ("eth_rx_clk", "core_clk", "host.rx_good_cross.toggle_sync.meta_TRELLIS_FF_Q"),
+}
+EYE = ("lane eye words", "lane eye handshake return")
 BUFFER = "clocks.global_e_core_reset"
 ORIGIN = "clocks.core_reset_sync.copies[0].last_TRELLIS_FF_Q"
 META = "snapshots.core_reset_sync.meta_TRELLIS_FF_Q"
@@ -37,14 +49,15 @@ def check(good, text):
 class Run:
     """A routed netlist and its detailed net timings, built a net at a time."""
 
-    def __init__(self, eye=True):
+    def __init__(self, omit=()):
         self.cells, self.netnames, self.nets = {}, {}, []
         self.bits = 10
         self.clock_bits = {clock: self.net(clock) for clock in CLOCKS}
         for number, (source, destination) in enumerate(PAIRS):
             self.crossing(f"{source}_{destination}_{number}", source, destination)
-        for number, ((source, destination), capture) in enumerate(EYE.items() if eye else ()):
-            self.crossing(f"eye_{number}", source, destination, capture=capture)
+        for number, (name, (source, destination, capture)) in enumerate(NAMED.items()):
+            if name not in omit:
+                self.crossing(f"named_{number}", source, destination, capture=capture)
 
     def net(self, name):
         self.bits += 1
@@ -114,21 +127,31 @@ def crossings(folder):
 def test_synchronized(work):
     print("test_check_crossings: synchronized crossings", flush=True)
     code, text, tally = crossings(Run().write(work / "plain"))
-    check(code == 0 and tally == (15, 0) and "PASS core_clk -> sdram_domain_clk: 1 synchronized nets, worst 1.00 ns"
-          in text and "PASS lane eye words: 1 synchronized nets on link_clk -> core_clk" in text,
+    check(code == 0 and tally == (20, 0) and "PASS core_clk -> sdram_domain_clk: 1 synchronized nets, worst 1.00 ns"
+          in text and "PASS lane eye words: 1 synchronized nets on link_clk -> core_clk" in text
+          and "PASS receive delay cell state: 1 synchronized nets on eth_rx_clk -> core_clk" in text,
           f"flip-flop into a flip-flop's M input passes ({tally})")
 
-    code, text, tally = crossings(Run(eye=False).write(work / "no_eye"))
-    check(code != 0 and tally == (13, 2) and "FAIL lane eye words: no routed crossing into its cells" in text
+    code, text, tally = crossings(Run(omit=EYE).write(work / "no_eye"))
+    check(code != 0 and tally == (18, 2) and "FAIL lane eye words: no routed crossing into its cells" in text
           and "FAIL lane eye handshake return: no routed crossing" in text,
           f"run without the lane eye crossings fails ({tally})")
+
+    # Each receive delay crossing left out alone, its domain pair still crossed by the others
+    for name, (source, destination, _) in NAMED.items():
+        if name in EYE:
+            continue
+        folder = work / ("no_" + name.replace(" ", "_").replace("-", "_"))
+        code, text, tally = crossings(Run(omit=(name,)).write(folder))
+        check(code != 0 and tally == (19, 1) and f"FAIL {name}: no routed crossing into its cells on "
+              f"{source} -> {destination}" in text, f"run without the {name} crossing fails ({tally})")
 
     # The arrival at the sink counts from the launching clock edge, so it
     # holds clock-to-output, the leg into CLKI and the global line
     run = Run()
     run.buffered_reset(0.40 + 2.35 + 1.20)
     code, text, tally = crossings(run.write(work / "buffered"))
-    check(code == 0 and tally == (15, 0)
+    check(code == 0 and tally == (20, 0)
           and "PASS core_clk -> sdram_domain_clk: 2 synchronized nets, worst 3.95 ns" in text
           and f"TRELLIS_FF {ORIGIN} through DCCA {BUFFER} into {META}.M (net core_reset, 3.95 ns)" in text,
           f"reset through a DCCA from its flip-flop passes at the arrival over both legs ({tally})")

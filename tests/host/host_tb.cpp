@@ -181,6 +181,7 @@ struct RxNibble {
 static std::deque<RxNibble> rx_queue;
 static std::function<void()> rx_byte_hook;
 static std::function<void()> rx_edge_hook;
+static std::function<void()> core_edge_hook;
 
 static void phy_byte(bool dv, bool er, uint8_t data) {
   rx_queue.push_back({dv, uint8_t(data & 0xF), true});
@@ -409,10 +410,15 @@ static unsigned config_bits(int low, int width) {
 
 static unsigned domain_reset_bits() { return config_bits(196, 5); }
 
+// The Ethernet reset of CONTROL asserts the eth_rx reset at once and
+// releases it on a receive clock edge, as the image's reset synchronizer does
+static bool rx_control_reset = false;
+
 static void apply_resets() {
   unsigned d = domain_reset_bits();
+  if (d & 8) rx_control_reset = true;
   top->core_reset = test_core_reset;
-  top->eth_rx_reset = test_rx_reset || (d & 8);
+  top->eth_rx_reset = test_rx_reset || rx_control_reset;
   top->eth_tx_reset = test_tx_reset || (d & 8);
   top->sdram_reset = test_sdram_reset || (d & 4);
 }
@@ -601,6 +607,8 @@ static void after_rising(int c) {
     top->wr_ready = chance(70);
   } else if (c == TX) {
     drive_payloads();
+  } else if (c == RX) {
+    if (!(domain_reset_bits() & 8)) rx_control_reset = false;
   }
   apply_resets();
 }
@@ -645,6 +653,7 @@ static void step() {
     after_rising(c);
     top->eval();
     if (c == RX && rx_edge_hook) rx_edge_hook();
+    if (c == CORE && core_edge_hook) core_edge_hook();
   }
   if (top->rgmii_txc != tx_last_txc) {
     tx_last_txc = top->rgmii_txc;
@@ -1782,6 +1791,35 @@ static bool settle_at(unsigned word, uint64_t timeout_ns = 40000) {
   }, timeout_ns) && (run_ns(500), true);
 }
 
+// Follow the trial counts and RX_DELAY on every core edge around an eth_rx reset
+struct StaleStateMonitor {
+  bool armed = false, last_reset = false, last_counting = false, last_running = false, started_in_reset = false;
+  int rounds_in_reset = 0, counting_starts = 0, early_counts = 0, stale_settled = 0;
+  unsigned counting_tap = 0;
+
+  void edge() {
+    auto* root = top->rootp;
+    bool reset = top->eth_rx_reset, running = top->rx_trial_running;
+    bool counting = root->host_tb_top__DOT__rx_trial__DOT__counting;
+    uint32_t word = root->host_tb_top__DOT__rx_delay_word;
+    unsigned cells = top->rx_delay_count_eth;
+    if (running && !last_running) {
+      started_in_reset = reset;
+      rounds_in_reset += reset;
+    }
+    if (last_reset && !reset) armed = true;
+    if (counting && !last_counting) {
+      counting_starts++;
+      counting_tap = cells;
+      if (reset || cells != root->host_tb_top__DOT__rx_trial_word) early_counts++;
+    }
+    if (armed && (word >> 17 & 1) && (word >> 8 & 0x7F) != cells) stale_settled++;
+    last_reset = reset;
+    last_counting = counting;
+    last_running = running;
+  }
+};
+
 static uint32_t rx_delay_expected(unsigned working, unsigned cells, bool running, bool settled) {
   return working | cells << 8 | uint32_t(running) << 16 | uint32_t(settled) << 17;
 }
@@ -1828,15 +1866,19 @@ static void test_receive_delay() {
   check("confirm with upper bits is BAD_VALUE", write_register(host_a, RX_DELAY_CONFIRM, 0x100 | 45) == 4);
 
   // Good and bad frames while the cells hold the word, and every command frame counts too
+  uint32_t rx_bad_before = read_register(host_a, 0x00A4);
   uint32_t good_before = read_register(host_a, TRIAL_GOOD);
   for (int i = 0; i < 3; i++) phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x11)));
   for (int i = 0; i < 2; i++) phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x22), true));
+  phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x22)), true);
   wait_rx_idle();
   run_ns(2000);
+  uint32_t rx_bad = read_register(host_a, 0x00A4) - rx_bad_before;
   uint32_t bad = read_register(host_a, TRIAL_BAD);
   uint32_t good = read_register(host_a, TRIAL_GOOD);
-  check("TRIAL_BAD counts the two bad frames", bad == 2, std::to_string(bad));
-  check("TRIAL_GOOD counts the three good frames and the command frames", good == good_before + 3 + 2,
+  check("TRIAL_BAD counts the two bad frames and the frame with RX_ER, as COUNT_RX_BAD does", bad == 3 && rx_bad == 3,
+        std::to_string(bad) + " in TRIAL_BAD, " + std::to_string(rx_bad) + " in COUNT_RX_BAD");
+  check("TRIAL_GOOD counts the three good frames and the command frames", good == good_before + 3 + 3,
         std::to_string(good_before) + " then " + std::to_string(good));
 
   // The time-out returns the cells to the working word and keeps the counts
@@ -1848,7 +1890,7 @@ static void test_receive_delay() {
   check("cells step back to the working word 39", settle_at(39) && delay_monitor.moves == 12
         && delay_monitor.tap_errors == 0, "tap " + std::to_string(cells_tap()));
   check("RX_DELAY after the time-out", read_register(host_a, RX_DELAY) == 0x00022727, hex(read_register(host_a, RX_DELAY)));
-  check("counts of the last trial stay readable", read_register(host_a, TRIAL_BAD) == 2
+  check("counts of the last trial stay readable", read_register(host_a, TRIAL_BAD) == 3
         && read_register(host_a, TRIAL_GOOD) == good);
   check("confirm after the time-out is refused", write_register(host_a, RX_DELAY_CONFIRM, 45) == 4
         && read_register(host_a, RX_DELAY) == 0x00022727 && cells_tap() == 39);
@@ -1883,10 +1925,13 @@ static void test_receive_delay() {
   // An eth_rx reset returns the cells through LOADN, then they step back
   bool all_resets = true;
   std::string detail;
+  uint32_t good_before_reset = 0;
+  unsigned tap_at_frame_end = 0;
   for (int round = 0; round < 3; round++) {
     if (round == 2) write_register(host_a, RX_DELAY_TRIAL, 0x00640000 | 52);
     unsigned goal = round == 2 ? 52 : 33;
     if (round == 2) settle_at(52);
+    if (round == 2) good_before_reset = read_register(host_a, TRIAL_GOOD);
     test_rx_reset = true;
     run_ns(100);
     uint32_t seen = top->rootp->host_tb_top__DOT__rx_delay_word;
@@ -1894,17 +1939,109 @@ static void test_receive_delay() {
                   && seen == rx_delay_expected(33, 39, round == 2, false);
     run_ns(1000);
     test_rx_reset = false;
+    if (round == 2) {
+      phy_send(ethernet(0x0A0000000009ULL, host_a.mac, 0x0800, Bytes(60, 0x44)));
+      wait_rx_idle();
+      tap_at_frame_end = cells_tap();
+    }
     bool back = settle_at(goal);
     all_resets = all_resets && loaded && back && delay_monitor.tap_errors == 0;
     if (!(loaded && back)) detail = "round " + std::to_string(round) + " tap " + std::to_string(cells_tap())
                                     + " RX_DELAY in the reset " + hex(seen);
   }
   check("three eth_rx resets, one in a trial: LOADN low, cells at 39, then back at their word", all_resets, detail);
+  uint32_t good_after_reset = read_register(host_a, TRIAL_GOOD);
   check("RX_DELAY after the resets", read_register(host_a, RX_DELAY) == rx_delay_expected(33, 52, true, true),
         hex(read_register(host_a, RX_DELAY)));
+  check("frame received while the cells step back after an eth_rx reset counts in TRIAL_GOOD",
+        tap_at_frame_end > 39 && tap_at_frame_end < 52 && good_after_reset == good_before_reset + 2,
+        "tap " + std::to_string(tap_at_frame_end) + ", " + std::to_string(good_before_reset) + " then "
+        + std::to_string(good_after_reset));
   run_until([] { return !top->rx_trial_running; }, 2000000);
   check("the trial in the reset ends and the cells return to 33", settle_at(33)
         && read_register(host_a, RX_DELAY) == rx_delay_expected(33, 33, false, true));
+
+  // A trial of the working word started inside an eth_rx reset, at eight phases of the two clocks
+  check("trial of word 55 is accepted and confirmed", write_register(host_a, RX_DELAY_TRIAL, 0x00640000 | 55) == 0
+        && settle_at(55) && write_register(host_a, RX_DELAY_CONFIRM, 55) == 0);
+  StaleStateMonitor stale;
+  core_edge_hook = [&] { stale.edge(); };
+  int answered = 0;
+  for (int round = 0; round < 8; round++) {
+    run_ns(1000 + 37 * round);
+    stale.armed = false;
+    unsigned reset_sequence = ++sequence;
+    Bytes pairs = write_payload({{0x000C, 0x0800}, {RX_DELAY_TRIAL, 0x00020000 | 55}});
+    transact(host_a, 0x03, session, reset_sequence, pairs, 5000);
+    run_until([] { return top->rx_trial_running && !top->eth_rx_reset; }, 100000);
+    run_until([] { return !top->rx_trial_running; }, 200000);
+    Reply r = transact(host_a, 0x03, session, reset_sequence, pairs);
+    answered += r.status == 0;
+    std::printf("     round %d: trial from %s, counting from tap %u, %d stale settled cycles so far\n", round,
+                stale.started_in_reset ? "inside the reset" : "outside the reset", stale.counting_tap,
+                stale.stale_settled);
+  }
+  core_edge_hook = nullptr;
+  check("WRITE of the Ethernet reset and a trial of 55 answered OK on retransmission, 8 rounds", answered == 8,
+        std::to_string(answered) + " answered");
+  check("trial started while the eth_rx domain is in reset, 8 rounds", stale.rounds_in_reset == 8,
+        std::to_string(stale.rounds_in_reset) + " rounds");
+  check("trial counts start only once the cells hold 55 again after the eth_rx reset", stale.counting_starts == 8
+        && stale.early_counts == 0, std::to_string(stale.early_counts) + " of " + std::to_string(stale.counting_starts)
+        + " starts in the reset or with the cells elsewhere");
+  check("RX_DELAY never reads settled at a word that the cells do not hold after the eth_rx reset",
+        stale.stale_settled == 0, std::to_string(stale.stale_settled) + " core cycles");
+  check("cells back at the working word 55", settle_at(55)
+        && read_register(host_a, RX_DELAY) == rx_delay_expected(55, 55, false, true), hex(read_register(host_a, RX_DELAY)));
+
+  // Confirms placed around the time-out cycle: one decided in that cycle still keeps the word
+  uint64_t start_cycle = 0, expire_cycle = 0, request_cycle = 0;
+  core_edge_hook = [&] {
+    auto* root = top->rootp;
+    if (root->host_tb_top__DOT__rx_trial_start) start_cycle = core_cycles;
+    if (root->host_tb_top__DOT__rx_trial__DOT__expire) expire_cycle = core_cycles;
+    if (root->host_tb_top__DOT__registers__DOT__rx_confirm_request) request_cycle = core_cycles;
+  };
+  uint64_t sent_cycle = core_cycles;
+  write_register(host_a, RX_DELAY_CONFIRM, 55);
+  uint64_t latency = request_cycle - sent_cycle;
+  write_register(host_a, RX_DELAY_TRIAL, 0x00010000 | 56);
+  run_until([] { return !top->rx_trial_running; }, 100000);
+  uint64_t timeout_cycles = expire_cycle - start_cycle;
+  std::printf("     confirm request %llu core cycles after its frame starts, time-out %llu cycles after the trial "
+              "starts\n", (unsigned long long)latency, (unsigned long long)timeout_cycles);
+  std::map<int, int> offsets;
+  int race_errors = 0;
+  std::string race_detail;
+  int correction = 0;
+  for (int round = 0; round < 24 && !(offsets.count(0) && offsets.count(1)); round++) {
+    unsigned word = 56 + round;
+    unsigned working = read_register(host_a, RX_DELAY) & 0x7F;
+    write_register(host_a, RX_DELAY_TRIAL, 0x00010000 | word);
+    int aim = round == 0 ? -5 : round == 1 ? 5 : offsets.count(0) ? 1 : 0;
+    uint64_t due = start_cycle + timeout_cycles;
+    uint64_t send_at = due + aim + correction - latency;
+    run_until([&] { return core_cycles >= send_at; }, 100000);
+    unsigned status = write_register(host_a, RX_DELAY_CONFIRM, word);
+    int offset = int(int64_t(request_cycle) - int64_t(due));
+    offsets[offset]++;
+    correction += aim - offset;
+    unsigned now_working = read_register(host_a, RX_DELAY) & 0x7F;
+    run_until([] { return !top->rx_trial_running; }, 100000);
+    bool right = offset <= 0 ? status == 0 && now_working == word
+                             : status == 4 && now_working == working && expire_cycle == due;
+    if (!right) {
+      race_errors++;
+      race_detail += " offset " + std::to_string(offset) + " status " + std::to_string(status) + " working "
+                     + std::to_string(now_working) + " (was " + std::to_string(working) + ");";
+    }
+    std::printf("     confirm %d cycles after the time-out cycle: status %u, working word %u\n", offset, status,
+                now_working);
+  }
+  core_edge_hook = nullptr;
+  check("trial of 1 ms lasts 2,000 core cycles", timeout_cycles == CORE_CYCLES_PER_MS, std::to_string(timeout_cycles));
+  check("confirm decided in the time-out cycle keeps the trial word, one cycle later is BAD_VALUE",
+        race_errors == 0 && offsets.count(0) && offsets.count(1), race_detail);
 
   // A core reset returns the working word to 39
   test_core_reset = true;
@@ -1915,6 +2052,40 @@ static void test_receive_delay() {
   open_session(host_a, 0x0DE1A701);
   check("registers at their defaults after a core reset", read_register(host_a, RX_DELAY) == 0x00022727
         && read_register(host_a, RX_DELAY_TRIAL) == 0 && read_register(host_a, TRIAL_GOOD) == 0);
+
+  // A long core reset while the cells step toward a trial word turns them back to 39
+  check("trial of word 100 is accepted", write_register(host_a, RX_DELAY_TRIAL, 0x00640000 | 100) == 0);
+  run_until([] { return cells_tap() >= 60; }, 40000);
+  test_core_reset = true;
+  run_ns(20);
+  unsigned at_reset = cells_tap();
+  unsigned highest = at_reset;
+  int old_target_steps = 0;
+  auto old_target = [&] {
+    auto* root = top->rootp;
+    old_target_steps += root->host_tb_top__DOT__host__DOT__delay_target_known
+                        && root->host_tb_top__DOT__host__DOT__delay_target_eth == 100;
+  };
+  bool reached = run_until([&] {
+    old_target();
+    highest = std::max(highest, cells_tap());
+    return cells_tap() == 39 && top->rx_delay_count_eth == 39 && !top->rx_delay_move;
+  }, 20000);
+  run_until([&] { old_target(); return false; }, 2000);
+  bool stayed = cells_tap() == 39;
+  check("long core reset in a trial: cells step from the trial word to 39 while the reset lasts", reached && stayed
+        && highest <= at_reset + 1, "tap " + std::to_string(at_reset) + " at the reset, highest "
+        + std::to_string(highest) + ", now " + std::to_string(cells_tap()));
+  moves = delay_monitor.moves;
+  test_core_reset = false;
+  run_until([&] { old_target(); return false; }, 5000);
+  check("eth_rx side never takes the trial word as known after the core reset asserts", old_target_steps == 0,
+        std::to_string(old_target_steps) + " steps");
+  check("cells stay at 39 after the core reset", settle_at(39) && delay_monitor.moves == moves,
+        std::to_string(delay_monitor.moves - moves) + " moves");
+  open_session(host_a, 0x0DE1A702);
+  check("RX_DELAY reads its default after the core reset in a trial", read_register(host_a, RX_DELAY) == 0x00022727,
+        hex(read_register(host_a, RX_DELAY)));
   check("MOVE pulses two cycles wide, DIRECTION held around each, five cells together",
         delay_monitor.pulse_errors == 0 && delay_monitor.direction_errors == 0 && delay_monitor.split_errors == 0,
         std::to_string(delay_monitor.pulse_errors) + " pulse, " + std::to_string(delay_monitor.direction_errors)

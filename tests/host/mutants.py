@@ -50,6 +50,12 @@ MUTANTS = [
      ".address(access_address[10:2] ^ 9'h039)", "identity words read from the wrong memory word"),
     ("rtl/host/register_file.sv", "access_address[4:2] == 3'(lane);", "access_address[4:2] == 3'(7 - lane);",
      "lane eye registers in reverse lane order"),
+    ("rtl/host/host_port.sv", "if (rx_hold_core)           rx_delay_alive <= 1'b0;",
+     "if (core_reset)             rx_delay_alive <= 1'b0;", "cell state of before an eth_rx reset taken as live"),
+    ("rtl/host/host_port.sv", "if (rx_hold_eth)             delay_target_known <= 1'b0;",
+     "if (eth_rx_reset)           delay_target_known <= 1'b0;", "target of before a core reset kept as known"),
+    ("rtl/host/rx_delay_control.sv", "assign goal = target_valid ? target : 7'(BUILT_IN);",
+     "assign goal = target_valid ? target : count;", "cells keep their word while the target is unknown"),
 ]
 
 
