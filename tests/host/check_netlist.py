@@ -98,13 +98,21 @@ def check_table_hold(tally, module, drivers):
     tally.check(None not in cells and len(cells) == TABLE_BITS,
                 f"{TABLE_HOLD} held in {len(cells - {None})} flip-flops (expected {TABLE_BITS})")
 
-    # Collect the block RAM outputs and every input that they drive
+    # Collect the outputs of the block RAMs that feed the hold, since the
+    # identity memory is a block RAM of the register file too, and every
+    # input that they drive
+    hold_inputs = set()
+    for name in cells - {None}:
+        hold_inputs.update(bit for bit in module["cells"][name]["connections"].get("DI", [])
+                           if isinstance(bit, int))
     ram_outputs = set()
     for cell in module["cells"].values():
-        if cell["type"] == "DP16KD":
-            for pin, pin_bits in cell["connections"].items():
-                if pin.startswith("DO"):
-                    ram_outputs.update(bit for bit in pin_bits if isinstance(bit, int))
+        if cell["type"] != "DP16KD":
+            continue
+        outputs = {bit for pin, pin_bits in cell["connections"].items() if pin.startswith("DO")
+                   for bit in pin_bits if isinstance(bit, int)}
+        if outputs & hold_inputs:
+            ram_outputs |= outputs
     tally.check(bool(ram_outputs), f"table memory mapped to block RAM ({len(ram_outputs)} output bits)")
     loads = []
     for name, cell in module["cells"].items():
