@@ -1784,7 +1784,9 @@ Target                        Runs   What it covers
 ``test-tb-resets-tx``                plan in two parts that run side by side
 ``test-tb-link``              CI     Link dropped during a pulse and during reception, after
                                      three power-ups with different lane skews and clock
-                                     phases, range zero compared across all of them
+                                     phases, range zero compared across all of them, and
+                                     beside it the lane eyes and identity words read
+                                     through the pins (``link_eye``)
 ``test-tb-duty``              CI     Longest pulse at the shortest ping period, registers at
                                      their extremes, tx reset and PLL C lock loss
 ``test-tb-drift``             CI     Short case with the oscillators at the ends of their
@@ -1884,6 +1886,33 @@ holds, besides the checks of the testbench itself.
    of look-ahead) must give beams bit-equal to the model at its place on
    the ping grid, with the peak of the target within one baseband sample
    and one beam of the first ping.
+``test-tb-link``, case ``link_eye``
+   Runs beside the link case with no ping. The board keeps the lane skews
+   of ``link_a`` and delays lanes 0 to 7 by a further 0, 400, 0, 1,500,
+   2,300, 0, 800 and 0 ps. The host reads ``IMAGE_RELEASE``,
+   ``IMAGE_COMMIT`` and ``IMAGE_SEED`` once, and they must equal the words
+   that the identity block RAM of the testbench build holds at
+   configuration. It reads ``LANE_EYE`` of every lane five times: once
+   every lane has locked, 300 µs into a 600 µs drop of the link, after the
+   lanes lock again, at once after a link reset by ``CONTROL`` bit 8, and
+   after the next lock. The link returns from the drop with the forwarded
+   clock 0.6 ns after the data in place of 1.3 ns and the lanes delayed by
+   1,900, 0, 0, 2,700, 250, 0, 1,300 and 0 ps, so every lane trains to
+   another tap.
+
+   The testbench logs every tap of the eight input delay cells, and each
+   completed sweep is found from that log. Every read must give the number
+   of sweeps completed since the last link reset (modulo 256), bit 16 set
+   after a lock and clear in the drop and after the link reset, and while
+   the lane is locked the tap at which its cell stands. Tap and width must
+   lie within 1 and 2 taps of the values predicted from the skew, and read
+   0 for a sweep made wholly in the drop or when no sweep has ended since
+   the link reset. The prediction counts a tap clean when the data edge,
+   delayed by the lane's skew modulo the bit period and by the tap at 25
+   ps, keeps the 150 ps setup and hold of the cell model from every clock
+   edge. Taps that a sweep visits while the board sends no data are not
+   clean, and a tap whose visit meets the end of a drop may go either way.
+   Across the drop every lane's count must advance and its tap move.
 ``test-tb-link-power``
    The same after two more power-ups, lane skews ``21012100`` and
    ``00000022`` bits with the forwarded clock 3.4 ns and 0.6 ns after the
@@ -1916,7 +1945,7 @@ holds, besides the checks of the testbench itself.
 =======================  ===============  ============  =====================
 Target                   Simulated time   Wall time     Last result
 =======================  ===============  ============  =====================
-``test-tb-link``         30 ms            14 min 41 s   80 passed, 0 failed
+``test-tb-link``         30 ms, 2 ms      15 min 34 s   325 passed, 0 failed
 ``test-tb-link-power``   2 × 30 ms        28 min 3 s    164 passed, 0 failed
 ``test-tb-duty``         23 ms            11 min 1 s    101 passed, 2 failed
 ``test-tb-drift``        2 × 12 ms        12 min 18 s   272 passed, 2 failed

@@ -106,7 +106,7 @@ COVERAGE_DIR := $(BUILD)/tb_coverage
 COVERAGE_JOBS ?= 4
 COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600 near_1400_280 near_1500_280 near_1600_280 \
 	fan_stall_1400_280
-COVERAGE_SCENARIOS ?= link_a duty host drift_up drift_down
+COVERAGE_SCENARIOS ?= link_a link_eye duty host drift_up drift_down
 COVERAGE_RUNNERS ?= commands rx_delay
 COVERAGE_NOT_CODE := --not-code '^\s*(//.*)?$$' \
 	--not-code '^\s*(begin|end|endcase|endgenerate|join|join_any|join_none)\s*(:\s*\w+)?\s*(//.*)?$$'

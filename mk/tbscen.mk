@@ -7,10 +7,11 @@ TBSCEN_RUN = $(PYTHON) tests/tb/run_scenario.py --build $(TBSCEN_DIR) --make "$(
 
 .PHONY: test-tb-link test-tb-link-power test-tb-duty test-tb-drift test-tb-host test-tb-scenarios
 
-# Link dropped during a pulse and during reception
+# Link dropped during a pulse and during reception, and beside it the lane
+# eyes through a drop and a link reset, with the identity words
 test-tb-link: TBSCEN_DIR := $(BUILD)/tb_link
 test-tb-link:
-	$(TBSCEN_RUN) link_a
+	$(TBSCEN_RUN) link_a link_eye
 
 # The same after two more power-ups, one with two bit periods of lane skew,
 # and range zero compared across these and a run of test-tb-link's case,

@@ -23,6 +23,19 @@ module board_model #(
   integer lane_skew_bits [8] = '{0, 1, 2, 1, 0, 2, 1, 2};
   real    clock_offset_ps = CLOCK_OFFSET_PS;
 
+  // Part of a bit added to each lane's skew, from +lane_delay_ps (eight
+  // comma-separated values in ps). Only then do the lanes pass through
+  // delay lines of their own, which costs simulation time.
+  integer lane_delay_ps [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  bit     lanes_delayed = 1'b0;
+
+  function automatic bit parse_delays(input string text, output integer delays [8]);
+    integer found;
+    found = $sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d", delays[0], delays[1], delays[2], delays[3],
+                    delays[4], delays[5], delays[6], delays[7]);
+    return found == 8;
+  endfunction
+
   initial begin
     string skew_text;
     if ($value$plusargs("lane_skew=%s", skew_text)) begin
@@ -31,10 +44,18 @@ module board_model #(
         lane_skew_bits[lane] = skew_text.getc(lane) - "0";
     end
     if ($value$plusargs("link_clock_offset_ps=%f", clock_offset_ps)) ;
+    if ($value$plusargs("lane_delay_ps=%s", skew_text)) begin
+      lanes_delayed = 1'b1;
+      if (!parse_delays(skew_text, lane_delay_ps)) check(1'b0, "board_lane_delay_plusarg", skew_text);
+    end
     $display("     board: lane skew %0d%0d%0d%0d%0d%0d%0d%0d bits, clock %0.0f ps after the data",
              lane_skew_bits[0], lane_skew_bits[1], lane_skew_bits[2], lane_skew_bits[3],
              lane_skew_bits[4], lane_skew_bits[5], lane_skew_bits[6], lane_skew_bits[7],
              clock_offset_ps);
+    if (lanes_delayed)
+      $display("     board: lanes delayed by %0d %0d %0d %0d %0d %0d %0d %0d ps more", lane_delay_ps[0],
+               lane_delay_ps[1], lane_delay_ps[2], lane_delay_ps[3], lane_delay_ps[4], lane_delay_ps[5],
+               lane_delay_ps[6], lane_delay_ps[7]);
   end
 
   // Fault controls, set by the testbench
@@ -99,6 +120,46 @@ module board_model #(
     note($sformatf("board: link restored at %0.3f us", $realtime / 1.0e6));
     if (event_log != 0) begin
       $fdisplay(event_log, "restore %0d %0.0f", mark_index, $realtime);
+      $fflush(event_log);
+    end
+  endtask
+
+  // Log the link timing in force: time, clock offset, bit period, then the
+  // whole-bit skew and the added delay of each lane
+  task automatic log_timing();
+    string text;
+    if (event_log == 0) return;
+    text = $sformatf("timing %0.0f %0.0f %0.3f", $realtime, clock_offset_ps, sample_period / BITS);
+    for (integer lane = 0; lane < 8; lane++)
+      text = {text, $sformatf(" %0d %0d", lane_skew_bits[lane], lane_delay_ps[lane])};
+    $fdisplay(event_log, "%s", text);
+    $fflush(event_log);
+  endtask
+
+  // Drop the link for a while and retime it at the first frame of the drop,
+  // so that the clock and the lanes move while no data edge is sent
+  bit     retime_due = 1'b0;
+  real    next_offset_ps;
+  integer next_delay_ps [8];
+
+  task automatic drop_and_retime(input integer length_us, input real offset_ps, input string delays);
+    if (!parse_delays(delays, next_delay_ps)) begin
+      check(1'b0, "board_retime_delays", delays);
+      return;
+    end
+    next_offset_ps = offset_ps;
+    link_dropped = 1'b1;
+    note($sformatf("board: link dropped at %0.3f us for %0d us, to return with clock %0.0f ps, lanes %s ps",
+                   $realtime / 1.0e6, length_us, offset_ps, delays));
+    if (event_log != 0) $fdisplay(event_log, "drop -1 %0.0f %0.0f", $realtime, last_frame_end);
+    retime_due = 1'b1;
+    #(1.0e6 * length_us);
+    if (retime_due) check(1'b0, "board_retimed_in_drop");
+    link_dropped = 1'b0;
+    drops_done = drops_done + 1;
+    note($sformatf("board: link restored at %0.3f us", $realtime / 1.0e6));
+    if (event_log != 0) begin
+      $fdisplay(event_log, "restore -1 %0.0f", $realtime);
       $fflush(event_log);
     end
   endtask
@@ -230,10 +291,44 @@ module board_model #(
   real    lead_ps = 2000.0;
   integer frames_missed = 0;
 
+  function automatic real lead_for(real offset_ps);
+    real lead;
+    lead = offset_ps > 1500.0 ? 2000.0 - (offset_ps - 1500.0) : 2000.0;
+    return lead < 300.0 ? 300.0 : lead;
+  endfunction
+
   initial begin
     #1;
-    lead_ps = clock_offset_ps > 1500.0 ? 2000.0 - (clock_offset_ps - 1500.0) : 2000.0;
-    if (lead_ps < 300.0) lead_ps = 300.0;
+    lead_ps = lead_for(clock_offset_ps);
+  end
+
+  // Delay lines of the lanes, queued so that no edge is lost
+  logic [7:0] lane_bits = '0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_lines
+    realtime due [$];
+    logic    level [$];
+    event    pushed;
+
+    always @(lane_bits[lane]) begin
+      realtime at;
+      at = $realtime + lane_delay_ps[lane];
+      if (due.size() > 0 && at < due[due.size() - 1]) at = due[due.size() - 1];
+      due.push_back(at);
+      level.push_back(lane_bits[lane]);
+      -> pushed;
+    end
+
+    initial begin
+      forever begin
+        if (due.size() == 0) @(pushed);
+        while (due.size() > 0) begin
+          if (due[0] > $realtime) #(due[0] - $realtime);
+          link_data[lane] = level.pop_front();
+          void'(due.pop_front());
+        end
+      end
+    end
   end
 
   // Serialize the frame of sample k - LATENCY in the period after edge k,
@@ -259,6 +354,18 @@ module board_model #(
       sample_gap = 1'b0;
       edge_seen = edge_count - 1;
       start = edge_time;
+      if (edge_seen == LATENCY + 1) begin
+        log_timing();
+        if (event_log != 0) $fdisplay(event_log, "start %0.0f", start + wander(start) + lead_ps);
+      end
+      if (retime_due) begin
+        clock_offset_ps = next_offset_ps;
+        lead_ps = lead_for(clock_offset_ps);
+        lane_delay_ps = next_delay_ps;
+        lanes_delayed = 1'b1;
+        retime_due = 1'b0;
+        log_timing();
+      end
       step = sample_period / BITS;
       frame = integer'((edge_seen - LATENCY + 8) % 8);
       earlier = (frame + 7) % 8;
@@ -270,7 +377,8 @@ module board_model #(
           value = position >= 0 ? frame_ring[frame][lane][BITS - 1 - position]
                                 : frame_ring[earlier][lane][-1 - position];
           if (link_dropped || dropped_lanes[lane] || edge_seen < LATENCY + 1) value = 1'b0;
-          link_data[lane] = value;
+          if (lanes_delayed) lane_bits[lane] = value;
+          else link_data[lane] = value;
           if (lane == 0 && (position == BITS - 1 || position == -1) && !link_dropped &&
               !dropped_lanes[0] && edge_seen >= LATENCY + 1)
             last_frame_end = at + step;

@@ -369,6 +369,66 @@ def host_port_script(case, model_dir, path):
     return 1
 
 
+STATUS = 0x0008
+LANE_EYE = 0x00C0
+IMAGE_RELEASE = 0x00E0
+IDENTITY_NAMES = ("IMAGE_RELEASE", "IMAGE_COMMIT", "IMAGE_SEED")
+LINK_RESET = 0x100
+
+
+def wait_lanes_locked(script, timeout_us=3000):
+    status = command_frame(d.READ, 0, d.read_payload(STATUS, 1)).hex()
+    script.lines.append(f"poll {timeout_us} 20 0 8 255 255 -1 {status}")
+
+
+def read_lane_eyes(script, label):
+    """Read LANE_EYE of every lane between two marks, so a judge can place the read."""
+    script.mark(f"eye_{label.lower()}")
+    script.command(d.READ, d.read_payload(LANE_EYE, 8))
+    for lane in range(8):
+        script.lines.append(f"show_word {lane} EYE_{label}_{lane}")
+    script.mark(f"eye_{label.lower()}_end")
+
+
+def eye_script(case, model_dir, path, drop):
+    """Identity words, and the lane eyes after training, in a drop, after the retrain and a link reset."""
+    script = Script()
+    script.lines.append("send " + arp_request().hex())
+    script.lines.append("expect_arp 200")
+    script.command(d.OPEN, d.open_payload(case.get("nonce", 0x1234ABCD)))
+    script.read_expect(0x0000, [d.ID_VALUE])
+
+    # Identity words
+    script.command(d.READ, d.read_payload(IMAGE_RELEASE, len(IDENTITY_NAMES)))
+    for index, name in enumerate(IDENTITY_NAMES):
+        script.lines.append(f"show_word {index} {name}")
+
+    # Eyes of the first training
+    wait_lanes_locked(script)
+    read_lane_eyes(script, "TRAINED")
+    ethernet_reset(script, control=0)
+
+    # Drop the link, read in the drop after one sweep has failed, then after the retrain
+    script.mark("drop")
+    script.lines.append(f"link_drop {drop['length_us']} {drop['offset_ps']} {drop['delays_ps']}")
+    script.lines.append(f"wait_us {drop['read_us']}")
+    read_lane_eyes(script, "DROPPED")
+    script.lines.append(f"wait_us {drop['length_us'] - drop['read_us'] + 20}")
+    wait_lanes_locked(script)
+    read_lane_eyes(script, "RETRAINED")
+
+    # Reset the link domain alone, then read at once and after the lanes lock again
+    script.mark("link_reset")
+    script.write_registers([(CONTROL, LINK_RESET)])
+    script.write_registers([(CONTROL, 0)])
+    script.mark("link_released")
+    read_lane_eyes(script, "CLEARED")
+    wait_lanes_locked(script)
+    read_lane_eyes(script, "RELOCKED")
+    script.write(path)
+    return 0
+
+
 def loopback_script(path, data_log_expect):
     """Frames for the harness, where the PHY receives what it sends."""
     script = Script()

@@ -379,6 +379,10 @@ module phy_model #(
   integer script_errors = 0;
   integer crc_burst_requests = 0;
   integer tcxo_stop_requests = 0;
+  integer link_drop_requests = 0;
+  integer link_drop_length_us = 0;
+  integer link_drop_offset_ps = 0;
+  string  link_drop_delays = "";
   integer commands_done = 0;
   integer retransmits = 0;
   integer timeouts = 0;
@@ -419,6 +423,17 @@ module phy_model #(
         crc_burst_requests = crc_burst_requests + 1;
       end else if (keyword == "tcxo_stop") begin
         tcxo_stop_requests = tcxo_stop_requests + 1;
+      end else if (keyword == "link_drop") begin
+        // Drop the board's link without waiting for it to return; the
+        // board retimes the clock and the lanes while it is down
+        got = $sscanf(line, "%s %d %d %s", keyword, link_drop_length_us, link_drop_offset_ps,
+                      link_drop_delays);
+        if (got != 4) begin
+          script_errors = script_errors + 1;
+          check(1'b0, "phy_script_line", line);
+        end else begin
+          link_drop_requests = link_drop_requests + 1;
+        end
       end else if (keyword == "expect_icmp") begin
         void'($sscanf(line, "%s %d", keyword, timeout_us));
         value = icmp_replies;

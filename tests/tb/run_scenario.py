@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "tests" / "tb"))
 
 import compare  # noqa: E402
 import host_script  # noqa: E402
+import lane_eye  # noqa: E402
 import run_tb  # noqa: E402
 from run_tb import results  # noqa: E402
 
@@ -49,6 +50,14 @@ SCENARIOS = {
                "plusargs": LINK_DROPS + ["+lane_skew=21012100", "+link_clock_offset_ps=3400"]},
     "link_skew": {"case": "link_1500", "script": "link", "drops": 2,
                   "plusargs": LINK_DROPS + ["+lane_skew=00000022", "+link_clock_offset_ps=600"]},
+    # The skews of link_a with part of a bit more on five lanes, and a drop
+    # that returns with the clock and the lanes moved, so every lane trains
+    # to another eye
+    "link_eye": {"case": "link_1500", "script": "eye", "pings": False,
+                 "drop": {"length_us": 600, "read_us": 300, "offset_ps": 600,
+                          "delays_ps": "1900,0,0,2700,250,0,1300,0"},
+                 "plusargs": ["+lane_skew=01210212", "+link_clock_offset_ps=1300",
+                              "+lane_delay_ps=0,400,0,1500,2300,0,800,0", "+tail_us=50"]},
     "duty": {"case": "duty_1500", "script": "duty", "plusargs": ["+ping_grid_restarts=2"]},
     "drift_up": {"case": "tb_1500", "script": "drift",
                  "plusargs": ["+osc_ppm=-50", "+tcxo_ppm=50", "+phy_ppm=100"]},
@@ -298,6 +307,8 @@ def scenario_script(name, scenario, case, model_dir, path):
         return host_script.duty_script(case, model_dir, path)
     if kind == "host":
         return host_script.host_port_script(case, model_dir, path)
+    if kind == "eye":
+        return host_script.eye_script(case, model_dir, path, scenario["drop"])
     raise ValueError(kind)
 
 
@@ -317,14 +328,19 @@ def run_scenario(arguments, name):
     if not results.check(done.returncode == 0, f"{name}_model_files", done.stderr[-400:]):
         return
     script_path = work / "host.script"
+    kind = scenario["script"]
     script_pings = scenario_script(name, scenario, case, model_dir, script_path)
     samples = case["registers"]["PING_SAMPLES"]
     slots = host_script.ping_count(case)
     run_us = 8000 + (slots + 3) * samples * host_script.SAMPLE_US
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={script_path}",
                 f"+data_log={work / 'datagrams.bin'}", f"+reply_log={work / 'replies.txt'}",
-                f"+mark_log={work / 'marks.txt'}", f"+out={work}", f"+pings={script_pings or slots}",
-                f"+timeout_us={run_us}", f"+ping_stave_samples={samples * STAVES_PER_SAMPLE}"]
+                f"+mark_log={work / 'marks.txt'}", f"+out={work}",
+                f"+pings={slots if script_pings is None else script_pings}", f"+timeout_us={run_us}"]
+    if scenario.get("pings", True):
+        plusargs.append(f"+ping_stave_samples={samples * STAVES_PER_SAMPLE}")
+    if kind == "eye":
+        plusargs += [f"+lane_cell_log={work / 'lane_cells.txt'}", f"+identity_log={work / 'identity_ram.txt'}"]
     plusargs += [f"+table{t['slot']}={model_dir / ('table_%d.bin' % t['slot'])}"
                  for t in case.get("tables", []) if t.get("preload", True)]
     plusargs += scenario["plusargs"] + arguments.plusarg
@@ -342,9 +358,13 @@ def run_scenario(arguments, name):
     run_tb.simulate(Path(arguments.build) / "top" / "tb_top", plusargs, name, 3600, lines=output)
     results.note(f"{name}: simulation took {time.time() - started:.0f} s")
 
-    kind = scenario["script"]
     if kind == "link":
         check_link(case, model_dir, work, scenario, output)
+    elif kind == "eye":
+        print("Judging the lane eyes and the identity words", flush=True)
+        values = shown_values(output)
+        lane_eye.check_identity(results, work, values)
+        lane_eye.check_eye(results, work, values, script_marks(output))
     elif kind == "duty":
         check_duty(case, model_dir, work, output)
     else:

@@ -249,6 +249,51 @@ module tb_top #(
     note($sformatf("sdram: %0d fans dumped", fans));
   endtask
 
+  // Drop and retime the link when the host script asks for it
+  initial begin
+    integer requests = 0;
+    forever begin
+      wait (phy.link_drop_requests > requests);
+      requests = phy.link_drop_requests;
+      board.drop_and_retime(phy.link_drop_length_us, real'(phy.link_drop_offset_ps), phy.link_drop_delays);
+    end
+  end
+
+  // Log every tap of the lanes' delay cells with +lane_cell_log, so that a
+  // judge can follow each training from the cells alone
+  integer cell_log = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("lane_cell_log=%s", path)) begin
+      cell_log = $fopen(path, "w");
+      $fdisplay(cell_log, "step %0.3f setup %0.3f hold %0.3f",
+                dut.link.g_lane[0].receiver.capture.input_delay.TAP_PS,
+                dut.link.g_lane[0].receiver.capture.input_ddr.SETUP,
+                dut.link.g_lane[0].receiver.capture.input_ddr.HOLD);
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_cells
+    always @(dut.link.g_lane[lane].receiver.capture.input_delay.tap)
+      if (cell_log != 0)
+        $fdisplay(cell_log, "%0d %0.0f %0d", lane, $realtime,
+                  dut.link.g_lane[lane].receiver.capture.input_delay.tap);
+  end
+
+  // Write the identity words that the block RAM holds at configuration
+  initial begin
+    string  path;
+    integer file;
+    #1;
+    if ($value$plusargs("identity_log=%s", path)) begin
+      file = $fopen(path, "w");
+      for (integer word = 0; word < 3; word++)
+        $fdisplay(file, "%08x", dut.registers.identity.words[word]);
+      $fclose(file);
+    end
+  end
+
   // Corrupt three frames of lane 2 when the host script asks for it, one
   // fewer than loses the lane its lock
   initial begin

@@ -19,7 +19,8 @@ make ci
 `make ci` runs every lint target, every unit testbench, the model tests,
 the pin check, the short top-level cases through the pins (a clean ping,
 the three sound speeds at 256 and at 280 beams, each domain reset alone
-with an access placed in the first cycle after it, link loss, the duty
+with an access placed in the first cycle after it, link loss, the lane
+eyes through a drop and a link reset with the identity words, the duty
 limit, drifting clocks, the host port, the command case, the receive
 delay case, a merged sweep
 and an sdram and a core reset with 280-beam tables, and the short rate
@@ -31,8 +32,9 @@ check and the planted-fault check. Ten suites run side by side, and
 suites that share a build folder run one after another. The top-level
 cases link to one Verilator build of the testbench, which the first of
 them makes under a lock, and each target runs its cases or parts side by
-side (the two sound speeds, both drift directions, and each reset case in
-two parts of its reset plan, each from its own power-up). Beside them,
+side (the two sound speeds, both drift directions, the link loss and
+lane eye cases, and each reset case in two parts of its reset plan, each
+from its own power-up). Beside them,
 `make synth-pack` synthesizes the whole design with the checks of
 `make synth` and runs nextpnr's packer alone on it (`--pack-only`, the
 device, pin file and netlist of `make pnr`); its report fails unless the
@@ -137,7 +139,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word. A trial of the working word started inside an eth_rx reset counts only once the cells hold the word again, at eight clock phases, and a frame received while the cells step back is counted. A confirm decided in the time-out cycle keeps the word and one a cycle later is refused, and a long core reset steps the cells to 39 while it lasts (`make test-host`, 259 passed, 0 failed on the working tree with the fixes of design review R58 to R61, and 5 of those checks fail on the RTL before them; seven receive delay faults among the 22 planted by `make mutate-host` are caught). `make crossings` now names the three receive delay crossing cells, but it has not been run on a routed netlist with them. Their synchronizer flip-flops were found under those names in the `make synth-host` netlist only. Through the pins, with the PHY model's data edge 2.86 ns behind its line clock (a clock network delay Δ of 1.140 ns, clean words 10 to 77 at the model's 25 ps tap by the I/O timing budget): trials at 9 and 78 lose every frame and at 10 and 77 count every frame, a trial at 100 loses its frames and the port answers the first command after its 2 ms time-out, a confirmed word of 62 holds over two `CONTROL` bit 11 resets and a stop of the PHY receive clock, one of them in a trial at 20, and a confirm after the time-out is refused (`make test-tb-rx-delay`, 181 passed, 0 failed, 10.5 ms simulated in 184 s on the working tree after commit 01b837e; the checks caught a `DEL_VALUE` of 40, a `LOADN` left high in reset, a late confirm taken, counts that run on after the trial and a missing `BUSY`) |
-| Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`); no top-level case through the pins compares them yet |
+| Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`). Through the pins, the case `link_eye` of `make test-tb-link` reads the three identity words against the testbench build's block RAM and `LANE_EYE` of every lane five times, across a drop that returns with the clock and lane delays moved and across a link reset, against the taps of the lanes' delay cells and the eye predicted from the applied skew (243 passed, 0 failed beside `link_a`, 78 s of simulation; the target 325 passed, 0 failed in 15 min 34 s with the testbench build, on the working tree after commit c76aa54) |
 | SDRAM controller and arbiter, on the working tree | `T_RCD` counts from the ACTIVE to the READ or WRITE as the controller issues them, so every access follows its ACTIVE by three cycles (30 ns) for the 20 ns of the part, a cycle sooner than in release 2.0, and a row change costs 9 cycles instead of 10. `make test-sdram` checks the shortest ACTIVE to access against `T_RCD` (3 cycles; 4 on the RTL of release 2.0, where the check fails). `make formal-sdram` states every rule in nanoseconds at the shortest sdram period, 10 ns less 50 ppm: the controller passes to depth 120 in 73 to 83 s, and copies with PRECHARGE ALL one cycle short, with `T_RCD` one cycle lower (step 76, on the ACTIVE to access rule) and without the wait after a reset all fail, as the target requires. `restart_count` is sized from `T_RFC`, and `make lint-sdram` fails unless a copy whose counter is a bit short fails elaboration. The arbiter puts client 2, asking with credit, ahead of client 0 once four chunks have been taken since its last one, so client 2 waits at most 174 cycles with credit and receives at least 128 words in any 1,000 cycles for any table read length, limit cycles included, and client 0 keeps at least 603.6 words for its 256-word reads (the SDRAM document). `make test-sdram`: 33 passed, 0 failed on each of seeds 1 to 3, worst windows 640 words for client 0 and 160 for client 2, and with 32-word table reads that each open a row 157 to 159 for client 2 (96 on seed 1 without the count, 64 to 69 on the RTL of release 2.0) and 608 for client 0. Through the pins on the same tree: `make test-tb` 205 passed, 0 failed; `make test-tb-280` 316 passed, 0 failed; `make test-tb-resets` 373 passed, 0 failed; `make test-tb-first-access` 59 passed, 0 failed; `make test-tb-rates-short` and `make test-tb-rates-short-280` 188 passed, 0 failed each, engine cycles and slack unchanged (1,028 and 171, 1,124 and 75), the SDRAM figures that moved in the specification ("SDRAM budget"). `make ooc-sdram`: controller with arbiter 144.8 MHz against 133 |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
