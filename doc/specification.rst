@@ -231,6 +231,13 @@ never reach a fan. The shift is registered again beside the shifter, so a
 write of ``DETECT_SHIFT`` reaches the bins two cycles after the register
 changes, one cycle behind the register file's copy.
 
+The shift takes two cycles of at most three LUT levels each. The first
+shifts the bin sum by whole bytes and marks which bytes above the 24-bit
+window are nonzero, and the second shifts by the remaining 0 to 7 bits and
+tests the window's top byte. A bin saturates when either test finds a bit
+at 16 or above. A bin leaves the detector 10 cycles after its last sample,
+and the ping events are delayed to keep their place among the bins.
+
 The fan writer packs two beams into each 32-bit word and queues whole bins
 in a 512-entry FIFO to the sdram domain, beside the ping start and end
 entries. On the sdram side it writes the bins as SDRAM client 1 into fan
@@ -774,8 +781,8 @@ A bin of 140 words arrives every 40 µs. While the writer is held, the level
 at a beam 0 is the part of a bin still queued plus whole bins, less the
 three entries held on the read side (137, 277 and 417 in this case), and
 with the page splits of a 280-beam fan it never lies between 360 and 371.
-The stall therefore ends 0.71 µs before the beam 0 of bin 18, and the
-writer streams 53 words of bin 15 by then, so bin 18 meets a level of 364.
+The stall therefore ends 0.73 µs before the beam 0 of bin 18, and the
+writer streams 56 words of bin 15 by then, so bin 18 meets a level of 361.
 That is above the 280-beam room limit (512 − 8 − 140 − 5 = 359) and within
 the 256-beam one (512 − 8 − 128 − 5 = 371), so only the right limit refuses
 the bin. The release time was set from the level trace that the testbench
@@ -819,13 +826,16 @@ after it or for the last ping, and each must fail. A copy of ``fan_writer``
 without the room check failed ten checks of the case with the stall of
 release 2.0 (200 µs). A stall that does not end within the run fails
 ``fan_stall_window``. A copy of ``fan_writer`` whose room limit is left at
-its 256-beam value (371) takes bin 18 at 364 and fails 8 checks of the case
+its 256-beam value (371) takes bin 18 at 361 and fails 8 checks of the case
 (64 passed), among them ``bin_fifo_room_rule``,
 ``fan_stall_ping_dropped_for_room`` and ``fan_stall_drop_under_256_beam_limit``.
 The release time is a fixed time, so a change of the beam path's latency or
 of the arbiter's grants can move the level at bin 18 out of the window, and
 ``fan_stall_drop_under_256_beam_limit`` then fails. The stall must then be
-set again from the level trace.
+set again from the level trace. The detector's cycle for its two-step shift
+moved the level from 362 to 361, one word above 360, the lowest level that
+the 280-beam limit refuses, so a cycle or two more of latency on that path
+takes bin 18 out of the window.
 
 On the RTL of commit 8ad2077, with the machine under a load of about 25,
 ``sweep_1400_280`` gave 101 passed, 0 failed in 836 s of wall time (32 ms
@@ -1498,8 +1508,8 @@ Half-band                      core       160 MHz     194.7 MHz    ``make ooc-dd
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
 Beam path                      core       160 MHz     140.7 MHz    ``make ooc-beam``
 Beam path                      sdram      133 MHz     152.5 MHz    ``make ooc-beam``
-Detector and fan writer        core       160 MHz     178.7 MHz    ``make ooc-fan``
-Detector and fan writer        sdram      133 MHz     167.7 MHz    ``make ooc-fan``
+Detector and fan writer        core       160 MHz     182.4 MHz    ``make ooc-fan``
+Detector and fan writer        sdram      133 MHz     174.2 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
 Volume merger                  eth_tx     166 MHz     182.2 MHz    ``make ooc-fan2``
 Snapshot                       core       160 MHz     196.9 MHz    ``make ooc-fan2``
@@ -1519,7 +1529,12 @@ These figures come from the units' own targets on a clean clone of commit
 0910aea, whose RTL is that of release 2.0 (commit 64c3232), each run once
 (the down-converter, half-band, ping tracker, snapshot and table checker
 figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
-figure). The beam path's two rows come from ``make ooc-beam`` on the
+figure). The detector rows come from ``make ooc-fan`` on the working tree
+that splits the detector's shift over two cycles, run once. Before the
+split the same target gave 181.9 MHz core and 162.8 MHz sdram, and the
+core's worst path was the shift from ``bin_sum`` into ``shifted`` (six LUT
+levels, 1.49 ns of logic and 4.02 ns of routing). No sdram logic changed,
+so the sdram figure moved with the placement alone. The beam path's two rows come from ``make ooc-beam`` on the
 working tree of the second round of ``runs/ooc_beam_01``, which also
 registers the stave buffer and init FIFO reads in the RAMs. On release
 2.0's RTL it gave 136.3 MHz core and 141.7 MHz sdram, as on commit

@@ -304,9 +304,9 @@ Bin stream (detector to fan writer, core)
    ``bin_valid``, ``bin_beam[8:0]``, ``bin_index[12:0]``, ``bin_value[15:0]``.
    No ready. The ping start and end events of the beam stream pass through
    with the same names prefixed ``bin_``, and ``bin_beam_count[8:0]`` follows
-   ``beam_count`` one cycle later. The detector has a latency of 9 cycles,
-   one more than before its multipliers took their registers inside the
-   block, and the ping events are delayed to match.
+   ``beam_count`` one cycle later. A bin comes 10 cycles after the last
+   beam sample of its four, and the ping events are delayed by 11 cycles,
+   so that each keeps its place among the bins.
 
 Fan hand-over (fan writer to volume merger, sdram)
    ``buffer_claim`` pulses when the fan writer starts the fan of position 0

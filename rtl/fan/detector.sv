@@ -30,7 +30,7 @@ module detector
   output logic [BEAM_BITS-1:0]    bin_beam_count
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 9;
 
   // Stage valid bits and the beam, bin and phase that travel with them
   logic [6:0]           stage_valid;
@@ -140,16 +140,38 @@ module detector
   end
 
   // Scale and saturate a complete bin
-  logic [50:0] shifted;
-  logic        complete;
   logic [5:0]  shift_amount;
+  logic        complete, scaled;
+  logic [23:0] coarse;
+  logic [3:0]  high_bytes;
+  logic [2:0]  coarse_step, fine_step;
+  logic [7:0]  fine_mask;
+  logic [15:0] fine;
+  logic        over_coarse, over_fine;
 
   // Register the shift setting beside the shifter, because the register
   // file's copy drives 52 loads from across the die. A write of the setting
   // reaches the bins one cycle later.
   always_ff @(posedge clk) begin
     shift_amount <= detect_shift;
-    shifted      <= bin_sum >> shift_amount;
+  end
+
+  // Shift by whole bytes and mark the nonzero bytes above the window. The
+  // shift and its saturation take two cycles of at most three LUT levels,
+  // because the bin sum reaches them over a long route.
+  always_ff @(posedge clk) begin
+    coarse      <= 24'(bin_sum >> {shift_amount[5:3], 3'd0});
+    high_bytes  <= {|bin_sum[50:48], |bin_sum[47:40], |bin_sum[39:32], |bin_sum[31:24]};
+    coarse_step <= shift_amount[5:3];
+    fine_step   <= shift_amount[2:0];
+    fine_mask   <= 8'hFF << shift_amount[2:0];
+  end
+
+  // Shift the last 0 to 7 bits and test the top byte
+  always_ff @(posedge clk) begin
+    fine        <= 16'(coarse >> fine_step);
+    over_fine   <= |(coarse[23:16] & fine_mask);
+    over_coarse <= (high_bytes >> coarse_step) != 4'd0;
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -159,12 +181,14 @@ module detector
       bin_index <= '0;
       bin_value <= '0;
       complete  <= 1'b0;
+      scaled    <= 1'b0;
     end else begin
       complete  <= stage_valid[6] && stage_phase[6] == 2'd3;
-      bin_valid <= complete;
-      bin_beam  <= stage_beam[7];
-      bin_index <= stage_bin[7];
-      bin_value <= (shifted[50:16] != 0) ? 16'hFFFF : shifted[15:0];
+      scaled    <= complete;
+      bin_valid <= scaled;
+      bin_beam  <= stage_beam[8];
+      bin_index <= stage_bin[8];
+      bin_value <= (over_coarse || over_fine) ? 16'hFFFF : fine;
     end
   end
 

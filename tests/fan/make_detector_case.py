@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write random beam input and the expected bins for the detector testbench."""
 
+import math
 import sys
 from pathlib import Path
 
@@ -15,13 +16,20 @@ out.mkdir(parents=True, exist_ok=True)
 generator = np.random.default_rng(seed)
 
 # Pings of a few sizes and shifts, with the extreme sums among them
-pings = [(24, 16, 12), (0, 8, 9), (40, 6, 16), (47, 4, 8), (30, 280, 8)]
 limit = 1 << 23
+pings = [(24, 16, 12, 0), (0, 8, 9, 0), (40, 6, 16, 0), (47, 4, 8, 0), (30, 280, 8, 0)]
+
+# Short pings for more byte and bit steps of the shift, with sums spread
+# around the saturation point (a bin sum is about 8/3 of the squared scale)
+for shift in [2, 9, 12, 19, 28, 36, 45, 54, 61, 63]:
+    pings.append((shift, 8, 8, min(limit, math.isqrt((3 << (16 + shift)) // 8))))
+
 with open(out / "detector_in.txt", "w") as beams_file, open(out / "detector_expected.txt", "w") as bins_file:
     beams_file.write(f"{len(pings)}\n")
     total = 0
-    for shift, beam_count, samples in pings:
-        scale = generator.choice([1 << 8, 1 << 16, limit])
+    for shift, beam_count, samples, scale in pings:
+        if scale == 0:
+            scale = generator.choice([1 << 8, 1 << 16, limit])
         beams = generator.integers(-scale, scale, size=(samples, beam_count, 2))
         beams[0, 0] = (-limit, -limit)
         beams[1, 0] = (limit - 1, -limit)

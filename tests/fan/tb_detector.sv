@@ -31,8 +31,8 @@ module tb_detector;
   bit in_ping = 1'b0;
 
   // Cycle of each last sample of a bin and of each ping event, for the latency
-  localparam int BIN_LATENCY   = 9;
-  localparam int EVENT_LATENCY = 10;
+  localparam int BIN_LATENCY   = 10;
+  localparam int EVENT_LATENCY = 11;
   int cycle = 0;
   int bin_due[$], start_due[$], end_due[$];
   int late_bins = 0, late_events = 0;
@@ -126,9 +126,9 @@ module tb_detector;
           $sformatf("%0d of %0d bins, %0d wrong", bins_seen, expected_total, bins_wrong));
     check("bins lie between ping start and end", order_errors == 0 && starts == pings && ends == pings,
           $sformatf("%0d starts, %0d ends, %0d outside", starts, ends, order_errors));
-    check("bins come 9 cycles after their last sample", late_bins == 0 && bin_due.size() == 0,
+    check("bins come 10 cycles after their last sample", late_bins == 0 && bin_due.size() == 0,
           $sformatf("%0d late or early, %0d never came", late_bins, bin_due.size()));
-    check("ping events keep their delay of 10 cycles", late_events == 0 && start_due.size() == 0
+    check("ping events keep their delay of 11 cycles", late_events == 0 && start_due.size() == 0
           && end_due.size() == 0, $sformatf("%0d late or early", late_events));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -323,7 +323,7 @@ specification ("Timing").
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
 | The width swap case does not yet follow the restart load | A slot selected while pinging is held is now loaded into the spare bank before the run reaches the sequencer (interface specification, restart load; design review R46), checked by the slot state testbench of `make test-beam`. The slot pipeline model holds the stopped state and the restart (`make model`), but the `widths_1500` case (`make test-tb-widths`) still expects the old outcome: its poll for slot 0 reading `PENDING` and its check "ping_24_table" fail, because ping 24 now uses slot 0 |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
-| The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall ends 0.71 µs before the beam 0 of bin 18, so that bin meets a level of 364, between the 280-beam limit (359) and the 256-beam one (371); a copy of the fan writer with the 256-beam limit fails 8 checks of the case. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
+| The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall ends 0.73 µs before the beam 0 of bin 18, so that bin meets a level of 361, between the 280-beam limit (359) and the 256-beam one (371) and one word above 360, the lowest level that the 280-beam limit refuses; a copy of the fan writer with the 256-beam limit fails 8 checks of the case. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run; on commit ee8e807, alone on the machine, 14 min 58 s (4,154 passed) |
