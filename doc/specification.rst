@@ -1506,8 +1506,8 @@ Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     140.7 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     152.5 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     142.5 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     147.0 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     182.4 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     174.2 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
@@ -1535,8 +1535,10 @@ split the same target gave 181.9 MHz core and 162.8 MHz sdram, and the
 core's worst path was the shift from ``bin_sum`` into ``shifted`` (six LUT
 levels, 1.49 ns of logic and 4.02 ns of routing). No sdram logic changed,
 so the sdram figure moved with the placement alone. The beam path's two rows come from ``make ooc-beam`` on the
-working tree of the second round of ``runs/ooc_beam_01``, which also
-registers the stave buffer and init FIFO reads in the RAMs. On release
+working tree of the third round of ``runs/ooc_beam_01``, which takes the expander's batch decision and vector
+read decode, the loader's state decode and the engines' delay bank reads
+off the worst paths. The second round, which registers the stave buffer
+and init FIFO reads in the RAMs, gave 140.7 MHz core and 152.5 MHz sdram. On release
 2.0's RTL it gave 136.3 MHz core and 141.7 MHz sdram, as on commit
 dd5d0d6, and after the first round 151.6 MHz and 159.1 MHz. A placement
 of the same netlist can move them by 20 to 25 MHz. The beam path lost the record FIFO's redundant
@@ -1606,6 +1608,27 @@ Engine ``code0_s2`` and ``code1_s2``                 6.81 ns  delay bank block R
 
 The expander paths lead on four of the five seeds. The delay banks are the
 last inferred block RAM reads of the engines.
+
+The third round of ``runs/ooc_beam_01`` took each of these paths without
+moving a cycle. The register half of the expander's decision qualifier is
+held in one flip-flop formed from the next values of its registers, and
+the count test for the batch's last record is formed a cycle ahead. A
+lookup steers its buffer's write address and data whether it hits or not,
+so the vector read reaches only the write enables. The loader reads the
+load state from a flag of its own, and every delay bank reads through the
+DP16KD output register. Bound checks in every beam and top-level
+simulation hold each new register equal to the logic it replaces. On seeds
+1 to 4 the core then reached 148.7, 139.7, 150.1 and 139.0 MHz (140.7,
+124.1, 141.7 and 137.5 MHz before) and sdram 134.5 MHz or more. The old
+endpoints end by 5.49 ns, and every seed is now limited by the stream
+control's slot state decision (6.66 to 7.20 ns, from a load or boundary
+flag through the staged slot flags), with the engines' delay decrement
+into ``code_s3`` next (up to 6.67 ns).
+
+The same round gives each local sum of an engine a first-stave flag fed
+by a plain register a stage earlier. On seed 4 of the full device (run
+34, ``runs/pnr_20``) the flag had been decoded beside the delay banks, 74
+columns from the 20 loads of its adder (8.39 ns of routing).
 
 The full device does not keep these margins. The worst paths there are
 routing across the die, not logic depth, because the beam path spreads over

@@ -12,7 +12,7 @@ BEAM_CASES   := basic256 switch280 underflow linklost corereset
 BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
 # Request checks bound into the stream control of every simulation
-BEAM_CHECKS  := tests/beam/stream_control_checks.sv
+BEAM_CHECKS  := tests/beam/stream_control_checks.sv tests/beam/expander_checks.sv
 BEAM_SIM     := verilator --binary --timing --assert -j 4 -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
 
 .PHONY: test-beam lint-beam synth-beam netlist-beam ooc-beam

@@ -121,22 +121,14 @@ module beam_engine
   // written back three cycles after its read, and the next read of that
   // word is a sweep later. The loader writes only the spare bank, whose
   // reads are discarded. A read never meets a write of its word in use, so
-  // the read during a write is left undefined to keep the bypass
-  // multiplexer off the block RAM output, and tb_beam_path counts any such
-  // meeting
-  (* ram_style = "block", no_rw_check *) logic [DELAY_BITS-1:0] delay_bank0 [0:2047];
-  (* ram_style = "block", no_rw_check *) logic [DELAY_BITS-1:0] delay_bank1 [0:2047];
-  logic [DELAY_BITS-1:0] code0_s1, code1_s1, code0_s2, code1_s2;
+  // the read during a write is left to the block RAM, and tb_beam_path
+  // counts any such meeting. Both banks read through the block RAM's own
+  // output register (code0_s2, code1_s2), because the clock-to-output of an
+  // unregistered read left too little of the cycle for the decrement.
+  logic [DELAY_BITS-1:0] code0_s2, code1_s2;
   logic [DELAY_BITS-1:0] code_s2, code_s3;
   logic [DELAY_BITS:0]   lowered_s2;
   logic                  fault_s3;
-
-  always_ff @(posedge clk) begin
-    code0_s1 <= delay_bank0[{control_in.beam, control_in.stave}];
-    code1_s1 <= delay_bank1[{control_in.beam, control_in.stave}];
-    code0_s2 <= code0_s1;
-    code1_s2 <= code1_s1;
-  end
 
   // Apply the increment, holding a code that would go below zero. The
   // borrow out of the decrement marks a zero code, so the zero test rides
@@ -180,17 +172,33 @@ module beam_engine
   // Select the address by the write-back and the data by the loader. The
   // two never write in one cycle, so either flag can steer either
   // multiplexer, and splitting them halves each select's fan-out.
-  always_ff @(posedge clk) begin
-    if (rmw_bank0 || load_bank0)
-      delay_bank0[rmw_bank0 ? address_s3 : load_q.address]
-        <= load_bank0 ? load_q.data[DELAY_BITS-1:0] : code_s3;
-  end
+  logic [BEAM_ADDRESS_BITS-1:0] delay_read_address;
 
-  always_ff @(posedge clk) begin
-    if (rmw_bank1 || load_bank1)
-      delay_bank1[rmw_bank1 ? address_s3 : load_q.address]
-        <= load_bank1 ? load_q.data[DELAY_BITS-1:0] : code_s3;
-  end
+  assign delay_read_address = {control_in.beam, control_in.stave};
+
+  registered_ram #(.WIDTH(DELAY_BITS), .DEPTH_LOG2(BEAM_ADDRESS_BITS)) delay_bank0 (
+    .write_clk     (clk),
+    .write_enable  (rmw_bank0 || load_bank0),
+    .write_address (rmw_bank0 ? address_s3 : load_q.address),
+    .write_data    (load_bank0 ? load_q.data[DELAY_BITS-1:0] : code_s3),
+    .read_clk      (clk),
+    .read_enable   (1'b1),
+    .read_address  (delay_read_address),
+    .output_enable (1'b1),
+    .read_data     (code0_s2)
+  );
+
+  registered_ram #(.WIDTH(DELAY_BITS), .DEPTH_LOG2(BEAM_ADDRESS_BITS)) delay_bank1 (
+    .write_clk     (clk),
+    .write_enable  (rmw_bank1 || load_bank1),
+    .write_address (rmw_bank1 ? address_s3 : load_q.address),
+    .write_data    (load_bank1 ? load_q.data[DELAY_BITS-1:0] : code_s3),
+    .read_clk      (clk),
+    .read_enable   (1'b1),
+    .read_address  (delay_read_address),
+    .output_enable (1'b1),
+    .read_data     (code1_s2)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -434,23 +442,28 @@ module beam_engine
   end
 
   // Sum the four staves of a beam
-  logic [1:0] stave_s21 [4:20];
+  logic [1:0] stave_s19 [4:19];
   logic signed [LOCAL_SUM_BITS-1:0] local_i_s22, local_q_s22;
 
   always_ff @(posedge clk) begin
-    stave_s21[4] <= stave_s3;
-    for (int stage = 5; stage <= 20; stage++)
-      stave_s21[stage] <= stave_s21[stage - 1];
+    stave_s19[4] <= stave_s3;
+    for (int stage = 5; stage <= 19; stage++)
+      stave_s19[stage] <= stave_s19[stage - 1];
   end
 
-  // Decode the first stave a stage early into one flag for each sum. The
-  // two copies are kept so that each is placed beside its own adder.
-  (* keep *) logic first_i_s21, first_q_s21;
+  // Decode the first stave two stages early into a pair of flags for each
+  // sum, each pair kept apart. The second flag of a pair loads only its
+  // adder and is fed by a plain register, so a long hop can fall only on a
+  // net of one load. With the decode in front of the adder's own flag, seed
+  // 4 of the full device placed that flag 74 columns from its 20 loads.
+  (* keep *) logic first_i_s20, first_q_s20, first_i_s21, first_q_s21;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    first_i_s21 <= stave_s21[20] == 2'd0;
-    first_q_s21 <= stave_s21[20] == 2'd0;
+    first_i_s20 <= stave_s19[19] == 2'd0;
+    first_q_s20 <= stave_s19[19] == 2'd0;
+    first_i_s21 <= first_i_s20;
+    first_q_s21 <= first_q_s20;
   end
 
   always_ff @(posedge clk) begin

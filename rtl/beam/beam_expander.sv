@@ -371,6 +371,9 @@ module beam_expander
   logic                   read_parity, read_bank, read_parity_q, read_bank_q;
   logic [9:0]             vector_read_address, aperture_read_address;
 
+  // Lookup stages of the issue below, declared here for the write ports
+  logic [2:0]             lookup_valid;
+
   // Write requests of the next cycle
   logic                   vector_write_a_next, vector_write_b_next;
   logic [9:0]             vector_address_a_next, vector_address_b_next, aperture_address_a_next;
@@ -390,6 +393,13 @@ module beam_expander
   // RAM inputs come straight from flip-flops, which can sit beside the RAM.
   // The port registers equal the requests of their own cycle, and the
   // clear wins over the popper in one buffer, as the collision flag shows.
+  // A lookup in flight steers its buffer's address and data to the clear
+  // whether it hits or not, so the vector read reaches only the write
+  // enables. Clearing a word that missed writes zeros that no lookup uses.
+  logic even_lookup, odd_lookup;
+
+  assign even_lookup = lookup_valid[1] && !vector_address_a_next[9];
+  assign odd_lookup  = lookup_valid[1] && vector_address_a_next[9];
   assign even_from_a = vector_write_a_next && !vector_address_a_next[9];
   assign odd_from_a  = vector_write_a_next && vector_address_a_next[9];
 
@@ -401,10 +411,10 @@ module beam_expander
       even_write <= even_from_a || (vector_write_b_next && !vector_address_b_next[9]);
       odd_write  <= odd_from_a || (vector_write_b_next && vector_address_b_next[9]);
     end
-    even_address <= even_from_a ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
-    even_data    <= even_from_a ? '0 : vector_data_b_next;
-    odd_address  <= odd_from_a ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
-    odd_data     <= odd_from_a ? '0 : vector_data_b_next;
+    even_address <= even_lookup ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
+    even_data    <= even_lookup ? '0 : vector_data_b_next;
+    odd_address  <= odd_lookup ? vector_address_a_next[8:0] : vector_address_b_next[8:0];
+    odd_data     <= odd_lookup ? '0 : vector_data_b_next;
   end
 
   // Register the reads in the block RAMs before the buffer select. The
@@ -438,13 +448,17 @@ module beam_expander
   always_ff @(posedge clk) read_parity_q <= read_parity;
 
   assign vector_read      = read_parity_q ? vector_odd_q : vector_even_q;
-  assign vector_collision = vector_write_a && vector_write_b && vector_address_a[9] == vector_address_b[9];
+  assign vector_collision = lookup_valid[2] && vector_write_b && vector_address_a[9] == vector_address_b[9];
 
   always_ff @(posedge clk) read_bank <= aperture_read_address[9];
 
   // Form the aperture write ports the same way. The write-back of the next
   // cycle is the vector clear, and the loader's request of this cycle is
   // that of the next, since it is registered once.
+  logic bank0_lookup, bank1_lookup;
+
+  assign bank0_lookup = lookup_valid[1] && !aperture_address_a_next[9];
+  assign bank1_lookup = lookup_valid[1] && aperture_address_a_next[9];
   assign bank0_from_a = vector_write_a_next && !aperture_address_a_next[9];
   assign bank1_from_a = vector_write_a_next && aperture_address_a_next[9];
 
@@ -456,10 +470,10 @@ module beam_expander
       bank0_write <= bank0_from_a || (aperture_load_valid && running_bank);
       bank1_write <= bank1_from_a || (aperture_load_valid && !running_bank);
     end
-    bank0_address <= bank0_from_a ? aperture_address_a_next[8:0] : aperture_load_beam;
-    bank0_data    <= bank0_from_a ? aperture_data_a_next : aperture_load_value;
-    bank1_address <= bank1_from_a ? aperture_address_a_next[8:0] : aperture_load_beam;
-    bank1_data    <= bank1_from_a ? aperture_data_a_next : aperture_load_value;
+    bank0_address <= bank0_lookup ? aperture_address_a_next[8:0] : aperture_load_beam;
+    bank0_data    <= bank0_lookup ? aperture_data_a_next : aperture_load_value;
+    bank1_address <= bank1_lookup ? aperture_address_a_next[8:0] : aperture_load_beam;
+    bank1_data    <= bank1_lookup ? aperture_data_a_next : aperture_load_value;
   end
 
   // Register the aperture reads in the block RAMs too
@@ -499,7 +513,6 @@ module beam_expander
   logic [8:0]  read_beam;
   logic        read_done;
   logic        null_step;
-  logic [2:0]  lookup_valid;
   logic [8:0]  lookup_beam [0:2];
   logic [VECTOR_BITS-1:0] vector_q;
   logic [5:0]  aperture_q;
@@ -738,8 +751,13 @@ module beam_expander
   assign head_load       = head_free && record_valid;
   assign record_boundary = head_boundary;
   assign record_beam     = head_beam;
-  assign evaluate = head_valid && compare_ready && batch_valid && batch_bound && batch_has_records
-                    && batch_steady && !issue_take && !clearing && !flush;
+
+  // Hold the register half of the qualifier in one flip-flop, formed from
+  // the next values of its registers, so that only the request and the
+  // flush stand in front of the decision
+  logic decision_armed;
+
+  assign evaluate = decision_armed && !issue_take && !flush;
 
   always_comb begin
     decide_write   = 1'b0;
@@ -759,7 +777,9 @@ module beam_expander
   // hold off the decision until they match both again. A new batch changes
   // the batch serial without a new compare, but no decision is taken in the
   // cycle after it
-  logic discard_now;
+  logic discard_now, compare_ready_next;
+
+  assign compare_ready_next = head_valid && !issue_take && !flush && !(evaluate && decision_due);
 
   assign discard_now = !popper_active || batch_serial != popper_serial
                        || head_beam >= popper_beams || head_boundary >= popper_end;
@@ -770,13 +790,18 @@ module beam_expander
     boundary_before <= head_boundary < popper_next;
     boundary_due    <= head_boundary == popper_next;
     if (reset) compare_ready <= 1'b0;
-    else       compare_ready <= head_valid && !issue_take && !flush && !(evaluate && decision_due);
+    else       compare_ready <= compare_ready_next;
   end
 
   // Form the decremented count a cycle ahead. Decisions are at least three
   // cycles apart, and none is taken in the cycle after a new batch is
   // loaded, so the count below is always that of the current register
-  always_ff @(posedge clk) batch_remaining_less <= batch_remaining - 16'd1;
+  logic batch_remaining_two;
+
+  always_ff @(posedge clk) begin
+    batch_remaining_less <= batch_remaining - 16'd1;
+    batch_remaining_two  <= batch_remaining == 16'd2;
+  end
 
   // Judge the record count of a new batch ahead of its push. The stream
   // control sets the count from the table header while the initial block
@@ -791,7 +816,9 @@ module beam_expander
     logic [1:0]  current_serial, waiting_serial;
     logic [15:0] remaining, waiting_records;
     logic        has, last, waiting_has, waiting_last, loaded;
+    logic        head_next, clearing_next;
     if (reset) begin
+      decision_armed   <= 1'b0;
       batch_steady     <= 1'b0;
       batch_valid      <= 1'b0;
       batch_bound      <= 1'b0;
@@ -821,9 +848,13 @@ module beam_expander
       sweep_check        <= issue_take && !request.null_ping && !request.end_only;
 
       // Clear the vector RAM after reset
+      clearing_next = clearing;
       if (clearing) begin
         clear_address <= clear_address + 10'd1;
-        if (clear_address == 10'd1023) clearing <= 1'b0;
+        if (clear_address == 10'd1023) begin
+          clearing      <= 1'b0;
+          clearing_next = 1'b0;
+        end
       end
 
       // Follow the sweeps being issued
@@ -852,7 +883,7 @@ module beam_expander
         head_valid     <= 1'b0;
         remaining      = batch_remaining_less;
         has            = !batch_last;
-        last           = batch_remaining == 16'd2;
+        last           = batch_remaining_two;
         if (decide_late) begin
           flag_underflow_set[popper_serial] <= 1'b1;
           underflow_event <= 1'b1;
@@ -926,6 +957,11 @@ module beam_expander
       next_batch_records <= waiting_records;
       next_batch_has     <= waiting_has;
       next_batch_last    <= waiting_last;
+
+      // Arm the next decision from the values just formed
+      head_next = (head_valid || head_load) && !(evaluate && decision_due);
+      decision_armed <= head_next && compare_ready_next && current_valid && current_bound && has
+                        && !loaded && !clearing_next && !flush;
 
       if (flush) begin
         batch_valid      <= 1'b0;

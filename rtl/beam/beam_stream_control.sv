@@ -549,6 +549,10 @@ module beam_stream_control
   } stream_state_t;
 
   stream_state_t stream_state;
+
+  // Keep the load state in a flag of its own, so that the loader's enables
+  // meet no state decode
+  logic stream_loading;
   logic [5:0]    settle_count;
   logic          link_lost_q;
   logic          stream_restart;
@@ -572,6 +576,7 @@ module beam_stream_control
     stream_state_t state_next;
     if (reset) begin
       stream_state  <= STREAM_RECOVER;
+      stream_loading <= 1'b0;
       load_allowed  <= 1'b0;
       settle_count  <= '0;
       link_lost_q   <= 1'b0;
@@ -652,7 +657,8 @@ module beam_stream_control
       else if (stream_restart && stream_state != STREAM_RECOVER && stream_state != STREAM_FLUSH_WAIT)
         state_next = STREAM_RECOVER;
 
-      stream_state <= state_next;
+      stream_state   <= state_next;
+      stream_loading <= state_next == STREAM_LOAD;
       load_allowed <= state_next == STREAM_IDLE && !spare_loaded && !command_busy && !command_valid
                       && !boundary_swap;
     end
@@ -771,7 +777,7 @@ module beam_stream_control
     if (reset || stream_restart)
       loader_run_next = 1'b0;
     else if (load_start)
-      loader_run_next = stream_state == STREAM_LOAD;
+      loader_run_next = stream_loading;
     else if (take && step_last && last_word && part == PART_CODES)
       loader_run_next = 1'b0;
   end
@@ -836,7 +842,7 @@ module beam_stream_control
         words_left <= 14'(INIT_HEADER_WORDS - 1);
         last_word  <= 1'b0;
         step_last  <= 1'b1;
-      end else if (stream_state != STREAM_LOAD) begin
+      end else if (!stream_loading) begin
         part <= PART_DONE;
       end else if (take) begin
         // Step through the word: one step in the header and aperture
@@ -897,7 +903,7 @@ module beam_stream_control
   logic [31:0] header_word;
 
   always_ff @(posedge clk) begin
-    header_take  <= !reset && !load_start && stream_state == STREAM_LOAD && take && part == PART_HEADER;
+    header_take  <= !reset && !load_start && stream_loading && take && part == PART_HEADER;
     header_index <= word_index[2:0];
     header_word  <= word;
   end

@@ -53,7 +53,12 @@ SERIAL_BITS = 2
 # Flags kept in one flip-flop for each sum of every engine
 ENGINE_FLAG_COPIES = {
     "first stave": ["first_i_s21", "first_q_s21"],
+    "early first stave": ["first_i_s20", "first_q_s20"],
 }
+
+# First stave flags that must load straight from the flag a stage earlier,
+# so that a long hop cannot fall on their fan-out of one adder
+ENGINE_FLAG_PLAIN = ["first_i_s21", "first_q_s21"]
 
 # Multiplier operands of every engine that must be plain copies of a
 # register a stage earlier, with no logic in front of their data or reset
@@ -65,7 +70,8 @@ FED_RAMS = "expander."
 
 # Reads that take the block RAM's output register, with the number of
 # DP16KD cells of each: both vector buffers and aperture banks, both FIFOs,
-# and the weight RAM and both stave buffer copies of every engine. The init
+# and the weight RAM, both delay banks and both stave buffer copies of every
+# engine. The init
 # FIFO crosses from sdram to core, so it takes two 18-bit columns.
 REGISTERED_READS = {
     "expander.vectors_even.": 2,
@@ -76,7 +82,7 @@ REGISTERED_READS = {
     "init_fifo.": 2,
 }
 for engine in range(ENGINES):
-    for memory in ("weights", "buffer_low", "buffer_high"):
+    for memory in ("weights", "delay_bank0", "delay_bank1", "buffer_low", "buffer_high"):
         REGISTERED_READS[f"chain.engines[{engine}].unit.{memory}."] = 1
 
 
@@ -170,7 +176,7 @@ def check_flags(tally, module, drivers, engine, names):
                 + (f" ({', '.join(missing)} not)" if missing else ""))
 
 
-def check_plain_copies(tally, module, drivers, engine, nets):
+def check_plain_copies(tally, module, drivers, engine, nets, label="multiplier operands"):
     """Each flip-flop of the nets loads another flip-flop's output and has no reset from logic."""
     cells = module["cells"]
     held, offenders = 0, []
@@ -191,7 +197,7 @@ def check_plain_copies(tally, module, drivers, engine, nets):
     if offenders:
         print(f"  {offenders[0]} is loaded through logic", flush=True)
     tally.check(held > 0 and not offenders,
-                f"engine {engine} multiplier operands are plain register copies "
+                f"engine {engine} {label} are plain register copies "
                 f"({held} flip-flops, {len(offenders)} loaded through logic)")
 
 
@@ -214,9 +220,10 @@ def check_block_rams(tally, module, drivers):
             for bit in bits:
                 if isinstance(bit, int):
                     loads.setdefault(bit, []).append((name, cell["type"]))
-    rams = [name for name, cell in module["cells"].items()
-            if cell["type"] == "DP16KD" and not read_registered(cell)]
-    tally.check(len(rams) > 0, f"block RAMs without an output register found in the netlist ({len(rams)})")
+    every_ram = [name for name, cell in module["cells"].items() if cell["type"] == "DP16KD"]
+    rams = [name for name in every_ram if not read_registered(module["cells"][name])]
+    tally.check(len(every_ram) > 0, f"block RAMs found in the netlist ({len(every_ram)}, "
+                f"{len(rams)} without an output register)")
     offenders = {}
     for name in rams:
         cell = module["cells"][name]
@@ -312,6 +319,8 @@ def main():
     for engine in range(ENGINES):
         nets = [f"chain.engines[{engine}].unit.{name}" for name in ENGINE_OPERAND_COPIES]
         check_plain_copies(tally, module, drivers, engine, nets)
+        nets = [f"chain.engines[{engine}].unit.{name}" for name in ENGINE_FLAG_PLAIN]
+        check_plain_copies(tally, module, drivers, engine, nets, "first stave flags")
     check_block_rams(tally, module, drivers)
     check_registered_reads(tally, module)
     check_ram_inputs(tally, module, FED_RAMS)

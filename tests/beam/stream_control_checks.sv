@@ -3,7 +3,9 @@ module stream_control_checks (
   input logic       clk,
   input logic       reset,
   input logic [3:0] write_wait,
-  input logic [3:0] select_wait
+  input logic [3:0] select_wait,
+  input logic       stream_loading,
+  input logic       state_is_load
 );
 
   // Stop the run on a decision that takes a host write and a select of one
@@ -20,11 +22,23 @@ module stream_control_checks (
       end
   end
 
+  // Compare the load flag with the state it copies
+  always @(posedge clk) begin
+    if (!reset)
+      assert (stream_loading == state_is_load)
+      else begin
+        $display("FAIL stream control load flag %0b in a state that gives %0b", stream_loading, state_is_load);
+        $error("stream_loading differs from the stream state");
+      end
+  end
+
 endmodule
 
 bind beam_stream_control stream_control_checks same_slot_check (
   .clk        (clk),
   .reset      (reset),
   .write_wait (write_wait),
-  .select_wait(select_wait)
+  .select_wait(select_wait),
+  .stream_loading(stream_loading),
+  .state_is_load(stream_state == STREAM_LOAD)
 );

@@ -108,10 +108,13 @@ registered emission start. Later commits change documents, records, the
 cbb595f), the new 280-beam stall case (commit e6ed7cb) and, in commits
 40a2d8a, 0d05111 and ee8e807, the rate run's host script and judge; no
 later commit changes the RTL. Commit 8402b1f and the working tree of the
-second round of `runs/ooc_beam_01` change it: the beam path's expander,
-record FIFO, init FIFO, weight and stave buffer reads take the block RAM
-output register (`registered_ram`, and `RAM_OUTPUT` in `async_fifo`), and
-its figures below name that run. Release 2.0 passed `make release` from a
+second and third rounds of `runs/ooc_beam_01` change it: the beam path's
+expander, record FIFO, init FIFO, weight, delay bank and stave buffer reads
+take the block RAM output register (`registered_ram`, and `RAM_OUTPUT` in
+`async_fifo`), the expander's batch decision and vector read decode and the
+loader's state decode are formed from registers a cycle ahead, and each
+engine's first-stave flags are copied beside their adders. Its figures
+below name that run. Release 2.0 passed `make release` from a
 clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed in
 2 h 26 min); see "Release 2.0" below. Rows that name commit 8ad2077, 9cca48e or
 an earlier one give figures of release 1.0's RTL that have not been run
@@ -308,7 +311,7 @@ specification ("Timing").
 |---|---|
 | Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. A third change (run 28, `runs/pnr_17`, not committed) gave the 352 reply header flip-flops a step flag of their own, set and cleared with the `EMIT` state and held equal to it by a bound check: it took the state decode off seeds 1 and 3, but the placement moved and only seed 4 of four met (seed 1 core 94.8 MHz on a link frame FIFO pop routed 90 columns, seed 3 110.8 MHz in the beam expander, seed 2 118.0 MHz still into `reply_header[0]` through the reply kind's mux). Three different changes have now been tried, and seed 1's 117.0 MHz stays as the best figure on that seed. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
-| The beam path misses its out-of-context figure | 140.7 MHz core and 152.5 MHz sdram against 160 and 133 (`make ooc-beam`, seed 1, on the working tree of the second round of `runs/ooc_beam_01`), and 123.7 to 141.7 MHz core on seeds 1 to 5 of the same netlist; 151.6 MHz after the first round (commit 8402b1f) and 136.3 MHz on the RTL of release 2.0. Every block RAM read of the expander, both FIFOs and every engine's weight RAM and stave buffer copies now ends at the DP16KD output register, in place of the fabric register after it, so the schedule gains no cycle (1,028 and 1,124 engine cycles, slack 171 and 75), and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The FIFOs take no pop in the cycle after one, and the init FIFO takes two 18-bit columns because its clocks differ. The reads no longer limit: the worst paths are the expander's batch decision (`batch_last`, nine LUTs, 8.09 ns) and vector read decode (`even_address`, 8.06 ns), which lead on four of five seeds, the stream control's loader reset (`words_left`, 7.11 ns on seed 1) and `assumed_pending` (up to 7.53 ns), and the engines' delay bank reads (up to 6.81 ns) |
+| The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The judge's row cost is 9 cycles per ACTIVE now that an access follows its ACTIVE by three cycles (10 from commit 0d05111 to release 2.0, 9 before it, 7 before commit 58c3269). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |

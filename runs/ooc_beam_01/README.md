@@ -171,3 +171,114 @@ the gate-level smoke test, the four-state run and CI as one run. The
 primitive probe runs both ports on one clock, so it cannot show the
 hazard that `ONE_CLOCK` avoids. The lower record FIFO level at 280 beams
 is most likely the longer initial block load, which no monitor records.
+
+## Third round: control paths and the delay banks
+
+This round takes the control paths that led the second round, the last
+inferred block RAM reads of the engines, and the engine flag that failed
+seed 4 of the full-device run 34. No change moves a cycle, so the beam
+schedule is unchanged.
+
+The expander's batch decision ran from nine registers through the
+qualifier `evaluate` (nine inputs), the decision, the count compare and
+three batch multiplexers into `batch_last`. The register half of the
+qualifier is now one flip-flop, `decision_armed`, formed from the next
+values of the registers it stands for, so only the sweep request and the
+flush remain in front of the decision. The test of the count for 2 is
+formed a cycle ahead, beside the decremented count, and for the same
+reason (no decision in the cycle after a batch load). The vector read
+decode ran from the `vectors_even` output register through the buffer
+select and the hit bit into the select of 9 address and 71 data
+registers. A lookup in flight now steers its buffer's write port to the
+clear whether it hits or not, so the read reaches only the two write
+enables. Clearing a word that missed writes zeros that no lookup reads.
+The aperture banks do the same.
+
+In the stream control, the loader's enables decoded `stream_state`. A
+flag of its own, `stream_loading`, now holds the load state. Each delay
+bank of every engine is a `registered_ram`, whose output register is
+`code0_s2` (`code1_s2`), in place of the fabric register after the read.
+
+The engine flag `first_q_s21` of seed 4 was decoded from the last stage of
+the stave shift register, which the placer had left beside the delay
+banks and stave buffers at column 40. Its 20 loads are the local sum,
+which sits with the partial sum chain at column 114. Each sum now has a
+pair of kept flags, decoded a stage earlier (`first_i_s20`,
+`first_q_s20`) and copied once (`first_i_s21`, `first_q_s21`). The copy
+loads only its adder and is fed by a plain register, so any long hop falls
+on a net of one load. `make netlist-beam` checks both pairs for copies of
+their own and the second flag of each pair for a plain register input.
+
+Bound checks hold each new register equal to what it replaces in every
+beam and top-level simulation: `decision_armed` against its registers,
+the early count test at each decision, `stream_loading` against the
+state, and no lookup in the aperture bank that the loader is writing.
+
+## Results of the third round
+
+Each figure is one placement of the same netlist with the static placer
+(`nextpnr-ecp5 --seed n` with the options of `make ooc-beam`), as core /
+sdram against 160 / 133 MHz:
+
+| Seed | Second round | Third round |
+|---|---|---|
+| 1 | 140.7 / 152.5 MHz | 148.7 / 143.5 MHz |
+| 2 | 124.1 / 133.8 MHz | 139.7 / 166.6 MHz |
+| 3 | 141.7 / 141.9 MHz | 150.1 / 146.4 MHz |
+| 4 | 137.5 / 147.0 MHz | 139.0 / 134.5 MHz |
+| DP16KD, flip-flops | 99, 22,487 | 99, 22,216 |
+
+Core rose on every seed, and sdram met 133 MHz on every seed, but no seed
+meets 160 MHz core. `make ooc-beam` itself, which passes no seed, gave
+142.5 MHz core and 147.0 MHz sdram on the same netlist, limited by the
+same slot state decision (7.02 ns into `assumed_writable`). It is
+therefore not the placement of `--seed 1`, as the earlier rounds took it
+to be. The paths that this round took are now well inside
+the period on every seed:
+
+| Endpoint | Second round | Third round, seeds 1 to 4 |
+|---|---|---|
+| Expander `batch_last` | 8.09 ns | 4.49 to 5.49 ns |
+| Expander `even_address` | 8.06 ns | 3.29 to 4.20 ns |
+| Stream control `words_left` | 7.11 ns | 4.29 to 4.58 ns |
+| Engine `code0_s2`, `code1_s2` | 6.81 ns | in the block RAM |
+
+The worst core path of every seed is now the stream control's slot state
+decision, from a load or boundary flag through `stage_take` and the
+staged slot flags into the assumed and registered states, five or six
+LUTs with most of the delay in routing:
+
+```
+seed 1  6.72 ns  load_allowed -> stage_take -> stage_flags -> is_rejected  (5.07 ns routing)
+seed 2  6.73 ns  load_allowed -> stage_take -> stage_flags -> is_committed  (5.08 ns routing)
+seed 3  6.66 ns  request_waiting -> stage_take -> stage_flags -> assumed_rejected  (5.01 ns routing)
+seed 4  7.20 ns  expander.boundary_swap -> stage_take -> assumed_checking_any  (2.14 ns first hop)
+```
+
+Behind it, on seeds 2 to 4, the engines' delay decrement from the delay
+bank output register into `code_s3` reaches 6.48 to 6.67 ns. The slot
+state decision is the restart load's logic, and the slot pipeline model
+follows its one-cycle form, so it was not changed in this round.
+
+## Checks of the third round
+
+| Check | Result |
+|---|---|
+| `make lint-beam` | clean |
+| `make netlist-beam` | 427 passed, 0 failed, the delay banks counted as 32 registered DP16KD; on the netlist of the tree before this round 347 passed, 80 failed (both delay banks of every engine without `OUTREG`, no early flags, every first-stave flag loaded through logic) |
+| `make test-beam` | 283 passed, 0 failed |
+| Planted faults, `basic256` of `make test-beam` | caught each: `decision_armed` without `compare_ready`, the count tested for 3, `stream_loading` a cycle late, the lookup write-back in the spare aperture bank |
+| `make test-gate-primitives` | 16 passed, 0 failed |
+| `make test-tb` | 207 passed, 0 failed |
+| `make test-tb-280` | 319 passed, 0 failed |
+| `make test-tb-rates-short` | 188 passed, 0 failed: 1,028 engine cycles a sample, smallest slack 171, lowest record FIFO level 481 |
+| `make test-tb-rates-short-280` | 188 passed, 0 failed: 1,124 engine cycles, smallest slack 75, lowest record FIFO level 228 |
+| `make synth` (whole design) | 157 DP16KD, 47,168 flip-flops; its reports 5 passed, 0 failed |
+| `make test-flowcheck` | every part 0 failed |
+
+Not run on this RTL: a full-device seed (`make pnr`, `make survey`), so
+the engine flag of run 34's seed 4 has not been seen on the full device,
+and nextpnr's report does not list the flag's own net out of context. The
+gate-level smoke test, the four-state run and CI as one run were not run
+either. A second run of `--seed 1` repeated 148.72 and 143.45 MHz exactly. The slot state decision and the delay
+decrement were left for a later round.
