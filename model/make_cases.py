@@ -308,7 +308,7 @@ CASES["fan_stall_1400_280"].update({
     "beams": p.BEAMS_RELEASE_2,
     "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
     "targets": CASES["resets_1400_280"]["targets"],
-    "fan_stall": {"ping": 1, "start_us": 600, "length_ns": 149375},
+    "fan_stall": {"ping": 1, "start_us": 600, "length_ns": 149425},
     "tail_us": 500,
 })
 

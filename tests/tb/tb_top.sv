@@ -269,8 +269,8 @@ module tb_top #(
       cell_log = $fopen(path, "w");
       $fdisplay(cell_log, "step %0.3f setup %0.3f hold %0.3f",
                 dut.link.g_lane[0].receiver.capture.input_delay.TAP_PS,
-                dut.link.g_lane[0].receiver.capture.input_ddr.SETUP,
-                dut.link.g_lane[0].receiver.capture.input_ddr.HOLD);
+                dut.link.g_lane[0].receiver.capture.input_ddr.setup_time,
+                dut.link.g_lane[0].receiver.capture.input_ddr.hold_time);
     end
   end
 
