@@ -352,8 +352,9 @@ and the frame checks are registered one step before the step that acts on
 them. The frame memory has no bypass, because no step reads a word in the
 cycle in which it is written, and the pair addresses of ``WRITE`` are
 registered. The header sum is added in pairs first. The reply header words
-are chosen while the emission waits for room, so the reply word mux selects
-only registers. Every FIFO has registered flags and a registered read port.
+are written into a small memory before the emission reads them, so the
+reply word mux selects only a memory word or a register. Every FIFO has
+registered flags and a registered read port.
 Each command spends a few more core cycles in the port, against the
 microseconds that its frame takes on the wire.
 
@@ -372,6 +373,76 @@ The placement moves the result by several MHz from run to run, so only the
 last row counts. The worst core paths left take 6.1 ns, of which 4.5 ns is
 routing of the state fan-out. Seeds 3 and 4 were not run, and the
 full-device figure is not known until the top level is placed.
+
+Reply header and descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eleven header words of a reply are kept in a 16-word distributed RAM.
+From the ``SUM`` step on, a writer forms one word a cycle in three
+registered steps:
+
+1. The source of the word is selected one-hot, from a one-hot word step and
+   one flag per reply kind (``header_arp``, ``header_icmp``,
+   ``header_udp``), so each select is a single LUT.
+2. The selected sources are ORed in four groups: the received addresses,
+   the received IP, UDP and ICMP fields, the station addresses, and the
+   words with constants, lengths or checksums. No group ORs more than five
+   variable sources into one bit.
+3. The four groups are ORed, and the word is written.
+
+Word 0 lands a cycle before ``EMIT`` can read it at the earliest, and every
+later word keeps that cycle. A bound check in the host and top-level
+testbenches stops the run when the emission reads a word that has not been
+written for the current reply. A copy whose writer is one cycle late still
+passes ``make test-host``, and one two cycles late stops it at word 0. The
+IP checksum of word 6 is final in
+``SUM_CARRY``, three cycles before the writer takes it.
+
+The reply descriptor (IPv4 flag, partial header sum and frame length) is
+copied into kept flip-flops every cycle. Its sources are final by
+``EMIT_WAIT`` and hold until the next frame is decided, so the descriptor
+FIFO is written from these flip-flops alone, with no state decode or adder
+in front of it. Without the copy, synthesis merged the reply kind decode
+behind the descriptor with the header word selects, and the merged paths
+limited the core clock on the full device. The kind flags of the selects are
+kept for the same reason.
+
+The address halves of the IPv4 header checksum are added every cycle, two
+cycles ahead of ``SUM``, from the station and source addresses, so ``SUM``
+and ``SUM_ADD`` add two terms each. The source address holds from the copy
+of the frame on, and a write of ``IP_ADDRESS`` lands at least five cycles
+before the ``SUM`` step of its own reply.
+
+The station address compares of a received frame (destination MAC, ARP
+target and IPv4 destination) are formed every cycle in 8-bit slices, and
+``COPY_END`` ANDs the slices. The header words they read are written at
+least four cycles before ``COPY_END``. A write of ``MAC_HIGH``, ``MAC_LOW``
+or ``IP_ADDRESS`` therefore reaches these compares one cycle later than the
+rest of the port.
+
+``make synth-host`` fails unless every bit of the descriptor comes from a
+flip-flop and those flip-flops drive only the descriptor FIFO. On the
+command processor of commit 3b94591 the check fails, with 17 of the 28 bits
+from logic. ``make ooc-host`` places with seed 1 unless ``HOST_SEED`` names
+another. The core and eth_tx clocks of ``host_port``, each seed run side by
+side, before and after the change:
+
+============  ===============  ==============  =================  ================
+Seed          core before      core after      eth_tx before      eth_tx after
+============  ===============  ==============  =================  ================
+1             180.3 MHz        167.3 MHz       165.7 MHz          170.4 MHz
+2             174.7 MHz        166.1 MHz       174.9 MHz          155.0 MHz
+3             178.0 MHz        167.4 MHz       166.4 MHz          180.9 MHz
+============  ===============  ==============  =================  ================
+
+The targets are 160 MHz for core and 166 MHz for eth_tx. After the change
+the core clock meets its target on every seed, and no path of the reply
+header, the descriptor or the address compares is the worst core path of
+any seed. All three are limited by one frame length check of the
+classification steps (5.97 to 6.02 ns, a carry chain and five LUTs), which
+the change does not touch. The eth_tx clock misses on seed 2 in the state
+logic of the Ethernet transmitter, and on seed 1 before the change in the
+datagram sender, neither of which the change touches.
 
 The pin timing of the DDR cells, the PHY itself and the management
 interface were not simulated against a real device model. The testbench

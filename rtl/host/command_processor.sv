@@ -280,6 +280,8 @@ module command_processor
 
   // Partial address compares, registered a step ahead of the classification
   logic        to_own_mac, to_broadcast, arp_fixed_ok, arp_target_own, ipv4_fixed_ok, ip_target_own;
+  logic [5:0]  own_mac_slices, broadcast_slices;
+  logic [3:0]  arp_target_slices, ip_target_slices;
 
   // Command decode, registered one step ahead of its use
   logic        is_open, nonce_match, session_match, sequence_next, sequence_repeat;
@@ -302,8 +304,11 @@ module command_processor
   logic        stored_valid;
   logic [8:0]  stored_length;
 
-  // Reply being built
+  // Reply being built. The kind is held once more as one flag per kind for
+  // the header word selects, so that they share no logic with the
+  // descriptor or the SUM steps.
   reply_kind_t reply_kind;
+  (* keep *) logic header_arp, header_icmp, header_udp;
   logic [8:0]  reply_base;
   logic [8:0]  reply_length;
   logic [2:0]  status;
@@ -339,13 +344,37 @@ module command_processor
   logic [10:0] emit_bytes;
   logic [15:0] reply_total_length;
   logic [15:0] reply_udp_length;
-  logic [19:0] checksum_fixed, checksum_addresses, checksum_total;
+  logic [16:0] own_ip_pair, source_ip_pair;
+  logic [17:0] address_sum;
+  logic [19:0] checksum_base, checksum_total;
   logic [16:0] checksum_folded, echo_sum;
   logic [15:0] ip_checksum, icmp_checksum;
   logic [15:0] echo_checksum_inverted;
 
+  // Fixed words of the reply IPv4 header sum: version and length, flags,
+  // and the TTL with the protocol
+  localparam logic [19:0] CHECKSUM_FIXED_UDP  = 20'h4500 + 20'h4000 + 20'({IP_TTL, PROTOCOL_UDP});
+  localparam logic [19:0] CHECKSUM_FIXED_ICMP = 20'h4500 + 20'h4000 + 20'({IP_TTL, PROTOCOL_ICMP});
+
   // Echo reply checksum: the type drops from 8 to 0 (RFC 1624, equation 3)
   assign echo_checksum_inverted = ~header[9][15:0];
+
+  // Add the address halves of the IP checksum ahead of SUM, two cycles
+  // behind the addresses. The source address holds from the frame copy on,
+  // and a write of the station address lands at least five cycles before
+  // the SUM step of its own reply.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      own_ip_pair    <= '0;
+      source_ip_pair <= '0;
+      address_sum    <= '0;
+    end else begin
+      own_ip_pair    <= 17'(own_ip[31:16]) + 17'(own_ip[15:0]);
+      source_ip_pair <= 17'(ip_source[31:16]) + 17'(ip_source[15:0]);
+      address_sum    <= 18'(own_ip_pair) + 18'(source_ip_pair);
+    end
+  end
+
   logic [31:0] emit_word;
   logic [9:0]  stream_step;
 
@@ -462,13 +491,14 @@ module command_processor
   assign rx_word_ready       = (state == COPY || state == DRAIN) && !rx_hold;
 
   // Reply header words in distributed RAM, written and read one word a
-  // cycle. The writer starts in SUM and takes three steps a word: the step
-  // count, a one-hot select of the word's source by reply kind, and the
-  // word as an AND-OR of the selects and their registers. Each word lands
-  // at least a cycle before EMIT reads it, so neither side waits for the
-  // other. Word 6 takes the IP checksum, which holds from EMIT_WAIT on, four
-  // cycles before the writer forms that word.
+  // cycle. The writer starts in SUM and takes three steps a word: a one-hot
+  // select of the word's source, the selected sources ORed in four groups,
+  // and the word as the OR of the groups. Each word lands at least a cycle
+  // before EMIT reads it, so neither side waits for the other. Word 6 takes
+  // the IP checksum, which holds from EMIT_WAIT on, three cycles before the
+  // writer takes that word.
   localparam logic [3:0] REPLY_HEADER_WORDS = 4'd11;
+  localparam int         HEADER_GROUPS      = 4;
 
   // Header word sources
   localparam int SOURCE_HOST_MAC_HIGH    = 0;
@@ -495,53 +525,77 @@ module command_processor
   localparam int SOURCE_ICMP_ECHO_ID     = 21;
   localparam int HEADER_SOURCES          = 22;
 
-  function automatic int header_source(input reply_kind_t kind, input logic [3:0] word);
-    case (word)
-      4'd0:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_HIGH : SOURCE_HOST_MAC_HIGH;
-      4'd1:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_LOW : SOURCE_HOST_MAC_LOW;
-      4'd2:    return SOURCE_OWN_MAC_HIGH;
-      4'd3:    return (kind == REPLY_ARP) ? SOURCE_ETHERTYPE_ARP : SOURCE_ETHERTYPE_IPV4;
-      4'd4:    return (kind == REPLY_ARP) ? SOURCE_ARP_TYPES : SOURCE_IP_LENGTH;
-      4'd5:    return (kind == REPLY_ARP) ? SOURCE_ARP_SIZES : SOURCE_IP_FLAGS;
-      4'd6:    return (kind == REPLY_ARP) ? SOURCE_OWN_MAC_HIGH
-                      : (kind == REPLY_UDP) ? SOURCE_IP_CHECKSUM_UDP : SOURCE_IP_CHECKSUM_ICMP;
-      4'd7:    return (kind == REPLY_ARP) ? SOURCE_ARP_OWN_MAC_IP : SOURCE_OWN_IP;
-      4'd8:    return (kind == REPLY_ARP) ? SOURCE_ARP_OWN_IP_MAC : SOURCE_IP_SOURCE;
-      4'd9:    return (kind == REPLY_ARP) ? SOURCE_ARP_MAC_LOW
-                      : (kind == REPLY_UDP) ? SOURCE_UDP_PORTS : SOURCE_ICMP_CHECKSUM;
-      default: return (kind == REPLY_ARP) ? SOURCE_ARP_TARGET_IP
-                      : (kind == REPLY_UDP) ? SOURCE_UDP_LENGTH : SOURCE_ICMP_ECHO_ID;
-    endcase
-  endfunction
+  // Group of each source: the received addresses, the received IP, UDP and
+  // ICMP fields, the station addresses, and the words with constants,
+  // lengths or checksums. No group ORs more than five variable sources into
+  // one bit.
+  localparam int SOURCE_GROUP [HEADER_SOURCES] = '{
+    0, 0, 0, 0, 2, 3, 3, 3, 3, 2, 2, 0, 3, 3, 3, 3, 2, 1, 1, 3, 1, 1
+  };
 
   logic [3:0]                emit_slot;
   logic                      emit_header;
   logic [31:0]               reply_header [0:15];
   logic [3:0]                reply_header_step;
-  logic                      header_select_valid;
-  logic [3:0]                header_select_address;
-  logic [HEADER_SOURCES-1:0] header_select;
+  logic [9:0]                header_step;
+  logic [10:0]               header_step_next;
+  logic                      header_start;
+  logic [HEADER_SOURCES-1:0] header_select, header_select_next;
   logic [31:0]               header_sources [HEADER_SOURCES];
-  logic [31:0]               header_word;
+  logic [31:0]               header_group_next [HEADER_GROUPS];
+  logic [31:0]               header_group [HEADER_GROUPS];
+  logic                      header_group_valid;
+  logic [3:0]                header_group_address;
   logic                      reply_header_write;
   logic [3:0]                reply_header_address;
   logic [31:0]               reply_header_data;
 
-  // Count the words and select each word's source
+  // Select the sources of the next cycle's word. The one-hot step and the
+  // kind flags are registers of their own, so each select is a single LUT.
+  assign header_start     = state == SUM;
+  assign header_step_next = {header_step[9:0], header_start};
+
+  always_comb begin
+    header_select_next = '0;
+    header_select_next[SOURCE_HOST_MAC_HIGH]    = header_step_next[0] && !header_arp;
+    header_select_next[SOURCE_ARP_MAC_HIGH]     = header_step_next[0] && header_arp;
+    header_select_next[SOURCE_HOST_MAC_LOW]     = header_step_next[1] && !header_arp;
+    header_select_next[SOURCE_ARP_MAC_LOW]      = (header_step_next[1] || header_step_next[9]) && header_arp;
+    header_select_next[SOURCE_OWN_MAC_HIGH]     = header_step_next[2] || (header_step_next[6] && header_arp);
+    header_select_next[SOURCE_ETHERTYPE_ARP]    = header_step_next[3] && header_arp;
+    header_select_next[SOURCE_ETHERTYPE_IPV4]   = header_step_next[3] && !header_arp;
+    header_select_next[SOURCE_ARP_TYPES]        = header_step_next[4] && header_arp;
+    header_select_next[SOURCE_IP_LENGTH]        = header_step_next[4] && !header_arp;
+    header_select_next[SOURCE_ARP_SIZES]        = header_step_next[5] && header_arp;
+    header_select_next[SOURCE_IP_FLAGS]         = header_step_next[5] && !header_arp;
+    header_select_next[SOURCE_IP_CHECKSUM_UDP]  = header_step_next[6] && header_udp;
+    header_select_next[SOURCE_IP_CHECKSUM_ICMP] = header_step_next[6] && header_icmp;
+    header_select_next[SOURCE_ARP_OWN_MAC_IP]   = header_step_next[7] && header_arp;
+    header_select_next[SOURCE_OWN_IP]           = header_step_next[7] && !header_arp;
+    header_select_next[SOURCE_ARP_OWN_IP_MAC]   = header_step_next[8] && header_arp;
+    header_select_next[SOURCE_IP_SOURCE]        = header_step_next[8] && !header_arp;
+    header_select_next[SOURCE_UDP_PORTS]        = header_step_next[9] && header_udp;
+    header_select_next[SOURCE_ICMP_CHECKSUM]    = header_step_next[9] && header_icmp;
+    header_select_next[SOURCE_ARP_TARGET_IP]    = header_step_next[10] && header_arp;
+    header_select_next[SOURCE_UDP_LENGTH]       = header_step_next[10] && header_udp;
+    header_select_next[SOURCE_ICMP_ECHO_ID]     = header_step_next[10] && header_icmp;
+  end
+
+  // Count the words and register the selects
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      reply_header_step   <= REPLY_HEADER_WORDS;
-      header_select_valid <= 1'b0;
-      header_select       <= '0;
-      reply_header_write  <= 1'b0;
+      reply_header_step  <= REPLY_HEADER_WORDS;
+      header_step        <= '0;
+      header_select      <= '0;
+      header_group_valid <= 1'b0;
+      reply_header_write <= 1'b0;
     end else begin
-      if (state == SUM)                                 reply_header_step <= '0;
+      if (header_start)                                 reply_header_step <= '0;
       else if (reply_header_step != REPLY_HEADER_WORDS) reply_header_step <= reply_header_step + 1'b1;
-      header_select_valid <= reply_header_step != REPLY_HEADER_WORDS;
-      for (int i = 0; i < HEADER_SOURCES; i++)
-        header_select[i] <= reply_header_step != REPLY_HEADER_WORDS
-                            && header_source(reply_kind, reply_header_step) == i;
-      reply_header_write  <= header_select_valid;
+      header_step        <= header_step_next[9:0];
+      header_select      <= header_select_next;
+      header_group_valid <= reply_header_step != REPLY_HEADER_WORDS;
+      reply_header_write <= header_group_valid;
     end
   end
 
@@ -569,15 +623,17 @@ module command_processor
   assign header_sources[SOURCE_ICMP_ECHO_ID]     = header[10];
 
   always_comb begin
-    header_word = '0;
-    for (int i = 0; i < HEADER_SOURCES; i++) header_word |= {32{header_select[i]}} & header_sources[i];
+    for (int g = 0; g < HEADER_GROUPS; g++) header_group_next[g] = '0;
+    for (int i = 0; i < HEADER_SOURCES; i++)
+      header_group_next[SOURCE_GROUP[i]] |= {32{header_select[i]}} & header_sources[i];
   end
 
-  // Write the selected word
+  // OR the groups and write the word
   always_ff @(posedge clk) begin
-    header_select_address <= reply_header_step;
-    reply_header_address  <= header_select_address;
-    reply_header_data     <= header_word;
+    header_group         <= header_group_next;
+    header_group_address <= reply_header_step;
+    reply_header_address <= header_group_address;
+    reply_header_data    <= header_group[0] | header_group[1] | header_group[2] | header_group[3];
     if (reply_header_write) reply_header[reply_header_address] <= reply_header_data;
   end
 
@@ -600,9 +656,24 @@ module command_processor
     end
   end
 
-  assign reply_descriptor.ipv4       = reply_kind != REPLY_ARP;
-  assign reply_descriptor.header_sum = ~ip_checksum;
-  assign reply_descriptor.bytes      = emit_bytes;
+  // Copy the descriptor fields every cycle. Their sources are final by
+  // EMIT_WAIT and hold until the next frame is decided, long after the
+  // push, so the FIFO write data comes straight from these flip-flops. Keep
+  // them apart, because synthesis otherwise merges the kind and checksum
+  // logic behind them with the header word selects.
+  (* keep *) reply_descriptor_t descriptor;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      descriptor <= '0;
+    end else begin
+      descriptor.ipv4       <= reply_kind != REPLY_ARP;
+      descriptor.header_sum <= ~ip_checksum;
+      descriptor.bytes      <= emit_bytes;
+    end
+  end
+
+  assign reply_descriptor = descriptor;
 
   // Slot data word: image bytes in order, little-endian in the SDRAM word
   assign data_valid  = (state == SLOT_STREAM) && stream_data;
@@ -643,6 +714,27 @@ module command_processor
     end else begin
       select_done_seen    <= slot_select_done;
       select_refused_seen <= slot_select_refused;
+    end
+  end
+
+  // Compare the addresses in 8-bit slices every cycle, for COPY_END to AND.
+  // Header words 8 and 10 land at least four cycles before COPY_END, and a
+  // station address write takes effect here a cycle later than elsewhere.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      own_mac_slices    <= '0;
+      broadcast_slices  <= '0;
+      arp_target_slices <= '0;
+      ip_target_slices  <= '0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        own_mac_slices[i]   <= eth_destination[8*i +: 8] == own_mac[8*i +: 8];
+        broadcast_slices[i] <= eth_destination[8*i +: 8] == 8'hFF;
+      end
+      for (int i = 0; i < 4; i++) begin
+        arp_target_slices[i] <= header[10][8*i +: 8] == own_ip[8*i +: 8];
+        ip_target_slices[i]  <= header[8][8*i +: 8] == own_ip[8*i +: 8];
+      end
     end
   end
 
@@ -747,6 +839,9 @@ module command_processor
       stored_valid       <= 1'b0;
       stored_length      <= '0;
       reply_kind         <= REPLY_UDP;
+      header_arp         <= 1'b0;
+      header_icmp        <= 1'b0;
+      header_udp         <= 1'b1;
       reply_base         <= STORE_BASE;
       reply_length       <= '0;
       status             <= STATUS_OK;
@@ -782,8 +877,7 @@ module command_processor
       emit_bytes         <= '0;
       reply_total_length <= '0;
       reply_udp_length   <= '0;
-      checksum_fixed     <= '0;
-      checksum_addresses <= '0;
+      checksum_base      <= '0;
       checksum_total     <= '0;
       checksum_folded    <= '0;
       echo_sum           <= '0;
@@ -852,21 +946,21 @@ module command_processor
         end
 
         // Add the IPv4 header words in pairs first, to keep each step to
-        // two carry chains. The wide address compares are split here too.
+        // two carry chains. The address compares are ANDed from their slices.
         // A good frame has at least 17 words, so header words 0 to 15 are
         // in place although the last word is still on its way.
         COPY_END: begin
           ip_length_end  <= {1'b0, ip_total_length} + 17'd18;
           for (int i = 0; i < 5; i++)
             ip_header_pair[i] <= 17'(header[4+i][31:16]) + 17'(header[4+i][15:0]);
-          to_own_mac     <= eth_destination == own_mac;
-          to_broadcast   <= eth_destination == '1;
+          to_own_mac     <= &own_mac_slices;
+          to_broadcast   <= &broadcast_slices;
           arp_fixed_ok   <= ethertype == ETHERTYPE_ARP && header[4] == 32'h0001_0800
                             && header[5] == 32'h0604_0001;
-          arp_target_own <= header[10] == own_ip;
+          arp_target_own <= &arp_target_slices;
           ipv4_fixed_ok  <= ethertype == ETHERTYPE_IPV4 && header[4][31:24] == 8'h45
                             && header[5][13:0] == 14'h0 && ip_total_length >= 16'd28;
-          ip_target_own  <= header[8] == own_ip;
+          ip_target_own  <= &ip_target_slices;
           state          <= CLASSIFY;
         end
 
@@ -921,14 +1015,23 @@ module command_processor
         DECIDE: begin
           state <= WAIT_FRAME;
           if (is_arp_request) begin
-            reply_kind <= REPLY_ARP;
-            state      <= SUM;
+            reply_kind  <= REPLY_ARP;
+            header_arp  <= 1'b1;
+            header_icmp <= 1'b0;
+            header_udp  <= 1'b0;
+            state       <= SUM;
           end else if (ip_header_ok && echo_ok) begin
-            reply_kind <= REPLY_ICMP;
-            state      <= SUM;
+            reply_kind  <= REPLY_ICMP;
+            header_arp  <= 1'b0;
+            header_icmp <= 1'b1;
+            header_udp  <= 1'b0;
+            state       <= SUM;
           end else if (ip_header_ok && command_ok) begin
-            reply_kind <= REPLY_UDP;
-            state      <= PRECHECK;
+            reply_kind  <= REPLY_UDP;
+            header_arp  <= 1'b0;
+            header_icmp <= 1'b0;
+            header_udp  <= 1'b1;
+            state       <= PRECHECK;
           end
         end
 
@@ -1225,16 +1328,14 @@ module command_processor
             end
           endcase
           reply_udp_length   <= 16'(reply_length) + 16'd8;
-          checksum_fixed     <= 20'h4500 + 20'h4000
-                                + 20'({IP_TTL, (reply_kind == REPLY_UDP) ? PROTOCOL_UDP : PROTOCOL_ICMP});
-          checksum_addresses <= 20'(own_ip[31:16]) + 20'(own_ip[15:0])
-                                + 20'(ip_source[31:16]) + 20'(ip_source[15:0]);
+          checksum_base      <= 20'(address_sum) + ((reply_kind == REPLY_UDP) ? CHECKSUM_FIXED_UDP
+                                                                               : CHECKSUM_FIXED_ICMP);
           echo_sum           <= {1'b0, echo_checksum_inverted} + 17'h0F7FF;
           state              <= SUM_ADD;
         end
 
         SUM_ADD: begin
-          checksum_total <= checksum_fixed + checksum_addresses + 20'(reply_total_length);
+          checksum_total <= checksum_base + 20'(reply_total_length);
           icmp_checksum  <= ~ones_fold_carry(echo_sum);
           state          <= SUM_FOLD;
         end

@@ -24,9 +24,16 @@ INDEX_BITS = 4
 LANE_COPIES = tuple(f"sender.lanes[{lane}].index_copy" for lane in range(4))
 LANE_BITS = 4
 
-# Table memory output register, the only load of the block RAM read port
+# Table memory output register, the only load of the block RAM read port.
+# The image identity words sit in a block RAM of their own.
 TABLE_HOLD = "table_read_hold"
 TABLE_BITS = 16
+
+# Reply descriptor of the command processor, written into its FIFO from
+# flip-flops that drive nothing else
+DESCRIPTOR = "reply_descriptor_in"
+DESCRIPTOR_BITS = 28
+DESCRIPTOR_FIFO = "reply_descriptor_fifo."
 
 # Ports that must come straight from flip-flops. The domain resets in
 # config_out feed asynchronous reset inputs.
@@ -137,6 +144,25 @@ def check_registered_ports(tally, module, drivers):
                     f"({len(loose)} of {len(bits)} from logic)")
 
 
+def check_descriptor(tally, module, drivers):
+    bits = net_bits(module, DESCRIPTOR)
+    if bits is None:
+        tally.check(False, f"{DESCRIPTOR} present in the netlist")
+        return
+    loose = [bit for bit in bits if bit not in drivers]
+    tally.check(len(bits) == DESCRIPTOR_BITS and not loose,
+                f"every bit of {DESCRIPTOR} comes from a flip-flop ({len(loose)} of {len(bits)} from logic)")
+    wanted = set(bits)
+    loads = []
+    for name, cell in module["cells"].items():
+        for pin, pin_bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input" and wanted & set(pin_bits):
+                loads.append(name)
+    fifo_loads = [name for name in loads if name.startswith(DESCRIPTOR_FIFO)]
+    tally.check(bool(loads) and len(fifo_loads) == len(loads),
+                f"{DESCRIPTOR} drives only the descriptor FIFO ({len(fifo_loads)} of {len(loads)} loads)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist of register_file from synthesis")
@@ -170,6 +196,7 @@ def main():
     port_drivers = flip_flop_outputs(port)
     tally.check(len(port_drivers) > 0, f"flip-flops found in host_port ({len(port_drivers)} outputs)")
     check_lane_copies(tally, port, port_drivers)
+    check_descriptor(tally, port, port_drivers)
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)

@@ -142,6 +142,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
 | Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word. A trial of the working word started inside an eth_rx reset counts only once the cells hold the word again, at eight clock phases, and a frame received while the cells step back is counted. A confirm decided in the time-out cycle keeps the word and one a cycle later is refused, and a long core reset steps the cells to 39 while it lasts (`make test-host`, 259 passed, 0 failed on the working tree with the fixes of design review R58 to R61, and 5 of those checks fail on the RTL before them; seven receive delay faults among the 22 planted by `make mutate-host` are caught). `make crossings` now names the three receive delay crossing cells, but it has not been run on a routed netlist with them. Their synchronizer flip-flops were found under those names in the `make synth-host` netlist only. Through the pins, with the PHY model's data edge 2.86 ns behind its line clock (a clock network delay Δ of 1.140 ns, clean words 10 to 77 at the model's 25 ps tap by the I/O timing budget): trials at 9 and 78 lose every frame and at 10 and 77 count every frame, a trial at 100 loses its frames and the port answers the first command after its 2 ms time-out, a confirmed word of 62 holds over two `CONTROL` bit 11 resets and a stop of the PHY receive clock, one of them in a trial at 20, and a confirm after the time-out is refused (`make test-tb-rx-delay`, 181 passed, 0 failed, 10.5 ms simulated in 184 s on the working tree after commit 01b837e; the checks caught a `DEL_VALUE` of 40, a `LOADN` left high in reset, a late confirm taken, counts that run on after the trial and a missing `BUSY`) |
+| Command processor reply header and descriptor, on the working tree | The header words are written into a distributed RAM one word a cycle in three registered steps (a one-hot select from a word step and one flag per reply kind, four OR groups, the word), the reply descriptor is copied into kept flip-flops that drive only its FIFO, the address halves of the IPv4 header sum are added ahead of `SUM`, and the station address compares are formed in 8-bit slices ahead of `COPY_END` (Ethernet document, "Reply header and descriptor"). Every reply word and descriptor, logged with its core cycle, equals that of the tree before the change: 6,292 words and 344 descriptors in `make test-host` (245 passed, 0 failed), 1,251 and 78 in `make test-tb-host` (97 passed, 0 failed) and 1,993 and 81 in `make test-tb-commands` (183 passed, 0 failed). `make synth-host` fails unless every descriptor bit comes from a flip-flop that drives only the descriptor FIFO (17 of 28 bits from logic before the change). `make ooc-host` with `HOST_SEED` 1, 2 and 3: core 167.3, 166.1 and 167.4 MHz against 160 (180.3, 174.7 and 178.0 before), eth_tx 170.4, 155.0 and 180.9 MHz against 166 (165.7, 174.9 and 166.4 before), seed 2 missing in the Ethernet transmitter's state logic. `make pnr SEED=2`: every clock but core and hold met, core 118.1 MHz on the slot commit into the table checker (see known issues) |
 | Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`). Through the pins, the case `link_eye` of `make test-tb-link` reads the three identity words against the testbench build's block RAM and `LANE_EYE` of every lane five times, across a drop that returns with the clock and lane delays moved and across a link reset, against the taps of the lanes' delay cells and the eye predicted from the applied skew (243 passed, 0 failed beside `link_a`, 78 s of simulation; the target 325 passed, 0 failed in 15 min 34 s with the testbench build, on the working tree after commit c76aa54) |
 | SDRAM controller and arbiter, on the working tree | `T_RCD` counts from the ACTIVE to the READ or WRITE as the controller issues them, so every access follows its ACTIVE by three cycles (30 ns) for the 20 ns of the part, a cycle sooner than in release 2.0, and a row change costs 9 cycles instead of 10. `make test-sdram` checks the shortest ACTIVE to access against `T_RCD` (3 cycles; 4 on the RTL of release 2.0, where the check fails). `make formal-sdram` states every rule in nanoseconds at the shortest sdram period, 10 ns less 50 ppm: the controller passes to depth 120 in 73 to 83 s, and copies with PRECHARGE ALL one cycle short, with `T_RCD` one cycle lower (step 76, on the ACTIVE to access rule) and without the wait after a reset all fail, as the target requires. `restart_count` is sized from `T_RFC`, and `make lint-sdram` fails unless a copy whose counter is a bit short fails elaboration. The arbiter puts client 2, asking with credit, ahead of client 0 once four chunks have been taken since its last one, so client 2 waits at most 174 cycles with credit and receives at least 128 words in any 1,000 cycles for any table read length, limit cycles included, and client 0 keeps at least 603.6 words for its 256-word reads (the SDRAM document). `make test-sdram`: 33 passed, 0 failed on each of seeds 1 to 3, worst windows 640 words for client 0 and 160 for client 2, and with 32-word table reads that each open a row 157 to 159 for client 2 (96 on seed 1 without the count, 64 to 69 on the RTL of release 2.0) and 608 for client 0. Through the pins on the same tree: `make test-tb` 205 passed, 0 failed; `make test-tb-280` 316 passed, 0 failed; `make test-tb-resets` 373 passed, 0 failed; `make test-tb-first-access` 59 passed, 0 failed; `make test-tb-rates-short` and `make test-tb-rates-short-280` 188 passed, 0 failed each, engine cycles and slack unchanged (1,028 and 171, 1,124 and 75), the SDRAM figures that moved in the specification ("SDRAM budget"). `make ooc-sdram`: controller with arbiter 144.8 MHz against 133 |
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
@@ -309,7 +310,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. A third change (run 28, `runs/pnr_17`, not committed) gave the 352 reply header flip-flops a step flag of their own, set and cleared with the `EMIT` state and held equal to it by a bound check: it took the state decode off seeds 1 and 3, but the placement moved and only seed 4 of four met (seed 1 core 94.8 MHz on a link frame FIFO pop routed 90 columns, seed 3 110.8 MHz in the beam expander, seed 2 118.0 MHz still into `reply_header[0]` through the reply kind's mux). Three different changes have now been tried, and seed 1's 117.0 MHz stays as the best figure on that seed. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
+| Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. A third change (run 28, `runs/pnr_17`, not committed) gave the 352 reply header flip-flops a step flag of their own, set and cleared with the `EMIT` state and held equal to it by a bound check: it took the state decode off seeds 1 and 3, but the placement moved and only seed 4 of four met (seed 1 core 94.8 MHz on a link frame FIFO pop routed 90 columns, seed 3 110.8 MHz in the beam expander, seed 2 118.0 MHz still into `reply_header[0]` through the reply kind's mux). Three different changes have now been tried, and seed 1's 117.0 MHz stays as the best figure on that seed. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. On the working tree with the reply descriptor copied into flip-flops of its own and the header word selects, header sum and address compares pipelined, `make pnr SEED=2` misses core at 118.1 MHz: the command processor's `slot_commit` register routed 4.06 ns to the table checker and four LUTs there into `table_check.slot_copies[1].message_slot` (7.35 ns of routing in 8.47 ns). Three endpoints are within 0.25 ns, all of that kind, and no reply header or descriptor path is among them (`make survey`). Seeds 1, 3 and 4 were not placed with the change With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
