@@ -23,6 +23,7 @@ CI_COUNTED    := test-pins test-model test-modeltest test-tables test-tx test-cl
                  test-sdram test-fan test-fan2 test-link test-common test-ddc test-beam test-host \
                  netlist-beam netlist-ddc netlist-link netlist-fan2 test-bus-sync test-tb test-tb-speeds test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-link \
                  test-tb-duty test-tb-drift test-tb-host test-tb-commands test-tb-rx-delay test-tb-rates-short test-tb-rates-short-280 \
+                 test-tb-restart \
                  test-faults test-flowcheck test-survey
 CI_BACKGROUND := synth-pack
 

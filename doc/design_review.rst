@@ -605,15 +605,21 @@ case.
        the last ping has ended, and the spare bank is loaded from the
        pending slot before the run is released (interface specification,
        restart load). A select during a link outage is covered by the same
-       rule. The slot pipeline model does not yet hold the restart.
+       rule, and the slot pipeline model holds the stopped state and the
+       restart.
      - ``make test-beam``, slot state checks "select while stopped holds
        the run", "restart load takes the pending slot", "first ping after
        the restart takes the selected slot", "second select restarts the
        load from its slot" and "first ping after the outage takes the
-       selection". ``make test-tb-sweep`` (release, outside CI), case
-       ``widths_1500``, checks "ping_24_table" and "ping_25_table". The
-       first still expects ping 24 on the old slot and fails, since ping
-       24 now uses the selected slot.
+       selection". ``make test-tb-restart``, cases ``restart_1400_1600``,
+       ``restart_1400_1600_280``, ``restart_link_1400`` and
+       ``restart_sdram_1400``, checks "restart_first_ping_on_selected_table",
+       "restart_no_ping_while_held", "restart_ping_numbers_at_pins",
+       "restart_every_fan_has_a_ping", "restart_select_during_outage" and
+       "restart_load_cut_by_sdram_reset". ``make test-tb-sweep`` (release,
+       outside CI), case ``widths_1500``, checks "ping_24_table" and
+       "ping_25_table", and case ``restart_widths_1500``, checks
+       "restart_complete_sweeps" and "restart_no_other_volume_sent".
    * - R47
      - Moderate
      - The SDRAM controller waited two 10 ns cycles for tRCD and tRP, built

@@ -329,9 +329,8 @@ with the active table after the last ping before the stop, so the stream is
 flushed and the spare bank loaded again from the pending slot while the run
 to the sequencer is held. The first ping after the restart starts a new
 sweep at position 0, because the ping before it did not fire, and uses the
-new table. ``make test-tb-widths`` runs every case of the table. After the
-restart it runs two pings only, so the merge of that sweep is derived from
-the merger's rule and not seen in the run.
+new table. ``make test-tb-widths`` runs every case of the table, and
+``restart_widths_1500`` (below) merges a whole sweep after such a restart.
 
 SDRAM controller and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,8 +734,9 @@ is the first at 280 beams and sweep 0 mixes the widths. During sweep 1 it
 uploads and commits a 256-beam table into slot 2 and selects it 2.2 ms
 after ``PING_NUMBER`` reads 14, after the spare load of ping 15 has begun,
 so ping 16 is the first at 256 beams and starts sweep 2. After ping 23 it
-clears ``RUN``, selects slot 0, which must read ``PENDING``, and sets
-``RUN`` again until ping 25 has started, and ping 24 must still use slot 2.
+clears ``RUN`` and selects slot 0, which must read ``LOADING`` within
+400 µs because its restart load starts at once, and sets ``RUN`` again
+until ping 25 has started. Pings 24 and 25 must use slot 0.
 The slot and table identifier of every ping must be those of the case
 (``ping_<n>_table``), every ping's beams and fan must equal the model at
 its own width, volume 0 must be missing, every datagram of volumes 1 (280
@@ -750,6 +750,11 @@ failed in 2,415 s of wall time, every outcome of the table above as
 stated. The run before it, with the script of commit 29958b1, read ``VOLUME_NUMBER`` while
 volume 2 was still being sent and let two pings too many fire after the
 restart, so its script now polls ``VOLUME_NUMBER`` and stops after ping 25.
+On the RTL of the restart load, with pings 24 and 25 expected on slot 0,
+the case gave 292 passed, 0 failed in 2,309 s of wall time under a load of
+about 20 to 30, slot 0 reading ``LOADING`` at the first poll after its
+select. A copy of the RTL with ``run_hold`` and ``select_restart`` held low
+fails that poll and ``ping_24_table`` (289 passed, 3 failed).
 
 Three cases with the densest 280-beam table run in CI, each from its own
 power-up. In ``sweep_1400_280`` one sweep of eight 256-sample pings is
@@ -869,6 +874,94 @@ at the first try and gave 57 passed, 0 failed, in 7.5 minutes of wall time.
 
 ``make test-clock-reset`` checks that each ``CONTROL`` bit resets its own
 domains and no others.
+
+Restart load through the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-tb-restart`` runs four cases in CI, side by side and each from
+its own power-up, with 256-sample pings and the short tables of 220
+samples. Slot 0 holds the 1,400 m/s table (identifier 1) and slot 1 the
+1,600 m/s table (identifier 2), both preloaded and committed. Pings 0 and
+1 fire on slot 0, pinging is then held, slot 1 is selected during the hold
+and two more pings fire after it.
+
+=========================  ===================================================
+Case                       Hold and select
+=========================  ===================================================
+``restart_1400_1600``,     ``RUN`` is cleared 2.25 ms into ping 1, after its
+``restart_1400_1600_280``  records have left SDRAM and the spare bank holds
+(280 beams)                slot 0 again, and slot 1 is selected at once. It
+                           must read ``PENDING`` while ping 1 is formed and
+                           then ``LOADING``, with ``STATUS`` bit 5 clear and
+                           ``PING_NUMBER`` 1, before ``RUN`` is set again
+``restart_link_1400``      300 µs into ping 1, with ``RUN`` set, the board
+                           sends zeros on every lane for 1.5 ms, and slot 1
+                           is selected once ``STATUS`` bit 3 is clear, which
+                           it must still be after the reply. Slot 1 must read
+                           ``LOADING`` before the first ping after the outage
+``restart_sdram_1400``     ``RUN`` is cleared and slot 1 selected once ping 1
+                           has left the beam path, so that its load starts at
+                           once. ``CONTROL`` bit 10 is set right after the
+                           reply and cleared 50 µs later together with ``RUN``
+                           set, and slot 1 must read ``LOADING`` before the
+                           first ping fires
+=========================  ===================================================
+
+The testbench confirms that the sdram reset met the load. Slot 1 must read
+``LOADING`` with the spare bank not yet loaded when the reset starts
+(``restart_load_cut_by_sdram_reset``), and ``PENDING`` and then
+``LOADING`` again within 200 µs of its end
+(``restart_load_slot_pending_then_loaded_again``). The interface
+specification does not say when during the reset the slot returns to
+``PENDING``, so ``SLOT_STATE`` is only shown while the reset lasts. The
+judge takes every mark that the board decodes as a fired ping and requires
+the following.
+
+* No mark between the select and ``RUN`` set, or the end of the outage.
+* The echoed numbers count 0, 1, 2 and so on, so no ping number is skipped.
+* Each ping's beams equal the model on its own slot, slot 0 before the
+  select and slot 1 after the restart, at the stave offset of its mark, and
+  the two tables give different beams for the first ping after the restart.
+* Each ping has exactly one fan whose header holds its ping number, its
+  sweep and sector, the slot, beam count, bin count, valid flag alone,
+  first overlapping bin and table identifier of that slot, and whose bins
+  equal the model. A sweep starts at position 0 after its eighth ping and
+  at the first ping after a ping period without one, so the first ping
+  after the restart is ping 2 at position 0 of sweep 1. The ping that the
+  outage cuts must have one fan, with the valid flag clear and the link
+  lost flag set.
+* No fan names a ping that did not fire, the projector edges of every
+  whole ping are within a tick of the model, and no volume is sent.
+* Read through the pins after the last ping, ``COUNT_ABANDONED`` is 1 for
+  the sweep cut short, ``COUNT_DROPPED``, ``COUNT_ORPHAN_MARK``,
+  ``COUNT_ORPHAN_PING``, ``COUNT_UNDERFLOW``, ``COUNT_NOT_LOADED`` and
+  ``COUNT_DUTY`` are 0, ``COUNT_LINK_LOST`` is 1 in the outage case and 0
+  otherwise, slot 1 reads ``ACTIVE``, slot 0 ``COMMITTED`` and
+  ``SLOT_SELECT`` 0x11. ``COUNT_ABANDONED`` is not judged in the sdram
+  case, because the interface specification does not say whether a sweep
+  cut short before an sdram reset is counted. ``COUNT_CRC`` is not judged.
+
+``restart_widths_1500`` runs in ``make test-tb-sweep`` (release, outside
+CI), because its merged sweep needs eight pings and 39 ms of
+simulated time. Slot 0 holds a 256-beam and slot 1 a 280-beam table at
+1,500 m/s. ``RUN`` is cleared 2.25 ms into ping 1 and slot 1 selected as in
+``restart_1400_1600``, and after the restart eight pings fire. Besides the
+checks above, sweep 1 must be merged at 280 beams, every datagram of volume
+1 equal to the volume that the model merges from the fans of those eight
+pings at their own marks, and volume 0 must be missing.
+
+On the RTL of the restart load, ``restart_1400_1600``,
+``restart_1400_1600_280``, ``restart_link_1400`` and ``restart_sdram_1400``
+gave 95, 95, 92 and 90 passed, 0 failed, and ``make test-tb-restart``
+376 passed, 0 failed in 470 s of wall time. ``restart_widths_1500`` gave
+109 passed, 0 failed in 1,624 s. In ``restart_link_1400`` slot 1 read ``PENDING`` until the period
+of the cut ping had ended, about 2.2 ms after the select, and ``LOADING``
+70 µs before the link was up again. A copy of the RTL with ``run_hold`` and
+``select_restart`` held low fails 7, 7, 6, 2 and 10 checks of
+``restart_1400_1600``, ``restart_1400_1600_280``, ``restart_link_1400``,
+``restart_sdram_1400`` and ``restart_widths_1500``: the first ping after
+the restart uses the old table, except in the sdram case, where the reset
+finds no load to cut.
 
 Clock crossings
 ~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ CI_JOBS ?= 10
 
 # Suites started first: every top-level suite, so that all of them wait for
 # the one shared build, then the longest of the others
-CI_FIRST ?= test-tb-link test-tb-speeds test-tb-280 test-tb-resets-tx test-tb-resets test-tb-first-access test-tb-duty test-tb \
+CI_FIRST ?= test-tb-link test-tb-speeds test-tb-280 test-tb-restart test-tb-resets-tx test-tb-resets test-tb-first-access test-tb-duty test-tb \
             test-tb-drift test-tb-host test-tb-commands test-tb-rx-delay test-fan2 test-faults test-beam
 
 .PHONY: test-flowcheck

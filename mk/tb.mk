@@ -14,15 +14,15 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv \
-	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/beam/stream_control_checks.sv tests/beam/expander_checks.sv \
-	tests/host/command_processor_checks.sv \
+	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/tb/restart_watch.sv tests/beam/stream_control_checks.sv \
+	tests/beam/expander_checks.sv tests/host/command_processor_checks.sv \
 	tests/host/eth_tx_checks.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
 TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
 	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-sweep test-tb-payload \
-	test-tb-commands test-tb-rx-delay coverage-tb-report
+	test-tb-commands test-tb-rx-delay coverage-tb-report test-tb-restart
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -106,7 +106,7 @@ test-tb-full:
 COVERAGE_DIR := $(BUILD)/tb_coverage
 COVERAGE_JOBS ?= 4
 COVERAGE_CASES ?= resets_1500 resets_tx_core_1500 tb_1500 near_1400 near_1600 near_1400_280 near_1500_280 near_1600_280 \
-	fan_stall_1400_280
+	fan_stall_1400_280 restart_1400_1600 restart_1400_1600_280 restart_link_1400 restart_sdram_1400
 COVERAGE_SCENARIOS ?= link_a link_eye duty host drift_up drift_down
 COVERAGE_RUNNERS ?= commands rx_delay
 COVERAGE_NOT_CODE := --not-code '^\s*(//.*)?$$' \
@@ -167,8 +167,9 @@ test-tb-first-access:
 
 # Abandoned and merged sweeps, a snapshot and SDRAM contention in the densest
 # near field, about 60 ms of simulated time, and beside it the fan width
-# swaps of test-tb-widths. TB_SWEEP_CASES=widths_1500 runs one alone.
-TB_SWEEP_CASES ?= sweep_1400 widths_1500
+# swaps of test-tb-widths and the width change while stopped, whose merged
+# sweep needs eight pings. TB_SWEEP_CASES=widths_1500 runs one alone.
+TB_SWEEP_CASES ?= sweep_1400 widths_1500 restart_widths_1500
 test-tb-sweep:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_sweep --make "$(MAKE)" top $(TB_SWEEP_CASES)
 
@@ -178,6 +179,13 @@ test-tb-sweep:
 test-tb-280:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_280 --make "$(MAKE)" top \
 	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core fan_stall_1400_280
+
+# A table selected while pinging is held: a sound speed change while
+# stopped at 256 and 280 beams, a select during a link outage and a restart
+# load cut by an sdram reset, each from its own power-up
+test-tb-restart:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_restart --make "$(MAKE)" top \
+	  restart_1400_1600 restart_1400_1600_280 restart_link_1400 restart_sdram_1400
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight

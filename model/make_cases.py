@@ -211,8 +211,9 @@ CASES["sweep_1400"] = {
 # Table swaps between the two fan widths through the pins. Slot 1 is
 # selected early in ping 2, before the spare load of ping 3, and slot 2,
 # uploaded during sweep 1, late in ping 14, after the spare load of ping 15
-# has begun. Pinging then stops, slot 0 is selected, and two more pings fire.
-WIDTH_SLOTS = [0] * 3 + [1] * 13 + [2] * 8 + [2, 0]
+# has begun. Pinging then stops, slot 0 is selected, and the two pings
+# after the restart use it.
+WIDTH_SLOTS = [0] * 3 + [1] * 13 + [2] * 8 + [0, 0]
 CASES["widths_1500"] = {
     "generated_by": GENERATOR,
     "name": "widths_1500",
@@ -313,6 +314,72 @@ CASES["fan_stall_1400_280"].update({
 })
 
 
+# Tables selected while pinging is held, used from the first ping after
+# pinging resumes. Slot 0 is active before the hold and slot 1 is selected
+# during it. The staves cover every ping period of the run, idle ones too,
+# because the board plays them on from the first mark.
+RESTART_TARGETS = CASES["resets_1400_280"]["targets"]
+
+# The stopped cases clear RUN 2.25 ms into their last 2.56 ms ping, after
+# its records have left SDRAM and the spare bank holds the old table again
+LATE_STOP_US = 2250
+
+
+def restart_case(name, description, hold, beams=(p.BEAMS, p.BEAMS), speeds=(1400.0, 1600.0),
+                 after=2, periods=14, counters=None, ci=True, hold_after_us=300):
+    table_ids = (1, 2)
+    counters_after = {"COUNT_DROPPED": 0, "COUNT_ORPHAN_MARK": 0, "COUNT_ORPHAN_PING": 0,
+                      "COUNT_UNDERFLOW": 0, "COUNT_NOT_LOADED": 0, "COUNT_ABANDONED": 1,
+                      "COUNT_LINK_LOST": 0, "COUNT_DUTY": 0}
+    counters_after.update(counters or {})
+    return {
+        "generated_by": GENERATOR,
+        "name": name,
+        "description": description,
+        "ci": ci,
+        "scenario": "restart",
+        "reset_plan": [],
+        "sound_speed": speeds[0],
+        "beams": beams[0],
+        "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES,
+                      "BINS": 256 // p.SAMPLES_PER_BIN, "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT},
+        "pings": periods,
+        "select": 0,
+        "tables": [{"slot": slot, "preload": True, "beams": beams[slot], "sound_speed": speeds[slot],
+                    "generator": {"last_sample": 220, "table_id": table_ids[slot]}} for slot in (0, 1)],
+        "targets": RESTART_TARGETS,
+        "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+        "restart": {"hold": hold, "old_slot": 0, "new_slot": 1, "stop_after_ping": 1, "pings_after": after,
+                    "hold_after_us": hold_after_us},
+        "merged_volumes": [],
+        "counters_after": counters_after,
+        "timeout_s": 1700,
+    }
+
+
+CASES["restart_1400_1600"] = restart_case(
+    "restart_1400_1600", "Sound speed changed from 1,400 to 1,600 m/s while stopped, 256 beams", "stopped",
+    hold_after_us=LATE_STOP_US)
+CASES["restart_1400_1600_280"] = restart_case(
+    "restart_1400_1600_280", "Sound speed changed from 1,400 to 1,600 m/s while stopped, 280 beams",
+    "stopped", beams=(p.BEAMS_RELEASE_2, p.BEAMS_RELEASE_2), hold_after_us=LATE_STOP_US)
+CASES["restart_link_1400"] = restart_case(
+    "restart_link_1400", "Table selected during a link outage with RUN set, used by the first ping "
+    "after the lanes have trained again", "link", counters={"COUNT_LINK_LOST": 1})
+CASES["restart_sdram_1400"] = restart_case(
+    "restart_sdram_1400", "Restart load cut by an sdram reset while stopped, loaded again and used "
+    "by the first ping after RUN", "sdram", counters={"COUNT_ABANDONED": None})
+
+# A stop in sweep 0, a 280-beam table selected while stopped, and the whole
+# of sweep 1 merged at 280 beams (outside CI: a volume needs eight pings)
+CASES["restart_widths_1500"] = restart_case(
+    "restart_widths_1500", "Fan width changed from 256 to 280 beams while stopped in mid-sweep, the "
+    "next sweep merged at 280 beams", "stopped", beams=(p.BEAMS, p.BEAMS_RELEASE_2),
+    speeds=(1500.0, 1500.0), after=p.SECTORS, periods=18, ci=False, hold_after_us=LATE_STOP_US)
+CASES["restart_widths_1500"]["merged_volumes"] = [1]
+CASES["restart_widths_1500"]["timeout_s"] = 5400
+
+
 def problems(case):
     """Reasons why a case would not run as intended, empty when none."""
     found = []
@@ -324,8 +391,8 @@ def problems(case):
 
     # Check the table with the loader and its stream end
     for entry in case["tables"]:
-        table = tables.generate(sound_speed=speed, beams=entry.get("beams", case["beams"]),
-                                **entry["generator"])
+        table = tables.generate(sound_speed=entry.get("sound_speed", speed),
+                                beams=entry.get("beams", case["beams"]), **entry["generator"])
         reason = loader.check(table.to_bytes())
         if reason != loader.OK:
             found.append(f"table of slot {entry['slot']} rejected with reason {reason}")

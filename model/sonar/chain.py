@@ -19,8 +19,8 @@ Case schema (JSON object):
     List of ``{"slot": s, "file": "table.bin"}`` or ``{"slot": s,
     "generator": {...}}``.  A generator entry calls
     ``sonar.tables.generate(sound_speed=..., beams=..., **generator)``,
-    which returns a TableImage.  An entry may carry its own ``beams``,
-    which then overrides the case's for that table.
+    which returns a TableImage.  An entry may carry its own ``beams`` or
+    ``sound_speed``, which then overrides the case's for that table.
 ``pings``
     Either a count or a list of objects with ``number`` (consecutive,
     default from 0), ``slot`` (default 0), ``sector`` (default from
@@ -108,7 +108,7 @@ def tables_of(case):
         else:
             from . import tables as generator
             tables[entry["slot"]] = generator.generate(
-                sound_speed=case.get("sound_speed", p.SOUND_SPEED_MPS),
+                sound_speed=entry.get("sound_speed", case.get("sound_speed", p.SOUND_SPEED_MPS)),
                 beams=entry.get("beams", case.get("beams", p.BEAMS)), **entry["generator"])
     if not tables:
         raise ValueError("the case names no table")

@@ -110,9 +110,14 @@ module board_model #(
     if (!$value$plusargs($sformatf("drop%0d_length_us=%%d", index), length_us)) length_us = 50;
     wait (marks_seen > mark_index);
     #(1000.0 * delay_ns);
+    note($sformatf("board: link dropped %0d ns after mark %0d", delay_ns, mark_index));
+    drop_link(mark_index, length_us);
+  endtask
+
+  // Drop the link now, logged against the latest mark
+  task automatic drop_link(input integer mark_index, input integer length_us);
     link_dropped = 1'b1;
-    note($sformatf("board: link dropped %0d ns after mark %0d, at %0.3f us", delay_ns, mark_index,
-                   $realtime / 1.0e6));
+    note($sformatf("board: link dropped at %0.3f us for %0d us", $realtime / 1.0e6, length_us));
     if (event_log != 0) $fdisplay(event_log, "drop %0d %0.0f %0.0f", mark_index, $realtime, last_frame_end);
     #(1.0e6 * length_us);
     link_dropped = 1'b0;

@@ -383,6 +383,7 @@ module phy_model #(
   integer link_drop_length_us = 0;
   integer link_drop_offset_ps = 0;
   string  link_drop_delays = "";
+  logic   link_drop_retime = 1'b0;
   integer commands_done = 0;
   integer retransmits = 0;
   integer timeouts = 0;
@@ -424,14 +425,16 @@ module phy_model #(
       end else if (keyword == "tcxo_stop") begin
         tcxo_stop_requests = tcxo_stop_requests + 1;
       end else if (keyword == "link_drop") begin
-        // Drop the board's link without waiting for it to return; the
-        // board retimes the clock and the lanes while it is down
+        // Drop the board's link without waiting for it to return. With
+        // an offset and lane delays the board also retimes the clock and
+        // the lanes while it is down.
         got = $sscanf(line, "%s %d %d %s", keyword, link_drop_length_us, link_drop_offset_ps,
                       link_drop_delays);
-        if (got != 4) begin
+        if (got != 2 && got != 4) begin
           script_errors = script_errors + 1;
           check(1'b0, "phy_script_line", line);
         end else begin
+          link_drop_retime = got == 4;
           link_drop_requests = link_drop_requests + 1;
         end
       end else if (keyword == "expect_icmp") begin

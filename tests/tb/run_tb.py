@@ -19,8 +19,10 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests" / "tb"))
 
 import compare  # noqa: E402
+import compare_restart  # noqa: E402
 import host_script  # noqa: E402
 import reset_script  # noqa: E402
+import restart_script  # noqa: E402
 import widths_script  # noqa: E402
 
 # The CRC burst is started by the host script once the lanes are locked
@@ -262,6 +264,8 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         reset_script.sweep_script(config, model_dir, work / "host.script")
     elif scenario == "widths":
         widths_script.widths_script(config, model_dir, work / "host.script")
+    elif scenario == "restart":
+        restart_script.restart_script(config, model_dir, work / "host.script")
     else:
         host_script.case_script(config, model_dir, work / "host.script", preload)
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
@@ -296,10 +300,13 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         plusargs.append(f"+verilator+coverage+file+{data}")
     elif not build(arguments.make, "tb-build-full" if full else "tb-build", flavour):
         return
-    simulate(binary, plusargs, f"top_{label}", timeout)
+    output = []
+    simulate(binary, plusargs, f"top_{label}", timeout, lines=output)
     if arguments.coverage:
         report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
-    if scenario:
+    if scenario == "restart":
+        compare_restart.compare_restart_run(results, config, model_dir, work, output)
+    elif scenario:
         compare.compare_reset_run(results, config, model_dir, work)
     else:
         compare.compare_run(results, model_dir, work)

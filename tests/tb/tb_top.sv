@@ -136,6 +136,9 @@ module tb_top #(
   // Receive delay cells against the words that the host script names
   rx_delay_cells delay_cells ();
 
+  // Restart load placed against an sdram reset
+  restart_watch restart ();
+
 `ifdef RATE_MONITOR
   rate_monitor rates ();
 `endif
@@ -249,13 +252,16 @@ module tb_top #(
     note($sformatf("sdram: %0d fans dumped", fans));
   endtask
 
-  // Drop and retime the link when the host script asks for it
+  // Drop the link, and retime it if asked, when the host script asks for it
   initial begin
     integer requests = 0;
     forever begin
       wait (phy.link_drop_requests > requests);
       requests = phy.link_drop_requests;
-      board.drop_and_retime(phy.link_drop_length_us, real'(phy.link_drop_offset_ps), phy.link_drop_delays);
+      if (phy.link_drop_retime)
+        board.drop_and_retime(phy.link_drop_length_us, real'(phy.link_drop_offset_ps), phy.link_drop_delays);
+      else
+        board.drop_link(board.marks_seen - 1, phy.link_drop_length_us);
     end
   end
 
@@ -398,6 +404,7 @@ module tb_top #(
     end
     resets.report();
     stall.report();
+    restart.report();
     board.report();
     resets.excuse_cut_frames();
     phy.report();

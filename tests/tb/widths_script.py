@@ -5,7 +5,7 @@ import reset_script as r
 from host_script import command_frame, d
 
 PING_NUMBER = 0x00AC
-SLOT_PENDING = 4
+SLOT_LOADING = 5
 
 
 def wait_ping_number(script, number, timeout_us=40000):
@@ -57,11 +57,11 @@ def widths_script(case, model_dir, path):
     script.lines.append(f"poll 20000 100 0 0 65535 {case['merged_volumes'][-1]} -1 {volume_number}")
     r.read_counters(script, case["counters_after"]["widths"])
 
-    # Select slot 0 while stopped, then ping again. The spare bank still
-    # holds the active table, so the slot stays pending for one ping.
+    # Select slot 0 while stopped and wait for its restart load, then ping
+    # again; the first ping after the restart must use it
     select(script, 0)
     slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
-    script.lines.append(f"poll 200 20 0 0 15 {SLOT_PENDING} -1 {slot_state}")
+    script.lines.append(f"poll 400 20 0 0 15 {SLOT_LOADING} -1 {slot_state}")
     r.control(script, 1)
     script.mark("restarted")
     wait_ping_number(script, len(case["pings"]) - 1)

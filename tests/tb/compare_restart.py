@@ -1,0 +1,242 @@
+"""Judge of the restart load cases: every fired ping against its slot and fan."""
+
+import json
+import struct
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import compare
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+from sonar import datagrams, fans  # noqa: E402
+from sonar.chain import REGISTER_DEFAULTS  # noqa: E402
+
+STAVES_PER_SAMPLE = 16
+SECTORS = 8
+
+
+def script_times(output):
+    """Time in ps at which the host script reached each of its marks."""
+    times = {}
+    for line in output:
+        words = line.split()
+        if line.strip().startswith("script reached") and len(words) >= 5:
+            times.setdefault(words[2], float(words[4]) * 1.0e6)
+    return times
+
+
+def link_events(work):
+    """Drops and restores logged by the board, as (kind, time)."""
+    path = Path(work) / "link_events.txt"
+    events = []
+    for line in (path.read_text().splitlines() if path.exists() else []):
+        fields = line.split()
+        if len(fields) >= 3 and fields[0] in ("drop", "restore"):
+            events.append((fields[0], float(fields[2])))
+    return events
+
+
+def expected_positions(marks, period):
+    """Sweep and position of every fired ping. A sweep starts over after
+    its eighth ping and at the first ping after a period without one."""
+    placed = []
+    for index, mark in enumerate(marks):
+        if index == 0:
+            placed.append((0, 0))
+            continue
+        sweep, position = placed[-1]
+        gap = mark["offset"] - marks[index - 1]["offset"]
+        if position == SECTORS - 1 or gap > 1.5 * period:
+            placed.append((sweep + 1, 0))
+        else:
+            placed.append((sweep, position + 1))
+    return placed
+
+
+def fan_headers(work, fans_logged):
+    """Fan header of every closed fan, by the order in which it closed."""
+    headers = {}
+    for order, *_ in fans_logged:
+        path = Path(work) / f"dut_fan_header_order_{order}.bin"
+        data = path.read_bytes() if path.exists() else b""
+        try:
+            headers[order] = fans.FanHeader.unpack(data, "<")
+        except (ValueError, struct.error):
+            headers[order] = None
+    return headers
+
+
+def compare_restart_run(results, case, model_dir, work, output):
+    work = Path(work)
+    registers = dict(REGISTER_DEFAULTS)
+    registers.update(case["registers"])
+    samples = registers["PING_SAMPLES"]
+    bin_count = registers["BINS"]
+    period = samples * STAVES_PER_SAMPLE
+    plan = case["restart"]
+    old, new = plan["old_slot"], plan["new_slot"]
+
+    marks = compare.read_marks(work)
+    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
+        marks[index]["offset"] = int(line.split()[2])
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    headers = fan_headers(work, logged)
+    stream = compare.ModelStream(model_dir)
+    times = script_times(output)
+    stave_rows = len(stream.staves)
+    results.check(len(marks) > 0 and len(pings) > 0, "restart_run_logs",
+                  f"{len(marks)} marks, {len(pings)} ping starts, {len(logged)} fans closed")
+
+    # Hold and restart from the host script, or from the board for a link outage
+    selected = times.get("select", times.get("restart_load_cut"))
+    resumed = times.get("restarted")
+    disturbed = []
+    if plan["hold"] == "link":
+        events = link_events(work)
+        drops = [at for kind, at in events if kind == "drop"]
+        restores = [at for kind, at in events if kind == "restore"]
+        results.check(len(drops) == 1 and len(restores) == 1 and selected is not None and
+                      drops[0] < selected < restores[0], "restart_select_during_outage",
+                      f"drops {drops}, restores {restores}, select at {selected}")
+        resumed = restores[0] if restores else None
+        disturbed = [index for index, mark in enumerate(marks) if drops and mark["time"] < drops[0]
+                     and drops[0] < mark["time"] + period * mark["period"]]
+    if not results.check(selected is not None and resumed is not None and selected < resumed,
+                         "restart_script_marks", f"select at {selected}, resumed at {resumed}"):
+        return
+
+    # Nothing fires while pinging is held
+    held = [index for index, mark in enumerate(marks) if selected <= mark["time"] < resumed]
+    before = [index for index, mark in enumerate(marks) if mark["time"] < selected]
+    after = [index for index, mark in enumerate(marks) if mark["time"] >= resumed]
+    results.check(not held, "restart_no_ping_while_held",
+                  f"marks {held} between the select and the restart")
+    results.check(len(before) >= 1 and len(after) >= plan["pings_after"], "restart_pings_either_side",
+                  f"{len(before)} pings before the select, {len(after)} after the restart, "
+                  f"{plan['pings_after']} wanted")
+
+    # Ping numbers at the pins count every fired ping
+    numbers = [mark["number"] for mark in marks]
+    results.check(numbers == [index & 0xF for index in range(len(marks))], "restart_ping_numbers_at_pins",
+                  f"echoed numbers {numbers}")
+
+    images = stream.tables
+    positions = expected_positions(marks, period)
+    table_ids = {table["slot"]: table["generator"]["table_id"] for table in case["tables"]}
+    first_overlap = fans.first_overlap_bin(samples, bin_count)
+    ordinals = {number: ordinal for ordinal, number, *_ in pings}
+    fired = set(range(len(marks)))
+
+    # Every fired ping against its slot, its beams and its one fan
+    model_fans, model_headers, whole = {}, {}, {}
+    for index, mark in enumerate(marks):
+        slot = new if index in after else old
+        sweep, position = positions[index]
+        sector = (registers["SECTOR_ORDER"] >> 3 * position) & 7
+        image = images.get(slot)
+        closed = [order for order, number, *_ in logged if number == index]
+        label = f"ping_{index}"
+        if index in disturbed:
+            header = headers.get(closed[0]) if len(closed) == 1 else None
+            results.check(header is not None and not header.valid and header.flags & fans.FLAG_LINK_LOST,
+                          f"{label}_fan_link_lost", f"{len(closed)} fans, header {header}")
+            continue
+
+        # Beams of the ping against the model on its own slot
+        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
+        expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
+        ordinal = ordinals.get(index)
+        path = work / f"dut_ping_{ordinal}.bin"
+        seen = np.fromfile(path, dtype="<i4") if ordinal is not None and path.exists() else np.zeros(0, "<i4")
+        inside = mark["offset"] + period <= stave_rows
+        equal = seen.size == expected.size and np.array_equal(seen, expected)
+        detail = f"slot {slot}, mark at stave {mark['offset']} of {stave_rows}, beam ping {ordinal}"
+        if not equal and seen.size == expected.size:
+            detail += f", {np.count_nonzero(seen != expected)} values differ"
+        elif not equal:
+            detail += f", {seen.size} values against {expected.size}"
+        results.check(equal and inside, f"{label}_beams_on_slot_{slot}", detail)
+
+        # The first ping after the restart must tell the two tables apart
+        if after and index == after[0]:
+            other_i, other_q = stream.beams(mark["offset"], old, samples)
+            other = np.stack([other_i, other_q], axis=2).astype("<i4").ravel()
+            results.check(other.size != expected.size or not np.array_equal(other, expected),
+                          f"{label}_old_table_differs", f"slots {old} and {new} at stave {mark['offset']}")
+
+        # Fan header and bins, paired by the ping number in the header
+        fan = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], bin_count)
+        want = fans.FanHeader(index, sweep, sector, slot, image.beams if image else 0, bin_count,
+                              fans.FLAG_VALID, first_overlap, table_ids.get(slot))
+        model_fans[index], model_headers[index] = fan, want
+        header = headers.get(closed[0]) if len(closed) == 1 else None
+        body = (work / f"dut_fan_order_{closed[0]}.bin").read_bytes() if header else b""
+        same = header == want and body == fan.astype("<u2").tobytes()
+        results.check(same, f"{label}_fan", f"{len(closed)} fans, header {header}, expected {want}, "
+                      f"bins {'equal' if body == fan.astype('<u2').tobytes() else 'different'}")
+        whole[index] = equal and inside and same
+
+    first = after[0] if after else None
+    results.check(first is not None and whole.get(first, False), "restart_first_ping_on_selected_table",
+                  f"ping {first}, slot {new}, table {table_ids.get(new)}")
+
+    # No fan without a fired ping
+    strays = [order for order, number, *_ in logged if number not in fired]
+    results.check(not strays, "restart_every_fan_has_a_ping", f"fan orders {strays} name no fired ping")
+
+    # Projector edges of every ping that the outage left whole
+    template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
+    edges = compare.projector_edges(work)
+    worst, wrong = 0.0, 0
+    for index, mark in enumerate(marks):
+        if index in disturbed:
+            continue
+        e0, tick = mark["time"], mark["period"] / 32.0
+        end = marks[index + 1]["time"] if index + 1 < len(marks) else float("inf")
+        for projector, outputs in enumerate(template):
+            for output_name in ("a", "b"):
+                seen = [(at - e0) / tick for at, number, name, _ in edges
+                        if number == projector and name == output_name and e0 <= at < min(end, e0 + period * mark["period"])]
+                want = sorted(outputs[output_name]["rise"] + outputs[output_name]["fall"])
+                if len(seen) != len(want):
+                    wrong += 1
+                    continue
+                worst = max([worst] + [abs(a - b) for a, b in zip(seen, want)])
+    results.check(wrong == 0 and worst <= compare.TICK_TOLERANCE, "restart_projector_edges",
+                  f"{len(marks) - len(disturbed)} pings, worst {worst:.2f} ticks, {wrong} outputs with a "
+                  f"wrong edge count")
+
+    compare_restart_volumes(results, case, registers, work, positions, model_fans, model_headers)
+
+
+def compare_restart_volumes(results, case, registers, work, positions, model_fans, model_headers):
+    """Sweeps with eight whole pings are merged as the model merges them,
+    and no other volume is sent."""
+    sweeps = {}
+    for index, (sweep, position) in enumerate(positions):
+        sweeps.setdefault(sweep, {})[position] = index
+    complete = sorted(sweep for sweep, members in sweeps.items()
+                      if len(members) == SECTORS and all(index in model_fans for index in members.values()))
+    results.check(complete == case["merged_volumes"], "restart_complete_sweeps",
+                  f"sweeps {complete} whole, case expects {case['merged_volumes']}")
+
+    sent = compare.data_payloads(work)
+    weights = registers.get("MERGE_WEIGHT", fans.default_weights().tolist())
+    for sweep in complete:
+        members = [sweeps[sweep][position] for position in range(SECTORS)]
+        headers = sorted((model_headers[index] for index in members), key=lambda header: header.sector)
+        stack = np.stack([model_fans[index] for index in sorted(members, key=lambda i: model_headers[i].sector)])
+        volume = fans.merge_volume(stack, weights)
+        expected = datagrams.volume_datagrams(volume, sweep, members[0], headers, headers[0].table_id)
+        seen = sent.get(sweep, [])
+        same = [a == b for a, b in zip(seen, expected)]
+        detail = f"{len(seen)} of {len(expected)} datagrams, {volume.shape[2]} beams"
+        if False in same:
+            detail += f", first difference in datagram {same.index(False)}"
+        results.check(len(seen) == len(expected) and all(same), f"volume_{sweep}_datagrams_equal", detail)
+    extra = sorted(set(sent) - set(complete))
+    results.check(not extra, "restart_no_other_volume_sent", f"volumes sent {sorted(sent)}")
