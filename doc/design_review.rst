@@ -721,9 +721,11 @@ case.
        (``beam_stream_control``, ``select_restart``).
      - ``make test-beam`` (CI), slot state checks "no restart flush before
        the settling wait", "restart load takes the pending slot" and "no
-       restart flush while the expander forms a ping"; ``make model``
-       (release, outside CI), the held configuration of the slot pipeline
-       model.
+       restart flush while the expander forms a ping"; ``make
+       test-tb-restart`` (CI), case ``restart_1400_1600``, whose select
+       comes while the last ping is still formed, check
+       "restart_first_ping_on_selected_table"; ``make model`` (release,
+       outside CI), the held configuration of the slot pipeline model.
    * - R54
      - Serious
      - ``RUN`` is set shortly before an announcement point. The sequencer
@@ -738,7 +740,9 @@ case.
      - ``make test-beam`` (CI), slot state checks "select while stopped
        holds the run", "run held while the restart load runs" and "run
        released once the spare bank holds the selected slot"; ``make
-       model`` (release, outside CI), the mutant without the hold fails
+       test-tb-restart`` (CI), checks "restart_no_ping_while_held" and
+       "restart_ping_numbers_at_pins"; ``make model`` (release, outside
+       CI), the mutant without the hold fails
        "first ping after the hold missed the table selected when it
        resumed".
    * - R55
@@ -753,7 +757,8 @@ case.
      - ``make test-beam`` (CI), slot state checks "select during the outage
        holds the run", "restart load during the outage takes the pending
        slot" and "run released after the outage once the selection has
-       loaded".
+       loaded"; ``make test-tb-restart`` (CI), case ``restart_link_1400``,
+       check "restart_select_during_outage".
    * - R56
      - Serious
      - A confirmed working word of 55 and then an eth_rx reset. The DELAYF

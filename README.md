@@ -331,7 +331,7 @@ specification ("Timing").
 | Two outcomes of the restart load are not specified | The interface specification says that an sdram reset during a restart load returns the slot to `PENDING`, but not when. On this RTL the slot reads `LOADING` throughout the reset and `PENDING` for 0.5 µs after it, before it loads again, so no host read can see it, and `restart_sdram_1400` only shows `SLOT_STATE` during the reset. Nor does it say whether a sweep cut short by a stop is still counted in `COUNT_ABANDONED` when an sdram reset comes before the next sweep: this RTL counts it without the reset (1 in `restart_1400_1600`) and not with it (0 in `restart_sdram_1400`), so that case does not judge the count |
 | The restart cases add four simulations to CI | `make test-tb-restart` runs four cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
-| The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall ends 0.73 µs before the beam 0 of bin 18, so that bin meets a level of 361, between the 280-beam limit (359) and the 256-beam one (371) and one word above 360, the lowest level that the 280-beam limit refuses; a copy of the fan writer with the 256-beam limit fails 8 checks of the case. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
+| The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall is 149,425 ns long, so that bin 18 meets a level of 366, between the 280-beam limit (359) and the 256-beam one (371) (`make test-tb-280`, 319 passed, 0 failed, on the tree of the commit that set it, after the detector's added cycle had moved the level to 361 at 149,375 ns); a copy of the fan writer with the 256-beam limit failed 8 checks of the case at levels 364 and 361. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
 | The timing survey names units by cell name | Synthesis names merged cells after nearby nets, so a group can be given to the wrong unit (run 11's `interpolator -> snapshots` group lay wholly in the half-band); read the cells' source lines in the routed netlist before acting on a group |
 | CI wall time measured on a loaded machine | `.ci/run` took 530 s (3,050 passed) on commit 5584c64, 957 s (3,062 passed) on commit 331eef8 and 963 s on commit b326133 1,062 s (3,229 passed) on commit 4088dcf, 1,086 s (3,364 passed) on commit c9d966e 845 s (3,355 passed) on commit 1ad7491 and 917 s (3,354 passed) on commit 3e0e529, on this 15-core machine while place-and-route runs and full-length pings shared it; on a smaller machine the top-level cases, test-tb-link with 30 ms of simulation the longest, set the time; on commit 64c3232, beside the release run under a load of up to 52, four top-level suites reached the runner's 1,800 s limit per suite and were run again alone, so that run took 40 min 29 s and did not pass as one run; on commit ee8e807, alone on the machine, 14 min 58 s (4,154 passed) |
