@@ -83,6 +83,25 @@ module table_checker
   logic [3:0] pending_seen;
   logic [1:0] first_pending;
 
+  // Register the commit where it arrives. It comes from the command
+  // processor, which the placer can put far from here, and a commit waits
+  // many cycles for its check anyway.
+  logic        commit_arrived;
+  logic [1:0]  arrived_slot;
+  logic [31:0] arrived_length;
+  logic [31:0] arrived_crc;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) commit_arrived <= 1'b0;
+    else            commit_arrived <= slot_commit_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    arrived_slot   <= slot_commit;
+    arrived_length <= commit_length;
+    arrived_crc    <= commit_crc;
+  end
+
   // Pick the slot to send a cycle early and hold it in registers, so the
   // 64 message multiplexers are driven from flip-flops and not from the
   // priority logic. The control logic and each quarter of the message take
@@ -93,12 +112,12 @@ module table_checker
   always_comb begin
     pending_seen = pending;
     if (sdram_reset_seen && in_flight) pending_seen[flight_slot] = 1'b1;
-    if (slot_commit_valid) pending_seen[slot_commit] = 1'b1;
+    if (commit_arrived) pending_seen[arrived_slot] = 1'b1;
 
     pending_next = pending;
     if (commit_send) pending_next[send_slot] = 1'b0;
     if (sdram_reset_seen && in_flight) pending_next[flight_slot] = 1'b1;
-    if (slot_commit_valid) pending_next[slot_commit] = 1'b1;
+    if (commit_arrived) pending_next[arrived_slot] = 1'b1;
 
     first_pending = 2'd0;
     for (int s = 3; s >= 0; s--) if (pending_seen[s]) first_pending = 2'(s);
@@ -182,9 +201,9 @@ module table_checker
         check_reason     <= result_message[3:0];
       end
 
-      if (slot_commit_valid) begin
-        pending_length[slot_commit] <= commit_length;
-        pending_crc[slot_commit]    <= commit_crc;
+      if (commit_arrived) begin
+        pending_length[arrived_slot] <= arrived_length;
+        pending_crc[arrived_slot]    <= arrived_crc;
       end
     end
   end

@@ -428,13 +428,13 @@ module phy_model #(
         // Drop the board's link without waiting for it to return. With
         // an offset and lane delays the board also retimes the clock and
         // the lanes while it is down.
-        got = $sscanf(line, "%s %d %d %s", keyword, link_drop_length_us, link_drop_offset_ps,
-                      link_drop_delays);
-        if (got != 2 && got != 4) begin
+        got = $sscanf(line, "%s %d", keyword, link_drop_length_us);
+        if (got != 2) begin
           script_errors = script_errors + 1;
           check(1'b0, "phy_script_line", line);
         end else begin
-          link_drop_retime = got == 4;
+          link_drop_retime = $sscanf(line, "%s %d %d %s", keyword, link_drop_length_us, link_drop_offset_ps,
+                                     link_drop_delays) == 4;
           link_drop_requests = link_drop_requests + 1;
         end
       end else if (keyword == "expect_icmp") begin

@@ -100,34 +100,22 @@ Runs outside CI:
 
 ## Status
 
-Figures name the run or command that made them. The RTL of this checkout
-is that of commit 64c3232, the RTL of release 2.0: release 1.0's RTL
-(commit 8ad2077) with the RGMII receive delay, the changes of runs 23 to 27
-for timing margin (`runs/pnr_16`), the three-cycle SDRAM tRCD and tRP, the
-SDRAM controller's wait after a reset and the command processor's
-registered emission start. Later commits change documents, records, the
-`formal-sdram` target, the SDRAM unit testbench's credit checks (commit
-cbb595f), the new 280-beam stall case (commit e6ed7cb) and, in commits
-40a2d8a, 0d05111 and ee8e807, the rate run's host script and judge; no
-later commit changes the RTL. Commit 8402b1f and the working tree of the
-second and third rounds of `runs/ooc_beam_01` change it: the beam path's
-expander, record FIFO, init FIFO, weight, delay bank and stave buffer reads
-take the block RAM output register (`registered_ram`, and `RAM_OUTPUT` in
-`async_fifo`), the expander's batch decision and vector read decode and the
-loader's state decode are formed from registers a cycle ahead, and each
-engine's first-stave flags are copied beside their adders. Its figures
-below name that run. Release 2.0 passed `make release` from a
-clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed in
-2 h 26 min); see "Release 2.0" below. Rows that name commit 8ad2077, 9cca48e or
-an earlier one give figures of release 1.0's RTL that have not been run
-again on this RTL. `.ci/run` from a clean clone of commit ee8e807 with an
-empty HOME, on a machine that nothing else loaded, gave 4,154 passed, 0
-failed in 14 min 58 s, on commit 30c648d 4,154 passed, 0 failed in
-15 min 48 s, and on commit fa95f6f 4,154 passed, 0 failed in 14 min 45 s
-beside nothing else; later commits change documents and records. On commit 64c3232, beside a release run under a load
-of up to 52, four top-level suites had reached the runner's 1,800 s limit
-per suite with no check failed, and passed when run again alone. The
-release runs are recorded in `runs/release_1` to `runs/release_5`.
+Figures name the run or command that made them. This checkout carries the
+work of release 3.0 on top of release 2.0 and is not a release: `make
+release` has not run on its RTL (see "Release 3.0" below). Its RTL
+differs from that of release 2.0 (commit 64c3232) by the select at
+restart, the RGMII receive delay set by register, the lane eye report,
+the image identity memory, the SDRAM tRCD count, restart counter and
+snapshot rule, and the changes for timing margin in the beam path, the
+command processor, the datagram sender and transmitter, the detector
+and the table checker. Rows that name commit 64c3232, 30c648d or an
+earlier one give figures of earlier RTL that have not been run again on
+this RTL. Release 2.0 passed `make release` from a clean clone of commit
+30c648d (`runs/release_5`, 1,408 passed, 0 failed in 2 h 26 min); see
+"Release 2.0" below. `.ci/run` from a clean clone of commit 863f6da with
+an empty HOME, beside seven other jobs under a load of up to 45, gave
+4,493 passed, 0 failed in 27 min 34 s. The release runs are recorded in
+`runs/release_1` to `runs/release_5`.
 
 | Item | Status |
 |---|---|
@@ -152,7 +140,8 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 runs on commits 64c3232 (`make xcheck-tb`, 814 s) and 30c648d (269 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
-| Full-device timing, this RTL | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
+| Full-device timing, this RTL | `make pnr-seeds` on commit e9960fe (run 35, `runs/pnr_21`): seed 2 meets every clock and hold (core 124.4 MHz); seeds 1, 3 (committed) and 4 miss link at 112.8, core at 118.7 and core at 115.5 MHz; all four routed with no hold violation. Crossings and the pack were not run on this netlist; seed 3 of the lane eye netlist (commit c76aa54's working tree, `runs/pnr_19`) passed `make crossings` (15 passed) and `make pack` with the identity words read back |
+| Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 runs on commits 64c3232 (2,796 s), 0623731 and 30c648d and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
@@ -252,7 +241,45 @@ Open: core at 117.0 MHz on seed 1 from the command processor's reply
 header, after three changes (the third, run 28, not committed); the beam
 path's out-of-context figure; and the other known issues below.
 
+## Release 3.0 (in progress)
+
+Release 3.0 fixes the table select made while pinging is held, adds
+timing margin, and gives the host what the first boards need: the lane
+eye report, the RGMII receive delay set by register with a bench
+procedure, and the image identity. `make release` has not run on it, so
+no release 3.0 exists yet.
+
+| Item | State on this checkout |
+|---|---|
+| Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
+| Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` gives 142.5 MHz core against 160 (136.3 in release 2.0), limited by the stream control's slot state decision (`runs/ooc_beam_01`); engine cycles unchanged, 1,028 and 1,124 a sample |
+| Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
+| Every seed of four meets | Open. Run 35 (`runs/pnr_21`, commit e9960fe): seed 2 meets every clock, seeds 1, 3 and 4 miss (link 112.8, core 118.7, core 115.5 MHz) on three routed paths; see "Full-device timing" |
+| SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
+| Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition. The four-state run with a ping is open (see known issues) |
+| Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
+| RGMII receive delay by register | Met. DELAYF stepped by the eth_rx controller, trial, confirm and time-out, `LOADN` held through every eth_rx reset (review R56, R58 to R61), the routed check, the cases through the pins (`make test-tb-rx-delay`) and the bench procedure in the I/O timing document |
+| Image identity | Met. Written by `make pack` into a copy of the sealed configuration and read back (review R57), read through the pins in `link_eye` |
+| Release run | Not run. It needs every seed change above settled first |
+
 ## Full-device timing
+
+Run 35 (`runs/pnr_21`) placed the netlist of commit e9960fe on seeds 1 to
+4 with the multiplier plan, beside other jobs:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| link | 120 MHz | 112.8 MHz (misses) | 145.1 MHz | 145.6 MHz | 149.4 MHz |
+| core | 120 MHz | 125.2 MHz | 124.4 MHz | 118.7 MHz (misses) | 115.5 MHz (misses) |
+| sdram | 100 MHz | 117.7 MHz | 116.1 MHz | 104.1 MHz | 109.0 MHz |
+| eth_rx | 125 MHz | 154.8 MHz | 162.5 MHz | 165.2 MHz | 166.3 MHz |
+| eth_tx | 125 MHz | 142.9 MHz | 157.3 MHz | 159.0 MHz | 154.4 MHz |
+| tx | 51.2 MHz | 74.5 MHz | 93.1 MHz | 109.2 MHz | 106.1 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+
+Run 34 (`runs/pnr_20`, commit c76aa54) met on seed 1 only, with the reply
+descriptor's write data limiting seeds 1 to 3. The release 2.0 figures
+follow.
 
 The release 2.0 run (`runs/release_3`) placed the netlist of commit
 64c3232 on seeds 1 to 4 with the multiplier plan:
@@ -313,7 +340,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Core misses 120 MHz on some seeds | In the release 2.0 run (commit 64c3232, `runs/release_3`) seed 1 misses core at 117.0 MHz, 2.5 % under 120, on the command processor: a one-hot state flag through three LUTs into the reply header word `reply_header[0]`, 7.61 ns of routing in an 8.55 ns path; the committed seed's worst core path (122.5 MHz) is of the same kind. The command processor has now limited a seed in five placements (seed 8 of run 25, seed 3 of run 26, seed 2 of run 27, seed 1 of the release run). Two changes were made for it: the reply word and classify step registered (commit 314c613) and the emission start address registered a cycle ahead (commit e5402bb), which took the subtraction off run 27's path and let seed 2 meet at 132.6 MHz. A third change (run 28, `runs/pnr_17`, not committed) gave the 352 reply header flip-flops a step flag of their own, set and cleared with the `EMIT` state and held equal to it by a bound check: it took the state decode off seeds 1 and 3, but the placement moved and only seed 4 of four met (seed 1 core 94.8 MHz on a link frame FIFO pop routed 90 columns, seed 3 110.8 MHz in the beam expander, seed 2 118.0 MHz still into `reply_header[0]` through the reply kind's mux). Three different changes have now been tried, and seed 1's 117.0 MHz stays as the best figure on that seed. In run 27, seed 6 missed at 79.8 MHz on a down-converter control bit routed 73 columns to a read address. On the working tree with the reply descriptor copied into flip-flops of its own and the header word selects, header sum and address compares pipelined, `make pnr SEED=2` misses core at 118.1 MHz: the command processor's `slot_commit` register routed 4.06 ns to the table checker and four LUTs there into `table_check.slot_copies[1].message_slot` (7.35 ns of routing in 8.47 ns). Three endpoints are within 0.25 ns, all of that kind, and no reply header or descriptor path is among them (`make survey`). Seeds 1, 3 and 4 were not placed with the change With the link reset on a DCCA, every seed of run 26 left `core_clk` unrouted, so the link reset stays on fabric routing |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 35 (`runs/pnr_21`, commit e9960fe) meets on seed 2 only: seed 1 misses link at 112.8 MHz on the link reset, one fabric net from its synchronizer to every lane (8.18 ns to lane 7); seed 3 misses core at 118.7 MHz on the lanes' CRC error pulses gathered on the core side; seed 4 misses core at 115.5 MHz on one routed hop of the command processor's header select (7.57 ns of routing, one LUT). Run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data on seeds 1 to 3, which the descriptor from flip-flops of commit e9960fe removed. In release 2.0 (commit 64c3232, `runs/release_3`) seeds 2, 3 and 4 met and seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes (commits 314c613, e5402bb and the patch of `runs/pnr_17`). The committed seed 3 misses in run 35, so the sign-off rule of release 2.0 (the committed seed and one of three others) is not met on this RTL either. The link reset per lane and a register per lane before the CRC error gathering are the next changes; the header select hop is a route that no RTL change shortens |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
