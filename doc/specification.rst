@@ -137,8 +137,11 @@ Engine ``e`` owns staves ``4e`` to ``4e+3``. Its stave buffer holds the last
 64 half-samples of each of its staves. The buffer is kept twice in pair
 layout, so one read returns both neighbours of the interpolation. The low
 copy holds half-sample ``m`` at address ``m`` and the high copy holds
-``m+1`` there. The half-sample and spare-bank writes reach the engines
-through one register copy for each group of four engines, and each engine
+``m+1`` there. Both copies start at zero, as every block RAM of the device
+does after configuration, so the first sweeps of the first ping read zero
+for the half-samples from before the stream began, as the model does. The
+half-sample and spare-bank writes reach the engines through one register
+copy for each group of four engines, and each engine
 keeps the writes of its own four staves. The group copy stage also decodes
 the engine of each write into two equal enable registers per engine, which
 share the clock enables of that engine's copy, so no compare stands between
@@ -2112,10 +2115,10 @@ plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the
 hold data                               PLLs have none, and I/O registers use zero
                                         (timing sign-off document)
-Four-state run writes unknown fan data  The ping reaches its fan with every control
-                                        pin known, but the image drives unknown data on
-                                        ``sdram_dq`` from the first bin written
-                                        (README known issues)
+Four-state run with a ping not passed   The unknown fan data came from filter taps
+to its end                              read before the first write, now cleared in
+                                        simulation as at configuration. The run with
+                                        the fix has not ended (README known issues)
 Link receiver and host port use more    4,380 and 7,439 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000 (commit 64c3232's RTL)
 ======================================  ==============================================

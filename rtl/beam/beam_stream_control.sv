@@ -677,8 +677,10 @@ module beam_stream_control
   logic        stream_quiet;
   logic        restart_needed;
 
+  // Compare the states one by one, because Icarus 13 has no inside operator
   assign restart_needed = pending_valid
-                          && (stream_state inside {STREAM_LOAD, STREAM_START, STREAM_RUN}
+                          && (stream_state == STREAM_LOAD || stream_state == STREAM_START
+                              || stream_state == STREAM_RUN
                               || (stream_state == STREAM_IDLE && spare_loaded));
 
   always_ff @(posedge clk) begin

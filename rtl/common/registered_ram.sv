@@ -111,6 +111,13 @@ module registered_ram #(
   logic [WIDTH-1:0] words [0:(1<<DEPTH_LOG2)-1];
   logic [WIDTH-1:0] read_word;
 
+  // Start at zero, as the device clears every block RAM at configuration.
+  // The engines' stave buffers are read before the stream has written
+  // every word, and the model takes those half-samples as zero.
+  initial begin
+    for (int word = 0; word < (1 << DEPTH_LOG2); word++) words[word] = '0;
+  end
+
   always_ff @(posedge write_clk) begin
     if (write_enable) words[write_address] <= write_data;
   end

@@ -283,9 +283,18 @@ module downconverter
     assign read_address[p] = {control[STEP].stave, control[STEP].cycle[3:0] - 4'd1};
   end
 
+  // Start every delay line RAM at zero in simulation, as the device clears
+  // its RAMs at configuration. The first outputs after the stream starts
+  // read taps that were never written, which are zero in hardware and in
+  // the model. Synthesis keeps the default INITVAL.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     (* ram_style = "block", no_rw_check *) logic [15:0] memory [0:1023];
     logic [15:0] raw;
+
+`ifndef SYNTHESIS
+    initial for (int word = 0; word < 1024; word++) memory[word] = '0;
+`endif
+
     always_ff @(posedge clk) begin
       if (in_valid && frame_store && write_bank == 2'(b)) memory[{in_index, frame_slot}] <= in_sample;
       raw          <= memory[read_address[0]];
@@ -321,6 +330,11 @@ module downconverter
     if (p > 0 && p < STAGES - 1) begin : g_ram
       (* ram_style = "block", no_rw_check *) logic [15:0] memory [0:1023];
       logic [15:0] raw;
+
+`ifndef SYNTHESIS
+      initial for (int word = 0; word < 1024; word++) memory[word] = '0;
+`endif
+
       always_ff @(posedge clk) begin
         if (forward_write[p-1]) memory[forward_address[p-1]] <= forward_data[p-1];
         raw           <= memory[read_address[p]];
@@ -338,6 +352,14 @@ module downconverter
       logic [15:0] oldest_raw;
       logic [15:0] early;
       logic [15:0] raw;
+
+`ifndef SYNTHESIS
+      initial begin
+        for (int word = 0; word < 1024; word++) memory[word] = '0;
+        for (int stave = 0; stave < 64; stave++) oldest[stave] = '0;
+      end
+`endif
+
       always_ff @(posedge clk) begin
         if (forward_write[p-1]) memory[forward_address[p-1]] <= forward_data[p-1];
         early <= memory[read_address[p]];

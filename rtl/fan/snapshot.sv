@@ -337,10 +337,12 @@ module snapshot
 
   assign read_start = state == SEND_HEAD && step == 3'd6 && out_ready;
 
+  // Name the package in the port expression, because Icarus 13 takes a
+  // wildcard-imported constant there for an implicit net and reads x
   sdram_reader #(.COUNT_BITS(9)) reader (
     .clk(sdram_clk), .reset(sdram_reset),
     .start(1'b0), .start_address('0), .start_words('0), .allow(1'b0),
-    .single(read_start), .single_address(SNAP_BASE_WORD + {6'd0, datagram, 8'd0}),
+    .single(read_start), .single_address(sonar_pkg::SNAP_BASE_WORD + {6'd0, datagram, 8'd0}),
     .single_length(9'(4 * STAVES)), .issued(unused_read_issued),
     .req_valid(readout_req_valid), .req_ready(readout_req_ready), .req_write(readout_req_write),
     .req_address(readout_req_address), .req_length(readout_req_length),

@@ -439,13 +439,15 @@ module volume_merger
   assign head_start = state == IDLE && job.valid && !job_end && out_ready;
   assign pass_start = state == PASS_SETUP && seek_found && out_ready;
 
+  // Name the package in the port expression, because Icarus 13 takes a
+  // wildcard-imported constant there for an implicit net and reads x
   sdram_reader #(.COUNT_BITS(9)) reader (
     .clk(sdram_clk), .reset(sdram_reset),
     .start(pass_start),
-    .start_address(FAN_BASE_WORD + fan_offset(job.buffer, seek_sector) + 24'(pair_offset)),
+    .start_address(sonar_pkg::FAN_BASE_WORD + fan_offset(job.buffer, seek_sector) + 24'(pair_offset)),
     .start_words(pair_words), .allow(state == PASS_ASK),
     .single(head_start),
-    .single_address(FAN_HEADER_BASE_WORD + {17'd0, job.buffer, 6'd0}), .single_length(9'd64),
+    .single_address(sonar_pkg::FAN_HEADER_BASE_WORD + {17'd0, job.buffer, 6'd0}), .single_length(9'd64),
     .issued(pass_issued),
     .req_valid, .req_ready, .req_write, .req_address, .req_length,
     .wr_valid, .wr_ready, .wr_data, .wr_mask

@@ -305,9 +305,11 @@ module table_checker
   logic request_taken;
   logic unused_issued;
 
+  // Name the package in the port expression, because Icarus 13 takes a
+  // wildcard-imported constant there for an implicit net and reads x
   sdram_reader #(.COUNT_BITS(19)) reader (
     .clk(sdram_clk), .reset(sdram_reset),
-    .start(state == START), .start_address(SLOT_BASE_WORD + {4'd0, slot, 18'd0}),
+    .start(state == START), .start_address(sonar_pkg::SLOT_BASE_WORD + {4'd0, slot, 18'd0}),
     .start_words(19'((length + 21'd3) >> 2)), .allow(state == RUN && !request_taken && room),
     .single(1'b0), .single_address('0), .single_length('0), .issued(unused_issued),
     .req_valid, .req_ready, .req_write, .req_address, .req_length,

@@ -239,15 +239,6 @@ module tb_xcheck;
 
   always @(posedge rgmii_tx_ctl) if (eth_tx_armed) frames_received = frames_received + 1;
 
-  // Drive the table checker's read start address with the expression of its
-  // port, the package constant named in full. Icarus 13 gives a wildcard
-  // imported package constant in a port expression the value x, which would
-  // make every table read address unknown. The force goes through a net,
-  // because Icarus evaluates a forced expression only once.
-  wire [23:0] table_start_address = sonar_pkg::SLOT_BASE_WORD + {4'd0, dut.table_check.slot, 18'd0};
-
-  initial force dut.table_check.reader.start_address = table_start_address;
-
   // Preload the table of slot 0 through the SDRAM backdoor
   reg [8*1024-1:0] table_path;
   integer          table_words;
