@@ -852,3 +852,17 @@ case.
        cell state crossing fails", "run without the receive delay target
        word crossing fails" and "run without the receive good-frame event
        crossing fails".
+   * - R62
+     - Moderate
+     - Stop in mid-sweep, select a table and reset the sdram domain during
+       the restart load. The merger learns of the sweep that the stop cut
+       short only when the next sweep's first fan differs from the sweep
+       it tracks, and the sdram reset clears that record, so
+       ``COUNT_ABANDONED`` stays 0 and the missing volume shows in no
+       counter. An sdram reset during the last ping of a sweep loses the
+       count the same way, found by reading only.
+     - None yet, open. The merger must keep the tracked sweep through an
+       sdram reset, or count it when the reset clears it.
+     - None in the committed cases. A run of ``make test-tb-restart`` with
+       ``COUNT_ABANDONED`` judged in ``restart_sdram_1400`` read 0 where 1
+       is specified; the case leaves the counter unjudged until the fix.

@@ -867,10 +867,18 @@ Link loss during the load    The stream is flushed as at every link loss, the
                              load starts again at once. Pinging resumes at the
                              first announcement point after the link has
                              trained and the load has ended
-SDRAM reset during the load  The reader reset flushes the stream, the slot
-                             returns to ``PENDING`` and loads again once the
-                             reset ends. The run stays held, so no ping is
-                             dropped and ``COUNT_DROPPED`` does not count
+SDRAM reset during the load  The slot reads ``LOADING`` while the reset
+                             lasts. Within 1 µs of the end of the reset the
+                             stream is flushed and the slot reads
+                             ``PENDING`` for 64 to 72 core cycles (0.53 to
+                             0.60 µs), and then ``LOADING`` once its load
+                             has started again. A host read will therefore
+                             almost always see ``LOADING``. The run stays
+                             held, so no ping is dropped and
+                             ``COUNT_DROPPED`` does not count. A sweep that
+                             the stop cut short is counted in
+                             ``COUNT_ABANDONED`` when the first fan of the
+                             next sweep closes, as without the reset
 Core reset during the load   As every core reset. Every slot reads ``EMPTY``
                              and ``RUN`` is clear, so nothing is pending
 Transmit reset during the    As a link loss, since the link is down from the

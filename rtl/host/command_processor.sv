@@ -528,9 +528,10 @@ module command_processor
   // Group of each source: the received addresses, the received IP, UDP and
   // ICMP fields, the station addresses, and the words with constants,
   // lengths or checksums. No group ORs more than five variable sources into
-  // one bit.
-  localparam int SOURCE_GROUP [HEADER_SOURCES] = '{
-    0, 0, 0, 0, 2, 3, 3, 3, 3, 2, 2, 0, 3, 3, 3, 3, 2, 1, 1, 3, 1, 1
+  // one bit. Packed two bits a source, source 0 lowest, because Icarus 13
+  // takes no unpacked array parameter.
+  localparam logic [2*HEADER_SOURCES-1:0] SOURCE_GROUP = {
+    2'd1, 2'd1, 2'd3, 2'd1, 2'd1, 2'd2, 2'd3, 2'd3, 2'd3, 2'd3, 2'd0, 2'd2, 2'd2, 2'd3, 2'd3, 2'd3, 2'd3, 2'd2, 2'd0, 2'd0, 2'd0, 2'd0
   };
 
   logic [3:0]                emit_slot;
@@ -625,12 +626,12 @@ module command_processor
   always_comb begin
     for (int g = 0; g < HEADER_GROUPS; g++) header_group_next[g] = '0;
     for (int i = 0; i < HEADER_SOURCES; i++)
-      header_group_next[SOURCE_GROUP[i]] |= {32{header_select[i]}} & header_sources[i];
+      header_group_next[SOURCE_GROUP[2*i +: 2]] |= {32{header_select[i]}} & header_sources[i];
   end
 
   // OR the groups and write the word
   always_ff @(posedge clk) begin
-    header_group         <= header_group_next;
+    for (int g = 0; g < HEADER_GROUPS; g++) header_group[g] <= header_group_next[g];
     header_group_address <= reply_header_step;
     reply_header_address <= header_group_address;
     reply_header_data    <= header_group[0] | header_group[1] | header_group[2] | header_group[3];

@@ -17,6 +17,13 @@ from sonar.chain import REGISTER_DEFAULTS  # noqa: E402
 STAVES_PER_SAMPLE = 16
 SECTORS = 8
 
+# Slot states around an sdram reset in the restart load, in ns from the end
+# of the reset (interface specification, restart load)
+CORE_NS = 1.0e3 / 120.0
+PENDING_BY_NS = 1000.0
+PENDING_CYCLES = (64, 72)
+WATCH_FIELDS = ("slot", "reset_cycles", "loading_cycles", "pending_ns", "loading_again_ns", "stray_state")
+
 
 def script_times(output):
     """Time in ps at which the host script reached each of its marks."""
@@ -54,6 +61,41 @@ def expected_positions(marks, period):
         else:
             placed.append((sweep, position + 1))
     return placed
+
+
+def watch_figures(output):
+    """Fields of the line that the restart watch prints at the end, or None
+    when it is missing or does not parse."""
+    lines = [line.split() for line in output if line.startswith("restart_watch ")]
+    if len(lines) != 1 or lines[0][1::2] != list(WATCH_FIELDS):
+        return None
+    try:
+        return {name: float(value) for name, value in zip(WATCH_FIELDS, lines[0][2::2])}
+    except ValueError:
+        return None
+
+
+def compare_sdram_cut(results, plan, output):
+    """The cut slot reads LOADING through the reset, then PENDING for the
+    settling of the flush, then LOADING again."""
+    figures = watch_figures(output)
+    if not results.check(figures is not None, "restart_watch_figures",
+                         "one line of six fields" if figures else "no single line of six fields in the output"):
+        return
+    results.check(figures["slot"] == plan["new_slot"] and figures["reset_cycles"] > 0 and
+                  figures["loading_cycles"] == figures["reset_cycles"], "restart_slot_loading_through_sdram_reset",
+                  f"slot {figures['slot']:.0f} LOADING in {figures['loading_cycles']:.0f} of "
+                  f"{figures['reset_cycles']:.0f} core cycles of the reset")
+    pending, loading = figures["pending_ns"], figures["loading_again_ns"]
+    results.check(figures["stray_state"] < 0 and 0.0 <= pending <= PENDING_BY_NS,
+                  "restart_slot_pending_after_sdram_reset",
+                  f"PENDING {pending:.1f} ns after the reset, at most {PENDING_BY_NS:.0f}, "
+                  f"stray state {figures['stray_state']:.0f}")
+    cycles = round((loading - pending) / CORE_NS)
+    results.check(pending >= 0.0 and loading > pending and PENDING_CYCLES[0] <= cycles <= PENDING_CYCLES[1],
+                  "restart_slot_loading_after_pending",
+                  f"PENDING for {loading - pending:.1f} ns, {cycles} core cycles, "
+                  f"{PENDING_CYCLES[0]} to {PENDING_CYCLES[1]} wanted")
 
 
 def fan_headers(work, fans_logged):
@@ -108,6 +150,10 @@ def compare_restart_run(results, case, model_dir, work, output):
     if not results.check(selected is not None and resumed is not None and selected < resumed,
                          "restart_script_marks", f"select at {selected}, resumed at {resumed}"):
         return
+
+    # Slot states around the sdram reset
+    if plan["hold"] == "sdram":
+        compare_sdram_cut(results, plan, output)
 
     # Nothing fires while pinging is held
     held = [index for index, mark in enumerate(marks) if selected <= mark["time"] < resumed]

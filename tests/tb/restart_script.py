@@ -133,7 +133,7 @@ def restart_script(case, model_dir, path):
         script.command(d.SLOT_SELECT, d.slot_select_payload(new))
         script.lines.append("post " + command_frame(d.WRITE, 0, d.write_payload([(0x000C, 0x400)])).hex())
         script.lines.append("wait_us 50")
-        show_slots(script, selection(old, new))
+        expect_slots(script, {old: h.ACTIVE, new: LOADING}, selection(old, new))
         script.mark("restarted")
         r.control(script, 1)
         poll_field(script, h.SLOT_STATE, 4 * new, 15, LOADING, LOAD_US, 10, stop=h.ACTIVE)

@@ -301,7 +301,7 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
     elif not build(arguments.make, "tb-build-full" if full else "tb-build", flavour):
         return
     output = []
-    simulate(binary, plusargs, f"top_{label}", timeout, lines=output)
+    simulate(binary, plusargs, f"top_{label}", timeout, lines=output, log_path=work / "simulation.log")
     if arguments.coverage:
         report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
     if scenario == "restart":

@@ -126,7 +126,7 @@ an empty HOME, beside seven other jobs under a load of up to 45, gave
 | Beams bit-equal through the pins | Short pings at 1,400, 1,500 and 1,600 m/s with the worst near-field tables: beams, fans and projector edges equal to the model (`make test-tb`, `make test-tb-speeds`) |
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal, and the fan writer held off the SDRAM until its bin FIFO reaches the 280-beam room limit, the ping dropped by the room check and counted once in `COUNT_DROPPED`, its fan closed without the valid flag, every other ping equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f and again on commit 64c3232 without the stall case; 316 passed, 0 failed in 684 s with it, on the working tree that became commit e6ed7cb); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
 | Fan width swaps | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop, with the outcome of each stated in the specification: a mixed sweep is abandoned and counted in `COUNT_ABANDONED`, sweeps of one width are merged at that width, every formed ping and every datagram equal to the model (`make test-tb-widths`, 292 passed, 0 failed in 2,415 s on the RTL of commit 8ad2077 with the case of commit c49c6a8). In the release 2.0 run on commit 64c3232 it ran inside `make test-tb-sweep` (538 passed, 0 failed for both cases, the width case in 3,868 s). On the RTL with the restart load, the two pings after the stop use the slot selected while stopped: 292 passed, 0 failed in 2,309 s (`make test-tb-widths` on the working tree of the restart cases); a copy of the RTL without the restart load fails its poll for slot 0 `LOADING` and "ping_24_table" (289 passed, 3 failed) |
-| Select at restart through the pins | A table selected while pinging is held is used from the first ping after pinging resumes (interface specification, restart load). `make test-tb-restart` runs, in CI, a change from 1,400 to 1,600 m/s while stopped at 256 and at 280 beams, selected after the spare bank was loaded again with the old table and before the last ping ended, a select during a 1.5 ms outage of every lane with `RUN` set, and a restart load cut by an sdram reset and released together with `RUN`. Every fired ping is paired with exactly one fan by the ping number in its header, with the sweep, sector, slot and table identifier of the specification's rule and beams and bins equal to the model on that slot, and the first ping after the restart is on the new table. On the working tree of these cases `make test-tb-restart` gave 376 passed, 0 failed in 470 s of wall time (95, 95, 92 and 90 checks of `restart_1400_1600`, `restart_1400_1600_280`, `restart_link_1400` and `restart_sdram_1400`, 451 to 470 s each side by side). With `run_hold` and `select_restart` held low in a copy of the RTL, `restart_1400_1600` and `restart_1400_1600_280` failed 7 checks each, `restart_link_1400` 6 (the first ping after the restart on the old table in both) and `restart_sdram_1400` 2 (no load for the reset to cut). `restart_widths_1500` (`make test-tb-sweep`, release) changes from 256 to 280 beams while stopped in mid-sweep: sweep 1 merged at 280 beams, its 264 datagrams equal to the model, volume 0 missing and `COUNT_ABANDONED` 1, 109 passed, 0 failed in 1,624 s; with the copy 10 checks fail, among them `volume_1_datagrams_equal` (the first ping after the restart on the old 256-beam table, so sweep 1 mixes two widths and is abandoned) and `COUNT_ABANDONED` (2) |
+| Select at restart through the pins | A table selected while pinging is held is used from the first ping after pinging resumes (interface specification, restart load). `make test-tb-restart` runs, in CI, a change from 1,400 to 1,600 m/s while stopped at 256 and at 280 beams, selected after the spare bank was loaded again with the old table and before the last ping ended, a select during a 1.5 ms outage of every lane with `RUN` set, and a restart load cut by an sdram reset and released together with `RUN`. Every fired ping is paired with exactly one fan by the ping number in its header, with the sweep, sector, slot and table identifier of the specification's rule and beams and bins equal to the model on that slot, and the first ping after the restart is on the new table. On the working tree of these cases `make test-tb-restart` gave 376 passed, 0 failed in 470 s of wall time (95, 95, 92 and 90 checks of `restart_1400_1600`, `restart_1400_1600_280`, `restart_link_1400` and `restart_sdram_1400`, 451 to 470 s each side by side). With `run_hold` and `select_restart` held low in a copy of the RTL, `restart_1400_1600` and `restart_1400_1600_280` failed 7 checks each, `restart_link_1400` 6 (the first ping after the restart on the old table in both) and `restart_sdram_1400` 2 (no load for the reset to cut). `restart_widths_1500` (`make test-tb-sweep`, release) changes from 256 to 280 beams while stopped in mid-sweep: sweep 1 merged at 280 beams, its 264 datagrams equal to the model, volume 0 missing and `COUNT_ABANDONED` 1, 109 passed, 0 failed in 1,624 s; with the copy 10 checks fail, among them `volume_1_datagrams_equal` (the first ping after the restart on the old 256-beam table, so sweep 1 mixes two widths and is abandoned) and `COUNT_ABANDONED` (2). The sdram case now also judges `SLOT_STATE` through the pins near the end of the reset, a probe of slot 1 in every core cycle against the bounds of the interface specification, and, in one run, `COUNT_ABANDONED`. On the working tree of that change, with `COUNT_ABANDONED` judged, `make test-tb-restart` gave 355 passed, 10 failed in 475 s: `restart_1400_1600` and `restart_1400_1600_280` 95 passed each, `restart_sdram_1400` 92 passed, 2 failed on that count (a defect of the merger, in the known issues), and `restart_link_1400` 69 passed, 8 failed on a PHY script parse fault since fixed |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
@@ -355,7 +355,7 @@ specification ("Timing").
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| Two outcomes of the restart load are not specified | The interface specification says that an sdram reset during a restart load returns the slot to `PENDING`, but not when. On this RTL the slot reads `LOADING` throughout the reset and `PENDING` for 0.5 µs after it, before it loads again, so no host read can see it, and `restart_sdram_1400` only shows `SLOT_STATE` during the reset. Nor does it say whether a sweep cut short by a stop is still counted in `COUNT_ABANDONED` when an sdram reset comes before the next sweep: this RTL counts it without the reset (1 in `restart_1400_1600`) and not with it (0 in `restart_sdram_1400`), so that case does not judge the count |
+| An sdram reset loses the count of a sweep that a stop cut short | The interface specification counts a sweep that a stop cut short in `COUNT_ABANDONED` when the first fan of the next sweep closes, and its sdram reset outcome touches only the running ping and its volume (interface specification, "Restart load" and the reset table of "Registers"). The merger learns of the cut sweep only from that first fan, which it compares with the sweep it tracks, and an sdram reset clears that record (`tracking` and `track_sweep` in `rtl/fan/volume_merger.sv`). The cut sweep then leaves a gap in the volume numbers that no counter shows. In `restart_sdram_1400`, sweep 0 is cut after pings 0 and 1, the sdram domain is reset for 54 µs during the restart load, and ping 2 starts sweep 1 at position 0. `COUNT_ABANDONED` read 0 after ping 3 where 1 is specified, in a run of `make test-tb-restart` with that counter judged (355 passed, 10 failed, 2 of them this word). Because a failing run cannot land, the committed `restart_sdram_1400` leaves `COUNT_ABANDONED` unjudged, as before, until the merger keeps or counts the tracked sweep through an sdram reset; the expected count of 1 is one line of `model/make_cases.py`. From the RTL, an sdram reset during the last ping of a sweep loses its count in the same way, which no case runs |
 | The restart cases add four simulations to CI | `make test-tb-restart` runs four cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall is 149,425 ns long, so that bin 18 meets a level of 366, between the 280-beam limit (359) and the 256-beam one (371) (`make test-tb-280`, 319 passed, 0 failed, on the tree of the commit that set it, after the detector's added cycle had moved the level to 361 at 149,375 ns); a copy of the fan writer with the 256-beam limit failed 8 checks of the case at levels 364 and 361. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
