@@ -120,6 +120,17 @@ crosses the die into unit logic. The copies are kept in synthesis, and
 ``make synth`` fails when ``scripts/check_reset_copies.py`` finds two
 copies merged into one flip-flop or a copy driving fewer than 20 loads.
 
+The link reset cannot take a global buffer, so each of the eight lanes
+takes it through a two-stage ``reset_sync`` of its own placed beside the
+lane. That copy resets the lane receiver, the write side of its frame
+FIFO, its bad frame synchronizer and its eye crossing. It is asserted at
+once and released two link cycles after ``link_reset``, and the lanes may
+leave reset in different cycles. This is safe because each lane trains
+alone and the aligner holds every lane at its first marked frame until all
+eight are locked. Both stages are kept in synthesis (``KEEP_CHAIN``), and
+``make netlist-link`` fails when two lanes share a stage or a lane's
+receiver is reset from another net.
+
 A reset of the SDRAM domain may end in any cycle of the device's command
 timing. The controller then holds its first command for tRFC before it
 precharges every bank again, which ``make formal-sdram`` proves for a reset

@@ -33,7 +33,8 @@ $(LINK_BUILD)/link_receiver.json: $(LINK_RTL) $(LINK_CAPTURE)
 synth-link: $(LINK_BUILD)/link_receiver.json
 	$(PYTHON) tests/ddc/report_synth.py $(LINK_BUILD)/link_receiver.stat.txt
 
-# The bank shift and beat copies of the aligner stay apart in synthesis
+# The bank shift and beat copies of the aligner, each lane's reset stages
+# and its bad frame register stay apart in synthesis
 netlist-link: $(LINK_BUILD)/link_receiver.json tests/link/check_netlist.py
 	$(PYTHON) tests/link/check_netlist.py $<
 

@@ -1,7 +1,8 @@
 // Reset synchronizer
 module reset_sync #(
   parameter int STAGES = 3,
-  parameter int COPIES = 1
+  parameter int COPIES = 1,
+  parameter bit KEEP_CHAIN = 1'b0
 ) (
   input  logic              clk,
   input  logic              reset_in,
@@ -10,10 +11,20 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-2:0] chain;
 
-  // Assert at once, release on the clock
-  always_ff @(posedge clk or posedge reset_in) begin
-    if (reset_in) chain <= '1;
-    else          chain <= chain << 1;
+  // Assert at once, release on the clock. Set KEEP_CHAIN where several
+  // instances share one input but must each be placed beside their own
+  // loads, because synthesis merges equal chains into one.
+  if (KEEP_CHAIN) begin : kept
+    (* keep *)
+    always_ff @(posedge clk or posedge reset_in) begin
+      if (reset_in) chain <= '1;
+      else          chain <= chain << 1;
+    end
+  end else begin : shared
+    always_ff @(posedge clk or posedge reset_in) begin
+      if (reset_in) chain <= '1;
+      else          chain <= chain << 1;
+    end
   end
 
   // Build the last stage once for each unit that takes the reset, so every

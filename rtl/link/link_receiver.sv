@@ -45,8 +45,18 @@ module link_receiver
   lane_eye_t   eye [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Give every lane its own copy of the link reset, placed beside it. The
+    // shared net crosses the die to the far lanes, so it drives only these
+    // two stages, and the lane leaves reset two link cycles after link_reset.
+    // Nothing needs the lanes to leave reset in the same cycle, because each
+    // lane trains alone and the aligner holds every lane at its first marked
+    // frame until all eight are locked.
+    logic lane_reset;
+
+    reset_sync #(.STAGES(2), .KEEP_CHAIN(1'b1)) lane_reset_sync (.clk(link_clk), .reset_in(link_reset), .reset_out(lane_reset));
+
     link_lane #(.FRAMES_PER_TAP(FRAMES_PER_TAP)) receiver (
-      .clk(link_clk), .reset(link_reset), .pad(link_data[lane]),
+      .clk(link_clk), .reset(lane_reset), .pad(link_data[lane]),
       .locked(lane_locked[lane]), .good_toggle(good_frame_toggle[lane]), .bad_pulse(bad_pulse[lane]),
       .eye_valid(eye_valid[lane]), .eye(eye[lane]),
       .fifo_valid(write_valid[lane]), .fifo_data(write_data[lane]),
@@ -54,28 +64,33 @@ module link_receiver
     );
 
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .FAST_FLAGS(1'b1), .OUTPUT_REG(1'b1)) frames (
-      .wr_clk(link_clk), .wr_reset(link_reset), .wr_valid(write_valid[lane]), .wr_data(write_data[lane]),
+      .wr_clk(link_clk), .wr_reset(lane_reset), .wr_valid(write_valid[lane]), .wr_data(write_data[lane]),
       .wr_ready(write_ready[lane]), .wr_level(write_level[lane]),
       .rd_clk(core_clk), .rd_reset(core_reset), .rd_valid(read_valid[lane]), .rd_data(read_data[lane]),
       .rd_ready(read_pop[lane]), .rd_level(read_level[lane])
     );
 
+    // Bad frame into the core
+    logic bad_arrived;
+    logic bad_registered;
+
     pulse_sync bad_sync (
-      .src_clk(link_clk), .src_reset(link_reset), .src_pulse(bad_pulse[lane]),
-      .dst_clk(core_clk), .dst_reset(core_reset), .dst_pulse(bad_core[lane])
+      .src_clk(link_clk), .src_reset(lane_reset), .src_pulse(bad_pulse[lane]),
+      .dst_clk(core_clk), .dst_reset(core_reset), .dst_pulse(bad_arrived)
     );
 
-    // Give the eye crossing a reset copy beside it. bus_sync reads its
-    // source reset in logic as well as on the flip-flops, and the link reset
-    // reaches the far lanes through 5 ns of fabric, too long for a path with
-    // three LUTs behind it.
-    logic eye_reset;
+    // Register the pulse beside its synchronizer, so the count over all
+    // lanes starts from flip-flops. COUNT_CRC then moves a cycle later.
+    always_ff @(posedge core_clk or posedge core_reset) begin
+      if (core_reset) bad_registered <= 1'b0;
+      else            bad_registered <= bad_arrived;
+    end
 
-    reset_sync #(.STAGES(2)) eye_reset_sync (.clk(link_clk), .reset_in(link_reset), .reset_out(eye_reset));
+    assign bad_core[lane] = bad_registered;
 
     // Carry the sweep result whole, so tap, width and count change together
     bus_sync #(.WIDTH($bits(lane_eye_t))) eye_sync (
-      .src_clk(link_clk), .src_reset(eye_reset), .src_valid(eye_valid[lane]), .src_data(eye[lane]),
+      .src_clk(link_clk), .src_reset(lane_reset), .src_valid(eye_valid[lane]), .src_data(eye[lane]),
       .src_busy(),
       .dst_clk(core_clk), .dst_reset(core_reset), .dst_valid(), .dst_data(lane_eye_core[lane])
     );

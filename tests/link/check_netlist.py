@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bank shift and beat copies of the lane aligner, read from the synthesized link receiver."""
+"""Bank shift and beat copies of the lane aligner, lane resets and bad frame registers, read from the synthesized link receiver."""
 
 import argparse
 import json
@@ -81,6 +81,47 @@ def main():
     merged = [names for names in beat_owners.values() if len(names) > 1]
     tally.check(not merged, f"no flip-flop shared between beat copies and the beat counter ({len(merged)} shared"
                 + (f", e.g. {' and '.join(merged[0][:2])})" if merged else ")"))
+
+    # Each lane takes the link reset through two flip-flops of its own
+    reset_flops = {}
+    for lane in range(LANES):
+        for stage in ("chain", "copies[0].last"):
+            net = f"g_lane[{lane}].lane_reset_sync.{stage}"
+            entry = module["netnames"].get(net)
+            owner = flops.get(entry["bits"][0]) if entry is not None else None
+            tally.check(owner is not None, f"{net} is a flip-flop")
+            if owner is not None:
+                reset_flops.setdefault(owner, []).append(net)
+    shared_resets = [names for names in reset_flops.values() if len(names) > 1]
+    tally.check(not shared_resets, f"no reset stage shared between lanes ({len(shared_resets)} shared"
+                + (f", e.g. {' and '.join(shared_resets[0][:2])})" if shared_resets else ")"))
+
+    # The lane reset clears the lane's own receiver history
+    for lane in range(LANES):
+        entry = module["netnames"].get(f"g_lane[{lane}].lane_reset")
+        reset_bit = entry["bits"][0] if entry is not None else None
+        history = [cell for name, cell in module["cells"].items()
+                   if name.startswith(f"g_lane[{lane}].receiver.history") and cell["type"] == "TRELLIS_FF"]
+        wrong = [cell for cell in history if cell["connections"].get("LSR") != [reset_bit]]
+        tally.check(reset_bit is not None and history and not wrong,
+                    f"g_lane[{lane}].receiver.history ({len(history)} flip-flops) is reset by its lane's copy "
+                    f"({len(wrong)} are not)")
+
+    # Each lane's bad frame pulse is registered before the count over the lanes
+    pulse_flops = set()
+    for lane in range(LANES):
+        entry = module["netnames"].get(f"g_lane[{lane}].bad_arrived")
+        sinks = []
+        if entry is not None:
+            for name, cell in module["cells"].items():
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"].get(port) == "input" and entry["bits"][0] in bits:
+                        sinks.append((name, cell["type"], port))
+        registered = len(sinks) == 1 and sinks[0][1] == "TRELLIS_FF" and sinks[0][2] == "DI"
+        tally.check(registered, f"g_lane[{lane}].bad_arrived drives one flip-flop alone ({len(sinks)} loads)")
+        if registered:
+            pulse_flops.add(sinks[0][0])
+    tally.check(len(pulse_flops) == LANES, f"one bad frame register per lane ({len(pulse_flops)})")
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed else 0
