@@ -254,7 +254,7 @@ no release 3.0 exists yet.
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
 | Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` gives 142.5 MHz core against 160 (136.3 in release 2.0), limited by the stream control's slot state decision (`runs/ooc_beam_01`); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
-| Every seed of four meets | Open. Run 35 (`runs/pnr_21`, commit e9960fe): seed 2 meets every clock, seeds 1, 3 and 4 miss (link 112.8, core 118.7, core 115.5 MHz) on three routed paths; see "Full-device timing" |
+| Every seed of four meets | Open. Run 35 (`runs/pnr_21`, commit e9960fe): seed 2 meets every clock, seeds 1, 3 and 4 miss (link 112.8, core 118.7, core 115.5 MHz) on three routed paths; see "Full-device timing". The changes for two of them (commit 2a6b2a4) are not yet placed |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
 | Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition. The four-state run with a ping is open (see known issues) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
@@ -340,7 +340,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 35 (`runs/pnr_21`, commit e9960fe) meets on seed 2 only: seed 1 misses link at 112.8 MHz on the link reset, one fabric net from its synchronizer to every lane (8.18 ns to lane 7); seed 3 misses core at 118.7 MHz on the lanes' CRC error pulses gathered on the core side; seed 4 misses core at 115.5 MHz on one routed hop of the command processor's header select (7.57 ns of routing, one LUT). Run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data on seeds 1 to 3, which the descriptor from flip-flops of commit e9960fe removed. In release 2.0 (commit 64c3232, `runs/release_3`) seeds 2, 3 and 4 met and seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes (commits 314c613, e5402bb and the patch of `runs/pnr_17`). The committed seed 3 misses in run 35, so the sign-off rule of release 2.0 (the committed seed and one of three others) is not met on this RTL either. The link reset per lane and a register per lane before the CRC error gathering are the next changes; the header select hop is a route that no RTL change shortens |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 35 (`runs/pnr_21`, commit e9960fe) meets on seed 2 only: seed 1 misses link at 112.8 MHz on the link reset, one fabric net from its synchronizer to every lane (8.18 ns to lane 7); seed 3 misses core at 118.7 MHz on the lanes' CRC error pulses gathered on the core side; seed 4 misses core at 115.5 MHz on one routed hop of the command processor's header select (7.57 ns of routing, one LUT). Run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data on seeds 1 to 3, which the descriptor from flip-flops of commit e9960fe removed. In release 2.0 (commit 64c3232, `runs/release_3`) seeds 2, 3 and 4 met and seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes (commits 314c613, e5402bb and the patch of `runs/pnr_17`). The committed seed 3 misses in run 35, so the sign-off rule of release 2.0 (the committed seed and one of three others) is not met on this RTL either. Commit 2a6b2a4 gives each lane a link reset copy of its own and registers each lane's CRC error pulse before the gathering, and has not been placed; the header select hop is a route that no RTL change shortens |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
