@@ -114,7 +114,9 @@ this RTL. Release 2.0 passed `make release` from a clean clone of commit
 30c648d (`runs/release_5`, 1,408 passed, 0 failed in 2 h 26 min); see
 "Release 2.0" below. `.ci/run` from a clean clone of commit 863f6da with
 an empty HOME, beside seven other jobs under a load of up to 45, gave
-4,493 passed, 0 failed in 27 min 34 s. The release runs are recorded in
+4,493 passed, 0 failed in 27 min 34 s, and on commit acfc679, beside a
+four-state run and four place and route seeds, 5,260 passed, 0 failed in
+21 min 43 s. The release runs are recorded in
 `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
