@@ -2114,11 +2114,10 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Not every seed of four meets            Run 35 (commit e9960fe): seed 2 meets
-                                        every clock, seeds 1, 3 and 4 miss link
-                                        at 112.8, core at 118.7 and core at
-                                        115.5 MHz on routed paths (README,
-                                        known issues)
+Not every seed of four meets            Run 36 (commit 2a6b2a4): seeds 1, 3 and
+                                        4 meet every clock, seed 2 misses core
+                                        at 109.5 MHz on the ping descriptor's
+                                        block RAM read (README, known issues)
 Abandoned sweep not counted after an    Design review R62: an sdram reset clears
 sdram reset                             the merger's tracked sweep, so a sweep
                                         cut short by a stop is not counted

@@ -114,9 +114,10 @@ this RTL. Release 2.0 passed `make release` from a clean clone of commit
 30c648d (`runs/release_5`, 1,408 passed, 0 failed in 2 h 26 min); see
 "Release 2.0" below. `.ci/run` from a clean clone of commit 863f6da with
 an empty HOME, beside seven other jobs under a load of up to 45, gave
-4,493 passed, 0 failed in 27 min 34 s, and on commit acfc679, beside a
+4,493 passed, 0 failed in 27 min 34 s; on commit acfc679, beside a
 four-state run and four place and route seeds, 5,260 passed, 0 failed in
-21 min 43 s. The release runs are recorded in
+21 min 43 s; and on commit e55572d, whose RTL and tests are those of this
+checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded in
 `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
@@ -142,7 +143,7 @@ four-state run and four place and route seeds, 5,260 passed, 0 failed in
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 runs on commits 64c3232 (`make xcheck-tb`, 814 s) and 30c648d (269 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. With one ping from `RUN` to its fan on the working tree, see known issues. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
-| Full-device timing, this RTL | `make pnr-seeds` on commit e9960fe (run 35, `runs/pnr_21`): seed 2 meets every clock and hold (core 124.4 MHz); seeds 1, 3 (committed) and 4 miss link at 112.8, core at 118.7 and core at 115.5 MHz; all four routed with no hold violation. Crossings and the pack were not run on this netlist; seed 3 of the lane eye netlist (commit c76aa54's working tree, `runs/pnr_19`) passed `make crossings` (15 passed) and `make pack` with the identity words read back |
+| Full-device timing, this RTL | `make pnr-seeds` on commit 2a6b2a4 (run 36, `runs/pnr_22`): every clock and hold met on seeds 1, 3 (the committed seed) and 4, core 129.4, 127.1 and 133.5 MHz against 120; seed 2 misses core at 109.5 MHz; all four routed. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Run 35 on commit e9960fe met on seed 2 only (`runs/pnr_21`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
@@ -256,18 +257,30 @@ no release 3.0 exists yet.
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
 | Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` gives 142.5 MHz core against 160 (136.3 in release 2.0), limited by the stream control's slot state decision (`runs/ooc_beam_01`); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
-| Every seed of four meets | Open. Run 35 (`runs/pnr_21`, commit e9960fe): seed 2 meets every clock, seeds 1, 3 and 4 miss (link 112.8, core 118.7, core 115.5 MHz) on three routed paths; see "Full-device timing". The changes for two of them (commit 2a6b2a4) are not yet placed |
+| Every seed of four meets | Open. Run 36 (`runs/pnr_22`, commit 2a6b2a4): seeds 1, 3 (committed) and 4 meet every clock and hold, so release 2.0's sign-off rule holds; seed 2 misses core at 109.5 MHz on the ping descriptor's block RAM read routed to the ping tracker's FIFO. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
 | Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition. The four-state run with a ping is open (see known issues) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
 | RGMII receive delay by register | Met. DELAYF stepped by the eth_rx controller, trial, confirm and time-out, `LOADN` held through every eth_rx reset (review R56, R58 to R61), the routed check, the cases through the pins (`make test-tb-rx-delay`) and the bench procedure in the I/O timing document |
 | Image identity | Met. Written by `make pack` into a copy of the sealed configuration and read back (review R57), read through the pins in `link_eye` |
-| Release run | Not run. It needs every seed change above settled first |
+| Release run | Not run |
 
 ## Full-device timing
 
-Run 35 (`runs/pnr_21`) placed the netlist of commit e9960fe on seeds 1 to
+Run 36 (`runs/pnr_22`) placed the netlist of commit 2a6b2a4 on seeds 1 to
 4 with the multiplier plan, beside other jobs:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| link | 120 MHz | 166.0 MHz | 138.6 MHz | 138.7 MHz | 154.8 MHz |
+| core | 120 MHz | 129.4 MHz | 109.5 MHz (misses) | 127.1 MHz | 133.5 MHz |
+| sdram | 100 MHz | 107.6 MHz | 103.5 MHz | 103.1 MHz | 107.4 MHz |
+| eth_rx | 125 MHz | 160.1 MHz | 157.4 MHz | 152.6 MHz | 157.6 MHz |
+| eth_tx | 125 MHz | 135.4 MHz | 153.2 MHz | 145.6 MHz | 153.2 MHz |
+| tx | 51.2 MHz | 94.7 MHz | 90.2 MHz | 107.4 MHz | 90.4 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+
+Run 35 (`runs/pnr_21`) placed the netlist of commit e9960fe:
 
 | Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|---|
@@ -342,7 +355,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 35 (`runs/pnr_21`, commit e9960fe) meets on seed 2 only: seed 1 misses link at 112.8 MHz on the link reset, one fabric net from its synchronizer to every lane (8.18 ns to lane 7); seed 3 misses core at 118.7 MHz on the lanes' CRC error pulses gathered on the core side; seed 4 misses core at 115.5 MHz on one routed hop of the command processor's header select (7.57 ns of routing, one LUT). Run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data on seeds 1 to 3, which the descriptor from flip-flops of commit e9960fe removed. In release 2.0 (commit 64c3232, `runs/release_3`) seeds 2, 3 and 4 met and seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes (commits 314c613, e5402bb and the patch of `runs/pnr_17`). The committed seed 3 misses in run 35, so the sign-off rule of release 2.0 (the committed seed and one of three others) is not met on this RTL either. Commit 2a6b2a4 gives each lane a link reset copy of its own and registers each lane's CRC error pulse before the gathering, and has not been placed; the header select hop is a route that no RTL change shortens |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 36 (`runs/pnr_22`, commit 2a6b2a4) meets on seeds 1, 3 (committed) and 4, and seed 2 misses core at 109.5 MHz on the ping descriptor: the sequencer's descriptor FIFO is read from its block RAM without the output register (4.26 ns) and routed 4.74 ns to the ping tracker's FIFO. Three runs led there: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run. The descriptor FIFO's output register is the next change |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
