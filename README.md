@@ -363,7 +363,7 @@ specification ("Timing").
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| The four-state run with a ping has not passed to its end | `make xcheck-tb` runs one 256-sample ping from `RUN` to its fan before the domain resets. Before this change it failed `sdram_dq_never_x` (824 of 1,167,784 samples unknown from 2,757.6 µs, the first bin written; 35 passed, 1 failed in 4,733 s with the stave buffers alone cleared). The unknown data came from the down-converter: its seventh baseband output of the first ping read filter taps never written, which the device clears at configuration and the model takes as zero, and the half-band and the beam engines carried it into bins 0 and 1. The down-converter's delay line RAMs and the stave buffers now start at zero in simulation only, so the synthesized netlist keeps its cells and its all-zero INITVAL (`runs/tb_xcheck_ping`). The run with that change had reached 3,540 µs (mark at 2,565.2 µs) with no unknown value on any pin when this was written, but has not ended, so `xcheck-tb` has not passed with a ping. The restart load's `inside` operator, which Icarus 13 rejects, is written as three compares, and the four port expressions that named a package constant through `import sonar_pkg::*` now name `sonar_pkg::`, because Icarus 13 read them as x; the testbench force is gone. The minimum ping of 256 samples (`MIN_PING_SAMPLES`) has no parameter to shorten it |
+| The four-state run with a ping has not passed to its end | `make xcheck-tb` runs one 256-sample ping from `RUN` to its fan before the domain resets. Before this change it failed `sdram_dq_never_x` (824 of 1,167,784 samples unknown from 2,757.6 µs, the first bin written; 35 passed, 1 failed in 4,733 s with the stave buffers alone cleared). The unknown data came from the down-converter: its seventh baseband output of the first ping read filter taps never written, which the device clears at configuration and the model takes as zero, and the half-band and the beam engines carried it into bins 0 and 1. The down-converter's delay line RAMs and the stave buffers now start at zero in simulation only, so the synthesized netlist keeps its cells and its all-zero INITVAL (`runs/tb_xcheck_ping`). The run with that change, on the tree before the merge, had reached 3,540 µs (mark at 2,565.2 µs) with no unknown value on any pin and was then stopped. A run on the RTL of commit acfc679 (the command processor's source groups packed, since Icarus 13 takes no unpacked array parameter and the build had failed) reached 2.5 ms under load and did not end before the session did, so `xcheck-tb` has not passed with a ping. It takes about an hour alone. The restart load's `inside` operator, which Icarus 13 rejects, is written as three compares, and the four port expressions that named a package constant through `import sonar_pkg::*` now name `sonar_pkg::`, because Icarus 13 read them as x; the testbench force is gone. The minimum ping of 256 samples (`MIN_PING_SAMPLES`) has no parameter to shorten it |
 | Link receiver and host port use more LUTs than estimated | 4,380 and 7,439 LUT4 equivalents on the RTL of release 2.0 (the specification's Resources) against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | One 280-beam ping of `rates_short_1400_280` since commit 5b055ad (106 passed, 0 failed in the release 2.0 run on commit 64c3232); no domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`). `make test-gate-fault` on the 280-beam case caught its planted fault (one fan check failed, the target 1 passed, 0 failed in 45 min, on a clone whose RTL is that of commit 64c3232) |
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
