@@ -142,7 +142,7 @@ checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded i
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
-| Four-state run | Every control output at the pins known from the first release of its domain through a reset of each domain, 34 passed, 0 failed in Icarus in the release 2.0 runs on commits 64c3232 (`make xcheck-tb`, 814 s) and 30c648d (269 s), as on commit 8ad2077 and in the release run on commit 9cca48e; no ping. With one ping from `RUN` to its fan on the working tree, see known issues. Commits 9e42226 and 8ad2077 rewrote five RTL forms that Icarus 13 rejected or crashed on, added by the timing rounds after commit 5e438ea |
+| Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 78 min of wall time on the RTL of commit acfc679 (the RTL of this checkout but the link receiver's reset copies of commit 2a6b2a4), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
 | Full-device timing, this RTL | `make pnr-seeds` on commit 2a6b2a4 (run 36, `runs/pnr_22`): every clock and hold met on seeds 1, 3 (the committed seed) and 4, core 129.4, 127.1 and 133.5 MHz against 120; seed 2 misses core at 109.5 MHz; all four routed. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Run 35 on commit e9960fe met on seed 2 only (`runs/pnr_21`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
@@ -259,7 +259,7 @@ no release 3.0 exists yet.
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
 | Every seed of four meets | Open. Run 36 (`runs/pnr_22`, commit 2a6b2a4): seeds 1, 3 (committed) and 4 meet every clock and hold, so release 2.0's sign-off rule holds; seed 2 misses core at 109.5 MHz on the ping descriptor's block RAM read routed to the ping tracker's FIFO. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
-| Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition. The four-state run with a ping is open (see known issues) |
+| Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition, and the four-state run with one ping (36 passed, 0 failed on commit acfc679's RTL) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
 | RGMII receive delay by register | Met. DELAYF stepped by the eth_rx controller, trial, confirm and time-out, `LOADN` held through every eth_rx reset (review R56, R58 to R61), the routed check, the cases through the pins (`make test-tb-rx-delay`) and the bench procedure in the I/O timing document |
 | Image identity | Met. Written by `make pack` into a copy of the sealed configuration and read back (review R57), read through the pins in `link_eye` |
@@ -364,7 +364,6 @@ specification ("Timing").
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |
 | DELAYF and DELAYG tap step assumed at 25 ps | The step is in neither Trellis database, and the RGMII receive window rests on it too. At 25 ps the 128-tap sweep is 0.992 ns shorter than one bit, so training sees a cut eye at some phases and the link budget closes with 0.278 ns; it closes for any step of 16 ps or more (`doc/io_timing.rst`) |
 | Hold is checked for flip-flops, block RAM, distributed RAM and registered multipliers only | nextpnr has no hold data for the pins, the unregistered multipliers, ALU54B and the PLLs, uses a fixed zero hold on I/O registers and does not check crossings between asynchronous domains (`doc/timing_signoff.rst`) |
-| The four-state run with a ping has not passed to its end | `make xcheck-tb` runs one 256-sample ping from `RUN` to its fan before the domain resets. Before this change it failed `sdram_dq_never_x` (824 of 1,167,784 samples unknown from 2,757.6 µs, the first bin written; 35 passed, 1 failed in 4,733 s with the stave buffers alone cleared). The unknown data came from the down-converter: its seventh baseband output of the first ping read filter taps never written, which the device clears at configuration and the model takes as zero, and the half-band and the beam engines carried it into bins 0 and 1. The down-converter's delay line RAMs and the stave buffers now start at zero in simulation only, so the synthesized netlist keeps its cells and its all-zero INITVAL (`runs/tb_xcheck_ping`). The run with that change, on the tree before the merge, had reached 3,540 µs (mark at 2,565.2 µs) with no unknown value on any pin and was then stopped. A run on the RTL of commit acfc679 (the command processor's source groups packed, since Icarus 13 takes no unpacked array parameter and the build had failed) reached 2.5 ms under load and did not end before the session did, so `xcheck-tb` has not passed with a ping. It takes about an hour alone. The restart load's `inside` operator, which Icarus 13 rejects, is written as three compares, and the four port expressions that named a package constant through `import sonar_pkg::*` now name `sonar_pkg::`, because Icarus 13 read them as x; the testbench force is gone. The minimum ping of 256 samples (`MIN_PING_SAMPLES`) has no parameter to shorten it |
 | Link receiver and host port use more LUTs than estimated | 4,380 and 7,439 LUT4 equivalents on the RTL of release 2.0 (the specification's Resources) against 2,800 and 3,000; estimates of the requirements, neither padded nor cut |
 | The gate-level smoke test runs one ping with the short-run parameters | One 280-beam ping of `rates_short_1400_280` since commit 5b055ad (106 passed, 0 failed in the release 2.0 run on commit 64c3232); no domain reset, no volume and no timing at gate level; the production duty limiter needs 31 ms of simulated time (`tests/gate/README.md`). `make test-gate-fault` on the 280-beam case caught its planted fault (one fan check failed, the target 1 passed, 0 failed in 45 min, on a clone whose RTL is that of commit 64c3232) |
 | Not every first access after a reset is taken in the first cycle | No port behind an `async_fifo` takes an entry before the writer's fourth cycle, and the receiver and fan writer add their own holds, so these accesses are placed on the cycle where the port opens and checked there (specification, resets of one domain). The capture and bin FIFOs are placed through the pins after an sdram reset in `first_access_1500` (`make test-tb-first-access`, 59 passed in the CI run on commit c9d966e). The payload FIFOs of the merger and snapshot are placed through the pins only in the case `payload_1500` (`make test-tb-payload`), which runs outside CI because a volume needs eight pings of one sweep and a snapshot 4,096 baseband samples: 118 passed, 0 failed in 1,761 s of wall time on commit 5584c64 |
