@@ -109,16 +109,17 @@ and holds the request for 16 cycles on a register that only the lock of
 PLL A resets, which keeps an asynchronous loop out of the core reset
 (``make test-clock-reset`` measures the reset that the bit gives).
 
-The core and SDRAM resets each reach their units through copies of the
-last synchronizer stage, one flip-flop for every unit and one for each of
-the stream control, the expander and the four engine groups of the beam
-path (19 core and 8 SDRAM copies, listed in ``sonar_top``). Every copy
-takes the same input and the same asynchronous assertion, so all of them
-change on the same edge and the release latency is still three cycles.
-Each copy can then be placed beside its own loads, and no reset net
-crosses the die into unit logic. The copies are kept in synthesis, and
-``make synth`` fails when ``scripts/check_reset_copies.py`` finds two
-copies merged into one flip-flop or a copy driving fewer than 20 loads.
+The core and SDRAM resets each reach their units on a global line. The
+last synchronizer stage drives a DCCA, and the global line behind it takes
+the reset to the units of the domain at nearly one delay (all 19 core and
+7 of the 8 SDRAM reset inputs listed in ``sonar_top``). The SDRAM
+controller takes a fabric copy of the last stage instead, because the
+global lines do not reach the LSR inputs of the I/O cells that hold its
+pin registers. That copy has the same input and asynchronous assertion, so the
+release latency is three cycles on every path. ``make synth`` fails unless
+``scripts/check_reset_copies.py`` finds one DCCA for each domain, fed by a
+flip-flop and driving at least 1,000 core loads or 100 SDRAM loads, and
+the SDRAM controller's copy on a flip-flop of its own.
 
 The link reset cannot take a global buffer, so each of the eight lanes
 takes it through a two-stage ``reset_sync`` of its own placed beside the
@@ -170,9 +171,13 @@ link
 core
    The sequencer fires no ping while the core is in reset, because the
    descriptor FIFO cannot take its descriptor. A ping already announced on
-   ping sync still fires, and its descriptor is dropped, so the core counts
-   its mark as an orphan once it is out of reset. The registers return to
-   their defaults with the core, so ``RUN`` is clear afterwards.
+   ping sync still fires, and the sequencer writes its descriptor at E0.
+   If the core is still in reset at E0, the descriptor is dropped and the
+   core counts the mark as an orphan once it is out of reset. If the reset
+   has ended before E0, the ping is paired and then dropped because its
+   bank is not loaded, and it counts once in ``COUNT_NOT_LOADED`` and once
+   in ``COUNT_DROPPED``. The registers return to their defaults with the
+   core, so ``RUN`` is clear afterwards.
 
 sdram, eth_rx and eth_tx
    These domains reach the tx and link domains only through the core, so a

@@ -117,7 +117,7 @@ the order of the interface specification, or 0. These details are fixed
 by the model:
 
 * A commit length above the slot or below the 64-byte header fails with
-  reason 2 before the CRC is read, and so does a record count of zero.
+  reason 2 before the CRC is read.
 * Reason 4 also covers an aperture entry whose last stave is above 63 and
   a beam's initial aperture that is not legal.
 * Reason 7 also covers a record whose boundary is below ``N0``.

@@ -57,7 +57,8 @@ leaves, against the 27 MB/s that volumes and snapshots need. The volume
 pacing of ``VOLUME_PACE`` is left to the volume merger.
 
 Every IPv4 frame that leaves, reply or data, takes the next number of one
-16-bit identification counter in eth_tx, which starts at zero. A reply is
+16-bit identification counter in eth_tx, which starts at zero after every
+eth_tx reset. A reply is
 built in the core with identification zero, and the sender writes the
 number and completes the header checksum from the partial sum that the
 reply descriptor carries.
@@ -273,21 +274,15 @@ executor of the model does (``CommandExecutor`` in ``model/sonar/datagrams.py``)
   ``SLOT_SELECT`` is accepted for a slot that is ``COMMITTED``, ``PENDING`` or
   ``LOADING``, and for the active slot while no slot is ``LOADING``.
 
-The reply to ``SLOT_SELECT`` is chosen from the slot states as the command
-is decoded, a few core cycles before the beam path applies the select with
-the states of that later cycle. Two races can therefore give a reply that
-disagrees with the outcome. A select of the active slot is answered ``OK``
-while the pending slot starts loading in those cycles, and the beam path
-then refuses it. A select of a ``LOADING`` slot is answered ``OK`` as a
-select that changes nothing, while the slot becomes ``ACTIVE`` in those
-cycles and the beam path treats it as a select of the active slot. Neither
-race is covered by the testbench, whose slot model applies a select in the
-cycle in which it arrives.
+The reply to ``SLOT_SELECT`` is the decision of the beam path
+(``slot_select_done`` and ``slot_select_refused``), which follows the
+select within a few core cycles.
 
 * IPv4 frames with options, fragments or a wrong header checksum are dropped,
-  and so are UDP datagrams with a wrong nonzero checksum and echo requests
-  with a wrong ICMP checksum. Data payloads that arrive while no session is
-  open are taken and dropped, as are payloads above 1,472 bytes.
+  and so are UDP datagrams with a wrong nonzero checksum, echo requests
+  with a wrong ICMP checksum and payloads above 1,472 bytes. A command
+  other than ``OPEN`` that arrives while no session is open is answered
+  with ``BAD_SESSION`` and executes nothing.
 * Replies go to the source MAC, IP address and port of the command. Data
   datagrams go from port 5000 to the MAC and IP address of the host that
   opened the session, at ``DATA_PORT``. UDP checksums are sent as zero.

@@ -137,8 +137,8 @@ Duty limiter
 ~~~~~~~~~~~~
 
 The limiter is built in, and no register changes it. It keeps an on-time
-level ``H`` that rises by 31 in every tick in which any output drives a
-pulse and falls by one in every other tick, never below zero. A pulse may
+level ``H`` that rises by 31 in every tick in which any projector output
+is high and falls by one in every other tick, never below zero. A pulse may
 start only if ``H + 31 × length`` stays at or below ``HMAX`` = 1,587,200,
 where ``length`` is the pulse in ticks. A running pulse ends at once if
 ``H`` reaches ``HMAX``. ``H`` starts at ``HMAX`` when the device is
@@ -239,7 +239,8 @@ Address  Name                   Access  Default     Function
 0x0038   ``IP_ADDRESS``         RW      0xC0A80132  Station address, 192.168.1.50
 0x003C   ``DATA_PORT``          RW      5001        Destination UDP port of volume and snapshot datagrams
 0x0040   ``SNAP_START``         RW      0           First baseband sample of a snapshot window
-0x0044   ``VOLUME_PACE``        RW      40          Gap between volume datagrams in 125 MHz cycles
+0x0044   ``VOLUME_PACE``        RW      40          Least time from the start of one volume datagram to the
+                                                    start of the next, in 125 MHz cycles
 0x0048   ``RX_DELAY``           R       0x00022727  Bits 6:0 working word, bits 14:8 word that the five
                                                     receive delay cells hold now, bit 16 a trial runs, bit
                                                     17 the cells hold the target word (see "RGMII receive
@@ -269,7 +270,8 @@ Address  Name                   Access  Default     Function
 0x00A0   ``COUNT_CRC``          R       0           Bad frames of locked lanes, all lanes
 0x00A4   ``COUNT_RX_BAD``       R       0           Received Ethernet frames dropped (FCS, length,
                                                     ``RX_ER``, overflow)
-0x00A8   ``COUNT_DUTY``         R       0           Pulses refused or cut by the duty limiter
+0x00A8   ``COUNT_DUTY``         R       0           Pings whose pulse the duty limiter refused or cut, one
+                                                    count per ping
 0x00AC   ``PING_NUMBER``        R       0           Number of the last ping started, 16 bits
 0x00B0   ``VOLUME_NUMBER``      R       0           Number of the last volume sent
 0x00C0   ``LANE_EYE``           R       0           Eight registers, lane ``l`` at 0x00C0 + 4l. Bits 6:0 the
@@ -586,12 +588,14 @@ Opcode  Command             Payload
                             nonce (4)
 0x02    ``READ``            Address (2), count (1, 1 to 64). Reply: status,
                             values (4 each). Never ``BAD_ADDRESS``
-0x03    ``WRITE``           Up to 64 pairs of address (2) and value (4). Every
-                            acceptable pair is applied. Reply: status and
-                            index of the first pair refused (1), or ``OK``
-                            and the pair count
+0x03    ``WRITE``           1 to 64 pairs of address (2) and value (4). Any
+                            other length is ``BAD_OPCODE``. Every acceptable
+                            pair is applied. Reply: status and index of the
+                            first pair refused (1), or ``OK`` and the pair
+                            count
 0x10    ``SLOT_WRITE``      Slot (1), reserved (1), byte offset (4, a multiple
-                            of 4), data (4 to 1,424 bytes, a multiple of 4)
+                            of 4), data (4 to 1,424 bytes, a multiple of 4).
+                            Other data lengths are ``BAD_OPCODE``
 0x11    ``SLOT_COMMIT``     Slot (1), reserved (1), image length in bytes (4),
                             CRC-32 of the image (4)
 0x12    ``SLOT_SELECT``     Slot (1)
@@ -604,7 +608,9 @@ Status  Name                 Meaning
 0       ``OK``               Executed
 1       ``BAD_SESSION``      Session is not the open one, nothing executed
 2       ``BAD_OPCODE``       Unknown opcode or malformed payload
-3       ``BAD_ADDRESS``      Register address or slot offset out of range
+3       ``BAD_ADDRESS``      Register address, slot number or slot offset
+                             out of range, or a slot offset that is not a
+                             multiple of 4
 4       ``BAD_VALUE``        Register value out of range
 5       ``SLOT_BUSY``        Slot is not idle, or not committed for select
 6       ``BUSY``             A snapshot is already armed or running, or a
@@ -819,9 +825,14 @@ ping fires:
    released. The next announcement point fires the first ping, which uses
    the selected slot. No ping is dropped for a bank that is not loaded.
 
-When the stream is idle with nothing loaded, as after the flush at a link
-loss, the load in step 4 starts at once and nothing is flushed. While
-pinging runs, the load rule above applies and the run is never held.
+A slot that is already ``PENDING`` when the link is lost is loaded at once
+after the flush that the loss causes, with no wait and no second flush. A
+slot selected during the outage goes through every step. The loss has
+already flushed the stream of the last ping, so step 2 waits for the end of
+that ping's period in the sequencer (``STATUS`` bit 5 clear) but not in the
+beam path. After a short outage the first ping can therefore come one ping
+period later than the link alone would allow. While pinging runs, the load
+rule above applies and the run is never held.
 
 The wait in step 2 covers the settings crossing to the sequencer and the
 6.5 sample periods from an announcement point to its ``E0``. A ping that the
@@ -874,8 +885,14 @@ SDRAM reset during the load  The slot reads ``LOADING`` while the reset
                              0.60 µs), and then ``LOADING`` once its load
                              has started again. A host read will therefore
                              almost always see ``LOADING``. The run stays
-                             held, so no ping is dropped and
-                             ``COUNT_DROPPED`` does not count. A sweep that
+                             held, so no ping fires. The load can start
+                             before the fan of the last ping has closed, and
+                             a reset while the fan writer still takes that
+                             fan drops it and counts it once in
+                             ``COUNT_DROPPED``, as for the running ping of
+                             an SDRAM reset. A reset after the fan has
+                             closed drops no ping, and ``COUNT_DROPPED``
+                             does not count. A sweep that
                              the stop cut short is counted in
                              ``COUNT_ABANDONED`` when the first fan of the
                              next sweep closes, as without the reset
@@ -977,12 +994,16 @@ Offset  Bytes  Field
 4       4      Volume or snapshot number
 8       4      Ping number of the first ping of the sweep, or of the
                snapshot
-12      2      First bin (volume) or first sample (snapshot)
+12      2      First bin (volume), or the first sample counted from
+               sample 0 of the ping, ``SNAP_START`` + 4i modulo 65,536
+               in datagram ``i`` (snapshot)
 14      2      Bins or samples in this datagram
 16      2      Beams (volume) or staves (snapshot)
 18      2      Flags: bit 0 link error in any ping, bit 1 underflow, bit 2
                last datagram of the volume or snapshot
-20      4      Table identifier
+20      4      Table identifier of the fan of sector 0 (volume), or of
+               the last ping that the beam path had started when the
+               first sample of the snapshot arrived (snapshot)
 ======  =====  ========================================================
 
 A volume datagram holds two bins of one layer, bin ``k`` for all beams
@@ -1011,7 +1032,9 @@ Datagrams of a volume      4 × ``BINS`` + 8    20,008        20,008
 A snapshot holds 4,096 consecutive baseband samples of all 64 staves,
 from ``SNAP_START`` of the next ping, before the half-band interpolator.
 A snapshot datagram holds four samples, each as 64 staves of I (2 bytes)
-and Q (2 bytes).
+and Q (2 bytes). The beam path starts forming a ping after its baseband
+sample 8 has arrived, so a snapshot with ``SNAP_START`` of 8 or less
+carries the table identifier of the ping before.
 
 Fan header
 ~~~~~~~~~~
@@ -1037,7 +1060,8 @@ Offset  Bytes  Field
 A fan is valid unless its link was lost, its bank was not loaded, its
 record stream underflowed, the fan writer dropped a bin for lack of room,
 or fewer than ``BINS`` bins arrived. A link error alone (a bad frame)
-leaves the fan valid. The ping number and sweep number fields hold 16-bit
+leaves the fan valid. A fan cut by a link loss holds only the bins formed
+before the loss. The ping number and sweep number fields hold 16-bit
 values. The first overlapping bin is the first bin whose samples reach
 past the start of the next pulse, counting the look-ahead of the beam
 engines, ``max(0, ceil(PING_SAMPLES / 4) − 4)`` capped at ``BINS``.

@@ -272,7 +272,8 @@ from that sweep, and otherwise abandons it, counts it in
 the eight fans with the merge weights of that sweep, formed with two
 multipliers on two bins at a time. The datagrams pass a 512-entry FIFO into
 the eth_tx domain and leave in the order of the `interface specification
-<interface.rst>`__, at least ``VOLUME_PACE`` cycles apart. When the fan
+<interface.rst>`__, with at least ``VOLUME_PACE`` cycles from the start of
+one to the start of the next. When the fan
 writer claims the sweep buffer of a volume that is still being sent, the
 volume is cut after the datagram in flight, so the host sees it without its
 last datagram.
@@ -464,10 +465,14 @@ link       Every lane loses lock and trains again       The core sees no frames 
                                                         at the next ping period after 1,024 good
                                                         frames on every lane
 core       Registers return to their defaults, so       No ping fires while it lasts. A ping
-           ``RUN`` is clear. Slot states return to      already announced still fires and its mark
-           ``EMPTY`` and the session is closed, so      becomes an orphan. Link frames are dropped
-           you must commit and select a table and       at the full frame FIFOs. The table reader,
-           open a session again                         fan writer and host port see their FIFOs
+           ``RUN`` is clear. Slot states return to      already announced still fires. Its mark
+           ``EMPTY`` and the session is closed, so      becomes an orphan if the core is still in
+           you must commit and select a table and       reset at E0, and otherwise the ping is
+           open a session again                         dropped for its unloaded bank and counted
+                                                        in ``COUNT_NOT_LOADED`` and
+                                                        ``COUNT_DROPPED``. Link frames are dropped
+                                                        at the full frame FIFOs. The table reader,
+                                                        fan writer and host port see their FIFOs
                                                         held, and a datagram in flight is dropped
 sdram      The controller repeats its start-up without  The core restarts the table stream and
            the 200 µs wait and is ready 62 cycles       drops a ping whose spare bank is then not
@@ -507,13 +512,18 @@ would lose them.
 =========  ==========================================  ==========================================
 Reset      Volume merger                               Snapshot
 =========  ==========================================  ==========================================
-core       A volume being sent goes on unchanged.      A capture ends, sends nothing and uses up
-           ``weight_ready`` is low during the reset    its snapshot number, so the next snapshot
-           and high in the first cycle after it, and   shows a gap. A read-out goes on unchanged.
-           ``VOLUME_NUMBER`` shows the last volume     ``snapshot_busy`` is high during the reset.
-           again a few cycles later                    An arm in the first cycle after it is
-                                                       taken, and its capture starts at the first
-                                                       ping after a running read-out
+core       The merger goes on with a volume being      A capture ends, sends nothing and uses up
+           sent, but the reset closes the session.     its snapshot number, so the next snapshot
+           The datagrams formed while no session is    shows a gap. A read-out goes on unchanged.
+           open are dropped, and the rest go to the    ``snapshot_busy`` is high during the reset.
+           host of the next ``OPEN`` at                An arm in the first cycle after it is
+           ``DATA_PORT``, which the reset has          taken, and its capture starts at the first
+           returned to 5001. ``COUNT_ABANDONED`` does  ping after a running read-out
+           not count them. ``weight_ready`` is low
+           during the reset and high in the first
+           cycle after it, and ``VOLUME_NUMBER``
+           shows the last volume again a few cycles
+           later
 sdram      The volume being merged stops after the     A capture or read-out is lost, and the
            datagram in flight, which can be cut        core side returns to idle at once, so an
            short, and is not counted in                arm in the first core cycle after the

@@ -527,7 +527,7 @@ Port                            Dir   Domain  Function
 ``desc_ready``                  in    core    Descriptor taken
 ``link_lost_core``              out   core    Watchdog state
 ``pinging_core``                out   core    The current ping fired
-``count_duty``                  out   core    One pulse per pulse refused or cut
+``count_duty``                  out   core    One pulse per ping refused or cut
 ``count_link_lost``             out   core    One pulse per link loss
 ``lane_good_toggle[7:0]``       in    link    ``good_frame_toggle`` of the lanes
 ``link_clock_absent``           out   tx      To the clock unit, holds the link
