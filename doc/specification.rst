@@ -1051,20 +1051,44 @@ sdram    eth_tx   Snapshot payloads                      ``async_fifo`` 512 × 3
 core     sdram    Commit of a slot, length and CRC       ``bus_sync``, 67 bits           8.33 ns
 sdram    core     Check result                           ``bus_sync``, 7 bits            8.33 ns
 sdram    core     sdram reset, for the checker           ``sync_bits``                   8.33 ns
+sdram    core     SDRAM ready (``STATUS`` bit 6)         ``sync_bits``                   8.33 ns
+PLL      core     Lock of PLL A, B and C (``STATUS``     ``sync_bits``                   none
+                  bits 0 to 2)
 =======  =======  =====================================  ==============================  ========
+
+A PLL ``LOCK`` output has no clock, so its crossing has no bound.
 
 nextpnr for ECP5 ignores maximum-delay and false-path constraints, so the
 bounds cannot be set in the constraints. ``make crossings`` reads instead
 the detailed net timings of a routed run (``make pnr``) and checks every
-net that leaves its clock domain. It fails a crossing that is not
-flip-flop to flip-flop, a pair of domains that the table does not list and
-any delay over its bound. A reset carried on a global line is traced
+net that leaves its clock domain. It fails any of the following:
+
+- a crossing that is not flip-flop to flip-flop,
+- a first flip-flop in the destination domain that drives anything but
+  the next stage in that domain, except the flip-flops of a ``bus_sync``
+  that capture its word and fresh flag, which stand still while the
+  request is seen,
+- a source without a clock (a PLL ``LOCK`` output, or a pin into the core
+  domain) that reaches a flip-flop other than the first stage of a
+  ``sync_bits``,
+- a reset from another domain into an LSR input outside the chains of the
+  ``reset_sync`` instances, which the check names,
+- a pair of domains that the table does not list, and any delay over its
+  bound.
+
+A reset carried on a global line is traced
 through its DCCA to the flip-flop that drives it, and its delay is the
 arrival at the destination flip-flop from that flip-flop's clock edge,
 which includes the route into the DCCA. ``make release`` runs it on four
 seeds. On run 1 it found design review R28. On run 18, seed 3, it passed
 every pair (13 passed, worst 2.93 ns), and on run 19 it passed every pair
-on each of seeds 2, 3 and 4 (13 passed).
+on each of seeds 2, 3 and 4 (13 passed). Those runs judged the pairs and
+the bounds alone, and the rules on first flip-flops, sources without a
+clock and reset chains have not been run on a routed run yet.
+
+``make synth``, and with it CI, applies the same rules to the synthesized
+netlist (``make crossings-netlist``). The domains then come from the clock
+nets, and no delay is judged.
 
 A ``pulse_sync`` holds each side while the other is in reset, so a reset
 never creates an event. A source pulse sent while the destination is in

@@ -21,7 +21,7 @@ PNR_PLAN     = $(if $(filter 1,$(DSP_PLAN)),--pre-place constraints/dsp_plan.py)
 PNR_BUILD    = $(FLOW_BUILD)/seed$(SEED)
 IDENTITY_PATTERN := rtl/generated/identity_pattern.hex
 
-.PHONY: synth synth-pack pnr pack pnr-seeds flow-report crossings
+.PHONY: synth synth-pack pnr pack pnr-seeds flow-report crossings crossings-netlist
 
 synth: $(FLOW_BUILD)/$(TOP).json
 
@@ -33,6 +33,7 @@ $(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES) $(IDENTITY_PATTERN)
 	  tee -q -o $(FLOW_BUILD)/utilization.txt stat"
 	$(PYTHON) scripts/report_synth.py $(FLOW_BUILD)/utilization.txt
 	$(PYTHON) scripts/check_reset_copies.py $@ $(TOP)
+	$(PYTHON) scripts/check_crossings.py --netlist $@
 
 # Place and route one seed, with every clock and hold judged. Old results
 # are removed first and the exit status is kept, so the report runs even
@@ -113,3 +114,7 @@ pnr-seed-%:
 # Routed clock crossings of one run
 crossings:
 	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)
+
+# Clock crossings of the synthesized netlist, judged on structure alone
+crossings-netlist: $(FLOW_BUILD)/$(TOP).json
+	$(PYTHON) scripts/check_crossings.py --netlist $<

@@ -439,8 +439,17 @@ module sonar_top
   logic [15:0] status_bits;
   logic [10:0] count_pulse;
 
-  assign status_bits = {lane_locked_core, 1'b0, memory_ready, pinging_core, lanes_aligned,
-                        !link_lost, pll_locked};
+  // Synchronize SDRAM ready and the PLL locks for STATUS
+  logic       memory_ready_core;
+  logic [2:0] pll_locked_core;
+
+  sync_bits #(.WIDTH(4)) status_sync (
+    .clk(core_clk), .reset(core_resets[CORE_REGISTERS]),
+    .d({memory_ready, pll_locked}), .q({memory_ready_core, pll_locked_core})
+  );
+
+  assign status_bits = {lane_locked_core, 1'b0, memory_ready_core, pinging_core, lanes_aligned,
+                        !link_lost, pll_locked_core};
 
   assign count_pulse = {count_duty, rx_bad_pulse, crc_error_pulse, realign_pulse, count_link_lost,
                         volume_abandoned, not_loaded_event, underflow_event, orphan_ping_pulse,

@@ -104,6 +104,43 @@ class Run:
             self.timing("core_reset", BUFFER, "CLKO", event, [(META, "M", "sdram_domain_clk", delay),
                                                             ("beams.engine_TRELLIS_FF_Q", "LSR", "core_clk", delay)])
 
+    def unclocked(self, name, capture, destination, kind="EHXPLLL", port="M"):
+        """A net with no clock, from a PLL LOCK output or a pin, into a flip-flop."""
+        bit = self.net(name)
+        self.cell(f"{name}_source", kind, **{"LOCK" if kind == "EHXPLLL" else "O": ("output", bit)})
+        if capture not in self.cells:
+            self.flop(capture, destination, **{port: ("input", bit)})
+        self.timing(name, f"{name}_source", "LOCK" if kind == "EHXPLLL" else "O", "<async>",
+                     [(capture, port, destination, 1.0)])
+        return bit
+
+    def stage(self, first, second, domain, through=None):
+        """The next flip-flop behind a first stage, directly or through a LUT."""
+        bit = self.net(f"{first}_q")
+        self.cells[first]["port_directions"]["Q"] = "output"
+        self.cells[first]["connections"]["Q"] = [bit]
+        if through:
+            out = self.net(f"{through}_f")
+            self.cell(through, "TRELLIS_COMB", A=("input", bit), F=("output", out))
+            bit = out
+        self.flop(second, domain, M=("input", bit))
+
+    def logic(self, first, lut):
+        """A LUT on the output of a first stage."""
+        bit = self.net(f"{first}_q")
+        self.cells[first]["port_directions"]["Q"] = "output"
+        self.cells[first]["connections"]["Q"] = [bit]
+        self.cell(lut, "TRELLIS_COMB", A=("input", bit), B=("input", self.net(f"{lut}_b")),
+                  F=("output", self.net(f"{lut}_f")))
+
+    def write_netlist(self, path):
+        """The cells alone, as synthesis writes them, without any timing."""
+        path = Path(path)
+        path.parent.mkdir(parents=True, exist_ok=True)
+        module = {"attributes": {"top": "1"}, "ports": {}, "cells": self.cells, "netnames": self.netnames}
+        path.write_text(json.dumps({"modules": {"sonar_top": module}}, indent=1))
+        return path
+
     def write(self, folder, detailed=True):
         folder = Path(folder)
         shutil.rmtree(folder, ignore_errors=True)
@@ -117,8 +154,9 @@ class Run:
         return folder
 
 
-def crossings(folder):
-    result = subprocess.run([sys.executable, str(SCRIPT), str(folder)], capture_output=True, text=True, timeout=120)
+def crossings(folder, netlist=False):
+    command = [sys.executable, str(SCRIPT), str(folder)] + (["--netlist"] if netlist else [])
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     text = result.stdout + result.stderr
     tally = re.search(r"^(\d+) passed, (\d+) failed$", text, re.M)
     return result.returncode, text, (int(tally.group(1)), int(tally.group(2))) if tally else None
@@ -229,6 +267,128 @@ def test_unreadable(work):
     check(code != 0 and "FAIL cannot read the routed run" in text, f"missing run fails (exit {code})")
 
 
+def test_first_stage(work):
+    print("test_check_crossings: first flip-flops, sources with no clock and reset chains", flush=True)
+
+    # Pass first stages into their next stage and a bus_sync word into logic
+    run = Run()
+    run.crossing("ready", "sdram_domain_clk", "core_clk", capture="status_sync.meta_TRELLIS_FF_Q")
+    run.stage("status_sync.meta_TRELLIS_FF_Q", "status_sync.q_TRELLIS_FF_Q", "core_clk")
+    run.crossing("lock", "link_clk", "core_clk", capture="lock_sync.meta_TRELLIS_FF_Q")
+    run.stage("lock_sync.meta_TRELLIS_FF_Q", "lock_sync.q_TRELLIS_FF_Q", "core_clk", through="lock_sync.feed")
+    run.crossing("number", "sdram_domain_clk", "core_clk", capture="merger.number_cross.dst_data_TRELLIS_FF_Q")
+    run.logic("merger.number_cross.dst_data_TRELLIS_FF_Q", "registers.read_mux")
+    code, text, tally = crossings(run.write(work / "next_stage"))
+    check(code == 0 and tally == (20, 0), f"first flip-flop into its next stage, directly or through a "
+          f"route-through LUT, and a bus_sync word into logic pass ({tally})")
+
+    # Fail a single capture into logic or into another domain
+    run = Run()
+    run.crossing("ready", "sdram_domain_clk", "core_clk", capture="registers.status_seen_TRELLIS_FF_Q")
+    run.logic("registers.status_seen_TRELLIS_FF_Q", "registers.read_mux")
+    code, text, tally = crossings(run.write(work / "single_capture"))
+    check(code != 0 and tally == (20, 1) and "FAIL first flip-flop registers.status_seen_TRELLIS_FF_Q of "
+          "sdram_domain_clk -> core_clk drives TRELLIS_COMB registers.read_mux.A besides its next stage" in text,
+          f"single capture flip-flop into logic fails ({tally})")
+
+    run = Run()
+    run.crossing("ready", "sdram_domain_clk", "core_clk", capture="status_sync.meta_TRELLIS_FF_Q")
+    run.stage("status_sync.meta_TRELLIS_FF_Q", "status_sync.q_TRELLIS_FF_Q", "tx_clk")
+    code, text, tally = crossings(run.write(work / "other_domain_stage"))
+    check(code != 0 and "drives TRELLIS_FF status_sync.q_TRELLIS_FF_Q.M of tx_clk besides its next stage" in text,
+          f"first flip-flop into a flip-flop of another domain fails ({tally})")
+
+    # Fail a PLL lock into any flip-flop but a sync_bits
+    run = Run()
+    run.unclocked("pll_locked", "registers.status_seen_TRELLIS_FF_Q", "core_clk")
+    code, text, tally = crossings(run.write(work / "lock_unsynchronized"))
+    check(code != 0 and tally == (20, 1) and "FAIL unsynchronized no clock -> core_clk: EHXPLLL pll_locked_source "
+          "reaches TRELLIS_FF registers.status_seen_TRELLIS_FF_Q.M with no sync_bits" in text,
+          f"PLL LOCK into a core flip-flop fails ({tally})")
+
+    run = Run()
+    run.unclocked("pll_locked", "status_sync.meta_TRELLIS_FF_Q", "core_clk")
+    run.stage("status_sync.meta_TRELLIS_FF_Q", "status_sync.q_TRELLIS_FF_Q", "core_clk")
+    code, text, tally = crossings(run.write(work / "lock_synchronized"))
+    check(code == 0 and tally == (20, 0) and "1 nets with no clock enter sync_bits in core_clk" in text,
+          f"PLL LOCK into a sync_bits passes ({tally})")
+
+    run = Run()
+    run.unclocked("pll_locked", "status_sync.meta_TRELLIS_FF_Q", "core_clk")
+    run.logic("status_sync.meta_TRELLIS_FF_Q", "registers.read_mux")
+    code, text, tally = crossings(run.write(work / "lock_into_logic"))
+    check(code != 0 and tally == (20, 1) and "FAIL first flip-flop status_sync.meta_TRELLIS_FF_Q of core_clk "
+          "drives TRELLIS_COMB registers.read_mux.A" in text, f"PLL LOCK through one sync flip-flop into logic fails ({tally})")
+
+    # Fail a pin into the core, pass one into its own interface
+    run = Run()
+    run.unclocked("mdio_in", "host.mdio_seen_TRELLIS_FF_Q", "core_clk", kind="TRELLIS_IO")
+    run.unclocked("dq_in", "memory.pins.in_register_TRELLIS_FF_Q", "sdram_domain_clk", kind="TRELLIS_IO")
+    code, text, tally = crossings(run.write(work / "pins"))
+    check(code != 0 and tally == (20, 1) and "TRELLIS_IO mdio_in_source reaches TRELLIS_FF host.mdio_seen" in text
+          and "in_register" not in text, f"pin into a core flip-flop fails, into its own interface's passes ({tally})")
+
+    # Exempt resets only into reset_sync chains, whatever the net is called
+    run = Run()
+    bit = run.net("core_reset_hold")
+    run.flop("clocks.core_reset_sync.copies[0].last_TRELLIS_FF_Q", "core_clk", Q=("output", bit))
+    run.flop("transmit.sequencer.core_reset_seen.chain_TRELLIS_FF_Q", "tx_clk", LSR=("input", bit))
+    run.timing("core_reset_hold", "clocks.core_reset_sync.copies[0].last_TRELLIS_FF_Q", "Q", "posedge core_clk",
+               [("transmit.sequencer.core_reset_seen.chain_TRELLIS_FF_Q", "LSR", "tx_clk", 2.0)])
+    code, text, tally = crossings(run.write(work / "reset_chain"))
+    check(code == 0 and tally == (20, 0) and "1 reset assertions cross asynchronously into reset_sync chains" in text,
+          f"reset into a reset_sync chain passes ({tally})")
+
+    run.flop("transmit.sequencer.pending_TRELLIS_FF_Q", "tx_clk", LSR=("input", bit))
+    run.nets[-1]["endpoints"].append({"cell": "transmit.sequencer.pending_TRELLIS_FF_Q", "port": "LSR",
+                                      "event": "posedge tx_clk", "delay": [1.9, 2.0]})
+    code, text, tally = crossings(run.write(work / "reset_named"))
+    check(code != 0 and tally == (20, 1) and "FAIL reset core_clk -> tx_clk into TRELLIS_FF "
+          "transmit.sequencer.pending_TRELLIS_FF_Q.LSR, which is no reset_sync chain (net core_reset_hold" in text,
+          f"reset net named reset or hold into another flip-flop's LSR fails ({tally})")
+
+
+def test_netlist(work):
+    print("test_check_crossings: synthesized netlists", flush=True)
+
+    # Judge a netlist without timing
+    code, text, tally = crossings(Run().write_netlist(work / "netlist" / "plain.json"), netlist=True)
+    check(code == 0 and tally == (20, 0) and "routed delays not judged" in text
+          and "PASS core_clk -> sdram_domain_clk: 1 synchronized nets\n" in text,
+          f"synthesized netlist with every listed crossing passes ({tally})")
+
+    # Fail status bits captured once
+    run = Run()
+    run.crossing("ready", "sdram_domain_clk", "core_clk", capture="registers.status_seen_TRELLIS_FF_Q")
+    run.logic("registers.status_seen_TRELLIS_FF_Q", "registers.read_mux")
+    run.unclocked("pll_locked", "registers.status_seen_TRELLIS_FF_Q_1", "core_clk", port="DI")
+    code, text, tally = crossings(run.write_netlist(work / "netlist" / "status.json"), netlist=True)
+    check(code != 0 and tally == (20, 2) and "FAIL first flip-flop registers.status_seen_TRELLIS_FF_Q of "
+          "sdram_domain_clk -> core_clk drives TRELLIS_COMB registers.read_mux.A" in text
+          and "FAIL unsynchronized no clock -> core_clk: EHXPLLL pll_locked_source reaches TRELLIS_FF "
+          "registers.status_seen_TRELLIS_FF_Q_1.DI" in text, f"status bits captured once fail ({tally})")
+
+    # Fail a LUT between domains and a missing netlist
+    run = Run()
+    run.crossing("mixed", "core_clk", "eth_tx_clk", driver="TRELLIS_COMB")
+    launch = run.cells["mixed_launch"]
+    launch["port_directions"]["A"] = "input"
+    launch["connections"]["A"] = [run.net("mixed_a")]
+    run.flop("mixed_source", "core_clk", Q=("output", launch["connections"]["A"][0]))
+    code, text, tally = crossings(run.write_netlist(work / "netlist" / "lut.json"), netlist=True)
+    check(code != 0 and "FAIL unsynchronized core_clk -> eth_tx_clk: TRELLIS_COMB mixed_launch drives TRELLIS_FF "
+          "mixed_capture.M" in text, f"LUT between domains in a synthesized netlist fails ({tally})")
+
+    run = Run()
+    run.cell("volume.accumulator", "ALU54B", CLK0=("input", run.clock_bits["core_clk"]))
+    code, text, tally = crossings(run.write_netlist(work / "netlist" / "unknown.json"), netlist=True)
+    check(code != 0 and tally == (20, 1) and "FAIL ALU54B volume.accumulator has no clock model" in text,
+          f"cell type without a clock model fails ({tally})")
+
+    code, text, tally = crossings(work / "netlist" / "missing.json", netlist=True)
+    check(code != 0 and "FAIL cannot read the synthesized netlist" in text, f"missing netlist fails (exit {code})")
+
+
 def main():
     global SCRIPT
     parser = argparse.ArgumentParser()
@@ -243,6 +403,8 @@ def main():
     test_synchronized(work)
     test_unsynchronized(work)
     test_unreadable(work)
+    test_first_stage(work)
+    test_netlist(work)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

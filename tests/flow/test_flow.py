@@ -512,7 +512,8 @@ def test_options(work):
           and inputs(commands[0]) == inputs(pnr[0]) and not forbidden_in(result.stdout),
           f"make synth-pack runs the packer alone on the device, pin file and netlist of make pnr "
           f"({inputs(commands[0]) if commands else None})")
-    check(all(script in result.stdout for script in ("report_synth.py", "check_reset_copies.py", "report_pack.py"))
+    check(all(script in result.stdout for script in ("report_synth.py", "check_reset_copies.py",
+                                                     "check_crossings.py --netlist", "report_pack.py"))
           and "nextpnr.status" in result.stdout, "make synth-pack keeps the synthesis checks and runs the packer report")
 
     bad = f"nextpnr-ecp5 --85k --json x.json --lpf a.lpf {ALLOW[0]} --seed 2\n"

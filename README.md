@@ -38,7 +38,8 @@ side (the two sound speeds, both drift directions, the link loss and
 lane eye cases, and each reset case in two parts of its reset plan, each
 from its own power-up). Beside them,
 `make synth-pack` synthesizes the whole design with the checks of
-`make synth` and runs nextpnr's packer alone on it (`--pack-only`, the
+`make synth` (among them the clock crossings of the synthesized netlist)
+and runs nextpnr's packer alone on it (`--pack-only`, the
 device, pin file and netlist of `make pnr`); its report fails unless the
 packer ran to its end and every cell type that nextpnr reports fits the
 device. It ends with a line `N passed, M failed` and exits non-zero on any
@@ -65,7 +66,7 @@ Runs outside CI:
 |---|---|
 | `make pnr SEED=n` | Place and route one seed at full size, with the engine multipliers bound in rows (`DSP_PLAN=0` leaves them free), judge every clock, hold and the routing, and seal the verdict in `summary.json` |
 | `make pnr-seeds` | Seeds 1, 2, 3 (the committed seed) and 4 side by side, then one table of every clock of every seed |
-| `make crossings` | Routed delay of every clock crossing against its bound |
+| `make crossings` | Every routed clock crossing against its synchronizer rules and its delay bound |
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged, with `IMAGE_RELEASE` from `RELEASE` (default 3.0), `IMAGE_COMMIT` from HEAD (or `COMMIT`) and `IMAGE_SEED` written into a copy of its configuration; the digests are kept in `identity.json` beside it (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
