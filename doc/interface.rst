@@ -429,8 +429,9 @@ link       ``COUNT_LINK_LOST`` counts one loss. The ping being received is
 core       The command that caused it gets no reply. Every register returns to
            its default, every slot reads ``EMPTY`` and the session is closed, so
            you must ``OPEN``, write the registers, commit and select a table
-           and set ``RUN`` again. Tables in SDRAM are kept, so a commit
-           without a new upload is enough. A command that starts in the
+           and set ``RUN`` again. The session number is kept (see "Sessions
+           and replay"). Tables in SDRAM are kept, so a commit without a
+           new upload is enough. A command that starts in the
            first receive cycle after the reset is executed, so you can send
            ``OPEN`` at once. So is one that starts up to five receive cycles
            earlier, while the reset lasts. A frame that starts earlier in the
@@ -640,6 +641,13 @@ command is discarded without a reply. A host therefore sends one command
 at a time and retransmits it until its reply arrives. A delayed duplicate
 can never run twice, and a restarted host opens a new session and is never
 ignored.
+
+A core reset, by ``CONTROL`` bit 9 or by a loss of lock of PLL A, closes
+the session but keeps its number, so the first ``OPEN`` after it gets the
+number of the last session opened before it plus one. A command sent
+before the reset is then answered with ``BAD_SESSION``. The number starts
+at zero only when the FPGA is configured, so the first session after
+configuration is 1.
 
 Delay tables
 ------------

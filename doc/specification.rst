@@ -2015,7 +2015,11 @@ Target                        Runs   What it covers
                                      contention (``sweep_1400``), and the fan width swaps
                                      (``widths_1500``) beside it (part of ``release``)
 ``test-tb-commands``          CI     Every command and register through the pins against
-                                     the model's command executor
+                                     the model's command executor, then, from a power-up
+                                     of its own, a host restarted across a core reset,
+                                     fourteen core resets in a row and a loss of lock of
+                                     PLL A, with every ``OPEN`` judged for a new session
+                                     and a delayed copy of a write for ``BAD_SESSION``
 ``test-bus-sync``             CI     ``bus_sync`` reset on each side at every phase of its
                                      handshake
 ``netlist-ddc``,              CI     Multiplier operands and kept copies in the synthesized

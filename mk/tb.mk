@@ -87,7 +87,8 @@ $(TB_DIR)/full/tb_top: $(TB_MODELS) $(TB_COMMON) $(TB_HARNESS) $(TB_RTL) $(TB_TO
 test-tb:
 	$(PYTHON) tests/tb/run_tb.py --build $(TB_DIR) --make "$(MAKE)" short
 
-# Refused commands, every register and the receive counter through the pins
+# Refused commands, every register and the receive counter through the pins,
+# then sessions across core resets and a loss of lock of PLL A
 test-tb-commands:
 	$(PYTHON) tests/tb/run_commands.py --build $(BUILD)/tb_commands --make "$(MAKE)"
 

@@ -289,7 +289,6 @@ module command_processor
   logic        op_read, op_write, op_slot_write, op_slot_commit, op_slot_select, op_snapshot;
   logic        open_ok, open_new, open_same, run_bad_session, run_replay, run_discard, run_execute;
   logic        reply_long;
-  logic [15:0] session_following;
   logic        execute_next;
   logic        exec_read, exec_write, exec_slot_write, exec_commit, exec_select, exec_snapshot;
   logic [2:0]  early_status;
@@ -298,11 +297,22 @@ module command_processor
 
   // Session state
   logic        session_open;
-  logic [15:0] session;
   logic [31:0] session_nonce;
   logic [15:0] last_sequence;
   logic        stored_valid;
   logic [8:0]  stored_length;
+
+  // Number the sessions outside every reset
+  // A core reset closes the session and keeps its number, so the next OPEN
+  // takes a number that no command sent before the reset carries. The
+  // initial value is the configuration state of these flip-flops.
+  logic [15:0] session = '0;
+  logic [15:0] session_following = 16'd1;
+
+  always_ff @(posedge clk) begin
+    session_following <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+    if (state == COMMAND && open_new) session <= session_following;
+  end
 
   // Reply being built. The kind is held once more as one flag per kind for
   // the header word selects, so that they share no logic with the
@@ -821,7 +831,6 @@ module command_processor
       run_discard        <= 1'b0;
       run_execute        <= 1'b0;
       reply_long         <= 1'b0;
-      session_following  <= 16'd1;
       nonce_match        <= 1'b0;
       session_match      <= 1'b0;
       sequence_next      <= 1'b0;
@@ -834,7 +843,6 @@ module command_processor
       exec_snapshot      <= 1'b0;
       early_status       <= STATUS_OK;
       session_open       <= 1'b0;
-      session            <= '0;
       session_nonce      <= '0;
       last_sequence      <= '0;
       stored_valid       <= 1'b0;
@@ -1060,7 +1068,6 @@ module command_processor
           session_match   <= session_open && command_session == session;
           sequence_next   <= command_sequence == last_sequence + 1'b1;
           sequence_repeat <= command_sequence == last_sequence && stored_valid;
-          session_following <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
           state           <= PREPARE;
         end
 
@@ -1134,7 +1141,6 @@ module command_processor
             end else if (open_new) begin
               reply_open_session <= session_following;
               session_open       <= 1'b1;
-              session            <= session_following;
               session_nonce      <= header[14];
               last_sequence      <= '0;
               stored_valid       <= 1'b0;

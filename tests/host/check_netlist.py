@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the synthesized register file and host port for their kept copies and registered outputs."""
+"""Check the synthesized register file and host port for their kept copies, registered outputs and session number."""
 
 import argparse
 import json
@@ -34,6 +34,11 @@ TABLE_BITS = 16
 DESCRIPTOR = "reply_descriptor_in"
 DESCRIPTOR_BITS = 28
 DESCRIPTOR_FIFO = "reply_descriptor_fifo."
+
+# Session number of the command processor, which no reset clears and
+# configuration starts at zero
+SESSION = "commands.session"
+SESSION_BITS = 16
 
 # Ports that must come straight from flip-flops. The domain resets in
 # config_out feed asynchronous reset inputs.
@@ -163,6 +168,22 @@ def check_descriptor(tally, module, drivers):
                 f"{DESCRIPTOR} drives only the descriptor FIFO ({len(fifo_loads)} of {len(loads)} loads)")
 
 
+def check_session(tally, module, drivers):
+    bits = net_bits(module, SESSION)
+    if bits is None:
+        tally.check(False, f"{SESSION} present in the netlist")
+        return
+    cells = [drivers.get(bit) for bit in bits]
+    tally.check(None not in cells and len(set(cells)) == SESSION_BITS,
+                f"{SESSION} held in {len(set(cells) - {None})} flip-flops (expected {SESSION_BITS})")
+    flops = [module["cells"][name] for name in set(cells) - {None}]
+    reset = [cell for cell in flops if cell["connections"].get("LSR") != ["0"]]
+    tally.check(not reset, f"{SESSION} has no set or reset input ({len(reset)} of {len(flops)} flip-flops have one)")
+    nonzero = [cell for cell in flops if cell["parameters"].get("REGSET") != "RESET"]
+    tally.check(not nonzero, f"{SESSION} starts at zero at configuration "
+                f"({len(nonzero)} of {len(flops)} flip-flops do not)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist of register_file from synthesis")
@@ -197,6 +218,7 @@ def main():
     tally.check(len(port_drivers) > 0, f"flip-flops found in host_port ({len(port_drivers)} outputs)")
     check_lane_copies(tally, port, port_drivers)
     check_descriptor(tally, port, port_drivers)
+    check_session(tally, port, port_drivers)
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)

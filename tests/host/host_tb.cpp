@@ -1321,6 +1321,7 @@ static void test_unanswered_select() {
   set_slots({2, 0, 0, 0});
   select_never_answers = true;
   int seen = selects_seen;
+  unsigned previous = session;
   unsigned select_sequence = sequence + 1;
   Reply r = next(host_b, 0x12, Bytes{0}, 50000);
   check("undecided select gets no reply", !r.present && selects_seen == seen + 1);
@@ -1335,11 +1336,79 @@ static void test_unanswered_select() {
   run_ns(5000);
   unsigned reopened = 0;
   tx_frames.clear();
-  check("core reset frees the command processor", open_session(host_b, 0xE0E0E0E0, &reopened) && reopened == 1);
+  check("core reset frees the command processor", open_session(host_b, 0xE0E0E0E0, &reopened)
+        && reopened == previous + 1);
   bool late_reply = false;
   for (auto& f : tx_frames)
     if (is_command_reply(f, host_b) && parse_reply(f).opcode == 0x92) late_reply = true;
   check("undecided select is not answered after the reset", !late_reply && selects_seen == seen + 1);
+}
+
+static Reply core_reset_and_open(const Host& h, uint32_t nonce, int resets = 1) {
+  for (int i = 0; i < resets; i++) {
+    test_core_reset = true;
+    run_ns(200);
+    test_core_reset = false;
+    run_ns(5000);
+  }
+  Bytes p;
+  put32(p, nonce);
+  Reply r = transact(h, 0x01, 0, 0, p);
+  if (r.status == 0 && r.payload.size() == 7) {
+    session = get16(r.payload, 1);
+    sequence = 0;
+  }
+  return r;
+}
+
+// A core reset closes the session and keeps its number, so a delayed copy
+// of a command sent before the reset finds no session that takes it
+static void test_sessions_across_core_reset() {
+  std::printf("-- sessions across a core reset\n");
+
+  // Open the first session after a reset and write DETECT_SHIFT
+  Reply r = core_reset_and_open(host_a, 0x5E550A01);
+  unsigned before = session;
+  check("OPEN after a core reset opens a session", r.status == 0 && before != 0);
+  Bytes detect_write = write_payload({{0x0020, 7}});
+  r = next(host_a, 0x03, detect_write);
+  check("WRITE of DETECT_SHIFT in the session before the reset", r.status == 0);
+
+  // Reset, open again, then deliver the delayed copy and the first READ
+  r = core_reset_and_open(host_a, 0x5E550A02);
+  unsigned after = session;
+  check("OPEN after a core reset takes the previous session plus one", r.status == 0
+        && after == before % 0xFFFF + 1, "before " + std::to_string(before) + ", after " + std::to_string(after));
+  r = transact(host_a, 0x03, before, 1, detect_write);
+  check("delayed copy from before the core reset is BAD_SESSION", r.status == 1 && r.session == before,
+        "status " + std::to_string(r.status));
+  r = next(host_a, 0x02, read_payload(0x0020, 1));
+  check("first READ of the new session runs and returns the default DETECT_SHIFT", r.opcode == 0x82
+        && r.status == 0 && r.payload.size() == 5 && get32(r.payload, 1) == 24,
+        "opcode " + std::to_string(r.opcode) + ", " + std::to_string(r.payload.size()) + " bytes");
+
+  // Open a session whose first command reads 64 registers
+  r = core_reset_and_open(host_a, 0x5E550A03);
+  unsigned third = session;
+  Bytes read_64 = read_payload(0x0000, 64);
+  r = next(host_a, 0x02, read_64);
+  check("READ of 64 registers as the first command of a session", third == after % 0xFFFF + 1 && r.status == 0
+        && r.payload.size() == 257);
+
+  // Reset twice with no OPEN between, then deliver its delayed copy
+  r = core_reset_and_open(host_a, 0x5E550A04, 2);
+  check("OPEN after two core resets in a row takes the previous session plus one", r.status == 0
+        && session == third % 0xFFFF + 1, "before " + std::to_string(third) + ", after " + std::to_string(session));
+  r = transact(host_a, 0x02, third, 1, read_64);
+  check("delayed copy from before two core resets is BAD_SESSION", r.status == 1 && r.session == third,
+        "status " + std::to_string(r.status));
+  r = next(host_a, 0x02, read_payload(0x0020, 1));
+  check("first READ after two core resets gets its own reply", r.opcode == 0x82 && r.status == 0
+        && r.payload.size() == 5 && get32(r.payload, 1) == 24, std::to_string(r.payload.size()) + " bytes");
+
+  // Leave host B with an open session for the tests that follow
+  r = core_reset_and_open(host_b, 0x5E550B01);
+  check("host B opens the next session", r.status == 0 && session == (third + 1) % 0xFFFF + 1);
 }
 
 static Payload make_payload(unsigned type, unsigned number, unsigned length) {
@@ -1535,9 +1604,9 @@ static void test_domain_resets() {
   wait_rx_idle();
   rx_byte_hook = nullptr;
   run_ns(5000);
-  unsigned reopened = 0;
+  unsigned previous = session, reopened = 0;
   check("core reset in mid-frame: the next frame is executed", open_session(host_b, 0xD0D0D0D0, &reopened)
-        && reopened == 1);
+        && reopened == previous + 1);
   check("core reset in mid-frame: the cut command is not executed", read_register(host_b, 0x0044) == 40);
 
   // core alone, with a frame starting as the reset ends
@@ -1556,12 +1625,12 @@ static void test_domain_resets() {
   run_until([] { for (auto& t : tx_frames) if (is_command_reply(t, host_a)) return true; return false; }, 60000);
   Reply open_reply;
   for (auto& t : tx_frames) if (is_command_reply(t, host_a)) open_reply = parse_reply(t);
-  check("OPEN arriving as core reset ends opens session 1", open_reply.status == 0 && open_reply.payload.size() == 7
-        && get16(open_reply.payload, 1) == 1);
-  session = 1;
+  check("OPEN arriving as core reset ends opens the next session", open_reply.status == 0
+        && open_reply.payload.size() == 7 && get16(open_reply.payload, 1) == reopened + 1);
+  session = get16(open_reply.payload, 1);
   sequence = 0;
   check("core reset restores DATA_PORT", read_register(host_a, 0x003C) == 5001);
-  r = transact(host_b, 0x02, 2, 10, read_payload(0, 1));
+  r = transact(host_b, 0x02, reopened, 1, read_payload(0, 1));
   check("session of before the core reset is BAD_SESSION", r.status == 1);
   run_ns(40000);
   bool defaults = true;
@@ -2115,6 +2184,7 @@ int main(int argc, char** argv) {
   test_slots();
   test_select_races_model();
   test_unanswered_select();
+  test_sessions_across_core_reset();
   test_datagrams();
   test_domain_resets();
   test_select_races_real();

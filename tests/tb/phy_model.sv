@@ -186,6 +186,8 @@ module phy_model #(
   logic [31:0] station_ip = 32'hC0A8_0132;
   logic [15:0] session = 16'h0000;
   logic [15:0] previous_session = 16'h0000;
+  logic [15:0] opened_sessions [$];
+  bit          open_answered = 1'b0;
   logic [15:0] data_port = 16'd5001;
 
   // Receive counters and logs
@@ -379,6 +381,8 @@ module phy_model #(
   integer script_errors = 0;
   integer crc_burst_requests = 0;
   integer tcxo_stop_requests = 0;
+  integer osc_stop_requests = 0;
+  integer osc_stop_length_us = 0;
   integer link_drop_requests = 0;
   integer link_drop_length_us = 0;
   integer link_drop_offset_ps = 0;
@@ -448,7 +452,8 @@ module phy_model #(
         // Send a command frame as given, without retransmission, and count
         // the replies that carry its opcode and sequence number. The
         // sequence is the last one sent plus an offset, and the session is
-        // the open one (0), the one before it (1) or left as written (2).
+        // the open one (0), the one before it (1), left as written (2) or
+        // the one that the OPEN before the last opened (3).
         integer bad_fcs, offset, session_mode, wait_us, wanted_replies;
         logic [15:0] saved_session;
         void'($sscanf(line, "%s %d %d %d %d %d %s", keyword, bad_fcs, offset, session_mode, wait_us,
@@ -465,6 +470,14 @@ module phy_model #(
         watch_hits = 0;
         saved_session = session;
         if (session_mode == 1) session = previous_session;
+        if (session_mode == 3) begin
+          if (opened_sessions.size() < 2) begin
+            script_errors = script_errors + 1;
+            check(1'b0, $sformatf("phy_inject_%0d_session_known", commands_done + 1),
+                  $sformatf("%0d sessions opened", opened_sessions.size()));
+          end
+          session = opened_sessions.size() < 2 ? 16'h0 : opened_sessions[opened_sessions.size() - 2];
+        end
         queue_hex(text, bad_fcs != 0, session_mode != 2, sequence_number);
         session = saved_session;
         wait (send_queue.size() == 0 && !sending);
@@ -540,6 +553,8 @@ module phy_model #(
           end
         end
         commands_done = commands_done + 1;
+        open_answered = answered && opcode == 8'h01 && reply_payload.size() >= 3 && reply_payload[0] == 8'h00;
+        if (open_answered) opened_sessions.push_back({reply_payload[1], reply_payload[2]});
         if (!answered) begin
           timeouts = timeouts + 1;
           if (expected_status >= 0) script_errors = script_errors + 1;
@@ -610,6 +625,34 @@ module phy_model #(
         check(answered && ((seen >> shift) & field_mask) == wanted, $sformatf("phy_poll_%0d", commands_done),
               $sformatf("bits %0d up of word %0d are %0d after %0d reads at %0.1f us, expected %0d",
                         shift, index, (seen >> shift) & field_mask, polls, $realtime / 1.0e6, wanted));
+      end else if (keyword == "expect_new_session") begin
+        // The session of the last command, an OPEN, must be nonzero and
+        // differ from every session opened before it in this run
+        logic [15:0] opened;
+        bit fresh;
+        fresh = open_answered;
+        opened = fresh ? opened_sessions[opened_sessions.size() - 1] : 16'h0;
+        if (opened == 16'h0) fresh = 1'b0;
+        for (integer i = 0; fresh && i + 1 < opened_sessions.size(); i++)
+          if (opened_sessions[i] == opened) fresh = 1'b0;
+        if (!fresh) script_errors = script_errors + 1;
+        check(fresh, $sformatf("phy_new_session_%0d", commands_done),
+              open_answered ? $sformatf("session %0d, %0d opened before it", opened, opened_sessions.size() - 1)
+                            : "the last command was no answered OPEN");
+      end else if (keyword == "expect_length") begin
+        integer wanted;
+        bit same;
+        same = $sscanf(line, "%s %d", keyword, wanted) == 2 && reply_payload.size() == wanted;
+        if (!same) script_errors = script_errors + 1;
+        check(same, $sformatf("phy_reply_length_%0d", commands_done),
+              $sformatf("%0d payload bytes, expected %0d", reply_payload.size(), wanted));
+      end else if (keyword == "osc_stop") begin
+        if ($sscanf(line, "%s %d", keyword, osc_stop_length_us) == 2) begin
+          osc_stop_requests = osc_stop_requests + 1;
+        end else begin
+          script_errors = script_errors + 1;
+          check(1'b0, "phy_script_line", line);
+        end
       end else if (keyword == "expect_word") begin
         logic [31:0] expected_word, seen;
         void'($sscanf(line, "%s %d %h", keyword, index, expected_word));

@@ -1,4 +1,4 @@
-"""Command port through the pins: refused commands, every register and the receive counter."""
+"""Command port through the pins: refused commands, every register, the receive counter and sessions."""
 
 import argparse
 import os
@@ -20,6 +20,17 @@ COUNT_RX_BAD = 0x00A4
 SLOT_SELECT = 0x0024
 SLOT_STATE = 0x0028
 CHECK_WAIT_US = 500
+DETECT_SHIFT = 0x0020
+CORE_RESET = 0x200
+
+# Host restarts across core resets, each host with a nonce of its own
+RESTART_NONCES = (0x5E55_000A, 0x5E55_000B)
+ROW_NONCE = 0x5E55_1000
+PLL_NONCES = (0x5E55_200A, 0x5E55_200B)
+RESTART_WAIT_US = 40
+RESETS_IN_A_ROW = 14
+OSC_STOP_US = 20
+RELOCK_WAIT_US = 60
 
 # Registers whose value depends on the link and the power-up history
 RUNTIME = {0x0008} | set(d.COUNTERS) | set(d.LANE_EYE) | {d.IMAGE_RELEASE, d.IMAGE_COMMIT, d.IMAGE_SEED}
@@ -178,6 +189,82 @@ def command_script(path):
     return session.commands
 
 
+def core_reset(script):
+    """Send the core reset once, judge that it gets no reply, and wait before the next OPEN."""
+    frame = h.command_frame(d.WRITE, 0, d.write_payload([(h.CONTROL, CORE_RESET)]))
+    script.lines.append(f"inject 0 1 0 {RESTART_WAIT_US} 0 {frame.hex()}")
+
+
+def open_new_session(script, nonce):
+    script.command(d.OPEN, d.open_payload(nonce))
+    script.lines.append("expect_new_session")
+    script.lines.append(f"expect_bytes 3 {nonce:08x}")
+
+
+def restart_after(script, nonces, cut):
+    """OPEN, write DETECT_SHIFT, cut the session, OPEN again, replay the write, read it back."""
+    open_new_session(script, nonces[0])
+    script.write_registers([(DETECT_SHIFT, 7)])
+    cut(script)
+    open_new_session(script, nonces[1])
+
+    # A delayed copy of the write, in the session of the OPEN before, must be refused
+    copy = h.command_frame(d.WRITE, 1, d.write_payload([(DETECT_SHIFT, 7)]))
+    script.lines.append(f"inject 0 1 3 100 1 {copy.hex()}")
+    script.lines.append(f"expect_status {d.BAD_SESSION}")
+
+    # The new session's first command runs and finds the default
+    script.read_expect(DETECT_SHIFT, [d.DEFAULTS[DETECT_SHIFT]])
+    script.lines.append("expect_length 5")
+
+
+def stop_oscillator(script):
+    script.lines.append(f"osc_stop {OSC_STOP_US}")
+    script.lines.append(f"wait_us {OSC_STOP_US + RELOCK_WAIT_US}")
+
+
+def sessions_script(path):
+    """Sessions across core resets from CONTROL and from a loss of lock of PLL A."""
+    script = h.Script()
+    script.lines.append("send " + h.arp_request().hex())
+    script.lines.append("expect_arp 200")
+
+    # Restart the host across one core reset
+    script.mark("core_reset")
+    restart_after(script, RESTART_NONCES, core_reset)
+
+    # Reset the core again and again, each time followed by an OPEN, with a
+    # READ of 64 registers as the first command before the last reset
+    script.mark("resets_in_a_row")
+    for index in range(RESETS_IN_A_ROW):
+        if index == RESETS_IN_A_ROW - 1:
+            script.command(d.READ, d.read_payload(0x0000, d.READ_MAX))
+            script.lines.append(f"expect_length {1 + 4 * d.READ_MAX}")
+        core_reset(script)
+        open_new_session(script, ROW_NONCE + index)
+    script.read_expect(DETECT_SHIFT, [d.DEFAULTS[DETECT_SHIFT]])
+    script.lines.append("expect_length 5")
+
+    # Restart the host across a loss of lock of PLL A
+    script.mark("pll_a_lock_lost")
+    restart_after(script, PLL_NONCES, stop_oscillator)
+
+    # An Ethernet reset with frames around it, for the receive port checks
+    script.mark("reset_eth")
+    h.ethernet_reset(script, control=0x0)
+    script.write(path)
+    return sum(line.startswith(("command ", "inject ")) for line in script.lines)
+
+
+def coverage_file(plusarg, label):
+    """A coverage data plusarg renamed for a second run, so that it does not overwrite the first."""
+    prefix = "+verilator+coverage+file+"
+    if not plusarg.startswith(prefix):
+        return plusarg
+    data = Path(plusarg[len(prefix):])
+    return prefix + str(data.with_name(f"{data.stem}_{label}{data.suffix}"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/tb")
@@ -197,14 +284,36 @@ def main():
     count = command_script(work / "host.script")
     results.note(f"{count} commands, each answered as the model answers it")
 
+    sessions = Path(arguments.build) / "top" / "run_sessions"
+    sessions.mkdir(parents=True, exist_ok=True)
+    for stale in sessions.glob("*.txt"):
+        stale.unlink()
+    print("Writing the host script of the sessions across core resets", flush=True)
+    count = sessions_script(sessions / "host.script")
+    results.note(f"{count} commands and injected frames around {RESETS_IN_A_ROW + 1} core resets and an "
+                 f"oscillator stop")
+
     print("Running the command port case", flush=True)
     started = time.time()
-    if run_tb.build(arguments.make, "tb-build", "top"):
+    built = run_tb.build(arguments.make, "tb-build", "top")
+    if built:
         plusargs = [f"+phy_script={work / 'host.script'}", f"+reply_log={work / 'replies.txt'}",
                     f"+data_log={work / 'datagrams.bin'}", f"+out={work}", "+pings=0",
                     "+timeout_us=20000", "+tail_us=200"] + arguments.plusarg
         run_tb.simulate(Path(arguments.build) / "top" / "tb_top", plusargs, "top_commands", 1800)
     results.note(f"case commands: {time.time() - started:.0f} s of wall time")
+
+    # Run the sessions from a power-up of their own, so that the first OPEN is the image's first
+    print("Running the sessions across core resets", flush=True)
+    started = time.time()
+    if built:
+        plusargs = [f"+phy_script={sessions / 'host.script'}", f"+reply_log={sessions / 'replies.txt'}",
+                    f"+out={sessions}", "+pings=0", "+timeout_us=10000", "+tail_us=100"]
+        plusargs += [coverage_file(plusarg, "sessions") for plusarg in arguments.plusarg]
+        run_tb.simulate(Path(arguments.build) / "top" / "tb_top", plusargs, "top_sessions", 900)
+    else:
+        results.check(False, "top_sessions_runs", "no build")
+    results.note(f"case sessions: {time.time() - started:.0f} s of wall time")
 
     print(f"{results.passed} passed, {results.failed} failed", flush=True)
     sys.exit(1 if results.failed else 0)

@@ -16,10 +16,13 @@ module tb_top #(
 
   // Oscillators, +30 ppm and -20 ppm unless +osc_ppm and +tcxo_ppm say
   // otherwise. The TCXO stops for +tcxo_stop_length_us at +tcxo_stop_us or
-  // when the host script asks, which makes PLL C lose lock.
+  // when the host script asks, which makes PLL C lose lock. The 25 MHz
+  // oscillator stops when the host script asks, for as long as it says,
+  // which makes PLL A and PLL B lose lock.
   integer tcxo_stop_us = -1;
   integer tcxo_stop_length_us = 20;
   bit     tcxo_held = 1'b0;
+  bit     osc_held = 1'b0;
   logic   osc_25m, tcxo_12m8;
 
   initial begin
@@ -28,7 +31,7 @@ module tb_top #(
   end
 
   oscillator #(.NAME("25 MHz oscillator"), .PERIOD_PS(40000.0), .PPM(30.0), .PPM_PLUSARG("osc_ppm"))
-    system_oscillator (.hold(1'b0), .clk(osc_25m));
+    system_oscillator (.hold(osc_held), .clk(osc_25m));
 
   oscillator #(.NAME("12.8 MHz TCXO"), .PERIOD_PS(78125.0), .PPM(-20.0), .PPM_PLUSARG("tcxo_ppm"),
                .PHASE_PS(3100.0))
@@ -56,6 +59,27 @@ module tb_top #(
       wait (phy.tcxo_stop_requests > requests);
       requests = phy.tcxo_stop_requests;
       hold_tcxo();
+    end
+  end
+
+  // Stop the 25 MHz oscillator when the host script asks, and see PLL A lose lock
+  initial begin
+    integer requests = 0;
+    bit     lock_lost;
+    forever begin
+      wait (phy.osc_stop_requests > requests);
+      requests = phy.osc_stop_requests;
+      osc_held = 1'b1;
+      lock_lost = 1'b0;
+      note($sformatf("25 MHz oscillator: stopped at %0.1f us for %0d us", $realtime / 1.0e6,
+                     phy.osc_stop_length_us));
+      repeat (10 * phy.osc_stop_length_us) begin
+        #(100000);
+        if (!dut.pll_locked[0]) lock_lost = 1'b1;
+      end
+      osc_held = 1'b0;
+      check(lock_lost, $sformatf("osc_stop_%0d_pll_a_lock_lost", requests),
+            $sformatf("oscillator released at %0.1f us", $realtime / 1.0e6));
     end
   end
 
