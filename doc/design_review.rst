@@ -861,8 +861,12 @@ case.
        ``COUNT_ABANDONED`` stays 0 and the missing volume shows in no
        counter. An sdram reset during the last ping of a sweep loses the
        count the same way, found by reading only.
-     - None yet, open. The merger must keep the tracked sweep through an
-       sdram reset, or count it when the reset clears it.
-     - None in the committed cases. A run of ``make test-tb-restart`` with
-       ``COUNT_ABANDONED`` judged in ``restart_sdram_1400`` read 0 where 1
-       is specified; the case leaves the counter unjudged until the fix.
+     - The merger keeps its record of the open sweep (``tracking``,
+       ``track_sweep``, ``track_sector``, ``track_position``) outside the
+       sdram reset, set only at configuration and by closed fans.
+     - ``make test-fan2``, merger reset bench, check "sweep cut in its last
+       ping by the sdram reset counted once", which the RTL before the fix
+       fails (0 counted); ``make test-tb-restart`` (CI), case
+       ``restart_sdram_1400``, and ``make test-tb-resets-tx`` (CI), case
+       ``resets_sweep_end_1500``, each reading ``COUNT_ABANDONED`` through
+       the pins once the first fan of the next sweep has closed.

@@ -239,7 +239,7 @@ Address  Name                   Access  Default     Function
 0x0038   ``IP_ADDRESS``         RW      0xC0A80132  Station address, 192.168.1.50
 0x003C   ``DATA_PORT``          RW      5001        Destination UDP port of volume and snapshot datagrams
 0x0040   ``SNAP_START``         RW      0           First baseband sample of a snapshot window
-0x0044   ``VOLUME_PACE``        RW      40          Least time from the start of one volume datagram to the
+0x0044   ``VOLUME_PACE``        RW      5000        Least time from the start of one volume datagram to the
                                                     start of the next, in 125 MHz cycles
 0x0048   ``RX_DELAY``           R       0x00022727  Bits 6:0 working word, bits 14:8 word that the five
                                                     receive delay cells hold now, bit 16 a trial runs, bit
@@ -439,12 +439,15 @@ core       The command that caused it gets no reply. Every register returns to
            word during the reset (see "RGMII receive delay")
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its
-           number is missing. Pings after it are formed normally. Slot data
-           of a ``SLOT_WRITE`` still on its way to SDRAM is lost although
-           the command was answered ``OK``, so the next ``SLOT_COMMIT`` of
-           that slot rejects it with reason 1 and you must upload it again.
-           A ``SLOT_WRITE`` that starts in the first receive cycle after the
-           reset is written
+           number is missing. ``COUNT_ABANDONED`` counts that sweep once,
+           when the merger checks its fan headers after its last fan, or
+           when the first fan of the next sweep closes if the running ping
+           was the last of its sweep. Pings after it are formed normally.
+           Slot data of a ``SLOT_WRITE`` still on its way to SDRAM is lost
+           although the command was answered ``OK``, so the next
+           ``SLOT_COMMIT`` of that slot rejects it with reason 1 and you
+           must upload it again. A ``SLOT_WRITE`` that starts in the first
+           receive cycle after the reset is written
 eth_rx     The frame on the wire and every frame sent during the reset are
            dropped without a reply. A frame that starts in the first receive
            cycle after the reset is executed. The receive delay cells return
@@ -1015,9 +1018,11 @@ Offset  Bytes  Field
 ======  =====  ========================================================
 
 A volume datagram holds two bins of one layer, bin ``k`` for all beams
-and then bin ``k+1``, as 16-bit values. A volume is sent layer by layer,
-bin pair by bin pair, followed by eight fan header datagrams (type 3),
-one per sector, whose payload is the fan header below.
+and then bin ``k+1``, as 16-bit values. A volume is sent bin pair by bin
+pair, and each pair as layers 0 to 7 in turn, so eight volume datagrams
+carry one pair. Eight fan header datagrams (type 3) follow, for sectors 0
+to 7 in that order, and the one of sector 7 carries flag bit 2. The
+payload of a fan header datagram is the fan header below.
 
 The beam count comes from the table of each ping and is given in the fan
 header and in every volume datagram. With ``B`` beams and ``BINS`` bins the

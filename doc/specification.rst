@@ -180,6 +180,18 @@ gets a zero vector. A record that arrives after its boundary, or a boundary
 whose records have not arrived when its sweep starts, marks the ping as an
 underflow and counts in ``COUNT_UNDERFLOW``.
 
+A link loss stops the half-sample stream until the lanes have trained and
+the next ping mark has arrived, so a ping whose link is lost before its
+first sweep is overtaken by the start of the next ping. The expander then
+writes the overtaken ping's record at once and closes the ping at the first
+down-converter output after the running ping has ended, with its start and
+end markers and no beams. Its fan therefore closes with the valid flag
+clear and the link lost flag set, and no bank is swapped, because the next
+ping needs the spare bank. Two overtaken pings can wait beside the running
+ping and the next one in the four ping records. A third, which takes three
+link losses in a row, each before the first sweep of its ping, is given up
+without a fan.
+
 The stream control holds the slot states of the `interface specification
 <interface.rst>`__ and sends the table reader in the sdram domain three
 commands (``LOAD_INIT``, ``STREAM`` and ``FLUSH``). After the last record of a ping has left SDRAM, it loads the
@@ -268,15 +280,37 @@ Volume merger and snapshot
 When the last fan of a sweep closes, the merger reads the eight fan headers
 as client 3. It merges the sweep only when every sector has a valid fan
 from that sweep, and otherwise abandons it, counts it in
-``COUNT_ABANDONED`` and sends nothing. Each layer is the weighted sum of
-the eight fans with the merge weights of that sweep, formed with two
-multipliers on two bins at a time. The datagrams pass a 512-entry FIFO into
-the eth_tx domain and leave in the order of the `interface specification
-<interface.rst>`__, with at least ``VOLUME_PACE`` cycles from the start of
-one to the start of the next. When the fan
-writer claims the sweep buffer of a volume that is still being sent, the
-volume is cut after the datagram in flight, so the host sees it without its
-last datagram.
+``COUNT_ABANDONED`` and sends nothing.
+
+The volume is merged one bin pair at a time. The merger first reads the
+pair's words of all eight fans, sector 0 first, into a pair buffer of 8 ×
+280 words in block RAM. It then forms layers 0 to 7 from that buffer, one
+after the other. For each layer it loads the eight weights of the layer
+from the sweep's weight set, passes every sector whose weight is nonzero
+through two multipliers, one for each bin of a word, into a 280-word
+accumulator, and sends the layer's datagram from the accumulator. A layer
+with no nonzero weight is sent as zeros. Every fan word is therefore read
+from SDRAM exactly once, whatever the weights, and a volume of ``B`` beams
+costs 8 × ``BINS`` × ``B`` / 2 words of fan reads and 64 words of headers.
+All eight fans are read even when a sector has no weight in any layer.
+
+The merge of a pair is longest with 280 beams and every weight nonzero:
+2,240 words of reads, 64 passes of 280 words with a few cycles between
+them, and eight datagrams of 287 words. With the fan writer idle, ``make
+test-fan2-merger`` measured 69,686 sdram cycles for the three pairs of such
+a volume on a working tree based on commit b6155c9, which is 232 µs a pair
+and 29.0 µs a datagram. The merger therefore keeps up with any
+``VOLUME_PACE`` of 3,630 or more, and at a shorter pace it sends the
+datagrams of such a volume as fast as it merges them. No full-size volume
+was merged with these weights.
+
+The datagrams pass a 512-entry FIFO into the eth_tx domain and leave in
+the order of the `interface specification <interface.rst>`__, with at
+least ``VOLUME_PACE`` cycles from the start of one to the start of the
+next. When the fan writer claims the sweep buffer
+of a volume that is still being sent, the volume is cut after the datagram
+in flight, so the host sees it without its last datagram, and the volume
+is counted in ``COUNT_ABANDONED``.
 
 A ``SNAPSHOT`` command arms the snapshot unit. It waits for the next ping
 start and captures 4,096 baseband samples of all 64 staves from
@@ -531,7 +565,9 @@ sdram      The volume being merged stops after the     A capture or read-out is 
            are kept, the next sweep merges             again at 0. A ping start in the three
            normally, and a weight offered in the       core cycles after the reset cannot start
            first core cycle after the reset is taken   a capture, which then waits for the next
-           three cycles later                          ping
+           three cycles later. The record of the       ping
+           open sweep is outside the reset, so a
+           sweep that the reset cuts is counted
 eth_tx     The datagrams written whole into the        The same. The read-out goes on,
            output FIFO and not yet sent are lost.      ``snapshot_busy`` stays high until it
            The datagram being written when the reset   ends, and the snapshot number is kept
@@ -586,7 +622,10 @@ The ``CONTROL`` bits reset the link, core and sdram domains. The eth_rx,
 eth_tx and tx domains are reset by the causes that reset them alone,
 because bit 11 resets both Ethernet domains together. The last runs gave
 373 passed, 0 failed, in 9.8 minutes of wall time, and 152 passed, 0
-failed, in 10 minutes.
+failed, in 10 minutes. Beside its two parts, ``make test-tb-resets-tx``
+runs ``resets_sweep_end_1500`` from its own power-up, whose sdram reset
+falls in the last ping of a sweep, so that the merger can learn of the
+abandoned sweep only from the first fan of the next one.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -603,6 +642,9 @@ eth_tx     PLL B out of lock for 450 µs, 300 ns into a    Only the cut frame is
 sdram      ``CONTROL`` bit 10 for about 20 µs, 0.6 ms     ``COUNT_DROPPED`` is 1, no fan is closed for
            into a ping                                    that ping, ``COUNT_LINK_LOST`` is 0, and the
                                                           pings after it are bit-equal
+sdram      ``CONTROL`` bit 10 for about 20 µs, 0.6 ms     ``COUNT_DROPPED`` counts, no fan is closed for
+           into ping 7, the last ping of sweep 0          that ping, and ``COUNT_ABANDONED`` is 1 once
+           (``resets_sweep_end_1500``)                    the first fan of sweep 1 has closed
 sdram      ``CONTROL`` bit 10 sent right behind a         The commit rejects slot 2 with reason 1
            ``SLOT_WRITE``, halfway through an upload      exactly when its image in SDRAM differs from
            of 83 KB into slot 2                           the file (59 of 20,824 words were lost), and
@@ -872,6 +914,21 @@ gave 316 passed, 0 failed in 684 s of wall time. ``fan_stall_1400_280``
 gave 71 of the checks in 258 s beside the other parts (10.5 ms simulated)
 and took 240 s alone.
 
+Beside them, ``make test-tb-280`` runs ``merge_reads_1500``, which counts
+the merger's reads at the SDRAM pins. One sweep of eight 256-sample pings
+with 16 bins and 256 beams at 1,500 m/s is merged with weights that fall
+off over two sectors on either side: 0x8000 for the layer's own sector,
+0x4000 for the sectors next to it and 0x1000 for those two away, with no
+wrap between sectors 0 and 7. That gives 34 nonzero weights, so each fan is
+weighted by three to five layers. The testbench logs every read of the fan
+header block and of the fans at the SDRAM model (``+fan_read_log``), and
+the judge takes the eight fans of the sweep from the header blocks that
+were read. Every data word of those fans must be read exactly once and no
+other fan word at all (``volume_fan_words_read_once``), whatever the order
+of the datagrams. Reads of the header block are counted apart. The volume
+must equal the model's (``volume_0_equal``), and its datagrams must be the
+model's, in order (``volume_0_datagrams_equal``).
+
 ``make test-tb-first-access`` runs ``first_access_1500`` in CI, in about
 16 ms of simulated time. After two pings the testbench resets the
 sdram domain from ``CONTROL`` writes of its own, 50 µs ahead of the next
@@ -891,8 +948,8 @@ domains and no others.
 Restart load through the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make test-tb-restart`` runs four cases in CI, side by side and each from
-its own power-up, with 256-sample pings and the short tables of 220
+``make test-tb-restart`` runs four restart cases in CI, side by side and
+each from its own power-up, with 256-sample pings and the short tables of 220
 samples. Slot 0 holds the 1,400 m/s table (identifier 1) and slot 1 the
 1,600 m/s table (identifier 2), both preloaded and committed. Pings 0 and
 1 fire on slot 0, pinging is then held, slot 1 is selected during the hold
@@ -949,7 +1006,7 @@ following.
 * No fan names a ping that did not fire, the projector edges of every
   whole ping are within a tick of the model, and no volume is sent.
 * Read through the pins after the last ping, ``COUNT_ABANDONED`` is 1 for
-  the sweep cut short (not judged in ``restart_sdram_1400``, see below),
+  the sweep cut short,
   ``COUNT_DROPPED``, ``COUNT_ORPHAN_MARK``,
   ``COUNT_ORPHAN_PING``, ``COUNT_UNDERFLOW``, ``COUNT_NOT_LOADED`` and
   ``COUNT_DUTY`` are 0, ``COUNT_LINK_LOST`` is 1 in the outage case and 0
@@ -986,9 +1043,34 @@ failures are ``COUNT_ABANDONED``, which reads 0 where 1 is specified, and
 ``phy_script_complete``, which counts that word. The merger learns of the
 sweep that the stop cut short only when the first fan of the next sweep
 differs from the sweep it tracks, and an sdram reset clears that record, so
-the cut sweep is never counted (see the known issues). Until the merger is
-fixed, the committed case leaves ``COUNT_ABANDONED`` unjudged, so that CI
-passes, and judges the slot states only.
+the cut sweep is never counted (see the known issues).
+
+Beside the restart cases, ``make test-tb-restart`` runs three cases of a
+link outage with ``RUN`` set and no select, each from its own power-up,
+with 256-sample pings, ``BINS`` 64 and the 1,400 m/s table in slot 0. The
+board sends zeros for 300 frame periods (187.5 µs), timed from the mark of
+ping 0 (``+drop0_delay_ns``, ``+drop0_length_ns`` and ``+drop0_lanes``).
+
+=====================  ========================================================
+Case                   Outage
+=====================  ========================================================
+``outage_early_1400``  Every lane, from 60 µs (96 stave samples) after the
+                       mark, before the ping's first sweep of the beams
+``outage_lane0_1400``  Lane 0 alone, from 60 µs after the mark
+``outage_late_1400``   Every lane, from 197 µs after the mark, after the
+                       ping's first bin
+=====================  ========================================================
+
+The host script follows ``STATUS`` bit 3 down and up again, and clears
+``RUN`` once ping 2 has started. The drop must fall in the period of ping 0
+and two pings must fire after it, with the echoed numbers 0, 1 and 2.
+Every fired ping must have exactly one fan (``ping_<n>_one_fan``), and
+exactly one header with its number must be written at the SDRAM pins
+(``outage_one_header_written_per_ping``, from ``+fan_header_log``). The fan
+of ping 0 must have the valid flag clear and the link lost flag set
+(``ping_0_fan_link_lost``), and the beams and fan of every later ping must
+equal the model, with the header of the restart cases. No fan may name a
+ping that did not fire, and ``COUNT_LINK_LOST`` must read 1.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -1937,8 +2019,9 @@ Target                        Runs   What it covers
 ``test-ddc``                  CI     Down-converter and half-band against the model, ping
                                      pairing, orphans and resets
 ``test-beam``                 CI     Beam path against the model at 256 and 280 beams,
-                                     table switch, underflow, link loss, slot states,
-                                     block RAM collisions
+                                     table switch, underflow, link loss in mid-ping and
+                                     before the first sweep of two pings in a row, slot
+                                     states, block RAM collisions
 ``test-fan``                  CI     Detector and fan writer against the model, sdram
                                      reset in mid-ping
 ``test-fan2``                 CI     Table checker against the loader model, volume merger
@@ -1963,7 +2046,9 @@ Target                        Runs   What it covers
                                      beams at each sound speed (``near_1400_280``,
                                      ``near_1500_280``, ``near_1600_280``)
 ``test-tb-resets``,           CI     Each domain reset alone in mid-traffic, every reset
-``test-tb-resets-tx``                plan in two parts that run side by side
+``test-tb-resets-tx``                plan in two parts that run side by side, and an
+                                     sdram reset in the last ping of a sweep
+                                     (``resets_sweep_end_1500``)
 ``test-tb-link``              CI     Link dropped during a pulse and during reception, after
                                      three power-ups with different lane skews and clock
                                      phases, range zero compared across all of them, and
@@ -2010,7 +2095,9 @@ Target                        Runs   What it covers
                                      (``sweep_1400_280``), sdram and core resets with
                                      280-beam tables (``resets_1400_280``), and the fan
                                      writer's bin FIFO filled to its room limit
-                                     (``fan_stall_1400_280``), side by side
+                                     (``fan_stall_1400_280``), and the merger's reads
+                                     of a 256-beam sweep counted at the SDRAM pins
+                                     (``merge_reads_1500``), side by side
 ``test-tb-sweep``                    An abandoned and a merged sweep, a snapshot and SDRAM
                                      contention (``sweep_1400``), and the fan width swaps
                                      (``widths_1500``) beside it (part of ``release``)
@@ -2156,9 +2243,6 @@ Not every seed of four meets            Run 36 (commit 2a6b2a4): seeds 1, 3 and
                                         4 meet every clock, seed 2 misses core
                                         at 109.5 MHz on the ping descriptor's
                                         block RAM read (README, known issues)
-Abandoned sweep not counted after an    Design review R62: an sdram reset clears
-sdram reset                             the merger's tracked sweep, so a sweep
-                                        cut short by a stop is not counted
 Beam path below its figure out of       142.5 MHz core against 160 with the
 context                                 block RAM reads registered in the RAMs
                                         (139.0 to 150.1 MHz on seeds 1 to

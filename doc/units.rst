@@ -293,6 +293,14 @@ Beam stream (beam path to detector, core)
    * ``link_error_pulse`` flags the newest started ping.
    * A rise of ``link_lost`` flags the running ping with ``link_lost``, and
      the table stream is flushed and restarted.
+   * A ping start that arrives while the ping before it still waits for its
+     first sweep ends the waiting ping. This happens when a link loss stops
+     the half-sample stream before that sweep. At the first
+     ``half_ready_valid`` after the running ping has ended, the overtaken
+     ping gives ``beam_ping_start`` and then ``beam_ping_end`` with no beams,
+     with ``link_lost`` set if the link was lost at any time since its start
+     and ``not_loaded`` clear. No bank is swapped, the stream is not flushed
+     and no event pulses.
    * A delay code that would fall below zero holds at zero and flags the
      ping with ``underflow``. So does a record that arrives after its
      boundary has passed, a record with boundary 0 among them (the loader

@@ -3,7 +3,8 @@
 FAN2_BUILD  := $(BUILD)/fan2
 FAN2_COMMON := rtl/common/sonar_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
                rtl/common/pulse_sync.sv rtl/common/bus_sync.sv rtl/common/async_fifo.sv \
-               rtl/common/skid_buffer.sv rtl/common/sdram_reader.sv rtl/common/payload_fifo.sv
+               rtl/common/skid_buffer.sv rtl/common/sdram_reader.sv rtl/common/payload_fifo.sv \
+               rtl/common/registered_ram.sv
 FAN2_MEMORY := rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/sdram_pins.sv \
                rtl/sdram/sdram_arbiter.sv tests/sdram/ecp5_cells.sv tests/sdram/sdram_chip_model.sv \
                tests/fan2/memory_system.sv
@@ -113,9 +114,12 @@ lint-fan2:
 	done
 	@echo "lint-fan2: table_checker, volume_merger and snapshot clean"
 
-$(FAN2_BUILD)/synth/%.json: $(FAN2_COMMON) rtl/sdram/table_checker.sv rtl/fan/volume_merger.sv rtl/fan/snapshot.sv
+# The merger's pair buffer instantiates the block RAM cell, which the
+# project declares itself
+$(FAN2_BUILD)/synth/%.json: $(FAN2_COMMON) rtl/sdram/table_checker.sv rtl/fan/volume_merger.sv rtl/fan/snapshot.sv \
+    scripts/ecp5_ram_cells.v
 	mkdir -p $(FAN2_BUILD)/synth
-	yosys -q -l $(FAN2_BUILD)/synth/$*.log -p "read_slang $(FAN2_COMMON) $(FAN2_SOURCE_$*) --top $*; \
+	yosys -q -l $(FAN2_BUILD)/synth/$*.log -p "read_slang -v scripts/ecp5_ram_cells.v $(FAN2_COMMON) $(FAN2_SOURCE_$*) --top $*; \
 	  synth_ecp5 -top $* -json $@; tee -o $(FAN2_BUILD)/synth/$*_stat.txt stat"
 
 synth-fan2: $(foreach unit,$(FAN2_UNITS),$(FAN2_BUILD)/synth/$(unit).json)

@@ -155,10 +155,12 @@ test-tb-resets:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets --make "$(MAKE)" top \
 	  resets_1500@eth_rx,eth_tx,sdram resets_1500@link,sdram_upload
 
+# The tx and core resets alone, and beside them an sdram reset in the last
+# ping of a sweep
 test-tb-resets-tx:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_compare.py
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
-	  resets_tx_core_1500@tx resets_tx_core_1500@core
+	  resets_tx_core_1500@tx resets_tx_core_1500@core resets_sweep_end_1500
 
 # sdram resets released so that a ping start reaches the snapshot, then the
 # fan writer, on the core edge where the capture or bin FIFO opens; each
@@ -176,17 +178,21 @@ test-tb-sweep:
 
 # A sweep of 280-beam fans merged with overlapping weights, an sdram and a
 # core reset with 280-beam tables, and the fan writer held off the SDRAM
-# until its bin FIFO reaches the room limit, each from its own power-up
+# until its bin FIFO reaches the room limit, each from its own power-up.
+# Beside them, a 256-beam sweep whose fan reads are counted at the SDRAM
+# pins.
 test-tb-280:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_280 --make "$(MAKE)" top \
-	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core fan_stall_1400_280
+	  sweep_1400_280 resets_1400_280@sdram resets_1400_280@core fan_stall_1400_280 merge_reads_1500
 
 # A table selected while pinging is held: a sound speed change while
 # stopped at 256 and 280 beams, a select during a link outage and a restart
-# load cut by an sdram reset, each from its own power-up
+# load cut by an sdram reset, each from its own power-up. Beside them, link
+# outages with RUN set that cut ping 0 before and after its first bin.
 test-tb-restart:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_restart --make "$(MAKE)" top \
-	  restart_1400_1600 restart_1400_1600_280 restart_link_1400 restart_sdram_1400
+	  restart_1400_1600 restart_1400_1600_280 restart_link_1400 restart_sdram_1400 \
+	  outage_early_1400 outage_lane0_1400 outage_late_1400
 
 # eth_tx reset while a volume and a snapshot datagram are being formed, the
 # payload FIFOs placed through the pins (outside CI: a volume needs eight

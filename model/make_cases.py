@@ -185,6 +185,11 @@ CASES["resets_tx_core_1500"] = reset_case(
     ["tx", "core"], 10,
     {"tx": {"COUNT_DROPPED": 0, "COUNT_UNDERFLOW": 0},
      "core": {"COUNT_UNDERFLOW": 0}})
+CASES["resets_sweep_end_1500"] = reset_case(
+    "resets_sweep_end_1500", "sdram reset in the last ping of sweep 0, counted as abandoned when the "
+    "first fan of sweep 1 closes", ["sdram_sweep_end"], 12,
+    {"sdram_sweep_end": {"COUNT_DROPPED": "nonzero", "COUNT_ABANDONED": 1, "COUNT_LINK_LOST": 0}})
+CASES["resets_sweep_end_1500"]["tail_us"] = 500
 CASES["sweep_1400"] = {
     "generated_by": GENERATOR,
     "name": "sweep_1400",
@@ -284,6 +289,36 @@ CASES["sweep_1400_280"] = {
     "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
     "tail_us": 9000,
 }
+
+
+# Sweep merged with weights that fall off over two sectors on either side,
+# without wrapping at the ends: 34 nonzero weights, so every fan is weighted
+# by three to five layers. Sixteen bins keep the volume short, and the
+# targets lie in the ranges that they cover.
+def banded_weights():
+    falloff = {0: p.MERGE_WEIGHT_ONE, 1: p.MERGE_WEIGHT_ONE // 2, 2: p.MERGE_WEIGHT_ONE // 8}
+    return [[falloff.get(abs(layer - sector), 0) for sector in range(p.SECTORS)] for layer in range(p.SECTORS)]
+
+
+CASES["merge_reads_1500"] = {
+    "generated_by": GENERATOR,
+    "name": "merge_reads_1500",
+    "description": "One sweep of eight 256-beam pings of 16 bins merged with banded weights, every read "
+                   "of the fans counted at the SDRAM pins",
+    "ci": True,
+    "sound_speed": 1500.0,
+    "beams": p.BEAMS,
+    "registers": {"PING_SAMPLES": 256, "PULSE_CYCLES": PULSE_CYCLES, "BINS": 16,
+                  "DETECT_SHIFT": p.DEFAULT_DETECT_SHIFT, "MERGE_WEIGHT": banded_weights()},
+    "pings": p.SECTORS,
+    "select": 0,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+    "targets": [[target(0.24 + 0.02 * n, -60.0 + 15.0 * n, 4000.0),
+                 target(0.42 - 0.015 * n, 50.0 - 12.0 * n, 3000.0)] for n in range(p.SECTORS)],
+    "echo": {"spreading": False, "noise_rms": 0.0, "seed": 1},
+    "fan_reads": True,
+    "tail_us": 3000,
+}
 CASES["resets_1400_280"] = reset_case(
     "resets_1400_280", "Resets of the sdram and core domains alone in mid-traffic, 280-beam tables "
     "at 1,400 m/s", ["sdram", "core"], 10,
@@ -368,7 +403,39 @@ CASES["restart_link_1400"] = restart_case(
     "after the lanes have trained again", "link", counters={"COUNT_LINK_LOST": 1})
 CASES["restart_sdram_1400"] = restart_case(
     "restart_sdram_1400", "Restart load cut by an sdram reset while stopped, loaded again and used "
-    "by the first ping after RUN", "sdram", counters={"COUNT_ABANDONED": None})
+    "by the first ping after RUN", "sdram")
+
+
+# Link outages timed by the board from the mark of ping 0, with RUN set. An
+# outage 96 stave samples after the mark cuts the ping before its first
+# sweep of the beams, and one 197 us after it after its first bin.
+# Every lane, or lane 0 alone, then sends nothing for 300 frame periods.
+OUTAGE_NS = 300 * 625
+
+
+def outage_case(name, description, delay_ns, lanes=0xFF):
+    case = restart_case(name, description, None, periods=6)
+    del case["restart"]
+    case.update({
+        "scenario": "outage",
+        "tables": case["tables"][:1],
+        "link_drop": {"mark": 0, "delay_ns": delay_ns, "length_ns": OUTAGE_NS, "lanes": lanes},
+        "pings_after": 2,
+        "counters_after": {"COUNT_LINK_LOST": 1},
+        "tail_us": 500,
+    })
+    return case
+
+
+CASES["outage_early_1400"] = outage_case(
+    "outage_early_1400", "Every lane silent from 96 stave samples after the mark of ping 0, before the "
+    "ping's first beam sweep", 96 * 625)
+CASES["outage_lane0_1400"] = outage_case(
+    "outage_lane0_1400", "Lane 0 alone silent from 96 stave samples after the mark of ping 0", 96 * 625,
+    lanes=0x01)
+CASES["outage_late_1400"] = outage_case(
+    "outage_late_1400", "Every lane silent from 197 us after the mark of ping 0, after the ping's first bin",
+    197000)
 
 # A stop in sweep 0, a 280-beam table selected while stopped, and the whole
 # of sweep 1 merged at 280 beams (outside CI: a volume needs eight pings)

@@ -174,7 +174,7 @@ def volume_flags(headers):
 
 
 def volume_datagrams(volume, number, first_ping, headers, table_id):
-    """Payloads of one volume: bin pairs layer by layer, then eight fan headers.
+    """Payloads of one volume: layers 0 to 7 of each bin pair, then eight fan headers.
 
     volume is uint16 [layer][bin][beam] and headers the fan headers of
     sectors 0 to 7.  The last fan header datagram carries the last flag.
@@ -183,8 +183,8 @@ def volume_datagrams(volume, number, first_ping, headers, table_id):
     layers, bin_count, beams = volume.shape
     flags = volume_flags(headers)
     payloads = []
-    for layer in range(layers):
-        for first in range(0, bin_count, BINS_PER_DATAGRAM):
+    for first in range(0, bin_count, BINS_PER_DATAGRAM):
+        for layer in range(layers):
             block = volume[layer, first:first + BINS_PER_DATAGRAM]
             header = DataHeader(TYPE_VOLUME, layer, number, first_ping, first, len(block),
                                 beams, flags, table_id)
@@ -370,7 +370,7 @@ PROJ_BASE = 0x0400
 DEFAULTS = {
     0x000C: 0, 0x0010: p.DEFAULT_PING_SAMPLES, 0x0014: 8, 0x0018: 0x00FAC688,
     0x001C: p.DEFAULT_BINS, 0x0020: p.DEFAULT_DETECT_SHIFT, 0x0030: 0x0253,
-    0x0034: 0x4F4E4152, 0x0038: 0xC0A80132, 0x003C: 5001, 0x0040: 0, 0x0044: 40,
+    0x0034: 0x4F4E4152, 0x0038: 0xC0A80132, 0x003C: 5001, 0x0040: 0, 0x0044: 5000,
 }
 NAMES = {
     "CONTROL": 0x000C, "PING_SAMPLES": 0x0010, "PULSE_CYCLES": 0x0014,

@@ -141,6 +141,14 @@ module beam_expander
   logic [8:0]  running_beams;
   logic [1:0]  serial;
 
+  // Pings overtaken before their first sweep, as when a link loss stops the
+  // half-sample stream, wait to be closed with start and end markers and
+  // no beams. Their records follow the running ping's, so two can wait
+  // beside the running ping and the next one in the four records.
+  logic [1:0]  record_serial;
+  logic [1:0]  closes_due;
+  logic        ping_overtaken, close_taken;
+
   logic        boundary;
   logic [15:0] cut_length;
   logic        ping_info_write;
@@ -272,9 +280,9 @@ module beam_expander
         request.end_sample <= running_end;
         if (boundary) begin
           pending_valid <= 1'b0;
-          serial        <= serial + 2'd1;
+          serial        <= record_serial;
           request_valid <= 1'b1;
-          request.serial <= serial + 2'd1;
+          request.serial <= record_serial;
           if (spare_loaded) begin
             boundary_swap      <= 1'b1;
             running_active     <= pending_desc.samples > 16'd1;
@@ -306,20 +314,48 @@ module beam_expander
             request.end_only <= 1'b1;
             running_active   <= 1'b0;
           end
+        end else if (close_taken) begin
+          // Close the oldest overtaken ping once the running ping has ended.
+          // No bank swaps and the stream is not flushed, because the ping
+          // that overtook it needs both.
+          serial            <= serial + 2'd1;
+          request_valid     <= 1'b1;
+          request.serial    <= serial + 2'd1;
+          request.null_ping <= 1'b1;
         end
       end
     end
   end
 
-  // Record what the output needs of each ping
-  assign ping_info_write = half_ready_q && boundary;
+  // Count the overtaken pings. A third one finds no free record and is
+  // given up, and a boundary gives up any still waiting, since it takes the
+  // record after them.
+  assign ping_overtaken = ping_take && pending_valid && closes_due != 2'd2;
+  assign close_taken    = half_ready_q && !boundary && !running_active && closes_due != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_serial <= 2'd1;
+      closes_due    <= '0;
+    end else if (half_ready_q && boundary) begin
+      record_serial <= record_serial + 2'd1;
+      closes_due    <= '0;
+    end else begin
+      if (ping_overtaken) record_serial <= record_serial + 2'd1;
+      closes_due <= closes_due + 2'(ping_overtaken) - 2'(close_taken);
+    end
+  end
+
+  // Record what the output needs of each ping, at its boundary or when the
+  // next ping start overtakes it
+  assign ping_info_write = half_ready_q && boundary || ping_overtaken;
 
   always_ff @(posedge clk) begin
     if (ping_info_write) begin
-      info_desc[serial + 2'd1]     <= pending_desc;
-      info_table_id[serial + 2'd1] <= spare_table_id;
-      info_slot[serial + 2'd1]     <= spare_slot;
-      info_beams[serial + 2'd1]    <= spare_loaded ? spare_beams : 9'd0;
+      info_desc[record_serial]     <= pending_desc;
+      info_table_id[record_serial] <= spare_table_id;
+      info_slot[record_serial]     <= spare_slot;
+      info_beams[record_serial]    <= spare_loaded && !ping_overtaken ? spare_beams : 9'd0;
     end
   end
 
@@ -332,10 +368,10 @@ module beam_expander
     for (int entry = 0; entry < 4; entry++) begin
       ping_flags_t flags;
       flags = info_flags[entry];
-      if (ping_info_write && 2'(entry) == serial + 2'd1) begin
+      if (ping_info_write && 2'(entry) == record_serial) begin
         flags.link_error = pending_link_error || link_error_q;
         flags.link_lost  = pending_link_lost || link_lost_q;
-        flags.not_loaded = !spare_loaded;
+        flags.not_loaded = !spare_loaded && !ping_overtaken;
         flags.underflow  = 1'b0;
       end else begin
         if (flag_underflow_set[entry] || fault_by_serial[entry]) flags.underflow = 1'b1;

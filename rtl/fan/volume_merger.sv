@@ -96,7 +96,7 @@ module volume_merger
   );
 
   always_ff @(posedge eth_tx_clk or posedge eth_tx_reset) begin
-    if (eth_tx_reset)      pace <= 16'd40;
+    if (eth_tx_reset)      pace <= 16'd5000;
     else if (pace_arrived) pace <= pace_value;
   end
 
@@ -275,22 +275,41 @@ module volume_merger
   } job_t;
 
   job_t        job, queued;
-  logic        tracking;
-  logic [15:0] track_sweep;
-  logic [2:0]  track_sector;
-  logic [2:0]  track_position;
   logic        abort;
   logic        job_take;
   logic        job_end;
   logic        job_abandon;
 
+  // Track the open sweep outside the sdram reset
+  // An sdram reset drops the running ping, which may be the last of its
+  // sweep, and the first fan of the next sweep must still find the cut sweep
+  // to count it. No fan closes during the reset, so these registers hold.
+  /* verilator lint_off PROCASSINIT */
+  logic        tracking       = 1'b0;
+  logic [15:0] track_sweep    = '0;
+  logic [2:0]  track_sector   = '0;
+  logic [2:0]  track_position = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        sweep_cut;
+  logic        sweep_same;
+
+  assign sweep_cut  = tracking && closed_sweep != track_sweep;
+  assign sweep_same = tracking && closed_sweep == track_sweep;
+
+  always_ff @(posedge sdram_clk) begin
+    if (fan_closed) begin
+      if (!sweep_same) begin
+        track_sweep    <= closed_sweep;
+        track_sector   <= closed_sector;
+        track_position <= closed_position;
+      end
+      tracking <= closed_position != 3'd7;
+    end
+  end
+
   // Abandon a sweep that a later one interrupts, queue one whose last fan closed
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      tracking           <= 1'b0;
-      track_sweep        <= '0;
-      track_sector       <= '0;
-      track_position     <= '0;
       queued             <= '0;
       job                <= '0;
       abort              <= 1'b0;
@@ -313,13 +332,7 @@ module volume_merger
       end
 
       if (fan_closed) begin
-        if (tracking && closed_sweep != track_sweep) abandon_event <= 1'b1;
-        if (!tracking || closed_sweep != track_sweep) begin
-          track_sweep    <= closed_sweep;
-          track_sector   <= closed_sector;
-          track_position <= closed_position;
-        end
-        tracking <= closed_position != 3'd7;
+        if (sweep_cut) abandon_event <= 1'b1;
         if (closed_position == 3'd7) begin
           if (queued.valid && !job_take) begin
             abandon_event <= 1'b1;
@@ -327,9 +340,8 @@ module volume_merger
             queued.valid          <= 1'b1;
             queued.buffer         <= closed_buffer;
             queued.sweep          <= closed_sweep;
-            queued.first_sector   <= (tracking && closed_sweep == track_sweep) ? track_sector : closed_sector;
-            queued.first_position <= (tracking && closed_sweep == track_sweep) ? track_position
-                                                                                 : closed_position;
+            queued.first_sector   <= sweep_same ? track_sector : closed_sector;
+            queued.first_position <= sweep_same ? track_position : closed_position;
           end
         end
       end
@@ -357,18 +369,20 @@ module volume_merger
     HEAD_ASK,
     HEAD_READ,
     HEAD_JUDGE,
-    LAYER_LOAD,
-    LAYER_WAIT,
     PAIR_START,
-    PASS_SEEK,
     PASS_SETUP,
     PASS_ASK,
     PASS_WAIT,
+    LAYER_LOAD,
+    LAYER_WAIT,
+    MIX_SEEK,
+    MIX_SETUP,
+    MIX,
     PAIR_DRAIN,
     ROOM_WAIT,
     SEND_HEAD,
     SEND_DATA,
-    NEXT_PAIR,
+    NEXT_LAYER,
     FAN_ROOM,
     FAN_SEND,
     FINISH,
@@ -388,6 +402,8 @@ module volume_merger
   logic        first_pass;
   logic        layer_empty;
   logic [15:0] pass_weight;
+  logic [8:0]  mix_word;
+  logic [10:0] mix_address;
   logic [8:0]  pass_received;
   logic        pass_at_end;
   logic        pass_near_end;
@@ -407,6 +423,17 @@ module volume_merger
     index = {buffer, fan_sector};
     return {index, 20'd0} - {2'd0, index, 18'd0};
   endfunction
+
+  // Pair buffer row of a sector
+  // A row is 280 words, written as shifts because synthesis places a
+  // product with a constant on a multiplier.
+  function automatic logic [11:0] pair_base(input logic [2:0] pair_sector);
+    return {1'b0, pair_sector, 8'd0} + {5'd0, pair_sector, 4'd0} + {6'd0, pair_sector, 3'd0};
+  endfunction
+
+  if (MAX_BEAMS != 280) begin : row_check
+    $error("pair_base assumes rows of 280 words");
+  end
 
   // Next sector with a weight at or after the current one
   logic [7:0] weight_nonzero;
@@ -429,7 +456,7 @@ module volume_merger
     for (int s = 7; s >= 0; s--) if (ahead[s]) pass_sector = 3'(s);
   end
 
-  // Request the header block at once, then a run of chunks for each pass.
+  // Request the header block at once, then a run of chunks for each fan.
   // Neither starts while the output FIFO is held, so an eth_tx reset
   // leaves the next datagram unformed rather than dropped.
   logic head_start;
@@ -437,14 +464,14 @@ module volume_merger
   logic pass_issued;
 
   assign head_start = state == IDLE && job.valid && !job_end && out_ready;
-  assign pass_start = state == PASS_SETUP && seek_found && out_ready;
+  assign pass_start = state == PASS_SETUP && !abort && out_ready;
 
   // Name the package in the port expression, because Icarus 13 takes a
   // wildcard-imported constant there for an implicit net and reads x
   sdram_reader #(.COUNT_BITS(9)) reader (
     .clk(sdram_clk), .reset(sdram_reset),
     .start(pass_start),
-    .start_address(sonar_pkg::FAN_BASE_WORD + fan_offset(job.buffer, seek_sector) + 24'(pair_offset)),
+    .start_address(sonar_pkg::FAN_BASE_WORD + fan_offset(job.buffer, sector) + 24'(pair_offset)),
     .start_words(pair_words), .allow(state == PASS_ASK),
     .single(head_start),
     .single_address(sonar_pkg::FAN_HEADER_BASE_WORD + {17'd0, job.buffer, 6'd0}), .single_length(9'd64),
@@ -463,6 +490,47 @@ module volume_merger
     header_read_data <= header_memory[header_read_address];
   end
 
+  // Pair buffer, one bin pair of all eight fans
+  // Sectors 0 to 6 share a RAM of 2,048 words and sector 7 has its own, so
+  // each RAM is one column of blocks with the output register in the
+  // blocks, and only a two-way select follows them.
+  logic        buffer_write;
+  logic        buffer_write_high;
+  logic [10:0] buffer_write_address;
+  logic [8:0]  buffer_write_word;
+  logic [31:0] buffer_write_data;
+  logic [31:0] buffer_low_data, buffer_high_data;
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      buffer_write         <= 1'b0;
+      buffer_write_high    <= 1'b0;
+      buffer_write_address <= '0;
+      buffer_write_word    <= '0;
+      buffer_write_data    <= '0;
+    end else begin
+      buffer_write         <= rd_valid && (state == PASS_ASK || state == PASS_WAIT);
+      buffer_write_high    <= sector == 3'd7;
+      buffer_write_address <= 11'(pair_base(sector) + 12'(pass_received));
+      buffer_write_word    <= pass_received;
+      buffer_write_data    <= rd_data;
+    end
+  end
+
+  registered_ram #(.WIDTH(32), .DEPTH_LOG2(11)) pair_buffer_low (
+    .write_clk(sdram_clk), .write_enable(buffer_write && !buffer_write_high),
+    .write_address(buffer_write_address), .write_data(buffer_write_data),
+    .read_clk(sdram_clk), .read_enable(1'b1), .read_address(mix_address), .output_enable(1'b1),
+    .read_data(buffer_low_data)
+  );
+
+  registered_ram #(.WIDTH(32), .DEPTH_LOG2(9)) pair_buffer_high (
+    .write_clk(sdram_clk), .write_enable(buffer_write && buffer_write_high),
+    .write_address(buffer_write_word), .write_data(buffer_write_data),
+    .read_clk(sdram_clk), .read_enable(1'b1), .read_address(mix_word), .output_enable(1'b1),
+    .read_data(buffer_high_data)
+  );
+
   // Accumulator: two 35-bit sums per word, bin k then bin k + 1 of every beam
   logic [69:0] accumulator [0:MAX_BEAMS-1];
   logic        sum_write;
@@ -476,11 +544,13 @@ module volume_merger
     sum_read_data <= accumulator[sum_read_address];
   end
 
-  // Multiply and add, five stages behind the read data; the sum read back
-  // is held a cycle because the block RAM output is slow
-  logic        data_valid, product_valid, held_valid, add_valid;
-  logic [8:0]  data_index, product_index, held_index, add_index;
-  logic        data_first, product_first, held_first;
+  // Multiply and add, seven stages behind the pair buffer read; the sum
+  // read back is held a cycle because the block RAM output is slow
+  logic        mix_valid, pair_valid, data_valid, product_valid, held_valid, add_valid;
+  logic [8:0]  mix_index, pair_index, data_index, product_index, held_index, add_index;
+  logic        mix_first, pair_first, data_first, product_first, held_first;
+  logic [2:0]  mix_sector;
+  logic        pair_high;
   logic [31:0] data_word;
 
   // Give each multiplier its own weight register, so that both can be
@@ -502,7 +572,6 @@ module volume_merger
   logic [31:0] product_low, product_high, held_low, held_high;
   logic [69:0] held_sum;
   logic [34:0] sum_low, sum_high;
-  logic [8:0]  word_count;
 
   assign sum_write         = add_valid;
   assign sum_write_address = add_index;
@@ -510,6 +579,15 @@ module volume_merger
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
+      mix_valid     <= 1'b0;
+      mix_index     <= '0;
+      mix_first     <= 1'b0;
+      mix_sector    <= '0;
+      pair_valid    <= 1'b0;
+      pair_index    <= '0;
+      pair_first    <= 1'b0;
+      pair_high     <= 1'b0;
+      pass_weight   <= '0;
       data_valid    <= 1'b0;
       data_index    <= '0;
       data_first    <= 1'b0;
@@ -530,10 +608,21 @@ module volume_merger
       sum_low       <= '0;
       sum_high      <= '0;
     end else begin
-      data_valid  <= rd_valid && (state == PASS_ASK || state == PASS_WAIT);
-      data_index  <= word_count;
-      data_first  <= first_pass;
-      data_word   <= rd_data;
+      mix_valid  <= state == MIX;
+      mix_index  <= mix_word;
+      mix_first  <= first_pass;
+      mix_sector <= sector;
+
+      pair_valid  <= mix_valid;
+      pair_index  <= mix_index;
+      pair_first  <= mix_first;
+      pair_high   <= mix_sector == 3'd7;
+      pass_weight <= layer_weight[mix_sector];
+
+      data_valid <= pair_valid;
+      data_index <= pair_index;
+      data_first <= pair_first;
+      data_word  <= pair_high ? buffer_high_data : buffer_low_data;
 
       product_valid <= data_valid;
       product_index <= data_index;
@@ -723,14 +812,15 @@ module volume_merger
       layer           <= '0;
       sector          <= '0;
       first_bin       <= '0;
-      fan_bins            <= '0;
+      fan_bins        <= '0;
       beams           <= '0;
       pair_count      <= '0;
       pair_words      <= '0;
       pair_offset     <= '0;
       first_pass      <= 1'b0;
       layer_empty     <= 1'b0;
-      pass_weight     <= '0;
+      mix_word        <= '0;
+      mix_address     <= '0;
       pass_received   <= '0;
       pass_at_end     <= 1'b1;
       pass_near_end   <= 1'b0;
@@ -741,7 +831,6 @@ module volume_merger
       volume_table_id <= '0;
       headers_bad     <= 1'b0;
       header_index    <= '0;
-      word_count      <= '0;
       load_request    <= 1'b0;
       load_set        <= 1'b0;
       load_layer      <= '0;
@@ -757,7 +846,6 @@ module volume_merger
       job_abandon  <= 1'b0;
       load_request <= 1'b0;
       if (drain != 0) drain <= drain - 1'b1;
-      if (rd_valid) word_count <= word_count + 1'b1;
 
       // Compare the received count a word ahead. The read data valid arrives
       // from the arbiter at a high fan-out, so it only selects between the
@@ -801,60 +889,31 @@ module volume_merger
             job_abandon <= 1'b1;
             state       <= IDLE;
           end else begin
-            layer       <= '0;
             first_bin   <= '0;
             pair_offset <= '0;
-            state       <= LAYER_LOAD;
+            state       <= PAIR_START;
           end
         end
 
-        LAYER_LOAD: begin
-          load_request <= 1'b1;
-          load_set     <= job.buffer;
-          load_layer   <= layer;
-          state        <= LAYER_WAIT;
-        end
-
-        LAYER_WAIT: begin
-          if (load_done) state <= PAIR_START;
-        end
-
         PAIR_START: begin
-          sector     <= '0;
-          first_pass <= 1'b1;
-          pair_count <= (fan_bins - first_bin >= 13'd2) ? 2'd2 : 2'd1;
-          pair_words <= (fan_bins - first_bin >= 13'd2) ? beams : {1'b0, beams[8:1]};
-          state      <= PASS_SEEK;
+          layer       <= '0;
+          sector      <= '0;
+          pair_count  <= (fan_bins - first_bin >= 13'd2) ? 2'd2 : 2'd1;
+          pair_words  <= (fan_bins - first_bin >= 13'd2) ? beams : {1'b0, beams[8:1]};
+          state       <= PASS_SETUP;
         end
 
-        // One read pass per sector with a weight, then the datagram
-        PASS_SEEK: begin
+        // Read the pair's words of each fan once into the pair buffer
+        PASS_SETUP: begin
           if (abort) begin
             job_end     <= 1'b1;
             job_abandon <= 1'b1;
             state       <= IDLE;
-          end else begin
-            seek_found  <= pass_found;
-            seek_sector <= pass_sector;
-            state       <= PASS_SETUP;
-          end
-        end
-
-        PASS_SETUP: begin
-          if (seek_found && !out_ready) begin
-            state         <= PASS_SEEK;
-          end else if (seek_found) begin
-            sector        <= seek_sector;
-            pass_weight   <= layer_weight[seek_sector];
+          end else if (out_ready) begin
             pass_received <= '0;
             pass_at_end   <= pair_words == 9'd0;
             pass_near_end <= pair_words == 9'd1;
-            word_count    <= '0;
             state         <= PASS_ASK;
-          end else begin
-            layer_empty <= first_pass;
-            drain       <= 3'd7;
-            state       <= PAIR_DRAIN;
           end
         end
 
@@ -866,12 +925,63 @@ module volume_merger
         PASS_WAIT: begin
           if (rd_valid) pass_received <= pass_received + 1'b1;
           if (rd_valid ? pass_near_end : pass_at_end) begin
-            first_pass <= 1'b0;
-            sector     <= sector + 1'b1;
-            if (sector == 3'd7) state <= PAIR_DRAIN;
-            else                state <= PASS_SEEK;
-            drain      <= 3'd7;
+            sector      <= sector + 1'b1;
+            if (sector == 3'd7) state <= LAYER_LOAD;
+            else                state <= PASS_SETUP;
+          end
+        end
+
+        LAYER_LOAD: begin
+          load_request <= 1'b1;
+          load_set     <= job.buffer;
+          load_layer   <= layer;
+          state        <= LAYER_WAIT;
+        end
+
+        LAYER_WAIT: begin
+          if (load_done) begin
+            sector     <= '0;
+            first_pass <= 1'b1;
+            state      <= MIX_SEEK;
+          end
+        end
+
+        // One mix pass per sector with a weight in this layer, then the datagram
+        MIX_SEEK: begin
+          seek_found  <= pass_found;
+          seek_sector <= pass_sector;
+          state       <= MIX_SETUP;
+        end
+
+        // Start a pass once the sums of the previous one are written, which
+        // matters only for fans of a few beams
+        MIX_SETUP: begin
+          if (!seek_found) begin
+            layer_empty <= first_pass;
+            drain       <= 3'd7;
+            state       <= PAIR_DRAIN;
+          end else if (drain == 0) begin
+            sector      <= seek_sector;
+            mix_word    <= '0;
+            mix_address <= 11'(pair_base(seek_sector));
+            state       <= MIX;
+          end
+        end
+
+        MIX: begin
+          mix_word    <= mix_word + 1'b1;
+          mix_address <= mix_address + 1'b1;
+          if (mix_word == pair_words - 1'b1) begin
+            first_pass  <= 1'b0;
             layer_empty <= 1'b0;
+            sector      <= sector + 1'b1;
+            drain       <= 3'd4;
+            if (sector == 3'd7) begin
+              drain <= 3'd7;
+              state <= PAIR_DRAIN;
+            end else begin
+              state <= MIX_SEEK;
+            end
           end
         end
 
@@ -910,18 +1020,18 @@ module volume_merger
         PAIR_SENT: begin
           if (drain == 0) begin
             if (out_cut) state <= ROOM_WAIT;
-            else         state <= NEXT_PAIR;
+            else         state <= NEXT_LAYER;
           end
         end
 
-        NEXT_PAIR: begin
-          if (first_bin + 13'd2 >= fan_bins) begin
-            first_bin   <= '0;
-            pair_offset <= '0;
-            layer       <= layer + 1'b1;
-            sector      <= '0;
-            if (layer == 3'd7) state <= FAN_ROOM;
-            else               state <= LAYER_LOAD;
+        // Eight layers of a pair, then the next pair
+        NEXT_LAYER: begin
+          layer <= layer + 1'b1;
+          if (layer != 3'd7) begin
+            state <= LAYER_LOAD;
+          end else if (first_bin + 13'd2 >= fan_bins) begin
+            sector <= '0;
+            state  <= FAN_ROOM;
           end else begin
             first_bin   <= first_bin + 13'd2;
             pair_offset <= pair_offset + 20'(beams);

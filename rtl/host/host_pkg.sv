@@ -92,7 +92,7 @@ package host_pkg;
   localparam logic [47:0] DEFAULT_MAC          = 48'h0253_4F4E_4152;
   localparam logic [31:0] DEFAULT_IP           = 32'hC0A8_0132;
   localparam logic [15:0] DEFAULT_DATA_PORT    = 16'd5001;
-  localparam logic [15:0] DEFAULT_VOLUME_PACE  = 16'd40;
+  localparam logic [15:0] DEFAULT_VOLUME_PACE  = 16'd5000;
   localparam int          MIN_PING_SAMPLES     = 256;
   localparam int          MIN_PULSE_CYCLES     = 8;
   localparam int          MAX_PULSE_CYCLES     = 400;

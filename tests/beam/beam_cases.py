@@ -16,7 +16,7 @@ from model.sonar.table_image import RECORD_DTYPE, TableImage  # noqa: E402
 
 CYCLES_PER_OUTPUT = 1200
 SLOT_WORDS = 0x40000
-KIND_FORMED, KIND_NOT_LOADED, KIND_UNDERFLOW, KIND_CUT, KIND_LINK_LOST = 0, 1, 2, 3, 4
+KIND_FORMED, KIND_NOT_LOADED, KIND_UNDERFLOW, KIND_CUT, KIND_LINK_LOST, KIND_CLOSED = 0, 1, 2, 3, 4, 5
 START_CYCLE = 200
 
 
@@ -243,6 +243,24 @@ def make_fault_cases(directory, seed):
     write_case(os.path.join(directory, "corereset"), "corereset", {0: table}, pings,
                [(50, 0), (last + 20, 0)], [], starts[-1] + period + 16, seed + 17,
                windows=[("corereset", first, last)], commits=[(last, 0)])
+
+    # Link lost after ping 2 has started and before its first sweep. The
+    # stream stops until ping 3 has started, as the down-converter's does
+    # until the lanes have trained and the next mark has arrived, so ping 3
+    # overtakes ping 2, which must still close, flagged link lost. The link
+    # is lost again after the first output of ping 3, so ping 4 overtakes
+    # ping 3 while ping 2 still waits behind the running ping 1
+    table = random_table(rng, 256, 6, 40, 8, 170, 0x6000)
+    starts = [8, 56, 104, 106, 107, 155]
+    kinds = [KIND_NOT_LOADED, KIND_LINK_LOST, KIND_CLOSED, KIND_CLOSED, KIND_FORMED, KIND_FORMED]
+    pings = [{"start": start, "number": index, "samples": period, "kind": kind, "slot": 0}
+             for index, (start, kind) in enumerate(zip(starts, kinds))]
+    gap = 60 * CYCLES_PER_OUTPUT
+    windows = [("linklost", output_cycle(105) + 600, output_cycle(106) + gap - 2 * CYCLES_PER_OUTPUT),
+               ("linklost", output_cycle(106) + gap + 600, output_cycle(107) + 2 * gap - 2 * CYCLES_PER_OUTPUT),
+               ("gap", 106, gap), ("gap", 107, gap)]
+    write_case(os.path.join(directory, "linkpending"), "linkpending", {0: table}, pings,
+               [(50, 0)], [], starts[-1] + period + 16, seed + 19, windows=windows)
 
 
 def main():

@@ -35,6 +35,9 @@ module tb_beam_path;
   int stall_first  [MAX_EVENTS], stall_last  [MAX_EVENTS];
   int ping_start   [MAX_EVENTS], ping_number [MAX_EVENTS], ping_samples [MAX_EVENTS];
   int lost_first = -1, lost_last = -1, reset_first = -1, reset_last = -1;
+  int lost_count = 0, gap_count = 0;
+  int lost_start [MAX_EVENTS], lost_end [MAX_EVENTS];
+  int gap_output [MAX_EVENTS], gap_cycles [MAX_EVENTS];
   int expect_number [MAX_EVENTS], expect_kind [MAX_EVENTS], expect_slot [MAX_EVENTS];
   int expect_beams  [MAX_EVENTS], expect_table [MAX_EVENTS], expect_offset [MAX_EVENTS];
 
@@ -73,9 +76,17 @@ module tb_beam_path;
         fields = $fscanf(file, "%d %d\n", a, b);
         stall_first[stall_count] = a; stall_last[stall_count] = b; stall_count++;
       end else if (kind == "linklost") begin
-        fields = $fscanf(file, "%d %d\n", lost_first, lost_last);
+        fields = $fscanf(file, "%d %d\n", a, b);
+        lost_start[lost_count] = a; lost_end[lost_count] = b; lost_count++;
+        if (lost_first < 0) begin
+          lost_first = a;
+          lost_last  = b;
+        end
       end else if (kind == "corereset") begin
         fields = $fscanf(file, "%d %d\n", reset_first, reset_last);
+      end else if (kind == "gap") begin
+        fields = $fscanf(file, "%d %d\n", a, b);
+        gap_output[gap_count] = a; gap_cycles[gap_count] = b; gap_count++;
       end else if (kind == "ping") begin
         fields = $fscanf(file, "%d %d %d\n", a, b, c);
         ping_start[ping_count] = a; ping_number[ping_count] = b; ping_samples[ping_count] = c;
@@ -154,7 +165,12 @@ module tb_beam_path;
   bit reset_commit_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (lost_first >= 0) link_lost <= cycle >= lost_first && cycle < lost_last;
+    if (lost_count > 0) begin
+      automatic bit lost = 1'b0;
+      for (int index = 0; index < lost_count; index++)
+        if (cycle >= lost_start[index] && cycle < lost_end[index]) lost = 1'b1;
+      link_lost <= lost;
+    end
     if (reset_first >= 0 && cycle >= reset_first - 1 && cycle < reset_last - 1) core_reset <= 1'b1;
     if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
     if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
@@ -189,13 +205,24 @@ module tb_beam_path;
   end
 
   // Half-sample stream: both half-samples of every stave, then the ready
-  // pulse; output j starts near START_CYCLE + 1200 j, with a little jitter
+  // pulse; output j starts near START_CYCLE + 1200 j, with a little jitter.
+  // Each gap holds the stream before its output and delays every later one,
+  // and the output numbers go on without a jump, as the down-converter's do
+  // across a link loss.
   initial begin
     int next_ping = 0;
+    int delay = 0;
     @(negedge core_reset);
     while (cycle < START_CYCLE) @(posedge core_clk);
     for (int j = 0; j < outputs; j++) begin
-      automatic int target = START_CYCLE + 1200 * j + $urandom_range(0, 3);
+      automatic int target;
+      for (int index = 0; index < gap_count; index++) begin
+        if (j == gap_output[index]) begin
+          delay += gap_cycles[index];
+          $display("cycle %0d: stream held for %0d cycles before output %0d", cycle, gap_cycles[index], j);
+        end
+      end
+      target = START_CYCLE + 1200 * j + delay + $urandom_range(0, 3);
       while (cycle < target) @(posedge core_clk);
       if (next_ping < ping_count && ping_start[next_ping] == j) begin
         ping_valid             <= 1'b1;
@@ -412,7 +439,7 @@ module tb_beam_path;
               $sformatf("ping %0d start carries its ping number", expect_number[current]));
         check(beam_flags.not_loaded == (expect_kind[current] == 1),
               $sformatf("ping %0d not-loaded flag at start is %0d", expect_number[current], expect_kind[current] == 1));
-        if (expect_kind[current] != 1) begin
+        if (expect_kind[current] != 1 && expect_kind[current] != 5) begin
           check(beam_slot == 2'(expect_slot[current]) && beam_table_id == 32'(expect_table[current])
                 && beam_count == 9'(expect_beams[current]),
                 $sformatf("ping %0d uses slot %0d, table %h, %0d beams", expect_number[current],
@@ -457,6 +484,9 @@ module tb_beam_path;
                  $sformatf("ping %0d ends flagged underflow", expect_number[current]));
         4: check(beam_flags.link_lost,
                  $sformatf("ping %0d ends flagged link lost", expect_number[current]));
+        5: check(beams_seen == 0 && beam_flags.link_lost && !beam_flags.not_loaded,
+                 $sformatf("ping %0d overtaken before its first sweep ends flagged link lost with no beams",
+                           expect_number[current]));
         default: check(1'b0, $sformatf("ping %0d cut by a reset ends no ping", expect_number[current]));
       endcase
     end

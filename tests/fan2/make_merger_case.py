@@ -20,16 +20,24 @@ PING_SAMPLES = 20
 SLOT = 1
 TABLE_ID = 0xCAFE0001
 FIRST_PING = 16
-LAST_PING = 79
+LAST_PING = 95
 MISSING = {47}              # sweep 5 loses its last ping
 LINK_LOST = {27}            # sweep 3 has an invalid fan
 LINK_ERROR = {18}           # sweep 2 is merged with the link error flag
 WIDE_FROM = 48              # 280 beams from sweep 6 on
 ABORTED_SWEEP = 7           # held back by the testbench until sweep 9 claims its buffer
+OVERLAP_PING = 80           # sweep 10 merges overlapping sectors
+EVERY_PING = 88             # sweep 11 has every weight nonzero
+
+
+def overlapping_weights():
+    """0x8000 where the layer equals the sector, 0x4000 one sector away and 0x1000 two away."""
+    distance = np.abs(np.subtract.outer(np.arange(8), np.arange(8)))
+    return np.select([distance == 0, distance == 1, distance == 2], [0x8000, 0x4000, 0x1000], 0)
 
 
 def weight_sets(rng):
-    """Weights written at the start of pings 16, 41 and 50."""
+    """Weights written at the start of pings 16, 41, 50, 80 and 88."""
     first = fans.default_weights()
     first[2, 3] = 0x4000
     first[5, :] = 0
@@ -39,7 +47,8 @@ def weight_sets(rng):
     third = fans.default_weights()
     third[0, 1] = 0x2000
     third[6, 7] = 0x7FFF
-    return {16: first, 41: second, 50: third}
+    every = rng.integers(1, 0x2000, (8, 8))
+    return {16: first, 41: second, 50: third, OVERLAP_PING: overlapping_weights(), EVERY_PING: every}
 
 
 def main():

@@ -18,10 +18,11 @@ PING_SAMPLES = 20
 SLOT = 1
 TABLE_ID = 0xCAFE0001
 FIRST_PING = 16
-LAST_PING = 55
+LAST_PING = 64
 CORE_RESET_PING = 32        # before this ping, in the read-out of volume 3
 SDRAM_RESET_PING = 40       # before this ping, in the read-out of volume 4
 ETH_TX_RESET_PING = 48      # before this ping, in the read-out of volume 5
+CUT_PING = 63               # sdram reset in this last ping of sweep 7, counted when ping 64 closes
 
 # What may be missing from a volume's datagrams
 WHOLE, PREFIX, GAP = 0, 1, 2
@@ -73,6 +74,8 @@ def main():
                             f"{write_weights}\n")
             fan_file.write("".join(f"{int(v):04x}\n" for v in fan.ravel()))
 
+            if ping == CUT_PING:
+                continue
             assembler.weights = np.asarray(sweep_weights[sweep])
             for number, first_ping, volume, headers in assembler.add(header, fan, position):
                 for payload in dg.volume_datagrams(volume, number, first_ping, headers, headers[0].table_id):
@@ -86,7 +89,8 @@ def main():
     merged = sorted({number for number, _ in payloads})
     print(f"merger reset case: pings {FIRST_PING} to {LAST_PING}, volumes {merged}, {len(payloads)} payloads, "
           f"core reset before ping {CORE_RESET_PING}, sdram reset before ping {SDRAM_RESET_PING}, "
-          f"eth_tx reset before ping {ETH_TX_RESET_PING}")
+          f"eth_tx reset before ping {ETH_TX_RESET_PING}, sdram reset in ping {CUT_PING}, "
+          f"abandoned in the model {assembler.abandoned}")
 
 
 if __name__ == "__main__":

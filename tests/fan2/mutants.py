@@ -11,7 +11,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 COMMON = ["rtl/common/sonar_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
           "rtl/common/pulse_sync.sv", "rtl/common/bus_sync.sv", "rtl/common/async_fifo.sv",
-          "rtl/common/skid_buffer.sv", "rtl/common/sdram_reader.sv", "rtl/common/payload_fifo.sv"]
+          "rtl/common/skid_buffer.sv", "rtl/common/sdram_reader.sv", "rtl/common/payload_fifo.sv",
+          "rtl/common/registered_ram.sv"]
 MEMORY = ["rtl/sdram/sdram_pkg.sv", "rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_pins.sv",
           "rtl/sdram/sdram_arbiter.sv", "tests/sdram/ecp5_cells.sv", "tests/sdram/sdram_chip_model.sv",
           "tests/fan2/memory_system.sv"]

@@ -145,7 +145,7 @@ module tb_merger_reset;
   end
 
   // Ports while a domain is in reset
-  int abandons = 0, overflows = 0;
+  int abandons = 0, overflows = 0, overflows_before_cut = -1;
   int ready_in_core_reset = 0, ready_in_sdram_reset = 0, core_reset_cycles = 0, sdram_reset_cycles = 0;
   int requests_in_sdram_reset = 0;
 
@@ -414,6 +414,25 @@ module tb_merger_reset;
         join_none
       end
 
+      // Sdram reset in the last ping of sweep 7, once volume 6 is out
+      else if (ping == 63) begin
+        for (int waited = 0; waited < 600000; waited++) begin
+          @(posedge eth_tx_clk);
+          if (got.size() > 0 && got[got.size() - 1].words[4][2] && got[got.size() - 1].number == 6) break;
+        end
+        $display("sdram reset in ping 63, the last of sweep 7, with the merger %s", dut.state.name());
+        fork
+          begin
+            repeat (1000) @(negedge core_clk);
+            @(negedge sdram_clk);
+            overflows_before_cut = overflows;
+            sdram_reset = 1'b1;
+            repeat (20) @(negedge sdram_clk);
+            sdram_reset = 1'b0;
+          end
+        join_none
+      end
+
       else if (weight_text != "-") begin
         @(negedge core_clk);
         write_weights(values, weight_wait);
@@ -547,8 +566,10 @@ module tb_merger_reset;
           $sformatf("%0d of %0d cycles", requests_in_sdram_reset, sdram_reset_cycles));
     check("volume number shown again after core reset", number_after_reset == 2 && volume_number == 32'd6,
           $sformatf("%0d after the reset, %0d at the end", number_after_reset, volume_number));
-    check("no volume counted as abandoned", abandons == 0, $sformatf("%0d counted", abandons));
-    check("fan writer kept every bin", overflows == 0, $sformatf("%0d overflows", overflows));
+    check("sweep cut in its last ping by the sdram reset counted once", abandons == 1,
+          $sformatf("%0d counted", abandons));
+    check("fan writer kept every bin but the ping cut by the reset", overflows_before_cut == 0 && overflows == 1,
+          $sformatf("%0d overflows before the cut, %0d in all", overflows_before_cut, overflows));
     check("SDRAM command timing", memory.timing_errors() == 0,
           $sformatf("%0d model errors", memory.timing_errors()));
     $display("%0d passed, %0d failed", passed, failed);

@@ -99,6 +99,51 @@ module tb_volume_merger;
     if (ping_overflow) overflows++;
   end
 
+  // Merger reads by volume and word address, and the merge time of each bin pair
+  localparam int OVERLAP_VOLUME = 10, EVERY_VOLUME = 11;
+  int reads [longint];
+  int read_words [int];
+  int pair_cycles [int];
+  int room_cycles [int];
+
+  always @(posedge sdram_clk) begin
+    if (req_valid[CLIENT_MERGE] && req_ready[CLIENT_MERGE] && !req_write[CLIENT_MERGE])
+      for (int w = 0; w < int'(req_length[CLIENT_MERGE]); w++) begin
+        longint key;
+        key = {32'(dut.job.sweep), 8'd0, req_address[CLIENT_MERGE] + 24'(w)};
+        reads[key] = reads.exists(key) ? reads[key] + 1 : 1;
+      end
+    if (rd_valid[CLIENT_MERGE])
+      read_words[int'(dut.job.sweep)] = read_words.exists(int'(dut.job.sweep)) ? read_words[int'(dut.job.sweep)] + 1 : 1;
+    if (dut.job.valid && !(dut.state.name() inside {"IDLE", "HEAD_ASK", "HEAD_READ", "HEAD_JUDGE", "FAN_ROOM",
+                                                     "FAN_SEND", "FAN_SENT", "FINISH"})) begin
+      int key;
+      key = int'(dut.job.sweep);
+      pair_cycles[key] = pair_cycles.exists(key) ? pair_cycles[key] + 1 : 1;
+      if (dut.state.name() == "ROOM_WAIT" || (dut.state.name() == "PASS_SETUP" && !dut.out_ready))
+        room_cycles[key] = room_cycles.exists(key) ? room_cycles[key] + 1 : 1;
+    end
+  end
+
+  // Fan and header words of a volume not read exactly once, and its words read in all
+  function automatic int reads_wrong(input int volume, input int beams, input int fan_bins, output int total);
+    int          wrong;
+    logic [23:0] address;
+    wrong = 0;
+    total = 0;
+    foreach (reads[key]) if (int'(key[63:32]) == volume) total += reads[key];
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < fan_bins * beams / 2; w++) begin
+        address = FAN_BASE_WORD + 24'((8 * (volume % 2) + s) * 'hC0000 + w);
+        if (!reads.exists({32'(volume), 8'd0, address}) || reads[{32'(volume), 8'd0, address}] != 1) wrong++;
+      end
+    for (int w = 0; w < 64; w++) begin
+      address = FAN_HEADER_BASE_WORD + 24'(64 * (volume % 2) + w);
+      if (!reads.exists({32'(volume), 8'd0, address}) || reads[{32'(volume), 8'd0, address}] != 1) wrong++;
+    end
+    return wrong;
+  endfunction
+
   // Expected payloads
   typedef struct {
     int          number;
@@ -330,6 +375,22 @@ module tb_volume_merger;
     check("gap between datagrams at least VOLUME_PACE", shortest_gap >= int'(volume_pace),
           $sformatf("shortest %0d cycles", shortest_gap));
     check("fan writer kept every bin", overflows == 0, $sformatf("%0d overflows", overflows));
+
+    // One read of every fan word and header word, whatever the weights
+    begin
+      int total, wrong, wanted;
+      wanted = 8 * 6 * MAX_BEAMS / 2 + 64;
+      wrong = reads_wrong(OVERLAP_VOLUME, MAX_BEAMS, 6, total);
+      check("overlapping weights read each fan word once", wrong == 0 && total == wanted,
+            $sformatf("%0d words requested, %0d returned, %0d wanted, %0d not read exactly once", total,
+                      read_words[OVERLAP_VOLUME], wanted, wrong));
+      wrong = reads_wrong(EVERY_VOLUME, MAX_BEAMS, 6, total);
+      check("every weight nonzero reads each fan word once", wrong == 0 && total == wanted,
+            $sformatf("%0d words requested, %0d returned, %0d wanted, %0d not read exactly once", total,
+                      read_words[EVERY_VOLUME], wanted, wrong));
+      $display("merge of volume %0d, every weight nonzero, %0d beams: %0d cycles for 3 bin pairs, %0d of them waiting for room",
+               EVERY_VOLUME, MAX_BEAMS, pair_cycles[EVERY_VOLUME], room_cycles[EVERY_VOLUME]);
+    end
     check("SDRAM command timing", memory.timing_errors() == 0,
           $sformatf("%0d model errors", memory.timing_errors()));
     $display("%0d passed, %0d failed", passed, failed);

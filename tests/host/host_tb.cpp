@@ -963,7 +963,7 @@ static void test_registers() {
   std::printf("-- registers\n");
   Reply r = next(host_a, 0x02, read_payload(0x0000, 18));
   static const uint32_t defaults[18] = {0x534F4E31, 0x00010000, 0x0000A5C3, 0, 20000, 8, 0x00FAC688, 5000, 24,
-                                        0, 0, 0x00000BAD, 0x0253, 0x4F4E4152, 0xC0A80132, 5001, 0, 40};
+                                        0, 0, 0x00000BAD, 0x0253, 0x4F4E4152, 0xC0A80132, 5001, 0, 5000};
   bool ok = r.status == 0 && r.payload.size() == 1 + 4 * 18;
   std::string detail;
   for (int i = 0; ok && i < 18; i++) {
@@ -1607,7 +1607,7 @@ static void test_domain_resets() {
   unsigned previous = session, reopened = 0;
   check("core reset in mid-frame: the next frame is executed", open_session(host_b, 0xD0D0D0D0, &reopened)
         && reopened == previous + 1);
-  check("core reset in mid-frame: the cut command is not executed", read_register(host_b, 0x0044) == 40);
+  check("core reset in mid-frame: the cut command is not executed", read_register(host_b, 0x0044) == 5000);
 
   // core alone, with a frame starting as the reset ends
   write_register(host_b, 0x003C, 6200);

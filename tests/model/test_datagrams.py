@@ -60,9 +60,9 @@ def test_volume_datagrams():
     payloads = dg.volume_datagrams(volume, 5, 40, headers, 99)
     assert len(payloads) == 8 * 3 + 8
 
-    # Bin pairs layer by layer, bin k for every beam and then bin k + 1
+    # Layers 0 to 7 of each bin pair, bin k for every beam and then bin k + 1
     for index, payload in enumerate(payloads[:24]):
-        layer, pair = divmod(index, 3)
+        pair, layer = divmod(index, 8)
         header = dg.DataHeader.unpack(payload)
         assert (header.kind, header.layer, header.number, header.ping) == (1, layer, 5, 40)
         assert (header.first, header.count, header.width, header.table_id) == (2 * pair, 2, 256, 99)

@@ -103,24 +103,33 @@ module board_model #(
     if ($value$plusargs("out=%s", path)) event_log = $fopen({path, "/link_events.txt"}, "w");
   end
 
+  // A drop lasts +dropN_length_ns when given, else +dropN_length_us, and
+  // silences only the lanes of +dropN_lanes (a hex mask) when given
   task automatic drop_after_mark(input integer index);
-    integer mark_index, delay_ns, length_us;
+    integer mark_index, delay_ns, length_us, length_ns;
+    logic [7:0] lanes;
     if (!$value$plusargs($sformatf("drop%0d_mark=%%d", index), mark_index)) return;
     if (!$value$plusargs($sformatf("drop%0d_delay_ns=%%d", index), delay_ns)) delay_ns = 10000;
     if (!$value$plusargs($sformatf("drop%0d_length_us=%%d", index), length_us)) length_us = 50;
+    if (!$value$plusargs($sformatf("drop%0d_length_ns=%%d", index), length_ns)) length_ns = 1000 * length_us;
+    if (!$value$plusargs($sformatf("drop%0d_lanes=%%h", index), lanes)) lanes = '1;
     wait (marks_seen > mark_index);
     #(1000.0 * delay_ns);
     note($sformatf("board: link dropped %0d ns after mark %0d", delay_ns, mark_index));
-    drop_link(mark_index, length_us);
+    drop_link(mark_index, length_ns / 1000.0, lanes);
   endtask
 
-  // Drop the link now, logged against the latest mark
-  task automatic drop_link(input integer mark_index, input integer length_us);
-    link_dropped = 1'b1;
-    note($sformatf("board: link dropped at %0.3f us for %0d us", $realtime / 1.0e6, length_us));
+  // Drop the link now, logged against the latest mark. Lanes left out of
+  // the mask keep sending.
+  task automatic drop_link(input integer mark_index, input real length_us, input logic [7:0] lanes = '1);
+    if (&lanes) link_dropped = 1'b1;
+    else dropped_lanes = dropped_lanes | lanes;
+    note($sformatf("board: link dropped at %0.3f us for %0.3f us on lanes %b", $realtime / 1.0e6, length_us,
+                   lanes));
     if (event_log != 0) $fdisplay(event_log, "drop %0d %0.0f %0.0f", mark_index, $realtime, last_frame_end);
     #(1.0e6 * length_us);
-    link_dropped = 1'b0;
+    if (&lanes) link_dropped = 1'b0;
+    else dropped_lanes = dropped_lanes & ~lanes;
     drops_done = drops_done + 1;
     note($sformatf("board: link restored at %0.3f us", $realtime / 1.0e6));
     if (event_log != 0) begin

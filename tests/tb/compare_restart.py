@@ -286,3 +286,127 @@ def compare_restart_volumes(results, case, registers, work, positions, model_fan
         results.check(len(seen) == len(expected) and all(same), f"volume_{sweep}_datagrams_equal", detail)
     extra = sorted(set(sent) - set(complete))
     results.check(not extra, "restart_no_other_volume_sent", f"volumes sent {sorted(sent)}")
+
+
+HEADER_WORDS = 8
+
+
+def written_headers(results, work):
+    """Fan headers written at the SDRAM pins, each taken when the last word
+    of its block is written, or None when the log is missing or garbled."""
+    path = Path(work) / "fan_header_writes.txt"
+    lines = path.read_text().splitlines() if path.exists() else []
+    fields = lines[0].split() if lines else []
+    if not results.check(len(fields) == 2 and fields[0] == "map", "fan_header_log_present",
+                         f"{path.name}, first line {fields}"):
+        return None
+    base = int(fields[1], 16)
+    blocks, written, bad = {}, [], 0
+    for line in lines[1:]:
+        try:
+            address, word = (int(field, 16) for field in line.split())
+        except ValueError:
+            bad += 1
+            continue
+        block, index = divmod(address - base, HEADER_WORDS)
+        blocks.setdefault(block, [0] * HEADER_WORDS)[index] = word
+        if index == HEADER_WORDS - 1:
+            data = struct.pack(f"<{HEADER_WORDS}I", *blocks.pop(block))
+            try:
+                written.append(fans.FanHeader.unpack(data, "<"))
+            except ValueError:
+                bad += 1
+    results.check(bad == 0, "fan_header_log_parsed", f"{len(written)} headers written, {bad} lines or blocks bad")
+    return written
+
+
+def compare_outage_run(results, case, model_dir, work, output):
+    """A link outage with RUN set: the ping that it cuts closes one fan with
+    the valid flag clear and the link lost flag set, and every other fired
+    ping one fan equal to the model."""
+    work = Path(work)
+    registers = dict(REGISTER_DEFAULTS)
+    registers.update(case["registers"])
+    samples = registers["PING_SAMPLES"]
+    bin_count = registers["BINS"]
+    period = samples * STAVES_PER_SAMPLE
+    slot = case["select"]
+
+    marks = compare.read_marks(work)
+    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
+        marks[index]["offset"] = int(line.split()[2])
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    headers = fan_headers(work, logged)
+    stream = compare.ModelStream(model_dir)
+    results.check(len(marks) > 0 and len(pings) > 0, "outage_run_logs",
+                  f"{len(marks)} marks, {len(pings)} ping starts, {len(logged)} fans closed")
+
+    # One drop, inside the period of the mark that the board timed it from
+    drop = case["link_drop"]
+    events = link_events(work)
+    drops = [at for kind, at in events if kind == "drop"]
+    restores = [at for kind, at in events if kind == "restore"]
+    cut = [index for index, mark in enumerate(marks)
+           if drops and mark["time"] < drops[0] < mark["time"] + period * mark["period"]]
+    delay = (drops[0] - marks[drop["mark"]]["time"]) / 1.0e3 if drops and len(marks) > drop["mark"] else None
+    if not results.check(len(drops) == 1 and len(restores) == 1 and cut == [drop["mark"]] and
+                         delay is not None and abs(delay - drop["delay_ns"]) < 1000.0,
+                         "outage_cuts_its_ping", f"drops {drops}, restores {restores}, pings cut {cut}, "
+                         f"{delay} ns after the mark, {drop['delay_ns']} wanted"):
+        return
+
+    # Ping numbers at the pins count every fired ping, and pinging resumes
+    numbers = [mark["number"] for mark in marks]
+    after = [index for index, mark in enumerate(marks) if mark["time"] > restores[0]]
+    results.check(numbers == [index & 0xF for index in range(len(marks))], "outage_ping_numbers_at_pins",
+                  f"echoed numbers {numbers}")
+    results.check(len(after) >= case["pings_after"], "outage_pinging_resumed",
+                  f"{len(after)} pings after the outage, {case['pings_after']} wanted")
+
+    # Fan headers written at the SDRAM pins, one for every fired ping
+    written = written_headers(results, work)
+    if written is not None:
+        counts = [sum(header.ping == index for header in written) for index in range(len(marks))]
+        strays = [header.ping for header in written if header.ping >= len(marks)]
+        results.check(counts == [1] * len(marks) and not strays, "outage_one_header_written_per_ping",
+                      f"headers written for pings 0 to {len(marks) - 1}: {counts}, for other pings {strays}")
+
+    # Every fired ping against its one fan
+    positions = expected_positions(marks, period)
+    image = stream.tables.get(slot)
+    table_id = {table["slot"]: table["generator"]["table_id"] for table in case["tables"]}.get(slot)
+    ordinals = {number: ordinal for ordinal, number, *_ in pings}
+    first_overlap = fans.first_overlap_bin(samples, bin_count)
+    for index, mark in enumerate(marks):
+        closed = [order for order, number, *_ in logged if number == index]
+        label = f"ping_{index}"
+        results.check(len(closed) == 1, f"{label}_one_fan", f"fan orders {closed}")
+        header = headers.get(closed[0]) if len(closed) == 1 else None
+        if index in cut:
+            results.check(header is not None and not header.valid and bool(header.flags & fans.FLAG_LINK_LOST),
+                          f"{label}_fan_link_lost", f"header {header}")
+            continue
+
+        # Beams and fan of a whole ping against the model
+        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
+        expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
+        ordinal = ordinals.get(index)
+        path = work / f"dut_ping_{ordinal}.bin"
+        seen = np.fromfile(path, dtype="<i4") if ordinal is not None and path.exists() else np.zeros(0, "<i4")
+        equal = seen.size == expected.size and np.array_equal(seen, expected)
+        results.check(equal and mark["offset"] + period <= len(stream.staves), f"{label}_beams_equal",
+                      f"mark at stave {mark['offset']}, beam ping {ordinal}, {seen.size} values")
+        sweep, position = positions[index]
+        sector = (registers["SECTOR_ORDER"] >> 3 * position) & 7
+        fan = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], bin_count)
+        want = fans.FanHeader(index, sweep, sector, slot, image.beams if image else 0, bin_count,
+                              fans.FLAG_VALID, first_overlap, table_id)
+        body = (work / f"dut_fan_order_{closed[0]}.bin").read_bytes() if header else b""
+        same = body == fan.astype("<u2").tobytes()
+        results.check(header == want and same, f"{label}_fan",
+                      f"header {header}, expected {want}, bins {'equal' if same else 'different'}")
+
+    # No fan without a fired ping
+    strays = [order for order, number, *_ in logged if number >= len(marks)]
+    results.check(not strays, "outage_every_fan_has_a_ping", f"fan orders {strays} name no fired ping")

@@ -93,7 +93,11 @@ def reset_step(script, case, model_dir, domain, ping_us):
         upload(script, case, model_dir, 1)
         script.command(d.SLOT_SELECT, d.slot_select_payload(1))
         script.lines.append(f"wait_us {ping_us}")
-    elif domain == "sdram":
+    elif domain in ("sdram", "sdram_sweep_end"):
+        # Wait for the last ping of sweep 0
+        if domain == "sdram_sweep_end":
+            script.lines.append(f"wait_pings {d.p.SECTORS - 1} 40000")
+
         # Start a sweep of the merge weights just before the release, so
         # that a weight waits at the crossing when the reset ends. Release
         # the reset with a slot write due on the first receive cycle after
@@ -111,6 +115,11 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.lines.append("wait_us 20")
         script.mark(f"check_slot_3:{len(chunk)}")
         script.lines.append(f"wait_us {settle}")
+
+        # Wait for the first fan of sweep 1 to close
+        if domain == "sdram_sweep_end":
+            script.lines.append(f"wait_pings {d.p.SECTORS + 1} 20000")
+            script.lines.append("wait_us 500")
     elif domain == "link":
         script.lines.append("wait_us 600")
         control(script, 0x101)

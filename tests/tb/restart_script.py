@@ -157,3 +157,30 @@ def restart_script(case, model_dir, path):
     expect_slots(script, {old: h.COMMITTED, new: h.ACTIVE}, selection(new))
     script.write(path)
     return script
+
+
+def outage_script(case, model_dir, path):
+    """Ping with RUN set through a link outage that the board times from
+    a mark, until the pings after it have been formed."""
+    ping_us = case["registers"]["PING_SAMPLES"] * r.PING_US
+    script = h.Script()
+    r.configure(script, case, model_dir, case.get("nonce", 0x1234ABCD))
+    r.clear_counters(script)
+
+    # Follow the link up, down in the outage and up again
+    poll_field(script, STATUS, STATUS_LINK_UP, 1, 1, 20000)
+    script.mark("link_up_before")
+    poll_field(script, STATUS, STATUS_LINK_UP, 1, 0, 20000)
+    script.mark("link_lost")
+    poll_field(script, STATUS, STATUS_LINK_UP, 1, 1, 8000, 50)
+    script.mark("link_up")
+
+    # Stop once the last ping has started and let it be formed
+    wait_ping_number(script, case["pings_after"])
+    script.lines.append("wait_us 200")
+    r.control(script, 0)
+    script.mark("ended")
+    script.lines.append(f"wait_us {ping_us + 500}")
+    read_counters(script, case["counters_after"])
+    script.write(path)
+    return script

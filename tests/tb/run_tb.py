@@ -266,6 +266,8 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         widths_script.widths_script(config, model_dir, work / "host.script")
     elif scenario == "restart":
         restart_script.restart_script(config, model_dir, work / "host.script")
+    elif scenario == "outage":
+        restart_script.outage_script(config, model_dir, work / "host.script")
     else:
         host_script.case_script(config, model_dir, work / "host.script", preload)
     plusargs = [f"+staves={model_dir / 'staves.bin'}", f"+phy_script={work / 'host.script'}",
@@ -279,12 +281,19 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
                      "+reset_plan=" + ",".join(config.get("reset_plan", ["sdram"]))]
         if "sdram_upload" in config.get("reset_plan", []):
             plusargs.append(f"+slot2_image={model_dir / 'table_1.bin'}")
+        if "link_drop" in config:
+            drop = config["link_drop"]
+            plusargs += [f"+drop0_mark={drop['mark']}", f"+drop0_delay_ns={drop['delay_ns']}",
+                         f"+drop0_length_ns={drop['length_ns']}", f"+drop0_lanes={drop['lanes']:02x}",
+                         f"+fan_header_log={work / 'fan_header_writes.txt'}"]
         if "fan_stall" in config:
             stall = config["fan_stall"]
             plusargs += [f"+fan_stall_ping={stall['ping']}", f"+fan_stall_us={stall['start_us']}",
                          f"+fan_stall_length_ns={stall['length_ns']}"]
     elif "tail_us" in config:
         plusargs.append(f"+tail_us={config['tail_us']}")
+    if config.get("fan_reads"):
+        plusargs.append(f"+fan_read_log={work / 'fan_reads.txt'}")
     if preload:
         for table in config.get("tables", [{"slot": 0}]):
             if table.get("preload", True):
@@ -306,11 +315,15 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
         report_coverage(data, Path(arguments.build) / "coverage" / "coverage.info")
     if scenario == "restart":
         compare_restart.compare_restart_run(results, config, model_dir, work, output)
+    elif scenario == "outage":
+        compare_restart.compare_outage_run(results, config, model_dir, work, output)
     elif scenario:
         compare.compare_reset_run(results, config, model_dir, work)
     else:
         compare.compare_run(results, model_dir, work)
         compare_volume_datagrams(model_dir, work)
+        if config.get("fan_reads"):
+            compare_fan_reads(config, work)
 
 
 def compare_volume_datagrams(model_dir, work):
@@ -357,6 +370,60 @@ def compare_volume_datagrams(model_dir, work):
             detail += f", {len(wrong)} differ, first datagram {wrong[0]} with header {fields}"
         results.check(first is not None and len(seen) == len(expected) and not wrong,
                       f"volume_{number}_datagrams_equal", detail)
+
+
+FAN_HEADER_WORDS = 8
+FAN_BUFFERS = 16
+
+
+def compare_fan_reads(config, work):
+    """Every data word of the eight fans whose headers the merger read is
+    read once at the SDRAM pins, whatever the order of the volume."""
+    path = work / "fan_reads.txt"
+    lines = path.read_text().splitlines() if path.exists() else []
+    fields = lines[0].split() if lines else []
+    if not results.check(len(fields) == 4 and fields[0] == "map", "fan_read_log_present",
+                         f"{path.name}, first line {fields}"):
+        return
+    header_base, fan_base, stride = (int(field, 16) for field in fields[1:])
+
+    # Sort the reads into header words and fan data words
+    header_reads, data_reads, other, bad = {}, {}, 0, 0
+    for line in lines[1:]:
+        words = line.split()
+        try:
+            address = int(words[0], 16)
+        except (IndexError, ValueError):
+            bad += 1
+            continue
+        if header_base <= address < header_base + FAN_BUFFERS * FAN_HEADER_WORDS:
+            buffer = (address - header_base) // FAN_HEADER_WORDS
+            header_reads[buffer] = header_reads.get(buffer, 0) + 1
+        elif fan_base <= address < fan_base + FAN_BUFFERS * stride:
+            data_reads[address] = data_reads.get(address, 0) + 1
+        else:
+            other += 1
+    results.check(bad == 0, "fan_read_log_parsed", f"{len(lines) - 1} reads, {bad} lines unparsed")
+    buffers = sorted(header_reads)
+    results.check(len(buffers) == 8, "volume_fan_headers_read",
+                  f"header blocks {buffers}, {sum(header_reads.values())} header words read")
+
+    # Count the reads of every word of those fans
+    fan_words = config["registers"]["BINS"] * config["beams"] // 2
+    histogram, wanted = {}, set()
+    for buffer in buffers:
+        first = fan_base + buffer * stride
+        for address in range(first, first + fan_words):
+            wanted.add(address)
+            count = data_reads.get(address, 0)
+            histogram[count] = histogram.get(count, 0) + 1
+    stray = sum(count for address, count in data_reads.items() if address not in wanted)
+    total = sum(data_reads.get(address, 0) for address in wanted)
+    shares = ", ".join(f"{words} read {count} times" for count, words in sorted(histogram.items()))
+    results.check(len(wanted) > 0 and histogram == {1: len(wanted)} and stray == 0,
+                  "volume_fan_words_read_once",
+                  f"{len(wanted)} words in {len(buffers)} fans: {shares}; {total / max(1, len(wanted)):.2f} "
+                  f"reads a word, {stray} reads of other fan words, {other} other reads in the fan area")
 
 
 def report_coverage(data, info):

@@ -79,6 +79,15 @@ module sdram_model #(
   longint words_written = 0;
   longint commands [8];
 
+  // Reads at or above read_log_from and writes from write_log_from up to
+  // write_log_to, logged by controller word address when the testbench
+  // opens read_log or write_log
+  integer      read_log = 0;
+  logic [23:0] read_log_from = '0;
+  integer      write_log = 0;
+  logic [23:0] write_log_from = '0;
+  logic [23:0] write_log_to = '0;
+
   function automatic void fault(ref integer counter, input string text);
     counter = counter + 1;
     if (first_errors_shown < 20) begin
@@ -96,6 +105,13 @@ module sdram_model #(
   function automatic logic [23:0] word_location(input logic [23:0] address);
     if (ADDRESS_MAP == "BANK_ROW_COLUMN") return address;
     return location(address[10:9], address[23:11], address[8:0]);
+  endfunction
+
+  // Map bank, row and column back onto a word address of the controller
+  function automatic logic [23:0] word_address(input logic [1:0] bank, input logic [12:0] row,
+                                               input logic [8:0] column);
+    if (ADDRESS_MAP == "BANK_ROW_COLUMN") return {bank, row, column};
+    return {row, bank, column};
   endfunction
 
   // Read data drive
@@ -338,6 +354,10 @@ module sdram_model #(
     for (integer b = 0; b < 4; b++) if (!mask[b]) word[8 * b +: 8] = dq[8 * b +: 8];
     memory[index] = word;
     words_written = words_written + 1;
+    if (write_log != 0) begin
+      logic [23:0] address = word_address(burst_bank, open_row[burst_bank], burst_column);
+      if (address >= write_log_from && address < write_log_to) $fdisplay(write_log, "%h %h", address, word);
+    end
     last_write_cycle[burst_bank] = cycle;
     advance_column();
   endfunction
@@ -349,6 +369,10 @@ module sdram_model #(
     beat.data = memory[location(burst_bank, open_row[burst_bank], burst_column)];
     read_pipe.push_back(beat);
     words_read = words_read + 1;
+    if (read_log != 0) begin
+      logic [23:0] address = word_address(burst_bank, open_row[burst_bank], burst_column);
+      if (address >= read_log_from) $fdisplay(read_log, "%h %h", address, beat.data);
+    end
     advance_column();
   endfunction
 
@@ -464,6 +488,10 @@ module sdram_model #(
     check(pin_errors == 0, "sdram_pin_timing", $sformatf("%0d setup or hold violations", pin_errors));
     check(contention_errors == 0, "sdram_bus_turnaround", $sformatf("%0d conflicts", contention_errors));
     note($sformatf("sdram: %0d words read, %0d written, %0d refreshes", words_read, words_written, refreshes));
+    if (read_log != 0) $fclose(read_log);
+    if (write_log != 0) $fclose(write_log);
+    read_log = 0;
+    write_log = 0;
   endfunction
 
 endmodule

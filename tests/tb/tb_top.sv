@@ -276,6 +276,28 @@ module tb_top #(
     note($sformatf("sdram: %0d fans dumped", fans));
   endtask
 
+  // Log every read of the fan headers and fans at the SDRAM pins with
+  // +fan_read_log, after a line with the map that the judge needs
+  initial begin
+    string path;
+    if ($value$plusargs("fan_read_log=%s", path)) begin
+      sdram.read_log = $fopen(path, "w");
+      sdram.read_log_from = FAN_HEADER_BASE_WORD;
+      $fdisplay(sdram.read_log, "map %h %h %h", FAN_HEADER_BASE_WORD, FAN_BASE_WORD, FAN_STRIDE_WORD);
+    end
+  end
+
+  // Log every write of the fan header block with +fan_header_log
+  initial begin
+    string path;
+    if ($value$plusargs("fan_header_log=%s", path)) begin
+      sdram.write_log = $fopen(path, "w");
+      sdram.write_log_from = FAN_HEADER_BASE_WORD;
+      sdram.write_log_to = FAN_HEADER_BASE_WORD + 24'(16 * 8);
+      $fdisplay(sdram.write_log, "map %h", FAN_HEADER_BASE_WORD);
+    end
+  end
+
   // Drop the link, and retime it if asked, when the host script asks for it
   initial begin
     integer requests = 0;

@@ -194,3 +194,88 @@ def test_last_fan_after_drop_missing_refused(tmp_path):
     print("offering a stall run without the fan of its last compared ping")
     write_run(tmp_path, dropped_fans()[:-1])
     assert compare_dropped(tmp_path) == ["ping_4_one_fan"]
+
+
+# Fan reads of a merged sweep and fan headers written, as the SDRAM model
+# logs them at its pins
+import compare_restart  # noqa: E402
+import run_tb  # noqa: E402
+from sonar import fans  # noqa: E402
+
+READ_MAP = (0x140000, 0x400000, 0x0C0000)
+READ_CASE = {"registers": {"BINS": 2}, "beams": 4}
+FAN_WORDS = 4
+
+
+def write_reads(work, reads=lambda block, word: 1, blocks=range(8), extra=()):
+    lines = ["map %06x %06x %06x" % READ_MAP]
+    for block in blocks:
+        lines += [f"{READ_MAP[0] + 8 * block + word:06x} 0" for word in range(8)]
+        for word in range(FAN_WORDS):
+            lines += [f"{READ_MAP[1] + block * READ_MAP[2] + word:06x} 0"] * reads(block, word)
+    lines += [f"{address:06x} 0" for address in extra]
+    (work / "fan_reads.txt").write_text("\n".join(lines) + "\n")
+
+
+def judge_reads(work, monkeypatch):
+    results = Results()
+    monkeypatch.setattr(run_tb, "results", results)
+    run_tb.compare_fan_reads(READ_CASE, work)
+    return results.failed
+
+
+def test_fan_words_read_once_pass(tmp_path, monkeypatch):
+    write_reads(tmp_path)
+    assert judge_reads(tmp_path, monkeypatch) == []
+
+
+READ_FAULTS = {
+    "word_read_twice": {"reads": lambda block, word: 2 if (block, word) == (3, 1) else 1},
+    "word_not_read": {"reads": lambda block, word: 0 if (block, word) == (7, 3) else 1},
+    "every_word_per_layer": {"reads": lambda block, word: 1 + (block > 0) + (block < 7)},
+    "other_fan_read": {"extra": [READ_MAP[1] + 9 * READ_MAP[2]]},
+}
+
+
+@pytest.mark.parametrize("fault", sorted(READ_FAULTS))
+def test_fan_read_faults_refused(tmp_path, monkeypatch, fault):
+    write_reads(tmp_path, **READ_FAULTS[fault])
+    assert "volume_fan_words_read_once" in judge_reads(tmp_path, monkeypatch)
+
+
+def test_seven_headers_read_refused(tmp_path, monkeypatch):
+    write_reads(tmp_path, blocks=range(7))
+    assert "volume_fan_headers_read" in judge_reads(tmp_path, monkeypatch)
+
+
+def test_missing_read_log_refused(tmp_path, monkeypatch):
+    assert judge_reads(tmp_path, monkeypatch) == ["fan_read_log_present"]
+
+
+def write_headers(work, pings, magic=True):
+    lines = [f"map {READ_MAP[0]:06x}"]
+    for block, ping in enumerate(pings):
+        header = fans.FanHeader(ping, 0, block, 0, 256, 64, VALID, 60, 1).pack("<")
+        words = struct.unpack("<8I", header if magic else bytes(4) + header[4:])
+        lines += [f"{READ_MAP[0] + 8 * block + index:06x} {word:08x}" for index, word in enumerate(words)]
+    (work / "fan_header_writes.txt").write_text("\n".join(lines) + "\n")
+
+
+def test_written_headers_read_back(tmp_path):
+    write_headers(tmp_path, [0, 1, 1])
+    results = Results()
+    written = compare_restart.written_headers(results, tmp_path)
+    assert results.failed == [] and [header.ping for header in written] == [0, 1, 1]
+
+
+def test_written_header_without_magic_refused(tmp_path):
+    write_headers(tmp_path, [0], magic=False)
+    results = Results()
+    compare_restart.written_headers(results, tmp_path)
+    assert results.failed == ["fan_header_log_parsed"]
+
+
+def test_missing_header_log_refused(tmp_path):
+    results = Results()
+    assert compare_restart.written_headers(results, tmp_path) is None
+    assert results.failed == ["fan_header_log_present"]

@@ -371,8 +371,10 @@ specification ("Timing").
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| An sdram reset loses the count of a sweep that a stop cut short | The interface specification counts a sweep that a stop cut short in `COUNT_ABANDONED` when the first fan of the next sweep closes, and its sdram reset outcome touches only the running ping and its volume (interface specification, "Restart load" and the reset table of "Registers"). The merger learns of the cut sweep only from that first fan, which it compares with the sweep it tracks, and an sdram reset clears that record (`tracking` and `track_sweep` in `rtl/fan/volume_merger.sv`). The cut sweep then leaves a gap in the volume numbers that no counter shows. In `restart_sdram_1400`, sweep 0 is cut after pings 0 and 1, the sdram domain is reset for 54 µs during the restart load, and ping 2 starts sweep 1 at position 0. `COUNT_ABANDONED` read 0 after ping 3 where 1 is specified, in a run of `make test-tb-restart` with that counter judged (355 passed, 10 failed, 2 of them this word). Because a failing run cannot land, the committed `restart_sdram_1400` leaves `COUNT_ABANDONED` unjudged, as before, until the merger keeps or counts the tracked sweep through an sdram reset; the expected count of 1 is one line of `model/make_cases.py`. From the RTL, an sdram reset during the last ping of a sweep loses its count in the same way, which no case runs |
-| The restart cases add four simulations to CI | `make test-tb-restart` runs four cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
+| An sdram reset loses the count of a sweep that a stop cut short | The interface specification counts a sweep that a stop cut short in `COUNT_ABANDONED` when the first fan of the next sweep closes, and its sdram reset outcome touches only the running ping and its volume (interface specification, "Restart load" and the reset table of "Registers"). The merger learns of the cut sweep only from that first fan, which it compares with the sweep it tracks, and an sdram reset clears that record (`tracking` and `track_sweep` in `rtl/fan/volume_merger.sv`). The cut sweep then leaves a gap in the volume numbers that no counter shows. In `restart_sdram_1400`, sweep 0 is cut after pings 0 and 1, the sdram domain is reset for 54 µs during the restart load, and ping 2 starts sweep 1 at position 0. `COUNT_ABANDONED` read 0 after ping 3 where 1 is specified, in a run of `make test-tb-restart` with that counter judged (355 passed, 10 failed, 2 of them this word). An sdram reset during the last ping of a sweep loses its count in the same way. `restart_sdram_1400` (`make test-tb-restart`) judges the count, and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 of sweep 0 and reads the count once the first fan of sweep 1 has closed. Both read 0 where 1 is specified until the merger keeps or counts the tracked sweep through an sdram reset |
+| A ping whose link is lost before its first beam sweep closes no fan | Every ping that fired must close one fan, with the valid flag clear and the link lost flag set when its link was lost (interface specification, "Link watchdog" and "Fan header"). The beam expander holds a ping start pending until the half-band output that starts the ping's first beam sweep, and the start of the next ping replaces it (`pending_valid` in `rtl/beam/beam_expander.sv`). With every lane, or lane 0 alone, silent from 96 stave samples after the mark of ping 0, no fan of ping 0 is closed and neither `COUNT_DROPPED` nor the orphan counters count it: `outage_early_1400` and `outage_lane0_1400` (`make test-tb-restart`) fail `ping_0_one_fan`, `ping_0_fan_link_lost` and `outage_one_header_written_per_ping` (62 passed, 3 failed each) on the RTL of commit b6155c9. With the outage 197 µs after the mark the fan closes with flags 0x12, as specified (`outage_late_1400`, 65 passed, 0 failed) |
+| The merger reads every fan once for each layer that weights its sector | The specification's SDRAM budget takes the merger at 12.8 MB/s because it reads every fan once, but `rtl/fan/volume_merger.sv` makes one pass over a sector's fan for every layer that gives it a nonzero weight (`weight_nonzero`, `pass_sector`). In `merge_reads_1500` (`make test-tb-280`), with 34 nonzero weights, every fan data word was read 3 to 5 times at the SDRAM pins, 4.25 times on average, so `volume_fan_words_read_once` fails (104 passed, 1 failed on the RTL of commit b6155c9, the volume and its datagrams equal to the model). At that rate the merger alone would read 4.25 × 12.8 = 54.4 MB/s at full size |
+| The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them; the suite has not been timed in a CI run with them. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall is 149,425 ns long, so that bin 18 meets a level of 366, between the 280-beam limit (359) and the 256-beam one (371) (`make test-tb-280`, 319 passed, 0 failed, on the tree of the commit that set it, after the detector's added cycle had moved the level to 361 at 149,375 ns); a copy of the fan writer with the 256-beam limit failed 8 checks of the case at levels 364 and 361. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
