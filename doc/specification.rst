@@ -1417,10 +1417,12 @@ in an open row give more.
 The budget takes 340 MB/s as usable, and the target of the requirement is a
 load under a fifth of that, 68 MB/s. The target is an average over one
 ping period (``PING_SAMPLES`` × 10 µs, 200 ms by default), because the table
-stream is far above it during the near field of every ping.
+stream is far above it during the near field of every ping. Every client
+counts in the ping periods in which its accesses fall, the volume merger's
+reads too.
 
 ==========================  ==================  ===========================
-Client                      Average per ping    Peak
+Client                      Per ping period     Peak
 ==========================  ==================  ===========================
 0 Table stream              2.5 MB/s            240 MB/s guaranteed, while
                             (2.7 at 280)        the near field is refilled
@@ -1428,50 +1430,126 @@ Client                      Average per ping    Peak
                             (14.0 at 280)
 2 Snapshot capture          5.2 MB/s            25.6 MB/s while capturing,
                                                 40 MB/s guaranteed
-3 Volume merger             12.8 MB/s           Paced by ``VOLUME_PACE``
-                            (14.0 at 280)
+3 Volume merger             24.3 MB/s           Paced by ``VOLUME_PACE``
+                            (26.4 at 280)
 4 Snapshot readout          5.2 MB/s            Paced by Ethernet
 5 Host slot writes          under 1 MB/s        One 1,424-byte write at a
                                                 time
 6 Table checker             under 1 MB/s        One image per commit
-Total                       41 MB/s (43)
+Total                       under 52 MB/s (56)
 ==========================  ==================  ===========================
 
 The table stream is at most 30,902 records of 16 bytes plus one initial
 block per ping, 0.54 MB at five pings a second. A fan is 256 beams × 5,000
-bins × 2 bytes = 2.56 MB per ping, and the merger reads every fan once. A
-snapshot is 4,096 samples × 64 staves × 4 bytes = 1 MiB, at most one per
-ping. The total is 12 % of the usable rate at 256 beams and 13 % at 280.
+bins × 2 bytes = 2.56 MB per ping. A snapshot is 4,096 samples × 64 staves
+× 4 bytes = 1 MiB, at most one per ping period. The total assumes a
+snapshot in the same ping period as the busiest period of the volume read,
+and leaves 12.5 MB/s (18 % of the target) at 280 beams.
+
+The merger reads every fan of a sweep once per volume, 8 × 2.56 MB = 20.5
+MB (22.4 MB at 280 beams), and sends it as 20,008 datagrams, so it reads
+4B bytes per datagram on average (1,024 bytes, 1,120 at 280 beams). The
+datagram sender holds a whole datagram before it transmits, and the
+merger's output FIFO offers the next one ``VOLUME_PACE`` cycles of 125 MHz
+after the sender has taken the last payload word. Datagrams therefore start ``VOLUME_PACE``
+plus about B + 6 cycles apart, as long as that is longer than a datagram
+on the wire (1,114 cycles, 1,210 at 280 beams). At the default of 5,000
+the short rate runs measured 42.1 µs (about 5,260 cycles) at 256 beams and
+42.4 µs (about 5,300 cycles) at 280. The merger then reads 24.3 MB/s (26.4
+MB/s) in every ping period that the read-out covers, and a full volume
+takes 842 ms (848 ms), 0.53 of the 1.6 s sweep. The volume must leave
+within a sweep, which bounds ``VOLUME_PACE`` below about 9,700, and the
+merger must stay under the 38.9 MB/s left by the other clients at 280
+beams, which bounds it above about 3,300. A host that writes a smaller
+pace exceeds the target. At a pace of 40 the volume leaves at the line
+rate and the merger alone reads 94 MB/s in its busiest ping period (short
+runs in the table below).
+
+The rate run judges the busiest ping period as the sum of three figures,
+against 68 MB/s in every case:
+
+- The busiest of the image's two ping periods, each from its mark for
+  ``PING_SAMPLES`` × 10 µs, without clients 2, 3 and 4.
+- One snapshot, spread over a ping period or over its own span where that
+  is longer (see below).
+- The highest client 3 rate over any window of one ping period in the
+  volume part, slid in steps of the rate monitor's rows (100 µs, or 40 µs
+  on 256-sample pings so that a row falls on every period and millisecond).
+
+The pings and the volume are separate simulations, so the sum places the
+worst period of the volume read on the busiest ping. ``RATES_PART=all``
+takes the same sum from its one simulation. On short pings the table
+stream, the host slot writes and the table checker are spread over the
+default period of 200 ms, because a short ping carries a whole near-field
+table stream, while the fan writer and the merger keep their measured
+rates, because fan bins grow with the ping length and the merger follows
+``VOLUME_PACE``. The short cases' tables end at sample 220, so their table
+stream over 200 ms (0.9 MB/s, 1.0 at 280 beams) is below that of a full
+ping by about 1.6 MB/s. On 256-sample pings a period holds only about six
+bin pairs of the volume, so the merger's short figure can be up to 3 MB/s
+above its steady rate.
+
+The rate cases merge with overlapping weights (``MERGE_WEIGHT`` 0x8000 where
+the layer equals the sector, 0x4000 one sector away, 0x1000 two away, 34
+nonzero weights) and never write ``VOLUME_PACE``. The run fails
+``volume_pace_default`` if a case writes it or the reset value cannot be
+read from ``host_pkg``.
 
 Measured at the SDRAM model's pins by ``make test-tb-rates`` on the RTL of
 commit 8ad2077 (``runs/tb_rates``), at 256 beams without snapshots: 15.3
 MB/s over each of two full-length ping periods (table stream 2.46, fan
-writer 12.8), 28.1 MB/s with the volume merger's 12.8 MB/s spread over a
-sweep, against 68 MB/s; the peak over 1 ms was 172 MB/s, in the near field.
-Refresh took 7 of every 700 cycles, and the row cost, at the 7 cycles per
-ACTIVE that this budget took before commit 58c3269, was 0.059 cycles per
-data beat, so this access pattern could use 374 MB/s against the 340 MB/s
-taken as usable.
+writer 12.8) against 68 MB/s, and the peak over 1 ms was 172 MB/s, in the
+near field. Refresh took 7 of every 700 cycles, and the row cost, at the 7
+cycles per ACTIVE that this budget took before commit 58c3269, was 0.059
+cycles per data beat, so this access pattern could use 374 MB/s against
+the 340 MB/s taken as usable.
 
 At 280 beams, in the release 2.0 run on commit 30c648d (the RTL of commit
 64c3232, ``runs/release_5``), with a snapshot armed: the first full-length
 ping took 27.2 MB/s with its snapshot (table stream 2.69, fan writer
-13.99, snapshot capture 5.24 and read-out 5.24) and the second 16.7 MB/s,
-41.2 MB/s with the volume merger's 14.00 MB/s spread over a sweep, all
-against 68 MB/s. The peak over 1 ms was 213 MB/s, in the first ping's
-near field with the table checker and the snapshot capture, against 340.
-Refresh took 7 of every 700 cycles. At 10 cycles per ACTIVE the row cost
-was 0.104 cycles per data beat in the pings (usable rate at that pattern
-359 MB/s) and 0.067 in the volume read (371 MB/s), whose peak was 157
-MB/s. The snapshot adds 10.5 MB/s to its ping, as the table above
-assumes, and changes no other compared figure.
+13.99, snapshot capture 5.24 and read-out 5.24) and the second 16.7 MB/s.
+The peak over 1 ms was 213 MB/s, in the first ping's near field with the
+table checker and the snapshot capture, against 340. Refresh took 7 of
+every 700 cycles. At 10 cycles per ACTIVE the row cost was 0.104 cycles
+per data beat in the pings (usable rate at that pattern 359 MB/s). The
+snapshot adds 10.5 MB/s to its ping, as the table above assumes, and
+changes no other compared figure.
+
+Neither full-length run has been made with the default pace of 5,000 and
+the overlapping weights, so the full-length load with the volume read is
+the derivation above, 27.2 + 26.4 = 53.6 MB/s at 280 beams with the
+snapshot, not a measurement.
+
+The short figures below come from ``tests/tb/rates.py`` with this judge on
+the cases of ``make test-tb-rates-short`` and ``make
+test-tb-rates-short-280``, on the RTL of commit b6155c9 at its reset pace
+of 40 and with the reset value set to 5,000. They were taken with the
+default (diagonal) merge weights, with which the merger of that commit
+also reads every fan once. The committed cases with the overlapping
+weights have not been run on a merger that reads every fan once. The pings
+part does not depend on the pace or the weights.
+
+===================================  ==================  ==================
+Short-run figure                     256 beams           280 beams
+===================================  ==================  ==================
+Busiest ping period, 200 ms basis    13.7 MB/s           15.0 MB/s
+Pace 40, merger's busiest period     93.5 MB/s           94.1 MB/s
+Pace 40, judged sum                  107 MB/s (fails)    109 MB/s (fails)
+Pace 5,000, merger's busiest period  24.7 MB/s           26.8 MB/s
+Pace 5,000, judged sum               38.4 MB/s           41.8 MB/s
+Pace 5,000, volume read-out          11.15 ms            11.21 ms
+Pace 5,000, volume peak over 1 ms    136 MB/s            140 MB/s
+===================================  ==================  ==================
+
+The read-out is judged against the sweep (20.5 ms on these pings), and
+the RGMII line was 20.5 % busy over it at 256 beams and 22.2 % at 280.
 
 With the access three cycles after its ACTIVE instead of four, the row
 cost is 9 cycles per ACTIVE instead of 10. ``make test-tb-rates-short`` and ``make
 test-tb-rates-short-280`` on the working tree with that change and the
 arbiter's count of four chunks for client 2, against the same
 targets on the RTL of release 2.0 (188 passed, 0 failed in each of the four
-runs), changed only these SDRAM figures:
+runs), changed only these SDRAM figures of the pings:
 
 ==============================  =====================  =====================
 Short-run figure                Release 2.0 RTL        Present RTL
@@ -1479,23 +1557,17 @@ Short-run figure                Release 2.0 RTL        Present RTL
 256 beams, pings                505 ACTIVE, 0.0471     504 ACTIVE, 0.0423
                                 cycles a beat,         cycles a beat,
                                 378 MB/s usable        380 MB/s usable
-256 beams, volume read          644 ACTIVE, 0.0477,    651 ACTIVE, 0.0434,
-                                378 MB/s               380 MB/s
 256 beams, ping 0 load          83.8 MB/s              83.7 MB/s
-256 beams, with the volume      96.6 MB/s              96.5 MB/s
 280 beams, pings                632 ACTIVE, 0.0486,    627 ACTIVE, 0.0434,
                                 378 MB/s               380 MB/s
-280 beams, volume read          814 ACTIVE, 0.0559,    815 ACTIVE, 0.0504,
-                                375 MB/s               377 MB/s
 280 beams, lowest record FIFO   235 records            236 records
 ==============================  =====================  =====================
 
 The lowest record FIFO level is that of ping 0. The loads of the other
-pings, the 1 ms peaks (192 and 211 MB/s in the pings, 157 and 159 MB/s in
-the volume reads), the refresh share, the engine cycles and the slack did
-not change.
+pings, the 1 ms peaks of the pings (192 and 211 MB/s), the refresh share,
+the engine cycles and the slack did not change.
 
-The snapshot clients are now measured rather than taken from the table
+The snapshot clients are measured rather than taken from the table
 above. The rate run arms a snapshot before ``RUN`` with ``SNAP_START`` at
 0, so the capture starts with the first ping and shares its near field
 with the table stream. On full-length pings the capture and its read-out
@@ -1510,18 +1582,18 @@ Snapshot datagrams                      1,024, equal to the model's baseband of 
 Client 2 and client 4 words             262,144 each (1 MiB)
 Client 2 peak over 1 ms                 At most 40 MB/s, the guaranteed share
 Busiest ping with one snapshot          Under 68 MB/s (scaled on short pings)
-Busiest ping, snapshot and volume read  Under 68 MB/s (scaled on short pings)
+Busiest ping period with the snapshot   Under 68 MB/s (short pings as above)
+and the volume read
 RGMII occupancy with snapshots          Under 1 over a sweep
 ======================================  =============================================
 
-For the two load figures the busiest ping is taken without clients 2 and 4,
-and one snapshot is added, spread over a ping period or over its own span
-from the ping mark to its last datagram where that is longer. The span
-bounds the rate because a ``SNAPSHOT`` is refused while one runs, and it
-sets the number of snapshots in a sweep for the RGMII figure. On
+For the busiest ping with one snapshot, the ping is taken without clients
+2 and 4, and one snapshot is added, spread over a ping period or over its
+own span from the ping mark to its last datagram where that is longer. The
+span bounds the rate because a ``SNAPSHOT`` is refused while one runs, and
+it sets the number of snapshots in a sweep for the RGMII figure. On
 256-sample pings the span is about 52 ms, so you should not expect one
-snapshot per 2.56 ms ping. The load with the volume read now contains the
-snapshot, so it is the total of every client.
+snapshot per 2.56 ms ping.
 
 The short cases of CI (``rates_short_1400`` and ``rates_short_1400_280``)
 arm no snapshot, because its 41 ms of capture made the short run take 30
@@ -1543,16 +1615,13 @@ Client 4 peak over 1 ms            94.0 MB/s           94.0 MB/s
 Snapshot span from the ping mark   52.3 ms             52.3 ms
 Ping 0 and ping 1 load             109 and 109 MB/s    136 and 117 MB/s
 Busiest ping with one snapshot     124 MB/s            151 MB/s
-With the volume read               137 MB/s            165 MB/s
 Peak over 1 ms                     218 MB/s            236 MB/s
 RGMII occupancy with snapshots     0.286               0.296
 =================================  ==================  ==================
 
-The load limit of these short pings is the usable rate itself (340 MB/s),
-because the limit is scaled by the ping period.
-
-The full-length run with the snapshot has not been made yet, so the
-measured figures of the paragraph above are still those without it.
+The load limit of a single ping with or without a snapshot is scaled by
+the ping period, so on these short pings it is the usable rate itself (340
+MB/s).
 
 In the first milliseconds of a ping the table stream, the fan writer and a
 snapshot capture can together take 280 MB/s, 82 % of the usable rate. That

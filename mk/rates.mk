@@ -25,9 +25,10 @@ rates-build-full: $(RATES_DIR)/full/tb_top
 # Two back-to-back full-length pings on the densest near-field table with a
 # snapshot of the first, and a volume of eight full-size fans preloaded from
 # the model, in two simulations side by side, with the load of every shared
-# resource. Outside CI; the pings take over two hours of wall time.
-# RATES_PART=all runs the pings and the volume in one simulation (about six
-# hours).
+# resource. Outside CI. The volume leaves at the default VOLUME_PACE in about
+# 0.85 s of simulated time, about five hours of wall time, and the pings
+# take over two. RATES_PART=all runs the pings and the volume in one
+# simulation (about seven hours).
 RATES_CASE ?= rates_full_1400
 RATES_PART ?= split
 test-tb-rates:

@@ -45,6 +45,10 @@ SNAPSHOT_SAMPLES = 4096
 SNAPSHOT_WORDS = SNAPSHOT_SAMPLES * 64
 SNAPSHOT_FRAMES = SNAPSHOT_SAMPLES // 4
 CAPTURE_SHARE_MBPS = PEAK_MBPS * 100 / 1000
+# Clients whose words in a ping are fixed by the table or the host rather
+# than by the ping length
+PER_PING_CLIENTS = (0, 5, 6)
+PACE_DEFAULT = re.compile(r"DEFAULT_VOLUME_PACE\s*=\s*16'd(\d+)\s*;")
 
 # Pings formed by the image; the rest of the model's sweep is preloaded
 DUT_PINGS = 2
@@ -244,6 +248,20 @@ def load_limit(samples):
     return min(USABLE_MBPS, USABLE_MBPS * LOAD_SHARE * DEFAULT_PING_SAMPLES / samples)
 
 
+def default_volume_pace():
+    """Reset value of VOLUME_PACE from the register package, None if not found."""
+    path = ROOT / "rtl" / "host" / "host_pkg.sv"
+    match = PACE_DEFAULT.search(path.read_text()) if path.exists() else None
+    return int(match.group(1)) if match else None
+
+
+def row_step_us(period_us):
+    """Row interval that divides both the ping period and the 1 ms peak
+    window, at most 100 us."""
+    common = math.gcd(int(period_us), PEAK_WINDOW_US)
+    return max(step for step in range(1, 101) if common % step == 0)
+
+
 def judge_ping_loads(judge, case, rows):
     """Load at the SDRAM pins over each ping period of the image, clients
     from the arbiter. Returns each ping's load without the snapshot's two
@@ -385,20 +403,84 @@ def judge_line_with_snapshot(judge, case, volume_cycles, snapshot):
     judge.compare("rgmii_occupancy_with_snapshot", occupancy, "<", 1.0, "", detail)
 
 
-def judge_volume_load(judge, case, rows, busiest):
-    """The sweep's volume read, spread over its eight ping periods, on top of
-    the busiest ping and its snapshot."""
-    samples = case["registers"]["PING_SAMPLES"]
-    period_ps = samples * SAMPLE_US * 1e6
-    limit = load_limit(samples)
-    last_volume = [row for row in rows if row["tag"] == "last_volume"]
-    merger = None
-    if last_volume and rows:
-        merger = 4 * between(rows[0], last_volume[0], "client_3") / (8 * period_ps * 1e-12) / 1e6
-    steady = busiest + merger if merger is not None and busiest is not None else None
-    judge.compare("sdram_load_with_volume", steady, "<", limit, " MB/s",
-                  f"busiest ping with its snapshot plus the volume merger's {merger if merger else 0:.2f} "
-                  f"MB/s over a sweep")
+def period_windows(case, ping_rows):
+    """Load of every ping period of the image without clients 2, 3 and 4,
+    at the default ping period. The per-ping clients are spread over the
+    default period and the rest keep their rate, because a short ping
+    carries a whole near-field table stream but fan bins in proportion to
+    its length."""
+    period_ps = case["registers"]["PING_SAMPLES"] * SAMPLE_US * 1e6
+    default_ps = DEFAULT_PING_SAMPLES * SAMPLE_US * 1e6
+    starts = {int(row["index"]): row for row in ping_rows if row["tag"] == "mark"}
+    ends = {int(row["index"]): row for row in ping_rows if row["tag"] == "period_end"}
+    windows = []
+    for ping in range(DUT_PINGS):
+        first, last = starts.get(ping), ends.get(ping)
+        if not (first and last):
+            windows.append(None)
+            continue
+        words = {c: between(first, last, f"client_{c}") for c in range(7)}
+        fixed = sum(words[c] for c in PER_PING_CLIENTS) / (default_ps * 1e-12)
+        paced = words[1] / (period_ps * 1e-12)
+        windows.append({"mbps": 4 * (fixed + paced) / 1e6, "words": words})
+    return windows
+
+
+def worst_merger_window(case, rows):
+    """Highest client 3 rate over any window of one ping period, from the
+    rows of one run, with the time that the window starts."""
+    period_ps = case["registers"]["PING_SAMPLES"] * SAMPLE_US * 1e6
+    ticks = [row for row in rows if row["tag"] == "tick"]
+    final = [row for row in rows if row["tag"] == "final"]
+    if len(ticks) < 2 or not final:
+        return None, None
+    span = max(1, int(round(period_ps / (ticks[1]["time"] - ticks[0]["time"]))))
+
+    # A run shorter than a window holds all of its reads in one window
+    if len(ticks) <= span:
+        return 4 * between(rows[0], final[0], "client_3") / (period_ps * 1e-12) / 1e6, rows[0]["time"]
+    worst, worst_at = 0.0, ticks[0]["time"]
+    for low, high in zip(ticks, ticks[span:]):
+        rate = 4 * between(low, high, "client_3") / ((high["time"] - low["time"]) * 1e-12) / 1e6
+        if rate > worst:
+            worst, worst_at = rate, low["time"]
+    return worst, worst_at
+
+
+def judge_period_load(judge, case, ping_rows, volume_rows, snapshot):
+    """The busiest ping period of the image, with its snapshot, plus the
+    worst ping period of the volume merger's reads. The split runs measure
+    the two apart, and the sum takes them as falling in the same period."""
+    limit = USABLE_MBPS * LOAD_SHARE
+    windows = period_windows(case, ping_rows) if ping_rows else [None]
+    merger, merger_at = worst_merger_window(case, volume_rows) if volume_rows else (None, None)
+    measured = all(window is not None for window in windows) and merger is not None
+    if snapshot_armed(case) and snapshot is None:
+        measured = False
+    load, detail = None, "pings or volume not measured"
+    if measured:
+        busiest = max(range(len(windows)), key=lambda ping: windows[ping]["mbps"])
+        ping_load = windows[busiest]["mbps"]
+        snapshot_mbps = snapshot["mbps"] if snapshot else 0.0
+        load = ping_load + snapshot_mbps + merger
+        shares = ", ".join(f"{CLIENT_NAMES[c]} {windows[busiest]['words'][c]:,.0f}"
+                           for c in range(7) if c not in (2, 3, 4) and windows[busiest]["words"][c])
+        detail = (f"ping {busiest} {ping_load:.2f} MB/s at the default period (words: {shares}), "
+                  f"snapshot {snapshot_mbps:.2f}, volume merger {merger:.2f} in the period from "
+                  f"{merger_at / 1e9:.3f} ms")
+    judge.compare("sdram_load_busiest_period", load, "<", limit, " MB/s", detail)
+    return load
+
+
+def merger_reads(judge, case, rows):
+    """Words that the merger read for the volume, against the eight fans."""
+    final = [row for row in rows if row["tag"] == "final"]
+    if not (rows and final):
+        return
+    fan_words = case.get("beams", 256) * case["registers"]["BINS"] * 2 // 4
+    words = between(rows[0], final[0], "client_3")
+    judge.results.note(f"sdram: volume merger read {words:,.0f} words, {words / (8 * fan_words):.2f} times "
+                       f"the eight fans of {fan_words:,} words")
 
 
 def judge_overhead(judge, rows, tag, suffix):
@@ -605,7 +687,8 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
     # volume at the line rate with a pace gap per datagram
     volume_frames = 8 * math.ceil(bins / 2) if part != "pings" else 0
     header_frames = 8 if part != "pings" else 0
-    volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + 40) * 8e-3 + 2000
+    pace = case["registers"].get("VOLUME_PACE", default_volume_pace() or 0xFFFF)
+    volume_us = volume_frames * (case.get("beams", 256) * 4 + 100 + pace) * 8e-3 + 2000
     ping_us = 2 * (DUT_PINGS + 1) * samples * SAMPLE_US if part != "volume" else 0
     snapshot_frames = SNAPSHOT_FRAMES if part != "volume" and snapshot_armed(case) else 0
     snapshot_us = (case.get("snap_start", 0) + SNAPSHOT_SAMPLES) * SAMPLE_US + 20 * snapshot_frames \
@@ -618,7 +701,8 @@ def simulate_part(case, model_dir, work, binary, part, full, extra):
                 f"+table0={model_dir / 'table_0.bin'}",
                 f"+rates_summary={work / 'rates.txt'}", f"+rates_rows={work / 'rates_rows.txt'}",
                 f"+rates_fifo_log={work / 'rates_fifos.txt'}", f"+rates_plan={work / 'inject.txt'}",
-                f"+rates_period_us={samples * SAMPLE_US}", f"+rates_volume_frames={volume_frames}",
+                f"+rates_period_us={samples * SAMPLE_US}", f"+rates_row_us={row_step_us(samples * SAMPLE_US)}",
+                f"+rates_volume_frames={volume_frames}",
                 f"+rates_header_frames={header_frames}", f"+rates_snapshot_frames={snapshot_frames}",
                 f"+rates_volume_wait_us={int(2 * volume_us) + ping_us + snapshot_us}"]
     plusargs += extra
@@ -759,6 +843,12 @@ def main():
         sys.exit(1)
     case = json.loads(case_path.read_text())
     model_dir = build / "model" / arguments.case
+
+    # The rates are those of the default pace, which the case must not write
+    pace = default_volume_pace()
+    results.check(pace is not None and "VOLUME_PACE" not in case.get("registers", {}), "volume_pace_default",
+                  f"DEFAULT_VOLUME_PACE {pace} of the register package, "
+                  f"{'written' if 'VOLUME_PACE' in case.get('registers', {}) else 'not written'} by the case")
     parts = ["pings", "volume"] if arguments.part == "split" else [arguments.part]
     works = {part: build / flavour / (f"run_{arguments.case}" if part == "all" else f"run_{arguments.case}_{part}")
              for part in parts}
@@ -796,13 +886,13 @@ def main():
         view = works[part] / ("model_view_planted" if planted else "model_view")
         measured[part] = judge_part(judge, case, model_dir, works[part], view, part, planted)
 
-    # SDRAM load: the pings' periods with the snapshot and the volume's
-    # read, which the split runs measure apart and this judge adds. A run of
-    # one part judges the figures of that part, and the sums fail as not
-    # measured.
+    # SDRAM load: the pings' periods with the snapshot, and the volume's
+    # reads in the periods where they fall, which the split runs measure
+    # apart and this judge adds. A run of one part judges the figures of
+    # that part, and the sum fails as not measured.
     ping_part = next((part for part in ("all", "pings") if part in measured), None)
     volume_part = next((part for part in ("all", "volume") if part in measured), None)
-    averages, snapshot = [None], None
+    averages, ping_rows, snapshot = [None], [], None
     if ping_part:
         ping_rows, ping_summary, _ = measured[ping_part]
         averages = judge_ping_loads(judge, case, ping_rows)
@@ -811,9 +901,8 @@ def main():
         if snapshot_armed(case):
             snapshot = judge_snapshot(judge, case, ping_rows, ping_summary)
     if snapshot_armed(case):
-        busiest = judge_snapshot_load(judge, case, averages, snapshot)
+        judge_snapshot_load(judge, case, averages, snapshot)
     else:
-        busiest = max(averages) if averages and all(a is not None for a in averages) else None
         results.note("snapshot not armed in this case: clients 2 and 4, the snapshot datagrams and the "
                      "load and line occupancy with a snapshot are not measured")
     volume_rows, volume_cycles = [], None
@@ -824,7 +913,8 @@ def main():
             judge_overhead(judge, volume_rows, None, " (volume)")
         volume_cycles = judge_volume(judge, case, volume_rows, volume_summary,
                                      0 if volume_part == "volume" else DUT_PINGS)
-    judge_volume_load(judge, case, volume_rows, busiest)
+        merger_reads(judge, case, volume_rows)
+    judge_period_load(judge, case, ping_rows, volume_rows, snapshot)
     if snapshot_armed(case):
         judge_line_with_snapshot(judge, case, volume_cycles, snapshot)
 
