@@ -870,3 +870,169 @@ case.
        ``restart_sdram_1400``, and ``make test-tb-resets-tx`` (CI), case
        ``resets_sweep_end_1500``, each reading ``COUNT_ABANDONED`` through
        the pins once the first fan of the next sweep has closed.
+   * - R63
+     - Moderate
+     - A host in session 1 sends a ``WRITE``, and a core reset follows
+       (``CONTROL`` bit 9 or a loss of lock of PLL A). The reset cleared
+       the session number, so the next ``OPEN`` was given session 1 again,
+       a delayed copy of the ``WRITE`` ran in the new session, and the new
+       session's first command was answered with that copy's stored reply.
+     - The session number is held in flip-flops that only configuration
+       initializes, and only an ``OPEN`` with a new nonce loads it
+       (``command_processor``). The reset still closes the session, and the
+       interface specification states the number after a core reset.
+     - ``make test-host``, checks "OPEN after a core reset takes the
+       previous session plus one", "delayed copy from before the core reset
+       is BAD_SESSION" and "OPEN after two core resets in a row takes the
+       previous session plus one". ``make synth-host`` (outside CI and the
+       release), checks "commands.session has no set or reset input" and
+       "commands.session starts at zero at configuration". ``make
+       test-tb-commands``, a second simulation through the pins with a
+       ``CONTROL`` core reset, fourteen core resets in a row and a stop of
+       the 25 MHz oscillator, every ``OPEN`` judged by a
+       ``phy_new_session_<n>`` check.
+   * - R64
+     - Moderate
+     - The link is lost after the mark of ping k and before its first
+       sweep. The half-sample stream stops until the next mark, so the
+       start of ping k+1 overtook ping k and replaced its waiting
+       descriptor. Ping k fired but had no fan and no count.
+     - The expander writes the record of an overtaken ping at once and
+       closes the ping with start and end markers and no beams at the first
+       down-converter output after the running ping has ended. Two
+       overtaken pings can wait, and a third is given up.
+     - ``make test-beam``, case linkpending, check "ping 2 overtaken before
+       its first sweep ends flagged link lost with no beams". ``make
+       test-tb-restart``, cases ``outage_early_1400`` and
+       ``outage_lane0_1400``, checks "outage_one_header_written_per_ping",
+       "ping_0_one_fan" and "ping_0_fan_link_lost". Each case failed 3
+       checks on the RTL before the fix.
+   * - R65
+     - Serious
+     - Each layer of a volume made its own pass over every sector with a
+       nonzero weight. With the 34 overlapping weights of
+       ``merge_reads_1500`` each fan word was read 4.25 times on average,
+       and with every weight set 8 times, so the merger's 12.8 MB/s of the
+       SDRAM budget rose to as much as 102 MB/s against the 68 MB/s target.
+     - The volume is merged bin pair by bin pair. The pair's words of all
+       eight fans are read once into a pair buffer, and layers 0 to 7 are
+       formed from it. The datagram order, the model and the interface
+       specification follow.
+     - ``make test-tb-280``, case ``merge_reads_1500``, checks
+       "volume_fan_words_read_once" and "volume_0_datagrams_equal".
+       ``make test-fan2``, merger bench, checks "overlapping weights read
+       each fan word once", "every weight nonzero reads each fan word once"
+       and "merged volumes bit-equal to the model".
+   * - R66
+     - Moderate
+     - ``STATUS`` took SDRAM ready (sdram domain) and the three PLL lock
+       outputs (no clock) into one capture flip-flop that fed the read
+       multiplexer, so a read that met a change could return a bit resolved
+       from a metastable flip-flop. ``scripts/check_crossings.py`` passed
+       it, because it skipped clockless sources and judged only the driver
+       and sink of a crossing.
+     - The four bits pass a two-stage ``sync_bits`` in the core domain,
+       with their rows in the crossing table. The check fails a first
+       destination flip-flop that drives anything but its next stage, a
+       clockless source into any flip-flop but a ``sync_bits`` first stage,
+       and a cross-domain reset outside the named ``reset_sync`` chains. It
+       also judges the synthesized netlist inside ``make synth``.
+     - ``make test-flowcheck``, checks "single capture flip-flop into logic
+       fails", "PLL LOCK into a core flip-flop fails", "status bits captured
+       once fail" and "reset net named reset or hold into another
+       flip-flop's LSR fails". ``make synth-pack`` runs the check on the
+       synthesized netlist of the whole design.
+   * - R67
+     - Moderate
+     - Lane 3 alone goes silent 60 µs after the mark of ping k (k ≥ 1). It
+       loses lock, and the lane aligner starts again, so no half-sample
+       arrives until lane 3 has locked again and the next mark has arrived.
+       The watchdog watches lane 0 alone, so the link is not lost and
+       pinging goes on. Ping k is overtaken by ping k+1 and closes with no
+       beams and the link lost flag clear, which the documents did not
+       allow. The last sweeps of ping k−1 still needed half-samples from
+       after the stop, because the output numbers carry on across the gap,
+       so its last bins are formed from the zero outputs of the restarted
+       down-converter and the echoes of ping k+1. Nothing flags ping k−1,
+       and with ``BINS`` at ``PING_SAMPLES`` / 4 its fan is closed valid
+       with those bins.
+     - The specification, the unit boundaries and the interface
+       specification state that a realignment without a link loss also
+       overtakes the waiting ping, and that its fan closes invalid with the
+       link flags gathered up to the overtaking start. The fault of ping
+       k−1 is open. Its fix would flag the running ping when the aligner
+       starts again, as a link loss does.
+     - None judges a realignment without a link loss, because every
+       outage case silences lane 0, alone or with the others. The overtaken ping of a link
+       loss is judged by ``make test-tb-restart``, case
+       ``outage_lane0_1400``, check "ping_0_fan_link_lost".
+   * - R68
+     - Minor
+     - An sdram reset while a volume is sent, which at the default
+       ``VOLUME_PACE`` takes over 0.8 s, half of a sweep. The rest of the
+       volume is lost with its fan header datagrams and the datagram with
+       flag bit 2, ``COUNT_ABANDONED`` does not count it and
+       ``VOLUME_NUMBER`` does not advance. The interface specification said
+       none of this, and the specification's merger reset table could be
+       read as counting the volume.
+     - The sdram row of the interface specification's reset table states
+       what the host sees of a cut volume and of a volume queued but not
+       started, which is lost whole. The merger cell of the specification
+       separates the cut volume from a sweep whose ping the reset drops.
+     - ``make test-fan2``, merger reset bench, checks "volume 4 sends a
+       prefix and stops at the sdram reset" and "at most the datagram in
+       flight is cut". No test judges a queued volume, or
+       ``COUNT_ABANDONED`` and ``VOLUME_NUMBER`` after the cut.
+   * - R69
+     - Minor
+     - The specification's block RAM table listed the volume merger at 5
+       blocks and the design at 155. The pair buffer of R65 adds 5, and
+       ``synth_ecp5`` maps ``volume_merger`` to 10 DP16KD on commit 17c5006
+       against 5 on commit 740e4f6 (LUT4 1,389 to 1,492, flip-flops 1,853
+       to 1,946).
+     - None needed in the RTL, since 160 of 208 blocks leave 48. The merger
+       row names the pair buffer and 10 blocks, and the total is the
+       earlier whole-design figure plus 5 until the whole design is
+       synthesized again.
+     - ``make synth-fan2`` (outside CI and the release) prints the merger's
+       cells against no bar. The synthesis report of ``make synth-pack``
+       checks only the device total of 208.
+   * - R70
+     - Moderate
+     - A transmit reset (PLL C out of lock) during sweep 0, after the fan of
+       position 2 has closed. Sweep numbers start again at 0, and the
+       merger compares sweep numbers only, so the first fan of the new
+       sweep 0 looks like the old sweep. The cut sweep is never counted in
+       ``COUNT_ABANDONED``, and the new sweep takes its first sector and
+       position from the old sweep's first fan, so the first ping field of
+       its datagrams is wrong if ``SECTOR_ORDER`` changed in between.
+     - Open. The merger would need to learn of a transmit reset, or to
+       compare more than the sweep number.
+     - None judges it, because no case resets the transmit domain inside
+       a sweep that the merger tracks and then reads ``COUNT_ABANDONED``.
+   * - R71
+     - Minor
+     - The fan header of a ping overtaken before its first sweep was not
+       specified. The ping forms no beams, and the expander keeps its beam
+       count output for such a ping, so the header carries the beam count
+       of the last ping formed before it, beside the slot of the spare bank
+       and that slot's table identifier. The interface specification said
+       that the fan header gives the beam count of the ping's table, and
+       neither its link watchdog nor its fan header section described this
+       fan.
+     - The fan header section of the interface specification describes the
+       fan of an overtaken ping and its fields, and the unit boundaries
+       state when ``beam_count`` changes.
+     - None judges the beam, slot and table fields of that fan. ``make
+       test-tb-restart`` judges only its valid and link lost flags.
+   * - R72
+     - Moderate
+     - A host in session 1 has a ``WRITE`` with sequence number 1 executed
+       and its reply lost. The FPGA is configured again, the host opens
+       session 1 again, and a delayed copy of the old ``WRITE`` arrives. It
+       runs a second time, and the host's new command 1 gets the old
+       stored reply.
+     - Open. The number starts at zero at every configuration, and no
+       state of the image survives one. A fix needs a first session number
+       that differs between configurations.
+     - None judges it, because no testbench configures the FPGA twice.

@@ -438,16 +438,23 @@ core       The command that caused it gets no reply. Every register returns to
            reset is dropped. The receive delay cells step to the built-in
            word during the reset (see "RGMII receive delay")
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
-           never closed, so the volume of its sweep is abandoned and its
-           number is missing. ``COUNT_ABANDONED`` counts that sweep once,
-           when the merger checks its fan headers after its last fan, or
-           when the first fan of the next sweep closes if the running ping
-           was the last of its sweep. Pings after it are formed normally.
-           Slot data of a ``SLOT_WRITE`` still on its way to SDRAM is lost
-           although the command was answered ``OK``, so the next
-           ``SLOT_COMMIT`` of that slot rejects it with reason 1 and you
-           must upload it again. A ``SLOT_WRITE`` that starts in the first
-           receive cycle after the reset is written
+           never closed, so the volume of its sweep is abandoned and its number
+           is missing. ``COUNT_ABANDONED`` counts that sweep once, when the
+           merger checks its fan headers after its last fan, or when the first
+           fan of the next sweep closes if the running ping was the last of its
+           sweep. Pings after it are formed normally. A volume that is being
+           sent when the reset asserts is cut. The datagram that the host port
+           is sending, or already holds whole, is still sent, and every later
+           datagram of that volume is lost, so you see no datagram with flag
+           bit 2. A volume whose sweep has closed but whose merge has not
+           started is lost whole. Neither volume counts in ``COUNT_ABANDONED``,
+           and ``VOLUME_NUMBER`` does not advance for it unless every datagram
+           of the volume was formed before the reset. The next sweep is merged
+           and sent normally. Slot data of a ``SLOT_WRITE`` still on its way to
+           SDRAM is lost although the command was answered ``OK``, so the next
+           ``SLOT_COMMIT`` of that slot rejects it with reason 1 and you must
+           upload it again. A ``SLOT_WRITE`` that starts in the first receive
+           cycle after the reset is written
 eth_rx     The frame on the wire and every frame sent during the reset are
            dropped without a reply. A frame that starts in the first receive
            cycle after the reset is executed. The receive delay cells return
@@ -1025,8 +1032,10 @@ to 7 in that order, and the one of sector 7 carries flag bit 2. The
 payload of a fan header datagram is the fan header below.
 
 The beam count comes from the table of each ping and is given in the fan
-header and in every volume datagram. With ``B`` beams and ``BINS`` bins the
-sizes are these, shown for the default of 5,000 bins.
+header and in every volume datagram. The fan header of a ping that forms
+no beams carries the count of the last ping formed before it (see "Fan
+header"). With ``B`` beams and ``BINS`` bins the sizes are these, shown
+for the default of 5,000 bins.
 
 =========================  ==================  ============  ============
 Size                       Formula             256 beams     280 beams
@@ -1078,3 +1087,18 @@ before the loss. The ping number and sweep number fields hold 16-bit
 values. The first overlapping bin is the first bin whose samples reach
 past the start of the next pulse, counting the look-ahead of the beam
 engines, ``max(0, ceil(PING_SAMPLES / 4) − 4)`` capped at ``BINS``.
+
+The lanes align again whenever a lane gains or loses lock or the lanes
+disagree on a mark, and the link watchdog watches lane 0 alone, so this
+need not come with a link loss. No baseband sample is formed from then
+until every lane is locked and the next ping mark has arrived
+(``STATUS`` bit 4 clear). A ping whose samples
+stop before its first sweep, at a link loss or at such a realignment, is
+overtaken by the next ping. Its fan holds no bins, so the valid flag is
+clear. The header carries the ping's own number, sweep and sector, the
+slot of the spare bank and that slot's table identifier, and the beam
+count of the last ping formed before it (256 after a core reset). The
+link lost flag is set only when the link was lost between the ping's
+start and the start of the next ping, and the not-loaded flag is clear.
+The fan of a ping dropped because its bank was not loaded carries the
+same beam count.

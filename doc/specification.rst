@@ -180,17 +180,24 @@ gets a zero vector. A record that arrives after its boundary, or a boundary
 whose records have not arrived when its sweep starts, marks the ping as an
 underflow and counts in ``COUNT_UNDERFLOW``.
 
-A link loss stops the half-sample stream until the lanes have trained and
-the next ping mark has arrived, so a ping whose link is lost before its
+The half-sample stream stops at a link loss and whenever the lane aligner
+starts again, and resumes once every lane is locked and the next ping mark
+has arrived. The aligner starts again whenever a lane gains or loses lock
+or the lanes disagree on a mark. The link watchdog watches lane 0 alone, so
+this need not come with a link loss. A ping whose stream stops before its
 first sweep is overtaken by the start of the next ping. The expander then
-writes the overtaken ping's record at once and closes the ping at the first
-down-converter output after the running ping has ended, with its start and
-end markers and no beams. Its fan therefore closes with the valid flag
-clear and the link lost flag set, and no bank is swapped, because the next
-ping needs the spare bank. Two overtaken pings can wait beside the running
-ping and the next one in the four ping records. A third, which takes three
-link losses in a row, each before the first sweep of its ping, is given up
-without a fan.
+writes the overtaken ping's record at once, with the link error and link
+lost flags gathered from its start up to the overtaking start and a clear
+not-loaded flag. It closes the ping at the first down-converter output
+after the running ping has ended, with its start and end markers and no
+beams. The fan holds no bins, so it closes with the valid flag clear, and
+its link lost flag is set only when the link was lost. The beam count
+passed to the fan writer keeps its value for a ping without beams, so the
+fan header carries the beam count of the last ping formed before it. No
+bank is swapped, because the next ping needs the spare bank. Two overtaken
+pings can wait beside the running ping and the next one in the four ping
+records. A third, which takes three stops in a row, each before the first
+sweep of its ping, is given up without a fan.
 
 The stream control holds the slot states of the `interface specification
 <interface.rst>`__ and sends the table reader in the sdram domain three
@@ -558,16 +565,26 @@ core       The merger goes on with a volume being      A capture ends, sends not
            cycle after it, and ``VOLUME_NUMBER``
            shows the last volume again a few cycles
            later
-sdram      The volume being merged stops after the     A capture or read-out is lost, and the
-           datagram in flight, which can be cut        core side returns to idle at once, so an
-           short, and is not counted in                arm in the first core cycle after the
-           ``COUNT_ABANDONED``. The merge weights      reset is taken. Snapshot numbers start
-           are kept, the next sweep merges             again at 0. A ping start in the three
-           normally, and a weight offered in the       core cycles after the reset cannot start
-           first core cycle after the reset is taken   a capture, which then waits for the next
-           three cycles later. The record of the       ping
-           open sweep is outside the reset, so a
-           sweep that the reset cuts is counted
+sdram      The volume being merged or sent is lost     A capture or read-out is lost, and the
+           from the reset on. The reset empties the    core side returns to idle at once, so an
+           output FIFO, the host port drops the        arm in the first core cycle after the
+           datagram that it was taking, and no fan     reset is taken. Snapshot numbers start
+           header datagram follows, so no datagram     again at 0. A ping start in the three
+           carries flag bit 2. A volume whose sweep    core cycles after the reset cannot start
+           has closed and whose merge has not started  a capture, which then waits for the next
+           is lost whole. Neither is counted in        ping
+           ``COUNT_ABANDONED``, and ``VOLUME_NUMBER``
+           advances only when every datagram of the
+           volume was formed before the reset. The
+           merge weights are kept, the next sweep
+           merges normally, and a weight offered in
+           the first core cycle after the reset is
+           taken three cycles later. A sweep whose
+           running ping the reset drops is counted
+           once in ``COUNT_ABANDONED``, also when
+           that ping is the last of its sweep,
+           because the record of the open sweep is
+           outside the reset
 eth_tx     The datagrams written whole into the        The same. The read-out goes on,
            output FIFO and not yet sent are lost.      ``snapshot_busy`` stays high until it
            The datagram being written when the reset   ends, and the snapshot number is kept
@@ -1036,14 +1053,15 @@ the restart uses the old table, except in the sdram case, where the reset
 finds no load to cut.
 
 With the slot states and the count of the sdram case judged,
-``restart_sdram_1400`` gave 92 passed, 2 failed. Slot 1 read ``LOADING`` in
-all 6,324 core cycles of the reset, ``PENDING`` from 145.8 ns after its end
-for 64 core cycles, and then ``LOADING`` until the first ping. The two
-failures are ``COUNT_ABANDONED``, which reads 0 where 1 is specified, and
-``phy_script_complete``, which counts that word. The merger learns of the
-sweep that the stop cut short only when the first fan of the next sweep
-differs from the sweep it tracks, and an sdram reset clears that record, so
-the cut sweep is never counted (see the known issues).
+``restart_sdram_1400`` gave 92 passed, 2 failed on the RTL before commit
+17c5006. Slot 1 read ``LOADING`` in all 6,324 core cycles of the reset,
+``PENDING`` from 145.8 ns after its end for 64 core cycles, and then
+``LOADING`` until the first ping. The two failures were
+``COUNT_ABANDONED``, which read 0 where 1 is specified, and
+``phy_script_complete``, which counts that word, because the sdram reset
+cleared the merger's record of the open sweep (design review R62). With
+that record outside the reset, the case gave 94 passed, 0 failed on commit
+17c5006.
 
 Beside the restart cases, ``make test-tb-restart`` runs three cases of a
 link outage with ``RUN`` set and no select, each from its own power-up,
@@ -1729,22 +1747,28 @@ Beam engines               80      112   Per engine two stave buffer copies, two
 Expander and stream        18      0     Record FIFO 11, vector and aperture RAMs
                                          6, initial block FIFO 1
 Detector and fan writer    3       3     Bin sums and the fan FIFO
-Volume merger              5       2     Weights, fan headers, accumulator,
-                                         output FIFO
+Volume merger              10      2     Weights, fan headers, pair buffer,
+                                         accumulator, output FIFO
 Snapshot                   2       0     Capture and output FIFOs
 SDRAM controller           0       0
 Table checker              11      1     Input FIFO, code counters, apertures
 Host port                  8       0     Frame, reply and slot FIFOs, frame memory
 Register file              1       0     Delay and weight copies
 Transmit                   2       0
-Total                      155     131
+Total                      160     131
 =========================  ======  ====  ==========================================
 
-The record FIFO takes 13 blocks rather than 15, because synthesis drops the
-reserved record bits that no logic reads. The engines take 80 blocks where
-the first budget had 48 for buffers and delays, because each buffer is kept
-twice in pair layout and each engine has its own weight RAM. The total
-leaves 51 blocks and 25 multipliers.
+The merger's 10 blocks come from the unit synthesis of ``volume_merger``
+(its part of ``make synth-fan2``) on commit 17c5006, which added the pair
+buffer. The same synthesis of the merger of commit 740e4f6 gives 5. The
+total adds those 5 blocks to the 155 of the whole-design synthesis with the
+beam path's reads registered, because the whole design has not been
+synthesized with the pair buffer. The record FIFO takes 13 blocks rather
+than 15, because synthesis drops the reserved record bits that no logic
+reads. The engines take 80 blocks where the first budget had 48 for buffers
+and delays, because each buffer is kept twice in pair layout and each
+engine has its own weight RAM. The total leaves 48 blocks and 25
+multipliers.
 
 The next table compares the estimates of the requirement with each unit
 synthesized alone by its own target, on a clean clone of commit 0910aea,
@@ -2328,4 +2352,18 @@ to its end                              read before the first write, now cleared
                                         the fix has not ended (README known issues)
 Link receiver and host port use more    4,380 and 7,439 LUT4 equivalents against
 LUTs than estimated                     2,800 and 3,000 (commit 64c3232's RTL)
+Ping before an overtaken ping can be    Design review R67, open. A lane other than
+closed valid with bins from after a     lane 0 that loses lock stops the stream
+lane realignment                        without a link loss, so nothing flags the
+                                        running ping, whose last bins are formed
+                                        from samples after the gap
+Sweep cut by a transmit reset in sweep  Design review R70, open. Sweep numbers start
+0 is not counted                        again at 0, so the merger takes the new sweep
+                                        0 for the cut one. ``COUNT_ABANDONED`` misses
+                                        it, and the first ping field of the new
+                                        sweep's volume is wrong if ``SECTOR_ORDER``
+                                        changed
+Delayed command can run again after     Design review R72, open. The first session
+the FPGA is configured again            after every configuration is 1, so a delayed
+                                        command of an earlier session 1 can run in it
 ======================================  ==============================================

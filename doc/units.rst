@@ -281,7 +281,9 @@ Beam stream (beam path to detector, core)
    ``beam_flags`` (``ping_flags_t``), ``beam_table_id[31:0]`` and
    ``beam_slot[1:0]`` comes one cycle ahead of beam 0 of sample 0, and
    ``beam_ping_end`` with the final flags one cycle after the last beam of
-   the ping. ``beam_count[8:0]`` is the beam count of the active table.
+   the ping. ``beam_count[8:0]`` is the beam count of the active table. It
+   changes at ``beam_ping_start`` of a ping that forms beams and keeps its
+   value through a ping that forms none (256 after reset).
 
    The flags of a ping are set as follows.
 
@@ -294,12 +296,14 @@ Beam stream (beam path to detector, core)
    * A rise of ``link_lost`` flags the running ping with ``link_lost``, and
      the table stream is flushed and restarted.
    * A ping start that arrives while the ping before it still waits for its
-     first sweep ends the waiting ping. This happens when a link loss stops
-     the half-sample stream before that sweep. At the first
-     ``half_ready_valid`` after the running ping has ended, the overtaken
-     ping gives ``beam_ping_start`` and then ``beam_ping_end`` with no beams,
-     with ``link_lost`` set if the link was lost at any time since its start
-     and ``not_loaded`` clear. No bank is swapped, the stream is not flushed
+     first sweep ends the waiting ping. This happens when the half-sample
+     stream stops before that sweep, at a link loss or when the lane
+     aligner starts again without one. At the first ``half_ready_valid``
+     after the running ping has ended, the overtaken ping gives
+     ``beam_ping_start`` and then ``beam_ping_end`` with no beams, with
+     ``link_error`` and ``link_lost`` set if a bad frame arrived or the
+     link was lost between its start and the start that overtook it, and
+     ``not_loaded`` clear. No bank is swapped, the stream is not flushed
      and no event pulses.
    * A delay code that would fall below zero holds at zero and flags the
      ping with ``underflow``. So does a record that arrives after its
