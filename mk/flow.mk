@@ -41,12 +41,13 @@ $(FLOW_BUILD)/$(TOP).json: $(RTL_SOURCES) $(IDENTITY_PATTERN)
 # report also checks the routing and seals the run for make pack.
 pnr: $(FLOW_BUILD)/$(TOP).json
 	mkdir -p $(PNR_BUILD)
-	rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log $(PNR_BUILD)/nextpnr.status \
+	rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log $(PNR_BUILD)/nextpnr.status $(PNR_BUILD)/global_lines.txt \
 	  $(PNR_BUILD)/routed.json $(PNR_BUILD)/summary.json $(PNR_BUILD)/placement.png \
 	  $(PNR_BUILD)/$(TOP).config $(PNR_BUILD)/$(TOP).bit
 	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
+	GLOBAL_LINES_REPORT=$(PNR_BUILD)/global_lines.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) $(PNR_PLAN) \
-	  --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
+	  --pre-place scripts/check_global_lines.py --placer static --router $(ROUTER) $(PNR_OPTIONS) --seed $(SEED) --report $(PNR_BUILD)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_BUILD)/placed.svg --write $(PNR_BUILD)/routed.json \
 	  --textcfg $(PNR_BUILD)/$(TOP).config --log $(PNR_BUILD)/nextpnr.log -q; \
 	  echo $$? > $(PNR_BUILD)/nextpnr.status
@@ -69,6 +70,10 @@ synth-pack: $(FLOW_BUILD)/$(TOP).json $(LPF)
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) --pack-only \
 	  --report $(PACKER_BUILD)/report.json --log $(PACKER_BUILD)/nextpnr.log -q; \
 	  echo $$? > $(PACKER_BUILD)/nextpnr.status
+	rm -f $(PACKER_BUILD)/global_lines.txt
+	-GLOBAL_LINES_REPORT=$(PACKER_BUILD)/global_lines.txt GLOBAL_LINES_STOP=1 \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_BUILD)/$(TOP).json --lpf $(LPF) --placer static \
+	  --pre-place scripts/check_global_lines.py --log $(PACKER_BUILD)/global_lines.log -q
 	$(PYTHON) scripts/report_pack.py $(PACKER_BUILD)
 
 # Pack the bitstream from the judged run of the seed. Nothing is placed or
@@ -106,8 +111,10 @@ pnr-seeds: $(FLOW_BUILD)/$(TOP).json
 	$(PYTHON) scripts/seed_table.py --committed $(SEED) \
 	  $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
 
+# The seeds never synthesize again, because four sub-makes that each find a
+# source newer than the netlist would write it at once
 pnr-seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$* DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" \
+	$(MAKE) --no-print-directory --old-file=$(FLOW_BUILD)/$(TOP).json pnr SEED=$* DSP_PLAN=$(DSP_PLAN) ROUTER=$(ROUTER) PNR_OPTIONS="$(PNR_OPTIONS)" \
 	  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) > $(FLOW_BUILD)/seed$*.out 2>&1; \
 	  status=$$?; tail -n 12 $(FLOW_BUILD)/seed$*.out; exit $$status
 

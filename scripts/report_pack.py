@@ -111,6 +111,16 @@ def judge(run):
         verdicts.append((True, f"every cell type fits the device ({len(device)} types, "
                                f"{len(before or {})} logic figures)"))
 
+    # Global lines of the placer stage that stops before placement
+    try:
+        global_lines = (run / "global_lines.txt").read_text().splitlines()
+        closing = global_lines[-1] if global_lines else ""
+        verdicts.append((closing.startswith("PASS global lines")
+                         and not any(line.startswith("FAIL") for line in global_lines),
+                         closing.removeprefix("PASS ").removeprefix("FAIL ") or "global_lines.txt is empty"))
+    except OSError as error:
+        verdicts.append((False, f"global line check did not run: {error}"))
+
     # Check that report.json comes from the same run
     try:
         report = json.load(open(run / "report.json"))["utilization"]

@@ -103,20 +103,21 @@ module clock_reset #(
   assign pll_locked = {lock_c, lock_b, lock_a};
 
   // Global lines
-  // nextpnr gives global lines to the buffers in reverse order of their
-  // instance names, after the two pin clocks that it promotes itself. Only
-  // lines 0 to 7 reach logic inputs and the block RAM and multiplier clocks,
-  // and a buffer that needs one when all are taken is skipped, its net left
-  // unrouted with no error. The names give lines 2 to 7 to the six buffers
-  // with such loads, the resets on 4 and 5, which reach the LSR inputs
-  // directly, and lines 8 and 9 to the two pin clocks. The flow fails a run
-  // that leaves any net unrouted.
+  // Only global lines 0 to 7 reach logic inputs and the block RAM and
+  // multiplier clocks, and nextpnr hands out the lowest free line to each
+  // buffer in the order of its cell table, skipping without an error a
+  // buffer that needs one of 0 to 7 when none is left. The six buffers here
+  // and the two pin clocks that nextpnr promotes itself take exactly those
+  // eight lines. The two pin-only clocks leave here unbuffered and take their
+  // buffers in sonar_top, under names that sort first in the netlist, so
+  // they come last in that order and take lines 8 and 9.
   DCCA global_h_eth_tx    (.CLKI(eth_tx_pll),    .CE(1'b1), .CLKO(eth_tx_clk));
   DCCA global_g_tx        (.CLKI(tx_pll),        .CE(1'b1), .CLKO(tx_clk));
   DCCA global_d_sdram     (.CLKI(sdram_pll),     .CE(1'b1), .CLKO(sdram_clk));
   DCCA global_c_core      (.CLKI(core_pll),      .CE(1'b1), .CLKO(core_clk));
-  DCCA global_b_sdram_pin (.CLKI(sdram_pin_pll), .CE(1'b1), .CLKO(sdram_pin_clk));
-  DCCA global_a_eth_txc   (.CLKI(eth_txc_pll),   .CE(1'b1), .CLKO(eth_txc_clk));
+
+  assign sdram_pin_clk = sdram_pin_pll;
+  assign eth_txc_clk   = eth_txc_pll;
 
   // Watch the PHY receive clock from the core clock
   // The divider has no reset, so it keeps running while eth_rx is held in

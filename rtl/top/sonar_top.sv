@@ -45,6 +45,7 @@ module sonar_top
 
   // Clocks and resets
   logic core_clk, sdram_domain_clk, sdram_pin_clk, eth_tx_clk, eth_txc_clk, tx_clk;
+  logic sdram_pin_pll, eth_txc_pll;
   logic link_reset, eth_rx_reset, eth_tx_reset, tx_reset;
 
   // Domain reset copies, one for each unit and one for each part of the
@@ -88,12 +89,20 @@ module sonar_top
   clock_reset #(.CORE_COPIES(CORE_COPIES), .SDRAM_COPIES(SDRAM_COPIES), .SDRAM_LOCAL(SDRAM_MEMORY)) clocks (
     .osc_25m(osc_25m), .tcxo_12m8(tcxo_12m8), .link_clk(link_clk), .eth_rx_clk(rgmii_rxc),
     .domain_reset(settings.domain_reset), .link_clock_absent(link_clock_absent),
-    .core_clk(core_clk), .sdram_clk(sdram_domain_clk), .sdram_pin_clk(sdram_pin_clk),
-    .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_clk), .tx_clk(tx_clk),
+    .core_clk(core_clk), .sdram_clk(sdram_domain_clk), .sdram_pin_clk(sdram_pin_pll),
+    .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_pll), .tx_clk(tx_clk),
     .link_reset(link_reset), .core_reset(core_resets), .sdram_reset(sdram_resets),
     .eth_rx_reset(eth_rx_reset), .eth_tx_reset(eth_tx_reset), .tx_reset(tx_reset),
     .pll_locked(pll_locked)
   );
+
+  // Buffer the two pin clocks
+  // The capital names sort ahead of every other cell of the netlist, so
+  // nextpnr reaches these buffers last and gives them global lines 8 and 9,
+  // leaving lines 0 to 7 to the clocks and resets that reach logic (see
+  // clock_reset).
+  DCCA CLOCK_BUFFER_ETH_TXC   (.CLKI(eth_txc_pll),   .CE(1'b1), .CLKO(eth_txc_clk));
+  DCCA CLOCK_BUFFER_SDRAM_PIN (.CLKI(sdram_pin_pll), .CE(1'b1), .CLKO(sdram_pin_clk));
 
   // Link receiver
   logic        stave_valid, stave_mark, stave_error, lanes_aligned;

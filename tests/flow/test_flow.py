@@ -351,11 +351,19 @@ PACK_ROWS = {"TRELLIS_IO": (117, 365), "DCCA": (8, 56), "DP16KD": (157, 208), "M
              "TRELLIS_COMB": (41300, 83640), "TRELLIS_RAMW": (136, 10455)}
 
 
-def write_pack_run(folder, rows=None, report_rows=None, cut_after=None, status=0, extra=()):
+GLOBAL_LINES_GOOD = ["PASS clocks.global_c_core drives core_clk on global line 7 (logic and clock inputs)",
+                     "PASS CLOCK_BUFFER_SDRAM_PIN drives sdram_pin_clk on global line 8 (clock inputs only)",
+                     "PASS global lines: 2 buffers, 0 without a line"]
+
+
+def write_pack_run(folder, rows=None, report_rows=None, cut_after=None, status=0, extra=(),
+                   global_lines=GLOBAL_LINES_GOOD):
     """A run folder as make synth-pack leaves it, with the cell counts given."""
     folder = Path(folder)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
+    if global_lines is not None:
+        (folder / "global_lines.txt").write_text("\n".join(global_lines) + "\n")
     rows = dict(PACK_ROWS if rows is None else rows)
     lines = [f"Info: constraining clock net '{PORTS.get(clock, clock)}' to {target:.2f} MHz"
              for clock, target in DOMAINS.items()]
@@ -388,6 +396,16 @@ def test_pack_report(work):
     code, text = report_pack(write_pack_run(work / "clean"))
     check(code == 0 and "PASS packer ran to its end" in text and re.search(r"MULT18X18D\s+131 of\s+156", text),
           "clean packer run passes with its figures printed")
+
+    code, text = report_pack(write_pack_run(work / "lines", global_lines=[
+        "PASS clocks.global_d_sdram drives sdram_domain_clk on global line 7 (logic and clock inputs)",
+        "FAIL clocks.global_c_core drives core_clk to logic inputs and finds no global line of 0 to 7",
+        "FAIL global lines: 2 buffers, 1 without a line"]))
+    check(code != 0 and "FAIL global lines: 2 buffers, 1 without a line" in text,
+          "a buffer left without a global line fails the packer report")
+    code, text = report_pack(write_pack_run(work / "nolines", global_lines=None))
+    check(code != 0 and "FAIL global line check did not run" in text,
+          "a packer run without the global line check fails")
 
     code, text = report_pack(write_pack_run(work / "cut", cut_after="Info: Packing LUTs..."))
     check(code != 0 and "FAIL packer log stops short" in text and "FAIL log has no device utilisation" in text,
@@ -508,10 +526,13 @@ def test_options(work):
     result = run(["make", "-n", "--no-print-directory", "synth-pack", f"BUILD={dry}"])
     result.stdout = joined(result.stdout)
     commands = [line for line in result.stdout.splitlines() if "nextpnr-ecp5 " in line and "--version" not in line]
-    check(result.returncode == 0 and len(commands) == 1 and len(pnr) == 1 and "--pack-only" in commands[0]
+    check(result.returncode == 0 and len(commands) == 2 and len(pnr) == 1 and "--pack-only" in commands[0]
           and inputs(commands[0]) == inputs(pnr[0]) and not forbidden_in(result.stdout),
           f"make synth-pack runs the packer alone on the device, pin file and netlist of make pnr "
           f"({inputs(commands[0]) if commands else None})")
+    check(len(commands) == 2 and "check_global_lines.py" in commands[1] and "GLOBAL_LINES_STOP=1" in commands[1]
+          and inputs(commands[1]) == inputs(pnr[0]) and "check_global_lines.py" in pnr[0],
+          "make pnr and make synth-pack check the global lines of the same netlist before placement")
     check(all(script in result.stdout for script in ("report_synth.py", "check_reset_copies.py",
                                                      "check_crossings.py --netlist", "report_pack.py"))
           and "nextpnr.status" in result.stdout, "make synth-pack keeps the synthesis checks and runs the packer report")
