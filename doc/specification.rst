@@ -1705,22 +1705,25 @@ Resources
 ~~~~~~~~~
 
 Yosys 0.69 maps the whole design (``make synth``, ``synth_ecp5 -nowidelut``)
-to the cells below, in the release 2.0 run on commit 64c3232
-(``runs/release_3``). A LUT4 equivalent counts every LUT4 once and every
-CCU2C carry cell twice.
+to the cells below, for run 38 on commit bdc0db5 (``runs/pnr_23``). A LUT4
+equivalent counts every LUT4 once and every CCU2C carry cell twice.
 
 =================  =======  ==========  ======
 Cell               Used     Available   Share
 =================  =======  ==========  ======
-LUT4               22,043
-CCU2C              7,112
-LUT4 equivalents   36,267   83,640      43 %
-TRELLIS_FF         47,817   83,640      57 %
-TRELLIS_DPR16X4    136
-DP16KD             157      208         75 %
+LUT4               22,527
+CCU2C              7,241
+LUT4 equivalents   37,009   83,640      44 %
+TRELLIS_FF         47,669   83,640      57 %
+TRELLIS_DPR16X4    144
+DP16KD             162      208         78 %
 MULT18X18D         131      156         84 %
 EHXPLLL            3        4
 =================  =======  ==========  ======
+
+In the release 2.0 run on commit 64c3232 (``runs/release_3``) the design
+mapped to 22,043 LUT4, 7,112 CCU2C (36,267 LUT4 equivalents), 47,817
+flip-flops and 157 DP16KD.
 
 Release 1.0 (commit 8ad2077) mapped to 22,952 LUT4, 7,282 CCU2C (37,516
 LUT4 equivalents) and 43,149 flip-flops. The second release's timing
@@ -1760,14 +1763,13 @@ Total                      160     131
 
 The merger's 10 blocks come from the unit synthesis of ``volume_merger``
 (its part of ``make synth-fan2``) on commit 17c5006, which added the pair
-buffer. The same synthesis of the merger of commit 740e4f6 gives 5. The
-total adds those 5 blocks to the 155 of the whole-design synthesis with the
-beam path's reads registered, because the whole design has not been
-synthesized with the pair buffer. The record FIFO takes 13 blocks rather
+buffer; the merger of commit 740e4f6 takes 5. The unit rows add up to 160,
+and the whole design on commit bdc0db5 maps to 162. The two blocks between
+them have not been traced to a unit. The record FIFO takes 13 blocks rather
 than 15, because synthesis drops the reserved record bits that no logic
 reads. The engines take 80 blocks where the first budget had 48 for buffers
 and delays, because each buffer is kept twice in pair layout and each
-engine has its own weight RAM. The total leaves 48 blocks and 25
+engine has its own weight RAM. The whole design leaves 46 blocks and 25
 multipliers.
 
 The next table compares the estimates of the requirement with each unit

@@ -450,7 +450,7 @@ CASES["restart_widths_1500"]["timeout_s"] = 5400
 # waits are timed for it, and at the default pace a volume of 64 bins would
 # take five 256-sample pings to leave.
 for name in ("link_1500", "resets_1500", "resets_tx_core_1500", "resets_1400_280", "sweep_1400",
-             "sweep_1400_280", "widths_1500", "restart_widths_1500"):
+             "sweep_1400_280", "widths_1500", "restart_widths_1500", "merge_reads_1500"):
     CASES[name]["registers"] = dict(CASES[name]["registers"], VOLUME_PACE=40)
 
 

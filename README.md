@@ -70,7 +70,7 @@ Runs outside CI:
 | `make pack` | Bitstream `build/flow/seed3/sonar_top.bit` from the committed seed's own judged `make pnr` run, only when that run passed and is unchanged, with `IMAGE_RELEASE` from `RELEASE` (default 3.0), `IMAGE_COMMIT` from HEAD (or `COMMIT`) and `IMAGE_SEED` written into a copy of its configuration; the digests are kept in `identity.json` beside it (part of `make release`) |
 | `make model` | Murphi models of the host protocol and the slot pipeline (needs Debian's `rumur`, which `.ci/run` does not install because CI does not run the models) |
 | `make test-tb-full` | One full-length ping (20,000 samples, 256 beams) through the pins |
-| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field with a snapshot armed for the first, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load of every client and RGMII occupancy judged against the specification (about four and a half hours; `RATES_CASE=rates_full_1400_280` runs the 280-beam case, which `make release` runs; `RATES_PART=all` runs both parts in one simulation, about six hours) |
+| `make test-tb-rates` | Two back-to-back full-length pings at 1,400 m/s on the densest near field with a snapshot armed for the first, and beside them a volume of eight full-size fans preloaded from the model, in two simulations, with engine cycles, FIFO levels, counters, SDRAM load of every client in each ping period, the volume read at the default `VOLUME_PACE` with overlapping merge weights, and RGMII occupancy judged against the specification (about five hours at the default pace of 5,000, estimated from the earlier runs and not yet run; `RATES_CASE=rates_full_1400_280` runs the 280-beam case, which `make release` runs; `RATES_PART=all` runs both parts in one simulation, about seven hours) |
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field, and beside it the fan width swaps of `widths_1500` and `restart_widths_1500`, a 280-beam table selected while stopped in mid-sweep whose next sweep is merged at 280 beams (`TB_SWEEP_CASES` picks one) |
 | `make test-tb-widths` | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop: every ping's table, beams and fan, the abandoned sweep and every volume datagram against the model (about 40 minutes, also run by `make test-tb-sweep`) |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
@@ -131,12 +131,18 @@ checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded i
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal, and the fan writer held off the SDRAM until its bin FIFO reaches the 280-beam room limit, the ping dropped by the room check and counted once in `COUNT_DROPPED`, its fan closed without the valid flag, every other ping equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f and again on commit 64c3232 without the stall case; 316 passed, 0 failed in 684 s with it, on the working tree that became commit e6ed7cb); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
 | Fan width swaps | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop, with the outcome of each stated in the specification: a mixed sweep is abandoned and counted in `COUNT_ABANDONED`, sweeps of one width are merged at that width, every formed ping and every datagram equal to the model (`make test-tb-widths`, 292 passed, 0 failed in 2,415 s on the RTL of commit 8ad2077 with the case of commit c49c6a8). In the release 2.0 run on commit 64c3232 it ran inside `make test-tb-sweep` (538 passed, 0 failed for both cases, the width case in 3,868 s). On the RTL with the restart load, the two pings after the stop use the slot selected while stopped: 292 passed, 0 failed in 2,309 s (`make test-tb-widths` on the working tree of the restart cases); a copy of the RTL without the restart load fails its poll for slot 0 `LOADING` and "ping_24_table" (289 passed, 3 failed) |
 | Select at restart through the pins | A table selected while pinging is held is used from the first ping after pinging resumes (interface specification, restart load). `make test-tb-restart` runs, in CI, a change from 1,400 to 1,600 m/s while stopped at 256 and at 280 beams, selected after the spare bank was loaded again with the old table and before the last ping ended, a select during a 1.5 ms outage of every lane with `RUN` set, and a restart load cut by an sdram reset and released together with `RUN`. Every fired ping is paired with exactly one fan by the ping number in its header, with the sweep, sector, slot and table identifier of the specification's rule and beams and bins equal to the model on that slot, and the first ping after the restart is on the new table. On the working tree of these cases `make test-tb-restart` gave 376 passed, 0 failed in 470 s of wall time (95, 95, 92 and 90 checks of `restart_1400_1600`, `restart_1400_1600_280`, `restart_link_1400` and `restart_sdram_1400`, 451 to 470 s each side by side). With `run_hold` and `select_restart` held low in a copy of the RTL, `restart_1400_1600` and `restart_1400_1600_280` failed 7 checks each, `restart_link_1400` 6 (the first ping after the restart on the old table in both) and `restart_sdram_1400` 2 (no load for the reset to cut). `restart_widths_1500` (`make test-tb-sweep`, release) changes from 256 to 280 beams while stopped in mid-sweep: sweep 1 merged at 280 beams, its 264 datagrams equal to the model, volume 0 missing and `COUNT_ABANDONED` 1, 109 passed, 0 failed in 1,624 s; with the copy 10 checks fail, among them `volume_1_datagrams_equal` (the first ping after the restart on the old 256-beam table, so sweep 1 mixes two widths and is abandoned) and `COUNT_ABANDONED` (2). The sdram case now also judges `SLOT_STATE` through the pins near the end of the reset, a probe of slot 1 in every core cycle against the bounds of the interface specification, and, in one run, `COUNT_ABANDONED`. On the working tree of that change, with `COUNT_ABANDONED` judged, `make test-tb-restart` gave 355 passed, 10 failed in 475 s: `restart_1400_1600` and `restart_1400_1600_280` 95 passed each, `restart_sdram_1400` 92 passed, 2 failed on that count (a defect of the merger, in the known issues), and `restart_link_1400` 69 passed, 8 failed on a PHY script parse fault since fixed |
+| Sessions across a core reset | The session number survives a core reset (`CONTROL` bit 9 or a loss of lock of PLL A), so the first `OPEN` after it gets the previous number plus one and a delayed command of an earlier session is refused with `BAD_SESSION` (interface specification, "Sessions and replay"; review R63). The second simulation of `make test-tb-commands` runs the case through the pins after a `CONTROL` reset, after fourteen resets in a row and after a stop of the 25 MHz oscillator: 285 passed, 21 failed on the RTL before the mend, 306 passed, 0 failed on commit 17c5006 and in the CI run on commit 6185cab. `make test-host` 269 passed (257 passed, 12 failed before), and `make synth-host` checks that the session flip-flops have no set or reset and start at zero |
+| A ping cut before its first sweep | Every ping that fired closes one fan. A ping start that overtakes a ping still waiting for its first sweep, after a link loss or a lane realign, closes that ping's fan invalid with its link flags (specification, "Delay expander and table stream"; review R64, R67, R71). `make test-beam` 320 passed (case `linkpending` 19 passed, 5 failed before). Through the pins, `outage_early_1400` (every lane silent from 60 µs after the mark for 300 frame periods) and `outage_lane0_1400` (lane 0 alone) gave 62 passed, 3 failed each before the mend and 65 passed, 0 failed after, with ping 0's fan flagged link lost and one fan header written per ping at the SDRAM pins; `outage_late_1400` passes on both (`make test-tb-restart`, 578 passed, 0 failed in the CI run on commit 6185cab) |
+| Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
+| Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
+| STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
+| SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length the figure is derived, 53.6 MB/s at 280 beams with a snapshot (see known issues) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
 | Duty limit | Longest pulse at the shortest period across a tx reset and a PLL C loss, duty at the pins under the limit (`make test-tb-duty`) |
 | Drifting clocks | Every oscillator at its tolerance both ways, beams bit-equal, no FIFO counter moved (`make test-tb-drift`) |
-| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word. A trial of the working word started inside an eth_rx reset counts only once the cells hold the word again, at eight clock phases, and a frame received while the cells step back is counted. A confirm decided in the time-out cycle keeps the word and one a cycle later is refused, and a long core reset steps the cells to 39 while it lasts (`make test-host`, 259 passed, 0 failed on the working tree with the fixes of design review R58 to R61, and 5 of those checks fail on the RTL before them; seven receive delay faults among the 22 planted by `make mutate-host` are caught). `make crossings` now names the three receive delay crossing cells, but it has not been run on a routed netlist with them. Their synchronizer flip-flops were found under those names in the `make synth-host` netlist only. Through the pins, with the PHY model's data edge 2.86 ns behind its line clock (a clock network delay Δ of 1.140 ns, clean words 10 to 77 at the model's 25 ps tap by the I/O timing budget): trials at 9 and 78 lose every frame and at 10 and 77 count every frame, a trial at 100 loses its frames and the port answers the first command after its 2 ms time-out, a confirmed word of 62 holds over two `CONTROL` bit 11 resets and a stop of the PHY receive clock, one of them in a trial at 20, and a confirm after the time-out is refused (`make test-tb-rx-delay`, 181 passed, 0 failed, 10.5 ms simulated in 184 s on the working tree after commit 01b837e; the checks caught a `DEL_VALUE` of 40, a `LOADN` left high in reset, a late confirm taken, counts that run on after the trial and a missing `BUSY`) |
+| Host port | ARP, ICMP echo, bad FCS, foreign frames, session restart and delayed duplicates through the pins (`make test-tb-host`); every command and register through the pins against the model's executor (`make test-tb-commands`, 169 passed; 177 with the refused receive delay writes; 306 with the sessions across core resets); the reply to `SLOT_SELECT` is the beam path's decision (`make test-host`). Receive delay set by register: the cells step one tap per `MOVE` pulse to a trial word and back at its time-out, a confirm keeps the word, refused writes change nothing, the trial counts start when the cells hold the word, and three eth_rx resets, one in a trial, hold `LOADN` low and return the cells to their word. A trial of the working word started inside an eth_rx reset counts only once the cells hold the word again, at eight clock phases, and a frame received while the cells step back is counted. A confirm decided in the time-out cycle keeps the word and one a cycle later is refused, and a long core reset steps the cells to 39 while it lasts (`make test-host`, 259 passed, 0 failed on the working tree with the fixes of design review R58 to R61, and 5 of those checks fail on the RTL before them; seven receive delay faults among the 22 planted by `make mutate-host` are caught). `make crossings` now names the three receive delay crossing cells, but it has not been run on a routed netlist with them. Their synchronizer flip-flops were found under those names in the `make synth-host` netlist only. Through the pins, with the PHY model's data edge 2.86 ns behind its line clock (a clock network delay Δ of 1.140 ns, clean words 10 to 77 at the model's 25 ps tap by the I/O timing budget): trials at 9 and 78 lose every frame and at 10 and 77 count every frame, a trial at 100 loses its frames and the port answers the first command after its 2 ms time-out, a confirmed word of 62 holds over two `CONTROL` bit 11 resets and a stop of the PHY receive clock, one of them in a trial at 20, and a confirm after the time-out is refused (`make test-tb-rx-delay`, 181 passed, 0 failed, 10.5 ms simulated in 184 s on the working tree after commit 01b837e; the checks caught a `DEL_VALUE` of 40, a `LOADN` left high in reset, a late confirm taken, counts that run on after the trial and a missing `BUSY`) |
 | Command processor reply header and descriptor, on the working tree | The header words are written into a distributed RAM one word a cycle in three registered steps (a one-hot select from a word step and one flag per reply kind, four OR groups, the word), the reply descriptor is copied into kept flip-flops that drive only its FIFO, the address halves of the IPv4 header sum are added ahead of `SUM`, and the station address compares are formed in 8-bit slices ahead of `COPY_END` (Ethernet document, "Reply header and descriptor"). Every reply word and descriptor, logged with its core cycle, equals that of the tree before the change: 6,292 words and 344 descriptors in `make test-host` (245 passed, 0 failed), 1,251 and 78 in `make test-tb-host` (97 passed, 0 failed) and 1,993 and 81 in `make test-tb-commands` (183 passed, 0 failed). `make synth-host` fails unless every descriptor bit comes from a flip-flop that drives only the descriptor FIFO (17 of 28 bits from logic before the change). `make ooc-host` with `HOST_SEED` 1, 2 and 3: core 167.3, 166.1 and 167.4 MHz against 160 (180.3, 174.7 and 178.0 before), eth_tx 170.4, 155.0 and 180.9 MHz against 166 (165.7, 174.9 and 166.4 before), seed 2 missing in the Ethernet transmitter's state logic. `make pnr SEED=2`: every clock but core and hold met, core 118.1 MHz on the slot commit into the table checker (see known issues) |
 | Lane eye and image identity | `LANE_EYE` of each lane against the widest clean run of the trainer's own tap verdicts, through a retrain and link and core resets (`make test-link`, 34 passed, 0 failed), and the register rows with the testbench identity words (`make test-host`, 199 passed, 0 failed), on the working tree of commit 2951f32 with the change. `make pack` on seed 3 of that netlist wrote and read back the identity words and `make crossings` found both eye crossings (`runs/pnr_19`). Through the pins, the case `link_eye` of `make test-tb-link` reads the three identity words against the testbench build's block RAM and `LANE_EYE` of every lane five times, across a drop that returns with the clock and lane delays moved and across a link reset, against the taps of the lanes' delay cells and the eye predicted from the applied skew (243 passed, 0 failed beside `link_a`, 78 s of simulation; the target 325 passed, 0 failed in 15 min 34 s with the testbench build, on the working tree after commit c76aa54) |
 | SDRAM controller and arbiter, on the working tree | `T_RCD` counts from the ACTIVE to the READ or WRITE as the controller issues them, so every access follows its ACTIVE by three cycles (30 ns) for the 20 ns of the part, a cycle sooner than in release 2.0, and a row change costs 9 cycles instead of 10. `make test-sdram` checks the shortest ACTIVE to access against `T_RCD` (3 cycles; 4 on the RTL of release 2.0, where the check fails). `make formal-sdram` states every rule in nanoseconds at the shortest sdram period, 10 ns less 50 ppm: the controller passes to depth 120 in 73 to 83 s, and copies with PRECHARGE ALL one cycle short, with `T_RCD` one cycle lower (step 76, on the ACTIVE to access rule) and without the wait after a reset all fail, as the target requires. `restart_count` is sized from `T_RFC`, and `make lint-sdram` fails unless a copy whose counter is a bit short fails elaboration. The arbiter puts client 2, asking with credit, ahead of client 0 once four chunks have been taken since its last one, so client 2 waits at most 174 cycles with credit and receives at least 128 words in any 1,000 cycles for any table read length, limit cycles included, and client 0 keeps at least 603.6 words for its 256-word reads (the SDRAM document). `make test-sdram`: 33 passed, 0 failed on each of seeds 1 to 3, worst windows 640 words for client 0 and 160 for client 2, and with 32-word table reads that each open a row 157 to 159 for client 2 (96 on seed 1 without the count, 64 to 69 on the RTL of release 2.0) and 608 for client 0. Through the pins on the same tree: `make test-tb` 205 passed, 0 failed; `make test-tb-280` 316 passed, 0 failed; `make test-tb-resets` 373 passed, 0 failed; `make test-tb-first-access` 59 passed, 0 failed; `make test-tb-rates-short` and `make test-tb-rates-short-280` 188 passed, 0 failed each, engine cycles and slack unchanged (1,028 and 171, 1,124 and 75), the SDRAM figures that moved in the specification ("SDRAM budget"). `make ooc-sdram`: controller with arbiter 144.8 MHz against 133 |
@@ -149,8 +155,8 @@ checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded i
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 runs on commits 64c3232 (2,796 s), 0623731 and 30c648d and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
-| Rates through the pins at 280 beams | Passed at full length. The rate part of the release 2.0 run on commit 30c648d (`make test-tb-rates RATES_CASE=rates_full_1400_280`, snapshot armed, `runs/release_5`): 199 passed, 0 failed in 8,751 s. Two back-to-back full-length 280-beam pings bit-equal to the model, fans and headers equal, every projector edge of both pings within one tick, 1,124 engine cycles per range sample in all 40,000 sweeps (1,120 of the budget and 4 to finish), slack 75 cycles, lowest record FIFO level 1,882 against the prediction of 1,646, bin FIFO high-water 137, every other FIFO under its depth and every drop, overflow, underflow and duty counter 0, marks 20,000 samples apart, SDRAM 27.2 MB/s in the ping with the snapshot, 16.7 in the other and 41.2 with the volume read against 68, peak 213 MB/s against 340, 4,096 of 4,096 snapshot samples equal, and the volume of 20,000 datagrams equal, read out in 239 ms, RGMII 0.121 of a sweep (0.167 with the snapshots). The release run on commit 0623731 (`runs/release_4`) measured the same figures within 3 records and 0.1 MB/s but failed `tx_0_within_one_tick` and `COUNT_DUTY`: its first ping fired inside the production duty limiter's 31 ms cool-down, which commit ee8e807 fixed in the host script |
-| Rates through the pins | `make test-tb-rates` from a clean clone of commit 0630d64 (the RTL of release 1.0): 188 passed, 0 failed in 4 h 22 min. Two back-to-back full-length pings bit-equal to the model, 1,028 of 1,028 engine cycles per range sample over 40,000 sweeps, schedule slack 171 cycles, lowest record FIFO level 1,902, every drop and overflow counter 0, marks 20,000 samples apart; SDRAM 15.3 MB/s a ping and 28.1 MB/s with the volume read against 68 MB/s, 172 MB/s peak over 1 ms; a volume of 20,000 datagrams equal to the model, read out in 219 ms against the 1.6 s sweep, RGMII 11.1 % of a sweep. The volume is formed in a second simulation from eight fans of the model (`runs/tb_rates`). Short form in CI (`make test-tb-rates-short`): 188 passed in the CI runs on commits 0630d64 and 7e37576; 280 beams at short length 1,124 cycles, slack 75 |
+| Rates through the pins at 280 beams | Passed at full length. The rate part of the release 2.0 run on commit 30c648d (`make test-tb-rates RATES_CASE=rates_full_1400_280`, snapshot armed, `runs/release_5`): 199 passed, 0 failed in 8,751 s. Two back-to-back full-length 280-beam pings bit-equal to the model, fans and headers equal, every projector edge of both pings within one tick, 1,124 engine cycles per range sample in all 40,000 sweeps (1,120 of the budget and 4 to finish), slack 75 cycles, lowest record FIFO level 1,882 against the prediction of 1,646, bin FIFO high-water 137, every other FIFO under its depth and every drop, overflow, underflow and duty counter 0, marks 20,000 samples apart, SDRAM 27.2 MB/s in the ping with the snapshot and 16.7 in the other against 68 (its volume read at that release's pace of 40 is not within the target, see known issues), peak 213 MB/s against 340, 4,096 of 4,096 snapshot samples equal, and the volume of 20,000 datagrams equal, read out in 239 ms, RGMII 0.121 of a sweep (0.167 with the snapshots). The release run on commit 0623731 (`runs/release_4`) measured the same figures within 3 records and 0.1 MB/s but failed `tx_0_within_one_tick` and `COUNT_DUTY`: its first ping fired inside the production duty limiter's 31 ms cool-down, which commit ee8e807 fixed in the host script |
+| Rates through the pins | `make test-tb-rates` from a clean clone of commit 0630d64 (the RTL of release 1.0): 188 passed, 0 failed in 4 h 22 min. Two back-to-back full-length pings bit-equal to the model, 1,028 of 1,028 engine cycles per range sample over 40,000 sweeps, schedule slack 171 cycles, lowest record FIFO level 1,902, every drop and overflow counter 0, marks 20,000 samples apart; SDRAM 15.3 MB/s a ping against 68 MB/s (the volume read at a pace of 40 is not within the target, see known issues), 172 MB/s peak over 1 ms; a volume of 20,000 datagrams equal to the model, read out in 219 ms against the 1.6 s sweep, RGMII 11.1 % of a sweep. The volume is formed in a second simulation from eight fans of the model (`runs/tb_rates`). Short form in CI (`make test-tb-rates-short`): 188 passed in the CI runs on commits 0630d64 and 7e37576; 280 beams at short length 1,124 cycles, slack 75 |
 
 ## Release 1.0
 
@@ -231,8 +237,8 @@ sweeps, resets and width swaps bit-equal to the model through the pins;
 two back-to-back full-length 280-beam pings bit-equal, every projector
 edge within a tick, with the engine cycles (1,124 a sample, slack 75),
 the record FIFO level (lowest 1,882 against the predicted 1,646), the FIFO
-high-waters, the counters, the SDRAM loads (27.2, 16.7 and 41.2 MB/s
-against 68) and the volume read-out (239 ms, RGMII 0.121 of a sweep)
+high-waters, the counters, the SDRAM loads of the pings (27.2 and 16.7
+MB/s against 68) and the volume read-out (239 ms, RGMII 0.121 of a sweep)
 within their budgets; a 280-beam ping at gate level; 90.5 % line
 coverage; the four-state run; the protocol models. Changed since release
 1.0 besides the 280-beam cases: the SDRAM controller waits three cycles
@@ -371,9 +377,13 @@ specification ("Timing").
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| An sdram reset loses the count of a sweep that a stop cut short | The interface specification counts a sweep that a stop cut short in `COUNT_ABANDONED` when the first fan of the next sweep closes, and its sdram reset outcome touches only the running ping and its volume (interface specification, "Restart load" and the reset table of "Registers"). The merger learns of the cut sweep only from that first fan, which it compares with the sweep it tracks, and an sdram reset clears that record (`tracking` and `track_sweep` in `rtl/fan/volume_merger.sv`). The cut sweep then leaves a gap in the volume numbers that no counter shows. In `restart_sdram_1400`, sweep 0 is cut after pings 0 and 1, the sdram domain is reset for 54 µs during the restart load, and ping 2 starts sweep 1 at position 0. `COUNT_ABANDONED` read 0 after ping 3 where 1 is specified, in a run of `make test-tb-restart` with that counter judged (355 passed, 10 failed, 2 of them this word). An sdram reset during the last ping of a sweep loses its count in the same way. `restart_sdram_1400` (`make test-tb-restart`) judges the count, and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 of sweep 0 and reads the count once the first fan of sweep 1 has closed. Both read 0 where 1 is specified until the merger keeps or counts the tracked sweep through an sdram reset |
-| A ping whose link is lost before its first beam sweep closes no fan | Every ping that fired must close one fan, with the valid flag clear and the link lost flag set when its link was lost (interface specification, "Link watchdog" and "Fan header"). The beam expander holds a ping start pending until the half-band output that starts the ping's first beam sweep, and the start of the next ping replaces it (`pending_valid` in `rtl/beam/beam_expander.sv`). With every lane, or lane 0 alone, silent from 96 stave samples after the mark of ping 0, no fan of ping 0 is closed and neither `COUNT_DROPPED` nor the orphan counters count it: `outage_early_1400` and `outage_lane0_1400` (`make test-tb-restart`) fail `ping_0_one_fan`, `ping_0_fan_link_lost` and `outage_one_header_written_per_ping` (62 passed, 3 failed each) on the RTL of commit b6155c9. With the outage 197 µs after the mark the fan closes with flags 0x12, as specified (`outage_late_1400`, 65 passed, 0 failed) |
-| The merger reads every fan once for each layer that weights its sector | The specification's SDRAM budget takes the merger at 12.8 MB/s because it reads every fan once, but `rtl/fan/volume_merger.sv` makes one pass over a sector's fan for every layer that gives it a nonzero weight (`weight_nonzero`, `pass_sector`). In `merge_reads_1500` (`make test-tb-280`), with 34 nonzero weights, every fan data word was read 3 to 5 times at the SDRAM pins, 4.25 times on average, so `volume_fan_words_read_once` fails (104 passed, 1 failed on the RTL of commit b6155c9, the volume and its datagrams equal to the model). At that rate the merger alone would read 4.25 × 12.8 = 54.4 MB/s at full size |
+| The SDRAM load with the volume read is measured at full length only in part | The target is an average over each ping period, with the merger's reads counted where they happen (specification, "SDRAM budget"). At the default `VOLUME_PACE` of 5,000 and with overlapping merge weights it is met in the short rate cases of CI (see the status table), and at full length it is derived from the pings part of the release 2.0 run and the paced merger rate: 27.2 + 26.4 = 53.6 MB/s at 280 beams with a snapshot. The full-length rate run at the new pace takes about five hours and has not been run to its end (see the status table for the part that ran). A host that writes a `VOLUME_PACE` under about 3,300 exceeds the target, and at 40, the default of releases 1.0 and 2.0, the merger alone reads about 94 MB/s in the ping period of the read-out. The judge adds the worst volume window to the busiest ping of a separate simulation, which overstates the load, and the short cases understate the full-length table stream by about 1.6 MB/s |
+| A third ping in a row cut before its first sweep closes no fan | The beam expander holds up to two pings that a ping start overtook before their first sweep and closes their fans at the next down-converter output (specification, "Delay expander and table stream"). A third such ping before that output is given up with no fan and no count. It needs three link losses or lane realigns in a row, each before the first sweep of its ping |
+| A lane realign without a link loss can leave wrong bins in the ping before | The link watchdog watches lane 0 only. A lock change on lanes 1 to 7 restarts the lane aligner and stops the half-sample stream until the next mark, while pinging goes on. The overtaken ping's fan closes invalid, but the last sweeps of the ping before it are formed from samples after the gap, and its fan stays valid (design review R67, open). A lane lock change that restarts the aligner was also found, by reading the RTL only, not to pulse `COUNT_REALIGN` |
+| A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |
+| Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
+| Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. An sdram reset after the fan writer's core side has pushed a fan's end entry loses that fan with no count. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
+| The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
 | The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them; the suite has not been timed in a CI run with them. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall is 149,425 ns long, so that bin 18 meets a level of 366, between the 280-beam limit (359) and the 256-beam one (371) (`make test-tb-280`, 319 passed, 0 failed, on the tree of the commit that set it, after the detector's added cycle had moved the level to 361 at 149,375 ns); a copy of the fan writer with the 256-beam limit failed 8 checks of the case at levels 364 and 361. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
