@@ -1183,8 +1183,9 @@ which includes the route into the DCCA. ``make release`` runs it on four
 seeds. On run 1 it found design review R28. On run 18, seed 3, it passed
 every pair (13 passed, worst 2.93 ns), and on run 19 it passed every pair
 on each of seeds 2, 3 and 4 (13 passed). Those runs judged the pairs and
-the bounds alone, and the rules on first flip-flops, sources without a
-clock and reset chains have not been run on a routed run yet.
+the bounds alone. With the rules on first flip-flops, sources without a
+clock and reset chains, it passed every pair on each of seeds 1 to 4 of
+run 38 (commit bdc0db5, 20 passed, ``runs/pnr_23``).
 
 ``make synth``, and with it CI, applies the same rules to the synthesized
 netlist (``make crossings-netlist``). The domains then come from the clock
@@ -1957,9 +1958,10 @@ most of the die and the other units are placed in what it leaves. The
 records in ``runs/`` give every full-device run, and ``make survey`` lists
 every failing endpoint of a routed run, grouped by unit. In run 9
 (``runs/pnr_06``) 843 of the 1,268 failing core endpoints ran through the
-core reset, a single net of 8,018 loads, so each unit now takes its own
-copy of the last synchronizer stage (see the clock and reset plan). In run
-10 (``runs/pnr_07``) that left 565, in unit logic spread by placement: the
+core reset, a single net of 8,018 loads, so each unit was given its own
+copy of the last synchronizer stage, and later the core and SDRAM resets
+moved onto global lines (see the clock and reset plan). In run
+10 (``runs/pnr_07``) the copies left 565, in unit logic spread by placement: the
 register file decode, the record FIFO pop of the beam path, an engine
 operand split across two multiplier rows, the stream control and the ping
 tracker's pairing. Each unit then registered the inputs that arrive from
@@ -2334,10 +2336,12 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Not every seed of four meets            Run 36 (commit 2a6b2a4): seeds 1, 3 and
-                                        4 meet every clock, seed 2 misses core
-                                        at 109.5 MHz on the ping descriptor's
-                                        block RAM read (README, known issues)
+Not every seed of four meets            Run 38 (commit bdc0db5): seeds 1 and 3
+                                        meet every clock, seeds 2 and 4 miss
+                                        core at 117.6 and 112.2 MHz on the
+                                        expander's overtaken ping record write
+                                        and a command processor path (README,
+                                        known issues)
 Beam path below its figure out of       142.5 MHz core against 160 with the
 context                                 block RAM reads registered in the RAMs
                                         (139.0 to 150.1 MHz on seeds 1 to

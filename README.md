@@ -107,19 +107,25 @@ release` has not run on its RTL (see "Release 3.0" below). Its RTL
 differs from that of release 2.0 (commit 64c3232) by the select at
 restart, the RGMII receive delay set by register, the lane eye report,
 the image identity memory, the SDRAM tRCD count, restart counter and
-snapshot rule, and the changes for timing margin in the beam path, the
+snapshot rule, the changes for timing margin in the beam path, the
 command processor, the datagram sender and transmitter, the detector
-and the table checker. Rows that name commit 64c3232, 30c648d or an
-earlier one give figures of earlier RTL that have not been run again on
-this RTL. Release 2.0 passed `make release` from a clean clone of commit
-30c648d (`runs/release_5`, 1,408 passed, 0 failed in 2 h 26 min); see
-"Release 2.0" below. `.ci/run` from a clean clone of commit 863f6da with
-an empty HOME, beside seven other jobs under a load of up to 45, gave
-4,493 passed, 0 failed in 27 min 34 s; on commit acfc679, beside a
-four-state run and four place and route seeds, 5,260 passed, 0 failed in
-21 min 43 s; and on commit e55572d, whose RTL and tests are those of this
-checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded in
-`runs/release_1` to `runs/release_5`.
+and the table checker, and the mends of commits 740e4f6 to bdc0db5: the
+session number kept through a core reset, a fan for every ping cut before
+its first sweep, the merger reading every fan once with the volume sent
+bin pair by bin pair, the merger's sweep record kept through an sdram
+reset, `STATUS` synchronized, `VOLUME_PACE` 5,000 by default, and the pin
+clock buffers named for their global lines. Rows that name commit
+64c3232, 30c648d or an earlier one give figures of earlier RTL that have
+not been run again on this RTL. Release 2.0 passed `make release` from a
+clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed
+in 2 h 26 min); see "Release 2.0" below. `.ci/run` from a clean clone
+with an empty HOME gave, on commit e55572d, the RTL and tests before the
+mends, 5,294 passed, 0 failed in 20 min 13 s; on commit 6185cab 5,862
+passed, 2 failed in 22 min 21 s (`merge_reads_1500` lost its last
+datagrams at the new default pace, since fixed); and on commit a185998,
+whose RTL and tests are those of this checkout, beside four place and
+route seeds and a rate run, 5,865 passed, 0 failed in 22 min 18 s. The
+release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
 |---|---|
@@ -136,7 +142,7 @@ checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded i
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
-| SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length the figure is derived, 53.6 MB/s at 280 beams with a snapshot (see known issues) |
+| SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on commit bdc0db5's RTL (volume read at the default pace with the overlapping weights), read at 226 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (262 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
@@ -150,7 +156,7 @@ checkout, 5,294 passed, 0 failed in 20 min 13 s. The release runs are recorded i
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 78 min of wall time on the RTL of commit acfc679 (the RTL of this checkout but the link receiver's reset copies of commit 2a6b2a4), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
-| Full-device timing, this RTL | `make pnr-seeds` on commit 2a6b2a4 (run 36, `runs/pnr_22`): every clock and hold met on seeds 1, 3 (the committed seed) and 4, core 129.4, 127.1 and 133.5 MHz against 120; seed 2 misses core at 109.5 MHz; all four routed. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Run 35 on commit e9960fe met on seed 2 only (`runs/pnr_21`) |
+| Full-device timing, this RTL | `make pnr-seeds` on commit bdc0db5 (run 38, `runs/pnr_23`): every clock and hold met on seeds 1 and 3 (the committed seed), core 130.2 and 125.4 MHz against 120; seeds 2 and 4 miss core at 117.6 and 112.2 MHz; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Run 36 on commit 2a6b2a4, before the mends of this checkout, met on seeds 1, 3 and 4 (`runs/pnr_22`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
@@ -264,7 +270,7 @@ no release 3.0 exists yet.
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
 | Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` gives 142.5 MHz core against 160 (136.3 in release 2.0), limited by the stream control's slot state decision (`runs/ooc_beam_01`); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
-| Every seed of four meets | Open. Run 36 (`runs/pnr_22`, commit 2a6b2a4): seeds 1, 3 (committed) and 4 meet every clock and hold, so release 2.0's sign-off rule holds; seed 2 misses core at 109.5 MHz on the ping descriptor's block RAM read routed to the ping tracker's FIFO. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
+| Every seed of four meets | Open. Run 38 (`runs/pnr_23`, commit bdc0db5): seeds 1 and 3 (committed) meet every clock and hold, so release 2.0's sign-off rule holds; seeds 2 and 4 miss core at 117.6 and 112.2 MHz. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
 | Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition, and the four-state run with one ping (36 passed, 0 failed on commit acfc679's RTL) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
@@ -273,6 +279,31 @@ no release 3.0 exists yet.
 | Release run | Not run |
 
 ## Full-device timing
+
+Run 38 (`runs/pnr_23`) placed the netlist of commit bdc0db5, the RTL of
+this checkout, on seeds 1 to 4 with the multiplier plan, beside a CI run
+and a rate run:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| link | 120 MHz | 144.1 MHz | 146.9 MHz | 160.1 MHz | 145.7 MHz |
+| core | 120 MHz | 130.2 MHz | 117.6 MHz (misses) | 125.4 MHz | 112.2 MHz (misses) |
+| sdram | 100 MHz | 117.1 MHz | 112.9 MHz | 111.5 MHz | 110.9 MHz |
+| eth_rx | 125 MHz | 185.3 MHz | 160.4 MHz | 164.2 MHz | 187.6 MHz |
+| eth_tx | 125 MHz | 146.5 MHz | 160.4 MHz | 154.1 MHz | 139.2 MHz |
+| tx | 51.2 MHz | 110.0 MHz | 115.6 MHz | 113.9 MHz | 115.7 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+
+Seeds 1 and 3 meet every clock and hold, so release 2.0's sign-off rule
+holds. Seed 2 misses core on the overtaken ping's record write in the
+expander, and seed 4 on a command processor path. `make crossings-seeds`
+gave 20 passed, 0 failed on each seed with the rules on first flip-flops,
+sources without a clock and reset chains, and `make pack` packed seed 3
+with its identity words read back. Run 37 (commit 17c5006, the same RTL
+with the pin clock buffers inside `clock_reset`) left `core_clk` and
+`core_reset` off the global network and unrouted on every seed, which the
+routed check failed and `scripts/check_global_lines.py` now finds before
+placement.
 
 Run 36 (`runs/pnr_22`) placed the netlist of commit 2a6b2a4 on seeds 1 to
 4 with the multiplier plan, beside other jobs:
@@ -362,7 +393,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 36 (`runs/pnr_22`, commit 2a6b2a4) meets on seeds 1, 3 (committed) and 4, and seed 2 misses core at 109.5 MHz on the ping descriptor: the sequencer's descriptor FIFO is read from its block RAM without the output register (4.26 ns) and routed 4.74 ns to the ping tracker's FIFO. Three runs led there: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run. The descriptor FIFO's output register is the next change |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 38 (`runs/pnr_23`, commit bdc0db5, the RTL of this checkout) meets on seeds 1 and 3 (committed). Seed 2 misses core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 misses core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run |
 | Two timing assumptions of the command processor have no assertion | Since commit e9960fe the IP checksum's address halves are added two cycles behind the station and source addresses, which is right only while a write of `IP_ADDRESS` lands at least five cycles before the `SUM` step of a reply, and the station address compares see a `MAC_HIGH`, `MAC_LOW` or `IP_ADDRESS` write a cycle after the rest of the port. The replies of `make test-host`, `test-tb-host` and `test-tb-commands` were logged equal to the tree before the change cycle for cycle, but no check states either bound |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
@@ -377,14 +408,14 @@ specification ("Timing").
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| The SDRAM load with the volume read is measured at full length only in part | The target is an average over each ping period, with the merger's reads counted where they happen (specification, "SDRAM budget"). At the default `VOLUME_PACE` of 5,000 and with overlapping merge weights it is met in the short rate cases of CI (see the status table), and at full length it is derived from the pings part of the release 2.0 run and the paced merger rate: 27.2 + 26.4 = 53.6 MB/s at 280 beams with a snapshot. The full-length rate run at the new pace takes about five hours and has not been run to its end (see the status table for the part that ran). A host that writes a `VOLUME_PACE` under about 3,300 exceeds the target, and at 40, the default of releases 1.0 and 2.0, the merger alone reads about 94 MB/s in the ping period of the read-out. The judge adds the worst volume window to the busiest ping of a separate simulation, which overstates the load, and the short cases understate the full-length table stream by about 1.6 MB/s |
+| The SDRAM load with the volume read is measured at full length only in part | The target is an average over each ping period, with the merger's reads counted where they happen (specification, "SDRAM budget"). At the default `VOLUME_PACE` of 5,000 and with overlapping merge weights it is met in the short rate cases of CI (see the status table), and at full length it is derived from the pings part of the release 2.0 run and the paced merger rate: 27.2 + 26.4 = 53.6 MB/s at 280 beams with a snapshot. The full-length rate run at the new pace takes about five hours and has not been run to its end: its volume part ran to 226 ms of simulated time, of about 880, and gave 26.5 MB/s as the merger's worst window (status table), so the datagrams of that volume, its RGMII occupancy and the pings part on this RTL are not judged at full length. A host that writes a `VOLUME_PACE` under about 3,300 exceeds the target, and at 40, the default of releases 1.0 and 2.0, the merger alone reads about 94 MB/s in the ping period of the read-out. The judge adds the worst volume window to the busiest ping of a separate simulation, which overstates the load, and the short cases understate the full-length table stream by about 1.6 MB/s |
 | A third ping in a row cut before its first sweep closes no fan | The beam expander holds up to two pings that a ping start overtook before their first sweep and closes their fans at the next down-converter output (specification, "Delay expander and table stream"). A third such ping before that output is given up with no fan and no count. It needs three link losses or lane realigns in a row, each before the first sweep of its ping |
 | A lane realign without a link loss can leave wrong bins in the ping before | The link watchdog watches lane 0 only. A lock change on lanes 1 to 7 restarts the lane aligner and stops the half-sample stream until the next mark, while pinging goes on. The overtaken ping's fan closes invalid, but the last sweeps of the ping before it are formed from samples after the gap, and its fan stays valid (design review R67, open). A lane lock change that restarts the aligner was also found, by reading the RTL only, not to pulse `COUNT_REALIGN` |
 | A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |
 | Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. An sdram reset after the fan writer's core side has pushed a fan's end entry loses that fan with no count. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
-| The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them; the suite has not been timed in a CI run with them. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
+| The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them. In the CI runs on commits 6185cab and a185998, beside the other suites and four place and route seeds, the suite took 1,185 s and 1,172 s, and `make test-tb-280` with the merger read case took 1,337 s and 1,333 s. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
 | The fan writer's room limit is reached at 280 beams only by a forced stall with a release time set to the nanosecond | `fan_stall_1400_280` (`make test-tb-280`) reaches the 280-beam room limit by forcing the arbiter's `req_ready` of client 1 low from the testbench, because no traffic at the pins holds the fan writer back that long. The stall is 149,425 ns long, so that bin 18 meets a level of 366, between the 280-beam limit (359) and the 256-beam one (371) (`make test-tb-280`, 319 passed, 0 failed, on the tree of the commit that set it, after the detector's added cycle had moved the level to 361 at 149,375 ns); a copy of the fan writer with the 256-beam limit failed 8 checks of the case at levels 364 and 361. The release time was set from the level trace and is fixed, so a change of the beam path's latency or of the arbiter can move the level out of the window, which fails `fan_stall_drop_under_256_beam_limit` |
 | The review table's check matches check names loosely | `tests/flow/test_review_table.py` accepts a quoted check name that is a prefix of a printed name or is cut at a bracket or comma, so it catches typos but can pass a near miss |
