@@ -1828,16 +1828,16 @@ Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-li
 Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
 Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     142.5 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     147.0 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     159.7 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     157.2 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     182.4 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     174.2 MHz    ``make ooc-fan``
-Volume merger                  sdram      133 MHz     164.9 MHz    ``make ooc-fan2``
-Volume merger                  eth_tx     166 MHz     182.2 MHz    ``make ooc-fan2``
-Snapshot                       core       160 MHz     196.9 MHz    ``make ooc-fan2``
-Snapshot                       sdram      133 MHz     166.1 MHz    ``make ooc-fan2``
-Table checker                  core       160 MHz     238.2 MHz    ``make ooc-fan2``
-Table checker                  sdram      133 MHz     175.6 MHz    ``make ooc-fan2``
+Volume merger                  sdram      133 MHz     157.8 MHz    ``make ooc-fan2``
+Volume merger                  eth_tx     166 MHz     188.9 MHz    ``make ooc-fan2``
+Snapshot                       core       160 MHz     203.6 MHz    ``make ooc-fan2``
+Snapshot                       sdram      133 MHz     167.2 MHz    ``make ooc-fan2``
+Table checker                  core       160 MHz     232.4 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     180.8 MHz    ``make ooc-fan2``
 SDRAM controller and arbiter   sdram      133 MHz     146.7 MHz    ``make ooc-sdram``
 Host port                      core       160 MHz     166.8 MHz    ``make ooc-host``
 Host port                      eth_rx     166 MHz     210.7 MHz    ``make ooc-host``
@@ -1851,13 +1851,19 @@ These figures come from the units' own targets on a clean clone of commit
 0910aea, whose RTL is that of release 2.0 (commit 64c3232), each run once
 (the down-converter, half-band, ping tracker, snapshot and table checker
 figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
-figure). The detector rows come from ``make ooc-fan`` on the working tree
+figure). The beam path, merger, snapshot and table checker rows come from
+``make ooc-beam`` and ``make ooc-fan2`` on commit 1f44dd0, whose RTL is
+that of bdc0db5, each run once. The beam path misses core by 0.3 MHz on an
+engine's delay bank read into ``increment_s2``, and the merger now holds
+its pair buffer. The detector rows come from ``make ooc-fan`` on the working tree
 that splits the detector's shift over two cycles, run once. Before the
 split the same target gave 181.9 MHz core and 162.8 MHz sdram, and the
 core's worst path was the shift from ``bin_sum`` into ``shifted`` (six LUT
 levels, 1.49 ns of logic and 4.02 ns of routing). No sdram logic changed,
-so the sdram figure moved with the placement alone. The beam path's two rows come from ``make ooc-beam`` on the
-working tree of the third round of ``runs/ooc_beam_01``, which takes the expander's batch decision and vector
+so the sdram figure moved with the placement alone. Before the mends of
+commits 740e4f6 to bdc0db5, the beam path gave 142.5 MHz core and 147.0
+MHz sdram on the working tree of the third round of ``runs/ooc_beam_01``,
+which takes the expander's batch decision and vector
 read decode, the loader's state decode and the engines' delay bank reads
 off the worst paths. The second round, which registers the stave buffer
 and init FIFO reads in the RAMs, gave 140.7 MHz core and 152.5 MHz sdram. On release

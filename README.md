@@ -268,7 +268,7 @@ no release 3.0 exists yet.
 | Item | State on this checkout |
 |---|---|
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
-| Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` gives 142.5 MHz core against 160 (136.3 in release 2.0), limited by the stream control's slot state decision (`runs/ooc_beam_01`); engine cycles unchanged, 1,028 and 1,124 a sample |
+| Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` on commit 1f44dd0 gives 159.7 MHz core against 160 and 157.2 MHz sdram against 133, one run, limited by an engine's delay bank read into `increment_s2` (142.5 MHz core before the mends of this checkout, limited by the stream control's slot state decision, `runs/ooc_beam_01`; 136.3 in release 2.0); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
 | Every seed of four meets | Open. Run 38 (`runs/pnr_23`, commit bdc0db5): seeds 1 and 3 (committed) meet every clock and hold, so release 2.0's sign-off rule holds; seeds 2 and 4 miss core at 117.6 and 112.2 MHz. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
@@ -396,7 +396,7 @@ specification ("Timing").
 | Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 38 (`runs/pnr_23`, commit bdc0db5, the RTL of this checkout) meets on seeds 1 and 3 (committed). Seed 2 misses core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 misses core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run |
 | Two timing assumptions of the command processor have no assertion | Since commit e9960fe the IP checksum's address halves are added two cycles behind the station and source addresses, which is right only while a write of `IP_ADDRESS` lands at least five cycles before the `SUM` step of a reply, and the station address compares see a `MAC_HIGH`, `MAC_LOW` or `IP_ADDRESS` write a cycle after the rest of the port. The replies of `make test-host`, `test-tb-host` and `test-tb-commands` were logged equal to the tree before the change cycle for cycle, but no check states either bound |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
-| The beam path misses its out-of-context figure | 142.5 MHz core and 147.0 MHz sdram against 160 and 133 (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). Every seed is now limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
+| The beam path misses its out-of-context figure | 159.7 MHz core against 160 and 157.2 MHz sdram against 133 on commit 1f44dd0 (`make ooc-beam`, one run; a placement of the same netlist can move these by 20 MHz), limited by an engine's delay bank read into `increment_s2`. Before the mends of this checkout: 142.5 MHz core and 147.0 MHz sdram (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). On that netlist every seed was limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The judge's row cost is 9 cycles per ACTIVE now that an access follows its ACTIVE by three cycles (10 from commit 0d05111 to release 2.0, 9 before it, 7 before commit 58c3269). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |
