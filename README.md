@@ -122,9 +122,10 @@ in 2 h 26 min); see "Release 2.0" below. `.ci/run` from a clean clone
 with an empty HOME gave, on commit e55572d, the RTL and tests before the
 mends, 5,294 passed, 0 failed in 20 min 13 s; on commit 6185cab 5,862
 passed, 2 failed in 22 min 21 s (`merge_reads_1500` lost its last
-datagrams at the new default pace, since fixed); and on commit a185998,
-whose RTL and tests are those of this checkout, beside four place and
-route seeds and a rate run, 5,865 passed, 0 failed in 22 min 18 s. The
+datagrams at the new default pace, since fixed); on commit a185998,
+beside four place and route seeds and a rate run, 5,865 passed, 0 failed
+in 22 min 18 s; and on commit 636d785, whose RTL and tests are those of
+this checkout, 5,865 passed, 0 failed in 21 min 55 s. The
 release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
@@ -137,12 +138,12 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | 280 beams | Beam path bit-equal to the model at 256 and 280 beams (`make test-beam`). Through the pins, in CI on this RTL: short 280-beam pings at 1,400, 1,500 and 1,600 m/s on their worst near-field tables, beams, fans with headers and projector edges equal to the model (`make test-tb-speeds`, 350 passed with the two 256-beam cases); a sweep of eight 280-beam sectors merged with overlapping weights, every one of its 264 datagrams equal to the model, and an sdram and a core reset in mid-traffic with 280-beam tables, every ping after them equal, and the fan writer held off the SDRAM until its bin FIFO reaches the 280-beam room limit, the ping dropped by the room check and counted once in `COUNT_DROPPED`, its fan closed without the valid flag, every other ping equal (`make test-tb-280`, 244 passed, 0 failed in 1,123 s on commit fa8b77f and again on commit 64c3232 without the stall case; 316 passed, 0 failed in 684 s with it, on the working tree that became commit e6ed7cb); the short rate case at 280 beams, 1,124 engine cycles a sample, slack 75 (`make test-tb-rates-short-280`, 188 passed). The sizes that follow the beam count are tabled in the specification ("Beam count") |
 | Fan width swaps | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop, with the outcome of each stated in the specification: a mixed sweep is abandoned and counted in `COUNT_ABANDONED`, sweeps of one width are merged at that width, every formed ping and every datagram equal to the model (`make test-tb-widths`, 292 passed, 0 failed in 2,415 s on the RTL of commit 8ad2077 with the case of commit c49c6a8). In the release 2.0 run on commit 64c3232 it ran inside `make test-tb-sweep` (538 passed, 0 failed for both cases, the width case in 3,868 s). On the RTL with the restart load, the two pings after the stop use the slot selected while stopped: 292 passed, 0 failed in 2,309 s (`make test-tb-widths` on the working tree of the restart cases); a copy of the RTL without the restart load fails its poll for slot 0 `LOADING` and "ping_24_table" (289 passed, 3 failed) |
 | Select at restart through the pins | A table selected while pinging is held is used from the first ping after pinging resumes (interface specification, restart load). `make test-tb-restart` runs, in CI, a change from 1,400 to 1,600 m/s while stopped at 256 and at 280 beams, selected after the spare bank was loaded again with the old table and before the last ping ended, a select during a 1.5 ms outage of every lane with `RUN` set, and a restart load cut by an sdram reset and released together with `RUN`. Every fired ping is paired with exactly one fan by the ping number in its header, with the sweep, sector, slot and table identifier of the specification's rule and beams and bins equal to the model on that slot, and the first ping after the restart is on the new table. On the working tree of these cases `make test-tb-restart` gave 376 passed, 0 failed in 470 s of wall time (95, 95, 92 and 90 checks of `restart_1400_1600`, `restart_1400_1600_280`, `restart_link_1400` and `restart_sdram_1400`, 451 to 470 s each side by side). With `run_hold` and `select_restart` held low in a copy of the RTL, `restart_1400_1600` and `restart_1400_1600_280` failed 7 checks each, `restart_link_1400` 6 (the first ping after the restart on the old table in both) and `restart_sdram_1400` 2 (no load for the reset to cut). `restart_widths_1500` (`make test-tb-sweep`, release) changes from 256 to 280 beams while stopped in mid-sweep: sweep 1 merged at 280 beams, its 264 datagrams equal to the model, volume 0 missing and `COUNT_ABANDONED` 1, 109 passed, 0 failed in 1,624 s; with the copy 10 checks fail, among them `volume_1_datagrams_equal` (the first ping after the restart on the old 256-beam table, so sweep 1 mixes two widths and is abandoned) and `COUNT_ABANDONED` (2). The sdram case now also judges `SLOT_STATE` through the pins near the end of the reset, a probe of slot 1 in every core cycle against the bounds of the interface specification, and, in one run, `COUNT_ABANDONED`. On the working tree of that change, with `COUNT_ABANDONED` judged, `make test-tb-restart` gave 355 passed, 10 failed in 475 s: `restart_1400_1600` and `restart_1400_1600_280` 95 passed each, `restart_sdram_1400` 92 passed, 2 failed on that count (a defect of the merger, in the known issues), and `restart_link_1400` 69 passed, 8 failed on a PHY script parse fault since fixed |
-| Sessions across a core reset | The session number survives a core reset (`CONTROL` bit 9 or a loss of lock of PLL A), so the first `OPEN` after it gets the previous number plus one and a delayed command of an earlier session is refused with `BAD_SESSION` (interface specification, "Sessions and replay"; review R63). The second simulation of `make test-tb-commands` runs the case through the pins after a `CONTROL` reset, after fourteen resets in a row and after a stop of the 25 MHz oscillator: 285 passed, 21 failed on the RTL before the mend, 306 passed, 0 failed on commit 17c5006 and in the CI run on commit 6185cab. `make test-host` 269 passed (257 passed, 12 failed before), and `make synth-host` checks that the session flip-flops have no set or reset and start at zero |
+| Sessions across a core reset | The session number survives a core reset (`CONTROL` bit 9 or a loss of lock of PLL A), so the first `OPEN` after it gets the previous number plus one and a delayed command of an earlier session is refused with `BAD_SESSION` (interface specification, "Sessions and replay"; review R63). The second simulation of `make test-tb-commands` runs the case through the pins after a `CONTROL` reset, after fourteen resets in a row and after a stop of the 25 MHz oscillator: 285 passed, 21 failed on the RTL before the mend, 306 passed, 0 failed on the tree of commit 740e4f6 and in the CI runs on commits 6185cab and a185998. `make test-host` 269 passed (257 passed, 12 failed before), and `make synth-host` checks that the session flip-flops have no set or reset and start at zero |
 | A ping cut before its first sweep | Every ping that fired closes one fan. A ping start that overtakes a ping still waiting for its first sweep, after a link loss or a lane realign, closes that ping's fan invalid with its link flags (specification, "Delay expander and table stream"; review R64, R67, R71). `make test-beam` 320 passed (case `linkpending` 19 passed, 5 failed before). Through the pins, `outage_early_1400` (every lane silent from 60 µs after the mark for 300 frame periods) and `outage_lane0_1400` (lane 0 alone) gave 62 passed, 3 failed each before the mend and 65 passed, 0 failed after, with ping 0's fan flagged link lost and one fan header written per ping at the SDRAM pins; `outage_late_1400` passes on both (`make test-tb-restart`, 578 passed, 0 failed in the CI run on commit 6185cab) |
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
-| SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on commit bdc0db5's RTL (volume read at the default pace with the overlapping weights), read at 226 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (262 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
+| SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
 | Protocol models | Host protocol and slot pipeline pass; broken variants caught, including the select reply race (`make model`, 8 passed, 0 failed on commit c9d966e, in the release run on commit 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d); the slot pipeline model follows the stream control's decision formed in one cycle and applied in the next, and a decision formed on the registered states alone is caught. In the release run on commit 552e63d the broken nonce variant reported its other broken property first on four threads (7 passed, 1 failed); every run that must find an error now takes one thread |
 | Resets of one domain | Each of the six domains reset alone in mid-traffic through the pins, ports closed in reset, and an access placed in the first cycle after each release where a port can carry one (`make test-tb-resets` 373 passed, `test-tb-resets-tx` 152 passed, in the CI run on commit c9d966e and on commit 64c3232, with each fan paired with its ping by the testbench's ping ordinal; a delay write that a core reset catches in its crossing is counted as cut and its entry must be sent again after the reset, which the run on commit 9a02132 saw once); an access placed through the pins on the cycle where each reset-held port opens, the receive FIFO after a core reset and the capture and bin FIFOs after an sdram reset (`make test-tb-first-access`, 59 passed in the same CI run and in the CI run on commit 64c3232); merger and snapshot reset on each side (`make test-fan2`); `bus_sync` reset on each side at every phase of its handshake (`make test-bus-sync`) |
 | Link loss and range zero | Projectors stop 2.6 µs after a drop (bound 2.75 µs), no ping while down, pinging resumes without the host, range zero on the same sample over three power-ups (`make test-tb-link` in CI). `make test-tb-link-power`, two more power-ups with other lane skews: 247 passed, 0 failed on commit 9e42226, in the release runs on commits 552e63d and 9cca48e and in the release 2.0 runs on commits 64c3232 and 30c648d, range zero at sample 176 in all 18 pings of three runs |
@@ -408,7 +409,7 @@ specification ("Timing").
 | The stream control's outcome for a host slot write and a select of that slot decided in one cycle is not specified | The command processor carries out one command at a time, so the two never meet through the pins. An assertion bound into the stream control (`write_wait & select_wait` is zero in every cycle out of reset, `tests/beam/stream_control_checks.sv`) runs in every top-level RTL testbench case, both beam testbenches and the host testbench, and stops the run if they meet. `make test-beam` drives the pair in one cycle and passes only when the assertion fires (252 passed). Without the assertion that case answers the select as accepted but leaves the slot empty, not pending |
 | The host port's eth_rx clock missed its out-of-context figure on one seed of an earlier netlist | 159.4 MHz against 166 on seed 2 before commit 314c613 (`make ooc-host`); on the RTL of commit 8ad2077 seed 1 gives 193.9 MHz and seed 2 was not run again. The Ethernet clocks move by 20 to 40 MHz with the seed out of context, and on the full device eth_rx passes on every seed of run 22 (149.7 to 175.4 MHz against 125) |
 | The table stream's share is derived for its 256-word reads only | With client 2 put ahead of it after four chunks, client 0 receives at least 603.6 words in any 1,000 cycles for the records' page-aligned 256-word reads. The shorter reads of the initial block and reads that each open a row are not covered: with 32-word reads that each open a row, client 0 needs 40 cycles for 32 words and cannot keep 600 while client 2 takes every fifth slot, and `make test-sdram` measured 608. Before that rule, only the bound of client 2 depended on the read length. The elaboration checks of the controller stop lint, synthesis, the formal flow and Icarus, but the Verilator testbench builds, which turn off fatal warnings, only print them |
-| The SDRAM load with the volume read is measured at full length only in part | The target is an average over each ping period, with the merger's reads counted where they happen (specification, "SDRAM budget"). At the default `VOLUME_PACE` of 5,000 and with overlapping merge weights it is met in the short rate cases of CI (see the status table), and at full length it is derived from the pings part of the release 2.0 run and the paced merger rate: 27.2 + 26.4 = 53.6 MB/s at 280 beams with a snapshot. The full-length rate run at the new pace takes about five hours and has not been run to its end: its volume part ran to 226 ms of simulated time, of about 880, and gave 26.5 MB/s as the merger's worst window (status table), so the datagrams of that volume, its RGMII occupancy and the pings part on this RTL are not judged at full length. A host that writes a `VOLUME_PACE` under about 3,300 exceeds the target, and at 40, the default of releases 1.0 and 2.0, the merger alone reads about 94 MB/s in the ping period of the read-out. The judge adds the worst volume window to the busiest ping of a separate simulation, which overstates the load, and the short cases understate the full-length table stream by about 1.6 MB/s |
+| The SDRAM load with the volume read is measured at full length only in part | The target is an average over each ping period, with the merger's reads counted where they happen (specification, "SDRAM budget"). At the default `VOLUME_PACE` of 5,000 and with overlapping merge weights it is met in the short rate cases of CI (see the status table), and at full length it is derived from the pings part of the release 2.0 run and the paced merger rate: 27.2 + 26.4 = 53.6 MB/s at 280 beams with a snapshot. The full-length rate run at the new pace takes about five hours and has not been run to its end: its volume part was read at 353 ms of simulated time, of about 880, and gave 26.5 MB/s as the merger's worst window (status table), so the datagrams of that volume, its RGMII occupancy and the pings part on this RTL are not judged at full length. A host that writes a `VOLUME_PACE` under about 3,300 exceeds the target, and at 40, the default of releases 1.0 and 2.0, the merger alone reads about 94 MB/s in the ping period of the read-out. The judge adds the worst volume window to the busiest ping of a separate simulation, which overstates the load, and the short cases understate the full-length table stream by about 1.6 MB/s |
 | A third ping in a row cut before its first sweep closes no fan | The beam expander holds up to two pings that a ping start overtook before their first sweep and closes their fans at the next down-converter output (specification, "Delay expander and table stream"). A third such ping before that output is given up with no fan and no count. It needs three link losses or lane realigns in a row, each before the first sweep of its ping |
 | A lane realign without a link loss can leave wrong bins in the ping before | The link watchdog watches lane 0 only. A lock change on lanes 1 to 7 restarts the lane aligner and stops the half-sample stream until the next mark, while pinging goes on. The overtaken ping's fan closes invalid, but the last sweeps of the ping before it are formed from samples after the gap, and its fan stays valid (design review R67, open). A lane lock change that restarts the aligner was also found, by reading the RTL only, not to pulse `COUNT_REALIGN` |
 | A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |

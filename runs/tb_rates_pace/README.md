@@ -48,9 +48,32 @@ that reads every fan once for any weights, and have not yet been run on
 one. The `volume_pace_default` check was seen to fail on a case that
 writes `VOLUME_PACE` and on a package whose reset value it cannot parse.
 
+## On the merger that reads every fan once
+
+In the CI runs on commits a185998 and 636d785, with the merger of commit
+17c5006, the committed short cases passed (193 passed, 0 failed each):
+
+```
+PASS sdram_load_busiest_period  measured 39.4 MB/s, limit < 68 MB/s, ... volume merger 25.70 in the period from 2.240 ms
+PASS sdram_load_busiest_period  measured 43.1 MB/s, limit < 68 MB/s, ... volume merger 28.10 in the period from 2.440 ms
+```
+
+The volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280
+RATES_PART=volume` ran on the RTL of commit 17c5006 at the default pace
+with the overlapping weights. Its rate monitor rows were read while it
+still ran, at 353 ms of about 880 ms of simulated time (17.5 s of wall
+time a millisecond): the merger's reads began at 7.6 ms, and its worst
+window of one ping period over the 1,529 windows of 200 ms, slid by 0.1
+ms, was 26.48 MB/s, the 26.4 MB/s that the budget derives.
+
+| Full-length figure, 280 beams | Pace 40, release 2.0 RTL | Pace 5,000, commit 17c5006 |
+|---|---|---|
+| Merger's worst one-period window | about 94 MB/s (22.4 MB in 239 ms) | 26.48 MB/s |
+| With the busiest ping and its snapshot (27.2 MB/s) | about 121 MB/s | 53.7 MB/s |
+
 ## Not run
 
-The full-length cases (`make test-tb-rates`) were not run. At 5,000 the
-volume part needs about 0.86 s of simulated time instead of 248 ms,
-about 4.8 hours at the speed of the release 2.0 run (`runs/release_5`),
-so a split run takes about five hours and `RATES_PART=all` about seven.
+The full-length run did not reach its end, so its datagram compare, RGMII
+occupancy and judged sum were not produced, and the pings part was not
+run on this RTL. A split run takes about five hours at 5,000 and
+`RATES_PART=all` about seven.
