@@ -13,19 +13,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "constraints"))
-from nextpnr_maps import entries  # noqa: E402
+from nextpnr_maps import entries, members  # noqa: E402
 
 CLOCK_PORTS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
-
-
-def members(vector):
-    iterator = vector.__iter__()
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
-
 
 # Assign the lines in nextpnr's order
 logic_lines = list(range(8))

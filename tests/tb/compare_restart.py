@@ -111,6 +111,27 @@ def fan_headers(work, fans_logged):
     return headers
 
 
+def run_logs(work, model_dir):
+    """Marks with their stave offsets, ping starts, closed fans with their
+    headers, and the model stream of one run."""
+    marks = compare.read_marks(work)
+    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
+        marks[index]["offset"] = int(line.split()[2])
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    return marks, pings, logged, fan_headers(work, logged), compare.ModelStream(model_dir)
+
+
+def ping_beams(stream, work, mark, slot, samples, ordinal):
+    """Model beams of a ping on a slot, flattened as the image writes them,
+    and the image's beams of that ping, empty when it wrote none."""
+    beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
+    expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
+    path = work / f"dut_ping_{ordinal}.bin"
+    seen = np.fromfile(path, dtype="<i4") if ordinal is not None and path.exists() else np.zeros(0, "<i4")
+    return beam_i, beam_q, expected, seen
+
+
 def compare_restart_run(results, case, model_dir, work, output):
     work = Path(work)
     registers = dict(REGISTER_DEFAULTS)
@@ -121,13 +142,7 @@ def compare_restart_run(results, case, model_dir, work, output):
     plan = case["restart"]
     old, new = plan["old_slot"], plan["new_slot"]
 
-    marks = compare.read_marks(work)
-    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
-        marks[index]["offset"] = int(line.split()[2])
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
-    headers = fan_headers(work, logged)
-    stream = compare.ModelStream(model_dir)
+    marks, pings, logged, headers, stream = run_logs(work, model_dir)
     times = script_times(output)
     stave_rows = len(stream.staves)
     results.check(len(marks) > 0 and len(pings) > 0, "restart_run_logs",
@@ -193,11 +208,8 @@ def compare_restart_run(results, case, model_dir, work, output):
             continue
 
         # Beams of the ping against the model on its own slot
-        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
-        expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
         ordinal = ordinals.get(index)
-        path = work / f"dut_ping_{ordinal}.bin"
-        seen = np.fromfile(path, dtype="<i4") if ordinal is not None and path.exists() else np.zeros(0, "<i4")
+        beam_i, beam_q, expected, seen = ping_beams(stream, work, mark, slot, samples, ordinal)
         inside = mark["offset"] + period <= stave_rows
         equal = seen.size == expected.size and np.array_equal(seen, expected)
         detail = f"slot {slot}, mark at stave {mark['offset']} of {stave_rows}, beam ping {ordinal}"
@@ -332,13 +344,7 @@ def compare_outage_run(results, case, model_dir, work, output):
     period = samples * STAVES_PER_SAMPLE
     slot = case["select"]
 
-    marks = compare.read_marks(work)
-    for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
-        marks[index]["offset"] = int(line.split()[2])
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
-    headers = fan_headers(work, logged)
-    stream = compare.ModelStream(model_dir)
+    marks, pings, logged, headers, stream = run_logs(work, model_dir)
     results.check(len(marks) > 0 and len(pings) > 0, "outage_run_logs",
                   f"{len(marks)} marks, {len(pings)} ping starts, {len(logged)} fans closed")
 
@@ -389,11 +395,8 @@ def compare_outage_run(results, case, model_dir, work, output):
             continue
 
         # Beams and fan of a whole ping against the model
-        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
-        expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
         ordinal = ordinals.get(index)
-        path = work / f"dut_ping_{ordinal}.bin"
-        seen = np.fromfile(path, dtype="<i4") if ordinal is not None and path.exists() else np.zeros(0, "<i4")
+        beam_i, beam_q, expected, seen = ping_beams(stream, work, mark, slot, samples, ordinal)
         equal = seen.size == expected.size and np.array_equal(seen, expected)
         results.check(equal and mark["offset"] + period <= len(stream.staves), f"{label}_beams_equal",
                       f"mark at stave {mark['offset']}, beam ping {ordinal}, {seen.size} values")
