@@ -256,8 +256,8 @@ Address  Name                   Access  Default     Function
 0x0058   ``TRIAL_BAD``          R       0           Frames dropped as bad (FCS, length, ``RX_ER`` or
                                                     receive FIFO overflow) in the same interval
 0x0080   ``COUNT_DROPPED``      R       0           Pings dropped because the bank was not loaded, fans that
-                                                    lost a bin in the fan writer, and descriptors with no
-                                                    mark
+                                                    lost a bin in the fan writer, fans that an SDRAM reset
+                                                    kept from closing, and descriptors with no mark
 0x0084   ``COUNT_ORPHAN_MARK``  R       0           Ping marks with no descriptor of the same number
 0x0088   ``COUNT_ORPHAN_PING``  R       0           Ping descriptors with no mark
 0x008C   ``COUNT_UNDERFLOW``    R       0           Segment-record underflows, one per late record and one
@@ -439,10 +439,13 @@ core       The command that caused it gets no reply. Every register returns to
            word during the reset (see "RGMII receive delay")
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its number
-           is missing. ``COUNT_ABANDONED`` counts that sweep once, when the
-           merger checks its fan headers after its last fan, or when the first
-           fan of the next sweep closes if the running ping was the last of its
-           sweep. Pings after it are formed normally. A volume that is being
+           is missing. So does the ping before it when its fan has not closed
+           yet, which is the case for about 160 µs after each first transmit
+           edge, because the last bins of a ping are formed after the next
+           ping has started. ``COUNT_ABANDONED`` counts each sweep that lost a
+           fan once, when the merger checks its fan headers after its last fan,
+           or when a fan of a later sweep closes if the lost ping was the last
+           of its sweep. Pings after it are formed normally. A volume that is being
            sent when the reset asserts is cut. The datagram that the host port
            is sending, or already holds whole, is still sent, and every later
            datagram of that volume is lost, so you see no datagram with flag

@@ -271,7 +271,22 @@ and eight spare entries. Otherwise the rest of the ping is dropped and
 its end entry, so its fan is closed with the valid flag clear and holds only
 the bins taken before the drop. A ping that finds the FIFO not ready, which
 happens only while a reset holds it, loses its end entry too, and its fan
-is never closed. The room is
+is never closed.
+
+An sdram reset also loses every fan whose end entry the FIFO has taken but
+whose header is not yet written. This is common, because the last bins of a
+ping wait behind the next ping's near-field table stream, and the header
+reaches SDRAM about 160 µs after the next ping's first transmit edge. The
+core side therefore keeps the number of end entries taken from pings not
+dropped for room, less the fans closed from them. The sdram side signals
+each such close by a toggle that its reset does not clear. When the FIFO's
+hold releases, three core cycles after the sdram reset, every close made
+before the reset has crossed, and each fan still queued counts once in
+``COUNT_DROPPED``, one count a cycle and after any drop for room in the
+same cycle. A ping dropped for room is never counted twice, and a fan that
+closed before the reset is not counted.
+
+The room is
 judged from the FIFO level of the cycle before beam 0, held to one entry
 less, because the level can rise by one push in that cycle. The limit
 follows the beam count, which changes only between pings. Beam 0 also

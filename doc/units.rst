@@ -329,8 +329,11 @@ Fan hand-over (fan writer to volume merger, sdram)
    of the sweep number. ``ping_overflow`` (core) pulses once for a ping
    that loses a bin, either because the fan writer's FIFO lacks room for
    the whole bin or because the FIFO is not ready (an sdram reset). Such a
-   ping is dropped whole from that point, and its fan is never closed, so
-   no header is written. The sdram side of the fan writer discards FIFO
+   ping is dropped whole from that point. Its fan is closed without the
+   valid flag after a drop for room, and never closed after a drop at a
+   reset. ``ping_overflow`` also pulses once, a cycle at a time, for every
+   fan whose end entry the FIFO had taken but whose header an sdram reset
+   kept from being written. The sdram side of the fan writer discards FIFO
    entries until it has seen a complete start sequence, and never asks the
    controller for zero words.
 

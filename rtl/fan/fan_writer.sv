@@ -76,6 +76,8 @@ module fan_writer
   logic                 bin_taken;
   logic                 data_entry;
   logic                 data_push;
+  logic                 overflow_pulse;
+  logic                 end_push;
 
   assign beams = bin_beam_count;
 
@@ -143,12 +145,14 @@ module fan_writer
       held_bins     <= '0;
       end_pending   <= 1'b0;
       end_flags     <= '0;
-      ping_overflow <= 1'b0;
+      overflow_pulse <= 1'b0;
+      end_push      <= 1'b0;
       core_in_ping  <= 1'b0;
       ping_lost     <= 1'b0;
     end else begin
       push          <= data_push;
-      ping_overflow <= 1'b0;
+      end_push      <= 1'b0;
+      overflow_pulse <= 1'b0;
 
       // Drop the rest of the ping, end entry included, once the FIFO refuses.
       // An sdram reset empties the FIFO, so no later entry of this ping could be used.
@@ -161,7 +165,7 @@ module fan_writer
         core_in_ping <= 1'b1;
         ping_lost    <= 1'b0;
       end else if (refused) begin
-        if (!dropping) ping_overflow <= 1'b1;
+        if (!dropping) overflow_pulse <= 1'b1;
         dropping     <= 1'b1;
         ping_lost    <= 1'b1;
         core_in_ping <= 1'b0;
@@ -173,6 +177,7 @@ module fan_writer
         start_step <= start_step == 2'd3 ? 2'd0 : start_step + 1'b1;
       end else if (end_pending) begin
         push         <= 1'b1;
+        end_push     <= !dropping;
         end_pending  <= 1'b0;
         core_in_ping <= 1'b0;
       end
@@ -184,7 +189,7 @@ module fan_writer
             accept_bin <= 1'b1;
           end else begin
             accept_bin <= 1'b0;
-            if (!dropping) ping_overflow <= 1'b1;
+            if (!dropping) overflow_pulse <= 1'b1;
             dropping <= 1'b1;
           end
         end
@@ -224,6 +229,54 @@ module fan_writer
     .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_take),
     .out_valid(head_valid), .out_data(head_entry), .out_take(fifo_pop)
   );
+
+  // Count the fans that an sdram reset keeps from closing
+  // Every end entry of a ping not already dropped stays queued until its
+  // fan closes. The FIFO holds entries from the moment an sdram reset
+  // asserts, so nothing is queued during it, and the count is taken as the
+  // hold releases. Every close made before the reset has crossed by then,
+  // because the release comes three core cycles after an sdram reset of at
+  // least three sdram cycles, and a close takes three core cycles to count.
+  logic       sdram_held, held_before;
+  logic       close_toggle_core, close_seen;
+  logic       close_arrived, end_taken;
+  logic [7:0] fans_queued, fans_lost;
+
+  /* verilator lint_off PROCASSINIT */
+  logic       close_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  reset_sync sdram_reset_cross (.clk(core_clk), .reset_in(sdram_reset), .reset_out(sdram_held));
+
+  sync_bits close_sync (.clk(core_clk), .reset(core_reset), .d(close_toggle), .q(close_toggle_core));
+
+  assign end_taken     = end_push && fifo_ready;
+  assign close_arrived = close_toggle_core != close_seen && fans_queued != 0;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      held_before   <= 1'b0;
+      close_seen    <= 1'b0;
+      fans_queued   <= '0;
+      fans_lost     <= '0;
+      ping_overflow <= 1'b0;
+    end else begin
+      held_before <= sdram_held;
+      close_seen  <= close_toggle_core;
+
+      // Move the queued fans to the lost count as the hold releases
+      if (held_before && !sdram_held) begin
+        fans_queued <= '0;
+      end else begin
+        fans_queued <= fans_queued + 8'(end_taken) - 8'(close_arrived);
+      end
+
+      // Pulse once for each drop, an overflow first
+      ping_overflow <= overflow_pulse || fans_lost != 0;
+      fans_lost     <= fans_lost + ((held_before && !sdram_held) ? fans_queued : 8'd0)
+                       - 8'(!overflow_pulse && fans_lost != 0);
+    end
+  end
 
   // SDRAM side
   typedef enum logic [2:0] {
@@ -508,6 +561,13 @@ module fan_writer
     to_bin  = per_bin - at;
     return (10'(to_bin) < to_page) ? to_bin : to_page[7:0];
   endfunction
+
+  // Toggle for each fan closed from a ping not already dropped
+  // It is kept through an sdram reset, so the core side never sees a close
+  // that did not happen.
+  always_ff @(posedge sdram_clk) begin
+    if (state == CLOSE && !overflowed) close_toggle <= !close_toggle;
+  end
 
   // FIFO pops: control entries in TAKE, data while streaming, end after close
   assign fifo_pop = discard

@@ -49,8 +49,16 @@ module tb_fan_writer;
   assign req_ready = req_valid && beats_left == 0 && !stalled && ($urandom % 3 == 0);
   assign wr_ready  = beats_left > 0 && wr_valid && ($urandom % 4 != 0);
 
+  // Fans closed by sweep, end entries as the FIFO takes them
+  int closes_of [int];
+  int ends_pushed = 0, dropped_ends_pushed = 0;
+
+  // Drop a burst cut by an sdram reset, since the controller is reset with
+  // the domain and would otherwise hold req_ready low for good
   always @(posedge sdram_clk) begin
-    if (req_valid && req_ready) begin
+    if (sdram_reset) begin
+      beats_left = 0;
+    end else if (req_valid && req_ready) begin
       beats_left   = int'(req_length);
       beat_address = req_address;
       if (req_address[8:0] + req_length > 10'd512) page_crossings++;
@@ -68,11 +76,25 @@ module tb_fan_writer;
     if (fan_closed) closes++;
   end
 
+  // Record a close even when a reset clears fan_closed before the next edge
+  always @(posedge fan_closed) begin
+    #0.1;
+    closes_of[int'(closed_sweep)] = closes_for(int'(closed_sweep)) + 1;
+  end
+
+  function automatic int closes_for(input int sweep);
+    return closes_of.exists(sweep) ? closes_of[sweep] : 0;
+  endfunction
+
   always @(posedge core_clk) begin
     if (ping_overflow) overflows++;
     if (dut.push && !dut.fifo_ready) refused_pushes++;
     if (dut.bin_taken && !dut.core_in_ping) bins_outside_ping++;
     if (dut.data_push && dut.bin_index >= dut.held_bins) pushes_past_fan++;
+    if (dut.push && dut.fifo_ready && dut.push_entry[34:32] == 3'd4) begin
+      ends_pushed++;
+      if (dut.push_entry[4]) dropped_ends_pushed++;
+    end
   end
 
   function automatic logic [15:0] value_of(input int ping, input int beam, input int index);
@@ -147,8 +169,82 @@ module tb_fan_writer;
                     memory.exists(header + 5) ? int'(memory[header + 5]) : -1));
   endtask
 
+  // Find the stage that a reset aims at, polled just after an sdram edge
+  function automatic bit at_stage(input string stage, input int ping, input int count);
+    case (stage)
+      "next ping started":
+        return dut.core_in_ping && dut.held_desc.ping_number == 16'(ping) && dut.start_step == 0;
+      "end in flight":
+        return ends_pushed >= count && dut.ping_number == 16'(ping) && dut.state.name() == "TAKE"
+               && dut.bins_written == dut.fan_bins;
+      "header request":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "HEADER_ASK";
+      "header word 4":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "HEADER" && dut.header_word == 3'd4;
+      "close":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "CLOSE";
+      "fan closed":
+        return fan_closed && closed_sweep == 16'(ping);
+      "ends queued":
+        return ends_pushed >= count;
+      "dropped end queued":
+        return dropped_ends_pushed >= count;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  task automatic wait_for(input string stage, input int ping, input int count, output bit hit);
+    hit = 1'b0;
+    for (int n = 0; n < 20000 && !hit; n++) begin
+      @(posedge sdram_clk);
+      #1;
+      hit = at_stage(stage, ping, count);
+    end
+  endtask
+
+  // Assert the sdram reset between edges, lift the stall and release on an edge
+  task automatic reset_sdram(input int cycles);
+    sdram_reset = 1'b1;
+    repeat (cycles) @(posedge sdram_clk);
+    stalled = 1'b0;
+    sdram_reset <= 1'b0;
+  endtask
+
+  // Wait for the FIFO to take entries again and for late counts
+  task automatic settle_after_reset();
+    for (int n = 0; n < 1000 && !dut.fifo_ready; n++) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  function automatic string stage_seen();
+    return $sformatf("ping %0d in %s, %0d of %0d bins written, FIFO level %0d", dut.ping_number,
+                     dut.state.name(), dut.bins_written, dut.fan_bins, dut.fifo_level);
+  endfunction
+
+  // Drive a whole ping after the reset and compare its fan
+  task automatic next_ping(input string name, input int ping, input int sector);
+    drive_ping(ping, 256, 6, sector, 0, ping, '0, 64);
+    repeat (3000) @(posedge sdram_clk);
+    check_fan({name, " next ping"}, ping, 256, 6, sector, ping, 1'b1, 4'b0000, 1'b1, 6);
+  endtask
+
+  // Lost pings count once each and close nothing, the next ping closes once
+  task automatic check_case(input string name, input int counted_before, input int expected,
+                            input int first_lost, input int lost, input int next);
+    int closed = 0;
+    for (int p = first_lost; p < first_lost + lost; p++) closed += closes_for(p);
+    check({name, " counts"}, overflows - counted_before == expected,
+          $sformatf("%0d counted, %0d expected", overflows - counted_before, expected));
+    check({name, " closes"}, closed == 0 && closes_for(next) == 1,
+          $sformatf("%0d of %0d lost fans closed, next ping closed %0d times", closed, lost, closes_for(next)));
+  endtask
+
   initial begin
     ping_flags_t none;
+    bit          hit, settled;
+    string       aim, after;
+    int          counted, ends, dropped_ends;
     none = '0;
     bin_count = 13'd6;
     repeat (4) @(posedge core_clk);
@@ -214,6 +310,185 @@ module tb_fan_writer;
     repeat (3000) @(posedge sdram_clk);
     check_fan("ping started just after reset", 6, 256, 6, 1, 6, 1'b1, 4'b0000, 1'b1, 6);
     check("no write outside the fan after reset", zero_requests == 0 && outside_writes == 0 && refused_pushes == 0,
+          $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
+
+    $display("reset a: bins of ping 101 queued behind a stall, ping 102 started");
+    memory.delete();
+    counted = overflows;
+    ends = ends_pushed;
+    fork
+      begin
+        drive_ping(101, 256, 6, 0, 0, 101, none, 64);
+        drive_ping(102, 256, 6, 1, 0, 102, none, 64);
+      end
+      begin
+        // Hold the port from bin 4, so two bins stay within the room
+        while (!(bin_valid && bin_index == 13'd4 && bin_desc.ping_number == 16'd101)) @(posedge core_clk);
+        stalled = 1'b1;
+        wait_for("next ping started", 102, 0, hit);
+        hit &= ends_pushed > ends && dut.ping_number == 16'd101 && dut.bins_written < dut.fan_bins
+               && !dut.dropping && overflows == counted;
+        aim = stage_seen();
+        reset_sdram(20);
+      end
+    join
+    settle_after_reset();
+    check("reset a aimed at queued bins", hit, aim);
+    next_ping("reset a", 103, 2);
+    check_case("reset a", counted, 2, 101, 2, 103);
+
+    $display("reset b: only the end entry of ping 111 queued");
+    memory.delete();
+    counted = overflows;
+    ends = ends_pushed;
+    fork
+      drive_ping(111, 256, 6, 3, 0, 111, none, 64);
+      begin
+        wait_for("end in flight", 111, ends + 1, hit);
+        aim = stage_seen();
+        reset_sdram(20);
+      end
+    join
+    settle_after_reset();
+    check("reset b aimed at the end entry", hit, aim);
+    next_ping("reset b", 112, 4);
+    check_case("reset b", counted, 1, 111, 1, 112);
+
+    $display("reset c1: header request of ping 121 held");
+    memory.delete();
+    counted = overflows;
+    fork
+      drive_ping(121, 256, 6, 5, 0, 121, none, 64);
+      begin
+        wait_for("header request", 121, 0, hit);
+        stalled = 1'b1;
+        repeat (20) @(posedge sdram_clk);
+        #1;
+        hit &= dut.state.name() == "HEADER_ASK";
+        aim = stage_seen();
+        reset_sdram(20);
+      end
+    join
+    settle_after_reset();
+    check("reset c1 aimed at HEADER_ASK", hit, aim);
+    next_ping("reset c1", 122, 6);
+    check_case("reset c1", counted, 1, 121, 1, 122);
+
+    $display("reset c2: header of ping 131 half written");
+    memory.delete();
+    counted = overflows;
+    fork
+      drive_ping(131, 256, 6, 7, 0, 131, none, 64);
+      begin
+        wait_for("header word 4", 131, 0, hit);
+        aim = {stage_seen(), $sformatf(", header word %0d", dut.header_word)};
+        reset_sdram(20);
+      end
+    join
+    settle_after_reset();
+    check("reset c2 aimed at HEADER", hit, aim);
+    next_ping("reset c2", 132, 0);
+    check_case("reset c2", counted, 1, 131, 1, 132);
+
+    // Three sdram cycles is the shortest reset that reset_sync gives
+    $display("reset c3: shortest reset in the CLOSE cycle of ping 141");
+    memory.delete();
+    counted = overflows;
+    fork
+      drive_ping(141, 256, 6, 1, 0, 141, none, 64);
+      begin
+        wait_for("close", 141, 0, hit);
+        aim = stage_seen();
+        reset_sdram(3);
+      end
+    join
+    settle_after_reset();
+    check("reset c3 aimed at CLOSE", hit, aim);
+    next_ping("reset c3", 142, 2);
+    check_case("reset c3", counted, 1, 141, 1, 142);
+
+    $display("reset d: pings 151 and 152 queued whole behind a stall");
+    memory.delete();
+    counted = overflows;
+    ends = ends_pushed;
+    stalled = 1'b1;
+    drive_ping(151, 64, 6, 3, 0, 151, none, 64);
+    drive_ping(152, 64, 6, 4, 0, 152, none, 64);
+    wait_for("ends queued", 0, ends + 2, hit);
+    hit &= dut.ping_number == 16'd151 && !dut.core_in_ping && overflows == counted
+           && closes_for(151) + closes_for(152) == 0;
+    aim = {stage_seen(), $sformatf(", %0d ends queued", ends_pushed - ends)};
+    reset_sdram(20);
+    settle_after_reset();
+    check("reset d aimed at two queued pings", hit, aim);
+    next_ping("reset d", 153, 5);
+    check_case("reset d", counted, 2, 151, 2, 153);
+
+    $display("reset e: shortest reset just after ping 161 closed");
+    memory.delete();
+    counted = overflows;
+    fork
+      drive_ping(161, 256, 6, 6, 0, 161, none, 64);
+      begin
+        wait_for("fan closed", 161, 0, hit);
+        hit &= !dut.core_in_ping && dut.state.name() == "TAKE";
+        aim = stage_seen();
+        reset_sdram(3);
+      end
+    join
+    settle_after_reset();
+    check("reset e aimed just after fan_closed", hit, aim);
+    check("reset e closed fan kept", closes_for(161) == 1, $sformatf("closed %0d times", closes_for(161)));
+    next_ping("reset e", 162, 7);
+    check_case("reset e", counted, 0, 161, 0, 162);
+
+    $display("reset f: ping 171 dropped for room, then its end entry lost");
+    memory.delete();
+    counted = overflows;
+    dropped_ends = dropped_ends_pushed;
+    stalled = 1'b1;
+    fork
+      drive_ping(171, 256, 6, 0, 0, 171, none, 64);
+      begin
+        wait_for("dropped end queued", 0, dropped_ends + 1, hit);
+        hit &= overflows == counted + 1 && closes_for(171) == 0;
+        aim = {stage_seen(), $sformatf(", %0d counted", overflows - counted)};
+        reset_sdram(20);
+      end
+    join
+    settle_after_reset();
+    check("reset f aimed at a dropped end entry", hit, aim);
+    next_ping("reset f", 172, 1);
+    check_case("reset f", counted, 1, 171, 1, 172);
+
+    // The core reset clears COUNT_DROPPED, so only later counts matter
+    $display("reset g: core reset with pings 181 and 182 queued, then an sdram reset with nothing queued");
+    memory.delete();
+    ends = ends_pushed;
+    stalled = 1'b1;
+    drive_ping(181, 64, 6, 2, 0, 181, none, 64);
+    drive_ping(182, 64, 6, 3, 0, 182, none, 64);
+    wait_for("ends queued", 0, ends + 2, hit);
+    hit &= dut.ping_number == 16'd181 && closes_for(181) + closes_for(182) == 0;
+    aim = {stage_seen(), $sformatf(", %0d ends queued", ends_pushed - ends)};
+    core_reset = 1'b1;
+    repeat (16) @(posedge core_clk);
+    core_reset <= 1'b0;
+    counted = overflows;
+    stalled = 1'b0;
+    repeat (1000) @(posedge sdram_clk);
+    #1;
+    settled = dut.fifo_ready && dut.fifo_level == 0 && dut.fifo_count == 0 && !dut.fifo_valid
+              && !dut.core_in_ping && !dut.end_pending;
+    after = stage_seen();
+    reset_sdram(20);
+    settle_after_reset();
+    check("reset g aimed at queued fans", hit, aim);
+    check("reset g sdram reset with nothing queued", settled, after);
+    next_ping("reset g", 183, 4);
+    check_case("reset g", counted, 0, 181, 2, 183);
+
+    check("no write outside a fan in the reset cases", zero_requests == 0 && outside_writes == 0,
           $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
 
     // The entry loads without fifo_ready, which holds only while every bin

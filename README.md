@@ -414,7 +414,9 @@ specification ("Timing").
 | A lane realign without a link loss can leave wrong bins in the ping before | The link watchdog watches lane 0 only. A lock change on lanes 1 to 7 restarts the lane aligner and stops the half-sample stream until the next mark, while pinging goes on. The overtaken ping's fan closes invalid, but the last sweeps of the ping before it are formed from samples after the gap, and its fan stays valid (design review R67, open). A lane lock change that restarts the aligner was also found, by reading the RTL only, not to pulse `COUNT_REALIGN` |
 | A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |
 | Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
-| Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. An sdram reset after the fan writer's core side has pushed a fan's end entry loses that fan with no count. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
+| A core reset can stop the fan writer until an sdram reset | A core reset empties the fan writer's bin FIFO but not its sdram side, which is reset with the sdram domain only. If that side has asked for or is writing a bin segment, it waits for the segment's words, which the reset has removed, and never takes the next ping's start entries. No fan closes after that, the FIFO fills and every ping is dropped for room, until an sdram reset (`CONTROL` bit 10) clears it. Seen in the fan writer's unit testbench (a scratch copy of `make test-fan` case g without its sdram reset: ping 183 wrote none of its 768 words and never closed), not through the pins. Write `CONTROL` bit 10 after every core reset until this is mended |
+| `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
+| Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
 | The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them. In the CI runs on commits 6185cab and a185998, beside the other suites and four place and route seeds, the suite took 1,185 s and 1,172 s, and `make test-tb-280` with the merger read case took 1,337 s and 1,333 s. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
 | `IMAGE_COMMIT` names the commit of the pack | `make pack` takes HEAD when it runs, not the commit that was synthesized and routed, so a run routed before a later commit is packed with the later digits, and a tree with uncommitted changes is packed with HEAD's digits and only a `NOTE` line and `"tree_modified": true` in `identity.json` show it. A release packs from a clean clone in one run, where the two agree |
