@@ -239,8 +239,8 @@ module fan_writer
   // least three sdram cycles, and a close takes three core cycles to count.
   logic       sdram_held, held_before;
   logic       close_toggle_core, close_seen;
-  logic       close_arrived, end_taken;
-  logic [7:0] fans_queued, fans_lost;
+  logic       close_arrived, end_taken, lost_pulse;
+  logic [7:0] fans_queued, fans_lost, fans_lost_next;
 
   /* verilator lint_off PROCASSINIT */
   logic       close_toggle = 1'b0;
@@ -253,13 +253,19 @@ module fan_writer
   assign end_taken     = end_push && fifo_ready;
   assign close_arrived = close_toggle_core != close_seen && fans_queued != 0;
 
+  // Offer one lost fan a cycle, taken only in a cycle without a room drop,
+  // since the two pulses share one count
+  assign fans_lost_next = fans_lost + ((held_before && !sdram_held) ? fans_queued : 8'd0)
+                          - 8'(lost_pulse && !overflow_pulse);
+  assign ping_overflow  = overflow_pulse || lost_pulse;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       held_before   <= 1'b0;
       close_seen    <= 1'b0;
       fans_queued   <= '0;
       fans_lost     <= '0;
-      ping_overflow <= 1'b0;
+      lost_pulse    <= 1'b0;
     end else begin
       held_before <= sdram_held;
       close_seen  <= close_toggle_core;
@@ -271,10 +277,8 @@ module fan_writer
         fans_queued <= fans_queued + 8'(end_taken) - 8'(close_arrived);
       end
 
-      // Pulse once for each drop, an overflow first
-      ping_overflow <= overflow_pulse || fans_lost != 0;
-      fans_lost     <= fans_lost + ((held_before && !sdram_held) ? fans_queued : 8'd0)
-                       - 8'(!overflow_pulse && fans_lost != 0);
+      fans_lost  <= fans_lost_next;
+      lost_pulse <= fans_lost_next != 0;
     end
   end
 
