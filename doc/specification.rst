@@ -657,7 +657,12 @@ because bit 11 resets both Ethernet domains together. The last runs gave
 failed, in 10 minutes. Beside its two parts, ``make test-tb-resets-tx``
 runs ``resets_sweep_end_1500`` from its own power-up, whose sdram reset
 falls in the last ping of a sweep, so that the merger can learn of the
-abandoned sweep only from the first fan of the next one.
+abandoned sweep only from the first fan of the next one, and
+``resets_fan_tail_1500``, whose sdram resets fall after a fan's end entry
+has entered the bin FIFO and before its header is written. The testbench
+sends these two ``CONTROL`` writes itself. It measures the header's delay
+after the next ping's mark on the fans before, and the frame's delay from
+the PHY to the reset, and aims the reset midway through the tail.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -677,6 +682,15 @@ sdram      ``CONTROL`` bit 10 for about 20 µs, 0.6 ms     ``COUNT_DROPPED`` is 
 sdram      ``CONTROL`` bit 10 for about 20 µs, 0.6 ms     ``COUNT_DROPPED`` counts, no fan is closed for
            into ping 7, the last ping of sweep 0          that ping, and ``COUNT_ABANDONED`` is 1 once
            (``resets_sweep_end_1500``)                    the first fan of sweep 1 has closed
+sdram      ``CONTROL`` bit 10 for 12 µs in ping 3 and     ``COUNT_DROPPED`` is 4, once for each cut fan
+           again in ping 6, sent by the testbench so      and once for the ping after it, which the reset
+           that the reset asserts midway through the      also drops. ``COUNT_NOT_LOADED`` and
+           tail of the fans of pings 2 and 5. The tail    ``COUNT_LINK_LOST`` are 0 and
+           lasts about 1.7 µs, from the end entry         ``COUNT_ABANDONED`` is 1. No fan is closed for
+           entering the bin FIFO to the header write at   pings 2, 3, 5 and 6, and the fans of pings 0,
+           the SDRAM pins, and the reset must land at     1, 4, 7 and 8 are valid and equal to the model
+           least 0.2 µs inside it
+           (``resets_fan_tail_1500``)
 sdram      ``CONTROL`` bit 10 sent right behind a         The commit rejects slot 2 with reason 1
            ``SLOT_WRITE``, halfway through an upload      exactly when its image in SDRAM differs from
            of 83 KB into slot 2                           the file (59 of 20,824 words were lost), and
@@ -2166,7 +2180,8 @@ Target                        Runs   What it covers
 ``test-tb-resets``,           CI     Each domain reset alone in mid-traffic, every reset
 ``test-tb-resets-tx``                plan in two parts that run side by side, and an
                                      sdram reset in the last ping of a sweep
-                                     (``resets_sweep_end_1500``)
+                                     (``resets_sweep_end_1500``) and two in the tail
+                                     of a fan (``resets_fan_tail_1500``)
 ``test-tb-link``              CI     Link dropped during a pulse and during reception, after
                                      three power-ups with different lane skews and clock
                                      phases, range zero compared across all of them, and

@@ -190,6 +190,20 @@ CASES["resets_sweep_end_1500"] = reset_case(
     "first fan of sweep 1 closes", ["sdram_sweep_end"], 12,
     {"sdram_sweep_end": {"COUNT_DROPPED": "nonzero", "COUNT_ABANDONED": 1, "COUNT_LINK_LOST": 0}})
 CASES["resets_sweep_end_1500"]["tail_us"] = 500
+
+# sdram resets aimed into the tails of fans 2 and 5, after the end entry has
+# been queued and before the header is written, during pings 3 and 6. Each
+# reset drops the cut fan and the ping after it, and pinging stops in ping
+# 8, so exactly four pings are dropped.
+CASES["resets_fan_tail_1500"] = reset_case(
+    "resets_fan_tail_1500", "sdram resets in the tails of the fans of pings 2 and 5, during pings 3 and 6, "
+    "each cut fan and the ping after it counted once in COUNT_DROPPED", ["sdram_fan_tail"], 12,
+    {"sdram_fan_tail": {"COUNT_DROPPED": 4, "COUNT_NOT_LOADED": 0, "COUNT_ABANDONED": 1, "COUNT_LINK_LOST": 0}})
+CASES["resets_fan_tail_1500"].update({
+    "fan_tail": {"fans": [2, 5], "margin_ns": 200, "release_us": 12, "stop_ping": 8, "stop_us": 1000,
+                 "close_us": 3000},
+    "tail_us": 500,
+})
 CASES["sweep_1400"] = {
     "generated_by": GENERATOR,
     "name": "sweep_1400",

@@ -300,6 +300,8 @@ def compare_reset_run(results, case, model_dir, work):
     logged = compare_reset_fans(results, work, pings, fans, model_fans, stall["ping"] if stall else None)
     if stall:
         compare_stalled_fan(results, case, work, logged, fans, model_fans, stall["ping"])
+    if case.get("fan_tail"):
+        compare_tail_fans(results, case, pings, fans)
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -386,6 +388,20 @@ def compare_stalled_fan(results, case, work, logged, fans, model_fans, ordinal):
     sent = data_payloads(work)
     results.check(sweep is not None and sweep not in sent, f"ping_{ordinal}_sweep_not_sent",
                   f"sweep {sweep}, volumes sent {sorted(sent)}")
+
+
+def compare_tail_fans(results, case, pings, fans):
+    """Fans closed after sdram resets in fan tails: none for a fan cut in
+    its tail or for the ping running at the reset, one for every other
+    ping started."""
+    tail = case["fan_tail"]
+    dropped = sorted({ping for fan in tail["fans"] for ping in (fan, fan + 1)})
+    started = [ordinal for ordinal, *_ in pings]
+    closed = sorted(ordinal for *_, ordinal in fans)
+    wanted = [ordinal for ordinal in started if ordinal not in dropped]
+    results.check(len(started) == tail["stop_ping"] + 1 and closed == wanted, "fan_tail_fans_closed",
+                  f"{len(started)} pings started, fans closed for pings {closed}, expected {wanted} "
+                  f"with none for pings {dropped}")
 
 
 def compare_sweep(results, case, model_dir, work, marks, pings, stream):

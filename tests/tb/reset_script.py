@@ -205,6 +205,18 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.mark("place_sdram_first")
         script.lines.append("wait_mark_clear")
         script.lines.append(f"wait_us {settle}")
+    elif domain == "sdram_fan_tail":
+        # The testbench sends the CONTROL writes itself, aimed from the fan
+        # headers of the earlier pings, and hands back in the ping where
+        # pinging stops. Then every fan gets time to close.
+        frames = {"fan_tail_reset": 0x401, "fan_tail_run": 0x1}
+        for name, value in frames.items():
+            frame = command_frame(d.WRITE, 0, d.write_payload([(0x000C, value)]))
+            script.lines.append(f"# frame {name} {frame.hex()}")
+        script.mark("place_fan_tail")
+        script.lines.append("wait_mark_clear")
+        control(script, 0)
+        script.lines.append(f"wait_us {case['fan_tail']['close_us']}")
     elif domain == "fan_stall":
         # The testbench holds the fan writer off the SDRAM in the ping of
         # the case; read the counters once the ping after it is formed

@@ -286,6 +286,10 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
             plusargs += [f"+drop0_mark={drop['mark']}", f"+drop0_delay_ns={drop['delay_ns']}",
                          f"+drop0_length_ns={drop['length_ns']}", f"+drop0_lanes={drop['lanes']:02x}",
                          f"+fan_header_log={work / 'fan_header_writes.txt'}"]
+        if "fan_tail" in config:
+            tail = config["fan_tail"]
+            plusargs += [f"+fan_tail{index}_fan={fan}" for index, fan in enumerate(tail["fans"])]
+            plusargs += [f"+fan_tail_{key}={tail[key]}" for key in ("margin_ns", "release_us", "stop_ping", "stop_us")]
         if "fan_stall" in config:
             stall = config["fan_stall"]
             plusargs += [f"+fan_stall_ping={stall['ping']}", f"+fan_stall_us={stall['start_us']}",

@@ -163,6 +163,9 @@ module tb_top #(
   // Restart load placed against an sdram reset
   restart_watch restart ();
 
+  // sdram resets aimed at the tail of a fan, from its header writes
+  fan_tail tail ();
+
 `ifdef RATE_MONITOR
   rate_monitor rates ();
 `endif
@@ -451,6 +454,7 @@ module tb_top #(
     resets.report();
     stall.report();
     restart.report();
+    tail.report();
     board.report();
     resets.excuse_cut_frames();
     phy.report();

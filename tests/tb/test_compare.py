@@ -279,3 +279,43 @@ def test_missing_header_log_refused(tmp_path):
     results = Results()
     assert compare_restart.written_headers(results, tmp_path) is None
     assert results.failed == ["fan_header_log_present"]
+
+
+# sdram resets in the tails of fan 1, so that pings 1 and 2 close no fan
+TAIL_CASE = {"fan_tail": {"fans": [1], "stop_ping": 4}}
+TAIL_FAULTS = {"cut": "a fan for ping 1, whose tail was cut", "running": "a fan for ping 2, running at the reset",
+               "missing": "no fan for ping 3", "stopped": "a ping 5 after the stop"}
+
+
+def compare_tail(work, extra_ping=False):
+    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
+    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    if extra_ping:
+        pings.append([5, 3, 0, 18.1e9, 0, 1])
+    results = Results()
+    compare.compare_tail_fans(results, TAIL_CASE, pings, fans)
+    return results.failed
+
+
+def tail_fans():
+    return [fan for fan in own_fans() if fan[0] not in (1, 2)]
+
+
+def test_tail_fans_pass(tmp_path):
+    print("offering fans for pings 0, 3 and 4 after resets in the tail of fan 1")
+    write_run(tmp_path, tail_fans())
+    assert compare_tail(tmp_path) == []
+
+
+@pytest.mark.parametrize("fault", sorted(TAIL_FAULTS))
+def test_tail_fans_refused(tmp_path, fault):
+    print(f"offering {TAIL_FAULTS[fault]}")
+    fans = tail_fans()
+    if fault == "cut":
+        fans.insert(1, own_fans()[1])
+    elif fault == "running":
+        fans.insert(1, own_fans()[2])
+    elif fault == "missing":
+        del fans[1]
+    write_run(tmp_path, fans)
+    assert compare_tail(tmp_path, extra_ping=fault == "stopped") == ["fan_tail_fans_closed"]
