@@ -114,7 +114,9 @@ session number kept through a core reset, a fan for every ping cut before
 its first sweep, the merger reading every fan once with the volume sent
 bin pair by bin pair, the merger's sweep record kept through an sdram
 reset, `STATUS` synchronized, `VOLUME_PACE` 5,000 by default, and the pin
-clock buffers named for their global lines. Rows that name commit
+clock buffers named for their global lines, and the fan writer's count
+of the fans that an sdram reset keeps from closing (commits cf3dcf9 and
+22d2624). Rows that name commit
 64c3232, 30c648d or an earlier one give figures of earlier RTL that have
 not been run again on this RTL. Release 2.0 passed `make release` from a
 clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed
@@ -141,6 +143,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sessions across a core reset | The session number survives a core reset (`CONTROL` bit 9 or a loss of lock of PLL A), so the first `OPEN` after it gets the previous number plus one and a delayed command of an earlier session is refused with `BAD_SESSION` (interface specification, "Sessions and replay"; review R63). The second simulation of `make test-tb-commands` runs the case through the pins after a `CONTROL` reset, after fourteen resets in a row and after a stop of the 25 MHz oscillator: 285 passed, 21 failed on the RTL before the mend, 306 passed, 0 failed on the tree of commit 740e4f6 and in the CI runs on commits 6185cab and a185998. `make test-host` 269 passed (257 passed, 12 failed before), and `make synth-host` checks that the session flip-flops have no set or reset and start at zero |
 | A ping cut before its first sweep | Every ping that fired closes one fan. A ping start that overtakes a ping still waiting for its first sweep, after a link loss or a lane realign, closes that ping's fan invalid with its link flags (specification, "Delay expander and table stream"; review R64, R67, R71). `make test-beam` 320 passed (case `linkpending` 19 passed, 5 failed before). Through the pins, `outage_early_1400` (every lane silent from 60 µs after the mark for 300 frame periods) and `outage_lane0_1400` (lane 0 alone) gave 62 passed, 3 failed each before the mend and 65 passed, 0 failed after, with ping 0's fan flagged link lost and one fan header written per ping at the SDRAM pins; `outage_late_1400` passes on both (`make test-tb-restart`, 578 passed, 0 failed in the CI run on commit 6185cab) |
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
+| Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not dropped for room, less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room and a core reset with fans queued (61 passed, 6 failed before the mend; 67 passed, 0 failed after). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed and `make test-tb-resets` 375 passed on the tree of commit 4aeaddd or the RTL of commit cf3dcf9 (the last) |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
 | SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
@@ -157,7 +160,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 78 min of wall time on the RTL of commit acfc679 (the RTL of this checkout but the link receiver's reset copies of commit 2a6b2a4), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
-| Full-device timing, this RTL | `make pnr-seeds` on commit bdc0db5 (run 38, `runs/pnr_23`): every clock and hold met on seeds 1 and 3 (the committed seed), core 130.2 and 125.4 MHz against 120; seeds 2 and 4 miss core at 117.6 and 112.2 MHz; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Run 36 on commit 2a6b2a4, before the mends of this checkout, met on seeds 1, 3 and 4 (`runs/pnr_22`) |
+| Full-device timing, this RTL | `make pnr-seeds` on commit 22d2624 (run 40, `runs/pnr_24`): every clock and hold met on seeds 1, 2 and 3 (the committed seed), core 139.2, 132.6 and 132.3 MHz against 120; seed 4 misses core at 115.8 MHz on a command processor path; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit 4aeaddd read back (6 passed). Run 39 on commit cf3dcf9, the first form of the fan writer's count, met on all four seeds and on seeds 6 and 8 of 5 to 8 (`runs/pnr_24`). Run 38 on commit bdc0db5, before that mend, met on seeds 1 and 3 (`runs/pnr_23`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
@@ -271,7 +274,7 @@ no release 3.0 exists yet.
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
 | Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` on commit 1f44dd0 gives 159.7 MHz core against 160 and 157.2 MHz sdram against 133, one run, limited by an engine's delay bank read into `increment_s2` (142.5 MHz core before the mends of this checkout, limited by the stream control's slot state decision, `runs/ooc_beam_01`; 136.3 in release 2.0); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
-| Every seed of four meets | Open. Run 38 (`runs/pnr_23`, commit bdc0db5): seeds 1 and 3 (committed) meet every clock and hold, so release 2.0's sign-off rule holds; seeds 2 and 4 miss core at 117.6 and 112.2 MHz. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
+| Every seed of four meets | Open. Run 40 (`runs/pnr_24`, commit 22d2624): seeds 1, 2 and 3 (committed) meet every clock and hold, so release 2.0's sign-off rule holds; seed 4 misses core at 115.8 MHz. Run 39 on the first form of the same mend (commit cf3dcf9) met on all four. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
 | Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition, and the four-state run with one ping (36 passed, 0 failed on commit acfc679's RTL) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
@@ -281,8 +284,31 @@ no release 3.0 exists yet.
 
 ## Full-device timing
 
-Run 38 (`runs/pnr_23`) placed the netlist of commit bdc0db5, the RTL of
-this checkout, on seeds 1 to 4 with the multiplier plan, beside a CI run
+Run 40 (`runs/pnr_24`) placed the netlist of commit 22d2624, the RTL of
+this checkout, on seeds 1 to 4 with the multiplier plan, beside seven
+testbench simulations:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| link | 120 MHz | 151.9 MHz | 147.1 MHz | 138.0 MHz | 150.5 MHz |
+| core | 120 MHz | 139.2 MHz | 132.6 MHz | 132.3 MHz | 115.8 MHz (misses) |
+| sdram | 100 MHz | 116.0 MHz | 112.8 MHz | 112.0 MHz | 116.1 MHz |
+| eth_rx | 125 MHz | 177.5 MHz | 171.1 MHz | 158.8 MHz | 158.3 MHz |
+| eth_tx | 125 MHz | 156.6 MHz | 147.8 MHz | 153.4 MHz | 153.0 MHz |
+| tx | 51.2 MHz | 85.4 MHz | 110.7 MHz | 96.1 MHz | 112.7 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+
+Seeds 1, 2 and 3 meet every clock and hold, so release 2.0's sign-off
+rule holds. Seed 4 misses core on a command processor path from the
+payload length field's carry chain into the next header group (1.95 ns of
+logic, 6.68 ns of routing), as in run 38. `make crossings-seeds` gave 20
+passed, 0 failed on each seed, and `make pack` packed seed 3 with its
+identity words read back. Run 39 (commit cf3dcf9, whose fan writer
+registered the drop pulse once more) met on all four seeds, core 121.6 to
+129.5 MHz, and on seeds 6 and 8 of seeds 5 to 8.
+
+Run 38 (`runs/pnr_23`) placed the netlist of commit bdc0db5, before the
+fan writer's count, on seeds 1 to 4 with the multiplier plan, beside a CI run
 and a rate run:
 
 | Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
@@ -394,7 +420,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 38 (`runs/pnr_23`, commit bdc0db5, the RTL of this checkout) meets on seeds 1 and 3 (committed). Seed 2 misses core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 misses core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 40 (`runs/pnr_24`, commit 22d2624, the RTL of this checkout) meets on seeds 1, 2 and 3 (committed); seed 4 misses core at 115.8 MHz on a command processor path (the payload length field into the next header group). Run 39 (commit cf3dcf9, the first form of the fan writer's count, about ten LUTs apart) met on all four, and on seeds 6 and 8 of seeds 5 to 8, where seed 5 missed core by 0.3 MHz in the expander and seed 7 missed core and sdram. Run 38 (`runs/pnr_23`, commit bdc0db5) met on seeds 1 and 3. Its seed 2 missed core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 missed core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run on the RTL of this checkout |
 | Two timing assumptions of the command processor have no assertion | Since commit e9960fe the IP checksum's address halves are added two cycles behind the station and source addresses, which is right only while a write of `IP_ADDRESS` lands at least five cycles before the `SUM` step of a reply, and the station address compares see a `MAC_HIGH`, `MAC_LOW` or `IP_ADDRESS` write a cycle after the rest of the port. The replies of `make test-host`, `test-tb-host` and `test-tb-commands` were logged equal to the tree before the change cycle for cycle, but no check states either bound |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 159.7 MHz core against 160 and 157.2 MHz sdram against 133 on commit 1f44dd0 (`make ooc-beam`, one run; a placement of the same netlist can move these by 20 MHz), limited by an engine's delay bank read into `increment_s2`. Before the mends of this checkout: 142.5 MHz core and 147.0 MHz sdram (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). On that netlist every seed was limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
@@ -415,6 +441,7 @@ specification ("Timing").
 | A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |
 | Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
 | A core reset can stop the fan writer until an sdram reset | A core reset empties the fan writer's bin FIFO but not its sdram side, which is reset with the sdram domain only. If that side has asked for or is writing a bin segment, it waits for the segment's words, which the reset has removed, and never takes the next ping's start entries. No fan closes after that, the FIFO fills and every ping is dropped for room, until an sdram reset (`CONTROL` bit 10) clears it. Seen in the fan writer's unit testbench (a scratch copy of `make test-fan` case g without its sdram reset: ping 183 wrote none of its 768 words and never closed), not through the pins. Write `CONTROL` bit 10 after every core reset until this is mended |
+| The fan tail case is aimed from the fans before it | `resets_fan_tail_1500` aims each sdram reset at the middle of a tail of about 1.7 µs, from the header times of earlier fans at the SDRAM pins and a measured frame delay. It fails its aim checks if the header delay drifts by more than 0.2 µs between fans, and it reads the start of the tail, the end entry entering the bin FIFO, inside the fan writer rather than at the pins. In this case the bins do not wait in the FIFO, so the reset finds only the end entry and the header queued. Queued bins are reset in the unit testbench only (`make test-fan`, case a) |
 | `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
