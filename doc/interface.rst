@@ -439,10 +439,12 @@ core       The command that caused it gets no reply. Every register returns to
            word during the reset (see "RGMII receive delay")
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its number
-           is missing. So does the ping before it when its fan has not closed
-           yet, which is the case for about 160 µs after each first transmit
-           edge, because the last bins of a ping are formed after the next
-           ping has started. ``COUNT_ABANDONED`` counts each sweep that lost a
+           is missing. So does every earlier ping whose fan has not closed
+           yet, which is the case for the ping before it for about 160 µs
+           after each first transmit edge, because the last bins of a ping
+           are formed after the next ping has started. A ping already
+           counted, for room or for its unloaded bank, is not counted
+           again. ``COUNT_ABANDONED`` counts each sweep that lost a
            fan once, when the merger checks its fan headers after its last fan,
            or when a fan of a later sweep closes if the lost ping was the last
            of its sweep. Pings after it are formed normally. A volume that is being

@@ -278,13 +278,16 @@ whose header is not yet written. This is common, because the last bins of a
 ping wait behind the next ping's near-field table stream, and the header
 reaches SDRAM about 160 µs after the next ping's first transmit edge. The
 core side therefore keeps the number of end entries taken from pings not
-dropped for room, less the fans closed from them. The sdram side signals
-each such close by a toggle that its reset does not clear. When the FIFO's
-hold releases, three core cycles after the sdram reset, every close made
-before the reset has crossed, and each fan still queued counts once in
-``COUNT_DROPPED``, one count a cycle and after any drop for room in the
-same cycle. A ping dropped for room is never counted twice, and a fan that
-closed before the reset is not counted.
+already counted, less the fans closed from them. A ping dropped for room
+or for its unloaded bank is already counted, so its fan is left out on
+both sides. The sdram side signals each close by a toggle that its reset
+does not clear. The core side learns of the reset through a
+``reset_sync`` of its own, which releases three core cycles after the
+sdram reset, and by then every close made before the reset has crossed.
+Each fan still queued then counts once in ``COUNT_DROPPED``, one count a
+cycle, and a count that meets a drop for room in the same cycle waits a
+cycle. A ping is never counted twice, and a fan that closed before the
+reset is not counted.
 
 The room is
 judged from the FIFO level of the cycle before beam 0, held to one entry
@@ -1153,6 +1156,9 @@ sdram    core     Reader reset                           ``sync_bits``          
 sdram    core     Initial block words                    ``async_fifo`` 512 × 32         8.33 ns
 sdram    core     Segment records                        ``async_fifo`` 2,048 × 128      8.33 ns
 core     sdram    Fan bins and ping events               ``async_fifo`` 512 × 35         8.33 ns
+sdram    core     Fan closes, for the lost-fan count     Reset-free toggle and           8.33 ns
+                                                         ``sync_bits``
+sdram    core     sdram reset, for the lost-fan count    ``reset_sync``                  8.33 ns
 core     sdram    Slot data and burst requests           ``async_fifo`` 512 × 32 and     8.33 ns
                                                          16 × 33
 sdram    core     Slot bursts written, 6-bit Gray count  ``sync_bits``                   8.33 ns

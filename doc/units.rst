@@ -333,7 +333,8 @@ Fan hand-over (fan writer to volume merger, sdram)
    valid flag after a drop for room, and never closed after a drop at a
    reset. ``ping_overflow`` also pulses once, a cycle at a time, for every
    fan whose end entry the FIFO had taken but whose header an sdram reset
-   kept from being written. The sdram side of the fan writer discards FIFO
+   kept from being written, unless its ping was dropped for room or for
+   its unloaded bank and so is counted already. The sdram side of the fan writer discards FIFO
    entries until it has seen a complete start sequence, and never asks the
    controller for zero words.
 

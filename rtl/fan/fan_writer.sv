@@ -177,7 +177,7 @@ module fan_writer
         start_step <= start_step == 2'd3 ? 2'd0 : start_step + 1'b1;
       end else if (end_pending) begin
         push         <= 1'b1;
-        end_push     <= !dropping;
+        end_push     <= !dropping && !end_flags.not_loaded;
         end_pending  <= 1'b0;
         core_in_ping <= 1'b0;
       end
@@ -231,12 +231,12 @@ module fan_writer
   );
 
   // Count the fans that an sdram reset keeps from closing
-  // Every end entry of a ping not already dropped stays queued until its
-  // fan closes. The FIFO holds entries from the moment an sdram reset
-  // asserts, so nothing is queued during it, and the count is taken as the
-  // hold releases. Every close made before the reset has crossed by then,
-  // because the release comes three core cycles after an sdram reset of at
-  // least three sdram cycles, and a close takes three core cycles to count.
+  // Every end entry of a ping not already counted, for room or for its
+  // bank, stays queued until its fan closes. The FIFO holds entries from
+  // the moment an sdram reset asserts, so nothing is queued during it, and
+  // the count is taken as sdram_held releases, three core cycles after the
+  // reset ends. A close made before the reset asserted has counted by then,
+  // because it needs three core cycles to pass close_sync and close_seen.
   logic       sdram_held, held_before;
   logic       close_toggle_core, close_seen;
   logic       close_arrived, end_taken, lost_pulse;
@@ -566,11 +566,11 @@ module fan_writer
     return (10'(to_bin) < to_page) ? to_bin : to_page[7:0];
   endfunction
 
-  // Toggle for each fan closed from a ping not already dropped
+  // Toggle for each fan closed from a ping not already counted
   // It is kept through an sdram reset, so the core side never sees a close
   // that did not happen.
   always_ff @(posedge sdram_clk) begin
-    if (state == CLOSE && !overflowed) close_toggle <= !close_toggle;
+    if (state == CLOSE && !overflowed && !flags[3]) close_toggle <= !close_toggle;
   end
 
   // FIFO pops: control entries in TAKE, data while streaming, end after close

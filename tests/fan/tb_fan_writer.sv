@@ -134,6 +134,26 @@ module tb_fan_writer;
     bin_ping_end <= 1'b0;
   endtask
 
+  // Drive a ping with no bins, as the beam path gives for a ping not loaded
+  task automatic drive_empty_ping(input int ping, input int sector, input int sweep, input ping_flags_t flags);
+    @(posedge core_clk);
+    bin_desc.ping_number <= 16'(ping);
+    bin_desc.sweep       <= 16'(sweep);
+    bin_desc.position    <= 3'd1;
+    bin_desc.sector      <= 3'(sector);
+    bin_desc.samples     <= 16'd64;
+    bin_flags            <= '0;
+    bin_beam_count       <= BEAM_BITS'(256);
+    bin_ping_start       <= 1'b1;
+    @(posedge core_clk);
+    bin_ping_start <= 1'b0;
+    repeat (30) @(posedge core_clk);
+    bin_flags    <= flags;
+    bin_ping_end <= 1'b1;
+    @(posedge core_clk);
+    bin_ping_end <= 1'b0;
+  endtask
+
   // Compare a fan and its header with what was driven
   task automatic check_fan(input string name, input int ping, input int beams, input int fan_bins,
                            input int sector, input int sweep, input bit expect_valid,
@@ -487,6 +507,32 @@ module tb_fan_writer;
     check("reset g sdram reset with nothing queued", settled, after);
     next_ping("reset g", 183, 4);
     check_case("reset g", counted, 0, 181, 2, 183);
+
+    // A ping not loaded is counted by the beam path, so the fan writer
+    // never counts it, whether its fan closes or a reset loses it
+    $display("reset h: ping 191 not loaded closes, ping 193 not loaded queued behind a stall, then an sdram reset");
+    begin
+      ping_flags_t unloaded;
+      unloaded = '0;
+      unloaded.not_loaded = 1'b1;
+      memory.delete();
+      counted = overflows;
+      drive_empty_ping(191, 3, 191, unloaded);
+      repeat (3000) @(posedge sdram_clk);
+      check("reset h not-loaded fan closes uncounted", overflows == counted && closes_for(191) == 1,
+            $sformatf("%0d counted, closed %0d times", overflows - counted, closes_for(191)));
+      ends = ends_pushed;
+      stalled = 1'b1;
+      drive_empty_ping(193, 4, 193, unloaded);
+      wait_for("ends queued", 0, ends + 1, hit);
+      hit &= closes_for(193) == 0;
+      aim = {stage_seen(), $sformatf(", %0d ends queued", ends_pushed - ends)};
+      reset_sdram(20);
+      settle_after_reset();
+      check("reset h aimed at a queued not-loaded fan", hit, aim);
+      next_ping("reset h", 194, 5);
+      check_case("reset h", counted, 0, 193, 1, 194);
+    end
 
     check("no write outside a fan in the reset cases", zero_requests == 0 && outside_writes == 0,
           $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
