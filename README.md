@@ -143,7 +143,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sessions across a core reset | The session number survives a core reset (`CONTROL` bit 9 or a loss of lock of PLL A), so the first `OPEN` after it gets the previous number plus one and a delayed command of an earlier session is refused with `BAD_SESSION` (interface specification, "Sessions and replay"; review R63). The second simulation of `make test-tb-commands` runs the case through the pins after a `CONTROL` reset, after fourteen resets in a row and after a stop of the 25 MHz oscillator: 285 passed, 21 failed on the RTL before the mend, 306 passed, 0 failed on the tree of commit 740e4f6 and in the CI runs on commits 6185cab and a185998. `make test-host` 269 passed (257 passed, 12 failed before), and `make synth-host` checks that the session flip-flops have no set or reset and start at zero |
 | A ping cut before its first sweep | Every ping that fired closes one fan. A ping start that overtakes a ping still waiting for its first sweep, after a link loss or a lane realign, closes that ping's fan invalid with its link flags (specification, "Delay expander and table stream"; review R64, R67, R71). `make test-beam` 320 passed (case `linkpending` 19 passed, 5 failed before). Through the pins, `outage_early_1400` (every lane silent from 60 µs after the mark for 300 frame periods) and `outage_lane0_1400` (lane 0 alone) gave 62 passed, 3 failed each before the mend and 65 passed, 0 failed after, with ping 0's fan flagged link lost and one fan header written per ping at the SDRAM pins; `outage_late_1400` passes on both (`make test-tb-restart`, 578 passed, 0 failed in the CI run on commit 6185cab) |
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
-| Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not dropped for room, less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room and a core reset with fans queued (61 passed, 6 failed before the mend; 67 passed, 0 failed after). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed and `make test-tb-resets` 375 passed on the tree of commit 4aeaddd or the RTL of commit cf3dcf9 (the last) |
+| Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not already counted (dropped for room or not loaded), less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room, a core reset with fans queued and a ping not loaded (61 passed, 6 failed on the RTL before the mend; 72 passed, 1 failed on commit 22d2624, which counted a lost not-loaded ping a second time; 73 passed, 0 failed on commit 7a56a2b). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed and `make test-tb-resets` 375 passed on the tree of commit 4aeaddd or the RTL of commit cf3dcf9 (the last) |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
 | SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
@@ -411,7 +411,11 @@ added separated the seeds that routed from those that did not on all ten
 seeds of runs 19 and 20 (`runs/pnr_15`).
 
 Every earlier full-device run, failed ones too, is recorded in
-`runs/pnr_01` to `runs/pnr_15` with its cause, fix and report lines. Out of
+`runs/pnr_01` to `runs/pnr_15` with its cause, fix and report lines.
+No routed layout has been changed after routing, so there is no ECO
+script. The one patch kept in `runs/`, `runs/pnr_17/header_emit.patch`,
+records run 28's change to the command processor. No make target or CI
+applies it, and it applies to commit 30c648d. Out of
 context every unit but the beam path reaches its figure, about a third
 above its clock, on the RTL of commit 8ad2077; the table is in the
 specification ("Timing").
@@ -442,6 +446,9 @@ specification ("Timing").
 | Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
 | A core reset can stop the fan writer until an sdram reset | A core reset empties the fan writer's bin FIFO but not its sdram side, which is reset with the sdram domain only. If that side has asked for or is writing a bin segment, it waits for the segment's words, which the reset has removed, and never takes the next ping's start entries. No fan closes after that, the FIFO fills and every ping is dropped for room, until an sdram reset (`CONTROL` bit 10) clears it. Seen in the fan writer's unit testbench (a scratch copy of `make test-fan` case g without its sdram reset: ping 183 wrote none of its 768 words and never closed), not through the pins. Write `CONTROL` bit 10 after every core reset until this is mended |
 | The fan tail case is aimed from the fans before it | `resets_fan_tail_1500` aims each sdram reset at the middle of a tail of about 1.7 µs, from the header times of earlier fans at the SDRAM pins and a measured frame delay. It fails its aim checks if the header delay drifts by more than 0.2 µs between fans, and it reads the start of the tail, the end entry entering the bin FIFO, inside the fan writer rather than at the pins. In this case the bins do not wait in the FIFO, so the reset finds only the end entry and the header queued. Queued bins are reset in the unit testbench only (`make test-fan`, case a) |
+| A fan header cut by an sdram reset can still pass the merger's check | The header is one burst of eight words, and the merger checks the magic word, the sweep number, the beam count, the valid flag and the bin count. A reset after words 0 to 2 are written and before the close leaves words 3 to 7 of the fan two sweeps before in the same slot, which pass the check when the configuration has not changed. The fan counts in `COUNT_DROPPED`, but its sweep is merged rather than abandoned, with the overlap bin and table identifier of the older fan. The window is about six sdram cycles of each fan. Conversely, a reset in the cycle after a sweep's last fan closes can clear the close before the merger sees it, so that sweep is abandoned with no `COUNT_DROPPED`. Found in review, not simulated |
+| The bin FIFO's hold asserts asynchronously into the fan writer's core side | An sdram reset asserts the hold at once through `reset_sync`, so `wr_ready` can fall inside the setup window of the core side's flip-flops. If that happens in the cycle that pushes a ping's end entry, the refusal and the queued-fan count can disagree, and the ping may count twice or not at all. The same holds for the ping state that the refusal sets, as before the lost-fan count. Found in review, not simulated |
+| A ping start in the cycle of a refused end entry loses that count | The fan writer's ping start has priority over a refusal, so a ping start that arrives in the one core cycle where an sdram reset refuses the previous ping's end entry clears that ping's state, and its fan counts nowhere. It needs an overtaken ping's start and end, which the beam path sends close together, to meet a reset in that cycle. Found in review, not simulated |
 | `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
