@@ -1741,15 +1741,15 @@ Resources
 ~~~~~~~~~
 
 Yosys 0.69 maps the whole design (``make synth``, ``synth_ecp5 -nowidelut``)
-to the cells below, for run 40 on commit 22d2624 (``runs/pnr_24``). A LUT4
+to the cells below, for run 41 on commit 7a56a2b (``runs/pnr_24``). A LUT4
 equivalent counts every LUT4 once and every CCU2C carry cell twice.
 
 =================  =======  ==========  ======
 Cell               Used     Available   Share
 =================  =======  ==========  ======
-LUT4               22,581
-CCU2C              7,265
-LUT4 equivalents   37,111   83,640      44 %
+LUT4               22,553
+CCU2C              7,264
+LUT4 equivalents   37,081   83,640      44 %
 TRELLIS_FF         47,693   83,640      57 %
 TRELLIS_DPR16X4    144
 DP16KD             162      208         78 %
