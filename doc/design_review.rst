@@ -1036,3 +1036,71 @@ case.
        state of the image survives one. A fix needs a first session number
        that differs between configurations.
      - None judges it, because no testbench configures the FPGA twice.
+   * - R73
+     - Moderate
+     - An sdram reset after the fan writer has queued a ping's end entry
+       and before that fan's header is written. The reset empties the bin
+       FIFO and returns the sdram side to its first state, and only a push
+       refused during a ping was counted, so the fan was lost with no
+       count. The window runs for about 1.7 µs after the ping's last bin,
+       about 150 µs into the next ping, and longer while bins wait in the
+       FIFO.
+     - The core side counts the end entries queued from pings not already
+       counted, less the fans closed from them, which the sdram side
+       signals by a toggle outside its reset. When the core side's copy of
+       the reset releases, each fan still queued pulses ``ping_overflow``
+       once (``fan_writer``).
+     - ``make test-fan``, checks "reset a counts" to "reset g counts", with
+       resets at queued bins, the end entry, the header request, the
+       header, the close and two whole pings. ``make test-tb-resets-tx``,
+       case ``resets_fan_tail_1500``, checks "fan_tail_reset_0_in_tail",
+       "fan_tail_headers_written" and "fan_tail_fans_closed", with
+       ``COUNT_DROPPED`` read as 4 through the pins.
+   * - R74
+     - Minor
+     - The first form of R73's count also counted a ping dropped for its
+       unloaded bank when a reset lost its fan, although the beam path
+       counts that ping in ``COUNT_DROPPED`` already, so it counted twice.
+     - End entries and closes of pings not loaded are left out of the
+       count on both sides, as for pings dropped for room.
+     - ``make test-fan``, check "reset h counts".
+   * - R75
+     - Moderate
+     - An sdram reset after words 0 to 2 of a fan header are written and
+       before the close. Words 3 to 7 remain from the fan two sweeps
+       before in the same slot and pass the merger's header check when the
+       configuration has not changed, so the sweep is merged although its
+       fan counts in ``COUNT_DROPPED``, with that older fan's overlap bin
+       and table identifier. A reset in the cycle after a sweep's last
+       fan closes can clear the close before the merger sees it.
+     - Open. Writing the sweep word last would make a cut header fail the
+       check.
+     - None judges it. No case places a reset inside a header burst with
+       the merger judging the sweep.
+   * - R76
+     - Minor
+     - The bin FIFO's hold asserts asynchronously, so an sdram reset can
+       lower ``wr_ready`` inside the setup window of the fan writer's core
+       flip-flops. In the cycle of an end entry's push, the refusal and the
+       queued-fan count can then disagree, and the ping counts twice or not
+       at all.
+     - Open. Deciding the fate of the end entry in one flip-flop and
+       deriving both counts from it would remove the disagreement.
+     - None judges it, since a simulation has no setup window.
+   * - R77
+     - Minor
+     - A ping start reaching the fan writer in the one core cycle where an
+       sdram reset refuses the previous ping's end entry. The ping start
+       has priority over the refusal, so the previous ping counts nowhere.
+     - Open. It needs an overtaken ping's start and end, which come close
+       together, to meet a reset in that cycle.
+     - None judges it, because no case aims a reset at that cycle.
+   * - R78
+     - Moderate
+     - A core reset while the fan writer's sdram side has asked for or is
+       writing a bin segment. The reset empties the bin FIFO but not the
+       sdram side, which waits for the segment's words and never takes the
+       next ping's start entries, so no fan closes until an sdram reset.
+     - Open. Writing ``CONTROL`` bit 10 after every core reset clears it.
+     - None judges it. It was seen in a copy of the fan writer's unit
+       testbench without its sdram reset, not in a committed test.
