@@ -274,9 +274,10 @@ happens only while a reset holds it, loses its end entry too, and its fan
 is never closed.
 
 An sdram reset also loses every fan whose end entry the FIFO has taken but
-whose header is not yet written. This is common, because the last bins of a
-ping wait behind the next ping's near-field table stream, and the header
-reaches SDRAM about 160 µs after the next ping's first transmit edge. The
+whose header is not yet written. The last bins of a ping wait behind the
+next ping's near-field table stream, so this tail falls about 150 µs
+after the next ping's first transmit edge, and it lasts from about 1.7 µs
+(``resets_fan_tail_1500``) to as long as bins wait in the FIFO. The
 core side therefore keeps the number of end entries taken from pings not
 already counted, less the fans closed from them. A ping dropped for room
 or for its unloaded bank is already counted, so its fan is left out on
