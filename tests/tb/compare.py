@@ -183,6 +183,12 @@ def read_table(path, kinds):
     return rows
 
 
+def read_pings_fans(work):
+    """Ping starts and closed fans, as the testbench logs them."""
+    return (read_table(Path(work) / "pings.txt", (int, int, int, float, int, int)),
+            read_table(Path(work) / "fans.txt", (int, int, int, int, int, float, int)))
+
+
 class ModelStream:
     """Model beams and baseband of a ping whose mark is at any stave sample."""
 
@@ -237,9 +243,8 @@ def compare_reset_run(results, case, model_dir, work):
     marks = read_marks(work)
     for index, line in enumerate((work / "marks.txt").read_text().splitlines() if (work / "marks.txt").exists() else []):
         marks[index]["offset"] = int(line.split()[2])
-    pings = read_table(work / "pings.txt", (int, int, int, float, int, int))
+    pings, fans = read_pings_fans(work)
     windows = read_table(work / "resets.txt", (str, float, float))
-    fans = read_table(work / "fans.txt", (int, int, int, int, int, float, int))
     stream = ModelStream(model_dir)
     results.check(len(pings) > 0 and len(marks) > 0, "reset_run_logs",
                   f"{len(pings)} pings, {len(marks)} marks, {len(windows)} reset windows, {len(fans)} fans")

@@ -117,8 +117,7 @@ def run_logs(work, model_dir):
     marks = compare.read_marks(work)
     for index, line in enumerate((work / "marks.txt").read_text().splitlines() if marks else []):
         marks[index]["offset"] = int(line.split()[2])
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    logged = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    pings, logged = compare.read_pings_fans(work)
     return marks, pings, logged, fan_headers(work, logged), compare.ModelStream(model_dir)
 
 

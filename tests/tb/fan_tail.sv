@@ -77,19 +77,16 @@ module fan_tail;
   endfunction
 
   // Header writes at the SDRAM pins: a write burst that starts on word 0
-  // of a header block, given to the latest ping of that block without one
-  logic [12:0] open_rows [4];
+  // of a header block, given to the latest ping of that block without one.
+  // The row comes from the SDRAM model, whose ACTIVE precedes the write.
   integer      headers_unpaired = 0;
   string       unpaired_detail = "";
 
-  initial for (integer bank = 0; bank < 4; bank++) open_rows[bank] = '0;
-
   always @(posedge tb_top.sdram_clk) begin
-    if (!tb_top.sdram_cs_n && {tb_top.sdram_ras_n, tb_top.sdram_cas_n, tb_top.sdram_we_n} == 3'b011)
-      open_rows[tb_top.sdram_ba] = tb_top.sdram_a;
     if (!tb_top.sdram_cs_n && {tb_top.sdram_ras_n, tb_top.sdram_cas_n, tb_top.sdram_we_n} == 3'b100) begin
       logic [23:0] address;
-      address = tb_top.sdram.word_address(tb_top.sdram_ba, open_rows[tb_top.sdram_ba], tb_top.sdram_a[8:0]);
+      address = tb_top.sdram.word_address(tb_top.sdram_ba, tb_top.sdram.open_row[tb_top.sdram_ba],
+                                          tb_top.sdram_a[8:0]);
       if (address >= FAN_HEADER_BASE_WORD && address < FAN_HEADER_BASE_WORD + 24'(8 * HEADER_BLOCKS) &&
           address[2:0] == 3'd0) begin
         integer block, owner;

@@ -52,8 +52,7 @@ def write_run(work, fans, columns=7):
 
 
 def compare_fans(work, compared):
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    pings, fans = compare.read_pings_fans(work)
     results = Results()
     compare.compare_reset_fans(results, work, pings, fans, {o: model_bins(o) for o in compared})
     return results.failed
@@ -137,8 +136,7 @@ def compare_dropped(work, sent_sweep=None):
     if sent_sweep is not None:
         payload = struct.pack(">HBBIIHHHHI", 0x5344, 1, 0, sent_sweep, 0, 0, 2, 4, 0, 1) + bytes(16)
         (work / "datagrams.bin").write_bytes(struct.pack("<I", len(payload)) + payload)
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    pings, fans = compare.read_pings_fans(work)
     model = {o: model_bins(o) for o, *_ in PINGS}
     results = Results()
     logged = compare.compare_reset_fans(results, work, pings, fans, model, 1)
@@ -288,8 +286,7 @@ TAIL_FAULTS = {"cut": "a fan for ping 1, whose tail was cut", "running": "a fan 
 
 
 def compare_tail(work, extra_ping=False):
-    pings = compare.read_table(work / "pings.txt", (int, int, int, float, int, int))
-    fans = compare.read_table(work / "fans.txt", (int, int, int, int, int, float, int))
+    pings, fans = compare.read_pings_fans(work)
     if extra_ping:
         pings.append([5, 3, 0, 18.1e9, 0, 1])
     results = Results()
