@@ -436,7 +436,10 @@ core       The command that caused it gets no reply. Every register returns to
            ``OPEN`` at once. So is one that starts up to five receive cycles
            earlier, while the reset lasts. A frame that starts earlier in the
            reset is dropped. The receive delay cells step to the built-in
-           word during the reset (see "RGMII receive delay")
+           word during the reset (see "RGMII receive delay"). The fan of the
+           running ping is never closed, nor is that of the ping before it
+           while its last bins wait to be written, and the pings after
+           ``RUN`` is set again form their fans as before
 sdram      The running ping counts once in ``COUNT_DROPPED`` and its fan is
            never closed, so the volume of its sweep is abandoned and its number
            is missing. So does every earlier ping whose fan has not closed

@@ -290,6 +290,18 @@ cycle, and a count that meets a drop for room in the same cycle waits a
 cycle. A ping is never counted twice, and a fan that closed before the
 reset is not counted.
 
+A core reset empties the FIFO as well, through its hold, and the sdram side
+learns of it through a two-stage synchronizer. While it sees the reset, the
+sdram side takes no entry from the FIFO, drops the two entries of its head
+stage and ends the ping in hand, so the next ping begins only at its start
+entries, as after an sdram reset. A segment already asked for is written to
+its end with ``wr_mask`` 0, which changes nothing in SDRAM. A fan whose end
+entry was taken before the reset is seen is complete and still gets its
+header. The end entry therefore leaves the FIFO when it is taken, not at the
+close. The fan of the running ping, and that of an earlier ping whose end
+entry had not been taken, are never closed, and the core reset clears the
+counters.
+
 The room is
 judged from the FIFO level of the cycle before beam 0, held to one entry
 less, because the level can rise by one push in that cycle. The limit

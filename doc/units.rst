@@ -336,7 +336,8 @@ Fan hand-over (fan writer to volume merger, sdram)
    kept from being written, unless its ping was dropped for room or for
    its unloaded bank and so is counted already. The sdram side of the fan writer discards FIFO
    entries until it has seen a complete start sequence, and never asks the
-   controller for zero words.
+   controller for zero words. After a core reset it writes the rest of a
+   segment already asked for with ``wr_mask`` 0.
 
 SDRAM client port (sdram domain)
    ``req_valid``, ``req_ready``, ``req_write``, ``req_address[23:0]`` (word),

@@ -222,11 +222,23 @@ module fan_writer
     .rd_ready(fifo_take), .rd_level(fifo_count)
   );
 
+  // Learn of a core reset, which empties the FIFO at once through its hold
+  // but reaches neither the head stage nor the ping state below
+  logic core_held;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(sdram_clk), .reset(sdram_reset), .d(core_reset), .q(core_held)
+  );
+
   // Hold the head in a skid buffer, so wr_ready from the arbiter ends at
-  // these registers and never reaches the FIFO pointers or block RAM
+  // these registers and never reaches the FIFO pointers or block RAM.
+  // While a core reset is seen the stage takes nothing and gives up its
+  // two entries, which the reset has cut from their ping; the FIFO shows
+  // nothing from the moment that reset asserts, so the entries it shows
+  // once the stage takes again are all from after the reset.
   skid_buffer #(.WIDTH(35)) head_stage (
     .clk(sdram_clk), .reset(sdram_reset),
-    .in_valid(fifo_valid), .in_data(fifo_entry), .in_take(fifo_take),
+    .in_valid(fifo_valid && !core_held), .in_data(fifo_entry), .in_take(fifo_take),
     .out_valid(head_valid), .out_data(head_entry), .out_take(fifo_pop)
   );
 
@@ -310,6 +322,8 @@ module fan_writer
   logic [1:0]  settle;
   logic [1:0]  start_seen;
   logic        in_ping;
+  logic        cut;
+  logic        flushing;
   logic [24:0] fan_end;
   logic        bin_fits;
   logic        discard;
@@ -394,6 +408,10 @@ module fan_writer
     end
   end
 
+  // A segment asked for or being written when a core reset is seen is
+  // ended with masked words, since the reset has removed its words
+  assign flushing = cut || core_held;
+
   // Discard entries outside a ping, out of order or past the fan, so that a
   // FIFO emptied by a reset in mid-ping never writes over another region
   assign discard = state == TAKE && head_valid
@@ -426,6 +444,7 @@ module fan_writer
       bins_written  <= '0;
       start_seen    <= '0;
       in_ping       <= 1'b0;
+      cut           <= 1'b0;
       fan_end       <= '0;
       req_valid     <= 1'b0;
       req_address   <= '0;
@@ -442,10 +461,19 @@ module fan_writer
       fan_closed   <= 1'b0;
       if (settle != 0) settle <= settle - 1'b1;
 
+      // A core reset ends the ping in hand, so only a new start sequence
+      // begins the next one, as after an sdram reset. A fan whose end
+      // entry was taken is complete and still gets its header.
+      if (core_held) begin
+        in_ping    <= 1'b0;
+        start_seen <= '0;
+        if (state == ASK || state == STREAM) cut <= 1'b1;
+      end
+
       unique case (state)
         // Read control entries; start a segment when its words are queued
         TAKE: begin
-          if (head_valid && !discard) begin
+          if (head_valid && !discard && !core_held) begin
             unique case (head_type)
               ENTRY_START_A: begin
                 ping_number <= head_payload[31:16];
@@ -520,6 +548,7 @@ module fan_writer
             if (segment == 1) begin
               state  <= TAKE;
               settle <= 2'd3;
+              cut    <= 1'b0;
             end
           end
         end
@@ -542,7 +571,7 @@ module fan_writer
           end
         end
 
-        // Tell the merger, then drop the end entry
+        // Tell the merger
         CLOSE: begin
           fan_closed      <= 1'b1;
           closed_buffer   <= sweep[0];
@@ -573,15 +602,17 @@ module fan_writer
     if (state == CLOSE && !overflowed && !flags[3]) close_toggle <= !close_toggle;
   end
 
-  // FIFO pops: control entries in TAKE, data while streaming, end after close
-  assign fifo_pop = discard
-                    || (state == TAKE && head_valid && head_type != ENTRY_DATA && head_type != ENTRY_END)
-                    || (state == STREAM && wr_valid && wr_ready)
-                    || (state == CLOSE);
+  // FIFO pops: control entries in TAKE, the end entry included, since a
+  // core reset in the header may empty the stage under it; data while
+  // streaming; and every entry while a core reset is seen
+  assign fifo_pop = core_held || discard
+                    || (state == TAKE && head_valid && head_type != ENTRY_DATA)
+                    || (state == STREAM && !flushing && wr_valid && wr_ready);
 
-  assign wr_valid = (state == STREAM && head_valid && head_type == ENTRY_DATA) || state == HEADER;
+  // A mask bit of 1 writes its byte, so a flushed word writes nothing
+  assign wr_valid = (state == STREAM && (flushing || (head_valid && head_type == ENTRY_DATA))) || state == HEADER;
   assign wr_data  = (state == HEADER) ? header_data : head_payload;
-  assign wr_mask  = 4'hF;
+  assign wr_mask  = (state == STREAM && flushing) ? 4'h0 : 4'hF;
 
   // Every request of the fan writer is a write. A register set only in its
   // reset branch was taken as a constant x by synthesis, which then issued

@@ -53,6 +53,56 @@ module tb_fan_writer;
   int closes_of [int];
   int ends_pushed = 0, dropped_ends_pushed = 0;
 
+  // Words written after a core reset, kept apart for the ping it cut and
+  // the ping after it. A burst granted before the reset may still write the
+  // two words that the head stage held when the reset asserted.
+  bit          watching = 1'b0;
+  bit          burst_late = 1'b0;
+  int          cut_ping, cut_region, next_ping_number, next_region;
+  int          held_words, late_words, wrong_words, stray_words;
+
+  // Find the fan buffer of an address
+  function automatic int region_of(input logic [23:0] address);
+    if (address < FAN_BASE_WORD || address >= FAN_BASE_WORD + 16 * FAN_STRIDE_WORD) return -1;
+    return int'((address - FAN_BASE_WORD) / FAN_STRIDE_WORD);
+  endfunction
+
+  // Word of a 256-beam, 6-bin fan at its address, x past the fan
+  function automatic logic [31:0] fan_word(input int ping, input logic [23:0] address);
+    int offset, bin, pair;
+    offset = int'((address - FAN_BASE_WORD) % FAN_STRIDE_WORD);
+    bin    = offset / 128;
+    pair   = offset % 128;
+    if (bin >= 6) return 'x;
+    return {value_of(ping, 2 * pair + 1, bin), value_of(ping, 2 * pair, bin)};
+  endfunction
+
+  // Sort a word written since the core reset
+  task automatic note_word(input logic [23:0] address, input logic [31:0] data);
+    int region;
+    region = region_of(address);
+    if (!watching || region < 0) return;
+    if (region == cut_region) begin
+      if (burst_late) late_words++;
+      else held_words++;
+      if (data !== fan_word(cut_ping, address)) wrong_words++;
+    end else if (region == next_region) begin
+      if (data !== fan_word(next_ping_number, address)) wrong_words++;
+    end else begin
+      stray_words++;
+    end
+  endtask
+
+  // Write only the bytes whose mask bit is set
+  task automatic write_beat(input logic [23:0] address, input logic [31:0] data, input logic [3:0] mask);
+    logic [31:0] merged;
+    if (mask == 4'h0) return;
+    merged = memory.exists(address) ? memory[address] : 32'h0;
+    for (int b = 0; b < 4; b++) if (mask[b]) merged[8 * b +: 8] = data[8 * b +: 8];
+    memory[address] = merged;
+    note_word(address, data);
+  endtask
+
   // Drop a burst cut by an sdram reset, since the controller is reset with
   // the domain and would otherwise hold req_ready low for good
   always @(posedge sdram_clk) begin
@@ -61,6 +111,7 @@ module tb_fan_writer;
     end else if (req_valid && req_ready) begin
       beats_left   = int'(req_length);
       beat_address = req_address;
+      burst_late   = watching;
       if (req_address[8:0] + req_length > 10'd512) page_crossings++;
       if (!req_write || req_length == 0) page_crossings++;
       if (req_length == 0) zero_requests++;
@@ -68,7 +119,7 @@ module tb_fan_writer;
           && !(req_address >= FAN_HEADER_BASE_WORD && req_address + req_length <= FAN_HEADER_BASE_WORD + 128))
         outside_writes++;
     end else if (wr_valid && wr_ready) begin
-      memory[beat_address] = wr_data;
+      write_beat(beat_address, wr_data, wr_mask);
       beat_address++;
       beats_left--;
     end
@@ -101,10 +152,14 @@ module tb_fan_writer;
     return 16'((ping * 7919 + beam * 131 + index * 17) & 16'hFFFF);
   endfunction
 
+  // A core reset resets the beam path too, so it cuts the ping being driven
+  bit drive_cut = 1'b0;
+
   // Drive one ping: beams every four cycles, bins of all beams in turn
   task automatic drive_ping(input int ping, input int beams, input int fan_bins, input int sector,
                             input int position, input int sweep, input ping_flags_t flags,
                             input int samples);
+    drive_cut = 1'b0;
     @(posedge core_clk);
     bin_desc.ping_number <= 16'(ping);
     bin_desc.sweep       <= 16'(sweep);
@@ -117,8 +172,8 @@ module tb_fan_writer;
     @(posedge core_clk);
     bin_ping_start <= 1'b0;
     repeat (30) @(posedge core_clk);
-    for (int k = 0; k < fan_bins + 2; k++) begin
-      for (int b = 0; b < beams; b++) begin
+    for (int k = 0; k < fan_bins + 2 && !drive_cut; k++) begin
+      for (int b = 0; b < beams && !drive_cut; b++) begin
         bin_valid <= 1'b1;
         bin_beam  <= BEAM_BITS'(b);
         bin_index <= 13'(k);
@@ -128,6 +183,7 @@ module tb_fan_writer;
         repeat (3) @(posedge core_clk);
       end
     end
+    if (drive_cut) return;
     bin_flags    <= flags;
     bin_ping_end <= 1'b1;
     @(posedge core_clk);
@@ -209,6 +265,22 @@ module tb_fan_writer;
         return ends_pushed >= count;
       "dropped end queued":
         return dropped_ends_pushed >= count;
+      "bin part queued":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "TAKE" && dut.in_ping
+               && dut.head_valid && dut.head_entry[34:32] == 3'd0 && dut.settle == 0 && !dut.segment_ready
+               && int'(dut.bins_written) >= count && dut.words_waiting < 11'(dut.words_per_bin);
+      "segment asked":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "ASK" && req_valid
+               && int'(dut.bins_written) >= count;
+      "segment streaming":
+        return dut.ping_number == 16'(ping) && dut.state.name() == "STREAM" && int'(dut.bins_written) >= count
+               && dut.segment > 8'd8 && 9'(dut.segment) <= dut.req_length / 2;
+      "start at head":
+        return dut.state.name() == "TAKE" && dut.head_valid && dut.head_entry[34:32] == 3'd1
+               && dut.head_entry[31:16] == 16'(ping);
+      "idle":
+        return closes_for(ping) == 1 && dut.state.name() == "TAKE" && !dut.head_valid && dut.fifo_count == 0
+               && !dut.in_ping && !dut.core_in_ping && !req_valid && beats_left == 0;
       default:
         return 1'b0;
     endcase
@@ -258,6 +330,64 @@ module tb_fan_writer;
           $sformatf("%0d counted, %0d expected", overflows - counted_before, expected));
     check({name, " closes"}, closed == 0 && closes_for(next) == 1,
           $sformatf("%0d of %0d lost fans closed, next ping closed %0d times", closed, lost, closes_for(next)));
+  endtask
+
+  // Assert the core reset between edges, cut the ping being driven, lift
+  // the stall and release on an edge
+  task automatic reset_core(input int cycles);
+    core_reset = 1'b1;
+    drive_cut  = 1'b1;
+    watching   = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    stalled = 1'b0;
+    core_reset <= 1'b0;
+  endtask
+
+  // Name the fan that a core reset cuts and the next one, clear the counts
+  task automatic watch_core(input int cut, input int cut_sector, input int next, input int next_sector);
+    watching         = 1'b0;
+    cut_ping         = cut;
+    cut_region       = 8 * (cut % 2) + cut_sector;
+    next_ping_number = next;
+    next_region      = 8 * (next % 2) + next_sector;
+    held_words       = 0;
+    late_words       = 0;
+    wrong_words      = 0;
+    stray_words      = 0;
+    memory.delete();
+  endtask
+
+  // Fail a fan that has not closed within bound sdram cycles of its ping end
+  task automatic watch_close(input string name, input int ping, input int bound);
+    int waited = 0;
+    do @(posedge core_clk); while (!(bin_ping_end && bin_desc.ping_number == 16'(ping)));
+    while (closes_for(ping) == 0 && waited < bound) begin
+      @(posedge sdram_clk);
+      waited++;
+    end
+    check({name, " fan closes in time"}, closes_for(ping) != 0,
+          $sformatf("%0d sdram cycles after its ping end, bound %0d", waited, bound));
+  endtask
+
+  // Run the next ping under the watchdog and check every word since the reset
+  task automatic finish_core_case(input string name, input int counted_before, input int lost);
+    fork
+      next_ping(name, next_ping_number, next_region % 8);
+      watch_close(name, next_ping_number, 2000);
+    join
+    watching = 1'b0;
+    check({name, " cut segment ends unwritten"}, late_words == 0 && held_words <= 2,
+          $sformatf("%0d words of bursts granted before the reset, %0d after", held_words, late_words));
+    check({name, " words in their own fan"}, wrong_words == 0 && stray_words == 0,
+          $sformatf("%0d wrong, %0d in another fan", wrong_words, stray_words));
+    check_case(name, counted_before, 0, cut_ping, lost, next_ping_number);
+
+    // Reset a stopped sdram side, so that the next case starts clean
+    if (closes_for(next_ping_number) == 0) begin
+      $display("%s: sdram side stopped, reset before the next case", name);
+      reset_sdram(20);
+      settle_after_reset();
+    end
   endtask
 
   initial begin
@@ -533,6 +663,124 @@ module tb_fan_writer;
       next_ping("reset h", 194, 5);
       check_case("reset h", counted, 0, 193, 1, 194);
     end
+
+    // A core reset clears COUNT_DROPPED, so every count from its release on
+    // belongs to a later ping, and no later ping is lost
+    $display("core i: core reset in TAKE with words of bin 2 of ping 201 queued");
+    watch_core(201, 0, 202, 1);
+    fork
+      drive_ping(201, 256, 6, 0, 0, 201, none, 64);
+      begin
+        wait_for("bin part queued", 201, 2, hit);
+        aim = {stage_seen(), $sformatf(", %0d words in the head stage", dut.stage_words)};
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    settle_after_reset();
+    check("core i aimed at TAKE with a bin part queued", hit, aim);
+    finish_core_case("core i", counted, 1);
+
+    $display("core ii: core reset with a segment request of ping 211 held");
+    watch_core(211, 2, 212, 3);
+    fork
+      drive_ping(211, 256, 6, 2, 0, 211, none, 64);
+      begin
+        while (!(bin_valid && bin_index == 13'd2 && bin_desc.ping_number == 16'd211)) @(posedge core_clk);
+        stalled = 1'b1;
+        wait_for("segment asked", 211, 1, hit);
+        repeat (20) @(posedge sdram_clk);
+        #1;
+        hit &= dut.state.name() == "ASK" && req_valid;
+        aim = stage_seen();
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    settle_after_reset();
+    check("core ii aimed at ASK", hit, aim);
+    finish_core_case("core ii", counted, 1);
+
+    $display("core iii: core reset in mid-segment of bin 2 of ping 221");
+    watch_core(221, 4, 222, 5);
+    fork
+      drive_ping(221, 256, 6, 4, 0, 221, none, 64);
+      begin
+        wait_for("segment streaming", 221, 2, hit);
+        aim = {stage_seen(), $sformatf(", %0d of %0d words left", dut.segment, dut.req_length)};
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    settle_after_reset();
+    check("core iii aimed at STREAM", hit, aim);
+    finish_core_case("core iii", counted, 1);
+
+    $display("core iv: core reset with start entries of ping 231 at the head, next ping on the first cycle after it");
+    watch_core(231, 6, 232, 7);
+    fork
+      drive_ping(231, 256, 6, 6, 0, 231, none, 64);
+      begin
+        wait_for("start at head", 231, 0, hit);
+        aim = {stage_seen(), $sformatf(", entry type %0d at the head, second entry %0d",
+                                       dut.head_entry[34:32], dut.head_stage.second_valid)};
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    @(posedge core_clk);
+    while (!dut.fifo_ready) @(posedge core_clk);
+    check("core iv aimed at start entries", hit, aim);
+    finish_core_case("core iv", counted, 1);
+
+    $display("core v1: core reset with the header request of ping 241 held");
+    watch_core(241, 1, 242, 2);
+    fork
+      drive_ping(241, 256, 6, 1, 0, 241, none, 64);
+      begin
+        wait_for("header request", 241, 0, hit);
+        stalled = 1'b1;
+        repeat (20) @(posedge sdram_clk);
+        #1;
+        hit &= dut.state.name() == "HEADER_ASK";
+        aim = stage_seen();
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    settle_after_reset();
+    check("core v1 aimed at HEADER_ASK", hit, aim);
+    finish_core_case("core v1", counted, 0);
+    check_fan("core v1 completed ping", 241, 256, 6, 1, 241, 1'b1, 4'b0000, 1'b1, 6);
+    check("core v1 completed fan closed once", closes_for(241) == 1, $sformatf("closed %0d times", closes_for(241)));
+
+    $display("core v2: core reset in the header of ping 251");
+    watch_core(251, 3, 252, 4);
+    fork
+      drive_ping(251, 256, 6, 3, 0, 251, none, 64);
+      begin
+        wait_for("header word 4", 251, 0, hit);
+        aim = {stage_seen(), $sformatf(", header word %0d", dut.header_word)};
+        reset_core(16);
+      end
+    join
+    counted = overflows;
+    settle_after_reset();
+    check("core v2 aimed at HEADER", hit, aim);
+    finish_core_case("core v2", counted, 0);
+    check_fan("core v2 completed ping", 251, 256, 6, 3, 251, 1'b1, 4'b0000, 1'b1, 6);
+    check("core v2 completed fan closed once", closes_for(251) == 1, $sformatf("closed %0d times", closes_for(251)));
+
+    $display("core vi: core reset while idle after ping 252");
+    watch_core(252, 4, 262, 6);
+    wait_for("idle", 252, 0, hit);
+    aim = stage_seen();
+    reset_core(16);
+    counted = overflows;
+    settle_after_reset();
+    check("core vi aimed at an idle writer", hit, aim);
+    finish_core_case("core vi", counted, 0);
+    check("core vi earlier fan kept", closes_for(252) == 1, $sformatf("closed %0d times", closes_for(252)));
 
     check("no write outside a fan in the reset cases", zero_requests == 0 && outside_writes == 0,
           $sformatf("%0d zero-length, %0d outside, %0d refused", zero_requests, outside_writes, refused_pushes));
