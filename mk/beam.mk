@@ -8,7 +8,7 @@ BEAM_SOURCES := rtl/beam/beam_pkg.sv rtl/beam/beam_multiply.sv rtl/beam/beam_eng
                 rtl/beam/table_reader.sv rtl/beam/beam_path.sv
 BEAM_RTL     := $(firstword $(BEAM_COMMON)) rtl/beam/beam_pkg.sv \
                 $(wordlist 2,99,$(BEAM_COMMON)) $(wordlist 2,99,$(BEAM_SOURCES))
-BEAM_CASES   := basic256 switch280 underflow linklost linkpending corereset
+BEAM_CASES   := basic256 switch280 underflow linklost linkpending corereset corereset_stream
 BEAM_LINT    := -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
 # Request checks bound into the stream control of every simulation

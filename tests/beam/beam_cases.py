@@ -244,6 +244,21 @@ def make_fault_cases(directory, seed):
                [(50, 0), (last + 20, 0)], [], starts[-1] + period + 16, seed + 17,
                windows=[("corereset", first, last)], commits=[(last, 0)])
 
+    # Core reset while the reader streams the next ping's records, with
+    # reads in flight and records already in the FIFO. The reader keeps
+    # streaming into the emptied FIFO until the core's flush reaches it, so
+    # ping 3 must come from the fresh load alone.
+    table = random_table(rng, 256, 6, 40, 8, 170, 0x5100)
+    starts = [8, 56, 104, 180, 228]
+    kinds = [KIND_NOT_LOADED, KIND_FORMED, KIND_CUT, KIND_FORMED, KIND_FORMED]
+    pings = [{"start": start, "number": index, "samples": period, "kind": kind, "slot": 0}
+             for index, (start, kind) in enumerate(zip(starts, kinds))]
+    first = output_cycle(131) + 37
+    last = first + 300
+    write_case(os.path.join(directory, "corereset_stream"), "corereset_stream", {0: table}, pings,
+               [(50, 0), (last + 20, 0)], [], starts[-1] + period + 16, seed + 23,
+               windows=[("corereset_streaming", first, last)], commits=[(last, 0)])
+
     # Link lost after ping 2 has started and before its first sweep. The
     # stream stops until ping 3 has started, as the down-converter's does
     # until the lanes have trained and the next mark has arrived, so ping 3

@@ -35,6 +35,7 @@ module tb_beam_path;
   int stall_first  [MAX_EVENTS], stall_last  [MAX_EVENTS];
   int ping_start   [MAX_EVENTS], ping_number [MAX_EVENTS], ping_samples [MAX_EVENTS];
   int lost_first = -1, lost_last = -1, reset_first = -1, reset_last = -1;
+  bit reset_streaming = 1'b0;
   int lost_count = 0, gap_count = 0;
   int lost_start [MAX_EVENTS], lost_end [MAX_EVENTS];
   int gap_output [MAX_EVENTS], gap_cycles [MAX_EVENTS];
@@ -82,8 +83,9 @@ module tb_beam_path;
           lost_first = a;
           lost_last  = b;
         end
-      end else if (kind == "corereset") begin
+      end else if (kind == "corereset" || kind == "corereset_streaming") begin
         fields = $fscanf(file, "%d %d\n", reset_first, reset_last);
+        reset_streaming = kind == "corereset_streaming";
       end else if (kind == "gap") begin
         fields = $fscanf(file, "%d %d\n", a, b);
         gap_output[gap_count] = a; gap_cycles[gap_count] = b; gap_count++;
@@ -174,6 +176,13 @@ module tb_beam_path;
     if (reset_first >= 0 && cycle >= reset_first - 1 && cycle < reset_last - 1) core_reset <= 1'b1;
     if (reset_first >= 0 && cycle == reset_last - 1) core_reset <= 1'b0;
     if (lost_first >= 0 && cycle >= lost_first && cycle < lost_last + 2000 && dut.flush) flushes_in_loss++;
+    // Show the reader just ahead of the core reset, which empties both FIFOs at once
+    if (reset_first >= 0 && cycle == reset_first - 2)
+      $display("cycle %0d: before the core reset, reader state %0d, %0d words in flight, %0d records and %0d words queued",
+               cycle, dut.reader.state, dut.reader.outstanding, dut.record_write_level, dut.init_write_level);
+    if (reset_first >= 0 && cycle == reset_first - 2 && reset_streaming)
+      check(dut.reader.state == 2 && dut.reader.outstanding > 0 && dut.record_write_level > 0,
+            "core reset meets the reader streaming records with reads in flight");
     if (reset_first >= 0 && cycle == reset_last + 5)
       reset_commit_seen = slot_state[3:0] == 4'd2 && dut.stream_control.commit_wait == 4'd0;
   end

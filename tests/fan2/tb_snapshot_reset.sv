@@ -293,6 +293,73 @@ module tb_snapshot_reset;
     end
   endtask
 
+  // Core reset at a point of the sdram side's capture. It empties the
+  // capture FIFO but leaves the sdram state and the skid buffer behind it.
+  localparam int AT_STAGE_FULL = 0, AT_OUTPUT_WAITING = 1, AT_WRITE_ASK = 2, AT_WRITE = 3;
+
+  function automatic bit at_point(input int point);
+    unique case (point)
+      AT_STAGE_FULL:     return int'(dut.state) == 1 && dut.capture_stage.second_valid;
+      AT_OUTPUT_WAITING: return int'(dut.state) == 1 && dut.output_waiting;
+      AT_WRITE_ASK:      return int'(dut.state) == 2;
+      default:           return int'(dut.state) == 3 && !dut.write_done
+                                && dut.write_left >= 6'd20 && dut.write_left <= 6'd40;
+    endcase
+  endfunction
+
+  task automatic core_reset_at(input int point, input int first_output, output bit reached, output string met);
+    reached = 1'b0;
+    met     = "none";
+    fork
+      drive_to(first_output + 24);
+      begin
+        for (int waited = 0; waited < 200000 && !reached; waited++) begin
+          @(negedge sdram_clk);
+          if (at_point(point)) reached = 1'b1;
+        end
+        if (reached) begin
+          met = $sformatf("%s with %0d entries in the capture stage", dut.state.name(),
+                          int'(dut.capture_stage.out_valid) + int'(dut.capture_stage.second_valid));
+          $display("snapshot F: core reset with the sdram side in %s, %0d entries in the capture stage",
+                   dut.state.name(), int'(dut.capture_stage.out_valid) + int'(dut.capture_stage.second_valid));
+          core_reset = 1'b1;
+          repeat (20) @(negedge core_clk);
+          core_reset = 1'b0;
+        end
+      end
+    join
+  endtask
+
+  // Check the next window against the stream. Header word 3 carries the
+  // first sample, and four outputs of 64 staves follow the six header words.
+  task automatic capture_after(input string name, input int ping_output, input int offset, input int number);
+    int base, wrong, short;
+    base = got.size();
+    ping_index.push_back(ping_output);
+    ping_number.push_back(number);
+    ping_start.push_back(offset);
+    ping_table.push_back(32'h0000_f000 + 32'(number));
+    ping_snapshot.push_back(-1);
+    arm();
+    drive_to(ping_output + offset + 4096 + 8);
+    wait_payloads(base + 1024);
+    wait_idle(1'b0);
+    wrong = 0;
+    short = 0;
+    for (int d = 0; d < 1024; d++) begin
+      if (base + d >= got.size() || got[base + d].size() != 6 + 4 * STAVES) begin
+        short++;
+        continue;
+      end
+      if (got[base + d][3][31:16] != 16'(offset + 4 * d)) wrong++;
+      for (int w = 0; w < 4 * STAVES; w++)
+        if (got[base + d][6 + w] !== beat_word(ping_output + offset + 4 * d + w / STAVES, w % STAVES)) wrong++;
+    end
+    check({name, " next window whole and equal to the stream"}, short == 0 && wrong == 0
+          && got.size() == base + 1024,
+          $sformatf("%0d datagrams, %0d missing or short, %0d words wrong", got.size() - base, short, wrong));
+  endtask
+
   // Expected payloads: group (ping), what may be missing, words
   localparam int WHOLE = 0, PREFIX = 1, GAP = 2;
 
@@ -547,6 +614,28 @@ module tb_snapshot_reset;
           $sformatf("%0d of %0d cycles", requests_in_sdram_reset, sdram_reset_cycles));
     check("SDRAM command timing", memory.timing_errors() == 0,
           $sformatf("%0d model errors", memory.timing_errors()));
+
+    // F: core reset at each point of a capture, then a whole window
+    begin
+      string point_name [4] = '{"F0 stage full", "F1 output waiting", "F2 write asked", "F3 mid-write"};
+      for (int point = 0; point < 4; point++) begin
+        int    first_output;
+        bit    reached;
+        string met;
+        first_output = next_output + 4;
+        ping_index.push_back(first_output);
+        ping_number.push_back(900 + 2 * point);
+        ping_start.push_back(16);
+        ping_table.push_back(32'h0000_e000 + 32'(point));
+        ping_snapshot.push_back(-1);
+        $display("snapshot %s: core reset in a capture, then a new window", point_name[point]);
+        arm();
+        core_reset_at(point, first_output, reached, met);
+        check({point_name[point], " core reset meets its point"}, reached, met);
+        wait_idle(1'b0);
+        capture_after(point_name[point], next_output + 4, 16, 901 + 2 * point);
+      end
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -2162,6 +2162,51 @@ static void test_receive_delay() {
   rx_edge_hook = nullptr;
 }
 
+// Core reset with a slot write burst half written on the sdram side. The
+// reset empties both slot FIFOs while the slot writer keeps its burst, which
+// must still end on its count, masked, and leave the port free for the next
+// upload.
+static int writer_state() { return top->rootp->host_tb_top__DOT__host__DOT__writer__DOT__state; }
+static int writer_beats() { return top->rootp->host_tb_top__DOT__host__DOT__writer__DOT__beats; }
+
+static void test_core_reset_in_slot_write() {
+  std::printf("-- core reset in a slot write burst\n");
+  test_core_reset = true;
+  run_ns(200);
+  test_core_reset = false;
+  run_ns(5000);
+  set_slots({0, 0, 0, 0});
+  check("session opens before the slot write", open_session(host_b, 0x5107C0DE));
+
+  Bytes first = table_bytes(1424, 11);
+  Bytes p = {2, 0};
+  put32(p, 0);
+  p.insert(p.end(), first.begin(), first.end());
+  int errors = sdram_protocol_errors;
+  phy_send(command_frame(host_b, command(0x10, session, ++sequence, p)));
+  bool caught = run_until([] { return writer_state() == 2 && writer_beats() > 8 && writer_beats() <= 128; }, 200000);
+  std::printf("   core reset with the slot writer in state %d, %d beats left\n", writer_state(), writer_beats());
+  check("core reset meets a slot write burst with beats left", caught);
+  test_core_reset = true;
+  run_ns(200);
+  test_core_reset = false;
+  wait_rx_idle();
+  run_ns(20000);
+  check("cut burst ends on its count and keeps the port rules", sdram_protocol_errors == errors
+        && burst_beats_left == 0 && writer_state() == 0, std::to_string(sdram_protocol_errors - errors)
+        + " errors, " + std::to_string(burst_beats_left) + " beats left, writer state "
+        + std::to_string(writer_state()));
+
+  set_slots({0, 0, 0, 0});
+  check("session opens after the core reset", open_session(host_b, 0x5107C0DF));
+  Bytes second = table_bytes(6000, 12);
+  check("SLOT_WRITE after the core reset answers OK", upload(host_b, 2, 0, second));
+  run_ns(20000);
+  check("slot write after the core reset lands whole", sdram_holds(2, 0, second));
+  check("client 5 bursts keep the port rules after the core reset", sdram_protocol_errors == errors
+        && burst_beats_left == 0, std::to_string(sdram_protocol_errors - errors));
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   for (int i = 1; i < argc; i++) if (std::string(argv[i]) == "+negate") negate = true;
@@ -2189,6 +2234,7 @@ int main(int argc, char** argv) {
   test_domain_resets();
   test_select_races_real();
   test_receive_delay();
+  test_core_reset_in_slot_write();
 
   std::printf("-- register file table memory\n");
   check("no table word is read in a cycle that writes the table", table_writes_in_sweep > 0
