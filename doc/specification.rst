@@ -516,6 +516,19 @@ each of its crossings with its own copies of the FIFO hold, which release
 two cycles after the FIFO so a unit can drop a frame or burst that the hold
 has cut. Streams without ready (the stave, baseband, half-sample, beam and
 bin streams) stay inside the core domain and restart with it.
+
+A core reset empties the FIFOs of four sdram units that keep their state
+through it: the table reader, the snapshot capture, the slot writer and
+the fan writer. The stream control flushes the table reader and waits for
+it to drain before the next load. The other three finish a segment already
+asked for, the snapshot with zeros and the slot writer and fan writer with
+masked words, and drop what their stages hold (see "Detector and fan
+writer"). A probe places a
+core reset where each sdram side is busiest: ``corereset_stream`` in
+``make test-beam`` (the reader streaming with reads in flight), cases F0
+to F3 in ``make test-fan2`` (a full capture stage, an open request and a
+write in progress), the slot write case of ``make test-host`` (128 beats
+left) and cases i to vi in ``make test-fan``.
 A delay write that a core reset catches on the source side of its crossing
 is dropped there (a source reset of ``bus_sync``, table below),
 and the register file, back at its defaults, sends its whole delay table
