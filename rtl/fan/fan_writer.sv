@@ -3,8 +3,8 @@ module fan_writer
   import sonar_pkg::*;
 (
   // Bin stream, core domain
-  input  logic                  core_clk,
-  input  logic                  core_reset,
+  input  logic                  core_clk, /* verilator lint_off SYNCASYNCNET */
+  input  logic                  core_reset, /* verilator lint_on SYNCASYNCNET */
   input  logic [12:0]           bin_count,
   input  logic [1:0]            active_slot,
   input  logic                  bin_valid,
