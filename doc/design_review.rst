@@ -1097,10 +1097,20 @@ case.
      - None judges it, because no case aims a reset at that cycle.
    * - R78
      - Moderate
-     - A core reset while the fan writer's sdram side has asked for or is
-       writing a bin segment. The reset empties the bin FIFO but not the
-       sdram side, which waits for the segment's words and never takes the
-       next ping's start entries, so no fan closes until an sdram reset.
-     - Open. Writing ``CONTROL`` bit 10 after every core reset clears it.
-     - None judges it. It was seen in a copy of the fan writer's unit
-       testbench without its sdram reset, not in a committed test.
+     - A core reset while the fan writer's sdram side holds words of an
+       unfinished bin in its head stage, or has asked for or is writing a
+       bin segment. The reset empties the bin FIFO but neither the head
+       stage nor the sdram side's ping state, so stale words count towards
+       the next segment, which then waits for ever on the next ping's start
+       entry. No fan closes after it and every later ping is dropped for
+       room, until an sdram reset.
+     - The sdram side sees the core reset through a ``sync_bits``. While it
+       does, the head stage takes nothing and gives up its entries, the
+       ping in hand ends, and a segment asked for or being written is
+       finished with ``wr_mask`` 0. The end entry leaves the FIFO when it
+       is taken, so a fan in its header still closes (``fan_writer``).
+     - ``make test-fan``, cases core i to vi, with a watchdog on the next
+       fan's close. ``make test-tb-resets-tx``, case
+       ``resets_core_bins_1500``, a core reset while bin 14 of ping 3
+       waits in the FIFO and one while bin 43 is written, four valid fans
+       after the host opens again and ``COUNT_DROPPED`` 0.

@@ -692,6 +692,12 @@ has entered the bin FIFO and before its header is written. The testbench
 sends these two ``CONTROL`` writes itself. It measures the header's delay
 after the next ping's mark on the fans before, and the frame's delay from
 the PHY to the reset, and aims the reset midway through the tail.
+It also runs the two parts of ``resets_core_bins_1500``, each from its own
+power-up, whose core resets fall in ping 3 while the words of bin 14 wait
+in the bin FIFO and while bin 43 is written at the SDRAM pins. The
+testbench measures both moments in pings 0 to 2, sends ``CONTROL`` 0x200
+itself and fails the run unless the fan writer was in that stage when the
+reset asserted.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -739,6 +745,12 @@ core       ``CONTROL`` bit 9, 0.6 ms into a ping, and     The write gets no repl
                                                           the second release, and after a commit of
                                                           the table left in SDRAM, a select and
                                                           ``RUN`` the pings are bit-equal again
+core       ``CONTROL`` 0x200 in ping 3, while the words   ``COUNT_DROPPED`` reads 0 before the reset,
+           of bin 14 wait in the bin FIFO (747 µs after   after the ``OPEN`` and after the last ping. No
+           E0), or while 64 of the 128 words of bin 43    fan is closed for ping 3. After the ``OPEN``,
+           are written (1,912 µs after E0), sent by the   a commit of the table left in SDRAM, a select
+           testbench (``resets_core_bins_1500``)          and ``RUN``, pings 4 to 7 each close one
+                                                          valid fan equal to the model
 =========  =============================================  ===============================================
 
 In every case the testbench watches both ports of every clock-crossing

@@ -14,7 +14,7 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv \
-	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/tb/restart_watch.sv tests/tb/fan_tail.sv \
+	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/tb/restart_watch.sv tests/tb/fan_tail.sv tests/tb/core_bins.sv \
 	tests/beam/stream_control_checks.sv tests/beam/expander_checks.sv tests/host/command_processor_checks.sv \
 	tests/host/eth_tx_checks.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)
@@ -156,11 +156,14 @@ test-tb-resets:
 	  resets_1500@eth_rx,eth_tx,sdram resets_1500@link,sdram_upload
 
 # The tx and core resets alone, and beside them an sdram reset in the last
-# ping of a sweep and sdram resets in the tails of two fans
+# ping of a sweep, sdram resets in the tails of two fans, and core resets
+# while a bin waits in the fan writer and while it is written to SDRAM
 test-tb-resets-tx:
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_compare.py
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_compare.py \
+	  tests/tb/test_compare_core_bins.py
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
-	  resets_tx_core_1500@tx resets_tx_core_1500@core resets_sweep_end_1500 resets_fan_tail_1500
+	  resets_tx_core_1500@tx resets_tx_core_1500@core resets_sweep_end_1500 resets_fan_tail_1500 \
+	  resets_core_bins_1500@core_bins_queued resets_core_bins_1500@core_bins_writing
 
 # sdram resets released so that a ping start reaches the snapshot, then the
 # fan writer, on the core edge where the capture or bin FIFO opens; each

@@ -204,6 +204,20 @@ CASES["resets_fan_tail_1500"].update({
                  "close_us": 3000},
     "tail_us": 500,
 })
+# Core resets during ping 3 while bin 14 waits in the fan writer's bin FIFO
+# and while bin 43 is written to SDRAM, each part from its own power-up.
+# The host opens again, commits the kept table and runs four more pings,
+# each of which must close a valid fan. The reset clears the counters, and
+# none of those pings may count in COUNT_DROPPED.
+CASES["resets_core_bins_1500"] = reset_case(
+    "resets_core_bins_1500", "Core resets while a bin of ping 3 waits in the fan writer and while it is "
+    "written to SDRAM, four valid fans after the host opens again", ["core_bins_queued", "core_bins_writing"], 12,
+    {step: {"COUNT_DROPPED": 0, "COUNT_NOT_LOADED": 0} for step in ("core_bins_queued", "core_bins_writing")})
+CASES["resets_core_bins_1500"].update({
+    "core_bins": {"bins": {"queued": 14, "writing": 43}, "ping": 3, "pings_after": 4, "margin_ns": 200,
+                  "stop_us": 1000, "close_us": 3000},
+    "tail_us": 500,
+})
 CASES["sweep_1400"] = {
     "generated_by": GENERATOR,
     "name": "sweep_1400",
@@ -343,6 +357,23 @@ CASES["resets_1400_280"].update({
     "beams": p.BEAMS_RELEASE_2,
     "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
     "targets": [target(1.05, -45.0, 4000.0), target(1.25, 25.0, 3000.0), target(1.45, -64.0, 5000.0)],
+})
+
+
+# The core resets of resets_core_bins_1500 with 280-beam tables. Bin 14
+# crosses a page, so its first segment is asked for before all its words
+# are queued. Bin 44 is taken for the segment at the pins, because bin 43
+# crosses a page and its window would hold a wait between two segments.
+CASES["resets_core_bins_1400_280"] = dict(CASES["resets_core_bins_1500"])
+CASES["resets_core_bins_1400_280"].update({
+    "name": "resets_core_bins_1400_280",
+    "description": "Core resets while a bin of ping 3 waits in the fan writer and while it is written to SDRAM, "
+    "four valid fans after the host opens again, 280-beam tables at 1,400 m/s",
+    "sound_speed": 1400.0,
+    "beams": p.BEAMS_RELEASE_2,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+    "targets": CASES["resets_1400_280"]["targets"],
+    "core_bins": dict(CASES["resets_core_bins_1500"]["core_bins"], bins={"queued": 14, "writing": 44}),
 })
 
 

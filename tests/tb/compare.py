@@ -307,6 +307,8 @@ def compare_reset_run(results, case, model_dir, work):
         compare_stalled_fan(results, case, work, logged, fans, model_fans, stall["ping"])
     if case.get("fan_tail"):
         compare_tail_fans(results, case, pings, fans)
+    if case.get("core_bins"):
+        compare_core_bins_fans(results, case, pings, fans, windows)
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -407,6 +409,35 @@ def compare_tail_fans(results, case, pings, fans):
     results.check(len(started) == tail["stop_ping"] + 1 and closed == wanted, "fan_tail_fans_closed",
                   f"{len(started)} pings started, fans closed for pings {closed}, expected {wanted} "
                   f"with none for pings {dropped}")
+
+
+def compare_core_bins_fans(results, case, pings, fans, windows):
+    """Fans around a core reset in mid-ping: one valid fan for every ping
+    before the reset but the one it cut, none for that one, and one valid
+    fan for each ping after it."""
+    aim = case["core_bins"]
+    cores = [(start, end) for domain, start, end in windows if domain == "core"]
+    if not results.check(len(cores) == 1, "core_bins_one_core_reset", f"{len(cores)} core reset windows"):
+        return
+    start, end = cores[0]
+    before = [ordinal for ordinal, _, _, started, _, _ in pings if started < start]
+    after = [ordinal for ordinal, _, _, started, _, _ in pings if started > end]
+    closed = {}
+    for *_, flags, _, ordinal in fans:
+        closed.setdefault(ordinal, []).append(flags)
+    cut = before[-1] if before else None
+
+    def valid_once(ordinal):
+        return [flags & 1 for flags in closed.get(ordinal, [])] == [1]
+
+    kept = [ordinal for ordinal in before if ordinal != cut and valid_once(ordinal)]
+    results.check(cut == aim["ping"] and kept == before[:-1] and cut not in closed, "core_bins_fans_before_reset",
+                  f"pings {before} started before the reset, ping {cut} cut (ping {aim['ping']} aimed at), "
+                  f"one valid fan for pings {kept}, fan flags of the cut ping {closed.get(cut, [])}")
+    valid = [ordinal for ordinal in after if valid_once(ordinal)]
+    results.check(len(after) == aim["pings_after"] and valid == after, "core_bins_fans_after_reset",
+                  f"pings {after} started after the reset ({aim['pings_after']} wanted), one valid fan for "
+                  f"pings {valid}, flags by ping {[closed.get(ordinal, []) for ordinal in after]}")
 
 
 def compare_sweep(results, case, model_dir, work, marks, pings, stream):

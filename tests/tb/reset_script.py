@@ -6,6 +6,7 @@ import host_script as h
 from host_script import command_frame, d
 
 PING_US = 10
+LOADING = 5
 COUNTER_NAMES = [name for name, _ in h.EXPECTED_COUNTERS]
 
 
@@ -217,6 +218,42 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.lines.append("wait_mark_clear")
         control(script, 0)
         script.lines.append(f"wait_us {case['fan_tail']['close_us']}")
+    elif domain in ("core_bins_queued", "core_bins_writing"):
+        # The testbench sends the CONTROL writes itself, the core reset aimed
+        # at a bin of the ping that the case names, and hands back once the
+        # receiver is open again
+        frames = {"core_bins_reset": 0x200, "core_bins_run": 0x1}
+        for name, value in frames.items():
+            frame = command_frame(d.WRITE, 0, d.write_payload([(0x000C, value)]))
+            script.lines.append(f"# frame {name} {frame.hex()}")
+        read_counters(script, {"COUNT_DROPPED": 0})
+        script.mark(f"place_{domain}")
+        script.lines.append("wait_mark_clear")
+
+        # Open again and read the counters, which the reset has cleared
+        script.command(d.OPEN, d.open_payload(0x5EC0B10))
+        read_counters(script, {"COUNT_DROPPED": 0})
+
+        # Commit the table kept in SDRAM, select it and set RUN once it loads
+        script.write_registers(h.register_pairs(case))
+        slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
+        for table in case["tables"]:
+            if table.get("preload", True):
+                image = (Path(model_dir) / f"table_{table['slot']}.bin").read_bytes()
+                script.upload(table["slot"], image, True)
+                script.lines.append(f"poll 20000 50 0 {4 * table['slot']} 15 {h.COMMITTED} {h.REJECTED} "
+                                    f"{slot_state}")
+        select = case.get("select", 0)
+        script.command(d.SLOT_SELECT, d.slot_select_payload(select))
+        script.lines.append(f"poll 3000 20 0 {4 * select} 15 {LOADING} {h.ACTIVE} {slot_state}")
+        control(script, 0x1)
+
+        # Stop pinging once the pings of the case have fired, and give every
+        # fan time to close
+        script.mark("core_bins_stop")
+        script.lines.append("wait_mark_clear")
+        control(script, 0)
+        script.lines.append(f"wait_us {case['core_bins']['close_us']}")
     elif domain == "fan_stall":
         # The testbench holds the fan writer off the SDRAM in the ping of
         # the case; read the counters once the ping after it is formed

@@ -290,6 +290,11 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
             tail = config["fan_tail"]
             plusargs += [f"+fan_tail{index}_fan={fan}" for index, fan in enumerate(tail["fans"])]
             plusargs += [f"+fan_tail_{key}={tail[key]}" for key in ("margin_ns", "release_us", "stop_ping", "stop_us")]
+        if "core_bins" in config:
+            aim = config["core_bins"]
+            plusargs += [f"+core_bins_{kind}_bin={number}" for kind, number in aim["bins"].items()]
+            plusargs += [f"+core_bins_{key}={aim[key]}" for key in ("ping", "pings_after", "margin_ns", "stop_us")]
+            plusargs.append(f"+core_bins_beams={config['beams']}")
         if "fan_stall" in config:
             stall = config["fan_stall"]
             plusargs += [f"+fan_stall_ping={stall['ping']}", f"+fan_stall_us={stall['start_us']}",

@@ -166,6 +166,9 @@ module tb_top #(
   // sdram resets aimed at the tail of a fan, from its header writes
   fan_tail tail ();
 
+  // Core resets aimed at a bin in the fan writer, from its writes in earlier pings
+  core_bins bin_resets ();
+
 `ifdef RATE_MONITOR
   rate_monitor rates ();
 `endif
@@ -455,6 +458,7 @@ module tb_top #(
     stall.report();
     restart.report();
     tail.report();
+    bin_resets.report();
     board.report();
     resets.excuse_cut_frames();
     phy.report();

@@ -116,7 +116,8 @@ bin pair by bin pair, the merger's sweep record kept through an sdram
 reset, `STATUS` synchronized, `VOLUME_PACE` 5,000 by default, and the pin
 clock buffers named for their global lines, and the fan writer's count
 of the fans that an sdram reset keeps from closing (commits cf3dcf9,
-22d2624 and 7a56a2b). Rows that name commit
+22d2624 and 7a56a2b), and its end of a ping cut by a core reset (commit
+62c399c). Rows that name commit
 64c3232, 30c648d or an earlier one give figures of earlier RTL that have
 not been run again on this RTL. Release 2.0 passed `make release` from a
 clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed
@@ -147,6 +148,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | A ping cut before its first sweep | Every ping that fired closes one fan. A ping start that overtakes a ping still waiting for its first sweep, after a link loss or a lane realign, closes that ping's fan invalid with its link flags (specification, "Delay expander and table stream"; review R64, R67, R71). `make test-beam` 320 passed (case `linkpending` 19 passed, 5 failed before). Through the pins, `outage_early_1400` (every lane silent from 60 µs after the mark for 300 frame periods) and `outage_lane0_1400` (lane 0 alone) gave 62 passed, 3 failed each before the mend and 65 passed, 0 failed after, with ping 0's fan flagged link lost and one fan header written per ping at the SDRAM pins; `outage_late_1400` passes on both (`make test-tb-restart`, 578 passed, 0 failed in the CI run on commit 6185cab) |
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
 | Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not already counted (dropped for room or not loaded), less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room, a core reset with fans queued and a ping not loaded (61 passed, 6 failed on the RTL before the mend; 72 passed, 1 failed on commit 22d2624, which counted a lost not-loaded ping a second time; 73 passed, 0 failed on commit 7a56a2b). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). In the CI run on commit 7a56a2b: `make test-fan` 73 passed, `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed, `make test-tb-resets` 375 passed, `make test-tb-first-access` 60 passed and `make test-tb-280` 425 passed, each with 0 failed |
+| Core reset in the fan writer | After a core reset the fan writer's sdram side takes nothing from its bin FIFO and drops its head stage while it sees the reset, ends the ping in hand, and finishes a segment already asked for with `wr_mask` 0, so the pings after the next `RUN` form their fans as before (specification, "Detector and fan writer"; review R78). `make test-fan`, core resets in TAKE with part of a bin queued, in ASK, in STREAM, with start entries at the head, in a header request, in a header and while idle, each followed by a ping whose fan must close within 2,000 sdram cycles: 119 passed, 17 failed on commit 17d0f9b; 136 passed, 0 failed on commit 62c399c. Through the pins, `resets_core_bins_1500` (`make test-tb-resets-tx`) sends `CONTROL` 0x200 in ping 3 while bin 14 waits in the FIFO (747.3 µs after E0) and, in its other part, while bin 43 is written (1,912.3 µs), then opens again, commits the kept table and runs four pings: on commit 17d0f9b no fan closed after the reset and `COUNT_DROPPED` read 4 (169 passed, 14 failed); on commit 48fe768 every fan of pings 4 to 7 is valid and equal to the model and `COUNT_DROPPED` reads 0 (`make test-tb-resets-tx` 505 passed, 0 failed in 714 s). The other sdram units whose FIFO a core reset empties were probed the same way: the table reader streaming (`corereset_stream`, `make test-beam` 356 passed), the snapshot capture (cases F0 to F3, `make test-fan2` 50 passed in its reset bench) and the slot writer with 128 beats left (`make test-host` 276 passed), each passing on this RTL and failing on a broken copy |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
 | SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
@@ -163,7 +165,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 78 min of wall time on the RTL of commit acfc679 (the RTL of this checkout but the link receiver's reset copies of commit 2a6b2a4), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
-| Full-device timing, this RTL | `make pnr-seeds` on commit 7a56a2b (run 41, `runs/pnr_24`): every clock and hold met on seeds 3 (the committed seed) and 4, core 128.4 and 132.9 MHz against 120, sdram 100.8 and 109.9 MHz against 100; seed 1 misses sdram at 98.5 MHz on the fan writer's sdram side and seed 2 core at 104.1 MHz on the detector's block RAM read; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words read back (6 passed). Runs 39 and 40 placed the earlier forms of the fan writer's count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3 (`runs/pnr_24`). Run 38 on commit bdc0db5, before that mend, met on seeds 1 and 3 (`runs/pnr_23`) |
+| Full-device timing, this RTL | `make pnr-seeds` on commit 62c399c (run 42, `runs/pnr_25`): every clock and hold met on seeds 2, 3 (the committed seed) and 4, core 127.7, 136.0 and 121.8 MHz against 120, sdram 109.6, 112.5 and 104.3 MHz against 100; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit da056ba read back (6 passed). Run 41 on commit 7a56a2b, before the fan writer's core reset mend, met on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
@@ -452,7 +454,6 @@ specification ("Timing").
 | A lane realign without a link loss can leave wrong bins in the ping before | The link watchdog watches lane 0 only. A lock change on lanes 1 to 7 restarts the lane aligner and stops the half-sample stream until the next mark, while pinging goes on. The overtaken ping's fan closes invalid, but the last sweeps of the ping before it are formed from samples after the gap, and its fan stays valid (design review R67, open). A lane lock change that restarts the aligner was also found, by reading the RTL only, not to pulse `COUNT_REALIGN` |
 | A transmit reset restarts the sweep numbers that the merger tracks | The merger compares sweep numbers only, so a transmit reset during sweep 0 makes the first fan of the new sweep 0 look like the cut sweep: the cut sweep is not counted in `COUNT_ABANDONED`, and the volume's first-ping field can come from the old sweep (design review R70, open) |
 | Session numbers restart at configuration, and a PLL A glitch can disturb them | The session number survives a core reset in flip-flops that only configuration sets, so after a reconfiguration the first `OPEN` gets session 1 again and a delayed copy of a command of the earlier session 1 could run (design review R72, open). A clock glitch of PLL A while an `OPEN` reaches its `COMMAND` step, before `LOCK` falls, can leave the number at an earlier value. Found by reading; no test can show either. The testbench stops the 25 MHz oscillator, which drops PLL B's lock too, so PLL A alone is never made to lose lock |
-| A core reset can stop the fan writer until an sdram reset | A core reset empties the fan writer's bin FIFO but not its sdram side, which is reset with the sdram domain only. If that side has asked for or is writing a bin segment, it waits for the segment's words, which the reset has removed, and never takes the next ping's start entries. No fan closes after that, the FIFO fills and every ping is dropped for room, until an sdram reset (`CONTROL` bit 10) clears it. Seen in the fan writer's unit testbench (a scratch copy of `make test-fan` case g without its sdram reset: ping 183 wrote none of its 768 words and never closed), not through the pins. Write `CONTROL` bit 10 after every core reset until this is mended |
 | The fan tail case is aimed from the fans before it | `resets_fan_tail_1500` aims each sdram reset at the middle of a tail of about 1.7 µs, from the header times of earlier fans at the SDRAM pins and a measured frame delay. It fails its aim checks if the header delay drifts by more than 0.2 µs between fans, and it reads the start of the tail, the end entry entering the bin FIFO, inside the fan writer rather than at the pins. In this case the bins do not wait in the FIFO, so the reset finds only the end entry and the header queued. Queued bins are reset in the unit testbench only (`make test-fan`, case a) |
 | A fan header cut by an sdram reset can still pass the merger's check | The header is one burst of eight words, and the merger checks the magic word, the sweep number, the beam count, the valid flag and the bin count. A reset after words 0 to 2 are written and before the close leaves words 3 to 7 of the fan two sweeps before in the same slot, which pass the check when the configuration has not changed. The fan counts in `COUNT_DROPPED`, but its sweep is merged rather than abandoned, with the overlap bin and table identifier of the older fan. The window is about six sdram cycles of each fan. Conversely, a reset in the cycle after a sweep's last fan closes can clear the close before the merger sees it, so that sweep is abandoned with no `COUNT_DROPPED`. Found in review, not simulated |
 | The bin FIFO's hold asserts asynchronously into the fan writer's core side | An sdram reset asserts the hold at once through `reset_sync`, so `wr_ready` can fall inside the setup window of the core side's flip-flops. If that happens in the cycle that pushes a ping's end entry, the refusal and the queued-fan count can disagree, and the ping may count twice or not at all. The same holds for the ping state that the refusal sets, as before the lost-fan count. Found in review, not simulated |
