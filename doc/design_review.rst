@@ -1114,3 +1114,22 @@ case.
        ``resets_core_bins_1500``, a core reset while bin 14 of ping 3
        waits in the FIFO and one while bin 43 is written, four valid fans
        after the host opens again and ``COUNT_DROPPED`` 0.
+   * - R79
+     - Moderate
+     - The first ping after a core reset. The half-band counts its outputs
+       again from the reset and writes no half-sample before index 6, so
+       half-samples 0 to 5 of every stave buffer keep their values from
+       the ping that the reset cut. The sweep of beam sample 0 reads index
+       4 and 5 wherever a delay code is below 64, so sample 0 of the edge
+       beams carries data from about 0.1 to 0.4 ms before the reset
+       (beams 0 to 27 and 252 to 279 of the 280-beam test table, 0 to 18
+       and 237 to 255 of the 256-beam one). After configuration the block
+       RAMs read zero there, as the model does.
+     - Open. Writing zeros into half-samples 0 to 5 of every stave after a
+       core reset, either from the half-band with its history read as
+       zero or from a counter on the half-sample write bus, would match
+       the model.
+     - ``make test-tb-core-bins-280`` (outside CI and the release), part
+       ``core_bins_writing``, check "ping_4_beams_bit_equal" fails with 52 values at sample 0 of beams
+       253 to 279. The other reset cases pass because their staves are
+       zero at the moment that the stale half-samples come from.

@@ -139,7 +139,11 @@ layout, so one read returns both neighbours of the interpolation. The low
 copy holds half-sample ``m`` at address ``m`` and the high copy holds
 ``m+1`` there. Both copies start at zero, as every block RAM of the device
 does after configuration, so the first sweeps of the first ping read zero
-for the half-samples from before the stream began, as the model does. The
+for the half-samples from before the stream began, as the model does. A
+core reset does not clear them, and the half-band's first write after it
+is half-sample 6, so the sweep of sample 0 in the first ping after a core
+reset reads half-samples 4 and 5 from before the reset wherever a delay
+code is below 64 (design review R79, open). The
 half-sample and spare-bank writes reach the engines through one register
 copy for each group of four engines, and each engine
 keeps the writes of its own four staves. The group copy stage also decodes

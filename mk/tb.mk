@@ -22,7 +22,7 @@ TB_DEFINES := $(if $(TB_BEAM_PATH),+define+BEAM_PATH=dut.$(TB_BEAM_PATH))
 
 .PHONY: tb-models tb-harness tb-build tb-build-full test-tb test-tb-full coverage-tb gate-tb xcheck-tb \
 	test-tb-resets test-tb-resets-tx test-tb-first-access test-tb-280 test-tb-sweep test-tb-payload \
-	test-tb-commands test-tb-rx-delay coverage-tb-report test-tb-restart
+	test-tb-commands test-tb-rx-delay coverage-tb-report test-tb-restart test-tb-core-bins-280
 
 $(TB_DIR)/models/ecp5_models_tb: $(TB_MODELS) $(TB_COMMON) tests/tb/ecp5_models_tb.sv
 	mkdir -p $(TB_DIR)/models
@@ -164,6 +164,13 @@ test-tb-resets-tx:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
 	  resets_tx_core_1500@tx resets_tx_core_1500@core resets_sweep_end_1500 resets_fan_tail_1500 \
 	  resets_core_bins_1500@core_bins_queued resets_core_bins_1500@core_bins_writing
+
+# The core resets of resets_core_bins_1500 with 280-beam tables at 1,400
+# m/s, outside CI. The writing part fails ping 4's beams at sample 0, which
+# the design review lists as open (R79).
+test-tb-core-bins-280:
+	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_core_bins_280 --make "$(MAKE)" top \
+	  resets_core_bins_1400_280@core_bins_queued resets_core_bins_1400_280@core_bins_writing
 
 # sdram resets released so that a ping start reaches the snapshot, then the
 # fan writer, on the core edge where the capture or bin FIFO opens; each

@@ -74,6 +74,7 @@ Runs outside CI:
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field, and beside it the fan width swaps of `widths_1500` and `restart_widths_1500`, a 280-beam table selected while stopped in mid-sweep whose next sweep is merged at 280 beams (`TB_SWEEP_CASES` picks one) |
 | `make test-tb-widths` | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop: every ping's table, beams and fan, the abandoned sweep and every volume datagram against the model (about 40 minutes, also run by `make test-tb-sweep`) |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
+| `make test-tb-core-bins-280` | The two core resets of `resets_core_bins_1500` with 280-beam tables at 1,400 m/s; its writing part fails on design review R79 (see known issues) |
 | `make test-gate` | Smoke test of the synthesized netlist: one 280-beam ping through its pins, fan compared with the model (about 85 minutes) |
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
 | `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases, the command case and the receive delay case, merged (about 35 minutes, four runs at a time); fails under 90 % |
@@ -459,6 +460,8 @@ specification ("Timing").
 | The bin FIFO's hold asserts asynchronously into the fan writer's core side | An sdram reset asserts the hold at once through `reset_sync`, so `wr_ready` can fall inside the setup window of the core side's flip-flops. If that happens in the cycle that pushes a ping's end entry, the refusal and the queued-fan count can disagree, and the ping may count twice or not at all. The same holds for the ping state that the refusal sets, as before the lost-fan count. Found in review, not simulated |
 | A ping start in the cycle of a refused end entry loses that count | The fan writer's ping start has priority over a refusal, so a ping start that arrives in the one core cycle where an sdram reset refuses the previous ping's end entry clears that ping's state, and its fan counts nowhere. It needs an overtaken ping's start and end, which the beam path sends close together, to meet a reset in that cycle. Found in review, not simulated |
 | `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
+| The first ping after a core reset forms sample 0 of its edge beams from stale half-samples | The half-band writes no half-sample before index 6 after a core reset, so half-samples 0 to 5 of every stave buffer keep their values from the ping that the reset cut, and the sweep of beam sample 0 reads indices 4 and 5 wherever a delay code is below 64 (design review R79, open). Sample 0 of those beams (0 to 27 and 252 to 279 of the 280-beam test table, 0 to 18 and 237 to 255 of the 256-beam one) then carries stave data from about 0.1 to 0.4 ms before the reset, and a strong echo at that moment could reach bin 0 of the fan. `make test-tb-core-bins-280` on the RTL, testbench and cases of commit 571ac99: 186 passed, 1 failed, `ping_4_beams_bit_equal` with 52 values at sample 0 of beams 253 to 279 in the part whose reset falls 1,956 µs into ping 3. The model with the two stale half-samples put in reproduces all 52. It was also seen on the RTL of commit 17d0f9b. The CI reset cases pass because their staves are zero at the moment that the stale half-samples come from, and every case runs without noise. Not mended, because the mend of the fan writer asked for no other change |
+| The judge assumes real staves before each mark | The testbench's model of each ping takes 64 outputs of real stave data before its mark, while after a core reset or a lane retrain the down-converter starts from zero history. Every case runs without noise, and the staves are zero before the marks where this applies, so no case shows a difference. Found by reading while tracing R79; not checked with noise |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
 | The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them. In the CI runs on commits 6185cab and a185998, beside the other suites and four place and route seeds, the suite took 1,185 s and 1,172 s, and `make test-tb-280` with the merger read case took 1,337 s and 1,333 s. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
