@@ -166,7 +166,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
 | Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 78 min of wall time on the RTL of commit acfc679 (the RTL of this checkout but the link receiver's reset copies of commit 2a6b2a4), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
-| Full-device timing, this RTL | `make pnr-seeds` on commit 62c399c (run 42, `runs/pnr_25`): every clock and hold met on seeds 2, 3 (the committed seed) and 4, core 127.7, 136.0 and 121.8 MHz against 120, sdram 109.6, 112.5 and 104.3 MHz against 100; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit da056ba read back (6 passed). Run 41 on commit 7a56a2b, before the fan writer's core reset mend, met on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
+| Full-device timing, this RTL | `make pnr-seeds` on commit 62c399c (run 42, `runs/pnr_25`): every clock and hold met on seeds 2, 3 (the committed seed) and 4, core 127.7, 136.0 and 121.8 MHz against 120, sdram 109.6, 112.5 and 104.3 MHz against 100; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read; all four routed with every global net on its line. Seeds 5, 7 and 8 of seeds 5 to 8 on the same netlist meet too, and seed 6 misses core at 104.7 MHz on the ping descriptor FIFO. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit da056ba read back (6 passed). Run 41 on commit 7a56a2b, before the fan writer's core reset mend, met on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
@@ -435,7 +435,7 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 41 (`runs/pnr_24`, commit 7a56a2b, the RTL of this checkout) meets on seeds 3 (committed) and 4; seed 1 misses sdram at 98.5 MHz on a chain of the fan writer's sdram side and seed 2 core at 104.1 MHz on the detector's block RAM read. Run 40 (commit 22d2624) met on seeds 1, 2 and 3, and its seed 4 missed core at 115.8 MHz on a command processor path (the payload length field into the next header group). Run 39 (commit cf3dcf9, the first form of the fan writer's count, about 30 LUTs apart) met on all four, and on seeds 6 and 8 of seeds 5 to 8, where seed 5 missed core by 0.3 MHz in the expander and seed 7 missed core and sdram. Run 38 (`runs/pnr_23`, commit bdc0db5) met on seeds 1 and 3. Its seed 2 missed core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 missed core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. Seeds 5 to 8 have not been run on the RTL of this checkout |
+| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 42 (`runs/pnr_25`, commit 62c399c, the RTL of this checkout) meets on seeds 2, 3 (committed) and 4; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read, placed 66 columns from its reader. Of seeds 5 to 8 on the same netlist, 5, 7 and 8 meet and seed 6 misses core at 104.7 MHz on the ping descriptor FIFO's read pointer into its output register's enables. Run 41 (`runs/pnr_24`, commit 7a56a2b) met on seeds 3 and 4; its seed 1 missed sdram at 98.5 MHz on a chain of the fan writer's sdram side and seed 2 core at 104.1 MHz on the detector's block RAM read. Run 40 (commit 22d2624) met on seeds 1, 2 and 3, and its seed 4 missed core at 115.8 MHz on a command processor path (the payload length field into the next header group). Run 39 (commit cf3dcf9, the first form of the fan writer's count, about 30 LUTs apart) met on all four, and on seeds 6 and 8 of seeds 5 to 8, where seed 5 missed core by 0.3 MHz in the expander and seed 7 missed core and sdram. Run 38 (`runs/pnr_23`, commit bdc0db5) met on seeds 1 and 3. Its seed 2 missed core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 missed core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. |
 | Two timing assumptions of the command processor have no assertion | Since commit e9960fe the IP checksum's address halves are added two cycles behind the station and source addresses, which is right only while a write of `IP_ADDRESS` lands at least five cycles before the `SUM` step of a reply, and the station address compares see a `MAC_HIGH`, `MAC_LOW` or `IP_ADDRESS` write a cycle after the rest of the port. The replies of `make test-host`, `test-tb-host` and `test-tb-commands` were logged equal to the tree before the change cycle for cycle, but no check states either bound |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
 | The beam path misses its out-of-context figure | 159.7 MHz core against 160 and 157.2 MHz sdram against 133 on commit 1f44dd0 (`make ooc-beam`, one run; a placement of the same netlist can move these by 20 MHz), limited by an engine's delay bank read into `increment_s2`. Before the mends of this checkout: 142.5 MHz core and 147.0 MHz sdram (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). On that netlist every seed was limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |

@@ -65,5 +65,23 @@ path of seed 2 here only (109.6 MHz).
 packed seed 3 with the identity words of the commit of this record read
 back from the bitstream; its counts are in the README's status.
 
-Not run on this netlist: seeds 5 to 8, the timing survey, `make release`.
-The placement picture is that of seed 3.
+Seeds 5 to 8 ran afterwards on the same netlist (`make pnr-seeds SEEDS="5
+6 7 8"`, whose table fails its committed-seed row because seed 3 is not in
+that set). Seeds 5, 7 and 8 meet every clock and hold; seed 6 misses core
+at 104.7 MHz on the ping descriptor FIFO's read pointer into the clock
+enables of its output register, 1.29 ns of logic and 8.25 ns of routing:
+
+| Seed | link | core | sdram | eth_rx | eth_tx | tx | hold | Result |
+|---|---|---|---|---|---|---|---|---|
+| 5 | 139.5 | 133.4 | 104.1 | 154.4 | 156.5 | 98.7 | 0 | meets |
+| 6 | 153.1 | 104.7 | 109.5 | 142.1 | 158.2 | 114.4 | 0 | fails core |
+| 7 | 154.0 | 130.7 | 109.3 | 173.5 | 160.2 | 109.5 | 0 | meets |
+| 8 | 146.9 | 136.9 | 105.3 | 164.0 | 152.3 | 110.5 | 0 | meets |
+
+`make survey` on seed 1 groups its 58 failing core endpoints into seven
+groups, led by the detector's accumulator read (30 endpoints, −2.41 ns)
+and the ping descriptor FIFO into the sequencer (4, −1.46 ns), so that
+placement is poor in several places at once.
+
+Not run on this netlist: `make release`. The placement picture is that of
+seed 3.
