@@ -14,7 +14,7 @@ TB_HARNESS := tests/tb/board_model.sv tests/tb/link_probe_rx.sv tests/tb/phy_mod
 TB_RTL_PACKAGES := rtl/common/sonar_pkg.sv $(wildcard rtl/generated/*.svh) $(filter-out rtl/common/sonar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP := tests/tb/oscillator.sv tests/tb/projector_monitor.sv tests/tb/port_check.sv tests/tb/domain_resets.sv \
-	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/tb/restart_watch.sv tests/tb/fan_tail.sv tests/tb/core_bins.sv \
+	tests/tb/fan_stall.sv tests/tb/rx_delay_cells.sv tests/tb/restart_watch.sv tests/tb/reset_aim.sv tests/tb/fan_tail.sv tests/tb/core_bins.sv \
 	tests/beam/stream_control_checks.sv tests/beam/expander_checks.sv tests/host/command_processor_checks.sv \
 	tests/host/eth_tx_checks.sv tests/tb/tb_top.sv
 TB_BEAM_PATH := $(shell grep -o '^ *beam_path [a-z_0-9]*' rtl/top/sonar_top.sv 2>/dev/null | awk '{print $$2}' | head -1)

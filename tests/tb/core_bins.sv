@@ -48,16 +48,6 @@ module core_bins;
     if (kind_planned >= 0) bin_aimed = aim_bin[kind_planned];
   end
 
-  // Marks at the pins, E0 of each ping
-  realtime mark_times [$];
-
-  always @(tb_top.board.marks_seen) mark_times.push_back($realtime);
-
-  // Ping starts of the beam path, each with its mark and fan buffer
-  integer  ping_marks [$];
-  integer  ping_blocks [$];
-  realtime ping_starts [$];
-
   // Times of the aimed bin in each ping: its first word pushed into the
   // bin FIFO, and its first and last word written at the SDRAM pins
   realtime queued_at [$];
@@ -67,10 +57,6 @@ module core_bins;
 
   always @(posedge tb_top.`BEAM_PATH.core_clk) begin
     if (tb_top.`BEAM_PATH.beam_ping_start) begin
-      ping_marks.push_back(mark_times.size() - 1);
-      ping_blocks.push_back(8 * integer'(tb_top.`BEAM_PATH.beam_desc.sweep[0]) +
-                            integer'(tb_top.`BEAM_PATH.beam_desc.sector));
-      ping_starts.push_back($realtime);
       queued_at.push_back(-1.0);
       written_first.push_back(-1.0);
       written_last.push_back(-1.0);
@@ -79,8 +65,11 @@ module core_bins;
   end
 
   function automatic realtime ping_e0(input integer ping);
-    if (ping < 0 || ping >= ping_marks.size() || ping_marks[ping] < 0) return -1.0;
-    return mark_times[ping_marks[ping]];
+    return tb_top.aiming.started_e0(ping);
+  endfunction
+
+  function automatic integer pings_started();
+    return tb_top.aiming.ping_marks.size();
   endfunction
 
   function automatic integer words_per_bin();
@@ -95,7 +84,7 @@ module core_bins;
   always @(posedge tb_top.dut.core_clk) begin
     if (tb_top.dut.fans.push && !tb_top.dut.core_reset) begin
       if (tb_top.dut.fans.push_entry[34:32] == 3'd1) begin
-        push_ping = ping_starts.size() - 1;
+        push_ping = pings_started() - 1;
         push_words = 0;
       end else if (tb_top.dut.fans.push_entry[34:32] == 3'd0) begin
         if (bin_aimed >= 0 && push_ping >= 0 && push_words == bin_aimed * words_per_bin() &&
@@ -117,9 +106,9 @@ module core_bins;
       address = tb_top.sdram.word_address(tb_top.sdram_ba, tb_top.sdram.open_row[tb_top.sdram_ba],
                                           tb_top.sdram_a[8:0]);
       owner = -1;
-      for (integer ping = 0; ping < ping_blocks.size(); ping++) begin
+      for (integer ping = 0; ping < written_first.size() && ping < pings_started(); ping++) begin
         longint first;
-        first = longint'(FAN_BASE_WORD) + longint'(ping_blocks[ping]) * longint'(FAN_STRIDE_WORD) +
+        first = longint'(FAN_BASE_WORD) + longint'(tb_top.aiming.ping_blocks[ping]) * longint'(FAN_STRIDE_WORD) +
                 longint'(bin_aimed * words_per_bin());
         if (longint'(address) >= first && longint'(address) < first + longint'(words_per_bin())) owner = ping;
       end
@@ -168,21 +157,6 @@ module core_bins;
 
   always @(negedge tb_top.dut.core_reset) reset_released_at = $realtime;
 
-  // CONTROL writes as the register file takes them
-  realtime control_written_at = -1.0;
-
-  always @(tb_top.dut.registers.state)
-    if (tb_top.dut.registers.state.name() == "ACCESS" &&
-        tb_top.dut.registers.write_target.name() == "TARGET_CONTROL")
-      control_written_at = $realtime;
-
-  // Send one frame of the host script once the PHY is idle
-  task automatic send_when_idle(input string name, output realtime sent_at);
-    wait (tb_top.phy.send_queue.size() == 0 && !tb_top.phy.sending);
-    sent_at = $realtime;
-    tb_top.resets.send_frame(name);
-  endtask
-
   // Window of the aimed bin after E0, averaged over the pings before the
   // aimed one: from the first word queued to the first word written, or
   // from the first word written to the last
@@ -225,18 +199,11 @@ module core_bins;
   string   aim_detail = "not reached";
   string   calibration = "not made";
 
-  // Time the path of a CONTROL write from the send to the register file,
-  // with a write that keeps RUN and sets no reset
+  // Time the path of a CONTROL write once bin 1 is written whole
   task automatic calibrate(input realtime give_up);
-    realtime sent_at;
     while (!(written_last.size() > 1 && written_words[1] == words_per_bin()) && $realtime < give_up) #(1.0e6);
-    control_written_at = -1.0;
-    send_when_idle("core_bins_run", sent_at);
-    while (control_written_at < sent_at && $realtime < give_up) #(10000);
-    if (control_written_at < sent_at) return;
-    frame_path = control_written_at - sent_at;
-    calibration = $sformatf("CONTROL write reaches the register file %0.3f us after it is sent", frame_path / 1.0e6);
-    note({"core bins: ", calibration});
+    tb_top.aiming.calibrate("core_bins_run", give_up, frame_path, calibration);
+    if (frame_path >= 0.0) note({"core bins: ", calibration});
   endtask
 
   // Assert the core reset in the middle of the aimed bin's window in the
@@ -265,7 +232,7 @@ module core_bins;
       return;
     end
     #(queue_at - $realtime);
-    send_when_idle("core_bins_reset", sent_at);
+    tb_top.aiming.send_when_idle("core_bins_reset", sent_at);
     while (!(reset_asserted_at > sent_at) && $realtime < give_up) #(10000);
     while (!(reset_released_at > reset_asserted_at) && $realtime < give_up) #(10000);
     aim_detail = $sformatf("bin %0d %s from %0.3f to %0.3f us after E0 (ping:from/to%s), core reset asserted %0.3f us after E0 of ping %0d, %0.3f us after the send, released %0.3f us later",
@@ -285,19 +252,19 @@ module core_bins;
     realtime give_up;
     integer  last;
     give_up = $realtime + 60.0e9;
-    if (pings_before_reset < 0) pings_before_reset = ping_starts.size();
+    if (pings_before_reset < 0) pings_before_reset = pings_started();
     last = pings_before_reset + pings_after - 1;
     while (!(ping_e0(last) >= 0.0) && $realtime < give_up) #(1.0e6);
     if (ping_e0(last) >= 0.0 && ping_e0(last) + 1.0e6 * stop_us > $realtime)
       #(ping_e0(last) + 1.0e6 * stop_us - $realtime);
     note($sformatf("core bins: %0d pings started after the reset, host stops pinging at %0.3f us",
-                   ping_starts.size() - pings_before_reset, $realtime / 1.0e6));
+                   pings_started() - pings_before_reset, $realtime / 1.0e6));
     tb_top.phy.script_mark = "";
   endtask
 
   always @(negedge tb_top.dut.core_reset)
     if (kind_running >= 0 && pings_before_reset < 0 && reset_asserted_at > 0.0)
-      pings_before_reset = ping_starts.size();
+      pings_before_reset = pings_started();
 
   // Start the aim or the stop when the host script reaches its mark. The
   // aim reads its kind from kind_running, because a forked call reads its
@@ -353,10 +320,10 @@ module core_bins;
                     queued_at_reset, written_at_reset, bin_aimed, aim_ping));
 
     // The reset fell in the aimed ping, and the pings after it fired
-    check(pings_before_reset == aim_ping + 1 && ping_starts.size() == pings_before_reset + pings_after,
+    check(pings_before_reset == aim_ping + 1 && pings_started() == pings_before_reset + pings_after,
           $sformatf("core_bins_%s_pings", kind_name),
           $sformatf("%0d pings started before the reset (%0d wanted), %0d after it (%0d wanted)",
-                    pings_before_reset, aim_ping + 1, ping_starts.size() - pings_before_reset, pings_after));
+                    pings_before_reset, aim_ping + 1, pings_started() - pings_before_reset, pings_after));
   endfunction
 
 endmodule

@@ -34,24 +34,11 @@ module fan_tail;
     void'($value$plusargs("fan_tail_stop_us=%d", stop_us));
   end
 
-  // Marks at the pins, E0 of each ping
-  realtime mark_times [$];
-
-  always @(tb_top.board.marks_seen) mark_times.push_back($realtime);
-
-  // Ping starts of the beam path, each with the latest mark and its header block
-  integer  ping_marks [$];
-  integer  ping_blocks [$];
+  // Header write of each ping started
   realtime header_times [$];
 
-  always @(posedge tb_top.`BEAM_PATH.core_clk) begin
-    if (tb_top.`BEAM_PATH.beam_ping_start) begin
-      ping_marks.push_back(mark_times.size() - 1);
-      ping_blocks.push_back(8 * integer'(tb_top.`BEAM_PATH.beam_desc.sweep[0]) +
-                            integer'(tb_top.`BEAM_PATH.beam_desc.sector));
-      header_times.push_back(-1.0);
-    end
-  end
+  always @(posedge tb_top.`BEAM_PATH.core_clk)
+    if (tb_top.`BEAM_PATH.beam_ping_start) header_times.push_back(-1.0);
 
   // End entries offered by the fan writer's core side, by ping
   integer  bin_ends = 0;
@@ -67,13 +54,8 @@ module fan_tail;
     end
   end
 
-  // E0 of a ping, from the mark that it started on, or counted on the
-  // marks from ping 0 before it has started
   function automatic realtime ping_e0(input integer ping);
-    integer index;
-    if (ping_marks.size() == 0 || ping < 0) return -1.0;
-    index = ping < ping_marks.size() ? ping_marks[ping] : ping_marks[0] + ping;
-    return (index >= 0 && index < mark_times.size()) ? mark_times[index] : -1.0;
+    return tb_top.aiming.ping_e0(ping);
   endfunction
 
   // Header writes at the SDRAM pins: a write burst that starts on word 0
@@ -92,8 +74,8 @@ module fan_tail;
         integer block, owner;
         block = integer'(address - FAN_HEADER_BASE_WORD) / 8;
         owner = -1;
-        for (integer ping = 0; ping < ping_blocks.size(); ping++)
-          if (ping_blocks[ping] == block && header_times[ping] < 0.0) owner = ping;
+        for (integer ping = 0; ping < header_times.size() && ping < tb_top.aiming.ping_blocks.size(); ping++)
+          if (tb_top.aiming.ping_blocks[ping] == block && header_times[ping] < 0.0) owner = ping;
         if (owner >= 0) begin
           header_times[owner] = $realtime;
           note($sformatf("fan tail: header of ping %0d written at %0.3f us, %0.3f us after its end entry%s",
@@ -138,15 +120,9 @@ module fan_tail;
     spread = high - low;
   endfunction
 
-  // CONTROL writes as the register file takes them, and the fan writer's sdram reset
-  realtime control_written_at = -1.0;
+  // The fan writer's sdram reset
   realtime reset_asserted_at = -1.0;
   realtime reset_released_at = -1.0;
-
-  always @(tb_top.dut.registers.state)
-    if (tb_top.dut.registers.state.name() == "ACCESS" &&
-        tb_top.dut.registers.write_target.name() == "TARGET_CONTROL")
-      control_written_at = $realtime;
 
   always @(posedge tb_top.dut.fans.sdram_reset) reset_asserted_at = $realtime;
   always @(negedge tb_top.dut.fans.sdram_reset) reset_released_at = $realtime;
@@ -168,25 +144,11 @@ module fan_tail;
     aim_detail[index] = "not reached";
   end
 
-  // Send one frame of the host script once the PHY is idle
-  task automatic send_when_idle(input string name, output realtime sent_at);
-    wait (tb_top.phy.send_queue.size() == 0 && !tb_top.phy.sending);
-    sent_at = $realtime;
-    tb_top.resets.send_frame(name);
-  endtask
-
-  // Time the path of a CONTROL write from the send to the register
-  // file, with a write that keeps RUN and sets no reset
+  // Time the path of a CONTROL write once two headers are known
   task automatic calibrate(input realtime give_up);
-    realtime sent_at;
     while (!(header_times.size() > 1 && header_times[1] >= 0.0) && $realtime < give_up) #(1.0e6);
-    control_written_at = -1.0;
-    send_when_idle("fan_tail_run", sent_at);
-    while (control_written_at < sent_at && $realtime < give_up) #(10000);
-    if (control_written_at < sent_at) return;
-    frame_path = control_written_at - sent_at;
-    calibration = $sformatf("CONTROL write reaches the register file %0.3f us after it is sent", frame_path / 1.0e6);
-    note({"fan tail: ", calibration});
+    tb_top.aiming.calibrate("fan_tail_run", give_up, frame_path, calibration);
+    if (frame_path >= 0.0) note({"fan tail: ", calibration});
   endtask
 
   // Assert the sdram reset in the middle of a fan's tail, between its end
@@ -215,14 +177,14 @@ module fan_tail;
     aim_due[index] = due;
     #(queue_at - $realtime);
     asserted_before = reset_asserted_at;
-    send_when_idle("fan_tail_reset", sent_at);
+    tb_top.aiming.send_when_idle("fan_tail_reset", sent_at);
     while (reset_asserted_at == asserted_before && $realtime < give_up) #(10000);
     if (reset_asserted_at != asserted_before) begin
       aim_asserted[index] = reset_asserted_at;
       frame_path = reset_asserted_at - sent_at;
     end
     if (sent_at + 1.0e6 * release_us > $realtime) #(sent_at + 1.0e6 * release_us - $realtime);
-    send_when_idle("fan_tail_run", sent_at);
+    tb_top.aiming.send_when_idle("fan_tail_run", sent_at);
     while (!(reset_released_at > aim_asserted[index]) && $realtime < give_up) #(10000);
     if (reset_released_at > aim_asserted[index]) aim_released[index] = reset_released_at;
     aim_detail[index] = $sformatf("end entry and header of ping %0d due %0.3f and %0.3f us after E0 of ping %0d (ping:end/header%s), sdram reset asserted %0.3f us before the header at %0.3f us, released %0.3f us later",
@@ -261,7 +223,7 @@ module fan_tail;
     if (aims == 0) return;
 
     // Header delays of every fan closed, steady to within the margin
-    header_delays(ping_marks.size(), count, mean, end_mean, spread, values);
+    header_delays(tb_top.aiming.ping_marks.size(), count, mean, end_mean, spread, values);
     check(count >= 2 && spread <= 1000.0 * margin_ns, "fan_tail_header_delay_steady",
           $sformatf("%0d headers, %0.3f us after the next E0 on average and %0.3f us after their end entries, spread %0.3f us (margin %0.3f), by ping:end/header%s",
                     count, mean / 1.0e6, (mean - end_mean) / 1.0e6, spread / 1.0e6, margin_ns / 1000.0, values));

@@ -163,6 +163,9 @@ module tb_top #(
   // Restart load placed against an sdram reset
   restart_watch restart ();
 
+  // Marks, ping starts and CONTROL writes for the aimed resets
+  reset_aim aiming ();
+
   // sdram resets aimed at the tail of a fan, from its header writes
   fan_tail tail ();
 

@@ -9,6 +9,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import compare  # noqa: E402
+from test_compare import Results  # noqa: E402
 
 CASE = {"core_bins": {"ping": 3, "pings_after": 4}}
 PERIOD = 2.56e9
@@ -26,17 +27,6 @@ REFUSED_BY = {"none_after": ["core_bins_fans_after_reset"], "cut_closed": ["core
               "missing_before": ["core_bins_fans_before_reset"], "three_after": ["core_bins_fans_after_reset"],
               "early": ["core_bins_fans_before_reset", "core_bins_fans_after_reset"],
               "two_resets": ["core_bins_one_core_reset"]}
-
-
-class Results:
-    def __init__(self):
-        self.failed = []
-
-    def check(self, ok, name, detail=""):
-        print(f"{'PASS' if ok else 'FAIL'} {name}{'  ' + detail if detail else ''}", flush=True)
-        if not ok:
-            self.failed.append(name)
-        return ok
 
 
 def pings(count=8, gap=2):
