@@ -299,10 +299,10 @@ module tb_snapshot_reset;
 
   function automatic bit at_point(input int point);
     unique case (point)
-      AT_STAGE_FULL:     return int'(dut.state) == 1 && dut.capture_stage.second_valid;
-      AT_OUTPUT_WAITING: return int'(dut.state) == 1 && dut.output_waiting;
-      AT_WRITE_ASK:      return int'(dut.state) == 2;
-      default:           return int'(dut.state) == 3 && !dut.write_done
+      AT_STAGE_FULL:     return dut.state.name() == "CAPTURE" && dut.capture_stage.second_valid;
+      AT_OUTPUT_WAITING: return dut.state.name() == "CAPTURE" && dut.output_waiting;
+      AT_WRITE_ASK:      return dut.state.name() == "WRITE_ASK";
+      default:           return dut.state.name() == "WRITE" && !dut.write_done
                                 && dut.write_left >= 6'd20 && dut.write_left <= 6'd40;
     endcase
   endfunction
