@@ -131,9 +131,10 @@ beside four place and route seeds and a rate run, 5,865 passed, 0 failed
 in 22 min 18 s; on commit 636d785 5,865 passed, 0 failed in 21 min 55 s; on commit
 85fb9b7, with the fan writer's count of commit 22d2624, 5,992
 passed, 0 failed in 22 min 36 s; on commit 7a56a2b, beside four place
-and route seeds, 5,998 passed, 0 failed in 20 min 51 s; and on commit
-39ee940, whose RTL and tests are those of this checkout, 6,291 passed, 0
-failed in 19 min 19 s. The
+and route seeds, 5,998 passed, 0 failed in 20 min 51 s; on commit 39ee940,
+with the RTL of this checkout, 6,291 passed, 0 failed in 19 min 19 s; and
+on commit 260c383, whose RTL and tests are those of this checkout, 6,291
+passed, 0 failed in 22 min 15 s. The
 release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
