@@ -108,14 +108,22 @@ only negates and zeroes samples, and I and Q are accumulated on alternate
 slot cycles. The input blocks are held in three banks of block RAM. The
 down-converter takes its decimation phase from the marked frame. It sets the
 phase after power-up or a realignment, emits zero before output 0 of a new
-phase, and reports a mark that falls off the phase (``mark_rephase``), which
-drops that ping.
+phase and flags those six outputs as lead outputs (``bb_lead``), and
+reports a mark that falls off the phase (``mark_rephase``), which drops
+that ping.
 
 The half-band interpolator forms the midpoint between outputs ``j`` and
 ``j+1`` from four symmetric pairs with one multiplier, eight cycles per
 stave, and writes output ``j`` and its midpoint as two half-samples once
 output ``j+4`` has arrived. ``half_ready_sample`` then tells the beam path
-which output is complete.
+which output is complete. Both half-samples of a lead output are written
+as zero, since the model has zero for every half-sample before output 0 of
+a phase. The half-band needs eight outputs in sequence before it forms a
+midpoint, so after a reset it writes the zero half-samples of lead outputs
+0 to 2 without telling the beam path, and the first ``half_ready_sample``
+is 3 as before. After every phase set, power-up, core reset or
+realignment, the 12 half-samples before output 0 are therefore zero in
+every stave buffer.
 
 Ping tracker
 ~~~~~~~~~~~~
@@ -138,12 +146,11 @@ Engine ``e`` owns staves ``4e`` to ``4e+3``. Its stave buffer holds the last
 layout, so one read returns both neighbours of the interpolation. The low
 copy holds half-sample ``m`` at address ``m`` and the high copy holds
 ``m+1`` there. Both copies start at zero, as every block RAM of the device
-does after configuration, so the first sweeps of the first ping read zero
-for the half-samples from before the stream began, as the model does. A
-core reset does not clear them, and the half-band's first write after it
-is half-sample 6, so the sweep of sample 0 in the first ping after a core
-reset reads half-samples 4 and 5 from before the reset wherever a delay
-code is below 64 (design review R79, open). The
+does after configuration. No reset clears them. The first sweeps of the
+first ping of a phase read the 12 half-samples before its output 0, and
+the half-band has written each of those as zero since the phase was set,
+so they read zero for the half-samples from before the stream began, as
+the model does. The
 half-sample and spare-bank writes reach the engines through one register
 copy for each group of four engines, and each engine
 keeps the writes of its own four staves. The group copy stage also decodes

@@ -80,7 +80,9 @@ The filter history of the down-converter is zero before every phase set
 (the first mark after the lanes align, or a mark off the decimation phase).
 Outputs −6 to −1 of a fresh phase are emitted as zeros, and output 0 is the
 first output that the model computes. The model pads the inputs before
-``t = 0`` with zeros in the same way.
+``t = 0`` with zeros in the same way. The half-band writes both
+half-samples of outputs −6 to −1 as zero, midpoints included, because the
+model reads zero for every half-sample before the stream.
 
 Domains
 -------
@@ -223,9 +225,10 @@ Lane frame words (link lane to lane aligner, crossing link to core)
 
 Baseband stream (down-converter to half-band and snapshot, core)
    ``bb_valid``, ``bb_stave[5:0]``, ``bb_i[15:0]``, ``bb_q[15:0]``,
-   ``bb_sample[15:0]`` (free-running output count, wraps). No ready. One
-   beat every 17 cycles, staves in order, so the 64 beats of one output
-   span 1,088 cycles.
+   ``bb_sample[15:0]`` (free-running output count, wraps), ``bb_lead``
+   (set on the six outputs before output 0 of a phase, which carry zero).
+   No ready. One beat every 17 cycles, staves in order, so the 64 beats of
+   one output span 1,088 cycles.
 
 Ping mark (down-converter to ping tracker, core)
    ``mark_valid`` is a one-cycle pulse when the filter period of a marked
@@ -269,7 +272,10 @@ Half-sample stream (half-band to beam path, core)
    ``half_index = 2j`` and its midpoint at ``2j + 1`` (mod 2^16), where ``j``
    is the ``bb_sample`` of the output. The half-band counts outputs with
    consecutive ``bb_sample`` values and starts emitting at the eighth of
-   them after reset. A gap in ``bb_sample`` starts the count again.
+   them after reset. A gap in ``bb_sample`` starts the count again. Both
+   half-samples of an output with ``bb_lead`` are zero, and they are
+   emitted even before the count reaches eight (the output is then at
+   least the fourth after reset), without a ``half_ready_valid``.
    ``half_ready_valid`` with ``half_ready_sample[15:0]`` comes one cycle
    after the midpoint beat of stave 63 and gives the output ``j`` whose
    midpoint has just been written.

@@ -19,6 +19,7 @@ module downconverter
   output logic [15:0] bb_i,
   output logic [15:0] bb_q,
   output logic [15:0] bb_sample,
+  output logic        bb_lead,
 
   output logic        mark_valid,
   output logic [3:0]  mark_ping,
@@ -446,6 +447,7 @@ module downconverter
       bb_i        <= '0;
       bb_q        <= '0;
       bb_sample   <= '0;
+      bb_lead     <= 1'b0;
       emit_count  <= '0;
     end else begin
       round_valid <= control[LATENCY+1].active && control[LATENCY+1].cycle == 5'(SLOT - 1);
@@ -460,6 +462,7 @@ module downconverter
         bb_i      <= round_zero ? 16'd0 : saturate(round_i);
         bb_q      <= round_zero ? 16'd0 : saturate(round_q);
         bb_sample <= emit_count;
+        bb_lead   <= round_zero;
         if (round_stave == 6'd63) emit_count <= emit_count + 16'd1;
       end
     end

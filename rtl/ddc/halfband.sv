@@ -10,6 +10,7 @@ module halfband
   input  logic [15:0] bb_i,
   input  logic [15:0] bb_q,
   input  logic [15:0] bb_sample,
+  input  logic        bb_lead,
 
   output logic        half_valid,
   output logic [5:0]  half_stave,
@@ -49,6 +50,8 @@ module halfband
   logic        in_sequence;
   logic [3:0]  seen;
   logic [3:0]  seen_next;
+  logic        seen_full;
+  logic [4:0]  lead_line;
   logic        job_start;
 
   // Compare an arriving sample bit by bit against the last one plus one and
@@ -63,6 +66,7 @@ module halfband
       bit_equal <= '0;
       arrived   <= 1'b0;
       seen      <= '0;
+      lead_line <= '0;
     end else begin
       waiting <= waiting + 7'(bb_valid) - 7'(job_start);
       arrived <= bb_valid && bb_stave == 6'd0;
@@ -70,6 +74,7 @@ module halfband
         newest    <= bb_sample;
         expected  <= bb_sample + 16'd1;
         bit_equal <= ~(bb_sample ^ expected);
+        lead_line <= {lead_line[3:0], bb_lead};
       end
       if (arrived) seen <= seen_next;
     end
@@ -79,6 +84,14 @@ module halfband
   assign seen_next   = (seen == 4'd0 || !in_sequence) ? 4'd1
                      : (seen == 4'(HISTORY))          ? seen
                      :                                  seen + 4'd1;
+  assign seen_full   = (arrived ? seen_next : seen) == 4'(HISTORY);
+
+  // An output before output 0 of its phase (bb_lead) gives zero for both of
+  // its half-samples, as the model has zero before the stream. lead_line[4]
+  // is the flag of output newest - 4, the centre of the job. Such a job is
+  // written even before eight outputs have arrived since reset, so that the
+  // first half-samples after a reset overwrite those of before it, but only
+  // a job with a full history tells the beam path with half_ready.
 
   // Run one eight-cycle job per arrived beat, in stave order
   logic        job_active;
@@ -86,6 +99,8 @@ module halfband
   logic [5:0]  job_stave;
   logic [15:0] job_output;
   logic        job_live;
+  logic        job_zero;
+  logic        job_tell;
   logic [2:0]  read_slot;
 
   assign job_start = (!job_active || job_phase == 3'd7) && waiting != 7'd0;
@@ -97,12 +112,16 @@ module halfband
       job_stave  <= '0;
       job_output <= '0;
       job_live   <= 1'b0;
+      job_zero   <= 1'b0;
+      job_tell   <= 1'b0;
     end else if (job_start) begin
       job_active <= 1'b1;
       job_phase  <= '0;
       job_stave  <= job_active ? job_stave + 6'd1 : job_stave;
       job_output <= newest;
-      job_live   <= (arrived ? seen_next : seen) == 4'(HISTORY);
+      job_live   <= seen_full || lead_line[4];
+      job_zero   <= lead_line[4];
+      job_tell   <= seen_full;
     end else if (job_active) begin
       job_phase <= job_phase + 3'd1;
       if (job_phase == 3'd7) begin
@@ -132,6 +151,8 @@ module halfband
   logic [5:0]  read_stave;
   logic [15:0] read_output;
   logic        read_live;
+  logic        read_zero;
+  logic        read_tell;
 
   // Register the block RAM output before the pre-adder
   logic [31:0] raw_data;
@@ -140,6 +161,8 @@ module halfband
   logic [5:0]  raw_stave;
   logic [15:0] raw_output;
   logic        raw_live;
+  logic        raw_zero;
+  logic        raw_tell;
 
   always_ff @(posedge clk) begin
     if (bb_valid) history[{bb_sample[2:0], bb_stave}] <= {bb_i, bb_q};
@@ -154,22 +177,30 @@ module halfband
       raw_stave   <= '0;
       raw_output  <= '0;
       raw_live    <= 1'b0;
+      raw_zero    <= 1'b0;
+      raw_tell    <= 1'b0;
       read_valid  <= 1'b0;
       read_phase  <= '0;
       read_stave  <= '0;
       read_output <= '0;
       read_live   <= 1'b0;
+      read_zero   <= 1'b0;
+      read_tell   <= 1'b0;
     end else begin
       raw_valid   <= job_active;
       raw_phase   <= job_phase;
       raw_stave   <= job_stave;
       raw_output  <= job_output;
       raw_live    <= job_live;
+      raw_zero    <= job_zero;
+      raw_tell    <= job_tell;
       read_valid  <= raw_valid;
       read_phase  <= raw_phase;
       read_stave  <= raw_stave;
       read_output <= raw_output;
       read_live   <= raw_live;
+      read_zero   <= raw_zero;
+      read_tell   <= raw_tell;
     end
   end
 
@@ -209,6 +240,8 @@ module halfband
   logic [5:0]         pair_stave;
   logic [15:0]        pair_output;
   logic               pair_live;
+  logic               pair_zero;
+  logic               pair_tell;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -243,6 +276,8 @@ module halfband
       pair_stave    <= read_stave;
       pair_output   <= read_output;
       pair_live     <= read_live;
+      pair_zero     <= read_zero;
+      pair_tell     <= read_tell;
     end
   end
 
@@ -327,12 +362,22 @@ module halfband
   // of the two cycles and saturated in the second
   logic                         emit_second;
   logic                         emit_ready;
+  logic                         emit_tell;
   logic signed [ROUND_BITS-1:0] mid_i, mid_q;
   logic [15:0] emit_output;
   logic [5:0]  emit_stave;
   logic [15:0] pair_centre_index;
 
   assign pair_centre_index = pair_output - 16'(SIDE);
+
+  // The midpoint of a lead output is cleared rather than selected, so the
+  // zero costs no logic level after the rounding adder
+  always_ff @(posedge clk) begin
+    if (acc_done && pair_live) begin
+      mid_i <= pair_zero ? '0 : round_shift(acc_i);
+      mid_q <= pair_zero ? '0 : round_shift(acc_q);
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -345,8 +390,7 @@ module halfband
       half_ready_sample <= '0;
       emit_second       <= 1'b0;
       emit_ready        <= 1'b0;
-      mid_i             <= '0;
-      mid_q             <= '0;
+      emit_tell         <= 1'b0;
       emit_output       <= '0;
       emit_stave        <= '0;
     end else begin
@@ -360,8 +404,7 @@ module halfband
         half_index  <= {pair_centre_index[14:0], 1'b0};
         half_i      <= pair_centre_i;
         half_q      <= pair_centre_q;
-        mid_i       <= round_shift(acc_i);
-        mid_q       <= round_shift(acc_q);
+        emit_tell   <= pair_tell;
         emit_output <= pair_centre_index;
         emit_stave  <= pair_stave;
         emit_second <= 1'b1;
@@ -371,7 +414,7 @@ module halfband
         half_index <= {emit_output[14:0], 1'b1};
         half_i     <= saturate(mid_i);
         half_q     <= saturate(mid_q);
-        emit_ready <= emit_stave == 6'd63;
+        emit_ready <= emit_tell && emit_stave == 6'd63;
       end
       if (emit_ready) begin
         half_ready_valid  <= 1'b1;

@@ -126,7 +126,7 @@ module sonar_top
   );
 
   // Down-converter and half-band
-  logic        bb_valid;
+  logic        bb_valid, bb_lead;
   logic [5:0]  bb_stave;
   logic [15:0] bb_i, bb_q, bb_sample;
   logic        mark_valid, mark_rephase, ddc_overrun;
@@ -139,6 +139,7 @@ module sonar_top
     .stave_mark(stave_mark), .stave_ping(stave_ping), .stave_error(stave_error),
     .lanes_aligned(lanes_aligned),
     .bb_valid(bb_valid), .bb_stave(bb_stave), .bb_i(bb_i), .bb_q(bb_q), .bb_sample(bb_sample),
+    .bb_lead(bb_lead),
     .mark_valid(mark_valid), .mark_ping(mark_ping), .mark_sample(mark_sample),
     .mark_rephase(mark_rephase), .overrun(ddc_overrun)
   );
@@ -150,6 +151,7 @@ module sonar_top
   halfband interpolator (
     .clk(core_clk), .reset(core_resets[CORE_HALFBAND]),
     .bb_valid(bb_valid), .bb_stave(bb_stave), .bb_i(bb_i), .bb_q(bb_q), .bb_sample(bb_sample),
+    .bb_lead(bb_lead),
     .half_valid(half_valid), .half_stave(half_stave), .half_index(half_index),
     .half_i(half_i), .half_q(half_q),
     .half_ready_valid(half_ready_valid), .half_ready_sample(half_ready_sample)

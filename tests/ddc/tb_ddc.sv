@@ -19,6 +19,7 @@ module tb_ddc;
   logic        bb_valid;
   logic [5:0]  bb_stave;
   logic [15:0] bb_i, bb_q, bb_sample;
+  logic        bb_lead;
   logic        mark_valid, mark_rephase, overrun;
   logic [3:0]  mark_ping;
   logic [15:0] mark_sample;
@@ -33,13 +34,13 @@ module tb_ddc;
     .clk, .reset,
     .stave_valid, .stave_index, .stave_sample, .stave_mark, .stave_ping, .stave_error,
     .lanes_aligned,
-    .bb_valid, .bb_stave, .bb_i, .bb_q, .bb_sample,
+    .bb_valid, .bb_stave, .bb_i, .bb_q, .bb_sample, .bb_lead,
     .mark_valid, .mark_ping, .mark_sample, .mark_rephase, .overrun
   );
 
   halfband interpolator (
     .clk, .reset,
-    .bb_valid, .bb_stave, .bb_i, .bb_q, .bb_sample,
+    .bb_valid, .bb_stave, .bb_i, .bb_q, .bb_sample, .bb_lead,
     .half_valid, .half_stave, .half_index, .half_i, .half_q,
     .half_ready_valid, .half_ready_sample
   );
