@@ -273,9 +273,9 @@ Half-sample stream (half-band to beam path, core)
    is the ``bb_sample`` of the output. The half-band counts outputs with
    consecutive ``bb_sample`` values and starts emitting at the eighth of
    them after reset. A gap in ``bb_sample`` starts the count again. Both
-   half-samples of an output with ``bb_lead`` are zero, and they are
-   emitted even before the count reaches eight (the output is then at
-   least the fourth after reset), without a ``half_ready_valid``.
+   half-samples of an output with ``bb_lead`` are zero. They are emitted
+   even before the count reaches eight, from output 0 after reset on (once
+   output 4 has arrived), without a ``half_ready_valid``.
    ``half_ready_valid`` with ``half_ready_sample[15:0]`` comes one cycle
    after the midpoint beat of stave 63 and gives the output ``j`` whose
    midpoint has just been written.

@@ -45,6 +45,8 @@ module tb_ddc;
     .half_ready_valid, .half_ready_sample
   );
 
+  localparam int RESET_CYCLES = 4;
+
   integer frames_file, bb_file, half_file, ready_file, mark_file;
   longint cycle = 0;
   longint last_bb = -1000;
@@ -55,14 +57,14 @@ module tb_ddc;
   // Record every output stream
   always @(posedge clk) begin
     if (bb_valid) begin
-      $fdisplay(bb_file, "%0d %0d %0d %0d %0d", cycle, bb_sample, bb_stave, $signed(bb_i), $signed(bb_q));
+      $fdisplay(bb_file, "%0d %0d %0d %0d %0d %0d", cycle, bb_sample, bb_stave, $signed(bb_i), $signed(bb_q), bb_lead);
       if (cycle - last_bb < 2) bb_close = bb_close + 1;
       last_bb = cycle;
     end
     if (half_valid)
       $fdisplay(half_file, "%0d %0d %0d %0d %0d", cycle, half_index, half_stave, $signed(half_i), $signed(half_q));
     if (half_ready_valid) $fdisplay(ready_file, "%0d %0d", cycle, half_ready_sample);
-    if (mark_valid) $fdisplay(mark_file, "%0d %0d %0d", mark_sample, mark_ping, mark_rephase);
+    if (mark_valid) $fdisplay(mark_file, "%0d %0d %0d %0d", cycle, mark_sample, mark_ping, mark_rephase);
   end
 
   // Count block RAM reads whose data is used and that meet a write of the
@@ -95,6 +97,7 @@ module tb_ddc;
     string out;
     integer gap, aligned, mark, ping, error, got, frames;
     integer value;
+    integer reset_frame, reset_stave, nonzero;
     if (!$value$plusargs("frames=%s", path)) $fatal(1, "no +frames");
     if (!$value$plusargs("out=%s", out)) $fatal(1, "no +out");
     frames_file = $fopen(path, "r");
@@ -103,6 +106,11 @@ module tb_ddc;
     half_file  = $fopen({out, "/half.txt"}, "w");
     ready_file = $fopen({out, "/ready.txt"}, "w");
     mark_file  = $fopen({out, "/marks.txt"}, "w");
+
+    // Take the core reset in mid-frame from the plusargs
+    if (!$value$plusargs("reset_frame=%d", reset_frame)) reset_frame = -1;
+    if (!$value$plusargs("reset_stave=%d", reset_stave)) reset_stave = 32;
+    if (reset_stave < 0 || reset_stave > 64 - 1 - RESET_CYCLES) $fatal(1, "reset stave %0d out of range", reset_stave);
 
     repeat (5) @(negedge clk);
     reset = 1'b0;
@@ -122,6 +130,19 @@ module tb_ddc;
         stave_mark   = mark[0];
         stave_ping   = 4'(ping);
         stave_error  = error[0];
+
+        // Pulse the reset while the frame goes on
+        if (frames == reset_frame && s == reset_stave) begin
+          nonzero = 0;
+          for (int word = 0; word < 64 * 8; word++) if (interpolator.history[word] != '0) nonzero++;
+          $display("tb_ddc: half-band history words nonzero at the reset %0d of %0d", nonzero, 64 * 8);
+          $display("tb_ddc: core reset at cycle %0d, frame %0d stave %0d", cycle, frames, s);
+          reset = 1'b1;
+        end
+        if (frames == reset_frame && s == reset_stave + RESET_CYCLES) begin
+          reset = 1'b0;
+          $display("tb_ddc: core reset released at cycle %0d", cycle);
+        end
         @(negedge clk);
       end
       stave_valid = 1'b0;
@@ -131,6 +152,7 @@ module tb_ddc;
 
     // Let the last periods drain
     repeat (3000) @(posedge clk);
+    if (reset_frame >= frames) $fatal(1, "reset frame %0d never played", reset_frame);
     $display("tb_ddc: block RAM read-write collisions %0d", collisions);
     $display("tb_ddc: %0d frames played, overrun %0d, close baseband beats %0d", frames, overrun, bb_close);
     $fclose(bb_file);

@@ -2,6 +2,8 @@
 """Down-converter and half-band against the model, bit for bit."""
 
 import argparse
+import collections
+import copy
 import pathlib
 import re
 import subprocess
@@ -17,57 +19,98 @@ from sonar import coeffs, downconverter as model  # noqa: E402
 STAVES = 64
 LEAD = 6
 SIDE = 4
+FIRST_READY = SIDE - 1
+BUFFER = 64
+HISTORY_WORDS = 2 * SIDE * STAVES
+
+# Half-samples from output 0 of a phase that its stave buffers must hold at
+# the first sweep, the 12 zeros before it up to the high neighbour of 2n + 8
+SWEEP_FIRST = -2 * LEAD
+SWEEP_LAST = 2 * SIDE + 1
+
+Segment = collections.namedtuple("Segment", "rows marks rephase")
 
 
 def sat16(value):
     return max(-32768, min(32767, value))
 
 
-def build_case(seed):
-    """Frames of a short run: idle, two phase sets, a re-phase and a retrain."""
-    rng = np.random.default_rng(seed)
-    frames = []
-    segments = []
+class Stimulus:
+    """Random stave rows and the frame list that carries them."""
 
-    def samples(count, loud=False):
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.frames = []
+
+    def samples(self, count, loud=False):
         t = np.arange(count)[:, None]
         tone = 12000 * np.cos(2 * np.pi * (t / 4.0 + 0.003 * t) + np.arange(STAVES)[None, :] * 0.2)
-        noise = rng.normal(0, 3000, (count, STAVES))
+        noise = self.rng.normal(0, 3000, (count, STAVES))
         rows = tone + noise
         if loud:
-            rows = np.where(rng.random((count, STAVES)) < 0.5, 32767, -32768)
+            rows = np.where(self.rng.random((count, STAVES)) < 0.5, 32767, -32768)
         return np.clip(np.rint(rows), -32768, 32767).astype(np.int64)
 
-    def add(rows, aligned=True, marks=None, gaps=None):
+    def add(self, rows, aligned=True, marks=None, gaps=None):
         marks = marks or {}
         for n, row in enumerate(rows):
             gap = 11 if gaps is None else gaps[n]
-            frames.append((gap, int(aligned), int(n in marks), marks.get(n, 0), 0, row))
+            self.frames.append((gap, int(aligned), int(n in marks), marks.get(n, 0), 0, row))
 
-    def gaps_for(count):
+    def gaps_for(self, count):
         gaps = np.full(count, 11)
-        gaps[rng.random(count) < 0.3] = 10
-        gaps[rng.random(count) < 0.02] = 60
+        gaps[self.rng.random(count) < 0.3] = 10
+        gaps[self.rng.random(count) < 0.02] = 60
         return gaps
 
+
+def build_case(seed):
+    """Frames of a short run: idle, two phase sets, a re-phase and a retrain."""
+    stimulus = Stimulus(seed)
+    segments = []
+
     # Frames before alignment are ignored
-    add(samples(20), aligned=False)
+    stimulus.add(stimulus.samples(20), aligned=False)
 
     # First phase set, an on-phase mark of the next ping, then a re-phase
-    first = samples(16 * 40 + 5)
-    add(first, marks={0: 5, 16 * 24: 6}, gaps=gaps_for(len(first)))
-    segments.append(first)
-    second = samples(16 * 30 + 9, loud=False)
-    second[16 * 12:16 * 14] = samples(32, loud=True)
-    add(second, marks={0: 7}, gaps=gaps_for(len(second)))
-    segments.append(second)
+    first = stimulus.samples(16 * 40 + 5)
+    marks = {0: 5, 16 * 24: 6}
+    stimulus.add(first, marks=marks, gaps=stimulus.gaps_for(len(first)))
+    segments.append(Segment(first, marks, False))
+    second = stimulus.samples(16 * 30 + 9)
+    second[16 * 12:16 * 14] = stimulus.samples(32, loud=True)
+    stimulus.add(second, marks={0: 7}, gaps=stimulus.gaps_for(len(second)))
+    segments.append(Segment(second, {0: 7}, True))
 
     # Lose alignment, then set the phase again
-    add(samples(4), aligned=False)
-    third = samples(16 * 20 + 1)
-    add(third, marks={0: 8}, gaps=gaps_for(len(third)))
-    segments.append(third)
-    return frames, segments
+    stimulus.add(stimulus.samples(4), aligned=False)
+    third = stimulus.samples(16 * 20 + 1)
+    stimulus.add(third, marks={0: 8}, gaps=stimulus.gaps_for(len(third)))
+    segments.append(Segment(third, {0: 8}, False))
+    return stimulus.frames, segments
+
+
+def build_reset_case(seed):
+    """Frames of a ping cut by a core reset in mid-frame, then a new phase set.
+
+    Returns the frames, the segment before the reset cut to the frames that
+    were played whole, the segments after it and the frame of the reset.
+    """
+    stimulus = Stimulus(seed)
+    stimulus.add(stimulus.samples(20), aligned=False)
+
+    # Run long enough that every stave buffer address holds output data. The
+    # reset falls in frame cut, and the lanes stay aligned through it.
+    cut = 16 * 48 + 8
+    before = stimulus.samples(16 * 52)
+    stimulus.add(before, marks={0: 9}, gaps=stimulus.gaps_for(len(before)))
+    reset_frame = 20 + cut
+
+    # Drop the lanes, then align and mark again
+    stimulus.add(stimulus.samples(3), aligned=False)
+    after = stimulus.samples(16 * 30 + 5)
+    stimulus.add(after, marks={0: 10}, gaps=stimulus.gaps_for(len(after)))
+    return stimulus.frames, [Segment(before[:cut], {0: 9}, False)], [Segment(after, {0: 10}, False)], reset_frame
 
 
 def write_frames(path, frames):
@@ -77,31 +120,53 @@ def write_frames(path, frames):
             handle.write(" ".join(str(int(v) & 0xFFFF) for v in row) + "\n")
 
 
-def expected_streams(segments):
-    """Baseband outputs in RTL order, marks and the half-sample stream."""
-    outputs = []
-    marks = []
-    for number, rows in enumerate(segments):
-        blocks = (len(rows) - 1) // 16 + 1
-        y_i, y_q = model.decimate(rows)
-        start = len(outputs)
-        marks.append((start + LEAD, (5, 7, 8)[number], int(number == 1)))
-        if number == 0:
-            marks.append((start + 24 + LEAD, 6, 0))
-        for block in range(blocks):
-            j = block - LEAD
-            if j < 0:
-                outputs.append((np.zeros(STAVES, dtype=np.int64), np.zeros(STAVES, dtype=np.int64)))
-            else:
-                outputs.append((y_i[j], y_q[j]))
+class Expected:
+    """Streams that the specification gives for one run from a reset."""
 
+    def __init__(self, segments):
+        zero = np.zeros(STAVES, dtype=np.int64)
+        self.outputs = []
+        self.lead = []
+        self.marks = []
+        self.phases = []
+        for segment in segments:
+            start = len(self.outputs)
+            blocks = (len(segment.rows) - 1) // 16 + 1
+            y_i, y_q = model.decimate(segment.rows)
+            self.phases.append((start + LEAD, segment))
+            for frame, ping in sorted(segment.marks.items()):
+                block = (frame - 1) // 16 + 1
+                self.marks.append((start + block + LEAD, ping, int(segment.rephase and frame == 0)))
+            for block in range(blocks):
+                j = block - LEAD
+                self.lead.append(j < 0)
+                self.outputs.append((zero, zero) if j < 0 else (y_i[j], y_q[j]))
+        self.half, self.ready, self.centres = expected_half(self.outputs, self.lead)
+
+
+def expected_half(outputs, lead):
+    """Half-sample stream, half-ready sequence and written centres in order.
+
+    A centre is written once output centre + 4 has arrived. It is told with
+    half-ready when outputs centre - 3 to centre + 4 all came after the
+    reset, and a lead output is written as two zeros even without them.
+    """
     g = np.asarray(coeffs.HB_COEF, dtype=np.int64)
     half = []
     ready = []
-    for n in range(2 * SIDE - 1, len(outputs)):
-        j = n - SIDE
-        ready.append(j)
+    centres = []
+    for j in range(len(outputs) - SIDE):
+        full = j >= FIRST_READY
+        if not (full or lead[j]):
+            continue
+        centres.append(j)
+        if full:
+            ready.append(j)
         for stave in range(STAVES):
+            if lead[j]:
+                half.append(((2 * j) & 0xFFFF, stave, 0, 0))
+                half.append(((2 * j + 1) & 0xFFFF, stave, 0, 0))
+                continue
             mids = []
             for part in range(2):
                 acc = sum(int(g[i]) * (int(outputs[j - i][part][stave]) + int(outputs[j + 1 + i][part][stave]))
@@ -109,7 +174,7 @@ def expected_streams(segments):
                 mids.append(sat16((acc + (1 << (coeffs.HB_SHIFT - 1))) >> coeffs.HB_SHIFT))
             half.append(((2 * j) & 0xFFFF, stave, int(outputs[j][0][stave]), int(outputs[j][1][stave])))
             half.append(((2 * j + 1) & 0xFFFF, stave, mids[0], mids[1]))
-    return outputs, marks, half, ready
+    return half, ready, centres
 
 
 def direct_output(rows, j, stave):
@@ -135,6 +200,30 @@ def read_rows(path, columns):
     return rows
 
 
+class Log:
+    """What the testbench wrote, every row led by its cycle."""
+
+    def __init__(self, bb, half, ready, marks, summary=None, collisions=None, history=None, reset=None,
+                 reset_line=None):
+        self.bb = bb
+        self.half = half
+        self.ready = ready
+        self.marks = marks
+        self.summary = summary
+        self.collisions = collisions
+        self.history = history
+        self.reset = reset
+        self.reset_line = reset_line
+
+    def split(self, cycle):
+        """The rows before a cycle and those from it on."""
+        parts = []
+        for keep in (lambda row: row[0] < cycle, lambda row: row[0] >= cycle):
+            parts.append(Log(*[[row for row in rows if keep(row)] for rows in (self.bb, self.half, self.ready,
+                                                                               self.marks)]))
+        return parts
+
+
 class Checks:
     def __init__(self):
         self.passed = 0
@@ -148,116 +237,332 @@ class Checks:
         print(f"{'PASS' if good else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
 
 
-def compare(results, segments, checks):
-    outputs, marks, half, ready = expected_streams(segments)
-    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions = results
+def check_bench(log, checks, prefix):
+    """Summary lines of one testbench run."""
+    summary = log.summary
+    checks.check(prefix + "testbench finished", summary is not None, summary or "no summary line")
+    checks.check(prefix + "no input bank overrun", summary is not None and "overrun 0" in summary)
+    checks.check(prefix + "baseband beats spaced", summary is not None and summary.endswith("close baseband beats 0"))
+    checks.check(prefix + "no block RAM read meets a write of its address", log.collisions == 0,
+                 "no collision count" if log.collisions is None else f"{log.collisions} collisions")
 
-    # Model against the formula
-    spot = [(0, 5, 3), (0, 30, 60), (1, 13, 17), (2, 10, 0)]
-    mismatched = 0
-    for segment, j, stave in spot:
-        y_i, y_q = model.decimate(segments[segment])
-        if (int(y_i[j][stave]), int(y_q[j][stave])) != direct_output(segments[segment], j, stave):
-            mismatched += 1
-    checks.check("model decimate equals the formula", mismatched == 0, f"{mismatched} of {len(spot)} differ")
 
-    checks.check("testbench finished", summary is not None, summary or "no summary line")
-    overrun = summary is not None and "overrun 0" in summary
-    checks.check("no input bank overrun", overrun)
-    close = summary is not None and summary.endswith("close baseband beats 0")
-    checks.check("baseband beats spaced", close)
-    checks.check("no block RAM read meets a write of its address", collisions == 0,
-                 "no collision count" if collisions is None else f"{collisions} collisions")
+def check_run(log, expected, checks, prefix):
+    """Every stream of one run from a reset against the specification and the model."""
+    bb = [row[1:] for row in log.bb]
+    half_seen = [row[1:] for row in log.half]
+    half_cycles = [row[0] for row in log.half]
+    outputs = expected.outputs
 
     want = len(outputs) * STAVES
-    checks.check("baseband beat count", len(bb) == want, f"{len(bb)} of {want}")
+    checks.check(prefix + "baseband beat count", len(bb) == want, f"{len(bb)} of {want}")
 
     order_bad = sum(1 for n, row in enumerate(bb) if row[1] != n % STAVES or row[0] != (n // STAVES) & 0xFFFF)
-    checks.check("baseband stave order and sample count", order_bad == 0 and len(bb) > 0, f"{order_bad} out of place")
+    checks.check(prefix + "baseband stave order and sample count", order_bad == 0 and len(bb) > 0,
+                 f"{order_bad} out of place")
 
     value_bad = 0
     for n, row in enumerate(bb[:want]):
         expect_i, expect_q = outputs[n // STAVES]
         if (row[2], row[3]) != (int(expect_i[n % STAVES]), int(expect_q[n % STAVES])):
             value_bad += 1
-    checks.check("baseband bit-equal to the model", value_bad == 0 and len(bb) == want, f"{value_bad} differ")
+    checks.check(prefix + "baseband bit-equal to the model", value_bad == 0 and len(bb) == want, f"{value_bad} differ")
 
-    checks.check("half-sample beat count", len(half_seen) == len(half), f"{len(half_seen)} of {len(half)}")
-    half_bad = sum(1 for a, b in zip(half_seen, half) if a != b)
-    checks.check("half-samples bit-equal", half_bad == 0 and len(half_seen) == len(half), f"{half_bad} differ")
+    # Lead flag on the six outputs before output 0 of each phase
+    lead_bad = sum(1 for n, row in enumerate(bb[:want]) if row[4] != int(expected.lead[n // STAVES]))
+    lead_count = sum(row[4] for row in bb)
+    checks.check(prefix + "baseband lead flag on exactly the six outputs before each output 0",
+                 lead_bad == 0 and len(bb) == want,
+                 f"{lead_bad} differ, {lead_count // STAVES} outputs flagged of {sum(expected.lead)}")
+
+    checks.check(prefix + "half-sample beat count", len(half_seen) == len(expected.half),
+                 f"{len(half_seen)} of {len(expected.half)}")
+    half_bad = sum(1 for a, b in zip(half_seen, expected.half) if a != b)
+    checks.check(prefix + "half-samples bit-equal", half_bad == 0 and len(half_seen) == len(expected.half),
+                 f"{half_bad} differ")
+
+    # Both half-samples of every lead output are zero
+    written = {}
+    for row in half_seen:
+        written.setdefault((row[0], row[1]), []).append(row[2:])
+    zero_bad = 0
+    for centre, lead in enumerate(expected.lead):
+        if not lead or centre + SIDE >= len(outputs):
+            continue
+        for stave in range(STAVES):
+            for index in (2 * centre, 2 * centre + 1):
+                if written.get((index & 0xFFFF, stave)) != [(0, 0)]:
+                    zero_bad += 1
+    checks.check(prefix + "both half-samples of every lead output written once as zero", zero_bad == 0,
+                 f"{zero_bad} missing or nonzero")
 
     # Half-band against the model's own function on each segment
     model_bad = 0
-    first = 0
-    for rows in segments:
-        blocks = (len(rows) - 1) // 16 + 1
-        y_i, y_q = model.decimate(rows)
+    for output_zero, segment in expected.phases:
+        y_i, y_q = model.decimate(segment.rows)
         h_i, h_q = model.halfband(y_i, y_q)
         for m in range(len(h_i)):
-            newest = first + LEAD + m // 2 + SIDE
-            if newest < 2 * SIDE - 1:
-                continue
-            base = (newest - (2 * SIDE - 1)) * 2 * STAVES
+            index = (2 * output_zero + m) & 0xFFFF
             for stave in range(STAVES):
-                beat = base + 2 * stave + m % 2
-                if beat >= len(half_seen) or half_seen[beat][2:] != (int(h_i[m][stave]), int(h_q[m][stave])):
+                if written.get((index, stave)) != [(int(h_i[m][stave]), int(h_q[m][stave]))]:
                     model_bad += 1
-        first += blocks
-    checks.check("half-samples equal model halfband", model_bad == 0, f"{model_bad} differ")
+    checks.check(prefix + "half-samples equal model halfband", model_bad == 0, f"{model_bad} differ")
 
-    checks.check("half-ready sequence", ready_seen == [(r,) for r in ready], f"{len(ready_seen)} of {len(ready)}")
+    ready_seen = [row[1] for row in log.ready]
+    checks.check(prefix + "half-ready sequence", ready_seen == expected.ready,
+                 f"{len(ready_seen)} of {len(expected.ready)}, first "
+                 f"{ready_seen[0] if ready_seen else 'none'}")
 
     # Each ready follows the last beat of its output and precedes the next output
+    position = {row[:2]: n for n, row in enumerate(half_seen)}
     late = 0
-    for n, cycle in enumerate(ready_cycles):
-        last = 2 * STAVES * (n + 1) - 1
-        if last >= len(half_cycles) or cycle <= half_cycles[last]:
+    for cycle, sample in log.ready:
+        last = position.get(((2 * sample + 1) & 0xFFFF, STAVES - 1))
+        if last is None or cycle <= half_cycles[last]:
             late += 1
         elif last + 1 < len(half_cycles) and cycle > half_cycles[last + 1]:
             late += 1
-    checks.check("half-ready after the last beat of its output", late == 0 and len(ready_cycles) > 0,
+    checks.check(prefix + "half-ready after the last beat of its output", late == 0 and len(log.ready) > 0,
                  f"{late} out of place")
-    checks.check("ping marks with output 0 sample", marks_seen == marks, f"saw {marks_seen}, want {marks}")
+
+    # Zero jobs of outputs 0 to 2 ahead of every half-ready
+    first_ready = log.ready[0][0] if log.ready else None
+    early = [row for row in log.half if row[1] < 2 * FIRST_READY]
+    early_late = sum(1 for row in early if first_ready is None or row[0] >= first_ready)
+    want_early = 2 * FIRST_READY * STAVES
+    checks.check(prefix + "half-samples 0 to 5 of every stave written before the first half-ready",
+                 early_late == 0 and len(early) == want_early and first_ready is not None,
+                 f"{len(early)} of {want_early} written, {early_late} not before it")
+
+    marks_seen = [row[1:] for row in log.marks]
+    checks.check(prefix + "ping marks with output 0 sample", marks_seen == expected.marks,
+                 f"saw {marks_seen}, want {expected.marks}")
 
 
-def corrupt(results, which):
-    bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions = \
-        [list(r) if isinstance(r, list) else r for r in results]
+class StaveBuffers:
+    """Beam path stave buffers, 64 half-samples per stave at half_index mod 64."""
+
+    def __init__(self):
+        self.value = np.zeros((STAVES, BUFFER, 2), dtype=np.int64)
+        self.cycle = np.full((STAVES, BUFFER), -1, dtype=np.int64)
+
+    def write(self, row):
+        cycle, index, stave, value_i, value_q = row
+        self.value[stave, index % BUFFER] = (value_i, value_q)
+        self.cycle[stave, index % BUFFER] = cycle
+
+
+def replay(log, probes):
+    """Apply the half-sample writes in cycle order and call each probe at its cycle.
+
+    A probe sees every write from before its cycle and none from its cycle
+    on, since a half-ready in the cycle of a write does not cover it.
+    """
+    buffers = StaveBuffers()
+    pending = sorted(probes, key=lambda probe: probe[0])
+    rows = iter(sorted(log.half))
+    row = next(rows, None)
+    for cycle, probe in pending:
+        while row is not None and row[0] < cycle:
+            buffers.write(row)
+            row = next(rows, None)
+        probe(buffers)
+
+
+def sweep_view(output_zero, segment):
+    """Half-samples that the model gathers for the first sweep of a phase."""
+    y_i, y_q = model.decimate(segment.rows)
+    h_i, h_q = model.halfband(y_i, y_q)
+    view = {}
+    for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
+        for stave in range(STAVES):
+            value = (0, 0) if offset < 0 else (int(h_i[offset][stave]), int(h_q[offset][stave]))
+            view[(2 * output_zero + offset) % BUFFER, stave] = value
+    return view
+
+
+def check_buffers(log, runs, checks, prefix, reset=None):
+    """Stave buffers at the first sweep of every phase and across a core reset.
+
+    runs lists (first cycle, Expected, name) of each run from a reset. The
+    first sweep of a phase whose output 0 is p waits for half-ready p + 4.
+    """
+    probes = []
+    verdicts = []
+
+    for start, expected, name in runs:
+        for output_zero, segment in expected.phases:
+            label = f"{name}output 0 at {output_zero}"
+            ready = [row[0] for row in log.ready if row[0] >= start and row[1] == output_zero + SIDE]
+            view = sweep_view(output_zero, segment)
+
+            def look(buffers, view=view, label=label):
+                bad = sum(1 for (address, stave), value in view.items()
+                          if tuple(buffers.value[stave, address]) != value)
+                verdicts.append((label, bad))
+
+            if ready:
+                probes.append((ready[0], look))
+            else:
+                verdicts.append((label, None))
+
+    # Keep what the buffers held when the reset came, then look again at the
+    # first sweep after it
+    held = {}
+    if reset is not None:
+        def hold(buffers):
+            held["value"] = buffers.value[:, :2 * LEAD].copy()
+
+        after = [row[0] for row in log.ready if row[0] >= reset and row[1] >= LEAD + SIDE]
+        cleared = {}
+
+        def look_after(buffers):
+            fresh = buffers.cycle[:, :2 * LEAD] >= reset
+            zero = np.all(buffers.value[:, :2 * LEAD] == 0, axis=2)
+            cleared["stale"] = int(np.sum(~fresh))
+            cleared["bad"] = int(np.sum(~(fresh & zero)))
+
+        probes.append((reset, hold))
+        if after:
+            probes.append((after[0], look_after))
+
+    replay(log, probes)
+
+    failed = [f"{label}: {'no half-ready' if bad is None else f'{bad} differ'}"
+              for label, bad in verdicts if bad != 0]
+    checks.check(prefix + "stave buffers hold the model half-samples -12 to 9 of every phase at its first sweep",
+                 not failed and len(verdicts) > 0, "; ".join(failed) or f"{len(verdicts)} phases")
+
+    if reset is None:
+        return
+    value = held.get("value")
+    empty = STAVES * 2 * LEAD if value is None else int(np.sum(np.all(value == 0, axis=2)))
+    checks.check(prefix + "stave buffer addresses 0 to 11 hold data when the core reset comes", empty == 0,
+                 f"{empty} of {STAVES * 2 * LEAD} zero")
+    bad = cleared.get("bad")
+    checks.check(prefix + "stave buffer addresses 0 to 11 overwritten with zero after the core reset "
+                 "before half-ready 10", bad == 0,
+                 "no half-ready 10 after the reset" if bad is None else
+                 f"{bad} of {STAVES * 2 * LEAD} not zero or not written, {cleared['stale']} still from before")
+
+
+def compare(stream_log, stream_segments, reset_log, reset_case, checks):
+    """Check the power-up case and the core reset case."""
+    # Model against the formula
+    spot = [(0, 5, 3), (0, 30, 60), (1, 13, 17), (2, 10, 0)]
+    mismatched = 0
+    for segment, j, stave in spot:
+        rows = stream_segments[segment].rows
+        y_i, y_q = model.decimate(rows)
+        if (int(y_i[j][stave]), int(y_q[j][stave])) != direct_output(rows, j, stave):
+            mismatched += 1
+    checks.check("model decimate equals the formula", mismatched == 0, f"{mismatched} of {len(spot)} differ")
+
+    expected = Expected(stream_segments)
+    check_bench(stream_log, checks, "")
+    check_run(stream_log, expected, checks, "")
+    check_buffers(stream_log, [(0, expected, "")], checks, "")
+
+    # Core reset in mid-stream
+    before_segments, after_segments = reset_case
+    prefix = "core reset: "
+    check_bench(reset_log, checks, prefix)
+    checks.check(prefix + "reset pulsed in mid-frame", reset_log.reset is not None,
+                 reset_log.reset_line if reset_log.reset is not None else "no reset line")
+    history = reset_log.history
+    checks.check(prefix + "half-band history nonzero in every slot of every stave when the reset comes",
+                 history == HISTORY_WORDS,
+                 "no history line" if history is None else f"{history} of {HISTORY_WORDS} words")
+    if reset_log.reset is None:
+        return
+
+    before, after = reset_log.split(reset_log.reset)
+    cut = Expected(before_segments)
+
+    # Stream before the reset is a prefix of the whole run, at most the
+    # output in its filter period is lost
+    bb = [row[1:] for row in before.bb]
+    flat = [(n & 0xFFFF, s, int(cut.outputs[n][0][s]), int(cut.outputs[n][1][s]), int(cut.lead[n]))
+            for n in range(len(cut.outputs)) for s in range(STAVES)]
+    differ = sum(1 for a, b in zip(bb, flat) if a != b)
+    checks.check(prefix + "baseband before the reset is the model stream up to the cut",
+                 differ == 0 and len(bb) <= len(flat) and len(bb) >= (len(cut.outputs) - 1) * STAVES,
+                 f"{len(bb)} beats of {len(flat)}, {differ} differ")
+    half = [row[1:] for row in before.half]
+    differ = sum(1 for a, b in zip(half, cut.half) if a != b)
+    checks.check(prefix + "half-samples before the reset are the specified stream up to the cut",
+                 differ == 0 and len(half) <= len(cut.half) and len(half) >= (len(cut.centres) - 2) * 2 * STAVES,
+                 f"{len(half)} beats of {len(cut.half)}, {differ} differ")
+    ready = [row[1] for row in before.ready]
+    checks.check(prefix + "half-ready before the reset", ready == cut.ready[:len(ready)] and len(ready) > 0,
+                 f"{len(ready)} of {len(cut.ready)}")
+    checks.check(prefix + "ping mark before the reset", [row[1:] for row in before.marks] == cut.marks,
+                 f"saw {[row[1:] for row in before.marks]}, want {cut.marks}")
+
+    expected = Expected(after_segments)
+    check_run(after, expected, checks, prefix + "after the reset: ")
+    check_buffers(reset_log, [(0, cut, "before the reset, "), (reset_log.reset, expected, "after it, ")], checks,
+                  prefix, reset=reset_log.reset)
+
+
+def corrupt(logs, which):
+    """Plant one fault in a copy of the testbench logs."""
+    stream, reset = copy.deepcopy(logs)
     if which == "value":
-        row = bb[900]
-        bb[900] = row[:2] + (row[2] + 1, row[3])
+        row = stream.bb[900]
+        stream.bb[900] = row[:3] + (row[3] + 1,) + row[4:]
     elif which == "order":
-        bb[10], bb[11] = bb[11], bb[10]
+        stream.bb[10], stream.bb[11] = stream.bb[11], stream.bb[10]
     elif which == "count":
-        bb = bb[:-1]
+        stream.bb = stream.bb[:-1]
     elif which == "half":
-        row = half_seen[500]
-        half_seen[500] = row[:3] + (row[3] ^ 1,)
+        row = stream.half[500]
+        stream.half[500] = row[:4] + (row[4] ^ 1,)
     elif which == "ready":
-        ready_seen = ready_seen[1:]
+        stream.ready = stream.ready[1:]
     elif which == "mark":
-        marks_seen = marks_seen[:1] + [(marks_seen[1][0] + 1,) + marks_seen[1][1:]] + marks_seen[2:]
+        row = stream.marks[1]
+        stream.marks[1] = row[:1] + (row[1] + 1,) + row[2:]
     elif which == "overrun":
-        summary = summary.replace("overrun 0", "overrun 1")
+        stream.summary = stream.summary.replace("overrun 0", "overrun 1")
     elif which == "early":
-        ready_cycles[3] = half_cycles[2 * STAVES * 4 - 2]
+        _, sample = stream.ready[3]
+        stream.ready[3] = (stream.half[2 * STAVES * (sample + 1) - 2][0], sample)
     elif which == "collision":
-        collisions = 1
-    return bb, half_seen, ready_seen, marks_seen, summary, half_cycles, ready_cycles, collisions
+        stream.collisions = 1
+    elif which == "lead":
+        row = stream.bb[STAVES * LEAD + 3]
+        stream.bb[STAVES * LEAD + 3] = row[:5] + (1,)
+    elif which == "midpoint":
+        # Midpoint of the last lead output before the re-phase
+        number = next(n for n, row in enumerate(stream.marks) if row[3] == 1)
+        index = 2 * stream.marks[number][1] - 1
+        spot = next(n for n, row in enumerate(stream.half) if row[1] == index and row[2] == 40)
+        row = stream.half[spot]
+        stream.half[spot] = row[:3] + (row[3] + 1,) + row[4:]
+    elif which == "stale":
+        reset.half = [row for row in reset.half if not (row[0] >= reset.reset and row[1] < 2 and row[2] == 5)]
+    elif which == "late zero":
+        first = next(row[0] for row in reset.ready if row[0] >= reset.reset)
+        reset.half = [(first + 1,) + row[1:] if row[0] >= reset.reset and row[1] == 1 and row[2] == 9 else row
+                      for row in reset.half]
+    elif which == "history":
+        reset.history = HISTORY_WORDS - 1
+    return stream, reset
 
 
-def run(sim, work, checks, plant=False):
-    """Play the case through the testbench and check every stream."""
+PLANTS = ["value", "order", "count", "half", "ready", "mark", "overrun", "early", "collision",
+          "lead", "midpoint", "stale", "late zero", "history"]
+
+
+def play(sim, work, frames, checks, extra=()):
+    """Run the testbench on one frame list and read what it wrote."""
     work.mkdir(parents=True, exist_ok=True)
-    print("test_ddc: writing case", flush=True)
-    frames, segments = build_case(seed=7)
     write_frames(work / "frames.txt", frames)
-
-    print("test_ddc: running testbench", flush=True)
-    summary = None
-    collisions = None
+    print(f"test_ddc: running testbench in {work}", flush=True)
+    summary = collisions = history = reset = reset_line = None
     try:
-        result = subprocess.run([sim, f"+frames={work / 'frames.txt'}", f"+out={work}"],
+        result = subprocess.run([sim, f"+frames={work / 'frames.txt'}", f"+out={work}", *extra],
                                 capture_output=True, text=True, timeout=600)
         for line in result.stdout.splitlines():
             print("  " + line, flush=True)
@@ -266,31 +571,49 @@ def run(sim, work, checks, plant=False):
             counted = re.search(r"block RAM read-write collisions (\d+)$", line)
             if counted:
                 collisions = int(counted.group(1))
+            nonzero = re.search(r"half-band history words nonzero at the reset (\d+) of (\d+)$", line)
+            if nonzero:
+                history = int(nonzero.group(1))
+            pulsed = re.search(r"core reset at cycle (\d+), frame (\d+) stave (\d+)$", line)
+            if pulsed:
+                reset = int(pulsed.group(1))
+                reset_line = line.strip()
         if result.returncode != 0:
             print(result.stderr)
-            summary = None
-            collisions = None
+            summary = collisions = history = reset = reset_line = None
     except (OSError, subprocess.TimeoutExpired) as error:
         print(f"  testbench did not run: {error}")
 
     try:
-        half_rows = read_rows(work / "half.txt", 5)
-        ready_rows = read_rows(work / "ready.txt", 2)
-        results = ([row[1:] for row in read_rows(work / "bb.txt", 5)], [row[1:] for row in half_rows],
-                   [row[1:] for row in ready_rows], read_rows(work / "marks.txt", 3), summary,
-                   [row[0] for row in half_rows], [row[0] for row in ready_rows], collisions)
+        log = Log(read_rows(work / "bb.txt", 6), read_rows(work / "half.txt", 5), read_rows(work / "ready.txt", 2),
+                  read_rows(work / "marks.txt", 4), summary, collisions, history, reset, reset_line)
     except (OSError, ValueError) as error:
-        checks.check("testbench outputs readable", False, str(error))
+        checks.check(f"testbench outputs readable in {work.name}", False, str(error))
+        return None
+    return log
+
+
+def run(sim, work, checks, plant=False):
+    """Play both cases through the testbench and check every stream."""
+    print("test_ddc: writing the power-up case", flush=True)
+    frames, segments = build_case(seed=7)
+    stream = play(sim, work / "stream", frames, checks)
+
+    print("test_ddc: writing the core reset case", flush=True)
+    frames, before, after, reset_frame = build_reset_case(seed=11)
+    reset = play(sim, work / "reset", frames, checks, [f"+reset_frame={reset_frame}", "+reset_stave=32"])
+    if stream is None or reset is None:
         return
 
     if plant:
-        for kind in ["value", "order", "count", "half", "ready", "mark", "overrun", "early", "collision"]:
+        for kind in PLANTS:
             print(f"test_ddc: planting {kind}", flush=True)
             planted = Checks()
-            compare(corrupt(results, kind), segments, planted)
+            stream_bad, reset_bad = corrupt((stream, reset), kind)
+            compare(stream_bad, segments, reset_bad, (before, after), planted)
             checks.check(f"planted {kind} fault caught", planted.failed > 0)
     else:
-        compare(results, segments, checks)
+        compare(stream, segments, reset, (before, after), checks)
 
 
 def main():
