@@ -151,7 +151,6 @@ module beam_expander
 
   logic        boundary;
   logic [15:0] cut_length;
-  logic        ping_info_write;
   ping_desc_t  info_desc      [0:3];
   logic [31:0] info_table_id  [0:3];
   logic [1:0]  info_slot      [0:3];
@@ -347,15 +346,55 @@ module beam_expander
   end
 
   // Record what the output needs of each ping, at its boundary or when the
-  // next ping start overtakes it
-  assign ping_info_write = half_ready_q && boundary || ping_overtaken;
+  // next ping start overtakes it. The write and the overtake are decided a
+  // cycle early from the next state of their terms, so the record enables
+  // start at flip-flops, with one kept copy for the flags, which sit apart
+  // from the other records.
+  logic       pending_valid_next;
+  logic [1:0] closes_due_next;
+  logic       overtaken_next;
+  logic       info_write_next;
+
+  assign pending_valid_next = !boundary && (ping_valid_q || pending_valid);
+  assign closes_due_next    = (half_ready_q && boundary) ? 2'd0
+                            : closes_due + 2'(ping_overtaken) - 2'(close_taken);
+  assign overtaken_next     = ping_valid && !ping_error && pending_valid_next && closes_due_next != 2'd2;
+  assign info_write_next    = half_ready_valid && pending_valid_next
+                              && (ping_valid_q ? half_ready_sample == ping_origin_q
+                                               : half_ready_sample == pending_origin)
+                            || overtaken_next;
+
+  (* keep *) logic info_write, info_write_flags, info_overtaken, info_overtaken_flags;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      info_write           <= 1'b0;
+      info_write_flags     <= 1'b0;
+      info_overtaken       <= 1'b0;
+      info_overtaken_flags <= 1'b0;
+    end else begin
+      info_write           <= info_write_next;
+      info_write_flags     <= info_write_next;
+      info_overtaken       <= overtaken_next;
+      info_overtaken_flags <= overtaken_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the early decision against the terms it stands for
+  always_ff @(posedge clk)
+    if (info_write != (half_ready_q && boundary || ping_overtaken) || info_overtaken != ping_overtaken
+        || info_write_flags != info_write || info_overtaken_flags != info_overtaken)
+      $fatal(1, "beam_expander: record write decided early differs from its terms");
+`endif
 
   always_ff @(posedge clk) begin
-    if (ping_info_write) begin
+    if (info_write) begin
       info_desc[record_serial]     <= pending_desc;
       info_table_id[record_serial] <= spare_table_id;
       info_slot[record_serial]     <= spare_slot;
-      info_beams[record_serial]    <= spare_loaded && !ping_overtaken ? spare_beams : 9'd0;
+      info_beams[record_serial]    <= spare_loaded && !info_overtaken ? spare_beams : 9'd0;
     end
   end
 
@@ -368,10 +407,10 @@ module beam_expander
     for (int entry = 0; entry < 4; entry++) begin
       ping_flags_t flags;
       flags = info_flags[entry];
-      if (ping_info_write && 2'(entry) == record_serial) begin
+      if (info_write_flags && 2'(entry) == record_serial) begin
         flags.link_error = pending_link_error || link_error_q;
         flags.link_lost  = pending_link_lost || link_lost_q;
-        flags.not_loaded = !spare_loaded && !ping_overtaken;
+        flags.not_loaded = !spare_loaded && !info_overtaken_flags;
         flags.underflow  = 1'b0;
       end else begin
         if (flag_underflow_set[entry] || fault_by_serial[entry]) flags.underflow = 1'b1;
