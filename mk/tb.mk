@@ -156,14 +156,17 @@ test-tb-resets:
 	  resets_1500@eth_rx,eth_tx,sdram resets_1500@link,sdram_upload
 
 # The tx and core resets alone, and beside them an sdram reset in the last
-# ping of a sweep, sdram resets in the tails of two fans, and core resets
-# while a bin waits in the fan writer and while it is written to SDRAM
+# ping of a sweep, sdram resets in the tails of two fans, core resets while
+# a bin waits in the fan writer and while it is written to SDRAM, and a core
+# reset after noisy staves, whose next pings must form from zero staves
+# alone, at 256 and 280 beams
 test-tb-resets-tx:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_compare.py \
-	  tests/tb/test_compare_core_bins.py
+	  tests/tb/test_compare_core_bins.py tests/tb/test_compare_core_stale.py
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_resets_tx --make "$(MAKE)" top \
 	  resets_tx_core_1500@tx resets_tx_core_1500@core resets_sweep_end_1500 resets_fan_tail_1500 \
-	  resets_core_bins_1500@core_bins_queued resets_core_bins_1500@core_bins_writing
+	  resets_core_bins_1500@core_bins_queued resets_core_bins_1500@core_bins_writing \
+	  resets_core_stale_1500 resets_core_stale_1500_280
 
 # The core resets of resets_core_bins_1500 with 280-beam tables at 1,400
 # m/s, outside CI. The writing part fails ping 4's beams at sample 0, which

@@ -377,6 +377,38 @@ CASES["resets_core_bins_1400_280"].update({
 })
 
 
+# A core reset in ping 3 of pings whose staves carry uniform noise from the
+# first mark, with every stave zero from the send of the reset on. The
+# stave buffers then hold noise from just before the reset, and the two
+# pings after the host opens again must still form from zeros alone, so
+# every beam sample and bin is zero. Their table must keep codes below 64
+# on the outer staves of the edge beams at sample 0, because only such
+# codes reach back to half-samples 4 and 5 of the buffers, eight and seven
+# half-samples before output 0. The detector shift is 12 before the reset,
+# so that the noise fans are not saturated, and 0 after it.
+CASES["resets_core_stale_1500"] = reset_case(
+    "resets_core_stale_1500", "Core reset in ping 3 after noise on every stave, zero staves from the reset on, "
+    "two pings after the host opens again with every beam sample and bin zero", ["core_bins_stale"], 12,
+    {"core_bins_stale": {"COUNT_DROPPED": 0, "COUNT_NOT_LOADED": 0}})
+CASES["resets_core_stale_1500"].update({
+    "registers": dict(CASES["tb_1500"]["registers"], DETECT_SHIFT=12),
+    "targets": [],
+    "echo": {"spreading": False, "noise_rms": 0.0, "noise_peak": 4000, "seed": 5},
+    "core_bins": {"ping": 3, "pings_after": 2, "stop_us": 1000, "close_us": 3000, "codes_below": 64,
+                  "stale": {"send_us": 1000, "earliest_us": 300, "latest_us": 2200},
+                  "registers": {"PING_SAMPLES": 256, "BINS": 64, "DETECT_SHIFT": 0}},
+    "tail_us": 500,
+})
+CASES["resets_core_stale_1500_280"] = dict(CASES["resets_core_stale_1500"])
+CASES["resets_core_stale_1500_280"].update({
+    "name": "resets_core_stale_1500_280",
+    "description": "Core reset in ping 3 after noise on every stave, zero staves from the reset on, "
+    "two pings after the host opens again with every beam sample and bin zero, 280-beam tables",
+    "beams": p.BEAMS_RELEASE_2,
+    "tables": [{"slot": 0, "preload": True, "generator": {"last_sample": 220, "table_id": 1}}],
+})
+
+
 # The fan writer's SDRAM client held off in ping 1 until the bin FIFO
 # reaches the room limit, so that the ping is dropped by the room check
 CASES["fan_stall_1400_280"] = reset_case(

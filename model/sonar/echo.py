@@ -69,13 +69,14 @@ def window(targets, speed, pulse_cycles, start, stop, spreading=False):
 
 
 def pings(targets, speed, pulse_cycles, ping_samples, count=1, spreading=False,
-          noise_rms=0.0, seed=0, total=None):
+          noise_rms=0.0, seed=0, total=None, noise_peak=0):
     """Stave samples [t][stave] of count pings back to back.
 
     targets is one list for every ping or a list of lists, one per ping.
     An echo that reaches past its ping lands in the next one, as it would
     in the water.  total sets the length in stave samples, by default
-    the pings alone.
+    the pings alone.  noise_rms adds normal noise and noise_peak uniform
+    integer noise from -noise_peak to noise_peak.
     """
     speed = geometry.check_speed(speed)
     if not targets or not isinstance(targets[0], (list, tuple)):
@@ -89,9 +90,11 @@ def pings(targets, speed, pulse_cycles, ping_samples, count=1, spreading=False,
             add_echo(signal, 0, target, speed, pulse_cycles, spreading, delay_samples=ping * period)
 
     # Add noise from the seed
+    generator = np.random.default_rng(seed)
     if noise_rms > 0:
-        generator = np.random.default_rng(seed)
         signal += generator.normal(0.0, noise_rms, signal.shape)
+    if noise_peak > 0:
+        signal += generator.integers(-noise_peak, noise_peak, size=signal.shape, endpoint=True)
     return to_int16(signal)
 
 
@@ -99,7 +102,7 @@ def staves_for_case(case, samples):
     """Stave input of a case from its targets, int16 [samples][stave].
 
     targets is a list of targets for every ping, or one list per ping.
-    The optional echo entry holds spreading, noise_rms and seed.
+    The optional echo entry holds spreading, noise_rms, noise_peak and seed.
     """
     registers = case.get("registers", {})
     ping_samples = registers.get("PING_SAMPLES", p.DEFAULT_PING_SAMPLES)
@@ -114,4 +117,4 @@ def staves_for_case(case, samples):
     options = case.get("echo", {})
     return pings(targets, case.get("sound_speed", p.SOUND_SPEED_MPS), pulse_cycles, ping_samples,
                  count, options.get("spreading", False), options.get("noise_rms", 0.0),
-                 options.get("seed", 0), total=samples)
+                 options.get("seed", 0), total=samples, noise_peak=options.get("noise_peak", 0))

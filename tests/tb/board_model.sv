@@ -74,6 +74,29 @@ module board_model #(
   longint staves_total = 0;
   logic [15:0] row [64];
 
+  // Staves held at zero from the first sample edge after silence(). The
+  // file is still read, so the stave index keeps the offsets of the mark log.
+  bit      silenced = 1'b0;
+  longint  silent_from = -1;
+  realtime silent_at = -1.0;
+  string   out_path = "";
+
+  function automatic void silence();
+    silenced = 1'b1;
+  endfunction
+
+  // Log the stave index where the silence began
+  function automatic void log_silence();
+    integer file;
+    silent_from = edge_count - first_mark_edge;
+    silent_at = $realtime;
+    note($sformatf("board: every stave zero from stave sample %0d (%0.3f us)", silent_from, silent_at / 1.0e6));
+    if (out_path == "") return;
+    file = $fopen({out_path, "/silence.txt"}, "w");
+    $fdisplay(file, "%0d %0.0f", silent_from, silent_at);
+    $fclose(file);
+  endfunction
+
   // Sample clock and ping sync decoder
   longint  edge_count = 0;
   realtime edge_time = 0.0;
@@ -100,7 +123,10 @@ module board_model #(
 
   initial begin
     string path;
-    if ($value$plusargs("out=%s", path)) event_log = $fopen({path, "/link_events.txt"}, "w");
+    if ($value$plusargs("out=%s", path)) begin
+      event_log = $fopen({path, "/link_events.txt"}, "w");
+      out_path = path;
+    end
   end
 
   // A drop lasts +dropN_length_ns when given, else +dropN_length_us, and
@@ -220,8 +246,9 @@ module board_model #(
     integer got;
     got = 0;
     if (staves_file != 0 && playing) got = $fread(bytes, staves_file);
+    if (silenced && silent_from < 0) log_silence();
     for (integer s = 0; s < 64; s++)
-      row[s] = got == 128 ? {bytes[2 * s + 1], bytes[2 * s]} : 16'h0000;
+      row[s] = got == 128 && !silenced ? {bytes[2 * s + 1], bytes[2 * s]} : 16'h0000;
     if (got == 128) staves_total = staves_total + 1;
   endtask
 

@@ -190,34 +190,50 @@ def read_pings_fans(work):
 
 
 class ModelStream:
-    """Model beams and baseband of a ping whose mark is at any stave sample."""
+    """Model beams and baseband of a ping whose mark is at any stave sample.
+    The staves are zero from stave sample silent_from on where it is given."""
 
     HISTORY = 64
 
-    def __init__(self, model_dir):
+    def __init__(self, model_dir, silent_from=None):
         import sys
         sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
         from sonar import beamformer, detect, downconverter
         from sonar.table_image import TableImage
         self.beamformer, self.detect, self.downconverter = beamformer, detect, downconverter
         self.staves = np.fromfile(Path(model_dir) / "staves.bin", dtype="<i2").reshape(-1, 64)
+        if silent_from is not None:
+            self.staves[max(0, silent_from):] = 0
         self.tables = {}
         for path in Path(model_dir).glob("table_*.bin"):
             self.tables[int(path.stem.split("_")[1])] = TableImage.from_bytes(path.read_bytes())
 
-    def window(self, offset, outputs):
-        """Staves from HISTORY outputs before the mark, zeros before the file."""
+    def window(self, offset, outputs, fresh=False):
+        """Staves from HISTORY outputs before the mark, zeros before the file,
+        and zeros before the mark where it starts a phase."""
         first = offset - 16 * self.HISTORY
         stop = offset + 16 * (outputs + 32)
         window = np.zeros((stop - first, 64), dtype=np.int16)
         source = self.staves[max(0, first):max(0, min(stop, len(self.staves)))]
         at = max(0, -first)
         window[at:at + len(source)] = source
+        if fresh:
+            window[:offset - first] = 0
         return window
 
-    def beams(self, offset, slot, samples):
-        base_i, base_q = self.downconverter.decimate(self.window(offset, samples))
+    def beams(self, offset, slot, samples, fresh=False):
+        """Beams of the ping marked at stave sample offset. In a ping that
+        starts a phase every output and half-sample before output 0 is zero,
+        as the image emits the lead outputs as zeros and writes their
+        half-samples as zeros, midpoints included."""
+        base_i, base_q = self.downconverter.decimate(self.window(offset, samples, fresh))
+        if fresh:
+            base_i[:self.HISTORY] = 0
+            base_q[:self.HISTORY] = 0
         half_i, half_q = self.downconverter.halfband(base_i, base_q)
+        if fresh:
+            half_i[:2 * self.HISTORY] = 0
+            half_q[:2 * self.HISTORY] = 0
         return self.beamformer.form_beams(half_i, half_q, self.tables[slot], self.HISTORY, samples)
 
     def baseband(self, offset, first, count):
@@ -245,7 +261,13 @@ def compare_reset_run(results, case, model_dir, work):
         marks[index]["offset"] = int(line.split()[2])
     pings, fans = read_pings_fans(work)
     windows = read_table(work / "resets.txt", (str, float, float))
-    stream = ModelStream(model_dir)
+    aim = case.get("core_bins", {})
+    silence = read_silence(work) if aim.get("stale") else None
+    stream = ModelStream(model_dir, silence[0] if silence else None)
+
+    # Registers written again after a core reset, for the pings after it
+    cores = [end for domain, _, end in windows if domain == "core"]
+    reopened = dict(registers, **aim.get("registers", {}))
     results.check(len(pings) > 0 and len(marks) > 0, "reset_run_logs",
                   f"{len(pings)} pings, {len(marks)} marks, {len(windows)} reset windows, {len(fans)} fans")
 
@@ -268,12 +290,14 @@ def compare_reset_run(results, case, model_dir, work):
             results.note(f"ping {ordinal} (number {number}, mark at {mark['time'] / 1e6:.1f} us) overlaps the "
                          f"{hit[0][0]} reset, not compared")
             continue
-        beam_i, beam_q = stream.beams(mark["offset"], slot, samples)
+        # The first mark played sets the phase of power-up
+        beam_i, beam_q = stream.beams(mark["offset"], slot, samples, fresh=mark["offset"] == 0)
         expected = np.stack([beam_i, beam_q], axis=2).astype("<i4").ravel()
         if ordinal == pings[-1][0] and seen.size < expected.size:
             results.note(f"ping {ordinal} was still being formed when the run ended, not compared")
             continue
-        bins = stream.detect.bins(beam_i, beam_q, registers["DETECT_SHIFT"], registers["BINS"])
+        detector = reopened if cores and started > cores[0] else registers
+        bins = stream.detect.bins(beam_i, beam_q, detector["DETECT_SHIFT"], detector["BINS"])
         model_fans[ordinal] = bins.astype("<u2").tobytes()
         equal = seen.size == expected.size and np.array_equal(seen, expected)
         detail = f"number {number}, slot {slot}, mark at stave {mark['offset']}"
@@ -309,6 +333,9 @@ def compare_reset_run(results, case, model_dir, work):
         compare_tail_fans(results, case, pings, fans)
     if case.get("core_bins"):
         compare_core_bins_fans(results, case, pings, fans, windows)
+    if aim.get("stale"):
+        table = stream.tables.get(case.get("select", 0))
+        compare_core_stale(results, case, work, pings, fans, windows, marks, silence, table)
 
     # Projector edges of every undisturbed mark against the model's pattern
     template = json.loads((Path(model_dir) / "tx_0.json").read_text())["projectors"]
@@ -438,6 +465,152 @@ def compare_core_bins_fans(results, case, pings, fans, windows):
     results.check(len(after) == aim["pings_after"] and valid == after, "core_bins_fans_after_reset",
                   f"pings {after} started after the reset ({aim['pings_after']} wanted), one valid fan for "
                   f"pings {valid}, flags by ping {[closed.get(ordinal, []) for ordinal in after]}")
+
+
+# Flags of a fan formed without fault
+VALID_ONLY = 0x01
+
+
+def read_silence(work):
+    """Stave sample and time at which the board silenced every stave, or None."""
+    rows = read_table(Path(work) / "silence.txt", (int, float))
+    return tuple(rows[0]) if len(rows) == 1 else None
+
+
+def table_aim(table, below):
+    """Whether both edge beams of a table start, at sample 0, with a code
+    below `below` on an outer stave of their aperture, with the detail."""
+    from sonar import beamformer
+    _, codes, apertures = next(beamformer.expand_blocks(table, 1))
+    outer, hits = [], 0
+    for beam in range(table.beams):
+        aperture = apertures[0][beam]
+        first, last = int(table.aperture_first[aperture]), int(table.aperture_last[aperture])
+        inside = codes[0][beam][first:last + 1]
+        hits += int((inside < below).any())
+        if beam in (0, table.beams - 1):
+            outer.append((beam, int(codes[0][beam][first]), int(codes[0][beam][last])))
+    ok = all(min(low, high) < below for _, low, high in outer)
+    detail = ", ".join(f"beam {beam} codes {low} and {high} on staves at its aperture ends"
+                       for beam, low, high in outer)
+    return ok, f"{detail}; {hits} of {table.beams} beams have a code below {below} at sample 0"
+
+
+def expected_fan_header(registers, number, sweep, position, slot, beams, table_id):
+    """Header of a valid fan of ping `number` at a sweep position, with the
+    given registers."""
+    from sonar import fans as model_fans
+    sector = (registers.get("SECTOR_ORDER", 0x00FAC688) >> 3 * position) & 7
+    return model_fans.FanHeader(number, sweep, sector, slot, beams, registers["BINS"],
+                                model_fans.FLAG_VALID,
+                                model_fans.first_overlap_bin(registers["PING_SAMPLES"], registers["BINS"]),
+                                table_id).pack("<")
+
+
+def compare_core_stale(results, case, work, pings, fans, windows, marks, silence, table):
+    """The pings after a core reset that cut noisy staves, formed from zero
+    staves alone: two valid fans with the right headers, every bin and beam
+    sample zero, and before them the fans of the pings before the reset
+    with their headers. The table must aim at the lead half-samples, and
+    the silence must cover the model's window of every ping after the reset.
+    marks carry the stave offset of each mark. The pings before the reset
+    run from power-up, and the first ping after it starts the next sweep at
+    position 0, because the cut ping's successor did not fire."""
+    import sys
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+    from sonar import params
+    aim = case["core_bins"]
+    registers = case["registers"]
+    reopened = dict(registers, **aim.get("registers", {}))
+    beams = case["beams"]
+
+    # Aim of the table at the half-samples before output 0
+    if table is None:
+        results.check(False, "core_stale_table_aims_at_lead", f"no table in slot {case.get('select', 0)}")
+    else:
+        ok, detail = table_aim(table, aim["codes_below"])
+        results.check(ok, "core_stale_table_aims_at_lead", detail)
+
+    # Pings before, at and after the single core reset
+    cores = [(start, end) for domain, start, end in windows if domain == "core"]
+    if not results.check(len(cores) == 1 and silence is not None, "core_stale_reset_and_silence_logged",
+                         f"{len(cores)} core reset windows, silence {silence}"):
+        return
+    start, end = cores[0]
+    before = [row for row in pings if row[3] < start]
+    after = [row for row in pings if row[3] > end]
+    cut = before[-1] if before else None
+
+    # Silence from the cut ping on, before the reset, and ahead of the
+    # model window of every ping after it
+    silent_from, silent_at = silence
+    cut_mark = mark_of(marks, cut[1], cut[3]) if cut else None
+    after_marks = [mark_of(marks, row[1], row[3]) for row in after]
+    history = 16 * ModelStream.HISTORY
+    ok = (cut_mark is not None and marks[cut_mark]["time"] < silent_at <= start and
+          marks[cut_mark]["offset"] < silent_from and len(after) > 0 and None not in after_marks and
+          all(marks[index]["offset"] - history >= silent_from for index in after_marks))
+    results.check(ok, "core_stale_silence_before_pings_after",
+                  f"staves zero from stave sample {silent_from} at {silent_at / 1e6:.3f} us, core reset at "
+                  f"{start / 1e6:.3f} us, cut ping mark at stave "
+                  f"{marks[cut_mark]['offset'] if cut_mark is not None else None}, marks after the reset at "
+                  f"{[marks[index]['offset'] if index is not None else None for index in after_marks]}, "
+                  f"model window {history} stave samples before each")
+
+    # Headers of the fans before the reset
+    closed = {}
+    for order, number, sweep, sector, flags, _, ordinal in fans:
+        closed.setdefault(ordinal, []).append((order, number, flags))
+    for ordinal, number, _, _, slot, table_id in before[:-1]:
+        found = closed.get(ordinal, [])
+        header = (Path(work) / f"dut_fan_header_order_{found[0][0]}.bin") if len(found) == 1 else None
+        seen = header.read_bytes() if header and header.exists() else b""
+        wanted = expected_fan_header(registers, number, number // params.SECTORS, number % params.SECTORS,
+                                     slot, beams, table_id)
+        results.check(seen == wanted, f"core_stale_ping_{ordinal}_header",
+                      f"{len(found)} fans, header {seen.hex() if seen else 'missing'}, expected {wanted.hex()}")
+
+    # Two fans after the reset, each valid, numbered on from the cut ping,
+    # with every bin zero
+    expected_numbers = [(cut[1] + 1 + index) & 0xFFFF for index in range(aim["pings_after"])] if cut else []
+    results.check([row[1] for row in after] == expected_numbers, "core_stale_pings_after_reset",
+                  f"ping numbers {[row[1] for row in after]} after the reset, expected {expected_numbers}")
+    for position, (ordinal, number, _, _, slot, table_id) in enumerate(after):
+        found = closed.get(ordinal, [])
+        order = found[0][0] if len(found) == 1 else None
+        header_path = Path(work) / f"dut_fan_header_order_{order}.bin"
+        fan_path = Path(work) / f"dut_fan_order_{order}.bin"
+        header = header_path.read_bytes() if order is not None and header_path.exists() else b""
+        data = fan_path.read_bytes() if order is not None and fan_path.exists() else b""
+        wanted = expected_fan_header(reopened, number, cut[1] // params.SECTORS + 1, position, slot, beams,
+                                     table_id)
+        size = 2 * reopened["BINS"] * beams
+        values = np.frombuffer(data, dtype="<u2") if len(data) == size else np.zeros(0, "<u2")
+        detail = f"ping {ordinal} (number {number}), {len(found)} fans"
+        if values.size:
+            first_bin = values.reshape(reopened["BINS"], beams)[0]
+            detail += (f", {np.count_nonzero(values)} nonzero bins, bin 0 nonzero on "
+                       f"{np.count_nonzero(first_bin)} beams, largest {int(first_bin.max())}, largest bin "
+                       f"{int(values.max())}")
+        else:
+            detail += f", {len(data)} bytes of {size}"
+        if position == 0:
+            results.note(f"first fan after the core reset: {detail}")
+        results.check(len(found) == 1 and found[0][2] == VALID_ONLY and header == wanted,
+                      f"core_stale_ping_{ordinal}_fan_valid_header",
+                      f"{detail}, flags {[flags for _, _, flags in found]}, header "
+                      f"{header.hex() if header else 'missing'}, expected {wanted.hex()}")
+        results.check(values.size > 0 and not values.any(), f"core_stale_ping_{ordinal}_bins_zero", detail)
+
+        # Beam samples of the ping, where the testbench captured them
+        path = Path(work) / f"dut_ping_{ordinal}.bin"
+        seen = np.fromfile(path, dtype="<i4") if path.exists() else np.zeros(0, "<i4")
+        size = 2 * reopened["PING_SAMPLES"] * beams
+        detail = f"{seen.size // 2} beam samples of {size // 2}"
+        if seen.size == size and seen.any():
+            samples = np.unique(np.nonzero(seen.reshape(-1, beams, 2).any(axis=2))[0])
+            detail += f", {np.count_nonzero(seen)} values nonzero at samples {samples[:8].tolist()}"
+        results.check(seen.size == size and not seen.any(), f"core_stale_ping_{ordinal}_beams_zero", detail)
 
 
 def compare_sweep(results, case, model_dir, work, marks, pings, stream):

@@ -9,8 +9,12 @@ module core_bins;
   import check_pkg::*;
   import sonar_pkg::*;
 
-  localparam int KINDS = 2;
-  localparam string KIND_NAMES [KINDS] = '{"queued", "writing"};
+  localparam int KINDS = 3;
+  localparam string KIND_NAMES [KINDS] = '{"queued", "writing", "stale"};
+
+  // The stale kind aims at a time after E0 instead of a bin, silences the
+  // staves at the send and needs no calibration
+  localparam int STALE = 2;
 
   // Aim of each kind, given by the runner
   integer aim_bin [KINDS];
@@ -19,6 +23,9 @@ module core_bins;
   integer beams = 256;
   integer margin_ns = 200;
   integer stop_us = 1000;
+  integer send_us = 1000;
+  integer earliest_us = 300;
+  integer latest_us = 2200;
 
   // Kind and bin of the aim in this run
   integer kind_planned = -1;
@@ -36,6 +43,9 @@ module core_bins;
     void'($value$plusargs("core_bins_beams=%d", beams));
     void'($value$plusargs("core_bins_margin_ns=%d", margin_ns));
     void'($value$plusargs("core_bins_stop_us=%d", stop_us));
+    void'($value$plusargs("core_bins_send_us=%d", send_us));
+    void'($value$plusargs("core_bins_earliest_us=%d", earliest_us));
+    void'($value$plusargs("core_bins_latest_us=%d", latest_us));
 
     // Measure from power-up the bin of the first kind in the reset plan
     if ($value$plusargs("reset_plan=%s", plan))
@@ -134,6 +144,7 @@ module core_bins;
   integer  written_at_reset = -1;
   realtime reset_asserted_at = -1.0;
   realtime reset_released_at = -1.0;
+  realtime reset_sent_at = -1.0;
 
   always @(posedge tb_top.dut.sdram_domain_clk) begin
     if (!tb_top.dut.core_reset) begin
@@ -207,24 +218,26 @@ module core_bins;
   endtask
 
   // Assert the core reset in the middle of the aimed bin's window in the
-  // aimed ping, then hand the host script back once the receiver is open
+  // aimed ping, or send it send_us after E0 for the stale kind, then hand
+  // the host script back once the receiver is open
   task automatic aim();
     realtime give_up, queue_at, sent_at;
     integer  kind;
     give_up = $realtime + 40.0e9;
     kind = kind_running;
-    calibrate(give_up);
+    if (kind != STALE) calibrate(give_up);
     while (!(ping_e0(aim_ping) >= 0.0) && $realtime < give_up) #(1.0e6);
-    bin_window(kind);
-    if (measured < 2 || frame_path < 0.0 || ping_e0(aim_ping) < 0.0) begin
-      aim_detail = $sformatf("no aim: bin %0d measured in %0d pings, %s", bin_aimed, measured, calibration);
+    if (kind != STALE) bin_window(kind);
+    if ((kind != STALE && (measured < 2 || frame_path < 0.0)) || ping_e0(aim_ping) < 0.0) begin
+      aim_detail = kind == STALE ? $sformatf("no aim: ping %0d never started", aim_ping)
+                                 : $sformatf("no aim: bin %0d measured in %0d pings, %s", bin_aimed, measured, calibration);
       note({"core bins: ", aim_detail});
       tb_top.phy.script_mark = "";
       return;
     end
     aim_e0 = ping_e0(aim_ping);
-    aim_due = aim_e0 + (window_open + window_close) / 2.0;
-    queue_at = aim_due - frame_path;
+    aim_due = kind == STALE ? aim_e0 + 1.0e6 * send_us : aim_e0 + (window_open + window_close) / 2.0;
+    queue_at = kind == STALE ? aim_due : aim_due - frame_path;
     if (queue_at < $realtime) begin
       aim_detail = $sformatf("no aim: the send was due at %0.3f us, already past", queue_at / 1.0e6);
       note({"core bins: ", aim_detail});
@@ -233,12 +246,20 @@ module core_bins;
     end
     #(queue_at - $realtime);
     tb_top.aiming.send_when_idle("core_bins_reset", sent_at);
+    reset_sent_at = sent_at;
+    if (kind == STALE) tb_top.board.silence();
     while (!(reset_asserted_at > sent_at) && $realtime < give_up) #(10000);
     while (!(reset_released_at > reset_asserted_at) && $realtime < give_up) #(10000);
-    aim_detail = $sformatf("bin %0d %s from %0.3f to %0.3f us after E0 (ping:from/to%s), core reset asserted %0.3f us after E0 of ping %0d, %0.3f us after the send, released %0.3f us later",
-                           bin_aimed, kind == 0 ? string'("queued") : string'("written"), window_open / 1.0e6, window_close / 1.0e6,
-                           window_values, (reset_asserted_at - aim_e0) / 1.0e6, aim_ping,
-                           (reset_asserted_at - sent_at) / 1.0e6, (reset_released_at - reset_asserted_at) / 1.0e6);
+    if (kind == STALE)
+      aim_detail = $sformatf("sent %0.3f us after E0 of ping %0d, staves silent from %0.3f us, core reset asserted %0.3f us after E0, %0.3f us after the send, released %0.3f us later",
+                             (sent_at - aim_e0) / 1.0e6, aim_ping, (tb_top.board.silent_at - aim_e0) / 1.0e6,
+                             (reset_asserted_at - aim_e0) / 1.0e6, (reset_asserted_at - sent_at) / 1.0e6,
+                             (reset_released_at - reset_asserted_at) / 1.0e6);
+    else
+      aim_detail = $sformatf("bin %0d %s from %0.3f to %0.3f us after E0 (ping:from/to%s), core reset asserted %0.3f us after E0 of ping %0d, %0.3f us after the send, released %0.3f us later",
+                             bin_aimed, kind == 0 ? string'("queued") : string'("written"), window_open / 1.0e6, window_close / 1.0e6,
+                             window_values, (reset_asserted_at - aim_e0) / 1.0e6, aim_ping,
+                             (reset_asserted_at - sent_at) / 1.0e6, (reset_released_at - reset_asserted_at) / 1.0e6);
     note({"core bins: ", aim_detail});
     #(20.0e6);
     tb_top.phy.script_mark = "";
@@ -286,15 +307,45 @@ module core_bins;
   end
 
   function automatic void report();
-    bit    landed;
     string kind_name;
     if (kind_planned < 0) return;
     kind_name = KIND_NAMES[kind_planned];
-    if (kind_running < 0 || bin_aimed < 0) begin
+    if (kind_running < 0 || (bin_aimed < 0 && kind_planned != STALE)) begin
       check(1'b0, $sformatf("core_bins_%s_aimed", kind_name),
             $sformatf("bin %0d given, the host script %0s its mark", bin_aimed, kind_running < 0 ? "never reached" : "reached"));
       return;
     end
+
+    if (kind_planned == STALE) report_stale();
+    else report_bin(kind_name);
+
+    // The reset fell in the aimed ping, and the pings after it fired
+    check(pings_before_reset == aim_ping + 1 && pings_started() == pings_before_reset + pings_after,
+          $sformatf("core_bins_%s_pings", kind_name),
+          $sformatf("%0d pings started before the reset (%0d wanted), %0d after it (%0d wanted)",
+                    pings_before_reset, aim_ping + 1, pings_started() - pings_before_reset, pings_after));
+  endfunction
+
+  // The reset inside its window after E0, and the staves silent from the
+  // first sample edge after the send
+  function automatic void report_stale();
+    real after_e0;
+    bit  landed;
+    after_e0 = reset_asserted_at - aim_e0;
+    landed = aim_e0 > 0.0 && reset_sent_at > aim_e0 && reset_asserted_at > reset_sent_at &&
+             after_e0 >= 1.0e6 * earliest_us && after_e0 <= 1.0e6 * latest_us;
+    check(landed, "core_bins_stale_reset_landed",
+          $sformatf("%s; wanted from %0d to %0d us after E0", aim_detail, earliest_us, latest_us));
+    check(reset_sent_at > 0.0 && tb_top.board.silent_at >= reset_sent_at &&
+          tb_top.board.silent_at - reset_sent_at <= 1.01 * tb_top.board.sample_period &&
+          tb_top.board.silent_at <= reset_asserted_at, "core_bins_stale_silent_from_send",
+          $sformatf("sent at %0.3f us, staves zero from stave sample %0d at %0.3f us, core reset at %0.3f us",
+                    reset_sent_at / 1.0e6, tb_top.board.silent_from, tb_top.board.silent_at / 1.0e6,
+                    reset_asserted_at / 1.0e6));
+  endfunction
+
+  function automatic void report_bin(input string kind_name);
+    bit landed;
 
     // Aimed bin at the same time after E0 in the pings before the reset
     bin_window(kind_planned);
@@ -318,12 +369,6 @@ module core_bins;
                     aim_detail, state_at_reset == "" ? "no state" : state_at_reset,
                     in_ping_at_reset ? "in a ping" : "outside a ping", bin_at_reset, word_at_reset,
                     queued_at_reset, written_at_reset, bin_aimed, aim_ping));
-
-    // The reset fell in the aimed ping, and the pings after it fired
-    check(pings_before_reset == aim_ping + 1 && pings_started() == pings_before_reset + pings_after,
-          $sformatf("core_bins_%s_pings", kind_name),
-          $sformatf("%0d pings started before the reset (%0d wanted), %0d after it (%0d wanted)",
-                    pings_before_reset, aim_ping + 1, pings_started() - pings_before_reset, pings_after));
   endfunction
 
 endmodule

@@ -218,10 +218,10 @@ def reset_step(script, case, model_dir, domain, ping_us):
         script.lines.append("wait_mark_clear")
         control(script, 0)
         script.lines.append(f"wait_us {case['fan_tail']['close_us']}")
-    elif domain in ("core_bins_queued", "core_bins_writing"):
+    elif domain in ("core_bins_queued", "core_bins_writing", "core_bins_stale"):
         # The testbench sends the CONTROL writes itself, the core reset aimed
-        # at a bin of the ping that the case names, and hands back once the
-        # receiver is open again
+        # at a bin or a time of the ping that the case names, and hands back
+        # once the receiver is open again
         frames = {"core_bins_reset": 0x200, "core_bins_run": 0x1}
         for name, value in frames.items():
             frame = command_frame(d.WRITE, 0, d.write_payload([(0x000C, value)]))
@@ -235,7 +235,8 @@ def reset_step(script, case, model_dir, domain, ping_us):
         read_counters(script, {"COUNT_DROPPED": 0})
 
         # Commit the table kept in SDRAM, select it and set RUN once it loads
-        script.write_registers(h.register_pairs(case))
+        reopened = case["core_bins"].get("registers", case["registers"])
+        script.write_registers(h.register_pairs({"registers": reopened}))
         slot_state = command_frame(d.READ, 0, d.read_payload(h.SLOT_STATE, 1)).hex()
         for table in case["tables"]:
             if table.get("preload", True):

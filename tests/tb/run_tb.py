@@ -292,8 +292,10 @@ def run_top(arguments, case_name, timeout, full=False, plan=None):
             plusargs += [f"+fan_tail_{key}={tail[key]}" for key in ("margin_ns", "release_us", "stop_ping", "stop_us")]
         if "core_bins" in config:
             aim = config["core_bins"]
-            plusargs += [f"+core_bins_{kind}_bin={number}" for kind, number in aim["bins"].items()]
-            plusargs += [f"+core_bins_{key}={aim[key]}" for key in ("ping", "pings_after", "margin_ns", "stop_us")]
+            plusargs += [f"+core_bins_{kind}_bin={number}" for kind, number in aim.get("bins", {}).items()]
+            plusargs += [f"+core_bins_{key}={aim[key]}" for key in ("ping", "pings_after", "margin_ns", "stop_us")
+                         if key in aim]
+            plusargs += [f"+core_bins_{key}={value}" for key, value in aim.get("stale", {}).items()]
             plusargs.append(f"+core_bins_beams={config['beams']}")
         if "fan_stall" in config:
             stall = config["fan_stall"]
