@@ -346,47 +346,41 @@ module beam_expander
   end
 
   // Record what the output needs of each ping, at its boundary or when the
-  // next ping start overtakes it. The write and the overtake are decided a
-  // cycle early from the next state of their terms, so the record enables
-  // start at flip-flops, with one kept copy for the flags, which sit apart
-  // from the other records.
+  // next ping start overtakes it. The overtake is decided a cycle early from
+  // the next state of its terms, so that the write takes one LUT from
+  // flip-flops, and the flags, which sit apart from the other records, take
+  // a write of their own from a kept copy.
   logic       pending_valid_next;
   logic [1:0] closes_due_next;
   logic       overtaken_next;
-  logic       info_write_next;
 
   assign pending_valid_next = !boundary && (ping_valid_q || pending_valid);
   assign closes_due_next    = (half_ready_q && boundary) ? 2'd0
                             : closes_due + 2'(ping_overtaken) - 2'(close_taken);
   assign overtaken_next     = ping_valid && !ping_error && pending_valid_next && closes_due_next != 2'd2;
-  assign info_write_next    = half_ready_valid && pending_valid_next
-                              && (ping_valid_q ? half_ready_sample == ping_origin_q
-                                               : half_ready_sample == pending_origin)
-                            || overtaken_next;
 
-  (* keep *) logic info_write, info_write_flags, info_overtaken, info_overtaken_flags;
+  (* keep *) logic info_overtaken, info_overtaken_flags;
+  logic            info_write, info_write_flags;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
-      info_write           <= 1'b0;
-      info_write_flags     <= 1'b0;
       info_overtaken       <= 1'b0;
       info_overtaken_flags <= 1'b0;
     end else begin
-      info_write           <= info_write_next;
-      info_write_flags     <= info_write_next;
       info_overtaken       <= overtaken_next;
       info_overtaken_flags <= overtaken_next;
     end
   end
 
+  assign info_write       = boundary || info_overtaken;
+  assign info_write_flags = boundary || info_overtaken_flags;
+
 `ifndef SYNTHESIS
   // Check the early decision against the terms it stands for
   always_ff @(posedge clk)
-    if (info_write != (half_ready_q && boundary || ping_overtaken) || info_overtaken != ping_overtaken
-        || info_write_flags != info_write || info_overtaken_flags != info_overtaken)
-      $fatal(1, "beam_expander: record write decided early differs from its terms");
+    if (info_overtaken != ping_overtaken || info_overtaken_flags != ping_overtaken)
+      $fatal(1, "beam_expander: overtake decided early differs from its terms");
 `endif
 
   always_ff @(posedge clk) begin

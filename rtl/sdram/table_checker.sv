@@ -452,6 +452,7 @@ module table_checker
   logic [35:0]                   bank_write_data;
   logic [12:0]                   counter_read_address;
   logic [COUNTER_BANKS-1:0][35:0] bank_data;
+  logic [COUNTER_BANKS-1:0]       fetch_select;
   logic [3:0]                    read_bank, fetch_bank;
   logic [35:0]                   bank_selected;
 
@@ -464,20 +465,26 @@ module table_checker
     (* no_rw_check *) logic [35:0] memory [0:511];
     logic [35:0] read_data;
 
-    // Register the enable and address of each bank beside its RAM
+    // Register the enable and address of each bank beside its RAM, and the
+    // bank's own select for the fetch, so that the select needs no decode
     (* keep *) logic       write_enable;
     (* keep *) logic [8:0] write_address;
+    (* keep *) logic       select;
 
     (* keep *)
     always_ff @(posedge sdram_clk or posedge sdram_reset) begin
       if (sdram_reset) begin
         write_enable  <= 1'b0;
         write_address <= '0;
+        select        <= b == 0;
       end else begin
         write_enable  <= counter_write && counter_write_address[12:9] == 4'(b);
         write_address <= counter_write_address[8:0];
+        select        <= read_bank == 4'(b);
       end
     end
+
+    assign fetch_select[b] = select;
 
     always_ff @(posedge sdram_clk) begin
       if (write_enable) memory[write_address] <= bank_write_data;
@@ -486,11 +493,28 @@ module table_checker
     end
   end
 
+  // Select the fetched bank as a sum of masked banks, three LUT levels
+  // rather than a chain of compares on the bank number
   always_comb begin
     bank_selected = '0;
     for (int b = 0; b < COUNTER_BANKS; b++)
-      if (fetch_bank == 4'(b)) bank_selected = bank_data[b];
+      bank_selected = bank_selected | (bank_data[b] & {36{fetch_select[b]}});
   end
+
+`ifndef SYNTHESIS
+  // Check the sum against the select by bank number that it stands for
+  logic [35:0] bank_by_number;
+
+  always_comb begin
+    bank_by_number = '0;
+    for (int b = 0; b < COUNTER_BANKS; b++)
+      if (fetch_bank == 4'(b)) bank_by_number = bank_data[b];
+  end
+
+  always_ff @(posedge sdram_clk)
+    if (!sdram_reset && bank_selected !== bank_by_number)
+      $fatal(1, "table_checker: counter bank sum differs from the select by bank number");
+`endif
 
   // Register the write data, so that the RAM inputs follow registers too
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
