@@ -122,6 +122,34 @@ module register_file
   typedef enum logic [2:0] { INIT, IDLE, IDENTIFY, CHECK, DECODE, ACCESS, RESPOND } state_t;
 
   state_t      state;
+
+  // Flag each step that other blocks act on, registered from the step
+  // before it, so that the state register drives the machine alone. It
+  // drove about 400 loads across the unit.
+  (* keep *) logic step_identify, step_check, step_decode, step_access;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      step_identify <= 1'b0;
+      step_check    <= 1'b0;
+      step_decode   <= 1'b0;
+      step_access   <= 1'b0;
+    end else begin
+      step_identify <= state == IDLE && reg_valid;
+      step_check    <= state == IDENTIFY;
+      step_decode   <= state == CHECK;
+      step_access   <= state == DECODE;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the flags against the state they stand for
+  always_ff @(posedge clk)
+    if (step_identify != (state == IDENTIFY) || step_check != (state == CHECK)
+        || step_decode != (state == DECODE) || step_access != (state == ACCESS))
+      $fatal(1, "register_file: step flags differ from the state");
+`endif
   logic [7:0]  init_index;
   logic        init_done;
   logic        access_write;
@@ -225,7 +253,7 @@ module register_file
     if (reset) begin
       counter_index_low  <= '0;
       counter_index_high <= '0;
-    end else if (state == CHECK) begin
+    end else if (step_check) begin
       counter_index_low  <= counter_index;
       counter_index_high <= counter_index;
     end
@@ -285,7 +313,7 @@ module register_file
   // write wins over a pulse in the same cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : counters
     logic clear;
-    assign clear = (state == ACCESS) && counter_clear_select[i];
+    assign clear = step_access && counter_clear_select[i];
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset)                                  counter[i] <= '0;
@@ -430,7 +458,7 @@ module register_file
       bins_long   <= 1'b0;
       shift_bad   <= 1'b0;
       delay_bad   <= 1'b0;
-    end else if (state == IDENTIFY) begin
+    end else if (step_identify) begin
       upper_clear <= access_data[31:16] == 16'h0;
       control_bad <= (access_data & ~32'h0000_1F01) != 0;
       ping_bad    <= access_data[31:16] != 16'h0 || access_data[15:0] < 16'(MIN_PING_SAMPLES);
@@ -463,7 +491,7 @@ module register_file
       table_read_request  <= 1'b0;
       eye_select          <= '0;
       image_select        <= 1'b0;
-    end else if (state == CHECK) begin
+    end else if (step_check) begin
       address_bad         <= access_write && !writable_id(address_id);
       value_fault         <= {CHECKS{access_write}} & check_of(address_id)
                              & {delay_bad, !upper_clear, shift_bad, bins_bad || bins_long, sector_bad, pulse_bad, ping_bad,
@@ -504,7 +532,7 @@ module register_file
     if (reset) begin
       rx_trial_format_bad   <= 1'b0;
       rx_confirm_format_bad <= 1'b0;
-    end else if (state == IDENTIFY) begin
+    end else if (step_identify) begin
       rx_trial_format_bad   <= access_data[15:7] != 9'h0 || access_data[31:16] == 16'h0;
       rx_confirm_format_bad <= access_data[31:7] != 25'h0;
     end
@@ -517,7 +545,7 @@ module register_file
       rx_value_fault   <= 1'b0;
       rx_confirm_match <= 1'b0;
       rx_delay_select  <= '0;
-    end else if (state == CHECK) begin
+    end else if (step_check) begin
       rx_is_trial      <= access_write && address_id == ID_RX_TRIAL;
       rx_is_confirm    <= access_write && address_id == ID_RX_CONFIRM;
       rx_value_fault   <= access_write && (address_id == ID_RX_TRIAL && rx_trial_format_bad
@@ -533,8 +561,8 @@ module register_file
       rx_trial_request   <= 1'b0;
       rx_confirm_request <= 1'b0;
     end else begin
-      rx_trial_request   <= state == DECODE && rx_is_trial && !rx_value_fault;
-      rx_confirm_request <= state == DECODE && rx_is_confirm && !rx_value_fault;
+      rx_trial_request   <= step_decode && rx_is_trial && !rx_value_fault;
+      rx_confirm_request <= step_decode && rx_is_confirm && !rx_value_fault;
     end
   end
 
@@ -552,7 +580,7 @@ module register_file
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)                rx_delay_read <= '0;
-    else if (state == DECODE) rx_delay_read <= rx_delay_rdata;
+    else if (step_decode)     rx_delay_read <= rx_delay_rdata;
   end
 
   always_comb begin
