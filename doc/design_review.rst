@@ -1116,20 +1116,83 @@ case.
        after the host opens again and ``COUNT_DROPPED`` 0.
    * - R79
      - Moderate
-     - The first ping after a core reset. The half-band counts its outputs
-       again from the reset and writes no half-sample before index 6, so
-       half-samples 0 to 5 of every stave buffer keep their values from
+     - The first ping of a phase. After a core reset the half-band counted
+       its outputs again and wrote no half-sample before index 6, so
+       half-samples 0 to 5 of every stave buffer kept their values from
        the ping that the reset cut. The sweep of beam sample 0 reads index
        4 and 5 wherever a delay code is below 64, so sample 0 of the edge
-       beams carries data from about 0.1 to 0.4 ms before the reset
-       (beams 0 to 27 and 252 to 279 of the 280-beam test table, 0 to 18
-       and 237 to 255 of the 256-beam one). After configuration the block
-       RAMs read zero there, as the model does.
-     - Open. Writing zeros into half-samples 0 to 5 of every stave after a
-       core reset, either from the half-band with its history read as
-       zero or from a counter on the half-sample write bus, would match
-       the model.
-     - ``make test-tb-core-bins-280`` (outside CI and the release), part
-       ``core_bins_writing``, check "ping_4_beams_bit_equal" fails with 52 values at sample 0 of beams
-       253 to 279. The other reset cases pass because their staves are
-       zero at the moment that the stale half-samples come from.
+       beams carried stave data from about 0.1 to 0.4 ms before the reset
+       into bin 0 of the fan. The midpoints of lead outputs 3 to 5 were
+       also formed from the filter formula, so after every phase set the
+       first sweeps read output 0 onwards in half-samples that the model
+       reads as zero.
+     - The down-converter flags its six lead outputs (``bb_lead``). The
+       half-band writes both half-samples of every lead output as zero,
+       the midpoint cleared in its register, and does so even before eight
+       outputs have arrived after a reset, without ``half_ready``
+       (``halfband``). The 12 half-samples before output 0 of every phase
+       are then zero in every stave buffer.
+     - ``make test-ddc``, checks "both half-samples of every lead output
+       written once as zero" and, after a reset in mid-stream, "stave
+       buffer addresses 0 to 11 overwritten with zero after the core
+       reset before half-ready 10". ``make test-tb-resets-tx``, cases
+       ``resets_core_stale_1500`` and ``resets_core_stale_1500_280``,
+       checks "core_stale_ping_4_bins_zero" and "ping_0_beams_bit_equal".
+       ``make probe-resets`` (outside CI and the release), probe
+       ``stave_epoch``.
+   * - R80
+     - Moderate
+     - A merger or snapshot datagram cut by an sdram reset after all but
+       its last word have crossed the payload FIFO. The eth_tx side keeps
+       its state, shows the next datagram's descriptor in place of the
+       missing word with ``payload_last`` set and data 0, and the sender
+       counts it as the last word, so the cut datagram leaves with its
+       last word zero.
+     - Open. The FIFO's read side could pad a cut datagram short of its
+       length, so the sender drops it.
+     - ``make probe-resets`` (outside CI and the release), probe
+       ``cut_datagram`` fails on this RTL.
+   * - R81
+     - Moderate
+     - A table check cut by a core reset. The checker's sdram side runs
+       on, and its report, tagged only with the slot, answers the next
+       ``SLOT_COMMIT`` of the same slot. A slot can read ``COMMITTED`` on
+       an image that the new check has not read, or ``REJECTED`` with the
+       old reason.
+     - Open. The sdram side could learn of the core reset and drop the
+       report of the cut check.
+     - ``make probe-resets`` (outside CI and the release), probe
+       ``checker_reset`` fails on this RTL.
+   * - R82
+     - Moderate
+     - A merge weight lost to an sdram reset in the cycle after it reaches
+       the merger's sdram side. The crossing has already acknowledged it,
+       so it is not delivered again, and volumes are merged with the old
+       weight while ``MERGE_WEIGHT`` reads the new one.
+     - Open. Holding the arrived weight outside the sdram reset until it
+       is written would keep it.
+     - ``make probe-resets`` (outside CI and the release), probe
+       ``merge_weight`` fails on this RTL.
+   * - R83
+     - Moderate
+     - The transmit sequencer's copy of ``RUN`` for 2 to 3 tx cycles after
+       a core reset releases, before the cleared ``RUN`` crosses. An
+       announcement point in those cycles fires a ping with ``RUN`` clear,
+       which the core then drops as not loaded. The chance is about 3 in
+       10 million per core reset at 20,000-sample pings.
+     - Open. The sequencer could clear its copy while it sees the core in
+       reset.
+     - ``make probe-resets`` (outside CI and the release), probe
+       ``run_shadow`` fails on this RTL.
+   * - R84
+     - Moderate
+     - Fan headers left in SDRAM from before a tx reset or a configuration.
+       Sweep numbers start again at 0, and the merger's header check
+       (magic, sweep, beams, valid flag, bins) is the only test of
+       freshness. A fan of the new sweep lost without a header, for
+       example to an sdram reset in its ping, leaves the old header of
+       that sweep number, which passes, so the volume is sent with one
+       stale fan and not counted in ``COUNT_ABANDONED``. It shares its
+       cause with R70.
+     - Open.
+     - None judges it. Found by reading, not simulated.

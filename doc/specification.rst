@@ -708,7 +708,14 @@ power-up, whose core resets fall in ping 3 while the words of bin 14 wait
 in the bin FIFO and while bin 43 is written at the SDRAM pins. The
 testbench measures both moments in pings 0 to 2, sends ``CONTROL`` 0x200
 itself and fails the run unless the fan writer was in that stage when the
-reset asserted.
+reset asserted. Last, ``resets_core_stale_1500`` and its 280-beam twin
+``resets_core_stale_1500_280`` carry uniform noise in ±4,000 on every
+stave from the first mark. The testbench sends ``CONTROL`` 0x200 itself
+1,000 µs after E0 of ping 3, and the board sends zero on every stave from
+the next sample edge. The stave buffers then hold noise from just before
+the reset, while the pings after it are formed from zero staves alone.
+The judge also checks that the table's edge beams start below code 64 on
+an outer stave, so that their first sweep reaches half-samples 4 and 5.
 
 =========  =============================================  ===============================================
 Reset      Cause and moment                               Outcome checked
@@ -762,6 +769,15 @@ core       ``CONTROL`` 0x200 in ping 3, while the words   ``COUNT_DROPPED`` read
            are written (1,912 µs after E0), sent by the   a commit of the table left in SDRAM, a select
            testbench (``resets_core_bins_1500``)          and ``RUN``, pings 4 to 7 each close one
                                                           valid fan equal to the model
+core       ``CONTROL`` 0x200 1,000 µs after E0 of ping    Pings 0 to 2 are equal to the model, and no
+           3, sent by the testbench, which must see the   fan is closed for ping 3. After the ``OPEN``,
+           reset assert 300 to 2,200 µs after E0, with    the writes of ``PING_SAMPLES`` 256, ``BINS``
+           noise on every stave before the send and zero  64 and ``DETECT_SHIFT`` 0, a commit and a
+           from it on, at 256 and 280 beams               select of the table left in SDRAM and ``RUN``,
+           (``resets_core_stale_1500``)                   pings 4 and 5 each close one valid fan (flags
+                                                          0x01) with every bin and every beam sample
+                                                          zero, and ``COUNT_DROPPED`` and
+                                                          ``COUNT_NOT_LOADED`` read 0
 =========  =============================================  ===============================================
 
 In every case the testbench watches both ports of every clock-crossing
@@ -2204,7 +2220,9 @@ Target                        Runs   What it covers
                                      either side, three settings of ``FAST_FLAGS`` and
                                      ``OUTPUT_REG``
 ``test-ddc``                  CI     Down-converter and half-band against the model, ping
-                                     pairing, orphans and resets
+                                     pairing, orphans and resets, the lead outputs' zero
+                                     half-samples and a reset in mid-stream with the stave
+                                     buffers modelled
 ``test-beam``                 CI     Beam path against the model at 256 and 280 beams,
                                      table switch, underflow, link loss in mid-ping and
                                      before the first sweep of two pings in a row, slot
@@ -2236,7 +2254,10 @@ Target                        Runs   What it covers
 ``test-tb-resets-tx``                plan in two parts that run side by side, and an
                                      sdram reset in the last ping of a sweep
                                      (``resets_sweep_end_1500``) and two in the tail
-                                     of a fan (``resets_fan_tail_1500``)
+                                     of a fan (``resets_fan_tail_1500``), core resets
+                                     in the fan writer (``resets_core_bins_1500``) and
+                                     after noisy staves (``resets_core_stale_1500``,
+                                     256 and 280 beams)
 ``test-tb-link``              CI     Link dropped during a pulse and during reception, after
                                      three power-ups with different lane skews and clock
                                      phases, range zero compared across all of them, and
@@ -2302,6 +2323,10 @@ Target                        Runs   What it covers
 ``test-survey``               CI     The timing survey on a small routed probe and five bad
                                      inputs
 ``survey``                           Every failing endpoint of a routed run, by unit
+``probe-resets``                     Five unit probes of state that a reset leaves
+                                     behind: the stave buffers at every phase start, and
+                                     the four open rows of the design review that they
+                                     show (R80 to R83)
 ``coverage-tb``                      RTL line coverage of the top-level testbench over the
                                      CI cases and the command case, at least 90 %
 ``xcheck-tb``                        Four-state run in Icarus: power-up, a 256-sample ping
@@ -2463,4 +2488,15 @@ Sweep cut by a transmit reset in sweep  Design review R70, open. Sweep numbers s
 Delayed command can run again after     Design review R72, open. The first session
 the FPGA is configured again            after every configuration is 1, so a delayed
                                         command of an earlier session 1 can run in it
+Datagram cut one word short by an       Design review R80, open. It leaves with its
+sdram reset is sent                     last word zero
+Table check cut by a core reset         Design review R81, open. Its report answers
+answers the next commit of its slot     the next ``SLOT_COMMIT`` of the same slot
+Merge weight lost to an sdram reset     Design review R82, open. Volumes use the old
+                                        weight while ``MERGE_WEIGHT`` reads the new
+Sequencer sees the old ``RUN`` just     Design review R83, open. For 2 to 3 tx cycles
+after a core reset                      after the release a ping can fire with
+                                        ``RUN`` clear
+Stale fan header after a tx reset or    Design review R84, open. Found by reading,
+a configuration                         not simulated
 ======================================  ==============================================

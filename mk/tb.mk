@@ -169,8 +169,7 @@ test-tb-resets-tx:
 	  resets_core_stale_1500 resets_core_stale_1500_280
 
 # The core resets of resets_core_bins_1500 with 280-beam tables at 1,400
-# m/s, outside CI. The writing part fails ping 4's beams at sample 0, which
-# the design review lists as open (R79).
+# m/s, outside CI
 test-tb-core-bins-280:
 	$(PYTHON) tests/tb/run_tb.py --build $(BUILD)/tb_core_bins_280 --make "$(MAKE)" top \
 	  resets_core_bins_1400_280@core_bins_queued resets_core_bins_1400_280@core_bins_writing

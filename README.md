@@ -74,7 +74,8 @@ Runs outside CI:
 | `make test-tb-sweep` | An abandoned and a merged sweep, a snapshot and SDRAM contention in the densest near field, and beside it the fan width swaps of `widths_1500` and `restart_widths_1500`, a 280-beam table selected while stopped in mid-sweep whose next sweep is merged at 280 beams (`TB_SWEEP_CASES` picks one) |
 | `make test-tb-widths` | 256-beam and 280-beam tables swapped inside a sweep, at a sweep start and across a stop: every ping's table, beams and fan, the abandoned sweep and every volume datagram against the model (about 40 minutes, also run by `make test-tb-sweep`) |
 | `make test-tb-link-power` | Link loss over two more power-ups with other lane skews, and range zero across them |
-| `make test-tb-core-bins-280` | The two core resets of `resets_core_bins_1500` with 280-beam tables at 1,400 m/s; its writing part fails on design review R79 (see known issues) |
+| `make test-tb-core-bins-280` | The two core resets of `resets_core_bins_1500` with 280-beam tables at 1,400 m/s |
+| `make probe-resets` | Five unit probes of state that a reset leaves behind: the stave buffers at every phase start, and the four open rows R80 to R83 of the design review, which fail on this RTL (see known issues) |
 | `make test-gate` | Smoke test of the synthesized netlist: one 280-beam ping through its pins, fan compared with the model (about 85 minutes) |
 | `make test-gate-fault`, `test-gate-primitives` | The smoke test on a netlist with a planted fault, and the cell models against mapped RTL |
 | `make coverage-tb` | RTL line coverage of the top-level testbench over the CI cases, the command case and the receive delay case, merged (about 35 minutes, four runs at a time); fails under 90 % |
@@ -152,6 +153,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
 | Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not already counted (dropped for room or not loaded), less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room, a core reset with fans queued and a ping not loaded (61 passed, 6 failed on the RTL before the mend; 72 passed, 1 failed on commit 22d2624, which counted a lost not-loaded ping a second time; 73 passed, 0 failed on commit 7a56a2b). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). In the CI run on commit 7a56a2b: `make test-fan` 73 passed, `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed, `make test-tb-resets` 375 passed, `make test-tb-first-access` 60 passed and `make test-tb-280` 425 passed, each with 0 failed |
 | Core reset in the fan writer | After a core reset the fan writer's sdram side takes nothing from its bin FIFO and drops its head stage while it sees the reset, ends the ping in hand, and finishes a segment already asked for with `wr_mask` 0, so the pings after the next `RUN` form their fans as before (specification, "Detector and fan writer"; review R78). `make test-fan`, core resets in TAKE with part of a bin queued, in ASK, in STREAM, with start entries at the head, in a header request, in a header and while idle, each followed by a ping whose fan must close within 2,000 sdram cycles: 119 passed, 17 failed on commit 17d0f9b; 136 passed, 0 failed on commit 62c399c. Through the pins, `resets_core_bins_1500` (`make test-tb-resets-tx`) sends `CONTROL` 0x200 in ping 3 while bin 14 waits in the FIFO (747.3 µs after E0) and, in its other part, while bin 43 is written (1,912.3 µs), then opens again, commits the kept table and runs four pings: on commit 17d0f9b no fan closed after the reset and `COUNT_DROPPED` read 4 (169 passed, 14 failed); on commit 571ac99 every fan of pings 4 to 7 is valid and equal to the model and `COUNT_DROPPED` reads 0 (`make test-tb-resets-tx` 505 passed, 0 failed in 714 s). The other sdram units whose FIFO a core reset empties were probed the same way: the table reader streaming (`corereset_stream`, `make test-beam` 356 passed), the snapshot capture (cases F0 to F3, `make test-fan2` 50 passed in its reset bench) and the slot writer with 128 beats left (`make test-host` 276 passed), each passing on this RTL and failing on a broken copy |
+| Stave buffers after a phase start | The down-converter flags its six lead outputs and the half-band writes both half-samples of each as zero, midpoints included, also before eight outputs have arrived after a reset, so the 12 half-samples before output 0 of every phase are zero in every stave buffer, as the model's are, after power-up, a core reset, a realignment or a mark off the phase (specification, "Down-converter and half-band" and "Stave buffers and beam engines"; review R79). Before the mend the first ping after a core reset read half-samples 4 and 5 of the cut ping, and the first ping of every phase read the formula midpoints of lead outputs 3 to 5. `make test-ddc`, with the lead flag, the zero half-samples and a reset in mid-stream whose modelled stave buffers must hold zero at addresses 0 to 11 before half-ready 10: 45 passed, 16 failed on the half-band and down-converter of commit 0ab8264 (lead flag tied low in a copy), 61 passed, 0 failed on commit 736f9b7. Through the pins, `resets_core_stale_1500` and `resets_core_stale_1500_280` (`make test-tb-resets-tx`) carry uniform noise in ±4,000 on every stave, send `CONTROL` 0x200 1,000 µs after E0 of ping 3 with every stave zero from the send on, open again with `DETECT_SHIFT` 0 and run two pings: on the RTL of 0ab8264 93 passed, 6 failed each, ping 4's bin 0 nonzero on 38 of 256 beams (largest 18,890) and on 42 of 280, and ping 0 off the model in 1,130 and 1,233 values at samples 0 to 3; on commit 736f9b7 99 passed, 0 failed each, every bin and beam sample of pings 4 and 5 zero, and `make test-tb-resets-tx` 705 passed, 0 failed. `make probe-resets`, probe `stave_epoch`: 22 passed on this RTL, 15 passed, 7 failed on the half-band of 0ab8264 |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
 | SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
@@ -462,8 +464,8 @@ specification ("Timing").
 | The bin FIFO's hold asserts asynchronously into the fan writer's core side | An sdram reset asserts the hold at once through `reset_sync`, so `wr_ready` can fall inside the setup window of the core side's flip-flops. If that happens in the cycle that pushes a ping's end entry, the refusal and the queued-fan count can disagree, and the ping may count twice or not at all. The same holds for the ping state that the refusal sets, as before the lost-fan count. Found in review, not simulated |
 | A ping start in the cycle of a refused end entry loses that count | The fan writer's ping start has priority over a refusal, so a ping start that arrives in the one core cycle where an sdram reset refuses the previous ping's end entry clears that ping's state, and its fan counts nowhere. It needs an overtaken ping's start and end, which the beam path sends close together, to meet a reset in that cycle. Found in review, not simulated |
 | `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
-| The first ping after a core reset forms sample 0 of its edge beams from stale half-samples | The half-band writes no half-sample before index 6 after a core reset, so half-samples 0 to 5 of every stave buffer keep their values from the ping that the reset cut, and the sweep of beam sample 0 reads indices 4 and 5 wherever a delay code is below 64 (design review R79, open). Sample 0 of those beams (0 to 27 and 252 to 279 of the 280-beam test table, 0 to 18 and 237 to 255 of the 256-beam one) then carries stave data from about 0.1 to 0.4 ms before the reset, and a strong echo at that moment could reach bin 0 of the fan. `make test-tb-core-bins-280` on the RTL, testbench and cases of commit 571ac99: 186 passed, 1 failed, `ping_4_beams_bit_equal` with 52 values at sample 0 of beams 253 to 279 in the part whose reset falls 1,956 µs into ping 3. The model with the two stale half-samples put in reproduces all 52. It was also seen on the RTL of commit 17d0f9b. The CI reset cases pass because their staves are zero at the moment that the stale half-samples come from, and every case runs without noise. Not mended, because the mend of the fan writer asked for no other change |
-| The judge assumes real staves before each mark | The testbench's model of each ping takes 64 outputs of real stave data before its mark, while after a core reset or a lane retrain the down-converter starts from zero history. Every case runs without noise, and the staves are zero before the marks where this applies, so no case shows a difference. Found by reading while tracing R79; not checked with noise |
+| The judges assume real staves before most marks | The testbench's models of a ping take 64 outputs of real stave data before its mark, while after a core reset or a lane retrain the down-converter starts from zero history. Since commit 383e127 the reset judge takes zero history for the ping at stave offset 0, the first after power-up, but not after a core reset or a retrain, and the restart and rate judges take real staves before every mark. Only `resets_core_stale_1500` and its 280-beam twin carry noise, and they check that the staves are zero for at least 1,024 stave samples before each mark after the reset, so no case shows a difference. Found by reading |
+| Four places where a reset leaves earlier state that a later read takes as current | A datagram cut one word short by an sdram reset is sent with its last word zero (review R80); a table check cut by a core reset answers the next commit of its slot, so a slot can read `COMMITTED` on an image that was not checked (R81); a merge weight lost to an sdram reset in the cycle after it arrives is never delivered again (R82); and the sequencer sees the old `RUN` for 2 to 3 tx cycles after a core reset (R83). Each is shown by a probe of `make probe-resets` (outside CI), which fails 4 of its 5 probes on this RTL, and each probe passed with a small change in a scratch copy. Found by an audit of every memory that a reset does not clear, and not mended yet. The audit also found by reading, not simulated, that fan headers left in SDRAM from before a tx reset or a configuration can pass the merger's check after sweep numbers restart (R84, beside R70) |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
 | The restart and outage cases add seven simulations to CI | `make test-tb-restart` runs four restart cases of 21 ms of simulated time side by side, 450 to 770 s each beside other runs under a load of 10 to 30, and about 1,500 s under a load of 50, close to the runner's limit of 1,800 s a suite. Beside them it runs three link outage cases of 12.5 ms, which took 221 to 223 s each, three at a time, on the working tree that added them. In the CI runs on commits 6185cab and a185998, beside the other suites and four place and route seeds, the suite took 1,185 s and 1,172 s, and `make test-tb-280` with the merger read case took 1,337 s and 1,333 s. The width change with a merged sweep after it needs eight pings and runs at the release only (`restart_widths_1500` in `make test-tb-sweep`) |
