@@ -1806,24 +1806,25 @@ Resources
 ~~~~~~~~~
 
 Yosys 0.69 maps the whole design (``make synth``, ``synth_ecp5 -nowidelut``)
-to the cells below, for run 41 on commit 7a56a2b (``runs/pnr_24``). A LUT4
+to the cells below, for run 46 on commit 1ed47ff (``runs/pnr_29``). A LUT4
 equivalent counts every LUT4 once and every CCU2C carry cell twice.
 
 =================  =======  ==========  ======
 Cell               Used     Available   Share
 =================  =======  ==========  ======
-LUT4               22,553
-CCU2C              7,264
-LUT4 equivalents   37,081   83,640      44 %
-TRELLIS_FF         47,693   83,640      57 %
+LUT4               22,615
+CCU2C              7,270
+LUT4 equivalents   37,155   83,640      44 %
+TRELLIS_FF         47,722   83,640      57 %
 TRELLIS_DPR16X4    144
 DP16KD             162      208         78 %
 MULT18X18D         131      156         84 %
 EHXPLLL            3        4
 =================  =======  ==========  ======
 
-In the release 2.0 run on commit 64c3232 (``runs/release_3``) the design
-mapped to 22,043 LUT4, 7,112 CCU2C (36,267 LUT4 equivalents), 47,817
+Run 41 on commit 7a56a2b (``runs/pnr_24``) mapped to 22,553 LUT4, 7,264
+CCU2C (37,081 LUT4 equivalents) and 47,693 flip-flops. In the release 2.0
+run on commit 64c3232 (``runs/release_3``) the design mapped to 22,043 LUT4, 7,112 CCU2C (36,267 LUT4 equivalents), 47,817
 flip-flops and 157 DP16KD.
 
 Release 1.0 (commit 8ad2077) mapped to 22,952 LUT4, 7,282 CCU2C (37,516
@@ -1925,25 +1926,25 @@ Unit                           Clock      Target      Achieved     Target of mak
 =============================  =========  ==========  ===========  ==================
 Link receiver                  link       160 MHz     182.2 MHz    ``make ooc-link``
 Link receiver                  core       160 MHz     175.2 MHz    ``make ooc-link``
-Down-converter                 core       160 MHz     192.0 MHz    ``make ooc-ddc``
-Half-band                      core       160 MHz     194.7 MHz    ``make ooc-ddc``
+Down-converter                 core       160 MHz     191.4 MHz    ``make ooc-ddc``
+Half-band                      core       160 MHz     195.7 MHz    ``make ooc-ddc``
 Ping tracker                   core       160 MHz     195.8 MHz    ``make ooc-ddc``
-Beam path                      core       160 MHz     159.7 MHz    ``make ooc-beam``
-Beam path                      sdram      133 MHz     157.2 MHz    ``make ooc-beam``
+Beam path                      core       160 MHz     141.9 MHz    ``make ooc-beam``
+Beam path                      sdram      133 MHz     150.7 MHz    ``make ooc-beam``
 Detector and fan writer        core       160 MHz     182.4 MHz    ``make ooc-fan``
 Detector and fan writer        sdram      133 MHz     174.2 MHz    ``make ooc-fan``
 Volume merger                  sdram      133 MHz     157.8 MHz    ``make ooc-fan2``
 Volume merger                  eth_tx     166 MHz     188.9 MHz    ``make ooc-fan2``
 Snapshot                       core       160 MHz     203.6 MHz    ``make ooc-fan2``
 Snapshot                       sdram      133 MHz     167.2 MHz    ``make ooc-fan2``
-Table checker                  core       160 MHz     232.4 MHz    ``make ooc-fan2``
-Table checker                  sdram      133 MHz     180.8 MHz    ``make ooc-fan2``
+Table checker                  core       160 MHz     227.4 MHz    ``make ooc-fan2``
+Table checker                  sdram      133 MHz     163.2 MHz    ``make ooc-fan2``
 SDRAM controller and arbiter   sdram      133 MHz     146.7 MHz    ``make ooc-sdram``
-Host port                      core       160 MHz     166.8 MHz    ``make ooc-host``
-Host port                      eth_rx     166 MHz     210.7 MHz    ``make ooc-host``
-Host port                      eth_tx     166 MHz     171.8 MHz    ``make ooc-host``
-Host port                      sdram      133 MHz     148.9 MHz    ``make ooc-host``
-Register file                  core       160 MHz     197.7 MHz    ``make ooc-host``
+Host port                      core       160 MHz     179.8 MHz    ``make ooc-host``
+Host port                      eth_rx     166 MHz     200.3 MHz    ``make ooc-host``
+Host port                      eth_tx     166 MHz     180.2 MHz    ``make ooc-host``
+Host port                      sdram      133 MHz     147.8 MHz    ``make ooc-host``
+Register file                  core       160 MHz     192.5 MHz    ``make ooc-host``
 Transmit domain                tx         68 MHz      158.6 MHz    ``make ooc-tx``
 =============================  =========  ==========  ===========  ==================
 
@@ -1953,9 +1954,15 @@ These figures come from the units' own targets on a clean clone of commit
 figures repeat those of release 1.0's RTL, commit 8ad2077, figure for
 figure). The beam path, merger, snapshot and table checker rows come from
 ``make ooc-beam`` and ``make ooc-fan2`` on commit 1f44dd0, whose RTL is
-that of bdc0db5, each run once. The beam path misses core by 0.3 MHz on an
-engine's delay bank read into ``increment_s2``, and the merger now holds
-its pair buffer. The detector rows come from ``make ooc-fan`` on the working tree
+that of bdc0db5, each run once, and the merger now holds its pair buffer.
+The down-converter, half-band, beam path, table checker, host port and
+register file rows come from ``make ooc-ddc``, ``ooc-beam``, ``ooc-fan2``
+and ``ooc-host`` on the working tree of commit 715f280, whose RTL is that
+of commit 1ed47ff, each run once. The beam path misses core there at
+141.9 MHz on one net, the half-sample write register into a group copy's
+enable (6.47 ns of routing, 0.57 ns of logic). On commit 1f44dd0 the same
+target gave 159.7 MHz core and 157.2 MHz sdram, limited by an engine's
+delay bank read into ``increment_s2``. The detector rows come from ``make ooc-fan`` on the working tree
 that splits the detector's shift over two cycles, run once. Before the
 split the same target gave 181.9 MHz core and 162.8 MHz sdram, and the
 core's worst path was the shift from ``bin_sum`` into ``shifted`` (six LUT
@@ -2452,17 +2459,10 @@ Known issues
 ======================================  ==============================================
 Issue                                   Reason
 ======================================  ==============================================
-Not every seed of four meets            Run 38 (commit bdc0db5): seeds 1 and 3
-                                        meet every clock, seeds 2 and 4 miss
-                                        core at 117.6 and 112.2 MHz on the
-                                        expander's overtaken ping record write
-                                        and a command processor path (README,
-                                        known issues)
-Beam path below its figure out of       142.5 MHz core against 160 with the
-context                                 block RAM reads registered in the RAMs
-                                        (139.0 to 150.1 MHz on seeds 1 to
-                                        4): the stream control's slot
-                                        state decision
+Beam path below its figure out of       141.9 MHz core against 160 on the RTL
+context                                 of commit 1ed47ff, one run, on the
+                                        half-sample write into a group copy
+                                        (159.7 MHz on commit 1f44dd0)
 Seeds route only with the multiplier    Without ``constraints/dsp_plan.py`` router2
 plan                                    stops converging on most seeds
 Hold covers only the cells that carry   Pins, unregistered multipliers, ALU54B and the

@@ -118,8 +118,10 @@ bin pair by bin pair, the merger's sweep record kept through an sdram
 reset, `STATUS` synchronized, `VOLUME_PACE` 5,000 by default, and the pin
 clock buffers named for their global lines, and the fan writer's count
 of the fans that an sdram reset keeps from closing (commits cf3dcf9,
-22d2624 and 7a56a2b), and its end of a ping cut by a core reset (commit
-62c399c). Rows that name commit
+22d2624 and 7a56a2b), its end of a ping cut by a core reset (commit
+62c399c), the half-band's zero half-samples of the lead outputs (commit
+736f9b7), and the timing changes of the beam expander, the table checker
+and the register file (commits ebd77a5 to 1ed47ff). Rows that name commit
 64c3232, 30c648d or an earlier one give figures of earlier RTL that have
 not been run again on this RTL. Release 2.0 passed `make release` from a
 clean clone of commit 30c648d (`runs/release_5`, 1,408 passed, 0 failed
@@ -134,8 +136,9 @@ in 22 min 18 s; on commit 636d785 5,865 passed, 0 failed in 21 min 55 s; on comm
 passed, 0 failed in 22 min 36 s; on commit 7a56a2b, beside four place
 and route seeds, 5,998 passed, 0 failed in 20 min 51 s; on commit 39ee940,
 with the RTL of this checkout, 6,291 passed, 0 failed in 19 min 19 s; and
-on commit 260c383, whose RTL and tests are those of this checkout, 6,291
-passed, 0 failed in 22 min 15 s. The
+on commit 260c383, before the half-band mend, 6,291 passed, 0 failed in
+22 min 15 s; and on commit 1ed47ff, whose RTL is that of this checkout,
+beside four place and route seeds, 6,520 passed, 0 failed in 18 min 20 s. The
 release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
@@ -169,9 +172,9 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
-| Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 63 min of wall time on commit 1ec5e50, the RTL of this checkout, `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs; the same counts in 78 min on the RTL of commit acfc679. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
-| Full-device timing, this RTL | `make pnr-seeds` on commit 62c399c (run 42, `runs/pnr_25`): every clock and hold met on seeds 2, 3 (the committed seed) and 4, core 127.7, 136.0 and 121.8 MHz against 120, sdram 109.6, 112.5 and 104.3 MHz against 100; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read; all four routed with every global net on its line. Seeds 5, 7 and 8 of seeds 5 to 8 on the same netlist meet too, and seed 6 misses core at 104.7 MHz on the ping descriptor FIFO. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit da056ba read back (6 passed). Run 41 on commit 7a56a2b, before the fan writer's core reset mend, met on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
-| Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described in the known issues. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
+| Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 63 min of wall time on commit 1ec5e50, before the half-band mend, `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs; the same counts in 78 min on the RTL of commit acfc679. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
+| Full-device timing, this RTL | `make pnr-seeds` on commit 1ed47ff (run 46, `runs/pnr_29`): every clock and hold met on all four seeds, core 121.6, 134.3, 132.0 (seed 3, committed) and 131.3 MHz against 120, sdram 105.6, 110.7, 111.7 and 105.8 MHz against 100; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit 715f280 read back. Runs 43 to 45 led to it: run 43 on commit 18a0dd2, the half-band mend alone, met on seed 3 only of seeds 1 to 4 and on seeds 7 and 8 of 5 to 8, with three seeds missing core on the beam expander's record write (`runs/pnr_26`); run 44 on commit ebd77a5 met core on every seed and missed sdram on seeds 1, 3 and 4 on the table checker's bank select and the merger's weight read (`runs/pnr_27`); run 45 on commit ab3de8a met sdram on every seed and missed core on seeds 1 and 3 in the register file (`runs/pnr_28`). Run 42 on commit 62c399c, before the half-band mend, met on seeds 2, 3 and 4 (`runs/pnr_25`), run 41 on commit 7a56a2b on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
+| Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described under "Full-device timing" below. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
 | Full-length ping | 20,000 samples, 256 beams through the pins, every check passing: 69 passed, 0 failed in the release 2.0 runs on commits 64c3232 (12,608 s under load), 0623731 (6,939 s) and 30c648d (7,781 s), in the release runs on commits 552e63d and 9cca48e (10,548 s and 9,288 s) and on commits 54f7734, df18a0c and 314c613 (`runs/tb_full_1500`) |
 | Payload FIFOs after an eth_tx reset | `make test-tb-payload`: 141 passed, 0 failed in the release 2.0 runs on commits 64c3232 (2,796 s), 0623731 and 30c648d and in the release runs on commits 552e63d and 9cca48e (118 passed on commits 5584c64 and 9a02132, before fans were paired by ordinal) |
@@ -282,9 +285,9 @@ no release 3.0 exists yet.
 | Item | State on this checkout |
 |---|---|
 | Select at restart | Met. A slot selected while pinging is held is loaded before the run reaches the sequencer (interface specification, restart load; review R46, R53 to R55). Slot state checks (`make test-beam`), the slot pipeline model with the held state and its mutants (`make model`, 12 runs, 0 failed on the tree of commit 9e12d5a), and the cases through the pins at 256 and 280 beams, during a link outage, with an sdram reset cutting the load (`make test-tb-restart`) and across a width change (`restart_widths_1500` in `make test-tb-sweep`) |
-| Beam path out of context | Open. The block RAM reads take their output register, and `make ooc-beam` on commit 1f44dd0 gives 159.7 MHz core against 160 and 157.2 MHz sdram against 133, one run, limited by an engine's delay bank read into `increment_s2` (142.5 MHz core before the mends of this checkout, limited by the stream control's slot state decision, `runs/ooc_beam_01`; 136.3 in release 2.0); engine cycles unchanged, 1,028 and 1,124 a sample |
+| Beam path out of context | Open. The block RAM reads take their output register. `make ooc-beam` gives 141.9 MHz core against 160 and 150.7 MHz sdram against 133 on the RTL of commit 1ed47ff, one run, limited by the half-sample write into a group copy, and gave 159.7 MHz and 157.2 MHz on commit 1f44dd0, limited by an engine's delay bank read into `increment_s2` (142.5 MHz core before the mends of commits 740e4f6 to bdc0db5, `runs/ooc_beam_01`; 136.3 in release 2.0); engine cycles unchanged, 1,028 and 1,124 a sample |
 | Command processor | The reply header is a distributed RAM written a word a cycle and the descriptor comes from flip-flops; neither limits a seed of run 35 |
-| Every seed of four meets | Open. Run 41 (`runs/pnr_24`, commit 7a56a2b): seeds 3 (committed) and 4 meet every clock and hold, so release 2.0's sign-off rule holds; seed 1 misses sdram at 98.5 MHz and seed 2 core at 104.1 MHz. Runs 39 and 40 on earlier forms of the same mend (commits cf3dcf9 and 22d2624) met on all four and on seeds 1 to 3. `make crossings-seeds` 20 passed on each seed and `make pack` packed seed 3 with its identity words read back; see "Full-device timing" |
+| Every seed of four meets | Met on the RTL of commit 1ed47ff: run 46 (`runs/pnr_29`) meets every clock and hold on seeds 1 to 4, core 121.6 to 134.3 MHz and sdram 105.6 to 111.7 MHz. Not yet repeated by `make release` from a clean clone. Earlier runs met on two or three seeds, most recently run 42 (`runs/pnr_25`, commit 62c399c) on seeds 2, 3 and 4 and run 41 (`runs/pnr_24`, commit 7a56a2b) on seeds 3 and 4 |
 | SDRAM | Met. tRCD counted from the ACTIVE as issued (30 ns), the proof's rules in nanoseconds with a mutant one cycle short failing, `restart_count` sized from `T_RFC` with an elaboration check, and the snapshot share for any table read length (`make test-sdram`, `make formal-sdram`) |
 | Test weaknesses | Met: a fan for every compared ping, the 280-beam room limit case between the two limits (level 366), the fan writer's ping start from one definition, and the four-state run with one ping (36 passed, 0 failed on commit acfc679's RTL) |
 | Lane eye report | Met. `LANE_EYE` per lane, unit checks (`make test-link`) and the case `link_eye` through the pins against the applied skews (`make test-tb-link`) |
@@ -294,8 +297,36 @@ no release 3.0 exists yet.
 
 ## Full-device timing
 
-Run 41 (`runs/pnr_24`) placed the netlist of commit 7a56a2b, the RTL of
-this checkout, on seeds 1 to 4 with the multiplier plan, beside a CI run:
+Run 46 (`runs/pnr_29`) placed the netlist of commit 1ed47ff, the RTL of
+this checkout, on seeds 1 to 4 with the multiplier plan, the last half of
+it beside a CI run:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| link | 120 MHz | 161.5 MHz | 161.5 MHz | 153.5 MHz | 147.3 MHz |
+| core | 120 MHz | 121.6 MHz | 134.3 MHz | 132.0 MHz | 131.3 MHz |
+| sdram | 100 MHz | 105.6 MHz | 110.7 MHz | 111.7 MHz | 105.8 MHz |
+| eth_rx | 125 MHz | 162.7 MHz | 143.4 MHz | 146.1 MHz | 179.4 MHz |
+| eth_tx | 125 MHz | 154.8 MHz | 158.6 MHz | 148.9 MHz | 149.8 MHz |
+| tx | 51.2 MHz | 81.6 MHz | 114.8 MHz | 111.1 MHz | 100.9 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+
+Every seed meets every clock and hold, which is release 3.0's aim and more
+than release 2.0's sign-off rule. Seed 1's core margin is 1.3 %, on the
+register file's new access flag into the enables of its scalar registers
+(0.75 ns of logic, 7.47 ns of routing), and the arbiter's chains are the
+worst sdram paths of three seeds. `make crossings-seeds` gave 20 passed,
+0 failed on each seed, and `make pack` packed seed 3 with its identity
+words read back. The half-band mend alone (run 43, commit 18a0dd2) met on
+seed 3 only of seeds 1 to 4, and three changes for the paths that its
+seeds and those of runs 44 and 45 showed came before this run: the beam
+expander's record write from flip-flops, the table checker's counter bank
+selected as a sum of masked banks, and the register file's steps flagged
+in registers of their own (`runs/pnr_26` to `runs/pnr_28`).
+
+Run 41 (`runs/pnr_24`) placed the netlist of commit 7a56a2b, before the
+fan writer's core reset mend, on seeds 1 to 4 with the multiplier plan,
+beside a CI run:
 
 | Clock | Constraint | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|---|
@@ -439,10 +470,9 @@ specification ("Timing").
 
 | Issue | Reason |
 |---|---|
-| Not every seed of four meets every clock | Release 3.0 aims at every clock and hold on each of seeds 1 to 4. Run 42 (`runs/pnr_25`, commit 62c399c, the RTL of this checkout) meets on seeds 2, 3 (committed) and 4; seed 1 misses core at 93.1 MHz on the detector's accumulator block RAM read, placed 66 columns from its reader. Of seeds 5 to 8 on the same netlist, 5, 7 and 8 meet and seed 6 misses core at 104.7 MHz on the ping descriptor FIFO's read pointer into its output register's enables. Run 41 (`runs/pnr_24`, commit 7a56a2b) met on seeds 3 and 4; its seed 1 missed sdram at 98.5 MHz on a chain of the fan writer's sdram side and seed 2 core at 104.1 MHz on the detector's block RAM read. Run 40 (commit 22d2624) met on seeds 1, 2 and 3, and its seed 4 missed core at 115.8 MHz on a command processor path (the payload length field into the next header group). Run 39 (commit cf3dcf9, the first form of the fan writer's count, about 30 LUTs apart) met on all four, and on seeds 6 and 8 of seeds 5 to 8, where seed 5 missed core by 0.3 MHz in the expander and seed 7 missed core and sdram. Run 38 (`runs/pnr_23`, commit bdc0db5) met on seeds 1 and 3. Its seed 2 missed core at 117.6 MHz on the beam expander's overtaken ping record write (`ping_take` to the enables of `info_flags`, 5.8 ns of routing across 24 columns), which the mend of the ping cut before its first sweep added, and seed 4 missed core at 112.2 MHz on a command processor path. Run 36 (commit 2a6b2a4, before that mend) met on seeds 1, 3 and 4, and its seed 2 missed core at 109.5 MHz on the ping descriptor FIFO's block RAM read without its output register. Earlier runs: run 34 (commit c76aa54) met on seed 1 only, with the reply descriptor's write data limiting seeds 1 to 3; run 35 (commit e9960fe) met on seed 2 only, with the link reset, the lanes' CRC error pulses and one routed hop of the command processor's header select; run 36 took the first two off with a link reset copy per lane and registered pulses. In release 2.0 seed 1 missed core at 117.0 MHz on the reply header, which the header in distributed RAM (commit 3b94591) removed after three earlier changes. |
 | Two timing assumptions of the command processor have no assertion | Since commit e9960fe the IP checksum's address halves are added two cycles behind the station and source addresses, which is right only while a write of `IP_ADDRESS` lands at least five cycles before the `SUM` step of a reply, and the station address compares see a `MAC_HIGH`, `MAC_LOW` or `IP_ADDRESS` write a cycle after the rest of the port. The replies of `make test-host`, `test-tb-host` and `test-tb-commands` were logged equal to the tree before the change cycle for cycle, but no check states either bound |
 | The static placer is not repeatable on every seed, and seed 2 missed core on release 1.0 | On the netlist of commit 8ad2077 (the same digest) seed 1 placed differently in runs 20 and 21 (wirelength after the first legalisation 410,032 and 396,377; core 123.7 and 130.0 MHz), while seeds 2, 3 and 4 repeated exactly, so a figure of one seed may not repeat. Seed 2 of run 22 misses core at 116.3 MHz, from the register file's table memory read into `registers.merge_weight_data` 45 columns away (4.26 ns in the block RAM, 4.33 ns of routing); it missed without the stave buffer binding too. Seeds 5 and 6 were not routed with the binding (`runs/pnr_15`) |
-| The beam path misses its out-of-context figure | 159.7 MHz core against 160 and 157.2 MHz sdram against 133 on commit 1f44dd0 (`make ooc-beam`, one run; a placement of the same netlist can move these by 20 MHz), limited by an engine's delay bank read into `increment_s2`. Before the mends of this checkout: 142.5 MHz core and 147.0 MHz sdram (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). On that netlist every seed was limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
+| The beam path misses its out-of-context figure | 141.9 MHz core against 160 and 150.7 MHz sdram against 133 on the RTL of commit 1ed47ff (`make ooc-beam` on the working tree of commit 715f280, one run), limited by one net, the half-sample write register into a group copy's enable, 6.47 ns of routing and 0.57 ns of logic; 159.7 MHz core and 157.2 MHz sdram on commit 1f44dd0 (one run; a placement of the same netlist can move these by 20 MHz), limited by an engine's delay bank read into `increment_s2`. Before the mends of this checkout: 142.5 MHz core and 147.0 MHz sdram (`make ooc-beam` on the working tree of the third round of `runs/ooc_beam_01`), and 139.0 to 150.1 MHz core on seeds 1 to 4 of the same netlist (124.1 to 141.7 MHz in the second round, 151.6 MHz on seed 1 after the first, 136.3 MHz on the RTL of release 2.0). Every block RAM read of the beam path, the engines' delay banks included, now ends at the DP16KD output register, and `make netlist-beam` fails unless those RAMs carry `REGMODE` `OUTREG`. The expander's batch decision and vector read decode and the loader's state decode were taken off the worst paths without moving a cycle (1,028 and 1,124 engine cycles, slack 171 and 75). On that netlist every seed was limited by the stream control's slot state decision (6.66 to 7.20 ns), which the slot pipeline model follows cycle by cycle, and then by the engines' delay decrement into `code_s3` (up to 6.67 ns) |
 | Without the multiplier plan router2 does not converge on most seeds | With `DSP_PLAN=0` the static placer spreads each engine's multipliers over all three rows, and router2's overused wires rise again after falling to a few hundred: no seed of six routed in run 17 and three of eight in run 18. With the plan all four seeds of run 18 routed. Router2's alternate weights and the heap placer at a lower density did not help (`runs/pnr_13`) |
 | The rate run forms its volume apart from its pings | `make test-tb-rates` runs the two pings and the volume in two simulations: the volume is formed from eight fans of the model through the SDRAM model's backdoor, its read overlaps no ping, and its load is added to the busiest ping by arithmetic. The judge's row cost is 9 cycles per ACTIVE now that an access follows its ACTIVE by three cycles (10 from commit 0d05111 to release 2.0, 9 before it, 7 before commit 58c3269). The short cases of CI arm no snapshot, because its 41 ms of capture made the short run take 30 minutes |
 | RGMII receive closes over a range of clock network delay only | A DELAYF on `rgmii_rxd[3:0]` and `rgmii_rx_ctl` starts at the built-in word of 39 taps (the word nextpnr sets for `SCLK_CENTERED`, written as `USER_DEFINED` because synthesis writes `DEL_VALUE` 0 into the netlist and nextpnr lets it override a fixed mode). Setup and hold close for a clock network delay Δ of 0.180 to 1.878 ns at the assumed 25 ps tap, and 0.375 to 1.683 ns for any tap from 20 to 30 ps (`scripts/io_budget.py`, `doc/io_timing.rst`). Δ and the tap step are in no database. The host can now move the word with a trial that returns by itself (`RX_DELAY_TRIAL`, `RX_DELAY_CONFIRM`), and the bench procedure in `doc/io_timing.rst` finds the window's edges on the board, which give Δ and a figure for the step, but no board has been measured. `make pnr` fails unless all five inputs carry a DELAYF of the built-in word driven by flip-flops (`scripts/check_rgmii_delay.py`, seen to fail on DELAYG netlists and on another word in `make test-flowcheck`). Through the pins, `make test-tb-rx-delay` stands in the budget's window for the PHY model's ideal edges by widening the setup and hold of the five receive IDDRX1F models, so the simulated window is only as good as the budget's assumed figures, and the model has no jitter or duty error |
@@ -465,6 +495,7 @@ specification ("Timing").
 | A ping start in the cycle of a refused end entry loses that count | The fan writer's ping start has priority over a refusal, so a ping start that arrives in the one core cycle where an sdram reset refuses the previous ping's end entry clears that ping's state, and its fan counts nowhere. It needs an overtaken ping's start and end, which the beam path sends close together, to meet a reset in that cycle. Found in review, not simulated |
 | `COUNT_DROPPED` counts two drops in one core cycle once | The counter takes the OR of three pulses: a ping not loaded, the fan writer's drop and a descriptor with no mark. The fan writer pulses once a cycle for the fans that an sdram reset lost, starting a few core cycles after the reset releases, so one of these pulses can meet a not-loaded ping or an orphan descriptor in the same cycle. Found by reading, not simulated |
 | The judges assume real staves before most marks | The testbench's models of a ping take 64 outputs of real stave data before its mark, while after a core reset or a lane retrain the down-converter starts from zero history. Since commit 383e127 the reset judge takes zero history for the ping at stave offset 0, the first after power-up, but not after a core reset or a retrain, and the restart and rate judges take real staves before every mark. Only `resets_core_stale_1500` and its 280-beam twin carry noise, and they check that the staves are zero for at least 1,024 stave samples before each mark after the reset, so no case shows a difference. Found by reading |
+| Limits of the checks of the half-band mend and of the reset probes | `make test-ddc` models the stave buffers as 64 half-samples a stave without the engines' pair copies and group registers, resets the down-converter and half-band together at one position in mid-frame (none during the zero half-samples or before the first phase set), and bounds the streams before the reset by length, not exact counts. `resets_core_stale_1500` sends the reset at one time, 1,000 µs after E0, and its check that the staves fall silent on the first sample edge after the send has never been seen to fail; `COUNT_ABANDONED` reads 1 at its end (ping 3 lost from sweep 0) and is logged, not judged. The probes of `make probe-resets` read internal signals and test single units; `stave_epoch` models the sweep reads rather than running the beam path, and its stale check cannot fail at power-up, where the buffers start at zero; `cut_datagram` covers the merger's stream, not the snapshot's; `checker_reset` uses one slot and one reset point; `run_shadow` measures the window in which the sequencer may fire rather than landing an announcement point in it |
 | Four places where a reset leaves earlier state that a later read takes as current | A datagram cut one word short by an sdram reset is sent with its last word zero (review R80); a table check cut by a core reset answers the next commit of its slot, so a slot can read `COMMITTED` on an image that was not checked (R81); a merge weight lost to an sdram reset in the cycle after it arrives is never delivered again (R82); and the sequencer sees the old `RUN` for 2 to 3 tx cycles after a core reset (R83). Each is shown by a probe of `make probe-resets` (outside CI), which fails 4 of its 5 probes on this RTL, and each probe passed with a small change in a scratch copy. Found by an audit of every memory that a reset does not clear, and not mended yet. The audit also found by reading, not simulated, that fan headers left in SDRAM from before a tx reset or a configuration can pass the merger's check after sweep numbers restart (R84, beside R70) |
 | Found by reading, not simulated | After an sdram reset while the host port takes a merger datagram, the host port may wait on that datagram until the next volume, delaying snapshot datagrams. After an sdram reset the merger's volume number restarts with its valid bit clear, so a later core reset can show `VOLUME_NUMBER` 0 until the next volume. A snapshot with `SNAP_START` of 8 or less carries the table identifier of the ping before (stated in the interface specification) |
 | The crossing check relies on names | `scripts/check_crossings.py` takes the `reset_sync` and `bus_sync` instances from lists kept by hand (a new instance fails until it is added), exempts a `bus_sync`'s word and fresh flag by name, and takes any net named `.meta` as a `sync_bits` first stage. On the synthesized netlist it judges no delays, and a pin fails only when it feeds a core flip-flop directly. When a check inside `make synth` fails, the netlist stays in place and a second `make` skips the checks |
