@@ -137,8 +137,10 @@ passed, 0 failed in 22 min 36 s; on commit 7a56a2b, beside four place
 and route seeds, 5,998 passed, 0 failed in 20 min 51 s; on commit 39ee940,
 with the RTL of this checkout, 6,291 passed, 0 failed in 19 min 19 s; and
 on commit 260c383, before the half-band mend, 6,291 passed, 0 failed in
-22 min 15 s; and on commit 1ed47ff, whose RTL is that of this checkout,
-beside four place and route seeds, 6,520 passed, 0 failed in 18 min 20 s. The
+22 min 15 s; on commit 1ed47ff, whose RTL is that of this checkout,
+beside four place and route seeds, 6,520 passed, 0 failed in 18 min 20 s;
+and on commit 50ac028, whose RTL and tests are those of this checkout,
+6,520 passed, 0 failed in 17 min 7 s. The
 release runs are recorded in `runs/release_1` to `runs/release_5`.
 
 | Item | Status |
