@@ -158,7 +158,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Merger reads every fan once | The merger reads the pair's words of all eight fans once into a pair buffer and forms layers 0 to 7 from it, so a volume sends bin pair by bin pair, layers 0 to 7 within a pair (interface specification, "Data datagrams"; review R65). `merge_reads_1500` (`make test-tb-280`) merges a sweep with 34 nonzero weights and counts every fan read at the SDRAM model's pins: 4.25 reads a word on the RTL before the mend (104 passed, 1 failed), one read of each of 16,384 words after it, with every datagram equal to the model. `make test-fan2` counts the reads with those weights and with every weight nonzero. The merger takes 10 DP16KD instead of 5 |
 | Fans lost to an sdram reset | Every ping that fires closes one fan or counts once in `COUNT_DROPPED`. The fan writer counts the end entries queued from pings not already counted (dropped for room or not loaded), less the fans closed from them, and when an sdram reset's hold releases each fan still queued counts once (specification, "Detector and fan writer"). `make test-fan`: resets at queued bins, the end entry alone, the header request, the header, the close, two whole pings queued, just after a close, a ping dropped for room, a core reset with fans queued and a ping not loaded (61 passed, 6 failed on the RTL before the mend; 72 passed, 1 failed on commit 22d2624, which counted a lost not-loaded ping a second time; 73 passed, 0 failed on commit 7a56a2b). Through the pins, `resets_fan_tail_1500` (`make test-tb-resets-tx`) resets the sdram domain midway through the 1.7 µs tail of the fans of pings 2 and 5 and reads `COUNT_DROPPED` 4 (76 passed, 2 failed before, reading 2; 78 passed, 0 failed after). In the CI run on commit 7a56a2b: `make test-fan` 73 passed, `make test-tb-resets-tx` 318 passed, `make test-tb-restart` 578 passed, `make test-tb-resets` 375 passed, `make test-tb-first-access` 60 passed and `make test-tb-280` 425 passed, each with 0 failed |
 | Core reset in the fan writer | After a core reset the fan writer's sdram side takes nothing from its bin FIFO and drops its head stage while it sees the reset, ends the ping in hand, and finishes a segment already asked for with `wr_mask` 0, so the pings after the next `RUN` form their fans as before (specification, "Detector and fan writer"; review R78). `make test-fan`, core resets in TAKE with part of a bin queued, in ASK, in STREAM, with start entries at the head, in a header request, in a header and while idle, each followed by a ping whose fan must close within 2,000 sdram cycles: 119 passed, 17 failed on commit 17d0f9b; 136 passed, 0 failed on commit 62c399c. Through the pins, `resets_core_bins_1500` (`make test-tb-resets-tx`) sends `CONTROL` 0x200 in ping 3 while bin 14 waits in the FIFO (747.3 µs after E0) and, in its other part, while bin 43 is written (1,912.3 µs), then opens again, commits the kept table and runs four pings: on commit 17d0f9b no fan closed after the reset and `COUNT_DROPPED` read 4 (169 passed, 14 failed); on commit 571ac99 every fan of pings 4 to 7 is valid and equal to the model and `COUNT_DROPPED` reads 0 (`make test-tb-resets-tx` 505 passed, 0 failed in 714 s). The other sdram units whose FIFO a core reset empties were probed the same way: the table reader streaming (`corereset_stream`, `make test-beam` 356 passed), the snapshot capture (cases F0 to F3, `make test-fan2` 50 passed in its reset bench) and the slot writer with 128 beats left (`make test-host` 276 passed), each passing on this RTL and failing on a broken copy |
-| Stave buffers after a phase start | The down-converter flags its six lead outputs and the half-band writes both half-samples of each as zero, midpoints included, also before eight outputs have arrived after a reset, so the 12 half-samples before output 0 of every phase are zero in every stave buffer, as the model's are, after power-up, a core reset, a realignment or a mark off the phase (specification, "Down-converter and half-band" and "Stave buffers and beam engines"; review R79). Before the mend the first ping after a core reset read half-samples 4 and 5 of the cut ping, and the first ping of every phase read the formula midpoints of lead outputs 3 to 5. `make test-ddc`, with the lead flag, the zero half-samples and a reset in mid-stream whose modelled stave buffers must hold zero at addresses 0 to 11 before half-ready 10: 45 passed, 16 failed on the half-band and down-converter of commit 0ab8264 (lead flag tied low in a copy), 61 passed, 0 failed on commit 736f9b7. Through the pins, `resets_core_stale_1500` and `resets_core_stale_1500_280` (`make test-tb-resets-tx`) carry uniform noise in ±4,000 on every stave, send `CONTROL` 0x200 1,000 µs after E0 of ping 3 with every stave zero from the send on, open again with `DETECT_SHIFT` 0 and run two pings: on the RTL of 0ab8264 93 passed, 6 failed each, ping 4's bin 0 nonzero on 38 of 256 beams (largest 18,890) and on 42 of 280, and ping 0 off the model in 1,130 and 1,233 values at samples 0 to 3; on commit 736f9b7 99 passed, 0 failed each, every bin and beam sample of pings 4 and 5 zero, and `make test-tb-resets-tx` 705 passed, 0 failed. `make probe-resets`, probe `stave_epoch`: 22 passed on this RTL, 15 passed, 7 failed on the half-band of 0ab8264. `make test-tb-core-bins-280` (outside CI), whose writing part had failed `ping_4_beams_bit_equal` with 52 values at sample 0 on commit 571ac99 (186 passed, 1 failed): 187 passed, 0 failed in 427 s on the RTL of commit 1ed47ff |
+| Stave buffers after a phase start | The down-converter flags its six lead outputs and the half-band writes both half-samples of each as zero, midpoints included, also before eight outputs have arrived after a reset, so the 12 half-samples before output 0 of every phase are zero in every stave buffer, as the model's are, after power-up, a core reset, a realignment or a mark off the phase (specification, "Down-converter and half-band" and "Stave buffers and beam engines"; review R79). `make test-ddc`, with the lead flag, the zero half-samples and a reset in mid-stream whose modelled stave buffers must hold zero at addresses 0 to 11 before half-ready 10: 45 passed, 16 failed on the half-band and down-converter of commit 0ab8264 (lead flag tied low in a copy), 61 passed, 0 failed on commit 736f9b7. Through the pins, `resets_core_stale_1500` and `resets_core_stale_1500_280` (`make test-tb-resets-tx`) carry uniform noise in ±4,000 on every stave, send `CONTROL` 0x200 1,000 µs after E0 of ping 3 with every stave zero from the send on, open again with `DETECT_SHIFT` 0 and run two pings: on the RTL of 0ab8264 93 passed, 6 failed each, ping 4's bin 0 nonzero on 38 of 256 beams (largest 18,890) and on 42 of 280, and ping 0 off the model in 1,130 and 1,233 values at samples 0 to 3; on commit 736f9b7 99 passed, 0 failed each, every bin and beam sample of pings 4 and 5 zero, and `make test-tb-resets-tx` 705 passed, 0 failed. `make probe-resets`, probe `stave_epoch`: 22 passed on this RTL, 15 passed, 7 failed on the half-band of 0ab8264. `make test-tb-core-bins-280` (outside CI): 187 passed, 0 failed in 427 s on the RTL of commit 1ed47ff |
 | Abandon count through an sdram reset | A sweep cut by a stop or by an sdram reset in its last ping is counted in `COUNT_ABANDONED` when the next sweep's first fan closes, because the merger keeps its record of the open sweep outside the sdram reset (review R62). `restart_sdram_1400` judges the count again (92 passed, 2 failed before, 94 passed after) and `resets_sweep_end_1500` (`make test-tb-resets-tx`) resets the sdram domain in ping 7 (82 passed, 2 failed before, 84 passed after) |
 | STATUS crossing and the crossing check | SDRAM ready and the three PLL locks reach `STATUS` through a two-stage `sync_bits` (review R66). `scripts/check_crossings.py` fails a first destination flip-flop that drives anything but its next stage, a clockless source that reaches a flip-flop other than a `sync_bits` first stage and a cross-domain reset outside the `reset_sync` chains, and now also judges the synthesized netlist inside `make synth`, so CI runs it through `make synth-pack`: 20 passed, 4 failed on the netlist before the mend (the PLL locks and `status_seen[6]`), 20 passed, 0 failed after; its self-tests 33 passed, 13 of them failing against the earlier script |
 | SDRAM load per ping period | The rate judge counts every client in the ping periods where its accesses fall, the volume read too, at the default `VOLUME_PACE`, now 5,000, with overlapping merge weights (specification, "SDRAM budget"). In the CI run on commit 6185cab, `make test-tb-rates-short` judged 39.4 MB/s against 68 (busiest ping 13.7 on the 200 ms basis, merger 25.7) and `make test-tb-rates-short-280` 43.1 MB/s (15.0 and 28.1), 193 passed, 0 failed each; these cases arm no snapshot, which the budget puts at 10.5 MB/s. At a pace of 40 the same judge gives 107 and 109 MB/s (`runs/tb_rates_pace`). At full length, the volume part of `make test-tb-rates RATES_CASE=rates_full_1400_280` on the RTL of commit 17c5006, which differs from that of bdc0db5 only in the place of two clock buffers (volume read at the default pace with the overlapping weights), read at 353 ms of simulated time while the read-out still ran, gave 26.5 MB/s as the merger's worst window of one ping period (1,529 windows of 200 ms, slid by 0.1 ms, from the start of its reads at 7.6 ms); with the pings part of the release 2.0 run (27.2 MB/s with the snapshot, not run again on this RTL) that is 53.7 MB/s against 68 (see known issues) |
