@@ -174,7 +174,7 @@ release runs are recorded in `runs/release_1` to `runs/release_5`.
 | Gate-level smoke test | One ping through the pins of the synthesized netlist, fan and projector edges equal to the model. Since commit 5b055ad the case is a 280-beam ping (`rates_short_1400_280`): 106 passed, 0 failed in the release 2.0 runs on commits 64c3232 (`make test-gate`, 5,034 s under load), 0623731 (1,289 s) and 30c648d (1,606 s), 35,840 of 35,840 fan bytes equal at gate level, as on the RTL of commit 8ad2077 before. On 256-beam pings: 106 passed in the release runs on commits 552e63d and 9cca48e and on commits c9c3655, ccdc6ca and 4088dcf. It found the fan writer's request synthesized as a read, now fixed |
 | Sweeps and snapshots | An abandoned sweep with its gap, the next volume, a snapshot during beamforming and SDRAM contention equal to the model, 26 of 26 closed fans paired with their pings by ordinal, and the width swaps (`make test-tb-sweep`: 538 passed, 0 failed in the release 2.0 runs on commits 64c3232, 0623731 and 30c648d; 244 passed, 0 failed without the width case in the release runs on commits 552e63d and 9cca48e) |
 | Line coverage | 90.4 % of the RTL's lines (5,467 of 6,045) over the CI top-level cases, the 280-beam ones included, and the command case, 14 runs, every case passing, in the release 2.0 runs on commits 64c3232 and 0623731 (`make coverage-tb`, 35 passed, 0 failed). With the stall case `fan_stall_1400_280` added to the case list, `make coverage-tb` on the tree of the commit that added it gave 90.5 % (5,471 of 6,045) over 15 runs, 37 passed, 0 failed in 25 min 45 s, and the release 2.0 run on commit 30c648d gave the same 90.5 % (37 passed, 0 failed); the fan writer is at 99.6 %. On the RTL of commit 01b837e with the receive delay case added, `make coverage-tb` on the working tree gave 90.6 % (5,588 of 6,168) over 16 runs, 39 passed, 0 failed in 1,783 s, with no line of `rx_delay_control` or `rx_delay_trial` left uncovered. Release 1.0: 90.4 % (5,420 of 5,995) over 11 runs on commits 552e63d and 9cca48e |
-| Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 56 min of wall time on commit 9cc0979, whose RTL is that of this checkout (and in 63 min on commit 1ec5e50, before the half-band mend), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs; the same counts in 78 min on the RTL of commit acfc679. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
+| Four-state run | One 256-sample ping from `RUN` to its fan, then a reset of each domain, every control output and the SDRAM data pins known throughout: `make xcheck-tb` 36 passed, 0 failed in 56 min of wall time on the RTL of commit 1ed47ff, that of this checkout (and in 63 min on commit 1ec5e50, before the half-band mend), `sdram_dq_never_x` 1,166,942 samples with none unknown, fan closed valid at 5,285.7 µs; the same counts in 78 min on the RTL of commit acfc679. The x on the data pins came from RAMs read before written, which the device clears at configuration; they now start at zero in simulation only (`runs/tb_xcheck_ping`). For this build the duty limiter starts cooled and training uses 4 frames per tap |
 | Full-device timing, this RTL | `make pnr-seeds` on commit 1ed47ff (run 46, `runs/pnr_29`): every clock and hold met on all four seeds, core 121.6, 134.3, 132.0 (seed 3, committed) and 131.3 MHz against 120, sdram 105.6, 110.7, 111.7 and 105.8 MHz against 100; all four routed with every global net on its line. `make crossings-seeds` 20 passed on each seed, and `make pack` packed seed 3 (10 passed) with the identity words of commit 715f280 read back. Runs 43 to 45 led to it: run 43 on commit 18a0dd2, the half-band mend alone, met on seed 3 only of seeds 1 to 4 and on seeds 7 and 8 of 5 to 8, with three seeds missing core on the beam expander's record write (`runs/pnr_26`); run 44 on commit ebd77a5 met core on every seed and missed sdram on seeds 1, 3 and 4 on the table checker's bank select and the merger's weight read (`runs/pnr_27`); run 45 on commit ab3de8a met sdram on every seed and missed core on seeds 1 and 3 in the register file (`runs/pnr_28`). Run 42 on commit 62c399c, before the half-band mend, met on seeds 2, 3 and 4 (`runs/pnr_25`), run 41 on commit 7a56a2b on seeds 3 and 4 (`runs/pnr_24`), and runs 39 and 40 placed the earlier forms of the fan writer's sdram reset count (commits cf3dcf9 and 22d2624): run 39 met on all four seeds and on seeds 6 and 8 of 5 to 8, run 40 on seeds 1, 2 and 3. Run 38 on commit bdc0db5 met on seeds 1 and 3 (`runs/pnr_23`) |
 | Full-device timing, release 2.0 | `make pnr-seeds` in the release 2.0 run, from a clean clone of commit 64c3232 (`runs/release_3`): every clock and hold met, every routing and RGMII receive delay check passed, on seeds 2, 3 (the committed seed) and 4, core 132.6, 122.5 and 129.4 MHz against 120; seed 1 misses core at 117.0 MHz on the command processor's reply header (see known issues); all four routed. `make crossings-seeds` 13 passed on each, and `make pack` packed seed 3 (10 passed, 0 failed). The release runs on commits 0623731 and 30c648d (`runs/release_4`, `runs/release_5`, the same RTL) repeated every figure of every seed. Run 28 (`runs/pnr_17`), a change for seed 1 not committed, is described under "Full-device timing" below. Run 27 (`runs/pnr_16`, commit 759f6bb) before the last three RTL changes: seeds 1, 3, 4 and 5 met |
 | Full-device timing, release 1.0 | Every clock and hold met on seeds 1, 3 (the committed seed) and 4 of run 22 (`runs/pnr_15`, commit de84e76, the netlist of commit 8ad2077): core 121.7, 134.7 and 124.1 MHz against 120; all four seeds routed, and seed 2 misses core at 116.3 MHz. The release run on commit 9cca48e repeated every figure of every seed (`runs/release_2`); see below |
