@@ -171,6 +171,15 @@ DISTURBING = ("link", "core", "sdram", "tx")
 GUARD_PS = 200e6
 
 
+def fan_order_bytes(work, order, header=False):
+    """Bins, or the header, of the fan that closed as `order`, as the
+    testbench wrote them, or nothing when there is no such file."""
+    if order is None:
+        return b""
+    path = Path(work) / f"dut_fan_{'header_' if header else ''}order_{order}.bin"
+    return path.read_bytes() if path.exists() else b""
+
+
 def read_table(path, kinds):
     path = Path(path)
     if not path.exists():
@@ -379,8 +388,7 @@ def compare_reset_fans(results, work, pings, fans, model_fans, dropped=None):
         if ordinal not in model_fans or ordinal == dropped:
             continue
         paired.setdefault(ordinal, []).append(order)
-        path = Path(work) / f"dut_fan_order_{order}.bin"
-        seen = path.read_bytes() if path.exists() else b""
+        seen = fan_order_bytes(work, order)
         equal = seen == model_fans[ordinal] and logged[ordinal] == (number, sweep) and flags & 1 == 1
         results.check(equal, f"fan_order_{order}_equal",
                       f"ping {ordinal} (number {number}, sweep {sweep}, logged {logged[ordinal]}), "
@@ -410,8 +418,7 @@ def compare_stalled_fan(results, case, work, logged, fans, model_fans, ordinal):
     ok = dropped == ordinal and taken > 0 and len(model) > 0 and len(closed) == 1
     if len(closed) == 1:
         order, number, sweep, flags = closed[0]
-        path = Path(work) / f"dut_fan_order_{order}.bin"
-        seen = path.read_bytes() if path.exists() else b""
+        seen = fan_order_bytes(work, order)
         same = seen[:taken * bin_bytes] == model[:taken * bin_bytes] and len(seen) == len(model)
         ok = ok and flags & 1 == 0 and logged.get(ordinal) == (number, sweep) and same
         detail += (f", number {number}, sweep {sweep}, flags {flags:#x}, "
@@ -563,8 +570,7 @@ def compare_core_stale(results, case, work, pings, fans, windows, marks, silence
         closed.setdefault(ordinal, []).append((order, number, flags))
     for ordinal, number, _, _, slot, table_id in before[:-1]:
         found = closed.get(ordinal, [])
-        header = (Path(work) / f"dut_fan_header_order_{found[0][0]}.bin") if len(found) == 1 else None
-        seen = header.read_bytes() if header and header.exists() else b""
+        seen = fan_order_bytes(work, found[0][0] if len(found) == 1 else None, header=True)
         wanted = expected_fan_header(registers, number, number // params.SECTORS, number % params.SECTORS,
                                      slot, beams, table_id)
         results.check(seen == wanted, f"core_stale_ping_{ordinal}_header",
@@ -578,10 +584,8 @@ def compare_core_stale(results, case, work, pings, fans, windows, marks, silence
     for position, (ordinal, number, _, _, slot, table_id) in enumerate(after):
         found = closed.get(ordinal, [])
         order = found[0][0] if len(found) == 1 else None
-        header_path = Path(work) / f"dut_fan_header_order_{order}.bin"
-        fan_path = Path(work) / f"dut_fan_order_{order}.bin"
-        header = header_path.read_bytes() if order is not None and header_path.exists() else b""
-        data = fan_path.read_bytes() if order is not None and fan_path.exists() else b""
+        header = fan_order_bytes(work, order, header=True)
+        data = fan_order_bytes(work, order)
         wanted = expected_fan_header(reopened, number, cut[1] // params.SECTORS + 1, position, slot, beams,
                                      table_id)
         size = 2 * reopened["BINS"] * beams

@@ -102,8 +102,7 @@ def fan_headers(work, fans_logged):
     """Fan header of every closed fan, by the order in which it closed."""
     headers = {}
     for order, *_ in fans_logged:
-        path = Path(work) / f"dut_fan_header_order_{order}.bin"
-        data = path.read_bytes() if path.exists() else b""
+        data = compare.fan_order_bytes(work, order, header=True)
         try:
             headers[order] = fans.FanHeader.unpack(data, "<")
         except (ValueError, struct.error):
